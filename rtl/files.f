@@ -30,4 +30,6 @@ eth_regs.sv
 regbus_engine.sv
 result_stream.sv
 eth_subsystem.sv
+sdram_io.sv
+sdram_ctrl.sv
 rmc_top.sv

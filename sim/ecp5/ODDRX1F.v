@@ -1,5 +1,7 @@
 // D0 and D1 are taken at a rising edge of SCLK. D0 drives Q while SCLK is
-// high in the following cycle and D1 while it is low.
+// high in the following cycle and D1 while it is low. D1 is held from the
+// rising edge, so that equal D0 and D1 give no zero-width pulse at the
+// falling edge.
 module ODDRX1F (
   input  SCLK,
   input  RST,
@@ -13,7 +15,6 @@ module ODDRX1F (
 
   reg first;
   reg second;
-  reg second_late;
 
   always @(posedge SCLK or posedge RST)
     if (RST) begin
@@ -24,12 +25,6 @@ module ODDRX1F (
       second <= D1;
     end
 
-  always @(negedge SCLK or posedge RST)
-    if (RST)
-      second_late <= 1'b0;
-    else
-      second_late <= second;
-
-  assign Q = SCLK ? first : second_late;
+  assign Q = SCLK ? first : second;
 
 endmodule
