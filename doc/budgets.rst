@@ -165,6 +165,140 @@ at most once per 6.4 us, so its camera adds at most one line meanwhile. A
 window line fits the FIFO up to 682 pixels wide. Wider windows are accepted,
 and their lines are dropped when they do not fit.
 
+SDRAM timing
+------------
+
+The SDRAM runs on ``sys_clk`` at 125 MHz (8 ns). Command, address, mask and
+write data leave from ODDRX1F cells on ``sys_clk``, read data enters IDDRX1F
+cells on ``sys_clk``, and the SDRAM clock pin is an ODDRX1F on PLL1 CLKOS2,
+which runs a phase delay d after ``sys_clk``. The clock pin and the other
+outputs use the same cell, I/O standard and die edge, so their clock-to-pad
+delays cancel in the command and write paths and only their skew is left.
+The read path leaves through the clock pin and returns on the data pins, so
+the whole clock-to-pad delay counts there.
+
+No part or board has been chosen. Every figure below is assumed.
+
+========================================================== =============== =========
+Figure                                                     Value           Basis
+========================================================== =============== =========
+SDRAM access time from clock, CAS latency 3 (tAC)          5.4 ns max      assumed
+SDRAM output hold (tOH)                                    2.5 ns min      assumed
+SDRAM input setup (tIS, tDS)                               1.5 ns          assumed
+SDRAM input hold (tIH, tDH)                                0.8 ns          assumed
+SDRAM output to high impedance (tHZ)                       5.4 ns max      assumed
+ECP5 output register clock to pad, LVCMOS33 fast (tCO)     1.2 to 3.2 ns   assumed
+skew between any two SDRAM outputs, clock trees included   0.4 ns          assumed
+ECP5 input register setup and hold at the pad              0.5, 1.0 ns     assumed
+board trace, each way                                      0.5 ns          assumed
+trace mismatch between clock and any other line            0.1 ns          assumed
+========================================================== =============== =========
+
+The SDRAM figures are those of a 256 Mbit 8M x 32 part of speed grade -6 at
+CAS latency 3, also assumed, as are the cycle counts of the specification's
+command table (tRCD 18 ns, tRP 18 ns, tRAS 42 ns, tRC 60 ns, tRFC 60 ns, tWR
+and tMRD 2 clocks).
+
+Command and write data
+~~~~~~~~~~~~~~~~~~~~~~
+
+An output launched at a ``sys_clk`` edge is taken by the SDRAM at the clock
+edge d later. Setup needs ``d - 0.4 - 0.1 >= 1.5``, so d >= 2.0 ns. Hold needs
+``8 - d - 0.4 - 0.1 >= 0.8``, so d <= 6.7 ns.
+
+Read data
+~~~~~~~~~
+
+Times are counted from the ``sys_clk`` edge at which a READ leaves its
+ODDRX1F. The SDRAM sees that clock edge at ``d + tCO + 0.5``. With CAS latency
+3 its data is valid at the FPGA pins from ``d + tCO + 1.0 + 16 + 5.4`` to
+``d + tCO + 1.0 + 24 + 2.5``. That is from d + 25.6 ns at the largest tCO to
+d + 28.7 ns at the smallest. The IDDRX1F takes the word on the fourth
+``sys_clk`` edge after the launch, at 32 ns. Setup needs
+``32 - (d + 25.6) - 0.4 >= 0.5``, so d <= 5.5 ns. Hold needs
+``d + 28.7 - 32 - 0.4 >= 1.0``, so d >= 4.7 ns.
+
+Phase
+~~~~~
+
+============================== ======== ========
+Path                           d min    d max
+============================== ======== ========
+command, address, write data   2.0 ns   6.7 ns
+read data, fourth edge         4.7 ns   5.5 ns
+both                           4.7 ns   5.5 ns
+============================== ======== ========
+
+The SDRAM clock is set to d = 5.2 ns. CLKOS2 has CPHASE 5 and FPHASE 2
+against CPHASE 2 and FPHASE 0 of CLKOP, which is 3.25 periods of the 625 MHz
+VCO (1.6 ns each, 234 degrees). The margins at 5.2 ns are 0.3 ns of read
+setup, 0.5 ns of read hold, 3.2 ns of command setup and 1.5 ns of command
+hold. The read window is the narrow one, because the 2.0 ns spread of the
+assumed clock-to-pad delay enters it in full. Once the board and part are
+known, the phase moves in steps of 0.2 ns (one FPHASE step). If the read
+window no longer fits on the fourth edge, ``READ_DELAY`` moves the capture to
+another edge.
+
+The unit bench runs the controller at d = 5.2 ns against a part model whose
+read data is unknown outside its valid window, with a return delay (tCO plus
+both board traces) of 2.2 ns and of 4.2 ns, and it must fail at d = 2.0 ns.
+It has no input setup, hold or skew of its own, so it checks the choice of
+capture edge and not the margins above.
+
+Bus turnaround
+~~~~~~~~~~~~~~
+
+The dq output enables come on in the cycle before the first write word and go
+off two cycles after the last write word left its ODDRX1F. The earliest write after a read starts at least six cycles after the
+last READ left the pins (PRECHARGE one cycle after it, three cycles of tRP,
+three of tRCD, less the cycle of early enable). That read's data has left the
+pins by ``d + tCO + 0.5 + 24 + tHZ + 0.5 = 38.8`` ns after the READ, while the
+enables come on at 48 ns. A read after a write starts with ACTIVE three
+cycles after the precharge and returns data seven cycles later, long after
+the enables went off.
+
+Efficiency
+~~~~~~~~~~
+
+The controller closes the row after every burst, so a read of n words takes
+n + 6 cycles (ACTIVE, tRCD, n READs, PRECHARGE, tRP) and a write n + 7, the
+extra cycle being tWR. A refresh takes 8 cycles of tRFC once per 700 cycles
+or more, at most 1.2% of the bus.
+
+=============================== ====== ======== ============ ==========
+Burst                           Words  Cycles   Efficiency   Unit bench
+=============================== ====== ======== ============ ==========
+window line write               96     103      93.2%        92.2%
+readout read                    256    262      97.7%        96.7%
+capture mix, saturated          567    600      94.6%        93.7%
+=============================== ====== ======== ============ ==========
+
+The capture mix is four 96-word writes to 183 words of reads, the ratio of
+230.4 MB/s to 110 MB/s, which is 567 words in 600 cycles. The unit bench
+figures (``tests/unit/sdram/run.sh``, ``build/sdram/bench/run.log``) run the
+bursts back to back and include the refreshes, which take about 1% more.
+93.7% of 500 MB/s is 468 MB/s, against the 350 MB/s planned at 70%.
+
+At the capture load's own rates, a window line of a 128-pixel window starts
+at column 96k mod 512 of a row-aligned slot, so 2 lines of every 16 cross a
+row end and are split into two bursts, 7 cycles more. Per line period at
+150,000 lines/s (833 cycles) the four writers take 4 x 103.9 = 416 cycles,
+readout 0.72 bursts of 262 cycles (188), and refresh about 10, which is 613
+cycles or 74% of the bus. The unit bench measures 72.7% busy over 1 ms, with
+a writer waiting at most 3.24 us for its burst to be taken, half the 6.4 us
+between two lines.
+
+Refresh interval
+~~~~~~~~~~~~~~~~
+
+The part needs 4,096 refreshes in 64 ms, 15.6 us apart on average, and the
+controller keeps them at most 7.8 us apart. Its timer falls due 700 cycles
+(5.6 us) after each refresh. The longest burst then in progress is a 256-word
+write taken in the cycle before the timer fell due, which ends its precharge
+time 263 cycles later, so refreshes are at most 963 cycles (7.70 us) apart.
+The unit bench measures at most 7.68 us. When idle the controller refreshes
+every 5.6 us, so 4,096 refreshes take 23 ms.
+
 Ethernet
 --------
 

@@ -513,6 +513,135 @@ The device answers ARP requests
 for its own address and drops every other frame, and every frame with a bad
 FCS, without a response.
 
+SDRAM controller
+----------------
+
+``sdram_ctrl`` drives the 32-bit SDR SDRAM (8M x 32, 4 banks of 4,096 rows of
+512 columns) on ``sys_clk`` and runs one burst at a time. A burst opens its
+row with ACTIVE, issues one READ or WRITE on every cycle, and closes the row
+with PRECHARGE ALL, so no row stays open between bursts. The mode register
+sets burst length 1, which makes every column command stand alone. The
+controller therefore needs no burst terminate, serves any length from 1 to
+256 words with no gap between words, and still keeps the data bus busy on
+every cycle of a burst. A burst never crosses a 512-word row. The caller
+splits its transfers at row ends.
+
+Every command, address, mask and write data bit leaves from an ODDRX1F with
+both data inputs equal, and read data is captured in an IDDRX1F, all on
+``sys_clk``. Each dq pin has its own output enable flip-flop in the fabric.
+The SDRAM clock pin is the ODDRX1F of ``rmc_top`` on PLL1 CLKOS2, 5.2 ns after
+``sys_clk`` (see ``budgets.rst``, SDRAM timing).
+
+Addresses and bytes
+~~~~~~~~~~~~~~~~~~~
+
+The user port addresses 32-bit words. Byte address = 4 x word address.
+
+============== ==================== =============================================
+Word address   SDRAM                Command
+============== ==================== =============================================
+[22:21]        BA[1:0]              every command
+[20:9]         A[11:0], row         ACTIVE
+[8:0]          A[8:0], column       READ, WRITE, with A[12:9] zero
+============== ==================== =============================================
+
+A10 is set only on PRECHARGE ALL, so no command uses auto-precharge. A12 is
+always driven low. The byte at the lowest byte address of a word is in bits
+[31:24] (big-endian), on dq[31:24]. The byte masks are high from reset to the
+mode register load and low afterwards, so every write writes all four bytes.
+
+Commands
+~~~~~~~~
+
+Command spacing is counted in ``sys_clk`` cycles of 8 ns.
+
+==================== ========================= ==========================
+Spacing              Cycles                    Part figure
+==================== ========================= ==========================
+ACTIVE to READ/WRITE 3                         tRCD 18 ns
+PRECHARGE to next    3                         tRP 18 ns
+ACTIVE to PRECHARGE  at least 6                tRAS 42 ns
+ACTIVE to ACTIVE     at least 9                tRC 60 ns
+REFRESH to next      8                         tRFC 60 ns
+last WRITE to        2                         tWR 2 clocks
+PRECHARGE
+MODE to next         2                         tMRD 2 clocks
+==================== ========================= ==========================
+
+Initialization starts at the release of ``sys_rst``.
+
+===== ============================================================================
+Step  Pins
+===== ============================================================================
+1     during reset: DESELECT, CKE low, masks high
+2     NOP with CKE high for 25,000 cycles (200 us)
+3     PRECHARGE ALL
+4     eight AUTO REFRESH, 8 cycles apart
+5     LOAD MODE REGISTER 0x030 (burst length 1, sequential, CAS latency 3,
+      writes as programmed), ``init_done`` set
+6     two cycles later the controller takes its first command
+===== ============================================================================
+
+For a burst of n words taken in cycle 0, the command register is loaded at
+the end of cycle 0 with ACTIVE, at the ends of cycles 3 to n + 2 with READ or
+WRITE, and at the end of cycle n + 3 (read) or n + 4 (write) with PRECHARGE
+ALL, but not before the end of cycle 6. The next request can be taken three
+cycles after the precharge. A read burst therefore takes
+n + 6 cycles and a write burst n + 7, and a burst of one or two words 9.
+
+Refresh
+~~~~~~~
+
+A refresh timer restarts at every AUTO REFRESH and falls due 700 cycles
+(5.6 us) later. From then on ``cmd_ready`` stays low, a burst in progress runs
+to its precharge, and the controller issues AUTO REFRESH as soon as the
+precharge time has passed. The longest wait is a 256-word write accepted in
+the last cycle before the refresh fell due, so refreshes are never more than
+963 cycles (7.70 us) apart, below the 7.8 us that the controller must keep.
+
+User port
+~~~~~~~~~
+
+============== ====== ===== ======================================================
+Port           Dir    Width Meaning
+============== ====== ===== ======================================================
+sys_clk        in     1     125 MHz
+sys_rst        in     1     synchronous reset, restarts the initialization
+cmd_valid      in     1     burst request, held until taken
+cmd_ready      out    1     a request is taken in a cycle with both high
+cmd_write      in     1     1 write, 0 read
+cmd_addr       in     23    first word address
+cmd_length     in     9     words, 1 to 256, within one row
+wr_take        out    1     wr_data is taken in this cycle
+wr_data        in     32    write word, presented ahead of wr_take
+rd_valid       out    1     one read word
+rd_data        out    32    read word, with rd_valid
+init_done      out    1     initialization issued, stays high until reset
+sdram_*        out,         SDRAM pins of ``rmc_top``, sdram_dq inout
+               inout
+============== ====== ===== ======================================================
+
+``cmd_ready`` is high only between bursts with no refresh due, and never in
+reset or before the initialization has finished. A write takes its words
+with ``wr_take`` on n consecutive cycles, the first three cycles after the
+request was taken. The caller presents the next word in the cycle after each
+``wr_take``, as a show-ahead FIFO does when ``wr_take`` is its read enable. A
+read returns its words in order with ``rd_valid`` on n consecutive cycles,
+the first eleven cycles after the request was taken. Neither ``cmd_ready``,
+``wr_take`` nor ``rd_valid`` is high in a cycle with ``sys_rst`` high.
+
+The eleven cycles of a read are one into the command register, the three of
+tRCD, and seven (parameter ``READ_DELAY``) from the READ in the command
+register to ``rd_valid``: one
+to the ODDRX1F, four from its launch to the capture edge of the IDDRX1F (CAS
+latency 3 plus the clock phase), one to the IDDRX1F output and one into the
+fabric register. The parameters ``INIT_CYCLES`` (25,000) and
+``REFRESH_INTERVAL`` (700) set the power-up wait and the refresh timer.
+
+A reset cuts a burst in progress. The row it left open is closed by the
+PRECHARGE ALL of the new initialization, the words of a cut write are
+undefined, and the words of a cut read are not returned.
+
 Clock crossings
 ---------------
 

@@ -139,3 +139,34 @@ eth_subsystem
 RGMII and MDIO pins, the register bus master with a bridge per register
 block (block 0 is local), the four result streams (on ``obj_clk``), the loss
 levels per camera (on ``pix_clk``), the trigger counts and repeat lengths.
+
+sdram_ctrl
+----------
+
+The SDRAM controller sits inside the capture unit, which connects its
+``sdram_*`` ports to the pins of ``rmc_top``. It contains the I/O cells of
+every SDRAM pin but the clock (``u_io``, module ``sdram_io``). The behaviour
+behind the ports is given in the specification (SDRAM controller).
+
+=================== ====== ===== ==================================================
+Port                Dir    Width Meaning
+=================== ====== ===== ==================================================
+sys_clk, sys_rst    in     1     clock and its reset
+cmd_valid           in     1     burst request
+cmd_ready           out    1     request taken when both are high
+cmd_write           in     1     write when set
+cmd_addr            in     23    word address: [22:21] bank, [20:9] row, [8:0] column
+cmd_length          in     9     1 to 256 words, within the row
+wr_take             out    1     wr_data taken in this cycle
+wr_data             in     32    next write word, from a show-ahead fifo
+rd_valid            out    1     read word
+rd_data             out    32    read word, byte at the lowest address in [31:24]
+init_done           out    1     initialization issued
+sdram_cke, _cs_n,   out    1     SDRAM command pins
+_ras_n, _cas_n,
+_we_n
+sdram_ba            out    2
+sdram_a             out    13    A12 held low
+sdram_dq            inout  32
+sdram_dqm           out    4
+=================== ====== ===== ==================================================

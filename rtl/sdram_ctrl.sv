@@ -207,7 +207,7 @@ module sdram_ctrl #(
         end
 
         S_PRECHARGE: begin
-          // both banks' rows are closed with precharge all, A10 high
+          // precharge all, A10 high
           if (delay == 4'd0 && ras_wait == 3'd0) begin
             command_q <= CMD_PRECHARGE;
             a_q       <= 13'h0400;

@@ -1,8 +1,10 @@
 #!/bin/sh
 # Unit bench of sdram_ctrl under Icarus, with the part model of this folder.
 # Usage: tests/unit/sdram/run.sh [build dir]
-# The bench must pass at the chosen sdram clock phase and must fail with the
-# clock moved 3.2 ns earlier, where the read capture falls outside the data.
+# The bench must pass at the chosen sdram clock phase with the shortest and
+# the longest assumed return delay (clock to pad and board, 2.2 and 4.2 ns),
+# and must fail with the clock 3.2 ns earlier, where the read capture falls
+# outside the data.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${1:-$root/build/sdram/bench}
@@ -19,11 +21,15 @@ iverilog -g2012 -o "$out/tb_sdram.vvp" -s tb_sdram sim/ecp5/ODDRX1F.v sim/ecp5/I
   rtl/sdram_io.sv rtl/sdram_ctrl.sv tests/unit/sdram/sdram_model.sv tests/unit/sdram/tb_sdram.sv
 
 status=0
-vvp -n "$out/tb_sdram.vvp" > "$out/run.log" 2>&1 || true
+vvp -n "$out/tb_sdram.vvp" +return_ps=2200 > "$out/run.log" 2>&1 || true
 cat "$out/run.log"
 grep -qE "^[0-9]+ passed, 0 failed$" "$out/run.log" && ! grep -q "^ERROR" "$out/run.log" || status=1
 
-vvp -n "$out/tb_sdram.vvp" +phase_ps=2000 +random_bursts=60 +capture_us=50 > "$out/early_clock.log" 2>&1 || true
+vvp -n "$out/tb_sdram.vvp" +return_ps=4200 +random_bursts=100 +capture_us=200 > "$out/late_return.log" 2>&1 || true
+grep -E "^(PASS|FAIL) (random|256|part)" "$out/late_return.log" | sed 's/^/return 4.2 ns: /'
+grep -qE "^[0-9]+ passed, 0 failed$" "$out/late_return.log" && ! grep -q "^ERROR" "$out/late_return.log" || status=1
+
+vvp -n "$out/tb_sdram.vvp" +phase_ps=2000 +return_ps=2200 +random_bursts=60 +capture_us=50 > "$out/early_clock.log" 2>&1 || true
 if grep -qE "^[0-9]+ passed, [1-9][0-9]* failed$" "$out/early_clock.log"; then
   echo "early sdram clock: bench fails as it must"
 else

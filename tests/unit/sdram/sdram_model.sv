@@ -41,7 +41,7 @@ module sdram_model #(
   initial begin
     longint value;
     if ($value$plusargs("return_ps=%d", value)) return_delay = value;
-    else return_delay = 1000;
+    else return_delay = 2200;
   end
 
   integer errors = 0;
@@ -113,6 +113,7 @@ module sdram_model #(
   // reads in flight, two edges ahead of their data
   logic        read_due [3];
   logic [31:0] read_word [3];
+  logic        driving = 1'b0;
 
   initial
     for (int b = 0; b < 4; b++) begin
@@ -141,12 +142,13 @@ module sdram_model #(
     read_word[1] = read_word[0];
     read_due[0] = 1'b0;
     if (read_due[2]) begin
-      drive <= #(return_delay + (drive === 32'hzzzzzzzz ? T_LZ : T_OH)) 32'hxxxxxxxx;
+      drive <= #(return_delay + (driving ? T_OH : T_LZ)) 32'hxxxxxxxx;
       drive <= #(return_delay + T_AC) read_word[2];
-    end else if (drive !== 32'hzzzzzzzz) begin
+    end else if (driving) begin
       drive <= #(return_delay + T_OH) 32'hxxxxxxxx;
       drive <= #(return_delay + T_HZ) 32'hzzzzzzzz;
     end
+    driving = read_due[2];
 
     if (!cke) begin
       if (init_state != POWER_DOWN) begin

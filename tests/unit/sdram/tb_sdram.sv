@@ -117,6 +117,48 @@ module tb_sdram;
     if (sys_rst && (rd_valid || wr_take)) bench_fault("transfer during reset");
   end
 
+  // first word of each burst, counted from the cycle that took the request;
+  // a read's words may still arrive after the next request was taken
+  longint cycle = 0;
+  longint write_taken_at = -1;
+  longint read_taken_at [0:63];
+  longint read_first_word [0:63];
+  integer read_head = 0;
+  integer read_tail = 0;
+  longint read_words_asked = 0;
+  longint read_words_seen = 0;
+  integer latency_faults = 0;
+
+  task automatic latency_fault(input longint cycles);
+    latency_faults = latency_faults + 1;
+    if (latency_faults <= 5) $display("ERROR first word %0d cycles after the request", cycles);
+  endtask
+
+  always @(posedge sys_clk) begin
+    cycle = cycle + 1;
+    if (wr_take && write_taken_at >= 0) begin
+      if (cycle - write_taken_at != 3) latency_fault(cycle - write_taken_at);
+      write_taken_at = -1;
+    end
+    if (rd_valid) begin
+      if (read_head != read_tail && read_first_word[read_head % 64] == read_words_seen) begin
+        if (cycle - read_taken_at[read_head % 64] != 11) latency_fault(cycle - read_taken_at[read_head % 64]);
+        read_head = read_head + 1;
+      end
+      read_words_seen = read_words_seen + 1;
+    end
+    if (cmd_valid && cmd_ready) begin
+      if (cmd_write) begin
+        write_taken_at = cycle;
+      end else begin
+        read_taken_at[read_tail % 64] = cycle;
+        read_first_word[read_tail % 64] = read_words_asked;
+        read_tail = read_tail + 1;
+        read_words_asked = read_words_asked + cmd_length;
+      end
+    end
+  end
+
   // shadow of the sdram contents, one slot for each row touched
   logic [31:0] shadow [0:SLOTS*512-1];
   logic [13:0] shadow_key [0:SLOTS-1];
@@ -408,6 +450,9 @@ module tb_sdram;
     end
     write_head = write_tail;
     expect_head = expect_tail;
+    read_head = read_tail;
+    read_words_seen = read_words_asked;
+    write_taken_at = -1;
 
     sys_rst <= 1'b0;
     reset_release = $time;
@@ -467,6 +512,9 @@ module tb_sdram;
     check("refresh interval", u_part.refresh_gap_max <= 7_800_000 && u_part.refreshes > 0,
           $sformatf("%0d refreshes, longest interval %0.3f us, limit 7.8 us", u_part.refreshes,
                     real'(u_part.refresh_gap_max) / 1e6));
+    check("first word", latency_faults == 0 && read_head == read_tail,
+          $sformatf("write data taken 3 and read data returned 11 cycles after the request, %0d faults",
+                    latency_faults));
     check("part protocol", u_part.errors == 0, $sformatf("%0d faults", u_part.errors));
     check("bench", bench_errors == 0 && mismatches == 0, $sformatf("%0d faults, %0d mismatches", bench_errors, mismatches));
 

@@ -48,7 +48,7 @@ calls `make ci`. The pytest files are:
 | `tests/test_lint.py` | the three lint runs |
 | `tests/test_pins.py` | the pin plan, that the LPF is what the generator writes, and six bad plans that must fail |
 | `tests/test_model*.py` | the reference model against hand-computed values from the specification |
-| `tests/test_units.py` | the bring-up benches of the camera link, pixel path, labeler, matcher and Ethernet units |
+| `tests/test_units.py` | the bring-up benches of the camera link, pixel path, labeler, matcher, Ethernet and SDRAM units |
 | `tests/test_top.py` | the top-level testbench against the model on the cases in `tests/cases/`, and the comparison tool on corrupted files |
 | `tests/test_planted.py` | every planted fault of `tests/planted/faults.tsv` must make its check fail |
 | `tests/test_build.py` | synthesis of the whole design, place and route on seed 1, and packing |
@@ -88,9 +88,13 @@ camera, at a third above the unit's clock.
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 159.4, 169.1 MHz | `runs/ooc-*.md` |
 | Matcher out of context | 100 MHz | met, 128.5 MHz | `runs/ooc-matcher.md` |
 | Ethernet out of context | 167 MHz | not met: sys_clk 167.3 and 164.3 MHz on seeds 1 and 2, rgmii_rxc 151.1 and 153.0 MHz | `runs/ooc-eth_subsystem.md` |
+| SDRAM controller out of context | 167 MHz | met, 273.82 and 265.32 MHz on seeds 1 and 2; 202.92 and 188.89 MHz with its I/O cells on the SDRAM pins | `runs/ooc-sdram_ctrl.md` |
+| SDRAM bus efficiency | 80% for 96-word writes and for 256-word reads | met, 92.2% and 96.7%, and 93.7% for the capture mix, refresh included | `tests/unit/sdram/run.sh` |
+| SDRAM refresh interval under full load | 7.8 us | met, 7.68 us longest in the unit bench, 7.70 us by derivation | `tests/unit/sdram/run.sh`, `doc/budgets.rst` |
 | Four seeds of the whole design, hold, netlist smoke test, coverage, four-state run | release runs | not run | |
 
-Not built yet: the SDRAM controller and capture DMA (the SDRAM pins are driven
+Not built yet: the capture DMA (the SDRAM controller `sdram_ctrl` is built and
+tested alone, but no unit instantiates it yet, so the SDRAM pins are driven
 idle), capture readout over Ethernet, the configuration flash access and the
 field upgrade path (block 7 and the flash layout are specified in
 `doc/flash.rst` only), and the MDIO master (MDC is held low).
@@ -140,3 +144,14 @@ field upgrade path (block 7 and the flash layout are specified in
   checked by a script or on a board.
 - The PHY reset is released with sys_clk's reset; its pulse length is not
   checked against a PHY.
+- The SDRAM timing budget (`doc/budgets.rst`, SDRAM timing) rests on assumed
+  part, pad and board figures. At the chosen clock phase of 5.2 ns it leaves
+  0.3 ns of read setup and 0.5 ns of read hold, and nextpnr does not time the
+  pads, so nothing but the written budget checks these margins.
+- The read return of `sdram_ctrl` (`READ_DELAY`, 7 cycles) counts on the
+  IDDRX1F presenting a word one `sys_clk` cycle after the edge that sampled
+  it, as the behavioural model in `sim/ecp5` does. The device's latency has
+  not been checked against that model.
+- The unit bench's SDRAM model makes read data unknown outside its valid
+  window, but the FPGA's own input setup, hold and skew are not modelled, so
+  the bench checks the capture edge and not the margins.
