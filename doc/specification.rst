@@ -521,10 +521,9 @@ SDRAM controller
 row with ACTIVE, issues one READ or WRITE on every cycle, and closes the row
 with PRECHARGE ALL, so no row stays open between bursts. The mode register
 sets burst length 1, which makes every column command stand alone. The
-controller therefore needs no burst terminate, serves any length from 1 to
-256 words with no gap between words, and still keeps the data bus busy on
-every cycle of a burst. A burst never crosses a 512-word row. The caller
-splits its transfers at row ends.
+controller therefore needs no burst terminate and serves any length from 1
+to 256 words with one word on every cycle. A burst never crosses a 512-word
+row. The caller splits its transfers at row ends.
 
 Every command, address, mask and write data bit leaves from an ODDRX1F with
 both data inputs equal, and read data is captured in an IDDRX1F, all on
@@ -585,9 +584,10 @@ Step  Pins
 For a burst of n words taken in cycle 0, the command register is loaded at
 the end of cycle 0 with ACTIVE, at the ends of cycles 3 to n + 2 with READ or
 WRITE, and at the end of cycle n + 3 (read) or n + 4 (write) with PRECHARGE
-ALL, but not before the end of cycle 6. The next request can be taken three
-cycles after the precharge. A read burst therefore takes
-n + 6 cycles and a write burst n + 7, and a burst of one or two words 9.
+ALL, but not before the end of cycle 6. Each command reaches the pins one
+cycle after it is loaded, from its ODDRX1F. The next request can be taken
+three cycles after the precharge. A read burst therefore takes n + 6 cycles
+and a write burst n + 7, and a burst of one or two words 9.
 
 Refresh
 ~~~~~~~
@@ -627,15 +627,17 @@ with ``wr_take`` on n consecutive cycles, the first three cycles after the
 request was taken. The caller presents the next word in the cycle after each
 ``wr_take``, as a show-ahead FIFO does when ``wr_take`` is its read enable. A
 read returns its words in order with ``rd_valid`` on n consecutive cycles,
-the first eleven cycles after the request was taken. Neither ``cmd_ready``,
-``wr_take`` nor ``rd_valid`` is high in a cycle with ``sys_rst`` high.
+the first eleven cycles after the request was taken, so the last words of a
+read arrive after the next request may have been taken. Neither
+``cmd_ready``, ``wr_take`` nor ``rd_valid`` is high in a cycle with
+``sys_rst`` high.
 
 The eleven cycles of a read are one into the command register, the three of
 tRCD, and seven (parameter ``READ_DELAY``) from the READ in the command
-register to ``rd_valid``: one
-to the ODDRX1F, four from its launch to the capture edge of the IDDRX1F (CAS
-latency 3 plus the clock phase), one to the IDDRX1F output and one into the
-fabric register. The parameters ``INIT_CYCLES`` (25,000) and
+register to ``rd_valid``. Of these, one takes the READ to its ODDRX1F, four
+run from its launch to the capture edge of the IDDRX1F (CAS latency 3 plus
+the clock phase), one to the IDDRX1F output and one into the fabric
+register. The parameters ``INIT_CYCLES`` (25,000) and
 ``REFRESH_INTERVAL`` (700) set the power-up wait and the refresh timer.
 
 A reset cuts a burst in progress. The row it left open is closed by the

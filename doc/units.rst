@@ -145,8 +145,10 @@ sdram_ctrl
 
 The SDRAM controller sits inside the capture unit, which connects its
 ``sdram_*`` ports to the pins of ``rmc_top``. It contains the I/O cells of
-every SDRAM pin but the clock (``u_io``, module ``sdram_io``). The behaviour
-behind the ports is given in the specification (SDRAM controller).
+every SDRAM pin but the clock (``u_io``, module ``sdram_io``). nextpnr packs
+IDDRX1F and ODDRX1F only next to a pin, so the ``sdram_*`` ports must reach
+the pins with no logic between. The behaviour behind the ports is given in
+the specification (SDRAM controller).
 
 =================== ====== ===== ==================================================
 Port                Dir    Width Meaning

@@ -36,17 +36,19 @@ module sdram_io (
     ODDRX1F u_oddr (.SCLK(clk), .RST(1'b0), .D0(control[i]), .D1(control[i]), .Q(control_pin[i]));
   end
 
-  // data, one enable flop per pin so that each can sit beside its pad
-  (* keep *) logic [31:0] oe_q;
-  wire  [31:0] dq_out_pin;
-  logic [31:0] dq_in_unused;
-
-  always_ff @(posedge clk) oe_q <= {32{dq_oe}};
-
+  // data, with one enable flop per pin so that each can sit beside its pad;
+  // keep stops the flops from being merged into one
   for (genvar i = 0; i < 32; i++) begin : gen_dq
-    ODDRX1F u_oddr (.SCLK(clk), .RST(1'b0), .D0(dq_out[i]), .D1(dq_out[i]), .Q(dq_out_pin[i]));
-    IDDRX1F u_iddr (.SCLK(clk), .RST(1'b0), .D(sdram_dq[i]), .Q0(dq_in[i]), .Q1(dq_in_unused[i]));
-    assign sdram_dq[i] = oe_q[i] ? dq_out_pin[i] : 1'bz;
+    logic oe_q;
+    wire  out_pin;
+    logic unused_fall;
+
+    (* keep *)
+    always_ff @(posedge clk) oe_q <= dq_oe;
+
+    ODDRX1F u_oddr (.SCLK(clk), .RST(1'b0), .D0(dq_out[i]), .D1(dq_out[i]), .Q(out_pin));
+    IDDRX1F u_iddr (.SCLK(clk), .RST(1'b0), .D(sdram_dq[i]), .Q0(dq_in[i]), .Q1(unused_fall));
+    assign sdram_dq[i] = oe_q ? out_pin : 1'bz;
   end
 
 endmodule

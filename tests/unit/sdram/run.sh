@@ -4,7 +4,7 @@
 # The bench must pass at the chosen sdram clock phase with the shortest and
 # the longest assumed return delay (clock to pad and board, 2.2 and 4.2 ns),
 # and must fail with the clock 3.2 ns earlier, where the read capture falls
-# outside the data.
+# outside the data, and without a reset, where the outputs are unknown.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${1:-$root/build/sdram/bench}
@@ -34,6 +34,13 @@ if grep -qE "^[0-9]+ passed, [1-9][0-9]* failed$" "$out/early_clock.log"; then
   echo "early sdram clock: bench fails as it must"
 else
   echo "FAIL early sdram clock was not caught"
+  status=1
+fi
+vvp -n "$out/tb_sdram.vvp" +skip_reset > "$out/no_reset.log" 2>&1 || true
+if grep -q "^FAIL no unknown output after reset" "$out/no_reset.log"; then
+  echo "no reset: unknown outputs are caught"
+else
+  echo "FAIL unknown outputs without a reset were not caught"
   status=1
 fi
 exit $status

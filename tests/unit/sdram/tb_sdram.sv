@@ -59,7 +59,7 @@ module tb_sdram;
   sdram_model #(.ROWS_HELD(SLOTS)) u_part (
     .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
     .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm),
-    .dq(sdram_dq), .fpga_oe(dut.u_io.oe_q[0])
+    .dq(sdram_dq), .fpga_oe(dut.u_io.gen_dq[0].oe_q)
   );
 
   // results
@@ -471,8 +471,23 @@ module tb_sdram;
   integer model_errors_before;
 
   initial begin
+    if ($test$plusargs("skip_reset")) sys_rst = 1'b0;
     repeat (20) @(posedge sys_clk);
     sys_rst <= 1'b0;
+
+    // with four-state values, no output may be unknown once the reset was seen
+    @(posedge sys_clk);
+    check("no unknown output after reset",
+          ^{cmd_ready, wr_take, rd_valid, init_done, sdram_cke, sdram_cs_n, sdram_ras_n,
+            sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm} !== 1'bx &&
+          sdram_dq === 32'hzzzzzzzz,
+          $sformatf("control pins %b, dq %h", {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
+                    sdram_we_n}, sdram_dq));
+    if (failed != 0) begin
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
+
     @(posedge init_done);
     init_time = $time - 20 * CYCLE;
     wait_ready();
