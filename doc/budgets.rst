@@ -275,8 +275,9 @@ capture mix, saturated          567    600      94.6%        93.7%
 
 The capture mix is four 96-word writes to 183 words of reads, the ratio of
 230.4 MB/s to 110 MB/s, which is 567 words in 600 cycles. The unit bench
-figures (``tests/unit/sdram/run.sh``, ``build/sdram/bench/run.log``) run the
-bursts back to back and include the refreshes, which take about 1% more.
+figures come from ``sh tests/unit/sdram/run.sh`` at commit fb29854. The bench
+runs the bursts back to back, so its figures include the refreshes, which
+take about 1% more.
 93.7% of 500 MB/s is 468 MB/s, against the 350 MB/s planned at 70%.
 
 At the capture load's own rates, a window line of a 128-pixel window starts

@@ -88,9 +88,9 @@ camera, at a third above the unit's clock.
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 159.4, 169.1 MHz | `runs/ooc-*.md` |
 | Matcher out of context | 100 MHz | met, 128.5 MHz | `runs/ooc-matcher.md` |
 | Ethernet out of context | 167 MHz | not met: sys_clk 167.3 and 164.3 MHz on seeds 1 and 2, rgmii_rxc 151.1 and 153.0 MHz | `runs/ooc-eth_subsystem.md` |
-| SDRAM controller out of context | 167 MHz | met, 273.82 and 265.32 MHz on seeds 1 and 2; 202.92 and 188.89 MHz with its I/O cells on the SDRAM pins | `runs/ooc-sdram_ctrl.md` |
-| SDRAM bus efficiency | 80% for 96-word writes and for 256-word reads | met, 92.2% and 96.7%, and 93.7% for the capture mix, refresh included | `tests/unit/sdram/run.sh` |
-| SDRAM refresh interval under full load | 7.8 us | met, 7.68 us longest in the unit bench, 7.70 us by derivation | `tests/unit/sdram/run.sh`, `doc/budgets.rst` |
+| SDRAM controller out of context | 167 MHz | met, 269.69 and 262.88 MHz on seeds 1 and 2; 187.72 and 184.50 MHz with its I/O cells on the SDRAM pins | `runs/ooc-sdram_ctrl.md`, commit fb29854 |
+| SDRAM bus efficiency | 80% for 96-word writes and for 256-word reads | met, 92.2% and 96.7%, and 93.7% for the capture mix, refresh included | `tests/unit/sdram/run.sh`, commit fb29854 |
+| SDRAM refresh interval under full load | 7.8 us | met, 7.68 us longest in the unit bench, 7.70 us by derivation | `tests/unit/sdram/run.sh`, commit fb29854, `doc/budgets.rst` |
 | Four seeds of the whole design, hold, netlist smoke test, coverage, four-state run | release runs | not run | |
 
 Not built yet: the capture DMA (the SDRAM controller `sdram_ctrl` is built and

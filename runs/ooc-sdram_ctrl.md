@@ -1,9 +1,8 @@
 # Timing of sdram_ctrl alone
 
 The controller was placed and routed alone with `tests/unit/sdram/ooc.sh 1`
-and `tests/unit/sdram/ooc.sh 2` on the RTL of commit bebd10f, with sys_clk
-constrained to 167 MHz, a third above its 125 MHz. The script makes two
-placements on each seed.
+and `tests/unit/sdram/ooc.sh 2`, with sys_clk constrained to 167 MHz, a third
+above its 125 MHz. The script makes two placements on each seed.
 
 The out-of-context placement (`--out-of-context`) cannot take the I/O cells,
 because nextpnr packs IDDRX1F and ODDRX1F only next to a pin. It therefore
@@ -20,56 +19,72 @@ registers against I/O cells at the top edge of the die.
 
 ## Result
 
+Commit fb29854, the RTL as it stands:
+
 | Placement | Seed 1 | Seed 2 |
 |---|---|---|
-| out of context, stand-in I/O registers | 273.82 MHz | 265.32 MHz |
-| I/O cells on the SDRAM pins | 202.92 MHz | 188.89 MHz |
+| out of context, stand-in I/O registers | 269.69 MHz | 262.88 MHz |
+| I/O cells on the SDRAM pins | 187.72 MHz | 184.50 MHz |
 
 Both placements pass 167 MHz on both seeds.
 
 | Resource | Out of context | On the pins |
 |---|---|---|
-| LUT4 (nextpnr total) | 182: 136 logic, 46 carry | 186: 140 logic, 46 carry |
-| TRELLIS_FF | 240 | 156 |
+| LUT4 (nextpnr total) | 184: 138 logic, 46 carry | 176: 130 logic, 46 carry |
+| TRELLIS_FF | 238 | 187 |
 | SIOLOGIC | | 56 (24 outputs, 32 data with IDDRX1F and ODDRX1F) |
-| TRELLIS_IO | | 160, of which 57 are SDRAM pins |
+| TRELLIS_IO | | 160, of which 56 are SDRAM pins |
 | DP16KD | 0 | 0 |
 
 Out of context, the 88 flip-flops that stand in for the I/O registers are
-counted as fabric flip-flops. The unit is far inside the 3,900 LUTs that the
-requirements give to the SDRAM controller and the capture DMA together.
+counted as fabric flip-flops. On the pins, 32 of the 187 flip-flops are the dq
+output enables. The unit is far inside the 3,900 LUTs that the requirements
+give to the SDRAM controller and the capture DMA together.
+
+## Runs
+
+| Commit | Change | Out of context, seeds 1 / 2 | On the pins, seeds 1 / 2 |
+|---|---|---|---|
+| bebd10f | first version, one dq output enable flop after synthesis | 273.82 / 265.32 MHz | 202.92 / 188.89 MHz |
+| fb29854 | 32 output enable flops kept apart with `keep` | 269.69 / 262.88 MHz | 187.72 / 184.50 MHz |
+
+In the first version Yosys merged the 32 identical output enable flops into
+one, which drove every dq tristate from a single place. The `keep` attribute
+on their process holds them apart, so that the placer can put each beside its
+pad. The enables switch a cycle ahead of the data they guard, so the single
+flop was not a timing fault, and the change costs 31 flip-flops.
 
 ## Worst paths
 
 Out of context, seed 1, the worst path runs from the burst word count
-through the next-state logic into the command register.
+through the next-state logic into the wait counter.
 
 ```
 Info:   clk-to-q  0.40  0.40 Source remaining_q_TRELLIS_FF_Q_4.Q
-Info:      setup  0.00  3.65 Source delay_TRELLIS_FF_Q_3.M
-Info: 1.32 ns logic, 2.33 ns routing
+Info:      setup  0.00  3.71 Source delay_TRELLIS_FF_Q.M
+Info: 1.32 ns logic, 2.39 ns routing
 ```
 
-On the pins, seed 1, the worst path is the write take from the state
-registers to the clock enables of the write data register, which sits next
-to the dq pins at the top edge, 26 columns away from the state machine.
+On the pins, seed 1, the worst path is the wait counter's next state. Part of
+its logic is shared with the write take, which feeds the clock enables of the
+write data register beside the dq pins, and the placer put that LUT 19 rows
+from the state machine, toward the top edge.
 
 ```
-Info:   clk-to-q  0.40  0.40 Source delay_TRELLIS_FF_Q.Q
-Info:    routing  2.93  4.14 Net cmd_valid_LUT4_A_1_Z_LUT4_Z_2_D[4] (68,48) -> (46,16)
-Info:      setup  0.00  4.93 Source dq_out_q_TRELLIS_FF_Q_5.CE
-Info: 0.75 ns logic, 4.17 ns routing
+Info:   clk-to-q  0.40  0.40 Source delay_TRELLIS_FF_Q_3.Q
+Info:    routing  1.59  2.80 Net cmd_valid_LUT4_A_1_Z_LUT4_Z_1_C[3] (64,47) -> (57,28)
+Info:    routing  1.32  4.30 Net write_q_LUT4_C_Z[1] (57,28) -> (57,47)
+Info:      setup  0.00  5.33 Source delay_TRELLIS_FF_Q_3.M
+Info: 1.06 ns logic, 4.27 ns routing
 ```
 
-On the pins, seed 2, it is the power-up count into the address register's
-clock enable, again with most of the delay in the route to the top edge
-(5.29 ns, 4.17 ns of it routing).
+Seed 2 on the pins has the same endpoint (5.42 ns, 4.36 ns of it routing).
 
 ## Not checked
 
 The user-side ports sit on arbitrary pins in the pin placement, so the paths
-from and to them (cmd_valid in, cmd_ready and rd_valid out) show up as
-unconstrained paths of up to 8.5 ns that say nothing about the unit inside
+from and to them (`sys_rst` to `rd_valid`, `cmd_valid` in) show up as
+unconstrained paths of up to 6.9 ns that say nothing about the unit inside
 the capture unit. nextpnr does not time the pads, so the SDRAM setup, hold and
 read capture margins come from the written budget in `doc/budgets.rst`
 ("SDRAM timing") and not from these runs. Hold time was not analysed.
