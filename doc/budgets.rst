@@ -231,7 +231,8 @@ both                           4.7 ns   5.5 ns
 
 The SDRAM clock is set to d = 5.2 ns. CLKOS2 has CPHASE 5 and FPHASE 2
 against CPHASE 2 and FPHASE 0 of CLKOP, which is 3.25 periods of the 625 MHz
-VCO (1.6 ns each, 234 degrees). The margins at 5.2 ns are 0.3 ns of read
+VCO (1.6 ns each, 234 degrees). These are the values that ``ecppll`` gives
+for 234 degrees at 125 MHz. The margins at 5.2 ns are 0.3 ns of read
 setup, 0.5 ns of read hold, 3.2 ns of command setup and 1.5 ns of command
 hold. The read window is the narrow one, because the 2.0 ns spread of the
 assumed clock-to-pad delay enters it in full. Once the board and part are
@@ -249,13 +250,14 @@ Bus turnaround
 ~~~~~~~~~~~~~~
 
 The dq output enables come on in the cycle before the first write word and go
-off two cycles after the last write word left its ODDRX1F. The earliest write after a read starts at least six cycles after the
-last READ left the pins (PRECHARGE one cycle after it, three cycles of tRP,
-three of tRCD, less the cycle of early enable). That read's data has left the
-pins by ``d + tCO + 0.5 + 24 + tHZ + 0.5 = 38.8`` ns after the READ, while the
-enables come on at 48 ns. A read after a write starts with ACTIVE three
-cycles after the precharge and returns data seven cycles later, long after
-the enables went off.
+off two cycles after the last write word left its ODDRX1F. After a read they
+come on no sooner than six cycles (48 ns) after the last READ left its
+ODDRX1F, because PRECHARGE follows one cycle after it, ACTIVE three cycles
+later, the first WRITE three cycles after that, and the enables one cycle
+ahead of it. That read's data has left the pins by
+``d + tCO + 0.5 + 24 + tHZ + 0.5 = 38.8`` ns. A read after a write is taken
+three cycles after the precharge, so the SDRAM drives dq no sooner than eight
+cycles after the enables went off.
 
 Efficiency
 ~~~~~~~~~~
@@ -277,8 +279,8 @@ The capture mix is four 96-word writes to 183 words of reads, the ratio of
 230.4 MB/s to 110 MB/s, which is 567 words in 600 cycles. The unit bench
 figures come from ``sh tests/unit/sdram/run.sh`` at commit fb29854. The bench
 runs the bursts back to back, so its figures include the refreshes, which
-take about 1% more.
-93.7% of 500 MB/s is 468 MB/s, against the 350 MB/s planned at 70%.
+take about 1% more. 93.7% of 500 MB/s is 468 MB/s, against the 350 MB/s
+planned at 70%.
 
 At the capture load's own rates, a window line of a 128-pixel window starts
 at column 96k mod 512 of a row-aligned slot, so 2 lines of every 16 cross a

@@ -4,7 +4,8 @@
 # The bench must pass at the chosen sdram clock phase with the shortest and
 # the longest assumed return delay (clock to pad and board, 2.2 and 4.2 ns),
 # and must fail with the clock 3.2 ns earlier, where the read capture falls
-# outside the data, and without a reset, where the outputs are unknown.
+# outside the data, with the read return a cycle late, and without a reset,
+# where the outputs are unknown.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${1:-$root/build/sdram/bench}
@@ -36,6 +37,17 @@ else
   echo "FAIL early sdram clock was not caught"
   status=1
 fi
+iverilog -g2012 -Ptb_sdram.READ_DELAY=8 -o "$out/tb_sdram_late.vvp" -s tb_sdram sim/ecp5/ODDRX1F.v \
+  sim/ecp5/IDDRX1F.v rtl/sdram_io.sv rtl/sdram_ctrl.sv tests/unit/sdram/sdram_model.sv \
+  tests/unit/sdram/tb_sdram.sv
+vvp -n "$out/tb_sdram_late.vvp" +random_bursts=30 +capture_us=20 > "$out/late_read.log" 2>&1 || true
+if grep -q "^FAIL first word" "$out/late_read.log" && grep -q "^FAIL random bursts" "$out/late_read.log"; then
+  echo "read return one cycle late: first word and data checks fail as they must"
+else
+  echo "FAIL a read return one cycle late was not caught"
+  status=1
+fi
+
 vvp -n "$out/tb_sdram.vvp" +skip_reset > "$out/no_reset.log" 2>&1 || true
 if grep -q "^FAIL no unknown output after reset" "$out/no_reset.log"; then
   echo "no reset: unknown outputs are caught"

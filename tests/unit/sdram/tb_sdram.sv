@@ -1,5 +1,7 @@
 `timescale 1ps/1ps
-module tb_sdram;
+module tb_sdram #(
+  parameter int READ_DELAY = 7
+);
 
   localparam time CYCLE = 8000;
   localparam int  SLOTS = 1024;
@@ -45,7 +47,7 @@ module tb_sdram;
   wire  [31:0] sdram_dq;
   wire  [3:0]  sdram_dqm;
 
-  sdram_ctrl dut (
+  sdram_ctrl #(.READ_DELAY(READ_DELAY)) dut (
     .sys_clk(sys_clk), .sys_rst(sys_rst),
     .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_write(cmd_write),
     .cmd_addr(cmd_addr), .cmd_length(cmd_length),
