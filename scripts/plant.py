@@ -23,6 +23,7 @@ CATCHERS = [
     (r"^rtl/(shading_sep|segment|pixel_|encoder_trigger|async_fifo).*", "sh tests/unit/pixel/run.sh"),
     (r"^rtl/(camera_link|link_).*", "make -C tests/unit/camera_link run"),
     (r"^rtl/(eth_|regbus|reg_bridge|reg_fanout|result_stream).*", "sh tests/unit/eth/run.sh"),
+    (r"^rtl/sdram_.*", "sh tests/unit/sdram/run.sh"),
 ]
 
 
