@@ -36,8 +36,8 @@ module sdram_io (
     ODDRX1F u_oddr (.SCLK(clk), .RST(1'b0), .D0(control[i]), .D1(control[i]), .Q(control_pin[i]));
   end
 
-  // data, with one enable flop per pin so that each can sit beside its pad;
-  // keep stops the flops from being merged into one
+  // data with one enable flop per pin, kept apart by the attribute so that
+  // synthesis does not merge them and each can sit beside its pad
   for (genvar i = 0; i < 32; i++) begin : gen_dq
     logic oe_q;
     wire  out_pin;
