@@ -22,8 +22,14 @@ PREFIXES = [
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
+# only fabric cells: the I/O logic, edge clocks and dividers sit on fixed
+# sites at the device edge, outside every region
+FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
+
 counts = {name: 0 for name in REGIONS}
 for cell_name, cell in ctx.cells:
+    if str(cell.type) not in FABRIC:
+        continue
     for prefix, region in PREFIXES:
         if cell_name.startswith(prefix):
             ctx.constrainCellToRegion(cell_name, region)

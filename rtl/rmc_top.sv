@@ -72,6 +72,7 @@ module rmc_top (
 
   // resets
   wire pix_rst, obj_rst, sys_rst, eth_rx_rst;
+  wire pix_rst_sync, obj_rst_sync, sys_rst_sync;
   wire eth_rx_clk;
   wire [3:0] cam_rst_req;
   wire [7:0] domain_reset;
@@ -85,12 +86,18 @@ module rmc_top (
     .sys_clk(sys_clk),
     .eth_rx_clk(eth_rx_clk),
     .domain_reset(domain_reset),
-    .pix_rst(pix_rst),
-    .obj_rst(obj_rst),
-    .sys_rst(sys_rst),
+    .pix_rst(pix_rst_sync),
+    .obj_rst(obj_rst_sync),
+    .sys_rst(sys_rst_sync),
     .eth_rx_rst(eth_rx_rst),
     .cam_rst_req(cam_rst_req)
   );
+
+  // the domain resets reach thousands of flip-flops, so they ride on fabric
+  // globals rather than on general routing
+  DCCA u_pix_rst_buffer (.CLKI(pix_rst_sync), .CE(1'b1), .CLKO(pix_rst));
+  DCCA u_obj_rst_buffer (.CLKI(obj_rst_sync), .CE(1'b1), .CLKO(obj_rst));
+  DCCA u_sys_rst_buffer (.CLKI(sys_rst_sync), .CE(1'b1), .CLKO(sys_rst));
 
   // register bus, pix_clk side
   localparam int PIX_PORTS = 13;

@@ -1,0 +1,7 @@
+module DCCA (
+  input  CLKI,
+  input  CE,
+  output CLKO
+);
+  assign CLKO = CLKI & CE;
+endmodule
