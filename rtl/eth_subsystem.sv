@@ -12,9 +12,7 @@ module eth_subsystem (
   output logic             mdc,
   output logic             mdio_o,
   output logic             mdio_oe,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic             mdio_i,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic             phy_reset_n,
 
   output logic             eth_rx_clk,
@@ -42,6 +40,14 @@ module eth_subsystem (
 
   output logic [7:0]       domain_reset,
 
+  output logic             block7_reg_req,
+  output logic             block7_reg_write,
+  output logic [15:0]      block7_reg_addr,
+  output logic [31:0]      block7_reg_wdata,
+  input  logic             block7_reg_ack,
+  input  logic [31:0]      block7_reg_rdata,
+  input  logic             block7_reg_error,
+
   input  logic [3:0]       res_valid,
   input  logic [3:0][31:0] res_data,
   input  logic [3:0]       res_last,
@@ -54,14 +60,6 @@ module eth_subsystem (
   input  logic [3:0][15:0] repeat_length,
   input  logic             pll_locked
 );
-
-  // phy management is left to the phy's strap defaults
-  assign mdc     = 1'b0;
-  assign mdio_o  = 1'b0;
-  assign mdio_oe = 1'b0;
-
-  always_ff @(posedge sys_clk)
-    phy_reset_n <= !sys_rst;
 
   // status levels into sys_clk
   logic [7:0] camera_status_pix;
@@ -156,7 +154,7 @@ module eth_subsystem (
     .response_header(response_header), .response_word_addr(response_word_addr),
     .response_word(response_word));
 
-  // block routing: 0 local, 1 2 5 pix_clk, 3 4 obj_clk, others not built
+  // block routing: 0 local, 1 2 5 pix_clk, 3 4 obj_clk, 7 flash, others not built
   logic [3:0]  block;
   logic        to_local;
   logic        to_pix;
@@ -172,19 +170,26 @@ module eth_subsystem (
   logic        obj_ack;
   logic [31:0] obj_rdata;
   logic        obj_error;
+  logic        to_block7;
   logic        absent_ack;
 
   assign block     = bus_addr[23:20];
   assign to_local  = block == 4'd0;
   assign to_pix    = block == 4'd1 || block == 4'd2 || block == 4'd5;
   assign to_obj    = block == 4'd3 || block == 4'd4;
+  assign to_block7 = block == 4'd7 && bus_addr[15:12] == 4'd0;
   assign bus_ready = pix_ready && obj_ready;
 
   always_ff @(posedge sys_clk)
-    absent_ack <= bus_req && !to_local && !to_pix && !to_obj;
+    absent_ack <= bus_req && !to_local && !to_pix && !to_obj && !to_block7;
+
+  assign block7_reg_req   = bus_req && to_block7;
+  assign block7_reg_write = bus_write;
+  assign block7_reg_addr  = {bus_addr[19:16], bus_addr[11:0]};
+  assign block7_reg_wdata = bus_wdata;
 
   always_comb begin
-    bus_ack   = local_ack || pix_ack || obj_ack || absent_ack;
+    bus_ack   = local_ack || pix_ack || obj_ack || block7_reg_ack || absent_ack;
     bus_rdata = '0;
     bus_error = 1'b1;
     if (local_ack) begin
@@ -196,6 +201,9 @@ module eth_subsystem (
     end else if (obj_ack) begin
       bus_rdata = obj_rdata;
       bus_error = obj_error;
+    end else if (block7_reg_ack) begin
+      bus_rdata = block7_reg_rdata;
+      bus_error = block7_reg_error;
     end
   end
 
@@ -207,9 +215,11 @@ module eth_subsystem (
     .cam_locked(camera_status[3:0]), .cam_lost(camera_status[7:4]),
     .pll_locked(pll_locked_sys),
     .frame_received(frame_good), .frame_bad(frame_bad), .frame_sent(frame_sent),
+    .response_done(response_done),
     .device_mac(device_mac), .device_ip(device_ip),
     .result_mac(result_mac), .result_ip(result_ip), .result_port(result_port),
-    .result_enable(result_enable), .domain_reset(domain_reset));
+    .result_enable(result_enable), .domain_reset(domain_reset),
+    .mdc(mdc), .mdio_o(mdio_o), .mdio_oe(mdio_oe), .mdio_i(mdio_i), .phy_reset_n(phy_reset_n));
 
   reg_bridge u_pix_bridge (
     .sys_clk(sys_clk), .sys_rst(sys_rst),

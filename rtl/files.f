@@ -26,8 +26,10 @@ eth_rgmii_rx.sv
 eth_rgmii_tx.sv
 eth_rx_parse.sv
 eth_tx.sv
+eth_mdio.sv
 eth_regs.sv
 regbus_engine.sv
 result_stream.sv
 eth_subsystem.sv
+flash_ctrl.sv
 rmc_top.sv

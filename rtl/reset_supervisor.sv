@@ -43,15 +43,43 @@ module reset_supervisor (
     end
   end
 
-  logic pix_request, obj_request, eth_rx_request;
+  // a sys_clk reset is stretched in pix_clk, because sys_clk itself is
+  // being reset. Its request is a level that the reset clears.
+  logic       sys_reset_seen;
+  logic       sys_reset_last;
+  logic       sys_stretch;
+  logic [5:0] sys_stretch_count;
+
+  cdc_sync u_sys_request_sync (.clk(pix_clk), .d(domain_reset[3]), .q(sys_reset_seen));
+
+  always_ff @(posedge pix_clk or posedge power_fail) begin
+    if (power_fail) begin
+      sys_reset_last    <= 1'b0;
+      sys_stretch       <= 1'b0;
+      sys_stretch_count <= '0;
+    end else begin
+      sys_reset_last <= sys_reset_seen;
+      if (sys_reset_seen && !sys_reset_last) begin
+        sys_stretch       <= 1'b1;
+        sys_stretch_count <= '1;
+      end else if (sys_stretch_count != '0) begin
+        sys_stretch_count <= sys_stretch_count - 1'b1;
+      end else begin
+        sys_stretch <= 1'b0;
+      end
+    end
+  end
+
+  logic pix_request, obj_request, sys_request, eth_rx_request;
   assign pix_request    = power_fail || stretch_active[0];
+  assign sys_request    = power_fail || sys_stretch;
   assign obj_request    = power_fail || stretch_active[1];
   assign eth_rx_request = power_fail || stretch_active[2];
   assign cam_rst_req    = {4{power_fail}} | stretch_active[7:4];
 
   reset_sync u_pix_sync    (.clk(pix_clk),    .arst(pix_request),    .rst(pix_rst));
   reset_sync u_obj_sync    (.clk(obj_clk),    .arst(obj_request),    .rst(obj_rst));
-  reset_sync u_sys_sync    (.clk(sys_clk),    .arst(power_fail),     .rst(sys_rst));
+  reset_sync u_sys_sync    (.clk(sys_clk),    .arst(sys_request),    .rst(sys_rst));
   reset_sync u_eth_rx_sync (.clk(eth_rx_clk), .arst(eth_rx_request), .rst(eth_rx_rst));
 
 endmodule

@@ -1,4 +1,6 @@
-module rmc_top (
+module rmc_top #(
+  parameter logic [31:0] BUILD_ID = 32'h0
+) (
   input  wire        ref_clk,
   input  wire        reset_n,
 
@@ -286,6 +288,9 @@ module rmc_top (
 
   // ethernet, register bus and results
   wire mdio_o, mdio_oe, mdio_i;
+  wire        block7_reg_req, block7_reg_write, block7_reg_ack, block7_reg_error;
+  wire [15:0] block7_reg_addr;
+  wire [31:0] block7_reg_wdata, block7_reg_rdata;
 
   eth_subsystem u_eth (
     .sys_clk(sys_clk), .sys_clk_90(sys_clk_90), .sys_rst(sys_rst),
@@ -302,6 +307,10 @@ module rmc_top (
     .obj_reg_wdata(obj_reg_wdata), .obj_reg_ack(obj_reg_ack), .obj_reg_rdata(obj_reg_rdata),
     .obj_reg_error(obj_reg_error),
     .domain_reset(domain_reset),
+    .block7_reg_req(block7_reg_req), .block7_reg_write(block7_reg_write),
+    .block7_reg_addr(block7_reg_addr), .block7_reg_wdata(block7_reg_wdata),
+    .block7_reg_ack(block7_reg_ack), .block7_reg_rdata(block7_reg_rdata),
+    .block7_reg_error(block7_reg_error),
     .res_valid(res_valid), .res_data(res_data), .res_last(res_last), .res_ready(res_ready),
     .cam_locked(cam_locked), .cam_lost(cam_lost),
     .trig_count_web0(trig_count[0]), .trig_count_web1(trig_count[1]),
@@ -325,12 +334,23 @@ module rmc_top (
   assign sdram_dqm   = 4'hF;
   assign sdram_dq    = 32'hzzzz_zzzz;
 
-  // configuration flash idle until the upgrade path is built
-  USRMCLK u_usrmclk (.USRMCLKI(1'b0), .USRMCLKTS(1'b1));
+  // configuration flash, block 7
+  wire spi_clk, spi_mosi, spi_miso;
 
-  assign flash_cs_n = 1'b1;
-  assign flash_io   = 4'hz;
-  assign programn   = 1'b1;
+  flash_ctrl #(.BUILD_ID(BUILD_ID)) u_flash (
+    .clk(sys_clk), .rst(sys_rst),
+    .reg_req(block7_reg_req), .reg_write(block7_reg_write), .reg_addr(block7_reg_addr),
+    .reg_wdata(block7_reg_wdata), .reg_ack(block7_reg_ack), .reg_rdata(block7_reg_rdata),
+    .reg_error(block7_reg_error),
+    .spi_clk(spi_clk), .spi_cs_n(flash_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
+    .programn(programn)
+  );
+
+  USRMCLK u_usrmclk (.USRMCLKI(spi_clk), .USRMCLKTS(1'b0));
+
+  // io2 and io3 high keep write protect and hold inactive
+  assign flash_io = {2'b11, 1'bz, spi_mosi};
+  assign spi_miso = flash_io[1];
 
   // status
   logic [26:0] heartbeat;

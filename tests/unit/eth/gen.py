@@ -304,8 +304,9 @@ def scenario(bench):
               + bytes(8 * 129))
     bench.mark()
 
-    # domain reset pulses, long enough for four obj_clk cycles
-    request([(address(0, 0, 0x010), True, 0xFF)])
+    # domain reset pulses, long enough for four obj_clk cycles (bit 3, the
+    # sys_clk reset, is tested at the end)
+    request([(address(0, 0, 0x010), True, 0xF7)])
     bench.expect.insert(len(bench.expect) - 1, "domain_reset f7 long")
     bench.mark()
 
@@ -368,6 +369,19 @@ def scenario(bench):
     bench.bus(eth.session_open(SESSION + 1))
     bench.bus(eth.request(SESSION + 1, 1, [(pix_reg, False, 0), (address(0, 0, 0x00C), False, 0),
                                            (address(0, 0, 0x011), False, 0)]))
+    bench.mark()
+
+    # sys_clk reset from the bus: the response leaves first, then the device
+    # starts again from its reset addresses with no session
+    bench.bus(eth.request(SESSION + 1, 2, [(address(0, 0, 0x010), True, 0x08),
+                                           (pix_reg, False, 0)]))
+    bench.expect.append("sys_reset")
+    bench.op(OP_WAIT, 5_000)
+    bench.sys_reset()
+    bench.frame(eth.arp_request(HOST_MAC, HOST_IP, bench.device.ip()))
+    bench.bus(eth.request(SESSION + 1, 3, [(pix_reg, False, 0)]))
+    bench.bus(eth.session_open(SESSION + 2))
+    bench.bus(eth.request(SESSION + 2, 1, [(pix_reg, False, 0), (address(0, 0, 0x011), False, 0)]))
     bench.mark()
 
 

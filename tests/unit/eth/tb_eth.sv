@@ -62,6 +62,13 @@ module tb_eth;
   logic [15:0]      trig_count_web1 = '0;
   logic [3:0][15:0] repeat_length = '0;
 
+  // block 7 answers every access with the error bit, as an absent block
+  logic block7_reg_req;
+  logic block7_reg_ack = 1'b0;
+
+  always @(posedge sys_clk)
+    block7_reg_ack <= block7_reg_req;
+
   eth_subsystem u_dut (
     .sys_clk(sys_clk), .sys_clk_90(sys_clk_90), .sys_rst(sys_rst),
     .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
@@ -77,6 +84,9 @@ module tb_eth;
     .obj_reg_wdata(obj_reg_wdata), .obj_reg_ack(obj_reg_ack), .obj_reg_rdata(obj_reg_rdata),
     .obj_reg_error(obj_reg_error),
     .domain_reset(domain_reset),
+    .block7_reg_req(block7_reg_req), .block7_reg_write(), .block7_reg_addr(),
+    .block7_reg_wdata(), .block7_reg_ack(block7_reg_ack), .block7_reg_rdata(32'h0),
+    .block7_reg_error(1'b1),
     .res_valid(res_valid), .res_data(res_data), .res_last(res_last), .res_ready(res_ready),
     .cam_locked(4'hF), .cam_lost(cam_lost),
     .trig_count_web0(trig_count_web0), .trig_count_web1(trig_count_web1),
@@ -144,9 +154,9 @@ module tb_eth;
   logic [7:0] reset_value;
 
   always @(posedge sys_clk)
-    if (domain_reset != '0) begin
+    if ((domain_reset & 8'hF7) != '0) begin
       reset_cycles <= reset_cycles + 1;
-      reset_value  <= domain_reset;
+      reset_value  <= domain_reset & 8'hF7;
     end else if (reset_cycles != 0) begin
       if (reset_cycles * SYS_PERIOD >= 4 * OBJ_PERIOD)
         $fdisplay(log_file, "domain_reset %02x long", reset_value);
@@ -207,6 +217,16 @@ module tb_eth;
   logic        release_now = 1'b0;
   logic [1:0]  pulse_state = 2'd0;
   logic        sys_reset_at_req = 1'b0;
+
+  // a sys_clk reset written on the bus, stretched as the supervisor does
+  always @(posedge sys_clk)
+    if (domain_reset[3] && !sys_rst) begin
+      $fdisplay(log_file, "sys_reset");
+      repeat (8) @(posedge sys_clk);
+      sys_rst <= 1'b1;
+      repeat (72) @(posedge sys_clk);
+      sys_rst <= 1'b0;
+    end
 
   // the reset waits until the pix_clk side has issued the access
   always @(posedge sys_clk)
