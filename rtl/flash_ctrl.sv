@@ -49,11 +49,13 @@ module flash_ctrl #(
     S_SELECT,
     S_LOAD,
     S_FETCH,
+    S_HOLD,
     S_TAKE,
     S_SHIFT,
     S_RECEIVED,
     S_DESELECT,
     S_NEXT,
+    S_SETTLE,
     S_RECONFIGURE
   } state_t;
 
@@ -105,20 +107,29 @@ module flash_ctrl #(
   logic       command_write;
   logic       command_refused;
   logic       outside_slot;
+  logic       start;
+  logic [2:0] start_command;
 
   assign in_registers  = access_addr[15:3] == '0;
   assign in_page       = access_addr[15:6] == 10'd1;
   assign page_access   = access && in_page && !busy;
   assign command       = access_wdata[2:0];
   assign command_write = access && access_write && in_registers && access_addr[2:0] == 3'd3;
-  assign outside_slot  = address[23:21] != 3'd0;
+
+  // key and slot checks are registered ahead of any command, for timing
+  logic key_valid;
+
+  always_ff @(posedge clk) begin
+    key_valid    <= key == KEY;
+    outside_slot <= address[23:21] != 3'd0;
+  end
 
   always_comb begin
     command_refused = 1'b0;
     if (busy || access_wdata[31:3] != '0 || command == CMD_INIT || command > CMD_RECONFIGURE)
       command_refused = 1'b1;
     if ((command == CMD_ERASE || command == CMD_PROGRAM || command == CMD_RECONFIGURE) &&
-        key != KEY)
+        !key_valid)
       command_refused = 1'b1;
     if ((command == CMD_ERASE || command == CMD_PROGRAM) && outside_slot)
       command_refused = 1'b1;
@@ -144,21 +155,30 @@ module flash_ctrl #(
     endcase
   end
 
+  // the page buffer output is registered once more before use, for timing,
+  // so a buffer read is answered one cycle later than a register read
+  logic [31:0] page_data;
+  logic        page_read;
+
   always_ff @(posedge clk) begin
     answer       <= access;
     answer_page  <= in_page;
     answer_rdata <= in_registers ? register_value : '0;
     answer_error <= !(in_registers || page_access) || (command_write && command_refused);
 
-    reg_ack   <= answer && !rst;
-    reg_rdata <= answer_page ? (answer_error ? '0 : page_q) : answer_rdata;
-    reg_error <= answer_error;
+    page_data <= page_q;
+    page_read <= answer && answer_page && !answer_error && !rst;
+
+    reg_ack   <= answer && !(answer_page && !answer_error) && !rst || page_read;
+    reg_rdata <= page_read ? page_data : answer_rdata;
+    reg_error <= !page_read && answer_error;
   end
 
   // engine
   logic [2:0]  running;
   logic        polling;
   logic        in_header;
+  logic        fetched;
   logic        write_enable;
   logic [23:0] command_address;
   logic [23:0] command_length;
@@ -195,10 +215,13 @@ module flash_ctrl #(
     engine_page_write <= 1'b0;
 
     if (rst) begin
-      state        <= S_BEGIN;
+      state        <= S_SETTLE;
+      gap          <= 4'd8;
       running      <= CMD_INIT;
       transfer     <= X_STATUS;
       polling      <= 1'b1;
+      fetched      <= 1'b0;
+      start        <= 1'b0;
       polls        <= '0;
       busy         <= 1'b1;
       refused      <= 1'b0;
@@ -226,26 +249,30 @@ module flash_ctrl #(
 
       if (command_write) begin
         refused <= command_refused;
-        if (!command_refused) begin
-          busy            <= 1'b1;
-          running         <= command;
-          command_address <= address;
-          command_length  <= length;
-          enable_fault    <= 1'b0;
-          poll_fault      <= 1'b0;
-          polls           <= '0;
-          reconfigure_count <= RECONFIGURE_BITS'(RECONFIGURE_CYCLES - 1);
-          case (command)
-            CMD_ERASE, CMD_PROGRAM: transfer <= X_ENABLE;
-            CMD_READ:               transfer <= X_READ;
-            CMD_CRC:                transfer <= X_CRC;
-            default:                transfer <= X_STATUS;
-          endcase
-          if (command == CMD_RECONFIGURE)
-            state <= S_RECONFIGURE;
-          else
-            state <= S_BEGIN;
-        end
+        busy    <= busy || !command_refused;
+      end
+
+      start         <= command_write && !command_refused;
+      start_command <= command;
+
+      if (start) begin
+        running         <= start_command;
+        command_address <= address;
+        command_length  <= length;
+        enable_fault    <= 1'b0;
+        poll_fault      <= 1'b0;
+        polls           <= '0;
+        reconfigure_count <= RECONFIGURE_BITS'(RECONFIGURE_CYCLES - 1);
+        case (start_command)
+          CMD_ERASE, CMD_PROGRAM: transfer <= X_ENABLE;
+          CMD_READ:               transfer <= X_READ;
+          CMD_CRC:                transfer <= X_CRC;
+          default:                transfer <= X_STATUS;
+        endcase
+        if (start_command == CMD_RECONFIGURE)
+          state <= S_RECONFIGURE;
+        else
+          state <= S_BEGIN;
       end
 
       case (state)
@@ -314,13 +341,14 @@ module flash_ctrl #(
           end else if (data_left == '0) begin
             gap   <= 4'd2;
             state <= S_DESELECT;
-          end else if (transfer == X_PROGRAM && byte_index[1:0] == 2'd0) begin
+          end else if (transfer == X_PROGRAM && byte_index[1:0] == 2'd0 && !fetched) begin
             engine_page_addr <= byte_index[7:2];
             state            <= S_FETCH;
           end else begin
             shift_out <= transfer == X_PROGRAM ? word[31:24] : 8'h00;
             spi_mosi  <= transfer == X_PROGRAM && word[31];
             word      <= transfer == X_PROGRAM ? word << 8 : word;
+            fetched   <= 1'b0;
             in_header <= 1'b0;
             phase     <= '0;
             bit_count <= '0;
@@ -328,16 +356,16 @@ module flash_ctrl #(
           end
 
         S_FETCH:
+          state <= S_HOLD;
+
+        S_HOLD:
           state <= S_TAKE;
 
+        // the buffer word is registered before use, for timing
         S_TAKE: begin
-          shift_out <= page_q[31:24];
-          spi_mosi  <= page_q[31];
-          word      <= page_q << 8;
-          in_header <= 1'b0;
-          phase     <= '0;
-          bit_count <= '0;
-          state     <= S_SHIFT;
+          word    <= page_data;
+          fetched <= 1'b1;
+          state   <= S_LOAD;
         end
 
         // four cycles a bit, the clock high in the last two. miso is taken
@@ -442,6 +470,13 @@ module flash_ctrl #(
               end
             endcase
           end
+
+        // deselect time after a reset that cut a transfer short
+        S_SETTLE:
+          if (gap != 4'd0)
+            gap <= gap - 4'd1;
+          else
+            state <= S_BEGIN;
 
         S_RECONFIGURE:
           if (reconfigure_count == '0)

@@ -12,6 +12,8 @@ BENCHES = {
     "matcher": [sys.executable, "tests/unit/matcher/run_bench.py"],
     "camera_link": ["make", "-C", "tests/unit/camera_link", "run"],
     "eth": ["sh", "tests/unit/eth/run.sh"],
+    "flash": ["sh", "tests/unit/flash/run.sh"],
+    "mdio": ["sh", "tests/unit/mdio/run.sh"],
 }
 
 

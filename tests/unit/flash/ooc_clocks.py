@@ -1,0 +1,1 @@
+ctx.addClock("clk", 167)
