@@ -8,7 +8,7 @@ CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 RTL     := $(addprefix rtl/,$(shell sed -e 's/\#.*//' rtl/files.f))
 PRIMS   := $(wildcard sim/ecp5/*.v)
 
-.PHONY: all lint test ci synth pnr pack pins check-pins model release seeds clean
+.PHONY: all lint test ci synth pnr pack flash-image pins check-pins model release seeds clean
 
 all: lint test
 
@@ -37,12 +37,17 @@ test:
 ci:
 	$(PYTHON) -m pytest -q -n 6 --dist loadgroup tests
 
-# synthesis
+# synthesis, with the first eight hex digits of the commit as the build
+# identifier; the value used is kept beside the netlist for ecppack
+BUILD_ID ?= $(shell git rev-parse HEAD 2>/dev/null | cut -c1-8)
+
 synth: $(BUILD)/synth/rmc_top.json
 
 $(BUILD)/synth/rmc_top.json: $(RTL) flow/synth.ys
 	mkdir -p $(@D)
-	yosys -l $(BUILD)/synth/yosys.log -p "read_slang -v $(CELLS) -F rtl/files.f --top rmc_top; script flow/synth.ys"
+	test -n "$(BUILD_ID)"
+	yosys -l $(BUILD)/synth/yosys.log -p "read_slang -v $(CELLS) -F rtl/files.f --top rmc_top -G BUILD_ID=32'h$(BUILD_ID); script flow/synth.ys"
+	echo $(BUILD_ID) > $(BUILD)/synth/build_id
 
 # place and route on one seed
 pnr: $(BUILD)/pnr/seed$(SEED)/rmc_top.config
@@ -56,7 +61,18 @@ $(BUILD)/pnr/seed%/rmc_top.config: $(BUILD)/synth/rmc_top.json $(LPF)
 pack: $(BUILD)/pnr/seed$(SEED)/rmc_top.bit
 
 $(BUILD)/pnr/seed%/rmc_top.bit: $(BUILD)/pnr/seed%/rmc_top.config
-	ecppack --compress --input $< --bit $@
+	ecppack --compress --usercode $$((0x$$(cat $(BUILD)/synth/build_id))) --input $< --bit $@
+
+# factory flash contents, outside ci: uncompressed, next boot address 0
+flash-image: $(BUILD)/flash/rmc_flash.bin
+
+$(BUILD)/flash/rmc_top.bit: $(BUILD)/pnr/seed$(SEED)/rmc_top.config
+	mkdir -p $(@D)
+	ecppack --bootaddr 0 --usercode $$((0x$$(cat $(BUILD)/synth/build_id))) --input $< --bit $@
+
+$(BUILD)/flash/rmc_flash.bin: $(BUILD)/flash/rmc_top.bit scripts/flash_image.py scripts/check_flash_image.py
+	$(PYTHON) scripts/flash_image.py $< $@
+	$(PYTHON) scripts/check_flash_image.py $@ --usercode 0x$$(cat $(BUILD)/synth/build_id)
 
 # pins
 pins:
