@@ -82,13 +82,14 @@ Block 7 registers
 ======= ====== ========== ==================================================================
 Address Access Reset      Contents
 ======= ====== ========== ==================================================================
-0x000   RO                [0] busy, [1] last command refused, [2] flash busy bit
+0x000   RO                [0] busy, [1] last command refused, [2] flash busy bit,
+                          [3] write enable not latched, [4] flash busy past the poll limit
 0x001   RO                flash JEDEC ID, [23:0]
-0x002   RW     0          byte address of the next command
+0x002   RW     0          byte address of the next command, [23:0]
 0x003   W                 command: 1 erase 64 KB sector, 2 program page, 3 read page,
                           4 CRC-32, 5 reconfigure
-0x004   RW     0          length in bytes for the CRC-32
-0x005   RO                CRC-32 (IEEE 802.3) of the last CRC command
+0x004   RW     0          length in bytes for the CRC-32, [23:0]
+0x005   RO     0          CRC-32 (IEEE 802.3) of the last CRC command
 0x006   RW     0          key, commands 1, 2 and 5 run only while it holds 0x55504752
 0x007   RO                build identifier of the running image
 0x040   RW                page buffer, 64 words at 0x040 to 0x07F, byte 4k of the page in
@@ -96,26 +97,181 @@ Address Access Reset      Contents
 ======= ====== ========== ==================================================================
 
 A command written while the engine is busy, an erase or program with any byte
-outside 0x000000 to 0x1FFFFF, and a command that needs the key without it, are
-refused. The write then completes with the error bit, status bit 1 is set and
-nothing is sent to the flash. The golden image and the jump can therefore
-never be written by the device.
+outside 0x000000 to 0x1FFFFF, a command that needs the key without it, and a
+command value other than 1 to 5, are refused. The write then completes with
+the error bit, status bit 1 is set and nothing is sent to the flash. The
+golden image and the jump can therefore never be written by the device. Bit 1
+stays set until the next command is accepted, which also clears bits 3 and 4.
+
+The address, length and key registers can be written at any time. A command
+takes the address and length that they hold when it is accepted. The key is
+kept until it is overwritten or ``sys_clk`` is reset. A page buffer access
+while the engine is busy completes with the error bit, a read returning 0 and
+a write changing nothing, because the engine owns the buffer's only port
+during a command. Unit addresses 0x008 to 0x03F and above 0x07F, and any
+address with non-zero camera bits, complete with the error bit.
+
+Flash engine
+------------
+
+``flash_ctrl`` runs in ``sys_clk`` and reaches the flash through the
+configuration pins: the clock through ``USRMCLK``, chip select on
+``flash_cs_n``, commands and data to the flash on ``flash_io[0]`` and data from
+it on ``flash_io[1]``. ``flash_io[2]`` and ``flash_io[3]`` are driven high, so
+write protect and hold are inactive. The flash is taken to be a 64 Mbit SPI
+NOR part with the common command set (assumed, JEDEC ID 0xEF4017 in the
+benches), run in SPI mode 0 on one data line each way.
+
+==================== ====== ===================================================
+Command              Opcode Use
+==================== ====== ===================================================
+read JEDEC ID        0x9F   once after every ``sys_clk`` reset, 3 bytes
+read status 1        0x05   bit 0 busy, bit 1 write enable latch
+write enable         0x06   ahead of every erase and program
+block erase 64 KB    0xD8   command 1
+page program         0x02   command 2, 256 bytes
+read                 0x03   commands 3 and 4
+==================== ====== ===================================================
+
+Each command is a fixed sequence of transfers, one chip select each.
+
+=========== ======================================================================
+Command     Transfers
+=========== ======================================================================
+reset       status until not busy, then JEDEC ID
+1 erase     write enable, status (write enable latch must be set), erase of the
+            sector holding the address, status until not busy
+2 program   write enable, status (latch must be set), program of the page holding
+            the address from the page buffer, status until not busy
+3 read      read of the 256-byte page holding the address into the page buffer
+4 CRC-32    one read from the exact address over the length, into the CRC
+5 reconfig  none, PROGRAMN is driven low 1,250,000 cycles (10 ms) after the write
+=========== ======================================================================
+
+Address bits [15:0] of an erase and [7:0] of a program or page read are sent
+as zero, so a page is always programmed and read from its first byte. When the
+write enable latch is not set after a write enable, the erase or program is
+not sent, the engine goes idle and status bit 3 is set. The engine polls the
+status register until the busy bit clears, and gives up after 6,000,000 polls
+(about 4 s, above the 2 s that common parts take at most for a 64 KB erase),
+going idle with status bit 4 set. The engine stays busy for the whole command,
+so a host polls status bit 0 only. The CRC-32 is that of the specification's
+link CRC (reflected, initial value 0xFFFFFFFF, final inversion) and a length
+of 0 gives 0. The CRC of 1,927,725 bytes takes about 0.52 s.
+
+After a reconfigure command the engine stays busy and refuses every command
+until PROGRAMN has done its work. The response to the request carrying the
+command leaves long before the 10 ms are up. A ``sys_clk`` reset in between
+cancels the reconfiguration.
+
+After a ``sys_clk`` reset the engine polls the status register before it reads
+the JEDEC ID, so an erase or program that was under way completes in the flash
+on its own and the ID is read after it. A reset that falls inside a program
+transfer deselects the flash part way through the page. A common part then
+programs the bytes received so far if the cut falls on a byte boundary and
+nothing otherwise, so a host that sees a reset during an upgrade must erase and
+write the slot again.
+
+Timing
+~~~~~~
+
+The SPI clock is ``sys_clk`` / 4 (31.25 MHz) within a byte, high for two
+``sys_clk`` cycles and low for two. Between bytes it stays low for two to six
+cycles more, so a byte takes 34 cycles (272 ns) in a read and about 35 in a
+program. The flash figures below are assumed, those of common 64 Mbit parts.
+
+============================= ======== ========= ============================================
+Quantity                      Design   Flash     Basis
+============================= ======== ========= ============================================
+clock frequency, read 0x03    31.25    50 MHz    flash maximum, assumed
+data setup before rising edge 16 ns    2 ns      data changes with the falling edge
+data hold after rising edge   16 ns    5 ns      as above
+select before first edge      48 ns    5 ns      three cycles of select, then two of clock low
+select hold after last edge   56 ns    5 ns      falling edge, two states, two cycles of gap
+deselect time                 80 ns    50 ns     nine gap cycles and the next select cycle
+============================= ======== ========= ============================================
+
+Data from the flash is taken into a flip-flop at the ``sys_clk`` edge in the
+middle of the clock's high half, 24 ns after the falling edge at which the
+flash changes its output. The path from the falling edge to that flip-flop is
+the ``USRMCLK`` path to the clock pin (assumed 6 ns at most, it is not in
+nextpnr's timing report), the flash's output valid time (7 ns, assumed), the
+board in both directions (1 ns, assumed) and the input pad and routing (3 ns,
+assumed), 17 ns in all, which leaves 7 ns of setup margin. The next bit cannot
+appear before the next falling edge, 8 ns after the sampling edge, which is the
+hold margin.
 
 Building the flash contents
 ---------------------------
 
-Each image is packed with ``ecppack --bootaddr 0``. The factory contents are
-the shipping image at 0x000000 and again at 0x400000, and the jump at
-0x7FFF00. The installed ``ecpmulti`` writes such a jump when it is given a
-golden image: with a 64 Mbit flash and the golden at 0x400000 it placed the
-preamble at 0x7FFF10 followed by a jump to address 0x400000. It also sets
-the next boot address of every image to that of the image after it, and accepts
-a golden image only when another input image follows it, so it does not
-produce this layout as it stands. The assembly step that does is not yet
-written, and the upgrade path in the RTL is not yet built (the flash pins and
-PROGRAMN are held idle).
+``make flash-image`` packs the placed design of ``SEED`` with ``ecppack
+--bootaddr 0 --usercode BUILD_ID`` into ``build/flash/rmc_top.bit``
+(uncompressed), builds ``build/flash/rmc_flash.bin`` (8 MiB) with
+``scripts/flash_image.py`` and reads it back with
+``scripts/check_flash_image.py``. ``BUILD_ID`` is the first eight hexadecimal
+digits of the commit unless given on the command line. ``make synth`` passes
+the same value to ``read_slang`` as the ``BUILD_ID`` parameter of ``rmc_top``
+and keeps it in ``build/synth/build_id``, from which ``ecppack`` takes its
+USERCODE, so register 0x007 and the USERCODE of an image always agree. The
+target is not part of CI, because it needs the placed design.
 
-Nothing in this document has been tried on a board.
+Both tools were run on a configuration placed from a one-flip-flop design and
+their output bytes were read.
+
+``ecppack --bootaddr 0`` writes an uncompressed image of 1,927,725 bytes. It
+sets bit 20 of control register 0 (command 0x22, 0x40100000 against
+0x40000000 without the option) and the eight BOOTADDR bits, which hold address
+bits 16 to 23 as single frame bits in the EFB tile, each with its frame CRC.
+The USERCODE is written by command 0xC2 just ahead of the closing 0x5E.
+
+``ecpmulti --flashsize 64`` with a first image, a golden image at 0x400000 and
+a third image at 0x600000 writes 256 bytes of 0xFF ahead of every image, sets
+the next boot address of every image to that of the image after it (0x400000
+in the image at 0, 0x600000 in the golden image) and writes the jump at
+0x7FFF10: the preamble 0xFFFFBDB3, four bytes of 0xFF, control register 0
+cleared (``22 00 00 00 00 00 00 00``) and the jump ``7E 00 00 00 03 40 00 00``,
+which reads on from 0x400000 with SPI command 0x03. With only a first and a
+golden image it stopped with an internal error, and with the golden image last
+it stopped because its addresses were not in order. Its output ends at
+0x7FFF3A instead of filling the flash.
+
+Neither tool therefore builds this layout, and ``scripts/flash_image.py``
+assembles it: the packed image at 0x000000 and, byte for byte the same, at
+0x400000, 0xFF everywhere else, and at 0x7FFF00 sixteen bytes of 0xFF followed
+by the same preamble, control register write and jump that ``ecpmulti``
+writes. The images are not preceded by the 256 bytes of 0xFF that
+``ecpmulti`` adds. The layout scales with the flash size (slot at 0 of a
+quarter, golden image at half, jump in the last 256 bytes) so that tests can
+build small ones.
+
+``scripts/check_flash_image.py`` fails unless every one of the following holds.
+
+* The image has the flash's size.
+* The slot is written, and the golden image at half the flash equals it over
+  the whole slot size.
+* The two erased quarters are 0xFF up to the jump.
+* Each copy starts with the comment header, has the preamble in its first 512
+  bytes, names the LFE5U-85F, carries IDCODE 0x41113043, enables the next boot
+  address in control register 0, is uncompressed (command 0x82 after the
+  header) and ends with the USERCODE and done commands.
+* The BOOTADDR bits of each copy are zero, read at the offsets before the
+  USERCODE command at which ``ecppack`` places them in an uncompressed image.
+* The USERCODE equals ``--usercode`` when given.
+* The last 256 bytes hold the jump to the golden image and are 0xFF elsewhere.
+
+``tests/test_flash_image.py`` runs it in CI on a 512 KiB layout built by the
+packer from an 90 KB fake bitstream, on fourteen wrong layouts that must fail
+it, and on 8 MiB images that ``ecppack`` packs from a one-flip-flop design:
+with ``--bootaddr 0`` it passes, with each of the eight single-bit boot
+addresses it must report exactly that address, and without ``--bootaddr`` or
+with ``--compress`` it must fail. The frame CRCs are not checked, because the
+device checks them at configuration.
+
+``make flash-image`` has not been run on the whole design, whose routing had
+not converged when this was written. Nothing in this document has been tried
+on a board: the boot rule, the jump, the need for the 256-byte pad that
+``ecpmulti`` and the vendor tools put ahead of each image, the ``USRMCLK``
+delay and the flash's block protection are unchecked.
 
 References
 ----------

@@ -34,7 +34,7 @@ Ethernet       ``rgmii_rxc``           in    1     LVCMOS25       6      125 MHz
                ``rgmii_tx_ctl``
                ``mdc``, ``mdio``       out,  2     LVCMOS25       6
                                        inout
-               ``phy_reset_n``         out   1     LVCMOS25       6      low while ``sys_clk`` is in reset
+               ``phy_reset_n``         out   1     LVCMOS25       6      low in ``sys_clk`` reset and 10 ms after
 SDRAM          ``sdram_clk``           out   1     LVCMOS33       1      125 MHz, phase set by the SDRAM budget
                ``sdram_cke``,          out   5     LVCMOS33       1
                ``sdram_cs_n``,
@@ -59,8 +59,8 @@ board          ``ref_clk``             in    1     LVCMOS33       1      25 MHz 
 
 Only the positive leg of each LVDS pair is a port. The two cameras of a side
 share one bank, each on one of its two edge clocks, and bank 3 is unused. Bank
-8 holds the configuration pins. The flash and ``programn`` pins are held idle until the
-upgrade path of ``flash.rst`` is built.
+8 holds the configuration pins, which the flash engine of ``flash.rst`` drives
+after configuration. ``programn`` stays high until a reconfigure command.
 
 Ethernet traffic
 ----------------
@@ -131,6 +131,21 @@ access to a domain in reset                 Completes at once with the error bit
                                             way when the reset came.
 domain reset written in a request           The reset starts when the write runs. Later operations of the same
                                             request to that domain fail with the error bit.
+``sys_clk`` reset written in a request      Later operations of the same request run, and the reset starts when
+                                            the response has left. A datagram that arrives before the reset is
+                                            lost, or run with its response lost. After the reset the host opens
+                                            a new session at the reset addresses.
+flash command while the engine is busy      Refused with the error bit and status bit 1. The running command
+                                            goes on unchanged.
+page buffer access while the engine is busy Completes with the error bit. A write changes nothing and a read
+                                            returns 0.
+flash address, length or key written while  Taken by the next command. The running command keeps the address
+a command runs                              and length that it was accepted with.
+reconfigure command                         The response is sent first. Requests are handled for 10 ms more,
+                                            with every flash command refused, then PROGRAMN goes low.
+MDIO operation while busy, during the PHY   Refused with the error bit, nothing is sent.
+reset pulse or 5 ms after it
+PHY reset written while a frame runs        The frame is cut short and the read data keeps its old value.
 camera registers (block 1) while the        Answer normally from ``pix_clk``, with the camera shown lost.
 camera domain is in reset
 shading entry while lines flow              Lands in the table in the first cycle in which the pixel path does
@@ -144,6 +159,35 @@ while lines flow                            tracking. The repeat in progress kee
 encoder divider while the web moves         Takes effect at the next trigger.
 counter read while it counts                Returns the value at the read. The order is free.
 =========================================== ================================================================
+
+MDIO
+----
+
+The MDIO master sends IEEE 802.3 clause 22 frames: 32 ones of preamble, start
+01, operation 10 read or 01 write, the PHY address and register, most
+significant bit first, the turnaround (released for a read, 10 for a write) and
+16 data bits. MDC is ``sys_clk`` / 64 (1.95 MHz, 512 ns, high for 256 ns) and
+runs only during a frame, staying low between frames. MDIO is released
+(``mdio_oe`` low) between frames and from the turnaround of a read.
+
+=============================== ========= ========= =============================================
+Quantity                        Design    Limit     Basis
+=============================== ========= ========= =============================================
+MDC period                      512 ns    400 ns    clause 22, 2.5 MHz at most
+MDIO setup before rising MDC    256 ns    10 ns     MDIO changes with the falling edge
+MDIO hold after rising MDC      256 ns    10 ns     as above
+PHY output after rising MDC     488 ns    300 ns    sampled 16 to 24 ns ahead of the next rising
+                                                    edge, through a two-flip-flop synchronizer
+=============================== ========= ========= =============================================
+
+The read data is taken from the synchronizer at the ``sys_clk`` edge that
+drives MDC high, so it shows the pin as it was two to three cycles before that
+edge. The board's skew between MDC and MDIO is small against these margins and
+is not budgeted. ``phy_reset_n`` is low while ``sys_clk`` is in reset, for
+10 ms (1,250,000 cycles) after it and for 10 ms after a write of block 0,
+0x022 bit 0. Operations are refused for 5 ms (625,000 cycles) after each pulse.
+Both lengths are parameters of ``eth_mdio`` (``RESET_CYCLES``,
+``WAIT_CYCLES``) that nothing overrides, and the unit bench runs at them.
 
 Transmit arbitration
 --------------------

@@ -24,10 +24,24 @@ Address Access Reset      Contents
 0x00B   RW     5245       result destination UDP port
 0x00C   RW     0          [3:0] result enable per camera
 0x010   W                 domain reset pulse: [0] pix_clk, [1] obj_clk,
-                          [2] eth_rx_clk, [7:4] cam_clk of camera 0 to 3
+                          [2] eth_rx_clk, [3] sys_clk after the response,
+                          [7:4] cam_clk of camera 0 to 3
 0x011   RO                frames received, 0x012 frames with bad FCS,
                           0x013 frames sent
+0x020   W                 MDIO operation: [15:0] write data, [20:16]
+                          register, [25:21] PHY address, [26] 1 write,
+                          0 read
+0x021   RO                [15:0] data of the last read, [16] busy
+0x022   W                 [0] starts a PHY reset pulse
 ======= ====== ========== =================================================
+
+An MDIO operation written while the master is busy, while the PHY reset pulse
+is low, or within 5 ms after the pulse ends, is refused with the error bit and
+not started. A write of 0x022 with bit 0 set drives ``phy_reset_n`` low for
+10 ms from the write. It cuts short any frame under way and restarts a pulse
+already running. Bits [15:0] of 0x021 are valid once bit 16 is clear after a
+read. The frames, their timing and the PHY reset after a ``sys_clk`` reset are
+given in ``interface.rst``.
 
 Block 1, camera link (pix_clk, per camera)
 ------------------------------------------
@@ -117,3 +131,9 @@ Address Access Reset Contents
 0x003   RO           held triggers
 0x004   RW     1     [0] enable
 ======= ====== ===== ==========================================================
+
+Block 7, configuration flash (sys_clk)
+--------------------------------------
+
+The registers of the flash engine, their refusals and the commands are given
+in ``flash.rst``.

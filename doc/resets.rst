@@ -14,14 +14,17 @@ either PLL unlocked        all
 block 0, 0x010 bit 0       ``pix_clk``
 block 0, 0x010 bit 1       ``obj_clk``
 block 0, 0x010 bit 2       ``eth_rx_clk``
+block 0, 0x010 bit 3       ``sys_clk``, once the response to the request has left
 block 0, 0x010 bit 4 + i   ``cam_clk[i]``
 loss of camera i           ``cam_clk[i]``, by the relock sequencer
 ========================== ====================================================
 
 A register reset pulse is stretched in ``sys_clk`` to about 64 cycles
-(512 ns), which every target clock sees for at least 38 of its own cycles. ``sys_clk`` has no
-register reset, because the register bus runs in it. It is reset only with
-the whole device.
+(512 ns), which every target clock sees for at least 38 of its own cycles. The
+``sys_clk`` reset cannot be stretched in the clock that it resets, so
+``eth_regs`` holds its request as a level and the supervisor stretches it in
+``pix_clk`` to 64 cycles (640 ns) after the request is first seen there. The
+request clears itself once ``sys_clk`` is in reset.
 
 Power-on sequence
 -----------------
@@ -30,7 +33,9 @@ Power-on sequence
 2. Every domain is held in reset while ``reset_n`` is low or either PLL is
    unlocked. The PLLs lock on the 25 MHz ``ref_clk``.
 3. Once both PLLs lock, ``sys_clk``, ``pix_clk`` and ``obj_clk`` leave reset
-   after three edges each. The PHY reset output follows ``sys_clk`` reset.
+   after three edges each. The PHY reset output (``phy_reset_n``) stays low for
+   10 ms (1,250,000 ``sys_clk`` cycles) after ``sys_clk`` leaves reset, and MDIO
+   operations are refused for 5 ms after that.
 4. ``eth_rx_clk`` leaves reset after three edges of the PHY's receive clock,
    which runs only once the PHY is out of reset.
 5. The shading tables of every camera are rewritten with their reset values in
@@ -57,8 +62,58 @@ Domain                     Effect
                            reset values. Open objects are lost.
 ``eth_rx_clk``             The MAC receive side restarts. A frame being received is
                            lost. The register bus session is kept.
-``sys_clk``                Only with the whole device.
+``sys_clk``                Register bus, Ethernet transmit, result streaming, flash
+                           engine and MDIO master restart. The session is lost and the
+                           PHY is reset again. The other domains run on.
 ========================== =========================================================
+
+System domain
+~~~~~~~~~~~~~
+
+Bit 3 of block 0, 0x010 resets ``sys_clk`` alone. The write arms the reset, and
+the reset starts when the transmitter has sent the last byte of the response to
+the request that carried it (``response_done``, then the end of that frame,
+``frame_sent``). Later operations of the same request still run before the
+reset, and the response reports them. The reset is released through the
+``sys_clk`` synchronizer about 0.7 us after it starts.
+
+================================ ==============================================================
+Unit                             Effect of a ``sys_clk`` reset
+================================ ==============================================================
+register bus engine              The session and the stored response are lost. The next request
+                                 must open a session, and a request of the old session is
+                                 answered stale.
+block 0 registers                Return to their reset values, so the device MAC and IP are
+                                 those of the reset until the host writes them again. A host
+                                 therefore reaches the device at 192.168.1.10 after the reset.
+receive FIFO read side           Flushed. A frame partly read by the parser is dropped.
+result stream, ``sys_clk`` side  Results in flight in ``sys_clk`` and the held last results are
+                                 lost. The result FIFO is flushed from the read side, and the
+                                 stream resumes with the next result.
+Ethernet transmit                A frame under way is cut short, which the receiving side sees
+                                 as a frame with a bad FCS. The reset waits for the response to
+                                 its own request, but a result frame may start behind it.
+bridges to ``pix_clk`` and       An access on its way completes on the target side and is
+``obj_clk``                      dropped. The target registers keep their values.
+flash engine (block 7)           Goes idle with chip select high. An erase or program under
+                                 way in the flash completes on its own, and the engine polls
+                                 the flash until it is idle before reading its ID. The key is
+                                 cleared and a pending reconfiguration is cancelled.
+MDIO master                      A frame under way is cut short. ``phy_reset_n`` goes low for
+                                 the reset and 10 ms after it, and operations are refused for
+                                 5 ms more, as after power-up.
+capture and SDRAM controller     Capture restarts with every slot free and every window
+                                 abandoned. The write FIFOs are flushed from the write side and
+                                 the pixel side writes nothing while ``sys_clk`` is in reset.
+                                 The SDRAM controller runs its initialization again.
+================================ ==============================================================
+
+Note that the PHY reset follows every ``sys_clk`` reset, so the Ethernet link
+goes down for the 10 ms pulse and for the PHY's own link negotiation after it,
+and ``eth_rx_clk`` may stop meanwhile. A register access, a chunk request and a
+result that arrive in the first cycle after the reset ends are handled
+normally. The capture and SDRAM rows state the rule for those units, which are
+built separately.
 
 Camera domain
 ~~~~~~~~~~~~~
@@ -135,6 +190,10 @@ result FIFO (``obj_clk`` to     ``obj_clk`` or ``sys_clk`` in reset     a partly
 receive FIFO (``eth_rx_clk`` to ``eth_rx_clk`` or ``sys_clk`` in reset  a partly written frame is discarded
 ``sys_clk``)
 line triggers                   ``pix_clk`` in reset                    no trigger is issued
+register bus (``sys_clk``)      ``sys_clk`` in reset                    a frame received meanwhile is lost
+                                                                        with the receive FIFO's read side
+flash engine, MDIO master       ``sys_clk`` in reset                    idle, nothing is sent to the flash
+                                                                        or the PHY
 =============================== ======================================= ====================================
 
 A register access that is already on its way when its target enters reset
@@ -185,8 +244,12 @@ bus, and accesses camera 2 right after its reset, about 1 us after the write
 rather than on an exact cycle. The unit benches of the camera link, the FIFO,
 the matcher and the Ethernet subsystem reset ``cam_clk``, ``pix_clk``,
 ``obj_clk``, ``sys_clk`` and ``eth_rx_clk`` alone with an access straight
-after. Top-level cases for a reset of ``pix_clk``, ``obj_clk`` and
-``eth_rx_clk`` alone are planned.
+after. The Ethernet bench also writes the ``sys_clk`` reset on the bus and
+checks that the response leaves first and that the device then answers from
+its reset addresses after a new session open. The flash bench resets
+``sys_clk`` during an erase and reads the status in the first cycle after the
+reset. Top-level cases for a reset of ``pix_clk``, ``obj_clk``, ``eth_rx_clk``
+and ``sys_clk`` alone are planned.
 
 While a camera's word clock is stopped, its block 1 status shows the lanes
 untrained and not aligned, because the trained and aligned levels are masked

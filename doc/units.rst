@@ -21,6 +21,8 @@ Instance                        Module             Clock       Register block
 ``u_encoder``                   ``encoder_trigger`` pix        5
 ``u_supervisor``                ``reset_supervisor`` all
 ``u_eth``                       ``eth_subsystem``  sys, eth_rx 0
+``u_eth.u_regs.u_mdio``         ``eth_mdio``       sys         0 (0x020 to 0x022)
+``u_flash``                     ``flash_ctrl``     sys         7
 =============================== ================== =========== ==============
 
 Every module takes a synchronous active-high reset per clock (``pix_rst``,
@@ -139,3 +141,61 @@ eth_subsystem
 RGMII and MDIO pins, the register bus master with a bridge per register
 block (block 0 is local), the four result streams (on ``obj_clk``), the loss
 levels per camera (on ``pix_clk``), the trigger counts and repeat lengths.
+Block 7 leaves it as a local register port in ``sys_clk``:
+
+=================== ====== ===== ==================================================
+Port                Dir    Width Meaning
+=================== ====== ===== ==================================================
+block7_reg_req      out    1     one-cycle access strobe
+block7_reg_write    out    1     write, with the strobe
+block7_reg_addr     out    16    [15:12] camera, [11:0] unit address
+block7_reg_wdata    out    32
+block7_reg_ack      in     1     one-cycle answer, at most 16 cycles after the strobe
+block7_reg_rdata    in     32    with the answer
+block7_reg_error    in     1     with the answer
+=================== ====== ===== ==================================================
+
+``domain_reset[3]`` is the ``sys_clk`` reset request, a level raised once the
+response to its request has left and held until ``sys_clk`` is in reset. The
+other bits are pulses of 16 ``sys_clk`` cycles.
+
+flash_ctrl
+----------
+
+=================== ====== ===== ==================================================
+Port                Dir    Width Meaning
+=================== ====== ===== ==================================================
+clk, rst            in     1     ``sys_clk`` and its reset
+reg_*               in/out       the block 7 port above; a register is answered
+                                 two cycles after the strobe, the page buffer three
+spi_clk             out    1     to ``USRMCLKI``, ``sys_clk`` / 4 during transfers
+spi_cs_n            out    1     ``flash_cs_n``
+spi_mosi            out    1     ``flash_io[0]``
+spi_miso            in     1     ``flash_io[1]``
+programn            out    1     ``programn`` pin, low 10 ms after a reconfigure
+=================== ====== ===== ==================================================
+
+Parameters: ``BUILD_ID`` (register 0x007, from ``rmc_top``),
+``RECONFIGURE_CYCLES`` (1,250,000) and ``POLL_LIMIT`` (6,000,000 status polls).
+The unit bench sets ``POLL_LIMIT`` to 200 to reach the limit.
+
+eth_mdio
+--------
+
+=================== ====== ===== ==================================================
+Port                Dir    Width Meaning
+=================== ====== ===== ==================================================
+clk, rst            in     1     ``sys_clk`` and its reset
+start               in     1     start an operation, ignored while ``refuse``
+write, phy,         in           operation fields, with ``start``
+register, wdata
+reset_start         in     1     start a PHY reset pulse
+busy                out    1     a frame is under way
+refuse              out    1     busy, pulse low, or within the wait after it
+rdata               out    16    data of the last read
+mdc, mdio_o,        out/in       the MDIO pins, ``mdio_oe`` high drives ``mdio``
+mdio_oe, mdio_i
+phy_reset_n         out    1     PHY reset pin
+=================== ====== ===== ==================================================
+
+Parameters: ``RESET_CYCLES`` (1,250,000) and ``WAIT_CYCLES`` (625,000).

@@ -34,7 +34,8 @@ output and is not committed.
 | `make lint` | Verilator `-Wall`, Icarus and `read_slang` on the whole top |
 | `make synth` | `synth_ecp5 -nowidelut` of `rmc_top` into `build/synth/` |
 | `make pnr SEED=n` | nextpnr-ecp5 `--placer static` with the pin plan, into `build/pnr/seedn/` |
-| `make pack SEED=n` | ecppack of that placement |
+| `make pack SEED=n` | ecppack of that placement, with the build identifier as USERCODE |
+| `make flash-image` | the factory flash contents `build/flash/rmc_flash.bin` from that placement, checked by `scripts/check_flash_image.py` (outside CI) |
 | `make pins` | writes `constraints/rmc_top.lpf` from `constraints/pinplan.py` and the Trellis iodb |
 | `make check-pins` | checks every port's pin, bank and I/O standard against the iodb and the bank plan |
 | `make model` | the Murphi models of the register bus and the capture slots (outside CI) |
@@ -48,7 +49,8 @@ calls `make ci`. The pytest files are:
 | `tests/test_lint.py` | the three lint runs |
 | `tests/test_pins.py` | the pin plan, that the LPF is what the generator writes, and six bad plans that must fail |
 | `tests/test_model*.py` | the reference model against hand-computed values from the specification |
-| `tests/test_units.py` | the bring-up benches of the camera link, pixel path, labeler, matcher and Ethernet units |
+| `tests/test_units.py` | the bring-up benches of the camera link, pixel path, labeler, matcher, Ethernet, flash engine and MDIO units |
+| `tests/test_flash_image.py` | the flash image packer and checker on small synthetic layouts, wrong layouts and images packed by ecppack |
 | `tests/test_top.py` | the top-level testbench against the model on the cases in `tests/cases/`, and the comparison tool on corrupted files |
 | `tests/test_planted.py` | every planted fault of `tests/planted/faults.tsv` must make its check fail |
 | `tests/test_build.py` | synthesis of the whole design, place and route on seed 1, and packing |
@@ -87,13 +89,15 @@ camera, at a third above the unit's clock.
 | Camera link out of context | 187 and 133 MHz | met, 193.09 and 141.22 MHz | `runs/ooc-camera_link.md` |
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 159.4, 169.1 MHz | `runs/ooc-*.md` |
 | Matcher out of context | 100 MHz | met, 128.5 MHz | `runs/ooc-matcher.md` |
-| Ethernet out of context | 167 MHz | not met: sys_clk 167.3 and 164.3 MHz on seeds 1 and 2, rgmii_rxc 151.1 and 153.0 MHz | `runs/ooc-eth_subsystem.md` |
+| Ethernet out of context | 167 MHz | not met: sys_clk 167.3 and 164.3 MHz on seeds 1 and 2, rgmii_rxc 151.1 and 153.0 MHz; with the MDIO registers sys_clk 154.68 MHz and rgmii_rxc 150.76 MHz on seed 1 | `runs/ooc-eth_subsystem.md`, `runs/ooc-flash_ctrl.md` |
+| Flash engine and MDIO master out of context | 167 MHz | met, flash_ctrl 183.42 and 185.91 MHz, eth_mdio 277.16 and 266.45 MHz on seeds 1 and 2 | `runs/ooc-flash_ctrl.md` |
+| Flash image layout | as `doc/flash.rst` | checked by script on synthetic and ecppack images in CI; `make flash-image` not run on the whole design | `tests/test_flash_image.py` |
 | Four seeds of the whole design, hold, netlist smoke test, coverage, four-state run | release runs | not run | |
 
 Not built yet: the SDRAM controller and capture DMA (the SDRAM pins are driven
-idle), capture readout over Ethernet, the configuration flash access and the
-field upgrade path (block 7 and the flash layout are specified in
-`doc/flash.rst` only), and the MDIO master (MDC is held low).
+idle) and capture readout over Ethernet. The flash engine (block 7), the flash
+image and the MDIO master are built and tested in their unit benches only, and
+no top-level case touches them yet.
 
 ## Known issues
 
@@ -135,8 +139,20 @@ field upgrade path (block 7 and the flash layout are specified in
   11 minutes each) are left out of CI and run with `RMC_LONG=1`. They were run
   once by hand before the model learned that the first line after training is
   dropped, when both differed from the RTL by that one line, and not since.
-- The flash boot rule rests on the ECP5 dual-boot documentation and on
-  `ecpmulti`, which cannot build the required layout as it stands; nothing is
-  checked by a script or on a board.
-- The PHY reset is released with sys_clk's reset; its pulse length is not
+- The flash boot rule rests on the ECP5 dual-boot documentation and on the
+  jump that `ecpmulti` writes. `scripts/flash_image.py` builds the layout and
+  `scripts/check_flash_image.py` checks it, but nothing has been tried on a
+  board, including the 256 bytes of 0xFF that `ecpmulti` puts ahead of each
+  image and this layout does not. The `USRMCLK` delay in the SPI budget is
+  assumed.
+- The flash engine's poll limit (6,000,000 status polls, about 4 s) is
+  exercised in its unit bench at 200 polls only.
+- A sys_clk reset alone also pulses the PHY reset for 10 ms, as the rule for
+  `phy_reset_n` requires, so the Ethernet link goes down and must negotiate
+  again before the host can reach the device. The pulse length is not
   checked against a PHY.
+- The reference model does not know block 0, 0x020 to 0x022, or block 7, and
+  answers them with the error bit, so no top-level case may access them.
+- A sys_clk reset during a page program transfer can leave part of the page
+  programmed; the host must erase and write the slot again
+  (`doc/flash.rst`).
