@@ -10,7 +10,7 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/rmc_top.sv"
 lint_off -rule UNUSEDPARAM -file "*rtl/rmc_pkg.sv"
 lint_off -rule ZERODLY -file "*sim/ecp5/*"
 
-// bit 3 of the domain reset register is reserved
+// bit 3 of the domain reset is the sys_clk request, stretched in pix_clk instead
 lint_off -rule UNUSEDSIGNAL -file "*rtl/reset_supervisor.sv" -match "*stretch_active*"
 
 // the labeler's abort port is named by the unit interface
