@@ -167,7 +167,7 @@ Port                Dir    Width Meaning
 =================== ====== ===== ==================================================
 clk, rst            in     1     ``sys_clk`` and its reset
 reg_*               in/out       the block 7 port above; a register is answered
-                                 two cycles after the strobe, the page buffer three
+                                 three cycles after the strobe, the page buffer four
 spi_clk             out    1     to ``USRMCLKI``, ``sys_clk`` / 4 during transfers
 spi_cs_n            out    1     ``flash_cs_n``
 spi_mosi            out    1     ``flash_io[0]``

@@ -135,7 +135,7 @@ module flash_ctrl #(
       command_refused = 1'b1;
   end
 
-  // answer stage, one cycle later for the page buffer read
+  // answer stage
   logic        answer;
   logic        answer_page;
   logic [31:0] answer_rdata;

@@ -35,6 +35,8 @@ def test_synthesis():
     assert result.returncode == 0, result.stdout[-4000:] + result.stderr[-4000:]
     stat = (BUILD / "synth" / "stat.txt").read_text()
     assert "MULT18X18D" in stat, "no multiplier was inferred"
+    build_id = (BUILD / "synth" / "build_id").read_text().strip()
+    assert len(build_id) == 8 and int(build_id, 16) >= 0, f"bad build identifier {build_id!r}"
 
 
 def test_place_route_and_pack():
