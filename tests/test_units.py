@@ -14,6 +14,7 @@ BENCHES = {
     "eth": ["sh", "tests/unit/eth/run.sh"],
     "flash": ["sh", "tests/unit/flash/run.sh"],
     "mdio": ["sh", "tests/unit/mdio/run.sh"],
+    "resets": ["sh", "tests/unit/resets/run.sh"],
 }
 
 
