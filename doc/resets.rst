@@ -248,7 +248,10 @@ after. The Ethernet bench also writes the ``sys_clk`` reset on the bus and
 checks that the response leaves first and that the device then answers from
 its reset addresses after a new session open. The flash bench resets
 ``sys_clk`` during an erase and reads the status in the first cycle after the
-reset. Top-level cases for a reset of ``pix_clk``, ``obj_clk``, ``eth_rx_clk``
+reset. The supervisor bench (``tests/unit/resets``) raises the ``sys_clk``
+request three times and checks that the reset follows within 8 ``sys_clk``
+cycles, lasts 64 to 70 ``pix_clk`` cycles, clears the request, and touches no
+other domain. Top-level cases for a reset of ``pix_clk``, ``obj_clk``, ``eth_rx_clk``
 and ``sys_clk`` alone are planned.
 
 While a camera's word clock is stopped, its block 1 status shows the lanes

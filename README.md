@@ -49,7 +49,7 @@ calls `make ci`. The pytest files are:
 | `tests/test_lint.py` | the three lint runs |
 | `tests/test_pins.py` | the pin plan, that the LPF is what the generator writes, and six bad plans that must fail |
 | `tests/test_model*.py` | the reference model against hand-computed values from the specification |
-| `tests/test_units.py` | the bring-up benches of the camera link, pixel path, labeler, matcher, Ethernet, flash engine and MDIO units |
+| `tests/test_units.py` | the bring-up benches of the camera link, pixel path, labeler, matcher, Ethernet, flash engine and MDIO units, and of the sys_clk reset in the supervisor |
 | `tests/test_flash_image.py` | the flash image packer and checker on small synthetic layouts, wrong layouts and images packed by ecppack |
 | `tests/test_top.py` | the top-level testbench against the model on the cases in `tests/cases/`, and the comparison tool on corrupted files |
 | `tests/test_planted.py` | every planted fault of `tests/planted/faults.tsv` must make its check fail |
