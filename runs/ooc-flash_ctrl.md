@@ -48,14 +48,24 @@ shift register, 0.94 ns of logic and 2.82 ns of routing.
 
 ## Ethernet subsystem with the new block 0 registers
 
-`tests/unit/eth/ooc.sh` was run once (seed 1) on the subsystem with the MDIO
-master and the new block 0 registers at commit 9595d22. sys_clk reached
-154.68 MHz and rgmii_rxc 150.76 MHz, against 167.3 and 151.1 MHz on seed 1 of
-the earlier run in `runs/ooc-eth_subsystem.md`. The worst sys_clk path is in
-the result streamer's FIFO read side (`u_results.u_fifo.rd_ptr` through
-`drain_blocked` to the read pointer reset), which this change did not touch.
-nextpnr reports one path per clock, so it is not known how close the paths
-through `eth_regs` and `eth_mdio` came. A second seed was not run.
+`tests/unit/eth/ooc.sh` was run on seeds 1 and 2 on the subsystem with the
+MDIO master and the new block 0 registers, at commit 9595d22 (seed 1) and
+729e1f1 (seed 2, no change to the Ethernet RTL in between).
+
+| Clock | Target | Earlier run, seeds 1 and 2 | This run, seed 1 | This run, seed 2 |
+|---|---|---|---|---|
+| sys_clk | 167 MHz | 167.3, 164.3 MHz | 154.68 MHz | 156.30 MHz |
+| rgmii_rxc | 167 MHz | 151.1, 153.0 MHz | 150.76 MHz | 154.37 MHz |
+
+The worst sys_clk path of seed 1 is in the result streamer's FIFO read side
+(`u_results.u_fifo.rd_ptr` through `drain_blocked` to the read pointer reset)
+and that of seed 2 in the receive FIFO's read side (`u_rx.u_rx_fifo.rd_ptr`
+through `rd_hold` and `rd_accept` to the pointer enable, 1.78 ns logic and
+4.62 ns routing), both of which this change did not touch. nextpnr reports one
+path per clock, so it is not known how close the paths through `eth_regs` and
+`eth_mdio` came. The subsystem was already short of 167 MHz, and it lost a
+further 8 to 13 MHz on sys_clk with about 200 more LUTs and flip-flops placed
+around the same FIFOs.
 
 ## Not checked
 
