@@ -64,8 +64,9 @@ through `rd_hold` and `rd_accept` to the pointer enable, 1.78 ns logic and
 4.62 ns routing), both of which this change did not touch. nextpnr reports one
 path per clock, so it is not known how close the paths through `eth_regs` and
 `eth_mdio` came. The subsystem was already short of 167 MHz, and it lost a
-further 8 to 13 MHz on sys_clk with about 200 more LUTs and flip-flops placed
-around the same FIFOs.
+further 8 to 13 MHz on sys_clk. It now takes 4,139 TRELLIS_COMB and 4,125
+TRELLIS_FF, against 3,686 and 3,975 in the earlier run; the MDIO master alone
+is 161 and 144 of them, and the rest is mostly the wider block 0 decode.
 
 ## Not checked
 
