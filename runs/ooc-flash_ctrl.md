@@ -66,7 +66,8 @@ path per clock, so it is not known how close the paths through `eth_regs` and
 `eth_mdio` came. The subsystem was already short of 167 MHz, and it lost a
 further 8 to 13 MHz on sys_clk. It now takes 4,139 TRELLIS_COMB and 4,125
 TRELLIS_FF, against 3,686 and 3,975 in the earlier run; the MDIO master alone
-is 161 and 144 of them, and the rest is mostly the wider block 0 decode.
+is 161 and 144 of them. The rest, from the wider block 0 decode, the block 7
+answer path and the sys_clk reset request, was not broken down.
 
 ## Not checked
 
