@@ -268,7 +268,10 @@ with ``--compress`` it must fail. The frame CRCs are not checked, because the
 device checks them at configuration.
 
 ``make flash-image`` has not been run on the whole design, whose routing had
-not converged when this was written. Nothing in this document has been tried
+not converged when this was written. Its recipe was run with the one-flip-flop
+design's configuration standing in for the placed design (a scratch ``BUILD``
+folder with build identifier 0x89ABCDEF), and it built an 8 MiB image that the
+checker passed. Nothing in this document has been tried
 on a board: the boot rule, the jump, the need for the 256-byte pad that
 ``ecpmulti`` and the vendor tools put ahead of each image, the ``USRMCLK``
 delay and the flash's block protection are unchecked.
