@@ -30,8 +30,8 @@ module flash_ctrl #(
   localparam logic [2:0] CMD_RECONFIGURE = 3'd5;
   localparam logic [2:0] CMD_INIT        = 3'd0;
 
-  localparam int RECONFIGURE_BITS = $clog2(RECONFIGURE_CYCLES + 1);
-  localparam int POLL_BITS        = $clog2(POLL_LIMIT + 1);
+  localparam int COUNT_BITS = $clog2((POLL_LIMIT > RECONFIGURE_CYCLES ? POLL_LIMIT :
+                                      RECONFIGURE_CYCLES) + 1);
 
   typedef enum logic [2:0] {
     X_STATUS,
@@ -181,7 +181,6 @@ module flash_ctrl #(
   logic        fetched;
   logic        write_enable;
   logic [23:0] command_address;
-  logic [23:0] command_length;
   logic [31:0] header;
   logic [2:0]  header_left;
   logic [23:0] data_left;
@@ -195,8 +194,7 @@ module flash_ctrl #(
   logic        miso;
   logic [31:0] crc;
   logic [31:0] crc_next;
-  logic [POLL_BITS-1:0] polls;
-  logic [RECONFIGURE_BITS-1:0] reconfigure_count;
+  logic [COUNT_BITS-1:0] count;
   logic        engine_page_write;
   logic [5:0]  engine_page_addr;
 
@@ -222,7 +220,7 @@ module flash_ctrl #(
       polling      <= 1'b1;
       fetched      <= 1'b0;
       start        <= 1'b0;
-      polls        <= '0;
+      count        <= '0;
       busy         <= 1'b1;
       refused      <= 1'b0;
       flash_busy   <= 1'b0;
@@ -258,11 +256,9 @@ module flash_ctrl #(
       if (start) begin
         running         <= start_command;
         command_address <= address;
-        command_length  <= length;
         enable_fault    <= 1'b0;
         poll_fault      <= 1'b0;
-        polls           <= '0;
-        reconfigure_count <= RECONFIGURE_BITS'(RECONFIGURE_CYCLES - 1);
+        count           <= '0;
         case (start_command)
           CMD_ERASE, CMD_PROGRAM: transfer <= X_ENABLE;
           CMD_READ:               transfer <= X_READ;
@@ -313,7 +309,7 @@ module flash_ctrl #(
             end
             default: begin
               header    <= {8'h03, command_address};
-              data_left <= command_length;
+              data_left <= length;
             end
           endcase
           spi_cs_n <= 1'b0;
@@ -434,12 +430,12 @@ module flash_ctrl #(
                       busy  <= 1'b0;
                       state <= S_IDLE;
                     end
-                  end else if (polls == POLL_BITS'(POLL_LIMIT)) begin
+                  end else if (count == COUNT_BITS'(POLL_LIMIT)) begin
                     poll_fault <= 1'b1;
                     busy       <= 1'b0;
                     state      <= S_IDLE;
                   end else begin
-                    polls <= polls + 1'b1;
+                    count <= count + 1'b1;
                   end
                 end else if (!write_enable) begin
                   enable_fault <= 1'b1;
@@ -479,10 +475,10 @@ module flash_ctrl #(
             state <= S_BEGIN;
 
         S_RECONFIGURE:
-          if (reconfigure_count == '0)
+          if (count == COUNT_BITS'(RECONFIGURE_CYCLES - 1))
             programn <= 1'b0;
           else
-            reconfigure_count <= reconfigure_count - 1'b1;
+            count <= count + 1'b1;
 
         default:
           state <= S_IDLE;
