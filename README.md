@@ -90,7 +90,7 @@ camera, at a third above the unit's clock.
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 159.4, 169.1 MHz | `runs/ooc-*.md` |
 | Matcher out of context | 100 MHz | met, 128.5 MHz | `runs/ooc-matcher.md` |
 | Ethernet out of context | 167 MHz | not met: sys_clk 167.3 and 164.3 MHz on seeds 1 and 2, rgmii_rxc 151.1 and 153.0 MHz; with the MDIO registers sys_clk 154.68 and 156.30 MHz, rgmii_rxc 150.76 and 154.37 MHz | `runs/ooc-eth_subsystem.md`, `runs/ooc-flash_ctrl.md` |
-| Flash engine and MDIO master out of context | 167 MHz | met, flash_ctrl 183.42 and 185.91 MHz, eth_mdio 277.16 and 266.45 MHz on seeds 1 and 2 | `runs/ooc-flash_ctrl.md` |
+| Flash engine and MDIO master out of context | 167 MHz | met, flash_ctrl 180.86 and 187.23 MHz, eth_mdio 277.16 and 266.45 MHz on seeds 1 and 2 | `runs/ooc-flash_ctrl.md` |
 | Flash image layout | as `doc/flash.rst` | checked by script on synthetic and ecppack images in CI; `make flash-image` run only with a one-flip-flop design standing in for the placed design | `tests/test_flash_image.py` |
 | Four seeds of the whole design, hold, netlist smoke test, coverage, four-state run | release runs | not run | |
 

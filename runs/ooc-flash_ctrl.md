@@ -4,14 +4,14 @@ Both units were built alone with `tests/unit/flash/ooc.sh` (Yosys
 `synth_ecp5`, nextpnr-ecp5 `--85k --package CABGA756 --speed 8
 --out-of-context --placer static`, one clock `clk` at 167 MHz, sys_clk plus a
 third). The ports are unconstrained, so paths are timed only between
-registers and block RAM. The final runs are at commit c65b956, on seeds 1 and
+registers and block RAM. The final runs are at commit 1245244, on seeds 1 and
 2 of the same netlist.
 
 Both units meet 167 MHz on both seeds.
 
 | Unit | Seed 1 | Seed 2 | TRELLIS_COMB | TRELLIS_FF | DP16KD |
 |---|---|---|---|---|---|
-| flash_ctrl | 183.42 MHz | 185.91 MHz | 887 (791 LUT4, 39 CCU2C) | 657 | 1 |
+| flash_ctrl | 180.86 MHz | 187.23 MHz | 771 (701 LUT4, 28 CCU2C) | 612 | 1 |
 | eth_mdio | 277.16 MHz | 266.45 MHz | 161 | 144 | 0 |
 
 ## flash_ctrl
@@ -25,10 +25,12 @@ were not kept.
 | Page buffer output used directly by the byte shifter | 158.33 MHz | EBR `DOB` (4.26 ns clock to output) through two LUTs to `shift_out` |
 | Buffer word registered ahead of the shifter | 144.51 MHz | 32-bit key compare through the command refusal to the engine's clock enables |
 | Key and slot checks registered, command start one cycle after the write | 163.80 MHz | EBR `DOB` through the answer multiplexer to `reg_rdata` |
-| Buffer output registered once more, a buffer read answered a cycle later (c65b956) | 183.42 MHz | EBR `DOB` to `page_data` |
+| Buffer output registered once more, a buffer read answered a cycle later (c65b956), 887 COMB, 657 FF | 183.42 MHz, 185.91 MHz on seed 2 | EBR `DOB` to `page_data` |
+| One counter for the status polls and the reconfigure delay, CRC length taken from its register (1245244), 771 COMB, 612 FF | 180.86 MHz, 187.23 MHz on seed 2 | `access_addr` decode to the clock enable of `key`, 1.31 ns logic and 4.22 ns routing |
 
 The EBR is used without its output register, so its 4.26 ns clock to output
-is the largest part of every remaining path:
+was the largest part of the worst path until the last change, which moved
+the worst path to the register decode (seed 1). The EBR path of c65b956 was:
 
 ```
 Info:   clk-to-q  4.26  4.26 Source page.0.0.DOB7
