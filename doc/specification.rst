@@ -537,6 +537,10 @@ pix_clk            sys_clk            locked, lost, trigger counts          leve
 obj_clk            sys_clk            result words, repeat length           asynchronous FIFO; quasi-static level
 sys_clk            pix_clk, obj_clk   register accesses                     four-phase handshake, data held stable
 eth_rx_clk         sys_clk            received frames                       asynchronous FIFO, Gray pointers
+sys_clk            pix_clk            ``sys_clk`` reset request             level held until ``sys_clk`` is in
+                                                                            reset, two-flop synchronizer
+``mdio`` pin       sys_clk            MDIO read data                        two-flop synchronizer, sampled once a
+                                                                            bit period of 64 cycles
 supervisor         every clock        resets                                asserted at once, released through a
                                                                             three-flop synchronizer per clock
 ================== ================== ===================================== =======================================
