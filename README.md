@@ -154,5 +154,8 @@ no top-level case touches them yet.
 - The reference model does not know block 0, 0x020 to 0x022, or block 7, and
   answers them with the error bit, so no top-level case may access them.
 - A sys_clk reset during a page program transfer can leave part of the page
-  programmed; the host must erase and write the slot again
+  programmed, so the host must erase and write the slot again
   (`doc/flash.rst`).
+- The sys_clk reset alone is tested in the Ethernet, flash and supervisor
+  benches only. No top-level case resets sys_clk alone yet, and none checks
+  a chunk request or a result in the first cycle after it.
