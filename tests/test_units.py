@@ -13,6 +13,9 @@ BENCHES = {
     "camera_link": ["make", "-C", "tests/unit/camera_link", "run"],
     "eth": ["sh", "tests/unit/eth/run.sh"],
     "sdram": ["sh", "tests/unit/sdram/run.sh"],
+    "flash": ["sh", "tests/unit/flash/run.sh"],
+    "mdio": ["sh", "tests/unit/mdio/run.sh"],
+    "resets": ["sh", "tests/unit/resets/run.sh"],
 }
 
 
