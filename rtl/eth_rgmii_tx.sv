@@ -1,8 +1,5 @@
-// TXC is forwarded from sys_clk_90, so its edges fall in the middle of each
-// nibble that the data ODDRs launch on sys_clk.
 module eth_rgmii_tx (
   input  logic       sys_clk,
-  input  logic       sys_clk_90,
   input  logic [7:0] tx_byte,
   input  logic       tx_en,
   output logic       rgmii_txc,
@@ -17,6 +14,12 @@ module eth_rgmii_tx (
 
   ODDRX1F u_tx_ctl (.SCLK(sys_clk), .RST(1'b0), .D0(tx_en), .D1(tx_en), .Q(rgmii_tx_ctl));
 
-  ODDRX1F u_txc (.SCLK(sys_clk_90), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
+  // txc is delayed by 80 taps (2.0 ns), a quarter period, so that its edges
+  // fall in the middle of each nibble. A 90 degree PLL output would take a
+  // fabric global from the design's own clocks.
+  logic txc_early;
+
+  ODDRX1F u_txc (.SCLK(sys_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(txc_early));
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(80)) u_txc_delay (.A(txc_early), .Z(rgmii_txc));
 
 endmodule

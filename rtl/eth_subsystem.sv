@@ -1,6 +1,5 @@
 module eth_subsystem (
   input  logic             sys_clk,
-  input  logic             sys_clk_90,
   input  logic             sys_rst,
 
   output logic             rgmii_txc,
@@ -278,7 +277,7 @@ module eth_subsystem (
     .tx_byte(tx_byte), .tx_en(tx_en), .frame_sent(frame_sent));
 
   eth_rgmii_tx u_rgmii_tx (
-    .sys_clk(sys_clk), .sys_clk_90(sys_clk_90), .tx_byte(tx_byte), .tx_en(tx_en),
+    .sys_clk(sys_clk), .tx_byte(tx_byte), .tx_en(tx_en),
     .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl));
 
 endmodule

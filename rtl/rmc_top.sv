@@ -40,7 +40,7 @@ module rmc_top #(
 );
 
   // clocks
-  wire pix_clk, obj_clk, sys_clk, sys_clk_90, sdram_clk_pll;
+  wire pix_clk, obj_clk, sys_clk;
   wire pll_pix_locked, pll_sys_locked;
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
@@ -56,25 +56,21 @@ module rmc_top #(
     .LOCK(pll_pix_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
-  // sdram clock 5.2 ns after sys_clk, from the sdram timing budget
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(5), .FEEDBK_PATH("CLKOP"),
-    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5), .CLKOS_CPHASE(3), .CLKOS_FPHASE(2),
-    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(5), .CLKOS2_CPHASE(5), .CLKOS2_FPHASE(2)
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0)
   ) u_pll_sys (
     .CLKI(ref_clk), .CLKFB(sys_clk), .RST(1'b0), .STDBY(1'b0),
     .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
     .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(sys_clk), .CLKOS(sys_clk_90), .CLKOS2(sdram_clk_pll), .CLKOS3(),
+    .CLKOP(sys_clk), .CLKOS(), .CLKOS2(), .CLKOS3(),
     .LOCK(pll_sys_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
   // resets
   wire pix_rst, obj_rst, sys_rst, eth_rx_rst;
-  wire pix_rst_sync, obj_rst_sync, sys_rst_sync;
   wire eth_rx_clk;
   wire [3:0] cam_rst_req;
   wire [7:0] domain_reset;
@@ -88,18 +84,13 @@ module rmc_top #(
     .sys_clk(sys_clk),
     .eth_rx_clk(eth_rx_clk),
     .domain_reset(domain_reset),
-    .pix_rst(pix_rst_sync),
-    .obj_rst(obj_rst_sync),
-    .sys_rst(sys_rst_sync),
+    .pix_rst(pix_rst),
+    .obj_rst(obj_rst),
+    .sys_rst(sys_rst),
     .eth_rx_rst(eth_rx_rst),
     .cam_rst_req(cam_rst_req)
   );
 
-  // the domain resets reach thousands of flip-flops, so they ride on fabric
-  // globals rather than on general routing
-  DCCA u_pix_rst_buffer (.CLKI(pix_rst_sync), .CE(1'b1), .CLKO(pix_rst));
-  DCCA u_obj_rst_buffer (.CLKI(obj_rst_sync), .CE(1'b1), .CLKO(obj_rst));
-  DCCA u_sys_rst_buffer (.CLKI(sys_rst_sync), .CE(1'b1), .CLKO(sys_rst));
 
   // register bus, pix_clk side
   localparam int PIX_PORTS = 13;
@@ -300,7 +291,7 @@ module rmc_top #(
   wire [31:0] block7_reg_wdata, block7_reg_rdata;
 
   eth_subsystem u_eth (
-    .sys_clk(sys_clk), .sys_clk_90(sys_clk_90), .sys_rst(sys_rst),
+    .sys_clk(sys_clk), .sys_rst(sys_rst),
     .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
     .rgmii_rxc(rgmii_rxc), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
     .eth_rx_clk(eth_rx_clk), .eth_rx_rst(eth_rx_rst),
@@ -329,7 +320,13 @@ module rmc_top #(
   assign mdio_i = mdio;
 
   // sdram idle until the capture path is built
-  ODDRX1F u_sdram_clk (.D0(1'b1), .D1(1'b0), .SCLK(sdram_clk_pll), .RST(1'b0), .Q(sdram_clk));
+  // the sdram clock is sys_clk inverted and delayed by 44 taps, 5.1 ns in all.
+  // A PLL phase output would take a global of its own, and nextpnr hands
+  // out the globals that can reach the fabric to such outputs first.
+  wire sdram_clk_early;
+
+  ODDRX1F u_sdram_clk (.D0(1'b0), .D1(1'b1), .SCLK(sys_clk), .RST(1'b0), .Q(sdram_clk_early));
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(44)) u_sdram_clk_delay (.A(sdram_clk_early), .Z(sdram_clk));
 
   assign sdram_cke   = 1'b0;
   assign sdram_cs_n  = 1'b1;

@@ -11,7 +11,7 @@ cd "$root"
 sources="rtl/cdc_sync.sv rtl/async_fifo.sv rtl/eth_crc.sv rtl/eth_rgmii_rx.sv
   rtl/eth_rgmii_tx.sv rtl/eth_rx_parse.sv rtl/eth_tx.sv rtl/eth_mdio.sv rtl/eth_regs.sv rtl/regbus_engine.sv
   rtl/reg_bridge.sv rtl/reg_fanout.sv rtl/result_stream.sv rtl/eth_subsystem.sv
-  sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v tests/unit/eth/tb_eth.sv"
+  sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v sim/ecp5/DELAYG.v tests/unit/eth/tb_eth.sv"
 
 python3 tests/unit/eth/gen.py "$out"
 rm -f "$out/got.txt"

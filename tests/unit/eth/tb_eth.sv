@@ -12,12 +12,10 @@ module tb_eth;
 
   // clocks
   logic sys_clk = 1'b0;
-  logic sys_clk_90 = 1'b0;
   logic pix_clk = 1'b0;
   logic obj_clk = 1'b0;
 
   always #(SYS_PERIOD / 2) sys_clk = !sys_clk;
-  always @(sys_clk) sys_clk_90 <= #(SYS_PERIOD / 4) sys_clk;
   always #(PIX_PERIOD / 2) pix_clk = !pix_clk;
   always #(OBJ_PERIOD / 2) obj_clk = !obj_clk;
 
@@ -70,7 +68,7 @@ module tb_eth;
     block7_reg_ack <= block7_reg_req;
 
   eth_subsystem u_dut (
-    .sys_clk(sys_clk), .sys_clk_90(sys_clk_90), .sys_rst(sys_rst),
+    .sys_clk(sys_clk), .sys_rst(sys_rst),
     .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
     .rgmii_rxc(rgmii_rxc), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
     .mdc(mdc), .mdio_o(mdio_o), .mdio_oe(mdio_oe), .mdio_i(1'b1), .phy_reset_n(phy_reset_n),

@@ -1,7 +1,0 @@
-module DCCA (
-  input  CLKI,
-  input  CE,
-  output CLKO
-);
-  assign CLKO = CLKI & CE;
-endmodule

@@ -1,0 +1,23 @@
+`timescale 1ns / 1ps
+
+// Behavioral model of the ECP5 fixed delay in USER_DEFINED mode: taps of
+// 25 ps, the same assumed step as DELAYF. Pulses shorter than the delay are
+// not modeled, because every use here delays a 125 MHz clock by less than
+// half its period.
+module DELAYG #(
+  parameter DEL_MODE  = "USER_DEFINED",
+  parameter DEL_VALUE = 0
+) (
+  input  A,
+  output Z
+);
+
+  localparam real DELAY_NS = DEL_VALUE * 0.025;
+
+  initial
+    if (DEL_MODE != "USER_DEFINED")
+      $fatal(1, "DELAYG %m: DEL_MODE %s is not modeled", DEL_MODE);
+
+  assign #(DELAY_NS) Z = A;
+
+endmodule
