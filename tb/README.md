@@ -41,10 +41,52 @@ skipped or lost. The run stops with an error at `+limit_us` (default
 | `fault reset DOMAIN US` | accepted and left to the register writes in `rx_frames.hex` |
 | encoder | quadrature at `encoder_hz` counts per second, forward travel with A leading B, Z low |
 | RGMII receive | 125 MHz clock 60 ppm slow against nominal, data a quarter period before each edge, seven preamble bytes and the SFD added, twelve idle bytes after each frame; after each frame the driver waits for any frame from the device other than a result, or 100 us |
-| `wait US` | the receive driver pauses, and the first one ends the setup frames |
+| receive directives | `wait`, `replies` and `sys_release` lines of `rx_frames.hex`, below |
 
 Every line of `setup.txt` must parse. An unknown key, a malformed line, a short
-line file or a bad hex word stops the run.
+line file or a bad hex word stops the run. Besides the keys of the exchange
+files, `setup.txt` may set the models below.
+
+| Key | Default | Meaning |
+|---|---|---|
+| `flash_program_us US` | 20 | busy time of a page program in the flash model |
+| `flash_erase_us US` | 100 | busy time of a 64 KB block erase in the flash model |
+| `mdio_phy N` | 1 | PHY address of the PHY model, 0 to 31 |
+| `phy_wait_us US` | 5000 | time after a PHY reset pulse in which an MDIO frame is an error |
+
+The busy times are short so that a case can erase and program in a few
+milliseconds of simulation. Real parts take milliseconds for a page and far
+longer for a block.
+
+## Receive directives
+
+Lines of `rx_frames.hex` that are not frames are directives for the next frame.
+
+| Line | Action |
+|---|---|
+| `wait US` | pause for US microseconds; the first one ends the setup frames |
+| `replies N` | after the next frame, wait for N frames from the device other than results instead of one, each within 100 us of the one before |
+| `sys_release OFFSET_NS [LATENCY_NS]` | hold the next frame until a `sys_clk` reset has started after the previous frame was sent, then send it so that its last byte is taken at the pins OFFSET_NS after the predicted end of that reset |
+
+`sys_release` predicts the end of the reset as its start plus LATENCY_NS
+(default 664, which is 64 `pix_clk` cycles of stretch and three `sys_clk`
+cycles of synchronizer). Start and end are the edges of `dut.sys_rst`. The
+last byte is taken on the falling edge of `rgmii_rxc` that carries its upper
+nibble, and the receive clock is not locked to `sys_clk`, so the aim is within
+half a receive clock period of the prediction. OFFSET_NS may be negative. When
+the start of the frame is already past, the frame is sent at once. No `sys_clk`
+reset within 100 us stops the run with an error. The run log shows the offset
+actually reached:
+
+```
+tb: report sys_release frame 7 reset_us 812.344 release_us 813.008 last_byte_ns 4.120
+```
+
+`last_byte_ns` is the time of the last byte minus the release, so the first
+`sys_clk` cycle after the reset is the one that starts at `release_us`. The
+latency from the reset start to its release does not change from run to run
+for a given design, so a case can aim to the cycle by taking LATENCY_NS from a
+first run.
 
 ## Probes
 
@@ -56,6 +98,33 @@ line file or a bad hex word stops the run.
 | `got_obj_cam<i>.txt` | `gen_camera[i].u_labeler` `obj_*` | `obj_valid && obj_ready` |
 | `got_res_cam<i>.txt` | `gen_camera[i].u_matcher` `res_*` | `res_valid && res_ready`, written at `res_last` |
 | `got_tx.txt` | RGMII transmit pins | preamble and SFD removed, FCS kept |
+
+| `got_mdio.txt` | PHY model on `mdc` and `mdio` | every complete frame |
+| `got_flash.txt` | flash model on `flash_cs_n`, `flash_io` and the `USRMCLK` clock | every select of the flash |
+| `got_flash_pages.txt` | flash model | at the end of the run, every page that is not erased |
+
+`got_mdio.txt` has one line per frame: `r` or `w`, the PHY address and the
+register as two hex digits each, and the 16 data bits as four hex digits
+(`r 01 02 0022`). For a read the data are the levels that the PHY model saw at
+the rising edges of `mdc`, which is the PHY's answer at its own address and
+`ffff` from the pull-up at any other. A frame cut short by a PHY reset is not
+written.
+
+`got_flash.txt` has one line per select of the flash (`flash_cs_n` low) with at
+least one clock edge, in four fields separated by spaces:
+
+| Field | Contents |
+|---|---|
+| command | the first byte in two hex digits, `--` when fewer than 8 bits were clocked |
+| address | six hex digits for `03`, `02` and `d8` once all three address bytes have arrived, otherwise `-` |
+| data | the whole bytes after the command and address as contiguous hex: sent by the flash for `9f`, `05` and `03`, received for `02`; `-` when there are none |
+| outcome | `done`, `busy` (ignored while a program or erase runs), `nowel` (program or erase ignored with the write enable latch clear), `cut` (select ended inside a byte or before the address was complete, ignored) or `unknown` |
+
+Status polls (`05`) depend on timing, so a comparison leaves them out.
+`got_flash_pages.txt` and the optional `flash_init.txt` of a case share one
+format: a line per 256-byte page, the page's byte address in six hex digits and
+its 256 bytes as 512 hex digits. Bytes of `flash_init.txt` are loaded into the
+flash model before the run, and every other byte starts erased (`ff`).
 
 A line with other than 512 pixel pairs, a result of other than 20 words and a
 frame without its seven preamble bytes and SFD are errors. The run FIFO's Gray
@@ -71,3 +140,167 @@ by the line buffer's commit and read latency.
 
 After an unplug fault the testbench prints the time from the moment the camera
 is plugged in again to the first line that its link unit passes on.
+
+## Models of the memory, flash and PHY
+
+`tb_top` places a model on each of the SDRAM, flash and management pins of
+`rmc_top`. Each model checks the part's rules at its pins. An SDRAM error stops
+the run at once, because the memory contents are undefined after it. A flash or
+PHY error is counted and fails the run at its end. Every error line starts with
+`tb: error:` and the model's name. At the end of the run each model writes one
+report line (below). The models were written from the part figures and the
+specification and not from the RTL that drives them.
+
+### SDRAM
+
+`sdram_model` is an 8M x 32 SDR SDRAM of 4 banks, 4,096 rows and 512 columns,
+sampling its inputs on the rising edge of `sdram_clk`. The figures are those of
+a 256 Mbit part of speed grade -6 at 125 MHz and are assumed.
+
+| Figure | Value |
+|---|---|
+| CAS latency | 3 (the only one accepted) |
+| tRCD, tRP | 18 ns |
+| tRAS | 42 ns minimum |
+| tRC, tRFC | 60 ns |
+| tWR, tMRD | 2 clocks |
+| tAC, tOH | 5.4 ns, 2.5 ns |
+| input setup, hold (command, address, DQM, DQ, CKE) | 1.5 ns, 0.8 ns |
+| power-up wait | 200 us |
+| refresh interval | 15.625 us |
+
+Every word starts with the value `0xD2800000 | a`, where `a` is its word
+address (`[22:21]` bank, `[20:9]` row, `[8:0]` column), so that unwritten
+words read back as something other than zero. Writes obey DQM with no latency,
+and DQM masks read data two clocks after it is sampled. Burst lengths 1, 2, 4,
+8 and full page are accepted in sequential order, with the write burst mode
+bit. READ, WRITE, BURST TERMINATE and PRECHARGE interrupt bursts as in the
+usual SDR rules, and read data stops CAS latency minus one clocks after a
+BURST TERMINATE or PRECHARGE. Read data for a clock edge are driven from tAC
+after the edge before it to tOH after the edge itself. From tOH to tAC the
+model drives the complement of the next word, so that a capture in that window
+takes wrong data, and it releases the bus tAC after the last word's edge.
+
+The run stops with an error on:
+
+- a command other than NOP or DESELECT less than 200 us after CKE was first
+  sampled high with the clock running, or CKE going low before that;
+- a command out of the initialization order: PRECHARGE ALL, at least eight
+  AUTO REFRESH, then LOAD MODE REGISTER, with a mode other than CAS latency 3,
+  sequential, no test mode, bank address 0 and reserved bits clear;
+- tRCD, tRP, tRAS, tRC, tRFC, tWR and tMRD, with tWR counted from the last
+  data word written to the bank, and auto precharge starting where an explicit
+  PRECHARGE could have been given, but not before tRAS;
+- READ or WRITE to a bank with no open row, ACTIVE to an open bank, AUTO
+  REFRESH or LOAD MODE REGISTER with a bank open;
+- a WRITE while unmasked read data are on DQ, and a READ, WRITE, BURST
+  TERMINATE or PRECHARGE that would interrupt a burst with auto precharge
+  (not modelled);
+- CKE low after initialization, because power-down and self refresh are not
+  used, and A12 high at any command;
+- an AUTO REFRESH interval above 15.625 us (below);
+- setup or hold of CKE and CS at every edge, of RAS, CAS, WE, BA and A at the
+  edges with CS low, of DQM at every edge after the power-up wait, and of DQ at
+  the edges that take write data.
+
+The refresh rule is checked on every interval and not on the average: from
+the last AUTO REFRESH of the initialization, each AUTO REFRESH must follow the
+one before within 15.625 us, and the run must end within 15.625 us of the last
+one. The part itself needs only 4,096 refreshes in every 64 ms, so the check is
+stricter than the part, and it does not hold a controller to its own target of
+one refresh every 7.8 us.
+
+The row of a READ or WRITE is not carried on the pins, so a wrong row is seen
+only as wrong data when the window is read back over Ethernet. tRRD and the
+longest time a row may stay open (tRAS maximum) are not checked.
+
+The model takes `dut.sys_rst` as the reset of the controller. After each
+`sys_clk` reset that begins once the SDRAM has been initialized, it expects the
+initialization again, without the power-up wait because power and clock stay
+up. The refresh interval that spans the reset is not checked, and the memory
+keeps its contents.
+
+### Flash
+
+`qspi_flash_model` is a 64 Mbit SPI NOR flash in SPI mode 0 with JEDEC ID
+0xEF4017 (assumed). IO0 carries data to the flash and IO1 data from it. The
+clock is the `USRMCLKI` input of the `USRMCLK` primitive while `USRMCLKTS` is
+low, and low otherwise. The simulation model `sim/ecp5/USRMCLK.v` has no
+output, because the primitive drives the dedicated configuration clock pin, so
+`tb_top` binds a tap into every `USRMCLK` instance to reach it.
+
+| Command | Action |
+|---|---|
+| `9f` | sends EF 40 17, then zeros |
+| `03` | three address bytes, then data from that address on, wrapping at the end of the flash |
+| `06` | sets the write enable latch (status bit 1) |
+| `05` | sends status register 1, bit 0 busy and bit 1 write enable latch, for as long as the flash is selected |
+| `02` | three address bytes and 1 to 256 data bytes, programmed when the select ends, wrapping within the 256-byte page; a program can only clear bits |
+| `d8` | three address bytes, erases the 64 KB block to `ff` when the select ends |
+
+A program or erase needs the write enable latch, ends the select on a byte
+boundary, makes the flash busy for its busy time and clears the latch when it
+completes. While busy, only `05` is answered and every other command is
+ignored. A command that is ignored is written with its outcome to
+`got_flash.txt` and counted in the report. Data from the flash change 6 ns
+after the falling clock edge (assumed). The model counts as errors:
+
+- a command byte it does not know;
+- IO2 or IO3 low while the flash is selected;
+- a clock period below 32 ns, the specification's limit of 31.25 MHz;
+- IO0 setup below 2 ns or hold below 5 ns at a rising clock edge, select setup
+  or hold below 5 ns, and a deselect time below 50 ns (assumed figures).
+
+The `programn` monitor reports when `programn` goes low and how long it stays
+low, and the time from the last reconfiguration request. That is the last
+frame on the register bus port carrying a write of 5 to block 7 address 0x003,
+timed at its last byte on the receive pins.
+
+### PHY management
+
+`phy_mdio_model` is a Clause 22 PHY on `mdc` and `mdio` at the address of
+`mdio_phy`, with a pull-up on `mdio`. It has 32 registers: register 0 resets
+to 0x1140, register 1 to 0x796D, registers 2 and 3 hold the ID 0x0022 and
+0x1622 (assumed values), the others reset to zero. Registers 1 to 3 are read
+only, and every other register reads back what was written. All of them
+return to their reset values while `phy_reset_n` is low. A read is answered
+300 ns after each rising edge of `mdc`, the longest delay that Clause 22
+allows.
+
+The model counts as errors:
+
+- an `mdc` high or low time below 160 ns, or a period below 400 ns;
+- a frame whose start (01) follows fewer than 32 ones, a start other than 01,
+  an operation other than 01 or 10, and write turnaround bits other than 10;
+- the station driving `mdio` during a read's turnaround or data at the model's
+  own address (taken from `dut.mdio_oe`);
+- `mdio` changing, while the station drives it, less than 10 ns before or
+  after a rising edge of `mdc`;
+- a frame that starts while `phy_reset_n` is low or within `phy_wait_us` after
+  it rises.
+
+The `phy_reset_n` monitor reports every low pulse with its length.
+
+## Reports
+
+At the end of every run the log carries one line per model and one per event
+below, each `tb: report` followed by a name and `key=value` fields. Times are
+in microseconds with three decimals and utilisations are fractions.
+
+```
+tb: report sdram init=1 restarts=0 cycles=612345 active=1024 read=512 write=520 precharge=1020 refresh=78 mode=1 terminate=96 read_words=65536 write_words=49920 utilisation=0.188 busiest_10us=0.812 longest_refresh_us=7.816
+tb: report flash selects=40 read_id=1 read=4 write_enable=9 status=22 program=8 erase=1 ignored=0 unknown=0
+tb: report programn low_at_us=10890.120 low_for_us=1100.000 held=1 after_write_us=10000.384
+tb: report mdio frames=3 reads=2 writes=1 other_address=0
+tb: report phy_reset_n low_at_us=0.000 low_for_us=10020.300 held=0
+tb: report reset sys_clk asserted_us=812.344 released_us=813.008
+```
+
+| Line | Fields |
+|---|---|
+| `sdram` | `init` 1 once initialized; `restarts` initializations after a `sys_clk` reset; `cycles` clock edges after the first initialization; command counts; `read_words` and `write_words` transferred; `utilisation` words over cycles; `busiest_10us` the highest utilisation in an aligned 1,250-cycle window; `longest_refresh_us` the longest checked interval, 0 with fewer than two refreshes |
+| `flash` | selects and command counts; `ignored` commands with outcome `busy`, `nowel` or `cut` |
+| `programn` | one line per low pulse; `held=1` when `programn` is still low at the end; `after_write_us` from the last reconfiguration request, `none` without one |
+| `mdio` | complete frames, reads, writes, frames to another PHY address |
+| `phy_reset_n` | one line per low pulse, the first one from time 0; `held=1` as above |
+| `reset` | one line per reset of `sys_clk`, `pix_clk`, `obj_clk` or `eth_rx_clk` after their first release, from the edges of the domain's reset in `rmc_top` |
