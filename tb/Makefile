@@ -4,7 +4,7 @@ FILES ?= $(ROOT)/rtl/files.f
 JOBS  ?= 4
 
 TB_SOURCES := tb_pkg.sv link_driver.sv encoder_driver.sv rgmii_rx_driver.sv \
-              rgmii_tx_monitor.sv tb_top.sv
+              rgmii_tx_monitor.sv sdram_model.sv qspi_flash_model.sv phy_mdio_model.sv tb_top.sv
 TB_FILES   := $(addprefix $(ROOT)/tb/,$(TB_SOURCES))
 SIM_MODELS := $(wildcard $(ROOT)/sim/ecp5/*.v)
 RTL_FILES   = $(filter %.sv %.v,$(shell sed -e "s/#.*//" $(FILES)))

@@ -47,6 +47,29 @@ module rgmii_rx_driver (
       send_byte(8'h00, 0);
   endtask
 
+  // a register request that writes 5 (reconfigure) to block 7 address 0x003
+  function automatic bit reconfigure_request();
+    int udp, payload, operations;
+    bit [31:0] address, data;
+    if (length < 14 + 20 + 8 + 12 || frame[12] != 8'h08 || frame[13] != 8'h00 || frame[23] != 8'd17)
+      return 0;
+    udp = 14 + 4 * int'(frame[14][3:0]);
+    payload = udp + 8;
+    if (payload + 12 > length || {frame[udp + 2], frame[udp + 3]} != 16'h5244
+        || {frame[payload], frame[payload + 1]} != 16'h524D || frame[payload + 3] != 8'h02)
+      return 0;
+    operations = frame[payload + 7];
+    for (int k = 0; k < operations && payload + 12 + 8 * k + 8 <= length; k++) begin
+      address = {frame[payload + 12 + 8 * k], frame[payload + 13 + 8 * k],
+                 frame[payload + 14 + 8 * k], frame[payload + 15 + 8 * k]};
+      data = {frame[payload + 16 + 8 * k], frame[payload + 17 + 8 * k],
+              frame[payload + 18 + 8 * k], frame[payload + 19 + 8 * k]};
+      if (address[31] && address[23:0] == 24'h700003 && data == 32'd5)
+        return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic void parse_frame(string line, int number);
     string token;
     length = line.len() / 2;
@@ -67,6 +90,12 @@ module rgmii_rx_driver (
     real   pause;
     int    replies;
     real   deadline;
+    int    expected = 1;
+    bit    hold_for_release;
+    real   offset_ns, latency_ns;
+    int    resets_before;
+    int    seen;
+    real   begin_time, last_byte;
 
     wait (rx_start);
     fd = open_file("rx_frames.hex", "r");
@@ -93,20 +122,66 @@ module rgmii_rx_driver (
         continue;
       end
 
+      if (line.substr(0, 7) == "replies ") begin
+        if ($sscanf(line, "replies %d", expected) != 1 || expected < 0)
+          $fatal(1, "tb: rx_frames.hex:%0d: bad replies", number);
+        continue;
+      end
+
+      if (line.substr(0, 11) == "sys_release ") begin
+        latency_ns = 664.0;
+        count = $sscanf(line, "sys_release %f %f", offset_ns, latency_ns);
+        if (count < 1 || latency_ns < 0.0)
+          $fatal(1, "tb: rx_frames.hex:%0d: bad sys_release", number);
+        hold_for_release = 1;
+        continue;
+      end
+
       parse_frame(line, number);
+
+      // aim the last byte at the predicted end of a sys_clk reset that starts after the last frame
+      if (hold_for_release) begin
+        deadline = $realtime + 100.0e6;
+        while (sys_resets == resets_before && $realtime < deadline)
+          #(1000.0);
+        if (sys_resets == resets_before)
+          $fatal(1, "tb: rx_frames.hex:%0d: no sys_clk reset within 100 us", number);
+        begin_time = sys_reset_start + (latency_ns + offset_ns) * 1000.0 - (8 + length) * PERIOD
+                     - PERIOD / 2.0;
+        if (begin_time > $realtime)
+          #(begin_time - $realtime);
+      end
+
       replies = tx_replies;
       repeat (7)
         send_byte(8'h55, 1);
       send_byte(8'hD5, 1);
       for (int k = 0; k < length; k++)
         send_byte(frame[k], 1);
+      // the upper nibble of the last byte is taken on the next falling edge
+      last_byte = $realtime + PERIOD / 4.0;
+      if (reconfigure_request())
+        reconfigure_time = last_byte;
+      if (hold_for_release)
+        fork
+          report_release(number, last_byte, sys_resets);
+        join_none
+      hold_for_release = 0;
+      resets_before = sys_resets;
       idle(12);
       sent++;
 
-      // like a host, wait for the answer or a time-out before the next request
+      // like a host, wait for the answers or a time-out before the next request
       deadline = $realtime + 100.0e6;
-      while (tx_replies == replies && $realtime < deadline)
+      seen = tx_replies;
+      while (tx_replies - replies < expected && $realtime < deadline) begin
         #(PERIOD);
+        if (tx_replies != seen) begin
+          seen = tx_replies;
+          deadline = $realtime + 100.0e6;
+        end
+      end
+      expected = 1;
     end
     $fclose(fd);
     if (!setup_sent) begin
@@ -116,5 +191,12 @@ module rgmii_rx_driver (
     rx_done = 1;
     $display("tb: %0d frames sent at %0.3f us", sent, $realtime / 1.0e6);
   end
+
+  task automatic report_release(input int number, input real last_byte, input int resets);
+    wait (sys_reset_end >= sys_reset_start && sys_resets == resets);
+    $display("tb: report sys_release line=%0d reset_us=%0.3f release_us=%0.3f last_byte_ns=%0.3f",
+             number, sys_reset_start / 1.0e6, sys_reset_end / 1.0e6,
+             (last_byte - sys_reset_end) / 1000.0);
+  endtask
 
 endmodule

@@ -15,6 +15,10 @@ package tb_pkg;
   int  slip_line [4];
   int  slip_ui [4];
   real drain_us = 200.0;
+  real flash_program_us = 20.0;
+  real flash_erase_us = 100.0;
+  int  mdio_phy = 1;
+  real phy_wait_us = 5000.0;
   bit  setup_loaded;
 
   // phases and progress
@@ -32,6 +36,13 @@ package tb_pkg;
   real line_time [4][65536];
   real plugged_time [4] = '{-1.0, -1.0, -1.0, -1.0};
   int  result_line [4][$];
+
+  // sys_clk resets for the sys_release directive, and the last reconfiguration request
+  int  sys_resets;
+  real sys_reset_start;
+  real sys_reset_end;
+  real reconfigure_time = -1.0;
+  logic flash_clock;
 
   function automatic string path(string name);
     return {case_dir, "/", name};
@@ -112,6 +123,21 @@ package tb_pkg;
         if (count != 2 || value < 0.0)
           $fatal(1, "tb: setup.txt:%0d: bad drain_us line", line_number);
         drain_us = value;
+      end else if (key == "flash_program_us" || key == "flash_erase_us" || key == "phy_wait_us") begin
+        count = $sscanf(line, "%s %f", key, value);
+        if (count != 2 || value <= 0.0)
+          $fatal(1, "tb: setup.txt:%0d: bad %s line", line_number, key);
+        if (key == "flash_program_us")
+          flash_program_us = value;
+        else if (key == "flash_erase_us")
+          flash_erase_us = value;
+        else
+          phy_wait_us = value;
+      end else if (key == "mdio_phy") begin
+        count = $sscanf(line, "%s %d", key, index);
+        if (count != 2 || index < 0 || index > 31)
+          $fatal(1, "tb: setup.txt:%0d: bad mdio_phy line", line_number);
+        mdio_phy = index;
       end else if (key == "runs_may_drop") begin
         count = $sscanf(line, "%s %d", key, index);
         if (count != 2)

@@ -53,6 +53,50 @@ module tb_top;
   rgmii_rx_driver u_phy_rx (.rxc(rgmii_rxc), .rxd(rgmii_rxd), .rx_ctl(rgmii_rx_ctl));
   rgmii_tx_monitor u_phy_tx (.txc(rgmii_txc), .txd(rgmii_txd), .tx_ctl(rgmii_tx_ctl));
 
+  // memory, flash and PHY management
+  wire sys_rst = dut.sys_rst;
+  wire mdio_station_drive = dut.mdio_oe;
+
+  sdram_model u_sdram (
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+    .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm),
+    .dq(sdram_dq), .restart(sys_rst)
+  );
+
+  bind USRMCLK usrmclk_tap u_tb_tap (.clock_in(USRMCLKI), .tristate(USRMCLKTS));
+
+  qspi_flash_model u_flash (.sck(flash_clock), .cs_n(flash_cs_n), .io(flash_io));
+  programn_monitor u_programn (.programn, .request_time(reconfigure_time));
+
+  pullup (mdio);
+  phy_mdio_model u_phy (.mdc, .mdio, .reset_n(phy_reset_n), .station_drive(mdio_station_drive));
+
+  initial begin
+    wait (setup_loaded);
+    u_flash.program_us = flash_program_us;
+    u_flash.erase_us = flash_erase_us;
+    u_flash.load(path("flash_init.txt"));
+    u_flash.open_log(path("got_flash.txt"));
+    u_phy.phy_address = mdio_phy;
+    u_phy.wait_us = phy_wait_us;
+    u_phy.open_log(path("got_mdio.txt"));
+  end
+
+  // domain resets after their first release
+  reset_monitor #(.NAME("sys_clk")) u_sys_reset (.rst(dut.sys_rst));
+  reset_monitor #(.NAME("pix_clk")) u_pix_reset (.rst(dut.pix_rst));
+  reset_monitor #(.NAME("obj_clk")) u_obj_reset (.rst(dut.obj_rst));
+  reset_monitor #(.NAME("eth_rx_clk")) u_eth_rx_reset (.rst(dut.eth_rx_rst));
+
+  always @(posedge sys_rst)
+    if (u_sys_reset.released) begin
+      sys_reset_start = $realtime;
+      sys_resets++;
+    end
+
+  always @(negedge sys_rst)
+    sys_reset_end = $realtime;
+
   // unit boundary probes
   for (genvar c = 0; c < 4; c++) begin : gen_probe
     int fd_pix, fd_ink, fd_rec, fd_obj, fd_res;
@@ -222,6 +266,12 @@ module tb_top;
     if (last + drain_us * 1.0e6 > $realtime)
       #(last + drain_us * 1.0e6 - $realtime);
     wait (rx_done);
+    u_sdram.finish();
+    u_flash.finish();
+    u_flash.dump(path("got_flash_pages.txt"));
+    u_programn.finish();
+    u_phy.finish();
+    errors += u_sdram.errors + u_flash.errors + u_phy.errors;
     $fflush();
     if (errors != 0)
       $fatal(1, "tb: %0d errors", errors);
@@ -229,4 +279,30 @@ module tb_top;
     $finish;
   end
 
+endmodule
+
+module usrmclk_tap (
+  input logic clock_in,
+  input logic tristate
+);
+  always_comb tb_pkg::flash_clock = tristate ? 1'b0 : clock_in;
+endmodule
+
+module reset_monitor #(
+  parameter string NAME = ""
+) (
+  input logic rst
+);
+  bit  released;
+  real asserted_at;
+
+  always @(posedge rst)
+    asserted_at = $realtime;
+
+  always @(negedge rst) begin
+    if (released)
+      $display("tb: report reset %s asserted_us=%0.3f released_us=%0.3f", NAME, asserted_at / 1.0e6,
+               $realtime / 1.0e6);
+    released = 1;
+  end
 endmodule
