@@ -109,7 +109,9 @@ module qspi_flash_model #(
     was_busy = busy;
   end
 
-  always @(io[0])
+  wire data_in = io[0];
+
+  always @(data_in)
     if (!cs_n) begin
       if ($realtime - rise_time < T_DATA_HOLD - 1.0)
         error($sformatf("IO0 changed %0.3f ns after the rising clock edge, hold is %0.3f ns",
@@ -138,7 +140,7 @@ module qspi_flash_model #(
         if (rises_out % 8 == 0)
           sent.push_back(shift_out);
       end else begin
-        shift_in = {shift_in[6:0], io[0]};
+        shift_in = {shift_in[6:0], data_in};
         bits_in++;
         if (bits_in % 8 == 0) begin
           take_byte(shift_in);

@@ -454,7 +454,8 @@ module sdram_model #(
     // write data
     took = 0;
     if (write_active && edge_count >= write_burst.first && edge_count <= write_burst.last) begin
-      int address = address_of(write_burst, edge_count - write_burst.first);
+      int address;
+      address = address_of(write_burst, edge_count - write_burst.first);
       check_setup(data_change, "write data");
       if (slot_driven)
         error("WRITE data while unmasked read data are on DQ");
