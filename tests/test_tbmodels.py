@@ -75,8 +75,8 @@ def bench():
 def run(bench, scenario):
     folder = bench / scenario
     folder.mkdir(parents=True, exist_ok=True)
-    done = subprocess.run(["sh", str(RUN), str(bench), scenario], capture_output=True, text=True,
-                          timeout=1800)
+    done = subprocess.run(["sh", str(RUN), str(bench), "tb_models", f"+scenario={scenario}",
+                           f"+dir={folder}"], capture_output=True, text=True, timeout=1800)
     text = done.stdout + done.stderr
     (folder / "run.log").write_text(text)
     assert f"bench: {scenario} " in text, f"{scenario} did not finish:\n" + text[-3000:]
@@ -171,3 +171,52 @@ def test_programn_report(bench):
             in text)
     assert ("tb: report programn low_at_us=200.000 low_for_us=5.100 held=1 after_write_us=100.000"
             in text)
+
+
+# receive directives
+
+def frame(ethertype, payload=b""):
+    body = bytes.fromhex("020000000001") + bytes.fromhex("020000000002") + ethertype + payload
+    return (body + bytes(max(0, 60 - len(body))) + bytes(4)).hex()
+
+
+def register_write(address, data):
+    payload = bytes.fromhex("524d0102" "0001" "00" "01" "00000005")
+    payload += (0x80000000 | address).to_bytes(4, "big") + data.to_bytes(4, "big")
+    udp = (0xC000).to_bytes(2, "big") + (0x5244).to_bytes(2, "big") + (8 + len(payload)).to_bytes(2, "big") + bytes(2)
+    ip = bytes.fromhex("4500") + (28 + len(payload)).to_bytes(2, "big") + bytes.fromhex("00004000" "4011" "0000") + bytes(8)
+    return frame(b"\x08\x00", ip + udp + payload)
+
+
+def directives(bench, *options):
+    folder = bench / ("directives" + "".join(o.strip("+") for o in options))
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "rx_frames.hex").write_text("\n".join([
+        frame(b"\x88\xb5"),
+        register_write(0x000010, 1 << 3),
+        "sys_release 8 700",
+        frame(b"\x88\xb5"),
+        "replies 3",
+        register_write(0x700003, 4),
+        register_write(0x700003, 5),
+    ]) + "\n")
+    done = subprocess.run(["sh", str(RUN), str(bench), "tb_rx_directives", f"+dir={folder}", *options],
+                          capture_output=True, text=True, timeout=1800)
+    text = done.stdout + done.stderr
+    (folder / "run.log").write_text(text)
+    return done.returncode, text
+
+
+def test_receive_directives(bench):
+    code, text = directives(bench)
+    assert code == 0 and "bench: directives 0 errors" in text, text[-3000:]
+    line = re.search(r"tb: report sys_release line=4 reset_us=([0-9.]+) release_us=([0-9.]+) "
+                     r"last_byte_ns=(-?[0-9.]+)", text)
+    assert line, text[-3000:]
+    assert abs(float(line.group(2)) - float(line.group(1)) - 0.7) < 0.001
+    assert abs(float(line.group(3)) - 8.0) <= 4.1
+
+
+def test_sys_release_without_reset_fails(bench):
+    code, text = directives(bench, "+no_reset")
+    assert code != 0 and "no sys_clk reset within 100 us" in text, text[-3000:]
