@@ -79,8 +79,10 @@ reset within 100 us stops the run with an error. The run log shows the offset
 actually reached:
 
 ```
-tb: report sys_release frame 7 reset_us 812.344 release_us 813.008 last_byte_ns 4.120
+tb: report sys_release line=12 reset_us=812.344 release_us=813.008 last_byte_ns=4.000
 ```
+
+`line` is the line of the frame in `rx_frames.hex`.
 
 `last_byte_ns` is the time of the last byte minus the release, so the first
 `sys_clk` cycle after the reset is the one that starts at `release_us`. The
@@ -117,7 +119,7 @@ least one clock edge, in four fields separated by spaces:
 |---|---|
 | command | the first byte in two hex digits, `--` when fewer than 8 bits were clocked |
 | address | six hex digits for `03`, `02` and `d8` once all three address bytes have arrived, otherwise `-` |
-| data | the whole bytes after the command and address as contiguous hex: sent by the flash for `9f`, `05` and `03`, received for `02`; `-` when there are none |
+| data | the whole bytes after the command and address as contiguous hex: sent by the flash for `9f`, `05` and `03` when they are answered, otherwise received; `-` when there are none |
 | outcome | `done`, `busy` (ignored while a program or erase runs), `nowel` (program or erase ignored with the write enable latch clear), `cut` (select ended inside a byte or before the address was complete, ignored) or `unknown` |
 
 Status polls (`05`) depend on timing, so a comparison leaves them out.
@@ -183,8 +185,9 @@ takes wrong data, and it releases the bus tAC after the last word's edge.
 
 The run stops with an error on:
 
-- a command other than NOP or DESELECT less than 200 us after CKE was first
-  sampled high with the clock running, or CKE going low before that;
+- a command other than NOP or DESELECT less than 200 us after CKE was sampled
+  high with the clock running (CKE low before the first initialization
+  restarts the wait);
 - a command out of the initialization order: PRECHARGE ALL, at least eight
   AUTO REFRESH, then LOAD MODE REGISTER, with a mode other than CAS latency 3,
   sequential, no test mode, bank address 0 and reserved bits clear;
@@ -200,7 +203,7 @@ The run stops with an error on:
   used, and A12 high at any command;
 - an AUTO REFRESH interval above 15.625 us (below);
 - setup or hold of CKE and CS at every edge, of RAS, CAS, WE, BA and A at the
-  edges with CS low, of DQM at every edge after the power-up wait, and of DQ at
+  edges with CS low, of DQM at every edge once CKE has been high, and of DQ at
   the edges that take write data.
 
 The refresh rule is checked on every interval and not on the average: from
@@ -283,9 +286,10 @@ The `phy_reset_n` monitor reports every low pulse with its length.
 
 ## Reports
 
-At the end of every run the log carries one line per model and one per event
-below, each `tb: report` followed by a name and `key=value` fields. Times are
-in microseconds with three decimals and utilisations are fractions.
+The log carries one line per model at the end of the run and one line per
+event below when the event ends, or at the end of the run for a pulse that is
+still low. Each starts with `tb: report`, a name and `key=value` fields. Times
+are in microseconds with three decimals and utilisations are fractions.
 
 ```
 tb: report sdram init=1 restarts=0 cycles=612345 active=1024 read=512 write=520 precharge=1020 refresh=78 mode=1 terminate=96 read_words=65536 write_words=49920 utilisation=0.188 busiest_10us=0.812 longest_refresh_us=7.816
@@ -303,4 +307,22 @@ tb: report reset sys_clk asserted_us=812.344 released_us=813.008
 | `programn` | one line per low pulse; `held=1` when `programn` is still low at the end; `after_write_us` from the last reconfiguration request, `none` without one |
 | `mdio` | complete frames, reads, writes, frames to another PHY address |
 | `phy_reset_n` | one line per low pulse, the first one from time 0; `held=1` as above |
+| `sys_release` | one line per frame sent under the directive, once its reset has ended |
 | `reset` | one line per reset of `sys_clk`, `pix_clk`, `obj_clk` or `eth_rx_clk` after their first release, from the edges of the domain's reset in `rmc_top` |
+
+## Model bench
+
+`tests/unit/tbmodels/` drives the models and the receive driver without the
+design, and `tests/test_tbmodels.py` runs it under Verilator. The bench
+`tb_models` plays an SDRAM controller, an SPI master and a station
+management entity. Its clean sequences write, read back and compare data
+(bursts of eight with a masked byte, a 96-word full-page write across the end
+of a row, a 256-word full-page read, a controller reset with a second
+initialization, flash erase, page wrap, program over programmed bytes and
+ignored commands, PHY register reads and writes), and each of its other
+scenarios breaks one rule and must fail with exactly the error of that rule.
+One scenario takes SDRAM read data 3 ns before the edge and gets the
+complement of the word. The bench `tb_rx_directives` plays the device's
+replies and a `sys_clk` reset, and checks where `sys_release` places the last
+byte, that `replies` waits for every answer and that a reconfiguration request
+is timed at its last byte. Without the reset, `sys_release` must stop the run.
