@@ -50,6 +50,7 @@ calls `make ci`. The pytest files are:
 | `tests/test_model*.py` | the reference model against hand-computed values from the specification |
 | `tests/test_units.py` | the bring-up benches of the camera link, pixel path, labeler, matcher and Ethernet units |
 | `tests/test_top.py` | the top-level testbench against the model on the cases in `tests/cases/`, and the comparison tool on corrupted files |
+| `tests/test_tbmodels.py` | the testbench's SDRAM, flash and PHY models and its receive directives, each check against a sequence that breaks it |
 | `tests/test_planted.py` | every planted fault of `tests/planted/faults.tsv` must make its check fail |
 | `tests/test_build.py` | synthesis of the whole design, place and route on seed 1, and packing |
 
@@ -139,4 +140,14 @@ field upgrade path (block 7 and the flash layout are specified in
   `ecpmulti`, which cannot build the required layout as it stands; nothing is
   checked by a script or on a board.
 - The PHY reset is released with sys_clk's reset; its pulse length is not
-  checked against a PHY.
+  checked against a PHY. The testbench's RGMII receive driver sends frames
+  whatever the level of `phy_reset_n`.
+- The testbench's SDRAM model cannot see the row of a READ or WRITE at the
+  pins, so a wrong row shows only as wrong data read back. It checks neither
+  tRRD nor the longest time a row may stay open. The timing figures of the
+  SDRAM, flash and PHY models are assumed typical values (`tb/README.md`), not
+  those of a chosen part.
+- The `sys_release` directive of the testbench places a frame's last byte
+  within half a receive clock period (4 ns) of its aim, because the receive
+  clock is not locked to `sys_clk`. A case that must hit one `sys_clk` cycle
+  checks the offset that the run reports.
