@@ -16,6 +16,7 @@ RUN = ROOT / "tests" / "unit" / "tbmodels" / "run.sh"
 SCENARIOS = {
     "sdram_clean": [],
     "sdram_restart": [],
+    "sdram_bursts": [],
     "sdram_early": ["PRECHARGE ALL 100.000 us after CKE went high, before the 200 us power-up wait"],
     "sdram_order_active": ["ACTIVE before LOAD MODE REGISTER, out of the initialization order"],
     "sdram_order_mode": ["LOAD MODE REGISTER after 2 of 8 AUTO REFRESH"],

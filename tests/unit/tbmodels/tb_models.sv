@@ -205,6 +205,74 @@ module tb_models;
     idle(8);
   endtask
 
+  // a word due at the edges_ahead-th edge from now, with undriven bytes reading zero
+  task automatic expect_at(input int edges_ahead, input int address, input logic [3:0] masked = 0);
+    bit [31:0] want = address < 0 ? 32'h0 : expected(address);
+    for (int b = 0; b < 4; b++)
+      if (masked[b])
+        want[8*b +: 8] = 8'h00;
+    repeat (edges_ahead) @(posedge sdram_clk);
+    if (dq !== want)
+      bench_error($sformatf("%s got %08x want %08x",
+                            address < 0 ? "undriven bus" : $sformatf("word at %06x", address), dq, want));
+  endtask
+
+  // READ interrupted by READ and by PRECHARGE, and read data masked by DQM two clocks ahead
+  task automatic sdram_bursts();
+    initialize();
+    cycle(ACTIVE, 0, 9);
+    idle(2);
+    for (int k = 0; k < 4; k++) begin
+      automatic int index = k;
+      fork
+        expect_at(index + 4, word_address(0, 9, index));
+      join_none
+    end
+    for (int k = 0; k < 8; k++) begin
+      automatic int index = k;
+      fork
+        expect_at(index + 8, word_address(0, 9, 16 + index));
+      join_none
+    end
+    cycle(READ, 0, 0);
+    idle(3);
+    cycle(READ, 0, 16);
+    idle(12);
+
+    for (int k = 0; k < 3; k++) begin
+      automatic int index = k;
+      fork
+        expect_at(index + 4, word_address(0, 9, 8 + index));
+      join_none
+    end
+    fork
+      expect_at(7, -1);
+    join_none
+    cycle(READ, 0, 8);
+    idle(2);
+    cycle(PRECHARGE, 0, 0);
+    idle(8);
+
+    cycle(ACTIVE, 0, 9);
+    idle(2);
+    for (int k = 0; k < 8; k++) begin
+      automatic int index = k;
+      fork
+        expect_at(index + 4, word_address(0, 9, 24 + index), index == 1 ? 4'b0010 : 4'b0000);
+      join_none
+    end
+    cycle(READ, 0, 24);
+    cycle();
+    dqm = 4'b0010;
+    cycle();
+    dqm = 4'b0000;
+    idle(10);
+    cycle(PRECHARGE, 0, 0);
+    idle(2);
+    cycle(REFRESH);
+    idle(8);
+  endtask
+
   task automatic sdram_restart();
     initialize();
     cycle(ACTIVE, 0, 1);
@@ -712,6 +780,8 @@ module tb_models;
 
     if (scenario == "sdram_clean")
       sdram_clean();
+    else if (scenario == "sdram_bursts")
+      sdram_bursts();
     else if (scenario == "sdram_restart")
       sdram_restart();
     else if (scenario.substr(0, 4) == "sdram")
