@@ -79,10 +79,11 @@ reset within 100 us stops the run with an error. The run log shows the offset
 actually reached:
 
 ```
-tb: report sys_release line=12 reset_us=812.344 release_us=813.008 last_byte_ns=4.000
+tb: report sys_release line=4 reset_us=5.289 release_us=5.989 last_byte_ns=4.000
 ```
 
-`line` is the line of the frame in `rx_frames.hex`.
+`line` is the line of the frame in `rx_frames.hex`. The line above is from
+the directive bench (below), whose reset lasts 700 ns.
 
 `last_byte_ns` is the time of the last byte minus the release, so the first
 `sys_clk` cycle after the reset is the one that starts at `release_us`. The
@@ -289,15 +290,17 @@ The `phy_reset_n` monitor reports every low pulse with its length.
 The log carries one line per model at the end of the run and one line per
 event below when the event ends, or at the end of the run for a pulse that is
 still low. Each starts with `tb: report`, a name and `key=value` fields. Times
-are in microseconds with three decimals and utilisations are fractions.
+are in microseconds with three decimals and utilisations are fractions. The
+lines below are from the clean scenarios of the model bench (below), and the
+`reset` line is only its form.
 
 ```
-tb: report sdram init=1 restarts=0 cycles=612345 active=1024 read=512 write=520 precharge=1020 refresh=78 mode=1 terminate=96 read_words=65536 write_words=49920 utilisation=0.188 busiest_10us=0.812 longest_refresh_us=7.816
-tb: report flash selects=40 read_id=1 read=4 write_enable=9 status=22 program=8 erase=1 ignored=0 unknown=0
-tb: report programn low_at_us=10890.120 low_for_us=1100.000 held=1 after_write_us=10000.384
-tb: report mdio frames=3 reads=2 writes=1 other_address=0
-tb: report phy_reset_n low_at_us=0.000 low_for_us=10020.300 held=0
-tb: report reset sys_clk asserted_us=812.344 released_us=813.008
+tb: report sdram init=1 restarts=0 cycles=4402 active=6 read=5 write=2 precharge=6 refresh=14 mode=3 terminate=2 read_words=288 write_words=104 utilisation=0.089 busiest_10us=0.314 longest_refresh_us=7.808
+tb: report flash selects=390 read_id=1 read=5 write_enable=5 status=374 program=3 erase=2 ignored=4 unknown=0
+tb: report programn low_at_us=200.000 low_for_us=5.100 held=1 after_write_us=100.000
+tb: report mdio frames=7 reads=5 writes=2 other_address=1
+tb: report phy_reset_n low_at_us=1.000 low_for_us=10.000 held=0
+tb: report reset DOMAIN asserted_us=TIME released_us=TIME
 ```
 
 | Line | Fields |
