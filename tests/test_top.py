@@ -32,6 +32,8 @@ LONG_CASES = {
     "r2_1_stripe_truncation": "4,400 lines to reach the 4,095-line height limit",
 }
 
+MODEL_REPORTS = ("sdram", "flash", "mdio")
+
 LATENCY_LIMIT_US = 1000.0
 LATENCY = re.compile(r"tb: latency camera (\d) line ([0-9a-f]{4}) to result frame end ([0-9.]+) us")
 RELOCK_LIMIT_US = 20000.0
@@ -346,6 +348,8 @@ def test_case(name, case_runs):
     stage, log = case_runs[name].result()
     text = log.read_text()
     assert stage is None, f"{name} failed in {stage}, see {log}:\n" + text[-4000:]
+    missing = [model for model in MODEL_REPORTS if f"tb: report {model} " not in text]
+    assert not missing, f"{name} has no report of the {missing} models, see {log}"
 
     found = latencies(log)
     for camera, line, us in found:
