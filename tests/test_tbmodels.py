@@ -105,6 +105,18 @@ def test_scenario(bench, scenario):
     assert not stray, f"other errors than those of {scenario}: {stray}"
 
 
+def test_sdram_error_stops_the_run(bench):
+    folder = bench / "sdram_stop"
+    folder.mkdir(parents=True, exist_ok=True)
+    done = subprocess.run(["sh", str(RUN), str(bench), "tb_models", "+scenario=sdram_stop",
+                           f"+dir={folder}"], capture_output=True, text=True, timeout=1800)
+    text = done.stdout + done.stderr
+    assert done.returncode != 0, text[-3000:]
+    assert "tb: error: sdram: PRECHARGE ALL 100.000 us after CKE went high" in text
+    assert "tb: sdram error" in text
+    assert "went on after" not in text and "bench: sdram_stop" not in text
+
+
 def test_sdram_report(bench):
     code, text, _ = run(bench, "sdram_clean")
     fields = report(text, "sdram")

@@ -34,6 +34,16 @@ module tb_models;
     .clk(sdram_clk), .cke, .cs_n, .ras_n, .cas_n, .we_n, .ba, .a, .dqm, .dq, .restart
   );
 
+  // the testbench's own setting, which ends the run at the first error
+  logic stop_clock;
+  wire  [31:0] stop_dq;
+
+  assign stop_clock = sdram_clk && scenario == "sdram_stop";
+
+  sdram_model u_sdram_stop (
+    .clk(stop_clock), .cke, .cs_n, .ras_n, .cas_n, .we_n, .ba, .a, .dqm, .dq(stop_dq), .restart
+  );
+
   localparam logic [2:0] ACTIVE = 3'b011, READ = 3'b101, WRITE = 3'b100, TERMINATE = 3'b110,
                          PRECHARGE = 3'b010, REFRESH = 3'b001, MODE = 3'b000, NOP = 3'b111;
 
@@ -310,6 +320,12 @@ module tb_models;
 
   task automatic sdram_violation();
     case (scenario)
+      "sdram_stop": begin
+        wait_us(100.0);
+        cycle(PRECHARGE, 0, 1 << 10);
+        idle(2);
+        $display("bench: the run went on after an SDRAM error");
+      end
       "sdram_early": begin
         wait_us(100.0);
         cycle(PRECHARGE, 0, 1 << 10);
