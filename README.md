@@ -72,6 +72,7 @@ camera, at a third above the unit's clock.
 | Centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
 | Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there | `runs/murphi.md` |
 | Pin plan, every port with its pin, bank and I/O standard | checked against the iodb | met | `tests/test_pins.py` |
+| Testbench models of the SDRAM, flash and PHY management | every check seen to fail on its own violation | met, 50 tests of the model bench; every top-level case carries the three model reports with no model error | `tests/test_tbmodels.py`, `tests/test_top.py` |
 | Relock of a replugged camera | 20 ms | met in simulation, 476 us | `dr1_replug`, `tests/test_top.py` |
 | Result latency after the last mark | 1 ms | met in simulation, 12 to 18 us at 150,000 and 35,000 lines/s | `dr7_latency_*` |
 | Design fits the device | 83,640 LUTs | placed and routed at 74,030 TRELLIS_COMB (89%) in the first full run; the current netlist places at 68,659 COMB (82%) and 53,896 FF (64%), but its routing did not converge in 45 minutes | `runs/pnr-r2-first-full.md`, `runs/pnr-r5-second-full.md` |
