@@ -111,6 +111,10 @@ module sdram_model #(
   logic [3:0]  drive_enable;
   realtime     release_time = NEVER;
   bit          slot_driven;
+  bit          was_driven;
+
+  // the clock's way out of the FPGA and the data's way back, which only the read data see
+  real return_delay = 0.0;
   logic [3:0]  dqm_previous;
 
   for (genvar k = 0; k < 4; k++) begin : gen_byte
@@ -485,23 +489,27 @@ module sdram_model #(
         next_valid = 1;
         next_word = memory[address_of(reads[k], edge_count + 1 - reads[k].first)];
       end
+    was_driven = slot_driven;
     slot_driven = next_valid;
 
     if (next_valid) begin
       read_words++;
       fork
         begin
-          #(T_OH);
-          drive_value = ~next_word;
-          drive_enable = ~mask;
+          // the next edge comes before the word is driven when the return delay is long
+          automatic logic [31:0] value = next_word;
+          automatic logic [3:0]  enable = ~mask;
+          #(return_delay + T_OH);
+          drive_value = ~value;
+          drive_enable = enable;
           #(T_AC - T_OH);
-          drive_value = next_word;
+          drive_value = value;
         end
       join_none
-    end else if (drive_enable != 0) begin
+    end else if (was_driven) begin
       fork
         begin
-          #(T_OH);
+          #(return_delay + T_OH);
           drive_value = ~drive_value;
           #(T_AC - T_OH);
           release_time = $realtime;

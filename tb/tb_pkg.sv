@@ -19,6 +19,7 @@ package tb_pkg;
   real flash_erase_us = 100.0;
   int  mdio_phy = 1;
   real phy_wait_us = 5000.0;
+  real sdram_return_ns = 3.2;
   bit  setup_loaded;
 
   // phases and progress
@@ -133,6 +134,11 @@ package tb_pkg;
           flash_erase_us = value;
         else
           phy_wait_us = value;
+      end else if (key == "sdram_return_ns") begin
+        count = $sscanf(line, "%s %f", key, value);
+        if (count != 2 || value < 0.0 || value > 7.0)
+          $fatal(1, "tb: setup.txt:%0d: bad sdram_return_ns line", line_number);
+        sdram_return_ns = value;
       end else if (key == "mdio_phy") begin
         count = $sscanf(line, "%s %d", key, index);
         if (count != 2 || index < 0 || index > 31)

@@ -73,6 +73,7 @@ module tb_top;
 
   initial begin
     wait (setup_loaded);
+    u_sdram.return_delay = sdram_return_ns * 1000.0;
     u_flash.program_us = flash_program_us;
     u_flash.erase_us = flash_erase_us;
     u_flash.load(path("flash_init.txt"));

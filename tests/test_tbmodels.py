@@ -41,6 +41,9 @@ SCENARIOS = {
     "sdram_hold": ["CKE or CS changed 0.500 ns after the clock edge, hold is 0.800 ns",
                    "command or address changed 0.500 ns after the clock edge"],
     "sdram_data_setup": ["write data changed 1.000 ns before the clock edge, setup is 1.500 ns"],
+    # with 3.2 ns of return delay the words are taken 3 ns after the edge
+    "sdram_return": [],
+    "sdram_return_early": ["bench: read word"],
     # read data in the window from tOH to tAC are the complement of the word
     "sdram_capture_early": ["bench: read word 0 at 20c808 got 1c58b428 want e3a74bd7"],
     "flash_clean": [],

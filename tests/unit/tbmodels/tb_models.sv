@@ -467,6 +467,17 @@ module tb_models;
         dq_enable = 0;
         idle(10);
       end
+      "sdram_return", "sdram_return_early": begin
+        u_sdram.return_delay = 3200.0;
+        initialize();
+        cycle(ACTIVE, 1, 100);
+        idle(2);
+        write_burst(1, 100, 8, 8, 8);
+        idle(2);
+        sample_ps = scenario == "sdram_return" ? 3000.0 : 0.0;
+        read_burst(1, 100, 8, 8, 8, 0);
+        idle(8);
+      end
       "sdram_capture_early": begin
         initialize();
         cycle(ACTIVE, 1, 100);

@@ -51,6 +51,7 @@ files, `setup.txt` may set the models below.
 |---|---|---|
 | `flash_program_us US` | 20 | busy time of a page program in the flash model |
 | `flash_erase_us US` | 100 | busy time of a 64 KB block erase in the flash model |
+| `sdram_return_ns NS` | 3.2 | delay of the SDRAM read data at the FPGA's pins, on top of tAC and tOH, 0 to 7 |
 | `mdio_phy N` | 1 | PHY address of the PHY model, 0 to 31 |
 | `phy_wait_us US` | 5000 | time after a PHY reset pulse in which an MDIO frame is an error |
 
@@ -183,6 +184,17 @@ BURST TERMINATE or PRECHARGE. Read data for a clock edge are driven from tAC
 after the edge before it to tOH after the edge itself. From tOH to tAC the
 model drives the complement of the next word, so that a capture in that window
 takes wrong data, and it releases the bus tAC after the last word's edge.
+
+The ODDRX1F and IDDRX1F models of the testbench have no delay, and neither do
+the wires of `tb_top`. On a board the SDRAM clock leaves the FPGA through its
+pad and a trace, and the read data come back through another trace, so the
+read data reach the FPGA's pins later than the edge of `sdram_clk` at the
+FPGA suggests. The model therefore delays its read data by `sdram_return_ns`,
+3.2 ns by default (assumed: 2.2 ns from the output register to the pad and
+0.5 ns of trace each way). Command, address and write data take the same pad
+and trace delay as the clock, which cancels at the SDRAM, so the model checks
+their setup and hold without it. A case can run another return delay, for
+example both ends of the budget's range.
 
 The run stops with an error on:
 
