@@ -147,7 +147,9 @@ field upgrade path (block 7 and the flash layout are specified in
   pins, so a wrong row shows only as wrong data read back. It checks neither
   tRRD nor the longest time a row may stay open. The timing figures of the
   SDRAM, flash and PHY models are assumed typical values (`tb/README.md`), not
-  those of a chosen part.
+  those of a chosen part. The SDRAM read data come back after one assumed
+  board delay (3.2 ns unless a case sets another), so a top-level run checks
+  one point of the read capture window and not its ends.
 - The `sys_release` directive of the testbench places a frame's last byte
   within half a receive clock period (4 ns) of its aim, because the receive
   clock is not locked to `sys_clk`. A case that must hit one `sys_clk` cycle
