@@ -53,6 +53,7 @@ calls `make ci`. The pytest files are:
 | `tests/test_units.py` | the bring-up benches of the camera link, pixel path, labeler, matcher, Ethernet, flash engine and MDIO units, and of the sys_clk reset in the supervisor |
 | `tests/test_flash_image.py` | the flash image packer and checker on small synthetic layouts, wrong layouts and images packed by ecppack |
 | `tests/test_top.py` | the top-level testbench against the model on the cases in `tests/cases/`, and the comparison tool on corrupted files |
+| `tests/test_tbmodels.py` | the testbench's SDRAM, flash and PHY models and its receive directives, each check against a sequence that breaks it |
 | `tests/test_planted.py` | every planted fault of `tests/planted/faults.tsv` must make its check fail |
 | `tests/test_build.py` | synthesis of the whole design, place and route on seed 1, and packing |
 
@@ -74,6 +75,7 @@ camera, at a third above the unit's clock.
 | Centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
 | Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there | `runs/murphi.md` |
 | Pin plan, every port with its pin, bank and I/O standard | checked against the iodb | met | `tests/test_pins.py` |
+| Testbench models of the SDRAM, flash and PHY management | every check seen to fail on its own violation | met, 50 tests of the model bench; every top-level case carries the three model reports with no model error | `tests/test_tbmodels.py`, `tests/test_top.py` |
 | Relock of a replugged camera | 20 ms | met in simulation, 476 us | `dr1_replug`, `tests/test_top.py` |
 | Result latency after the last mark | 1 ms | met in simulation, 12 to 18 us at 150,000 and 35,000 lines/s | `dr7_latency_*` |
 | Design fits the device | 83,640 LUTs | placed and routed at 74,030 TRELLIS_COMB (89%) in the first full run; the current netlist places at 68,659 COMB (82%) and 53,896 FF (64%), but its routing did not converge in 45 minutes | `runs/pnr-r2-first-full.md`, `runs/pnr-r5-second-full.md` |
@@ -182,3 +184,20 @@ no top-level case touches them yet.
 - The sys_clk reset alone is tested in the Ethernet, flash and supervisor
   benches only. No top-level case resets sys_clk alone yet, and none checks
   a chunk request or a result in the first cycle after it.
+- The flash boot rule rests on the ECP5 dual-boot documentation and on
+  `ecpmulti`, which cannot build the required layout as it stands; nothing is
+  checked by a script or on a board.
+- The PHY reset is released with sys_clk's reset; its pulse length is not
+  checked against a PHY. The testbench's RGMII receive driver sends frames
+  whatever the level of `phy_reset_n`.
+- The testbench's SDRAM model cannot see the row of a READ or WRITE at the
+  pins, so a wrong row shows only as wrong data read back. It checks neither
+  tRRD nor the longest time a row may stay open. The timing figures of the
+  SDRAM, flash and PHY models are assumed typical values (`tb/README.md`), not
+  those of a chosen part. The SDRAM read data come back after one assumed
+  board delay (3.2 ns unless a case sets another), so a top-level run checks
+  one point of the read capture window and not its ends.
+- The `sys_release` directive of the testbench places a frame's last byte
+  within half a receive clock period (4 ns) of its aim, because the receive
+  clock is not locked to `sys_clk`. A case that must hit one `sys_clk` cycle
+  checks the offset that the run reports.
