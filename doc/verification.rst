@@ -44,10 +44,24 @@ File                        Contents
 ``expect_obj_cam<i>.txt``   one 160-bit object record or line tick a line, 40 hex digits
 ``expect_res_cam<i>.txt``   one result payload a line, 160 hex digits
 ``expect_tx.txt``           Ethernet frames sent by the device, as in ``rx_frames.hex``
+``expect_skip.txt``         ``skip CAMERA FIRST LAST``, web lines of a lost camera that are
+                            not compared
+``expect_events.txt``       ``edge PIN VALUE FRAME MIN_US MAX_US``: the first change of
+                            ``programn`` or ``phy_reset_n`` to VALUE after the end of
+                            received frame FRAME (from 0, ``wait`` lines not counted) falls
+                            MIN_US to MAX_US after it; ``mdio OP PHY REGISTER DATA``: the
+                            MDIO frames at the PHY in order, OP ``read`` or ``write``, DATA
+                            four hex digits
+``got_events.txt``          written by the testbench only: ``TIME_US rx FRAME`` at the end
+                            of each received frame, ``TIME_US pin NAME VALUE`` at every
+                            change of ``programn`` and ``phy_reset_n`` (and their values at
+                            time 0), ``TIME_US mdio OP PHY REGISTER DATA`` for every MDIO
+                            frame that the PHY model sees
 =========================== ================================================================
 
 The testbench writes ``got_*`` files of the same names. Runs within one line
 of ``rec`` and objects between two line ticks of ``obj`` are compared as sets,
 because their order is free. Frames of ``tx`` are compared per kind (result of
-camera i, register response), because the order between kinds is decided by
-arbitration.
+camera i, register response, capture chunk), because the order between kinds
+is decided by arbitration. A chunk is told from a register response by its
+type byte 0x83.

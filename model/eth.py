@@ -2,6 +2,7 @@ import struct
 
 import numpy as np
 
+from . import capture, flash, mdio
 from .crc import crc32
 
 ETHERTYPE_IPV4 = 0x0800
@@ -191,6 +192,24 @@ class RegisterFile:
         self.dark = np.zeros((4, 1024), dtype=np.int64)
         self.gain = np.full((4, 1024, 3), 4096, dtype=np.int64)
 
+        # sys_clk units that the model follows in time
+        self.capture = capture.Capture()
+        self.flash = flash.Flash()
+        self.mdio = mdio.Mdio()
+        self.now = -1e-3
+        self.frame_index = 0
+        self.sys_reset = False
+        self.reset_values = {address: value for address, value in self.values.items()
+                             if address >> 20 == 0}
+
+    def reset_sys(self):
+        """Registers of the sys_clk blocks back at reset, capture, flash and MDIO restarted."""
+        self.values.update(self.reset_values)
+        self.capture.reset()
+        self.flash.reset()
+        self.mdio.restart(self.now)
+        self.sys_reset = False
+
     def access(self, address, write, data):
         """(ok, value) of one access."""
         block = (address >> 20) & 0xF
@@ -198,6 +217,21 @@ class RegisterFile:
         unit = address & 0xFFF
         if block == 2 and camera < 4 and 0x011 <= unit <= 0x014:
             return self._shading(camera, unit, write, data)
+        if block == 6 and camera < 4:
+            self.capture.operation(camera, self.now, f"block 6 access {unit:#05x}")
+            return self.capture.access(camera, unit, write, data)
+        if block == 7 and camera == 0:
+            answer = self.flash.access(unit, write, data, self.now)
+            if self.flash.reconfigure_at is not None and self.flash.reconfigure_event is None:
+                delay = flash.PROGRAMN_DELAY * 1e6
+                self.flash.reconfigure_event = (f"edge programn 0 {self.frame_index} {delay:g} "
+                                                f"{delay + 10:g}")
+            return answer
+        if block == 0 and camera == 0 and unit in (mdio.OPERATION, mdio.READ_DATA,
+                                                   mdio.PHY_RESET):
+            return self.mdio.access(unit, write, data, self.now, self.frame_index)
+        if block == 0 and camera == 0 and unit == 0x010 and write and data & 0x8:
+            self.sys_reset = True
         if address not in self.values:
             return False, data if write else 0
         if write:
@@ -269,6 +303,8 @@ class RegisterBus:
 
         body = b""
         for address_word, data in message["operations"]:
+            if self.registers.sys_reset:
+                raise ValueError("an operation follows the sys_clk reset write in its request")
             write = bool(address_word & WRITE)
             ok, value = self.registers.access(address_word & 0xFFFFFF, write, data)
             body += struct.pack(">II", address_word | (0 if ok else FAILED), value & 0xFFFFFFFF)
@@ -282,6 +318,28 @@ class Device:
 
     def __init__(self, bus=None):
         self.bus = bus if bus is not None else RegisterBus()
+
+    def answers(self, frame: bytes, now=None) -> list[bytes]:
+        """Every frame that the device sends for one received frame, in order."""
+        registers = self.registers
+        if now is not None:
+            registers.now = now
+            registers.capture.advance(now)
+        parsed = parse_udp(frame) if fcs_ok(frame) and frame[0:6] in (
+            mac_bytes(self.mac()), BROADCAST) else None
+        if parsed is not None and parsed[3] == ip_bytes(self.ip()) \
+                and parsed[5] == REGISTER_PORT:
+            request = capture.parse_chunk_request(parsed[6])
+            if request is not None:
+                _, src_mac, src_ip, _, src_port, _, _ = parsed
+                return [udp_frame(src_mac, self.mac(), self.ip(), src_ip, REGISTER_PORT,
+                                  src_port, payload)
+                        for payload in registers.capture.chunk_request(request, registers.now)]
+        answer = self.receive(frame)
+        if registers.sys_reset:
+            registers.reset_sys()
+            self.bus.session, self.bus.last, self.bus.stored = None, 0, None
+        return [] if answer is None else [answer]
 
     @property
     def registers(self):

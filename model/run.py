@@ -6,7 +6,7 @@ from pathlib import Path
 
 import numpy as np
 
-from . import eth, link, strip
+from . import capture, eth, flash, link, mdio, strip
 from .chain import CameraChain
 from .matcher import STATUS_LOST, Matcher, empty_result, signed
 
@@ -47,7 +47,7 @@ class CaseError(ValueError):
 CASE_KEYS = {"seed", "lines", "line_rate", "encoder_divider", "thresholds", "matrix",
              "min_pixels", "shading_cameras", "gate_y", "gate_x", "matcher", "strip", "link",
              "faults", "network", "bus_checks", "bus_during", "relock_us", "runs_may_drop",
-             "drain_us"}
+             "drain_us", "capture"}
 STRIP_KEYS = {"repeat_length", "first_line", "layout", "offsets", "side_shift", "noise", "blur",
               "show_through", "missing", "spurious", "dark_level", "falloff"}
 MARK_KEYS = {"ink", "type", "y", "x", "width", "height", "shape", "gy", "gx"}
@@ -60,7 +60,20 @@ BUS_DURING_KEYS = {
     "camera_in_reset": {"trigger", "check", "camera"},
     "domain_reset": {"trigger", "check", "domain"},
     "first_cycle_after_reset": {"trigger", "check", "camera"},
+    "capture_status": {"trigger", "check", "camera"},
+    "capture_enable": {"trigger", "check", "camera"},
+    "release": {"trigger", "check", "camera", "slot", "window"},
+    "registers": {"trigger", "check", "operations"},
+    "flash_page": {"trigger", "check", "address", "seed"},
+    "chunk_request": {"trigger", "check", "camera", "slot", "window", "first", "count"},
+    "sys_reset": {"trigger", "check"},
 }
+BUS_DURING_CHECKS_CAMERA = {"camera_in_reset", "domain_reset", "first_cycle_after_reset"}
+# checks that are datagrams of their own rather than operations of a register request
+OWN_DATAGRAM = {"chunk_request", "sys_reset"}
+CAPTURE_KEYS = {"enable", "x0", "width", "lines", "period"}
+CAPTURE_UNITS = {"x0": capture.FIRST_PIXEL, "width": capture.WIDTH, "lines": capture.LINES,
+                 "period": capture.PERIOD, "enable": capture.ENABLE}
 FAULT_KEYS = {
     "bad_crc": {"camera", "trigger"},
     "drop_line": {"camera", "trigger"},
@@ -120,6 +133,9 @@ def check_case(case):
             raise CaseError(f"fault {index}: no camera {fault['camera']}")
         if kind == "slip" and not 1 <= int(fault["ui"]) <= 3:
             raise CaseError(f"fault {index}: a slip is 1 to 3 UI")
+    for camera, settings in enumerate(per_camera(case, "capture", None)):
+        if settings is not None:
+            unknown(f"capture of camera {camera}", settings, CAPTURE_KEYS)
     for index, entry in enumerate(case.get("bus_during", [])):
         check = entry.get("check")
         if check not in BUS_DURING_KEYS:
@@ -133,8 +149,17 @@ def check_case(case):
                     or str(entry["domain"])[3:] not in ("0", "1", "2", "3"):
                 raise CaseError(f"bus_during {index}: only camera domains (cam0 to cam3) "
                                 f"are modeled")
-        elif not 0 <= int(entry["camera"]) < CAMERAS:
+        elif "camera" in entry and not 0 <= int(entry["camera"]) < CAMERAS:
             raise CaseError(f"bus_during {index}: no camera {entry['camera']}")
+        if check == "capture_enable" and per_camera(case, "capture", None)[int(entry["camera"])] \
+                is None:
+            raise CaseError(f"bus_during {index}: camera {entry['camera']} has no capture "
+                            f"settings")
+        if check == "registers":
+            for operation in entry["operations"]:
+                if not isinstance(operation, list) or len(operation) != 4:
+                    raise CaseError(f"bus_during {index}: an operation is [block, camera, "
+                                    f"address, value or null]")
         if not 0 <= int(entry["trigger"]) < int(case["lines"]):
             raise CaseError(f"bus_during {index}: trigger outside the case")
 
@@ -143,7 +168,6 @@ def check_case(case):
 
 def setup_operations(case, job):
     address = eth.register_address
-    network = case.get("network", {})
     operations = []
     for camera in range(CAMERAS):
         matrix = np.asarray(per_camera(case, "matrix", strip.SEPARATION)[camera]).reshape(-1)
@@ -184,19 +208,40 @@ def setup_operations(case, job):
             ]
         operations.append((address(4, camera, 0x000), True, 1))
 
+    for camera in range(CAMERAS):
+        operations += capture_operations(case, camera)
+
     for web in range(2):
         operations.append((address(5, 0, 0x10 * web), True, int(case.get("encoder_divider", 1))))
         operations.append((address(5, 0, 0x10 * web + 4), True, 1))
 
+    return operations + setup_network(case)
+
+
+def setup_network(case):
+    """Writes of the result destination and enable."""
+    address = eth.register_address
+    network = case.get("network", {})
     result_mac = parse_mac(network.get("result_mac", network.get("host_mac", DEFAULT_HOST_MAC)))
     result_ip = parse_ip(network.get("result_ip", network.get("host_ip", DEFAULT_HOST_IP)))
-    operations += [
+    return [
         (address(0, 0, 0x008), True, result_mac >> 32),
         (address(0, 0, 0x009), True, result_mac & 0xFFFFFFFF),
         (address(0, 0, 0x00A), True, result_ip),
         (address(0, 0, 0x00B), True, int(network.get("result_port", 0x5245))),
         (address(0, 0, 0x00C), True, int(network.get("result_enable", 0xF))),
     ]
+
+
+def capture_operations(case, camera):
+    """Block 6 writes of a camera's capture settings, the enable last."""
+    settings = per_camera(case, "capture", None)[camera]
+    if settings is None:
+        return []
+    address = eth.register_address
+    operations = [(address(6, camera, CAPTURE_UNITS[key]), True, int(settings[key]))
+                  for key in ("x0", "width", "lines", "period") if key in settings]
+    operations.append((address(6, camera, capture.ENABLE), True, int(settings.get("enable", 1))))
     return operations
 
 
@@ -217,9 +262,8 @@ def register_frames(case, job, device):
         if corrupt:
             frame = frame[:-1] + bytes([frame[-1] ^ 0x01])
         rx.append(frame.hex())
-        answer = device.receive(frame)
-        if answer is not None:
-            tx.append(answer.hex())
+        tx.extend(answer.hex() for answer in device.answers(frame))
+        device.registers.frame_index += 1
 
     # addresses first, sent to the reset MAC and IP
     address = eth.register_address
@@ -258,6 +302,7 @@ def register_frames(case, job, device):
         frame = eth.arp_request(host_mac, host_ip, device_ip)
         rx.append(frame.hex())
         tx.append(device.receive(frame).hex())
+        device.registers.frame_index += 1
     sequence += 1
     send(eth.request(session, sequence, readback), device_mac, device_ip)
     host = {"session": session, "sequence": sequence, "mac": host_mac, "ip": host_ip,
@@ -489,36 +534,168 @@ def during_operations(case, entries, registers, losses, when, trigger):
     return operations
 
 
-def during_frames(case, device, host, losses, line_rate):
-    """Frames of bus_during with the wait ahead of each, and the responses."""
+def capture_status_operations(camera):
+    address = eth.register_address
+    units = [capture.ENABLE, capture.FIRST_PIXEL, capture.WIDTH, capture.LINES, capture.PERIOD,
+             capture.SKIPPED, capture.DROPPED]
+    units += [base + slot for base in (capture.SLOT_STATUS, capture.SLOT_FIRST_LINE,
+                                       capture.SLOT_SIZE) for slot in range(capture.SLOTS)]
+    return [(address(6, camera, unit), False, 0) for unit in units]
+
+
+def page_words(address, seed):
+    """64 page buffer words of a flash page, from the page address and a seed."""
+    rng = np.random.default_rng([int(seed), int(address)])
+    return [int(word) for word in rng.integers(0, 1 << 32, 64, dtype=np.uint64)]
+
+
+def sys_operations(case, entries):
+    """Operations of the checks that address the sys_clk blocks and the host alone."""
+    address = eth.register_address
+    operations = []
+    for entry in entries:
+        check = entry["check"]
+        if check == "capture_status":
+            operations += capture_status_operations(int(entry["camera"]))
+        elif check == "capture_enable":
+            operations += capture_operations(case, int(entry["camera"]))
+        elif check == "release":
+            operations.append((address(6, int(entry["camera"]), capture.RELEASE), True,
+                               (int(entry["window"]) & 0xFFFF) | (int(entry["slot"]) & 7) << 16))
+        elif check == "registers":
+            for block, camera, unit, value in entry["operations"]:
+                unit = int(unit, 0) if isinstance(unit, str) else int(unit)
+                if value is None:
+                    operations.append((address(int(block), int(camera), unit), False, 0))
+                else:
+                    value = int(value, 0) if isinstance(value, str) else int(value)
+                    operations.append((address(int(block), int(camera), unit), True, value))
+        elif check == "flash_page":
+            page = int(entry["address"], 0) if isinstance(entry["address"], str) \
+                else int(entry["address"])
+            operations += [(address(7, 0, flash.PAGE_BUFFER + k), True, word)
+                           for k, word in enumerate(page_words(page, entry["seed"]))]
+            operations += [(address(7, 0, flash.KEY_REGISTER), True, flash.KEY),
+                           (address(7, 0, flash.ADDRESS), True, page),
+                           (address(7, 0, flash.COMMAND), True, flash.PROGRAM)]
+    return operations
+
+
+def frame_time(frame):
+    return (8 + len(frame) + FRAME_GAP_BYTES) * BYTE_TIME
+
+
+# a frame that gets no answer holds the receive driver for this long
+NO_ANSWER_WAIT = 100e-6
+# host frames after a sys_clk reset follow its response by this long, so the first lands
+# about a microsecond after the reset ends
+AFTER_RESET_WAIT = 2e-6
+# results leave up to this long after the model time of the line that closed them
+RESULT_SPREAD = (-10e-6, 50e-6)
+
+
+def during_frames(case, device, host, losses, line_rate, results):
+    """Frames of bus_during with the wait ahead of each, the answers, and the result frames
+    in the order of model time."""
     period = 1.0 / line_rate
     network = case.get("network", {})
-    device_mac = parse_mac(network.get("device_mac", DEFAULT_DEVICE_MAC))
-    device_ip = parse_ip(network.get("device_ip", DEFAULT_DEVICE_IP))
-    rx, tx = [], []
-    free = None
-    for trigger, entries in during_groups(case):
-        when = (trigger + OPERATION_PHASE) * period
-        operations = during_operations(case, entries, device.registers, losses, when, trigger)
-        host["sequence"] += 1
-        frame = eth.udp_frame(device_mac, host["mac"], host["ip"], device_ip, host["port"],
-                              eth.REGISTER_PORT,
-                              eth.request(host["session"], host["sequence"], operations))
-        start = when - BUS_LATENCY - (8 + len(frame)) * BYTE_TIME
+    case_mac = parse_mac(network.get("device_mac", DEFAULT_DEVICE_MAC))
+    case_ip = parse_ip(network.get("device_ip", DEFAULT_DEVICE_IP))
+    registers = device.registers
+    rx, tx, result_frames = [], [], []
+    resume = None
+    pending = sorted(results, key=lambda item: (item[0], item[1]))
+    changes = []
+
+    def results_until(now):
+        while pending and pending[0][0] < now:
+            when, camera, payload = pending.pop(0)
+            for change in changes:
+                if change - RESULT_SPREAD[1] <= when <= change - RESULT_SPREAD[0]:
+                    raise CaseError(f"a result of camera {camera} at {when * 1e6:.1f} us meets "
+                                    f"the sys_clk reset or result setup at {change * 1e6:.1f} us")
+            if device.result_enabled(camera):
+                result_frames.append((when, camera, device.result_frame(payload).hex()))
+
+    def send(payload, start, trigger):
+        """One datagram from the host, its wait and its answers; returns the operation time."""
+        nonlocal resume
+        frame = eth.udp_frame(device.mac(), host["mac"], host["ip"], device.ip(), host["port"],
+                              eth.REGISTER_PORT, payload)
+        now = start + (8 + len(frame)) * BYTE_TIME + BUS_LATENCY
 
         # the first wait counts from the end of the setup frames, like the encoder start
-        wait = start + ENCODER_START + period if free is None else start - free
+        wait = start + ENCODER_START + period if resume is None else start - resume
         if wait < 0:
             raise CaseError(f"bus_during at trigger {trigger}: the frame would have to leave "
                             f"{-wait * 1e6:.1f} us before the previous answer")
+        results_until(now)
         rx.append(f"wait {wait * 1e6:.3f}")
         rx.append(frame.hex())
-        answer = device.receive(frame)
-        if answer is None:
-            raise CaseError(f"bus_during at trigger {trigger}: the device does not answer")
-        tx.append(answer.hex())
-        free = when + (8 + len(answer) + FRAME_GAP_BYTES) * BYTE_TIME
-    return rx, tx
+        try:
+            answers = device.answers(frame, now)
+        except (capture.CaptureError, flash.FlashError, mdio.MdioError, ValueError) as error:
+            raise CaseError(f"bus_during at trigger {trigger}: {error}") from error
+        registers.frame_index += 1
+        tx.extend(answer.hex() for answer in answers)
+        resume = now + (frame_time(answers[0]) if answers else NO_ANSWER_WAIT)
+        return now
+
+    def next_sequence():
+        host["sequence"] += 1
+        return host["sequence"]
+
+    for trigger, entries in during_groups(case):
+        when = (trigger + OPERATION_PHASE) * period
+        shared = [entry for entry in entries if entry["check"] not in OWN_DATAGRAM]
+        operations = []
+        if any(entry["check"] in BUS_DURING_CHECKS_CAMERA for entry in shared):
+            operations += during_operations(case, [entry for entry in shared if entry["check"]
+                                                   in BUS_DURING_CHECKS_CAMERA],
+                                            registers, losses, when, trigger)
+        operations += sys_operations(case, shared)
+        start = when - BUS_LATENCY
+        if operations:
+            payload = eth.request(host["session"], next_sequence(), operations)
+            start -= (8 + len(payload) + 46) * BYTE_TIME
+            now = send(payload, start, trigger)
+            start = max(resume, registers.capture.serving_until or 0) + 2e-6
+
+        for entry in entries:
+            if entry["check"] == "chunk_request":
+                payload = capture.chunk_request(int(entry["camera"]), int(entry["slot"]),
+                                                int(entry["window"]), int(entry["first"]),
+                                                int(entry["count"]))
+                start = max(start, registers.capture.serving_until or 0)
+                send(payload, start, trigger)
+                start = max(resume, registers.capture.serving_until) + 2e-6
+            elif entry["check"] == "sys_reset":
+                address = eth.register_address
+                payload = eth.request(host["session"], next_sequence(),
+                                      [(address(0, 0, 0x010), True, 0x8)])
+                now = send(payload, start, trigger)
+                changes.append(now)
+
+                # a chunk request and a request of the lost session first, then a new session
+                start = resume + AFTER_RESET_WAIT
+                send(capture.chunk_request(0, 0, 0, 0, 1), start, trigger)
+                send(eth.request(host["session"], next_sequence(),
+                                 [(address(0, 0, 0x000), False, 0)]), resume + 2e-6, trigger)
+                host["session"] = (host["session"] + 1) & 0xFFFF
+                host["sequence"] = 0
+                send(eth.session_open(host["session"]), resume + 2e-6, trigger)
+                network_setup = [(address(0, 0, 0x000), False, 0),
+                                 (address(0, 0, 0x004), True, case_mac >> 32),
+                                 (address(0, 0, 0x005), True, case_mac & 0xFFFFFFFF),
+                                 (address(0, 0, 0x006), True, case_ip)]
+                network_setup += [operation for operation in setup_network(case)]
+                network_setup += capture_status_operations(0)
+                now = send(eth.request(host["session"], next_sequence(), network_setup),
+                           resume + 2e-6, trigger)
+                changes.append(now)
+                start = resume + 2e-6
+    results_until(float("inf"))
+    return rx, tx, result_frames
 
 
 def run_case(case, outdir: Path):
@@ -541,11 +718,9 @@ def run_case(case, outdir: Path):
     resets = reset_times(case, line_rate)
     losses = [camera_loss(case, camera, line_rate, resets.get(camera))
               for camera in range(CAMERAS)]
-    during_rx, during_tx = during_frames(case, device, host, losses, line_rate)
-    rx_frames += during_rx
-    tx_frames += during_tx
-    result_frames = []
+    results = []
     setup_faults = []
+    capturing = "capture" in case
     windows = []
 
     for camera in range(CAMERAS):
@@ -560,8 +735,7 @@ def run_case(case, outdir: Path):
         def emit(payloads, when):
             for payload in payloads:
                 res.append(payload.hex())
-                if device.result_enabled(camera):
-                    result_frames.append((when, camera, device.result_frame(payload).hex()))
+                results.append((when, camera, payload))
 
         def hold(matcher, loss, until):
             held = matcher.last_result if matcher is not None else None
@@ -570,9 +744,7 @@ def run_case(case, outdir: Path):
             repeat = registers.values[eth.register_address(4, camera, 0x002)] & 0xFFFF
             count = loss["count"]
             while count <= until:
-                if device.result_enabled(camera):
-                    when = (count - 1) / line_rate
-                    result_frames.append((when, camera, device.result_frame(bytes(held)).hex()))
+                results.append(((count - 1) / line_rate, camera, bytes(held)))
                 if not repeat:
                     break
                 count += repeat
@@ -583,6 +755,9 @@ def run_case(case, outdir: Path):
         if loss is not None and (relocks or loss["kind"] == "reset"):
             skip = (loss["last"] + (loss["kind"] == "slip"), loss["first"] - 1 if relocks else lines - 1)
             windows.append(f"skip {camera} {skip[0]} {skip[1]}")
+            if capturing and per_camera(case, "capture", None)[camera] is not None:
+                raise CaseError(f"camera {camera}: capture of a camera that is lost is not "
+                                f"modeled, because the lines around the loss are not known")
 
         aligned = False
         lost = False
@@ -619,6 +794,8 @@ def run_case(case, outdir: Path):
                 continue
             planes, records, objects = chain.line(y, decoded["rgb"], gap, long_gap)
             pix.append(f"{y:04x} {int(gap)} {int(long_gap)} {decoded['rgb'].tobytes().hex()}")
+            if capturing:
+                registers.capture.add_line(camera, trigger * period, y, decoded["rgb"])
             ink.append(f"{y:04x} {planes.tobytes().hex()}")
             rec += [f"{record:018x}" for record in records]
             for record in objects:
@@ -653,6 +830,15 @@ def run_case(case, outdir: Path):
             with open(outdir / f"expect_{name}_cam{camera}.txt", "w") as out:
                 out.writelines(row + "\n" for row in rows)
 
+    during_rx, during_tx, result_frames = during_frames(case, device, host, losses, line_rate,
+                                                        results)
+    rx_frames += during_rx
+    tx_frames += during_tx
+    registers.capture.advance(end_time)
+    try:
+        registers.capture.check_guard()
+    except capture.CaptureError as error:
+        raise CaseError(str(error)) from error
     result_frames.sort(key=lambda item: (item[0], item[1]))
     with open(outdir / "rx_frames.hex", "w") as out:
         out.writelines(frame + "\n" for frame in rx_frames)
@@ -661,6 +847,11 @@ def run_case(case, outdir: Path):
     if windows:
         with open(outdir / "expect_skip.txt", "w") as out:
             out.writelines(line + "\n" for line in windows)
+    events = list(registers.mdio.events)
+    if registers.flash.reconfigure_at is not None:
+        events.append(registers.flash.reconfigure_event)
+    with open(outdir / "expect_events.txt", "w") as out:
+        out.writelines(line + "\n" for line in events)
 
     link_settings = case.get("link", {})
     with open(outdir / "setup.txt", "w") as out:

@@ -171,6 +171,8 @@ def frame_kind(frame):
         source = int.from_bytes(frame[udp:udp + 2], "big")
         if source == 0x5245 and len(frame) > udp + 12:
             return f"result camera {frame[udp + 12]}"
+        if source == 0x5244 and len(frame) > udp + 11 and frame[udp + 11] == 0x83:
+            return "capture chunk"
         if source == 0x5244:
             return "register response"
     return "other"
@@ -273,7 +275,21 @@ def frame_difference(got, want):
         return f"FCS got {a[-4:].hex()} want {b[-4:].hex()}"
     if frame_kind(b).startswith("result") and len(b) >= 42 + 80:
         return "result payload: " + changed(result_fields(a[42:122]), result_fields(b[42:122]))
+    if frame_kind(b) == "capture chunk" and body >= 42:
+        header = changed(chunk_fields(a), chunk_fields(b))
+        if header:
+            return "chunk header: " + header
+        return (f"chunk {chunk_fields(b)['number']} data byte {body - 54} got {a[body]:02x} "
+                f"want {b[body]:02x}")
     return f"byte {body} got {a[body]:02x} want {b[body]:02x}"
+
+
+def chunk_fields(frame):
+    payload = frame[42:54]
+    return {"camera": payload[4], "slot": payload[5],
+            "window": int.from_bytes(payload[6:8], "big"),
+            "number": int.from_bytes(payload[8:10], "big"), "status": payload[10],
+            "flags": payload[11]}
 
 
 PARSERS = {"pix": (parse_pix, pixel_difference), "ink": (parse_ink, ink_difference),
@@ -404,6 +420,93 @@ def without_dropped_lines(got, want):
             len(dropped))
 
 
+def parse_events(path):
+    """testbench events: TIME_US rx N, TIME_US pin NAME VALUE, TIME_US mdio OP PHY REG DATA"""
+    events = []
+    for number, line in read_lines(path):
+        where = f"{path.name}:{number}"
+        parts = line.split()
+        try:
+            time = float(parts[0])
+        except (ValueError, IndexError):
+            raise Unparsable(f"{where}: no time") from None
+        if len(parts) == 3 and parts[1] == "rx":
+            events.append((time, "rx", decimal_field(parts[2], where)))
+        elif len(parts) == 4 and parts[1] == "pin" and parts[3] in ("0", "1"):
+            events.append((time, "pin", (parts[2], int(parts[3]))))
+        elif len(parts) == 6 and parts[1] == "mdio" and parts[2] in ("read", "write"):
+            events.append((time, "mdio", (parts[2], decimal_field(parts[3], where, 32),
+                                          decimal_field(parts[4], where, 32),
+                                          hex_field(parts[5], 4, where))))
+        else:
+            raise Unparsable(f"{where}: unknown event {line[:40]!r}")
+    return events
+
+
+def parse_expected_events(path):
+    """edge PIN VALUE FRAME MIN_US MAX_US, mdio OP PHY REG DATA"""
+    edges, frames = [], []
+    for number, line in read_lines(path):
+        where = f"{path.name}:{number}"
+        parts = line.split()
+        if len(parts) == 6 and parts[0] == "edge" and parts[2] in ("0", "1"):
+            try:
+                low, high = float(parts[4]), float(parts[5])
+            except ValueError:
+                raise Unparsable(f"{where}: bad time") from None
+            edges.append((parts[1], int(parts[2]), decimal_field(parts[3], where), low, high))
+        elif len(parts) == 5 and parts[0] == "mdio" and parts[1] in ("read", "write"):
+            frames.append((parts[1], decimal_field(parts[2], where, 32),
+                           decimal_field(parts[3], where, 32), hex_field(parts[4], 4, where)))
+        else:
+            raise Unparsable(f"{where}: unknown expectation {line[:40]!r}")
+    return edges, frames
+
+
+def compare_events(folder, errors, reports):
+    """pin edges timed from the end of a received frame, and MDIO frames in order"""
+    if not (folder / "expect_events.txt").exists():
+        return
+    expected = load(folder / "expect_events.txt", parse_expected_events, errors,
+                    expected_empty=True)
+    if expected is None:
+        return
+    edges, frames = expected
+    if not edges and not frames and not (folder / "got_events.txt").exists():
+        return
+    got = load(folder / "got_events.txt", parse_events, errors, expected_empty=True)
+    if got is None:
+        return
+    ends = {index: time for time, kind, index in got if kind == "rx"}
+    for pin, value, frame, low, high in edges:
+        if frame not in ends:
+            errors.append(f"events: no end time of received frame {frame}")
+            continue
+        start = ends[frame]
+        seen = [time for time, kind, data in got
+                if kind == "pin" and data == (pin, value) and time >= start]
+        if not seen:
+            errors.append(f"events: {pin} never went to {value} after frame {frame}")
+        elif not low <= seen[0] - start <= high:
+            errors.append(f"events: {pin} went to {value} {seen[0] - start:.3f} us after frame "
+                          f"{frame}, expected {low:g} to {high:g} us")
+        else:
+            reports.append(f"events: {pin} to {value} {seen[0] - start:.3f} us after frame "
+                           f"{frame}")
+    seen_frames = [data for _, kind, data in got if kind == "mdio"]
+    for index, (a, b) in enumerate(zip(seen_frames, frames)):
+        if a != b:
+            errors.append(f"events: MDIO frame {index} got {a[0]} phy {a[1]} register {a[2]} "
+                          f"data {a[3]:04x}, want {b[0]} phy {b[1]} register {b[2]} data "
+                          f"{b[3]:04x}")
+            break
+    else:
+        if len(seen_frames) != len(frames):
+            errors.append(f"events: {len(seen_frames)} MDIO frames, expected {len(frames)}")
+        elif frames:
+            reports.append(f"events: {len(frames)} MDIO frames equal")
+
+
 def compare(folder, kinds):
     errors = []
     reports = []
@@ -418,7 +521,7 @@ def compare(folder, kinds):
             reports.append(f"runs may drop: {', '.join(skipped)} and result frames not compared")
 
     for kind in kinds:
-        if kind == "tx":
+        if kind in ("tx", "events"):
             continue
         parser, difference = PARSERS[kind]
         for camera in cameras:
@@ -446,6 +549,8 @@ def compare(folder, kinds):
                 errors.append(found)
             else:
                 reports.append(f"{name}: {len(want)} units equal{note}")
+    if "events" in kinds:
+        compare_events(folder, errors, reports)
     if "tx" in kinds:
         want = load(folder / "expect_tx.txt", parse_tx, errors, expected_empty=True)
         if want is not None:
@@ -473,11 +578,11 @@ def compare(folder, kinds):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=Path, help="folder with setup.txt, expect_* and got_*")
-    parser.add_argument("--only", default=",".join(KINDS + ("tx",)),
+    parser.add_argument("--only", default=",".join(KINDS + ("tx", "events")),
                         help="comma-separated boundaries, default all")
     args = parser.parse_args(argv)
     kinds = [k for k in args.only.split(",") if k]
-    unknown = [k for k in kinds if k not in KINDS + ("tx",)]
+    unknown = [k for k in kinds if k not in KINDS + ("tx", "events")]
     if unknown or not kinds:
         parser.error(f"unknown boundary {unknown}")
     reports, errors = compare(args.folder, kinds)

@@ -20,16 +20,28 @@ BUILD = ROOT / "build" / "tests"
 COMPARE = ROOT / "tests" / "compare.py"
 
 # cases for the whole chain, the accuracy cases being for the model alone
-TOP_CASES = sorted(p.stem for pattern in ("smoke_*.json", "dr*.json", "r2_*.json")
+TOP_CASES = sorted(p.stem for pattern in ("smoke_*.json", "dr*.json", "r2_*.json", "cap_*.json",
+                                            "flash_*.json", "mdio_*.json")
                    for p in CASES.glob(pattern))
 
 # cases known to fail, with the reason, still run and are reported
-EXPECTED_FAIL = {}
+NOT_BUILT = "the {} is not built yet in this RTL"
+EXPECTED_FAIL = {
+    "cap_readback": NOT_BUILT.format("capture path"),
+    "cap_lost_chunk_and_skip": NOT_BUILT.format("capture path"),
+    "cap_slot_reused": NOT_BUILT.format("capture path"),
+    "cap_read_timeout": NOT_BUILT.format("capture path"),
+    "cap_sys_reset": NOT_BUILT.format("capture path and the sys_clk reset alone"),
+    "flash_upgrade": NOT_BUILT.format("flash access of block 7"),
+    "mdio_phy": NOT_BUILT.format("MDIO master"),
+}
 
 # cases too long for every run, run with RMC_LONG=1
 LONG_CASES = {
     "dr8_origin_step": "4,300 lines (29 ms) to cross a 4,096-line origin",
     "r2_1_stripe_truncation": "4,400 lines to reach the 4,095-line height limit",
+    "cap_read_timeout": "140 ms to let a slot being read time out after 100 ms",
+    "mdio_phy": "35 ms for the 15 ms power-up PHY reset and wait and a second pulse",
 }
 
 LATENCY_LIMIT_US = 1000.0
@@ -131,6 +143,49 @@ def test_compare_finds_a_changed_result_frame(tmp_path):
     code, text = compare(folder)
     assert code == 1
     assert "tx result camera 1" in text and "lead_cy got 16777216 want 0" in text
+
+
+def chunk_payload(number, data):
+    return b"\x52\x4d\x01\x83\x00\x01\x00\x05" + number.to_bytes(2, "big") + b"\x00\x00" + data
+
+
+def test_compare_finds_a_changed_chunk(tmp_path):
+    chunks = [frame(0x5244, chunk_payload(k, bytes(range(k, k + 100)))) for k in range(3)]
+    folder = write_folder(tmp_path, tx=[frame(0x5245, result_payload(0))] + chunks)
+    code, text = compare(folder)
+    assert code == 0 and "tx capture chunk: 3 frames equal" in text, text
+
+    edit(folder / "got_tx.txt", 2, frame(0x5244, chunk_payload(1, bytes(range(1, 50)) + b"\xee"
+                                                              + bytes(range(51, 101)))))
+    code, text = compare(folder)
+    assert code == 1 and "chunk 1 data byte 49 got ee want 32" in text, text
+
+
+def test_compare_times_pin_edges_and_lists_mdio_frames(tmp_path):
+    folder = write_folder(tmp_path)
+    (folder / "expect_events.txt").write_text(
+        "edge programn 0 3 10000 10010\nmdio write 1 4 01e1\nmdio read 1 4 01e1\n")
+    events = ["0.000 pin programn 1", "812.500 rx 3", "10815.250 pin programn 0",
+              "900.000 mdio write 1 4 01e1", "950.000 mdio read 1 4 01e1"]
+    (folder / "got_events.txt").write_text("".join(e + "\n" for e in events))
+    code, text = compare(folder)
+    assert code == 0 and "programn to 0 10002.750 us after frame 3" in text, text
+
+    late = events[:2] + ["10825.000 pin programn 0"] + events[3:]
+    (folder / "got_events.txt").write_text("".join(e + "\n" for e in late))
+    code, text = compare(folder)
+    assert code == 1 and "expected 10000 to 10010 us" in text
+
+    wrong = events[:4] + ["950.000 mdio read 1 4 01e0"]
+    (folder / "got_events.txt").write_text("".join(e + "\n" for e in wrong))
+    code, text = compare(folder)
+    assert code == 1 and "MDIO frame 1 got read phy 1 register 4 data 01e0" in text
+
+    (folder / "got_events.txt").write_text("".join(e + "\n" for e in events[:4]))
+    assert compare(folder)[0] == 1
+    (folder / "got_events.txt").unlink()
+    code, text = compare(folder)
+    assert code == 1 and "got_events.txt: missing" in text
 
 
 def test_compare_leaves_out_lines_with_dropped_runs(tmp_path):
@@ -271,7 +326,25 @@ EVIDENCE = {
     "r2_2_word_slip": lambda f: "fault slip" in setup_text(f),
     "r2_3_loss_flag": lambda f: "fault unplug" in setup_text(f),
     "r2_4_spurious_in_gate": lambda f: any(slot[3] & 2 for slot in result_slots(f)),
+    "cap_readback": lambda f: chunk_count(f, status=0) >= 12,
+    "cap_lost_chunk_and_skip": lambda f: chunk_count(f, status=1) >= 2
+    and len(set(chunk_frames(f))) < len(chunk_frames(f)),
+    "cap_slot_reused": lambda f: chunk_count(f, status=1) >= 2,
+    "cap_read_timeout": lambda f: chunk_count(f, status=1) >= 1,
+    "cap_sys_reset": lambda f: "524d01810002" in (f / "expect_tx.txt").read_text(),
+    "flash_upgrade": lambda f: "edge programn 0" in (f / "expect_events.txt").read_text(),
+    "mdio_phy": lambda f: "mdio write" in (f / "expect_events.txt").read_text()
+    and "edge phy_reset_n 1" in (f / "expect_events.txt").read_text(),
 }
+
+
+def chunk_frames(folder):
+    return [row for row in (folder / "expect_tx.txt").read_text().split()
+            if row[84:92] == "524d0183"]
+
+
+def chunk_count(folder, status):
+    return sum(1 for row in chunk_frames(folder) if int(row[104:106], 16) == status)
 
 
 def run_case(name, simulator):
@@ -291,7 +364,8 @@ def run_case(name, simulator):
             out.write(f"the model output does not show what {name} is meant to test\n")
         return "case evidence", log
     frames = len((folder / "rx_frames.hex").read_text().splitlines())
-    limit_us = 3000 + 200 * frames + 2.0e6 * int(settings["lines"]) / float(settings["line_rate"])
+    limit_us = 3000 + 200 * frames + 2.0e6 * int(settings["lines"]) / float(settings["line_rate"]) \
+        + float(settings.get("drain_us", 200))
     code = run_logged([str(simulator), f"+case={folder}", f"+limit_us={limit_us:.0f}"], log, 1800)
     if code != 0:
         return "simulation", log

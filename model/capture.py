@@ -1,0 +1,335 @@
+import struct
+
+import numpy as np
+
+MAGIC = 0x524D
+TYPE_CHUNK_REQUEST = 0x03
+TYPE_CHUNK = 0x83
+STATUS_DATA = 0
+STATUS_GONE = 1
+FLAG_INCOMPLETE = 0x01
+
+CAMERAS = 4
+SLOTS = 8
+SLOT_BYTES = 786_432
+CHUNK_BYTES = 1024
+MAX_COUNT = 16
+PIXELS = 1024
+
+FREE, WRITING, READY, READING = 0, 1, 2, 3
+
+# block 6 unit addresses
+ENABLE = 0x000
+FIRST_PIXEL = 0x001
+WIDTH = 0x002
+LINES = 0x003
+PERIOD = 0x004
+SKIPPED = 0x005
+DROPPED = 0x006
+DEEPEST = 0x007
+SLOT_STATUS = 0x008
+SLOT_FIRST_LINE = 0x010
+SLOT_SIZE = 0x018
+RELEASE = 0x020
+CHUNKS_SENT = 0x021
+
+RESET_SETTINGS = {ENABLE: 0, FIRST_PIXEL: 0, WIDTH: 128, LINES: 2048, PERIOD: 1000}
+
+# a slot that is being read goes back to ready after this long without a chunk request
+READ_TIMEOUT = 0.100
+
+# A line reaches the capture unit about one line period after its trigger and is in SDRAM a
+# few microseconds later. Host operations land within a few microseconds of their model
+# time, so an operation closer than GUARD to a window start or end of its camera, or to a
+# read timeout, has no outcome that the model can tell and is refused.
+LINE_DELAY = 15e-6
+GUARD = 20e-6
+
+# a chunk frame of 1,024 bytes takes 1,102 byte times on the wire
+CHUNK_FRAME_TIME = 1102 * 8e-9
+SERVE_MARGIN = 20e-6
+
+
+class CaptureError(ValueError):
+    pass
+
+
+def settings_valid(settings):
+    x0, width, lines, period = (settings[key] for key in (FIRST_PIXEL, WIDTH, LINES, PERIOD))
+    return (x0 % 2 == 0 and 0 <= x0 <= 1022 and width % 4 == 0 and 4 <= width <= PIXELS
+            and 1 <= lines <= 8192 and 1 <= period <= 65535 and x0 + width <= PIXELS
+            and width * 3 * lines <= SLOT_BYTES)
+
+
+# datagrams
+
+def chunk_request(camera, slot, window, first, count) -> bytes:
+    return struct.pack(">HBBBBHHH", MAGIC, 1, TYPE_CHUNK_REQUEST, camera, slot, window & 0xFFFF,
+                       first & 0xFFFF, count & 0xFFFF)
+
+
+def parse_chunk_request(payload: bytes):
+    """(camera, slot, window, first, count) of a valid chunk request, else None."""
+    if len(payload) != 12:
+        return None
+    magic, version, kind, camera, slot, window, first, count = struct.unpack(">HBBBBHHH",
+                                                                             payload)
+    if magic != MAGIC or version != 1 or kind != TYPE_CHUNK_REQUEST:
+        return None
+    if camera >= CAMERAS or slot >= SLOTS or not 1 <= count <= MAX_COUNT:
+        return None
+    return camera, slot, window, first, count
+
+
+def chunk(camera, slot, window, number, status, flags, data=b"") -> bytes:
+    return struct.pack(">HBBBBHHBB", MAGIC, 1, TYPE_CHUNK, camera, slot, window & 0xFFFF,
+                       number & 0xFFFF, status, flags) + bytes(data)
+
+
+def parse_chunk(payload: bytes):
+    if len(payload) < 12:
+        return None
+    magic, version, kind, camera, slot, window, number, status, flags = struct.unpack(
+        ">HBBBBHHBB", payload[:12])
+    if magic != MAGIC or version != 1 or kind != TYPE_CHUNK:
+        return None
+    return {"camera": camera, "slot": slot, "window": window, "number": number,
+            "status": status, "flags": flags, "data": payload[12:]}
+
+
+def window_bytes(lines, x0, width):
+    """Window byte stream of a list of (1024, 3) RGB lines."""
+    return b"".join(np.asarray(rgb, dtype=np.uint8)[x0:x0 + width].tobytes() for rgb in lines)
+
+
+# one camera
+
+class Slot:
+    def __init__(self):
+        self.state = FREE
+        self.window = 0
+        self.first_line = 0
+        self.size = 0
+        self.incomplete = False
+        self.data = b""
+        self.order = 0
+        self.last_request = None
+
+    def status(self):
+        return (self.window & 0xFFFF) | self.state << 16 | int(self.incomplete) << 18
+
+
+class CameraCapture:
+    def __init__(self, camera):
+        self.camera = camera
+        self.settings = dict(RESET_SETTINGS)
+        self.slots = [Slot() for _ in range(SLOTS)]
+        self.windows = 0
+        self.order = 0
+        self.skipped = 0
+        self.open = None
+        self.first_line = None
+        self.lines = []
+
+    # window rule
+
+    def line(self, y, rgb):
+        """One line delivered by the camera's link unit. Returns the window event, if any."""
+        event = None
+        if self.open is None and self.settings[ENABLE] & 1:
+            period = self.settings[PERIOD]
+            if self.first_line is None or (y - self.first_line) & 0xFFFF >= period:
+                event = self._start(y)
+        if self.open is not None:
+            window = self.open
+            window["lines"].append(rgb)
+            if len(window["lines"]) == window["length"]:
+                self._end(window)
+                event = (event or "") + "end"
+        return event
+
+    def _start(self, y):
+        number = self.windows
+        self.windows = (self.windows + 1) & 0xFFFF
+        self.order += 1
+        self.first_line = y
+        slot = self._choose_slot()
+        if slot is None:
+            self.skipped = (self.skipped + 1) & 0xFFFFFFFF
+            return "skip"
+        entry = self.slots[slot]
+        entry.state = WRITING
+        entry.window = number
+        entry.first_line = y
+        entry.size = self.settings[WIDTH] * 3 * self.settings[LINES]
+        entry.incomplete = False
+        entry.data = b""
+        entry.order = self.order
+        self.open = {"slot": slot, "lines": [], "length": self.settings[LINES],
+                     "x0": self.settings[FIRST_PIXEL], "width": self.settings[WIDTH]}
+        return "start"
+
+    def _choose_slot(self):
+        for index, entry in enumerate(self.slots):
+            if entry.state == FREE:
+                return index
+        ready = [index for index, entry in enumerate(self.slots) if entry.state == READY]
+        if not ready:
+            return None
+
+        # oldest by start order, which the 16-bit window number alone cannot tell after a wrap
+        return min(ready, key=lambda index: self.slots[index].order)
+
+    def _end(self, window):
+        entry = self.slots[window["slot"]]
+        entry.data = window_bytes(window["lines"], window["x0"], window["width"])
+        entry.state = READY
+        self.open = None
+
+    # host side
+
+    def request(self, slot, window, first, count, now):
+        entry = self.slots[slot]
+        if entry.state not in (READY, READING) or entry.window != window & 0xFFFF:
+            return [chunk(self.camera, slot, window, first, STATUS_GONE, 0)]
+        entry.state = READING
+        entry.last_request = now
+        last = (entry.size + CHUNK_BYTES - 1) // CHUNK_BYTES - 1
+        flags = FLAG_INCOMPLETE if entry.incomplete else 0
+        answers = []
+        for number in range(first, first + count):
+            if number > last:
+                answers.append(chunk(self.camera, slot, window, number, STATUS_GONE, 0))
+                break
+            data = entry.data[number * CHUNK_BYTES:(number + 1) * CHUNK_BYTES]
+            answers.append(chunk(self.camera, slot, window, number, STATUS_DATA, flags, data))
+        return answers
+
+    def release(self, data):
+        window = data & 0xFFFF
+        entry = self.slots[(data >> 16) & 7]
+        if entry.state in (READY, READING) and entry.window == window:
+            entry.state = FREE
+
+    def read(self, unit):
+        if unit in RESET_SETTINGS:
+            return self.settings[unit]
+        if unit == SKIPPED:
+            return self.skipped
+        if unit == DROPPED:
+            return 0
+        if SLOT_STATUS <= unit < SLOT_STATUS + SLOTS:
+            return self.slots[unit - SLOT_STATUS].status()
+        if SLOT_FIRST_LINE <= unit < SLOT_FIRST_LINE + SLOTS:
+            return self.slots[unit - SLOT_FIRST_LINE].first_line & 0xFFFF
+        if SLOT_SIZE <= unit < SLOT_SIZE + SLOTS:
+            return self.slots[unit - SLOT_SIZE].size & 0xFFFFF
+        raise KeyError(unit)
+
+
+class Capture:
+    """Capture windows, slots and readout of the four cameras, in model time."""
+
+    def __init__(self):
+        self.cameras = [CameraCapture(camera) for camera in range(CAMERAS)]
+        self.pending = []
+        self.events = []
+        self.operations = []
+        self.serving_until = None
+        self.chunks_sent = 0
+        self.gone_sent = 0
+
+    def add_line(self, camera, trigger_time, y, rgb):
+        """A line that the camera's link unit delivers, by the time of its trigger."""
+        self.pending.append((trigger_time + LINE_DELAY, len(self.pending), camera, y, rgb))
+
+    def advance(self, now):
+        """Take every line that reaches the capture unit up to now."""
+        self.pending.sort(key=lambda item: (item[0], item[1]))
+        taken = 0
+        for when, _, camera, y, rgb in self.pending:
+            if when > now:
+                break
+            taken += 1
+            self._timeouts(when)
+            event = self.cameras[camera].line(y, rgb)
+            if event:
+                self.events.append((when, camera, event))
+        del self.pending[:taken]
+        self._timeouts(now)
+
+    def _timeouts(self, now):
+        for capture in self.cameras:
+            for slot, entry in enumerate(capture.slots):
+                if entry.state == READING and now - entry.last_request >= READ_TIMEOUT:
+                    entry.state = READY
+                    self.events.append((entry.last_request + READ_TIMEOUT, capture.camera,
+                                        f"read timeout of slot {slot}"))
+
+    def operation(self, camera, now, what):
+        """Note a host operation on a camera (None for every camera) for the guard check."""
+        self.operations.append((now, camera, what))
+
+    def check_guard(self):
+        """Operations that land too close to a capture event of their camera."""
+        for now, camera, what in self.operations:
+            for when, other, event in self.events:
+                if (camera is None or camera == other) and abs(now - when) < GUARD:
+                    raise CaptureError(f"{what} at {now * 1e6:.1f} us is within {GUARD * 1e6:g} "
+                                       f"us of the window {event} of camera {other} at "
+                                       f"{when * 1e6:.1f} us, so its outcome is not known")
+
+    def reset(self):
+        """sys_clk reset alone: every slot free, every window abandoned, settings at reset."""
+        self.cameras = [CameraCapture(camera) for camera in range(CAMERAS)]
+        self.serving_until = None
+        self.chunks_sent = 0
+        self.gone_sent = 0
+
+    def access(self, camera, unit, write, data):
+        """(ok, value) of one block 6 access."""
+        capture = self.cameras[camera]
+        if write:
+            if unit in RESET_SETTINGS:
+                settings = dict(capture.settings)
+                settings[unit] = data & 1 if unit == ENABLE else data
+                if unit != ENABLE and not settings_valid(settings):
+                    return False, data
+                capture.settings = settings
+                return True, data
+            if unit == RELEASE:
+                capture.release(data)
+                return True, data
+            if unit in (SKIPPED, DROPPED, DEEPEST) or SLOT_STATUS <= unit < SLOT_SIZE + SLOTS \
+                    or unit == CHUNKS_SENT:
+                return True, data
+            return False, data
+        if unit == RELEASE:
+            return True, 0
+        if unit == CHUNKS_SENT:
+            # whether gone chunks count, and what other cameras read, is left open
+            if camera != 0 or self.gone_sent:
+                raise CaptureError("the chunk count is predicted at camera 0 before any gone "
+                                   "chunk only")
+            return True, self.chunks_sent
+        if unit == DEEPEST:
+            raise CaptureError("the deepest write FIFO level depends on timing and is not "
+                               "predicted")
+        try:
+            return True, capture.read(unit)
+        except KeyError:
+            return False, 0
+
+    def chunk_request(self, request, now):
+        """Chunk payloads for a parsed chunk request, in order."""
+        camera, slot, window, first, count = request
+        if self.serving_until is not None and now < self.serving_until:
+            raise CaptureError(f"chunk request at {now * 1e6:.1f} us arrives while the previous "
+                               f"one is served, which drops it")
+        self.operation(camera, now, "chunk request")
+        answers = self.cameras[camera].request(slot, window, first, count, now)
+        gone = sum(1 for answer in answers if answer[10] == STATUS_GONE)
+        self.chunks_sent = (self.chunks_sent + len(answers)) & 0xFFFFFFFF
+        self.gone_sent += gone
+        self.serving_until = now + len(answers) * CHUNK_FRAME_TIME + SERVE_MARGIN
+        return answers

@@ -1,0 +1,366 @@
+import json
+import struct
+import subprocess
+import sys
+import zlib
+
+import numpy as np
+import pytest
+
+from conftest import ROOT
+from model import capture, eth, flash, mdio
+
+BLOCK6 = 6 << 20
+
+
+def line(value):
+    """A line whose pixel x has R = x & 0xFF, G = value, B = x >> 8."""
+    rgb = np.zeros((1024, 3), dtype=np.uint8)
+    rgb[:, 0] = np.arange(1024) & 0xFF
+    rgb[:, 1] = value
+    rgb[:, 2] = np.arange(1024) >> 8
+    return rgb
+
+
+def camera(x0=0, width=4, lines=2, period=5, enable=1):
+    unit = capture.CameraCapture(0)
+    unit.settings.update({capture.ENABLE: enable, capture.FIRST_PIXEL: x0,
+                          capture.WIDTH: width, capture.LINES: lines, capture.PERIOD: period})
+    return unit
+
+
+def feed(unit, numbers):
+    return [unit.line(y, line(y & 0xFF)) for y in numbers]
+
+
+# window rule
+
+def test_window_starts_on_first_line_and_then_by_period():
+    unit = camera(lines=2, period=5)
+    events = feed(unit, range(100, 112))
+    assert events == ["start", "end", None, None, None, "start", "end", None, None, None,
+                      "start", "end"]
+    assert [unit.slots[k].first_line for k in range(3)] == [100, 105, 110]
+    assert [unit.slots[k].window for k in range(3)] == [0, 1, 2]
+
+
+def test_period_counts_line_numbers_and_a_gap_keeps_positions():
+    # window of three lines from 7, the line numbers jump from 8 to 11 and 13 is next due
+    unit = camera(x0=2, width=4, lines=3, period=6)
+    assert feed(unit, [7, 8, 11, 12, 13]) == ["start", None, "end", None, "start"]
+    slot = unit.slots[0]
+    assert slot.state == capture.READY and not slot.incomplete
+    # R G B of pixels 2 to 5, line by line, G holding the line number
+    expected = b"".join(bytes([x, y, 0]) for y in (7, 8, 11) for x in range(2, 6))
+    assert slot.data == expected and slot.size == 36
+
+
+def test_period_wraps_at_65536():
+    unit = camera(lines=1, period=4)
+    assert feed(unit, [65534, 65535, 0, 1, 2]) == ["startend", None, None, None, "startend"]
+    assert unit.slots[1].first_line == 2
+
+
+def test_settings_take_effect_at_the_next_window():
+    unit = camera(lines=2, period=2)
+    unit.line(0, line(0))
+    unit.settings[capture.LINES] = 3
+    assert feed(unit, [1, 2, 3, 4]) == ["end", "start", None, "end"]
+    assert unit.slots[0].size == 4 * 3 * 2 and unit.slots[1].size == 4 * 3 * 3
+
+
+def test_disabled_camera_opens_no_window():
+    unit = camera(enable=0)
+    assert feed(unit, range(10)) == [None] * 10
+    assert all(slot.state == capture.FREE for slot in unit.slots)
+
+
+# slots
+
+def test_lowest_free_then_oldest_ready_and_never_a_slot_being_read():
+    unit = camera(lines=1, period=1)
+    feed(unit, range(8))
+    assert [slot.window for slot in unit.slots] == list(range(8))
+    unit.request(0, 0, 0, 1, 0.0)
+    unit.release(5 | 5 << 16)
+    feed(unit, [8, 9, 10])
+    # window 8 takes free slot 5, window 9 the oldest ready (slot 1), slot 0 is being read
+    assert [slot.window for slot in unit.slots] == [0, 9, 10, 3, 4, 8, 6, 7]
+    assert unit.slots[0].state == capture.READING
+
+
+def test_window_skipped_when_every_slot_is_being_read():
+    unit = camera(lines=1, period=1)
+    feed(unit, range(8))
+    for slot in range(8):
+        unit.request(slot, slot, 0, 1, 0.0)
+    assert feed(unit, [8, 9]) == ["skip", "skip"]
+    assert unit.skipped == 2 and unit.windows == 10
+    unit.release(3 | 3 << 16)
+    assert feed(unit, [10]) == ["startend"]
+    assert unit.slots[3].window == 10
+
+
+def test_release_needs_the_window_and_a_ready_or_read_slot():
+    unit = camera(lines=2, period=2)
+    feed(unit, [0, 1, 2])
+    unit.release(0 | 1 << 16)
+    unit.release(1 | 0 << 16)
+    assert unit.slots[0].state == capture.READY and unit.slots[1].state == capture.WRITING
+    unit.release(0 | 0 << 16)
+    assert unit.slots[0].state == capture.FREE
+
+
+def test_slot_status_registers():
+    unit = camera(x0=0, width=8, lines=2, period=100)
+    feed(unit, [0x1234, 0x1235])
+    unit.request(0, 0, 0, 1, 0.0)
+    assert unit.read(capture.SLOT_STATUS) == 0 | 3 << 16
+    assert unit.read(capture.SLOT_FIRST_LINE) == 0x1234
+    assert unit.read(capture.SLOT_SIZE) == 48
+    assert unit.read(capture.SLOT_STATUS + 1) == 0
+
+
+# readout
+
+def test_chunks_of_a_window_and_gone_beyond_its_end():
+    # 4 pixels x 3 bytes x 100 lines = 1,200 bytes, chunks 0 and 1 (176 bytes)
+    unit = camera(width=4, lines=100, period=1000)
+    feed(unit, range(100))
+    answers = unit.request(0, 0, 0, 4, 0.0)
+    assert len(answers) == 3
+    first = capture.parse_chunk(answers[0])
+    assert first["status"] == 0 and first["number"] == 0 and len(first["data"]) == 1024
+    assert first["data"][:6] == bytes([0, 0, 0, 1, 0, 0])
+    assert len(capture.parse_chunk(answers[1])["data"]) == 176
+    gone = capture.parse_chunk(answers[2])
+    assert gone["status"] == 1 and gone["number"] == 2 and gone["data"] == b""
+    assert unit.slots[0].state == capture.READING
+
+
+def test_gone_for_a_slot_being_written_or_holding_another_window():
+    unit = camera(lines=3, period=3)
+    feed(unit, [0, 1])
+    assert unit.request(0, 0, 5, 2, 0.0) == [capture.chunk(0, 0, 0, 5, 1, 0)]
+    feed(unit, [2])
+    assert capture.parse_chunk(unit.request(0, 7, 5, 2, 0.0)[0])["status"] == 1
+    assert unit.slots[0].state == capture.READY
+
+
+def test_chunk_datagram_bytes():
+    assert capture.chunk_request(2, 7, 0x1234, 3, 16) == bytes.fromhex("524d0103020712340003" + "0010")
+    assert capture.chunk(1, 2, 0xABCD, 0x0102, 0, 1, b"\x55") == \
+        bytes.fromhex("524d018301" "02abcd0102000155")
+    assert capture.parse_chunk_request(capture.chunk_request(3, 7, 1, 0, 16)) == (3, 7, 1, 0, 16)
+    for bad in (capture.chunk_request(4, 0, 0, 0, 1), capture.chunk_request(0, 8, 0, 0, 1),
+                capture.chunk_request(0, 0, 0, 0, 0), capture.chunk_request(0, 0, 0, 0, 17),
+                capture.chunk_request(0, 0, 0, 0, 1) + b"\0"):
+        assert capture.parse_chunk_request(bad) is None
+
+
+def test_read_times_out_after_100_ms():
+    unit = capture.Capture()
+    unit.cameras[0].settings.update({capture.ENABLE: 1, capture.LINES: 1, capture.PERIOD: 1})
+    unit.add_line(0, 0.0, 0, line(0))
+    unit.advance(1e-3)
+    unit.chunk_request((0, 0, 0, 0, 1), 1e-3)
+    unit.advance(0.1009)
+    assert unit.cameras[0].slots[0].state == capture.READING
+    unit.advance(0.1011)
+    assert unit.cameras[0].slots[0].state == capture.READY
+
+
+# block 6 registers
+
+def test_settings_refused_when_the_window_leaves_the_line_or_the_slot():
+    unit = capture.Capture()
+    access = unit.access
+    assert access(0, capture.FIRST_PIXEL, True, 896) == (True, 896)
+    assert access(0, capture.WIDTH, True, 132) == (False, 132)
+    assert access(0, capture.WIDTH, True, 128) == (True, 128)
+    # 128 x 3 x 2,048 fills a slot exactly
+    assert access(0, capture.LINES, True, 2049) == (False, 2049)
+    assert access(0, capture.WIDTH, True, 4) == (True, 4)
+    assert access(0, capture.LINES, True, 2049) == (True, 2049)
+    assert access(0, capture.FIRST_PIXEL, True, 0) == (True, 0)
+    # 1,024 x 3 x 256 = 786,432 fits, one more line does not
+    assert access(0, capture.WIDTH, True, 1024) == (False, 1024)
+    assert access(0, capture.LINES, True, 256) == (True, 256)
+    assert access(0, capture.WIDTH, True, 1024) == (True, 1024)
+    assert access(0, capture.LINES, True, 257) == (False, 257)
+    assert access(0, capture.FIRST_PIXEL, True, 3) == (False, 3)
+    assert access(0, capture.PERIOD, True, 0) == (False, 0)
+    assert [access(0, unit_address, False, 0)[1] for unit_address in range(5)] == \
+        [0, 0, 1024, 256, 1000]
+
+
+def test_reset_values_and_sys_reset():
+    unit = capture.Capture()
+    assert [unit.access(3, address, False, 0) for address in range(5)] == \
+        [(True, 0), (True, 0), (True, 128), (True, 2048), (True, 1000)]
+    unit.access(3, capture.ENABLE, True, 1)
+    unit.reset()
+    assert unit.access(3, capture.ENABLE, False, 0) == (True, 0)
+    assert unit.access(3, 0x0FF, False, 0) == (False, 0)
+
+
+def test_device_answers_a_chunk_request_from_the_register_port():
+    device = eth.Device()
+    registers = device.registers
+    registers.capture.cameras[1].settings.update({capture.ENABLE: 1, capture.WIDTH: 4,
+                                                  capture.LINES: 1})
+    registers.capture.add_line(1, 0.0, 9, line(9))
+    request = capture.chunk_request(1, 0, 0, 0, 2)
+    host = (0x020000000001, 0xC0A80101, 0xC123)
+    frame = eth.udp_frame(device.mac(), host[0], host[1], device.ip(), host[2],
+                          eth.REGISTER_PORT, request)
+    answers = device.answers(frame, 1e-3)
+    assert len(answers) == 2
+    parsed = eth.parse_udp(answers[0])
+    assert parsed[0] == host[0].to_bytes(6, "big") and parsed[4:6] == (0x5244, 0xC123)
+    assert capture.parse_chunk(parsed[6])["data"] == bytes([0, 9, 0, 1, 9, 0, 2, 9, 0, 3, 9, 0])
+    assert capture.parse_chunk(eth.parse_udp(answers[1])[6])["status"] == 1
+
+    # any other length is dropped
+    short = eth.udp_frame(device.mac(), host[0], host[1], device.ip(), host[2],
+                          eth.REGISTER_PORT, request[:11])
+    assert device.answers(short, 2e-3) == []
+
+
+# flash, block 7
+
+def flash_access(unit, memory, address, write=False, data=0, now=0.0):
+    return memory.access(address, write, data, now)
+
+
+def test_flash_refusals_leave_the_flash_alone():
+    part = flash.Flash()
+    part.memory[0x400000] = 0x12
+    part.access(flash.ADDRESS, True, 0x400000, 0.0)
+    assert part.access(flash.COMMAND, True, flash.ERASE, 0.0) == (False, flash.ERASE)
+    part.access(flash.KEY_REGISTER, True, flash.KEY, 0.0)
+    assert part.access(flash.COMMAND, True, flash.ERASE, 0.0) == (False, flash.ERASE)
+    assert part.memory[0x400000] == 0x12
+    assert part.access(flash.STATUS, False, 0, 0.0) == (True, 2)
+
+    # a page that runs past the upgrade slot
+    part.access(flash.ADDRESS, True, 0x1FFF01, 0.0)
+    assert part.access(flash.COMMAND, True, flash.PROGRAM, 0.0)[0] is False
+    part.access(flash.ADDRESS, True, 0x1F0000, 0.0)
+    assert part.access(flash.COMMAND, True, flash.ERASE, 0.0)[0] is True
+    assert part.access(flash.STATUS, False, 0, 1.0) == (True, 0)
+
+    # busy engine
+    part.access(flash.ADDRESS, True, 0, 1.0)
+    assert part.access(flash.COMMAND, True, flash.ERASE, 1.0)[0] is True
+    assert part.access(flash.COMMAND, True, flash.READ, 1.0)[0] is False
+    assert part.access(flash.STATUS, False, 0, 2.0) == (True, 2)
+
+
+def test_flash_program_read_back_and_crc():
+    part = flash.Flash()
+    part.access(flash.KEY_REGISTER, True, flash.KEY, 0.0)
+    for k in range(64):
+        part.access(flash.PAGE_BUFFER + k, True, 0x00010203 + 0x04040404 * k, 0.0)
+    part.access(flash.ADDRESS, True, 0x000100, 0.0)
+    assert part.access(flash.COMMAND, True, flash.PROGRAM, 0.0)[0]
+    assert bytes(part.memory[0x100:0x108]) == bytes(range(8))
+    assert part.memory[0x200] == 0xFF
+
+    # programming clears bits only
+    part.page[:] = b"\x0f" * 256
+    part.access(flash.COMMAND, True, flash.PROGRAM, 1.0)
+    assert part.memory[0x1F0] == 0xF0 & 0x0F
+
+    part.access(flash.ADDRESS, True, 0x0000FC, 2.0)
+    assert part.access(flash.COMMAND, True, flash.READ, 2.0)[0]
+    assert part.access(flash.PAGE_BUFFER + 1, False, 0, 3.0) == (True, 0x00010203)
+    assert part.access(flash.PAGE_BUFFER, False, 0, 3.0) == (True, 0xFFFFFFFF)
+
+    part.access(flash.ADDRESS, True, 0x000100, 3.0)
+    part.access(flash.LENGTH, True, 300, 3.0)
+    assert part.access(flash.COMMAND, True, flash.CHECKSUM, 3.0)[0]
+    assert part.access(flash.CRC, False, 0, 4.0) == (True, zlib.crc32(part.memory[0x100:0x22C]))
+    assert part.access(flash.IDENTIFIER, False, 0, 4.0) == (True, 0xEF4017)
+
+
+def test_reconfigure_needs_the_key():
+    part = flash.Flash()
+    assert part.access(flash.COMMAND, True, flash.RECONFIGURE, 0.0)[0] is False
+    assert part.reconfigure_at is None
+    part.access(flash.KEY_REGISTER, True, flash.KEY, 0.0)
+    assert part.access(flash.COMMAND, True, flash.RECONFIGURE, 0.5)[0] is True
+    assert part.reconfigure_at == pytest.approx(0.51)
+
+
+# MDIO, block 0
+
+def operation(write, phy, register, data=0):
+    return data | register << 16 | phy << 21 | int(write) << 26
+
+
+def test_mdio_write_read_and_refusals():
+    unit = mdio.Mdio()
+    start = 0.016
+    assert unit.access(mdio.OPERATION, True, operation(True, 1, 4, 0x01E1), start, 5) == \
+        (True, operation(True, 1, 4, 0x01E1))
+    assert unit.access(mdio.OPERATION, True, operation(False, 1, 4), start + 1e-6, 5)[0] is False
+    assert unit.access(mdio.OPERATION, True, operation(False, 1, 4), start + 1e-4, 6)[0] is True
+    assert unit.access(mdio.READ_DATA, False, 0, start + 1e-4, 6) == (True, 1 << 16)
+    assert unit.access(mdio.READ_DATA, False, 0, start + 2e-4, 7) == (True, 0x01E1)
+    unit.access(mdio.OPERATION, True, operation(False, 7, 2), start + 3e-4, 8)
+    assert unit.access(mdio.READ_DATA, False, 0, start + 4e-4, 8) == (True, 0xFFFF)
+
+    # a PHY reset pulse returns the PHY registers to reset and blocks MDIO for 15 ms
+    unit.access(mdio.PHY_RESET, True, 1, 0.020, 9)
+    assert unit.access(mdio.OPERATION, True, operation(False, 1, 4), 0.0345, 10)[0] is False
+    assert unit.access(mdio.OPERATION, True, operation(False, 1, 4), 0.0351, 11)[0] is True
+    assert unit.access(mdio.READ_DATA, False, 0, 0.036, 12) == (True, 0)
+    assert unit.events == ["mdio write 1 4 01e1", "mdio read 1 4 01e1", "mdio read 7 2 ffff",
+                           "edge phy_reset_n 0 9 0 5", "edge phy_reset_n 1 9 10000 10005",
+                           "mdio read 1 4 0000"]
+
+
+def test_sys_reset_write_resets_block_0_and_the_session():
+    device = eth.Device()
+    bus = device.bus
+    bus.handle(struct.pack(">HBBHBBI", 0x524D, 1, 1, 5, 0, 0, 0))
+    operations = [(eth.register_address(0, 0, 0x00C), True, 0xF),
+                  (eth.register_address(0, 0, 0x010), True, 0x8)]
+    frame = eth.udp_frame(device.mac(), 2, 0xC0A80101, device.ip(), 0xC000, eth.REGISTER_PORT,
+                          eth.request(5, 1, operations))
+    answer = device.answers(frame, 0.0)
+    assert len(answer) == 1 and eth.parse_bus(eth.parse_udp(answer[0])[6])["status"] == 0
+    assert device.registers.values[eth.register_address(0, 0, 0x00C)] == 0
+    assert bus.session is None
+
+
+# the top-level cases of capture, flash and MDIO on the model alone
+
+CASES = sorted(path.stem for pattern in ("cap_*.json", "flash_*.json", "mdio_*.json")
+               for path in (ROOT / "tests" / "cases").glob(pattern))
+
+
+@pytest.mark.parametrize("name", CASES)
+def test_case_runs_on_the_model_alone(name, tmp_path):
+    from test_top import EVIDENCE
+
+    done = subprocess.run([sys.executable, "-m", "model.run",
+                           str(ROOT / "tests" / "cases" / f"{name}.json"), str(tmp_path)],
+                          cwd=ROOT, capture_output=True, text=True, timeout=600)
+    assert done.returncode == 0, done.stderr
+    assert EVIDENCE[name](tmp_path), f"the model output of {name} does not show its purpose"
+
+
+def test_case_is_refused_when_an_operation_meets_a_window_end(tmp_path):
+    from model import run
+
+    case = json.loads((ROOT / "tests" / "cases" / "cap_readback.json").read_text())
+    case["bus_during"] = [{"trigger": 34, "check": "capture_status", "camera": 0}]
+    with pytest.raises(run.CaseError, match="window end of camera 0"):
+        run.run_case(case, tmp_path)
+
+    case["bus_during"] = []
+    case["capture"]["0"]["height"] = 3
+    with pytest.raises(run.CaseError, match="unknown height"):
+        run.run_case(case, tmp_path)

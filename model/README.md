@@ -15,6 +15,9 @@ Python 3.11 and NumPy only.
 | `labeler` | `Labeler`, object and line tick records, the divider (`centroid`) |
 | `matcher` | `Matcher` and the result payload |
 | `eth` | frames, ARP, register bus datagrams, `RegisterBus`, `Device` |
+| `capture` | capture windows, slots, chunk requests and chunks, block 6 |
+| `flash` | block 7 and the contents of the configuration flash |
+| `mdio` | MDIO operations, the PHY reset pulse and the testbench PHY |
 | `strip` | synthetic strips with known offsets, and the ink model |
 | `chain` | pixel path, segmentation and labeler of one camera in sequence |
 | `run` | a test case from JSON to exchange files |
@@ -48,6 +51,7 @@ value for every camera or an object keyed by camera number (`"2"`), in which
 | `relock_us` | 520 | longest time from the return of a lost camera's clock to the trigger of its deskew line |
 | `runs_may_drop` | false | the case may overflow a skid buffer or the run FIFO |
 | `drain_us` | 200 | time that the testbench runs on after the last line |
+| `capture` | none | per camera, block 6 settings written in the setup: `x0`, `width`, `lines`, `period`, `enable` (1) |
 
 The model refuses a case with a key, a mark field, a bus check or a fault kind
 that it does not know, so nothing in a case is silently ignored.
@@ -176,6 +180,13 @@ sends the requests in `rx_frames.hex` after the setup frames, each behind a
 | `domain_reset` | `domain` (`cam0` to `cam3`) | write of block 0, 0x010 with bit 4 + i set, first in its request |
 | `first_cycle_after_reset` | `camera` | after the reset write, reads of block 1 0x000, block 3 0x000 and block 4 0x002, and a write and read back of the plane 0 threshold with its own value |
 | `camera_in_reset` | `camera` | reads of block 0 0x002 and block 1 0x001, the operations of the row above, and reads of block 1 0x001 of the other cameras |
+| `capture_status` | `camera` | reads of block 6 0x000 to 0x006 and of the three registers of every slot |
+| `capture_enable` | `camera` | writes of the camera's `capture` settings, the enable last |
+| `release` | `camera`, `slot`, `window` | write of block 6 0x020 |
+| `registers` | `operations` | a list of `[block, camera, address, value]`, a read where the value is `null`; numbers may be hexadecimal strings |
+| `flash_page` | `address`, `seed` | writes of the 64 page buffer words (random from the seed and the address), the key, the address and the program command |
+| `chunk_request` | `camera`, `slot`, `window`, `first`, `count` | a chunk request datagram of its own |
+| `sys_reset` | none | a request that writes block 0 0x010 bit 3 alone, then the sequence below |
 
 The testbench starts the encoders 50 us after the setup frames, and the first
 `wait` counts from the same moment. The model aims each request at 0.45 of the
@@ -199,6 +210,75 @@ The model refuses a check whose status it cannot tell, and a `camera_in_reset`
 check of a camera that is not lost at that time, rather than guess. A request
 that would have to leave before the previous answer is refused as well.
 Resets of `pix_clk`, `obj_clk` and `eth_rx_clk` are not modeled.
+
+The register checks of one trigger share a request, and `chunk_request` and
+`sys_reset` are datagrams of their own that follow it. A chunk request waits
+until the previous one has been served, because the device drops a chunk
+request that arrives while it serves one.
+
+## Capture, flash and MDIO
+
+The capture model takes the lines of `expect_pix` of each camera, in the order
+of their triggers, and applies the window rule of the specification. A line is
+taken to reach the capture unit 15 us after its trigger. The RTL decides a
+window start at the line's first pixel and a window end once the last line is
+in SDRAM, so the model refuses a case in which a block 6 access, a chunk
+request, a sys_clk reset or a read time-out lands within 20 us of a window
+start or end of the same camera. The outcome would depend on timing that the
+model does not follow. The lines dropped at the write FIFO (0x006) are expected
+to be zero, and the deepest FIFO level (0x007) is not predicted, so a case
+that reads it is refused.
+
+The specification leaves these points open, and the model settles them as
+follows:
+
+- A window that finds no slot still takes its window number and its first
+  line, so the windows after it keep their period.
+- A release and a read time-out change only the state of a slot. Its window
+  number, first line and size read as before.
+- A gone chunk has the flags byte zero.
+- Writes of the capture settings outside the listed ranges (an odd `x0`, a
+  width that is not a multiple of 4 or outside 4 to 1,024, lines outside 1 to
+  8,192, a period of zero) are refused like the two limits that the
+  specification names.
+- Chunks sent (0x021) is predicted only at camera 0 and before any gone chunk.
+
+`sys_reset` sends the request with the reset write and then, each 2 us after
+the previous answer, a chunk request for slot 0 of camera 0 (answered gone,
+because every slot is free), a request of the lost session (stale), a session
+open of the next session number, and a request that reads the identity,
+writes the device addresses, the result destination and enable, and reads the
+capture status of camera 0. The reset returns blocks 0, 6 and 7 to their reset
+values, so these frames go to the reset MAC address 0. The results that the
+model times within 50 us before and 10 us after the reset, or around the
+request that enables the results again, make the model refuse the case. The
+results between the two are not sent. The capture settings come back only with
+a `capture_enable` check, which a case must place in a gap of at least three
+dropped lines of that camera 300 us or more after the reset, because the SDRAM
+controller initializes again and the first delivered line after the enable
+opens a window.
+
+The flash model starts erased and answers the JEDEC ID 0xEF4017. The model
+takes an erase to keep the engine busy for at most 500 us and a page program
+for at most 100 us on top of their SPI transfers, and refuses a case that
+reads the status, the CRC or the page buffer, or writes a command, while the
+engine may or may not be busy. A command in the same request as a running
+command is refused. The build identifier is 0, the value that the testbench
+gives `rmc_top`.
+
+The PHY of the testbench answers at MDIO address 1 with the registers 0 to 3
+at 0x1140, 0x7949, 0x0022 and 0x1622 and every other register at zero, keeps
+what is written to any register, and returns to these values while
+`phy_reset_n` is low. The power-up PHY reset and its wait end 15 ms after
+`sys_clk` leaves reset, which lies before model time 0 by the unknown length
+of the setup, so the model refuses an MDIO operation before 15 ms of model
+time.
+
+`expect_events.txt` lists what the testbench must see at these pins: `edge
+PIN VALUE FRAME MIN_US MAX_US` for the first change of `programn` or
+`phy_reset_n` to VALUE after the end of the received frame FRAME (counted from
+0 over the frames of `rx_frames.hex`), and `mdio OP PHY REGISTER DATA` for
+every MDIO frame in order.
 
 At the end of a case the model lets the matcher timers run for `drain_us`
 after the last trigger, which is when the testbench stops.
