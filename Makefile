@@ -8,7 +8,7 @@ CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 RTL     := $(addprefix rtl/,$(shell sed -e 's/\#.*//' rtl/files.f))
 PRIMS   := $(wildcard sim/ecp5/*.v)
 
-.PHONY: all lint test ci synth pnr pack pins check-pins model release seeds clean
+.PHONY: all lint test ci synth pnr pack pins check-pins model capture-rate release seeds clean
 
 all: lint test
 
@@ -68,6 +68,10 @@ check-pins:
 # protocol models, outside ci
 model:
 	formal/murphi/run.sh $(BUILD)/murphi
+
+# capture at full load with the readout running, outside ci
+capture-rate:
+	$(PYTHON) scripts/capture_rate.py --build $(BUILD)/capture-rate
 
 # full-size runs for a release
 seeds:

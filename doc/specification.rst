@@ -92,6 +92,49 @@ or after 8 consecutive lines with a CRC failure. The relock sequencer in
 After a loss the camera's domain is reset, its clocks are restarted and the
 lanes are trained again.
 
+Relock. After a loss the relock sequencer restarts the camera's clocks and the
+receiver trains again. Which lines the camera loses follows from the word
+stream alone, counted in ``cam_clk`` cycles of one word each. An idle word is
+counted when the word two before it is the same idle word, so the first two
+idle words after a line are not counted. Training runs these steps from the
+cycle in which the receiver leaves reset:
+
+1. Load the delays, 8 cycles.
+2. For each of the 128 taps in turn, settle for 8 cycles, then dwell until 2
+   cycles after every lane has seen 64 consecutive counted idle words within
+   the dwell, or for 1,024 cycles, then step the tap in 3 cycles.
+3. Find and set the tap of every lane, 2,321 cycles.
+4. Take the slip from 64 consecutive counted idle words, 1 cycle after the
+   last of them. Without such a run within 2,048 cycles the training starts
+   again at step 1.
+
+The first line whose SOL follows step 4 is the deskew line. It and the next
+two lines are not passed on, and the third line after it is the first line
+passed on (see Line numbering). A line that starts while the receiver trains
+is lost.
+
+The receiver leaves reset 96 ``pix_clk`` cycles after the sequencer restarts
+the clocks. After a domain reset write the sequencer restarts at the write,
+and after a slip when the deframer finds no correctly aligned idle word for
+1,024 cycles. While a cable is out, the sequencer restarts the clocks in a loop
+of 161 ``pix_clk`` cycles: 16 with the edge clock stopped, 16 to release the
+divider, 64 with the clock started and the camera domain held in reset, and
+65 waiting for clock activity. When the clock comes back in the first 96 cycles
+of the loop, the domain is reset and training starts at the end of them. When
+it comes back in the last 65, the camera domain is not reset. The receiver
+keeps the training of the lost connection, and the sequencer, which sees it
+still aligned, goes on as if it were locked. If that training still fits the
+link, lines are committed from the first SOL after the return. If it does not,
+the deframer declares a loss at most 1,024 cycles after the last correctly
+aligned idle word, and training starts 96 ``pix_clk`` cycles later.
+
+The phase of the loop at the return is set by the ``pix_clk`` cycles since the
+loss and is not part of the rule. The latest start of training is therefore
+1,024 words and 96 ``pix_clk`` cycles after the clock is back, and the first
+line passed on after a replug is at the latest the one that training from
+that start gives. It can be any earlier line from the third line after the
+return.
+
 Line buffer
 -----------
 

@@ -198,6 +198,7 @@ class RegisterFile:
         self.mdio = mdio.Mdio()
         self.now = -1e-3
         self.frame_index = 0
+        self.unchecked = []
         self.sys_reset = False
         self.reset_values = {address: value for address, value in self.values.items()
                              if address >> 20 == 0}
@@ -266,6 +267,10 @@ class RegisterFile:
         return True, data if write else value
 
 
+# reads whose value depends on timing: the deepest write FIFO level of each camera
+UNCHECKED = {register_address(6, camera, capture.DEEPEST) for camera in range(4)}
+
+
 class RegisterBus:
     """Reference responder for the session and sequence rules."""
 
@@ -307,6 +312,8 @@ class RegisterBus:
                 raise ValueError("an operation follows the sys_clk reset write in its request")
             write = bool(address_word & WRITE)
             ok, value = self.registers.access(address_word & 0xFFFFFF, write, data)
+            if not write and address_word & 0xFFFFFF in UNCHECKED:
+                self.registers.unchecked.append((session, sequence, len(body) // 8))
             body += struct.pack(">II", address_word | (0 if ok else FAILED), value & 0xFFFFFFFF)
         self.last = sequence
         self.stored = bus_header(TYPE_RESPONSE, session, STATUS_DONE, count, sequence) + body

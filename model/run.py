@@ -6,7 +6,7 @@ from pathlib import Path
 
 import numpy as np
 
-from . import capture, eth, flash, link, mdio, strip
+from . import capture, eth, flash, link, mdio, relock, strip
 from .chain import CameraChain
 from .matcher import STATUS_LOST, Matcher, empty_result, signed
 
@@ -46,8 +46,8 @@ class CaseError(ValueError):
 
 CASE_KEYS = {"seed", "lines", "line_rate", "encoder_divider", "thresholds", "matrix",
              "min_pixels", "shading_cameras", "gate_y", "gate_x", "matcher", "strip", "link",
-             "faults", "network", "bus_checks", "bus_during", "relock_us", "runs_may_drop",
-             "drain_us", "capture"}
+             "faults", "network", "bus_checks", "bus_during", "runs_may_drop", "drain_us",
+             "capture"}
 STRIP_KEYS = {"repeat_length", "first_line", "layout", "offsets", "side_shift", "noise", "blur",
               "show_through", "missing", "spurious", "dark_level", "falloff"}
 MARK_KEYS = {"ink", "type", "y", "x", "width", "height", "shape", "gy", "gx"}
@@ -65,10 +65,11 @@ BUS_DURING_KEYS = {
     "release": {"trigger", "check", "camera", "slot", "window"},
     "registers": {"trigger", "check", "operations"},
     "flash_page": {"trigger", "check", "address", "seed"},
-    "chunk_request": {"trigger", "check", "camera", "slot", "window", "first", "count"},
+    "chunk_request": {"trigger", "check", "camera", "slot", "window", "first", "count", "repeat"},
     "sys_reset": {"trigger", "check"},
 }
 BUS_DURING_CHECKS_CAMERA = {"camera_in_reset", "domain_reset", "first_cycle_after_reset"}
+OPTIONAL_KEYS = {"repeat"}
 # checks that are datagrams of their own rather than operations of a register request
 OWN_DATAGRAM = {"chunk_request", "sys_reset"}
 CAPTURE_KEYS = {"enable", "x0", "width", "lines", "period"}
@@ -89,8 +90,14 @@ LOSS_DETECT = 64 / 100e6
 SLIP_DETECT = 1024 / 140e6
 DRAIN_US = 200.0
 
-# relock bounds at the receiver, from the return of the clock to the trigger of the deskew line
-RELOCK_US = 520.0
+# a line starts two words after its trigger
+LINE_START = 14e-9
+# The relock sequencer releases the camera domain 96 pix_clk cycles after it restarts the
+# clocks, and the synchronizers add a few cycles. A reset write lands within a few
+# microseconds of its model time.
+RESTART_MARGIN = 0.3e-6
+HOST_ERROR = 5e-6
+# no camera passes a line sooner than this after its clock is back
 RELOCK_MIN_US = 40.0
 
 # register frames while lines flow: the testbench starts the encoders 50 us after the setup
@@ -141,7 +148,7 @@ def check_case(case):
         if check not in BUS_DURING_KEYS:
             raise CaseError(f"bus_during {index}: unknown check {check}")
         unknown(f"bus_during {index}", entry, BUS_DURING_KEYS[check])
-        missing = BUS_DURING_KEYS[check] - set(entry)
+        missing = BUS_DURING_KEYS[check] - OPTIONAL_KEYS - set(entry)
         if missing:
             raise CaseError(f"bus_during {index}: {', '.join(sorted(missing))} required")
         if check == "domain_reset":
@@ -440,37 +447,48 @@ def reset_times(case, line_rate):
     return times
 
 
-def camera_loss(case, camera, line_rate, reset_time=None):
-    """Last trigger whose line is passed on, the trigger count and time at the
-    loss, the return of the clock and the relock, or None without a loss."""
+def camera_loss(case, camera, line_rate, sent, reset_time=None):
+    """Last trigger whose line is passed on, the trigger count and time at the loss, the
+    return of the clock and the relock, or None without a loss. sent holds the triggers
+    whose line the camera sends."""
     losses = [fault for fault in case.get("faults", [])
               if fault["camera"] == camera and fault["kind"] in ("unplug", "slip")]
     if len(losses) + (reset_time is not None) > 1:
         raise CaseError(f"camera {camera}: one unplug, slip or domain reset per camera")
     period = 1.0 / line_rate
+    ppm = float(per_camera(case.get("link", {}), "ppm", 0)[camera])
+    word_time = 1.0 / (relock.WORD_RATE * (1.0 + ppm * 1e-6))
+    restart = relock.RESTART / relock.PIX_CLOCK + RESTART_MARGIN
     if reset_time is not None:
         # the line in flight when the reset runs is lost, and the clock runs on
         kind = "reset"
         last = int(reset_time * line_rate) - 1
         seen = reset_time
         back = reset_time
+        start = reset_time + HOST_ERROR + restart
     elif losses:
         fault = losses[0]
         kind = fault["kind"]
         trigger = int(fault["trigger"])
         if kind == "unplug":
+            # the cable is pulled at word 385 of the line and plugged in after duration_us
             last = trigger - 1
-            seen = trigger * period + LINE_TIME / 2 + LOSS_DETECT
-            back = seen + float(fault["duration_us"]) * 1e-6
+            pulled = trigger * period + LINE_START + relock.UNPLUG_WORD * word_time
+            seen = pulled + LOSS_DETECT
+            back = pulled + float(fault["duration_us"]) * 1e-6
+            start = back + relock.IDLE_WATCHDOG * word_time + restart
         else:
             last = trigger
             seen = trigger * period + SLIP_DETECT
             back = seen
+            start = seen + restart
     else:
         return None
     count = int(seen * line_rate) + 1
-    relock_us = float(case.get("relock_us", RELOCK_US))
-    deskew = int(np.ceil((back + relock_us * 1e-6) * line_rate))
+    after = [k for k in sent if k * period + LINE_START > back
+             or (kind != "unplug" and (k + 1) * period > start)]
+    found = relock.deskew_line([k * period + LINE_START for k in after], start, word_time)
+    deskew = after[found] if found is not None else int(case["lines"])
     return {"kind": kind, "last": last, "count": count, "time": seen, "back": back,
             "deskew": deskew, "first": deskew + 3, "locked": (deskew + 3) * period + LINE_TIME,
             "earliest": back + RELOCK_MIN_US * 1e-6}
@@ -663,12 +681,14 @@ def during_frames(case, device, host, losses, line_rate, results):
 
         for entry in entries:
             if entry["check"] == "chunk_request":
-                payload = capture.chunk_request(int(entry["camera"]), int(entry["slot"]),
-                                                int(entry["window"]), int(entry["first"]),
-                                                int(entry["count"]))
-                start = max(start, registers.capture.serving_until or 0)
-                send(payload, start, trigger)
-                start = max(resume, registers.capture.serving_until) + 2e-6
+                count = int(entry["count"])
+                for repeat in range(int(entry.get("repeat", 1))):
+                    payload = capture.chunk_request(int(entry["camera"]), int(entry["slot"]),
+                                                    int(entry["window"]),
+                                                    int(entry["first"]) + repeat * count, count)
+                    start = max(start, registers.capture.serving_until or 0)
+                    send(payload, start, trigger)
+                    start = max(resume, registers.capture.serving_until) + 2e-6
             elif entry["check"] == "sys_reset":
                 address = eth.register_address
                 payload = eth.request(host["session"], next_sequence(),
@@ -716,7 +736,10 @@ def run_case(case, outdir: Path):
     chains = [camera_chain(registers, camera) for camera in range(CAMERAS)]
     matchers = [camera_matcher(registers, camera) for camera in range(CAMERAS)]
     resets = reset_times(case, line_rate)
-    losses = [camera_loss(case, camera, line_rate, resets.get(camera))
+    link_lines = [camera_lines(case, camera, strips[camera]) for camera in range(CAMERAS)]
+    losses = [camera_loss(case, camera, line_rate,
+                          [k for k, words in enumerate(link_lines[camera]) if words is not None],
+                          resets.get(camera))
               for camera in range(CAMERAS)]
     results = []
     setup_faults = []
@@ -724,7 +747,6 @@ def run_case(case, outdir: Path):
     windows = []
 
     for camera in range(CAMERAS):
-        link_lines = camera_lines(case, camera, strips[camera])
         loss = losses[camera]
         relocks = loss is not None and loss["first"] < lines
         sequencer = LineSequencer()
@@ -761,7 +783,7 @@ def run_case(case, outdir: Path):
 
         aligned = False
         lost = False
-        for trigger, words in enumerate(link_lines):
+        for trigger, words in enumerate(link_lines[camera]):
             if loss is not None and trigger == loss["last"] + 1:
                 lost = True
                 chain.labeler.abort()
@@ -824,7 +846,7 @@ def run_case(case, outdir: Path):
                 setup_faults.append(f"fault slip {camera} {kind['trigger']} {int(kind['ui'])}")
 
         with open(outdir / f"cam{camera}_lines.hex", "w") as out:
-            for words in link_lines:
+            for words in link_lines[camera]:
                 out.write("skip\n" if words is None else " ".join(f"{w:08x}" for w in words) + "\n")
         for name, rows in (("pix", pix), ("ink", ink), ("rec", rec), ("obj", obj), ("res", res)):
             with open(outdir / f"expect_{name}_cam{camera}.txt", "w") as out:
@@ -844,6 +866,8 @@ def run_case(case, outdir: Path):
         out.writelines(frame + "\n" for frame in rx_frames)
     with open(outdir / "expect_tx.txt", "w") as out:
         out.writelines(frame + "\n" for frame in tx_frames + [item[2] for item in result_frames])
+    windows += [f"unchecked {session} {sequence} {index}"
+                for session, sequence, index in registers.unchecked]
     if windows:
         with open(outdir / "expect_skip.txt", "w") as out:
             out.writelines(line + "\n" for line in windows)

@@ -346,8 +346,9 @@ def read_setup(folder, errors):
     return cameras, may_drop, lost
 
 
-def read_skips(folder, errors):
-    """lines of a camera that the model cannot place around a loss and relock"""
+def read_skips(folder, errors, unchecked=None):
+    """lines of a camera that the model cannot place around a loss and relock, and the
+    register reads (session, sequence, operation) whose value it does not predict"""
     path = folder / "expect_skip.txt"
     skips = {}
     if not path.exists():
@@ -356,6 +357,9 @@ def read_skips(folder, errors):
         parts = line.split()
         where = f"expect_skip.txt:{number}"
         try:
+            if len(parts) == 4 and parts[0] == "unchecked" and unchecked is not None:
+                unchecked.add(tuple(decimal_field(part, where) for part in parts[1:]))
+                continue
             if len(parts) != 4 or parts[0] != "skip":
                 raise Unparsable(f"{where}: expected skip CAMERA FIRST LAST")
             camera = decimal_field(parts[1], where, 4)
@@ -365,6 +369,24 @@ def read_skips(folder, errors):
         except Unparsable as error:
             errors.append(str(error))
     return skips
+
+
+def masked(unit, unchecked):
+    """a register response with the data of its unchecked reads and its FCS cleared"""
+    frame, number = unit
+    if len(frame) < 54:
+        return unit
+    session = int.from_bytes(frame[46:48], "big")
+    sequence = int.from_bytes(frame[50:54], "big")
+    indices = [index for s, q, index in unchecked if (s, q) == (session, sequence)]
+    if not indices:
+        return unit
+    data = bytearray(frame)
+    for index in indices:
+        low = 54 + 8 * index + 4
+        data[low:low + 4] = bytes(4)
+    data[-4:] = bytes(4)
+    return bytes(data), number
 
 
 def unit_line(kind, unit):
@@ -511,7 +533,8 @@ def compare(folder, kinds):
     errors = []
     reports = []
     cameras, may_drop, lost = read_setup(folder, errors)
-    skips = read_skips(folder, errors)
+    unchecked = set()
+    skips = read_skips(folder, errors, unchecked)
 
     # dropped runs depend on timing, so only lines without drops can be compared
     if may_drop:
@@ -560,6 +583,9 @@ def compare(folder, kinds):
                     if may_drop and kind.startswith("result"):
                         continue
                     got_frames, want_frames = got.get(kind, []), want.get(kind, [])
+                    if kind == "register response" and unchecked:
+                        got_frames = [masked(unit, unchecked) for unit in got_frames]
+                        want_frames = [masked(unit, unchecked) for unit in want_frames]
                     if kind.startswith("result") and int(kind.split()[-1]) in skips:
                         apart = held_apart(got_frames, want_frames)
                         if isinstance(apart, str):

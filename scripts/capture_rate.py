@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+"""Run tests/cases/capture_rate.json through the testbench and write runs/capture-rate.md."""
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASE = ROOT / "tests" / "cases" / "capture_rate.json"
+SDRAM_PEAK = 500e6
+LATENCY = re.compile(r"tb: latency camera (\d) line ([0-9a-f]{4}) to result frame end ([0-9.]+) us")
+SDRAM = re.compile(r"tb: sdram reads (\d+) writes (\d+) cycles (\d+)")
+EVENT_RX = re.compile(r"^([0-9.]+) rx (\d+)$", re.M)
+
+
+def run(command, log, timeout):
+    with open(log, "a") as out:
+        out.write("$ " + " ".join(str(part) for part in command) + "\n")
+        out.flush()
+        return subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT,
+                               timeout=timeout).returncode
+
+
+def responses(folder, sequence):
+    """Data words of the register response with this sequence number, from got_tx.txt."""
+    for row in (folder / "got_tx.txt").read_text().split():
+        frame = bytes.fromhex(row)
+        payload = frame[42:]
+        if len(payload) >= 12 and payload[:4] == b"\x52\x4d\x01\x82" \
+                and int.from_bytes(payload[8:12], "big") == sequence:
+            return [int.from_bytes(payload[12 + 8 * k + 4:12 + 8 * k + 8], "big")
+                    for k in range(payload[7])]
+    return None
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", type=Path, default=ROOT / "build" / "capture-rate")
+    parser.add_argument("--report", type=Path, default=ROOT / "runs" / "capture-rate.md")
+    args = parser.parse_args(argv)
+    folder = args.build / "case"
+    folder.mkdir(parents=True, exist_ok=True)
+    log = args.build / "run.log"
+    log.write_text("")
+    failures = []
+
+    steps = [
+        (["make", "-C", "tb", f"BUILD={args.build / 'tb'}", "JOBS=3"], 3600),
+        ([sys.executable, "-m", "model.run", str(CASE), str(folder)], 1800),
+        ([str(args.build / "tb" / "tb_top"), f"+case={folder}", "+limit_us=40000"], 7200),
+    ]
+    for command, timeout in steps:
+        if run(command, log, timeout) != 0:
+            print(f"capture-rate: {command[0]} failed, see {log}", file=sys.stderr)
+            return 1
+    compared = run([sys.executable, "tests/compare.py", str(folder)], log, 1800)
+    text = log.read_text()
+    if compared != 0:
+        failures.append("the comparison with the model failed")
+
+    # deepest write FIFO level, read in the middle of the second windows and at the end
+    levels = {}
+    for name, sequence in (("after the first windows", 6), ("at the end", 7)):
+        words = responses(folder, sequence)
+        if words is None or len(words) < 4:
+            failures.append(f"no response with the FIFO levels {name}")
+        else:
+            levels[name] = words[:4]
+    dropped = responses(folder, 7)
+    if dropped is not None and any(dropped[4:8]):
+        failures.append(f"lines dropped at the write FIFO: {dropped[4:8]}")
+
+    latencies = [float(us) for _, _, us in LATENCY.findall(text)]
+    if not latencies:
+        failures.append("no result latency in the log")
+
+    sdram = SDRAM.findall(text)
+    if not sdram:
+        failures.append("no SDRAM statistics line (tb: sdram reads R writes W cycles C) "
+                        "in the log")
+
+    # readout rate from the times at which the chunk requests reached the device
+    events = (folder / "got_events.txt")
+    rate = None
+    if events.exists():
+        ends = {int(index): float(us) for us, index in EVENT_RX.findall(events.read_text())}
+        frames = [row for row in (folder / "rx_frames.hex").read_text().split("\n")
+                  if row and not row.startswith("wait")]
+        requests = [index for index, row in enumerate(frames) if row[84:92] == "524d0103"]
+        if len(requests) > 1 and all(index in ends for index in requests):
+            span = ends[requests[-1]] - ends[requests[0]]
+            rate = 16 * 1024 * (len(requests) - 1) / (span * 1e-6)
+    if rate is None:
+        failures.append("no receive times of the chunk requests in got_events.txt")
+
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT,
+                            capture_output=True, text=True).stdout.strip()
+    rows = []
+    for reads, writes, cycles in sdram:
+        words = int(reads) + int(writes)
+        seconds = int(cycles) * 8e-9
+        rows.append(f"| SDRAM words moved | {words:,} in {int(cycles):,} cycles, "
+                    f"{words * 4 / seconds / 1e6:.1f} MB/s, "
+                    f"{100 * words / int(cycles):.1f}% of the bus |")
+    for name, words in levels.items():
+        rows.append(f"| deepest write FIFO level {name} (block 6, 0x007) | "
+                    f"{', '.join(f'{w:,}' for w in words)} bytes, cameras 0 to 3 |")
+    if rate is not None:
+        rows.append(f"| readout, 16 chunks a request | {rate / 1e6:.1f} MB/s |")
+    if latencies:
+        rows.append(f"| result latency during capture | {min(latencies):.1f} to "
+                    f"{max(latencies):.1f} us, {len(latencies)} results |")
+    outcome = "passed" if not failures else "failed: " + "; ".join(failures)
+    args.report.write_text(
+        "# Capture rate\n\n"
+        f"Written by `scripts/capture_rate.py` (`make capture-rate`) at commit {commit}. "
+        "The case `tests/cases/capture_rate.json` opens a 2,048-line window of 128 pixels on "
+        "every camera at 150,000 lines/s, twice, and reads the first windows of cameras 0 "
+        "and 1 over Ethernet in requests of 16 chunks, one after the other, while the second "
+        "windows are written. The run " + outcome + ".\n\n"
+        "| Figure | Value |\n|---|---|\n" + "\n".join(rows) + "\n\n"
+        "Testbench lines:\n\n```\n"
+        + "\n".join(line for line in text.splitlines()
+                    if line.startswith("tb: sdram") or "walltime" in line
+                    or line.endswith("equal") or line.startswith("DIFF"))[-3000:]
+        + "\n```\n")
+    for failure in failures:
+        print(f"capture-rate: {failure}", file=sys.stderr)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

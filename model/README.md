@@ -48,7 +48,6 @@ value for every camera or an object keyed by camera number (`"2"`), in which
 | `network` | | `device_mac`, `device_ip`, `host_mac`, `host_ip`, `host_port`, `result_mac`, `result_ip` (default the host's), `result_port` (0x5245), `result_enable` (15), `session` (1) |
 | `bus_checks` | none | extra register bus traffic: `bad_fcs`, `repeat_last`, `stale`, `arp` |
 | `bus_during` | none | register requests while lines flow, below |
-| `relock_us` | 520 | longest time from the return of a lost camera's clock to the trigger of its deskew line |
 | `runs_may_drop` | false | the case may overflow a skid buffer or the run FIFO |
 | `drain_us` | 200 | time that the testbench runs on after the last line |
 | `capture` | none | per camera, block 6 settings written in the setup: `x0`, `width`, `lines`, `period`, `enable` (1) |
@@ -136,20 +135,31 @@ write), and the model predicts the camera under these rules:
   at once after a reset write.
 
 The clock is back when the cable is plugged in again, after the slip, or at the
-reset write. The receiver then trains, and its first line is the deskew line.
-The model takes the deskew line to be the first line whose trigger comes at
-least `relock_us` after the clock is back. Then, as at start-up, the deskew
-line and two learning lines are not passed on, the third learning line is, and
-the sequencer learns a new offset. The matcher goes on with its state, so the
-line ticks after the relock resolve the marks that fell in the loss.
+reset write. The receiver then trains, and the model follows the relock rule
+of the specification (`model/relock.py`): it builds the camera's word stream
+from its triggers (a line starts two words after its trigger, the cable is
+pulled at word 385 of the line), runs the training steps over the counted idle
+words, and takes the first line whose SOL follows them as the deskew line.
+Then, as at start-up, the deskew line and two learning lines are not passed on,
+the third learning line is, and the sequencer learns a new offset. The matcher
+goes on with its state, so the line ticks after the relock resolve the marks
+that fell in the loss.
 
-The relock sequencer of the RTL has no clock qualification time. In the
-top-level runs of `dr1_replug` and `dr3_reset_access` at 150,000 lines/s it
-passed its first line 456 to 476 us after the plug-in, which puts the deskew
-line about 450 us after the return of the clock. The default of 520 us is
-therefore a bound with about ten lines to spare at that rate, not the relock
-budget, and a case at another line rate may need its own `relock_us`. The RTL passes its first line earlier than the model,
-so the model cannot say to the line where the relock or a reset falls. It
+Training starts 96 `pix_clk` cycles (and 0.3 us for the synchronizers) after a
+slip is found or after a reset write, which the model places 5 us late to
+cover the error of its own timing. After a replug the rule allows a start
+anywhere from the return of the clock to 1,024 words and 96 cycles later,
+depending on the phase of the sequencer's restart loop, and a camera whose
+domain was not reset may even pass lines at once. The model takes the latest
+start. In a local run of the relock cases with this rule (the commit that added
+`model/relock.py`, `python -m pytest tests/test_top.py -k "dr1_replug or dr3_reset_access or
+r2_3_loss_flag or r2_2_word_slip"`), the RTL passed its first line after the
+replug at the model's first line in `dr1_replug` (line 243, 476 us after the
+plug-in), where the clock came back while the sequencer waited in its loop and
+the idle watchdog restarted the training, and one and three lines earlier in
+`r2_3_loss_flag` and `dr3_reset_access`, where the domain was reset at the
+return. So the model cannot say to the
+line where a replug or a reset falls in every case. It
 writes `expect_skip.txt` with one line `skip CAMERA FIRST LAST` for such a
 camera, and the comparison leaves out that camera's `pix`, `ink`, `rec` and
 `obj` units whose web line (the line tick for `obj`) lies from FIRST to LAST.
