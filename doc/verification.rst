@@ -46,22 +46,22 @@ File                        Contents
 ``expect_tx.txt``           Ethernet frames sent by the device, as in ``rx_frames.hex``
 ``expect_skip.txt``         ``skip CAMERA FIRST LAST``, web lines of a lost camera that are
                             not compared
-``expect_events.txt``       ``edge PIN VALUE FRAME MIN_US MAX_US``: the first change of
-                            ``programn`` or ``phy_reset_n`` to VALUE after the end of
-                            received frame FRAME (from 0, ``wait`` lines not counted) falls
-                            MIN_US to MAX_US after it; ``mdio OP PHY REGISTER DATA``: the
-                            MDIO frames at the PHY in order, OP ``read`` or ``write``, DATA
-                            four hex digits
-``got_events.txt``          written by the testbench only: ``TIME_US rx FRAME`` at the end
-                            of each received frame, ``TIME_US pin NAME VALUE`` at every
-                            change of ``programn`` and ``phy_reset_n`` (and their values at
-                            time 0), ``TIME_US mdio OP PHY REGISTER DATA`` for every MDIO
-                            frame that the PHY model sees
+``expect_mdio.txt``         MDIO frames at the testbench PHY in order, ``r`` or ``w``, PHY
+                            address and register in two hex digits each, data in four
+                            (``r 01 02 0022``)
+``expect_flash_pages.txt``  every flash page that is not erased at the end of the run, its
+                            byte address in six hex digits and its 256 bytes
+``expect_reports.txt``      ``NAME INDEX FIELD MIN MAX``: field FIELD of the INDEX-th
+                            ``tb: report NAME`` line of the run log lies from MIN to MAX
 =========================== ================================================================
 
-The testbench writes ``got_*`` files of the same names. Runs within one line
+The testbench writes ``got_*`` files of the same names, and its report lines
+(``tb: report NAME key=value ...``) go to the run log, which the comparison
+reads for ``expect_reports.txt``. Runs within one line
 of ``rec`` and objects between two line ticks of ``obj`` are compared as sets,
 because their order is free. Frames of ``tx`` are compared per kind (result of
 camera i, register response, capture chunk), because the order between kinds
 is decided by arbitration. A chunk is told from a register response by its
-type byte 0x83.
+type byte 0x83. Reads that ``expect_skip.txt`` marks ``unchecked SESSION
+SEQUENCE OPERATION`` (the deepest write FIFO level) are compared without their
+data. Flash pages are compared as a set, MDIO frames in order.

@@ -223,14 +223,11 @@ class RegisterFile:
             return self.capture.access(camera, unit, write, data)
         if block == 7 and camera == 0:
             answer = self.flash.access(unit, write, data, self.now)
-            if self.flash.reconfigure_at is not None and self.flash.reconfigure_event is None:
-                delay = flash.PROGRAMN_DELAY * 1e6
-                self.flash.reconfigure_event = (f"edge programn 0 {self.frame_index} {delay:g} "
-                                                f"{delay + 10:g}")
+            self.flash.used = True
             return answer
         if block == 0 and camera == 0 and unit in (mdio.OPERATION, mdio.READ_DATA,
                                                    mdio.PHY_RESET):
-            return self.mdio.access(unit, write, data, self.now, self.frame_index)
+            return self.mdio.access(unit, write, data, self.now)
         if block == 0 and camera == 0 and unit == 0x010 and write and data & 0x8:
             self.sys_reset = True
         if address not in self.values:

@@ -26,14 +26,26 @@ BIT_TIME = 32e-9
 COMMAND_BITS = 32
 PROGRAMN_DELAY = 0.010
 
-# longest busy time of the testbench flash part after an erase and a page program
-ERASE_BUSY = 500e-6
-PROGRAM_BUSY = 100e-6
+# busy time of the testbench flash part after an erase and a page program, given to the
+# testbench in setup.txt
+ERASE_BUSY = 100e-6
+PROGRAM_BUSY = 20e-6
 ENGINE_MARGIN = 20e-6
 
 
 class FlashError(ValueError):
     pass
+
+
+def page_lines(memory):
+    """Every page that is not erased, as the testbench writes them."""
+    lines = []
+    erased = b"\xff" * PAGE_BYTES
+    for address in range(0, len(memory), PAGE_BYTES):
+        page = bytes(memory[address:address + PAGE_BYTES])
+        if page != erased:
+            lines.append(f"{address:06x} {page.hex()}")
+    return lines
 
 
 class Flash:
@@ -42,7 +54,7 @@ class Flash:
     def __init__(self, build_id=0):
         self.memory = bytearray(b"\xff" * FLASH_BYTES)
         self.build_id = build_id & 0xFFFFFFFF
-        self.reconfigure_event = None
+        self.used = False
         self.reset()
 
     def reset(self):

@@ -8,10 +8,11 @@ RESET_PULSE = 0.010
 RESET_WAIT = 0.005
 MARGIN = 20e-6
 
-# the PHY of the testbench: its address and the reset values of its registers, every
-# register keeping what is written to it
+# the PHY of the testbench: its address, the reset values of its registers and the
+# registers that ignore writes
 PHY_ADDRESS = 1
-PHY_RESET_VALUES = {0: 0x1140, 1: 0x7949, 2: 0x0022, 3: 0x1622}
+PHY_RESET_VALUES = {0: 0x1140, 1: 0x796D, 2: 0x0022, 3: 0x1622}
+PHY_READ_ONLY = {1, 2, 3}
 
 
 class MdioError(ValueError):
@@ -30,7 +31,8 @@ class Phy:
         if address != PHY_ADDRESS:
             return 0xFFFF if not write else data
         if write:
-            self.registers[register] = data & 0xFFFF
+            if register not in PHY_READ_ONLY:
+                self.registers[register] = data & 0xFFFF
             return data & 0xFFFF
         return self.registers.get(register, 0)
 
@@ -40,12 +42,16 @@ class Mdio:
 
     def __init__(self, phy=None):
         self.phy = phy if phy is not None else Phy()
-        self.events = []
+        self.frames = []
+        self.pulses = 0
+        self.reports = []
         self.restart(None)
 
     def restart(self, now):
         """Registers at reset and a reset pulse from now (None: the power-up pulse, which
         lies before model time 0 by an unknown setup time)."""
+        if now is not None:
+            self.pulses += 1
         self.read_data = 0
         self.previous_data = 0
         self.busy_until = None
@@ -75,7 +81,7 @@ class Mdio:
             return True
         raise MdioError(f"MDIO access at {now * 1e6:.1f} us lands at the end of a frame")
 
-    def access(self, unit, write, data, now, frame_index):
+    def access(self, unit, write, data, now):
         if unit == OPERATION:
             if not write:
                 return True, 0
@@ -88,7 +94,7 @@ class Mdio:
             self.previous_data = self.read_data
             if not is_write:
                 self.read_data = value
-            self.events.append(f"mdio {'write' if is_write else 'read'} {address} {register} "
+            self.frames.append(f"{'w' if is_write else 'r'} {address:02x} {register:02x} "
                                f"{value:04x}")
             self.busy_until = now + FRAME_TIME
             return True, data
@@ -104,8 +110,8 @@ class Mdio:
             if data & 1:
                 self.pulse = now
                 self.phy.reset()
-                self.events.append(f"edge phy_reset_n 0 {frame_index} 0 5")
-                self.events.append(f"edge phy_reset_n 1 {frame_index} {RESET_PULSE * 1e6:g} "
-                                   f"{RESET_PULSE * 1e6 + 5:g}")
+                self.pulses += 1
+                self.reports.append(f"phy_reset_n {self.pulses} low_for_us "
+                                    f"{RESET_PULSE * 1e6:g} {RESET_PULSE * 1e6 + 1:g}")
             return True, data
         return None

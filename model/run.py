@@ -66,10 +66,10 @@ BUS_DURING_KEYS = {
     "registers": {"trigger", "check", "operations"},
     "flash_page": {"trigger", "check", "address", "seed"},
     "chunk_request": {"trigger", "check", "camera", "slot", "window", "first", "count", "repeat"},
-    "sys_reset": {"trigger", "check"},
+    "sys_reset": {"trigger", "check", "first"},
 }
 BUS_DURING_CHECKS_CAMERA = {"camera_in_reset", "domain_reset", "first_cycle_after_reset"}
-OPTIONAL_KEYS = {"repeat"}
+OPTIONAL_KEYS = {"repeat", "first"}
 # checks that are datagrams of their own rather than operations of a register request
 OWN_DATAGRAM = {"chunk_request", "sys_reset"}
 CAPTURE_KEYS = {"enable", "x0", "width", "lines", "period"}
@@ -635,7 +635,7 @@ def during_frames(case, device, host, losses, line_rate, results):
             if device.result_enabled(camera):
                 result_frames.append((when, camera, device.result_frame(payload).hex()))
 
-    def send(payload, start, trigger):
+    def send(payload, start, trigger, after_reset=False):
         """One datagram from the host, its wait and its answers; returns the operation time."""
         nonlocal resume
         frame = eth.udp_frame(device.mac(), host["mac"], host["ip"], device.ip(), host["port"],
@@ -648,7 +648,11 @@ def during_frames(case, device, host, losses, line_rate, results):
             raise CaseError(f"bus_during at trigger {trigger}: the frame would have to leave "
                             f"{-wait * 1e6:.1f} us before the previous answer")
         results_until(now)
-        rx.append(f"wait {wait * 1e6:.3f}")
+        if after_reset:
+            # the preamble starts in the first sys_clk cycle after the reset
+            rx.append(f"sys_release {(8 + len(frame)) * BYTE_TIME * 1e9:.0f}")
+        else:
+            rx.append(f"wait {wait * 1e6:.3f}")
         rx.append(frame.hex())
         try:
             answers = device.answers(frame, now)
@@ -696,11 +700,16 @@ def during_frames(case, device, host, losses, line_rate, results):
                 now = send(payload, start, trigger)
                 changes.append(now)
 
-                # a chunk request and a request of the lost session first, then a new session
+                # a chunk request and a request of the lost session first, one of them in
+                # the first cycle after the reset, then a new session
                 start = resume + AFTER_RESET_WAIT
-                send(capture.chunk_request(0, 0, 0, 0, 1), start, trigger)
-                send(eth.request(host["session"], next_sequence(),
-                                 [(address(0, 0, 0x000), False, 0)]), resume + 2e-6, trigger)
+                chunk = capture.chunk_request(0, 0, 0, 0, 1)
+                stale = eth.request(host["session"], next_sequence(),
+                                    [(address(0, 0, 0x000), False, 0)])
+                first, second = (chunk, stale) if entry.get("first") == "chunk" \
+                    else (stale, chunk)
+                send(first, start, trigger, after_reset=True)
+                send(second, resume + 2e-6, trigger)
                 host["session"] = (host["session"] + 1) & 0xFFFF
                 host["sequence"] = 0
                 send(eth.session_open(host["session"]), resume + 2e-6, trigger)
@@ -871,11 +880,15 @@ def run_case(case, outdir: Path):
     if windows:
         with open(outdir / "expect_skip.txt", "w") as out:
             out.writelines(line + "\n" for line in windows)
-    events = list(registers.mdio.events)
+    reports = list(registers.mdio.reports)
     if registers.flash.reconfigure_at is not None:
-        events.append(registers.flash.reconfigure_event)
-    with open(outdir / "expect_events.txt", "w") as out:
-        out.writelines(line + "\n" for line in events)
+        delay = flash.PROGRAMN_DELAY * 1e6
+        reports += [f"programn 0 after_write_us {delay:g} {delay + 10:g}", "programn 0 held 1 1"]
+    outputs = {"expect_mdio.txt": registers.mdio.frames, "expect_reports.txt": reports,
+               "expect_flash_pages.txt": flash.page_lines(registers.flash.memory)}
+    for name, rows in outputs.items():
+        with open(outdir / name, "w") as out:
+            out.writelines(line + "\n" for line in rows)
 
     link_settings = case.get("link", {})
     with open(outdir / "setup.txt", "w") as out:
@@ -892,6 +905,9 @@ def run_case(case, outdir: Path):
         out.write(f"drain_us {drain * 1e6:g}\n")
         if case.get("runs_may_drop"):
             out.write("runs_may_drop 1\n")
+        if registers.flash.used:
+            out.write(f"flash_erase_us {flash.ERASE_BUSY * 1e6:g}\n")
+            out.write(f"flash_program_us {flash.PROGRAM_BUSY * 1e6:g}\n")
         out.writelines(line + "\n" for line in setup_faults)
 
     with open(outdir / "model_truth.json", "w") as out:

@@ -8,10 +8,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CASE = ROOT / "tests" / "cases" / "capture_rate.json"
-SDRAM_PEAK = 500e6
 LATENCY = re.compile(r"tb: latency camera (\d) line ([0-9a-f]{4}) to result frame end ([0-9.]+) us")
-SDRAM = re.compile(r"tb: sdram reads (\d+) writes (\d+) cycles (\d+)")
-EVENT_RX = re.compile(r"^([0-9.]+) rx (\d+)$", re.M)
+REPORT = re.compile(r"^tb: report sdram (.*)$", re.M)
+WAIT = re.compile(r"^wait ([0-9.]+)$", re.M)
 
 
 def run(command, log, timeout):
@@ -75,39 +74,42 @@ def main(argv=None):
     if not latencies:
         failures.append("no result latency in the log")
 
-    sdram = SDRAM.findall(text)
-    if not sdram:
-        failures.append("no SDRAM statistics line (tb: sdram reads R writes W cycles C) "
-                        "in the log")
+    sdram = [dict(field.split("=", 1) for field in line.split() if "=" in field)
+             for line in REPORT.findall(text)]
+    needed = ("cycles", "read_words", "write_words", "utilisation", "busiest_10us",
+              "longest_refresh_us")
+    if not sdram or any(key not in sdram[-1] for key in needed):
+        failures.append("no complete SDRAM report line (tb: report sdram) in the log")
+        sdram = None
+    else:
+        sdram = sdram[-1]
 
-    # readout rate from the times at which the chunk requests reached the device
-    events = (folder / "got_events.txt")
+    # the pace of the chunk requests as the model placed them, one after each answer
+    frames = (folder / "rx_frames.hex").read_text().split("\n")
+    paces = [float(frames[k - 1].split()[1]) for k, row in enumerate(frames)
+             if row[84:92] == "524d0103" and frames[k - 1].startswith("wait")]
     rate = None
-    if events.exists():
-        ends = {int(index): float(us) for us, index in EVENT_RX.findall(events.read_text())}
-        frames = [row for row in (folder / "rx_frames.hex").read_text().split("\n")
-                  if row and not row.startswith("wait")]
-        requests = [index for index, row in enumerate(frames) if row[84:92] == "524d0103"]
-        if len(requests) > 1 and all(index in ends for index in requests):
-            span = ends[requests[-1]] - ends[requests[0]]
-            rate = 16 * 1024 * (len(requests) - 1) / (span * 1e-6)
-    if rate is None:
-        failures.append("no receive times of the chunk requests in got_events.txt")
+    if len(paces) > 2:
+        pace = sorted(paces)[len(paces) // 2] + 16 * 1102 * 8e-3
+        rate = 16 * 1024 / (pace * 1e-6)
 
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT,
                             capture_output=True, text=True).stdout.strip()
     rows = []
-    for reads, writes, cycles in sdram:
-        words = int(reads) + int(writes)
-        seconds = int(cycles) * 8e-9
-        rows.append(f"| SDRAM words moved | {words:,} in {int(cycles):,} cycles, "
-                    f"{words * 4 / seconds / 1e6:.1f} MB/s, "
-                    f"{100 * words / int(cycles):.1f}% of the bus |")
+    if sdram is not None:
+        words = int(sdram["read_words"]) + int(sdram["write_words"])
+        seconds = int(sdram["cycles"]) * 8e-9
+        rows += [f"| SDRAM words moved | {words:,} in {int(sdram['cycles']):,} cycles, "
+                 f"{words * 4 / seconds / 1e6:.1f} MB/s |",
+                 f"| SDRAM utilisation, whole run and busiest 10 us | {sdram['utilisation']}, "
+                 f"{sdram['busiest_10us']} |",
+                 f"| longest refresh interval | {sdram['longest_refresh_us']} us |"]
     for name, words in levels.items():
         rows.append(f"| deepest write FIFO level {name} (block 6, 0x007) | "
                     f"{', '.join(f'{w:,}' for w in words)} bytes, cameras 0 to 3 |")
     if rate is not None:
-        rows.append(f"| readout, 16 chunks a request | {rate / 1e6:.1f} MB/s |")
+        rows.append(f"| readout as paced by the model, 16 chunks a request | "
+                    f"{rate / 1e6:.1f} MB/s |")
     if latencies:
         rows.append(f"| result latency during capture | {min(latencies):.1f} to "
                     f"{max(latencies):.1f} us, {len(latencies)} results |")
@@ -122,7 +124,7 @@ def main(argv=None):
         "| Figure | Value |\n|---|---|\n" + "\n".join(rows) + "\n\n"
         "Testbench lines:\n\n```\n"
         + "\n".join(line for line in text.splitlines()
-                    if line.startswith("tb: sdram") or "walltime" in line
+                    if line.startswith("tb: report") or "walltime" in line
                     or line.endswith("equal") or line.startswith("DIFF"))[-3000:]
         + "\n```\n")
     for failure in failures:

@@ -8,6 +8,7 @@ from pathlib import Path
 
 HEX = re.compile(r"[0-9a-f]+")
 KINDS = ("pix", "ink", "rec", "obj", "res")
+EXTRA = ("tx", "mdio", "flash", "reports")
 
 
 class Unparsable(Exception):
@@ -442,91 +443,75 @@ def without_dropped_lines(got, want):
             len(dropped))
 
 
-def parse_events(path):
-    """testbench events: TIME_US rx N, TIME_US pin NAME VALUE, TIME_US mdio OP PHY REG DATA"""
-    events = []
-    for number, line in read_lines(path):
-        where = f"{path.name}:{number}"
-        parts = line.split()
-        try:
-            time = float(parts[0])
-        except (ValueError, IndexError):
-            raise Unparsable(f"{where}: no time") from None
-        if len(parts) == 3 and parts[1] == "rx":
-            events.append((time, "rx", decimal_field(parts[2], where)))
-        elif len(parts) == 4 and parts[1] == "pin" and parts[3] in ("0", "1"):
-            events.append((time, "pin", (parts[2], int(parts[3]))))
-        elif len(parts) == 6 and parts[1] == "mdio" and parts[2] in ("read", "write"):
-            events.append((time, "mdio", (parts[2], decimal_field(parts[3], where, 32),
-                                          decimal_field(parts[4], where, 32),
-                                          hex_field(parts[5], 4, where))))
-        else:
-            raise Unparsable(f"{where}: unknown event {line[:40]!r}")
-    return events
+def plain_lines(path):
+    return [line for _, line in read_lines(path) if line]
 
 
-def parse_expected_events(path):
-    """edge PIN VALUE FRAME MIN_US MAX_US, mdio OP PHY REG DATA"""
-    edges, frames = [], []
-    for number, line in read_lines(path):
-        where = f"{path.name}:{number}"
-        parts = line.split()
-        if len(parts) == 6 and parts[0] == "edge" and parts[2] in ("0", "1"):
-            try:
-                low, high = float(parts[4]), float(parts[5])
-            except ValueError:
-                raise Unparsable(f"{where}: bad time") from None
-            edges.append((parts[1], int(parts[2]), decimal_field(parts[3], where), low, high))
-        elif len(parts) == 5 and parts[0] == "mdio" and parts[1] in ("read", "write"):
-            frames.append((parts[1], decimal_field(parts[2], where, 32),
-                           decimal_field(parts[3], where, 32), hex_field(parts[4], 4, where)))
-        else:
-            raise Unparsable(f"{where}: unknown expectation {line[:40]!r}")
-    return edges, frames
-
-
-def compare_events(folder, errors, reports):
-    """pin edges timed from the end of a received frame, and MDIO frames in order"""
-    if not (folder / "expect_events.txt").exists():
+def compare_lists(name, errors, reports, ordered=True):
+    """expect_NAME.txt against got_NAME.txt, line by line in order, or as sets"""
+    folder, stem = name
+    if not (folder / f"expect_{stem}.txt").exists():
         return
-    expected = load(folder / "expect_events.txt", parse_expected_events, errors,
-                    expected_empty=True)
-    if expected is None:
+    want = load(folder / f"expect_{stem}.txt", plain_lines, errors, expected_empty=True)
+    if want is None:
         return
-    edges, frames = expected
-    if not edges and not frames and not (folder / "got_events.txt").exists():
+    if not want and not (folder / f"got_{stem}.txt").exists():
         return
-    got = load(folder / "got_events.txt", parse_events, errors, expected_empty=True)
+    got = load(folder / f"got_{stem}.txt", plain_lines, errors, expected_empty=not want)
     if got is None:
         return
-    ends = {index: time for time, kind, index in got if kind == "rx"}
-    for pin, value, frame, low, high in edges:
-        if frame not in ends:
-            errors.append(f"events: no end time of received frame {frame}")
-            continue
-        start = ends[frame]
-        seen = [time for time, kind, data in got
-                if kind == "pin" and data == (pin, value) and time >= start]
-        if not seen:
-            errors.append(f"events: {pin} never went to {value} after frame {frame}")
-        elif not low <= seen[0] - start <= high:
-            errors.append(f"events: {pin} went to {value} {seen[0] - start:.3f} us after frame "
-                          f"{frame}, expected {low:g} to {high:g} us")
-        else:
-            reports.append(f"events: {pin} to {value} {seen[0] - start:.3f} us after frame "
-                           f"{frame}")
-    seen_frames = [data for _, kind, data in got if kind == "mdio"]
-    for index, (a, b) in enumerate(zip(seen_frames, frames)):
+    if not ordered:
+        got, want = sorted(got), sorted(want)
+    for index, (a, b) in enumerate(zip(got, want)):
         if a != b:
-            errors.append(f"events: MDIO frame {index} got {a[0]} phy {a[1]} register {a[2]} "
-                          f"data {a[3]:04x}, want {b[0]} phy {b[1]} register {b[2]} data "
-                          f"{b[3]:04x}")
-            break
+            errors.append(f"{stem}: line {index + 1} got {a[:60]!r} want {b[:60]!r}")
+            return
+    if len(got) != len(want):
+        errors.append(f"{stem}: got {len(got)} lines, expected {len(want)}")
     else:
-        if len(seen_frames) != len(frames):
-            errors.append(f"events: {len(seen_frames)} MDIO frames, expected {len(frames)}")
-        elif frames:
-            reports.append(f"events: {len(frames)} MDIO frames equal")
+        reports.append(f"{stem}: {len(want)} lines equal")
+
+
+REPORT = re.compile(r"^tb: report (\w+) (.*)$", re.M)
+
+
+def compare_reports(folder, errors, reports):
+    """fields of the testbench's report lines against ranges: NAME INDEX FIELD MIN MAX"""
+    path = folder / "expect_reports.txt"
+    if not path.exists() or not path.read_text().strip():
+        return
+    log = folder / "run.log"
+    if not log.exists():
+        errors.append("reports: run.log missing")
+        return
+    found = {}
+    for name, fields in REPORT.findall(log.read_text()):
+        found.setdefault(name, []).append(dict(field.split("=", 1) for field in fields.split()
+                                               if "=" in field))
+    for number, line in read_lines(path):
+        parts = line.split()
+        where = f"expect_reports.txt:{number}"
+        try:
+            if len(parts) != 5:
+                raise Unparsable(f"{where}: expected NAME INDEX FIELD MIN MAX")
+            name, index, field = parts[0], decimal_field(parts[1], where), parts[2]
+            low, high = float(parts[3]), float(parts[4])
+        except (Unparsable, ValueError) as error:
+            errors.append(str(error))
+            continue
+        lines = found.get(name, [])
+        if index >= len(lines):
+            errors.append(f"reports: {name} line {index} missing, {len(lines)} in the log")
+            continue
+        try:
+            value = float(lines[index][field])
+        except (KeyError, ValueError):
+            errors.append(f"reports: {name} line {index} has no number {field}")
+            continue
+        if not low <= value <= high:
+            errors.append(f"reports: {name} {field} {value:g}, expected {low:g} to {high:g}")
+        else:
+            reports.append(f"reports: {name} {field} {value:g}")
 
 
 def compare(folder, kinds):
@@ -544,7 +529,7 @@ def compare(folder, kinds):
             reports.append(f"runs may drop: {', '.join(skipped)} and result frames not compared")
 
     for kind in kinds:
-        if kind in ("tx", "events"):
+        if kind in EXTRA:
             continue
         parser, difference = PARSERS[kind]
         for camera in cameras:
@@ -572,8 +557,12 @@ def compare(folder, kinds):
                 errors.append(found)
             else:
                 reports.append(f"{name}: {len(want)} units equal{note}")
-    if "events" in kinds:
-        compare_events(folder, errors, reports)
+    if "mdio" in kinds:
+        compare_lists((folder, "mdio"), errors, reports)
+    if "flash" in kinds:
+        compare_lists((folder, "flash_pages"), errors, reports, ordered=False)
+    if "reports" in kinds:
+        compare_reports(folder, errors, reports)
     if "tx" in kinds:
         want = load(folder / "expect_tx.txt", parse_tx, errors, expected_empty=True)
         if want is not None:
@@ -604,11 +593,11 @@ def compare(folder, kinds):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=Path, help="folder with setup.txt, expect_* and got_*")
-    parser.add_argument("--only", default=",".join(KINDS + ("tx", "events")),
+    parser.add_argument("--only", default=",".join(KINDS + EXTRA),
                         help="comma-separated boundaries, default all")
     args = parser.parse_args(argv)
     kinds = [k for k in args.only.split(",") if k]
-    unknown = [k for k in kinds if k not in KINDS + ("tx", "events")]
+    unknown = [k for k in kinds if k not in KINDS + EXTRA]
     if unknown or not kinds:
         parser.error(f"unknown boundary {unknown}")
     reports, errors = compare(args.folder, kinds)

@@ -302,23 +302,28 @@ def operation(write, phy, register, data=0):
 def test_mdio_write_read_and_refusals():
     unit = mdio.Mdio()
     start = 0.016
-    assert unit.access(mdio.OPERATION, True, operation(True, 1, 4, 0x01E1), start, 5) == \
+    assert unit.access(mdio.OPERATION, True, operation(True, 1, 4, 0x01E1), start) == \
         (True, operation(True, 1, 4, 0x01E1))
-    assert unit.access(mdio.OPERATION, True, operation(False, 1, 4), start + 1e-6, 5)[0] is False
-    assert unit.access(mdio.OPERATION, True, operation(False, 1, 4), start + 1e-4, 6)[0] is True
-    assert unit.access(mdio.READ_DATA, False, 0, start + 1e-4, 6) == (True, 1 << 16)
-    assert unit.access(mdio.READ_DATA, False, 0, start + 2e-4, 7) == (True, 0x01E1)
-    unit.access(mdio.OPERATION, True, operation(False, 7, 2), start + 3e-4, 8)
-    assert unit.access(mdio.READ_DATA, False, 0, start + 4e-4, 8) == (True, 0xFFFF)
+    assert unit.access(mdio.OPERATION, True, operation(False, 1, 4), start + 1e-6)[0] is False
+    assert unit.access(mdio.OPERATION, True, operation(False, 1, 4), start + 1e-4)[0] is True
+    assert unit.access(mdio.READ_DATA, False, 0, start + 1e-4) == (True, 1 << 16)
+    assert unit.access(mdio.READ_DATA, False, 0, start + 2e-4) == (True, 0x01E1)
+    unit.access(mdio.OPERATION, True, operation(False, 7, 2), start + 3e-4)
+    assert unit.access(mdio.READ_DATA, False, 0, start + 4e-4) == (True, 0xFFFF)
+
+    # the identifier registers ignore writes
+    unit.access(mdio.OPERATION, True, operation(True, 1, 2, 0x1234), start + 5e-4)
+    unit.access(mdio.OPERATION, True, operation(False, 1, 2), start + 6e-4)
+    assert unit.access(mdio.READ_DATA, False, 0, start + 7e-4) == (True, 0x0022)
 
     # a PHY reset pulse returns the PHY registers to reset and blocks MDIO for 15 ms
-    unit.access(mdio.PHY_RESET, True, 1, 0.020, 9)
-    assert unit.access(mdio.OPERATION, True, operation(False, 1, 4), 0.0345, 10)[0] is False
-    assert unit.access(mdio.OPERATION, True, operation(False, 1, 4), 0.0351, 11)[0] is True
-    assert unit.access(mdio.READ_DATA, False, 0, 0.036, 12) == (True, 0)
-    assert unit.events == ["mdio write 1 4 01e1", "mdio read 1 4 01e1", "mdio read 7 2 ffff",
-                           "edge phy_reset_n 0 9 0 5", "edge phy_reset_n 1 9 10000 10005",
-                           "mdio read 1 4 0000"]
+    unit.access(mdio.PHY_RESET, True, 1, 0.020)
+    assert unit.access(mdio.OPERATION, True, operation(False, 1, 4), 0.0345)[0] is False
+    assert unit.access(mdio.OPERATION, True, operation(False, 1, 4), 0.0351)[0] is True
+    assert unit.access(mdio.READ_DATA, False, 0, 0.036) == (True, 0)
+    assert unit.frames == ["w 01 04 01e1", "r 01 04 01e1", "r 07 02 ffff", "w 01 02 1234",
+                           "r 01 02 0022", "r 01 04 0000"]
+    assert unit.reports == ["phy_reset_n 1 low_for_us 10000 10001"]
 
 
 def test_sys_reset_write_resets_block_0_and_the_session():

@@ -161,31 +161,42 @@ def test_compare_finds_a_changed_chunk(tmp_path):
     assert code == 1 and "chunk 1 data byte 49 got ee want 32" in text, text
 
 
-def test_compare_times_pin_edges_and_lists_mdio_frames(tmp_path):
+def test_compare_checks_mdio_frames_flash_pages_and_reports(tmp_path):
     folder = write_folder(tmp_path)
-    (folder / "expect_events.txt").write_text(
-        "edge programn 0 3 10000 10010\nmdio write 1 4 01e1\nmdio read 1 4 01e1\n")
-    events = ["0.000 pin programn 1", "812.500 rx 3", "10815.250 pin programn 0",
-              "900.000 mdio write 1 4 01e1", "950.000 mdio read 1 4 01e1"]
-    (folder / "got_events.txt").write_text("".join(e + "\n" for e in events))
+    (folder / "expect_mdio.txt").write_text("w 01 04 01e1\nr 01 04 01e1\n")
+    (folder / "got_mdio.txt").write_text("w 01 04 01e1\nr 01 04 01e1\n")
+    pages = ["010100 " + "ab" * 256, "010000 " + "cd" * 256]
+    (folder / "expect_flash_pages.txt").write_text("".join(p + "\n" for p in pages))
+    (folder / "got_flash_pages.txt").write_text("".join(p + "\n" for p in reversed(pages)))
+    (folder / "expect_reports.txt").write_text("programn 0 after_write_us 10000 10010\n"
+                                               "phy_reset_n 1 low_for_us 10000 10001\n")
+    log = ["tb: report programn low_at_us=10890.120 low_for_us=1100.000 held=1 "
+           "after_write_us=10001.384",
+           "tb: report phy_reset_n low_at_us=0.000 low_for_us=10020.300 held=0",
+           "tb: report phy_reset_n low_at_us=20000.000 low_for_us=10000.008 held=0"]
+    (folder / "run.log").write_text("".join(line + "\n" for line in log))
     code, text = compare(folder)
-    assert code == 0 and "programn to 0 10002.750 us after frame 3" in text, text
+    assert code == 0, text
+    assert "mdio: 2 lines equal" in text and "flash_pages: 2 lines equal" in text
+    assert "reports: programn after_write_us 10001.4" in text
 
-    late = events[:2] + ["10825.000 pin programn 0"] + events[3:]
-    (folder / "got_events.txt").write_text("".join(e + "\n" for e in late))
+    (folder / "got_mdio.txt").write_text("w 01 04 01e1\nr 01 04 01e0\n")
     code, text = compare(folder)
-    assert code == 1 and "expected 10000 to 10010 us" in text
+    assert code == 1 and "mdio: line 2 got 'r 01 04 01e0' want 'r 01 04 01e1'" in text
+    (folder / "got_mdio.txt").write_text("w 01 04 01e1\nr 01 04 01e1\n")
 
-    wrong = events[:4] + ["950.000 mdio read 1 4 01e0"]
-    (folder / "got_events.txt").write_text("".join(e + "\n" for e in wrong))
+    (folder / "got_flash_pages.txt").write_text(pages[0] + "\n")
     code, text = compare(folder)
-    assert code == 1 and "MDIO frame 1 got read phy 1 register 4 data 01e0" in text
+    assert code == 1 and "flash_pages: line 1 got '010100" in text
+    (folder / "got_flash_pages.txt").write_text("".join(p + "\n" for p in pages))
 
-    (folder / "got_events.txt").write_text("".join(e + "\n" for e in events[:4]))
-    assert compare(folder)[0] == 1
-    (folder / "got_events.txt").unlink()
+    (folder / "run.log").write_text(log[0].replace("10001.384", "10012.000") + "\n" + log[1])
     code, text = compare(folder)
-    assert code == 1 and "got_events.txt: missing" in text
+    assert code == 1 and "after_write_us 10012, expected 10000 to 10010" in text
+    assert "phy_reset_n line 1 missing" in text
+    (folder / "run.log").unlink()
+    code, text = compare(folder)
+    assert code == 1 and "reports: run.log missing" in text
 
 
 def test_compare_leaves_out_lines_with_dropped_runs(tmp_path):
@@ -332,9 +343,10 @@ EVIDENCE = {
     "cap_slot_reused": lambda f: chunk_count(f, status=1) >= 2,
     "cap_read_timeout": lambda f: chunk_count(f, status=1) >= 1,
     "cap_sys_reset": lambda f: "524d01810002" in (f / "expect_tx.txt").read_text(),
-    "flash_upgrade": lambda f: "edge programn 0" in (f / "expect_events.txt").read_text(),
-    "mdio_phy": lambda f: "mdio write" in (f / "expect_events.txt").read_text()
-    and "edge phy_reset_n 1" in (f / "expect_events.txt").read_text(),
+    "flash_upgrade": lambda f: "programn 0 after_write_us" in (f / "expect_reports.txt").read_text()
+    and len((f / "expect_flash_pages.txt").read_text().split()) == 4,
+    "mdio_phy": (lambda f: (f / "expect_mdio.txt").read_text().startswith("w 01 04")
+                 and "phy_reset_n 1" in (f / "expect_reports.txt").read_text()),
 }
 
 

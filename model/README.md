@@ -253,10 +253,10 @@ follows:
   specification names.
 - Chunks sent (0x021) is predicted only at camera 0 and before any gone chunk.
 
-`sys_reset` sends the request with the reset write and then, each 2 us after
-the previous answer, a chunk request for slot 0 of camera 0 (answered gone,
-because every slot is free), a request of the lost session (stale), a session
-open of the next session number, and a request that reads the identity,
+`sys_reset` sends the request with the reset write and then a request of the
+lost session (stale) and a chunk request for slot 0 of camera 0 (answered gone,
+because every slot is free), the second 2 us after the answer to the first,
+then a session open of the next session number, and a request that reads the identity,
 writes the device addresses, the result destination and enable, and reads the
 capture status of camera 0. The reset returns blocks 0, 6 and 7 to their reset
 values, so these frames go to the reset MAC address 0. The results that the
@@ -269,26 +269,34 @@ controller initializes again and the first delivered line after the enable
 opens a window.
 
 The flash model starts erased and answers the JEDEC ID 0xEF4017. The model
-takes an erase to keep the engine busy for at most 500 us and a page program
-for at most 100 us on top of their SPI transfers, and refuses a case that
+takes an erase to keep the engine busy for 100 us and a page program for 20 us
+on top of their SPI transfers, up to twice the transfers more for the engine's
+own steps, and refuses a case that
 reads the status, the CRC or the page buffer, or writes a command, while the
 engine may or may not be busy. A command in the same request as a running
 command is refused. The build identifier is 0, the value that the testbench
 gives `rmc_top`.
 
 The PHY of the testbench answers at MDIO address 1 with the registers 0 to 3
-at 0x1140, 0x7949, 0x0022 and 0x1622 and every other register at zero, keeps
-what is written to any register, and returns to these values while
-`phy_reset_n` is low. The power-up PHY reset and its wait end 15 ms after
+at 0x1140, 0x796D, 0x0022 and 0x1622 and every other register at zero, keeps
+what is written to every register but 1 to 3, and returns to these values while
+`phy_reset_n` is low. A read at another address returns 0xFFFF from the
+pull-up. The power-up PHY reset and its wait end 15 ms after
 `sys_clk` leaves reset, which lies before model time 0 by the unknown length
 of the setup, so the model refuses an MDIO operation before 15 ms of model
 time.
 
-`expect_events.txt` lists what the testbench must see at these pins: `edge
-PIN VALUE FRAME MIN_US MAX_US` for the first change of `programn` or
-`phy_reset_n` to VALUE after the end of the received frame FRAME (counted from
-0 over the frames of `rx_frames.hex`), and `mdio OP PHY REGISTER DATA` for
-every MDIO frame in order.
+The model writes the MDIO frames that the testbench PHY must see to
+`expect_mdio.txt`, the flash pages that are not erased at the end to
+`expect_flash_pages.txt`, and to `expect_reports.txt` the ranges of the
+testbench's report lines: `programn` low 10,000 to 10,010 us after the last
+reconfiguration request and still held at the end, and the length of each PHY
+reset pulse that a case writes, 10,000 to 10,001 us. A case that uses block 7
+writes the flash busy times of the model (`flash_erase_us 100`,
+`flash_program_us 20`) to `setup.txt`, and a `sys_reset` writes a
+`sys_release` directive ahead of the first frame after the reset, so that its
+preamble starts in the first `sys_clk` cycle after the reset. The request of the
+lost session goes first unless the check has `"first": "chunk"`.
 
 At the end of a case the model lets the matcher timers run for `drain_us`
 after the last trigger, which is when the testbench stops.
