@@ -7,6 +7,8 @@ shown with a failing case, and the architecture was changed for each. A later
 change of the architecture is reviewed the same way and adds rows here.
 
 Rows DR-1 to DR-9 come from the first review, rows R2-1 to R2-5 from the second.
+Rows V-1 to V-4 were found while the relock rule, the capture model and the
+top-level cases of capture, flash access and MDIO were written.
 A test marked planned does not exist yet. Top-level cases run through
 ``tests/test_top.py::test_case``. Whether a test passes is recorded by the test
 run, not by this table.
@@ -159,3 +161,46 @@ run, not by this table.
        golden image sits higher, reached through the jump at the end of the
        flash when the upgrade fails to configure (``flash.rst``).
      - flash image layout check (planned), no board test
+   * - V-1
+     - A cable is plugged in again while the relock sequencer waits for clock
+       activity in its restart loop. The camera domain is then not reset, and
+       the receiver runs on with the training of the lost connection. If that
+       training no longer fits, the camera is found lost again only after up
+       to 1,024 words without an aligned idle word, and a model that assumes a
+       fresh training relocks early by a line or more.
+     - moderate
+     - The relock rule of the specification states both cases and the latest
+       start of training. The model takes the latest start, and the
+       comparison leaves out the lines up to the model's first line.
+     - ``tests/cases/dr1_replug.json`` (the RTL passes its first line at the
+       model's first line, after the watchdog restart),
+       ``tests/cases/r2_3_loss_flag.json``, ``tests/cases/dr3_reset_access.json``
+   * - V-2
+     - A ``sys_clk`` reset alone returns block 0 to its reset values. The
+       device MAC becomes 0, the session is lost and the result enable is
+       cleared, so no result reaches the press drives until the host writes
+       the addresses and the result destination again.
+     - moderate
+     - None in the RTL. The host must set block 0 up again after such a reset,
+       as after power-up. The model sends the results only after that setup.
+     - ``tests/cases/cap_sys_reset.json``
+   * - V-3
+     - Capture is enabled again within the 200 us in which the SDRAM
+       controller initializes after a ``sys_clk`` reset. The window opens on
+       the next line, the 2 KB write FIFO holds 5.3 lines, and the later lines
+       of the window are dropped and the slot is flagged incomplete.
+     - moderate
+     - Not decided: capture could hold window starts until ``init_done``. The
+       host must wait for the initialization, and the case enables capture
+       again 300 us after the reset.
+     - ``tests/cases/cap_sys_reset.json`` avoids it; no test shows the drop
+   * - V-4
+     - A host reads a window, stops for more than 100 ms, and asks for its next
+       chunk. The read has timed out, the slot was the oldest ready one and
+       holds a newer window, so data of another window would be sent if the
+       request did not name the window.
+     - serious
+     - Chunk requests carry the window number and get a gone chunk when the
+       slot holds another window (``formal/murphi/slots.m``).
+     - ``tests/cases/cap_read_timeout.json`` (long, ``RMC_LONG=1``),
+       ``tests/cases/cap_slot_reused.json`` for the reuse without a time-out

@@ -38,6 +38,7 @@ output and is not committed.
 | `make pins` | writes `constraints/rmc_top.lpf` from `constraints/pinplan.py` and the Trellis iodb |
 | `make check-pins` | checks every port's pin, bank and I/O standard against the iodb and the bank plan |
 | `make model` | the Murphi models of the register bus and the capture slots (outside CI) |
+| `make capture-rate` | four full windows at 150,000 lines/s with the readout running, written to `runs/capture-rate.md` (outside CI) |
 | `make seeds`, `make release` | full-size runs for a release (outside CI) |
 
 `.ci/run` installs what it needs, builds a Python environment in `/tmp`, and
@@ -67,7 +68,7 @@ camera, at a third above the unit's clock.
 
 | Item | Target | State | Source |
 |---|---|---|---|
-| Whole chain against the bit-exact model, four cameras at full width | bit for bit at every unit boundary | met on 29 top-level cases, again in the CI dry run of a clean clone at commit 51007f4; the two long cases have not been run since the model's first-line rule changed | `tests/test_top.py`, local run at commit affab33 |
+| Whole chain against the bit-exact model, four cameras at full width | bit for bit at every unit boundary | met on 29 top-level cases, again in the CI dry run of a clean clone at commit 51007f4; the two long cases met at commit 29832cf | `tests/test_top.py`, local run at commit affab33; `RMC_LONG=1 python -m pytest tests/test_top.py -k "dr8_origin_step or r2_1_stripe_truncation"` |
 | Centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
 | Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there | `runs/murphi.md` |
 | Pin plan, every port with its pin, bank and I/O standard | checked against the iodb | met | `tests/test_pins.py` |
@@ -93,7 +94,10 @@ camera, at a third above the unit's clock.
 Not built yet: the SDRAM controller and capture DMA (the SDRAM pins are driven
 idle), capture readout over Ethernet, the configuration flash access and the
 field upgrade path (block 7 and the flash layout are specified in
-`doc/flash.rst` only), and the MDIO master (MDC is held low).
+`doc/flash.rst` only), and the MDIO master (MDC is held low). The model
+already follows them, and their top-level cases (`cap_*`, `flash_upgrade`,
+`mdio_phy`) run on the model alone and are listed as expected failures of
+`tests/test_top.py` until the RTL is there.
 
 ## Known issues
 
@@ -117,9 +121,15 @@ field upgrade path (block 7 and the flash layout are specified in
 - The first line after every training is used to measure the lane word skew and
   is not passed on, because the two-word idle pattern cannot tell a lane one
   word early from one word late.
-- The relock of a camera in the model uses a bound of 520 us after its clock
-  returns, fitted to the RTL at 150,000 lines/s; top-level cases keep marks
-  away from that window.
+- The relock rule of the specification cannot say to the line where a replug
+  ends, because the phase of the relock sequencer's restart loop when the
+  clock returns decides whether the camera domain is reset at all. The model
+  takes the latest start of training (1,024 words and 96 `pix_clk` cycles
+  after the return), and the RTL passed its first line at that line in
+  `dr1_replug` and one and three lines earlier in `r2_3_loss_flag` and
+  `dr3_reset_access`. Top-level cases keep marks away from the lines around a
+  loss. A camera that comes back unreset may pass lines with the training of
+  the lost connection (`doc/design_review.rst`, V-1).
 - `scripts/check_cdc.py` bounds the routed clock-crossing delays in the release
   runs. It has only been run on the first full run's log, where every crossing
   between named clocks was within its bound and the check failed on the old
@@ -131,10 +141,16 @@ field upgrade path (block 7 and the flash layout are specified in
 - CI synthesizes and tries to place and route the whole design, which takes up
   to about 100 minutes of the CI run, far above the twenty minutes aimed at.
   The other tests take about 15 minutes.
-- Two long top-level cases (`dr8_origin_step`, `r2_1_stripe_truncation`, about
-  11 minutes each) are left out of CI and run with `RMC_LONG=1`. They were run
-  once by hand before the model learned that the first line after training is
-  dropped, when both differed from the RTL by that one line, and not since.
+- Four long top-level cases are left out of CI and run with `RMC_LONG=1`:
+  `dr8_origin_step` and `r2_1_stripe_truncation` (about 15 minutes each, both
+  passed at commit 29832cf), and `cap_read_timeout` (140 ms, for the 100 ms read
+  time-out) and `mdio_phy` (35 ms, for the full PHY reset pulse and wait),
+  which have been run on the model only.
+- The capture, flash and MDIO cases were written from the specification
+  before their RTL, and the model settles a few points that the specification
+  leaves open (`model/README.md`, Capture, flash and MDIO). The build
+  identifier that the model expects (0) and the PHY and flash figures of the
+  testbench models are assumed to match the testbench.
 - The flash boot rule rests on the ECP5 dual-boot documentation and on
   `ecpmulti`, which cannot build the required layout as it stands; nothing is
   checked by a script or on a board.

@@ -120,8 +120,10 @@ states in 11 s) and then enlarged to three slots and five windows, which takes
 - `slots.m`: three slots instead of eight, a bounded number of windows, no
   wrap of the window number, and an atomic status read and release.
 
-No counterexample has yet been turned into a top-level case. Three are
-needed: a delayed request of an old session arriving after a new session has
-been acknowledged, a datagram arriving while a stale response waits behind
-result frames, and a chunk request for a slot that has been reused. The third
-waits for the capture path.
+Three counterexamples are to become top-level cases: a delayed request of an
+old session arriving after a new session has been acknowledged, a datagram
+arriving while a stale response waits behind result frames, and a chunk
+request for a slot that has been reused. The two capture traces are
+`tests/cases/cap_slot_reused.json` (reuse of the oldest ready slot before the
+first chunk request) and `tests/cases/cap_read_timeout.json` (reuse after a read
+timed out, a long case), which run on the model and wait for the capture RTL.
