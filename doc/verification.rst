@@ -16,6 +16,34 @@ noise, blur, show-through, missing and spurious marks), the job table, the
 register settings, the web speed and the faults to inject. ``python3 -m
 model.run CASE OUTDIR`` writes the exchange files below into OUTDIR.
 
+The cases of capture, flash access and MDIO are these.
+
+=============================== ===========================================================
+Case                            Purpose
+=============================== ===========================================================
+``cap_readback``                a window of cameras 0 and 3 read back over Ethernet equals
+                                the model's window of the strip byte for byte, with a gone
+                                chunk past the end and a release
+``cap_lost_chunk_and_skip``     a chunk asked for before its window is ready is gone, a
+                                lost chunk asked for again returns the same bytes, and with
+                                every slot being read two windows are skipped and counted
+``cap_slot_reused``             the oldest ready slot is reused before the host's first
+                                chunk request, which is answered gone (Murphi trace of
+                                ``slots.m``)
+``cap_read_timeout``            a read times out after 100 ms, the slot is reused and the
+                                next chunk request is answered gone (Murphi trace, long)
+``cap_sys_reset``               ``sys_clk`` reset alone in mid-capture and mid-readout with
+                                the cameras running, a stale request and a chunk request in
+                                the first cycle after each of two resets, then capture again
+``flash_upgrade``               erase, program, read-back and CRC-32 of the upgrade slot
+                                through block 7, refused golden, unkeyed and busy commands,
+                                and ``programn`` low 10 ms after the reconfigure command
+``mdio_phy``                    MDIO write and read of a PHY register, the PHY reset pulse
+                                timed, and operations refused during it and its wait (long)
+``capture_rate``                four full windows at 150,000 lines/s with the readout
+                                running, for ``make capture-rate`` only
+=============================== ===========================================================
+
 Exchange files
 --------------
 
