@@ -195,8 +195,8 @@ sends the requests in `rx_frames.hex` after the setup frames, each behind a
 | `release` | `camera`, `slot`, `window` | write of block 6 0x020 |
 | `registers` | `operations` | a list of `[block, camera, address, value]`, a read where the value is `null`; numbers may be hexadecimal strings |
 | `flash_page` | `address`, `seed` | writes of the 64 page buffer words (random from the seed and the address), the key, the address and the program command |
-| `chunk_request` | `camera`, `slot`, `window`, `first`, `count` | a chunk request datagram of its own |
-| `sys_reset` | none | a request that writes block 0 0x010 bit 3 alone, then the sequence below |
+| `chunk_request` | `camera`, `slot`, `window`, `first`, `count`, optional `repeat` (1) | `repeat` chunk request datagrams of their own, each for the `count` chunks after the previous one |
+| `sys_reset` | optional `first` (`request`) | a request that writes block 0 0x010 bit 3 alone, then the sequence below |
 
 The testbench starts the encoders 50 us after the setup frames, and the first
 `wait` counts from the same moment. The model aims each request at 0.45 of the
