@@ -660,7 +660,12 @@ def during_frames(case, device, host, losses, line_rate, results):
             raise CaseError(f"bus_during at trigger {trigger}: {error}") from error
         registers.frame_index += 1
         tx.extend(answer.hex() for answer in answers)
-        resume = now + (frame_time(answers[0]) if answers else NO_ANSWER_WAIT)
+
+        # the receive driver waits for every chunk of a request before it goes on
+        if len(answers) > 1:
+            rx.insert(len(rx) - 1, f"replies {len(answers)}")
+        resume = now + (sum(frame_time(answer) for answer in answers) if answers
+                        else NO_ANSWER_WAIT)
         return now
 
     def next_sequence():

@@ -224,7 +224,9 @@ Resets of `pix_clk`, `obj_clk` and `eth_rx_clk` are not modeled.
 The register checks of one trigger share a request, and `chunk_request` and
 `sys_reset` are datagrams of their own that follow it. A chunk request waits
 until the previous one has been served, because the device drops a chunk
-request that arrives while it serves one.
+request that arrives while it serves one, and one that is answered with
+several chunks is preceded by a `replies N` directive, so that the receive
+driver waits for all of them before it counts the next wait.
 
 ## Capture, flash and MDIO
 
