@@ -199,6 +199,23 @@ def test_compare_checks_mdio_frames_flash_pages_and_reports(tmp_path):
     assert code == 1 and "reports: run.log missing" in text
 
 
+def test_compare_leaves_out_the_data_of_unchecked_reads(tmp_path):
+    def response(level, identity=0x524D4301):
+        body = (b"\x52\x4d\x01\x82\x00\x01\x00\x02\x00\x00\x00\x06"
+                + (0x600007).to_bytes(4, "big") + level.to_bytes(4, "big")
+                + (0).to_bytes(4, "big") + identity.to_bytes(4, "big"))
+        return frame(0x5244, body)
+
+    folder = write_folder(tmp_path, tx=[response(0)])
+    edit(folder / "got_tx.txt", 0, response(1234))
+    assert compare(folder)[0] == 1
+    (folder / "expect_skip.txt").write_text("unchecked 1 6 0\n")
+    code, text = compare(folder)
+    assert code == 0, text
+    edit(folder / "got_tx.txt", 0, response(1234, identity=0x524D4302))
+    assert compare(folder)[0] == 1
+
+
 def test_compare_leaves_out_lines_with_dropped_runs(tmp_path):
     folder = write_folder(tmp_path)
     (folder / "setup.txt").write_text("cameras 1\nlines 2\nruns_may_drop 1\n")
