@@ -40,6 +40,8 @@ Case                            Purpose
                                 and ``programn`` low 10 ms after the reconfigure command
 ``mdio_phy``                    MDIO write and read of a PHY register, the PHY reset pulse
                                 timed, and operations refused during it and its wait (long)
+``mdio_refused``                MDIO operations refused in the wait after the power-up PHY
+                                reset, with no frame on the MDIO pins
 ``capture_rate``                four full windows at 150,000 lines/s with the readout
                                 running, for ``make capture-rate`` only
 =============================== ===========================================================

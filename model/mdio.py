@@ -7,6 +7,8 @@ FRAME_TIME = 64 * 64 * 8e-9
 RESET_PULSE = 0.010
 RESET_WAIT = 0.005
 MARGIN = 20e-6
+# the setup frames ahead of model time 0 take less than this
+SETUP_ALLOWANCE = 0.005
 
 # the PHY of the testbench: its address, the reset values of its registers and the
 # registers that ignore writes
@@ -47,6 +49,19 @@ class Mdio:
         self.reports = []
         self.restart(None)
 
+    def report_lines(self, end):
+        """Ranges of the testbench's phy_reset_n lines for the pulses written by the host."""
+        lines = []
+        for index, start in self.reports:
+            if start + RESET_PULSE + MARGIN < end:
+                lines.append(f"phy_reset_n {index} low_for_us {RESET_PULSE * 1e6:g} "
+                             f"{RESET_PULSE * 1e6 + 1:g}")
+            elif start + RESET_PULSE - MARGIN > end:
+                lines.append(f"phy_reset_n {index} held 1 1")
+            else:
+                raise MdioError("a PHY reset pulse ends with the run")
+        return lines
+
     def restart(self, now):
         """Registers at reset and a reset pulse from now (None: the power-up pulse, which
         lies before model time 0 by an unknown setup time)."""
@@ -64,6 +79,8 @@ class Mdio:
             end = RESET_PULSE + RESET_WAIT
             if now >= end + MARGIN:
                 return False
+            if now <= end - SETUP_ALLOWANCE - MARGIN:
+                return True
             raise MdioError(f"MDIO operation at {now * 1e6:.1f} us may fall in the wait after "
                             f"the power-up PHY reset, whose start the model does not know")
         end = self.pulse + RESET_PULSE + RESET_WAIT
@@ -108,10 +125,12 @@ class Mdio:
             if not write:
                 return True, 0
             if data & 1:
+                last = RESET_PULSE if self.pulse is None else self.pulse + RESET_PULSE
+                if now <= last + MARGIN:
+                    raise MdioError("a PHY reset pulse is written while another may still run")
                 self.pulse = now
                 self.phy.reset()
                 self.pulses += 1
-                self.reports.append(f"phy_reset_n {self.pulses} low_for_us "
-                                    f"{RESET_PULSE * 1e6:g} {RESET_PULSE * 1e6 + 1:g}")
+                self.reports.append((self.pulses, now))
             return True, data
         return None

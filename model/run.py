@@ -885,7 +885,10 @@ def run_case(case, outdir: Path):
     if windows:
         with open(outdir / "expect_skip.txt", "w") as out:
             out.writelines(line + "\n" for line in windows)
-    reports = list(registers.mdio.reports)
+    try:
+        reports = registers.mdio.report_lines(end_time)
+    except mdio.MdioError as error:
+        raise CaseError(str(error)) from error
     if registers.flash.reconfigure_at is not None:
         delay = flash.PROGRAMN_DELAY * 1e6
         reports += [f"programn 0 after_write_us {delay:g} {delay + 10:g}", "programn 0 held 1 1"]

@@ -323,7 +323,13 @@ def test_mdio_write_read_and_refusals():
     assert unit.access(mdio.READ_DATA, False, 0, 0.036) == (True, 0)
     assert unit.frames == ["w 01 04 01e1", "r 01 04 01e1", "r 07 02 ffff", "w 01 02 1234",
                            "r 01 02 0022", "r 01 04 0000"]
-    assert unit.reports == ["phy_reset_n 1 low_for_us 10000 10001"]
+    assert unit.report_lines(0.040) == ["phy_reset_n 1 low_for_us 10000 10001"]
+    assert unit.report_lines(0.025) == ["phy_reset_n 1 held 1 1"]
+
+    # operations soon after power-up are refused whatever the setup took
+    assert mdio.Mdio().access(mdio.OPERATION, True, operation(False, 1, 2), 0.002)[0] is False
+    with pytest.raises(mdio.MdioError):
+        mdio.Mdio().access(mdio.OPERATION, True, operation(False, 1, 2), 0.012)
 
 
 def test_sys_reset_write_resets_block_0_and_the_session():

@@ -34,6 +34,7 @@ EXPECTED_FAIL = {
     "cap_sys_reset": NOT_BUILT.format("capture path and the sys_clk reset alone"),
     "flash_upgrade": NOT_BUILT.format("flash access of block 7"),
     "mdio_phy": NOT_BUILT.format("MDIO master"),
+    "mdio_refused": NOT_BUILT.format("MDIO master"),
 }
 
 # cases too long for every run, run with RMC_LONG=1
@@ -362,6 +363,7 @@ EVIDENCE = {
     "cap_sys_reset": lambda f: "524d01810002" in (f / "expect_tx.txt").read_text(),
     "flash_upgrade": lambda f: "programn 0 after_write_us" in (f / "expect_reports.txt").read_text()
     and len((f / "expect_flash_pages.txt").read_text().split()) == 4,
+    "mdio_refused": lambda f: "c0000020" in (f / "expect_tx.txt").read_text(),
     "mdio_phy": (lambda f: (f / "expect_mdio.txt").read_text().startswith("w 01 04")
                  and "phy_reset_n 1" in (f / "expect_reports.txt").read_text()),
 }
