@@ -295,6 +295,10 @@ class Capture:
                 settings[unit] = data & 1 if unit == ENABLE else data
                 if unit != ENABLE and not settings_valid(settings):
                     return False, data
+
+                # the first window after an enable starts on the next delivered line
+                if unit == ENABLE and data & 1 and not capture.settings[ENABLE]:
+                    capture.first_line = None
                 capture.settings = settings
                 return True, data
             if unit == RELEASE:

@@ -69,6 +69,18 @@ def test_settings_take_effect_at_the_next_window():
     assert unit.slots[0].size == 4 * 3 * 2 and unit.slots[1].size == 4 * 3 * 3
 
 
+def test_first_window_after_an_enable_ignores_the_period():
+    unit = capture.Capture()
+    camera = unit.cameras[0]
+    for address, value in ((capture.LINES, 1), (capture.PERIOD, 100), (capture.ENABLE, 1)):
+        unit.access(0, address, True, value)
+    assert camera.line(10, line(0)) == "startend"
+    assert camera.line(11, line(0)) is None
+    unit.access(0, capture.ENABLE, True, 0)
+    unit.access(0, capture.ENABLE, True, 1)
+    assert camera.line(12, line(0)) == "startend"
+
+
 def test_disabled_camera_opens_no_window():
     unit = camera(enable=0)
     assert feed(unit, range(10)) == [None] * 10

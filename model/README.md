@@ -245,7 +245,9 @@ The specification leaves these points open, and the model settles them as
 follows:
 
 - A window that finds no slot still takes its window number and its first
-  line, so the windows after it keep their period.
+  line, so the windows after it keep their period. It is not open, so the
+  next window can start P lines after it even when P is less than the
+  window's lines.
 - A release and a read time-out change only the state of a slot. Its window
   number, first line and size read as before.
 - A gone chunk has the flags byte zero.
