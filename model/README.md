@@ -251,6 +251,8 @@ follows:
 - A release and a read time-out change only the state of a slot. Its window
   number, first line and size read as before.
 - A gone chunk has the flags byte zero.
+- The 100 ms of a read time-out count from the last chunk request answered
+  from that slot, whatever other slots are asked for.
 - Writes of the capture settings outside the listed ranges (an odd `x0`, a
   width that is not a multiple of 4 or outside 4 to 1,024, lines outside 1 to
   8,192, a period of zero) are refused like the two limits that the
