@@ -103,14 +103,16 @@ cycle in which the receiver leaves reset:
 2. For each of the 128 taps in turn, settle for 8 cycles, then dwell until 2
    cycles after every lane has seen 64 consecutive counted idle words within
    the dwell, or for 1,024 cycles, then step the tap in 3 cycles.
-3. Find and set the tap of every lane, 2,321 cycles.
+3. Find and set the tap of every lane, 2,321 cycles. A lane that passed on
+   fewer than 16 consecutive taps sends the training back to step 1.
 4. Take the slip from 64 consecutive counted idle words, 1 cycle after the
    last of them. Without such a run within 2,048 cycles the training starts
    again at step 1.
 
-The first line whose SOL follows step 4 is the deskew line. It and the next
-two lines are not passed on, and the third line after it is the first line
-passed on (see Line numbering). A line that starts while the receiver trains
+The first line whose SOL follows step 4 is the deskew line. The receiver is
+aligned once 16 alternating idle words follow it, and otherwise measures the
+next line again. The deskew line and the next two lines are not passed on, and
+the third line after it is the first line passed on (see Line numbering). A line that starts while the receiver trains
 is lost.
 
 The receiver leaves reset 96 ``pix_clk`` cycles after the sequencer restarts
