@@ -238,8 +238,9 @@ in SDRAM, so the model refuses a case in which a block 6 access, a chunk
 request, a sys_clk reset or a read time-out lands within 20 us of a window
 start or end of the same camera. The outcome would depend on timing that the
 model does not follow. The lines dropped at the write FIFO (0x006) are expected
-to be zero, and the deepest FIFO level (0x007) is not predicted, so a case
-that reads it is refused.
+to be zero. The deepest FIFO level (0x007) is not predicted, so its reads are
+listed as `unchecked SESSION SEQUENCE OPERATION` in `expect_skip.txt` and
+compared without their data.
 
 The specification leaves these points open, and the model settles them as
 follows:
@@ -262,9 +263,9 @@ follows:
 `sys_reset` sends the request with the reset write and then a request of the
 lost session (stale) and a chunk request for slot 0 of camera 0 (answered gone,
 because every slot is free), the second 2 us after the answer to the first,
-then a session open of the next session number, and a request that reads the identity,
-writes the device addresses, the result destination and enable, and reads the
-capture status of camera 0. The reset returns blocks 0, 6 and 7 to their reset
+then a session open of the next session number, and a request that reads the
+identity, writes the device addresses, the result destination and enable, and
+reads the capture status of camera 0. The reset returns blocks 0, 6 and 7 to their reset
 values, so these frames go to the reset MAC address 0. The results that the
 model times within 50 us before and 10 us after the reset, or around the
 request that enables the results again, make the model refuse the case. The
@@ -288,16 +289,19 @@ at 0x1140, 0x796D, 0x0022 and 0x1622 and every other register at zero, keeps
 what is written to every register but 1 to 3, and returns to these values while
 `phy_reset_n` is low. A read at another address returns 0xFFFF from the
 pull-up. The power-up PHY reset and its wait end 15 ms after
-`sys_clk` leaves reset, which lies before model time 0 by the unknown length
-of the setup, so the model refuses an MDIO operation before 15 ms of model
-time.
+`sys_clk` leaves reset, which lies before model time 0 by the length of the
+setup. Taking the setup to be shorter than 5 ms, the model expects an MDIO
+operation before 10 ms of model time to be refused and refuses a case with one
+from 10 to 15 ms. It also refuses a PHY reset write while an earlier pulse may
+still run.
 
 The model writes the MDIO frames that the testbench PHY must see to
 `expect_mdio.txt`, the flash pages that are not erased at the end to
 `expect_flash_pages.txt`, and to `expect_reports.txt` the ranges of the
 testbench's report lines: `programn` low 10,000 to 10,010 us after the last
 reconfiguration request and still held at the end, and the length of each PHY
-reset pulse that a case writes, 10,000 to 10,001 us. A case that uses block 7
+reset pulse that a case writes, 10,000 to 10,001 us, or that it is still held
+when the run ends. A case that uses block 7
 writes the flash busy times of the model (`flash_erase_us 100`,
 `flash_program_us 20`) to `setup.txt`, and a `sys_reset` writes a
 `sys_release` directive ahead of the first frame after the reset, so that its
