@@ -603,6 +603,9 @@ def frame_time(frame):
     return (8 + len(frame) + FRAME_GAP_BYTES) * BYTE_TIME
 
 
+# from the start of a sys_clk reset to its release: 64 pix_clk cycles of stretch and three
+# sys_clk cycles of synchronizer
+SYS_RESET_LATENCY = 664e-9
 # a frame that gets no answer holds the receive driver for this long
 NO_ANSWER_WAIT = 100e-6
 # host frames after a sys_clk reset follow its response by this long, so the first lands
@@ -650,7 +653,8 @@ def during_frames(case, device, host, losses, line_rate, results):
         results_until(now)
         if after_reset:
             # the preamble starts in the first sys_clk cycle after the reset
-            rx.append(f"sys_release {(8 + len(frame)) * BYTE_TIME * 1e9:.0f}")
+            rx.append(f"sys_release {(8 + len(frame)) * BYTE_TIME * 1e9:.3f} "
+                      f"{SYS_RESET_LATENCY * 1e9:.3f}")
         else:
             rx.append(f"wait {wait * 1e6:.3f}")
         rx.append(frame.hex())
