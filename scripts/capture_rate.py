@@ -38,6 +38,7 @@ def main(argv=None):
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "capture-rate")
     parser.add_argument("--report", type=Path, default=ROOT / "runs" / "capture-rate.md")
     args = parser.parse_args(argv)
+    args.build = args.build.resolve()
     folder = args.build / "case"
     folder.mkdir(parents=True, exist_ok=True)
     log = args.build / "run.log"
