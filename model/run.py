@@ -733,6 +733,10 @@ def during_frames(case, device, host, losses, line_rate, results):
                 changes.append(now)
                 start = resume + 2e-6
     results_until(float("inf"))
+    end = (int(case["lines"]) - 1) * period + float(case.get("drain_us", DRAIN_US)) * 1e-6
+    if resume is not None and resume > end:
+        raise CaseError(f"the host frames run {(resume - end) * 1e6:.1f} us past the end of the "
+                        f"case, which lets the matcher timers run longer than the model")
     return rx, tx, result_frames
 
 

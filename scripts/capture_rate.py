@@ -87,8 +87,9 @@ def main(argv=None):
 
     # the pace of the chunk requests as the model placed them, one after each answer
     frames = (folder / "rx_frames.hex").read_text().split("\n")
-    paces = [float(frames[k - 1].split()[1]) for k, row in enumerate(frames)
-             if row[84:92] == "524d0103" and frames[k - 1].startswith("wait")]
+    paces = [float(frames[k - 2].split()[1]) for k, row in enumerate(frames)
+             if row[84:92] == "524d0103" and frames[k - 1].startswith("replies")
+             and frames[k - 2].startswith("wait")]
     rate = None
     if len(paces) > 2:
         pace = sorted(paces)[len(paces) // 2] + 16 * 1102 * 8e-3
