@@ -68,7 +68,7 @@ camera, at a third above the unit's clock.
 
 | Item | Target | State | Source |
 |---|---|---|---|
-| Whole chain against the bit-exact model, four cameras at full width | bit for bit at every unit boundary | met on 29 top-level cases, again in the CI dry run of a clean clone at commit 51007f4; the two long cases met at commit 29832cf | `tests/test_top.py`, local run at commit affab33; `RMC_LONG=1 python -m pytest tests/test_top.py -k "dr8_origin_step or r2_1_stripe_truncation"` |
+| Whole chain against the bit-exact model, four cameras at full width | bit for bit at every unit boundary | met on 29 top-level cases, again in the CI dry run of a clean clone at commit 51007f4; the two long cases met at commit 29832cf | `tests/test_top.py`, local run at commit affab33; `runs/long-cases.md` |
 | Centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
 | Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there | `runs/murphi.md` |
 | Pin plan, every port with its pin, bank and I/O standard | checked against the iodb | met | `tests/test_pins.py` |
@@ -127,7 +127,7 @@ already follows them, and their top-level cases (`cap_*`, `flash_upgrade`,
   takes the latest start of training (1,024 words and 96 `pix_clk` cycles
   after the return), and the RTL passed its first line at that line in
   `dr1_replug` and one and three lines earlier in `r2_3_loss_flag` and
-  `dr3_reset_access`. Top-level cases keep marks away from the lines around a
+  `dr3_reset_access` (`runs/relock-rule.md`). Top-level cases keep marks away from the lines around a
   loss. A camera that comes back unreset may pass lines with the training of
   the lost connection (`doc/design_review.rst`, V-1).
 - `scripts/check_cdc.py` bounds the routed clock-crossing delays in the release
