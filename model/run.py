@@ -608,8 +608,7 @@ def frame_time(frame):
 SYS_RESET_LATENCY = 664e-9
 # a frame that gets no answer holds the receive driver for this long
 NO_ANSWER_WAIT = 100e-6
-# host frames after a sys_clk reset follow its response by this long, so the first lands
-# about a microsecond after the reset ends
+# the model times the first host frame after a sys_clk reset this long after its response
 AFTER_RESET_WAIT = 2e-6
 # results leave up to this long after the model time of the line that closed them
 RESULT_SPREAD = (-10e-6, 50e-6)
@@ -689,7 +688,7 @@ def during_frames(case, device, host, losses, line_rate, results):
         if operations:
             payload = eth.request(host["session"], next_sequence(), operations)
             start -= (8 + len(payload) + 46) * BYTE_TIME
-            now = send(payload, start, trigger)
+            send(payload, start, trigger)
             start = max(resume, registers.capture.serving_until or 0) + 2e-6
 
         for entry in entries:
