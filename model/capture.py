@@ -1,10 +1,7 @@
-import struct
-
 import numpy as np
 
-MAGIC = 0x524D
-TYPE_CHUNK_REQUEST = 0x03
-TYPE_CHUNK = 0x83
+from . import eth
+
 STATUS_DATA = 0
 STATUS_GONE = 1
 FLAG_INCOMPLETE = 0x01
@@ -59,42 +56,6 @@ def settings_valid(settings):
     return (x0 % 2 == 0 and 0 <= x0 <= 1022 and width % 4 == 0 and 4 <= width <= PIXELS
             and 1 <= lines <= 8192 and 1 <= period <= 65535 and x0 + width <= PIXELS
             and width * 3 * lines <= SLOT_BYTES)
-
-
-# datagrams
-
-def chunk_request(camera, slot, window, first, count) -> bytes:
-    return struct.pack(">HBBBBHHH", MAGIC, 1, TYPE_CHUNK_REQUEST, camera, slot, window & 0xFFFF,
-                       first & 0xFFFF, count & 0xFFFF)
-
-
-def parse_chunk_request(payload: bytes):
-    """(camera, slot, window, first, count) of a valid chunk request, else None."""
-    if len(payload) != 12:
-        return None
-    magic, version, kind, camera, slot, window, first, count = struct.unpack(">HBBBBHHH",
-                                                                             payload)
-    if magic != MAGIC or version != 1 or kind != TYPE_CHUNK_REQUEST:
-        return None
-    if camera >= CAMERAS or slot >= SLOTS or not 1 <= count <= MAX_COUNT:
-        return None
-    return camera, slot, window, first, count
-
-
-def chunk(camera, slot, window, number, status, flags, data=b"") -> bytes:
-    return struct.pack(">HBBBBHHBB", MAGIC, 1, TYPE_CHUNK, camera, slot, window & 0xFFFF,
-                       number & 0xFFFF, status, flags) + bytes(data)
-
-
-def parse_chunk(payload: bytes):
-    if len(payload) < 12:
-        return None
-    magic, version, kind, camera, slot, window, number, status, flags = struct.unpack(
-        ">HBBBBHHBB", payload[:12])
-    if magic != MAGIC or version != 1 or kind != TYPE_CHUNK:
-        return None
-    return {"camera": camera, "slot": slot, "window": window, "number": number,
-            "status": status, "flags": flags, "data": payload[12:]}
 
 
 def window_bytes(lines, x0, width):
@@ -191,7 +152,7 @@ class CameraCapture:
     def request(self, slot, window, first, count, now):
         entry = self.slots[slot]
         if entry.state not in (READY, READING) or entry.window != window & 0xFFFF:
-            return [chunk(self.camera, slot, window, first, STATUS_GONE, 0)]
+            return [eth.chunk(self.camera, slot, window, first, STATUS_GONE, 0)]
         entry.state = READING
         entry.last_request = now
         last = (entry.size + CHUNK_BYTES - 1) // CHUNK_BYTES - 1
@@ -199,10 +160,10 @@ class CameraCapture:
         answers = []
         for number in range(first, first + count):
             if number > last:
-                answers.append(chunk(self.camera, slot, window, number, STATUS_GONE, 0))
+                answers.append(eth.chunk(self.camera, slot, window, number, STATUS_GONE, 0))
                 break
             data = entry.data[number * CHUNK_BYTES:(number + 1) * CHUNK_BYTES]
-            answers.append(chunk(self.camera, slot, window, number, STATUS_DATA, flags, data))
+            answers.append(eth.chunk(self.camera, slot, window, number, STATUS_DATA, flags, data))
         return answers
 
     def release(self, data):

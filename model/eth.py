@@ -14,8 +14,10 @@ MAGIC = 0x524D
 
 TYPE_SESSION_OPEN = 0x01
 TYPE_REQUEST = 0x02
+TYPE_CHUNK_REQUEST = 0x03
 TYPE_SESSION_ACK = 0x81
 TYPE_RESPONSE = 0x82
+TYPE_CHUNK = 0x83
 
 STATUS_DONE = 0
 STATUS_STALE = 1
@@ -130,6 +132,42 @@ def parse_bus(payload: bytes):
     return {"magic": magic, "version": version, "type": kind, "session": session,
             "status": status, "count": count, "sequence": sequence, "operations": operations,
             "length": len(payload)}
+
+
+# capture readout datagrams
+
+def chunk_request(camera, slot, window, first, count) -> bytes:
+    return struct.pack(">HBBBBHHH", MAGIC, 1, TYPE_CHUNK_REQUEST, camera, slot, window & 0xFFFF,
+                       first & 0xFFFF, count & 0xFFFF)
+
+
+def parse_chunk_request(payload: bytes):
+    """(camera, slot, window, first, count) of a valid chunk request, else None."""
+    if len(payload) != 12:
+        return None
+    magic, version, kind, camera, slot, window, first, count = struct.unpack(">HBBBBHHH",
+                                                                             payload)
+    if magic != MAGIC or version != 1 or kind != TYPE_CHUNK_REQUEST:
+        return None
+    if camera >= 4 or slot >= 8 or not 1 <= count <= 16:
+        return None
+    return camera, slot, window, first, count
+
+
+def chunk(camera, slot, window, number, status, flags, data=b"") -> bytes:
+    return struct.pack(">HBBBBHHBB", MAGIC, 1, TYPE_CHUNK, camera, slot, window & 0xFFFF,
+                       number & 0xFFFF, status, flags) + bytes(data)
+
+
+def parse_chunk(payload: bytes):
+    if len(payload) < 12:
+        return None
+    magic, version, kind, camera, slot, window, number, status, flags = struct.unpack(
+        ">HBBBBHHBB", payload[:12])
+    if magic != MAGIC or version != 1 or kind != TYPE_CHUNK:
+        return None
+    return {"camera": camera, "slot": slot, "window": window, "number": number,
+            "status": status, "flags": flags, "data": payload[12:]}
 
 
 def _serial_newer(candidate, current) -> bool:
@@ -265,7 +303,7 @@ class RegisterFile:
 
 
 # reads whose value depends on timing: the deepest write FIFO level of each camera
-UNCHECKED = {register_address(6, camera, capture.DEEPEST) for camera in range(4)}
+UNCHECKED = {register_address(6, camera, 0x007) for camera in range(4)}
 
 
 class RegisterBus:
@@ -333,7 +371,7 @@ class Device:
             mac_bytes(self.mac()), BROADCAST) else None
         if parsed is not None and parsed[3] == ip_bytes(self.ip()) \
                 and parsed[5] == REGISTER_PORT:
-            request = capture.parse_chunk_request(parsed[6])
+            request = parse_chunk_request(parsed[6])
             if request is not None:
                 _, src_mac, src_ip, _, src_port, _, _ = parsed
                 return [udp_frame(src_mac, self.mac(), self.ip(), src_ip, REGISTER_PORT,

@@ -695,7 +695,7 @@ def during_frames(case, device, host, losses, line_rate, results):
             if entry["check"] == "chunk_request":
                 count = int(entry["count"])
                 for repeat in range(int(entry.get("repeat", 1))):
-                    payload = capture.chunk_request(int(entry["camera"]), int(entry["slot"]),
+                    payload = eth.chunk_request(int(entry["camera"]), int(entry["slot"]),
                                                     int(entry["window"]),
                                                     int(entry["first"]) + repeat * count, count)
                     start = max(start, registers.capture.serving_until or 0)
@@ -711,7 +711,7 @@ def during_frames(case, device, host, losses, line_rate, results):
                 # a chunk request and a request of the lost session first, one of them in
                 # the first cycle after the reset, then a new session
                 start = resume + AFTER_RESET_WAIT
-                chunk = capture.chunk_request(0, 0, 0, 0, 1)
+                chunk = eth.chunk_request(0, 0, 0, 0, 1)
                 stale = eth.request(host["session"], next_sequence(),
                                     [(address(0, 0, 0x000), False, 0)])
                 first, second = (chunk, stale) if entry.get("first") == "chunk" \

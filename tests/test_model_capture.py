@@ -141,11 +141,11 @@ def test_chunks_of_a_window_and_gone_beyond_its_end():
     feed(unit, range(100))
     answers = unit.request(0, 0, 0, 4, 0.0)
     assert len(answers) == 3
-    first = capture.parse_chunk(answers[0])
+    first = eth.parse_chunk(answers[0])
     assert first["status"] == 0 and first["number"] == 0 and len(first["data"]) == 1024
     assert first["data"][:6] == bytes([0, 0, 0, 1, 0, 0])
-    assert len(capture.parse_chunk(answers[1])["data"]) == 176
-    gone = capture.parse_chunk(answers[2])
+    assert len(eth.parse_chunk(answers[1])["data"]) == 176
+    gone = eth.parse_chunk(answers[2])
     assert gone["status"] == 1 and gone["number"] == 2 and gone["data"] == b""
     assert unit.slots[0].state == capture.READING
 
@@ -153,21 +153,21 @@ def test_chunks_of_a_window_and_gone_beyond_its_end():
 def test_gone_for_a_slot_being_written_or_holding_another_window():
     unit = camera(lines=3, period=3)
     feed(unit, [0, 1])
-    assert unit.request(0, 0, 5, 2, 0.0) == [capture.chunk(0, 0, 0, 5, 1, 0)]
+    assert unit.request(0, 0, 5, 2, 0.0) == [eth.chunk(0, 0, 0, 5, 1, 0)]
     feed(unit, [2])
-    assert capture.parse_chunk(unit.request(0, 7, 5, 2, 0.0)[0])["status"] == 1
+    assert eth.parse_chunk(unit.request(0, 7, 5, 2, 0.0)[0])["status"] == 1
     assert unit.slots[0].state == capture.READY
 
 
 def test_chunk_datagram_bytes():
-    assert capture.chunk_request(2, 7, 0x1234, 3, 16) == bytes.fromhex("524d0103020712340003" + "0010")
-    assert capture.chunk(1, 2, 0xABCD, 0x0102, 0, 1, b"\x55") == \
+    assert eth.chunk_request(2, 7, 0x1234, 3, 16) == bytes.fromhex("524d0103020712340003" + "0010")
+    assert eth.chunk(1, 2, 0xABCD, 0x0102, 0, 1, b"\x55") == \
         bytes.fromhex("524d018301" "02abcd0102000155")
-    assert capture.parse_chunk_request(capture.chunk_request(3, 7, 1, 0, 16)) == (3, 7, 1, 0, 16)
-    for bad in (capture.chunk_request(4, 0, 0, 0, 1), capture.chunk_request(0, 8, 0, 0, 1),
-                capture.chunk_request(0, 0, 0, 0, 0), capture.chunk_request(0, 0, 0, 0, 17),
-                capture.chunk_request(0, 0, 0, 0, 1) + b"\0"):
-        assert capture.parse_chunk_request(bad) is None
+    assert eth.parse_chunk_request(eth.chunk_request(3, 7, 1, 0, 16)) == (3, 7, 1, 0, 16)
+    for bad in (eth.chunk_request(4, 0, 0, 0, 1), eth.chunk_request(0, 8, 0, 0, 1),
+                eth.chunk_request(0, 0, 0, 0, 0), eth.chunk_request(0, 0, 0, 0, 17),
+                eth.chunk_request(0, 0, 0, 0, 1) + b"\0"):
+        assert eth.parse_chunk_request(bad) is None
 
 
 def test_read_times_out_after_100_ms():
@@ -222,7 +222,7 @@ def test_device_answers_a_chunk_request_from_the_register_port():
     registers.capture.cameras[1].settings.update({capture.ENABLE: 1, capture.WIDTH: 4,
                                                   capture.LINES: 1})
     registers.capture.add_line(1, 0.0, 9, line(9))
-    request = capture.chunk_request(1, 0, 0, 0, 2)
+    request = eth.chunk_request(1, 0, 0, 0, 2)
     host = (0x020000000001, 0xC0A80101, 0xC123)
     frame = eth.udp_frame(device.mac(), host[0], host[1], device.ip(), host[2],
                           eth.REGISTER_PORT, request)
@@ -230,8 +230,8 @@ def test_device_answers_a_chunk_request_from_the_register_port():
     assert len(answers) == 2
     parsed = eth.parse_udp(answers[0])
     assert parsed[0] == host[0].to_bytes(6, "big") and parsed[4:6] == (0x5244, 0xC123)
-    assert capture.parse_chunk(parsed[6])["data"] == bytes([0, 9, 0, 1, 9, 0, 2, 9, 0, 3, 9, 0])
-    assert capture.parse_chunk(eth.parse_udp(answers[1])[6])["status"] == 1
+    assert eth.parse_chunk(parsed[6])["data"] == bytes([0, 9, 0, 1, 9, 0, 2, 9, 0, 3, 9, 0])
+    assert eth.parse_chunk(eth.parse_udp(answers[1])[6])["status"] == 1
 
     # any other length is dropped
     short = eth.udp_frame(device.mac(), host[0], host[1], device.ip(), host[2],

@@ -14,10 +14,11 @@ Python 3.11 and NumPy only.
 | `segment` | runs of a line (`find_runs`) and the run FIFO records |
 | `labeler` | `Labeler`, object and line tick records, the divider (`centroid`) |
 | `matcher` | `Matcher` and the result payload |
-| `eth` | frames, ARP, register bus datagrams, `RegisterBus`, `Device` |
-| `capture` | capture windows, slots, chunk requests and chunks, block 6 |
+| `eth` | frames, ARP, register bus and capture readout datagrams, `RegisterBus`, `Device` |
+| `capture` | capture windows, slots and readout, block 6 |
 | `flash` | block 7 and the contents of the configuration flash |
 | `mdio` | MDIO operations, the PHY reset pulse and the testbench PHY |
+| `relock` | receiver training after a loss, and the deskew line it gives |
 | `strip` | synthetic strips with known offsets, and the ink model |
 | `chain` | pixel path, segmentation and labeler of one camera in sequence |
 | `run` | a test case from JSON to exchange files |
