@@ -59,17 +59,26 @@ def main(argv=None):
     if compared != 0:
         failures.append("the comparison with the model failed")
 
-    # deepest write FIFO level, read in the middle of the second windows and at the end
+    # deepest write FIFO level, read after the first windows and at the end, at the reads
+    # that the model leaves unchecked
     levels = {}
-    for name, sequence in (("after the first windows", 6), ("at the end", 7)):
+    unchecked = {}
+    for line in (folder / "expect_skip.txt").read_text().splitlines():
+        parts = line.split()
+        if parts[0] == "unchecked":
+            unchecked.setdefault(int(parts[2]), []).append(int(parts[3]))
+    for name, sequence in zip(("after the first windows", "at the end"), sorted(unchecked)):
         words = responses(folder, sequence)
-        if words is None or len(words) < 4:
+        if words is None or len(words) <= max(unchecked[sequence]):
             failures.append(f"no response with the FIFO levels {name}")
         else:
-            levels[name] = words[:4]
-    dropped = responses(folder, 7)
-    if dropped is not None and any(dropped[4:8]):
-        failures.append(f"lines dropped at the write FIFO: {dropped[4:8]}")
+            levels[name] = [words[index] for index in unchecked[sequence]]
+    if len(levels) != 2:
+        failures.append("the FIFO levels were not read twice")
+    last = max(unchecked) if unchecked else None
+    dropped = responses(folder, last) if last is not None else None
+    if dropped is None or len(dropped) < 8 or any(dropped[4:8]):
+        failures.append(f"lines dropped at the write FIFO, or no count of them: {dropped}")
 
     latencies = [float(us) for _, _, us in LATENCY.findall(text)]
     if not latencies:
