@@ -22,14 +22,19 @@ def run(command, log, timeout):
 
 
 def responses(folder, sequence):
-    """Data words of the register response with this sequence number, from got_tx.txt."""
+    """Data words of the register response with this sequence number, from got_tx.txt, or
+    None when it is missing or an access failed."""
     for row in (folder / "got_tx.txt").read_text().split():
         frame = bytes.fromhex(row)
         payload = frame[42:]
         if len(payload) >= 12 and payload[:4] == b"\x52\x4d\x01\x82" \
                 and int.from_bytes(payload[8:12], "big") == sequence:
-            return [int.from_bytes(payload[12 + 8 * k + 4:12 + 8 * k + 8], "big")
-                    for k in range(payload[7])]
+            words = [(int.from_bytes(payload[12 + 8 * k:12 + 8 * k + 4], "big"),
+                      int.from_bytes(payload[12 + 8 * k + 4:12 + 8 * k + 8], "big"))
+                     for k in range(payload[7])]
+            if any(address >> 30 & 1 for address, _ in words):
+                return None
+            return [data for _, data in words]
     return None
 
 
@@ -37,26 +42,29 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "capture-rate")
     parser.add_argument("--report", type=Path, default=ROOT / "runs" / "capture-rate.md")
+    parser.add_argument("--report-only", action="store_true",
+                        help="write the report from the last run without running again")
     args = parser.parse_args(argv)
     args.build = args.build.resolve()
     folder = args.build / "case"
     folder.mkdir(parents=True, exist_ok=True)
     log = args.build / "run.log"
-    log.write_text("")
     failures = []
-
-    steps = [
+    steps = [] if args.report_only else [
         (["make", "-C", "tb", f"BUILD={args.build / 'tb'}", "JOBS=3"], 3600),
         ([sys.executable, "-m", "model.run", str(CASE), str(folder)], 1800),
         ([str(args.build / "tb" / "tb_top"), f"+case={folder}", "+limit_us=40000"], 7200),
     ]
+    if steps:
+        log.write_text("")
     for command, timeout in steps:
         if run(command, log, timeout) != 0:
             print(f"capture-rate: {command[0]} failed, see {log}", file=sys.stderr)
             return 1
-    compared = run([sys.executable, "tests/compare.py", str(folder)], log, 1800)
+    if not args.report_only:
+        run([sys.executable, "tests/compare.py", str(folder)], log, 1800)
     text = log.read_text()
-    if compared != 0:
+    if not re.search(r"^\d+ equal, 0 different or unreadable$", text, re.M):
         failures.append("the comparison with the model failed")
 
     # deepest write FIFO level, read after the first windows and at the end, at the reads
