@@ -237,6 +237,9 @@ class RegisterFile:
         self.now = -1e-3
         self.frame_index = 0
         self.unchecked = []
+
+        # only Device.answers carries out a sys_clk reset write
+        self.follow_sys_reset = False
         self.sys_reset = False
         self.reset_values = {address: value for address, value in self.values.items()
                              if address >> 20 == 0}
@@ -343,7 +346,7 @@ class RegisterBus:
 
         body = b""
         for address_word, data in message["operations"]:
-            if self.registers.sys_reset:
+            if self.registers.sys_reset and self.registers.follow_sys_reset:
                 raise ValueError("an operation follows the sys_clk reset write in its request")
             write = bool(address_word & WRITE)
             ok, value = self.registers.access(address_word & 0xFFFFFF, write, data)
@@ -364,6 +367,8 @@ class Device:
     def answers(self, frame: bytes, now=None) -> list[bytes]:
         """Every frame that the device sends for one received frame, in order."""
         registers = self.registers
+        registers.follow_sys_reset = True
+        registers.sys_reset = False
         if now is not None:
             registers.now = now
             registers.capture.advance(now)
