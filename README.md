@@ -96,8 +96,10 @@ idle), capture readout over Ethernet, the configuration flash access and the
 field upgrade path (block 7 and the flash layout are specified in
 `doc/flash.rst` only), and the MDIO master (MDC is held low). The model
 already follows them, and their top-level cases (`cap_*`, `flash_upgrade`,
-`mdio_phy`) run on the model alone and are listed as expected failures of
-`tests/test_top.py` until the RTL is there.
+`mdio_*`) run on the model alone and are listed as expected failures of
+`tests/test_top.py` until the RTL is there. After the RTL is integrated, these
+entries must be taken out of the expected failures (they are strict), and
+`make capture-rate` is to be run once for `runs/capture-rate.md`.
 
 ## Known issues
 
@@ -127,9 +129,10 @@ already follows them, and their top-level cases (`cap_*`, `flash_upgrade`,
   takes the latest start of training (1,024 words and 96 `pix_clk` cycles
   after the return), and the RTL passed its first line at that line in
   `dr1_replug` and one and three lines earlier in `r2_3_loss_flag` and
-  `dr3_reset_access` (`runs/relock-rule.md`). Top-level cases keep marks away from the lines around a
-  loss. A camera that comes back unreset may pass lines with the training of
-  the lost connection (`doc/design_review.rst`, V-1).
+  `dr3_reset_access` (`runs/relock-rule.md`). Top-level cases keep marks away
+  from the lines around a loss. A camera that comes back unreset may pass
+  lines with the training of the lost connection (`doc/design_review.rst`,
+  V-1).
 - `scripts/check_cdc.py` bounds the routed clock-crossing delays in the release
   runs. It has only been run on the first full run's log, where every crossing
   between named clocks was within its bound and the check failed on the old
@@ -141,6 +144,9 @@ already follows them, and their top-level cases (`cap_*`, `flash_upgrade`,
 - CI synthesizes and tries to place and route the whole design, which takes up
   to about 100 minutes of the CI run, far above the twenty minutes aimed at.
   The other tests take about 15 minutes.
+- The top-level suite passed on this RTL with the model of capture and relock:
+  32 passed, 4 long cases skipped, 6 capture, flash and MDIO cases failing as
+  expected (`RMC_JOBS=2 python -m pytest tests/test_top.py`, 856 s).
 - Four long top-level cases are left out of CI and run with `RMC_LONG=1`:
   `dr8_origin_step` and `r2_1_stripe_truncation` (about 15 minutes each, both
   passed at commit 29832cf), and `cap_read_timeout` (140 ms, for the 100 ms read
