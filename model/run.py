@@ -97,7 +97,7 @@ LINE_START = 14e-9
 # microseconds of its model time.
 RESTART_MARGIN = 0.3e-6
 HOST_ERROR = 5e-6
-# no camera passes a line sooner than this after its clock is back
+# the block 1 status shows a returned camera lost for at least this long
 RELOCK_MIN_US = 40.0
 
 # register frames while lines flow: the testbench starts the encoders 50 us after the setup
@@ -489,9 +489,13 @@ def camera_loss(case, camera, line_rate, sent, reset_time=None):
              or (kind != "unplug" and (k + 1) * period > start)]
     found = relock.deskew_line([k * period + LINE_START for k in after], start, word_time)
     deskew = after[found] if found is not None else int(case["lines"])
+    # a replugged camera that kept its training locks with the third line after the return
+    earliest = back + RELOCK_MIN_US * 1e-6
+    if kind == "unplug" and len(after) >= 3:
+        earliest = min(earliest, after[2] * period + LINE_START + LINE_TIME)
     return {"kind": kind, "last": last, "count": count, "time": seen, "back": back,
             "deskew": deskew, "first": deskew + 3, "locked": (deskew + 3) * period + LINE_TIME,
-            "earliest": back + RELOCK_MIN_US * 1e-6}
+            "earliest": earliest}
 
 
 def camera_status(losses, camera, when):

@@ -39,6 +39,22 @@ in `model/relock.py` gave these deskew lines, and the RTL's was 240:
 |---|---|---|---|---|---|
 | Deskew line | 237 | 238 | 239 | 240 | 241 |
 
+A camera that keeps its old training and finds that it still fits would be
+locked with the third line after the return, which can be sooner than the 40 us
+in which the model takes the block 1 status to show the camera lost. The model
+therefore refuses a status read of a replugged camera from the end of that
+third line on until its own relock. `dr3_reset_access` read camera 1 at trigger
+113, inside that span, so its unplug was lengthened from 320 to 340 us to
+keep the read before the return. Run again against the same RTL:
+
+```
+RMC_JOBS=1 python -m pytest -q tests/test_top.py -k dr3_reset_access
+1 passed, 41 deselected in 56.63s
+tb: relock camera 1 passes line 00b6 476.226 us after it was plugged in
+```
+
+Line 182 (0x00b6) is again exactly the model's first line.
+
 Not checked: a replug whose old training still fits the link, which would pass
 lines from the third line after the return, and line rates other than
 150,000 lines/s against the RTL.
