@@ -214,7 +214,7 @@ values depend on timing. The status values are:
 | Camera state | Block 1 0x001 | Block 0 0x002 bits |
 |---|---|---|
 | running | 0x7 | locked |
-| lost, until 40 us after its clock is back | 0x8 | lost |
+| lost, until 40 us after its clock is back, or after a replug until the end of the third line after the return if that is sooner | 0x8 | lost |
 | later, until 20 us after the model's relock | refused | refused |
 
 The model refuses a check whose status it cannot tell, and a `camera_in_reset`
