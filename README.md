@@ -129,8 +129,8 @@ entries must be taken out of the expected failures (they are strict), and
   clock returns decides whether the camera domain is reset at all. The model
   takes the latest start of training (1,024 words and 96 `pix_clk` cycles
   after the return), and the RTL passed its first line at that line in
-  `dr1_replug` and one and three lines earlier in `r2_3_loss_flag` and
-  `dr3_reset_access` (`runs/relock-rule.md`). Top-level cases keep marks away
+  `dr1_replug` and `dr3_reset_access` and one line earlier in
+  `r2_3_loss_flag` (`runs/relock-rule.md`). Top-level cases keep marks away
   from the lines around a loss. A camera that comes back unreset may pass
   lines with the training of the lost connection (`doc/design_review.rst`,
   V-1).

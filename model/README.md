@@ -157,9 +157,9 @@ start. In a local run of the relock cases with this rule (the commit that added
 r2_3_loss_flag or r2_2_word_slip"`), the RTL passed its first line after the
 replug at the model's first line in `dr1_replug` (line 243, 476 us after the
 plug-in), where the clock came back while the sequencer waited in its loop and
-the idle watchdog restarted the training, and one and three lines earlier in
-`r2_3_loss_flag` and `dr3_reset_access`, where the domain was reset at the
-return. So the model cannot say to the
+the idle watchdog restarted the training, and one line earlier in
+`r2_3_loss_flag`, where the domain was reset at the return. With its unplug
+lengthened to 340 us, `dr3_reset_access` also passed the model's first line. So the model cannot say to the
 line where a replug or a reset falls in every case. It
 writes `expect_skip.txt` with one line `skip CAMERA FIRST LAST` for such a
 camera, and the comparison leaves out that camera's `pix`, `ink`, `rec` and
