@@ -333,6 +333,7 @@ def setup_text(folder):
 EVIDENCE = {
     "dr1_line_numbers": lambda f: {("1", "0"), ("0", "1")} <= pixel_flags(f),
     "dr1_replug": lambda f: "fault unplug" in setup_text(f),
+    "dr1_replug_slow": lambda f: "fault unplug" in setup_text(f),
     "dr2_drifting_clocks": lambda f: re.search(r"^ppm \d -\d", setup_text(f), re.M)
     and re.search(r"^skew_ps \d \d [1-9]", setup_text(f), re.M),
     "dr3_reset_access": lambda f: "fault reset" in setup_text(f)

@@ -55,6 +55,20 @@ tb: relock camera 1 passes line 00b6 476.226 us after it was plugged in
 
 Line 182 (0x00b6) is again exactly the model's first line.
 
+At 35,000 lines/s the blanking holds about 40 taps, so training takes about
+four line periods. `tests/cases/dr1_replug_slow.json` (the strip of
+`dr1_replug`, 140 lines, camera 1 unplugged in line 52 for 200 us) was run
+against the same RTL:
+
+```
+build/tests/tb/tb_top +case=build/relock/replug35k +limit_us=12000
+tb: relock camera 1 passes line 0042 202.892 us after it was plugged in
+25 equal, 0 different or unreadable
+```
+
+The RTL passed line 66, one line before the model's 67, which a start of
+training up to 6 us after the plug-in gives (a domain reset at the return).
+
 Not checked: a replug whose old training still fits the link, which would pass
-lines from the third line after the return, and line rates other than
-150,000 lines/s against the RTL.
+lines from the third line after the return, and line rates other than 150,000
+and 35,000 lines/s against the RTL.
