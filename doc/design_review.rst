@@ -174,7 +174,8 @@ run, not by this table.
        comparison leaves out the lines up to the model's first line.
      - ``tests/cases/dr1_replug.json`` (the RTL passes its first line at the
        model's first line, after the watchdog restart),
-       ``tests/cases/r2_3_loss_flag.json``, ``tests/cases/dr3_reset_access.json``
+       ``tests/cases/r2_3_loss_flag.json``, ``tests/cases/dr3_reset_access.json``,
+       ``tests/cases/dr1_replug_slow.json`` at 35,000 lines/s
    * - V-2
      - A ``sys_clk`` reset alone returns block 0 to its reset values. The
        device MAC becomes 0, the session is lost and the result enable is
