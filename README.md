@@ -69,7 +69,7 @@ camera, at a third above the unit's clock.
 | Item | Target | State | Source |
 |---|---|---|---|
 | Whole chain against the bit-exact model, four cameras at full width | bit for bit at every unit boundary | met on 29 top-level cases, again in the CI dry run of a clean clone at commit 51007f4; the two long cases met at commit 29832cf | `tests/test_top.py`, local run at commit affab33; `runs/long-cases.md` |
-| Capture, readout, flash access and MDIO against the model | byte for byte | not built; their 8 cases run on the model, the 6 short ones fail against this RTL as expected while the 20 other short cases pass, and `dr1_replug_slow`, added after that run, passed alone | `RMC_JOBS=2 python -m pytest tests/test_top.py`, 32 passed, 4 skipped, 6 xfailed in 856 s |
+| Capture, readout, flash access and MDIO against the model | byte for byte | not built; their 8 cases run on the model, the 6 short ones fail against this RTL as expected while the 21 other short cases pass | `RMC_JOBS=2 python -m pytest tests/test_top.py` at commit 0a61281, 33 passed, 4 skipped, 6 xfailed in 914 s |
 | Centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
 | Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there | `runs/murphi.md` |
 | Pin plan, every port with its pin, bank and I/O standard | checked against the iodb | met | `tests/test_pins.py` |
