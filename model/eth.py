@@ -2,6 +2,7 @@ import struct
 
 import numpy as np
 
+from . import capture, flash, mdio
 from .crc import crc32
 
 ETHERTYPE_IPV4 = 0x0800
@@ -13,8 +14,10 @@ MAGIC = 0x524D
 
 TYPE_SESSION_OPEN = 0x01
 TYPE_REQUEST = 0x02
+TYPE_CHUNK_REQUEST = 0x03
 TYPE_SESSION_ACK = 0x81
 TYPE_RESPONSE = 0x82
+TYPE_CHUNK = 0x83
 
 STATUS_DONE = 0
 STATUS_STALE = 1
@@ -131,6 +134,42 @@ def parse_bus(payload: bytes):
             "length": len(payload)}
 
 
+# capture readout datagrams
+
+def chunk_request(camera, slot, window, first, count) -> bytes:
+    return struct.pack(">HBBBBHHH", MAGIC, 1, TYPE_CHUNK_REQUEST, camera, slot, window & 0xFFFF,
+                       first & 0xFFFF, count & 0xFFFF)
+
+
+def parse_chunk_request(payload: bytes):
+    """(camera, slot, window, first, count) of a valid chunk request, else None."""
+    if len(payload) != 12:
+        return None
+    magic, version, kind, camera, slot, window, first, count = struct.unpack(">HBBBBHHH",
+                                                                             payload)
+    if magic != MAGIC or version != 1 or kind != TYPE_CHUNK_REQUEST:
+        return None
+    if camera >= 4 or slot >= 8 or not 1 <= count <= 16:
+        return None
+    return camera, slot, window, first, count
+
+
+def chunk(camera, slot, window, number, status, flags, data=b"") -> bytes:
+    return struct.pack(">HBBBBHHBB", MAGIC, 1, TYPE_CHUNK, camera, slot, window & 0xFFFF,
+                       number & 0xFFFF, status, flags) + bytes(data)
+
+
+def parse_chunk(payload: bytes):
+    if len(payload) < 12:
+        return None
+    magic, version, kind, camera, slot, window, number, status, flags = struct.unpack(
+        ">HBBBBHHBB", payload[:12])
+    if magic != MAGIC or version != 1 or kind != TYPE_CHUNK:
+        return None
+    return {"camera": camera, "slot": slot, "window": window, "number": number,
+            "status": status, "flags": flags, "data": payload[12:]}
+
+
 def _serial_newer(candidate, current) -> bool:
     return 1 <= ((candidate - current) & 0xFFFF) <= 0x7FFF
 
@@ -191,6 +230,28 @@ class RegisterFile:
         self.dark = np.zeros((4, 1024), dtype=np.int64)
         self.gain = np.full((4, 1024, 3), 4096, dtype=np.int64)
 
+        # sys_clk units that the model follows in time
+        self.capture = capture.Capture()
+        self.flash = flash.Flash()
+        self.mdio = mdio.Mdio()
+        self.now = -1e-3
+        self.frame_index = 0
+        self.unchecked = []
+
+        # only Device.answers carries out a sys_clk reset write
+        self.follow_sys_reset = False
+        self.sys_reset = False
+        self.reset_values = {address: value for address, value in self.values.items()
+                             if address >> 20 == 0}
+
+    def reset_sys(self):
+        """Registers of the sys_clk blocks back at reset, capture, flash and MDIO restarted."""
+        self.values.update(self.reset_values)
+        self.capture.reset()
+        self.flash.reset()
+        self.mdio.restart(self.now)
+        self.sys_reset = False
+
     def access(self, address, write, data):
         """(ok, value) of one access."""
         block = (address >> 20) & 0xF
@@ -198,6 +259,18 @@ class RegisterFile:
         unit = address & 0xFFF
         if block == 2 and camera < 4 and 0x011 <= unit <= 0x014:
             return self._shading(camera, unit, write, data)
+        if block == 6 and camera < 4:
+            self.capture.operation(camera, self.now, f"block 6 access {unit:#05x}")
+            return self.capture.access(camera, unit, write, data)
+        if block == 7 and camera == 0:
+            answer = self.flash.access(unit, write, data, self.now)
+            self.flash.used = True
+            return answer
+        if block == 0 and camera == 0 and unit in (mdio.OPERATION, mdio.READ_DATA,
+                                                   mdio.PHY_RESET):
+            return self.mdio.access(unit, write, data, self.now)
+        if block == 0 and camera == 0 and unit == 0x010 and write and data & 0x8:
+            self.sys_reset = True
         if address not in self.values:
             return False, data if write else 0
         if write:
@@ -230,6 +303,10 @@ class RegisterFile:
             if unit == 0x014:
                 self.values[pointer_address] = (x + 1) & 0x3FF
         return True, data if write else value
+
+
+# reads whose value depends on timing: the deepest write FIFO level of each camera
+UNCHECKED = {register_address(6, camera, 0x007) for camera in range(4)}
 
 
 class RegisterBus:
@@ -269,8 +346,12 @@ class RegisterBus:
 
         body = b""
         for address_word, data in message["operations"]:
+            if self.registers.sys_reset and self.registers.follow_sys_reset:
+                raise ValueError("an operation follows the sys_clk reset write in its request")
             write = bool(address_word & WRITE)
             ok, value = self.registers.access(address_word & 0xFFFFFF, write, data)
+            if not write and address_word & 0xFFFFFF in UNCHECKED:
+                self.registers.unchecked.append((session, sequence, len(body) // 8))
             body += struct.pack(">II", address_word | (0 if ok else FAILED), value & 0xFFFFFFFF)
         self.last = sequence
         self.stored = bus_header(TYPE_RESPONSE, session, STATUS_DONE, count, sequence) + body
@@ -282,6 +363,30 @@ class Device:
 
     def __init__(self, bus=None):
         self.bus = bus if bus is not None else RegisterBus()
+
+    def answers(self, frame: bytes, now=None) -> list[bytes]:
+        """Every frame that the device sends for one received frame, in order."""
+        registers = self.registers
+        registers.follow_sys_reset = True
+        registers.sys_reset = False
+        if now is not None:
+            registers.now = now
+            registers.capture.advance(now)
+        parsed = parse_udp(frame) if fcs_ok(frame) and frame[0:6] in (
+            mac_bytes(self.mac()), BROADCAST) else None
+        if parsed is not None and parsed[3] == ip_bytes(self.ip()) \
+                and parsed[5] == REGISTER_PORT:
+            request = parse_chunk_request(parsed[6])
+            if request is not None:
+                _, src_mac, src_ip, _, src_port, _, _ = parsed
+                return [udp_frame(src_mac, self.mac(), self.ip(), src_ip, REGISTER_PORT,
+                                  src_port, payload)
+                        for payload in registers.capture.chunk_request(request, registers.now)]
+        answer = self.receive(frame)
+        if registers.sys_reset:
+            registers.reset_sys()
+            self.bus.session, self.bus.last, self.bus.stored = None, 0, None
+        return [] if answer is None else [answer]
 
     @property
     def registers(self):

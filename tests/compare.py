@@ -8,6 +8,7 @@ from pathlib import Path
 
 HEX = re.compile(r"[0-9a-f]+")
 KINDS = ("pix", "ink", "rec", "obj", "res")
+EXTRA = ("tx", "mdio", "flash", "reports")
 
 
 class Unparsable(Exception):
@@ -171,6 +172,8 @@ def frame_kind(frame):
         source = int.from_bytes(frame[udp:udp + 2], "big")
         if source == 0x5245 and len(frame) > udp + 12:
             return f"result camera {frame[udp + 12]}"
+        if source == 0x5244 and len(frame) > udp + 11 and frame[udp + 11] == 0x83:
+            return "capture chunk"
         if source == 0x5244:
             return "register response"
     return "other"
@@ -273,7 +276,21 @@ def frame_difference(got, want):
         return f"FCS got {a[-4:].hex()} want {b[-4:].hex()}"
     if frame_kind(b).startswith("result") and len(b) >= 42 + 80:
         return "result payload: " + changed(result_fields(a[42:122]), result_fields(b[42:122]))
+    if frame_kind(b) == "capture chunk" and body >= 42:
+        header = changed(chunk_fields(a), chunk_fields(b))
+        if header:
+            return "chunk header: " + header
+        return (f"chunk {chunk_fields(b)['number']} data byte {body - 54} got {a[body]:02x} "
+                f"want {b[body]:02x}")
     return f"byte {body} got {a[body]:02x} want {b[body]:02x}"
+
+
+def chunk_fields(frame):
+    payload = frame[42:54]
+    return {"camera": payload[4], "slot": payload[5],
+            "window": int.from_bytes(payload[6:8], "big"),
+            "number": int.from_bytes(payload[8:10], "big"), "status": payload[10],
+            "flags": payload[11]}
 
 
 PARSERS = {"pix": (parse_pix, pixel_difference), "ink": (parse_ink, ink_difference),
@@ -330,8 +347,9 @@ def read_setup(folder, errors):
     return cameras, may_drop, lost
 
 
-def read_skips(folder, errors):
-    """lines of a camera that the model cannot place around a loss and relock"""
+def read_skips(folder, errors, unchecked=None):
+    """lines of a camera that the model cannot place around a loss and relock, and the
+    register reads (session, sequence, operation) whose value it does not predict"""
     path = folder / "expect_skip.txt"
     skips = {}
     if not path.exists():
@@ -340,6 +358,9 @@ def read_skips(folder, errors):
         parts = line.split()
         where = f"expect_skip.txt:{number}"
         try:
+            if len(parts) == 4 and parts[0] == "unchecked" and unchecked is not None:
+                unchecked.add(tuple(decimal_field(part, where) for part in parts[1:]))
+                continue
             if len(parts) != 4 or parts[0] != "skip":
                 raise Unparsable(f"{where}: expected skip CAMERA FIRST LAST")
             camera = decimal_field(parts[1], where, 4)
@@ -349,6 +370,24 @@ def read_skips(folder, errors):
         except Unparsable as error:
             errors.append(str(error))
     return skips
+
+
+def masked(unit, unchecked):
+    """a register response with the data of its unchecked reads and its FCS cleared"""
+    frame, number = unit
+    if len(frame) < 54:
+        return unit
+    session = int.from_bytes(frame[46:48], "big")
+    sequence = int.from_bytes(frame[50:54], "big")
+    indices = [index for s, q, index in unchecked if (s, q) == (session, sequence)]
+    if not indices:
+        return unit
+    data = bytearray(frame)
+    for index in indices:
+        low = 54 + 8 * index + 4
+        data[low:low + 4] = bytes(4)
+    data[-4:] = bytes(4)
+    return bytes(data), number
 
 
 def unit_line(kind, unit):
@@ -404,11 +443,83 @@ def without_dropped_lines(got, want):
             len(dropped))
 
 
+def plain_lines(path):
+    return [line for _, line in read_lines(path) if line]
+
+
+def compare_lists(name, errors, reports, ordered=True):
+    """expect_NAME.txt against got_NAME.txt, line by line in order, or as sets"""
+    folder, stem = name
+    if not (folder / f"expect_{stem}.txt").exists():
+        return
+    want = load(folder / f"expect_{stem}.txt", plain_lines, errors, expected_empty=True)
+    if want is None:
+        return
+    if not want and not (folder / f"got_{stem}.txt").exists():
+        return
+    got = load(folder / f"got_{stem}.txt", plain_lines, errors, expected_empty=not want)
+    if got is None:
+        return
+    if not ordered:
+        got, want = sorted(got), sorted(want)
+    for index, (a, b) in enumerate(zip(got, want)):
+        if a != b:
+            errors.append(f"{stem}: line {index + 1} got {a[:60]!r} want {b[:60]!r}")
+            return
+    if len(got) != len(want):
+        errors.append(f"{stem}: got {len(got)} lines, expected {len(want)}")
+    else:
+        reports.append(f"{stem}: {len(want)} lines equal")
+
+
+REPORT = re.compile(r"^tb: report (\w+) (.*)$", re.M)
+
+
+def compare_reports(folder, errors, reports):
+    """fields of the testbench's report lines against ranges: NAME INDEX FIELD MIN MAX"""
+    path = folder / "expect_reports.txt"
+    if not path.exists() or not path.read_text().strip():
+        return
+    log = folder / "run.log"
+    if not log.exists():
+        errors.append("reports: run.log missing")
+        return
+    found = {}
+    for name, fields in REPORT.findall(log.read_text()):
+        found.setdefault(name, []).append(dict(field.split("=", 1) for field in fields.split()
+                                               if "=" in field))
+    for number, line in read_lines(path):
+        parts = line.split()
+        where = f"expect_reports.txt:{number}"
+        try:
+            if len(parts) != 5:
+                raise Unparsable(f"{where}: expected NAME INDEX FIELD MIN MAX")
+            name, index, field = parts[0], decimal_field(parts[1], where), parts[2]
+            low, high = float(parts[3]), float(parts[4])
+        except (Unparsable, ValueError) as error:
+            errors.append(str(error))
+            continue
+        lines = found.get(name, [])
+        if index >= len(lines):
+            errors.append(f"reports: {name} line {index} missing, {len(lines)} in the log")
+            continue
+        try:
+            value = float(lines[index][field])
+        except (KeyError, ValueError):
+            errors.append(f"reports: {name} line {index} has no number {field}")
+            continue
+        if not low <= value <= high:
+            errors.append(f"reports: {name} {field} {value:g}, expected {low:g} to {high:g}")
+        else:
+            reports.append(f"reports: {name} {field} {value:g}")
+
+
 def compare(folder, kinds):
     errors = []
     reports = []
     cameras, may_drop, lost = read_setup(folder, errors)
-    skips = read_skips(folder, errors)
+    unchecked = set()
+    skips = read_skips(folder, errors, unchecked)
 
     # dropped runs depend on timing, so only lines without drops can be compared
     if may_drop:
@@ -418,7 +529,7 @@ def compare(folder, kinds):
             reports.append(f"runs may drop: {', '.join(skipped)} and result frames not compared")
 
     for kind in kinds:
-        if kind == "tx":
+        if kind in EXTRA:
             continue
         parser, difference = PARSERS[kind]
         for camera in cameras:
@@ -446,6 +557,12 @@ def compare(folder, kinds):
                 errors.append(found)
             else:
                 reports.append(f"{name}: {len(want)} units equal{note}")
+    if "mdio" in kinds:
+        compare_lists((folder, "mdio"), errors, reports)
+    if "flash" in kinds:
+        compare_lists((folder, "flash_pages"), errors, reports, ordered=False)
+    if "reports" in kinds:
+        compare_reports(folder, errors, reports)
     if "tx" in kinds:
         want = load(folder / "expect_tx.txt", parse_tx, errors, expected_empty=True)
         if want is not None:
@@ -455,6 +572,9 @@ def compare(folder, kinds):
                     if may_drop and kind.startswith("result"):
                         continue
                     got_frames, want_frames = got.get(kind, []), want.get(kind, [])
+                    if kind == "register response" and unchecked:
+                        got_frames = [masked(unit, unchecked) for unit in got_frames]
+                        want_frames = [masked(unit, unchecked) for unit in want_frames]
                     if kind.startswith("result") and int(kind.split()[-1]) in skips:
                         apart = held_apart(got_frames, want_frames)
                         if isinstance(apart, str):
@@ -473,11 +593,11 @@ def compare(folder, kinds):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=Path, help="folder with setup.txt, expect_* and got_*")
-    parser.add_argument("--only", default=",".join(KINDS + ("tx",)),
+    parser.add_argument("--only", default=",".join(KINDS + EXTRA),
                         help="comma-separated boundaries, default all")
     args = parser.parse_args(argv)
     kinds = [k for k in args.only.split(",") if k]
-    unknown = [k for k in kinds if k not in KINDS + ("tx",)]
+    unknown = [k for k in kinds if k not in KINDS + EXTRA]
     if unknown or not kinds:
         parser.error(f"unknown boundary {unknown}")
     reports, errors = compare(args.folder, kinds)

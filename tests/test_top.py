@@ -20,16 +20,29 @@ BUILD = ROOT / "build" / "tests"
 COMPARE = ROOT / "tests" / "compare.py"
 
 # cases for the whole chain, the accuracy cases being for the model alone
-TOP_CASES = sorted(p.stem for pattern in ("smoke_*.json", "dr*.json", "r2_*.json")
+TOP_CASES = sorted(p.stem for pattern in ("smoke_*.json", "dr*.json", "r2_*.json", "cap_*.json",
+                                            "flash_*.json", "mdio_*.json")
                    for p in CASES.glob(pattern))
 
 # cases known to fail, with the reason, still run and are reported
-EXPECTED_FAIL = {}
+NOT_BUILT = "the {} is not built yet in this RTL"
+EXPECTED_FAIL = {
+    "cap_readback": NOT_BUILT.format("capture path"),
+    "cap_lost_chunk_and_skip": NOT_BUILT.format("capture path"),
+    "cap_slot_reused": NOT_BUILT.format("capture path"),
+    "cap_read_timeout": NOT_BUILT.format("capture path"),
+    "cap_sys_reset": NOT_BUILT.format("capture path and the sys_clk reset alone"),
+    "flash_upgrade": NOT_BUILT.format("flash access of block 7"),
+    "mdio_phy": NOT_BUILT.format("MDIO master"),
+    "mdio_refused": NOT_BUILT.format("MDIO master"),
+}
 
 # cases too long for every run, run with RMC_LONG=1
 LONG_CASES = {
     "dr8_origin_step": "4,300 lines (29 ms) to cross a 4,096-line origin",
     "r2_1_stripe_truncation": "4,400 lines to reach the 4,095-line height limit",
+    "cap_read_timeout": "140 ms to let a slot being read time out after 100 ms",
+    "mdio_phy": "35 ms for the 15 ms power-up PHY reset and wait and a second pulse",
 }
 
 MODEL_REPORTS = ("sdram", "flash", "mdio")
@@ -133,6 +146,77 @@ def test_compare_finds_a_changed_result_frame(tmp_path):
     code, text = compare(folder)
     assert code == 1
     assert "tx result camera 1" in text and "lead_cy got 16777216 want 0" in text
+
+
+def chunk_payload(number, data):
+    return b"\x52\x4d\x01\x83\x00\x01\x00\x05" + number.to_bytes(2, "big") + b"\x00\x00" + data
+
+
+def test_compare_finds_a_changed_chunk(tmp_path):
+    chunks = [frame(0x5244, chunk_payload(k, bytes(range(k, k + 100)))) for k in range(3)]
+    folder = write_folder(tmp_path, tx=[frame(0x5245, result_payload(0))] + chunks)
+    code, text = compare(folder)
+    assert code == 0 and "tx capture chunk: 3 frames equal" in text, text
+
+    edit(folder / "got_tx.txt", 2, frame(0x5244, chunk_payload(1, bytes(range(1, 50)) + b"\xee"
+                                                              + bytes(range(51, 101)))))
+    code, text = compare(folder)
+    assert code == 1 and "chunk 1 data byte 49 got ee want 32" in text, text
+
+
+def test_compare_checks_mdio_frames_flash_pages_and_reports(tmp_path):
+    folder = write_folder(tmp_path)
+    (folder / "expect_mdio.txt").write_text("w 01 04 01e1\nr 01 04 01e1\n")
+    (folder / "got_mdio.txt").write_text("w 01 04 01e1\nr 01 04 01e1\n")
+    pages = ["010100 " + "ab" * 256, "010000 " + "cd" * 256]
+    (folder / "expect_flash_pages.txt").write_text("".join(p + "\n" for p in pages))
+    (folder / "got_flash_pages.txt").write_text("".join(p + "\n" for p in reversed(pages)))
+    (folder / "expect_reports.txt").write_text("programn 0 after_write_us 10000 10010\n"
+                                               "phy_reset_n 1 low_for_us 10000 10001\n")
+    log = ["tb: report programn low_at_us=10890.120 low_for_us=1100.000 held=1 "
+           "after_write_us=10001.384",
+           "tb: report phy_reset_n low_at_us=0.000 low_for_us=10020.300 held=0",
+           "tb: report phy_reset_n low_at_us=20000.000 low_for_us=10000.008 held=0"]
+    (folder / "run.log").write_text("".join(line + "\n" for line in log))
+    code, text = compare(folder)
+    assert code == 0, text
+    assert "mdio: 2 lines equal" in text and "flash_pages: 2 lines equal" in text
+    assert "reports: programn after_write_us 10001.4" in text
+
+    (folder / "got_mdio.txt").write_text("w 01 04 01e1\nr 01 04 01e0\n")
+    code, text = compare(folder)
+    assert code == 1 and "mdio: line 2 got 'r 01 04 01e0' want 'r 01 04 01e1'" in text
+    (folder / "got_mdio.txt").write_text("w 01 04 01e1\nr 01 04 01e1\n")
+
+    (folder / "got_flash_pages.txt").write_text(pages[0] + "\n")
+    code, text = compare(folder)
+    assert code == 1 and "flash_pages: line 1 got '010100" in text
+    (folder / "got_flash_pages.txt").write_text("".join(p + "\n" for p in pages))
+
+    (folder / "run.log").write_text(log[0].replace("10001.384", "10012.000") + "\n" + log[1])
+    code, text = compare(folder)
+    assert code == 1 and "after_write_us 10012, expected 10000 to 10010" in text
+    assert "phy_reset_n line 1 missing" in text
+    (folder / "run.log").unlink()
+    code, text = compare(folder)
+    assert code == 1 and "reports: run.log missing" in text
+
+
+def test_compare_leaves_out_the_data_of_unchecked_reads(tmp_path):
+    def response(level, identity=0x524D4301):
+        body = (b"\x52\x4d\x01\x82\x00\x01\x00\x02\x00\x00\x00\x06"
+                + (0x600007).to_bytes(4, "big") + level.to_bytes(4, "big")
+                + (0).to_bytes(4, "big") + identity.to_bytes(4, "big"))
+        return frame(0x5244, body)
+
+    folder = write_folder(tmp_path, tx=[response(0)])
+    edit(folder / "got_tx.txt", 0, response(1234))
+    assert compare(folder)[0] == 1
+    (folder / "expect_skip.txt").write_text("unchecked 1 6 0\n")
+    code, text = compare(folder)
+    assert code == 0, text
+    edit(folder / "got_tx.txt", 0, response(1234, identity=0x524D4302))
+    assert compare(folder)[0] == 1
 
 
 def test_compare_leaves_out_lines_with_dropped_runs(tmp_path):
@@ -251,6 +335,7 @@ def setup_text(folder):
 EVIDENCE = {
     "dr1_line_numbers": lambda f: {("1", "0"), ("0", "1")} <= pixel_flags(f),
     "dr1_replug": lambda f: "fault unplug" in setup_text(f),
+    "dr1_replug_slow": lambda f: "fault unplug" in setup_text(f),
     "dr2_drifting_clocks": lambda f: re.search(r"^ppm \d -\d", setup_text(f), re.M)
     and re.search(r"^skew_ps \d \d [1-9]", setup_text(f), re.M),
     "dr3_reset_access": lambda f: "fault reset" in setup_text(f)
@@ -273,7 +358,27 @@ EVIDENCE = {
     "r2_2_word_slip": lambda f: "fault slip" in setup_text(f),
     "r2_3_loss_flag": lambda f: "fault unplug" in setup_text(f),
     "r2_4_spurious_in_gate": lambda f: any(slot[3] & 2 for slot in result_slots(f)),
+    "cap_readback": lambda f: chunk_count(f, status=0) >= 12,
+    "cap_lost_chunk_and_skip": lambda f: chunk_count(f, status=1) >= 2
+    and len(set(chunk_frames(f))) < len(chunk_frames(f)),
+    "cap_slot_reused": lambda f: chunk_count(f, status=1) >= 2,
+    "cap_read_timeout": lambda f: chunk_count(f, status=1) >= 1,
+    "cap_sys_reset": lambda f: "524d01810002" in (f / "expect_tx.txt").read_text(),
+    "flash_upgrade": lambda f: "programn 0 after_write_us" in (f / "expect_reports.txt").read_text()
+    and len((f / "expect_flash_pages.txt").read_text().split()) == 4,
+    "mdio_refused": lambda f: "c0000020" in (f / "expect_tx.txt").read_text(),
+    "mdio_phy": (lambda f: (f / "expect_mdio.txt").read_text().startswith("w 01 04")
+                 and "phy_reset_n 1" in (f / "expect_reports.txt").read_text()),
 }
+
+
+def chunk_frames(folder):
+    return [row for row in (folder / "expect_tx.txt").read_text().split()
+            if row[84:92] == "524d0183"]
+
+
+def chunk_count(folder, status):
+    return sum(1 for row in chunk_frames(folder) if int(row[104:106], 16) == status)
 
 
 def run_case(name, simulator):
@@ -293,7 +398,8 @@ def run_case(name, simulator):
             out.write(f"the model output does not show what {name} is meant to test\n")
         return "case evidence", log
     frames = len((folder / "rx_frames.hex").read_text().splitlines())
-    limit_us = 3000 + 200 * frames + 2.0e6 * int(settings["lines"]) / float(settings["line_rate"])
+    limit_us = 3000 + 200 * frames + 2.0e6 * int(settings["lines"]) / float(settings["line_rate"]) \
+        + float(settings.get("drain_us", 200))
     code = run_logged([str(simulator), f"+case={folder}", f"+limit_us={limit_us:.0f}"], log, 1800)
     if code != 0:
         return "simulation", log

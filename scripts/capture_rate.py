@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+"""Run tests/cases/capture_rate.json through the testbench and write runs/capture-rate.md."""
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASE = ROOT / "tests" / "cases" / "capture_rate.json"
+LATENCY = re.compile(r"tb: latency camera (\d) line ([0-9a-f]{4}) to result frame end ([0-9.]+) us")
+REPORT = re.compile(r"^tb: report sdram (.*)$", re.M)
+WAIT = re.compile(r"^wait ([0-9.]+)$", re.M)
+
+
+def run(command, log, timeout):
+    with open(log, "a") as out:
+        out.write("$ " + " ".join(str(part) for part in command) + "\n")
+        out.flush()
+        return subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT,
+                               timeout=timeout).returncode
+
+
+def responses(folder, sequence):
+    """Data words of the register response with this sequence number, from got_tx.txt, or
+    None when it is missing or an access failed."""
+    for row in (folder / "got_tx.txt").read_text().split():
+        frame = bytes.fromhex(row)
+        payload = frame[42:]
+        if len(payload) >= 12 and payload[:4] == b"\x52\x4d\x01\x82" \
+                and int.from_bytes(payload[8:12], "big") == sequence:
+            words = [(int.from_bytes(payload[12 + 8 * k:12 + 8 * k + 4], "big"),
+                      int.from_bytes(payload[12 + 8 * k + 4:12 + 8 * k + 8], "big"))
+                     for k in range(payload[7])]
+            if any(address >> 30 & 1 for address, _ in words):
+                return None
+            return [data for _, data in words]
+    return None
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", type=Path, default=ROOT / "build" / "capture-rate")
+    parser.add_argument("--report", type=Path, default=ROOT / "runs" / "capture-rate.md")
+    parser.add_argument("--report-only", action="store_true",
+                        help="write the report from the last run without running again")
+    args = parser.parse_args(argv)
+    args.build = args.build.resolve()
+    folder = args.build / "case"
+    folder.mkdir(parents=True, exist_ok=True)
+    log = args.build / "run.log"
+    failures = []
+    steps = [] if args.report_only else [
+        (["make", "-C", "tb", f"BUILD={args.build / 'tb'}", "JOBS=3"], 3600),
+        ([sys.executable, "-m", "model.run", str(CASE), str(folder)], 1800),
+        ([str(args.build / "tb" / "tb_top"), f"+case={folder}", "+limit_us=40000"], 7200),
+    ]
+    if steps:
+        log.write_text("")
+    for command, timeout in steps:
+        if run(command, log, timeout) != 0:
+            print(f"capture-rate: {command[0]} failed, see {log}", file=sys.stderr)
+            return 1
+    if not args.report_only:
+        run([sys.executable, "tests/compare.py", str(folder)], log, 1800)
+    text = log.read_text()
+    if not re.search(r"^\d+ equal, 0 different or unreadable$", text, re.M):
+        failures.append("the comparison with the model failed")
+
+    # deepest write FIFO level, read after the first windows and at the end, at the reads
+    # that the model leaves unchecked
+    levels = {}
+    unchecked = {}
+    for line in (folder / "expect_skip.txt").read_text().splitlines():
+        parts = line.split()
+        if parts[0] == "unchecked":
+            unchecked.setdefault(int(parts[2]), []).append(int(parts[3]))
+    for name, sequence in zip(("after the first windows", "at the end"), sorted(unchecked)):
+        words = responses(folder, sequence)
+        if words is None or len(words) <= max(unchecked[sequence]):
+            failures.append(f"no response with the FIFO levels {name}")
+        else:
+            levels[name] = [words[index] for index in unchecked[sequence]]
+    if len(levels) != 2:
+        failures.append("the FIFO levels were not read twice")
+    last = max(unchecked) if unchecked else None
+    dropped = responses(folder, last) if last is not None else None
+    if dropped is None or len(dropped) < 8 or any(dropped[4:8]):
+        failures.append(f"lines dropped at the write FIFO, or no count of them: {dropped}")
+
+    latencies = [float(us) for _, _, us in LATENCY.findall(text)]
+    if not latencies:
+        failures.append("no result latency in the log")
+
+    sdram = [dict(field.split("=", 1) for field in line.split() if "=" in field)
+             for line in REPORT.findall(text)]
+    needed = ("cycles", "read_words", "write_words", "utilisation", "busiest_10us",
+              "longest_refresh_us")
+    if not sdram or any(key not in sdram[-1] for key in needed):
+        failures.append("no complete SDRAM report line (tb: report sdram) in the log")
+        sdram = None
+    else:
+        sdram = sdram[-1]
+
+    # the pace of the chunk requests as the model placed them, one after each answer
+    frames = (folder / "rx_frames.hex").read_text().split("\n")
+    paces = [float(frames[k - 2].split()[1]) for k, row in enumerate(frames)
+             if row[84:92] == "524d0103" and frames[k - 1].startswith("replies")
+             and frames[k - 2].startswith("wait")]
+    rate = None
+    if len(paces) > 2:
+        pace = sorted(paces)[len(paces) // 2] + 16 * 1102 * 8e-3
+        rate = 16 * 1024 / (pace * 1e-6)
+
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT,
+                            capture_output=True, text=True).stdout.strip()
+    rows = []
+    if sdram is not None:
+        words = int(sdram["read_words"]) + int(sdram["write_words"])
+        seconds = int(sdram["cycles"]) * 8e-9
+        rows += [f"| SDRAM words moved | {words:,} in {int(sdram['cycles']):,} cycles, "
+                 f"{words * 4 / seconds / 1e6:.1f} MB/s |",
+                 f"| SDRAM utilisation, whole run and busiest 10 us | {sdram['utilisation']}, "
+                 f"{sdram['busiest_10us']} |",
+                 f"| longest refresh interval | {sdram['longest_refresh_us']} us |"]
+    for name, words in levels.items():
+        rows.append(f"| deepest write FIFO level {name} (block 6, 0x007) | "
+                    f"{', '.join(f'{w:,}' for w in words)} bytes, cameras 0 to 3 |")
+    if rate is not None:
+        rows.append(f"| readout as paced by the model, 16 chunks a request | "
+                    f"{rate / 1e6:.1f} MB/s |")
+    if latencies:
+        rows.append(f"| result latency during capture | {min(latencies):.1f} to "
+                    f"{max(latencies):.1f} us, {len(latencies)} results |")
+    outcome = "passed" if not failures else "failed: " + "; ".join(failures)
+    args.report.write_text(
+        "# Capture rate\n\n"
+        f"Written by `scripts/capture_rate.py` (`make capture-rate`) at commit {commit}. "
+        "The case `tests/cases/capture_rate.json` opens a 2,048-line window of 128 pixels on "
+        "every camera at 150,000 lines/s, twice, and reads the first windows of cameras 0 "
+        "and 1 over Ethernet in requests of 16 chunks, one after the other, while the second "
+        "windows are written. The run " + outcome + ".\n\n"
+        "| Figure | Value |\n|---|---|\n" + "\n".join(rows) + "\n\n"
+        "Testbench lines:\n\n```\n"
+        + "\n".join(line for line in text.splitlines()
+                    if line.startswith("tb: report") or "walltime" in line
+                    or line.endswith("equal") or line.startswith("DIFF"))[-3000:]
+        + "\n```\n")
+    for failure in failures:
+        print(f"capture-rate: {failure}", file=sys.stderr)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

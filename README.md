@@ -39,6 +39,7 @@ output and is not committed.
 | `make pins` | writes `constraints/rmc_top.lpf` from `constraints/pinplan.py` and the Trellis iodb |
 | `make check-pins` | checks every port's pin, bank and I/O standard against the iodb and the bank plan |
 | `make model` | the Murphi models of the register bus and the capture slots (outside CI) |
+| `make capture-rate` | four full windows at 150,000 lines/s with the readout running, written to `runs/capture-rate.md` (outside CI) |
 | `make seeds`, `make release` | full-size runs for a release (outside CI) |
 
 `.ci/run` installs what it needs, builds a Python environment in `/tmp`, and
@@ -71,7 +72,8 @@ camera, at a third above the unit's clock.
 
 | Item | Target | State | Source |
 |---|---|---|---|
-| Whole chain against the bit-exact model, four cameras at full width | bit for bit at every unit boundary | met on 29 top-level cases, again in the CI dry run of a clean clone at commit 51007f4; the two long cases have not been run since the model's first-line rule changed | `tests/test_top.py`, local run at commit affab33 |
+| Whole chain against the bit-exact model, four cameras at full width | bit for bit at every unit boundary | met on 29 top-level cases, again in the CI dry run of a clean clone at commit 51007f4; the two long cases met at commit 29832cf | `tests/test_top.py`, local run at commit affab33; `runs/long-cases.md` |
+| Capture, readout, flash access and MDIO against the model | byte for byte | not built; their 8 cases run on the model, the 6 short ones fail against this RTL as expected while the 21 other short cases pass | `RMC_JOBS=2 python -m pytest tests/test_top.py` at commit 0a61281, 33 passed, 4 skipped, 6 xfailed in 914 s |
 | Centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
 | Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there | `runs/murphi.md` |
 | Pin plan, every port with its pin, bank and I/O standard | checked against the iodb | met | `tests/test_pins.py` |
@@ -112,6 +114,12 @@ Not built yet: the SDRAM controller and capture DMA (the SDRAM pins are driven
 idle) and capture readout over Ethernet. The flash engine (block 7), the flash
 image and the MDIO master are built and tested in their unit benches only, and
 no top-level case touches them yet.
+`doc/flash.rst` only), and the MDIO master (MDC is held low). The model
+already follows them, and their top-level cases (`cap_*`, `flash_upgrade`,
+`mdio_*`) run on the model alone and are listed as expected failures of
+`tests/test_top.py` until the RTL is there. After the RTL is integrated, these
+entries must be taken out of the expected failures (they are strict), and
+`make capture-rate` is to be run once for `runs/capture-rate.md`.
 
 ## Known issues
 
@@ -135,9 +143,16 @@ no top-level case touches them yet.
 - The first line after every training is used to measure the lane word skew and
   is not passed on, because the two-word idle pattern cannot tell a lane one
   word early from one word late.
-- The relock of a camera in the model uses a bound of 520 us after its clock
-  returns, fitted to the RTL at 150,000 lines/s; top-level cases keep marks
-  away from that window.
+- The relock rule of the specification cannot say to the line where a replug
+  ends, because the phase of the relock sequencer's restart loop when the
+  clock returns decides whether the camera domain is reset at all. The model
+  takes the latest start of training (1,024 words and 96 `pix_clk` cycles
+  after the return), and the RTL passed its first line at that line in
+  `dr1_replug` and `dr3_reset_access` and one line earlier in
+  `r2_3_loss_flag` (`runs/relock-rule.md`). Top-level cases keep marks away
+  from the lines around a loss. A camera that comes back unreset may pass
+  lines with the training of the lost connection (`doc/design_review.rst`,
+  V-1).
 - `scripts/check_cdc.py` bounds the routed clock-crossing delays in the release
   runs. It has only been run on the first full run's log, where every crossing
   between named clocks was within its bound and the check failed on the old
@@ -184,6 +199,16 @@ no top-level case touches them yet.
 - The sys_clk reset alone is tested in the Ethernet, flash and supervisor
   benches only. No top-level case resets sys_clk alone yet, and none checks
   a chunk request or a result in the first cycle after it.
+- Four long top-level cases are left out of CI and run with `RMC_LONG=1`:
+  `dr8_origin_step` and `r2_1_stripe_truncation` (about 15 minutes each, both
+  passed at commit 29832cf), and `cap_read_timeout` (140 ms, for the 100 ms read
+  time-out) and `mdio_phy` (35 ms, for the full PHY reset pulse and wait),
+  which have been run on the model only.
+- The capture, flash and MDIO cases were written from the specification
+  before their RTL, and the model settles a few points that the specification
+  leaves open (`model/README.md`, Capture, flash and MDIO). The build
+  identifier that the model expects (0) and the PHY and flash figures of the
+  testbench models are assumed to match the testbench.
 - The flash boot rule rests on the ECP5 dual-boot documentation and on
   `ecpmulti`, which cannot build the required layout as it stands; nothing is
   checked by a script or on a board.

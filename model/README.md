@@ -14,7 +14,11 @@ Python 3.11 and NumPy only.
 | `segment` | runs of a line (`find_runs`) and the run FIFO records |
 | `labeler` | `Labeler`, object and line tick records, the divider (`centroid`) |
 | `matcher` | `Matcher` and the result payload |
-| `eth` | frames, ARP, register bus datagrams, `RegisterBus`, `Device` |
+| `eth` | frames, ARP, register bus and capture readout datagrams, `RegisterBus`, `Device` |
+| `capture` | capture windows, slots and readout, block 6 |
+| `flash` | block 7 and the contents of the configuration flash |
+| `mdio` | MDIO operations, the PHY reset pulse and the testbench PHY |
+| `relock` | receiver training after a loss, and the deskew line it gives |
 | `strip` | synthetic strips with known offsets, and the ink model |
 | `chain` | pixel path, segmentation and labeler of one camera in sequence |
 | `run` | a test case from JSON to exchange files |
@@ -45,9 +49,9 @@ value for every camera or an object keyed by camera number (`"2"`), in which
 | `network` | | `device_mac`, `device_ip`, `host_mac`, `host_ip`, `host_port`, `result_mac`, `result_ip` (default the host's), `result_port` (0x5245), `result_enable` (15), `session` (1) |
 | `bus_checks` | none | extra register bus traffic: `bad_fcs`, `repeat_last`, `stale`, `arp` |
 | `bus_during` | none | register requests while lines flow, below |
-| `relock_us` | 520 | longest time from the return of a lost camera's clock to the trigger of its deskew line |
 | `runs_may_drop` | false | the case may overflow a skid buffer or the run FIFO |
 | `drain_us` | 200 | time that the testbench runs on after the last line |
+| `capture` | none | per camera, block 6 settings written in the setup: `x0`, `width`, `lines`, `period`, `enable` (1) |
 
 The model refuses a case with a key, a mark field, a bus check or a fault kind
 that it does not know, so nothing in a case is silently ignored.
@@ -132,20 +136,31 @@ write), and the model predicts the camera under these rules:
   at once after a reset write.
 
 The clock is back when the cable is plugged in again, after the slip, or at the
-reset write. The receiver then trains, and its first line is the deskew line.
-The model takes the deskew line to be the first line whose trigger comes at
-least `relock_us` after the clock is back. Then, as at start-up, the deskew
-line and two learning lines are not passed on, the third learning line is, and
-the sequencer learns a new offset. The matcher goes on with its state, so the
-line ticks after the relock resolve the marks that fell in the loss.
+reset write. The receiver then trains, and the model follows the relock rule
+of the specification (`model/relock.py`): it builds the camera's word stream
+from its triggers (a line starts two words after its trigger, the cable is
+pulled at word 385 of the line), runs the training steps over the counted idle
+words, and takes the first line whose SOL follows them as the deskew line.
+Then, as at start-up, the deskew line and two learning lines are not passed on,
+the third learning line is, and the sequencer learns a new offset. The matcher
+goes on with its state, so the line ticks after the relock resolve the marks
+that fell in the loss.
 
-The relock sequencer of the RTL has no clock qualification time. In the
-top-level runs of `dr1_replug` and `dr3_reset_access` at 150,000 lines/s it
-passed its first line 456 to 476 us after the plug-in, which puts the deskew
-line about 450 us after the return of the clock. The default of 520 us is
-therefore a bound with about ten lines to spare at that rate, not the relock
-budget, and a case at another line rate may need its own `relock_us`. The RTL passes its first line earlier than the model,
-so the model cannot say to the line where the relock or a reset falls. It
+Training starts 96 `pix_clk` cycles (and 0.3 us for the synchronizers) after a
+slip is found or after a reset write, which the model places 5 us late to
+cover the error of its own timing. After a replug the rule allows a start
+anywhere from the return of the clock to 1,024 words and 96 cycles later,
+depending on the phase of the sequencer's restart loop, and a camera whose
+domain was not reset may even pass lines at once. The model takes the latest
+start. In a local run of the relock cases with this rule (the commit that added
+`model/relock.py`, `python -m pytest tests/test_top.py -k "dr1_replug or dr3_reset_access or
+r2_3_loss_flag or r2_2_word_slip"`), the RTL passed its first line after the
+replug at the model's first line in `dr1_replug` (line 243, 476 us after the
+plug-in), where the clock came back while the sequencer waited in its loop and
+the idle watchdog restarted the training, and one line earlier in
+`r2_3_loss_flag`, where the domain was reset at the return. With its unplug
+lengthened to 340 us, `dr3_reset_access` also passed the model's first line. So the model cannot say to the
+line where a replug or a reset falls in every case. It
 writes `expect_skip.txt` with one line `skip CAMERA FIRST LAST` for such a
 camera, and the comparison leaves out that camera's `pix`, `ink`, `rec` and
 `obj` units whose web line (the line tick for `obj`) lies from FIRST to LAST.
@@ -176,6 +191,13 @@ sends the requests in `rx_frames.hex` after the setup frames, each behind a
 | `domain_reset` | `domain` (`cam0` to `cam3`) | write of block 0, 0x010 with bit 4 + i set, first in its request |
 | `first_cycle_after_reset` | `camera` | after the reset write, reads of block 1 0x000, block 3 0x000 and block 4 0x002, and a write and read back of the plane 0 threshold with its own value |
 | `camera_in_reset` | `camera` | reads of block 0 0x002 and block 1 0x001, the operations of the row above, and reads of block 1 0x001 of the other cameras |
+| `capture_status` | `camera` | reads of block 6 0x000 to 0x006 and of the three registers of every slot |
+| `capture_enable` | `camera` | writes of the camera's `capture` settings, the enable last |
+| `release` | `camera`, `slot`, `window` | write of block 6 0x020 |
+| `registers` | `operations` | a list of `[block, camera, address, value]`, a read where the value is `null`; numbers may be hexadecimal strings |
+| `flash_page` | `address`, `seed` | writes of the 64 page buffer words (random from the seed and the address), the key, the address and the program command |
+| `chunk_request` | `camera`, `slot`, `window`, `first`, `count`, optional `repeat` (1) | `repeat` chunk request datagrams of their own, each for the `count` chunks after the previous one |
+| `sys_reset` | optional `first` (`request`) | a request that writes block 0 0x010 bit 3 alone, then the sequence below |
 
 The testbench starts the encoders 50 us after the setup frames, and the first
 `wait` counts from the same moment. The model aims each request at 0.45 of the
@@ -192,13 +214,100 @@ values depend on timing. The status values are:
 | Camera state | Block 1 0x001 | Block 0 0x002 bits |
 |---|---|---|
 | running | 0x7 | locked |
-| lost, until 40 us after its clock is back | 0x8 | lost |
+| lost, until 40 us after its clock is back, or after a replug until the end of the third line after the return if that is sooner | 0x8 | lost |
 | later, until 20 us after the model's relock | refused | refused |
 
 The model refuses a check whose status it cannot tell, and a `camera_in_reset`
 check of a camera that is not lost at that time, rather than guess. A request
 that would have to leave before the previous answer is refused as well.
 Resets of `pix_clk`, `obj_clk` and `eth_rx_clk` are not modeled.
+
+The register checks of one trigger share a request, and `chunk_request` and
+`sys_reset` are datagrams of their own that follow it. A chunk request waits
+until the previous one has been served, because the device drops a chunk
+request that arrives while it serves one, and one that is answered with
+several chunks is preceded by a `replies N` directive, so that the receive
+driver waits for all of them before it counts the next wait.
+
+## Capture, flash and MDIO
+
+The capture model takes the lines of `expect_pix` of each camera, in the order
+of their triggers, and applies the window rule of the specification. A line is
+taken to reach the capture unit 15 us after its trigger. The RTL decides a
+window start at the line's first pixel and a window end once the last line is
+in SDRAM, so the model refuses a case in which a block 6 access, a chunk
+request, a sys_clk reset or a read time-out lands within 20 us of a window
+start or end of the same camera. The outcome would depend on timing that the
+model does not follow. The lines dropped at the write FIFO (0x006) are expected
+to be zero. The deepest FIFO level (0x007) is not predicted, so its reads are
+listed as `unchecked SESSION SEQUENCE OPERATION` in `expect_skip.txt` and
+compared without their data.
+
+The specification leaves these points open, and the model settles them as
+follows:
+
+- A window that finds no slot still takes its window number and its first
+  line, so the windows after it keep their period. It is not open, so the
+  next window can start P lines after it even when P is less than the
+  window's lines.
+- A release and a read time-out change only the state of a slot. Its window
+  number, first line and size read as before.
+- A gone chunk has the flags byte zero.
+- The 100 ms of a read time-out count from the last chunk request answered
+  from that slot, whatever other slots are asked for.
+- Writes of the capture settings outside the listed ranges (an odd `x0`, a
+  width that is not a multiple of 4 or outside 4 to 1,024, lines outside 1 to
+  8,192, a period of zero) are refused like the two limits that the
+  specification names.
+- Chunks sent (0x021) is predicted only at camera 0 and before any gone chunk.
+
+`sys_reset` sends the request with the reset write and then a request of the
+lost session (stale) and a chunk request for slot 0 of camera 0 (answered gone,
+because every slot is free), the second 2 us after the answer to the first,
+then a session open of the next session number, and a request that reads the
+identity, writes the device addresses, the result destination and enable, and
+reads the capture status of camera 0. The reset returns blocks 0, 6 and 7 to their reset
+values, so these frames go to the reset MAC address 0. The results that the
+model times within 50 us before and 10 us after the reset, or around the
+request that enables the results again, make the model refuse the case. The
+results between the two are not sent. The capture settings come back only with
+a `capture_enable` check, which a case must place in a gap of at least three
+dropped lines of that camera 300 us or more after the reset, because the SDRAM
+controller initializes again and the first delivered line after the enable
+opens a window.
+
+The flash model starts erased and answers the JEDEC ID 0xEF4017. The model
+takes an erase to keep the engine busy for 100 us and a page program for 20 us
+on top of their SPI transfers, up to twice the transfers more for the engine's
+own steps, and refuses a case that
+reads the status, the CRC or the page buffer, or writes a command, while the
+engine may or may not be busy. A command in the same request as a running
+command is refused. The build identifier is 0, the value that the testbench
+gives `rmc_top`.
+
+The PHY of the testbench answers at MDIO address 1 with the registers 0 to 3
+at 0x1140, 0x796D, 0x0022 and 0x1622 and every other register at zero, keeps
+what is written to every register but 1 to 3, and returns to these values while
+`phy_reset_n` is low. A read at another address returns 0xFFFF from the
+pull-up. The power-up PHY reset and its wait end 15 ms after
+`sys_clk` leaves reset, which lies before model time 0 by the length of the
+setup. Taking the setup to be shorter than 5 ms, the model expects an MDIO
+operation before 10 ms of model time to be refused and refuses a case with one
+from 10 to 15 ms. It also refuses a PHY reset write while an earlier pulse may
+still run.
+
+The model writes the MDIO frames that the testbench PHY must see to
+`expect_mdio.txt`, the flash pages that are not erased at the end to
+`expect_flash_pages.txt`, and to `expect_reports.txt` the ranges of the
+testbench's report lines: `programn` low 10,000 to 10,010 us after the last
+reconfiguration request and still held at the end, and the length of each PHY
+reset pulse that a case writes, 10,000 to 10,001 us, or that it is still held
+when the run ends. A case that uses block 7
+writes the flash busy times of the model (`flash_erase_us 100`,
+`flash_program_us 20`) to `setup.txt`, and a `sys_reset` writes a
+`sys_release` directive ahead of the first frame after the reset, so that its
+preamble starts in the first `sys_clk` cycle after the reset. The request of the
+lost session goes first unless the check has `"first": "chunk"`.
 
 At the end of a case the model lets the matcher timers run for `drain_us`
 after the last trigger, which is when the testbench stops.
