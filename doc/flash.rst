@@ -86,8 +86,9 @@ Address Access Reset      Contents
                           [3] write enable not latched, [4] flash busy past the poll limit
 0x001   RO                flash JEDEC ID, [23:0]
 0x002   RW     0          byte address of the next command, [23:0]
-0x003   W                 command: 1 erase 64 KB sector, 2 program page, 3 read page,
-                          4 CRC-32, 5 reconfigure
+0x003   W                 command: 1 erase the 64 KB sector that holds the address,
+                          2 program and 3 read the 256-byte page that holds it, 4 CRC-32
+                          from the address, 5 reconfigure
 0x004   RW     0          length in bytes for the CRC-32, [23:0]
 0x005   RO     0          CRC-32 (IEEE 802.3) of the last CRC command
 0x006   RW     0          key, commands 1, 2 and 5 run only while it holds 0x55504752

@@ -127,7 +127,7 @@ class Flash:
             self.refused = True
             return False
         low, high = {ERASE: (self.address & ~(SECTOR_BYTES - 1), SECTOR_BYTES),
-                     PROGRAM: (self.address, PAGE_BYTES)}.get(command, (0, 0))
+                     PROGRAM: (self.address & ~(PAGE_BYTES - 1), PAGE_BYTES)}.get(command, (0, 0))
         outside = high and (low < UPGRADE_SLOT[0] or low + high - 1 > UPGRADE_SLOT[1])
         if command not in (ERASE, PROGRAM, READ, CHECKSUM, RECONFIGURE) or outside \
                 or (command in NEEDS_KEY and self.key != KEY):
@@ -143,13 +143,12 @@ class Flash:
         elif command == PROGRAM:
             base = address & ~(PAGE_BYTES - 1)
             for k in range(PAGE_BYTES):
-                target = base + ((address + k) & (PAGE_BYTES - 1))
-                self.memory[target] &= self.page[k]
+                self.memory[base + k] &= self.page[k]
             duration = (2 * COMMAND_BITS + 8 * PAGE_BYTES) * BIT_TIME
             longest = PROGRAM_BUSY
         elif command == READ:
-            self.page[:] = bytes(self.memory[(address + k) % FLASH_BYTES]
-                                 for k in range(PAGE_BYTES))
+            base = address & ~(PAGE_BYTES - 1)
+            self.page[:] = bytes(self.memory[base + k] for k in range(PAGE_BYTES))
             duration = (COMMAND_BITS + 8 * PAGE_BYTES) * BIT_TIME
             longest = 0.0
         elif command == CHECKSUM:

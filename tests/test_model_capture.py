@@ -255,8 +255,8 @@ def test_flash_refusals_leave_the_flash_alone():
     assert part.memory[0x400000] == 0x12
     assert part.access(flash.STATUS, False, 0, 0.0) == (True, 2)
 
-    # a page that runs past the upgrade slot
-    part.access(flash.ADDRESS, True, 0x1FFF01, 0.0)
+    # the first page past the upgrade slot
+    part.access(flash.ADDRESS, True, 0x200001, 0.0)
     assert part.access(flash.COMMAND, True, flash.PROGRAM, 0.0)[0] is False
     part.access(flash.ADDRESS, True, 0x1F0000, 0.0)
     assert part.access(flash.COMMAND, True, flash.ERASE, 0.0)[0] is True
@@ -284,10 +284,11 @@ def test_flash_program_read_back_and_crc():
     part.access(flash.COMMAND, True, flash.PROGRAM, 1.0)
     assert part.memory[0x1F0] == 0xF0 & 0x0F
 
-    part.access(flash.ADDRESS, True, 0x0000FC, 2.0)
+    # a read takes the page that holds the address
+    part.access(flash.ADDRESS, True, 0x0001FC, 2.0)
     assert part.access(flash.COMMAND, True, flash.READ, 2.0)[0]
-    assert part.access(flash.PAGE_BUFFER + 1, False, 0, 3.0) == (True, 0x00010203)
-    assert part.access(flash.PAGE_BUFFER, False, 0, 3.0) == (True, 0xFFFFFFFF)
+    assert part.access(flash.PAGE_BUFFER + 1, False, 0, 3.0) == (True, 0x04050607)
+    assert part.access(flash.PAGE_BUFFER, False, 0, 3.0) == (True, 0x00010203)
 
     part.access(flash.ADDRESS, True, 0x000100, 3.0)
     part.access(flash.LENGTH, True, 300, 3.0)
