@@ -170,8 +170,9 @@ SDRAM timing
 
 The SDRAM runs on ``sys_clk`` at 125 MHz (8 ns). Command, address, mask and
 write data leave from ODDRX1F cells on ``sys_clk``, read data enters IDDRX1F
-cells on ``sys_clk``, and the SDRAM clock pin is an ODDRX1F on PLL1 CLKOS2,
-which runs a phase delay d after ``sys_clk``. The clock pin and the other
+cells on ``sys_clk``, and the SDRAM clock pin is driven by an ODDRX1F on
+``sys_clk`` that sends the inverted clock through a DELAYG, so that its edges
+come a phase delay d after those of ``sys_clk``. The clock pin and the other
 outputs use the same cell, I/O standard and die edge, so their clock-to-pad
 delays cancel in the command and write paths and only their skew is left.
 The read path leaves through the clock pin and returns on the data pins, so
@@ -229,18 +230,24 @@ read data, fourth edge         4.7 ns   5.5 ns
 both                           4.7 ns   5.5 ns
 ============================== ======== ========
 
-The SDRAM clock is set to d = 5.2 ns. CLKOS2 has CPHASE 5 and FPHASE 2
-against CPHASE 2 and FPHASE 0 of CLKOP, which is 3.25 periods of the 625 MHz
-VCO (1.6 ns each, 234 degrees). These are the values that ``ecppll`` gives
-for 234 degrees at 125 MHz. The margins at 5.2 ns are 0.3 ns of read
-setup, 0.5 ns of read hold, 3.2 ns of command setup and 1.5 ns of command
+The SDRAM clock is set to d = 5.1 ns, the middle of the read window: half a
+period (4.0 ns) from the inverted ODDRX1F and 44 taps of the DELAYG. The tap
+step (25 ps) and the DELAYG's own insertion delay are assumed, and the
+insertion delay adds to d in full. The margins at 5.1 ns are 0.4 ns of read
+setup, 0.4 ns of read hold, 3.1 ns of command setup and 1.6 ns of command
 hold. The read window is the narrow one, because the 2.0 ns spread of the
 assumed clock-to-pad delay enters it in full. Once the board and part are
-known, the phase moves in steps of 0.2 ns (one FPHASE step). If the read
-window no longer fits on the fourth edge, ``READ_DELAY`` moves the capture to
-another edge.
+known, d moves in steps of one tap. If the read window no longer fits on the
+fourth edge, ``READ_DELAY`` moves the capture to another edge.
 
-The unit bench runs the controller at d = 5.2 ns against a part model whose
+A PLL output at the same phase was the first choice. It was dropped because
+nextpnr-ecp5 0.11 gives a PLL output that drives only I/O cells one of the
+eight global networks that can also reach the fabric, and with the camera,
+pixel, object, system and receive clocks that left two fabric clocks on
+general routing.
+
+The unit bench ran the controller at d = 5.2 ns, the PLL phase of the first
+choice, against a part model whose
 read data is unknown outside its valid window, with a return delay (tCO plus
 both board traces) of 2.2 ns and of 4.2 ns, and it must fail at d = 2.0 ns.
 It has no input setup, hold or skew of its own, so it checks the choice of

@@ -29,7 +29,7 @@ camera 3       ``cam_clk_p[3]``,       in    9     LVDS, 100 ohm  2
 Ethernet       ``rgmii_rxc``           in    1     LVCMOS25       6      125 MHz on a PCLK pin
                ``rgmii_rxd``,          in    5     LVCMOS25       6      DDR on both edges of ``rgmii_rxc``
                ``rgmii_rx_ctl``
-               ``rgmii_txc``           out   1     LVCMOS25       6      ``sys_clk`` shifted by 90 degrees
+               ``rgmii_txc``           out   1     LVCMOS25       6      ``sys_clk`` delayed 2.0 ns in a DELAYG
                ``rgmii_txd``,          out   5     LVCMOS25       6      DDR on ``sys_clk``
                ``rgmii_tx_ctl``
                ``mdc``, ``mdio``       out,  2     LVCMOS25       6

@@ -573,7 +573,8 @@ row. The caller splits its transfers at row ends.
 Every command, address, mask and write data bit leaves from an ODDRX1F with
 both data inputs equal, and read data is captured in an IDDRX1F, all on
 ``sys_clk``. Each dq pin has its own output enable flip-flop in the fabric.
-The SDRAM clock pin is the ODDRX1F of ``rmc_top`` on PLL1 CLKOS2, 5.2 ns after
+The SDRAM clock pin is driven by an ODDRX1F of ``rmc_top`` on ``sys_clk``
+that sends the inverted clock through a DELAYG of 44 taps, 5.1 ns after
 ``sys_clk`` (see ``budgets.rst``, SDRAM timing).
 
 Addresses and bytes
