@@ -6,6 +6,7 @@ reset_supervisor.sv
 reg_fanout.sv
 reg_slice.sv
 reg_bridge.sv
+counter_bank.sv
 link_receiver.sv
 link_deframer.sv
 link_line_buffer.sv

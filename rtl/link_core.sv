@@ -153,35 +153,26 @@ module link_core #(
         lost <= 1'b0;
     end
 
-  // counters
+  // counters, each stepping at most once a line
   logic [3:0]  committed_last;
   logic [3:0]  crc_errors_now;
   logic [3:0]  crc_errors_last;
-  logic [31:0] lines_committed;
-  logic [31:0] crc_errors;
-  logic [31:0] mismatches;
-  logic [31:0] gaps;
-  logic [31:0] losses;
+  logic        counter_read;
+  logic [31:0] counter_value;
 
   always_ff @(posedge pix_clk) begin
     for (int i = 0; i < 4; i++)
       crc_errors_now[i] <= ^(crc_error_sync >> i);
     committed_last  <= committed;
     crc_errors_last <= crc_errors_now;
-    if (pix_rst) begin
-      lines_committed <= '0;
-      crc_errors      <= '0;
-      mismatches      <= '0;
-      gaps            <= '0;
-      losses          <= '0;
-    end else begin
-      lines_committed <= lines_committed + 32'(4'(committed - committed_last));
-      crc_errors      <= crc_errors + 32'(4'(crc_errors_now - crc_errors_last));
-      mismatches      <= mismatches + 32'(mismatch);
-      gaps            <= gaps + 32'(gap);
-      losses          <= losses + 32'(loss);
-    end
   end
+
+  assign counter_read = reg_req && reg_addr >= 12'h003 && reg_addr <= 12'h007;
+
+  counter_bank #(.COUNTERS(5)) u_counters (
+    .clk(pix_clk), .rst(pix_rst),
+    .step({loss, gap, mismatch, crc_errors_now != crc_errors_last, committed != committed_last}),
+    .read(counter_read), .read_index(3'(reg_addr[2:0] - 3'd3)), .read_value(counter_value));
 
   // block 1 registers
   always_ff @(posedge pix_clk) begin
@@ -199,11 +190,8 @@ module link_core #(
         12'h001: reg_rdata <= {28'd0, lost, locked, aligned_pix && clock_running,
                                trained_pix && clock_running};
         12'h002: reg_rdata <= {16'd0, offset};
-        12'h003: reg_rdata <= lines_committed;
-        12'h004: reg_rdata <= crc_errors;
-        12'h005: reg_rdata <= mismatches;
-        12'h006: reg_rdata <= gaps;
-        12'h007: reg_rdata <= losses;
+        12'h003, 12'h004, 12'h005, 12'h006, 12'h007:
+          reg_rdata <= counter_value;
         12'h008: reg_rdata <= {24'd0, camera_flags};
         12'h010, 12'h011, 12'h012, 12'h013, 12'h014, 12'h015, 12'h016, 12'h017:
           reg_rdata <= {25'd0, taps_pix[7*reg_addr[2:0] +: 7]};

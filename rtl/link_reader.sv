@@ -52,7 +52,7 @@ module link_reader (
   end
 
   // take, decide, read
-  typedef enum logic [1:0] {WAIT, DECIDE, READ} state_t;
+  typedef enum logic [1:0] {WAIT, MEASURE, DECIDE, READ} state_t;
 
   state_t      state;
   logic [15:0] number;
@@ -74,11 +74,13 @@ module link_reader (
   logic        line_gap_next;
   logic        line_long_gap_next;
 
-  assign distance = number - last_number - 16'd1;
-
-  // line sequencer, which uses last_number for the learning lines too
-  always_ff @(posedge clk)
+  // line sequencer, which uses last_number for the learning lines too. The
+  // distance is registered in MEASURE, after number has been taken and
+  // while last_number holds.
+  always_ff @(posedge clk) begin
     trigger_before <= trig_count - 16'd1;
+    distance       <= number - last_number - 16'd1;
+  end
 
   always_comb begin
     learn_next    = learn_count != 0 && distance == 0 ? learn_count + 1'b1 : 2'd1;
@@ -122,8 +124,11 @@ module link_reader (
             base_row   <= {2'd0 - taken[1:0], 7'd0};
             taken      <= taken + 1'b1;
             taken_gray <= (taken + 1'b1) ^ ((taken + 1'b1) >> 1);
-            state      <= DECIDE;
+            state      <= MEASURE;
           end
+
+        MEASURE:
+          state <= DECIDE;
 
         DECIDE: begin
           camera_flags <= flags;

@@ -124,6 +124,13 @@ module link_receiver #(
     pass_word <= pass_map[tap];
   end
 
+  // tap compares for the setting pass, a cycle ahead of their use
+  logic [7:0] at_target;
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 8; k++)
+      at_target[k] <= tap == target[k];
+
   assign scan_bit = pass_word[scan_lane];
 
   // aligned lanes and word deskew, registered after the slip
@@ -176,14 +183,16 @@ module link_receiver #(
 
   // idle words on the assembled word
   logic        word_alternates;
-  logic [31:0] word_last;
+  logic        word_was_a;
+  logic        word_was_b;
   logic [4:0]  verify_count;
 
   always_ff @(posedge clk) begin
     word            <= word_next;
-    word_last       <= word;
-    word_alternates <= (word == rmc_pkg::IDLE_A && word_last == rmc_pkg::IDLE_B) ||
-                       (word == rmc_pkg::IDLE_B && word_last == rmc_pkg::IDLE_A);
+    word_was_a      <= word == rmc_pkg::IDLE_A;
+    word_was_b      <= word == rmc_pkg::IDLE_B;
+    word_alternates <= (word == rmc_pkg::IDLE_A && word_was_b) ||
+                       (word == rmc_pkg::IDLE_B && word_was_a);
   end
 
   // training sequence
@@ -329,25 +338,25 @@ module link_receiver #(
           end
         end
 
-        // a lane stops once the tap count reaches its target
+        // a lane stops once the tap count reaches its target. The tap steps
+        // here, so that it holds for the compare in SET_LOW.
         SET_HIGH: begin
           for (int k = 0; k < 8; k++)
-            if (tap == target[k])
+            if (at_target[k])
               moving[k] <= 1'b0;
             else
               delay_move[k] <= moving[k];
+          tap   <= tap + 1'b1;
           state <= SET_LOW;
         end
 
-        SET_LOW: begin
-          tap <= tap + 1'b1;
-          if (tap == 7'(TAPS - 1)) begin
+        SET_LOW:
+          if (tap == '0) begin
             streak_clear <= 1'b1;
             state        <= SLIP;
           end else begin
             state <= SET_HIGH;
           end
-        end
 
         // the slip is taken from the idle pattern at the chosen tap
         SLIP: begin

@@ -2,7 +2,7 @@ ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 BUILD ?= $(ROOT)/build/link/bench
 HERE  := $(ROOT)/tests/unit/camera_link
 
-RTL := $(addprefix $(ROOT)/rtl/, rmc_pkg.sv cdc_sync.sv link_receiver.sv link_deframer.sv \
+RTL := $(addprefix $(ROOT)/rtl/, rmc_pkg.sv cdc_sync.sv counter_bank.sv link_receiver.sv link_deframer.sv \
          link_line_buffer.sv link_reader.sv link_relock.sv link_core.sv camera_link.sv)
 PRIMS := $(addprefix $(ROOT)/sim/ecp5/, IDDRX2F.v ECLKSYNCB.v CLKDIVF.v DELAYF.v)
 
@@ -32,7 +32,7 @@ $(BUILD)/link_words.hex: $(HERE)/gen_lines.py
 $(BUILD)/obj/Vtb_camera_link: $(RTL) $(PRIMS) $(HERE)/tb_camera_link.sv
 	mkdir -p $(BUILD)
 	verilator --binary --timing --sched-zero-delay -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  $(PRIMS) $(RTL) $(HERE)/tb_camera_link.sv --top-module tb_camera_link -Mdir $(BUILD)/obj -j 4
+	  $(PRIMS) $(RTL) $(HERE)/tb_camera_link.sv --top-module tb_camera_link -Mdir $(BUILD)/obj -j 3
 
 lint:
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps $(PRIMS) $(RTL) --top-module camera_link \
@@ -60,16 +60,18 @@ clean:
 OOC     := $(ROOT)/build/link/ooc
 OOC_RTL := $(filter-out %/camera_link.sv, $(RTL))
 
-ooc: $(OOC)/link_core_report.json
+ooc: $(OOC)/seed1/report.json $(OOC)/seed2/report.json
 
 $(OOC)/link_core.json: $(OOC_RTL)
 	mkdir -p $(OOC)
 	yosys -l $(OOC)/yosys.log -q -p "read_slang $(OOC_RTL) --top link_core; \
-	  synth_ecp5 -top link_core -json $@; tee -q -o $(OOC)/stat.txt stat"
+	  synth_ecp5 -nowidelut -top link_core -json $@; tee -q -o $(OOC)/stat.txt stat"
 
-$(OOC)/link_core_report.json: $(OOC)/link_core.json $(HERE)/ooc_clocks.py
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-	  --json $< --pre-pack $(HERE)/ooc_clocks.py --report $@ -l $(OOC)/nextpnr.log
+# two seeds, run side by side with make -j2
+$(OOC)/seed%/report.json: $(OOC)/link_core.json $(HERE)/ooc_clocks.py
+	mkdir -p $(@D)
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $* \
+	  --json $< --pre-pack $(HERE)/ooc_clocks.py --report $@ -l $(@D)/nextpnr.log
 
 # camera_link with its I/O cells on the camera 0 pins, to show that nextpnr
 # packs and places ECLKSYNCB, CLKDIVF, DELAYF and IDDRX2F as instantiated
