@@ -54,9 +54,16 @@ module link_core #(
   logic        aligned;
   logic [55:0] taps;
   logic [31:0] word;
+  logic        word_idle_a;
+  logic        word_idle_b;
+  logic        word_sol;
   logic [3:0]  taken_gray;
   logic [3:0]  committed_gray;
-  logic [31:0] header_slot [4];
+  logic        header_write;
+  logic [1:0]  header_index;
+  logic [23:0] header_data;
+  logic [1:0]  header_read_index;
+  logic [23:0] header_read_data;
   logic [3:0]  crc_error_gray;
   logic        wr_en;
   logic [9:0]  wr_addr;
@@ -66,11 +73,14 @@ module link_core #(
   link_receiver u_receiver (
     .clk(cam_clk), .rst(cam_rst), .raw(raw),
     .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
-    .trained(trained), .aligned(aligned), .taps(taps), .word(word));
+    .trained(trained), .aligned(aligned), .taps(taps), .word(word),
+    .word_idle_a(word_idle_a), .word_idle_b(word_idle_b), .word_sol(word_sol));
 
   link_deframer u_deframer (
     .clk(cam_clk), .rst(cam_rst), .aligned(aligned), .word(word),
-    .taken_gray(taken_gray), .committed_gray(committed_gray), .header_slot(header_slot),
+    .word_idle_a(word_idle_a), .word_idle_b(word_idle_b), .word_sol(word_sol),
+    .taken_gray(taken_gray), .committed_gray(committed_gray),
+    .header_write(header_write), .header_index(header_index), .header_data(header_data),
     .crc_error_gray(crc_error_gray),
     .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data), .rx_loss(rx_loss));
 
@@ -81,7 +91,9 @@ module link_core #(
 
   link_line_buffer u_line_buffer (
     .wr_clk(cam_clk), .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data),
-    .rd_clk(pix_clk), .rd_en(rd_en), .rd_row(rd_row), .rd_data(rd_data));
+    .header_write(header_write), .header_index(header_index), .header_data(header_data),
+    .rd_clk(pix_clk), .rd_en(rd_en), .rd_row(rd_row), .rd_data(rd_data),
+    .header_read_index(header_read_index), .header_read_data(header_read_data));
 
   // status into pix_clk
   logic        trained_pix;
@@ -133,7 +145,8 @@ module link_core #(
 
   link_reader u_reader (
     .clk(pix_clk), .rst(pix_rst),
-    .committed_gray(committed_gray), .header_slot(header_slot), .taken_gray(taken_gray),
+    .committed_gray(committed_gray), .taken_gray(taken_gray),
+    .header_index(header_read_index), .header_data(header_read_data),
     .rd_en(rd_en), .rd_row(rd_row), .rd_data(rd_data),
     .trig_count(trig_count), .unlock(relock_loss),
     .px_valid(px_valid), .px_data(px_data), .px_first(px_first), .px_last(px_last),

@@ -1,5 +1,5 @@
-// The committed-line count, the header slots and the CRC error count are set
-// at configuration and never reset. A camera reset then leaves the count that
+// The committed-line count and the CRC error count are set at configuration
+// and never reset. A camera reset then leaves the count that
 // pix_clk follows untouched, and the write side restarts at the last
 // committed line.
 module link_deframer (
@@ -8,10 +8,15 @@ module link_deframer (
 
   input  logic        aligned,
   input  logic [31:0] word,
+  input  logic        word_idle_a,
+  input  logic        word_idle_b,
+  input  logic        word_sol,
 
   input  logic [3:0]  taken_gray,
   output logic [3:0]  committed_gray,
-  output logic [31:0] header_slot [4],
+  output logic        header_write,
+  output logic [1:0]  header_index,
+  output logic [23:0] header_data,
   output logic [3:0]  crc_error_gray,
 
   output logic        wr_en,
@@ -75,10 +80,10 @@ module link_deframer (
   logic [2:0] idle_count;
   logic [9:0] idle_timer;
 
-  assign word_idle = word == rmc_pkg::IDLE_A || word == rmc_pkg::IDLE_B;
+  assign word_idle = word_idle_a || word_idle_b;
 
   always_ff @(posedge clk) begin
-    last_idle_b <= word == rmc_pkg::IDLE_B;
+    last_idle_b <= word_idle_b;
     if (!word_idle)
       idle_count <= '0;
     else if (idle_count != 3'd7)
@@ -91,7 +96,7 @@ module link_deframer (
   state_t      state;
   logic        accept;
   logic [9:0]  count;
-  logic [31:0] header;
+  logic [23:0] header;
   logic [31:0] received_crc;
   logic [3:0]  committed;
   logic [1:0]  base;
@@ -100,8 +105,6 @@ module link_deframer (
     committed      = '0;
     committed_gray = '0;
     crc_error_gray = '0;
-    for (int s = 0; s < 4; s++)
-      header_slot[s] = '0;
   end
 
   assign base = 2'd0 - committed[1:0];
@@ -114,13 +117,13 @@ module link_deframer (
       wr_en <= 1'b0;
       case (state)
         HUNT:
-          if (aligned && word == rmc_pkg::SOL && last_idle_b && idle_count >= 3'd4) begin
+          if (aligned && word_sol && last_idle_b && idle_count >= 3'd4) begin
             accept <= taken == committed;
             state  <= HEADER;
           end
 
         HEADER: begin
-          header <= word;
+          header <= {word[31:24], word[15:0]};
           count  <= '0;
           state  <= PIXELS;
         end
@@ -193,10 +196,12 @@ module link_deframer (
     end
   end
 
-  // the slot is written a cycle before the count steps
+  // the header slot is written a cycle before the count steps
+  assign header_write = verdict && accept && crc_good && !rst;
+  assign header_index = committed[1:0];
+  assign header_data  = header;
+
   always_ff @(posedge clk) begin
-    if (verdict && accept && crc_good && !rst)
-      header_slot[committed[1:0]] <= header;
     if (commit && !rst) begin
       committed      <= committed + 1'b1;
       committed_gray <= (committed + 1'b1) ^ ((committed + 1'b1) >> 1);

@@ -9,7 +9,8 @@ module link_reader (
   input  logic        rst,
 
   input  logic [3:0]  committed_gray,
-  input  logic [31:0] header_slot [4],
+  output logic [1:0]  header_index,
+  input  logic [23:0] header_data,
   output logic [3:0]  taken_gray,
 
   output logic        rd_en,
@@ -51,6 +52,8 @@ module link_reader (
     taken_gray = '0;
   end
 
+  assign header_index = taken[1:0];
+
   // take, decide, read
   typedef enum logic [1:0] {WAIT, MEASURE, DECIDE, READ} state_t;
 
@@ -67,7 +70,7 @@ module link_reader (
   logic [15:0] pass_y;
   logic [1:0]  learn_count;
   logic [1:0]  learn_next;
-  logic [15:0] trigger_before;
+  logic [15:0] learn_offset;
   logic [15:0] last_number;
   logic [3:0]  mismatch_run;
   logic [15:0] line_y_next;
@@ -78,8 +81,8 @@ module link_reader (
   // distance is registered in MEASURE, after number has been taken and
   // while last_number holds.
   always_ff @(posedge clk) begin
-    trigger_before <= trig_count - 16'd1;
-    distance       <= number - last_number - 16'd1;
+    distance     <= number + ~last_number;
+    learn_offset <= trig_count + ~number;
   end
 
   always_comb begin
@@ -87,10 +90,9 @@ module link_reader (
     pass          = 1'b0;
     pass_gap      = 1'b0;
     pass_long_gap = 1'b0;
-    pass_y        = number + offset;
+    pass_y        = number + (locked ? offset : learn_offset);
     if (!locked) begin
-      pass   = learn_next == 2'd3;
-      pass_y = trigger_before;
+      pass = learn_next == 2'd3;
     end else if (distance < 16'd16) begin
       pass          = 1'b1;
       pass_gap      = distance == 16'd1;
@@ -119,8 +121,8 @@ module link_reader (
       case (state)
         WAIT:
           if (committed != taken) begin
-            number     <= header_slot[taken[1:0]][15:0];
-            flags      <= header_slot[taken[1:0]][31:24];
+            number     <= header_data[15:0];
+            flags      <= header_data[23:16];
             base_row   <= {2'd0 - taken[1:0], 7'd0};
             taken      <= taken + 1'b1;
             taken_gray <= (taken + 1'b1) ^ ((taken + 1'b1) >> 1);
@@ -139,7 +141,7 @@ module link_reader (
             last_number <= number;
             if (pass) begin
               locked <= 1'b1;
-              offset <= trigger_before - number;
+              offset <= learn_offset;
             end
           end else if (pass) begin
             last_number  <= number;

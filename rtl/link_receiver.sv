@@ -23,7 +23,10 @@ module link_receiver #(
   output logic        trained,
   output logic        aligned,
   output logic [55:0] taps,
-  output logic [31:0] word
+  output logic [31:0] word,
+  output logic        word_idle_a,
+  output logic        word_idle_b,
+  output logic        word_sol
 );
 
   localparam logic [3:0] LANE_IDLE_A = 4'b0001;
@@ -124,12 +127,16 @@ module link_receiver #(
     pass_word <= pass_map[tap];
   end
 
-  // tap compares for the setting pass, a cycle ahead of their use
+  // Tap compares, a cycle ahead of their use. The tap holds for at least a
+  // cycle before RECORD, the second cycle of a scan step and SET_HIGH.
   logic [7:0] at_target;
+  logic       tap_last;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++)
       at_target[k] <= tap == target[k];
+    tap_last <= tap == 7'(TAPS - 1);
+  end
 
   assign scan_bit = pass_word[scan_lane];
 
@@ -181,22 +188,32 @@ module link_receiver #(
         word_next[8*i + k] = word_delay[k] == 0 ? lane_word[k][i]
                                                 : lane_delayed[k][word_delay[k] - 1][i];
 
-  // idle words on the assembled word
+  // The word is registered twice, and its idle and SOL compares are made
+  // in between, so that the deframer and the alignment check start from
+  // registered flags.
+  logic [31:0] word_early;
   logic        word_alternates;
   logic        word_was_a;
   logic        word_was_b;
   logic [4:0]  verify_count;
 
   always_ff @(posedge clk) begin
-    word            <= word_next;
-    word_was_a      <= word == rmc_pkg::IDLE_A;
-    word_was_b      <= word == rmc_pkg::IDLE_B;
-    word_alternates <= (word == rmc_pkg::IDLE_A && word_was_b) ||
-                       (word == rmc_pkg::IDLE_B && word_was_a);
+    word_early      <= word_next;
+    word            <= word_early;
+    word_idle_a     <= word_early == rmc_pkg::IDLE_A;
+    word_idle_b     <= word_early == rmc_pkg::IDLE_B;
+    word_sol        <= word_early == rmc_pkg::SOL;
+    word_was_a      <= word_idle_a;
+    word_was_b      <= word_idle_b;
+    word_alternates <= (word_idle_a && word_was_b) || (word_idle_b && word_was_a);
   end
 
   // training sequence
   logic dwell_end;
+  logic all_pass;
+
+  always_ff @(posedge clk)
+    all_pass <= lane_pass == '1;
 
   always_ff @(posedge clk)
     dwell_end <= state == DWELL && !dwell_end &&
@@ -261,7 +278,7 @@ module link_receiver #(
         RECORD: begin
           timer        <= '0;
           streak_clear <= 1'b1;
-          if (tap == 7'(TAPS - 1)) begin
+          if (tap_last) begin
             tap         <= '0;
             scan_lane   <= '0;
             scan_phase  <= 1'b0;
@@ -302,7 +319,7 @@ module link_receiver #(
               run_length <= '0;
             end
             tap <= tap + 1'b1;
-            if (tap == 7'(TAPS - 1))
+            if (tap_last)
               state <= SCAN_LANE;
           end
         end
@@ -362,7 +379,7 @@ module link_receiver #(
         SLIP: begin
           streak_clear <= 1'b0;
           timer        <= timer + 1'b1;
-          if (lane_pass == '1) begin
+          if (all_pass) begin
             for (int k = 0; k < 8; k++)
               slip[k] <= pass_slip[k];
             trained <= 1'b1;
