@@ -123,7 +123,16 @@ module link_core #(
   end
 
   assign clock_running = !quiet_cycles[6] && !hold;
-  cdc_sync #(.WIDTH(56)) u_taps_sync (.clk(pix_clk), .d(taps), .q(taps_pix));
+
+  // The taps are taken while the lanes are trained. They change only in a
+  // training, which starts with trained clear and a camera reset that
+  // leaves them alone, so they are stable whenever trained_pix is set.
+  always_ff @(posedge pix_clk)
+    if (pix_rst)
+      taps_pix <= '0;
+    else if (trained_pix)
+      taps_pix <= taps;
+
   cdc_sync #(.WIDTH(4)) u_crc_error_sync (.clk(pix_clk), .d(crc_error_gray), .q(crc_error_sync));
 
   // relock

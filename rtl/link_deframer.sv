@@ -97,7 +97,6 @@ module link_deframer (
   logic        accept;
   logic [9:0]  count;
   logic [23:0] header;
-  logic [31:0] received_crc;
   logic [3:0]  committed;
   logic [1:0]  base;
 
@@ -137,10 +136,8 @@ module link_deframer (
             state <= CHECKSUM;
         end
 
-        CHECKSUM: begin
-          received_crc <= word;
-          state        <= HUNT;
-        end
+        CHECKSUM:
+          state <= HUNT;
 
         default: state <= HUNT;
       endcase
@@ -151,9 +148,10 @@ module link_deframer (
   // register holds the crc with the next word already added, and the loop
   // needs no separate data term. It starts from zero, and the all-ones start
   // value adds a constant at the end, because every line has the same length.
+  // The received crc word is added like any other, so that a good line
+  // leaves a constant in the register.
   logic [31:0] crc;
   logic [31:0] crc_feedback;
-  logic        feed;
 
   // up to 17 terms per bit, built as fixed groups of four register bits and
   // a tree over the groups, three LUTs deep with the word
@@ -169,13 +167,11 @@ module link_deframer (
     assign crc_feedback[i] = ^group_sum;
   end
 
-  assign feed = state != CHECKSUM;
-
   always_ff @(posedge clk)
     if (state == HUNT)
       crc <= '0;
     else
-      crc <= crc_feedback ^ (word & {32{feed}});
+      crc <= crc_feedback ^ word;
 
   // check and commit
   logic check;
@@ -190,7 +186,7 @@ module link_deframer (
       commit  <= 1'b0;
     end else begin
       check    <= state == CHECKSUM;
-      crc_good <= ~(crc ^ START_TERM) == received_crc;
+      crc_good <= crc == ~START_TERM;
       verdict  <= check;
       commit   <= verdict && accept && crc_good;
     end

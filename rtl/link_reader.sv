@@ -60,9 +60,8 @@ module link_reader (
   state_t      state;
   logic [15:0] number;
   logic [7:0]  flags;
-  logic [8:0]  base_row;
+  logic [8:0]  row;
   logic [8:0]  cycle;
-  logic [8:0]  pair;
   logic [15:0] distance;
   logic        pass;
   logic        pass_gap;
@@ -123,7 +122,7 @@ module link_reader (
           if (committed != taken) begin
             number     <= header_data[15:0];
             flags      <= header_data[23:16];
-            base_row   <= {2'd0 - taken[1:0], 7'd0};
+            row        <= {2'd0 - taken[1:0], 7'd0};
             taken      <= taken + 1'b1;
             taken_gray <= (taken + 1'b1) ^ ((taken + 1'b1) >> 1);
             state      <= MEASURE;
@@ -135,7 +134,6 @@ module link_reader (
         DECIDE: begin
           camera_flags <= flags;
           cycle        <= '0;
-          pair         <= '0;
           if (!locked) begin
             learn_count <= learn_next;
             last_number <= number;
@@ -169,9 +167,9 @@ module link_reader (
         // three pair reads in every four cycles give four pixel pairs
         READ: begin
           rd_en  <= cycle[1:0] != 2'd3;
-          rd_row <= base_row + pair;
+          rd_row <= row;
           if (cycle[1:0] != 2'd3)
-            pair <= pair + 1'b1;
+            row <= row + 1'b1;
           cycle <= cycle + 1'b1;
           if (cycle == 9'd511)
             state <= WAIT;

@@ -127,6 +127,8 @@ module link_receiver #(
     pass_word <= pass_map[tap];
   end
 
+  assign scan_bit = pass_word[scan_lane];
+
   // Tap compares, a cycle ahead of their use. The tap holds for at least a
   // cycle before RECORD, the second cycle of a scan step and SET_HIGH.
   logic [7:0] at_target;
@@ -137,8 +139,6 @@ module link_receiver #(
       at_target[k] <= tap == target[k];
     tap_last <= tap == 7'(TAPS - 1);
   end
-
-  assign scan_bit = pass_word[scan_lane];
 
   // aligned lanes and word deskew, registered after the slip
   logic [3:0] lane_word [8];
@@ -233,7 +233,6 @@ module link_receiver #(
       verify_count    <= '0;
       window_short    <= '0;
       for (int k = 0; k < 8; k++) begin
-        target[k]      <= '0;
         slip[k]        <= '0;
         word_delay[k]  <= '0;
       end

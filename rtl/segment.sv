@@ -110,20 +110,16 @@ module segment
       h_pair     <= a_pair;
       for (int p = 0; p < PLANES; p++) begin
         h_on[p]  <= a_on[p];
-        h_sum[p] <= 9'(a_weight[p][0]) + 9'(a_weight[p][1]);
-
-        // increment of the double sum, so that S += A for each pixel
-        case (a_on[p])
-          2'b11:   h_step[p] <= {a_weight[p][0], 1'b0} + 10'(a_weight[p][1]);
-          2'b01:   h_step[p] <= 10'(a_weight[p][0]);
-          2'b10:   h_step[p] <= 10'(a_weight[p][1]);
-          default: h_step[p] <= '0;
-        endcase
+        h_sum[p]  <= 9'(a_weight[p][0]) + 9'(a_weight[p][1]);
+        h_step[p] <= {a_weight[p][0], 1'b0} + 10'(a_weight[p][1]);
       end
     end
   end
 
-  // run accumulation
+  // Run accumulation. The double sum always takes both pixels of a pair
+  // (S += 2A + 2w0 + w1), the weight of a pixel that is off being zero. A
+  // run that ends on an even pixel then carries W too many in S, and the
+  // serializer takes it off.
   logic                open      [PLANES];
   logic [9:0]          run_start [PLANES];
   logic [17:0]         run_sum   [PLANES];
@@ -168,8 +164,7 @@ module segment
         base_sum    = run_sum[p];
         base_moment = run_moment[p];
         new_sum     = base_sum + 18'(h_sum[p]);
-        new_moment  = base_moment + (odd_on ? {8'd0, base_sum, 1'b0} : {9'd0, base_sum})
-                    + 27'(h_step[p]);
+        new_moment  = base_moment + {8'd0, base_sum, 1'b0} + 27'(h_step[p]);
         start       = open[p] ? run_start[p] : {h_pair, !even_on};
 
         open[p]       <= odd_on && next_on;
@@ -196,11 +191,12 @@ module segment
   logic [2:0]          push_drops;
   logic                line_taken;
 
+  // full when the pointers differ in their top bit only
   always_comb begin
     push_drops = '0;
     for (int p = 0; p < PLANES; p++) begin
       skid_push[p] = e_valid[p] && line_taken
-                  && (wr_ptr[p] - free_ptr[p]) != (SKID_LOG2 + 1)'(1 << SKID_LOG2);
+                  && (wr_ptr[p] ^ free_ptr[p]) != (SKID_LOG2 + 1)'(1 << SKID_LOG2);
       push_drops   = push_drops + 3'(e_valid[p] && !skid_push[p]);
     end
   end
@@ -273,6 +269,9 @@ module segment
   logic                header_sol;
   logic                header_eol;
   logic                pop_drop;
+  logic [RUN_BITS-1:0] run_out;
+
+  assign run_out = skid_held[0] | skid_held[1] | skid_held[2] | skid_held[3];
 
   // fifo_free does not yet count the record in rec_data, and a run leaves two
   // places for the end and start of line records
@@ -376,9 +375,10 @@ module segment
           read_plane <= 2'(p);
           read_addr  <= SKID_LOG2'(rd_ptr[p]);
         end
-        if (skid_pop[p])
-          free_ptr[p] <= free_ptr[p] + 1'b1;
       end
+
+      // an entry picked in one cycle is read from the EBR in the next
+      free_ptr <= rd_ptr;
 
       // the EBR outputs go straight to registers, the planes are merged after them
       w_valid   <= read_valid;
@@ -389,8 +389,8 @@ module segment
 
       // rec_data is only looked at with rec_valid, so it needs no hold
       rec_valid <= x_valid && !pop_drop;
-      rec_data  <= {REC_RUN, 2'b00, 1'b0, x_plane,
-                    skid_held[0] | skid_held[1] | skid_held[2] | skid_held[3]};
+      rec_data  <= {REC_RUN, 2'b00, 1'b0, x_plane, run_out[RUN_BITS-1:27],
+                    run_out[45] ? run_out[26:0] : run_out[26:0] - 27'(run_out[44:27])};
       if (pop_drop)
         ser_dropped <= 1'b1;
 
