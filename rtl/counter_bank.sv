@@ -2,8 +2,9 @@
 // Each counter collects its steps in a small pending count, and an update
 // slot visits the counters in turn and adds the pending count into the value
 // held in LUT RAM. A read takes the RAM's read port for its cycle, and the
-// update of that cycle waits. After a reset the slot first writes zero to
-// every counter, and a read answers zero meanwhile.
+// update of that cycle waits. The RAM is never cleared: a reset clears a
+// valid bit per counter instead, and a counter reads zero until its first
+// update has written it.
 module counter_bank #(
   parameter int COUNTERS = 5,
   parameter int WIDTH    = 32
@@ -23,35 +24,32 @@ module counter_bank #(
   (* ram_style = "distributed" *) logic [WIDTH-1:0] value [COUNTERS];
 
   logic [1:0]            pending [COUNTERS];
+  logic [COUNTERS-1:0]   valid;
   logic [INDEX_BITS-1:0] slot;
-  logic                  clearing;
   logic [INDEX_BITS-1:0] address;
-  logic [WIDTH-1:0]      stored;
   logic                  update;
 
   assign address    = read ? read_index : slot;
-  assign stored     = value[address];
+  assign read_value = valid[address] ? value[address] : '0;
   assign update     = !read && !rst;
-  assign read_value = clearing ? '0 : stored;
 
   always_ff @(posedge clk)
     if (update)
-      value[slot] <= clearing ? '0 : stored + WIDTH'(pending[slot]);
+      value[slot] <= read_value + WIDTH'(pending[slot]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot     <= '0;
-      clearing <= 1'b1;
+      slot  <= '0;
+      valid <= '0;
       for (int i = 0; i < COUNTERS; i++)
         pending[i] <= '0;
     end else begin
       if (update) begin
-        slot <= slot == INDEX_BITS'(COUNTERS - 1) ? '0 : slot + 1'b1;
-        if (slot == INDEX_BITS'(COUNTERS - 1))
-          clearing <= 1'b0;
+        slot        <= slot == INDEX_BITS'(COUNTERS - 1) ? '0 : slot + 1'b1;
+        valid[slot] <= 1'b1;
       end
       for (int i = 0; i < COUNTERS; i++)
-        if (update && !clearing && slot == INDEX_BITS'(i))
+        if (update && slot == INDEX_BITS'(i))
           pending[i] <= 2'(step[i]);
         else
           pending[i] <= pending[i] + 2'(step[i]);
@@ -62,7 +60,7 @@ module counter_bank #(
   // a full pending count would lose a step
   always @(posedge clk)
     for (int i = 0; i < COUNTERS; i++)
-      if (!rst && step[i] && pending[i] == 2'd3 && !(update && !clearing && slot == INDEX_BITS'(i)))
+      if (!rst && step[i] && pending[i] == 2'd3 && !(update && slot == INDEX_BITS'(i)))
         $error("counter_bank: counter %0d lost a step", i);
 `endif
 

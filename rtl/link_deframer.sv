@@ -95,7 +95,7 @@ module link_deframer (
 
   state_t      state;
   logic        accept;
-  logic [9:0]  count;
+  logic [9:0]  address;
   logic [23:0] header;
   logic [3:0]  committed;
   logic [1:0]  base;
@@ -106,6 +106,7 @@ module link_deframer (
     crc_error_gray = '0;
   end
 
+  // a line takes three blocks of 256 words from the block of its first word
   assign base = 2'd0 - committed[1:0];
 
   always_ff @(posedge clk) begin
@@ -122,17 +123,17 @@ module link_deframer (
           end
 
         HEADER: begin
-          header <= {word[31:24], word[15:0]};
-          count  <= '0;
-          state  <= PIXELS;
+          header  <= {word[31:24], word[15:0]};
+          address <= {base, 8'd0};
+          state   <= PIXELS;
         end
 
         PIXELS: begin
           wr_en   <= accept;
-          wr_addr <= {base, 8'd0} + count;
+          wr_addr <= address;
           wr_data <= word;
-          count   <= count + 1'b1;
-          if (count == 10'(rmc_pkg::LINE_WORDS - 1))
+          address <= address + 1'b1;
+          if (address == {base + 2'd2, 8'hFF})
             state <= CHECKSUM;
         end
 

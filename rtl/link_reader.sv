@@ -59,7 +59,6 @@ module link_reader (
 
   state_t      state;
   logic [15:0] number;
-  logic [7:0]  flags;
   logic [8:0]  row;
   logic [8:0]  cycle;
   logic [15:0] distance;
@@ -72,9 +71,6 @@ module link_reader (
   logic [15:0] learn_offset;
   logic [15:0] last_number;
   logic [3:0]  mismatch_run;
-  logic [15:0] line_y_next;
-  logic        line_gap_next;
-  logic        line_long_gap_next;
 
   // line sequencer, which uses last_number for the learning lines too. The
   // distance is registered in MEASURE, after number has been taken and
@@ -120,8 +116,8 @@ module link_reader (
       case (state)
         WAIT:
           if (committed != taken) begin
-            number     <= header_data[15:0];
-            flags      <= header_data[23:16];
+            number       <= header_data[15:0];
+            camera_flags <= header_data[23:16];
             row        <= {2'd0 - taken[1:0], 7'd0};
             taken      <= taken + 1'b1;
             taken_gray <= (taken + 1'b1) ^ ((taken + 1'b1) >> 1);
@@ -131,9 +127,10 @@ module link_reader (
         MEASURE:
           state <= DECIDE;
 
+        // The line number and flags change a cycle after px_last of the
+        // line before, at the earliest, and hold until px_last of this line.
         DECIDE: begin
-          camera_flags <= flags;
-          cycle        <= '0;
+          cycle <= '0;
           if (!locked) begin
             learn_count <= learn_next;
             last_number <= number;
@@ -155,13 +152,14 @@ module link_reader (
               mismatch_loss <= 1'b1;
             end
           end
-          if (pass)
-            state <= READ;
-          else
+          if (pass) begin
+            line_y        <= pass_y;
+            line_gap      <= pass_gap;
+            line_long_gap <= pass_long_gap;
+            state         <= READ;
+          end else begin
             state <= WAIT;
-          line_y_next        <= pass_y;
-          line_gap_next      <= pass_gap;
-          line_long_gap_next <= pass_long_gap;
+          end
         end
 
         // three pair reads in every four cycles give four pixel pairs
@@ -227,11 +225,6 @@ module link_reader (
         endcase
         if (data_phase != 2'd3)
           held <= rd_data[63:16];
-        if (data_first) begin
-          line_y        <= line_y_next;
-          line_gap      <= line_gap_next;
-          line_long_gap <= line_long_gap_next;
-        end
       end
     end
   end

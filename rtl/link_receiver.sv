@@ -108,7 +108,7 @@ module link_receiver #(
   logic [7:0]   grace;
   (* ram_style = "distributed" *) logic [7:0] pass_map [TAPS];
   logic [7:0]   pass_word;
-  logic [2:0]   scan_lane;
+  logic [7:0]   scan_lane;
   logic         scan_phase;
   logic         scan_bit;
   logic         run_longest;
@@ -127,7 +127,8 @@ module link_receiver #(
     pass_word <= pass_map[tap];
   end
 
-  assign scan_bit = pass_word[scan_lane];
+  // one-hot lane select, two LUT levels to the run tracker
+  assign scan_bit = (pass_word & scan_lane) != 0;
 
   // Tap compares, a cycle ahead of their use. The tap holds for at least a
   // cycle before RECORD, the second cycle of a scan step and SET_HIGH.
@@ -144,7 +145,8 @@ module link_receiver #(
   logic [3:0] lane_word [8];
   logic [3:0] lane_delayed[8][3];
   logic [1:0] word_delay[8];
-  logic [3:0] lane_last [8];
+  logic [7:0] lane_was_a;
+  logic [7:0] lane_was_b;
   logic [2:0] idle_run  [8];
   logic [7:0] lane_break;
   logic [4:0] break_history[8];
@@ -153,11 +155,11 @@ module link_receiver #(
   always_ff @(posedge clk)
     for (int k = 0; k < 8; k++) begin
       lane_word[k]  <= window[k][slip[k]];
-      lane_last[k]  <= lane_word[k];
-      lane_break[k] <= lane_last[k] == LANE_IDLE_B && idle_run[k] >= 3'd4 &&
-                       lane_word[k] != LANE_IDLE_A;
-      if ((lane_word[k] == LANE_IDLE_A && lane_last[k] == LANE_IDLE_B) ||
-          (lane_word[k] == LANE_IDLE_B && lane_last[k] == LANE_IDLE_A)) begin
+      lane_was_a[k] <= lane_word[k] == LANE_IDLE_A;
+      lane_was_b[k] <= lane_word[k] == LANE_IDLE_B;
+      lane_break[k] <= lane_was_b[k] && idle_run[k] >= 3'd4 && lane_word[k] != LANE_IDLE_A;
+      if ((lane_word[k] == LANE_IDLE_A && lane_was_b[k]) ||
+          (lane_word[k] == LANE_IDLE_B && lane_was_a[k])) begin
         if (idle_run[k] != 3'd7)
           idle_run[k] <= idle_run[k] + 1'b1;
       end else begin
@@ -279,7 +281,7 @@ module link_receiver #(
           streak_clear <= 1'b1;
           if (tap_last) begin
             tap         <= '0;
-            scan_lane   <= '0;
+            scan_lane   <= 8'd1;
             scan_phase  <= 1'b0;
             run_length  <= '0;
             best_length <= '0;
@@ -324,13 +326,16 @@ module link_receiver #(
         end
 
         SCAN_LANE: begin
-          target[scan_lane]       <= best_start + 7'(best_length >> 1);
-          window_short[scan_lane] <= best_length < 8'(MIN_WINDOW);
-          run_length              <= '0;
-          best_length             <= '0;
-          scan_phase              <= 1'b0;
-          scan_lane               <= scan_lane + 1'b1;
-          if (scan_lane == 3'd7)
+          for (int k = 0; k < 8; k++)
+            if (scan_lane[k]) begin
+              target[k]       <= best_start + 7'(best_length >> 1);
+              window_short[k] <= best_length < 8'(MIN_WINDOW);
+            end
+          run_length  <= '0;
+          best_length <= '0;
+          scan_phase  <= 1'b0;
+          scan_lane   <= {scan_lane[6:0], 1'b0};
+          if (scan_lane[7])
             state <= PICK;
           else
             state <= SCAN;
