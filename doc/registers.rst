@@ -44,7 +44,9 @@ Address Access Reset Contents
 0x006   RO           line gaps
 0x007   RO           losses
 0x008   RO           camera flags of the last header
-0x010   RO           delay tap of lane k at 0x010 + k
+0x010   RO           delay tap of lane k at 0x010 + k, as set by the last
+                     training (zero after a pix_clk reset until a training
+                     completes)
 ======= ====== ===== ===========================================================
 
 Block 2, shading, separation and thresholds (pix_clk, per camera)

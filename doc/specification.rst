@@ -98,14 +98,16 @@ Line buffer
 The deframer writes the 768 pixel words of each line into a line buffer of
 1,024 words in two EBR, even word addresses in one and odd in the other.
 The k-th committed line starts at word ``(768 * k) mod 1024``. A line is
-committed when its CRC matches, and its header is then stored in slot
-``k mod 4`` of a header table before the committed-line count steps. A line
+committed when its CRC matches, and its header is then stored in the header
+slot before the committed-line count steps. A line
 whose CRC fails, that is cut short by a SOL or idle word, or that would
 overwrite words not yet read, is discarded and the write pointer returns to
 the start of the line. The committed-line count and the lines-read count cross
 between ``cam_clk[i]`` and ``pix_clk`` as 4-bit Gray counts that step by one.
 The writer accepts a new line only when the reader has taken every committed
-line. The reader never pauses and reads 150 Mwords/s against the writer's
+line, so at most one committed line waits at a time, and one header slot is
+enough. The reader copies the header when it takes the line. The reader never
+pauses and reads 150 Mwords/s against the writer's
 140 Mwords/s, so a line being written never reaches a word that has not been
 read.
 
@@ -525,10 +527,11 @@ held word settled before the first synchronizer flop samples it.
 From               To                 Signals                               Method
 ================== ================== ===================================== =======================================
 cam_clk[i]         pix_clk            committed-line count, CRC errors      4-bit Gray counts, two-flop synchronizers
-cam_clk[i]         pix_clk            header slots                          held, written before the count steps
+cam_clk[i]         pix_clk            header slot                           held, written before the count steps
 cam_clk[i]         pix_clk            line data                             dual-clock EBR, read after the commit
 cam_clk[i]         pix_clk            trained, aligned, receiver loss,      levels, two-flop synchronizers
-                                      activity toggle, delay taps
+                                      activity toggle
+cam_clk[i]         pix_clk            delay taps                            held, taken while trained is set
 pix_clk            cam_clk[i]         lines-taken count                     4-bit Gray count, two-flop synchronizer
 pix_clk            cam_clk[i]         camera hold (reset)                   level, three-flop synchronizer
 pix_clk            obj_clk            run records                           asynchronous FIFO, Gray pointers

@@ -59,11 +59,7 @@ module link_core #(
   logic        word_sol;
   logic [3:0]  taken_gray;
   logic [3:0]  committed_gray;
-  logic        header_write;
-  logic [1:0]  header_index;
-  logic [23:0] header_data;
-  logic [1:0]  header_read_index;
-  logic [23:0] header_read_data;
+  logic [23:0] header_slot;
   logic [3:0]  crc_error_gray;
   logic        wr_en;
   logic [9:0]  wr_addr;
@@ -80,8 +76,7 @@ module link_core #(
     .clk(cam_clk), .rst(cam_rst), .aligned(aligned), .word(word),
     .word_idle_a(word_idle_a), .word_idle_b(word_idle_b), .word_sol(word_sol),
     .taken_gray(taken_gray), .committed_gray(committed_gray),
-    .header_write(header_write), .header_index(header_index), .header_data(header_data),
-    .crc_error_gray(crc_error_gray),
+    .header_slot(header_slot), .crc_error_gray(crc_error_gray),
     .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data), .rx_loss(rx_loss));
 
   // line buffer
@@ -91,9 +86,7 @@ module link_core #(
 
   link_line_buffer u_line_buffer (
     .wr_clk(cam_clk), .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data),
-    .header_write(header_write), .header_index(header_index), .header_data(header_data),
-    .rd_clk(pix_clk), .rd_en(rd_en), .rd_row(rd_row), .rd_data(rd_data),
-    .header_read_index(header_read_index), .header_read_data(header_read_data));
+    .rd_clk(pix_clk), .rd_en(rd_en), .rd_row(rd_row), .rd_data(rd_data));
 
   // status into pix_clk
   logic        trained_pix;
@@ -155,7 +148,7 @@ module link_core #(
   link_reader u_reader (
     .clk(pix_clk), .rst(pix_rst),
     .committed_gray(committed_gray), .taken_gray(taken_gray),
-    .header_index(header_read_index), .header_data(header_read_data),
+    .header_slot(header_slot),
     .rd_en(rd_en), .rd_row(rd_row), .rd_data(rd_data),
     .trig_count(trig_count), .unlock(relock_loss),
     .px_valid(px_valid), .px_data(px_data), .px_first(px_first), .px_last(px_last),

@@ -1,7 +1,11 @@
-// The committed-line count and the CRC error count are set at configuration
-// and never reset. A camera reset then leaves the count that
-// pix_clk follows untouched, and the write side restarts at the last
+// The committed-line count, the header slot and the CRC error count are set
+// at configuration and never reset. A camera reset then leaves the count
+// that pix_clk follows untouched, and the write side restarts at the last
 // committed line.
+//
+// One header slot is enough: a line is accepted only when the reader has
+// taken every committed line, and the reader takes the header with the line,
+// so at most one committed line is waiting at any time.
 module link_deframer (
   input  logic        clk,
   input  logic        rst,
@@ -14,9 +18,7 @@ module link_deframer (
 
   input  logic [3:0]  taken_gray,
   output logic [3:0]  committed_gray,
-  output logic        header_write,
-  output logic [1:0]  header_index,
-  output logic [23:0] header_data,
+  output logic [23:0] header_slot,
   output logic [3:0]  crc_error_gray,
 
   output logic        wr_en,
@@ -104,6 +106,7 @@ module link_deframer (
     committed      = '0;
     committed_gray = '0;
     crc_error_gray = '0;
+    header_slot    = '0;
   end
 
   // a line takes three blocks of 256 words from the block of its first word
@@ -194,11 +197,9 @@ module link_deframer (
   end
 
   // the header slot is written a cycle before the count steps
-  assign header_write = verdict && accept && crc_good && !rst;
-  assign header_index = committed[1:0];
-  assign header_data  = header;
-
   always_ff @(posedge clk) begin
+    if (verdict && accept && crc_good && !rst)
+      header_slot <= header;
     if (commit && !rst) begin
       committed      <= committed + 1'b1;
       committed_gray <= (committed + 1'b1) ^ ((committed + 1'b1) >> 1);

@@ -9,8 +9,7 @@ module link_reader (
   input  logic        rst,
 
   input  logic [3:0]  committed_gray,
-  output logic [1:0]  header_index,
-  input  logic [23:0] header_data,
+  input  logic [23:0] header_slot,
   output logic [3:0]  taken_gray,
 
   output logic        rd_en,
@@ -51,8 +50,6 @@ module link_reader (
     taken      = '0;
     taken_gray = '0;
   end
-
-  assign header_index = taken[1:0];
 
   // take, decide, read
   typedef enum logic [1:0] {WAIT, MEASURE, DECIDE, READ} state_t;
@@ -116,8 +113,8 @@ module link_reader (
       case (state)
         WAIT:
           if (committed != taken) begin
-            number       <= header_data[15:0];
-            camera_flags <= header_data[23:16];
+            number       <= header_slot[15:0];
+            camera_flags <= header_slot[23:16];
             row        <= {2'd0 - taken[1:0], 7'd0};
             taken      <= taken + 1'b1;
             taken_gray <= (taken + 1'b1) ^ ((taken + 1'b1) >> 1);

@@ -34,7 +34,7 @@ module link_receiver #(
   localparam int TAPS = 128;
 
   typedef enum logic [4:0] {
-    LOAD, SETTLE, DWELL, RECORD, STEP_HIGH, STEP_LOW, SCAN, SCAN_LANE, PICK, SET_LOAD,
+    LOAD, SETTLE, DWELL, RECORD, STEP_HIGH, STEP_LOW, SCAN, SCAN_END, SCAN_LANE, PICK, SET_LOAD,
     SET_HIGH, SET_LOW, SLIP, DESKEW, VERIFY, RUN
   } state_t;
 
@@ -102,7 +102,7 @@ module link_receiver #(
   // The pass bits of every lane are written into a map at their tap, and
   // after the sweep one tracker finds the longest run of every lane in turn,
   // two cycles a tap. The map sits in LUT RAM, one word a tap, and its read
-  // word is registered in the first cycle of a tap and used in the second.
+  // word is registered in the first cycle of a tap.
   logic [6:0]   tap;
   logic [10:0]  timer;
   logic [7:0]   grace;
@@ -210,6 +210,41 @@ module link_receiver #(
     word_alternates <= (word_idle_a && word_was_b) || (word_idle_b && word_was_a);
   end
 
+  // Run tracker of the scan. The bit of a tap is registered in the second
+  // cycle of the tap, with the compare of the run so far, and the tracker
+  // takes it in the cycle after, which is the first cycle of the next tap or
+  // SCAN_END after the last one. Every input of the update is then a
+  // register.
+  logic       scan_ready;
+  logic       scan_taken;
+  logic [6:0] scan_tap;
+
+  always_ff @(posedge clk) begin
+    scan_ready <= state == SCAN && scan_phase;
+    if (state == SCAN && scan_phase) begin
+      scan_taken  <= scan_bit;
+      scan_tap    <= tap;
+      run_longest <= run_length >= best_length;
+    end
+
+    if ((state == RECORD && tap_last) || state == SCAN_LANE) begin
+      run_length  <= '0;
+      best_length <= '0;
+    end else if (scan_ready) begin
+      if (scan_taken) begin
+        if (run_length == 0)
+          run_start <= scan_tap;
+        run_length <= run_length + 1'b1;
+        if (run_longest) begin
+          best_length <= run_length + 1'b1;
+          best_start  <= run_length == 0 ? scan_tap : run_start;
+        end
+      end else begin
+        run_length <= '0;
+      end
+    end
+  end
+
   // training sequence
   logic dwell_end;
   logic all_pass;
@@ -283,8 +318,6 @@ module link_receiver #(
             tap         <= '0;
             scan_lane   <= 8'd1;
             scan_phase  <= 1'b0;
-            run_length  <= '0;
-            best_length <= '0;
             state       <= SCAN;
           end else begin
             state <= STEP_HIGH;
@@ -305,25 +338,15 @@ module link_receiver #(
         // longest passing run of one lane
         SCAN: begin
           scan_phase <= !scan_phase;
-          if (!scan_phase) begin
-            run_longest <= run_length >= best_length;
-          end else begin
-            if (scan_bit) begin
-              if (run_length == 0)
-                run_start <= tap;
-              run_length <= run_length + 1'b1;
-              if (run_longest) begin
-                best_length <= run_length + 1'b1;
-                best_start  <= run_length == 0 ? tap : run_start;
-              end
-            end else begin
-              run_length <= '0;
-            end
+          if (scan_phase) begin
             tap <= tap + 1'b1;
             if (tap_last)
-              state <= SCAN_LANE;
+              state <= SCAN_END;
           end
         end
+
+        SCAN_END:
+          state <= SCAN_LANE;
 
         SCAN_LANE: begin
           for (int k = 0; k < 8; k++)
@@ -331,8 +354,6 @@ module link_receiver #(
               target[k]       <= best_start + 7'(best_length >> 1);
               window_short[k] <= best_length < 8'(MIN_WINDOW);
             end
-          run_length  <= '0;
-          best_length <= '0;
           scan_phase  <= 1'b0;
           scan_lane   <= {scan_lane[6:0], 1'b0};
           if (scan_lane[7])

@@ -1,11 +1,13 @@
 # Out-of-context timing of segment
 
-The segmentation unit of one camera was built alone with
-`tests/unit/pixel/ooc.sh segment rtl/segment.sv` (Yosys `synth_ecp5`,
-nextpnr-ecp5 `--85k --package CABGA756 --speed 8 --out-of-context --placer
-static --freq 133`). The final run is at commit 4430703. The ports are
-unconstrained, so `fifo_free` is timed only from the point where it enters a
-register-to-register path.
+The segmentation unit of one camera is built alone with
+`SEED=n tests/unit/pixel/ooc.sh segment rtl/segment.sv` (Yosys `synth_ecp5
+-nowidelut`, nextpnr-ecp5 `--85k --package CABGA756 --speed 8
+--out-of-context --placer static --freq 133`, seeds 1 and 2). The current
+figures are at commit a0638f0 and are given under "Reduction" below. The
+runs in the first table were made before the flow took `-nowidelut` and
+with seed 1 only. The ports are unconstrained, so `fifo_free` is timed only
+from the point where it enters a register-to-register path.
 
 | Run | pix_clk Fmax (target 133 MHz) | TRELLIS_COMB | Worst path |
 |---|---|---|---|
@@ -39,7 +41,9 @@ Info:    routing  1.59  4.67 Net e_end_LUT4_C_Z[3] (57,37) -> (55,56)
 Info: Max frequency for clock 'pix_clk': 159.41 MHz (PASS at 133.00 MHz)
 ```
 
-## Resources
+## Resources at 4430703
+
+These figures were made with wide LUTs allowed.
 
 | Resource | Used | Target per camera |
 |---|---|---|
@@ -64,7 +68,65 @@ plane and clock two 9-bit threshold subtractions, an 18-bit weight sum and a
 27-bit double sum with three operands, which is about 230 CCU2C, or 460 cells,
 before the record mux, the pointers of the four skid buffers, the line queues
 and two 32-bit counters. No change was found that reaches the target without
-dropping a function of the unit, so the best figure is 1,879.
+dropping a function of the unit, so the best figure was then 1,879.
 
-Not checked: hold time, paths from `fifo_free` through the FIFO's own
+Not checked then: hold time, paths from `fifo_free` through the FIFO's own
 register, and placement next to the other units of the camera.
+
+## Reduction
+
+The unit was measured again with `-nowidelut` at commit 29832cf and then
+reduced at three causes. The bench (`sh tests/unit/pixel/run.sh`) passed with
+139 records equal to the model, and the planted fault P4, which follows the
+rewritten full test, was caught (`python3 scripts/plant.py run P4`).
+
+- The double sum took either A or 2A, depending on whether the pair ended on
+  its even pixel, so every plane had a 19-bit multiplexer ahead of its adder
+  and a four-way case on the pixel step. The loop now always adds
+  `2A + 2 w0 + w1`, which is exact because the weight of a pixel that is off
+  is zero. A run that ends on an even pixel then carries its W once too often
+  in S, and the serializer subtracts it after the four skid buffers, in one
+  place instead of four. S stays below 2^27 with the extra W.
+- The free pointer of a skid buffer stepped one cycle after its read pointer
+  in every case, so it is now a register copy of the read pointer, and four
+  6-bit incrementers are gone.
+- The full test subtracted the free pointer from the write pointer and
+  compared with 32. The pointers differ by 32 exactly when they differ in the
+  top bit alone, so the test is an XOR and a compare.
+
+| Run | TRELLIS_COMB | TRELLIS_FF | LUT4 (Yosys) | CCU2C (Yosys) | DP16KD | MULT18X18D | pix_clk seed 1 | pix_clk seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| before (29832cf) | 1,734 | 1,430 | 978 | 279 | 8 | 0 | 148.83 MHz | 155.33 MHz |
+| after (a0638f0) | 1,579 | 1,430 | 871 | 269 | 8 | 0 | 167.20 MHz | 164.61 MHz |
+
+No LUT RAM is used. The worst path of the second run starts at `rec_valid`
+and runs through the line-queue pop into the carry chain of the
+lines-segmented counter:
+
+```
+Info:   clk-to-q  0.40  0.40 Source rec_valid_TRELLIS_FF_Q.Q
+Info:      setup  0.12  5.98 Source lines_segmented_TRELLIS_FF_Q_30.DI
+Info: Max frequency for clock 'pix_clk': 167.20 MHz (PASS at 133.00 MHz)
+```
+
+Two further changes were tried and dropped. Reassociating the three-operand
+moment sum as `S + (2A + step)` left the CCU2C count at 279 and added 35
+LUT4. Moving the two 32-bit counters into a LUT RAM with one shared adder,
+as in the camera link, saves nothing here: two counters cost 32 CCU2C, and
+the shared adder with eight TRELLIS_DPR16X4 costs about the same.
+
+## Still over its share
+
+The unit stays 379 cells above the 1,200 of its share. The arithmetic of four
+planes at two pixels a clock is about 230 CCU2C (460 cells): eight 9-bit
+threshold subtractions, four weight sums, four pixel steps, four 18-bit run
+sums and four 27-bit three-operand double sums. The rest is the four skid
+buffers' pointers and pick logic, the 72-bit record multiplexer with the
+OR of the four skid outputs, the line queues and the two 32-bit counters
+(32 CCU2C). The 1,430 flip-flops are mostly the run records on their way
+into and out of the skid EBR (4 x 65 before and 4 x 65 after), the run
+sums and the record register.
+
+Not checked: hold time, the unit placed with the rest of the camera, and the
+top-level cases on this netlist after place and route (the cases run on the
+RTL).
