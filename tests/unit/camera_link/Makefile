@@ -6,13 +6,23 @@ RTL := $(addprefix $(ROOT)/rtl/, rmc_pkg.sv cdc_sync.sv counter_bank.sv link_rec
          link_line_buffer.sv link_reader.sv link_relock.sv link_core.sv camera_link.sv)
 PRIMS := $(addprefix $(ROOT)/sim/ecp5/, IDDRX2F.v ECLKSYNCB.v CLKDIVF.v DELAYF.v)
 
-.PHONY: all run variants planted four-state lint icarus ooc io-check clean
+.PHONY: all run counters variants planted four-state lint icarus ooc io-check clean
 
 all: run icarus
 
-run: $(BUILD)/obj/Vtb_camera_link $(BUILD)/link_words.hex
+run: counters $(BUILD)/obj/Vtb_camera_link $(BUILD)/link_words.hex
 	cd $(BUILD) && ./obj/Vtb_camera_link | tee run.log
 	grep -q "^[0-9]* passed, 0 failed" $(BUILD)/run.log
+
+# shared status counters, and a crowded run that must report a lost step
+counters:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/counters.vvp -s tb_counter_bank $(ROOT)/rtl/counter_bank.sv $(HERE)/tb_counter_bank.sv
+	vvp -n $(BUILD)/counters.vvp | tee $(BUILD)/counters.log
+	grep -q "^5 passed, 0 failed" $(BUILD)/counters.log
+	! grep -q "ERROR" $(BUILD)/counters.log
+	vvp -n $(BUILD)/counters.vvp +crowd | tee $(BUILD)/counters_crowd.log
+	grep -q "lost a step" $(BUILD)/counters_crowd.log
 
 # other word clock offsets, skew signs and late lanes
 variants: $(BUILD)/obj/Vtb_camera_link $(BUILD)/link_words.hex

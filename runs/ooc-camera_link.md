@@ -1,10 +1,12 @@
 # Out-of-context timing of camera_link
 
-The final run is at commit e42d4d4 and was made with
-`make -C tests/unit/camera_link ooc`. It synthesizes `link_core` with Yosys
-`synth_ecp5` and places and routes it with nextpnr-ecp5 `--85k --package
-CABGA756 --speed 8 --out-of-context --placer static`, with `cam_clk` at 187 MHz
-and `pix_clk` at 133 MHz from `tests/unit/camera_link/ooc_clocks.py`.
+The current run is at commit edee134 and was made with
+`make -j2 -C tests/unit/camera_link ooc`. It synthesizes `link_core` with Yosys
+`synth_ecp5 -nowidelut` and places and routes it with nextpnr-ecp5 `--85k
+--package CABGA756 --speed 8 --out-of-context --placer static` on seeds 1 and
+2, with `cam_clk` at 187 MHz and `pix_clk` at 133 MHz from
+`tests/unit/camera_link/ooc_clocks.py`. Runs before 29832cf allowed wide LUTs
+and used the default seed only.
 
 Out of context nextpnr cannot pack the I/O cells, because it puts DELAYF and
 IDDRX2F into IOLOGIC only next to a pin-constrained PIO. The run therefore
@@ -13,35 +15,154 @@ and IDDRX2F. The I/O cells were placed in a second run, described below.
 
 ## Result
 
-| Clock | Target | Fmax |
-|---|---|---|
-| `cam_clk` | 187 MHz | 193.09 MHz |
-| `pix_clk` | 133 MHz | 141.22 MHz |
+| Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|
+| `cam_clk` | 187 MHz | 208.81 MHz | 225.84 MHz |
+| `pix_clk` | 133 MHz | 158.48 MHz | 150.53 MHz |
 
 | Resource | Used | Share of the requirement (3,600 LUTs, 8 RAMs, 0 multipliers for four cameras) |
 |---|---|---|
-| TRELLIS_COMB | 2,347 (Yosys: 1,777 LUT4, 220 CCU2C, 354 PFUMX, 57 L6MUX21) | 900, missed by a factor of 2.6 |
-| TRELLIS_FF | 2,658 | |
+| TRELLIS_COMB | 2,038 (Yosys: 1,478 LUT4, 151 CCU2C, 24 TRELLIS_DPR16X4) | 900, missed by a factor of 2.3 |
+| TRELLIS_FF | 1,383 | |
+| TRELLIS_RAMW | 24 | |
 | DP16KD | 2 | 2 |
 | MULT18X18D | 0 | 0 |
 
 ```
-Info: Max frequency for clock 'pix_clk': 141.22 MHz (PASS at 133.01 MHz)
-Info: Max frequency for clock 'cam_clk': 193.09 MHz (PASS at 187.02 MHz)
-Info: Max delay posedge cam_clk -> posedge pix_clk: 2.82 ns
-Info: Max delay posedge pix_clk -> posedge cam_clk: 0.96 ns
+Info: Max frequency for clock 'pix_clk': 158.48 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'cam_clk': 208.81 MHz (PASS at 187.02 MHz)
 ```
 
-The worst `cam_clk` path (5.18 ns, 1.12 ns of logic) is the shift enable of
-the tap pass maps, decoded from the scan phase and lane and spread over 128
-flip-flops of a lane. It is active only while the receiver trains. The worst
-`pix_clk` path (7.08 ns) is the line sequencer's distance
-`number - last - 1`, a 16-bit carry chain, and its compare with 16. The worst
-crossing paths are the header slot multiplexer into the reader (2.82 ns) and
-the taken-line Gray count into its first synchronizer flop (0.96 ns). The slot
-is written a `cam_clk` cycle before the committed count steps and is read at
-least two `pix_clk` cycles after the count has passed its synchronizer, so a
-bound of 10 ns holds with a wide margin.
+The worst `cam_clk` paths are now training control with about 1.3 ns of
+logic and 3.1 to 3.5 ns of routing (the tap register through the pass map
+into the enable of `streak_clear` on seed 1, the lane pass flags into
+`dwell_end` on seed 2). The worst `pix_clk` paths are the read-modify-write
+of the shared status counters (6.31 ns, seed 1) and the sequencer's decision
+from the registered distance (6.64 ns, seed 2). The worst crossing paths
+are the header slot into the reader (1.62 ns, seed 1) and the held taps
+(1.23 ns, seed 2) from `cam_clk`, and the taken-line Gray count (1.16 ns)
+the other way.
+
+```
+Info: Max delay posedge cam_clk -> posedge pix_clk: 1.62 ns
+Info: Max delay posedge pix_clk -> posedge cam_clk: 1.16 ns
+```
+
+## Reduction and timing at 187 and 133 MHz
+
+The first runs with `-nowidelut` on seeds 1 and 2 (commit 29832cf) missed
+`pix_clk` on seed 1 at 128.01 MHz, on the line sequencer's distance
+`number - last - 1` and its compares feeding the decision in the same cycle.
+The unit then took 2,320 TRELLIS_COMB and 1,648 flip-flops. Each step below
+removed a cause found in the run before it, and each was checked with the
+camera link bench (`make -C tests/unit/camera_link run four-state variants
+planted`), which chose the same eight taps and passed the same lines in every
+run.
+
+| Step (commit) | cam_clk s1 | cam_clk s2 | pix_clk s1 | pix_clk s2 | COMB | FF | RAMW |
+|---|---|---|---|---|---|---|---|
+| before (29832cf) | 195.58 | 193.46 | 128.01 | 134.08 | 2,320 | 1,648 | 16 |
+| shared counters, registered distance (168ffa4) | 180.60 | 176.58 | 156.91 | 161.16 | 2,153 | 1,499 | 24 |
+| registered idle, SOL and tap flags (e65c493) | 212.54 | 195.58 | 163.85 | 160.18 | 2,116 | 1,440 | 30 |
+| CRC check in the register, held taps (a0638f0) | 205.34 | | 148.94 | | 2,099 | 1,350 | 30 |
+| one-hot scan lane, counter valid bits (5b726ae) | 228.15 | 223.56 | 157.18 | 159.29 | 2,071 | 1,349 | 30 |
+| one header slot in flip-flops, registered tracker (edee134) | 208.81 | 225.84 | 158.48 | 150.53 | 2,038 | 1,383 | 24 |
+
+Frequencies are in MHz. Commit a0638f0 was placed on seed 1 only.
+
+- Status counters. The five 32-bit block 1 counters (lines committed, CRC
+  errors, mismatches, gaps, losses) each had their own 32-bit adder and sat in
+  the read multiplexer. Each steps at most once a line, so they now share one
+  adder in `counter_bank`: every counter collects its steps in a 2-bit
+  pending count, an update slot adds the pending counts into a 5 x 32 LUT RAM
+  in turn, and a read takes the RAM's read port for its cycle. A valid bit
+  per counter stands for the reset, so the RAM is never cleared. The bench
+  asserts that no pending count overflows. This took 65 CCU2C and 149
+  flip-flops out of the unit for eight TRELLIS_DPR16X4.
+- Line sequencer. The distance is registered in a new MEASURE state between
+  taking a line and deciding on it, which costs one `pix_clk` cycle a line.
+  `number - last - 1` is written as `number + ~last`, and the learned offset
+  `trigger - 1 - number` as `trigger + ~number`, so the separate
+  trigger-minus-one register and its adder went. The line number of a passed
+  line is `number + offset` in both states, with the learned offset taken
+  while unlocked. The line number and flags go straight from the decision to
+  the outputs, which change a cycle after `px_last` of the line before at the
+  earliest, and the camera flags are taken with the line.
+- Word compares. The assembled word gets a second register stage, and the
+  IDLE_A, IDLE_B and SOL compares sit between the two. The deframer and the
+  alignment check then start from registered flags, the 32-bit register of
+  the previous word is gone, and the compares that the deframer made again on
+  the same word were removed. The per-lane idle bookkeeping keeps two flags
+  instead of the previous nibble.
+- CRC check. The received CRC word is added into the CRC register like every
+  other word, so a good line leaves the constant `~START_TERM` there. The
+  32-bit register of the received CRC and its 32-bit compare went.
+- Training. The tap compares of the setting pass and the end-of-sweep tap
+  compare are registered a cycle ahead, with the tap step moved to SET_HIGH
+  so that the setting pass keeps its length. SLIP waits for a registered
+  all-lanes-pass flag, a cycle later than before. The lane being scanned is
+  one-hot, its pass bit is registered in the second cycle of a tap, and the
+  run tracker updates from registers in the cycle after, which adds one
+  cycle (SCAN_END) per lane. The scan step path from the lane select to
+  `best_start` had been the worst `cam_clk` path, down to 187.55 MHz in an
+  uncommitted run.
+- Header slot. The reader takes every committed line before the writer
+  accepts the next one, so at most one committed line waits, and the four
+  header slots with their multiplexer became one 24-bit slot. A first try
+  held four slots in LUT RAM, but nextpnr does not time the path from the
+  LUT RAM's write clock to its asynchronous read, so that crossing would have
+  left the report that `scripts/check_cdc.py` reads. The slot is therefore in
+  flip-flops.
+- Delay taps. The taps were synchronized into `pix_clk` through two stages,
+  112 flip-flops. They change only in a training, which starts with trained
+  clear, and a camera reset no longer clears them, so `pix_clk` now takes
+  them in one stage while the synchronized trained level is set.
+- The line buffer write address counts from the line's start block, and the
+  line ends when it reaches the last word of the third block, so the word
+  count and its adder went. The read row counts the same way.
+
+Two attempts were dropped. Registering the pass bit of the scanned lane
+straight from the pass map put the map's 8:1 depth multiplexer and the lane
+multiplexer in one path (tap to `scan_bit`, 6.02 ns, 181.85 MHz). Holding the
+header slots in LUT RAM is described above.
+
+Relock timing. The training is longer by one cycle at the end of SLIP and
+eight cycles in the scan, and the word reaches the deframer one `cam_clk`
+cycle later. The decision on a line comes one `pix_clk` cycle later. In the
+bench the lanes were trained at 113.7 us instead of 113.6 us, with the same
+taps, and every later event fell on the same line. In the top-level cases
+the relocked camera passed its first line 476.259 us (`dr1_replug`) and
+456.236 us (`dr3_reset_access`) after the plug-in, as at 29832cf, and 472.916
+us in `r2_3_loss_flag` before and after. No relock lost a different line in
+these runs.
+
+## Where the LUTs go
+
+Yosys counts of each module synthesized alone with `-nowidelut` at edee134,
+in LUT4 plus two per CCU2C:
+
+| Module | LUT4 | CCU2C | Cells | FF | LUT RAM |
+|---|---|---|---|---|---|
+| `link_receiver` | 690 | 61 | 812 | 726 | 16 |
+| `link_deframer` | 260 | 10 | 280 | 187 | |
+| `link_reader` | 265 | 47 | 359 | 276 | |
+| `link_relock` | 70 | 14 | 98 | 38 | |
+| `counter_bank` | 79 | 16 | 111 | 21 | 8 |
+| rest of `link_core` | 114 | 3 | 120 | 135 | |
+| `link_core` | 1,478 | 151 | 1,780 | 1,383 | 24 |
+
+The receiver is over the whole unit's share by itself. Every lane checks its
+samples against both idle patterns at four slips, counts a 64-cycle streak
+and keeps its pass slip, which is about 40 cells a lane. Every lane has a
+4:1 slip multiplexer and a 4:1 word-delay multiplexer on its 4-bit nibble,
+about 130 cells for the eight lanes, and its own idle run and break history
+for the deskew. Training the lanes one after another would share the streak
+and match logic, but it multiplies the training time by up to eight, which
+moves the relock by several hundred microseconds and changes which lines a
+relock loses, so it was not done. The deframer's 280 cells are mostly the
+CRC-32 network for a 32-bit word a cycle. The reader's are the 48-bit 4:1
+gearing multiplexer from the 64-bit buffer read to two pixels a cycle (about
+100 cells) and the sequencer's three 16-bit adders.
 
 ## Closure
 
@@ -105,19 +226,14 @@ Info: Max delay posedge $glbnet$pix_clk$TRELLIS_IO_IN -> posedge $glbnet$cam_clk
 
 ## Not met or not checked
 
-The unit takes 2.6 times its LUT share. Yosys counts, module by module, are
-about 840 LUTs for the receiver (719 LUT4 and 61 CCU2C), 360 for the deframer
-with the CRC, 480 for the reader and line sequencer, 120 for the relock
-sequencer, and about 420 for the five 32-bit counters, the register read
-multiplexer and the synchronizers. The counters, which the register map fixes
-at 32 bits, need 80 CCU2C (160 LUTs) by themselves. Training the lanes one
-after another would save part of the lane checks at eight times the training
-time, and was not tried.
+The unit still takes 2.3 times its LUT share, for the causes given under
+"Where the LUTs go". At e42d4d4 it took 2.6 times.
 
 No path on `cam_eclk` appears in the report, so the 280 MHz capture in the
 IDDRX2F and the DELAYF setting are not timed by nextpnr. Hold was not
-reported, only the default seed was run, and the unit was not placed with the
-other three cameras or the rest of the design.
+reported, and the unit was not placed with the other three cameras or the
+rest of the design, where `cam_clk` routed at 128 to 133 MHz in the first
+full run (`runs/pnr-r2-first-full.md`).
 
 ## Pass map in LUT RAM
 

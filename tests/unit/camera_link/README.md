@@ -27,10 +27,11 @@ clocks are checked to change one bit at a time.
 
 | Target | Runs |
 |---|---|
-| `make run` | the bench under Verilator, ending with `N passed, N failed` |
+| `make run` | `make counters`, then the bench under Verilator, ending with `N passed, N failed` |
+| `make counters` | `counter_bank` under Icarus against the bench's own counts, and a crowded run that must report a lost step |
 | `make variants` | -150 ppm with mirrored skews, and +300 ppm with another late lane |
 | `make planted` | lanes crossed at the pins, which must fail |
 | `make four-state` | Icarus, no unknown control output after `pix_rst`, and a run without reset that must fail |
 | `make lint`, `make icarus` | Verilator `-Wall`, `read_slang` and Icarus on the unit |
-| `make ooc` | out-of-context timing of `link_core` |
+| `make -j2 ooc` | out-of-context timing of `link_core`, seeds 1 and 2 |
 | `make io-check` | `camera_link` placed with its I/O cells on bank 7 pins |
