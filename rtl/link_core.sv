@@ -117,9 +117,9 @@ module link_core #(
 
   assign clock_running = !quiet_cycles[6] && !hold;
 
-  // The taps are taken while the lanes are trained. They change only in a
-  // training, which starts with trained clear and a camera reset that
-  // leaves them alone, so they are stable whenever trained_pix is set.
+  // The taps change only while the lanes train. A camera reset clears
+  // trained but leaves the taps, so they are stable whenever trained_pix is
+  // set, and they are taken in one stage then.
   always_ff @(posedge pix_clk)
     if (pix_rst)
       taps_pix <= '0;

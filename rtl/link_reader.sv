@@ -115,10 +115,10 @@ module link_reader (
           if (committed != taken) begin
             number       <= header_slot[15:0];
             camera_flags <= header_slot[23:16];
-            row        <= {2'd0 - taken[1:0], 7'd0};
-            taken      <= taken + 1'b1;
-            taken_gray <= (taken + 1'b1) ^ ((taken + 1'b1) >> 1);
-            state      <= MEASURE;
+            row          <= {2'd0 - taken[1:0], 7'd0};
+            taken        <= taken + 1'b1;
+            taken_gray   <= (taken + 1'b1) ^ ((taken + 1'b1) >> 1);
+            state        <= MEASURE;
           end
 
         MEASURE:

@@ -127,7 +127,7 @@ module link_receiver #(
     pass_word <= pass_map[tap];
   end
 
-  // one-hot lane select, two LUT levels to the run tracker
+  // one-hot lane select
   assign scan_bit = (pass_word & scan_lane) != 0;
 
   // Tap compares, a cycle ahead of their use. The tap holds for at least a

@@ -387,7 +387,8 @@ module segment
       x_plane   <= w_plane;
       skid_held <= skid_out;
 
-      // rec_data is only looked at with rec_valid, so it needs no hold
+      // rec_data is only looked at with rec_valid, so it needs no hold. Bit
+      // 45 of a run is the low bit of its end, and [44:27] is its W.
       rec_valid <= x_valid && !pop_drop;
       rec_data  <= {REC_RUN, 2'b00, 1'b0, x_plane, run_out[RUN_BITS-1:27],
                     run_out[45] ? run_out[26:0] : run_out[26:0] - 27'(run_out[44:27])};
