@@ -67,7 +67,7 @@ camera, at a third above the unit's clock.
 
 | Item | Target | State | Source |
 |---|---|---|---|
-| Whole chain against the bit-exact model, four cameras at full width | bit for bit at every unit boundary | met on 29 top-level cases, again in the CI dry run of a clean clone at commit 51007f4; the two long cases have not been run since the model's first-line rule changed | `tests/test_top.py`, local run at commit affab33 |
+| Whole chain against the bit-exact model, four cameras at full width | bit for bit at every unit boundary | met on 28 of the 29 short top-level cases at commits 29832cf and 377bbbe; `r2_3_loss_flag` fails at both (known issues); earlier met on all 29, again in the CI dry run of a clean clone at commit 51007f4; the two long cases have not been run since the model's first-line rule changed | `tests/test_top.py`, local runs at commits 29832cf (`r2_3_loss_flag` only) and 377bbbe |
 | Centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
 | Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there | `runs/murphi.md` |
 | Pin plan, every port with its pin, bank and I/O standard | checked against the iodb | met | `tests/test_pins.py` |
@@ -84,8 +84,8 @@ camera, at a third above the unit's clock.
 | cam_clk | 140 MHz | not met, 128.24 to 132.61 MHz | same |
 | Labeler out of context | 100 MHz | not met, 95.80 MHz (seed 1), 95.37 MHz (seed 2) | `runs/ooc-labeler.md` |
 | Labeler rate at the shortest line period | 480 obj_clk cycles a line | met, longest bench line 325 cycles | `runs/ooc-labeler.md` |
-| Camera link out of context | 187 and 133 MHz | met, 193.09 and 141.22 MHz | `runs/ooc-camera_link.md` |
-| Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 159.4, 169.1 MHz | `runs/ooc-*.md` |
+| Camera link out of context | 187 and 133 MHz | met, cam_clk 208.81 and 225.84 MHz, pix_clk 158.48 and 150.53 MHz on seeds 1 and 2 | `runs/ooc-camera_link.md`, commit edee134 |
+| Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 167.2 (164.6 on seed 2), 169.1 MHz | `runs/ooc-*.md` |
 | Matcher out of context | 100 MHz | met, 128.5 MHz | `runs/ooc-matcher.md` |
 | Ethernet out of context | 167 MHz | not met: sys_clk 167.3 and 164.3 MHz on seeds 1 and 2, rgmii_rxc 151.1 and 153.0 MHz | `runs/ooc-eth_subsystem.md` |
 | Four seeds of the whole design, hold, netlist smoke test, coverage, four-state run | release runs | not run | |
@@ -110,7 +110,17 @@ field upgrade path (block 7 and the flash layout are specified in
   path of the first run has no routed figure.
 - The design exceeds the requirement's LUT and block RAM estimates. Per camera,
   the labeler, the camera link, the matcher and segmentation are over their
-  shares; the figures are in `runs/ooc-*.md`.
+  shares; the figures are in `runs/ooc-*.md`. The camera link takes 2,038
+  TRELLIS_COMB against 900, most of it in the per-lane training and deskew of
+  the receiver, and segmentation 1,579 against 1,200, most of it in the
+  arithmetic of four planes at two pixels a clock.
+- The top-level case `r2_3_loss_flag` fails at commit 29832cf and at
+  377bbbe: camera 3 sends a held result of repeat 0 (status 0x07) ahead of
+  its result of repeat 1, which the model sends first, so the comparison
+  finds a held result that it does not expect. The commits between them
+  changed only the camera link and segmentation, the relock passed the same
+  line at the same time (472.916 us after the plug-in) in both runs, and the
+  cause has not been found.
 - Both cameras of a side share one bank (7 and 2), because nextpnr cannot route
   ECLK0 of two banks of one side to that side's CLKDIVFs
   (`runs/pnr-edge-clocks.md`). The plan had one camera per bank.

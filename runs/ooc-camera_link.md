@@ -270,4 +270,13 @@ Info: 	        TRELLIS_COMB:    2552/  83640     3%
 Info: 	        TRELLIS_RAMW:      16/  10455     0%
 ```
 
-The I/O cell run described above was not repeated.
+The I/O cell run described above was not repeated at 804ec29. It was
+repeated at edee134 (`make -C tests/unit/camera_link io-check`), with the same
+packing of the eight DELAYF and IDDRX2F into IOLOGIC and the edge clock on
+bank 7 ECLK0:
+
+```
+Info: Promoted 'cam_eclk' to bank 7 ECLK0.
+Info: Max frequency for clock               '$glbnet$cam_clk': 217.72 MHz (PASS at 140.02 MHz)
+Info: Max frequency for clock '$glbnet$pix_clk$TRELLIS_IO_IN': 144.20 MHz (PASS at 100.00 MHz)
+```
