@@ -136,6 +136,23 @@ the relocked camera passed its first line 476.259 us (`dr1_replug`) and
 us in `r2_3_loss_flag` before and after. No relock lost a different line in
 these runs.
 
+## Whole design
+
+`make synth` at e3887be synthesized the whole design, with the camera link
+and segmentation changes above in all four cameras, in 6 minutes. The
+second full run synthesized commit 51007f4, whose RTL is that of 29832cf.
+
+| Cell | 51007f4 (`runs/pnr-r5-second-full.md`) | e3887be |
+|---|---|---|
+| LUT4 | 42,938 | 41,916 |
+| CCU2C | 8,661 | 8,327 |
+| TRELLIS_DPR16X4 | 606 | 638 |
+| TRELLIS_FF | 53,896 (after packing) | 52,874 (Yosys) |
+| DP16KD | 160 | 160 |
+| MULT18X18D | 104 | 104 |
+
+The new netlist was not placed.
+
 ## Where the LUTs go
 
 Yosys counts of each module synthesized alone with `-nowidelut` at edee134,
