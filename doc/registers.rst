@@ -45,8 +45,9 @@ Address Access Reset Contents
 0x007   RO           losses
 0x008   RO           camera flags of the last header
 0x010   RO           delay tap of lane k at 0x010 + k, as set by the last
-                     training (zero after a pix_clk reset until a training
-                     completes)
+                     completed training; until one completes, zero after
+                     power-up and zero or the earlier taps after a pix_clk
+                     reset
 ======= ====== ===== ===========================================================
 
 Block 2, shading, separation and thresholds (pix_clk, per camera)
