@@ -67,7 +67,7 @@ camera, at a third above the unit's clock.
 
 | Item | Target | State | Source |
 |---|---|---|---|
-| Whole chain against the bit-exact model, four cameras at full width | bit for bit at every unit boundary | met on 28 of the 29 short top-level cases at commits 29832cf and 377bbbe; `r2_3_loss_flag` fails at both (known issues); earlier met on all 29, again in the CI dry run of a clean clone at commit 51007f4; the two long cases have not been run since the model's first-line rule changed | `tests/test_top.py`, local runs at commits 29832cf (`r2_3_loss_flag` only) and 377bbbe |
+| Whole chain against the bit-exact model, four cameras at full width | bit for bit at every unit boundary | met on 28 of the 29 short top-level cases at commit 377bbbe; `r2_3_loss_flag` fails there and at every earlier commit tried back to affab33 (known issues); all 29 were reported met at affab33 and in the CI dry run of a clean clone at commit 51007f4; the two long cases have not been run since the model's first-line rule changed | `tests/test_top.py`, local run at commit 377bbbe |
 | Centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
 | Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there | `runs/murphi.md` |
 | Pin plan, every port with its pin, bank and I/O standard | checked against the iodb | met | `tests/test_pins.py` |
@@ -114,12 +114,14 @@ field upgrade path (block 7 and the flash layout are specified in
   TRELLIS_COMB against 900, most of it in the per-lane training and deskew of
   the receiver, and segmentation 1,579 against 1,200, most of it in the
   arithmetic of four planes at two pixels a clock.
-- The top-level case `r2_3_loss_flag` fails at commit 29832cf and at
-  377bbbe: camera 3 sends a held result of repeat 0 (status 0x07) ahead of
-  its result of repeat 1, which the model sends first, so the comparison
-  finds a held result that it does not expect. The commits between them
-  changed only the camera link and segmentation, the relock passed the same
-  line at the same time (472.916 us after the plug-in) in both runs, and the
+- The top-level case `r2_3_loss_flag` fails: camera 3 sends a held result of
+  repeat 0 (status 0x07) ahead of its result of repeat 1, which the model
+  sends first, so the comparison finds a held result that it does not
+  expect. With the testbench, model and case as they are now, unchanged
+  since affab33, and Verilator 5.046, the RTL of affab33, e7fb892, 971779d,
+  1e2a2ea, 29832cf and 377bbbe all fail in the same way, and the relock passed the
+  same line at the same time (472.916 us after the plug-in) at 29832cf and
+  377bbbe. The pass recorded at affab33 has not been reproduced, and the
   cause has not been found.
 - Both cameras of a side share one bank (7 and 2), because nextpnr cannot route
   ECLK0 of two banks of one side to that side's CLKDIVFs
