@@ -68,7 +68,17 @@ run.
 | one-hot scan lane, counter valid bits (5b726ae) | 228.15 | 223.56 | 157.18 | 159.29 | 2,071 | 1,349 | 30 |
 | one header slot in flip-flops, registered tracker (edee134) | 208.81 | 225.84 | 158.48 | 150.53 | 2,038 | 1,383 | 24 |
 
-Frequencies are in MHz. Commit a0638f0 was placed on seed 1 only.
+Frequencies are in MHz. Commit a0638f0 was placed on seed 1 only. Yosys
+counts of `link_core` alone with `synth_ecp5 -nowidelut`:
+
+| Cell | before (29832cf) | after (edee134) |
+|---|---|---|
+| LUT4 | 1,642 | 1,478 |
+| CCU2C | 224 | 151 |
+| TRELLIS_FF | 1,648 | 1,383 |
+| TRELLIS_DPR16X4 (LUT RAM) | 16 | 24 |
+| DP16KD | 2 | 2 |
+| MULT18X18D | 0 | 0 |
 
 - Status counters. The five 32-bit block 1 counters (lines committed, CRC
   errors, mismatches, gaps, losses) each had their own 32-bit adder and sat in
