@@ -55,9 +55,11 @@ The first runs with `-nowidelut` on seeds 1 and 2 (commit 29832cf) missed
 `number - last - 1` and its compares feeding the decision in the same cycle.
 The unit then took 2,320 TRELLIS_COMB and 1,648 flip-flops. Each step below
 removed a cause found in the run before it, and each was checked with the
-camera link bench (`make -C tests/unit/camera_link run four-state variants
-planted`), which chose the same eight taps and passed the same lines in every
-run.
+camera link bench (`make -C tests/unit/camera_link run`), which chose the
+same eight taps and passed the same 155 lines every time. The four-state,
+variant and planted runs (`four-state variants planted`) were made at
+168ffa4, a0638f0 and a990508, whose RTL is that of edee134, and passed there
+(690, 710 and 686 checks, the planted run failing as it must).
 
 | Step (commit) | cam_clk s1 | cam_clk s2 | pix_clk s1 | pix_clk s2 | COMB | FF | RAMW |
 |---|---|---|---|---|---|---|---|
@@ -86,9 +88,12 @@ counts of `link_core` alone with `synth_ecp5 -nowidelut`:
   adder in `counter_bank`: every counter collects its steps in a 2-bit
   pending count, an update slot adds the pending counts into a 5 x 32 LUT RAM
   in turn, and a read takes the RAM's read port for its cycle. A valid bit
-  per counter stands for the reset, so the RAM is never cleared. The bench
-  asserts that no pending count overflows. This took 65 CCU2C and 149
-  flip-flops out of the unit for eight TRELLIS_DPR16X4.
+  per counter stands for the reset, so the RAM is never cleared. A
+  simulation assertion in `counter_bank` reports a step that a full pending
+  count would lose. It did not fire in the benches, and `make counters`
+  shows it firing on steps crowded against a held read port. This step,
+  with the registered distance below, took 65 CCU2C and 149 flip-flops out
+  of the unit for eight TRELLIS_DPR16X4.
 - Line sequencer. The distance is registered in a new MEASURE state between
   taking a line and deciding on it, which costs one `pix_clk` cycle a line.
   `number - last - 1` is written as `number + ~last`, and the learned offset
