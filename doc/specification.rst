@@ -187,14 +187,14 @@ multiplier. The labeler recovers the moment about x = 0 as
 
 Records in the run FIFO are 72 bits wide.
 
-============ ========= =======================================================
-Record       [71:70]   Fields
-============ ========= =======================================================
-run          00        [67:65] plane, [64:55] start, [54:45] end,
-                       [44:27] W, [26:0] S
-start-of-line 01       [15:0] y, [16] gap, [17] long gap
-end-of-line  10        [15:0] y, [16] runs dropped
-============ ========= =======================================================
+============= ========= =======================================================
+Record        [71:70]   Fields
+============= ========= =======================================================
+run           00        [67:65] plane, [64:55] start, [54:45] end,
+                        [44:27] W, [26:0] S
+start-of-line 01        [15:0] y, [16] gap, [17] long gap
+end-of-line   10        [15:0] y, [16] runs dropped
+============= ========= =======================================================
 
 Unused bits are zero. Every line gives one start-of-line record, its runs and
 one end-of-line record, in that order. The order of runs within a line is
