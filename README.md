@@ -67,7 +67,7 @@ camera, at a third above the unit's clock.
 
 | Item | Target | State | Source |
 |---|---|---|---|
-| Whole chain against the bit-exact model, four cameras at full width | bit for bit at every unit boundary | met on 28 of the 29 short top-level cases at commit 377bbbe; `r2_3_loss_flag` fails there and at every earlier commit tried back to affab33 (known issues); all 29 were reported met at affab33 and in the CI dry run of a clean clone at commit 51007f4; the two long cases have not been run since the model's first-line rule changed | `tests/test_top.py`, local run at commit 377bbbe |
+| Whole chain against the bit-exact model, four cameras at full width | bit for bit at every unit boundary | met on 28 of the 29 short top-level cases at commit af0de96; `r2_3_loss_flag` fails there and at every earlier commit tried back to affab33 (known issues); all 29 were reported met at affab33 and in the CI dry run of a clean clone at commit 51007f4; the two long cases have not been run since the model's first-line rule changed | `tests/test_top.py`, local run at commit af0de96 |
 | Centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
 | Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there | `runs/murphi.md` |
 | Pin plan, every port with its pin, bank and I/O standard | checked against the iodb | met | `tests/test_pins.py` |
@@ -119,10 +119,10 @@ field upgrade path (block 7 and the flash layout are specified in
   sends first, so the comparison finds a held result that it does not
   expect. With the testbench, model and case as they are now, unchanged
   since affab33, and Verilator 5.046, the RTL of affab33, e7fb892, 971779d,
-  1e2a2ea, 29832cf and 377bbbe all fail in the same way, and the relock passed the
-  same line at the same time (472.916 us after the plug-in) at 29832cf and
-  377bbbe. The pass recorded at affab33 has not been reproduced, and the
-  cause has not been found.
+  1e2a2ea, 29832cf, 377bbbe and af0de96 all fail in the same way, and the
+  relock passed the same line at the same time (472.916 us after the
+  plug-in) at 29832cf, 377bbbe and af0de96. The pass recorded at affab33 has
+  not been reproduced, and the cause has not been found.
 - Both cameras of a side share one bank (7 and 2), because nextpnr cannot route
   ECLK0 of two banks of one side to that side's CLKDIVFs
   (`runs/pnr-edge-clocks.md`). The plan had one camera per bank.
