@@ -1,17 +1,24 @@
-// The committed-line count, the header slots and the CRC error count are set
-// at configuration and never reset. A camera reset then leaves the count that
-// pix_clk follows untouched, and the write side restarts at the last
+// The committed-line count, the header slot and the CRC error count are set
+// at configuration and never reset. A camera reset then leaves the count
+// that pix_clk follows untouched, and the write side restarts at the last
 // committed line.
+//
+// One header slot is enough: a line is accepted only when the reader has
+// taken every committed line, and the reader takes the header with the line,
+// so at most one committed line is waiting at any time.
 module link_deframer (
   input  logic        clk,
   input  logic        rst,
 
   input  logic        aligned,
   input  logic [31:0] word,
+  input  logic        word_idle_a,
+  input  logic        word_idle_b,
+  input  logic        word_sol,
 
   input  logic [3:0]  taken_gray,
   output logic [3:0]  committed_gray,
-  output logic [31:0] header_slot [4],
+  output logic [23:0] header_slot,
   output logic [3:0]  crc_error_gray,
 
   output logic        wr_en,
@@ -75,10 +82,10 @@ module link_deframer (
   logic [2:0] idle_count;
   logic [9:0] idle_timer;
 
-  assign word_idle = word == rmc_pkg::IDLE_A || word == rmc_pkg::IDLE_B;
+  assign word_idle = word_idle_a || word_idle_b;
 
   always_ff @(posedge clk) begin
-    last_idle_b <= word == rmc_pkg::IDLE_B;
+    last_idle_b <= word_idle_b;
     if (!word_idle)
       idle_count <= '0;
     else if (idle_count != 3'd7)
@@ -90,9 +97,8 @@ module link_deframer (
 
   state_t      state;
   logic        accept;
-  logic [9:0]  count;
-  logic [31:0] header;
-  logic [31:0] received_crc;
+  logic [9:0]  address;
+  logic [23:0] header;
   logic [3:0]  committed;
   logic [1:0]  base;
 
@@ -100,10 +106,10 @@ module link_deframer (
     committed      = '0;
     committed_gray = '0;
     crc_error_gray = '0;
-    for (int s = 0; s < 4; s++)
-      header_slot[s] = '0;
+    header_slot    = '0;
   end
 
+  // a line takes three blocks of 256 words from the block of its first word
   assign base = 2'd0 - committed[1:0];
 
   always_ff @(posedge clk) begin
@@ -114,30 +120,28 @@ module link_deframer (
       wr_en <= 1'b0;
       case (state)
         HUNT:
-          if (aligned && word == rmc_pkg::SOL && last_idle_b && idle_count >= 3'd4) begin
+          if (aligned && word_sol && last_idle_b && idle_count >= 3'd4) begin
             accept <= taken == committed;
             state  <= HEADER;
           end
 
         HEADER: begin
-          header <= word;
-          count  <= '0;
-          state  <= PIXELS;
+          header  <= {word[31:24], word[15:0]};
+          address <= {base, 8'd0};
+          state   <= PIXELS;
         end
 
         PIXELS: begin
           wr_en   <= accept;
-          wr_addr <= {base, 8'd0} + count;
+          wr_addr <= address;
           wr_data <= word;
-          count   <= count + 1'b1;
-          if (count == 10'(rmc_pkg::LINE_WORDS - 1))
+          address <= address + 1'b1;
+          if (address == {base + 2'd2, 8'hFF})
             state <= CHECKSUM;
         end
 
-        CHECKSUM: begin
-          received_crc <= word;
-          state        <= HUNT;
-        end
+        CHECKSUM:
+          state <= HUNT;
 
         default: state <= HUNT;
       endcase
@@ -148,9 +152,10 @@ module link_deframer (
   // register holds the crc with the next word already added, and the loop
   // needs no separate data term. It starts from zero, and the all-ones start
   // value adds a constant at the end, because every line has the same length.
+  // The received crc word is added like any other, so that a good line
+  // leaves a constant in the register.
   logic [31:0] crc;
   logic [31:0] crc_feedback;
-  logic        feed;
 
   // up to 17 terms per bit, built as fixed groups of four register bits and
   // a tree over the groups, three LUTs deep with the word
@@ -166,13 +171,11 @@ module link_deframer (
     assign crc_feedback[i] = ^group_sum;
   end
 
-  assign feed = state != CHECKSUM;
-
   always_ff @(posedge clk)
     if (state == HUNT)
       crc <= '0;
     else
-      crc <= crc_feedback ^ (word & {32{feed}});
+      crc <= crc_feedback ^ word;
 
   // check and commit
   logic check;
@@ -187,16 +190,16 @@ module link_deframer (
       commit  <= 1'b0;
     end else begin
       check    <= state == CHECKSUM;
-      crc_good <= ~(crc ^ START_TERM) == received_crc;
+      crc_good <= crc == ~START_TERM;
       verdict  <= check;
       commit   <= verdict && accept && crc_good;
     end
   end
 
-  // the slot is written a cycle before the count steps
+  // the header slot is written a cycle before the count steps
   always_ff @(posedge clk) begin
     if (verdict && accept && crc_good && !rst)
-      header_slot[committed[1:0]] <= header;
+      header_slot <= header;
     if (commit && !rst) begin
       committed      <= committed + 1'b1;
       committed_gray <= (committed + 1'b1) ^ ((committed + 1'b1) >> 1);

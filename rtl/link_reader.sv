@@ -9,7 +9,7 @@ module link_reader (
   input  logic        rst,
 
   input  logic [3:0]  committed_gray,
-  input  logic [31:0] header_slot [4],
+  input  logic [23:0] header_slot,
   output logic [3:0]  taken_gray,
 
   output logic        rd_en,
@@ -52,14 +52,12 @@ module link_reader (
   end
 
   // take, decide, read
-  typedef enum logic [1:0] {WAIT, DECIDE, READ} state_t;
+  typedef enum logic [1:0] {WAIT, MEASURE, DECIDE, READ} state_t;
 
   state_t      state;
   logic [15:0] number;
-  logic [7:0]  flags;
-  logic [8:0]  base_row;
+  logic [8:0]  row;
   logic [8:0]  cycle;
-  logic [8:0]  pair;
   logic [15:0] distance;
   logic        pass;
   logic        pass_gap;
@@ -67,28 +65,26 @@ module link_reader (
   logic [15:0] pass_y;
   logic [1:0]  learn_count;
   logic [1:0]  learn_next;
-  logic [15:0] trigger_before;
+  logic [15:0] learn_offset;
   logic [15:0] last_number;
   logic [3:0]  mismatch_run;
-  logic [15:0] line_y_next;
-  logic        line_gap_next;
-  logic        line_long_gap_next;
 
-  assign distance = number - last_number - 16'd1;
-
-  // line sequencer, which uses last_number for the learning lines too
-  always_ff @(posedge clk)
-    trigger_before <= trig_count - 16'd1;
+  // line sequencer, which uses last_number for the learning lines too. The
+  // distance is registered in MEASURE, after number has been taken and
+  // while last_number holds.
+  always_ff @(posedge clk) begin
+    distance     <= number + ~last_number;
+    learn_offset <= trig_count + ~number;
+  end
 
   always_comb begin
     learn_next    = learn_count != 0 && distance == 0 ? learn_count + 1'b1 : 2'd1;
     pass          = 1'b0;
     pass_gap      = 1'b0;
     pass_long_gap = 1'b0;
-    pass_y        = number + offset;
+    pass_y        = number + (locked ? offset : learn_offset);
     if (!locked) begin
-      pass   = learn_next == 2'd3;
-      pass_y = trigger_before;
+      pass = learn_next == 2'd3;
     end else if (distance < 16'd16) begin
       pass          = 1'b1;
       pass_gap      = distance == 16'd1;
@@ -117,24 +113,27 @@ module link_reader (
       case (state)
         WAIT:
           if (committed != taken) begin
-            number     <= header_slot[taken[1:0]][15:0];
-            flags      <= header_slot[taken[1:0]][31:24];
-            base_row   <= {2'd0 - taken[1:0], 7'd0};
-            taken      <= taken + 1'b1;
-            taken_gray <= (taken + 1'b1) ^ ((taken + 1'b1) >> 1);
-            state      <= DECIDE;
+            number       <= header_slot[15:0];
+            camera_flags <= header_slot[23:16];
+            row          <= {2'd0 - taken[1:0], 7'd0};
+            taken        <= taken + 1'b1;
+            taken_gray   <= (taken + 1'b1) ^ ((taken + 1'b1) >> 1);
+            state        <= MEASURE;
           end
 
+        MEASURE:
+          state <= DECIDE;
+
+        // The line number and flags change a cycle after px_last of the
+        // line before, at the earliest, and hold until px_last of this line.
         DECIDE: begin
-          camera_flags <= flags;
-          cycle        <= '0;
-          pair         <= '0;
+          cycle <= '0;
           if (!locked) begin
             learn_count <= learn_next;
             last_number <= number;
             if (pass) begin
               locked <= 1'b1;
-              offset <= trigger_before - number;
+              offset <= learn_offset;
             end
           end else if (pass) begin
             last_number  <= number;
@@ -150,21 +149,22 @@ module link_reader (
               mismatch_loss <= 1'b1;
             end
           end
-          if (pass)
-            state <= READ;
-          else
+          if (pass) begin
+            line_y        <= pass_y;
+            line_gap      <= pass_gap;
+            line_long_gap <= pass_long_gap;
+            state         <= READ;
+          end else begin
             state <= WAIT;
-          line_y_next        <= pass_y;
-          line_gap_next      <= pass_gap;
-          line_long_gap_next <= pass_long_gap;
+          end
         end
 
         // three pair reads in every four cycles give four pixel pairs
         READ: begin
           rd_en  <= cycle[1:0] != 2'd3;
-          rd_row <= base_row + pair;
+          rd_row <= row;
           if (cycle[1:0] != 2'd3)
-            pair <= pair + 1'b1;
+            row <= row + 1'b1;
           cycle <= cycle + 1'b1;
           if (cycle == 9'd511)
             state <= WAIT;
@@ -222,11 +222,6 @@ module link_reader (
         endcase
         if (data_phase != 2'd3)
           held <= rd_data[63:16];
-        if (data_first) begin
-          line_y        <= line_y_next;
-          line_gap      <= line_gap_next;
-          line_long_gap <= line_long_gap_next;
-        end
       end
     end
   end

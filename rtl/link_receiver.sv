@@ -23,7 +23,10 @@ module link_receiver #(
   output logic        trained,
   output logic        aligned,
   output logic [55:0] taps,
-  output logic [31:0] word
+  output logic [31:0] word,
+  output logic        word_idle_a,
+  output logic        word_idle_b,
+  output logic        word_sol
 );
 
   localparam logic [3:0] LANE_IDLE_A = 4'b0001;
@@ -31,7 +34,7 @@ module link_receiver #(
   localparam int TAPS = 128;
 
   typedef enum logic [4:0] {
-    LOAD, SETTLE, DWELL, RECORD, STEP_HIGH, STEP_LOW, SCAN, SCAN_LANE, PICK, SET_LOAD,
+    LOAD, SETTLE, DWELL, RECORD, STEP_HIGH, STEP_LOW, SCAN, SCAN_END, SCAN_LANE, PICK, SET_LOAD,
     SET_HIGH, SET_LOW, SLIP, DESKEW, VERIFY, RUN
   } state_t;
 
@@ -99,13 +102,13 @@ module link_receiver #(
   // The pass bits of every lane are written into a map at their tap, and
   // after the sweep one tracker finds the longest run of every lane in turn,
   // two cycles a tap. The map sits in LUT RAM, one word a tap, and its read
-  // word is registered in the first cycle of a tap and used in the second.
+  // word is registered in the first cycle of a tap.
   logic [6:0]   tap;
   logic [10:0]  timer;
   logic [7:0]   grace;
   (* ram_style = "distributed" *) logic [7:0] pass_map [TAPS];
   logic [7:0]   pass_word;
-  logic [2:0]   scan_lane;
+  logic [7:0]   scan_lane;
   logic         scan_phase;
   logic         scan_bit;
   logic         run_longest;
@@ -124,13 +127,26 @@ module link_receiver #(
     pass_word <= pass_map[tap];
   end
 
-  assign scan_bit = pass_word[scan_lane];
+  // one-hot lane select
+  assign scan_bit = (pass_word & scan_lane) != 0;
+
+  // Tap compares, a cycle ahead of their use. The tap holds for at least a
+  // cycle before RECORD, the second cycle of a scan step and SET_HIGH.
+  logic [7:0] at_target;
+  logic       tap_last;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++)
+      at_target[k] <= tap == target[k];
+    tap_last <= tap == 7'(TAPS - 1);
+  end
 
   // aligned lanes and word deskew, registered after the slip
   logic [3:0] lane_word [8];
   logic [3:0] lane_delayed[8][3];
   logic [1:0] word_delay[8];
-  logic [3:0] lane_last [8];
+  logic [7:0] lane_was_a;
+  logic [7:0] lane_was_b;
   logic [2:0] idle_run  [8];
   logic [7:0] lane_break;
   logic [4:0] break_history[8];
@@ -139,11 +155,11 @@ module link_receiver #(
   always_ff @(posedge clk)
     for (int k = 0; k < 8; k++) begin
       lane_word[k]  <= window[k][slip[k]];
-      lane_last[k]  <= lane_word[k];
-      lane_break[k] <= lane_last[k] == LANE_IDLE_B && idle_run[k] >= 3'd4 &&
-                       lane_word[k] != LANE_IDLE_A;
-      if ((lane_word[k] == LANE_IDLE_A && lane_last[k] == LANE_IDLE_B) ||
-          (lane_word[k] == LANE_IDLE_B && lane_last[k] == LANE_IDLE_A)) begin
+      lane_was_a[k] <= lane_word[k] == LANE_IDLE_A;
+      lane_was_b[k] <= lane_word[k] == LANE_IDLE_B;
+      lane_break[k] <= lane_was_b[k] && idle_run[k] >= 3'd4 && lane_word[k] != LANE_IDLE_A;
+      if ((lane_word[k] == LANE_IDLE_A && lane_was_b[k]) ||
+          (lane_word[k] == LANE_IDLE_B && lane_was_a[k])) begin
         if (idle_run[k] != 3'd7)
           idle_run[k] <= idle_run[k] + 1'b1;
       end else begin
@@ -174,20 +190,67 @@ module link_receiver #(
         word_next[8*i + k] = word_delay[k] == 0 ? lane_word[k][i]
                                                 : lane_delayed[k][word_delay[k] - 1][i];
 
-  // idle words on the assembled word
+  // The word is registered twice, and its idle and SOL compares are made
+  // in between, so that the deframer and the alignment check start from
+  // registered flags.
+  logic [31:0] word_early;
   logic        word_alternates;
-  logic [31:0] word_last;
+  logic        word_was_a;
+  logic        word_was_b;
   logic [4:0]  verify_count;
 
   always_ff @(posedge clk) begin
-    word            <= word_next;
-    word_last       <= word;
-    word_alternates <= (word == rmc_pkg::IDLE_A && word_last == rmc_pkg::IDLE_B) ||
-                       (word == rmc_pkg::IDLE_B && word_last == rmc_pkg::IDLE_A);
+    word_early      <= word_next;
+    word            <= word_early;
+    word_idle_a     <= word_early == rmc_pkg::IDLE_A;
+    word_idle_b     <= word_early == rmc_pkg::IDLE_B;
+    word_sol        <= word_early == rmc_pkg::SOL;
+    word_was_a      <= word_idle_a;
+    word_was_b      <= word_idle_b;
+    word_alternates <= (word_idle_a && word_was_b) || (word_idle_b && word_was_a);
+  end
+
+  // Run tracker of the scan. The bit of a tap is registered in the second
+  // cycle of the tap, with the compare of the run so far, and the tracker
+  // takes it in the cycle after, which is the first cycle of the next tap or
+  // SCAN_END after the last one. Every input of the update is then a
+  // register.
+  logic       scan_ready;
+  logic       scan_taken;
+  logic [6:0] scan_tap;
+
+  always_ff @(posedge clk) begin
+    scan_ready <= state == SCAN && scan_phase;
+    if (state == SCAN && scan_phase) begin
+      scan_taken  <= scan_bit;
+      scan_tap    <= tap;
+      run_longest <= run_length >= best_length;
+    end
+
+    if ((state == RECORD && tap_last) || state == SCAN_LANE) begin
+      run_length  <= '0;
+      best_length <= '0;
+    end else if (scan_ready) begin
+      if (scan_taken) begin
+        if (run_length == 0)
+          run_start <= scan_tap;
+        run_length <= run_length + 1'b1;
+        if (run_longest) begin
+          best_length <= run_length + 1'b1;
+          best_start  <= run_length == 0 ? scan_tap : run_start;
+        end
+      end else begin
+        run_length <= '0;
+      end
+    end
   end
 
   // training sequence
   logic dwell_end;
+  logic all_pass;
+
+  always_ff @(posedge clk)
+    all_pass <= lane_pass == '1;
 
   always_ff @(posedge clk)
     dwell_end <= state == DWELL && !dwell_end &&
@@ -207,7 +270,6 @@ module link_receiver #(
       verify_count    <= '0;
       window_short    <= '0;
       for (int k = 0; k < 8; k++) begin
-        target[k]      <= '0;
         slip[k]        <= '0;
         word_delay[k]  <= '0;
       end
@@ -252,12 +314,10 @@ module link_receiver #(
         RECORD: begin
           timer        <= '0;
           streak_clear <= 1'b1;
-          if (tap == 7'(TAPS - 1)) begin
+          if (tap_last) begin
             tap         <= '0;
-            scan_lane   <= '0;
+            scan_lane   <= 8'd1;
             scan_phase  <= 1'b0;
-            run_length  <= '0;
-            best_length <= '0;
             state       <= SCAN;
           end else begin
             state <= STEP_HIGH;
@@ -278,34 +338,25 @@ module link_receiver #(
         // longest passing run of one lane
         SCAN: begin
           scan_phase <= !scan_phase;
-          if (!scan_phase) begin
-            run_longest <= run_length >= best_length;
-          end else begin
-            if (scan_bit) begin
-              if (run_length == 0)
-                run_start <= tap;
-              run_length <= run_length + 1'b1;
-              if (run_longest) begin
-                best_length <= run_length + 1'b1;
-                best_start  <= run_length == 0 ? tap : run_start;
-              end
-            end else begin
-              run_length <= '0;
-            end
+          if (scan_phase) begin
             tap <= tap + 1'b1;
-            if (tap == 7'(TAPS - 1))
-              state <= SCAN_LANE;
+            if (tap_last)
+              state <= SCAN_END;
           end
         end
 
+        SCAN_END:
+          state <= SCAN_LANE;
+
         SCAN_LANE: begin
-          target[scan_lane]       <= best_start + 7'(best_length >> 1);
-          window_short[scan_lane] <= best_length < 8'(MIN_WINDOW);
-          run_length              <= '0;
-          best_length             <= '0;
-          scan_phase              <= 1'b0;
-          scan_lane               <= scan_lane + 1'b1;
-          if (scan_lane == 3'd7)
+          for (int k = 0; k < 8; k++)
+            if (scan_lane[k]) begin
+              target[k]       <= best_start + 7'(best_length >> 1);
+              window_short[k] <= best_length < 8'(MIN_WINDOW);
+            end
+          scan_phase  <= 1'b0;
+          scan_lane   <= {scan_lane[6:0], 1'b0};
+          if (scan_lane[7])
             state <= PICK;
           else
             state <= SCAN;
@@ -329,31 +380,31 @@ module link_receiver #(
           end
         end
 
-        // a lane stops once the tap count reaches its target
+        // a lane stops once the tap count reaches its target. The tap steps
+        // here, so that it holds for the compare in SET_LOW.
         SET_HIGH: begin
           for (int k = 0; k < 8; k++)
-            if (tap == target[k])
+            if (at_target[k])
               moving[k] <= 1'b0;
             else
               delay_move[k] <= moving[k];
+          tap   <= tap + 1'b1;
           state <= SET_LOW;
         end
 
-        SET_LOW: begin
-          tap <= tap + 1'b1;
-          if (tap == 7'(TAPS - 1)) begin
+        SET_LOW:
+          if (tap == '0) begin
             streak_clear <= 1'b1;
             state        <= SLIP;
           end else begin
             state <= SET_HIGH;
           end
-        end
 
         // the slip is taken from the idle pattern at the chosen tap
         SLIP: begin
           streak_clear <= 1'b0;
           timer        <= timer + 1'b1;
-          if (lane_pass == '1) begin
+          if (all_pass) begin
             for (int k = 0; k < 8; k++)
               slip[k] <= pass_slip[k];
             trained <= 1'b1;

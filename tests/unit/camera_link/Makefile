@@ -2,17 +2,27 @@ ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 BUILD ?= $(ROOT)/build/link/bench
 HERE  := $(ROOT)/tests/unit/camera_link
 
-RTL := $(addprefix $(ROOT)/rtl/, rmc_pkg.sv cdc_sync.sv link_receiver.sv link_deframer.sv \
+RTL := $(addprefix $(ROOT)/rtl/, rmc_pkg.sv cdc_sync.sv counter_bank.sv link_receiver.sv link_deframer.sv \
          link_line_buffer.sv link_reader.sv link_relock.sv link_core.sv camera_link.sv)
 PRIMS := $(addprefix $(ROOT)/sim/ecp5/, IDDRX2F.v ECLKSYNCB.v CLKDIVF.v DELAYF.v)
 
-.PHONY: all run variants planted four-state lint icarus ooc io-check clean
+.PHONY: all run counters variants planted four-state lint icarus ooc io-check clean
 
 all: run icarus
 
-run: $(BUILD)/obj/Vtb_camera_link $(BUILD)/link_words.hex
+run: counters $(BUILD)/obj/Vtb_camera_link $(BUILD)/link_words.hex
 	cd $(BUILD) && ./obj/Vtb_camera_link | tee run.log
 	grep -q "^[0-9]* passed, 0 failed" $(BUILD)/run.log
+
+# shared status counters, and a crowded run that must report a lost step
+counters:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/counters.vvp -s tb_counter_bank $(ROOT)/rtl/counter_bank.sv $(HERE)/tb_counter_bank.sv
+	vvp -n $(BUILD)/counters.vvp | tee $(BUILD)/counters.log
+	grep -q "^5 passed, 0 failed" $(BUILD)/counters.log
+	! grep -q "ERROR" $(BUILD)/counters.log
+	vvp -n $(BUILD)/counters.vvp +crowd | tee $(BUILD)/counters_crowd.log
+	grep -q "lost a step" $(BUILD)/counters_crowd.log
 
 # other word clock offsets, skew signs and late lanes
 variants: $(BUILD)/obj/Vtb_camera_link $(BUILD)/link_words.hex
@@ -32,7 +42,7 @@ $(BUILD)/link_words.hex: $(HERE)/gen_lines.py
 $(BUILD)/obj/Vtb_camera_link: $(RTL) $(PRIMS) $(HERE)/tb_camera_link.sv
 	mkdir -p $(BUILD)
 	verilator --binary --timing --sched-zero-delay -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  $(PRIMS) $(RTL) $(HERE)/tb_camera_link.sv --top-module tb_camera_link -Mdir $(BUILD)/obj -j 4
+	  $(PRIMS) $(RTL) $(HERE)/tb_camera_link.sv --top-module tb_camera_link -Mdir $(BUILD)/obj -j 3
 
 lint:
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps $(PRIMS) $(RTL) --top-module camera_link \
@@ -60,16 +70,18 @@ clean:
 OOC     := $(ROOT)/build/link/ooc
 OOC_RTL := $(filter-out %/camera_link.sv, $(RTL))
 
-ooc: $(OOC)/link_core_report.json
+ooc: $(OOC)/seed1/report.json $(OOC)/seed2/report.json
 
 $(OOC)/link_core.json: $(OOC_RTL)
 	mkdir -p $(OOC)
 	yosys -l $(OOC)/yosys.log -q -p "read_slang $(OOC_RTL) --top link_core; \
-	  synth_ecp5 -top link_core -json $@; tee -q -o $(OOC)/stat.txt stat"
+	  synth_ecp5 -nowidelut -top link_core -json $@; tee -q -o $(OOC)/stat.txt stat"
 
-$(OOC)/link_core_report.json: $(OOC)/link_core.json $(HERE)/ooc_clocks.py
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-	  --json $< --pre-pack $(HERE)/ooc_clocks.py --report $@ -l $(OOC)/nextpnr.log
+# two seeds, run side by side with make -j2
+$(OOC)/seed%/report.json: $(OOC)/link_core.json $(HERE)/ooc_clocks.py
+	mkdir -p $(@D)
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $* \
+	  --json $< --pre-pack $(HERE)/ooc_clocks.py --report $@ -l $(@D)/nextpnr.log
 
 # camera_link with its I/O cells on the camera 0 pins, to show that nextpnr
 # packs and places ECLKSYNCB, CLKDIVF, DELAYF and IDDRX2F as instantiated

@@ -74,6 +74,7 @@ camera, at a third above the unit's clock.
 |---|---|---|---|
 | Whole chain against the bit-exact model, four cameras at full width | bit for bit at every unit boundary | met on 29 top-level cases, again in the CI dry run of a clean clone at commit 51007f4; the two long cases met at commit 29832cf | `tests/test_top.py`, local run at commit affab33; `runs/long-cases.md` |
 | Capture, readout, flash access and MDIO against the model | byte for byte | not built; their 8 cases run on the model, the 6 short ones fail against this RTL as expected while the 21 other short cases pass | `RMC_JOBS=2 python -m pytest tests/test_top.py` at commit 0a61281, 33 passed, 4 skipped, 6 xfailed in 914 s |
+| Whole chain against the bit-exact model, four cameras at full width | bit for bit at every unit boundary | met on 28 of the 29 short top-level cases at commit af0de96; `r2_3_loss_flag` fails there and at every earlier commit tried back to affab33 (known issues); all 29 were reported met at affab33 and in the CI dry run of a clean clone at commit 51007f4; the two long cases have not been run since the model's first-line rule changed | `tests/test_top.py`, local run at commit af0de96 |
 | Centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
 | Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there | `runs/murphi.md` |
 | Pin plan, every port with its pin, bank and I/O standard | checked against the iodb | met | `tests/test_pins.py` |
@@ -81,7 +82,7 @@ camera, at a third above the unit's clock.
 | Relock of a replugged camera | 20 ms | met in simulation, 476 us | `dr1_replug`, `tests/test_top.py` |
 | Result latency after the last mark | 1 ms | met in simulation, 12 to 18 us at 150,000 and 35,000 lines/s | `dr7_latency_*` |
 | Design fits the device | 83,640 LUTs | placed and routed at 74,030 TRELLIS_COMB (89%) in the first full run; the current netlist places at 68,659 COMB (82%) and 53,896 FF (64%), but its routing did not converge in 45 minutes | `runs/pnr-r2-first-full.md`, `runs/pnr-r5-second-full.md` |
-| LUT estimate of the requirements | 51,800 | not met: 42,938 LUT4 and 8,661 CCU2C | `runs/pnr-r5-second-full.md` |
+| LUT estimate of the requirements | 51,800 | not met: 41,916 LUT4 and 8,327 CCU2C at e3887be (42,938 and 8,661 at 51007f4) | `runs/ooc-camera_link.md` (whole design), `runs/pnr-r5-second-full.md` |
 | Block RAM estimate | 110 | not met: 160 of 208 | `runs/pnr-r5-second-full.md` |
 | Multipliers | 108 | 104 | `runs/pnr-r2-first-full.md` |
 | pix_clk | 100 MHz | not met, 73.70 MHz | `runs/pnr-r2-first-full.md`, seed 1 |
@@ -91,8 +92,8 @@ camera, at a third above the unit's clock.
 | cam_clk | 140 MHz | not met, 128.24 to 132.61 MHz | same |
 | Labeler out of context | 100 MHz | not met, 95.80 MHz (seed 1), 95.37 MHz (seed 2) | `runs/ooc-labeler.md` |
 | Labeler rate at the shortest line period | 480 obj_clk cycles a line | met, longest bench line 325 cycles | `runs/ooc-labeler.md` |
-| Camera link out of context | 187 and 133 MHz | met, 193.09 and 141.22 MHz | `runs/ooc-camera_link.md` |
-| Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 159.4, 169.1 MHz | `runs/ooc-*.md` |
+| Camera link out of context | 187 and 133 MHz | met, cam_clk 208.81 and 225.84 MHz, pix_clk 158.48 and 150.53 MHz on seeds 1 and 2 | `runs/ooc-camera_link.md`, commit edee134 |
+| Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 167.2 (164.6 on seed 2), 169.1 MHz | `runs/ooc-*.md` |
 | Matcher out of context | 100 MHz | met, 128.5 MHz | `runs/ooc-matcher.md` |
 | Ethernet out of context | 167 MHz | not met: sys_clk 167.3 and 164.3 MHz on seeds 1 and 2, rgmii_rxc 151.1 and 153.0 MHz | `runs/ooc-eth_subsystem.md` |
 | SDRAM controller out of context | 167 MHz | met, 269.69 and 262.88 MHz on seeds 1 and 2; 187.72 and 184.50 MHz with its I/O cells on the SDRAM pins | `runs/ooc-sdram_ctrl.md`, commit fb29854 |
@@ -136,7 +137,19 @@ entries must be taken out of the expected failures (they are strict), and
   path of the first run has no routed figure.
 - The design exceeds the requirement's LUT and block RAM estimates. Per camera,
   the labeler, the camera link, the matcher and segmentation are over their
-  shares; the figures are in `runs/ooc-*.md`.
+  shares; the figures are in `runs/ooc-*.md`. The camera link takes 2,038
+  TRELLIS_COMB against 900, most of it in the per-lane training and deskew of
+  the receiver, and segmentation 1,579 against 1,200, most of it in the
+  arithmetic of four planes at two pixels a clock.
+- The top-level case `r2_3_loss_flag` fails: camera 3 sends a held result of
+  repeat 0 (status 0x07) ahead of its result of repeat 1, which the model
+  sends first, so the comparison finds a held result that it does not
+  expect. With the testbench, model and case as they are now, unchanged
+  since affab33, and Verilator 5.046, the RTL of affab33, e7fb892, 971779d,
+  1e2a2ea, 29832cf, 377bbbe and af0de96 all fail in the same way, and the
+  relock passed the same line at the same time (472.916 us after the
+  plug-in) at 29832cf, 377bbbe and af0de96. The pass recorded at affab33 has
+  not been reproduced, and the cause has not been found.
 - Both cameras of a side share one bank (7 and 2), because nextpnr cannot route
   ECLK0 of two banks of one side to that side's CLKDIVFs
   (`runs/pnr-edge-clocks.md`). The plan had one camera per bank.
