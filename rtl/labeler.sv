@@ -647,6 +647,19 @@ module labeler
   logic [8:0] root3_next;
   assign root3_next = snoop(root3, bus_merge, bus_absorbed, bus_survivor);
 
+  // match with comp as it will stand after this edge. A merge leaves comp and
+  // the absorbed label as the two labels it joined, so the survivor test is not
+  // needed here, and the compares run against registers only.
+  logic hit_match4;
+  logic forward_flush;
+  logic hit_match_next;
+  logic equal_comp, equal_root, equal_new, equal_absorbed;
+
+  assign equal_comp     = root3_next == comp_label;
+  assign equal_root     = root3_next == root4;
+  assign equal_new      = root3_next == new4;
+  assign equal_absorbed = root3_next == absorbed_label;
+
   always_ff @(posedge obj_clk) begin
     if (clear) begin
       valid4 <= 1'b0;
@@ -666,6 +679,7 @@ module labeler
       ram4            <= moment_read_data;
       ram_age         <= line_y - moment_read_data.first;
       ram_young       <= moment_read_data.first[15:12] == line_y[15:12];
+      hit_match4      <= hit_match_next;
       if (executed_now) begin
         hit_write4   <= comp_valid && root3_next == comp_label;
         hit_history4 <= wrote_valid && root3_next == wrote_label;
@@ -693,8 +707,20 @@ module labeler
   assign is_new   = valid4 && op4.kind == OP_NEW && !exhausted4;
   assign is_join  = valid4 && op4.kind == OP_JOIN;
   assign is_first = op4.first;
-  assign hit_comp = flush4
-                    || (comp_valid && (root4 == comp_label || (absorbed_valid && root4 == absorbed_label)));
+  assign hit_comp = flush4 || hit_match4;
+
+  always_comb begin
+    if (forward_flush)
+      hit_match_next = 1'b0;
+    else if (is_new)
+      hit_match_next = equal_new;
+    else if (is_merge)
+      hit_match_next = equal_comp || equal_root;
+    else if (is_join)
+      hit_match_next = hit_comp ? equal_comp : equal_root;
+    else
+      hit_match_next = comp_valid && (equal_comp || (absorbed_valid && equal_absorbed));
+  end
   assign root_now = hit_comp ? comp_label : root4;
   assign is_merge = is_join && !is_first && !hit_comp;
   assign executed_now = is_new || is_join;
@@ -853,7 +879,6 @@ module labeler
   logic        absorb_pending;
   logic        drop_now;
   logic        eol_now;
-  logic        forward_flush;
 
   always_ff @(posedge obj_clk) begin
     if (clear) begin
@@ -959,8 +984,12 @@ module labeler
 
   assign absorbed_now   = comp_survives ? root_now : comp_label;
   assign table_write    = is_merge || is_new;
+  // the root-test port reads label2 or one of the three labels that found_a2
+  // picks from, so the write is held off against all of them and stays clear of
+  // the snoop logic
   assign compress_write = compress && compress_address != find_address
-                          && compress_address != check_address;
+                          && compress_address != label2 && compress_address != parent_a2
+                          && compress_address != survivor_a2 && compress_address != bus_survivor;
   assign table_enable   = table_write || compress_write;
   assign table_address  = table_write ? (is_merge ? absorbed_now : new4) : compress_address;
   assign table_data     = table_write ? result_label : compress_data;
