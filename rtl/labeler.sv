@@ -383,6 +383,9 @@ module labeler
   logic        absorbed_valid;
   logic [8:0]  absorbed_label;
   logic        write_pending;
+  logic        comp_write;
+  logic        control_write;
+  moment_t     restart;
   logic        executed_now;
 
   logic        scan_read;
@@ -880,8 +883,33 @@ module labeler
   logic        drop_now;
   logic        eol_now;
 
+  // forwarding records. A truncated root restarts through comp, which is free at
+  // the line end because the joiner holds every later run until the line closes.
+  always_ff @(posedge obj_clk) begin
+    if (control_write) begin
+      comp       <= restart;
+      comp_label <= control_label;
+    end else if (executed_now) begin
+      comp       <= result;
+      comp_label <= result_label;
+    end
+    if (executed_now) begin
+      comp_age      <= result_age;
+      comp_young    <= result_young;
+      wrote_age     <= comp_age;
+      wrote_young   <= comp_young;
+      history_age   <= wrote_age;
+      history_young <= wrote_young;
+      wrote         <= comp;
+      wrote_label   <= comp_label;
+      history       <= wrote;
+      history_label <= wrote_label;
+    end
+  end
+
   always_ff @(posedge obj_clk) begin
     if (clear) begin
+      comp_write     <= 1'b0;
       comp_valid     <= 1'b0;
       wrote_valid    <= 1'b0;
       history_valid  <= 1'b0;
@@ -899,21 +927,10 @@ module labeler
         plane_count[p] <= '0;
     end else begin
       write_pending <= executed_now;
+      comp_write    <= executed_now || control_write;
       if (executed_now) begin
-        comp          <= result;
-        comp_label    <= result_label;
         comp_valid    <= 1'b1;
-        comp_age      <= result_age;
-        comp_young    <= result_young;
-        wrote_age     <= comp_age;
-        wrote_young   <= comp_young;
-        history_age   <= wrote_age;
-        history_young <= wrote_young;
-        wrote         <= comp;
-        wrote_label   <= comp_label;
         wrote_valid   <= comp_valid;
-        history       <= wrote;
-        history_label <= wrote_label;
         history_valid <= wrote_valid;
       end
       if (executed_now) begin
@@ -1046,25 +1063,24 @@ module labeler
   logic        emit_is_small;
   logic        emit_drop;
   logic [31:0] min_pixels;
-  logic [31:0] min_effective;
+  logic        min_high;
+  logic [21:0] min_low;
 
-  assign min_effective = min_pixels == 32'd0 ? 32'd1 : min_pixels;
   assign emit_small    = emit_valid && emit_is_small;
   assign queue_write   = emit_valid && !emit_small && !queue_full;
   assign emit_drop     = emit_valid && !emit_tick && !emit_small && queue_full && !out_stalled;
 
   // line end: flags, truncation, then rotation and the start of the scan
   typedef enum logic [3:0] {
-    C_IDLE, C_FLAGS, C_TRUNC, C_TRUNC_FIND, C_TRUNC_WAIT, C_TRUNC_TEST, C_TRUNC_READ, C_TRUNC_EMIT,
+    C_IDLE, C_FLAGS, C_TRUNC, C_TRUNC_FIND, C_TRUNC_WAIT, C_TRUNC_TEST, C_TRUNC_READ, C_TRUNC_DRAIN,
     C_ROTATE
   } control_t;
 
   control_t    control;
   logic        eol_pending;
   logic        closing_dropped;
-  moment_t     control_record;
-  logic        control_write;
-  moment_t     restart;
+  logic [2:0]  restart_plane;
+  logic [1:0]  restart_stamp;
   logic [15:0] previous_y;
 
   logic [1:0]  scan_slot;
@@ -1085,12 +1101,15 @@ module labeler
   always_comb begin
     restart        = EMPTY;
     restart.first  = line_y + 16'd1;
-    restart.plane  = control_record.plane;
+    restart.plane  = restart_plane;
     restart.flags  = 4'b1000;
-    restart.stamp  = control_record.stamp;
+    restart.stamp  = restart_stamp;
   end
 
-  logic        load_truncated;
+  logic        data_truncated;
+  logic [2:0]  record_count;
+  logic        record_pending;
+  logic        truncation_read;
   logic        load_completed;
   logic        slot_accept;
   logic        load_tick;
@@ -1115,7 +1134,6 @@ module labeler
       scan_start      <= 1'b0;
       forward_flush   <= 1'b0;
       control_write   <= 1'b0;
-      load_truncated  <= 1'b0;
       for (int s = 0; s < 4; s++) begin
         touched_count[s]  <= '0;
         absorbed_count[s] <= '0;
@@ -1125,7 +1143,6 @@ module labeler
       scan_start     <= 1'b0;
       forward_flush  <= 1'b0;
       control_write  <= 1'b0;
-      load_truncated <= 1'b0;
 
       if (eol_now)
         eol_pending <= 1'b1;
@@ -1160,7 +1177,7 @@ module labeler
 
         C_TRUNC:
           if (trunc_read == trunc_write) begin
-            control <= C_ROTATE;
+            control <= C_TRUNC_DRAIN;
           end else begin
             control_label <= trunc_list[trunc_read[TRUNC_LOG2-1:0]];
             control       <= C_TRUNC_FIND;
@@ -1173,27 +1190,31 @@ module labeler
         C_TRUNC_WAIT:
           control <= C_TRUNC_TEST;
 
-        // a label absorbed after it was listed is skipped, its root is listed too
+        // a label absorbed after it was listed is skipped, its root is listed too.
+        // The record read here joins the completed records in their queue.
         C_TRUNC_TEST:
-          if (control_root) begin
-            control <= C_TRUNC_READ;
-          end else begin
+          if (!control_root) begin
             trunc_read <= trunc_read + 1'b1;
             control    <= C_TRUNC;
+          end else if (truncation_read) begin
+            control <= C_TRUNC_READ;
+          end else begin
+            control <= C_TRUNC_FIND;
           end
 
         C_TRUNC_READ: begin
-          control_record <= moment_read_data;
-          load_truncated <= 1'b1;
-          control        <= C_TRUNC_EMIT;
+          restart_plane <= moment_read_data.plane;
+          restart_stamp <= moment_read_data.stamp;
+          control_write <= 1'b1;
+          trunc_read    <= trunc_read + 1'b1;
+          control       <= C_TRUNC;
         end
 
-        C_TRUNC_EMIT:
-          if (!emit_valid && !load_truncated) begin
-            control_write <= 1'b1;
-            trunc_read    <= trunc_read + 1'b1;
-            control       <= C_TRUNC;
-          end
+        // truncated records take their height and flags from line_y, so they
+        // leave the queue before the next line can move it
+        C_TRUNC_DRAIN:
+          if (record_count == 3'd0 && !record_pending)
+            control <= C_ROTATE;
 
         C_ROTATE: begin
           scan_slot           <= stamp_now - 2'd1;
@@ -1247,12 +1268,11 @@ module labeler
 
   // completed records wait in a four-place queue, so that no path runs from the
   // block ram output into the emission slot
-  logic [188:0] record_queue [4];
-  logic [2:0]   record_count;
+  logic [189:0] record_queue [4];
   logic [1:0]   record_write;
   logic [1:0]   record_read;
-  logic         record_pending;
   logic [8:0]   pending_label;
+  logic         pending_truncated;
 
   // the scan takes the moment ram read port when the queue head does not need it,
   // and stalls the pipeline only after waiting four cycles
@@ -1261,6 +1281,8 @@ module labeler
 
   assign slot_accept    = !emit_valid || emit_small || queue_write || emit_drop;
   assign read_wants     = done_count != 3'd0 && 32'(record_count) + 32'(record_pending) < 4;
+  assign truncation_read = control == C_TRUNC_TEST && control_root
+                           && 32'(record_count) + 32'(record_pending) < 4;
   assign scan_force     = starve == 3'd4;
   assign scan_read      = read_wants && (!port_busy || scan_force);
   assign data_valid     = record_count != 3'd0;
@@ -1269,10 +1291,10 @@ module labeler
 
   always_ff @(posedge obj_clk) begin
     if (record_pending)
-      record_queue[record_write] <= {pending_label, moment_read_data};
+      record_queue[record_write] <= {pending_truncated, pending_label, moment_read_data};
   end
 
-  assign {data_label, completed_record} = record_queue[record_read];
+  assign {data_truncated, data_label, completed_record} = record_queue[record_read];
 
   always_ff @(posedge obj_clk) begin
     if (clear) begin
@@ -1323,8 +1345,9 @@ module labeler
       else
         starve <= '0;
 
-      record_pending <= scan_read;
-      pending_label  <= done_fifo[0];
+      record_pending    <= scan_read || truncation_read;
+      pending_label     <= truncation_read ? control_label : done_fifo[0];
+      pending_truncated <= truncation_read;
       if (record_pending)
         record_write <= record_write + 1'b1;
       if (load_completed)
@@ -1369,7 +1392,7 @@ module labeler
   end
 
   // free fifo pushes: completed roots, then the labels absorbed on that line
-  assign free_push       = load_completed || absorbed_returning;
+  assign free_push       = (load_completed && !data_truncated) || absorbed_returning;
   assign free_push_label = absorbed_returning ? absorbed_read : data_label;
 
   always_ff @(posedge obj_clk) begin
@@ -1390,42 +1413,39 @@ module labeler
     end
   end
 
-  // emission slot
+  // emission slot. A tick carries only its line in first, the divider ignores
+  // the other fields of a tick.
+  logic [15:0] completed_at;
+  logic [15:0] completed_last;
+
+  assign completed_at   = data_truncated ? line_y : scan_at;
+  assign completed_last = data_truncated ? line_y : scan_last;
+
   always_ff @(posedge obj_clk) begin
     if (clear) begin
       emit_valid <= 1'b0;
-    end else if (load_truncated) begin
-      emit_valid  <= 1'b1;
-      emit_tick   <= 1'b0;
-      emit_record <= control_record;
-      emit_is_small <= 32'(control_record.pixels) < min_effective;
-      emit_height <= 12'(line_y - control_record.first + 16'd1);
-      emit_flags  <= control_record.flags | 4'b0100
-                     | {2'b00, marked(line_y, control_record.first, gap_y, gap_age),
-                        marked(line_y, control_record.first, drop_y, drop_age)};
     end else if (load_completed) begin
-      emit_valid  <= 1'b1;
-      emit_tick   <= 1'b0;
-      emit_record <= completed_record;
-      emit_is_small <= 32'(completed_record.pixels) < min_effective;
-      emit_height <= 12'(scan_last - completed_record.first + 16'd1);
-      emit_flags  <= completed_record.flags
-                     | {2'b00, marked(scan_at, completed_record.first, gap_y, gap_age),
-                        marked(scan_at, completed_record.first, drop_y, drop_age)};
+      emit_valid    <= 1'b1;
+      emit_tick     <= 1'b0;
+      emit_record   <= completed_record;
+      emit_is_small <= !min_high && completed_record.pixels < min_low;
+      emit_height   <= 12'(completed_last - completed_record.first + 16'd1);
+      emit_flags    <= completed_record.flags | {1'b0, data_truncated, 2'b00}
+                       | {2'b00, marked(completed_at, completed_record.first, gap_y, gap_age),
+                          marked(completed_at, completed_record.first, drop_y, drop_age)};
     end else if (load_tick) begin
       emit_valid        <= 1'b1;
       emit_tick         <= 1'b1;
       emit_is_small     <= 1'b0;
-      emit_record       <= EMPTY;
       emit_record.first <= scan_at;
     end else if (emit_small || queue_write || emit_drop) begin
       emit_valid <= 1'b0;
     end
   end
 
-  assign moment_write         = write_pending || control_write;
-  assign moment_write_address = control_write ? control_label : comp_label;
-  assign moment_write_data    = control_write ? restart : comp;
+  assign moment_write         = comp_write;
+  assign moment_write_address = comp_label;
+  assign moment_write_data    = comp;
 
   logic obj_emitted;
 
@@ -1465,6 +1485,8 @@ module labeler
   always_ff @(posedge obj_clk) begin
     if (obj_rst) begin
       min_pixels      <= 32'd4;
+      min_high        <= 1'b0;
+      min_low         <= 22'd4;
       objects_emitted <= '0;
       objects_small   <= '0;
       runs_dropped    <= '0;
@@ -1480,7 +1502,7 @@ module labeler
         objects_small <= objects_small + 1'b1;
       if (drop_now)
         runs_dropped <= runs_dropped + 1'b1;
-      if (load_truncated)
+      if (load_completed && data_truncated)
         truncations <= truncations + 1'b1;
       if (emit_drop)
         queue_drops <= queue_drops + 1'b1;
@@ -1494,6 +1516,8 @@ module labeler
             reg_rdata <= min_pixels;
             if (reg_write) begin
               min_pixels <= reg_wdata;
+              min_high   <= |reg_wdata[31:22];
+              min_low    <= reg_wdata == 32'd0 ? 22'd1 : reg_wdata[21:0];
               reg_rdata  <= reg_wdata;
             end
           end
