@@ -697,9 +697,7 @@ module labeler
   logic       is_new, is_join, is_first, is_merge, hit_comp;
   logic [8:0] absorbed_now;
   logic [8:0] root_now;
-  moment_t    base;
-  moment_t    side_a;
-  moment_t    side_b;
+  logic [1:0] base_stamp;
   moment_t    result;
   logic [8:0] result_label;
   logic       comp_survives;
@@ -730,13 +728,13 @@ module labeler
 
   always_comb begin
     if (hit_comp)
-      base = comp;
+      base_stamp = comp.stamp;
     else if (hit_write4)
-      base = wrote;
+      base_stamp = wrote.stamp;
     else if (hit_history4)
-      base = history;
+      base_stamp = history.stamp;
     else
-      base = ram4;
+      base_stamp = ram4.stamp;
   end
 
   // ages (line_y - first) and the origin test travel with the forwarded
@@ -776,14 +774,6 @@ module labeler
                               : hit_history4 ? comp_older_history : comp_older_ram;
 
   always_comb begin
-    shift_term = '0;
-    if (comp_young && !base_young)
-      shift_term = {1'b0, comp.weight, 12'd0};
-    else if (base_young && !comp_young)
-      shift_term = {1'b0, base.weight, 12'd0};
-  end
-
-  always_comb begin
     if (is_new) begin
       result_age   = '0;
       result_young = 1'b1;
@@ -799,35 +789,52 @@ module labeler
     end
   end
 
-  always_comb begin
-    side_b          = EMPTY;
-    side_b.weight   = 30'(op4.weight);
-    side_b.moment_x = 40'(contrib_x4);
-    side_b.moment_y = 43'(contrib_y4);
-    side_b.pixels   = 22'(pixels4);
-    side_b.xmin     = span_start4;
-    side_b.xmax     = span_stop4;
-    if (is_new) begin
-      side_a = EMPTY;
-    end else if (is_first) begin
-      side_a = base;
-      if (!base_young)
-        side_b.moment_y = 43'(contrib_step4);
-    end else if (is_merge) begin
-      side_a = comp;
-      side_b = base;
-    end else begin
-      side_a = comp;
-      side_b = EMPTY;
-    end
+  // sums of two records: x is the record found for the root, or nothing, and y is
+  // the run or comp. The record is picked one-hot, so the forwarding mux and the
+  // choice of side make one level in front of the adders.
+  logic    use_run;
+  logic    use_base;
+  logic    pick_comp, pick_wrote, pick_history, pick_ram;
+  moment_t x_side;
+  moment_t y_side;
+  moment_t run_side;
 
-    result          = side_a;
-    result.weight   = side_a.weight + side_b.weight;
-    result.moment_x = side_a.moment_x + side_b.moment_x;
-    result.moment_y = side_a.moment_y + side_b.moment_y + (is_merge ? shift_term : 43'd0);
-    result.pixels   = side_a.pixels + side_b.pixels;
-    result.xmin     = side_a.xmin < side_b.xmin ? side_a.xmin : side_b.xmin;
-    result.xmax     = side_a.xmax > side_b.xmax ? side_a.xmax : side_b.xmax;
+  assign use_run      = is_new || is_first;
+  assign use_base     = !is_new && (is_first || is_merge);
+  assign pick_comp    = use_base && hit_comp;
+  assign pick_wrote   = use_base && !hit_comp && hit_write4;
+  assign pick_history = use_base && !hit_comp && !hit_write4 && hit_history4;
+  assign pick_ram     = use_base && !hit_comp && !hit_write4 && !hit_history4;
+
+  always_comb begin
+    x_side = moment_t'(({$bits(moment_t){pick_comp}} & comp)
+                       | ({$bits(moment_t){pick_wrote}} & wrote)
+                       | ({$bits(moment_t){pick_history}} & history)
+                       | ({$bits(moment_t){pick_ram}} & ram4));
+    x_side.xmin = x_side.xmin | {10{!use_base}};
+
+    run_side          = EMPTY;
+    run_side.weight   = 30'(op4.weight);
+    run_side.moment_x = 40'(contrib_x4);
+    run_side.moment_y = is_new || base_young ? 43'(contrib_y4) : 43'(contrib_step4);
+    run_side.pixels   = 22'(pixels4);
+    run_side.xmin     = span_start4;
+    run_side.xmax     = span_stop4;
+    y_side = use_run ? run_side : comp;
+
+    shift_term = '0;
+    if (comp_young && !base_young)
+      shift_term = {1'b0, comp.weight, 12'd0};
+    else if (base_young && !comp_young)
+      shift_term = {1'b0, x_side.weight, 12'd0};
+
+    result          = comp;
+    result.weight   = x_side.weight + y_side.weight;
+    result.moment_x = x_side.moment_x + y_side.moment_x;
+    result.moment_y = x_side.moment_y + y_side.moment_y + (is_merge ? shift_term : 43'd0);
+    result.pixels   = x_side.pixels + y_side.pixels;
+    result.xmin     = x_side.xmin < y_side.xmin ? x_side.xmin : y_side.xmin;
+    result.xmax     = x_side.xmax > y_side.xmax ? x_side.xmax : y_side.xmax;
     result.stamp    = stamp_now;
     result_label    = root_now;
     if (is_new) begin
@@ -836,13 +843,15 @@ module labeler
       result.flags = {3'd0, previous_dropped};
       result_label = new4;
     end else if (is_merge) begin
-      result.flags = comp.flags | base.flags;
-      if (comp_survives) begin
-        result.first = comp.first;
+      result.flags = comp.flags | x_side.flags;
+      if (comp_survives)
         result_label = comp_label;
-      end else begin
-        result.first = base.first;
-      end
+      else
+        result.first = x_side.first;
+    end else if (is_first) begin
+      result.first = x_side.first;
+      result.plane = x_side.plane;
+      result.flags = x_side.flags;
     end
   end
 
@@ -852,9 +861,9 @@ module labeler
     if (is_new)
       touch_first = 1'b1;
     else if (is_join && is_first)
-      touch_first = base.stamp != stamp_now;
+      touch_first = base_stamp != stamp_now;
     else if (is_merge && !comp_survives)
-      touch_first = base.stamp != stamp_now;
+      touch_first = base_stamp != stamp_now;
   end
 
   // truncation list
@@ -1534,7 +1543,8 @@ module labeler
   end
 
   logic unused_bits;
-  assign unused_bits = &{1'b0, free_read_next[9], op4.moment, op4.defer, side_b.plane, side_b.flags,
-                         side_b.stamp, side_b.first, emit_record.flags, emit_record.stamp};
+  assign unused_bits = &{1'b0, free_read_next[9], op4.moment, op4.defer, run_side.plane, run_side.flags,
+                         run_side.stamp, run_side.first, x_side.stamp, y_side.first,
+                         y_side.plane, y_side.flags, y_side.stamp, emit_record.flags, emit_record.stamp};
 
 endmodule
