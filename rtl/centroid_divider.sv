@@ -78,33 +78,33 @@ module centroid_divider #(
     end
   end
 
-  // one object at a time, cx and cy side by side, 23 cycles from the queue head
-  // to obj_valid; ticks pass through the same queue behind their objects
+  // one object at a time, cx and cy side by side, 24 cycles from the queue head
+  // to obj_valid; ticks pass through the same queue behind their objects.
+  // Each quotient runs one bit past its width, and that bit rounds it, since
+  // floor((n + floor(w / 2)) / w) is floor(n / w) plus one exactly when twice
+  // the remainder reaches w. This saves the two wide adders of the dividends.
   typedef enum logic [1:0] {IDLE, DIVIDE, SEND} state_t;
 
   state_t       state;
   entry_t       work;
   logic [4:0]   step;
-  logic [29:0]  divisor;
   logic [29:0]  remainder_x;
-  logic [17:0]  quotient_x;
+  logic [18:0]  quotient_x;
   logic [29:0]  remainder_y;
-  logic [20:0]  quotient_y;
+  logic [21:0]  quotient_y;
+  logic [3:0]   origin;
+  logic [23:0]  centroid_y;
 
-  logic [47:0]  dividend_x;
-  logic [50:0]  dividend_y;
   logic [30:0]  trial_x;
   logic [30:0]  trial_y;
   logic [30:0]  less_x;
   logic [30:0]  less_y;
 
-  assign pop        = state == IDLE && !queue_empty;
-  assign dividend_x = {head.moment_x, 8'd0} + 48'(head.weight >> 1);
-  assign dividend_y = {head.moment_y, 8'd0} + 51'(head.weight >> 1);
-  assign trial_x    = {remainder_x, quotient_x[17]};
-  assign trial_y    = {remainder_y, quotient_y[20]};
-  assign less_x     = trial_x - {1'b0, divisor};
-  assign less_y     = trial_y - {1'b0, divisor};
+  assign pop     = state == IDLE && !queue_empty;
+  assign trial_x = {remainder_x, quotient_x[18]};
+  assign trial_y = {remainder_y, quotient_y[21]};
+  assign less_x  = trial_x - {1'b0, work.weight};
+  assign less_y  = trial_y - {1'b0, work.weight};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -115,34 +115,51 @@ module centroid_divider #(
         IDLE:
           if (!queue_empty) begin
             work        <= head;
-            divisor     <= head.weight;
-            remainder_x <= dividend_x[47:18];
-            quotient_x  <= dividend_x[17:0];
-            remainder_y <= dividend_y[50:21];
-            quotient_y  <= dividend_y[20:0];
+            origin      <= head.first[15:12];
+            remainder_x <= head.moment_x[39:10];
+            quotient_x  <= {head.moment_x[9:0], 9'd0};
+            remainder_y <= head.moment_y[42:13];
+            quotient_y  <= {head.moment_y[12:0], 9'd0};
             step        <= '0;
-            if (head.tick) state <= SEND;
-            else           state <= DIVIDE;
+            if (head.tick) begin
+              quotient_x  <= '0;
+              quotient_y  <= {2'd0, head.first[11:0], 8'd0};
+              work.plane  <= 3'd7;
+              work.first  <= '0;
+              work.height <= '0;
+              work.flags  <= '0;
+              work.weight <= '0;
+              work.pixels <= '0;
+              work.xmin   <= '0;
+              work.xmax   <= '0;
+              state       <= SEND;
+            end else begin
+              state <= DIVIDE;
+            end
           end
 
-        // the x quotient has 18 bits, so it takes its steps from step 3 on
+        // the x quotient has 19 bits, so it takes its steps from step 3 on
         DIVIDE: begin
           if (step >= 5'd3) begin
             if (!less_x[30]) remainder_x <= less_x[29:0];
             else             remainder_x <= trial_x[29:0];
-            quotient_x <= {quotient_x[16:0], !less_x[30]};
+            quotient_x <= {quotient_x[17:0], !less_x[30]};
           end
           if (!less_y[30]) remainder_y <= less_y[29:0];
           else             remainder_y <= trial_y[29:0];
-          quotient_y <= {quotient_y[19:0], !less_y[30]};
+          quotient_y <= {quotient_y[20:0], !less_y[30]};
           step <= step + 1'b1;
-          if (step == 5'd20)
+          if (step == 5'd21)
             state <= SEND;
         end
 
         SEND:
           if (!obj_valid) begin
             obj_valid <= 1'b1;
+            if (!work.tick) begin
+              quotient_x <= {1'b0, quotient_x[18:1] + 18'(quotient_x[0])};
+              quotient_y <= {1'b0, quotient_y[21:1] + 21'(quotient_y[0])};
+            end
           end else if (obj_ready) begin
             obj_valid <= 1'b0;
             state     <= IDLE;
@@ -153,32 +170,13 @@ module centroid_divider #(
     end
   end
 
-  // object record
-  logic [23:0] centroid_y;
-
-  assign centroid_y = {work.first[15:12], 20'd0} + {3'd0, quotient_y};
-
-  always_comb begin
-    obj_data = '0;
-    if (work.tick) begin
-      obj_data[159:157] = 3'd7;
-      obj_data[156:133] = {work.first, 8'd0};
-    end else begin
-      obj_data[159:157] = work.plane;
-      obj_data[156:133] = centroid_y;
-      obj_data[132:115] = quotient_x;
-      obj_data[114:85]  = work.weight;
-      obj_data[84:63]   = work.pixels;
-      obj_data[62:53]   = work.xmin;
-      obj_data[52:43]   = work.xmax;
-      obj_data[42:27]   = work.first;
-      obj_data[26:15]   = work.height;
-      obj_data[14:11]   = work.flags;
-    end
-  end
+  // object record, ticks carry zeros in every field but plane and cy
+  assign centroid_y = {origin, 20'd0} + {3'd0, quotient_y[20:0]};
+  assign obj_data   = {work.plane, centroid_y, quotient_x[17:0], work.weight, work.pixels, work.xmin,
+                     work.xmax, work.first, work.height, work.flags, 11'd0};
 
   logic unused_bits;
-  assign unused_bits = &{1'b0, work.moment_x, work.moment_y};
+  assign unused_bits = &{1'b0, work.moment_x, work.moment_y, quotient_x[18], quotient_y[21]};
 
   // taken a cycle late, which only delays the drop decision of the labeler
   always_ff @(posedge clk)
