@@ -66,6 +66,8 @@ module labeler_join
   logic [1:0]  inflight [PLANES];
   logic [8:0]  fetch_pointer [PLANES];
   logic [8:0]  previous_count [PLANES];
+  logic        fetch_left [PLANES];
+  logic        fetch_two [PLANES];
   logic [8:0]  remaining [PLANES];
   logic        has_one [PLANES];
   logic        has_two [PLANES];
@@ -83,7 +85,7 @@ module labeler_join
   always_comb begin
     for (int p = 0; p < PLANES; p++)
       wants[p] = !waiting_line && (32'(cache_count[p]) + 32'(inflight[p]) < CACHE)
-                 && fetch_pointer[p] < previous_count[p];
+                 && fetch_left[p];
   end
 
   always_ff @(posedge clk) begin
@@ -291,6 +293,8 @@ module labeler_join
         inflight[p]       <= '0;
         fetch_pointer[p]  <= '0;
         previous_count[p] <= '0;
+        fetch_left[p]     <= 1'b0;
+        fetch_two[p]      <= 1'b0;
         plane_runs[p]     <= '0;
         remaining[p]      <= '0;
         has_one[p]        <= 1'b0;
@@ -356,6 +360,8 @@ module labeler_join
         cache_count[p] <= count;
         if (fetch_issue && fetch_plane == 2'(p)) begin
           fetch_pointer[p] <= fetch_pointer[p] + 1'b1;
+          fetch_left[p]    <= fetch_two[p];
+          fetch_two[p]     <= 10'(fetch_pointer[p]) + 10'd2 < 10'(previous_count[p]);
           inflight[p]      <= inflight[p] + 1'b1 - (push_here ? 2'd1 : 2'd0);
         end else if (push_here) begin
           inflight[p] <= inflight[p] - 1'b1;
@@ -371,6 +377,8 @@ module labeler_join
           cache_count[p]    <= '0;
           fetch_pointer[p]  <= '0;
           previous_count[p] <= line_count[p];
+          fetch_left[p]     <= line_count[p] != 9'd0;
+          fetch_two[p]      <= line_count[p] > 9'd1;
           remaining[p]      <= line_count[p];
           has_one[p]        <= line_count[p] != 9'd0;
           has_two[p]        <= line_count[p] > 9'd1;
