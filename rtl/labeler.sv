@@ -66,16 +66,16 @@ module labeler
 
   // run fifo intake, three places so that reads can stream. The joiner's bounds
   // (start - 1 but at least 0, stop + 1) and plane index are formed on the way in.
-  logic [71:0] intake [3];
-  logic [23:0] intake_bounds [3];
-  logic [1:0]  intake_count;
+  logic [71:0] intake [4];
+  logic [23:0] intake_bounds [4];
+  logic [2:0]  intake_count;
   logic        read_pending;
   logic        intake_take;
   logic [9:0]  arriving_start;
   logic [9:0]  arriving_stop;
   logic [23:0] arriving_bounds;
 
-  assign fifo_rd_en     = !fifo_empty && (abort || 32'(intake_count) + 32'(read_pending) < 3);
+  assign fifo_rd_en     = !fifo_empty && (abort || 32'(intake_count) + 32'(read_pending) < 4);
   assign arriving_start = fifo_rd_data[64:55];
   assign arriving_stop  = fifo_rd_data[54:45];
   assign arriving_bounds = {32'(fifo_rd_data[67:65]) < PLANES, fifo_rd_data[66:65],
@@ -83,21 +83,23 @@ module labeler
                             {1'b0, arriving_stop} + 11'd1};
 
   // each place is loaded from the one behind it or from the fifo, chosen by the
-  // registered count, so the take is the last select before the registers
+  // registered count, so the take is the last select before the registers. Four
+  // places keep a second record in hand while reads stream, which the joiner's
+  // tests of the following cycle need.
   always_ff @(posedge obj_clk) begin
-    if (intake_take) begin
-      intake[0]        <= intake_count >= 2'd2 ? intake[1] : fifo_rd_data;
-      intake_bounds[0] <= intake_count >= 2'd2 ? intake_bounds[1] : arriving_bounds;
-      intake[1]        <= intake_count == 2'd3 ? intake[2] : fifo_rd_data;
-      intake_bounds[1] <= intake_count == 2'd3 ? intake_bounds[2] : arriving_bounds;
-      intake[2]        <= fifo_rd_data;
-      intake_bounds[2] <= arriving_bounds;
-    end else begin
-      for (int i = 0; i < 3; i++)
-        if (32'(intake_count) == i) begin
+    for (int i = 0; i < 4; i++) begin
+      if (intake_take) begin
+        if (i < 3 && 32'(intake_count) >= i + 2) begin
+          intake[i]        <= intake[(i + 1) % 4];
+          intake_bounds[i] <= intake_bounds[(i + 1) % 4];
+        end else begin
           intake[i]        <= fifo_rd_data;
           intake_bounds[i] <= arriving_bounds;
         end
+      end else if (32'(intake_count) == i) begin
+        intake[i]        <= fifo_rd_data;
+        intake_bounds[i] <= arriving_bounds;
+      end
     end
   end
 
@@ -107,7 +109,7 @@ module labeler
       read_pending <= 1'b0;
     end else begin
       read_pending <= fifo_rd_en;
-      intake_count <= intake_count - (intake_take ? 2'd1 : 2'd0) + (read_pending ? 2'd1 : 2'd0);
+      intake_count <= intake_count - (intake_take ? 3'd1 : 3'd0) + (read_pending ? 3'd1 : 3'd0);
     end
   end
 
@@ -128,13 +130,18 @@ module labeler
   labeler_join u_join (
     .clk          (obj_clk),
     .rst          (clear),
-    .rec_valid    (intake_count != 2'd0),
+    .rec_valid    (intake_count != 3'd0),
     .rec_data     (intake[0]),
     .rec_start_less(intake_bounds[0][20:11]),
     .rec_stop_more(intake_bounds[0][10:0]),
     .rec_plane_index(intake_bounds[0][22:21]),
     .rec_plane_valid(intake_bounds[0][23]),
     .rec_take     (intake_take),
+    .ahead_valid  (intake_count >= 3'd2),
+    .ahead_start_less(intake_bounds[1][20:11]),
+    .ahead_stop_more(intake_bounds[1][10:0]),
+    .ahead_stop   (intake[1][54:45]),
+    .ahead_plane_index(intake_bounds[1][22:21]),
     .op_valid     (join_valid),
     .op_ready     (join_ready),
     .op_kind      (join_op.kind),

@@ -13,6 +13,13 @@ module labeler_join
   input  logic          rec_plane_valid,
   output logic          rec_take,
 
+  // the record behind it, for the tests of the following cycle
+  input  logic          ahead_valid,
+  input  logic [9:0]    ahead_start_less,
+  input  logic [10:0]   ahead_stop_more,
+  input  logic [9:0]    ahead_stop,
+  input  logic [1:0]    ahead_plane_index,
+
   // operations to the union pipeline
   output logic          op_valid,
   input  logic          op_ready,
@@ -46,7 +53,9 @@ module labeler_join
   localparam logic [2:0] OP_SOL  = 3'd3;
   localparam logic [2:0] OP_EOL  = 3'd4;
 
-  localparam int CACHE = 4;
+  // five places let the prefetch gain a step on every stall, which a decision
+  // made from registered tests needs in a dense plane
+  localparam int CACHE = 5;
 
   // line store, two lines of PLANES x 256 runs
   (* no_rw_check *) logic [28:0] store [2 * PLANES * 256];
@@ -71,11 +80,13 @@ module labeler_join
   logic [8:0]  remaining [PLANES];
   logic        has_one [PLANES];
   logic        has_two [PLANES];
+  logic        has_three [PLANES];
   logic        fetch_returning;
   logic [1:0]  fetch_plane_q;
   logic [1:0]  fetch_plane;
 
   logic        pop;
+  logic        done;
   logic [1:0]  run_plane_index;
   logic        waiting_line;
   logic        synced;
@@ -123,47 +134,138 @@ module labeler_join
   assign plane_valid     = rec_plane_valid;
   assign run_plane_index = rec_plane_index;
 
-  // the two oldest entries of the plane
-  logic [28:0] head;
-  logic [28:0] next;
-  logic        head_here;
-  logic        next_here;
-  logic        head_known;
-  logic        next_known;
-  logic [9:0]  head_start;
-  logic [9:0]  head_stop;
-  logic [9:0]  next_start;
-  logic        head_before;
-  logic        head_overlaps;
-  logic        next_overlaps;
+  // The decision reads only registered tests. Each cycle the tests of the
+  // next cycle are formed for the four states that the decision can leave:
+  // this record or the one behind it, with or without a pop of this plane.
+  // Entries pushed in the same cycle count as not yet fetched, which costs a
+  // cycle of waiting at most.
+  typedef struct packed {
+    logic head_known;
+    logic head_before;
+    logic head_overlaps;
+    logic head_beyond;
+    logic next_known;
+    logic next_overlaps;
+    logic next_beyond;
+    logic next_same;
+    logic overflow;
+  } tests_t;
 
-  // entries not yet popped decide whether a head or next entry exists at all,
-  // so the decision needs no pointer compare
-  logic head_exists;
-  logic next_exists;
+  function automatic tests_t assess(input logic [28:0] head_entry, input logic [28:0] next_entry,
+                                    input logic head_exists, input logic next_exists,
+                                    input logic head_fetched, input logic next_fetched,
+                                    input logic [9:0] start_less, input logic [10:0] stop_more,
+                                    input logic [9:0] run_stop, input logic overflow);
+    tests_t t;
+    logic   head_here;
+    logic   next_here;
+    head_here       = head_exists && head_fetched;
+    next_here       = next_exists && next_fetched;
+    t.head_known    = !head_exists || head_here;
+    t.next_known    = !next_exists || next_here;
+    t.head_before   = head_here && head_entry[18:9] < start_less;
+    t.head_overlaps = head_here && {1'b0, head_entry[28:19]} <= stop_more;
+    t.head_beyond   = head_entry[18:9] > run_stop;
+    t.next_overlaps = next_here && {1'b0, next_entry[28:19]} <= stop_more;
+    t.next_beyond   = t.next_overlaps && next_entry[18:9] > run_stop;
+    t.next_same     = t.next_beyond && next_entry[8:0] == head_entry[8:0];
+    t.overflow      = overflow;
+    return t;
+  endfunction
 
-  assign head        = cache[run_plane_index][0];
-  assign next        = cache[run_plane_index][1];
-  assign head_exists = has_one[run_plane_index];
-  assign next_exists = has_two[run_plane_index];
-  assign head_here   = head_exists && |cache_count[run_plane_index];
-  assign next_here   = next_exists && |cache_count[run_plane_index][2:1];
-  assign head_known  = !head_exists || head_here;
-  assign next_known  = !next_exists || next_here;
-  assign head_start  = head[28:19];
-  assign head_stop   = head[18:9];
-  assign next_start  = next[28:19];
+  logic [1:0]  ahead_plane;
+  logic        same_plane;
+  logic [28:0] own [3];
+  logic [28:0] other [2];
+  logic [2:0]  own_count;
+  logic [2:0]  other_count;
+  logic        counted;
+  logic        ahead_overflow;
+  tests_t      stay_held;
+  tests_t      stay_popped;
+  tests_t      move_popped;
+  tests_t      move_held;
+  tests_t      tests;
+  tests_t      tests_next;
+  logic        tests_valid;
+  logic        tests_valid_next;
 
-  assign head_before   = head_here && head_stop < rec_start_less;
-  assign head_overlaps = head_here && {1'b0, head_start} <= rec_stop_more;
-  assign next_overlaps = next_here && {1'b0, next_start} <= rec_stop_more;
+  assign ahead_plane = ahead_plane_index;
+  assign same_plane  = ahead_plane == run_plane_index;
+  assign own_count   = cache_count[run_plane_index];
+  assign other_count = cache_count[ahead_plane];
 
-  // the next entry reaches past the run and holds the same stored root, so one
-  // operation covers both and the next entry stays for the following run
-  logic next_same;
+  always_comb begin
+    for (int i = 0; i < 3; i++)
+      own[i] = cache[run_plane_index][i];
+    for (int i = 0; i < 2; i++)
+      other[i] = cache[ahead_plane][i];
+  end
+
+  // a run that is taken counts towards its plane's limit
+  assign counted        = synced && kind == REC_RUN && plane_valid && !tests.overflow;
+  assign ahead_overflow = same_plane && counted ? plane_runs[ahead_plane] == 9'd255
+                                                : plane_runs[ahead_plane][8];
+
+  assign stay_held   = assess(own[0], own[1], has_one[run_plane_index], has_two[run_plane_index],
+                              own_count >= 3'd1, own_count >= 3'd2,
+                              rec_start_less, rec_stop_more, stop,
+                              plane_runs[run_plane_index][8]);
+  assign stay_popped = assess(own[1], own[2], has_two[run_plane_index], has_three[run_plane_index],
+                              own_count >= 3'd2, own_count >= 3'd3,
+                              rec_start_less, rec_stop_more, stop,
+                              plane_runs[run_plane_index][8]);
+  assign move_popped = assess(own[1], own[2], has_two[run_plane_index], has_three[run_plane_index],
+                              own_count >= 3'd2, own_count >= 3'd3,
+                              ahead_start_less, ahead_stop_more, ahead_stop, ahead_overflow);
+  assign move_held   = assess(other[0], other[1], has_one[ahead_plane], has_two[ahead_plane],
+                              other_count >= 3'd1, other_count >= 3'd2,
+                              ahead_start_less, ahead_stop_more, ahead_stop, ahead_overflow);
+
+  always_comb begin
+    if (rec_take)
+      tests_next = pop && same_plane ? move_popped : move_held;
+    else
+      tests_next = pop ? stay_popped : stay_held;
+  end
+
+  // the tests are unknown for a record that arrives straight from the fifo, and
+  // after every line record, which resets the plane state
+  assign tests_valid_next = synced && (rec_take ? ahead_valid : rec_valid)
+                            && !(done && kind != REC_RUN) && !line_done;
+
+  always_ff @(posedge clk) begin
+    tests <= tests_next;
+    if (rst)
+      tests_valid <= 1'b0;
+    else
+      tests_valid <= tests_valid_next;
+  end
+
+  // labels of the two oldest entries of the plane, for the operation
+  logic [8:0] head_label;
+  logic [8:0] next_label;
+
+  assign head_label = own[0][8:0];
+  assign next_label = own[1][8:0];
+
+  logic head_known;
+  logic next_known;
+  logic head_before;
+  logic head_overlaps;
+  logic next_overlaps;
   logic next_beyond;
-  assign next_beyond = next_overlaps && next[18:9] > stop;
-  assign next_same   = next_beyond && next[8:0] == head[8:0];
+  logic next_same;
+  logic head_beyond;
+
+  assign head_known    = tests.head_known;
+  assign next_known    = tests.next_known;
+  assign head_before   = tests.head_before;
+  assign head_overlaps = tests.head_overlaps;
+  assign head_beyond   = tests.head_beyond;
+  assign next_overlaps = tests.next_overlaps;
+  assign next_beyond   = tests.next_beyond;
+  assign next_same     = tests.next_same;
 
   // a run whose first entry is the one that the run before it ended on is
   // already in the component, so when it reaches exactly one more entry only
@@ -181,7 +283,6 @@ module labeler_join
   logic        emit_first;
   logic        emit_last;
   logic [8:0]  emit_label;
-  logic        done;
 
   assign out_free = !op_valid || op_ready;
 
@@ -191,11 +292,11 @@ module labeler_join
     emit_kind  = OP_NEW;
     emit_first = !emitted;
     emit_last  = 1'b1;
-    emit_label = head[8:0];
+    emit_label = head_label;
     done       = 1'b0;
     pop        = 1'b0;
     chain_next = 1'b0;
-    if (rec_valid && synced && !waiting_line && out_free) begin
+    if (rec_valid && synced && !waiting_line && out_free && tests_valid) begin
       case (kind)
         REC_SOL, REC_EOL: begin
           emit      = 1'b1;
@@ -203,7 +304,7 @@ module labeler_join
           done      = 1'b1;
         end
         REC_RUN:
-          if (!plane_valid || plane_runs[run_plane_index][8]) begin
+          if (!plane_valid || tests.overflow) begin
             emit      = 1'b1;
             emit_kind = OP_DROP;
             done      = 1'b1;
@@ -213,12 +314,12 @@ module labeler_join
               if (next_known && next_beyond) begin
                 emit       = 1'b1;
                 emit_kind  = OP_JOIN;
-                emit_label = next[8:0];
+                emit_label = next_label;
                 done       = 1'b1;
                 chain_next = 1'b1;
               end
             end else if (head_overlaps) begin
-              if ({1'b0, head_stop} > {1'b0, stop}) begin
+              if (head_beyond) begin
                 emit       = 1'b1;
                 emit_kind  = OP_JOIN;
                 done       = 1'b1;
@@ -227,7 +328,7 @@ module labeler_join
                 emit       = 1'b1;
                 emit_kind  = OP_JOIN;
                 emit_first = 1'b0;
-                emit_label = next[8:0];
+                emit_label = next_label;
                 done       = 1'b1;
                 pop        = 1'b1;
                 chain_next = 1'b1;
@@ -299,6 +400,7 @@ module labeler_join
         remaining[p]      <= '0;
         has_one[p]        <= 1'b0;
         has_two[p]        <= 1'b0;
+        has_three[p]      <= 1'b0;
       end
     end else begin
       if (!synced && rec_valid && kind == REC_SOL)
@@ -324,6 +426,7 @@ module labeler_join
             remaining[p] <= '0;
             has_one[p]   <= 1'b0;
             has_two[p]   <= 1'b0;
+            has_three[p] <= 1'b0;
           end
         end
       end
@@ -331,7 +434,8 @@ module labeler_join
       if (pop) begin
         remaining[run_plane_index] <= remaining[run_plane_index] - 1'b1;
         has_one[run_plane_index]   <= has_two[run_plane_index];
-        has_two[run_plane_index]   <= remaining[run_plane_index] > 9'd2;
+        has_two[run_plane_index]   <= has_three[run_plane_index];
+        has_three[run_plane_index] <= remaining[run_plane_index] > 9'd3;
       end
       if (done && kind == REC_RUN && plane_valid && !plane_runs[run_plane_index][8])
         plane_runs[run_plane_index] <= plane_runs[run_plane_index] + 1'b1;
@@ -354,7 +458,7 @@ module labeler_join
           count = count - 1'b1;
         end
         if (push_here) begin
-          cache[p][count[1:0]] <= fetch_data;
+          cache[p][count] <= fetch_data;
           count = count + 1'b1;
         end
         cache_count[p] <= count;
@@ -382,6 +486,7 @@ module labeler_join
           remaining[p]      <= line_count[p];
           has_one[p]        <= line_count[p] != 9'd0;
           has_two[p]        <= line_count[p] > 9'd1;
+          has_three[p]      <= line_count[p] > 9'd2;
         end
       end
     end
