@@ -301,12 +301,12 @@ module labeler
   logic [8:0]  free_push_label;
   logic        free_pop;
   logic [9:0]  free_read_next;
+  logic [9:0]  free_read_ahead;
   logic [8:0]  free_head;
   logic        label_available;
   logic [8:0]  label_next;
 
-  assign free_read_next  = free_read + (free_pop ? 10'd1 : 10'd0);
-  assign label_available = !fresh[9] || free_read != free_release;
+  assign free_read_next  = free_pop ? free_read_ahead : free_read;
   assign label_next      = !fresh[9] ? fresh[8:0] : free_head;
 
   always_ff @(posedge obj_clk) begin
@@ -1407,25 +1407,43 @@ module labeler
     end
   end
 
-  // free fifo pushes: completed roots, then the labels absorbed on that line
+  // free fifo pushes: completed roots, then the labels absorbed on that line.
+  // Whether a label is available is kept as a register, formed from the counts
+  // of the following cycle.
+  logic       fresh_step;
+  logic       fresh_left;
+  logic       release_now;
+  logic [9:0] release_next;
+
+  assign fresh_step   = pop && op2.kind == OP_NEW && !fresh[9];
+  assign fresh_left   = !fresh[9] && !(fresh_step && fresh[8:0] == 9'h1ff);
+  assign release_now  = scan == S_RELEASE && release_wait == 2'd2;
+  assign release_next = release_now ? free_write : free_release;
+
   assign free_push       = (load_completed && !data_truncated) || absorbed_returning;
   assign free_push_label = absorbed_returning ? absorbed_read : data_label;
 
   always_ff @(posedge obj_clk) begin
     if (clear) begin
-      fresh        <= '0;
-      free_write   <= '0;
-      free_read    <= '0;
-      free_release <= '0;
+      fresh           <= '0;
+      free_write      <= '0;
+      free_read       <= '0;
+      free_read_ahead <= 10'd1;
+      free_release    <= '0;
+      label_available <= 1'b1;
     end else begin
-      if (pop && op2.kind == OP_NEW && !fresh[9])
+      if (fresh_step)
         fresh <= fresh + 1'b1;
-      if (free_pop)
-        free_read <= free_read + 1'b1;
+      if (free_pop) begin
+        free_read       <= free_read_ahead;
+        free_read_ahead <= free_read_ahead + 1'b1;
+      end
       if (free_push)
         free_write <= free_write + 1'b1;
-      if (scan == S_RELEASE && release_wait == 2'd2)
+      if (release_now)
         free_release <= free_write;
+      label_available <= fresh_left || (free_pop ? free_read_ahead != release_next
+                                                 : free_read != release_next);
     end
   end
 

@@ -270,6 +270,24 @@ def exhaustion():
     return case
 
 
+def exhaustion_recycled():
+    """Labels run out twice, the second time with every label taken from the free list."""
+    case = Case("exhaustion_recycled", min_pixels=50)
+    strip = Strip()
+    for y in range(500, 540):
+        strip.span(y, 1000, 1020, plane=3, value=200)
+    for line in (510, 520):
+        for plane in (0, 1):
+            for k in range(256):
+                strip.span(line, 4 * k, 4 * k + 1, plane=plane, value=5)
+        for k in range(256):
+            strip.span(line + 1, 4 * k + 2, 4 * k + 2, plane=0, value=5)
+        for k in range(100):
+            strip.span(line + 2, 4 * k, 4 * k + 1, plane=2, value=5)
+    case.strip(strip, 498, 545)
+    return case
+
+
 def dropped_and_gaps():
     case = Case("dropped_and_gaps")
     strip = Strip()
@@ -443,7 +461,7 @@ def random_blobs(seed, ready=100):
 def all_cases():
     return [
         single_pixels(), u_and_w_shapes(), spiral(), deep_find(), planes_overlap(), origin_step(),
-        large_merge(), stripe_specks(), exhaustion(), dropped_and_gaps(), long_gap(),
+        large_merge(), stripe_specks(), exhaustion(), exhaustion_recycled(), dropped_and_gaps(), long_gap(),
         height_limit(), rate_bars(), rate_one_plane(), rate_bricks(), rate_skips(), chains(),
         queue_overload(), abort_case(),
         random_blobs(11), random_blobs(12), random_blobs(13, ready=35),
