@@ -87,6 +87,10 @@ module labeler_join
 
   logic        pop;
   logic        done;
+  logic        go;
+  logic        emit_step;
+  logic        done_step;
+  logic        pop_step;
   logic [1:0]  run_plane_index;
   logic        waiting_line;
   logic        synced;
@@ -223,15 +227,17 @@ module labeler_join
                               ahead_start_less, ahead_stop_more, ahead_stop, ahead_overflow);
 
   always_comb begin
-    if (rec_take)
-      tests_next = pop && same_plane ? move_popped : move_held;
+    if (go && done_step)
+      tests_next = pop_step && same_plane ? move_popped : move_held;
+    else if (go && pop_step)
+      tests_next = stay_popped;
     else
-      tests_next = pop ? stay_popped : stay_held;
+      tests_next = stay_held;
   end
 
   // the tests are unknown for a record that arrives straight from the fifo, and
   // after every line record, which resets the plane state
-  assign tests_valid_next = synced && (rec_take ? ahead_valid : rec_valid)
+  assign tests_valid_next = synced && !waiting_line && (rec_take ? ahead_valid : rec_valid)
                             && !(done && kind != REC_RUN) && !line_done;
 
   always_ff @(posedge clk) begin
@@ -286,74 +292,81 @@ module labeler_join
 
   assign out_free = !op_valid || op_ready;
 
+  // The step is worked out from the registered tests alone and enabled last,
+  // so that the enable and the step choose the next tests in two levels.
+  // Valid tests imply a record, sync and an open line.
+  assign go = tests_valid && out_free;
+
   // one action a cycle: skip an entry, join an entry, or close the run
   always_comb begin
-    emit       = 1'b0;
+    emit_step  = 1'b0;
     emit_kind  = OP_NEW;
     emit_first = !emitted;
     emit_last  = 1'b1;
     emit_label = head_label;
-    done       = 1'b0;
-    pop        = 1'b0;
+    done_step  = 1'b0;
+    pop_step   = 1'b0;
     chain_next = 1'b0;
-    if (rec_valid && synced && !waiting_line && out_free && tests_valid) begin
-      case (kind)
-        REC_SOL, REC_EOL: begin
-          emit      = 1'b1;
-          emit_kind = kind == REC_SOL ? OP_SOL : OP_EOL;
-          done      = 1'b1;
-        end
-        REC_RUN:
-          if (!plane_valid || tests.overflow) begin
-            emit      = 1'b1;
-            emit_kind = OP_DROP;
-            done      = 1'b1;
-          end else if (head_known) begin
-            if (head_before) begin
-              pop = 1'b1;
-              if (next_known && next_beyond) begin
-                emit       = 1'b1;
-                emit_kind  = OP_JOIN;
-                emit_label = next_label;
-                done       = 1'b1;
-                chain_next = 1'b1;
-              end
-            end else if (head_overlaps) begin
-              if (head_beyond) begin
-                emit       = 1'b1;
-                emit_kind  = OP_JOIN;
-                done       = 1'b1;
-                chain_next = 1'b1;
-              end else if (next_known && next_beyond && defer) begin
-                emit       = 1'b1;
-                emit_kind  = OP_JOIN;
-                emit_first = 1'b0;
-                emit_label = next_label;
-                done       = 1'b1;
-                pop        = 1'b1;
-                chain_next = 1'b1;
-              end else if (next_known) begin
-                emit       = 1'b1;
-                emit_kind  = OP_JOIN;
-                emit_last  = !next_overlaps || next_same;
-                done       = !next_overlaps || next_same;
-                pop        = 1'b1;
-                chain_next = next_same;
-              end
-            end else begin
-              if (!emitted)
-                emit = 1'b1;
-              done = 1'b1;
-            end
-          end
-        default: begin
-          emit      = 1'b1;
+    case (kind)
+      REC_SOL, REC_EOL: begin
+        emit_step = 1'b1;
+        emit_kind = kind == REC_SOL ? OP_SOL : OP_EOL;
+        done_step = 1'b1;
+      end
+      REC_RUN:
+        if (!plane_valid || tests.overflow) begin
+          emit_step = 1'b1;
           emit_kind = OP_DROP;
-          done      = 1'b1;
+          done_step = 1'b1;
+        end else if (head_known) begin
+          if (head_before) begin
+            pop_step = 1'b1;
+            if (next_known && next_beyond) begin
+              emit_step  = 1'b1;
+              emit_kind  = OP_JOIN;
+              emit_label = next_label;
+              done_step  = 1'b1;
+              chain_next = 1'b1;
+            end
+          end else if (head_overlaps) begin
+            if (head_beyond) begin
+              emit_step  = 1'b1;
+              emit_kind  = OP_JOIN;
+              done_step  = 1'b1;
+              chain_next = 1'b1;
+            end else if (next_known && next_beyond && defer) begin
+              emit_step  = 1'b1;
+              emit_kind  = OP_JOIN;
+              emit_first = 1'b0;
+              emit_label = next_label;
+              done_step  = 1'b1;
+              pop_step   = 1'b1;
+              chain_next = 1'b1;
+            end else if (next_known) begin
+              emit_step  = 1'b1;
+              emit_kind  = OP_JOIN;
+              emit_last  = !next_overlaps || next_same;
+              done_step  = !next_overlaps || next_same;
+              pop_step   = 1'b1;
+              chain_next = next_same;
+            end
+          end else begin
+            if (!emitted)
+              emit_step = 1'b1;
+            done_step = 1'b1;
+          end
         end
-      endcase
-    end
+      default: begin
+        emit_step = 1'b1;
+        emit_kind = OP_DROP;
+        done_step = 1'b1;
+      end
+    endcase
   end
+
+  assign emit = go && emit_step;
+  assign done = go && done_step;
+  assign pop  = go && pop_step;
 
   assign rec_take = rec_valid && (!synced ? kind != REC_SOL : done);
 
