@@ -19,6 +19,10 @@ module labeler_join
   input  logic [10:0]   ahead_stop_more,
   input  logic [9:0]    ahead_stop,
   input  logic [1:0]    ahead_plane_index,
+  input  logic          far_valid,
+  input  logic [1:0]    far_plane_index,
+  input  logic          arriving_valid,
+  input  logic [1:0]    arriving_plane_index,
 
   // operations to the union pipeline
   output logic          op_valid,
@@ -69,8 +73,16 @@ module labeler_join
       store[{parity, store_plane, store_index}] <= store_data;
   end
 
-  // prefetch of the previous line, one small queue per plane
-  logic [28:0] cache [PLANES][CACHE];
+  // prefetch of the previous line, a ring of eight slots per plane in LUT RAM.
+  // Each of the five entries that the tests read has its own copy, read at a
+  // registered address.
+  logic [28:0] ring_head0 [32];
+  logic [28:0] ring_next0 [32];
+  logic [28:0] ring_third0 [32];
+  logic [28:0] ring_head1 [32];
+  logic [28:0] ring_next1 [32];
+  logic [2:0]  ring_start [PLANES];
+  logic [4:0]  ring_write_address;
   logic [2:0]  cache_count [PLANES];
   logic [1:0]  inflight [PLANES];
   logic [8:0]  fetch_pointer [PLANES];
@@ -181,6 +193,10 @@ module labeler_join
   logic        same_plane;
   logic [28:0] own [3];
   logic [28:0] other [2];
+  logic [4:0]  own_address [3];
+  logic [4:0]  other_address [2];
+  logic        own_ok;
+  logic        other_ok;
   logic [2:0]  own_count;
   logic [2:0]  other_count;
   logic        counted;
@@ -199,11 +215,94 @@ module labeler_join
   assign own_count   = cache_count[run_plane_index];
   assign other_count = cache_count[ahead_plane];
 
-  always_comb begin
-    for (int i = 0; i < 3; i++)
-      own[i] = cache[run_plane_index][i];
-    for (int i = 0; i < 2; i++)
-      other[i] = cache[ahead_plane][i];
+  assign ring_write_address = {fetch_plane_q, ring_start[fetch_plane_q] + cache_count[fetch_plane_q]};
+
+  always_ff @(posedge clk) begin
+    if (fetch_returning) begin
+      ring_head0[ring_write_address]  <= fetch_data;
+      ring_next0[ring_write_address]  <= fetch_data;
+      ring_third0[ring_write_address] <= fetch_data;
+      ring_head1[ring_write_address]  <= fetch_data;
+      ring_next1[ring_write_address]  <= fetch_data;
+    end
+  end
+
+  assign own[0]   = ring_head0[own_address[0]];
+  assign own[1]   = ring_next0[own_address[1]];
+  assign own[2]   = ring_third0[own_address[2]];
+  assign other[0] = ring_head1[other_address[0]];
+  assign other[1] = ring_next1[other_address[1]];
+
+  // read addresses of the next cycle. After a take the record behind becomes
+  // this one and keeps its addresses, and a pop of a plane moves every address
+  // of that plane by one slot. A record that arrives straight from the fifo
+  // gets its addresses a cycle later.
+  function automatic logic [4:0] slot_after(input logic [4:0] address, input logic step);
+    return {address[4:3], address[2:0] + 3'(step)};
+  endfunction
+
+  function automatic logic [4:0] fresh(input logic [1:0] at_plane, input logic [2:0] base_slot,
+                                       input logic [1:0] offset, input logic step);
+    return {at_plane, base_slot + 3'(offset) + 3'(step)};
+  endfunction
+
+  logic [1:0] far_plane;
+  logic [1:0] arriving_plane;
+  logic       other_popped;
+  logic       far_popped;
+  logic       arriving_popped;
+  logic [2:0] far_start;
+  logic [2:0] arriving_start;
+
+  assign far_plane       = far_plane_index;
+  assign arriving_plane  = arriving_plane_index;
+  assign other_popped    = pop && same_plane;
+  assign far_popped      = pop && far_plane == run_plane_index;
+  assign arriving_popped = pop && arriving_plane == run_plane_index;
+  assign far_start       = ring_start[far_plane];
+  assign arriving_start  = ring_start[arriving_plane];
+
+  always_ff @(posedge clk) begin
+    if (rec_take) begin
+      if (ahead_valid) begin
+        own_address[0] <= slot_after(other_address[0], other_popped);
+        own_address[1] <= slot_after(other_address[1], other_popped);
+        own_address[2] <= {other_address[1][4:3],
+                           other_address[1][2:0] + (other_popped ? 3'd2 : 3'd1)};
+      end else begin
+        for (int i = 0; i < 3; i++)
+          own_address[i] <= fresh(arriving_plane, arriving_start, 2'(i), arriving_popped);
+      end
+      for (int i = 0; i < 2; i++)
+        other_address[i] <= far_valid ? fresh(far_plane, far_start, 2'(i), far_popped)
+                                      : fresh(arriving_plane, arriving_start, 2'(i), arriving_popped);
+    end else begin
+      for (int i = 0; i < 3; i++)
+        if (!rec_valid)
+          own_address[i] <= fresh(arriving_plane, arriving_start, 2'(i), arriving_popped);
+        else if (!own_ok)
+          own_address[i] <= fresh(run_plane_index, ring_start[run_plane_index], 2'(i), pop);
+        else
+          own_address[i] <= slot_after(own_address[i], pop);
+      for (int i = 0; i < 2; i++)
+        if (!ahead_valid)
+          other_address[i] <= fresh(arriving_plane, arriving_start, 2'(i), arriving_popped);
+        else if (!other_ok)
+          other_address[i] <= fresh(ahead_plane, ring_start[ahead_plane], 2'(i), other_popped);
+        else
+          other_address[i] <= slot_after(other_address[i], other_popped);
+    end
+
+    if (rst) begin
+      own_ok   <= 1'b0;
+      other_ok <= 1'b0;
+    end else if (rec_take) begin
+      own_ok   <= ahead_valid ? other_ok : arriving_valid;
+      other_ok <= far_valid || (ahead_valid && arriving_valid);
+    end else begin
+      own_ok   <= rec_valid || arriving_valid;
+      other_ok <= ahead_valid || (rec_valid && arriving_valid);
+    end
   end
 
   // a run that is taken counts towards its plane's limit
@@ -238,6 +337,7 @@ module labeler_join
   // the tests are unknown for a record that arrives straight from the fifo, and
   // after every line record, which resets the plane state
   assign tests_valid_next = synced && !waiting_line && (rec_take ? ahead_valid : rec_valid)
+                            && own_ok && (!rec_take || other_ok)
                             && !(done && kind != REC_RUN) && !line_done;
 
   always_ff @(posedge clk) begin
@@ -404,6 +504,7 @@ module labeler_join
       fetch_returning <= 1'b0;
       for (int p = 0; p < PLANES; p++) begin
         cache_count[p]    <= '0;
+        ring_start[p]     <= '0;
         inflight[p]       <= '0;
         fetch_pointer[p]  <= '0;
         previous_count[p] <= '0;
@@ -464,16 +565,9 @@ module labeler_join
         logic [2:0] count;
         push_here = fetch_returning && fetch_plane_q == 2'(p);
         pop_here  = pop && run_plane_index == 2'(p);
-        count     = cache_count[p];
-        if (pop_here) begin
-          for (int i = 0; i < CACHE - 1; i++)
-            cache[p][i] <= cache[p][i + 1];
-          count = count - 1'b1;
-        end
-        if (push_here) begin
-          cache[p][count] <= fetch_data;
-          count = count + 1'b1;
-        end
+        count     = cache_count[p] - 3'(pop_here) + 3'(push_here);
+        if (pop_here)
+          ring_start[p] <= ring_start[p] + 1'b1;
         cache_count[p] <= count;
         if (fetch_issue && fetch_plane == 2'(p)) begin
           fetch_pointer[p] <= fetch_pointer[p] + 1'b1;
