@@ -1510,45 +1510,66 @@ module labeler
     .obj_emitted (obj_emitted)
   );
 
-  // block 3 registers
-  logic [31:0] objects_emitted;
-  logic [31:0] objects_small;
-  logic [31:0] runs_dropped;
-  logic [31:0] truncations;
-  logic [31:0] queue_drops;
+  // block 3 registers. The five event counters share one adder: events collect
+  // in pending counts of three bits, and the counters, held in LUT RAM, take
+  // their pending counts in turn, one every cycle. A counter read waits for
+  // its turn, at most five cycles.
   logic [9:0]  free_labels;
+  logic [4:0]  events;
+  logic [2:0]  pending [5];
+  logic [2:0]  turn;
+  logic [31:0] counters [8];
+  logic [4:0]  counted_once;
+  logic [31:0] turn_value;
+  logic        reading;
+  logic [2:0]  read_turn;
 
   assign free_labels = (10'd512 - fresh) + (free_write - free_read);
+  assign events      = {emit_drop, load_completed && data_truncated, drop_now, emit_small,
+                        obj_emitted};
+  assign turn_value  = (counted_once[turn] ? counters[turn] : 32'd0) + 32'(pending[turn]);
+
+  always_ff @(posedge obj_clk)
+    counters[turn] <= turn_value;
 
   always_ff @(posedge obj_clk) begin
     if (obj_rst) begin
-      min_pixels      <= 32'd4;
-      min_high        <= 1'b0;
-      min_low         <= 22'd4;
-      objects_emitted <= '0;
-      objects_small   <= '0;
-      runs_dropped    <= '0;
-      truncations     <= '0;
-      queue_drops     <= '0;
-      reg_ack         <= 1'b0;
-      reg_error       <= 1'b0;
-      reg_rdata       <= '0;
+      turn         <= '0;
+      counted_once <= '0;
+      for (int c = 0; c < 5; c++)
+        pending[c] <= '0;
     end else begin
-      if (obj_emitted)
-        objects_emitted <= objects_emitted + 1'b1;
-      if (emit_small)
-        objects_small <= objects_small + 1'b1;
-      if (drop_now)
-        runs_dropped <= runs_dropped + 1'b1;
-      if (load_completed && data_truncated)
-        truncations <= truncations + 1'b1;
-      if (emit_drop)
-        queue_drops <= queue_drops + 1'b1;
+      turn <= turn == 3'd4 ? 3'd0 : turn + 1'b1;
+      counted_once[turn] <= 1'b1;
+      for (int c = 0; c < 5; c++)
+        if (32'(turn) == c)
+          pending[c] <= 3'(events[c]);
+        else
+          pending[c] <= pending[c] + 3'(events[c]);
+    end
+  end
 
-      reg_ack   <= reg_req;
+  always_ff @(posedge obj_clk) begin
+    if (obj_rst) begin
+      min_pixels <= 32'd4;
+      min_high   <= 1'b0;
+      min_low    <= 22'd4;
+      reading    <= 1'b0;
+      reg_ack    <= 1'b0;
+      reg_error  <= 1'b0;
+      reg_rdata  <= '0;
+    end else begin
+      reg_ack   <= 1'b0;
       reg_error <= 1'b0;
-      reg_rdata <= '0;
-      if (reg_req) begin
+      if (reading) begin
+        if (turn == read_turn) begin
+          reading   <= 1'b0;
+          reg_ack   <= 1'b1;
+          reg_rdata <= turn_value;
+        end
+      end else if (reg_req) begin
+        reg_ack   <= 1'b1;
+        reg_rdata <= '0;
         case (reg_addr)
           12'h000: begin
             reg_rdata <= min_pixels;
@@ -1560,11 +1581,11 @@ module labeler
             end
           end
           12'h001: reg_rdata <= 32'(free_labels);
-          12'h002: reg_rdata <= objects_emitted;
-          12'h003: reg_rdata <= objects_small;
-          12'h004: reg_rdata <= runs_dropped;
-          12'h005: reg_rdata <= truncations;
-          12'h006: reg_rdata <= queue_drops;
+          12'h002, 12'h003, 12'h004, 12'h005, 12'h006: begin
+            reg_ack   <= 1'b0;
+            reading   <= 1'b1;
+            read_turn <= 3'(reg_addr - 12'h002);
+          end
           default: reg_error <= 1'b1;
         endcase
       end

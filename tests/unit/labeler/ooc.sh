@@ -21,5 +21,7 @@ for seed in 1 2; do
 done
 wait
 
-grep -h "Max frequency for clock" $out/nextpnr_seed1.log $out/nextpnr_seed2.log | grep -v "Info: Max" || true
-grep -E "^(Info:)? *(CCU2C|LUT4|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|MULT18X18D)" $out/stat.txt || true
+for seed in 1 2; do
+  grep "Max frequency for clock" $out/nextpnr_seed$seed.log | tail -n 1 | grep .
+done
+grep -E "(CCU2C|LUT4|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|MULT18X18D)$" $out/stat.txt
