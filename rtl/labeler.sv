@@ -64,9 +64,14 @@ module labeler
   logic clear;
   assign clear = obj_rst || abort;
 
-  // run fifo intake, three places so that reads can stream. The joiner's bounds
+  // run fifo intake, four places so that reads can stream. The joiner's bounds
   // (start - 1 but at least 0, stop + 1) and plane index are formed on the way in.
-  logic [71:0] intake [4];
+  // Only the fields that the joiner tests are kept in registers, and the record
+  // waits in LUT RAM for the operation.
+  logic [71:0] intake_records [4];
+  logic [1:0]  intake_write;
+  logic [1:0]  intake_read;
+  logic [11:0] intake [4];
   logic [23:0] intake_bounds [4];
   logic [2:0]  intake_count;
   logic        read_pending;
@@ -74,10 +79,12 @@ module labeler
   logic [9:0]  arriving_start;
   logic [9:0]  arriving_stop;
   logic [23:0] arriving_bounds;
+  logic [11:0] arriving_key;
 
   assign fifo_rd_en     = !fifo_empty && (abort || 32'(intake_count) + 32'(read_pending) < 4);
   assign arriving_start = fifo_rd_data[64:55];
   assign arriving_stop  = fifo_rd_data[54:45];
+  assign arriving_key   = {fifo_rd_data[71:70], arriving_stop};
   assign arriving_bounds = {32'(fifo_rd_data[67:65]) < PLANES, fifo_rd_data[66:65],
                             arriving_start == 10'd0 ? 10'd0 : arriving_start - 10'd1,
                             {1'b0, arriving_stop} + 11'd1};
@@ -93,22 +100,33 @@ module labeler
           intake[i]        <= intake[(i + 1) % 4];
           intake_bounds[i] <= intake_bounds[(i + 1) % 4];
         end else begin
-          intake[i]        <= fifo_rd_data;
+          intake[i]        <= arriving_key;
           intake_bounds[i] <= arriving_bounds;
         end
       end else if (32'(intake_count) == i) begin
-        intake[i]        <= fifo_rd_data;
+        intake[i]        <= arriving_key;
         intake_bounds[i] <= arriving_bounds;
       end
     end
   end
 
   always_ff @(posedge obj_clk) begin
+    if (read_pending)
+      intake_records[intake_write] <= fifo_rd_data;
+  end
+
+  always_ff @(posedge obj_clk) begin
     if (clear) begin
       intake_count <= '0;
+      intake_write <= '0;
+      intake_read  <= '0;
       read_pending <= 1'b0;
     end else begin
       read_pending <= fifo_rd_en;
+      if (read_pending)
+        intake_write <= intake_write + 1'b1;
+      if (intake_take)
+        intake_read <= intake_read + 1'b1;
       intake_count <= intake_count - (intake_take ? 3'd1 : 3'd0) + (read_pending ? 3'd1 : 3'd0);
     end
   end
@@ -131,7 +149,9 @@ module labeler
     .clk          (obj_clk),
     .rst          (clear),
     .rec_valid    (intake_count != 3'd0),
-    .rec_data     (intake[0]),
+    .rec_data     (intake_records[intake_read]),
+    .rec_kind     (intake[0][11:10]),
+    .rec_stop     (intake[0][9:0]),
     .rec_start_less(intake_bounds[0][20:11]),
     .rec_stop_more(intake_bounds[0][10:0]),
     .rec_plane_index(intake_bounds[0][22:21]),
@@ -140,7 +160,7 @@ module labeler
     .ahead_valid  (intake_count >= 3'd2),
     .ahead_start_less(intake_bounds[1][20:11]),
     .ahead_stop_more(intake_bounds[1][10:0]),
-    .ahead_stop   (intake[1][54:45]),
+    .ahead_stop   (intake[1][9:0]),
     .ahead_plane_index(intake_bounds[1][22:21]),
     .far_valid    (intake_count >= 3'd3),
     .far_plane_index(intake_bounds[2][22:21]),

@@ -7,6 +7,8 @@ module labeler_join
   // records, first word fall through
   input  logic          rec_valid,
   input  logic [71:0]   rec_data,
+  input  logic [1:0]    rec_kind,
+  input  logic [9:0]    rec_stop,
   input  logic [9:0]    rec_start_less,
   input  logic [10:0]   rec_stop_more,
   input  logic [1:0]    rec_plane_index,
@@ -143,10 +145,10 @@ module labeler_join
   logic [8:0]  plane_runs [PLANES];
   logic        emitted;
 
-  assign kind            = rec_data[71:70];
+  assign kind            = rec_kind;
   assign plane           = rec_data[67:65];
   assign start           = rec_data[64:55];
-  assign stop            = rec_data[54:45];
+  assign stop            = rec_stop;
   assign plane_valid     = rec_plane_valid;
   assign run_plane_index = rec_plane_index;
 
@@ -600,6 +602,6 @@ module labeler_join
   end
 
   logic unused_bits;
-  assign unused_bits = &{1'b0, rec_data[69:68]};
+  assign unused_bits = &{1'b0, rec_data[71:68], rec_data[54:45]};
 
 endmodule
