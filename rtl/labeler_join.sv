@@ -243,7 +243,7 @@ module labeler_join
     return {address[4:3], address[2:0] + 3'(step)};
   endfunction
 
-  function automatic logic [4:0] fresh(input logic [1:0] at_plane, input logic [2:0] base_slot,
+  function automatic logic [4:0] slot_of(input logic [1:0] at_plane, input logic [2:0] base_slot,
                                        input logic [1:0] offset, input logic step);
     return {at_plane, base_slot + 3'(offset) + 3'(step)};
   endfunction
@@ -273,24 +273,24 @@ module labeler_join
                            other_address[1][2:0] + (other_popped ? 3'd2 : 3'd1)};
       end else begin
         for (int i = 0; i < 3; i++)
-          own_address[i] <= fresh(arriving_plane, arriving_start, 2'(i), arriving_popped);
+          own_address[i] <= slot_of(arriving_plane, arriving_start, 2'(i), arriving_popped);
       end
       for (int i = 0; i < 2; i++)
-        other_address[i] <= far_valid ? fresh(far_plane, far_start, 2'(i), far_popped)
-                                      : fresh(arriving_plane, arriving_start, 2'(i), arriving_popped);
+        other_address[i] <= far_valid ? slot_of(far_plane, far_start, 2'(i), far_popped)
+                                      : slot_of(arriving_plane, arriving_start, 2'(i), arriving_popped);
     end else begin
       for (int i = 0; i < 3; i++)
         if (!rec_valid)
-          own_address[i] <= fresh(arriving_plane, arriving_start, 2'(i), arriving_popped);
+          own_address[i] <= slot_of(arriving_plane, arriving_start, 2'(i), arriving_popped);
         else if (!own_ok)
-          own_address[i] <= fresh(run_plane_index, ring_start[run_plane_index], 2'(i), pop);
+          own_address[i] <= slot_of(run_plane_index, ring_start[run_plane_index], 2'(i), pop);
         else
           own_address[i] <= slot_after(own_address[i], pop);
       for (int i = 0; i < 2; i++)
         if (!ahead_valid)
-          other_address[i] <= fresh(arriving_plane, arriving_start, 2'(i), arriving_popped);
+          other_address[i] <= slot_of(arriving_plane, arriving_start, 2'(i), arriving_popped);
         else if (!other_ok)
-          other_address[i] <= fresh(ahead_plane, ring_start[ahead_plane], 2'(i), other_popped);
+          other_address[i] <= slot_of(ahead_plane, ring_start[ahead_plane], 2'(i), other_popped);
         else
           other_address[i] <= slot_after(other_address[i], other_popped);
     end
