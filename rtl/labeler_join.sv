@@ -88,7 +88,7 @@ module labeler_join
   logic [2:0]  cache_count [PLANES];
   logic [1:0]  inflight [PLANES];
   logic [8:0]  fetch_pointer [PLANES];
-  logic [8:0]  to_fetch [PLANES];
+  logic [8:0]  previous_count [PLANES];
   logic        fetch_left [PLANES];
   logic        fetch_two [PLANES];
   logic [8:0]  remaining [PLANES];
@@ -509,7 +509,7 @@ module labeler_join
         ring_start[p]     <= '0;
         inflight[p]       <= '0;
         fetch_pointer[p]  <= '0;
-        to_fetch[p]       <= '0;
+        previous_count[p] <= '0;
         fetch_left[p]     <= 1'b0;
         fetch_two[p]      <= 1'b0;
         plane_runs[p]     <= '0;
@@ -574,8 +574,7 @@ module labeler_join
         if (fetch_issue && fetch_plane == 2'(p)) begin
           fetch_pointer[p] <= fetch_pointer[p] + 1'b1;
           fetch_left[p]    <= fetch_two[p];
-          fetch_two[p]     <= to_fetch[p] > 9'd2;
-          to_fetch[p]      <= to_fetch[p] - 1'b1;
+          fetch_two[p]     <= 10'(fetch_pointer[p]) + 10'd2 < 10'(previous_count[p]);
           inflight[p]      <= inflight[p] + 1'b1 - (push_here ? 2'd1 : 2'd0);
         end else if (push_here) begin
           inflight[p] <= inflight[p] - 1'b1;
@@ -590,7 +589,7 @@ module labeler_join
         for (int p = 0; p < PLANES; p++) begin
           cache_count[p]    <= '0;
           fetch_pointer[p]  <= '0;
-          to_fetch[p]       <= line_count[p];
+          previous_count[p] <= line_count[p];
           fetch_left[p]     <= line_count[p] != 9'd0;
           fetch_two[p]      <= line_count[p] > 9'd1;
           remaining[p]      <= line_count[p];
