@@ -130,11 +130,14 @@ Divider
 
 The centroid numerators are ``Mx x 256 + W/2`` (47 bits) and ``My x 256 + W/2``
 (51 bits), both over the 30-bit W. The quotients are at most 1,023.996 x 256
-(18 bits) for x and 8,189.996 x 256 (21 bits) for y. The budget assumes a
-divider that produces one quotient bit per cycle for x and y side by side,
-which takes 21 cycles and a few of setup per object, about 24. That is 20 objects per line at the shortest
-period, against the 32 marks of a whole repeat, which arrive spread over many
-lines. Objects below the minimum pixel count are freed without division.
+(18 bits) for x and 8,189.996 x 256 (21 bits) for y. The divider produces one
+quotient bit per cycle for x and y side by side. It divides ``Mx x 256`` and
+``My x 256`` without the ``W/2`` and takes one quotient bit more, which rounds:
+the quotient with ``W/2`` added is one larger exactly when twice the remainder
+reaches W. That takes 22 cycles and three of setup and output per object, 25 in
+all, which is 19 objects per line at the shortest period, against the 32 marks
+of a whole repeat, which arrive spread over many lines. Objects below the
+minimum pixel count are freed without division.
 
 SDRAM
 -----

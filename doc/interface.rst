@@ -142,7 +142,8 @@ threshold while lines flow                  Takes effect at the next start of li
 job table entry or matcher register         Takes effect at the next repeat, for both acquisition and
 while lines flow                            tracking. The repeat in progress keeps the old value.
 encoder divider while the web moves         Takes effect at the next trigger.
-counter read while it counts                Returns the value at the read. The order is free.
+counter read while it counts                Returns the value at one cycle between the request and reg_ack.
+                                            The order is free.
 =========================================== ================================================================
 
 Transmit arbitration

@@ -1471,8 +1471,8 @@ module labeler
     end
   end
 
-  // emission slot. A tick carries only its line in first, the divider ignores
-  // the other fields of a tick.
+  // emission slot. A tick carries only its line, in first, and the divider
+  // ignores its other fields.
   logic [15:0] completed_at;
   logic [15:0] completed_last;
 

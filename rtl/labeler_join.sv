@@ -237,8 +237,8 @@ module labeler_join
 
   // read addresses of the next cycle. After a take the record behind becomes
   // this one and keeps its addresses, and a pop of a plane moves every address
-  // of that plane by one slot. A record that arrives straight from the fifo
-  // gets its addresses a cycle later.
+  // of that plane by one slot. A record that arrives from the fifo takes its
+  // addresses from its plane index on the way in.
   function automatic logic [4:0] slot_after(input logic [4:0] address, input logic step);
     return {address[4:3], address[2:0] + 3'(step)};
   endfunction

@@ -2,7 +2,6 @@ ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/labeler
 RTL   := $(addprefix $(ROOT)/rtl/,rmc_pkg.sv centroid_divider.sv labeler_join.sv labeler.sv)
 VLT   := $(ROOT)/tests/unit/labeler/lint.vlt
-FREQ  ?= 100
 
 .PHONY: all lint sim test ooc clean
 
@@ -24,12 +23,7 @@ test: sim
 	cd $(ROOT) && python3 tests/unit/labeler/run.py
 
 ooc:
-	mkdir -p $(BUILD)
-	yosys -l $(BUILD)/synth.log -p "read_slang $(RTL) --top labeler; \
-		synth_ecp5 -top labeler -json $(BUILD)/labeler.json"
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-		--json $(BUILD)/labeler.json --freq $(FREQ) \
-		--report $(BUILD)/labeler_report.json -l $(BUILD)/pnr.log
+	./ooc.sh
 
 clean:
 	rm -rf $(BUILD)/obj $(BUILD)/cases

@@ -205,3 +205,190 @@ densest line) paying for the extra cycles.
 Hold time was not examined. Only the default seed and seed 2 were routed, and
 seed 2 only for the runs marked. The ports carry no input or output delay. The bench ran
 under Verilator only, and Icarus was used for lint.
+
+# Registered joiner tests and LUT RAM queues
+
+From this run on, the unit is built as the top-level flow builds it.
+`tests/unit/labeler/ooc.sh` (also `make -C tests/unit/labeler ooc`)
+synthesizes with `synth_ecp5 -nowidelut`, once with the hierarchy kept for the
+table of parts and once flat for place and route, and routes seeds 1 and 2
+with nextpnr-ecp5 `--out-of-context --placer static --freq 100`. The figures
+in the two sections above were synthesized without `-nowidelut`. With it, the
+RTL at the start of this run (29832cf) reached only 87.00 MHz (seed 1) and
+82.43 MHz (seed 2).
+
+The 100 MHz target is now met on both seeds, 103.00 MHz and 101.78 MHz at
+e391446. The LUT share of the requirements is not met.
+
+```
+Info: Max frequency for clock 'obj_clk': 103.00 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'obj_clk': 101.78 MHz (PASS at 100.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source op4_TRELLIS_FF_Q_43.Q
+Info:      setup  0.00  9.71 Source comp_TRELLIS_FF_Q_111.DI
+Info: 2.97 ns logic, 6.74 ns routing
+```
+
+## Resources
+
+Per part, from the synthesis with the hierarchy kept (`parts.txt` of the
+script). LUT RAM is TRELLIS_DPR16X4, 16 words of 4 bits.
+
+| Part | LUT4 before | LUT4 after | CCU2C before | CCU2C after | FF before | FF after | LUT RAM before | LUT RAM after |
+|---|---|---|---|---|---|---|---|---|
+| `labeler`, own logic | 3,680 | 3,305 | 512 | 376 | 3,557 | 3,155 | 81 | 107 |
+| `labeler_join` | 967 | 920 | 91 | 192 | 730 | 329 | 0 | 80 |
+| `centroid_divider` | 348 | 246 | 88 | 66 | 232 | 238 | 48 | 48 |
+| whole unit | 4,995 | 4,471 | 691 | 634 | 4,519 | 3,722 | 129 | 235 |
+
+The block RAMs (12 in the labeler, 4 in the joiner) and the two multipliers
+did not change. The flat synthesis that is placed and routed gives:
+
+| Count | Before (29832cf) | After (e391446) |
+|---|---|---|
+| LUT4 | 4,978 | 4,303 |
+| CCU2C | 691 | 634 |
+| LUT4 + 2 CCU2C | 6,360 | 5,571 |
+| TRELLIS_FF | 4,477 | 3,686 |
+| TRELLIS_DPR16X4 | 129 | 233 |
+| DP16KD, MULT18X18D | 16, 2 | 16, 2 |
+| TRELLIS_COMB after packing (nextpnr) | 7,496 | 7,363 |
+| TRELLIS_RAMW after packing | 129 | 233 |
+
+nextpnr counts LUT RAM in TRELLIS_COMB, with one TRELLIS_RAMW each, so the
+packed count fell by 133 only, against 789 for LUT4 + 2 CCU2C.
+
+Grouped by the names of the nets that the cells drive, which is approximate
+because ABC renames and merges logic across groups:
+
+| Function | LUT4 + 2 CCU2C before | after | FF before | after |
+|---|---|---|---|---|
+| execute stage, forwarding records | 1,675 | 1,456 | 1,103 | 1,090 |
+| joiner, with its prefetch | 1,199 | 1,438 | 643 | 244 |
+| find pipeline, find queue, walk | 950 | 956 | 881 | 875 |
+| completion scan, record queue, emission | 948 | 753 | 659 | 528 |
+| divider | 511 | 375 | 224 | 234 |
+| block 3 registers and counters | 389 | 233 | 214 | 87 |
+| intake | 225 | 118 | 279 | 155 |
+| moment RAM write mux | 206 | 0 | 0 | 0 |
+| skid, line state, other | 257 | 242 | 474 | 473 |
+
+## Timing runs
+
+Each run is the script above or the same commands by hand, on the commit
+given. LUT4, CCU2C and FF are of the flat synthesis.
+
+| RTL | Seed 1 | Seed 2 | LUT4 / CCU2C / FF | Worst path |
+|---|---|---|---|---|
+| 29832cf, start | 87.00 MHz | 82.43 MHz | 4,978 / 691 / 4,477 | seed 1: find correction, compression hold-off against the root-test address, merge table write enable; seed 2: `root4` compare, `hit_comp`, record mux, `My` adder, `comp` |
+| 00b7337 | 87.54 MHz | 85.91 MHz | | joiner decision loop on both seeds |
+| 222fdbe | 94.23 MHz | 89.87 MHz | | seed 1: 9-bit fetch compare to the line store address; seed 2: joiner loop |
+| ada13e5 | 95.17 MHz | 94.50 MHz | | seed 1: label availability compare to the free list address; seed 2: joiner loop |
+| 43f928f | 96.69 MHz | 98.44 MHz | 5,099 / 702 / 4,565 | joiner tests, decision, next tests |
+| 300ee9d | 101.53 MHz | 101.96 MHz | 5,179 / 698 / 4,576 | execute stage into `comp` |
+| 409f9c4 | 101.04 MHz | 102.25 MHz | | not recorded |
+| e391446 | 103.00 MHz | 101.78 MHz | 4,303 / 634 / 3,686 | execute stage, `op4` and `flush4` through the operand choice and the adders into `comp`, 9.71 and 9.82 ns |
+
+## Cause and fix
+
+The joiner's decision read the cached entries through a plane mux, compared
+them with the record, decided, and drove the pops, the take and the intake in
+the same cycle, twelve LUT levels under `-nowidelut`. The decision now reads
+registered tests only. Every cycle, the tests of the next cycle are formed for
+the four states that the decision can leave: this record or the one behind
+it, each with or without a pop of the record's plane. The step is worked out
+from the tests alone and enabled last, so the enable and the step pick the
+next tests in two levels. The decisions and the operations are those of the
+previous joiner, so the objects are unchanged bit for bit.
+
+Three things keep the rate. A fourth intake place keeps the record behind in
+hand while reads stream, since with three places the second record was on its
+way from the fifo at every take. Entries that arrive in the cycle of the tests
+count as not yet fetched, so the prefetch holds five entries a plane and
+gains a step on every stall. The prefetch is a ring of eight slots a plane in
+LUT RAM, with one copy for each of the five entries that the tests read, at
+addresses that are formed a cycle ahead like the tests. That replaced the
+shifting queues and their plane muxes, which had taken the joiner to 1,517
+LUT4 and 868 FF at 43f928f.
+
+| Bench case | Longest line at 29832cf | Longest line at e391446 |
+|---|---|---|
+| `rate_bars` | 284 | 289 |
+| `rate_one_plane` | 274 | 277 |
+| `rate_bricks` | 275 | 277 |
+| `rate_skips` | 325 | 311 |
+
+The execute stage's match with comp is registered. It is formed a cycle early
+against comp as it will stand after the current operation: a merge leaves comp
+and the absorbed label as the two labels that it joined, so no survivor test
+is needed. The operands are picked one-hot, the record found for the root (or
+nothing) on one side and the run or comp on the other, so the forwarding mux
+and the choice of side make one level in front of the adders. Three shorter
+paths came off the BRAM and compare outputs: the compression hold-off compares
+against the registers that the root-test address is chosen from, the prefetch
+keeps flags of entries left to fetch, and label availability is a register
+formed from the counts of the next cycle, with the free list read ahead by a
+stored pointer.
+
+The other reductions:
+
+- A truncated root restarts through `comp`, which is free at the line end
+  because the joiner holds every later run until the line closes. The mux in
+  front of the moment RAM's write port went.
+- Truncated records join the completed records in their LUT RAM queue with a
+  flag, so the 180-bit control record and a second set of height, flag and
+  size arithmetic went. The control waits for the queue to drain before the
+  line rotates, because the height of a truncated record is taken from
+  `line_y`.
+- The minimum pixel count is kept split on write, so the size test is a
+  22-bit compare.
+- The divider divides `Mx x 256` and `My x 256` and takes one quotient bit
+  more, which rounds, instead of adding `W/2` to 48- and 51-bit dividends. Tick
+  fields are zeroed as they load, so the object record is plain wiring.
+- The five event counters share one adder and live in LUT RAM. Events collect
+  in three-bit pending counts, and each counter takes its pending count once
+  every five cycles. A counter read waits for its turn, at most five cycles.
+- The intake keeps only the tested fields in registers, and the records wait
+  in LUT RAM for the operation.
+
+One change was taken back. Counting the entries left to fetch per plane, in
+place of the fetch pointer compare, came out 173 LUT4 larger after ABC (bbc77f3,
+reverted in e391446).
+
+## Still over the share
+
+The unit's LUT4 + 2 CCU2C is 5,571 against the share of 5,200, with 233
+TRELLIS_DPR16X4 beside it. The largest part is the execute stage. The moment
+RAM is read two cycles before the execute and written one cycle after it, so
+three 180-bit records (`comp`, `wrote`, `history`) forward into the adders
+beside the RAM record, and the sums, the extents and the origin shift are all
+formed in the one cycle of the comp loop. The joiner's registered tests cost
+192 CCU2C for twenty compares, four times the compares of the single decision,
+and the find queue follows every merge in each of its eight labels.
+
+The block RAM count is 16 against the share of 11: five for the 180-bit moment
+records, four for the line store, three copies of the merge table (one for
+each read port), and one each for the stamps, the touched lists, the absorbed
+lists and the free list. The last four hold less than 18 Kbit each but need
+ports of their own.
+
+## Checks
+
+- `make -C tests/unit/labeler test`: 23 cases pass at e391446. The new case
+  `exhaustion_recycled` runs out of labels a second time, from the free list.
+  It passes on the RTL at 29832cf and failed on a label availability that
+  missed a pop, planted once by hand. Faults planted by hand in the execute
+  match (merges), the restart line, the truncated flag, the freeing of
+  truncated labels, the divider's rounding and the counters' pending counts
+  each failed at least one case.
+- `make lint`: passes at e391446.
+- `RMC_JOBS=2 python -m pytest -q -p no:xdist tests/test_top.py`: 29 passed
+  and the two long cases skipped, at ada13e5 and again at bbc77f3. The RTL of
+  bbc77f3 differs from e391446 only in the fetch compare that e391446
+  restores.
+
+## Not checked
+
+Hold time was not examined. Only seeds 1 and 2 were routed, and the margin of
+the final run is small (0.29 and 0.18 ns). The ports carry no input or output
+delay. The whole design was not placed or routed with the new labeler. The
+two long top-level cases and the four-state run were not run.
