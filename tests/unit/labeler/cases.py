@@ -458,6 +458,26 @@ def random_blobs(seed, ready=100):
     return case
 
 
+def random_dense(seed, ready=100):
+    """Short runs in every plane on every line, near the run budget of a line,
+    so that the joiner switches planes, skips, chains and merges at full rate."""
+    case = Case(f"dense_{seed}_ready{ready}", min_pixels=60, ready=ready, seed=seed,
+                line_budget=480, period=0)
+    rng = random.Random(seed)
+    strip = Strip()
+    for y in range(200, 240):
+        for plane in range(4):
+            x = rng.randrange(0, 6)
+            count = 0
+            while x < 1016 and count < 60:
+                length = rng.randrange(1, 7)
+                strip.span(y, x, x + length - 1, plane=plane, value=rng.randrange(1, 256))
+                x += length + rng.randrange(1, 12)
+                count += 1
+    case.strip(strip, 198, 242)
+    return case
+
+
 def all_cases():
     return [
         single_pixels(), u_and_w_shapes(), spiral(), deep_find(), planes_overlap(), origin_step(),
@@ -465,4 +485,5 @@ def all_cases():
         height_limit(), rate_bars(), rate_one_plane(), rate_bricks(), rate_skips(), chains(),
         queue_overload(), abort_case(),
         random_blobs(11), random_blobs(12), random_blobs(13, ready=35),
+        random_dense(41), random_dense(42, ready=50),
     ]
