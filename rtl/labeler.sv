@@ -694,10 +694,36 @@ module labeler
   assign equal_new      = root3_next == new4;
   assign equal_absorbed = root3_next == absorbed_label;
 
+  // the kind of the operation is decoded on the way into the execute stage,
+  // with the parts of the operand choice that do not wait for the comp match
+  logic hit_write_next, hit_history_next;
+  logic new4_go, join4_go, first4_go, joined4_go, run4_go;
+  logic from_history4, from_ram4;
+
+  always_comb begin
+    if (executed_now) begin
+      hit_write_next   = comp_valid && root3_next == comp_label;
+      hit_history_next = wrote_valid && root3_next == wrote_label;
+    end else begin
+      hit_write_next   = wrote_valid && root3_next == wrote_label;
+      hit_history_next = history_valid && root3_next == history_label;
+    end
+  end
+
   always_ff @(posedge obj_clk) begin
     if (clear) begin
-      valid4 <= 1'b0;
+      valid4     <= 1'b0;
+      new4_go    <= 1'b0;
+      join4_go   <= 1'b0;
+      first4_go  <= 1'b0;
+      joined4_go <= 1'b0;
+      run4_go    <= 1'b0;
     end else begin
+      new4_go    <= valid3 && op3.kind == OP_NEW && !exhausted3;
+      join4_go   <= valid3 && op3.kind == OP_JOIN;
+      first4_go  <= valid3 && op3.kind == OP_JOIN && op3.first;
+      joined4_go <= valid3 && op3.kind == OP_JOIN && !op3.first;
+      run4_go    <= valid3 && (op3.kind == OP_NEW && !exhausted3 || op3.first);
       valid4          <= valid3;
       op4             <= op3;
       root4           <= root3_next;
@@ -714,13 +740,10 @@ module labeler
       ram_age         <= line_y - moment_read_data.first;
       ram_young       <= moment_read_data.first[15:12] == line_y[15:12];
       hit_match4      <= hit_match_next;
-      if (executed_now) begin
-        hit_write4   <= comp_valid && root3_next == comp_label;
-        hit_history4 <= wrote_valid && root3_next == wrote_label;
-      end else begin
-        hit_write4   <= wrote_valid && root3_next == wrote_label;
-        hit_history4 <= history_valid && root3_next == history_label;
-      end
+      hit_write4      <= hit_write_next;
+      hit_history4    <= hit_history_next;
+      from_history4   <= !hit_write_next && hit_history_next;
+      from_ram4       <= !hit_write_next && !hit_history_next;
     end
   end
 
@@ -736,8 +759,8 @@ module labeler
   logic [42:0] shift_term;
   logic       touch_first;
 
-  assign is_new   = valid4 && op4.kind == OP_NEW && !exhausted4;
-  assign is_join  = valid4 && op4.kind == OP_JOIN;
+  assign is_new   = new4_go;
+  assign is_join  = join4_go;
   assign is_first = op4.first;
   assign hit_comp = flush4 || hit_match4;
 
@@ -830,12 +853,14 @@ module labeler
   moment_t y_side;
   moment_t run_side;
 
-  assign use_run      = is_new || is_first;
-  assign use_base     = !is_new && (is_first || is_merge);
-  assign pick_comp    = use_base && hit_comp;
-  assign pick_wrote   = use_base && !hit_comp && hit_write4;
-  assign pick_history = use_base && !hit_comp && !hit_write4 && hit_history4;
-  assign pick_ram     = use_base && !hit_comp && !hit_write4 && !hit_history4;
+  // a join that is the first of its run reads the root's record, a later one
+  // reads it only when it merges, that is when comp does not hold the root
+  assign use_run      = run4_go;
+  assign use_base     = first4_go || (joined4_go && !hit_comp);
+  assign pick_comp    = first4_go && hit_comp;
+  assign pick_wrote   = (first4_go || joined4_go) && !hit_comp && hit_write4;
+  assign pick_history = (first4_go || joined4_go) && !hit_comp && from_history4;
+  assign pick_ram     = (first4_go || joined4_go) && !hit_comp && from_ram4;
 
   always_comb begin
     x_side = moment_t'(({$bits(moment_t){pick_comp}} & comp)
