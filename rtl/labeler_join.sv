@@ -21,8 +21,6 @@ module labeler_join
   input  logic [10:0]   ahead_stop_more,
   input  logic [9:0]    ahead_stop,
   input  logic [1:0]    ahead_plane_index,
-  input  logic [1:0]    ahead_kind,
-  input  logic          ahead_plane_valid,
   input  logic          far_valid,
   input  logic [1:0]    far_plane_index,
   input  logic          arriving_valid,
@@ -169,25 +167,16 @@ module labeler_join
     logic next_beyond;
     logic next_same;
     logic overflow;
-    logic pops;
-    logic closes;
-    logic closes_deferred;
   } tests_t;
 
   function automatic tests_t assess(input logic [28:0] head_entry, input logic [28:0] next_entry,
                                     input logic head_exists, input logic next_exists,
                                     input logic head_fetched, input logic next_fetched,
                                     input logic [9:0] start_less, input logic [10:0] stop_more,
-                                    input logic [9:0] run_stop, input logic overflow,
-                                    input logic run_ok);
+                                    input logic [9:0] run_stop, input logic overflow);
     tests_t t;
     logic   head_here;
     logic   next_here;
-    logic   skip_head;
-    logic   join_next;
-    logic   keep_head;
-    logic   join_head;
-    logic   past_head;
     head_here       = head_exists && head_fetched;
     next_here       = next_exists && next_fetched;
     t.head_known    = !head_exists || head_here;
@@ -199,19 +188,6 @@ module labeler_join
     t.next_beyond   = t.next_overlaps && next_entry[18:9] > run_stop;
     t.next_same     = t.next_beyond && next_entry[8:0] == head_entry[8:0];
     t.overflow      = overflow;
-
-    // the step of the decision below, taken apart so that only the chain
-    // test is left for the cycle of the decision
-    skip_head         = t.head_known && t.head_before;
-    join_next         = t.next_known && t.next_beyond;
-    keep_head         = t.head_known && !t.head_before && t.head_overlaps && t.head_beyond;
-    join_head         = t.head_known && !t.head_before && t.head_overlaps && !t.head_beyond
-                        && t.next_known;
-    past_head         = t.head_known && !t.head_before && !t.head_overlaps;
-    t.pops            = run_ok && (skip_head || join_head);
-    t.closes          = !run_ok || (skip_head && join_next) || keep_head || past_head
-                        || (join_head && (!t.next_overlaps || t.next_same));
-    t.closes_deferred = run_ok && join_head && join_next && !t.next_same;
     return t;
   endfunction
 
@@ -336,29 +312,20 @@ module labeler_join
   assign ahead_overflow = same_plane && counted ? plane_runs[ahead_plane] == 9'd255
                                                 : plane_runs[ahead_plane][8];
 
-  // runs that the decision joins, as opposed to line records and drops
-  logic stay_run;
-  logic move_run;
-
-  assign stay_run = kind == REC_RUN && plane_valid && !plane_runs[run_plane_index][8];
-  assign move_run = ahead_kind == REC_RUN && ahead_plane_valid && !ahead_overflow;
-
   assign stay_held   = assess(own[0], own[1], has_one[run_plane_index], has_two[run_plane_index],
                               own_count >= 3'd1, own_count >= 3'd2,
                               rec_start_less, rec_stop_more, stop,
-                              plane_runs[run_plane_index][8], stay_run);
+                              plane_runs[run_plane_index][8]);
   assign stay_popped = assess(own[1], own[2], has_two[run_plane_index], has_three[run_plane_index],
                               own_count >= 3'd2, own_count >= 3'd3,
                               rec_start_less, rec_stop_more, stop,
-                              plane_runs[run_plane_index][8], stay_run);
+                              plane_runs[run_plane_index][8]);
   assign move_popped = assess(own[1], own[2], has_two[run_plane_index], has_three[run_plane_index],
                               own_count >= 3'd2, own_count >= 3'd3,
-                              ahead_start_less, ahead_stop_more, ahead_stop, ahead_overflow,
-                              move_run);
+                              ahead_start_less, ahead_stop_more, ahead_stop, ahead_overflow);
   assign move_held   = assess(other[0], other[1], has_one[ahead_plane], has_two[ahead_plane],
                               other_count >= 3'd1, other_count >= 3'd2,
-                              ahead_start_less, ahead_stop_more, ahead_stop, ahead_overflow,
-                              move_run);
+                              ahead_start_less, ahead_stop_more, ahead_stop, ahead_overflow);
 
   always_comb begin
     if (go && done_step)
@@ -439,56 +406,65 @@ module labeler_join
     emit_first = !emitted;
     emit_last  = 1'b1;
     emit_label = head_label;
+    done_step  = 1'b0;
+    pop_step   = 1'b0;
     chain_next = 1'b0;
     case (kind)
       REC_SOL, REC_EOL: begin
         emit_step = 1'b1;
         emit_kind = kind == REC_SOL ? OP_SOL : OP_EOL;
+        done_step = 1'b1;
       end
       REC_RUN:
         if (!plane_valid || tests.overflow) begin
           emit_step = 1'b1;
           emit_kind = OP_DROP;
+          done_step = 1'b1;
         end else if (head_known) begin
           if (head_before) begin
+            pop_step = 1'b1;
             if (next_known && next_beyond) begin
               emit_step  = 1'b1;
               emit_kind  = OP_JOIN;
               emit_label = next_label;
+              done_step  = 1'b1;
               chain_next = 1'b1;
             end
           end else if (head_overlaps) begin
             if (head_beyond) begin
               emit_step  = 1'b1;
               emit_kind  = OP_JOIN;
+              done_step  = 1'b1;
               chain_next = 1'b1;
             end else if (next_known && next_beyond && defer) begin
               emit_step  = 1'b1;
               emit_kind  = OP_JOIN;
               emit_first = 1'b0;
               emit_label = next_label;
+              done_step  = 1'b1;
+              pop_step   = 1'b1;
               chain_next = 1'b1;
             end else if (next_known) begin
               emit_step  = 1'b1;
               emit_kind  = OP_JOIN;
               emit_last  = !next_overlaps || next_same;
+              done_step  = !next_overlaps || next_same;
+              pop_step   = 1'b1;
               chain_next = next_same;
             end
           end else begin
             if (!emitted)
               emit_step = 1'b1;
+            done_step = 1'b1;
           end
         end
       default: begin
         emit_step = 1'b1;
         emit_kind = OP_DROP;
+        done_step = 1'b1;
       end
     endcase
   end
-
-  assign done_step = tests.closes
-                     || (tests.closes_deferred && chain && chain_plane == run_plane_index && !emitted);
-  assign pop_step  = tests.pops;
 
   assign emit = go && emit_step;
   assign done = go && done_step;
