@@ -162,6 +162,8 @@ module labeler
     .ahead_stop_more(intake_bounds[1][10:0]),
     .ahead_stop   (intake[1][9:0]),
     .ahead_plane_index(intake_bounds[1][22:21]),
+    .ahead_kind   (intake[1][11:10]),
+    .ahead_plane_valid(intake_bounds[1][23]),
     .far_valid    (intake_count >= 3'd3),
     .far_plane_index(intake_bounds[2][22:21]),
     .arriving_valid(read_pending),

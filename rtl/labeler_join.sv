@@ -21,6 +21,8 @@ module labeler_join
   input  logic [10:0]   ahead_stop_more,
   input  logic [9:0]    ahead_stop,
   input  logic [1:0]    ahead_plane_index,
+  input  logic [1:0]    ahead_kind,
+  input  logic          ahead_plane_valid,
   input  logic          far_valid,
   input  logic [1:0]    far_plane_index,
   input  logic          arriving_valid,
@@ -167,13 +169,15 @@ module labeler_join
     logic next_beyond;
     logic next_same;
     logic overflow;
+    logic run_ok;
   } tests_t;
 
   function automatic tests_t assess(input logic [28:0] head_entry, input logic [28:0] next_entry,
                                     input logic head_exists, input logic next_exists,
                                     input logic head_fetched, input logic next_fetched,
                                     input logic [9:0] start_less, input logic [10:0] stop_more,
-                                    input logic [9:0] run_stop, input logic overflow);
+                                    input logic [9:0] run_stop, input logic overflow,
+                                    input logic run_ok);
     tests_t t;
     logic   head_here;
     logic   next_here;
@@ -188,6 +192,7 @@ module labeler_join
     t.next_beyond   = t.next_overlaps && next_entry[18:9] > run_stop;
     t.next_same     = t.next_beyond && next_entry[8:0] == head_entry[8:0];
     t.overflow      = overflow;
+    t.run_ok        = run_ok;
     return t;
   endfunction
 
@@ -312,20 +317,29 @@ module labeler_join
   assign ahead_overflow = same_plane && counted ? plane_runs[ahead_plane] == 9'd255
                                                 : plane_runs[ahead_plane][8];
 
+  // runs that the decision joins, as opposed to line records and drops
+  logic stay_run;
+  logic move_run;
+
+  assign stay_run = kind == REC_RUN && plane_valid && !plane_runs[run_plane_index][8];
+  assign move_run = ahead_kind == REC_RUN && ahead_plane_valid && !ahead_overflow;
+
   assign stay_held   = assess(own[0], own[1], has_one[run_plane_index], has_two[run_plane_index],
                               own_count >= 3'd1, own_count >= 3'd2,
                               rec_start_less, rec_stop_more, stop,
-                              plane_runs[run_plane_index][8]);
+                              plane_runs[run_plane_index][8], stay_run);
   assign stay_popped = assess(own[1], own[2], has_two[run_plane_index], has_three[run_plane_index],
                               own_count >= 3'd2, own_count >= 3'd3,
                               rec_start_less, rec_stop_more, stop,
-                              plane_runs[run_plane_index][8]);
+                              plane_runs[run_plane_index][8], stay_run);
   assign move_popped = assess(own[1], own[2], has_two[run_plane_index], has_three[run_plane_index],
                               own_count >= 3'd2, own_count >= 3'd3,
-                              ahead_start_less, ahead_stop_more, ahead_stop, ahead_overflow);
+                              ahead_start_less, ahead_stop_more, ahead_stop, ahead_overflow,
+                              move_run);
   assign move_held   = assess(other[0], other[1], has_one[ahead_plane], has_two[ahead_plane],
                               other_count >= 3'd1, other_count >= 3'd2,
-                              ahead_start_less, ahead_stop_more, ahead_stop, ahead_overflow);
+                              ahead_start_less, ahead_stop_more, ahead_stop, ahead_overflow,
+                              move_run);
 
   always_comb begin
     if (go && done_step)
@@ -380,10 +394,19 @@ module labeler_join
   // that join is issued and the union side adds its moments later
   logic        chain;
   logic [1:0]  chain_plane;
+  logic        chain_here;
+  logic        chain_after;
+  logic [1:0]  chain_plane_after;
+  logic [1:0]  plane_after;
   logic        defer;
   logic        chain_next;
 
-  assign defer = chain && chain_plane == run_plane_index && !emitted && !next_same;
+  // chain_here is chain with its plane equal to the record's, kept as a register
+  assign chain_after       = !line_done && (rec_take ? chain_next : !pop && chain);
+  assign chain_plane_after = rec_take ? run_plane_index : chain_plane;
+  assign plane_after       = rec_take ? (ahead_valid ? ahead_plane_index : arriving_plane_index)
+                                      : (rec_valid ? run_plane_index : arriving_plane_index);
+  assign defer             = chain_here && !emitted && !next_same;
 
   logic        out_free;
   logic        emit;
@@ -409,61 +432,48 @@ module labeler_join
     done_step  = 1'b0;
     pop_step   = 1'b0;
     chain_next = 1'b0;
-    case (kind)
-      REC_SOL, REC_EOL: begin
-        emit_step = 1'b1;
-        emit_kind = kind == REC_SOL ? OP_SOL : OP_EOL;
-        done_step = 1'b1;
-      end
-      REC_RUN:
-        if (!plane_valid || tests.overflow) begin
-          emit_step = 1'b1;
-          emit_kind = OP_DROP;
-          done_step = 1'b1;
-        end else if (head_known) begin
-          if (head_before) begin
-            pop_step = 1'b1;
-            if (next_known && next_beyond) begin
-              emit_step  = 1'b1;
-              emit_kind  = OP_JOIN;
-              emit_label = next_label;
-              done_step  = 1'b1;
-              chain_next = 1'b1;
-            end
-          end else if (head_overlaps) begin
-            if (head_beyond) begin
-              emit_step  = 1'b1;
-              emit_kind  = OP_JOIN;
-              done_step  = 1'b1;
-              chain_next = 1'b1;
-            end else if (next_known && next_beyond && defer) begin
-              emit_step  = 1'b1;
-              emit_kind  = OP_JOIN;
-              emit_first = 1'b0;
-              emit_label = next_label;
-              done_step  = 1'b1;
-              pop_step   = 1'b1;
-              chain_next = 1'b1;
-            end else if (next_known) begin
-              emit_step  = 1'b1;
-              emit_kind  = OP_JOIN;
-              emit_last  = !next_overlaps || next_same;
-              done_step  = !next_overlaps || next_same;
-              pop_step   = 1'b1;
-              chain_next = next_same;
-            end
-          end else begin
-            if (!emitted)
-              emit_step = 1'b1;
-            done_step = 1'b1;
-          end
+    if (!tests.run_ok) begin
+      emit_step = 1'b1;
+      emit_kind = kind == REC_SOL ? OP_SOL : kind == REC_EOL ? OP_EOL : OP_DROP;
+      done_step = 1'b1;
+    end else if (head_known) begin
+      if (head_before) begin
+        pop_step = 1'b1;
+        if (next_known && next_beyond) begin
+          emit_step  = 1'b1;
+          emit_kind  = OP_JOIN;
+          emit_label = next_label;
+          done_step  = 1'b1;
+          chain_next = 1'b1;
         end
-      default: begin
-        emit_step = 1'b1;
-        emit_kind = OP_DROP;
+      end else if (head_overlaps) begin
+        if (head_beyond) begin
+          emit_step  = 1'b1;
+          emit_kind  = OP_JOIN;
+          done_step  = 1'b1;
+          chain_next = 1'b1;
+        end else if (next_known && next_beyond && defer) begin
+          emit_step  = 1'b1;
+          emit_kind  = OP_JOIN;
+          emit_first = 1'b0;
+          emit_label = next_label;
+          done_step  = 1'b1;
+          pop_step   = 1'b1;
+          chain_next = 1'b1;
+        end else if (next_known) begin
+          emit_step  = 1'b1;
+          emit_kind  = OP_JOIN;
+          emit_last  = !next_overlaps || next_same;
+          done_step  = !next_overlaps || next_same;
+          pop_step   = 1'b1;
+          chain_next = next_same;
+        end
+      end else begin
+        if (!emitted)
+          emit_step = 1'b1;
         done_step = 1'b1;
       end
-    endcase
+    end
   end
 
   assign emit = go && emit_step;
@@ -500,6 +510,7 @@ module labeler_join
     if (rst) begin
       synced          <= 1'b0;
       chain           <= 1'b0;
+      chain_here      <= 1'b0;
       waiting_line    <= 1'b0;
       parity          <= 1'b0;
       emitted         <= 1'b0;
@@ -528,12 +539,9 @@ module labeler_join
         emitted <= 1'b0;
 
       // a skipped entry breaks the chain
-      if (pop)
-        chain <= 1'b0;
-      if (rec_take) begin
-        chain       <= chain_next;
-        chain_plane <= run_plane_index;
-      end
+      chain       <= chain_after;
+      chain_plane <= chain_plane_after;
+      chain_here  <= chain_after && chain_plane_after == plane_after;
 
       if (done && kind == REC_SOL) begin
         for (int p = 0; p < PLANES; p++) begin
