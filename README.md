@@ -82,7 +82,7 @@ camera, at a third above the unit's clock.
 | sys_clk | 125 MHz | not met, 66.68 MHz | same |
 | rgmii_rxc | 125 MHz | met, 130.92 MHz | same |
 | cam_clk | 140 MHz | not met, 128.24 to 132.61 MHz | same |
-| Labeler out of context | 100 MHz | met, 103.00 MHz (seed 1), 101.78 MHz (seed 2), synthesized with `-nowidelut` | `runs/ooc-labeler.md`, `tests/unit/labeler/ooc.sh` at commit e391446 |
+| Labeler out of context | 100 MHz | met, 104.16 MHz (seed 1), 107.53 MHz (seed 2), also 105.88 and 109.28 MHz on seeds 3 and 4, synthesized with `-nowidelut` | `runs/ooc-labeler.md`, `tests/unit/labeler/ooc.sh` at commit e7e9714 |
 | Labeler rate at the shortest line period | 480 obj_clk cycles a line | met, longest bench line 311 cycles | `runs/ooc-labeler.md`, `make -C tests/unit/labeler test` |
 | Camera link out of context | 187 and 133 MHz | met, 193.09 and 141.22 MHz | `runs/ooc-camera_link.md` |
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 159.4, 169.1 MHz | `runs/ooc-*.md` |
@@ -110,13 +110,14 @@ field upgrade path (block 7 and the flash layout are specified in
   path of the first run has no routed figure.
 - The design exceeds the requirement's LUT and block RAM estimates. Per camera,
   the labeler, the camera link, the matcher and segmentation are over their
-  shares; the figures are in `runs/ooc-*.md`. The labeler is at 4,303 LUT4
+  shares; the figures are in `runs/ooc-*.md`. The labeler is at 4,402 LUT4
   and 634 CCU2C with 233 LUT RAM and 16 block RAMs, against 5,200 LUTs and 11
   block RAMs, mostly for the forwarding of its 180-bit moment records and its
-  one-port-per-copy tables (`runs/ooc-labeler.md`).
-- The labeler closes at 100 MHz out of context with 0.29 and 0.18 ns to spare
-  on seeds 1 and 2, on the execute stage's comp loop. It has not been placed
-  in the whole design.
+  one-port-per-copy tables. After packing it takes as many TRELLIS_COMB as
+  before its reduction, which saved flip-flops (4,477 to 3,695) and closed
+  its timing (`runs/ooc-labeler.md`).
+- The labeler meets 100 MHz out of context on four seeds with 0.4 to 0.9 ns to
+  spare, and has not been placed in the whole design.
 - Both cameras of a side share one bank (7 and 2), because nextpnr cannot route
   ECLK0 of two banks of one side to that side's CLKDIVFs
   (`runs/pnr-edge-clocks.md`). The plan had one camera per bank.

@@ -217,76 +217,94 @@ in the two sections above were synthesized without `-nowidelut`. With it, the
 RTL at the start of this run (29832cf) reached only 87.00 MHz (seed 1) and
 82.43 MHz (seed 2).
 
-The 100 MHz target is now met on both seeds, 103.00 MHz and 101.78 MHz at
-e391446. The LUT share of the requirements is not met.
+The 100 MHz target is now met at e7e9714 on seeds 1 and 2, and also on seeds 3
+and 4, which were routed from the same netlist with the same command and
+`--seed 3` and `--seed 4`:
+
+| Seed | obj_clk Fmax | Worst path | Logic, routing |
+|---|---|---|---|
+| 1 | 104.16 MHz | `flush4` through the operand choice and the adders into `comp` | 2.90 ns, 6.70 ns |
+| 2 | 107.53 MHz | find queue read pointer to the stage-3 enables (`new3`) | 1.84 ns, 7.47 ns |
+| 3 | 105.88 MHz | `flush4` into `comp`, as seed 1 | 2.67 ns, 6.77 ns |
+| 4 | 109.28 MHz | `valid_a1` to the skid enables (`skid_y`) | 2.72 ns, 6.43 ns |
 
 ```
-Info: Max frequency for clock 'obj_clk': 103.00 MHz (PASS at 100.00 MHz)
-Info: Max frequency for clock 'obj_clk': 101.78 MHz (PASS at 100.00 MHz)
-Info:   clk-to-q  0.40  0.40 Source op4_TRELLIS_FF_Q_43.Q
-Info:      setup  0.00  9.71 Source comp_TRELLIS_FF_Q_111.DI
-Info: 2.97 ns logic, 6.74 ns routing
+Info: Max frequency for clock 'obj_clk': 104.16 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'obj_clk': 107.53 MHz (PASS at 100.00 MHz)
 ```
+
+The LUT share of the requirements is not met.
 
 ## Resources
 
-Per part, from the synthesis with the hierarchy kept (`parts.txt` of the
-script). LUT RAM is TRELLIS_DPR16X4, 16 words of 4 bits.
+Per part, from the synthesis with the hierarchy kept. LUT RAM is
+TRELLIS_DPR16X4, 16 words of 4 bits.
 
 | Part | LUT4 before | LUT4 after | CCU2C before | CCU2C after | FF before | FF after | LUT RAM before | LUT RAM after |
 |---|---|---|---|---|---|---|---|---|
-| `labeler`, own logic | 3,680 | 3,305 | 512 | 376 | 3,557 | 3,155 | 81 | 107 |
-| `labeler_join` | 967 | 920 | 91 | 192 | 730 | 329 | 0 | 80 |
+| `labeler`, own logic | 3,680 | 3,289 | 512 | 375 | 3,557 | 3,162 | 81 | 107 |
+| `labeler_join` | 967 | 945 | 91 | 192 | 730 | 331 | 0 | 80 |
 | `centroid_divider` | 348 | 246 | 88 | 66 | 232 | 238 | 48 | 48 |
-| whole unit | 4,995 | 4,471 | 691 | 634 | 4,519 | 3,722 | 129 | 235 |
+| whole unit | 4,995 | 4,480 | 691 | 633 | 4,519 | 3,731 | 129 | 235 |
 
 The block RAMs (12 in the labeler, 4 in the joiner) and the two multipliers
 did not change. The flat synthesis that is placed and routed gives:
 
-| Count | Before (29832cf) | After (e391446) |
+| Count | Before (29832cf) | After (e7e9714) |
 |---|---|---|
-| LUT4 | 4,978 | 4,303 |
+| LUT4 | 4,978 | 4,402 |
 | CCU2C | 691 | 634 |
-| LUT4 + 2 CCU2C | 6,360 | 5,571 |
-| TRELLIS_FF | 4,477 | 3,686 |
+| LUT4 + 2 CCU2C | 6,360 | 5,670 |
+| TRELLIS_FF | 4,477 | 3,695 |
 | TRELLIS_DPR16X4 | 129 | 233 |
 | DP16KD, MULT18X18D | 16, 2 | 16, 2 |
-| TRELLIS_COMB after packing (nextpnr) | 7,496 | 7,363 |
+| TRELLIS_COMB after packing (nextpnr) | 7,496 | 7,462 |
 | TRELLIS_RAMW after packing | 129 | 233 |
 
-nextpnr counts LUT RAM in TRELLIS_COMB, with one TRELLIS_RAMW each, so the
-packed count fell by 133 only, against 789 for LUT4 + 2 CCU2C.
+nextpnr counts LUT RAM in TRELLIS_COMB, with one TRELLIS_RAMW each. The
+packed logic is therefore about as large as before (34 TRELLIS_COMB fewer),
+while LUT4 + 2 CCU2C fell by 690 and the flip-flops by 782. The gain is in
+flip-flops, which held the whole design's placement back, and in timing.
 
 Grouped by the names of the nets that the cells drive, which is approximate
 because ABC renames and merges logic across groups:
 
 | Function | LUT4 + 2 CCU2C before | after | FF before | after |
 |---|---|---|---|---|
-| execute stage, forwarding records | 1,675 | 1,456 | 1,103 | 1,090 |
-| joiner, with its prefetch | 1,199 | 1,438 | 643 | 244 |
-| find pipeline, find queue, walk | 950 | 956 | 881 | 875 |
-| completion scan, record queue, emission | 948 | 753 | 659 | 528 |
-| divider | 511 | 375 | 224 | 234 |
-| block 3 registers and counters | 389 | 233 | 214 | 87 |
-| intake | 225 | 118 | 279 | 155 |
+| execute stage, forwarding records | 1,675 | 1,459 | 1,103 | 1,107 |
+| joiner, with its prefetch | 1,199 | 1,448 | 643 | 245 |
+| find pipeline, find queue, walk | 950 | 975 | 881 | 869 |
+| completion scan, record queue, emission | 948 | 737 | 659 | 508 |
+| divider | 511 | 368 | 224 | 230 |
+| block 3 registers and counters | 389 | 241 | 214 | 91 |
+| intake | 225 | 119 | 279 | 156 |
 | moment RAM write mux | 206 | 0 | 0 | 0 |
-| skid, line state, other | 257 | 242 | 474 | 473 |
+| skid, line state, other | 257 | 323 | 474 | 489 |
 
 ## Timing runs
 
 Each run is the script above or the same commands by hand, on the commit
-given. LUT4, CCU2C and FF are of the flat synthesis.
+given. LUT4, CCU2C and FF are of the flat synthesis. Seeds 3 and 4 were routed
+for the last four rows only.
 
-| RTL | Seed 1 | Seed 2 | LUT4 / CCU2C / FF | Worst path |
-|---|---|---|---|---|
-| 29832cf, start | 87.00 MHz | 82.43 MHz | 4,978 / 691 / 4,477 | seed 1: find correction, compression hold-off against the root-test address, merge table write enable; seed 2: `root4` compare, `hit_comp`, record mux, `My` adder, `comp` |
-| 00b7337 | 87.54 MHz | 85.91 MHz | | joiner decision loop on both seeds |
-| 222fdbe | 94.23 MHz | 89.87 MHz | | seed 1: 9-bit fetch compare to the line store address; seed 2: joiner loop |
-| ada13e5 | 95.17 MHz | 94.50 MHz | | seed 1: label availability compare to the free list address; seed 2: joiner loop |
-| 43f928f | 96.69 MHz | 98.44 MHz | 5,099 / 702 / 4,565 | joiner tests, decision, next tests |
-| 300ee9d | 101.53 MHz | 101.96 MHz | 5,179 / 698 / 4,576 | execute stage into `comp` |
-| 409f9c4 | 101.04 MHz | 102.25 MHz | | not recorded |
-| e391446 | 103.00 MHz | 101.78 MHz | 4,303 / 634 / 3,686 | execute stage, `op4` and `flush4` through the operand choice and the adders into `comp`, 9.71 and 9.82 ns |
+| RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 / CCU2C / FF | Worst path |
+|---|---|---|---|---|---|---|
+| 29832cf, start | 87.00 | 82.43 | | | 4,978 / 691 / 4,477 | seed 1: find correction, compression hold-off against the root-test address, merge table write enable; seed 2: `root4` compare, `hit_comp`, record mux, `My` adder, `comp` |
+| 00b7337 | 87.54 | 85.91 | | | | joiner decision loop on both seeds |
+| 222fdbe | 94.23 | 89.87 | | | | seed 1: 9-bit fetch compare to the line store address; seed 2: joiner loop |
+| ada13e5 | 95.17 | 94.50 | | | | seed 1: label availability compare to the free list address; seed 2: joiner loop |
+| 43f928f | 96.69 | 98.44 | | | 5,099 / 702 / 4,565 | joiner tests, decision, next tests |
+| 300ee9d | 101.53 | 101.96 | | | 5,179 / 698 / 4,576 | execute stage into `comp` |
+| 409f9c4 | 101.04 | 102.25 | | | | not recorded |
+| e391446 | 103.00 | 101.78 | 98.49 | 101.07 | 4,303 / 634 / 3,686 | execute stage, `op4` and `flush4` through the operand choice and the adders into `comp` |
+| e2a3dca | 99.51 | 100.76 | 97.75 | 104.45 | 4,384 / 634 / 3,693 | seeds 1 and 2: find queue head to the stage-3 enables; seed 3: joiner decision loop |
+| fe95e76, taken back | 97.59 | 96.11 | 102.06 | 102.07 | 4,409 / 634 / 3,696 | seeds 1 and 2: ring read, compares and the step logic into the next tests |
+| e7e9714 | 104.16 | 107.53 | 105.88 | 109.28 | 4,402 / 634 / 3,695 | see the table above |
+
+Frequencies are in MHz. The spread between seeds is up to 8 MHz on one
+netlist, and routing is 70 to 80% of every worst path, so single runs rank
+changes of a few tenths of a nanosecond poorly. The last row is the only
+netlist that met 100 MHz on all four seeds.
 
 ## Cause and fix
 
@@ -296,9 +314,16 @@ the same cycle, twelve LUT levels under `-nowidelut`. The decision now reads
 registered tests only. Every cycle, the tests of the next cycle are formed for
 the four states that the decision can leave: this record or the one behind
 it, each with or without a pop of the record's plane. The step is worked out
-from the tests alone and enabled last, so the enable and the step pick the
-next tests in two levels. The decisions and the operations are those of the
-previous joiner, so the objects are unchanged bit for bit.
+from the tests and enabled last, so the enable and the step pick the next
+tests in two levels. Whether the record is a run to join travels with the
+tests, and the chain's plane match is a register of its own, so the decision
+decodes nothing. The decisions and the operations are those of the previous
+joiner, so the objects are unchanged bit for bit.
+
+Taking the step itself apart for each of the four states (fe95e76) made the
+decision one level deep, but moved four levels onto the path from the ring
+reads through the compares into the next tests, and it failed seeds 1 and 2.
+It was taken back.
 
 Three things keep the rate. A fourth intake place keeps the record behind in
 hand while reads stream, since with three places the second record was on its
@@ -310,24 +335,26 @@ addresses that are formed a cycle ahead like the tests. That replaced the
 shifting queues and their plane muxes, which had taken the joiner to 1,517
 LUT4 and 868 FF at 43f928f.
 
-| Bench case | Longest line at 29832cf | Longest line at e391446 |
+| Bench case | Longest line at 29832cf | Longest line at e7e9714 |
 |---|---|---|
 | `rate_bars` | 284 | 289 |
 | `rate_one_plane` | 274 | 277 |
 | `rate_bricks` | 275 | 277 |
 | `rate_skips` | 325 | 311 |
+| `dense_41_ready100` (new) | 384 | 389 |
+| `dense_42_ready50` (new) | 389 | 392 |
 
 The execute stage's match with comp is registered. It is formed a cycle early
 against comp as it will stand after the current operation: a merge leaves comp
 and the absorbed label as the two labels that it joined, so no survivor test
 is needed. The operands are picked one-hot, the record found for the root (or
 nothing) on one side and the run or comp on the other, so the forwarding mux
-and the choice of side make one level in front of the adders. Three shorter
-paths came off the BRAM and compare outputs: the compression hold-off compares
-against the registers that the root-test address is chosen from, the prefetch
-keeps flags of entries left to fetch, and label availability is a register
-formed from the counts of the next cycle, with the free list read ahead by a
-stored pointer.
+and the choice of side make one level in front of the adders. The kind of the
+operation is decoded on the way into the stage. Three shorter paths came off
+the BRAM and compare outputs: the compression hold-off compares against the
+registers that the root-test address is chosen from, the prefetch keeps flags
+of entries left to fetch, and label availability is a register formed from the
+counts of the next cycle, with the free list read ahead by a stored pointer.
 
 The other reductions:
 
@@ -350,20 +377,21 @@ The other reductions:
 - The intake keeps only the tested fields in registers, and the records wait
   in LUT RAM for the operation.
 
-One change was taken back. Counting the entries left to fetch per plane, in
-place of the fetch pointer compare, came out 173 LUT4 larger after ABC (bbc77f3,
-reverted in e391446).
+Counting the entries left to fetch per plane, in place of the fetch pointer
+compare, came out 173 LUT4 larger after ABC (bbc77f3) and was taken back.
 
 ## Still over the share
 
-The unit's LUT4 + 2 CCU2C is 5,571 against the share of 5,200, with 233
-TRELLIS_DPR16X4 beside it. The largest part is the execute stage. The moment
-RAM is read two cycles before the execute and written one cycle after it, so
-three 180-bit records (`comp`, `wrote`, `history`) forward into the adders
-beside the RAM record, and the sums, the extents and the origin shift are all
-formed in the one cycle of the comp loop. The joiner's registered tests cost
-192 CCU2C for twenty compares, four times the compares of the single decision,
-and the find queue follows every merge in each of its eight labels.
+The unit's LUT4 + 2 CCU2C is 5,670 against the share of 5,200, with 233
+TRELLIS_DPR16X4 beside it, and after packing it takes as many TRELLIS_COMB as
+before. The largest part is the execute stage. The moment RAM is read two
+cycles before the execute and written one cycle after it, so three 180-bit
+records (`comp`, `wrote`, `history`) forward into the adders beside the RAM
+record, and the sums, the extents and the origin shift are all formed in the
+one cycle of the comp loop. The joiner's registered tests cost 192 CCU2C for
+their compares, four sets where the single decision had one, and its ring
+takes 80 LUT RAM. The find queue follows every merge in each of its eight
+labels.
 
 The block RAM count is 16 against the share of 11: five for the 180-bit moment
 records, four for the line store, three copies of the merge table (one for
@@ -373,22 +401,22 @@ ports of their own.
 
 ## Checks
 
-- `make -C tests/unit/labeler test`: 23 cases pass at e391446. The new case
+- `make -C tests/unit/labeler test`: 25 cases pass at e7e9714. The new case
   `exhaustion_recycled` runs out of labels a second time, from the free list.
   It passes on the RTL at 29832cf and failed on a label availability that
-  missed a pop, planted once by hand. Faults planted by hand in the execute
-  match (merges), the restart line, the truncated flag, the freeing of
-  truncated labels, the divider's rounding and the counters' pending counts
-  each failed at least one case.
-- `make lint`: passes at e391446.
+  missed a pop, planted once by hand. The two `dense` cases pass on the RTL at
+  29832cf too. Faults planted by hand in the execute match (merges), the
+  restart line, the truncated flag, the freeing of truncated labels, the
+  divider's rounding, the counters' pending counts, the ring addresses of the
+  record behind and the chain's plane match each failed at least one case.
+  Twelve more random cases of the bench's own generator (seeds 21 to 32, ready
+  35 to 100%) passed at e391446 and are not kept.
+- `make lint`: passes.
 - `RMC_JOBS=2 python -m pytest -q -p no:xdist tests/test_top.py`: 29 passed
-  and the two long cases skipped, at ada13e5 and again at bbc77f3. The RTL of
-  bbc77f3 differs from e391446 only in the fetch compare that e391446
-  restores.
+  and the two long cases skipped, at ada13e5, bbc77f3, e391446 and e7e9714.
 
 ## Not checked
 
-Hold time was not examined. Only seeds 1 and 2 were routed, and the margin of
-the final run is small (0.29 and 0.18 ns). The ports carry no input or output
-delay. The whole design was not placed or routed with the new labeler. The
-two long top-level cases and the four-state run were not run.
+Hold time was not examined. The ports carry no input or output delay. The
+whole design was not placed or routed with the new labeler. The two long
+top-level cases and the four-state run were not run.
