@@ -266,6 +266,11 @@ packed logic is therefore about as large as before (34 TRELLIS_COMB fewer),
 while LUT4 + 2 CCU2C fell by 690 and the flip-flops by 782. The gain is in
 flip-flops, which held the whole design's placement back, and in timing.
 
+The whole design with four such labelers, `make synth` at 2ce8c35 (the RTL of
+e7e9714), counts 41,193 LUT4, 8,432 CCU2C, 50,784 TRELLIS_FF and 1,022
+TRELLIS_DPR16X4. The synthesis of the second full run counted 42,938 LUT4,
+8,661 CCU2C and 606 TRELLIS_DPR16X4. It was not placed or routed.
+
 Grouped by the names of the nets that the cells drive, which is approximate
 because ABC renames and merges logic across groups:
 
