@@ -64,50 +64,70 @@ module labeler
   logic clear;
   assign clear = obj_rst || abort;
 
-  // run fifo intake, three places so that reads can stream. The joiner's bounds
+  // run fifo intake, four places so that reads can stream. The joiner's bounds
   // (start - 1 but at least 0, stop + 1) and plane index are formed on the way in.
-  logic [71:0] intake [3];
-  logic [23:0] intake_bounds [3];
-  logic [1:0]  intake_count;
+  // Only the fields that the joiner tests are kept in registers, and the record
+  // waits in LUT RAM for the operation.
+  logic [71:0] intake_records [4];
+  logic [1:0]  intake_write;
+  logic [1:0]  intake_read;
+  logic [11:0] intake [4];
+  logic [23:0] intake_bounds [4];
+  logic [2:0]  intake_count;
   logic        read_pending;
   logic        intake_take;
   logic [9:0]  arriving_start;
   logic [9:0]  arriving_stop;
   logic [23:0] arriving_bounds;
+  logic [11:0] arriving_key;
 
-  assign fifo_rd_en     = !fifo_empty && (abort || 32'(intake_count) + 32'(read_pending) < 3);
+  assign fifo_rd_en     = !fifo_empty && (abort || 32'(intake_count) + 32'(read_pending) < 4);
   assign arriving_start = fifo_rd_data[64:55];
   assign arriving_stop  = fifo_rd_data[54:45];
+  assign arriving_key   = {fifo_rd_data[71:70], arriving_stop};
   assign arriving_bounds = {32'(fifo_rd_data[67:65]) < PLANES, fifo_rd_data[66:65],
                             arriving_start == 10'd0 ? 10'd0 : arriving_start - 10'd1,
                             {1'b0, arriving_stop} + 11'd1};
 
   // each place is loaded from the one behind it or from the fifo, chosen by the
-  // registered count, so the take is the last select before the registers
+  // registered count, so the take is the last select before the registers. Four
+  // places keep a second record in hand while reads stream, which the joiner's
+  // tests of the following cycle need.
   always_ff @(posedge obj_clk) begin
-    if (intake_take) begin
-      intake[0]        <= intake_count >= 2'd2 ? intake[1] : fifo_rd_data;
-      intake_bounds[0] <= intake_count >= 2'd2 ? intake_bounds[1] : arriving_bounds;
-      intake[1]        <= intake_count == 2'd3 ? intake[2] : fifo_rd_data;
-      intake_bounds[1] <= intake_count == 2'd3 ? intake_bounds[2] : arriving_bounds;
-      intake[2]        <= fifo_rd_data;
-      intake_bounds[2] <= arriving_bounds;
-    end else begin
-      for (int i = 0; i < 3; i++)
-        if (32'(intake_count) == i) begin
-          intake[i]        <= fifo_rd_data;
+    for (int i = 0; i < 4; i++) begin
+      if (intake_take) begin
+        if (i < 3 && 32'(intake_count) >= i + 2) begin
+          intake[i]        <= intake[(i + 1) % 4];
+          intake_bounds[i] <= intake_bounds[(i + 1) % 4];
+        end else begin
+          intake[i]        <= arriving_key;
           intake_bounds[i] <= arriving_bounds;
         end
+      end else if (32'(intake_count) == i) begin
+        intake[i]        <= arriving_key;
+        intake_bounds[i] <= arriving_bounds;
+      end
     end
+  end
+
+  always_ff @(posedge obj_clk) begin
+    if (read_pending)
+      intake_records[intake_write] <= fifo_rd_data;
   end
 
   always_ff @(posedge obj_clk) begin
     if (clear) begin
       intake_count <= '0;
+      intake_write <= '0;
+      intake_read  <= '0;
       read_pending <= 1'b0;
     end else begin
       read_pending <= fifo_rd_en;
-      intake_count <= intake_count - (intake_take ? 2'd1 : 2'd0) + (read_pending ? 2'd1 : 2'd0);
+      if (read_pending)
+        intake_write <= intake_write + 1'b1;
+      if (intake_take)
+        intake_read <= intake_read + 1'b1;
+      intake_count <= intake_count - (intake_take ? 3'd1 : 3'd0) + (read_pending ? 3'd1 : 3'd0);
     end
   end
 
@@ -128,13 +148,26 @@ module labeler
   labeler_join u_join (
     .clk          (obj_clk),
     .rst          (clear),
-    .rec_valid    (intake_count != 2'd0),
-    .rec_data     (intake[0]),
+    .rec_valid    (intake_count != 3'd0),
+    .rec_data     (intake_records[intake_read]),
+    .rec_kind     (intake[0][11:10]),
+    .rec_stop     (intake[0][9:0]),
     .rec_start_less(intake_bounds[0][20:11]),
     .rec_stop_more(intake_bounds[0][10:0]),
     .rec_plane_index(intake_bounds[0][22:21]),
     .rec_plane_valid(intake_bounds[0][23]),
     .rec_take     (intake_take),
+    .ahead_valid  (intake_count >= 3'd2),
+    .ahead_start_less(intake_bounds[1][20:11]),
+    .ahead_stop_more(intake_bounds[1][10:0]),
+    .ahead_stop   (intake[1][9:0]),
+    .ahead_plane_index(intake_bounds[1][22:21]),
+    .ahead_kind   (intake[1][11:10]),
+    .ahead_plane_valid(intake_bounds[1][23]),
+    .far_valid    (intake_count >= 3'd3),
+    .far_plane_index(intake_bounds[2][22:21]),
+    .arriving_valid(read_pending),
+    .arriving_plane_index(arriving_bounds[22:21]),
     .op_valid     (join_valid),
     .op_ready     (join_ready),
     .op_kind      (join_op.kind),
@@ -294,12 +327,12 @@ module labeler
   logic [8:0]  free_push_label;
   logic        free_pop;
   logic [9:0]  free_read_next;
+  logic [9:0]  free_read_ahead;
   logic [8:0]  free_head;
   logic        label_available;
   logic [8:0]  label_next;
 
-  assign free_read_next  = free_read + (free_pop ? 10'd1 : 10'd0);
-  assign label_available = !fresh[9] || free_read != free_release;
+  assign free_read_next  = free_pop ? free_read_ahead : free_read;
   assign label_next      = !fresh[9] ? fresh[8:0] : free_head;
 
   always_ff @(posedge obj_clk) begin
@@ -383,6 +416,9 @@ module labeler
   logic        absorbed_valid;
   logic [8:0]  absorbed_label;
   logic        write_pending;
+  logic        comp_write;
+  logic        control_write;
+  moment_t     restart;
   logic        executed_now;
 
   logic        scan_read;
@@ -647,10 +683,49 @@ module labeler
   logic [8:0] root3_next;
   assign root3_next = snoop(root3, bus_merge, bus_absorbed, bus_survivor);
 
+  // match with comp as it will stand after this edge. A merge leaves comp and
+  // the absorbed label as the two labels it joined, so the survivor test is not
+  // needed here, and the compares run against registers only.
+  logic hit_match4;
+  logic forward_flush;
+  logic hit_match_next;
+  logic equal_comp, equal_root, equal_new, equal_absorbed;
+
+  assign equal_comp     = root3_next == comp_label;
+  assign equal_root     = root3_next == root4;
+  assign equal_new      = root3_next == new4;
+  assign equal_absorbed = root3_next == absorbed_label;
+
+  // the kind of the operation is decoded on the way into the execute stage,
+  // with the parts of the operand choice that do not wait for the comp match
+  logic hit_write_next, hit_history_next;
+  logic new4_go, join4_go, first4_go, joined4_go, run4_go;
+  logic from_history4, from_ram4;
+
+  always_comb begin
+    if (executed_now) begin
+      hit_write_next   = comp_valid && root3_next == comp_label;
+      hit_history_next = wrote_valid && root3_next == wrote_label;
+    end else begin
+      hit_write_next   = wrote_valid && root3_next == wrote_label;
+      hit_history_next = history_valid && root3_next == history_label;
+    end
+  end
+
   always_ff @(posedge obj_clk) begin
     if (clear) begin
-      valid4 <= 1'b0;
+      valid4     <= 1'b0;
+      new4_go    <= 1'b0;
+      join4_go   <= 1'b0;
+      first4_go  <= 1'b0;
+      joined4_go <= 1'b0;
+      run4_go    <= 1'b0;
     end else begin
+      new4_go    <= valid3 && op3.kind == OP_NEW && !exhausted3;
+      join4_go   <= valid3 && op3.kind == OP_JOIN;
+      first4_go  <= valid3 && op3.kind == OP_JOIN && op3.first;
+      joined4_go <= valid3 && op3.kind == OP_JOIN && !op3.first;
+      run4_go    <= valid3 && (op3.kind == OP_NEW && !exhausted3 || op3.first);
       valid4          <= valid3;
       op4             <= op3;
       root4           <= root3_next;
@@ -666,13 +741,11 @@ module labeler
       ram4            <= moment_read_data;
       ram_age         <= line_y - moment_read_data.first;
       ram_young       <= moment_read_data.first[15:12] == line_y[15:12];
-      if (executed_now) begin
-        hit_write4   <= comp_valid && root3_next == comp_label;
-        hit_history4 <= wrote_valid && root3_next == wrote_label;
-      end else begin
-        hit_write4   <= wrote_valid && root3_next == wrote_label;
-        hit_history4 <= history_valid && root3_next == history_label;
-      end
+      hit_match4      <= hit_match_next;
+      hit_write4      <= hit_write_next;
+      hit_history4    <= hit_history_next;
+      from_history4   <= !hit_write_next && hit_history_next;
+      from_ram4       <= !hit_write_next && !hit_history_next;
     end
   end
 
@@ -680,9 +753,7 @@ module labeler
   logic       is_new, is_join, is_first, is_merge, hit_comp;
   logic [8:0] absorbed_now;
   logic [8:0] root_now;
-  moment_t    base;
-  moment_t    side_a;
-  moment_t    side_b;
+  logic [1:0] base_stamp;
   moment_t    result;
   logic [8:0] result_label;
   logic       comp_survives;
@@ -690,24 +761,36 @@ module labeler
   logic [42:0] shift_term;
   logic       touch_first;
 
-  assign is_new   = valid4 && op4.kind == OP_NEW && !exhausted4;
-  assign is_join  = valid4 && op4.kind == OP_JOIN;
+  assign is_new   = new4_go;
+  assign is_join  = join4_go;
   assign is_first = op4.first;
-  assign hit_comp = flush4
-                    || (comp_valid && (root4 == comp_label || (absorbed_valid && root4 == absorbed_label)));
+  assign hit_comp = flush4 || hit_match4;
+
+  always_comb begin
+    if (forward_flush)
+      hit_match_next = 1'b0;
+    else if (is_new)
+      hit_match_next = equal_new;
+    else if (is_merge)
+      hit_match_next = equal_comp || equal_root;
+    else if (is_join)
+      hit_match_next = hit_comp ? equal_comp : equal_root;
+    else
+      hit_match_next = comp_valid && (equal_comp || (absorbed_valid && equal_absorbed));
+  end
   assign root_now = hit_comp ? comp_label : root4;
   assign is_merge = is_join && !is_first && !hit_comp;
   assign executed_now = is_new || is_join;
 
   always_comb begin
     if (hit_comp)
-      base = comp;
+      base_stamp = comp.stamp;
     else if (hit_write4)
-      base = wrote;
+      base_stamp = wrote.stamp;
     else if (hit_history4)
-      base = history;
+      base_stamp = history.stamp;
     else
-      base = ram4;
+      base_stamp = ram4.stamp;
   end
 
   // ages (line_y - first) and the origin test travel with the forwarded
@@ -747,14 +830,6 @@ module labeler
                               : hit_history4 ? comp_older_history : comp_older_ram;
 
   always_comb begin
-    shift_term = '0;
-    if (comp_young && !base_young)
-      shift_term = {1'b0, comp.weight, 12'd0};
-    else if (base_young && !comp_young)
-      shift_term = {1'b0, base.weight, 12'd0};
-  end
-
-  always_comb begin
     if (is_new) begin
       result_age   = '0;
       result_young = 1'b1;
@@ -770,35 +845,54 @@ module labeler
     end
   end
 
-  always_comb begin
-    side_b          = EMPTY;
-    side_b.weight   = 30'(op4.weight);
-    side_b.moment_x = 40'(contrib_x4);
-    side_b.moment_y = 43'(contrib_y4);
-    side_b.pixels   = 22'(pixels4);
-    side_b.xmin     = span_start4;
-    side_b.xmax     = span_stop4;
-    if (is_new) begin
-      side_a = EMPTY;
-    end else if (is_first) begin
-      side_a = base;
-      if (!base_young)
-        side_b.moment_y = 43'(contrib_step4);
-    end else if (is_merge) begin
-      side_a = comp;
-      side_b = base;
-    end else begin
-      side_a = comp;
-      side_b = EMPTY;
-    end
+  // sums of two records: x is the record found for the root, or nothing, and y is
+  // the run or comp. The record is picked one-hot, so the forwarding mux and the
+  // choice of side make one level in front of the adders.
+  logic    use_run;
+  logic    use_base;
+  logic    pick_comp, pick_wrote, pick_history, pick_ram;
+  moment_t x_side;
+  moment_t y_side;
+  moment_t run_side;
 
-    result          = side_a;
-    result.weight   = side_a.weight + side_b.weight;
-    result.moment_x = side_a.moment_x + side_b.moment_x;
-    result.moment_y = side_a.moment_y + side_b.moment_y + (is_merge ? shift_term : 43'd0);
-    result.pixels   = side_a.pixels + side_b.pixels;
-    result.xmin     = side_a.xmin < side_b.xmin ? side_a.xmin : side_b.xmin;
-    result.xmax     = side_a.xmax > side_b.xmax ? side_a.xmax : side_b.xmax;
+  // a join that is the first of its run reads the root's record, a later one
+  // reads it only when it merges, that is when comp does not hold the root
+  assign use_run      = run4_go;
+  assign use_base     = first4_go || (joined4_go && !hit_comp);
+  assign pick_comp    = first4_go && hit_comp;
+  assign pick_wrote   = (first4_go || joined4_go) && !hit_comp && hit_write4;
+  assign pick_history = (first4_go || joined4_go) && !hit_comp && from_history4;
+  assign pick_ram     = (first4_go || joined4_go) && !hit_comp && from_ram4;
+
+  always_comb begin
+    x_side = moment_t'(({$bits(moment_t){pick_comp}} & comp)
+                       | ({$bits(moment_t){pick_wrote}} & wrote)
+                       | ({$bits(moment_t){pick_history}} & history)
+                       | ({$bits(moment_t){pick_ram}} & ram4));
+    x_side.xmin = x_side.xmin | {10{!use_base}};
+
+    run_side          = EMPTY;
+    run_side.weight   = 30'(op4.weight);
+    run_side.moment_x = 40'(contrib_x4);
+    run_side.moment_y = is_new || base_young ? 43'(contrib_y4) : 43'(contrib_step4);
+    run_side.pixels   = 22'(pixels4);
+    run_side.xmin     = span_start4;
+    run_side.xmax     = span_stop4;
+    y_side = use_run ? run_side : comp;
+
+    shift_term = '0;
+    if (comp_young && !base_young)
+      shift_term = {1'b0, comp.weight, 12'd0};
+    else if (base_young && !comp_young)
+      shift_term = {1'b0, x_side.weight, 12'd0};
+
+    result          = comp;
+    result.weight   = x_side.weight + y_side.weight;
+    result.moment_x = x_side.moment_x + y_side.moment_x;
+    result.moment_y = x_side.moment_y + y_side.moment_y + (is_merge ? shift_term : 43'd0);
+    result.pixels   = x_side.pixels + y_side.pixels;
+    result.xmin     = x_side.xmin < y_side.xmin ? x_side.xmin : y_side.xmin;
+    result.xmax     = x_side.xmax > y_side.xmax ? x_side.xmax : y_side.xmax;
     result.stamp    = stamp_now;
     result_label    = root_now;
     if (is_new) begin
@@ -807,13 +901,15 @@ module labeler
       result.flags = {3'd0, previous_dropped};
       result_label = new4;
     end else if (is_merge) begin
-      result.flags = comp.flags | base.flags;
-      if (comp_survives) begin
-        result.first = comp.first;
+      result.flags = comp.flags | x_side.flags;
+      if (comp_survives)
         result_label = comp_label;
-      end else begin
-        result.first = base.first;
-      end
+      else
+        result.first = x_side.first;
+    end else if (is_first) begin
+      result.first = x_side.first;
+      result.plane = x_side.plane;
+      result.flags = x_side.flags;
     end
   end
 
@@ -823,9 +919,9 @@ module labeler
     if (is_new)
       touch_first = 1'b1;
     else if (is_join && is_first)
-      touch_first = base.stamp != stamp_now;
+      touch_first = base_stamp != stamp_now;
     else if (is_merge && !comp_survives)
-      touch_first = base.stamp != stamp_now;
+      touch_first = base_stamp != stamp_now;
   end
 
   // truncation list
@@ -853,10 +949,34 @@ module labeler
   logic        absorb_pending;
   logic        drop_now;
   logic        eol_now;
-  logic        forward_flush;
+
+  // forwarding records. A truncated root restarts through comp, which is free at
+  // the line end because the joiner holds every later run until the line closes.
+  always_ff @(posedge obj_clk) begin
+    if (control_write) begin
+      comp       <= restart;
+      comp_label <= control_label;
+    end else if (executed_now) begin
+      comp       <= result;
+      comp_label <= result_label;
+    end
+    if (executed_now) begin
+      comp_age      <= result_age;
+      comp_young    <= result_young;
+      wrote_age     <= comp_age;
+      wrote_young   <= comp_young;
+      history_age   <= wrote_age;
+      history_young <= wrote_young;
+      wrote         <= comp;
+      wrote_label   <= comp_label;
+      history       <= wrote;
+      history_label <= wrote_label;
+    end
+  end
 
   always_ff @(posedge obj_clk) begin
     if (clear) begin
+      comp_write     <= 1'b0;
       comp_valid     <= 1'b0;
       wrote_valid    <= 1'b0;
       history_valid  <= 1'b0;
@@ -874,21 +994,10 @@ module labeler
         plane_count[p] <= '0;
     end else begin
       write_pending <= executed_now;
+      comp_write    <= executed_now || control_write;
       if (executed_now) begin
-        comp          <= result;
-        comp_label    <= result_label;
         comp_valid    <= 1'b1;
-        comp_age      <= result_age;
-        comp_young    <= result_young;
-        wrote_age     <= comp_age;
-        wrote_young   <= comp_young;
-        history_age   <= wrote_age;
-        history_young <= wrote_young;
-        wrote         <= comp;
-        wrote_label   <= comp_label;
         wrote_valid   <= comp_valid;
-        history       <= wrote;
-        history_label <= wrote_label;
         history_valid <= wrote_valid;
       end
       if (executed_now) begin
@@ -959,8 +1068,12 @@ module labeler
 
   assign absorbed_now   = comp_survives ? root_now : comp_label;
   assign table_write    = is_merge || is_new;
+  // the root-test port reads label2 or one of the three labels that found_a2
+  // picks from, so the write is held off against all of them and stays clear of
+  // the snoop logic
   assign compress_write = compress && compress_address != find_address
-                          && compress_address != check_address;
+                          && compress_address != label2 && compress_address != parent_a2
+                          && compress_address != survivor_a2 && compress_address != bus_survivor;
   assign table_enable   = table_write || compress_write;
   assign table_address  = table_write ? (is_merge ? absorbed_now : new4) : compress_address;
   assign table_data     = table_write ? result_label : compress_data;
@@ -1017,25 +1130,24 @@ module labeler
   logic        emit_is_small;
   logic        emit_drop;
   logic [31:0] min_pixels;
-  logic [31:0] min_effective;
+  logic        min_high;
+  logic [21:0] min_low;
 
-  assign min_effective = min_pixels == 32'd0 ? 32'd1 : min_pixels;
   assign emit_small    = emit_valid && emit_is_small;
   assign queue_write   = emit_valid && !emit_small && !queue_full;
   assign emit_drop     = emit_valid && !emit_tick && !emit_small && queue_full && !out_stalled;
 
   // line end: flags, truncation, then rotation and the start of the scan
   typedef enum logic [3:0] {
-    C_IDLE, C_FLAGS, C_TRUNC, C_TRUNC_FIND, C_TRUNC_WAIT, C_TRUNC_TEST, C_TRUNC_READ, C_TRUNC_EMIT,
+    C_IDLE, C_FLAGS, C_TRUNC, C_TRUNC_FIND, C_TRUNC_WAIT, C_TRUNC_TEST, C_TRUNC_READ, C_TRUNC_DRAIN,
     C_ROTATE
   } control_t;
 
   control_t    control;
   logic        eol_pending;
   logic        closing_dropped;
-  moment_t     control_record;
-  logic        control_write;
-  moment_t     restart;
+  logic [2:0]  restart_plane;
+  logic [1:0]  restart_stamp;
   logic [15:0] previous_y;
 
   logic [1:0]  scan_slot;
@@ -1056,12 +1168,15 @@ module labeler
   always_comb begin
     restart        = EMPTY;
     restart.first  = line_y + 16'd1;
-    restart.plane  = control_record.plane;
+    restart.plane  = restart_plane;
     restart.flags  = 4'b1000;
-    restart.stamp  = control_record.stamp;
+    restart.stamp  = restart_stamp;
   end
 
-  logic        load_truncated;
+  logic        data_truncated;
+  logic [2:0]  record_count;
+  logic        record_pending;
+  logic        truncation_read;
   logic        load_completed;
   logic        slot_accept;
   logic        load_tick;
@@ -1086,7 +1201,6 @@ module labeler
       scan_start      <= 1'b0;
       forward_flush   <= 1'b0;
       control_write   <= 1'b0;
-      load_truncated  <= 1'b0;
       for (int s = 0; s < 4; s++) begin
         touched_count[s]  <= '0;
         absorbed_count[s] <= '0;
@@ -1096,7 +1210,6 @@ module labeler
       scan_start     <= 1'b0;
       forward_flush  <= 1'b0;
       control_write  <= 1'b0;
-      load_truncated <= 1'b0;
 
       if (eol_now)
         eol_pending <= 1'b1;
@@ -1131,7 +1244,7 @@ module labeler
 
         C_TRUNC:
           if (trunc_read == trunc_write) begin
-            control <= C_ROTATE;
+            control <= C_TRUNC_DRAIN;
           end else begin
             control_label <= trunc_list[trunc_read[TRUNC_LOG2-1:0]];
             control       <= C_TRUNC_FIND;
@@ -1144,27 +1257,31 @@ module labeler
         C_TRUNC_WAIT:
           control <= C_TRUNC_TEST;
 
-        // a label absorbed after it was listed is skipped, its root is listed too
+        // a label absorbed after it was listed is skipped, its root is listed too.
+        // The record read here joins the completed records in their queue.
         C_TRUNC_TEST:
-          if (control_root) begin
-            control <= C_TRUNC_READ;
-          end else begin
+          if (!control_root) begin
             trunc_read <= trunc_read + 1'b1;
             control    <= C_TRUNC;
+          end else if (truncation_read) begin
+            control <= C_TRUNC_READ;
+          end else begin
+            control <= C_TRUNC_FIND;
           end
 
         C_TRUNC_READ: begin
-          control_record <= moment_read_data;
-          load_truncated <= 1'b1;
-          control        <= C_TRUNC_EMIT;
+          restart_plane <= moment_read_data.plane;
+          restart_stamp <= moment_read_data.stamp;
+          control_write <= 1'b1;
+          trunc_read    <= trunc_read + 1'b1;
+          control       <= C_TRUNC;
         end
 
-        C_TRUNC_EMIT:
-          if (!emit_valid && !load_truncated) begin
-            control_write <= 1'b1;
-            trunc_read    <= trunc_read + 1'b1;
-            control       <= C_TRUNC;
-          end
+        // truncated records take their height and flags from line_y, so they
+        // leave the queue before the next line can move it
+        C_TRUNC_DRAIN:
+          if (record_count == 3'd0 && !record_pending)
+            control <= C_ROTATE;
 
         C_ROTATE: begin
           scan_slot           <= stamp_now - 2'd1;
@@ -1218,12 +1335,11 @@ module labeler
 
   // completed records wait in a four-place queue, so that no path runs from the
   // block ram output into the emission slot
-  logic [188:0] record_queue [4];
-  logic [2:0]   record_count;
+  logic [189:0] record_queue [4];
   logic [1:0]   record_write;
   logic [1:0]   record_read;
-  logic         record_pending;
   logic [8:0]   pending_label;
+  logic         pending_truncated;
 
   // the scan takes the moment ram read port when the queue head does not need it,
   // and stalls the pipeline only after waiting four cycles
@@ -1232,6 +1348,8 @@ module labeler
 
   assign slot_accept    = !emit_valid || emit_small || queue_write || emit_drop;
   assign read_wants     = done_count != 3'd0 && 32'(record_count) + 32'(record_pending) < 4;
+  assign truncation_read = control == C_TRUNC_TEST && control_root
+                           && 32'(record_count) + 32'(record_pending) < 4;
   assign scan_force     = starve == 3'd4;
   assign scan_read      = read_wants && (!port_busy || scan_force);
   assign data_valid     = record_count != 3'd0;
@@ -1240,10 +1358,10 @@ module labeler
 
   always_ff @(posedge obj_clk) begin
     if (record_pending)
-      record_queue[record_write] <= {pending_label, moment_read_data};
+      record_queue[record_write] <= {pending_truncated, pending_label, moment_read_data};
   end
 
-  assign {data_label, completed_record} = record_queue[record_read];
+  assign {data_truncated, data_label, completed_record} = record_queue[record_read];
 
   always_ff @(posedge obj_clk) begin
     if (clear) begin
@@ -1294,8 +1412,9 @@ module labeler
       else
         starve <= '0;
 
-      record_pending <= scan_read;
-      pending_label  <= done_fifo[0];
+      record_pending    <= scan_read || truncation_read;
+      pending_label     <= truncation_read ? control_label : done_fifo[0];
+      pending_truncated <= truncation_read;
       if (record_pending)
         record_write <= record_write + 1'b1;
       if (load_completed)
@@ -1339,64 +1458,79 @@ module labeler
     end
   end
 
-  // free fifo pushes: completed roots, then the labels absorbed on that line
-  assign free_push       = load_completed || absorbed_returning;
+  // free fifo pushes: completed roots, then the labels absorbed on that line.
+  // Whether a label is available is kept as a register, formed from the counts
+  // of the following cycle.
+  logic       fresh_step;
+  logic       fresh_left;
+  logic       release_now;
+  logic [9:0] release_next;
+
+  assign fresh_step   = pop && op2.kind == OP_NEW && !fresh[9];
+  assign fresh_left   = !fresh[9] && !(fresh_step && fresh[8:0] == 9'h1ff);
+  assign release_now  = scan == S_RELEASE && release_wait == 2'd2;
+  assign release_next = release_now ? free_write : free_release;
+
+  assign free_push       = (load_completed && !data_truncated) || absorbed_returning;
   assign free_push_label = absorbed_returning ? absorbed_read : data_label;
 
   always_ff @(posedge obj_clk) begin
     if (clear) begin
-      fresh        <= '0;
-      free_write   <= '0;
-      free_read    <= '0;
-      free_release <= '0;
+      fresh           <= '0;
+      free_write      <= '0;
+      free_read       <= '0;
+      free_read_ahead <= 10'd1;
+      free_release    <= '0;
+      label_available <= 1'b1;
     end else begin
-      if (pop && op2.kind == OP_NEW && !fresh[9])
+      if (fresh_step)
         fresh <= fresh + 1'b1;
-      if (free_pop)
-        free_read <= free_read + 1'b1;
+      if (free_pop) begin
+        free_read       <= free_read_ahead;
+        free_read_ahead <= free_read_ahead + 1'b1;
+      end
       if (free_push)
         free_write <= free_write + 1'b1;
-      if (scan == S_RELEASE && release_wait == 2'd2)
+      if (release_now)
         free_release <= free_write;
+      label_available <= fresh_left || (free_pop ? free_read_ahead != release_next
+                                                 : free_read != release_next);
     end
   end
 
-  // emission slot
+  // emission slot. A tick carries only its line, in first, and the divider
+  // ignores its other fields.
+  logic [15:0] completed_at;
+  logic [15:0] completed_last;
+
+  assign completed_at   = data_truncated ? line_y : scan_at;
+  assign completed_last = data_truncated ? line_y : scan_last;
+
   always_ff @(posedge obj_clk) begin
     if (clear) begin
       emit_valid <= 1'b0;
-    end else if (load_truncated) begin
-      emit_valid  <= 1'b1;
-      emit_tick   <= 1'b0;
-      emit_record <= control_record;
-      emit_is_small <= 32'(control_record.pixels) < min_effective;
-      emit_height <= 12'(line_y - control_record.first + 16'd1);
-      emit_flags  <= control_record.flags | 4'b0100
-                     | {2'b00, marked(line_y, control_record.first, gap_y, gap_age),
-                        marked(line_y, control_record.first, drop_y, drop_age)};
     end else if (load_completed) begin
-      emit_valid  <= 1'b1;
-      emit_tick   <= 1'b0;
-      emit_record <= completed_record;
-      emit_is_small <= 32'(completed_record.pixels) < min_effective;
-      emit_height <= 12'(scan_last - completed_record.first + 16'd1);
-      emit_flags  <= completed_record.flags
-                     | {2'b00, marked(scan_at, completed_record.first, gap_y, gap_age),
-                        marked(scan_at, completed_record.first, drop_y, drop_age)};
+      emit_valid    <= 1'b1;
+      emit_tick     <= 1'b0;
+      emit_record   <= completed_record;
+      emit_is_small <= !min_high && completed_record.pixels < min_low;
+      emit_height   <= 12'(completed_last - completed_record.first + 16'd1);
+      emit_flags    <= completed_record.flags | {1'b0, data_truncated, 2'b00}
+                       | {2'b00, marked(completed_at, completed_record.first, gap_y, gap_age),
+                          marked(completed_at, completed_record.first, drop_y, drop_age)};
     end else if (load_tick) begin
       emit_valid        <= 1'b1;
       emit_tick         <= 1'b1;
       emit_is_small     <= 1'b0;
-      emit_record       <= EMPTY;
       emit_record.first <= scan_at;
     end else if (emit_small || queue_write || emit_drop) begin
       emit_valid <= 1'b0;
     end
   end
 
-  assign moment_write         = write_pending || control_write;
-  assign moment_write_address = control_write ? control_label : comp_label;
-  assign moment_write_data    = control_write ? restart : comp;
+  assign moment_write         = comp_write;
+  assign moment_write_address = comp_label;
+  assign moment_write_data    = comp;
 
   logic obj_emitted;
 
@@ -1423,57 +1557,82 @@ module labeler
     .obj_emitted (obj_emitted)
   );
 
-  // block 3 registers
-  logic [31:0] objects_emitted;
-  logic [31:0] objects_small;
-  logic [31:0] runs_dropped;
-  logic [31:0] truncations;
-  logic [31:0] queue_drops;
+  // block 3 registers. The five event counters share one adder: events collect
+  // in pending counts of three bits, and the counters, held in LUT RAM, take
+  // their pending counts in turn, one every cycle. A counter read waits for
+  // its turn, at most five cycles.
   logic [9:0]  free_labels;
+  logic [4:0]  events;
+  logic [2:0]  pending [5];
+  logic [2:0]  turn;
+  logic [31:0] counters [8];
+  logic [4:0]  counted_once;
+  logic [31:0] turn_value;
+  logic        reading;
+  logic [2:0]  read_turn;
 
   assign free_labels = (10'd512 - fresh) + (free_write - free_read);
+  assign events      = {emit_drop, load_completed && data_truncated, drop_now, emit_small,
+                        obj_emitted};
+  assign turn_value  = (counted_once[turn] ? counters[turn] : 32'd0) + 32'(pending[turn]);
+
+  always_ff @(posedge obj_clk)
+    counters[turn] <= turn_value;
 
   always_ff @(posedge obj_clk) begin
     if (obj_rst) begin
-      min_pixels      <= 32'd4;
-      objects_emitted <= '0;
-      objects_small   <= '0;
-      runs_dropped    <= '0;
-      truncations     <= '0;
-      queue_drops     <= '0;
-      reg_ack         <= 1'b0;
-      reg_error       <= 1'b0;
-      reg_rdata       <= '0;
+      turn         <= '0;
+      counted_once <= '0;
+      for (int c = 0; c < 5; c++)
+        pending[c] <= '0;
     end else begin
-      if (obj_emitted)
-        objects_emitted <= objects_emitted + 1'b1;
-      if (emit_small)
-        objects_small <= objects_small + 1'b1;
-      if (drop_now)
-        runs_dropped <= runs_dropped + 1'b1;
-      if (load_truncated)
-        truncations <= truncations + 1'b1;
-      if (emit_drop)
-        queue_drops <= queue_drops + 1'b1;
+      turn <= turn == 3'd4 ? 3'd0 : turn + 1'b1;
+      counted_once[turn] <= 1'b1;
+      for (int c = 0; c < 5; c++)
+        if (32'(turn) == c)
+          pending[c] <= 3'(events[c]);
+        else
+          pending[c] <= pending[c] + 3'(events[c]);
+    end
+  end
 
-      reg_ack   <= reg_req;
+  always_ff @(posedge obj_clk) begin
+    if (obj_rst) begin
+      min_pixels <= 32'd4;
+      min_high   <= 1'b0;
+      min_low    <= 22'd4;
+      reading    <= 1'b0;
+      reg_ack    <= 1'b0;
+      reg_error  <= 1'b0;
+      reg_rdata  <= '0;
+    end else begin
+      reg_ack   <= 1'b0;
       reg_error <= 1'b0;
-      reg_rdata <= '0;
-      if (reg_req) begin
+      if (reading) begin
+        if (turn == read_turn) begin
+          reading   <= 1'b0;
+          reg_ack   <= 1'b1;
+          reg_rdata <= turn_value;
+        end
+      end else if (reg_req) begin
+        reg_ack   <= 1'b1;
+        reg_rdata <= '0;
         case (reg_addr)
           12'h000: begin
             reg_rdata <= min_pixels;
             if (reg_write) begin
               min_pixels <= reg_wdata;
+              min_high   <= |reg_wdata[31:22];
+              min_low    <= reg_wdata == 32'd0 ? 22'd1 : reg_wdata[21:0];
               reg_rdata  <= reg_wdata;
             end
           end
           12'h001: reg_rdata <= 32'(free_labels);
-          12'h002: reg_rdata <= objects_emitted;
-          12'h003: reg_rdata <= objects_small;
-          12'h004: reg_rdata <= runs_dropped;
-          12'h005: reg_rdata <= truncations;
-          12'h006: reg_rdata <= queue_drops;
+          12'h002, 12'h003, 12'h004, 12'h005, 12'h006: begin
+            reg_ack   <= 1'b0;
+            reading   <= 1'b1;
+            read_turn <= 3'(reg_addr - 12'h002);
+          end
           default: reg_error <= 1'b1;
         endcase
       end
@@ -1481,7 +1640,8 @@ module labeler
   end
 
   logic unused_bits;
-  assign unused_bits = &{1'b0, free_read_next[9], op4.moment, op4.defer, side_b.plane, side_b.flags,
-                         side_b.stamp, side_b.first, emit_record.flags, emit_record.stamp};
+  assign unused_bits = &{1'b0, free_read_next[9], op4.moment, op4.defer, run_side.plane, run_side.flags,
+                         run_side.stamp, run_side.first, x_side.stamp, y_side.first,
+                         y_side.plane, y_side.flags, y_side.stamp, emit_record.flags, emit_record.stamp};
 
 endmodule

@@ -7,11 +7,26 @@ module labeler_join
   // records, first word fall through
   input  logic          rec_valid,
   input  logic [71:0]   rec_data,
+  input  logic [1:0]    rec_kind,
+  input  logic [9:0]    rec_stop,
   input  logic [9:0]    rec_start_less,
   input  logic [10:0]   rec_stop_more,
   input  logic [1:0]    rec_plane_index,
   input  logic          rec_plane_valid,
   output logic          rec_take,
+
+  // the record behind it, for the tests of the following cycle
+  input  logic          ahead_valid,
+  input  logic [9:0]    ahead_start_less,
+  input  logic [10:0]   ahead_stop_more,
+  input  logic [9:0]    ahead_stop,
+  input  logic [1:0]    ahead_plane_index,
+  input  logic [1:0]    ahead_kind,
+  input  logic          ahead_plane_valid,
+  input  logic          far_valid,
+  input  logic [1:0]    far_plane_index,
+  input  logic          arriving_valid,
+  input  logic [1:0]    arriving_plane_index,
 
   // operations to the union pipeline
   output logic          op_valid,
@@ -46,7 +61,9 @@ module labeler_join
   localparam logic [2:0] OP_SOL  = 3'd3;
   localparam logic [2:0] OP_EOL  = 3'd4;
 
-  localparam int CACHE = 4;
+  // five places let the prefetch gain a step on every stall, which a decision
+  // made from registered tests needs in a dense plane
+  localparam int CACHE = 5;
 
   // line store, two lines of PLANES x 256 runs
   (* no_rw_check *) logic [28:0] store [2 * PLANES * 256];
@@ -60,20 +77,36 @@ module labeler_join
       store[{parity, store_plane, store_index}] <= store_data;
   end
 
-  // prefetch of the previous line, one small queue per plane
-  logic [28:0] cache [PLANES][CACHE];
+  // prefetch of the previous line, a ring of eight slots per plane in LUT RAM.
+  // Each of the five entries that the tests read has its own copy, read at a
+  // registered address.
+  logic [28:0] ring_head0 [32];
+  logic [28:0] ring_next0 [32];
+  logic [28:0] ring_third0 [32];
+  logic [28:0] ring_head1 [32];
+  logic [28:0] ring_next1 [32];
+  logic [2:0]  ring_start [PLANES];
+  logic [4:0]  ring_write_address;
   logic [2:0]  cache_count [PLANES];
   logic [1:0]  inflight [PLANES];
   logic [8:0]  fetch_pointer [PLANES];
   logic [8:0]  previous_count [PLANES];
+  logic        fetch_left [PLANES];
+  logic        fetch_two [PLANES];
   logic [8:0]  remaining [PLANES];
   logic        has_one [PLANES];
   logic        has_two [PLANES];
+  logic        has_three [PLANES];
   logic        fetch_returning;
   logic [1:0]  fetch_plane_q;
   logic [1:0]  fetch_plane;
 
   logic        pop;
+  logic        done;
+  logic        go;
+  logic        emit_step;
+  logic        done_step;
+  logic        pop_step;
   logic [1:0]  run_plane_index;
   logic        waiting_line;
   logic        synced;
@@ -83,7 +116,7 @@ module labeler_join
   always_comb begin
     for (int p = 0; p < PLANES; p++)
       wants[p] = !waiting_line && (32'(cache_count[p]) + 32'(inflight[p]) < CACHE)
-                 && fetch_pointer[p] < previous_count[p];
+                 && fetch_left[p];
   end
 
   always_ff @(posedge clk) begin
@@ -114,64 +147,266 @@ module labeler_join
   logic [8:0]  plane_runs [PLANES];
   logic        emitted;
 
-  assign kind            = rec_data[71:70];
+  assign kind            = rec_kind;
   assign plane           = rec_data[67:65];
   assign start           = rec_data[64:55];
-  assign stop            = rec_data[54:45];
+  assign stop            = rec_stop;
   assign plane_valid     = rec_plane_valid;
   assign run_plane_index = rec_plane_index;
 
-  // the two oldest entries of the plane
-  logic [28:0] head;
-  logic [28:0] next;
-  logic        head_here;
-  logic        next_here;
-  logic        head_known;
-  logic        next_known;
-  logic [9:0]  head_start;
-  logic [9:0]  head_stop;
-  logic [9:0]  next_start;
-  logic        head_before;
-  logic        head_overlaps;
-  logic        next_overlaps;
+  // The decision reads only registered tests. Each cycle the tests of the
+  // next cycle are formed for the four states that the decision can leave:
+  // this record or the one behind it, with or without a pop of this plane.
+  // Entries pushed in the same cycle count as not yet fetched, which costs a
+  // cycle of waiting at most.
+  typedef struct packed {
+    logic head_known;
+    logic head_before;
+    logic head_overlaps;
+    logic head_beyond;
+    logic next_known;
+    logic next_overlaps;
+    logic next_beyond;
+    logic next_same;
+    logic overflow;
+    logic run_ok;
+  } tests_t;
 
-  // entries not yet popped decide whether a head or next entry exists at all,
-  // so the decision needs no pointer compare
-  logic head_exists;
-  logic next_exists;
+  function automatic tests_t assess(input logic [28:0] head_entry, input logic [28:0] next_entry,
+                                    input logic head_exists, input logic next_exists,
+                                    input logic head_fetched, input logic next_fetched,
+                                    input logic [9:0] start_less, input logic [10:0] stop_more,
+                                    input logic [9:0] run_stop, input logic overflow,
+                                    input logic run_ok);
+    tests_t t;
+    logic   head_here;
+    logic   next_here;
+    head_here       = head_exists && head_fetched;
+    next_here       = next_exists && next_fetched;
+    t.head_known    = !head_exists || head_here;
+    t.next_known    = !next_exists || next_here;
+    t.head_before   = head_here && head_entry[18:9] < start_less;
+    t.head_overlaps = head_here && {1'b0, head_entry[28:19]} <= stop_more;
+    t.head_beyond   = head_entry[18:9] > run_stop;
+    t.next_overlaps = next_here && {1'b0, next_entry[28:19]} <= stop_more;
+    t.next_beyond   = t.next_overlaps && next_entry[18:9] > run_stop;
+    t.next_same     = t.next_beyond && next_entry[8:0] == head_entry[8:0];
+    t.overflow      = overflow;
+    t.run_ok        = run_ok;
+    return t;
+  endfunction
 
-  assign head        = cache[run_plane_index][0];
-  assign next        = cache[run_plane_index][1];
-  assign head_exists = has_one[run_plane_index];
-  assign next_exists = has_two[run_plane_index];
-  assign head_here   = head_exists && |cache_count[run_plane_index];
-  assign next_here   = next_exists && |cache_count[run_plane_index][2:1];
-  assign head_known  = !head_exists || head_here;
-  assign next_known  = !next_exists || next_here;
-  assign head_start  = head[28:19];
-  assign head_stop   = head[18:9];
-  assign next_start  = next[28:19];
+  logic [1:0]  ahead_plane;
+  logic        same_plane;
+  logic [28:0] own [3];
+  logic [28:0] other [2];
+  logic [4:0]  own_address [3];
+  logic [4:0]  other_address [2];
+  logic        own_ok;
+  logic        other_ok;
+  logic [2:0]  own_count;
+  logic [2:0]  other_count;
+  logic        counted;
+  logic        ahead_overflow;
+  tests_t      stay_held;
+  tests_t      stay_popped;
+  tests_t      move_popped;
+  tests_t      move_held;
+  tests_t      tests;
+  tests_t      tests_next;
+  logic        tests_valid;
+  logic        tests_valid_next;
 
-  assign head_before   = head_here && head_stop < rec_start_less;
-  assign head_overlaps = head_here && {1'b0, head_start} <= rec_stop_more;
-  assign next_overlaps = next_here && {1'b0, next_start} <= rec_stop_more;
+  assign ahead_plane = ahead_plane_index;
+  assign same_plane  = ahead_plane == run_plane_index;
+  assign own_count   = cache_count[run_plane_index];
+  assign other_count = cache_count[ahead_plane];
 
-  // the next entry reaches past the run and holds the same stored root, so one
-  // operation covers both and the next entry stays for the following run
-  logic next_same;
+  assign ring_write_address = {fetch_plane_q, ring_start[fetch_plane_q] + cache_count[fetch_plane_q]};
+
+  always_ff @(posedge clk) begin
+    if (fetch_returning) begin
+      ring_head0[ring_write_address]  <= fetch_data;
+      ring_next0[ring_write_address]  <= fetch_data;
+      ring_third0[ring_write_address] <= fetch_data;
+      ring_head1[ring_write_address]  <= fetch_data;
+      ring_next1[ring_write_address]  <= fetch_data;
+    end
+  end
+
+  assign own[0]   = ring_head0[own_address[0]];
+  assign own[1]   = ring_next0[own_address[1]];
+  assign own[2]   = ring_third0[own_address[2]];
+  assign other[0] = ring_head1[other_address[0]];
+  assign other[1] = ring_next1[other_address[1]];
+
+  // read addresses of the next cycle. After a take the record behind becomes
+  // this one and keeps its addresses, and a pop of a plane moves every address
+  // of that plane by one slot. A record that arrives from the fifo takes its
+  // addresses from its plane index on the way in.
+  function automatic logic [4:0] slot_after(input logic [4:0] address, input logic step);
+    return {address[4:3], address[2:0] + 3'(step)};
+  endfunction
+
+  function automatic logic [4:0] slot_of(input logic [1:0] at_plane, input logic [2:0] base_slot,
+                                       input logic [1:0] offset, input logic step);
+    return {at_plane, base_slot + 3'(offset) + 3'(step)};
+  endfunction
+
+  logic [1:0] far_plane;
+  logic [1:0] arriving_plane;
+  logic       other_popped;
+  logic       far_popped;
+  logic       arriving_popped;
+  logic [2:0] far_start;
+  logic [2:0] arriving_start;
+
+  assign far_plane       = far_plane_index;
+  assign arriving_plane  = arriving_plane_index;
+  assign other_popped    = pop && same_plane;
+  assign far_popped      = pop && far_plane == run_plane_index;
+  assign arriving_popped = pop && arriving_plane == run_plane_index;
+  assign far_start       = ring_start[far_plane];
+  assign arriving_start  = ring_start[arriving_plane];
+
+  always_ff @(posedge clk) begin
+    if (rec_take) begin
+      if (ahead_valid) begin
+        own_address[0] <= slot_after(other_address[0], other_popped);
+        own_address[1] <= slot_after(other_address[1], other_popped);
+        own_address[2] <= {other_address[1][4:3],
+                           other_address[1][2:0] + (other_popped ? 3'd2 : 3'd1)};
+      end else begin
+        for (int i = 0; i < 3; i++)
+          own_address[i] <= slot_of(arriving_plane, arriving_start, 2'(i), arriving_popped);
+      end
+      for (int i = 0; i < 2; i++)
+        other_address[i] <= far_valid ? slot_of(far_plane, far_start, 2'(i), far_popped)
+                                      : slot_of(arriving_plane, arriving_start, 2'(i), arriving_popped);
+    end else begin
+      for (int i = 0; i < 3; i++)
+        if (!rec_valid)
+          own_address[i] <= slot_of(arriving_plane, arriving_start, 2'(i), arriving_popped);
+        else if (!own_ok)
+          own_address[i] <= slot_of(run_plane_index, ring_start[run_plane_index], 2'(i), pop);
+        else
+          own_address[i] <= slot_after(own_address[i], pop);
+      for (int i = 0; i < 2; i++)
+        if (!ahead_valid)
+          other_address[i] <= slot_of(arriving_plane, arriving_start, 2'(i), arriving_popped);
+        else if (!other_ok)
+          other_address[i] <= slot_of(ahead_plane, ring_start[ahead_plane], 2'(i), other_popped);
+        else
+          other_address[i] <= slot_after(other_address[i], other_popped);
+    end
+
+    if (rst) begin
+      own_ok   <= 1'b0;
+      other_ok <= 1'b0;
+    end else if (rec_take) begin
+      own_ok   <= ahead_valid ? other_ok : arriving_valid;
+      other_ok <= far_valid || (ahead_valid && arriving_valid);
+    end else begin
+      own_ok   <= rec_valid || arriving_valid;
+      other_ok <= ahead_valid || (rec_valid && arriving_valid);
+    end
+  end
+
+  // a run that is taken counts towards its plane's limit
+  assign counted        = synced && kind == REC_RUN && plane_valid && !tests.overflow;
+  assign ahead_overflow = same_plane && counted ? plane_runs[ahead_plane] == 9'd255
+                                                : plane_runs[ahead_plane][8];
+
+  // runs that the decision joins, as opposed to line records and drops
+  logic stay_run;
+  logic move_run;
+
+  assign stay_run = kind == REC_RUN && plane_valid && !plane_runs[run_plane_index][8];
+  assign move_run = ahead_kind == REC_RUN && ahead_plane_valid && !ahead_overflow;
+
+  assign stay_held   = assess(own[0], own[1], has_one[run_plane_index], has_two[run_plane_index],
+                              own_count >= 3'd1, own_count >= 3'd2,
+                              rec_start_less, rec_stop_more, stop,
+                              plane_runs[run_plane_index][8], stay_run);
+  assign stay_popped = assess(own[1], own[2], has_two[run_plane_index], has_three[run_plane_index],
+                              own_count >= 3'd2, own_count >= 3'd3,
+                              rec_start_less, rec_stop_more, stop,
+                              plane_runs[run_plane_index][8], stay_run);
+  assign move_popped = assess(own[1], own[2], has_two[run_plane_index], has_three[run_plane_index],
+                              own_count >= 3'd2, own_count >= 3'd3,
+                              ahead_start_less, ahead_stop_more, ahead_stop, ahead_overflow,
+                              move_run);
+  assign move_held   = assess(other[0], other[1], has_one[ahead_plane], has_two[ahead_plane],
+                              other_count >= 3'd1, other_count >= 3'd2,
+                              ahead_start_less, ahead_stop_more, ahead_stop, ahead_overflow,
+                              move_run);
+
+  always_comb begin
+    if (go && done_step)
+      tests_next = pop_step && same_plane ? move_popped : move_held;
+    else if (go && pop_step)
+      tests_next = stay_popped;
+    else
+      tests_next = stay_held;
+  end
+
+  // the tests are unknown for a record that arrives straight from the fifo, and
+  // after every line record, which resets the plane state
+  assign tests_valid_next = synced && !waiting_line && (rec_take ? ahead_valid : rec_valid)
+                            && own_ok && (!rec_take || other_ok)
+                            && !(done && kind != REC_RUN) && !line_done;
+
+  always_ff @(posedge clk) begin
+    tests <= tests_next;
+    if (rst)
+      tests_valid <= 1'b0;
+    else
+      tests_valid <= tests_valid_next;
+  end
+
+  // labels of the two oldest entries of the plane, for the operation
+  logic [8:0] head_label;
+  logic [8:0] next_label;
+
+  assign head_label = own[0][8:0];
+  assign next_label = own[1][8:0];
+
+  logic head_known;
+  logic next_known;
+  logic head_before;
+  logic head_overlaps;
+  logic next_overlaps;
   logic next_beyond;
-  assign next_beyond = next_overlaps && next[18:9] > stop;
-  assign next_same   = next_beyond && next[8:0] == head[8:0];
+  logic next_same;
+  logic head_beyond;
+
+  assign head_known    = tests.head_known;
+  assign next_known    = tests.next_known;
+  assign head_before   = tests.head_before;
+  assign head_overlaps = tests.head_overlaps;
+  assign head_beyond   = tests.head_beyond;
+  assign next_overlaps = tests.next_overlaps;
+  assign next_beyond   = tests.next_beyond;
+  assign next_same     = tests.next_same;
 
   // a run whose first entry is the one that the run before it ended on is
   // already in the component, so when it reaches exactly one more entry only
   // that join is issued and the union side adds its moments later
   logic        chain;
   logic [1:0]  chain_plane;
+  logic        chain_here;
+  logic        chain_after;
+  logic [1:0]  chain_plane_after;
+  logic [1:0]  plane_after;
   logic        defer;
   logic        chain_next;
 
-  assign defer = chain && chain_plane == run_plane_index && !emitted && !next_same;
+  // chain_here is chain with its plane equal to the record's, kept as a register
+  assign chain_after       = !line_done && (rec_take ? chain_next : !pop && chain);
+  assign chain_plane_after = rec_take ? run_plane_index : chain_plane;
+  assign plane_after       = rec_take ? (ahead_valid ? ahead_plane_index : arriving_plane_index)
+                                      : (rec_valid ? run_plane_index : arriving_plane_index);
+  assign defer             = chain_here && !emitted && !next_same;
 
   logic        out_free;
   logic        emit;
@@ -179,78 +414,71 @@ module labeler_join
   logic        emit_first;
   logic        emit_last;
   logic [8:0]  emit_label;
-  logic        done;
 
   assign out_free = !op_valid || op_ready;
 
+  // The step is worked out from the registered tests alone and enabled last,
+  // so that the enable and the step choose the next tests in two levels.
+  // Valid tests imply a record, sync and an open line.
+  assign go = tests_valid && out_free;
+
   // one action a cycle: skip an entry, join an entry, or close the run
   always_comb begin
-    emit       = 1'b0;
+    emit_step  = 1'b0;
     emit_kind  = OP_NEW;
     emit_first = !emitted;
     emit_last  = 1'b1;
-    emit_label = head[8:0];
-    done       = 1'b0;
-    pop        = 1'b0;
+    emit_label = head_label;
+    done_step  = 1'b0;
+    pop_step   = 1'b0;
     chain_next = 1'b0;
-    if (rec_valid && synced && !waiting_line && out_free) begin
-      case (kind)
-        REC_SOL, REC_EOL: begin
-          emit      = 1'b1;
-          emit_kind = kind == REC_SOL ? OP_SOL : OP_EOL;
-          done      = 1'b1;
+    if (!tests.run_ok) begin
+      emit_step = 1'b1;
+      emit_kind = kind == REC_SOL ? OP_SOL : kind == REC_EOL ? OP_EOL : OP_DROP;
+      done_step = 1'b1;
+    end else if (head_known) begin
+      if (head_before) begin
+        pop_step = 1'b1;
+        if (next_known && next_beyond) begin
+          emit_step  = 1'b1;
+          emit_kind  = OP_JOIN;
+          emit_label = next_label;
+          done_step  = 1'b1;
+          chain_next = 1'b1;
         end
-        REC_RUN:
-          if (!plane_valid || plane_runs[run_plane_index][8]) begin
-            emit      = 1'b1;
-            emit_kind = OP_DROP;
-            done      = 1'b1;
-          end else if (head_known) begin
-            if (head_before) begin
-              pop = 1'b1;
-              if (next_known && next_beyond) begin
-                emit       = 1'b1;
-                emit_kind  = OP_JOIN;
-                emit_label = next[8:0];
-                done       = 1'b1;
-                chain_next = 1'b1;
-              end
-            end else if (head_overlaps) begin
-              if ({1'b0, head_stop} > {1'b0, stop}) begin
-                emit       = 1'b1;
-                emit_kind  = OP_JOIN;
-                done       = 1'b1;
-                chain_next = 1'b1;
-              end else if (next_known && next_beyond && defer) begin
-                emit       = 1'b1;
-                emit_kind  = OP_JOIN;
-                emit_first = 1'b0;
-                emit_label = next[8:0];
-                done       = 1'b1;
-                pop        = 1'b1;
-                chain_next = 1'b1;
-              end else if (next_known) begin
-                emit       = 1'b1;
-                emit_kind  = OP_JOIN;
-                emit_last  = !next_overlaps || next_same;
-                done       = !next_overlaps || next_same;
-                pop        = 1'b1;
-                chain_next = next_same;
-              end
-            end else begin
-              if (!emitted)
-                emit = 1'b1;
-              done = 1'b1;
-            end
-          end
-        default: begin
-          emit      = 1'b1;
-          emit_kind = OP_DROP;
-          done      = 1'b1;
+      end else if (head_overlaps) begin
+        if (head_beyond) begin
+          emit_step  = 1'b1;
+          emit_kind  = OP_JOIN;
+          done_step  = 1'b1;
+          chain_next = 1'b1;
+        end else if (next_known && next_beyond && defer) begin
+          emit_step  = 1'b1;
+          emit_kind  = OP_JOIN;
+          emit_first = 1'b0;
+          emit_label = next_label;
+          done_step  = 1'b1;
+          pop_step   = 1'b1;
+          chain_next = 1'b1;
+        end else if (next_known) begin
+          emit_step  = 1'b1;
+          emit_kind  = OP_JOIN;
+          emit_last  = !next_overlaps || next_same;
+          done_step  = !next_overlaps || next_same;
+          pop_step   = 1'b1;
+          chain_next = next_same;
         end
-      endcase
+      end else begin
+        if (!emitted)
+          emit_step = 1'b1;
+        done_step = 1'b1;
+      end
     end
   end
+
+  assign emit = go && emit_step;
+  assign done = go && done_step;
+  assign pop  = go && pop_step;
 
   assign rec_take = rec_valid && (!synced ? kind != REC_SOL : done);
 
@@ -282,19 +510,24 @@ module labeler_join
     if (rst) begin
       synced          <= 1'b0;
       chain           <= 1'b0;
+      chain_here      <= 1'b0;
       waiting_line    <= 1'b0;
       parity          <= 1'b0;
       emitted         <= 1'b0;
       fetch_returning <= 1'b0;
       for (int p = 0; p < PLANES; p++) begin
         cache_count[p]    <= '0;
+        ring_start[p]     <= '0;
         inflight[p]       <= '0;
         fetch_pointer[p]  <= '0;
         previous_count[p] <= '0;
+        fetch_left[p]     <= 1'b0;
+        fetch_two[p]      <= 1'b0;
         plane_runs[p]     <= '0;
         remaining[p]      <= '0;
         has_one[p]        <= 1'b0;
         has_two[p]        <= 1'b0;
+        has_three[p]      <= 1'b0;
       end
     end else begin
       if (!synced && rec_valid && kind == REC_SOL)
@@ -306,12 +539,9 @@ module labeler_join
         emitted <= 1'b0;
 
       // a skipped entry breaks the chain
-      if (pop)
-        chain <= 1'b0;
-      if (rec_take) begin
-        chain       <= chain_next;
-        chain_plane <= run_plane_index;
-      end
+      chain       <= chain_after;
+      chain_plane <= chain_plane_after;
+      chain_here  <= chain_after && chain_plane_after == plane_after;
 
       if (done && kind == REC_SOL) begin
         for (int p = 0; p < PLANES; p++) begin
@@ -320,6 +550,7 @@ module labeler_join
             remaining[p] <= '0;
             has_one[p]   <= 1'b0;
             has_two[p]   <= 1'b0;
+            has_three[p] <= 1'b0;
           end
         end
       end
@@ -327,7 +558,8 @@ module labeler_join
       if (pop) begin
         remaining[run_plane_index] <= remaining[run_plane_index] - 1'b1;
         has_one[run_plane_index]   <= has_two[run_plane_index];
-        has_two[run_plane_index]   <= remaining[run_plane_index] > 9'd2;
+        has_two[run_plane_index]   <= has_three[run_plane_index];
+        has_three[run_plane_index] <= remaining[run_plane_index] > 9'd3;
       end
       if (done && kind == REC_RUN && plane_valid && !plane_runs[run_plane_index][8])
         plane_runs[run_plane_index] <= plane_runs[run_plane_index] + 1'b1;
@@ -343,19 +575,14 @@ module labeler_join
         logic [2:0] count;
         push_here = fetch_returning && fetch_plane_q == 2'(p);
         pop_here  = pop && run_plane_index == 2'(p);
-        count     = cache_count[p];
-        if (pop_here) begin
-          for (int i = 0; i < CACHE - 1; i++)
-            cache[p][i] <= cache[p][i + 1];
-          count = count - 1'b1;
-        end
-        if (push_here) begin
-          cache[p][count[1:0]] <= fetch_data;
-          count = count + 1'b1;
-        end
+        count     = cache_count[p] - 3'(pop_here) + 3'(push_here);
+        if (pop_here)
+          ring_start[p] <= ring_start[p] + 1'b1;
         cache_count[p] <= count;
         if (fetch_issue && fetch_plane == 2'(p)) begin
           fetch_pointer[p] <= fetch_pointer[p] + 1'b1;
+          fetch_left[p]    <= fetch_two[p];
+          fetch_two[p]     <= 10'(fetch_pointer[p]) + 10'd2 < 10'(previous_count[p]);
           inflight[p]      <= inflight[p] + 1'b1 - (push_here ? 2'd1 : 2'd0);
         end else if (push_here) begin
           inflight[p] <= inflight[p] - 1'b1;
@@ -371,15 +598,18 @@ module labeler_join
           cache_count[p]    <= '0;
           fetch_pointer[p]  <= '0;
           previous_count[p] <= line_count[p];
+          fetch_left[p]     <= line_count[p] != 9'd0;
+          fetch_two[p]      <= line_count[p] > 9'd1;
           remaining[p]      <= line_count[p];
           has_one[p]        <= line_count[p] != 9'd0;
           has_two[p]        <= line_count[p] > 9'd1;
+          has_three[p]      <= line_count[p] > 9'd2;
         end
       end
     end
   end
 
   logic unused_bits;
-  assign unused_bits = &{1'b0, rec_data[69:68]};
+  assign unused_bits = &{1'b0, rec_data[71:68], rec_data[54:45]};
 
 endmodule

@@ -94,6 +94,10 @@ camera, at a third above the unit's clock.
 | Labeler rate at the shortest line period | 480 obj_clk cycles a line | met, longest bench line 325 cycles | `runs/ooc-labeler.md` |
 | Camera link out of context | 187 and 133 MHz | met, cam_clk 208.81 and 225.84 MHz, pix_clk 158.48 and 150.53 MHz on seeds 1 and 2 | `runs/ooc-camera_link.md`, commit edee134 |
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 167.2 (164.6 on seed 2), 169.1 MHz | `runs/ooc-*.md` |
+| Labeler out of context | 100 MHz | met, 104.16 MHz (seed 1), 107.53 MHz (seed 2), also 105.88 and 109.28 MHz on seeds 3 and 4, synthesized with `-nowidelut` | `runs/ooc-labeler.md`, `tests/unit/labeler/ooc.sh` at commit e7e9714 |
+| Labeler rate at the shortest line period | 480 obj_clk cycles a line | met, longest bench line 311 cycles | `runs/ooc-labeler.md`, `make -C tests/unit/labeler test` |
+| Camera link out of context | 187 and 133 MHz | met, 193.09 and 141.22 MHz | `runs/ooc-camera_link.md` |
+| Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 159.4, 169.1 MHz | `runs/ooc-*.md` |
 | Matcher out of context | 100 MHz | met, 128.5 MHz | `runs/ooc-matcher.md` |
 | Ethernet out of context | 167 MHz | not met: sys_clk 167.3 and 164.3 MHz on seeds 1 and 2, rgmii_rxc 151.1 and 153.0 MHz | `runs/ooc-eth_subsystem.md` |
 | SDRAM controller out of context | 167 MHz | met, 269.69 and 262.88 MHz on seeds 1 and 2; 187.72 and 184.50 MHz with its I/O cells on the SDRAM pins | `runs/ooc-sdram_ctrl.md`, commit fb29854 |
@@ -150,6 +154,14 @@ entries must be taken out of the expected failures (they are strict), and
   relock passed the same line at the same time (472.916 us after the
   plug-in) at 29832cf, 377bbbe and af0de96. The pass recorded at affab33 has
   not been reproduced, and the cause has not been found.
+  shares; the figures are in `runs/ooc-*.md`. The labeler is at 4,402 LUT4
+  and 634 CCU2C with 233 LUT RAM and 16 block RAMs, against 5,200 LUTs and 11
+  block RAMs, mostly for the forwarding of its 180-bit moment records and its
+  one-port-per-copy tables. After packing it takes as many TRELLIS_COMB as
+  before its reduction, which saved flip-flops (4,477 to 3,695) and closed
+  its timing (`runs/ooc-labeler.md`).
+- The labeler meets 100 MHz out of context on four seeds with 0.4 to 0.9 ns to
+  spare, and has not been placed in the whole design.
 - Both cameras of a side share one bank (7 and 2), because nextpnr cannot route
   ECLK0 of two banks of one side to that side's CLKDIVFs
   (`runs/pnr-edge-clocks.md`). The plan had one camera per bank.
