@@ -52,10 +52,11 @@ $(BUILD)/synth/rmc_top.json: $(RTL) flow/synth.ys
 # place and route on one seed
 pnr: $(BUILD)/pnr/seed$(SEED)/rmc_top.config
 
-$(BUILD)/pnr/seed%/rmc_top.config: $(BUILD)/synth/rmc_top.json $(LPF)
+$(BUILD)/pnr/seed%/rmc_top.config: $(BUILD)/synth/rmc_top.json $(LPF) flow/dump_placement.py
 	mkdir -p $(@D)
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
-	  --placer static --seed $* --report $(@D)/report.json --write $(@D)/routed.json \
+	RMC_PLACEMENT=$(@D)/placement.txt nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
+	  --placer static --seed $* --pre-route flow/dump_placement.py \
+	  --report $(@D)/report.json --write $(@D)/routed.json \
 	  --textcfg $@ -l $(@D)/nextpnr.log $(PNR_FLAGS)
 
 pack: $(BUILD)/pnr/seed$(SEED)/rmc_top.bit

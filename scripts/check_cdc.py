@@ -28,8 +28,10 @@ def main(paths):
 
         # the routed figures follow the last "Routing complete"; before it are estimates
         marks = [i for i, line in enumerate(lines) if "Routing complete" in line]
-        if marks:
-            lines = lines[marks[-1]:]
+        if not marks:
+            errors.append(f"{path}: no routed report")
+            continue
+        lines = lines[marks[-1]:]
         for line in lines:
             match = LINE.search(line)
             if not match:

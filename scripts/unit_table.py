@@ -27,7 +27,7 @@ UNITS = [
     (".u_matcher.", "matcher"),
     ("u_capture.", "SDRAM and capture"),
     ("u_eth.", "Ethernet, register bus, results"),
-    ("u_flash.", "Ethernet, register bus, results"),
+    ("u_flash.", "configuration flash access"),
     ("u_encoder.", "encoder, triggers, supervision"),
     ("u_supervisor.", "encoder, triggers, supervision"),
 ]
@@ -57,7 +57,7 @@ def main():
     print("| Unit | LUT4 | CCU2C | FF | LUT RAM | EBR | MULT | LUT-equivalent | Estimate LUTs | Estimate EBR | Estimate MULT |")
     print("|---|---|---|---|---|---|---|---|---|---|---|")
     total = collections.Counter()
-    for unit in list(ESTIMATES) + ["register fanout and other"]:
+    for unit in list(ESTIMATES) + ["configuration flash access", "register fanout and other"]:
         c = counts.get(unit, collections.Counter())
         total.update(c)
         lut_equivalent = c["LUT4"] + 2 * c["CCU2C"] + 4 * c["TRELLIS_DPR16X4"]

@@ -36,3 +36,8 @@ def test_unknown_clock_fails(tmp_path):
 
 def test_log_without_crossings_fails(tmp_path):
     assert run(tmp_path, "Info: Routing complete.\n").returncode != 0
+
+
+def test_log_of_an_unrouted_run_fails(tmp_path):
+    text = ROUTED.format(cam="2.66").replace("Info: Routing complete.\n", "")
+    assert run(tmp_path, text).returncode != 0
