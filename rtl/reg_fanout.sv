@@ -44,52 +44,59 @@ module reg_fanout #(
     end
   end
 
-  logic [PORTS-1:0] active;
-  logic [4:0]       elapsed;
-  logic [31:0]      port_rdata;
-  logic             port_error;
+  // every port reads zero outside its ack (reg_slice), so the answers are
+  // merged with an or instead of a multiplexer on the active port
+  logic [31:0] answer_rdata;
+  logic        answer_error;
 
   always_comb begin
-    port_rdata = '0;
-    port_error = 1'b0;
-    for (int k = 0; k < PORTS; k++)
-      if (active[k]) begin
-        port_rdata = reg_rdata[32*k +: 32];
-        port_error = reg_error[k];
-      end
+    answer_rdata = '0;
+    answer_error = 1'b0;
+    for (int k = 0; k < PORTS; k++) begin
+      answer_rdata = answer_rdata | reg_rdata[32*k +: 32];
+      answer_error = answer_error | reg_error[k];
+    end
+  end
+
+  logic [PORTS-1:0] active;
+  logic [4:0]       elapsed;
+  logic             answered;
+
+  assign answered = (reg_ack & active) != '0;
+
+  // address and data are held by the bridge for the whole access, so they
+  // are registered on every cycle without an enable
+  always_ff @(posedge clk) begin
+    reg_write <= write;
+    reg_addr  <= addr[11:0];
+    reg_wdata <= wdata;
+    rdata     <= answered ? answer_rdata : '0;
   end
 
   always_ff @(posedge clk) begin
     ack     <= 1'b0;
+    error   <= 1'b1;
     reg_req <= '0;
 
     if (rst) begin
       active <= '0;
     end else if (active != '0) begin
       elapsed <= elapsed + 5'd1;
-      if ((reg_ack & active) != '0) begin
+      if (answered) begin
         ack    <= 1'b1;
-        rdata  <= port_rdata;
-        error  <= port_error;
+        error  <= answer_error;
         active <= '0;
       end else if (elapsed == 5'(TIMEOUT)) begin
         ack    <= 1'b1;
-        rdata  <= '0;
-        error  <= 1'b1;
         active <= '0;
       end
     end else if (req) begin
       if (select == '0) begin
-        ack   <= 1'b1;
-        rdata <= '0;
-        error <= 1'b1;
+        ack <= 1'b1;
       end else begin
-        reg_req   <= select;
-        reg_write <= write;
-        reg_addr  <= addr[11:0];
-        reg_wdata <= wdata;
-        active    <= select;
-        elapsed   <= 5'd1;
+        reg_req <= select;
+        active  <= select;
+        elapsed <= 5'd1;
       end
     end
   end

@@ -47,6 +47,7 @@ module regbus_engine (
   typedef enum logic [3:0] {
     S_IDLE,
     S_CHECK,
+    S_COMPARE,
     S_DECODE,
     S_READ_ADDR,
     S_READ_DATA,
@@ -91,7 +92,9 @@ module regbus_engine (
   logic [31:0] next_sequence;
   logic        stored_valid;
   logic [7:0]  stored_count;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] session_step;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign session_step = session - current_session;
 
@@ -112,7 +115,18 @@ module regbus_engine (
     response_word     <= response_ram_word;
   end
 
-  // comparisons are registered one cycle ahead of the decision
+  // comparisons are taken in two registered steps ahead of the decision,
+  // bytes first and then the whole word
+  logic [3:0]  next_bytes;
+  logic [3:0]  last_bytes;
+  logic [1:0]  session_bytes;
+  logic        step_negative;
+  logic        open_kind;
+  logic        empty_count;
+  logic        foreign_check;
+  logic        malformed_check;
+  logic [31:0] following;
+
   logic        is_foreign;
   logic        is_open;
   logic        is_empty;
@@ -152,14 +166,30 @@ module regbus_engine (
           end
 
         S_CHECK: begin
-          is_foreign      <= foreign;
-          is_open         <= kind == TYPE_OPEN;
-          is_empty        <= count == 8'd0;
-          is_malformed    <= malformed;
-          is_newer        <= !session_open || (session_step != 16'd0 && !session_step[15]);
-          is_same_session <= session_open && session == current_session;
-          is_next         <= sequence_number == next_sequence;
-          is_last         <= stored_valid && sequence_number == last_sequence;
+          for (int b = 0; b < 4; b++) begin
+            next_bytes[b] <= sequence_number[8*b +: 8] == next_sequence[8*b +: 8];
+            last_bytes[b] <= sequence_number[8*b +: 8] == last_sequence[8*b +: 8];
+          end
+          for (int b = 0; b < 2; b++)
+            session_bytes[b] <= session[8*b +: 8] == current_session[8*b +: 8];
+          step_negative   <= session_step[15];
+          open_kind       <= kind == TYPE_OPEN;
+          empty_count     <= count == 8'd0;
+          foreign_check   <= foreign;
+          malformed_check <= malformed;
+          following       <= sequence_number + 32'd1;
+          state           <= S_COMPARE;
+        end
+
+        S_COMPARE: begin
+          is_foreign      <= foreign_check;
+          is_open         <= open_kind;
+          is_empty        <= empty_count;
+          is_malformed    <= malformed_check;
+          is_newer        <= !session_open || (!(&session_bytes) && !step_negative);
+          is_same_session <= session_open && (&session_bytes);
+          is_next         <= &next_bytes;
+          is_last         <= stored_valid && (&last_bytes);
           state           <= S_DECODE;
         end
 
@@ -262,7 +292,7 @@ module regbus_engine (
         S_FINISH: begin
           if (ran) begin
             last_sequence <= sequence_number;
-            next_sequence <= sequence_number + 32'd1;
+            next_sequence <= following;
             stored_valid  <= 1'b1;
             stored_count  <= count;
           end
