@@ -110,6 +110,14 @@ module matcher
     data_c <= ram_c[read_c];
   end
 
+  // resolved flag of each mark in LUT RAM, with a count of the marks still
+  // pending for the close. an open pass writes every mark of the new table.
+  (* ram_style = "distributed" *) logic resolved [0:MARKS-1];
+
+  initial
+    for (int i = 0; i < MARKS; i++)
+      resolved[i] = 1'b1;
+
   // record in hand
   logic        record_tick;
   logic [2:0]  record_plane;
@@ -120,7 +128,7 @@ module matcher
   logic [19:0] record_time;
 
   // per-mark state
-  logic [MARKS-1:0] resolved;
+  logic [5:0]       unresolved;
   logic [5:0]       mark_count;
   logic [4:0]       last_mark;
   logic [5:0]       count_setting;
@@ -136,7 +144,7 @@ module matcher
   logic        close_needed;
 
   assign pending_age  = now - earliest;
-  assign close_needed = repeat_open && (&resolved);
+  assign close_needed = repeat_open && unresolved == 6'd0;
 
   // registered for the next cycle so that obj_ready comes from flops. when the
   // bound moves, the flag errs towards an extra expiry pass, never a missed one.
@@ -535,6 +543,17 @@ module matcher
     p5_c_second  <= {28'h0, p4_shadow_c[11:4]};
   end
 
+  logic resolved_write;
+  logic resolved_data;
+
+  assign resolved_write = p5_valid && (((p5_op == OP_TICK || p5_op == OP_EXPIRY) && p5_resolve) ||
+                                       p5_op == OP_OPEN || p5_op == OP_NEXT);
+  assign resolved_data  = p5_op != OP_NEXT && !(p5_op == OP_OPEN && p5_k != 5'd0);
+
+  always_ff @(posedge clk)
+    if (resolved_write)
+      resolved[p5_k] <= resolved_data;
+
   logic        p6_valid;
   logic [4:0]  p6_k;
   logic [35:0] p6_b_word, p6_c_word;
@@ -651,18 +670,18 @@ module matcher
         end
         OP_TICK: begin
           if (p5_resolve)
-            resolved[p5_k] <= 1'b1;
+            unresolved <= unresolved - 6'd1;
         end
         OP_OPEN: begin
           if (p5_k != 5'd0)
-            resolved[p5_k] <= 1'b0;
+            unresolved <= unresolved + 6'd1;
         end
         OP_NEXT: begin
-          resolved[p5_k] <= 1'b0;
+          unresolved <= unresolved + 6'd1;
         end
         OP_EXPIRY: begin
           if (p5_resolve)
-            resolved[p5_k] <= 1'b1;
+            unresolved <= unresolved - 6'd1;
           if (p5_keep && (!survivor_valid || p5_age > survivor_age)) begin
             survivor_valid <= 1'b1;
             survivor_age   <= p5_age;
@@ -731,7 +750,7 @@ module matcher
           lead_px            <= 11'((19'(record_cx) + 19'd128) >> 8);
           lead_dq_y          <= 21'(signed'(record_cy[7:0]));
           lead_dq_x          <= 21'(signed'(record_cx[7:0]));
-          resolved           <= '1;
+          unresolved         <= '0;
           earliest_valid     <= 1'b0;
           repeat_open        <= 1'b1;
           acquisition_repeat <= 1'b1;
@@ -813,9 +832,6 @@ module matcher
                                total_matched >= (acquisition_repeat ? acquisition_need
                                                                     : tracking_need);
           state             <= S_EMIT_HEADER;
-        end else if (sum_matched != 0) begin
-          sum_y <= sum_y - reference_y;
-          sum_x <= sum_x - reference_x;
         end
       end
 
@@ -868,7 +884,7 @@ module matcher
       acquisition_repeat <= 1'b0;
       tracking           <= 1'b0;
       earliest_valid     <= 1'b0;
-      resolved           <= '1;
+      unresolved         <= '0;
       mark_count         <= 6'd1;
       last_mark          <= 5'd0;
       outside_count      <= '0;
@@ -881,7 +897,15 @@ module matcher
     end
   end
 
-  // payload words in order
+  // payload words in order. one subtractor takes the reference off both
+  // errors on their way into the buffer, and a plane without a match has
+  // zero sums and subtracts nothing
+  logic [31:0] slot_error;
+  logic [31:0] slot_reference;
+
+  assign slot_reference = sum_matched == 6'd0 ? 32'h0 : emit_index[0] ? reference_x : reference_y;
+  assign slot_error     = (emit_index[0] ? sum_x : sum_y) - slot_reference;
+
   always_comb begin
     result_in = 32'h0;
     if (state == S_EMIT_HEADER) begin
@@ -896,8 +920,7 @@ module matcher
       endcase
     end else begin
       case (emit_index)
-        3'd0: result_in = sum_y;
-        3'd1: result_in = sum_x;
+        3'd0, 3'd1: result_in = slot_error;
         default: result_in = {2'b00, sum_matched, 2'b00, sum_expected,
                               5'b00000, sum_flagged, sum_several, sum_matched == 0, 8'h00};
       endcase
