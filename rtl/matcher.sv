@@ -165,9 +165,6 @@ module matcher
   logic        reg_hold;
 
   // lead, sums and result
-  logic [15:0]        lead_py;
-  logic [10:0]        lead_px;
-  logic [20:0]        lead_dq_y, lead_dq_x;
   logic [23:0]        lead_cy;
   logic signed [25:0] lead_cx;
 
@@ -344,6 +341,7 @@ module matcher
   logic [15:0] p2_dy;
   logic [15:0] p2_base_py, p2_step_py;
   logic [16:0] p2_base_px, p2_step_px;
+  logic        p2_round_py, p2_round_px;
   logic        p2_add_repeat;
   logic [35:0] p2_b, p2_c;
   logic [35:0] p2_shadow_a, p2_shadow_b, p2_shadow_c;
@@ -365,18 +363,24 @@ module matcher
     p2_cx          <= 26'(signed'({p1_px, 8'h00})) + 26'(p1_dq_x);
     p2_reference_x <= lead_cx + 26'(signed'({p1_second_b[31:16], 8'h00}));
     p2_dy          <= p1_second_b[15:0];
-    // next position: base + step (+ R), the lead itself at an open
+    // next position: base + step (+ R), the lead itself at an open. the
+    // rounding bit of a Q8 position goes in as the adder's carry, and the
+    // lead is read from the record, which stays put until the pass drains.
     p2_add_repeat  <= p1_op == OP_NEXT;
     if (p1_op == OP_OPEN) begin
-      p2_base_py <= lead_py;
-      p2_base_px <= 17'(lead_px);
-      p2_step_py <= p1_k == 5'd0 ? 16'h0000 : p1_second_a[15:0];
-      p2_step_px <= p1_k == 5'd0 ? 17'h00000 : 17'(signed'(p1_second_a[31:16]));
+      p2_base_py  <= record_cy[23:8];
+      p2_base_px  <= 17'(record_cx[17:8]);
+      p2_round_py <= record_cy[7];
+      p2_round_px <= record_cx[7];
+      p2_step_py  <= p1_k == 5'd0 ? 16'h0000 : p1_second_a[15:0];
+      p2_step_px  <= p1_k == 5'd0 ? 17'h00000 : 17'(signed'(p1_second_a[31:16]));
     end else begin
-      p2_base_py <= p1_py;
-      p2_base_px <= p1_px;
-      p2_step_py <= p1_c[33] ? 16'(signed'(13'(p1_dq_y >>> 8))) + 16'(p1_dq_y[7]) : 16'h0000;
-      p2_step_px <= p1_c[33] ? 17'(signed'(13'(p1_dq_x >>> 8))) + 17'(p1_dq_x[7]) : 17'h00000;
+      p2_base_py  <= p1_py;
+      p2_base_px  <= p1_px;
+      p2_round_py <= p1_c[33] && p1_dq_y[7];
+      p2_round_px <= p1_c[33] && p1_dq_x[7];
+      p2_step_py  <= p1_c[33] ? 16'(signed'(p1_dq_y[20:8])) : 16'h0000;
+      p2_step_px  <= p1_c[33] ? 17'(signed'(p1_dq_x[20:8])) : 17'h00000;
     end
     p2_b           <= p1_b;
     p2_c           <= p1_c;
@@ -428,12 +432,12 @@ module matcher
     p3_offset_y   <= p2_cy - lead_cy;
     p3_ex         <= p2_cx - p2_reference_x;
     p3_dy         <= p2_dy;
-    p3_new_py     <= p2_base_py + p2_step_py;
-    p3_new_px     <= p2_base_px + p2_step_px;
+    p3_new_py     <= p2_base_py + p2_step_py + 16'(p2_round_py);
+    p3_new_px     <= p2_base_px + p2_step_px + 17'(p2_round_px);
     p3_add_repeat <= p2_add_repeat;
-    p3_dq_y       <= p2_op == OP_OPEN && p2_k == 5'd0 ? lead_dq_y :
+    p3_dq_y       <= p2_op == OP_OPEN && p2_k == 5'd0 ? 21'(signed'(record_cy[7:0])) :
                      p2_op == OP_EVAL ? p2_diff_y[20:0] : 21'd0;
-    p3_dq_x       <= p2_op == OP_OPEN && p2_k == 5'd0 ? lead_dq_x :
+    p3_dq_x       <= p2_op == OP_OPEN && p2_k == 5'd0 ? 21'(signed'(record_cx[7:0])) :
                      p2_op == OP_EVAL ? p2_diff_x[20:0] : 21'd0;
     p3_b          <= p2_b;
     p3_c          <= p2_c;
@@ -746,10 +750,6 @@ module matcher
           // acquisition, this object is the lead
           mark_count         <= count_setting;
           last_mark          <= 5'(count_setting - 6'd1);
-          lead_py            <= 16'((record_cy + 24'd128) >> 8);
-          lead_px            <= 11'((19'(record_cx) + 19'd128) >> 8);
-          lead_dq_y          <= 21'(signed'(record_cy[7:0]));
-          lead_dq_x          <= 21'(signed'(record_cx[7:0]));
           unresolved         <= '0;
           earliest_valid     <= 1'b0;
           repeat_open        <= 1'b1;
