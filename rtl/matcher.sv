@@ -292,6 +292,12 @@ module matcher
   logic [35:0] p1_second_a, p1_second_b, p1_second_c;
   logic [35:0] hold_a, hold_b, hold_c;
 
+  // the first word of a two-step read stays in hold until the next first
+  // word arrives, which is after p2 has taken it, so p1 reads it from there
+  assign p1_second_a = hold_a;
+  assign p1_second_b = hold_b;
+  assign p1_second_c = hold_c;
+
   always_ff @(posedge clk) begin
     p1_valid <= 1'b0;
     if (p0_valid && p0_two && !p0_sub) begin
@@ -305,9 +311,6 @@ module matcher
       p1_a        <= data_a;
       p1_b        <= data_b;
       p1_c        <= data_c;
-      p1_second_a <= hold_a;
-      p1_second_b <= hold_b;
-      p1_second_c <= hold_c;
     end
   end
 
