@@ -26,7 +26,7 @@ module matcher
   output logic         reg_error
 );
 
-  localparam logic [19:0] EXPIRY_CYCLES = 20'd67500;
+  localparam logic [16:0] EXPIRY_CYCLES = 17'd67500;
   localparam int          RESULT_WORDS  = 20;
   localparam int          SLOTS         = 5;
 
@@ -69,7 +69,7 @@ module matcher
 
   // mark store, three EBRs with 32 words in each of three regions
   //   a  primary [15:0] py, [32:16] px, [33] type
-  //      secondary [19:0] time of the first candidate
+  //      secondary [16:0] time of the first candidate
   //      shadow [15:0] dy, [31:16] dx
   //   b  primary [20:0] dq_y, [32:21] gy, [35:33] plane
   //      secondary [15:0] dy, [31:16] dx
@@ -125,7 +125,7 @@ module matcher
   logic [17:0] record_cx;
   logic        record_type;
   logic        record_flagged;
-  logic [19:0] record_time;
+  logic [16:0] record_time;
 
   // per-mark state
   logic [5:0]       unresolved;
@@ -135,11 +135,13 @@ module matcher
   logic             repeat_open;
   logic             acquisition_repeat;
 
-  // lower bound of the first-candidate times of pending marks
+  // lower bound of the first-candidate times of pending marks. the expiry
+  // pass comes within a few cycles of the 67,500, so no pending mark is older
+  // than 2^17 cycles and the time base wraps at 17 bits without error.
   logic        earliest_valid;
-  logic [19:0] earliest;
-  logic [19:0] now;
-  logic [19:0] pending_age;
+  logic [16:0] earliest;
+  logic [16:0] now;
+  logic [16:0] pending_age;
   logic        expiry_due;
   logic        close_needed;
 
@@ -149,7 +151,7 @@ module matcher
   // registered for the next cycle so that obj_ready comes from flops. when the
   // bound moves, the flag errs towards an extra expiry pass, never a missed one.
   always_ff @(posedge clk)
-    expiry_due <= !rst && earliest_valid && pending_age >= EXPIRY_CYCLES - 20'd1;
+    expiry_due <= !rst && earliest_valid && pending_age >= EXPIRY_CYCLES - 17'd1;
 
   // sequencing
   state_t      state;
@@ -158,7 +160,7 @@ module matcher
   logic [4:0]  pass_k;
   logic        pass_sub;
   logic [4:0]  pass_last;
-  logic [19:0] pass_time;
+  logic [16:0] pass_time;
   logic        issue;
   logic        two_step;
   logic        pipe_busy;
@@ -180,8 +182,8 @@ module matcher
   logic               tracking_next;
 
   logic        survivor_valid;
-  logic [19:0] survivor_age;
-  logic [19:0] survivor_time;
+  logic [16:0] survivor_age;
+  logic [16:0] survivor_time;
   logic        any_candidate;
 
   // the sums hold 2*sum + n and are divided by 2n in place, one bit a cycle.
@@ -336,8 +338,8 @@ module matcher
   logic [20:0] p2_best_y, p2_best_x;
   logic        p2_kind_match;
   logic [13:0] p2_limit;
-  logic [19:0] p2_age;
-  logic [19:0] p2_stamp;
+  logic [16:0] p2_age;
+  logic [16:0] p2_stamp;
   logic [23:0] p2_cy;
   logic signed [25:0] p2_cx;
   logic signed [25:0] p2_reference_x;
@@ -360,8 +362,8 @@ module matcher
     p2_best_x      <= magnitude21(p1_dq_x);
     p2_kind_match  <= p1_b[35:33] == record_plane && p1_a[33] == record_type;
     p2_limit       <= 14'(p1_b[32:21]) + 14'(p1_c[7:0]) + 14'd2;
-    p2_age         <= pass_time - p1_a[19:0];
-    p2_stamp       <= p1_a[19:0];
+    p2_age         <= pass_time - p1_a[16:0];
+    p2_stamp       <= p1_a[16:0];
     p2_cy          <= {p1_py, 8'h00} + 24'(p1_dq_y);
     p2_cx          <= 26'(signed'({p1_px, 8'h00})) + 26'(p1_dq_x);
     p2_reference_x <= lead_cx + 26'(signed'({p1_second_b[31:16], 8'h00}));
@@ -404,8 +406,8 @@ module matcher
   logic        p3_kind_match;
   logic        p3_late;
   logic        p3_expired;
-  logic [19:0] p3_age;
-  logic [19:0] p3_stamp;
+  logic [16:0] p3_age;
+  logic [16:0] p3_stamp;
   logic [23:0] p3_offset_y;
   logic signed [25:0] p3_ex;
   logic [15:0] p3_dy;
@@ -458,8 +460,8 @@ module matcher
   logic        p4_inside;
   logic        p4_late;
   logic        p4_expired;
-  logic [19:0] p4_age;
-  logic [19:0] p4_stamp;
+  logic [16:0] p4_age;
+  logic [16:0] p4_stamp;
   logic signed [25:0] p4_ey;
   logic signed [25:0] p4_ex;
   logic [15:0] p4_new_py;
@@ -503,8 +505,8 @@ module matcher
   logic        p5_candidate, p5_take, p5_first;
   logic        p5_resolve;
   logic        p5_keep;
-  logic [19:0] p5_age;
-  logic [19:0] p5_stamp;
+  logic [16:0] p5_age;
+  logic [16:0] p5_stamp;
   logic signed [25:0] p5_ey;
   logic signed [25:0] p5_ex;
   logic [2:0]  p5_plane;
@@ -592,7 +594,7 @@ module matcher
     write_a_data = p5_a_word;
     if (p5_op == OP_EVAL) begin
       write_a_addr = {SECONDARY, p5_k};
-      write_a_data = {16'h0000, record_time};
+      write_a_data = {19'h00000, record_time};
     end
     if (!pass_write_a) begin
       write_a_addr = {SHADOW, reg_mark};
@@ -646,7 +648,7 @@ module matcher
   endtask
 
   always_ff @(posedge clk) begin
-    now           <= now + 20'd1;
+    now           <= now + 17'd1;
     count_setting <= clip_count(mark_count_reg);
 
     if (emitting)
