@@ -890,15 +890,9 @@ module matcher
       tracking           <= 1'b0;
       earliest_valid     <= 1'b0;
       unresolved         <= '0;
-      mark_count         <= 6'd1;
-      last_mark          <= 5'd0;
       outside_count      <= '0;
       repeat_number      <= '0;
       result_full        <= 1'b0;
-      result_left        <= '0;
-      pass_op            <= OP_EVAL;
-      pass_k             <= '0;
-      pass_sub           <= 1'b0;
     end
   end
 
@@ -1032,7 +1026,6 @@ module matcher
       reg_pending     <= 1'b0;
       reg_error       <= 1'b0;
       reg_rdata       <= '0;
-      job_step        <= '0;
       enable          <= 1'b0;
       mark_count_reg  <= 8'd1;
       repeat_reg      <= 16'h1000;
