@@ -459,12 +459,14 @@ reg_write  1      write when set
 reg_addr   12     word address within the unit
 reg_wdata  32     write data
 reg_ack    1      one-cycle completion strobe, 1 to 8 cycles after reg_req
-reg_rdata  32     read data, valid with reg_ack
-reg_error  1      access failed, valid with reg_ack
+reg_rdata  32     read data with reg_ack, zero in every other cycle
+reg_error  1      access failed, with reg_ack, zero in every other cycle
 ========== ====== ===========================================================
 
 A unit answers every request exactly once. An address that the unit does not
-decode reads zero with reg_error set.
+decode reads zero with reg_error set. The answers of the units of one clock
+are merged with an OR, so a unit must hold reg_rdata and reg_error at zero
+outside its ack.
 
 Register map
 ------------

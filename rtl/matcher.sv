@@ -945,8 +945,12 @@ module matcher
   assign job_write_done = (job_write_a && !pass_write_a) || (job_write_b && !pass_write_b) ||
                           (job_write_c && !pass_write_c);
 
+  // read data and error are zero outside the ack, as on every unit's port,
+  // because the fanout merges the answers with an or
   always_ff @(posedge clk) begin
-    reg_ack <= 1'b0;
+    reg_ack   <= 1'b0;
+    reg_rdata <= '0;
+    reg_error <= 1'b0;
     if (reg_req) begin
       reg_pending       <= 1'b1;
       reg_pending_write <= reg_write;
@@ -962,7 +966,6 @@ module matcher
       end else if (!reg_pending_write) begin
         reg_pending <= 1'b0;
         reg_ack     <= 1'b1;
-        reg_error   <= 1'b0;
         case (reg_field)
           2'd0: reg_rdata <= {23'h0, data_c[3], 5'h00, data_c[2:0]};
           2'd1: reg_rdata <= data_a[31:0];
@@ -974,14 +977,12 @@ module matcher
       end else if (job_write_done) begin
         reg_pending <= 1'b0;
         reg_ack     <= 1'b1;
-        reg_error   <= 1'b0;
         if (reg_mark == 5'd0 && reg_field == 2'd0)
           lead_kind <= {reg_pending_data[8], reg_pending_data[2:0]};
       end
     end else if (reg_pending) begin
       reg_pending <= 1'b0;
       reg_ack     <= 1'b1;
-      reg_error   <= 1'b0;
       case (reg_pending_addr)
         12'h000: begin
           if (reg_pending_write) enable <= reg_pending_data[0];
@@ -1024,8 +1025,6 @@ module matcher
     if (rst) begin
       reg_ack         <= 1'b0;
       reg_pending     <= 1'b0;
-      reg_error       <= 1'b0;
-      reg_rdata       <= '0;
       enable          <= 1'b0;
       mark_count_reg  <= 8'd1;
       repeat_reg      <= 16'h1000;

@@ -44,8 +44,8 @@ module reg_fanout #(
     end
   end
 
-  // every port reads zero outside its ack (reg_slice), so the answers are
-  // merged with an or instead of a multiplexer on the active port
+  // every unit holds its read data and error at zero outside its ack, so the
+  // answers are merged with an or instead of a multiplexer on the active port
   logic [31:0] answer_rdata;
   logic        answer_error;
 

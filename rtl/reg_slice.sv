@@ -20,7 +20,9 @@ module reg_slice (
 );
 
   // request and address are registered next to each unit, so that no decode
-  // logic spans two units. write data passes straight through.
+  // logic spans two units. write data and answers pass straight through,
+  // because every unit registers its answer and holds it at zero outside
+  // the ack.
   always_ff @(posedge clk) begin
     if (rst) down_req <= 1'b0;
     else     down_req <= up_req;
@@ -32,18 +34,8 @@ module reg_slice (
   end
 
   assign down_wdata = up_wdata;
-
-  // the answer is registered here too and held at zero outside the ack, so
-  // that the fanout can merge all ports with an or
-  always_ff @(posedge clk) begin
-    up_ack <= down_ack;
-    if (down_ack) begin
-      up_rdata <= down_rdata;
-      up_error <= down_error;
-    end else begin
-      up_rdata <= '0;
-      up_error <= 1'b0;
-    end
-  end
+  assign up_ack     = down_ack;
+  assign up_rdata   = down_rdata;
+  assign up_error   = down_error;
 
 endmodule

@@ -115,17 +115,12 @@ module regbus_engine (
     response_word     <= response_ram_word;
   end
 
-  // comparisons are taken in two registered steps ahead of the decision,
-  // bytes first and then the whole word
+  // the sequence and session compares are taken in two registered steps
+  // ahead of the decision, bytes first and then the whole word
   logic [3:0]  next_bytes;
   logic [3:0]  last_bytes;
   logic [1:0]  session_bytes;
   logic        step_negative;
-  logic        open_kind;
-  logic        empty_count;
-  logic        foreign_check;
-  logic        malformed_check;
-  logic [31:0] following;
 
   logic        is_foreign;
   logic        is_open;
@@ -173,19 +168,14 @@ module regbus_engine (
           for (int b = 0; b < 2; b++)
             session_bytes[b] <= session[8*b +: 8] == current_session[8*b +: 8];
           step_negative   <= session_step[15];
-          open_kind       <= kind == TYPE_OPEN;
-          empty_count     <= count == 8'd0;
-          foreign_check   <= foreign;
-          malformed_check <= malformed;
-          following       <= sequence_number + 32'd1;
           state           <= S_COMPARE;
         end
 
         S_COMPARE: begin
-          is_foreign      <= foreign_check;
-          is_open         <= open_kind;
-          is_empty        <= empty_count;
-          is_malformed    <= malformed_check;
+          is_foreign      <= foreign;
+          is_open         <= kind == TYPE_OPEN;
+          is_empty        <= count == 8'd0;
+          is_malformed    <= malformed;
           is_newer        <= !session_open || (!(&session_bytes) && !step_negative);
           is_same_session <= session_open && (&session_bytes);
           is_next         <= &next_bytes;
@@ -292,7 +282,7 @@ module regbus_engine (
         S_FINISH: begin
           if (ran) begin
             last_sequence <= sequence_number;
-            next_sequence <= following;
+            next_sequence <= sequence_number + 32'd1;
             stored_valid  <= 1'b1;
             stored_count  <= count;
           end
