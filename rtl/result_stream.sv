@@ -87,10 +87,12 @@ module result_stream (
         length_sys[c] <= length_previous[16*c +: 16];
     end
 
-  // trigger counts cross as Gray
+  // trigger counts cross as Gray. a count steps by one at most once in 640
+  // pix_clk cycles, so every change of the synchronized code is one trigger.
   logic [31:0] trig_gray_pix;
   logic [31:0] trig_gray_sys;
-  logic [15:0] trig_sys [2];
+  logic [31:0] trig_gray_last;
+  logic [1:0]  trig_step;
 
   always_ff @(posedge pix_clk)
     trig_gray_pix <= {trig_count_web1 ^ (trig_count_web1 >> 1),
@@ -98,11 +100,11 @@ module result_stream (
 
   cdc_sync #(.WIDTH(32)) u_trig_sync (.clk(sys_clk), .d(trig_gray_pix), .q(trig_gray_sys));
 
-  always_ff @(posedge sys_clk)
-    for (int i = 0; i < 16; i++) begin
-      trig_sys[0][i] <= ^(trig_gray_sys[15:0] >> i);
-      trig_sys[1][i] <= ^(trig_gray_sys[31:16] >> i);
-    end
+  always_ff @(posedge sys_clk) begin
+    trig_gray_last <= trig_gray_sys;
+    trig_step[0]   <= trig_gray_sys[15:0] != trig_gray_last[15:0];
+    trig_step[1]   <= trig_gray_sys[31:16] != trig_gray_last[31:16];
+  end
 
   // payload store, two slots per camera
   logic [31:0] payload_ram [256];
@@ -166,15 +168,11 @@ module result_stream (
     end
   end
 
-  // loss resend
+  // loss resend, counted down in trigger steps of the camera's web
   logic [3:0]       pending;
   logic [3:0]       pending_lost;
   logic [3:0]       lost_previous;
-  logic [15:0]      due [4];
-  logic [3:0]       at_due;
-  logic [3:0]       at_due_previous;
-  logic [3:0]       length_nonzero;
-  logic [3:0]       resend_due;
+  logic [15:0]      lines_left [4];
 
   assign result_pending = pending & result_enable;
 
@@ -191,23 +189,22 @@ module result_stream (
     end
 
     for (int c = 0; c < 4; c++) begin
-      lost_previous[c]   <= camera_lost[c];
-      at_due[c]          <= trig_sys[c / 2] == due[c];
-      at_due_previous[c] <= at_due[c];
-      length_nonzero[c]  <= length_sys[c] != '0;
-      resend_due[c]      <= camera_lost[c] && length_nonzero[c] && at_due[c] && !at_due_previous[c];
+      lost_previous[c] <= camera_lost[c];
 
-      // the trigger count steps by one, so the resend is due exactly when it
-      // equals the count at the loss plus a whole number of repeats. The
-      // comparison is registered and acted on after its rising edge.
+      // a repeat length of zero loads zero, which never counts down, so no
+      // resend follows the first
       if (camera_lost[c] && !lost_previous[c]) begin
         pending[c]      <= 1'b1;
         pending_lost[c] <= 1'b1;
-        due[c]          <= trig_sys[c / 2] + length_sys[c];
-      end else if (resend_due[c]) begin
-        pending[c]      <= 1'b1;
-        pending_lost[c] <= 1'b1;
-        due[c]          <= due[c] + length_sys[c];
+        lines_left[c]   <= length_sys[c];
+      end else if (camera_lost[c] && trig_step[c / 2] && lines_left[c] != '0) begin
+        if (lines_left[c] == 16'd1) begin
+          pending[c]      <= 1'b1;
+          pending_lost[c] <= 1'b1;
+          lines_left[c]   <= length_sys[c];
+        end else begin
+          lines_left[c] <= lines_left[c] - 16'd1;
+        end
       end
 
       if (committed[c]) begin
