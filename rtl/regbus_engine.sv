@@ -47,7 +47,6 @@ module regbus_engine (
   typedef enum logic [3:0] {
     S_IDLE,
     S_CHECK,
-    S_COMPARE,
     S_DECODE,
     S_READ_ADDR,
     S_READ_DATA,
@@ -115,8 +114,10 @@ module regbus_engine (
     response_word     <= response_ram_word;
   end
 
-  // the sequence and session compares are taken in two registered steps
-  // ahead of the decision, bytes first and then the whole word
+  // comparisons are registered one cycle ahead of the decision. the sequence
+  // and session numbers are compared a byte at a time there, and the bytes
+  // are combined in the decision, so no compare is deeper than two LUTs in
+  // one cycle.
   logic [3:0]  next_bytes;
   logic [3:0]  last_bytes;
   logic [1:0]  session_bytes;
@@ -131,6 +132,11 @@ module regbus_engine (
   logic        is_next;
   logic        is_last;
   logic        ran;
+
+  assign is_newer        = !session_open || (!(&session_bytes) && !step_negative);
+  assign is_same_session = session_open && (&session_bytes);
+  assign is_next         = &next_bytes;
+  assign is_last         = stored_valid && (&last_bytes);
 
   logic [7:0]  operation;
   logic [31:0] address_word;
@@ -161,26 +167,18 @@ module regbus_engine (
           end
 
         S_CHECK: begin
+          is_foreign    <= foreign;
+          is_open       <= kind == TYPE_OPEN;
+          is_empty      <= count == 8'd0;
+          is_malformed  <= malformed;
+          step_negative <= session_step[15];
           for (int b = 0; b < 4; b++) begin
             next_bytes[b] <= sequence_number[8*b +: 8] == next_sequence[8*b +: 8];
             last_bytes[b] <= sequence_number[8*b +: 8] == last_sequence[8*b +: 8];
           end
           for (int b = 0; b < 2; b++)
             session_bytes[b] <= session[8*b +: 8] == current_session[8*b +: 8];
-          step_negative   <= session_step[15];
-          state           <= S_COMPARE;
-        end
-
-        S_COMPARE: begin
-          is_foreign      <= foreign;
-          is_open         <= kind == TYPE_OPEN;
-          is_empty        <= count == 8'd0;
-          is_malformed    <= malformed;
-          is_newer        <= !session_open || (!(&session_bytes) && !step_negative);
-          is_same_session <= session_open && (&session_bytes);
-          is_next         <= &next_bytes;
-          is_last         <= stored_valid && (&last_bytes);
-          state           <= S_DECODE;
+          state <= S_DECODE;
         end
 
         S_DECODE: begin
