@@ -14,7 +14,7 @@ rtl="rtl/rmc_pkg.sv rtl/cdc_sync.sv rtl/async_fifo.sv rtl/eth_crc.sv rtl/eth_rgm
   rtl/reg_bridge.sv rtl/reg_fanout.sv rtl/result_stream.sv rtl/eth_subsystem.sv"
 yosys -l "$out/synth.log" -q -p "read_verilog sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v; \
   read_slang $(echo $rtl) --top eth_subsystem; hierarchy -top eth_subsystem; flatten; \
-  delete IDDRX1F ODDRX1F; synth_ecp5 -top eth_subsystem -json $out/eth_subsystem.json; \
+  delete IDDRX1F ODDRX1F; synth_ecp5 -nowidelut -top eth_subsystem -json $out/eth_subsystem.json; \
   tee -o $out/stat.txt stat"
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \

@@ -86,8 +86,9 @@ camera, at a third above the unit's clock.
 | Labeler rate at the shortest line period | 480 obj_clk cycles a line | met, longest bench line 325 cycles | `runs/ooc-labeler.md` |
 | Camera link out of context | 187 and 133 MHz | met, 193.09 and 141.22 MHz | `runs/ooc-camera_link.md` |
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 159.4, 169.1 MHz | `runs/ooc-*.md` |
-| Matcher out of context | 100 MHz | met, 128.5 MHz | `runs/ooc-matcher.md` |
-| Ethernet out of context | 167 MHz | not met: sys_clk 167.3 and 164.3 MHz on seeds 1 and 2, rgmii_rxc 151.1 and 153.0 MHz | `runs/ooc-eth_subsystem.md` |
+| Matcher out of context | 100 MHz | met, 131.46 and 125.23 MHz on seeds 1 and 2, at 2,560 TRELLIS_COMB against a share of 1,800 LUTs | `runs/ooc-matcher.md`, commit fe46677 |
+| Ethernet out of context | 167 MHz | not met: sys_clk 170.24 and 162.63 MHz on seeds 1 and 2, rgmii_rxc 151.01 and 141.48 MHz, synthesized with `-nowidelut`; the failing sys_clk path is inside `async_fifo` | `runs/ooc-eth_subsystem.md`, commit 263aa9d |
+| pix_clk register read-back, 13 ports out of context | 133 MHz | met, 199.16 and 199.76 MHz | `runs/ooc-eth_subsystem.md`, `tests/unit/regbus/ooc.sh` |
 | Four seeds of the whole design, hold, netlist smoke test, coverage, four-state run | release runs | not run | |
 
 Not built yet: the SDRAM controller and capture DMA (the SDRAM pins are driven
@@ -106,8 +107,9 @@ field upgrade path (block 7 and the flash layout are specified in
 - Timing is not closed on any fabric clock but rgmii_rxc in the whole design
   (`runs/pnr-r2-first-full.md`). The device was 89% full, and most of every
   failing path is routing. The current netlist has been placed but not routed
-  (`runs/pnr-r5-second-full.md`), so the register stage added for the pix_clk
-  path of the first run has no routed figure.
+  (`runs/pnr-r5-second-full.md`), so the register stage and the OR merge of
+  the register answers added for the pix_clk path of the first run, and the
+  two-step sequence compare of the register engine, have no routed figure.
 - The design exceeds the requirement's LUT and block RAM estimates. Per camera,
   the labeler, the camera link, the matcher and segmentation are over their
   shares; the figures are in `runs/ooc-*.md`.
@@ -131,6 +133,12 @@ field upgrade path (block 7 and the flash layout are specified in
 - CI synthesizes and tries to place and route the whole design, which takes up
   to about 100 minutes of the CI run, far above the twenty minutes aimed at.
   The other tests take about 15 minutes.
+- `r2_3_loss_flag` unplugs camera 3 two lines after the tick that closes its
+  repeat 1, so the order of that result and the loss is decided by tens of
+  nanoseconds. One more sys_clk cycle per register datagram in the setup
+  (about 40 ns over the case) let the loss overtake the result, and the held
+  result then carried repeat 0. The case passes as the design stands, but its
+  loss sits too close to the close to stand such a shift.
 - Two long top-level cases (`dr8_origin_step`, `r2_1_stripe_truncation`, about
   11 minutes each) are left out of CI and run with `RMC_LONG=1`. They were run
   once by hand before the model learned that the first line after training is

@@ -78,6 +78,11 @@ waiting header, so the open went out with the stale status. An earlier run
 found the mirror case, a stale response overwritten by a session open. The RTL has the
 stall, and the model passes with it.
 
+Since commit 263aa9d the engine compares the sequence and session numbers a
+byte at a time in its check cycle and combines the bytes in the decision.
+The cycles of a datagram, the state they read and write, and the engine's
+stall are unchanged, so the model was neither changed nor run again.
+
 ## Capture slots
 
 `slots.m` has one camera with three slots, five windows in all, two chunks per

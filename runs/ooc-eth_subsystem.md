@@ -105,3 +105,104 @@ pointers and flags) comes out between 1.0 ns and 1.7 ns of routed delay in
 the final run, well inside a 6 ns bound, but no bound is enforced and only
 the worst path of each pair is reported. Hold times and the real IOLOGIC placement of the
 RGMII pins are left to the top-level run.
+
+## Register engine, read-back and loss resend
+
+These runs synthesize with `-nowidelut`, which `tests/unit/eth/ooc.sh` now
+passes like the whole-design flow. Without it the figures above are not
+comparable, so the starting point was run again at commit 29832cf. Both
+columns are seeds 1 and 2 of the same netlist.
+
+| Clock | Target | 29832cf | 263aa9d |
+|---|---|---|---|
+| sys_clk | 167 MHz | 149.34 / 145.45 MHz | 170.24 / 162.63 MHz |
+| rgmii_rxc | 167 MHz | 140.61 / 149.66 MHz | 151.01 / 141.48 MHz |
+| pix_clk | 133 MHz | 205.93 / 276.17 MHz | 209.38 / 250.13 MHz |
+| obj_clk | 100 MHz | 164.66 / 165.56 MHz | 158.38 / 173.88 MHz |
+
+| Resource | 29832cf | 263aa9d |
+|---|---|---|
+| LUT4 (synthesis) | 2,867 | 2,770 |
+| CCU2C | 357 | 325 |
+| TRELLIS_FF | 3,975 | 3,968 |
+| TRELLIS_DPR16X4 | 18 | 18 |
+| DP16KD | 4 | 4 |
+
+sys_clk meets 167 MHz on seed 1 and misses it on seed 2, so it has no margin.
+At 29832cf the worst sys_clk path of both seeds lay inside the read side of
+the result fifo (`async_fifo`), from the read pointer through the empty
+compare and the read accept into the pointer's reset and enable. At 263aa9d
+it lies in the parser on seed 1 and inside the read side of the receive fifo
+on seed 2, with about 65% routing. Neither module belongs to the files of
+this work, and the fifo needs the change named under Worst paths above.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_rx.u_rx_fifo.rd_seen_wr_ptr_TRELLIS_FF_Q_5.Q
+Info:      setup  0.29  6.15 Source u_rx.u_rx_fifo.rd_gray_TRELLIS_FF_Q_6.LSR
+Info: 2.12 ns logic, 4.03 ns routing
+Info: Max frequency for clock   'sys_clk': 162.63 MHz (FAIL at 167.00 MHz)
+```
+
+Register engine. The routed full design of the first full run had the
+engine's 32-bit sequence compare at 15.0 ns, on a netlist older than the
+registered checks of run 2 above. The compares of the sequence number against
+the next and the last number and of the session number are now taken a byte
+at a time in the check cycle, and the decision combines the bytes with one
+more LUT, so no compare is deeper than two LUTs in one cycle. `last + 1` is
+still formed where it is stored, as a plain carry chain from the parser's
+registers. A first version put the whole-word step in a cycle of its own; it
+passed the bring-up bench, but the extra sys_clk cycle per datagram moved the
+whole top-level schedule by about 40 ns, and in `r2_3_loss_flag` camera 3's
+loss then overtook its repeat-1 result, so the held result carried repeat 0.
+Out of context the engine is bounded by its response RAM, not by the
+compares. `tests/unit/regbus/ooc.sh` times it with registered inputs at
+167 MHz:
+
+| Engine with registered inputs | LUT4 | CCU2C | Flip-flops | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|
+| 29832cf | 324 | 39 | 847 | 185.80 MHz | 185.39 MHz |
+| 263aa9d | 288 | 39 | 854 | 185.43 MHz | 184.23 MHz |
+
+Both runs end at `response_word`, from the response RAM's read port (EBR
+clock to output) through its first output register.
+
+Loss resend. Each lost camera's result was resent when the synchronized
+trigger count, converted from Gray to binary, equalled a due count kept as a
+16-bit sum. The count now steps down by one for every change of the
+synchronized Gray code of its web, which is one trigger, since a count steps
+at most once in 640 pix_clk cycles, and the result is resent and the count
+reloaded with R when it reaches zero. A repeat length of zero loads zero,
+which never counts, as before. The two conversions, the four sums and their
+compares went, 62 LUT4 and 32 CCU2C of the subsystem (synthesis at
+fe46677 against ad3dfe3). The bring-up bench (66 checks, with its
+resend sequence) passed.
+
+Register read-back on pix_clk. The worst pix_clk path of the first full run
+ran from the fanout's address register through decode and read-back logic of
+several units. A register stage per port had been added before this work.
+Now every unit holds `reg_rdata` and `reg_error` at zero outside its ack (all
+did but the matcher), the slices pass the answers through, and the fanout
+merges them with an OR into its own registers instead of multiplexing on the
+active port. Address, write flag and data are registered on every cycle,
+since the bridge holds them for the whole access. The read latency is
+unchanged: a unit that acks 8 cycles after its request is seen 9 cycles after
+the fanout's request, well inside the 16-cycle time-out.
+`tests/unit/regbus/ooc.sh` places the fanout, thirteen slices and thirteen
+stand-in units that answer one cycle after their request at 133 MHz:
+
+| Read-back of 13 ports | LUT4 | Flip-flops | Seed 1 | Seed 2 |
+|---|---|---|---|---|
+| fanout and slice of 29832cf | 1,008 | 578 | 179.66 MHz | 164.39 MHz |
+| fanout and slice of fe46677 | 645 | 578 | 199.16 MHz | 199.76 MHz |
+
+The stand-ins are the same in both rows. Out of context the units sit close
+together, so these figures show the logic depth and not the routing of the
+full device, where the units are spread over the die. The remaining path
+runs from a unit's ack through the 13-input ack merge into the fanout's
+`error` and `rdata` registers.
+
+Not run: the whole design, so neither change has a routed figure in place.
+A first attempt registered each answer in its slice as well; it passed the
+same tests, but cost 34 flip-flops a port and two cycles, and was dropped
+once the units were seen to hold their answers at zero already.
+

@@ -7,7 +7,9 @@ obj_clk plus a third, 100 MHz. The final run is at commit 1970556. The ports
 are unconstrained, so paths are timed only between registers and block RAMs.
 
 The timing target is met. The LUT target of the requirements (7,200 LUTs for
-four matchers, so 1,800 each) is not met, and the unit stands at 2,660 LUTs.
+four matchers, so 1,800 each) is not met. The unit stood at 2,660 LUTs after
+the runs in the first table, and at 2,560 TRELLIS_COMB after the reduction
+recorded at the end of this file.
 
 | Run | obj_clk Fmax (target 100 MHz) | TRELLIS_COMB | TRELLIS_FF | DP16KD | Worst path |
 |---|---|---|---|---|---|
@@ -118,3 +120,109 @@ Info: Max frequency for clock 'clk': 127.53 MHz (PASS at 100.00 MHz)
 Info: 	          TRELLIS_FF:    2441/  83640     2%
 Info: 	        TRELLIS_COMB:    2769/  83640     3%
 ```
+
+## Reduction towards the LUT share
+
+The synthesis figures below are from `synth_ecp5 -nowidelut` of the matcher
+alone and the timing from `tests/unit/matcher/ooc.sh` on seeds 1 and 2
+(nextpnr-ecp5 `--out-of-context --placer static --freq 100`). The flow had
+lost `-nowidelut` in the earlier rows above, so the starting point was
+synthesized again at commit 29832cf. LUT-equivalents count a CCU2C as two
+LUTs. The matcher bench passed (98 checks) after every step.
+
+| Step | Commit | LUT4 | CCU2C | LUT-equivalents | Flip-flops | DPR16X4 |
+|---|---|---|---|---|---|---|
+| Start | 29832cf | 1,542 | 450 | 2,442 | 2,441 | 16 |
+| Reference taken off on the way into the result buffer | 26abedb | 1,518 | 433 | 2,384 | 2,441 | 16 |
+| Resolved flags in LUT RAM with a pending count | 26abedb | 1,413 | 439 | 2,291 | 2,420 | 18 |
+| Rounding bit as the adder's carry, lead read from the record | 5e5fd43 | 1,443 | 410 | 2,263 | 2,379 | 18 |
+| First word of a two-step read taken from its hold register | 549f4c4 | 1,439 | 410 | 2,259 | 2,303 | 18 |
+| Timers on a 17-bit time base | 8a56e34 | 1,434 | 401 | 2,236 | 2,261 | 18 |
+| Resets of registers set before use dropped | 39dc8d3 | 1,432 | 402 | 2,236 | 2,261 | 18 |
+| Register answer held at zero outside the ack | fe46677 | 1,448 | 401 | 2,250 | 2,261 | 18 |
+
+| Run | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|
+| Start (29832cf) | 2,752 | 2,441 | 16 | 3 | 0 | 125.22 MHz | 125.94 MHz |
+| After (fe46677) | 2,560 | 2,261 | 18 | 3 | 0 | 131.46 MHz | 125.23 MHz |
+
+The steps work as follows. The reference plane's mean was subtracted from
+both sums in place by two 32-bit subtractors; one subtractor now forms each
+error word as it is written into the result buffer, and a plane without a
+match subtracts zero. The 32 resolved flags with their decoder, their
+32-to-1 read and the 32-input AND for the close are now a 32 x 1 LUT RAM read
+at p1 and written at p5, as the flip-flops were, and a count of pending marks
+closes the repeat at zero. An open pass writes every mark of the new table,
+so the RAM needs no bulk set. The predicted position is base + step + R with
+the rounding bit of the Q8 position as the carry of the first adder, which
+removes two 13-bit incrementers and the lead's two rounding adders, and the
+lead is read from the record in hand, which stays put until the open pass
+drains. The first word of a two-step read stays in its hold register until
+the next first word arrives, which is after p2 has taken it, so the copy
+register at p1 went.
+
+The timer change rests on an argument and on the bench, not on a proof. A
+mark is pending with a candidate only while its repeat is open. The
+earliest first-candidate time is exact, the expiry flag holds `obj_ready` low
+and the expiry pass starts in the first idle cycle after it is due, which is
+within one pass (at most 73 cycles, plus the few cycles a job-table access
+holds the issue) of 67,500 cycles. A close happens only
+with every mark resolved, and the next pass after it clears every candidate.
+So no pending mark is ever older than 2^17 = 131,072 cycles, and ages
+modulo 2^17 are exact. The 0.9 ms timer edge case of the bench passed.
+
+Tried and not kept, each on one synthesis run:
+
+| Trial | LUT4 | CCU2C | Why not kept |
+|---|---|---|---|
+| Read value formed on every cycle from a 4-bit address mux, without hold | 1,525 | 410 | 82 LUT4 more, and `reg_error` without reset failed the bench's unknown-output check |
+| Gate magnitudes on 21 bits with a range flag | 1,517 | 402 | 74 LUT4 more for 8 CCU2C fewer |
+| Best candidate distance in a 32 x 21 LUT RAM instead of recomputed from dq | 1,516 | 377 | 12 more DPR16X4 and 73 more LUT4 for 33 CCU2C fewer |
+| Tracking minimum compared as it stands (equal to the old test for every register value, checked by enumeration) | 1,456 | 410 | 13 LUT4 more |
+
+abc's mapping moved by up to 80 LUT4 on changes of a few gates, so a step
+that saves less than about 30 LUT-equivalents cannot be told apart from that
+spread on one run.
+
+The worst path is the same as before, from the EBR read port (4.10 ns clock
+to output, no output register) through the job-table read format and the
+register read multiplexer into `reg_rdata`.
+
+```
+Info:   clk-to-q  4.10  4.10 Source ram_a.0.0.DOA0
+Info:      setup  0.00  7.99 Source reg_rdata_TRELLIS_FF_Q_24.DI
+Info: 5.00 ns logic, 2.99 ns routing
+Info: Max frequency for clock 'clk': 125.23 MHz (PASS at 100.00 MHz)
+```
+
+### Where the LUTs go now
+
+Each LUT and carry cell of the synthesized netlist at fe46677 was assigned to
+the flip-flops, RAM ports and outputs whose input cone it lies in, shared
+cells split evenly, and the registers were grouped by function. The figures
+are LUT-equivalents and add up to the 2,250 of the synthesis.
+
+| Part | LUT-equivalents | Cause |
+|---|---|---|
+| Result former | 568 | two 32-bit sums, the in-place divider, the reference subtractor, the seven-way payload multiplexer and the buffer write, the tracking decision |
+| Gate test | 395 | Q8 differences of 24 and 26 bits, their magnitudes, both gate compares, the distance, the magnitudes of the stored best and the nearer test |
+| Mark store ports | 274 | read address and write data multiplexers of the three EBRs, shared by the pipeline and the job-table register path |
+| Sequencing | 251 | states, pass counter, record intake, pipeline control |
+| Register port | 202 | the read multiplexer of ten registers and four job-table formats, without wide-LUT muxes |
+| Prediction | 156 | base + step + R for the open and the next repeat |
+| Timers | 144 | time base, earliest bound and its expiry compare, ages, expiry compare and survivor |
+| Error terms | 103 | measured position and its offset from the lead in y and x |
+| Resolve and tick | 90 | gate end plus extent, the late compare, the pending count |
+| Counters | 56 | the two 32-bit counters of block 4 |
+
+The unit stays about 450 LUT-equivalents over its share. Most of the excess
+is the width of the arithmetic: positions are Q8 line numbers modulo 2^24 and
+the sums cover up to 32 marks in 32 bits, which the specification fixes. The
+result former runs once per repeat, so one former shared by the four
+matchers, which share obj_clk, would remove about three times 550
+LUT-equivalents; that changes the interface between the matchers and the
+Ethernet subsystem and needs its own review.
+
+Not run for this section: the matcher inside the full design, and any seed
+but 1 and 2.
+
