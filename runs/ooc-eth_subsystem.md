@@ -201,6 +201,14 @@ full device, where the units are spread over the die. The remaining path
 runs from a unit's ack through the 13-input ack merge into the fanout's
 `error` and `rdata` registers.
 
+Resets and enables. In `reg_fanout` the address, write flag, write data and
+read data registers now load on every cycle, so 77 flip-flops a fanout lost
+their enable, and the read data is cleared through the flip-flops' own reset
+input when no unit answered. `reg_slice`, `regbus_engine`, `reg_bridge` and
+`result_stream` were read for the same: each resets only state, handshake
+and flag registers that the reset rules need, and the new resend count is
+loaded at the loss before it is used, so it has no reset.
+
 Not run: the whole design, so neither change has a routed figure in place.
 A first attempt registered each answer in its slice as well; it passed the
 same tests, but cost 34 flip-flops a port and two cycles, and was dropped
