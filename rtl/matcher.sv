@@ -136,8 +136,8 @@ module matcher
   logic             acquisition_repeat;
 
   // lower bound of the first-candidate times of pending marks. the expiry
-  // pass comes within a few cycles of the 67,500, so no pending mark is older
-  // than 2^17 cycles and the time base wraps at 17 bits without error.
+  // pass starts within one pass of the 67,500 cycles, so no pending mark is
+  // older than 2^17 cycles and the time base wraps at 17 bits without error.
   logic        earliest_valid;
   logic [16:0] earliest;
   logic [16:0] now;

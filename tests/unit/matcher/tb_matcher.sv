@@ -55,6 +55,17 @@ module tb_matcher;
     res_ready <= (lfsr % 100) >= stall_percent;
   end
 
+  // the fanout merges register answers with an or, so nothing may show
+  // outside the ack
+  logic answer_leak_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst && !reg_ack && (reg_rdata != '0 || reg_error) && !answer_leak_seen) begin
+      answer_leak_seen <= 1'b1;
+      $fdisplay(got, "X register answer outside the ack at cycle %0d: %h %b", cycle, reg_rdata,
+                reg_error);
+    end
+
   // payload capture
   logic [639:0] payload;
   integer       words = 0;
