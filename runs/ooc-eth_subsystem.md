@@ -209,6 +209,12 @@ input when no unit answered. `reg_slice`, `regbus_engine`, `reg_bridge` and
 and flag registers that the reset rules need, and the new resend count is
 loaded at the loss before it is used, so it has no reset.
 
+That the other units hold their answers at zero outside the ack was read
+from their RTL (camera link, shading, segmentation, encoder, labeler), not
+checked by a testbench. The matcher bench checks it since 9ba4f3f, and that
+check failed on the matcher of 29832cf. The top-level cases passed with the
+merge, 29 tests of `tests/test_top.py` at 263aa9d.
+
 Not run: the whole design, so neither change has a routed figure in place.
 A first attempt registered each answer in its slice as well; it passed the
 same tests, but cost 34 flip-flops a port and two cycles, and was dropped
