@@ -74,7 +74,7 @@ camera, at a third above the unit's clock.
 | Relock of a replugged camera | 20 ms | met in simulation, 476 us | `dr1_replug`, `tests/test_top.py` |
 | Result latency after the last mark | 1 ms | met in simulation, 12 to 18 us at 150,000 and 35,000 lines/s | `dr7_latency_*` |
 | Design fits the device | 83,640 LUTs | placed and routed at 74,030 TRELLIS_COMB (89%) in the first full run; the current netlist places at 68,659 COMB (82%) and 53,896 FF (64%), but its routing did not converge in 45 minutes | `runs/pnr-r2-first-full.md`, `runs/pnr-r5-second-full.md` |
-| LUT estimate of the requirements | 51,800 | not met: 42,938 LUT4 and 8,661 CCU2C | `runs/pnr-r5-second-full.md` |
+| LUT estimate of the requirements | 51,800 | not met: 42,938 LUT4 and 8,661 CCU2C at 51007f4; 41,980 LUT4, 8,442 CCU2C and 53,169 flip-flops in synthesis at 9ba4f3f, not placed | `runs/pnr-r5-second-full.md`, `runs/ooc-matcher.md` |
 | Block RAM estimate | 110 | not met: 160 of 208 | `runs/pnr-r5-second-full.md` |
 | Multipliers | 108 | 104 | `runs/pnr-r2-first-full.md` |
 | pix_clk | 100 MHz | not met, 73.70 MHz | `runs/pnr-r2-first-full.md`, seed 1 |

@@ -223,6 +223,15 @@ matchers, which share obj_clk, would remove about three times 550
 LUT-equivalents; that changes the interface between the matchers and the
 Ethernet subsystem and needs its own review.
 
-Not run for this section: the matcher inside the full design, and any seed
-but 1 and 2.
+The whole design was synthesized with `make synth`'s commands at 29832cf and
+at 9ba4f3f. The difference holds the four matchers, both fanouts, the
+register engine and the result streamer.
+
+| Whole design, synthesis | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_DPR16X4 | DP16KD |
+|---|---|---|---|---|---|
+| 29832cf | 42,938 | 8,661 | 53,896 | 606 | 160 |
+| 9ba4f3f | 41,980 | 8,442 | 53,169 | 614 | 160 |
+
+Not run for this section: placement and routing of the whole design, and any
+seed but 1 and 2 out of context.
 
