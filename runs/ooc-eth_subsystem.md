@@ -127,6 +127,7 @@ columns are seeds 1 and 2 of the same netlist.
 | TRELLIS_FF | 3,975 | 3,968 |
 | TRELLIS_DPR16X4 | 18 | 18 |
 | DP16KD | 4 | 4 |
+| MULT18X18D | 0 | 0 |
 
 sys_clk meets 167 MHz on seed 1 and misses it on seed 2, so it has no margin.
 At 29832cf the worst sys_clk path of both seeds lay inside the read side of
