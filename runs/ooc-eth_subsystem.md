@@ -216,7 +216,13 @@ checked by a testbench. The matcher bench checks it since 9ba4f3f, and that
 check failed on the matcher of 29832cf. The top-level cases passed with the
 merge, 29 tests of `tests/test_top.py` at 263aa9d.
 
-Not run: the whole design, so neither change has a routed figure in place.
+Not run: routing of the whole design, so neither change has a routed figure
+in place. A placement of the whole design on seed 1 (`--placer static
+--no-route`, netlists of 29832cf and 9ba4f3f) gave estimates of pix_clk
+62.08 and 51.56 MHz, sys_clk 65.62 and 61.61 MHz and obj_clk 48.00 and
+50.55 MHz, but also cam_clk of camera 0 125.93 and 78.57 MHz, in logic that
+this work did not touch. Without routing nextpnr names no critical path, so
+these estimates do not show where the time goes and decide nothing.
 A first attempt registered each answer in its slice as well; it passed the
 same tests, but cost 34 flip-flops a port and two cycles, and was dropped
 once the units were seen to hold their answers at zero already.
