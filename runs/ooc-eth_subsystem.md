@@ -151,7 +151,7 @@ the next and the last number and of the session number are now taken a byte
 at a time in the check cycle, and the decision combines the bytes with one
 more LUT, so no compare is deeper than two LUTs in one cycle. `last + 1` is
 still formed where it is stored, as a plain carry chain from the parser's
-registers. A first version put the whole-word step in a cycle of its own; it
+registers. A first version put the whole-word step in a cycle of its own. It
 passed the bring-up bench, but the extra sys_clk cycle per datagram moved the
 whole top-level schedule by about 40 ns, and in `r2_3_loss_flag` camera 3's
 loss then overtook its repeat-1 result, so the held result carried repeat 0.
@@ -223,7 +223,7 @@ in place. A placement of the whole design on seed 1 (`--placer static
 50.55 MHz, but also cam_clk of camera 0 125.93 and 78.57 MHz, in logic that
 this work did not touch. Without routing nextpnr names no critical path, so
 these estimates do not show where the time goes and decide nothing.
-A first attempt registered each answer in its slice as well; it passed the
+A first attempt registered each answer in its slice as well. It passed the
 same tests, but cost 34 flip-flops a port and two cycles, and was dropped
 once the units were seen to hold their answers at zero already.
 

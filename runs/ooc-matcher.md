@@ -133,7 +133,7 @@ LUTs. The matcher bench passed (98 checks) after every step.
 | Step | Commit | LUT4 | CCU2C | LUT-equivalents | Flip-flops | DPR16X4 |
 |---|---|---|---|---|---|---|
 | Start | 29832cf | 1,542 | 450 | 2,442 | 2,441 | 16 |
-| Reference taken off on the way into the result buffer | 26abedb | 1,518 | 433 | 2,384 | 2,441 | 16 |
+| Reference taken off on the way into the result buffer | 26abedb, first half | 1,518 | 433 | 2,384 | 2,441 | 16 |
 | Resolved flags in LUT RAM with a pending count | 26abedb | 1,413 | 439 | 2,291 | 2,420 | 18 |
 | Rounding bit as the adder's carry, lead read from the record | 5e5fd43 | 1,443 | 410 | 2,263 | 2,379 | 18 |
 | First word of a two-step read taken from its hold register | 549f4c4 | 1,439 | 410 | 2,259 | 2,303 | 18 |
@@ -147,7 +147,7 @@ LUTs. The matcher bench passed (98 checks) after every step.
 | After (fe46677) | 2,560 | 2,261 | 18 | 3 | 0 | 131.46 MHz | 125.23 MHz |
 
 The steps work as follows. The reference plane's mean was subtracted from
-both sums in place by two 32-bit subtractors; one subtractor now forms each
+both sums in place by two 32-bit subtractors. One subtractor now forms each
 error word as it is written into the result buffer, and a plane without a
 match subtracts zero. The 32 resolved flags with their decoder, their
 32-to-1 read and the 32-input AND for the close are now a 32 x 1 LUT RAM read
@@ -210,17 +210,19 @@ are LUT-equivalents and add up to the 2,250 of the synthesis.
 | Sequencing | 251 | states, pass counter, record intake, pipeline control |
 | Register port | 202 | the read multiplexer of ten registers and four job-table formats, without wide-LUT muxes |
 | Prediction | 156 | base + step + R for the open and the next repeat |
-| Timers | 144 | time base, earliest bound and its expiry compare, ages, expiry compare and survivor |
+| Timers | 144 | time base, earliest bound and its due compare, ages, the expired compare and the survivor |
 | Error terms | 103 | measured position and its offset from the lead in y and x |
 | Resolve and tick | 90 | gate end plus extent, the late compare, the pending count |
 | Counters | 56 | the two 32-bit counters of block 4 |
 
-The unit stays about 450 LUT-equivalents over its share. Most of the excess
+The unit stays over its share, by 450 LUT-equivalents of the synthesis
+(2,250 against 1,800) and by 760 TRELLIS_COMB, which also count the LUT RAM
+cells. Most of the excess
 is the width of the arithmetic: positions are Q8 line numbers modulo 2^24 and
 the sums cover up to 32 marks in 32 bits, which the specification fixes. The
 result former runs once per repeat, so one former shared by the four
 matchers, which share obj_clk, would remove about three times 550
-LUT-equivalents; that changes the interface between the matchers and the
+LUT-equivalents. That changes the interface between the matchers and the
 Ethernet subsystem and needs its own review.
 
 The whole design was synthesized with `make synth`'s commands at 29832cf and
