@@ -26,7 +26,7 @@ module matcher
   output logic         reg_error
 );
 
-  localparam logic [19:0] EXPIRY_CYCLES = 20'd67500;
+  localparam logic [16:0] EXPIRY_CYCLES = 17'd67500;
   localparam int          RESULT_WORDS  = 20;
   localparam int          SLOTS         = 5;
 
@@ -69,7 +69,7 @@ module matcher
 
   // mark store, three EBRs with 32 words in each of three regions
   //   a  primary [15:0] py, [32:16] px, [33] type
-  //      secondary [19:0] time of the first candidate
+  //      secondary [16:0] time of the first candidate
   //      shadow [15:0] dy, [31:16] dx
   //   b  primary [20:0] dq_y, [32:21] gy, [35:33] plane
   //      secondary [15:0] dy, [31:16] dx
@@ -110,6 +110,14 @@ module matcher
     data_c <= ram_c[read_c];
   end
 
+  // resolved flag of each mark in LUT RAM, with a count of the marks still
+  // pending for the close. an open pass writes every mark of the new table.
+  (* ram_style = "distributed" *) logic resolved [0:MARKS-1];
+
+  initial
+    for (int i = 0; i < MARKS; i++)
+      resolved[i] = 1'b1;
+
   // record in hand
   logic        record_tick;
   logic [2:0]  record_plane;
@@ -117,31 +125,33 @@ module matcher
   logic [17:0] record_cx;
   logic        record_type;
   logic        record_flagged;
-  logic [19:0] record_time;
+  logic [16:0] record_time;
 
   // per-mark state
-  logic [MARKS-1:0] resolved;
+  logic [5:0]       unresolved;
   logic [5:0]       mark_count;
   logic [4:0]       last_mark;
   logic [5:0]       count_setting;
   logic             repeat_open;
   logic             acquisition_repeat;
 
-  // lower bound of the first-candidate times of pending marks
+  // lower bound of the first-candidate times of pending marks. the expiry
+  // pass starts within one pass of the 67,500 cycles, so no pending mark is
+  // older than 2^17 cycles and the time base wraps at 17 bits without error.
   logic        earliest_valid;
-  logic [19:0] earliest;
-  logic [19:0] now;
-  logic [19:0] pending_age;
+  logic [16:0] earliest;
+  logic [16:0] now;
+  logic [16:0] pending_age;
   logic        expiry_due;
   logic        close_needed;
 
   assign pending_age  = now - earliest;
-  assign close_needed = repeat_open && (&resolved);
+  assign close_needed = repeat_open && unresolved == 6'd0;
 
   // registered for the next cycle so that obj_ready comes from flops. when the
   // bound moves, the flag errs towards an extra expiry pass, never a missed one.
   always_ff @(posedge clk)
-    expiry_due <= !rst && earliest_valid && pending_age >= EXPIRY_CYCLES - 20'd1;
+    expiry_due <= !rst && earliest_valid && pending_age >= EXPIRY_CYCLES - 17'd1;
 
   // sequencing
   state_t      state;
@@ -150,16 +160,13 @@ module matcher
   logic [4:0]  pass_k;
   logic        pass_sub;
   logic [4:0]  pass_last;
-  logic [19:0] pass_time;
+  logic [16:0] pass_time;
   logic        issue;
   logic        two_step;
   logic        pipe_busy;
   logic        reg_hold;
 
   // lead, sums and result
-  logic [15:0]        lead_py;
-  logic [10:0]        lead_px;
-  logic [20:0]        lead_dq_y, lead_dq_x;
   logic [23:0]        lead_cy;
   logic signed [25:0] lead_cx;
 
@@ -175,8 +182,8 @@ module matcher
   logic               tracking_next;
 
   logic        survivor_valid;
-  logic [19:0] survivor_age;
-  logic [19:0] survivor_time;
+  logic [16:0] survivor_age;
+  logic [16:0] survivor_time;
   logic        any_candidate;
 
   // the sums hold 2*sum + n and are divided by 2n in place, one bit a cycle.
@@ -287,6 +294,12 @@ module matcher
   logic [35:0] p1_second_a, p1_second_b, p1_second_c;
   logic [35:0] hold_a, hold_b, hold_c;
 
+  // the first word of a two-step read stays in hold until the next first
+  // word arrives, which is after p2 has taken it, so p1 reads it from there
+  assign p1_second_a = hold_a;
+  assign p1_second_b = hold_b;
+  assign p1_second_c = hold_c;
+
   always_ff @(posedge clk) begin
     p1_valid <= 1'b0;
     if (p0_valid && p0_two && !p0_sub) begin
@@ -300,9 +313,6 @@ module matcher
       p1_a        <= data_a;
       p1_b        <= data_b;
       p1_c        <= data_c;
-      p1_second_a <= hold_a;
-      p1_second_b <= hold_b;
-      p1_second_c <= hold_c;
     end
   end
 
@@ -328,14 +338,15 @@ module matcher
   logic [20:0] p2_best_y, p2_best_x;
   logic        p2_kind_match;
   logic [13:0] p2_limit;
-  logic [19:0] p2_age;
-  logic [19:0] p2_stamp;
+  logic [16:0] p2_age;
+  logic [16:0] p2_stamp;
   logic [23:0] p2_cy;
   logic signed [25:0] p2_cx;
   logic signed [25:0] p2_reference_x;
   logic [15:0] p2_dy;
   logic [15:0] p2_base_py, p2_step_py;
   logic [16:0] p2_base_px, p2_step_px;
+  logic        p2_round_py, p2_round_px;
   logic        p2_add_repeat;
   logic [35:0] p2_b, p2_c;
   logic [35:0] p2_shadow_a, p2_shadow_b, p2_shadow_c;
@@ -351,24 +362,30 @@ module matcher
     p2_best_x      <= magnitude21(p1_dq_x);
     p2_kind_match  <= p1_b[35:33] == record_plane && p1_a[33] == record_type;
     p2_limit       <= 14'(p1_b[32:21]) + 14'(p1_c[7:0]) + 14'd2;
-    p2_age         <= pass_time - p1_a[19:0];
-    p2_stamp       <= p1_a[19:0];
+    p2_age         <= pass_time - p1_a[16:0];
+    p2_stamp       <= p1_a[16:0];
     p2_cy          <= {p1_py, 8'h00} + 24'(p1_dq_y);
     p2_cx          <= 26'(signed'({p1_px, 8'h00})) + 26'(p1_dq_x);
     p2_reference_x <= lead_cx + 26'(signed'({p1_second_b[31:16], 8'h00}));
     p2_dy          <= p1_second_b[15:0];
-    // next position: base + step (+ R), the lead itself at an open
+    // next position: base + step (+ R), the lead itself at an open. the
+    // rounding bit of a Q8 position goes in as the adder's carry, and the
+    // lead is read from the record, which stays put until the pass drains.
     p2_add_repeat  <= p1_op == OP_NEXT;
     if (p1_op == OP_OPEN) begin
-      p2_base_py <= lead_py;
-      p2_base_px <= 17'(lead_px);
-      p2_step_py <= p1_k == 5'd0 ? 16'h0000 : p1_second_a[15:0];
-      p2_step_px <= p1_k == 5'd0 ? 17'h00000 : 17'(signed'(p1_second_a[31:16]));
+      p2_base_py  <= record_cy[23:8];
+      p2_base_px  <= 17'(record_cx[17:8]);
+      p2_round_py <= record_cy[7];
+      p2_round_px <= record_cx[7];
+      p2_step_py  <= p1_k == 5'd0 ? 16'h0000 : p1_second_a[15:0];
+      p2_step_px  <= p1_k == 5'd0 ? 17'h00000 : 17'(signed'(p1_second_a[31:16]));
     end else begin
-      p2_base_py <= p1_py;
-      p2_base_px <= p1_px;
-      p2_step_py <= p1_c[33] ? 16'(signed'(13'(p1_dq_y >>> 8))) + 16'(p1_dq_y[7]) : 16'h0000;
-      p2_step_px <= p1_c[33] ? 17'(signed'(13'(p1_dq_x >>> 8))) + 17'(p1_dq_x[7]) : 17'h00000;
+      p2_base_py  <= p1_py;
+      p2_base_px  <= p1_px;
+      p2_round_py <= p1_c[33] && p1_dq_y[7];
+      p2_round_px <= p1_c[33] && p1_dq_x[7];
+      p2_step_py  <= p1_c[33] ? 16'(signed'(p1_dq_y[20:8])) : 16'h0000;
+      p2_step_px  <= p1_c[33] ? 17'(signed'(p1_dq_x[20:8])) : 17'h00000;
     end
     p2_b           <= p1_b;
     p2_c           <= p1_c;
@@ -389,8 +406,8 @@ module matcher
   logic        p3_kind_match;
   logic        p3_late;
   logic        p3_expired;
-  logic [19:0] p3_age;
-  logic [19:0] p3_stamp;
+  logic [16:0] p3_age;
+  logic [16:0] p3_stamp;
   logic [23:0] p3_offset_y;
   logic signed [25:0] p3_ex;
   logic [15:0] p3_dy;
@@ -420,12 +437,12 @@ module matcher
     p3_offset_y   <= p2_cy - lead_cy;
     p3_ex         <= p2_cx - p2_reference_x;
     p3_dy         <= p2_dy;
-    p3_new_py     <= p2_base_py + p2_step_py;
-    p3_new_px     <= p2_base_px + p2_step_px;
+    p3_new_py     <= p2_base_py + p2_step_py + 16'(p2_round_py);
+    p3_new_px     <= p2_base_px + p2_step_px + 17'(p2_round_px);
     p3_add_repeat <= p2_add_repeat;
-    p3_dq_y       <= p2_op == OP_OPEN && p2_k == 5'd0 ? lead_dq_y :
+    p3_dq_y       <= p2_op == OP_OPEN && p2_k == 5'd0 ? 21'(signed'(record_cy[7:0])) :
                      p2_op == OP_EVAL ? p2_diff_y[20:0] : 21'd0;
-    p3_dq_x       <= p2_op == OP_OPEN && p2_k == 5'd0 ? lead_dq_x :
+    p3_dq_x       <= p2_op == OP_OPEN && p2_k == 5'd0 ? 21'(signed'(record_cx[7:0])) :
                      p2_op == OP_EVAL ? p2_diff_x[20:0] : 21'd0;
     p3_b          <= p2_b;
     p3_c          <= p2_c;
@@ -443,8 +460,8 @@ module matcher
   logic        p4_inside;
   logic        p4_late;
   logic        p4_expired;
-  logic [19:0] p4_age;
-  logic [19:0] p4_stamp;
+  logic [16:0] p4_age;
+  logic [16:0] p4_stamp;
   logic signed [25:0] p4_ey;
   logic signed [25:0] p4_ex;
   logic [15:0] p4_new_py;
@@ -488,8 +505,8 @@ module matcher
   logic        p5_candidate, p5_take, p5_first;
   logic        p5_resolve;
   logic        p5_keep;
-  logic [19:0] p5_age;
-  logic [19:0] p5_stamp;
+  logic [16:0] p5_age;
+  logic [16:0] p5_stamp;
   logic signed [25:0] p5_ey;
   logic signed [25:0] p5_ex;
   logic [2:0]  p5_plane;
@@ -535,6 +552,17 @@ module matcher
     p5_c_second  <= {28'h0, p4_shadow_c[11:4]};
   end
 
+  logic resolved_write;
+  logic resolved_data;
+
+  assign resolved_write = p5_valid && (((p5_op == OP_TICK || p5_op == OP_EXPIRY) && p5_resolve) ||
+                                       p5_op == OP_OPEN || p5_op == OP_NEXT);
+  assign resolved_data  = p5_op != OP_NEXT && !(p5_op == OP_OPEN && p5_k != 5'd0);
+
+  always_ff @(posedge clk)
+    if (resolved_write)
+      resolved[p5_k] <= resolved_data;
+
   logic        p6_valid;
   logic [4:0]  p6_k;
   logic [35:0] p6_b_word, p6_c_word;
@@ -566,7 +594,7 @@ module matcher
     write_a_data = p5_a_word;
     if (p5_op == OP_EVAL) begin
       write_a_addr = {SECONDARY, p5_k};
-      write_a_data = {16'h0000, record_time};
+      write_a_data = {19'h00000, record_time};
     end
     if (!pass_write_a) begin
       write_a_addr = {SHADOW, reg_mark};
@@ -620,7 +648,7 @@ module matcher
   endtask
 
   always_ff @(posedge clk) begin
-    now           <= now + 20'd1;
+    now           <= now + 17'd1;
     count_setting <= clip_count(mark_count_reg);
 
     if (emitting)
@@ -651,18 +679,18 @@ module matcher
         end
         OP_TICK: begin
           if (p5_resolve)
-            resolved[p5_k] <= 1'b1;
+            unresolved <= unresolved - 6'd1;
         end
         OP_OPEN: begin
           if (p5_k != 5'd0)
-            resolved[p5_k] <= 1'b0;
+            unresolved <= unresolved + 6'd1;
         end
         OP_NEXT: begin
-          resolved[p5_k] <= 1'b0;
+          unresolved <= unresolved + 6'd1;
         end
         OP_EXPIRY: begin
           if (p5_resolve)
-            resolved[p5_k] <= 1'b1;
+            unresolved <= unresolved - 6'd1;
           if (p5_keep && (!survivor_valid || p5_age > survivor_age)) begin
             survivor_valid <= 1'b1;
             survivor_age   <= p5_age;
@@ -727,11 +755,7 @@ module matcher
           // acquisition, this object is the lead
           mark_count         <= count_setting;
           last_mark          <= 5'(count_setting - 6'd1);
-          lead_py            <= 16'((record_cy + 24'd128) >> 8);
-          lead_px            <= 11'((19'(record_cx) + 19'd128) >> 8);
-          lead_dq_y          <= 21'(signed'(record_cy[7:0]));
-          lead_dq_x          <= 21'(signed'(record_cx[7:0]));
-          resolved           <= '1;
+          unresolved         <= '0;
           earliest_valid     <= 1'b0;
           repeat_open        <= 1'b1;
           acquisition_repeat <= 1'b1;
@@ -813,9 +837,6 @@ module matcher
                                total_matched >= (acquisition_repeat ? acquisition_need
                                                                     : tracking_need);
           state             <= S_EMIT_HEADER;
-        end else if (sum_matched != 0) begin
-          sum_y <= sum_y - reference_y;
-          sum_x <= sum_x - reference_x;
         end
       end
 
@@ -868,20 +889,22 @@ module matcher
       acquisition_repeat <= 1'b0;
       tracking           <= 1'b0;
       earliest_valid     <= 1'b0;
-      resolved           <= '1;
-      mark_count         <= 6'd1;
-      last_mark          <= 5'd0;
+      unresolved         <= '0;
       outside_count      <= '0;
       repeat_number      <= '0;
       result_full        <= 1'b0;
-      result_left        <= '0;
-      pass_op            <= OP_EVAL;
-      pass_k             <= '0;
-      pass_sub           <= 1'b0;
     end
   end
 
-  // payload words in order
+  // payload words in order. one subtractor takes the reference off both
+  // errors on their way into the buffer, and a plane without a match has
+  // zero sums and subtracts nothing
+  logic [31:0] slot_error;
+  logic [31:0] slot_reference;
+
+  assign slot_reference = sum_matched == 6'd0 ? 32'h0 : emit_index[0] ? reference_x : reference_y;
+  assign slot_error     = (emit_index[0] ? sum_x : sum_y) - slot_reference;
+
   always_comb begin
     result_in = 32'h0;
     if (state == S_EMIT_HEADER) begin
@@ -896,8 +919,7 @@ module matcher
       endcase
     end else begin
       case (emit_index)
-        3'd0: result_in = sum_y;
-        3'd1: result_in = sum_x;
+        3'd0, 3'd1: result_in = slot_error;
         default: result_in = {2'b00, sum_matched, 2'b00, sum_expected,
                               5'b00000, sum_flagged, sum_several, sum_matched == 0, 8'h00};
       endcase
@@ -923,8 +945,12 @@ module matcher
   assign job_write_done = (job_write_a && !pass_write_a) || (job_write_b && !pass_write_b) ||
                           (job_write_c && !pass_write_c);
 
+  // read data and error are zero outside the ack, as on every unit's port,
+  // because the fanout merges the answers with an or
   always_ff @(posedge clk) begin
-    reg_ack <= 1'b0;
+    reg_ack   <= 1'b0;
+    reg_rdata <= '0;
+    reg_error <= 1'b0;
     if (reg_req) begin
       reg_pending       <= 1'b1;
       reg_pending_write <= reg_write;
@@ -940,7 +966,6 @@ module matcher
       end else if (!reg_pending_write) begin
         reg_pending <= 1'b0;
         reg_ack     <= 1'b1;
-        reg_error   <= 1'b0;
         case (reg_field)
           2'd0: reg_rdata <= {23'h0, data_c[3], 5'h00, data_c[2:0]};
           2'd1: reg_rdata <= data_a[31:0];
@@ -952,14 +977,12 @@ module matcher
       end else if (job_write_done) begin
         reg_pending <= 1'b0;
         reg_ack     <= 1'b1;
-        reg_error   <= 1'b0;
         if (reg_mark == 5'd0 && reg_field == 2'd0)
           lead_kind <= {reg_pending_data[8], reg_pending_data[2:0]};
       end
     end else if (reg_pending) begin
       reg_pending <= 1'b0;
       reg_ack     <= 1'b1;
-      reg_error   <= 1'b0;
       case (reg_pending_addr)
         12'h000: begin
           if (reg_pending_write) enable <= reg_pending_data[0];
@@ -1002,9 +1025,6 @@ module matcher
     if (rst) begin
       reg_ack         <= 1'b0;
       reg_pending     <= 1'b0;
-      reg_error       <= 1'b0;
-      reg_rdata       <= '0;
-      job_step        <= '0;
       enable          <= 1'b0;
       mark_count_reg  <= 8'd1;
       repeat_reg      <= 16'h1000;

@@ -19,9 +19,10 @@ module reg_slice (
   input  logic        down_error
 );
 
-  // the request and address are registered next to each unit, so that no
-  // decode logic spans two units; write data and answers pass straight through
-  // because every unit registers its answer
+  // request and address are registered next to each unit, so that no decode
+  // logic spans two units. write data and answers pass straight through,
+  // because every unit registers its answer and holds it at zero outside
+  // the ack.
   always_ff @(posedge clk) begin
     if (rst) down_req <= 1'b0;
     else     down_req <= up_req;

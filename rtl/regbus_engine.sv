@@ -91,7 +91,9 @@ module regbus_engine (
   logic [31:0] next_sequence;
   logic        stored_valid;
   logic [7:0]  stored_count;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] session_step;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign session_step = session - current_session;
 
@@ -112,7 +114,15 @@ module regbus_engine (
     response_word     <= response_ram_word;
   end
 
-  // comparisons are registered one cycle ahead of the decision
+  // comparisons are registered one cycle ahead of the decision. the sequence
+  // and session numbers are compared a byte at a time there, and the bytes
+  // are combined in the decision, so no compare is deeper than two LUTs in
+  // one cycle.
+  logic [3:0]  next_bytes;
+  logic [3:0]  last_bytes;
+  logic [1:0]  session_bytes;
+  logic        step_negative;
+
   logic        is_foreign;
   logic        is_open;
   logic        is_empty;
@@ -122,6 +132,11 @@ module regbus_engine (
   logic        is_next;
   logic        is_last;
   logic        ran;
+
+  assign is_newer        = !session_open || (!(&session_bytes) && !step_negative);
+  assign is_same_session = session_open && (&session_bytes);
+  assign is_next         = &next_bytes;
+  assign is_last         = stored_valid && (&last_bytes);
 
   logic [7:0]  operation;
   logic [31:0] address_word;
@@ -152,15 +167,18 @@ module regbus_engine (
           end
 
         S_CHECK: begin
-          is_foreign      <= foreign;
-          is_open         <= kind == TYPE_OPEN;
-          is_empty        <= count == 8'd0;
-          is_malformed    <= malformed;
-          is_newer        <= !session_open || (session_step != 16'd0 && !session_step[15]);
-          is_same_session <= session_open && session == current_session;
-          is_next         <= sequence_number == next_sequence;
-          is_last         <= stored_valid && sequence_number == last_sequence;
-          state           <= S_DECODE;
+          is_foreign    <= foreign;
+          is_open       <= kind == TYPE_OPEN;
+          is_empty      <= count == 8'd0;
+          is_malformed  <= malformed;
+          step_negative <= session_step[15];
+          for (int b = 0; b < 4; b++) begin
+            next_bytes[b] <= sequence_number[8*b +: 8] == next_sequence[8*b +: 8];
+            last_bytes[b] <= sequence_number[8*b +: 8] == last_sequence[8*b +: 8];
+          end
+          for (int b = 0; b < 2; b++)
+            session_bytes[b] <= session[8*b +: 8] == current_session[8*b +: 8];
+          state <= S_DECODE;
         end
 
         S_DECODE: begin

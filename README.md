@@ -75,6 +75,7 @@ camera, at a third above the unit's clock.
 | Whole chain against the bit-exact model, four cameras at full width | bit for bit at every unit boundary | met on 29 top-level cases, again in the CI dry run of a clean clone at commit 51007f4; the two long cases met at commit 29832cf | `tests/test_top.py`, local run at commit affab33; `runs/long-cases.md` |
 | Capture, readout, flash access and MDIO against the model | byte for byte | not built; their 8 cases run on the model, the 6 short ones fail against this RTL as expected while the 21 other short cases pass | `RMC_JOBS=2 python -m pytest tests/test_top.py` at commit 0a61281, 33 passed, 4 skipped, 6 xfailed in 914 s |
 | Whole chain against the bit-exact model, four cameras at full width | bit for bit at every unit boundary | met on 28 of the 29 short top-level cases at commit af0de96; `r2_3_loss_flag` fails there and at every earlier commit tried back to affab33 (known issues); all 29 were reported met at affab33 and in the CI dry run of a clean clone at commit 51007f4; the two long cases have not been run since the model's first-line rule changed | `tests/test_top.py`, local run at commit af0de96 |
+| Whole chain against the bit-exact model, four cameras at full width | bit for bit at every unit boundary | met on the 20 top-level cases that CI runs (29 tests of `tests/test_top.py` passed, 2 skipped) in a local run at commit 263aa9d, as in the CI dry run of a clean clone at commit 51007f4; the two long cases have not been run since the model's first-line rule changed | `tests/test_top.py`, local runs at commits affab33 and 263aa9d |
 | Centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
 | Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there | `runs/murphi.md` |
 | Pin plan, every port with its pin, bank and I/O standard | checked against the iodb | met | `tests/test_pins.py` |
@@ -83,6 +84,7 @@ camera, at a third above the unit's clock.
 | Result latency after the last mark | 1 ms | met in simulation, 12 to 18 us at 150,000 and 35,000 lines/s | `dr7_latency_*` |
 | Design fits the device | 83,640 LUTs | placed and routed at 74,030 TRELLIS_COMB (89%) in the first full run; the current netlist places at 68,659 COMB (82%) and 53,896 FF (64%), but its routing did not converge in 45 minutes | `runs/pnr-r2-first-full.md`, `runs/pnr-r5-second-full.md` |
 | LUT estimate of the requirements | 51,800 | not met: 41,916 LUT4 and 8,327 CCU2C at e3887be (42,938 and 8,661 at 51007f4) | `runs/ooc-camera_link.md` (whole design), `runs/pnr-r5-second-full.md` |
+| LUT estimate of the requirements | 51,800 | not met: 42,938 LUT4 and 8,661 CCU2C at 51007f4; 41,980 LUT4, 8,442 CCU2C and 53,169 flip-flops in synthesis at 9ba4f3f, not placed | `runs/pnr-r5-second-full.md`, `runs/ooc-matcher.md` |
 | Block RAM estimate | 110 | not met: 160 of 208 | `runs/pnr-r5-second-full.md` |
 | Multipliers | 108 | 104 | `runs/pnr-r2-first-full.md` |
 | pix_clk | 100 MHz | not met, 73.70 MHz | `runs/pnr-r2-first-full.md`, seed 1 |
@@ -103,6 +105,9 @@ camera, at a third above the unit's clock.
 | SDRAM controller out of context | 167 MHz | met, 269.69 and 262.88 MHz on seeds 1 and 2; 187.72 and 184.50 MHz with its I/O cells on the SDRAM pins | `runs/ooc-sdram_ctrl.md`, commit fb29854 |
 | SDRAM bus efficiency | 80% for 96-word writes and for 256-word reads | met, 92.2% and 96.7%, and 93.7% for the capture mix, refresh included | `tests/unit/sdram/run.sh`, commit fb29854 |
 | SDRAM refresh interval under full load | 7.8 us | met, 7.68 us longest in the unit bench, 7.70 us by derivation | `tests/unit/sdram/run.sh`, commit fb29854, `doc/budgets.rst` |
+| Matcher out of context | 100 MHz | met, 131.46 and 125.23 MHz on seeds 1 and 2, at 2,560 TRELLIS_COMB against a share of 1,800 LUTs | `runs/ooc-matcher.md`, commit fe46677 |
+| Ethernet out of context | 167 MHz | not met: sys_clk 170.24 and 162.63 MHz on seeds 1 and 2, rgmii_rxc 151.01 and 141.48 MHz, synthesized with `-nowidelut`; the failing sys_clk path is inside `async_fifo` | `runs/ooc-eth_subsystem.md`, commit 263aa9d |
+| pix_clk register read-back, 13 ports out of context | 133 MHz | met, 199.16 and 199.76 MHz | `runs/ooc-eth_subsystem.md`, `tests/unit/regbus/ooc.sh` |
 | Four seeds of the whole design, hold, netlist smoke test, coverage, four-state run | release runs | not run | |
 
 Not built yet: the capture DMA (the SDRAM controller `sdram_ctrl` is built and
@@ -137,8 +142,9 @@ entries must be taken out of the expected failures (they are strict), and
 - Timing is not closed on any fabric clock but rgmii_rxc in the whole design
   (`runs/pnr-r2-first-full.md`). The device was 89% full, and most of every
   failing path is routing. The current netlist has been placed but not routed
-  (`runs/pnr-r5-second-full.md`), so the register stage added for the pix_clk
-  path of the first run has no routed figure.
+  (`runs/pnr-r5-second-full.md`), so the register stage and the OR merge of
+  the register answers added for the pix_clk path of the first run, and the
+  two-step sequence compare of the register engine, have no routed figure.
 - The design exceeds the requirement's LUT and block RAM estimates. Per camera,
   the labeler, the camera link, the matcher and segmentation are over their
   shares; the figures are in `runs/ooc-*.md`. The camera link takes 2,038
@@ -189,6 +195,12 @@ entries must be taken out of the expected failures (they are strict), and
 - CI synthesizes and tries to place and route the whole design, which takes up
   to about 100 minutes of the CI run, far above the twenty minutes aimed at.
   The other tests take about 15 minutes.
+- `r2_3_loss_flag` unplugs camera 3 two lines after the tick that closes its
+  repeat 1, so the order of that result and the loss is decided by tens of
+  nanoseconds. One more sys_clk cycle per register datagram in the setup
+  (about 40 ns over the case) let the loss overtake the result, and the held
+  result then carried repeat 0. The case passes as the design stands, but its
+  loss sits too close to the close to stand such a shift.
 - Two long top-level cases (`dr8_origin_step`, `r2_1_stripe_truncation`, about
   11 minutes each) are left out of CI and run with `RMC_LONG=1`. They were run
   once by hand before the model learned that the first line after training is
