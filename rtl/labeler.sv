@@ -1608,6 +1608,7 @@ module labeler
     end else begin
       reg_ack   <= 1'b0;
       reg_error <= 1'b0;
+      reg_rdata <= '0;
       if (reading) begin
         if (turn == read_turn) begin
           reading   <= 1'b0;

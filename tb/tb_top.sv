@@ -230,6 +230,22 @@ module tb_top;
                  lines_seen, records, objects, results);
   end
 
+  // the fanouts merge register answers with an or, so a unit must hold its
+  // read data and error at zero in every cycle without an ack
+  always @(posedge dut.pix_clk)
+    if (!dut.pix_rst)
+      for (int k = 0; k < dut.PIX_PORTS; k++)
+        if (!dut.pix_local_ack[k] && (dut.pix_local_rdata[k] != 0 || dut.pix_local_error[k]))
+          fail($sformatf("pix_clk register port %0d answers %h without an ack", k,
+                         dut.pix_local_rdata[k]));
+
+  always @(posedge dut.obj_clk)
+    if (!dut.obj_rst)
+      for (int k = 0; k < dut.OBJ_PORTS; k++)
+        if (!dut.obj_local_ack[k] && (dut.obj_local_rdata[k] != 0 || dut.obj_local_error[k]))
+          fail($sformatf("obj_clk register port %0d answers %h without an ack", k,
+                         dut.obj_local_rdata[k]));
+
   // run, drain and stop
   initial begin
     real limit_us;
