@@ -12,6 +12,7 @@ BENCHES = {
     "matcher": [sys.executable, "tests/unit/matcher/run_bench.py"],
     "camera_link": ["make", "-C", "tests/unit/camera_link", "run"],
     "eth": ["sh", "tests/unit/eth/run.sh"],
+    "capture": ["sh", "tests/unit/capture/run.sh"],
 }
 
 

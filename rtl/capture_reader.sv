@@ -1,0 +1,211 @@
+// chunks are fetched into two halves of one EBR, so the next chunk is read
+// from the SDRAM while the current one is on the wire.
+module capture_reader (
+  input  logic        clk,
+  input  logic        rst,
+
+  // chunk requests
+  input  logic        chunk_request_valid,
+  output logic        chunk_request_ready,
+  input  logic [1:0]  chunk_request_camera,
+  input  logic [2:0]  chunk_request_slot,
+  input  logic [15:0] chunk_request_window,
+  input  logic [15:0] chunk_request_first,
+  input  logic [4:0]  chunk_request_count,
+
+  // slot manager
+  output logic        take_req,
+  output logic [1:0]  take_camera,
+  output logic [2:0]  take_slot,
+  output logic [15:0] take_window,
+  input  logic        take_ok,
+  input  logic        held_ok,
+  input  logic [17:0] take_size,
+  input  logic        take_incomplete,
+
+  // sdram reads
+  output logic        read_req,
+  output logic [22:0] read_addr,
+  output logic [8:0]  read_length,
+  input  logic        read_grant,
+  input  logic        rd_valid,
+  input  logic [31:0] rd_data,
+
+  // chunks to the transmitter
+  output logic        chunk_pending,
+  output logic [1:0]  chunk_camera,
+  output logic [2:0]  chunk_slot,
+  output logic [15:0] chunk_window,
+  output logic [15:0] chunk_number,
+  output logic [7:0]  chunk_status,
+  output logic [7:0]  chunk_flags,
+  output logic [10:0] chunk_length,
+  input  logic [7:0]  chunk_word_addr,
+  output logic [31:0] chunk_word,
+  input  logic        chunk_done,
+  output logic [31:0] chunks_sent
+);
+
+  typedef enum logic [1:0] {
+    S_IDLE,
+    S_TAKE,
+    S_RUN
+  } state_t;
+
+  state_t      state;
+  logic [16:0] request_last;
+  logic [16:0] fetch_last;
+  logic [16:0] next_fetch;
+  logic [17:0] size_words;
+  logic        flagged;
+  logic        stop;
+  logic        gone_due;
+  logic [15:0] gone_number;
+
+  assign chunk_request_ready = state == S_IDLE;
+  assign take_req            = state == S_TAKE;
+  assign chunk_camera        = take_camera;
+  assign chunk_slot          = take_slot;
+  assign chunk_window        = take_window;
+
+  // buffer halves
+  logic [31:0] buffer [512];
+  logic [1:0]  full;
+  logic [1:0][15:0] half_number;
+  logic [1:0][8:0]  half_words;
+  logic        fetch_half;
+  logic        present_half;
+  logic        fetching;
+  logic [8:0]  fetch_count;
+  logic [17:0] fetch_offset;
+  logic [17:0] fetch_remaining;
+
+  always_ff @(posedge clk)
+    if (rd_valid && fetching)
+      buffer[{fetch_half, fetch_count[7:0]}] <= rd_data;
+
+  always_ff @(posedge clk)
+    chunk_word <= buffer[{present_half, chunk_word_addr}];
+
+  assign fetch_offset    = {next_fetch[9:0], 8'h00};
+  assign fetch_remaining = size_words - fetch_offset;
+
+  logic [6:0] slot_index;
+
+  assign slot_index = 7'(3 * {take_camera, take_slot});
+  assign read_addr  = {slot_index, 16'h0000} + 23'(fetch_offset);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state         <= S_IDLE;
+      chunk_pending <= 1'b0;
+      read_req      <= 1'b0;
+      fetching      <= 1'b0;
+      full          <= '0;
+      chunks_sent   <= '0;
+    end else begin
+      case (state)
+        S_IDLE:
+          if (chunk_request_valid) begin
+            take_camera  <= chunk_request_camera;
+            take_slot    <= chunk_request_slot;
+            take_window  <= chunk_request_window;
+            next_fetch   <= 17'(chunk_request_first);
+            request_last <= 17'(chunk_request_first) + 17'(chunk_request_count) - 17'd1;
+            fetch_half   <= 1'b0;
+            present_half <= 1'b0;
+            full         <= '0;
+            stop         <= 1'b0;
+            state        <= S_TAKE;
+          end
+
+        S_TAKE:
+          if (take_ok && take_size != '0) begin
+            size_words  <= take_size;
+            flagged     <= take_incomplete;
+            fetch_last  <= request_last < 17'((take_size - 18'd1) >> 8) ? request_last
+                                                                         : 17'((take_size - 18'd1) >> 8);
+            gone_due    <= request_last > 17'((take_size - 18'd1) >> 8);
+            gone_number <= next_fetch > 17'((take_size - 18'd1) >> 8) ? next_fetch[15:0]
+                                                                      : 16'((take_size - 18'd1) >> 8) + 16'd1;
+            state       <= S_RUN;
+          end else begin
+            gone_due    <= 1'b1;
+            gone_number <= next_fetch[15:0];
+            fetch_last  <= '0;
+            stop        <= 1'b1;
+            state       <= S_RUN;
+          end
+
+        S_RUN: begin
+          // fetch
+          if (!fetching && !read_req && !stop && next_fetch <= fetch_last && !full[fetch_half]) begin
+            read_req    <= 1'b1;
+            read_length <= fetch_remaining > 18'd256 ? 9'd256 : 9'(fetch_remaining);
+          end
+          if (read_grant) begin
+            read_req    <= 1'b0;
+            fetching    <= 1'b1;
+            fetch_count <= '0;
+          end
+          if (fetching && rd_valid) begin
+            fetch_count <= fetch_count + 9'd1;
+            if (fetch_count + 9'd1 == read_length) begin
+              fetching                 <= 1'b0;
+              full[fetch_half]         <= 1'b1;
+              half_number[fetch_half]  <= next_fetch[15:0];
+              half_words[fetch_half]   <= read_length;
+              fetch_half               <= !fetch_half;
+              next_fetch               <= next_fetch + 17'd1;
+            end
+          end
+
+          // present
+          if (!chunk_pending) begin
+            if (!stop && full[present_half]) begin
+              chunk_pending <= 1'b1;
+              chunk_number  <= half_number[present_half];
+              chunk_flags   <= {7'd0, flagged};
+              if (held_ok) begin
+                chunk_status <= 8'd0;
+                chunk_length <= {half_words[present_half], 2'b00};
+              end else begin
+                chunk_status <= 8'd1;
+                chunk_length <= '0;
+                stop         <= 1'b1;
+                gone_due     <= 1'b0;
+              end
+            end else if ((stop || next_fetch > fetch_last) && !fetching && !read_req) begin
+              if (gone_due) begin
+                chunk_pending <= 1'b1;
+                chunk_number  <= gone_number;
+                chunk_status  <= 8'd1;
+                chunk_flags   <= '0;
+                chunk_length  <= '0;
+                gone_due      <= 1'b0;
+                stop          <= 1'b1;
+              end else begin
+                state <= S_IDLE;
+              end
+            end
+          end
+
+          if (chunk_done && chunk_pending) begin
+            chunk_pending <= 1'b0;
+            chunks_sent   <= chunks_sent + 32'd1;
+            if (chunk_status == 8'd0) begin
+              full[present_half] <= 1'b0;
+              present_half       <= !present_half;
+            end else begin
+              full <= '0;
+            end
+          end
+        end
+
+        default:
+          state <= S_IDLE;
+      endcase
+    end
+  end
+
+endmodule

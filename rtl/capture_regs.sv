@@ -1,0 +1,198 @@
+module capture_regs (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             init_done,
+
+  input  logic             reg_req,
+  input  logic             reg_write,
+  input  logic [15:0]      reg_addr,
+  input  logic [31:0]      reg_wdata,
+  output logic             reg_ack,
+  output logic [31:0]      reg_rdata,
+  output logic             reg_error,
+
+  // settings exchange with each pixel side
+  input  logic [3:0]       exchange_request,
+  output logic [3:0]       exchange_ack,
+  output logic [3:0][69:0] settings,
+  input  logic [3:0][31:0] status_dropped,
+  input  logic [3:0][11:0] status_deepest,
+
+  // slot manager
+  output logic             release_req,
+  output logic [1:0]       release_camera,
+  output logic [2:0]       release_slot,
+  output logic [15:0]      release_window,
+  output logic [1:0]       read_camera,
+  output logic [2:0]       read_slot,
+  input  logic [1:0]       read_state,
+  input  logic             read_incomplete,
+  input  logic [15:0]      read_window,
+  input  logic [15:0]      read_y,
+  input  logic [17:0]      read_size,
+  input  logic [3:0][31:0] skipped,
+  input  logic [31:0]      chunks_sent
+);
+
+  logic [3:0]       enable;
+  logic [3:0][9:0]  x0;
+  logic [3:0][10:0] width;
+  logic [3:0][13:0] lines;
+  logic [3:0][15:0] period;
+  logic [3:0][23:0] area;
+
+  logic [3:0][31:0] dropped;
+  logic [3:0][11:0] deepest;
+
+  // exchange: settings out and status in, both held while the other side looks
+  logic [3:0] request_sys;
+
+  cdc_sync #(.WIDTH(4)) u_request_sync (.clk(clk), .d(exchange_request), .q(request_sys));
+
+  for (genvar c = 0; c < 4; c++) begin : gen_exchange
+    logic [23:0] camera_area;
+    logic [17:0] size_words;
+
+    assign camera_area = area[c];
+    assign size_words  = 18'(camera_area >> 1) + 18'(camera_area >> 2);
+
+    always_ff @(posedge clk)
+      if (rst) begin
+        exchange_ack[c] <= 1'b0;
+        settings[c]     <= {1'b0, 10'd0, 11'd128, 14'd2048, 16'd1000, 18'd196608};
+        dropped[c]      <= '0;
+        deepest[c]      <= '0;
+      end else if (request_sys[c] != exchange_ack[c]) begin
+        settings[c]     <= {enable[c] && init_done, x0[c], width[c], lines[c], period[c], size_words};
+        dropped[c]      <= status_dropped[c];
+        deepest[c]      <= status_deepest[c];
+        exchange_ack[c] <= request_sys[c];
+      end
+  end
+
+  // access, answered two cycles after the request
+  logic        pending;
+  logic        pending_write;
+  logic [1:0]  camera;
+  logic        camera_ok;
+  logic [11:0] unit_address;
+  logic [31:0] data;
+  logic [10:0] new_width;
+  logic [13:0] new_lines;
+  logic [23:0] new_area;
+
+  assign read_camera = camera;
+  assign read_slot   = unit_address[2:0];
+
+  always_ff @(posedge clk) begin
+    pending <= reg_req && !rst;
+    if (reg_req) begin
+      pending_write <= reg_write;
+      camera        <= reg_addr[13:12];
+      camera_ok     <= reg_addr[15:14] == 2'd0;
+      unit_address  <= reg_addr[11:0];
+      data          <= reg_wdata;
+      new_width     <= reg_addr[11:0] == 12'h002 ? reg_wdata[10:0] : width[reg_addr[13:12]];
+      new_lines     <= reg_addr[11:0] == 12'h003 ? reg_wdata[13:0] : lines[reg_addr[13:12]];
+    end
+  end
+
+  // window bytes are width x lines x 3, at most 786,432
+  assign new_area = 24'(new_width) * 24'(new_lines);
+
+  logic [10:0] data_width;
+  logic [13:0] data_lines;
+  logic        data_wide;
+  logic        bad_x0;
+  logic        bad_width;
+  logic        bad_lines;
+  logic        bad_period;
+  logic        bad_release;
+  logic        refused;
+  logic        decoded;
+
+  assign data_width  = data[10:0];
+  assign data_lines  = data[13:0];
+  assign data_wide   = data[31:16] != '0;
+  assign bad_x0      = data_wide || data[15:10] != '0 || data[0]
+                    || 11'(data[9:0]) + width[camera] > 11'd1024;
+  assign bad_width   = data_wide || data[15:11] != '0 || data[1:0] != '0 || data_width == '0
+                    || data_width > 11'd1024 || 12'(x0[camera]) + 12'(data_width) > 12'd1024
+                    || new_area > 24'd262144;
+  assign bad_lines   = data_wide || data[15:14] != '0 || data_lines == '0 || data_lines > 14'd8192
+                    || new_area > 24'd262144;
+  assign bad_period  = data_wide || data[15:0] == '0;
+  assign bad_release = data[31:19] != '0;
+  assign decoded     = camera_ok && unit_address <= 12'h021;
+
+  always_comb
+    case (unit_address)
+      12'h001: refused = pending_write && bad_x0;
+      12'h002: refused = pending_write && bad_width;
+      12'h003: refused = pending_write && bad_lines;
+      12'h004: refused = pending_write && bad_period;
+      12'h020: refused = pending_write && bad_release;
+      default: refused = 1'b0;
+    endcase
+
+  always_ff @(posedge clk) begin
+    reg_ack     <= 1'b0;
+    release_req <= 1'b0;
+
+    if (rst) begin
+      enable <= '0;
+      x0     <= '0;
+      width  <= {4{11'd128}};
+      lines  <= {4{14'd2048}};
+      period <= {4{16'd1000}};
+      area   <= {4{24'd262144}};
+    end else if (pending) begin
+      reg_ack   <= 1'b1;
+      reg_error <= !decoded || refused;
+      reg_rdata <= '0;
+
+      if (decoded && pending_write && !refused)
+        case (unit_address)
+          12'h000: enable[camera] <= data[0];
+          12'h001: x0[camera] <= data[9:0];
+          12'h002: begin
+            width[camera] <= data[10:0];
+            area[camera]  <= new_area;
+          end
+          12'h003: begin
+            lines[camera] <= data[13:0];
+            area[camera]  <= new_area;
+          end
+          12'h004: period[camera] <= data[15:0];
+          12'h020: begin
+            release_req    <= 1'b1;
+            release_camera <= camera;
+            release_slot   <= data[18:16];
+            release_window <= data[15:0];
+          end
+          default: ;
+        endcase
+
+      if (decoded && !pending_write)
+        case (unit_address)
+          12'h000: reg_rdata <= 32'(enable[camera]);
+          12'h001: reg_rdata <= 32'(x0[camera]);
+          12'h002: reg_rdata <= 32'(width[camera]);
+          12'h003: reg_rdata <= 32'(lines[camera]);
+          12'h004: reg_rdata <= 32'(period[camera]);
+          12'h005: reg_rdata <= skipped[camera];
+          12'h006: reg_rdata <= dropped[camera];
+          12'h007: reg_rdata <= 32'(deepest[camera]);
+          12'h021: reg_rdata <= camera == 2'd0 ? chunks_sent : '0;
+          default:
+            case (unit_address[11:3])
+              9'h001: reg_rdata <= {13'd0, read_incomplete, read_state, read_window};
+              9'h002: reg_rdata <= 32'(read_y);
+              9'h003: reg_rdata <= 32'({read_size, 2'b00});
+              default: ;
+            endcase
+        endcase
+    end
+  end
+
+endmodule

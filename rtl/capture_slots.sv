@@ -1,0 +1,256 @@
+module capture_slots #(
+  parameter int TICK_CYCLES   = 125_000,
+  parameter int TIMEOUT_TICKS = 100
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  // window start and end, per camera
+  input  logic [3:0]       start_req,
+  input  logic [3:0][15:0] start_y,
+  input  logic [3:0][17:0] start_size,
+  output logic [3:0]       start_done,
+  output logic             start_ok,
+  output logic [2:0]       start_slot,
+  input  logic [3:0]       end_req,
+  input  logic [3:0][2:0]  end_slot,
+  input  logic [3:0]       end_incomplete,
+  output logic [3:0]       end_done,
+
+  // chunk reader
+  input  logic             take_req,
+  input  logic [1:0]       take_camera,
+  input  logic [2:0]       take_slot,
+  input  logic [15:0]      take_window,
+  output logic             take_ok,
+  output logic             held_ok,
+  output logic [17:0]      take_size,
+  output logic             take_incomplete,
+
+  // registers
+  input  logic             release_req,
+  input  logic [1:0]       release_camera,
+  input  logic [2:0]       release_slot,
+  input  logic [15:0]      release_window,
+  input  logic [1:0]       read_camera,
+  input  logic [2:0]       read_slot,
+  output logic [1:0]       read_state,
+  output logic             read_incomplete,
+  output logic [15:0]      read_window,
+  output logic [15:0]      read_y,
+  output logic [17:0]      read_size,
+  output logic [3:0][31:0] skipped
+);
+
+  localparam logic [1:0] FREE    = 2'd0;
+  localparam logic [1:0] WRITING = 2'd1;
+  localparam logic [1:0] READY   = 2'd2;
+  localparam logic [1:0] READING = 2'd3;
+
+  logic [31:0][1:0] state;
+  logic [31:0]      incomplete;
+  logic [31:0][6:0] timer;
+
+  (* ram_style = "distributed" *) logic [15:0] window_table [32];
+  (* ram_style = "distributed" *) logic [15:0] y_table [32];
+  (* ram_style = "distributed" *) logic [17:0] size_table [32];
+
+  logic [3:0][15:0] counter;
+
+  // start, one camera at a time
+  typedef enum logic [1:0] {
+    S_IDLE,
+    S_SCAN,
+    S_COMMIT
+  } scan_state_t;
+
+  scan_state_t scan_state;
+  logic [1:0]  camera;
+  logic [3:0]  scan_index;
+  logic        found;
+  logic [2:0]  best;
+  logic [15:0] best_age;
+  logic [15:0] age;
+  logic [4:0]  scan_address;
+  logic [7:0]  free_map;
+  logic        any_free;
+  logic [2:0]  lowest_free;
+  logic        commit;
+  logic [4:0]  commit_address;
+  logic        skip;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++)
+      free_map[s] = state[{camera, 3'(s)}] == FREE;
+    any_free    = free_map != '0;
+    lowest_free = '0;
+    for (int s = 7; s >= 0; s--)
+      if (free_map[s])
+        lowest_free = 3'(s);
+  end
+
+  assign scan_address = {camera, scan_index[2:0]};
+  assign age          = counter[camera] - window_table[scan_address];
+
+  always_comb begin
+    commit         = 1'b0;
+    skip           = 1'b0;
+    commit_address = {camera, lowest_free};
+    if (scan_state == S_COMMIT) begin
+      if (any_free)
+        commit = 1'b1;
+      else if (found && state[{camera, best}] == READY
+               && !(take_req && {take_camera, take_slot} == {camera, best})) begin
+        commit         = 1'b1;
+        commit_address = {camera, best};
+      end else if (!found)
+        skip = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_done <= '0;
+
+    if (rst) begin
+      scan_state <= S_IDLE;
+      camera     <= '0;
+      counter    <= '0;
+      skipped    <= '0;
+    end else begin
+      case (scan_state)
+        S_IDLE:
+          if (start_req[camera] && !start_done[camera]) begin
+            scan_index <= '0;
+            found      <= 1'b0;
+            scan_state <= S_SCAN;
+          end else begin
+            camera <= camera + 2'd1;
+          end
+
+        S_SCAN:
+          if (any_free) begin
+            scan_state <= S_COMMIT;
+          end else begin
+            if (state[scan_address] == READY && (!found || age > best_age)) begin
+              found    <= 1'b1;
+              best     <= scan_index[2:0];
+              best_age <= age;
+            end
+            scan_index <= scan_index + 4'd1;
+            if (scan_index == 4'd7)
+              scan_state <= S_COMMIT;
+          end
+
+        S_COMMIT: begin
+          if (commit || skip) begin
+            start_done[camera] <= 1'b1;
+            start_ok           <= commit;
+            start_slot         <= commit_address[2:0];
+            counter[camera]    <= counter[camera] + 16'd1;
+            if (skip)
+              skipped[camera] <= skipped[camera] + 32'd1;
+            scan_state <= S_IDLE;
+            camera     <= camera + 2'd1;
+          end else begin
+            scan_index <= '0;
+            found      <= 1'b0;
+            scan_state <= S_SCAN;
+          end
+        end
+
+        default:
+          scan_state <= S_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (commit) begin
+      window_table[commit_address] <= counter[camera];
+      y_table[commit_address]      <= start_y[camera];
+      size_table[commit_address]   <= start_size[camera];
+    end
+
+  // reader and register lookups
+  logic [4:0] take_address;
+  logic [4:0] release_address;
+  logic [4:0] read_address;
+  logic       take_match;
+  logic       release_match;
+
+  assign take_address    = {take_camera, take_slot};
+  assign release_address = {release_camera, release_slot};
+  assign read_address    = {read_camera, read_slot};
+
+  logic [1:0] take_state;
+  logic [1:0] release_state;
+
+  assign take_state    = state[take_address];
+  assign release_state = state[release_address];
+
+  assign take_match = window_table[take_address] == take_window && take_state[1]
+                   && !(commit && commit_address == take_address);
+  assign take_ok    = take_req && take_match;
+  assign held_ok    = take_state == READING && window_table[take_address] == take_window;
+
+  assign take_size       = size_table[take_address];
+  assign take_incomplete = incomplete[take_address];
+
+  assign release_match = release_req && (release_state == READY || release_state == READING)
+                      && window_table[release_address] == release_window
+                      && !(commit && commit_address == release_address);
+
+  assign read_state      = state[read_address];
+  assign read_incomplete = incomplete[read_address];
+  assign read_window     = window_table[read_address];
+  assign read_y          = y_table[read_address];
+  assign read_size       = size_table[read_address];
+
+  // read time-out
+  logic [31:0] tick_count;
+  logic        tick;
+
+  always_ff @(posedge clk) begin
+    tick <= 1'b0;
+    if (rst || tick_count == 32'(TICK_CYCLES - 1)) begin
+      tick_count <= '0;
+      tick       <= !rst;
+    end else begin
+      tick_count <= tick_count + 32'd1;
+    end
+  end
+
+  // slot states
+  always_ff @(posedge clk) begin
+    end_done <= '0;
+
+    if (rst) begin
+      state      <= '0;
+      incomplete <= '0;
+    end else begin
+      for (int a = 0; a < 32; a++) begin
+        if (commit && commit_address == 5'(a)) begin
+          state[a]      <= WRITING;
+          incomplete[a] <= 1'b0;
+        end else if (end_req[a / 8] && !end_done[a / 8] && end_slot[a / 8] == 3'(a % 8)) begin
+          state[a]      <= READY;
+          incomplete[a] <= end_incomplete[a / 8];
+        end else if (release_match && release_address == 5'(a)) begin
+          state[a] <= FREE;
+        end else if (take_ok && take_address == 5'(a)) begin
+          state[a] <= READING;
+          timer[a] <= '0;
+        end else if (state[a] == READING && tick) begin
+          timer[a] <= timer[a] + 7'd1;
+          if (timer[a] == 7'(TIMEOUT_TICKS - 1))
+            state[a] <= READY;
+        end
+      end
+
+      for (int c = 0; c < 4; c++)
+        if (end_req[c] && !end_done[c])
+          end_done[c] <= 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,292 @@
+module capture_top #(
+  parameter int TICK_CYCLES      = 125_000,
+  parameter int TIMEOUT_TICKS    = 100,
+  parameter int INIT_CYCLES      = 25_000
+) (
+  input  logic             pix_clk,
+  input  logic             pix_rst,
+  input  logic [3:0]       px_valid,
+  input  logic [3:0][47:0] px_data,
+  input  logic [3:0]       px_first,
+  input  logic [3:0]       px_last,
+  input  logic [3:0][15:0] line_y,
+
+  input  logic             sys_clk,
+  input  logic             sys_rst,
+
+  // block 6 register port
+  input  logic             reg_req,
+  input  logic             reg_write,
+  input  logic [15:0]      reg_addr,
+  input  logic [31:0]      reg_wdata,
+  output logic             reg_ack,
+  output logic [31:0]      reg_rdata,
+  output logic             reg_error,
+
+  // capture readout
+  input  logic             chunk_request_valid,
+  output logic             chunk_request_ready,
+  input  logic [1:0]       chunk_request_camera,
+  input  logic [2:0]       chunk_request_slot,
+  input  logic [15:0]      chunk_request_window,
+  input  logic [15:0]      chunk_request_first,
+  input  logic [4:0]       chunk_request_count,
+  output logic             chunk_pending,
+  output logic [1:0]       chunk_camera,
+  output logic [2:0]       chunk_slot,
+  output logic [15:0]      chunk_window,
+  output logic [15:0]      chunk_number,
+  output logic [7:0]       chunk_status,
+  output logic [7:0]       chunk_flags,
+  output logic [10:0]      chunk_length,
+  input  logic [7:0]       chunk_word_addr,
+  output logic [31:0]      chunk_word,
+  input  logic             chunk_done,
+
+  output wire              sdram_cke,
+  output wire              sdram_cs_n,
+  output wire              sdram_ras_n,
+  output wire              sdram_cas_n,
+  output wire              sdram_we_n,
+  output wire  [1:0]       sdram_ba,
+  output wire  [12:0]      sdram_a,
+  inout  wire  [31:0]      sdram_dq,
+  output wire  [3:0]       sdram_dqm
+);
+
+  logic        init_done;
+  logic [3:0]  exchange_request;
+  logic [3:0]  exchange_ack;
+  logic [3:0][69:0] settings;
+  logic [3:0][31:0] status_dropped;
+  logic [3:0][11:0] status_deepest;
+
+  logic [3:0]       start_req;
+  logic [3:0][15:0] start_y;
+  logic [3:0][17:0] start_size;
+  logic [3:0]       start_done;
+  logic             start_ok;
+  logic [2:0]       start_slot;
+  logic [3:0]       end_req;
+  logic [3:0][2:0]  end_slot;
+  logic [3:0]       end_incomplete;
+  logic [3:0]       end_done;
+
+  logic [3:0]       burst_req;
+  logic [3:0][22:0] burst_addr;
+  logic [3:0][8:0]  burst_length;
+  logic [3:0]       burst_grant;
+  logic [3:0]       burst_done;
+  logic [3:0]       channel_take;
+  logic [3:0][31:0] channel_data;
+
+  // per camera: pixel side, write fifo, sys side
+  for (genvar c = 0; c < 4; c++) begin : gen_channel
+    logic        fifo_wr_en;
+    logic [35:0] fifo_wr_data;
+    logic [9:0]  fifo_wr_free;
+    logic        fifo_rd_en;
+    logic [35:0] fifo_rd_data;
+    logic        fifo_rd_empty;
+    logic [9:0]  records_gray;
+
+    capture_pixel u_pixel (
+      .pix_clk(pix_clk), .pix_rst(pix_rst), .sys_rst(sys_rst),
+      .px_valid(px_valid[c]), .px_data(px_data[c]), .px_first(px_first[c]),
+      .px_last(px_last[c]), .line_y(line_y[c]),
+      .exchange_request(exchange_request[c]), .exchange_ack(exchange_ack[c]),
+      .settings(settings[c]), .status_dropped(status_dropped[c]),
+      .status_deepest(status_deepest[c]),
+      .fifo_wr_en(fifo_wr_en), .fifo_wr_data(fifo_wr_data), .fifo_wr_free(fifo_wr_free),
+      .records_gray(records_gray));
+
+    async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) u_fifo (
+      .wr_clk(pix_clk), .wr_rst(pix_rst), .wr_en(fifo_wr_en), .wr_data(fifo_wr_data),
+      .wr_free(fifo_wr_free),
+      .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_en(fifo_rd_en), .rd_data(fifo_rd_data),
+      .rd_empty(fifo_rd_empty));
+
+    capture_channel #(.CAMERA(c)) u_channel (
+      .clk(sys_clk), .rst(sys_rst), .pix_rst(pix_rst),
+      .fifo_rd_en(fifo_rd_en), .fifo_rd_data(fifo_rd_data), .fifo_rd_empty(fifo_rd_empty),
+      .records_gray(records_gray),
+      .start_req(start_req[c]), .start_y(start_y[c]), .start_size(start_size[c]),
+      .start_done(start_done[c]), .start_ok(start_ok), .start_slot(start_slot),
+      .end_req(end_req[c]), .end_slot(end_slot[c]), .end_incomplete(end_incomplete[c]),
+      .end_done(end_done[c]),
+      .burst_req(burst_req[c]), .burst_addr(burst_addr[c]), .burst_length(burst_length[c]),
+      .burst_grant(burst_grant[c]), .burst_done(burst_done[c]),
+      .wr_take(channel_take[c]), .wr_data(channel_data[c]));
+  end
+
+  // slots
+  logic        take_req;
+  logic [1:0]  take_camera;
+  logic [2:0]  take_slot;
+  logic [15:0] take_window;
+  logic        take_ok;
+  logic        held_ok;
+  logic [17:0] take_size;
+  logic        take_incomplete;
+  logic        release_req;
+  logic [1:0]  release_camera;
+  logic [2:0]  release_slot;
+  logic [15:0] release_window;
+  logic [1:0]  read_camera;
+  logic [2:0]  read_slot;
+  logic [1:0]  read_state;
+  logic        read_incomplete;
+  logic [15:0] read_window;
+  logic [15:0] read_y;
+  logic [17:0] read_size;
+  logic [3:0][31:0] skipped;
+  logic [31:0] chunks_sent;
+
+  capture_slots #(.TICK_CYCLES(TICK_CYCLES), .TIMEOUT_TICKS(TIMEOUT_TICKS)) u_slots (
+    .clk(sys_clk), .rst(sys_rst),
+    .start_req(start_req), .start_y(start_y), .start_size(start_size),
+    .start_done(start_done), .start_ok(start_ok), .start_slot(start_slot),
+    .end_req(end_req), .end_slot(end_slot), .end_incomplete(end_incomplete),
+    .end_done(end_done),
+    .take_req(take_req), .take_camera(take_camera), .take_slot(take_slot),
+    .take_window(take_window), .take_ok(take_ok), .held_ok(held_ok),
+    .take_size(take_size), .take_incomplete(take_incomplete),
+    .release_req(release_req), .release_camera(release_camera),
+    .release_slot(release_slot), .release_window(release_window),
+    .read_camera(read_camera), .read_slot(read_slot), .read_state(read_state),
+    .read_incomplete(read_incomplete), .read_window(read_window), .read_y(read_y),
+    .read_size(read_size), .skipped(skipped));
+
+  capture_regs u_regs (
+    .clk(sys_clk), .rst(sys_rst), .init_done(init_done),
+    .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_error(reg_error),
+    .exchange_request(exchange_request), .exchange_ack(exchange_ack),
+    .settings(settings), .status_dropped(status_dropped), .status_deepest(status_deepest),
+    .release_req(release_req), .release_camera(release_camera),
+    .release_slot(release_slot), .release_window(release_window),
+    .read_camera(read_camera), .read_slot(read_slot), .read_state(read_state),
+    .read_incomplete(read_incomplete), .read_window(read_window), .read_y(read_y),
+    .read_size(read_size), .skipped(skipped), .chunks_sent(chunks_sent));
+
+  // chunk reader
+  logic        read_req;
+  logic [22:0] read_addr;
+  logic [8:0]  read_length;
+  logic        read_grant;
+  logic        rd_valid;
+  logic [31:0] rd_data;
+
+  capture_reader u_reader (
+    .clk(sys_clk), .rst(sys_rst),
+    .chunk_request_valid(chunk_request_valid), .chunk_request_ready(chunk_request_ready),
+    .chunk_request_camera(chunk_request_camera), .chunk_request_slot(chunk_request_slot),
+    .chunk_request_window(chunk_request_window), .chunk_request_first(chunk_request_first),
+    .chunk_request_count(chunk_request_count),
+    .take_req(take_req), .take_camera(take_camera), .take_slot(take_slot),
+    .take_window(take_window), .take_ok(take_ok), .held_ok(held_ok),
+    .take_size(take_size), .take_incomplete(take_incomplete),
+    .read_req(read_req), .read_addr(read_addr), .read_length(read_length),
+    .read_grant(read_grant), .rd_valid(rd_valid), .rd_data(rd_data),
+    .chunk_pending(chunk_pending), .chunk_camera(chunk_camera), .chunk_slot(chunk_slot),
+    .chunk_window(chunk_window), .chunk_number(chunk_number), .chunk_status(chunk_status),
+    .chunk_flags(chunk_flags), .chunk_length(chunk_length),
+    .chunk_word_addr(chunk_word_addr), .chunk_word(chunk_word), .chunk_done(chunk_done),
+    .chunks_sent(chunks_sent));
+
+  // arbiter: the four writers and the reader in turn, one burst each
+  typedef enum logic [1:0] {
+    A_PICK,
+    A_COMMAND,
+    A_DATA
+  } arbiter_state_t;
+
+  arbiter_state_t arbiter_state;
+  logic [2:0]  turn;
+  logic [2:0]  owner;
+  logic        cmd_valid;
+  logic        cmd_ready;
+  logic        cmd_write;
+  logic [22:0] cmd_addr;
+  logic [8:0]  cmd_length;
+  logic        wr_take;
+  logic [31:0] wr_data;
+  logic [8:0]  takes_left;
+  logic        requesting;
+
+  logic [1:0] turn_camera;
+
+  assign turn_camera = turn[1:0];
+  assign requesting  = turn == 3'd4 ? read_req : burst_req[turn_camera];
+
+  for (genvar c = 0; c < 4; c++) begin : gen_take
+    assign channel_take[c] = wr_take && owner == 3'(c);
+  end
+
+  assign wr_data = channel_data[owner[1:0]];
+
+  always_ff @(posedge sys_clk) begin
+    burst_grant <= '0;
+    burst_done  <= '0;
+    read_grant  <= 1'b0;
+
+    if (sys_rst) begin
+      arbiter_state <= A_PICK;
+      turn          <= '0;
+      owner         <= '0;
+      cmd_valid     <= 1'b0;
+    end else begin
+      case (arbiter_state)
+        A_PICK:
+          if (requesting && !burst_grant[turn[1:0]] && !read_grant) begin
+            cmd_valid     <= 1'b1;
+            cmd_write     <= turn != 3'd4;
+            cmd_addr      <= turn == 3'd4 ? read_addr : burst_addr[turn[1:0]];
+            cmd_length    <= turn == 3'd4 ? read_length : burst_length[turn[1:0]];
+            owner         <= turn;
+            arbiter_state <= A_COMMAND;
+          end else begin
+            turn <= turn == 3'd4 ? 3'd0 : turn + 3'd1;
+          end
+
+        A_COMMAND:
+          if (cmd_ready) begin
+            cmd_valid <= 1'b0;
+            if (cmd_write) begin
+              burst_grant[owner[1:0]] <= 1'b1;
+              takes_left    <= cmd_length - 9'(wr_take);
+              arbiter_state <= A_DATA;
+            end else begin
+              read_grant    <= 1'b1;
+              arbiter_state <= A_PICK;
+              turn          <= 3'd0;
+            end
+          end
+
+        A_DATA:
+          if (takes_left == '0) begin
+            burst_done[owner[1:0]] <= 1'b1;
+            arbiter_state <= A_PICK;
+            turn          <= owner + 3'd1;
+          end else if (wr_take) begin
+            takes_left <= takes_left - 9'd1;
+          end
+
+        default:
+          arbiter_state <= A_PICK;
+      endcase
+    end
+  end
+
+  sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES)) u_sdram (
+    .sys_clk(sys_clk), .sys_rst(sys_rst),
+    .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_write(cmd_write),
+    .cmd_addr(cmd_addr), .cmd_length(cmd_length),
+    .wr_take(wr_take), .wr_data(wr_data),
+    .rd_valid(rd_valid), .rd_data(rd_data),
+    .init_done(init_done),
+    .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
+    .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba),
+    .sdram_a(sdram_a), .sdram_dq(sdram_dq), .sdram_dqm(sdram_dqm));
+
+endmodule
