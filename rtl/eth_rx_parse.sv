@@ -29,7 +29,15 @@ module eth_rx_parse (
   output logic [15:0] request_length,
   output logic [95:0] request_header,
   input  logic [7:0]  operation_addr,
-  output logic [31:0] operation_data
+  output logic [31:0] operation_data,
+
+  // capture chunk request, offered for one cycle and dropped if not taken
+  output logic        chunk_request_valid,
+  output logic [1:0]  chunk_request_camera,
+  output logic [2:0]  chunk_request_slot,
+  output logic [15:0] chunk_request_window,
+  output logic [15:0] chunk_request_first,
+  output logic [4:0]  chunk_request_count
 );
 
   localparam int OPERATIONS_AT = 54;
@@ -186,6 +194,9 @@ module eth_rx_parse (
   // frame end
   logic address_ok;
   logic is_request;
+  logic is_datagram;
+  logic is_chunk_type;
+  logic is_chunk_request;
   logic is_arp;
   logic runt;
 
@@ -193,9 +204,23 @@ module eth_rx_parse (
 
   assign address_ok = mac_own || mac_broadcast;
   // the ip length bounds the datagram, and the udp length must agree with it
-  assign is_request = address_ok && ethertype == 16'h0800 && ip_header_ok && ip_sum_ok
-                   && ip_udp && ip_to_device && port_ok && lengths_ok
-                   && 16'(pos) >= datagram_end;
+  assign is_datagram = address_ok && ethertype == 16'h0800 && ip_header_ok && ip_sum_ok
+                    && ip_udp && ip_to_device && port_ok && lengths_ok
+                    && 16'(pos) >= datagram_end;
+
+  // a chunk request goes to capture and never waits for the engine
+  assign is_chunk_type    = request_header[71:64] == 8'h03;
+  assign is_request       = is_datagram && !is_chunk_type;
+  assign is_chunk_request = is_datagram && is_chunk_type && udp_length == 16'd20
+                         && request_header[95:72] == 24'h524D01
+                         && request_header[63:58] == '0 && request_header[55:51] == '0
+                         && request_header[15:0] != '0 && request_header[15:0] <= 16'd16;
+
+  assign chunk_request_camera = request_header[57:56];
+  assign chunk_request_slot   = request_header[50:48];
+  assign chunk_request_window = request_header[47:32];
+  assign chunk_request_first  = request_header[31:16];
+  assign chunk_request_count  = request_header[4:0];
   assign is_arp     = address_ok && ethertype == 16'h0806 && arp_fixed_ok
                    && arp_opcode_ok && arp_to_device && pos >= 11'd42;
 
@@ -203,6 +228,7 @@ module eth_rx_parse (
     frame_good <= 1'b0;
     frame_bad  <= 1'b0;
     arp_valid  <= 1'b0;
+    chunk_request_valid <= 1'b0;
 
     if (rst) begin
       request_valid <= 1'b0;
@@ -216,6 +242,7 @@ module eth_rx_parse (
         if (status == 3'b001 && !runt) begin
           arp_valid      <= is_arp;
           request_valid  <= is_request;
+          chunk_request_valid <= is_chunk_request;
           request_length <= udp_length - 16'd8;
         end
       end

@@ -42,6 +42,42 @@ module eth_subsystem (
 
   output logic [7:0]       domain_reset,
 
+  // block 6 and block 7 register ports, address {camera, unit address}
+  output logic             block6_reg_req,
+  output logic             block6_reg_write,
+  output logic [15:0]      block6_reg_addr,
+  output logic [31:0]      block6_reg_wdata,
+  input  logic             block6_reg_ack,
+  input  logic [31:0]      block6_reg_rdata,
+  input  logic             block6_reg_error,
+  output logic             block7_reg_req,
+  output logic             block7_reg_write,
+  output logic [15:0]      block7_reg_addr,
+  output logic [31:0]      block7_reg_wdata,
+  input  logic             block7_reg_ack,
+  input  logic [31:0]      block7_reg_rdata,
+  input  logic             block7_reg_error,
+
+  // capture readout
+  output logic             chunk_request_valid,
+  input  logic             chunk_request_ready,
+  output logic [1:0]       chunk_request_camera,
+  output logic [2:0]       chunk_request_slot,
+  output logic [15:0]      chunk_request_window,
+  output logic [15:0]      chunk_request_first,
+  output logic [4:0]       chunk_request_count,
+  input  logic             chunk_pending,
+  input  logic [1:0]       chunk_camera,
+  input  logic [2:0]       chunk_slot,
+  input  logic [15:0]      chunk_window,
+  input  logic [15:0]      chunk_number,
+  input  logic [7:0]       chunk_status,
+  input  logic [7:0]       chunk_flags,
+  input  logic [10:0]      chunk_length,
+  output logic [7:0]       chunk_word_addr,
+  input  logic [31:0]      chunk_word,
+  output logic             chunk_done,
+
   input  logic [3:0]       res_valid,
   input  logic [3:0][31:0] res_data,
   input  logic [3:0]       res_last,
@@ -123,7 +159,22 @@ module eth_subsystem (
     .request_valid(request_valid), .request_taken(request_taken),
     .request_mac(request_mac), .request_ip(request_ip), .request_port(request_port),
     .request_length(request_length), .request_header(request_header),
-    .operation_addr(operation_addr), .operation_data(operation_data));
+    .operation_addr(operation_addr), .operation_data(operation_data),
+    .chunk_request_valid(chunk_request_valid), .chunk_request_camera(chunk_request_camera),
+    .chunk_request_slot(chunk_request_slot), .chunk_request_window(chunk_request_window),
+    .chunk_request_first(chunk_request_first), .chunk_request_count(chunk_request_count));
+
+  // chunks go back to whoever asked for the request that capture took
+  logic [47:0] chunk_mac;
+  logic [31:0] chunk_ip;
+  logic [15:0] chunk_port;
+
+  always_ff @(posedge sys_clk)
+    if (chunk_request_valid && chunk_request_ready) begin
+      chunk_mac  <= request_mac;
+      chunk_ip   <= request_ip;
+      chunk_port <= request_port;
+    end
 
   // register bus
   logic        bus_req;
@@ -156,11 +207,13 @@ module eth_subsystem (
     .response_header(response_header), .response_word_addr(response_word_addr),
     .response_word(response_word));
 
-  // block routing: 0 local, 1 2 5 pix_clk, 3 4 obj_clk, others not built
+  // block routing: 0 local, 1 2 5 pix_clk, 3 4 obj_clk, 6 7 sys_clk ports
   logic [3:0]  block;
   logic        to_local;
   logic        to_pix;
   logic        to_obj;
+  logic        to_block6;
+  logic        to_block7;
   logic        local_ack;
   logic [31:0] local_rdata;
   logic        local_error;
@@ -178,13 +231,24 @@ module eth_subsystem (
   assign to_local  = block == 4'd0;
   assign to_pix    = block == 4'd1 || block == 4'd2 || block == 4'd5;
   assign to_obj    = block == 4'd3 || block == 4'd4;
+  assign to_block6 = block == 4'd6 && bus_addr[15:12] == 4'd0;
+  assign to_block7 = block == 4'd7 && bus_addr[15:12] == 4'd0;
   assign bus_ready = pix_ready && obj_ready;
 
+  assign block6_reg_req   = bus_req && to_block6;
+  assign block6_reg_write = bus_write;
+  assign block6_reg_addr  = {bus_addr[19:16], bus_addr[11:0]};
+  assign block6_reg_wdata = bus_wdata;
+  assign block7_reg_req   = bus_req && to_block7;
+  assign block7_reg_write = bus_write;
+  assign block7_reg_addr  = {bus_addr[19:16], bus_addr[11:0]};
+  assign block7_reg_wdata = bus_wdata;
+
   always_ff @(posedge sys_clk)
-    absent_ack <= bus_req && !to_local && !to_pix && !to_obj;
+    absent_ack <= bus_req && !to_local && !to_pix && !to_obj && !to_block6 && !to_block7;
 
   always_comb begin
-    bus_ack   = local_ack || pix_ack || obj_ack || absent_ack;
+    bus_ack   = local_ack || pix_ack || obj_ack || block6_reg_ack || block7_reg_ack || absent_ack;
     bus_rdata = '0;
     bus_error = 1'b1;
     if (local_ack) begin
@@ -196,6 +260,12 @@ module eth_subsystem (
     end else if (obj_ack) begin
       bus_rdata = obj_rdata;
       bus_error = obj_error;
+    end else if (block6_reg_ack) begin
+      bus_rdata = block6_reg_rdata;
+      bus_error = block6_reg_error;
+    end else if (block7_reg_ack) begin
+      bus_rdata = block7_reg_rdata;
+      bus_error = block7_reg_error;
     end
   end
 
@@ -265,6 +335,11 @@ module eth_subsystem (
     .response_header(response_header), .response_word_addr(response_word_addr),
     .response_word(response_word),
     .arp_valid(arp_valid), .arp_mac(arp_mac), .arp_ip(arp_ip),
+    .chunk_pending(chunk_pending), .chunk_done(chunk_done),
+    .chunk_mac(chunk_mac), .chunk_ip(chunk_ip), .chunk_port(chunk_port),
+    .chunk_header({16'h524D, 8'h01, 8'h83, 6'd0, chunk_camera, 5'd0, chunk_slot,
+                   chunk_window, chunk_number, chunk_status, chunk_flags}),
+    .chunk_length(chunk_length), .chunk_word_addr(chunk_word_addr), .chunk_word(chunk_word),
     .tx_byte(tx_byte), .tx_en(tx_en), .frame_sent(frame_sent));
 
   eth_rgmii_tx u_rgmii_tx (

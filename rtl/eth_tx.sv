@@ -30,6 +30,17 @@ module eth_tx (
   input  logic [47:0] arp_mac,
   input  logic [31:0] arp_ip,
 
+  // capture chunks
+  input  logic        chunk_pending,
+  output logic        chunk_done,
+  input  logic [47:0] chunk_mac,
+  input  logic [31:0] chunk_ip,
+  input  logic [15:0] chunk_port,
+  input  logic [95:0] chunk_header,
+  input  logic [10:0] chunk_length,
+  output logic [7:0]  chunk_word_addr,
+  input  logic [31:0] chunk_word,
+
   output logic [7:0]  tx_byte,
   output logic        tx_en,
   output logic        frame_sent
@@ -55,7 +66,8 @@ module eth_tx (
   typedef enum logic [1:0] {
     KIND_RESULT,
     KIND_RESPONSE,
-    KIND_ARP
+    KIND_ARP,
+    KIND_CHUNK
   } kind_t;
 
   state_t state;
@@ -94,7 +106,11 @@ module eth_tx (
   logic [16:0] sum_d;
   logic [15:0] ip_checksum;
 
-  assign ip_length = 16'(payload_bytes) + 16'd28;
+  logic [31:0]  payload_word;
+
+  assign ip_length    = 16'(payload_bytes) + 16'd28;
+  assign payload_word = kind == KIND_RESULT ? result_word
+                      : kind == KIND_CHUNK ? chunk_word : response_word;
   assign sum_d     = 17'(sum_c[15:0]) + 17'(sum_c[18:16]);
 
   // byte stream before the fcs stage
@@ -116,10 +132,12 @@ module eth_tx (
 
   assign result_word_addr   = word_addr[4:0];
   assign response_word_addr = word_addr;
+  assign chunk_word_addr    = word_addr;
 
   always_ff @(posedge clk) begin
     result_grant  <= 1'b0;
     response_done <= 1'b0;
+    chunk_done    <= 1'b0;
     frame_sent    <= 1'b0;
     stream_en     <= 1'b0;
     stream_crc    <= 1'b0;
@@ -146,6 +164,9 @@ module eth_tx (
           end else if (arp_pending) begin
             kind  <= KIND_ARP;
             state <= S_LATCH;
+          end else if (chunk_pending && !chunk_done) begin
+            kind  <= KIND_CHUNK;
+            state <= S_LATCH;
           end
         end
 
@@ -168,6 +189,15 @@ module eth_tx (
               payload_bytes <= 11'd12 + {response_header[39:32], 3'b000};
               payload_words <= {response_header[39:32], 1'b0};
               bus_header    <= response_header;
+            end
+            KIND_CHUNK: begin
+              dst_mac       <= chunk_mac;
+              dst_ip        <= chunk_ip;
+              src_port      <= 16'h5244;
+              dst_port      <= chunk_port;
+              payload_bytes <= 11'd12 + chunk_length;
+              payload_words <= 9'(chunk_length[10:2]);
+              bus_header    <= chunk_header;
             end
             default: begin
               dst_mac       <= arp_reply_mac;
@@ -210,7 +240,7 @@ module eth_tx (
                             8'd64, 8'd17, ip_checksum, device_ip, dst_ip,
                             src_port, dst_port, ip_length - 16'd20, 16'h0000,
                             bus_header};
-            header_left <= kind == KIND_RESPONSE ? 6'd54 : 6'd42;
+            header_left <= kind == KIND_RESULT ? 6'd42 : 6'd54;
           end
           word_addr  <= '0;
           step       <= '0;
@@ -234,7 +264,7 @@ module eth_tx (
           header      <= header << 8;
           header_left <= header_left - 6'd1;
           if (header_left == 6'd2) begin
-            word_next <= kind == KIND_RESULT ? result_word : response_word;
+            word_next <= payload_word;
             word_addr <= 8'd1;
           end
           if (header_left == 6'd1) begin
@@ -264,7 +294,7 @@ module eth_tx (
             word_shift  <= {word_shift[23:0], 8'h00};
           end
           if (byte_phase == 2'd3) begin
-            word_next <= kind == KIND_RESULT ? result_word : response_word;
+            word_next <= payload_word;
             word_addr <= word_addr + 8'd1;
           end
           if (bytes_left == 11'd1) begin
@@ -303,6 +333,7 @@ module eth_tx (
           step <= step + 4'd1;
           if (step == 4'd11) begin
             frame_sent <= 1'b1;
+            chunk_done <= kind == KIND_CHUNK;
             state      <= S_IDLE;
           end
         end

@@ -30,4 +30,12 @@ eth_regs.sv
 regbus_engine.sv
 result_stream.sv
 eth_subsystem.sv
+capture_pixel.sv
+capture_channel.sv
+capture_slots.sv
+capture_reader.sv
+capture_regs.sv
+sdram_io.sv
+sdram_ctrl.sv
+capture_top.sv
 rmc_top.sv

@@ -193,6 +193,9 @@ module rmc_top (
 
   // camera pipelines
   wire [3:0]  cam_locked, cam_lost;
+  wire [3:0]  capture_valid, capture_first, capture_last;
+  wire [3:0][47:0] capture_data;
+  wire [3:0][15:0] capture_y;
   wire [3:0]  res_valid, res_last, res_ready;
   wire [3:0][31:0] res_data;
   wire [3:0][15:0] repeat_length;
@@ -215,6 +218,12 @@ module rmc_top (
       .reg_wdata(pix_local_wdata[i]), .reg_ack(pix_local_ack[i]), .reg_rdata(pix_local_rdata[i]),
       .reg_error(pix_local_error[i])
     );
+
+    assign capture_valid[i] = px_valid;
+    assign capture_data[i]  = px_data;
+    assign capture_first[i] = px_first;
+    assign capture_last[i]  = px_last;
+    assign capture_y[i]     = line_y;
 
     wire        ink_valid, ink_first, ink_last, ink_gap, ink_long_gap;
     wire [63:0] ink_data;
@@ -287,6 +296,30 @@ module rmc_top (
   // ethernet, register bus and results
   wire mdio_o, mdio_oe, mdio_i;
 
+  wire        block6_req, block6_write, block6_ack, block6_error;
+  wire [15:0] block6_addr;
+  wire [31:0] block6_wdata, block6_rdata;
+  wire        block7_req, block7_ack, block7_error;
+  wire [31:0] block7_rdata;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire        block7_write;
+  wire [15:0] block7_addr;
+  wire [31:0] block7_wdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  wire        chunk_request_valid, chunk_request_ready;
+  wire [1:0]  chunk_request_camera;
+  wire [2:0]  chunk_request_slot;
+  wire [15:0] chunk_request_window, chunk_request_first;
+  wire [4:0]  chunk_request_count;
+  wire        chunk_pending, chunk_done;
+  wire [1:0]  chunk_camera;
+  wire [2:0]  chunk_slot;
+  wire [15:0] chunk_window, chunk_number;
+  wire [7:0]  chunk_status, chunk_flags, chunk_word_addr;
+  wire [10:0] chunk_length;
+  wire [31:0] chunk_word;
+
   eth_subsystem u_eth (
     .sys_clk(sys_clk), .sys_clk_90(sys_clk_90), .sys_rst(sys_rst),
     .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
@@ -306,24 +339,59 @@ module rmc_top (
     .cam_locked(cam_locked), .cam_lost(cam_lost),
     .trig_count_web0(trig_count[0]), .trig_count_web1(trig_count[1]),
     .repeat_length(repeat_length),
-    .pll_locked(pll_pix_locked && pll_sys_locked)
+    .pll_locked(pll_pix_locked && pll_sys_locked),
+    .block6_reg_req(block6_req), .block6_reg_write(block6_write), .block6_reg_addr(block6_addr),
+    .block6_reg_wdata(block6_wdata), .block6_reg_ack(block6_ack), .block6_reg_rdata(block6_rdata),
+    .block6_reg_error(block6_error),
+    .block7_reg_req(block7_req), .block7_reg_write(block7_write), .block7_reg_addr(block7_addr),
+    .block7_reg_wdata(block7_wdata), .block7_reg_ack(block7_ack), .block7_reg_rdata(block7_rdata),
+    .block7_reg_error(block7_error),
+    .chunk_request_valid(chunk_request_valid), .chunk_request_ready(chunk_request_ready),
+    .chunk_request_camera(chunk_request_camera), .chunk_request_slot(chunk_request_slot),
+    .chunk_request_window(chunk_request_window), .chunk_request_first(chunk_request_first),
+    .chunk_request_count(chunk_request_count),
+    .chunk_pending(chunk_pending), .chunk_camera(chunk_camera), .chunk_slot(chunk_slot),
+    .chunk_window(chunk_window), .chunk_number(chunk_number), .chunk_status(chunk_status),
+    .chunk_flags(chunk_flags), .chunk_length(chunk_length), .chunk_word_addr(chunk_word_addr),
+    .chunk_word(chunk_word), .chunk_done(chunk_done)
   );
 
   assign mdio   = mdio_oe ? mdio_o : 1'bz;
   assign mdio_i = mdio;
 
-  // sdram idle until the capture path is built
+  // capture and sdram
   ODDRX1F u_sdram_clk (.D0(1'b1), .D1(1'b0), .SCLK(sdram_clk_pll), .RST(1'b0), .Q(sdram_clk));
 
-  assign sdram_cke   = 1'b0;
-  assign sdram_cs_n  = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n  = 1'b1;
-  assign sdram_ba    = 2'b00;
-  assign sdram_a     = 13'd0;
-  assign sdram_dqm   = 4'hF;
-  assign sdram_dq    = 32'hzzzz_zzzz;
+  capture_top u_capture (
+    .pix_clk(pix_clk), .pix_rst(pix_rst),
+    .px_valid(capture_valid), .px_data(capture_data), .px_first(capture_first),
+    .px_last(capture_last), .line_y(capture_y),
+    .sys_clk(sys_clk), .sys_rst(sys_rst),
+    .reg_req(block6_req), .reg_write(block6_write), .reg_addr(block6_addr),
+    .reg_wdata(block6_wdata), .reg_ack(block6_ack), .reg_rdata(block6_rdata),
+    .reg_error(block6_error),
+    .chunk_request_valid(chunk_request_valid), .chunk_request_ready(chunk_request_ready),
+    .chunk_request_camera(chunk_request_camera), .chunk_request_slot(chunk_request_slot),
+    .chunk_request_window(chunk_request_window), .chunk_request_first(chunk_request_first),
+    .chunk_request_count(chunk_request_count),
+    .chunk_pending(chunk_pending), .chunk_camera(chunk_camera), .chunk_slot(chunk_slot),
+    .chunk_window(chunk_window), .chunk_number(chunk_number), .chunk_status(chunk_status),
+    .chunk_flags(chunk_flags), .chunk_length(chunk_length), .chunk_word_addr(chunk_word_addr),
+    .chunk_word(chunk_word), .chunk_done(chunk_done),
+    .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
+    .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba),
+    .sdram_a(sdram_a), .sdram_dq(sdram_dq), .sdram_dqm(sdram_dqm)
+  );
+
+  // block 7 answers with the error bit until the flash access is built
+  reg block7_answer;
+
+  always @(posedge sys_clk)
+    block7_answer <= block7_req && !sys_rst;
+
+  assign block7_ack   = block7_answer;
+  assign block7_rdata = 32'd0;
+  assign block7_error = 1'b1;
 
   // configuration flash idle until the upgrade path is built
   USRMCLK u_usrmclk (.USRMCLKI(1'b0), .USRMCLKTS(1'b1));

@@ -56,7 +56,32 @@ module tb_capture;
   wire  [31:0] sdram_dq;
   wire  [3:0]  sdram_dqm;
 
-  capture_top #(.TICK_CYCLES(TICK), .TIMEOUT_TICKS(TIMEOUT), .INIT_CYCLES(300)) dut (.*);
+`ifdef SDRAM_PART
+  localparam int INIT = 25_000;
+`else
+  localparam int INIT = 300;
+`endif
+
+  capture_top #(.TICK_CYCLES(TICK), .TIMEOUT_TICKS(TIMEOUT), .INIT_CYCLES(INIT)) dut (.*);
+
+`ifdef SDRAM_PART
+  // the controller with the part model, clock phase as in rmc_top
+  logic sdram_clk_pll = 1'b0;
+  wire  sdram_clk;
+
+  always @(sys_clk) sdram_clk_pll <= #(5200) sys_clk;
+
+  ODDRX1F u_clk_out (.SCLK(sdram_clk_pll), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk));
+
+  sdram_model #(.ROWS_HELD(1024)) u_part (
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+    .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm),
+    .dq(sdram_dq), .fpga_oe(dut.u_sdram.u_io.oe_q[0]));
+
+  final
+    if (u_part.errors != 0)
+      $display("capture bench FAILED: %0d SDRAM protocol faults", u_part.errors);
+`endif
 
   int errors = 0;
   int checks = 0;
@@ -77,7 +102,8 @@ module tb_capture;
   logic [3:0] lines_on = '0;
   int         next_y [4];
   int         skip_every [4];
-  int         delivered [4][$];
+  int         delivered [4][0:16383];
+  int         delivered_count [4] = '{0, 0, 0, 0};
 
   for (genvar c = 0; c < 4; c++) begin : gen_source
     initial begin
@@ -91,7 +117,8 @@ module tb_capture;
           count++;
           if (skip_every[c] != 0 && count % skip_every[c] == 0)
             next_y[c]++;
-          delivered[c].push_back(next_y[c] & 16'hFFFF);
+          delivered[c][delivered_count[c] % 16384] = next_y[c] & 16'hFFFF;
+          delivered_count[c]++;
           for (int m = 0; m < 512; m++) begin
             px_valid[c] <= 1'b1;
             px_first[c] <= m == 0;
@@ -162,7 +189,10 @@ module tb_capture;
   endtask
 
   // transmitter side of the chunk interface
-  logic [7:0] received [int];
+  // bytes of the current request, valid where their tag is the request's
+  logic [7:0] received [0:786431];
+  int         received_tag [0:786431];
+  int         request_tag = 1;
   int         chunk_numbers [$];
   int         chunk_statuses [$];
   int         chunk_flag_list [$];
@@ -180,7 +210,14 @@ module tb_capture;
           @(posedge sys_clk);
           @(posedge sys_clk);
           for (int b = 0; b < 4; b++)
-            received[1024 * chunk_number + 4 * w + b] = chunk_word[31 - 8 * b -: 8];
+          begin
+            int at;
+            at = 1024 * chunk_number + 4 * w + b;
+            if (at < 786432) begin
+              received[at]     = chunk_word[31 - 8 * b -: 8];
+              received_tag[at] = request_tag;
+            end
+          end
         end
         chunk_done <= 1'b1;
         @(posedge sys_clk);
@@ -191,7 +228,7 @@ module tb_capture;
 
   task automatic request(input int camera, input int slot, input int window, input int first, input int count,
                          input logic expect_taken = 1'b1);
-    received.delete();
+    request_tag++;
     chunk_numbers.delete();
     chunk_statuses.delete();
     chunk_flag_list.delete();
@@ -232,7 +269,7 @@ module tb_capture;
     if (size != 32'(bytes))
       fail($sformatf("camera %0d slot %0d size %0d, expected %0d", camera, slot, size, bytes));
     first_index = -1;
-    foreach (delivered[camera][i])
+    for (int i = 0; i < delivered_count[camera]; i++)
       if (delivered[camera][i] == int'(y_first) && first_index < 0)
         first_index = i;
     if (first_index < 0) begin
@@ -256,14 +293,14 @@ module tb_capture;
         k = b / line_bytes;
         r = b % line_bytes;
         y = delivered[camera][first_index + k];
-        if (expect_incomplete && !received.exists(b))
+        if (expect_incomplete && received_tag[b] != request_tag)
           continue;
-        if (!received.exists(b) || received[b] !== pixel(camera, y, x0 + r / 3, r % 3)) begin
+        if (received_tag[b] != request_tag || received[b] !== pixel(camera, y, x0 + r / 3, r % 3)) begin
           if (!expect_incomplete)
             wrong++;
           if (!expect_incomplete && wrong < 4)
             fail($sformatf("camera %0d window %0d byte %0d (line %0d, pixel %0d) is %h, expected %h", camera, window, b, y,
-                           x0 + r / 3, received.exists(b) ? received[b] : 8'hxx, pixel(camera, y, x0 + r / 3, r % 3)));
+                           x0 + r / 3, received_tag[b] == request_tag ? received[b] : 8'hxx, pixel(camera, y, x0 + r / 3, r % 3)));
         end
       end
     end
@@ -351,11 +388,12 @@ module tb_capture;
     configure(3, 2, 336, 2, 4);
     for (int c = 0; c < 4; c++)
       write_reg(c, 0, 1);
+    while (!dut.init_done) @(posedge sys_clk);
     repeat (20) @(posedge sys_clk);
     lines_on = 4'hF;
 
-    wait_ready(0, 0, 0, 200);
-    wait_ready(1, 1, 1, 200);
+    wait_ready(0, 0, 0, 600);
+    wait_ready(1, 1, 1, 600);
     wait_ready(2, 2, 2, 200);
     wait_ready(3, 3, 3, 200);
     wait_ready(0, 3, 3, 200);
@@ -535,7 +573,7 @@ module tb_capture;
     repeat (400) @(posedge sys_clk);
     configure(1, 64, 64, 4, 6);
     write_reg(1, 0, 1);
-    wait_ready(1, 1, 1, 200);
+    wait_ready(1, 1, 1, 600);
     check_window(1, 0, 0, 64, 64, 4);
     check_window(1, 1, 1, 64, 64, 4);
 
@@ -564,6 +602,9 @@ module tb_capture;
 
     lines_on = '0;
     repeat (100) @(posedge sys_clk);
+`ifdef SDRAM_PART
+    errors += u_part.errors;
+`endif
     if (errors == 0)
       $display("capture bench passed, %0d checks", checks);
     else

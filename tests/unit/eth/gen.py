@@ -28,6 +28,9 @@ SILENT_UNIT = (1, 3)
 BENCH_UNITS = ((1, 0), (1, 3), (3, 0))
 PIX_BLOCKS = (1, 2, 5)
 OBJ_BLOCKS = (3, 4)
+SYS_BLOCKS = (6, 7)
+CHUNK_REQUEST = 0x03
+CHUNK = 0x83
 MARK_WAIT_NS = 20_000
 
 address = eth.register_address
@@ -51,6 +54,7 @@ class Bench:
         self.base = [0] * 4
         self.trig = [0, 0]
         self.marks = 0
+        self.block6 = 0x600
         registers = self.device.registers
         model_access = registers.access
 
@@ -65,6 +69,16 @@ class Bench:
             if block in PIX_BLOCKS and self.pix_in_reset or \
                     block in OBJ_BLOCKS and self.obj_in_reset:
                 return False, data if write else 0
+            if block in SYS_BLOCKS:
+                if block == 7 or addr & 0xF000:
+                    return False, data if write else 0
+                self.expect.append(f"access b6 {(addr >> 4) & 0xF000 | addr & 0xFFF:04x} "
+                                   f"{int(write)} {data if write else 0:08x}")
+                if camera != 2 or addr & 0xFFF > 0x021:
+                    return False, data if write else 0
+                if write and addr & 0xFFF == 0:
+                    self.block6 = data
+                return True, (self.block6 if addr & 0xFFF == 0 else 0) if not write else data
             domain = "pix" if block in PIX_BLOCKS else "obj"
             self.expect.append(f"access {domain} {addr:06x} {int(write)} "
                                f"{data if write else 0:08x}")
@@ -95,6 +109,29 @@ class Bench:
         mac = self.device.mac() if mac is None else mac
         ip = self.device.ip() if ip is None else ip
         self.frame(eth.udp_frame(mac, HOST_MAC, HOST_IP, ip, HOST_PORT, port, payload))
+
+    def chunk_request(self, camera, slot, window, first, count, extra=b"", taken=True):
+        payload = struct.pack(">HBBBBHHH", eth.MAGIC, 1, CHUNK_REQUEST, camera, slot, window,
+                              first, count) + extra
+        self.steps.append((OP_FRAME, len(self.frames), 0))
+        frame = eth.udp_frame(self.device.mac(), HOST_MAC, HOST_IP, self.device.ip(), HOST_PORT,
+                              eth.REGISTER_PORT, payload)
+        self.steps[-1] = (OP_FRAME, len(self.frames), len(frame))
+        self.frames += frame
+        self.received += 1
+        if not taken:
+            return
+        self.expect.append(f"chunk_request {camera} {slot} {window:04x} {first} {count}")
+        gone = window == 0xDEAD
+        for index in range(1 if gone else count):
+            number = first + index
+            length = 0 if gone else 12 * (number + 1) if number % 2 else 1024
+            header = struct.pack(">HBBBBHHBB", eth.MAGIC, 1, CHUNK, camera, slot, window,
+                                 number & 0xFFFF, int(gone), index & 1)
+            data = b"".join(struct.pack(">BBBB", number & 0xFF, k, 0xC0 | slot,
+                                        0x5A ^ (window & 0xFF)) for k in range(length // 4))
+            self.tx(eth.udp_frame(HOST_MAC, self.device.mac(), self.device.ip(), HOST_IP,
+                                  eth.REGISTER_PORT, HOST_PORT, header + data))
 
     def mark(self):
         self.steps.append((OP_WAIT, MARK_WAIT_NS, 0))
@@ -350,6 +387,29 @@ def scenario(bench):
     bench.set_lost(1, False)
     for value in range(11, 21):
         bench.set_trig(0, value)
+    bench.mark()
+
+    # block 6 reaches its port with {camera, unit address}, block 7 fails
+    request([(address(6, 2, 0x000), False, 0), (address(6, 2, 0x000), True, 0x1234),
+             (address(6, 2, 0x000), False, 0), (address(6, 2, 0x021), False, 0),
+             (address(6, 1, 0x004), False, 0), (address(7, 0, 0x000), False, 0),
+             (address(6, 2, 0x000) | 0x1000, False, 0)])
+    bench.mark()
+
+    # chunk requests: served, gone, malformed and dropped while one is served
+    bench.chunk_request(1, 2, 0x0102, 0, 3)
+    bench.mark()
+    bench.chunk_request(3, 7, 0xDEAD, 9, 1)
+    bench.mark()
+    bench.chunk_request(0, 0, 5, 0, 1, extra=b"\x00", taken=False)
+    bench.chunk_request(4, 0, 5, 0, 1, taken=False)
+    bench.chunk_request(0, 8, 5, 0, 1, taken=False)
+    bench.chunk_request(0, 0, 5, 0, 0, taken=False)
+    bench.chunk_request(0, 0, 5, 0, 17, taken=False)
+    bench.mark()
+    bench.chunk_request(2, 1, 0xBEEF, 4, 16)
+    bench.chunk_request(2, 1, 0xBEEF, 40, 1, taken=False)
+    bench.op(OP_WAIT, 200_000)
     bench.mark()
 
     # sys_clk reset while an access waits on the silent unit: no answer, and

@@ -62,6 +62,38 @@ module tb_eth;
   logic [15:0]      trig_count_web1 = '0;
   logic [3:0][15:0] repeat_length = '0;
 
+  logic        block6_req;
+  logic        block6_write;
+  logic [15:0] block6_addr;
+  logic [31:0] block6_wdata;
+  logic        block6_ack;
+  logic [31:0] block6_rdata;
+  logic        block6_error;
+  logic        block7_req;
+  logic        block7_ack;
+
+  // capture stand-in: one request at a time, chunk n of a request holds
+  // (n + 1) x 12 bytes when n is odd and 1,024 when it is even, and a window
+  // number of 0xDEAD answers with one gone chunk
+  logic        chunk_request_valid;
+  logic        chunk_request_ready = 1'b1;
+  logic [1:0]  chunk_request_camera;
+  logic [2:0]  chunk_request_slot;
+  logic [15:0] chunk_request_window;
+  logic [15:0] chunk_request_first;
+  logic [4:0]  chunk_request_count;
+  logic        chunk_pending = 1'b0;
+  logic [1:0]  chunk_camera;
+  logic [2:0]  chunk_slot;
+  logic [15:0] chunk_window;
+  logic [15:0] chunk_number;
+  logic [7:0]  chunk_status;
+  logic [7:0]  chunk_flags;
+  logic [10:0] chunk_length;
+  logic [7:0]  chunk_word_addr;
+  logic [31:0] chunk_word;
+  logic        chunk_done;
+
   eth_subsystem u_dut (
     .sys_clk(sys_clk), .sys_clk_90(sys_clk_90), .sys_rst(sys_rst),
     .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
@@ -80,7 +112,82 @@ module tb_eth;
     .res_valid(res_valid), .res_data(res_data), .res_last(res_last), .res_ready(res_ready),
     .cam_locked(4'hF), .cam_lost(cam_lost),
     .trig_count_web0(trig_count_web0), .trig_count_web1(trig_count_web1),
-    .repeat_length(repeat_length), .pll_locked(1'b1));
+    .repeat_length(repeat_length), .pll_locked(1'b1),
+    .block6_reg_req(block6_req), .block6_reg_write(block6_write), .block6_reg_addr(block6_addr),
+    .block6_reg_wdata(block6_wdata), .block6_reg_ack(block6_ack), .block6_reg_rdata(block6_rdata),
+    .block6_reg_error(block6_error),
+    .block7_reg_req(block7_req), .block7_reg_write(), .block7_reg_addr(), .block7_reg_wdata(),
+    .block7_reg_ack(block7_ack), .block7_reg_rdata(32'h0), .block7_reg_error(1'b1),
+    .chunk_request_valid(chunk_request_valid), .chunk_request_ready(chunk_request_ready),
+    .chunk_request_camera(chunk_request_camera), .chunk_request_slot(chunk_request_slot),
+    .chunk_request_window(chunk_request_window), .chunk_request_first(chunk_request_first),
+    .chunk_request_count(chunk_request_count),
+    .chunk_pending(chunk_pending), .chunk_camera(chunk_camera), .chunk_slot(chunk_slot),
+    .chunk_window(chunk_window), .chunk_number(chunk_number), .chunk_status(chunk_status),
+    .chunk_flags(chunk_flags), .chunk_length(chunk_length), .chunk_word_addr(chunk_word_addr),
+    .chunk_word(chunk_word), .chunk_done(chunk_done));
+
+  // block 6: one unit in sys_clk, block 7 answers every access with the error bit
+  logic       block6_unit_error;
+  logic [1:0] block6_other_camera;
+
+  tb_unit #(.RESET(32'h600), .LAST_RO(12'h021)) u_block6_unit (
+    .clk(sys_clk), .rst(sys_rst), .reg_req(block6_req),
+    .reg_write(block6_write && block6_addr[15:12] == 4'd2), .reg_addr(block6_addr[11:0]),
+    .reg_wdata(block6_wdata), .reg_ack(block6_ack), .reg_rdata(block6_rdata),
+    .reg_error(block6_unit_error));
+
+  // only camera 2 decodes
+  always @(posedge sys_clk)
+    block6_other_camera <= {block6_other_camera[0], block6_req && block6_addr[15:12] != 4'd2};
+
+  assign block6_error = block6_unit_error || block6_other_camera[1];
+
+  always @(posedge sys_clk)
+    if (block6_req && !sys_rst)
+      $fdisplay(log_file, "access b6 %04x %0d %08x", block6_addr, block6_write,
+                block6_write ? block6_wdata : 32'h0);
+
+  always_ff @(posedge sys_clk)
+    block7_ack <= block7_req;
+
+  // capture stand-in: one request at a time, chunk n of a request holds
+  // (n + 1) x 12 bytes when n is odd and 1,024 when it is even, and a window
+  // number of 0xDEAD answers with one gone chunk
+  always @(posedge sys_clk)
+    chunk_word <= {chunk_number[7:0], chunk_word_addr, 8'hC0 | 8'(chunk_slot), 8'h5A ^ chunk_window[7:0]};
+
+  initial begin
+    logic [15:0] first;
+    int          count;
+    logic        gone;
+    forever begin
+      @(posedge sys_clk);
+      if (chunk_request_valid && chunk_request_ready) begin
+        $fdisplay(log_file, "chunk_request %0d %0d %04x %0d %0d", chunk_request_camera,
+                  chunk_request_slot, chunk_request_window, chunk_request_first, chunk_request_count);
+        chunk_request_ready <= 1'b0;
+        chunk_camera <= chunk_request_camera;
+        chunk_slot   <= chunk_request_slot;
+        chunk_window <= chunk_request_window;
+        first = chunk_request_first;
+        count = chunk_request_window == 16'hDEAD ? 1 : int'(chunk_request_count);
+        gone  = chunk_request_window == 16'hDEAD;
+        for (int n = 0; n < count; n++) begin
+          @(posedge sys_clk);
+          chunk_pending <= 1'b1;
+          chunk_number  <= first + 16'(n);
+          chunk_status  <= 8'(gone);
+          chunk_flags   <= 8'(n & 1);
+          chunk_length  <= gone ? 11'd0 : (first + 16'(n)) % 2 == 1 ? 11'(12 * (first + 16'(n) + 1)) : 11'd1024;
+          @(posedge sys_clk);
+          while (!chunk_done) @(posedge sys_clk);
+          chunk_pending <= 1'b0;
+        end
+        chunk_request_ready <= 1'b1;
+      end
+    end
+  end
 
   // pix_clk units: block 1 camera 0 answers, block 1 camera 3 never does
   logic [1:0]  pix_unit_req;
