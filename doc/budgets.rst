@@ -158,12 +158,49 @@ the four windows of one repeat at 110 MB/s takes 28.6 ms, so a host that keeps
 up reads every window before the next one is written. Eight slots per camera
 take 4 x 8 x 768 KiB = 24 MiB of the 32 MiB.
 
-Each camera's write FIFO holds 2 KB, which is 5.3 window lines of 384 bytes.
-The arbiter serves four writers and the reader in turn, so a writer waits at
-most three 384-byte bursts and one read burst, about 4.7 us. Window lines come
-at most once per 6.4 us, so its camera adds at most one line meanwhile. A
-window line fits the FIFO up to 682 pixels wide. Wider windows are accepted,
-and their lines are dropped when they do not fit.
+Each camera's write FIFO is one EBR of 512 words of 36 bits, 2 KB of pixel
+data, written in ``pix_clk`` and read in ``sys_clk``. A window line of width w
+is 3w / 4 words (96 at the default 128 pixels) behind two header words, and it
+is admitted only when the FIFO has room for all of it and a reserve of four
+words, which leaves room for the next line's header. The widest line that can
+be admitted is therefore 504 words, 672 pixels, and two whole lines fit up to
+336 pixels.
+
+The window delivers 6 bytes per ``pix_clk`` cycle while the FIFO takes 4, so
+groups of two pixel pairs (12 bytes, three words) wait in a queue of 64
+groups in LUT RAM. Groups arrive every 2 cycles and leave every 3, so a line
+of width w leaves at most w / 12 groups queued, 56 for the widest admitted
+line. The queue drains within 3w / 4 cycles after the window's last pair,
+which for every admitted line is before the next line's first pair at the
+640-cycle period.
+
+A line is written to the SDRAM once all of its words are in the FIFO, as one
+burst of one line split at 256 words and at 512-word row ends. The arbiter
+serves the four writers and the chunk reader in turn, one burst each, so a
+writer waits at most for three write bursts and one read burst. With the
+controller's overhead of about 9 cycles a burst (activate, tRCD, write
+recovery and precharge, see the SDRAM section) and one refresh of 8 cycles:
+
+================================= ==================== =======================
+Case                              Worst wait           Lines arriving meanwhile
+================================= ==================== =======================
+four windows of 128 pixels        3 x 105 + 265 + 8    one (6.4 us apart)
+                                  = 588 cycles, 4.7 us
+four windows of 336 pixels        3 x 261 + 265 + 8    two
+                                  = 1,056 cycles, 8.4 us
+================================= ==================== =======================
+
+At the default width the FIFO holds five lines (5 x 98 + 4 = 494 words), so
+a line waiting 4.7 us never holds up the next. At 336 pixels the FIFO holds
+two lines, and four such windows at once need 630 MB/s, more than the 500 MB/s
+of the SDRAM, so lines are dropped and flagged there. The planned load of four
+128-pixel windows and 110 MB/s of readout uses about 615 of every 800
+``sys_clk`` cycles of a 6.4 us line period (77%).
+
+The chunk reader fetches a 256-word chunk into one half of a 512-word EBR
+while the transmitter sends the other half. A chunk frame takes 8.82 us on the
+wire and a fetch at most 4.7 us of waiting plus 265 cycles, so the fetch is
+always done before the frame ends and the reader follows the wire.
 
 Ethernet
 --------
@@ -244,6 +281,7 @@ run FIFO                          2     8    512 x 72 bits
 labeler                           11    44   merge table, moment records, run store, free list
 matcher                           3     12   job table, positions, result
 capture FIFOs                           8    four 2 KB write FIFOs and the read side
+                                             (5 used: four FIFOs, one chunk buffer)
 MAC and register bus                    6    receive, transmit and response stores
 ================================= ===== ==== ===========================================
 

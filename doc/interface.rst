@@ -71,7 +71,8 @@ Traffic                      UDP port    Direction and rule
 result datagram              0x5245      device to the programmed destination, one per camera
                                          per closed repeat, and the loss resends
 register bus                 0x5244      host to device and back, one response per datagram
-capture chunks               0x5244      planned, not yet built, rules below
+capture chunks               0x5244      chunk request from a host, chunks back to the MAC,
+                                         IP and port of the request, one request at a time
 ARP                          none        replies for the device address only
 ============================ =========== ======================================================
 
@@ -159,29 +160,30 @@ them per kind.
 Capture slots
 -------------
 
-Capture is not yet built. Its ownership rules are fixed here and checked in
-the Murphi model ``formal/murphi/slots.m``. The datagram format of chunk
-requests and chunks and the block 6 registers are still open.
+The ownership rules of the slots are checked in the Murphi model
+``formal/murphi/slots.m``. The datagrams are given in ``specification.rst``
+and the block 6 registers in ``registers.rst``.
 
 Each camera owns eight slots of one window each. A slot is free, being written,
-ready or being read, and carries the 16-bit number of the window it holds. The
-window number counts the windows started by the camera and wraps.
+ready or being read, and carries the 16-bit number of the window it holds.
 
 =========================================== ================================================================
 Event                                       Rule
 =========================================== ================================================================
 window starts                               Takes the lowest free slot, else the ready slot with the oldest
                                             window. A slot being written or read is never taken. With no slot
-                                            left, the window is skipped and counted.
+                                            left, the window is skipped and counted, and its lines are
+                                            discarded.
 window ends                                 The slot becomes ready. Windows of a camera end in the order they
                                             started.
 chunk request for (slot, window, chunk)     Answered with the chunk if the slot is ready or being read and
                                             holds that window, and the slot is then being read. Otherwise
                                             answered with a gone status and no data. A request can be repeated
                                             any number of times.
-release of (slot, window)                   A register write. Frees the slot if it still holds that window,
-                                            and is ignored otherwise.
-no chunk request for 100 ms                 A slot being read returns to ready, so a host that stops never
+release of (slot, window)                   A register write. Frees the slot if it still holds that window
+                                            and is ready or being read, and is ignored otherwise.
+no chunk request for 100 ms                 A slot being read returns to ready between 100 and 125 ms after
+                                            the last chunk request taken on it, so a host that stops never
                                             holds a slot for good.
 =========================================== ================================================================
 
@@ -191,5 +193,32 @@ release that names a window no longer in the slot is answered gone or ignored,
 so a host never receives data of another window. The window number would have
 to wrap within the life of a datagram to defeat this, which takes 65,536
 windows, about 45 minutes at 24 repeats/s.
+
+The requests below meet on one slot, on the chunk reader or on the SDRAM.
+
+=========================================== ================================================================
+Case                                        Outcome
+=========================================== ================================================================
+window start and chunk request on one slot  The start wins. The request finds the slot being written and is
+in one cycle                                answered gone.
+window start and release on one slot in     The start wins and the release is ignored, because the slot no
+one cycle                                   longer holds the window that it names.
+release or time-out while a request is      The chunk being sent completes. The next chunk of the request is
+served                                      sent gone if the slot no longer holds the window being read, and
+                                            the request ends there.
+chunk request while another is served       Dropped without an answer. The host asks again.
+chunk request and register request          Independent. A chunk request never waits for the register engine,
+                                            and a register response or ARP reply is sent ahead of any chunk
+                                            that waits.
+two chunk requests for one slot, in turn    Both are served. Each sets the slot being read and restarts its
+                                            time-out.
+window settings written while lines flow    Taken at the next window start. A write that lands within about
+                                            0.1 us of the first pair of a starting line may or may not be seen
+                                            by that window, and the order is free.
+writers and the chunk reader on the SDRAM   Served in turn, one burst each: the four cameras' write FIFOs,
+                                            then the reader. A write burst is one window line, split at
+                                            256 words and at 512-word row ends. A chunk is read only from a
+                                            slot that is ready or being read, which no writer touches.
+=========================================== ================================================================
 
 .. include:: registers.rst

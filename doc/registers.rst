@@ -117,3 +117,37 @@ Address Access Reset Contents
 0x003   RO           held triggers
 0x004   RW     1     [0] enable
 ======= ====== ===== ==========================================================
+
+Block 6, capture (sys_clk, per camera)
+--------------------------------------
+
+A write to 0x001 to 0x004 that would make x0 + width exceed 1,024 or
+width x 3 x lines exceed 786,432, or that is outside the range given, is
+refused with the error bit and changes nothing. The window settings take
+effect at the next window start. Slot states are 0 free, 1 being written,
+2 ready and 3 being read.
+
+============= ====== ====== ====================================================
+Address       Access Reset  Contents
+============= ====== ====== ====================================================
+0x000         RW     0      [0] capture enable
+0x001         RW     0      x0, first pixel, even, 0 to 1,022
+0x002         RW     80     width in pixels, a multiple of 4, 4 to 1,024
+0x003         RW     800    lines per window, 1 to 8,192
+0x004         RW     3E8    window period P in lines, 1 to 65,535
+0x005         RO            windows skipped for want of a slot
+0x006         RO            lines dropped at the write FIFO
+0x007         RO            deepest write FIFO level since reset, bytes
+0x008 + s     RO            slot s: [15:0] window number, [17:16] state,
+                            [18] incomplete
+0x010 + s     RO            slot s: line number of the window's first line
+0x018 + s     RO            slot s: window size in bytes, [19:0], valid once
+                            the window has ended
+0x020         W             release: [15:0] window number, [18:16] slot; frees
+                            the slot if it holds that window and is ready or
+                            being read, and is ignored otherwise
+0x021         RO            chunks sent, data and gone (camera 0 only, zero
+                            for the other cameras)
+============= ====== ====== ====================================================
+
+A read of 0x020 returns zero. Camera fields 4 to 15 are not decoded.

@@ -513,6 +513,101 @@ The device answers ARP requests
 for its own address and drops every other frame, and every frame with a bad
 FCS, without a response.
 
+Capture
+-------
+
+Each camera can write raw windows of its delivered lines into the SDRAM,
+where a host reads them over the register bus port.
+
+Windows. The window of camera c is the pixels x0 to x0 + width - 1 of
+``lines`` consecutive delivered lines (block 6 registers). While capture of
+the camera is enabled and no window of it is open, a window starts on the
+first delivered line whose number y satisfies ``(y - y_first) mod 2^16 >= P``,
+where y_first is the first line of the previous window. The first window after
+capture is enabled starts on the first delivered line. A window ends after
+``lines`` delivered lines. Its settings are taken at its start, so a write of
+x0, width or lines affects the next window only. Clearing the enable stops new
+windows, and a window already open runs to its end. Capture stays disabled
+until the SDRAM controller has finished its initialization.
+
+Byte stream. A window is sent line by line, pixel by pixel, as bytes R, G, B.
+Byte b of a window is channel ``b mod 3`` of pixel ``x0 + (b mod 3w) / 3`` of
+window line ``b / 3w``, with w the width. A window holds ``3 w lines`` bytes.
+
+Window numbers. A camera numbers the windows that it starts from 0 after a
+``sys_clk`` reset. Skipped windows are numbered too, and the number wraps at
+2^16.
+
+SDRAM layout. Slot s of camera c starts at byte ``(8c + s) x 786,432``, and
+window line k at ``k x 3w`` bytes beyond it. A 32-bit word holds the byte at the
+lowest byte address in bits [31:24], and byte address = 4 x word address.
+
+Dropped lines. A line enters the camera's write FIFO only whole. It is
+admitted when the FIFO has room for its words, its two header words and a
+reserve of four words. Otherwise it is dropped and counted (block 6, 0x006),
+its bytes are left unwritten in the SDRAM, and the window is flagged
+incomplete. Line k of a window always lands at byte ``k x 3w``, so the lines
+after a dropped one keep their places. A line gap (a skipped line number) does
+not shift positions either, because positions follow delivered lines, and it
+does not set the flag.
+
+Chunk request, host to device, exactly 12 bytes of UDP payload on the register
+bus port:
+
+====== ====== =================================================
+Offset Size   Field
+====== ====== =================================================
+0      2      magic 0x524D
+2      1      version 1
+3      1      type 0x03
+4      1      camera, 0 to 3
+5      1      slot, 0 to 7
+6      2      window number
+8      2      first chunk
+10     2      count, 1 to 16
+====== ====== =================================================
+
+A datagram of another length, or with a camera, slot or count out of range,
+is dropped without an answer. No session is needed, and a request can be
+repeated any number of times.
+
+Chunk, device to the MAC, IP and port of the request, from port 0x5244:
+
+====== ====== =================================================
+Offset Size   Field
+====== ====== =================================================
+0      2      magic 0x524D
+2      1      version 1
+3      1      type 0x83
+4      1      camera
+5      1      slot
+6      2      window number
+8      2      chunk number
+10     1      status: 0 data, 1 gone
+11     1      flags: [0] window incomplete
+12            data, status 0 only
+====== ====== =================================================
+
+Chunk n holds window bytes 1,024 n onward, 1,024 bytes or the rest of the
+window for the last chunk. A request whose slot is not ready or being read,
+or holds another window, is answered with one gone chunk that carries the
+first chunk number. Otherwise the slot becomes being read, and chunks first to
+first + count - 1 are sent in order. A chunk number beyond the window's last
+chunk ends the request with a gone chunk of that number. If the slot stops
+holding the window while the request is served (a release, or a read time-out
+followed by a new window), the next chunk is sent gone and the request ends
+there. The device serves one chunk request at a time and drops a chunk
+request that arrives meanwhile.
+
+Resets. A ``sys_clk`` reset frees every slot and abandons every window. The
+block 6 settings and counters return to their reset values, so capture is
+disabled, and the window numbers restart at 0. The write FIFOs are flushed
+from their write side, the pixel side writes nothing while ``sys_clk`` is in
+reset, and the SDRAM controller runs its initialization again. A ``pix_clk``
+reset flushes the write FIFOs as well. The window that each camera had open
+ends incomplete (the slot becomes ready with the flag set), and the next window
+starts on the first delivered line after the reset, as after an enable.
+
 Clock crossings
 ---------------
 
@@ -535,6 +630,11 @@ pix_clk            obj_clk            run records                           asyn
 pix_clk            obj_clk            camera lost (labeler abort)           level, two-flop synchronizer
 pix_clk            sys_clk            locked, lost, trigger counts          levels and Gray counts, synchronizers
 obj_clk            sys_clk            result words, repeat length           asynchronous FIFO; quasi-static level
+pix_clk            sys_clk            capture window lines                  asynchronous FIFO per camera, Gray
+                                                                            pointers
+pix_clk            sys_clk            capture records committed             10-bit Gray count, stepped eight
+                                                                            cycles after the record's last word
+sys_clk            pix_clk            capture settings, deepest FIFO level  toggle handshake, both held stable
 sys_clk            pix_clk, obj_clk   register accesses                     four-phase handshake, data held stable
 eth_rx_clk         sys_clk            received frames                       asynchronous FIFO, Gray pointers
 supervisor         every clock        resets                                asserted at once, released through a

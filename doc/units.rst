@@ -21,6 +21,7 @@ Instance                        Module             Clock       Register block
 ``u_encoder``                   ``encoder_trigger`` pix        5
 ``u_supervisor``                ``reset_supervisor`` all
 ``u_eth``                       ``eth_subsystem``  sys, eth_rx 0
+``u_capture``                   ``capture_top``    sys, pix    6
 =============================== ================== =========== ==============
 
 Every module takes a synchronous active-high reset per clock (``pix_rst``,
@@ -139,3 +140,48 @@ eth_subsystem
 RGMII and MDIO pins, the register bus master with a bridge per register
 block (block 0 is local), the four result streams (on ``obj_clk``), the loss
 levels per camera (on ``pix_clk``), the trigger counts and repeat lengths.
+Blocks 6 and 7 leave the unit as local register ports in ``sys_clk``
+(``block6_reg_*``, ``block7_reg_*``) whose 16-bit address is {camera, unit
+address}. An address with bits [15:12] set in either block is not decoded.
+The capture readout ports below connect it to ``capture_top``. A chunk request
+is offered for one cycle and is dropped if ``chunk_request_ready`` is low.
+The unit keeps the MAC, IP and port of the request that capture took and
+sends every chunk there.
+
+capture_top
+-----------
+
+=========================== ====== ===== ===================================================
+Port                        Dir    Width Meaning
+=========================== ====== ===== ===================================================
+pix_clk, pix_rst            in     1     pixel clock and its reset
+px_valid, px_first, px_last in     4     each camera's ``camera_link`` stream
+px_data                     in     4x48  as ``camera_link``
+line_y                      in     4x16  as ``camera_link``
+sys_clk, sys_rst            in     1
+reg_*                       in/out       block 6 register port, 16-bit address
+chunk_request_valid         in     1     a parsed chunk request, one cycle
+chunk_request_ready         out    1     the reader is idle and takes the request
+chunk_request_camera        in     2
+chunk_request_slot          in     3
+chunk_request_window        in     16
+chunk_request_first         in     16
+chunk_request_count         in     5     1 to 16
+chunk_pending               out    1     a chunk is ready to send, fields held
+chunk_camera, chunk_slot,   out          header fields of the chunk
+chunk_window, chunk_number,
+chunk_status, chunk_flags
+chunk_length                out    11    data bytes, 0 for gone
+chunk_word_addr             in     8     word k of the chunk data
+chunk_word                  out    32    bytes 4k to 4k + 3, byte 4k in [31:24], one cycle
+                                         after the address
+chunk_done                  in     1     the chunk frame has been sent
+sdram_*                     out/io       SDRAM pins except the clock
+=========================== ====== ===== ===================================================
+
+Inside, each camera has a pixel-side writer (``capture_pixel``), a write FIFO
+(``async_fifo``, 512 x 36 bits) and a sys-side channel (``capture_channel``)
+that turns the FIFO records into SDRAM write bursts. ``capture_slots`` owns the
+slot states, ``capture_reader`` fetches chunks into a double buffer,
+``capture_regs`` holds block 6, and an arbiter in ``capture_top`` serves the
+four channels and the reader in turn on the ``sdram_ctrl`` user port.

@@ -14,14 +14,15 @@ module capture_channel #(
   // slot manager
   output logic        start_req,
   output logic [15:0] start_y,
-  output logic [17:0] start_size,
   input  logic        start_done,
   input  logic        start_ok,
   input  logic [2:0]  start_slot,
   output logic        end_req,
   output logic [2:0]  end_slot,
   output logic        end_incomplete,
+  output logic [17:0] end_size,
   input  logic        end_done,
+  output logic [7:0]  dropped_lines,
 
   // sdram write bursts
   output logic        burst_req,
@@ -101,7 +102,8 @@ module capture_channel #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic        open;
   logic        started;
-  logic [15:0] open_id;
+  logic [7:0]  open_id;
+  logic [17:0] extent;
   logic        has_slot;
   logic [2:0]  slot;
   logic        incomplete;
@@ -110,8 +112,10 @@ module capture_channel #(
   logic [8:0]  piece;
   logic [9:0]  row_left;
 
-  logic h_first, h_last, h_data, h_lost;
-  logic [15:0] h_y, h_id;
+  logic h_first, h_last, h_data;
+  logic [6:0]  h_lost;
+  logic [7:0]  h_id;
+  logic [15:0] h_y;
   logic [9:0]  h_words;
   logic [17:0] h_offset;
 
@@ -119,16 +123,18 @@ module capture_channel #(
   assign h_last   = h0[33];
   assign h_data   = h0[32];
   assign h_y      = h0[31:16];
-  assign h_id     = h0[15:0];
-  assign h_lost   = h1[34];
+  assign h_id     = h0[7:0];
+  assign h_lost   = h1[34:28];
   assign h_words  = h1[27:18];
-  assign h_offset = h_first ? '0 : h1[17:0];
+  assign h_offset = h1[17:0];
 
   // slot s of camera c starts at word (8c + s) x 196,608
+  logic [4:0]  slot_number;
   logic [6:0]  slot_index;
   logic [22:0] slot_base;
 
-  assign slot_index = 7'(3 * (8 * CAMERA + 32'(slot)));
+  assign slot_number = {2'(CAMERA), slot};
+  assign slot_index  = {1'b0, slot_number, 1'b0} + 7'(slot_number);
   assign slot_base  = {slot_index, 16'h0000};
 
   assign row_left = 10'd512 - 10'(address[8:0]);
@@ -146,12 +152,13 @@ module capture_channel #(
                   || (state == S_DISCARD && ahead_count != '0 && words_left != '0)
                   || wr_take);
 
-  assign start_y    = h_y;
-  assign start_size = h_first ? h1[17:0] : '0;
-  assign end_slot   = slot;
+  assign start_y  = h_y;
+  assign end_slot = slot;
+  assign end_size = extent;
 
   always_ff @(posedge clk) begin
-    flush <= 1'b0;
+    flush         <= 1'b0;
+    dropped_lines <= '0;
 
     if (rst) begin
       state     <= S_IDLE;
@@ -214,6 +221,7 @@ module capture_channel #(
             has_slot   <= start_ok;
             slot       <= start_slot;
             incomplete <= !h_first;
+            extent     <= '0;
             started    <= 1'b1;
             state      <= S_DECIDE;
           end
@@ -243,12 +251,14 @@ module capture_channel #(
             words_left <= words_left - 10'd1;
 
         S_FINISH: begin
-          records_used <= records_used + 10'd1;
-          if (h_lost || !h_data)
+          records_used  <= records_used + 10'd1;
+          dropped_lines <= 8'(h_lost) + 8'(!h_data);
+          extent        <= h_offset + 18'(h_words);
+          if (h_lost != '0 || !h_data)
             incomplete <= 1'b1;
           if (h_last && has_slot) begin
             end_req        <= 1'b1;
-            end_incomplete <= incomplete || h_lost || !h_data;
+            end_incomplete <= incomplete || h_lost != '0 || !h_data;
             state          <= S_END;
           end else begin
             if (h_last)

@@ -1,7 +1,7 @@
 // one EBR write port takes 4 bytes a cycle while a window delivers 6, so
-// groups of two pixel pairs wait in a LUT RAM queue of 64 entries. A line is
-// admitted only when the fifo has room for it whole, which bounds the queue
-// at width / 12 groups (57 for the widest line that fits).
+// groups of two pixel pairs wait in a LUT RAM queue of 32 entries. A line
+// leaves at most width / 12 groups queued, so lines wider than 360 pixels are
+// never admitted, and the queue has drained before the next line starts.
 module capture_pixel (
   input  logic        pix_clk,
   input  logic        pix_rst,
@@ -18,8 +18,7 @@ module capture_pixel (
   // settings exchange with sys_clk
   output logic        exchange_request,
   input  logic        exchange_ack,
-  input  logic [69:0] settings,
-  output logic [31:0] status_dropped,
+  input  logic [51:0] settings,
   output logic [11:0] status_deepest,
 
   // write fifo
@@ -29,7 +28,8 @@ module capture_pixel (
   output logic [9:0]  records_gray
 );
 
-  localparam int RESERVE = 4;
+  localparam int RESERVE    = 4;
+  localparam int MAX_WIDTH = 360;
 
   // reset with either side
   logic sys_rst_pix;
@@ -49,8 +49,6 @@ module capture_pixel (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [13:0] lines;
   logic [15:0] period;
-  logic [17:0] size_words;
-  logic [31:0] dropped;
   logic [9:0]  deepest;
 
   cdc_sync u_ack_sync (.clk(pix_clk), .d(exchange_ack), .q(ack_pix));
@@ -59,96 +57,89 @@ module capture_pixel (
     if (rst) begin
       exchange_request <= 1'b0;
       enable           <= 1'b0;
-      x0               <= '0;
-      width            <= 11'd128;
-      lines            <= 14'd2048;
-      period           <= 16'd1000;
-      size_words       <= 18'd196608;
-      status_dropped   <= '0;
       status_deepest   <= '0;
     end else if (ack_pix == exchange_request) begin
-      {enable, x0, width, lines, period, size_words} <= settings;
-      status_dropped   <= dropped;
+      {enable, x0, width, lines, period} <= settings;
       status_deepest   <= {deepest, 2'b00};
       exchange_request <= !exchange_request;
     end
 
-  // window rule, decided on the first pair of a line
+  // window rule, decided on the first pair of a line. Everything that does
+  // not depend on the new line number is prepared a cycle ahead, because the
+  // decision and the first pair share one cycle.
   logic        open;
   logic        fresh;
   logic [15:0] y_first;
-  logic [15:0] window_id;
+  logic [16:0] y_due;
+  logic [7:0]  window_id;
   logic [9:0]  w_words;
-  logic [8:0]  w_skip;
-  logic [9:0]  w_pairs;
   logic [13:0] w_lines;
   logic [13:0] w_index;
   logic [17:0] w_offset;
   logic [10:0] queued;
-  logic        lost;
+  logic [6:0]  lost;
 
-  logic        starting;
-  logic        in_window;
-  logic [9:0]  words_now;
-  logic [13:0] lines_now;
-  logic [13:0] index_now;
-  logic [17:0] offset_now;
-  logic        last_now;
-  logic [10:0] free_now;
-  logic        admit_data;
-  logic        admit_header;
   logic [9:0]  start_words;
+  logic [10:0] free_now;
+  logic        fits_open;
+  logic        fits_start;
+  logic        narrow_open;
+  logic        narrow_start;
+  logic        fits_header;
+  logic        last_open;
+  logic        last_start;
 
   // a width that is a multiple of 4 gives 3 words per 4 pixels
   assign start_words = 10'(width[10:1]) + 10'(width[10:2]);
-
-  assign starting   = px_valid && px_first && !open && enable
-                   && (fresh || line_y - y_first >= period);
-  assign in_window  = px_valid && px_first && (open || starting);
-  assign words_now  = starting ? start_words : w_words;
-  assign lines_now  = starting ? lines : w_lines;
-  assign index_now  = starting ? '0 : w_index;
-  assign offset_now = starting ? '0 : w_offset;
-  assign last_now   = index_now == lines_now - 14'd1;
-  assign free_now   = 11'(fifo_wr_free) - queued;
-
-  assign admit_data   = in_window && !free_now[10]
-                     && free_now >= 11'(words_now) + 11'd2 + 11'(RESERVE);
-  assign admit_header = in_window && !free_now[10] && free_now >= 11'd2;
-
-  // header words: H0 first, last, data, line number, window id;
-  // H1 lost, words, offset. The first line of a window carries the window's
-  // size in words in place of its offset, which is zero.
-  logic        line_header;
-  logic [71:0] line_header_words;
-  logic [8:0]  line_skip;
-  logic [9:0]  line_pairs;
-  logic        write_done;
+  assign free_now    = 11'(fifo_wr_free) - queued;
 
   always_ff @(posedge pix_clk) begin
-    line_header <= 1'b0;
-    if (rst)
-      line_pairs <= '0;
+    fits_open   <= !free_now[10] && free_now >= 11'(w_words) + 11'd2 + 11'(RESERVE);
+    fits_start  <= !free_now[10] && free_now >= 11'(start_words) + 11'd2 + 11'(RESERVE);
+    fits_header <= !free_now[10] && free_now >= 11'd2;
+    narrow_start <= width <= 11'(MAX_WIDTH);
+    last_open   <= w_index == w_lines - 14'd1;
+    last_start  <= lines == 14'd1;
+  end
 
-    if (px_valid && px_first) begin
-      line_skip  <= starting ? 9'(x0[9:1]) : w_skip;
-      line_pairs <= admit_data ? (starting ? 10'(width[10:1]) : w_pairs) : '0;
-    end
+  // (y - y_first) mod 2^16 >= period, with y_due = y_first + period
+  logic        line_start;
+  logic        period_passed;
+  logic        starting;
+  logic        in_window;
+  logic        admit_data;
+  logic        admit_header;
 
-    if (in_window) begin
-      line_header       <= admit_header;
-      line_header_words <= {1'b1, starting, last_now, admit_data,
-                            line_y, starting ? window_id + 16'd1 : window_id,
-                            1'b1, lost, 6'd0, words_now,
-                            starting ? size_words : offset_now};
-    end
+  assign line_start    = px_valid && px_first;
+  assign period_passed = line_y >= y_first ? 17'(line_y) >= y_due : 17'(line_y) + 17'h10000 >= y_due;
+  assign starting      = line_start && !open && enable && (fresh || period_passed);
+  assign in_window     = line_start && (open || starting);
+  assign admit_data    = in_window && (starting ? fits_start && narrow_start : fits_open && narrow_open);
+  assign admit_header  = in_window && fits_header;
 
+  // the header goes into the queue with the decision, and the words that it
+  // owes are added to queued a cycle later
+  logic [71:0] header_words;
+  logic        owed;
+  logic        owed_data;
+  logic [9:0]  owed_words;
+
+  assign header_words = {1'b1, starting, starting ? last_start : last_open, admit_data, line_y,
+                         8'd0, starting ? window_id + 8'd1 : window_id,
+                         1'b1, lost, starting ? start_words : w_words, starting ? '0 : w_offset};
+
+  always_ff @(posedge pix_clk) begin
+    owed       <= admit_header && !rst;
+    owed_data  <= admit_data;
+    owed_words <= starting ? start_words : w_words;
+  end
+
+  always_ff @(posedge pix_clk)
     if (rst) begin
-      open     <= 1'b0;
-      fresh    <= 1'b1;
+      open      <= 1'b0;
+      fresh     <= 1'b1;
       window_id <= '0;
-      lost     <= 1'b0;
-      dropped  <= '0;
+      lost      <= '0;
     end else begin
       if (!enable)
         fresh <= 1'b1;
@@ -157,141 +148,143 @@ module capture_pixel (
         open      <= 1'b1;
         fresh     <= 1'b0;
         y_first   <= line_y;
-        window_id <= window_id + 16'd1;
-        w_words   <= start_words;
-        w_skip    <= 9'(x0[9:1]);
-        w_pairs   <= 10'(width[10:1]);
+        y_due     <= 17'(line_y) + 17'(period);
+        window_id <= window_id + 8'd1;
         w_lines   <= lines;
+        narrow_open <= narrow_start;
       end
 
       if (in_window) begin
-        w_index  <= index_now + 14'd1;
-        w_offset <= offset_now + 18'(words_now);
-        if (last_now)
+        w_index  <= starting ? 14'd1 : w_index + 14'd1;
+        w_offset <= (starting ? '0 : w_offset) + 18'(starting ? start_words : w_words);
+        w_words  <= starting ? start_words : w_words;
+        if (starting ? last_start : last_open)
           open <= 1'b0;
-        if (!admit_data)
-          dropped <= dropped + 32'd1;
         if (admit_header)
-          lost <= 1'b0;
-        else
-          lost <= 1'b1;
+          lost <= '0;
+        else if (lost != '1)
+          lost <= lost + 7'd1;
       end
     end
-  end
 
   // queued words are owed to the fifo by admitted lines
   always_ff @(posedge pix_clk)
     if (rst)
       queued <= '0;
     else
-      queued <= queued + (admit_header ? 11'd2 : 11'd0)
-                       + (admit_data ? 11'(words_now) : 11'd0)
+      queued <= queued + (owed ? 11'd2 + (owed_data ? 11'(owed_words) : 11'd0) : 11'd0)
                        - 11'(fifo_wr_en);
 
-  // pairs of the window
-  logic        in_valid;
-  logic        in_first;
-  logic [47:0] in_data;
+  // pairs of the window: the counters follow the window position, and a pair
+  // is collected when the line was admitted. The counts after the first pair
+  // of a line are prepared ahead, so that the first pair only selects them.
   logic [8:0]  skip_count;
   logic [9:0]  pairs_count;
-  logic [8:0]  skip_now;
-  logic [9:0]  pairs_now;
+  logic [8:0]  start_skip;
+  logic [9:0]  start_pairs;
+  logic        start_takes_first;
+  logic [8:0]  open_skip;
+  logic [9:0]  open_pairs;
+  logic        open_takes_first;
+  logic        taken;
+  logic        in_columns;
   logic        collect;
   logic        half;
   logic [47:0] pair_a;
 
   always_ff @(posedge pix_clk) begin
-    in_valid <= px_valid && !rst;
-    in_first <= px_first;
-    in_data  <= px_data;
+    start_takes_first <= x0[9:1] == '0;
+    start_skip        <= x0[9:1] == '0 ? '0 : 9'(x0[9:1]) - 9'd1;
+    start_pairs       <= x0[9:1] == '0 ? 10'(width[10:1]) - 10'd1 : 10'(width[10:1]);
+    if (starting) begin
+      open_takes_first <= start_takes_first;
+      open_skip        <= start_skip;
+      open_pairs       <= start_pairs;
+    end
   end
 
-  assign skip_now  = in_first ? line_skip : skip_count;
-  assign pairs_now = in_first ? line_pairs : pairs_count;
-  assign collect   = in_valid && skip_now == '0 && pairs_now != '0;
-
-  // queue of headers and pixel groups
-  (* ram_style = "distributed" *) logic [97:0] queue [64];
-  logic [6:0]  queue_wr;
-  logic [6:0]  queue_rd;
-  logic        queue_push;
-  logic [97:0] queue_entry;
-
-  logic        header_data;
-
-  assign header_data = line_header_words[68];
-  assign queue_push  = line_header || (collect && half);
-  assign queue_entry = line_header ? {1'b1, !header_data, 24'd0, line_header_words}
-                                   : {1'b0, pairs_now == 10'd1, pair_a, in_data};
+  assign in_columns = px_valid && !px_first && skip_count == '0 && pairs_count != '0;
+  assign collect    = in_columns && taken;
 
   always_ff @(posedge pix_clk) begin
-    if (in_valid) begin
-      skip_count  <= skip_now - 9'(skip_now != '0);
-      pairs_count <= pairs_now - 10'(collect);
+    if (line_start) begin
+      skip_count  <= starting ? start_skip : open_skip;
+      pairs_count <= in_window ? (starting ? start_pairs : open_pairs) : '0;
+      half        <= admit_data && (starting ? start_takes_first : open_takes_first);
+      taken       <= admit_data;
+    end else if (px_valid) begin
+      skip_count  <= skip_count - 9'(skip_count != '0);
+      pairs_count <= pairs_count - 10'(in_columns);
+      half        <= half ^ collect;
     end
-    if (in_valid && in_first)
-      half <= 1'b0;
-    if (collect) begin
-      half <= !half;
-      if (!half)
-        pair_a <= in_data;
-    end
+    if (line_start || !half)
+      pair_a <= px_data;
     if (rst) begin
       half        <= 1'b0;
+      taken       <= 1'b0;
       pairs_count <= '0;
     end
   end
 
+  // queue of line headers and pixel groups. Header words: H0 first, last,
+  // data, line number, window id; H1 lines lost before this one, words,
+  // offset. A header never meets a group push, because no group completes on
+  // the first pair of a line.
+  (* ram_style = "distributed" *) logic [97:0] queue [32];
+  logic [5:0]  queue_wr;
+  logic [5:0]  queue_rd;
+  logic        queue_push;
+  logic [97:0] queue_entry;
+
+  assign queue_push  = admit_header || (collect && half);
+  assign queue_entry = admit_header ? {1'b1, !admit_data, 24'd0, header_words}
+                                    : {1'b0, pairs_count == 10'd1, pair_a, px_data};
+
   always_ff @(posedge pix_clk)
     if (queue_push)
-      queue[queue_wr[5:0]] <= queue_entry;
+      queue[queue_wr[4:0]] <= queue_entry;
 
-  // fifo writer, one word a cycle
-  logic [97:0] out_entry;
-  logic        out_header;
-  logic        out_record_end;
-  logic [71:0] out_words;
-  logic [31:0] group_word;
-  logic [1:0]  out_phase;
-  logic        out_busy;
-  logic        out_last_word;
-  logic        out_load;
+  // fifo writer, one word a cycle straight from the queue head
+  logic [97:0] head;
+  logic        head_header;
+  logic        head_record_end;
+  logic [71:0] head_words;
   logic [95:0] group_bytes;
+  logic [31:0] group_word;
+  logic [1:0]  phase;
+  logic        last_word;
 
-  assign out_last_word = out_busy && (out_header ? out_phase == 2'd1 : out_phase == 2'd2);
-  assign out_load      = (!out_busy || out_last_word) && queue_rd != queue_wr;
-  assign fifo_wr_en    = out_busy;
+  assign head            = queue[queue_rd[4:0]];
+  assign head_header     = head[97];
+  assign head_record_end = head[96];
+  assign head_words      = head[71:0];
+  assign fifo_wr_en      = queue_rd != queue_wr;
+  assign last_word       = fifo_wr_en && (head_header ? phase == 2'd1 : phase == 2'd2);
 
   // bytes of pair a then pair b, byte 0 of each pair in [7:0]
   for (genvar b = 0; b < 6; b++) begin : gen_bytes
-    assign group_bytes[95 - 8 * b -: 8] = out_entry[48 + 8 * b +: 8];
-    assign group_bytes[47 - 8 * b -: 8] = out_entry[8 * b +: 8];
+    assign group_bytes[95 - 8 * b -: 8] = head[48 + 8 * b +: 8];
+    assign group_bytes[47 - 8 * b -: 8] = head[8 * b +: 8];
   end
 
-  assign out_header   = out_entry[97];
-  assign out_words    = out_entry[71:0];
-  assign group_word   = out_phase == 2'd0 ? group_bytes[95:64]
-                      : out_phase == 2'd1 ? group_bytes[63:32] : group_bytes[31:0];
-  assign fifo_wr_data = out_header ? (out_phase == 2'd0 ? out_words[71:36] : out_words[35:0])
-                                   : {4'h0, group_word};
+  assign group_word   = phase == 2'd0 ? group_bytes[95:64]
+                      : phase == 2'd1 ? group_bytes[63:32] : group_bytes[31:0];
+  assign fifo_wr_data = head_header ? (phase == 2'd0 ? head_words[71:36] : head_words[35:0])
+                                    : {4'h0, group_word};
 
   always_ff @(posedge pix_clk)
     if (rst) begin
       queue_wr <= '0;
       queue_rd <= '0;
-      out_busy <= 1'b0;
+      phase    <= '0;
     end else begin
       if (queue_push)
-        queue_wr <= queue_wr + 7'd1;
-      if (out_busy)
-        out_phase <= out_phase + 2'd1;
-      if (out_load) begin
-        out_entry <= queue[queue_rd[5:0]];
-        out_phase <= '0;
-        out_busy  <= 1'b1;
-        queue_rd  <= queue_rd + 7'd1;
-      end else if (out_last_word) begin
-        out_busy <= 1'b0;
+        queue_wr <= queue_wr + 6'd1;
+      if (last_word) begin
+        queue_rd <= queue_rd + 6'd1;
+        phase    <= '0;
+      end else if (fifo_wr_en) begin
+        phase <= phase + 2'd1;
       end
     end
 
@@ -301,9 +294,6 @@ module capture_pixel (
   logic [7:0] commit_delay;
   logic [9:0] records;
 
-  assign out_record_end = out_entry[96];
-  assign write_done     = out_last_word && out_record_end;
-
   always_ff @(posedge pix_clk)
     if (rst) begin
       commit_delay <= '0;
@@ -311,7 +301,7 @@ module capture_pixel (
       records_gray <= '0;
       deepest      <= '0;
     end else begin
-      commit_delay <= {commit_delay[6:0], write_done};
+      commit_delay <= {commit_delay[6:0], last_word && head_record_end};
       if (commit_delay[7]) begin
         records      <= records + 10'd1;
         records_gray <= (records + 10'd1) ^ ((records + 10'd1) >> 1);
@@ -322,7 +312,7 @@ module capture_pixel (
 
 `ifndef SYNTHESIS
   always @(posedge pix_clk)
-    if (!rst && queue_push && queue_wr - queue_rd == 7'd64)
+    if (!rst && queue_push && queue_wr - queue_rd == 6'd32)
       $error("capture_pixel: group queue overflow");
 `endif
 

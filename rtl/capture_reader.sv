@@ -48,6 +48,7 @@ module capture_reader (
 
   typedef enum logic [1:0] {
     S_IDLE,
+    S_LOOK,
     S_TAKE,
     S_RUN
   } state_t;
@@ -63,7 +64,7 @@ module capture_reader (
   logic [15:0] gone_number;
 
   assign chunk_request_ready = state == S_IDLE;
-  assign take_req            = state == S_TAKE;
+  assign take_req            = state == S_LOOK || state == S_TAKE;
   assign chunk_camera        = take_camera;
   assign chunk_slot          = take_slot;
   assign chunk_window        = take_window;
@@ -92,7 +93,7 @@ module capture_reader (
 
   logic [6:0] slot_index;
 
-  assign slot_index = 7'(3 * {take_camera, take_slot});
+  assign slot_index = {1'b0, take_camera, take_slot, 1'b0} + 7'({take_camera, take_slot});
   assign read_addr  = {slot_index, 16'h0000} + 23'(fetch_offset);
 
   always_ff @(posedge clk) begin
@@ -116,8 +117,12 @@ module capture_reader (
             present_half <= 1'b0;
             full         <= '0;
             stop         <= 1'b0;
-            state        <= S_TAKE;
+            state        <= S_LOOK;
           end
+
+        // the slot manager answers a cycle after the look
+        S_LOOK:
+          state <= S_TAKE;
 
         S_TAKE:
           if (take_ok && take_size != '0) begin

@@ -14,9 +14,9 @@ module capture_regs (
   // settings exchange with each pixel side
   input  logic [3:0]       exchange_request,
   output logic [3:0]       exchange_ack,
-  output logic [3:0][69:0] settings,
-  input  logic [3:0][31:0] status_dropped,
+  output logic [3:0][51:0] settings,
   input  logic [3:0][11:0] status_deepest,
+  input  logic [3:0][7:0]  dropped_lines,
 
   // slot manager
   output logic             release_req,
@@ -30,7 +30,7 @@ module capture_regs (
   input  logic [15:0]      read_window,
   input  logic [15:0]      read_y,
   input  logic [17:0]      read_size,
-  input  logic [3:0][31:0] skipped,
+  input  logic [3:0]       skipped,
   input  logic [31:0]      chunks_sent
 );
 
@@ -39,9 +39,9 @@ module capture_regs (
   logic [3:0][10:0] width;
   logic [3:0][13:0] lines;
   logic [3:0][15:0] period;
-  logic [3:0][23:0] area;
 
   logic [3:0][31:0] dropped;
+  logic [3:0][31:0] skip_count;
   logic [3:0][11:0] deepest;
 
   // exchange: settings out and status in, both held while the other side looks
@@ -50,28 +50,35 @@ module capture_regs (
   cdc_sync #(.WIDTH(4)) u_request_sync (.clk(clk), .d(exchange_request), .q(request_sys));
 
   for (genvar c = 0; c < 4; c++) begin : gen_exchange
-    logic [23:0] camera_area;
-    logic [17:0] size_words;
-
-    assign camera_area = area[c];
-    assign size_words  = 18'(camera_area >> 1) + 18'(camera_area >> 2);
-
     always_ff @(posedge clk)
       if (rst) begin
         exchange_ack[c] <= 1'b0;
-        settings[c]     <= {1'b0, 10'd0, 11'd128, 14'd2048, 16'd1000, 18'd196608};
-        dropped[c]      <= '0;
+        settings[c]     <= {1'b0, 10'd0, 11'd128, 14'd2048, 16'd1000};
         deepest[c]      <= '0;
       end else if (request_sys[c] != exchange_ack[c]) begin
-        settings[c]     <= {enable[c] && init_done, x0[c], width[c], lines[c], period[c], size_words};
-        dropped[c]      <= status_dropped[c];
+        settings[c]     <= {enable[c] && init_done, x0[c], width[c], lines[c], period[c]};
         deepest[c]      <= status_deepest[c];
         exchange_ack[c] <= request_sys[c];
       end
+
+    always_ff @(posedge clk)
+      if (rst) begin
+        dropped[c]    <= '0;
+        skip_count[c] <= '0;
+      end else begin
+        dropped[c]    <= dropped[c] + 32'(dropped_lines[c]);
+        skip_count[c] <= skip_count[c] + 32'(skipped[c]);
+      end
   end
 
-  // access, answered two cycles after the request
+  // access, answered four cycles after the request: fields, product,
+  // checks, then the write and the answer
   logic        pending;
+  logic        step_product;
+  logic        step_check;
+  logic [23:0] new_area_held;
+  logic        refused_held;
+  logic        decoded_held;
   logic        pending_write;
   logic [1:0]  camera;
   logic        camera_ok;
@@ -118,9 +125,9 @@ module capture_regs (
                     || 11'(data[9:0]) + width[camera] > 11'd1024;
   assign bad_width   = data_wide || data[15:11] != '0 || data[1:0] != '0 || data_width == '0
                     || data_width > 11'd1024 || 12'(x0[camera]) + 12'(data_width) > 12'd1024
-                    || new_area > 24'd262144;
+                    || new_area_held > 24'd262144;
   assign bad_lines   = data_wide || data[15:14] != '0 || data_lines == '0 || data_lines > 14'd8192
-                    || new_area > 24'd262144;
+                    || new_area_held > 24'd262144;
   assign bad_period  = data_wide || data[15:0] == '0;
   assign bad_release = data[31:19] != '0;
   assign decoded     = camera_ok && unit_address <= 12'h021;
@@ -136,6 +143,14 @@ module capture_regs (
     endcase
 
   always_ff @(posedge clk) begin
+    step_product  <= pending && !rst;
+    step_check    <= step_product && !rst;
+    new_area_held <= new_area;
+    refused_held  <= refused;
+    decoded_held  <= decoded;
+  end
+
+  always_ff @(posedge clk) begin
     reg_ack     <= 1'b0;
     release_req <= 1'b0;
 
@@ -145,24 +160,17 @@ module capture_regs (
       width  <= {4{11'd128}};
       lines  <= {4{14'd2048}};
       period <= {4{16'd1000}};
-      area   <= {4{24'd262144}};
-    end else if (pending) begin
+    end else if (step_check) begin
       reg_ack   <= 1'b1;
-      reg_error <= !decoded || refused;
+      reg_error <= !decoded_held || refused_held;
       reg_rdata <= '0;
 
-      if (decoded && pending_write && !refused)
+      if (decoded_held && pending_write && !refused_held)
         case (unit_address)
           12'h000: enable[camera] <= data[0];
           12'h001: x0[camera] <= data[9:0];
-          12'h002: begin
-            width[camera] <= data[10:0];
-            area[camera]  <= new_area;
-          end
-          12'h003: begin
-            lines[camera] <= data[13:0];
-            area[camera]  <= new_area;
-          end
+          12'h002: width[camera] <= data[10:0];
+          12'h003: lines[camera] <= data[13:0];
           12'h004: period[camera] <= data[15:0];
           12'h020: begin
             release_req    <= 1'b1;
@@ -173,14 +181,14 @@ module capture_regs (
           default: ;
         endcase
 
-      if (decoded && !pending_write)
+      if (decoded_held && !pending_write)
         case (unit_address)
           12'h000: reg_rdata <= 32'(enable[camera]);
           12'h001: reg_rdata <= 32'(x0[camera]);
           12'h002: reg_rdata <= 32'(width[camera]);
           12'h003: reg_rdata <= 32'(lines[camera]);
           12'h004: reg_rdata <= 32'(period[camera]);
-          12'h005: reg_rdata <= skipped[camera];
+          12'h005: reg_rdata <= skip_count[camera];
           12'h006: reg_rdata <= dropped[camera];
           12'h007: reg_rdata <= 32'(deepest[camera]);
           12'h021: reg_rdata <= camera == 2'd0 ? chunks_sent : '0;

@@ -1,6 +1,6 @@
 module capture_slots #(
-  parameter int TICK_CYCLES   = 125_000,
-  parameter int TIMEOUT_TICKS = 100
+  parameter int TICK_CYCLES   = 3_125_000,
+  parameter int TIMEOUT_TICKS = 5
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -8,13 +8,13 @@ module capture_slots #(
   // window start and end, per camera
   input  logic [3:0]       start_req,
   input  logic [3:0][15:0] start_y,
-  input  logic [3:0][17:0] start_size,
   output logic [3:0]       start_done,
   output logic             start_ok,
   output logic [2:0]       start_slot,
   input  logic [3:0]       end_req,
   input  logic [3:0][2:0]  end_slot,
   input  logic [3:0]       end_incomplete,
+  input  logic [3:0][17:0] end_size,
   output logic [3:0]       end_done,
 
   // chunk reader
@@ -39,7 +39,7 @@ module capture_slots #(
   output logic [15:0]      read_window,
   output logic [15:0]      read_y,
   output logic [17:0]      read_size,
-  output logic [3:0][31:0] skipped
+  output logic [3:0]       skipped
 );
 
   localparam logic [1:0] FREE    = 2'd0;
@@ -49,7 +49,9 @@ module capture_slots #(
 
   logic [31:0][1:0] state;
   logic [31:0]      incomplete;
-  logic [31:0][6:0] timer;
+  localparam int TIMER_BITS = $clog2(TIMEOUT_TICKS + 1);
+
+  logic [31:0][TIMER_BITS-1:0] timer;
 
   (* ram_style = "distributed" *) logic [15:0] window_table [32];
   (* ram_style = "distributed" *) logic [15:0] y_table [32];
@@ -108,14 +110,24 @@ module capture_slots #(
     end
   end
 
+  // window numbers, one counter a camera
+  for (genvar c = 0; c < 4; c++) begin : gen_counter
+    always_ff @(posedge clk)
+      if (rst)
+        counter[c] <= '0;
+      else if ((commit || skip) && camera == 2'(c))
+        counter[c] <= counter[c] + 16'd1;
+
+    always_ff @(posedge clk)
+      skipped[c] <= !rst && skip && camera == 2'(c);
+  end
+
   always_ff @(posedge clk) begin
     start_done <= '0;
 
     if (rst) begin
       scan_state <= S_IDLE;
       camera     <= '0;
-      counter    <= '0;
-      skipped    <= '0;
     end else begin
       case (scan_state)
         S_IDLE:
@@ -146,10 +158,7 @@ module capture_slots #(
             start_done[camera] <= 1'b1;
             start_ok           <= commit;
             start_slot         <= commit_address[2:0];
-            counter[camera]    <= counter[camera] + 16'd1;
-            if (skip)
-              skipped[camera] <= skipped[camera] + 32'd1;
-            scan_state <= S_IDLE;
+            scan_state         <= S_IDLE;
             camera     <= camera + 2'd1;
           end else begin
             scan_index <= '0;
@@ -168,15 +177,34 @@ module capture_slots #(
     if (commit) begin
       window_table[commit_address] <= counter[camera];
       y_table[commit_address]      <= start_y[camera];
-      size_table[commit_address]   <= start_size[camera];
     end
+
+  // window ends, one camera a cycle
+  logic       ending;
+  logic [1:0] end_camera;
+  logic [4:0] end_address;
+
+  always_comb begin
+    ending     = 1'b0;
+    end_camera = '0;
+    for (int c = 3; c >= 0; c--)
+      if (end_req[c] && !end_done[c]) begin
+        ending     = 1'b1;
+        end_camera = 2'(c);
+      end
+  end
+
+  assign end_address = {end_camera, end_slot[end_camera]};
+
+  always_ff @(posedge clk)
+    if (ending)
+      size_table[end_address] <= end_size[end_camera];
 
   // reader and register lookups
   logic [4:0] take_address;
   logic [4:0] release_address;
   logic [4:0] read_address;
   logic       take_match;
-  logic       release_match;
 
   assign take_address    = {take_camera, take_slot};
   assign release_address = {release_camera, release_slot};
@@ -188,17 +216,29 @@ module capture_slots #(
   assign take_state    = state[take_address];
   assign release_state = state[release_address];
 
-  assign take_match = window_table[take_address] == take_window && take_state[1]
-                   && !(commit && commit_address == take_address);
-  assign take_ok    = take_req && take_match;
-  assign held_ok    = take_state == READING && window_table[take_address] == take_window;
+  // the window compares are registered, and the state is checked again when
+  // the take or the release is applied a cycle later
+  logic take_found;
+  logic release_found;
+  logic take_applies;
+  logic release_applies;
+
+  assign take_match = window_table[take_address] == take_window && take_state[1];
+
+  always_ff @(posedge clk) begin
+    take_found    <= take_req && take_match && !rst;
+    release_found <= release_req && window_table[release_address] == release_window && !rst;
+  end
+
+  assign take_applies    = take_found && take_state[1] && !(commit && commit_address == take_address);
+  assign release_applies = release_found && (release_state == READY || release_state == READING)
+                        && !(commit && commit_address == release_address);
+
+  assign take_ok  = take_req && take_applies;
+  assign held_ok  = take_state == READING && window_table[take_address] == take_window;
 
   assign take_size       = size_table[take_address];
   assign take_incomplete = incomplete[take_address];
-
-  assign release_match = release_req && (release_state == READY || release_state == READING)
-                      && window_table[release_address] == release_window
-                      && !(commit && commit_address == release_address);
 
   assign read_state      = state[read_address];
   assign read_incomplete = incomplete[read_address];
@@ -207,50 +247,74 @@ module capture_slots #(
   assign read_size       = size_table[read_address];
 
   // read time-out
-  logic [31:0] tick_count;
-  logic        tick;
+  localparam int TICK_BITS = $clog2(TICK_CYCLES);
+
+  logic [TICK_BITS-1:0] tick_count;
+  logic                 tick;
 
   always_ff @(posedge clk) begin
     tick <= 1'b0;
-    if (rst || tick_count == 32'(TICK_CYCLES - 1)) begin
+    if (rst || tick_count == TICK_BITS'(TICK_CYCLES - 1)) begin
       tick_count <= '0;
       tick       <= !rst;
     end else begin
-      tick_count <= tick_count + 32'd1;
+      tick_count <= tick_count + 1'b1;
     end
   end
 
   // slot states
-  always_ff @(posedge clk) begin
-    end_done <= '0;
+  // the decoded events are kept as nets, so that synthesis shares them
+  // instead of folding the wide compares into every slot's logic
+  (* keep *) logic [31:0] commit_hit;
+  (* keep *) logic [31:0] end_hit;
+  (* keep *) logic [31:0] release_hit;
+  (* keep *) logic [31:0] take_hit;
 
-    if (rst) begin
-      state      <= '0;
-      incomplete <= '0;
-    end else begin
-      for (int a = 0; a < 32; a++) begin
-        if (commit && commit_address == 5'(a)) begin
-          state[a]      <= WRITING;
-          incomplete[a] <= 1'b0;
-        end else if (end_req[a / 8] && !end_done[a / 8] && end_slot[a / 8] == 3'(a % 8)) begin
-          state[a]      <= READY;
-          incomplete[a] <= end_incomplete[a / 8];
-        end else if (release_match && release_address == 5'(a)) begin
-          state[a] <= FREE;
-        end else if (take_ok && take_address == 5'(a)) begin
-          state[a] <= READING;
-          timer[a] <= '0;
-        end else if (state[a] == READING && tick) begin
-          timer[a] <= timer[a] + 7'd1;
-          if (timer[a] == 7'(TIMEOUT_TICKS - 1))
-            state[a] <= READY;
-        end
+  always_comb
+    for (int a = 0; a < 32; a++) begin
+      commit_hit[a]  = commit && commit_address == 5'(a);
+      end_hit[a]     = ending && end_address == 5'(a);
+      release_hit[a] = release_applies && release_address == 5'(a);
+      take_hit[a]    = take_ok && take_address == 5'(a);
+    end
+
+  for (genvar a = 0; a < 32; a++) begin : gen_slot
+    logic expired;
+
+    assign expired = state[a] == READING && tick && timer[a] == TIMER_BITS'(TIMEOUT_TICKS - 1);
+
+    always_ff @(posedge clk) begin
+      if (take_hit[a])
+        timer[a] <= '0;
+      else if (state[a] == READING && tick)
+        timer[a] <= timer[a] + 1'b1;
+
+      if (rst) begin
+        state[a]      <= FREE;
+        incomplete[a] <= 1'b0;
+      end else if (commit_hit[a]) begin
+        state[a]      <= WRITING;
+        incomplete[a] <= 1'b0;
+      end else if (end_hit[a]) begin
+        state[a]      <= READY;
+        incomplete[a] <= end_incomplete[end_camera];
+      end else if (release_hit[a]) begin
+        state[a] <= FREE;
+      end else if (take_hit[a]) begin
+        state[a] <= READING;
+      end else if (expired) begin
+        state[a] <= READY;
       end
-
-      for (int c = 0; c < 4; c++)
-        if (end_req[c] && !end_done[c])
-          end_done[c] <= 1'b1;
     end
   end
+
+  always_ff @(posedge clk)
+    if (rst)
+      end_done <= '0;
+    else begin
+      end_done <= '0;
+      if (ending)
+        end_done[end_camera] <= 1'b1;
+    end
 
 endmodule

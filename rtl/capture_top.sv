@@ -1,6 +1,6 @@
 module capture_top #(
-  parameter int TICK_CYCLES      = 125_000,
-  parameter int TIMEOUT_TICKS    = 100,
+  parameter int TICK_CYCLES      = 3_125_000,
+  parameter int TIMEOUT_TICKS    = 5,
   parameter int INIT_CYCLES      = 25_000
 ) (
   input  logic             pix_clk,
@@ -57,19 +57,19 @@ module capture_top #(
   logic        init_done;
   logic [3:0]  exchange_request;
   logic [3:0]  exchange_ack;
-  logic [3:0][69:0] settings;
-  logic [3:0][31:0] status_dropped;
+  logic [3:0][51:0] settings;
   logic [3:0][11:0] status_deepest;
+  logic [3:0][7:0]  dropped_lines;
 
   logic [3:0]       start_req;
   logic [3:0][15:0] start_y;
-  logic [3:0][17:0] start_size;
   logic [3:0]       start_done;
   logic             start_ok;
   logic [2:0]       start_slot;
   logic [3:0]       end_req;
   logic [3:0][2:0]  end_slot;
   logic [3:0]       end_incomplete;
+  logic [3:0][17:0] end_size;
   logic [3:0]       end_done;
 
   logic [3:0]       burst_req;
@@ -95,8 +95,7 @@ module capture_top #(
       .px_valid(px_valid[c]), .px_data(px_data[c]), .px_first(px_first[c]),
       .px_last(px_last[c]), .line_y(line_y[c]),
       .exchange_request(exchange_request[c]), .exchange_ack(exchange_ack[c]),
-      .settings(settings[c]), .status_dropped(status_dropped[c]),
-      .status_deepest(status_deepest[c]),
+      .settings(settings[c]), .status_deepest(status_deepest[c]),
       .fifo_wr_en(fifo_wr_en), .fifo_wr_data(fifo_wr_data), .fifo_wr_free(fifo_wr_free),
       .records_gray(records_gray));
 
@@ -110,10 +109,10 @@ module capture_top #(
       .clk(sys_clk), .rst(sys_rst), .pix_rst(pix_rst),
       .fifo_rd_en(fifo_rd_en), .fifo_rd_data(fifo_rd_data), .fifo_rd_empty(fifo_rd_empty),
       .records_gray(records_gray),
-      .start_req(start_req[c]), .start_y(start_y[c]), .start_size(start_size[c]),
+      .start_req(start_req[c]), .start_y(start_y[c]),
       .start_done(start_done[c]), .start_ok(start_ok), .start_slot(start_slot),
       .end_req(end_req[c]), .end_slot(end_slot[c]), .end_incomplete(end_incomplete[c]),
-      .end_done(end_done[c]),
+      .end_size(end_size[c]), .end_done(end_done[c]), .dropped_lines(dropped_lines[c]),
       .burst_req(burst_req[c]), .burst_addr(burst_addr[c]), .burst_length(burst_length[c]),
       .burst_grant(burst_grant[c]), .burst_done(burst_done[c]),
       .wr_take(channel_take[c]), .wr_data(channel_data[c]));
@@ -139,15 +138,15 @@ module capture_top #(
   logic [15:0] read_window;
   logic [15:0] read_y;
   logic [17:0] read_size;
-  logic [3:0][31:0] skipped;
+  logic [3:0]       skipped;
   logic [31:0] chunks_sent;
 
   capture_slots #(.TICK_CYCLES(TICK_CYCLES), .TIMEOUT_TICKS(TIMEOUT_TICKS)) u_slots (
     .clk(sys_clk), .rst(sys_rst),
-    .start_req(start_req), .start_y(start_y), .start_size(start_size),
+    .start_req(start_req), .start_y(start_y),
     .start_done(start_done), .start_ok(start_ok), .start_slot(start_slot),
     .end_req(end_req), .end_slot(end_slot), .end_incomplete(end_incomplete),
-    .end_done(end_done),
+    .end_size(end_size), .end_done(end_done),
     .take_req(take_req), .take_camera(take_camera), .take_slot(take_slot),
     .take_window(take_window), .take_ok(take_ok), .held_ok(held_ok),
     .take_size(take_size), .take_incomplete(take_incomplete),
@@ -162,7 +161,7 @@ module capture_top #(
     .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_error(reg_error),
     .exchange_request(exchange_request), .exchange_ack(exchange_ack),
-    .settings(settings), .status_dropped(status_dropped), .status_deepest(status_deepest),
+    .settings(settings), .status_deepest(status_deepest), .dropped_lines(dropped_lines),
     .release_req(release_req), .release_camera(release_camera),
     .release_slot(release_slot), .release_window(release_window),
     .read_camera(read_camera), .read_slot(read_slot), .read_state(read_state),

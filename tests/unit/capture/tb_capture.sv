@@ -5,8 +5,8 @@ module tb_capture;
   localparam int SYS_PERIOD  = 8000;
   localparam int PIX_PERIOD  = 10010;
   localparam int LINE_CYCLES = 640;
-  localparam int TICK        = 500;
-  localparam int TIMEOUT     = 40;
+  localparam int TICK        = 6000;
+  localparam int TIMEOUT     = 5;
 
   logic sys_clk = 1'b0;
   logic pix_clk = 1'b0;
