@@ -162,17 +162,18 @@ Each camera's write FIFO is one EBR of 512 words of 36 bits, 2 KB of pixel
 data, written in ``pix_clk`` and read in ``sys_clk``. A window line of width w
 is 3w / 4 words (96 at the default 128 pixels) behind two header words, and it
 is admitted only when the FIFO has room for all of it and a reserve of four
-words, which leaves room for the next line's header. The widest line that can
-be admitted is therefore 504 words, 672 pixels, and two whole lines fit up to
-336 pixels.
+words, which leaves room for the next line's header. Two whole lines fit up
+to 336 pixels.
 
 The window delivers 6 bytes per ``pix_clk`` cycle while the FIFO takes 4, so
-groups of two pixel pairs (12 bytes, three words) wait in a queue of 64
+groups of two pixel pairs (12 bytes, three words) wait in a queue of 32
 groups in LUT RAM. Groups arrive every 2 cycles and leave every 3, so a line
-of width w leaves at most w / 12 groups queued, 56 for the widest admitted
-line. The queue drains within 3w / 4 cycles after the window's last pair,
-which for every admitted line is before the next line's first pair at the
-640-cycle period.
+of width w leaves at most w / 12 groups queued. Lines of windows wider than
+360 pixels (30 groups and a header) are therefore never admitted. The queue
+drains 3w / 4 cycles after the window's last pair, by cycle 602 of the line at
+most, which is before the next line's first pair at the 640-cycle period. A
+queue of 64 groups would admit lines up to 672 pixels, the most that the FIFO
+holds, for about 300 more LUT4 per camera.
 
 A line is written to the SDRAM once all of its words are in the FIFO, as one
 burst of one line split at 256 words and at 512-word row ends. The arbiter

@@ -135,6 +135,9 @@ result FIFO (``obj_clk`` to     ``obj_clk`` or ``sys_clk`` in reset     a partly
 receive FIFO (``eth_rx_clk`` to ``eth_rx_clk`` or ``sys_clk`` in reset  a partly written frame is discarded
 ``sys_clk``)
 line triggers                   ``pix_clk`` in reset                    no trigger is issued
+capture write FIFO (``pix_clk`` ``pix_clk`` or ``sys_clk`` in reset     flushed from the write side, the
+to ``sys_clk``)                                                         pixel side writes nothing
+chunk request port              ``sys_clk`` in reset                    the request is not taken
 =============================== ======================================= ====================================
 
 A register access that is already on its way when its target enters reset

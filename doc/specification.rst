@@ -544,7 +544,8 @@ lowest byte address in bits [31:24], and byte address = 4 x word address.
 
 Dropped lines. A line enters the camera's write FIFO only whole. It is
 admitted when the FIFO has room for its words, its two header words and a
-reserve of four words. Otherwise it is dropped and counted (block 6, 0x006),
+reserve of four words, and when the window is at most 360 pixels wide.
+Otherwise it is dropped and counted (block 6, 0x006),
 its bytes are left unwritten in the SDRAM, and the window is flagged
 incomplete. Line k of a window always lands at byte ``k x 3w``, so the lines
 after a dropped one keep their places. A line gap (a skipped line number) does

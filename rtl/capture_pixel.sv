@@ -117,22 +117,37 @@ module capture_pixel (
   assign admit_data    = in_window && (starting ? fits_start && narrow_start : fits_open && narrow_open);
   assign admit_header  = in_window && fits_header;
 
-  // the header goes into the queue with the decision, and the words that it
-  // owes are added to queued a cycle later
+  // the pixel stream is delayed by one stage, so the decision is registered
+  // before the header and the first pair are handled. The window state has
+  // been updated by then, so the header takes this line's words, offset,
+  // window id and last flag from it.
+  logic        d_valid;
+  logic        d_first;
+  logic        d_start;
+  logic [47:0] d_data;
+  logic [15:0] d_y;
+  logic        d_starting;
+  logic        d_in_window;
+  logic        d_admit_data;
+  logic        d_admit_header;
+  logic [6:0]  d_lost;
   logic [71:0] header_words;
-  logic        owed;
-  logic        owed_data;
-  logic [9:0]  owed_words;
-
-  assign header_words = {1'b1, starting, starting ? last_start : last_open, admit_data, line_y,
-                         8'd0, starting ? window_id + 8'd1 : window_id,
-                         1'b1, lost, starting ? start_words : w_words, starting ? '0 : w_offset};
 
   always_ff @(posedge pix_clk) begin
-    owed       <= admit_header && !rst;
-    owed_data  <= admit_data;
-    owed_words <= starting ? start_words : w_words;
+    d_valid        <= px_valid && !rst;
+    d_first        <= px_first;
+    d_data         <= px_data;
+    d_y            <= line_y;
+    d_starting     <= starting;
+    d_in_window    <= in_window && !rst;
+    d_admit_data   <= admit_data;
+    d_admit_header <= admit_header && !rst;
+    d_lost         <= lost;
   end
+
+  assign d_start      = d_valid && d_first;
+  assign header_words = {1'b1, d_starting, !open, d_admit_data, d_y, 8'd0, window_id,
+                         1'b1, d_lost, w_words, w_offset - 18'(w_words)};
 
   always_ff @(posedge pix_clk)
     if (rst) begin
@@ -172,7 +187,7 @@ module capture_pixel (
     if (rst)
       queued <= '0;
     else
-      queued <= queued + (owed ? 11'd2 + (owed_data ? 11'(owed_words) : 11'd0) : 11'd0)
+      queued <= queued + (d_start && d_admit_header ? 11'd2 + (d_admit_data ? 11'(w_words) : 11'd0) : 11'd0)
                        - 11'(fifo_wr_en);
 
   // pairs of the window: the counters follow the window position, and a pair
@@ -203,22 +218,22 @@ module capture_pixel (
     end
   end
 
-  assign in_columns = px_valid && !px_first && skip_count == '0 && pairs_count != '0;
+  assign in_columns = d_valid && !d_first && skip_count == '0 && pairs_count != '0;
   assign collect    = in_columns && taken;
 
   always_ff @(posedge pix_clk) begin
-    if (line_start) begin
-      skip_count  <= starting ? start_skip : open_skip;
-      pairs_count <= in_window ? (starting ? start_pairs : open_pairs) : '0;
-      half        <= admit_data && (starting ? start_takes_first : open_takes_first);
-      taken       <= admit_data;
-    end else if (px_valid) begin
+    if (d_start) begin
+      skip_count  <= open_skip;
+      pairs_count <= d_in_window ? open_pairs : '0;
+      half        <= d_admit_data && open_takes_first;
+      taken       <= d_admit_data;
+    end else if (d_valid) begin
       skip_count  <= skip_count - 9'(skip_count != '0);
       pairs_count <= pairs_count - 10'(in_columns);
       half        <= half ^ collect;
     end
-    if (line_start || !half)
-      pair_a <= px_data;
+    if (d_start || !half)
+      pair_a <= d_data;
     if (rst) begin
       half        <= 1'b0;
       taken       <= 1'b0;
@@ -236,15 +251,15 @@ module capture_pixel (
   logic        queue_push;
   logic [97:0] queue_entry;
 
-  assign queue_push  = admit_header || (collect && half);
-  assign queue_entry = admit_header ? {1'b1, !admit_data, 24'd0, header_words}
-                                    : {1'b0, pairs_count == 10'd1, pair_a, px_data};
+  assign queue_push  = (d_start && d_admit_header) || (collect && half);
+  assign queue_entry = d_start ? {1'b1, !d_admit_data, 24'd0, header_words}
+                               : {1'b0, pairs_count == 10'd1, pair_a, d_data};
 
   always_ff @(posedge pix_clk)
     if (queue_push)
       queue[queue_wr[4:0]] <= queue_entry;
 
-  // fifo writer, one word a cycle straight from the queue head
+  // fifo writer, one word a cycle from the queue head through one register
   logic [97:0] head;
   logic        head_header;
   logic        head_record_end;
@@ -252,14 +267,16 @@ module capture_pixel (
   logic [95:0] group_bytes;
   logic [31:0] group_word;
   logic [1:0]  phase;
+  logic        pending;
   logic        last_word;
+  logic        record_written;
 
   assign head            = queue[queue_rd[4:0]];
   assign head_header     = head[97];
   assign head_record_end = head[96];
   assign head_words      = head[71:0];
-  assign fifo_wr_en      = queue_rd != queue_wr;
-  assign last_word       = fifo_wr_en && (head_header ? phase == 2'd1 : phase == 2'd2);
+  assign pending         = queue_rd != queue_wr;
+  assign last_word       = pending && (head_header ? phase == 2'd1 : phase == 2'd2);
 
   // bytes of pair a then pair b, byte 0 of each pair in [7:0]
   for (genvar b = 0; b < 6; b++) begin : gen_bytes
@@ -267,26 +284,31 @@ module capture_pixel (
     assign group_bytes[47 - 8 * b -: 8] = head[8 * b +: 8];
   end
 
-  assign group_word   = phase == 2'd0 ? group_bytes[95:64]
-                      : phase == 2'd1 ? group_bytes[63:32] : group_bytes[31:0];
-  assign fifo_wr_data = head_header ? (phase == 2'd0 ? head_words[71:36] : head_words[35:0])
-                                    : {4'h0, group_word};
+  assign group_word = phase == 2'd0 ? group_bytes[95:64]
+                    : phase == 2'd1 ? group_bytes[63:32] : group_bytes[31:0];
 
-  always_ff @(posedge pix_clk)
+  always_ff @(posedge pix_clk) begin
+    fifo_wr_data <= head_header ? (phase == 2'd0 ? head_words[71:36] : head_words[35:0])
+                                : {4'h0, group_word};
     if (rst) begin
-      queue_wr <= '0;
-      queue_rd <= '0;
-      phase    <= '0;
+      queue_wr       <= '0;
+      queue_rd       <= '0;
+      phase          <= '0;
+      fifo_wr_en     <= 1'b0;
+      record_written <= 1'b0;
     end else begin
+      fifo_wr_en     <= pending;
+      record_written <= last_word && head_record_end;
       if (queue_push)
         queue_wr <= queue_wr + 6'd1;
       if (last_word) begin
         queue_rd <= queue_rd + 6'd1;
         phase    <= '0;
-      end else if (fifo_wr_en) begin
+      end else if (pending) begin
         phase <= phase + 2'd1;
       end
     end
+  end
 
   // a record is complete after its last word. The count steps eight cycles
   // later, so that the fifo's own write pointer, which crosses on the same
@@ -301,7 +323,7 @@ module capture_pixel (
       records_gray <= '0;
       deepest      <= '0;
     end else begin
-      commit_delay <= {commit_delay[6:0], last_word && head_record_end};
+      commit_delay <= {commit_delay[6:0], record_written};
       if (commit_delay[7]) begin
         records      <= records + 10'd1;
         records_gray <= (records + 10'd1) ^ ((records + 10'd1) >> 1);

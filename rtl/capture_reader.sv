@@ -46,10 +46,11 @@ module capture_reader (
   output logic [31:0] chunks_sent
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     S_IDLE,
     S_LOOK,
     S_TAKE,
+    S_PLAN,
     S_RUN
   } state_t;
 
@@ -58,6 +59,9 @@ module capture_reader (
   logic [16:0] fetch_last;
   logic [16:0] next_fetch;
   logic [17:0] size_words;
+  logic [16:0] last_chunk;
+
+  assign last_chunk = 17'((size_words - 18'd1) >> 8);
   logic        flagged;
   logic        stop;
   logic        gone_due;
@@ -125,15 +129,10 @@ module capture_reader (
           state <= S_TAKE;
 
         S_TAKE:
-          if (take_ok && take_size != '0) begin
-            size_words  <= take_size;
-            flagged     <= take_incomplete;
-            fetch_last  <= request_last < 17'((take_size - 18'd1) >> 8) ? request_last
-                                                                         : 17'((take_size - 18'd1) >> 8);
-            gone_due    <= request_last > 17'((take_size - 18'd1) >> 8);
-            gone_number <= next_fetch > 17'((take_size - 18'd1) >> 8) ? next_fetch[15:0]
-                                                                      : 16'((take_size - 18'd1) >> 8) + 16'd1;
-            state       <= S_RUN;
+          if (take_ok) begin
+            size_words <= take_size;
+            flagged    <= take_incomplete;
+            state      <= S_PLAN;
           end else begin
             gone_due    <= 1'b1;
             gone_number <= next_fetch[15:0];
@@ -141,6 +140,18 @@ module capture_reader (
             stop        <= 1'b1;
             state       <= S_RUN;
           end
+
+        // chunks first to min(last asked, last of the window), then a gone
+        // chunk if the request runs past the window
+        S_PLAN: begin
+          fetch_last  <= request_last < last_chunk ? request_last : last_chunk;
+          gone_due    <= request_last > last_chunk || size_words == '0;
+          gone_number <= next_fetch > last_chunk ? next_fetch[15:0] : last_chunk[15:0] + 16'd1;
+          stop        <= size_words == '0;
+          if (size_words == '0)
+            gone_number <= next_fetch[15:0];
+          state <= S_RUN;
+        end
 
         S_RUN: begin
           // fetch

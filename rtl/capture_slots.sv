@@ -63,6 +63,7 @@ module capture_slots #(
   typedef enum logic [1:0] {
     S_IDLE,
     S_SCAN,
+    S_PICK,
     S_COMMIT
   } scan_state_t;
 
@@ -94,18 +95,23 @@ module capture_slots #(
   assign scan_address = {camera, scan_index[2:0]};
   assign age          = counter[camera] - window_table[scan_address];
 
+  // the choice is registered, and the chosen slot is checked again when it is
+  // taken a cycle later
+  logic       picked;
+  logic [2:0] pick;
+  logic [1:0] pick_state;
+
+  assign pick_state = state[{camera, pick}];
+
   always_comb begin
     commit         = 1'b0;
     skip           = 1'b0;
-    commit_address = {camera, lowest_free};
+    commit_address = {camera, pick};
     if (scan_state == S_COMMIT) begin
-      if (any_free)
+      if (picked && (pick_state == FREE || pick_state == READY)
+          && !(take_req && {take_camera, take_slot} == commit_address))
         commit = 1'b1;
-      else if (found && state[{camera, best}] == READY
-               && !(take_req && {take_camera, take_slot} == {camera, best})) begin
-        commit         = 1'b1;
-        commit_address = {camera, best};
-      end else if (!found)
+      else if (!picked)
         skip = 1'b1;
     end
   end
@@ -141,7 +147,7 @@ module capture_slots #(
 
         S_SCAN:
           if (any_free) begin
-            scan_state <= S_COMMIT;
+            scan_state <= S_PICK;
           end else begin
             if (state[scan_address] == READY && (!found || age > best_age)) begin
               found    <= 1'b1;
@@ -150,8 +156,14 @@ module capture_slots #(
             end
             scan_index <= scan_index + 4'd1;
             if (scan_index == 4'd7)
-              scan_state <= S_COMMIT;
+              scan_state <= S_PICK;
           end
+
+        S_PICK: begin
+          picked     <= any_free || found;
+          pick       <= any_free ? lowest_free : best;
+          scan_state <= S_COMMIT;
+        end
 
         S_COMMIT: begin
           if (commit || skip) begin
@@ -159,7 +171,7 @@ module capture_slots #(
             start_ok           <= commit;
             start_slot         <= commit_address[2:0];
             scan_state         <= S_IDLE;
-            camera     <= camera + 2'd1;
+            camera             <= camera + 2'd1;
           end else begin
             scan_index <= '0;
             found      <= 1'b0;

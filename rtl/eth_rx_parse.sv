@@ -103,6 +103,8 @@ module eth_rx_parse (
   logic [15:0] udp_length;
   logic        lengths_ok;
   logic [15:0] datagram_end;
+  logic        chunk_type;
+  logic        chunk_fields_ok;
   logic [1:0]  operation_phase;
   logic [8:0]  operation_word;
 
@@ -145,6 +147,13 @@ module eth_rx_parse (
       11'd45: request_header[95:64] <= recent[31:0];
       11'd49: request_header[63:32] <= recent[31:0];
       11'd53: request_header[31:0] <= recent[31:0];
+      // checked here, away from the end of the frame
+      11'd54: begin
+        chunk_type      <= request_header[71:64] == 8'h03;
+        chunk_fields_ok <= udp_length == 16'd20 && request_header[95:72] == 24'h524D01
+                        && request_header[63:58] == '0 && request_header[55:51] == '0
+                        && request_header[15:0] != '0 && request_header[15:0] <= 16'd16;
+      end
       default: ;
     endcase
 
@@ -195,7 +204,6 @@ module eth_rx_parse (
   logic address_ok;
   logic is_request;
   logic is_datagram;
-  logic is_chunk_type;
   logic is_chunk_request;
   logic is_arp;
   logic runt;
@@ -209,12 +217,8 @@ module eth_rx_parse (
                     && 16'(pos) >= datagram_end;
 
   // a chunk request goes to capture and never waits for the engine
-  assign is_chunk_type    = request_header[71:64] == 8'h03;
-  assign is_request       = is_datagram && !is_chunk_type;
-  assign is_chunk_request = is_datagram && is_chunk_type && udp_length == 16'd20
-                         && request_header[95:72] == 24'h524D01
-                         && request_header[63:58] == '0 && request_header[55:51] == '0
-                         && request_header[15:0] != '0 && request_header[15:0] <= 16'd16;
+  assign is_request       = is_datagram && !chunk_type;
+  assign is_chunk_request = is_datagram && chunk_type && chunk_fields_ok;
 
   assign chunk_request_camera = request_header[57:56];
   assign chunk_request_slot   = request_header[50:48];

@@ -179,7 +179,6 @@ module eth_tx (
               dst_port      <= result_port;
               payload_bytes <= 11'd80;
               payload_words <= 9'd20;
-              bus_header    <= '0;
             end
             KIND_RESPONSE: begin
               dst_mac       <= response_mac;

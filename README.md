@@ -48,7 +48,7 @@ calls `make ci`. The pytest files are:
 | `tests/test_lint.py` | the three lint runs |
 | `tests/test_pins.py` | the pin plan, that the LPF is what the generator writes, and six bad plans that must fail |
 | `tests/test_model*.py` | the reference model against hand-computed values from the specification |
-| `tests/test_units.py` | the bring-up benches of the camera link, pixel path, labeler, matcher and Ethernet units |
+| `tests/test_units.py` | the bring-up benches of the camera link, pixel path, labeler, matcher, Ethernet and capture units |
 | `tests/test_top.py` | the top-level testbench against the model on the cases in `tests/cases/`, and the comparison tool on corrupted files |
 | `tests/test_planted.py` | every planted fault of `tests/planted/faults.tsv` must make its check fail |
 | `tests/test_build.py` | synthesis of the whole design, place and route on seed 1, and packing |
@@ -90,10 +90,10 @@ camera, at a third above the unit's clock.
 | Ethernet out of context | 167 MHz | not met: sys_clk 167.3 and 164.3 MHz on seeds 1 and 2, rgmii_rxc 151.1 and 153.0 MHz | `runs/ooc-eth_subsystem.md` |
 | Four seeds of the whole design, hold, netlist smoke test, coverage, four-state run | release runs | not run | |
 
-Not built yet: the SDRAM controller and capture DMA (the SDRAM pins are driven
-idle), capture readout over Ethernet, the configuration flash access and the
-field upgrade path (block 7 and the flash layout are specified in
-`doc/flash.rst` only), and the MDIO master (MDC is held low).
+Not built yet: the configuration flash access and the field upgrade path
+(block 7 and the flash layout are specified in `doc/flash.rst` only, and block 7
+answers every access with the error bit), and the MDIO master (MDC is held
+low).
 
 ## Known issues
 
