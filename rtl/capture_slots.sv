@@ -92,8 +92,15 @@ module capture_slots #(
         lowest_free = 3'(s);
   end
 
+  // the scan reads one slot a cycle and compares it a cycle later
+  logic        stage_valid;
+  logic        stage_ready;
+  logic [2:0]  stage_index;
+  logic [15:0] stage_window;
+  logic [15:0] count_now;
+
   assign scan_address = {camera, scan_index[2:0]};
-  assign age          = counter[camera] - window_table[scan_address];
+  assign age          = count_now - stage_window;
 
   // the choice is registered, and the chosen slot is checked again when it is
   // taken a cycle later
@@ -138,26 +145,29 @@ module capture_slots #(
       case (scan_state)
         S_IDLE:
           if (start_req[camera] && !start_done[camera]) begin
-            scan_index <= '0;
-            found      <= 1'b0;
-            scan_state <= S_SCAN;
+            scan_index  <= '0;
+            found       <= 1'b0;
+            stage_valid <= 1'b0;
+            count_now   <= counter[camera];
+            scan_state  <= S_SCAN;
           end else begin
             camera <= camera + 2'd1;
           end
 
-        S_SCAN:
-          if (any_free) begin
-            scan_state <= S_PICK;
-          end else begin
-            if (state[scan_address] == READY && (!found || age > best_age)) begin
-              found    <= 1'b1;
-              best     <= scan_index[2:0];
-              best_age <= age;
-            end
-            scan_index <= scan_index + 4'd1;
-            if (scan_index == 4'd7)
-              scan_state <= S_PICK;
+        S_SCAN: begin
+          stage_valid  <= !scan_index[3];
+          stage_ready  <= state[scan_address] == READY;
+          stage_index  <= scan_index[2:0];
+          stage_window <= window_table[scan_address];
+          if (stage_valid && stage_ready && (!found || age > best_age)) begin
+            found    <= 1'b1;
+            best     <= stage_index;
+            best_age <= age;
           end
+          scan_index <= scan_index + 4'd1;
+          if (any_free || scan_index[3])
+            scan_state <= S_PICK;
+        end
 
         S_PICK: begin
           picked     <= any_free || found;
@@ -173,9 +183,10 @@ module capture_slots #(
             scan_state         <= S_IDLE;
             camera             <= camera + 2'd1;
           end else begin
-            scan_index <= '0;
-            found      <= 1'b0;
-            scan_state <= S_SCAN;
+            scan_index  <= '0;
+            found       <= 1'b0;
+            stage_valid <= 1'b0;
+            scan_state  <= S_SCAN;
           end
         end
 
@@ -242,11 +253,12 @@ module capture_slots #(
     release_found <= release_req && window_table[release_address] == release_window && !rst;
   end
 
-  assign take_applies    = take_found && take_state[1] && !(commit && commit_address == take_address);
-  assign release_applies = release_found && (release_state == READY || release_state == READING)
-                        && !(commit && commit_address == release_address);
+  // a start on the same slot in the same cycle wins, by the priority of the
+  // slot state update below, and the reader is told that its take failed
+  assign take_applies    = take_found && take_state[1];
+  assign release_applies = release_found && (release_state == READY || release_state == READING);
 
-  assign take_ok  = take_req && take_applies;
+  assign take_ok  = take_req && take_applies && !(commit && commit_address == take_address);
   assign held_ok  = take_state == READING && window_table[take_address] == take_window;
 
   assign take_size       = size_table[take_address];
@@ -287,7 +299,7 @@ module capture_slots #(
       commit_hit[a]  = commit && commit_address == 5'(a);
       end_hit[a]     = ending && end_address == 5'(a);
       release_hit[a] = release_applies && release_address == 5'(a);
-      take_hit[a]    = take_ok && take_address == 5'(a);
+      take_hit[a]    = take_req && take_applies && take_address == 5'(a);
     end
 
   for (genvar a = 0; a < 32; a++) begin : gen_slot
