@@ -53,15 +53,28 @@ module capture_pixel (
 
   cdc_sync u_ack_sync (.clk(pix_clk), .d(exchange_ack), .q(ack_pix));
 
+  // new settings are not taken around a line start, and a window does not
+  // start until the values prepared from them have settled two cycles later
+  logic       line_start;
+  logic       d_start;
+  logic [1:0] settle;
+
   always_ff @(posedge pix_clk)
     if (rst) begin
       exchange_request <= 1'b0;
       enable           <= 1'b0;
       status_deepest   <= '0;
-    end else if (ack_pix == exchange_request) begin
-      {enable, x0, width, lines, period} <= settings;
-      status_deepest   <= {deepest, 2'b00};
-      exchange_request <= !exchange_request;
+      settle           <= 2'd2;
+    end else begin
+      if (settle != '0)
+        settle <= settle - 2'd1;
+      if (ack_pix == exchange_request && !line_start && !d_start) begin
+        if ({enable, x0, width, lines, period} != settings)
+          settle <= 2'd2;
+        {enable, x0, width, lines, period} <= settings;
+        status_deepest   <= {deepest, 2'b00};
+        exchange_request <= !exchange_request;
+      end
     end
 
   // window rule, decided on the first pair of a line. Everything that does
@@ -102,8 +115,9 @@ module capture_pixel (
     last_start  <= lines == 14'd1;
   end
 
-  // (y - y_first) mod 2^16 >= period, with y_due = y_first + period
-  logic        line_start;
+  // (y - y_first) mod 2^16 >= period, with y_due = y_first + period. The
+  // decision is registered, and the header, the window state and the first
+  // pair follow from it a cycle later on the delayed stream.
   logic        period_passed;
   logic        starting;
   logic        in_window;
@@ -112,25 +126,21 @@ module capture_pixel (
 
   assign line_start    = px_valid && px_first;
   assign period_passed = line_y >= y_first ? 17'(line_y) >= y_due : 17'(line_y) + 17'h10000 >= y_due;
-  assign starting      = line_start && !open && enable && (fresh || period_passed);
+  assign starting      = line_start && !open && enable && settle == '0 && (fresh || period_passed);
   assign in_window     = line_start && (open || starting);
   assign admit_data    = in_window && (starting ? fits_start && narrow_start : fits_open && narrow_open);
   assign admit_header  = in_window && fits_header;
 
-  // the pixel stream is delayed by one stage, so the decision is registered
-  // before the header and the first pair are handled. The window state has
-  // been updated by then, so the header takes this line's words, offset,
-  // window id and last flag from it.
   logic        d_valid;
   logic        d_first;
-  logic        d_start;
   logic [47:0] d_data;
   logic [15:0] d_y;
   logic        d_starting;
   logic        d_in_window;
   logic        d_admit_data;
   logic        d_admit_header;
-  logic [6:0]  d_lost;
+  logic        d_last;
+  logic [9:0]  d_words;
   logic [71:0] header_words;
 
   always_ff @(posedge pix_clk) begin
@@ -142,12 +152,14 @@ module capture_pixel (
     d_in_window    <= in_window && !rst;
     d_admit_data   <= admit_data;
     d_admit_header <= admit_header && !rst;
-    d_lost         <= lost;
   end
 
   assign d_start      = d_valid && d_first;
-  assign header_words = {1'b1, d_starting, !open, d_admit_data, d_y, 8'd0, window_id,
-                         1'b1, d_lost, w_words, w_offset - 18'(w_words)};
+  assign d_last       = d_starting ? last_start : last_open;
+  assign d_words      = d_starting ? start_words : w_words;
+  assign header_words = {1'b1, d_starting, d_last, d_admit_data, d_y,
+                         8'd0, d_starting ? window_id + 8'd1 : window_id,
+                         1'b1, lost, d_words, d_starting ? '0 : w_offset};
 
   always_ff @(posedge pix_clk)
     if (rst) begin
@@ -159,23 +171,23 @@ module capture_pixel (
       if (!enable)
         fresh <= 1'b1;
 
-      if (starting) begin
-        open      <= 1'b1;
-        fresh     <= 1'b0;
-        y_first   <= line_y;
-        y_due     <= 17'(line_y) + 17'(period);
-        window_id <= window_id + 8'd1;
-        w_lines   <= lines;
+      if (d_start && d_starting) begin
+        open        <= 1'b1;
+        fresh       <= 1'b0;
+        y_first     <= d_y;
+        y_due       <= 17'(d_y) + 17'(period);
+        window_id   <= window_id + 8'd1;
+        w_lines     <= lines;
         narrow_open <= narrow_start;
       end
 
-      if (in_window) begin
-        w_index  <= starting ? 14'd1 : w_index + 14'd1;
-        w_offset <= (starting ? '0 : w_offset) + 18'(starting ? start_words : w_words);
-        w_words  <= starting ? start_words : w_words;
-        if (starting ? last_start : last_open)
+      if (d_start && d_in_window) begin
+        w_index  <= d_starting ? 14'd1 : w_index + 14'd1;
+        w_offset <= (d_starting ? '0 : w_offset) + 18'(d_words);
+        w_words  <= d_words;
+        if (d_last)
           open <= 1'b0;
-        if (admit_header)
+        if (d_admit_header)
           lost <= '0;
         else if (lost != '1)
           lost <= lost + 7'd1;
@@ -187,7 +199,7 @@ module capture_pixel (
     if (rst)
       queued <= '0;
     else
-      queued <= queued + (d_start && d_admit_header ? 11'd2 + (d_admit_data ? 11'(w_words) : 11'd0) : 11'd0)
+      queued <= queued + (d_start && d_admit_header ? 11'd2 + (d_admit_data ? 11'(d_words) : 11'd0) : 11'd0)
                        - 11'(fifo_wr_en);
 
   // pairs of the window: the counters follow the window position, and a pair
@@ -211,7 +223,7 @@ module capture_pixel (
     start_takes_first <= x0[9:1] == '0;
     start_skip        <= x0[9:1] == '0 ? '0 : 9'(x0[9:1]) - 9'd1;
     start_pairs       <= x0[9:1] == '0 ? 10'(width[10:1]) - 10'd1 : 10'(width[10:1]);
-    if (starting) begin
+    if (d_start && d_starting) begin
       open_takes_first <= start_takes_first;
       open_skip        <= start_skip;
       open_pairs       <= start_pairs;
@@ -223,9 +235,9 @@ module capture_pixel (
 
   always_ff @(posedge pix_clk) begin
     if (d_start) begin
-      skip_count  <= open_skip;
-      pairs_count <= d_in_window ? open_pairs : '0;
-      half        <= d_admit_data && open_takes_first;
+      skip_count  <= d_starting ? start_skip : open_skip;
+      pairs_count <= d_in_window ? (d_starting ? start_pairs : open_pairs) : '0;
+      half        <= d_admit_data && (d_starting ? start_takes_first : open_takes_first);
       taken       <= d_admit_data;
     end else if (d_valid) begin
       skip_count  <= skip_count - 9'(skip_count != '0);

@@ -202,26 +202,36 @@ module capture_slots #(
       y_table[commit_address]      <= start_y[camera];
     end
 
-  // window ends, one camera a cycle
-  logic       ending;
-  logic [1:0] end_camera;
-  logic [4:0] end_address;
+  // window ends, one camera a cycle, chosen a cycle before they are applied
+  logic        ending;
+  logic [1:0]  end_camera;
+  logic [4:0]  end_address;
+  logic        end_incomplete_held;
+  logic [17:0] end_size_held;
+  logic        choose_end;
+  logic [1:0]  chosen_camera;
 
   always_comb begin
-    ending     = 1'b0;
-    end_camera = '0;
+    choose_end    = 1'b0;
+    chosen_camera = '0;
     for (int c = 3; c >= 0; c--)
-      if (end_req[c] && !end_done[c]) begin
-        ending     = 1'b1;
-        end_camera = 2'(c);
+      if (end_req[c] && !end_done[c] && !(ending && end_camera == 2'(c))) begin
+        choose_end    = 1'b1;
+        chosen_camera = 2'(c);
       end
   end
 
-  assign end_address = {end_camera, end_slot[end_camera]};
+  always_ff @(posedge clk) begin
+    ending              <= choose_end && !rst;
+    end_camera          <= chosen_camera;
+    end_address         <= {chosen_camera, end_slot[chosen_camera]};
+    end_incomplete_held <= end_incomplete[chosen_camera];
+    end_size_held       <= end_size[chosen_camera];
+  end
 
   always_ff @(posedge clk)
     if (ending)
-      size_table[end_address] <= end_size[end_camera];
+      size_table[end_address] <= end_size_held;
 
   // reader and register lookups
   logic [4:0] take_address;
@@ -321,7 +331,7 @@ module capture_slots #(
         incomplete[a] <= 1'b0;
       end else if (end_hit[a]) begin
         state[a]      <= READY;
-        incomplete[a] <= end_incomplete[end_camera];
+        incomplete[a] <= end_incomplete_held;
       end else if (release_hit[a]) begin
         state[a] <= FREE;
       end else if (take_hit[a]) begin
