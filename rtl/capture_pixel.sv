@@ -54,7 +54,7 @@ module capture_pixel (
   cdc_sync u_ack_sync (.clk(pix_clk), .d(exchange_ack), .q(ack_pix));
 
   // new settings are not taken around a line start, and a window does not
-  // start until the values prepared from them have settled two cycles later
+  // start until the values prepared from them have settled three cycles later
   logic       line_start;
   logic       d_start;
   logic [1:0] settle;
@@ -64,13 +64,13 @@ module capture_pixel (
       exchange_request <= 1'b0;
       enable           <= 1'b0;
       status_deepest   <= '0;
-      settle           <= 2'd2;
+      settle           <= 2'd3;
     end else begin
       if (settle != '0)
         settle <= settle - 2'd1;
       if (ack_pix == exchange_request && !line_start && !d_start) begin
         if ({enable, x0, width, lines, period} != settings)
-          settle <= 2'd2;
+          settle <= 2'd3;
         {enable, x0, width, lines, period} <= settings;
         status_deepest   <= {deepest, 2'b00};
         exchange_request <= !exchange_request;
@@ -102,11 +102,11 @@ module capture_pixel (
   logic        last_open;
   logic        last_start;
 
-  // a width that is a multiple of 4 gives 3 words per 4 pixels
-  assign start_words = 10'(width[10:1]) + 10'(width[10:2]);
-  assign free_now    = 11'(fifo_wr_free) - queued;
+  assign free_now = 11'(fifo_wr_free) - queued;
 
+  // a width that is a multiple of 4 gives 3 words per 4 pixels
   always_ff @(posedge pix_clk) begin
+    start_words <= 10'(width[10:1]) + 10'(width[10:2]);
     fits_open   <= !free_now[10] && free_now >= 11'(w_words) + 11'd2 + 11'(RESERVE);
     fits_start  <= !free_now[10] && free_now >= 11'(start_words) + 11'd2 + 11'(RESERVE);
     fits_header <= !free_now[10] && free_now >= 11'd2;

@@ -49,6 +49,7 @@ module capture_reader (
   typedef enum logic [2:0] {
     S_IDLE,
     S_LOOK,
+    S_APPLY,
     S_TAKE,
     S_PLAN,
     S_RUN
@@ -68,7 +69,7 @@ module capture_reader (
   logic [15:0] gone_number;
 
   assign chunk_request_ready = state == S_IDLE;
-  assign take_req            = state == S_LOOK || state == S_TAKE;
+  assign take_req            = state == S_LOOK || state == S_APPLY || state == S_TAKE;
   assign chunk_camera        = take_camera;
   assign chunk_slot          = take_slot;
   assign chunk_window        = take_window;
@@ -124,8 +125,11 @@ module capture_reader (
             state        <= S_LOOK;
           end
 
-        // the slot manager answers a cycle after the look
+        // the slot manager compares, applies, and answers a cycle later
         S_LOOK:
+          state <= S_APPLY;
+
+        S_APPLY:
           state <= S_TAKE;
 
         S_TAKE:

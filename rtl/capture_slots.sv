@@ -264,11 +264,14 @@ module capture_slots #(
   end
 
   // a start on the same slot in the same cycle wins, by the priority of the
-  // slot state update below, and the reader is told that its take failed
+  // slot state update below, and the reader is told a cycle later whether its
+  // take held
   assign take_applies    = take_found && take_state[1];
   assign release_applies = release_found && (release_state == READY || release_state == READING);
 
-  assign take_ok  = take_req && take_applies && !(commit && commit_address == take_address);
+  always_ff @(posedge clk)
+    take_ok <= take_req && take_applies && !(commit && commit_address == take_address) && !rst;
+
   assign held_ok  = take_state == READING && window_table[take_address] == take_window;
 
   assign take_size       = size_table[take_address];

@@ -105,3 +105,40 @@ pointers and flags) comes out between 1.0 ns and 1.7 ns of routed delay in
 the final run, well inside a 6 ns bound, but no bound is enforced and only
 the worst path of each pair is reported. Hold times and the real IOLOGIC placement of the
 RGMII pins are left to the top-level run.
+
+## After the capture readout
+
+The unit gained the chunk request parse, the chunk frames in the transmitter,
+the block 6 and 7 ports and the chunk port latch. It was placed and routed
+again with the same script and clocks. The "before" row is the netlist of
+run 17 placed again at commit 29832cf, which gave the run 17 figures exactly.
+
+| Run | sys_clk, seed 1 / 2 | rgmii_rxc, seed 1 / 2 | Worst sys_clk path | Fix |
+|---|---|---|---|---|
+| before | 167.3 / 164.3 | 151.1 / 153.0 | receive fifo read side on seed 2 | |
+| A | 149.7 | 154.3 | frame-end checks of a chunk request into `chunk_request_valid` | chunk type and fields checked at byte 54 |
+| B | 156.0 | 160.8 | transmit descriptor load into the 12-byte bus header, cleared for results | the bus header left unloaded for results, which never send it |
+| C, commit d896033 | 155.2 / 153.1 | 150.5 / 151.2 | receive fifo read side on both seeds | none in this unit |
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_rx.u_rx_fifo.rd_seen_wr_ptr_TRELLIS_FF_Q_1.Q
+Info:      logic  0.18  4.71 Source u_rx.u_rx_fifo.rd_accept_LUT4_Z.F
+Info:      setup  0.00  6.44 Source u_rx.u_rx_fifo.rd_ptr_TRELLIS_FF_Q_10.CE
+Info: 1.67 ns logic, 4.77 ns routing
+```
+
+| Resource | Before | After (C) |
+|---|---|---|
+| LUT4 (synthesis) | 2,864 | 3,167 |
+| CCU2C | 357 | 368 |
+| TRELLIS_COMB (nextpnr) | 3,908 | 4,241 |
+| TRELLIS_FF | 3,975 | 4,092 |
+| DP16KD | 4 | 4 |
+
+The worst path after the change is the receive fifo read side that run 17
+already named on seed 2, and it holds no logic of the change. The 333 added
+cells move the placement, and both seeds now fail 167 MHz on that path by
+11 to 14 MHz. sys_clk runs at 125 MHz in the device, so the margin there is
+still 22 to 24%. The fix named above for the fifo (a registered empty flag)
+was not made. Only seeds 1 and 2 were run, and cross-domain paths and hold
+were not checked.
