@@ -272,7 +272,10 @@ module capture_slots #(
   always_ff @(posedge clk)
     take_ok <= take_req && take_applies && !(commit && commit_address == take_address) && !rst;
 
-  assign held_ok  = take_state == READING && window_table[take_address] == take_window;
+  // a cycle old, which is safe: a slot that held the window a cycle ago held
+  // it while its chunk was fetched, because a window never returns to a slot
+  always_ff @(posedge clk)
+    held_ok <= take_state == READING && window_table[take_address] == take_window;
 
   assign take_size       = size_table[take_address];
   assign take_incomplete = incomplete[take_address];
