@@ -115,8 +115,7 @@ module capture_slots #(
     skip           = 1'b0;
     commit_address = {camera, pick};
     if (scan_state == S_COMMIT) begin
-      if (picked && (pick_state == FREE || pick_state == READY)
-          && !(take_req && {take_camera, take_slot} == commit_address))
+      if (picked && (pick_state == FREE || pick_state == READY))
         commit = 1'b1;
       else if (!picked)
         skip = 1'b1;
