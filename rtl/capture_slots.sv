@@ -58,6 +58,8 @@ module capture_slots #(
   (* ram_style = "distributed" *) logic [17:0] size_table [32];
 
   logic [3:0][15:0] counter;
+  logic [4:0]       take_address;
+  logic             take_applies;
 
   // start, one camera at a time
   typedef enum logic [1:0] {
@@ -102,23 +104,26 @@ module capture_slots #(
   assign scan_address = {camera, scan_index[2:0]};
   assign age          = count_now - stage_window;
 
-  // the choice is registered, and the chosen slot is checked again when it is
-  // taken a cycle later
+  // the choice is registered with a check of the chosen slot, and a take
+  // applied to it in that cycle makes the start scan again. A free slot can
+  // change only by a start of its own camera.
   logic       picked;
+  logic       pick_valid;
+  logic       pick_taken;
   logic [2:0] pick;
-  logic [1:0] pick_state;
+  logic [2:0] pick_next;
 
-  assign pick_state = state[{camera, pick}];
+  assign pick_next = any_free ? lowest_free : best;
 
   always_comb begin
     commit         = 1'b0;
     skip           = 1'b0;
     commit_address = {camera, pick};
     if (scan_state == S_COMMIT) begin
-      if (picked && (pick_state == FREE || pick_state == READY))
-        commit = 1'b1;
-      else if (!picked)
+      if (!picked)
         skip = 1'b1;
+      else if (pick_valid && !pick_taken)
+        commit = 1'b1;
     end
   end
 
@@ -170,7 +175,9 @@ module capture_slots #(
 
         S_PICK: begin
           picked     <= any_free || found;
-          pick       <= any_free ? lowest_free : best;
+          pick_valid <= any_free || state[{camera, best}] == READY;
+          pick_taken <= take_req && take_applies && take_address == {camera, pick_next};
+          pick       <= pick_next;
           scan_state <= S_COMMIT;
         end
 
@@ -233,7 +240,6 @@ module capture_slots #(
       size_table[end_address] <= end_size_held;
 
   // reader and register lookups
-  logic [4:0] take_address;
   logic [4:0] release_address;
   logic [4:0] read_address;
   logic       take_match;
@@ -252,7 +258,6 @@ module capture_slots #(
   // the take or the release is applied a cycle later
   logic take_found;
   logic release_found;
-  logic take_applies;
   logic release_applies;
 
   assign take_match = window_table[take_address] == take_window && take_state[1];
