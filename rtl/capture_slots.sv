@@ -84,14 +84,18 @@ module capture_slots #(
   logic [4:0]  commit_address;
   logic        skip;
 
-  always_comb begin
+  // a free slot stays free until its own camera starts a window, so the
+  // search may be a cycle old
+  always_comb
     for (int s = 0; s < 8; s++)
       free_map[s] = state[{camera, 3'(s)}] == FREE;
-    any_free    = free_map != '0;
-    lowest_free = '0;
+
+  always_ff @(posedge clk) begin
+    any_free    <= free_map != '0;
+    lowest_free <= '0;
     for (int s = 7; s >= 0; s--)
       if (free_map[s])
-        lowest_free = 3'(s);
+        lowest_free <= 3'(s);
   end
 
   // the scan reads one slot a cycle and compares it a cycle later
