@@ -214,7 +214,10 @@ two chunk requests for one slot, in turn    Both are served. Each sets the slot 
                                             time-out.
 window settings written while lines flow    Taken at the next window start. A write that lands within about
                                             0.1 us of the first pair of a starting line may or may not be seen
-                                            by that window, and the order is free.
+                                            by that window, and the order is free. A change that reaches the
+                                            pixel side in the three ``pix_clk`` cycles before a line's first
+                                            pair moves a window start due on that line to the next delivered
+                                            line.
 writers and the chunk reader on the SDRAM   Served in turn, one burst each: the four cameras' write FIFOs,
                                             then the reader. A write burst is one window line, split at
                                             256 words and at 512-word row ends. A chunk is read only from a

@@ -87,7 +87,10 @@ camera, at a third above the unit's clock.
 | Camera link out of context | 187 and 133 MHz | met, 193.09 and 141.22 MHz | `runs/ooc-camera_link.md` |
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 159.4, 169.1 MHz | `runs/ooc-*.md` |
 | Matcher out of context | 100 MHz | met, 128.5 MHz | `runs/ooc-matcher.md` |
-| Ethernet out of context | 167 MHz | not met: sys_clk 167.3 and 164.3 MHz on seeds 1 and 2, rgmii_rxc 151.1 and 153.0 MHz | `runs/ooc-eth_subsystem.md` |
+| Ethernet out of context | 167 MHz | not met: sys_clk 155.2 and 153.1 MHz on seeds 1 and 2 with the capture readout (167.3 and 164.3 before it), rgmii_rxc 150.5 and 151.2 MHz | `runs/ooc-eth_subsystem.md` |
+| Capture bench, windows read back through the chunk port | bytes equal to the pixels written; slot states, release, read time-out, drops, skips, resets | met: 222 checks on the SDRAM stand-in, 231 on `sdram_ctrl` with the SDRAM part model, and a flipped SDRAM bit fails the bench | `tests/unit/capture/run.sh` |
+| Capture out of context | 133 and 167 MHz | pix_clk met, 141.4 and 141.5 MHz on seeds 1 and 2; sys_clk not met, 127.1 and 135.3 MHz | `runs/ooc-capture.md` |
+| LUT estimate of the SDRAM controller and capture DMA | 3,900 | not met: 11,216 TRELLIS_COMB out of context | `runs/ooc-capture.md` |
 | Four seeds of the whole design, hold, netlist smoke test, coverage, four-state run | release runs | not run | |
 
 Not built yet: the configuration flash access and the field upgrade path
@@ -140,3 +143,40 @@ low).
   checked by a script or on a board.
 - The PHY reset is released with sys_clk's reset; its pulse length is not
   checked against a PHY.
+- The capture DMA with the SDRAM controller takes about 11,200 TRELLIS_COMB
+  and 5,200 flip-flops out of context, almost three times the requirement's
+  3,900 LUTs (`runs/ooc-capture.md`). It has not been placed with the whole
+  design, which it would take to about 95% of the LUTs, where placement has
+  already proved fragile.
+- Capture's sys_clk paths (slot manager and chunk reader) miss the 167 MHz
+  out-of-context target (`runs/ooc-capture.md`).
+- Lines of capture windows wider than 360 pixels are never admitted, because
+  the pixel-side queue holds 32 groups, so such a window is written with every
+  line dropped and flagged incomplete. From 337 pixels up, two lines no longer
+  fit the 2 KB write FIFO, and lines can be dropped at the full line rate.
+- A block 6 settings change that reaches the pixel side in the three pix_clk
+  cycles before a line's first pair moves a window start due on that line to
+  the next delivered line, which departs from the window rule. The pixel side
+  waits that long for the values it prepares from the settings.
+- A capture line header that finds fewer than two free words in the write
+  FIFO is lost. The line is counted as dropped and the window flagged, but if
+  it was the window's last line, the slot stays being written until the
+  camera's next window starts. It needs the FIFO to stay full for a whole line
+  period, which the arbiter's worst wait rules out while the SDRAM runs.
+- The Murphi model of the capture slots was not updated for the slot manager
+  as built (registered take and release compares, a start winning over a take
+  or release in the same cycle, the 100 to 125 ms read time-out) and was not
+  run again.
+- No top-level case exercises capture or chunk readout, and the reference
+  model produces no chunk frames. Capture is checked by its unit bench, and
+  the chunk datagrams by the Ethernet unit bench against a capture stand-in.
+- The capture crossings (write FIFO pointers, the committed-record count, the
+  settings exchange) are not yet bounded by `scripts/check_cdc.py`. The sys
+  side starts a line's SDRAM burst on the record count, which steps eight
+  pix_clk cycles after the line's last word so that the FIFO's own write
+  pointer is seen first. That order holds only while both crossings stay
+  within the bound.
+- `rtl/files.f` lists `sdram_io.sv` and `sdram_ctrl.sv`, and the capture bench
+  takes `tests/unit/sdram/sdram_model.sv` and the ODDRX1F model of the SDRAM
+  controller's work, which this branch does not contain. Lint, the capture
+  bench and the top-level testbench need that work merged.
