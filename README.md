@@ -176,7 +176,9 @@ low).
   pix_clk cycles after the line's last word so that the FIFO's own write
   pointer is seen first. That order holds only while both crossings stay
   within the bound.
-- `rtl/files.f` lists `sdram_io.sv` and `sdram_ctrl.sv`, and the capture bench
+- `rtl/files.f` lists `sdram_io.sv` and `sdram_ctrl.sv`, the capture bench
   takes `tests/unit/sdram/sdram_model.sv` and the ODDRX1F model of the SDRAM
-  controller's work, which this branch does not contain. Lint, the capture
-  bench and the top-level testbench need that work merged.
+  controller's work, and `tests/unit/capture/ooc.sh` takes its
+  `tests/unit/sdram/ooc_cells.v`. This branch does not contain them, so lint,
+  the capture bench, its timing run and the top-level testbench need that work
+  merged.
