@@ -141,8 +141,8 @@ Address       Access Reset  Contents
 0x008 + s     RO            slot s: [15:0] window number, [17:16] state,
                             [18] incomplete
 0x010 + s     RO            slot s: line number of the window's first line
-0x018 + s     RO            slot s: window size in bytes, [19:0], valid once
-                            the window has ended
+0x018 + s     RO            slot s: window size in bytes (width x 3 x lines),
+                            [19:0]
 0x020         W             release: [15:0] window number, [18:16] slot; frees
                             the slot if it holds that window and is ready or
                             being read, and is ignored otherwise

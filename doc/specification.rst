@@ -527,8 +527,9 @@ where y_first is the first line of the previous window. The first window after
 capture is enabled starts on the first delivered line. A window ends after
 ``lines`` delivered lines. Its settings are taken at its start, so a write of
 x0, width or lines affects the next window only. Clearing the enable stops new
-windows, and a window already open runs to its end. Capture stays disabled
-until the SDRAM controller has finished its initialization.
+windows, and a window already open runs to its end. Lines that arrive before
+the SDRAM controller has finished its initialization wait in the write FIFO
+and are dropped once it is full.
 
 Byte stream. A window is sent line by line, pixel by pixel, as bytes R, G, B.
 Byte b of a window is channel ``b mod 3`` of pixel ``x0 + (b mod 3w) / 3`` of

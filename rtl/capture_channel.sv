@@ -14,13 +14,14 @@ module capture_channel #(
   // slot manager
   output logic        start_req,
   output logic [15:0] start_y,
+  output logic [9:0]  start_words,
+  output logic [13:0] start_lines,
   input  logic        start_done,
   input  logic        start_ok,
   input  logic [2:0]  start_slot,
   output logic        end_req,
   output logic [2:0]  end_slot,
   output logic        end_incomplete,
-  output logic [17:0] end_size,
   input  logic        end_done,
   output logic [7:0]  dropped_lines,
 
@@ -103,7 +104,6 @@ module capture_channel #(
   logic        open;
   logic        started;
   logic [7:0]  open_id;
-  logic [17:0] extent;
   logic        has_slot;
   logic [2:0]  slot;
   logic        incomplete;
@@ -126,7 +126,7 @@ module capture_channel #(
   assign h_id     = h0[7:0];
   assign h_lost   = h1[34:28];
   assign h_words  = h1[27:18];
-  assign h_offset = h1[17:0];
+  assign h_offset = h_first ? '0 : h1[17:0];
 
   // slot s of camera c starts at word (8c + s) x 196,608
   logic [4:0]  slot_number;
@@ -152,9 +152,10 @@ module capture_channel #(
                   || (state == S_DISCARD && ahead_count != '0 && words_left != '0)
                   || wr_take);
 
-  assign start_y  = h_y;
-  assign end_slot = slot;
-  assign end_size = extent;
+  assign start_y     = h_y;
+  assign start_words = h_words;
+  assign start_lines = h_first ? h1[13:0] : '0;
+  assign end_slot    = slot;
 
   always_ff @(posedge clk) begin
     flush         <= 1'b0;
@@ -221,7 +222,6 @@ module capture_channel #(
             has_slot   <= start_ok;
             slot       <= start_slot;
             incomplete <= !h_first;
-            extent     <= '0;
             started    <= 1'b1;
             state      <= S_DECIDE;
           end
@@ -253,7 +253,6 @@ module capture_channel #(
         S_FINISH: begin
           records_used  <= records_used + 10'd1;
           dropped_lines <= 8'(h_lost) + 8'(!h_data);
-          extent        <= h_offset + 18'(h_words);
           if (h_lost != '0 || !h_data)
             incomplete <= 1'b1;
           if (h_last && has_slot) begin

@@ -159,7 +159,7 @@ module capture_pixel (
   assign d_words      = d_starting ? start_words : w_words;
   assign header_words = {1'b1, d_starting, d_last, d_admit_data, d_y,
                          8'd0, d_starting ? window_id + 8'd1 : window_id,
-                         1'b1, lost, d_words, d_starting ? '0 : w_offset};
+                         1'b1, lost, d_words, d_starting ? 18'(lines) : w_offset};
 
   always_ff @(posedge pix_clk)
     if (rst) begin
@@ -255,7 +255,8 @@ module capture_pixel (
 
   // queue of line headers and pixel groups. Header words: H0 first, last,
   // data, line number, window id; H1 lines lost before this one, words,
-  // offset. A header never meets a group push, because no group completes on
+  // offset. The first line of a window, whose offset is zero, carries the
+  // window's line count in its place. A header never meets a group push, because no group completes on
   // the first pair of a line.
   (* ram_style = "distributed" *) logic [97:0] queue [32];
   logic [5:0]  queue_wr;

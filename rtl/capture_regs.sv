@@ -1,7 +1,6 @@
 module capture_regs (
   input  logic             clk,
   input  logic             rst,
-  input  logic             init_done,
 
   input  logic             reg_req,
   input  logic             reg_write,
@@ -56,7 +55,7 @@ module capture_regs (
         settings[c]     <= {1'b0, 10'd0, 11'd128, 14'd2048, 16'd1000};
         deepest[c]      <= '0;
       end else if (request_sys[c] != exchange_ack[c]) begin
-        settings[c]     <= {enable[c] && init_done, x0[c], width[c], lines[c], period[c]};
+        settings[c]     <= {enable[c], x0[c], width[c], lines[c], period[c]};
         deepest[c]      <= status_deepest[c];
         exchange_ack[c] <= request_sys[c];
       end

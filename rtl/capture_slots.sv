@@ -8,13 +8,14 @@ module capture_slots #(
   // window start and end, per camera
   input  logic [3:0]       start_req,
   input  logic [3:0][15:0] start_y,
+  input  logic [3:0][9:0]  start_words,
+  input  logic [3:0][13:0] start_lines,
   output logic [3:0]       start_done,
   output logic             start_ok,
   output logic [2:0]       start_slot,
   input  logic [3:0]       end_req,
   input  logic [3:0][2:0]  end_slot,
   input  logic [3:0]       end_incomplete,
-  input  logic [3:0][17:0] end_size,
   output logic [3:0]       end_done,
 
   // chunk reader
@@ -116,6 +117,7 @@ module capture_slots #(
   logic       pick_taken;
   logic [2:0] pick;
   logic [2:0] pick_next;
+  logic [17:0] size_pick;
 
   assign pick_next = any_free ? lowest_free : best;
 
@@ -178,6 +180,7 @@ module capture_slots #(
         end
 
         S_PICK: begin
+          size_pick  <= 18'(32'(start_words[camera]) * 32'(start_lines[camera]));
           picked     <= any_free || found;
           pick_valid <= any_free || state[{camera, best}] == READY;
           pick_taken <= take_req && take_applies && take_address == {camera, pick_next};
@@ -210,6 +213,7 @@ module capture_slots #(
     if (commit) begin
       window_table[commit_address] <= counter[camera];
       y_table[commit_address]      <= start_y[camera];
+      size_table[commit_address]   <= size_pick;
     end
 
   // window ends, one camera a cycle, chosen a cycle before they are applied
@@ -217,7 +221,6 @@ module capture_slots #(
   logic [1:0]  end_camera;
   logic [4:0]  end_address;
   logic        end_incomplete_held;
-  logic [17:0] end_size_held;
   logic        choose_end;
   logic [1:0]  chosen_camera;
 
@@ -236,12 +239,7 @@ module capture_slots #(
     end_camera          <= chosen_camera;
     end_address         <= {chosen_camera, end_slot[chosen_camera]};
     end_incomplete_held <= end_incomplete[chosen_camera];
-    end_size_held       <= end_size[chosen_camera];
   end
-
-  always_ff @(posedge clk)
-    if (ending)
-      size_table[end_address] <= end_size_held;
 
   // reader and register lookups
   logic [4:0] release_address;

@@ -54,7 +54,11 @@ module capture_top #(
   output wire  [3:0]       sdram_dqm
 );
 
+  // lines that come before the sdram is initialized wait in the write
+  // fifos, and are dropped once it is full
+  /* verilator lint_off UNUSEDSIGNAL */
   logic        init_done;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  exchange_request;
   logic [3:0]  exchange_ack;
   logic [3:0][51:0] settings;
@@ -63,13 +67,14 @@ module capture_top #(
 
   logic [3:0]       start_req;
   logic [3:0][15:0] start_y;
+  logic [3:0][9:0]  start_words;
+  logic [3:0][13:0] start_lines;
   logic [3:0]       start_done;
   logic             start_ok;
   logic [2:0]       start_slot;
   logic [3:0]       end_req;
   logic [3:0][2:0]  end_slot;
   logic [3:0]       end_incomplete;
-  logic [3:0][17:0] end_size;
   logic [3:0]       end_done;
 
   logic [3:0]       burst_req;
@@ -109,10 +114,11 @@ module capture_top #(
       .clk(sys_clk), .rst(sys_rst), .pix_rst(pix_rst),
       .fifo_rd_en(fifo_rd_en), .fifo_rd_data(fifo_rd_data), .fifo_rd_empty(fifo_rd_empty),
       .records_gray(records_gray),
-      .start_req(start_req[c]), .start_y(start_y[c]),
+      .start_req(start_req[c]), .start_y(start_y[c]), .start_words(start_words[c]),
+      .start_lines(start_lines[c]),
       .start_done(start_done[c]), .start_ok(start_ok), .start_slot(start_slot),
       .end_req(end_req[c]), .end_slot(end_slot[c]), .end_incomplete(end_incomplete[c]),
-      .end_size(end_size[c]), .end_done(end_done[c]), .dropped_lines(dropped_lines[c]),
+      .end_done(end_done[c]), .dropped_lines(dropped_lines[c]),
       .burst_req(burst_req[c]), .burst_addr(burst_addr[c]), .burst_length(burst_length[c]),
       .burst_grant(burst_grant[c]), .burst_done(burst_done[c]),
       .wr_take(channel_take[c]), .wr_data(channel_data[c]));
@@ -143,10 +149,11 @@ module capture_top #(
 
   capture_slots #(.TICK_CYCLES(TICK_CYCLES), .TIMEOUT_TICKS(TIMEOUT_TICKS)) u_slots (
     .clk(sys_clk), .rst(sys_rst),
-    .start_req(start_req), .start_y(start_y),
+    .start_req(start_req), .start_y(start_y), .start_words(start_words),
+    .start_lines(start_lines),
     .start_done(start_done), .start_ok(start_ok), .start_slot(start_slot),
     .end_req(end_req), .end_slot(end_slot), .end_incomplete(end_incomplete),
-    .end_size(end_size), .end_done(end_done),
+    .end_done(end_done),
     .take_req(take_req), .take_camera(take_camera), .take_slot(take_slot),
     .take_window(take_window), .take_ok(take_ok), .held_ok(held_ok),
     .take_size(take_size), .take_incomplete(take_incomplete),
@@ -157,7 +164,7 @@ module capture_top #(
     .read_size(read_size), .skipped(skipped));
 
   capture_regs u_regs (
-    .clk(sys_clk), .rst(sys_rst), .init_done(init_done),
+    .clk(sys_clk), .rst(sys_rst),
     .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_error(reg_error),
     .exchange_request(exchange_request), .exchange_ack(exchange_ack),
