@@ -194,6 +194,9 @@ register bus (``sys_clk``)      ``sys_clk`` in reset                    a frame 
                                                                         with the receive FIFO's read side
 flash engine, MDIO master       ``sys_clk`` in reset                    idle, nothing is sent to the flash
                                                                         or the PHY
+capture write FIFO (``pix_clk`` ``pix_clk`` or ``sys_clk`` in reset     flushed from the write side, the
+to ``sys_clk``)                                                         pixel side writes nothing
+chunk request port              ``sys_clk`` in reset                    the request is not taken
 =============================== ======================================= ====================================
 
 A register access that is already on its way when its target enters reset

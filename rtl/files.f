@@ -35,4 +35,10 @@ eth_subsystem.sv
 sdram_io.sv
 sdram_ctrl.sv
 flash_ctrl.sv
+capture_pixel.sv
+capture_channel.sv
+capture_slots.sv
+capture_reader.sv
+capture_regs.sv
+capture_top.sv
 rmc_top.sv

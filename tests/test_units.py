@@ -16,6 +16,7 @@ BENCHES = {
     "flash": ["sh", "tests/unit/flash/run.sh"],
     "mdio": ["sh", "tests/unit/mdio/run.sh"],
     "resets": ["sh", "tests/unit/resets/run.sh"],
+    "capture": ["sh", "tests/unit/capture/run.sh"],
 }
 
 

@@ -53,6 +53,7 @@ calls `make ci`. The pytest files are:
 | `tests/test_units.py` | the bring-up benches of the camera link, pixel path, labeler, matcher, Ethernet and SDRAM units |
 | `tests/test_units.py` | the bring-up benches of the camera link, pixel path, labeler, matcher, Ethernet, flash engine and MDIO units, and of the sys_clk reset in the supervisor |
 | `tests/test_flash_image.py` | the flash image packer and checker on small synthetic layouts, wrong layouts and images packed by ecppack |
+| `tests/test_units.py` | the bring-up benches of the camera link, pixel path, labeler, matcher, Ethernet and capture units |
 | `tests/test_top.py` | the top-level testbench against the model on the cases in `tests/cases/`, and the comparison tool on corrupted files |
 | `tests/test_tbmodels.py` | the testbench's SDRAM, flash and PHY models and its receive directives, each check against a sequence that breaks it |
 | `tests/test_planted.py` | every planted fault of `tests/planted/faults.tsv` must make its check fail |
@@ -130,6 +131,16 @@ already follows them, and their top-level cases (`cap_*`, `flash_upgrade`,
 `tests/test_top.py` until the RTL is there. After the RTL is integrated, these
 entries must be taken out of the expected failures (they are strict), and
 `make capture-rate` is to be run once for `runs/capture-rate.md`.
+| Ethernet out of context | 167 MHz | not met: sys_clk 155.2 and 153.1 MHz on seeds 1 and 2 with the capture readout (167.3 and 164.3 before it), rgmii_rxc 150.5 and 151.2 MHz | `runs/ooc-eth_subsystem.md` |
+| Capture bench, windows read back through the chunk port | bytes equal to the pixels written; slot states, release, read time-out, drops, skips, resets | met: 222 checks on the SDRAM stand-in, 231 on `sdram_ctrl` with the SDRAM part model, and a flipped SDRAM bit fails the bench | `tests/unit/capture/run.sh` |
+| Capture out of context | 133 and 167 MHz | pix_clk met, 141.4 and 141.5 MHz on seeds 1 and 2; sys_clk not met, 127.1 and 135.3 MHz | `runs/ooc-capture.md` |
+| LUT estimate of the SDRAM controller and capture DMA | 3,900 | not met: 11,216 TRELLIS_COMB out of context | `runs/ooc-capture.md` |
+| Four seeds of the whole design, hold, netlist smoke test, coverage, four-state run | release runs | not run | |
+
+Not built yet: the configuration flash access and the field upgrade path
+(block 7 and the flash layout are specified in `doc/flash.rst` only, and block 7
+answers every access with the error bit), and the MDIO master (MDC is held
+low).
 
 ## Known issues
 
@@ -263,3 +274,43 @@ entries must be taken out of the expected failures (they are strict), and
   within half a receive clock period (4 ns) of its aim, because the receive
   clock is not locked to `sys_clk`. A case that must hit one `sys_clk` cycle
   checks the offset that the run reports.
+  checked against a PHY.
+- The capture DMA with the SDRAM controller takes about 11,200 TRELLIS_COMB
+  and 5,200 flip-flops out of context, almost three times the requirement's
+  3,900 LUTs (`runs/ooc-capture.md`). It has not been placed with the whole
+  design, which it would take to about 95% of the LUTs, where placement has
+  already proved fragile.
+- Capture's sys_clk paths (slot manager and chunk reader) miss the 167 MHz
+  out-of-context target (`runs/ooc-capture.md`).
+- Lines of capture windows wider than 360 pixels are never admitted, because
+  the pixel-side queue holds 32 groups, so such a window is written with every
+  line dropped and flagged incomplete. From 337 pixels up, two lines no longer
+  fit the 2 KB write FIFO, and lines can be dropped at the full line rate.
+- A block 6 settings change that reaches the pixel side in the three pix_clk
+  cycles before a line's first pair moves a window start due on that line to
+  the next delivered line, which departs from the window rule. The pixel side
+  waits that long for the values it prepares from the settings.
+- A capture line header that finds fewer than two free words in the write
+  FIFO is lost. The line is counted as dropped and the window flagged, but if
+  it was the window's last line, the slot stays being written until the
+  camera's next window starts. It needs the FIFO to stay full for a whole line
+  period, which the arbiter's worst wait rules out while the SDRAM runs.
+- The Murphi model of the capture slots was not updated for the slot manager
+  as built (registered take and release compares, a start winning over a take
+  or release in the same cycle, the 100 to 125 ms read time-out) and was not
+  run again.
+- No top-level case exercises capture or chunk readout, and the reference
+  model produces no chunk frames. Capture is checked by its unit bench, and
+  the chunk datagrams by the Ethernet unit bench against a capture stand-in.
+- The capture crossings (write FIFO pointers, the committed-record count, the
+  settings exchange) are not yet bounded by `scripts/check_cdc.py`. The sys
+  side starts a line's SDRAM burst on the record count, which steps eight
+  pix_clk cycles after the line's last word so that the FIFO's own write
+  pointer is seen first. That order holds only while both crossings stay
+  within the bound.
+- `rtl/files.f` lists `sdram_io.sv` and `sdram_ctrl.sv`, the capture bench
+  takes `tests/unit/sdram/sdram_model.sv` and the ODDRX1F model of the SDRAM
+  controller's work, and `tests/unit/capture/ooc.sh` takes its
+  `tests/unit/sdram/ooc_cells.v`. This branch does not contain them, so lint,
+  the capture bench, its timing run and the top-level testbench need that work
+  merged.
