@@ -76,7 +76,7 @@ module tb_capture;
   sdram_model #(.ROWS_HELD(1024)) u_part (
     .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
     .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm),
-    .dq(sdram_dq), .fpga_oe(dut.u_sdram.u_io.oe_q[0]));
+    .dq(sdram_dq), .fpga_oe(dut.u_sdram.u_io.gen_dq[0].oe_q));
 
   final
     if (u_part.errors != 0)
