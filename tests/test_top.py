@@ -25,17 +25,7 @@ TOP_CASES = sorted(p.stem for pattern in ("smoke_*.json", "dr*.json", "r2_*.json
                    for p in CASES.glob(pattern))
 
 # cases known to fail, with the reason, still run and are reported
-NOT_BUILT = "the {} is not built yet in this RTL"
-EXPECTED_FAIL = {
-    "cap_readback": NOT_BUILT.format("capture path"),
-    "cap_lost_chunk_and_skip": NOT_BUILT.format("capture path"),
-    "cap_slot_reused": NOT_BUILT.format("capture path"),
-    "cap_read_timeout": NOT_BUILT.format("capture path"),
-    "cap_sys_reset": NOT_BUILT.format("capture path and the sys_clk reset alone"),
-    "flash_upgrade": NOT_BUILT.format("flash access of block 7"),
-    "mdio_phy": NOT_BUILT.format("MDIO master"),
-    "mdio_refused": NOT_BUILT.format("MDIO master"),
-}
+EXPECTED_FAIL = {}
 
 # cases too long for every run, run with RMC_LONG=1
 LONG_CASES = {
