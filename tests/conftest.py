@@ -50,3 +50,14 @@ def centroid(pixels):
     cx = (mx * 256 + weight // 2) // weight
     cy = (origin * 256 + (my * 256 + weight // 2) // weight) % (1 << 24)
     return cx, cy
+
+
+def pytest_terminal_summary(terminalreporter):
+    # expected failures and skips are listed in the README; CI closes on this line
+    stats = terminalreporter.stats
+    passed = len(stats.get("passed", [])) + len(stats.get("xpassed", []))
+    failed = len(stats.get("failed", [])) + len(stats.get("error", []))
+    other = ", ".join(f"{len(stats.get(kind, []))} {kind}" for kind in ("xfailed", "skipped"))
+    counts = ROOT / "build" / "test_counts.txt"
+    counts.parent.mkdir(exist_ok=True)
+    counts.write_text(f"{other}\n{passed} passed, {failed} failed\n")
