@@ -185,14 +185,14 @@ writer waits at most for three write bursts and one read burst. With the
 controller's overhead of about 9 cycles a burst (activate, tRCD, write
 recovery and precharge, see the SDRAM section) and one refresh of 8 cycles:
 
-================================= ==================== =======================
-Case                              Worst wait           Lines arriving meanwhile
-================================= ==================== =======================
-four windows of 128 pixels        3 x 105 + 265 + 8    one (6.4 us apart)
+================================= ======================== =======================
+Case                              Worst wait               Lines arriving meanwhile
+================================= ======================== =======================
+four windows of 128 pixels        3 x 105 + 265 + 8        one (6.4 us apart)
                                   = 588 cycles, 4.7 us
-four windows of 336 pixels        3 x 261 + 265 + 8    two
+four windows of 336 pixels        3 x 261 + 265 + 8        two
                                   = 1,056 cycles, 8.4 us
-================================= ==================== =======================
+================================= ======================== =======================
 
 At the default width the FIFO holds five lines (5 x 98 + 4 = 494 words), so
 a line waiting 4.7 us never holds up the next. At 336 pixels the FIFO holds

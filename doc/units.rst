@@ -9,22 +9,22 @@ data has a ready input. The names below are also the testbench's probe points.
 Hierarchy
 ---------
 
-=============================== ================== =========== ==============
-Instance                        Module             Clock       Register block
-=============================== ================== =========== ==============
-``gen_camera[i].u_link``        ``camera_link``    cam, pix    1
-``gen_camera[i].u_shading``     ``shading_sep``    pix         2
-``gen_camera[i].u_segment``     ``segment``        pix         2 (thresholds)
-``gen_camera[i].u_run_fifo``    ``async_fifo``     pix to obj
-``gen_camera[i].u_labeler``     ``labeler``        obj         3
-``gen_camera[i].u_matcher``     ``matcher``        obj         4
-``u_encoder``                   ``encoder_trigger`` pix        5
-``u_supervisor``                ``reset_supervisor`` all
-``u_eth``                       ``eth_subsystem``  sys, eth_rx 0
-``u_eth.u_regs.u_mdio``         ``eth_mdio``       sys         0 (0x020 to 0x022)
-``u_flash``                     ``flash_ctrl``     sys         7
-``u_capture``                   ``capture_top``    sys, pix    6
-=============================== ================== =========== ==============
+=============================== ====================== =========== ==============
+Instance                        Module                 Clock       Register block
+=============================== ====================== =========== ==============
+``gen_camera[i].u_link``        ``camera_link``        cam, pix    1
+``gen_camera[i].u_shading``     ``shading_sep``        pix         2
+``gen_camera[i].u_segment``     ``segment``            pix         2 (thresholds)
+``gen_camera[i].u_run_fifo``    ``async_fifo``         pix to obj
+``gen_camera[i].u_labeler``     ``labeler``            obj         3
+``gen_camera[i].u_matcher``     ``matcher``            obj         4
+``u_encoder``                   ``encoder_trigger``    pix         5
+``u_supervisor``                ``reset_supervisor``   all
+``u_eth``                       ``eth_subsystem``      sys, eth_rx 0
+``u_eth.u_regs.u_mdio``         ``eth_mdio``           sys         0 (0x020 to 0x022)
+``u_flash``                     ``flash_ctrl``         sys         7
+``u_capture``                   ``capture_top``        sys, pix    6
+=============================== ====================== =========== ==============
 
 Every module takes a synchronous active-high reset per clock (``pix_rst``,
 ``obj_rst``, ``sys_rst``, ``cam_rst``) that the supervisor releases through its
@@ -142,9 +142,18 @@ eth_subsystem
 RGMII and MDIO pins, the register bus master with a bridge per register
 block (block 0 is local), the four result streams (on ``obj_clk``), the loss
 levels per camera (on ``pix_clk``), the trigger counts and repeat lengths.
-Block 7 leaves it as a local register port in ``sys_clk``:
+Blocks 6 and 7 leave the unit as local register ports in ``sys_clk``
+(``block6_reg_*``, ``block7_reg_*``) whose 16-bit address is {camera, unit
+address}. An address with bits [15:12] set in either block is not decoded.
+The capture readout ports (``chunk_*``, listed under ``capture_top``) connect it
+to capture. A chunk request
+is offered for one cycle and is dropped if ``chunk_request_ready`` is low.
+The unit keeps the MAC, IP and port of the request that capture took and
+sends every chunk there.
+Each block port is as below.
 
-=================== ====== ===== ===========================================Port                Dir    Width Meaning
+=================== ====== ===== ==================================================
+Port                Dir    Width Meaning
 =================== ====== ===== ==================================================
 block7_reg_req      out    1     one-cycle access strobe
 block7_reg_write    out    1     write, with the strobe
@@ -232,14 +241,6 @@ sdram_a             out    13    A12 held low
 sdram_dq            inout  32
 sdram_dqm           out    4
 =================== ====== ===== ==================================================
-=======
-Blocks 6 and 7 leave the unit as local register ports in ``sys_clk``
-(``block6_reg_*``, ``block7_reg_*``) whose 16-bit address is {camera, unit
-address}. An address with bits [15:12] set in either block is not decoded.
-The capture readout ports below connect it to ``capture_top``. A chunk request
-is offered for one cycle and is dropped if ``chunk_request_ready`` is low.
-The unit keeps the MAC, IP and port of the request that capture took and
-sends every chunk there.
 
 capture_top
 -----------
