@@ -118,6 +118,8 @@ module capture_slots #(
   logic [2:0] pick;
   logic [2:0] pick_next;
   logic [17:0] size_pick;
+  logic [9:0]  pick_words;
+  logic [13:0] pick_lines;
 
   assign pick_next = any_free ? lowest_free : best;
 
@@ -159,6 +161,8 @@ module capture_slots #(
             found       <= 1'b0;
             stage_valid <= 1'b0;
             count_now   <= counter[camera];
+            pick_words  <= start_words[camera];
+            pick_lines  <= start_lines[camera];
             scan_state  <= S_SCAN;
           end else begin
             camera <= camera + 2'd1;
@@ -180,7 +184,7 @@ module capture_slots #(
         end
 
         S_PICK: begin
-          size_pick  <= 18'(32'(start_words[camera]) * 32'(start_lines[camera]));
+          size_pick  <= 18'(32'(pick_words) * 32'(pick_lines));
           picked     <= any_free || found;
           pick_valid <= any_free || state[{camera, best}] == READY;
           pick_taken <= take_req && take_applies && take_address == {camera, pick_next};
@@ -286,11 +290,23 @@ module capture_slots #(
   assign take_size       = size_table[take_address];
   assign take_incomplete = incomplete[take_address];
 
+  // the tables are not cleared by a reset, so a slot that has held no window
+  // since then reads zero
+  logic [31:0] filled;
+  logic        read_filled;
+
+  always_ff @(posedge clk)
+    if (rst)
+      filled <= '0;
+    else if (commit)
+      filled[commit_address] <= 1'b1;
+
+  assign read_filled     = filled[read_address];
   assign read_state      = state[read_address];
   assign read_incomplete = incomplete[read_address];
-  assign read_window     = window_table[read_address];
-  assign read_y          = y_table[read_address];
-  assign read_size       = size_table[read_address];
+  assign read_window     = read_filled ? window_table[read_address] : '0;
+  assign read_y          = read_filled ? y_table[read_address] : '0;
+  assign read_size       = read_filled ? size_table[read_address] : '0;
 
   // read time-out
   localparam int TICK_BITS = $clog2(TICK_CYCLES);
