@@ -89,8 +89,8 @@ camera, at a third above the unit's clock.
 | Matcher out of context | 100 MHz | met, 128.5 MHz | `runs/ooc-matcher.md` |
 | Ethernet out of context | 167 MHz | not met: sys_clk 155.2 and 153.1 MHz on seeds 1 and 2 with the capture readout (167.3 and 164.3 before it), rgmii_rxc 150.5 and 151.2 MHz | `runs/ooc-eth_subsystem.md` |
 | Capture bench, windows read back through the chunk port | bytes equal to the pixels written; slot states, release, read time-out, drops, skips, resets | met: 222 checks on the SDRAM stand-in, 231 on `sdram_ctrl` with the SDRAM part model, and a flipped SDRAM bit fails the bench | `tests/unit/capture/run.sh` |
-| Capture out of context | 133 and 167 MHz | pix_clk met, 141.4 and 141.5 MHz on seeds 1 and 2; sys_clk not met, 127.1 and 135.3 MHz | `runs/ooc-capture.md` |
-| LUT estimate of the SDRAM controller and capture DMA | 3,900 | not met: 11,216 TRELLIS_COMB out of context | `runs/ooc-capture.md` |
+| Capture out of context | 133 and 167 MHz | not met: pix_clk 134.9 and 127.0 MHz on seeds 1 and 2, sys_clk 129.6 and 121.6 MHz, the second below the operating 125 MHz | `runs/ooc-capture.md` |
+| LUT estimate of the SDRAM controller and capture DMA | 3,900 | not met: 11,333 TRELLIS_COMB out of context | `runs/ooc-capture.md` |
 | Four seeds of the whole design, hold, netlist smoke test, coverage, four-state run | release runs | not run | |
 
 Not built yet: the configuration flash access and the field upgrade path
@@ -143,13 +143,15 @@ low).
   checked by a script or on a board.
 - The PHY reset is released with sys_clk's reset; its pulse length is not
   checked against a PHY.
-- The capture DMA with the SDRAM controller takes about 11,200 TRELLIS_COMB
+- The capture DMA with the SDRAM controller takes about 11,300 TRELLIS_COMB
   and 5,200 flip-flops out of context, almost three times the requirement's
   3,900 LUTs (`runs/ooc-capture.md`). It has not been placed with the whole
-  design, which it would take to about 95% of the LUTs, where placement has
+  design, which it would take to about 96% of the LUTs, where placement has
   already proved fragile.
 - Capture's sys_clk paths (slot manager and chunk reader) miss the 167 MHz
-  out-of-context target (`runs/ooc-capture.md`).
+  out-of-context target, and on seed 2 also the operating 125 MHz (121.6 MHz);
+  pix_clk meets 133 MHz on seed 1 only (`runs/ooc-capture.md`). Most of each
+  failing path is routing.
 - Lines of capture windows wider than 360 pixels are never admitted, because
   the pixel-side queue holds 32 groups, so such a window is written with every
   line dropped and flagged incomplete. From 337 pixels up, two lines no longer
@@ -167,9 +169,9 @@ low).
   as built (registered take and release compares, a start winning over a take
   or release in the same cycle, the 100 to 125 ms read time-out) and was not
   run again.
-- No top-level case exercises capture or chunk readout, and the reference
-  model produces no chunk frames. Capture is checked by its unit bench, and
-  the chunk datagrams by the Ethernet unit bench against a capture stand-in.
+- No top-level case in this tree exercises capture or chunk readout. Capture
+  is checked by its unit bench, and the chunk datagrams by the Ethernet unit
+  bench against a capture stand-in.
 - The capture crossings (write FIFO pointers, the committed-record count, the
   settings exchange) are not yet bounded by `scripts/check_cdc.py`. The sys
   side starts a line's SDRAM burst on the record count, which steps eight

@@ -10,27 +10,27 @@ copied into the worktree for these runs and not part of this branch.
 
 ## Result
 
-The final run is at commit 6599726, seed 2 by the same nextpnr command with
+The final run is at commit 4ec1e82, seed 2 by the same nextpnr command with
 `--seed 2` on the same netlist.
 
 | Clock | Target | Seed 1 | Seed 2 |
 |---|---|---|---|
-| pix_clk | 133 MHz | 141.4 MHz, pass | 141.5 MHz, pass |
-| sys_clk | 167 MHz | 127.1 MHz, fail | 135.3 MHz, fail |
+| pix_clk | 133 MHz | 134.9 MHz, pass | 127.0 MHz, fail |
+| sys_clk | 167 MHz | 129.6 MHz, fail | 121.6 MHz, fail |
 
 | Resource | Use |
 |---|---|
-| LUT4 (synthesis) | 6,188 |
-| CCU2C | 1,227 |
+| LUT4 (synthesis) | 6,393 |
+| CCU2C | 1,191 |
 | TRELLIS_DPR16X4 | 296 |
-| TRELLIS_COMB (nextpnr) | 11,216 |
-| TRELLIS_FF | 5,240 |
+| TRELLIS_COMB (nextpnr) | 11,333 |
+| TRELLIS_FF | 5,223 |
 | DP16KD | 5: four write FIFOs, one chunk buffer |
-| MULT18X18D | 1: the width x lines check of block 6 |
+| MULT18X18D | 2: the width x lines check of block 6, and the window size at a start |
 
 The requirements give 3,900 LUTs to the SDRAM controller and the capture DMA
-together. The unit uses about 11,200 TRELLIS_COMB, nearly three times that,
-and 5,240 flip-flops. The largest parts are the four pixel-side writers
+together. The unit uses about 11,300 TRELLIS_COMB, nearly three times that,
+and 5,223 flip-flops. The largest parts are the four pixel-side writers
 (about 700 LUT4, 140 CCU2C and 50 LUT RAM cells each, most of it the 32-group
 queue, its 98-bit entry multiplexer and the 36-bit FIFO word multiplexer),
 the slot manager (about 1,700 LUT4, most of it the next-state logic of 32
@@ -39,23 +39,18 @@ and read multiplexer (about 700 LUT4). A 64-group queue, which admits lines up
 to the 672 pixels that the FIFO holds, cost about 300 LUT4 more per camera and
 was cut to 32 groups (lines up to 360 pixels).
 
-sys_clk misses the 167 MHz target and has little margin at its operating
-125 MHz. The worst path on seed 1 is the slot manager's take: the chunk
+sys_clk misses the 167 MHz target on both seeds, and on seed 2 also its
+operating 125 MHz. pix_clk meets 133 MHz on seed 1 only. The worst path on seed 1 runs from one slot's state through the
+slot manager's event decode into another slot's state enable, 7.72 ns of
+which 6.05 ns is routing. In run 13 the worst path was the take: the chunk
 reader's slot selects the slot state through a 32-way multiplexer, and the
-take then enables that slot's state register. Three quarters of it is
-routing.
+take then enables that slot's state register.
 
 ```
-Info:   clk-to-q  0.40  0.40 Source u_reader.take_slot_TRELLIS_FF_Q_2.Q
-Info:      logic  0.18  5.22 Source u_slots.take_found_LUT4_C.F
-Info:      logic  0.18  6.86 Source u_slots.take_hit_LUT4_Z_2.F
-Info:      setup  0.00  7.87 Source u_slots.state_TRELLIS_FF_Q_52.CE
-Info: 1.65 ns logic, 6.22 ns routing
+Info:   clk-to-q  0.40  0.40 Source u_slots.state_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.72 Source u_slots.state_TRELLIS_FF_Q_36.CE
+Info: 1.67 ns logic, 6.05 ns routing
 ```
-
-On seed 2 the worst sys_clk path runs from a channel's remaining word count
-through the burst length into its next SDRAM address (7.39 ns, 4.47 ns of it
-routing).
 
 The worst pix_clk path lies inside the write side of `async_fifo`, from the
 free count through the accept and the pointer increment back into the free
@@ -81,7 +76,9 @@ Rows without a commit were intermediate states that were not committed.
 | 10 | 25442fe | 135.9 / 135.6 | 112.7 / 109.1 | 11,216 | 5,234 | sys: the reader's take request into the start check | a start and a take in one cycle left to the slot state priority |
 | 11 | 83c9dd5 | 132.9 | 122.5 | 11,334 | 5,234 | sys: chosen slot's state through a 32-way multiplexer into the start | the chosen slot checked when the choice is registered |
 | 12 | 30264a8 | 139.3 / 139.9 | 119.1 / 120.2 | 11,189 | 5,236 | sys: free slot search into the choice | free slot search registered |
-| 13 | 6599726 | 141.4 / 141.5 | 127.1 / 135.3 | 11,216 | 5,240 | sys: take check into the slot state enables | none |
+| 13 | 6599726 | 141.4 / 141.5 | 127.1 / 135.3 | 11,216 | 5,240 | sys: take check into the slot state enables; seed 2: a channel's remaining word count into its next SDRAM address | none for timing; the model's capture cases then asked for the window size from the start and for capture before the SDRAM is initialized |
+| 14 | b4a82a3 | not kept | 99.6 | not kept | not kept | sys: free slot search through the new words x lines multiplier into the size | multiplier operands registered at the start of the scan |
+| 15 | 4ec1e82 | 134.9 / 127.0 | 129.6 / 121.6 | 11,333 | 5,223 | sys: slot state through the event decode into another slot's state | none |
 
 ## Not checked
 
@@ -90,5 +87,5 @@ reported by nextpnr but not constrained, and the crossings of this unit (write
 FIFO pointers, the committed-record count, the settings exchange) have not
 been added to the bounds of `scripts/check_cdc.py`. Hold time was not
 checked. The unit has not been placed with the whole design, where its
-11,200 TRELLIS_COMB would take the current netlist (68,659 of 83,640) to
-about 95% of the device.
+11,300 TRELLIS_COMB would take the current netlist (68,659 of 83,640) to
+about 96% of the device.
