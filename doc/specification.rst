@@ -783,9 +783,8 @@ request that arrives meanwhile.
 
 Resets. A ``sys_clk`` reset frees every slot and abandons every window. The
 block 6 settings and counters return to their reset values, so capture is
-disabled, and the window numbers restart at 0. Only the state of each slot
-changes, as with a release, so a free slot still shows the number, first line,
-size and flag of the window it last held. The write FIFOs are flushed
+disabled, and the window numbers restart at 0. A slot that has held no
+window since the reset reads zero. The write FIFOs are flushed
 from their write side, the pixel side writes nothing while ``sys_clk`` is in
 reset, and the SDRAM controller runs its initialization again. A ``pix_clk``
 reset flushes the write FIFOs as well. The window that each camera had open

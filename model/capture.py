@@ -243,15 +243,9 @@ class Capture:
     def reset(self):
         """sys_clk reset alone: every slot free, every window abandoned, settings at reset.
 
-        As with a release, only a slot's state changes: its window number,
-        first line, size and incomplete flag still read as they were.
+        A slot that has held no window since the reset reads zero.
         """
-        old = self.cameras
         self.cameras = [CameraCapture(camera) for camera in range(CAMERAS)]
-        for before, after in zip(old, self.cameras):
-            for kept, slot in zip(before.slots, after.slots):
-                slot.window, slot.first_line = kept.window, kept.first_line
-                slot.size, slot.incomplete = kept.size, kept.incomplete
         self.serving_until = None
         self.chunks_sent = 0
         self.gone_sent = 0

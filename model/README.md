@@ -267,7 +267,7 @@ because every slot is free), the second 2 us after the answer to the first,
 then a session open of the next session number, and a request that reads the
 identity, writes the device addresses, the result destination and enable, and
 reads the capture status of camera 0. The reset returns blocks 0, 6 and 7 to their reset
-values, except that a slot keeps the window fields that it showed, so these frames go to the reset MAC address 0. The results that the
+values, and a slot that has held no window since reads zero, so these frames go to the reset MAC address 0. The results that the
 model times within 50 us before and 10 us after the reset, or around the
 request that enables the results again, make the model refuse the case. The
 results between the two are not sent. The capture settings come back only with
