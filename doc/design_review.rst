@@ -8,7 +8,8 @@ change of the architecture is reviewed the same way and adds rows here.
 
 Rows DR-1 to DR-9 come from the first review, rows R2-1 to R2-5 from the second.
 Rows V-1 to V-4 were found while the relock rule, the capture model and the
-top-level cases of capture, flash access and MDIO were written.
+top-level cases of capture, flash access and MDIO were written, and rows B-1
+and B-2 while the units were integrated and placed.
 A test marked planned does not exist yet. Top-level cases run through
 ``tests/test_top.py::test_case``. Whether a test passes is recorded by the test
 run, not by this table.
@@ -205,3 +206,27 @@ run, not by this table.
        slot holds another window (``formal/murphi/slots.m``).
      - ``tests/cases/cap_read_timeout.json`` (long, ``RMC_LONG=1``),
        ``tests/cases/cap_slot_reused.json`` for the reuse without a time-out
+   * - B-1
+     - The register fanouts merge the answers of their units with an OR, so a
+       unit that holds its last read data after its ack corrupts every later
+       read of another unit on the same fanout. The labeler held its last
+       answer (a read of the minimum pixel count left 4 on the obj_clk
+       fanout).
+     - serious
+     - Every unit clears its read data and error in every cycle without an
+       ack, and the labeler was changed to do so.
+     - testbench check on every ``pix_clk`` and ``obj_clk`` register port in
+       ``tb/tb_top.sv`` (570,777 errors in ``smoke_basic`` before the fix, none
+       after), in every top-level case
+   * - B-2
+     - nextpnr-ecp5 hands out its eight fabric-capable global networks first
+       to clocks that reach only I/O cells. With two PLL outputs for RGMII TXC
+       and the SDRAM clock pin, pix_clk and obj_clk found no global left and
+       were routed on general routing, which the log does not report.
+     - serious
+     - TXC and the SDRAM clock come from ``sys_clk`` through ODDRX1F and
+       DELAYG, so exactly eight clocks are promoted and every one gets a
+       global.
+     - ``scripts/timing_summary.py`` fails a run in which a promoted clock has
+       no "routing clock net" line (``tests/test_timing_summary.py``; it fails
+       the log of the first full run on pix_clk and obj_clk)

@@ -12,6 +12,8 @@ import re
 import sys
 
 HOLD = re.compile(r"(\d+) Hold/min time violations")
+PROMOTED = re.compile(r"promoting clock net (\S+) to global network")
+GLOBAL = re.compile(r"routing clock net (\S+) using global \d+")
 ROUTED = re.compile(r"(Info|Warning): Max frequency for clock .*(PASS|FAIL)")
 
 
@@ -34,6 +36,13 @@ def summarise(folder):
                     f"{target:.1f} | {achieved:.2f} | {verdict} |")
 
     text = log.read_text(errors="replace")
+
+    # a promoted clock that found no global left is routed on general routing
+    # without a message, so every promoted clock must have its global route
+    promoted = set(PROMOTED.findall(text))
+    on_global = {name.replace("$glbnet$", "") for name in GLOBAL.findall(text)}
+    for name in sorted(promoted - on_global):
+        errors.append(f"{folder.name}: clock {name} was promoted but not routed on a global")
     marks = [m.start() for m in re.finditer(r"Routing complete|Router2 time|Running router2", text)]
     routed = text[marks[-1]:] if marks else ""
     if not ROUTED.search(routed):
