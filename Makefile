@@ -55,7 +55,7 @@ pnr: $(BUILD)/pnr/seed$(SEED)/rmc_top.config
 $(BUILD)/pnr/seed%/rmc_top.config: $(BUILD)/synth/rmc_top.json $(LPF) flow/dump_placement.py
 	mkdir -p $(@D)
 	RMC_PLACEMENT=$(@D)/placement.txt nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
-	  --placer static --seed $* --pre-route flow/dump_placement.py \
+	  --placer heap --seed $* --pre-route flow/dump_placement.py \
 	  --report $(@D)/report.json --write $(@D)/routed.json \
 	  --textcfg $@ -l $(@D)/nextpnr.log $(PNR_FLAGS)
 

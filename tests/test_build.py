@@ -10,9 +10,9 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 BUILD = ROOT / "build"
 SEED = os.environ.get("RMC_SEED", "1")
 
-# the current netlist has not routed in any run, so a run past this limit is
-# a listed miss in the README, not a pass; placement alone takes about 20
-# minutes of it
+# the whole design has not routed within this limit in any run, so a run past
+# it is a listed miss in the README, not a pass; placement alone takes about
+# 25 minutes of it
 PNR_LIMIT_S = int(os.environ.get("RMC_PNR_LIMIT_S", "3600"))
 
 pytestmark = pytest.mark.xdist_group("build")
