@@ -19,21 +19,24 @@ module reg_slice (
   input  logic        down_error
 );
 
-  // request and address are registered next to each unit, so that no decode
-  // logic spans two units. write data and answers pass straight through,
-  // because every unit registers its answer and holds it at zero outside
-  // the ack.
+  // request, address and write data are registered next to each unit, so
+  // that no decode logic spans two units. They load only with this port's
+  // request: without the enable, synthesis merges the identical registers of
+  // all ports into one, whose fanout then spans the device. Answers pass
+  // straight through, because every unit registers its answer and holds it
+  // at zero outside the ack.
   always_ff @(posedge clk) begin
     if (rst) down_req <= 1'b0;
     else     down_req <= up_req;
   end
 
-  always_ff @(posedge clk) begin
-    down_write <= up_write;
-    down_addr  <= up_addr;
-  end
+  always_ff @(posedge clk)
+    if (up_req) begin
+      down_write <= up_write;
+      down_addr  <= up_addr;
+      down_wdata <= up_wdata;
+    end
 
-  assign down_wdata = up_wdata;
   assign up_ack     = down_ack;
   assign up_rdata   = down_rdata;
   assign up_error   = down_error;
