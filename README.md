@@ -94,7 +94,7 @@ camera, at a third above the unit's clock.
 | rgmii_rxc | 125 MHz | met, 143.78 MHz | same |
 | Hold | no violation | met, none reported | same |
 | Clock crossings, routed delay within the shorter period | every crossing between named clocks | met, longest sys_clk to pix_clk 7.78 ns against 8.00 ns | same, `scripts/check_cdc.py` |
-| Whole design with capture routed | all clocks, two seeds | @HFROW@ | `runs/pnr-r7-full.md`, commit 5aeb204 |
+| Whole design with capture routed | all clocks, two seeds | not met: on seed 1 (`pnr_hf1`) the heap placement was routed for 3,768 s and still had 219,208 arcs to route, with the router slowing to 195 s per 1,000 iterations; on seed 2 (`pnr_hf2`) the heap placer had not finished its analytic placement after 70 minutes; the static placements of seeds 1 and 2 were stopped with over 310,000 arcs left | `runs/pnr-r7-full.md`, commit 5aeb204 |
 | Camera link out of context | 187 and 133 MHz | met, cam_clk 208.81 and 225.84 MHz, pix_clk 158.48 and 150.53 MHz on seeds 1 and 2 | `runs/ooc-camera_link.md`, commit edee134 |
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 167.2 (164.6 on seed 2), 169.1 MHz | `runs/ooc-*.md` |
 | Labeler out of context | 100 MHz | met, 104.16, 107.53, 105.88 and 109.28 MHz on seeds 1 to 4 | `runs/ooc-labeler.md`, commit e7e9714 |
@@ -106,7 +106,7 @@ camera, at a third above the unit's clock.
 | SDRAM controller out of context | 167 MHz | met, 269.69 and 262.88 MHz; 187.72 and 184.50 MHz with its I/O cells on the pins | `runs/ooc-sdram_ctrl.md` |
 | Flash engine and MDIO master out of context | 167 MHz | met, 180.86 and 187.23 MHz; 277.16 and 266.45 MHz | `runs/ooc-flash_ctrl.md` |
 | Flash image layout | as `doc/flash.rst` | checked by script on synthetic and ecppack images in CI; `make flash-image` of the real design not run, because it has not routed | `tests/test_flash_image.py` |
-| CI time | twenty minutes | not met: @CITIME@ | @CISRC@ |
+| CI time | twenty minutes | not met: 69 minutes 46 seconds on a clean clone with an empty HOME, 266 passed, 0 failed, 4 skipped, 2 expected failures (`r2_3_loss_flag`, and place and route stopped at 60 minutes after 37.5 minutes of heap placement and 21 minutes of routing with 267,655 arcs left); without place and route the tests take 23 minutes | `.ci/run` at commit 5cba113; the 23 minutes from the run at d373f99 |
 | Four seeds of the whole design, hold, netlist smoke test, coverage, four-state run | release runs | not run | |
 
 ## Known issues
@@ -114,7 +114,7 @@ camera, at a third above the unit's clock.
 - The netlist without capture (commit ee32940) routed once, with the heap
   placer, in 75 minutes; the static placer's placement of the same netlist did
   not route in 66 minutes (`runs/pnr-r7-full.md`). The whole design with
-  capture takes 93% of the logic cells: @HFKNOWN@ It exceeds the
+  capture takes 93% of the logic cells: neither placer gave it a placement that routed in the time available, on two seeds each. It exceeds the
   requirement's LUT estimate by 35% and its block RAM estimate by half, and
   capture alone is two and a half times its share (`runs/unit-table.md`).
   Lowering logic use, chiefly in capture, the labeler and the camera link,
@@ -129,7 +129,7 @@ camera, at a third above the unit's clock.
   minutes, and the heap placer could not place a cell
   (`runs/pnr-r6-globals.md`). The heap placer without regions keeps each web's
   cameras on its own side (`runs/pnr-r7-placement-heap.png`).
-- The full runs before this session's routed one had pix_clk and obj_clk on
+- The full runs before `pnr_h1` had pix_clk and obj_clk on
   general routing, because nextpnr-ecp5 gave two of its eight fabric globals
   to PLL outputs that only reach I/O cells. RGMII TXC and the SDRAM clock now
   come from `sys_clk` through ODDRX1F and DELAYG, and the timing summary fails
@@ -143,8 +143,10 @@ camera, at a third above the unit's clock.
   count, the settings exchange) are not yet in the table of
   `scripts/check_cdc.py`.
 - CI stops place and route after 60 minutes and reports it as an expected
-  failure, so the image is not packed in CI. Placement alone takes about 25
-  minutes of it, and routing the netlist without capture took 54 minutes.
+  failure, so the image is not packed in CI. In the CI run on a clean clone
+  the heap placement alone took 37.5 minutes of it, and routing the netlist
+  without capture took 54 minutes in `pnr_h1`. CI takes 70 minutes against the
+  twenty aimed at.
 - `r2_3_loss_flag` unplugs camera 3 so close to the close of its repeat 1 that
   the order of that result and the loss in `sys_clk` is decided by tens of
   nanoseconds. As the design stands the loss wins, and the held copy carries
