@@ -70,5 +70,10 @@ on seeds 1 and 2.
 |---|---|---|
 | static seed 1 | static | 311,272 arcs left after 1,205 s of routing; stopped to free the machine |
 | static seed 2 | static | 315,090 arcs left after 1,371 s of routing, at 46 s per 1,000 iterations; stopped |
-| `pnr_hf1` | heap | @HF1@ |
-| `pnr_hf2` | heap | @HF2@ |
+| `pnr_hf1` | heap | placed; 219,208 arcs left after 3,768 s of routing, the router slowing to 195 s per 1,000 iterations |
+| `pnr_hf2` | heap | the analytic placer had not finished after 70 minutes (`max placement attempts per cell = 117094052`) |
+| CI, commit 5cba113, seed 1 | heap | 902 s analytic placement, 1,350 s annealing, then 267,655 arcs left after 1,282 s of routing, when the 60-minute limit of `tests/test_build.py` stopped it |
+
+At 93% of the logic cells neither placer gives a placement that routes in an
+hour. The netlist has to shrink before the whole design can route; the causes
+by unit are in `runs/unit-table.md`.
