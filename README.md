@@ -87,13 +87,13 @@ camera, at a third above the unit's clock.
 | Block RAM estimate | 110 | not met: 166 of 208 | same |
 | Multipliers | 108 | met, 106 | same |
 | Design fits the device | 83,640 LUTs | placed at 78,075 TRELLIS_COMB (93%) and 54,640 FF (65%) with capture; routed without capture at 69,510 TRELLIS_COMB (83%) | `runs/pnr-r7-full.md`, commits 5aeb204 and ee32940 |
-| pix_clk in the whole design | 100 MHz | not met, 71.99 MHz; the register address fanout that limited it is changed since, with no routed figure | `runs/pnr-r7-full.md`, run `pnr_h1` (heap placer, seed 1) of the netlist of commit ee32940, without capture |
-| obj_clk | 75 MHz | met, 77.17 MHz | same |
-| sys_clk | 125 MHz | not met, 123.29 MHz (flash engine placed across the device) | same |
-| cam_clk | 140 MHz | met, 152.77 to 174.34 MHz | same |
-| rgmii_rxc | 125 MHz | met, 143.78 MHz | same |
-| Hold | no violation | met, none reported | same |
-| Clock crossings, routed delay within the shorter period | every crossing between named clocks | met, longest sys_clk to pix_clk 7.78 ns against 8.00 ns | same, `scripts/check_cdc.py` |
+| pix_clk in the whole design | 100 MHz | not met, 71.99 MHz (seed 1) and 78.76 MHz (seed 2); the register address fanout that limited both is changed since, with no routed figure | `runs/pnr-r7-full.md`, runs `pnr_h1` and `pnr_h2` (heap placer, seeds 1 and 2) of the netlist of commit ee32940, without capture |
+| obj_clk | 75 MHz | met on seed 1, 77.17 MHz; not met on seed 2, 71.62 MHz | same |
+| sys_clk | 125 MHz | not met, 123.29 MHz (flash engine placed across the device) and 117.51 MHz (from the `sys_rst` register) | same |
+| cam_clk | 140 MHz | met, 152.77 to 174.34 MHz and 149.34 to 193.39 MHz | same |
+| rgmii_rxc | 125 MHz | met, 143.78 and 151.10 MHz | same |
+| Hold | no violation | met, none reported on either seed | same |
+| Clock crossings, routed delay within the shorter period | every crossing between named clocks | met on seed 1 (longest sys_clk to pix_clk 7.78 ns against 8.00 ns); not met on seed 2, sys_clk to pix_clk 8.65 ns | same, `scripts/check_cdc.py` |
 | Whole design with capture routed | all clocks, two seeds | not met: on seed 1 (`pnr_hf1`) the heap placement was routed for 3,768 s and still had 219,208 arcs to route, with the router slowing to 195 s per 1,000 iterations; on seed 2 (`pnr_hf2`) the heap placer had not finished its analytic placement after 70 minutes; the static placements of seeds 1 and 2 were stopped with over 310,000 arcs left | `runs/pnr-r7-full.md`, commit 5aeb204 |
 | Camera link out of context | 187 and 133 MHz | met, cam_clk 208.81 and 225.84 MHz, pix_clk 158.48 and 150.53 MHz on seeds 1 and 2 | `runs/ooc-camera_link.md`, commit edee134 |
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 167.2 (164.6 on seed 2), 169.1 MHz | `runs/ooc-*.md` |
@@ -111,8 +111,8 @@ camera, at a third above the unit's clock.
 
 ## Known issues
 
-- The netlist without capture (commit ee32940) routed once, with the heap
-  placer, in 75 minutes; the static placer's placement of the same netlist did
+- The netlist without capture (commit ee32940) routed on two seeds with the
+  heap placer, in 75 and 78 minutes; the static placer's placement of the same netlist did
   not route in 66 minutes (`runs/pnr-r7-full.md`). The whole design with
   capture takes 93% of the logic cells: neither placer gave it a placement that routed in the time available, on two seeds each. It exceeds the
   requirement's LUT estimate by 35% and its block RAM estimate by half, and
@@ -138,8 +138,10 @@ camera, at a third above the unit's clock.
   loads on general routing, 3,451 of them flip-flop resets), the register bus
   address bits after the register slices, and the encoder's register read
   mux. There is no fabric global left for the resets.
-- Hold and the clock crossings were checked on the one routed run, which has
-  no capture. The capture crossings (write FIFO pointers, the committed-record
+- Hold and the clock crossings were checked on the two routed runs, which
+  have no capture. On seed 2 the sys_clk to pix_clk crossing of the register
+  bridge was routed at 8.65 ns, over its 8.00 ns bound, so
+  `scripts/check_cdc.py` fails there. The capture crossings (write FIFO pointers, the committed-record
   count, the settings exchange) are not yet in the table of
   `scripts/check_cdc.py`.
 - CI stops place and route after 60 minutes and reports it as an expected

@@ -40,6 +40,23 @@ clocks is within the shorter period, the longest being sys_clk to pix_clk at
 7.78 ns against 8.00 ns. Paths from and to `<async>` (reset inputs and pins)
 are listed and not bounded.
 
+The same netlist on seed 2 (`pnr_h2`, heap placer, 815 s analytic, 875 s
+annealing) routed in 2,982 s (`runs/pnr-r7-placement-heap-seed2.png`):
+
+| Clock | Target MHz | Achieved MHz | |
+|---|---|---|---|
+| cam_clk 0, 1, 2, 3 | 140.0 | 149.34, 184.13, 169.95, 193.39 | pass |
+| obj_clk | 75.0 | 71.62 | FAIL |
+| pix_clk | 100.0 | 78.76 | FAIL |
+| rgmii_rxc | 125.0 | 151.10 | pass |
+| sys_clk | 125.0 | 117.51 | FAIL |
+| hold | | 0 violations | pass |
+
+On seed 2 `scripts/check_cdc.py` fails: the crossing from sys_clk to pix_clk
+(the register bridge's held request and data) has 8.65 ns against its bound of
+8.00 ns. The worst sys_clk path starts at the `sys_rst` register, and the
+worst pix_clk path again at the merged register slice address.
+
 ## Worst paths and their causes
 
 pix_clk, 13.89 ns (2.02 ns logic, 11.88 ns routing): from the address register
