@@ -2,6 +2,7 @@ rmc_pkg.sv
 cdc_sync.sv
 async_fifo.sv
 reset_sync.sv
+reset_copy.sv
 reset_supervisor.sv
 reg_fanout.sv
 reg_slice.sv

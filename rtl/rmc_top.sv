@@ -91,6 +91,23 @@ module rmc_top #(
     .cam_rst_req(cam_rst_req)
   );
 
+  // One reset flop per unit keeps each unit's reset net inside its own region,
+  // and the units behind a copy leave reset one cycle after the supervisor.
+  // The camera links and the encoder stay on the supervisor's pix_rst,
+  // because the phase between a link's pix_clk side and its camera clock
+  // reset decides which lines a relock loses.
+  // pix: link slices 0-3, shading 4-7, segment 8-11, encoder slice 12, fanout 13,
+  // ethernet 14, capture 15
+  // obj: labeler 0-3, matcher 4-7, fanout 8, ethernet 9
+  // sys: ethernet 0, capture 1, flash 2, status 3
+  wire [15:0] pix_rst_unit;
+  wire [9:0]  obj_rst_unit;
+  wire [3:0]  sys_rst_unit;
+
+  reset_copy #(.COPIES(16)) u_pix_rst_copy (.clk(pix_clk), .rst_in(pix_rst), .rst_out(pix_rst_unit));
+  reset_copy #(.COPIES(10)) u_obj_rst_copy (.clk(obj_clk), .rst_in(obj_rst), .rst_out(obj_rst_unit));
+  reset_copy #(.COPIES(4))  u_sys_rst_copy (.clk(sys_clk), .rst_in(sys_rst), .rst_out(sys_rst_unit));
+
 
   // register bus, pix_clk side
   localparam int PIX_PORTS = 13;
@@ -123,7 +140,7 @@ module rmc_top #(
                16'h2302, 16'h2202, 16'h2102, 16'h2002,
                16'h1300, 16'h1200, 16'h1100, 16'h1000})
   ) u_pix_fanout (
-    .clk(pix_clk), .rst(pix_rst),
+    .clk(pix_clk), .rst(pix_rst_unit[13]),
     .req(pix_reg_req), .write(pix_reg_write), .addr(pix_reg_addr), .wdata(pix_reg_wdata),
     .ack(pix_reg_ack), .rdata(pix_reg_rdata), .error(pix_reg_error),
     .reg_req(pix_unit_req), .reg_write(pix_unit_write), .reg_addr(pix_unit_addr),
@@ -137,7 +154,7 @@ module rmc_top #(
     .PORT_MAP({16'h4300, 16'h4200, 16'h4100, 16'h4000,
                16'h3300, 16'h3200, 16'h3100, 16'h3000})
   ) u_obj_fanout (
-    .clk(obj_clk), .rst(obj_rst),
+    .clk(obj_clk), .rst(obj_rst_unit[8]),
     .req(obj_reg_req), .write(obj_reg_write), .addr(obj_reg_addr), .wdata(obj_reg_wdata),
     .ack(obj_reg_ack), .rdata(obj_reg_rdata), .error(obj_reg_error),
     .reg_req(obj_unit_req), .reg_write(obj_unit_write), .reg_addr(obj_unit_addr),
@@ -152,7 +169,7 @@ module rmc_top #(
 
   for (genvar k = 0; k < PIX_PORTS; k++) begin : gen_pix_slice
     reg_slice u_slice (
-      .clk(pix_clk), .rst(pix_rst),
+      .clk(pix_clk), .rst(pix_rst_unit[k]),
       .up_req(pix_unit_req[k]), .up_write(pix_unit_write), .up_addr(pix_unit_addr),
       .up_wdata(pix_unit_wdata), .up_ack(pix_unit_ack[k]), .up_rdata(pix_unit_rdata[k*32 +: 32]),
       .up_error(pix_unit_error[k]),
@@ -168,7 +185,7 @@ module rmc_top #(
 
   for (genvar k = 0; k < OBJ_PORTS; k++) begin : gen_obj_slice
     reg_slice u_slice (
-      .clk(obj_clk), .rst(obj_rst),
+      .clk(obj_clk), .rst(obj_rst_unit[k]),
       .up_req(obj_unit_req[k]), .up_write(obj_unit_write), .up_addr(obj_unit_addr),
       .up_wdata(obj_unit_wdata), .up_ack(obj_unit_ack[k]), .up_rdata(obj_unit_rdata[k*32 +: 32]),
       .up_error(obj_unit_error[k]),
@@ -230,7 +247,7 @@ module rmc_top #(
     wire [15:0] ink_y;
 
     shading_sep u_shading (
-      .pix_clk(pix_clk), .pix_rst(pix_rst),
+      .pix_clk(pix_clk), .pix_rst(pix_rst_unit[4+i]),
       .px_valid(px_valid), .px_data(px_data), .px_first(px_first), .px_last(px_last),
       .line_y(line_y), .line_gap(line_gap), .line_long_gap(line_long_gap),
       .ink_valid(ink_valid), .ink_data(ink_data), .ink_first(ink_first), .ink_last(ink_last),
@@ -245,7 +262,7 @@ module rmc_top #(
     wire [9:0]  fifo_free;
 
     segment u_segment (
-      .pix_clk(pix_clk), .pix_rst(pix_rst),
+      .pix_clk(pix_clk), .pix_rst(pix_rst_unit[8+i]),
       .ink_valid(ink_valid), .ink_data(ink_data), .ink_first(ink_first), .ink_last(ink_last),
       .ink_y(ink_y), .ink_gap(ink_gap), .ink_long_gap(ink_long_gap),
       .rec_valid(rec_valid), .rec_data(rec_data), .fifo_free(fifo_free),
@@ -259,8 +276,8 @@ module rmc_top #(
     wire [9:0]  wr_free;
 
     async_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) u_run_fifo (
-      .wr_clk(pix_clk), .wr_rst(pix_rst), .wr_en(rec_valid), .wr_data(rec_data), .wr_free(wr_free),
-      .rd_clk(obj_clk), .rd_rst(obj_rst), .rd_en(fifo_rd_en), .rd_data(fifo_rd_data),
+      .wr_clk(pix_clk), .wr_rst(pix_rst_unit[8+i]), .wr_en(rec_valid), .wr_data(rec_data), .wr_free(wr_free),
+      .rd_clk(obj_clk), .rd_rst(obj_rst_unit[i]), .rd_en(fifo_rd_en), .rd_data(fifo_rd_data),
       .rd_empty(fifo_empty)
     );
     assign fifo_free = wr_free;
@@ -273,7 +290,7 @@ module rmc_top #(
     wire [159:0] obj_data;
 
     labeler u_labeler (
-      .obj_clk(obj_clk), .obj_rst(obj_rst),
+      .obj_clk(obj_clk), .obj_rst(obj_rst_unit[i]),
       .fifo_rd_en(fifo_rd_en), .fifo_rd_data(fifo_rd_data), .fifo_empty(fifo_empty),
       .abort(obj_abort),
       .obj_valid(obj_valid), .obj_data(obj_data), .obj_ready(obj_ready),
@@ -283,7 +300,7 @@ module rmc_top #(
     );
 
     matcher #(.CAMERA(i)) u_matcher (
-      .clk(obj_clk), .rst(obj_rst),
+      .clk(obj_clk), .rst(obj_rst_unit[4+i]),
       .obj_valid(obj_valid), .obj_data(obj_data), .obj_ready(obj_ready),
       .res_valid(res_valid[i]), .res_data(res_data[i]), .res_last(res_last[i]),
       .res_ready(res_ready[i]), .repeat_length(repeat_length[i]),
@@ -317,16 +334,16 @@ module rmc_top #(
   wire [31:0] chunk_word;
 
   eth_subsystem u_eth (
-    .sys_clk(sys_clk), .sys_rst(sys_rst),
+    .sys_clk(sys_clk), .sys_rst(sys_rst_unit[0]),
     .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
     .rgmii_rxc(rgmii_rxc), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
     .eth_rx_clk(eth_rx_clk), .eth_rx_rst(eth_rx_rst),
     .mdc(mdc), .mdio_o(mdio_o), .mdio_oe(mdio_oe), .mdio_i(mdio_i), .phy_reset_n(phy_reset_n),
-    .pix_clk(pix_clk), .pix_rst(pix_rst),
+    .pix_clk(pix_clk), .pix_rst(pix_rst_unit[14]),
     .pix_reg_req(pix_reg_req), .pix_reg_write(pix_reg_write), .pix_reg_addr(pix_reg_addr),
     .pix_reg_wdata(pix_reg_wdata), .pix_reg_ack(pix_reg_ack), .pix_reg_rdata(pix_reg_rdata),
     .pix_reg_error(pix_reg_error),
-    .obj_clk(obj_clk), .obj_rst(obj_rst),
+    .obj_clk(obj_clk), .obj_rst(obj_rst_unit[9]),
     .obj_reg_req(obj_reg_req), .obj_reg_write(obj_reg_write), .obj_reg_addr(obj_reg_addr),
     .obj_reg_wdata(obj_reg_wdata), .obj_reg_ack(obj_reg_ack), .obj_reg_rdata(obj_reg_rdata),
     .obj_reg_error(obj_reg_error),
@@ -365,10 +382,10 @@ module rmc_top #(
   DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(44)) u_sdram_clk_delay (.A(sdram_clk_early), .Z(sdram_clk));
 
   capture_top u_capture (
-    .pix_clk(pix_clk), .pix_rst(pix_rst),
+    .pix_clk(pix_clk), .pix_rst(pix_rst_unit[15]),
     .px_valid(capture_valid), .px_data(capture_data), .px_first(capture_first),
     .px_last(capture_last), .line_y(capture_y),
-    .sys_clk(sys_clk), .sys_rst(sys_rst),
+    .sys_clk(sys_clk), .sys_rst(sys_rst_unit[1]),
     .reg_req(block6_req), .reg_write(block6_write), .reg_addr(block6_addr),
     .reg_wdata(block6_wdata), .reg_ack(block6_ack), .reg_rdata(block6_rdata),
     .reg_error(block6_error),
@@ -387,15 +404,28 @@ module rmc_top #(
 
   // configuration flash, block 7
   wire spi_clk, spi_mosi, spi_miso;
+  wire programn_engine;
 
   flash_ctrl #(.BUILD_ID(BUILD_ID)) u_flash (
-    .clk(sys_clk), .rst(sys_rst),
+    .clk(sys_clk), .rst(sys_rst_unit[2]),
     .reg_req(block7_reg_req), .reg_write(block7_reg_write), .reg_addr(block7_reg_addr),
     .reg_wdata(block7_reg_wdata), .reg_ack(block7_reg_ack), .reg_rdata(block7_reg_rdata),
     .reg_error(block7_reg_error),
     .spi_clk(spi_clk), .spi_cs_n(flash_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
-    .programn(programn)
+    .programn(programn_engine)
   );
+
+  // The flash engine sits near USRMCLK and programn is a pin at the far side
+  // of the device, so two kept flops carry it across. They set on reset like
+  // the engine's own flop, which also gives them a high level at wake-up.
+  logic [1:0] programn_pipe;
+
+  (* keep *) always_ff @(posedge sys_clk) begin
+    if (sys_rst_unit[2]) programn_pipe <= 2'b11;
+    else                 programn_pipe <= {programn_pipe[0], programn_engine};
+  end
+
+  assign programn = programn_pipe[1];
 
   USRMCLK u_usrmclk (.USRMCLKI(spi_clk), .USRMCLKTS(1'b0));
 
@@ -407,7 +437,7 @@ module rmc_top #(
   logic [26:0] heartbeat;
 
   always_ff @(posedge sys_clk) begin
-    if (sys_rst) heartbeat <= '0;
+    if (sys_rst_unit[3]) heartbeat <= '0;
     else         heartbeat <= heartbeat + 1'b1;
   end
 
