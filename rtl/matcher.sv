@@ -199,9 +199,10 @@ module matcher
   assign quotient_y = !trial_y[7];
   assign quotient_x = !trial_x[7];
 
-  // result buffer in LUT RAM, filled while emitting and read out after, since
-  // a close waits for the previous result to leave
-  (* ram_style = "distributed" *) logic [31:0] result_words [0:31];
+  // result buffer in a block RAM, filled while emitting and read out after,
+  // since a close waits for the previous result to leave. the read port looks
+  // one word ahead on every accepted word, so res_data is the head word.
+  (* no_rw_check, ram_style = "block" *) logic [31:0] result_words [0:31];
   logic [4:0]  result_left;
   logic        result_full;
   logic        emitting;
@@ -209,15 +210,18 @@ module matcher
   logic [2:0]  emit_index;
   logic [4:0]  result_write;
   logic [4:0]  result_read;
+  logic [4:0]  result_fetch;
 
-  assign emitting  = state == S_EMIT_HEADER || state == S_EMIT_SLOT;
-  assign res_valid = result_full && !rst;
-  assign res_data  = result_words[result_read];
-  assign res_last  = res_valid && result_left == 5'd1;
+  assign emitting     = state == S_EMIT_HEADER || state == S_EMIT_SLOT;
+  assign res_valid    = result_full && !rst;
+  assign res_last     = res_valid && result_left == 5'd1;
+  assign result_fetch = result_read + 5'(res_valid && res_ready);
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (emitting)
       result_words[result_write] <= result_in;
+    res_data <= result_words[result_fetch];
+  end
 
   assign obj_ready = !rst && state == S_IDLE && !(enable && (close_needed || expiry_due));
 
