@@ -30,9 +30,8 @@ module matcher
   localparam int          RESULT_WORDS  = 20;
   localparam int          SLOTS         = 5;
 
-  localparam logic [1:0] PRIMARY   = 2'd0;
-  localparam logic [1:0] SECONDARY = 2'd1;
-  localparam logic [1:0] SHADOW    = 2'd2;
+  localparam logic PRIMARY   = 1'b0;
+  localparam logic SECONDARY = 1'b1;
 
   typedef enum logic [2:0] {
     OP_EVAL, OP_TICK, OP_EXPIRY, OP_LEAD, OP_SUM, OP_OPEN, OP_NEXT
@@ -67,47 +66,55 @@ module matcher
 
   assign repeat_length = repeat_reg;
 
-  // mark store, three EBRs with 32 words in each of three regions
+  // mark store, three EBRs with 32 words in each of two regions, holding the
+  // repeat in progress
   //   a  primary [15:0] py, [32:16] px, [33] type
   //      secondary [16:0] time of the first candidate
-  //      shadow [15:0] dy, [31:16] dx
   //   b  primary [20:0] dq_y, [32:21] gy, [35:33] plane
   //      secondary [15:0] dy, [31:16] dx
-  //      shadow [11:0] gy, [23:12] gx
   //   c  primary [20:0] dq_x, [32:21] gx, [33] candidate seen, [34] several,
   //      [35] flagged
   //      secondary [7:0] e
-  //      shadow [2:0] plane, [3] type, [11:4] e
-  // the shadow region holds the job table as written and the other two hold the
-  // repeat in progress. dq is the best candidate's offset from the prediction.
-  (* no_rw_check, ram_style = "block" *) logic [35:0] ram_a [0:127];
-  (* no_rw_check, ram_style = "block" *) logic [35:0] ram_b [0:127];
-  (* no_rw_check, ram_style = "block" *) logic [35:0] ram_c [0:127];
+  // dq is the best candidate's offset from the prediction.
+  (* no_rw_check, ram_style = "block" *) logic [35:0] ram_a [0:63];
+  (* no_rw_check, ram_style = "block" *) logic [35:0] ram_b [0:63];
+  (* no_rw_check, ram_style = "block" *) logic [35:0] ram_c [0:63];
+
+  // job table as written, two words a mark
+  //   0  [15:0] dy, [31:16] dx
+  //   1  [11:0] gy, [23:12] gx, [26:24] plane, [27] type, [35:28] e
+  // an open or next pass reads word 0 with its first step and word 1 when the
+  // mark reaches p3, in the cycles between the first steps, so no stage
+  // carries word 1. only the register side writes it.
+  (* no_rw_check, ram_style = "block" *) logic [35:0] ram_job [0:63];
 
   initial begin
-    for (int i = 0; i < 128; i++) begin
-      ram_a[i] = '0;
-      ram_b[i] = '0;
-      ram_c[i] = '0;
+    for (int i = 0; i < 64; i++) begin
+      ram_a[i]   = '0;
+      ram_b[i]   = '0;
+      ram_c[i]   = '0;
+      ram_job[i] = '0;
     end
   end
 
-  logic [6:0]  read_a, read_b, read_c;
-  logic [35:0] data_a, data_b, data_c;
-  logic        write_a_en, write_b_en, write_c_en;
-  logic [6:0]  write_a_addr, write_b_addr, write_c_addr;
-  logic [35:0] write_a_data, write_b_data, write_c_data;
+  logic [5:0]  read_a, read_b, read_c, read_job;
+  logic [35:0] data_a, data_b, data_c, data_job;
+  logic        write_a_en, write_b_en, write_c_en, write_job_en;
+  logic [5:0]  write_a_addr, write_b_addr, write_c_addr, write_job_addr;
+  logic [35:0] write_a_data, write_b_data, write_c_data, write_job_data;
 
   always_ff @(posedge clk) begin
     if (write_a_en) ram_a[write_a_addr] <= write_a_data;
     if (write_b_en) ram_b[write_b_addr] <= write_b_data;
     if (write_c_en) ram_c[write_c_addr] <= write_c_data;
+    if (write_job_en) ram_job[write_job_addr] <= write_job_data;
   end
 
   always_ff @(posedge clk) begin
-    data_a <= ram_a[read_a];
-    data_b <= ram_b[read_b];
-    data_c <= ram_c[read_c];
+    data_a   <= ram_a[read_a];
+    data_b   <= ram_b[read_b];
+    data_c   <= ram_c[read_c];
+    data_job <= ram_job[read_job];
   end
 
   // resolved flag of each mark in LUT RAM, with a count of the marks still
@@ -226,28 +233,20 @@ module matcher
   assign obj_ready = !rst && state == S_IDLE && !(enable && (close_needed || expiry_due));
 
   // issue
-  assign two_step = pass_op == OP_SUM || pass_op == OP_OPEN || pass_op == OP_NEXT;
-  assign issue    = state == S_PASS && !reg_hold;
+  logic load_pass;
+  logic job_in_flight;
+  logic p3_load;
 
-  logic [1:0] region_a, region_b, region_c;
-  always_comb begin
-    region_a = PRIMARY;
-    region_b = PRIMARY;
-    region_c = PRIMARY;
-    case (pass_op)
-      OP_TICK:   region_c = SECONDARY;
-      OP_EXPIRY: region_a = SECONDARY;
-      OP_SUM:    if (!pass_sub) region_b = SECONDARY;
-      OP_OPEN, OP_NEXT: if (!pass_sub) begin
-        region_a = SHADOW;
-        region_b = SHADOW;
-        region_c = SHADOW;
-      end
-      default: ;
-    endcase
-  end
+  assign load_pass = pass_op == OP_OPEN || pass_op == OP_NEXT;
+  assign two_step  = pass_op == OP_SUM || load_pass;
+  assign issue     = state == S_PASS && !(load_pass && !pass_sub && (reg_hold || p3_load));
 
-  // register side of the shadow region
+  logic region_a, region_b, region_c;
+  assign region_a = pass_op == OP_EXPIRY;
+  assign region_b = pass_op == OP_SUM && !pass_sub;
+  assign region_c = pass_op == OP_TICK;
+
+  // register side of the job table
   logic        reg_pending;
   logic        reg_pending_write;
   logic [11:0] reg_pending_addr;
@@ -255,8 +254,7 @@ module matcher
   logic        reg_job;
   logic [4:0]  reg_mark;
   logic [1:0]  reg_field;
-  logic [1:0]  job_step;
-  logic        job_write_a, job_write_b, job_write_c;
+  logic        job_step;
   logic [35:0] job_merged;
 
   assign reg_job   = reg_pending_addr[11:7] == 5'b00010;
@@ -264,16 +262,9 @@ module matcher
   assign reg_field = reg_pending_addr[1:0];
   assign reg_hold  = (reg_pending && reg_job) || (reg_req && reg_addr[11:7] == 5'b00010);
 
-  always_comb begin
-    read_a = {region_a, pass_k};
-    read_b = {region_b, pass_k};
-    read_c = {region_c, pass_k};
-    if (reg_hold) begin
-      read_a = {SHADOW, reg_mark};
-      read_b = {SHADOW, reg_mark};
-      read_c = {SHADOW, reg_mark};
-    end
-  end
+  assign read_a   = {region_a, pass_k};
+  assign read_b   = {region_b, pass_k};
+  assign read_c   = {region_c, pass_k};
 
   // pipeline: p0 issued, p1 words, p2 to p4 arithmetic, p5 decisions and
   // writes, p6 second writes of a load
@@ -295,28 +286,22 @@ module matcher
   op_t         p1_op;
   logic [4:0]  p1_k;
   logic [35:0] p1_a, p1_b, p1_c;
-  logic [35:0] p1_second_a, p1_second_b, p1_second_c;
-  logic [35:0] hold_a, hold_b, hold_c;
+  logic [31:0] hold_b, hold_job;
 
   // the first word of a two-step read stays in hold until the next first
   // word arrives, which is after p2 has taken it, so p1 reads it from there
-  assign p1_second_a = hold_a;
-  assign p1_second_b = hold_b;
-  assign p1_second_c = hold_c;
-
   always_ff @(posedge clk) begin
     p1_valid <= 1'b0;
     if (p0_valid && p0_two && !p0_sub) begin
-      hold_a <= data_a;
-      hold_b <= data_b;
-      hold_c <= data_c;
+      hold_b   <= data_b[31:0];
+      hold_job <= data_job[31:0];
     end else if (p0_valid) begin
-      p1_valid    <= !rst;
-      p1_op       <= p0_op;
-      p1_k        <= p0_k;
-      p1_a        <= data_a;
-      p1_b        <= data_b;
-      p1_c        <= data_c;
+      p1_valid <= !rst;
+      p1_op    <= p0_op;
+      p1_k     <= p0_k;
+      p1_a     <= data_a;
+      p1_b     <= data_b;
+      p1_c     <= data_c;
     end
   end
 
@@ -353,7 +338,7 @@ module matcher
   logic        p2_round_py, p2_round_px;
   logic        p2_add_repeat;
   logic [35:0] p2_b, p2_c;
-  logic [35:0] p2_shadow_a, p2_shadow_b, p2_shadow_c;
+  logic [31:0] p2_offset;
   logic        p2_had, p2_pending;
 
   always_ff @(posedge clk) begin
@@ -370,8 +355,8 @@ module matcher
     p2_stamp       <= p1_a[16:0];
     p2_cy          <= {p1_py, 8'h00} + 24'(p1_dq_y);
     p2_cx          <= 26'(signed'({p1_px, 8'h00})) + 26'(p1_dq_x);
-    p2_reference_x <= lead_cx + 26'(signed'({p1_second_b[31:16], 8'h00}));
-    p2_dy          <= p1_second_b[15:0];
+    p2_reference_x <= lead_cx + 26'(signed'({hold_b[31:16], 8'h00}));
+    p2_dy          <= hold_b[15:0];
     // next position: base + step (+ R), the lead itself at an open. the
     // rounding bit of a Q8 position goes in as the adder's carry, and the
     // lead is read from the record, which stays put until the pass drains.
@@ -381,8 +366,8 @@ module matcher
       p2_base_px  <= 17'(record_cx[17:8]);
       p2_round_py <= record_cy[7];
       p2_round_px <= record_cx[7];
-      p2_step_py  <= p1_k == 5'd0 ? 16'h0000 : p1_second_a[15:0];
-      p2_step_px  <= p1_k == 5'd0 ? 17'h00000 : 17'(signed'(p1_second_a[31:16]));
+      p2_step_py  <= p1_k == 5'd0 ? 16'h0000 : hold_job[15:0];
+      p2_step_px  <= p1_k == 5'd0 ? 17'h00000 : 17'(signed'(hold_job[31:16]));
     end else begin
       p2_base_py  <= p1_py;
       p2_base_px  <= p1_px;
@@ -393,9 +378,7 @@ module matcher
     end
     p2_b           <= p1_b;
     p2_c           <= p1_c;
-    p2_shadow_a    <= p1_second_a;
-    p2_shadow_b    <= p1_second_b;
-    p2_shadow_c    <= p1_second_c;
+    p2_offset      <= hold_job[31:0];
     p2_had         <= p1_c[33];
     p2_pending     <= !resolved[p1_k];
   end
@@ -419,7 +402,7 @@ module matcher
   logic [16:0] p3_new_px;
   logic [20:0] p3_dq_y, p3_dq_x;
   logic [35:0] p3_b, p3_c;
-  logic [35:0] p3_shadow_a, p3_shadow_b, p3_shadow_c;
+  logic [31:0] p3_offset;
   logic        p3_had, p3_pending;
   logic        p3_add_repeat;
 
@@ -450,10 +433,12 @@ module matcher
                      p2_op == OP_EVAL ? p2_diff_x[20:0] : 21'd0;
     p3_b          <= p2_b;
     p3_c          <= p2_c;
-    p3_shadow_a   <= p2_shadow_a;
-    p3_shadow_b   <= p2_shadow_b;
-    p3_shadow_c   <= p2_shadow_c;
+    p3_offset     <= p2_offset;
   end
+
+  assign p3_load       = p3_valid && load_pass;
+  assign job_in_flight = load_pass && ((state == S_PASS && pass_sub) || p0_valid || p1_valid || p2_valid || p3_valid);
+  assign read_job      = p3_load ? {p3_k, 1'b1} : reg_hold ? {reg_mark, reg_field != 2'd1} : {pass_k, 1'b0};
 
   // p4
   logic        p4_valid;
@@ -472,7 +457,7 @@ module matcher
   logic [16:0] p4_new_px;
   logic [20:0] p4_dq_y, p4_dq_x;
   logic [35:0] p4_b, p4_c;
-  logic [35:0] p4_shadow_a, p4_shadow_b, p4_shadow_c;
+  logic [31:0] p4_offset;
   logic        p4_had, p4_pending;
 
   always_ff @(posedge clk) begin
@@ -497,9 +482,7 @@ module matcher
     p4_dq_x     <= p3_dq_x;
     p4_b        <= p3_b;
     p4_c        <= p3_c;
-    p4_shadow_a <= p3_shadow_a;
-    p4_shadow_b <= p3_shadow_b;
-    p4_shadow_c <= p3_shadow_c;
+    p4_offset   <= p3_offset;
   end
 
   // p5
@@ -541,19 +524,19 @@ module matcher
     p5_plane     <= p4_b[35:33];
     p5_several   <= p4_c[34];
     p5_flagged   <= p4_c[35];
-    p5_a_word    <= {2'b00, p4_shadow_c[3], p4_new_px, p4_new_py};
+    p5_a_word    <= {2'b00, data_job[27], p4_new_px, p4_new_py};
     if (p4_op == OP_EVAL) begin
       p5_b_word <= {p4_b[35:21], p4_dq_y};
       p5_c_word <= {p4_take ? record_flagged : p4_c[35], p4_c[34] | p4_had, 1'b1,
                     p4_c[32:21], p4_take ? p4_dq_x : p4_c[20:0]};
     end else begin
-      p5_b_word <= {p4_shadow_c[2:0], p4_shadow_b[11:0], p4_dq_y};
+      p5_b_word <= {data_job[26:24], data_job[11:0], p4_dq_y};
       p5_c_word <= {p4_op == OP_OPEN && p4_k == 5'd0 && record_flagged, 1'b0,
                     p4_op == OP_OPEN && p4_k == 5'd0,
-                    p4_shadow_b[23:12], p4_dq_x};
+                    data_job[23:12], p4_dq_x};
     end
-    p5_b_second  <= {4'h0, p4_shadow_a[31:0]};
-    p5_c_second  <= {28'h0, p4_shadow_c[11:4]};
+    p5_b_second  <= {4'h0, p4_offset};
+    p5_c_second  <= {28'h0, data_job[35:28]};
   end
 
   logic resolved_write;
@@ -584,7 +567,7 @@ module matcher
   assign pipe_busy = issue || p0_valid || p1_valid || p2_valid || p3_valid ||
                      p4_valid || p5_valid || p6_valid;
 
-  // write ports, the register side takes a port that the pipeline leaves free
+  // write ports
   logic pass_write_a, pass_write_b, pass_write_c;
 
   assign pass_write_a = p5_valid && ((p5_op == OP_EVAL && p5_first) || p5_load);
@@ -592,35 +575,17 @@ module matcher
   assign pass_write_c = (p5_valid && ((p5_op == OP_EVAL && p5_candidate) || p5_load)) ||
                         p6_valid;
 
-  always_comb begin
-    write_a_en   = pass_write_a || job_write_a;
-    write_a_addr = {PRIMARY, p5_k};
-    write_a_data = p5_a_word;
-    if (p5_op == OP_EVAL) begin
-      write_a_addr = {SECONDARY, p5_k};
-      write_a_data = {19'h00000, record_time};
-    end
-    if (!pass_write_a) begin
-      write_a_addr = {SHADOW, reg_mark};
-      write_a_data = {4'h0, reg_pending_data};
-    end
+  assign write_a_en   = pass_write_a;
+  assign write_a_addr = {p5_op == OP_EVAL ? SECONDARY : PRIMARY, p5_k};
+  assign write_a_data = p5_op == OP_EVAL ? {19'h00000, record_time} : p5_a_word;
 
-    write_b_en   = pass_write_b || job_write_b;
-    write_b_addr = p6_valid ? {SECONDARY, p6_k} : {PRIMARY, p5_k};
-    write_b_data = p6_valid ? p6_b_word : p5_b_word;
-    if (!pass_write_b) begin
-      write_b_addr = {SHADOW, reg_mark};
-      write_b_data = {12'h000, reg_pending_data[27:16], reg_pending_data[11:0]};
-    end
+  assign write_b_en   = pass_write_b;
+  assign write_b_addr = p6_valid ? {SECONDARY, p6_k} : {PRIMARY, p5_k};
+  assign write_b_data = p6_valid ? p6_b_word : p5_b_word;
 
-    write_c_en   = pass_write_c || job_write_c;
-    write_c_addr = p6_valid ? {SECONDARY, p6_k} : {PRIMARY, p5_k};
-    write_c_data = p6_valid ? p6_c_word : p5_c_word;
-    if (!pass_write_c) begin
-      write_c_addr = {SHADOW, reg_mark};
-      write_c_data = job_merged;
-    end
-  end
+  assign write_c_en   = pass_write_c;
+  assign write_c_addr = p6_valid ? {SECONDARY, p6_k} : {PRIMARY, p5_k};
+  assign write_c_data = p6_valid ? p6_c_word : p5_c_word;
 
   // main sequence
   logic [5:0] acquisition_need;
@@ -930,24 +895,22 @@ module matcher
     end
   end
 
-  // a job table access stops the pipeline issuing and then waits for a free
-  // write port, which keeps the answer within eight cycles
-  logic job_write_done;
-
+  // a job table access waits for the marks of a load pass in flight, which
+  // keeps the answer within eight cycles, reads the word in its first step and
+  // answers or writes the merged word in its second
   always_comb begin
-    job_merged = {24'h000000, data_c[11:0]};
-    if (reg_field == 2'd0)
-      job_merged[3:0] = {reg_pending_data[8], reg_pending_data[2:0]};
-    else
-      job_merged[11:4] = reg_pending_data[7:0];
+    job_merged = data_job;
+    case (reg_field)
+      2'd0: job_merged[27:24] = {reg_pending_data[8], reg_pending_data[2:0]};
+      2'd1: job_merged = {4'h0, reg_pending_data};
+      2'd2: job_merged[23:0] = {reg_pending_data[27:16], reg_pending_data[11:0]};
+      default: job_merged[35:28] = reg_pending_data[7:0];
+    endcase
   end
 
-  assign job_write_a = reg_pending && reg_job && reg_pending_write && reg_field == 2'd1 && job_step == 2'd1;
-  assign job_write_b = reg_pending && reg_job && reg_pending_write && reg_field == 2'd2 && job_step == 2'd1;
-  assign job_write_c = reg_pending && reg_job && reg_pending_write && reg_field[0] == reg_field[1] &&
-                       job_step == 2'd2;
-  assign job_write_done = (job_write_a && !pass_write_a) || (job_write_b && !pass_write_b) ||
-                          (job_write_c && !pass_write_c);
+  assign write_job_en   = reg_pending && reg_job && reg_pending_write && job_step;
+  assign write_job_addr = {reg_mark, reg_field != 2'd1};
+  assign write_job_data = job_merged;
 
   // read data and error are zero outside the ack, as on every unit's port,
   // because the fanout merges the answers with an or
@@ -960,29 +923,27 @@ module matcher
       reg_pending_write <= reg_write;
       reg_pending_addr  <= reg_addr;
       reg_pending_data  <= reg_wdata;
-      job_step          <= 2'd0;
+      job_step          <= 1'b0;
     end
 
     if (reg_pending && reg_job) begin
-      // step 0 reads the shadow word, step 1 or 2 writes it
-      if (job_step == 2'd0) begin
-        job_step <= 2'd1;
-      end else if (!reg_pending_write) begin
+      if (!job_step) begin
+        if (!job_in_flight)
+          job_step <= 1'b1;
+      end else begin
         reg_pending <= 1'b0;
         reg_ack     <= 1'b1;
-        case (reg_field)
-          2'd0: reg_rdata <= {23'h0, data_c[3], 5'h00, data_c[2:0]};
-          2'd1: reg_rdata <= data_a[31:0];
-          2'd2: reg_rdata <= {4'h0, data_b[23:12], 4'h0, data_b[11:0]};
-          default: reg_rdata <= {24'h0, data_c[11:4]};
-        endcase
-      end else if (job_step == 2'd1 && reg_field[0] == reg_field[1]) begin
-        job_step <= 2'd2;
-      end else if (job_write_done) begin
-        reg_pending <= 1'b0;
-        reg_ack     <= 1'b1;
-        if (reg_mark == 5'd0 && reg_field == 2'd0)
-          lead_kind <= {reg_pending_data[8], reg_pending_data[2:0]};
+        if (reg_pending_write) begin
+          if (reg_mark == 5'd0 && reg_field == 2'd0)
+            lead_kind <= {reg_pending_data[8], reg_pending_data[2:0]};
+        end else begin
+          case (reg_field)
+            2'd0: reg_rdata <= {23'h0, data_job[27], 5'h00, data_job[26:24]};
+            2'd1: reg_rdata <= data_job[31:0];
+            2'd2: reg_rdata <= {4'h0, data_job[23:12], 4'h0, data_job[11:0]};
+            default: reg_rdata <= {24'h0, data_job[35:28]};
+          endcase
+        end
       end
     end else if (reg_pending) begin
       reg_pending <= 1'b0;
@@ -1041,8 +1002,7 @@ module matcher
   end
 
   logic unused_bits;
-  assign unused_bits = ^{obj_data[114:27], obj_data[10:0], p1_a[35:34], p1_second_c[35:12], p4_c[33],
-                         p4_b[20:0], p4_shadow_a[35:32], p4_shadow_b[35:24],
-                         p4_shadow_c[35:12], data_a[35:32], data_b[35:24], data_c[35:12], trial_y[6], trial_x[6]};
+  assign unused_bits = ^{obj_data[114:27], obj_data[10:0], p1_a[35:34], p4_c[33], p4_b[20:0],
+                         data_a[35:32], data_b[35:24], data_c[35:12], trial_y[6], trial_x[6]};
 
 endmodule
