@@ -82,7 +82,8 @@ module matcher
 
   // job table as written, two words a mark
   //   0  [15:0] dy, [31:16] dx
-  //   1  [11:0] gy, [23:12] gx, [26:24] plane, [27] type, [35:28] e
+  //   1  [11:0] gy, [14:12] plane, [15] type, [27:16] gx, [35:28] e
+  // gy and gx sit where the register has them, so they need no shift
   // an open or next pass reads word 0 with its first step and word 1 when the
   // mark reaches p3, in the cycles between the first steps, so no stage
   // carries word 1. only the register side writes it.
@@ -524,16 +525,16 @@ module matcher
     p5_plane     <= p4_b[35:33];
     p5_several   <= p4_c[34];
     p5_flagged   <= p4_c[35];
-    p5_a_word    <= {2'b00, data_job[27], p4_new_px, p4_new_py};
+    p5_a_word    <= {2'b00, data_job[15], p4_new_px, p4_new_py};
     if (p4_op == OP_EVAL) begin
       p5_b_word <= {p4_b[35:21], p4_dq_y};
       p5_c_word <= {p4_take ? record_flagged : p4_c[35], p4_c[34] | p4_had, 1'b1,
                     p4_c[32:21], p4_take ? p4_dq_x : p4_c[20:0]};
     end else begin
-      p5_b_word <= {data_job[26:24], data_job[11:0], p4_dq_y};
+      p5_b_word <= {data_job[14:12], data_job[11:0], p4_dq_y};
       p5_c_word <= {p4_op == OP_OPEN && p4_k == 5'd0 && record_flagged, 1'b0,
                     p4_op == OP_OPEN && p4_k == 5'd0,
-                    data_job[23:12], p4_dq_x};
+                    data_job[27:16], p4_dq_x};
     end
     p5_b_second  <= {4'h0, p4_offset};
     p5_c_second  <= {28'h0, data_job[35:28]};
@@ -901,9 +902,12 @@ module matcher
   always_comb begin
     job_merged = data_job;
     case (reg_field)
-      2'd0: job_merged[27:24] = {reg_pending_data[8], reg_pending_data[2:0]};
+      2'd0: job_merged[15:12] = {reg_pending_data[8], reg_pending_data[2:0]};
       2'd1: job_merged = {4'h0, reg_pending_data};
-      2'd2: job_merged[23:0] = {reg_pending_data[27:16], reg_pending_data[11:0]};
+      2'd2: begin
+        job_merged[27:16] = reg_pending_data[27:16];
+        job_merged[11:0]  = reg_pending_data[11:0];
+      end
       default: job_merged[35:28] = reg_pending_data[7:0];
     endcase
   end
@@ -938,9 +942,9 @@ module matcher
             lead_kind <= {reg_pending_data[8], reg_pending_data[2:0]};
         end else begin
           case (reg_field)
-            2'd0: reg_rdata <= {23'h0, data_job[27], 5'h00, data_job[26:24]};
+            2'd0: reg_rdata <= {23'h0, data_job[15], 5'h00, data_job[14:12]};
             2'd1: reg_rdata <= data_job[31:0];
-            2'd2: reg_rdata <= {4'h0, data_job[23:12], 4'h0, data_job[11:0]};
+            2'd2: reg_rdata <= {4'h0, data_job[27:16], 4'h0, data_job[11:0]};
             default: reg_rdata <= {24'h0, data_job[35:28]};
           endcase
         end
