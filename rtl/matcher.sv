@@ -85,8 +85,8 @@ module matcher
   //   1  [11:0] gy, [14:12] plane, [15] type, [27:16] gx, [35:28] e
   // gy and gx sit where the register has them, so they need no shift
   // an open or next pass reads word 0 with its first step and word 1 when the
-  // mark reaches p3, in the cycles between the first steps, so no stage
-  // carries word 1. only the register side writes it.
+  // mark reaches p2, in the cycles between the first steps, so only p4 holds
+  // word 1. only the register side writes it.
   (* no_rw_check, ram_style = "block" *) logic [35:0] ram_job [0:63];
 
   initial begin
@@ -236,11 +236,11 @@ module matcher
   // issue
   logic load_pass;
   logic job_in_flight;
-  logic p3_load;
+  logic p2_load;
 
   assign load_pass = pass_op == OP_OPEN || pass_op == OP_NEXT;
   assign two_step  = pass_op == OP_SUM || load_pass;
-  assign issue     = state == S_PASS && !(load_pass && !pass_sub && (reg_hold || p3_load));
+  assign issue     = state == S_PASS && !(load_pass && !pass_sub && (reg_hold || p2_load));
 
   logic region_a, region_b, region_c;
   assign region_a = pass_op == OP_EXPIRY;
@@ -267,8 +267,8 @@ module matcher
   assign read_b   = {region_b, pass_k};
   assign read_c   = {region_c, pass_k};
 
-  // pipeline: p0 issued, p1 words, p2 to p4 arithmetic, p5 decisions and
-  // writes, p6 second writes of a load
+  // pipeline: p0 issued, p1 words straight from the block RAMs, p2 to p4
+  // arithmetic, p5 decisions and writes, p6 second writes of a load
   logic       p0_valid, p0_sub;
   op_t        p0_op;
   logic [4:0] p0_k;
@@ -289,22 +289,20 @@ module matcher
   logic [35:0] p1_a, p1_b, p1_c;
   logic [31:0] hold_b, hold_job;
 
+  assign p1_valid = p0_valid && !(p0_two && !p0_sub);
+  assign p1_op    = p0_op;
+  assign p1_k     = p0_k;
+  assign p1_a     = data_a;
+  assign p1_b     = data_b;
+  assign p1_c     = data_c;
+
   // the first word of a two-step read stays in hold until the next first
-  // word arrives, which is after p2 has taken it, so p1 reads it from there
-  always_ff @(posedge clk) begin
-    p1_valid <= 1'b0;
+  // word arrives, which is after p2 has taken it
+  always_ff @(posedge clk)
     if (p0_valid && p0_two && !p0_sub) begin
       hold_b   <= data_b[31:0];
       hold_job <= data_job[31:0];
-    end else if (p0_valid) begin
-      p1_valid <= !rst;
-      p1_op    <= p0_op;
-      p1_k     <= p0_k;
-      p1_a     <= data_a;
-      p1_b     <= data_b;
-      p1_c     <= data_c;
     end
-  end
 
   logic [15:0]        p1_py;
   logic signed [16:0] p1_px;
@@ -386,6 +384,7 @@ module matcher
 
   // p3
   logic        p3_valid;
+  logic [35:0] p4_job;
   op_t         p3_op;
   logic [4:0]  p3_k;
   logic [23:0] p3_abs_y;
@@ -437,9 +436,9 @@ module matcher
     p3_offset     <= p2_offset;
   end
 
-  assign p3_load       = p3_valid && load_pass;
+  assign p2_load       = p2_valid && load_pass;
   assign job_in_flight = load_pass && ((state == S_PASS && pass_sub) || p0_valid || p1_valid || p2_valid || p3_valid);
-  assign read_job      = p3_load ? {p3_k, 1'b1} : reg_hold ? {reg_mark, reg_field != 2'd1} : {pass_k, 1'b0};
+  assign read_job      = p2_load ? {p2_k, 1'b1} : reg_hold ? {reg_mark, reg_field != 2'd1} : {pass_k, 1'b0};
 
   // p4
   logic        p4_valid;
@@ -484,6 +483,7 @@ module matcher
     p4_b        <= p3_b;
     p4_c        <= p3_c;
     p4_offset   <= p3_offset;
+    p4_job      <= data_job;
   end
 
   // p5
@@ -525,19 +525,19 @@ module matcher
     p5_plane     <= p4_b[35:33];
     p5_several   <= p4_c[34];
     p5_flagged   <= p4_c[35];
-    p5_a_word    <= {2'b00, data_job[15], p4_new_px, p4_new_py};
+    p5_a_word    <= {2'b00, p4_job[15], p4_new_px, p4_new_py};
     if (p4_op == OP_EVAL) begin
       p5_b_word <= {p4_b[35:21], p4_dq_y};
       p5_c_word <= {p4_take ? record_flagged : p4_c[35], p4_c[34] | p4_had, 1'b1,
                     p4_c[32:21], p4_take ? p4_dq_x : p4_c[20:0]};
     end else begin
-      p5_b_word <= {data_job[14:12], data_job[11:0], p4_dq_y};
+      p5_b_word <= {p4_job[14:12], p4_job[11:0], p4_dq_y};
       p5_c_word <= {p4_op == OP_OPEN && p4_k == 5'd0 && record_flagged, 1'b0,
                     p4_op == OP_OPEN && p4_k == 5'd0,
-                    data_job[27:16], p4_dq_x};
+                    p4_job[27:16], p4_dq_x};
     end
     p5_b_second  <= {4'h0, p4_offset};
-    p5_c_second  <= {28'h0, data_job[35:28]};
+    p5_c_second  <= {28'h0, p4_job[35:28]};
   end
 
   logic resolved_write;
