@@ -80,28 +80,33 @@ module matcher
   (* no_rw_check, ram_style = "block" *) logic [35:0] ram_b [0:63];
   (* no_rw_check, ram_style = "block" *) logic [35:0] ram_c [0:63];
 
-  // job table as written, two words a mark
+  // job table as written, two words a mark, and the distance of each mark's
+  // best candidate
   //   0  [15:0] dy, [31:16] dx
   //   1  [11:0] gy, [14:12] plane, [15] type, [27:16] gx, [35:28] e
-  // gy and gx sit where the register has them, so they need no shift
-  // an open or next pass reads word 0 with its first step and word 1 when the
-  // mark reaches p2, in the cycles between the first steps, so only p4 holds
-  // word 1. only the register side writes it.
-  (* no_rw_check, ram_style = "block" *) logic [35:0] ram_job [0:63];
+  //   best  [21:0] |dq_y| + |dq_x|
+  // gy and gx sit where the register has them, so they need no shift. an
+  // open or next pass reads word 0 with its first step and word 1 when the
+  // mark reaches p2, in the cycles between the first steps. an evaluation
+  // reads the best distance at p2 and writes it at p4.
+  (* no_rw_check, ram_style = "block" *) logic [35:0] ram_job [0:127];
 
   initial begin
     for (int i = 0; i < 64; i++) begin
-      ram_a[i]   = '0;
-      ram_b[i]   = '0;
-      ram_c[i]   = '0;
-      ram_job[i] = '0;
+      ram_a[i] = '0;
+      ram_b[i] = '0;
+      ram_c[i] = '0;
     end
+    for (int i = 0; i < 128; i++)
+      ram_job[i] = '0;
   end
 
-  logic [5:0]  read_a, read_b, read_c, read_job;
+  logic [5:0]  read_a, read_b, read_c;
+  logic [6:0]  read_job;
   logic [35:0] data_a, data_b, data_c, data_job;
   logic        write_a_en, write_b_en, write_c_en, write_job_en;
-  logic [5:0]  write_a_addr, write_b_addr, write_c_addr, write_job_addr;
+  logic [5:0]  write_a_addr, write_b_addr, write_c_addr;
+  logic [6:0]  write_job_addr;
   logic [35:0] write_a_data, write_b_data, write_c_data, write_job_data;
 
   always_ff @(posedge clk) begin
@@ -236,11 +241,12 @@ module matcher
   // issue
   logic load_pass;
   logic job_in_flight;
-  logic p2_load;
+  logic p2_read;
 
   assign load_pass = pass_op == OP_OPEN || pass_op == OP_NEXT;
   assign two_step  = pass_op == OP_SUM || load_pass;
-  assign issue     = state == S_PASS && !(load_pass && !pass_sub && (reg_hold || p2_load));
+  assign issue     = state == S_PASS && !(load_pass && !pass_sub && (reg_hold || p2_read)) &&
+                     !(pass_op == OP_EVAL && reg_hold);
 
   logic region_a, region_b, region_c;
   assign region_a = pass_op == OP_EXPIRY;
@@ -313,17 +319,12 @@ module matcher
   assign p1_dq_y = p1_b[20:0];
   assign p1_dq_x = p1_c[20:0];
 
-  function automatic logic [20:0] magnitude21(input logic signed [20:0] value);
-    return value[20] ? 21'(-value) : value;
-  endfunction
-
   // p2
   logic        p2_valid;
   op_t         p2_op;
   logic [4:0]  p2_k;
   logic [23:0] p2_diff_y;
   logic signed [25:0] p2_diff_x;
-  logic [20:0] p2_best_y, p2_best_x;
   logic        p2_kind_match;
   logic [13:0] p2_limit;
   logic [16:0] p2_age;
@@ -346,8 +347,6 @@ module matcher
     p2_k           <= p1_k;
     p2_diff_y      <= record_cy - {p1_py, 8'h00};
     p2_diff_x      <= 26'(signed'({1'b0, record_cx})) - 26'(signed'({p1_px, 8'h00}));
-    p2_best_y      <= magnitude21(p1_dq_y);
-    p2_best_x      <= magnitude21(p1_dq_x);
     p2_kind_match  <= p1_b[35:33] == record_plane && p1_a[33] == record_type;
     p2_limit       <= 14'(p1_b[32:21]) + 14'(p1_c[7:0]) + 14'd2;
     p2_age         <= pass_time - p1_a[16:0];
@@ -389,7 +388,6 @@ module matcher
   logic [4:0]  p3_k;
   logic [23:0] p3_abs_y;
   logic [25:0] p3_abs_x;
-  logic [21:0] p3_best;
   logic        p3_kind_match;
   logic        p3_late;
   logic        p3_expired;
@@ -414,7 +412,6 @@ module matcher
     p3_pending    <= p2_pending;
     p3_abs_y      <= p2_diff_y[23] ? 24'(-p2_diff_y) : p2_diff_y;
     p3_abs_x      <= p2_diff_x[25] ? 26'(-p2_diff_x) : 26'(p2_diff_x);
-    p3_best       <= 22'(p2_best_y) + 22'(p2_best_x);
     p3_kind_match <= p2_kind_match;
     p3_late       <= $signed(p2_diff_y[23:8]) > $signed({2'b00, p2_limit});
     p3_expired    <= p2_age >= EXPIRY_CYCLES;
@@ -436,9 +433,6 @@ module matcher
     p3_offset     <= p2_offset;
   end
 
-  assign p2_load       = p2_valid && load_pass;
-  assign job_in_flight = load_pass && ((state == S_PASS && pass_sub) || p0_valid || p1_valid || p2_valid || p3_valid);
-  assign read_job      = p2_load ? {p2_k, 1'b1} : reg_hold ? {reg_mark, reg_field != 2'd1} : {pass_k, 1'b0};
 
   // p4
   logic        p4_valid;
@@ -466,7 +460,7 @@ module matcher
     p4_k        <= p3_k;
     p4_had      <= p3_had;
     p4_pending  <= p3_pending;
-    p4_best     <= p3_best;
+    p4_best     <= data_job[21:0];
     p4_distance <= 22'(p3_abs_y) + 22'(p3_abs_x);
     p4_inside   <= p3_kind_match && p3_abs_y <= {4'h0, p3_b[32:21], 8'h00} &&
                    p3_abs_x <= {6'h00, p3_c[32:21], 8'h00};
@@ -485,6 +479,12 @@ module matcher
     p4_offset   <= p3_offset;
     p4_job      <= data_job;
   end
+
+  assign p2_read       = p2_valid && (load_pass || p2_op == OP_EVAL);
+  assign job_in_flight = (load_pass || pass_op == OP_EVAL) &&
+                         ((state == S_PASS && pass_sub) || p0_valid || p2_valid || p3_valid || p4_valid);
+  assign read_job      = p2_read ? {p2_op == OP_EVAL, p2_k, load_pass} :
+                         reg_hold ? {1'b0, reg_mark, reg_field != 2'd1} : {1'b0, pass_k, 1'b0};
 
   // p5
   logic        p5_valid;
@@ -912,9 +912,11 @@ module matcher
     endcase
   end
 
-  assign write_job_en   = reg_pending && reg_job && reg_pending_write && job_step;
-  assign write_job_addr = {reg_mark, reg_field != 2'd1};
-  assign write_job_data = job_merged;
+  // a register access waits until no evaluation is in flight, so the two
+  // never write in the same cycle
+  assign write_job_en   = (reg_pending && reg_job && reg_pending_write && job_step) || (p4_valid && p4_take);
+  assign write_job_addr = p4_valid && p4_take ? {1'b1, p4_k, 1'b0} : {1'b0, reg_mark, reg_field != 2'd1};
+  assign write_job_data = p4_valid && p4_take ? 36'(p4_distance) : job_merged;
 
   // read data and error are zero outside the ack, as on every unit's port,
   // because the fanout merges the answers with an or
