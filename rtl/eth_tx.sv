@@ -97,8 +97,6 @@ module eth_tx (
   logic [10:0] payload_bytes;
   logic [8:0]  payload_words;
   logic [95:0] bus_header;
-  logic [47:0] peer_mac;
-  logic [31:0] peer_ip;
   logic [15:0] ip_length;
   logic [17:0] sum_a;
   logic [17:0] sum_b;
@@ -201,8 +199,6 @@ module eth_tx (
             default: begin
               dst_mac       <= arp_reply_mac;
               dst_ip        <= arp_reply_ip;
-              peer_mac      <= arp_reply_mac;
-              peer_ip       <= arp_reply_ip;
               payload_bytes <= '0;
               payload_words <= '0;
             end
@@ -231,7 +227,7 @@ module eth_tx (
           if (kind == KIND_ARP) begin
             header      <= {dst_mac, device_mac, 16'h0806,
                             16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
-                            device_mac, device_ip, peer_mac, peer_ip, 96'h0};
+                            device_mac, device_ip, dst_mac, dst_ip, 96'h0};
             header_left <= 6'd42;
           end else begin
             header      <= {dst_mac, device_mac, 16'h0800,
