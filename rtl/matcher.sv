@@ -338,7 +338,6 @@ module matcher
   logic        p2_round_py, p2_round_px;
   logic        p2_add_repeat;
   logic [35:0] p2_b, p2_c;
-  logic [31:0] p2_offset;
   logic        p2_had, p2_pending;
 
   always_ff @(posedge clk) begin
@@ -376,7 +375,6 @@ module matcher
     end
     p2_b           <= p1_b;
     p2_c           <= p1_c;
-    p2_offset      <= hold_job[31:0];
     p2_had         <= p1_c[33];
     p2_pending     <= !resolved[p1_k];
   end
@@ -400,7 +398,6 @@ module matcher
   logic [16:0] p3_new_px;
   logic [20:0] p3_dq_y, p3_dq_x;
   logic [35:0] p3_b, p3_c;
-  logic [31:0] p3_offset;
   logic        p3_had, p3_pending;
   logic        p3_add_repeat;
 
@@ -430,7 +427,6 @@ module matcher
                      p2_op == OP_EVAL ? p2_diff_x[20:0] : 21'd0;
     p3_b          <= p2_b;
     p3_c          <= p2_c;
-    p3_offset     <= p2_offset;
   end
 
 
@@ -451,7 +447,7 @@ module matcher
   logic [16:0] p4_new_px;
   logic [20:0] p4_dq_y, p4_dq_x;
   logic [35:0] p4_b, p4_c;
-  logic [31:0] p4_offset;
+
   logic        p4_had, p4_pending;
 
   always_ff @(posedge clk) begin
@@ -476,7 +472,6 @@ module matcher
     p4_dq_x     <= p3_dq_x;
     p4_b        <= p3_b;
     p4_c        <= p3_c;
-    p4_offset   <= p3_offset;
     p4_job      <= data_job;
   end
 
@@ -492,15 +487,12 @@ module matcher
   logic [4:0]  p5_k;
   logic        p5_candidate, p5_take, p5_first;
   logic        p5_resolve;
-  logic        p5_keep;
-  logic [16:0] p5_age;
-  logic [16:0] p5_stamp;
   logic signed [25:0] p5_ey;
   logic signed [25:0] p5_ex;
   logic [2:0]  p5_plane;
   logic        p5_several, p5_flagged;
   logic [35:0] p5_a_word, p5_b_word, p5_c_word;
-  logic [35:0] p5_b_second, p5_c_second;
+  logic [7:0]  p5_c_second;
   logic        p4_candidate, p4_take;
   logic        p5_had;
 
@@ -517,9 +509,6 @@ module matcher
     p5_had       <= p4_had;
     p5_resolve   <= p4_pending && (p4_op == OP_TICK ? p4_late :
                                    p4_expired && p4_had);
-    p5_keep      <= p4_pending && p4_had && !p4_expired;
-    p5_age       <= p4_age;
-    p5_stamp     <= p4_stamp;
     p5_ey        <= p4_ey;
     p5_ex        <= p4_ex;
     p5_plane     <= p4_b[35:33];
@@ -536,8 +525,7 @@ module matcher
                     p4_op == OP_OPEN && p4_k == 5'd0,
                     p4_job[27:16], p4_dq_x};
     end
-    p5_b_second  <= {4'h0, p4_offset};
-    p5_c_second  <= {28'h0, p4_job[35:28]};
+    p5_c_second  <= p4_job[35:28];
   end
 
   logic resolved_write;
@@ -553,7 +541,7 @@ module matcher
 
   logic        p6_valid;
   logic [4:0]  p6_k;
-  logic [35:0] p6_b_word, p6_c_word;
+  logic [7:0]  p6_c_word;
   logic        p5_load;
 
   assign p5_load = p5_valid && (p5_op == OP_OPEN || p5_op == OP_NEXT);
@@ -561,18 +549,30 @@ module matcher
   always_ff @(posedge clk) begin
     p6_valid  <= p5_load && !rst;
     p6_k      <= p5_k;
-    p6_b_word <= p5_b_second;
     p6_c_word <= p5_c_second;
   end
 
+  // the offsets of a load go to the secondary region from hold, three cycles
+  // after the first step issued. a load at p2 stops that issue, so no p5
+  // write falls in the same cycle.
+  logic       copy1_valid, copy2_valid;
+  logic [4:0] copy1_k, copy2_k;
+
+  always_ff @(posedge clk) begin
+    copy1_valid <= p0_valid && !p0_sub && (p0_op == OP_OPEN || p0_op == OP_NEXT) && !rst;
+    copy1_k     <= p0_k;
+    copy2_valid <= copy1_valid && !rst;
+    copy2_k     <= copy1_k;
+  end
+
   assign pipe_busy = issue || p0_valid || p1_valid || p2_valid || p3_valid ||
-                     p4_valid || p5_valid || p6_valid;
+                     p4_valid || p5_valid || p6_valid || copy1_valid || copy2_valid;
 
   // write ports
   logic pass_write_a, pass_write_b, pass_write_c;
 
   assign pass_write_a = p5_valid && ((p5_op == OP_EVAL && p5_first) || p5_load);
-  assign pass_write_b = (p5_valid && ((p5_op == OP_EVAL && p5_take) || p5_load)) || p6_valid;
+  assign pass_write_b = (p5_valid && ((p5_op == OP_EVAL && p5_take) || p5_load)) || copy2_valid;
   assign pass_write_c = (p5_valid && ((p5_op == OP_EVAL && p5_candidate) || p5_load)) ||
                         p6_valid;
 
@@ -581,12 +581,12 @@ module matcher
   assign write_a_data = p5_op == OP_EVAL ? {19'h00000, record_time} : p5_a_word;
 
   assign write_b_en   = pass_write_b;
-  assign write_b_addr = p6_valid ? {SECONDARY, p6_k} : {PRIMARY, p5_k};
-  assign write_b_data = p6_valid ? p6_b_word : p5_b_word;
+  assign write_b_addr = copy2_valid ? {SECONDARY, copy2_k} : {PRIMARY, p5_k};
+  assign write_b_data = copy2_valid ? {4'h0, hold_job} : p5_b_word;
 
   assign write_c_en   = pass_write_c;
   assign write_c_addr = p6_valid ? {SECONDARY, p6_k} : {PRIMARY, p5_k};
-  assign write_c_data = p6_valid ? p6_c_word : p5_c_word;
+  assign write_c_data = p6_valid ? {28'h0, p6_c_word} : p5_c_word;
 
   // main sequence
   logic [5:0] acquisition_need;
@@ -637,6 +637,14 @@ module matcher
       lead_cx <= p2_cx;
     end
 
+    // oldest surviving candidate of an expiry pass
+    if (p4_valid && p4_op == OP_EXPIRY && p4_pending && p4_had && !p4_expired &&
+        (!survivor_valid || p4_age > survivor_age)) begin
+      survivor_valid <= 1'b1;
+      survivor_age   <= p4_age;
+      survivor_time  <= p4_stamp;
+    end
+
     if (p5_valid) begin
       case (p5_op)
         OP_EVAL: begin
@@ -661,11 +669,6 @@ module matcher
         OP_EXPIRY: begin
           if (p5_resolve)
             unresolved <= unresolved - 6'd1;
-          if (p5_keep && (!survivor_valid || p5_age > survivor_age)) begin
-            survivor_valid <= 1'b1;
-            survivor_age   <= p5_age;
-            survivor_time  <= p5_stamp;
-          end
         end
         OP_SUM: begin
           if (reference_pass && p5_had) begin
