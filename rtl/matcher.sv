@@ -389,8 +389,6 @@ module matcher
   logic        p3_kind_match;
   logic        p3_late;
   logic        p3_expired;
-  logic [16:0] p3_age;
-  logic [16:0] p3_stamp;
   logic [23:0] p3_offset_y;
   logic signed [25:0] p3_ex;
   logic [15:0] p3_dy;
@@ -412,8 +410,6 @@ module matcher
     p3_kind_match <= p2_kind_match;
     p3_late       <= $signed(p2_diff_y[23:8]) > $signed({2'b00, p2_limit});
     p3_expired    <= p2_age >= EXPIRY_CYCLES;
-    p3_age        <= p2_age;
-    p3_stamp      <= p2_stamp;
     // the line difference wraps before the nominal offset is taken off
     p3_offset_y   <= p2_cy - lead_cy;
     p3_ex         <= p2_cx - p2_reference_x;
@@ -439,8 +435,6 @@ module matcher
   logic        p4_inside;
   logic        p4_late;
   logic        p4_expired;
-  logic [16:0] p4_age;
-  logic [16:0] p4_stamp;
   logic signed [25:0] p4_ey;
   logic signed [25:0] p4_ex;
   logic [15:0] p4_new_py;
@@ -462,8 +456,6 @@ module matcher
                    p3_abs_x <= {6'h00, p3_c[32:21], 8'h00};
     p4_late     <= p3_late;
     p4_expired  <= p3_expired;
-    p4_age      <= p3_age;
-    p4_stamp    <= p3_stamp;
     p4_ey       <= 26'(signed'(p3_offset_y)) - 26'(signed'({p3_dy, 8'h00}));
     p4_ex       <= p3_ex;
     p4_new_py   <= p3_new_py + (p3_add_repeat ? repeat_reg : 16'h0000);
@@ -638,11 +630,11 @@ module matcher
     end
 
     // oldest surviving candidate of an expiry pass
-    if (p4_valid && p4_op == OP_EXPIRY && p4_pending && p4_had && !p4_expired &&
-        (!survivor_valid || p4_age > survivor_age)) begin
+    if (p2_valid && p2_op == OP_EXPIRY && p2_pending && p2_had && p2_age < EXPIRY_CYCLES &&
+        (!survivor_valid || p2_age > survivor_age)) begin
       survivor_valid <= 1'b1;
-      survivor_age   <= p4_age;
-      survivor_time  <= p4_stamp;
+      survivor_age   <= p2_age;
+      survivor_time  <= p2_stamp;
     end
 
     if (p5_valid) begin
