@@ -479,14 +479,9 @@ module matcher
   logic [4:0]  p5_k;
   logic        p5_candidate, p5_take, p5_first;
   logic        p5_resolve;
-  logic signed [25:0] p5_ey;
-  logic signed [25:0] p5_ex;
-  logic [2:0]  p5_plane;
-  logic        p5_several, p5_flagged;
   logic [35:0] p5_a_word, p5_b_word, p5_c_word;
   logic [7:0]  p5_c_second;
   logic        p4_candidate, p4_take;
-  logic        p5_had;
 
   assign p4_candidate = p4_op == OP_EVAL && p4_pending && p4_inside;
   assign p4_take      = p4_candidate && (!p4_had || p4_distance < p4_best);
@@ -498,14 +493,8 @@ module matcher
     p5_candidate <= p4_candidate;
     p5_take      <= p4_take;
     p5_first     <= p4_candidate && !p4_had;
-    p5_had       <= p4_had;
     p5_resolve   <= p4_pending && (p4_op == OP_TICK ? p4_late :
                                    p4_expired && p4_had);
-    p5_ey        <= p4_ey;
-    p5_ex        <= p4_ex;
-    p5_plane     <= p4_b[35:33];
-    p5_several   <= p4_c[34];
-    p5_flagged   <= p4_c[35];
     p5_a_word    <= {2'b00, p4_job[15], p4_new_px, p4_new_py};
     if (p4_op == OP_EVAL) begin
       p5_b_word <= {p4_b[35:21], p4_dq_y};
@@ -662,25 +651,27 @@ module matcher
           if (p5_resolve)
             unresolved <= unresolved - 6'd1;
         end
-        OP_SUM: begin
-          if (reference_pass && p5_had) begin
-            total_matched <= total_matched + 6'd1;
-            if (p5_flagged && p5_plane < 3'(SLOTS))
-              flag_used <= 1'b1;
-          end
-          if (p5_plane == sum_plane) begin
-            sum_expected <= sum_expected + 6'd1;
-            if (p5_had) begin
-              sum_matched <= sum_matched + 6'd1;
-              sum_y       <= sum_y + {31'(p5_ey), 1'b1};
-              sum_x       <= sum_x + {31'(p5_ex), 1'b1};
-              if (p5_several) sum_several <= 1'b1;
-              if (p5_flagged) sum_flagged <= 1'b1;
-            end
-          end
-        end
         default: ;
       endcase
+    end
+
+    // sums of a plane, taken at p4
+    if (p4_valid && p4_op == OP_SUM) begin
+      if (reference_pass && p4_had) begin
+        total_matched <= total_matched + 6'd1;
+        if (p4_c[35] && p4_b[35:33] < 3'(SLOTS))
+          flag_used <= 1'b1;
+      end
+      if (p4_b[35:33] == sum_plane) begin
+        sum_expected <= sum_expected + 6'd1;
+        if (p4_had) begin
+          sum_matched <= sum_matched + 6'd1;
+          sum_y       <= sum_y + {31'(p4_ey), 1'b1};
+          sum_x       <= sum_x + {31'(p4_ex), 1'b1};
+          if (p4_c[34]) sum_several <= 1'b1;
+          if (p4_c[35]) sum_flagged <= 1'b1;
+        end
+      end
     end
 
     case (state)
