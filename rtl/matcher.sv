@@ -256,6 +256,7 @@ module matcher
   // register side of the job table
   logic        reg_pending;
   logic        reg_pending_write;
+  logic        reg_plain;
   logic [11:0] reg_pending_addr;
   logic [31:0] reg_pending_data;
   logic        reg_job;
@@ -915,6 +916,7 @@ module matcher
       reg_pending_write <= reg_write;
       reg_pending_addr  <= reg_addr;
       reg_pending_data  <= reg_wdata;
+      reg_plain         <= reg_addr[11:4] == 8'h00;
       job_step          <= 1'b0;
     end
 
@@ -940,42 +942,41 @@ module matcher
     end else if (reg_pending) begin
       reg_pending <= 1'b0;
       reg_ack     <= 1'b1;
-      case (reg_pending_addr)
-        12'h000: begin
+      if (!reg_plain)
+        reg_error <= 1'b1;
+      else case (reg_pending_addr[3:0])
+        4'h0: begin
           if (reg_pending_write) enable <= reg_pending_data[0];
           else reg_rdata <= {31'h0, enable};
         end
-        12'h001: begin
+        4'h1: begin
           if (reg_pending_write) mark_count_reg <= reg_pending_data[7:0];
           else reg_rdata <= {24'h0, mark_count_reg};
         end
-        12'h002: begin
+        4'h2: begin
           if (reg_pending_write) repeat_reg <= reg_pending_data[15:0];
           else reg_rdata <= {16'h0, repeat_reg};
         end
-        12'h003: begin
+        4'h3: begin
           if (reg_pending_write) reference_plane <= reg_pending_data[2:0];
           else reg_rdata <= {29'h0, reference_plane};
         end
-        12'h004: begin
+        4'h4: begin
           if (reg_pending_write) line_height <= reg_pending_data[11:0];
           else reg_rdata <= {20'h0, line_height};
         end
-        12'h005: begin
+        4'h5: begin
           if (reg_pending_write) acquisition_min <= reg_pending_data[7:0];
           else reg_rdata <= {24'h0, acquisition_min};
         end
-        12'h006: begin
+        4'h6: begin
           if (reg_pending_write) tracking_min <= reg_pending_data[7:0];
           else reg_rdata <= {24'h0, tracking_min};
         end
-        12'h007: if (!reg_pending_write) reg_rdata <= {31'h0, tracking};
-        12'h008: if (!reg_pending_write) reg_rdata <= repeat_number;
-        12'h009: if (!reg_pending_write) reg_rdata <= outside_count;
-        default: begin
-          reg_error <= 1'b1;
-          reg_rdata <= '0;
-        end
+        4'h7: if (!reg_pending_write) reg_rdata <= {31'h0, tracking};
+        4'h8: if (!reg_pending_write) reg_rdata <= repeat_number;
+        4'h9: if (!reg_pending_write) reg_rdata <= outside_count;
+        default: reg_error <= 1'b1;
       endcase
     end
 
