@@ -436,6 +436,12 @@ MAC and register bus                    6    receive, transmit and response stor
 The shading tables need 73,728 bits per camera, which is 4 EBR at full width
 (512 pixel pairs x 144 bits). The budget keeps the requirements' 6.
 
+The matcher uses 5 EBR per camera, 20 in all. Three hold the marks of the
+repeat in progress (36 bits wide, one read and one write a cycle each), one
+holds the job table as written with each mark's best candidate distance, and
+one the 20-word result. The last two replace about 100 LUT-equivalents of LUT
+RAM and multiplexers per camera.
+
 Multipliers are 24 per camera in the pixel path (3 shading and 9 separation
 per pixel, two pixels per cycle), 2 per camera in the labeler and 1 per camera
 in the matcher, 108 in total. The field upgrade adds about 3,000 LUTs and a few

@@ -99,9 +99,9 @@ camera, at a third above the unit's clock.
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 167.2 (164.6 on seed 2), 169.1 MHz | `runs/ooc-*.md` |
 | Labeler out of context | 100 MHz | met, 104.16, 107.53, 105.88 and 109.28 MHz on seeds 1 to 4 | `runs/ooc-labeler.md`, commit e7e9714 |
 | Labeler rate at the shortest line period | 480 obj_clk cycles a line | met, longest bench line 392 cycles (dense cases) | `make -C tests/unit/labeler test` |
-| Matcher out of context | 100 MHz | met, 131.46 and 125.23 MHz | `runs/ooc-matcher.md` |
+| Matcher out of context | 100 MHz | met, 129.99 and 137.12 MHz | `runs/ooc-matcher.md`, commit 26cf512 |
 | Register read-back of 13 ports, register engine | 133, 167 MHz | met, 199.16 and 199.76 MHz; 185.43 and 184.23 MHz | `tests/unit/regbus/ooc.sh` |
-| Ethernet out of context | 167 MHz | not met on the merged unit, which was not timed; 170.24 and 162.63 MHz with the engine and read-back changes alone, 155.2 and 153.1 MHz with the capture readout alone (receive FIFO read side) | `runs/ooc-eth_subsystem.md` |
+| Ethernet out of context | 167 MHz | not met: sys_clk 164.02 and 167.22 MHz, rgmii_rxc 145.14 and 156.42 MHz (receive FIFO write side) on seeds 1 and 2 | `runs/ooc-eth_subsystem.md`, commit f00ec6b |
 | Capture out of context | 133 and 167 MHz | not met: pix_clk 134.9 and 127.0 MHz, sys_clk 129.6 and 121.6 MHz | `runs/ooc-capture.md`, commit 4ec1e82 |
 | SDRAM controller out of context | 167 MHz | met, 269.69 and 262.88 MHz; 187.72 and 184.50 MHz with its I/O cells on the pins | `runs/ooc-sdram_ctrl.md` |
 | Flash engine and MDIO master out of context | 167 MHz | met, 180.86 and 187.23 MHz; 277.16 and 266.45 MHz | `runs/ooc-flash_ctrl.md` |
@@ -212,6 +212,11 @@ camera, at a third above the unit's clock.
   without dropping a line, so the margin of the 2 KB FIFO at the full line
   rate is nil, and the readout, paced by one 16-chunk request at a time,
   reached 101.1 MB/s against 110 MB/s (`runs/capture-rate.md`).
-- The matcher (2,292 LUT-equivalents per camera against 1,800), the labeler
-  and the camera link remain over their shares after their reductions, with
-  the causes in `runs/unit-table.md`.
+- The matcher (2,084 LUT-equivalents per camera in the synthesis of the unit
+  alone, against 1,800), the labeler and the camera link remain over their
+  shares after their reductions, with the causes in `runs/unit-table.md` and
+  `runs/ooc-matcher.md`. The matcher uses 5 block RAMs per camera, 2 more
+  than the requirement's estimate. The Ethernet subsystem with the register
+  bus and results stays at about 3,850 LUT-equivalents against 2,600
+  (`runs/ooc-eth_subsystem.md`), and its out-of-context rgmii_rxc misses
+  167 MHz on both seeds inside the receive fifo.

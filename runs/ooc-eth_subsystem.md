@@ -263,3 +263,73 @@ cells move the placement, and both seeds now fail 167 MHz on that path by
 still 22 to 24%. The fix named above for the fifo (a registered empty flag)
 was not made. Only seeds 1 and 2 were run, and cross-domain paths and hold
 were not checked.
+
+## Towards the LUT share
+
+The unit table of the whole design counts the Ethernet subsystem, the
+register bus and the result streamer at 3,846 LUT-equivalents against the
+requirement's 2,600. The aim of this work was 3,000. It was not reached: the
+only change made is in the transmitter and saves flip-flops, not LUTs.
+
+`tests/unit/eth/ooc.sh` had stopped elaborating once the transmit clock went
+through a DELAYG, because slang found no parameters on the behavioural model
+that `read_verilog` had read. The script now writes a pass-through DELAYG
+beside its netlist and reads it with the RTL. The delay is a pad cell and
+holds no fabric logic.
+
+The ARP reply carried the requester's addresses twice, in the frame
+destination registers and in `peer_mac` and `peer_ip`, both loaded from the
+same reply slot in the same cycle. The reply now takes its target fields from
+the destination registers. The eth bench passed (98 checks).
+
+| Synthesis of the unit alone | LUT4 | CCU2C | DPR16X4 | LUT-equivalents | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|---|
+| 96d1e81 | 3,172 | 367 | 18 | 3,978 | 4,230 | 4 |
+| f00ec6b | 3,179 | 367 | 18 | 3,985 | 4,150 | 4 |
+
+The synthesis of the unit alone counts about 130 more than the unit table,
+because the whole design ties some inputs to constants.
+
+| Clock | Target | f00ec6b seed 1 | seed 2 |
+|---|---|---|---|
+| sys_clk | 167 MHz | 164.02 MHz, fail | 167.22 MHz, pass |
+| rgmii_rxc | 167 MHz | 145.14 MHz, fail | 156.42 MHz, fail |
+| pix_clk | 133 MHz | 232.45 MHz | 229.41 MHz |
+| obj_clk | 100 MHz | 159.69 MHz | 157.41 MHz |
+
+nextpnr packed 4,255 TRELLIS_COMB, 4,150 TRELLIS_FF, 18 TRELLIS_RAMW and 4
+DP16KD. The worst rgmii_rxc path starts at the write-side free count of the
+receive fifo (`async_fifo`) on both seeds, as before. The worst sys_clk path
+runs from the engine's bus address to the register store of `eth_regs` on
+seed 1 and from the parser's byte position on seed 2.
+
+### Where the LUTs go
+
+Each LUT and carry cell of the synthesized netlist of 96d1e81 was assigned
+to the flip-flops and RAM ports whose input cone it lies in, shared cells
+split evenly. The largest parts, in LUT-equivalents:
+
+| Part | LUT-equivalents |
+|---|---|
+| Transmitter header register, 432 bits with its load and shift | 473 |
+| Register engine data word | 163 |
+| Transmitter descriptor (destination MAC, IP and port, bus header, lengths) | about 350 |
+| Loss resend down-counters of the result streamer, four of 16 bits | 143 |
+| Transmitter IP checksum adders | about 140 |
+| Parser field checks and IP header sum | about 180 |
+| Result fifo, 32 x 35 bits in LUT RAM | 72 |
+| Repeat length crossing of the result streamer | about 70 |
+
+The following were considered and not made.
+
+| Idea | Saving | Why not made |
+|---|---|---|
+| One down-counter for the four loss resend counts, taken in turn | about 70 | a resend of the second camera of a web would be set a cycle or more later, which changes when results leave |
+| Result fifo in a block RAM | 72 | the drain indexes its per-camera write state with the camera number from the fifo output; after the EBR clock-to-output that does not meet 167 MHz, and a register stage delays every result by a cycle |
+| Header loaded from the sources at the latch, without the descriptor registers | flip-flops only | each header bit then has a five-way multiplexer, as many LUTs as the descriptor's four-way one and the header's two-way one together |
+| Bus header sent as the first three payload words | about 30 LUTs and 190 flip-flops | needs the register engine to write it to its response store and an offset on every payload word address |
+| IP checksum summed with one adder over more cycles | about 100 | adds cycles before every frame, which moves the transmit schedule |
+
+Not run: place and route of the unit before the change (the script did not
+elaborate at 96d1e81), seeds other than 1 and 2, and the top-level cases on
+this unit alone.

@@ -237,3 +237,133 @@ register engine and the result streamer.
 Not run for this section: placement and routing of the whole design, and any
 seed but 1 and 2 out of context.
 
+
+## Block RAM for the result buffer, the job table and the best distance
+
+The unit table of the whole design counted the four matchers at 9,168
+LUT-equivalents (LUT4 plus two per CCU2C plus four per TRELLIS_DPR16X4) and
+9,044 flip-flops, 2,292 and 2,261 a camera against a share of 1,800 LUTs. The
+requirement's block RAM estimate for the matchers is 12, and the budget now
+allows two more a camera, so the result buffer and the job table moved into
+block RAMs of their own, and the pipeline stopped carrying words that a block
+RAM or an earlier stage already holds. The figures below are from
+`synth_ecp5 -nowidelut` of the matcher alone (the `yosys` line of
+`tests/unit/matcher/ooc.sh`), and the matcher bench passed (98 checks) after
+every step.
+
+| Step | Commit | LUT4 | CCU2C | DPR16X4 | LUT-equivalents | Flip-flops | DP16KD |
+|---|---|---|---|---|---|---|---|
+| Start | 96d1e81 | 1,448 | 401 | 18 | 2,322 | 2,261 | 3 |
+| Result buffer in a block RAM, read one word ahead | dfe08b4 | 1,415 | 401 | 2 | 2,225 | 2,261 | 4 |
+| Job table in a block RAM of its own | d11f392 | 1,372 | 401 | 2 | 2,182 | 2,171 | 5 |
+| gy and gx at their register bit positions | 4c55857 | 1,369 | 401 | 2 | 2,179 | 2,171 | 5 |
+| p1 taken from the read ports, no register stage | 298dcfa | 1,345 | 401 | 2 | 2,155 | 2,087 | 5 |
+| Best candidate distance kept in the job block RAM | 5df67e3 | 1,361 | 368 | 2 | 2,105 | 2,001 | 5 |
+| Offsets copied from hold, survivor at p4 | c8ef0f6 | 1,362 | 368 | 2 | 2,106 | 1,808 | 5 |
+| Survivor at p2 | 342fcff | 1,358 | 368 | 2 | 2,102 | 1,740 | 5 |
+| Plane sums at p4 | a4960ba | 1,358 | 368 | 2 | 2,102 | 1,683 | 5 |
+| Plain registers decoded on four address bits | 26cf512 | 1,340 | 368 | 2 | 2,084 | 1,684 | 5 |
+
+| Run | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| Start (fe46677, from the section above) | 2,560 | 2,261 | 18 | 3 | 131.46 MHz | 125.23 MHz |
+| Plane sums at p4 (a4960ba) | 2,296 | 1,683 | 2 | 5 | 135.24 MHz | 127.49 MHz |
+| Final (26cf512) | 2,278 | 1,684 | 2 | 5 | 129.99 MHz | 137.12 MHz |
+
+The result buffer was a 32 x 32 LUT RAM read asynchronously at the read
+index. The block RAM now reads the word at the read index plus the accepted
+word on every cycle, so `res_data` is the head word as before. The job table
+left the third region of the mark store for a block RAM with two words a mark
+(dy and dx, then gy, gx, plane, type and e) and a region with the distance of
+each mark's best candidate. Only the register side and the best distance
+write it, so the mark store's write ports lost their register multiplexers,
+and a job-table write no longer waits for a free port. A load pass reads word
+0 with its first step and word 1 when the mark reaches p2, in the cycles
+between first steps, and an evaluation reads the best distance at p2 and
+writes it at p4 on a take. The stored distance replaces the two 21-bit
+magnitudes and the adder that recomputed it from dq. A register access to the
+table waits until no evaluation or load is between issue and p4, and stops
+new issues meanwhile. By construction that is at most seven cycles from the
+request to the ack, within the eight the bench allows. The bench saw three.
+
+The EBR output registers feed p2 directly, where the words were registered
+once more before. That removed 106 flip-flops and shortened every pass by a
+cycle (a close takes 767 cycles instead of 776 with 32 marks, and an object
+holds `obj_ready` low for at most 73 instead of 74). A load writes its
+offsets to the secondary region from the hold register three cycles after
+its first step. A load at p2 stops the first step from issuing, so no p5
+write falls in that cycle. The expiry survivor is taken at p2 and the plane
+sums at p4, so ages, stamps, offsets and errors are no longer carried to p5.
+
+Every register read, write and error answer of the final matcher was compared
+with the matcher of 96d1e81 by a throwaway Icarus testbench that drove both
+with read, write and read at every address from 0x000 to 0x3FF and at every
+55th address above: 3,184 accesses, no difference. That testbench is not in
+the repository.
+
+The worst paths of the runs at a4960ba and 26cf512:
+
+```
+a4960ba seed 1
+Info:   clk-to-q  4.26  4.26 Source ram_job.0.0.DOB12
+Info:      setup  0.13  7.39 Source ram_job.0.0.DIB12
+Info: Max frequency for clock 'clk': 135.24 MHz (PASS at 100.00 MHz)
+a4960ba seed 2
+Info:   clk-to-q  0.40  0.40 Source reg_pending_addr_TRELLIS_FF_Q_9.Q
+Info:      setup  0.29  7.84 Source pass_sub_TRELLIS_FF_Q.LSR
+Info: Max frequency for clock 'clk': 127.49 MHz (PASS at 100.00 MHz)
+26cf512 seed 1
+Info:   clk-to-q  0.40  0.40 Source sum_matched_TRELLIS_FF_Q_5.Q
+Info:      setup  0.18  7.69 Source result_words.0.0.DIA9
+Info: 2.35 ns logic, 5.35 ns routing
+Info: Max frequency for clock 'clk': 129.99 MHz (PASS at 100.00 MHz)
+26cf512 seed 2
+Info:   clk-to-q  4.26  4.26 Source ram_b.0.0.DOB5
+Info:      setup  0.00  7.29 Source p2_limit_TRELLIS_FF_Q_11.DI
+Info: 5.35 ns logic, 1.94 ns routing
+Info: Max frequency for clock 'clk': 137.12 MHz (PASS at 100.00 MHz)
+```
+
+The paths end in the read-merge-write of a job-table field, the register
+hold that stops a pass from issuing, the payload word of the result buffer
+and the tick limit taken from the mark store's read port. None is deeper
+than the 100 MHz target needs, and the figure moves by about 10 MHz with
+placement.
+
+### Remaining excess
+
+At 2,084 LUT-equivalents a camera the matcher is still 284 over its share of
+1,800 and 184 over the 1,900 aimed at. Each LUT and carry cell of the final
+netlist was assigned to the flip-flops and RAM ports whose input cone it lies
+in, shared cells split evenly, as before.
+
+| Part | LUT-equivalents |
+|---|---|
+| Result former: sums, divider, errors from the lead, reference, payload words | 715 |
+| Gate test: differences, magnitudes, gate compares, distance, take | 328 |
+| Mark store and job table ports | 317 |
+| Register port | 159 |
+| Prediction | 155 |
+| Sequencing | 130 |
+| Timers | 127 |
+| Tick and resolve | 84 |
+| Counters | 61 |
+
+The arithmetic is as wide as the specification makes it (Q8 positions modulo
+2^24, 32-bit sums), and on this device a 2:1 multiplexer bit costs as much as
+an adder bit, so sharing adders between passes gains nothing. Trials that
+changed nothing measurable and were not kept: a simpler form of the
+acquisition and tracking minima (checked by enumeration), the gate compares
+written on the upper bits, and the subtractions split at bit 8 (synthesis
+already drops the zero low bytes).
+
+The result former runs once a repeat, and one former shared by the four
+matchers would remove about three times 600 LUT-equivalents. It was not
+made, because the rate budget does not hold with margin. A close holds
+`obj_ready` low for 767 cycles, 1.6 line periods of 480 `obj_clk` cycles.
+The closes of the four cameras are not tied to each other, so in the worst
+case four fall together and the last camera waits for three closes before its
+own, holding its labeler for 3,068 cycles, 6.4 line periods. At the run budget of 256 runs a line the run FIFO of 512
+records covers two line periods, so runs would be dropped in that case.
+
+Not run: placement of the whole design and seeds other than 1 and 2.
