@@ -367,12 +367,14 @@ module matcher
       p2_step_py  <= p1_k == 5'd0 ? 16'h0000 : hold_job[15:0];
       p2_step_px  <= p1_k == 5'd0 ? 17'h00000 : 17'(signed'(hold_job[31:16]));
     end else begin
+      // dq is written nonzero only together with the candidate-seen bit, so
+      // a mark without a candidate steps by zero without a gate
       p2_base_py  <= p1_py;
       p2_base_px  <= p1_px;
-      p2_round_py <= p1_c[33] && p1_dq_y[7];
-      p2_round_px <= p1_c[33] && p1_dq_x[7];
-      p2_step_py  <= p1_c[33] ? 16'(signed'(p1_dq_y[20:8])) : 16'h0000;
-      p2_step_px  <= p1_c[33] ? 17'(signed'(p1_dq_x[20:8])) : 17'h00000;
+      p2_round_py <= p1_dq_y[7];
+      p2_round_px <= p1_dq_x[7];
+      p2_step_py  <= 16'(signed'(p1_dq_y[20:8]));
+      p2_step_px  <= 17'(signed'(p1_dq_x[20:8]));
     end
     p2_b           <= p1_b;
     p2_c           <= p1_c;

@@ -366,4 +366,20 @@ case four fall together and the last camera waits for three closes before its
 own, holding its labeler for 3,068 cycles, 6.4 line periods. At the run budget of 256 runs a line the run FIFO of 512
 records covers two line periods, so runs would be dropped in that case.
 
+The whole design was synthesized with `make synth`'s commands at 96d1e81 and
+at 73958fc, and counted with `scripts/unit_table.py`. The two netlists differ
+in the matchers and the Ethernet transmitter only.
+
+| Whole design, synthesis | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_DPR16X4 | DP16KD | LUT-equivalents |
+|---|---|---|---|---|---|---|
+| 96d1e81 | 46,821 | 9,182 | 55,792 | 1,358 | 166 | 70,617 |
+| 73958fc | 46,349 | 9,049 | 53,404 | 1,294 | 174 | 69,623 |
+| matchers at 96d1e81 | 5,688 | 1,604 | 9,044 | 72 | 12 | 9,184 |
+| matchers at 73958fc | 5,313 | 1,475 | 6,736 | 8 | 20 | 8,295 |
+
+Between the two runs the unit table also moved about 800 LUT4 from the
+register fanout and other cells to shading and separation, whose RTL did not
+change, because abc names the cells it maps by no fixed rule. The totals are
+the reliable comparison.
+
 Not run: placement of the whole design and seeds other than 1 and 2.
