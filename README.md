@@ -99,7 +99,7 @@ camera, at a third above the unit's clock.
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 167.2 (164.6 on seed 2), 169.1 MHz | `runs/ooc-*.md` |
 | Labeler out of context | 100 MHz | met, 104.16, 107.53, 105.88 and 109.28 MHz on seeds 1 to 4 | `runs/ooc-labeler.md`, commit e7e9714 |
 | Labeler rate at the shortest line period | 480 obj_clk cycles a line | met, longest bench line 392 cycles (dense cases) | `make -C tests/unit/labeler test` |
-| Matcher out of context | 100 MHz | met, 129.99 and 137.12 MHz | `runs/ooc-matcher.md`, commit 26cf512 |
+| Matcher out of context | 100 MHz | met, 139.86 and 135.14 MHz | `runs/ooc-matcher.md`, commit 29ce67f |
 | Register read-back of 13 ports, register engine | 133, 167 MHz | met, 199.16 and 199.76 MHz; 185.43 and 184.23 MHz | `tests/unit/regbus/ooc.sh` |
 | Ethernet out of context | 167 MHz | not met: sys_clk 164.02 and 167.22 MHz, rgmii_rxc 145.14 and 156.42 MHz (receive FIFO write side) on seeds 1 and 2 | `runs/ooc-eth_subsystem.md`, commit f00ec6b |
 | Capture out of context | 133 and 167 MHz | not met: pix_clk 134.9 and 127.0 MHz, sys_clk 129.6 and 121.6 MHz | `runs/ooc-capture.md`, commit 4ec1e82 |
@@ -212,11 +212,11 @@ camera, at a third above the unit's clock.
   without dropping a line, so the margin of the 2 KB FIFO at the full line
   rate is nil, and the readout, paced by one 16-chunk request at a time,
   reached 101.1 MB/s against 110 MB/s (`runs/capture-rate.md`).
-- The matcher (2,084 LUT-equivalents per camera in the synthesis of the unit
+- The matcher (2,066 LUT-equivalents per camera in the synthesis of the unit
   alone, against 1,800), the labeler and the camera link remain over their
   shares after their reductions, with the causes in `runs/unit-table.md` and
   `runs/ooc-matcher.md`. The matcher uses 5 block RAMs per camera, 2 more
   than the requirement's estimate. The Ethernet subsystem with the register
-  bus and results stays at about 3,850 LUT-equivalents against 2,600
+  bus and results stays between 3,700 and 4,000 LUT-equivalents against 2,600
   (`runs/ooc-eth_subsystem.md`), and its out-of-context rgmii_rxc misses
   167 MHz on both seeds inside the receive fifo.

@@ -287,8 +287,10 @@ the destination registers. The eth bench passed (98 checks).
 | 96d1e81 | 3,172 | 367 | 18 | 3,978 | 4,230 | 4 |
 | f00ec6b | 3,179 | 367 | 18 | 3,985 | 4,150 | 4 |
 
-The synthesis of the unit alone counts about 130 more than the unit table,
-because the whole design ties some inputs to constants.
+The unit table of the whole design counted the unit at 3,686
+LUT-equivalents at 96d1e81, and at 3,743 and 4,016 at 73958fc and 29ce67f,
+whose Ethernet RTL is that of f00ec6b in both. The spread comes from abc's
+mapping and naming of the whole netlist, not from this unit.
 
 | Clock | Target | f00ec6b seed 1 | seed 2 |
 |---|---|---|---|

@@ -263,12 +263,14 @@ every step.
 | Survivor at p2 | 342fcff | 1,358 | 368 | 2 | 2,102 | 1,740 | 5 |
 | Plane sums at p4 | a4960ba | 1,358 | 368 | 2 | 2,102 | 1,683 | 5 |
 | Plain registers decoded on four address bits | 26cf512 | 1,340 | 368 | 2 | 2,084 | 1,684 | 5 |
+| Next prediction without the candidate-seen gate | 29ce67f | 1,322 | 368 | 2 | 2,066 | 1,684 | 5 |
 
 | Run | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | Seed 1 | Seed 2 |
 |---|---|---|---|---|---|---|
 | Start (fe46677, from the section above) | 2,560 | 2,261 | 18 | 3 | 131.46 MHz | 125.23 MHz |
 | Plane sums at p4 (a4960ba) | 2,296 | 1,683 | 2 | 5 | 135.24 MHz | 127.49 MHz |
-| Final (26cf512) | 2,278 | 1,684 | 2 | 5 | 129.99 MHz | 137.12 MHz |
+| Register decode (26cf512) | 2,278 | 1,684 | 2 | 5 | 129.99 MHz | 137.12 MHz |
+| Final (29ce67f) | 2,260 | 1,684 | 2 | 5 | 139.86 MHz | 135.14 MHz |
 
 The result buffer was a 32 x 32 LUT RAM read asynchronously at the read
 index. The block RAM now reads the word at the read index plus the accepted
@@ -324,18 +326,19 @@ Info: 5.35 ns logic, 1.94 ns routing
 Info: Max frequency for clock 'clk': 137.12 MHz (PASS at 100.00 MHz)
 ```
 
-The paths end in the read-merge-write of a job-table field, the register
-hold that stops a pass from issuing, the payload word of the result buffer
-and the tick limit taken from the mark store's read port. None is deeper
-than the 100 MHz target needs, and the figure moves by about 10 MHz with
-placement.
+At 29ce67f both seeds end in the tick limit taken from the mark store's read
+port (7.15 and 7.40 ns, 5.3 ns of it logic including the 4.26 ns EBR clock to
+output). The paths end in the read-merge-write of a job-table field, the
+register hold that stops a pass from issuing, the payload word of the result
+buffer and that tick limit. None is deeper than the 100 MHz target needs, and
+the figure moves by about 10 MHz with placement.
 
 ### Remaining excess
 
-At 2,084 LUT-equivalents a camera the matcher is still 284 over its share of
-1,800 and 184 over the 1,900 aimed at. Each LUT and carry cell of the final
-netlist was assigned to the flip-flops and RAM ports whose input cone it lies
-in, shared cells split evenly, as before.
+At 2,066 LUT-equivalents a camera the matcher is still 266 over its share of
+1,800 and 166 over the 1,900 aimed at. Each LUT and carry cell of the netlist
+of 26cf512 (2,084) was assigned to the flip-flops and RAM ports whose input
+cone it lies in, shared cells split evenly, as before.
 
 | Part | LUT-equivalents |
 |---|---|
@@ -366,20 +369,26 @@ case four fall together and the last camera waits for three closes before its
 own, holding its labeler for 3,068 cycles, 6.4 line periods. At the run budget of 256 runs a line the run FIFO of 512
 records covers two line periods, so runs would be dropped in that case.
 
-The whole design was synthesized with `make synth`'s commands at 96d1e81 and
-at 73958fc, and counted with `scripts/unit_table.py`. The two netlists differ
-in the matchers and the Ethernet transmitter only.
+The whole design was synthesized with `make synth`'s commands at 96d1e81,
+73958fc and 29ce67f, and counted with `scripts/unit_table.py`. The netlists
+differ in the matchers and the Ethernet transmitter only.
 
 | Whole design, synthesis | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_DPR16X4 | DP16KD | LUT-equivalents |
 |---|---|---|---|---|---|---|
 | 96d1e81 | 46,821 | 9,182 | 55,792 | 1,358 | 166 | 70,617 |
 | 73958fc | 46,349 | 9,049 | 53,404 | 1,294 | 174 | 69,623 |
+| 29ce67f | 46,474 | 9,041 | 53,404 | 1,294 | 174 | 69,732 |
 | matchers at 96d1e81 | 5,688 | 1,604 | 9,044 | 72 | 12 | 9,184 |
 | matchers at 73958fc | 5,313 | 1,475 | 6,736 | 8 | 20 | 8,295 |
+| matchers at 29ce67f | 5,186 | 1,473 | 6,736 | 8 | 20 | 8,164 |
 
-Between the two runs the unit table also moved about 800 LUT4 from the
-register fanout and other cells to shading and separation, whose RTL did not
-change, because abc names the cells it maps by no fixed rule. The totals are
-the reliable comparison.
+Between these runs the unit table also moved several hundred LUT4 between
+shading and separation, the Ethernet subsystem and the register fanout and
+other cells, whose RTL did not change, because abc maps the whole netlist
+afresh and names its cells by no fixed rule. From 73958fc to 29ce67f the
+total rose by 109 LUT-equivalents while the matcher alone lost 72 LUT4 in its
+own synthesis, so the whole-design figures carry a spread of a few hundred
+LUT4, and only the difference of about 900 to 1,000 from 96d1e81 stands out
+of it.
 
 Not run: placement of the whole design and seeds other than 1 and 2.
