@@ -266,9 +266,9 @@ were not checked.
 
 ## Towards the LUT share
 
-The unit table of the whole design counts the Ethernet subsystem, the
-register bus and the result streamer at 3,846 LUT-equivalents against the
-requirement's 2,600. The aim of this work was 3,000. It was not reached: the
+The unit table of the whole design at commit 5aeb204 counts the Ethernet
+subsystem, the register bus and the result streamer at 3,846
+LUT-equivalents against the requirement's 2,600. The aim of this work was 3,000. It was not reached: the
 only change made is in the transmitter and saves flip-flops, not LUTs.
 
 `tests/unit/eth/ooc.sh` had stopped elaborating once the transmit clock went

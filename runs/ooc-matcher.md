@@ -286,7 +286,8 @@ writes it at p4 on a take. The stored distance replaces the two 21-bit
 magnitudes and the adder that recomputed it from dq. A register access to the
 table waits until no evaluation or load is between issue and p4, and stops
 new issues meanwhile. By construction that is at most seven cycles from the
-request to the ack, within the eight the bench allows. The bench saw three.
+request to the ack, within the eight the bench allows. The longest wait the
+bench measured was three cycles.
 
 The EBR output registers feed p2 directly, where the words were registered
 once more before. That removed 106 flip-flops and shortened every pass by a
@@ -297,8 +298,8 @@ its first step. A load at p2 stops the first step from issuing, so no p5
 write falls in that cycle. The expiry survivor is taken at p2 and the plane
 sums at p4, so ages, stamps, offsets and errors are no longer carried to p5.
 
-Every register read, write and error answer of the final matcher was compared
-with the matcher of 96d1e81 by a throwaway Icarus testbench that drove both
+Every register read, write and error answer of the matcher at 26cf512 was
+compared with the matcher of 96d1e81 by a throwaway Icarus testbench that drove both
 with read, write and read at every address from 0x000 to 0x3FF and at every
 55th address above: 3,184 accesses, no difference. That testbench is not in
 the repository.
@@ -366,8 +367,9 @@ made, because the rate budget does not hold with margin. A close holds
 `obj_ready` low for 767 cycles, 1.6 line periods of 480 `obj_clk` cycles.
 The closes of the four cameras are not tied to each other, so in the worst
 case four fall together and the last camera waits for three closes before its
-own, holding its labeler for 3,068 cycles, 6.4 line periods. At the run budget of 256 runs a line the run FIFO of 512
-records covers two line periods, so runs would be dropped in that case.
+own, holding its labeler for 3,068 cycles, 6.4 line periods. At the run
+budget of 256 runs a line the run FIFO of 512 records covers two line
+periods, so runs would be dropped in that case.
 
 The whole design was synthesized with `make synth`'s commands at 96d1e81,
 73958fc and 29ce67f, and counted with `scripts/unit_table.py`. The netlists
