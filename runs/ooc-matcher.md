@@ -393,4 +393,8 @@ own synthesis, so the whole-design figures carry a spread of a few hundred
 LUT4, and only the difference of about 900 to 1,000 from 96d1e81 stands out
 of it.
 
+The top-level cases (`RMC_JOBS=2 python -m pytest -q tests/test_top.py`)
+passed at 5df67e3, 73958fc and 29ce67f: 38 passed, the 4 long cases skipped,
+and `r2_3_loss_flag`, which is listed as unsettled, passed each time.
+
 Not run: placement of the whole design and seeds other than 1 and 2.
