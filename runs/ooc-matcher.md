@@ -337,21 +337,27 @@ the figure moves by about 10 MHz with placement.
 ### Remaining excess
 
 At 2,066 LUT-equivalents a camera the matcher is still 266 over its share of
-1,800 and 166 over the 1,900 aimed at. Each LUT and carry cell of the netlist
-of 26cf512 (2,084) was assigned to the flip-flops and RAM ports whose input
-cone it lies in, shared cells split evenly, as before.
+1,800 and 166 over the 1,900 aimed at. Each LUT and carry cell of the
+netlists of 96d1e81 and 29ce67f was assigned to the flip-flops and RAM ports
+whose input cone it lies in, shared cells split evenly, as before, and the
+registers were grouped by name. The figures are LUT4 plus two per CCU2C,
+without the LUT RAM cells (18 TRELLIS_DPR16X4 before, 2 after). The parts
+share logic and the grouping follows names, so a few tens of LUTs can move
+between neighbouring parts, and the result former gained the cone of the
+buffer's write port that the sequencing held before.
 
-| Part | LUT-equivalents |
-|---|---|
-| Result former: sums, divider, errors from the lead, reference, payload words | 715 |
-| Gate test: differences, magnitudes, gate compares, distance, take | 328 |
-| Mark store and job table ports | 317 |
-| Register port | 159 |
-| Prediction | 155 |
-| Sequencing | 130 |
-| Timers | 127 |
-| Tick and resolve | 84 |
-| Counters | 61 |
+| Part | 96d1e81 | 29ce67f |
+|---|---|---|
+| Result former: sums, divider, errors from the lead, reference, payload words | 654 | 724 |
+| Gate test: differences, magnitudes, gate compares, distance, take | 394 | 328 |
+| Mark store and job table ports | 274 | 299 |
+| Register port | 206 | 157 |
+| Prediction | 156 | 129 |
+| Timers | 129 | 122 |
+| Tick and resolve | 86 | 63 |
+| Counters | 56 | 56 |
+| Sequencing and other | 295 | 179 |
+| Total | 2,250 | 2,058 |
 
 The arithmetic is as wide as the specification makes it (Q8 positions modulo
 2^24, 32-bit sums), and on this device a 2:1 multiplexer bit costs as much as
