@@ -885,9 +885,9 @@ module matcher
     end
   end
 
-  // a job table access waits for the marks of a load pass in flight, which
-  // keeps the answer within eight cycles, reads the word in its first step and
-  // answers or writes the merged word in its second
+  // a job table access waits until no load or evaluation is between issue
+  // and p4, which keeps the answer within eight cycles, reads the word in its
+  // first step and answers or writes the merged word in its second
   always_comb begin
     job_merged = data_job;
     case (reg_field)
