@@ -401,6 +401,10 @@ of it.
 
 The top-level cases (`RMC_JOBS=2 python -m pytest -q tests/test_top.py`)
 passed at 5df67e3, 73958fc and 29ce67f: 38 passed, the 4 long cases skipped,
-and `r2_3_loss_flag`, which is listed as unsettled, passed each time.
+and `r2_3_loss_flag`, which is listed as unsettled, passed each time. The
+long cases `dr8_origin_step`, `r2_1_stripe_truncation` and `mdio_phy` passed
+at 29ce67f with `RMC_LONG=1` (961 s). `cap_read_timeout` was not run. The
+last commit of this work changes one comment of the matcher after those
+runs, and its bench and lint passed again.
 
 Not run: placement of the whole design and seeds other than 1 and 2.
