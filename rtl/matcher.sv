@@ -30,9 +30,8 @@ module matcher
   localparam int          RESULT_WORDS  = 20;
   localparam int          SLOTS         = 5;
 
-  localparam logic [1:0] PRIMARY   = 2'd0;
-  localparam logic [1:0] SECONDARY = 2'd1;
-  localparam logic [1:0] SHADOW    = 2'd2;
+  localparam logic PRIMARY   = 1'b0;
+  localparam logic SECONDARY = 1'b1;
 
   typedef enum logic [2:0] {
     OP_EVAL, OP_TICK, OP_EXPIRY, OP_LEAD, OP_SUM, OP_OPEN, OP_NEXT
@@ -67,47 +66,61 @@ module matcher
 
   assign repeat_length = repeat_reg;
 
-  // mark store, three EBRs with 32 words in each of three regions
+  // mark store, three EBRs with 32 words in each of two regions, holding the
+  // repeat in progress
   //   a  primary [15:0] py, [32:16] px, [33] type
   //      secondary [16:0] time of the first candidate
-  //      shadow [15:0] dy, [31:16] dx
   //   b  primary [20:0] dq_y, [32:21] gy, [35:33] plane
   //      secondary [15:0] dy, [31:16] dx
-  //      shadow [11:0] gy, [23:12] gx
   //   c  primary [20:0] dq_x, [32:21] gx, [33] candidate seen, [34] several,
   //      [35] flagged
   //      secondary [7:0] e
-  //      shadow [2:0] plane, [3] type, [11:4] e
-  // the shadow region holds the job table as written and the other two hold the
-  // repeat in progress. dq is the best candidate's offset from the prediction.
-  (* no_rw_check, ram_style = "block" *) logic [35:0] ram_a [0:127];
-  (* no_rw_check, ram_style = "block" *) logic [35:0] ram_b [0:127];
-  (* no_rw_check, ram_style = "block" *) logic [35:0] ram_c [0:127];
+  // dq is the best candidate's offset from the prediction.
+  (* no_rw_check, ram_style = "block" *) logic [35:0] ram_a [0:63];
+  (* no_rw_check, ram_style = "block" *) logic [35:0] ram_b [0:63];
+  (* no_rw_check, ram_style = "block" *) logic [35:0] ram_c [0:63];
+
+  // job table as written, two words a mark, and the distance of each mark's
+  // best candidate
+  //   0  [15:0] dy, [31:16] dx
+  //   1  [11:0] gy, [14:12] plane, [15] type, [27:16] gx, [35:28] e
+  //   best  [21:0] |dq_y| + |dq_x|
+  // gy and gx sit where the register has them, so they need no shift. an
+  // open or next pass reads word 0 with its first step and word 1 when the
+  // mark reaches p2, in the cycles between the first steps. an evaluation
+  // reads the best distance at p2 and writes it at p4.
+  (* no_rw_check, ram_style = "block" *) logic [35:0] ram_job [0:127];
 
   initial begin
-    for (int i = 0; i < 128; i++) begin
+    for (int i = 0; i < 64; i++) begin
       ram_a[i] = '0;
       ram_b[i] = '0;
       ram_c[i] = '0;
     end
+    for (int i = 0; i < 128; i++)
+      ram_job[i] = '0;
   end
 
-  logic [6:0]  read_a, read_b, read_c;
-  logic [35:0] data_a, data_b, data_c;
-  logic        write_a_en, write_b_en, write_c_en;
-  logic [6:0]  write_a_addr, write_b_addr, write_c_addr;
-  logic [35:0] write_a_data, write_b_data, write_c_data;
+  logic [5:0]  read_a, read_b, read_c;
+  logic [6:0]  read_job;
+  logic [35:0] data_a, data_b, data_c, data_job;
+  logic        write_a_en, write_b_en, write_c_en, write_job_en;
+  logic [5:0]  write_a_addr, write_b_addr, write_c_addr;
+  logic [6:0]  write_job_addr;
+  logic [35:0] write_a_data, write_b_data, write_c_data, write_job_data;
 
   always_ff @(posedge clk) begin
     if (write_a_en) ram_a[write_a_addr] <= write_a_data;
     if (write_b_en) ram_b[write_b_addr] <= write_b_data;
     if (write_c_en) ram_c[write_c_addr] <= write_c_data;
+    if (write_job_en) ram_job[write_job_addr] <= write_job_data;
   end
 
   always_ff @(posedge clk) begin
-    data_a <= ram_a[read_a];
-    data_b <= ram_b[read_b];
-    data_c <= ram_c[read_c];
+    data_a   <= ram_a[read_a];
+    data_b   <= ram_b[read_b];
+    data_c   <= ram_c[read_c];
+    data_job <= ram_job[read_job];
   end
 
   // resolved flag of each mark in LUT RAM, with a count of the marks still
@@ -199,9 +212,10 @@ module matcher
   assign quotient_y = !trial_y[7];
   assign quotient_x = !trial_x[7];
 
-  // result buffer in LUT RAM, filled while emitting and read out after, since
-  // a close waits for the previous result to leave
-  (* ram_style = "distributed" *) logic [31:0] result_words [0:31];
+  // result buffer in a block RAM, filled while emitting and read out after,
+  // since a close waits for the previous result to leave. the read port looks
+  // one word ahead on every accepted word, so res_data is the head word.
+  (* no_rw_check, ram_style = "block" *) logic [31:0] result_words [0:31];
   logic [4:0]  result_left;
   logic        result_full;
   logic        emitting;
@@ -209,50 +223,46 @@ module matcher
   logic [2:0]  emit_index;
   logic [4:0]  result_write;
   logic [4:0]  result_read;
+  logic [4:0]  result_fetch;
 
-  assign emitting  = state == S_EMIT_HEADER || state == S_EMIT_SLOT;
-  assign res_valid = result_full && !rst;
-  assign res_data  = result_words[result_read];
-  assign res_last  = res_valid && result_left == 5'd1;
+  assign emitting     = state == S_EMIT_HEADER || state == S_EMIT_SLOT;
+  assign res_valid    = result_full && !rst;
+  assign res_last     = res_valid && result_left == 5'd1;
+  assign result_fetch = result_read + 5'(res_valid && res_ready);
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (emitting)
       result_words[result_write] <= result_in;
+    res_data <= result_words[result_fetch];
+  end
 
   assign obj_ready = !rst && state == S_IDLE && !(enable && (close_needed || expiry_due));
 
   // issue
-  assign two_step = pass_op == OP_SUM || pass_op == OP_OPEN || pass_op == OP_NEXT;
-  assign issue    = state == S_PASS && !reg_hold;
+  logic load_pass;
+  logic job_in_flight;
+  logic p2_read;
 
-  logic [1:0] region_a, region_b, region_c;
-  always_comb begin
-    region_a = PRIMARY;
-    region_b = PRIMARY;
-    region_c = PRIMARY;
-    case (pass_op)
-      OP_TICK:   region_c = SECONDARY;
-      OP_EXPIRY: region_a = SECONDARY;
-      OP_SUM:    if (!pass_sub) region_b = SECONDARY;
-      OP_OPEN, OP_NEXT: if (!pass_sub) begin
-        region_a = SHADOW;
-        region_b = SHADOW;
-        region_c = SHADOW;
-      end
-      default: ;
-    endcase
-  end
+  assign load_pass = pass_op == OP_OPEN || pass_op == OP_NEXT;
+  assign two_step  = pass_op == OP_SUM || load_pass;
+  assign issue     = state == S_PASS && !(load_pass && !pass_sub && (reg_hold || p2_read)) &&
+                     !(pass_op == OP_EVAL && reg_hold);
 
-  // register side of the shadow region
+  logic region_a, region_b, region_c;
+  assign region_a = pass_op == OP_EXPIRY;
+  assign region_b = pass_op == OP_SUM && !pass_sub;
+  assign region_c = pass_op == OP_TICK;
+
+  // register side of the job table
   logic        reg_pending;
   logic        reg_pending_write;
+  logic        reg_plain;
   logic [11:0] reg_pending_addr;
   logic [31:0] reg_pending_data;
   logic        reg_job;
   logic [4:0]  reg_mark;
   logic [1:0]  reg_field;
-  logic [1:0]  job_step;
-  logic        job_write_a, job_write_b, job_write_c;
+  logic        job_step;
   logic [35:0] job_merged;
 
   assign reg_job   = reg_pending_addr[11:7] == 5'b00010;
@@ -260,19 +270,12 @@ module matcher
   assign reg_field = reg_pending_addr[1:0];
   assign reg_hold  = (reg_pending && reg_job) || (reg_req && reg_addr[11:7] == 5'b00010);
 
-  always_comb begin
-    read_a = {region_a, pass_k};
-    read_b = {region_b, pass_k};
-    read_c = {region_c, pass_k};
-    if (reg_hold) begin
-      read_a = {SHADOW, reg_mark};
-      read_b = {SHADOW, reg_mark};
-      read_c = {SHADOW, reg_mark};
-    end
-  end
+  assign read_a   = {region_a, pass_k};
+  assign read_b   = {region_b, pass_k};
+  assign read_c   = {region_c, pass_k};
 
-  // pipeline: p0 issued, p1 words, p2 to p4 arithmetic, p5 decisions and
-  // writes, p6 second writes of a load
+  // pipeline: p0 issued, p1 words straight from the block RAMs, p2 to p4
+  // arithmetic, p5 decisions and writes, p6 second writes of a load
   logic       p0_valid, p0_sub;
   op_t        p0_op;
   logic [4:0] p0_k;
@@ -291,30 +294,22 @@ module matcher
   op_t         p1_op;
   logic [4:0]  p1_k;
   logic [35:0] p1_a, p1_b, p1_c;
-  logic [35:0] p1_second_a, p1_second_b, p1_second_c;
-  logic [35:0] hold_a, hold_b, hold_c;
+  logic [31:0] hold_b, hold_job;
+
+  assign p1_valid = p0_valid && !(p0_two && !p0_sub);
+  assign p1_op    = p0_op;
+  assign p1_k     = p0_k;
+  assign p1_a     = data_a;
+  assign p1_b     = data_b;
+  assign p1_c     = data_c;
 
   // the first word of a two-step read stays in hold until the next first
-  // word arrives, which is after p2 has taken it, so p1 reads it from there
-  assign p1_second_a = hold_a;
-  assign p1_second_b = hold_b;
-  assign p1_second_c = hold_c;
-
-  always_ff @(posedge clk) begin
-    p1_valid <= 1'b0;
+  // word arrives, which is after p2 has taken it
+  always_ff @(posedge clk)
     if (p0_valid && p0_two && !p0_sub) begin
-      hold_a <= data_a;
-      hold_b <= data_b;
-      hold_c <= data_c;
-    end else if (p0_valid) begin
-      p1_valid    <= !rst;
-      p1_op       <= p0_op;
-      p1_k        <= p0_k;
-      p1_a        <= data_a;
-      p1_b        <= data_b;
-      p1_c        <= data_c;
+      hold_b   <= data_b[31:0];
+      hold_job <= data_job[31:0];
     end
-  end
 
   logic [15:0]        p1_py;
   logic signed [16:0] p1_px;
@@ -325,17 +320,12 @@ module matcher
   assign p1_dq_y = p1_b[20:0];
   assign p1_dq_x = p1_c[20:0];
 
-  function automatic logic [20:0] magnitude21(input logic signed [20:0] value);
-    return value[20] ? 21'(-value) : value;
-  endfunction
-
   // p2
   logic        p2_valid;
   op_t         p2_op;
   logic [4:0]  p2_k;
   logic [23:0] p2_diff_y;
   logic signed [25:0] p2_diff_x;
-  logic [20:0] p2_best_y, p2_best_x;
   logic        p2_kind_match;
   logic [13:0] p2_limit;
   logic [16:0] p2_age;
@@ -349,7 +339,6 @@ module matcher
   logic        p2_round_py, p2_round_px;
   logic        p2_add_repeat;
   logic [35:0] p2_b, p2_c;
-  logic [35:0] p2_shadow_a, p2_shadow_b, p2_shadow_c;
   logic        p2_had, p2_pending;
 
   always_ff @(posedge clk) begin
@@ -358,16 +347,14 @@ module matcher
     p2_k           <= p1_k;
     p2_diff_y      <= record_cy - {p1_py, 8'h00};
     p2_diff_x      <= 26'(signed'({1'b0, record_cx})) - 26'(signed'({p1_px, 8'h00}));
-    p2_best_y      <= magnitude21(p1_dq_y);
-    p2_best_x      <= magnitude21(p1_dq_x);
     p2_kind_match  <= p1_b[35:33] == record_plane && p1_a[33] == record_type;
     p2_limit       <= 14'(p1_b[32:21]) + 14'(p1_c[7:0]) + 14'd2;
     p2_age         <= pass_time - p1_a[16:0];
     p2_stamp       <= p1_a[16:0];
     p2_cy          <= {p1_py, 8'h00} + 24'(p1_dq_y);
     p2_cx          <= 26'(signed'({p1_px, 8'h00})) + 26'(p1_dq_x);
-    p2_reference_x <= lead_cx + 26'(signed'({p1_second_b[31:16], 8'h00}));
-    p2_dy          <= p1_second_b[15:0];
+    p2_reference_x <= lead_cx + 26'(signed'({hold_b[31:16], 8'h00}));
+    p2_dy          <= hold_b[15:0];
     // next position: base + step (+ R), the lead itself at an open. the
     // rounding bit of a Q8 position goes in as the adder's carry, and the
     // lead is read from the record, which stays put until the pass drains.
@@ -377,37 +364,34 @@ module matcher
       p2_base_px  <= 17'(record_cx[17:8]);
       p2_round_py <= record_cy[7];
       p2_round_px <= record_cx[7];
-      p2_step_py  <= p1_k == 5'd0 ? 16'h0000 : p1_second_a[15:0];
-      p2_step_px  <= p1_k == 5'd0 ? 17'h00000 : 17'(signed'(p1_second_a[31:16]));
+      p2_step_py  <= p1_k == 5'd0 ? 16'h0000 : hold_job[15:0];
+      p2_step_px  <= p1_k == 5'd0 ? 17'h00000 : 17'(signed'(hold_job[31:16]));
     end else begin
+      // dq is written nonzero only together with the candidate-seen bit, so
+      // a mark without a candidate steps by zero without a gate
       p2_base_py  <= p1_py;
       p2_base_px  <= p1_px;
-      p2_round_py <= p1_c[33] && p1_dq_y[7];
-      p2_round_px <= p1_c[33] && p1_dq_x[7];
-      p2_step_py  <= p1_c[33] ? 16'(signed'(p1_dq_y[20:8])) : 16'h0000;
-      p2_step_px  <= p1_c[33] ? 17'(signed'(p1_dq_x[20:8])) : 17'h00000;
+      p2_round_py <= p1_dq_y[7];
+      p2_round_px <= p1_dq_x[7];
+      p2_step_py  <= 16'(signed'(p1_dq_y[20:8]));
+      p2_step_px  <= 17'(signed'(p1_dq_x[20:8]));
     end
     p2_b           <= p1_b;
     p2_c           <= p1_c;
-    p2_shadow_a    <= p1_second_a;
-    p2_shadow_b    <= p1_second_b;
-    p2_shadow_c    <= p1_second_c;
     p2_had         <= p1_c[33];
     p2_pending     <= !resolved[p1_k];
   end
 
   // p3
   logic        p3_valid;
+  logic [35:0] p4_job;
   op_t         p3_op;
   logic [4:0]  p3_k;
   logic [23:0] p3_abs_y;
   logic [25:0] p3_abs_x;
-  logic [21:0] p3_best;
   logic        p3_kind_match;
   logic        p3_late;
   logic        p3_expired;
-  logic [16:0] p3_age;
-  logic [16:0] p3_stamp;
   logic [23:0] p3_offset_y;
   logic signed [25:0] p3_ex;
   logic [15:0] p3_dy;
@@ -415,7 +399,6 @@ module matcher
   logic [16:0] p3_new_px;
   logic [20:0] p3_dq_y, p3_dq_x;
   logic [35:0] p3_b, p3_c;
-  logic [35:0] p3_shadow_a, p3_shadow_b, p3_shadow_c;
   logic        p3_had, p3_pending;
   logic        p3_add_repeat;
 
@@ -427,12 +410,9 @@ module matcher
     p3_pending    <= p2_pending;
     p3_abs_y      <= p2_diff_y[23] ? 24'(-p2_diff_y) : p2_diff_y;
     p3_abs_x      <= p2_diff_x[25] ? 26'(-p2_diff_x) : 26'(p2_diff_x);
-    p3_best       <= 22'(p2_best_y) + 22'(p2_best_x);
     p3_kind_match <= p2_kind_match;
     p3_late       <= $signed(p2_diff_y[23:8]) > $signed({2'b00, p2_limit});
     p3_expired    <= p2_age >= EXPIRY_CYCLES;
-    p3_age        <= p2_age;
-    p3_stamp      <= p2_stamp;
     // the line difference wraps before the nominal offset is taken off
     p3_offset_y   <= p2_cy - lead_cy;
     p3_ex         <= p2_cx - p2_reference_x;
@@ -446,10 +426,8 @@ module matcher
                      p2_op == OP_EVAL ? p2_diff_x[20:0] : 21'd0;
     p3_b          <= p2_b;
     p3_c          <= p2_c;
-    p3_shadow_a   <= p2_shadow_a;
-    p3_shadow_b   <= p2_shadow_b;
-    p3_shadow_c   <= p2_shadow_c;
   end
+
 
   // p4
   logic        p4_valid;
@@ -460,15 +438,13 @@ module matcher
   logic        p4_inside;
   logic        p4_late;
   logic        p4_expired;
-  logic [16:0] p4_age;
-  logic [16:0] p4_stamp;
   logic signed [25:0] p4_ey;
   logic signed [25:0] p4_ex;
   logic [15:0] p4_new_py;
   logic [16:0] p4_new_px;
   logic [20:0] p4_dq_y, p4_dq_x;
   logic [35:0] p4_b, p4_c;
-  logic [35:0] p4_shadow_a, p4_shadow_b, p4_shadow_c;
+
   logic        p4_had, p4_pending;
 
   always_ff @(posedge clk) begin
@@ -477,14 +453,12 @@ module matcher
     p4_k        <= p3_k;
     p4_had      <= p3_had;
     p4_pending  <= p3_pending;
-    p4_best     <= p3_best;
+    p4_best     <= data_job[21:0];
     p4_distance <= 22'(p3_abs_y) + 22'(p3_abs_x);
     p4_inside   <= p3_kind_match && p3_abs_y <= {4'h0, p3_b[32:21], 8'h00} &&
                    p3_abs_x <= {6'h00, p3_c[32:21], 8'h00};
     p4_late     <= p3_late;
     p4_expired  <= p3_expired;
-    p4_age      <= p3_age;
-    p4_stamp    <= p3_stamp;
     p4_ey       <= 26'(signed'(p3_offset_y)) - 26'(signed'({p3_dy, 8'h00}));
     p4_ex       <= p3_ex;
     p4_new_py   <= p3_new_py + (p3_add_repeat ? repeat_reg : 16'h0000);
@@ -493,10 +467,14 @@ module matcher
     p4_dq_x     <= p3_dq_x;
     p4_b        <= p3_b;
     p4_c        <= p3_c;
-    p4_shadow_a <= p3_shadow_a;
-    p4_shadow_b <= p3_shadow_b;
-    p4_shadow_c <= p3_shadow_c;
+    p4_job      <= data_job;
   end
+
+  assign p2_read       = p2_valid && (load_pass || p2_op == OP_EVAL);
+  assign job_in_flight = (load_pass || pass_op == OP_EVAL) &&
+                         ((state == S_PASS && pass_sub) || p0_valid || p2_valid || p3_valid || p4_valid);
+  assign read_job      = p2_read ? {p2_op == OP_EVAL, p2_k, load_pass} :
+                         reg_hold ? {1'b0, reg_mark, reg_field != 2'd1} : {1'b0, pass_k, 1'b0};
 
   // p5
   logic        p5_valid;
@@ -504,17 +482,9 @@ module matcher
   logic [4:0]  p5_k;
   logic        p5_candidate, p5_take, p5_first;
   logic        p5_resolve;
-  logic        p5_keep;
-  logic [16:0] p5_age;
-  logic [16:0] p5_stamp;
-  logic signed [25:0] p5_ey;
-  logic signed [25:0] p5_ex;
-  logic [2:0]  p5_plane;
-  logic        p5_several, p5_flagged;
   logic [35:0] p5_a_word, p5_b_word, p5_c_word;
-  logic [35:0] p5_b_second, p5_c_second;
+  logic [7:0]  p5_c_second;
   logic        p4_candidate, p4_take;
-  logic        p5_had;
 
   assign p4_candidate = p4_op == OP_EVAL && p4_pending && p4_inside;
   assign p4_take      = p4_candidate && (!p4_had || p4_distance < p4_best);
@@ -526,30 +496,20 @@ module matcher
     p5_candidate <= p4_candidate;
     p5_take      <= p4_take;
     p5_first     <= p4_candidate && !p4_had;
-    p5_had       <= p4_had;
     p5_resolve   <= p4_pending && (p4_op == OP_TICK ? p4_late :
                                    p4_expired && p4_had);
-    p5_keep      <= p4_pending && p4_had && !p4_expired;
-    p5_age       <= p4_age;
-    p5_stamp     <= p4_stamp;
-    p5_ey        <= p4_ey;
-    p5_ex        <= p4_ex;
-    p5_plane     <= p4_b[35:33];
-    p5_several   <= p4_c[34];
-    p5_flagged   <= p4_c[35];
-    p5_a_word    <= {2'b00, p4_shadow_c[3], p4_new_px, p4_new_py};
+    p5_a_word    <= {2'b00, p4_job[15], p4_new_px, p4_new_py};
     if (p4_op == OP_EVAL) begin
       p5_b_word <= {p4_b[35:21], p4_dq_y};
       p5_c_word <= {p4_take ? record_flagged : p4_c[35], p4_c[34] | p4_had, 1'b1,
                     p4_c[32:21], p4_take ? p4_dq_x : p4_c[20:0]};
     end else begin
-      p5_b_word <= {p4_shadow_c[2:0], p4_shadow_b[11:0], p4_dq_y};
+      p5_b_word <= {p4_job[14:12], p4_job[11:0], p4_dq_y};
       p5_c_word <= {p4_op == OP_OPEN && p4_k == 5'd0 && record_flagged, 1'b0,
                     p4_op == OP_OPEN && p4_k == 5'd0,
-                    p4_shadow_b[23:12], p4_dq_x};
+                    p4_job[27:16], p4_dq_x};
     end
-    p5_b_second  <= {4'h0, p4_shadow_a[31:0]};
-    p5_c_second  <= {28'h0, p4_shadow_c[11:4]};
+    p5_c_second  <= p4_job[35:28];
   end
 
   logic resolved_write;
@@ -565,7 +525,7 @@ module matcher
 
   logic        p6_valid;
   logic [4:0]  p6_k;
-  logic [35:0] p6_b_word, p6_c_word;
+  logic [7:0]  p6_c_word;
   logic        p5_load;
 
   assign p5_load = p5_valid && (p5_op == OP_OPEN || p5_op == OP_NEXT);
@@ -573,50 +533,44 @@ module matcher
   always_ff @(posedge clk) begin
     p6_valid  <= p5_load && !rst;
     p6_k      <= p5_k;
-    p6_b_word <= p5_b_second;
     p6_c_word <= p5_c_second;
   end
 
-  assign pipe_busy = issue || p0_valid || p1_valid || p2_valid || p3_valid ||
-                     p4_valid || p5_valid || p6_valid;
+  // the offsets of a load go to the secondary region from hold, three cycles
+  // after the first step issued. a load at p2 stops that issue, so no p5
+  // write falls in the same cycle.
+  logic       copy1_valid, copy2_valid;
+  logic [4:0] copy1_k, copy2_k;
 
-  // write ports, the register side takes a port that the pipeline leaves free
+  always_ff @(posedge clk) begin
+    copy1_valid <= p0_valid && !p0_sub && (p0_op == OP_OPEN || p0_op == OP_NEXT) && !rst;
+    copy1_k     <= p0_k;
+    copy2_valid <= copy1_valid && !rst;
+    copy2_k     <= copy1_k;
+  end
+
+  assign pipe_busy = issue || p0_valid || p1_valid || p2_valid || p3_valid ||
+                     p4_valid || p5_valid || p6_valid || copy1_valid || copy2_valid;
+
+  // write ports
   logic pass_write_a, pass_write_b, pass_write_c;
 
   assign pass_write_a = p5_valid && ((p5_op == OP_EVAL && p5_first) || p5_load);
-  assign pass_write_b = (p5_valid && ((p5_op == OP_EVAL && p5_take) || p5_load)) || p6_valid;
+  assign pass_write_b = (p5_valid && ((p5_op == OP_EVAL && p5_take) || p5_load)) || copy2_valid;
   assign pass_write_c = (p5_valid && ((p5_op == OP_EVAL && p5_candidate) || p5_load)) ||
                         p6_valid;
 
-  always_comb begin
-    write_a_en   = pass_write_a || job_write_a;
-    write_a_addr = {PRIMARY, p5_k};
-    write_a_data = p5_a_word;
-    if (p5_op == OP_EVAL) begin
-      write_a_addr = {SECONDARY, p5_k};
-      write_a_data = {19'h00000, record_time};
-    end
-    if (!pass_write_a) begin
-      write_a_addr = {SHADOW, reg_mark};
-      write_a_data = {4'h0, reg_pending_data};
-    end
+  assign write_a_en   = pass_write_a;
+  assign write_a_addr = {p5_op == OP_EVAL ? SECONDARY : PRIMARY, p5_k};
+  assign write_a_data = p5_op == OP_EVAL ? {19'h00000, record_time} : p5_a_word;
 
-    write_b_en   = pass_write_b || job_write_b;
-    write_b_addr = p6_valid ? {SECONDARY, p6_k} : {PRIMARY, p5_k};
-    write_b_data = p6_valid ? p6_b_word : p5_b_word;
-    if (!pass_write_b) begin
-      write_b_addr = {SHADOW, reg_mark};
-      write_b_data = {12'h000, reg_pending_data[27:16], reg_pending_data[11:0]};
-    end
+  assign write_b_en   = pass_write_b;
+  assign write_b_addr = copy2_valid ? {SECONDARY, copy2_k} : {PRIMARY, p5_k};
+  assign write_b_data = copy2_valid ? {4'h0, hold_job} : p5_b_word;
 
-    write_c_en   = pass_write_c || job_write_c;
-    write_c_addr = p6_valid ? {SECONDARY, p6_k} : {PRIMARY, p5_k};
-    write_c_data = p6_valid ? p6_c_word : p5_c_word;
-    if (!pass_write_c) begin
-      write_c_addr = {SHADOW, reg_mark};
-      write_c_data = job_merged;
-    end
-  end
+  assign write_c_en   = pass_write_c;
+  assign write_c_addr = p6_valid ? {SECONDARY, p6_k} : {PRIMARY, p5_k};
+  assign write_c_data = p6_valid ? {28'h0, p6_c_word} : p5_c_word;
 
   // main sequence
   logic [5:0] acquisition_need;
@@ -667,6 +621,14 @@ module matcher
       lead_cx <= p2_cx;
     end
 
+    // oldest surviving candidate of an expiry pass
+    if (p2_valid && p2_op == OP_EXPIRY && p2_pending && p2_had && p2_age < EXPIRY_CYCLES &&
+        (!survivor_valid || p2_age > survivor_age)) begin
+      survivor_valid <= 1'b1;
+      survivor_age   <= p2_age;
+      survivor_time  <= p2_stamp;
+    end
+
     if (p5_valid) begin
       case (p5_op)
         OP_EVAL: begin
@@ -691,31 +653,28 @@ module matcher
         OP_EXPIRY: begin
           if (p5_resolve)
             unresolved <= unresolved - 6'd1;
-          if (p5_keep && (!survivor_valid || p5_age > survivor_age)) begin
-            survivor_valid <= 1'b1;
-            survivor_age   <= p5_age;
-            survivor_time  <= p5_stamp;
-          end
-        end
-        OP_SUM: begin
-          if (reference_pass && p5_had) begin
-            total_matched <= total_matched + 6'd1;
-            if (p5_flagged && p5_plane < 3'(SLOTS))
-              flag_used <= 1'b1;
-          end
-          if (p5_plane == sum_plane) begin
-            sum_expected <= sum_expected + 6'd1;
-            if (p5_had) begin
-              sum_matched <= sum_matched + 6'd1;
-              sum_y       <= sum_y + {31'(p5_ey), 1'b1};
-              sum_x       <= sum_x + {31'(p5_ex), 1'b1};
-              if (p5_several) sum_several <= 1'b1;
-              if (p5_flagged) sum_flagged <= 1'b1;
-            end
-          end
         end
         default: ;
       endcase
+    end
+
+    // sums of a plane, taken at p4
+    if (p4_valid && p4_op == OP_SUM) begin
+      if (reference_pass && p4_had) begin
+        total_matched <= total_matched + 6'd1;
+        if (p4_c[35] && p4_b[35:33] < 3'(SLOTS))
+          flag_used <= 1'b1;
+      end
+      if (p4_b[35:33] == sum_plane) begin
+        sum_expected <= sum_expected + 6'd1;
+        if (p4_had) begin
+          sum_matched <= sum_matched + 6'd1;
+          sum_y       <= sum_y + {31'(p4_ey), 1'b1};
+          sum_x       <= sum_x + {31'(p4_ex), 1'b1};
+          if (p4_c[34]) sum_several <= 1'b1;
+          if (p4_c[35]) sum_flagged <= 1'b1;
+        end
+      end
     end
 
     case (state)
@@ -926,24 +885,27 @@ module matcher
     end
   end
 
-  // a job table access stops the pipeline issuing and then waits for a free
-  // write port, which keeps the answer within eight cycles
-  logic job_write_done;
-
+  // a job table access waits until no load or evaluation is between issue
+  // and p4, which keeps the answer within eight cycles, reads the word in its
+  // first step and answers or writes the merged word in its second
   always_comb begin
-    job_merged = {24'h000000, data_c[11:0]};
-    if (reg_field == 2'd0)
-      job_merged[3:0] = {reg_pending_data[8], reg_pending_data[2:0]};
-    else
-      job_merged[11:4] = reg_pending_data[7:0];
+    job_merged = data_job;
+    case (reg_field)
+      2'd0: job_merged[15:12] = {reg_pending_data[8], reg_pending_data[2:0]};
+      2'd1: job_merged = {4'h0, reg_pending_data};
+      2'd2: begin
+        job_merged[27:16] = reg_pending_data[27:16];
+        job_merged[11:0]  = reg_pending_data[11:0];
+      end
+      default: job_merged[35:28] = reg_pending_data[7:0];
+    endcase
   end
 
-  assign job_write_a = reg_pending && reg_job && reg_pending_write && reg_field == 2'd1 && job_step == 2'd1;
-  assign job_write_b = reg_pending && reg_job && reg_pending_write && reg_field == 2'd2 && job_step == 2'd1;
-  assign job_write_c = reg_pending && reg_job && reg_pending_write && reg_field[0] == reg_field[1] &&
-                       job_step == 2'd2;
-  assign job_write_done = (job_write_a && !pass_write_a) || (job_write_b && !pass_write_b) ||
-                          (job_write_c && !pass_write_c);
+  // a register access waits until no evaluation is in flight, so the two
+  // never write in the same cycle
+  assign write_job_en   = (reg_pending && reg_job && reg_pending_write && job_step) || (p4_valid && p4_take);
+  assign write_job_addr = p4_valid && p4_take ? {1'b1, p4_k, 1'b0} : {1'b0, reg_mark, reg_field != 2'd1};
+  assign write_job_data = p4_valid && p4_take ? 36'(p4_distance) : job_merged;
 
   // read data and error are zero outside the ack, as on every unit's port,
   // because the fanout merges the answers with an or
@@ -956,69 +918,67 @@ module matcher
       reg_pending_write <= reg_write;
       reg_pending_addr  <= reg_addr;
       reg_pending_data  <= reg_wdata;
-      job_step          <= 2'd0;
+      reg_plain         <= reg_addr[11:4] == 8'h00;
+      job_step          <= 1'b0;
     end
 
     if (reg_pending && reg_job) begin
-      // step 0 reads the shadow word, step 1 or 2 writes it
-      if (job_step == 2'd0) begin
-        job_step <= 2'd1;
-      end else if (!reg_pending_write) begin
+      if (!job_step) begin
+        if (!job_in_flight)
+          job_step <= 1'b1;
+      end else begin
         reg_pending <= 1'b0;
         reg_ack     <= 1'b1;
-        case (reg_field)
-          2'd0: reg_rdata <= {23'h0, data_c[3], 5'h00, data_c[2:0]};
-          2'd1: reg_rdata <= data_a[31:0];
-          2'd2: reg_rdata <= {4'h0, data_b[23:12], 4'h0, data_b[11:0]};
-          default: reg_rdata <= {24'h0, data_c[11:4]};
-        endcase
-      end else if (job_step == 2'd1 && reg_field[0] == reg_field[1]) begin
-        job_step <= 2'd2;
-      end else if (job_write_done) begin
-        reg_pending <= 1'b0;
-        reg_ack     <= 1'b1;
-        if (reg_mark == 5'd0 && reg_field == 2'd0)
-          lead_kind <= {reg_pending_data[8], reg_pending_data[2:0]};
+        if (reg_pending_write) begin
+          if (reg_mark == 5'd0 && reg_field == 2'd0)
+            lead_kind <= {reg_pending_data[8], reg_pending_data[2:0]};
+        end else begin
+          case (reg_field)
+            2'd0: reg_rdata <= {23'h0, data_job[15], 5'h00, data_job[14:12]};
+            2'd1: reg_rdata <= data_job[31:0];
+            2'd2: reg_rdata <= {4'h0, data_job[27:16], 4'h0, data_job[11:0]};
+            default: reg_rdata <= {24'h0, data_job[35:28]};
+          endcase
+        end
       end
     end else if (reg_pending) begin
       reg_pending <= 1'b0;
       reg_ack     <= 1'b1;
-      case (reg_pending_addr)
-        12'h000: begin
+      if (!reg_plain)
+        reg_error <= 1'b1;
+      else case (reg_pending_addr[3:0])
+        4'h0: begin
           if (reg_pending_write) enable <= reg_pending_data[0];
           else reg_rdata <= {31'h0, enable};
         end
-        12'h001: begin
+        4'h1: begin
           if (reg_pending_write) mark_count_reg <= reg_pending_data[7:0];
           else reg_rdata <= {24'h0, mark_count_reg};
         end
-        12'h002: begin
+        4'h2: begin
           if (reg_pending_write) repeat_reg <= reg_pending_data[15:0];
           else reg_rdata <= {16'h0, repeat_reg};
         end
-        12'h003: begin
+        4'h3: begin
           if (reg_pending_write) reference_plane <= reg_pending_data[2:0];
           else reg_rdata <= {29'h0, reference_plane};
         end
-        12'h004: begin
+        4'h4: begin
           if (reg_pending_write) line_height <= reg_pending_data[11:0];
           else reg_rdata <= {20'h0, line_height};
         end
-        12'h005: begin
+        4'h5: begin
           if (reg_pending_write) acquisition_min <= reg_pending_data[7:0];
           else reg_rdata <= {24'h0, acquisition_min};
         end
-        12'h006: begin
+        4'h6: begin
           if (reg_pending_write) tracking_min <= reg_pending_data[7:0];
           else reg_rdata <= {24'h0, tracking_min};
         end
-        12'h007: if (!reg_pending_write) reg_rdata <= {31'h0, tracking};
-        12'h008: if (!reg_pending_write) reg_rdata <= repeat_number;
-        12'h009: if (!reg_pending_write) reg_rdata <= outside_count;
-        default: begin
-          reg_error <= 1'b1;
-          reg_rdata <= '0;
-        end
+        4'h7: if (!reg_pending_write) reg_rdata <= {31'h0, tracking};
+        4'h8: if (!reg_pending_write) reg_rdata <= repeat_number;
+        4'h9: if (!reg_pending_write) reg_rdata <= outside_count;
+        default: reg_error <= 1'b1;
       endcase
     end
 
@@ -1037,8 +997,7 @@ module matcher
   end
 
   logic unused_bits;
-  assign unused_bits = ^{obj_data[114:27], obj_data[10:0], p1_a[35:34], p1_second_c[35:12], p4_c[33],
-                         p4_b[20:0], p4_shadow_a[35:32], p4_shadow_b[35:24],
-                         p4_shadow_c[35:12], data_a[35:32], data_b[35:24], data_c[35:12], trial_y[6], trial_x[6]};
+  assign unused_bits = ^{obj_data[114:27], obj_data[10:0], p1_a[35:34], p4_c[33], p4_b[20:0],
+                         data_a[35:32], data_b[35:24], data_c[35:12], trial_y[6], trial_x[6]};
 
 endmodule
