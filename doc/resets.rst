@@ -42,6 +42,13 @@ Power-on sequence
    512 ``pix_clk`` cycles (5.12 us).
 6. Each relock sequencer starts a relock of its camera, as after a loss.
 
+Every unit except the camera links and the encoder takes its reset through a
+flop of its own in ``rmc_top``, one edge after the synchronizer, so that the
+reset of a unit is routed within the unit's region. The camera links and the
+encoder take the synchronizer's output directly, because the phase between a
+link's ``pix_clk`` side and its camera clock reset decides which lines a relock
+loses.
+
 The order in which domains leave reset is free. Every crossing between two
 domains tolerates either side in reset, so no ordering between the releases is
 needed. A later PLL unlock repeats the whole sequence, and the register bus
