@@ -41,40 +41,76 @@ module centroid_divider #(
     logic [9:0]  xmax;
   } entry_t;
 
-  // queue
-  entry_t                queue [DEPTH];
+  // queue. The wide fields sit in block ram, read at the address of the
+  // following cycle, and the rest in LUT RAM at the current address.
+  typedef struct packed {
+    logic        tick;
+    logic [2:0]  plane;
+    logic [3:0]  flags;
+    logic [29:0] weight;
+    logic [39:0] moment_x;
+    logic [42:0] moment_y;
+    logic [21:0] pixels;
+  } wide_t;
+
+  typedef struct packed {
+    logic [15:0] first;
+    logic [11:0] height;
+    logic [9:0]  xmin;
+    logic [9:0]  xmax;
+  } narrow_t;
+
+  (* no_rw_check, ram_style = "block" *) wide_t queue_wide [DEPTH];
+  narrow_t               queue_narrow [DEPTH];
   logic [QUEUE_LOG2:0]   wr_ptr;
+  logic [QUEUE_LOG2:0]   wr_ptr_seen;
   logic [QUEUE_LOG2:0]   rd_ptr;
+  logic [QUEUE_LOG2:0]   rd_ptr_next;
+  wide_t                 head_wide;
+  narrow_t               head_narrow;
   entry_t                head;
   logic                  queue_empty;
+  logic                  push;
   logic                  pop;
 
   // full is kept as a register, because the labeler's emission slot decides on it
   logic [QUEUE_LOG2:0] count_next;
 
-  assign queue_empty = wr_ptr == rd_ptr;
-  assign count_next  = (wr_ptr - rd_ptr) + (QUEUE_LOG2 + 1)'(in_valid && !queue_full)
-                       - (QUEUE_LOG2 + 1)'(pop);
-  assign head        = queue[rd_ptr[QUEUE_LOG2-1:0]];
+  assign push        = in_valid && !queue_full;
+  assign count_next  = (wr_ptr - rd_ptr) + (QUEUE_LOG2 + 1)'(push) - (QUEUE_LOG2 + 1)'(pop);
+  assign rd_ptr_next = rd_ptr + (QUEUE_LOG2 + 1)'(pop);
+  assign head_narrow = queue_narrow[rd_ptr[QUEUE_LOG2-1:0]];
+  assign head        = {head_wide.tick, head_wide.plane, head_narrow.first, head_narrow.height,
+                        head_wide.flags, head_wide.weight, head_wide.moment_x, head_wide.moment_y,
+                        head_wide.pixels, head_narrow.xmin, head_narrow.xmax};
+
+  // an entry counts for the reader a cycle after it is written, when the block
+  // ram has read it back; a read of the slot being written returns old data
+  assign queue_empty = wr_ptr_seen == rd_ptr;
 
   always_ff @(posedge clk) begin
-    if (in_valid && !queue_full)
-      queue[wr_ptr[QUEUE_LOG2-1:0]] <= {in_tick, in_plane, in_first, in_height, in_flags,
-                                        in_weight, in_moment_x, in_moment_y, in_pixels,
-                                        in_xmin, in_xmax};
+    if (push) begin
+      queue_wide[wr_ptr[QUEUE_LOG2-1:0]]   <= {in_tick, in_plane, in_flags, in_weight, in_moment_x,
+                                               in_moment_y, in_pixels};
+      queue_narrow[wr_ptr[QUEUE_LOG2-1:0]] <= {in_first, in_height, in_xmin, in_xmax};
+    end
   end
+
+  always_ff @(posedge clk)
+    head_wide <= queue_wide[rd_ptr_next[QUEUE_LOG2-1:0]];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_ptr     <= '0;
-      rd_ptr     <= '0;
-      queue_full <= 1'b0;
+      wr_ptr      <= '0;
+      wr_ptr_seen <= '0;
+      rd_ptr      <= '0;
+      queue_full  <= 1'b0;
     end else begin
-      queue_full <= count_next == (QUEUE_LOG2 + 1)'(DEPTH);
-      if (in_valid && !queue_full)
+      queue_full  <= count_next == (QUEUE_LOG2 + 1)'(DEPTH);
+      wr_ptr_seen <= wr_ptr;
+      if (push)
         wr_ptr <= wr_ptr + 1'b1;
-      if (pop)
-        rd_ptr <= rd_ptr + 1'b1;
+      rd_ptr <= rd_ptr_next;
     end
   end
 

@@ -61,9 +61,9 @@ module labeler_join
   localparam logic [2:0] OP_SOL  = 3'd3;
   localparam logic [2:0] OP_EOL  = 3'd4;
 
-  // five places let the prefetch gain a step on every stall, which a decision
-  // made from registered tests needs in a dense plane
-  localparam int CACHE = 5;
+  // four places fill a ring of four slots per plane, which keeps the ring in
+  // one LUT RAM row; five would gain a step on every stall in a dense plane
+  localparam int CACHE = 4;
 
   // line store, two lines of PLANES x 256 runs
   (* no_rw_check *) logic [28:0] store [2 * PLANES * 256];
@@ -77,16 +77,16 @@ module labeler_join
       store[{parity, store_plane, store_index}] <= store_data;
   end
 
-  // prefetch of the previous line, a ring of eight slots per plane in LUT RAM.
+  // prefetch of the previous line, a ring of four slots per plane in LUT RAM.
   // Each of the five entries that the tests read has its own copy, read at a
   // registered address.
-  logic [28:0] ring_head0 [32];
-  logic [28:0] ring_next0 [32];
-  logic [28:0] ring_third0 [32];
-  logic [28:0] ring_head1 [32];
-  logic [28:0] ring_next1 [32];
-  logic [2:0]  ring_start [PLANES];
-  logic [4:0]  ring_write_address;
+  logic [28:0] ring_head0 [16];
+  logic [28:0] ring_next0 [16];
+  logic [28:0] ring_third0 [16];
+  logic [28:0] ring_head1 [16];
+  logic [28:0] ring_next1 [16];
+  logic [1:0]  ring_start [PLANES];
+  logic [3:0]  ring_write_address;
   logic [2:0]  cache_count [PLANES];
   logic [1:0]  inflight [PLANES];
   logic [8:0]  fetch_pointer [PLANES];
@@ -200,8 +200,8 @@ module labeler_join
   logic        same_plane;
   logic [28:0] own [3];
   logic [28:0] other [2];
-  logic [4:0]  own_address [3];
-  logic [4:0]  other_address [2];
+  logic [3:0]  own_address [3];
+  logic [3:0]  other_address [2];
   logic        own_ok;
   logic        other_ok;
   logic [2:0]  own_count;
@@ -222,7 +222,7 @@ module labeler_join
   assign own_count   = cache_count[run_plane_index];
   assign other_count = cache_count[ahead_plane];
 
-  assign ring_write_address = {fetch_plane_q, ring_start[fetch_plane_q] + cache_count[fetch_plane_q]};
+  assign ring_write_address = {fetch_plane_q, ring_start[fetch_plane_q] + cache_count[fetch_plane_q][1:0]};
 
   always_ff @(posedge clk) begin
     if (fetch_returning) begin
@@ -244,13 +244,13 @@ module labeler_join
   // this one and keeps its addresses, and a pop of a plane moves every address
   // of that plane by one slot. A record that arrives from the fifo takes its
   // addresses from its plane index on the way in.
-  function automatic logic [4:0] slot_after(input logic [4:0] address, input logic step);
-    return {address[4:3], address[2:0] + 3'(step)};
+  function automatic logic [3:0] slot_after(input logic [3:0] address, input logic step);
+    return {address[3:2], address[1:0] + 2'(step)};
   endfunction
 
-  function automatic logic [4:0] slot_of(input logic [1:0] at_plane, input logic [2:0] base_slot,
+  function automatic logic [3:0] slot_of(input logic [1:0] at_plane, input logic [1:0] base_slot,
                                        input logic [1:0] offset, input logic step);
-    return {at_plane, base_slot + 3'(offset) + 3'(step)};
+    return {at_plane, base_slot + offset + 2'(step)};
   endfunction
 
   logic [1:0] far_plane;
@@ -258,8 +258,8 @@ module labeler_join
   logic       other_popped;
   logic       far_popped;
   logic       arriving_popped;
-  logic [2:0] far_start;
-  logic [2:0] arriving_start;
+  logic [1:0] far_start;
+  logic [1:0] arriving_start;
 
   assign far_plane       = far_plane_index;
   assign arriving_plane  = arriving_plane_index;
@@ -274,8 +274,8 @@ module labeler_join
       if (ahead_valid) begin
         own_address[0] <= slot_after(other_address[0], other_popped);
         own_address[1] <= slot_after(other_address[1], other_popped);
-        own_address[2] <= {other_address[1][4:3],
-                           other_address[1][2:0] + (other_popped ? 3'd2 : 3'd1)};
+        own_address[2] <= {other_address[1][3:2],
+                           other_address[1][1:0] + (other_popped ? 2'd2 : 2'd1)};
       end else begin
         for (int i = 0; i < 3; i++)
           own_address[i] <= slot_of(arriving_plane, arriving_start, 2'(i), arriving_popped);
