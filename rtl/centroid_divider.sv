@@ -207,7 +207,7 @@ module centroid_divider #(
   end
 
   // object record, ticks carry zeros in every field but plane and cy
-  assign centroid_y = {origin, 20'd0} + {3'd0, quotient_y[20:0]};
+  assign centroid_y = {origin + 4'(quotient_y[20]), quotient_y[19:0]};
   assign obj_data   = {work.plane, centroid_y, quotient_x[17:0], work.weight, work.pixels, work.xmin,
                      work.xmax, work.first, work.height, work.flags, 11'd0};
 

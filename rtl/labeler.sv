@@ -383,7 +383,7 @@ module labeler
   logic [8:0]  label2, root3, root4;
   logic [8:0]  asked2;
   logic        root_ok2;
-  logic [28:0] contrib_x2, contrib_x3, contrib_x4;
+  logic [26:0] contrib_x2, contrib_x3, contrib_x4;
   logic [29:0] contrib_y2, contrib_y3, contrib_y4;
   logic [30:0] contrib_step4;
   logic [10:0] pixels3, pixels4;
@@ -464,9 +464,9 @@ module labeler
   logic [8:0]  parent_b2;
   logic [8:0]  address_b2;
   logic        root_b2;
-  logic [28:0] product_x_b1;
+  logic [26:0] product_x_b1;
   logic [29:0] product_y_b1;
-  logic [28:0] contrib_x_b2;
+  logic [26:0] contrib_x_b2;
   logic [29:0] contrib_y_b2;
 
   assign found_a2 = snoop(merge_a2 && (asked_a2 == absorbed_a2 || parent_a2 == absorbed_a2)
@@ -499,7 +499,7 @@ module labeler
     op_b1        <= op_a2;
     asked_b1     <= asked_a2;
     label_b1     <= found_a2;
-    product_x_b1 <= 29'((29'(op_a2.stop) + 29'd1) * 29'(op_a2.weight));
+    product_x_b1 <= 27'((29'(op_a2.stop) + 29'd1) * 29'(op_a2.weight));
     product_y_b1 <= 30'(30'(line_y[11:0]) * 30'(op_a2.weight));
 
     op_b2        <= op_b1;
@@ -509,7 +509,9 @@ module labeler
     parent_b2    <= check_parent;
     merge_b2     <= bus_merge;
     absorbed_b2  <= bus_absorbed;
-    contrib_x_b2 <= product_x_b1 - {2'b0, op_b1.moment};
+    // the moment about x = 0 of a run is below 2^27, so the product is needed
+    // only to that width
+    contrib_x_b2 <= product_x_b1 - op_b1.moment;
     contrib_y_b2 <= product_y_b1;
   end
 
@@ -518,7 +520,7 @@ module labeler
   typedef struct packed {
     op_t         op;
     logic [8:0]  asked;
-    logic [28:0] contrib_x;
+    logic [26:0] contrib_x;
     logic [29:0] contrib_y;
   } queued_t;
 
@@ -620,7 +622,7 @@ module labeler
   // the runs lie on one line of one plane.
   logic        acc_pending;
   logic [17:0] acc_weight;
-  logic [28:0] acc_x;
+  logic [26:0] acc_x;
   logic [29:0] acc_y;
   logic [10:0] acc_pixels;
   logic [9:0]  acc_start;
@@ -758,7 +760,7 @@ module labeler
   logic [8:0] result_label;
   logic       comp_survives;
   logic [15:0] base_age;
-  logic [42:0] shift_term;
+  logic [30:0] shift_term;
   logic       touch_first;
 
   assign is_new   = new4_go;
@@ -881,15 +883,15 @@ module labeler
     y_side = use_run ? run_side : comp;
 
     shift_term = '0;
-    if (comp_young && !base_young)
-      shift_term = {1'b0, comp.weight, 12'd0};
-    else if (base_young && !comp_young)
-      shift_term = {1'b0, x_side.weight, 12'd0};
+    if (is_merge && comp_young && !base_young)
+      shift_term = {1'b0, comp.weight};
+    else if (is_merge && base_young && !comp_young)
+      shift_term = {1'b0, x_side.weight};
 
     result          = comp;
     result.weight   = x_side.weight + y_side.weight;
     result.moment_x = x_side.moment_x + y_side.moment_x;
-    result.moment_y = x_side.moment_y + y_side.moment_y + (is_merge ? shift_term : 43'd0);
+    result.moment_y = x_side.moment_y + y_side.moment_y + {shift_term, 12'd0};
     result.pixels   = x_side.pixels + y_side.pixels;
     result.xmin     = x_side.xmin < y_side.xmin ? x_side.xmin : y_side.xmin;
     result.xmax     = x_side.xmax > y_side.xmax ? x_side.xmax : y_side.xmax;

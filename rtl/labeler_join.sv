@@ -65,26 +65,34 @@ module labeler_join
   // one LUT RAM row; five would gain a step on every stall in a dense plane
   localparam int CACHE = 4;
 
-  // line store, two lines of PLANES x 256 runs
-  (* no_rw_check *) logic [28:0] store [2 * PLANES * 256];
+  // line store, two lines of PLANES x 256 runs. Each entry carries whether its
+  // label is that of the entry before it in its plane, so that the ring copies
+  // that only test the bounds need no label.
+  (* no_rw_check *) logic [29:0] store [2 * PLANES * 256];
+  logic [8:0]  store_last [PLANES];
+  logic        store_same;
   logic        parity;
   logic [10:0] fetch_address;
   logic        fetch_issue;
-  logic [28:0] fetch_data;
+  logic [29:0] fetch_data;
+
+  assign store_same = store_data[8:0] == store_last[store_plane];
 
   always_ff @(posedge clk) begin
-    if (store_write)
-      store[{parity, store_plane, store_index}] <= store_data;
+    if (store_write) begin
+      store[{parity, store_plane, store_index}] <= {store_same, store_data};
+      store_last[store_plane] <= store_data[8:0];
+    end
   end
 
   // prefetch of the previous line, a ring of four slots per plane in LUT RAM.
   // Each of the five entries that the tests read has its own copy, read at a
   // registered address.
-  logic [28:0] ring_head0 [16];
-  logic [28:0] ring_next0 [16];
-  logic [28:0] ring_third0 [16];
-  logic [28:0] ring_head1 [16];
-  logic [28:0] ring_next1 [16];
+  logic [29:0] ring_head0 [16];
+  logic [29:0] ring_next0 [16];
+  logic [29:0] ring_third0 [16];
+  logic [29:0] ring_head1 [16];
+  logic [29:0] ring_next1 [16];
   logic [1:0]  ring_start [PLANES];
   logic [3:0]  ring_write_address;
   logic [2:0]  cache_count [PLANES];
@@ -172,7 +180,7 @@ module labeler_join
     logic run_ok;
   } tests_t;
 
-  function automatic tests_t assess(input logic [28:0] head_entry, input logic [28:0] next_entry,
+  function automatic tests_t assess(input logic [19:0] head_entry, input logic [20:0] next_entry,
                                     input logic head_exists, input logic next_exists,
                                     input logic head_fetched, input logic next_fetched,
                                     input logic [9:0] start_less, input logic [10:0] stop_more,
@@ -185,12 +193,12 @@ module labeler_join
     next_here       = next_exists && next_fetched;
     t.head_known    = !head_exists || head_here;
     t.next_known    = !next_exists || next_here;
-    t.head_before   = head_here && head_entry[18:9] < start_less;
-    t.head_overlaps = head_here && {1'b0, head_entry[28:19]} <= stop_more;
-    t.head_beyond   = head_entry[18:9] > run_stop;
-    t.next_overlaps = next_here && {1'b0, next_entry[28:19]} <= stop_more;
-    t.next_beyond   = t.next_overlaps && next_entry[18:9] > run_stop;
-    t.next_same     = t.next_beyond && next_entry[8:0] == head_entry[8:0];
+    t.head_before   = head_here && head_entry[9:0] < start_less;
+    t.head_overlaps = head_here && {1'b0, head_entry[19:10]} <= stop_more;
+    t.head_beyond   = head_entry[9:0] > run_stop;
+    t.next_overlaps = next_here && {1'b0, next_entry[19:10]} <= stop_more;
+    t.next_beyond   = t.next_overlaps && next_entry[9:0] > run_stop;
+    t.next_same     = t.next_beyond && next_entry[20];
     t.overflow      = overflow;
     t.run_ok        = run_ok;
     return t;
@@ -198,8 +206,8 @@ module labeler_join
 
   logic [1:0]  ahead_plane;
   logic        same_plane;
-  logic [28:0] own [3];
-  logic [28:0] other [2];
+  logic [29:0] own [3];
+  logic [29:0] other [2];
   logic [3:0]  own_address [3];
   logic [3:0]  other_address [2];
   logic        own_ok;
@@ -324,19 +332,19 @@ module labeler_join
   assign stay_run = kind == REC_RUN && plane_valid && !plane_runs[run_plane_index][8];
   assign move_run = ahead_kind == REC_RUN && ahead_plane_valid && !ahead_overflow;
 
-  assign stay_held   = assess(own[0], own[1], has_one[run_plane_index], has_two[run_plane_index],
+  assign stay_held   = assess(own[0][28:9], own[1][29:9], has_one[run_plane_index], has_two[run_plane_index],
                               own_count >= 3'd1, own_count >= 3'd2,
                               rec_start_less, rec_stop_more, stop,
                               plane_runs[run_plane_index][8], stay_run);
-  assign stay_popped = assess(own[1], own[2], has_two[run_plane_index], has_three[run_plane_index],
+  assign stay_popped = assess(own[1][28:9], own[2][29:9], has_two[run_plane_index], has_three[run_plane_index],
                               own_count >= 3'd2, own_count >= 3'd3,
                               rec_start_less, rec_stop_more, stop,
                               plane_runs[run_plane_index][8], stay_run);
-  assign move_popped = assess(own[1], own[2], has_two[run_plane_index], has_three[run_plane_index],
+  assign move_popped = assess(own[1][28:9], own[2][29:9], has_two[run_plane_index], has_three[run_plane_index],
                               own_count >= 3'd2, own_count >= 3'd3,
                               ahead_start_less, ahead_stop_more, ahead_stop, ahead_overflow,
                               move_run);
-  assign move_held   = assess(other[0], other[1], has_one[ahead_plane], has_two[ahead_plane],
+  assign move_held   = assess(other[0][28:9], other[1][29:9], has_one[ahead_plane], has_two[ahead_plane],
                               other_count >= 3'd1, other_count >= 3'd2,
                               ahead_start_less, ahead_stop_more, ahead_stop, ahead_overflow,
                               move_run);
