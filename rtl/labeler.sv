@@ -360,8 +360,12 @@ module labeler
   logic [15:0] gap_y;
   logic [12:0] gap_age;
   logic [8:0]  plane_count [PLANES];
-  logic [9:0]  touched_count [4];
-  logic [9:0]  absorbed_count [4];
+  logic [9:0]  touched_count;
+  logic [9:0]  absorbed_count;
+  logic [9:0]  touched_last;
+  logic [9:0]  absorbed_last;
+  logic [9:0]  touched_count_next;
+  logic [9:0]  absorbed_count_next;
 
   // union pipeline
   logic        hold_front;
@@ -1081,10 +1085,14 @@ module labeler
   assign table_data     = table_write ? result_label : compress_data;
 
   assign touched_push          = touch_pending;
-  assign touched_push_address  = {stamp_now, touched_count[stamp_now][8:0]};
+  assign touched_push_address  = {stamp_now, touched_count[8:0]};
   assign touched_push_label    = touch_label;
   assign absorbed_push         = absorb_pending;
-  assign absorbed_push_address = {stamp_now, absorbed_count[stamp_now][8:0]};
+  assign absorbed_push_address = {stamp_now, absorbed_count[8:0]};
+
+  // list lengths of this line and of the line before, which the scan reads
+  assign touched_count_next  = touched_count + 10'(touch_pending);
+  assign absorbed_count_next = absorbed_count + 10'(absorb_pending);
   assign absorbed_push_label   = bus_absorbed;
 
   always_ff @(posedge obj_clk) begin
@@ -1192,8 +1200,8 @@ module labeler
       closing_dropped <= 1'b0;
       dropped_in_line <= 1'b0;
       previous_dropped <= 1'b0;
-      drop_age        <= 13'h1fff;
-      gap_age         <= 13'h1fff;
+      drop_age        <= 13'h1000;
+      gap_age         <= 13'h1000;
       drop_y          <= '0;
       gap_y           <= '0;
       previous_y      <= '0;
@@ -1203,10 +1211,10 @@ module labeler
       scan_start      <= 1'b0;
       forward_flush   <= 1'b0;
       control_write   <= 1'b0;
-      for (int s = 0; s < 4; s++) begin
-        touched_count[s]  <= '0;
-        absorbed_count[s] <= '0;
-      end
+      touched_count   <= '0;
+      absorbed_count  <= '0;
+      touched_last    <= '0;
+      absorbed_last   <= '0;
     end else begin
       line_done      <= 1'b0;
       scan_start     <= 1'b0;
@@ -1217,10 +1225,8 @@ module labeler
         eol_pending <= 1'b1;
       if (drop_now)
         dropped_in_line <= 1'b1;
-      if (touch_pending)
-        touched_count[stamp_now] <= touched_count[stamp_now] + 1'b1;
-      if (absorb_pending)
-        absorbed_count[stamp_now] <= absorbed_count[stamp_now] + 1'b1;
+      touched_count  <= touched_count_next;
+      absorbed_count <= absorbed_count_next;
 
       case (control)
         C_IDLE:
@@ -1232,13 +1238,13 @@ module labeler
           if (eol_dropped || dropped_in_line) begin
             drop_y   <= line_y;
             drop_age <= '0;
-          end else if (drop_age != 13'h1fff) begin
+          end else if (!drop_age[12]) begin
             drop_age <= drop_age + 1'b1;
           end
           if (line_gap) begin
             gap_y   <= line_y;
             gap_age <= '0;
-          end else if (gap_age != 13'h1fff) begin
+          end else if (!gap_age[12]) begin
             gap_age <= gap_age + 1'b1;
           end
           control <= C_TRUNC;
@@ -1287,13 +1293,15 @@ module labeler
 
         C_ROTATE: begin
           scan_slot           <= stamp_now - 2'd1;
-          scan_count          <= touched_count[stamp_now - 2'd1];
-          scan_absorbed_count <= absorbed_count[stamp_now - 2'd1];
+          scan_count          <= touched_last;
+          scan_absorbed_count <= absorbed_last;
           scan_at             <= line_y;
           scan_last           <= previous_y;
           scan_start          <= 1'b1;
-          touched_count[stamp_now + 2'd1]  <= '0;
-          absorbed_count[stamp_now + 2'd1] <= '0;
+          touched_last     <= touched_count_next;
+          absorbed_last    <= absorbed_count_next;
+          touched_count    <= '0;
+          absorbed_count   <= '0;
           stamp_now        <= stamp_now + 2'd1;
           previous_y       <= line_y;
           previous_dropped <= closing_dropped;
