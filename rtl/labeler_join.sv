@@ -146,6 +146,16 @@ module labeler_join
     fetch_address = {!parity, fetch_plane, fetch_pointer[fetch_plane][7:0]};
   end
 
+  // one plane fetches at a time, so its pointer step and its test of two more
+  // runs to fetch are formed once
+  logic [8:0] fetch_at;
+  logic [8:0] fetch_after;
+  logic       fetch_more;
+
+  assign fetch_at    = fetch_pointer[fetch_plane];
+  assign fetch_after = fetch_at + 1'b1;
+  assign fetch_more  = 10'(fetch_at) + 10'd2 < 10'(previous_count[fetch_plane]);
+
   // current record
   logic [1:0]  kind;
   logic [2:0]  plane;
@@ -588,9 +598,9 @@ module labeler_join
           ring_start[p] <= ring_start[p] + 1'b1;
         cache_count[p] <= count;
         if (fetch_issue && fetch_plane == 2'(p)) begin
-          fetch_pointer[p] <= fetch_pointer[p] + 1'b1;
+          fetch_pointer[p] <= fetch_after;
           fetch_left[p]    <= fetch_two[p];
-          fetch_two[p]     <= 10'(fetch_pointer[p]) + 10'd2 < 10'(previous_count[p]);
+          fetch_two[p]     <= fetch_more;
           inflight[p]      <= inflight[p] + 1'b1 - (push_here ? 2'd1 : 2'd0);
         end else if (push_here) begin
           inflight[p] <= inflight[p] - 1'b1;
