@@ -643,6 +643,10 @@ module labeler
     if (clear) begin
       valid3      <= 1'b0;
       acc_pending <= 1'b0;
+      acc_weight  <= '0;
+      acc_x       <= '0;
+      acc_y       <= '0;
+      acc_pixels  <= '0;
     end else begin
       valid3 <= pop || flush_go;
       flush3 <= flush_go;
@@ -672,16 +676,22 @@ module labeler
 
       if (pop && op2.defer) begin
         acc_pending <= 1'b1;
-        acc_weight  <= acc_pending ? acc_weight + op2.weight : op2.weight;
-        acc_x       <= acc_pending ? acc_x + contrib_x2 : contrib_x2;
-        acc_y       <= acc_pending ? acc_y + contrib_y2 : contrib_y2;
-        acc_pixels  <= acc_pending ? acc_pixels + pixels2 : pixels2;
+        acc_weight  <= acc_weight + op2.weight;
+        acc_x       <= acc_x + contrib_x2;
+        acc_y       <= acc_y + contrib_y2;
+        acc_pixels  <= acc_pixels + pixels2;
         acc_stop    <= op2.stop;
         if (!acc_pending)
           acc_start <= op2.start;
       end
-      if (flush_go)
+      // the sums restart from zero, which a flush leaves behind
+      if (flush_go) begin
         acc_pending <= 1'b0;
+        acc_weight  <= '0;
+        acc_x       <= '0;
+        acc_y       <= '0;
+        acc_pixels  <= '0;
+      end
     end
   end
 
