@@ -98,7 +98,7 @@ module labeler_join
   logic [2:0]  cache_count [PLANES];
   logic [1:0]  inflight [PLANES];
   logic [8:0]  fetch_pointer [PLANES];
-  logic [8:0]  previous_count [PLANES];
+  logic [8:0]  two_left_at [PLANES];
   logic        fetch_left [PLANES];
   logic        fetch_two [PLANES];
   logic [8:0]  remaining [PLANES];
@@ -146,15 +146,14 @@ module labeler_join
     fetch_address = {!parity, fetch_plane, fetch_pointer[fetch_plane][7:0]};
   end
 
-  // one plane fetches at a time, so its pointer step and its test of two more
-  // runs to fetch are formed once
+  // one plane fetches at a time, so its pointer step is formed once. A plane
+  // that had two runs left to fetch keeps two after this fetch unless its
+  // pointer reaches the count less two, which takes an equality test only.
   logic [8:0] fetch_at;
   logic [8:0] fetch_after;
-  logic       fetch_more;
 
   assign fetch_at    = fetch_pointer[fetch_plane];
   assign fetch_after = fetch_at + 1'b1;
-  assign fetch_more  = 10'(fetch_at) + 10'd2 < 10'(previous_count[fetch_plane]);
 
   // current record
   logic [1:0]  kind;
@@ -538,7 +537,7 @@ module labeler_join
         ring_start[p]     <= '0;
         inflight[p]       <= '0;
         fetch_pointer[p]  <= '0;
-        previous_count[p] <= '0;
+        two_left_at[p] <= '0;
         fetch_left[p]     <= 1'b0;
         fetch_two[p]      <= 1'b0;
         plane_runs[p]     <= '0;
@@ -600,7 +599,7 @@ module labeler_join
         if (fetch_issue && fetch_plane == 2'(p)) begin
           fetch_pointer[p] <= fetch_after;
           fetch_left[p]    <= fetch_two[p];
-          fetch_two[p]     <= fetch_more;
+          fetch_two[p]     <= fetch_two[p] && fetch_pointer[p] != two_left_at[p];
           inflight[p]      <= inflight[p] + 1'b1 - (push_here ? 2'd1 : 2'd0);
         end else if (push_here) begin
           inflight[p] <= inflight[p] - 1'b1;
@@ -615,7 +614,7 @@ module labeler_join
         for (int p = 0; p < PLANES; p++) begin
           cache_count[p]    <= '0;
           fetch_pointer[p]  <= '0;
-          previous_count[p] <= line_count[p];
+          two_left_at[p] <= line_count[p] - 9'd2;
           fetch_left[p]     <= line_count[p] != 9'd0;
           fetch_two[p]      <= line_count[p] > 9'd1;
           remaining[p]      <= line_count[p];
