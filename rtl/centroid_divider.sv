@@ -129,6 +129,8 @@ module centroid_divider #(
   logic [29:0]  remainder_y;
   logic [21:0]  quotient_y;
   logic [3:0]   origin;
+  logic [17:0]  centroid_x;
+  logic [20:0]  rounded_y;
   logic [23:0]  centroid_y;
 
   logic [30:0]  trial_x;
@@ -159,7 +161,7 @@ module centroid_divider #(
             step        <= '0;
             if (head.tick) begin
               quotient_x  <= '0;
-              quotient_y  <= {2'd0, head.first[11:0], 8'd0};
+              quotient_y  <= {1'b0, head.first[11:0], 9'd0};
               work.plane  <= 3'd7;
               work.first  <= '0;
               work.height <= '0;
@@ -192,10 +194,6 @@ module centroid_divider #(
         SEND:
           if (!obj_valid) begin
             obj_valid <= 1'b1;
-            if (!work.tick) begin
-              quotient_x <= {1'b0, quotient_x[18:1] + 18'(quotient_x[0])};
-              quotient_y <= {1'b0, quotient_y[21:1] + 21'(quotient_y[0])};
-            end
           end else if (obj_ready) begin
             obj_valid <= 1'b0;
             state     <= IDLE;
@@ -206,13 +204,17 @@ module centroid_divider #(
     end
   end
 
-  // object record, ticks carry zeros in every field but plane and cy
-  assign centroid_y = {origin + 4'(quotient_y[20]), quotient_y[19:0]};
-  assign obj_data   = {work.plane, centroid_y, quotient_x[17:0], work.weight, work.pixels, work.xmin,
+  // object record, ticks carry zeros in every field but plane and cy. The
+  // quotients are rounded on the way out, and a tick's line is loaded one bit
+  // up with a zero rounding bit.
+  assign centroid_x = quotient_x[18:1] + 18'(quotient_x[0]);
+  assign rounded_y  = quotient_y[21:1] + 21'(quotient_y[0]);
+  assign centroid_y = {origin + 4'(rounded_y[20]), rounded_y[19:0]};
+  assign obj_data   = {work.plane, centroid_y, centroid_x, work.weight, work.pixels, work.xmin,
                      work.xmax, work.first, work.height, work.flags, 11'd0};
 
   logic unused_bits;
-  assign unused_bits = &{1'b0, work.moment_x, work.moment_y, quotient_x[18], quotient_y[21]};
+  assign unused_bits = &{1'b0, work.moment_x, work.moment_y};
 
   // taken a cycle late, which only delays the drop decision of the labeler
   always_ff @(posedge clk)
