@@ -528,16 +528,20 @@ module labeler
     logic [29:0] contrib_y;
   } queued_t;
 
-  queued_t     waiting_data [8];
-  logic [8:0]  waiting_label [8];
-  logic        waiting_root [8];
+  // six places hold the four finds in flight and two more, which is as fast
+  // as eight on every bench case
+  localparam int WAITING = 6;
+
+  queued_t     waiting_data [WAITING];
+  logic [8:0]  waiting_label [WAITING];
+  logic        waiting_root [WAITING];
   logic [2:0]  waiting_write;
   logic [2:0]  waiting_read;
   logic [3:0]  waiting_count;
   queued_t     head;
 
   assign take = op_valid && !walking
-                && 32'(waiting_count) + 32'(valid_a1) + 32'(valid_a2) + 32'(valid_b1) + 32'(valid_b2) < 8;
+                && 32'(waiting_count) + 32'(valid_a1) + 32'(valid_a2) + 32'(valid_b1) + 32'(valid_b2) < WAITING;
   assign head = waiting_data[waiting_read];
   assign pop  = front_go && valid2 && !flush2;
 
@@ -546,8 +550,17 @@ module labeler
   assign asked2     = head.asked;
   assign contrib_x2 = head.contrib_x;
   assign contrib_y2 = head.contrib_y;
-  assign label2     = waiting_label[waiting_read];
-  assign root_ok2   = waiting_root[waiting_read];
+  // the places are selected by compares, so that no storage is inferred for
+  // the two pointer values that never occur
+  always_comb begin
+    label2   = waiting_label[0];
+    root_ok2 = waiting_root[0];
+    for (int i = 1; i < WAITING; i++)
+      if (waiting_read == 3'(i)) begin
+        label2   = waiting_label[i];
+        root_ok2 = waiting_root[i];
+      end
+  end
 
   always_ff @(posedge obj_clk) begin
     if (valid_b2)
@@ -577,7 +590,7 @@ module labeler
       waiting_count <= '0;
       walk_state  <= W_ISSUE;
     end else begin
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < WAITING; i++) begin
         if (bus_merge && waiting_label[i] == bus_absorbed) begin
           waiting_label[i] <= bus_survivor;
           waiting_root[i]  <= 1'b1;
@@ -600,23 +613,29 @@ module labeler
         default: begin
           walk_state <= W_ISSUE;
           if (!(bus_merge && label2 == bus_absorbed)) begin
-            if (walk_root)
-              waiting_root[waiting_read] <= 1'b1;
-            else
-              waiting_label[waiting_read] <= snoop(snoop(walk_parent, walk_merge, walk_absorbed,
-                                                     walk_survivor),
-                                               bus_merge, bus_absorbed, bus_survivor);
+            for (int i = 0; i < WAITING; i++)
+              if (waiting_read == 3'(i)) begin
+                if (walk_root)
+                  waiting_root[i] <= 1'b1;
+                else
+                  waiting_label[i] <= snoop(snoop(walk_parent, walk_merge, walk_absorbed,
+                                                  walk_survivor),
+                                            bus_merge, bus_absorbed, bus_survivor);
+              end
           end
         end
       endcase
 
       if (valid_b2) begin
-        waiting_label[waiting_write] <= snoop(label_b2, bus_merge, bus_absorbed, bus_survivor);
-        waiting_root[waiting_write]  <= root_b2;
-        waiting_write              <= waiting_write + 1'b1;
+        for (int i = 0; i < WAITING; i++)
+          if (waiting_write == 3'(i)) begin
+            waiting_label[i] <= snoop(label_b2, bus_merge, bus_absorbed, bus_survivor);
+            waiting_root[i]  <= root_b2;
+          end
+        waiting_write              <= waiting_write == 3'(WAITING - 1) ? '0 : waiting_write + 1'b1;
       end
       if (pop)
-        waiting_read <= waiting_read + 1'b1;
+        waiting_read <= waiting_read == 3'(WAITING - 1) ? '0 : waiting_read + 1'b1;
       waiting_count <= waiting_count + (valid_b2 ? 4'd1 : 4'd0) - (pop ? 4'd1 : 4'd0);
     end
   end
