@@ -185,6 +185,33 @@ def deep_find():
     return case
 
 
+def deep_find_places():
+    """The deep_find pattern twelve times along the line, each after a different
+    number of single-pixel runs, and again 30 lines later in another plane, so
+    that the walks fall on every place of the find queue."""
+    case = Case("deep_find_places")
+    strip = Strip()
+    for plane, step, dy in ((0, 1, 0), (2, 5, 30)):
+        for copy in range(12):
+            x = 30 + 80 * copy
+            for extra in range(copy * step % 12):
+                strip.put(221 + dy, x - 24 + 2 * extra, plane, 90)
+            for y in range(210 + dy, 221 + dy):
+                strip.span(y, x + 40, x + 50, plane, 70)
+            for y in range(212 + dy, 221 + dy):
+                strip.span(y, x + 20, x + 30, plane, 70)
+            strip.span(215 + dy, x, x + 12, plane, 70)
+            for y in range(216 + dy, 220 + dy):
+                strip.span(y, x, x + 5, plane, 70)
+                strip.span(y, x + 10, x + 12, plane, 70)
+            strip.span(220 + dy, x, x + 5, plane, 70)
+            strip.span(220 + dy, x + 10, x + 50, plane, 70)
+            for y in range(221 + dy, 226 + dy):
+                strip.span(y, x, x + 5, plane, 70)
+    case.strip(strip, 208, 260)
+    return case
+
+
 def planes_overlap():
     case = Case("planes_overlap", seed=3)
     strip = Strip()
@@ -485,5 +512,5 @@ def all_cases():
         height_limit(), rate_bars(), rate_one_plane(), rate_bricks(), rate_skips(), chains(),
         queue_overload(), abort_case(),
         random_blobs(11), random_blobs(12), random_blobs(13, ready=35),
-        random_dense(41), random_dense(42, ready=50),
+        random_dense(41), random_dense(42, ready=50), deep_find_places(),
     ]
