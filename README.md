@@ -97,8 +97,8 @@ camera, at a third above the unit's clock.
 | Whole design with capture routed | all clocks, two seeds | not met: on seed 1 (`pnr_hf1`) the heap placement was routed for 3,768 s and still had 219,208 arcs to route, with the router slowing to 195 s per 1,000 iterations; on seed 2 (`pnr_hf2`) the heap placer had not finished its analytic placement after 70 minutes; the static placements of seeds 1 and 2 were stopped with over 310,000 arcs left | `runs/pnr-r7-full.md`, commit 5aeb204 |
 | Camera link out of context | 187 and 133 MHz | met, cam_clk 208.81 and 225.84 MHz, pix_clk 158.48 and 150.53 MHz on seeds 1 and 2 | `runs/ooc-camera_link.md`, commit edee134 |
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 167.2 (164.6 on seed 2), 169.1 MHz | `runs/ooc-*.md` |
-| Labeler out of context | 100 MHz | met, 104.16, 107.53, 105.88 and 109.28 MHz on seeds 1 to 4 | `runs/ooc-labeler.md`, commit e7e9714 |
-| Labeler rate at the shortest line period | 480 obj_clk cycles a line | met, longest bench line 392 cycles (dense cases) | `make -C tests/unit/labeler test` |
+| Labeler out of context | 100 MHz | met, 104.28 and 115.69 MHz on seeds 1 and 2 | `runs/ooc-labeler.md`, commit e7624e8 |
+| Labeler rate at the shortest line period | 480 obj_clk cycles a line | met, longest bench line 396 cycles (dense cases) | `make -C tests/unit/labeler test` at commit 2de516d |
 | Matcher out of context | 100 MHz | met, 131.46 and 125.23 MHz | `runs/ooc-matcher.md` |
 | Register read-back of 13 ports, register engine | 133, 167 MHz | met, 199.16 and 199.76 MHz; 185.43 and 184.23 MHz | `tests/unit/regbus/ooc.sh` |
 | Ethernet out of context | 167 MHz | not met on the merged unit, which was not timed; 170.24 and 162.63 MHz with the engine and read-back changes alone, 155.2 and 153.1 MHz with the capture readout alone (receive FIFO read side) | `runs/ooc-eth_subsystem.md` |
@@ -215,3 +215,7 @@ camera, at a third above the unit's clock.
 - The matcher (2,292 LUT-equivalents per camera against 1,800), the labeler
   and the camera link remain over their shares after their reductions, with
   the causes in `runs/unit-table.md`.
+- The labeler bench cannot see the line store's repeated-label flag: forced to
+  zero, it only makes the joiner issue one more join of a run to a component
+  that the run has already joined, and every case still passes. No bench case
+  walks a find from places 1 or 4 of the find queue (`runs/ooc-labeler.md`).

@@ -425,3 +425,217 @@ ports of their own.
 Hold time was not examined. The ports carry no input or output delay. The
 whole design was not placed or routed with the new labeler. The two long
 top-level cases and the four-state run were not run.
+
+# Smaller labeler for the whole-design fit
+
+The whole design at 96d1e81 packed into 93% of the device's TRELLIS_COMB and
+did not route in the time available, and the labeler was its largest unit.
+This round took the unit's logic and LUT RAM down at the causes listed above,
+with the objects unchanged bit for bit. LUT RAM is counted here at six LUT
+positions (two slices in RAM mode and the TRELLIS_RAMW slice that carries the
+write address and data), so "LUT-equivalent at six" is LUT4 + 2 CCU2C + 6
+TRELLIS_DPR16X4. The unit table's count, with LUT RAM at four, is given beside
+it.
+
+## Changes
+
+| Change | Commit | LUT4 | CCU2C | LUT RAM | FF | DP16KD | LUT-eq. at four | at six |
+|---|---|---|---|---|---|---|---|---|
+| Start | 96d1e81 | 4,413 | 634 | 233 | 3,695 | 16 | 6,613 | 7,079 |
+| Divider queue's wide fields in block RAM, prefetch ring of four slots a plane | efd62ba | 4,143 | 633 | 157 | 3,687 | 20 | 6,037 | 6,351 |
+| Repeated-label flag in the line store, 27-bit run x moment, 31-bit origin shift, 4-bit origin add | f4515f3 | 4,124 | 632 | 153 | 3,679 | 20 | 6,000 | 6,306 |
+| List lengths of two lines in registers, ages saturating at 4,096 | eb23f35 | 3,889 | 618 | 153 | 3,637 | 20 | 5,737 | 6,043 |
+| Fetch pointer step and two-runs test formed once (taken back in part below) | 4ee60ae | 3,844 | 573 | 153 | 3,637 | 20 | 5,602 | 5,908 |
+| Deferred-run sums cleared by synchronous reset | 23217e8 | 3,754 | 573 | 153 | 3,637 | 20 | 5,512 | 5,818 |
+| Two-runs test by equality per plane | 9fd4176 | 3,846 | 563 | 153 | 3,637 | 20 | 5,584 | 5,890 |
+| Quotients rounded on the way out | 2e79a2c | 3,770 | 562 | 153 | 3,637 | 20 | 5,506 | 5,812 |
+| Six find queue places instead of eight | e7624e8 | 3,662 | 564 | 153 | 3,617 | 20 | 5,402 | 5,708 |
+
+Every row is the flat `synth_ecp5 -nowidelut` of the unit, the same commands
+as `tests/unit/labeler/ooc.sh`. The two multipliers did not change.
+
+The divider queue keeps its weight, moments, pixel count, plane, flags and
+tick bit (143 bits) in four DP16KD, read at the address of the following
+cycle, and the first line, height and x extent in LUT RAM. An entry counts
+for the divider a cycle after it is written, once the block RAM has read it
+back, so an object that finds the queue empty leaves a cycle later than before.
+The 16 places and the drop rule are unchanged. This took 36 LUT RAM.
+
+The joiner's prefetch ring holds four entries a plane instead of five in a
+ring of eight, so each of its five copies is one LUT RAM row deep. This took 40
+LUT RAM and the 2:1 read muxes of the 32-word rings, and costs rate, which
+stays within the 480-cycle budget:
+
+| Bench case | Longest line at 96d1e81 | Longest line at e7624e8 |
+|---|---|---|
+| `rate_bars` | 289 | 301 |
+| `rate_one_plane` | 277 | 360 |
+| `rate_bricks` | 277 | 361 |
+| `rate_skips` | 311 | 324 |
+| `dense_41_ready100` | 389 | 390 |
+| `dense_42_ready50` | 392 | 396 |
+
+Each entry of the line store now carries whether its label is that of the
+entry before it in its plane, formed as the run is stored. The joiner's
+"next has the same label" test reads this bit, so the copies of the ring that
+are only tested against the bounds hold no label, and three 9-bit compares
+went.
+
+The other changes need no new state:
+
+- The moment about x = 0 of a run is at most 255 x (0 + ... + 1,023), below
+  2^27, so the product `(end + 1) x W` is kept to 27 bits and the run's x
+  moment travels in 27 bits through the find queue and the deferred sums.
+- The origin shift `W << 12` is added to the top 31 bits of My only, and cy
+  adds the origin to the top four bits of the quotient.
+- The touched and absorbed lists still have four line slots, but only the
+  lengths of the current and the previous line are ever read, so they are two
+  registers each instead of four slots with an indexed add.
+- The gap and drop ages are only compared against 4,095, so they stop at
+  4,096 instead of 8,191.
+- The deferred-run sums are cleared by the flip-flops' synchronous reset at
+  each flush instead of being selected against the first run.
+- The quotients are rounded by adders on the output instead of by a last
+  register step, and a line tick loads its line one bit up with a clear
+  rounding bit. The matcher registers cx and cy as they arrive.
+- The find queue in front of the stalling stage has six places. With four
+  finds in flight, six are as fast as eight on every bench case, and five
+  would lengthen `rate_bars` to 339 cycles. The places are selected by compares
+  on the pointers, since an indexed array of six was built with eight.
+
+Forming the fetch pointer step and the test for two more runs once, after the
+choice of the fetching plane, put the 10-bit compare behind the plane choice
+and failed seed 1 (97.96 MHz). The test is now an equality per plane: a plane
+that had two runs left to fetch keeps two unless its pointer reaches its run
+count less two, stored at the line end. The pointer step stays shared.
+
+Two rewrites of the execute stage were synthesized and dropped because ABC
+gave the same count: taking the run on the x side for a first join to comp
+(7 LUT4 more), and moving the run's origin shift into the merge shift term
+(11 LUT-equivalents more).
+
+## Resources
+
+Per part, from the synthesis with the hierarchy kept (`parts.txt` of
+`ooc.sh`):
+
+| Part | LUT4 | CCU2C | FF | LUT RAM | DP16KD |
+|---|---|---|---|---|---|
+| `labeler`, own logic | 3,195 to 2,755 | 376 to 361 | 3,162 to 3,090 | 107 to 106 | 12 |
+| `labeler_join` | 945 to 752 | 192 to 137 | 331 to 322 | 80 to 37 | 4 |
+| `centroid_divider` | 246 to 200 | 66 | 238 to 239 | 48 to 12 | 0 to 4 |
+| whole unit | 4,386 to 3,707 | 634 to 564 | 3,731 to 3,651 | 235 to 155 | 16 to 20 |
+
+The figures run from 96d1e81 to e7624e8. The flat synthesis below, which is
+what the top-level flow builds and what is placed and routed, merges a little
+more logic across the parts.
+
+| Count (flat) | 96d1e81 | e7624e8 |
+|---|---|---|
+| LUT4 | 4,413 | 3,662 |
+| CCU2C | 634 | 564 |
+| TRELLIS_DPR16X4 | 233 | 153 |
+| TRELLIS_FF | 3,695 | 3,617 |
+| DP16KD, MULT18X18D | 16, 2 | 20, 2 |
+| LUT-equivalent at four | 6,613 | 5,402 |
+| LUT-equivalent at six | 7,079 | 5,708 |
+| TRELLIS_COMB after packing (nextpnr, seed 1) | 7,473 | 6,050 |
+| TRELLIS_RAMW after packing | 233 | 153 |
+
+The LUT RAM that remains: the completed-record queue (48, 4 x 190 bits), the
+find queue's records (29), the five ring copies (36), the intake records (16),
+the divider queue's narrow fields (12), the event counters (8), the line
+store's last labels (3) and the truncation list (3).
+
+## Timing
+
+| RTL | Seed 1 | Seed 2 | TRELLIS_COMB | Worst path |
+|---|---|---|---|---|
+| 96d1e81, start | 105.19 | 101.76 | 7,473 | seed 1: joiner tests into `head_overlaps` |
+| efd62ba | 105.10 | 107.79 | 6,745 | not recorded |
+| f4515f3 | 104.30 | 99.49 | 6,700 | seed 2: find queue read pointer, root flag, pop, deferred-sum enables |
+| 4ee60ae | 97.96 | 103.14 | 6,258 | seed 1: plane choice, pointer mux, shared fetch compare into `fetch_two` |
+| 9fd4176 | 102.69 | 101.20 | 6,232 | not recorded |
+| e7624e8 | 104.28 | 115.69 | 6,050 | see below |
+
+Frequencies are obj_clk Fmax in MHz from nextpnr-ecp5 `--85k --package CABGA756
+--speed 8 --out-of-context --placer static --freq 100`, seeds 1 and 2. The run
+at f4515f3 missed 100 MHz on seed 2 by 0.05 ns on a path that this round did
+not change, within the seed spread noted above.
+
+At e7624e8 (`make -C tests/unit/labeler ooc`, the same figures as the run
+of the same netlist above):
+
+```
+Info: Max frequency for clock 'obj_clk': 104.28 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'obj_clk': 115.69 MHz (PASS at 100.00 MHz)
+Info:          TRELLIS_FF:    3617/  83640     4%
+Info:        TRELLIS_COMB:    6050/  83640     7%
+Info:        TRELLIS_RAMW:     153/  10455     1%
+```
+
+On seed 1 the worst path runs from the joiner's `emitted` flag through the
+decision and the next tests into `head_before` (9.59 ns, 7.03 ns of it
+routing). On seed 2 it runs from `comp_age` through the survivor test and the
+merge-table write data into `merge_check` (8.64 ns).
+
+## Still over
+
+At e7624e8 the unit is 5,708 LUT-equivalents counted with LUT RAM at six,
+against 5,400, and 5,402 counted as in the unit table (LUT RAM at four),
+against the requirements' share of 5,200. The block RAM count is 20 against
+11. The remaining logic, grouped by the registers that each LUT feeds:
+
+| Part | LUT-equivalent (LUT4 + 2 CCU2C) |
+|---|---|
+| execute stage into `comp` | 1,027 |
+| joiner's registered tests (four sets of compares and their choice) | about 380 |
+| emission slot: flags, height, size test | 225 |
+| register read-back and event counters | 202 |
+| divider quotients, with the rounding | 192 |
+| intake places | 153 |
+| find queue labels, root flags and read pointer | 147 |
+
+The grouping follows each LUT to the registers it feeds and splits shared
+LUTs between them, so it is approximate.
+
+The execute stage is a four-way one-hot choice of 180-bit records in front of
+the adders (about three LUT4 a bit) and the 43-bit three-operand My sum, which
+the forwarding of `comp`, `wrote` and `history` needs as long as the moment
+RAM is read two cycles before the execute and written one cycle after it.
+
+The largest LUT RAM is the completed-record queue. One way to remove most of
+it, not made in this round: write the wide fields of each completed record
+from the moment RAM straight into the divider's block RAMs as a 512-entry ring
+indexed by arrival, keep only the fields that the emission slot tests in the
+record queue, and let the divider queue carry the ring index. That saves about
+26 LUT RAM (156 LUT positions) and the emission slot's wide register, but
+small objects keep arriving while a stalled output holds queued objects, so
+the scan must be held off before the ring wraps onto a queued record, and that
+hold-off needs a bench case of its own.
+
+## Checks
+
+- `make -C tests/unit/labeler test`: 26 cases pass at 2de516d, which adds the
+  case `deep_find_places` (the deep find pattern 24 times, after different
+  numbers of single-pixel runs, in two planes 30 lines apart). It passes on
+  the RTL at 96d1e81 too. Dropping the walk result for one find queue place
+  fails it for places 0, 2, 3 and 5, and no bench case puts a walked entry on
+  places 1 or 4.
+- Reading the divider queue's block RAM without waiting for the write, planted
+  by hand, fails every case.
+- A repeated-label flag forced to zero, planted by hand, passes every case:
+  without it the joiner issues one more join of a run to a component that it
+  has already joined, which changes no object. The bench cannot see a fault
+  there, only the rate.
+- `make -C tests/unit/labeler lint` and `make lint` (Verilator, Icarus and
+  Yosys `read_slang`): pass at 2de516d.
+- `RMC_JOBS=3 RMC_BUILD_JOBS=3 python -m pytest -q -p no:xdist tests/test_top.py`
+  at 2de516d: 38 passed, the four long cases skipped, and `r2_3_loss_flag`
+  reported as an expected failure, as before this round (924 s).
+
+## Not checked
+
+Hold time was not examined, and the ports carry no input or output delay. The
+whole design was not placed or routed with this labeler. The long top-level
+cases were not run.
