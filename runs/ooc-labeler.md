@@ -542,6 +542,14 @@ more logic across the parts.
 | TRELLIS_COMB after packing (nextpnr, seed 1) | 7,473 | 6,050 |
 | TRELLIS_RAMW after packing | 233 | 153 |
 
+The whole design at 2de516d (`make synth`, then `scripts/unit_table.py`)
+counts for the four labelers 14,416 LUT4, 2,257 CCU2C, 14,157 TRELLIS_FF, 576
+TRELLIS_DPR16X4, 80 DP16KD and 8 MULT18X18D, which is 21,234 LUT-equivalents
+at four (5,309 per camera) and 22,386 at six (5,597 per camera). At 5aeb204
+the same count was 26,011 at four and 27,763 at six. The whole design's
+synthesis keeps nine LUT RAM a camera fewer than the unit alone. It was not
+placed or routed.
+
 The LUT RAM that remains: the completed-record queue (48, 4 x 190 bits), the
 find queue's records (29), the five ring copies (36), the intake records (16),
 the divider queue's narrow fields (12), the event counters (8), the line
