@@ -388,8 +388,7 @@ module labeler
   logic [8:0]  asked2;
   logic        root_ok2;
   logic [26:0] contrib_x2, contrib_x3, contrib_x4;
-  logic [29:0] contrib_y2, contrib_y3, contrib_y4;
-  logic [30:0] contrib_step4;
+  logic [29:0] contrib_y4;
   logic [10:0] pixels3, pixels4;
   logic [9:0]  span_start3, span_start4;
   logic [9:0]  span_stop3, span_stop4;
@@ -469,9 +468,7 @@ module labeler
   logic [8:0]  address_b2;
   logic        root_b2;
   logic [26:0] product_x_b1;
-  logic [29:0] product_y_b1;
   logic [26:0] contrib_x_b2;
-  logic [29:0] contrib_y_b2;
 
   assign found_a2 = snoop(merge_a2 && (asked_a2 == absorbed_a2 || parent_a2 == absorbed_a2)
                           ? survivor_a2 : parent_a2, bus_merge, bus_absorbed, bus_survivor);
@@ -504,7 +501,6 @@ module labeler
     asked_b1     <= asked_a2;
     label_b1     <= found_a2;
     product_x_b1 <= 27'((29'(op_a2.stop) + 29'd1) * 29'(op_a2.weight));
-    product_y_b1 <= 30'(30'(line_y[11:0]) * 30'(op_a2.weight));
 
     op_b2        <= op_b1;
     asked_b2     <= asked_b1;
@@ -516,7 +512,6 @@ module labeler
     // the moment about x = 0 of a run is below 2^27, so the product is needed
     // only to that width
     contrib_x_b2 <= product_x_b1 - op_b1.moment;
-    contrib_y_b2 <= product_y_b1;
   end
 
   // queue between the find and the stage that can stall. Its labels follow every
@@ -525,7 +520,6 @@ module labeler
     op_t         op;
     logic [8:0]  asked;
     logic [26:0] contrib_x;
-    logic [29:0] contrib_y;
   } queued_t;
 
   // six places hold the four finds in flight and two more, which is as fast
@@ -549,7 +543,6 @@ module labeler
   assign op2        = head.op;
   assign asked2     = head.asked;
   assign contrib_x2 = head.contrib_x;
-  assign contrib_y2 = head.contrib_y;
   // the places are selected by compares, so that no storage is inferred for
   // the two pointer values that never occur
   always_comb begin
@@ -564,7 +557,7 @@ module labeler
 
   always_ff @(posedge obj_clk) begin
     if (valid_b2)
-      waiting_data[waiting_write] <= {op_b2, asked_b2, contrib_x_b2, contrib_y_b2};
+      waiting_data[waiting_write] <= {op_b2, asked_b2, contrib_x_b2};
   end
 
   // walk: wait for the find to leave the root-test port, read, capture, test
@@ -646,7 +639,6 @@ module labeler
   logic        acc_pending;
   logic [17:0] acc_weight;
   logic [26:0] acc_x;
-  logic [29:0] acc_y;
   logic [10:0] acc_pixels;
   logic [9:0]  acc_start;
   logic [9:0]  acc_stop;
@@ -664,7 +656,6 @@ module labeler
       acc_pending <= 1'b0;
       acc_weight  <= '0;
       acc_x       <= '0;
-      acc_y       <= '0;
       acc_pixels  <= '0;
     end else begin
       valid3 <= pop || flush_go;
@@ -675,7 +666,6 @@ module labeler
         new3        <= label_next;
         exhausted3  <= op2.kind == OP_NEW && !label_available;
         contrib_x3  <= contrib_x2;
-        contrib_y3  <= contrib_y2;
         pixels3     <= pixels2;
         span_start3 <= op2.start;
         span_stop3  <= op2.stop;
@@ -687,7 +677,6 @@ module labeler
         op3.weight  <= acc_weight;
         exhausted3  <= 1'b0;
         contrib_x3  <= acc_x;
-        contrib_y3  <= acc_y;
         pixels3     <= acc_pixels;
         span_start3 <= acc_start;
         span_stop3  <= acc_stop;
@@ -697,7 +686,6 @@ module labeler
         acc_pending <= 1'b1;
         acc_weight  <= acc_weight + op2.weight;
         acc_x       <= acc_x + contrib_x2;
-        acc_y       <= acc_y + contrib_y2;
         acc_pixels  <= acc_pixels + pixels2;
         acc_stop    <= op2.stop;
         if (!acc_pending)
@@ -708,8 +696,7 @@ module labeler
         acc_pending <= 1'b0;
         acc_weight  <= '0;
         acc_x       <= '0;
-        acc_y       <= '0;
-        acc_pixels  <= '0;
+          acc_pixels  <= '0;
       end
     end
   end
@@ -767,8 +754,9 @@ module labeler
       new4            <= new3;
       exhausted4      <= exhausted3;
       contrib_x4      <= contrib_x3;
-      contrib_y4      <= contrib_y3;
-      contrib_step4   <= {1'b0, contrib_y3} + {op3.weight, 12'd0};
+      // every run of a line, and so every deferred sum, has the same line
+      // offset, so the y moment of a flush is the offset times its weight
+      contrib_y4      <= 30'(30'(line_y[11:0]) * 30'(op3.weight));
       pixels4         <= pixels3;
       span_start4     <= span_start3;
       span_stop4      <= span_stop3;
@@ -909,17 +897,21 @@ module labeler
     run_side          = EMPTY;
     run_side.weight   = 30'(op4.weight);
     run_side.moment_x = 40'(contrib_x4);
-    run_side.moment_y = is_new || base_young ? 43'(contrib_y4) : 43'(contrib_step4);
+    run_side.moment_y = 43'(contrib_y4);
     run_side.pixels   = 22'(pixels4);
     run_side.xmin     = span_start4;
     run_side.xmax     = span_stop4;
     y_side = use_run ? run_side : comp;
 
+    // a run on the line after its root's origin block, or the younger record
+    // of a merge, moves up by its weight times 4096
     shift_term = '0;
     if (is_merge && comp_young && !base_young)
       shift_term = {1'b0, comp.weight};
     else if (is_merge && base_young && !comp_young)
       shift_term = {1'b0, x_side.weight};
+    else if (run4_go && !is_new && !base_young)
+      shift_term = 31'(op4.weight);
 
     result          = comp;
     result.weight   = x_side.weight + y_side.weight;
