@@ -97,8 +97,8 @@ camera, at a third above the unit's clock.
 | Whole design with capture routed | all clocks, two seeds | not met: on seed 1 (`pnr_hf1`) the heap placement was routed for 3,768 s and still had 219,208 arcs to route, with the router slowing to 195 s per 1,000 iterations; on seed 2 (`pnr_hf2`) the heap placer had not finished its analytic placement after 70 minutes; the static placements of seeds 1 and 2 were stopped with over 310,000 arcs left | `runs/pnr-r7-full.md`, commit 5aeb204 |
 | Camera link out of context | 187 and 133 MHz | met, cam_clk 208.81 and 225.84 MHz, pix_clk 158.48 and 150.53 MHz on seeds 1 and 2 | `runs/ooc-camera_link.md`, commit edee134 |
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 167.2 (164.6 on seed 2), 169.1 MHz | `runs/ooc-*.md` |
-| Labeler out of context | 100 MHz | met, 104.28 and 115.69 MHz on seeds 1 and 2 | `runs/ooc-labeler.md`, commit e7624e8 |
-| Labeler rate at the shortest line period | 480 obj_clk cycles a line | met, longest bench line 396 cycles (dense cases) | `make -C tests/unit/labeler test` at commit 2de516d |
+| Labeler out of context | 100 MHz | met, 110.96 and 105.91 MHz on seeds 1 and 2 | `runs/ooc-labeler.md`, commit 9c17695 |
+| Labeler rate at the shortest line period | 480 obj_clk cycles a line | met, longest bench line 396 cycles (dense cases) | `make -C tests/unit/labeler test` at commit 9c17695 |
 | Matcher out of context | 100 MHz | met, 131.46 and 125.23 MHz | `runs/ooc-matcher.md` |
 | Register read-back of 13 ports, register engine | 133, 167 MHz | met, 199.16 and 199.76 MHz; 185.43 and 184.23 MHz | `tests/unit/regbus/ooc.sh` |
 | Ethernet out of context | 167 MHz | not met on the merged unit, which was not timed; 170.24 and 162.63 MHz with the engine and read-back changes alone, 155.2 and 153.1 MHz with the capture readout alone (receive FIFO read side) | `runs/ooc-eth_subsystem.md` |

@@ -428,8 +428,9 @@ top-level cases and the four-state run were not run.
 
 # Smaller labeler for the whole-design fit
 
-The whole design at 96d1e81 packed into 93% of the device's TRELLIS_COMB and
-did not route in the time available, and the labeler was its largest unit.
+The whole design packed into 93% of the device's TRELLIS_COMB
+(`runs/unit-table.md`) and did not route in the time available, and the
+labeler was its largest unit.
 This round took the unit's logic and LUT RAM down at the causes listed above,
 with the objects unchanged bit for bit. LUT RAM is counted here at six LUT
 positions (two slices in RAM mode and the TRELLIS_RAMW slice that carries the
@@ -450,6 +451,7 @@ it.
 | Two-runs test by equality per plane | 9fd4176 | 3,846 | 563 | 153 | 3,637 | 20 | 5,584 | 5,890 |
 | Quotients rounded on the way out | 2e79a2c | 3,770 | 562 | 153 | 3,637 | 20 | 5,506 | 5,812 |
 | Six find queue places instead of eight | e7624e8 | 3,662 | 564 | 153 | 3,617 | 20 | 5,402 | 5,708 |
+| Run's y moment formed as it enters the execute stage | 9c17695 | 3,659 | 539 | 146 | 3,478 | 20 | 5,321 | 5,613 |
 
 Every row is the flat `synth_ecp5 -nowidelut` of the unit, the same commands
 as `tests/unit/labeler/ooc.sh`. The two multipliers did not change.
@@ -466,7 +468,7 @@ ring of eight, so each of its five copies is one LUT RAM row deep. This took 40
 LUT RAM and the 2:1 read muxes of the 32-word rings, and costs rate, which
 stays within the 480-cycle budget:
 
-| Bench case | Longest line at 96d1e81 | Longest line at e7624e8 |
+| Bench case | Longest line at 96d1e81 | Longest line at 9c17695 |
 |---|---|---|
 | `rate_bars` | 289 | 301 |
 | `rate_one_plane` | 277 | 360 |
@@ -502,6 +504,13 @@ The other changes need no new state:
   finds in flight, six are as fast as eight on every bench case, and five
   would lengthen `rate_bars` to 339 cycles. The places are selected by compares
   on the pointers, since an indexed array of six was built with eight.
+- A run's y moment, the line offset times its weight, is formed by the
+  multiplier as the run enters the execute stage, instead of before the find
+  queue, so the queue no longer carries it (30 bits a record). The deferred
+  runs of a chain lie on one line and share the offset, so they keep only
+  their weight sum, and the flush is multiplied like a run. The step of a
+  first join to a root of the previous origin block, `W << 12`, is now added
+  through the My shift term of the merges instead of a second registered sum.
 
 Forming the fetch pointer step and the test for two more runs once, after the
 choice of the fetching plane, put the 10-bit compare behind the plane choice
@@ -509,10 +518,10 @@ and failed seed 1 (97.96 MHz). The test is now an equality per plane: a plane
 that had two runs left to fetch keeps two unless its pointer reaches its run
 count less two, stored at the line end. The pointer step stays shared.
 
-Two rewrites of the execute stage were synthesized and dropped because ABC
-gave the same count: taking the run on the x side for a first join to comp
-(7 LUT4 more), and moving the run's origin shift into the merge shift term
-(11 LUT-equivalents more).
+Taking the run on the x side for a first join to comp, so that comp drives
+only the y side, came out 7 LUT4 larger and was dropped. Moving the run's
+origin step into the shift term alone came out one LUT-equivalent larger; it
+pays only together with the later product of 9c17695.
 
 ## Resources
 
@@ -521,37 +530,43 @@ Per part, from the synthesis with the hierarchy kept (`parts.txt` of
 
 | Part | LUT4 | CCU2C | FF | LUT RAM | DP16KD |
 |---|---|---|---|---|---|
-| `labeler`, own logic | 3,195 to 2,755 | 376 to 361 | 3,162 to 3,090 | 107 to 106 | 12 |
-| `labeler_join` | 945 to 752 | 192 to 137 | 331 to 322 | 80 to 37 | 4 |
+| `labeler`, own logic | 3,195 to 2,732 | 376 to 336 | 3,162 to 2,951 | 107 to 99 | 12 |
+| `labeler_join` | 945 to 749 | 192 to 137 | 331 to 322 | 80 to 37 | 4 |
 | `centroid_divider` | 246 to 200 | 66 | 238 to 239 | 48 to 12 | 0 to 4 |
-| whole unit | 4,386 to 3,707 | 634 to 564 | 3,731 to 3,651 | 235 to 155 | 16 to 20 |
+| whole unit | 4,386 to 3,681 | 634 to 539 | 3,731 to 3,512 | 235 to 148 | 16 to 20 |
 
-The figures run from 96d1e81 to e7624e8. The flat synthesis below, which is
+The figures run from 96d1e81 to 9c17695. The flat synthesis below, which is
 what the top-level flow builds and what is placed and routed, merges a little
 more logic across the parts.
 
-| Count (flat) | 96d1e81 | e7624e8 |
+| Count (flat) | 96d1e81 | 9c17695 |
 |---|---|---|
-| LUT4 | 4,413 | 3,662 |
-| CCU2C | 634 | 564 |
-| TRELLIS_DPR16X4 | 233 | 153 |
-| TRELLIS_FF | 3,695 | 3,617 |
+| LUT4 | 4,413 | 3,659 |
+| CCU2C | 634 | 539 |
+| TRELLIS_DPR16X4 | 233 | 146 |
+| TRELLIS_FF | 3,695 | 3,478 |
 | DP16KD, MULT18X18D | 16, 2 | 20, 2 |
-| LUT-equivalent at four | 6,613 | 5,402 |
-| LUT-equivalent at six | 7,079 | 5,708 |
-| TRELLIS_COMB after packing (nextpnr, seed 1) | 7,473 | 6,050 |
-| TRELLIS_RAMW after packing | 233 | 153 |
+| LUT-equivalent at four | 6,613 | 5,321 |
+| LUT-equivalent at six | 7,079 | 5,613 |
+| TRELLIS_COMB after packing (nextpnr, seed 1) | 7,473 | 5,947 |
+| TRELLIS_RAMW after packing | 233 | 146 |
 
-The whole design at 2de516d (`make synth`, then `scripts/unit_table.py`)
-counts for the four labelers 14,416 LUT4, 2,257 CCU2C, 14,157 TRELLIS_FF, 576
-TRELLIS_DPR16X4, 80 DP16KD and 8 MULT18X18D, which is 21,234 LUT-equivalents
-at four (5,309 per camera) and 22,386 at six (5,597 per camera). At 5aeb204
-the same count was 26,011 at four and 27,763 at six. The whole design's
-synthesis keeps nine LUT RAM a camera fewer than the unit alone. It was not
-placed or routed.
+The whole design (`make synth`, then `scripts/unit_table.py`) counts for the
+four labelers:
+
+| Commit | LUT4 | CCU2C | FF | LUT RAM | DP16KD | MULT18X18D | LUT-eq. at four | at six |
+|---|---|---|---|---|---|---|---|---|
+| 5aeb204 (unit table) | 17,435 | 2,536 | 14,389 | 876 | 64 | 8 | 26,011 | 27,763 |
+| 2de516d | 14,416 | 2,257 | 14,157 | 576 | 80 | 8 | 21,234 | 22,386 |
+| 9c17695 | 14,640 | 2,162 | 13,601 | 548 | 80 | 8 | 21,156 | 22,252 |
+
+At 9c17695 that is 5,289 LUT-equivalents a camera counted as in the unit
+table and 5,563 with LUT RAM at six. The whole design's synthesis keeps a few
+LUT RAM a camera fewer than the unit alone, and its LUT4 count moves by a few
+hundred between netlists with ABC. It was not placed or routed.
 
 The LUT RAM that remains: the completed-record queue (48, 4 x 190 bits), the
-find queue's records (29), the five ring copies (36), the intake records (16),
+find queue's records (22), the five ring copies (36), the intake records (16),
 the divider queue's narrow fields (12), the event counters (8), the line
 store's last labels (3) and the truncation list (3).
 
@@ -564,45 +579,47 @@ store's last labels (3) and the truncation list (3).
 | f4515f3 | 104.30 | 99.49 | 6,700 | seed 2: find queue read pointer, root flag, pop, deferred-sum enables |
 | 4ee60ae | 97.96 | 103.14 | 6,258 | seed 1: plane choice, pointer mux, shared fetch compare into `fetch_two` |
 | 9fd4176 | 102.69 | 101.20 | 6,232 | not recorded |
-| e7624e8 | 104.28 | 115.69 | 6,050 | see below |
+| e7624e8 | 104.28 | 115.69 | 6,050 | seed 1: joiner's `emitted` flag through the decision and the next tests into `head_before`; seed 2: `comp_age` through the survivor test into the merge-table write data |
+| 9c17695 | 110.96 | 105.91 | 5,947 | see below |
 
 Frequencies are obj_clk Fmax in MHz from nextpnr-ecp5 `--85k --package CABGA756
 --speed 8 --out-of-context --placer static --freq 100`, seeds 1 and 2. The run
 at f4515f3 missed 100 MHz on seed 2 by 0.05 ns on a path that this round did
 not change, within the seed spread noted above.
 
-At e7624e8 (`make -C tests/unit/labeler ooc`, the same figures as the run
+At 9c17695 (`make -C tests/unit/labeler ooc`, the same figures as the run
 of the same netlist above):
 
 ```
-Info: Max frequency for clock 'obj_clk': 104.28 MHz (PASS at 100.00 MHz)
-Info: Max frequency for clock 'obj_clk': 115.69 MHz (PASS at 100.00 MHz)
-Info:          TRELLIS_FF:    3617/  83640     4%
-Info:        TRELLIS_COMB:    6050/  83640     7%
-Info:        TRELLIS_RAMW:     153/  10455     1%
+Info: Max frequency for clock 'obj_clk': 110.96 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'obj_clk': 105.91 MHz (PASS at 100.00 MHz)
+Info:          TRELLIS_FF:    3478/  83640     4%
+Info:        TRELLIS_COMB:    5947/  83640     7%
+Info:        TRELLIS_RAMW:     146/  10455     1%
 ```
 
-On seed 1 the worst path runs from the joiner's `emitted` flag through the
-decision and the next tests into `head_before` (9.59 ns, 7.03 ns of it
-routing). On seed 2 it runs from `comp_age` through the survivor test and the
-merge-table write data into `merge_check` (8.64 ns).
+On seed 1 the worst path runs from the joiner's `chain_here` through the
+decision and the next tests into `next_beyond` (9.01 ns, 6.46 ns of it
+routing). On seed 2 it runs from the find queue's read pointer through the
+head's flags and the flush decision into the synchronous reset of the
+deferred sums (9.44 ns, 7.14 ns of it routing).
 
 ## Still over
 
-At e7624e8 the unit is 5,708 LUT-equivalents counted with LUT RAM at six,
-against 5,400, and 5,402 counted as in the unit table (LUT RAM at four),
+At 9c17695 the unit alone is 5,613 LUT-equivalents counted with LUT RAM at
+six, against a target of 5,400, and 5,321 counted as in the unit table (LUT RAM at four),
 against the requirements' share of 5,200. The block RAM count is 20 against
 11. The remaining logic, grouped by the registers that each LUT feeds:
 
 | Part | LUT-equivalent (LUT4 + 2 CCU2C) |
 |---|---|
-| execute stage into `comp` | 1,027 |
-| joiner's registered tests (four sets of compares and their choice) | about 380 |
-| emission slot: flags, height, size test | 225 |
-| register read-back and event counters | 202 |
-| divider quotients, with the rounding | 192 |
+| execute stage into `comp` | 1,036 |
+| joiner's registered tests (four sets of compares and their choice) | 393 |
+| find queue labels, root flags and pointers | 215 |
+| emission slot: flags, height, size test | 208 |
+| register read-back and event counters | 200 |
+| divider quotients, with the rounding | 191 |
 | intake places | 153 |
-| find queue labels, root flags and read pointer | 147 |
 
 The grouping follows each LUT to the registers it feeds and splits shared
 LUTs between them, so it is approximate.
@@ -624,23 +641,26 @@ hold-off needs a bench case of its own.
 
 ## Checks
 
-- `make -C tests/unit/labeler test`: 26 cases pass at 2de516d, which adds the
+- `make -C tests/unit/labeler test`: 26 cases pass at 9c17695. 2de516d adds the
   case `deep_find_places` (the deep find pattern 24 times, after different
   numbers of single-pixel runs, in two planes 30 lines apart). It passes on
   the RTL at 96d1e81 too. Dropping the walk result for one find queue place
   fails it for places 0, 2, 3 and 5, and no bench case puts a walked entry on
   places 1 or 4.
 - Reading the divider queue's block RAM without waiting for the write, planted
-  by hand, fails every case.
+  by hand, fails every case. Leaving out the origin step of a first join, which
+  now goes through the shift term, fails `origin_step`, `height_limit` and
+  `chains`.
 - A repeated-label flag forced to zero, planted by hand, passes every case:
   without it the joiner issues one more join of a run to a component that it
   has already joined, which changes no object. The bench cannot see a fault
   there, only the rate.
 - `make -C tests/unit/labeler lint` and `make lint` (Verilator, Icarus and
-  Yosys `read_slang`): pass at 2de516d.
+  Yosys `read_slang`): pass at 2de516d and at 9c17695.
 - `RMC_JOBS=3 RMC_BUILD_JOBS=3 python -m pytest -q -p no:xdist tests/test_top.py`
-  at 2de516d: 38 passed, the four long cases skipped, and `r2_3_loss_flag`
-  reported as an expected failure, as before this round (924 s).
+  at 2de516d and again at 9c17695: 38 passed, the four long cases skipped, and
+  `r2_3_loss_flag` reported as an expected failure, as before this round (924
+  and 954 s).
 
 ## Not checked
 
