@@ -454,7 +454,7 @@ it.
 | Run's y moment formed as it enters the execute stage | 9c17695 | 3,659 | 539 | 146 | 3,478 | 20 | 5,321 | 5,613 |
 
 Every row is the flat `synth_ecp5 -nowidelut` of the unit, the same commands
-as `tests/unit/labeler/ooc.sh`. The two multipliers did not change.
+as `tests/unit/labeler/ooc.sh`. The unit uses two MULT18X18D throughout.
 
 The divider queue keeps its weight, moments, pixel count, plane, flags and
 tick bit (143 bits) in four DP16KD, read at the address of the following
