@@ -1254,10 +1254,7 @@ module labeler
           if (eol_pending && !scan_busy)
             control <= C_FLAGS;
 
-        // the line of the completions is taken here, so that the truncated
-        // records of this line end and the scan that follows share it
         C_FLAGS: begin
-          scan_at         <= line_y;
           closing_dropped <= eol_dropped || dropped_in_line;
           if (eol_dropped || dropped_in_line) begin
             drop_y   <= line_y;
@@ -1319,6 +1316,7 @@ module labeler
           scan_slot           <= stamp_now - 2'd1;
           scan_count          <= touched_last;
           scan_absorbed_count <= absorbed_last;
+          scan_at             <= line_y;
           scan_last           <= previous_y;
           scan_start          <= 1'b1;
           touched_last     <= touched_count_next;
@@ -1498,7 +1496,6 @@ module labeler
   logic       fresh_left;
   logic       release_now;
   logic [9:0] release_next;
-  logic [9:0] free_count;
 
   assign fresh_step   = pop && op2.kind == OP_NEW && !fresh[9];
   assign fresh_left   = !fresh[9] && !(fresh_step && fresh[8:0] == 9'h1ff);
@@ -1515,10 +1512,8 @@ module labeler
       free_read       <= '0;
       free_read_ahead <= 10'd1;
       free_release    <= '0;
-      free_count      <= 10'd512;
       label_available <= 1'b1;
     end else begin
-      free_count <= free_count + 10'(free_push) - 10'(free_pop || fresh_step);
       if (fresh_step)
         fresh <= fresh + 1'b1;
       if (free_pop) begin
@@ -1539,7 +1534,7 @@ module labeler
   logic [15:0] completed_at;
   logic [15:0] completed_last;
 
-  assign completed_at   = scan_at;
+  assign completed_at   = data_truncated ? line_y : scan_at;
   assign completed_last = data_truncated ? line_y : scan_last;
 
   always_ff @(posedge obj_clk) begin
@@ -1607,7 +1602,7 @@ module labeler
   logic        reading;
   logic [2:0]  read_turn;
 
-  assign free_labels = free_count;
+  assign free_labels = (10'd512 - fresh) + (free_write - free_read);
   assign events      = {emit_drop, load_completed && data_truncated, drop_now, emit_small,
                         obj_emitted};
   assign turn_value  = (counted_once[turn] ? counters[turn] : 32'd0) + 32'(pending[turn]);
