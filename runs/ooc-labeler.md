@@ -518,6 +518,12 @@ and failed seed 1 (97.96 MHz). The test is now an equality per plane: a plane
 that had two runs left to fetch keeps two unless its pointer reaches its run
 count less two, stored at the line end. The pointer step stays shared.
 
+Taking the line of the completions once at the start of the line end, for
+the truncated records and the scan alike, and keeping the free-label count as
+a counter (4adbd51) saved 13 LUT4, but the netlist routed at 99.87 MHz on
+seed 1, on a path that the change did not touch, so it was taken back
+(f8a9c01). The RTL at the end of this round is that of 9c17695.
+
 Taking the run on the x side for a first join to comp, so that comp drives
 only the y side, came out 7 LUT4 larger and was dropped. Moving the run's
 origin step into the shift term alone came out one LUT-equivalent larger; it
@@ -581,6 +587,7 @@ store's last labels (3) and the truncation list (3).
 | 9fd4176 | 102.69 | 101.20 | 6,232 | not recorded |
 | e7624e8 | 104.28 | 115.69 | 6,050 | seed 1: joiner's `emitted` flag through the decision and the next tests into `head_before`; seed 2: `comp_age` through the survivor test into the merge-table write data |
 | 9c17695 | 110.96 | 105.91 | 5,947 | see below |
+| 4adbd51, taken back | 99.87 | 108.64 | 5,934 | seed 1: `ram_age` through the survivor test and the new-label case into the synchronous reset of `comp_young` |
 
 Frequencies are obj_clk Fmax in MHz from nextpnr-ecp5 `--85k --package CABGA756
 --speed 8 --out-of-context --placer static --freq 100`, seeds 1 and 2. The run
