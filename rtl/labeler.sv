@@ -360,8 +360,12 @@ module labeler
   logic [15:0] gap_y;
   logic [12:0] gap_age;
   logic [8:0]  plane_count [PLANES];
-  logic [9:0]  touched_count [4];
-  logic [9:0]  absorbed_count [4];
+  logic [9:0]  touched_count;
+  logic [9:0]  absorbed_count;
+  logic [9:0]  touched_last;
+  logic [9:0]  absorbed_last;
+  logic [9:0]  touched_count_next;
+  logic [9:0]  absorbed_count_next;
 
   // union pipeline
   logic        hold_front;
@@ -383,9 +387,8 @@ module labeler
   logic [8:0]  label2, root3, root4;
   logic [8:0]  asked2;
   logic        root_ok2;
-  logic [28:0] contrib_x2, contrib_x3, contrib_x4;
-  logic [29:0] contrib_y2, contrib_y3, contrib_y4;
-  logic [30:0] contrib_step4;
+  logic [26:0] contrib_x2, contrib_x3, contrib_x4;
+  logic [29:0] contrib_y4;
   logic [10:0] pixels3, pixels4;
   logic [9:0]  span_start3, span_start4;
   logic [9:0]  span_stop3, span_stop4;
@@ -464,10 +467,8 @@ module labeler
   logic [8:0]  parent_b2;
   logic [8:0]  address_b2;
   logic        root_b2;
-  logic [28:0] product_x_b1;
-  logic [29:0] product_y_b1;
-  logic [28:0] contrib_x_b2;
-  logic [29:0] contrib_y_b2;
+  logic [26:0] product_x_b1;
+  logic [26:0] contrib_x_b2;
 
   assign found_a2 = snoop(merge_a2 && (asked_a2 == absorbed_a2 || parent_a2 == absorbed_a2)
                           ? survivor_a2 : parent_a2, bus_merge, bus_absorbed, bus_survivor);
@@ -499,8 +500,7 @@ module labeler
     op_b1        <= op_a2;
     asked_b1     <= asked_a2;
     label_b1     <= found_a2;
-    product_x_b1 <= 29'((29'(op_a2.stop) + 29'd1) * 29'(op_a2.weight));
-    product_y_b1 <= 30'(30'(line_y[11:0]) * 30'(op_a2.weight));
+    product_x_b1 <= 27'((29'(op_a2.stop) + 29'd1) * 29'(op_a2.weight));
 
     op_b2        <= op_b1;
     asked_b2     <= asked_b1;
@@ -509,8 +509,9 @@ module labeler
     parent_b2    <= check_parent;
     merge_b2     <= bus_merge;
     absorbed_b2  <= bus_absorbed;
-    contrib_x_b2 <= product_x_b1 - {2'b0, op_b1.moment};
-    contrib_y_b2 <= product_y_b1;
+    // the moment about x = 0 of a run is below 2^27, so the product is needed
+    // only to that width
+    contrib_x_b2 <= product_x_b1 - op_b1.moment;
   end
 
   // queue between the find and the stage that can stall. Its labels follow every
@@ -518,20 +519,23 @@ module labeler
   typedef struct packed {
     op_t         op;
     logic [8:0]  asked;
-    logic [28:0] contrib_x;
-    logic [29:0] contrib_y;
+    logic [26:0] contrib_x;
   } queued_t;
 
-  queued_t     waiting_data [8];
-  logic [8:0]  waiting_label [8];
-  logic        waiting_root [8];
+  // six places hold the four finds in flight and two more, which is as fast
+  // as eight on every bench case
+  localparam int WAITING = 6;
+
+  queued_t     waiting_data [WAITING];
+  logic [8:0]  waiting_label [WAITING];
+  logic        waiting_root [WAITING];
   logic [2:0]  waiting_write;
   logic [2:0]  waiting_read;
   logic [3:0]  waiting_count;
   queued_t     head;
 
   assign take = op_valid && !walking
-                && 32'(waiting_count) + 32'(valid_a1) + 32'(valid_a2) + 32'(valid_b1) + 32'(valid_b2) < 8;
+                && 32'(waiting_count) + 32'(valid_a1) + 32'(valid_a2) + 32'(valid_b1) + 32'(valid_b2) < WAITING;
   assign head = waiting_data[waiting_read];
   assign pop  = front_go && valid2 && !flush2;
 
@@ -539,13 +543,21 @@ module labeler
   assign op2        = head.op;
   assign asked2     = head.asked;
   assign contrib_x2 = head.contrib_x;
-  assign contrib_y2 = head.contrib_y;
-  assign label2     = waiting_label[waiting_read];
-  assign root_ok2   = waiting_root[waiting_read];
+  // the places are selected by compares, so that no storage is inferred for
+  // the two pointer values that never occur
+  always_comb begin
+    label2   = waiting_label[0];
+    root_ok2 = waiting_root[0];
+    for (int i = 1; i < WAITING; i++)
+      if (waiting_read == 3'(i)) begin
+        label2   = waiting_label[i];
+        root_ok2 = waiting_root[i];
+      end
+  end
 
   always_ff @(posedge obj_clk) begin
     if (valid_b2)
-      waiting_data[waiting_write] <= {op_b2, asked_b2, contrib_x_b2, contrib_y_b2};
+      waiting_data[waiting_write] <= {op_b2, asked_b2, contrib_x_b2};
   end
 
   // walk: wait for the find to leave the root-test port, read, capture, test
@@ -571,7 +583,7 @@ module labeler
       waiting_count <= '0;
       walk_state  <= W_ISSUE;
     end else begin
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < WAITING; i++) begin
         if (bus_merge && waiting_label[i] == bus_absorbed) begin
           waiting_label[i] <= bus_survivor;
           waiting_root[i]  <= 1'b1;
@@ -594,23 +606,29 @@ module labeler
         default: begin
           walk_state <= W_ISSUE;
           if (!(bus_merge && label2 == bus_absorbed)) begin
-            if (walk_root)
-              waiting_root[waiting_read] <= 1'b1;
-            else
-              waiting_label[waiting_read] <= snoop(snoop(walk_parent, walk_merge, walk_absorbed,
-                                                     walk_survivor),
-                                               bus_merge, bus_absorbed, bus_survivor);
+            for (int i = 0; i < WAITING; i++)
+              if (waiting_read == 3'(i)) begin
+                if (walk_root)
+                  waiting_root[i] <= 1'b1;
+                else
+                  waiting_label[i] <= snoop(snoop(walk_parent, walk_merge, walk_absorbed,
+                                                  walk_survivor),
+                                            bus_merge, bus_absorbed, bus_survivor);
+              end
           end
         end
       endcase
 
       if (valid_b2) begin
-        waiting_label[waiting_write] <= snoop(label_b2, bus_merge, bus_absorbed, bus_survivor);
-        waiting_root[waiting_write]  <= root_b2;
-        waiting_write              <= waiting_write + 1'b1;
+        for (int i = 0; i < WAITING; i++)
+          if (waiting_write == 3'(i)) begin
+            waiting_label[i] <= snoop(label_b2, bus_merge, bus_absorbed, bus_survivor);
+            waiting_root[i]  <= root_b2;
+          end
+        waiting_write              <= waiting_write == 3'(WAITING - 1) ? '0 : waiting_write + 1'b1;
       end
       if (pop)
-        waiting_read <= waiting_read + 1'b1;
+        waiting_read <= waiting_read == 3'(WAITING - 1) ? '0 : waiting_read + 1'b1;
       waiting_count <= waiting_count + (valid_b2 ? 4'd1 : 4'd0) - (pop ? 4'd1 : 4'd0);
     end
   end
@@ -620,8 +638,7 @@ module labeler
   // the runs lie on one line of one plane.
   logic        acc_pending;
   logic [17:0] acc_weight;
-  logic [28:0] acc_x;
-  logic [29:0] acc_y;
+  logic [26:0] acc_x;
   logic [10:0] acc_pixels;
   logic [9:0]  acc_start;
   logic [9:0]  acc_stop;
@@ -637,6 +654,9 @@ module labeler
     if (clear) begin
       valid3      <= 1'b0;
       acc_pending <= 1'b0;
+      acc_weight  <= '0;
+      acc_x       <= '0;
+      acc_pixels  <= '0;
     end else begin
       valid3 <= pop || flush_go;
       flush3 <= flush_go;
@@ -646,7 +666,6 @@ module labeler
         new3        <= label_next;
         exhausted3  <= op2.kind == OP_NEW && !label_available;
         contrib_x3  <= contrib_x2;
-        contrib_y3  <= contrib_y2;
         pixels3     <= pixels2;
         span_start3 <= op2.start;
         span_stop3  <= op2.stop;
@@ -658,7 +677,6 @@ module labeler
         op3.weight  <= acc_weight;
         exhausted3  <= 1'b0;
         contrib_x3  <= acc_x;
-        contrib_y3  <= acc_y;
         pixels3     <= acc_pixels;
         span_start3 <= acc_start;
         span_stop3  <= acc_stop;
@@ -666,16 +684,20 @@ module labeler
 
       if (pop && op2.defer) begin
         acc_pending <= 1'b1;
-        acc_weight  <= acc_pending ? acc_weight + op2.weight : op2.weight;
-        acc_x       <= acc_pending ? acc_x + contrib_x2 : contrib_x2;
-        acc_y       <= acc_pending ? acc_y + contrib_y2 : contrib_y2;
-        acc_pixels  <= acc_pending ? acc_pixels + pixels2 : pixels2;
+        acc_weight  <= acc_weight + op2.weight;
+        acc_x       <= acc_x + contrib_x2;
+        acc_pixels  <= acc_pixels + pixels2;
         acc_stop    <= op2.stop;
         if (!acc_pending)
           acc_start <= op2.start;
       end
-      if (flush_go)
+      // the sums restart from zero, which a flush leaves behind
+      if (flush_go) begin
         acc_pending <= 1'b0;
+        acc_weight  <= '0;
+        acc_x       <= '0;
+          acc_pixels  <= '0;
+      end
     end
   end
 
@@ -732,8 +754,9 @@ module labeler
       new4            <= new3;
       exhausted4      <= exhausted3;
       contrib_x4      <= contrib_x3;
-      contrib_y4      <= contrib_y3;
-      contrib_step4   <= {1'b0, contrib_y3} + {op3.weight, 12'd0};
+      // every run of a line, and so every deferred sum, has the same line
+      // offset, so the y moment of a flush is the offset times its weight
+      contrib_y4      <= 30'(30'(line_y[11:0]) * 30'(op3.weight));
       pixels4         <= pixels3;
       span_start4     <= span_start3;
       span_stop4      <= span_stop3;
@@ -758,7 +781,7 @@ module labeler
   logic [8:0] result_label;
   logic       comp_survives;
   logic [15:0] base_age;
-  logic [42:0] shift_term;
+  logic [30:0] shift_term;
   logic       touch_first;
 
   assign is_new   = new4_go;
@@ -874,22 +897,26 @@ module labeler
     run_side          = EMPTY;
     run_side.weight   = 30'(op4.weight);
     run_side.moment_x = 40'(contrib_x4);
-    run_side.moment_y = is_new || base_young ? 43'(contrib_y4) : 43'(contrib_step4);
+    run_side.moment_y = 43'(contrib_y4);
     run_side.pixels   = 22'(pixels4);
     run_side.xmin     = span_start4;
     run_side.xmax     = span_stop4;
     y_side = use_run ? run_side : comp;
 
+    // a run on the line after its root's origin block, or the younger record
+    // of a merge, moves up by its weight times 4096
     shift_term = '0;
-    if (comp_young && !base_young)
-      shift_term = {1'b0, comp.weight, 12'd0};
-    else if (base_young && !comp_young)
-      shift_term = {1'b0, x_side.weight, 12'd0};
+    if (is_merge && comp_young && !base_young)
+      shift_term = {1'b0, comp.weight};
+    else if (is_merge && base_young && !comp_young)
+      shift_term = {1'b0, x_side.weight};
+    else if (run4_go && !is_new && !base_young)
+      shift_term = 31'(op4.weight);
 
     result          = comp;
     result.weight   = x_side.weight + y_side.weight;
     result.moment_x = x_side.moment_x + y_side.moment_x;
-    result.moment_y = x_side.moment_y + y_side.moment_y + (is_merge ? shift_term : 43'd0);
+    result.moment_y = x_side.moment_y + y_side.moment_y + {shift_term, 12'd0};
     result.pixels   = x_side.pixels + y_side.pixels;
     result.xmin     = x_side.xmin < y_side.xmin ? x_side.xmin : y_side.xmin;
     result.xmax     = x_side.xmax > y_side.xmax ? x_side.xmax : y_side.xmax;
@@ -1079,10 +1106,14 @@ module labeler
   assign table_data     = table_write ? result_label : compress_data;
 
   assign touched_push          = touch_pending;
-  assign touched_push_address  = {stamp_now, touched_count[stamp_now][8:0]};
+  assign touched_push_address  = {stamp_now, touched_count[8:0]};
   assign touched_push_label    = touch_label;
   assign absorbed_push         = absorb_pending;
-  assign absorbed_push_address = {stamp_now, absorbed_count[stamp_now][8:0]};
+  assign absorbed_push_address = {stamp_now, absorbed_count[8:0]};
+
+  // list lengths of this line and of the line before, which the scan reads
+  assign touched_count_next  = touched_count + 10'(touch_pending);
+  assign absorbed_count_next = absorbed_count + 10'(absorb_pending);
   assign absorbed_push_label   = bus_absorbed;
 
   always_ff @(posedge obj_clk) begin
@@ -1190,8 +1221,8 @@ module labeler
       closing_dropped <= 1'b0;
       dropped_in_line <= 1'b0;
       previous_dropped <= 1'b0;
-      drop_age        <= 13'h1fff;
-      gap_age         <= 13'h1fff;
+      drop_age        <= 13'h1000;
+      gap_age         <= 13'h1000;
       drop_y          <= '0;
       gap_y           <= '0;
       previous_y      <= '0;
@@ -1201,10 +1232,10 @@ module labeler
       scan_start      <= 1'b0;
       forward_flush   <= 1'b0;
       control_write   <= 1'b0;
-      for (int s = 0; s < 4; s++) begin
-        touched_count[s]  <= '0;
-        absorbed_count[s] <= '0;
-      end
+      touched_count   <= '0;
+      absorbed_count  <= '0;
+      touched_last    <= '0;
+      absorbed_last   <= '0;
     end else begin
       line_done      <= 1'b0;
       scan_start     <= 1'b0;
@@ -1215,10 +1246,8 @@ module labeler
         eol_pending <= 1'b1;
       if (drop_now)
         dropped_in_line <= 1'b1;
-      if (touch_pending)
-        touched_count[stamp_now] <= touched_count[stamp_now] + 1'b1;
-      if (absorb_pending)
-        absorbed_count[stamp_now] <= absorbed_count[stamp_now] + 1'b1;
+      touched_count  <= touched_count_next;
+      absorbed_count <= absorbed_count_next;
 
       case (control)
         C_IDLE:
@@ -1230,13 +1259,13 @@ module labeler
           if (eol_dropped || dropped_in_line) begin
             drop_y   <= line_y;
             drop_age <= '0;
-          end else if (drop_age != 13'h1fff) begin
+          end else if (!drop_age[12]) begin
             drop_age <= drop_age + 1'b1;
           end
           if (line_gap) begin
             gap_y   <= line_y;
             gap_age <= '0;
-          end else if (gap_age != 13'h1fff) begin
+          end else if (!gap_age[12]) begin
             gap_age <= gap_age + 1'b1;
           end
           control <= C_TRUNC;
@@ -1285,13 +1314,15 @@ module labeler
 
         C_ROTATE: begin
           scan_slot           <= stamp_now - 2'd1;
-          scan_count          <= touched_count[stamp_now - 2'd1];
-          scan_absorbed_count <= absorbed_count[stamp_now - 2'd1];
+          scan_count          <= touched_last;
+          scan_absorbed_count <= absorbed_last;
           scan_at             <= line_y;
           scan_last           <= previous_y;
           scan_start          <= 1'b1;
-          touched_count[stamp_now + 2'd1]  <= '0;
-          absorbed_count[stamp_now + 2'd1] <= '0;
+          touched_last     <= touched_count_next;
+          absorbed_last    <= absorbed_count_next;
+          touched_count    <= '0;
+          absorbed_count   <= '0;
           stamp_now        <= stamp_now + 2'd1;
           previous_y       <= line_y;
           previous_dropped <= closing_dropped;

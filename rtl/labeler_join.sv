@@ -61,36 +61,44 @@ module labeler_join
   localparam logic [2:0] OP_SOL  = 3'd3;
   localparam logic [2:0] OP_EOL  = 3'd4;
 
-  // five places let the prefetch gain a step on every stall, which a decision
-  // made from registered tests needs in a dense plane
-  localparam int CACHE = 5;
+  // four places fill a ring of four slots per plane, which keeps the ring in
+  // one LUT RAM row; five would gain a step on every stall in a dense plane
+  localparam int CACHE = 4;
 
-  // line store, two lines of PLANES x 256 runs
-  (* no_rw_check *) logic [28:0] store [2 * PLANES * 256];
+  // line store, two lines of PLANES x 256 runs. Each entry carries whether its
+  // label is that of the entry before it in its plane, so that the ring copies
+  // that only test the bounds need no label.
+  (* no_rw_check *) logic [29:0] store [2 * PLANES * 256];
+  logic [8:0]  store_last [PLANES];
+  logic        store_same;
   logic        parity;
   logic [10:0] fetch_address;
   logic        fetch_issue;
-  logic [28:0] fetch_data;
+  logic [29:0] fetch_data;
+
+  assign store_same = store_data[8:0] == store_last[store_plane];
 
   always_ff @(posedge clk) begin
-    if (store_write)
-      store[{parity, store_plane, store_index}] <= store_data;
+    if (store_write) begin
+      store[{parity, store_plane, store_index}] <= {store_same, store_data};
+      store_last[store_plane] <= store_data[8:0];
+    end
   end
 
-  // prefetch of the previous line, a ring of eight slots per plane in LUT RAM.
+  // prefetch of the previous line, a ring of four slots per plane in LUT RAM.
   // Each of the five entries that the tests read has its own copy, read at a
   // registered address.
-  logic [28:0] ring_head0 [32];
-  logic [28:0] ring_next0 [32];
-  logic [28:0] ring_third0 [32];
-  logic [28:0] ring_head1 [32];
-  logic [28:0] ring_next1 [32];
-  logic [2:0]  ring_start [PLANES];
-  logic [4:0]  ring_write_address;
+  logic [29:0] ring_head0 [16];
+  logic [29:0] ring_next0 [16];
+  logic [29:0] ring_third0 [16];
+  logic [29:0] ring_head1 [16];
+  logic [29:0] ring_next1 [16];
+  logic [1:0]  ring_start [PLANES];
+  logic [3:0]  ring_write_address;
   logic [2:0]  cache_count [PLANES];
   logic [1:0]  inflight [PLANES];
   logic [8:0]  fetch_pointer [PLANES];
-  logic [8:0]  previous_count [PLANES];
+  logic [8:0]  two_left_at [PLANES];
   logic        fetch_left [PLANES];
   logic        fetch_two [PLANES];
   logic [8:0]  remaining [PLANES];
@@ -138,6 +146,15 @@ module labeler_join
     fetch_address = {!parity, fetch_plane, fetch_pointer[fetch_plane][7:0]};
   end
 
+  // one plane fetches at a time, so its pointer step is formed once. A plane
+  // that had two runs left to fetch keeps two after this fetch unless its
+  // pointer reaches the count less two, which takes an equality test only.
+  logic [8:0] fetch_at;
+  logic [8:0] fetch_after;
+
+  assign fetch_at    = fetch_pointer[fetch_plane];
+  assign fetch_after = fetch_at + 1'b1;
+
   // current record
   logic [1:0]  kind;
   logic [2:0]  plane;
@@ -172,7 +189,7 @@ module labeler_join
     logic run_ok;
   } tests_t;
 
-  function automatic tests_t assess(input logic [28:0] head_entry, input logic [28:0] next_entry,
+  function automatic tests_t assess(input logic [19:0] head_entry, input logic [20:0] next_entry,
                                     input logic head_exists, input logic next_exists,
                                     input logic head_fetched, input logic next_fetched,
                                     input logic [9:0] start_less, input logic [10:0] stop_more,
@@ -185,12 +202,12 @@ module labeler_join
     next_here       = next_exists && next_fetched;
     t.head_known    = !head_exists || head_here;
     t.next_known    = !next_exists || next_here;
-    t.head_before   = head_here && head_entry[18:9] < start_less;
-    t.head_overlaps = head_here && {1'b0, head_entry[28:19]} <= stop_more;
-    t.head_beyond   = head_entry[18:9] > run_stop;
-    t.next_overlaps = next_here && {1'b0, next_entry[28:19]} <= stop_more;
-    t.next_beyond   = t.next_overlaps && next_entry[18:9] > run_stop;
-    t.next_same     = t.next_beyond && next_entry[8:0] == head_entry[8:0];
+    t.head_before   = head_here && head_entry[9:0] < start_less;
+    t.head_overlaps = head_here && {1'b0, head_entry[19:10]} <= stop_more;
+    t.head_beyond   = head_entry[9:0] > run_stop;
+    t.next_overlaps = next_here && {1'b0, next_entry[19:10]} <= stop_more;
+    t.next_beyond   = t.next_overlaps && next_entry[9:0] > run_stop;
+    t.next_same     = t.next_beyond && next_entry[20];
     t.overflow      = overflow;
     t.run_ok        = run_ok;
     return t;
@@ -198,10 +215,10 @@ module labeler_join
 
   logic [1:0]  ahead_plane;
   logic        same_plane;
-  logic [28:0] own [3];
-  logic [28:0] other [2];
-  logic [4:0]  own_address [3];
-  logic [4:0]  other_address [2];
+  logic [29:0] own [3];
+  logic [29:0] other [2];
+  logic [3:0]  own_address [3];
+  logic [3:0]  other_address [2];
   logic        own_ok;
   logic        other_ok;
   logic [2:0]  own_count;
@@ -222,7 +239,7 @@ module labeler_join
   assign own_count   = cache_count[run_plane_index];
   assign other_count = cache_count[ahead_plane];
 
-  assign ring_write_address = {fetch_plane_q, ring_start[fetch_plane_q] + cache_count[fetch_plane_q]};
+  assign ring_write_address = {fetch_plane_q, ring_start[fetch_plane_q] + cache_count[fetch_plane_q][1:0]};
 
   always_ff @(posedge clk) begin
     if (fetch_returning) begin
@@ -244,13 +261,13 @@ module labeler_join
   // this one and keeps its addresses, and a pop of a plane moves every address
   // of that plane by one slot. A record that arrives from the fifo takes its
   // addresses from its plane index on the way in.
-  function automatic logic [4:0] slot_after(input logic [4:0] address, input logic step);
-    return {address[4:3], address[2:0] + 3'(step)};
+  function automatic logic [3:0] slot_after(input logic [3:0] address, input logic step);
+    return {address[3:2], address[1:0] + 2'(step)};
   endfunction
 
-  function automatic logic [4:0] slot_of(input logic [1:0] at_plane, input logic [2:0] base_slot,
+  function automatic logic [3:0] slot_of(input logic [1:0] at_plane, input logic [1:0] base_slot,
                                        input logic [1:0] offset, input logic step);
-    return {at_plane, base_slot + 3'(offset) + 3'(step)};
+    return {at_plane, base_slot + offset + 2'(step)};
   endfunction
 
   logic [1:0] far_plane;
@@ -258,8 +275,8 @@ module labeler_join
   logic       other_popped;
   logic       far_popped;
   logic       arriving_popped;
-  logic [2:0] far_start;
-  logic [2:0] arriving_start;
+  logic [1:0] far_start;
+  logic [1:0] arriving_start;
 
   assign far_plane       = far_plane_index;
   assign arriving_plane  = arriving_plane_index;
@@ -274,8 +291,8 @@ module labeler_join
       if (ahead_valid) begin
         own_address[0] <= slot_after(other_address[0], other_popped);
         own_address[1] <= slot_after(other_address[1], other_popped);
-        own_address[2] <= {other_address[1][4:3],
-                           other_address[1][2:0] + (other_popped ? 3'd2 : 3'd1)};
+        own_address[2] <= {other_address[1][3:2],
+                           other_address[1][1:0] + (other_popped ? 2'd2 : 2'd1)};
       end else begin
         for (int i = 0; i < 3; i++)
           own_address[i] <= slot_of(arriving_plane, arriving_start, 2'(i), arriving_popped);
@@ -324,19 +341,19 @@ module labeler_join
   assign stay_run = kind == REC_RUN && plane_valid && !plane_runs[run_plane_index][8];
   assign move_run = ahead_kind == REC_RUN && ahead_plane_valid && !ahead_overflow;
 
-  assign stay_held   = assess(own[0], own[1], has_one[run_plane_index], has_two[run_plane_index],
+  assign stay_held   = assess(own[0][28:9], own[1][29:9], has_one[run_plane_index], has_two[run_plane_index],
                               own_count >= 3'd1, own_count >= 3'd2,
                               rec_start_less, rec_stop_more, stop,
                               plane_runs[run_plane_index][8], stay_run);
-  assign stay_popped = assess(own[1], own[2], has_two[run_plane_index], has_three[run_plane_index],
+  assign stay_popped = assess(own[1][28:9], own[2][29:9], has_two[run_plane_index], has_three[run_plane_index],
                               own_count >= 3'd2, own_count >= 3'd3,
                               rec_start_less, rec_stop_more, stop,
                               plane_runs[run_plane_index][8], stay_run);
-  assign move_popped = assess(own[1], own[2], has_two[run_plane_index], has_three[run_plane_index],
+  assign move_popped = assess(own[1][28:9], own[2][29:9], has_two[run_plane_index], has_three[run_plane_index],
                               own_count >= 3'd2, own_count >= 3'd3,
                               ahead_start_less, ahead_stop_more, ahead_stop, ahead_overflow,
                               move_run);
-  assign move_held   = assess(other[0], other[1], has_one[ahead_plane], has_two[ahead_plane],
+  assign move_held   = assess(other[0][28:9], other[1][29:9], has_one[ahead_plane], has_two[ahead_plane],
                               other_count >= 3'd1, other_count >= 3'd2,
                               ahead_start_less, ahead_stop_more, ahead_stop, ahead_overflow,
                               move_run);
@@ -520,7 +537,7 @@ module labeler_join
         ring_start[p]     <= '0;
         inflight[p]       <= '0;
         fetch_pointer[p]  <= '0;
-        previous_count[p] <= '0;
+        two_left_at[p] <= '0;
         fetch_left[p]     <= 1'b0;
         fetch_two[p]      <= 1'b0;
         plane_runs[p]     <= '0;
@@ -580,9 +597,9 @@ module labeler_join
           ring_start[p] <= ring_start[p] + 1'b1;
         cache_count[p] <= count;
         if (fetch_issue && fetch_plane == 2'(p)) begin
-          fetch_pointer[p] <= fetch_pointer[p] + 1'b1;
+          fetch_pointer[p] <= fetch_after;
           fetch_left[p]    <= fetch_two[p];
-          fetch_two[p]     <= 10'(fetch_pointer[p]) + 10'd2 < 10'(previous_count[p]);
+          fetch_two[p]     <= fetch_two[p] && fetch_pointer[p] != two_left_at[p];
           inflight[p]      <= inflight[p] + 1'b1 - (push_here ? 2'd1 : 2'd0);
         end else if (push_here) begin
           inflight[p] <= inflight[p] - 1'b1;
@@ -597,7 +614,7 @@ module labeler_join
         for (int p = 0; p < PLANES; p++) begin
           cache_count[p]    <= '0;
           fetch_pointer[p]  <= '0;
-          previous_count[p] <= line_count[p];
+          two_left_at[p] <= line_count[p] - 9'd2;
           fetch_left[p]     <= line_count[p] != 9'd0;
           fetch_two[p]      <= line_count[p] > 9'd1;
           remaining[p]      <= line_count[p];

@@ -97,8 +97,8 @@ camera, at a third above the unit's clock.
 | Whole design with capture routed | all clocks, two seeds | not met: on seed 1 (`pnr_hf1`) the heap placement was routed for 3,768 s and still had 219,208 arcs to route, with the router slowing to 195 s per 1,000 iterations; on seed 2 (`pnr_hf2`) the heap placer had not finished its analytic placement after 70 minutes; the static placements of seeds 1 and 2 were stopped with over 310,000 arcs left | `runs/pnr-r7-full.md`, commit 5aeb204 |
 | Camera link out of context | 187 and 133 MHz | met, cam_clk 208.81 and 225.84 MHz, pix_clk 158.48 and 150.53 MHz on seeds 1 and 2 | `runs/ooc-camera_link.md`, commit edee134 |
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 167.2 (164.6 on seed 2), 169.1 MHz | `runs/ooc-*.md` |
-| Labeler out of context | 100 MHz | met, 104.16, 107.53, 105.88 and 109.28 MHz on seeds 1 to 4 | `runs/ooc-labeler.md`, commit e7e9714 |
-| Labeler rate at the shortest line period | 480 obj_clk cycles a line | met, longest bench line 392 cycles (dense cases) | `make -C tests/unit/labeler test` |
+| Labeler out of context | 100 MHz | met, 110.96 and 105.91 MHz on seeds 1 and 2 | `runs/ooc-labeler.md`, commit 9c17695 |
+| Labeler rate at the shortest line period | 480 obj_clk cycles a line | met, longest bench line 396 cycles (dense cases) | `make -C tests/unit/labeler test` at commit 9c17695 |
 | Matcher out of context | 100 MHz | met, 139.86 and 135.14 MHz | `runs/ooc-matcher.md`, commit 29ce67f |
 | Register read-back of 13 ports, register engine | 133, 167 MHz | met, 199.16 and 199.76 MHz; 185.43 and 184.23 MHz | `tests/unit/regbus/ooc.sh` |
 | Ethernet out of context | 167 MHz | not met: sys_clk 164.02 and 167.22 MHz, rgmii_rxc 145.14 and 156.42 MHz (receive FIFO write side) on seeds 1 and 2 | `runs/ooc-eth_subsystem.md`, commit f00ec6b |
@@ -220,3 +220,7 @@ camera, at a third above the unit's clock.
   bus and results stays between 3,700 and 4,000 LUT-equivalents against 2,600
   (`runs/ooc-eth_subsystem.md`), and its out-of-context rgmii_rxc misses
   167 MHz on both seeds inside the receive fifo.
+- The labeler bench cannot see the line store's repeated-label flag: forced to
+  zero, it only makes the joiner issue one more join of a run to a component
+  that the run has already joined, and every case still passes. No bench case
+  walks a find from places 1 or 4 of the find queue (`runs/ooc-labeler.md`).
