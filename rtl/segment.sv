@@ -217,15 +217,14 @@ module segment
   end
 
   // line queues, one entry per line from its first pair to its end-of-line record
-  logic [1:0]                                    queue_head;
-  logic [LINE_QUEUE-1:0][17:0]                   start_queue;
-  logic [2:0]                                    start_count;
-  logic [PLANES-1:0][SKID_LOG2:0]                snapshot;
-  logic [17:0]                                   head_line;
-  logic [PLANES-1:0][SKID_LOG2:0]                head_ptr;
-  logic [LINE_QUEUE-1:0][PLANES-1:0][SKID_LOG2:0] end_queue_ptr;
-  logic [LINE_QUEUE-1:0]                         end_queue_dropped;
-  logic [2:0]          end_count;
+  logic [1:0]                     queue_head;
+  logic [2:0]                     start_count;
+  logic [PLANES-1:0][SKID_LOG2:0] wr_next;
+  logic [17:0]                    head_line;
+  logic [PLANES-1:0][SKID_LOG2:0] head_ptr;
+  logic                           head_dropped;
+  logic                           end_dropped;
+  logic [2:0]                     end_count;
   logic                line_dropped;
   logic                line_skipped;
   logic                skipping;
@@ -235,12 +234,25 @@ module segment
   // the test ignores a pop in the same cycle to keep it off the fifo timing path
   assign line_taken = e_start ? start_count != 3'(LINE_QUEUE) : !skipping;
 
-  assign head_line = start_queue[queue_head];
-  assign head_ptr  = end_queue_ptr[queue_head];
-
   always_comb
     for (int p = 0; p < PLANES; p++)
-      snapshot[p] = wr_ptr[p] + (SKID_LOG2 + 1)'(skid_push[p]);
+      wr_next[p] = wr_ptr[p] + (SKID_LOG2 + 1)'(skid_push[p]);
+
+  // queue entries in LUT RAM, read at the head
+  (* ram_style = "distributed" *) logic [17:0] start_queue [LINE_QUEUE];
+  (* ram_style = "distributed" *) logic [PLANES*(SKID_LOG2+1):0] end_queue [LINE_QUEUE];
+
+  assign end_dropped = line_dropped || push_drops != 0 || (e_start && line_skipped);
+
+  always_ff @(posedge pix_clk) begin
+    if (!pix_rst && e_start && line_taken)
+      start_queue[queue_head + start_count[1:0]] <= {e_line[17:1], e_line[0] || line_skipped};
+    if (!pix_rst && e_end && line_taken)
+      end_queue[queue_head + end_count[1:0]] <= {end_dropped, wr_next};
+  end
+
+  assign head_line                = start_queue[queue_head];
+  assign {head_dropped, head_ptr} = end_queue[queue_head];
 
   // serializer
   typedef enum logic [1:0] {
@@ -332,9 +344,7 @@ module segment
       logic [2:0] end_level;
 
       // producer side
-      for (int p = 0; p < PLANES; p++)
-        if (skid_push[p])
-          wr_ptr[p] <= wr_ptr[p] + 1'b1;
+      wr_ptr <= wr_next;
 
       start_level = start_count - 3'(queue_pop);
       end_level   = end_count - 3'(queue_pop);
@@ -346,7 +356,6 @@ module segment
       if (e_start) begin
         skipping <= !line_taken;
         if (line_taken) begin
-          start_queue[queue_head + start_count[1:0]] <= {e_line[17:1], e_line[0] || line_skipped};
           start_level = start_level + 1'b1;
           line_skipped <= 1'b0;
         end else
@@ -354,9 +363,6 @@ module segment
       end
 
       if (e_end && line_taken) begin
-        end_queue_dropped[queue_head + end_count[1:0]] <= line_dropped || push_drops != 0
-                                                       || (e_start && line_skipped);
-        end_queue_ptr[queue_head + end_count[1:0]] <= snapshot;
         end_level = end_level + 1'b1;
         line_dropped <= 1'b0;
       end else if ((push_drops != 0 && line_taken) || (e_start && line_taken && line_skipped))
@@ -409,7 +415,7 @@ module segment
           if (header_eol) begin
             rec_valid   <= 1'b1;
             rec_data    <= {REC_EOL, 53'd0,
-                            end_queue_dropped[queue_head] || ser_dropped || pop_drop,
+                            head_dropped || ser_dropped || pop_drop,
                             head_line[17:2]};
             ser_dropped <= 1'b0;
             ser_state   <= SER_SOL;
