@@ -70,8 +70,24 @@ module link_receiver #(
       lane_ok[k] = sample[k] == sample_d2[k] && match[k] != 0;
     end
 
-  // a lane passes a tap once it has shown the idle pattern at one slip for
-  // STREAK cycles
+  // A lane passes a tap once it has shown the idle pattern at one slip for
+  // STREAK cycles. The streak counts in a 7-bit LFSR, whose states do not
+  // repeat within 127 steps, so the end state is reached exactly at the
+  // count that a binary counter would compare with.
+  function automatic logic [6:0] streak_step(input logic [6:0] count);
+    return {count[5:0], !(count[6] ^ count[5])};
+  endfunction
+
+  function automatic logic [6:0] streak_after(input int steps);
+    logic [6:0] count;
+    count = '0;
+    for (int i = 0; i < steps; i++)
+      count = streak_step(count);
+    return count;
+  endfunction
+
+  localparam logic [6:0] STREAK_END = streak_after(STREAK - 1);
+
   logic [7:0] lane_ok_q;
   logic [1:0] match_slip_q[8];
   logic [1:0] streak_slip [8];
@@ -89,25 +105,27 @@ module link_receiver #(
       if (streak_clear || !lane_ok_q[k] || match_slip_q[k] != streak_slip[k])
         streak[k] <= '0;
       else
-        streak[k] <= streak[k] + 1'b1;
+        streak[k] <= streak_step(streak[k]);
 
       if (streak_clear) begin
         lane_pass[k] <= 1'b0;
-      end else if (!lane_pass[k] && streak[k] == 7'(STREAK - 1)) begin
+      end else if (!lane_pass[k] && streak[k] == STREAK_END) begin
         lane_pass[k] <= 1'b1;
         pass_slip[k] <= streak_slip[k];
       end
     end
 
-  // The pass bits of every lane are written into a map at their tap, and
+  // The pass bits of every lane are shifted into a map of one bit a tap, and
   // after the sweep one tracker finds the longest run of every lane in turn,
-  // two cycles a tap. The map sits in LUT RAM, one word a tap, and its read
-  // word is registered in the first cycle of a tap.
+  // two cycles a tap. The map is a shift register per lane, which needs no
+  // LUT but its enable. Every scan follows a full sweep of 128 taps, so the
+  // head of a lane's map holds tap 0 when its scan starts, and the scan shifts
+  // the lane once a tap.
   logic [6:0]   tap;
   logic [10:0]  timer;
   logic [7:0]   grace;
-  (* ram_style = "distributed" *) logic [7:0] pass_map [TAPS];
-  logic [7:0]   pass_word;
+  logic [TAPS-1:0] pass_map [8];
+  logic [7:0]   pass_head;
   logic [7:0]   scan_lane;
   logic         scan_phase;
   logic         scan_bit;
@@ -121,14 +139,17 @@ module link_receiver #(
   logic [7:0]   window_short;
   logic [7:0]   moving;
 
-  always_ff @(posedge clk) begin
-    if (state == RECORD)
-      pass_map[tap] <= lane_pass;
-    pass_word <= pass_map[tap];
-  end
+  always_ff @(posedge clk)
+    for (int k = 0; k < 8; k++)
+      if (state == RECORD || (state == SCAN && scan_phase && scan_lane[k]))
+        pass_map[k] <= {pass_map[k][TAPS-2:0], lane_pass[k]};
+
+  always_comb
+    for (int k = 0; k < 8; k++)
+      pass_head[k] = pass_map[k][TAPS-1];
 
   // one-hot lane select
-  assign scan_bit = (pass_word & scan_lane) != 0;
+  assign scan_bit = (pass_head & scan_lane) != 0;
 
   // Tap compares, a cycle ahead of their use. The tap holds for at least a
   // cycle before RECORD, the second cycle of a scan step and SET_HIGH.
@@ -142,32 +163,28 @@ module link_receiver #(
   end
 
   // aligned lanes and word deskew, registered after the slip
+  logic [3:0] lane_slipped [8];
   logic [3:0] lane_word [8];
-  logic [3:0] lane_delayed[8][3];
   logic [1:0] word_delay[8];
   logic [7:0] lane_was_a;
   logic [7:0] lane_was_b;
-  logic [2:0] idle_run  [8];
+  logic [3:0] alternation [8];
   logic [7:0] lane_break;
   logic [4:0] break_history[8];
   logic       all_broken;
 
+  always_comb
+    for (int k = 0; k < 8; k++)
+      lane_slipped[k] = window[k][slip[k]];
+
   always_ff @(posedge clk)
     for (int k = 0; k < 8; k++) begin
-      lane_word[k]  <= window[k][slip[k]];
+      lane_word[k]  <= lane_slipped[k];
       lane_was_a[k] <= lane_word[k] == LANE_IDLE_A;
       lane_was_b[k] <= lane_word[k] == LANE_IDLE_B;
-      lane_break[k] <= lane_was_b[k] && idle_run[k] >= 3'd4 && lane_word[k] != LANE_IDLE_A;
-      if ((lane_word[k] == LANE_IDLE_A && lane_was_b[k]) ||
-          (lane_word[k] == LANE_IDLE_B && lane_was_a[k])) begin
-        if (idle_run[k] != 3'd7)
-          idle_run[k] <= idle_run[k] + 1'b1;
-      end else begin
-        idle_run[k] <= '0;
-      end
-      lane_delayed[k][0] <= lane_word[k];
-      lane_delayed[k][1] <= lane_delayed[k][0];
-      lane_delayed[k][2] <= lane_delayed[k][1];
+      lane_break[k] <= lane_was_b[k] && alternation[k] == '1 && lane_word[k] != LANE_IDLE_A;
+      alternation[k] <= {alternation[k][2:0], (lane_word[k] == LANE_IDLE_A && lane_was_b[k]) ||
+                                              (lane_word[k] == LANE_IDLE_B && lane_was_a[k])};
     end
 
   // all_broken is first set a cycle after the last lane has left its idle
@@ -181,14 +198,30 @@ module link_receiver #(
     end
   end
 
-  // word assembly, lane k is bit k of every byte
+  // Word assembly, lane k is bit k of every byte. Each lane writes its
+  // slipped nibble into a four-word LUT RAM every cycle, and the entry
+  // written n cycles before the last one is the nibble delayed by n words.
+  logic [1:0]  history_write;
   logic [31:0] word_next;
 
-  always_comb
-    for (int k = 0; k < 8; k++)
-      for (int i = 0; i < 4; i++)
-        word_next[8*i + k] = word_delay[k] == 0 ? lane_word[k][i]
-                                                : lane_delayed[k][word_delay[k] - 1][i];
+  initial history_write = '0;
+
+  always_ff @(posedge clk)
+    history_write <= history_write + 1'b1;
+
+  for (genvar k = 0; k < 8; k++) begin : gen_history
+    (* ram_style = "distributed" *) logic [3:0] history [4];
+    logic [1:0] history_read;
+
+    always_ff @(posedge clk)
+      history[history_write] <= lane_slipped[k];
+
+    assign history_read = history_write + ~word_delay[k];
+
+    for (genvar i = 0; i < 4; i++) begin : gen_bit
+      assign word_next[8*i + k] = history[history_read][i];
+    end
+  end
 
   // The word is registered twice, and its idle and SOL compares are made
   // in between, so that the deframer and the alignment check start from
