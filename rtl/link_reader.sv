@@ -69,12 +69,16 @@ module link_reader (
   logic [15:0] last_number;
   logic [3:0]  mismatch_run;
 
-  // line sequencer, which uses last_number for the learning lines too. The
+  // Line sequencer, which uses last_number for the learning lines too. The
   // distance is registered in MEASURE, after number has been taken and
-  // while last_number holds.
+  // while last_number holds. The learned offset is taken at the end of
+  // MEASURE unless the sequencer stays locked, so that it equals offset
+  // whenever the sequencer is locked and the line number needs no offset
+  // multiplexer.
   always_ff @(posedge clk) begin
-    distance     <= number + ~last_number;
-    learn_offset <= trig_count + ~number;
+    distance <= number + ~last_number;
+    if (state == MEASURE && (!locked || unlock))
+      learn_offset <= trig_count + ~number;
   end
 
   always_comb begin
@@ -82,7 +86,7 @@ module link_reader (
     pass          = 1'b0;
     pass_gap      = 1'b0;
     pass_long_gap = 1'b0;
-    pass_y        = number + (locked ? offset : learn_offset);
+    pass_y        = number + learn_offset;
     if (!locked) begin
       pass = learn_next == 2'd3;
     end else if (distance < 16'd16) begin
