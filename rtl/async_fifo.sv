@@ -46,7 +46,7 @@ module async_fifo #(
   // read side
   logic [DEPTH_LOG2:0] rd_ptr;
   logic [DEPTH_LOG2:0] rd_gray;
-  logic [DEPTH_LOG2:0] rd_seen_wr_ptr;
+  logic [DEPTH_LOG2:0] rd_seen_wr_gray;
   logic                rd_hold;
   logic                rd_request;
   logic                rd_acknowledge;
@@ -100,12 +100,14 @@ module async_fifo #(
     end else begin
       wr_ptr  <= wr_ptr_next;
       wr_gray <= to_gray(wr_ptr_next);
-      wr_free <= (DEPTH_LOG2 + 1)'(DEPTH) - (wr_ptr_next - wr_seen_rd_ptr);
+      // DEPTH - (wr_ptr_next - wr_seen_rd_ptr), with DEPTH added as the top bit
+      wr_free <= {!wr_seen_rd_ptr[DEPTH_LOG2], wr_seen_rd_ptr[DEPTH_LOG2-1:0]} - wr_ptr_next;
     end
   end
 
   // read port
-  assign rd_empty  = rd_hold || rd_ptr == rd_seen_wr_ptr;
+  // rd_gray always follows rd_ptr, and equal Gray counts are equal counts
+  assign rd_empty  = rd_hold || rd_gray == rd_seen_wr_gray;
   assign rd_accept = rd_en && !rd_empty && !rd_rst;
 
   always_ff @(posedge rd_clk)
@@ -113,7 +115,7 @@ module async_fifo #(
       rd_data <= memory[rd_ptr[DEPTH_LOG2-1:0]];
 
   always_ff @(posedge rd_clk) begin
-    rd_seen_wr_ptr <= from_gray(wr_gray_at_rd);
+    rd_seen_wr_gray <= wr_gray_at_rd;
 
     if (rd_rst) begin
       rd_hold        <= 1'b1;

@@ -297,7 +297,7 @@ module segment
       limit         = end_count != 0 ? head_ptr[p] : wr_ptr[p];
       limit_now[p]  = rd_ptr[p] == limit;
       limit_next[p] = rd_ptr[p] + 1'b1 == limit;
-      drained[p]    = end_count != 0 && rd_ptr[p] == head_ptr[p];
+      drained[p]    = end_count != 0 && limit_now[p];
     end
 
     pick_valid = 1'b0;
@@ -397,7 +397,7 @@ module segment
       // 45 of a run is the low bit of its end, and [44:27] is its W.
       rec_valid <= x_valid && !pop_drop;
       rec_data  <= {REC_RUN, 2'b00, 1'b0, x_plane, run_out[RUN_BITS-1:27],
-                    run_out[45] ? run_out[26:0] : run_out[26:0] - 27'(run_out[44:27])};
+                    run_out[26:0] - (run_out[45] ? 27'd0 : 27'(run_out[44:27]))};
       if (pop_drop)
         ser_dropped <= 1'b1;
 
