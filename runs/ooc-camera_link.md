@@ -13,7 +13,140 @@ IDDRX2F into IOLOGIC only next to a pin-constrained PIO. The run therefore
 times `link_core`, which is `camera_link` without ECLKSYNCB, CLKDIVF, DELAYF
 and IDDRX2F. The I/O cells were placed in a second run, described below.
 
-## Result
+## Reduction for the whole-design fit
+
+The whole design of commit 96d1e81 packed into 93% of the TRELLIS_COMB, and
+the camera link took 1,876 LUT-equivalents a camera (LUT4, two per CCU2C,
+four per TRELLIS_DPR16X4) against a share of 900. The steps below took 260 of
+them out of `link_core` without changing any output of the unit in any cycle.
+The training, the deskew and the relock keep their timing to the cycle.
+
+| Module | LUT4 before | CCU2C before | LUT RAM before | LUT-eq. before | LUT4 after | CCU2C after | LUT RAM after | LUT-eq. after | FF before | FF after |
+|---|---|---|---|---|---|---|---|---|---|---|
+| `link_receiver` | 690 | 61 | 16 | 876 | 542 | 29 | 8 | 632 | 726 | 1,656 |
+| `link_reader` | 265 | 47 | | 359 | 255 | 47 | | 349 | 276 | 276 |
+| `link_deframer` | 260 | 10 | | 280 | 260 | 10 | | 280 | 187 | 187 |
+| `counter_bank` | 79 | 16 | 8 | 143 | 79 | 16 | 8 | 143 | 21 | 21 |
+| `link_relock` | 70 | 14 | | 98 | 70 | 14 | | 98 | 38 | 38 |
+| `link_core` | 1,478 | 151 | 24 | 1,876 | 1,314 | 119 | 16 | 1,616 | 1,383 | 2,313 |
+
+Yosys `synth_ecp5 -nowidelut` of each module alone, before at 96d1e81 and
+after at 35af2b5; the `link_core` row is the flattened unit
+(`build/link/ooc/stat.txt`).
+
+- Streak counters. Each lane's 7-bit streak counter is a 7-bit LFSR
+  (x^7 + x^6 + 1 with XNOR feedback, started from zero). Its states do not
+  repeat within 127 steps, so it reaches the state of step 63 exactly where
+  the binary counter reached 63, and every lane passes in the same cycle as
+  before. The eight incrementers took 32 CCU2C.
+- Word deskew. The three-word register chain and 4:1 delay multiplexer of
+  each lane became a four-entry LUT RAM, written with the slipped nibble
+  every cycle and read at the write address less one less the word delay.
+  The entry read is the nibble that the chain held in the same cycle. This
+  replaced 96 flip-flops and about 70 LUTs with 8 TRELLIS_DPR16X4.
+- Pass map. The 128 x 8 LUT RAM and its read multiplexer went back to one
+  128-bit shift register a lane, which needs no LUT but its enable. RECORD
+  shifts the pass bit of every lane in, and the scan shifts the lane being
+  scanned once a tap, so that the head of its map holds the tap being
+  scanned in the cycle where the registered LUT RAM word held it. A scan only
+  follows a full sweep of 128 RECORD steps, so the head holds tap 0 when each
+  lane's scan starts. This saves 16 TRELLIS_DPR16X4 and about 45 LUTs for
+  1,024 flip-flops a camera. The flip-flop use of the whole design rises by
+  about 3,700 (from 65% to about 70%), while TRELLIS_COMB is the resource
+  that limits the fit.
+- Alternation run. The deskew asks only whether a lane's last four words
+  alternated between the two idle nibbles, so the 3-bit saturating run count
+  of each lane became a 4-bit history of that test.
+- Learned offset. The sequencer took `trig_count + ~number` every cycle and
+  chose between it and `offset` for the line number. It now takes it at the
+  end of MEASURE only while unlocked or being unlocked, so that it equals
+  `offset` whenever the sequencer is locked, and the line number is
+  `number + learn_offset` without the 16-bit multiplexer.
+
+Every step was run in the camera link bench and its two variants
+(`make -C tests/unit/camera_link run variants`, 690, 710 and 686 checks
+passed) built with a monitor that is not part of the repository. The monitor
+hashed the receiver's word and flags every `cam_clk` cycle and every output of
+the unit every `pix_clk` cycle, and printed the delay controls, trained,
+aligned and the taps at each change. Its output was the same as at 96d1e81 in
+all three runs, line for line. `make -C tests/unit/camera_link four-state
+lint icarus` passed. The top-level cases ran at 35af2b5, which has every step
+above:
+
+```
+RMC_JOBS=3 python -m pytest -q tests/test_top.py
+38 passed, 4 skipped, 1 xfailed in 921.25s (0:15:21)
+tb: relock camera 1 passes line 00f3 476.259 us after it was plugged in
+tb: relock camera 3 passes line 00f3 472.916 us after it was plugged in
+tb: relock camera 1 passes line 00b6 476.246 us after it was plugged in
+tb: relock camera 1 passes line 0042 202.922 us after it was plugged in
+```
+
+The first three are `dr1_replug`, `r2_3_loss_flag` and `dr3_reset_access`,
+the last is `dr1_replug_slow`; every relocked camera passed the same line as
+in `runs/relock-rule.md`. The skipped cases are the four long cases, which
+were not run, and the expected failure is `r2_3_loss_flag`. Note that
+`pytest -n 3 tests/test_top.py` without `--dist loadgroup` runs every case in
+every worker, in the same folders, and fails cases with empty outputs; the
+run above used no worker processes.
+
+Out of context at 35af2b5 (`make -j2 -C tests/unit/camera_link ooc`):
+
+| Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|
+| `cam_clk` | 187 MHz | 239.23 MHz | 214.45 MHz |
+| `pix_clk` | 133 MHz | 150.83 MHz | 159.21 MHz |
+
+| Resource | 96d1e81 (edee134 RTL) | 35af2b5 |
+|---|---|---|
+| TRELLIS_COMB | 2,038 | 1,730 |
+| TRELLIS_FF | 1,383 | 2,313 |
+| TRELLIS_RAMW | 24 | 16 |
+| DP16KD | 2 | 2 |
+
+```
+Info: Max frequency for clock 'pix_clk': 150.83 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'cam_clk': 239.23 MHz (PASS at 187.02 MHz)
+Info: Max delay posedge cam_clk -> posedge pix_clk: 1.20 ns
+Info: Max delay posedge pix_clk -> posedge cam_clk: 1.13 ns
+```
+
+The worst `pix_clk` paths are the relock's quiet count into its timer
+(6.63 ns, seed 1) and the line buffer's even bank through the gearing
+multiplexer into `px_data` (6.28 ns, seed 2). The worst `cam_clk` paths are
+training control, `lane_pass` into `grace` (4.18 ns) and the training timer
+into the state (4.66 ns).
+
+### Still over the share
+
+At 1,616 LUT-equivalents the unit is 716 over its share of 900 and 316 over
+the 1,300 aimed at in this round. Measured by taking each part out of a copy
+of the module and synthesizing again, the largest parts are the CRC-32
+network for a word a cycle (113 LUTs), the 48-bit 4:1 gearing from the 64-bit
+line buffer read to a pixel pair a cycle (about 140 LUTs: a copy with a
+two-input function of 48 LUTs in its place was 95 smaller), the five status
+counters with their shared adder and LUT RAM (143), the deskew's break
+detection with the word delays it sets (91 LUTs), the bit slip multiplexers
+(86), the word delay in LUT RAM (67), the read-back of the eight taps (52)
+and the tap compares of the setting pass (40). The rest of the deframer,
+about 165 LUTs, is spread over its counters, the address and the framing.
+
+Four further ideas were weighed and not made.
+
+- Training the lanes one after another would share the streak and idle
+  checks, but it multiplies the sweep by up to eight and moves the relock,
+  which the relock rule of the specification fixes.
+- The status counters could add a nibble a cycle from a nibble-wide LUT RAM
+  (about 90 LUT-equivalents less), but a counter read would then answer after
+  about ten cycles instead of one.
+- The pass map could live in the free block of the line buffer's EBR during
+  training, but the EBR's clock-to-out of about 4.1 ns leaves no room for the
+  lane select before `scan_taken` at 187 MHz, and its output register would
+  need the first tap's address in the RECORD cycle that writes tap 127.
+- A line buffer of three 16-bit banks would give a pixel pair a cycle without
+  the gearing multiplexer, but needs a third DP16KD a camera.
+
+## Result at edee134
 
 | Clock | Target | Seed 1 | Seed 2 |
 |---|---|---|---|

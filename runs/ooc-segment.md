@@ -9,6 +9,88 @@ runs in the first table were made before the flow took `-nowidelut` and
 with seed 1 only. The ports are unconstrained, so `fifo_free` is timed only
 from the point where it enters a register-to-register path.
 
+## Reduction for the whole-design fit
+
+The whole design of commit 96d1e81 packed into 93% of the TRELLIS_COMB.
+Segmentation with its run FIFO took 5,800 LUT-equivalents for the four
+cameras (LUT4, two per CCU2C, four per TRELLIS_DPR16X4), about 1,450 a camera,
+of which `segment` alone took 1,409. The steps below took 135 out of `segment`
+and 27 out of the 72 x 512 run FIFO without changing a record, a register
+answer or the cycle of either.
+
+| Step (commit) | LUT4 | CCU2C | LUT RAM | FF | LUT-equivalent |
+|---|---|---|---|---|---|
+| before (96d1e81) | 871 | 269 | 0 | 1,430 | 1,409 |
+| line queues in LUT RAM, one write pointer sum (c753b62) | 727 | 257 | 12 | 1,260 | 1,289 |
+| drained from the limit compare (35af2b5) | 720 | 257 | 12 | 1,260 | 1,282 |
+| even-end correction as a gated subtrahend (35af2b5) | 712 | 257 | 12 | 1,260 | 1,274 |
+
+Yosys `synth_ecp5 -nowidelut` of `segment` alone. The run FIFO
+(`async_fifo` with 72 bits and 512 places, alone) went from 80 LUT4 and
+15 CCU2C (110) to 53 LUT4 and 15 CCU2C (83).
+
+- Line queues. The four start entries (18 bits) and end entries (four 6-bit
+  skid pointers and the dropped flag) sat in flip-flops and were read through
+  4:1 multiplexers at the queue head. They are now two LUT RAMs of four
+  words, written at the head plus the count and read at the head. A read in
+  the cycle of a write to the same entry returns the old word, as the
+  flip-flops did. With the next step this took 170 flip-flops, 144 LUT4 and
+  12 CCU2C out for 12 TRELLIS_DPR16X4.
+- Write pointers. The line-end snapshot `wr_ptr + push` is now also the next
+  write pointer, so the separate incrementers went.
+- Drained. With a line waiting, the limit of a skid buffer is its line-end
+  pointer, so `drained` is the limit compare and needs no compare of its own.
+- Even-end correction. `S - W` or `S` became `S - (W or 0)`, which gates the
+  18-bit subtrahend instead of choosing between two 27-bit values.
+- Run FIFO. The free count `DEPTH - (wr_ptr_next - wr_seen_rd_ptr)` is one
+  subtraction with `DEPTH` added as the top bit of the seen read pointer, and
+  the empty test compares the read pointer's Gray count with the registered
+  Gray count of the write pointer, so the read side needs no Gray-to-binary
+  conversion. Both give the same value in every cycle. The FIFO is shared
+  with capture, the Ethernet receive path and the result stream, which gain
+  the same reduction.
+
+Each step was run in the segmentation bench (`sh tests/unit/pixel/run.sh`,
+13 and 139 checks passed, the planted run moment caught, and the FIFO
+benches with their planted Gray jump) and, in a copy of the bench with a
+monitor that is not part of the repository, every record written to the FIFO
+and every register answer with its time was the same as at 96d1e81 (2,865
+lines). The top-level cases passed at 35af2b5 (`runs/ooc-camera_link.md`).
+
+Out of context at 35af2b5 (`SEED=n tests/unit/pixel/ooc.sh segment
+rtl/segment.sv`, seed 2 placed from the same netlist):
+
+| Run | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | pix_clk seed 1 | pix_clk seed 2 |
+|---|---|---|---|---|---|---|
+| a0638f0 | 1,579 | 1,430 | 0 | 8 | 167.20 MHz | 164.61 MHz |
+| 35af2b5 | 1,452 | 1,260 | 12 | 8 | 163.64 MHz | 160.67 MHz |
+
+```
+Info: Max frequency for clock 'pix_clk': 163.64 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock 'pix_clk': 160.67 MHz (PASS at 133.00 MHz)
+```
+
+The worst path of seed 1 runs from a free pointer through the full test and
+the line-end entry into the write port of the end queue's LUT RAM (6.11 ns),
+that of seed 2 from `rec_valid` through the room test into `rec_data`
+(6.22 ns).
+
+Two further changes were tried and dropped. Taking the start of a run when
+its first pair enters the held stage, instead of choosing it at the end,
+added 6 LUT-equivalents. Letting the threshold follow its shadow outside a
+line, so that the first pair needs no shadow multiplexer, saved 13 but
+relies on every line ending before the next one starts, and was not kept.
+
+Segmentation with its run FIFO is now about 1,274 + 83 = 1,357 a camera when
+both are counted alone, against 1,250 aimed at in this round and a share of
+1,200. The rest is the arithmetic of four planes at two pixels a clock (about
+230 CCU2C), the 65-bit OR of the four skid outputs, the record multiplexer
+and the two 32-bit counters. The 10 EBR a camera (two per skid buffer, two
+for the run FIFO) are unchanged: a skid buffer takes a 65-bit run in every
+cycle and so needs two 36-bit write ports.
+
+## Earlier runs
+
 | Run | pix_clk Fmax (target 133 MHz) | TRELLIS_COMB | Worst path |
 |---|---|---|---|
 | Skid buffers forced to block RAM, unpacked read register | no netlist | | Yosys found no block RAM mapping |
