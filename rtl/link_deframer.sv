@@ -76,11 +76,28 @@ module link_deframer (
   always_ff @(posedge clk)
     taken <= gray_to_binary(taken_sync);
 
+  // The idle timer is an 11-bit LFSR (x^11 + x^9 + 1, XNOR feedback, started
+  // from zero), whose states do not repeat within 2,047 steps. It stops at
+  // the state of step 1,023, where a 10-bit count stopped at all ones.
+  function automatic logic [10:0] idle_step(input logic [10:0] count);
+    return {count[9:0], !(count[10] ^ count[8])};
+  endfunction
+
+  function automatic logic [10:0] idle_after(input int steps);
+    logic [10:0] count;
+    count = '0;
+    for (int i = 0; i < steps; i++)
+      count = idle_step(count);
+    return count;
+  endfunction
+
+  localparam logic [10:0] IDLE_LIMIT = idle_after(1023);
+
   // idle tracking
-  logic       word_idle;
-  logic       last_idle_b;
-  logic [2:0] idle_count;
-  logic [9:0] idle_timer;
+  logic        word_idle;
+  logic        last_idle_b;
+  logic [2:0]  idle_count;
+  logic [10:0] idle_timer;
 
   assign word_idle = word_idle_a || word_idle_b;
 
@@ -225,11 +242,11 @@ module link_deframer (
     end else begin
       if (word_idle)
         idle_timer <= '0;
-      else if (idle_timer != '1)
-        idle_timer <= idle_timer + 1'b1;
+      else if (idle_timer != IDLE_LIMIT)
+        idle_timer <= idle_step(idle_timer);
       if (verdict)
         failed_lines <= crc_good ? '0 : failed_lines + 1'b1;
-      if (idle_timer == '1 || failed_lines == 4'd8)
+      if (idle_timer == IDLE_LIMIT || failed_lines == 4'd8)
         rx_loss <= 1'b1;
     end
   end

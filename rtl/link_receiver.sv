@@ -88,6 +88,39 @@ module link_receiver #(
 
   localparam logic [6:0] STREAK_END = streak_after(STREAK - 1);
 
+  // The training timer is a 12-bit LFSR (x^12 + x^11 + x^10 + x^4 + 1) and
+  // the grace count an 8-bit one (x^8 + x^6 + x^5 + x^4 + 1), both with XNOR
+  // feedback from zero. Neither repeats a state before the last count it is
+  // compared with.
+  function automatic logic [11:0] timer_step(input logic [11:0] count);
+    return {count[10:0], !(count[11] ^ count[10] ^ count[9] ^ count[3])};
+  endfunction
+
+  function automatic logic [11:0] timer_after(input int steps);
+    logic [11:0] count;
+    count = '0;
+    for (int i = 0; i < steps; i++)
+      count = timer_step(count);
+    return count;
+  endfunction
+
+  function automatic logic [7:0] grace_step(input logic [7:0] count);
+    return {count[6:0], !(count[7] ^ count[5] ^ count[4] ^ count[3])};
+  endfunction
+
+  function automatic logic [7:0] grace_after(input int steps);
+    logic [7:0] count;
+    count = '0;
+    for (int i = 0; i < steps; i++)
+      count = grace_step(count);
+    return count;
+  endfunction
+
+  localparam logic [11:0] TIMER_7     = timer_after(7);
+  localparam logic [11:0] TIMER_DWELL = timer_after(DWELL_CYCLES - 1);
+  localparam logic [11:0] TIMER_LAST  = timer_after(2047);
+  localparam logic [7:0]  GRACE_END   = grace_after(2 * STREAK - 1);
+
   logic [7:0] lane_ok_q;
   logic [1:0] match_slip_q[8];
   logic [1:0] streak_slip [8];
@@ -122,7 +155,7 @@ module link_receiver #(
   // head of a lane's map holds tap 0 when its scan starts, and the scan shifts
   // the lane once a tap.
   logic [6:0]   tap;
-  logic [10:0]  timer;
+  logic [11:0]  timer;
   logic [7:0]   grace;
   logic [TAPS-1:0] pass_map [8];
   logic [7:0]   pass_head;
@@ -287,7 +320,7 @@ module link_receiver #(
 
   always_ff @(posedge clk)
     dwell_end <= state == DWELL && !dwell_end &&
-                 (lane_pass == '1 || grace == 8'(2 * STREAK - 1) || timer == 11'(DWELL_CYCLES - 1));
+                 (lane_pass == '1 || grace == GRACE_END || timer == TIMER_DWELL);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -314,8 +347,8 @@ module link_receiver #(
           delay_loadn  <= '0;
           streak_clear <= 1'b1;
           tap          <= '0;
-          timer        <= timer + 1'b1;
-          if (timer == 11'd7) begin
+          timer        <= timer_step(timer);
+          if (timer == TIMER_7) begin
             delay_loadn <= '1;
             timer       <= '0;
             state       <= SETTLE;
@@ -325,9 +358,9 @@ module link_receiver #(
         // the delay line glitches while it moves
         SETTLE: begin
           streak_clear <= 1'b1;
-          timer        <= timer + 1'b1;
+          timer        <= timer_step(timer);
           grace        <= '0;
-          if (timer == 11'd7) begin
+          if (timer == TIMER_7) begin
             streak_clear <= 1'b0;
             timer        <= '0;
             state        <= DWELL;
@@ -337,9 +370,9 @@ module link_receiver #(
         // a lane that has not passed soon after the first one did has seen
         // the same idle words and failed
         DWELL: begin
-          timer <= timer + 1'b1;
+          timer <= timer_step(timer);
           if (lane_pass != 0)
-            grace <= grace + 1'b1;
+            grace <= grace_step(grace);
           if (dwell_end)
             state <= RECORD;
         end
@@ -405,8 +438,8 @@ module link_receiver #(
           delay_loadn <= '0;
           moving      <= '1;
           tap         <= '0;
-          timer       <= timer + 1'b1;
-          if (timer == 11'd7) begin
+          timer       <= timer_step(timer);
+          if (timer == TIMER_7) begin
             delay_loadn <= '1;
             timer       <= '0;
             state       <= SET_HIGH;
@@ -436,14 +469,14 @@ module link_receiver #(
         // the slip is taken from the idle pattern at the chosen tap
         SLIP: begin
           streak_clear <= 1'b0;
-          timer        <= timer + 1'b1;
+          timer        <= timer_step(timer);
           if (all_pass) begin
             for (int k = 0; k < 8; k++)
               slip[k] <= pass_slip[k];
             trained <= 1'b1;
             timer   <= '0;
             state   <= DESKEW;
-          end else if (timer == '1) begin
+          end else if (timer == TIMER_LAST) begin
             timer <= '0;
             state <= LOAD;
           end
@@ -468,7 +501,7 @@ module link_receiver #(
           end
 
         VERIFY: begin
-          timer <= timer + 1'b1;
+          timer <= timer_step(timer);
           if (word_alternates)
             verify_count <= verify_count + 1'b1;
           else
@@ -476,7 +509,7 @@ module link_receiver #(
           if (verify_count == 5'd16) begin
             aligned <= 1'b1;
             state   <= RUN;
-          end else if (timer == '1) begin
+          end else if (timer == TIMER_LAST) begin
             state <= DESKEW;
           end
         end

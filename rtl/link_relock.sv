@@ -23,6 +23,47 @@ module link_relock #(
 
   typedef enum logic [2:0] {DISABLED, STOP_CLOCK, RELEASE_DIVIDER, START_CLOCK, TRAIN, RUN} state_t;
 
+  // The timer and the quiet count are LFSRs (XNOR feedback, started from
+  // zero), whose states do not repeat within 2^20 - 1 and 127 steps. They are
+  // only compared with the states reached after given step counts.
+  function automatic logic [19:0] timer_step(input logic [19:0] count);
+    return {count[18:0], !(count[19] ^ count[16])};
+  endfunction
+
+  function automatic logic [19:0] timer_after(input int steps);
+    logic [19:0] count;
+    count = '0;
+    for (int i = 0; i < steps; i++)
+      count = timer_step(count);
+    return count;
+  endfunction
+
+  function automatic logic [6:0] quiet_step(input logic [6:0] count);
+    return {count[5:0], !(count[6] ^ count[5])};
+  endfunction
+
+  function automatic logic [6:0] quiet_after(input int steps);
+    logic [6:0] count;
+    count = '0;
+    for (int i = 0; i < steps; i++)
+      count = quiet_step(count);
+    return count;
+  endfunction
+
+  localparam logic [19:0] TIMER_15 = timer_after(15);
+  localparam logic [19:0] TIMER_63 = timer_after(63);
+  localparam logic [6:0]  QUIET_END = quiet_after(ACTIVITY_TIMEOUT);
+
+  // The state after LOCK_TIMEOUT - 1 steps is given as a number, because
+  // the loop that finds it is too long for elaboration. Simulation checks it.
+  localparam logic [19:0] TIMER_LOCK = 20'h3ff00;
+
+`ifndef SYNTHESIS
+  initial
+    if (timer_after(LOCK_TIMEOUT - 1) != TIMER_LOCK)
+      $error("link_relock: TIMER_LOCK is not the timer state for LOCK_TIMEOUT %0d", LOCK_TIMEOUT);
+`endif
+
   state_t      state;
   logic [19:0] timer;
 
@@ -36,10 +77,10 @@ module link_relock #(
     if (activity != activity_last || state != TRAIN && state != RUN)
       quiet <= '0;
     else if (!stopped)
-      quiet <= quiet + 1'b1;
+      quiet <= quiet_step(quiet);
   end
 
-  assign stopped = quiet == 7'(ACTIVITY_TIMEOUT);
+  assign stopped = quiet == QUIET_END;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -51,7 +92,7 @@ module link_relock #(
       loss          <= 1'b0;
     end else begin
       loss  <= 1'b0;
-      timer <= timer + 1'b1;
+      timer <= timer_step(timer);
 
       case (state)
         DISABLED: begin
@@ -65,7 +106,7 @@ module link_relock #(
           hold          <= 1'b1;
           clock_stop    <= 1'b1;
           divider_reset <= 1'b1;
-          if (timer == 20'd15) begin
+          if (timer == TIMER_15) begin
             timer <= '0;
             state <= RELEASE_DIVIDER;
           end
@@ -73,7 +114,7 @@ module link_relock #(
 
         RELEASE_DIVIDER: begin
           divider_reset <= 1'b0;
-          if (timer == 20'd15) begin
+          if (timer == TIMER_15) begin
             timer <= '0;
             state <= START_CLOCK;
           end
@@ -81,7 +122,7 @@ module link_relock #(
 
         START_CLOCK: begin
           clock_stop <= 1'b0;
-          if (timer == 20'd63) begin
+          if (timer == TIMER_63) begin
             timer <= '0;
             hold  <= 1'b0;
             state <= TRAIN;
@@ -91,7 +132,7 @@ module link_relock #(
         TRAIN:
           if (aligned) begin
             state <= RUN;
-          end else if (restart || stopped || timer == 20'(LOCK_TIMEOUT - 1)) begin
+          end else if (restart || stopped || timer == TIMER_LOCK) begin
             timer <= '0;
             state <= STOP_CLOCK;
           end
