@@ -1,6 +1,6 @@
 # Out-of-context timing of camera_link
 
-The current run is at commit edee134 and was made with
+The current run is at commit 66c968a and was made with
 `make -j2 -C tests/unit/camera_link ooc`. It synthesizes `link_core` with Yosys
 `synth_ecp5 -nowidelut` and places and routes it with nextpnr-ecp5 `--85k
 --package CABGA756 --speed 8 --out-of-context --placer static` on seeds 1 and
@@ -17,22 +17,22 @@ and IDDRX2F. The I/O cells were placed in a second run, described below.
 
 The whole design of commit 96d1e81 packed into 93% of the TRELLIS_COMB, and
 the camera link took 1,876 LUT-equivalents a camera (LUT4, two per CCU2C,
-four per TRELLIS_DPR16X4) against a share of 900. The steps below took 260 of
+four per TRELLIS_DPR16X4) against a share of 900. The steps below took 304 of
 them out of `link_core` without changing any output of the unit in any cycle.
 The training, the deskew and the relock keep their timing to the cycle.
 
 | Module | LUT4 before | CCU2C before | LUT RAM before | LUT-eq. before | LUT4 after | CCU2C after | LUT RAM after | LUT-eq. after | FF before | FF after |
 |---|---|---|---|---|---|---|---|---|---|---|
-| `link_receiver` | 690 | 61 | 16 | 876 | 542 | 29 | 8 | 632 | 726 | 1,656 |
+| `link_receiver` | 690 | 61 | 16 | 876 | 550 | 19 | 8 | 620 | 726 | 1,657 |
 | `link_reader` | 265 | 47 | | 359 | 255 | 47 | | 349 | 276 | 276 |
-| `link_deframer` | 260 | 10 | | 280 | 260 | 10 | | 280 | 187 | 187 |
+| `link_deframer` | 260 | 10 | | 280 | 262 | 5 | | 272 | 187 | 188 |
 | `counter_bank` | 79 | 16 | 8 | 143 | 79 | 16 | 8 | 143 | 21 | 21 |
-| `link_relock` | 70 | 14 | | 98 | 70 | 14 | | 98 | 38 | 38 |
-| `link_core` | 1,478 | 151 | 24 | 1,876 | 1,314 | 119 | 16 | 1,616 | 1,383 | 2,313 |
+| `link_relock` | 70 | 14 | | 98 | 78 | 0 | | 78 | 38 | 38 |
+| `link_core` | 1,478 | 151 | 24 | 1,876 | 1,328 | 90 | 16 | 1,572 | 1,383 | 2,315 |
 
 Yosys `synth_ecp5 -nowidelut` of each module alone, before at 96d1e81 and
-after at 35af2b5; the `link_core` row is the flattened unit
-(`build/link/ooc/stat.txt`).
+after at 66c968a; the `link_core` row is the flattened unit
+(`build/link/ooc/stat.txt` of `make -C tests/unit/camera_link ooc`).
 
 - Streak counters. Each lane's 7-bit streak counter is a 7-bit LFSR
   (x^7 + x^6 + 1 with XNOR feedback, started from zero). Its states do not
@@ -43,20 +43,35 @@ after at 35af2b5; the `link_core` row is the flattened unit
   each lane became a four-entry LUT RAM, written with the slipped nibble
   every cycle and read at the write address less one less the word delay.
   The entry read is the nibble that the chain held in the same cycle. This
-  replaced 96 flip-flops and about 70 LUTs with 8 TRELLIS_DPR16X4.
+  replaced 96 flip-flops and the eight multiplexers with 8 TRELLIS_DPR16X4
+  and a 2-bit read address a lane. With the streak counters it took the
+  receiver from 876 to 764 LUT-equivalents.
 - Pass map. The 128 x 8 LUT RAM and its read multiplexer went back to one
   128-bit shift register a lane, which needs no LUT but its enable. RECORD
   shifts the pass bit of every lane in, and the scan shifts the lane being
   scanned once a tap, so that the head of its map holds the tap being
   scanned in the cycle where the registered LUT RAM word held it. A scan only
   follows a full sweep of 128 RECORD steps, so the head holds tap 0 when each
-  lane's scan starts. This saves 16 TRELLIS_DPR16X4 and about 45 LUTs for
-  1,024 flip-flops a camera. The flip-flop use of the whole design rises by
-  about 3,700 (from 65% to about 70%), while TRELLIS_COMB is the resource
-  that limits the fit.
+  lane's scan starts. This costs 1,024 flip-flops a camera. In the Yosys
+  count of the whole design the flip-flops rise from 55,792 to 58,840 (70%
+  of the device), while TRELLIS_COMB is the resource that limits the fit.
 - Alternation run. The deskew asks only whether a lane's last four words
   alternated between the two idle nibbles, so the 3-bit saturating run count
-  of each lane became a 4-bit history of that test.
+  of each lane became a 4-bit history of that test. With the pass map this
+  took the receiver from 764 to 632 LUT-equivalents.
+- Timers. The receiver's training timer (11 bits) and grace count (8 bits),
+  the deframer's idle timer (10 bits) and the relock sequencer's timer
+  (20 bits) and quiet count (7 bits) are only ever cleared, stepped and
+  compared with fixed counts, so each became an LFSR (12, 8, 11, 20 and 7
+  bits) compared with the state that its step count reaches. Each LFSR is
+  long enough that no state repeats before the largest count it is compared
+  with, including the training timer's 2,047 and the idle timer's 1,023 at
+  which it stops. The relock timeout state after 2^19 - 1 steps is written as
+  a number, because the loop that finds it is longer than the elaboration of
+  a constant function allows, and an `initial` check in simulation reports a
+  number that does not fit `LOCK_TIMEOUT` (it fired in an Icarus run with
+  `LOCK_TIMEOUT` set to 2^18 and stayed silent at the default). This took 29
+  CCU2C out and added 18 LUT4, 40 LUT-equivalents in all.
 - Learned offset. The sequencer took `trig_count + ~number` every cycle and
   chose between it and `offset` for the line number. It now takes it at the
   end of MEASURE only while unlocked or being unlocked, so that it equals
@@ -70,12 +85,13 @@ hashed the receiver's word and flags every `cam_clk` cycle and every output of
 the unit every `pix_clk` cycle, and printed the delay controls, trained,
 aligned and the taps at each change. Its output was the same as at 96d1e81 in
 all three runs, line for line. `make -C tests/unit/camera_link four-state
-lint icarus` passed. The top-level cases ran at 35af2b5, which has every step
-above:
+lint icarus planted` passed, the planted crossed lanes failing as they
+must. The top-level cases ran at 35af2b5, before the timer step, and again
+at 66c968a with every step, with the same result and the same relock lines:
 
 ```
 RMC_JOBS=3 python -m pytest -q tests/test_top.py
-38 passed, 4 skipped, 1 xfailed in 921.25s (0:15:21)
+38 passed, 4 skipped, 1 xfailed in 920.46s (0:15:20)
 tb: relock camera 1 passes line 00f3 476.259 us after it was plugged in
 tb: relock camera 3 passes line 00f3 472.916 us after it was plugged in
 tb: relock camera 1 passes line 00b6 476.246 us after it was plugged in
@@ -90,38 +106,57 @@ were not run, and the expected failure is `r2_3_loss_flag`. Note that
 every worker, in the same folders, and fails cases with empty outputs; the
 run above used no worker processes.
 
-Out of context at 35af2b5 (`make -j2 -C tests/unit/camera_link ooc`):
+Out of context (`make -j2 -C tests/unit/camera_link ooc`):
 
-| Clock | Target | Seed 1 | Seed 2 |
+| Clock | Target | 35af2b5 seed 1 | 35af2b5 seed 2 | 66c968a seed 1 | 66c968a seed 2 |
+|---|---|---|---|---|---|
+| `cam_clk` | 187 MHz | 239.23 MHz | 214.45 MHz | 218.05 MHz | 207.47 MHz |
+| `pix_clk` | 133 MHz | 150.83 MHz | 159.21 MHz | 150.81 MHz | 158.18 MHz |
+
+| Resource | 96d1e81 (edee134 RTL) | 35af2b5 | 66c968a |
 |---|---|---|---|
-| `cam_clk` | 187 MHz | 239.23 MHz | 214.45 MHz |
-| `pix_clk` | 133 MHz | 150.83 MHz | 159.21 MHz |
-
-| Resource | 96d1e81 (edee134 RTL) | 35af2b5 |
-|---|---|---|
-| TRELLIS_COMB | 2,038 | 1,730 |
-| TRELLIS_FF | 1,383 | 2,313 |
-| TRELLIS_RAMW | 24 | 16 |
-| DP16KD | 2 | 2 |
+| TRELLIS_COMB | 2,038 | 1,730 | 1,666 |
+| TRELLIS_FF | 1,383 | 2,313 | 2,315 |
+| TRELLIS_RAMW | 24 | 16 | 16 |
+| DP16KD | 2 | 2 | 2 |
 
 ```
-Info: Max frequency for clock 'pix_clk': 150.83 MHz (PASS at 133.01 MHz)
-Info: Max frequency for clock 'cam_clk': 239.23 MHz (PASS at 187.02 MHz)
-Info: Max delay posedge cam_clk -> posedge pix_clk: 1.20 ns
-Info: Max delay posedge pix_clk -> posedge cam_clk: 1.13 ns
+Info: Max frequency for clock 'pix_clk': 150.81 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'cam_clk': 218.05 MHz (PASS at 187.02 MHz)
+Info: Max delay posedge cam_clk -> posedge pix_clk: 1.68 ns
+Info: Max delay posedge pix_clk -> posedge cam_clk: 0.97 ns
 ```
 
-The worst `pix_clk` paths are the relock's quiet count into its timer
-(6.63 ns, seed 1) and the line buffer's even bank through the gearing
-multiplexer into `px_data` (6.28 ns, seed 2). The worst `cam_clk` paths are
-training control, `lane_pass` into `grace` (4.18 ns) and the training timer
-into the state (4.66 ns).
+At 66c968a the worst `pix_clk` paths are the status counters' slot and valid
+bits into the write port of their LUT RAM (6.63 ns on seed 1, 6.32 ns on
+seed 2). The worst `cam_clk` paths are the CRC loop (4.59 ns) and
+`lane_pass` into `grace` (4.82 ns). The worst crossings are the header slot
+into the reader (1.68 ns) and `hold` into its synchronizer (0.97 ns).
+
+### Whole design
+
+`make synth` with `scripts/unit_table.py`, at 96d1e81 and at 66c968a:
+
+| Unit | LUT-eq. 96d1e81 | LUT-eq. 66c968a | A camera, 66c968a | FF 96d1e81 | FF 66c968a |
+|---|---|---|---|---|---|
+| camera link | 7,496 | 6,251 | 1,563 | 5,561 | 9,289 |
+| segmentation and run FIFO | 5,654 | 5,151 | 1,288 | 6,204 | 5,524 |
+| Ethernet, register bus, results | 3,699 | 3,638 | | 4,153 | 4,153 |
+| SDRAM and capture | 9,733 | 9,665 | | 4,921 | 4,921 |
+| whole design | 70,543 | 68,831 | | 55,792 | 58,840 |
+
+The Ethernet and capture rows hold the other `async_fifo` instances. The
+units whose RTL did not change moved by up to 362 LUT-equivalents between the
+two netlists (shading and separation, 6,154 and 6,516), so a difference of a
+few hundred between two whole-design counts is not a change of the design.
+The new netlist was not placed.
 
 ### Still over the share
 
-At 1,616 LUT-equivalents the unit is 716 over its share of 900 and 316 over
-the 1,300 aimed at in this round. Measured by taking each part out of a copy
-of the module and synthesizing again, the largest parts are the CRC-32
+At 1,572 LUT-equivalents alone (1,563 in the whole design) the unit is
+about 670 over its share of 900 and 270 over the 1,300 aimed at in this
+round. Measured by taking each part out of a copy
+of the module at 35af2b5 and synthesizing again, the largest parts are the CRC-32
 network for a word a cycle (113 LUTs), the 48-bit 4:1 gearing from the 64-bit
 line buffer read to a pixel pair a cycle (about 140 LUTs: a copy with a
 two-input function of 48 LUTs in its place was 95 smaller), the five status

@@ -4,9 +4,10 @@ The segmentation unit of one camera is built alone with
 `SEED=n tests/unit/pixel/ooc.sh segment rtl/segment.sv` (Yosys `synth_ecp5
 -nowidelut`, nextpnr-ecp5 `--85k --package CABGA756 --speed 8
 --out-of-context --placer static --freq 133`, seeds 1 and 2). The current
-figures are at commit a0638f0 and are given under "Reduction" below. The
-runs in the first table were made before the flow took `-nowidelut` and
-with seed 1 only. The ports are unconstrained, so `fifo_free` is timed only
+figures are at commit 35af2b5, whose segmentation RTL is that of 66c968a,
+and are given in the first section below. The runs in the first table of
+"Earlier runs" were made before the flow took `-nowidelut` and with seed 1
+only. The ports are unconstrained, so `fifo_free` is timed only
 from the point where it enters a register-to-register path.
 
 ## Reduction for the whole-design fit
@@ -75,19 +76,33 @@ the line-end entry into the write port of the end queue's LUT RAM (6.11 ns),
 that of seed 2 from `rec_valid` through the room test into `rec_data`
 (6.22 ns).
 
-Two further changes were tried and dropped. Taking the start of a run when
-its first pair enters the held stage, instead of choosing it at the end,
-added 6 LUT-equivalents. Letting the threshold follow its shadow outside a
-line, so that the first pair needs no shadow multiplexer, saved 13 but
-relies on every line ending before the next one starts, and was not kept.
+Three further changes were tried and dropped. Taking the start of a run
+when its first pair enters the held stage, instead of choosing it at the
+end, added 6 LUT-equivalents, and deciding `pending` from the next read
+pointer instead of two compares added 7. Letting the threshold follow its
+shadow outside a line, so that the first pair needs no shadow multiplexer,
+saved 13 but relies on every line ending before the next one starts, and was
+not kept.
 
-Segmentation with its run FIFO is now about 1,274 + 83 = 1,357 a camera when
-both are counted alone, against 1,250 aimed at in this round and a share of
+In the whole design (`make synth` and `scripts/unit_table.py`), segmentation
+with its run FIFO went from 5,654 LUT-equivalents for four cameras at
+96d1e81 to 5,151 at 66c968a, whose segmentation RTL is that of 35af2b5:
+
+| Commit | LUT4 | CCU2C | FF | LUT RAM | EBR | LUT-equivalent | A camera |
+|---|---|---|---|---|---|---|---|
+| 96d1e81 | 3,454 | 1,100 | 6,204 | 0 | 40 | 5,654 | 1,414 |
+| 35af2b5 | 2,831 | 1,052 | 5,524 | 48 | 40 | 5,127 | 1,282 |
+| 66c968a | 2,855 | 1,052 | 5,524 | 48 | 40 | 5,151 | 1,288 |
+
+The two later rows have the same segmentation and FIFO RTL, so about 25
+LUT4 of the count move with the rest of the netlist. The unit stays about 40
+above the 1,250 aimed at in this round and about 90 above its share of
 1,200. The rest is the arithmetic of four planes at two pixels a clock (about
 230 CCU2C), the 65-bit OR of the four skid outputs, the record multiplexer
-and the two 32-bit counters. The 10 EBR a camera (two per skid buffer, two
-for the run FIFO) are unchanged: a skid buffer takes a 65-bit run in every
-cycle and so needs two 36-bit write ports.
+and the two 32-bit counters, whose adders and read-back take about 108. The
+10 EBR a camera (two per skid buffer, two for the run FIFO) are unchanged: a
+skid buffer takes a 65-bit run in every cycle and so needs two 36-bit write
+ports.
 
 ## Earlier runs
 
