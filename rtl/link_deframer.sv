@@ -86,7 +86,7 @@ module link_deframer (
   function automatic logic [10:0] idle_after(input int steps);
     logic [10:0] count;
     count = '0;
-    for (int i = 0; i < steps; i++)
+    for (int step_index = 0; step_index < steps; step_index++)
       count = idle_step(count);
     return count;
   endfunction

@@ -81,7 +81,7 @@ module link_receiver #(
   function automatic logic [6:0] streak_after(input int steps);
     logic [6:0] count;
     count = '0;
-    for (int i = 0; i < steps; i++)
+    for (int step_index = 0; step_index < steps; step_index++)
       count = streak_step(count);
     return count;
   endfunction
@@ -99,7 +99,7 @@ module link_receiver #(
   function automatic logic [11:0] timer_after(input int steps);
     logic [11:0] count;
     count = '0;
-    for (int i = 0; i < steps; i++)
+    for (int step_index = 0; step_index < steps; step_index++)
       count = timer_step(count);
     return count;
   endfunction
@@ -111,7 +111,7 @@ module link_receiver #(
   function automatic logic [7:0] grace_after(input int steps);
     logic [7:0] count;
     count = '0;
-    for (int i = 0; i < steps; i++)
+    for (int step_index = 0; step_index < steps; step_index++)
       count = grace_step(count);
     return count;
   endfunction

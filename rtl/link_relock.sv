@@ -33,7 +33,7 @@ module link_relock #(
   function automatic logic [19:0] timer_after(input int steps);
     logic [19:0] count;
     count = '0;
-    for (int i = 0; i < steps; i++)
+    for (int step_index = 0; step_index < steps; step_index++)
       count = timer_step(count);
     return count;
   endfunction
@@ -45,7 +45,7 @@ module link_relock #(
   function automatic logic [6:0] quiet_after(input int steps);
     logic [6:0] count;
     count = '0;
-    for (int i = 0; i < steps; i++)
+    for (int step_index = 0; step_index < steps; step_index++)
       count = quiet_step(count);
     return count;
   endfunction
