@@ -86,12 +86,13 @@ the unit every `pix_clk` cycle, and printed the delay controls, trained,
 aligned and the taps at each change. Its output was the same as at 96d1e81 in
 all three runs, line for line. `make -C tests/unit/camera_link four-state
 lint icarus planted` passed, the planted crossed lanes failing as they
-must. The top-level cases ran at 35af2b5, before the timer step, and again
-at 66c968a with every step, with the same result and the same relock lines:
+must. The top-level cases ran at 35af2b5, before the timer step, at 66c968a
+with every step, and at 09f2522, which only renames loop indices, with the
+same result and the same relock lines each time:
 
 ```
 RMC_JOBS=3 python -m pytest -q tests/test_top.py
-38 passed, 4 skipped, 1 xfailed in 920.46s (0:15:20)
+38 passed, 4 skipped, 1 xfailed in 896.85s (0:14:56)
 tb: relock camera 1 passes line 00f3 476.259 us after it was plugged in
 tb: relock camera 3 passes line 00f3 472.916 us after it was plugged in
 tb: relock camera 1 passes line 00b6 476.246 us after it was plugged in
