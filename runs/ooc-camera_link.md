@@ -101,8 +101,16 @@ tb: relock camera 1 passes line 0042 202.922 us after it was plugged in
 
 The first three are `dr1_replug`, `r2_3_loss_flag` and `dr3_reset_access`,
 the last is `dr1_replug_slow`; every relocked camera passed the same line as
-in `runs/relock-rule.md`. The skipped cases are the four long cases, which
-were not run, and the expected failure is `r2_3_loss_flag`. Note that
+in `runs/relock-rule.md`. The skipped cases are the four long cases and the
+expected failure is `r2_3_loss_flag`. Two of the long cases, which carry
+about 4,300 lines a camera through the link, were run at 09f2522 as well:
+
+```
+RMC_LONG=1 RMC_JOBS=2 python -m pytest -q tests/test_top.py -k "dr8_origin_step or r2_1_stripe_truncation"
+2 passed, 41 deselected in 977.52s (0:16:17)
+```
+
+`mdio_phy` and `cap_read_timeout` were not run. Note that
 `pytest -n 3 tests/test_top.py` without `--dist loadgroup` runs every case in
 every worker, in the same folders, and fails cases with empty outputs; the
 run above used no worker processes.
