@@ -7,7 +7,7 @@ module capture_channel #(
 
   // write fifo, read side
   output logic        fifo_rd_en,
-  input  logic [35:0] fifo_rd_data,
+  input  logic [63:0] fifo_rd_data,
   input  logic        fifo_rd_empty,
   input  logic [9:0]  records_gray,
 
@@ -35,35 +35,43 @@ module capture_channel #(
   output logic [31:0] wr_data
 );
 
-  // show-ahead buffer of four words in front of the fifo
-  logic [35:0] ahead [4];
-  logic [1:0]  ahead_wr;
-  logic [1:0]  ahead_rd;
-  logic [2:0]  ahead_count;
-  logic        ahead_inflight;
-  logic        ahead_pop;
+  // show-ahead of two entries: the head entry, and the fifo's own output
+  // register behind it. Words leave the head entry high half first, and the
+  // rest of an entry is dropped at the end of a record, which skips the pad
+  // word of a line of an odd number of words.
+  logic [63:0] head;
+  logic        head_valid;
+  logic        next_valid;
+  logic        half;
   logic        flush;
-  logic [35:0] head;
+  logic        word_pop;
+  logic        entry_pop;
+  logic        head_free;
+  logic        advance;
+  logic [2:0]  ahead_count;
 
-  assign head       = ahead[ahead_rd];
-  assign wr_data    = head[31:0];
-  assign fifo_rd_en = !fifo_rd_empty && !flush && 3'(ahead_count) + 3'(ahead_inflight) <= 3'd2;
+  assign wr_data     = half ? head[31:0] : head[63:32];
+  assign head_free   = !head_valid || entry_pop || (word_pop && half);
+  assign advance     = head_free && next_valid;
+  assign fifo_rd_en  = !fifo_rd_empty && !flush && !rst && (!next_valid || advance);
+  assign ahead_count = 3'({head_valid, 1'b0}) - 3'(half) + 3'({next_valid, 1'b0});
 
   always_ff @(posedge clk) begin
-    ahead_inflight <= fifo_rd_en;
-    if (ahead_inflight)
-      ahead[ahead_wr] <= fifo_rd_data;
+    if (advance)
+      head <= fifo_rd_data;
 
     if (rst || flush) begin
-      ahead_wr    <= '0;
-      ahead_rd    <= '0;
-      ahead_count <= '0;
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
+      half       <= 1'b0;
     end else begin
-      if (ahead_inflight)
-        ahead_wr <= ahead_wr + 2'd1;
-      if (ahead_pop)
-        ahead_rd <= ahead_rd + 2'd1;
-      ahead_count <= ahead_count + 3'(ahead_inflight) - 3'(ahead_pop);
+      next_valid <= fifo_rd_en || (next_valid && !advance);
+      if (head_free) begin
+        head_valid <= next_valid;
+        half       <= 1'b0;
+      end else if (word_pop) begin
+        half <= 1'b1;
+      end
     end
   end
 
@@ -83,7 +91,6 @@ module capture_channel #(
   // record parser
   typedef enum logic [3:0] {
     S_IDLE,
-    S_H1,
     S_DECIDE,
     S_CLOSE,
     S_START,
@@ -98,8 +105,7 @@ module capture_channel #(
 
   state_t      state;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0] h0;
-  logic [35:0] h1;
+  logic [63:0] h;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        open;
   logic        started;
@@ -119,14 +125,14 @@ module capture_channel #(
   logic [9:0]  h_words;
   logic [17:0] h_offset;
 
-  assign h_first  = h0[34];
-  assign h_last   = h0[33];
-  assign h_data   = h0[32];
-  assign h_y      = h0[31:16];
-  assign h_id     = h0[7:0];
-  assign h_lost   = h1[34:28];
-  assign h_words  = h1[27:18];
-  assign h_offset = h_first ? '0 : h1[17:0];
+  assign h_first  = h[63];
+  assign h_last   = h[62];
+  assign h_data   = h[61];
+  assign h_y      = h[60:45];
+  assign h_id     = h[44:37];
+  assign h_lost   = h[36:30];
+  assign h_words  = h[29:20];
+  assign h_offset = h_first ? '0 : h[17:0];
 
   // slot s of camera c starts at word (8c + s) x 196,608
   logic [4:0]  slot_number;
@@ -147,14 +153,13 @@ module capture_channel #(
       piece = 9'(row_left);
   end
 
-  assign ahead_pop = ahead_count != '0 && ((state == S_IDLE && records_seen != records_used && ahead_count != '0)
-                  || (state == S_H1 && ahead_count != '0)
-                  || (state == S_DISCARD && ahead_count != '0 && words_left != '0)
-                  || wr_take);
+  assign word_pop  = wr_take || (state == S_DISCARD && ahead_count != '0 && words_left != '0);
+  assign entry_pop = (state == S_IDLE && records_seen != records_used && head_valid)
+                  || (state == S_FINISH && half);
 
   assign start_y     = h_y;
   assign start_words = h_words;
-  assign start_lines = h_first ? h1[13:0] : '0;
+  assign start_lines = h_first ? h[13:0] : '0;
   assign end_slot    = slot;
 
   always_ff @(posedge clk) begin
@@ -171,16 +176,10 @@ module capture_channel #(
     end else begin
       case (state)
         S_IDLE:
-          if (records_seen != records_used && ahead_count != '0) begin
-            h0      <= head;
+          if (records_seen != records_used && head_valid) begin
+            h       <= head;
             started <= 1'b0;
-            state <= S_H1;
-          end
-
-        S_H1:
-          if (ahead_count != '0) begin
-            h1    <= head;
-            state <= S_DECIDE;
+            state   <= S_DECIDE;
           end
 
         S_DECIDE:

@@ -1,7 +1,7 @@
-// one EBR write port takes 4 bytes a cycle while a window delivers 6, so
-// groups of two pixel pairs wait in a LUT RAM queue of 32 entries. A line
-// leaves at most width / 12 groups queued, so lines wider than 360 pixels are
-// never admitted, and the queue has drained before the next line starts.
+// the write fifo takes two words a cycle, so a window's 6 bytes a cycle go
+// straight in through a 48-to-64-bit gearbox. The link unit leaves at least
+// three idle cycles between lines, which the last entry of a line and the
+// next line's header need.
 module capture_pixel (
   input  logic        pix_clk,
   input  logic        pix_rst,
@@ -21,14 +21,16 @@ module capture_pixel (
   input  logic [51:0] settings,
   output logic [11:0] status_deepest,
 
-  // write fifo
+  // write fifo, entries of two words
   output logic        fifo_wr_en,
-  output logic [35:0] fifo_wr_data,
-  input  logic [9:0]  fifo_wr_free,
+  output logic [63:0] fifo_wr_data,
+  input  logic [8:0]  fifo_wr_free,
   output logic [9:0]  records_gray
 );
 
-  localparam int RESERVE    = 4;
+  // the reserve of four words is two entries, and a line is admitted with
+  // its header entry beside it
+  localparam int RESERVE   = 2;
   localparam int MAX_WIDTH = 360;
 
   // reset with either side
@@ -49,7 +51,7 @@ module capture_pixel (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [13:0] lines;
   logic [15:0] period;
-  logic [9:0]  deepest;
+  logic [8:0]  deepest;
 
   cdc_sync u_ack_sync (.clk(pix_clk), .d(exchange_ack), .q(ack_pix));
 
@@ -72,7 +74,7 @@ module capture_pixel (
         if ({enable, x0, width, lines, period} != settings)
           settle <= 2'd3;
         {enable, x0, width, lines, period} <= settings;
-        status_deepest   <= {deepest, 2'b00};
+        status_deepest   <= {deepest, 3'b000};
         exchange_request <= !exchange_request;
       end
     end
@@ -89,11 +91,13 @@ module capture_pixel (
   logic [13:0] w_lines;
   logic [13:0] w_index;
   logic [17:0] w_offset;
-  logic [10:0] queued;
+  logic [9:0]  queued;
   logic [6:0]  lost;
 
   logic [9:0]  start_words;
-  logic [10:0] free_now;
+  logic [8:0]  start_entries;
+  logic [8:0]  w_entries;
+  logic [9:0]  free_now;
   logic        fits_open;
   logic        fits_start;
   logic        narrow_open;
@@ -102,17 +106,19 @@ module capture_pixel (
   logic        last_open;
   logic        last_start;
 
-  assign free_now = 11'(fifo_wr_free) - queued;
+  assign free_now = 10'(fifo_wr_free) - queued;
 
-  // a width that is a multiple of 4 gives 3 words per 4 pixels
+  // a width that is a multiple of 4 gives 3 words per 4 pixels, and a line of
+  // an odd number of words ends with a pad word
   always_ff @(posedge pix_clk) begin
-    start_words <= 10'(width[10:1]) + 10'(width[10:2]);
-    fits_open   <= !free_now[10] && free_now >= 11'(w_words) + 11'd2 + 11'(RESERVE);
-    fits_start  <= !free_now[10] && free_now >= 11'(start_words) + 11'd2 + 11'(RESERVE);
-    fits_header <= !free_now[10] && free_now >= 11'd2;
-    narrow_start <= width <= 11'(MAX_WIDTH);
-    last_open   <= w_index == w_lines - 14'd1;
-    last_start  <= lines == 14'd1;
+    start_words   <= 10'(width[10:1]) + 10'(width[10:2]);
+    start_entries <= 9'((start_words + 10'd1) >> 1);
+    fits_open     <= !free_now[9] && free_now >= 10'(w_entries) + 10'd1 + 10'(RESERVE);
+    fits_start    <= !free_now[9] && free_now >= 10'(start_entries) + 10'd1 + 10'(RESERVE);
+    fits_header   <= !free_now[9] && free_now >= 10'd1;
+    narrow_start  <= width <= 11'(MAX_WIDTH);
+    last_open     <= w_index == w_lines - 14'd1;
+    last_start    <= lines == 14'd1;
   end
 
   // (y - y_first) mod 2^16 >= period, with y_due = y_first + period. The
@@ -141,7 +147,8 @@ module capture_pixel (
   logic        d_admit_header;
   logic        d_last;
   logic [9:0]  d_words;
-  logic [71:0] header_words;
+  logic [8:0]  d_entries;
+  logic [63:0] header;
 
   always_ff @(posedge pix_clk) begin
     d_valid        <= px_valid && !rst;
@@ -154,12 +161,13 @@ module capture_pixel (
     d_admit_header <= admit_header && !rst;
   end
 
-  assign d_start      = d_valid && d_first;
-  assign d_last       = d_starting ? last_start : last_open;
-  assign d_words      = d_starting ? start_words : w_words;
-  assign header_words = {1'b1, d_starting, d_last, d_admit_data, d_y,
-                         8'd0, d_starting ? window_id + 8'd1 : window_id,
-                         1'b1, lost, d_words, d_starting ? 18'(lines) : w_offset};
+  assign d_start   = d_valid && d_first;
+  assign d_last    = d_starting ? last_start : last_open;
+  assign d_words   = d_starting ? start_words : w_words;
+  assign d_entries = d_starting ? start_entries : w_entries;
+  assign header    = {d_starting, d_last, d_admit_data, d_y,
+                      d_starting ? window_id + 8'd1 : window_id,
+                      lost, d_words, d_starting ? 20'(lines) : 20'(w_offset)};
 
   always_ff @(posedge pix_clk)
     if (rst) begin
@@ -182,9 +190,10 @@ module capture_pixel (
       end
 
       if (d_start && d_in_window) begin
-        w_index  <= d_starting ? 14'd1 : w_index + 14'd1;
-        w_offset <= (d_starting ? '0 : w_offset) + 18'(d_words);
-        w_words  <= d_words;
+        w_index   <= d_starting ? 14'd1 : w_index + 14'd1;
+        w_offset  <= (d_starting ? '0 : w_offset) + 18'(d_words);
+        w_words   <= d_words;
+        w_entries <= d_entries;
         if (d_last)
           open <= 1'b0;
         if (d_admit_header)
@@ -194,16 +203,16 @@ module capture_pixel (
       end
     end
 
-  // queued words are owed to the fifo by admitted lines
+  // entries owed to the fifo by admitted lines
   always_ff @(posedge pix_clk)
     if (rst)
       queued <= '0;
     else
-      queued <= queued + (d_start && d_admit_header ? 11'd2 + (d_admit_data ? 11'(d_words) : 11'd0) : 11'd0)
-                       - 11'(fifo_wr_en);
+      queued <= queued + (d_start && d_admit_header ? 10'd1 + (d_admit_data ? 10'(d_entries) : 10'd0) : 10'd0)
+                       - 10'(fifo_wr_en);
 
   // pairs of the window: the counters follow the window position, and a pair
-  // is collected when the line was admitted. The counts after the first pair
+  // is passed on when the line was admitted. The counts after the first pair
   // of a line are prepared ahead, so that the first pair only selects them.
   logic [8:0]  skip_count;
   logic [9:0]  pairs_count;
@@ -214,10 +223,9 @@ module capture_pixel (
   logic [9:0]  open_pairs;
   logic        open_takes_first;
   logic        taken;
-  logic        in_columns;
-  logic        collect;
-  logic        half;
-  logic [47:0] pair_a;
+  logic        first_pair;
+  logic        pair_valid;
+  logic        pair_last;
 
   always_ff @(posedge pix_clk) begin
     start_takes_first <= x0[9:1] == '0;
@@ -230,125 +238,104 @@ module capture_pixel (
     end
   end
 
-  assign in_columns = d_valid && !d_first && skip_count == '0 && pairs_count != '0;
-  assign collect    = in_columns && taken;
+  assign first_pair = d_admit_data && (d_starting ? start_takes_first : open_takes_first);
+  assign pair_valid = d_start ? first_pair : d_valid && taken && skip_count == '0 && pairs_count != '0;
+  assign pair_last  = !d_start && pairs_count == 10'd1;
 
   always_ff @(posedge pix_clk) begin
     if (d_start) begin
       skip_count  <= d_starting ? start_skip : open_skip;
       pairs_count <= d_in_window ? (d_starting ? start_pairs : open_pairs) : '0;
-      half        <= d_admit_data && (d_starting ? start_takes_first : open_takes_first);
       taken       <= d_admit_data;
     end else if (d_valid) begin
       skip_count  <= skip_count - 9'(skip_count != '0);
-      pairs_count <= pairs_count - 10'(in_columns);
-      half        <= half ^ collect;
+      pairs_count <= pairs_count - 10'(skip_count == '0 && pairs_count != '0);
     end
-    if (d_start || !half)
-      pair_a <= d_data;
     if (rst) begin
-      half        <= 1'b0;
       taken       <= 1'b0;
       pairs_count <= '0;
     end
   end
 
-  // queue of line headers and pixel groups. Header words: H0 first, last,
-  // data, line number, window id; H1 lines lost before this one, words,
-  // offset. The first line of a window, whose offset is zero, carries the
-  // window's line count in its place. A header never meets a group push, because no group completes on
-  // the first pair of a line.
-  (* ram_style = "distributed" *) logic [97:0] queue [32];
-  logic [5:0]  queue_wr;
-  logic [5:0]  queue_rd;
-  logic        queue_push;
-  logic [97:0] queue_entry;
-
-  assign queue_push  = (d_start && d_admit_header) || (collect && half);
-  assign queue_entry = d_start ? {1'b1, !d_admit_data, 24'd0, header_words}
-                               : {1'b0, pairs_count == 10'd1, pair_a, d_data};
-
-  always_ff @(posedge pix_clk)
-    if (queue_push)
-      queue[queue_wr[4:0]] <= queue_entry;
-
-  // fifo writer, one word a cycle from the queue head through one register
-  logic [97:0] head;
-  logic        head_header;
-  logic        head_record_end;
-  logic [71:0] head_words;
-  logic [95:0] group_bytes;
-  logic [31:0] group_word;
+  // gearbox: four pairs make three entries, and a line of an odd number of
+  // words leaves half an entry, which goes out padded a cycle later
+  logic        e_valid;
+  logic        e_last;
+  logic [47:0] e_pair;
+  logic        e_header;
+  logic        e_record_end;
+  logic [63:0] e_header_data;
   logic [1:0]  phase;
-  logic        pending;
-  logic        last_word;
-  logic        record_written;
-
-  assign head            = queue[queue_rd[4:0]];
-  assign head_header     = head[97];
-  assign head_record_end = head[96];
-  assign head_words      = head[71:0];
-  assign pending         = queue_rd != queue_wr;
-  assign last_word       = pending && (head_header ? phase == 2'd1 : phase == 2'd2);
-
-  // bytes of pair a then pair b, byte 0 of each pair in [7:0]
-  for (genvar b = 0; b < 6; b++) begin : gen_bytes
-    assign group_bytes[95 - 8 * b -: 8] = head[48 + 8 * b +: 8];
-    assign group_bytes[47 - 8 * b -: 8] = head[8 * b +: 8];
-  end
-
-  assign group_word = phase == 2'd0 ? group_bytes[95:64]
-                    : phase == 2'd1 ? group_bytes[63:32] : group_bytes[31:0];
+  logic [47:0] held;
+  logic        flush;
 
   always_ff @(posedge pix_clk) begin
-    fifo_wr_data <= head_header ? (phase == 2'd0 ? head_words[71:36] : head_words[35:0])
-                                : {4'h0, group_word};
+    e_valid       <= pair_valid && !rst;
+    e_last        <= pair_last;
+    e_header      <= d_start && d_admit_header && !rst;
+    e_record_end  <= !d_admit_data;
+    e_header_data <= header;
+    // bytes of the pair in stream order, the first in [47:40]
+    for (int b = 0; b < 6; b++)
+      e_pair[47 - 8 * b -: 8] <= d_data[8 * b +: 8];
+  end
+
+  always_ff @(posedge pix_clk) begin
+    if (e_header)
+      fifo_wr_data <= e_header_data;
+    else if (flush)
+      fifo_wr_data <= {held[31:0], 32'd0};
+    else
+      case (phase)
+        2'd1:    fifo_wr_data <= {held, e_pair[47:32]};
+        2'd2:    fifo_wr_data <= {held[31:0], e_pair[47:16]};
+        default: fifo_wr_data <= {held[15:0], e_pair};
+      endcase
+
+    if (e_valid)
+      held <= e_pair;
+
     if (rst) begin
-      queue_wr       <= '0;
-      queue_rd       <= '0;
-      phase          <= '0;
-      fifo_wr_en     <= 1'b0;
-      record_written <= 1'b0;
+      phase      <= '0;
+      flush      <= 1'b0;
+      fifo_wr_en <= 1'b0;
     end else begin
-      fifo_wr_en     <= pending;
-      record_written <= last_word && head_record_end;
-      if (queue_push)
-        queue_wr <= queue_wr + 6'd1;
-      if (last_word) begin
-        queue_rd <= queue_rd + 6'd1;
-        phase    <= '0;
-      end else if (pending) begin
-        phase <= phase + 2'd1;
-      end
+      fifo_wr_en <= e_header || flush || (e_valid && phase != 2'd0);
+      flush      <= e_valid && e_last && phase == 2'd1;
+      if (e_valid)
+        phase <= e_last ? 2'd0 : phase + 2'd1;
     end
   end
 
-  // a record is complete after its last word. The count steps eight cycles
+  // a record is complete after its last entry. The count steps eight cycles
   // later, so that the fifo's own write pointer, which crosses on the same
   // kind of synchronizer, is seen in sys_clk no later than the count.
+  logic       record_written;
   logic [7:0] commit_delay;
   logic [9:0] records;
 
   always_ff @(posedge pix_clk)
     if (rst) begin
-      commit_delay <= '0;
-      records      <= '0;
-      records_gray <= '0;
-      deepest      <= '0;
+      record_written <= 1'b0;
+      commit_delay   <= '0;
+      records        <= '0;
+      records_gray   <= '0;
+      deepest        <= '0;
     end else begin
-      commit_delay <= {commit_delay[6:0], record_written};
+      record_written <= (e_header && e_record_end) || flush || (e_valid && e_last && phase == 2'd3);
+      commit_delay   <= {commit_delay[6:0], record_written};
       if (commit_delay[7]) begin
         records      <= records + 10'd1;
         records_gray <= (records + 10'd1) ^ ((records + 10'd1) >> 1);
       end
-      if (10'd512 - fifo_wr_free > deepest)
-        deepest <= 10'd512 - fifo_wr_free;
+      if (9'd256 - fifo_wr_free > deepest)
+        deepest <= 9'd256 - fifo_wr_free;
     end
 
 `ifndef SYNTHESIS
   always @(posedge pix_clk)
-    if (!rst && queue_push && queue_wr - queue_rd == 6'd32)
-      $error("capture_pixel: group queue overflow");
+    if (!rst && e_header && (flush || (e_valid && phase != 2'd0)))
+      $error("capture_pixel: line header met the last entry of the line before");
 `endif
 
 endmodule

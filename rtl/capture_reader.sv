@@ -18,6 +18,7 @@ module capture_reader (
   output logic [1:0]  take_camera,
   output logic [2:0]  take_slot,
   output logic [15:0] take_window,
+  input  logic        take_done,
   input  logic        take_ok,
   input  logic        held_ok,
   input  logic [17:0] take_size,
@@ -48,8 +49,6 @@ module capture_reader (
 
   typedef enum logic [2:0] {
     S_IDLE,
-    S_LOOK,
-    S_APPLY,
     S_TAKE,
     S_PLAN,
     S_RUN
@@ -69,7 +68,7 @@ module capture_reader (
   logic [15:0] gone_number;
 
   assign chunk_request_ready = state == S_IDLE;
-  assign take_req            = state == S_LOOK || state == S_APPLY || state == S_TAKE;
+  assign take_req            = state == S_TAKE;
   assign chunk_camera        = take_camera;
   assign chunk_slot          = take_slot;
   assign chunk_window        = take_window;
@@ -122,22 +121,16 @@ module capture_reader (
             present_half <= 1'b0;
             full         <= '0;
             stop         <= 1'b0;
-            state        <= S_LOOK;
+            state        <= S_TAKE;
           end
 
-        // the slot manager compares, applies, and answers a cycle later
-        S_LOOK:
-          state <= S_APPLY;
-
-        S_APPLY:
-          state <= S_TAKE;
-
+        // the slot manager answers when its engine has applied the take
         S_TAKE:
-          if (take_ok) begin
+          if (take_done && take_ok) begin
             size_words <= take_size;
             flagged    <= take_incomplete;
             state      <= S_PLAN;
-          end else begin
+          end else if (take_done) begin
             gone_due    <= 1'b1;
             gone_number <= next_fetch[15:0];
             fetch_last  <= '0;

@@ -149,9 +149,17 @@ module capture_regs (
     decoded_held  <= decoded;
   end
 
+  // a release goes to the slot manager as soon as it is decoded, because
+  // the slot manager may take a few cycles to apply it
   always_ff @(posedge clk) begin
-    reg_ack     <= 1'b0;
-    release_req <= 1'b0;
+    release_req    <= pending && pending_write && camera_ok && unit_address == 12'h020 && !bad_release;
+    release_camera <= camera;
+    release_slot   <= data[18:16];
+    release_window <= data[15:0];
+  end
+
+  always_ff @(posedge clk) begin
+    reg_ack <= 1'b0;
 
     if (rst) begin
       enable <= '0;
@@ -171,12 +179,6 @@ module capture_regs (
           12'h002: width[camera] <= data[10:0];
           12'h003: lines[camera] <= data[13:0];
           12'h004: period[camera] <= data[15:0];
-          12'h020: begin
-            release_req    <= 1'b1;
-            release_camera <= camera;
-            release_slot   <= data[18:16];
-            release_window <= data[15:0];
-          end
           default: ;
         endcase
 

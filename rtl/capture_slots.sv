@@ -1,3 +1,6 @@
+// every slot event goes through one engine that reads the slot, decides and
+// writes it back, so events never meet on a slot. Events are rare against
+// sys_clk, and each waits its turn.
 module capture_slots #(
   parameter int TICK_CYCLES   = 3_125_000,
   parameter int TIMEOUT_TICKS = 5
@@ -23,6 +26,7 @@ module capture_slots #(
   input  logic [1:0]       take_camera,
   input  logic [2:0]       take_slot,
   input  logic [15:0]      take_window,
+  output logic             take_done,
   output logic             take_ok,
   output logic             held_ok,
   output logic [17:0]      take_size,
@@ -48,335 +52,343 @@ module capture_slots #(
   localparam logic [1:0] READY   = 2'd2;
   localparam logic [1:0] READING = 2'd3;
 
-  logic [31:0][1:0] state;
-  logic [31:0]      incomplete;
   localparam int TIMER_BITS = $clog2(TIMEOUT_TICKS + 1);
 
-  logic [31:0][TIMER_BITS-1:0] timer;
+  logic [31:0][1:0] state;
+  logic [31:0]      incomplete;
+  logic [31:0]      filled;
 
   (* ram_style = "distributed" *) logic [15:0] window_table [32];
   (* ram_style = "distributed" *) logic [15:0] y_table [32];
   (* ram_style = "distributed" *) logic [17:0] size_table [32];
+  (* ram_style = "distributed" *) logic [TIMER_BITS-1:0] stamp_table [32];
 
   logic [3:0][15:0] counter;
-  logic [4:0]       take_address;
-  logic             take_applies;
 
-  // start, one camera at a time
+  // read time-out: a take stamps the slot with the tick number, and a sweep
+  // after every tick returns a slot read for TIMEOUT_TICKS ticks to ready
+  localparam int TICK_BITS = $clog2(TICK_CYCLES);
+
+  logic [TICK_BITS-1:0]  tick_count;
+  logic [TIMER_BITS-1:0] tick_number;
+  logic                  sweep_due;
+  logic [4:0]            sweep_address;
+
+  // engine
+  typedef enum logic [2:0] {
+    E_IDLE,
+    E_READ,
+    E_APPLY,
+    E_SCAN,
+    E_COMMIT
+  } engine_state_t;
+
   typedef enum logic [1:0] {
-    S_IDLE,
-    S_SCAN,
-    S_PICK,
-    S_COMMIT
-  } scan_state_t;
+    OP_TAKE,
+    OP_RELEASE,
+    OP_SWEEP
+  } op_t;
 
-  scan_state_t scan_state;
-  logic [1:0]  camera;
-  logic [3:0]  scan_index;
-  logic        found;
-  logic [2:0]  best;
-  logic [15:0] best_age;
-  logic [15:0] age;
-  logic [4:0]  scan_address;
-  logic [7:0]  free_map;
-  logic        any_free;
-  logic [2:0]  lowest_free;
-  logic        commit;
-  logic [4:0]  commit_address;
-  logic        skip;
+  engine_state_t engine;
+  op_t           op;
+  logic [1:0]    camera;
+  logic [4:0]    address;
+  logic [15:0]   op_window;
+  logic          release_due;
+  logic [4:0]    release_address;
+  logic [15:0]   release_window_held;
+  logic          release_pop;
 
-  // a free slot stays free until its own camera starts a window, so the
-  // search may be a cycle old
-  always_comb
-    for (int s = 0; s < 8; s++)
-      free_map[s] = state[{camera, 3'(s)}] == FREE;
+  logic [1:0]    found_state;
+  logic          found_window;
+  logic          found_expired;
 
-  always_ff @(posedge clk) begin
-    any_free    <= free_map != '0;
-    lowest_free <= '0;
-    for (int s = 7; s >= 0; s--)
-      if (free_map[s])
-        lowest_free <= 3'(s);
-  end
+  logic          held;
+  logic [4:0]    held_address;
 
-  // the scan reads one slot a cycle and compares it a cycle later
-  logic        stage_valid;
-  logic        stage_ready;
-  logic [2:0]  stage_index;
-  logic [15:0] stage_window;
-  logic [15:0] count_now;
+  logic          write_state;
+  logic [1:0]    new_state;
+  logic          write_incomplete;
+  logic          new_incomplete;
 
-  assign scan_address = {camera, scan_index[2:0]};
-  assign age          = count_now - stage_window;
+  // start scan
+  logic [3:0]    scan_index;
+  logic          stage_valid;
+  logic [2:0]    stage_index;
+  logic [1:0]    stage_state;
+  logic [15:0]   stage_window;
+  logic          any_free;
+  logic          any_ready;
+  logic [2:0]    free_pick;
+  logic [2:0]    ready_pick;
+  logic [15:0]   best_age;
+  logic [15:0]   age;
+  logic [15:0]   pick_count;
+  logic [15:0]   pick_y;
+  logic [9:0]    pick_words;
+  logic [13:0]   pick_lines;
+  logic [17:0]   pick_size;
+  logic          commit;
+  logic [4:0]    commit_address;
 
-  // the choice is registered with a check of the chosen slot, and a take
-  // applied to it in that cycle makes the start scan again. A free slot can
-  // change only by a start of its own camera.
-  logic       picked;
-  logic       pick_valid;
-  logic       pick_taken;
-  logic [2:0] pick;
-  logic [2:0] pick_next;
-  logic [17:0] size_pick;
-  logic [9:0]  pick_words;
-  logic [13:0] pick_lines;
-
-  assign pick_next = any_free ? lowest_free : best;
+  logic [1:0]    end_camera;
+  logic          end_any;
+  logic [1:0]    start_camera;
+  logic          start_any;
 
   always_comb begin
-    commit         = 1'b0;
-    skip           = 1'b0;
-    commit_address = {camera, pick};
-    if (scan_state == S_COMMIT) begin
-      if (!picked)
-        skip = 1'b1;
-      else if (pick_valid && !pick_taken)
-        commit = 1'b1;
+    end_any    = 1'b0;
+    end_camera = '0;
+    start_any    = 1'b0;
+    start_camera = '0;
+    for (int c = 3; c >= 0; c--) begin
+      if (end_req[c] && !end_done[c]) begin
+        end_any    = 1'b1;
+        end_camera = 2'(c);
+      end
+      if (start_req[c] && !start_done[c]) begin
+        start_any    = 1'b1;
+        start_camera = 2'(c);
+      end
     end
   end
 
-  // window numbers, one counter a camera
-  for (genvar c = 0; c < 4; c++) begin : gen_counter
-    always_ff @(posedge clk)
-      if (rst)
-        counter[c] <= '0;
-      else if ((commit || skip) && camera == 2'(c))
-        counter[c] <= counter[c] + 16'd1;
-
-    always_ff @(posedge clk)
-      skipped[c] <= !rst && skip && camera == 2'(c);
-  end
+  // releases queue up while the engine scans for a start
+  (* ram_style = "distributed" *) logic [20:0] release_queue [4];
+  logic [2:0] release_wr;
+  logic [2:0] release_rd;
 
   always_ff @(posedge clk) begin
-    start_done <= '0;
+    if (release_req)
+      release_queue[release_wr[1:0]] <= {release_camera, release_slot, release_window};
+    if (rst) begin
+      release_wr <= '0;
+      release_rd <= '0;
+    end else begin
+      if (release_req)
+        release_wr <= release_wr + 3'd1;
+      if (release_pop)
+        release_rd <= release_rd + 3'd1;
+    end
+  end
+
+  assign release_due                            = release_wr != release_rd;
+  assign {release_address, release_window_held} = release_queue[release_rd[1:0]];
+  assign release_pop                            = engine == E_IDLE && release_due;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && release_req && release_wr - release_rd == 3'd4)
+      $error("capture_slots: release queue overflow");
+`endif
+
+  assign age            = pick_count - stage_window;
+  assign commit         = engine == E_COMMIT && (any_free || any_ready);
+  assign commit_address = {camera, any_free ? free_pick : ready_pick};
+
+  always_ff @(posedge clk) begin
+    start_done  <= '0;
+    end_done    <= '0;
+    take_done   <= 1'b0;
+    skipped     <= '0;
+    write_state <= 1'b0;
+    write_incomplete <= 1'b0;
+
+    found_state   <= state[address];
+    found_window  <= window_table[address] == op_window;
+    found_expired <= tick_number - stamp_table[address] == TIMER_BITS'(TIMEOUT_TICKS);
+    stage_state   <= state[address];
+    stage_window  <= window_table[address];
+    stage_index   <= address[2:0];
+    pick_size     <= 18'(32'(pick_words) * 32'(pick_lines));
 
     if (rst) begin
-      scan_state <= S_IDLE;
-      camera     <= '0;
+      engine      <= E_IDLE;
+      held        <= 1'b0;
+      counter     <= '0;
     end else begin
-      case (scan_state)
-        S_IDLE:
-          if (start_req[camera] && !start_done[camera]) begin
+      case (engine)
+        E_IDLE:
+          if (release_due) begin
+            op        <= OP_RELEASE;
+            address   <= release_address;
+            op_window <= release_window_held;
+            engine    <= E_READ;
+          end else if (end_any) begin
+            // a window end needs no check
+            write_state          <= 1'b1;
+            new_state            <= READY;
+            write_incomplete     <= 1'b1;
+            new_incomplete       <= end_incomplete[end_camera];
+            address              <= {end_camera, end_slot[end_camera]};
+            end_done[end_camera] <= 1'b1;
+          end else if (start_any) begin
+            camera      <= start_camera;
+            address     <= {start_camera, 3'd0};
             scan_index  <= '0;
-            found       <= 1'b0;
             stage_valid <= 1'b0;
-            count_now   <= counter[camera];
-            pick_words  <= start_words[camera];
-            pick_lines  <= start_lines[camera];
-            scan_state  <= S_SCAN;
-          end else begin
-            camera <= camera + 2'd1;
+            any_free    <= 1'b0;
+            any_ready   <= 1'b0;
+            pick_count  <= counter[start_camera];
+            pick_y      <= start_y[start_camera];
+            pick_words  <= start_words[start_camera];
+            pick_lines  <= start_lines[start_camera];
+            engine      <= E_SCAN;
+          end else if (take_req && !take_done) begin
+            op           <= OP_TAKE;
+            address      <= {take_camera, take_slot};
+            held_address <= {take_camera, take_slot};
+            op_window    <= take_window;
+            engine       <= E_READ;
+          end else if (sweep_due) begin
+            op      <= OP_SWEEP;
+            address <= sweep_address;
+            engine  <= E_READ;
           end
 
-        S_SCAN: begin
-          stage_valid  <= !scan_index[3];
-          stage_ready  <= state[scan_address] == READY;
-          stage_index  <= scan_index[2:0];
-          stage_window <= window_table[scan_address];
-          if (stage_valid && stage_ready && (!found || age > best_age)) begin
-            found    <= 1'b1;
-            best     <= stage_index;
-            best_age <= age;
-          end
-          scan_index <= scan_index + 4'd1;
-          if (any_free || scan_index[3])
-            scan_state <= S_PICK;
+        E_READ:
+          engine <= E_APPLY;
+
+        E_APPLY: begin
+          engine <= E_IDLE;
+          case (op)
+            OP_TAKE: begin
+              take_done <= 1'b1;
+              take_ok   <= found_state[1] && found_window;
+              held      <= found_state[1] && found_window;
+              if (found_state[1] && found_window) begin
+                write_state <= 1'b1;
+                new_state   <= READING;
+              end
+            end
+            OP_RELEASE:
+              if (found_state[1] && found_window) begin
+                write_state <= 1'b1;
+                new_state   <= FREE;
+                if (address == held_address)
+                  held <= 1'b0;
+              end
+            default:
+              if (found_state == READING && found_expired) begin
+                write_state <= 1'b1;
+                new_state   <= READY;
+                if (address == held_address)
+                  held <= 1'b0;
+              end
+          endcase
         end
 
-        S_PICK: begin
-          size_pick  <= 18'(32'(pick_words) * 32'(pick_lines));
-          picked     <= any_free || found;
-          pick_valid <= any_free || state[{camera, best}] == READY;
-          pick_taken <= take_req && take_applies && take_address == {camera, pick_next};
-          pick       <= pick_next;
-          scan_state <= S_COMMIT;
+        // the scan reads one slot a cycle and weighs it a cycle later: the
+        // lowest free slot, else the ready slot with the oldest window
+        E_SCAN: begin
+          stage_valid <= !scan_index[3];
+          scan_index  <= scan_index + 4'd1;
+          address     <= {camera, scan_index[2:0] + 3'd1};
+          if (stage_valid) begin
+            if (stage_state == FREE && !any_free) begin
+              any_free  <= 1'b1;
+              free_pick <= stage_index;
+            end
+            if (stage_state == READY && (!any_ready || age > best_age)) begin
+              any_ready  <= 1'b1;
+              ready_pick <= stage_index;
+              best_age   <= age;
+            end
+          end
+          if (scan_index == 4'd8)
+            engine <= E_COMMIT;
         end
 
-        S_COMMIT: begin
-          if (commit || skip) begin
-            start_done[camera] <= 1'b1;
-            start_ok           <= commit;
-            start_slot         <= commit_address[2:0];
-            scan_state         <= S_IDLE;
-            camera             <= camera + 2'd1;
-          end else begin
-            scan_index  <= '0;
-            found       <= 1'b0;
-            stage_valid <= 1'b0;
-            scan_state  <= S_SCAN;
-          end
+        E_COMMIT: begin
+          start_done[camera] <= 1'b1;
+          start_ok           <= commit;
+          start_slot         <= commit_address[2:0];
+          skipped[camera]    <= !commit;
+          counter[camera]    <= pick_count + 16'd1;
+          address            <= commit_address;
+          write_state        <= commit;
+          new_state          <= WRITING;
+          write_incomplete   <= 1'b1;
+          new_incomplete     <= 1'b0;
+          if (commit && commit_address == held_address)
+            held <= 1'b0;
+          engine             <= E_IDLE;
         end
 
         default:
-          scan_state <= S_IDLE;
+          engine <= E_IDLE;
       endcase
     end
   end
 
+  assign held_ok = held;
+
   always_ff @(posedge clk)
+    if (engine == E_APPLY && op == OP_TAKE) begin
+      take_size       <= size_table[address];
+      take_incomplete <= incomplete[address];
+    end
+
+  // tables
+  always_ff @(posedge clk) begin
     if (commit) begin
-      window_table[commit_address] <= counter[camera];
-      y_table[commit_address]      <= start_y[camera];
-      size_table[commit_address]   <= size_pick;
+      window_table[commit_address] <= pick_count;
+      y_table[commit_address]      <= pick_y;
+      size_table[commit_address]   <= pick_size;
     end
-
-  // window ends, one camera a cycle, chosen a cycle before they are applied
-  logic        ending;
-  logic [1:0]  end_camera;
-  logic [4:0]  end_address;
-  logic        end_incomplete_held;
-  logic        choose_end;
-  logic [1:0]  chosen_camera;
-
-  always_comb begin
-    choose_end    = 1'b0;
-    chosen_camera = '0;
-    for (int c = 3; c >= 0; c--)
-      if (end_req[c] && !end_done[c] && !(ending && end_camera == 2'(c))) begin
-        choose_end    = 1'b1;
-        chosen_camera = 2'(c);
-      end
+    if (engine == E_APPLY && op == OP_TAKE && found_state[1] && found_window)
+      stamp_table[address] <= tick_number;
   end
 
-  always_ff @(posedge clk) begin
-    ending              <= choose_end && !rst;
-    end_camera          <= chosen_camera;
-    end_address         <= {chosen_camera, end_slot[chosen_camera]};
-    end_incomplete_held <= end_incomplete[chosen_camera];
-  end
-
-  // reader and register lookups
-  logic [4:0] release_address;
-  logic [4:0] read_address;
-  logic       take_match;
-
-  assign take_address    = {take_camera, take_slot};
-  assign release_address = {release_camera, release_slot};
-  assign read_address    = {read_camera, read_slot};
-
-  logic [1:0] take_state;
-  logic [1:0] release_state;
-
-  assign take_state    = state[take_address];
-  assign release_state = state[release_address];
-
-  // the window compares are registered, and the state is checked again when
-  // the take or the release is applied a cycle later
-  logic take_found;
-  logic release_found;
-  logic release_applies;
-
-  assign take_match = window_table[take_address] == take_window && take_state[1];
-
-  always_ff @(posedge clk) begin
-    take_found    <= take_req && take_match && !rst;
-    release_found <= release_req && window_table[release_address] == release_window && !rst;
-  end
-
-  // a start on the same slot in the same cycle wins, by the priority of the
-  // slot state update below, and the reader is told a cycle later whether its
-  // take held
-  assign take_applies    = take_found && take_state[1];
-  assign release_applies = release_found && (release_state == READY || release_state == READING);
-
-  always_ff @(posedge clk)
-    take_ok <= take_req && take_applies && !(commit && commit_address == take_address) && !rst;
-
-  // a cycle old, which is safe: a slot that held the window a cycle ago held
-  // it while its chunk was fetched, because a window never returns to a slot
-  always_ff @(posedge clk)
-    held_ok <= take_state == READING && window_table[take_address] == take_window;
-
-  assign take_size       = size_table[take_address];
-  assign take_incomplete = incomplete[take_address];
-
-  // the tables are not cleared by a reset, so a slot that has held no window
-  // since then reads zero
-  logic [31:0] filled;
-  logic        read_filled;
-
-  always_ff @(posedge clk)
-    if (rst)
-      filled <= '0;
-    else if (commit)
-      filled[commit_address] <= 1'b1;
-
-  assign read_filled     = filled[read_address];
-  assign read_state      = state[read_address];
-  assign read_incomplete = incomplete[read_address];
-  assign read_window     = read_filled ? window_table[read_address] : '0;
-  assign read_y          = read_filled ? y_table[read_address] : '0;
-  assign read_size       = read_filled ? size_table[read_address] : '0;
-
-  // read time-out
-  localparam int TICK_BITS = $clog2(TICK_CYCLES);
-
-  logic [TICK_BITS-1:0] tick_count;
-  logic                 tick;
-
-  always_ff @(posedge clk) begin
-    tick <= 1'b0;
-    if (rst || tick_count == TICK_BITS'(TICK_CYCLES - 1)) begin
-      tick_count <= '0;
-      tick       <= !rst;
-    end else begin
-      tick_count <= tick_count + 1'b1;
-    end
-  end
-
-  // slot states
-  // the decoded events are kept as nets, so that synthesis shares them
-  // instead of folding the wide compares into every slot's logic
-  (* keep *) logic [31:0] commit_hit;
-  (* keep *) logic [31:0] end_hit;
-  (* keep *) logic [31:0] release_hit;
-  (* keep *) logic [31:0] take_hit;
-
-  always_comb
-    for (int a = 0; a < 32; a++) begin
-      commit_hit[a]  = commit && commit_address == 5'(a);
-      end_hit[a]     = ending && end_address == 5'(a);
-      release_hit[a] = release_applies && release_address == 5'(a);
-      take_hit[a]    = take_req && take_applies && take_address == 5'(a);
-    end
-
+  // slot states, written a cycle after the engine decides
   for (genvar a = 0; a < 32; a++) begin : gen_slot
-    logic expired;
-
-    assign expired = state[a] == READING && tick && timer[a] == TIMER_BITS'(TIMEOUT_TICKS - 1);
-
-    always_ff @(posedge clk) begin
-      if (take_hit[a])
-        timer[a] <= '0;
-      else if (state[a] == READING && tick)
-        timer[a] <= timer[a] + 1'b1;
-
+    always_ff @(posedge clk)
       if (rst) begin
         state[a]      <= FREE;
         incomplete[a] <= 1'b0;
-      end else if (commit_hit[a]) begin
-        state[a]      <= WRITING;
-        incomplete[a] <= 1'b0;
-      end else if (end_hit[a]) begin
-        state[a]      <= READY;
-        incomplete[a] <= end_incomplete_held;
-      end else if (release_hit[a]) begin
-        state[a] <= FREE;
-      end else if (take_hit[a]) begin
-        state[a] <= READING;
-      end else if (expired) begin
-        state[a] <= READY;
+        filled[a]     <= 1'b0;
+      end else if (write_state && address == 5'(a)) begin
+        state[a] <= new_state;
+        if (write_incomplete)
+          incomplete[a] <= new_incomplete;
+        if (new_state == WRITING)
+          filled[a] <= 1'b1;
+      end
+  end
+
+  // sweep
+  always_ff @(posedge clk) begin
+    if (rst || tick_count == TICK_BITS'(TICK_CYCLES - 1))
+      tick_count <= '0;
+    else
+      tick_count <= tick_count + 1'b1;
+
+    if (rst) begin
+      tick_number   <= '0;
+      sweep_due     <= 1'b0;
+      sweep_address <= '0;
+    end else begin
+      if (tick_count == TICK_BITS'(TICK_CYCLES - 1)) begin
+        tick_number <= tick_number + 1'b1;
+        sweep_due   <= 1'b1;
+      end
+      if (engine == E_APPLY && op == OP_SWEEP) begin
+        sweep_address <= sweep_address + 5'd1;
+        if (sweep_address == 5'd31)
+          sweep_due <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk)
-    if (rst)
-      end_done <= '0;
-    else begin
-      end_done <= '0;
-      if (ending)
-        end_done[end_camera] <= 1'b1;
-    end
+  // register read-back; the tables are not cleared by a reset, so a slot
+  // that has held no window since then reads zero
+  logic [4:0] read_address;
+
+  assign read_address    = {read_camera, read_slot};
+  assign read_state      = state[read_address];
+  assign read_incomplete = incomplete[read_address];
+  assign read_window     = filled[read_address] ? window_table[read_address] : '0;
+  assign read_y          = filled[read_address] ? y_table[read_address] : '0;
+  assign read_size       = filled[read_address] ? size_table[read_address] : '0;
 
 endmodule

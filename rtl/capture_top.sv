@@ -88,10 +88,10 @@ module capture_top #(
   // per camera: pixel side, write fifo, sys side
   for (genvar c = 0; c < 4; c++) begin : gen_channel
     logic        fifo_wr_en;
-    logic [35:0] fifo_wr_data;
-    logic [9:0]  fifo_wr_free;
+    logic [63:0] fifo_wr_data;
+    logic [8:0]  fifo_wr_free;
     logic        fifo_rd_en;
-    logic [35:0] fifo_rd_data;
+    logic [63:0] fifo_rd_data;
     logic        fifo_rd_empty;
     logic [9:0]  records_gray;
 
@@ -104,7 +104,7 @@ module capture_top #(
       .fifo_wr_en(fifo_wr_en), .fifo_wr_data(fifo_wr_data), .fifo_wr_free(fifo_wr_free),
       .records_gray(records_gray));
 
-    async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) u_fifo (
+    async_fifo #(.WIDTH(64), .DEPTH_LOG2(8)) u_fifo (
       .wr_clk(pix_clk), .wr_rst(pix_rst), .wr_en(fifo_wr_en), .wr_data(fifo_wr_data),
       .wr_free(fifo_wr_free),
       .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_en(fifo_rd_en), .rd_data(fifo_rd_data),
@@ -129,6 +129,7 @@ module capture_top #(
   logic [1:0]  take_camera;
   logic [2:0]  take_slot;
   logic [15:0] take_window;
+  logic        take_done;
   logic        take_ok;
   logic        held_ok;
   logic [17:0] take_size;
@@ -155,7 +156,7 @@ module capture_top #(
     .end_req(end_req), .end_slot(end_slot), .end_incomplete(end_incomplete),
     .end_done(end_done),
     .take_req(take_req), .take_camera(take_camera), .take_slot(take_slot),
-    .take_window(take_window), .take_ok(take_ok), .held_ok(held_ok),
+    .take_window(take_window), .take_done(take_done), .take_ok(take_ok), .held_ok(held_ok),
     .take_size(take_size), .take_incomplete(take_incomplete),
     .release_req(release_req), .release_camera(release_camera),
     .release_slot(release_slot), .release_window(release_window),
@@ -190,7 +191,7 @@ module capture_top #(
     .chunk_request_window(chunk_request_window), .chunk_request_first(chunk_request_first),
     .chunk_request_count(chunk_request_count),
     .take_req(take_req), .take_camera(take_camera), .take_slot(take_slot),
-    .take_window(take_window), .take_ok(take_ok), .held_ok(held_ok),
+    .take_window(take_window), .take_done(take_done), .take_ok(take_ok), .held_ok(held_ok),
     .take_size(take_size), .take_incomplete(take_incomplete),
     .read_req(read_req), .read_addr(read_addr), .read_length(read_length),
     .read_grant(read_grant), .rd_valid(rd_valid), .rd_data(rd_data),
