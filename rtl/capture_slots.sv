@@ -8,18 +8,20 @@ module capture_slots #(
   input  logic             clk,
   input  logic             rst,
 
-  // window start and end, per camera
-  input  logic [3:0]       start_req,
-  input  logic [3:0][15:0] start_y,
-  input  logic [3:0][9:0]  start_words,
-  input  logic [3:0][13:0] start_lines,
-  output logic [3:0]       start_done,
+  // window start and end
+  input  logic             start_req,
+  input  logic [1:0]       start_camera,
+  input  logic [15:0]      start_y,
+  input  logic [9:0]       start_words,
+  input  logic [13:0]      start_lines,
+  output logic             start_done,
   output logic             start_ok,
   output logic [2:0]       start_slot,
-  input  logic [3:0]       end_req,
-  input  logic [3:0][2:0]  end_slot,
-  input  logic [3:0]       end_incomplete,
-  output logic [3:0]       end_done,
+  input  logic             end_req,
+  input  logic [1:0]       end_camera,
+  input  logic [2:0]       end_slot,
+  input  logic             end_incomplete,
+  output logic             end_done,
 
   // chunk reader
   input  logic             take_req,
@@ -131,27 +133,11 @@ module capture_slots #(
   logic          commit;
   logic [4:0]    commit_address;
 
-  logic [1:0]    end_camera;
   logic          end_any;
-  logic [1:0]    start_camera;
   logic          start_any;
 
-  always_comb begin
-    end_any    = 1'b0;
-    end_camera = '0;
-    start_any    = 1'b0;
-    start_camera = '0;
-    for (int c = 3; c >= 0; c--) begin
-      if (end_req[c] && !end_done[c]) begin
-        end_any    = 1'b1;
-        end_camera = 2'(c);
-      end
-      if (start_req[c] && !start_done[c]) begin
-        start_any    = 1'b1;
-        start_camera = 2'(c);
-      end
-    end
-  end
+  assign end_any   = end_req && !end_done;
+  assign start_any = start_req && !start_done;
 
   // releases queue up while the engine scans for a start
   (* ram_style = "distributed" *) logic [20:0] release_queue [4];
@@ -187,8 +173,8 @@ module capture_slots #(
   assign commit_address = {camera, any_free ? free_pick : ready_pick};
 
   always_ff @(posedge clk) begin
-    start_done  <= '0;
-    end_done    <= '0;
+    start_done  <= 1'b0;
+    end_done    <= 1'b0;
     take_done   <= 1'b0;
     skipped     <= '0;
     write_state <= 1'b0;
@@ -219,9 +205,9 @@ module capture_slots #(
             write_state          <= 1'b1;
             new_state            <= READY;
             write_incomplete     <= 1'b1;
-            new_incomplete       <= end_incomplete[end_camera];
-            address              <= {end_camera, end_slot[end_camera]};
-            end_done[end_camera] <= 1'b1;
+            new_incomplete       <= end_incomplete;
+            address              <= {end_camera, end_slot};
+            end_done             <= 1'b1;
           end else if (start_any) begin
             camera      <= start_camera;
             address     <= {start_camera, 3'd0};
@@ -230,9 +216,9 @@ module capture_slots #(
             any_free    <= 1'b0;
             any_ready   <= 1'b0;
             pick_count  <= counter[start_camera];
-            pick_y      <= start_y[start_camera];
-            pick_words  <= start_words[start_camera];
-            pick_lines  <= start_lines[start_camera];
+            pick_y      <= start_y;
+            pick_words  <= start_words;
+            pick_lines  <= start_lines;
             engine      <= E_SCAN;
           end else if (take_req && !take_done) begin
             op           <= OP_TAKE;
@@ -300,7 +286,7 @@ module capture_slots #(
         end
 
         E_COMMIT: begin
-          start_done[camera] <= 1'b1;
+          start_done         <= 1'b1;
           start_ok           <= commit;
           start_slot         <= commit_address[2:0];
           skipped[camera]    <= !commit;

@@ -65,27 +65,29 @@ module capture_top #(
   logic [3:0][11:0] status_deepest;
   logic [3:0][7:0]  dropped_lines;
 
-  logic [3:0]       start_req;
-  logic [3:0][15:0] start_y;
-  logic [3:0][9:0]  start_words;
-  logic [3:0][13:0] start_lines;
-  logic [3:0]       start_done;
+  logic             start_req;
+  logic [1:0]       start_camera;
+  logic [15:0]      start_y;
+  logic [9:0]       start_words;
+  logic [13:0]      start_lines;
+  logic             start_done;
   logic             start_ok;
   logic [2:0]       start_slot;
-  logic [3:0]       end_req;
-  logic [3:0][2:0]  end_slot;
-  logic [3:0]       end_incomplete;
-  logic [3:0]       end_done;
+  logic             end_req;
+  logic [1:0]       end_camera;
+  logic [2:0]       end_slot;
+  logic             end_incomplete;
+  logic             end_done;
 
-  logic [3:0]       burst_req;
-  logic [3:0][22:0] burst_addr;
-  logic [3:0][8:0]  burst_length;
-  logic [3:0]       burst_grant;
-  logic [3:0]       burst_done;
-  logic [3:0]       channel_take;
-  logic [3:0][31:0] channel_data;
+  logic [3:0][31:0] camera_word;
+  logic [3:0][2:0]  ahead_count;
+  logic [3:0]       record_ready;
+  logic [3:0]       reset_due;
+  logic [3:0]       word_pop;
+  logic [3:0]       record_done;
+  logic [3:0]       abort;
 
-  // per camera: pixel side, write fifo, sys side
+  // per camera: pixel side, write fifo, read side
   for (genvar c = 0; c < 4; c++) begin : gen_channel
     logic        fifo_wr_en;
     logic [63:0] fifo_wr_data;
@@ -110,19 +112,37 @@ module capture_top #(
       .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_en(fifo_rd_en), .rd_data(fifo_rd_data),
       .rd_empty(fifo_rd_empty));
 
-    capture_channel #(.CAMERA(c)) u_channel (
+    capture_channel u_channel (
       .clk(sys_clk), .rst(sys_rst), .pix_rst(pix_rst),
       .fifo_rd_en(fifo_rd_en), .fifo_rd_data(fifo_rd_data), .fifo_rd_empty(fifo_rd_empty),
       .records_gray(records_gray),
-      .start_req(start_req[c]), .start_y(start_y[c]), .start_words(start_words[c]),
-      .start_lines(start_lines[c]),
-      .start_done(start_done[c]), .start_ok(start_ok), .start_slot(start_slot),
-      .end_req(end_req[c]), .end_slot(end_slot[c]), .end_incomplete(end_incomplete[c]),
-      .end_done(end_done[c]), .dropped_lines(dropped_lines[c]),
-      .burst_req(burst_req[c]), .burst_addr(burst_addr[c]), .burst_length(burst_length[c]),
-      .burst_grant(burst_grant[c]), .burst_done(burst_done[c]),
-      .wr_take(channel_take[c]), .wr_data(channel_data[c]));
+      .word(camera_word[c]), .ahead_count(ahead_count[c]), .record_ready(record_ready[c]),
+      .reset_due(reset_due[c]), .word_pop(word_pop[c]), .record_done(record_done[c]),
+      .abort(abort[c]));
   end
+
+  // writer
+  logic        burst_req;
+  logic [22:0] burst_addr;
+  logic [8:0]  burst_length;
+  logic        burst_grant;
+  logic        burst_done;
+  logic        writer_take;
+  logic [31:0] writer_data;
+
+  capture_writer u_writer (
+    .clk(sys_clk), .rst(sys_rst),
+    .word(camera_word), .ahead_count(ahead_count), .record_ready(record_ready),
+    .reset_due(reset_due), .word_pop(word_pop), .record_done(record_done), .abort(abort),
+    .dropped_lines(dropped_lines),
+    .start_req(start_req), .start_camera(start_camera), .start_y(start_y),
+    .start_words(start_words), .start_lines(start_lines),
+    .start_done(start_done), .start_ok(start_ok), .start_slot(start_slot),
+    .end_req(end_req), .end_camera(end_camera), .end_slot(end_slot),
+    .end_incomplete(end_incomplete), .end_done(end_done),
+    .burst_req(burst_req), .burst_addr(burst_addr), .burst_length(burst_length),
+    .burst_grant(burst_grant), .burst_done(burst_done),
+    .wr_take(writer_take), .wr_data(writer_data));
 
   // slots
   logic        take_req;
@@ -150,11 +170,11 @@ module capture_top #(
 
   capture_slots #(.TICK_CYCLES(TICK_CYCLES), .TIMEOUT_TICKS(TIMEOUT_TICKS)) u_slots (
     .clk(sys_clk), .rst(sys_rst),
-    .start_req(start_req), .start_y(start_y), .start_words(start_words),
-    .start_lines(start_lines),
+    .start_req(start_req), .start_camera(start_camera), .start_y(start_y),
+    .start_words(start_words), .start_lines(start_lines),
     .start_done(start_done), .start_ok(start_ok), .start_slot(start_slot),
-    .end_req(end_req), .end_slot(end_slot), .end_incomplete(end_incomplete),
-    .end_done(end_done),
+    .end_req(end_req), .end_camera(end_camera), .end_slot(end_slot),
+    .end_incomplete(end_incomplete), .end_done(end_done),
     .take_req(take_req), .take_camera(take_camera), .take_slot(take_slot),
     .take_window(take_window), .take_done(take_done), .take_ok(take_ok), .held_ok(held_ok),
     .take_size(take_size), .take_incomplete(take_incomplete),
@@ -201,7 +221,7 @@ module capture_top #(
     .chunk_word_addr(chunk_word_addr), .chunk_word(chunk_word), .chunk_done(chunk_done),
     .chunks_sent(chunks_sent));
 
-  // arbiter: the four writers and the reader in turn, one burst each
+  // arbiter: the writer and the reader in turn, one burst each
   typedef enum logic [1:0] {
     A_PICK,
     A_COMMAND,
@@ -209,72 +229,64 @@ module capture_top #(
   } arbiter_state_t;
 
   arbiter_state_t arbiter_state;
-  logic [2:0]  turn;
-  logic [2:0]  owner;
+  logic        read_turn;
   logic        cmd_valid;
   logic        cmd_ready;
   logic        cmd_write;
   logic [22:0] cmd_addr;
   logic [8:0]  cmd_length;
   logic        wr_take;
-  logic [31:0] wr_data;
   logic [8:0]  takes_left;
-  logic        requesting;
 
-  logic [1:0] turn_camera;
-
-  assign turn_camera = turn[1:0];
-  assign requesting  = turn == 3'd4 ? read_req : burst_req[turn_camera];
-
-  for (genvar c = 0; c < 4; c++) begin : gen_take
-    assign channel_take[c] = wr_take && owner == 3'(c);
-  end
-
-  assign wr_data = channel_data[owner[1:0]];
+  assign writer_take = wr_take;
 
   always_ff @(posedge sys_clk) begin
-    burst_grant <= '0;
-    burst_done  <= '0;
+    burst_grant <= 1'b0;
+    burst_done  <= 1'b0;
     read_grant  <= 1'b0;
 
     if (sys_rst) begin
       arbiter_state <= A_PICK;
-      turn          <= '0;
-      owner         <= '0;
+      read_turn     <= 1'b0;
       cmd_valid     <= 1'b0;
     end else begin
       case (arbiter_state)
         A_PICK:
-          if (requesting && !burst_grant[turn[1:0]] && !read_grant) begin
+          if (!read_turn && burst_req && !burst_grant) begin
             cmd_valid     <= 1'b1;
-            cmd_write     <= turn != 3'd4;
-            cmd_addr      <= turn == 3'd4 ? read_addr : burst_addr[turn[1:0]];
-            cmd_length    <= turn == 3'd4 ? read_length : burst_length[turn[1:0]];
-            owner         <= turn;
+            cmd_write     <= 1'b1;
+            cmd_addr      <= burst_addr;
+            cmd_length    <= burst_length;
+            arbiter_state <= A_COMMAND;
+          end else if (read_turn && read_req && !read_grant) begin
+            cmd_valid     <= 1'b1;
+            cmd_write     <= 1'b0;
+            cmd_addr      <= read_addr;
+            cmd_length    <= read_length;
             arbiter_state <= A_COMMAND;
           end else begin
-            turn <= turn == 3'd4 ? 3'd0 : turn + 3'd1;
+            read_turn <= !read_turn;
           end
 
         A_COMMAND:
           if (cmd_ready) begin
             cmd_valid <= 1'b0;
             if (cmd_write) begin
-              burst_grant[owner[1:0]] <= 1'b1;
+              burst_grant   <= 1'b1;
               takes_left    <= cmd_length - 9'(wr_take);
               arbiter_state <= A_DATA;
             end else begin
               read_grant    <= 1'b1;
+              read_turn     <= 1'b0;
               arbiter_state <= A_PICK;
-              turn          <= 3'd0;
             end
           end
 
         A_DATA:
           if (takes_left == '0) begin
-            burst_done[owner[1:0]] <= 1'b1;
+            burst_done    <= 1'b1;
+            read_turn     <= 1'b1;
             arbiter_state <= A_PICK;
-            turn          <= owner + 3'd1;
           end else if (wr_take) begin
             takes_left <= takes_left - 9'd1;
           end
@@ -289,7 +301,7 @@ module capture_top #(
     .sys_clk(sys_clk), .sys_rst(sys_rst),
     .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_write(cmd_write),
     .cmd_addr(cmd_addr), .cmd_length(cmd_length),
-    .wr_take(wr_take), .wr_data(wr_data),
+    .wr_take(wr_take), .wr_data(writer_data),
     .rd_valid(rd_valid), .rd_data(rd_data),
     .init_done(init_done),
     .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),

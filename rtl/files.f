@@ -37,6 +37,7 @@ sdram_ctrl.sv
 flash_ctrl.sv
 capture_pixel.sv
 capture_channel.sv
+capture_writer.sv
 capture_slots.sv
 capture_reader.sv
 capture_regs.sv

@@ -1,0 +1,287 @@
+// one record parser for the four cameras. It takes the cameras' records in
+// turn, one line record at a time, and keeps each camera's open window.
+module capture_writer (
+  input  logic             clk,
+  input  logic             rst,
+
+  // cameras
+  input  logic [3:0][31:0] word,
+  input  logic [3:0][2:0]  ahead_count,
+  input  logic [3:0]       record_ready,
+  input  logic [3:0]       reset_due,
+  output logic [3:0]       word_pop,
+  output logic [3:0]       record_done,
+  output logic [3:0]       abort,
+  output logic [3:0][7:0]  dropped_lines,
+
+  // slot manager
+  output logic             start_req,
+  output logic [1:0]       start_camera,
+  output logic [15:0]      start_y,
+  output logic [9:0]       start_words,
+  output logic [13:0]      start_lines,
+  input  logic             start_done,
+  input  logic             start_ok,
+  input  logic [2:0]       start_slot,
+  output logic             end_req,
+  output logic [1:0]       end_camera,
+  output logic [2:0]       end_slot,
+  output logic             end_incomplete,
+  input  logic             end_done,
+
+  // sdram write bursts
+  output logic             burst_req,
+  output logic [22:0]      burst_addr,
+  output logic [8:0]       burst_length,
+  input  logic             burst_grant,
+  input  logic             burst_done,
+  input  logic             wr_take,
+  output logic [31:0]      wr_data
+);
+
+  typedef enum logic [3:0] {
+    S_IDLE,
+    S_H0,
+    S_H1,
+    S_DECIDE,
+    S_CLOSE,
+    S_START,
+    S_BURST,
+    S_WRITE,
+    S_DISCARD,
+    S_FINISH,
+    S_END,
+    S_ABORT
+  } state_t;
+
+  state_t      state;
+  logic [1:0]  camera;
+  logic [63:0] h;
+  logic        started;
+  logic [22:0] address;
+  logic [9:0]  words_left;
+  logic [8:0]  piece;
+  logic [9:0]  row_left;
+  logic [31:0] camera_word;
+  logic [2:0]  camera_ahead;
+
+  // open window of each camera
+  logic [3:0]      open;
+  logic [3:0][7:0] open_id;
+  logic [3:0]      has_slot;
+  logic [3:0][2:0] slot;
+  logic [3:0]      incomplete;
+
+  logic h_first, h_last, h_data;
+  logic [6:0]  h_lost;
+  logic [7:0]  h_id;
+  logic [15:0] h_y;
+  logic [9:0]  h_words;
+  logic [17:0] h_offset;
+
+  assign h_first  = h[63];
+  assign h_last   = h[62];
+  assign h_data   = h[61];
+  assign h_y      = h[60:45];
+  assign h_id     = h[44:37];
+  assign h_lost   = h[36:30];
+  assign h_words  = h[29:20];
+  assign h_offset = h_first ? '0 : h[17:0];
+
+  assign camera_word  = word[camera];
+  assign camera_ahead = ahead_count[camera];
+  assign wr_data      = camera_word;
+
+  assign start_camera = camera;
+  assign start_y      = h_y;
+  assign start_words  = h_words;
+  assign start_lines  = h_first ? h[13:0] : '0;
+  assign end_camera   = camera;
+  assign end_slot     = slot[camera];
+
+  // slot s of camera c starts at word (8c + s) x 196,608
+  logic [4:0]  slot_number;
+  logic [6:0]  slot_index;
+  logic [22:0] slot_base;
+
+  assign slot_number = {camera, slot[camera]};
+  assign slot_index  = {1'b0, slot_number, 1'b0} + 7'(slot_number);
+  assign slot_base   = {slot_index, 16'h0000};
+
+  assign row_left = 10'd512 - 10'(address[8:0]);
+
+  always_comb begin
+    piece = 9'd256;
+    if (words_left < 10'(piece))
+      piece = 9'(words_left);
+    if (row_left < 10'(piece))
+      piece = 9'(row_left);
+  end
+
+  always_comb begin
+    word_pop = '0;
+    if (state == S_H0 || state == S_H1 || wr_take
+        || (state == S_DISCARD && camera_ahead != '0 && words_left != '0))
+      word_pop[camera] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    record_done   <= '0;
+    abort         <= '0;
+    dropped_lines <= '0;
+
+    if (rst) begin
+      state      <= S_IDLE;
+      camera     <= '0;
+      open       <= '0;
+      start_req  <= 1'b0;
+      end_req    <= 1'b0;
+      burst_req  <= 1'b0;
+    end else begin
+      case (state)
+        S_IDLE:
+          if (reset_due[camera]) begin
+            state <= S_ABORT;
+            if (open[camera] && has_slot[camera]) begin
+              end_req        <= 1'b1;
+              end_incomplete <= 1'b1;
+            end
+          end else if (record_ready[camera] && camera_ahead >= 3'd2) begin
+            started <= 1'b0;
+            state   <= S_H0;
+          end else begin
+            camera <= camera + 2'd1;
+          end
+
+        S_H0: begin
+          h[63:32] <= camera_word;
+          state    <= S_H1;
+        end
+
+        S_H1: begin
+          h[31:0] <= camera_word;
+          state   <= S_DECIDE;
+        end
+
+        S_DECIDE:
+          if ((h_first && !started) || !open[camera] || h_id != open_id[camera]) begin
+            if (open[camera] && has_slot[camera]) begin
+              end_req        <= 1'b1;
+              end_incomplete <= 1'b1;
+              state          <= S_CLOSE;
+            end else begin
+              start_req <= 1'b1;
+              state     <= S_START;
+            end
+          end else begin
+            state <= S_FINISH;
+            if (h_data && has_slot[camera]) begin
+              address    <= slot_base + 23'(h_offset);
+              words_left <= h_words;
+              state      <= S_BURST;
+            end else if (h_data) begin
+              words_left <= h_words;
+              state      <= S_DISCARD;
+            end
+          end
+
+        // a window whose last line never arrived ends incomplete
+        S_CLOSE:
+          if (end_done) begin
+            end_req      <= 1'b0;
+            open[camera] <= 1'b0;
+            start_req    <= 1'b1;
+            state        <= S_START;
+          end
+
+        S_START:
+          if (start_done) begin
+            start_req          <= 1'b0;
+            open[camera]       <= 1'b1;
+            open_id[camera]    <= h_id;
+            has_slot[camera]   <= start_ok;
+            slot[camera]       <= start_slot;
+            incomplete[camera] <= !h_first;
+            started            <= 1'b1;
+            state              <= S_DECIDE;
+          end
+
+        S_BURST:
+          if (words_left == '0) begin
+            state <= S_FINISH;
+          end else if (!burst_req && camera_ahead >= (words_left < 10'd3 ? 3'(words_left) : 3'd3)) begin
+            burst_req    <= 1'b1;
+            burst_addr   <= address;
+            burst_length <= piece;
+          end else if (burst_grant) begin
+            burst_req  <= 1'b0;
+            address    <= address + 23'(burst_length);
+            words_left <= words_left - 10'(burst_length);
+            state      <= S_WRITE;
+          end
+
+        S_WRITE:
+          if (burst_done)
+            state <= S_BURST;
+
+        S_DISCARD:
+          if (words_left == '0)
+            state <= S_FINISH;
+          else if (camera_ahead != '0)
+            words_left <= words_left - 10'd1;
+
+        S_FINISH: begin
+          record_done[camera]   <= 1'b1;
+          dropped_lines[camera] <= 8'(h_lost) + 8'(!h_data);
+          if (h_lost != '0 || !h_data)
+            incomplete[camera] <= 1'b1;
+          if (h_last && has_slot[camera]) begin
+            end_req        <= 1'b1;
+            end_incomplete <= incomplete[camera] || h_lost != '0 || !h_data;
+            state          <= S_END;
+          end else begin
+            if (h_last)
+              open[camera] <= 1'b0;
+            state  <= S_IDLE;
+            camera <= camera + 2'd1;
+          end
+        end
+
+        S_END:
+          if (end_done) begin
+            end_req      <= 1'b0;
+            open[camera] <= 1'b0;
+            state        <= S_IDLE;
+            camera       <= camera + 2'd1;
+          end
+
+        // a pixel side reset ends the camera's open window incomplete, and
+        // the camera's read side drops whatever it had read ahead
+        S_ABORT:
+          if (end_done || !end_req) begin
+            end_req       <= 1'b0;
+            open[camera]  <= 1'b0;
+            abort[camera] <= 1'b1;
+            state         <= S_IDLE;
+            camera        <= camera + 2'd1;
+          end
+
+        default:
+          state <= S_IDLE;
+      endcase
+
+      // a burst under way is finished first, because the controller takes
+      // every word that it was given
+      if (reset_due[camera] && state != S_IDLE && state != S_WRITE && state != S_ABORT
+          && !(state == S_BURST && burst_req) && !end_req && !start_req) begin
+        state     <= S_ABORT;
+        burst_req <= 1'b0;
+        if (open[camera] && has_slot[camera]) begin
+          end_req        <= 1'b1;
+          end_incomplete <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule
