@@ -18,8 +18,8 @@ module capture_pixel (
   // settings exchange with sys_clk
   output logic        exchange_request,
   input  logic        exchange_ack,
-  input  logic [51:0] settings,
-  output logic [11:0] status_deepest,
+  input  logic [52:0] settings,
+  output logic [8:0]  status_lowest,
 
   // write fifo, entries of two words
   output logic        fifo_wr_en,
@@ -51,7 +51,7 @@ module capture_pixel (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [13:0] lines;
   logic [15:0] period;
-  logic [8:0]  deepest;
+  logic [8:0]  lowest;
 
   cdc_sync u_ack_sync (.clk(pix_clk), .d(exchange_ack), .q(ack_pix));
 
@@ -65,16 +65,16 @@ module capture_pixel (
     if (rst) begin
       exchange_request <= 1'b0;
       enable           <= 1'b0;
-      status_deepest   <= '0;
+      status_lowest    <= 9'd256;
       settle           <= 2'd3;
     end else begin
       if (settle != '0)
         settle <= settle - 2'd1;
       if (ack_pix == exchange_request && !line_start && !d_start) begin
-        if ({enable, x0, width, lines, period} != settings)
+        if (settings[52])
           settle <= 2'd3;
-        {enable, x0, width, lines, period} <= settings;
-        status_deepest   <= {deepest, 3'b000};
+        {enable, x0, width, lines, period} <= settings[51:0];
+        status_lowest    <= lowest;
         exchange_request <= !exchange_request;
       end
     end
@@ -85,19 +85,17 @@ module capture_pixel (
   logic        open;
   logic        fresh;
   logic [15:0] y_first;
-  logic [16:0] y_due;
   logic [7:0]  window_id;
   logic [9:0]  w_words;
-  logic [13:0] w_lines;
-  logic [13:0] w_index;
+  logic [13:0] w_left;
   logic [17:0] w_offset;
   logic [9:0]  queued;
+  logic [9:0]  free_avail;
   logic [6:0]  lost;
 
   logic [9:0]  start_words;
   logic [8:0]  start_entries;
   logic [8:0]  w_entries;
-  logic [9:0]  free_now;
   logic        fits_open;
   logic        fits_start;
   logic        narrow_open;
@@ -106,24 +104,26 @@ module capture_pixel (
   logic        last_open;
   logic        last_start;
 
-  assign free_now = 10'(fifo_wr_free) - queued;
+  // queued counts the entries owed to the fifo by admitted lines, plus the
+  // reserve and the header entry, so that one subtraction gives the room
+  assign free_avail = 10'(fifo_wr_free) - queued;
 
   // a width that is a multiple of 4 gives 3 words per 4 pixels, and a line of
   // an odd number of words ends with a pad word
   always_ff @(posedge pix_clk) begin
     start_words   <= 10'(width[10:1]) + 10'(width[10:2]);
     start_entries <= 9'((start_words + 10'd1) >> 1);
-    fits_open     <= !free_now[9] && free_now >= 10'(w_entries) + 10'd1 + 10'(RESERVE);
-    fits_start    <= !free_now[9] && free_now >= 10'(start_entries) + 10'd1 + 10'(RESERVE);
-    fits_header   <= !free_now[9] && free_now >= 10'd1;
+    fits_open     <= !free_avail[9] && free_avail >= 10'(w_entries);
+    fits_start    <= !free_avail[9] && free_avail >= 10'(start_entries);
+    fits_header   <= !free_avail[9] || free_avail[8:1] == '1;
     narrow_start  <= width <= 11'(MAX_WIDTH);
-    last_open     <= w_index == w_lines - 14'd1;
+    last_open     <= w_left == 14'd1;
     last_start    <= lines == 14'd1;
   end
 
-  // (y - y_first) mod 2^16 >= period, with y_due = y_first + period. The
-  // decision is registered, and the header, the window state and the first
-  // pair follow from it a cycle later on the delayed stream.
+  // (y - y_first) mod 2^16 >= period. The decision is registered, and the
+  // header, the window state and the first pair follow from it a cycle later
+  // on the delayed stream.
   logic        period_passed;
   logic        starting;
   logic        in_window;
@@ -131,7 +131,7 @@ module capture_pixel (
   logic        admit_header;
 
   assign line_start    = px_valid && px_first;
-  assign period_passed = line_y >= y_first ? 17'(line_y) >= y_due : 17'(line_y) + 17'h10000 >= y_due;
+  assign period_passed = 16'(line_y - y_first) >= period;
   assign starting      = line_start && !open && enable && settle == '0 && (fresh || period_passed);
   assign in_window     = line_start && (open || starting);
   assign admit_data    = in_window && (starting ? fits_start && narrow_start : fits_open && narrow_open);
@@ -183,14 +183,12 @@ module capture_pixel (
         open        <= 1'b1;
         fresh       <= 1'b0;
         y_first     <= d_y;
-        y_due       <= 17'(d_y) + 17'(period);
         window_id   <= window_id + 8'd1;
-        w_lines     <= lines;
         narrow_open <= narrow_start;
       end
 
       if (d_start && d_in_window) begin
-        w_index   <= d_starting ? 14'd1 : w_index + 14'd1;
+        w_left    <= (d_starting ? lines : w_left) - 14'd1;
         w_offset  <= (d_starting ? '0 : w_offset) + 18'(d_words);
         w_words   <= d_words;
         w_entries <= d_entries;
@@ -206,7 +204,7 @@ module capture_pixel (
   // entries owed to the fifo by admitted lines
   always_ff @(posedge pix_clk)
     if (rst)
-      queued <= '0;
+      queued <= 10'd1 + 10'(RESERVE);
     else
       queued <= queued + (d_start && d_admit_header ? 10'd1 + (d_admit_data ? 10'(d_entries) : 10'd0) : 10'd0)
                        - 10'(fifo_wr_en);
@@ -320,7 +318,7 @@ module capture_pixel (
       commit_delay   <= '0;
       records        <= '0;
       records_gray   <= '0;
-      deepest        <= '0;
+      lowest         <= 9'd256;
     end else begin
       record_written <= (e_header && e_record_end) || flush || (e_valid && e_last && phase == 2'd3);
       commit_delay   <= {commit_delay[6:0], record_written};
@@ -328,8 +326,8 @@ module capture_pixel (
         records      <= records + 10'd1;
         records_gray <= (records + 10'd1) ^ ((records + 10'd1) >> 1);
       end
-      if (9'd256 - fifo_wr_free > deepest)
-        deepest <= 9'd256 - fifo_wr_free;
+      if (fifo_wr_free < lowest)
+        lowest <= fifo_wr_free;
     end
 
 `ifndef SYNTHESIS

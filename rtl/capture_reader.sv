@@ -44,7 +44,7 @@ module capture_reader (
   input  logic [7:0]  chunk_word_addr,
   output logic [31:0] chunk_word,
   input  logic        chunk_done,
-  output logic [31:0] chunks_sent
+  output logic        chunk_sent
 );
 
   typedef enum logic [2:0] {
@@ -100,6 +100,9 @@ module capture_reader (
   assign slot_index = {1'b0, take_camera, take_slot, 1'b0} + 7'({take_camera, take_slot});
   assign read_addr  = {slot_index, 16'h0000} + 23'(fetch_offset);
 
+  always_ff @(posedge clk)
+    chunk_sent <= chunk_done && chunk_pending && state == S_RUN && !rst;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state         <= S_IDLE;
@@ -107,7 +110,6 @@ module capture_reader (
       read_req      <= 1'b0;
       fetching      <= 1'b0;
       full          <= '0;
-      chunks_sent   <= '0;
     end else begin
       case (state)
         S_IDLE:
@@ -205,7 +207,6 @@ module capture_reader (
 
           if (chunk_done && chunk_pending) begin
             chunk_pending <= 1'b0;
-            chunks_sent   <= chunks_sent + 32'd1;
             if (chunk_status == 8'd0) begin
               full[present_half] <= 1'b0;
               present_half       <= !present_half;

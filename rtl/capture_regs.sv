@@ -13,15 +13,18 @@ module capture_regs (
   // settings exchange with each pixel side
   input  logic [3:0]       exchange_request,
   output logic [3:0]       exchange_ack,
-  output logic [3:0][51:0] settings,
-  input  logic [3:0][11:0] status_deepest,
-  input  logic [3:0][7:0]  dropped_lines,
+  output logic [3:0][52:0] settings,
+  input  logic [3:0][8:0]  status_lowest,
+  input  logic             dropped_valid,
+  input  logic [1:0]       dropped_camera,
+  input  logic [7:0]       dropped_lines,
 
   // slot manager
   output logic             release_req,
   output logic [1:0]       release_camera,
   output logic [2:0]       release_slot,
   output logic [15:0]      release_window,
+  output logic             read_req,
   output logic [1:0]       read_camera,
   output logic [2:0]       read_slot,
   input  logic [1:0]       read_state,
@@ -30,7 +33,7 @@ module capture_regs (
   input  logic [15:0]      read_y,
   input  logic [17:0]      read_size,
   input  logic [3:0]       skipped,
-  input  logic [31:0]      chunks_sent
+  input  logic             chunk_sent
 );
 
   logic [3:0]       enable;
@@ -39,11 +42,13 @@ module capture_regs (
   logic [3:0][13:0] lines;
   logic [3:0][15:0] period;
 
-  logic [3:0][31:0] dropped;
-  logic [3:0][31:0] skip_count;
-  logic [3:0][11:0] deepest;
+  logic [3:0][8:0]  lowest;
+  logic [3:0]       changed;
+  logic [3:0]       written;
 
-  // exchange: settings out and status in, both held while the other side looks
+  // exchange: settings out and status in, both held while the other side
+  // looks. The top bit tells the pixel side that a write came since the last
+  // exchange.
   logic [3:0] request_sys;
 
   cdc_sync #(.WIDTH(4)) u_request_sync (.clk(clk), .d(exchange_request), .q(request_sys));
@@ -52,23 +57,94 @@ module capture_regs (
     always_ff @(posedge clk)
       if (rst) begin
         exchange_ack[c] <= 1'b0;
-        settings[c]     <= {1'b0, 10'd0, 11'd128, 14'd2048, 16'd1000};
-        deepest[c]      <= '0;
-      end else if (request_sys[c] != exchange_ack[c]) begin
-        settings[c]     <= {enable[c], x0[c], width[c], lines[c], period[c]};
-        deepest[c]      <= status_deepest[c];
-        exchange_ack[c] <= request_sys[c];
-      end
-
-    always_ff @(posedge clk)
-      if (rst) begin
-        dropped[c]    <= '0;
-        skip_count[c] <= '0;
+        settings[c]     <= {1'b1, 1'b0, 10'd0, 11'd128, 14'd2048, 16'd1000};
+        lowest[c]       <= 9'd256;
+        changed[c]      <= 1'b0;
       end else begin
-        dropped[c]    <= dropped[c] + 32'(dropped_lines[c]);
-        skip_count[c] <= skip_count[c] + 32'(skipped[c]);
+        if (written[c])
+          changed[c] <= 1'b1;
+        if (request_sys[c] != exchange_ack[c]) begin
+          settings[c]     <= {changed[c], enable[c], x0[c], width[c], lines[c], period[c]};
+          lowest[c]       <= status_lowest[c];
+          exchange_ack[c] <= request_sys[c];
+          changed[c]      <= written[c];
+        end
       end
   end
+
+  // event counters in LUT RAM behind one adder: windows skipped and lines
+  // dropped per camera, and chunks sent. Sources fire several cycles apart,
+  // and each waits at most two cycles for the adder. A counter that has not
+  // counted since the reset reads zero.
+  (* ram_style = "distributed" *) logic [31:0] count_table [16];
+  logic [15:0] counted;
+  logic        skip_due;
+  logic [1:0]  skip_camera;
+  logic        drop_due;
+  logic [1:0]  drop_camera;
+  logic [7:0]  drop_amount;
+  logic        chunk_due;
+  logic        count_read;
+  logic [3:0]  count_read_address;
+  logic [7:0]  count_read_amount;
+  logic        count_write;
+  logic [3:0]  count_write_address;
+  logic [7:0]  count_write_amount;
+  logic [31:0] count_base;
+
+  always_ff @(posedge clk) begin
+    count_read  <= 1'b0;
+    count_write <= count_read && !rst;
+    if (skipped != '0) begin
+      skip_due    <= 1'b1;
+      skip_camera <= skipped[1] ? 2'd1 : skipped[2] ? 2'd2 : skipped[3] ? 2'd3 : 2'd0;
+    end
+    if (dropped_valid) begin
+      drop_due    <= 1'b1;
+      drop_camera <= dropped_camera;
+      drop_amount <= dropped_lines;
+    end
+    if (chunk_sent)
+      chunk_due <= 1'b1;
+
+    if (drop_due) begin
+      count_read         <= 1'b1;
+      count_read_address <= {2'd1, drop_camera};
+      count_read_amount  <= drop_amount;
+      drop_due           <= dropped_valid;
+    end else if (skip_due) begin
+      count_read         <= 1'b1;
+      count_read_address <= {2'd0, skip_camera};
+      count_read_amount  <= 8'd1;
+      skip_due           <= skipped != '0;
+    end else if (chunk_due) begin
+      count_read         <= 1'b1;
+      count_read_address <= 4'd8;
+      count_read_amount  <= 8'd1;
+      chunk_due          <= chunk_sent;
+    end
+
+    count_write_address <= count_read_address;
+    count_write_amount  <= count_read_amount;
+    count_base          <= counted[count_read_address] ? count_table[count_read_address] : '0;
+    if (count_write)
+      count_table[count_write_address] <= count_base + 32'(count_write_amount);
+
+    if (rst) begin
+      counted   <= '0;
+      skip_due  <= 1'b0;
+      drop_due  <= 1'b0;
+      chunk_due <= 1'b0;
+    end else if (count_write) begin
+      counted[count_write_address] <= 1'b1;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && ((skipped != '0 && skip_due && drop_due) || (chunk_sent && chunk_due && (drop_due || skip_due))))
+      $error("capture_regs: counter event arrived before the last one was counted");
+`endif
 
   // access, answered four cycles after the request: fields, product,
   // checks, then the write and the answer
@@ -87,6 +163,7 @@ module capture_regs (
   logic [13:0] new_lines;
   logic [23:0] new_area;
 
+  assign read_req    = pending;
   assign read_camera = camera;
   assign read_slot   = unit_address[2:0];
 
@@ -141,6 +218,15 @@ module capture_regs (
       default: refused = 1'b0;
     endcase
 
+  // counter read-back, taken a cycle after the request
+  logic [3:0]  count_address;
+  logic [31:0] count_value;
+
+  assign count_address = {unit_address == 12'h006 ? 2'd1 : unit_address == 12'h021 ? 2'd2 : 2'd0, camera};
+
+  always_ff @(posedge clk)
+    count_value <= counted[count_address] ? count_table[count_address] : '0;
+
   always_ff @(posedge clk) begin
     step_product  <= pending && !rst;
     step_check    <= step_product && !rst;
@@ -151,12 +237,15 @@ module capture_regs (
 
   // a release goes to the slot manager as soon as it is decoded, because
   // the slot manager may take a few cycles to apply it
-  always_ff @(posedge clk) begin
-    release_req    <= pending && pending_write && camera_ok && unit_address == 12'h020 && !bad_release;
-    release_camera <= camera;
-    release_slot   <= data[18:16];
-    release_window <= data[15:0];
-  end
+  assign release_req    = pending && pending_write && camera_ok && unit_address == 12'h020 && !bad_release;
+  assign release_camera = camera;
+  assign release_slot   = data[18:16];
+  assign release_window = data[15:0];
+
+  always_comb
+    for (int c = 0; c < 4; c++)
+      written[c] = step_check && !rst && decoded_held && pending_write && !refused_held
+                && unit_address <= 12'h004 && camera == 2'(c);
 
   always_ff @(posedge clk) begin
     reg_ack <= 1'b0;
@@ -189,10 +278,10 @@ module capture_regs (
           12'h002: reg_rdata <= 32'(width[camera]);
           12'h003: reg_rdata <= 32'(lines[camera]);
           12'h004: reg_rdata <= 32'(period[camera]);
-          12'h005: reg_rdata <= skip_count[camera];
-          12'h006: reg_rdata <= dropped[camera];
-          12'h007: reg_rdata <= 32'(deepest[camera]);
-          12'h021: reg_rdata <= camera == 2'd0 ? chunks_sent : '0;
+          12'h005: reg_rdata <= count_value;
+          12'h006: reg_rdata <= count_value;
+          12'h007: reg_rdata <= 32'({9'd256 - lowest[camera], 3'b000});
+          12'h021: reg_rdata <= camera == 2'd0 ? count_value : '0;
           default:
             case (unit_address[11:3])
               9'h001: reg_rdata <= {13'd0, read_incomplete, read_state, read_window};

@@ -39,6 +39,7 @@ module capture_slots #(
   input  logic [1:0]       release_camera,
   input  logic [2:0]       release_slot,
   input  logic [15:0]      release_window,
+  input  logic             read_req,
   input  logic [1:0]       read_camera,
   input  logic [2:0]       read_slot,
   output logic [1:0]       read_state,
@@ -101,9 +102,10 @@ module capture_slots #(
   logic [15:0]   release_window_held;
   logic          release_pop;
 
-  logic [1:0]    found_state;
   logic          found_window;
   logic          found_expired;
+  logic          stall;
+  logic [4:0]    port;
 
   logic          held;
   logic [4:0]    held_address;
@@ -119,6 +121,7 @@ module capture_slots #(
   logic [2:0]    stage_index;
   logic [1:0]    stage_state;
   logic [15:0]   stage_window;
+  logic [TIMER_BITS-1:0] stage_stamp;
   logic          any_free;
   logic          any_ready;
   logic [2:0]    free_pick;
@@ -160,7 +163,7 @@ module capture_slots #(
 
   assign release_due                            = release_wr != release_rd;
   assign {release_address, release_window_held} = release_queue[release_rd[1:0]];
-  assign release_pop                            = engine == E_IDLE && release_due;
+  assign release_pop                            = engine == E_IDLE && release_due && !stall;
 
 `ifndef SYNTHESIS
   always @(posedge clk)
@@ -168,8 +171,15 @@ module capture_slots #(
       $error("capture_slots: release queue overflow");
 `endif
 
+  // one read port for the engine and the register read-back. A register
+  // read takes it for a cycle, and the engine waits.
+  assign stall = read_req;
+  assign port  = stall ? {read_camera, read_slot} : address;
+
+  assign found_window  = stage_window == op_window;
+  assign found_expired = tick_number - stage_stamp == TIMER_BITS'(TIMEOUT_TICKS);
   assign age            = pick_count - stage_window;
-  assign commit         = engine == E_COMMIT && (any_free || any_ready);
+  assign commit         = engine == E_COMMIT && (any_free || any_ready) && !stall;
   assign commit_address = {camera, any_free ? free_pick : ready_pick};
 
   always_ff @(posedge clk) begin
@@ -180,19 +190,19 @@ module capture_slots #(
     write_state <= 1'b0;
     write_incomplete <= 1'b0;
 
-    found_state   <= state[address];
-    found_window  <= window_table[address] == op_window;
-    found_expired <= tick_number - stamp_table[address] == TIMER_BITS'(TIMEOUT_TICKS);
-    stage_state   <= state[address];
-    stage_window  <= window_table[address];
-    stage_index   <= address[2:0];
-    pick_size     <= 18'(32'(pick_words) * 32'(pick_lines));
+    pick_size <= 18'(32'(pick_words) * 32'(pick_lines));
+    if (!stall) begin
+      stage_state <= state[port];
+      stage_window <= window_table[port];
+      stage_stamp <= stamp_table[port];
+      stage_index <= port[2:0];
+    end
 
     if (rst) begin
       engine      <= E_IDLE;
       held        <= 1'b0;
       counter     <= '0;
-    end else begin
+    end else if (!stall) begin
       case (engine)
         E_IDLE:
           if (release_due) begin
@@ -240,22 +250,22 @@ module capture_slots #(
           case (op)
             OP_TAKE: begin
               take_done <= 1'b1;
-              take_ok   <= found_state[1] && found_window;
-              held      <= found_state[1] && found_window;
-              if (found_state[1] && found_window) begin
+              take_ok   <= stage_state[1] && found_window;
+              held      <= stage_state[1] && found_window;
+              if (stage_state[1] && found_window) begin
                 write_state <= 1'b1;
                 new_state   <= READING;
               end
             end
             OP_RELEASE:
-              if (found_state[1] && found_window) begin
+              if (stage_state[1] && found_window) begin
                 write_state <= 1'b1;
                 new_state   <= FREE;
                 if (address == held_address)
                   held <= 1'b0;
               end
             default:
-              if (found_state == READING && found_expired) begin
+              if (stage_state == READING && found_expired) begin
                 write_state <= 1'b1;
                 new_state   <= READY;
                 if (address == held_address)
@@ -310,9 +320,9 @@ module capture_slots #(
   assign held_ok = held;
 
   always_ff @(posedge clk)
-    if (engine == E_APPLY && op == OP_TAKE) begin
-      take_size       <= size_table[address];
-      take_incomplete <= incomplete[address];
+    if (engine == E_APPLY && op == OP_TAKE && !stall) begin
+      take_size       <= size_table[port];
+      take_incomplete <= incomplete[port];
     end
 
   // tables
@@ -322,7 +332,7 @@ module capture_slots #(
       y_table[commit_address]      <= pick_y;
       size_table[commit_address]   <= pick_size;
     end
-    if (engine == E_APPLY && op == OP_TAKE && found_state[1] && found_window)
+    if (engine == E_APPLY && op == OP_TAKE && stage_state[1] && found_window && !stall)
       stamp_table[address] <= tick_number;
   end
 
@@ -358,7 +368,7 @@ module capture_slots #(
         tick_number <= tick_number + 1'b1;
         sweep_due   <= 1'b1;
       end
-      if (engine == E_APPLY && op == OP_SWEEP) begin
+      if (engine == E_APPLY && op == OP_SWEEP && !stall) begin
         sweep_address <= sweep_address + 5'd1;
         if (sweep_address == 5'd31)
           sweep_due <= 1'b0;
@@ -368,13 +378,13 @@ module capture_slots #(
 
   // register read-back; the tables are not cleared by a reset, so a slot
   // that has held no window since then reads zero
-  logic [4:0] read_address;
-
-  assign read_address    = {read_camera, read_slot};
-  assign read_state      = state[read_address];
-  assign read_incomplete = incomplete[read_address];
-  assign read_window     = filled[read_address] ? window_table[read_address] : '0;
-  assign read_y          = filled[read_address] ? y_table[read_address] : '0;
-  assign read_size       = filled[read_address] ? size_table[read_address] : '0;
+  always_ff @(posedge clk)
+    if (stall) begin
+      read_state      <= state[port];
+      read_incomplete <= incomplete[port];
+      read_window     <= filled[port] ? window_table[port] : '0;
+      read_y          <= filled[port] ? y_table[port] : '0;
+      read_size       <= filled[port] ? size_table[port] : '0;
+    end
 
 endmodule

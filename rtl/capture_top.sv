@@ -61,9 +61,11 @@ module capture_top #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  exchange_request;
   logic [3:0]  exchange_ack;
-  logic [3:0][51:0] settings;
-  logic [3:0][11:0] status_deepest;
-  logic [3:0][7:0]  dropped_lines;
+  logic [3:0][52:0] settings;
+  logic [3:0][8:0]  status_lowest;
+  logic             dropped_valid;
+  logic [1:0]       dropped_camera;
+  logic [7:0]       dropped_lines;
 
   logic             start_req;
   logic [1:0]       start_camera;
@@ -102,7 +104,7 @@ module capture_top #(
       .px_valid(px_valid[c]), .px_data(px_data[c]), .px_first(px_first[c]),
       .px_last(px_last[c]), .line_y(line_y[c]),
       .exchange_request(exchange_request[c]), .exchange_ack(exchange_ack[c]),
-      .settings(settings[c]), .status_deepest(status_deepest[c]),
+      .settings(settings[c]), .status_lowest(status_lowest[c]),
       .fifo_wr_en(fifo_wr_en), .fifo_wr_data(fifo_wr_data), .fifo_wr_free(fifo_wr_free),
       .records_gray(records_gray));
 
@@ -134,7 +136,7 @@ module capture_top #(
     .clk(sys_clk), .rst(sys_rst),
     .word(camera_word), .ahead_count(ahead_count), .record_ready(record_ready),
     .reset_due(reset_due), .word_pop(word_pop), .record_done(record_done), .abort(abort),
-    .dropped_lines(dropped_lines),
+    .dropped_valid(dropped_valid), .dropped_camera(dropped_camera), .dropped_lines(dropped_lines),
     .start_req(start_req), .start_camera(start_camera), .start_y(start_y),
     .start_words(start_words), .start_lines(start_lines),
     .start_done(start_done), .start_ok(start_ok), .start_slot(start_slot),
@@ -158,6 +160,7 @@ module capture_top #(
   logic [1:0]  release_camera;
   logic [2:0]  release_slot;
   logic [15:0] release_window;
+  logic        read_req_slots;
   logic [1:0]  read_camera;
   logic [2:0]  read_slot;
   logic [1:0]  read_state;
@@ -166,7 +169,7 @@ module capture_top #(
   logic [15:0] read_y;
   logic [17:0] read_size;
   logic [3:0]       skipped;
-  logic [31:0] chunks_sent;
+  logic        chunk_sent;
 
   capture_slots #(.TICK_CYCLES(TICK_CYCLES), .TIMEOUT_TICKS(TIMEOUT_TICKS)) u_slots (
     .clk(sys_clk), .rst(sys_rst),
@@ -180,7 +183,7 @@ module capture_top #(
     .take_size(take_size), .take_incomplete(take_incomplete),
     .release_req(release_req), .release_camera(release_camera),
     .release_slot(release_slot), .release_window(release_window),
-    .read_camera(read_camera), .read_slot(read_slot), .read_state(read_state),
+    .read_req(read_req_slots), .read_camera(read_camera), .read_slot(read_slot), .read_state(read_state),
     .read_incomplete(read_incomplete), .read_window(read_window), .read_y(read_y),
     .read_size(read_size), .skipped(skipped));
 
@@ -189,12 +192,13 @@ module capture_top #(
     .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_error(reg_error),
     .exchange_request(exchange_request), .exchange_ack(exchange_ack),
-    .settings(settings), .status_deepest(status_deepest), .dropped_lines(dropped_lines),
+    .settings(settings), .status_lowest(status_lowest),
+    .dropped_valid(dropped_valid), .dropped_camera(dropped_camera), .dropped_lines(dropped_lines),
     .release_req(release_req), .release_camera(release_camera),
     .release_slot(release_slot), .release_window(release_window),
-    .read_camera(read_camera), .read_slot(read_slot), .read_state(read_state),
+    .read_req(read_req_slots), .read_camera(read_camera), .read_slot(read_slot), .read_state(read_state),
     .read_incomplete(read_incomplete), .read_window(read_window), .read_y(read_y),
-    .read_size(read_size), .skipped(skipped), .chunks_sent(chunks_sent));
+    .read_size(read_size), .skipped(skipped), .chunk_sent(chunk_sent));
 
   // chunk reader
   logic        read_req;
@@ -219,7 +223,7 @@ module capture_top #(
     .chunk_window(chunk_window), .chunk_number(chunk_number), .chunk_status(chunk_status),
     .chunk_flags(chunk_flags), .chunk_length(chunk_length),
     .chunk_word_addr(chunk_word_addr), .chunk_word(chunk_word), .chunk_done(chunk_done),
-    .chunks_sent(chunks_sent));
+    .chunk_sent(chunk_sent));
 
   // arbiter: the writer and the reader in turn, one burst each
   typedef enum logic [1:0] {

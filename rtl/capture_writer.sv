@@ -12,7 +12,9 @@ module capture_writer (
   output logic [3:0]       word_pop,
   output logic [3:0]       record_done,
   output logic [3:0]       abort,
-  output logic [3:0][7:0]  dropped_lines,
+  output logic             dropped_valid,
+  output logic [1:0]       dropped_camera,
+  output logic [7:0]       dropped_lines,
 
   // slot manager
   output logic             start_req,
@@ -128,7 +130,7 @@ module capture_writer (
   always_ff @(posedge clk) begin
     record_done   <= '0;
     abort         <= '0;
-    dropped_lines <= '0;
+    dropped_valid <= 1'b0;
 
     if (rst) begin
       state      <= S_IDLE;
@@ -232,7 +234,9 @@ module capture_writer (
 
         S_FINISH: begin
           record_done[camera]   <= 1'b1;
-          dropped_lines[camera] <= 8'(h_lost) + 8'(!h_data);
+          dropped_valid  <= h_lost != '0 || !h_data;
+          dropped_camera <= camera;
+          dropped_lines  <= 8'(h_lost) + 8'(!h_data);
           if (h_lost != '0 || !h_data)
             incomplete[camera] <= 1'b1;
           if (h_last && has_slot[camera]) begin
