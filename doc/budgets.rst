@@ -161,49 +161,51 @@ the four windows of one repeat at 110 MB/s takes 28.6 ms, so a host that keeps
 up reads every window before the next one is written. Eight slots per camera
 take 4 x 8 x 768 KiB = 24 MiB of the 32 MiB.
 
-Each camera's write FIFO is one EBR of 512 words of 36 bits, 2 KB of pixel
-data, written in ``pix_clk`` and read in ``sys_clk``. A window line of width w
-is 3w / 4 words (96 at the default 128 pixels) behind two header words, and it
-is admitted only when the FIFO has room for all of it and a reserve of four
-words, which leaves room for the next line's header. Two whole lines fit up
+Each camera's write FIFO holds 256 entries of two 32-bit words, 2 KB of pixel
+data in two EBRs, written in ``pix_clk`` and read in ``sys_clk``. A window line
+of width w is 3w / 4 words (96 at the default 128 pixels) behind one header
+entry. A line of an odd number of words ends with a pad word. A line is
+admitted only when the FIFO has room for all of it and a reserve of two
+entries, which leaves room for the next line's header. Two whole lines fit up
 to 336 pixels.
 
-The window delivers 6 bytes per ``pix_clk`` cycle while the FIFO takes 4, so
-groups of two pixel pairs (12 bytes, three words) wait in a queue of 32
-groups in LUT RAM. Groups arrive every 2 cycles and leave every 3, so a line
-of width w leaves at most w / 12 groups queued. Lines of windows wider than
-360 pixels (30 groups and a header) are therefore never admitted. The queue
-drains 3w / 4 cycles after the window's last pair, by cycle 602 of the line at
-most, which is before the next line's first pair at the 640-cycle period. A
-queue of 64 groups would admit lines up to 672 pixels, the most that the FIFO
-holds, for about 300 more LUT4 per camera.
+The window delivers 6 bytes per ``pix_clk`` cycle and the FIFO takes 8, so the
+pixel pairs go straight into the FIFO through a gearbox that makes three
+entries of every four pairs. The last entry of a line is written at most two
+cycles after its last pair, and the link unit leaves at least three idle
+cycles between lines, so a line's header never meets the end of the line
+before it. Lines of windows wider than 360 pixels are not admitted, as the
+specification's admission rule says, although the FIFO would hold lines up to
+672 pixels.
 
 A line is written to the SDRAM once all of its words are in the FIFO, as one
-burst of one line split at 256 words and at 512-word row ends. The arbiter
-serves the four writers and the chunk reader in turn, one burst each, so a
-writer waits at most for three write bursts and one read burst. With the
+burst of one line split at 256 words and at 512-word row ends. One writer
+takes the four cameras' lines in turn, one line each, and the arbiter gives
+the chunk reader a turn after every fourth write burst, so a camera's line
+waits at most for three write bursts and one read burst. Between two write
+bursts the writer spends about 8 cycles on the next line's header. With the
 controller's overhead of about 9 cycles a burst (activate, tRCD, write
 recovery and precharge, see the SDRAM section) and one refresh of 8 cycles:
 
 ================================= ======================== =======================
 Case                              Worst wait               Lines arriving meanwhile
 ================================= ======================== =======================
-four windows of 128 pixels        3 x 105 + 265 + 8        one (6.4 us apart)
-                                  = 588 cycles, 4.7 us
-four windows of 336 pixels        3 x 261 + 265 + 8        two
-                                  = 1,056 cycles, 8.4 us
+four windows of 128 pixels        3 x 113 + 265 + 8        one (6.4 us apart)
+                                  = 612 cycles, 4.9 us
+four windows of 336 pixels        3 x 269 + 265 + 8        two
+                                  = 1,080 cycles, 8.6 us
 ================================= ======================== =======================
 
 At the default width the FIFO holds five lines (5 x 98 + 4 = 494 words), so
-a line waiting 4.7 us never holds up the next. At 336 pixels the FIFO holds
+a line waiting 4.9 us never holds up the next. At 336 pixels the FIFO holds
 two lines, and four such windows at once need 630 MB/s, more than the 500 MB/s
 of the SDRAM, so lines are dropped and flagged there. The planned load of four
-128-pixel windows and 110 MB/s of readout uses about 615 of every 800
-``sys_clk`` cycles of a 6.4 us line period (77%).
+128-pixel windows and 110 MB/s of readout uses about 640 of every 800
+``sys_clk`` cycles of a 6.4 us line period (80%).
 
 The chunk reader fetches a 256-word chunk into one half of a 512-word EBR
 while the transmitter sends the other half. A chunk frame takes 8.82 us on the
-wire and a fetch at most 4.7 us of waiting plus 265 cycles, so the fetch is
+wire and a fetch at most 4.9 us of waiting plus 265 cycles, so the fetch is
 always done before the frame ends and the reader follows the wire.
 
 SDRAM timing
@@ -429,7 +431,8 @@ run FIFO                          2     8    512 x 72 bits
 labeler                           11    44   merge table, moment records, run store, free list
 matcher                           3     12   job table, positions, result
 capture FIFOs                           8    four 2 KB write FIFOs and the read side
-                                             (5 used: four FIFOs, one chunk buffer)
+                                             (9 used: two for each FIFO, one chunk
+                                             buffer)
 MAC and register bus                    6    receive, transmit and response stores
 ================================= ===== ==== ===========================================
 

@@ -261,14 +261,15 @@ two chunk requests for one slot, in turn    Both are served. Each sets the slot 
                                             time-out.
 window settings written while lines flow    Taken at the next window start. A write that lands within about
                                             0.1 us of the first pair of a starting line may or may not be seen
-                                            by that window, and the order is free. A change that reaches the
+                                            by that window, and the order is free. A write that reaches the
                                             pixel side in the three ``pix_clk`` cycles before a line's first
                                             pair moves a window start due on that line to the next delivered
-                                            line.
-writers and the chunk reader on the SDRAM   Served in turn, one burst each: the four cameras' write FIFOs,
-                                            then the reader. A write burst is one window line, split at
-                                            256 words and at 512-word row ends. A chunk is read only from a
-                                            slot that is ready or being read, which no writer touches.
+                                            line, even if it leaves the value unchanged.
+writers and the chunk reader on the SDRAM   One writer takes the four cameras' lines in turn, and the reader
+                                            gets a turn after every fourth write burst. A write burst is one
+                                            window line, split at 256 words and at 512-word row ends. A chunk
+                                            is read only from a slot that is ready or being read, which no
+                                            writer touches.
 =========================================== ================================================================
 
 .. include:: registers.rst

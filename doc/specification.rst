@@ -724,8 +724,9 @@ window line k at ``k x 3w`` bytes beyond it. A 32-bit word holds the byte at the
 lowest byte address in bits [31:24], and byte address = 4 x word address.
 
 Dropped lines. A line enters the camera's write FIFO only whole. It is
-admitted when the FIFO has room for its words, its two header words and a
-reserve of four words, and when the window is at most 360 pixels wide.
+admitted when the FIFO has room for its words, rounded up to an even number,
+its two header words and a reserve of four words, and when the window is at
+most 360 pixels wide.
 Otherwise it is dropped and counted (block 6, 0x006),
 its bytes are left unwritten in the SDRAM, and the window is flagged
 incomplete. Line k of a window always lands at byte ``k x 3w``, so the lines

@@ -274,8 +274,10 @@ sdram_*                     out/io       SDRAM pins except the clock
 =========================== ====== ===== ===================================================
 
 Inside, each camera has a pixel-side writer (``capture_pixel``), a write FIFO
-(``async_fifo``, 512 x 36 bits) and a sys-side channel (``capture_channel``)
-that turns the FIFO records into SDRAM write bursts. ``capture_slots`` owns the
-slot states, ``capture_reader`` fetches chunks into a double buffer,
-``capture_regs`` holds block 6, and an arbiter in ``capture_top`` serves the
-four channels and the reader in turn on the ``sdram_ctrl`` user port.
+(``async_fifo``, 256 x 64 bits) and a read side (``capture_channel``) that
+shows its next words. One record parser (``capture_writer``) takes the cameras'
+line records in turn and turns them into SDRAM write bursts.
+``capture_slots`` owns the slot states and applies one slot event at a time,
+``capture_reader`` fetches chunks into a double buffer, ``capture_regs`` holds
+block 6, and an arbiter in ``capture_top`` serves the writer and the reader on
+the ``sdram_ctrl`` user port.

@@ -23,7 +23,9 @@ module capture_channel (
   // show-ahead of two entries: the head entry, and the fifo's own output
   // register behind it. Words leave the head entry high half first, and the
   // end of a record drops the rest of its last entry, which is the pad word
-  // of a line of an odd number of words.
+  // of a line of an odd number of words. The fifo is read only into an empty
+  // output register, which keeps the word takes out of the fifo's read logic
+  // and still gives one word a cycle.
   logic [63:0] head;
   logic        head_valid;
   logic        next_valid;
@@ -36,7 +38,7 @@ module capture_channel (
   assign word        = half ? head[31:0] : head[63:32];
   assign head_free   = !head_valid || (record_done && half) || (word_pop && half);
   assign advance     = head_free && next_valid;
-  assign fifo_rd_en  = !fifo_rd_empty && !reset_due && !rst && (!next_valid || advance);
+  assign fifo_rd_en  = !fifo_rd_empty && !reset_due && !rst && !next_valid;
   assign ahead_count = 3'({head_valid, 1'b0}) - 3'(half) + 3'({next_valid, 1'b0});
 
   always_ff @(posedge clk) begin

@@ -142,32 +142,33 @@ module capture_slots #(
   assign end_any   = end_req && !end_done;
   assign start_any = start_req && !start_done;
 
-  // releases queue up while the engine scans for a start
-  (* ram_style = "distributed" *) logic [20:0] release_queue [4];
-  logic [2:0] release_wr;
-  logic [2:0] release_rd;
+  // releases queue up while the engine serves window starts and ends
+  (* ram_style = "distributed" *) logic [20:0] release_queue [16];
+  logic [4:0] release_wr;
+  logic [4:0] release_rd;
 
   always_ff @(posedge clk) begin
     if (release_req)
-      release_queue[release_wr[1:0]] <= {release_camera, release_slot, release_window};
+      release_queue[release_wr[3:0]] <= {release_camera, release_slot, release_window};
     if (rst) begin
       release_wr <= '0;
       release_rd <= '0;
     end else begin
       if (release_req)
-        release_wr <= release_wr + 3'd1;
+        release_wr <= release_wr + 5'd1;
       if (release_pop)
-        release_rd <= release_rd + 3'd1;
+        release_rd <= release_rd + 5'd1;
     end
   end
 
   assign release_due                            = release_wr != release_rd;
-  assign {release_address, release_window_held} = release_queue[release_rd[1:0]];
-  assign release_pop                            = engine == E_IDLE && release_due && !stall;
+  assign {release_address, release_window_held} = release_queue[release_rd[3:0]];
+  assign release_pop                            = engine == E_IDLE && release_due && !stall
+                                                && !end_any && !start_any;
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (!rst && release_req && release_wr - release_rd == 3'd4)
+    if (!rst && release_req && release_wr - release_rd == 5'd16)
       $error("capture_slots: release queue overflow");
 `endif
 
@@ -205,12 +206,7 @@ module capture_slots #(
     end else if (!stall) begin
       case (engine)
         E_IDLE:
-          if (release_due) begin
-            op        <= OP_RELEASE;
-            address   <= release_address;
-            op_window <= release_window_held;
-            engine    <= E_READ;
-          end else if (end_any) begin
+          if (end_any) begin
             // a window end needs no check
             write_state          <= 1'b1;
             new_state            <= READY;
@@ -230,6 +226,11 @@ module capture_slots #(
             pick_words  <= start_words;
             pick_lines  <= start_lines;
             engine      <= E_SCAN;
+          end else if (release_due) begin
+            op        <= OP_RELEASE;
+            address   <= release_address;
+            op_window <= release_window_held;
+            engine    <= E_READ;
           end else if (take_req && !take_done) begin
             op           <= OP_TAKE;
             address      <= {take_camera, take_slot};

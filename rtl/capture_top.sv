@@ -225,7 +225,8 @@ module capture_top #(
     .chunk_word_addr(chunk_word_addr), .chunk_word(chunk_word), .chunk_done(chunk_done),
     .chunk_sent(chunk_sent));
 
-  // arbiter: the writer and the reader in turn, one burst each
+  // arbiter: the reader gets a turn after every fourth write burst, as it
+  // would among four writers served in turn
   typedef enum logic [1:0] {
     A_PICK,
     A_COMMAND,
@@ -234,6 +235,7 @@ module capture_top #(
 
   arbiter_state_t arbiter_state;
   logic        read_turn;
+  logic [1:0]  writes;
   logic        cmd_valid;
   logic        cmd_ready;
   logic        cmd_write;
@@ -252,6 +254,7 @@ module capture_top #(
     if (sys_rst) begin
       arbiter_state <= A_PICK;
       read_turn     <= 1'b0;
+      writes        <= '0;
       cmd_valid     <= 1'b0;
     end else begin
       case (arbiter_state)
@@ -282,6 +285,7 @@ module capture_top #(
             end else begin
               read_grant    <= 1'b1;
               read_turn     <= 1'b0;
+              writes        <= '0;
               arbiter_state <= A_PICK;
             end
           end
@@ -289,7 +293,8 @@ module capture_top #(
         A_DATA:
           if (takes_left == '0) begin
             burst_done    <= 1'b1;
-            read_turn     <= 1'b1;
+            writes        <= writes + 2'd1;
+            read_turn     <= writes == 2'd3;
             arbiter_state <= A_PICK;
           end else if (wr_take) begin
             takes_left <= takes_left - 9'd1;

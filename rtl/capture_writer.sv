@@ -44,6 +44,7 @@ module capture_writer (
   typedef enum logic [3:0] {
     S_IDLE,
     S_H0,
+    S_GAP,
     S_H1,
     S_DECIDE,
     S_CLOSE,
@@ -66,6 +67,8 @@ module capture_writer (
   logic [9:0]  row_left;
   logic [31:0] camera_word;
   logic [2:0]  camera_ahead;
+  logic [3:0]  owner;
+  logic [3:0]  pop_held;
 
   // open window of each camera
   logic [3:0]      open;
@@ -120,11 +123,20 @@ module capture_writer (
       piece = 9'(row_left);
   end
 
-  always_comb begin
-    word_pop = '0;
-    if (state == S_H0 || state == S_H1 || wr_take
-        || (state == S_DISCARD && camera_ahead != '0 && words_left != '0))
-      word_pop[camera] = 1'b1;
+  // the words of a burst leave on the controller's take, and the header and
+  // discarded words a cycle after they are read, so that no take passes
+  // through the camera choice
+  logic discard_pop;
+
+  assign word_pop    = ({4{wr_take}} & owner) | pop_held;
+  assign discard_pop = state == S_DISCARD && words_left != '0
+                    && camera_ahead >= (pop_held != '0 ? 3'd2 : 3'd1);
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      owner[c]    <= camera == 2'(c);
+      pop_held[c] <= !rst && camera == 2'(c) && (state == S_H0 || state == S_H1 || discard_pop);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -157,8 +169,11 @@ module capture_writer (
 
         S_H0: begin
           h[63:32] <= camera_word;
-          state    <= S_H1;
+          state    <= S_GAP;
         end
+
+        S_GAP:
+          state <= S_H1;
 
         S_H1: begin
           h[31:0] <= camera_word;
@@ -229,7 +244,7 @@ module capture_writer (
         S_DISCARD:
           if (words_left == '0)
             state <= S_FINISH;
-          else if (camera_ahead != '0)
+          else if (discard_pop)
             words_left <= words_left - 10'd1;
 
         S_FINISH: begin

@@ -85,13 +85,27 @@ module sdram_ctrl #(
   logic        rd_valid_q;
   logic [31:0] dq_in;
 
-  wire idle  = state == S_IDLE && delay == 4'd0;
-  wire issue = state == S_BURST && delay == 4'd0;
+  logic issue;
+
+  wire idle = state == S_IDLE && delay == 4'd0;
 
   // no transfer is offered in a reset cycle
   assign cmd_ready = idle && !refresh_due && !sys_rst;
   assign wr_take   = issue && write_q && !sys_rst;
   assign rd_valid  = rd_valid_q && !sys_rst;
+
+  // a burst command issues on every cycle from the one where the tRCD wait
+  // ends to the last word. The flag is kept a cycle ahead, so that the
+  // write take leaves a register and not the state decode.
+  always_ff @(posedge sys_clk)
+    issue <= !sys_rst && state == S_BURST
+          && (delay == 4'd1 || (issue && remaining_q != 9'd1));
+
+`ifndef SYNTHESIS
+  always @(posedge sys_clk)
+    if (!sys_rst && issue != (state == S_BURST && delay == 4'd0))
+      $error("sdram_ctrl: issue flag out of step with the burst state");
+`endif
 
   always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
