@@ -184,6 +184,8 @@ module capture_regs (
   assign new_area = 24'(new_width) * 24'(new_lines);
 
   logic [10:0] data_width;
+  logic [9:0]  camera_x0;
+  logic [10:0] camera_width;
   logic [13:0] data_lines;
   logic        data_wide;
   logic        bad_x0;
@@ -194,13 +196,19 @@ module capture_regs (
   logic        refused;
   logic        decoded;
 
+  // the camera's settings a cycle after the request, for the checks
+  always_ff @(posedge clk) begin
+    camera_x0    <= x0[camera];
+    camera_width <= width[camera];
+  end
+
   assign data_width  = data[10:0];
   assign data_lines  = data[13:0];
   assign data_wide   = data[31:16] != '0;
   assign bad_x0      = data_wide || data[15:10] != '0 || data[0]
-                    || 11'(data[9:0]) + width[camera] > 11'd1024;
+                    || 11'(data[9:0]) + camera_width > 11'd1024;
   assign bad_width   = data_wide || data[15:11] != '0 || data[1:0] != '0 || data_width == '0
-                    || data_width > 11'd1024 || 12'(x0[camera]) + 12'(data_width) > 12'd1024
+                    || data_width > 11'd1024 || 12'(camera_x0) + 12'(data_width) > 12'd1024
                     || new_area_held > 24'd262144;
   assign bad_lines   = data_wide || data[15:14] != '0 || data_lines == '0 || data_lines > 14'd8192
                     || new_area_held > 24'd262144;

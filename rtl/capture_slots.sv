@@ -115,9 +115,13 @@ module capture_slots #(
   logic          write_incomplete;
   logic          new_incomplete;
 
-  // start scan
+  // start scan, read, aged and weighed on three cycles
   logic [3:0]    scan_index;
   logic          stage_valid;
+  logic          aged_valid;
+  logic [1:0]    aged_state;
+  logic [2:0]    aged_index;
+  logic [15:0]   aged_age;
   logic [2:0]    stage_index;
   logic [1:0]    stage_state;
   logic [15:0]   stage_window;
@@ -219,6 +223,7 @@ module capture_slots #(
             address     <= {start_camera, 3'd0};
             scan_index  <= '0;
             stage_valid <= 1'b0;
+            aged_valid  <= 1'b0;
             any_free    <= 1'b0;
             any_ready   <= 1'b0;
             pick_count  <= counter[start_camera];
@@ -275,24 +280,28 @@ module capture_slots #(
           endcase
         end
 
-        // the scan reads one slot a cycle and weighs it a cycle later: the
+        // the scan reads one slot a cycle and weighs it two cycles later: the
         // lowest free slot, else the ready slot with the oldest window
         E_SCAN: begin
           stage_valid <= !scan_index[3];
+          aged_valid  <= stage_valid;
+          aged_state  <= stage_state;
+          aged_index  <= stage_index;
+          aged_age    <= age;
           scan_index  <= scan_index + 4'd1;
           address     <= {camera, scan_index[2:0] + 3'd1};
-          if (stage_valid) begin
-            if (stage_state == FREE && !any_free) begin
+          if (aged_valid) begin
+            if (aged_state == FREE && !any_free) begin
               any_free  <= 1'b1;
-              free_pick <= stage_index;
+              free_pick <= aged_index;
             end
-            if (stage_state == READY && (!any_ready || age > best_age)) begin
+            if (aged_state == READY && (!any_ready || aged_age > best_age)) begin
               any_ready  <= 1'b1;
-              ready_pick <= stage_index;
-              best_age   <= age;
+              ready_pick <= aged_index;
+              best_age   <= aged_age;
             end
           end
-          if (scan_index == 4'd8)
+          if (scan_index == 4'd9)
             engine <= E_COMMIT;
         end
 
@@ -377,15 +386,26 @@ module capture_slots #(
     end
   end
 
-  // register read-back; the tables are not cleared by a reset, so a slot
-  // that has held no window since then reads zero
-  always_ff @(posedge clk)
+  // register read-back, taken in the stall cycle and gated a cycle later. The
+  // tables are not cleared by a reset, so a slot that has held no window since
+  // then reads zero.
+  logic        seen_filled;
+  logic [15:0] seen_window;
+  logic [15:0] seen_y;
+  logic [17:0] seen_size;
+
+  always_ff @(posedge clk) begin
     if (stall) begin
       read_state      <= state[port];
       read_incomplete <= incomplete[port];
-      read_window     <= filled[port] ? window_table[port] : '0;
-      read_y          <= filled[port] ? y_table[port] : '0;
-      read_size       <= filled[port] ? size_table[port] : '0;
+      seen_filled     <= filled[port];
+      seen_window     <= window_table[port];
+      seen_y          <= y_table[port];
+      seen_size       <= size_table[port];
     end
+    read_window <= seen_filled ? seen_window : '0;
+    read_y      <= seen_filled ? seen_y : '0;
+    read_size   <= seen_filled ? seen_size : '0;
+  end
 
 endmodule

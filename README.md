@@ -156,18 +156,19 @@ camera, at a third above the unit's clock.
   register datagram flipped the outcome once. The case runs in CI as an
   unsettled case, reported either way; the rule for a result in flight at a
   loss is not yet in the specification.
-- Capture admits window lines up to 360 pixels (the 32-group pixel queue), so a
-  wider window is written with every line dropped and flagged incomplete, and
-  from 337 pixels up lines can be dropped at the full line rate. A block 6
-  change that reaches the pixel side in the three `pix_clk` cycles before a
-  line's first pair moves a window start due on that line to the next line. A
-  capture line header that finds fewer than two free FIFO words is lost, and
-  if it was the window's last line the slot stays being written until the
-  camera's next window starts.
+- Capture admits window lines up to 360 pixels, so a wider window is written
+  with every line dropped and flagged incomplete, and from 337 pixels up lines
+  can be dropped at the full line rate. The limit came from the pixel queue
+  that the two-word-wide write FIFO has replaced, and the FIFO alone would
+  admit lines up to 672 pixels, but the specification keeps 360. A block 6
+  write that reaches the pixel side in the three `pix_clk` cycles before a
+  line's first pair moves a window start due on that line to the next line,
+  even if it leaves the value unchanged. A capture line header that finds
+  fewer than two free FIFO words is lost, and if it was the window's last line
+  the slot stays being written until the camera's next window starts.
 - The Murphi model of the capture slots was not updated for the slot manager as
-  built (registered take and release compares, a start winning over a take or
-  release in the same cycle, the 100 to 125 ms read time-out) and was not run
-  again.
+  built (one slot event applied at a time, window starts and ends ahead of
+  releases and takes, the 100 to 125 ms read time-out) and was not run again.
 - After a `sys_clk` reset alone no result is sent until the host writes block
   0 again, because the result destination and enables return to their reset
   values (`doc/design_review.rst`, V-2). The reset also pulses the PHY reset
