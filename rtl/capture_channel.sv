@@ -25,7 +25,8 @@ module capture_channel (
   // end of a record drops the rest of its last entry, which is the pad word
   // of a line of an odd number of words. The fifo is read only into an empty
   // output register, which keeps the word takes out of the fifo's read logic
-  // and still gives one word a cycle.
+  // and still gives one word a cycle. The read enable leaves the empty flag to
+  // the fifo, which checks it again.
   logic [63:0] head;
   logic        head_valid;
   logic        next_valid;
@@ -38,7 +39,7 @@ module capture_channel (
   assign word        = half ? head[31:0] : head[63:32];
   assign head_free   = !head_valid || (record_done && half) || (word_pop && half);
   assign advance     = head_free && next_valid;
-  assign fifo_rd_en  = !fifo_rd_empty && !reset_due && !rst && !next_valid;
+  assign fifo_rd_en  = !reset_due && !rst && !next_valid;
   assign ahead_count = 3'({head_valid, 1'b0}) - 3'(half) + 3'({next_valid, 1'b0});
 
   always_ff @(posedge clk) begin
@@ -50,7 +51,7 @@ module capture_channel (
       next_valid <= 1'b0;
       half       <= 1'b0;
     end else begin
-      next_valid <= fifo_rd_en || (next_valid && !advance);
+      next_valid <= (fifo_rd_en && !fifo_rd_empty) || (next_valid && !advance);
       if (head_free) begin
         head_valid <= next_valid;
         half       <= 1'b0;

@@ -201,13 +201,19 @@ module capture_pixel (
       end
     end
 
-  // entries owed to the fifo by admitted lines
+  // entries owed to the fifo by admitted lines. A write leaves the count
+  // when the fifo's free count, which trails the write by a cycle, takes it.
+  logic written;
+
   always_ff @(posedge pix_clk)
-    if (rst)
-      queued <= 10'd1 + 10'(RESERVE);
-    else
-      queued <= queued + (d_start && d_admit_header ? 10'd1 + (d_admit_data ? 10'(d_entries) : 10'd0) : 10'd0)
-                       - 10'(fifo_wr_en);
+    if (rst) begin
+      queued  <= 10'd1 + 10'(RESERVE);
+      written <= 1'b0;
+    end else begin
+      queued  <= queued + (d_start && d_admit_header ? 10'd1 + (d_admit_data ? 10'(d_entries) : 10'd0) : 10'd0)
+                        - 10'(written);
+      written <= fifo_wr_en;
+    end
 
   // pairs of the window: the counters follow the window position, and a pair
   // is passed on when the line was admitted. The counts after the first pair

@@ -108,7 +108,7 @@ module capture_top #(
       .fifo_wr_en(fifo_wr_en), .fifo_wr_data(fifo_wr_data), .fifo_wr_free(fifo_wr_free),
       .records_gray(records_gray));
 
-    async_fifo #(.WIDTH(64), .DEPTH_LOG2(8)) u_fifo (
+    capture_fifo #(.WIDTH(64), .DEPTH_LOG2(8)) u_fifo (
       .wr_clk(pix_clk), .wr_rst(pix_rst), .wr_en(fifo_wr_en), .wr_data(fifo_wr_data),
       .wr_free(fifo_wr_free),
       .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_en(fifo_rd_en), .rd_data(fifo_rd_data),

@@ -49,6 +49,7 @@ module capture_writer (
     S_DECIDE,
     S_CLOSE,
     S_START,
+    S_SETTLE,
     S_BURST,
     S_WRITE,
     S_DISCARD,
@@ -59,7 +60,9 @@ module capture_writer (
 
   state_t      state;
   logic [1:0]  camera;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] h;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        started;
   logic [22:0] address;
   logic [9:0]  words_left;
@@ -108,10 +111,16 @@ module capture_writer (
   logic [4:0]  slot_number;
   logic [6:0]  slot_index;
   logic [22:0] slot_base;
+  logic [22:0] base;
 
   assign slot_number = {camera, slot[camera]};
   assign slot_index  = {1'b0, slot_number, 1'b0} + 7'(slot_number);
   assign slot_base   = {slot_index, 16'h0000};
+
+  // the base of the camera's slot is registered, and a new slot reaches it a
+  // cycle after the start
+  always_ff @(posedge clk)
+    base <= slot_base;
 
   assign row_left = 10'd512 - 10'(address[8:0]);
 
@@ -193,7 +202,7 @@ module capture_writer (
           end else begin
             state <= S_FINISH;
             if (h_data && has_slot[camera]) begin
-              address    <= slot_base + 23'(h_offset);
+              address    <= base + 23'(h_offset);
               words_left <= h_words;
               state      <= S_BURST;
             end else if (h_data) begin
@@ -220,8 +229,11 @@ module capture_writer (
             slot[camera]       <= start_slot;
             incomplete[camera] <= !h_first;
             started            <= 1'b1;
-            state              <= S_DECIDE;
+            state              <= S_SETTLE;
           end
+
+        S_SETTLE:
+          state <= S_DECIDE;
 
         S_BURST:
           if (words_left == '0) begin

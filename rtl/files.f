@@ -35,6 +35,7 @@ eth_subsystem.sv
 sdram_io.sv
 sdram_ctrl.sv
 flash_ctrl.sv
+capture_fifo.sv
 capture_pixel.sv
 capture_channel.sv
 capture_writer.sv

@@ -10,7 +10,7 @@ out=$root/build/capture/ooc
 mkdir -p "$out"
 cd "$root"
 
-rtl="rtl/cdc_sync.sv rtl/async_fifo.sv rtl/capture_pixel.sv rtl/capture_channel.sv rtl/capture_writer.sv
+rtl="rtl/cdc_sync.sv rtl/capture_fifo.sv rtl/capture_pixel.sv rtl/capture_channel.sv rtl/capture_writer.sv
   rtl/capture_slots.sv rtl/capture_reader.sv rtl/capture_regs.sv rtl/sdram_io.sv rtl/sdram_ctrl.sv
   rtl/capture_top.sv"
 yosys -q -l "$out/synth.log" -p "read_verilog tests/unit/sdram/ooc_cells.v; \

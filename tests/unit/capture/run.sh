@@ -8,7 +8,7 @@ out=${1:-$root/build/capture/bench}
 mkdir -p "$out"
 cd "$root"
 
-rtl="rtl/cdc_sync.sv rtl/async_fifo.sv rtl/capture_pixel.sv rtl/capture_channel.sv rtl/capture_writer.sv
+rtl="rtl/cdc_sync.sv rtl/capture_fifo.sv rtl/capture_pixel.sv rtl/capture_channel.sv rtl/capture_writer.sv
   rtl/capture_slots.sv rtl/capture_reader.sv rtl/capture_regs.sv rtl/capture_top.sv"
 status=0
 
