@@ -152,7 +152,6 @@ module capture_regs (
   logic        step_product;
   logic        step_check;
   logic [23:0] new_area_held;
-  logic        refused_held;
   logic        decoded_held;
   logic        pending_write;
   logic [1:0]  camera;
@@ -216,13 +215,20 @@ module capture_regs (
   assign bad_release = data[31:19] != '0;
   assign decoded     = camera_ok && unit_address <= 12'h021;
 
+  // the checks are registered, and the refusal is decided from them in the
+  // answer cycle
+  logic [4:0] bad_held;
+
+  always_ff @(posedge clk)
+    bad_held <= {bad_release, bad_period, bad_lines, bad_width, bad_x0};
+
   always_comb
     case (unit_address)
-      12'h001: refused = pending_write && bad_x0;
-      12'h002: refused = pending_write && bad_width;
-      12'h003: refused = pending_write && bad_lines;
-      12'h004: refused = pending_write && bad_period;
-      12'h020: refused = pending_write && bad_release;
+      12'h001: refused = pending_write && bad_held[0];
+      12'h002: refused = pending_write && bad_held[1];
+      12'h003: refused = pending_write && bad_held[2];
+      12'h004: refused = pending_write && bad_held[3];
+      12'h020: refused = pending_write && bad_held[4];
       default: refused = 1'b0;
     endcase
 
@@ -239,7 +245,6 @@ module capture_regs (
     step_product  <= pending && !rst;
     step_check    <= step_product && !rst;
     new_area_held <= new_area;
-    refused_held  <= refused;
     decoded_held  <= decoded;
   end
 
@@ -252,7 +257,7 @@ module capture_regs (
 
   always_comb
     for (int c = 0; c < 4; c++)
-      written[c] = step_check && !rst && decoded_held && pending_write && !refused_held
+      written[c] = step_check && !rst && decoded_held && pending_write && !refused
                 && unit_address <= 12'h004 && camera == 2'(c);
 
   always_ff @(posedge clk) begin
@@ -266,10 +271,10 @@ module capture_regs (
       period <= {4{16'd1000}};
     end else if (step_check) begin
       reg_ack   <= 1'b1;
-      reg_error <= !decoded_held || refused_held;
+      reg_error <= !decoded_held || refused;
       reg_rdata <= '0;
 
-      if (decoded_held && pending_write && !refused_held)
+      if (decoded_held && pending_write && !refused)
         case (unit_address)
           12'h000: enable[camera] <= data[0];
           12'h001: x0[camera] <= data[9:0];

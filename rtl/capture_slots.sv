@@ -57,9 +57,14 @@ module capture_slots #(
 
   localparam int TIMER_BITS = $clog2(TIMEOUT_TICKS + 1);
 
-  logic [31:0][1:0] state;
-  logic [31:0]      incomplete;
-  logic [31:0]      filled;
+  // slot state and incomplete flag in LUT RAM. A slot whose live bit is
+  // clear has not been written since the reset and reads free; its first
+  // write is always a window start.
+  (* ram_style = "distributed" *) logic [2:0] state_table [32];
+  logic [31:0] live;
+  logic [1:0]  port_state;
+  logic        port_incomplete;
+  logic        port_live;
 
   (* ram_style = "distributed" *) logic [15:0] window_table [32];
   (* ram_style = "distributed" *) logic [15:0] y_table [32];
@@ -112,7 +117,6 @@ module capture_slots #(
 
   logic          write_state;
   logic [1:0]    new_state;
-  logic          write_incomplete;
   logic          new_incomplete;
 
   // start scan, read, aged and weighed on three cycles
@@ -124,6 +128,7 @@ module capture_slots #(
   logic [15:0]   aged_age;
   logic [2:0]    stage_index;
   logic [1:0]    stage_state;
+  logic          stage_incomplete;
   logic [15:0]   stage_window;
   logic [TIMER_BITS-1:0] stage_stamp;
   logic          any_free;
@@ -181,6 +186,10 @@ module capture_slots #(
   assign stall = read_req;
   assign port  = stall ? {read_camera, read_slot} : address;
 
+  assign port_live       = live[port];
+  assign port_state      = port_live ? state_table[port][2:1] : FREE;
+  assign port_incomplete = port_live && state_table[port][0];
+
   assign found_window  = stage_window == op_window;
   assign found_expired = tick_number - stage_stamp == TIMER_BITS'(TIMEOUT_TICKS);
   assign age            = pick_count - stage_window;
@@ -193,11 +202,11 @@ module capture_slots #(
     take_done   <= 1'b0;
     skipped     <= '0;
     write_state <= 1'b0;
-    write_incomplete <= 1'b0;
 
     pick_size <= 18'(32'(pick_words) * 32'(pick_lines));
     if (!stall) begin
-      stage_state <= state[port];
+      stage_state <= port_state;
+      stage_incomplete <= port_incomplete;
       stage_window <= window_table[port];
       stage_stamp <= stamp_table[port];
       stage_index <= port[2:0];
@@ -214,7 +223,6 @@ module capture_slots #(
             // a window end needs no check
             write_state          <= 1'b1;
             new_state            <= READY;
-            write_incomplete     <= 1'b1;
             new_incomplete       <= end_incomplete;
             address              <= {end_camera, end_slot};
             end_done             <= 1'b1;
@@ -252,7 +260,8 @@ module capture_slots #(
           engine <= E_APPLY;
 
         E_APPLY: begin
-          engine <= E_IDLE;
+          engine           <= E_IDLE;
+          new_incomplete   <= stage_incomplete;
           case (op)
             OP_TAKE: begin
               take_done <= 1'b1;
@@ -314,7 +323,6 @@ module capture_slots #(
           address            <= commit_address;
           write_state        <= commit;
           new_state          <= WRITING;
-          write_incomplete   <= 1'b1;
           new_incomplete     <= 1'b0;
           if (commit && commit_address == held_address)
             held <= 1'b0;
@@ -332,7 +340,7 @@ module capture_slots #(
   always_ff @(posedge clk)
     if (engine == E_APPLY && op == OP_TAKE && !stall) begin
       take_size       <= size_table[port];
-      take_incomplete <= incomplete[port];
+      take_incomplete <= stage_incomplete;
     end
 
   // tables
@@ -347,19 +355,13 @@ module capture_slots #(
   end
 
   // slot states, written a cycle after the engine decides
-  for (genvar a = 0; a < 32; a++) begin : gen_slot
-    always_ff @(posedge clk)
-      if (rst) begin
-        state[a]      <= FREE;
-        incomplete[a] <= 1'b0;
-        filled[a]     <= 1'b0;
-      end else if (write_state && address == 5'(a)) begin
-        state[a] <= new_state;
-        if (write_incomplete)
-          incomplete[a] <= new_incomplete;
-        if (new_state == WRITING)
-          filled[a] <= 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (write_state)
+      state_table[address] <= {new_state, new_incomplete};
+    if (rst)
+      live <= '0;
+    else if (write_state)
+      live[address] <= 1'b1;
   end
 
   // sweep
@@ -396,9 +398,9 @@ module capture_slots #(
 
   always_ff @(posedge clk) begin
     if (stall) begin
-      read_state      <= state[port];
-      read_incomplete <= incomplete[port];
-      seen_filled     <= filled[port];
+      read_state      <= port_state;
+      read_incomplete <= port_incomplete;
+      seen_filled     <= port_live;
       seen_window     <= window_table[port];
       seen_y          <= y_table[port];
       seen_size       <= size_table[port];
