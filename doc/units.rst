@@ -274,8 +274,10 @@ sdram_*                     out/io       SDRAM pins except the clock
 =========================== ====== ===== ===================================================
 
 Inside, each camera has a pixel-side writer (``capture_pixel``), a write FIFO
-(``async_fifo``, 256 x 64 bits) and a read side (``capture_channel``) that
-shows its next words. One record parser (``capture_writer``) takes the cameras'
+(``capture_fifo``, 256 x 64 bits) and a read side (``capture_channel``) that
+shows its next words. ``capture_fifo`` has the ports and the flush handshake of
+``async_fifo``, but it takes every write without a full check, its free count
+trails the write pointer by a cycle, and its empty flag is a register. One record parser (``capture_writer``) takes the cameras'
 line records in turn and turns them into SDRAM write bursts.
 ``capture_slots`` owns the slot states and applies one slot event at a time,
 ``capture_reader`` fetches chunks into a double buffer, ``capture_regs`` holds

@@ -20,13 +20,11 @@ module capture_channel (
   input  logic        abort
 );
 
-  // show-ahead of two entries: the head entry, and the fifo's own output
-  // register behind it. Words leave the head entry high half first, and the
-  // end of a record drops the rest of its last entry, which is the pad word
-  // of a line of an odd number of words. The fifo is read only into an empty
-  // output register, which keeps the word takes out of the fifo's read logic
-  // and still gives one word a cycle. The read enable leaves the empty flag to
-  // the fifo, which checks it again.
+  // show-ahead: the head entry, and the fifo's output register behind it.
+  // Words leave the head high half first, and the end of a record drops the
+  // rest of its last entry, the pad word of a line of an odd number of words.
+  // The fifo is read only into an empty output register, which keeps the
+  // word takes out of the fifo's read logic.
   logic [63:0] head;
   logic        head_valid;
   logic        next_valid;

@@ -83,7 +83,9 @@ module capture_reader (
   logic        fetching;
   logic [8:0]  fetch_count;
   logic [17:0] fetch_offset;
-  logic [17:0] fetch_remaining;
+  logic        fetch_more;
+  logic        fetch_is_last;
+  logic [8:0]  last_length;
 
   always_ff @(posedge clk)
     if (rd_valid && fetching)
@@ -92,8 +94,7 @@ module capture_reader (
   always_ff @(posedge clk)
     chunk_word <= buffer[{present_half, chunk_word_addr}];
 
-  assign fetch_offset    = {next_fetch[9:0], 8'h00};
-  assign fetch_remaining = size_words - fetch_offset;
+  assign fetch_offset = {next_fetch[9:0], 8'h00};
 
   logic [6:0] slot_index;
 
@@ -133,6 +134,7 @@ module capture_reader (
             flagged    <= take_incomplete;
             state      <= S_PLAN;
           end else if (take_done) begin
+            fetch_more  <= 1'b0;
             gone_due    <= 1'b1;
             gone_number <= next_fetch[15:0];
             fetch_last  <= '0;
@@ -142,8 +144,13 @@ module capture_reader (
 
         // chunks first to min(last asked, last of the window), then a gone
         // chunk if the request runs past the window
+        // whether a chunk is left to fetch, and whether it is the window's
+        // last, are kept as flags that step with each fetch
         S_PLAN: begin
-          fetch_last  <= request_last < last_chunk ? request_last : last_chunk;
+          fetch_last    <= request_last < last_chunk ? request_last : last_chunk;
+          fetch_more    <= next_fetch <= request_last && next_fetch <= last_chunk;
+          fetch_is_last <= next_fetch == last_chunk;
+          last_length   <= 9'(8'(size_words - 18'd1)) + 9'd1;
           gone_due    <= request_last > last_chunk || size_words == '0;
           gone_number <= next_fetch > last_chunk ? next_fetch[15:0] : last_chunk[15:0] + 16'd1;
           stop        <= size_words == '0;
@@ -154,9 +161,9 @@ module capture_reader (
 
         S_RUN: begin
           // fetch
-          if (!fetching && !read_req && !stop && next_fetch <= fetch_last && !full[fetch_half]) begin
+          if (!fetching && !read_req && !stop && fetch_more && !full[fetch_half]) begin
             read_req    <= 1'b1;
-            read_length <= fetch_remaining > 18'd256 ? 9'd256 : 9'(fetch_remaining);
+            read_length <= fetch_is_last ? last_length : 9'd256;
           end
           if (read_grant) begin
             read_req    <= 1'b0;
@@ -172,6 +179,8 @@ module capture_reader (
               half_words[fetch_half]   <= read_length;
               fetch_half               <= !fetch_half;
               next_fetch               <= next_fetch + 17'd1;
+              fetch_more               <= next_fetch < fetch_last;
+              fetch_is_last            <= next_fetch + 17'd1 == last_chunk;
             end
           end
 
@@ -190,7 +199,7 @@ module capture_reader (
                 stop         <= 1'b1;
                 gone_due     <= 1'b0;
               end
-            end else if ((stop || next_fetch > fetch_last) && !fetching && !read_req) begin
+            end else if ((stop || !fetch_more) && !fetching && !read_req) begin
               if (gone_due) begin
                 chunk_pending <= 1'b1;
                 chunk_number  <= gone_number;

@@ -190,8 +190,8 @@ module capture_slots #(
   assign port_state      = port_live ? state_table[port][2:1] : FREE;
   assign port_incomplete = port_live && state_table[port][0];
 
-  assign found_window  = stage_window == op_window;
-  assign found_expired = tick_number - stage_stamp == TIMER_BITS'(TIMEOUT_TICKS);
+  assign found_window   = stage_window == op_window;
+  assign found_expired  = tick_number - stage_stamp == TIMER_BITS'(TIMEOUT_TICKS);
   assign age            = pick_count - stage_window;
   assign commit         = engine == E_COMMIT && (any_free || any_ready) && !stall;
   assign commit_address = {camera, any_free ? free_pick : ready_pick};
@@ -205,27 +205,27 @@ module capture_slots #(
 
     pick_size <= 18'(32'(pick_words) * 32'(pick_lines));
     if (!stall) begin
-      stage_state <= port_state;
+      stage_state      <= port_state;
       stage_incomplete <= port_incomplete;
-      stage_window <= window_table[port];
-      stage_stamp <= stamp_table[port];
-      stage_index <= port[2:0];
+      stage_window     <= window_table[port];
+      stage_stamp      <= stamp_table[port];
+      stage_index      <= port[2:0];
     end
 
     if (rst) begin
-      engine      <= E_IDLE;
-      held        <= 1'b0;
-      counter     <= '0;
+      engine  <= E_IDLE;
+      held    <= 1'b0;
+      counter <= '0;
     end else if (!stall) begin
       case (engine)
         E_IDLE:
           if (end_any) begin
             // a window end needs no check
-            write_state          <= 1'b1;
-            new_state            <= READY;
-            new_incomplete       <= end_incomplete;
-            address              <= {end_camera, end_slot};
-            end_done             <= 1'b1;
+            write_state    <= 1'b1;
+            new_state      <= READY;
+            new_incomplete <= end_incomplete;
+            address        <= {end_camera, end_slot};
+            end_done       <= 1'b1;
           end else if (start_any) begin
             camera      <= start_camera;
             address     <= {start_camera, 3'd0};
@@ -260,8 +260,8 @@ module capture_slots #(
           engine <= E_APPLY;
 
         E_APPLY: begin
-          engine           <= E_IDLE;
-          new_incomplete   <= stage_incomplete;
+          engine         <= E_IDLE;
+          new_incomplete <= stage_incomplete;
           case (op)
             OP_TAKE: begin
               take_done <= 1'b1;

@@ -166,6 +166,13 @@ camera, at a third above the unit's clock.
   even if it leaves the value unchanged. A capture line header that finds
   fewer than two free FIFO words is lost, and if it was the window's last line
   the slot stays being written until the camera's next window starts.
+- The capture write FIFO (`capture_fifo`) takes every write without a full
+  check and relies on the pixel side admitting a line only into room that it
+  has counted, and the pixel side's gearbox relies on the link unit leaving at
+  least three idle cycles between lines. Both are checked only by simulation
+  errors in the RTL. One writer serves the four cameras, so the lines of a
+  window without a slot are discarded by it word by word, one word a cycle,
+  while the other cameras' lines wait.
 - The Murphi model of the capture slots was not updated for the slot manager as
   built (one slot event applied at a time, window starts and ends ahead of
   releases and takes, the 100 to 125 ms read time-out) and was not run again.

@@ -1,25 +1,25 @@
 # Capture rate
 
-Written by `scripts/capture_rate.py` (`make capture-rate`) at commit ed1949f. The case `tests/cases/capture_rate.json` opens a 2,048-line window of 128 pixels on every camera at 150,000 lines/s, twice, and reads the first windows of cameras 0 and 1 over Ethernet in requests of 16 chunks, one after the other, while the second windows are written. The run passed.
+Written by `scripts/capture_rate.py` (`make capture-rate`) at commit 7dbc33f. The case `tests/cases/capture_rate.json` opens a 2,048-line window of 128 pixels on every camera at 150,000 lines/s, twice, and reads the first windows of cameras 0 and 1 over Ethernet in requests of 16 chunks, one after the other, while the second windows are written. The run passed.
 
 | Figure | Value |
 |---|---|
-| SDRAM words moved | 2,064,768 in 3,734,463 cycles, 276.4 MB/s |
-| SDRAM utilisation, whole run and busiest 10 us | 0.553, 0.922 |
-| longest refresh interval | 7.632 us |
+| SDRAM words moved | 2,064,768 in 3,734,956 cycles, 276.4 MB/s |
+| SDRAM utilisation, whole run and busiest 10 us | 0.553, 0.915 |
+| longest refresh interval | 7.696 us |
 | deepest write FIFO level after the first windows (block 6, 0x007) | 2,048, 2,048, 2,048, 2,048 bytes, cameras 0 to 3 |
 | deepest write FIFO level at the end (block 6, 0x007) | 2,048, 2,048, 2,048, 2,048 bytes, cameras 0 to 3 |
 | readout as paced by the model, 16 chunks a request | 101.1 MB/s |
-| result latency during capture | 11.6 to 25.2 us, 276 results |
+| result latency during capture | 11.6 to 24.8 us, 276 results |
 
 Testbench lines:
 
 ```
 tb: report phy_reset_n low_at_us=0.000 low_for_us=10002.572 held=0
-tb: report sdram init=1 restarts=0 cycles=3734463 active=21124 read=393216 write=1671552 precharge=21125 refresh=5119 mode=1 terminate=0 read_words=393216 write_words=1671552 utilisation=0.553 busiest_10us=0.922 longest_refresh_us=7.632
+tb: report sdram init=1 restarts=0 cycles=3734956 active=21124 read=393216 write=1671552 precharge=21125 refresh=5137 mode=1 terminate=0 read_words=393216 write_words=1671552 utilisation=0.553 busiest_10us=0.915 longest_refresh_us=7.696
 tb: report flash selects=2 read_id=1 read=0 write_enable=0 status=1 program=0 erase=0 ignored=0 unknown=0
 tb: report mdio frames=0 reads=0 writes=0 other_address=0
-- Verilator: $finish at 30ms; walltime 1245.348 s; speed 24.664 us/s
+- Verilator: $finish at 30ms; walltime 991.147 s; speed 30.406 us/s
 pix_cam0.txt: 4457 units equal
 pix_cam1.txt: 4457 units equal
 pix_cam2.txt: 4457 units equal

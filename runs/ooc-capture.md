@@ -5,80 +5,144 @@
 operating frequency, pix_clk at 133 MHz and sys_clk at 167 MHz. The SDRAM I/O
 registers are the one-flop stand-ins of the SDRAM bench (`ooc_cells.v`),
 because nextpnr packs IDDRX1F and ODDRX1F only next to a pin, and the dq
-tristates become logic. The SDRAM controller is the one of the SDRAM branch,
-copied into the worktree for these runs and not part of this branch.
+tristates become logic. The cell counts by part come from
+`tests/unit/capture/parts.sh`, which runs `synth_ecp5 -nowidelut` on the unit
+alone and counts LUT-equivalents as `scripts/unit_table.py` does.
 
 ## Result
 
-The final run is at commit 4ec1e82, seed 2 by the same nextpnr command with
-`--seed 2` on the same netlist.
+The final runs are at commit 7dbc33f, seeds 1 and 2 by
+`tests/unit/capture/ooc.sh 1` and `tests/unit/capture/ooc.sh 2`. The RTL
+changes after that commit are comments and alignment only, and
+`tests/unit/capture/parts.sh` counts the same cells on both.
 
 | Clock | Target | Seed 1 | Seed 2 |
 |---|---|---|---|
-| pix_clk | 133 MHz | 134.9 MHz, pass | 127.0 MHz, fail |
-| sys_clk | 167 MHz | 129.6 MHz, fail | 121.6 MHz, fail |
+| pix_clk | 133 MHz | 166.78 MHz, pass | 159.97 MHz, pass |
+| sys_clk | 167 MHz | 146.58 MHz, fail | 153.75 MHz, fail |
 
-| Resource | Use |
-|---|---|
-| LUT4 (synthesis) | 6,393 |
-| CCU2C | 1,191 |
-| TRELLIS_DPR16X4 | 296 |
-| TRELLIS_COMB (nextpnr) | 11,333 |
-| TRELLIS_FF | 5,223 |
-| DP16KD | 5: four write FIFOs, one chunk buffer |
-| MULT18X18D | 2: the width x lines check of block 6, and the window size at a start |
+| Resource | Before, 4ec1e82 and 96d1e81 | After, 7dbc33f |
+|---|---|---|
+| LUT-equivalent (synthesis, unit alone) | 9,818 | 5,698 |
+| TRELLIS_COMB (nextpnr) | 11,333 | 6,597 |
+| TRELLIS_FF (nextpnr) | 5,223 | 5,235 |
+| DP16KD | 5 | 9: two for each write FIFO, one chunk buffer, one over the requirements' 8 |
+| MULT18X18D | 2 | 2: the width x lines check of block 6, and the window size at a start |
 
-The requirements give 3,900 LUTs to the SDRAM controller and the capture DMA
-together. The unit uses about 11,300 TRELLIS_COMB, nearly three times that,
-and 5,223 flip-flops. The largest parts are the four pixel-side writers
-(about 700 LUT4, 140 CCU2C and 50 LUT RAM cells each, most of it the 32-group
-queue, its 98-bit entry multiplexer and the 36-bit FIFO word multiplexer),
-the slot manager (about 1,700 LUT4, most of it the next-state logic of 32
-slot states with five kinds of event) and block 6 with its 32-bit counters
-and read multiplexer (about 700 LUT4). A 64-group queue, which admits lines up
-to the 672 pixels that the FIFO holds, cost about 300 LUT4 more per camera and
-was cut to 32 groups (lines up to 360 pixels).
+The before figures of nextpnr are those of run 15 at commit 4ec1e82, and the
+synthesis count is that of commit 96d1e81, which holds the same capture RTL
+with `sdram_ctrl` merged.
 
-sys_clk misses the 167 MHz target on both seeds, and on seed 2 also its
-operating 125 MHz. pix_clk meets 133 MHz on seed 1 only. The worst path on seed 1 runs from one slot's state through the
-slot manager's event decode into another slot's state enable, 7.72 ns of
-which 6.05 ns is routing. In run 13 the worst path was the take: the chunk
-reader's slot selects the slot state through a 32-way multiplexer, and the
-take then enables that slot's state register.
+## Reductions
 
-```
-Info:   clk-to-q  0.40  0.40 Source u_slots.state_TRELLIS_FF_Q.Q
-Info:      setup  0.00  7.72 Source u_slots.state_TRELLIS_FF_Q_36.CE
-Info: 1.67 ns logic, 6.05 ns routing
-```
+Cells by part, `synth_ecp5 -nowidelut` of the unit alone. The before figures
+are the same synthesis and counting at commit 96d1e81, where the four
+per-camera channels held both the FIFO read side and the record parser. In the
+netlist of the whole design the unit table of that commit counted 9,658
+LUT-equivalents for the unit.
 
-The worst pix_clk path lies inside the write side of `async_fifo`, from the
-free count through the accept and the pointer increment back into the free
-count, as in the Ethernet unit's receive fifo.
+| Part | LUT4 | CCU2C | LUT RAM | FF | LUT-equivalent before | LUT-equivalent after |
+|---|---|---|---|---|---|---|
+| pixel sides (4) | 2,409 to 1,743 | 600 to 437 | 200 to 0 | 1,903 to 2,339 | 4,409 | 2,617 |
+| write FIFOs (4) | 332 to 308 | 60 to 60 | 0 | 476 to 436 | 452 | 428 |
+| channels: parsers and read sides (4) | 905 to 134 | 274 to 20 | 36 to 0 | 886 to 446 | 1,597 | 174 |
+| writer (one) | 0 to 199 | 0 to 38 | 0 | 0 to 220 | 0 | 275 |
+| slot manager | 1,620 to 528 | 129 to 49 | 60 to 36 | 460 to 467 | 2,118 | 770 |
+| block 6 | 345 to 394 | 15 to 37 | 0 to 16 | 878 to 746 | 375 | 532 |
+| chunk reader | 220 to 199 | 74 to 70 | 0 | 323 to 288 | 368 | 339 |
+| sdram_ctrl | 226 to 294 | 23 to 33 | 0 | 186 to 188 | 272 | 360 |
+| arbiter and other | 195 to 165 | 16 to 19 | 0 | 58 to 54 | 227 | 203 |
+| total | 6,252 to 3,964 | 1,191 to 763 | 296 to 52 | 5,170 to 5,184 | 9,818 | 5,698 |
+
+Synthesis moves some logic across the part boundaries (the block 6 read
+multiplexer and the slot read-back, the arbiter and the controller's command
+registers), so single parts can rise while the total falls.
+
+Pixel sides. The 32-group LUT RAM queue with its 98-bit entry multiplexer and
+the 36-bit word multiplexer are gone. The write FIFO is now 256 entries of two
+words in two EBRs, 2 KB as before, so it takes the window's 6 bytes a cycle
+directly, and a gearbox makes three entries of every four pixel pairs. A line
+of an odd number of words ends with a pad word, which the read side drops. The
+admission rule counts entries, which is the rule of the specification with the
+line's words rounded up to an even number. The 52-bit settings compare became a
+changed flag sent with the settings, the window rule became one subtraction
+and one compare, the line count counts down, and the deepest FIFO level is
+kept as the lowest free count and turned into bytes in block 6.
+
+Channels and writer. One record parser (`capture_writer`) takes the cameras'
+line records in turn, instead of a parser per camera. Each camera keeps only
+its FIFO read side (`capture_channel`), a show-ahead of one entry in front of
+the FIFO's own output register. The slot manager therefore sees one start and
+one end request, and the arbiter serves the writer and the reader, the reader
+after every fourth write burst as among four writers before.
+
+Slot manager. The next-state logic of 32 slot states with five kinds of event
+became one engine that applies one event at a time: it reads the slot, decides
+and writes it back. Window ends and starts go first, then releases (queued in
+LUT RAM), chunk takes and the time-out sweep. A start scans the camera's eight
+slots in ten cycles. The read time-out stamps a slot with the tick number at a
+take, and a sweep after every tick returns a slot read for five ticks to
+ready. Slot states and incomplete flags are in LUT RAM behind a live bit per
+slot, and one table read port serves the engine and the register read-back,
+which holds the engine for a cycle.
+
+Block 6. The skipped, dropped and chunk counters are in LUT RAM behind one
+adder, with a flag per counter for a counter that has not counted since the
+reset.
 
 ## Runs
 
 Each row is one run on seed 1 unless two figures are given (seed 1 / seed 2).
-The cause is the worst path of that run, and the fix went into the next run.
-Rows without a commit were intermediate states that were not committed.
+The cause is the worst sys_clk path of that run unless pix_clk is named, and
+the fix went into the next run. Rows without a commit were intermediate states
+that were not committed. Runs 1 to 15 are those of the first version of the
+unit (commits 8fde115 to 4ec1e82), whose last row is repeated here.
 
 | Run | Commit | pix_clk | sys_clk | COMB | FF | Worst path | Fix |
 |---|---|---|---|---|---|---|---|
-| 1 | 8fde115 | 78.6 | 80.7 | not kept | 5,926 (synthesis) | pix: line number and FIFO room compares at the first pair into the dropped-line counter; sys: the block 6 check through the width x lines multiplier into the register enables | counters moved to sys_clk, the check pipelined, room compares prepared a cycle ahead, multiplications by 3 done as shifts (6 MULT18X18D to 1) |
-| 2 | | 85.7 | 104.6 | 12,724 | 4,628 | pix: line number compare into the first pair's counters and the queue write enable; sys: release window compare from LUT RAM into the slot state enables | counters after the first pair prepared ahead, take and release compares registered, queue cut to 32 groups |
-| 3 | ff1b7a9 | 115.5 | 110.8 | 11,445 | 4,723 | pix: window start into the header entry of the queue; sys: chunk size into the last-chunk arithmetic | pixel stream delayed one stage behind the decision, chunk fetch planned a cycle after the take |
-| 4 | | 125.8 | 117.9 | 11,570 | 4,984 | pix: the queue's combinational write enable into the fifo's free count; sys: slot choice into the start answer | fifo write registered, slot choice registered |
-| 5 | d896033 | 134.7 | 100.5 | 10,863 | 5,141 | sys: take and start checks into the release decision | same-cycle conflicts left to the slot state priority |
-| 6 | | 127.5 | 118.6 | 10,928 | 5,141 | sys: slot scan, LUT RAM read, age subtraction and compare | scan pipelined |
-| 7 | 19c8ae0 | 136.2 / 120.2 | 111.8 / 106.8 | not kept | not kept | sys: window end choice of four channels into the slot states; pix, seed 2: window start into the window state enables | decision registered before the window state follows it, end choice registered |
-| 8 | aeb19a0 | 132.5 / 128.6 | 103.6 / 130.7 | 11,176 | 5,191 | pix: width into the word count and the queued count; sys: take check into the reader | start word count registered, take answered a cycle after it is applied |
-| 9 | 3ec7d78 | 144.8 / 134.5 | 134.6 / 107.5 | 11,166 | 5,233 | sys, seed 2: slot check of the chunk reader into its presentation | that check registered |
-| 10 | 25442fe | 135.9 / 135.6 | 112.7 / 109.1 | 11,216 | 5,234 | sys: the reader's take request into the start check | a start and a take in one cycle left to the slot state priority |
-| 11 | 83c9dd5 | 132.9 | 122.5 | 11,334 | 5,234 | sys: chosen slot's state through a 32-way multiplexer into the start | the chosen slot checked when the choice is registered |
-| 12 | 30264a8 | 139.3 / 139.9 | 119.1 / 120.2 | 11,189 | 5,236 | sys: free slot search into the choice | free slot search registered |
-| 13 | 6599726 | 141.4 / 141.5 | 127.1 / 135.3 | 11,216 | 5,240 | sys: take check into the slot state enables; seed 2: a channel's remaining word count into its next SDRAM address | none for timing; the model's capture cases then asked for the window size from the start and for capture before the SDRAM is initialized |
-| 14 | b4a82a3 | not kept | 99.6 | not kept | not kept | sys: free slot search through the new words x lines multiplier into the size | multiplier operands registered at the start of the scan |
-| 15 | 4ec1e82 | 134.9 / 127.0 | 129.6 / 121.6 | 11,333 | 5,223 | sys: slot state through the event decode into another slot's state | none |
+| 15 | 4ec1e82 | 134.9 / 127.0 | 129.6 / 121.6 | 11,333 | 5,223 | slot state through the event decode into another slot's state | the reductions above |
+| 16 | 9d21a85 | 149.5 | 124.8 | 6,473 | 5,201 | the writer's camera through a word pop and the channel's advance into the FIFO read enable and read pointer | FIFO read only into an empty output register |
+| 17 | | 145.7 | 122.3 | not kept | not kept | the writer's camera through a word pop into the channel's head enable | header and discarded words popped a cycle after they are read, burst words through a registered camera select |
+| 18 | | 143.7 | 139.7 | 6,491 | 5,209 | the controller's wait counter through the write take into the channel's head enable | the controller's issue flag kept a cycle ahead |
+| 19 | 9a29a6e | 149.8 | 138.2 | 6,452 | not kept | slot scan age subtraction into the oldest-age compare | age registered before the compare |
+| 20 | | 138.2 | 128.8 | not kept | not kept | slot read port through the live multiplexer into the reset of the read-back registers | read-back gated a cycle later |
+| 21 | | 139.6 | 129.9 | not kept | not kept | block 6 camera through the x0 and width multiplexers into the write checks | the camera's x0 and width registered |
+| 22 | 8e9c0e6 | 132.3 | 143.3 | not kept | not kept | inside `async_fifo`: read side empty compare into the read pointer; pix_clk, write side accept into the pointer and free count | read enable leaves the empty flag to the FIFO |
+| 23 | | 124.8 | 147.5 | 6,520 | not kept | the writer's camera through the slot into the slot base and address | slot base registered |
+| 24 | | 120.1 / 135.9 | 150.0 / 136.8 | not kept | not kept | the writer's camera through the show-ahead count into the burst decision; pix_clk, `async_fifo` write side | own write FIFO (`capture_fifo`) with a registered empty flag and a free count a cycle behind |
+| 25 | a41b27a | 162.0 / 156.9 | 142.7 / 139.0 | 6,691 | 5,327 | seed 1: the controller's issue flag through the write take into the channel's head enable (5.89 of 7.01 ns routing); seed 2: block 6 data through the checks into the refusal | checks registered before the refusal, slot states in LUT RAM |
+| 26 | 7dbc33f | 166.8 / 160.0 | 146.6 / 153.8 | 6,597 | 5,235 | the chunk reader's check of the next chunk against the last one to fetch into its burst length register, on both seeds | none |
+
+The worst sys_clk path of the final run, seed 2:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_reader.fetch_last_TRELLIS_FF_Q.Q
+Info:      setup  0.29  6.50 Source u_reader.read_length_TRELLIS_FF_Q_8.LSR
+Info: 2.66 ns logic, 3.85 ns routing
+```
+
+## Remaining excess
+
+The unit is at 5,698 LUT-equivalents against the target of 5,500 and the
+requirements' 3,900 for the SDRAM controller and capture together. The four
+pixel sides are 2,617 of it: the gearbox and header multiplexer into the FIFO
+word (about 150 LUT4 a camera), the prepared window and admission values, the
+pair counters and the FIFO accounting, all per camera at the pixel rate. The
+slot manager (770) keeps its tables in LUT RAM with one read port, and block 6
+(532) keeps the settings of four cameras in flip-flops with their read
+multiplexer. The 360-pixel admission limit of the specification no longer has
+a hardware cause.
+
+sys_clk misses 167 MHz on both seeds, at 146.6 and 153.8 MHz. The worst path
+of both is the chunk reader's fetch check, a 17-bit compare and the burst
+length choice in one cycle, which a registered "more to fetch" flag would
+shorten. Behind it, in run 25, the controller's write take reached the head
+enable of a camera's read side through the word pop with most of the delay in
+routing. Taking the words of a burst from a registered copy of the take would
+need a look-ahead take from the controller, which its user port does not have.
+pix_clk passes 133 MHz with margin on both seeds since the capture FIFO
+replaced `async_fifo`, whose write side (accept, pointer increment and free
+count in one cycle) limited it before.
 
 ## Not checked
 
@@ -86,6 +150,4 @@ Only seeds 1 and 2 of the final netlist were run. Cross-domain paths are
 reported by nextpnr but not constrained, and the crossings of this unit (write
 FIFO pointers, the committed-record count, the settings exchange) have not
 been added to the bounds of `scripts/check_cdc.py`. Hold time was not
-checked. The unit has not been placed with the whole design, where its
-11,300 TRELLIS_COMB would take the current netlist (68,659 of 83,640) to
-about 96% of the device.
+checked. The unit has not been placed with the whole design.

@@ -19,14 +19,16 @@ registers against I/O cells at the top edge of the die.
 
 ## Result
 
-Commit fb29854, the RTL as it stands:
+Commit 9a29a6e, the RTL as it stands (unchanged since):
 
 | Placement | Seed 1 | Seed 2 |
 |---|---|---|
-| out of context, stand-in I/O registers | 269.69 MHz | 262.88 MHz |
-| I/O cells on the SDRAM pins | 187.72 MHz | 184.50 MHz |
+| out of context, stand-in I/O registers | 266.81 MHz | 265.32 MHz |
+| I/O cells on the SDRAM pins | 205.97 MHz | 204.46 MHz |
 
-Both placements pass 167 MHz on both seeds.
+Both placements pass 167 MHz on both seeds. The resource figures below are
+those of commit fb29854. At 9a29a6e nextpnr packed 213 TRELLIS_COMB out of
+context and 228 on the pins.
 
 | Resource | Out of context | On the pins |
 |---|---|---|
@@ -47,6 +49,7 @@ give to the SDRAM controller and the capture DMA together.
 |---|---|---|---|
 | bebd10f | first version, one dq output enable flop after synthesis | 273.82 / 265.32 MHz | 202.92 / 188.89 MHz |
 | fb29854 | 32 output enable flops kept apart with `keep` | 269.69 / 262.88 MHz | 187.72 / 184.50 MHz |
+| 9a29a6e | issue flag kept a cycle ahead in a register, so that the write take leaves a register | 266.81 / 265.32 MHz | 205.97 / 204.46 MHz |
 
 In the first version Yosys merged the 32 identical output enable flops into
 one, which drove every dq tristate from a single place. The `keep` attribute
@@ -55,6 +58,11 @@ pad. The enables switch a cycle ahead of the data they guard, so the single
 flop was not a timing fault, and the change costs 31 flip-flops.
 
 ## Worst paths
+
+The paths below are those of commit fb29854. At 9a29a6e the worst path out
+of context, seed 1, still starts at the burst word count, and on the pins it
+runs from the wait counter through the next-state logic and the issue flag's
+next state back into the wait counter (4.86 ns, 3.79 ns of it routing).
 
 Out of context, seed 1, the worst path runs from the burst word count
 through the next-state logic into the wait counter.
