@@ -818,8 +818,8 @@ obj_clk            sys_clk            result words, repeat length           asyn
 pix_clk            sys_clk            capture window lines                  asynchronous FIFO per camera, Gray
                                                                             pointers
 pix_clk            sys_clk            capture records committed             10-bit Gray count, stepped eight
-                                                                            cycles after the record's last word
-sys_clk            pix_clk            capture settings, deepest FIFO level  toggle handshake, both held stable
+                                                                            cycles after the record's last entry
+sys_clk            pix_clk            capture settings, lowest FIFO room    toggle handshake, both held stable
 sys_clk            pix_clk, obj_clk   register accesses                     four-phase handshake, data held stable
 eth_rx_clk         sys_clk            received frames                       asynchronous FIFO, Gray pointers
 sys_clk            pix_clk            ``sys_clk`` reset request             level held until ``sys_clk`` is in

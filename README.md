@@ -80,7 +80,7 @@ camera, at a third above the unit's clock.
 | Pin plan, every port with its pin, bank and I/O standard | checked against the iodb | met | `tests/test_pins.py` |
 | Relock of a replugged camera | 20 ms | met in simulation, 476 us | `dr1_replug` |
 | Result latency after the last mark | 1 ms | met in simulation, 12 to 18 us at 150,000 and 35,000 lines/s | `dr7_latency_*` |
-| Capture bandwidth, four windows open with the readout running | no write FIFO overflow, within 350 MB/s | partly met: four 2,048-line windows of 128 pixels at 150,000 lines/s per camera, twice, with the readout running; every line and every chunk equal to the model and no line dropped, SDRAM 276.4 MB/s over the run and 92.2% busy in its busiest 10 us, result latency 11.6 to 25.2 us; the deepest write FIFO level reached the whole FIFO (2,048 bytes) on every camera, and the readout as the model paces it reached 101.1 MB/s, not the 110 MB/s of the requirement | `runs/capture-rate.md`, `make capture-rate` at commit ed1949f |
+| Capture bandwidth, four windows open with the readout running | no write FIFO overflow, within 350 MB/s | partly met: four 2,048-line windows of 128 pixels at 150,000 lines/s per camera, twice, with the readout running; every line and every chunk equal to the model and no line dropped, SDRAM 276.4 MB/s over the run and 91.5% busy in its busiest 10 us, result latency 11.6 to 24.8 us; the deepest write FIFO level reached the whole FIFO (2,048 bytes) on every camera, and the readout as the model paces it reached 101.1 MB/s, not the 110 MB/s of the requirement | `runs/capture-rate.md`, `make capture-rate` at commit 7dbc33f |
 | SDRAM bus efficiency | 80% for 96-word writes and 256-word reads | met, 92.2% and 96.7%, 93.7% for the capture mix with refresh | `tests/unit/sdram/run.sh`, commit fb29854 |
 | SDRAM refresh interval under full load | 7.8 us | met, 7.68 us in the unit bench | same |
 | LUT estimate of the requirements | 51,800 | not met: 46,152 LUT4, 9,144 CCU2C and 1,358 LUT RAM, 69,872 LUT-equivalents | `runs/unit-table.md`, commit 5aeb204 |
@@ -102,7 +102,7 @@ camera, at a third above the unit's clock.
 | Matcher out of context | 100 MHz | met, 131.46 and 125.23 MHz | `runs/ooc-matcher.md` |
 | Register read-back of 13 ports, register engine | 133, 167 MHz | met, 199.16 and 199.76 MHz; 185.43 and 184.23 MHz | `tests/unit/regbus/ooc.sh` |
 | Ethernet out of context | 167 MHz | not met on the merged unit, which was not timed; 170.24 and 162.63 MHz with the engine and read-back changes alone, 155.2 and 153.1 MHz with the capture readout alone (receive FIFO read side) | `runs/ooc-eth_subsystem.md` |
-| Capture out of context | 133 and 167 MHz | not met: pix_clk 134.9 and 127.0 MHz, sys_clk 129.6 and 121.6 MHz | `runs/ooc-capture.md`, commit 4ec1e82 |
+| Capture out of context | 133 and 167 MHz | pix_clk met at 158.4 and 160.4 MHz; sys_clk not met at 152.6 and 153.3 MHz | `runs/ooc-capture.md`, commit deef1c3 |
 | SDRAM controller out of context | 167 MHz | met, 269.69 and 262.88 MHz; 187.72 and 184.50 MHz with its I/O cells on the pins | `runs/ooc-sdram_ctrl.md` |
 | Flash engine and MDIO master out of context | 167 MHz | met, 180.86 and 187.23 MHz; 277.16 and 266.45 MHz | `runs/ooc-flash_ctrl.md` |
 | Flash image layout | as `doc/flash.rst` | checked by script on synthetic and ecppack images in CI; `make flash-image` of the real design not run, because it has not routed | `tests/test_flash_image.py` |

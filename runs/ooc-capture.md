@@ -11,21 +11,19 @@ alone and counts LUT-equivalents as `scripts/unit_table.py` does.
 
 ## Result
 
-The final runs are at commit 7dbc33f, seeds 1 and 2 by
-`tests/unit/capture/ooc.sh 1` and `tests/unit/capture/ooc.sh 2`. The RTL
-changes after that commit are comments and alignment only, and
-`tests/unit/capture/parts.sh` counts the same cells on both.
+The final runs are at commit deef1c3, seeds 1 and 2 by
+`tests/unit/capture/ooc.sh 1` and `tests/unit/capture/ooc.sh 2`.
 
 | Clock | Target | Seed 1 | Seed 2 |
 |---|---|---|---|
-| pix_clk | 133 MHz | 166.78 MHz, pass | 159.97 MHz, pass |
-| sys_clk | 167 MHz | 146.58 MHz, fail | 153.75 MHz, fail |
+| pix_clk | 133 MHz | 158.38 MHz, pass | 160.41 MHz, pass |
+| sys_clk | 167 MHz | 152.58 MHz, fail | 153.28 MHz, fail |
 
-| Resource | Before, 4ec1e82 and 96d1e81 | After, 7dbc33f |
+| Resource | Before, 4ec1e82 and 96d1e81 | After, deef1c3 |
 |---|---|---|
-| LUT-equivalent (synthesis, unit alone) | 9,818 | 5,698 |
-| TRELLIS_COMB (nextpnr) | 11,333 | 6,597 |
-| TRELLIS_FF (nextpnr) | 5,223 | 5,235 |
+| LUT-equivalent (synthesis, unit alone) | 9,818 | 5,712 |
+| TRELLIS_COMB (nextpnr) | 11,333 | 6,625 |
+| TRELLIS_FF (nextpnr) | 5,223 | 5,246 |
 | DP16KD | 5 | 9: two for each write FIFO, one chunk buffer, one over the requirements' 8 |
 | MULT18X18D | 2 | 2: the width x lines check of block 6, and the window size at a start |
 
@@ -43,16 +41,16 @@ LUT-equivalents for the unit.
 
 | Part | LUT4 | CCU2C | LUT RAM | FF | LUT-equivalent before | LUT-equivalent after |
 |---|---|---|---|---|---|---|
-| pixel sides (4) | 2,409 to 1,743 | 600 to 437 | 200 to 0 | 1,903 to 2,339 | 4,409 | 2,617 |
-| write FIFOs (4) | 332 to 308 | 60 to 60 | 0 | 476 to 436 | 452 | 428 |
-| channels: parsers and read sides (4) | 905 to 134 | 274 to 20 | 36 to 0 | 886 to 446 | 1,597 | 174 |
-| writer (one) | 0 to 199 | 0 to 38 | 0 | 0 to 220 | 0 | 275 |
-| slot manager | 1,620 to 528 | 129 to 49 | 60 to 36 | 460 to 467 | 2,118 | 770 |
-| block 6 | 345 to 394 | 15 to 37 | 0 to 16 | 878 to 746 | 375 | 532 |
-| chunk reader | 220 to 199 | 74 to 70 | 0 | 323 to 288 | 368 | 339 |
-| sdram_ctrl | 226 to 294 | 23 to 33 | 0 | 186 to 188 | 272 | 360 |
-| arbiter and other | 195 to 165 | 16 to 19 | 0 | 58 to 54 | 227 | 203 |
-| total | 6,252 to 3,964 | 1,191 to 763 | 296 to 52 | 5,170 to 5,184 | 9,818 | 5,698 |
+| pixel sides (4) | 2,409 to 1,742 | 600 to 437 | 200 to 0 | 1,903 to 2,339 | 4,409 | 2,616 |
+| write FIFOs (4) | 332 to 304 | 60 to 60 | 0 | 476 to 436 | 452 | 424 |
+| channels: parsers and read sides (4) | 905 to 93 | 274 to 20 | 36 to 0 | 886 to 446 | 1,597 | 133 |
+| writer (one) | 0 to 269 | 0 to 48 | 0 | 0 to 220 | 0 | 365 |
+| slot manager | 1,620 to 484 | 129 to 44 | 60 to 36 | 460 to 467 | 2,118 | 716 |
+| block 6 | 345 to 414 | 15 to 42 | 0 to 16 | 878 to 746 | 375 | 562 |
+| chunk reader | 220 to 192 | 74 to 73 | 0 | 323 to 298 | 368 | 338 |
+| sdram_ctrl | 226 to 312 | 23 to 33 | 0 | 186 to 189 | 272 | 378 |
+| arbiter and other | 195 to 162 | 16 to 9 | 0 | 58 to 54 | 227 | 180 |
+| total | 6,252 to 3,972 | 1,191 to 766 | 296 to 52 | 5,170 to 5,195 | 9,818 | 5,712 |
 
 Synthesis moves some logic across the part boundaries (the block 6 read
 multiplexer and the slot read-back, the arbiter and the controller's command
@@ -86,9 +84,17 @@ ready. Slot states and incomplete flags are in LUT RAM behind a live bit per
 slot, and one table read port serves the engine and the register read-back,
 which holds the engine for a cycle.
 
-Block 6. The skipped, dropped and chunk counters are in LUT RAM behind one
-adder, with a flag per counter for a counter that has not counted since the
-reset.
+Write FIFOs. `capture_fifo` keeps the flush handshake of `async_fifo`. Its
+write side takes every write without a full check, because the pixel side
+admits a line only into room that it has counted, and its free count trails
+the write pointer by a cycle, which the pixel side's count of owed entries
+follows. Its empty flag is a register. This removed the accept, pointer
+increment and free count chain that limited pix_clk.
+
+Block 6 and chunk reader. The skipped, dropped and chunk counters are in LUT
+RAM behind one adder, with a flag per counter for a counter that has not
+counted since the reset. The chunk reader keeps whether a chunk is left to
+fetch and whether it is the window's last as flags that step with each fetch.
 
 ## Runs
 
@@ -111,34 +117,41 @@ unit (commits 8fde115 to 4ec1e82), whose last row is repeated here.
 | 23 | | 124.8 | 147.5 | 6,520 | not kept | the writer's camera through the slot into the slot base and address | slot base registered |
 | 24 | | 120.1 / 135.9 | 150.0 / 136.8 | not kept | not kept | the writer's camera through the show-ahead count into the burst decision; pix_clk, `async_fifo` write side | own write FIFO (`capture_fifo`) with a registered empty flag and a free count a cycle behind |
 | 25 | a41b27a | 162.0 / 156.9 | 142.7 / 139.0 | 6,691 | 5,327 | seed 1: the controller's issue flag through the write take into the channel's head enable (5.89 of 7.01 ns routing); seed 2: block 6 data through the checks into the refusal | checks registered before the refusal, slot states in LUT RAM |
-| 26 | 7dbc33f | 166.8 / 160.0 | 146.6 / 153.8 | 6,597 | 5,235 | the chunk reader's check of the next chunk against the last one to fetch into its burst length register, on both seeds | none |
+| 26 | 7dbc33f | 166.8 / 160.0 | 146.6 / 153.8 | 6,597 | 5,235 | the chunk reader's check of the next chunk against the last one to fetch into its burst length register, on both seeds | fetch flags that step with each fetch |
+| 27 | deef1c3 | 158.4 / 160.4 | 152.6 / 153.3 | 6,625 | 5,246 | seed 1: the chunk reader's window size through the last-chunk arithmetic into the gone chunk number; seed 2: block 6 unit address through the refusal into the changed flag of the settings exchange | none |
 
-The worst sys_clk path of the final run, seed 2:
+The worst sys_clk paths of the final runs:
 
 ```
-Info:   clk-to-q  0.40  0.40 Source u_reader.fetch_last_TRELLIS_FF_Q.Q
-Info:      setup  0.29  6.50 Source u_reader.read_length_TRELLIS_FF_Q_8.LSR
-Info: 2.66 ns logic, 3.85 ns routing
+seed 1
+Info:   clk-to-q  0.40  0.40 Source u_reader.size_words_TRELLIS_FF_Q.Q
+Info:      setup  0.00  6.55 Source u_reader.gone_number_TRELLIS_FF_Q_5.M
+Info: 2.54 ns logic, 4.01 ns routing
+seed 2
+Info:   clk-to-q  0.40  0.40 Source u_regs.unit_address_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  6.52 Source u_regs.changed_TRELLIS_FF_Q_3.CE
+Info: 2.04 ns logic, 4.49 ns routing
 ```
 
 ## Remaining excess
 
-The unit is at 5,698 LUT-equivalents against the target of 5,500 and the
+The unit is at 5,712 LUT-equivalents against the target of 5,500 and the
 requirements' 3,900 for the SDRAM controller and capture together. The four
-pixel sides are 2,617 of it: the gearbox and header multiplexer into the FIFO
+pixel sides are 2,616 of it: the gearbox and header multiplexer into the FIFO
 word (about 150 LUT4 a camera), the prepared window and admission values, the
 pair counters and the FIFO accounting, all per camera at the pixel rate. The
-slot manager (770) keeps its tables in LUT RAM with one read port, and block 6
-(532) keeps the settings of four cameras in flip-flops with their read
+slot manager (716) keeps its tables in LUT RAM with one read port, and block 6
+(562) keeps the settings of four cameras in flip-flops with their read
 multiplexer. The 360-pixel admission limit of the specification no longer has
 a hardware cause.
 
-sys_clk misses 167 MHz on both seeds, at 146.6 and 153.8 MHz. The worst path
-of both is the chunk reader's fetch check, a 17-bit compare and the burst
-length choice in one cycle, which a registered "more to fetch" flag would
-shorten. Behind it, in run 25, the controller's write take reached the head
-enable of a camera's read side through the word pop with most of the delay in
-routing. Taking the words of a burst from a registered copy of the take would
+sys_clk misses 167 MHz on both seeds, at 152.6 and 153.3 MHz. The worst paths
+are the chunk reader's plan of a request (window size, last chunk and gone
+chunk number in one cycle) and the block 6 refusal into the changed flag of the
+settings exchange, both with about two thirds of the delay in routing, and
+either can take another register stage. Behind them, in run 25, the
+controller's write take reached the head enable of a camera's read side
+through the word pop, also mostly routing. Taking the words of a burst from a registered copy of the take would
 need a look-ahead take from the controller, which its user port does not have.
 pix_clk passes 133 MHz with margin on both seeds since the capture FIFO
 replaced `async_fifo`, whose write side (accept, pointer increment and free
