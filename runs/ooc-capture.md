@@ -31,6 +31,11 @@ The before figures of nextpnr are those of run 15 at commit 4ec1e82, and the
 synthesis count is that of commit 96d1e81, which holds the same capture RTL
 with `sdram_ctrl` merged.
 
+In the netlist of the whole design (`make synth` at commit 0653b01, RTL as at
+deef1c3), `scripts/unit_table.py` counts 3,875 LUT4, 782 CCU2C, 52 LUT RAM
+cells, 4,699 flip-flops, 9 DP16KD and 2 MULT18X18D for the unit, 5,647
+LUT-equivalents against 9,658 in the unit table of commit 5aeb204.
+
 ## Reductions
 
 Cells by part, `synth_ecp5 -nowidelut` of the unit alone. The before figures
