@@ -18,6 +18,7 @@ module capture_reader (
   output logic [1:0]  take_camera,
   output logic [2:0]  take_slot,
   output logic [15:0] take_window,
+  input  logic        take_done,
   input  logic        take_ok,
   input  logic        held_ok,
   input  logic [17:0] take_size,
@@ -43,13 +44,11 @@ module capture_reader (
   input  logic [7:0]  chunk_word_addr,
   output logic [31:0] chunk_word,
   input  logic        chunk_done,
-  output logic [31:0] chunks_sent
+  output logic        chunk_sent
 );
 
   typedef enum logic [2:0] {
     S_IDLE,
-    S_LOOK,
-    S_APPLY,
     S_TAKE,
     S_PLAN,
     S_RUN
@@ -69,7 +68,7 @@ module capture_reader (
   logic [15:0] gone_number;
 
   assign chunk_request_ready = state == S_IDLE;
-  assign take_req            = state == S_LOOK || state == S_APPLY || state == S_TAKE;
+  assign take_req            = state == S_TAKE;
   assign chunk_camera        = take_camera;
   assign chunk_slot          = take_slot;
   assign chunk_window        = take_window;
@@ -84,7 +83,9 @@ module capture_reader (
   logic        fetching;
   logic [8:0]  fetch_count;
   logic [17:0] fetch_offset;
-  logic [17:0] fetch_remaining;
+  logic        fetch_more;
+  logic        fetch_is_last;
+  logic [8:0]  last_length;
 
   always_ff @(posedge clk)
     if (rd_valid && fetching)
@@ -93,13 +94,15 @@ module capture_reader (
   always_ff @(posedge clk)
     chunk_word <= buffer[{present_half, chunk_word_addr}];
 
-  assign fetch_offset    = {next_fetch[9:0], 8'h00};
-  assign fetch_remaining = size_words - fetch_offset;
+  assign fetch_offset = {next_fetch[9:0], 8'h00};
 
   logic [6:0] slot_index;
 
   assign slot_index = {1'b0, take_camera, take_slot, 1'b0} + 7'({take_camera, take_slot});
   assign read_addr  = {slot_index, 16'h0000} + 23'(fetch_offset);
+
+  always_ff @(posedge clk)
+    chunk_sent <= chunk_done && chunk_pending && state == S_RUN && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -108,7 +111,6 @@ module capture_reader (
       read_req      <= 1'b0;
       fetching      <= 1'b0;
       full          <= '0;
-      chunks_sent   <= '0;
     end else begin
       case (state)
         S_IDLE:
@@ -122,22 +124,17 @@ module capture_reader (
             present_half <= 1'b0;
             full         <= '0;
             stop         <= 1'b0;
-            state        <= S_LOOK;
+            state        <= S_TAKE;
           end
 
-        // the slot manager compares, applies, and answers a cycle later
-        S_LOOK:
-          state <= S_APPLY;
-
-        S_APPLY:
-          state <= S_TAKE;
-
+        // the slot manager answers when its engine has applied the take
         S_TAKE:
-          if (take_ok) begin
+          if (take_done && take_ok) begin
             size_words <= take_size;
             flagged    <= take_incomplete;
             state      <= S_PLAN;
-          end else begin
+          end else if (take_done) begin
+            fetch_more  <= 1'b0;
             gone_due    <= 1'b1;
             gone_number <= next_fetch[15:0];
             fetch_last  <= '0;
@@ -147,8 +144,13 @@ module capture_reader (
 
         // chunks first to min(last asked, last of the window), then a gone
         // chunk if the request runs past the window
+        // whether a chunk is left to fetch, and whether it is the window's
+        // last, are kept as flags that step with each fetch
         S_PLAN: begin
-          fetch_last  <= request_last < last_chunk ? request_last : last_chunk;
+          fetch_last    <= request_last < last_chunk ? request_last : last_chunk;
+          fetch_more    <= next_fetch <= request_last && next_fetch <= last_chunk;
+          fetch_is_last <= next_fetch == last_chunk;
+          last_length   <= 9'(8'(size_words - 18'd1)) + 9'd1;
           gone_due    <= request_last > last_chunk || size_words == '0;
           gone_number <= next_fetch > last_chunk ? next_fetch[15:0] : last_chunk[15:0] + 16'd1;
           stop        <= size_words == '0;
@@ -159,9 +161,9 @@ module capture_reader (
 
         S_RUN: begin
           // fetch
-          if (!fetching && !read_req && !stop && next_fetch <= fetch_last && !full[fetch_half]) begin
+          if (!fetching && !read_req && !stop && fetch_more && !full[fetch_half]) begin
             read_req    <= 1'b1;
-            read_length <= fetch_remaining > 18'd256 ? 9'd256 : 9'(fetch_remaining);
+            read_length <= fetch_is_last ? last_length : 9'd256;
           end
           if (read_grant) begin
             read_req    <= 1'b0;
@@ -177,6 +179,8 @@ module capture_reader (
               half_words[fetch_half]   <= read_length;
               fetch_half               <= !fetch_half;
               next_fetch               <= next_fetch + 17'd1;
+              fetch_more               <= next_fetch < fetch_last;
+              fetch_is_last            <= next_fetch + 17'd1 == last_chunk;
             end
           end
 
@@ -195,7 +199,7 @@ module capture_reader (
                 stop         <= 1'b1;
                 gone_due     <= 1'b0;
               end
-            end else if ((stop || next_fetch > fetch_last) && !fetching && !read_req) begin
+            end else if ((stop || !fetch_more) && !fetching && !read_req) begin
               if (gone_due) begin
                 chunk_pending <= 1'b1;
                 chunk_number  <= gone_number;
@@ -212,7 +216,6 @@ module capture_reader (
 
           if (chunk_done && chunk_pending) begin
             chunk_pending <= 1'b0;
-            chunks_sent   <= chunks_sent + 32'd1;
             if (chunk_status == 8'd0) begin
               full[present_half] <= 1'b0;
               present_half       <= !present_half;

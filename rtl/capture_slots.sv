@@ -1,3 +1,6 @@
+// every slot event goes through one engine that reads the slot, decides and
+// writes it back, so events never meet on a slot. Events are rare against
+// sys_clk, and each waits its turn.
 module capture_slots #(
   parameter int TICK_CYCLES   = 3_125_000,
   parameter int TIMEOUT_TICKS = 5
@@ -5,24 +8,27 @@ module capture_slots #(
   input  logic             clk,
   input  logic             rst,
 
-  // window start and end, per camera
-  input  logic [3:0]       start_req,
-  input  logic [3:0][15:0] start_y,
-  input  logic [3:0][9:0]  start_words,
-  input  logic [3:0][13:0] start_lines,
-  output logic [3:0]       start_done,
+  // window start and end
+  input  logic             start_req,
+  input  logic [1:0]       start_camera,
+  input  logic [15:0]      start_y,
+  input  logic [9:0]       start_words,
+  input  logic [13:0]      start_lines,
+  output logic             start_done,
   output logic             start_ok,
   output logic [2:0]       start_slot,
-  input  logic [3:0]       end_req,
-  input  logic [3:0][2:0]  end_slot,
-  input  logic [3:0]       end_incomplete,
-  output logic [3:0]       end_done,
+  input  logic             end_req,
+  input  logic [1:0]       end_camera,
+  input  logic [2:0]       end_slot,
+  input  logic             end_incomplete,
+  output logic             end_done,
 
   // chunk reader
   input  logic             take_req,
   input  logic [1:0]       take_camera,
   input  logic [2:0]       take_slot,
   input  logic [15:0]      take_window,
+  output logic             take_done,
   output logic             take_ok,
   output logic             held_ok,
   output logic [17:0]      take_size,
@@ -33,6 +39,7 @@ module capture_slots #(
   input  logic [1:0]       release_camera,
   input  logic [2:0]       release_slot,
   input  logic [15:0]      release_window,
+  input  logic             read_req,
   input  logic [1:0]       read_camera,
   input  logic [2:0]       read_slot,
   output logic [1:0]       read_state,
@@ -48,335 +55,359 @@ module capture_slots #(
   localparam logic [1:0] READY   = 2'd2;
   localparam logic [1:0] READING = 2'd3;
 
-  logic [31:0][1:0] state;
-  logic [31:0]      incomplete;
   localparam int TIMER_BITS = $clog2(TIMEOUT_TICKS + 1);
 
-  logic [31:0][TIMER_BITS-1:0] timer;
+  // slot state and incomplete flag in LUT RAM. A slot whose live bit is
+  // clear has not been written since the reset and reads free; its first
+  // write is always a window start.
+  (* ram_style = "distributed" *) logic [2:0] state_table [32];
+  logic [31:0] live;
+  logic [1:0]  port_state;
+  logic        port_incomplete;
+  logic        port_live;
 
   (* ram_style = "distributed" *) logic [15:0] window_table [32];
   (* ram_style = "distributed" *) logic [15:0] y_table [32];
   (* ram_style = "distributed" *) logic [17:0] size_table [32];
+  (* ram_style = "distributed" *) logic [TIMER_BITS-1:0] stamp_table [32];
 
   logic [3:0][15:0] counter;
-  logic [4:0]       take_address;
-  logic             take_applies;
 
-  // start, one camera at a time
+  // read time-out: a take stamps the slot with the tick number, and a sweep
+  // after every tick returns a slot read for TIMEOUT_TICKS ticks to ready
+  localparam int TICK_BITS = $clog2(TICK_CYCLES);
+
+  logic [TICK_BITS-1:0]  tick_count;
+  logic [TIMER_BITS-1:0] tick_number;
+  logic                  sweep_due;
+  logic [4:0]            sweep_address;
+
+  // engine
+  typedef enum logic [2:0] {
+    E_IDLE,
+    E_READ,
+    E_APPLY,
+    E_SCAN,
+    E_COMMIT
+  } engine_state_t;
+
   typedef enum logic [1:0] {
-    S_IDLE,
-    S_SCAN,
-    S_PICK,
-    S_COMMIT
-  } scan_state_t;
+    OP_TAKE,
+    OP_RELEASE,
+    OP_SWEEP
+  } op_t;
 
-  scan_state_t scan_state;
-  logic [1:0]  camera;
-  logic [3:0]  scan_index;
-  logic        found;
-  logic [2:0]  best;
-  logic [15:0] best_age;
-  logic [15:0] age;
-  logic [4:0]  scan_address;
-  logic [7:0]  free_map;
-  logic        any_free;
-  logic [2:0]  lowest_free;
-  logic        commit;
-  logic [4:0]  commit_address;
-  logic        skip;
+  engine_state_t engine;
+  op_t           op;
+  logic [1:0]    camera;
+  logic [4:0]    address;
+  logic [15:0]   op_window;
+  logic          release_due;
+  logic [4:0]    release_address;
+  logic [15:0]   release_window_held;
+  logic          release_pop;
 
-  // a free slot stays free until its own camera starts a window, so the
-  // search may be a cycle old
-  always_comb
-    for (int s = 0; s < 8; s++)
-      free_map[s] = state[{camera, 3'(s)}] == FREE;
+  logic          found_window;
+  logic          found_expired;
+  logic          stall;
+  logic [4:0]    port;
+
+  logic          held;
+  logic [4:0]    held_address;
+
+  logic          write_state;
+  logic [1:0]    new_state;
+  logic          new_incomplete;
+
+  // start scan, read, aged and weighed on three cycles
+  logic [3:0]    scan_index;
+  logic          stage_valid;
+  logic          aged_valid;
+  logic [1:0]    aged_state;
+  logic [2:0]    aged_index;
+  logic [15:0]   aged_age;
+  logic [2:0]    stage_index;
+  logic [1:0]    stage_state;
+  logic          stage_incomplete;
+  logic [15:0]   stage_window;
+  logic [TIMER_BITS-1:0] stage_stamp;
+  logic          any_free;
+  logic          any_ready;
+  logic [2:0]    free_pick;
+  logic [2:0]    ready_pick;
+  logic [15:0]   best_age;
+  logic [15:0]   age;
+  logic [15:0]   pick_count;
+  logic [15:0]   pick_y;
+  logic [9:0]    pick_words;
+  logic [13:0]   pick_lines;
+  logic [17:0]   pick_size;
+  logic          commit;
+  logic [4:0]    commit_address;
+
+  logic          end_any;
+  logic          start_any;
+
+  assign end_any   = end_req && !end_done;
+  assign start_any = start_req && !start_done;
+
+  // releases queue up while the engine serves window starts and ends
+  (* ram_style = "distributed" *) logic [20:0] release_queue [16];
+  logic [4:0] release_wr;
+  logic [4:0] release_rd;
 
   always_ff @(posedge clk) begin
-    any_free    <= free_map != '0;
-    lowest_free <= '0;
-    for (int s = 7; s >= 0; s--)
-      if (free_map[s])
-        lowest_free <= 3'(s);
-  end
-
-  // the scan reads one slot a cycle and compares it a cycle later
-  logic        stage_valid;
-  logic        stage_ready;
-  logic [2:0]  stage_index;
-  logic [15:0] stage_window;
-  logic [15:0] count_now;
-
-  assign scan_address = {camera, scan_index[2:0]};
-  assign age          = count_now - stage_window;
-
-  // the choice is registered with a check of the chosen slot, and a take
-  // applied to it in that cycle makes the start scan again. A free slot can
-  // change only by a start of its own camera.
-  logic       picked;
-  logic       pick_valid;
-  logic       pick_taken;
-  logic [2:0] pick;
-  logic [2:0] pick_next;
-  logic [17:0] size_pick;
-  logic [9:0]  pick_words;
-  logic [13:0] pick_lines;
-
-  assign pick_next = any_free ? lowest_free : best;
-
-  always_comb begin
-    commit         = 1'b0;
-    skip           = 1'b0;
-    commit_address = {camera, pick};
-    if (scan_state == S_COMMIT) begin
-      if (!picked)
-        skip = 1'b1;
-      else if (pick_valid && !pick_taken)
-        commit = 1'b1;
+    if (release_req)
+      release_queue[release_wr[3:0]] <= {release_camera, release_slot, release_window};
+    if (rst) begin
+      release_wr <= '0;
+      release_rd <= '0;
+    end else begin
+      if (release_req)
+        release_wr <= release_wr + 5'd1;
+      if (release_pop)
+        release_rd <= release_rd + 5'd1;
     end
   end
 
-  // window numbers, one counter a camera
-  for (genvar c = 0; c < 4; c++) begin : gen_counter
-    always_ff @(posedge clk)
-      if (rst)
-        counter[c] <= '0;
-      else if ((commit || skip) && camera == 2'(c))
-        counter[c] <= counter[c] + 16'd1;
+  assign release_due                            = release_wr != release_rd;
+  assign {release_address, release_window_held} = release_queue[release_rd[3:0]];
+  assign release_pop                            = engine == E_IDLE && release_due && !stall
+                                                && !end_any && !start_any;
 
-    always_ff @(posedge clk)
-      skipped[c] <= !rst && skip && camera == 2'(c);
-  end
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && release_req && release_wr - release_rd == 5'd16)
+      $error("capture_slots: release queue overflow");
+`endif
+
+  // one read port for the engine and the register read-back. A register
+  // read takes it for a cycle, and the engine waits.
+  assign stall = read_req;
+  assign port  = stall ? {read_camera, read_slot} : address;
+
+  assign port_live       = live[port];
+  assign port_state      = port_live ? state_table[port][2:1] : FREE;
+  assign port_incomplete = port_live && state_table[port][0];
+
+  assign found_window   = stage_window == op_window;
+  assign found_expired  = tick_number - stage_stamp == TIMER_BITS'(TIMEOUT_TICKS);
+  assign age            = pick_count - stage_window;
+  assign commit         = engine == E_COMMIT && (any_free || any_ready) && !stall;
+  assign commit_address = {camera, any_free ? free_pick : ready_pick};
 
   always_ff @(posedge clk) begin
-    start_done <= '0;
+    start_done  <= 1'b0;
+    end_done    <= 1'b0;
+    take_done   <= 1'b0;
+    skipped     <= '0;
+    write_state <= 1'b0;
+
+    pick_size <= 18'(32'(pick_words) * 32'(pick_lines));
+    if (!stall) begin
+      stage_state      <= port_state;
+      stage_incomplete <= port_incomplete;
+      stage_window     <= window_table[port];
+      stage_stamp      <= stamp_table[port];
+      stage_index      <= port[2:0];
+    end
 
     if (rst) begin
-      scan_state <= S_IDLE;
-      camera     <= '0;
-    end else begin
-      case (scan_state)
-        S_IDLE:
-          if (start_req[camera] && !start_done[camera]) begin
+      engine  <= E_IDLE;
+      held    <= 1'b0;
+      counter <= '0;
+    end else if (!stall) begin
+      case (engine)
+        E_IDLE:
+          if (end_any) begin
+            // a window end needs no check
+            write_state    <= 1'b1;
+            new_state      <= READY;
+            new_incomplete <= end_incomplete;
+            address        <= {end_camera, end_slot};
+            end_done       <= 1'b1;
+          end else if (start_any) begin
+            camera      <= start_camera;
+            address     <= {start_camera, 3'd0};
             scan_index  <= '0;
-            found       <= 1'b0;
             stage_valid <= 1'b0;
-            count_now   <= counter[camera];
-            pick_words  <= start_words[camera];
-            pick_lines  <= start_lines[camera];
-            scan_state  <= S_SCAN;
-          end else begin
-            camera <= camera + 2'd1;
+            aged_valid  <= 1'b0;
+            any_free    <= 1'b0;
+            any_ready   <= 1'b0;
+            pick_count  <= counter[start_camera];
+            pick_y      <= start_y;
+            pick_words  <= start_words;
+            pick_lines  <= start_lines;
+            engine      <= E_SCAN;
+          end else if (release_due) begin
+            op        <= OP_RELEASE;
+            address   <= release_address;
+            op_window <= release_window_held;
+            engine    <= E_READ;
+          end else if (take_req && !take_done) begin
+            op           <= OP_TAKE;
+            address      <= {take_camera, take_slot};
+            held_address <= {take_camera, take_slot};
+            op_window    <= take_window;
+            engine       <= E_READ;
+          end else if (sweep_due) begin
+            op      <= OP_SWEEP;
+            address <= sweep_address;
+            engine  <= E_READ;
           end
 
-        S_SCAN: begin
-          stage_valid  <= !scan_index[3];
-          stage_ready  <= state[scan_address] == READY;
-          stage_index  <= scan_index[2:0];
-          stage_window <= window_table[scan_address];
-          if (stage_valid && stage_ready && (!found || age > best_age)) begin
-            found    <= 1'b1;
-            best     <= stage_index;
-            best_age <= age;
-          end
-          scan_index <= scan_index + 4'd1;
-          if (any_free || scan_index[3])
-            scan_state <= S_PICK;
+        E_READ:
+          engine <= E_APPLY;
+
+        E_APPLY: begin
+          engine         <= E_IDLE;
+          new_incomplete <= stage_incomplete;
+          case (op)
+            OP_TAKE: begin
+              take_done <= 1'b1;
+              take_ok   <= stage_state[1] && found_window;
+              held      <= stage_state[1] && found_window;
+              if (stage_state[1] && found_window) begin
+                write_state <= 1'b1;
+                new_state   <= READING;
+              end
+            end
+            OP_RELEASE:
+              if (stage_state[1] && found_window) begin
+                write_state <= 1'b1;
+                new_state   <= FREE;
+                if (address == held_address)
+                  held <= 1'b0;
+              end
+            default:
+              if (stage_state == READING && found_expired) begin
+                write_state <= 1'b1;
+                new_state   <= READY;
+                if (address == held_address)
+                  held <= 1'b0;
+              end
+          endcase
         end
 
-        S_PICK: begin
-          size_pick  <= 18'(32'(pick_words) * 32'(pick_lines));
-          picked     <= any_free || found;
-          pick_valid <= any_free || state[{camera, best}] == READY;
-          pick_taken <= take_req && take_applies && take_address == {camera, pick_next};
-          pick       <= pick_next;
-          scan_state <= S_COMMIT;
+        // the scan reads one slot a cycle and weighs it two cycles later: the
+        // lowest free slot, else the ready slot with the oldest window
+        E_SCAN: begin
+          stage_valid <= !scan_index[3];
+          aged_valid  <= stage_valid;
+          aged_state  <= stage_state;
+          aged_index  <= stage_index;
+          aged_age    <= age;
+          scan_index  <= scan_index + 4'd1;
+          address     <= {camera, scan_index[2:0] + 3'd1};
+          if (aged_valid) begin
+            if (aged_state == FREE && !any_free) begin
+              any_free  <= 1'b1;
+              free_pick <= aged_index;
+            end
+            if (aged_state == READY && (!any_ready || aged_age > best_age)) begin
+              any_ready  <= 1'b1;
+              ready_pick <= aged_index;
+              best_age   <= aged_age;
+            end
+          end
+          if (scan_index == 4'd9)
+            engine <= E_COMMIT;
         end
 
-        S_COMMIT: begin
-          if (commit || skip) begin
-            start_done[camera] <= 1'b1;
-            start_ok           <= commit;
-            start_slot         <= commit_address[2:0];
-            scan_state         <= S_IDLE;
-            camera             <= camera + 2'd1;
-          end else begin
-            scan_index  <= '0;
-            found       <= 1'b0;
-            stage_valid <= 1'b0;
-            scan_state  <= S_SCAN;
-          end
+        E_COMMIT: begin
+          start_done         <= 1'b1;
+          start_ok           <= commit;
+          start_slot         <= commit_address[2:0];
+          skipped[camera]    <= !commit;
+          counter[camera]    <= pick_count + 16'd1;
+          address            <= commit_address;
+          write_state        <= commit;
+          new_state          <= WRITING;
+          new_incomplete     <= 1'b0;
+          if (commit && commit_address == held_address)
+            held <= 1'b0;
+          engine             <= E_IDLE;
         end
 
         default:
-          scan_state <= S_IDLE;
+          engine <= E_IDLE;
       endcase
     end
   end
 
+  assign held_ok = held;
+
   always_ff @(posedge clk)
+    if (engine == E_APPLY && op == OP_TAKE && !stall) begin
+      take_size       <= size_table[port];
+      take_incomplete <= stage_incomplete;
+    end
+
+  // tables
+  always_ff @(posedge clk) begin
     if (commit) begin
-      window_table[commit_address] <= counter[camera];
-      y_table[commit_address]      <= start_y[camera];
-      size_table[commit_address]   <= size_pick;
+      window_table[commit_address] <= pick_count;
+      y_table[commit_address]      <= pick_y;
+      size_table[commit_address]   <= pick_size;
     end
-
-  // window ends, one camera a cycle, chosen a cycle before they are applied
-  logic        ending;
-  logic [1:0]  end_camera;
-  logic [4:0]  end_address;
-  logic        end_incomplete_held;
-  logic        choose_end;
-  logic [1:0]  chosen_camera;
-
-  always_comb begin
-    choose_end    = 1'b0;
-    chosen_camera = '0;
-    for (int c = 3; c >= 0; c--)
-      if (end_req[c] && !end_done[c] && !(ending && end_camera == 2'(c))) begin
-        choose_end    = 1'b1;
-        chosen_camera = 2'(c);
-      end
+    if (engine == E_APPLY && op == OP_TAKE && stage_state[1] && found_window && !stall)
+      stamp_table[address] <= tick_number;
   end
 
+  // slot states, written a cycle after the engine decides
   always_ff @(posedge clk) begin
-    ending              <= choose_end && !rst;
-    end_camera          <= chosen_camera;
-    end_address         <= {chosen_camera, end_slot[chosen_camera]};
-    end_incomplete_held <= end_incomplete[chosen_camera];
-  end
-
-  // reader and register lookups
-  logic [4:0] release_address;
-  logic [4:0] read_address;
-  logic       take_match;
-
-  assign take_address    = {take_camera, take_slot};
-  assign release_address = {release_camera, release_slot};
-  assign read_address    = {read_camera, read_slot};
-
-  logic [1:0] take_state;
-  logic [1:0] release_state;
-
-  assign take_state    = state[take_address];
-  assign release_state = state[release_address];
-
-  // the window compares are registered, and the state is checked again when
-  // the take or the release is applied a cycle later
-  logic take_found;
-  logic release_found;
-  logic release_applies;
-
-  assign take_match = window_table[take_address] == take_window && take_state[1];
-
-  always_ff @(posedge clk) begin
-    take_found    <= take_req && take_match && !rst;
-    release_found <= release_req && window_table[release_address] == release_window && !rst;
-  end
-
-  // a start on the same slot in the same cycle wins, by the priority of the
-  // slot state update below, and the reader is told a cycle later whether its
-  // take held
-  assign take_applies    = take_found && take_state[1];
-  assign release_applies = release_found && (release_state == READY || release_state == READING);
-
-  always_ff @(posedge clk)
-    take_ok <= take_req && take_applies && !(commit && commit_address == take_address) && !rst;
-
-  // a cycle old, which is safe: a slot that held the window a cycle ago held
-  // it while its chunk was fetched, because a window never returns to a slot
-  always_ff @(posedge clk)
-    held_ok <= take_state == READING && window_table[take_address] == take_window;
-
-  assign take_size       = size_table[take_address];
-  assign take_incomplete = incomplete[take_address];
-
-  // the tables are not cleared by a reset, so a slot that has held no window
-  // since then reads zero
-  logic [31:0] filled;
-  logic        read_filled;
-
-  always_ff @(posedge clk)
+    if (write_state)
+      state_table[address] <= {new_state, new_incomplete};
     if (rst)
-      filled <= '0;
-    else if (commit)
-      filled[commit_address] <= 1'b1;
+      live <= '0;
+    else if (write_state)
+      live[address] <= 1'b1;
+  end
 
-  assign read_filled     = filled[read_address];
-  assign read_state      = state[read_address];
-  assign read_incomplete = incomplete[read_address];
-  assign read_window     = read_filled ? window_table[read_address] : '0;
-  assign read_y          = read_filled ? y_table[read_address] : '0;
-  assign read_size       = read_filled ? size_table[read_address] : '0;
-
-  // read time-out
-  localparam int TICK_BITS = $clog2(TICK_CYCLES);
-
-  logic [TICK_BITS-1:0] tick_count;
-  logic                 tick;
-
+  // sweep
   always_ff @(posedge clk) begin
-    tick <= 1'b0;
-    if (rst || tick_count == TICK_BITS'(TICK_CYCLES - 1)) begin
+    if (rst || tick_count == TICK_BITS'(TICK_CYCLES - 1))
       tick_count <= '0;
-      tick       <= !rst;
-    end else begin
+    else
       tick_count <= tick_count + 1'b1;
-    end
-  end
 
-  // slot states
-  // the decoded events are kept as nets, so that synthesis shares them
-  // instead of folding the wide compares into every slot's logic
-  (* keep *) logic [31:0] commit_hit;
-  (* keep *) logic [31:0] end_hit;
-  (* keep *) logic [31:0] release_hit;
-  (* keep *) logic [31:0] take_hit;
-
-  always_comb
-    for (int a = 0; a < 32; a++) begin
-      commit_hit[a]  = commit && commit_address == 5'(a);
-      end_hit[a]     = ending && end_address == 5'(a);
-      release_hit[a] = release_applies && release_address == 5'(a);
-      take_hit[a]    = take_req && take_applies && take_address == 5'(a);
-    end
-
-  for (genvar a = 0; a < 32; a++) begin : gen_slot
-    logic expired;
-
-    assign expired = state[a] == READING && tick && timer[a] == TIMER_BITS'(TIMEOUT_TICKS - 1);
-
-    always_ff @(posedge clk) begin
-      if (take_hit[a])
-        timer[a] <= '0;
-      else if (state[a] == READING && tick)
-        timer[a] <= timer[a] + 1'b1;
-
-      if (rst) begin
-        state[a]      <= FREE;
-        incomplete[a] <= 1'b0;
-      end else if (commit_hit[a]) begin
-        state[a]      <= WRITING;
-        incomplete[a] <= 1'b0;
-      end else if (end_hit[a]) begin
-        state[a]      <= READY;
-        incomplete[a] <= end_incomplete_held;
-      end else if (release_hit[a]) begin
-        state[a] <= FREE;
-      end else if (take_hit[a]) begin
-        state[a] <= READING;
-      end else if (expired) begin
-        state[a] <= READY;
+    if (rst) begin
+      tick_number   <= '0;
+      sweep_due     <= 1'b0;
+      sweep_address <= '0;
+    end else begin
+      if (tick_count == TICK_BITS'(TICK_CYCLES - 1)) begin
+        tick_number <= tick_number + 1'b1;
+        sweep_due   <= 1'b1;
+      end
+      if (engine == E_APPLY && op == OP_SWEEP && !stall) begin
+        sweep_address <= sweep_address + 5'd1;
+        if (sweep_address == 5'd31)
+          sweep_due <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk)
-    if (rst)
-      end_done <= '0;
-    else begin
-      end_done <= '0;
-      if (ending)
-        end_done[end_camera] <= 1'b1;
+  // register read-back, taken in the stall cycle and gated a cycle later. The
+  // tables are not cleared by a reset, so a slot that has held no window since
+  // then reads zero.
+  logic        seen_filled;
+  logic [15:0] seen_window;
+  logic [15:0] seen_y;
+  logic [17:0] seen_size;
+
+  always_ff @(posedge clk) begin
+    if (stall) begin
+      read_state      <= port_state;
+      read_incomplete <= port_incomplete;
+      seen_filled     <= port_live;
+      seen_window     <= window_table[port];
+      seen_y          <= y_table[port];
+      seen_size       <= size_table[port];
     end
+    read_window <= seen_filled ? seen_window : '0;
+    read_y      <= seen_filled ? seen_y : '0;
+    read_size   <= seen_filled ? seen_size : '0;
+  end
 
 endmodule

@@ -61,37 +61,41 @@ module capture_top #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  exchange_request;
   logic [3:0]  exchange_ack;
-  logic [3:0][51:0] settings;
-  logic [3:0][11:0] status_deepest;
-  logic [3:0][7:0]  dropped_lines;
+  logic [3:0][52:0] settings;
+  logic [3:0][8:0]  status_lowest;
+  logic             dropped_valid;
+  logic [1:0]       dropped_camera;
+  logic [7:0]       dropped_lines;
 
-  logic [3:0]       start_req;
-  logic [3:0][15:0] start_y;
-  logic [3:0][9:0]  start_words;
-  logic [3:0][13:0] start_lines;
-  logic [3:0]       start_done;
+  logic             start_req;
+  logic [1:0]       start_camera;
+  logic [15:0]      start_y;
+  logic [9:0]       start_words;
+  logic [13:0]      start_lines;
+  logic             start_done;
   logic             start_ok;
   logic [2:0]       start_slot;
-  logic [3:0]       end_req;
-  logic [3:0][2:0]  end_slot;
-  logic [3:0]       end_incomplete;
-  logic [3:0]       end_done;
+  logic             end_req;
+  logic [1:0]       end_camera;
+  logic [2:0]       end_slot;
+  logic             end_incomplete;
+  logic             end_done;
 
-  logic [3:0]       burst_req;
-  logic [3:0][22:0] burst_addr;
-  logic [3:0][8:0]  burst_length;
-  logic [3:0]       burst_grant;
-  logic [3:0]       burst_done;
-  logic [3:0]       channel_take;
-  logic [3:0][31:0] channel_data;
+  logic [3:0][31:0] camera_word;
+  logic [3:0][2:0]  ahead_count;
+  logic [3:0]       record_ready;
+  logic [3:0]       reset_due;
+  logic [3:0]       word_pop;
+  logic [3:0]       record_done;
+  logic [3:0]       abort;
 
-  // per camera: pixel side, write fifo, sys side
+  // per camera: pixel side, write fifo, read side
   for (genvar c = 0; c < 4; c++) begin : gen_channel
     logic        fifo_wr_en;
-    logic [35:0] fifo_wr_data;
-    logic [9:0]  fifo_wr_free;
+    logic [63:0] fifo_wr_data;
+    logic [8:0]  fifo_wr_free;
     logic        fifo_rd_en;
-    logic [35:0] fifo_rd_data;
+    logic [63:0] fifo_rd_data;
     logic        fifo_rd_empty;
     logic [9:0]  records_gray;
 
@@ -100,35 +104,54 @@ module capture_top #(
       .px_valid(px_valid[c]), .px_data(px_data[c]), .px_first(px_first[c]),
       .px_last(px_last[c]), .line_y(line_y[c]),
       .exchange_request(exchange_request[c]), .exchange_ack(exchange_ack[c]),
-      .settings(settings[c]), .status_deepest(status_deepest[c]),
+      .settings(settings[c]), .status_lowest(status_lowest[c]),
       .fifo_wr_en(fifo_wr_en), .fifo_wr_data(fifo_wr_data), .fifo_wr_free(fifo_wr_free),
       .records_gray(records_gray));
 
-    async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) u_fifo (
+    capture_fifo #(.WIDTH(64), .DEPTH_LOG2(8)) u_fifo (
       .wr_clk(pix_clk), .wr_rst(pix_rst), .wr_en(fifo_wr_en), .wr_data(fifo_wr_data),
       .wr_free(fifo_wr_free),
       .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_en(fifo_rd_en), .rd_data(fifo_rd_data),
       .rd_empty(fifo_rd_empty));
 
-    capture_channel #(.CAMERA(c)) u_channel (
+    capture_channel u_channel (
       .clk(sys_clk), .rst(sys_rst), .pix_rst(pix_rst),
       .fifo_rd_en(fifo_rd_en), .fifo_rd_data(fifo_rd_data), .fifo_rd_empty(fifo_rd_empty),
       .records_gray(records_gray),
-      .start_req(start_req[c]), .start_y(start_y[c]), .start_words(start_words[c]),
-      .start_lines(start_lines[c]),
-      .start_done(start_done[c]), .start_ok(start_ok), .start_slot(start_slot),
-      .end_req(end_req[c]), .end_slot(end_slot[c]), .end_incomplete(end_incomplete[c]),
-      .end_done(end_done[c]), .dropped_lines(dropped_lines[c]),
-      .burst_req(burst_req[c]), .burst_addr(burst_addr[c]), .burst_length(burst_length[c]),
-      .burst_grant(burst_grant[c]), .burst_done(burst_done[c]),
-      .wr_take(channel_take[c]), .wr_data(channel_data[c]));
+      .word(camera_word[c]), .ahead_count(ahead_count[c]), .record_ready(record_ready[c]),
+      .reset_due(reset_due[c]), .word_pop(word_pop[c]), .record_done(record_done[c]),
+      .abort(abort[c]));
   end
+
+  // writer
+  logic        burst_req;
+  logic [22:0] burst_addr;
+  logic [8:0]  burst_length;
+  logic        burst_grant;
+  logic        burst_done;
+  logic        writer_take;
+  logic [31:0] writer_data;
+
+  capture_writer u_writer (
+    .clk(sys_clk), .rst(sys_rst),
+    .word(camera_word), .ahead_count(ahead_count), .record_ready(record_ready),
+    .reset_due(reset_due), .word_pop(word_pop), .record_done(record_done), .abort(abort),
+    .dropped_valid(dropped_valid), .dropped_camera(dropped_camera), .dropped_lines(dropped_lines),
+    .start_req(start_req), .start_camera(start_camera), .start_y(start_y),
+    .start_words(start_words), .start_lines(start_lines),
+    .start_done(start_done), .start_ok(start_ok), .start_slot(start_slot),
+    .end_req(end_req), .end_camera(end_camera), .end_slot(end_slot),
+    .end_incomplete(end_incomplete), .end_done(end_done),
+    .burst_req(burst_req), .burst_addr(burst_addr), .burst_length(burst_length),
+    .burst_grant(burst_grant), .burst_done(burst_done),
+    .wr_take(writer_take), .wr_data(writer_data));
 
   // slots
   logic        take_req;
   logic [1:0]  take_camera;
   logic [2:0]  take_slot;
   logic [15:0] take_window;
+  logic        take_done;
   logic        take_ok;
   logic        held_ok;
   logic [17:0] take_size;
@@ -137,6 +160,7 @@ module capture_top #(
   logic [1:0]  release_camera;
   logic [2:0]  release_slot;
   logic [15:0] release_window;
+  logic        read_req_slots;
   logic [1:0]  read_camera;
   logic [2:0]  read_slot;
   logic [1:0]  read_state;
@@ -145,21 +169,21 @@ module capture_top #(
   logic [15:0] read_y;
   logic [17:0] read_size;
   logic [3:0]       skipped;
-  logic [31:0] chunks_sent;
+  logic        chunk_sent;
 
   capture_slots #(.TICK_CYCLES(TICK_CYCLES), .TIMEOUT_TICKS(TIMEOUT_TICKS)) u_slots (
     .clk(sys_clk), .rst(sys_rst),
-    .start_req(start_req), .start_y(start_y), .start_words(start_words),
-    .start_lines(start_lines),
+    .start_req(start_req), .start_camera(start_camera), .start_y(start_y),
+    .start_words(start_words), .start_lines(start_lines),
     .start_done(start_done), .start_ok(start_ok), .start_slot(start_slot),
-    .end_req(end_req), .end_slot(end_slot), .end_incomplete(end_incomplete),
-    .end_done(end_done),
+    .end_req(end_req), .end_camera(end_camera), .end_slot(end_slot),
+    .end_incomplete(end_incomplete), .end_done(end_done),
     .take_req(take_req), .take_camera(take_camera), .take_slot(take_slot),
-    .take_window(take_window), .take_ok(take_ok), .held_ok(held_ok),
+    .take_window(take_window), .take_done(take_done), .take_ok(take_ok), .held_ok(held_ok),
     .take_size(take_size), .take_incomplete(take_incomplete),
     .release_req(release_req), .release_camera(release_camera),
     .release_slot(release_slot), .release_window(release_window),
-    .read_camera(read_camera), .read_slot(read_slot), .read_state(read_state),
+    .read_req(read_req_slots), .read_camera(read_camera), .read_slot(read_slot), .read_state(read_state),
     .read_incomplete(read_incomplete), .read_window(read_window), .read_y(read_y),
     .read_size(read_size), .skipped(skipped));
 
@@ -168,12 +192,13 @@ module capture_top #(
     .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_error(reg_error),
     .exchange_request(exchange_request), .exchange_ack(exchange_ack),
-    .settings(settings), .status_deepest(status_deepest), .dropped_lines(dropped_lines),
+    .settings(settings), .status_lowest(status_lowest),
+    .dropped_valid(dropped_valid), .dropped_camera(dropped_camera), .dropped_lines(dropped_lines),
     .release_req(release_req), .release_camera(release_camera),
     .release_slot(release_slot), .release_window(release_window),
-    .read_camera(read_camera), .read_slot(read_slot), .read_state(read_state),
+    .read_req(read_req_slots), .read_camera(read_camera), .read_slot(read_slot), .read_state(read_state),
     .read_incomplete(read_incomplete), .read_window(read_window), .read_y(read_y),
-    .read_size(read_size), .skipped(skipped), .chunks_sent(chunks_sent));
+    .read_size(read_size), .skipped(skipped), .chunk_sent(chunk_sent));
 
   // chunk reader
   logic        read_req;
@@ -190,7 +215,7 @@ module capture_top #(
     .chunk_request_window(chunk_request_window), .chunk_request_first(chunk_request_first),
     .chunk_request_count(chunk_request_count),
     .take_req(take_req), .take_camera(take_camera), .take_slot(take_slot),
-    .take_window(take_window), .take_ok(take_ok), .held_ok(held_ok),
+    .take_window(take_window), .take_done(take_done), .take_ok(take_ok), .held_ok(held_ok),
     .take_size(take_size), .take_incomplete(take_incomplete),
     .read_req(read_req), .read_addr(read_addr), .read_length(read_length),
     .read_grant(read_grant), .rd_valid(rd_valid), .rd_data(rd_data),
@@ -198,9 +223,10 @@ module capture_top #(
     .chunk_window(chunk_window), .chunk_number(chunk_number), .chunk_status(chunk_status),
     .chunk_flags(chunk_flags), .chunk_length(chunk_length),
     .chunk_word_addr(chunk_word_addr), .chunk_word(chunk_word), .chunk_done(chunk_done),
-    .chunks_sent(chunks_sent));
+    .chunk_sent(chunk_sent));
 
-  // arbiter: the four writers and the reader in turn, one burst each
+  // arbiter: the reader gets a turn after every fourth write burst, as it
+  // would among four writers served in turn
   typedef enum logic [1:0] {
     A_PICK,
     A_COMMAND,
@@ -208,72 +234,68 @@ module capture_top #(
   } arbiter_state_t;
 
   arbiter_state_t arbiter_state;
-  logic [2:0]  turn;
-  logic [2:0]  owner;
+  logic        read_turn;
+  logic [1:0]  writes;
   logic        cmd_valid;
   logic        cmd_ready;
   logic        cmd_write;
   logic [22:0] cmd_addr;
   logic [8:0]  cmd_length;
   logic        wr_take;
-  logic [31:0] wr_data;
   logic [8:0]  takes_left;
-  logic        requesting;
 
-  logic [1:0] turn_camera;
-
-  assign turn_camera = turn[1:0];
-  assign requesting  = turn == 3'd4 ? read_req : burst_req[turn_camera];
-
-  for (genvar c = 0; c < 4; c++) begin : gen_take
-    assign channel_take[c] = wr_take && owner == 3'(c);
-  end
-
-  assign wr_data = channel_data[owner[1:0]];
+  assign writer_take = wr_take;
 
   always_ff @(posedge sys_clk) begin
-    burst_grant <= '0;
-    burst_done  <= '0;
+    burst_grant <= 1'b0;
+    burst_done  <= 1'b0;
     read_grant  <= 1'b0;
 
     if (sys_rst) begin
       arbiter_state <= A_PICK;
-      turn          <= '0;
-      owner         <= '0;
+      read_turn     <= 1'b0;
+      writes        <= '0;
       cmd_valid     <= 1'b0;
     end else begin
       case (arbiter_state)
         A_PICK:
-          if (requesting && !burst_grant[turn[1:0]] && !read_grant) begin
+          if (!read_turn && burst_req && !burst_grant) begin
             cmd_valid     <= 1'b1;
-            cmd_write     <= turn != 3'd4;
-            cmd_addr      <= turn == 3'd4 ? read_addr : burst_addr[turn[1:0]];
-            cmd_length    <= turn == 3'd4 ? read_length : burst_length[turn[1:0]];
-            owner         <= turn;
+            cmd_write     <= 1'b1;
+            cmd_addr      <= burst_addr;
+            cmd_length    <= burst_length;
+            arbiter_state <= A_COMMAND;
+          end else if (read_turn && read_req && !read_grant) begin
+            cmd_valid     <= 1'b1;
+            cmd_write     <= 1'b0;
+            cmd_addr      <= read_addr;
+            cmd_length    <= read_length;
             arbiter_state <= A_COMMAND;
           end else begin
-            turn <= turn == 3'd4 ? 3'd0 : turn + 3'd1;
+            read_turn <= !read_turn;
           end
 
         A_COMMAND:
           if (cmd_ready) begin
             cmd_valid <= 1'b0;
             if (cmd_write) begin
-              burst_grant[owner[1:0]] <= 1'b1;
+              burst_grant   <= 1'b1;
               takes_left    <= cmd_length - 9'(wr_take);
               arbiter_state <= A_DATA;
             end else begin
               read_grant    <= 1'b1;
+              read_turn     <= 1'b0;
+              writes        <= '0;
               arbiter_state <= A_PICK;
-              turn          <= 3'd0;
             end
           end
 
         A_DATA:
           if (takes_left == '0) begin
-            burst_done[owner[1:0]] <= 1'b1;
+            burst_done    <= 1'b1;
+            writes        <= writes + 2'd1;
+            read_turn     <= writes == 2'd3;
             arbiter_state <= A_PICK;
-            turn          <= owner + 3'd1;
           end else if (wr_take) begin
             takes_left <= takes_left - 9'd1;
           end
@@ -288,7 +310,7 @@ module capture_top #(
     .sys_clk(sys_clk), .sys_rst(sys_rst),
     .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_write(cmd_write),
     .cmd_addr(cmd_addr), .cmd_length(cmd_length),
-    .wr_take(wr_take), .wr_data(wr_data),
+    .wr_take(wr_take), .wr_data(writer_data),
     .rd_valid(rd_valid), .rd_data(rd_data),
     .init_done(init_done),
     .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),

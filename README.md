@@ -80,7 +80,7 @@ camera, at a third above the unit's clock.
 | Pin plan, every port with its pin, bank and I/O standard | checked against the iodb | met | `tests/test_pins.py` |
 | Relock of a replugged camera | 20 ms | met in simulation, 476 us | `dr1_replug` |
 | Result latency after the last mark | 1 ms | met in simulation, 12 to 18 us at 150,000 and 35,000 lines/s | `dr7_latency_*` |
-| Capture bandwidth, four windows open with the readout running | no write FIFO overflow, within 350 MB/s | partly met: four 2,048-line windows of 128 pixels at 150,000 lines/s per camera, twice, with the readout running; every line and every chunk equal to the model and no line dropped, SDRAM 276.4 MB/s over the run and 92.2% busy in its busiest 10 us, result latency 11.6 to 25.2 us; the deepest write FIFO level reached the whole FIFO (2,048 bytes) on every camera, and the readout as the model paces it reached 101.1 MB/s, not the 110 MB/s of the requirement | `runs/capture-rate.md`, `make capture-rate` at commit ed1949f |
+| Capture bandwidth, four windows open with the readout running | no write FIFO overflow, within 350 MB/s | partly met: four 2,048-line windows of 128 pixels at 150,000 lines/s per camera, twice, with the readout running; every line and every chunk equal to the model and no line dropped, SDRAM 276.4 MB/s over the run and 91.5% busy in its busiest 10 us, result latency 11.6 to 24.8 us; the deepest write FIFO level reached the whole FIFO (2,048 bytes) on every camera, and the readout as the model paces it reached 101.1 MB/s, not the 110 MB/s of the requirement | `runs/capture-rate.md`, `make capture-rate` at commit 7dbc33f |
 | SDRAM bus efficiency | 80% for 96-word writes and 256-word reads | met, 92.2% and 96.7%, 93.7% for the capture mix with refresh | `tests/unit/sdram/run.sh`, commit fb29854 |
 | SDRAM refresh interval under full load | 7.8 us | met, 7.68 us in the unit bench | same |
 | LUT estimate of the requirements | 51,800 | not met: 46,152 LUT4, 9,144 CCU2C and 1,358 LUT RAM, 69,872 LUT-equivalents | `runs/unit-table.md`, commit 5aeb204 |
@@ -102,7 +102,7 @@ camera, at a third above the unit's clock.
 | Matcher out of context | 100 MHz | met, 139.86 and 135.14 MHz | `runs/ooc-matcher.md`, commit 29ce67f |
 | Register read-back of 13 ports, register engine | 133, 167 MHz | met, 199.16 and 199.76 MHz; 185.43 and 184.23 MHz | `tests/unit/regbus/ooc.sh` |
 | Ethernet out of context | 167 MHz | not met: sys_clk 164.02 and 167.22 MHz, rgmii_rxc 145.14 and 156.42 MHz (receive FIFO write side) on seeds 1 and 2 | `runs/ooc-eth_subsystem.md`, commit f00ec6b |
-| Capture out of context | 133 and 167 MHz | not met: pix_clk 134.9 and 127.0 MHz, sys_clk 129.6 and 121.6 MHz | `runs/ooc-capture.md`, commit 4ec1e82 |
+| Capture out of context | 133 and 167 MHz | pix_clk met at 158.4 and 160.4 MHz; sys_clk not met at 152.6 and 153.3 MHz | `runs/ooc-capture.md`, commit deef1c3 |
 | SDRAM controller out of context | 167 MHz | met, 269.69 and 262.88 MHz; 187.72 and 184.50 MHz with its I/O cells on the pins | `runs/ooc-sdram_ctrl.md` |
 | Flash engine and MDIO master out of context | 167 MHz | met, 180.86 and 187.23 MHz; 277.16 and 266.45 MHz | `runs/ooc-flash_ctrl.md` |
 | Flash image layout | as `doc/flash.rst` | checked by script on synthetic and ecppack images in CI; `make flash-image` of the real design not run, because it has not routed | `tests/test_flash_image.py` |
@@ -156,18 +156,26 @@ camera, at a third above the unit's clock.
   register datagram flipped the outcome once. The case runs in CI as an
   unsettled case, reported either way; the rule for a result in flight at a
   loss is not yet in the specification.
-- Capture admits window lines up to 360 pixels (the 32-group pixel queue), so a
-  wider window is written with every line dropped and flagged incomplete, and
-  from 337 pixels up lines can be dropped at the full line rate. A block 6
-  change that reaches the pixel side in the three `pix_clk` cycles before a
-  line's first pair moves a window start due on that line to the next line. A
-  capture line header that finds fewer than two free FIFO words is lost, and
-  if it was the window's last line the slot stays being written until the
-  camera's next window starts.
+- Capture admits window lines up to 360 pixels, so a wider window is written
+  with every line dropped and flagged incomplete, and from 337 pixels up lines
+  can be dropped at the full line rate. The limit came from the pixel queue
+  that the two-word-wide write FIFO has replaced, and the FIFO alone would
+  admit lines up to 672 pixels, but the specification keeps 360. A block 6
+  write that reaches the pixel side in the three `pix_clk` cycles before a
+  line's first pair moves a window start due on that line to the next line,
+  even if it leaves the value unchanged. A capture line header that finds
+  fewer than two free FIFO words is lost, and if it was the window's last line
+  the slot stays being written until the camera's next window starts.
+- The capture write FIFO (`capture_fifo`) takes every write without a full
+  check and relies on the pixel side admitting a line only into room that it
+  has counted, and the pixel side's gearbox relies on the link unit leaving at
+  least three idle cycles between lines. Both are checked only by simulation
+  errors in the RTL. One writer serves the four cameras, so the lines of a
+  window without a slot are discarded by it word by word, one word a cycle,
+  while the other cameras' lines wait.
 - The Murphi model of the capture slots was not updated for the slot manager as
-  built (registered take and release compares, a start winning over a take or
-  release in the same cycle, the 100 to 125 ms read time-out) and was not run
-  again.
+  built (one slot event applied at a time, window starts and ends ahead of
+  releases and takes, the 100 to 125 ms read time-out) and was not run again.
 - After a `sys_clk` reset alone no result is sent until the host writes block
   0 again, because the result destination and enables return to their reset
   values (`doc/design_review.rst`, V-2). The reset also pulses the PHY reset
