@@ -10,10 +10,9 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 BUILD = ROOT / "build"
 SEED = os.environ.get("RMC_SEED", "1")
 
-# the whole design has not routed within this limit in any run, so a run past
-# it is a listed miss in the README, not a pass; placement alone takes about
-# 25 minutes of it
-PNR_LIMIT_S = int(os.environ.get("RMC_PNR_LIMIT_S", "3600"))
+# a place and route past this limit fails; it leaves CI within its three
+# hours with synthesis before it
+PNR_LIMIT_S = int(os.environ.get("RMC_PNR_LIMIT_S", "8400"))
 
 pytestmark = pytest.mark.xdist_group("build")
 
@@ -49,7 +48,7 @@ def test_place_route_and_pack():
     except subprocess.TimeoutExpired:
         log = BUILD / "pnr" / f"seed{SEED}" / "nextpnr.log"
         last = log.read_text().splitlines()[-1] if log.exists() else "no log"
-        pytest.xfail(f"place and route did not finish in {PNR_LIMIT_S} s, last step: {last}")
+        pytest.fail(f"place and route did not finish in {PNR_LIMIT_S} s, last step: {last}")
     assert result.returncode == 0, result.stdout[-4000:] + result.stderr[-4000:]
     bit = BUILD / "pnr" / f"seed{SEED}" / "rmc_top.bit"
     assert bit.stat().st_size > 1_000_000
