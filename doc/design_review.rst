@@ -9,7 +9,7 @@ change of the architecture is reviewed the same way and adds rows here.
 Rows DR-1 to DR-9 come from the first review, rows R2-1 to R2-5 from the second.
 Rows V-1 to V-4 were found while the relock rule, the capture model and the
 top-level cases of capture, flash access and MDIO were written, and rows B-1
-and B-2 while the units were integrated and placed.
+to B-4 while the units were integrated and placed.
 A test marked planned does not exist yet. Top-level cases run through
 ``tests/test_top.py::test_case``. Whether a test passes is recorded by the test
 run, not by this table.
@@ -230,3 +230,28 @@ run, not by this table.
      - ``scripts/timing_summary.py`` fails a run in which a promoted clock has
        no "routing clock net" line (``tests/test_timing_summary.py``; it fails
        the log of the first full run on pix_clk and obj_clk)
+   * - B-3
+     - nextpnr-ecp5 adds a feed-in CCU2C before every carry chain whose CIN is
+       connected, a constant included, and a feed-out CCU2C after every chain
+       whose COUT is connected, read or not. All 1,373 chains of the whole
+       design had both, 5,492 logic cells (6.6% of the device).
+     - serious
+     - ``flow/carry_map.v`` lets a chain with a constant carry-in make it in its
+       first half-slice (propagate 0) and takes the top carry as a sum where a
+       half is spare; ``flow/trim_carry.py`` leaves those CINs open and cuts
+       every unread COUT.
+     - ``tests/test_carry_map.py``: a SAT proof that adders and comparisons
+       through the map and the trim equal their RTL for any carry into the
+       chain, which a wrong carry constant and a carry maker with propagate 1
+       fail
+   * - B-4
+     - nextpnr 0.11 squares the cell count in an ``int`` to set the heap
+       placer's attempts per cell. Above 46,340 cells the product wraps, and
+       the limit becomes 10,000 or many millions by chance: the netlist of
+       34a8afb stopped on both seeds with a flip-flop left unplaced after
+       10,001 attempts, and earlier netlists stayed in their first
+       legalisation for over an hour.
+     - serious
+     - The flow places with ``--placer-heap-cell-placement-timeout 0``, which
+       lifts the limit.
+     - the full runs of ``runs/pnr-r8-full.md``

@@ -68,3 +68,77 @@ Every reduction kept the model comparison and the top-level cases passing on
 its branch; the merged design passed 37 of the 39 short top-level cases at
 5aeb204, and the capture, flash and MDIO cases again at d373f99 after the
 model's sys_clk reset rule was settled (`README.md`, Status).
+
+## Second round: commit 835f979
+
+The same count on the netlist of commit 835f979, which has every unit after a
+second round of reductions and the carry map of `flow/carry_map.v` (the netlist
+of the CI run at that commit, `build/n13`). The carry map adds one half-slice
+to every chain with a constant carry-in, so the CCU2C column grows by about
+500 while nextpnr no longer adds its feed-in and feed-out cells (below). The
+1,793 LUT4 of "register fanout and other" are mostly the units' own register
+decodes, which abc names after the register slice's `down_write` net that
+feeds them; shading lost about as many.
+
+| Unit | LUT4 | CCU2C | FF | LUT RAM | EBR | MULT | LUT-equivalent | Estimate LUTs | Estimate EBR | Estimate MULT |
+|---|---|---|---|---|---|---|---|---|---|---|
+| camera link | 5361 | 426 | 9289 | 64 | 8 | 0 | 6469 | 3600 | 8 | 0 |
+| shading and separation | 2182 | 1617 | 9576 | 0 | 32 | 96 | 5416 | 8000 | 24 | 96 |
+| segmentation and run FIFO | 2801 | 1120 | 5528 | 48 | 40 | 0 | 5233 | 4800 | 8 | 0 |
+| labeler and divider | 14426 | 2402 | 13604 | 548 | 80 | 8 | 21422 | 20800 | 44 | 8 |
+| matcher | 5197 | 1598 | 6740 | 8 | 20 | 0 | 8425 | 7200 | 12 | 4 |
+| SDRAM and capture | 3870 | 876 | 4700 | 52 | 9 | 2 | 5830 | 3900 | 8 | 0 |
+| Ethernet, register bus, results | 2875 | 407 | 4076 | 18 | 4 | 0 | 3761 | 2600 | 6 | 0 |
+| encoder, triggers, supervision | 399 | 192 | 466 | 0 | 0 | 0 | 783 | 900 | 0 | 0 |
+| configuration flash access | 808 | 30 | 520 | 0 | 1 | 0 | 868 |  |  |  |
+| register fanout and other | 1793 | 39 | 966 | 0 | 0 | 0 | 1871 |  |  |  |
+| total | 39712 | 8707 | 55465 | 738 | 194 | 106 | 60078 | 51800 | 110 | 108 |
+
+nextpnr (`--pack-only`) packs it into 61,947 TRELLIS_COMB (74%), 55,465
+TRELLIS_FF (66%), 738 TRELLIS_RAMW, 194 DP16KD (93%) and 106 MULT18X18D.
+
+| Netlist | TRELLIS_COMB | of which nextpnr's carry feed cells | TRELLIS_FF |
+|---|---|---|---|
+| 96d1e81, stock carry map | 79,057 (94%) | 5,492 | 55,792 |
+| 96d1e81 with unread carry outputs cut | 76,860 (91%) | 3,428 | 55,792 |
+| 674b082, carry map and cut | 75,481 (90%) | | 55,824 |
+| 34a8afb, matcher, labeler and camera link reduced | 66,644 (79%) | | 55,696 |
+| 835f979, capture reduced | 61,947 (74%) | | 55,465 |
+
+### Carry chains
+
+nextpnr-ecp5 0.11 gives every carry chain whose first CIN is connected a
+feed-in CCU2C, even when the CIN is a constant, and every chain whose last
+COUT is connected a feed-out CCU2C, even when nothing reads that net. In the
+netlist of 96d1e81 all 1,373 chains had both, 2,746 CCU2C or 5,492 logic cells
+(6.6% of the device). 758 chains started from a constant 0 and 603 from a
+constant 1, and 1,032 of the feed-outs drove nothing.
+
+`flow/carry_map.v` maps every `$alu` with a constant carry-in into one chain
+whose first half-slice has propagate 0 and generate equal to the constant, so
+the chain makes its own carry and ignores whatever the slice before it gives.
+Where the chain has a spare half at its top, the carry out of the top bit is
+taken there as a sum, so a comparison needs no feed-out.
+`flow/trim_carry.py` then leaves the CIN of those first cells open and cuts
+every COUT that nothing reads. `tests/test_carry_map.py` proves, with SAT in
+yosys, that the mapped and trimmed netlist of adders, subtracters, increments,
+comparisons and add-subtracts of 5 to 16 bits equals its RTL for every input
+and every carry into the chain, and sees a wrong carry constant and a carry
+maker with propagate 1 fail.
+
+### Second-round reductions
+
+| Unit | Reduction made | Before (5aeb204, table above) | After (835f979) |
+|---|---|---|---|
+| camera link | streak counters and timers as LFSRs, word deskew in a four-word LUT RAM per lane, pass map back in shift registers (1,024 flip-flops a camera more), no offset multiplexer in the line sequencer (`runs/ooc-camera_link.md`) | 7,478 | 6,469 |
+| segmentation and run FIFO | line queues in LUT RAM, one adder for the skid pointer and the line-end snapshot, one-subtraction free count in the asynchronous FIFO (`runs/ooc-segment.md`) | 5,800 | 5,233 |
+| labeler and divider | wide divider queue fields in block RAM, four-slot prefetch ring, label-repeat bit in the line store, moment widths held to the specification, run y moment formed by the multiplier at the execute stage (`runs/ooc-labeler.md`) | 26,011 | 21,422 |
+| matcher | result buffer and job table in block RAM, carried copies dropped from the pipeline (`runs/ooc-matcher.md`) | 9,168 | 8,425 |
+| SDRAM and capture | write FIFO of two-word entries in two block RAMs behind a packing converter, one record parser for the four cameras, one slot engine with slot states in LUT RAM, block 6 counters over one adder (`runs/ooc-capture.md`) | 9,658 | 5,830 |
+
+The remaining excess by unit, with its cause, is in each unit's run record:
+the labeler's execute stage (four-way choice of 180-bit records), the camera
+link's gearing multiplexer, status counters and CRC network, the matcher's
+result former (one per camera, since a shared one would stall a labeler for
+up to 6.4 line periods when four closes fall together), capture's four pixel
+sides and slot manager, and segmentation's 10 block RAMs a camera.
