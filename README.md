@@ -75,7 +75,7 @@ camera, at a third above the unit's clock.
 | Item | Target | State | Source |
 |---|---|---|---|
 | Whole chain against the bit-exact model, four cameras at full width, with capture readout, flash access and MDIO | bit for bit at every unit boundary, byte for byte on the wire | met on 38 of the 39 short top-level cases; `r2_3_loss_flag` is unsettled (known issues) | `RMC_JOBS=4 python -m pytest tests/test_top.py` at commit c64e105: 38 passed, 4 long cases skipped, `r2_3_loss_flag` reported as an expected failure, 980 s |
-| Long top-level cases | as above | `dr8_origin_step` and `r2_1_stripe_truncation` met at commit 29832cf; `mdio_phy` (the full 10 ms PHY reset and 5 ms wait) met at commit d373f99 in 1,201 s; `cap_read_timeout` (140 ms) run on the model only | `runs/long-cases.md`; `RMC_LONG=1 pytest tests/test_top.py -k mdio_phy` |
+| Long top-level cases | as above | `dr8_origin_step` and `r2_1_stripe_truncation` met at commit 29832cf, and again after the matcher, camera link and labeler reductions (29ce67f, 09f2522); `mdio_phy` (the full 10 ms PHY reset and 5 ms wait) met at commit d373f99 in 1,201 s and at 29ce67f; `cap_read_timeout` (140 ms) undecided on the RTL, stopped by the 1,800 s simulation limit on the capture branch | `runs/long-cases.md`; `RMC_LONG=1 pytest tests/test_top.py -k mdio_phy` |
 | Centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
 | Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there; the slot model predates the slot manager as built | `runs/murphi.md` |
 | Pin plan, every port with its pin, bank and I/O standard | checked against the iodb | met | `tests/test_pins.py` |
@@ -84,18 +84,18 @@ camera, at a third above the unit's clock.
 | Capture bandwidth, four windows open with the readout running | no write FIFO overflow, within 350 MB/s | partly met: four 2,048-line windows of 128 pixels at 150,000 lines/s per camera, twice, with the readout running; every line and every chunk equal to the model and no line dropped, SDRAM 276.4 MB/s over the run and 91.5% busy in its busiest 10 us, result latency 11.6 to 24.8 us; the deepest write FIFO level reached the whole FIFO (2,048 bytes) on every camera, and the readout as the model paces it reached 101.1 MB/s, not the 110 MB/s of the requirement | `runs/capture-rate.md`, `make capture-rate` at commit 7dbc33f |
 | SDRAM bus efficiency | 80% for 96-word writes and 256-word reads | met, 92.2% and 96.7%, 93.7% for the capture mix with refresh | `tests/unit/sdram/run.sh`, commit fb29854 |
 | SDRAM refresh interval under full load | 7.8 us | met, 7.68 us in the unit bench | same |
-| LUT estimate of the requirements | 51,800 | not met: 46,152 LUT4, 9,144 CCU2C and 1,358 LUT RAM, 69,872 LUT-equivalents | `runs/unit-table.md`, commit 5aeb204 |
-| Block RAM estimate | 110 | not met: 166 of 208 | same |
+| LUT estimate of the requirements | 51,800 | not met: 39,712 LUT4, 8,707 CCU2C and 738 LUT RAM, 60,078 LUT-equivalents | `runs/unit-table.md`, commit 835f979 |
+| Block RAM estimate | 110 | not met: 194 of 208 | same |
 | Multipliers | 108 | met, 106 | same |
-| Design fits the device | 83,640 LUTs | placed at 78,075 TRELLIS_COMB (93%) and 54,640 FF (65%) with capture; routed without capture at 69,510 TRELLIS_COMB (83%) | `runs/pnr-r7-full.md`, commits 5aeb204 and ee32940 |
-| pix_clk in the whole design | 100 MHz | not met, 71.99 MHz (seed 1) and 78.76 MHz (seed 2); the register address fanout that limited both is changed since, with no routed figure | `runs/pnr-r7-full.md`, runs `pnr_h1` and `pnr_h2` (heap placer, seeds 1 and 2) of the netlist of commit ee32940, without capture |
+| Design fits the device | 83,640 LUTs | placed on seeds 1, 2 and 3 at 61,947 TRELLIS_COMB (74%), 55,465 FF (66%) and 194 DP16KD (93%) with every unit; routed without capture at 69,510 TRELLIS_COMB (83%) | `runs/pnr-r8-full.md`, commit 835f979; `runs/pnr-r7-full.md`, commit ee32940 |
+| pix_clk in the whole design | 100 MHz | not met, 71.99 MHz (seed 1) and 78.76 MHz (seed 2) without capture; the register address fanout that limited both is changed since; the whole design with capture has no routed figure | `runs/pnr-r7-full.md`, runs `pnr_h1` and `pnr_h2` (heap placer, seeds 1 and 2) of the netlist of commit ee32940, without capture |
 | obj_clk | 75 MHz | met on seed 1, 77.17 MHz; not met on seed 2, 71.62 MHz | same |
-| sys_clk | 125 MHz | not met, 123.29 MHz (flash engine placed across the device) and 117.51 MHz (from the `sys_rst` register) | same |
+| sys_clk | 125 MHz | not met, 123.29 MHz (flash engine placed across the device) and 117.51 MHz (from the `sys_rst` register); `programn` now crosses the device in two flops and every unit has its own reset flop, with no routed figure | same |
 | cam_clk | 140 MHz | met, 152.77 to 174.34 MHz and 149.34 to 193.39 MHz | same |
 | rgmii_rxc | 125 MHz | met, 143.78 and 151.10 MHz | same |
 | Hold | no violation | met, none reported on either seed | same |
 | Clock crossings, routed delay within the shorter period | every crossing between named clocks | met on seed 1 (longest sys_clk to pix_clk 7.78 ns against 8.00 ns); not met on seed 2, sys_clk to pix_clk 8.65 ns | same, `scripts/check_cdc.py` |
-| Whole design with capture routed | all clocks, two seeds | not met: on seed 1 (`pnr_hf1`) the heap placement was routed for 3,768 s and still had 219,208 arcs to route, with the router slowing to 195 s per 1,000 iterations; on seed 2 (`pnr_hf2`) the heap placer had not finished its analytic placement after 70 minutes; the static placements of seeds 1 and 2 were stopped with over 310,000 arcs left | `runs/pnr-r7-full.md`, commit 5aeb204 |
+| Whole design with capture routed | all clocks, two seeds | not met: placed on seeds 1, 2 and 3 in 21 to 25 minutes; router1 left 208,992, 180,479 and 203,728 of 292,000 arcs after 40 minutes and then cleared 15 to 30 arcs a second; router2 on seeds 1 and 2 stopped improving at about 38,000 overused wires | `runs/pnr-r8-full.md`, commit 835f979 (CI run, `pnr_f2`, `pnr_f3`, `pnr_r2s1`, `pnr_r2s2`) |
 | Camera link out of context | 187 and 133 MHz | met, cam_clk 208.81 and 225.84 MHz, pix_clk 158.48 and 150.53 MHz on seeds 1 and 2 | `runs/ooc-camera_link.md`, commit edee134 |
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 167.2 (164.6 on seed 2), 169.1 MHz | `runs/ooc-*.md` |
 | Labeler out of context | 100 MHz | met, 110.96 and 105.91 MHz on seeds 1 and 2 | `runs/ooc-labeler.md`, commit 9c17695 |
@@ -112,19 +112,27 @@ camera, at a third above the unit's clock.
 
 ## Known issues
 
-- The netlist without capture (commit ee32940) routed on two seeds with the
-  heap placer, in 75 and 78 minutes; the static placer's placement of the same netlist did
-  not route in 66 minutes (`runs/pnr-r7-full.md`). The whole design with
-  capture takes 93% of the logic cells: neither placer gave it a placement that routed in the time available, on two seeds each. It exceeds the
-  requirement's LUT estimate by 35% and its block RAM estimate by half, and
-  capture alone is two and a half times its share (`runs/unit-table.md`).
-  Lowering logic use, chiefly in capture, the labeler and the camera link,
-  comes first.
+- The whole design does not route. At commit 835f979 it takes 74% of the
+  logic cells, 66% of the flip-flops and 93% of the block RAMs, and places on
+  three seeds in about 25 minutes, but router1 slows to 15 to 30 arcs a second
+  with about 180,000 of 292,000 arcs left after 40 minutes, and router2 stops
+  improving at about 38,000 overused wires (`runs/pnr-r8-full.md`). The
+  netlist without capture (commit ee32940, 83% of the logic cells) routed in
+  75 and 78 minutes. Router2's congestion map puts a third of the overuse in
+  the labelers (the four-way choice of 180-bit records before the execute
+  stage) and a fifth in the shading units (24 multipliers a camera and their
+  sums), in the left and centre of the device. There is therefore no routed
+  Fmax, hold or clock-crossing figure for the design with capture, and the
+  flash image of the real design was not built.
+- The design exceeds the requirement's LUT estimate by 16% (60,078
+  LUT-equivalents against 51,800) and its block RAM estimate by 76% (194
+  against 110), with the causes by unit in `runs/unit-table.md`.
 - pix_clk missed at 71.99 MHz because synthesis had merged the address
   registers of the thirteen register slices into one register that fed every
   unit. The slices now load only with their own request; this has no routed
   figure. sys_clk missed at 123.29 MHz on a net of the flash engine that
-  spans the device.
+  spans the device, which now reaches `programn` through two flops, also
+  without a routed figure.
 - Floorplan regions from `flow/floorplan.py` are not used: with them the
   static placer did not leave its final strict legalisation in 10 to 12
   minutes, and the heap placer could not place a cell
@@ -135,21 +143,35 @@ camera, at a third above the unit's clock.
   to PLL outputs that only reach I/O cells. RGMII TXC and the SDRAM clock now
   come from `sys_clk` through ODDRX1F and DELAYG, and the timing summary fails
   a run in which a promoted clock has no global.
-- The most congested nets in the routing attempts were `pix_rst` (about 5,000
-  loads on general routing, 3,451 of them flip-flop resets), the register bus
-  address bits after the register slices, and the encoder's register read
-  mux. There is no fabric global left for the resets.
+- Every unit except the camera links and the encoder now takes its reset
+  from a flop of its own (`rmc_top`), which split `pix_rst` (about 5,000 loads
+  on general routing) into one net per unit. The camera links and the encoder
+  stay on the supervisor's `pix_clk` reset, because with the links behind a
+  copy `dr1_replug` and `dr3_reset_access` lost a different line at relock.
+- The carry map of `flow/carry_map.v` and the open chain inputs of
+  `flow/trim_carry.py` rest on the CCU2C behaviour as the Yosys model gives
+  it and as nextpnr's own feed-in cells assume it (propagate 0 blocks the
+  carry from the slice before, and an unconnected LUT input reads 1). The SAT
+  proof of `tests/test_carry_map.py` uses the Yosys model; nothing has been
+  tried on a board.
 - Hold and the clock crossings were checked on the two routed runs, which
   have no capture. On seed 2 the sys_clk to pix_clk crossing of the register
   bridge was routed at 8.65 ns, over its 8.00 ns bound, so
-  `scripts/check_cdc.py` fails there. The capture crossings (write FIFO pointers, the committed-record
-  count, the settings exchange) are not yet in the table of
-  `scripts/check_cdc.py`.
+  `scripts/check_cdc.py` fails there. The capture crossings are in the
+  crossing table of `doc/specification.rst` and fall under the `pix_clk` and
+  `sys_clk` pairs that the script bounds, but no routed log of the design
+  with capture exists to check them on.
 - CI stops place and route after 60 minutes and reports it as an expected
-  failure, so the image is not packed in CI. In the CI run on a clean clone
-  the heap placement alone took 37.5 minutes of it, and routing the netlist
-  without capture took 54 minutes in `pnr_h1`. CI takes 70 minutes against the
-  twenty aimed at.
+  failure, so the image is not packed in CI. CI takes over an hour against the
+  twenty minutes aimed at.
+- `pytest -n N tests/test_top.py` without `--dist loadgroup` runs the session
+  fixture in every worker, which builds the testbench and runs every case into
+  the same folders at once, and cases then fail with empty outputs. `make ci`
+  passes `--dist loadgroup`; run the top-level cases alone with `RMC_JOBS` and
+  no `-n`, or with `--dist loadgroup`.
+- The camera links keep their pass maps in shift registers again, 1,024
+  flip-flops a camera more than the LUT RAM version, for about 300 fewer
+  LUT-equivalents a camera (`runs/ooc-camera_link.md`).
 - `r2_3_loss_flag` unplugs camera 3 so close to the close of its repeat 1 that
   the order of that result and the loss in `sys_clk` is decided by tens of
   nanoseconds. As the design stands the loss wins, and the held copy carries
