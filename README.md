@@ -74,7 +74,7 @@ camera, at a third above the unit's clock.
 
 | Item | Target | State | Source |
 |---|---|---|---|
-| Whole chain against the bit-exact model, four cameras at full width, with capture readout, flash access and MDIO | bit for bit at every unit boundary, byte for byte on the wire | met on 38 of the 39 short top-level cases; `r2_3_loss_flag` is unsettled (known issues) | `RMC_JOBS=4 python -m pytest tests/test_top.py` at commit c64e105: 38 passed, 4 long cases skipped, `r2_3_loss_flag` reported as an expected failure, 980 s |
+| Whole chain against the bit-exact model, four cameras at full width, with capture readout, flash access and MDIO | bit for bit at every unit boundary, byte for byte on the wire | met on the 39 short top-level tests; `r2_3_loss_flag` passed but stays unsettled (known issues) | CI run at commit 835f979: every short top-level test passed, 4 long cases skipped, `r2_3_loss_flag` reported as an unexpected pass |
 | Long top-level cases | as above | `dr8_origin_step` and `r2_1_stripe_truncation` met at commit 29832cf, and again after the matcher, camera link and labeler reductions (29ce67f, 09f2522); `mdio_phy` (the full 10 ms PHY reset and 5 ms wait) met at commit d373f99 in 1,201 s and at 29ce67f; `cap_read_timeout` (140 ms) undecided on the RTL, stopped by the 1,800 s simulation limit on the capture branch | `runs/long-cases.md`; `RMC_LONG=1 pytest tests/test_top.py -k mdio_phy` |
 | Centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
 | Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there; the slot model predates the slot manager as built | `runs/murphi.md` |
@@ -107,7 +107,7 @@ camera, at a third above the unit's clock.
 | SDRAM controller out of context | 167 MHz | met, 269.69 and 262.88 MHz; 187.72 and 184.50 MHz with its I/O cells on the pins | `runs/ooc-sdram_ctrl.md` |
 | Flash engine and MDIO master out of context | 167 MHz | met, 180.86 and 187.23 MHz; 277.16 and 266.45 MHz | `runs/ooc-flash_ctrl.md` |
 | Flash image layout | as `doc/flash.rst` | checked by script on synthetic and ecppack images in CI; `make flash-image` of the real design not run, because it has not routed | `tests/test_flash_image.py` |
-| CI time | twenty minutes | not met: 69 minutes 46 seconds on a clean clone with an empty HOME, 266 passed, 0 failed, 4 skipped, 2 expected failures (`r2_3_loss_flag`, and place and route stopped at 60 minutes after 37.5 minutes of heap placement and 21 minutes of routing with 267,655 arcs left); without place and route the tests take 23 minutes | `.ci/run` at commit 5cba113; the 23 minutes from the run at d373f99 |
+| CI time | twenty minutes | not met: the run of `.ci/run` on a clean clone at 835f979 with an empty HOME took 2 h 28 min with the place and route limit then at 140 minutes, 271 passed and 2 failed (planted fault P7, whose anchor the labeler reduction had changed, fixed at 9088d62; place and route stopped at 8,400 s with 174,397 arcs left); the limit is back at 60 minutes as an expected failure, which puts CI at about 70 minutes as in the run at 5cba113 | `.ci/run` at commits 835f979 and 5cba113 |
 | Four seeds of the whole design, hold, netlist smoke test, coverage, four-state run | release runs | not run | |
 
 ## Known issues
