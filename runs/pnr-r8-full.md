@@ -65,9 +65,12 @@ Router1 routes far more slowly than it did on the netlist without capture
 | 1,800 | 49,513 | 217,718 | 191,089 | 215,038 |
 | 2,400 | 28,292 | 208,992 | 180,479 | 203,728 |
 | 3,000 | 7,606 | | | |
+| 6,870 to 7,170 | | 174,397 | 130,731 | 128,324 |
 
 `pnr_h1` routed 303,678 arcs in 3,242 s; the runs of 835f979 start from
-about 292,000 arcs and clear 15 to 30 an second after their first half hour.
+about 292,000 arcs and clear 15 to 30 a second after their first half hour,
+and about 10 a second after the second hour. The runs were stopped there,
+the CI run by its limit.
 
 The netlist differs from that of `pnr_h1` in capture with the SDRAM pins on
 banks 0 and 1, in 33 more block RAMs (194 of 208, from 161: 16 in the
@@ -79,7 +82,8 @@ router2 runs below write a congestion map.
 Router2 (`--router router2 --threads 4 --router2-heatmap`) on the same
 placements of seeds 1 and 2 (`pnr_r2s1`, `pnr_r2s2`) brought the overused
 wires from about 108,000 after its first pass to about 38,000 after the fifth
-and then stopped improving:
+and then stopped improving, and from the tenth pass it rose again (62,734
+on seed 2 at the fourteenth):
 
 ```
 Info:     iter=1 wires=1333101 overused=107623 overuse=131524 archfail=NA
