@@ -107,7 +107,7 @@ camera, at a third above the unit's clock.
 | SDRAM controller out of context | 167 MHz | met, 269.69 and 262.88 MHz; 187.72 and 184.50 MHz with its I/O cells on the pins | `runs/ooc-sdram_ctrl.md` |
 | Flash engine and MDIO master out of context | 167 MHz | met, 180.86 and 187.23 MHz; 277.16 and 266.45 MHz | `runs/ooc-flash_ctrl.md` |
 | Flash image layout | as `doc/flash.rst` | checked by script on synthetic and ecppack images in CI; `make flash-image` of the real design not run, because it has not routed | `tests/test_flash_image.py` |
-| CI time | twenty minutes | not met: the run of `.ci/run` on a clean clone at 835f979 with an empty HOME took 2 h 28 min with the place and route limit then at 140 minutes, 271 passed and 2 failed (planted fault P7, whose anchor the labeler reduction had changed, fixed at 9088d62; place and route stopped at 8,400 s with 174,397 arcs left); the limit is back at 60 minutes as an expected failure, which puts CI at about 70 minutes as in the run at 5cba113 | `.ci/run` at commits 835f979 and 5cba113 |
+| CI time | twenty minutes | not met: the run of `.ci/run` on a clean clone at 835f979 with an empty HOME took 2 h 28 min with the place and route limit then at 140 minutes, 271 passed and 2 failed (planted fault P7, whose anchor the labeler reduction had changed, fixed at 9088d62; place and route stopped at 8,400 s with 174,397 arcs left); the limit is back at 60 minutes as an expected failure, which puts CI at about 70 minutes as in the run at 5cba113; with the limit at 300 s (`RMC_PNR_LIMIT_S=300`) the run on a clean clone at bfea57f took 13 minutes 14 seconds, 272 passed, 0 failed, 4 skipped, place and route an expected failure and `r2_3_loss_flag` an unexpected pass | `.ci/run` at commits 835f979, bfea57f and 5cba113 |
 | Four seeds of the whole design, hold, netlist smoke test, coverage, four-state run | release runs | not run | |
 
 ## Known issues
