@@ -1,0 +1,111 @@
+"""flow/place_blocks.py run against a stand-in of nextpnr's context with the
+device's block RAM and multiplier rows and the cameras' cells by unit."""
+import pathlib
+import re
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+SCRIPT = (ROOT / "flow" / "place_blocks.py").read_text()
+
+# per camera, as the netlist of the whole design has them
+RAMS = {"u_link": 2, "u_shading": 8, "u_segment": 8, "u_run_fifo": 2, "u_matcher": 5, "u_labeler": 20}
+MULTIPLIERS = {"u_shading": 24, "u_labeler": 2}
+
+
+class Location:
+    def __init__(self, x, y, z):
+        self.x, self.y, self.z = x, y, z
+
+
+class Cell:
+    def __init__(self, kind):
+        self.type = kind
+        self.attrs = {}
+
+    def setAttr(self, key, value):
+        self.attrs[key] = value
+
+
+class Context:
+    # 52 sites a row, the right half from x 66 up as on the device
+    def __init__(self, rams=RAMS, multipliers=MULTIPLIERS):
+        self.bels = {}
+        for y in (22, 46, 70, 82):
+            for k in range(52):
+                x = 4 + 2 * k + (12 if k >= 26 else 0)
+                self.bels[f"X{x}/Y{y}/EBR{k % 4}"] = ("DP16KD", Location(x, y, k % 4))
+        for y in (10, 34, 58):
+            for k in range(52):
+                x = 4 + (k // 2) * 4 + k % 2 + (10 if k >= 26 else 0)
+                self.bels[f"X{x}/Y{y}/MULT18_{k % 6}"] = ("MULT18X18D", Location(x, y, k % 6))
+        self.cells = {}
+        for camera in range(4):
+            for kind, units in (("DP16KD", rams), ("MULT18X18D", multipliers)):
+                for unit, count in units.items():
+                    for k in range(count):
+                        name = f"gen_camera[{camera}].{unit}.cell{k}_{kind}"
+                        if unit == "u_shading" and kind == "MULT18X18D":
+                            name = (f"gen_camera[{camera}].u_shading."
+                                    f"{'shaded' if k % 4 == 0 else 'product'}[{k // 12}]_{k}_{kind}")
+                        self.cells[name] = Cell(kind)
+        self.cells["u_capture.fifo_DP16KD"] = Cell("DP16KD")
+
+    def getBels(self):
+        return list(self.bels)
+
+    def getBelType(self, bel):
+        return self.bels[bel][0]
+
+    def getBelLocation(self, bel):
+        return self.bels[bel][1]
+
+
+class CellMap(dict):
+    # nextpnr's cell map iterates as (name, cell) pairs
+    def __iter__(self):
+        return iter(self.items())
+
+
+def run(context):
+    context.cells = CellMap(context.cells)
+    exec(compile(SCRIPT, "place_blocks.py", "exec"), {"ctx": context, "print": lambda *a: None})
+    return {name: cell.attrs.get("BEL") for name, cell in context.cells.items()}
+
+
+def test_every_camera_block_gets_its_own_site():
+    context = Context()
+    sites = run(context)
+    given = [site for name, site in sites.items() if name.startswith("gen_camera")]
+    assert None not in given
+    assert len(given) == len(set(given)) == 4 * (sum(RAMS.values()) + sum(MULTIPLIERS.values()))
+    assert sites["u_capture.fifo_DP16KD"] is None
+    for name, site in sites.items():
+        if not name.startswith("gen_camera"):
+            continue
+        camera = int(name[11])
+        x, y = (int(v) for v in re.match(r"X(\d+)/Y(\d+)", site).groups())
+        assert (x < 63) == (camera in (0, 1)), f"{name} on the wrong side at {site}"
+        assert (y < 48) == (camera in (1, 3)), f"{name} in the wrong half at {site}"
+
+
+def test_shading_pixels_keep_together():
+    sites = run(Context())
+    columns = {}
+    for name, site in sites.items():
+        if name.startswith("gen_camera[0].u_shading.") and "MULT18X18D" in name:
+            pixel = int(name.split("[")[2][0])
+            columns.setdefault(pixel, []).append(int(site.split("/")[0][1:]))
+    assert max(columns[0]) < min(columns[1])
+
+
+def test_a_unit_not_listed_fails():
+    context = Context(rams=dict(RAMS, u_encoder=1))
+    with pytest.raises(RuntimeError, match="in no unit listed"):
+        run(context)
+
+
+def test_too_many_cells_for_a_row_fails():
+    context = Context(rams=dict(RAMS, u_labeler=27))
+    with pytest.raises(RuntimeError, match="labeler RAMs"):
+        run(context)

@@ -33,7 +33,7 @@ output and is not committed.
 | `make ci PYTHON=...` | the test command: every test below under pytest, six at a time |
 | `make lint` | Verilator `-Wall`, Icarus and `read_slang` on the whole top |
 | `make synth` | `synth_ecp5 -nowidelut` of `rmc_top` with the carry chains of `flow/carry_map.v`, then `flow/trim_carry.py` and `flow/tie_ram_address.py`, into `build/synth/` |
-| `make pnr SEED=n` | nextpnr-ecp5 `--placer heap --placer-heap-cell-placement-timeout 0` with the pin plan, into `build/pnr/seedn/`, with the placement written to `placement.txt` before routing |
+| `make pnr SEED=n` | nextpnr-ecp5 `--placer heap --placer-heap-cell-placement-timeout 0` with the pin plan and the block RAM and multiplier sites of `flow/place_blocks.py`, into `build/pnr/seedn/`, with the placement written to `placement.txt` before routing |
 | `make pack SEED=n` | ecppack of that placement, with the build identifier as USERCODE |
 | `make flash-image` | the factory flash contents `build/flash/rmc_flash.bin` from that placement, checked by `scripts/check_flash_image.py` (outside CI) |
 | `make pins` | writes `constraints/rmc_top.lpf` from `constraints/pinplan.py` and the Trellis iodb |
@@ -58,6 +58,7 @@ calls `make ci`. The pytest files are:
 | `tests/test_timing_summary.py`, `tests/test_cdc_check.py` | the timing summary and the CDC check, each on logs that must fail |
 | `tests/test_carry_map.py` | a SAT proof that adders and comparisons of 5 to 16 bits through `flow/carry_map.v` and `flow/trim_carry.py` equal their RTL for any carry into the chain, and two wrong maps that must fail it |
 | `tests/test_tie_ram_address.py` | a netlist with 4- and 8-word LUT RAMs simulated against its RTL before and after `flow/tie_ram_address.py` moves their constant address bits, and a wrong move that must fail |
+| `tests/test_place_blocks.py` | `flow/place_blocks.py` against a stand-in of nextpnr's context: every camera's block RAMs and multipliers on sites of their own in the camera's quarter, and a unit that the script does not know or a row too full must fail |
 | `tests/test_build.py` | synthesis of the whole design, place and route on seed 1, and packing |
 
 `make ci` ends with the line `N passed, N failed`; expected failures and skips
