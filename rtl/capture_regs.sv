@@ -215,22 +215,27 @@ module capture_regs (
   assign bad_release = data[31:19] != '0;
   assign decoded     = camera_ok && unit_address <= 12'h021;
 
-  // the checks are registered, and the refusal is decided from them in the
-  // answer cycle
+  // the checks and the address decode are registered, and the refusal is
+  // decided from them in the answer cycle. unit_address holds from the
+  // request to the answer, so the decode taken a cycle early is the same.
   logic [4:0] bad_held;
+  logic [5:0] field_held;
+  logic       settings_held;
 
-  always_ff @(posedge clk)
-    bad_held <= {bad_release, bad_period, bad_lines, bad_width, bad_x0};
+  always_ff @(posedge clk) begin
+    bad_held      <= {bad_release, bad_period, bad_lines, bad_width, bad_x0};
+    field_held    <= {unit_address == 12'h020, unit_address == 12'h004, unit_address == 12'h003,
+                      unit_address == 12'h002, unit_address == 12'h001, unit_address == 12'h000};
+    settings_held <= unit_address <= 12'h004;
+  end
 
-  always_comb
-    case (unit_address)
-      12'h001: refused = pending_write && bad_held[0];
-      12'h002: refused = pending_write && bad_held[1];
-      12'h003: refused = pending_write && bad_held[2];
-      12'h004: refused = pending_write && bad_held[3];
-      12'h020: refused = pending_write && bad_held[4];
-      default: refused = 1'b0;
-    endcase
+  assign refused = pending_write && (bad_held & field_held[5:1]) != '0;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && reg_req && (pending || step_product))
+      $error("capture_regs: request before the answer to the one before");
+`endif
 
   // counter read-back, taken a cycle after the request
   logic [3:0]  count_address;
@@ -258,7 +263,7 @@ module capture_regs (
   always_comb
     for (int c = 0; c < 4; c++)
       written[c] = step_check && !rst && decoded_held && pending_write && !refused
-                && unit_address <= 12'h004 && camera == 2'(c);
+                && settings_held && camera == 2'(c);
 
   always_ff @(posedge clk) begin
     reg_ack <= 1'b0;
@@ -274,15 +279,13 @@ module capture_regs (
       reg_error <= !decoded_held || refused;
       reg_rdata <= '0;
 
-      if (decoded_held && pending_write && !refused)
-        case (unit_address)
-          12'h000: enable[camera] <= data[0];
-          12'h001: x0[camera] <= data[9:0];
-          12'h002: width[camera] <= data[10:0];
-          12'h003: lines[camera] <= data[13:0];
-          12'h004: period[camera] <= data[15:0];
-          default: ;
-        endcase
+      if (decoded_held && pending_write && !refused) begin
+        if (field_held[0]) enable[camera] <= data[0];
+        if (field_held[1]) x0[camera] <= data[9:0];
+        if (field_held[2]) width[camera] <= data[10:0];
+        if (field_held[3]) lines[camera] <= data[13:0];
+        if (field_held[4]) period[camera] <= data[15:0];
+      end
 
       if (decoded_held && !pending_write)
         case (unit_address)

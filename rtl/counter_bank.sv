@@ -1,8 +1,8 @@
 // Status counters that step at most once every few cycles share one adder.
 // Each counter collects its steps in a small pending count, and an update
 // slot visits the counters in turn and adds the pending count into the value
-// held in LUT RAM. A read takes the RAM's read port for its cycle, and the
-// update of that cycle waits. The RAM is never cleared: a reset clears a
+// held in LUT RAM. A read has a read port of its own, and the update of a
+// read cycle waits. The RAM is never cleared: a reset clears a
 // valid bit per counter instead, and a counter reads zero until its first
 // update has written it.
 module counter_bank #(
@@ -26,16 +26,18 @@ module counter_bank #(
   logic [1:0]            pending [COUNTERS];
   logic [COUNTERS-1:0]   valid;
   logic [INDEX_BITS-1:0] slot;
-  logic [INDEX_BITS-1:0] address;
+  logic [WIDTH-1:0]      current;
   logic                  update;
 
-  assign address    = read ? read_index : slot;
-  assign read_value = valid[address] ? value[address] : '0;
+  // the step and the register read have a read port each, so that the
+  // register decode reaches only the write enable and not the adder
+  assign current    = valid[slot] ? value[slot] : '0;
+  assign read_value = valid[read_index] ? value[read_index] : '0;
   assign update     = !read && !rst;
 
   always_ff @(posedge clk)
     if (update)
-      value[slot] <= read_value + WIDTH'(pending[slot]);
+      value[slot] <= current + WIDTH'(pending[slot]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
