@@ -4,6 +4,3 @@ synth_ecp5 -nowidelut -top rmc_top -run begin:map_gates
 # chains with a constant carry-in make it themselves (flow/carry_map.v)
 techmap -map flow/carry_map.v
 synth_ecp5 -nowidelut -top rmc_top -run map_gates:
-
-write_json build/synth/netlist.json
-tee -o build/synth/stat.txt stat
