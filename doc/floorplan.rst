@@ -1,0 +1,55 @@
+Floorplan
+=========
+
+The floorplan fixes the sites of every camera's block RAMs and multipliers
+before placement, and leaves the logic cells to the placer. The sites are
+given by ``flow/place_blocks.py``, which nextpnr-ecp5 runs with
+``--pre-place``. The placer then draws each camera's logic towards its own
+block RAMs and multipliers, so each camera takes one quarter of the device.
+
+The LFE5U-85F has its block RAMs in four rows of 52 sites (tile rows 22, 46,
+70 and 82) and its multipliers in three rows of 52 sites (tile rows 10, 34
+and 58). Tile columns run from 0 at the left edge to 126 at the right, and
+tile rows from 0 at the top to 95 at the bottom.
+
+Quarters
+--------
+
+The cameras of web A (0 and 1) have their links in bank 7 on the left edge,
+those of web B (2 and 3) in bank 2 on the right edge. Each camera takes the
+half row on its own side.
+
+====== ====== ================== ================ ================= ===================
+Camera Side   Front RAM row      Labeler RAM row  Shading MULT row  Labeler MULT row
+====== ====== ================== ================ ================= ===================
+1      left   22                 46               10                34
+0      left   70                 82               58                58
+3      right  22                 46               10                34
+2      right  70                 82               58                58
+====== ====== ================== ================ ================= ===================
+
+The front RAM row holds, from the device edge inwards, the link's line buffer
+(2), the shading table (8), the segmentation skid buffers (8), the run FIFO
+(2) and the matcher's tables (5), 25 of the 26 sites of the half row. The
+labeler RAM row holds the labeler's 20 block RAMs. The shading row holds the
+24 shading multipliers in two groups of 12, pixel 0 of the pair nearest the
+edge, each group with its three gain products first. The labeler's two
+multipliers go to the labeler multiplier row, on the camera's side.
+
+Shared units
+------------
+
+Capture (9 block RAMs, 2 multipliers), the Ethernet subsystem (4 block RAMs)
+and the flash engine (1 block RAM) are not given sites. They take 14 of the
+28 sites that the cameras leave free, wherever the placer puts them. Their
+logic lies between the four quarters, next to the SDRAM banks 0 and 1 along
+the top edge and the RGMII bank 6 on the left edge.
+
+Effect
+------
+
+Without fixed sites the placers legalised the block RAMs wherever a site was
+free, since 194 of the 208 are in use. Camera 3's labeler RAMs then lay from
+column 10 to column 120, and each camera's shading multipliers spread over
+55 columns and two rows. The run records in ``runs/`` give the wirelength
+and routing figures before and after.
