@@ -255,3 +255,14 @@ run, not by this table.
      - The flow places with ``--placer-heap-cell-placement-timeout 0``, which
        lifts the limit.
      - the full runs of ``runs/pnr-r8-full.md``
+   * - B-5
+     - With 194 of the 208 block RAMs in use the placers put each block RAM
+       wherever a site was free. One camera's labeler RAMs lay across the whole
+       device width and each camera's shading multipliers over 55 columns and
+       two rows, the placed wirelength rose by a quarter over a netlist with
+       more logic cells, and neither router converged.
+     - serious
+     - ``flow/place_blocks.py`` gives each camera one quarter of the block RAM
+       sites and half of a multiplier row before placement
+       (``doc/floorplan.rst``).
+     - ``tests/test_place_blocks.py``; the full runs of ``runs/pnr-r9-full.md``
