@@ -438,7 +438,8 @@ module segment
     end else begin
       drops           <= push_drops + 3'(pop_drop);
       runs_dropped    <= runs_dropped + 32'(drops);
-      lines_segmented <= lines_segmented + 32'(queue_pop);
+      if (queue_pop)
+        lines_segmented <= lines_segmented + 1'b1;
     end
 
   // register port
