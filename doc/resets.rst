@@ -49,6 +49,13 @@ encoder take the synchronizer's output directly, because the phase between a
 link's ``pix_clk`` side and its camera clock reset decides which lines a relock
 loses.
 
+A labeler clears its open objects while its reset or its ``abort`` is asserted.
+It registers that condition in a copy for each of its parts, from
+``clear_next``, which ``rmc_top`` forms from the input of the labeler's reset
+flop and the first stage of the abort synchronizer. The copies therefore change
+in the same cycle as the OR of the two ports, and the labeler checks this in
+simulation.
+
 The order in which domains leave reset is free. Every crossing between two
 domains tolerates either side in reset, so no ordering between the releases is
 needed. A later PLL unlock repeats the whole sequence, and the register bus

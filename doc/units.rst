@@ -105,6 +105,7 @@ fifo_rd_en          out    1     run FIFO read
 fifo_rd_data        in     72
 fifo_empty          in     1
 abort               in     1     camera lost: discard open objects (obj_clk level)
+clear_next          in     1     ``obj_rst`` or ``abort`` as they stand after the next edge
 obj_valid           out    1     object record or line tick
 obj_data            out    160   object record
 obj_ready           in     1     matcher accepts

@@ -12,6 +12,7 @@ module labeler
   input  logic          fifo_empty,
 
   input  logic          abort,
+  input  logic          clear_next,
 
   output logic          obj_valid,
   output logic [159:0]  obj_data,
@@ -61,8 +62,33 @@ module labeler
   localparam moment_t EMPTY = {30'd0, 40'd0, 43'd0, 22'd0, 10'd1023, 10'd0, 16'd0, 3'd0,
                                4'd0, 2'd0};
 
-  logic clear;
-  assign clear = obj_rst || abort;
+  // obj_rst || abort in a registered copy for each part. clear_next is the
+  // value that obj_rst || abort takes at the next edge, so every copy changes
+  // in exactly the cycle that the OR of the two ports does.
+  logic clear_join, clear_front, clear_issue, clear_execute, clear_line, clear_control, clear_scan;
+
+  (* keep *) always_ff @(posedge obj_clk) clear_join    <= clear_next;
+  (* keep *) always_ff @(posedge obj_clk) clear_front   <= clear_next;
+  (* keep *) always_ff @(posedge obj_clk) clear_issue   <= clear_next;
+  (* keep *) always_ff @(posedge obj_clk) clear_execute <= clear_next;
+  (* keep *) always_ff @(posedge obj_clk) clear_line    <= clear_next;
+  (* keep *) always_ff @(posedge obj_clk) clear_control <= clear_next;
+  (* keep *) always_ff @(posedge obj_clk) clear_scan    <= clear_next;
+
+`ifndef SYNTHESIS
+  logic clear_checked;
+
+  initial clear_checked = 1'b0;
+
+  always @(posedge obj_clk) begin
+    clear_checked <= 1'b1;
+    if (clear_checked && {clear_join, clear_front, clear_issue, clear_execute, clear_line,
+                          clear_control, clear_scan} != {7{obj_rst || abort}})
+      $error("labeler: clear copies %b differ from obj_rst || abort",
+             {clear_join, clear_front, clear_issue, clear_execute, clear_line, clear_control,
+              clear_scan});
+  end
+`endif
 
   // run fifo intake, four places so that reads can stream. The joiner's bounds
   // (start - 1 but at least 0, stop + 1) and plane index are formed on the way in.
@@ -116,7 +142,7 @@ module labeler
   end
 
   always_ff @(posedge obj_clk) begin
-    if (clear) begin
+    if (clear_front) begin
       intake_count <= '0;
       intake_write <= '0;
       intake_read  <= '0;
@@ -147,7 +173,7 @@ module labeler
 
   labeler_join u_join (
     .clk          (obj_clk),
-    .rst          (clear),
+    .rst          (clear_join),
     .rec_valid    (intake_count != 3'd0),
     .rec_data     (intake_records[intake_read]),
     .rec_kind     (intake[0][11:10]),
@@ -212,7 +238,7 @@ module labeler
   assign op_line_flags = skid_line_flags[0];
 
   always_ff @(posedge obj_clk) begin
-    if (clear) begin
+    if (clear_front) begin
       skid_count <= '0;
     end else begin
       logic [1:0] count;
@@ -421,6 +447,7 @@ module labeler
   logic        write_pending;
   logic        comp_write;
   logic        control_write;
+  logic [1:0]  control_write_comp;
   moment_t     restart;
   logic        executed_now;
 
@@ -476,7 +503,7 @@ module labeler
                     || (bus_merge && label_b2 == bus_absorbed);
 
   always_ff @(posedge obj_clk) begin
-    if (clear) begin
+    if (clear_front) begin
       valid_a1 <= 1'b0;
       valid_a2 <= 1'b0;
       valid_b1 <= 1'b0;
@@ -577,7 +604,7 @@ module labeler
   assign walk_done  = walking && walk_state == W_TEST && walk_root;
 
   always_ff @(posedge obj_clk) begin
-    if (clear) begin
+    if (clear_front) begin
       waiting_write <= '0;
       waiting_read  <= '0;
       waiting_count <= '0;
@@ -651,7 +678,7 @@ module labeler
 
   // the moment record read is issued as the head leaves the queue
   always_ff @(posedge obj_clk) begin
-    if (clear) begin
+    if (clear_issue) begin
       valid3      <= 1'b0;
       acc_pending <= 1'b0;
       acc_weight  <= '0;
@@ -722,7 +749,6 @@ module labeler
   // with the parts of the operand choice that do not wait for the comp match
   logic hit_write_next, hit_history_next;
   logic new4_go, join4_go, first4_go, joined4_go, run4_go;
-  logic from_history4, from_ram4;
 
   always_comb begin
     if (executed_now) begin
@@ -734,8 +760,55 @@ module labeler
     end
   end
 
+  // the operand choice of the execute stage and its record enables are
+  // registered here in a copy for each slice of the record, so that no select
+  // drives more than a quarter of the 180 bits
+  localparam int SLICES     = 4;
+  localparam int SLICE_BITS = ($bits(moment_t) + SLICES - 1) / SLICES;
+  localparam int HALF_BITS  = ($bits(moment_t) + 1) / 2;
+
+  logic              join_next;
+  logic              first_next;
+  logic              executed_next;
+  logic              hit_comp_next;
+  logic              base_next;
+  logic [SLICES-1:0] pick_comp, pick_wrote, pick_history, pick_ram, use_run;
+  logic [1:0]        executed_comp, executed_wrote, executed_history;
+
+  assign join_next     = valid3 && op3.kind == OP_JOIN;
+  assign first_next    = join_next && op3.first;
+  assign executed_next = join_next || (valid3 && op3.kind == OP_NEW && !exhausted3);
+  assign hit_comp_next = (valid3 && flush3) || hit_match_next;
+  assign base_next     = join_next && !hit_comp_next;
+
+  for (genvar s = 0; s < SLICES; s++) begin : gen_pick
+    (* keep *) always_ff @(posedge obj_clk) begin
+      if (clear_issue) begin
+        pick_comp[s]    <= 1'b0;
+        pick_wrote[s]   <= 1'b0;
+        pick_history[s] <= 1'b0;
+        pick_ram[s]     <= 1'b0;
+        use_run[s]      <= 1'b0;
+      end else begin
+        pick_comp[s]    <= first_next && hit_comp_next;
+        pick_wrote[s]   <= base_next && hit_write_next;
+        pick_history[s] <= base_next && !hit_write_next && hit_history_next;
+        pick_ram[s]     <= base_next && !hit_write_next && !hit_history_next;
+        use_run[s]      <= valid3 && (op3.kind == OP_NEW && !exhausted3 || op3.first);
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge obj_clk) executed_now <= !clear_issue && executed_next;
+
+  for (genvar h = 0; h < 2; h++) begin : gen_enable
+    (* keep *) always_ff @(posedge obj_clk) executed_comp[h]    <= !clear_issue && executed_next;
+    (* keep *) always_ff @(posedge obj_clk) executed_wrote[h]   <= !clear_issue && executed_next;
+    (* keep *) always_ff @(posedge obj_clk) executed_history[h] <= !clear_issue && executed_next;
+  end
+
   always_ff @(posedge obj_clk) begin
-    if (clear) begin
+    if (clear_issue) begin
       valid4     <= 1'b0;
       new4_go    <= 1'b0;
       join4_go   <= 1'b0;
@@ -748,28 +821,31 @@ module labeler
       first4_go  <= valid3 && op3.kind == OP_JOIN && op3.first;
       joined4_go <= valid3 && op3.kind == OP_JOIN && !op3.first;
       run4_go    <= valid3 && (op3.kind == OP_NEW && !exhausted3 || op3.first);
-      valid4          <= valid3;
-      op4             <= op3;
-      root4           <= root3_next;
-      new4            <= new3;
-      exhausted4      <= exhausted3;
-      contrib_x4      <= contrib_x3;
-      // every run of a line, and so every deferred sum, has the same line
-      // offset, so the y moment of a flush is the offset times its weight
-      contrib_y4      <= 30'(30'(line_y[11:0]) * 30'(op3.weight));
-      pixels4         <= pixels3;
-      span_start4     <= span_start3;
-      span_stop4      <= span_stop3;
-      flush4          <= valid3 && flush3;
-      ram4            <= moment_read_data;
-      ram_age         <= line_y - moment_read_data.first;
-      ram_young       <= moment_read_data.first[15:12] == line_y[15:12];
-      hit_match4      <= hit_match_next;
-      hit_write4      <= hit_write_next;
-      hit_history4    <= hit_history_next;
-      from_history4   <= !hit_write_next && hit_history_next;
-      from_ram4       <= !hit_write_next && !hit_history_next;
+      valid4     <= valid3;
     end
+  end
+
+  // the data of the stage need no clear, because every use of it is gated by
+  // the flags above or by comp_valid, which a clear resets in the same cycle
+  always_ff @(posedge obj_clk) begin
+    op4          <= op3;
+    root4        <= root3_next;
+    new4         <= new3;
+    exhausted4   <= exhausted3;
+    contrib_x4   <= contrib_x3;
+    // every run of a line, and so every deferred sum, has the same line
+    // offset, so the y moment of a flush is the offset times its weight
+    contrib_y4   <= 30'(30'(line_y[11:0]) * 30'(op3.weight));
+    pixels4      <= pixels3;
+    span_start4  <= span_start3;
+    span_stop4   <= span_stop3;
+    flush4       <= valid3 && flush3;
+    ram4         <= moment_read_data;
+    ram_age      <= line_y - moment_read_data.first;
+    ram_young    <= moment_read_data.first[15:12] == line_y[15:12];
+    hit_match4   <= hit_match_next;
+    hit_write4   <= hit_write_next;
+    hit_history4 <= hit_history_next;
   end
 
   // execute
@@ -803,7 +879,6 @@ module labeler
   end
   assign root_now = hit_comp ? comp_label : root4;
   assign is_merge = is_join && !is_first && !hit_comp;
-  assign executed_now = is_new || is_join;
 
   always_comb begin
     if (hit_comp)
@@ -871,27 +946,20 @@ module labeler
   // sums of two records: x is the record found for the root, or nothing, and y is
   // the run or comp. The record is picked one-hot, so the forwarding mux and the
   // choice of side make one level in front of the adders.
-  logic    use_run;
   logic    use_base;
-  logic    pick_comp, pick_wrote, pick_history, pick_ram;
   moment_t x_side;
   moment_t y_side;
   moment_t run_side;
 
   // a join that is the first of its run reads the root's record, a later one
   // reads it only when it merges, that is when comp does not hold the root
-  assign use_run      = run4_go;
   assign use_base     = first4_go || (joined4_go && !hit_comp);
-  assign pick_comp    = first4_go && hit_comp;
-  assign pick_wrote   = (first4_go || joined4_go) && !hit_comp && hit_write4;
-  assign pick_history = (first4_go || joined4_go) && !hit_comp && from_history4;
-  assign pick_ram     = (first4_go || joined4_go) && !hit_comp && from_ram4;
 
   always_comb begin
-    x_side = moment_t'(({$bits(moment_t){pick_comp}} & comp)
-                       | ({$bits(moment_t){pick_wrote}} & wrote)
-                       | ({$bits(moment_t){pick_history}} & history)
-                       | ({$bits(moment_t){pick_ram}} & ram4));
+    for (int i = 0; i < $bits(moment_t); i++)
+      x_side[i] = (pick_comp[i / SLICE_BITS] && comp[i]) || (pick_wrote[i / SLICE_BITS] && wrote[i])
+                  || (pick_history[i / SLICE_BITS] && history[i])
+                  || (pick_ram[i / SLICE_BITS] && ram4[i]);
     x_side.xmin = x_side.xmin | {10{!use_base}};
 
     run_side          = EMPTY;
@@ -901,7 +969,8 @@ module labeler
     run_side.pixels   = 22'(pixels4);
     run_side.xmin     = span_start4;
     run_side.xmax     = span_stop4;
-    y_side = use_run ? run_side : comp;
+    for (int i = 0; i < $bits(moment_t); i++)
+      y_side[i] = use_run[i / SLICE_BITS] ? run_side[i] : comp[i];
 
     // a run on the line after its root's origin block, or the younger record
     // of a merge, moves up by its weight times 4096
@@ -980,13 +1049,20 @@ module labeler
   // forwarding records. A truncated root restarts through comp, which is free at
   // the line end because the joiner holds every later run until the line closes.
   always_ff @(posedge obj_clk) begin
-    if (control_write) begin
-      comp       <= restart;
-      comp_label <= control_label;
-    end else if (executed_now) begin
-      comp       <= result;
-      comp_label <= result_label;
+    for (int i = 0; i < $bits(moment_t); i++) begin
+      if (control_write_comp[i / HALF_BITS])
+        comp[i] <= restart[i];
+      else if (executed_comp[i / HALF_BITS])
+        comp[i] <= result[i];
+      if (executed_wrote[i / HALF_BITS])
+        wrote[i] <= comp[i];
+      if (executed_history[i / HALF_BITS])
+        history[i] <= wrote[i];
     end
+    if (control_write)
+      comp_label <= control_label;
+    else if (executed_now)
+      comp_label <= result_label;
     if (executed_now) begin
       comp_age      <= result_age;
       comp_young    <= result_young;
@@ -994,15 +1070,13 @@ module labeler
       wrote_young   <= comp_young;
       history_age   <= wrote_age;
       history_young <= wrote_young;
-      wrote         <= comp;
       wrote_label   <= comp_label;
-      history       <= wrote;
       history_label <= wrote_label;
     end
   end
 
   always_ff @(posedge obj_clk) begin
-    if (clear) begin
+    if (clear_execute) begin
       comp_write     <= 1'b0;
       comp_valid     <= 1'b0;
       wrote_valid    <= 1'b0;
@@ -1082,7 +1156,7 @@ module labeler
   logic [8:0] compress_data;
 
   always_ff @(posedge obj_clk) begin
-    if (clear)
+    if (clear_execute)
       compress <= 1'b0;
     else
       compress <= walk_done && asked2 != label2;
@@ -1128,7 +1202,7 @@ module labeler
   logic eol_dropped;
 
   always_ff @(posedge obj_clk) begin
-    if (clear) begin
+    if (clear_line) begin
       line_y      <= '0;
       line_gap    <= 1'b0;
       eol_dropped <= 1'b0;
@@ -1190,6 +1264,12 @@ module labeler
 
   logic        control_root;
 
+  // control_write again for each half of comp
+  for (genvar h = 0; h < 2; h++) begin : gen_restart
+    (* keep *) always_ff @(posedge obj_clk) control_write_comp[h] <= !clear_control
+                                                                    && control == C_TRUNC_READ;
+  end
+
   assign control_busy = control == C_TRUNC_FIND;
 
   always_ff @(posedge obj_clk)
@@ -1215,7 +1295,7 @@ module labeler
   logic        data_valid;
 
   always_ff @(posedge obj_clk) begin
-    if (clear) begin
+    if (clear_control) begin
       control         <= C_IDLE;
       eol_pending     <= 1'b0;
       closing_dropped <= 1'b0;
@@ -1366,9 +1446,11 @@ module labeler
 
   // completed records wait in a four-place queue, so that no path runs from the
   // block ram output into the emission slot
-  logic [189:0] record_queue [4];
-  logic [1:0]   record_write;
-  logic [1:0]   record_read;
+  logic [189:0] record_in;
+  logic [189:0] record_out;
+  logic [3:0]   record_written;
+  logic [1:0]   record_write [4];
+  logic [1:0]   record_read [4];
   logic [8:0]   pending_label;
   logic         pending_truncated;
 
@@ -1387,15 +1469,42 @@ module labeler
   assign load_completed = data_valid && slot_accept;
 
 
-  always_ff @(posedge obj_clk) begin
-    if (record_pending)
-      record_queue[record_write] <= {pending_truncated, pending_label, moment_read_data};
+  // the queue is kept in four slices of the record, each written and read
+  // through its own copies of the write flag and the pointers
+  assign record_in = {pending_truncated, pending_label, moment_read_data};
+
+  for (genvar s = 0; s < 4; s++) begin : gen_record
+    localparam int LOW   = 48 * s;
+    localparam int WIDTH = s == 3 ? 190 - LOW : 48;
+
+    logic [WIDTH-1:0] queue [4];
+
+    (* keep *) always_ff @(posedge obj_clk) begin
+      if (clear_scan) begin
+        record_written[s] <= 1'b0;
+        record_write[s]   <= '0;
+        record_read[s]    <= '0;
+      end else begin
+        record_written[s] <= scan_read || truncation_read;
+        if (record_written[s])
+          record_write[s] <= record_write[s] + 1'b1;
+        if (load_completed)
+          record_read[s] <= record_read[s] + 1'b1;
+      end
+    end
+
+    always_ff @(posedge obj_clk) begin
+      if (record_written[s])
+        queue[record_write[s]] <= record_in[LOW +: WIDTH];
+    end
+
+    assign record_out[LOW +: WIDTH] = queue[record_read[s]];
   end
 
-  assign {data_truncated, data_label, completed_record} = record_queue[record_read];
+  assign {data_truncated, data_label, completed_record} = record_out;
 
   always_ff @(posedge obj_clk) begin
-    if (clear) begin
+    if (clear_scan) begin
       scan               <= S_IDLE;
       scan_busy          <= 1'b0;
       stage_a            <= 1'b0;
@@ -1403,8 +1512,6 @@ module labeler
       stage_c            <= 1'b0;
       done_count         <= '0;
       record_count       <= '0;
-      record_write       <= '0;
-      record_read        <= '0;
       record_pending     <= 1'b0;
       starve             <= '0;
       absorbed_returning <= 1'b0;
@@ -1446,10 +1553,6 @@ module labeler
       record_pending    <= scan_read || truncation_read;
       pending_label     <= truncation_read ? control_label : done_fifo[0];
       pending_truncated <= truncation_read;
-      if (record_pending)
-        record_write <= record_write + 1'b1;
-      if (load_completed)
-        record_read <= record_read + 1'b1;
       record_count <= record_count + (record_pending ? 3'd1 : 3'd0) - (load_completed ? 3'd1 : 3'd0);
 
       case (scan)
@@ -1506,7 +1609,7 @@ module labeler
   assign free_push_label = absorbed_returning ? absorbed_read : data_label;
 
   always_ff @(posedge obj_clk) begin
-    if (clear) begin
+    if (clear_scan) begin
       fresh           <= '0;
       free_write      <= '0;
       free_read       <= '0;
@@ -1538,7 +1641,7 @@ module labeler
   assign completed_last = data_truncated ? line_y : scan_last;
 
   always_ff @(posedge obj_clk) begin
-    if (clear) begin
+    if (clear_scan) begin
       emit_valid <= 1'b0;
     end else if (load_completed) begin
       emit_valid    <= 1'b1;

@@ -241,14 +241,24 @@ module labeler_join
 
   assign ring_write_address = {fetch_plane_q, ring_start[fetch_plane_q] + cache_count[fetch_plane_q][1:0]};
 
+  // fetch_returning again for each ring copy
+  logic [4:0] ring_write;
+
+  for (genvar r = 0; r < 5; r++) begin : gen_ring_write
+    (* keep *) always_ff @(posedge clk) ring_write[r] <= !rst && fetch_issue;
+  end
+
   always_ff @(posedge clk) begin
-    if (fetch_returning) begin
-      ring_head0[ring_write_address]  <= fetch_data;
-      ring_next0[ring_write_address]  <= fetch_data;
+    if (ring_write[0])
+      ring_head0[ring_write_address] <= fetch_data;
+    if (ring_write[1])
+      ring_next0[ring_write_address] <= fetch_data;
+    if (ring_write[2])
       ring_third0[ring_write_address] <= fetch_data;
-      ring_head1[ring_write_address]  <= fetch_data;
-      ring_next1[ring_write_address]  <= fetch_data;
-    end
+    if (ring_write[3])
+      ring_head1[ring_write_address] <= fetch_data;
+    if (ring_write[4])
+      ring_next1[ring_write_address] <= fetch_data;
   end
 
   assign own[0]   = ring_head0[own_address[0]];

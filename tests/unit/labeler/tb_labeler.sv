@@ -9,6 +9,7 @@ module tb_labeler;
   logic [71:0]  fifo_rd_data;
   logic         fifo_empty;
   logic         abort;
+  logic         clear_next;
   logic         obj_valid;
   logic [159:0] obj_data;
   logic         obj_ready;
@@ -27,6 +28,7 @@ module tb_labeler;
     .fifo_rd_data(fifo_rd_data),
     .fifo_empty  (fifo_empty),
     .abort       (abort),
+    .clear_next  (clear_next),
     .obj_valid   (obj_valid),
     .obj_data    (obj_data),
     .obj_ready   (obj_ready),
@@ -135,6 +137,15 @@ module tb_labeler;
 
   logic paced;
 
+  // rst and abort are registers, and clear_next is their OR after the next edge
+  logic rst_next = 1'b1;
+  logic abort_next;
+
+  always @(posedge clk) rst <= rst_next;
+
+  assign abort_next = !rst && abort_left > 1;
+  assign clear_next = rst_next || abort_next;
+
   assign paced      = item_data[item_index][71:70] == 2'b01 && cycle < line_start + longint'(period);
   assign fifo_empty = rst || idle_left != 0 || abort_left != 0 || reg_busy || paced
                       || item_index >= item_count || item_kind[item_index] != 2'd0;
@@ -205,8 +216,9 @@ module tb_labeler;
     reg_addr  = '0;
     reg_wdata = '0;
     cycle     = 0;
-    repeat (4) @(posedge clk);
-    rst <= 1'b0;
+    repeat (3) @(posedge clk);
+    rst_next <= 1'b0;
+    @(posedge clk);
     register_access(1'b1, 12'h000, 32'(min_pixels));
     register_access(1'b0, 12'h000, '0);
     if (reg_value != 32'(min_pixels)) $fatal(1, "minimum pixel count reads back %0d", reg_value);
