@@ -65,7 +65,8 @@ module labeler
   // obj_rst || abort in a registered copy for each part. clear_next is the
   // value that obj_rst || abort takes at the next edge, so every copy changes
   // in exactly the cycle that the OR of the two ports does.
-  logic clear_join, clear_front, clear_issue, clear_execute, clear_line, clear_control, clear_scan;
+  logic clear_join, clear_front, clear_issue, clear_execute, clear_line, clear_control;
+  logic clear_lists, clear_scan, clear_free, clear_emit;
 
   (* keep *) always_ff @(posedge obj_clk) clear_join    <= clear_next;
   (* keep *) always_ff @(posedge obj_clk) clear_front   <= clear_next;
@@ -73,20 +74,24 @@ module labeler
   (* keep *) always_ff @(posedge obj_clk) clear_execute <= clear_next;
   (* keep *) always_ff @(posedge obj_clk) clear_line    <= clear_next;
   (* keep *) always_ff @(posedge obj_clk) clear_control <= clear_next;
+  (* keep *) always_ff @(posedge obj_clk) clear_lists   <= clear_next;
   (* keep *) always_ff @(posedge obj_clk) clear_scan    <= clear_next;
+  (* keep *) always_ff @(posedge obj_clk) clear_free    <= clear_next;
+  (* keep *) always_ff @(posedge obj_clk) clear_emit    <= clear_next;
 
 `ifndef SYNTHESIS
-  logic clear_checked;
+  logic       clear_checked;
+  logic [9:0] clear_copies;
 
   initial clear_checked = 1'b0;
 
+  assign clear_copies = {clear_join, clear_front, clear_issue, clear_execute, clear_line,
+                         clear_control, clear_lists, clear_scan, clear_free, clear_emit};
+
   always @(posedge obj_clk) begin
     clear_checked <= 1'b1;
-    if (clear_checked && {clear_join, clear_front, clear_issue, clear_execute, clear_line,
-                          clear_control, clear_scan} != {7{obj_rst || abort}})
-      $error("labeler: clear copies %b differ from obj_rst || abort",
-             {clear_join, clear_front, clear_issue, clear_execute, clear_line, clear_control,
-              clear_scan});
+    if (clear_checked && clear_copies != {10{obj_rst || abort}})
+      $error("labeler: clear copies %b differ from obj_rst || abort", clear_copies);
   end
 `endif
 
@@ -1290,6 +1295,7 @@ module labeler
   logic        truncation_read;
   logic        load_completed;
   logic        slot_accept;
+  logic        slot_freed;
   logic        load_tick;
   moment_t     completed_record;
   logic        data_valid;
@@ -1312,10 +1318,6 @@ module labeler
       scan_start      <= 1'b0;
       forward_flush   <= 1'b0;
       control_write   <= 1'b0;
-      touched_count   <= '0;
-      absorbed_count  <= '0;
-      touched_last    <= '0;
-      absorbed_last   <= '0;
     end else begin
       line_done      <= 1'b0;
       scan_start     <= 1'b0;
@@ -1326,8 +1328,6 @@ module labeler
         eol_pending <= 1'b1;
       if (drop_now)
         dropped_in_line <= 1'b1;
-      touched_count  <= touched_count_next;
-      absorbed_count <= absorbed_count_next;
 
       case (control)
         C_IDLE:
@@ -1399,10 +1399,6 @@ module labeler
           scan_at             <= line_y;
           scan_last           <= previous_y;
           scan_start          <= 1'b1;
-          touched_last     <= touched_count_next;
-          absorbed_last    <= absorbed_count_next;
-          touched_count    <= '0;
-          absorbed_count   <= '0;
           stamp_now        <= stamp_now + 2'd1;
           previous_y       <= line_y;
           previous_dropped <= closing_dropped;
@@ -1415,6 +1411,24 @@ module labeler
 
         default: control <= C_IDLE;
       endcase
+    end
+  end
+
+  // list lengths, restarted as the line rotates
+  always_ff @(posedge obj_clk) begin
+    if (clear_lists) begin
+      touched_count  <= '0;
+      absorbed_count <= '0;
+      touched_last   <= '0;
+      absorbed_last  <= '0;
+    end else if (control == C_ROTATE) begin
+      touched_last   <= touched_count_next;
+      absorbed_last  <= absorbed_count_next;
+      touched_count  <= '0;
+      absorbed_count <= '0;
+    end else begin
+      touched_count  <= touched_count_next;
+      absorbed_count <= absorbed_count_next;
     end
   end
 
@@ -1459,7 +1473,8 @@ module labeler
   logic       read_wants;
   logic [2:0] starve;
 
-  assign slot_accept    = !emit_valid || emit_small || queue_write || emit_drop;
+  assign slot_freed     = emit_small || queue_write || emit_drop;
+  assign slot_accept    = !emit_valid || slot_freed;
   assign read_wants     = done_count != 3'd0 && 32'(record_count) + 32'(record_pending) < 4;
   assign truncation_read = control == C_TRUNC_TEST && control_root
                            && 32'(record_count) + 32'(record_pending) < 4;
@@ -1609,7 +1624,7 @@ module labeler
   assign free_push_label = absorbed_returning ? absorbed_read : data_label;
 
   always_ff @(posedge obj_clk) begin
-    if (clear_scan) begin
+    if (clear_free) begin
       fresh           <= '0;
       free_write      <= '0;
       free_read       <= '0;
@@ -1641,12 +1656,11 @@ module labeler
   assign completed_last = data_truncated ? line_y : scan_last;
 
   always_ff @(posedge obj_clk) begin
-    if (clear_scan) begin
+    if (clear_emit) begin
       emit_valid <= 1'b0;
     end else if (load_completed) begin
       emit_valid    <= 1'b1;
       emit_tick     <= 1'b0;
-      emit_record   <= completed_record;
       emit_is_small <= !min_high && completed_record.pixels < min_low;
       emit_height   <= 12'(completed_last - completed_record.first + 16'd1);
       emit_flags    <= completed_record.flags | {1'b0, data_truncated, 2'b00}
@@ -1656,11 +1670,61 @@ module labeler
       emit_valid        <= 1'b1;
       emit_tick         <= 1'b1;
       emit_is_small     <= 1'b0;
-      emit_record.first <= scan_at;
-    end else if (emit_small || queue_write || emit_drop) begin
+    end else if (slot_freed) begin
       emit_valid <= 1'b0;
     end
   end
+
+  // load_completed again for each quarter of the slot's record, each formed
+  // from a copy of emit_valid of its own so that synthesis keeps them apart.
+  // The record is not held under clear, since emit_valid is cleared with it.
+  logic [SLICES-1:0] emit_held;
+  logic [SLICES-1:0] emit_load;
+
+  for (genvar s = 0; s < SLICES; s++) begin : gen_emit
+    assign emit_load[s] = data_valid && (!emit_held[s] || slot_freed);
+
+    (* keep *) always_ff @(posedge obj_clk) begin
+      if (clear_emit)
+        emit_held[s] <= 1'b0;
+      else if (load_completed || load_tick)
+        emit_held[s] <= 1'b1;
+      else if (slot_freed)
+        emit_held[s] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge obj_clk) begin
+    for (int i = 0; i < $bits(moment_t); i++)
+      if (emit_load[i / SLICE_BITS])
+        emit_record[i] <= completed_record[i];
+    if (!load_completed && load_tick)
+      emit_record.first <= scan_at;
+  end
+
+`ifndef SYNTHESIS
+  // every registered copy against the term that it replaces
+  logic copies_differ;
+
+  always_comb begin
+    logic base_old;
+    base_old      = (first4_go || joined4_go) && !hit_comp;
+    copies_differ = pick_comp != {SLICES{first4_go && hit_comp}}
+                    || pick_wrote != {SLICES{base_old && hit_write4}}
+                    || pick_history != {SLICES{base_old && !hit_write4 && hit_history4}}
+                    || pick_ram != {SLICES{base_old && !hit_write4 && !hit_history4}}
+                    || use_run != {SLICES{run4_go}}
+                    || {executed_now, executed_comp, executed_wrote, executed_history}
+                       != {7{new4_go || join4_go}}
+                    || control_write_comp != {2{control_write}}
+                    || record_written != {4{record_pending}}
+                    || emit_held != {SLICES{emit_valid}};
+  end
+
+  always @(posedge obj_clk)
+    if (clear_checked && copies_differ)
+      $error("labeler: a registered select or enable differs from the term it replaces");
+`endif
 
   assign moment_write         = comp_write;
   assign moment_write_address = comp_label;
