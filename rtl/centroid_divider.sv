@@ -152,7 +152,6 @@ module centroid_divider #(
       case (state)
         IDLE:
           if (!queue_empty) begin
-            work        <= head;
             origin      <= head.first[15:12];
             remainder_x <= head.moment_x[39:10];
             quotient_x  <= {head.moment_x[9:0], 9'd0};
@@ -162,14 +161,6 @@ module centroid_divider #(
             if (head.tick) begin
               quotient_x  <= '0;
               quotient_y  <= {1'b0, head.first[11:0], 9'd0};
-              work.plane  <= 3'd7;
-              work.first  <= '0;
-              work.height <= '0;
-              work.flags  <= '0;
-              work.weight <= '0;
-              work.pixels <= '0;
-              work.xmin   <= '0;
-              work.xmax   <= '0;
               state       <= SEND;
             end else begin
               state <= DIVIDE;
@@ -203,6 +194,56 @@ module centroid_divider #(
       endcase
     end
   end
+
+  // the work record is loaded in two parts, each enabled by a copy of the pop
+  // registered from the state and pointers of the following cycle. The moment
+  // fields of work are not used, and the split falls about halfway through
+  // the rest.
+  localparam int WORK_SPLIT = 140;
+
+  logic       idle_next;
+  logic       filled_next;
+  logic [1:0] load_work;
+  entry_t     loaded;
+
+  assign idle_next   = rst || (state == IDLE && queue_empty) || (state == SEND && obj_valid && obj_ready)
+                       || (state != IDLE && state != DIVIDE && state != SEND);
+  assign filled_next = !rst && wr_ptr != rd_ptr_next;
+
+  for (genvar k = 0; k < 2; k++) begin : gen_load
+    (* keep *) always_ff @(posedge clk) load_work[k] <= idle_next && filled_next;
+  end
+
+  always_comb begin
+    loaded = head;
+    if (head.tick) begin
+      loaded.plane  = 3'd7;
+      loaded.first  = '0;
+      loaded.height = '0;
+      loaded.flags  = '0;
+      loaded.weight = '0;
+      loaded.pixels = '0;
+      loaded.xmin   = '0;
+      loaded.xmax   = '0;
+    end
+  end
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < $bits(entry_t); i++)
+      if (!rst && load_work[i >= WORK_SPLIT ? 0 : 1])
+        work[i] <= loaded[i];
+
+`ifndef SYNTHESIS
+  logic load_checked;
+
+  initial load_checked = 1'b0;
+
+  always @(posedge clk) begin
+    load_checked <= 1'b1;
+    if (load_checked && load_work != {2{pop}})
+      $error("centroid_divider: work load copies %b differ from pop", load_work);
+  end
+`endif
 
   // object record, ticks carry zeros in every field but plane and cy. The
   // quotients are rounded on the way out, and a tick's line is loaded one bit
