@@ -149,6 +149,10 @@ camera, at a third above the unit's clock.
   on general routing) into one net per unit. The camera links and the encoder
   stay on the supervisor's `pix_clk` reset, because with the links behind a
   copy `dr1_replug` and `dr3_reset_access` lost a different line at relock.
+- Each labeler registers its clear from the first stage of its abort
+  synchronizer through one LUT (`doc/resets.rst`), which takes that LUT and
+  its routing off the time the first stage has to settle. No routed figure
+  bounds that path yet.
 - The carry map of `flow/carry_map.v` and the open chain inputs of
   `flow/trim_carry.py` rest on the CCU2C behaviour as the Yosys model gives
   it and as nextpnr's own feed-in cells assume it (propagate 0 blocks the

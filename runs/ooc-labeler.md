@@ -674,3 +674,120 @@ hold-off needs a bench case of its own.
 Hold time was not examined, and the ports carry no input or output delay. The
 whole design was not placed or routed with this labeler. The long top-level
 cases were not run.
+
+# Registered clear and selects
+
+The whole design placed but did not route, and the labelers held about a third
+of router2's overuse. The worst labeler nets were control nets that a LUT drove
+into hundreds of sinks: the clear (`obj_rst || abort`), the execute stage's
+record enables and its one-hot choice of four 180-bit records. Each is now a
+set of registers loaded a cycle earlier from the terms that the LUT combined,
+one for each part or slice, with the same value in every cycle. Each copy is
+written in a `(* keep *)` process, so Yosys does not merge them.
+
+- The clear is ten registers, one for each part, loaded from a new port
+  `clear_next`. `rmc_top` forms it from `obj_rst` ahead of the labeler's reset
+  flop and from the first stage of the abort synchronizer, now two one-stage
+  `cdc_sync` instances, so `obj_rst || abort` follows it by exactly one edge.
+  The list lengths left the line-end control block for a copy of their own.
+- The four record picks, the run or comp choice of the y side and the enables
+  of comp, wrote, history and comp's restart are registered from the stage-3
+  terms (operation kind, flush, and the comp, wrote and history matches), with
+  a copy for each quarter (picks) or half (enables) of the record. The stage-4
+  data registers are no longer held under clear, since every use of them is
+  gated by the cleared flags or by `comp_valid`.
+- The completed-record queue is four LUT RAM slices with their own write flag
+  and pointers, the joiner's five ring copies have a write enable each, and the
+  emission slot loads its record in quarters, each enabled through a copy of
+  `emit_valid` so that synthesis cannot merge the enables.
+- The divider loads its work record from two registered copies of its pop,
+  formed from the state and pointers of the following cycle.
+
+In simulation the labeler compares the clear copies with `obj_rst || abort`,
+and every other copy with the expression that it replaced, in every cycle, and
+the divider does the same for its pop. Each check was seen to fail once: the
+bench with `clear_next` lacking the abort term or taken a cycle late, the
+record queue's write flag without the truncation read, and the divider's
+copies without the queue test.
+
+The choice between the history and the RAM record was not moved a stage
+earlier. It rests on the match of `root3_next` with the wrote and history
+labels, formed in the cycle before the execute from the merge on the bus, so a
+180-bit multiplexer in front of `ram4` would be steered by an unregistered
+select of 180 sinks, the kind of net this round removes.
+
+## Fanout after packing
+
+Sinks per net from `nextpnr-ecp5 --pack-only` on the unit's flat synthesis,
+counted by `tests/unit/labeler/fanout.py`, which `ooc.sh` now runs. Clock and
+constant nets are left out.
+
+| Net | fb96d38 | 78af69f |
+|---|---|---|
+| clear, `obj_rst \|\| abort` (LUT) | 827 | ten registers, 8 to 95 |
+| `executed_now`, enables of comp, wrote and history (LUT) | 579 | seven registers, 64 to 90 |
+| record queue write flag, two read pointer bits (FF) | 199, 192, 192 | four copies each, 49 to 50 |
+| `control_write`, restart of comp (FF) | 193 | 10, and copies of 90 and 93 |
+| `run4_go`, run or comp on the y side (FF) | 188 | 46, and copies of 57 or fewer |
+| record picks from `first4_go`, `joined4_go`, `from_ram4` (LUTs) | 178, 178, 178, 165 | sixteen registers, 45 or fewer |
+| `load_completed`, emission slot record (LUT) | 175 | four LUTs, 24 to 45 |
+| `u_join.fetch_returning`, ring writes (FF) | 140 | five registers, 24 to 32 |
+| `obj_rst` port | 130 | 128 |
+| divider pop, work load (LUT) | 114 | two registers, each through a LUT with the reset, 58 and 52 |
+| joiner line-end reset (LUT) | 110 | below 97 |
+| divider tick clear of work (LUT) | 108 | two LUTs, 57 and 50 |
+
+Apart from `obj_rst`, the largest labeler net now has 97 sinks (`valid_b2`,
+not changed). `obj_rst` is already a register in `rmc_top`, and a copy with
+the same timing would need the reset ahead of it as a further port.
+
+## Timing and size
+
+`make -C tests/unit/labeler ooc`, obj_clk Fmax in MHz at a 100 MHz target:
+
+| RTL | Seed 1 | Seed 2 | TRELLIS_COMB | TRELLIS_FF | Worst path |
+|---|---|---|---|---|---|
+| fb96d38, start | 110.96 | 105.91 | 5,947 | 3,478 | seed 2: find queue read pointer, flush decision, deferred sums |
+| clear and execute copies, stage-4 data still held under clear (not committed) | 98.10 | 97.97 | | 3,510 | both seeds: as above, with the issue stage's clear copy (369 sinks) in the deferred sums' reset |
+| stage-4 data not held, record queue and ring writes split (b056c34) | 105.39 | 96.24 | | 3,529 | seed 2: joiner decision loop into `next_beyond` |
+| controls split, emission in quarters (0cd6543) | 105.90 | 107.55 | 5,929 | 3,536 | seed 1: `comp_age`, survivor test, merge table write data |
+| divider pop registered (78af69f) | 105.52 | 100.02 | 5,934 | 3,537 | seed 2: joiner decision loop into `head_before` |
+
+The start was rerun at fb96d38 and gave the figures of 9c17695 above, whose
+RTL it has. At 78af69f the unit has 3,646 LUT4 (3,659 before), 539 CCU2C,
+146 TRELLIS_DPR16X4, 20 DP16KD and 2 MULT18X18D, and 59 more flip-flops for
+the copies.
+
+```
+Info: Max frequency for clock 'obj_clk': 105.52 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'obj_clk': 100.02 MHz (PASS at 100.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_join.next_same_TRELLIS_FF_Q.Q
+Info:      setup  0.00  10.00 Source u_join.head_before_TRELLIS_FF_Q.DI
+Info: 2.38 ns logic, 7.62 ns routing
+```
+
+The remaining worst paths, the joiner's decision loop and the find queue's
+flush decision, were not changed in this round and were the worst paths of
+earlier rounds. At b056c34 seed 2 missed by 0.39 ns on the joiner loop, and
+the next netlist, with the joiner unchanged, met 100 MHz on both seeds, which
+is the seed spread noted above.
+
+## Checks
+
+- `make -C tests/unit/labeler test`: 26 cases pass at each commit of this
+  round. `make -C tests/unit/labeler lint` and `make lint` pass.
+- `python -m pytest -q tests/test_model_labeler.py tests/test_model.py`: 46
+  passed.
+- `python scripts/plant.py run P7` and `run P6` at 78af69f: both caught by
+  the labeler bench. Their anchor lines were not touched.
+- `python -m pytest -q -n 3 --dist loadgroup tests/test_top.py` at 78af69f:
+  38 passed, the four long cases skipped, and `r2_3_loss_flag` reported as an
+  unexpected pass (1,508 s).
+
+## Not checked
+
+The whole design was not synthesized, packed or routed with this labeler, so
+its effect on router2's congestion is not known. Hold time was not examined,
+and the ports carry no input or output delay. The time that the first stage
+of the abort synchronizer has to settle, less the LUT that forms
+`clear_next`, was not bounded by a routed figure.
