@@ -99,9 +99,9 @@ module labeler
   // (start - 1 but at least 0, stop + 1) and plane index are formed on the way in.
   // Only the fields that the joiner tests are kept in registers, and the record
   // waits in LUT RAM for the operation.
-  logic [71:0] intake_records [4];
+  logic [71:0] intake_record;
   logic [1:0]  intake_write;
-  logic [1:0]  intake_read;
+  logic [1:0]  intake_read [2];
   logic [11:0] intake [4];
   logic [23:0] intake_bounds [4];
   logic [2:0]  intake_count;
@@ -141,23 +141,34 @@ module labeler
     end
   end
 
-  always_ff @(posedge obj_clk) begin
-    if (read_pending)
-      intake_records[intake_write] <= fifo_rd_data;
+  // the records wait in two halves, each read through a read pointer of its own
+  for (genvar h = 0; h < 2; h++) begin : gen_intake
+    logic [35:0] records [4];
+
+    (* keep *) always_ff @(posedge obj_clk) begin
+      if (clear_front)
+        intake_read[h] <= '0;
+      else if (intake_take)
+        intake_read[h] <= intake_read[h] + 1'b1;
+    end
+
+    always_ff @(posedge obj_clk) begin
+      if (read_pending)
+        records[intake_write] <= fifo_rd_data[36 * h +: 36];
+    end
+
+    assign intake_record[36 * h +: 36] = records[intake_read[h]];
   end
 
   always_ff @(posedge obj_clk) begin
     if (clear_front) begin
       intake_count <= '0;
       intake_write <= '0;
-      intake_read  <= '0;
       read_pending <= 1'b0;
     end else begin
       read_pending <= fifo_rd_en;
       if (read_pending)
         intake_write <= intake_write + 1'b1;
-      if (intake_take)
-        intake_read <= intake_read + 1'b1;
       intake_count <= intake_count - (intake_take ? 3'd1 : 3'd0) + (read_pending ? 3'd1 : 3'd0);
     end
   end
@@ -180,7 +191,7 @@ module labeler
     .clk          (obj_clk),
     .rst          (clear_join),
     .rec_valid    (intake_count != 3'd0),
-    .rec_data     (intake_records[intake_read]),
+    .rec_data     (intake_record),
     .rec_kind     (intake[0][11:10]),
     .rec_stop     (intake[0][9:0]),
     .rec_start_less(intake_bounds[0][20:11]),
@@ -558,17 +569,17 @@ module labeler
   // as eight on every bench case
   localparam int WAITING = 6;
 
-  queued_t     waiting_data [WAITING];
   logic [8:0]  waiting_label [WAITING];
   logic        waiting_root [WAITING];
   logic [2:0]  waiting_write;
   logic [2:0]  waiting_read;
   logic [3:0]  waiting_count;
+  logic [2:0]  head_read [2];
+  queued_t     waiting_in;
   queued_t     head;
 
   assign take = op_valid && !walking
                 && 32'(waiting_count) + 32'(valid_a1) + 32'(valid_a2) + 32'(valid_b1) + 32'(valid_b2) < WAITING;
-  assign head = waiting_data[waiting_read];
   assign pop  = front_go && valid2 && !flush2;
 
   assign valid2     = waiting_count != 4'd0;
@@ -587,9 +598,31 @@ module labeler
       end
   end
 
-  always_ff @(posedge obj_clk) begin
-    if (valid_b2)
-      waiting_data[waiting_write] <= {op_b2, asked_b2, contrib_x_b2};
+  // the queued records are kept in two halves, each read through a copy of
+  // waiting_read of its own
+  localparam int QUEUED_HALF = ($bits(queued_t) + 1) / 2;
+
+  assign waiting_in = {op_b2, asked_b2, contrib_x_b2};
+
+  for (genvar h = 0; h < 2; h++) begin : gen_waiting
+    localparam int LOW   = QUEUED_HALF * h;
+    localparam int WIDTH = h == 1 ? $bits(queued_t) - LOW : QUEUED_HALF;
+
+    logic [WIDTH-1:0] places [WAITING];
+
+    (* keep *) always_ff @(posedge obj_clk) begin
+      if (clear_front)
+        head_read[h] <= '0;
+      else if (pop)
+        head_read[h] <= head_read[h] == 3'(WAITING - 1) ? '0 : head_read[h] + 1'b1;
+    end
+
+    always_ff @(posedge obj_clk) begin
+      if (valid_b2)
+        places[waiting_write] <= waiting_in[LOW +: WIDTH];
+    end
+
+    assign head[LOW +: WIDTH] = places[head_read[h]];
   end
 
   // walk: wait for the find to leave the root-test port, read, capture, test
@@ -1718,7 +1751,9 @@ module labeler
                        != {7{new4_go || join4_go}}
                     || control_write_comp != {2{control_write}}
                     || record_written != {4{record_pending}}
-                    || emit_held != {SLICES{emit_valid}};
+                    || emit_held != {SLICES{emit_valid}}
+                    || intake_read[0] != intake_read[1]
+                    || head_read[0] != waiting_read || head_read[1] != waiting_read;
   end
 
   always @(posedge obj_clk)

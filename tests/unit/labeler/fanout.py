@@ -11,6 +11,7 @@ def main():
     parser.add_argument("packed", help="JSON written by nextpnr --write")
     parser.add_argument("--top", type=int, default=20, help="nets to list")
     parser.add_argument("--min", type=int, help="list every net with at least this many sinks instead")
+    parser.add_argument("--within", help="only nets whose driver cell or name starts with this")
     args = parser.parse_args()
 
     with open(args.packed) as handle:
@@ -36,7 +37,7 @@ def main():
                 if not isinstance(bit, int):
                     continue
                 if directions[port] == "output":
-                    driver[bit] = f"{cell['type']}.{port}"
+                    driver[bit] = (name, f"{cell['type']}.{port}")
                 else:
                     sinks[bit] = sinks.get(bit, 0) + 1
 
@@ -53,13 +54,17 @@ def main():
                 names[bit] = (hidden, label)
 
     ranked = sorted(sinks.items(), key=lambda item: -item[1])
+    if args.within:
+        ranked = [(bit, number) for bit, number in ranked
+                  if driver.get(bit, ("",))[0].startswith(args.within)
+                  or names.get(bit, (0, ""))[1].startswith(args.within)]
     if not ranked:
         sys.exit(f"{args.packed}: no connections")
     for count, (bit, number) in enumerate(ranked):
         if (number < args.min) if args.min is not None else (count >= args.top):
             break
         name = names.get(bit, (0, f"bit {bit}"))[1]
-        print(f"{number:6d}  {driver.get(bit, 'port'):24s}  {name}")
+        print(f"{number:6d}  {driver.get(bit, ('', 'port'))[1]:24s}  {name}")
 
 
 if __name__ == "__main__":
