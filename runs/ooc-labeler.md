@@ -702,13 +702,16 @@ written in a `(* keep *)` process, so Yosys does not merge them.
   `emit_valid` so that synthesis cannot merge the enables.
 - The divider loads its work record from two registered copies of its pop,
   formed from the state and pointers of the following cycle.
+- The records of the find queue and of the intake are kept in two LUT RAM
+  halves each, read through copies of their read pointers.
 
 In simulation the labeler compares the clear copies with `obj_rst || abort`,
 and every other copy with the expression that it replaced, in every cycle, and
 the divider does the same for its pop. Each check was seen to fail once: the
 bench with `clear_next` lacking the abort term or taken a cycle late, the
-record queue's write flag without the truncation read, and the divider's
-copies without the queue test.
+record queue's write flag without the truncation read, the find queue's
+pointer copies without their wrap at six, and the divider's copies without
+the queue test.
 
 The choice between the history and the RAM record was not moved a stage
 earlier. It rests on the match of `root3_next` with the wrote and history
@@ -722,24 +725,45 @@ Sinks per net from `nextpnr-ecp5 --pack-only` on the unit's flat synthesis,
 counted by `tests/unit/labeler/fanout.py`, which `ooc.sh` now runs. Clock and
 constant nets are left out.
 
-| Net | fb96d38 | 78af69f |
+| Net | fb96d38 | c7140a1 |
 |---|---|---|
-| clear, `obj_rst \|\| abort` (LUT) | 827 | ten registers, 8 to 95 |
-| `executed_now`, enables of comp, wrote and history (LUT) | 579 | seven registers, 64 to 90 |
+| clear, `obj_rst \|\| abort` (LUT) | 827 | ten registers, 8 to 98 |
+| `executed_now`, enables of comp, wrote and history (LUT) | 579 | seven registers, 66 to 90 |
 | record queue write flag, two read pointer bits (FF) | 199, 192, 192 | four copies each, 49 to 50 |
-| `control_write`, restart of comp (FF) | 193 | 10, and copies of 90 and 93 |
+| `control_write`, restart of comp (FF) | 193 | 10, and copies of 90 and 96 |
 | `run4_go`, run or comp on the y side (FF) | 188 | 46, and copies of 57 or fewer |
-| record picks from `first4_go`, `joined4_go`, `from_ram4` (LUTs) | 178, 178, 178, 165 | sixteen registers, 45 or fewer |
+| record picks from `first4_go`, `joined4_go`, `from_ram4` (LUTs) | 178, 178, 178, 165 | sixteen registers, 43 to 45 |
 | `load_completed`, emission slot record (LUT) | 175 | four LUTs, 24 to 45 |
 | `u_join.fetch_returning`, ring writes (FF) | 140 | five registers, 24 to 32 |
-| `obj_rst` port | 130 | 128 |
+| `obj_rst` port | 130 | 131 |
 | divider pop, work load (LUT) | 114 | two registers, each through a LUT with the reset, 58 and 52 |
-| joiner line-end reset (LUT) | 110 | below 97 |
+| joiner line-end reset (LUT) | 110 | below 98 |
 | divider tick clear of work (LUT) | 108 | two LUTs, 57 and 50 |
+| find queue read pointer, three bits (FF) | 88 each | 8 to 9, and copies of 38 to 52 |
+| intake read pointer, two bits (FF) | 64 each | copies of 29 to 38 |
 
-Apart from `obj_rst`, the largest labeler net now has 97 sinks (`valid_b2`,
-not changed). `obj_rst` is already a register in `rmc_top`, and a copy with
+Apart from `obj_rst`, the largest labeler net now has 98 sinks
+(`clear_join`). `obj_rst` is already a register in `rmc_top`, and a copy with
 the same timing would need the reset ahead of it as a further port.
+
+The whole design was synthesized (`make synth`) at fb96d38 and at c7140a1
+and packed with `nextpnr-ecp5 --pack-only` and the project's LPF. There the
+LUT RAM address tie doubles the sinks of some read pointers. Per camera:
+
+| Net | fb96d38 | c7140a1 |
+|---|---|---|
+| clear (LUT) | 814 to 841 | ten registers, 94 or fewer |
+| `executed_now` (LUT) | 577 to 580 | seven registers, 64 to 90 |
+| record queue read pointer bits (FF) | 352 each | copies of 97 and 98 |
+| find queue read pointer (FF) | 176 | copies, 100 at most |
+| intake read pointer (FF) | 128 each | copies of 57 to 74 |
+| largest labeler net other than `obj_rst_unit[i]` | 833 | 103 (`turn[0]`, the event counter turn) |
+| `obj_rst_unit[i]` (FF in `rmc_top`) | 136 | 135 to 136 |
+
+The whole design packs into 62,083 TRELLIS_COMB and 55,701 TRELLIS_FF at
+c7140a1, against 61,939 and 55,465 at fb96d38. The 236 flip-flops are the
+copies of the four labelers, and the 144 LUTs more are within the spread that
+ABC gives between netlists.
 
 ## Timing and size
 
@@ -752,18 +776,19 @@ the same timing would need the reset ahead of it as a further port.
 | stage-4 data not held, record queue and ring writes split (b056c34) | 105.39 | 96.24 | | 3,529 | seed 2: joiner decision loop into `next_beyond` |
 | controls split, emission in quarters (0cd6543) | 105.90 | 107.55 | 5,929 | 3,536 | seed 1: `comp_age`, survivor test, merge table write data |
 | divider pop registered (78af69f) | 105.52 | 100.02 | 5,934 | 3,537 | seed 2: joiner decision loop into `head_before` |
+| find queue and intake read through pointer copies (c7140a1) | 100.05 | 106.45 | 5,937 | 3,537 | seed 1: joiner decision loop into `next_same` |
 
 The start was rerun at fb96d38 and gave the figures of 9c17695 above, whose
-RTL it has. At 78af69f the unit has 3,646 LUT4 (3,659 before), 539 CCU2C,
-146 TRELLIS_DPR16X4, 20 DP16KD and 2 MULT18X18D, and 59 more flip-flops for
+RTL it has. At c7140a1 the unit has 3,655 LUT4 (3,659 before), 539 CCU2C,
+145 TRELLIS_DPR16X4, 20 DP16KD and 2 MULT18X18D, and 59 more flip-flops for
 the copies.
 
 ```
-Info: Max frequency for clock 'obj_clk': 105.52 MHz (PASS at 100.00 MHz)
-Info: Max frequency for clock 'obj_clk': 100.02 MHz (PASS at 100.00 MHz)
-Info:   clk-to-q  0.40  0.40 Source u_join.next_same_TRELLIS_FF_Q.Q
-Info:      setup  0.00  10.00 Source u_join.head_before_TRELLIS_FF_Q.DI
-Info: 2.38 ns logic, 7.62 ns routing
+Info: Max frequency for clock 'obj_clk': 100.05 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'obj_clk': 106.45 MHz (PASS at 100.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_join.chain_here_TRELLIS_FF_Q.Q
+Info:      setup  0.00  9.99 Source u_join.next_same_TRELLIS_FF_Q.DI
+Info: 2.73 ns logic, 7.26 ns routing
 ```
 
 The remaining worst paths, the joiner's decision loop and the find queue's
@@ -778,16 +803,16 @@ is the seed spread noted above.
   round. `make -C tests/unit/labeler lint` and `make lint` pass.
 - `python -m pytest -q tests/test_model_labeler.py tests/test_model.py`: 46
   passed.
-- `python scripts/plant.py run P7` and `run P6` at 78af69f: both caught by
-  the labeler bench. Their anchor lines were not touched.
-- `python -m pytest -q -n 3 --dist loadgroup tests/test_top.py` at 78af69f:
-  38 passed, the four long cases skipped, and `r2_3_loss_flag` reported as an
-  unexpected pass (1,508 s).
+- `python scripts/plant.py run P7` and `run P6` at 78af69f and at c7140a1:
+  both caught by the labeler bench. Their anchor lines were not touched.
+- `python -m pytest -q -n 3 --dist loadgroup tests/test_top.py` at 78af69f
+  and at c7140a1: 38 passed, the four long cases skipped, and
+  `r2_3_loss_flag` reported as an unexpected pass (1,508 s and 1,505 s).
 
 ## Not checked
 
-The whole design was not synthesized, packed or routed with this labeler, so
-its effect on router2's congestion is not known. Hold time was not examined,
+The whole design was synthesized and packed but not placed or routed with
+this labeler, so its effect on router2's congestion is not known. Hold time was not examined,
 and the ports carry no input or output delay. The time that the first stage
 of the abort synchronizer has to settle, less the LUT that forms
 `clear_next`, was not bounded by a routed figure.
