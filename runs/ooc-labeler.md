@@ -812,7 +812,7 @@ is the seed spread noted above.
 ## Not checked
 
 The whole design was synthesized and packed but not placed or routed with
-this labeler, so its effect on router2's congestion is not known. Hold time was not examined,
-and the ports carry no input or output delay. The time that the first stage
+this labeler, so its effect on router2's congestion is not known. Hold time
+was not examined, and the ports carry no input or output delay. The time that the first stage
 of the abort synchronizer has to settle, less the LUT that forms
 `clear_next`, was not bounded by a routed figure.
