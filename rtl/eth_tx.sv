@@ -89,6 +89,35 @@ module eth_tx (
       arp_pending <= 1'b0;
     end
 
+  kind_t pick_kind;
+  logic  pick;
+
+  // choice of the next frame
+  always_comb begin
+    pick      = 1'b1;
+    pick_kind = KIND_CHUNK;
+    if (result_pending != '0)
+      pick_kind = KIND_RESULT;
+    else if (response_valid)
+      pick_kind = KIND_RESPONSE;
+    else if (arp_pending)
+      pick_kind = KIND_ARP;
+    else if (!chunk_pending || chunk_done)
+      pick = 1'b0;
+  end
+
+  // copies of the choice for the descriptor multiplexers
+  kind_t address_kind;
+  kind_t length_kind;
+
+  (* keep *) always_ff @(posedge clk)
+    if (!rst && state == S_IDLE && pick)
+      address_kind <= pick_kind;
+
+  (* keep *) always_ff @(posedge clk)
+    if (!rst && state == S_IDLE && pick)
+      length_kind <= pick_kind;
+
   // frame descriptor
   logic [47:0] dst_mac;
   logic [31:0] dst_ip;
@@ -150,55 +179,58 @@ module eth_tx (
       case (state)
         // the choice is registered before the descriptor is taken
         S_IDLE: begin
+          if (pick) begin
+            kind  <= pick_kind;
+            state <= S_LATCH;
+          end
           if (result_pending != '0) begin
-            kind          <= KIND_RESULT;
             result_grant  <= 1'b1;
             result_camera <= result_pending[0] ? 2'd0 : result_pending[1] ? 2'd1 :
                              result_pending[2] ? 2'd2 : 2'd3;
-            state         <= S_LATCH;
-          end else if (response_valid) begin
-            kind  <= KIND_RESPONSE;
-            state <= S_LATCH;
-          end else if (arp_pending) begin
-            kind  <= KIND_ARP;
-            state <= S_LATCH;
-          end else if (chunk_pending && !chunk_done) begin
-            kind  <= KIND_CHUNK;
-            state <= S_LATCH;
           end
         end
 
         S_LATCH: begin
-          case (kind)
+          case (address_kind)
             KIND_RESULT: begin
-              dst_mac       <= result_mac;
-              dst_ip        <= result_ip;
+              dst_mac  <= result_mac;
+              dst_ip   <= result_ip;
+              dst_port <= result_port;
+            end
+            KIND_RESPONSE: begin
+              dst_mac  <= response_mac;
+              dst_ip   <= response_ip;
+              dst_port <= response_port;
+            end
+            KIND_CHUNK: begin
+              dst_mac  <= chunk_mac;
+              dst_ip   <= chunk_ip;
+              dst_port <= chunk_port;
+            end
+            default: begin
+              dst_mac <= arp_reply_mac;
+              dst_ip  <= arp_reply_ip;
+            end
+          endcase
+          case (length_kind)
+            KIND_RESULT: begin
               src_port      <= 16'h5245;
-              dst_port      <= result_port;
               payload_bytes <= 11'd80;
               payload_words <= 9'd20;
             end
             KIND_RESPONSE: begin
-              dst_mac       <= response_mac;
-              dst_ip        <= response_ip;
               src_port      <= 16'h5244;
-              dst_port      <= response_port;
               payload_bytes <= 11'd12 + {response_header[39:32], 3'b000};
               payload_words <= {response_header[39:32], 1'b0};
               bus_header    <= response_header;
             end
             KIND_CHUNK: begin
-              dst_mac       <= chunk_mac;
-              dst_ip        <= chunk_ip;
               src_port      <= 16'h5244;
-              dst_port      <= chunk_port;
               payload_bytes <= 11'd12 + chunk_length;
               payload_words <= 9'(chunk_length[10:2]);
               bus_header    <= chunk_header;
             end
             default: begin
-              dst_mac       <= arp_reply_mac;
-              dst_ip        <= arp_reply_ip;
               payload_bytes <= '0;
               payload_words <= '0;
             end
@@ -224,20 +256,8 @@ module eth_tx (
         end
 
         S_LOAD: begin
-          if (kind == KIND_ARP) begin
-            header      <= {dst_mac, device_mac, 16'h0806,
-                            16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
-                            device_mac, device_ip, dst_mac, dst_ip, 96'h0};
-            header_left <= 6'd42;
-          end else begin
-            header      <= {dst_mac, device_mac, 16'h0800,
-                            8'h45, 8'h00, ip_length, 16'h0000, 16'h4000,
-                            8'd64, 8'd17, ip_checksum, device_ip, dst_ip,
-                            src_port, dst_port, ip_length - 16'd20, 16'h0000,
-                            bus_header};
-            header_left <= kind == KIND_RESULT ? 6'd42 : 6'd54;
-          end
-          word_addr  <= '0;
+          header_left <= kind == KIND_RESULT || kind == KIND_ARP ? 6'd42 : 6'd54;
+          word_addr   <= '0;
           step       <= '0;
           state      <= S_PREAMBLE;
         end
@@ -256,7 +276,6 @@ module eth_tx (
           stream_en   <= 1'b1;
           stream_crc  <= 1'b1;
           stream_byte <= header[431:424];
-          header      <= header << 8;
           header_left <= header_left - 6'd1;
           if (header_left == 6'd2) begin
             word_next <= payload_word;
@@ -337,6 +356,51 @@ module eth_tx (
           state <= S_IDLE;
       endcase
     end
+  end
+
+  // header register in slices of six bytes, each loaded and shifted by its
+  // own copies of the state decode. The copies act one cycle later than
+  // the state that set them, so a reset can still load or shift a slice,
+  // which is harmless because the header is always loaded again before it
+  // is sent.
+  localparam int SLICES = 9;
+
+  logic [431:0]      arp_header;
+  logic [431:0]      ip_header;
+  logic [431:0]      header_next;
+  logic [SLICES-1:0] header_load;
+  logic [SLICES-1:0] header_shift;
+  logic [SLICES-1:0] header_arp;
+  logic              load_next;
+  logic              shift_next;
+
+  assign arp_header = {dst_mac, device_mac, 16'h0806,
+                       16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
+                       device_mac, device_ip, dst_mac, dst_ip, 96'h0};
+  assign ip_header  = {dst_mac, device_mac, 16'h0800,
+                       8'h45, 8'h00, ip_length, 16'h0000, 16'h4000,
+                       8'd64, 8'd17, ip_checksum, device_ip, dst_ip,
+                       src_port, dst_port, ip_length - 16'd20, 16'h0000,
+                       bus_header};
+  assign header_next = {header[423:0], 8'h00};
+  assign load_next   = !rst && state == S_SUM_3;
+  assign shift_next  = !rst && ((state == S_PREAMBLE && step == 4'd7)
+                             || (state == S_HEADER && header_left != 6'd1));
+
+  for (genvar k = 0; k < SLICES; k++) begin : gen_header
+    localparam int TOP = 431 - 48 * k;
+
+    (* keep *) always_ff @(posedge clk) begin
+      header_load[k]  <= load_next;
+      header_shift[k] <= shift_next;
+      header_arp[k]   <= kind == KIND_ARP;
+    end
+
+    always_ff @(posedge clk)
+      if (header_load[k])
+        header[TOP -: 48] <= header_arp[k] ? arp_header[TOP -: 48] : ip_header[TOP -: 48];
+      else if (header_shift[k])
+        header[TOP -: 48] <= header_next[TOP -: 48];
   end
 
   // fcs stage
