@@ -39,7 +39,8 @@ module capture_pixel (
 
   cdc_sync u_sys_rst_sync (.clk(pix_clk), .d(sys_rst), .q(sys_rst_pix));
 
-  always_ff @(posedge pix_clk)
+  // kept, so that the four cameras' resets are not merged into one net
+  (* keep *) always_ff @(posedge pix_clk)
     rst <= pix_rst || sys_rst_pix;
 
   // settings exchange

@@ -1,6 +1,7 @@
 module capture_regs (
   input  logic             clk,
   input  logic             rst,
+  input  logic [3:0]       camera_rst,
 
   input  logic             reg_req,
   input  logic             reg_write,
@@ -55,7 +56,7 @@ module capture_regs (
 
   for (genvar c = 0; c < 4; c++) begin : gen_exchange
     always_ff @(posedge clk)
-      if (rst) begin
+      if (camera_rst[c]) begin
         exchange_ack[c] <= 1'b0;
         settings[c]     <= {1'b1, 1'b0, 10'd0, 11'd128, 14'd2048, 16'd1000};
         lowest[c]       <= 9'd256;
@@ -257,32 +258,16 @@ module capture_regs (
 
   always_comb
     for (int c = 0; c < 4; c++)
-      written[c] = step_check && !rst && decoded_held && pending_write && !refused
+      written[c] = step_check && !camera_rst[c] && decoded_held && pending_write && !refused
                 && unit_address <= 12'h004 && camera == 2'(c);
 
   always_ff @(posedge clk) begin
     reg_ack <= 1'b0;
 
-    if (rst) begin
-      enable <= '0;
-      x0     <= '0;
-      width  <= {4{11'd128}};
-      lines  <= {4{14'd2048}};
-      period <= {4{16'd1000}};
-    end else if (step_check) begin
+    if (!rst && step_check) begin
       reg_ack   <= 1'b1;
       reg_error <= !decoded_held || refused;
       reg_rdata <= '0;
-
-      if (decoded_held && pending_write && !refused)
-        case (unit_address)
-          12'h000: enable[camera] <= data[0];
-          12'h001: x0[camera] <= data[9:0];
-          12'h002: width[camera] <= data[10:0];
-          12'h003: lines[camera] <= data[13:0];
-          12'h004: period[camera] <= data[15:0];
-          default: ;
-        endcase
 
       if (decoded_held && !pending_write)
         case (unit_address)
@@ -304,6 +289,27 @@ module capture_regs (
             endcase
         endcase
     end
+  end
+
+  // settings by camera
+  for (genvar c = 0; c < 4; c++) begin : gen_settings
+    always_ff @(posedge clk)
+      if (camera_rst[c]) begin
+        enable[c] <= 1'b0;
+        x0[c]     <= '0;
+        width[c]  <= 11'd128;
+        lines[c]  <= 14'd2048;
+        period[c] <= 16'd1000;
+      end else if (step_check && decoded_held && pending_write && !refused && camera == 2'(c)) begin
+        case (unit_address)
+          12'h000: enable[c] <= data[0];
+          12'h001: x0[c] <= data[9:0];
+          12'h002: width[c] <= data[10:0];
+          12'h003: lines[c] <= data[13:0];
+          12'h004: period[c] <= data[15:0];
+          default: ;
+        endcase
+      end
   end
 
 endmodule

@@ -11,8 +11,10 @@ module capture_top #(
   input  logic [3:0]       px_last,
   input  logic [3:0][15:0] line_y,
 
+  // equal copies of the sys_clk reset: block 6 by camera (3:0), the rest
+  // of block 6 (4), slot manager (5), sdram_ctrl (6), everything else (7)
   input  logic             sys_clk,
-  input  logic             sys_rst,
+  input  logic [7:0]       sys_rst,
 
   // block 6 register port
   input  logic             reg_req,
@@ -88,6 +90,9 @@ module capture_top #(
   logic [3:0]       word_pop;
   logic [3:0]       record_done;
   logic [3:0]       abort;
+  logic             rst;
+
+  assign rst = sys_rst[7];
 
   // per camera: pixel side, write fifo, read side
   for (genvar c = 0; c < 4; c++) begin : gen_channel
@@ -100,7 +105,7 @@ module capture_top #(
     logic [9:0]  records_gray;
 
     capture_pixel u_pixel (
-      .pix_clk(pix_clk), .pix_rst(pix_rst), .sys_rst(sys_rst),
+      .pix_clk(pix_clk), .pix_rst(pix_rst), .sys_rst(rst),
       .px_valid(px_valid[c]), .px_data(px_data[c]), .px_first(px_first[c]),
       .px_last(px_last[c]), .line_y(line_y[c]),
       .exchange_request(exchange_request[c]), .exchange_ack(exchange_ack[c]),
@@ -111,11 +116,11 @@ module capture_top #(
     capture_fifo #(.WIDTH(64), .DEPTH_LOG2(8)) u_fifo (
       .wr_clk(pix_clk), .wr_rst(pix_rst), .wr_en(fifo_wr_en), .wr_data(fifo_wr_data),
       .wr_free(fifo_wr_free),
-      .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_en(fifo_rd_en), .rd_data(fifo_rd_data),
+      .rd_clk(sys_clk), .rd_rst(rst), .rd_en(fifo_rd_en), .rd_data(fifo_rd_data),
       .rd_empty(fifo_rd_empty));
 
     capture_channel u_channel (
-      .clk(sys_clk), .rst(sys_rst), .pix_rst(pix_rst),
+      .clk(sys_clk), .rst(rst), .pix_rst(pix_rst),
       .fifo_rd_en(fifo_rd_en), .fifo_rd_data(fifo_rd_data), .fifo_rd_empty(fifo_rd_empty),
       .records_gray(records_gray),
       .word(camera_word[c]), .ahead_count(ahead_count[c]), .record_ready(record_ready[c]),
@@ -133,7 +138,7 @@ module capture_top #(
   logic [31:0] writer_data;
 
   capture_writer u_writer (
-    .clk(sys_clk), .rst(sys_rst),
+    .clk(sys_clk), .rst(rst),
     .word(camera_word), .ahead_count(ahead_count), .record_ready(record_ready),
     .reset_due(reset_due), .word_pop(word_pop), .record_done(record_done), .abort(abort),
     .dropped_valid(dropped_valid), .dropped_camera(dropped_camera), .dropped_lines(dropped_lines),
@@ -172,7 +177,7 @@ module capture_top #(
   logic        chunk_sent;
 
   capture_slots #(.TICK_CYCLES(TICK_CYCLES), .TIMEOUT_TICKS(TIMEOUT_TICKS)) u_slots (
-    .clk(sys_clk), .rst(sys_rst),
+    .clk(sys_clk), .rst(sys_rst[5]),
     .start_req(start_req), .start_camera(start_camera), .start_y(start_y),
     .start_words(start_words), .start_lines(start_lines),
     .start_done(start_done), .start_ok(start_ok), .start_slot(start_slot),
@@ -188,7 +193,7 @@ module capture_top #(
     .read_size(read_size), .skipped(skipped));
 
   capture_regs u_regs (
-    .clk(sys_clk), .rst(sys_rst),
+    .clk(sys_clk), .rst(sys_rst[4]), .camera_rst(sys_rst[3:0]),
     .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_error(reg_error),
     .exchange_request(exchange_request), .exchange_ack(exchange_ack),
@@ -209,7 +214,7 @@ module capture_top #(
   logic [31:0] rd_data;
 
   capture_reader u_reader (
-    .clk(sys_clk), .rst(sys_rst),
+    .clk(sys_clk), .rst(rst),
     .chunk_request_valid(chunk_request_valid), .chunk_request_ready(chunk_request_ready),
     .chunk_request_camera(chunk_request_camera), .chunk_request_slot(chunk_request_slot),
     .chunk_request_window(chunk_request_window), .chunk_request_first(chunk_request_first),
@@ -251,7 +256,7 @@ module capture_top #(
     burst_done  <= 1'b0;
     read_grant  <= 1'b0;
 
-    if (sys_rst) begin
+    if (rst) begin
       arbiter_state <= A_PICK;
       read_turn     <= 1'b0;
       writes        <= '0;
@@ -307,7 +312,7 @@ module capture_top #(
   end
 
   sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES)) u_sdram (
-    .sys_clk(sys_clk), .sys_rst(sys_rst),
+    .sys_clk(sys_clk), .sys_rst(sys_rst[6]),
     .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_write(cmd_write),
     .cmd_addr(cmd_addr), .cmd_length(cmd_length),
     .wr_take(wr_take), .wr_data(writer_data),

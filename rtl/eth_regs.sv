@@ -1,6 +1,8 @@
 module eth_regs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        device_rst,
+  input  logic        result_rst,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -143,15 +145,9 @@ module eth_regs (
     reg_error <= !decoded || refused;
 
     if (rst) begin
-      device_mac    <= '0;
-      device_ip     <= 32'hC0A8_010A;
-      result_mac    <= '0;
-      result_ip     <= '0;
-      result_port   <= 16'h5245;
-      result_enable <= '0;
-      domain_reset  <= '0;
-      reset_timer   <= '0;
-      reg_ack       <= 1'b0;
+      domain_reset <= '0;
+      reset_timer  <= '0;
+      reg_ack      <= 1'b0;
     end else begin
       if (reset_timer != '0) begin
         reset_timer <= reset_timer - 5'd1;
@@ -161,14 +157,6 @@ module eth_regs (
       end
       domain_reset[3] <= sys_reset_request;
 
-      if (store[6'h04]) device_mac[47:32] <= access_wdata[15:0];
-      if (store[6'h05]) device_mac[31:0]  <= access_wdata;
-      if (store[6'h06]) device_ip         <= access_wdata;
-      if (store[6'h08]) result_mac[47:32] <= access_wdata[15:0];
-      if (store[6'h09]) result_mac[31:0]  <= access_wdata;
-      if (store[6'h0A]) result_ip         <= access_wdata;
-      if (store[6'h0B]) result_port       <= access_wdata[15:0];
-      if (store[6'h0C]) result_enable     <= access_wdata[3:0];
       if (store[6'h10]) begin
         domain_reset[7:4] <= access_wdata[7:4];
         domain_reset[2:0] <= access_wdata[2:0];
@@ -176,5 +164,30 @@ module eth_regs (
       end
     end
   end
+
+  // addresses
+  always_ff @(posedge clk)
+    if (device_rst) begin
+      device_mac <= '0;
+      device_ip  <= 32'hC0A8_010A;
+    end else begin
+      if (store[6'h04]) device_mac[47:32] <= access_wdata[15:0];
+      if (store[6'h05]) device_mac[31:0]  <= access_wdata;
+      if (store[6'h06]) device_ip         <= access_wdata;
+    end
+
+  always_ff @(posedge clk)
+    if (result_rst) begin
+      result_mac    <= '0;
+      result_ip     <= '0;
+      result_port   <= 16'h5245;
+      result_enable <= '0;
+    end else begin
+      if (store[6'h08]) result_mac[47:32] <= access_wdata[15:0];
+      if (store[6'h09]) result_mac[31:0]  <= access_wdata;
+      if (store[6'h0A]) result_ip         <= access_wdata;
+      if (store[6'h0B]) result_port       <= access_wdata[15:0];
+      if (store[6'h0C]) result_enable     <= access_wdata[3:0];
+    end
 
 endmodule

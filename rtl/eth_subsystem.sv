@@ -1,6 +1,8 @@
 module eth_subsystem (
+  // equal copies of the sys_clk reset: register file counters and access
+  // (0), device address (1), result address (2), everything else (3)
   input  logic             sys_clk,
-  input  logic             sys_rst,
+  input  logic [3:0]       sys_rst,
 
   output logic             rgmii_txc,
   output logic [3:0]       rgmii_txd,
@@ -88,6 +90,10 @@ module eth_subsystem (
   input  logic             pll_locked
 );
 
+  logic rst;
+
+  assign rst = sys_rst[3];
+
   // status levels into sys_clk
   logic [7:0] camera_status_pix;
   logic [7:0] camera_status;
@@ -114,7 +120,7 @@ module eth_subsystem (
   eth_rgmii_rx u_rx (
     .rgmii_rxc(rgmii_rxc), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
     .eth_rx_rst(eth_rx_rst), .eth_rx_clk(eth_rx_clk),
-    .sys_clk(sys_clk), .sys_rst(sys_rst),
+    .sys_clk(sys_clk), .sys_rst(rst),
     .rx_rd_en(rx_rd_en), .rx_rd_data(rx_rd_data), .rx_empty(rx_empty));
 
   logic [47:0] device_mac;
@@ -140,7 +146,7 @@ module eth_subsystem (
   logic [31:0] operation_data;
 
   eth_rx_parse u_parse (
-    .clk(sys_clk), .rst(sys_rst), .frame_rst(rx_rst_sys),
+    .clk(sys_clk), .rst(rst), .frame_rst(rx_rst_sys),
     .device_mac(device_mac), .device_ip(device_ip),
     .rx_rd_en(rx_rd_en), .rx_rd_data(rx_rd_data), .rx_empty(rx_empty),
     .frame_good(frame_good), .frame_bad(frame_bad),
@@ -184,7 +190,7 @@ module eth_subsystem (
   logic [31:0] response_word;
 
   regbus_engine u_engine (
-    .clk(sys_clk), .rst(sys_rst),
+    .clk(sys_clk), .rst(rst),
     .request_valid(request_valid), .request_taken(request_taken),
     .request_mac(request_mac), .request_ip(request_ip), .request_port(request_port),
     .request_length(request_length), .request_header(request_header),
@@ -259,7 +265,7 @@ module eth_subsystem (
   end
 
   eth_regs u_regs (
-    .clk(sys_clk), .rst(sys_rst),
+    .clk(sys_clk), .rst(sys_rst[0]), .device_rst(sys_rst[1]), .result_rst(sys_rst[2]),
     .reg_req(bus_req && to_local), .reg_write(bus_write), .reg_addr(bus_addr),
     .reg_wdata(bus_wdata), .reg_ack(local_ack), .reg_rdata(local_rdata),
     .reg_error(local_error),
@@ -273,7 +279,7 @@ module eth_subsystem (
     .mdc(mdc), .mdio_o(mdio_o), .mdio_oe(mdio_oe), .mdio_i(mdio_i), .phy_reset_n(phy_reset_n));
 
   reg_bridge u_pix_bridge (
-    .sys_clk(sys_clk), .sys_rst(sys_rst),
+    .sys_clk(sys_clk), .sys_rst(rst),
     .sys_req(bus_req && to_pix), .sys_write(bus_write), .sys_addr(bus_addr),
     .sys_wdata(bus_wdata), .sys_ready(pix_ready), .sys_ack(pix_ack),
     .sys_rdata(pix_rdata), .sys_error(pix_error),
@@ -283,7 +289,7 @@ module eth_subsystem (
     .dst_error(pix_reg_error));
 
   reg_bridge u_obj_bridge (
-    .sys_clk(sys_clk), .sys_rst(sys_rst),
+    .sys_clk(sys_clk), .sys_rst(rst),
     .sys_req(bus_req && to_obj), .sys_write(bus_write), .sys_addr(bus_addr),
     .sys_wdata(bus_wdata), .sys_ready(obj_ready), .sys_ack(obj_ack),
     .sys_rdata(obj_rdata), .sys_error(obj_error),
@@ -304,7 +310,7 @@ module eth_subsystem (
     .res_valid(res_valid), .res_data(res_data), .res_last(res_last), .res_ready(res_ready),
     .repeat_length(repeat_length),
     .pix_clk(pix_clk), .trig_count_web0(trig_count_web0), .trig_count_web1(trig_count_web1),
-    .sys_clk(sys_clk), .sys_rst(sys_rst), .obj_rst_sys(obj_rst_sys),
+    .sys_clk(sys_clk), .sys_rst(rst), .obj_rst_sys(obj_rst_sys),
     .camera_lost(camera_status[7:4]), .result_enable(result_enable),
     .result_pending(result_pending), .result_grant(result_grant),
     .result_camera(result_camera), .result_word_addr(result_word_addr),
@@ -315,7 +321,7 @@ module eth_subsystem (
   logic       tx_en;
 
   eth_tx u_tx (
-    .clk(sys_clk), .rst(sys_rst),
+    .clk(sys_clk), .rst(rst),
     .device_mac(device_mac), .device_ip(device_ip),
     .result_mac(result_mac), .result_ip(result_ip), .result_port(result_port),
     .result_pending(result_pending), .result_grant(result_grant),

@@ -333,8 +333,13 @@ module rmc_top #(
   wire [10:0] chunk_length;
   wire [31:0] chunk_word;
 
+  // more copies of the unit's sys_clk reset, one for each of its blocks
+  wire [2:0] eth_rst_more;
+
+  reset_copy #(.COPIES(3)) u_eth_rst_copy (.clk(sys_clk), .rst_in(sys_rst), .rst_out(eth_rst_more));
+
   eth_subsystem u_eth (
-    .sys_clk(sys_clk), .sys_rst(sys_rst_unit[0]),
+    .sys_clk(sys_clk), .sys_rst({eth_rst_more, sys_rst_unit[0]}),
     .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
     .rgmii_rxc(rgmii_rxc), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
     .eth_rx_clk(eth_rx_clk), .eth_rx_rst(eth_rx_rst),
@@ -381,11 +386,15 @@ module rmc_top #(
   ODDRX1F u_sdram_clk (.D0(1'b0), .D1(1'b1), .SCLK(sys_clk), .RST(1'b0), .Q(sdram_clk_early));
   DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(44)) u_sdram_clk_delay (.A(sdram_clk_early), .Z(sdram_clk));
 
+  wire [6:0] capture_rst_more;
+
+  reset_copy #(.COPIES(7)) u_capture_rst_copy (.clk(sys_clk), .rst_in(sys_rst), .rst_out(capture_rst_more));
+
   capture_top u_capture (
     .pix_clk(pix_clk), .pix_rst(pix_rst_unit[15]),
     .px_valid(capture_valid), .px_data(capture_data), .px_first(capture_first),
     .px_last(capture_last), .line_y(capture_y),
-    .sys_clk(sys_clk), .sys_rst(sys_rst_unit[1]),
+    .sys_clk(sys_clk), .sys_rst({capture_rst_more, sys_rst_unit[1]}),
     .reg_req(block6_req), .reg_write(block6_write), .reg_addr(block6_addr),
     .reg_wdata(block6_wdata), .reg_ack(block6_ack), .reg_rdata(block6_rdata),
     .reg_error(block6_error),

@@ -21,7 +21,7 @@ module tb_mdio;
   wire         mdio;
 
   eth_regs u_dut (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(rst), .device_rst(rst), .result_rst(rst),
     .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_error(reg_error),
     .cam_locked(4'h0), .cam_lost(4'h0), .pll_locked(1'b1),
