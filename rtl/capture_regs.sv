@@ -156,6 +156,7 @@ module capture_regs (
   logic        decoded_held;
   logic        pending_write;
   logic [1:0]  camera;
+  logic [1:0]  read_back_camera;
   logic        camera_ok;
   logic [11:0] unit_address;
   logic [31:0] data;
@@ -180,6 +181,11 @@ module capture_regs (
     end
   end
 
+  // a second copy of the camera for the read-back and check multiplexers
+  (* keep *) always_ff @(posedge clk)
+    if (reg_req)
+      read_back_camera <= reg_addr[13:12];
+
   // window bytes are width x lines x 3, at most 786,432
   assign new_area = 24'(new_width) * 24'(new_lines);
 
@@ -198,8 +204,8 @@ module capture_regs (
 
   // the camera's settings a cycle after the request, for the checks
   always_ff @(posedge clk) begin
-    camera_x0    <= x0[camera];
-    camera_width <= width[camera];
+    camera_x0    <= x0[read_back_camera];
+    camera_width <= width[read_back_camera];
   end
 
   assign data_width  = data[10:0];
@@ -271,14 +277,14 @@ module capture_regs (
 
       if (decoded_held && !pending_write)
         case (unit_address)
-          12'h000: reg_rdata <= 32'(enable[camera]);
-          12'h001: reg_rdata <= 32'(x0[camera]);
-          12'h002: reg_rdata <= 32'(width[camera]);
-          12'h003: reg_rdata <= 32'(lines[camera]);
-          12'h004: reg_rdata <= 32'(period[camera]);
+          12'h000: reg_rdata <= 32'(enable[read_back_camera]);
+          12'h001: reg_rdata <= 32'(x0[read_back_camera]);
+          12'h002: reg_rdata <= 32'(width[read_back_camera]);
+          12'h003: reg_rdata <= 32'(lines[read_back_camera]);
+          12'h004: reg_rdata <= 32'(period[read_back_camera]);
           12'h005: reg_rdata <= count_value;
           12'h006: reg_rdata <= count_value;
-          12'h007: reg_rdata <= 32'({9'd256 - lowest[camera], 3'b000});
+          12'h007: reg_rdata <= 32'({9'd256 - lowest[read_back_camera], 3'b000});
           12'h021: reg_rdata <= camera == 2'd0 ? count_value : '0;
           default:
             case (unit_address[11:3])
