@@ -44,7 +44,11 @@ Power-on sequence
 
 Every unit except the camera links and the encoder takes its reset through a
 flop of its own in ``rmc_top``, one edge after the synchronizer, so that the
-reset of a unit is routed within the unit's region. The camera links and the
+reset of a unit is routed within the unit's region. The Ethernet unit takes
+four such copies of ``sys_rst`` and the capture unit eight, each feeding one
+block (one camera each in block 6), because a single copy of either reaches
+several hundred flip-flops. The copies are equal in every cycle, so the blocks
+of a unit leave reset together. The camera links and the
 encoder take the synchronizer's output directly, because the phase between a
 link's ``pix_clk`` side and its camera clock reset decides which lines a relock
 loses.

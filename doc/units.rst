@@ -149,7 +149,9 @@ The capture readout ports (``chunk_*``, listed under ``capture_top``) connect it
 to capture. A chunk request
 is offered for one cycle and is dropped if ``chunk_request_ready`` is low.
 The unit keeps the MAC, IP and port of the request that capture took and
-sends every chunk there.
+sends every chunk there. Its ``sys_rst`` is four equal copies of the reset:
+the register file's counters and access logic in [0], the device address in
+[1], the result address in [2] and every other block in [3].
 Each block port is as below.
 
 =================== ====== ===== ==================================================
@@ -252,7 +254,10 @@ pix_clk, pix_rst            in     1     pixel clock and its reset
 px_valid, px_first, px_last in     4     each camera's ``camera_link`` stream
 px_data                     in     4x48  as ``camera_link``
 line_y                      in     4x16  as ``camera_link``
-sys_clk, sys_rst            in     1
+sys_clk                     in     1
+sys_rst                     in     8     equal copies of the reset: block 6 cameras 0 to 3
+                                         in [3:0], the rest of block 6, the slot manager,
+                                         ``sdram_ctrl`` and the other blocks in [7:4]
 reg_*                       in/out       block 6 register port, 16-bit address
 chunk_request_valid         in     1     a parsed chunk request, one cycle
 chunk_request_ready         out    1     the reader is idle and takes the request

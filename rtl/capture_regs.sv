@@ -157,6 +157,7 @@ module capture_regs (
   logic        pending_write;
   logic [1:0]  camera;
   logic [1:0]  read_back_camera;
+  logic [1:0]  window_camera;
   logic        camera_ok;
   logic [11:0] unit_address;
   logic [31:0] data;
@@ -172,7 +173,6 @@ module capture_regs (
     pending <= reg_req && !rst;
     if (reg_req) begin
       pending_write <= reg_write;
-      camera        <= reg_addr[13:12];
       camera_ok     <= reg_addr[15:14] == 2'd0;
       unit_address  <= reg_addr[11:0];
       data          <= reg_wdata;
@@ -181,10 +181,19 @@ module capture_regs (
     end
   end
 
-  // a second copy of the camera for the read-back and check multiplexers
+  // three copies of the camera, the second and third for the read-back
+  // multiplexer. All are kept, or synthesis merges them.
+  (* keep *) always_ff @(posedge clk)
+    if (reg_req)
+      camera <= reg_addr[13:12];
+
   (* keep *) always_ff @(posedge clk)
     if (reg_req)
       read_back_camera <= reg_addr[13:12];
+
+  (* keep *) always_ff @(posedge clk)
+    if (reg_req)
+      window_camera <= reg_addr[13:12];
 
   // window bytes are width x lines x 3, at most 786,432
   assign new_area = 24'(new_width) * 24'(new_lines);
@@ -204,8 +213,8 @@ module capture_regs (
 
   // the camera's settings a cycle after the request, for the checks
   always_ff @(posedge clk) begin
-    camera_x0    <= x0[read_back_camera];
-    camera_width <= width[read_back_camera];
+    camera_x0    <= x0[camera];
+    camera_width <= width[camera];
   end
 
   assign data_width  = data[10:0];
@@ -280,8 +289,8 @@ module capture_regs (
           12'h000: reg_rdata <= 32'(enable[read_back_camera]);
           12'h001: reg_rdata <= 32'(x0[read_back_camera]);
           12'h002: reg_rdata <= 32'(width[read_back_camera]);
-          12'h003: reg_rdata <= 32'(lines[read_back_camera]);
-          12'h004: reg_rdata <= 32'(period[read_back_camera]);
+          12'h003: reg_rdata <= 32'(lines[window_camera]);
+          12'h004: reg_rdata <= 32'(period[window_camera]);
           12'h005: reg_rdata <= count_value;
           12'h006: reg_rdata <= count_value;
           12'h007: reg_rdata <= 32'({9'd256 - lowest[read_back_camera], 3'b000});

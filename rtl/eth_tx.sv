@@ -258,8 +258,8 @@ module eth_tx (
         S_LOAD: begin
           header_left <= kind == KIND_RESULT || kind == KIND_ARP ? 6'd42 : 6'd54;
           word_addr   <= '0;
-          step       <= '0;
-          state      <= S_PREAMBLE;
+          step        <= '0;
+          state       <= S_PREAMBLE;
         end
 
         S_PREAMBLE: begin
@@ -359,10 +359,10 @@ module eth_tx (
   end
 
   // header register in slices of six bytes, each loaded and shifted by its
-  // own copies of the state decode. The copies act one cycle later than
-  // the state that set them, so a reset can still load or shift a slice,
-  // which is harmless because the header is always loaded again before it
-  // is sent.
+  // own copies of the state decode. The copies are registered from the
+  // next-state conditions, so they miss a reset that arrives in the load or
+  // shift cycle itself. A slice may then load or shift during a reset, which
+  // is harmless because the header is always loaded again before it is sent.
   localparam int SLICES = 9;
 
   logic [431:0]      arp_header;
