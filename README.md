@@ -103,8 +103,8 @@ camera, at a third above the unit's clock.
 | Labeler rate at the shortest line period | 480 obj_clk cycles a line | met, longest bench line 396 cycles (dense cases) | `make -C tests/unit/labeler test` at commit 9c17695 |
 | Matcher out of context | 100 MHz | met, 139.86 and 135.14 MHz | `runs/ooc-matcher.md`, commit 29ce67f |
 | Register read-back of 13 ports, register engine | 133, 167 MHz | met, 199.16 and 199.76 MHz; 185.43 and 184.23 MHz | `tests/unit/regbus/ooc.sh` |
-| Ethernet out of context | 167 MHz | not met: sys_clk 164.02 and 167.22 MHz, rgmii_rxc 145.14 and 156.42 MHz (receive FIFO write side) on seeds 1 and 2 | `runs/ooc-eth_subsystem.md`, commit f00ec6b |
-| Capture out of context | 133 and 167 MHz | pix_clk met at 158.4 and 160.4 MHz; sys_clk not met at 152.6 and 153.3 MHz | `runs/ooc-capture.md`, commit deef1c3 |
+| Ethernet out of context | 167 MHz | not met: sys_clk 162.34 and 161.26 MHz, rgmii_rxc 165.26 and 171.23 MHz on seeds 1 and 2 | `runs/ooc-eth_subsystem.md`, commit 1f5c342 |
+| Capture out of context | 133 and 167 MHz | pix_clk met at 156.2 and 158.6 MHz; sys_clk not met at 141.6 and 151.0 MHz (seeds 1 and 2, 152.6 and 153.3 MHz before the high-fanout changes) | `runs/ooc-capture.md`, commit 1f5c342 |
 | SDRAM controller out of context | 167 MHz | met, 269.69 and 262.88 MHz; 187.72 and 184.50 MHz with its I/O cells on the pins | `runs/ooc-sdram_ctrl.md` |
 | Flash engine and MDIO master out of context | 167 MHz | met, 180.86 and 187.23 MHz; 277.16 and 266.45 MHz | `runs/ooc-flash_ctrl.md` |
 | Flash image layout | as `doc/flash.rst` | checked by script on synthetic and ecppack images in CI; `make flash-image` of the real design not run, because it has not routed | `tests/test_flash_image.py` |
@@ -125,6 +125,10 @@ camera, at a third above the unit's clock.
   sums), in the left and centre of the device. There is therefore no routed
   Fmax, hold or clock-crossing figure for the design with capture, and the
   flash image of the real design was not built.
+- Synthesis merges equal flip-flops unless every one of them is kept, so a
+  registered copy whose original is not kept disappears without a message.
+  The first copy of block 6's access camera was lost this way. Copies are
+  therefore checked in the packed netlist (`runs/ooc-capture.md`).
 - The design exceeds the requirement's LUT estimate by 16% (60,078
   LUT-equivalents against 51,800) and its block RAM estimate by 76% (194
   against 110), with the causes by unit in `runs/unit-table.md`.

@@ -169,3 +169,73 @@ reported by nextpnr but not constrained, and the crossings of this unit (write
 FIFO pointers, the committed-record count, the settings exchange) have not
 been added to the bounds of `scripts/check_cdc.py`. Hold time was not
 checked. The unit has not been placed with the whole design.
+
+## High-fanout nets
+
+In the packed netlist of the whole design the unit's copy of `sys_rst`
+(`gen_channel[0].u_channel.rst` there) reached 819 sinks. Most are the reset
+inputs of block 6, whose settings, exchange registers and deepest levels take
+116 flip-flops a camera, then the slot manager (130) and `sdram_ctrl` (126).
+Out of context two more nets stood out: the pixel sides' resets, which
+synthesis had merged into one flip-flop with 400 sinks for the four cameras,
+and block 6's access camera with 166, which steers the read-back and check
+multiplexers.
+
+`sys_rst` of the unit is now eight equal copies, made in `rmc_top` next to
+the unit's existing copy, so every block leaves reset in the same cycle as
+before: block 6 by camera (four), the rest of block 6, the slot manager,
+`sdram_ctrl`, and the writer, reader, read sides and arbiter together. Block 6
+resets each camera's settings and exchange registers from that camera's copy.
+The pixel side's reset register is kept, so the four stay apart, and block 6
+holds three kept copies of the access camera, one for the checks, the counter
+table and the slot read, and two for the read-back of its fields. The first
+attempt kept only the new copy of the camera, and synthesis merged the
+original into it, because it merges equal flip-flops unless every one of them
+carries the attribute.
+
+No reset was dropped. The resets of block 6 give the specified register
+values, and the pixel side takes the settings word as it leaves reset, so
+their reset value is seen. The slot manager's resets are slot states and
+window counters. In `sdram_ctrl` the data and address output registers reach
+the pins, which the SDRAM bench checks for unknown values after reset.
+
+The capture bench (controller and part model) with a monitor of every output
+of the unit, including the SDRAM pins, gave a trace of 217,731 `sys_clk`
+cycles that is identical before (fb96d38) and after the change.
+
+Largest fanouts in the packed netlist of the unit (`tests/unit/capture/ooc.sh`
+synthesis, then `nextpnr-ecp5 --pack-only`), clocks left out:
+
+| Net | Before, fb96d38 | After, 1f5c342 |
+|---|---|---|
+| `sys_rst` | 824 | 8 copies, 24 to 129 each |
+| pixel side reset, four cameras | 400, one net | 100 each |
+| block 6 access camera, bit 1 | 166 | 86, with 89 and 72 on the read-back copies |
+| largest net of the unit | 824 | 149 (slot table read address, 148 before) |
+
+Out of context, `tests/unit/capture/ooc.sh 1` and `tests/unit/capture/ooc.sh 2`,
+and seeds 3 and 4 by the same nextpnr command on the same netlists (MHz):
+
+| Netlist | sys_clk, seeds 1 / 2 / 3 / 4 | pix_clk, seeds 1 / 2 / 3 / 4 |
+|---|---|---|
+| before, fb96d38 | 152.58 / 153.28 / 148.26 / 156.47 | 158.38 / 160.41 / 160.15 / 157.88 |
+| reset copies only, 723c34d | 153.26 / 157.18 / 144.80 / 154.13 | 166.64 / 163.93 / 162.23 / 154.32 |
+| after, 1f5c342 | 141.64 / 150.99 / 151.95 / 146.13 | 156.15 / 158.55 / 151.56 / 165.26 |
+
+sys_clk misses 167 MHz on every seed, before and after. The worst sys_clk
+paths of the after runs are the ones already named above: the chunk reader's
+plan of a request into the gone chunk number (seed 3), block 6's unit address
+through the refusal into the changed flag (seed 4, 5.36 of 6.84 ns routing)
+and, on seed 1, a channel's record count through the writer's camera choice
+into the writer's state enable (5.27 of 7.06 ns routing). None of them passes
+through a copy. The seeds spread by 8 to 12 MHz within each netlist. The mean
+of the four seeds is 152.6 MHz before, 152.3 MHz with the reset copies and
+147.7 MHz with the camera copies as well, which moved the placement but added
+no logic to these paths.
+
+The unit's synthesis went from 4,231 to 4,233 LUT4 and from 5,246 to 5,253
+flip-flops, and `rmc_top` holds seven more reset copies for it.
+
+Not run: the whole design was neither packed nor placed with the change, so
+the fanouts above are those of the unit alone. Hold time and the cross-domain
+paths were not checked.

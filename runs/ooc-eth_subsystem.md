@@ -335,3 +335,62 @@ The following were considered and not made.
 Not run: place and route of the unit before the change (the script did not
 elaborate at 96d1e81), seeds other than 1 and 2, and the top-level cases on
 this unit alone.
+
+## High-fanout nets
+
+In the packed netlist of the whole design the transmitter's state register,
+a decode of the reset and the transmitter's frame kind drove 474, 441 and 278
+sinks, and the router had to carry them through the crowded middle of the
+device. All three came from the 432-bit header register. Its load multiplexer
+took the load state and the ARP kind on every bit, and its enable combined
+the load and shift states with the reset. The descriptor multiplexer in front
+of it took the chunk bit of the kind on 204 sinks, and the unit's one copy of
+`sys_rst` reached 423 flip-flops, 310 of them in `eth_regs`.
+
+The header register is now nine slices of six bytes. Each slice has its own
+registered copies of the load state, the shift state and the ARP kind, taken
+from the next-state conditions, so the slices load and shift in the same
+cycles as the register did. A copy does not see a reset in its own cycle,
+which only lets a slice load or shift while the transmitter is in reset, and
+the header is always loaded again before it leaves. The descriptor takes the
+destination fields and the lengths from two further registered copies of the
+frame choice, loaded in the cycle that loads the kind. The unit's `sys_rst`
+is four equal copies, made in `rmc_top` next to the unit's existing copy: the
+register file's counters and access logic, the device address, the result
+address and every other block. All copies are kept, because synthesis merges
+equal flip-flops unless every one of them carries the attribute.
+
+The bring-up bench with a monitor of the transmitter's outputs (`tx_en`,
+`tx_byte`, the grants, the done strobes and the three word addresses) gave a
+trace of 17,777 cycles that is identical, cycle for cycle, before (fb96d38)
+and after the change, with ARP replies, responses, results, chunks and two
+resets of `sys_clk` in it.
+
+Largest fanouts in the packed netlist of the unit (`tests/unit/eth/ooc.sh`
+synthesis, then `nextpnr-ecp5 --pack-only`), clocks left out:
+
+| Net | Before, fb96d38 | After, 1f5c342 |
+|---|---|---|
+| transmitter load state | 480 | 9 copies, 42 to 54 each |
+| reset and state decode into the header enable | 441 | 9 enables, 48 each |
+| `sys_rst` | 423 | 129, 80, 100 and 110 |
+| transmitter ARP kind | 278 | 7 copies, 18 to 48 each |
+| transmitter chunk kind | 204 | 101 (descriptor copy) |
+| largest net of the unit | 480 | 129 (`sys_rst[0]` and `u_regs.access_addr[0]`) |
+
+Out of context, `tests/unit/eth/ooc.sh 1` and `tests/unit/eth/ooc.sh 2`:
+
+| Clock | Target | Before, seed 1 / 2 | After, seed 1 / 2 |
+|---|---|---|---|
+| sys_clk | 167 MHz | 152.21 / 149.97 MHz | 162.34 / 161.26 MHz |
+| rgmii_rxc | 167 MHz | 165.73 / 171.97 MHz | 165.26 / 171.23 MHz |
+| pix_clk | 133 MHz | 241.55 / 201.17 MHz | 210.30 / 218.67 MHz |
+| obj_clk | 100 MHz | 186.39 / 178.54 MHz | 170.10 / 189.68 MHz |
+
+The unit's synthesis went from 3,136 to 3,139 LUT4 and from 4,150 to 4,180
+flip-flops, and `rmc_top` holds three more reset copies for it. sys_clk still
+misses 167 MHz on both seeds, and rgmii_rxc on seed 1, as before the change.
+
+Not run: the whole design was neither packed nor placed with the change, so
+the fanouts above are those of the unit alone. Seeds other than 1 and 2, hold
+time and the cross-domain paths were not checked.
