@@ -236,6 +236,15 @@ no logic to these paths.
 The unit's synthesis went from 4,231 to 4,233 LUT4 and from 5,246 to 5,253
 flip-flops, and `rmc_top` holds seven more reset copies for it.
 
-Not run: the whole design was neither packed nor placed with the change, so
-the fanouts above are those of the unit alone. Hold time and the cross-domain
-paths were not checked.
+In the whole design (`make synth`, then `nextpnr-ecp5 --pack-only` with the
+board constraints, fb96d38 against 1f5c342) the nets of the unit above 150
+sinks were the unit's reset copy (819), the merged pixel-side reset (400) and
+both bits of the access camera (163 each). After the change the largest net
+in the unit has 137 sinks, a read address of the slot manager's tables, which
+the change did not touch. The unit table of `scripts/unit_table.py` counts
+the unit at 5,874 LUT-equivalents and 4,710 flip-flops against 5,831 and
+4,702 before. The whole design's cell counts are given in
+`runs/ooc-eth_subsystem.md`.
+
+Not run: the whole design was packed but not placed with the change. Hold
+time and the cross-domain paths were not checked.

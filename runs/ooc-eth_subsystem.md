@@ -339,7 +339,7 @@ this unit alone.
 ## High-fanout nets
 
 In the packed netlist of the whole design the transmitter's state register,
-a decode of the reset and the transmitter's frame kind drove 474, 441 and 278
+a decode of the reset and the transmitter's frame kind drove 474, 441 and 272
 sinks, and the router had to carry them through the crowded middle of the
 device. All three came from the 432-bit header register. Its load multiplexer
 took the load state and the ARP kind on every bit, and its enable combined
@@ -391,6 +391,18 @@ The unit's synthesis went from 3,136 to 3,139 LUT4 and from 4,150 to 4,180
 flip-flops, and `rmc_top` holds three more reset copies for it. sys_clk still
 misses 167 MHz on both seeds, and rgmii_rxc on seed 1, as before the change.
 
-Not run: the whole design was neither packed nor placed with the change, so
-the fanouts above are those of the unit alone. Seeds other than 1 and 2, hold
-time and the cross-domain paths were not checked.
+In the whole design (`make synth`, then `nextpnr-ecp5 --pack-only` with the
+board constraints, fb96d38 against 1f5c342) the nets of the unit above 150
+sinks were the load state (474), the header enable (441), the unit's reset
+copy (421 of its 422 sinks in the unit), the ARP kind (272) and the chunk
+kind (154 of 187). After the change the largest net in the unit has 128 sinks
+(`sys_rst_unit[0]`, the register file's counters and access). The unit table
+of `scripts/unit_table.py` counts the unit at 3,817 LUT-equivalents and 4,109
+flip-flops against 3,877 and 4,076 before. The design as a whole packs into
+62,191 TRELLIS_COMB and 55,512 TRELLIS_FF against 61,902 and 55,465, and the
+LUT differences lie mostly in units that this change did not touch (shading
+214 fewer, labeler 169 and register fanout 215 more), which points to abc's
+mapping of the whole netlist rather than to the change.
+
+Not run: the whole design was packed but not placed with the change. Seeds
+other than 1 and 2, hold time and the cross-domain paths were not checked.
