@@ -344,7 +344,7 @@ sinks, and the router had to carry them through the crowded middle of the
 device. All three came from the 432-bit header register. Its load multiplexer
 took the load state and the ARP kind on every bit, and its enable combined
 the load and shift states with the reset. The descriptor multiplexer in front
-of it took the chunk bit of the kind on 204 sinks, and the unit's one copy of
+of it took the chunk bit of the kind on 187 sinks, and the unit's one copy of
 `sys_rst` reached 421 sinks, about 310 of them in `eth_regs`.
 
 The header register is now nine slices of six bytes. Each slice has its own
