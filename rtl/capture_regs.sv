@@ -1,6 +1,7 @@
 module capture_regs (
   input  logic             clk,
   input  logic             rst,
+  input  logic [3:0]       camera_rst,
 
   input  logic             reg_req,
   input  logic             reg_write,
@@ -55,7 +56,7 @@ module capture_regs (
 
   for (genvar c = 0; c < 4; c++) begin : gen_exchange
     always_ff @(posedge clk)
-      if (rst) begin
+      if (camera_rst[c]) begin
         exchange_ack[c] <= 1'b0;
         settings[c]     <= {1'b1, 1'b0, 10'd0, 11'd128, 14'd2048, 16'd1000};
         lowest[c]       <= 9'd256;
@@ -155,6 +156,8 @@ module capture_regs (
   logic        decoded_held;
   logic        pending_write;
   logic [1:0]  camera;
+  logic [1:0]  read_back_camera;
+  logic [1:0]  window_camera;
   logic        camera_ok;
   logic [11:0] unit_address;
   logic [31:0] data;
@@ -170,7 +173,6 @@ module capture_regs (
     pending <= reg_req && !rst;
     if (reg_req) begin
       pending_write <= reg_write;
-      camera        <= reg_addr[13:12];
       camera_ok     <= reg_addr[15:14] == 2'd0;
       unit_address  <= reg_addr[11:0];
       data          <= reg_wdata;
@@ -178,6 +180,20 @@ module capture_regs (
       new_lines     <= reg_addr[11:0] == 12'h003 ? reg_wdata[13:0] : lines[reg_addr[13:12]];
     end
   end
+
+  // three copies of the camera, the second and third for the read-back
+  // multiplexer. All are kept, or synthesis merges them.
+  (* keep *) always_ff @(posedge clk)
+    if (reg_req)
+      camera <= reg_addr[13:12];
+
+  (* keep *) always_ff @(posedge clk)
+    if (reg_req)
+      read_back_camera <= reg_addr[13:12];
+
+  (* keep *) always_ff @(posedge clk)
+    if (reg_req)
+      window_camera <= reg_addr[13:12];
 
   // window bytes are width x lines x 3, at most 786,432
   assign new_area = 24'(new_width) * 24'(new_lines);
@@ -262,41 +278,27 @@ module capture_regs (
 
   always_comb
     for (int c = 0; c < 4; c++)
-      written[c] = step_check && !rst && decoded_held && pending_write && !refused
+      written[c] = step_check && !camera_rst[c] && decoded_held && pending_write && !refused
                 && settings_held && camera == 2'(c);
 
   always_ff @(posedge clk) begin
     reg_ack <= 1'b0;
 
-    if (rst) begin
-      enable <= '0;
-      x0     <= '0;
-      width  <= {4{11'd128}};
-      lines  <= {4{14'd2048}};
-      period <= {4{16'd1000}};
-    end else if (step_check) begin
+    if (!rst && step_check) begin
       reg_ack   <= 1'b1;
       reg_error <= !decoded_held || refused;
       reg_rdata <= '0;
 
-      if (decoded_held && pending_write && !refused) begin
-        if (field_held[0]) enable[camera] <= data[0];
-        if (field_held[1]) x0[camera] <= data[9:0];
-        if (field_held[2]) width[camera] <= data[10:0];
-        if (field_held[3]) lines[camera] <= data[13:0];
-        if (field_held[4]) period[camera] <= data[15:0];
-      end
-
       if (decoded_held && !pending_write)
         case (unit_address)
-          12'h000: reg_rdata <= 32'(enable[camera]);
-          12'h001: reg_rdata <= 32'(x0[camera]);
-          12'h002: reg_rdata <= 32'(width[camera]);
-          12'h003: reg_rdata <= 32'(lines[camera]);
-          12'h004: reg_rdata <= 32'(period[camera]);
+          12'h000: reg_rdata <= 32'(enable[read_back_camera]);
+          12'h001: reg_rdata <= 32'(x0[read_back_camera]);
+          12'h002: reg_rdata <= 32'(width[read_back_camera]);
+          12'h003: reg_rdata <= 32'(lines[window_camera]);
+          12'h004: reg_rdata <= 32'(period[window_camera]);
           12'h005: reg_rdata <= count_value;
           12'h006: reg_rdata <= count_value;
-          12'h007: reg_rdata <= 32'({9'd256 - lowest[camera], 3'b000});
+          12'h007: reg_rdata <= 32'({9'd256 - lowest[read_back_camera], 3'b000});
           12'h021: reg_rdata <= camera == 2'd0 ? count_value : '0;
           default:
             case (unit_address[11:3])
@@ -307,6 +309,24 @@ module capture_regs (
             endcase
         endcase
     end
+  end
+
+  // settings by camera
+  for (genvar c = 0; c < 4; c++) begin : gen_settings
+    always_ff @(posedge clk)
+      if (camera_rst[c]) begin
+        enable[c] <= 1'b0;
+        x0[c]     <= '0;
+        width[c]  <= 11'd128;
+        lines[c]  <= 14'd2048;
+        period[c] <= 16'd1000;
+      end else if (step_check && decoded_held && pending_write && !refused && camera == 2'(c)) begin
+        if (field_held[0]) enable[c] <= data[0];
+        if (field_held[1]) x0[c] <= data[9:0];
+        if (field_held[2]) width[c] <= data[10:0];
+        if (field_held[3]) lines[c] <= data[13:0];
+        if (field_held[4]) period[c] <= data[15:0];
+      end
   end
 
 endmodule
