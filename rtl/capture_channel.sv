@@ -62,17 +62,38 @@ module capture_channel (
   // records committed by the pixel side
   logic       pix_rst_sys;
   logic [9:0] records_sys_gray;
-  logic [9:0] records_seen;
   logic [9:0] records_used;
 
   cdc_sync u_pix_rst_sync (.clk(clk), .d(pix_rst), .q(pix_rst_sys));
   cdc_sync #(.WIDTH(10)) u_records_sync (.clk(clk), .d(records_gray), .q(records_sys_gray));
 
-  always_ff @(posedge clk)
-    for (int i = 0; i < 10; i++)
-      records_seen[i] <= ^(records_sys_gray >> i);
+  // record_ready is formed from the next values of the counts and of
+  // reset_due, so that the writer's choice starts from a register
+  logic [9:0] seen_next;
+  logic [9:0] used_next;
+  logic       reset_due_next;
 
-  assign record_ready = records_seen != records_used && !reset_due;
+  always_comb begin
+    for (int i = 0; i < 10; i++)
+      seen_next[i] = ^(records_sys_gray >> i);
+    if (rst || clear)
+      used_next = '0;
+    else if (record_done)
+      used_next = records_used + 10'd1;
+    else
+      used_next = records_used;
+    if (rst)
+      reset_due_next = 1'b0;
+    else if (pix_rst_sys)
+      reset_due_next = 1'b1;
+    else if (abort)
+      reset_due_next = 1'b0;
+    else
+      reset_due_next = reset_due;
+  end
+
+  always_ff @(posedge clk)
+    record_ready <= seen_next != used_next && !reset_due_next;
 
   // a pixel side reset stops the reads until the writer has ended the
   // camera's open window. The writer may finish a burst from the words read
@@ -90,10 +111,7 @@ module capture_channel (
       else if (abort)
         reset_due <= 1'b0;
       holding <= (abort || holding) && pix_rst_sys;
-      if (clear)
-        records_used <= '0;
-      else if (record_done)
-        records_used <= records_used + 10'd1;
+      records_used <= used_next;
     end
 
 endmodule

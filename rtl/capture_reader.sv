@@ -61,7 +61,7 @@ module capture_reader (
   logic [17:0] size_words;
   logic [16:0] last_chunk;
 
-  assign last_chunk = 17'((size_words - 18'd1) >> 8);
+
   logic        flagged;
   logic        stop;
   logic        gone_due;
@@ -131,6 +131,7 @@ module capture_reader (
         S_TAKE:
           if (take_done && take_ok) begin
             size_words <= take_size;
+            last_chunk <= 17'((take_size - 18'd1) >> 8);
             flagged    <= take_incomplete;
             state      <= S_PLAN;
           end else if (take_done) begin
