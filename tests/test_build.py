@@ -10,10 +10,9 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 BUILD = ROOT / "build"
 SEED = os.environ.get("RMC_SEED", "1")
 
-# The whole design places in about 25 minutes but has not routed in over an
-# hour of router1 or router2 on any seed, so a run past this limit is an
-# expected failure and a listed miss in the README, not a pass.
-PNR_LIMIT_S = int(os.environ.get("RMC_PNR_LIMIT_S", "3600"))
+# the whole design placed and routed in 31 to 36 minutes on seeds 1 and 2;
+# a run past this limit fails like any other error
+PNR_LIMIT_S = int(os.environ.get("RMC_PNR_LIMIT_S", "4500"))
 
 pytestmark = pytest.mark.xdist_group("build")
 
@@ -49,7 +48,7 @@ def test_place_route_and_pack():
     except subprocess.TimeoutExpired:
         log = BUILD / "pnr" / f"seed{SEED}" / "nextpnr.log"
         last = log.read_text().splitlines()[-1] if log.exists() else "no log"
-        pytest.xfail(f"place and route did not finish in {PNR_LIMIT_S} s, last step: {last}")
+        pytest.fail(f"place and route did not finish in {PNR_LIMIT_S} s, last step: {last}")
     assert result.returncode == 0, result.stdout[-4000:] + result.stderr[-4000:]
     bit = BUILD / "pnr" / f"seed{SEED}" / "rmc_top.bit"
     assert bit.stat().st_size > 1_000_000

@@ -19,6 +19,7 @@ The design is described in `doc/`:
 | `doc/budgets.rst` | derived rates, depths, widths and margins |
 | `doc/resets.rst` | resets of each clock domain, relock, power-up |
 | `doc/flash.rst` | flash layout and boot rule for the field upgrade |
+| `doc/floorplan.rst` | block RAM and multiplier sites of every camera |
 | `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
 | `doc/verification.rst` | reference model and testbench exchange files |
 
