@@ -273,7 +273,7 @@ chunk_window, chunk_number,
 chunk_status, chunk_flags
 chunk_length                out    11    data bytes, 0 for gone
 chunk_word_addr             in     8     word k of the chunk data
-chunk_word                  out    32    bytes 4k to 4k + 3, byte 4k in [31:24], one cycle
+chunk_word                  out    32    bytes 4k to 4k + 3, byte 4k in [31:24], two cycles
                                          after the address
 chunk_done                  in     1     the chunk frame has been sent
 sdram_*                     out/io       SDRAM pins except the clock

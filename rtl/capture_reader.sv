@@ -91,8 +91,14 @@ module capture_reader (
     if (rd_valid && fetching)
       buffer[{fetch_half, fetch_count[7:0]}] <= rd_data;
 
-  always_ff @(posedge clk)
-    chunk_word <= buffer[{present_half, chunk_word_addr}];
+  // the transmitter takes a word four cycles after addressing it, so the
+  // block ram output is registered once more before it crosses the device
+  logic [31:0] buffer_word;
+
+  always_ff @(posedge clk) begin
+    buffer_word <= buffer[{present_half, chunk_word_addr}];
+    chunk_word  <= buffer_word;
+  end
 
   assign fetch_offset = {next_fetch[9:0], 8'h00};
 

@@ -207,8 +207,7 @@ module tb_capture;
         chunk_flag_list.push_back(chunk_flags);
         for (int w = 0; w < (chunk_length + 3) / 4; w++) begin
           chunk_word_addr <= 8'(w);
-          @(posedge sys_clk);
-          @(posedge sys_clk);
+          repeat (3) @(posedge sys_clk);
           for (int b = 0; b < 4; b++)
           begin
             int at;
