@@ -287,8 +287,16 @@ module segment
 
   // fifo_free does not yet count the record in rec_data, and a run leaves two
   // places for the end and start of line records
-  assign room_header = fifo_free > 10'(rec_valid);
-  assign room_run    = fifo_free > (rec_valid ? 10'd3 : 10'd2);
+  // places above 0 to 3 as plain logic, since a compare in a carry chain
+  // sat on the pix_clk critical path
+  logic [3:0] free_above;
+
+  always_comb
+    for (int k = 0; k < 4; k++)
+      free_above[k] = fifo_free[9:2] != '0 || fifo_free[1:0] > 2'(k);
+
+  assign room_header = rec_valid ? free_above[1] : free_above[0];
+  assign room_run    = rec_valid ? free_above[3] : free_above[2];
 
   // pending is registered and a cycle late, which only delays a read
   always_comb begin
