@@ -76,15 +76,13 @@ module capture_channel (
   always_comb begin
     for (int i = 0; i < 10; i++)
       seen_next[i] = ^(records_sys_gray >> i);
-    if (rst || clear)
+    if (clear)
       used_next = '0;
     else if (record_done)
       used_next = records_used + 10'd1;
     else
       used_next = records_used;
-    if (rst)
-      reset_due_next = 1'b0;
-    else if (pix_rst_sys)
+    if (pix_rst_sys)
       reset_due_next = 1'b1;
     else if (abort)
       reset_due_next = 1'b0;
@@ -92,8 +90,13 @@ module capture_channel (
       reset_due_next = reset_due;
   end
 
+  // in reset both counts and reset_due clear, which leaves rst out of the
+  // compare
   always_ff @(posedge clk)
-    record_ready <= seen_next != used_next && !reset_due_next;
+    if (rst)
+      record_ready <= seen_next != '0;
+    else
+      record_ready <= seen_next != used_next && !reset_due_next;
 
   // a pixel side reset stops the reads until the writer has ended the
   // camera's open window. The writer may finish a burst from the words read

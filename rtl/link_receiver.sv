@@ -172,14 +172,28 @@ module link_receiver #(
   logic [7:0]   window_short;
   logic [7:0]   moving;
 
+  // the map takes a copy of the pass flags, so that the flags themselves stay
+  // next to their streak counters and the copy can sit at the map
+  logic [7:0] map_pass;
+
+  (* keep *) always_ff @(posedge clk)
+    for (int k = 0; k < 8; k++)
+      map_pass[k] <= !streak_clear && (lane_pass[k] || streak[k] == STREAK_END);
+
   always_ff @(posedge clk)
     for (int k = 0; k < 8; k++)
       if (state == RECORD || (state == SCAN && scan_phase && scan_lane[k]))
-        pass_map[k] <= {pass_map[k][TAPS-2:0], lane_pass[k]};
+        pass_map[k] <= {pass_map[k][TAPS-2:0], map_pass[k]};
 
   always_comb
     for (int k = 0; k < 8; k++)
       pass_head[k] = pass_map[k][TAPS-1];
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (map_pass !== lane_pass && !$isunknown(lane_pass))
+      $error("link_receiver: pass flag copy %b differs from %b", map_pass, lane_pass);
+`endif
 
   // one-hot lane select
   assign scan_bit = (pass_head & scan_lane) != 0;
