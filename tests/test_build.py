@@ -10,7 +10,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 BUILD = ROOT / "build"
 SEED = os.environ.get("RMC_SEED", "1")
 
-# the whole design placed and routed in 31 to 36 minutes on seeds 1 and 2;
+# the whole design placed and routed in 31 to 41 minutes on seeds 1 and 2;
 # a run past this limit fails like any other error
 PNR_LIMIT_S = int(os.environ.get("RMC_PNR_LIMIT_S", "4500"))
 

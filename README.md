@@ -65,10 +65,11 @@ calls `make ci`. The pytest files are:
 `make ci` ends with the line `N passed, N failed`; expected failures and skips
 are counted on the line before it. CI places and routes with
 `--timing-allow-fail`, so that the image is packed whatever its timing, and
-the release runs do not use that option. The whole design with capture has
-not routed within an hour in any run, so CI stops place and route after 60
-minutes (`RMC_PNR_LIMIT_S`) and reports that step as an expected failure; any
-other failure of the step fails CI.
+the release runs do not use that option. The whole design placed and routed
+in 31 to 41 minutes in every router1 run with the block sites of
+`flow/place_blocks.py` (`runs/pnr-r9-full.md`), so CI stops place
+and route after 75 minutes (`RMC_PNR_LIMIT_S`) and fails that step like any
+other error.
 
 ## Status
 
@@ -90,18 +91,18 @@ camera, at a third above the unit's clock.
 | LUT estimate of the requirements | 51,800 | not met: 39,712 LUT4, 8,707 CCU2C and 738 LUT RAM, 60,078 LUT-equivalents | `runs/unit-table.md`, commit 835f979 |
 | Block RAM estimate | 110 | not met: 194 of 208 | same |
 | Multipliers | 108 | met, 106 | same |
-| Design fits the device | 83,640 LUTs | placed on seeds 1, 2 and 3 at 61,947 TRELLIS_COMB (74%), 55,465 FF (66%) and 194 DP16KD (93%) with every unit; routed without capture at 69,510 TRELLIS_COMB (83%) | `runs/pnr-r8-full.md`, commit 835f979; `runs/pnr-r7-full.md`, commit ee32940 |
-| pix_clk in the whole design | 100 MHz | not met, 71.99 MHz (seed 1) and 78.76 MHz (seed 2) without capture; the register address fanout that limited both is changed since; the whole design with capture has no routed figure | `runs/pnr-r7-full.md`, runs `pnr_h1` and `pnr_h2` (heap placer, seeds 1 and 2) of the netlist of commit ee32940, without capture |
-| obj_clk | 75 MHz | met on seed 1, 77.17 MHz; not met on seed 2, 71.62 MHz | same |
-| sys_clk | 125 MHz | not met, 123.29 MHz (flash engine placed across the device) and 117.51 MHz (from the `sys_rst` register); `programn` now crosses the device in two flops and every unit has its own reset flop, with no routed figure | same |
-| cam_clk | 140 MHz | met, 152.77 to 174.34 MHz and 149.34 to 193.39 MHz | same |
-| rgmii_rxc | 125 MHz | met, 143.78 and 151.10 MHz | same |
+| Design fits the device | 83,640 LUTs | met: placed and routed on seeds 1 and 2 at 62,415 TRELLIS_COMB (74%), 55,793 FF (66%), 194 DP16KD (93%) and 106 MULT18X18D | `runs/pnr-r9-full.md`, runs `t1` and `t2` (seeds 1 and 2) of commit 5f0118e |
+| pix_clk in the whole design | 100 MHz | met on seed 1, 105.78 MHz; not met on seed 2, 92.46 MHz (segmentation queue pop, known issues) | `runs/pnr-r9-full.md`, runs `t1` and `t2` (seeds 1 and 2) of commit 5f0118e |
+| obj_clk | 75 MHz | met, 85.80 and 85.94 MHz | same |
+| sys_clk | 125 MHz | not met, 114.96 and 110.86 MHz (capture writer, known issues) | same |
+| cam_clk | 140 MHz | met, 164.64 to 192.75 MHz and 153.92 to 183.76 MHz | same |
+| rgmii_rxc | 125 MHz | met, 156.23 and 152.98 MHz | same |
 | Hold | no violation | met, none reported on either seed | same |
-| Clock crossings, routed delay within the shorter period | every crossing between named clocks | met on seed 1 (longest sys_clk to pix_clk 7.78 ns against 8.00 ns); not met on seed 2, sys_clk to pix_clk 8.65 ns | same, `scripts/check_cdc.py` |
-| Whole design with capture routed | all clocks, two seeds | not met: placed on seeds 1, 2 and 3 in 21 to 25 minutes; router1 left 208,992, 180,479 and 203,728 of 292,000 arcs after 40 minutes and then cleared 15 to 30 arcs a second; router2 on seeds 1 and 2 stopped improving at about 38,000 overused wires | `runs/pnr-r8-full.md`, commit 835f979 (CI run, `pnr_f2`, `pnr_f3`, `pnr_r2s1`, `pnr_r2s2`) |
+| Clock crossings, routed delay within the shorter period | every crossing between named clocks | met on both seeds, longest sys_clk to pix_clk 5.76 and 6.57 ns against 8.00 ns | same, `scripts/check_cdc.py` |
+| Whole design with capture routed | all clocks, two seeds | routed in every router1 run since the block sites of `flow/place_blocks.py` (12 runs on seeds 1 and 2 and the CI run, 31 to 41 minutes each); clocks as above | `runs/pnr-r9-full.md`, runs `t1` and `t2` (seeds 1 and 2) of commit 5f0118e; earlier runs in the same record |
 | Camera link out of context | 187 and 133 MHz | met, cam_clk 208.81 and 225.84 MHz, pix_clk 158.48 and 150.53 MHz on seeds 1 and 2 | `runs/ooc-camera_link.md`, commit edee134 |
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 167.2 (164.6 on seed 2), 169.1 MHz | `runs/ooc-*.md` |
-| Labeler out of context | 100 MHz | met, 110.96 and 105.91 MHz on seeds 1 and 2 | `runs/ooc-labeler.md`, commit 9c17695 |
+| Labeler out of context | 100 MHz | met, 100.05 and 106.45 MHz on seeds 1 and 2 after the registered clear and selects (110.96 and 105.91 MHz at 9c17695) | `runs/ooc-labeler.md`, commit c7140a1 |
 | Labeler rate at the shortest line period | 480 obj_clk cycles a line | met, longest bench line 396 cycles (dense cases) | `make -C tests/unit/labeler test` at commit 9c17695 |
 | Matcher out of context | 100 MHz | met, 139.86 and 135.14 MHz | `runs/ooc-matcher.md`, commit 29ce67f |
 | Register read-back of 13 ports, register engine | 133, 167 MHz | met, 199.16 and 199.76 MHz; 185.43 and 184.23 MHz | `tests/unit/regbus/ooc.sh` |
@@ -109,24 +110,35 @@ camera, at a third above the unit's clock.
 | Capture out of context | 133 and 167 MHz | pix_clk met at 156.2 and 158.6 MHz; sys_clk not met at 141.6 and 151.0 MHz (seeds 1 and 2, 152.6 and 153.3 MHz before the high-fanout changes) | `runs/ooc-capture.md`, commit 1f5c342 |
 | SDRAM controller out of context | 167 MHz | met, 269.69 and 262.88 MHz; 187.72 and 184.50 MHz with its I/O cells on the pins | `runs/ooc-sdram_ctrl.md` |
 | Flash engine and MDIO master out of context | 167 MHz | met, 180.86 and 187.23 MHz; 277.16 and 266.45 MHz | `runs/ooc-flash_ctrl.md` |
-| Flash image layout | as `doc/flash.rst` | checked by script on synthetic and ecppack images in CI; `make flash-image` of the real design not run, because it has not routed | `tests/test_flash_image.py` |
-| CI time | twenty minutes | not met: the run of `.ci/run` on a clean clone at 835f979 with an empty HOME took 2 h 28 min with the place and route limit then at 140 minutes, 271 passed and 2 failed (planted fault P7, whose anchor the labeler reduction had changed, fixed at 9088d62; place and route stopped at 8,400 s with 174,397 arcs left); the limit is back at 60 minutes as an expected failure, which puts CI at about 70 minutes as in the run at 5cba113; with the limit at 300 s (`RMC_PNR_LIMIT_S=300`) the run on a clean clone at bfea57f took 13 minutes 14 seconds, 272 passed, 0 failed, 4 skipped, place and route an expected failure and `r2_3_loss_flag` an unexpected pass | `.ci/run` at commits 835f979, bfea57f and 5cba113 |
+| Flash image layout | as `doc/flash.rst` | checked by script on synthetic and ecppack images in CI; `make flash-image` of the real design fails its check: the LPF makes every image compressed, and uncompressed the image (2,377,417 bytes) does not fit the 2 MiB upgrade slot (known issues) | `tests/test_flash_image.py`; `runs/pnr-r9-full.md`, run `t1` |
+| CI time | twenty minutes | not met: `.ci/run` on a clean clone of 5f0118e with an empty HOME took 46 minutes 51 seconds, 279 passed, 0 failed, 4 skipped, `r2_3_loss_flag` an unexpected pass; two other place and route runs shared the machine | `.ci/run` at commit 5f0118e |
 | Four seeds of the whole design, hold, netlist smoke test, coverage, four-state run | release runs | not run | |
 
 ## Known issues
 
-- The whole design does not route. At commit 835f979 it takes 74% of the
-  logic cells, 66% of the flip-flops and 93% of the block RAMs, and places on
-  three seeds in about 25 minutes, but router1 slows to 15 to 30 arcs a second
-  with about 180,000 of 292,000 arcs left after 40 minutes, and router2 stops
-  improving at about 38,000 overused wires (`runs/pnr-r8-full.md`). The
-  netlist without capture (commit ee32940, 83% of the logic cells) routed in
-  75 and 78 minutes. Router2's congestion map puts a third of the overuse in
-  the labelers (the four-way choice of 180-bit records before the execute
-  stage) and a fifth in the shading units (24 multipliers a camera and their
-  sums), in the left and centre of the device. There is therefore no routed
-  Fmax, hold or clock-crossing figure for the design with capture, and the
-  flash image of the real design was not built.
+- sys_clk misses 125 MHz in the whole design, 114.96 and 110.86 MHz on
+  seeds 1 and 2 at 5f0118e. The worst path on both runs from capture's
+  writer camera register through the slot manager's start test, the
+  channel's head-valid multiplexer and the burst request logic into the
+  writer's state enable, ten LUT levels with 6.5 to 6.8 ns of routing.
+  Capture misses its out-of-context target too, and its logic lies between
+  the four camera quarters, where router2 also left its last overused wires.
+  The writer's choice needs a pipeline stage, which changes its cycle
+  behaviour (`runs/pnr-r9-full.md`).
+- pix_clk misses 100 MHz on seed 2 of 5f0118e at 92.46 MHz, on the path from
+  the run FIFO's free count through its write accept and segmentation's
+  record checks into the queue pop and the line queue counts, 9.0 ns of its
+  10.82 ns in routing. Seed 1 meets it at 105.78 MHz.
+- cam_clk met on every seed of 5f0118e, but a pass-flag loop of camera 3's
+  link missed it on two earlier runs (135.24 and 136.59 MHz) when the pass
+  map drew the flag across the device. The map now takes a kept copy of the
+  flags; two seeds are all that show it.
+- `make flash-image` of the whole design does not give a valid factory
+  image. The LPF sets `SYSCONFIG COMPRESS_CONFIG=ON`, so ecppack compresses
+  every image whatever its options, and `scripts/check_flash_image.py`
+  rejects it. Uncompressed, the image is 2,377,417 bytes (the initial
+  contents of 194 block RAMs come on top of the 1,927,725 bytes the layout was
+  sized for), which does not fit the 2 MiB upgrade slot of `doc/flash.rst`.
 - Synthesis merges equal flip-flops unless every one of them is kept, so a
   registered copy whose original is not kept disappears without a message.
   The first copy of block 6's access camera was lost this way. Copies are
@@ -134,17 +146,12 @@ camera, at a third above the unit's clock.
 - The design exceeds the requirement's LUT estimate by 16% (60,078
   LUT-equivalents against 51,800) and its block RAM estimate by 76% (194
   against 110), with the causes by unit in `runs/unit-table.md`.
-- pix_clk missed at 71.99 MHz because synthesis had merged the address
-  registers of the thirteen register slices into one register that fed every
-  unit. The slices now load only with their own request; this has no routed
-  figure. sys_clk missed at 123.29 MHz on a net of the flash engine that
-  spans the device, which now reaches `programn` through two flops, also
-  without a routed figure.
-- Floorplan regions from `flow/floorplan.py` are not used: with them the
-  static placer did not leave its final strict legalisation in 10 to 12
-  minutes, and the heap placer could not place a cell
-  (`runs/pnr-r6-globals.md`). The heap placer without regions keeps each web's
-  cameras on its own side (`runs/pnr-r7-placement-heap.png`).
+- The floorplan fixes only the block RAM and multiplier sites
+  (`doc/floorplan.rst`). Rectangular regions from `flow/floorplan.py` are not
+  used: with them the static placer did not leave its final strict
+  legalisation in 10 to 12 minutes, and the heap placer could not place a
+  cell (`runs/pnr-r6-globals.md`). Capture, Ethernet and flash RAMs have no
+  fixed sites.
 - The full runs before `pnr_h1` had pix_clk and obj_clk on
   general routing, because nextpnr-ecp5 gave two of its eight fabric globals
   to PLL outputs that only reach I/O cells. RGMII TXC and the SDRAM clock now
@@ -165,16 +172,9 @@ camera, at a third above the unit's clock.
   carry from the slice before, and an unconnected LUT input reads 1). The SAT
   proof of `tests/test_carry_map.py` uses the Yosys model; nothing has been
   tried on a board.
-- Hold and the clock crossings were checked on the two routed runs, which
-  have no capture. On seed 2 the sys_clk to pix_clk crossing of the register
-  bridge was routed at 8.65 ns, over its 8.00 ns bound, so
-  `scripts/check_cdc.py` fails there. The capture crossings are in the
-  crossing table of `doc/specification.rst` and fall under the `pix_clk` and
-  `sys_clk` pairs that the script bounds, but no routed log of the design
-  with capture exists to check them on.
-- CI stops place and route after 60 minutes and reports it as an expected
-  failure, so the image is not packed in CI. CI takes over an hour against the
-  twenty minutes aimed at.
+- CI takes about 47 minutes on a clean clone (5f0118e), against the twenty
+  minutes aimed at, because synthesis and place and route of the whole design
+  alone take about 45 minutes; the rest of the tests run beside them.
 - `pytest -n N tests/test_top.py` without `--dist loadgroup` runs the session
   fixture in every worker, which builds the testbench and runs every case into
   the same folders at once, and cases then fail with empty outputs. `make ci`

@@ -104,6 +104,115 @@ and capture registers the field decode a cycle before the answer.
 The heap placer is kept: the static placer placed no faster once the sites
 were fixed, and missed cam_clk 0 on seed 2.
 
-`runs/pnr-r9-placement-x7.png` shows the placement of `x7` by camera (camera
-0 blue, 1 green, 2 red, 3 purple, Ethernet orange, capture brown, flash pink,
-other grey).
+## Long paths, step by step
+
+Each later netlist was synthesized by `make synth` at the commit named and
+placed and routed on seeds 1 and 2 with the flow of the Makefile (heap
+placer, block sites, router1). MHz of the clocks that missed at some step:
+
+| Runs | Commit | pix_clk | sys_clk | cam_clk, lowest | obj_clk | Time |
+|---|---|---|---|---|---|---|
+| `x7`, `x9` | 835f979 | 90.82, 87.18 | 97.94, 107.81 | 155.23 | 88.68, 90.69 | 31.5, 36.0 min |
+| `y1`, `y2` | 6733e13 | 96.72, 99.41 | 117.43, 106.99 | 136.59 (camera 3, seed 2) | 92.06, 91.17 | 33.6, 32.6 min |
+| `z1`, `z2` | 6c9509e | 108.55, 96.37 | 108.81, 113.88 | 147.36 | 89.86, 89.90 | 35.9, 40.4 min |
+| `w1`, `w2` | 2b879d6 | 100.22, 102.53 | 109.16, 115.96 | 135.24 (camera 3, seed 1) | 85.78, 87.68 | 38.2, 40.5 min |
+| `t1`, `t2` | 5f0118e | 105.78, 92.46 | 114.96, 110.86 | 153.92 | 85.80, 85.94 | 36.9, 35.2 min |
+
+Hold had no violation and `scripts/check_cdc.py` passed on every run.
+
+The worst paths and what was done at each step:
+
+- `y1`, `y2`, pix_clk: from the run FIFO's free count through the
+  segmentation's record checks into the queue pop and on through the 32-bit
+  carry chain of the segmented-line counter (10.34 and 10.06 ns). The
+  counter now takes the pop as its enable (2d95453).
+- `y1`, sys_clk: from the reader's window size through the last-chunk
+  subtraction, the compare and the increment into the gone chunk number
+  (8.52 ns). The last chunk is now loaded with the size (725ddfe).
+- `y2`, sys_clk: from a channel's used-record count through record_ready and
+  the writer's choice into its state (9.35 ns). record_ready is now a
+  register formed from the next counts (725ddfe).
+- `y2`, cam_clk of camera 3: a lane-pass enable placed at (122,2), across the
+  device from its flip-flop at (94,36), 6.57 ns of routing in two nets. Only
+  this seed showed it, and nothing was changed for it.
+- `z1`, sys_clk: from capture's chunk buffer (4.26 ns block RAM clock to
+  output) across the device into the transmitter's payload multiplexer
+  (9.19 ns). The transmitter takes a word four cycles after addressing it,
+  so the word is now registered once more (e5350d5).
+- `z1`, `z2`, pix_clk: from the run FIFO's free count through the room
+  compare, mapped to a carry chain, into the queue pop and the line queue
+  counts (9.21 and 10.38 ns, 8.9 ns of routing on seed 2). The room tests are
+  now plain logic (7f504a4).
+- `z2`, sys_clk: from the writer's camera register through its start and
+  end tests into the burst address enable (8.78 ns), not changed.
+- `w1`, cam_clk of camera 3: the same lane-pass loop as on `y2` (135.24
+  MHz). The pass map now shifts in a kept copy of the flags, so the flags stay
+  at their enable logic (5f0118e).
+- `w1`, sys_clk: from capture's channel reset through the used count into the
+  new record_ready register (9.16 ns). The reset now selects the compare's
+  reset value (5f0118e).
+
+The runs `w1` and `w2` of 2b879d6 (Ethernet and capture with copied resets
+and selects, labeler with registered clear and selects) had pix_clk at 100.22
+and 102.53 MHz, the first netlist to meet pix_clk on both seeds.
+
+## Final runs of 5f0118e
+
+`t1` and `t2` are the netlist of 5f0118e, which the CI run of that commit
+also placed and routed; its seed 1 came out the same as `t1` (sys_clk 114.96
+MHz, 1,103 s of routing against 1,119 s).
+
+```
+Info:          DP16KD:     194/    208    93%
+Info:      MULT18X18D:     106/    156    67%
+Info:      TRELLIS_FF:   55793/  83640    66%
+Info:    TRELLIS_COMB:   62415/  83640    74%
+Info:    TRELLIS_RAMW:     766/  10455     7%
+```
+
+| Clock | Target MHz | `t1` (seed 1) | `t2` (seed 2) |
+|---|---|---|---|
+| cam_clk 0 | 140 | 188.50 | 179.95 |
+| cam_clk 1 | 140 | 192.75 | 183.76 |
+| cam_clk 2 | 140 | 164.64 | 153.92 |
+| cam_clk 3 | 140 | 188.29 | 176.96 |
+| obj_clk | 75 | 85.80 | 85.94 |
+| pix_clk | 100 | 105.78 | 92.46, missed |
+| rgmii_rxc | 125 | 156.23 | 152.98 |
+| sys_clk | 125 | 114.96, missed | 110.86, missed |
+| hold violations | 0 | 0 | 0 |
+| longest crossing, sys_clk to pix_clk | 8.00 ns | 5.76 ns | 6.57 ns |
+| time, place and route | | 36 min 56 s | 35 min 12 s |
+
+Heap placement took 516 and 467 s, annealing 513 and 501 s, router1 1,119
+and 1,080 s. `scripts/check_cdc.py` passes on both.
+
+Remaining worst paths:
+
+- sys_clk, both seeds: from capture's writer camera register through the
+  slot manager's start test, the channel's head-valid multiplexer and the
+  burst request logic into the writer's state enable, ten LUT levels (8.70
+  and 9.02 ns, 6.5 to 6.8 ns of it routing). Capture's logic lies between
+  the four quarters (`runs/pnr-r9-placement-t1.png`), where its nets are
+  long. Out of context the unit reaches only 141 to 151 MHz
+  (`runs/ooc-capture.md`), so the writer's choice needs a pipeline stage,
+  which changes its cycle behaviour and was not made here.
+- pix_clk, seed 2: from the run FIFO's free count through its write accept,
+  the serializer's record checks and the queue pop into the line queue's end
+  count (10.82 ns, 9.0 ns of it routing). On seed 1 the same path meets
+  100 MHz at 9.45 ns.
+
+## Flash image
+
+`make flash-image BUILD=... SEED=1` on `t1` failed its check: the
+bitstream is compressed although the target packs without `--compress`,
+because the LPF sets `SYSCONFIG COMPRESS_CONFIG=ON`. Packed from the same
+configuration without that setting, the image is 2,377,417 bytes, which
+does not fit the 2 MiB upgrade slot of `doc/flash.rst`. The 1,927,725 bytes
+that the layout was sized for are those of a design with no block RAM; the
+whole design adds the initial contents of its 194 block RAMs (about 450,000
+bytes). Neither was changed here.
+
+`runs/pnr-r9-placement-x7.png` and `runs/pnr-r9-placement-t1.png` show the
+placements of `x7` and `t1` by camera (camera 0 blue, 1 green, 2 red, 3
+purple, Ethernet orange, capture brown, flash pink, other grey).
