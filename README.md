@@ -78,7 +78,7 @@ camera, at a third above the unit's clock.
 
 | Item | Target | State | Source |
 |---|---|---|---|
-| Whole chain against the bit-exact model, four cameras at full width, with capture readout, flash access and MDIO | bit for bit at every unit boundary, byte for byte on the wire | met on the 39 short top-level tests; `r2_3_loss_flag` passed but stays unsettled (known issues) | CI run at commit 835f979: every short top-level test passed, 4 long cases skipped, `r2_3_loss_flag` reported as an unexpected pass |
+| Whole chain against the bit-exact model, four cameras at full width, with capture readout, flash access and MDIO | bit for bit at every unit boundary, byte for byte on the wire | met on the 39 short top-level tests; `r2_3_loss_flag` passed but stays unsettled (known issues) | `.ci/run` on a clean clone at commit 5f0118e: every short top-level test passed, 4 long cases skipped, `r2_3_loss_flag` reported as an unexpected pass |
 | Long top-level cases | as above | `dr8_origin_step` and `r2_1_stripe_truncation` met at commit 29832cf, and again after the matcher, camera link and labeler reductions (29ce67f, 09f2522); `mdio_phy` (the full 10 ms PHY reset and 5 ms wait) met at commit d373f99 in 1,201 s and at 29ce67f; `cap_read_timeout` (140 ms) undecided on the RTL, stopped by the 1,800 s simulation limit on the capture branch | `runs/long-cases.md`; `RMC_LONG=1 pytest tests/test_top.py -k mdio_phy` |
 | Centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
 | Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there; the slot model predates the slot manager as built | `runs/murphi.md` |
