@@ -111,7 +111,7 @@ camera, at a third above the unit's clock.
 | SDRAM controller out of context | 167 MHz | met, 269.69 and 262.88 MHz; 187.72 and 184.50 MHz with its I/O cells on the pins | `runs/ooc-sdram_ctrl.md` |
 | Flash engine and MDIO master out of context | 167 MHz | met, 180.86 and 187.23 MHz; 277.16 and 266.45 MHz | `runs/ooc-flash_ctrl.md` |
 | Flash image layout | as `doc/flash.rst` | checked by script on synthetic and ecppack images in CI; `make flash-image` of the real design fails its check: the LPF makes every image compressed, and uncompressed the image (2,377,417 bytes) does not fit the 2 MiB upgrade slot (known issues) | `tests/test_flash_image.py`; `runs/pnr-r9-full.md`, run `t1` |
-| CI time | twenty minutes | not met: `.ci/run` on a clean clone of 5f0118e with an empty HOME took 46 minutes 51 seconds, 279 passed, 0 failed, 4 skipped, `r2_3_loss_flag` an unexpected pass; two other place and route runs shared the machine | `.ci/run` at commit 5f0118e |
+| CI time | twenty minutes | not met: `.ci/run` on a clean clone with an empty HOME took 50 minutes 8 seconds at 0e0fb21 (279 passed, 0 failed, 4 skipped, `r2_3_loss_flag` an unexpected pass) and 46 minutes 51 seconds at 5f0118e with two other place and route runs on the machine (the same counts) | `.ci/run` at commits 0e0fb21 and 5f0118e |
 | Four seeds of the whole design, hold, netlist smoke test, coverage, four-state run | release runs | not run | |
 
 ## Known issues
@@ -128,7 +128,9 @@ camera, at a third above the unit's clock.
 - pix_clk misses 100 MHz on seed 2 of 5f0118e at 92.46 MHz, on the path from
   the run FIFO's free count through its write accept and segmentation's
   record checks into the queue pop and the line queue counts, 9.0 ns of its
-  10.82 ns in routing. Seed 1 meets it at 105.78 MHz.
+  10.82 ns in routing. Seed 1 meets it at 105.78 MHz; in the CI run of
+  0e0fb21, the same RTL with another build identifier, seed 1 reached 99.19
+  MHz and sys_clk 114.82 MHz.
 - cam_clk met on every seed of 5f0118e, but a pass-flag loop of camera 3's
   link missed it on two earlier runs (135.24 and 136.59 MHz) when the pass
   map drew the flag across the device. The map now takes a kept copy of the
@@ -172,7 +174,7 @@ camera, at a third above the unit's clock.
   carry from the slice before, and an unconnected LUT input reads 1). The SAT
   proof of `tests/test_carry_map.py` uses the Yosys model; nothing has been
   tried on a board.
-- CI takes about 47 minutes on a clean clone (5f0118e), against the twenty
+- CI takes about 50 minutes on a clean clone (0e0fb21), against the twenty
   minutes aimed at, because synthesis and place and route of the whole design
   alone take about 45 minutes; the rest of the tests run beside them.
 - `pytest -n N tests/test_top.py` without `--dist loadgroup` runs the session
