@@ -219,24 +219,40 @@ come a phase delay d after those of ``sys_clk``. The clock pin and the other
 outputs use the same cell, I/O standard and die edge, so their clock-to-pad
 delays cancel in the command and write paths and only their skew is left.
 The read path leaves through the clock pin and returns on the data pins, so
-the whole clock-to-pad delay counts there.
+the whole clock-to-pad delay and the input buffer delay count there. Times are
+taken at the I/O cells, from the ``sys_clk`` edge at which a READ leaves its
+ODDRX1F, and the clock tree delay to the I/O cells is common to both ends.
 
-No part or board has been chosen. Every figure below is assumed.
+The I/O cell and buffer figures come from the Trellis timing database of
+speed grade 8, which nextpnr uses. It holds three values for each delay, and
+the budget takes the largest for a late path. It has no fast-process corner,
+so an early path takes 60% of the smallest value, which is assumed. No part or
+board has been chosen, and every other figure is assumed.
 
-========================================================== =============== =========
-Figure                                                     Value           Basis
-========================================================== =============== =========
-SDRAM access time from clock, CAS latency 3 (tAC)          5.4 ns max      assumed
-SDRAM output hold (tOH)                                    2.5 ns min      assumed
-SDRAM input setup (tIS, tDS)                               1.5 ns          assumed
-SDRAM input hold (tIH, tDH)                                0.8 ns          assumed
-SDRAM output to high impedance (tHZ)                       5.4 ns max      assumed
-ECP5 output register clock to pad, LVCMOS33 fast (tCO)     1.2 to 3.2 ns   assumed
-skew between any two SDRAM outputs, clock trees included   0.4 ns          assumed
-ECP5 input register setup and hold at the pad              0.5, 1.0 ns     assumed
-board trace, each way                                      0.5 ns          assumed
-trace mismatch between clock and any other line            0.1 ns          assumed
-========================================================== =============== =========
+=============================================== ================= ==========
+Figure                                          Value             Basis
+=============================================== ================= ==========
+SDRAM access time, CAS latency 3 (tAC)          5.4 ns max        assumed
+SDRAM output hold (tOH)                         2.5 ns min        assumed
+SDRAM input setup (tIS, tDS)                    1.5 ns            assumed
+SDRAM input hold (tIH, tDH)                     0.8 ns            assumed
+SDRAM output to high impedance (tHZ)            5.4 ns max        assumed
+ODDRX1F clock to output                         0.739 to 0.743 ns Trellis
+LVCMOS33 output buffer                          1.819 to 2.193 ns Trellis
+LVCMOS33 input buffer                           0.921 to 0.970 ns Trellis
+IDDRX1F setup and hold                          0.305, 0.197 ns   Trellis
+early-path delays                               60% of the least  assumed
+skew between any two SDRAM pins, trees included 0.4 ns            assumed
+board trace, each way                           0.5 ns            assumed
+trace mismatch, clock against any other line    0.1 ns            assumed
+DELAYG tap step                                 25 ps             assumed
+DELAYG insertion delay (i)                      not known
+=============================================== ================= ==========
+
+The clock-to-pad delay tCO of an output is 2.94 ns late and 1.54 ns early, and
+the input buffer delay is 0.97 ns late and 0.55 ns early. The buffer figures
+hold for the load at which the database was characterised, which it does not
+state, and the board trace figure is taken to cover the difference.
 
 The SDRAM figures are those of a 256 Mbit 8M x 32 part of speed grade -6 at
 CAS latency 3, also assumed, as are the cycle counts of the specification's
@@ -253,14 +269,14 @@ edge d later. Setup needs ``d - 0.4 - 0.1 >= 1.5``, so d >= 2.0 ns. Hold needs
 Read data
 ~~~~~~~~~
 
-Times are counted from the ``sys_clk`` edge at which a READ leaves its
-ODDRX1F. The SDRAM sees that clock edge at ``d + tCO + 0.5``. With CAS latency
-3 its data is valid at the FPGA pins from ``d + tCO + 1.0 + 16 + 5.4`` to
-``d + tCO + 1.0 + 24 + 2.5``. That is from d + 25.6 ns at the largest tCO to
-d + 28.7 ns at the smallest. The IDDRX1F takes the word on the fourth
-``sys_clk`` edge after the launch, at 32 ns. Setup needs
-``32 - (d + 25.6) - 0.4 >= 0.5``, so d <= 5.5 ns. Hold needs
-``d + 28.7 - 32 - 0.4 >= 1.0``, so d >= 4.7 ns.
+The SDRAM sees the clock edge that takes a READ at ``d + tCO + 0.5``. With CAS
+latency 3 its data is valid at the FPGA pins from ``d + tCO + 1.0 + 16 + 5.4``
+to ``d + tCO + 1.0 + 24 + 2.5``, and at the IDDRX1F one input buffer delay
+later. That is from d + 26.31 ns with the late figures to d + 29.59 ns with
+the early ones. The IDDRX1F takes the word on the fourth ``sys_clk`` edge
+after the launch, at 32 ns. Setup needs ``32 - (d + 26.31) - 0.4 >= 0.305``,
+so d <= 4.99 ns. Hold needs ``d + 29.59 - 32 - 0.4 >= 0.197``, so
+d >= 3.01 ns.
 
 Phase
 ~~~~~
@@ -269,19 +285,36 @@ Phase
 Path                           d min    d max
 ============================== ======== ========
 command, address, write data   2.0 ns   6.7 ns
-read data, fourth edge         4.7 ns   5.5 ns
-both                           4.7 ns   5.5 ns
+read data, fourth edge         3.01 ns  4.99 ns
+both                           3.01 ns  4.99 ns
 ============================== ======== ========
 
-The SDRAM clock is set to d = 5.1 ns, the middle of the read window: half a
-period (4.0 ns) from the inverted ODDRX1F and 44 taps of the DELAYG. The tap
-step (25 ps) and the DELAYG's own insertion delay are assumed, and the
-insertion delay adds to d in full. The margins at 5.1 ns are 0.4 ns of read
-setup, 0.4 ns of read hold, 3.1 ns of command setup and 1.6 ns of command
-hold. The read window is the narrow one, because the 2.0 ns spread of the
-assumed clock-to-pad delay enters it in full. Once the board and part are
-known, d moves in steps of one tap. If the read window no longer fits on the
-fourth edge, ``READ_DELAY`` moves the capture to another edge.
+The window is centred at d = 4.0 ns, which is the half period that the
+inverted ODDRX1F gives with no DELAYG tap. As built, ``rmc_top`` sets the
+DELAYG to 44 taps, so d = 5.1 ns + i. That was the middle of the first budget's
+read window, which assumed input setup and hold at the pad and left out the
+input buffer delay. With the database figures the read setup margin at the
+built value is -0.11 ns - i, negative for every insertion delay, so the SDRAM
+budget is not met as built.
+
+The fix is a DELAYG value of 0 (``DEL_VALUE`` of ``u_sdram_clk_delay``), which
+gives d = 4.0 ns + i:
+
+=============================== ============= =============
+Margin                          DEL_VALUE 44  DEL_VALUE 0
+=============================== ============= =============
+read setup                      -0.11 - i     0.99 - i
+read hold                       2.09 + i      0.99 + i
+command setup                   3.1 + i       2.0 + i
+command hold                    1.6 - i       2.7 - i
+=============================== ============= =============
+
+With no tap, every margin is positive while i stays below 0.99 ns. If the
+insertion delay turns out larger, the clock ODDRX1F is sent uninverted (D0 1,
+D1 0), so that d = i + 25 ps per tap, and the 127 taps reach the centre of
+the window for any i from 0.83 to 4.0 ns. Once the board and part are known,
+d moves in steps of one tap. If the read window no longer fits on the fourth
+edge, ``READ_DELAY`` moves the capture to another edge.
 
 A PLL output at the same phase was the first choice. It was dropped because
 nextpnr-ecp5 0.11 gives a PLL output that drives only I/O cells one of the
@@ -290,11 +323,13 @@ pixel, object, system and receive clocks that left two fabric clocks on
 general routing.
 
 The unit bench ran the controller at d = 5.2 ns, the PLL phase of the first
-choice, against a part model whose
-read data is unknown outside its valid window, with a return delay (tCO plus
-both board traces) of 2.2 ns and of 4.2 ns, and it must fail at d = 2.0 ns.
-It has no input setup, hold or skew of its own, so it checks the choice of
-capture edge and not the margins above.
+choice, against a part model whose read data is unknown outside its valid
+window, with a return delay (tCO plus both board traces) of 2.2 ns and of
+4.2 ns, and it must fail at d = 2.0 ns. It has no input setup, hold or skew of
+its own, so it checks the choice of capture edge and not the margins above.
+At d = 4.0 ns the valid windows of those two return delays are 27.6 to
+32.7 ns and 29.6 to 34.7 ns, both across the 32 ns edge, but the bench has
+not been run at that phase.
 
 Bus turnaround
 ~~~~~~~~~~~~~~
@@ -305,9 +340,9 @@ come on no sooner than six cycles (48 ns) after the last READ left its
 ODDRX1F, because PRECHARGE follows one cycle after it, ACTIVE three cycles
 later, the first WRITE three cycles after that, and the enables one cycle
 ahead of it. That read's data has left the pins by
-``d + tCO + 0.5 + 24 + tHZ + 0.5 = 38.8`` ns. A read after a write is taken
-three cycles after the precharge, so the SDRAM drives dq no sooner than eight
-cycles after the enables went off.
+``d + tCO + 0.5 + 24 + tHZ + 0.5``, 38.4 ns at the built phase and 37.3 ns
+with no tap. A read after a write is taken three cycles after the precharge,
+so the SDRAM drives dq no sooner than eight cycles after the enables went off.
 
 Efficiency
 ~~~~~~~~~~
@@ -453,3 +488,263 @@ EBR and no multiplier, pin or clock.
 The 166 I/O balls are the 72 legs of the 36 LVDS pairs, 57 for the SDRAM, 15
 for the PHY, 10 for encoders and triggers, 5 for the configuration flash and 7
 for the reference clock, reset, PROGRAMN and the status LEDs.
+
+Interface timing
+----------------
+
+nextpnr times no path through a pad, so every external interface is budgeted
+here by hand. Figures marked Trellis come from the Trellis timing database of
+speed grade 8, which nextpnr uses, and the largest of its three values is
+taken for a late path. The database has no delay line, clock tree or
+``USRMCLK`` figures. Every other figure is assumed, and an unknown delay is
+given as the range that keeps the margins positive. The SDRAM budget is in
+the SDRAM timing section above.
+
+Camera link
+~~~~~~~~~~~
+
+Each lane is sampled by an IDDRX2F on both edges of the 280 MHz edge clock,
+so one unit interval (UI) is 1.786 ns. The forwarded clock reaches the eight
+IDDRX2F of a camera through one edge clock of the bank, and each lane reaches
+its IDDRX2F through its own DELAYF. Training sets each lane's delay to the
+middle of its widest run of taps at which the lane shows the idle pattern, and
+the bit slip and word deskew take up whole bits and words. Every static offset
+between the clock and a lane is therefore removed lane by lane. This covers
+the camera's clock-to-data and lane-to-lane skew, the pair mismatch of board
+and cable, and the edge clock insertion delay, up to the specification's
+4 UI. What remains for the eye is what varies from bit to bit or changes after
+training.
+
+=============================================== ============ ==========
+Figure                                          Value        Basis
+=============================================== ============ ==========
+IDDRX2F setup and hold to the edge clock        0.284, 0.098 Trellis
+                                                ns
+edge clock minimum pulse width                  1.25 ns      Trellis
+LVDS input buffer, every lane and the clock     0.437 ns     Trellis
+DELAYF tap step                                 25 ps        assumed
+camera data jitter against its clock, pk-pk     0.25 ns      assumed
+duty-cycle distortion of the forwarded clock    0.10 ns      assumed
+intersymbol interference of cable and board     0.10 ns      assumed
+edge clock jitter added in the device           0.10 ns      assumed
+drift of a lane against the clock after         0.10 ns      assumed
+training, either way
+=============================================== ============ ==========
+
+================================================= ==========
+Eye                                               Width
+================================================= ==========
+unit interval                                     1.786 ns
+less jitter, distortion, interference             1.236 ns
+less the IDDRX2F aperture (0.382 ns)              0.854 ns
+================================================= ==========
+
+The eye at the sampler is 0.854 ns, 34 taps. The 127 steps of the DELAYF span
+3.18 ns (1.78 UI, 71.4 taps a UI), so for any phase of the lane one whole
+window lies inside the scan as long as the window is at most
+128 - 71.4 = 56 taps (1.40 ns). A wider eye can be cut at both ends of the
+scan, and the centre found is then off by at most a quarter of its excess
+over 56 taps, about 4 taps for a perfect eye, which such an eye can spare.
+
+The scan needs, at each tap, 64 consecutive counted idle words on every lane
+(``STREAK``). The dwell at a tap lasts up to 1,024 word clocks
+(``DWELL_CYCLES``), longer than the 896-word shortest line period, so it
+always spans one blanking interval of at least 125 idle words, of which 66
+are needed (the first two idle words after a line are not counted). A lane
+whose widest window is shorter than 16 taps (``MIN_WINDOW``, 0.4 ns) sends
+training back to its start. The sweep of 128 taps takes at most
+128 x 1,040 word clocks, 0.95 ms, well inside the 20 ms relock limit.
+
+The delay is set to the middle of the window to within half a tap (12.5 ps).
+Each side then keeps 0.854 / 2 - 0.0125 - 0.10 = 0.31 ns. The edge clock's
+half period of 1.786 ns less 0.10 ns of distortion is 0.44 ns above the
+minimum pulse width.
+
+RGMII receive
+~~~~~~~~~~~~~
+
+The PHY adds the 2 ns clock delay on its receive side (RGMII-ID), and
+``eth_rgmii_rx`` takes ``rgmii_rxd`` and ``rgmii_rx_ctl`` straight into IDDRX1F
+cells clocked by ``rgmii_rxc`` from its PCLK pin over a primary clock network,
+with no delay on the data. No PHY is named, so the figures of RGMII version
+2.0 (Timing Specifics) are used.
+
+=============================================== ============ ==========
+Figure                                          Value        Basis
+=============================================== ============ ==========
+data valid before each RXC edge at the          1.0 ns       RGMII 2.0,
+receiver, delay added by the source (TsetupR)                TsetupR
+data valid after each RXC edge (TholdR)         1.0 ns       RGMII 2.0
+LVCMOS25 input buffer                           0.826 to     Trellis
+                                                0.876 ns
+IDDRX1F setup and hold                          0.305, 0.197 Trellis
+                                                ns
+input buffer spread between two pins            0.05 ns      assumed
+primary clock insertion, RXC pad buffer to the  T, not known
+IDDRX1F
+=============================================== ============ ==========
+
+The data and the clock pass the same input buffer, so the clock reaches the
+IDDRX1F T later than at the pins, relative to the data. Setup keeps
+1.0 + T - 0.305 - 0.05 = 0.645 ns + T, and hold keeps
+1.0 - T - 0.197 - 0.05 = 0.753 ns - T. Hold is positive only while T is below
+0.75 ns. The centred receive interfaces of the ECP5 and ECP5-5G High-Speed I/O
+Interface technical note put a DELAYG in ``SCLK_CENTERED`` mode on each data
+input to match this insertion, so T is expected to exceed 0.75 ns, and the
+receive budget is not met as built.
+
+The fix is one DELAYG with ``DEL_MODE("SCLK_CENTERED")`` on each of the five
+inputs in ``eth_rgmii_rx``, which nextpnr-ecp5 accepts. The data then arrive
+at the IDDRX1F delayed like the clock, and each side keeps about
+1.0 - 0.305 - 0.05 = 0.65 ns less the error of that match, which the database
+does not give.
+
+RGMII transmit
+~~~~~~~~~~~~~~
+
+The FPGA adds the 2 ns clock delay on the transmit side, so the PHY must have
+its own transmit clock delay off and its receive delay on. ``rgmii_txd`` and
+``rgmii_tx_ctl`` leave ODDRX1F cells on ``sys_clk``, and ``rgmii_txc`` leaves
+an ODDRX1F on ``sys_clk`` (high in the first half) through a DELAYG of 80 taps,
+all LVCMOS25 with fast slew in bank 6. The two paths differ by the DELAYG
+alone, so the clock follows each nibble by ``D = 80 x step + i``, where i is
+the DELAYG insertion delay.
+
+=============================================== ============ ==========
+Figure                                          Value        Basis
+=============================================== ============ ==========
+setup and hold at the PHY, delay added on the   1.0, 1.0 ns  RGMII 2.0
+board or by the source (TsetupR, TholdR)
+half period of ``sys_clk`` at the pins, after   3.9 ns       assumed
+0.1 ns of duty-cycle distortion
+skew between TXC and the data apart from the    0.15 ns      assumed
+DELAYG, clock tree and buffers
+trace mismatch on the board                     0.10 ns      assumed
+DELAYG tap step                                 25 ps        assumed
+DELAYG insertion delay (i)                      not known
+=============================================== ============ ==========
+
+Setup needs ``D - 0.25 >= 1.0`` and hold ``3.9 - D - 0.25 >= 1.0``, so D
+must lie between 1.25 and 2.65 ns. With 80 taps of 25 ps (2.0 ns) the margins
+are 0.75 ns + i of setup and 0.65 ns - i of hold, positive while i is below
+0.65 ns. A tap step 10% off moves the clock by 0.2 ns and leaves i below
+0.45 ns. Once i is known, ``DEL_VALUE`` of ``u_txc_delay`` drops by one tap
+for every 25 ps of it. If i is too large or too uncertain, the DELAYG is left
+out and the PHY's own transmit delay is turned on, and the FPGA then holds
+TXC within 0.25 ns of the data, inside the source skew of RGMII 2.0
+(TskewT, 0.5 ns either way).
+
+Configuration flash
+~~~~~~~~~~~~~~~~~~~
+
+``flash_ctrl`` drives the flash in SPI mode 0 at ``sys_clk`` / 4 (31.25 MHz),
+the clock high for two ``sys_clk`` cycles and low for two, against 50 MHz for
+the read command of common parts (assumed). The clock leaves a fabric
+flip-flop through ``USRMCLK`` to the configuration clock pin, with a delay u
+that neither the database nor nextpnr gives. Data to the flash changes at the
+``sys_clk`` edge that drives the clock low, and data from the flash is taken
+at the ``sys_clk`` edge in the middle of the high half, 24 ns after the
+edge that drove it low.
+
+=============================================== ============ ==========
+Figure                                          Value        Basis
+=============================================== ============ ==========
+flash input setup and hold                      2, 5 ns      assumed
+flash output valid after the falling edge       7 ns max     assumed
+flash output hold after the falling edge        0 ns min     assumed
+LVCMOS33 output buffer                          1.819 to     Trellis
+                                                2.193 ns
+LVCMOS33 input buffer                           0.921 to     Trellis
+                                                0.970 ns
+fabric routing between a pin and its flip-flop  0 to 3 ns    assumed
+board trace, each way                           0.5 ns       assumed
+``USRMCLK`` path, flip-flop to pin (u)          not known
+=============================================== ============ ==========
+
+================ =========================================== =================
+Check            Derivation                                  Margin
+================ =========================================== =================
+data out, setup  16 + u - (3 + 2.193) - 2                    8.8 ns + u
+data out, hold   32 + 0.6 x 1.819 - (16 + u) - 5             12.1 ns - u
+data in, setup   24 - (u + 7 + 1.0 + 0.970 + 3)              12.0 ns - u
+data in, hold    32 + u - 24 - 0.23                          7.8 ns + u
+================ =========================================== =================
+
+Every margin is positive while u is below 12.0 ns. At the 6 ns that the flash
+engine's description assumes, the least margin is 6.0 ns.
+
+Encoders
+~~~~~~~~
+
+Each of A and B passes a two-flop synchronizer on ``pix_clk`` (10 ns) and a
+filter that takes a level once four samples agree, so an input level must last
+five cycles (50 ns) to be taken. An edge of A and an edge of B are decoded in
+their order only when they are at least two cycles (20 ns) apart, and
+otherwise the decoder sees a step of two, which is neither forward nor reverse,
+and the count is lost.
+
+The line trigger falls every ``divider`` counts, and one line is 0.1 mm, so at
+15 m/s the encoder gives 150,000 x ``divider`` counts a second, with a count
+period of T. The encoder's phase error is assumed to be 45 electrical degrees
+and its duty-cycle error a quarter of a count, which brings an edge of A to
+within T / 2 of an edge of B and leaves each level at least 1.5 T long. Cable
+and RS-422 receivers are assumed to add 20 ns of skew between A and B and
+10 ns of pulse width distortion.
+
+================================= ================================ ==========
+Check                             Condition                        Bound
+================================= ================================ ==========
+A to B edge order                 T / 2 - 20 ns >= 20 ns           T >= 80 ns
+level length                      1.5 T - 10 ns >= 50 ns           T >= 40 ns
+================================= ================================ ==========
+
+T must be at least 80 ns, so the encoder may give at most 12.5 million counts a
+second, and ``divider`` must be at most 83 counts a line (1.2 um a count) at
+15 m/s. The input side has no other limit, and the Z input is not used.
+
+MDIO
+~~~~
+
+MDC is ``sys_clk`` / 64 (1.95 MHz, 512 ns, high for 256 ns). MDIO changes at
+the ``sys_clk`` edge that drives MDC low, and read data is taken from a
+two-flop synchronizer at the edge that drives MDC high, so it shows the pin as
+it was 488 to 496 ns after the previous rising edge was launched. MDC and MDIO
+leave fabric flip-flops through LVCMOS25 outputs (1.736 to 1.766 ns, Trellis)
+with 0 to 3 ns of routing each (assumed). IEEE 802.3 clause 22 asks for at
+most 2.5 MHz, 10 ns of setup and hold at the PHY, and PHY read data within
+0 to 300 ns of the rising MDC edge.
+
+================================= ================================ ==========
+Check                             Derivation                       Margin
+================================= ================================ ==========
+MDC period                        512 - 400                        112 ns
+MDIO setup at the PHY             256 - 3.1 - 10                   243 ns
+MDIO hold at the PHY              256 - 3.1 - 10                   243 ns
+read data, setup                  488 - (4.8 + 300 + 1.0 + 3.9)    178 ns
+read data, hold                   512 - 496 - 0.23                 15.8 ns
+================================= ================================ ==========
+
+The read data figure counts MDC out (4.8 ns), the PHY (300 ns), the board both
+ways (1.0 ns, assumed) and the input buffer with routing (3.9 ns).
+
+Margins
+~~~~~~~
+
+================= ======================== ====================== =====================================
+Interface         Tightest check           Margin                 State
+================= ======================== ====================== =====================================
+camera link       sampling point           0.31 ns each side      met on assumed camera and cable figures
+RGMII receive     hold at the IDDRX1F      0.753 ns - T           not met for T above 0.75 ns, expected;
+                                                                  fixed by DELAYG ``SCLK_CENTERED``
+RGMII transmit    hold at the PHY          0.65 ns - i            met while i is below 0.65 ns
+SDRAM read        setup at the IDDRX1F     -0.11 ns - i           not met as built; 0.99 ns - i with
+                                                                  ``DEL_VALUE`` 0
+SDRAM command     hold at the SDRAM        1.6 ns - i             met while i is below 1.6 ns
+flash             data in, setup           12.0 ns - u            met while u is below 12.0 ns
+encoders          A to B edge order        ``divider`` up to 83   met for 1.2 um a count or coarser
+MDIO              read data, hold          15.8 ns                met
+================= ======================== ====================== =====================================
+
+None of these margins has been measured. The RTL is unchanged by this
+budget, and the two fixes named above (the SDRAM clock DELAYG and the RGMII
+receive delays) are not yet made.

@@ -174,23 +174,14 @@ significant bit first, the turnaround (released for a read, 10 for a write) and
 runs only during a frame, staying low between frames. MDIO is released
 (``mdio_oe`` low) between frames and from the turnaround of a read.
 
-=============================== ========= ========= =============================================
-Quantity                        Design    Limit     Basis
-=============================== ========= ========= =============================================
-MDC period                      512 ns    400 ns    clause 22, 2.5 MHz at most
-MDIO setup before rising MDC    256 ns    10 ns     MDIO changes with the falling edge
-MDIO hold after rising MDC      256 ns    10 ns     as above
-PHY output after rising MDC     488 ns    300 ns    sampled 16 to 24 ns ahead of the next rising
-                                                    edge, through a two-flip-flop synchronizer
-=============================== ========= ========= =============================================
+MDIO changes with the falling edge of MDC. Read data is taken from a two-flop
+synchronizer at the ``sys_clk`` edge that drives MDC high, so it shows the pin
+as it was two to three cycles before that edge. The timing against clause 22
+is budgeted in Budgets, Interface timing.
 
-The read data is taken from the synchronizer at the ``sys_clk`` edge that
-drives MDC high, so it shows the pin as it was two to three cycles before that
-edge. The board's skew between MDC and MDIO is small against these margins and
-is not budgeted. ``phy_reset_n`` is low while ``sys_clk`` is in reset, for
-10 ms (1,250,000 cycles) after it and for 10 ms after a write of block 0,
-0x022 bit 0. Operations are refused for 5 ms (625,000 cycles) after each pulse.
-Both lengths are parameters of ``eth_mdio`` (``RESET_CYCLES``,
+``phy_reset_n`` is low while ``sys_clk`` is in reset, for 10 ms (1,250,000
+cycles) after it and for 10 ms after a write of block 0, 0x022 bit 0.
+Operations are refused for 5 ms (625,000 cycles) after each pulse. Both lengths are parameters of ``eth_mdio`` (``RESET_CYCLES``,
 ``WAIT_CYCLES``) that nothing overrides, and the unit bench runs at them.
 
 Transmit arbitration
