@@ -500,8 +500,8 @@ taken for a late path. The database has no delay line, clock tree or
 given as the range that keeps the margins positive. The SDRAM budget is in
 the SDRAM timing section above.
 
-Camera link
-~~~~~~~~~~~
+Camera link inputs
+~~~~~~~~~~~~~~~~~~
 
 Each lane is sampled by an IDDRX2F on both edges of the 280 MHz edge clock,
 so one unit interval (UI) is 1.786 ns. The forwarded clock reaches the eight
