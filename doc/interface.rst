@@ -130,6 +130,23 @@ session open against a request in flight    Order of arrival decides. A request 
 access to a domain in reset                 Completes at once with the error bit. The same holds for 8 cycles
                                             of its clock after the reset ends and for an access already on its
                                             way when the reset came.
+access in the first cycle after a           Completes with the error bit, as above.
+``pix_clk`` or ``obj_clk`` reset
+access in the first cycle after a camera    Camera registers (block 1) answer normally from ``pix_clk``, with
+domain reset                                the lanes shown untrained until training ends.
+datagram in the first cycle after a         A frame that began during the reset is lost with the receive
+``sys_clk`` reset                           FIFO's read side. The next one is taken. No session is open, so a
+                                            request is answered stale and a session open of any number is
+                                            accepted.
+flash access in the first cycle after a     The engine is busy with its status poll and JEDEC ID read, so a
+``sys_clk`` reset                           command is refused and a page buffer access fails with the error
+                                            bit. Status reads answer normally with bit 0 set.
+MDIO operation in the first cycle after a   Refused with the error bit, because the PHY reset pulse has begun.
+``sys_clk`` reset
+chunk request in the first cycle after a    Taken. Every slot reads free after the reset, so the request is
+``sys_clk`` reset                           answered gone.
+frame on the wire when an ``eth_rx_clk``    The receiver waits for the end of that frame, which is lost, and
+reset ends                                  takes the next one whole.
 domain reset written in a request           The reset starts when the write runs. Later operations of the same
                                             request to that domain fail with the error bit.
 ``sys_clk`` reset written in a request      Later operations of the same request run, and the reset starts when
@@ -142,10 +159,20 @@ page buffer access while the engine is busy Completes with the error bit. A writ
                                             returns 0.
 flash address, length or key written while  Taken by the next command. The running command keeps the address
 a command runs                              and length that it was accepted with.
+reconfigure command while a flash command   Refused with the error bit and status bit 1 like any command, and
+runs                                        the running command goes on.
 reconfigure command                         The response is sent first. Requests are handled for 10 ms more,
-                                            with every flash command refused, then PROGRAMN goes low.
+                                            with every flash command refused and page buffer accesses failing,
+                                            then PROGRAMN goes low. A ``sys_clk`` reset in these 10 ms cancels
+                                            the reconfiguration.
+key, address or length and a command in     Operations run one at a time, at least 8 ``sys_clk`` cycles apart,
+one request                                 so the command is checked against the key and address written
+                                            ahead of it.
 MDIO operation while busy, during the PHY   Refused with the error bit, nothing is sent.
 reset pulse or 5 ms after it
+MDIO operation and PHY reset in one         They run in request order and never in one cycle. An operation
+request                                     after the reset write is refused, one before it is cut short by it
+                                            as below.
 PHY reset written while a frame runs        The frame is cut short and the read data keeps its old value.
 camera registers (block 1) while the        Answer normally from ``pix_clk``, with the camera shown lost.
 camera domain is in reset
@@ -232,15 +259,32 @@ so a host never receives data of another window. The window number would have
 to wrap within the life of a datagram to defeat this, which takes 65,536
 windows, about 45 minutes at 24 repeats/s.
 
-The requests below meet on one slot, on the chunk reader or on the SDRAM.
+The slot manager applies one slot event at a time, in this order of
+precedence: window end, window start, release, chunk request, read time-out.
+Releases wait in a queue of 16 while ends and starts are applied. The
+requests below meet on one slot, on the chunk reader or on the SDRAM.
 
 =========================================== ================================================================
 Case                                        Outcome
 =========================================== ================================================================
-window start and chunk request on one slot  The start wins. The request finds the slot being written and is
-in one cycle                                answered gone.
-window start and release on one slot in     The start wins and the release is ignored, because the slot no
-one cycle                                   longer holds the window that it names.
+window start and chunk request on one slot  The start wins whenever it is pending before the request has been
+                                            applied, in the same cycle or while the request waits. If the
+                                            start takes that slot, the request finds it being written and is
+                                            answered gone.
+window start and release on one slot        The start wins, whether the release arrives in the same cycle or
+                                            waits in the release queue. If the start takes that slot, the
+                                            release is ignored, because the slot no longer holds the window
+                                            that it names.
+window end and chunk request or release on  The end is applied first, so the slot is ready when the request or
+one slot                                    release is applied to it.
+chunk request and read time-out on one slot The request is applied before the time-out sweep reaches the slot,
+                                            and it restarts the slot's time-out.
+window start while chunks are read          A slot being read is never taken. A chunk already fetched into the
+                                            chunk buffer is sent only while its slot is still held for the
+                                            reader, and is answered gone otherwise.
+slot read-back (block 6) while the slot     The read takes the slot manager's port for one cycle and the
+manager applies an event                    manager waits. It shows the slot as it was before an event whose
+                                            state write lands in the same cycle. The order is free.
 release or time-out while a request is      The chunk being sent completes. The next chunk of the request is
 served                                      sent gone if the slot no longer holds the window being read, and
                                             the request ends there.
