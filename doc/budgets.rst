@@ -748,3 +748,104 @@ MDIO              read data, hold          15.8 ns                met
 None of these margins has been measured. The RTL is unchanged by this
 budget, and the two fixes named above (the SDRAM clock DELAYG and the RGMII
 receive delays) are not yet made.
+
+Field upgrade
+-------------
+
+The spot-colour plane runs through segmentation, labeling and matching in every
+camera. Its cost in the design as built is the difference between the units
+synthesized for four planes and for three (``sh
+tests/unit/pixel/plane_cost.sh``, ``synth_ecp5 -nowidelut`` of each unit alone).
+The matcher already closes five result slots, one of them reserved for the
+spot colour, so its figure is the cost of the fifth slot, which the design
+already carries.
+
+=================== ========== ===== ===== ======== ===== ================================
+Unit, per camera    LUT-eq.    LUT4  FF    LUT RAM  EBR   Basis
+=================== ========== ===== ===== ======== ===== ================================
+segmentation        240        134   234   2        2     four planes against three
+labeler             25         9     34    0        1     four planes against three
+matcher             0          0     0     0        0     five slots built (the fifth
+                                                          slot is 5 LUT-eq.)
+hue window          about 160        90             0     estimate, not built
+=================== ========== ===== ===== ======== ===== ================================
+
+LUT-equivalents count a CCU2C as two and a LUT RAM as four. Segmentation gives
+each plane its threshold, run former, moment sums and a 32-run skid buffer,
+whose 65-bit runs take two EBR. The labeler shares its labels, merge table,
+moment records and divider among the planes, and a plane adds its prefetch
+ring, its line counts and 512 words of the line store. The hue window is not
+designed, and its figure assumes a window of three lower and three upper
+8-bit bounds on the separated values, 12 comparisons a pixel pair, with the
+bounds and two pipeline stages in flip-flops.
+
+The difference holds the plane index at two bits. A fifth plane widens it to
+three bits and the four-way plane choices of segmentation and the labeler to
+five-way ones, and widens the ink bus from 64 to 80 bits. That cost is not
+in the table.
+
+Four cameras add 1,060 LUT-equivalents, 1,072 flip-flops and 12 EBR by
+synthesis, and about 640 LUT-equivalents and 360 flip-flops more with the hue
+window, against the requirements' estimate of about 3,000 LUTs and a few
+block RAMs.
+
+==================== ============= ================ ============= ======= ====
+Resource             As built      Added            After         Device  Use
+==================== ============= ================ ============= ======= ====
+logic cells          62,415        about 1,700      about 64,100  83,640  77%
+flip-flops           55,793        about 1,430      about 57,200  83,640  68%
+EBR                  194           12               206           208     99%
+MULT18X18D           106           0                106           156     68%
+==================== ============= ================ ============= ======= ====
+
+The as-built figures are the packed cells of seed 1 at commit 5f0118e. The
+added logic is in LUT-equivalents, which nextpnr packs into about as many
+cells.
+
+Block RAM room
+~~~~~~~~~~~~~~
+
+The plane fits the block RAMs only with the line store addressed densely and
+with two EBR left over. The labeler's line store is addressed with the parity
+of the line above the plane and the run index. With a three-bit plane field in
+that place, five planes span 4,096 words and take 8 EBR instead of 5, and the
+plane needs 24 EBR in all, 10 more than the device has. The syntheses of a
+30-bit store give 4, 5 and 8 EBR at 2,048, 2,560 and 4,096 words.
+
+The floorplan is short as well. The front half-row of each camera holds 25 of
+its 26 sites, so the fifth plane's two skid EBR do not fit there and go to the
+labeler's half-row, which then holds 23 of 26. With the matcher rows below,
+the front half-row holds 23 and takes them itself.
+
+The memory plan for the upgrade is therefore:
+
+============================================== ========== ====================== ===========
+Change                                         EBR freed  Cost per camera        Needed
+============================================== ========== ====================== ===========
+line store addressed with the plane in the     3 a        none                   yes
+top bits, 2 x PLANES x 256 words dense         camera
+fifth skid buffer on the labeler RAM half-row  0          none                   yes, unless
+                                                                                 the matcher
+                                                                                 rows are
+                                                                                 made
+matcher result buffer back in LUT RAM          1 a        97 LUT-eq.             for room
+                                               camera
+matcher job table back in LUT RAM              1 a        43 LUT-eq., 90 FF      for room
+                                               camera
+labeler divider queue fields back in LUT RAM   4 a        up to 576 LUT-eq.      if a hue
+                                               camera                            table needs
+                                                                                 EBR
+shading tables in four EBR in pseudo dual-port 4 a        none in logic, but     no, needs
+mode                                           camera     table read-back while  review
+                                                          lines flow is lost
+============================================== ========== ====================== ===========
+
+The first row is required, and the second unless the matcher rows are made. The two matcher rows free 8 EBR for 560
+LUT-equivalents in all and leave the device at 198 of 208 EBR with the plane,
+which is the proposed plan. Their costs are those measured when the tables
+moved into block RAM (the matcher run record, commits dfe08b4 and d11f392). The
+divider queue cost is that of commit efd62ba, which also changed the prefetch
+ring, so it is an upper bound. A hue window built as a table lookup rather than
+as comparisons needs at least one EBR a camera, and then needs the divider
+queue row as well. The spot plane's runs share the labeler's budget of 256 runs
+and 512 labels a camera with the other four planes.
