@@ -382,13 +382,14 @@ module rmc_top #(
   assign mdio   = mdio_oe ? mdio_o : 1'bz;
   assign mdio_i = mdio;
 
-  // the sdram clock is sys_clk inverted and delayed by 44 taps, 5.1 ns in all.
+  // the sdram clock is sys_clk inverted, 4.0 ns plus the DELAYG's insertion
+  // delay, which centres the read window of the interface budget.
   // A PLL phase output would take a global of its own, and nextpnr hands
   // out the globals that can reach the fabric to such outputs first.
   wire sdram_clk_early;
 
   ODDRX1F u_sdram_clk (.D0(1'b0), .D1(1'b1), .SCLK(sys_clk), .RST(1'b0), .Q(sdram_clk_early));
-  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(44)) u_sdram_clk_delay (.A(sdram_clk_early), .Z(sdram_clk));
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) u_sdram_clk_delay (.A(sdram_clk_early), .Z(sdram_clk));
 
   wire [6:0] capture_rst_more;
 

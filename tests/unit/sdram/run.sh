@@ -3,7 +3,7 @@
 # Usage: tests/unit/sdram/run.sh [build dir]
 # The bench must pass at the chosen sdram clock phase with the shortest and
 # the longest assumed return delay (clock to pad and board, 2.2 and 4.2 ns),
-# and must fail with the clock 3.2 ns earlier, where the read capture falls
+# and must fail with the clock 2.0 ns earlier, where the read capture falls
 # outside the data, with the read return a cycle late, and without a reset,
 # where the outputs are unknown.
 set -e

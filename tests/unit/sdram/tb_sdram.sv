@@ -12,7 +12,7 @@ module tb_sdram #(
   integer capture_us;
 
   initial begin
-    if (!$value$plusargs("phase_ps=%d", phase_ps)) phase_ps = 5200;
+    if (!$value$plusargs("phase_ps=%d", phase_ps)) phase_ps = 4000;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("random_bursts=%d", random_bursts)) random_bursts = 400;
     if (!$value$plusargs("capture_us=%d", capture_us)) capture_us = 1000;
