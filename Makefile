@@ -97,10 +97,13 @@ model:
 capture-rate:
 	$(PYTHON) scripts/capture_rate.py --build $(BUILD)/capture-rate
 
-# full-size runs for a release
+# full-size runs for a release. nextpnr checks hold only within a clock, so
+# the crossings are left to scripts/check_cdc.py and the pins to the
+# interface budgets (doc/clocks.rst).
 seeds:
 	-$(MAKE) -k -j4 $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/rmc_top.bit)
-	$(PYTHON) scripts/timing_summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
+	$(PYTHON) scripts/timing_summary.py --hold-unchecked-crossings --hold-unchecked-pins \
+	  $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
 	$(PYTHON) scripts/check_cdc.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/nextpnr.log)
 
 release: lint synth seeds

@@ -2,10 +2,16 @@
 """Fmax of every clock against its target, and hold, from nextpnr-ecp5 run folders.
 
 Each folder holds report.json and nextpnr.log of one routed run. nextpnr 0.11
-prints "N Hold/min time violations" after its routed timing report when its
-analysis finds any, and nothing when it finds none, so the routed report must
-be present for the hold verdict to mean anything.
+prints "N Hold/min time violations" after its routed timing report when it
+finds any, and nothing when it finds none. It looks for them only between
+launch and capture on one clock net, and between clocks that it derives from
+one net through logic. Other pairs of clocks and the pins are never checked
+for hold, so the summary lists each such pair and fails the run unless
+--hold-unchecked-crossings (pairs of clocks) or --hold-unchecked-pins (paths
+to and from pins) accepts them. A pair derived through logic fails always,
+because nextpnr adds the delay of that logic with the wrong sign.
 """
+import argparse
 import json
 import pathlib
 import re
@@ -15,9 +21,49 @@ HOLD = re.compile(r"(\d+) Hold/min time violations")
 PROMOTED = re.compile(r"promoting clock net (\S+) to global network")
 GLOBAL = re.compile(r"routing clock net (\S+) using global \d+")
 ROUTED = re.compile(r"(Info|Warning): Max frequency for clock .*(PASS|FAIL)")
+EVENT = r"(?:posedge |negedge )?\S+?"
+PAIR_FMAX = re.compile(rf"Max frequency for\s+({EVENT})\s+-> ({EVENT})\s*: (-?[\d.]+) MHz \((PASS|FAIL) at")
+CROSSING = re.compile(r"Critical path report for cross-domain path '([^']+)' -> '([^']+)':")
+CLOCK_TO_CLOCK = re.compile(rf"Clock to clock delay ({EVENT})\s+-> ({EVENT})\s*: -?[\d.]+ ns")
 
 
-def summarise(folder):
+def clock_name(event):
+    return event.replace("posedge ", "").replace("negedge ", "").replace("$glbnet$", "").strip()
+
+
+def routed_section(text):
+    marks = [m.start() for m in re.finditer(r"Routing complete|Router2 time|Running router2", text)]
+    return text[marks[-1]:] if marks else ""
+
+
+def crossings(routed, errors, name):
+    """Return {(source, target): derived} of every cross-domain path report."""
+    pairs = {}
+    block = None
+    for line in routed.splitlines():
+        if "cross-domain path" in line:
+            match = CROSSING.search(line)
+            if not match:
+                errors.append(f"{name}: unparsed line: {line.strip()}")
+                block = None
+                continue
+            block = (clock_name(match.group(1)), clock_name(match.group(2)))
+            pairs.setdefault(block, False)
+        elif block and "clk-to-clk" in line:
+            pairs[block] = True
+        elif not line.strip() or line.startswith("Info: Critical path report"):
+            block = None
+    for line in routed.splitlines():
+        if "Clock to clock delay" in line:
+            match = CLOCK_TO_CLOCK.search(line)
+            if not match:
+                errors.append(f"{name}: unparsed line: {line.strip()}")
+                continue
+            pairs[(clock_name(match.group(1)), clock_name(match.group(2)))] = True
+    return pairs
+
+
+def summarise(folder, unchecked_crossings=False, unchecked_pins=False):
     """Return (rows, errors) of one run folder."""
     rows, errors = [], []
     report = folder / "report.json"
@@ -43,25 +89,62 @@ def summarise(folder):
     on_global = {name.replace("$glbnet$", "") for name in GLOBAL.findall(text)}
     for name in sorted(promoted - on_global):
         errors.append(f"{folder.name}: clock {name} was promoted but not routed on a global")
-    marks = [m.start() for m in re.finditer(r"Routing complete|Router2 time|Running router2", text)]
-    routed = text[marks[-1]:] if marks else ""
+
+    routed = routed_section(text)
     if not ROUTED.search(routed):
         errors.append(f"{log}: no routed timing report, hold not analysed")
-    else:
-        holds = [int(m.group(1)) for m in HOLD.finditer(routed)]
-        count = max(holds) if holds else 0
-        rows.append(f"| {folder.name} | hold | | {count} violations | {'pass' if not count else 'FAIL'} |")
-        if count:
-            errors.append(f"{folder.name}: {count} hold violations")
+        return rows, errors
+
+    # setup between clocks that nextpnr relates
+    for line in routed.splitlines():
+        if "Max frequency for" in line and "Max frequency for clock" not in line:
+            match = PAIR_FMAX.search(line)
+            if not match:
+                errors.append(f"{folder.name}: unparsed line: {line.strip()}")
+                continue
+            source, target = clock_name(match.group(1)), clock_name(match.group(2))
+            rows.append(f"| {folder.name} | {source} -> {target} | | {float(match.group(3)):.2f} | "
+                        f"{'pass' if match.group(4) == 'PASS' else 'FAIL'} |")
+            if match.group(4) != "PASS":
+                errors.append(f"{folder.name}: {source} -> {target} at {match.group(3)} MHz")
+
+    # hold where nextpnr analyses it
+    for line in routed.splitlines():
+        if "Hold/min time violations" in line and not HOLD.search(line):
+            errors.append(f"{folder.name}: unparsed line: {line.strip()}")
+    holds = [int(m.group(1)) for m in HOLD.finditer(routed)]
+    count = max(holds) if holds else 0
+    rows.append(f"| {folder.name} | hold | | {count} violations | {'pass' if not count else 'FAIL'} |")
+    if count:
+        errors.append(f"{folder.name}: {count} hold violations")
+
+    # hold where it does not
+    for (source, target), derived in sorted(crossings(routed, errors, folder.name).items()):
+        if derived:
+            rows.append(f"| {folder.name} | hold {source} -> {target} | | derived clock | FAIL |")
+            errors.append(f"{folder.name}: hold {source} -> {target} is analysed with the delay of the "
+                          "logic between the clocks added with the wrong sign")
+        elif unchecked_pins if "<async>" in (source, target) else unchecked_crossings:
+            rows.append(f"| {folder.name} | hold {source} -> {target} | | not analysed | unchecked |")
+        else:
+            rows.append(f"| {folder.name} | hold {source} -> {target} | | not analysed | FAIL |")
+            errors.append(f"{folder.name}: hold {source} -> {target} not analysed")
     return rows, errors
 
 
-def main(folders):
-    if not folders:
-        sys.exit("usage: timing_summary.py RUN_FOLDER...")
+def main(argv):
+    parser = argparse.ArgumentParser(description="Fmax and hold of routed nextpnr-ecp5 runs")
+    parser.add_argument("folders", nargs="+", metavar="RUN_FOLDER")
+    parser.add_argument("--hold-unchecked-crossings", action="store_true",
+                        help="accept paths between clocks that nextpnr does not relate, "
+                             "which it never checks for hold; each pair is listed as unchecked")
+    parser.add_argument("--hold-unchecked-pins", action="store_true",
+                        help="accept paths to and from pins, which nextpnr never checks for hold")
+    args = parser.parse_args(argv)
     rows, errors = [], []
-    for folder in folders:
-        found_rows, found_errors = summarise(pathlib.Path(folder))
+    for folder in args.folders:
+        found_rows, found_errors = summarise(pathlib.Path(folder), args.hold_unchecked_crossings,
+                                                args.hold_unchecked_pins)
         rows += found_rows
         errors += found_errors
     print("| Run | Clock | Target MHz | Achieved MHz | |")

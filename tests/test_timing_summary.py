@@ -54,3 +54,56 @@ def test_run_without_routed_report_fails(tmp_path):
 def test_clock_left_off_the_globals_fails(tmp_path):
     result = run(tmp_path, obj_global=False)
     assert result.returncode != 0 and "obj_clk was promoted but not routed" in result.stdout
+
+
+CROSSING = """
+Info: Critical path report for cross-domain path 'posedge $glbnet$pix_clk' -> 'posedge $glbnet$obj_clk':
+Info:       type curr  total name
+{clock_to_clock}Info:   clk-to-q  0.40  0.40 Source launch_TRELLIS_FF_Q.Q
+Info:    routing  0.52  0.92 Net launch (5,2) -> (4,2)
+Info: 0.40 ns logic, 0.52 ns routing
+
+Info: Critical path report for cross-domain path '<async>' -> 'posedge $glbnet$pix_clk':
+Info:       type curr  total name
+Info:     source  0.00  0.00 Source d$tr_io.O
+Info: 0.00 ns logic, 0.83 ns routing
+"""
+
+DERIVED = "Info: clk-to-clk  1.44  1.44 Net  (5,2) -> (4,2)\n"
+
+
+def test_unrelated_crossing_fails_unless_accepted(tmp_path):
+    result = run(tmp_path, hold=CROSSING.format(clock_to_clock=""))
+    assert result.returncode != 0 and "hold pix_clk -> obj_clk not analysed" in result.stdout
+    assert "hold <async> -> pix_clk not analysed" in result.stdout
+
+
+def test_accepted_crossings_and_pins_pass_as_unchecked(tmp_path):
+    folder = tmp_path / "accepted"
+    folder.mkdir()
+    run(folder, hold=CROSSING.format(clock_to_clock=""))
+    result = subprocess.run(CHECK + ["--hold-unchecked-crossings", "--hold-unchecked-pins",
+                                     str(folder / "seed1")], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    assert "| seed1 | hold pix_clk -> obj_clk | | not analysed | unchecked |" in result.stdout
+
+
+def test_clock_derived_through_logic_fails_even_when_accepted(tmp_path):
+    folder = tmp_path / "derived"
+    folder.mkdir()
+    run(folder, hold=CROSSING.format(clock_to_clock=DERIVED))
+    result = subprocess.run(CHECK + ["--hold-unchecked-crossings", "--hold-unchecked-pins",
+                                     str(folder / "seed1")], capture_output=True, text=True)
+    assert result.returncode != 0 and "wrong sign" in result.stdout
+
+
+def test_related_pair_below_target_fails(tmp_path):
+    line = ("Warning: Max frequency for  posedge late_clk[8]  -> posedge $glbnet$pix_clk: "
+            "-694.44 MHz (FAIL at 25.00 MHz)")
+    result = run(tmp_path, hold=line)
+    assert result.returncode != 0 and "late_clk[8] -> pix_clk at -694.44 MHz" in result.stdout
+
+
+def test_unparsed_hold_line_fails(tmp_path):
+    result = run(tmp_path, hold="Info: several Hold/min time violations")
+    assert result.returncode != 0 and "unparsed line" in result.stdout
