@@ -5,33 +5,72 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CHECK = [sys.executable, str(ROOT / "scripts" / "check_cdc.py")]
 
-ROUTED = """Info: Max delay posedge $glbnet$pix_clk -> posedge $glbnet$obj_clk : 9.50 ns
-Info: Routing complete.
-Info: Max delay posedge $glbnet$gen_camera[0].u_link.cam_clk -> posedge $glbnet$pix_clk : {cam} ns
-Info: Max delay posedge $glbnet$sys_clk -> posedge $glbnet$obj_clk : 6.68 ns
-Info: Max delay <async> -> posedge $glbnet$pix_clk : 7.90 ns
-"""
+NET = {"pix_clk": "posedge $glbnet$pix_clk", "obj_clk": "posedge $glbnet$obj_clk",
+       "sys_clk": "posedge $glbnet$sys_clk", "eth_rx_clk": "posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN",
+       "pins": "<async>"}
+NET |= {f"cam_clk[{i}]": f"posedge $glbnet$gen_camera[{i}].u_link.cam_clk" for i in range(4)}
+
+# the crossings of the routed seed 1 run of 5f0118e
+ROUTED = [("pins", "obj_clk", 7.26), ("pins", "pix_clk", 8.58), ("pins", "eth_rx_clk", 7.14),
+          ("pins", "sys_clk", 6.84), ("cam_clk[0]", "pix_clk", 2.07), ("cam_clk[1]", "pix_clk", 1.73),
+          ("cam_clk[2]", "pix_clk", 2.66), ("cam_clk[3]", "pix_clk", 1.62), ("obj_clk", "pix_clk", 1.63),
+          ("obj_clk", "sys_clk", 1.98), ("pix_clk", "pins", 9.90), ("pix_clk", "cam_clk[0]", 1.81),
+          ("pix_clk", "cam_clk[1]", 2.07), ("pix_clk", "cam_clk[2]", 1.77), ("pix_clk", "cam_clk[3]", 2.02),
+          ("pix_clk", "obj_clk", 1.87), ("pix_clk", "sys_clk", 1.91), ("eth_rx_clk", "sys_clk", 1.15),
+          ("sys_clk", "pins", 6.03), ("sys_clk", "obj_clk", 5.50), ("sys_clk", "pix_clk", 5.76),
+          ("sys_clk", "eth_rx_clk", 1.47)]
+
+
+def log(crossings=ROUTED, routed=True):
+    lines = ["Info: Max delay posedge $glbnet$pix_clk -> posedge $glbnet$obj_clk : 19.50 ns"]
+    if routed:
+        lines.append("Info: Routing complete.")
+    lines += [f"Info: Max delay {NET[a]:<45} -> {NET[b]:<45}: {delay:.2f} ns" for a, b, delay in crossings]
+    return "\n".join(lines) + "\n"
+
+
+def replace(crossings, source, target, delay):
+    return [(a, b, delay if (a, b) == (source, target) else d) for a, b, d in crossings]
 
 
 def run(tmp_path, text):
-    log = tmp_path / "nextpnr.log"
-    log.write_text(text)
-    return subprocess.run(CHECK + [str(log)], capture_output=True, text=True)
+    path = tmp_path / "nextpnr.log"
+    path.write_text(text)
+    return subprocess.run(CHECK + [str(path)], capture_output=True, text=True)
 
 
 def test_crossings_within_bounds_pass(tmp_path):
-    result = run(tmp_path, ROUTED.format(cam="2.66"))
+    result = run(tmp_path, log())
     assert result.returncode == 0, result.stdout
+    assert "cdc: cam_clk[2] -> pix_clk: 2.66 ns, bound 7.14 ns, ok" in result.stdout
+    assert "cdc: pins -> pix_clk: 8.58 ns, not bounded (pin or reset)" in result.stdout
 
 
 def test_crossing_over_the_shorter_period_fails(tmp_path):
-    result = run(tmp_path, ROUTED.format(cam="7.50"))
+    result = run(tmp_path, log(replace(ROUTED, "cam_clk[2]", "pix_clk", 7.50)))
     assert result.returncode != 0 and "OVER" in result.stdout
 
 
 def test_unknown_clock_fails(tmp_path):
-    result = run(tmp_path, ROUTED.format(cam="2.66").replace("sys_clk", "mystery_clk"))
+    result = run(tmp_path, log().replace("$glbnet$sys_clk", "$glbnet$mystery_clk"))
+    assert result.returncode != 0 and "unknown clock" in result.stdout
+
+
+def test_crossing_outside_the_plan_fails(tmp_path):
+    result = run(tmp_path, log(ROUTED + [("obj_clk", "cam_clk[1]", 1.20)]))
     assert result.returncode != 0
+    assert "obj_clk -> cam_clk[1] is not a crossing of the clock plan" in result.stdout
+
+
+def test_planned_crossing_missing_from_the_report_fails(tmp_path):
+    crossings = [c for c in ROUTED if c[:2] != ("eth_rx_clk", "sys_clk")]
+    result = run(tmp_path, log(crossings))
+    assert result.returncode != 0 and "eth_rx_clk -> sys_clk of the clock plan is missing" in result.stdout
+
+
+def test_unparsed_line_fails(tmp_path):
+    result = run(tmp_path, log() + "Info: Max delay posedge $glbnet$pix_clk -> somewhere\n")
+    assert result.returncode != 0 and "unparsed line" in result.stdout
 
 
 def test_log_without_crossings_fails(tmp_path):
@@ -39,5 +78,4 @@ def test_log_without_crossings_fails(tmp_path):
 
 
 def test_log_of_an_unrouted_run_fails(tmp_path):
-    text = ROUTED.format(cam="2.66").replace("Info: Routing complete.\n", "")
-    assert run(tmp_path, text).returncode != 0
+    assert run(tmp_path, log(routed=False)).returncode != 0
