@@ -43,5 +43,20 @@ Longest routed path of each pair, ns:
 
 The figure of a pair is nextpnr's longest path between the two clocks, so it
 covers every crossing of the pair at once and says nothing of which signal it
-is. The longest two, from sys_clk, were not traced to their signal. Pin paths
-are not bounded here, and no pair is checked for hold (`runs/hold-check.md`).
+is. On `t1` the longest two, from sys_clk, start at a register bridge's held
+address (`u_eth.u_pix_bridge.held_addr`, `u_eth.u_obj_bridge.held_addr`) and
+run through the fanout's port decode into its request logic, eight and six
+LUT levels:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_eth.u_obj_bridge.held_addr_TRELLIS_FF_Q_23.Q
+Info:                          Sink gen_obj_slice[2].u_slice.up_req_TRELLIS_FF_Q.LSR
+Info:      setup  0.29  5.50 Source gen_obj_slice[2].u_slice.up_req_TRELLIS_FF_Q.LSR
+Info: 1.94 ns logic, 3.56 ns routing
+```
+
+The address is written in the same sys_clk cycle as the request level and
+held until after the acknowledge, and the request reaches the decode only
+through two flops of the destination clock, so the decode has at least one
+whole destination period to settle. Pin paths are not bounded here, and no pair is checked for hold
+(`runs/hold-check.md`).
