@@ -85,6 +85,7 @@ $(BUILD)/flash/rmc_flash.bin: $(BUILD)/flash/rmc_top.bit scripts/flash_image.py 
 # pins
 pins:
 	$(PYTHON) constraints/pinplan.py
+	$(PYTHON) constraints/pindoc.py
 
 check-pins:
 	$(PYTHON) scripts/check_pins.py
