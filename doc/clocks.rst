@@ -104,29 +104,29 @@ The crossings, by pair of clocks:
 ============== ============== ===================================== =========== ======================================
 From           To             Signals                               Kind        Instances
 ============== ============== ===================================== =========== ======================================
-``cam_clk[i]`` ``pix_clk``    committed-line count (4 bits)         Gray count  ``u_reader.u_committed_sync``
+``cam_clk[i]`` ``pix_clk``    committed-line count (4 bits)         Gray count  ``u_core.u_reader.u_committed_sync``
 ``cam_clk[i]`` ``pix_clk``    CRC error count (4 bits)              Gray count  ``u_core.u_crc_error_sync``
 ``cam_clk[i]`` ``pix_clk``    trained, aligned, receiver loss       two-flop    ``u_core.u_status_sync``
 ``cam_clk[i]`` ``pix_clk``    clock activity                        toggle      ``u_core.u_status_sync``
 ``cam_clk[i]`` ``pix_clk``    line header (24 bits)                 held        written before the commit count steps
 ``cam_clk[i]`` ``pix_clk``    delay taps (56 bits)                  held        taken while trained is seen set
 ``cam_clk[i]`` ``pix_clk``    line words                            held        dual-clock block RAM
-                                                                                ``u_line_buffer``, read after the
-                                                                                commit
-``pix_clk``    ``cam_clk[i]`` lines-taken count (4 bits)            Gray count  ``u_deframer.u_taken_sync``
+                                                                                ``u_core.u_line_buffer``, read after
+                                                                                the commit
+``pix_clk``    ``cam_clk[i]`` lines-taken count (4 bits)            Gray count  ``u_core.u_deframer.u_taken_sync``
 ``pix_clk``    ``cam_clk[i]`` camera hold (domain reset)            three-flop  ``u_core.u_hold_sync``
 ``pix_clk``    ``obj_clk``    run records (72 bits)                 FIFO        ``gen_camera[i].u_run_fifo``, 512
                                                                                 records in block RAM
 ``pix_clk``    ``obj_clk``    camera lost (labeler abort)           two-flop    ``u_abort_sync``, ``u_abort_hold``
 ``obj_clk``    ``pix_clk``    run FIFO read pointer, flush          FIFO        ``gen_camera[i].u_run_fifo``
-``pix_clk``    ``sys_clk``    capture window lines (64 bits)        FIFO        ``u_capture`` ``u_fifo`` per camera
-``pix_clk``    ``sys_clk``    capture records committed (10 bits)   Gray count  ``u_records_sync``
-``pix_clk``    ``sys_clk``    ``pix_clk`` reset of capture          two-flop    ``u_pix_rst_sync``
+``pix_clk``    ``sys_clk``    capture window lines (64 bits)        FIFO        ``capture_top`` ``u_fifo`` per camera
+``pix_clk``    ``sys_clk``    capture records committed (10 bits)   Gray count  ``capture_channel`` ``u_records_sync``
+``pix_clk``    ``sys_clk``    ``pix_clk`` reset of capture          two-flop    ``capture_channel`` ``u_pix_rst_sync``
 ``pix_clk``    ``sys_clk``    capture status exchange               toggle      ``capture_regs`` ``u_request_sync``
 ``pix_clk``    ``sys_clk``    lowest FIFO room (9 bits)             held        exchanged with the toggle
 ``pix_clk``    ``sys_clk``    camera locked and lost (8 levels)     two-flop    ``u_eth.u_status_sync``
-``pix_clk``    ``sys_clk``    trigger counts (2 x 16 bits)          Gray count  ``u_trig_sync``, one step in at
-                                                                                least 640 ``pix_clk`` cycles
+``pix_clk``    ``sys_clk``    trigger counts (2 x 16 bits)          Gray count  ``result_stream`` ``u_trig_sync``, one step
+                                                                                in at least 640 ``pix_clk`` cycles
 ``pix_clk``    ``sys_clk``    register answer                       four-phase  ``u_eth.u_pix_bridge``
 ``pix_clk``    ``sys_clk``    ``sys_clk`` reset                     reset       ``u_supervisor.u_sys_sync``, from
                                                                                 the stretch in ``pix_clk``
@@ -134,18 +134,18 @@ From           To             Signals                               Kind        
 ``sys_clk``    ``pix_clk``    capture settings (53 bits)            held        ``capture_pixel`` ``u_ack_sync``
                                                                                 acknowledges the exchange
 ``sys_clk``    ``pix_clk``    ``sys_clk`` reset of capture          two-flop    ``capture_pixel`` ``u_sys_rst_sync``
-``sys_clk``    ``pix_clk``    capture FIFO read pointer, flush      FIFO        ``u_capture`` ``u_fifo`` per camera
+``sys_clk``    ``pix_clk``    capture FIFO read pointer, flush      FIFO        ``capture_top`` ``u_fifo`` per camera
 ``sys_clk``    ``pix_clk``    ``sys_clk`` reset request             two-flop    ``u_supervisor.u_sys_request_sync``
 ``sys_clk``    ``pix_clk``    camera reset requests                 two-flop    ``u_core.u_restart_sync``
 ``sys_clk``    ``pix_clk``    ``pix_clk`` reset                     reset       ``u_supervisor.u_pix_sync``
-``obj_clk``    ``sys_clk``    result words (35 bits)                FIFO        ``u_eth`` result stream ``u_fifo``,
+``obj_clk``    ``sys_clk``    result words (35 bits)                FIFO        ``result_stream`` ``u_fifo``,
                                                                                 32 words
-``obj_clk``    ``sys_clk``    repeat length (4 x 16 bits)           two-flop    ``u_length_sync``, taken after three
-                                                                                equal samples
+``obj_clk``    ``sys_clk``    repeat length (4 x 16 bits)           two-flop    ``result_stream`` ``u_length_sync``, taken
+                                                                                after three equal samples
 ``obj_clk``    ``sys_clk``    ``obj_clk`` reset                     two-flop    ``u_eth.u_obj_rst_sync``
 ``obj_clk``    ``sys_clk``    register answer                       four-phase  ``u_eth.u_obj_bridge``
 ``sys_clk``    ``obj_clk``    register access                       four-phase  ``u_eth.u_obj_bridge``
-``sys_clk``    ``obj_clk``    result FIFO read pointer, flush       FIFO        result stream ``u_fifo``
+``sys_clk``    ``obj_clk``    result FIFO read pointer, flush       FIFO        ``result_stream`` ``u_fifo``
 ``sys_clk``    ``obj_clk``    ``obj_clk`` reset                     reset       ``u_supervisor.u_obj_sync``
 ``eth_rx_clk`` ``sys_clk``    received bytes (9 bits)               FIFO        ``u_eth.u_rx.u_rx_fifo``
 ``eth_rx_clk`` ``sys_clk``    ``eth_rx_clk`` reset                  two-flop    ``u_eth.u_rx_rst_sync``
