@@ -290,14 +290,13 @@ both                           3.01 ns  4.99 ns
 ============================== ======== ========
 
 The window is centred at d = 4.0 ns, which is the half period that the
-inverted ODDRX1F gives with no DELAYG tap. As built, ``rmc_top`` sets the
-DELAYG to 44 taps, so d = 5.1 ns + i. That was the middle of the first budget's
-read window, which assumed input setup and hold at the pad and left out the
-input buffer delay. With the database figures the read setup margin at the
-built value is -0.11 ns - i, negative for every insertion delay, so the SDRAM
-budget is not met as built.
+inverted ODDRX1F gives with no DELAYG tap. The first build set the DELAYG to
+44 taps, so d = 5.1 ns + i. That was the middle of the first budget's read
+window, which assumed input setup and hold at the pad and left out the input
+buffer delay. With the database figures the read setup margin at that value is
+-0.11 ns - i, negative for every insertion delay.
 
-The fix is a DELAYG value of 0 (``DEL_VALUE`` of ``u_sdram_clk_delay``), which
+``rmc_top`` therefore sets ``DEL_VALUE`` of ``u_sdram_clk_delay`` to 0, which
 gives d = 4.0 ns + i:
 
 =============================== ============= =============
@@ -737,9 +736,9 @@ camera link       sampling point           0.31 ns each side      met on assumed
 RGMII receive     hold at the IDDRX1F      0.753 ns - T           not met for T above 0.75 ns, expected;
                                                                   fixed by DELAYG ``SCLK_CENTERED``
 RGMII transmit    hold at the PHY          0.65 ns - i            met while i is below 0.65 ns
-SDRAM read        setup at the IDDRX1F     -0.11 ns - i           not met as built; 0.99 ns - i with
-                                                                  ``DEL_VALUE`` 0
-SDRAM command     hold at the SDRAM        1.6 ns - i             met while i is below 1.6 ns
+SDRAM read        setup at the IDDRX1F     0.99 ns - i            met while i is below 0.99 ns
+                                                                  (``DEL_VALUE`` 0)
+SDRAM command     hold at the SDRAM        2.7 ns - i             met while i is below 2.7 ns
 flash             data in, setup           12.0 ns - u            met while u is below 12.0 ns
 encoders          A to B edge order        ``divider`` up to 83   met for 1.2 um a count or coarser
 MDIO              read data, hold          15.8 ns                met

@@ -30,7 +30,7 @@ Clock               Source                     Settings                         
 ``rgmii_txc``       ``sys_clk``, ODDRX1F       D0 1, D1 0, then DELAYG of 80 taps      125 MHz    pin only
                                                (2.0 ns at the assumed 25 ps a tap)
 ``sdram_clk``       ``sys_clk``, ODDRX1F       D0 0, D1 1 (inverted), then DELAYG of   125 MHz    pin only
-                                               44 taps, 5.1 ns after ``sys_clk``
+                                               0 taps, 4.0 ns after ``sys_clk``
 =================== ========================== ======================================= ========== ==========================
 
 The LPF gives the frequencies of ``ref_clk``, ``rgmii_rxc`` and the four
@@ -41,7 +41,7 @@ each CLKDIVF from them. nextpnr names the receive clock
 ``sdram_clk`` comes from ``budgets.rst``. Both are made in I/O cells rather
 than from PLL phase outputs, because nextpnr gives every PLL output a global,
 and only globals 0 to 7 reach the fabric, which the eight fabric clocks need
-(``runs/pnr-r6-globals.md``). The 2.0 ns and 5.1 ns rest on the assumed tap
+(``runs/pnr-r6-globals.md``). The 2.0 ns and 4.0 ns rest on the assumed tap
 step and leave out the DELAYG insertion delay, which is not known.
 
 The four CLKDIVF of the device are all taken by the cameras, so no other part

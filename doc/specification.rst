@@ -578,8 +578,8 @@ Every command, address, mask and write data bit leaves from an ODDRX1F with
 both data inputs equal, and read data is captured in an IDDRX1F, all on
 ``sys_clk``. Each dq pin has its own output enable flip-flop in the fabric.
 The SDRAM clock pin is driven by an ODDRX1F of ``rmc_top`` on ``sys_clk``
-that sends the inverted clock through a DELAYG of 44 taps, 5.1 ns after
-``sys_clk`` (see ``budgets.rst``, SDRAM timing).
+that sends the inverted clock through a DELAYG of no tap, 4.0 ns and the
+DELAYG's insertion delay after ``sys_clk`` (see ``budgets.rst``, SDRAM timing).
 
 Addresses and bytes
 ~~~~~~~~~~~~~~~~~~~
