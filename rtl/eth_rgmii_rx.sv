@@ -126,7 +126,7 @@ module eth_rgmii_rx (
     end
   end
 
-  async_fifo #(.WIDTH(9), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) u_rx_fifo (
+  async_fifo #(.WIDTH(9), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .REGISTERED_FLAGS(1'b1)) u_rx_fifo (
     .wr_clk(eth_rx_clk), .wr_rst(eth_rx_rst), .wr_en(wr_en), .wr_data(wr_data),
     .wr_free(wr_free),
     .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_en(rx_rd_en), .rd_data(rx_rd_data),

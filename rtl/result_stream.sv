@@ -61,7 +61,7 @@ module result_stream (
       holding <= 1'b0;
     end
 
-  async_fifo #(.WIDTH(35), .DEPTH_LOG2(5)) u_fifo (
+  async_fifo #(.WIDTH(35), .DEPTH_LOG2(5), .REGISTERED_FLAGS(1'b1)) u_fifo (
     .wr_clk(obj_clk), .wr_rst(obj_rst), .wr_en(fifo_wr_en),
     .wr_data({granted, res_last[granted], res_data[granted]}), .wr_free(wr_free),
     .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_en(fifo_rd_en),

@@ -5,7 +5,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 seed=${1:-1}
-out=$root/build/eth/ooc
+out=${OOC_OUT:-$root/build/eth/ooc/seed$seed}
 mkdir -p "$out"
 cd "$root"
 

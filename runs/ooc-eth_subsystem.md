@@ -406,3 +406,82 @@ mapping of the whole netlist rather than to the change.
 
 Not run: the whole design was packed but not placed with the change. Seeds
 other than 1 and 2, hold time and the cross-domain paths were not checked.
+
+## Registered fifo flags
+
+The figures of 1f5c342 above were placed again at 62b4139 with the same
+netlist and came out the same (sys_clk 162.34 and 161.26 MHz, rgmii_rxc
+165.26 and 171.23 MHz). The worst path of each clock lay inside a fifo on
+both seeds. The sys_clk path ran through the result fifo's read side, from
+the seen write pointer through the empty compare, which synthesis had merged
+with the streamer's drain condition, into the read accept and the Gray
+pointer's enable:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_results.u_fifo.rd_seen_wr_gray_TRELLIS_FF_Q.Q
+Info:      logic  0.18  1.31 Source u_results.drain_blocked_LUT4_B_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
+Info:      logic  0.18  3.84 Source u_results.u_fifo.rd_accept_LUT4_Z.F
+Info:      logic  0.18  5.23 Source u_results.u_fifo.u_wr_flag_sync.q_LUT4_D.F
+Info:      setup  0.29  6.16 Source u_results.u_fifo.rd_gray_TRELLIS_FF_Q.LSR
+Info: 2.12 ns logic, 4.04 ns routing
+```
+
+The rgmii_rxc path ran through the receive fifo's write side, from the free
+count through its zero test (shared with the writer's overflow check) into
+the write accept, the pointer increment and the free count subtraction. In
+the whole design (runs `t1` and `t2` of 5f0118e in `runs/pnr-r9-full.md`)
+the worst rgmii_rxc path was the same on seed 1 and the Gray to binary
+conversion of the read pointer on seed 2, which the mapper had built as a
+chain of eleven two-input LUTs. Those runs name no Ethernet path among the
+worst sys_clk paths, and their reports list only the worst path of each
+clock, so nothing more about the unit can be read from them.
+
+`async_fifo` has a parameter `REGISTERED_FLAGS`, set for the receive fifo and
+the result fifo and left clear for the run fifos. With it the empty flag is a
+register, formed a cycle ahead from the pointer that the next cycle will hold
+and the synchronized write pointer that the plain version registers once
+more, and the write accept takes a registered copy of the free count's zero
+test, formed from the pointer and the pointer plus one against the seen read
+pointer. The read pointer plus one is kept in Gray code beside the pointer.
+The conversion of the seen read pointer takes each bit as the parity of the
+bits above it. The outputs are the same in every cycle as those of the plain
+version. `tests/unit/eth/tb_rx_fifo.sv` runs both versions side by side with
+drifting clocks, random rates and 60 random resets of either side or both, at
+16 and 2,048 places, and fails on any difference of `wr_free`, `rd_empty` or
+read data. Two planted faults (a write let through a full fifo, a read let
+through an empty one) must make it fail, and do.
+
+| Clock | Target | 62b4139, seed 1 / 2 | Registered flags, seed 1 / 2 |
+|---|---|---|---|
+| sys_clk | 167 MHz | 162.34 / 161.26 MHz | 170.91 / 173.46 MHz |
+| rgmii_rxc | 167 MHz | 165.26 / 171.23 MHz | 204.08 / 187.41 MHz |
+| pix_clk | 133 MHz | 210.30 / 218.67 MHz | 192.12 / 204.16 MHz |
+| obj_clk | 100 MHz | 170.10 / 189.68 MHz | 179.95 / 167.53 MHz |
+
+| Synthesis of the unit alone | 62b4139 | Registered flags |
+|---|---|---|
+| LUT4 | 3,139 | 3,189 |
+| CCU2C | 367 | 385 |
+| TRELLIS_FF | 4,180 | 4,222 |
+| DP16KD | 4 | 4 |
+
+The flags cost 50 LUT4, 18 carry cells and 42 flip-flops, mostly the
+pointer-plus-one counters and compares of the two fifos. The worst sys_clk
+paths are now outside the fifos, from the loss resend count of camera 3
+through the resend condition into `pending` on seed 1 (5.85 ns, 4.38 ns of it
+routing), and from the engine's bus address through the block 0 decode into
+the register store on seed 2 (5.77 ns). The worst rgmii_rxc paths are the
+free count subtraction after the write accept on seed 1 and the writer's
+`wr_free > 2` compare into `wr_en` on seed 2. sys_clk passes with 2.3% and
+3.9% to spare, so placement alone can still take it under 167 MHz.
+
+Run: `tests/unit/eth/ooc.sh 1` and `tests/unit/eth/ooc.sh 2`, which now keep
+each seed's netlist and logs in a folder of their own so that the two seeds
+can run side by side. The eth bench (98 checks, after the fifo bench), the
+three `tb_async_fifo` runs of the pixel bench (which instantiate the plain
+version) and the lint runs passed, and so did `tb_async_fifo` with the
+parameter set, at 512 and 2,048 places, in a copy that was not kept. The
+top-level cases gave 38 passed, 4 long cases skipped and `r2_3_loss_flag` an
+unexpected pass, as before the change. The rest of the pixel bench was not
+run. Seeds other than 1 and 2, hold and the cross-domain paths were not
+checked, and the change has not been placed in the whole design.
