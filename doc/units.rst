@@ -83,7 +83,9 @@ Port                Dir    Width Meaning
 =================== ====== ===== ==================================================
 rec_valid           out    1     write strobe
 rec_data            out    72    run, start-of-line or end-of-line record
-fifo_free           in     10    free places in the run FIFO, pessimistic
+fifo_free           in     10    free places in the run FIFO, pessimistic. It may fall
+                                 by one place only, for a write, except to zero at a
+                                 flush
 reg_*               in/out       block 2 register port, addresses 0x800 to 0xFFF
 =================== ====== ===== ==================================================
 
@@ -105,7 +107,8 @@ fifo_rd_en          out    1     run FIFO read
 fifo_rd_data        in     72
 fifo_empty          in     1
 abort               in     1     camera lost: discard open objects (obj_clk level)
-clear_next          in     1     ``obj_rst`` or ``abort`` as they stand after the next edge
+clear_next          in     1     ``obj_rst`` or ``abort`` as they stand after the next
+                                 edge, formed from synchronized levels
 obj_valid           out    1     object record or line tick
 obj_data            out    160   object record
 obj_ready           in     1     matcher accepts

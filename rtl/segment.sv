@@ -274,6 +274,7 @@ module segment
   logic                read_valid;
   logic [1:0]          read_plane;
   logic                w_valid;
+  logic                ser_idle;
   logic [1:0]          w_plane;
   logic                x_valid;
   logic [1:0]          x_plane;
@@ -285,18 +286,39 @@ module segment
 
   assign run_out = skid_held[0] | skid_held[1] | skid_held[2] | skid_held[3];
 
-  // fifo_free does not yet count the record in rec_data, and a run leaves two
-  // places for the end and start of line records
-  // places above 0 to 3 as plain logic, since a compare in a carry chain
-  // sat on the pix_clk critical path
-  logic [3:0] free_above;
+  // Room tests, registered a cycle ahead to keep the fifo's free count off the
+  // queue pop. Only the write of the record in rec_data takes a place (a flush
+  // aside), so fifo_free - rec_valid bounds the next free count from below, and
+  // the tests only miss places read in the last cycle. places_after[k] is set
+  // for at least k places besides the record in rec_data. A run leaves two
+  // places for the end and start of line records.
+  logic [4:1] places_after;
 
-  always_comb
-    for (int k = 0; k < 4; k++)
-      free_above[k] = fifo_free[9:2] != '0 || fifo_free[1:0] > 2'(k);
+  always_ff @(posedge pix_clk)
+    for (int k = 1; k <= 4; k++)
+      places_after[k] <= fifo_free[9:3] != '0 || fifo_free[2:0] >= 3'(k) + 3'(rec_valid);
 
-  assign room_header = rec_valid ? free_above[1] : free_above[0];
-  assign room_run    = rec_valid ? free_above[3] : free_above[2];
+  assign room_header = rec_valid ? places_after[2] : places_after[1];
+  assign room_run    = rec_valid ? places_after[4] : places_after[3];
+
+`ifndef SYNTHESIS
+  // the bound that the room tests rest on
+  logic       bound_armed;
+  logic [9:0] free_last;
+  logic       write_last;
+
+  initial bound_armed = 1'b0;
+
+  always @(posedge pix_clk) begin
+    bound_armed <= !pix_rst;
+    free_last   <= fifo_free;
+    write_last  <= rec_valid;
+    if (bound_armed && !pix_rst && fifo_free != 0
+        && 11'(fifo_free) + 11'(write_last) < 11'(free_last))
+      $error("segment: fifo_free fell from %0d to %0d with %0d write", free_last, fifo_free,
+             write_last);
+  end
+`endif
 
   // pending is registered and a cycle late, which only delays a read
   always_comb begin
@@ -322,11 +344,11 @@ module segment
       skid_pop[p] = read_valid && read_plane == 2'(p);
 
     header_sol = ser_state == SER_SOL && start_count != 0 && !x_valid && room_header;
-    header_eol = ser_state == SER_EOL && !x_valid && !w_valid && !read_valid && room_header;
+    header_eol = ser_state == SER_EOL && ser_idle && room_header;
     pop_drop   = x_valid && !room_run;
   end
 
-  assign queue_pop = header_eol && !pix_rst;
+  assign queue_pop = header_eol;
 
   always_ff @(posedge pix_clk) begin
     if (pix_rst) begin
@@ -346,6 +368,7 @@ module segment
       last_plane   <= '0;
       w_valid      <= 1'b0;
       x_valid      <= 1'b0;
+      ser_idle     <= 1'b1;
       rec_valid    <= 1'b0;
     end else begin
       logic [2:0] start_level;
@@ -400,6 +423,9 @@ module segment
       x_valid   <= w_valid;
       x_plane   <= w_plane;
       skid_held <= skid_out;
+
+      // read_valid, w_valid and x_valid all clear in the next cycle
+      ser_idle <= !pick_valid && !read_valid && !w_valid;
 
       // rec_data is only looked at with rec_valid, so it needs no hold. Bit
       // 45 of a run is the low bit of its end, and [44:27] is its W.

@@ -91,6 +91,13 @@ passed $out/segment_check.log || fail "segment records"
 grep -H "passed," $out/segment.log
 grep -H "passed," $out/segment_check.log
 
+iverilog -g2012 -DPLANT_FREE_FALL -o $out/tb_segment_plant rtl/rmc_pkg.sv rtl/cdc_sync.sv rtl/async_fifo.sv \
+  rtl/segment.sv tests/unit/pixel/tb_segment.sv > $out/tb_segment_plant.build.log 2>&1
+mkdir -p $out/segment_plant
+cp $out/segment/segment_pix.txt $out/segment/segment_reg.txt $out/segment_plant/
+timeout 600 vvp -n $out/tb_segment_plant +dir=$out/segment_plant > $out/segment_plant.log 2>&1
+grep -q "fifo_free fell" $out/segment_plant.log || fail "planted free count fall not caught"
+
 awk 'NR == 4 { $5 = $5 + 1 } { print }' $out/segment/segment_exp.txt > $out/segment_exp_plant.txt
 python3 tests/unit/pixel/check_segment.py $out/segment_exp_plant.txt $out/segment/segment_got.txt \
   > $out/segment_check_plant.log 2>&1

@@ -27,7 +27,21 @@ module tb_segment;
   logic [71:0] rd_data;
   logic        rd_empty;
 
-  segment dut (.*);
+  logic [9:0]  fifo_free_seen;
+
+  segment dut (.*, .fifo_free(fifo_free_seen));
+
+  // PLANT_FREE_FALL shows the segment a free count that falls by three places
+  // for one cycle, which its room-test bound must report
+  int pix_cycle = 0;
+
+  always @(posedge pix_clk) pix_cycle++;
+
+`ifdef PLANT_FREE_FALL
+  assign fifo_free_seen = pix_cycle == 2000 && fifo_free > 3 ? fifo_free - 10'd3 : fifo_free;
+`else
+  assign fifo_free_seen = fifo_free;
+`endif
 
   async_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) u_fifo (
     .wr_clk  (pix_clk),
