@@ -56,9 +56,13 @@ loses.
 A labeler clears its open objects while its reset or its ``abort`` is asserted.
 It registers that condition in a copy for each of its parts, from
 ``clear_next``, which ``rmc_top`` forms from the input of the labeler's reset
-flop and the first stage of the abort synchronizer. The copies therefore change
-in the same cycle as the OR of the two ports, and the labeler checks this in
-simulation.
+flop and the input of the register that drives ``abort``. The camera loss
+crosses to ``obj_clk`` through a two-flop synchronizer, and ``abort`` is one
+register behind its output, so the OR is taken from a settled level and never
+shortens the time that the first synchronizer flop has to settle. The copies
+change in the same cycle as the OR of the two ports, and the labeler checks
+this in simulation. The extra register delays an abort by one ``obj_clk``
+cycle.
 
 The order in which domains leave reset is free. Every crossing between two
 domains tolerates either side in reset, so no ordering between the releases is

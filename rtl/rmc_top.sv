@@ -282,13 +282,13 @@ module rmc_top #(
     );
     assign fifo_free = wr_free;
 
-    wire obj_abort_first, obj_abort;
+    wire obj_abort_synced, obj_abort;
 
-    // the synchronizer's two stages are split so that the labeler can register
-    // obj_rst || abort from their inputs. Its copies see the first stage through
-    // one LUT, which leaves that stage most of a cycle to settle.
-    cdc_sync #(.STAGES(1)) u_abort_sync (.clk(obj_clk), .d(cam_lost[i]), .q(obj_abort_first));
-    cdc_sync #(.STAGES(1)) u_abort_hold (.clk(obj_clk), .d(obj_abort_first), .q(obj_abort));
+    // The labeler registers its clear copies from obj_rst || abort one edge
+    // ahead, so abort passes one register more after the two-flop synchronizer
+    // and the clear is formed from the synchronized level.
+    cdc_sync #(.STAGES(2)) u_abort_sync (.clk(obj_clk), .d(cam_lost[i]), .q(obj_abort_synced));
+    cdc_sync #(.STAGES(1)) u_abort_hold (.clk(obj_clk), .d(obj_abort_synced), .q(obj_abort));
 
     wire         obj_valid, obj_ready;
     wire [159:0] obj_data;
@@ -296,7 +296,7 @@ module rmc_top #(
     labeler u_labeler (
       .obj_clk(obj_clk), .obj_rst(obj_rst_unit[i]),
       .fifo_rd_en(fifo_rd_en), .fifo_rd_data(fifo_rd_data), .fifo_empty(fifo_empty),
-      .abort(obj_abort), .clear_next(obj_rst || obj_abort_first),
+      .abort(obj_abort), .clear_next(obj_rst || obj_abort_synced),
       .obj_valid(obj_valid), .obj_data(obj_data), .obj_ready(obj_ready),
       .reg_req(obj_local_req[i]), .reg_write(obj_local_write[i]), .reg_addr(obj_local_addr[i]),
       .reg_wdata(obj_local_wdata[i]), .reg_ack(obj_local_ack[i]), .reg_rdata(obj_local_rdata[i]),
