@@ -21,6 +21,7 @@ sim: $(BUILD)/obj/tb_labeler
 
 test: sim
 	cd $(ROOT) && python3 tests/unit/labeler/run.py
+	cd $(ROOT) && python3 tests/unit/labeler/plants.py
 
 ooc:
 	./ooc.sh

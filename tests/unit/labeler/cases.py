@@ -212,6 +212,54 @@ def deep_find_places():
     return case
 
 
+def walk_places():
+    """The deep_find pattern in twelve strips of its own, each with 0 to 11
+    single-pixel runs ahead of it on the line that walks and 20 or 21 lines
+    after the one before, so that the walks fall on every place of the find
+    queue, places 1 and 4 included."""
+    case = Case("walk_places")
+    strip = Strip()
+    for copy in range(12):
+        y0 = 300 + 20 * copy + copy // 2
+        x = 500
+        for extra in range(copy):
+            strip.put(y0 + 11, 100 + 3 * extra, 0, 90)
+        for y in range(y0, y0 + 11):
+            strip.span(y, x + 40, x + 50, value=70)
+        for y in range(y0 + 2, y0 + 11):
+            strip.span(y, x + 20, x + 30, value=70)
+        strip.span(y0 + 5, x, x + 12, value=70)
+        for y in range(y0 + 6, y0 + 10):
+            strip.span(y, x, x + 5, value=70)
+            strip.span(y, x + 10, x + 12, value=70)
+        strip.span(y0 + 10, x, x + 5, value=70)
+        strip.span(y0 + 10, x + 10, x + 50, value=70)
+        for y in range(y0 + 11, y0 + 16):
+            strip.span(y, x, x + 5, value=70)
+    case.strip(strip, 298, 300 + 20 * 12 + 6)
+    return case
+
+
+def same_label_pairs():
+    """Every other line has 127 runs, each reaching two entries of the line before
+    that carry one label, between lines of 254 runs of one entry each. The line
+    store's repeated-label flag lets the joiner close such a run with one join,
+    and without it those lines take the longest. The budget lies between the
+    longest line with the flag and without it (runs/ooc-labeler.md)."""
+    case = Case("same_label_pairs", min_pixels=100000, period=0, line_budget=360)
+    strip = Strip()
+    for k in range(127):
+        strip.span(100, 8 * k, 8 * k + 5, value=50)
+        for y in range(101, 141):
+            if y % 2:
+                strip.span(y, 8 * k, 8 * k + 1, value=50)
+                strip.span(y, 8 * k + 4, 8 * k + 5, value=50)
+            else:
+                strip.span(y, 8 * k + 2, 8 * k + 3, value=50)
+    case.strip(strip, 99, 142)
+    return case
+
+
 def planes_overlap():
     case = Case("planes_overlap", seed=3)
     strip = Strip()
@@ -512,5 +560,6 @@ def all_cases():
         height_limit(), rate_bars(), rate_one_plane(), rate_bricks(), rate_skips(), chains(),
         queue_overload(), abort_case(),
         random_blobs(11), random_blobs(12), random_blobs(13, ready=35),
-        random_dense(41), random_dense(42, ready=50), deep_find_places(),
+        random_dense(41), random_dense(42, ready=50), deep_find_places(), walk_places(),
+        same_label_pairs(),
     ]

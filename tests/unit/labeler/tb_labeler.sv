@@ -231,6 +231,9 @@ module tb_labeler;
       else
         quiet++;
       if (cycle > 64'd200000000) $fatal(1, "time-out");
+      // a walk that never ends holds the fifo for good
+      if (item_index < item_count && cycle > last_read + 64'd200000 && cycle > 64'd200000)
+        $fatal(1, "no record read for 200,000 cycles");
     end
     reg_busy = 1'b1;
     stats = $fopen(stats_path, "w");
