@@ -563,9 +563,9 @@ RGMII receive
 ~~~~~~~~~~~~~
 
 The PHY adds the 2 ns clock delay on its receive side (RGMII-ID), and
-``eth_rgmii_rx`` takes ``rgmii_rxd`` and ``rgmii_rx_ctl`` straight into IDDRX1F
-cells clocked by ``rgmii_rxc`` from its PCLK pin over a primary clock network,
-with no delay on the data. No PHY is named, so the figures of RGMII version
+``eth_rgmii_rx`` takes ``rgmii_rxd`` and ``rgmii_rx_ctl`` through a DELAYG in
+``SCLK_CENTERED`` mode into IDDRX1F cells clocked by ``rgmii_rxc`` from its
+PCLK pin over a primary clock network. No PHY is named, so the figures of RGMII version
 2.0 (Timing Specifics) are used.
 
 =============================================== ============ ==========
@@ -587,16 +587,16 @@ The data and the clock pass the same input buffer, so the clock reaches the
 IDDRX1F T later than at the pins, relative to the data. Setup keeps
 1.0 + T - 0.305 - 0.05 = 0.645 ns + T, and hold keeps
 1.0 - T - 0.197 - 0.05 = 0.753 ns - T. Hold is positive only while T is below
-0.75 ns. The centred receive interfaces of the ECP5 and ECP5-5G High-Speed I/O
-Interface technical note put a DELAYG in ``SCLK_CENTERED`` mode on each data
-input to match this insertion, so T is expected to exceed 0.75 ns, and the
-receive budget is not met as built.
+0.75 ns without a delay on the data. The centred receive interfaces of the
+ECP5 and ECP5-5G High-Speed I/O Interface technical note put a DELAYG in
+``SCLK_CENTERED`` mode on each data input to match this insertion, so T is
+expected to exceed 0.75 ns, and the first build, which had no such delay, did
+not meet the receive budget.
 
-The fix is one DELAYG with ``DEL_MODE("SCLK_CENTERED")`` on each of the five
-inputs in ``eth_rgmii_rx``, which nextpnr-ecp5 accepts. The data then arrive
-at the IDDRX1F delayed like the clock, and each side keeps about
-1.0 - 0.305 - 0.05 = 0.65 ns less the error of that match, which the database
-does not give.
+Each of the five inputs therefore has a DELAYG with
+``DEL_MODE("SCLK_CENTERED")``. The data arrive at the IDDRX1F delayed like the
+clock, and each side keeps about 1.0 - 0.305 - 0.05 = 0.65 ns less the error
+of that match, which the database does not give.
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -733,8 +733,8 @@ Margins
 Interface         Tightest check           Margin                 State
 ================= ======================== ====================== =====================================
 camera link       sampling point           0.31 ns each side      met on assumed camera and cable figures
-RGMII receive     hold at the IDDRX1F      0.753 ns - T           not met for T above 0.75 ns, expected;
-                                                                  fixed by DELAYG ``SCLK_CENTERED``
+RGMII receive     hold at the IDDRX1F      0.65 ns less the       met if the DELAYG ``SCLK_CENTERED``
+                                           match error            matches T within 0.65 ns
 RGMII transmit    hold at the PHY          0.65 ns - i            met while i is below 0.65 ns
 SDRAM read        setup at the IDDRX1F     0.99 ns - i            met while i is below 0.99 ns
                                                                   (``DEL_VALUE`` 0)
@@ -744,9 +744,8 @@ encoders          A to B edge order        ``divider`` up to 83   met for 1.2 um
 MDIO              read data, hold          15.8 ns                met
 ================= ======================== ====================== =====================================
 
-None of these margins has been measured. The RTL is unchanged by this
-budget, and the two fixes named above (the SDRAM clock DELAYG and the RGMII
-receive delays) are not yet made.
+None of these margins has been measured. The two fixes named above (no tap
+on the SDRAM clock DELAYG and the RGMII receive delays) are in the RTL.
 
 Field upgrade
 -------------

@@ -1,5 +1,6 @@
-// the PHY delays RXC against the data (RGMII-ID), so the IDDRs take the pins
-// directly on the received clock without any fabric delay.
+// the PHY delays RXC against the data (RGMII-ID). Each data input passes a
+// DELAYG in SCLK_CENTERED mode, which matches the insertion delay of the
+// clock network, so the PHY's own skew centres the capture.
 module eth_rgmii_rx (
   input  logic       rgmii_rxc,
   input  logic [3:0] rgmii_rxd,
@@ -25,12 +26,17 @@ module eth_rgmii_rx (
   logic       ctl_rise;
   logic       ctl_fall;
 
+  logic [3:0] rxd_delayed;
+  logic       ctl_delayed;
+
   for (genvar i = 0; i < 4; i++) begin : gen_rxd
-    IDDRX1F u_rxd (.D(rgmii_rxd[i]), .SCLK(eth_rx_clk), .RST(1'b0),
+    DELAYG #(.DEL_MODE("SCLK_CENTERED")) u_rxd_delay (.A(rgmii_rxd[i]), .Z(rxd_delayed[i]));
+    IDDRX1F u_rxd (.D(rxd_delayed[i]), .SCLK(eth_rx_clk), .RST(1'b0),
                    .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
   end
 
-  IDDRX1F u_rx_ctl (.D(rgmii_rx_ctl), .SCLK(eth_rx_clk), .RST(1'b0),
+  DELAYG #(.DEL_MODE("SCLK_CENTERED")) u_rx_ctl_delay (.A(rgmii_rx_ctl), .Z(ctl_delayed));
+  IDDRX1F u_rx_ctl (.D(ctl_delayed), .SCLK(eth_rx_clk), .RST(1'b0),
                     .Q0(ctl_rise), .Q1(ctl_fall));
 
   logic [7:0] rx_byte;
