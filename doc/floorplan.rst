@@ -30,8 +30,9 @@ Camera Side   Front RAM row      Labeler RAM row  Shading MULT row  Labeler MULT
 
 The front RAM row holds, from the device edge inwards, the link's line buffer
 (2), the shading table (8), the segmentation skid buffers (8), the run FIFO
-(2) and the matcher's tables (5), 25 of the 26 sites of the half row. The
-labeler RAM row holds the labeler's 20 block RAMs. The shading row holds the
+(2) and the matcher's mark store (3), 23 of the 26 sites of the half row. The
+spot-colour plane of the field upgrade adds two skid buffer block RAMs, which
+fill the row to 25. The labeler RAM row holds the labeler's 20 block RAMs. The shading row holds the
 24 shading multipliers in two groups of 12, pixel 0 of the pair nearest the
 edge, each group with its three gain products first. The labeler's two
 multipliers go to the labeler multiplier row, on the camera's side.
@@ -41,7 +42,7 @@ Shared units
 
 Capture (9 block RAMs, 2 multipliers), the Ethernet subsystem (4 block RAMs)
 and the flash engine (1 block RAM) are not given sites. They take 14 of the
-28 sites that the cameras leave free, wherever the placer puts them. Their
+36 sites that the cameras leave free, wherever the placer puts them. Their
 logic lies between the four quarters, next to the SDRAM banks 0 and 1 along
 the top edge and the RGMII bank 6 on the left edge.
 
@@ -49,7 +50,7 @@ Effect
 ------
 
 Without fixed sites the placers legalised the block RAMs wherever a site was
-free, since 194 of the 208 are in use. Camera 3's labeler RAMs then lay from
+free, with 194 of the 208 in use. Camera 3's labeler RAMs then lay from
 column 10 to column 120, and each camera's shading multipliers spread over
 55 columns and two rows. The run records in ``runs/`` give the wirelength
 and routing figures before and after.

@@ -1,6 +1,6 @@
 # nextpnr-ecp5 --pre-place script: block RAM and multiplier sites per camera.
 #
-# With 194 of 208 block RAMs in use the placer legalises them wherever a site
+# With almost every block RAM in use the placer legalises them wherever a site
 # is free, and one camera's RAMs and multipliers ended up across the whole
 # device width (camera 3's labeler RAMs from x 10 to x 120), which made the
 # shading and labeler nets the longest of the design. Each camera gets one

@@ -9,7 +9,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 SCRIPT = (ROOT / "flow" / "place_blocks.py").read_text()
 
 # per camera, as the netlist of the whole design has them
-RAMS = {"u_link": 2, "u_shading": 8, "u_segment": 8, "u_run_fifo": 2, "u_matcher": 5, "u_labeler": 20}
+RAMS = {"u_link": 2, "u_shading": 8, "u_segment": 8, "u_run_fifo": 2, "u_matcher": 3, "u_labeler": 20}
 MULTIPLIERS = {"u_shading": 24, "u_labeler": 2}
 
 
@@ -108,4 +108,19 @@ def test_a_unit_not_listed_fails():
 def test_too_many_cells_for_a_row_fails():
     context = Context(rams=dict(RAMS, u_labeler=27))
     with pytest.raises(RuntimeError, match="labeler RAMs"):
+        run(context)
+
+
+def test_front_row_takes_five_plane_skid_buffers():
+    # the spot-colour plane gives segmentation 10 block RAMs, 25 of the 26 sites
+    sites = run(Context(rams=dict(RAMS, u_segment=10)))
+    front = [site for name, site in sites.items()
+             if name.startswith("gen_camera[1].") and "DP16KD" in name and "u_labeler" not in name]
+    assert len(front) == 25
+    assert all("/Y22/" in site for site in front)
+
+
+def test_too_many_cells_for_the_front_row_fails():
+    context = Context(rams=dict(RAMS, u_segment=12))
+    with pytest.raises(RuntimeError, match="u_matcher RAMs"):
         run(context)
