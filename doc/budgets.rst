@@ -474,11 +474,11 @@ MAC and register bus                    6    receive, transmit and response stor
 The shading tables need 73,728 bits per camera, which is 4 EBR at full width
 (512 pixel pairs x 144 bits). The budget keeps the requirements' 6.
 
-The matcher uses 5 EBR per camera, 20 in all. Three hold the marks of the
-repeat in progress (36 bits wide, one read and one write a cycle each), one
-holds the job table as written with each mark's best candidate distance, and
-one the 20-word result. The last two replace about 100 LUT-equivalents of LUT
-RAM and multiplexers per camera.
+The matcher uses 3 EBR per camera, 12 in all, which hold the marks of the
+repeat in progress (36 bits wide, one read and one write a cycle each). The
+job table as written, with each mark's best candidate distance, and the
+20-word result are in LUT RAM, which costs 369 LUT-equivalents a camera more
+than block RAM and leaves 8 EBR for the spot-colour plane (Field upgrade).
 
 Multipliers are 24 per camera in the pixel path (3 shading and 9 separation
 per pixel, two pixels per cycle), 2 per camera in the labeler and 1 per camera
@@ -789,18 +789,23 @@ synthesis, and about 640 LUT-equivalents and 360 flip-flops more with the hue
 window, against the requirements' estimate of about 3,000 LUTs and a few
 block RAMs.
 
-==================== ============= ================ ============= ======= ====
-Resource             As built      Added            After         Device  Use
-==================== ============= ================ ============= ======= ====
-logic cells          62,415        about 1,700      about 64,100  83,640  77%
-flip-flops           55,793        about 1,430      about 57,200  83,640  68%
-EBR                  194           12               206           208     99%
-MULT18X18D           106           0                106           156     68%
-==================== ============= ================ ============= ======= ====
+==================== ========== ============ ============ ============= ======= ====
+Resource             Placed     Matcher      Plane        After         Device  Use
+                                tables
+==================== ========== ============ ============ ============= ======= ====
+logic cells          62,415     about 1,970  about 1,700  about 66,100  83,640  79%
+flip-flops           55,793     576          about 1,430  about 57,800  83,640  69%
+EBR                  194        -8           12           198           208     95%
+MULT18X18D           106        0            0            106           156     68%
+==================== ========== ============ ============ ============= ======= ====
 
-The as-built figures are the packed cells of seed 1 at commit 5f0118e. The
-added logic is in LUT-equivalents, which nextpnr packs into about as many
-cells.
+The placed figures are the packed cells of seed 1 at commit 5f0118e. The
+matcher tables column is the move of the matcher's result buffer and job
+table into LUT RAM (commit 362a773), four times the difference of the matcher
+placed alone before and after, 493 TRELLIS_COMB, 144 flip-flops and 2 EBR a
+camera. The whole design synthesized with them has 186 EBR (commit 88a85c3),
+against 194 at 50defb3. The plane's
+logic is in LUT-equivalents, which nextpnr packs into about as many cells.
 
 Block RAM room
 ~~~~~~~~~~~~~~
@@ -812,10 +817,10 @@ that place, five planes span 4,096 words and take 8 EBR instead of 5, and the
 plane needs 24 EBR in all, 10 more than the device has. The syntheses of a
 30-bit store give 4, 5 and 8 EBR at 2,048, 2,560 and 4,096 words.
 
-The floorplan is short as well. The front half-row of each camera holds 25 of
-its 26 sites, so the fifth plane's two skid EBR do not fit there and go to the
-labeler's half-row, which then holds 23 of 26. With the matcher rows below,
-the front half-row holds 23 and takes them itself.
+The front half-row of each camera holds 23 of its 26 sites with the
+matcher's three EBR, so the fifth plane's two skid EBR fit there and fill it
+to 25. With the matcher's tables in block RAM the row held 25 and had no room
+for them.
 
 The memory plan for the upgrade is therefore:
 
@@ -824,13 +829,9 @@ Change                                         EBR freed  Cost per camera       
 ============================================== ========== ====================== ===========
 line store addressed with the plane in the     3 a        none                   yes
 top bits, 2 x PLANES x 256 words dense         camera
-fifth skid buffer on the labeler RAM half-row  0          none                   yes, unless
-                                                                                 the matcher
-                                                                                 rows are
-                                                                                 made
-matcher result buffer back in LUT RAM          1 a        97 LUT-eq.             for room
+matcher result buffer in LUT RAM               1 a        87 LUT-eq., 32 FF      built
                                                camera
-matcher job table back in LUT RAM              1 a        43 LUT-eq., 90 FF      for room
+matcher job table in LUT RAM                   1 a        282 LUT-eq., 112 FF    built
                                                camera
 labeler divider queue fields back in LUT RAM   4 a        up to 576 LUT-eq.      if a hue
                                                camera                            table needs
@@ -840,10 +841,13 @@ mode                                           camera     table read-back while 
                                                           lines flow is lost
 ============================================== ========== ====================== ===========
 
-The first row is required, and the second unless the matcher rows are made. The two matcher rows free 8 EBR for 560
-LUT-equivalents in all and leave the device at 198 of 208 EBR with the plane,
-which is the proposed plan. Their costs are those measured when the tables
-moved into block RAM (the matcher run record, commits dfe08b4 and d11f392). The
+The first row is required. The two matcher rows are built (commit 362a773)
+and free 8 EBR for 1,476 LUT-equivalents and 576 flip-flops in all, by
+synthesis of the matcher alone, which leaves the device at 198 of 208 EBR
+with the plane. The job table takes 46 LUT RAMs of 16 x 4 for its 32 marks of
+90 bits and a LUT a bit to choose between the two banks of 16 marks, and the
+result buffer takes 16 LUT RAMs. The matcher run record gives the syntheses
+and the timing. The
 divider queue cost is that of commit efd62ba, which also changed the prefetch
 ring, so it is an upper bound. A hue window built as a table lookup rather than
 as comparisons needs at least one EBR a camera, and then needs the divider

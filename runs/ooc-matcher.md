@@ -408,3 +408,98 @@ last commit of this work changes one comment of the matcher after those
 runs, and its bench and lint passed again.
 
 Not run: placement of the whole design and seeds other than 1 and 2.
+
+## Result buffer and job table in LUT RAM
+
+The spot-colour plane of the field upgrade brings the device to 206 of 208
+block RAMs, so the matcher's result buffer and job table were moved from
+block RAM to LUT RAM, which leaves the matcher with the three block RAMs of
+the mark store. The memories as built at 50defb3 were these:
+
+| Memory | Declared | Used |
+|---|---|---|
+| `result_words` | 32 x 32, one DP16KD | 20 words, written while the result is formed, read one word ahead of `res_data` |
+| `ram_job` | 128 x 36, one DP16KD | 32 offset words of 32 bits (dy, dx) at even addresses 0 to 62, 32 shape words of 36 bits (gy, plane, type, gx, e) at odd addresses 1 to 63, and 32 best-candidate distances of 22 bits at even addresses 64 to 126 |
+
+The job table is now three LUT RAMs of 32 words (`job_offsets`, `job_shape`,
+`job_best`), 90 bits a mark, read at one mark index into three registers.
+Each reader takes the register it needs: the first step of a load takes the
+offsets, p4 of a load the shape, p4 of an evaluation the best distance, and
+a register access the offsets for field 1 and the shape for the others. The
+read address is the mark index of the old address, so every register holds
+the word that the block RAM read gave in the same cycle. The three tables
+share one write address, which is safe because a register write waits until
+no evaluation is in flight. The result buffer keeps its registered read one
+word ahead, so `res_data` still comes from a flop. LUT RAM reads are
+asynchronous, so these registers now stand in fabric flip-flops (90 for the
+job table, 32 for `res_data`) where the block RAM had its own.
+
+The old and new matchers were compared cycle for cycle by a throwaway
+wrapper that ran both on the inputs of every bench case (`run_bench.py --rtl`)
+and compared `obj_ready`, `res_valid`, `res_data`, `res_last`,
+`repeat_length` and the register answer on every cycle, reset cycles too:
+2,531,764 cycles over the 17 bench cases, no difference. With
+`hold_job` taken from the shape word instead, the wrapper stopped at cycle
+4,278 of `acquire_track` on `obj_ready`. The wrapper is not in the
+repository. The matcher bench passed (98 checks) and the whole-design lint
+stayed clean.
+
+| Run (matcher alone) | LUT4 | CCU2C | DPR16X4 | LUT-equivalents | Flip-flops | DP16KD |
+|---|---|---|---|---|---|---|
+| Block RAM tables (50defb3) | 1,322 | 368 | 2 | 2,066 | 1,684 | 5 |
+| Result buffer in LUT RAM only (not committed) | 1,345 | 368 | 18 | 2,153 | 1,716 | 4 |
+| Both in LUT RAM (362a773) | 1,443 | 368 | 64 | 2,435 | 1,828 | 3 |
+
+| Run | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| Before (50defb3) | 2,260 | 1,684 | 2 | 5 | 139.86 MHz | 135.14 MHz |
+| After (362a773) | 2,753 | 1,828 | 64 | 3 | 140.63 MHz | 138.75 MHz |
+
+The result buffer costs 87 LUT-equivalents a camera (16 DPR16X4 and 23 LUT4
+for the second bank and its multiplexer) and the job table 282 (46 DPR16X4
+and 98 LUT4). The budget had priced them at 97 and 43. The 97 was measured
+when the result buffer left LUT RAM (dfe08b4) and holds. The 43 was the
+saving of d11f392, which moved the job table out of a region of the mark
+store's block RAMs into a block RAM of its own, so it never priced LUT RAM.
+The job table was last in LUT RAM at b536e88 (34 DPR16X4, first section of
+this record), before the best distance was added to it. Together the two
+tables cost 369 LUT-equivalents and 144 flip-flops a camera, 1,476 and 576
+for four, against 560 and 360 in the budget.
+
+The worst path on both seeds is the one of 50defb3, from the mark store's
+read port through the tick limit adder into `p2_limit`, and no path through
+the new LUT RAMs is the worst on either seed. Their own slack was not
+extracted.
+
+```
+after, seed 1
+Info:   clk-to-q  4.26  4.26 Source ram_b.0.0.DOB10
+Info:      setup  0.00  7.11 Source p2_limit_TRELLIS_FF_Q_11.DI
+Info: 5.24 ns logic, 1.87 ns routing
+Info: Max frequency for clock 'clk': 140.63 MHz (PASS at 100.00 MHz)
+after, seed 2
+Info:   clk-to-q  4.26  4.26 Source ram_b.0.0.DOB7
+Info:      setup  0.00  7.21 Source p2_limit_TRELLIS_FF_Q_11.DI
+Info: 5.29 ns logic, 1.91 ns routing
+Info: Max frequency for clock 'clk': 138.75 MHz (PASS at 100.00 MHz)
+```
+
+The whole design was synthesized with `make synth` at 50defb3 and at 88a85c3
+(the matcher of 362a773 and the floorplan change) and counted with
+`scripts/unit_table.py`. It took about 9 minutes each.
+
+| Whole design, synthesis | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_DPR16X4 | DP16KD | LUT-equivalents |
+|---|---|---|---|---|---|---|
+| 50defb3 | 40,052 | 8,681 | 55,793 | 766 | 194 | 60,478 |
+| 88a85c3 | 40,483 | 8,685 | 56,369 | 1,014 | 186 | 61,909 |
+| matchers at 50defb3 | 5,201 | 1,598 | 6,740 | 8 | 20 | 8,429 |
+| matchers at 88a85c3 | 5,623 | 1,595 | 7,316 | 256 | 12 | 9,837 |
+
+The matchers grew by 1,408 LUT-equivalents and 576 flip-flops and gave back
+8 EBR, as the unit alone predicts. The rest of the design moved by 23
+LUT-equivalents, within the spread of abc's mapping.
+
+The top-level cases (`python -m pytest -q --dist loadgroup -n 4
+tests/test_top.py`) passed at 88a85c3 in 39 minutes: 38 passed, the 4 long
+cases skipped, and `r2_3_loss_flag`, listed as unsettled, passed. The long
+cases were not run, and neither was placement of the whole design.
