@@ -20,40 +20,64 @@ module capture_channel (
   input  logic        abort
 );
 
-  // show-ahead: the head entry, and the fifo's output register behind it.
-  // Words leave the head high half first, and the end of a record drops the
-  // rest of its last entry, the pad word of a line of an odd number of words.
-  // The fifo is read only into an empty output register, which keeps the
-  // word takes out of the fifo's read logic.
+  // show-ahead: the head entry, the next entry, and the fifo's output
+  // register behind them. Words leave the head high half first, and the end
+  // of a record drops the rest of its last entry, the pad word of a line of
+  // an odd number of words. The fifo is read only into an empty output
+  // register, which keeps the word takes out of the fifo's read logic.
+  //
+  // A pop is applied a cycle late, from a flop, so that the controller's take
+  // reaches no more than that flop. Until then the word and the count shown
+  // are those after the pop, and the word never comes straight from the
+  // block ram.
   logic [63:0] head;
+  logic [63:0] next;
   logic        head_valid;
   logic        next_valid;
+  logic        out_valid;
   logic        half;
+  logic        popped;
   logic        head_free;
-  logic        advance;
+  logic        head_advance;
+  logic        next_advance;
   logic        holding;
   logic        clear;
 
-  assign word        = half ? head[31:0] : head[63:32];
-  assign head_free   = !head_valid || (record_done && half) || (word_pop && half);
-  assign advance     = head_free && next_valid;
-  assign fifo_rd_en  = !reset_due && !rst && !next_valid;
-  assign ahead_count = 3'({head_valid, 1'b0}) - 3'(half) + 3'({next_valid, 1'b0});
+  always_comb
+    case ({popped, half})
+      2'b00:   word = head[63:32];
+      2'b01:   word = head[31:0];
+      2'b10:   word = head[31:0];
+      default: word = next[63:32];
+    endcase
+
+  assign head_free    = !head_valid || (record_done && half) || (popped && half);
+  assign head_advance = head_free && next_valid;
+  assign next_advance = (!next_valid || head_advance) && out_valid;
+  assign fifo_rd_en   = !reset_due && !rst && !out_valid;
+  assign ahead_count  = 3'({head_valid, 1'b0}) - 3'(half) + 3'({next_valid, 1'b0})
+                      + 3'({out_valid, 1'b0}) - 3'(popped);
 
   always_ff @(posedge clk) begin
-    if (advance)
-      head <= fifo_rd_data;
+    if (head_advance)
+      head <= next;
+    if (next_advance)
+      next <= fifo_rd_data;
 
     if (rst || clear) begin
       head_valid <= 1'b0;
       next_valid <= 1'b0;
+      out_valid  <= 1'b0;
       half       <= 1'b0;
+      popped     <= 1'b0;
     end else begin
-      next_valid <= (fifo_rd_en && !fifo_rd_empty) || (next_valid && !advance);
+      popped     <= word_pop;
+      out_valid  <= (fifo_rd_en && !fifo_rd_empty) || (out_valid && !next_advance);
+      next_valid <= next_advance || (next_valid && !head_advance);
       if (head_free) begin
         head_valid <= next_valid;
         half       <= 1'b0;
-      end else if (word_pop) begin
+      end else if (popped) begin
         half <= 1'b1;
       end
     end

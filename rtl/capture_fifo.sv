@@ -12,6 +12,7 @@ module capture_fifo #(
   input  logic                  wr_en,
   input  logic [WIDTH-1:0]      wr_data,
   output logic [DEPTH_LOG2:0]   wr_free,
+  output logic                  wr_free_valid,
 
   input  logic                  rd_clk,
   input  logic                  rd_rst,
@@ -70,6 +71,15 @@ module capture_fifo #(
     .clk(rd_clk), .d(wr_gray), .q(wr_gray_at_rd));
   cdc_sync #(.WIDTH(1)) u_wr_flag_sync (
     .clk(rd_clk), .d(wr_clear), .q(wr_clear_at_rd));
+
+  // the free count reads zero during a flush and for a cycle after it, which
+  // is not a level
+  logic wr_was_open;
+
+  always_ff @(posedge wr_clk)
+    wr_was_open <= !wr_hold && !wr_rst;
+
+  assign wr_free_valid = wr_was_open && !wr_hold;
 
   // write port
   assign wr_accept   = wr_en && !wr_hold && !wr_rst;

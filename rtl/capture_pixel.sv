@@ -25,6 +25,7 @@ module capture_pixel (
   output logic        fifo_wr_en,
   output logic [63:0] fifo_wr_data,
   input  logic [8:0]  fifo_wr_free,
+  input  logic        fifo_wr_free_valid,
   output logic [9:0]  records_gray
 );
 
@@ -333,7 +334,7 @@ module capture_pixel (
         records      <= records + 10'd1;
         records_gray <= (records + 10'd1) ^ ((records + 10'd1) >> 1);
       end
-      if (fifo_wr_free < lowest)
+      if (fifo_wr_free_valid && fifo_wr_free < lowest)
         lowest <= fifo_wr_free;
     end
 

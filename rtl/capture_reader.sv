@@ -82,6 +82,7 @@ module capture_reader (
   logic        present_half;
   logic        fetching;
   logic [8:0]  fetch_count;
+  logic        final_word;
   logic [17:0] fetch_offset;
   logic        fetch_more;
   logic        fetch_is_last;
@@ -172,14 +173,17 @@ module capture_reader (
             read_req    <= 1'b1;
             read_length <= fetch_is_last ? last_length : 9'd256;
           end
+          // the last word of a fetch is known a word ahead
           if (read_grant) begin
             read_req    <= 1'b0;
             fetching    <= 1'b1;
             fetch_count <= '0;
+            final_word  <= read_length == 9'd1;
           end
           if (fetching && rd_valid) begin
             fetch_count <= fetch_count + 9'd1;
-            if (fetch_count + 9'd1 == read_length) begin
+            final_word  <= fetch_count + 9'd2 == read_length;
+            if (final_word) begin
               fetching                 <= 1'b0;
               full[fetch_half]         <= 1'b1;
               half_number[fetch_half]  <= next_fetch[15:0];

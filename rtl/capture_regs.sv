@@ -147,11 +147,12 @@ module capture_regs (
       $error("capture_regs: counter event arrived before the last one was counted");
 `endif
 
-  // access, answered four cycles after the request: fields, product,
-  // checks, then the write and the answer
+  // access, answered five cycles after the request: fields, product and
+  // data checks, setting checks, the write, then the answer
   logic        pending;
   logic        step_product;
   logic        step_check;
+  logic        step_answer;
   logic [23:0] new_area_held;
   logic        decoded_held;
   logic        pending_write;
@@ -211,35 +212,43 @@ module capture_regs (
   logic        refused;
   logic        decoded;
 
-  // the camera's settings a cycle after the request, for the checks
-  always_ff @(posedge clk) begin
-    camera_x0    <= x0[camera];
-    camera_width <= width[camera];
-  end
+  // the camera's settings with the request, for the checks
+  always_ff @(posedge clk)
+    if (reg_req) begin
+      camera_x0    <= x0[reg_addr[13:12]];
+      camera_width <= width[reg_addr[13:12]];
+    end
 
   assign data_width  = data[10:0];
   assign data_lines  = data[13:0];
   assign data_wide   = data[31:16] != '0;
-  assign bad_x0      = data_wide || data[15:10] != '0 || data[0]
-                    || 11'(data[9:0]) + camera_width > 11'd1024;
+  assign bad_x0      = data_wide || data[15:10] != '0 || data[0];
   assign bad_width   = data_wide || data[15:11] != '0 || data[1:0] != '0 || data_width == '0
-                    || data_width > 11'd1024 || 12'(camera_x0) + 12'(data_width) > 12'd1024
-                    || new_area_held > 24'd262144;
-  assign bad_lines   = data_wide || data[15:14] != '0 || data_lines == '0 || data_lines > 14'd8192
-                    || new_area_held > 24'd262144;
+                    || data_width > 11'd1024;
+  assign bad_lines   = data_wide || data[15:14] != '0 || data_lines == '0 || data_lines > 14'd8192;
   assign bad_period  = data_wide || data[15:0] == '0;
   assign bad_release = data[31:19] != '0;
   assign decoded     = camera_ok && unit_address <= 12'h021;
 
-  // the checks and the address decode are registered, and the refusal is
-  // decided from them in the answer cycle. unit_address holds from the
-  // request to the answer, so the decode taken a cycle early is the same.
+  // the checks of the data are registered, then joined with the area check,
+  // and the refusal is decided from them in the write cycle. data and
+  // unit_address hold from the request to the answer, so every stage sees
+  // the same request.
+  logic [4:0] bad_data;
+  logic       x0_over;
+  logic       width_over;
+  logic       area_over;
   logic [4:0] bad_held;
   logic [5:0] field_held;
   logic       settings_held;
 
+  assign area_over = new_area_held > 24'd262144;
+
   always_ff @(posedge clk) begin
-    bad_held      <= {bad_release, bad_period, bad_lines, bad_width, bad_x0};
+    bad_data      <= {bad_release, bad_period, bad_lines, bad_width, bad_x0};
+    x0_over       <= 11'(data[9:0]) + camera_width > 11'd1024;
+    width_over    <= 12'(camera_x0) + 12'(data_width) > 12'd1024;
+    bad_held      <= bad_data | {2'b00, area_over, area_over || width_over, x0_over};
     field_held    <= {unit_address == 12'h020, unit_address == 12'h004, unit_address == 12'h003,
                       unit_address == 12'h002, unit_address == 12'h001, unit_address == 12'h000};
     settings_held <= unit_address <= 12'h004;
@@ -249,7 +258,7 @@ module capture_regs (
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (!rst && reg_req && (pending || step_product))
+    if (!rst && reg_req && (pending || step_product || step_check || step_answer))
       $error("capture_regs: request before the answer to the one before");
 `endif
 
@@ -281,33 +290,53 @@ module capture_regs (
       written[c] = step_check && !camera_rst[c] && decoded_held && pending_write && !refused
                 && settings_held && camera == 2'(c);
 
+  // read-back of block 6's own fields, decoded, then formed ahead of the
+  // answer. The slot fields arrive in the answer cycle and are merged by a
+  // select.
+  logic [6:0]  own_field;
+  logic [31:0] own_word;
+  logic [2:0]  slot_field;
+
+  always_ff @(posedge clk) begin
+    own_field  <= {unit_address == 12'h007,
+                   unit_address == 12'h005 || unit_address == 12'h006
+                   || (unit_address == 12'h021 && camera == 2'd0),
+                   unit_address == 12'h004, unit_address == 12'h003, unit_address == 12'h002,
+                   unit_address == 12'h001, unit_address == 12'h000};
+    own_word   <= (own_field[0] ? 32'(enable[read_back_camera]) : '0)
+                | (own_field[1] ? 32'(x0[read_back_camera]) : '0)
+                | (own_field[2] ? 32'(width[read_back_camera]) : '0)
+                | (own_field[3] ? 32'(lines[window_camera]) : '0)
+                | (own_field[4] ? 32'(period[window_camera]) : '0)
+                | (own_field[5] ? count_value : '0)
+                | (own_field[6] ? 32'({9'd256 - lowest[read_back_camera], 3'b000}) : '0);
+    slot_field <= {unit_address[11:3] == 9'h003, unit_address[11:3] == 9'h002,
+                   unit_address[11:3] == 9'h001};
+  end
+
+  // the slot manager takes the read a cycle after the request and gates its
+  // fields a cycle later, so the answer comes a cycle after the write
+  logic answer_error;
+  logic answer_read;
+
+  always_ff @(posedge clk) begin
+    step_answer  <= step_check && !rst;
+    answer_error <= !decoded_held || refused;
+    answer_read  <= decoded_held && !pending_write;
+  end
+
   always_ff @(posedge clk) begin
     reg_ack <= 1'b0;
 
-    if (!rst && step_check) begin
+    if (!rst && step_answer) begin
       reg_ack   <= 1'b1;
-      reg_error <= !decoded_held || refused;
+      reg_error <= answer_error;
       reg_rdata <= '0;
-
-      if (decoded_held && !pending_write)
-        case (unit_address)
-          12'h000: reg_rdata <= 32'(enable[read_back_camera]);
-          12'h001: reg_rdata <= 32'(x0[read_back_camera]);
-          12'h002: reg_rdata <= 32'(width[read_back_camera]);
-          12'h003: reg_rdata <= 32'(lines[window_camera]);
-          12'h004: reg_rdata <= 32'(period[window_camera]);
-          12'h005: reg_rdata <= count_value;
-          12'h006: reg_rdata <= count_value;
-          12'h007: reg_rdata <= 32'({9'd256 - lowest[read_back_camera], 3'b000});
-          12'h021: reg_rdata <= camera == 2'd0 ? count_value : '0;
-          default:
-            case (unit_address[11:3])
-              9'h001: reg_rdata <= {13'd0, read_incomplete, read_state, read_window};
-              9'h002: reg_rdata <= 32'(read_y);
-              9'h003: reg_rdata <= 32'({read_size, 2'b00});
-              default: ;
-            endcase
-        endcase
+      if (answer_read)
+        reg_rdata <= own_word
+                   | (slot_field[0] ? {13'd0, read_incomplete, read_state, read_window} : '0)
+                   | (slot_field[1] ? 32'(read_y) : '0)
+                   | (slot_field[2] ? 32'({read_size, 2'b00}) : '0);
     end
   end
 

@@ -182,9 +182,18 @@ module capture_slots #(
 `endif
 
   // one read port for the engine and the register read-back. A register
-  // read takes it for a cycle, and the engine waits.
-  assign stall = read_req;
-  assign port  = stall ? {read_camera, read_slot} : address;
+  // read is registered here and takes the port for the cycle after, so the
+  // port select comes from a flop of this unit, and the engine waits.
+  logic       read_due;
+  logic [4:0] read_port;
+
+  always_ff @(posedge clk) begin
+    read_due  <= read_req && !rst;
+    read_port <= {read_camera, read_slot};
+  end
+
+  assign stall = read_due;
+  assign port  = stall ? read_port : address;
 
   assign port_live       = live[port];
   assign port_state      = port_live ? state_table[port][2:1] : FREE;
@@ -343,15 +352,29 @@ module capture_slots #(
       take_incomplete <= stage_incomplete;
     end
 
-  // tables
+  // tables. The stamp of a take is written a cycle after the decision, as
+  // the slot state is, because the window compare leaves no time for the
+  // write enable. The next operation reads it two cycles later at the
+  // earliest.
+  logic                  stamp_write;
+  logic [4:0]            stamp_address;
+  logic [TIMER_BITS-1:0] stamp_value;
+
+  always_ff @(posedge clk) begin
+    stamp_write   <= engine == E_APPLY && op == OP_TAKE && stage_state[1] && found_window && !stall
+                  && !rst;
+    stamp_address <= address;
+    stamp_value   <= tick_number;
+  end
+
   always_ff @(posedge clk) begin
     if (commit) begin
       window_table[commit_address] <= pick_count;
       y_table[commit_address]      <= pick_y;
       size_table[commit_address]   <= pick_size;
     end
-    if (engine == E_APPLY && op == OP_TAKE && stage_state[1] && found_window && !stall)
-      stamp_table[address] <= tick_number;
+    if (stamp_write)
+      stamp_table[stamp_address] <= stamp_value;
   end
 
   // slot states, written a cycle after the engine decides

@@ -99,6 +99,7 @@ module capture_top #(
     logic        fifo_wr_en;
     logic [63:0] fifo_wr_data;
     logic [8:0]  fifo_wr_free;
+    logic        fifo_wr_free_valid;
     logic        fifo_rd_en;
     logic [63:0] fifo_rd_data;
     logic        fifo_rd_empty;
@@ -111,11 +112,11 @@ module capture_top #(
       .exchange_request(exchange_request[c]), .exchange_ack(exchange_ack[c]),
       .settings(settings[c]), .status_lowest(status_lowest[c]),
       .fifo_wr_en(fifo_wr_en), .fifo_wr_data(fifo_wr_data), .fifo_wr_free(fifo_wr_free),
-      .records_gray(records_gray));
+      .fifo_wr_free_valid(fifo_wr_free_valid), .records_gray(records_gray));
 
     capture_fifo #(.WIDTH(64), .DEPTH_LOG2(8)) u_fifo (
       .wr_clk(pix_clk), .wr_rst(pix_rst), .wr_en(fifo_wr_en), .wr_data(fifo_wr_data),
-      .wr_free(fifo_wr_free),
+      .wr_free(fifo_wr_free), .wr_free_valid(fifo_wr_free_valid),
       .rd_clk(sys_clk), .rd_rst(rst), .rd_en(fifo_rd_en), .rd_data(fifo_rd_data),
       .rd_empty(fifo_rd_empty));
 

@@ -132,6 +132,52 @@ module capture_writer (
       piece = 9'(row_left);
   end
 
+  // registered views of the cameras. The state never waits on a camera
+  // multiplexer: each view is a cycle old, which is safe because only the
+  // writer takes a camera's words. A record done or an abort is seen three
+  // cycles later, and the round robin needs four to come back to the camera.
+  // The header pop made in S_DECIDE is not yet in ahead on the first S_BURST
+  // cycle and is taken off there, and the last take of a burst is two cycles
+  // before the return to S_BURST.
+  logic [3:0] line_waiting;
+  logic [3:0] due;
+  logic [2:0] ahead;
+  logic       popped;
+  logic [1:0] need;
+  logic       primed;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      line_waiting[c] <= record_ready[c] && ahead_count[c] >= 3'd2;
+      due[c]          <= reset_due[c];
+    end
+    ahead  <= camera_ahead;
+    popped <= pop_held != '0;
+  end
+
+  // the open window of the camera, a cycle old for S_DECIDE and S_FINISH,
+  // which come at least a cycle after the last change of the camera or its
+  // window
+  logic camera_open;
+  logic camera_has_slot;
+  logic camera_incomplete;
+  logic same_window;
+
+  always_ff @(posedge clk) begin
+    camera_open       <= open[camera];
+    camera_has_slot   <= has_slot[camera];
+    camera_incomplete <= incomplete[camera];
+    same_window       <= h_id == open_id[camera];
+  end
+
+  // need is the words a burst waits for, min(words_left, 3), set with
+  // words_left
+  function automatic logic [1:0] words_needed(input logic [9:0] words);
+    return words < 10'd3 ? 2'(words) : 2'd3;
+  endfunction
+
+  assign primed = 3'(ahead) >= 3'(need) + 3'(popped);
+
   // the words of a burst leave on the controller's take, and the header and
   // discarded words a cycle after they are read, so that no take passes
   // through the camera choice
@@ -163,13 +209,13 @@ module capture_writer (
     end else begin
       case (state)
         S_IDLE:
-          if (reset_due[camera]) begin
+          if (due[camera]) begin
             state <= S_ABORT;
             if (open[camera] && has_slot[camera]) begin
               end_req        <= 1'b1;
               end_incomplete <= 1'b1;
             end
-          end else if (record_ready[camera] && camera_ahead >= 3'd2) begin
+          end else if (line_waiting[camera]) begin
             started <= 1'b0;
             state   <= S_H0;
           end else begin
@@ -190,8 +236,8 @@ module capture_writer (
         end
 
         S_DECIDE:
-          if ((h_first && !started) || !open[camera] || h_id != open_id[camera]) begin
-            if (open[camera] && has_slot[camera]) begin
+          if ((h_first && !started) || !camera_open || !same_window) begin
+            if (camera_open && camera_has_slot) begin
               end_req        <= 1'b1;
               end_incomplete <= 1'b1;
               state          <= S_CLOSE;
@@ -201,9 +247,10 @@ module capture_writer (
             end
           end else begin
             state <= S_FINISH;
-            if (h_data && has_slot[camera]) begin
+            if (h_data && camera_has_slot) begin
               address    <= base + 23'(h_offset);
               words_left <= h_words;
+              need       <= words_needed(h_words);
               state      <= S_BURST;
             end else if (h_data) begin
               words_left <= h_words;
@@ -238,7 +285,7 @@ module capture_writer (
         S_BURST:
           if (words_left == '0) begin
             state <= S_FINISH;
-          end else if (!burst_req && camera_ahead >= (words_left < 10'd3 ? 3'(words_left) : 3'd3)) begin
+          end else if (!burst_req && primed) begin
             burst_req    <= 1'b1;
             burst_addr   <= address;
             burst_length <= piece;
@@ -246,6 +293,7 @@ module capture_writer (
             burst_req  <= 1'b0;
             address    <= address + 23'(burst_length);
             words_left <= words_left - 10'(burst_length);
+            need       <= words_needed(words_left - 10'(burst_length));
             state      <= S_WRITE;
           end
 
@@ -266,9 +314,9 @@ module capture_writer (
           dropped_lines  <= 8'(h_lost) + 8'(!h_data);
           if (h_lost != '0 || !h_data)
             incomplete[camera] <= 1'b1;
-          if (h_last && has_slot[camera]) begin
+          if (h_last && camera_has_slot) begin
             end_req        <= 1'b1;
-            end_incomplete <= incomplete[camera] || h_lost != '0 || !h_data;
+            end_incomplete <= camera_incomplete || h_lost != '0 || !h_data;
             state          <= S_END;
           end else begin
             if (h_last)
@@ -303,7 +351,7 @@ module capture_writer (
 
       // a burst under way is finished first, because the controller takes
       // every word that it was given
-      if (reset_due[camera] && state != S_IDLE && state != S_WRITE && state != S_ABORT
+      if (due[camera] && state != S_IDLE && state != S_WRITE && state != S_ABORT
           && !(state == S_BURST && burst_req) && !end_req && !start_req) begin
         state     <= S_ABORT;
         burst_req <= 1'b0;

@@ -352,6 +352,11 @@ module tb_capture;
     sys_rst <= 1'b0;
     repeat (400) @(posedge sys_clk);
 
+    // no line has been written, so the deepest level is empty, and the
+    // flush that follows a reset does not count as a full fifo
+    for (int c = 0; c < 4; c++)
+      expect_reg(c, 7, 0);
+
     // registers and their limits
     expect_reg(0, 2, 128);
     expect_reg(0, 3, 2048);
@@ -526,10 +531,12 @@ module tb_capture;
         fail("no incomplete window after dropped lines");
     end
 
-    // deepest fifo level is reported
+    // deepest fifo level is reported: at least a 336-pixel line and its
+    // header (127 entries) less the three entries that the read side holds,
+    // and never into the reserve of two entries
     read_reg(3, 7, value);
     checks++;
-    if (value < 32'd1008 || value > 32'd2048)
+    if (value < 32'd992 || value > 32'd2032)
       fail($sformatf("deepest fifo level of camera 3 is %0d bytes", value));
 
     // line gaps keep positions
@@ -540,17 +547,23 @@ module tb_capture;
     write_reg(2, 0, 1);
     begin
 
+      int found;
       read_reg(2, 8, value);
       #80us;
+      found = 0;
       for (int s = 0; s < 8; s++) begin
         logic [31:0] info, size;
         read_reg(2, 8 + s, info);
         read_reg(2, 24 + s, size);
         if (info[17:16] == 2'd2 && size == 32'd4200) begin
           check_window(2, s, info[15:0], 500, 200, 7);
+          found = 1;
           break;
         end
       end
+      checks++;
+      if (found == 0)
+        fail("no ready window of the line gap case");
     end
     skip_every[2] = 0;
 
