@@ -28,6 +28,7 @@ module capture_reader (
   output logic        read_req,
   output logic [22:0] read_addr,
   output logic [8:0]  read_length,
+  output logic        read_starved,
   input  logic        read_grant,
   input  logic        rd_valid,
   input  logic [31:0] rd_data,
@@ -102,6 +103,10 @@ module capture_reader (
   end
 
   assign fetch_offset = {next_fetch[9:0], 8'h00};
+
+  // with neither half full the wire waits for this fetch
+  always_ff @(posedge clk)
+    read_starved <= state == S_RUN && full == '0 && !rst;
 
   logic [6:0] slot_index;
 

@@ -148,7 +148,7 @@ module capture_regs (
 `endif
 
   // access, answered five cycles after the request: fields, product and
-  // data checks, setting checks, the write, then the answer
+  // data checks, setting checks, the decision, then the write and the answer
   logic        pending;
   logic        step_product;
   logic        step_check;
@@ -262,14 +262,15 @@ module capture_regs (
       $error("capture_regs: request before the answer to the one before");
 `endif
 
-  // counter read-back, taken a cycle after the request
+  // counter read-back, addressed a cycle after the request and read a cycle
+  // later
   logic [3:0]  count_address;
   logic [31:0] count_value;
 
-  assign count_address = {unit_address == 12'h006 ? 2'd1 : unit_address == 12'h021 ? 2'd2 : 2'd0, camera};
-
-  always_ff @(posedge clk)
-    count_value <= counted[count_address] ? count_table[count_address] : '0;
+  always_ff @(posedge clk) begin
+    count_address <= {unit_address == 12'h006 ? 2'd1 : unit_address == 12'h021 ? 2'd2 : 2'd0, camera};
+    count_value   <= counted[count_address] ? count_table[count_address] : '0;
+  end
 
   always_ff @(posedge clk) begin
     step_product  <= pending && !rst;
@@ -285,10 +286,16 @@ module capture_regs (
   assign release_slot   = data[18:16];
   assign release_window = data[15:0];
 
-  always_comb
-    for (int c = 0; c < 4; c++)
-      written[c] = step_check && !camera_rst[c] && decoded_held && pending_write && !refused
-                && settings_held && camera == 2'(c);
+  // a write is decided in the check cycle and lands with the answer
+  logic [3:0] write_go;
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < 4; c++) begin
+      write_go[c] <= step_check && !camera_rst[c] && decoded_held && pending_write && !refused
+                  && camera == 2'(c);
+      written[c]  <= step_check && !camera_rst[c] && decoded_held && pending_write && !refused
+                  && settings_held && camera == 2'(c);
+    end
 
   // read-back of block 6's own fields, decoded, then formed ahead of the
   // answer. The slot fields arrive in the answer cycle and are merged by a
@@ -315,7 +322,7 @@ module capture_regs (
   end
 
   // the slot manager takes the read a cycle after the request and gates its
-  // fields a cycle later, so the answer comes a cycle after the write
+  // fields a cycle later, so the answer comes a cycle after the checks
   logic answer_error;
   logic answer_read;
 
@@ -349,7 +356,7 @@ module capture_regs (
         width[c]  <= 11'd128;
         lines[c]  <= 14'd2048;
         period[c] <= 16'd1000;
-      end else if (step_check && decoded_held && pending_write && !refused && camera == 2'(c)) begin
+      end else if (write_go[c]) begin
         if (field_held[0]) enable[c] <= data[0];
         if (field_held[1]) x0[c] <= data[9:0];
         if (field_held[2]) width[c] <= data[10:0];

@@ -210,6 +210,7 @@ module capture_top #(
   logic        read_req;
   logic [22:0] read_addr;
   logic [8:0]  read_length;
+  logic        read_starved;
   logic        read_grant;
   logic        rd_valid;
   logic [31:0] rd_data;
@@ -224,7 +225,7 @@ module capture_top #(
     .take_window(take_window), .take_done(take_done), .take_ok(take_ok), .held_ok(held_ok),
     .take_size(take_size), .take_incomplete(take_incomplete),
     .read_req(read_req), .read_addr(read_addr), .read_length(read_length),
-    .read_grant(read_grant), .rd_valid(rd_valid), .rd_data(rd_data),
+    .read_starved(read_starved), .read_grant(read_grant), .rd_valid(rd_valid), .rd_data(rd_data),
     .chunk_pending(chunk_pending), .chunk_camera(chunk_camera), .chunk_slot(chunk_slot),
     .chunk_window(chunk_window), .chunk_number(chunk_number), .chunk_status(chunk_status),
     .chunk_flags(chunk_flags), .chunk_length(chunk_length),
@@ -232,7 +233,8 @@ module capture_top #(
     .chunk_sent(chunk_sent));
 
   // arbiter: the reader gets a turn after every fourth write burst, as it
-  // would among four writers served in turn
+  // would among four writers served in turn, and goes first when it has no
+  // chunk to send, which happens once per chunk request
   typedef enum logic [1:0] {
     A_PICK,
     A_COMMAND,
@@ -265,7 +267,13 @@ module capture_top #(
     end else begin
       case (arbiter_state)
         A_PICK:
-          if (!read_turn && burst_req && !burst_grant) begin
+          if (read_starved && read_req && !read_grant) begin
+            cmd_valid     <= 1'b1;
+            cmd_write     <= 1'b0;
+            cmd_addr      <= read_addr;
+            cmd_length    <= read_length;
+            arbiter_state <= A_COMMAND;
+          end else if (!read_turn && burst_req && !burst_grant) begin
             cmd_valid     <= 1'b1;
             cmd_write     <= 1'b1;
             cmd_addr      <= burst_addr;

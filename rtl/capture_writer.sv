@@ -136,9 +136,9 @@ module capture_writer (
   // multiplexer: each view is a cycle old, which is safe because only the
   // writer takes a camera's words. A record done or an abort is seen three
   // cycles later, and the round robin needs four to come back to the camera.
-  // The header pop made in S_DECIDE is not yet in ahead on the first S_BURST
-  // cycle and is taken off there, and the last take of a burst is two cycles
-  // before the return to S_BURST.
+  // ahead leaves out the pops of this cycle and the last, which are taken
+  // off where they can occur (header and discarded words), and the last take
+  // of a burst is two cycles before the return to S_BURST.
   logic [3:0] line_waiting;
   logic [3:0] due;
   logic [2:0] ahead;
@@ -185,7 +185,7 @@ module capture_writer (
 
   assign word_pop    = ({4{wr_take}} & owner) | pop_held;
   assign discard_pop = state == S_DISCARD && words_left != '0
-                    && camera_ahead >= (pop_held != '0 ? 3'd2 : 3'd1);
+                    && 3'(ahead) >= 3'd1 + 3'(popped) + 3'(pop_held != '0);
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
