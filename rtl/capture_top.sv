@@ -99,6 +99,7 @@ module capture_top #(
     logic        fifo_wr_en;
     logic [63:0] fifo_wr_data;
     logic [8:0]  fifo_wr_free;
+    logic        fifo_wr_free_valid;
     logic        fifo_rd_en;
     logic [63:0] fifo_rd_data;
     logic        fifo_rd_empty;
@@ -111,11 +112,11 @@ module capture_top #(
       .exchange_request(exchange_request[c]), .exchange_ack(exchange_ack[c]),
       .settings(settings[c]), .status_lowest(status_lowest[c]),
       .fifo_wr_en(fifo_wr_en), .fifo_wr_data(fifo_wr_data), .fifo_wr_free(fifo_wr_free),
-      .records_gray(records_gray));
+      .fifo_wr_free_valid(fifo_wr_free_valid), .records_gray(records_gray));
 
     capture_fifo #(.WIDTH(64), .DEPTH_LOG2(8)) u_fifo (
       .wr_clk(pix_clk), .wr_rst(pix_rst), .wr_en(fifo_wr_en), .wr_data(fifo_wr_data),
-      .wr_free(fifo_wr_free),
+      .wr_free(fifo_wr_free), .wr_free_valid(fifo_wr_free_valid),
       .rd_clk(sys_clk), .rd_rst(rst), .rd_en(fifo_rd_en), .rd_data(fifo_rd_data),
       .rd_empty(fifo_rd_empty));
 
@@ -209,6 +210,7 @@ module capture_top #(
   logic        read_req;
   logic [22:0] read_addr;
   logic [8:0]  read_length;
+  logic        read_starved;
   logic        read_grant;
   logic        rd_valid;
   logic [31:0] rd_data;
@@ -223,7 +225,7 @@ module capture_top #(
     .take_window(take_window), .take_done(take_done), .take_ok(take_ok), .held_ok(held_ok),
     .take_size(take_size), .take_incomplete(take_incomplete),
     .read_req(read_req), .read_addr(read_addr), .read_length(read_length),
-    .read_grant(read_grant), .rd_valid(rd_valid), .rd_data(rd_data),
+    .read_starved(read_starved), .read_grant(read_grant), .rd_valid(rd_valid), .rd_data(rd_data),
     .chunk_pending(chunk_pending), .chunk_camera(chunk_camera), .chunk_slot(chunk_slot),
     .chunk_window(chunk_window), .chunk_number(chunk_number), .chunk_status(chunk_status),
     .chunk_flags(chunk_flags), .chunk_length(chunk_length),
@@ -231,7 +233,8 @@ module capture_top #(
     .chunk_sent(chunk_sent));
 
   // arbiter: the reader gets a turn after every fourth write burst, as it
-  // would among four writers served in turn
+  // would among four writers served in turn, and goes first when it has no
+  // chunk to send, which happens once per chunk request
   typedef enum logic [1:0] {
     A_PICK,
     A_COMMAND,
@@ -264,7 +267,13 @@ module capture_top #(
     end else begin
       case (arbiter_state)
         A_PICK:
-          if (!read_turn && burst_req && !burst_grant) begin
+          if (read_starved && read_req && !read_grant) begin
+            cmd_valid     <= 1'b1;
+            cmd_write     <= 1'b0;
+            cmd_addr      <= read_addr;
+            cmd_length    <= read_length;
+            arbiter_state <= A_COMMAND;
+          end else if (!read_turn && burst_req && !burst_grant) begin
             cmd_valid     <= 1'b1;
             cmd_write     <= 1'b1;
             cmd_addr      <= burst_addr;
