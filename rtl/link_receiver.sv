@@ -140,12 +140,12 @@ module link_receiver #(
       else
         streak[k] <= streak_step(streak[k]);
 
-      if (streak_clear) begin
-        lane_pass[k] <= 1'b0;
-      end else if (!lane_pass[k] && streak[k] == STREAK_END) begin
-        lane_pass[k] <= 1'b1;
+      // the flag takes no clock enable, so that its flop can share a slice
+      // with any other and stays next to its streak counter
+      lane_pass[k] <= !streak_clear && (lane_pass[k] || streak[k] == STREAK_END);
+
+      if (!streak_clear && !lane_pass[k] && streak[k] == STREAK_END)
         pass_slip[k] <= streak_slip[k];
-      end
     end
 
   // The pass bits of every lane are shifted into a map of one bit a tap, and
