@@ -55,13 +55,16 @@ $(BUILD)/synth/rmc_top.json: $(RTL) flow/synth.ys flow/carry_map.v flow/trim_car
 # for the heap placer's attempts per cell, which wraps above 46,340 cells and
 # gives 10,000 attempts or many millions by chance; 0 lifts the limit.
 # flow/place_blocks.py gives every camera its own block RAM and multiplier
-# sites before placement.
+# sites before placement. CI places with the static placer, which is faster
+# and times worse (runs/ci-time.md).
+PLACER ?= --placer heap --placer-heap-cell-placement-timeout 0
+
 pnr: $(BUILD)/pnr/seed$(SEED)/rmc_top.config
 
 $(BUILD)/pnr/seed%/rmc_top.config: $(BUILD)/synth/rmc_top.json $(LPF) flow/dump_placement.py flow/place_blocks.py
 	mkdir -p $(@D)
 	RMC_PLACEMENT=$(@D)/placement.txt nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
-	  --placer heap --placer-heap-cell-placement-timeout 0 --seed $* \
+	  $(PLACER) --seed $* \
 	  --pre-place flow/place_blocks.py --pre-route flow/dump_placement.py \
 	  --report $(@D)/report.json --write $(@D)/routed.json \
 	  --textcfg $@ -l $(@D)/nextpnr.log $(PNR_FLAGS)

@@ -41,8 +41,10 @@ def test_synthesis():
 
 
 def test_place_route_and_pack():
-    # ci packs the image whatever the timing; release runs drop this flag
-    env = dict(os.environ, PNR_FLAGS="--timing-allow-fail")
+    # ci packs the image whatever the timing, and places with the faster static
+    # placer; release runs use the heap placer without this flag
+    env = dict(os.environ, PNR_FLAGS="--timing-allow-fail",
+               PLACER=os.environ.get("RMC_PLACER", "--placer static --threads 4"))
     try:
         result = make("pack", f"SEED={SEED}", env=env, timeout=PNR_LIMIT_S)
     except subprocess.TimeoutExpired:
