@@ -16,21 +16,63 @@ The requirements name no flash size. The layout below assumes 64 Mbit (8 MiB),
 the smallest common size that keeps the golden image and the jump in the upper
 half, where the flash's block protection can cover them.
 
-====================== ======== =================================== ==========================
-Address                Size     Contents                            Written by
-====================== ======== =================================== ==========================
-0x000000 to 0x1FFFFF   2 MiB    upgrade slot                        factory, field upgrade
-0x200000 to 0x3FFFFF   2 MiB    erased                              never
-0x400000 to 0x5FFFFF   2 MiB    golden image                        factory only
-0x600000 to 0x7FFEFF            erased                              never
-0x7FFF00 to 0x7FFFFF   256 B    jump to 0x400000                    factory only
-====================== ======== =================================== ==========================
+====================== =============== =================== ======================
+Address                Size            Contents            Written by
+====================== =============== =================== ======================
+0x000000 to 0x3FFFFF   4 MiB           upgrade slot        factory, field upgrade
+0x400000 to 0x7FFEFF   4 MiB less 256  golden image        factory only
+0x7FFF00 to 0x7FFFFF   256 B           jump to 0x400000    factory only
+====================== =============== =================== ======================
 
-An uncompressed LFE5U-85 image packed by ``ecppack`` is 1,927,725 bytes, which
-leaves 8% of a 2 MiB slot spare. The size does not depend on the design, so
-the spot-color upgrade fits the same slot. At the factory the upper half
-(0x400000 to 0x7FFFFF) is write-protected with the flash's block protection
-bits, as the dual-boot technical note advises for the golden image.
+At the factory the upper half (0x400000 to 0x7FFFFF) is write-protected with
+the flash's block protection bits, as the dual-boot technical note advises for
+the golden image.
+
+Image size
+~~~~~~~~~~
+
+Both images are uncompressed. An uncompressed LFE5U-85 image from ``ecppack``
+holds 13,294 configuration frames of 142 bytes, each followed by a 2-byte CRC
+and a dummy byte (1,927,630 bytes), 95 bytes of header, USERCODE and closing
+commands, and one record of 2,318 bytes for each block RAM of the design (the
+address and write commands, 256 rows of 72 bits and a CRC). ``nextpnr-ecp5``
+writes the contents of every placed ``DP16KD``, zero or not, so an image with
+n block RAMs is 1,927,725 + 2,318 n bytes whatever its logic.
+
+============================== ========== ========== ====================================
+Design                         Block RAMs Bytes      Source
+============================== ========== ========== ====================================
+one flip-flop                  0          1,927,725  ``tests/test_flash_image.py``
+shipping design                194        2,377,417  ``runs/flash-image.md``
+every block RAM of the device  208        2,409,869  ``tests/test_flash_image.py``
+============================== ========== ========== ====================================
+
+Each region must hold the largest image, 2,409,869 bytes with all 208 block
+RAMs initialised. The upgrade slot must hold it because the spot-color build
+adds block RAMs to the shipping design and the count is known only once that
+build is closed. The golden image region must hold it because the golden image
+is a shipping build, the same bytes as the slot at the factory, and it cannot
+be rewritten in the field. The golden image region is the smaller of the two,
+and it leaves 1,784,179 bytes (42% of it) above the largest image. The flash
+engine refuses erase and program commands above the slot, so the slot is the
+whole lower half to keep that test on two address bits.
+
+Compressed images are not used in the flash. ``ecppack`` codes each frame byte
+of a compressed image in 1 bit (zero), 6 bits (a byte with one bit set or one
+of eight dictionary bytes) or 10 bits (any other byte), and copies the block
+RAM records unchanged. The size of a compressed image therefore depends on its
+logic and routing, and a frame of other bytes grows by a quarter. A slot sized
+for compressed images would need a bound that only the uncompressed size
+gives, so compression would save no flash, while the uncompressed size follows
+from the block RAM count alone. The LPF sets ``SYSCONFIG
+COMPRESS_CONFIG=OFF`` for this reason, because ``nextpnr-ecp5`` passes the
+setting into the configuration and ``ecppack`` then compresses whatever its
+options. ``make pack`` still compresses its own bitstream with ``--compress``.
+
+Both images are packed with the default master clock of ``ecppack`` (code 0,
+2.4 MHz), so reading an image of 2,377,417 bytes takes about 7.9 s at power-up.
+``ecppack --freq`` can raise the clock. It is left at the default because the
+board's flash and its wiring are assumed.
 
 Boot rule
 ---------
@@ -98,7 +140,7 @@ Address Access Reset      Contents
 ======= ====== ========== ==================================================================
 
 A command written while the engine is busy, an erase or program with any byte
-outside 0x000000 to 0x1FFFFF, a command that needs the key without it, and a
+outside 0x000000 to 0x3FFFFF, a command that needs the key without it, and a
 command value other than 1 to 5, are refused. The write then completes with
 the error bit, status bit 1 is set and nothing is sent to the flash. The
 golden image and the jump can therefore never be written by the device. Bit 1
@@ -158,7 +200,7 @@ status register until the busy bit clears, and gives up after 6,000,000 polls
 going idle with status bit 4 set. The engine stays busy for the whole command,
 so a host polls status bit 0 only. The CRC-32 is that of the specification's
 link CRC (reflected, initial value 0xFFFFFFFF, final inversion) and a length
-of 0 gives 0. The CRC of 1,927,725 bytes takes about 0.52 s.
+of 0 gives 0. The CRC of the largest image (2,409,869 bytes) takes about 0.66 s.
 
 After a reconfigure command the engine stays busy and refuses every command
 until PROGRAMN has done its work. The response to the request carrying the
@@ -219,11 +261,12 @@ target is not part of CI, because it needs the placed design.
 Both tools were run on a configuration placed from a one-flip-flop design and
 their output bytes were read.
 
-``ecppack --bootaddr 0`` writes an uncompressed image of 1,927,725 bytes. It
-sets bit 20 of control register 0 (command 0x22, 0x40100000 against
-0x40000000 without the option) and the eight BOOTADDR bits, which hold address
-bits 16 to 23 as single frame bits in the EFB tile, each with its frame CRC.
-The USERCODE is written by command 0xC2 just ahead of the closing 0x5E.
+``ecppack --bootaddr 0`` sets bit 20 of control register 0 (command 0x22,
+0x40100000 against 0x40000000 without the option) and the eight BOOTADDR
+bits, which hold address bits 16 to 23 as single frame bits in the EFB tile,
+each with its frame CRC. The USERCODE is written by command 0xC2 straight
+after the frames, and the block RAM records (command 0xF6 with the block RAM's
+address, then 0xB2 with its rows) follow it ahead of the closing 0x5E.
 
 ``ecpmulti --flashsize 64`` with a first image, a golden image at 0x400000 and
 a third image at 0x600000 writes 256 bytes of 0xFF ahead of every image, sets
@@ -241,39 +284,45 @@ assembles it: the packed image at 0x000000 and, byte for byte the same, at
 0x400000, 0xFF everywhere else, and at 0x7FFF00 sixteen bytes of 0xFF followed
 by the same preamble, control register write and jump that ``ecpmulti``
 writes. The images are not preceded by the 256 bytes of 0xFF that
-``ecpmulti`` adds. The layout scales with the flash size (slot at 0 of a
-quarter, golden image at half, jump in the last 256 bytes) so that tests can
-build small ones.
+``ecpmulti`` adds. The layout scales with the flash size (slot in the lower
+half, golden image at half, jump in the last 256 bytes), and the packer
+refuses a flash whose golden image region cannot hold the largest image, an
+image larger than that region and one larger than the largest image.
 
 ``scripts/check_flash_image.py`` fails unless every one of the following holds.
 
-* The image has the flash's size.
+* The image has the flash's size, and the golden image region holds the
+  largest image (2,409,869 bytes).
 * The slot is written, and the golden image at half the flash equals it over
-  the whole slot size.
-* The two erased quarters are 0xFF up to the jump.
+  the golden image region.
 * Each copy starts with the comment header, has the preamble in its first 512
   bytes, names the LFE5U-85F, carries IDCODE 0x41113043, enables the next boot
-  address in control register 0, is uncompressed (command 0x82 after the
-  header) and ends with the USERCODE and done commands.
+  address in control register 0 and is uncompressed (command 0x82 after the
+  header).
+* Walked from the 0x82 command, each copy has 13,294 frames, the USERCODE
+  command after them, at most 208 block RAM records to distinct block RAMs,
+  and the done command, and its length is 1,927,725 bytes and 2,318 for each
+  record. It ends within its region, which is 0xFF after it.
 * The BOOTADDR bits of each copy are zero, read at the offsets before the
-  USERCODE command at which ``ecppack`` places them in an uncompressed image.
+  USERCODE command at which ``ecppack`` places them.
 * The USERCODE equals ``--usercode`` when given.
 * The last 256 bytes hold the jump to the golden image and are 0xFF elsewhere.
 
-``tests/test_flash_image.py`` runs it in CI on a 512 KiB layout built by the
-packer from an 90 KB fake bitstream, on fourteen wrong layouts that must fail
-it, and on 8 MiB images that ``ecppack`` packs from a one-flip-flop design:
-with ``--bootaddr 0`` it passes, with each of the eight single-bit boot
-addresses it must report exactly that address, and without ``--bootaddr`` or
-with ``--compress`` it must fail. The frame CRCs are not checked, because the
-device checks them at configuration.
+``tests/test_flash_image.py`` runs it in CI on layouts built by the packer
+from synthetic images of 0, 194 and 208 block RAMs, and on seventeen wrong
+layouts that must fail it. These include an image larger than its slot, 209
+block RAM records, and the 2 MiB slots of a 4 MiB flash, which the image of
+194 block RAMs outgrows. It also runs on images that ``ecppack`` packs from
+two placed designs. The one-flip-flop design with ``--bootaddr 0`` must pass
+at 1,927,725 bytes, with each of the eight single-bit boot addresses it must
+report exactly that address, and without ``--bootaddr`` or with
+``--compress`` it must fail. A design with all 208 block RAMs, each with its
+own random contents, must pack to exactly 2,409,869 bytes and pass, and with
+boot address 0x800000 it must report that address. The frame and record CRCs
+are not checked, because the device checks them at configuration.
 
-``make flash-image`` has not been run on the whole design, whose routing had
-not converged when this was written. Its recipe was run with the one-flip-flop
-design's configuration standing in for the placed design (a scratch ``BUILD``
-folder with build identifier 0x89ABCDEF), and it built an 8 MiB image that the
-checker passed. Nothing in this document has been tried
-on a board: the boot rule, the jump, the need for the 256-byte pad that
+The runs of ``make flash-image`` are recorded in ``runs/flash-image.md``.
+Nothing in this document has been tried on a board: the boot rule, the jump, the need for the 256-byte pad that
 ``ecpmulti`` and the vendor tools put ahead of each image, the ``USRMCLK``
 delay and the flash's block protection are unchecked.
 

@@ -121,7 +121,7 @@ module flash_ctrl #(
 
   always_ff @(posedge clk) begin
     key_valid    <= key == KEY;
-    outside_slot <= address[23:21] != 3'd0;
+    outside_slot <= address[23:22] != 2'd0;
   end
 
   always_comb begin

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Check a flash image against the layout of the flash document.
 
-The flash of S bytes holds the upgrade slot at 0 (S/4 bytes), an erased
-quarter, the golden image at S/2, an erased quarter less 256 bytes, and the
-jump to the golden image in the last 256 bytes. Both images must be the same
-uncompressed LFE5U-85 bitstream with its next boot address at 0. Every failed
-check is printed, and the exit status is 1 if any failed.
+The flash of S bytes holds the upgrade slot in its lower half, the golden
+image from S/2, and the jump to the golden image in the last 256 bytes. Both
+images must be the same uncompressed LFE5U-85 bitstream with its next boot
+address at 0, and each region must be able to hold the largest such image.
+Every failed check is printed, and the exit status is 1 if any failed.
 """
 import argparse
 import sys
@@ -16,10 +16,18 @@ PREAMBLE = bytes.fromhex("ffffbdb3")
 IDCODE_LFE5U_85 = 0x41113043
 MULTIBOOT = 0x0010_0000
 
-# The eight BOOTADDR bits (address bits 16 to 23) are single frame bits of an
-# uncompressed image, each in the most significant bit of the byte this many
-# bytes before the USERCODE command. Found by packing one configuration with
-# ecppack --bootaddr 0x10000 << k for k = 0 to 7 and comparing the outputs.
+# frame and block RAM records of an uncompressed LFE5U-85 image
+FRAMES = 13_294
+FRAME_DATA = 142
+FIXED_IMAGE = 1_927_725
+BLOCK_RAMS = 208
+BLOCK_RAM_RECORD = 8 + 4 + 256 * 9 + 2
+LARGEST_IMAGE = FIXED_IMAGE + BLOCK_RAMS * BLOCK_RAM_RECORD
+
+# The eight BOOTADDR bits (address bits 16 to 23) are single frame bits, each
+# in the most significant bit of the byte this many bytes before the USERCODE
+# command. Found by packing one configuration with ecppack --bootaddr
+# 0x10000 << k for k = 0 to 7 and comparing the outputs.
 BOOTADDR_OFFSETS = (74687, 74977, 75267, 75847, 76137, 76427, 76717, 77007)
 
 
@@ -39,7 +47,8 @@ def erased(data):
 
 
 def parse_bitstream(check, name, data):
-    """USERCODE of one bitstream copy, or None when it cannot be read."""
+    """Walk one copy of the bitstream, which sits at the start of data and
+    must end within it. Returns the USERCODE, or None when it cannot be read."""
     if not check.expect(data[:2] == b"\xff\x00", f"{name}: starts with the comment header"):
         return None
     start = data.find(PREAMBLE, 0, 512)
@@ -72,25 +81,55 @@ def parse_bitstream(check, name, data):
                         f"{name}: uncompressed frame data follows the header"):
         return None
 
-    # usercode and done at the end of the bitstream
-    content = len(data.rstrip(b"\xff"))
-    done = data.rfind(b"\x5e\x00\x00\x00", max(0, content - 32), content)
-    if not check.expect(done > 0, f"{name}: program done command at the end"):
+    # frames, each with its CRC and dummy bytes, then 12 bytes for security and SED
+    frames = int.from_bytes(data[position + 2:position + 4], "big")
+    if not check.expect(frames == FRAMES, f"{name}: {frames} frames, the LFE5U-85 has {FRAMES}"):
         return None
-    usercode_at = done - 10 if data[done - 10] == 0xC2 and data[done - 9] & 0x80 else done - 8
-    if not check.expect(data[usercode_at] == 0xC2, f"{name}: USERCODE command before done"):
+    position += 4 + frames * (FRAME_DATA + 2 + (data[position + 1] & 0x0F))
+    if not check.expect(erased(data[position:position + 12]) and position + 12 <= len(data),
+                        f"{name}: frame data ends within the region"):
         return None
-    usercode = int.from_bytes(data[usercode_at + 4:usercode_at + 8], "big")
+    position += 12
+
+    # usercode, with its CRC
+    usercode_at = position
+    if not check.expect(data[position:position + 4] == bytes.fromhex("c2800000"),
+                        f"{name}: USERCODE command after the frames"):
+        return None
+    usercode = int.from_bytes(data[position + 4:position + 8], "big")
+    position += 10
 
     # next boot address
-    if not check.expect(usercode_at > BOOTADDR_OFFSETS[-1],
-                        f"{name}: long enough to hold the BOOTADDR bits"):
-        return usercode
     bootaddr = 0
     for bit, offset in enumerate(BOOTADDR_OFFSETS):
         if data[usercode_at - offset] & 0x80:
             bootaddr |= 1 << (16 + bit)
     check.expect(bootaddr == 0, f"{name}: next boot address 0x{bootaddr:06x} is 0")
+
+    # block RAM contents, one record of 256 rows of 72 bits each
+    addresses = []
+    while position + BLOCK_RAM_RECORD <= len(data) and data[position] == 0xF6:
+        record = data[position:position + BLOCK_RAM_RECORD]
+        if record[8:12] != bytes.fromhex("b2d00100"):
+            check.expect(False, f"{name}: block RAM record at +{position} writes 256 rows")
+            return None
+        addresses.append(int.from_bytes(record[4:8], "big"))
+        position += BLOCK_RAM_RECORD
+    check.expect(len(set(addresses)) == len(addresses) <= BLOCK_RAMS,
+                 f"{name}: {len(addresses)} block RAM records, each to its own block RAM, "
+                 f"of {BLOCK_RAMS}")
+
+    # done, and nothing after it
+    if not check.expect(data[position:position + 4] == bytes.fromhex("5e000000"),
+                        f"{name}: program done command after the block RAM records"):
+        return None
+    position += 4
+    check.expect(position == FIXED_IMAGE - 4 + len(addresses) * BLOCK_RAM_RECORD,
+                 f"{name}: {position + 4} bytes, {FIXED_IMAGE} and {BLOCK_RAM_RECORD} for each "
+                 f"block RAM")
+    check.expect(position + 4 <= len(data) and erased(data[position:]),
+                 f"{name}: image of {position + 4} bytes ends within the {len(data)}-byte "
+                 f"region, which is erased after it")
     return usercode
 
 
@@ -99,15 +138,17 @@ def check_image(image, flash_size=FLASH_SIZE, usercode=None):
     if not check.expect(len(image) == flash_size,
                         f"image is {len(image)} bytes, flash is {flash_size}"):
         return check.failures
-    slot, golden, jump = flash_size // 4, flash_size // 2, flash_size - 256
+    golden, jump = flash_size // 2, flash_size - 256
+    capacity = jump - golden
+    check.expect(capacity >= LARGEST_IMAGE,
+                 f"golden image region of {capacity} bytes holds the largest image of "
+                 f"{LARGEST_IMAGE} bytes")
 
-    upgrade = image[0:slot]
-    copy = image[golden:golden + slot]
+    upgrade = image[0:golden]
+    copy = image[golden:jump]
     check.expect(not erased(upgrade[:4096]), "upgrade slot at 0x000000 is written")
-    check.expect(upgrade == copy, f"golden image at 0x{golden:06x} equals the upgrade slot")
-    check.expect(erased(image[slot:golden]), f"0x{slot:06x} to 0x{golden - 1:06x} erased")
-    check.expect(erased(image[golden + slot:jump]),
-                 f"0x{golden + slot:06x} to 0x{jump - 1:06x} erased")
+    check.expect(upgrade[:capacity] == copy,
+                 f"golden image at 0x{golden:06x} equals the upgrade slot")
 
     found = {}
     for name, data in (("upgrade slot", upgrade), ("golden image", copy)):

@@ -4,7 +4,7 @@
 The bitstream goes to the upgrade slot at 0 and again to the golden image at
 half the flash, and the jump to the golden image goes into the last 256
 bytes. Everything else is left erased (0xFF). The layout scales with the
-flash size, so that a test can build a small one.
+flash size, but every size must hold the largest LFE5U-85 image.
 """
 import argparse
 import sys
@@ -13,12 +13,18 @@ from pathlib import Path
 FLASH_SIZE = 8 * 1024 * 1024
 PREAMBLE = bytes.fromhex("ffffbdb3")
 
+# uncompressed LFE5U-85 image with all 208 block RAMs initialised
+LARGEST_IMAGE = 1_927_725 + 208 * 2_318
+
 
 def layout(flash_size):
-    """(slot size, golden address, jump address) for a flash of flash_size bytes."""
-    if flash_size < 4096 or flash_size & (flash_size - 1):
-        raise ValueError(f"flash size {flash_size} is not a power of two of at least 4 KiB")
-    return flash_size // 4, flash_size // 2, flash_size - 256
+    """(upgrade slot size, golden address, jump address) for a flash of flash_size bytes."""
+    if flash_size & (flash_size - 1):
+        raise ValueError(f"flash size {flash_size} is not a power of two")
+    if flash_size // 2 - 256 < LARGEST_IMAGE:
+        raise ValueError(f"a {flash_size}-byte flash cannot hold two images of "
+                         f"{LARGEST_IMAGE} bytes and the jump")
+    return flash_size // 2, flash_size // 2, flash_size - 256
 
 
 def jump_block(target):
@@ -32,8 +38,12 @@ def jump_block(target):
 
 def assemble(bitstream, flash_size=FLASH_SIZE):
     slot, golden, jump = layout(flash_size)
-    if len(bitstream) > slot:
-        raise ValueError(f"bitstream of {len(bitstream)} bytes does not fit a {slot}-byte slot")
+    if len(bitstream) > jump - golden:
+        raise ValueError(f"bitstream of {len(bitstream)} bytes does not fit the "
+                         f"{jump - golden}-byte golden image")
+    if len(bitstream) > LARGEST_IMAGE:
+        raise ValueError(f"bitstream of {len(bitstream)} bytes is larger than any uncompressed "
+                         f"LFE5U-85 image ({LARGEST_IMAGE} bytes)")
     if PREAMBLE not in bitstream[:512]:
         raise ValueError("no preamble in the first 512 bytes of the bitstream")
     image = bytearray(b"\xff" * flash_size)

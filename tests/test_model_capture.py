@@ -256,9 +256,9 @@ def test_flash_refusals_leave_the_flash_alone():
     assert part.access(flash.STATUS, False, 0, 0.0) == (True, 2)
 
     # the first page past the upgrade slot
-    part.access(flash.ADDRESS, True, 0x200001, 0.0)
+    part.access(flash.ADDRESS, True, 0x400001, 0.0)
     assert part.access(flash.COMMAND, True, flash.PROGRAM, 0.0)[0] is False
-    part.access(flash.ADDRESS, True, 0x1F0000, 0.0)
+    part.access(flash.ADDRESS, True, 0x3F0000, 0.0)
     assert part.access(flash.COMMAND, True, flash.ERASE, 0.0)[0] is True
     assert part.access(flash.STATUS, False, 0, 1.0) == (True, 0)
 

@@ -171,7 +171,7 @@ module tb_flash;
     write_refused(16'h003, 2, "program without the key");
     write_refused(16'h003, 5, "reconfigure without the key");
     write_ok(16'h006, KEY, "key");
-    write_ok(16'h002, 32'h20_0000, "address above the slot");
+    write_ok(16'h002, 32'h40_0000, "address above the slot");
     write_refused(16'h003, 1, "erase outside the slot");
     write_ok(16'h002, 32'h40_0100, "golden address");
     write_refused(16'h003, 2, "program in the golden image");
@@ -180,6 +180,11 @@ module tb_flash;
     write_refused(16'h003, 0, "command 0");
     write_refused(16'h003, 6, "command 6");
     write_refused(16'h003, 32'h101, "command with high bits");
+    write_ok(16'h002, 32'h3F_FFFF, "last byte of the slot");
+    write_ok(16'h003, 1, "erase of the last sector accepted");
+    wait_idle(cycles);
+    read(16'h000, value);
+    check($sformatf("status %h after the last sector's erase", value), value == 32'h0);
 
     // erase, then a command and a page access while busy
     for (int i = 0; i < 65536; i++)
