@@ -17,10 +17,19 @@ BENCHES = {
     "mdio": ["sh", "tests/unit/mdio/run.sh"],
     "resets": ["sh", "tests/unit/resets/run.sh"],
     "capture": ["sh", "tests/unit/capture/run.sh"],
+    "capture_slots": ["sh", "tests/unit/capture/slots.sh"],
+}
+
+# benches that fail on the RTL as it stands, each with its reason
+EXPECTED_FAIL = {
+    "capture_slots": "a status read in the cycle after a window start's commit shows the slot's "
+                     "old state with the new window's number, y and size",
 }
 
 
-@pytest.mark.parametrize("unit", sorted(BENCHES))
+@pytest.mark.parametrize("unit", [
+    pytest.param(unit, marks=pytest.mark.xfail(strict=True, reason=EXPECTED_FAIL[unit]))
+    if unit in EXPECTED_FAIL else unit for unit in sorted(BENCHES)])
 def test_unit_bench(unit):
     result = subprocess.run(BENCHES[unit], cwd=ROOT, capture_output=True, text=True, timeout=1800)
     assert result.returncode == 0, result.stdout[-4000:] + result.stderr[-4000:]

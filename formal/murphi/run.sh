@@ -33,10 +33,15 @@ verify() {
   return $status
 }
 
+# slots.m follows capture_slots as built; slots_fixed writes a started
+# window's number with its slot state, the change that its failure asks for
+sed 's/TABLES_WITH_STATE: false;/TABLES_WITH_STATE: true;/' "$here/slots.m" >"$out/slots_fixed.m"
+
 # models that must pass
-for name in regbus regbus_engine slots; do
+for model in "$here/regbus.m" "$here/regbus_engine.m" "$here/slots.m" "$out/slots_fixed.m"; do
+  name=$(basename "$model" .m)
   status=0
-  verify "$here/$name.m" "$name" || status=$?
+  verify "$model" "$name" || status=$?
   states=$(grep -o '[0-9]* states, [0-9]* rules fired in [0-9]*s' "$out/$name.log" | tail -1 || true)
   if [ "$status" -eq 0 ] && grep -q 'No error found' "$out/$name.log"; then
     echo "PASS: $name ($states)"
@@ -54,7 +59,7 @@ done
 # mutants, each caught by one of its expected assertions, because with several
 # threads the first counterexample found can vary
 mutant() {
-  local name=$1 source=$here/$2.m from=$3 to=$4 expect=$5
+  local name=$1 source=$2 from=$3 to=$4 expect=$5
   sed "s/$from/$to/" "$source" >"$out/$name.m"
   if cmp -s "$source" "$out/$name.m"; then
     echo "FAIL: mutant $name did not apply"
@@ -73,21 +78,27 @@ mutant() {
 }
 
 # replay keyed on the last sequence number only
-mutant regbus_lastonly regbus \
+mutant regbus_lastonly "$here/regbus.m" \
   'if message.session = device_session \& message.seq = device_last + 1 then' \
   'if message.seq != device_last then' \
   'write ran twice|write ran out of order|write ran after a newer session was acknowledged'
 
 # engine takes the next datagram while the transmitter still needs the response
-mutant engine_stall regbus_engine \
+mutant engine_stall "$here/regbus_engine.m" \
   'if in_valid \& !valid_before \& !taken_before then' \
   'if in_valid \& !taken_before then' \
   'response status differs from the session rule|response count differs from the session rule|response carries another request.s data'
 
-# chunk requests not checked against the window number
-mutant slots_nowindow slots \
-  '& slot_window\[message.slot\] = message.window then' \
-  'then' \
+# takes not checked against the window number
+mutant slots_nowindow "$out/slots_fixed.m" \
+  'if shown(reader_slot) \& window_table\[reader_slot\] = reader_window then' \
+  'if shown(reader_slot) then' \
+  'host reads data of another window'
+
+# chunks sent without the hold of the take
+mutant slots_noheld "$out/slots_fixed.m" \
+  'if held then' \
+  'if true then' \
   'host reads data of another window'
 
 echo "$passed passed, $failed failed"

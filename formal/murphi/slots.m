@@ -1,14 +1,23 @@
 const
   SLOTS: 3;
-  WINDOWS: 5;
-  CHUNKS: 2;
+  WINDOWS: 4;
+  CHUNKS: 1;
   CAPACITY: 2;
+  RELEASES: 1;
+
+  -- false as capture_slots is built: a window start writes the window number
+  -- at its commit and the slot state a cycle later
+  TABLES_WITH_STATE: false;
 
 type
   slot_t: 0..SLOTS - 1;
   window_t: 0..WINDOWS;
   chunk_t: 0..CHUNKS - 1;
+  queue_t: 0..RELEASES - 1;
+  count_t: 0..RELEASES;
   slot_state_t: enum { FREE, WRITING, READY, READING };
+  writer_t: enum { W_IDLE, W_START, W_WRITE, W_END };
+  reader_t: enum { R_IDLE, R_TAKE, R_FETCH, R_PRESENT };
   kind_t: enum { CHUNK_REQUEST, CHUNK, GONE };
 
   message_t: record
@@ -21,18 +30,45 @@ type
     complete: boolean;
   end;
 
+  release_t: record
+    slot: slot_t;
+    window: window_t;
+  end;
+
   place_t: scalarset(CAPACITY);
   channel_t: array [place_t] of message_t;
 
 var
-  slot_state: array [slot_t] of slot_state_t;
-  slot_window: array [slot_t] of window_t;
+  -- slot tables of capture_slots
+  state_table: array [slot_t] of slot_state_t;
+  window_table: array [slot_t] of window_t;
+  state_due: boolean;
+  state_slot: slot_t;
+  window_due: window_t;
+
+  -- what the SDRAM holds in each slot
   content: array [slot_t] of window_t;
   complete: array [slot_t] of boolean;
 
+  -- writer of the one camera
+  writer: writer_t;
+  writer_slot: slot_t;
   started: window_t;
-  writing: boolean;
   skipped: window_t;
+
+  -- register writes of releases, applied in turn by the engine
+  releases: array [queue_t] of release_t;
+  queued: count_t;
+
+  -- chunk reader
+  reader: reader_t;
+  reader_slot: slot_t;
+  reader_window: window_t;
+  reader_chunk: chunk_t;
+  buffer_content: window_t;
+  buffer_complete: boolean;
+  held: boolean;
+  held_slot: slot_t;
 
   to_device: channel_t;
   to_host: channel_t;
@@ -61,6 +97,40 @@ begin
   end;
 end;
 
+procedure reply(kind: kind_t; data: window_t; whole: boolean);
+var message: message_t;
+begin
+  empty(message);
+  message.valid := true;
+  message.kind := kind;
+  message.slot := reader_slot;
+  message.window := reader_window;
+  message.chunk := reader_chunk;
+  if kind = CHUNK then
+    message.content := data;
+    message.complete := whole;
+  end;
+  send_to_host(message);
+end;
+
+procedure reader_idle();
+begin
+  reader := R_IDLE;
+  undefine reader_slot;
+  undefine reader_window;
+  undefine reader_chunk;
+  undefine buffer_content;
+  undefine buffer_complete;
+end;
+
+procedure drop_hold(k: slot_t);
+begin
+  if held & held_slot = k then
+    held := false;
+    undefine held_slot;
+  end;
+end;
+
 procedure host_forget();
 begin
   host_busy := false;
@@ -71,17 +141,43 @@ begin
   end;
 end;
 
+function shown(k: slot_t): boolean;
+begin
+  return state_table[k] = READY | state_table[k] = READING;
+end;
+
+-- engine events in priority order: window end, window start, release, take,
+-- time-out, and none while a state write is due
+function engine_free(): boolean;
+begin
+  return !state_due;
+end;
+
+function no_writer_event(): boolean;
+begin
+  return writer != W_START & writer != W_END;
+end;
+
 startstate "reset"
 begin
   for k: slot_t do
-    slot_state[k] := FREE;
-    undefine slot_window[k];
+    state_table[k] := FREE;
+    undefine window_table[k];
     undefine content[k];
     undefine complete[k];
   end;
+  state_due := false;
+  undefine state_slot;
+  undefine window_due;
+  writer := W_IDLE;
+  undefine writer_slot;
   started := 0;
-  writing := false;
   skipped := 0;
+  undefine releases;
+  queued := 0;
+  reader_idle();
+  held := false;
+  undefine held_slot;
   for p: place_t do
     empty(to_device[p]);
     empty(to_host[p]);
@@ -90,85 +186,218 @@ begin
   host_last_read := 0;
 end;
 
--- capture writer
+-- writer
 
--- a window takes the lowest free slot, else the oldest ready one, and never a
--- slot that is being written or read
-rule "window starts"
-  !writing & started < WINDOWS
+rule "window start requested"
+  writer = W_IDLE & started < WINDOWS
+==>
+begin
+  started := started + 1;
+  writer := W_START;
+end;
+
+-- lines go to SDRAM long after the slot's state write
+rule "window written"
+  writer = W_WRITE & !state_due
+==>
+begin
+  complete[writer_slot] := true;
+  writer := W_END;
+end;
+
+-- engine
+
+rule "engine ends a window"
+  engine_free() & writer = W_END
+==>
+begin
+  assert state_table[writer_slot] = WRITING "window ends in a slot it does not hold";
+  for j: slot_t do
+    assert !(state_table[j] = READY & window_table[j] > window_table[writer_slot])
+      "windows complete out of order";
+  end;
+  state_table[writer_slot] := READY;
+  writer := W_IDLE;
+  undefine writer_slot;
+end;
+
+-- the lowest free slot, else the ready slot with the oldest window
+rule "engine starts a window"
+  engine_free() & writer = W_START
 ==>
 var chosen: slot_t;
 var found: boolean;
 begin
-  started := started + 1;
   found := false;
   for k: slot_t do
-    if !found & slot_state[k] = FREE then
+    if !found & state_table[k] = FREE then
       chosen := k;
       found := true;
     end;
   end;
   for k: slot_t do
-    if slot_state[k] = READY then
+    if state_table[k] = READY then
       if !found then
         chosen := k;
         found := true;
-      elsif slot_state[chosen] = READY & slot_window[k] < slot_window[chosen] then
+      elsif state_table[chosen] = READY & window_table[k] < window_table[chosen] then
         chosen := k;
       end;
     end;
   end;
 
   if found then
-    assert slot_state[chosen] != READING & slot_state[chosen] != WRITING "window starts in a slot in use";
-    slot_state[chosen] := WRITING;
-    slot_window[chosen] := started;
+    assert state_table[chosen] != READING & state_table[chosen] != WRITING
+      "window starts in a slot in use";
+    drop_hold(chosen);
+    if TABLES_WITH_STATE then
+      window_due := started;
+    else
+      window_table[chosen] := started;
+    end;
+    state_due := true;
+    state_slot := chosen;
     content[chosen] := started;
     complete[chosen] := false;
-    writing := true;
+    writer := W_WRITE;
+    writer_slot := chosen;
   else
     skipped := skipped + 1;
+    writer := W_IDLE;
   end;
 end;
 
-ruleset k: slot_t do
-  rule "window ends"
-    slot_state[k] = WRITING
-  ==>
-  begin
-    for j: slot_t do
-      assert !(slot_state[j] = READY & slot_window[j] > slot_window[k]) "windows complete out of order";
-    end;
-    slot_state[k] := READY;
-    complete[k] := true;
-    writing := false;
+-- the state write of a window start lands a cycle after its commit
+rule "slot state written"
+  state_due
+==>
+begin
+  state_table[state_slot] := WRITING;
+  if TABLES_WITH_STATE then
+    window_table[state_slot] := window_due;
   end;
+  state_due := false;
+  undefine state_slot;
+  undefine window_due;
+end;
 
-  -- a read that stops without a release hands the slot back to the writer
-  rule "read times out"
-    slot_state[k] = READING
+rule "engine applies a release"
+  engine_free() & no_writer_event() & queued > 0
+==>
+var k: slot_t;
+begin
+  k := releases[0].slot;
+  if shown(k) & window_table[k] = releases[0].window then
+    state_table[k] := FREE;
+    undefine window_table[k];
+    drop_hold(k);
+  end;
+  for q: queue_t do
+    if q + 1 < queued then
+      releases[q] := releases[q + 1];
+    else
+      undefine releases[q];
+    end;
+  end;
+  queued := queued - 1;
+end;
+
+rule "engine applies a take"
+  engine_free() & no_writer_event() & queued = 0 & reader = R_TAKE
+==>
+begin
+  if shown(reader_slot) & window_table[reader_slot] = reader_window then
+    state_table[reader_slot] := READING;
+    held := true;
+    held_slot := reader_slot;
+    reader := R_FETCH;
+  else
+    held := false;
+    undefine held_slot;
+    reply(GONE, 0, false);
+    reader_idle();
+  end;
+end;
+
+-- a slot read with no take for 100 to 125 ms returns to ready through the
+-- sweep, which the model lets happen at any time after a take
+ruleset k: slot_t do
+  rule "engine times out a read"
+    engine_free() & no_writer_event() & queued = 0 & reader != R_TAKE
+    & state_table[k] = READING
   ==>
   begin
-    slot_state[k] := READY;
+    state_table[k] := READY;
+    drop_hold(k);
+  end;
+end;
+
+-- chunk reader
+
+rule "reader fetches the chunk"
+  reader = R_FETCH
+==>
+begin
+  buffer_content := content[reader_slot];
+  buffer_complete := complete[reader_slot];
+  reader := R_PRESENT;
+end;
+
+rule "reader presents the chunk"
+  reader = R_PRESENT
+==>
+begin
+  if held then
+    reply(CHUNK, buffer_content, buffer_complete);
+  else
+    reply(GONE, 0, false);
+  end;
+  reader_idle();
+end;
+
+ruleset p: place_t do
+  rule "device receives a chunk request"
+    to_device[p].valid
+  ==>
+  var message: message_t;
+  begin
+    message := to_device[p];
+    empty(to_device[p]);
+    if reader = R_IDLE then
+      reader := R_TAKE;
+      reader_slot := message.slot;
+      reader_window := message.window;
+      reader_chunk := message.chunk;
+    end;
   end;
 end;
 
 -- host
 
--- the host finds the oldest ready window through a status read on the register bus
+-- a status read shows a slot's state and window number in one register
+ruleset k: slot_t do
+  rule "host reads a slot's status"
+    shown(k)
+  ==>
+  begin
+    assert !((writer = W_WRITE | writer = W_END) & window_table[k] = started)
+      "slot reads ready for the window being written";
+  end;
+end;
+
+-- the host reads every slot's status and picks the oldest ready window
 ruleset k: slot_t do
   rule "host picks a window"
-    !host_busy & (slot_state[k] = READY | slot_state[k] = READING)
-    & slot_window[k] > host_last_read
+    !host_busy & shown(k)
+    & window_table[k] > host_last_read
     & forall j: slot_t do
-        !((slot_state[j] = READY | slot_state[j] = READING)
-          & slot_window[j] > host_last_read & slot_window[j] < slot_window[k])
+        !(shown(j) & window_table[j] > host_last_read & window_table[j] < window_table[k])
       endforall
   ==>
   begin
     host_busy := true;
     host_slot := k;
-    host_window := slot_window[k];
+    host_window := window_table[k];
   end;
 end;
 
@@ -215,51 +444,18 @@ ruleset p: place_t do
   end;
 end;
 
--- release goes through the register bus, which runs it exactly once
+-- a release is a register write, which the register bus runs exactly once and
+-- acknowledges before the engine applies it
 rule "host releases the window"
-  host_busy & forall c: chunk_t do host_chunks[c] endforall
+  host_busy & queued < RELEASES & forall c: chunk_t do host_chunks[c] endforall
 ==>
 begin
   assert host_window > host_last_read "windows read out of order";
   host_last_read := host_window;
-  if (slot_state[host_slot] = READY | slot_state[host_slot] = READING)
-     & slot_window[host_slot] = host_window then
-    slot_state[host_slot] := FREE;
-    undefine slot_window[host_slot];
-    undefine content[host_slot];
-    undefine complete[host_slot];
-  end;
+  releases[queued].slot := host_slot;
+  releases[queued].window := host_window;
+  queued := queued + 1;
   host_forget();
-end;
-
--- device
-
-ruleset p: place_t do
-  rule "device answers a chunk request"
-    to_device[p].valid
-  ==>
-  var message: message_t;
-  var reply: message_t;
-  begin
-    message := to_device[p];
-    empty(to_device[p]);
-
-    empty(reply);
-    reply.valid := true;
-    reply.slot := message.slot;
-    reply.window := message.window;
-    reply.chunk := message.chunk;
-    if (slot_state[message.slot] = READY | slot_state[message.slot] = READING)
-       & slot_window[message.slot] = message.window then
-      slot_state[message.slot] := READING;
-      reply.kind := CHUNK;
-      reply.content := content[message.slot];
-      reply.complete := complete[message.slot];
-    else
-      reply.kind := GONE;
-    end;
-    send_to_host(reply);
-  end;
 end;
 
 -- link
@@ -297,10 +493,11 @@ ruleset p: place_t; r: place_t do
 end;
 
 rule "idle after the last window"
-  started = WINDOWS & !writing & !host_busy
+  started = WINDOWS & writer = W_IDLE & !host_busy
 ==>
 begin
 end;
 
-liveness "writer finishes and no slot stays in a read" started = WINDOWS & !writing & !host_busy
-  & forall k: slot_t do slot_state[k] != READING endforall;
+liveness "writer finishes and no slot stays in a read"
+  started = WINDOWS & writer = W_IDLE & !host_busy & queued = 0 & reader = R_IDLE
+  & forall k: slot_t do state_table[k] != READING endforall;
