@@ -89,6 +89,7 @@ module tb_slots;
   logic [1:0]  state;
   logic [15:0] window;
   logic [15:0] y;
+  realtime     taken_at;
 
   initial begin
     repeat (4) @(posedge clk);
@@ -129,6 +130,54 @@ module tb_slots;
     check($sformatf("slot 0 being written with window 8, state %0d window %0d", state, window),
           state == 2'd1 && window == 16'd8 && y == 16'd200);
 
+    end_window(3'd0);
+
+    // a read with no further take returns to ready 4 to 5 ticks after the
+    // take, and the chunk reader loses its hold
+    @(posedge clk);
+    take_req    <= 1'b1;
+    take_slot   <= 3'd1;
+    take_window <= 16'd1;
+    do @(posedge clk); while (!take_done);
+    take_req <= 1'b0;
+    taken_at = $time;
+    check("take of window 1 in slot 1", take_ok);
+    @(posedge clk);
+    check("hold after the take", held_ok);
+    do begin
+      repeat (40) @(posedge clk);
+      read_status(3'd1, state, window, y);
+    end while (state == 2'd3 && $time - taken_at < 8000 * 8);
+    check($sformatf("read timed out after %0d cycles, state %0d window %0d",
+                    ($time - taken_at) / 8, state, window),
+          state == 2'd2 && window == 16'd1 && $time - taken_at > 4000 * 8 &&
+          $time - taken_at < 5200 * 8);
+    check("hold dropped by the time-out", !held_ok);
+
+    // a start takes the oldest ready slot, never the one being read, and
+    // leaves the hold alone
+    @(posedge clk);
+    take_req <= 1'b1;
+    do @(posedge clk); while (!take_done);
+    take_req <= 1'b0;
+    check("second take of window 1", take_ok);
+    start_window(16'd300, slot);
+    check($sformatf("window 9 in slot %0d, the oldest ready one", slot), slot == 3'd2);
+    @(posedge clk);
+    check("hold kept by a start in another slot", held_ok);
+
+    // a release of the slot being read frees it and drops the hold
+    @(posedge clk);
+    release_req    <= 1'b1;
+    release_slot   <= 3'd1;
+    release_window <= 16'd1;
+    @(posedge clk);
+    release_req <= 1'b0;
+    repeat (8) @(posedge clk);
+    check("hold dropped by the release", !held_ok);
+    read_status(3'd1, state, window, y);
+    check($sformatf("slot 1 free after the release, state %0d", state), state == 2'd0);
+
     if (failures == 0)
       $display("PASS");
     else
@@ -137,7 +186,7 @@ module tb_slots;
   end
 
   initial begin
-    #1ms;
+    #2ms;
     $display("FAIL time-out");
     $finish;
   end
