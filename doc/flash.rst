@@ -43,7 +43,7 @@ n block RAMs is 1,927,725 + 2,318 n bytes whatever its logic.
 Design                         Block RAMs Bytes      Source
 ============================== ========== ========== ====================================
 one flip-flop                  0          1,927,725  ``tests/test_flash_image.py``
-shipping design                194        2,377,417  ``runs/flash-image.md``
+shipping design (run t1)       194        2,377,417  ``runs/flash-image.md``
 every block RAM of the device  208        2,409,869  ``tests/test_flash_image.py``
 ============================== ========== ========== ====================================
 
@@ -69,8 +69,8 @@ COMPRESS_CONFIG=OFF`` for this reason, because ``nextpnr-ecp5`` passes the
 setting into the configuration and ``ecppack`` then compresses whatever its
 options. ``make pack`` still compresses its own bitstream with ``--compress``.
 
-Both images are packed with the default master clock of ``ecppack`` (code 0,
-2.4 MHz), so reading an image of 2,377,417 bytes takes about 7.9 s at power-up.
+Both images are packed with the default master clock (frequency code 0, which
+the ``--freq`` table of ``ecppack`` gives as 2.4 MHz), so reading an image of 2,377,417 bytes takes about 7.9 s at power-up.
 ``ecppack --freq`` can raise the clock. It is left at the default because the
 board's flash and its wiring are assumed.
 

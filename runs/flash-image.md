@@ -25,8 +25,9 @@ An uncompressed image is 1,927,725 bytes and 2,318 for each DP16KD, which
 fits the 194 block RAMs of `t1` exactly (1,927,725 + 194 x 2,318 =
 2,377,417). The record of a block RAM is written for every placed DP16KD,
 also without initial values, and its size does not depend on the contents.
-The compressed size changed neither with the block RAM contents, so the
-records are not compressed, and it depends on the frames alone.
+The compressed size did not change with the block RAM contents either. The
+compressed image of the random contents ends with the same 208 records, byte
+for byte, as the uncompressed one, so only the frames are compressed.
 
 The largest image of the device, 2,409,869 bytes, is the bound of both flash
 regions. The upgrade slot is now the lower half of the 8 MiB flash and the
@@ -40,9 +41,48 @@ program in it.
 
 ## Runs of the target
 
-The recipe was run on scratch `BUILD` folders with `-o` on the placed
-configuration, so that make does not try to rebuild it.
+The recipe was run at commit 220fa08 on scratch `BUILD` folders holding a
+copy of a routed configuration and the build identifier, with `make -o` on the
+configuration so that make does not try to rebuild it. The configuration of
+`t1` was routed with the old LPF, so it was run once as it is and once with its
+`.sysconfig COMPRESS_CONFIG` line set to `OFF`, which is what nextpnr-ecp5
+writes from the new LPF. The build identifier of `t1` is that of its commit,
+0x5f0118e2.
 
-| Configuration | Result |
-|---|---|
-| 208 DP16KD design, `COMPRESS_CONFIG OFF` | passed, 2,409,869 bytes in both regions, 208 records |
+| Configuration | Bitstream | Result |
+|---|---|---|
+| `t1`, `COMPRESS_CONFIG ON` | 1,819,189 bytes, compressed | failed, 4 checks |
+| `t1`, `COMPRESS_CONFIG OFF` | 2,377,417 bytes | passed, 194 records, 1,816,631 bytes spare in the golden image region |
+| 208 DP16KD design, `COMPRESS_CONFIG OFF` | 2,409,869 bytes | passed, 208 records |
+
+```
+FAIL upgrade slot: uncompressed frame data follows the header
+FAIL golden image: uncompressed frame data follows the header
+FAIL upgrade slot: USERCODE none is 0x5f0118e2
+FAIL golden image: USERCODE none is 0x5f0118e2
+4 failed
+```
+
+```
+ok   upgrade slot: 194 block RAM records, each to its own block RAM, of 208
+ok   upgrade slot: 2377417 bytes, 1927725 and 2318 for each block RAM
+ok   upgrade slot: image of 2377417 bytes ends within the 4194304-byte region, which is erased after it
+ok   golden image: image of 2377417 bytes ends within the 4194048-byte region, which is erased after it
+ok   upgrade slot: USERCODE 0x5f0118e2 is 0x5f0118e2
+flash image matches the layout
+```
+
+Compressed, the whole design is 1,819,189 bytes, 23% less than uncompressed,
+against 85% less for the one-flip-flop design, which shows how far the
+compressed size depends on the design.
+
+| Item | Before | After |
+|---|---|---|
+| upgrade slot | 0x000000 to 0x1FFFFF, 2 MiB | 0x000000 to 0x3FFFFF, 4 MiB |
+| golden image | 0x400000 to 0x5FFFFF, 2 MiB | 0x400000 to 0x7FFEFF, 4 MiB less 256 bytes |
+| image the regions were sized for | 1,927,725 bytes, no block RAM | 2,409,869 bytes, all 208 block RAMs |
+| image of `t1` | compressed by the LPF, rejected | 2,377,417 bytes, passed |
+| erase and program refused from | 0x200000 | 0x400000 |
+
+Not run: `make flash-image` on a configuration routed with the new LPF, and
+anything on a board.
