@@ -11,6 +11,9 @@ sys.path.insert(0, str(ROOT / "scripts"))
 import check_flash_image  # noqa: E402
 import flash_image  # noqa: E402
 
+# one worker places the two probe designs once
+pytestmark = pytest.mark.xdist_group("flash_image")
+
 FLASH = flash_image.FLASH_SIZE
 GOLDEN = FLASH // 2
 JUMP = FLASH - 256
