@@ -43,8 +43,9 @@ program in it.
 
 The recipe was run at commit 220fa08 on scratch `BUILD` folders holding a
 copy of a routed configuration and the build identifier, with `make -o` on the
-configuration so that make does not try to rebuild it. The configuration of
-`t1` was routed with the old LPF, so it was run once as it is and once with its
+configuration so that make does not try to rebuild it. The configurations of
+`t1` and of a later seed-1 run of the whole design at 62b4139 were routed with
+the old LPF, so `t1` was run once as it is, and both were run with their
 `.sysconfig COMPRESS_CONFIG` line set to `OFF`, which is what nextpnr-ecp5
 writes from the new LPF. The build identifier of `t1` is that of its commit,
 0x5f0118e2.
@@ -53,6 +54,7 @@ writes from the new LPF. The build identifier of `t1` is that of its commit,
 |---|---|---|
 | `t1`, `COMPRESS_CONFIG ON` | 1,819,189 bytes, compressed | failed, 4 checks |
 | `t1`, `COMPRESS_CONFIG OFF` | 2,377,417 bytes | passed, 194 records, 1,816,631 bytes spare in the golden image region |
+| seed 1 of 62b4139, `COMPRESS_CONFIG OFF` | 2,377,417 bytes (1,821,113 compressed) | passed, 194 records, USERCODE 0x62b41399 |
 | 208 DP16KD design, `COMPRESS_CONFIG OFF` | 2,409,869 bytes | passed, 208 records |
 
 ```
