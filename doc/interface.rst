@@ -284,10 +284,17 @@ window start while chunks are read          A slot being read is never taken. A 
                                             reader, and is answered gone otherwise.
 slot read-back (block 6) while the slot     The read takes the slot manager's port for one cycle and the
 manager applies an event                    manager waits. It shows the slot as it was before an event whose
-                                            state write lands in the same cycle. The order is free.
+                                            state write lands in the same cycle. The order is free. During a
+                                            window start the slot reads either its old state with the old
+                                            window or being written with the new window, never ready with
+                                            the new window.
 release or time-out while a request is      The chunk being sent completes. The next chunk of the request is
-served                                      sent gone if the slot no longer holds the window being read, and
-                                            the request ends there.
+served                                      sent gone if the slot was released, timed out or taken by a new
+                                            window since the request's take, even if it still holds the
+                                            window after a time-out, and the request ends there.
+release and status read of one slot         A release is acknowledged before the slot manager applies it, so
+                                            a status read just after the acknowledge can still show the slot
+                                            ready with the released window.
 chunk request while another is served       Dropped without an answer. The host asks again.
 chunk request and register request          Independent. A chunk request never waits for the register engine,
                                             and a register response or ARP reply is sent ahead of any chunk

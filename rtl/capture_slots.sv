@@ -367,11 +367,13 @@ module capture_slots #(
     stamp_value   <= tick_number;
   end
 
+  // a started window's number, y and size go in with its slot state, so that
+  // a read between the two never shows a ready slot with the new window
   always_ff @(posedge clk) begin
-    if (commit) begin
-      window_table[commit_address] <= pick_count;
-      y_table[commit_address]      <= pick_y;
-      size_table[commit_address]   <= pick_size;
+    if (write_state && new_state == WRITING) begin
+      window_table[address] <= pick_count;
+      y_table[address]      <= pick_y;
+      size_table[address]   <= pick_size;
     end
     if (stamp_write)
       stamp_table[stamp_address] <= stamp_value;

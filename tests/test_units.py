@@ -21,10 +21,7 @@ BENCHES = {
 }
 
 # benches that fail on the RTL as it stands, each with its reason
-EXPECTED_FAIL = {
-    "capture_slots": "a status read in the cycle after a window start's commit shows the slot's "
-                     "old state with the new window's number, y and size",
-}
+EXPECTED_FAIL = {}
 
 
 @pytest.mark.parametrize("unit", [

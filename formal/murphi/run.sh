@@ -33,12 +33,8 @@ verify() {
   return $status
 }
 
-# slots.m follows capture_slots as built; slots_fixed writes a started
-# window's number with its slot state, the change that its failure asks for
-sed 's/TABLES_WITH_STATE: false;/TABLES_WITH_STATE: true;/' "$here/slots.m" >"$out/slots_fixed.m"
-
 # models that must pass
-for model in "$here/regbus.m" "$here/regbus_engine.m" "$here/slots.m" "$out/slots_fixed.m"; do
+for model in "$here/regbus.m" "$here/regbus_engine.m" "$here/slots.m"; do
   name=$(basename "$model" .m)
   status=0
   verify "$model" "$name" || status=$?
@@ -77,6 +73,12 @@ mutant() {
   fi
 }
 
+# tables written a cycle ahead of the slot state
+mutant slots_early "$here/slots.m" \
+  'TABLES_WITH_STATE: true;' \
+  'TABLES_WITH_STATE: false;' \
+  'slot reads ready for the window being written'
+
 # replay keyed on the last sequence number only
 mutant regbus_lastonly "$here/regbus.m" \
   'if message.session = device_session \& message.seq = device_last + 1 then' \
@@ -90,13 +92,13 @@ mutant engine_stall "$here/regbus_engine.m" \
   'response status differs from the session rule|response count differs from the session rule|response carries another request.s data'
 
 # takes not checked against the window number
-mutant slots_nowindow "$out/slots_fixed.m" \
+mutant slots_nowindow "$here/slots.m" \
   'if shown(reader_slot) \& window_table\[reader_slot\] = reader_window then' \
   'if shown(reader_slot) then' \
   'host reads data of another window'
 
 # chunks sent without the hold of the take
-mutant slots_noheld "$out/slots_fixed.m" \
+mutant slots_noheld "$here/slots.m" \
   'if held then' \
   'if true then' \
   'host reads data of another window'

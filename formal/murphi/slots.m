@@ -7,7 +7,7 @@ const
 
   -- false as capture_slots is built: a window start writes the window number
   -- at its commit and the slot state a cycle later
-  TABLES_WITH_STATE: false;
+  TABLES_WITH_STATE: true;
 
 type
   slot_t: 0..SLOTS - 1;

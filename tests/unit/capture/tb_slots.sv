@@ -71,13 +71,15 @@ module tb_slots;
     end_req <= 1'b0;
   endtask
 
-  // one register read, answered two cycles after the read cycle
+  // one register read: the state is taken in the stall cycle and the tables a
+  // cycle after it, so all of them are looked at three cycles after the read
   task automatic read_status(input logic [2:0] slot, output logic [1:0] state,
                              output logic [15:0] window, output logic [15:0] y);
     read_req  <= 1'b1;
     read_slot <= slot;
     @(posedge clk);
     read_req <= 1'b0;
+    @(posedge clk);
     @(posedge clk);
     @(posedge clk);
     state  = read_state;
@@ -105,20 +107,22 @@ module tb_slots;
     check($sformatf("slot 0 ready with window 0, state %0d window %0d", state, window),
           state == 2'd2 && window == 16'd0 && y == 16'd100);
 
-    // window 8 reuses slot 0, the oldest ready one, and the read lands in the
-    // cycle after its commit, before the slot's state write
+    // window 8 reuses slot 0, the oldest ready one. The read is asked in the
+    // commit cycle, so that it is taken in the cycle after the commit, where a
+    // table write and a state write a cycle apart would differ.
     @(posedge clk);
     start_req <= 1'b1;
     start_y   <= 16'd200;
     do begin
       @(posedge clk);
       #1;
-    end while (!start_done);
+    end while (!dut.commit);
     start_req = 1'b0;
     read_req  = 1'b1;
-    read_slot = start_slot;
+    read_slot = 3'd0;
     @(posedge clk);
     read_req <= 1'b0;
+    @(posedge clk);
     @(posedge clk);
     @(posedge clk);
     check($sformatf("status in the cycle after the commit: state %0d window %0d y %0d",

@@ -1,31 +1,35 @@
 # Murphi models of the register bus and the capture slots
 
-Run at commit cbbbb2b with `make model` (`formal/murphi/run.sh build/murphi`,
-Rumur v2025.02.02-1, gcc 12.4.0 with `-O2 -mcx16`, two verifier threads,
-deadlock detection `stuck`). The whole run took 3 min 21 s. Every model must
-report no error, and each mutant, a copy with one rule broken, must be caught
-by one of its expected assertions. `slots` follows `capture_slots` as built and
-fails. `slots_fixed` is the same model with a started window's number written
-together with its slot state, and passes.
+Run with `make model` (`formal/murphi/run.sh`, Rumur v2025.02.02-1, gcc
+12.4.0 with `-O2 -mcx16`, two verifier threads, deadlock detection `stuck`).
+Every model must report no error, and each mutant, a copy with one rule
+broken, must be caught by one of its expected assertions.
+
+The first run of the slot model as built, at commit cbbbb2b, failed (below).
+`capture_slots` now writes a started window's number, y and size with its slot
+state, and the model follows it. The run of the fix (commit after 9382704, 3
+min 30 s) passed:
 
 ```
-PASS: regbus (2168477 states, 26864289 rules fired in 113s)
+PASS: regbus (2168477 states, 26864289 rules fired in 77s)
 PASS: regbus_engine (7649 states, 38760 rules fired in 0s)
-FAIL: slots, see build/murphi/slots.log
-	Assertion failed: .../formal/murphi/slots.m:383.5-384.53: slot reads ready for the window being written
-PASS: slots_fixed (1382296 states, 15028604 rules fired in 53s)
-PASS: mutant regbus_lastonly caught (write ran after a newer session was acknowledged)
+PASS: slots (1382296 states, 15028604 rules fired in 37s)
+PASS: mutant slots_early caught (slot reads ready for the window being written)
+PASS: mutant regbus_lastonly caught (write ran twice)
 PASS: mutant engine_stall caught (response status differs from the session rule)
 PASS: mutant slots_nowindow caught (host reads data of another window)
 PASS: mutant slots_noheld caught (host reads data of another window)
-7 passed, 1 failed
+8 passed, 0 failed
 ```
+
+`slots_early` is the model with the tables written a cycle ahead of the
+state, as first built.
 
 | Model | Rule under test | Without the rule | With the rule |
 |---|---|---|---|
 | `regbus.m` | sessions, only `last + 1` runs | error, trace of 10 rules (261 states) | 2,168,477 states, no error |
 | `regbus_engine.m` | next datagram taken only after the response has been sent | error, trace of 10 rules (374 states) | 7,649 states, no error |
-| `slots.m` | window number written with the slot state | error, trace of 18 rules (1,445 states), as built | 1,382,296 states, no error (`slots_fixed`) |
+| `slots.m` | window number written with the slot state | error, trace of 18 rules (1,445 states), as first built | 1,382,296 states, no error |
 | `slots.m` | takes compare the window number | error, trace of 27 rules (11,465 states) | as above |
 | `slots.m` | chunks sent only while the take holds the slot | error, trace of 25 rules (5,236 states) | as above |
 
@@ -116,7 +120,7 @@ being written, that every chunk the host accepts holds complete data of the
 window it asked for, and that from every state the writer can finish and no
 slot stays in a read.
 
-The model as built fails:
+The model of the first build failed:
 
 ```
 Assertion failed: .../formal/murphi/slots.m:383.5-384.53: slot reads ready for the window being written
@@ -128,22 +132,21 @@ commit, which has written window 4's number, and the slot's state write, so
 slot 0 reads ready with window 4. The register holds state and window in one
 word, so a host sees a ready window that is still being written. A request for
 it is answered gone, because the take finds the slot being written. The
-failure is the same in `capture_slots`: the window, y and size tables are
+failure was the same in `capture_slots`: the window, y and size tables were
 written on `commit` and the state table on `write_state` a cycle later, and
 the register read takes the port in any cycle. The bench
-`tests/unit/capture/slots.sh` reads the slot in that cycle and fails:
+`tests/unit/capture/slots.sh` asks for the read in the commit cycle, so that
+it is taken in the cycle after, and failed on that RTL:
 
 ```
 1300000 FAIL status in the cycle after the commit: state 2 window 8 y 200
 ```
 
-It stays in `tests/test_units.py` as an expected failure. Writing the three
-tables on `write_state && new_state == WRITING` at `address`, the cycle of the
-state write, makes the read show the old state with the old window, and the
-bench passes with that change in a scratch copy of the RTL (`state 2 window 0
-y 100`). That is `slots_fixed`, which passes. The RTL is unchanged here.
+The three tables are now written on `write_state && new_state == WRITING` at
+`address`, the cycle of the state write, so the read shows the old state with
+the old window (`state 2 window 0 y 100`) and the bench passes.
 
-The two mutants run on `slots_fixed`. The first takes the slot without
+The two mutants below run on `slots`. The first takes the slot without
 comparing the window number:
 
 ```
@@ -175,7 +178,7 @@ when it was stopped), and so did two slots with four windows (13.6 million).
 With one chunk and one queued release, three slots and five windows passed
 with 6,942,617 states in 299 s on one thread, most of the time in the liveness
 proof, which is too close to the five-minute limit, so the model was cut to
-four windows. These runs were of `slots_fixed`. What the models
+four windows. These runs were of the model with the tables written with the state. What the models
 leave out:
 
 - `regbus.m`: malformed datagrams, reads and requests of several operations,
