@@ -816,3 +816,76 @@ this labeler, so its effect on router2's congestion is not known. Hold time
 was not examined, and the ports carry no input or output delay. The time that the first stage
 of the abort synchronizer has to settle, less the LUT that forms
 `clear_next`, was not bounded by a routed figure.
+
+# Clear after the abort synchronizer, and bench cases for walks and repeated labels
+
+## Clear
+
+`clear_next` was formed from the first flop of the abort synchronizer through
+one LUT, so the clear copies sampled a level that had only part of a cycle to
+settle from a metastable state. At 5ba8e45 `u_abort_sync` is a full two-flop
+`cdc_sync` and `u_abort_hold` one register behind it. `clear_next` is the OR
+of `obj_rst` and the synchronizer's output, and `abort` is the register after
+it, so the copies still equal `obj_rst || abort` in every cycle, which the
+labeler checks in simulation. The labeler RTL did not change, and its
+out-of-context figures above stand. The LUT is now an ordinary `obj_clk` path
+between two registers, timed by nextpnr in the whole design. An abort reaches
+the labeler one `obj_clk` cycle later than before.
+
+The top-level cases at 5ba8e45 (`python -m pytest -q --dist loadgroup -n 4
+tests/test_top.py`, `RMC_JOBS=3`) gave 38 passed, 4 long cases skipped and
+`r2_3_loss_flag` passed as an unsettled case in 2,700 s. Among them
+`dr1_replug`, `dr1_replug_slow`, `dr3_reset_access` and `r2_3_loss_flag`
+abort a camera's objects. The bench case `abort` passes, as it drives
+`clear_next` itself.
+
+## Find queue places
+
+The bench now counts on a planted walk that is dropped on one place. A copy of
+the labeler that printed the find queue place of every walk step (not in the
+repository) gave, at 0e2a66f:
+
+| Case | Walk steps by place 0, 1, 2, 3, 4, 5 |
+|---|---|
+| `deep_find` | 0, 0, 0, 0, 2, 0 |
+| `deep_find_places` | 12, 0, 12, 12, 0, 12 |
+| `walk_places` | 4, 6, 2, 4, 6, 2 |
+
+`walk_places` repeats the deep find pattern twelve times, each copy in lines
+of its own, 20 or 21 lines after the one before, and with 0 to 11
+single-pixel runs ahead of it on the line that walks. With the walk result
+dropped on any one place (the W_TEST update skipped when `waiting_read` is
+that place), the walk never ends and the case stops. Dropped on place 1, only
+`walk_places` catches it, and dropped on place 4, `deep_find` does too. The
+bench now stops a case that reads no record for 200,000 cycles, which ends
+such a run in about a second instead of at the 1,800 s limit of `run.py`.
+
+## Repeated-label flag
+
+The flag is seen at the ports only through the rate. Without it the joiner
+issues a second join of a run to a component that the run has already
+joined, which changes no object, and the line takes longer. `same_label_pairs`
+alternates lines of 254 runs that each reach one entry with lines of 127 runs
+that each reach two entries of one label, 40 lines in plane 0, back to back:
+
+| Labeler at 0e2a66f | Cycles | Longest line |
+|---|---|---|
+| as built | 12,375 | 334 |
+| `store_same` forced to zero | 13,655 | 397 |
+
+The case has a line budget of 360 cycles, which the second row fails. The
+flag is kept. It costs one bit of each line store entry, four 9-bit registers
+and one compare, and saves a cycle on every run that reaches two entries of
+one label.
+
+`tests/unit/labeler/plants.py`, run by `make -C tests/unit/labeler test`
+after the cases, builds three planted copies (flag forced to zero, walk
+dropped on place 1, walk dropped on place 4) and passes only if each fails its
+case: 3 passed at 0e2a66f, in 58 s. `make -C tests/unit/labeler test` gave 28
+cases passed at 0e2a66f.
+
+## Not checked
+
+The labeler out of context was not run again, as its RTL did not change. The
+whole design with the added abort register was placed and routed on seed 2
+only (`runs/ooc-segment.md`).

@@ -10,6 +10,84 @@ and are given in the first section below. The runs in the first table of
 only. The ports are unconstrained, so `fifo_free` is timed only
 from the point where it enters a register-to-register path.
 
+## Room tests a cycle ahead
+
+Seed 2 of the whole design at 5f0118e (`runs/pnr-r9-full.md`, run `t2`)
+missed pix_clk at 92.46 MHz on a path from the run FIFO's `wr_free` register
+through the room test, which shares its LUTs with the FIFO's write accept,
+into `header_eol`, the queue pop and the line queue's `end_count` (10.82 ns,
+8.98 ns of it routing). The LUTs sat at the FIFO, and the pop at the far end
+of the camera's segmentation logic.
+
+The room tests are now registered a cycle ahead (5baab9e). Only the write of
+the record in `rec_data` takes a FIFO place, so `fifo_free - rec_valid` is a
+lower bound of the next cycle's free count, and `places_after[k]` registers
+that this bound holds at least k places. `room_header` and `room_run` choose
+between two of these flags by `rec_valid` as before. The tests now miss the
+places that the reader freed in the last cycle, so near a full FIFO a record
+can leave a cycle later or a run can be dropped that the old test would have
+sent. The end-of-line test reads `ser_idle`, a register equal to `!x_valid &&
+!w_valid && !read_valid`, and the queue pop lost its redundant `!pix_rst`.
+
+The bound fails only at a flush, where the free count drops to zero. The
+segment checks it in simulation (an error when the free count falls by more
+than the write and is not zero), and the bench plants a free count three
+places low for one cycle (`PLANT_FREE_FALL`), which that check reports. A
+flush from the read side already lost the record chosen in the cycle before
+the hold, and it can now lose the one after it as well. The labeler discards
+records up to the first start-of-line record after its reset, so neither
+reaches an object.
+
+`tests/unit/pixel/segment_fifo.sv` places segmentation with its run FIFO, so
+that out-of-context timing sees the paths from `wr_free`. Both units were built
+by `SEED=n sh tests/unit/pixel/ooc.sh segment rtl/segment.sv` and
+`SEED=n sh tests/unit/pixel/ooc.sh segment_fifo rtl/cdc_sync.sv
+rtl/async_fifo.sv rtl/segment.sv tests/unit/pixel/segment_fifo.sv` at 133
+MHz, before (62b4139) and after (5baab9e):
+
+| Unit, seed | pix_clk before | pix_clk after | Worst path after |
+|---|---|---|---|
+| segment, 1 | 162.13 MHz | 160.69 MHz | `free_ptr` to the end queue write data |
+| segment, 2 | 165.95 MHz | 167.14 MHz | `start_count` to the end queue write data |
+| segment with run FIFO, 1 | 150.26 MHz | 160.49 MHz | `queue_head` to `ser_state` |
+| segment with run FIFO, 2 | 145.43 MHz | 156.45 MHz | `end_count` to `ser_state` |
+
+Seed 2 of the pair showed the whole-design path before the change:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_run_fifo.wr_free_TRELLIS_FF_Q_2.Q
+Info:    routing  1.49  4.50 Net u_segment.queue_pop_LUT4_Z_D[1] (86,48) -> (71,53)
+Info:    routing  1.38  6.07 Net u_segment.queue_pop (71,53) -> (84,50)
+Info: Max frequency for clock 'pix_clk': 145.43 MHz (PASS at 133.00 MHz)
+```
+
+and after it:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_segment.end_count_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  6.39 Source u_segment.ser_state_TRELLIS_FF_Q_1.DI
+Info: Max frequency for clock 'pix_clk': 156.45 MHz (PASS at 133.00 MHz)
+```
+
+In the synthesized pair the longest path from `fifo_free` to a segmentation
+flip-flop went from 6 LUT levels (into `end_count` and `start_count`) to 3
+(into `places_after`). From `places_after`, `rec_valid` or `x_valid` to
+`end_count` it is 5. These depths were counted on the Yosys netlists by a
+script that is not in the repository. `segment` alone went from 713 to 712
+LUT4 and from 1,260 to 1,265 flip-flops, with 247 CCU2C, 12 LUT RAM and 8
+DP16KD unchanged.
+
+The pixel bench (`sh tests/unit/pixel/run.sh`) passes, 13 and 139 checks.
+A copy of the segment bench that logs every FIFO write with its time gave the
+same 2,851 records in the same order before and after. 103 of them, written
+in the slow-reader lines at 1 to 4 free places, came one cycle later. The
+top-level cases passed on 5ba8e45, which has this change and the labeler's
+abort stage (`python -m pytest -q --dist loadgroup -n 4 tests/test_top.py`
+with `RMC_JOBS=3`: 38 passed, 4 long cases skipped, `r2_3_loss_flag` passed
+as an unsettled case, 2,700 s). The whole design was not placed and routed
+with this change on the four seeds, so it is not yet known whether seed 2
+meets pix_clk.
+
 ## Reduction for the whole-design fit
 
 The whole design of commit 96d1e81 packed into 93% of the TRELLIS_COMB.
