@@ -67,7 +67,8 @@ module labeler_join
 
   // line store, two lines of PLANES x 256 runs. Each entry carries whether its
   // label is that of the entry before it in its plane, so that the ring copies
-  // that only test the bounds need no label.
+  // that only test the bounds need no label. The plane is the top of the
+  // address, so that a fifth plane adds 512 words and not 2,048.
   (* no_rw_check *) logic [29:0] store [2 * PLANES * 256];
   logic [8:0]  store_last [PLANES];
   logic        store_same;
@@ -80,7 +81,7 @@ module labeler_join
 
   always_ff @(posedge clk) begin
     if (store_write) begin
-      store[{parity, store_plane, store_index}] <= {store_same, store_data};
+      store[{store_plane, parity, store_index}] <= {store_same, store_data};
       store_last[store_plane] <= store_data[8:0];
     end
   end
@@ -143,7 +144,7 @@ module labeler_join
           fetch_plane = 2'(p);
         end
     end
-    fetch_address = {!parity, fetch_plane, fetch_pointer[fetch_plane][7:0]};
+    fetch_address = {fetch_plane, !parity, fetch_pointer[fetch_plane][7:0]};
   end
 
   // one plane fetches at a time, so its pointer step is formed once. A plane
