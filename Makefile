@@ -8,7 +8,7 @@ CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 RTL     := $(addprefix rtl/,$(shell sed -e 's/\#.*//' rtl/files.f))
 PRIMS   := $(wildcard sim/ecp5/*.v)
 
-.PHONY: all lint test ci synth pnr pack flash-image pins check-pins model capture-rate release seeds clean
+.PHONY: all lint test ci synth pnr pack flash-image pins check-pins model capture-rate coverage release seeds clean
 
 all: lint test
 
@@ -96,6 +96,10 @@ model:
 # capture at full load with the readout running, outside ci
 capture-rate:
 	$(PYTHON) scripts/capture_rate.py --build $(BUILD)/capture-rate
+
+# line coverage of the top-level testbench, outside ci
+coverage:
+	$(PYTHON) scripts/coverage.py run --build $(BUILD)/coverage $(COVERAGE_FLAGS)
 
 # full-size runs for a release
 seeds:
