@@ -97,9 +97,10 @@ model:
 capture-rate:
 	$(PYTHON) scripts/capture_rate.py --build $(BUILD)/capture-rate
 
-# line coverage of the top-level testbench, outside ci
+# line coverage of the top-level testbench with the long cases that add to
+# it, outside ci
 coverage:
-	$(PYTHON) scripts/coverage.py run --build $(BUILD)/coverage $(COVERAGE_FLAGS)
+	$(PYTHON) scripts/coverage.py run --long --timeout 3600 --build $(BUILD)/coverage $(COVERAGE_FLAGS)
 
 # full-size runs for a release
 seeds:

@@ -17,6 +17,16 @@ sys.path.insert(0, str(ROOT / "tests"))
 # the testbench's line coverage target, from the release rules of the requirements
 TARGET = 90.0
 
+# long cases that reach lines the short ones miss, and those left out
+LONG_ADDS = {
+    "r2_1_stripe_truncation": "the labeler's truncation walk",
+    "mdio_phy": "MDIO frames after the 10 ms PHY reset and 5 ms wait",
+}
+LONG_LEFT_OUT = {
+    "dr8_origin_step": "reaches no line that the short cases and r2_1_stripe_truncation miss",
+    "cap_read_timeout": "its 140 ms outlast 1,800 s of simulation even without coverage",
+}
+
 COUNTED = ("line", "branch")
 HEADER = "# SystemC::Coverage-3"
 POINT = re.compile(r"^C '(.*)' (\d+)$")
@@ -258,7 +268,7 @@ def selected_cases(long_cases, names):
     cases = [name for name in test_top.TOP_CASES if name not in test_top.LONG_CASES]
     cases += sorted(path.stem for path in CASES.glob("cov_*.json"))
     if long_cases:
-        cases += sorted(test_top.LONG_CASES)
+        cases += sorted(LONG_ADDS)
     return cases
 
 
@@ -273,20 +283,32 @@ def run_all(arguments):
         outcomes = list(pool.map(lambda name: run_case(name, simulator, folder, arguments.timeout),
                                  cases))
 
-    failed = []
+    # a failing case's coverage is not counted, but the others are still judged
+    failed, counted = [], []
     for outcome in outcomes:
         name, stage = outcome["name"], outcome["stage"]
         note = "passed" if stage is None else f"failed in {stage}"
         if stage == "comparison" and (name in test_top.UNSETTLED or name in test_top.EXPECTED_FAIL):
             note += " (listed as unsettled or expected to fail, coverage kept)"
+            counted.append(outcome["dat"])
         elif stage is not None:
             failed.append(name)
+        else:
+            counted.append(outcome["dat"])
         print(f"{name}: {note}, {outcome['seconds']:.0f} s")
     print(f"{len(outcomes)} cases in {time.monotonic() - start:.0f} s, {arguments.jobs} at a time")
-    if failed:
-        print(f"FAIL: cases failed: {', '.join(failed)}; see run.log in {folder / 'cases'}")
+    if arguments.long:
+        for name, reason in LONG_LEFT_OUT.items():
+            print(f"{name}: left out, {reason}")
+    if not counted:
+        print("FAIL: no case passed")
         return 1
-    return judge([outcome["dat"] for outcome in outcomes], folder)
+    code = judge(counted, folder)
+    if failed:
+        print(f"FAIL: cases failed and not counted: {', '.join(failed)}; "
+              f"see run.log in {folder / 'cases'}")
+        return 1
+    return code
 
 
 def main():
@@ -297,7 +319,7 @@ def main():
     run.add_argument("--jobs", type=int, default=3, help="cases simulated at once")
     run.add_argument("--build-jobs", type=int, default=4)
     run.add_argument("--timeout", type=int, default=1800, help="seconds per simulation")
-    run.add_argument("--long", action="store_true", help="add the long top-level cases")
+    run.add_argument("--long", action="store_true", help="add the long cases that add coverage")
     run.add_argument("--case", action="append", help="run only this case (repeatable)")
     judged = commands.add_parser("report", help="judge coverage files already written")
     judged.add_argument("--build", default=str(ROOT / "build" / "coverage"))
