@@ -12,9 +12,10 @@ each arm of an `if` or `case`, and every point spans a set of source lines.
 The counts of a point are added over its instances and over the cases. A line
 is covered when every point that spans it was reached at least once, so a
 line whose `if` has an arm that was never taken counts as a miss even though
-the line ran. Lines without a point (declarations, continuous assignments and
-instances) are not counted, and `rmc_pkg.sv`, `camera_link.sv` and
-`eth_rgmii_tx.sv` have none. No line is excluded.
+the line ran. Lines that carry no point, such as declarations, instances and
+continuous assignments without a conditional operator, are not counted, and
+`rmc_pkg.sv`, `camera_link.sv` and `eth_rgmii_tx.sv` have none. No line is
+excluded.
 
 The script fails when a case fails in the model, the testbench or the
 comparison, when a coverage file is missing, lacks its header or has a line or
@@ -53,7 +54,11 @@ DIFF reports: phy_reset_n low_for_us 10002.3, expected 10000 to 10001
 27 equal, 1 different or unreadable
 ```
 
-Its coverage file would raise the total to 4,557 lines (94.68%), all of them
+The testbench built without coverage gives the same pulse
+(`RMC_LONG=1 python -m pytest -q tests/test_top.py -k mdio_phy` at 728095b,
+`1 failed` in 1,203 s, the same three report lines), so the miss belongs to
+the design or the model at 62b4139 and not to the coverage build. The cause
+was not looked into. Its coverage file would raise the total to 4,557 lines (94.68%), all of them
 MDIO frame logic in `eth_mdio.sv` and the `mdio` pin driver in `rmc_top.sv`.
 Those lines are left out of the figure above. `make coverage` keeps
 `mdio_phy` among its cases, so it fails until the case passes.
