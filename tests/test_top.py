@@ -21,7 +21,7 @@ COMPARE = ROOT / "tests" / "compare.py"
 
 # cases for the whole chain, the accuracy cases being for the model alone
 TOP_CASES = sorted(p.stem for pattern in ("smoke_*.json", "dr*.json", "r2_*.json", "cap_*.json",
-                                            "flash_*.json", "mdio_*.json")
+                                            "flash_*.json", "mdio_*.json", "cov_*.json")
                    for p in CASES.glob(pattern))
 
 # cases known to fail, with the reason, still run and are reported
