@@ -161,6 +161,9 @@ the four windows of one repeat at 110 MB/s takes 28.6 ms, so a host that keeps
 up reads every window before the next one is written. Eight slots per camera
 take 4 x 8 x 768 KiB = 24 MiB of the 32 MiB.
 
+Capture write FIFO
+~~~~~~~~~~~~~~~~~~
+
 Each camera's write FIFO holds 256 entries of two 32-bit words, 2 KB of pixel
 data in two EBRs, written in ``pix_clk`` and read in ``sys_clk``. A window line
 of width w is 3w / 4 words (96 at the default 128 pixels) behind one header
@@ -179,34 +182,87 @@ specification's admission rule says, although the FIFO would hold lines up to
 672 pixels.
 
 A line is written to the SDRAM once all of its words are in the FIFO, as one
-burst of one line split at 256 words and at 512-word row ends. One writer
-takes the four cameras' lines in turn, one line each, and the arbiter gives
-the chunk reader a turn after every fourth write burst, so a camera's line
-waits at most for three write bursts and one read burst. Between two write
-bursts the writer spends about 8 cycles on the next line's header. With the
-controller's overhead of about 9 cycles a burst (activate, tRCD, write
-recovery and precharge, see the SDRAM section) and one refresh of 8 cycles:
+burst split at 256 words and at 512-word row ends. One writer takes the four
+cameras' lines in turn, one line each. The arbiter gives the chunk reader a
+turn after every fourth write burst, and gives it the next turn at once when
+neither half of its chunk buffer is full, which happens only for the first
+chunk of a request. The read side of each FIFO holds three entries ahead of
+the writer (``capture_channel``).
 
-================================= ======================== =======================
-Case                              Worst wait               Lines arriving meanwhile
-================================= ======================== =======================
-four windows of 128 pixels        3 x 113 + 265 + 8        one (6.4 us apart)
-                                  = 612 cycles, 4.9 us
-four windows of 336 pixels        3 x 269 + 265 + 8        two
-                                  = 1,080 cycles, 8.6 us
-================================= ======================== =======================
+The longest time that the writer leaves a camera unserved runs from the moment
+its line is complete in the FIFO to the start of its burst. Every other camera
+can bring one line in between, each with a window start, and each split at a
+row end, and the reader can take one turn by count and one for a new request.
+In ``sys_clk`` cycles at the default width:
 
-At the default width the FIFO holds five lines (5 x 98 + 4 = 494 words), so
-a line waiting 4.9 us never holds up the next. At 336 pixels the FIFO holds
-two lines, and four such windows at once need 630 MB/s, more than the 500 MB/s
-of the SDRAM, so lines are dropped and flagged there. The planned load of four
-128-pixel windows and 110 MB/s of readout uses about 640 of every 800
-``sys_clk`` cycles of a 6.4 us line period (80%).
+=================================== ======== ========================================
+Step                                Cycles   Derivation
+=================================== ======== ========================================
+three lines of the other cameras    345      3 x (103 on the bus + 12 of header,
+                                             request, grant and finish)
+row-end splits of those lines       36       3 x (7 + 5)
+window starts of those cameras      60       3 x 20, slot scan and an incomplete end
+two read bursts                     530      2 x (262 + 3)
+two refreshes                       16       refresh at most every 700 cycles
+the camera's own header             9
+longest wait                        996      7.97 us
+the camera's own burst              103
+line out of the FIFO                1,099    8.79 us after it was complete
+=================================== ======== ========================================
+
+A line is written into the FIFO in 64 ``pix_clk`` cycles (0.64 us) and the
+next line of the camera follows 6.4 us later at the shortest trigger period.
+A line therefore stays in the FIFO at most 0.64 + 0.1 + 8.79 = 9.5 us from
+its first entry, which covers the whole of the next line and none of the line
+after it. The FIFO holds at most two lines with their headers, 2 x 49 = 98
+entries (784 bytes), against 254 entries that admission can fill. The margin
+is 156 entries (1,248 bytes), and a third line would still fit. The deepest
+level that block 6 reports (0x007) leaves out the three entries on the read
+side, so it stays below 760 bytes at this load. The run record
+``runs/capture-rate.md`` gives the level measured at the full line rate.
+
+A window that has no slot is discarded by the writer one word a cycle, which
+takes no longer than its burst would. The average load at 150,000 lines/s is
+4 x 115 cycles of writes and 0.72 reads of 265 cycles in 833 cycles, 76% of
+the writer's time, so the wait above does not build up from line to line.
+
+Deeper FIFOs would cost two EBRs a camera for each further 2 KB, and the
+device has 14 left, which the fifth colour plane needs. A FIFO in LUT RAM of
+128 entries, enough for two lines of 128 pixels, would free eight EBRs for
+about 400 LUT-equivalents a camera (128 DPR16X4 cells and the 64-bit read
+multiplexer), but it would drop lines of windows wider than about 160 pixels
+that the specification admits. The arbitration above costs a few LUTs. The
+FIFOs are kept at 2 KB in EBR.
+
+Capture readout
+~~~~~~~~~~~~~~~
 
 The chunk reader fetches a 256-word chunk into one half of a 512-word EBR
 while the transmitter sends the other half. A chunk frame takes 8.82 us on the
-wire and a fetch at most 4.9 us of waiting plus 265 cycles, so the fetch is
-always done before the frame ends and the reader follows the wire.
+wire and a fetch at most 4.9 us of waiting plus 265 cycles, so every chunk of
+a request after the first is fetched before the frame ahead of it ends.
+
+The device serves one chunk request at a time, so the host sends the next
+request once the last chunk of a request has arrived. The link then idles
+between requests for the request frame and the fetch of the next first chunk.
+For a request of 16 chunks:
+
+=================================== ========= =============================
+Step                                Time      Derivation
+=================================== ========= =============================
+16 chunk frames                     141.06 us 16 x 1,102 x 8 ns
+host turnaround                     0.5 us    assumed
+request frame                       0.67 us   84 bytes
+receive, parse and slot take        0.3 us
+one write burst ahead of the fetch  2.1 us    256 words at most
+first chunk fetch                   2.1 us    262 cycles
+period                              146.7 us
+readout                             111.7 MB/s 16 x 1,024 bytes per period
+=================================== ========= =============================
+
+Result frames and register responses take their share of the link on top.
+At 24 repeats per second that share is below 0.1%, but the capture rate case
+closes a repeat every 64 lines, which costs about 1% of the link.
 
 SDRAM timing
 ------------

@@ -266,7 +266,8 @@ window settings written while lines flow    Taken at the next window start. A wr
                                             pair moves a window start due on that line to the next delivered
                                             line, even if it leaves the value unchanged.
 writers and the chunk reader on the SDRAM   One writer takes the four cameras' lines in turn, and the reader
-                                            gets a turn after every fourth write burst. A write burst is one
+                                            gets a turn after every fourth write burst, and the next turn
+                                            when it has no chunk to send. A write burst is one
                                             window line, split at 256 words and at 512-word row ends. A chunk
                                             is read only from a slot that is ready or being read, which no
                                             writer touches.

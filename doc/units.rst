@@ -283,9 +283,20 @@ Inside, each camera has a pixel-side writer (``capture_pixel``), a write FIFO
 (``capture_fifo``, 256 x 64 bits) and a read side (``capture_channel``) that
 shows its next words. ``capture_fifo`` has the ports and the flush handshake of
 ``async_fifo``, but it takes every write without a full check, its free count
-trails the write pointer by a cycle, and its empty flag is a register. One record parser (``capture_writer``) takes the cameras'
-line records in turn and turns them into SDRAM write bursts.
-``capture_slots`` owns the slot states and applies one slot event at a time,
-``capture_reader`` fetches chunks into a double buffer, ``capture_regs`` holds
-block 6, and an arbiter in ``capture_top`` serves the writer and the reader on
-the ``sdram_ctrl`` user port.
+trails the write pointer by a cycle, and its empty flag is a register. It also
+tells the pixel side when its free count is a level, so that the flush after a
+reset does not count as a full FIFO. The read side holds three entries (head,
+next and the FIFO's output register) and applies each word pop a cycle late,
+showing meanwhile the word after the pop, so a take of the SDRAM controller
+reaches only one flop of it.
+
+One record parser (``capture_writer``) takes the cameras' line records in turn
+and turns them into SDRAM write bursts. Its state decisions read registered
+views of the cameras (line waiting, reset due, words ahead, and the open
+window of the camera served), each a cycle old, and never a camera
+multiplexer. ``capture_slots`` owns the slot states and applies one slot event
+at a time, ``capture_reader`` fetches chunks into a double buffer,
+``capture_regs`` holds block 6 and answers five cycles after a request, and an
+arbiter in ``capture_top`` serves the writer and the reader on the
+``sdram_ctrl`` user port. The reader gets a turn after every fourth write
+burst, and at once when it has no chunk to send.

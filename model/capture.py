@@ -42,9 +42,11 @@ READ_TIMEOUT = 0.100
 LINE_DELAY = 15e-6
 GUARD = 20e-6
 
-# a chunk frame of 1,024 bytes takes 1,102 byte times on the wire
+# a chunk frame of 1,024 bytes takes 1,102 byte times on the wire. A request is served until
+# its last chunk has left; the host waits for that chunk before it asks again, so the device's
+# own fetch latency needs no margin here.
 CHUNK_FRAME_TIME = 1102 * 8e-9
-SERVE_MARGIN = 20e-6
+SERVE_MARGIN = 0.0
 
 
 class CaptureError(ValueError):

@@ -614,6 +614,8 @@ SYS_RESET_LATENCY = 664e-9
 NO_ANSWER_WAIT = 100e-6
 # the model times the first host frame after a sys_clk reset this long after its response
 AFTER_RESET_WAIT = 2e-6
+# the host asks for the next chunks this long after the last chunk of a request
+CHUNK_REQUEST_GAP = 0.5e-6
 # results leave up to this long after the model time of the line that closed them
 RESULT_SPREAD = (-10e-6, 50e-6)
 
@@ -704,7 +706,7 @@ def during_frames(case, device, host, losses, line_rate, results):
                                                     int(entry["first"]) + repeat * count, count)
                     start = max(start, registers.capture.serving_until or 0)
                     send(payload, start, trigger)
-                    start = max(resume, registers.capture.serving_until) + 2e-6
+                    start = max(resume, registers.capture.serving_until) + CHUNK_REQUEST_GAP
             elif entry["check"] == "sys_reset":
                 address = eth.register_address
                 payload = eth.request(host["session"], next_sequence(),

@@ -10,7 +10,11 @@ ROOT = Path(__file__).resolve().parent.parent
 CASE = ROOT / "tests" / "cases" / "capture_rate.json"
 LATENCY = re.compile(r"tb: latency camera (\d) line ([0-9a-f]{4}) to result frame end ([0-9.]+) us")
 REPORT = re.compile(r"^tb: report sdram (.*)$", re.M)
-WAIT = re.compile(r"^wait ([0-9.]+)$", re.M)
+CHUNK = re.compile(r"^tb: chunk end_us=(\S+) camera=(\S+) number=(\S+) status=(\S+) "
+                   r"data_bytes=(\S+)$")
+# the readout that the requirements ask of the link, and the pause that ends a read
+READOUT_TARGET = 110e6
+READ_BREAK_US = 50.0
 
 
 def run(command, log, timeout):
@@ -36,6 +40,31 @@ def responses(folder, sequence):
                 return None
             return [data for _, data in words]
     return None
+
+
+def readout_rates(text):
+    """Readout of each read at the wire, in bytes/s: the data of every chunk after the first
+    over the time from the end of the first chunk frame to the end of the last. A read ends
+    at a pause of READ_BREAK_US without a chunk. Raises ValueError on a chunk line that
+    does not parse."""
+    reads, last = [], None
+    for line in text.splitlines():
+        if not line.startswith("tb: chunk "):
+            continue
+        match = CHUNK.match(line)
+        if match is None:
+            raise ValueError(f"unreadable chunk line: {line}")
+        end, data = float(match.group(1)), int(match.group(5))
+        if last is None or end - last > READ_BREAK_US:
+            reads.append([])
+        reads[-1].append((end, data))
+        last = end
+    rates = []
+    for chunks in reads:
+        if len(chunks) > 16:
+            span = (chunks[-1][0] - chunks[0][0]) * 1e-6
+            rates.append((len(chunks), sum(data for _, data in chunks[1:]) / span))
+    return rates
 
 
 def main(argv=None):
@@ -102,15 +131,15 @@ def main(argv=None):
     else:
         sdram = sdram[-1]
 
-    # the pace of the chunk requests as the model placed them, one after each answer
-    frames = (folder / "rx_frames.hex").read_text().split("\n")
-    paces = [float(frames[k - 2].split()[1]) for k, row in enumerate(frames)
-             if row[84:92] == "524d0103" and frames[k - 1].startswith("replies")
-             and frames[k - 2].startswith("wait")]
-    rate = None
-    if len(paces) > 2:
-        pace = sorted(paces)[len(paces) // 2] + 16 * 1102 * 8e-3
-        rate = 16 * 1024 / (pace * 1e-6)
+    try:
+        rates = readout_rates(text)
+    except ValueError as error:
+        failures.append(str(error))
+        rates = []
+    if not rates:
+        failures.append("no read of more than 16 chunks in the log")
+    elif min(rate for _, rate in rates) < READOUT_TARGET:
+        failures.append(f"readout below {READOUT_TARGET / 1e6:.0f} MB/s")
 
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT,
                             capture_output=True, text=True).stdout.strip()
@@ -126,8 +155,8 @@ def main(argv=None):
     for name, words in levels.items():
         rows.append(f"| deepest write FIFO level {name} (block 6, 0x007) | "
                     f"{', '.join(f'{w:,}' for w in words)} bytes, cameras 0 to 3 |")
-    if rate is not None:
-        rows.append(f"| readout as paced by the model, 16 chunks a request | "
+    for number, (chunks, rate) in enumerate(rates):
+        rows.append(f"| readout at the wire, read {number + 1} ({chunks} chunks) | "
                     f"{rate / 1e6:.1f} MB/s |")
     if latencies:
         rows.append(f"| result latency during capture | {min(latencies):.1f} to "
@@ -138,8 +167,8 @@ def main(argv=None):
         f"Written by `scripts/capture_rate.py` (`make capture-rate`) at commit {commit}. "
         "The case `tests/cases/capture_rate.json` opens a 2,048-line window of 128 pixels on "
         "every camera at 150,000 lines/s, twice, and reads the first windows of cameras 0 "
-        "and 1 over Ethernet in requests of 16 chunks, one after the other, while the second "
-        "windows are written. The run " + outcome + ".\n\n"
+        "and 1 over Ethernet in requests of 16 chunks, each sent 0.5 us after the last chunk "
+        "of the one before, while the second windows are written. The run " + outcome + ".\n\n"
         "| Figure | Value |\n|---|---|\n" + "\n".join(rows) + "\n\n"
         "Testbench lines:\n\n```\n"
         + "\n".join(line for line in text.splitlines()

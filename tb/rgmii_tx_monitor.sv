@@ -54,8 +54,16 @@ module rgmii_tx_monitor (
                    ($realtime - line_time[camera][y]) / 1.0e6);
         end
       end
-    end else
+    end else begin
       tx_replies++;
+
+      // capture chunks, source port 0x5244 and type 0x83, for the readout rate
+      if (count - start >= 42 + 12 && bytes[start + 34] == 8'h52 && bytes[start + 35] == 8'h44
+          && bytes[start + 45] == 8'h83)
+        $display("tb: chunk end_us=%0.3f camera=%0d number=%0d status=%0d data_bytes=%0d",
+                 $realtime / 1.0e6, bytes[start + 46], {bytes[start + 50], bytes[start + 51]},
+                 bytes[start + 52], {bytes[start + 38], bytes[start + 39]} - 16'd20);
+    end
   endfunction
 
   always @(posedge txc) begin
