@@ -218,12 +218,12 @@ after it. The FIFO holds at most two lines with their headers, 2 x 49 = 98
 entries (784 bytes), against 254 entries that admission can fill. The margin
 is 156 entries (1,248 bytes), and a third line would still fit. The deepest
 level that block 6 reports (0x007) leaves out the three entries on the read
-side, so it stays below 760 bytes at this load. The run record
+side, so it stays at or below 760 bytes at this load. The run record
 ``runs/capture-rate.md`` gives the level measured at the full line rate.
 
 A window that has no slot is discarded by the writer one word a cycle, which
 takes no longer than its burst would. The average load at 150,000 lines/s is
-4 x 115 cycles of writes and 0.72 reads of 265 cycles in 833 cycles, 76% of
+4 x 115 cycles of writes and 0.72 reads of 265 cycles in 833 cycles, 78% of
 the writer's time, so the wait above does not build up from line to line.
 
 Deeper FIFOs would cost two EBRs a camera for each further 2 KB, and the

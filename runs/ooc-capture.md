@@ -9,9 +9,96 @@ tristates become logic. The cell counts by part come from
 `tests/unit/capture/parts.sh`, which runs `synth_ecp5 -nowidelut` on the unit
 alone and counts LUT-equivalents as `scripts/unit_table.py` does.
 
-## Result
+## Writer choice and registered views
 
-The final runs are at commit deef1c3, seeds 1 and 2 by
+In the whole design (`runs/pnr-r9-full.md`, runs `t1` and `t2` of 5f0118e)
+sys_clk missed 125 MHz at 114.96 and 110.86 MHz. The worst path ran from the
+writer's camera register through the camera multiplexers of record_ready,
+ahead_count and reset_due, the slot manager's start test and the burst request
+into the writer's state enable, ten LUT levels with 6.5 to 6.8 ns of routing.
+Out of context the same RTL (62b4139) reached 158.98 and 165.65 MHz, its worst
+paths in block 6's read-back and the slot manager's stamp write.
+
+The writer now decides from registered views of the cameras, each a cycle old:
+line waiting and reset due for all four, and the words ahead and the open
+window of the camera served. Only the writer takes a camera's words, so an old
+view can only be short by the pops of the last two cycles, which are taken off
+where they occur, and the round robin returns to a camera no sooner than four
+cycles after its record_done or abort, one more than they take to show. The
+read side of each FIFO applies each word pop a cycle late from a flop and
+shows the word after the pop until then, so the controller's take reaches one
+flop per camera instead of the 64 head enables. It holds a next entry of its
+own, so that no word comes straight from the block RAM to the SDRAM pins.
+
+The other paths that came up on the way were cut the same way: block 6
+registers its checks and its read-back (own fields decoded a cycle ahead, the
+slot fields merged by a select) and answers a cycle later, five cycles after
+the request; its settings write lands with the answer; the counter read is
+addressed a cycle before it is read; the slot manager registers a register
+read and takes its port a cycle later with a local select; a take's stamp is
+written a cycle after the decision, as the slot state is; the chunk reader
+knows the last word of a fetch a word ahead; discarded words are counted from
+the writer's registered view.
+
+| Commit | sys_clk seed 1 / 2 | pix_clk seed 1 / 2 | Worst sys_clk paths, seed 1; seed 2 |
+|---|---|---|---|
+| 62b4139, before | 158.98 / 165.65 | 158.45 / 159.62 | block 6 read-back into reg_rdata; slot window compare into the stamp write enable |
+| writer views, stamp write, read-back formed ahead | 156.86 / 156.79 | 166.31 / 160.46 | block 6 camera through the slot read port into the stage registers; block 6 data into the x0 and width checks |
+| slot read registered in the slot manager, block 6 answers a cycle later | 157.55 / 157.18 | 163.85 / 154.80 | chunk reader's fetch count into fetch_more; block 6 data into the checks |
+| last word of a fetch known ahead, check sums registered | 139.22 / 168.89 | 159.87 / 169.06 | controller's issue through the take and a channel's head_free into its 64 head enables; met |
+| pops applied a cycle late, word from the block RAM | 121.46 / 120.26 | 158.13 / 147.93 | FIFO block RAM output through the word multiplexers into the SDRAM data register, on both |
+| next entry held in the read side | 146.43 / 156.59 | 154.42 / 168.58 | block 6 unit address through the read-back decode; the writer's primed compare into its state |
+| 0f8be25: read-back decoded ahead, burst need set with words_left | 159.62 / 156.79 | 160.05 / 169.78 | a channel's half through the camera multiplexer and the discard pop into words_left; block 6 unit address into the counter read |
+| discarded words from the registered view, counter address registered | 171.85 / 161.71 | 152.35 / 167.62 | met; block 6 refusal into the settings write enables |
+| d92d457: settings write decided a cycle ahead | 170.15 / 171.76 | 158.98 / 156.76 | block 6 data into the width check; a channel's holding flag into record_ready, both met |
+
+Each row is `tests/unit/capture/ooc.sh` on seed 1 and the same nextpnr command
+on seed 2 with the same netlist. Rows without a commit were intermediate
+states that were not committed. d92d457 meets 167 MHz on both seeds.
+The RTL of d92d457 is that of 22aaa35, which changed only the model, the
+testbench and documents.
+
+```
+d92d457 seed 1
+Info: Max frequency for clock 'pix_clk': 158.98 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'sys_clk': 170.15 MHz (PASS at 167.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_regs.data_TRELLIS_FF_Q_1.Q
+Info:                          Sink u_regs.width_over_TRELLIS_FF_Q.DI
+Info: 1.80 ns logic, 4.08 ns routing
+d92d457 seed 2
+Info: Max frequency for clock 'pix_clk': 156.76 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'sys_clk': 171.76 MHz (PASS at 167.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source gen_channel[3].u_channel.holding_TRELLIS_FF_Q.Q
+Info:                          Sink gen_channel[3].u_channel.record_ready_TRELLIS_FF_Q.M
+Info: 1.67 ns logic, 4.15 ns routing
+```
+
+| Resource, nextpnr seed 1 | 62b4139 | d92d457 |
+|---|---|---|
+| TRELLIS_COMB | 6,716 | 6,748 |
+| TRELLIS_FF | 5,266 | 5,626 |
+| TRELLIS_RAMW | 52 | 52 |
+| DP16KD | 9 | 9 |
+
+Most of the 360 flip-flops are the next entry of each read side (64 a camera).
+
+The changed cycle behaviour: a line waits one more cycle for the writer after
+it is complete, a burst starts a cycle later after its header, block 6 answers
+a cycle later, and a register read of a slot holds the slot engine a cycle
+later. The unit bench and the top-level cases compare the content of lines and
+chunks, and the unit bench passed after every step
+(`tests/unit/capture/run.sh`, both halves). The first check of the bench now
+reads the deepest FIFO level of every camera after reset, which read 2,048
+bytes before the change to `capture_fifo` (every camera's level counted the
+flush after the reset as a full FIFO), and the line gap case fails if it
+finds no window to check, where it passed silently before.
+
+Not run: the whole design was not placed and routed with these commits. Hold
+time and the cross-domain paths of the unit were not checked out of context.
+
+## Result at deef1c3
+
+The final runs of the reductions were at commit deef1c3, seeds 1 and 2 by
 `tests/unit/capture/ooc.sh 1` and `tests/unit/capture/ooc.sh 2`.
 
 | Clock | Target | Seed 1 | Seed 2 |
