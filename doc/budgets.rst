@@ -218,8 +218,14 @@ after it. The FIFO holds at most two lines with their headers, 2 x 49 = 98
 entries (784 bytes), against 254 entries that admission can fill. The margin
 is 156 entries (1,248 bytes), and a third line would still fit. The deepest
 level that block 6 reports (0x007) leaves out the three entries on the read
-side, so it stays at or below 760 bytes at this load. The run record
-``runs/capture-rate.md`` gives the level measured at the full line rate.
+side, so by this derivation it stays at or below 760 bytes at this load.
+
+The capture rate run of 22aaa35 (``runs/capture-rate.md``) measured 1,544 to
+1,552 bytes, about four lines, already before the readout started. The
+derivation above does not explain that backlog, and its cause has not been
+found. The measured level still leaves 480 bytes (60 entries) below the
+admission limit of 2,032 bytes, so no line was dropped, but that is less than
+one more line of 392 bytes plus the reserve.
 
 A window that has no slot is discarded by the writer one word a cycle, which
 takes no longer than its burst would. The average load at 150,000 lines/s is
