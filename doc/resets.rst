@@ -140,9 +140,9 @@ A camera domain reset from the register bus is handled exactly like a loss. The
 relock sequencer holds the domain in reset, sets the camera's loss flag and
 runs the relock sequence below. While the camera is lost, its labeler discards
 the open objects of that camera (``abort``), its matcher keeps its last result,
-and the result is sent at once with status bit 2 (camera lost) and again each
-time the web's trigger count has advanced by R lines. The other three cameras
-are not affected.
+and the result is sent with status bit 2 (camera lost) 65.5 us after the loss
+(Loss order in the specification) and again each time the web's trigger count
+has advanced by R lines. The other three cameras are not affected.
 
 The write side of the line buffer restarts at the last committed line, so the
 read side in ``pix_clk`` needs no reset and sees no new line until the camera

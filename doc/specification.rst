@@ -446,10 +446,49 @@ Offset Size   Field
 11     1      zero
 ====== ====== ==============================================================
 
-While a camera is lost, its last result is sent again at once with status
-bit 2 set, and again every time the trigger count of its web has advanced by
-R lines, until the camera is locked again. A camera that has closed no repeat
+While a camera is lost, its last result is sent again with status bit 2 set,
+first 8,192 ``sys_clk`` cycles (65.5 us) after the loss is seen in
+``sys_clk``, and then every time the trigger count of its web has advanced by
+R lines, until the camera is locked again. The first held datagram is sent
+even if the camera has relocked by then. A camera that has closed no repeat
 since reset sends the datagram with every slot zero and the missing flags set.
+
+Loss order
+~~~~~~~~~~
+
+A result and the loss of its camera are ordered at one point in ``sys_clk``,
+the cycle in which ``hold_due`` of ``result_stream`` requests the first held
+datagram. ``hold_due`` is set 8,192 cycles after the first cycle in which the
+synchronized ``camera_lost`` of that camera is seen set. A result whose
+``committed`` pulse (its last word drained into the payload store) comes before
+or in that cycle is ahead of the loss. It is sent as a result of its own when
+it is committed, and the held datagrams carry it. A result committed after that
+cycle is behind the loss. It is sent as a result of its own without the lost
+flag, and only the held datagrams after it carry it.
+
+The delay places the point after every result of a line that the camera passed
+before its loss. For an unplug or a domain reset, take line k as the last line
+that the camera sent whole before the loss. Every line before k was triggered
+at least 12.5 us before the loss is seen (one line period of 6.4 us, the
+5.5 us transfer of line k and the 0.64 us loss detection). After a word slip,
+every line up to the slipped one was triggered at least 7.3 us before, because
+the slip is detected 1,024 words after its line starts. A repeat resolved on
+such a line reaches the payload store within 26 us of the line's trigger:
+19.1 us of transfer, pixel path, labeler, divider and matcher (Latency in the
+budgets), and up to four result datagrams of 1.6 us each, during which the
+drain waits. The result is therefore committed at most 19 us after the loss
+is seen, and the point leaves 46 us to spare. Whether line k itself is passed on
+depends on whether the camera's abort overtakes it, which this specification
+leaves open, so a case in which line k resolves a repeat has no defined held
+result. The model refuses such a case.
+
+Two meetings at the transmitter follow from the one request flag per camera.
+A result ahead of the loss that is still waiting for the transmitter when the
+held datagram is requested goes out once, as the held datagram. A result
+behind the loss that is committed before the held datagram has been granted
+replaces it and goes out once, without the lost flag. A result of a line
+passed before the loss is committed at least 46 us before the request and
+waits at most 9 us for the transmitter, so neither meeting involves it.
 
 Register bus
 ------------

@@ -92,6 +92,8 @@ DRAIN_US = 200.0
 
 # a line starts two words after its trigger
 LINE_START = 14e-9
+# the first held result is requested 8,192 sys_clk cycles after the loss is seen
+HOLD_DELAY = 8192 / 125e6
 # The relock sequencer releases the camera domain 96 pix_clk cycles after it restarts the
 # clocks, and the synchronizers add a few cycles. A reset write lands within a few
 # microseconds of its model time.
@@ -448,7 +450,7 @@ def reset_times(case, line_rate):
 
 
 def camera_loss(case, camera, line_rate, sent, reset_time=None):
-    """Last trigger whose line is passed on, the trigger count and time at the loss, the
+    """Last trigger whose line is passed on, the time at the loss, the
     return of the clock and the relock, or None without a loss. sent holds the triggers
     whose line the camera sends."""
     losses = [fault for fault in case.get("faults", [])
@@ -484,7 +486,6 @@ def camera_loss(case, camera, line_rate, sent, reset_time=None):
             start = seen + restart
     else:
         return None
-    count = int(seen * line_rate) + 1
     after = [k for k in sent if k * period + LINE_START > back
              or (kind != "unplug" and (k + 1) * period > start)]
     found = relock.deskew_line([k * period + LINE_START for k in after], start, word_time)
@@ -493,7 +494,7 @@ def camera_loss(case, camera, line_rate, sent, reset_time=None):
     earliest = back + RELOCK_MIN_US * 1e-6
     if kind == "unplug" and len(after) >= 3:
         earliest = min(earliest, after[2] * period + LINE_START + LINE_TIME)
-    return {"kind": kind, "last": last, "count": count, "time": seen, "back": back,
+    return {"kind": kind, "last": last, "time": seen, "back": back,
             "deskew": deskew, "first": deskew + 3, "locked": (deskew + 3) * period + LINE_TIME,
             "earliest": earliest}
 
@@ -785,16 +786,25 @@ def run_case(case, outdir: Path):
                 results.append((when, camera, payload))
 
         def hold(matcher, loss, until):
+            # the first held result goes out even if the camera is back by then
             held = matcher.last_result if matcher is not None else None
             held = bytearray(held if held is not None else empty_result(camera))
             held[5] |= STATUS_LOST
             repeat = registers.values[eth.register_address(4, camera, 0x002)] & 0xFFFF
-            count = loss["count"]
-            while count <= until:
+            when = loss["time"] + HOLD_DELAY
+            results.append((when, camera, bytes(held)))
+            count = int(when * line_rate) + 1 + repeat
+            while repeat and count <= until:
                 results.append(((count - 1) / line_rate, camera, bytes(held)))
-                if not repeat:
-                    break
                 count += repeat
+
+        def unordered(chain, matcher, trigger, y, rgb, gap, long_gap):
+            trial_chain, trial_matcher = copy.deepcopy((chain, matcher))
+            _, _, objects = trial_chain.line(y, rgb, gap, long_gap)
+            if any(trial_matcher.feed(record, trigger / line_rate) for record in objects):
+                raise CaseError(f"camera {camera}: a repeat closes on the line of trigger "
+                                f"{trigger}, which the camera may or may not pass before its "
+                                f"loss, so the held result is not known")
 
         # the line before the loss and the lines up to the relock are not compared, because
         # the model places neither the loss nor the relock to the line
@@ -838,6 +848,8 @@ def run_case(case, outdir: Path):
                 continue
             y, gap, long_gap = passed
             if skip is not None and skip[0] <= trigger <= skip[1]:
+                if trigger == skip[0] and matcher is not None:
+                    unordered(chain, matcher, trigger, y, decoded["rgb"], gap, long_gap)
                 continue
             planes, records, objects = chain.line(y, decoded["rgb"], gap, long_gap)
             pix.append(f"{y:04x} {int(gap)} {int(long_gap)} {decoded['rgb'].tobytes().hex()}")

@@ -176,6 +176,27 @@ module result_stream (
 
   assign result_pending = pending & result_enable;
 
+  // The first held datagram waits 8,192 cycles after the loss is seen, even
+  // if the camera comes back meanwhile, so that the result of every line passed
+  // before the loss is committed ahead of it.
+  localparam logic [12:0] HOLD_CYCLES = 13'd8191;
+
+  logic [12:0] hold_wait [4];
+  logic [3:0]  hold_due;
+
+  always_ff @(posedge sys_clk)
+    for (int c = 0; c < 4; c++) begin
+      hold_due[c] <= hold_wait[c] == 13'd1;
+
+      if (camera_lost[c] && !lost_previous[c])
+        hold_wait[c] <= HOLD_CYCLES;
+      else if (hold_wait[c] != '0)
+        hold_wait[c] <= hold_wait[c] - 13'd1;
+
+      if (sys_rst)
+        hold_wait[c] <= '0;
+    end
+
   always_ff @(posedge sys_clk) begin
     if (send_timer != '0)
       send_timer <= send_timer - 8'd1;
@@ -194,9 +215,9 @@ module result_stream (
       // a repeat length of zero loads zero, which never counts down, so no
       // resend follows the first
       if (camera_lost[c] && !lost_previous[c]) begin
-        pending[c]      <= 1'b1;
-        pending_lost[c] <= 1'b1;
-        lines_left[c]   <= length_sys[c];
+        lines_left[c] <= '0;
+      end else if (hold_due[c]) begin
+        lines_left[c] <= length_sys[c];
       end else if (camera_lost[c] && trig_step[c / 2] && lines_left[c] != '0) begin
         if (lines_left[c] == 16'd1) begin
           pending[c]      <= 1'b1;
@@ -210,6 +231,13 @@ module result_stream (
       if (committed[c]) begin
         pending[c]      <= 1'b1;
         pending_lost[c] <= 1'b0;
+      end
+
+      // a result committed in the cycle of the held request is ahead of the
+      // loss, so the request wins and the held datagram carries it
+      if (hold_due[c]) begin
+        pending[c]      <= 1'b1;
+        pending_lost[c] <= 1'b1;
       end
 
       if (!result_enable[c])

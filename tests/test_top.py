@@ -27,14 +27,6 @@ TOP_CASES = sorted(p.stem for pattern in ("smoke_*.json", "dr*.json", "r2_*.json
 # cases known to fail, with the reason, still run and are reported
 EXPECTED_FAIL = {}
 
-# cases whose outcome turns on a few clock cycles, still run and reported
-# either way; each is in the README's known issues
-UNSETTLED = {
-    "r2_3_loss_flag": "the loss of camera 3 and its repeat 1 result reach sys_clk within "
-                      "tens of nanoseconds of each other, and the held copy then carries "
-                      "repeat 0 where the model expects repeat 1",
-}
-
 # cases too long for every run, run with RMC_LONG=1
 LONG_CASES = {
     "dr8_origin_step": "4,300 lines (29 ms) to cross a 4,096-line origin",
@@ -354,7 +346,10 @@ EVIDENCE = {
     "r2_1_stripe_truncation": lambda f: any(o["flags"] & 4 for o in object_records(f))
     and any(o["flags"] & 8 for o in object_records(f)),
     "r2_2_word_slip": lambda f: "fault slip" in setup_text(f),
-    "r2_3_loss_flag": lambda f: "fault unplug" in setup_text(f),
+    "r2_3_loss_flag": lambda f: "fault unplug" in setup_text(f)
+    and result_repeats(f, 3, held=True) == {1} and 1 in result_repeats(f, 3, held=False),
+    "r2_3_loss_before_close": lambda f: "fault unplug" in setup_text(f)
+    and result_repeats(f, 3, held=True) == {0} and 1 in result_repeats(f, 3, held=False),
     "r2_4_spurious_in_gate": lambda f: any(slot[3] & 2 for slot in result_slots(f)),
     "cap_readback": lambda f: chunk_count(f, status=0) >= 12,
     "cap_lost_chunk_and_skip": lambda f: chunk_count(f, status=1) >= 2
@@ -368,6 +363,17 @@ EVIDENCE = {
     "mdio_phy": (lambda f: (f / "expect_mdio.txt").read_text().startswith("w 01 04")
                  and "phy_reset_n 1" in (f / "expect_reports.txt").read_text()),
 }
+
+
+def result_repeats(folder, camera, held):
+    """repeat numbers of a camera's expected result frames, held ones or the others"""
+    repeats = set()
+    for row in (folder / "expect_tx.txt").read_text().split():
+        payload = bytes.fromhex(row)[42:]
+        if payload[:4] == b"\x52\x4d\x01\x10" and payload[4] == camera \
+                and bool(payload[5] & 0x04) == held:
+            repeats.add(int.from_bytes(payload[6:8], "big"))
+    return repeats
 
 
 def chunk_frames(folder):
@@ -445,9 +451,7 @@ def latencies(log):
 
 @pytest.mark.parametrize("name", [
     pytest.param(name, marks=pytest.mark.xfail(strict=True, reason=EXPECTED_FAIL[name]))
-    if name in EXPECTED_FAIL else
-    pytest.param(name, marks=pytest.mark.xfail(strict=False, reason=UNSETTLED[name]))
-    if name in UNSETTLED else name for name in TOP_CASES])
+    if name in EXPECTED_FAIL else name for name in TOP_CASES])
 def test_case(name, case_runs):
     if name in LONG_CASES and os.environ.get("RMC_LONG") != "1":
         pytest.skip(f"long case, {LONG_CASES[name]}; run with RMC_LONG=1")
@@ -475,10 +479,22 @@ def test_replugged_camera_relocks_in_time(case_runs):
     assert all(us < RELOCK_LIMIT_US for _, us in found), found
 
 
+def test_loss_on_the_line_in_flight_is_refused(tmp_path):
+    """camera 3 of r2_3_loss_flag unplugged one line earlier, so that the repeat closes
+    on the line that the camera may or may not pass before the loss"""
+    settings = case_settings("r2_3_loss_flag")
+    settings["faults"][0]["trigger"] -= 1
+    case = tmp_path / "r2_3_line_in_flight.json"
+    case.write_text(json.dumps(settings))
+    done = subprocess.run([sys.executable, "-m", "model.run", str(case), str(tmp_path / "out")],
+                          cwd=ROOT, capture_output=True, text=True, timeout=900)
+    assert done.returncode != 0, done.stdout[-2000:]
+    assert "may or may not pass before its loss" in done.stdout + done.stderr
+
+
 def test_case_list_is_complete():
     required = {"dr1", "dr2", "dr3", "dr4", "dr5", "dr6", "dr7", "dr8", "dr9",
                 "r2_1", "r2_2", "r2_3", "r2_4"}
     present = {name.split("_")[0] if name.startswith("dr") else name[:4] for name in TOP_CASES}
     assert required <= present, f"missing cases: {sorted(required - present)}"
     assert set(EXPECTED_FAIL) <= set(TOP_CASES)
-    assert set(UNSETTLED) <= set(TOP_CASES)

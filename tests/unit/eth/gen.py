@@ -32,6 +32,8 @@ SYS_BLOCKS = (6, 7)
 CHUNK_REQUEST = 0x03
 CHUNK = 0x83
 MARK_WAIT_NS = 20_000
+# the first held datagram waits 8,192 sys_clk cycles after the loss is seen
+HOLD_WAIT_NS = 70_000
 
 address = eth.register_address
 
@@ -191,10 +193,13 @@ class Bench:
 
     def set_lost(self, camera, value):
         self.op(OP_LOST, camera, int(value))
-        if value and not self.lost[camera]:
-            self.base[camera] = self.trig[camera // 2]
-            self.send_result(camera, self.held.get(camera, empty_result(camera)), True)
         self.lost[camera] = value
+
+    def hold(self, camera):
+        """Wait for the first held datagram of a lost camera."""
+        self.op(OP_WAIT, HOLD_WAIT_NS)
+        self.base[camera] = self.trig[camera // 2]
+        self.send_result(camera, self.held.get(camera, empty_result(camera)), True)
 
     def set_trig(self, web, value):
         self.op(OP_TRIG, web, value)
@@ -370,8 +375,10 @@ def scenario(bench):
 
     # loss resend
     bench.set_lost(1, True)
+    bench.hold(1)
     bench.mark()
     bench.set_lost(0, True)
+    bench.hold(0)
     bench.mark()
     for value in range(1, 5):
         bench.set_trig(0, value)
@@ -388,6 +395,27 @@ def scenario(bench):
     bench.set_lost(1, False)
     for value in range(11, 21):
         bench.set_trig(0, value)
+    bench.mark()
+
+    # loss order: a result committed while the held datagram waits is ahead of
+    # the loss and the held datagram carries it, one committed after it is not
+    bench.set_length(2, 2)
+    bench.op(OP_WAIT, 1_000)
+    bench.set_lost(2, True)
+    bench.op(OP_WAIT, 5_000)
+    bench.result(2, pack_result(2, 0x01, 10, 0x11, 0x21, slots))
+    bench.mark()
+    bench.hold(2)
+    bench.mark()
+    bench.result(2, pack_result(2, 0x01, 11, 0x12, 0x22, slots))
+    bench.mark()
+    bench.set_trig(1, 1)
+    bench.mark()
+    bench.set_trig(1, 2)
+    bench.mark()
+    bench.set_lost(2, False)
+    bench.set_trig(1, 3)
+    bench.set_trig(1, 4)
     bench.mark()
 
     # block 6 reaches its port with {camera, unit address}, block 7 fails

@@ -172,6 +172,13 @@ sent, and no more than the model expects, because the RTL relocks no later
 than the model. Its other results are compared in order as
 usual.
 
+The held result is the last result of the lines that the model passes before
+the loss, which the loss order of the specification guarantees for the RTL as
+well. The first held result is placed 65.5 us after the loss and the resends
+every R trigger counts after that. The line before the loss is the one line
+whose fate is open, so the model feeds it to a copy of the chain and refuses
+the case if that line would close a repeat.
+
 The lines that the RTL may pass inside the window reach its labeler and
 matcher but not the model's. A case must therefore place the loss and both
 ends of the relock in lines without marks. `tests/cases/dr1_replug.json`,
