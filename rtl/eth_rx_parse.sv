@@ -82,6 +82,8 @@ module eth_rx_parse (
 
   // field capture by byte position
   logic [10:0] pos;
+  logic        runt;
+  logic        arp_long;
   logic [39:0] history;
   logic [47:0] recent;
 
@@ -165,6 +167,10 @@ module eth_rx_parse (
       if (pos != 11'h7FF)
         pos <= pos + 11'd1;
 
+      // frame end length tests, taken from the position that pos steps to
+      runt     <= pos < 11'd59;
+      arp_long <= pos >= 11'd41;
+
       // ip header sum, one 16-bit word per odd byte
       if (pos >= 11'd15 && pos <= 11'd33 && pos[0])
         ip_sum <= ip_sum + 20'(recent[15:0]);
@@ -182,6 +188,8 @@ module eth_rx_parse (
 
     if (rst || frame_rst || (consume && marker)) begin
       pos             <= '0;
+      runt            <= 1'b1;
+      arp_long        <= 1'b0;
       operation_phase <= '0;
       operation_word  <= '0;
       ip_sum          <= '0;
@@ -206,9 +214,6 @@ module eth_rx_parse (
   logic is_datagram;
   logic is_chunk_request;
   logic is_arp;
-  logic runt;
-
-  assign runt = pos < 11'd60;
 
   assign address_ok = mac_own || mac_broadcast;
   // the ip length bounds the datagram, and the udp length must agree with it
@@ -226,7 +231,7 @@ module eth_rx_parse (
   assign chunk_request_first  = request_header[31:16];
   assign chunk_request_count  = request_header[4:0];
   assign is_arp     = address_ok && ethertype == 16'h0806 && arp_fixed_ok
-                   && arp_opcode_ok && arp_to_device && pos >= 11'd42;
+                   && arp_opcode_ok && arp_to_device && arp_long;
 
   always_ff @(posedge clk) begin
     frame_good <= 1'b0;

@@ -119,6 +119,7 @@ module result_stream (
   logic [3:0]      current_slot;
   logic [3:0]      has_result;
   logic [4:0]      write_index [4];
+  logic [3:0]      index_open;
   logic            drain_blocked;
   logic            drain_valid;
   logic [1:0]      drain_camera;
@@ -149,17 +150,21 @@ module result_stream (
       ram_write_data <= fifo_rd_data[31:0];
       if (drain_last) begin
         write_index[drain_camera]  <= '0;
+        index_open[drain_camera]   <= 1'b1;
         current_slot[drain_camera] <= !current_slot[drain_camera];
         has_result[drain_camera]   <= 1'b1;
         committed[drain_camera]    <= 1'b1;
-      end else if (write_index[drain_camera] != 5'd31) begin
+      end else if (index_open[drain_camera]) begin
         write_index[drain_camera] <= write_index[drain_camera] + 5'd1;
+        index_open[drain_camera]  <= write_index[drain_camera] != 5'd30;
       end
     end
 
     if (sys_rst || obj_rst_sys)
-      for (int c = 0; c < 4; c++)
+      for (int c = 0; c < 4; c++) begin
         write_index[c] <= '0;
+        index_open[c]  <= 1'b1;
+      end
 
     if (sys_rst) begin
       drain_valid  <= 1'b0;

@@ -485,3 +485,53 @@ top-level cases gave 38 passed, 4 long cases skipped and `r2_3_loss_flag` an
 unexpected pass, as before the change. The rest of the pixel bench was not
 run. Seeds other than 1 and 2, hold and the cross-domain paths were not
 checked, and the change has not been placed in the whole design.
+
+## Loss order
+
+The first held datagram of a lost camera now waits 8,192 `sys_clk` cycles
+after the loss is seen (Loss order in the specification). The wait takes four
+13-bit counters in `result_stream`, and the held request replaced the
+immediate one. Placed with the same script, the change moved the worst
+`sys_clk` paths out of the new logic into two older ones, and both seeds
+missed 167 MHz:
+
+```
+Info: Max frequency for clock   'sys_clk': 163.96 MHz (FAIL at 167.00 MHz)
+Info: Max frequency for clock   'sys_clk': 165.84 MHz (FAIL at 167.00 MHz)
+```
+
+On seed 1 the path ran from the parser's byte position through the carry
+chain of the runt test (`pos < 60`) into the reset of `arp_valid` (6.10 ns),
+and on seed 2 from the result fifo's output register through the word index
+of the drained camera and its `!= 31` test into the index enables (6.03 ns).
+The parser now keeps the runt test and the ARP length test (`pos >= 42`) in
+registers, loaded from the position that `pos` steps to, and the streamer
+keeps a flag per camera that its word index is below 31, loaded with the
+index. Both give the same values in every cycle as the tests they replace.
+The eth bench passed (108 checks). Its new loss order sequence commits one
+result of camera 2 while the held datagram waits and one after it. With the
+streamer of 78f2314, which requests the held datagram at once, that sequence
+fails two checks.
+
+| Clock | Target | 78f2314, seed 1 / 2 | Hold wait | Hold wait and registered tests |
+|---|---|---|---|---|
+| sys_clk | 167 MHz | 170.91 / 173.46 MHz | 163.96 / 165.84 MHz | 177.53 / 169.98 MHz |
+| rgmii_rxc | 167 MHz | 204.08 / 187.41 MHz | 180.57 / 205.25 MHz | 197.71 / 206.10 MHz |
+| pix_clk | 133 MHz | 192.12 / 204.16 MHz | 236.35 / 234.08 MHz | 192.01 / 198.37 MHz |
+| obj_clk | 100 MHz | 179.95 / 167.53 MHz | 194.21 / 167.79 MHz | 187.69 / 182.52 MHz |
+
+The worst `sys_clk` path of the last column runs on both seeds from the
+register file's access address to its read data (5.63 and 5.88 ns, about 75%
+routing). Synthesis of the unit alone went from 3,189 to 3,288 LUT4, from
+385 to 414 carry cells and from 4,222 to 4,284 flip-flops, most of it the
+four hold counters. A shared prescaler would take fewer cells, at the
+cost of a wait that varies by 128 cycles, and was not tried.
+
+The top-level cases passed on this RTL (41 passed and the 4 long cases
+skipped), with `r2_3_loss_flag` and `r2_3_loss_before_close` as plain cases.
+In both the held datagrams of camera 3 were those of the model: repeat 1 when
+the camera was unplugged in line 120, two lines after the line that closed
+repeat 1, and repeat 0 when it was unplugged in line 118.
+
+Not run: seeds other than 1 and 2, hold, the cross-domain paths and the whole
+design.
