@@ -451,14 +451,14 @@ drifting clocks, random rates and 60 random resets of either side or both, at
 read data. Two planted faults (a write let through a full fifo, a read let
 through an empty one) must make it fail, and do.
 
-| Clock | Target | 62b4139, seed 1 / 2 | Registered flags, seed 1 / 2 |
+| Clock | Target | 62b4139, seed 1 / 2 | 78f2314, seed 1 / 2 |
 |---|---|---|---|
 | sys_clk | 167 MHz | 162.34 / 161.26 MHz | 170.91 / 173.46 MHz |
 | rgmii_rxc | 167 MHz | 165.26 / 171.23 MHz | 204.08 / 187.41 MHz |
 | pix_clk | 133 MHz | 210.30 / 218.67 MHz | 192.12 / 204.16 MHz |
 | obj_clk | 100 MHz | 170.10 / 189.68 MHz | 179.95 / 167.53 MHz |
 
-| Synthesis of the unit alone | 62b4139 | Registered flags |
+| Synthesis of the unit alone | 62b4139 | 78f2314 |
 |---|---|---|
 | LUT4 | 3,139 | 3,189 |
 | CCU2C | 367 | 385 |
@@ -513,7 +513,7 @@ result of camera 2 while the held datagram waits and one after it. With the
 streamer of 78f2314, which requests the held datagram at once, that sequence
 fails two checks.
 
-| Clock | Target | 78f2314, seed 1 / 2 | Hold wait | Hold wait and registered tests |
+| Clock | Target | 78f2314, seed 1 / 2 | a37162f, hold wait | 6a97d43, with registered tests |
 |---|---|---|---|---|
 | sys_clk | 167 MHz | 170.91 / 173.46 MHz | 163.96 / 165.84 MHz | 177.53 / 169.98 MHz |
 | rgmii_rxc | 167 MHz | 204.08 / 187.41 MHz | 180.57 / 205.25 MHz | 197.71 / 206.10 MHz |
@@ -522,12 +522,13 @@ fails two checks.
 
 The worst `sys_clk` path of the last column runs on both seeds from the
 register file's access address to its read data (5.63 and 5.88 ns, about 75%
-routing). Synthesis of the unit alone went from 3,189 to 3,288 LUT4, from
+routing). Synthesis of the unit alone went from 3,189 to 3,288 LUT4 (78f2314
+to 6a97d43), from
 385 to 414 carry cells and from 4,222 to 4,284 flip-flops, most of it the
 four hold counters. A shared prescaler would take fewer cells, at the
 cost of a wait that varies by 128 cycles, and was not tried.
 
-The top-level cases passed on this RTL (41 passed and the 4 long cases
+The top-level cases passed at 6a97d43 (41 passed and the 4 long cases
 skipped), with `r2_3_loss_flag` and `r2_3_loss_before_close` as plain cases.
 In both the held datagrams of camera 3 were those of the model: repeat 1 when
 the camera was unplugged in line 120, two lines after the line that closed
