@@ -534,5 +534,11 @@ In both the held datagrams of camera 3 were those of the model: repeat 1 when
 the camera was unplugged in line 120, two lines after the line that closed
 repeat 1, and repeat 0 when it was unplugged in line 118.
 
-Not run: seeds other than 1 and 2, hold, the cross-domain paths and the whole
-design.
+`make synth` of the whole design at ea2edd0 went through the carry trim and
+the LUT RAM address tie, and `scripts/unit_table.py` counts the unit at 3,039
+LUT4, 459 CCU2C, 4,211 flip-flops and 18 LUT RAMs, 4,029 LUT-equivalents
+against the requirement's 2,600. The whole design was not synthesized at
+62b4139 for a count before the change.
+
+Not run: seeds other than 1 and 2, hold, the cross-domain paths, and place
+and route of the whole design.
