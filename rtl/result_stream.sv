@@ -119,6 +119,7 @@ module result_stream (
   logic [3:0]      current_slot;
   logic [3:0]      has_result;
   logic [4:0]      write_index [4];
+  logic [3:0]      index_open;
   logic            drain_blocked;
   logic            drain_valid;
   logic [1:0]      drain_camera;
@@ -149,17 +150,21 @@ module result_stream (
       ram_write_data <= fifo_rd_data[31:0];
       if (drain_last) begin
         write_index[drain_camera]  <= '0;
+        index_open[drain_camera]   <= 1'b1;
         current_slot[drain_camera] <= !current_slot[drain_camera];
         has_result[drain_camera]   <= 1'b1;
         committed[drain_camera]    <= 1'b1;
-      end else if (write_index[drain_camera] != 5'd31) begin
+      end else if (index_open[drain_camera]) begin
         write_index[drain_camera] <= write_index[drain_camera] + 5'd1;
+        index_open[drain_camera]  <= write_index[drain_camera] != 5'd30;
       end
     end
 
     if (sys_rst || obj_rst_sys)
-      for (int c = 0; c < 4; c++)
+      for (int c = 0; c < 4; c++) begin
         write_index[c] <= '0;
+        index_open[c]  <= 1'b1;
+      end
 
     if (sys_rst) begin
       drain_valid  <= 1'b0;
@@ -175,6 +180,27 @@ module result_stream (
   logic [15:0]      lines_left [4];
 
   assign result_pending = pending & result_enable;
+
+  // The first held datagram waits 8,192 cycles after the loss is seen, even
+  // if the camera comes back meanwhile, so that the result of every line passed
+  // before the loss is committed ahead of it.
+  localparam logic [12:0] HOLD_CYCLES = 13'd8191;
+
+  logic [12:0] hold_wait [4];
+  logic [3:0]  hold_due;
+
+  always_ff @(posedge sys_clk)
+    for (int c = 0; c < 4; c++) begin
+      hold_due[c] <= hold_wait[c] == 13'd1;
+
+      if (camera_lost[c] && !lost_previous[c])
+        hold_wait[c] <= HOLD_CYCLES;
+      else if (hold_wait[c] != '0)
+        hold_wait[c] <= hold_wait[c] - 13'd1;
+
+      if (sys_rst)
+        hold_wait[c] <= '0;
+    end
 
   always_ff @(posedge sys_clk) begin
     if (send_timer != '0)
@@ -194,9 +220,9 @@ module result_stream (
       // a repeat length of zero loads zero, which never counts down, so no
       // resend follows the first
       if (camera_lost[c] && !lost_previous[c]) begin
-        pending[c]      <= 1'b1;
-        pending_lost[c] <= 1'b1;
-        lines_left[c]   <= length_sys[c];
+        lines_left[c] <= '0;
+      end else if (hold_due[c]) begin
+        lines_left[c] <= length_sys[c];
       end else if (camera_lost[c] && trig_step[c / 2] && lines_left[c] != '0) begin
         if (lines_left[c] == 16'd1) begin
           pending[c]      <= 1'b1;
@@ -210,6 +236,13 @@ module result_stream (
       if (committed[c]) begin
         pending[c]      <= 1'b1;
         pending_lost[c] <= 1'b0;
+      end
+
+      // a result committed in the cycle of the held request is ahead of the
+      // loss, so the request wins and the held datagram carries it
+      if (hold_due[c]) begin
+        pending[c]      <= 1'b1;
+        pending_lost[c] <= 1'b1;
       end
 
       if (!result_enable[c])
