@@ -8,8 +8,9 @@ change of the architecture is reviewed the same way and adds rows here.
 
 Rows DR-1 to DR-9 come from the first review, rows R2-1 to R2-5 from the second.
 Rows V-1 to V-4 were found while the relock rule, the capture model and the
-top-level cases of capture, flash access and MDIO were written, and rows B-1
-to B-4 while the units were integrated and placed.
+top-level cases of capture, flash access and MDIO were written, rows V-5 to
+V-7 while the verification of a release was prepared, and rows B-1 to B-13
+while the units were integrated, placed and budgeted.
 A test marked planned does not exist yet. Top-level cases run through
 ``tests/test_top.py::test_case``. Whether a test passes is recorded by the test
 run, not by this table.
@@ -142,8 +143,9 @@ run, not by this table.
      - While a camera is out no result is sent for it, so the drives keep
        acting on its last correction without knowing that it is stale.
      - serious
-     - The held result is sent at once with the camera-lost status bit, and
-       again every R lines of the web's trigger count until the camera relocks.
+     - The held result is sent 65.5 us after the loss is seen (Loss order in
+       ``specification.rst``) with the camera-lost status bit, and again every
+       R lines of the web's trigger count until the camera relocks.
      - ``tests/cases/r2_3_loss_flag.json``
    * - R2-4
      - The first object in a gate wins, so a spurious spot ahead of the real
@@ -161,7 +163,7 @@ run, not by this table.
      - The upgrade slot is at address 0 and is tried first at power-up. The
        golden image sits higher, reached through the jump at the end of the
        flash when the upgrade fails to configure (``flash.rst``).
-     - flash image layout check (planned), no board test
+     - ``tests/test_flash_image.py``, ``runs/flash-image.md``, no board test
    * - V-1
      - A cable is plugged in again while the relock sequencer waits for clock
        activity in its restart loop. The camera domain is then not reset, and
@@ -266,3 +268,124 @@ run, not by this table.
        sites and half of a multiplier row before placement
        (``doc/floorplan.rst``).
      - ``tests/test_place_blocks.py``; the full runs of ``runs/pnr-r9-full.md``
+   * - B-6
+     - The whole design at 5f0118e reached ``sys_clk`` 114.96 and 110.86 MHz.
+       Capture's writer camera register reached the writer's state enable
+       through the camera multiplexers, the slot manager's start test, the
+       head-valid multiplexer and the burst request, ten LUT levels with 6.5
+       to 6.8 ns of routing between the camera quarters.
+     - serious
+     - The writer decides from registered views of every camera, one cycle
+       old. Only the writer pops a camera's words, and the read side applies
+       pops a cycle late and shows the word after the pop meanwhile.
+     - ``tests/unit/capture/run.sh``, the top-level cases, ``runs/ooc-capture.md``
+       and the release runs of ``runs/``
+   * - B-7
+     - Seed 2 of 5f0118e reached ``pix_clk`` 92.46 MHz on the path from the run
+       FIFO's free count through its write accept and segmentation's record
+       checks into the queue pop and the line queue counts, with 9.0 of 10.82
+       ns in routing.
+     - serious
+     - The room tests are registered a cycle ahead from the free count less
+       the record being written, which bounds the next free count from
+       below.
+     - ``tests/unit/pixel/run.sh`` (the bound as a simulation check, with a
+       planted fall of the free count), ``runs/ooc-segment.md`` and the
+       release runs
+   * - B-8
+     - A routed log without a hold line was read as no hold violation, and no
+       run had ever shown one. Routed cases show that nextpnr-ecp5 0.11.1
+       misses a capture clock delayed through logic (at least 1.34 ns short)
+       and a PLL output 90 degrees late (about 1.9 ns short), and reports a
+       violation for a launch clock delayed through logic, which silicon would
+       not have.
+     - serious
+     - The timing summary fails on a reported violation and on any clock
+       derived through logic, and fails unrelated clock pairs and pin paths
+       unless flags accept them. The crossings are bounded by
+       ``scripts/check_cdc.py`` and the pins by the interface budgets.
+     - ``tests/test_hold_check.py``, ``runs/hold-check.md``
+   * - B-9
+     - Each labeler registered its clear from the first flop of its abort
+       synchronizer through one LUT, which took that LUT and its routing off
+       the time the first stage has to settle.
+     - moderate
+     - The camera loss passes a full two-flop synchronizer and one register
+       more to ``abort``, and the clear is formed after the synchronizer.
+     - ``make -C tests/unit/labeler test``, the top-level loss and reset cases
+       (``dr1_replug``, ``r2_3_loss_flag``, ``dr3_reset_access``)
+   * - B-10
+     - The flash regions were sized for an image of 1,927,725 bytes without
+       block RAM contents. The image of the design with 194 block RAMs is
+       2,377,417 bytes and overflowed the 2 MiB upgrade slot, and the LPF made
+       every image compressed.
+     - serious
+     - Both regions hold the image with all 208 block RAMs (2,409,869 bytes),
+       the upgrade slot is the lower half, ``flash_ctrl`` refuses writes from
+       0x400000, and the LPF sets ``COMPRESS_CONFIG=OFF``.
+     - ``tests/test_flash_image.py``, ``tests/unit/flash/run.sh``,
+       ``runs/flash-image.md``
+   * - B-11
+     - With 194 of 208 block RAMs in use, the spot-colour plane of the field
+       upgrade needed 24 more block RAMs (the plane in the middle of the
+       labeler's line store address doubles the store), 10 more than the
+       device has.
+     - serious
+     - The plane is the top of the line store address, and the matcher's job
+       table and result buffer are in LUT RAM. The design uses 186 block RAMs
+       and reaches 198 with the plane (``budgets.rst``, Field upgrade).
+     - ``runs/plane-cost.md``, ``runs/ooc-matcher.md``,
+       ``tests/test_place_blocks.py`` (a five-plane front row fits); a
+       five-plane build is not made
+   * - B-12
+     - With the Trellis speed-8 figures, the SDRAM read setup at the first
+       clock phase (44 DELAYG taps) was -0.11 ns less the DELAYG insertion
+       delay, and the RGMII receive hold was 0.753 ns less the clock network's
+       insertion delay, which is expected to be larger.
+     - serious
+     - The SDRAM clock DELAYG has no tap (4.0 ns), and every RGMII receive
+       input passes a DELAYG in ``SCLK_CENTERED`` mode (``budgets.rst``,
+       Interface timing).
+     - ``tests/unit/sdram/run.sh`` at 4.0 ns (the capture edge, not the
+       margins); the margins are not measured
+   * - B-13
+     - A status read in the cycle after a window start's commit showed the
+       reused slot ready with the new window's number, because the tables were
+       written a cycle ahead of the slot state. A host could pick a window
+       that was still being written.
+     - moderate
+     - The window number, y and size are written with the slot state.
+     - ``formal/murphi/slots.m`` (``make model``, the early write as a
+       mutant), ``tests/unit/capture/slots.sh``
+   * - V-5
+     - Camera 3 of ``r2_3_loss_flag`` is unplugged two lines after the line
+       that closes its repeat 1. That result and the synchronized loss reached
+       ``result_stream`` within tens of nanoseconds, so the held datagram
+       carried repeat 1 or repeat 0 by a clock cycle.
+     - moderate
+     - The first held datagram is requested 8,192 ``sys_clk`` cycles after the
+       loss is seen, and a result committed before then is ahead of the loss.
+       The model refuses a repeat that closes on the line in flight.
+     - ``tests/cases/r2_3_loss_flag.json``, ``r2_3_loss_before_close.json``,
+       ``tests/test_top.py::test_loss_on_the_line_in_flight_is_refused``, the
+       Ethernet bench
+   * - V-6
+     - The capture rate run showed every write FIFO at its full 2,048 bytes,
+       so the margin looked nil. The deepest-level register took the zero free
+       count of the FIFO's flush after a reset as a full FIFO.
+     - moderate
+     - The FIFO reports when its free count is a real level, the longest wait
+       of a camera and its level are derived in ``budgets.rst``, and the chunk
+       reader takes the next SDRAM turn when it has no chunk to send. The
+       measured deepest level (1,552 bytes) is twice the derived one, and the
+       cause is open.
+     - ``tests/unit/capture/run.sh`` (zero level after a reset),
+       ``make capture-rate``
+   * - V-7
+     - The Murphi model of the capture slots predated the slot manager as
+       built (one slot event at a time, window starts and ends ahead of
+       releases and takes, the read time-out).
+     - moderate
+     - The model follows the slot manager as built. Its counterexample is
+       B-13. What it leaves out is listed in ``runs/murphi.md``.
+     - ``make model``
