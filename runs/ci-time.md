@@ -1,0 +1,54 @@
+# CI time
+
+`.ci/run` on a clean clone with an empty HOME took 50 min 8 s at 0e0fb21 and
+46 min 51 s at 5f0118e, against the twenty minutes aimed at. Every test but
+the build runs beside the build on six workers and ends well before it, so
+the time is that of the build chain: synthesis, place and route of seed 1, and
+packing, one after the other in one worker.
+
+## Split
+
+| Step | Time | Source |
+|---|---|---|
+| synthesis (`make synth`) | 559 s | `build/synth/yosys.log` at 62b4139, machine loaded by other runs |
+| heap placement | 516 s | run `t1` of 5f0118e (`runs/pnr-r9-full.md`) |
+| annealing refinement | 513 s | same |
+| router1 | 1,119 s | same |
+| packing | under 1 min | same |
+
+A profile of the same synthesis (`yosys -d -t`, 745 s on a busier machine) put
+169 s in `memory_libmap`, 90 s in 48 calls of `opt_clean`, 79 s in 62 calls of
+`opt_expr` and 47 s in ABC. `memory_libmap` spends a third to one second on
+each of about 500 memories, because every flip-flop it extracts from a read
+port works on the whole flattened design.
+
+## Attempts
+
+All three placement runs used the netlist of 62b4139, seed 1, side by side
+with the four heap runs of the same netlist and the unit runs of other work,
+with a load average of 30 to 40 on 15 cores. The times are only comparable to
+each other.
+
+| Run | Placer | Placement | Router1 | Total | Worst clocks |
+|---|---|---|---|---|---|
+| `seed1` | heap, as `make pnr` | about 1,900 s (SA 1,243 s) | 1,548 s | about 3,300 s | pix_clk 94.48, sys_clk 116.90 MHz |
+| `pr1` | heap, `--parallel-refine --threads 4` | refinement 1,185 s | 1,143 s | 3,021 s | |
+| `st1` | static, `--threads 4` | 1,233 s (SA 512 s) | 982 s | 2,215 s | cam_clk 3 at 125.03, pix_clk 93.03, sys_clk 119.86 MHz |
+
+The parallel refinement took as long as the annealing it replaces. The static
+placer left a better start for the annealing (635,893 against 667,862 of
+placed wirelength), and finished in two thirds of the heap run's time. Its
+timing was worse: one of camera 3's lane pass flags was legalised 80 rows
+away from its link, which the link now avoids by forming the flag without a
+clock enable.
+
+CI therefore places with `--placer static --threads 4` (`PLACER` in the
+Makefile, set by `tests/test_build.py`), and the release runs keep the heap
+placer. CI still synthesizes, places, routes and packs the whole design and
+fails if place and route outlasts its limit. Its timing figures are not
+release figures.
+
+Not attempted: synthesizing the memories before the design is flattened,
+which would change the netlist that every other run uses, and a
+faster router, because router2 did not converge on this design
+(`runs/pnr-r8-full.md`).
