@@ -31,13 +31,16 @@ each other.
 
 | Run | Placer | Placement | Router1 | Total | Worst clocks |
 |---|---|---|---|---|---|
-| `seed1` | heap, as `make pnr` | about 1,900 s (SA 1,243 s) | 1,548 s | about 3,300 s | pix_clk 94.48, sys_clk 116.90 MHz |
+| `seed1` | heap, as `make pnr` | about 3,300 s (SA 1,243 s) | 1,548 s | 4,886 s | pix_clk 94.48, sys_clk 116.90 MHz |
 | `pr1` | heap, `--parallel-refine --threads 4` | refinement 1,185 s | 1,143 s | 3,021 s | |
 | `st1` | static, `--threads 4` | 1,233 s (SA 512 s) | 982 s | 2,215 s | cam_clk 3 at 125.03, pix_clk 93.03, sys_clk 119.86 MHz |
 
-The parallel refinement took as long as the annealing it replaces. The static
+The parallel refinement took as long as the annealing it replaces, and the
+heap run with four threads finished in 62% of the time of the single-threaded
+one, so most of its gain came from the threads in the heap placer itself. The static
 placer left a better start for the annealing (635,893 against 667,862 of
-placed wirelength), and finished in two thirds of the heap run's time. Its
+placed wirelength), and finished in 45% of the single-threaded heap run's
+time and 73% of the threaded one's. Its
 timing was worse: one of camera 3's lane pass flags was legalised 80 rows
 away from its link, which the link now avoids by forming the flag without a
 clock enable.
