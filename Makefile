@@ -55,9 +55,10 @@ $(BUILD)/synth/rmc_top.json: $(RTL) flow/synth.ys flow/carry_map.v flow/trim_car
 # for the heap placer's attempts per cell, which wraps above 46,340 cells and
 # gives 10,000 attempts or many millions by chance; 0 lifts the limit.
 # flow/place_blocks.py gives every camera its own block RAM and multiplier
-# sites before placement. CI places with the static placer, which is faster
-# and times worse (runs/ci-time.md).
-PLACER ?= --placer heap --placer-heap-cell-placement-timeout 0
+# sites before placement. The heap placer's solver runs on three threads.
+# CI places with the static placer, which is faster and times worse
+# (runs/ci-time.md).
+PLACER ?= --placer heap --placer-heap-cell-placement-timeout 0 --threads 3
 
 pnr: $(BUILD)/pnr/seed$(SEED)/rmc_top.config
 
