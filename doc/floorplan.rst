@@ -40,10 +40,14 @@ multipliers go to the labeler multiplier row, on the camera's side.
 Shared units
 ------------
 
-Capture (9 block RAMs, 2 multipliers), the Ethernet subsystem (4 block RAMs)
-and the flash engine (1 block RAM) are not given sites. They take 14 of the
-36 sites that the cameras leave free, wherever the placer puts them. Their
-logic lies between the four quarters, next to the SDRAM banks 0 and 1 along
+The two block RAMs of each capture write FIFO take the innermost free sites
+of row 46 on their camera's side, four on each side of the middle. Their read
+data leave the RAM unregistered on a ``sys_clk`` path into the capture
+logic, and a FIFO RAM that the placer put on row 82 missed ``sys_clk``.
+The rest of capture (1 block RAM, 2 multipliers), the Ethernet subsystem (4
+block RAMs) and the flash engine (1 block RAM) are not given sites. They take
+6 of the 28 sites left, wherever the placer puts them. The logic of these
+units lies between the four quarters, next to the SDRAM banks 0 and 1 along
 the top edge and the RGMII bank 6 on the left edge.
 
 Effect

@@ -5,8 +5,11 @@
 # device width (camera 3's labeler RAMs from x 10 to x 120), which made the
 # shading and labeler nets the longest of the design. Each camera gets one
 # quarter of the RAM sites and half of a multiplier row instead, in the
-# order of its pixel path. Capture, Ethernet and flash RAMs are left to the
-# placer, in the sites that remain.
+# order of its pixel path. The two RAMs of each capture write FIFO take the
+# innermost free sites of the middle row 46 on their camera's side, next to
+# the capture logic in the middle of the device, because the FIFO's read
+# data leave the RAM unregistered on a sys_clk path (one FIFO RAM legalised
+# on row 82 missed sys_clk). Ethernet and flash RAMs are left to the placer.
 #
 # Rows (tile y): block RAM 22, 46, 70, 82; multipliers 10, 34, 58. Cameras 0
 # and 1 are on the left, next to their bank, 2 and 3 on the right; 1 and 3
@@ -85,6 +88,16 @@ for camera, (side, front_row, labeler_row, shading_row, multiplier_row) in sorte
         place(labeler, [s for s in half("MULT18X18D", multiplier_row, side) if s[2] not in taken],
               f"camera {camera} labeler multipliers")
     placed += len(labeler)
+
+# capture write FIFOs, innermost first
+fifos = collections.defaultdict(list)
+for name, cell in ctx.cells:
+    if str(cell.type) == "DP16KD" and name.startswith("u_capture.gen_channel["):
+        fifos[int(name[len("u_capture.gen_channel["):name.index("]")])].append(name)
+for channel, names in sorted(fifos.items()):
+    free = [s for s in reversed(half("DP16KD", 46, QUADRANT[channel][0])) if s[2] not in taken]
+    place(sorted(names), free, f"capture channel {channel} FIFO RAMs")
+    print(f"Info: place_blocks: capture channel {channel} FIFO RAMs given sites")
 
 total = sum(len(names) for names in cells.values())
 if placed != total:

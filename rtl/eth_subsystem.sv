@@ -1,8 +1,9 @@
 module eth_subsystem (
   // equal copies of the sys_clk reset: register file counters and access
-  // (0), device address (1), result address (2), everything else (3)
+  // (0), device address (1), result address (2), receive fifo (3), parser
+  // (4), register engine (5), register bridges (6), everything else (7)
   input  logic             sys_clk,
-  input  logic [3:0]       sys_rst,
+  input  logic [7:0]       sys_rst,
 
   output logic             rgmii_txc,
   output logic [3:0]       rgmii_txd,
@@ -92,7 +93,7 @@ module eth_subsystem (
 
   logic rst;
 
-  assign rst = sys_rst[3];
+  assign rst = sys_rst[7];
 
   // status levels into sys_clk
   logic [7:0] camera_status_pix;
@@ -120,7 +121,7 @@ module eth_subsystem (
   eth_rgmii_rx u_rx (
     .rgmii_rxc(rgmii_rxc), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
     .eth_rx_rst(eth_rx_rst), .eth_rx_clk(eth_rx_clk),
-    .sys_clk(sys_clk), .sys_rst(rst),
+    .sys_clk(sys_clk), .sys_rst(sys_rst[3]),
     .rx_rd_en(rx_rd_en), .rx_rd_data(rx_rd_data), .rx_empty(rx_empty));
 
   logic [47:0] device_mac;
@@ -146,7 +147,7 @@ module eth_subsystem (
   logic [31:0] operation_data;
 
   eth_rx_parse u_parse (
-    .clk(sys_clk), .rst(rst), .frame_rst(rx_rst_sys),
+    .clk(sys_clk), .rst(sys_rst[4]), .frame_rst(rx_rst_sys),
     .device_mac(device_mac), .device_ip(device_ip),
     .rx_rd_en(rx_rd_en), .rx_rd_data(rx_rd_data), .rx_empty(rx_empty),
     .frame_good(frame_good), .frame_bad(frame_bad),
@@ -190,7 +191,7 @@ module eth_subsystem (
   logic [31:0] response_word;
 
   regbus_engine u_engine (
-    .clk(sys_clk), .rst(rst),
+    .clk(sys_clk), .rst(sys_rst[5]),
     .request_valid(request_valid), .request_taken(request_taken),
     .request_mac(request_mac), .request_ip(request_ip), .request_port(request_port),
     .request_length(request_length), .request_header(request_header),
@@ -279,7 +280,7 @@ module eth_subsystem (
     .mdc(mdc), .mdio_o(mdio_o), .mdio_oe(mdio_oe), .mdio_i(mdio_i), .phy_reset_n(phy_reset_n));
 
   reg_bridge u_pix_bridge (
-    .sys_clk(sys_clk), .sys_rst(rst),
+    .sys_clk(sys_clk), .sys_rst(sys_rst[6]),
     .sys_req(bus_req && to_pix), .sys_write(bus_write), .sys_addr(bus_addr),
     .sys_wdata(bus_wdata), .sys_ready(pix_ready), .sys_ack(pix_ack),
     .sys_rdata(pix_rdata), .sys_error(pix_error),
@@ -289,7 +290,7 @@ module eth_subsystem (
     .dst_error(pix_reg_error));
 
   reg_bridge u_obj_bridge (
-    .sys_clk(sys_clk), .sys_rst(rst),
+    .sys_clk(sys_clk), .sys_rst(sys_rst[6]),
     .sys_req(bus_req && to_obj), .sys_write(bus_write), .sys_addr(bus_addr),
     .sys_wdata(bus_wdata), .sys_ready(obj_ready), .sys_ack(obj_ack),
     .sys_rdata(obj_rdata), .sys_error(obj_error),

@@ -180,9 +180,20 @@ module link_receiver #(
     for (int k = 0; k < 8; k++)
       map_pass[k] <= !streak_clear && (lane_pass[k] || streak[k] == STREAK_END);
 
+  // Each lane's shift enable is registered from the state a cycle ahead,
+  // because it drives the 128 flops of the lane's map. RECORD follows DWELL
+  // at dwell_end for one cycle, and a scan shifts in its second phase.
+  logic [7:0] map_shift;
+  logic       dwell_end;
+
   always_ff @(posedge clk)
     for (int k = 0; k < 8; k++)
-      if (state == RECORD || (state == SCAN && scan_phase && scan_lane[k]))
+      map_shift[k] <= !rst && ((state == DWELL && dwell_end) ||
+                               (state == SCAN && !scan_phase && scan_lane[k]));
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 8; k++)
+      if (map_shift[k])
         pass_map[k] <= {pass_map[k][TAPS-2:0], map_pass[k]};
 
   always_comb
@@ -193,6 +204,13 @@ module link_receiver #(
   always @(posedge clk)
     if (map_pass !== lane_pass && !$isunknown(lane_pass))
       $error("link_receiver: pass flag copy %b differs from %b", map_pass, lane_pass);
+
+  always @(posedge clk)
+    for (int k = 0; k < 8; k++)
+      if (!$isunknown(state) && map_shift[k] !== (state == RECORD ||
+                                                  (state == SCAN && scan_phase && scan_lane[k])))
+        $error("link_receiver: lane %0d map shift %b out of step with state %0d", k,
+               map_shift[k], state);
 `endif
 
   // one-hot lane select
@@ -326,7 +344,6 @@ module link_receiver #(
   end
 
   // training sequence
-  logic dwell_end;
   logic all_pass;
 
   always_ff @(posedge clk)

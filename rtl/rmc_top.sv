@@ -338,9 +338,9 @@ module rmc_top #(
   wire [31:0] chunk_word;
 
   // more copies of the unit's sys_clk reset, one for each of its blocks
-  wire [2:0] eth_rst_more;
+  wire [6:0] eth_rst_more;
 
-  reset_copy #(.COPIES(3)) u_eth_rst_copy (.clk(sys_clk), .rst_in(sys_rst), .rst_out(eth_rst_more));
+  reset_copy #(.COPIES(7)) u_eth_rst_copy (.clk(sys_clk), .rst_in(sys_rst), .rst_out(eth_rst_more));
 
   eth_subsystem u_eth (
     .sys_clk(sys_clk), .sys_rst({eth_rst_more, sys_rst_unit[0]}),

@@ -49,7 +49,10 @@ class Context:
                             name = (f"gen_camera[{camera}].u_shading."
                                     f"{'shaded' if k % 4 == 0 else 'product'}[{k // 12}]_{k}_{kind}")
                         self.cells[name] = Cell(kind)
-        self.cells["u_capture.fifo_DP16KD"] = Cell("DP16KD")
+        for channel in range(4):
+            for k in range(2):
+                self.cells[f"u_capture.gen_channel[{channel}].u_fifo.memory.0.{k}"] = Cell("DP16KD")
+        self.cells["u_eth.u_rx.fifo_DP16KD"] = Cell("DP16KD")
 
     def getBels(self):
         return list(self.bels)
@@ -79,7 +82,7 @@ def test_every_camera_block_gets_its_own_site():
     given = [site for name, site in sites.items() if name.startswith("gen_camera")]
     assert None not in given
     assert len(given) == len(set(given)) == 4 * (sum(RAMS.values()) + sum(MULTIPLIERS.values()))
-    assert sites["u_capture.fifo_DP16KD"] is None
+    assert sites["u_eth.u_rx.fifo_DP16KD"] is None
     for name, site in sites.items():
         if not name.startswith("gen_camera"):
             continue
@@ -87,6 +90,25 @@ def test_every_camera_block_gets_its_own_site():
         x, y = (int(v) for v in re.match(r"X(\d+)/Y(\d+)", site).groups())
         assert (x < 63) == (camera in (0, 1)), f"{name} on the wrong side at {site}"
         assert (y < 48) == (camera in (1, 3)), f"{name} in the wrong half at {site}"
+
+
+def test_capture_fifos_sit_in_the_middle_row_on_their_side():
+    sites = run(Context())
+    for channel in range(4):
+        for k in range(2):
+            site = sites[f"u_capture.gen_channel[{channel}].u_fifo.memory.0.{k}"]
+            x, y = (int(v) for v in re.match(r"X(\d+)/Y(\d+)", site).groups())
+            assert y == 46, f"channel {channel} FIFO RAM on row {y}"
+            assert (x < 63) == (channel in (0, 1)), f"channel {channel} FIFO RAM on the wrong side"
+            # the labelers of cameras 1 and 3 fill row 46 from the edges
+            assert abs(x - 63) < 20, f"channel {channel} FIFO RAM at x {x}, far from the middle"
+
+
+def test_capture_fifos_that_find_no_site_fail():
+    # five-plane labelers take 21 sites a half row, and the fifos need 4 more
+    context = Context(rams=dict(RAMS, u_labeler=23))
+    with pytest.raises(RuntimeError, match="capture channel"):
+        run(context)
 
 
 def test_shading_pixels_keep_together():

@@ -93,7 +93,7 @@ module tb_eth;
   logic        chunk_done;
 
   eth_subsystem u_dut (
-    .sys_clk(sys_clk), .sys_rst({4{sys_rst}}),
+    .sys_clk(sys_clk), .sys_rst({8{sys_rst}}),
     .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
     .rgmii_rxc(rgmii_rxc), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
     .mdc(mdc), .mdio_o(mdio_o), .mdio_oe(mdio_oe), .mdio_i(1'b1), .phy_reset_n(phy_reset_n),
