@@ -95,6 +95,7 @@ module capture_channel (
   // reset_due, so that the writer's choice starts from a register
   logic [9:0] seen_next;
   logic [9:0] used_next;
+  logic [9:0] used_plus;
   logic       reset_due_next;
 
   always_comb begin
@@ -103,7 +104,7 @@ module capture_channel (
     if (clear)
       used_next = '0;
     else if (record_done)
-      used_next = records_used + 10'd1;
+      used_next = used_plus;
     else
       used_next = records_used;
     if (pix_rst_sys)
@@ -115,12 +116,28 @@ module capture_channel (
   end
 
   // in reset both counts and reset_due clear, which leaves rst out of the
-  // compare
+  // compare. The three possible next counts are compared in parallel and
+  // chosen last, with records_used + 1 kept in a register of its own.
+  logic differs_clear;
+  logic differs_done;
+  logic differs_hold;
+
+  assign differs_clear = seen_next != '0;
+  assign differs_done  = seen_next != used_plus;
+  assign differs_hold  = seen_next != records_used;
+
   always_ff @(posedge clk)
     if (rst)
-      record_ready <= seen_next != '0;
+      record_ready <= differs_clear;
     else
-      record_ready <= seen_next != used_next && !reset_due_next;
+      record_ready <= (clear ? differs_clear : record_done ? differs_done : differs_hold)
+                      && !reset_due_next;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && used_plus !== records_used + 10'd1)
+      $error("capture_channel: used_plus %0d is not records_used %0d + 1", used_plus, records_used);
+`endif
 
   // a pixel side reset stops the reads until the writer has ended the
   // camera's open window. The writer may finish a burst from the words read
@@ -132,6 +149,7 @@ module capture_channel (
       reset_due    <= 1'b0;
       holding      <= 1'b0;
       records_used <= '0;
+      used_plus    <= 10'd1;
     end else begin
       if (pix_rst_sys)
         reset_due <= 1'b1;
@@ -139,6 +157,7 @@ module capture_channel (
         reset_due <= 1'b0;
       holding <= (abort || holding) && pix_rst_sys;
       records_used <= used_next;
+      used_plus    <= used_next + 10'd1;
     end
 
 endmodule
