@@ -61,8 +61,8 @@ crosses to ``obj_clk`` through a two-flop synchronizer, and ``abort`` is one
 register behind its output, so the OR is taken from a settled level and never
 shortens the time that the first synchronizer flop has to settle. The copies
 change in the same cycle as the OR of the two ports, and the labeler checks
-this in simulation. The extra register delays an abort by one ``obj_clk``
-cycle.
+this in simulation. ``abort`` is therefore asserted at the third ``obj_clk``
+edge that samples the loss.
 
 The order in which domains leave reset is free. Every crossing between two
 domains tolerates either side in reset, so no ordering between the releases is
