@@ -887,8 +887,9 @@ cases passed at 0e2a66f.
 ## Not checked
 
 The labeler out of context was not run again, as its RTL did not change. The
-whole design with the added abort register was placed and routed on seed 2
-only, at 0e2a66f (`runs/ooc-segment.md`): obj_clk 90.92 MHz, with the worst
-path from a run FIFO block RAM output into the joiner's `own_address` (11.00
-ns, 4.26 ns of it block RAM clock to output), so the clear path was not the
-worst obj_clk path. Its own routed delay was not read out.
+whole design with the added abort register was placed and routed on seeds
+1 to 3 at 0e2a66f (`runs/ooc-segment.md`), obj_clk 88.87 to 90.92 MHz. On
+seed 2 (90.92 MHz) the worst path ran from a run FIFO block RAM output into
+the joiner's `own_address` (11.00 ns, 4.26 ns of it block RAM clock to
+output), so the clear path was not the worst obj_clk path. Its own routed
+delay was not read out.

@@ -85,20 +85,21 @@ top-level cases passed on 5ba8e45, which has this change and the labeler's
 abort stage (`python -m pytest -q --dist loadgroup -n 4 tests/test_top.py`
 with `RMC_JOBS=3`: 38 passed, 4 long cases skipped, `r2_3_loss_flag` passed
 as an unsettled case, 2,700 s). The whole design of 0e2a66f, which has both changes and only bench changes
-after them, was synthesized by `make synth` and placed and routed on seed 2
-by `make pnr SEED=2` (synthesis 10.5 minutes, place and route 37 minutes,
-router1 1,161 s). pix_clk met 100 MHz, and the worst pix_clk path no longer
-touches segmentation. sys_clk still misses, on capture's writer as before.
+after them, was synthesized by `make synth` (10.5 minutes) and placed and
+routed by `make pnr` on seeds 2, then 1 and 3 side by side (37 to 38 minutes
+each, router1 1,040 to 1,161 s). pix_clk met 100 MHz on all three, and its
+worst path no longer touches segmentation. sys_clk still misses, on
+capture's writer as before.
 
-| Clock | Target MHz | `t2` (5f0118e, seed 2) | 0e2a66f, seed 2 |
-|---|---|---|---|
-| pix_clk | 100 | 92.46, missed | 105.04 |
-| obj_clk | 75 | 85.94 | 90.92 |
-| sys_clk | 125 | 110.86, missed | 120.22, missed |
-| cam_clk, lowest | 140 | 153.92 (camera 2) | 149.48 (camera 3) |
-| rgmii_rxc | 125 | 152.98 | 148.35 |
-| hold violations | 0 | 0 | 0 |
-| longest crossing, sys_clk to pix_clk | 8.00 ns | 6.57 ns | 5.96 ns |
+| Clock | Target MHz | `t2` (5f0118e, seed 2) | 0e2a66f, seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|
+| pix_clk | 100 | 92.46, missed | 115.71 | 105.04 | 113.30 |
+| obj_clk | 75 | 85.94 | 88.87 | 90.92 | 90.07 |
+| sys_clk | 125 | 110.86, missed | 119.96, missed | 120.22, missed | 119.89, missed |
+| cam_clk, lowest | 140 | 153.92 (camera 2) | 168.58 (camera 0) | 149.48 (camera 3) | 171.12 (camera 3) |
+| rgmii_rxc | 125 | 152.98 | 150.15 | 148.35 | 133.98 |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+| longest crossing, sys_clk to pix_clk | 8.00 ns | 6.57 ns | 5.45 ns | 5.96 ns | 5.50 ns |
 
 ```
 Info:   clk-to-q  0.40  0.40 Source gen_camera[0].u_shading.reg_ack_TRELLIS_FF_Q.Q
@@ -106,12 +107,14 @@ Info:      setup  0.00  9.52 Source u_pix_fanout.active_TRELLIS_FF_Q_9.CE
 Info: 1.48 ns logic, 8.05 ns routing
 ```
 
-The new worst pix_clk path runs from a shading unit's register ack through
-the `pix_clk` register fanout's merge into its `active` enable. It is one seed
-with another build identifier than `t2`, which moves the placement, so it shows
-that the segmentation path left the top of the report but not that every seed
-meets pix_clk. Seeds 1, 3 and 4 were not run. `scripts/timing_summary.py`
-reported sys_clk as the only failure, and `scripts/check_cdc.py` passed.
+The worst pix_clk path of seeds 2 and 3 runs from a shading unit's register
+ack through the `pix_clk` register fanout's merge into its `active` enable,
+and that of seed 1 into the shading unit's own ack. The build identifier of
+0e2a66f differs from that of `t2`, which alone moves the placement, so the
+runs show that the segmentation path left the top of the report on three
+seeds, not that a given seed improved by the change. Seed 4 was not run.
+`scripts/timing_summary.py` reported sys_clk as the only failure on each
+seed, and `scripts/check_cdc.py` passed on each.
 
 ## Reduction for the whole-design fit
 
