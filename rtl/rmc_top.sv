@@ -444,8 +444,11 @@ module rmc_top #(
   USRMCLK u_usrmclk (.USRMCLKI(spi_clk), .USRMCLKTS(1'b0));
 
   // io2 and io3 high keep write protect and hold inactive
-  assign flash_io = {2'b11, 1'bz, spi_mosi};
-  assign spi_miso = flash_io[1];
+  // MISO is left without a driver, which makes its pad an input. A constant
+  // z driver instead was taken as an output of x by synthesis.
+  assign flash_io[0]   = spi_mosi;
+  assign flash_io[3:2] = 2'b11;
+  assign spi_miso      = flash_io[1];
 
   // status
   logic [26:0] heartbeat;
