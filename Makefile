@@ -8,7 +8,8 @@ CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 RTL     := $(addprefix rtl/,$(shell sed -e 's/\#.*//' rtl/files.f))
 PRIMS   := $(wildcard sim/ecp5/*.v)
 
-.PHONY: all lint test ci synth pnr pack flash-image pins check-pins model capture-rate release seeds clean
+.PHONY: all lint test ci synth pnr pack flash-image pins check-pins model capture-rate release seeds \
+        fourstate clean
 
 all: lint test
 
@@ -96,6 +97,10 @@ model:
 # capture at full load with the readout running, outside ci
 capture-rate:
 	$(PYTHON) scripts/capture_rate.py --build $(BUILD)/capture-rate
+
+# no unknown control pin after power-up, Icarus
+fourstate:
+	$(PYTHON) scripts/fourstate.py --out $(BUILD)/fourstate
 
 # full-size runs for a release
 seeds:
