@@ -9,7 +9,7 @@ RTL     := $(addprefix rtl/,$(shell sed -e 's/\#.*//' rtl/files.f))
 PRIMS   := $(wildcard sim/ecp5/*.v)
 
 .PHONY: all lint test ci synth pnr pack flash-image pins check-pins model capture-rate release seeds \
-        fourstate clean
+        fourstate smoke rate clean
 
 all: lint test
 
@@ -101,6 +101,23 @@ capture-rate:
 # no unknown control pin after power-up, Icarus
 fourstate:
 	$(PYTHON) scripts/fourstate.py --out $(BUILD)/fourstate
+
+# the synthesized netlist on the cell models against the model, then a netlist
+# with one LUT inverted, which must fail
+PLANT_LUT ?= u_eth.u_rx.crc_next_LUT4_Z
+
+smoke: $(BUILD)/synth/rmc_top.json
+	$(PYTHON) scripts/netlist_smoke.py --netlist $< --build $(BUILD)/smoke
+	$(PYTHON) scripts/netlist_smoke.py --netlist $< --build $(BUILD)/smoke-planted \
+	  --plant-lut '$(PLANT_LUT)' --expect-failure
+
+# four cameras at the full line rate over REPEATS repeats, then the lowest line rate
+REPEATS ?= 3
+
+rate:
+	$(PYTHON) scripts/rate_run.py tests/cases/rate_full.json --repeats $(REPEATS) --build $(BUILD)/rate
+	$(PYTHON) scripts/rate_run.py tests/cases/rate_lowest.json --build $(BUILD)/rate \
+	  --simulator $(BUILD)/rate/tb/tb_top
 
 # full-size runs for a release
 seeds:

@@ -44,6 +44,8 @@ module rgmii_tx_monitor (
     // result frames carry UDP source port 0x5245, camera at payload byte 4
     if (count - start >= 42 + 80 && bytes[start + 12] == 8'h08 && bytes[start + 13] == 8'h00
         && bytes[start + 34] == 8'h52 && bytes[start + 35] == 8'h45) begin
+`ifndef RMC_NETLIST
+      // a netlist keeps no matcher probe to time the result from
       camera = int'(bytes[start + 46]);
       if (camera < 4 && !bytes[start + 47][2]) begin
         if (result_line[camera].size() == 0)
@@ -54,6 +56,7 @@ module rgmii_tx_monitor (
                    ($realtime - line_time[camera][y]) / 1.0e6);
         end
       end
+`endif
     end else
       tx_replies++;
   endfunction

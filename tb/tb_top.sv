@@ -98,7 +98,8 @@ module tb_top;
   always @(negedge sys_rst)
     sys_reset_end = $realtime;
 
-  // unit boundary probes
+`ifndef RMC_NETLIST
+  // unit boundary probes, which a netlist does not keep
   for (genvar c = 0; c < 4; c++) begin : gen_probe
     int fd_pix, fd_ink, fd_rec, fd_obj, fd_res;
     logic [24575:0] pixels;
@@ -224,10 +225,38 @@ module tb_top;
       last_rd_rst <= dut.gen_camera[c].u_run_fifo.rd_rst;
     end
 
+    // pixel path occupancy, from the first pixel pair of the run to its last
+    longint pix_valid_cycles, pix_span_cycles, pix_busy_span, line_cycles, longest_line;
+    bit     pix_started;
+
+    always @(posedge dut.pix_clk) begin
+      if (dut.gen_camera[c].u_link.px_valid && dut.gen_camera[c].u_link.px_first)
+        pix_started = 1;
+      if (pix_started) begin
+        pix_span_cycles++;
+        line_cycles++;
+        if (dut.gen_camera[c].u_link.px_valid) begin
+          pix_valid_cycles++;
+          if (dut.gen_camera[c].u_link.px_first)
+            line_cycles = 1;
+          if (dut.gen_camera[c].u_link.px_last) begin
+            if (line_cycles > longest_line)
+              longest_line = line_cycles;
+            pix_busy_span = pix_span_cycles;
+          end
+        end
+      end
+    end
+
     final
-      if (fd_pix != 0)
+      if (fd_pix != 0) begin
         $display("tb: camera %0d probes: %0d lines, %0d records, %0d objects, %0d results", c,
                  lines_seen, records, objects, results);
+        $display("tb: report pixel camera=%0d lines=%0d valid_cycles=%0d cycles=%0d busy=%0.4f longest_line_cycles=%0d",
+                 c, lines_seen, pix_valid_cycles, pix_busy_span,
+                 pix_busy_span == 0 ? 0.0 : real'(pix_valid_cycles) / real'(pix_busy_span),
+                 longest_line);
+      end
   end
 
   // the fanouts merge register answers with an or, so a unit must hold its
@@ -245,6 +274,8 @@ module tb_top;
         if (!dut.obj_local_ack[k] && (dut.obj_local_rdata[k] != 0 || dut.obj_local_error[k]))
           fail($sformatf("obj_clk register port %0d answers %h without an ack", k,
                          dut.obj_local_rdata[k]));
+
+`endif
 
   // run, drain and stop
   initial begin
