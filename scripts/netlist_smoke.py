@@ -34,7 +34,8 @@ def prepare(source, target, cell=None):
     """Copy the netlist for simulation, without the outputs that trim_carry left open, and
     with every bit of one LUT's truth table inverted when a cell is named."""
     netlist = json.loads(source.read_text())
-    cells = netlist["modules"]["rmc_top"]["cells"]
+    cells = {name: entry for module in netlist["modules"].values()
+             for name, entry in module.get("cells", {}).items()}
     for entry in cells.values():
         directions = entry.get("port_directions", {})
         for port in [p for p, bits in entry["connections"].items()
