@@ -52,6 +52,14 @@ def prepare(source, target, cell=None):
     return change
 
 
+def write_command(source, verilog):
+    # LUTs, flip-flops and carry cells are replaced by the bodies of the Yosys models, so
+    # that Verilator compiles one flat module rather than a class for every cell setting
+    return ["yosys", "-q", "-p", f"read_json {source}; techmap -autoproc -map "
+            "+/ecp5/cells_sim.v -D NO_INCLUDES t:LUT4 t:TRELLIS_FF t:CCU2C; opt_clean; "
+            f"write_verilog -noattr {verilog}"]
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", type=Path, default=ROOT / "build" / "synth" / "rmc_top.json")
@@ -78,8 +86,7 @@ def main(argv=None):
 
     started = time.monotonic()
     verilog = build / "rmc_top_netlist.v"
-    if run(["yosys", "-q", "-p", f"read_json {source}; write_verilog -noattr {verilog}"],
-           log, 1800) != 0:
+    if run(write_command(source, verilog), log, 3600) != 0:
         print(f"netlist-smoke: FAIL, the netlist was not written, see {log}")
         return 1
 
@@ -94,6 +101,7 @@ def main(argv=None):
         simulator.unlink()
     code = run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                 "-DRMC_NETLIST", f"-I{datdir}/ecp5", "-j", str(args.jobs),
+                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
                 "--top-module", "tb_top", "-Mdir", str(build / "tb"), "-o", "tb_top",
                 *map(str, models), f"{datdir}/simcells.v", *map(str, primitives), str(verilog),
                 *map(str, bench)], log, 4 * 3600)

@@ -7,7 +7,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 MODELS = ROOT / "tests" / "netlist"
 sys.path.insert(0, str(ROOT / "scripts"))
-from netlist_smoke import prepare  # noqa: E402
+from netlist_smoke import prepare, write_command  # noqa: E402
 
 FIELDS = ("narrow", "pair", "half_word", "word", "signed_product", "unsigned_product")
 
@@ -59,8 +59,7 @@ def netlist_run(tmp_path, block_ram_model):
     assert widths == [2, 9, 18, 36] and multipliers == 2, (widths, multipliers)
 
     prepare(tmp_path / "netlist.json", tmp_path / "sim.json")
-    written = subprocess.run(["yosys", "-q", "-p", f"read_json {tmp_path / 'sim.json'}; "
-                              f"write_verilog -noattr {tmp_path / 'netlist.v'}"],
+    written = subprocess.run(write_command(tmp_path / "sim.json", tmp_path / "netlist.v"),
                              capture_output=True, text=True)
     assert written.returncode == 0, written.stderr
     netlist_rows = simulate(tmp_path, [MODELS / "ecp5_cells.v", block_ram_model,
