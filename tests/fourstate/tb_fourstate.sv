@@ -109,13 +109,20 @@ module tb_fourstate;
 
   int  errors = 0;
   int  samples = 0;
-  localparam int REPORT_LIMIT = 20;
+  string reported [$];
 
+  // the first unknown value of each pin is printed, the rest are counted
   task automatic check(input string pin, input logic [31:0] value, input int width);
     string bits;
+    bit    seen;
     if ($isunknown(value & ((64'd1 << width) - 1))) begin
       errors++;
-      if (errors <= REPORT_LIMIT) begin
+      seen = 0;
+      foreach (reported[k])
+        if (reported[k] == pin)
+          seen = 1;
+      if (!seen) begin
+        reported.push_back(pin);
         bits = "";
         for (int b = width - 1; b >= 0; b--)
           bits = {bits, $sformatf("%b", value[b])};
