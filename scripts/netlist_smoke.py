@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Simulate the synthesized netlist under the top-level testbench and compare it with the model."""
+"""Simulate the synthesized netlist under the top-level testbench and compare it with the model,
+once as synthesized and once with one LUT inverted, which must fail."""
 import argparse
 import json
 import shutil
@@ -9,10 +10,12 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-CASE = ROOT / "tests" / "cases" / "smoke_basic.json"
+CASE = ROOT / "tests" / "cases" / "netlist_smoke.json"
+PLANT_LUT = "u_eth.u_rx.crc_next_LUT4_Z"
 TB_SOURCES = ["tb_pkg.sv", "link_driver.sv", "encoder_driver.sv", "rgmii_rx_driver.sv",
               "rgmii_tx_monitor.sv", "sdram_model.sv", "qspi_flash_model.sv",
               "phy_mdio_model.sv", "tb_top.sv"]
+MODELS = ["ecp5_cells.v", "DP16KD.v", "MULT18X18D.v", "PLANTED_LUT4.v"]
 # what a netlist run can compare: the pins, the memory, flash and PHY models and their reports
 COMPARED = "tx,mdio,flash,reports"
 MODEL_REPORTS = ("sdram", "flash", "mdio")
@@ -32,7 +35,7 @@ def run(command, log, timeout, cwd=ROOT):
 
 def prepare(source, target, cell=None):
     """Copy the netlist for simulation, without the outputs that trim_carry left open, and
-    with every bit of one LUT's truth table inverted when a cell is named."""
+    with the named LUT4 made a PLANTED_LUT4, which inverts its table on +plant_lut."""
     netlist = json.loads(source.read_text())
     cells = {name: entry for module in netlist["modules"].values()
              for name, entry in module.get("cells", {}).items()}
@@ -41,23 +44,90 @@ def prepare(source, target, cell=None):
         for port in [p for p, bits in entry["connections"].items()
                      if directions.get(p) == "output" and set(bits) == {"x"}]:
             del entry["connections"][port]
-    change = None
     if cell is not None:
         if cell not in cells or cells[cell]["type"] != "LUT4":
             raise SystemExit(f"netlist-smoke: no LUT4 named {cell}")
-        init = cells[cell]["parameters"]["INIT"]
-        cells[cell]["parameters"]["INIT"] = "".join("1" if bit == "0" else "0" for bit in init)
-        change = (init, cells[cell]["parameters"]["INIT"])
+        cells[cell]["type"] = "PLANTED_LUT4"
     target.write_text(json.dumps(netlist))
-    return change
 
 
 def write_command(source, verilog):
-    # LUTs, flip-flops and carry cells are replaced by the bodies of the Yosys models, so
-    # that Verilator compiles one flat module rather than a class for every cell setting
+    # flip-flops and carry cells are replaced by the bodies of the Yosys models and LUTs by
+    # their table lookup, so that Verilator compiles one flat module rather than a class
+    # for every cell setting
     return ["yosys", "-q", "-p", f"read_json {source}; techmap -autoproc -map "
-            "+/ecp5/cells_sim.v -D NO_INCLUDES t:LUT4 t:TRELLIS_FF t:CCU2C; opt_clean; "
+            "+/ecp5/cells_sim.v -D NO_INCLUDES t:TRELLIS_FF t:CCU2C; techmap -map "
+            f"{ROOT / 'tests' / 'netlist' / 'lut_map.v'} t:LUT4 t:LUT2; opt_clean; "
             f"write_verilog -noattr {verilog}"]
+
+
+def build(args, log):
+    source = args.build / "netlist.json"
+    prepare(args.netlist.resolve(), source, args.plant_lut)
+    verilog = args.build / "rmc_top_netlist.v"
+    if run(write_command(source, verilog), log, 3600) != 0:
+        return "the netlist was not written"
+    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True,
+                            text=True).stdout.strip()
+    models = [ROOT / "tests" / "netlist" / name for name in MODELS]
+    primitives = sorted((ROOT / "sim" / "ecp5").glob("*.v"))
+    bench = [ROOT / "tb" / name for name in TB_SOURCES]
+    simulator = args.build / "tb" / "tb_top"
+    if simulator.exists():
+        simulator.unlink()
+    # the generated code is several hundred megabytes, which -Os takes hours to compile
+    code = run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                "-DRMC_NETLIST", f"-I{datdir}/ecp5", "-j", str(args.jobs),
+                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
+                "--top-module", "tb_top", "-Mdir", str(args.build / "tb"), "-o", "tb_top",
+                *map(str, models), f"{datdir}/simcells.v", *map(str, primitives), str(verilog),
+                *map(str, bench)], log, 6 * 3600)
+    if code != 0 or not simulator.exists():
+        return "the testbench did not build"
+    return None
+
+
+def simulate(args, simulator, name, plusargs):
+    """Start one run of the case in its own folder; returns the folder, log and process."""
+    folder = args.build / name
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir()
+    log = folder / "run.log"
+    log.write_text("")
+    if run([sys.executable, "-m", "model.run", str(args.case.resolve()), str(folder)],
+           log, 1800) != 0:
+        return folder, log, None
+    settings = json.loads(args.case.read_text())
+    limit_us = 3000 + 2.0e6 * int(settings["lines"]) / float(settings["line_rate"]) + 200 * len(
+        (folder / "rx_frames.hex").read_text().splitlines())
+    command = [str(simulator), f"+case={folder}", f"+limit_us={limit_us:.0f}", *plusargs]
+    out = open(log, "a")
+    out.write("$ " + " ".join(command) + "\n")
+    out.flush()
+    return folder, log, subprocess.Popen(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT)
+
+
+def finish(folder, log, process, started, timeout):
+    if process is None:
+        return ["the model did not run"], 0.0
+    try:
+        simulated = process.wait(timeout=max(1.0, timeout - (time.monotonic() - started)))
+    except subprocess.TimeoutExpired:
+        process.kill()
+        simulated = -1
+    elapsed = time.monotonic() - started
+    compared = run([sys.executable, str(ROOT / "tests" / "compare.py"), str(folder),
+                    "--only", COMPARED], log, 1800)
+    text = log.read_text()
+    failures = []
+    if simulated != 0:
+        failures.append(f"the simulation ended with code {simulated}")
+    if compared != 0:
+        failures.append("the comparison with the model failed")
+    missing = [name for name in MODEL_REPORTS if f"tb: report {name} " not in text]
+    if missing:
+        failures.append(f"no report of the {', '.join(missing)} models")
+    return failures, elapsed
 
 
 def main(argv=None):
@@ -65,90 +135,57 @@ def main(argv=None):
     parser.add_argument("--netlist", type=Path, default=ROOT / "build" / "synth" / "rmc_top.json")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "smoke")
     parser.add_argument("--case", type=Path, default=CASE)
-    parser.add_argument("--plant-lut", help="invert the truth table of this LUT4 first")
-    parser.add_argument("--expect-failure", action="store_true",
-                        help="pass only when the simulation runs and the comparison fails")
+    parser.add_argument("--plant-lut", default=PLANT_LUT,
+                        help="LUT4 that the planted run inverts")
+    parser.add_argument("--no-build", action="store_true",
+                        help="run the testbench already built in the build folder")
+    parser.add_argument("--no-plant", action="store_true", help="skip the planted run")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--timeout", type=float, default=4 * 3600.0)
+    parser.add_argument("--timeout", type=float, default=6 * 3600.0)
     args = parser.parse_args(argv)
+    args.build = args.build.resolve()
+    args.build.mkdir(parents=True, exist_ok=True)
+    log = args.build / "build.log"
 
-    build = args.build.resolve()
-    build.mkdir(parents=True, exist_ok=True)
-    log = build / "run.log"
-    log.write_text("")
-    if not args.netlist.exists():
-        print(f"netlist-smoke: FAIL, no netlist at {args.netlist}; run make synth")
+    simulator = args.build / "tb" / "tb_top"
+    if not args.no_build:
+        if not args.netlist.exists():
+            print(f"netlist-smoke: FAIL, no netlist at {args.netlist}; run make synth")
+            return 1
+        log.write_text("")
+        started = time.monotonic()
+        problem = build(args, log)
+        print(f"netlist-smoke: build {time.monotonic() - started:.0f} s")
+        if problem:
+            print(f"netlist-smoke: FAIL, {problem}, see {log}")
+            return 1
+    elif not simulator.exists():
+        print(f"netlist-smoke: FAIL, no testbench at {simulator}")
         return 1
-    source = build / "netlist.json"
-    change = prepare(args.netlist.resolve(), source, args.plant_lut)
-    if change is not None:
-        print(f"netlist-smoke: {args.plant_lut} INIT {change[0]} changed to {change[1]}")
 
     started = time.monotonic()
-    verilog = build / "rmc_top_netlist.v"
-    if run(write_command(source, verilog), log, 3600) != 0:
-        print(f"netlist-smoke: FAIL, the netlist was not written, see {log}")
-        return 1
+    runs = {"netlist": simulate(args, simulator, "netlist", [])}
+    if not args.no_plant:
+        runs["planted"] = simulate(args, simulator, "planted", ["+plant_lut"])
+    outcome = {name: finish(*entry, started, args.timeout) for name, entry in runs.items()}
 
-    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True,
-                            text=True).stdout.strip()
-    models = [ROOT / "tests" / "netlist" / name
-              for name in ("ecp5_cells.v", "DP16KD.v", "MULT18X18D.v")]
-    primitives = sorted((ROOT / "sim" / "ecp5").glob("*.v"))
-    bench = [ROOT / "tb" / name for name in TB_SOURCES]
-    simulator = build / "tb" / "tb_top"
-    if simulator.exists():
-        simulator.unlink()
-    code = run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                "-DRMC_NETLIST", f"-I{datdir}/ecp5", "-j", str(args.jobs),
-                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
-                "--top-module", "tb_top", "-Mdir", str(build / "tb"), "-o", "tb_top",
-                *map(str, models), f"{datdir}/simcells.v", *map(str, primitives), str(verilog),
-                *map(str, bench)], log, 4 * 3600)
-    built = time.monotonic() - started
-    if code != 0 or not simulator.exists():
-        print(f"netlist-smoke: FAIL, the testbench did not build, see {log}")
-        return 1
+    for name, (folder, log_path, _) in runs.items():
+        for line in log_path.read_text().splitlines():
+            if line.startswith(("tb: report", "tb: done", "tb: error", "DIFF", "- Verilator")) \
+                    or line.endswith("equal") or "different or unreadable" in line:
+                print(f"{name}: {line}")
+        print(f"netlist-smoke: {name} run {outcome[name][1]:.0f} s, see {log_path}")
 
-    folder = build / "case"
-    shutil.rmtree(folder, ignore_errors=True)
-    folder.mkdir()
-    if run([sys.executable, "-m", "model.run", str(args.case.resolve()), str(folder)],
-           log, 1800) != 0:
-        print(f"netlist-smoke: FAIL, the model did not run, see {log}")
-        return 1
-    settings = json.loads(args.case.read_text())
-    limit_us = 3000 + 2.0e6 * int(settings["lines"]) / float(settings["line_rate"]) + 200 * len(
-        (folder / "rx_frames.hex").read_text().splitlines())
-    started = time.monotonic()
-    simulated = run([str(simulator), f"+case={folder}", f"+limit_us={limit_us:.0f}"], log,
-                    args.timeout)
-    elapsed = time.monotonic() - started
-    compared = run([sys.executable, str(ROOT / "tests" / "compare.py"), str(folder),
-                    "--only", COMPARED], log, 1800)
-    text = log.read_text()
-    missing = [name for name in MODEL_REPORTS if f"tb: report {name} " not in text]
-
-    for line in text.splitlines():
-        if line.startswith(("tb: report", "tb: done", "tb: error", "DIFF", "- Verilator")) \
-                or line.endswith("equal") or "different or unreadable" in line:
-            print(line)
-    print(f"netlist-smoke: build {built:.0f} s, simulation {elapsed:.0f} s")
-    failures = []
-    if simulated != 0:
-        failures.append(f"the simulation ended with code {simulated}")
-    if compared != 0:
-        failures.append("the comparison with the model failed")
-    if missing:
-        failures.append(f"no report of the {', '.join(missing)} models")
-    if args.expect_failure:
-        # a planted netlist must run to its end and then differ from the model
-        if simulated == 0 and compared == 1 and not missing:
-            print("netlist-smoke: the planted netlist fails the comparison, as it must")
-            return 0
-        print("netlist-smoke: FAIL, the planted netlist "
-              + ("passed the comparison" if not failures else "did not run to its comparison"))
-        return 1
+    failures = [f"{name}: {failure}" for failure in outcome["netlist"][0]
+                for name in ["netlist"]]
+    if "planted" in outcome:
+        planted = outcome["planted"][0]
+        # the planted netlist must run to its end and then differ from the model
+        if planted != ["the comparison with the model failed"]:
+            failures.append(f"planted: {args.plant_lut} inverted gave {planted or 'a pass'}")
+        else:
+            print(f"netlist-smoke: the run with {args.plant_lut} inverted fails the "
+                  "comparison, as it must")
     for failure in failures:
         print(f"netlist-smoke: FAIL, {failure}")
     if not failures:

@@ -86,7 +86,7 @@ def test_block_ram_model_without_byte_enables_fails(tmp_path):
     assert different["half_word"] > 0 and different["word"] > 0, (compared, different)
 
 
-def test_prepare_drops_open_outputs_and_inverts_one_lut(tmp_path):
+def test_prepare_drops_open_outputs_and_marks_the_planted_lut(tmp_path):
     netlist = {"modules": {"rmc_top": {"cells": {
         "carry": {"type": "CCU2C", "port_directions": {"COUT": "output", "CIN": "input"},
                   "connections": {"COUT": ["x"], "CIN": ["x"]}, "parameters": {}},
@@ -94,12 +94,12 @@ def test_prepare_drops_open_outputs_and_inverts_one_lut(tmp_path):
                 "connections": {"Z": [5]}, "parameters": {"INIT": "0000000011110000"}}}}}}
     source = tmp_path / "in.json"
     source.write_text(json.dumps(netlist))
-    change = prepare(source, tmp_path / "out.json", "lut")
+    prepare(source, tmp_path / "out.json", "lut")
     cells = json.loads((tmp_path / "out.json").read_text())["modules"]["rmc_top"]["cells"]
     assert "COUT" not in cells["carry"]["connections"]
     assert cells["carry"]["connections"]["CIN"] == ["x"]
-    assert cells["lut"]["parameters"]["INIT"] == "1111111100001111"
-    assert change == ("0000000011110000", "1111111100001111")
+    assert cells["lut"]["type"] == "PLANTED_LUT4"
+    assert cells["lut"]["parameters"]["INIT"] == "0000000011110000"
     try:
         prepare(source, tmp_path / "out.json", "carry")
     except SystemExit as error:
