@@ -164,9 +164,10 @@ def main(argv=None):
         return 1
 
     started = time.monotonic()
-    runs = {"netlist": simulate(args, simulator, "netlist", [])}
+    stem = args.case.stem
+    runs = {"netlist": simulate(args, simulator, stem, [])}
     if not args.no_plant:
-        runs["planted"] = simulate(args, simulator, "planted", ["+plant_lut"])
+        runs["planted"] = simulate(args, simulator, f"{stem}_planted", ["+plant_lut"])
     outcome = {name: finish(*entry, started, args.timeout) for name, entry in runs.items()}
 
     for name, (folder, log_path, _) in runs.items():

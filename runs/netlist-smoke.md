@@ -1,0 +1,92 @@
+# Netlist smoke test
+
+`make smoke` (`scripts/netlist_smoke.py`) simulates the netlist that place and
+route reads, `build/synth/rmc_top.json` after `flow/trim_carry.py` and
+`flow/tie_ram_address.py`, under the top-level testbench built with
+`RMC_NETLIST` defined. The testbench then leaves out its unit boundary probes,
+the run FIFO Gray checks, the register answer checks and the result latency,
+because a flattened netlist keeps none of those signals under their RTL
+names. The comparison covers what leaves the pins and what the SDRAM, flash
+and PHY models see (`tests/compare.py --only tx,mdio,flash,reports`), and the
+run fails without the report lines of the three models.
+
+## Cell models
+
+| Cells | Model |
+|---|---|
+| LUT4, LUT2 inside CCU2C | table lookup of `INIT` (`tests/netlist/lut_map.v`), the function of the Yosys LUT4 model |
+| TRELLIS_FF, CCU2C | the Yosys models (`share/ecp5/cells_sim.v`), mapped into the netlist with `techmap -autoproc` |
+| TRELLIS_DPR16X4 | the Yosys model |
+| DP16KD, MULT18X18D | `tests/netlist/DP16KD.v`, `tests/netlist/MULT18X18D.v` |
+| PLLs, edge clocks, DDR and delay cells, USRMCLK | the testbench models in `sim/ecp5/` |
+| `$_TBUF_` | Yosys `simcells.v` |
+
+Yosys ships DP16KD and MULT18X18D as black boxes, so the project has its own
+models of the modes that the flow writes. The block RAM model covers equal port
+widths of 2, 9 and 18 bits read before write, and 36 bits written on port A and
+read on port B with byte enables, all without output registers or initial
+contents. The multiplier model is the unregistered product. Any other setting
+stops the run. `tests/test_netlist_models.py` synthesizes a small design with
+these four block RAM kinds and two multipliers, simulates its netlist through
+the same flattening, and compares it with its RTL over 4,000 random cycles
+(3,569 to 4,000 known values per output, no difference). A copy of the block
+RAM model that ignores byte enables must fail it, and does.
+
+The LUTs, flip-flops and carry cells are mapped into one flat module before
+Verilator reads the netlist. With every cell an instance, Verilator wrote
+226 MB of C++, one class for every cell setting, and compiled about 20 of its
+objects in 20 minutes. Flat, the testbench builds in about 12 minutes.
+
+## Planted fault
+
+The build turns one LUT4 (`u_eth.u_rx.crc_next_LUT4_Z`, in the receive frame
+check) into `PLANTED_LUT4`, which inverts its table when the run is given
+`+plant_lut` and is the same LUT otherwise. The same build therefore runs the
+netlist as synthesized and the planted one, and the planted run must reach its
+end and fail the comparison.
+
+## Runs at commit 6eb5e6e
+
+The netlist is the synthesis of commit 62b4139 (build identifier 62b41399,
+549 s in Yosys): 40,019 LUT4, 8,708 CCU2C, 55,793 TRELLIS_FF, 766
+TRELLIS_DPR16X4, 194 DP16KD and 106 MULT18X18D. `flow/trim_carry.py` cut 1,066
+unread carry outputs and opened 1,105 chain inputs, and `flow/tie_ram_address.py`
+moved 844 constant address bits of 512 LUT RAMs.
+
+The case `tests/cases/netlist_smoke.json` is `smoke_basic` cut to 140 lines of
+all four cameras at 150,000 lines/s, with a CRC error, a skipped line number and
+a dropped line, and the register checks of `smoke_basic` (ARP, a bad FCS, a
+repeated and a stale request).
+
+| Step | Time | Outcome |
+|---|---|---|
+| netlist to flat Verilog and Verilator build | 736 s | 178 MB of C++ in 203 files |
+| netlist run, 1,416 us simulated | 134 s, 11.0 us/s | passed, 8 frame kinds equal |
+| planted run, 2,342 us simulated | 239 s, 10.1 us/s | failed the comparison, as it must |
+
+```
+netlist: tx arp: 1 frames equal
+netlist: tx register response: 9 frames equal
+netlist: tx result camera 0: 2 frames equal
+netlist: tx result camera 1: 2 frames equal
+netlist: tx result camera 2: 2 frames equal
+netlist: tx result camera 3: 2 frames equal
+netlist: 8 equal, 0 different or unreadable
+planted: DIFF got_tx.txt: empty
+planted: 2 equal, 1 different or unreadable
+```
+
+With the frame check inverted, the device took no request, so it was given no
+result destination and sent nothing. The RTL runs at 23.8 us/s on
+`smoke_basic` on the same machine, so the netlist runs at about half the speed
+of the RTL. The build alone is longer than the CI's aim, so the test runs from
+`make smoke` and not in CI.
+
+## What the run does not show
+
+The smoke case writes no capture window, so the SDRAM controller, the capture
+unit and their block RAMs are only initialized and refreshed (no read or
+write reached the SDRAM model). Ink separation, labeling and matching are seen
+only through the result frames, and a fault that leaves every result frame of
+the case unchanged is not found. Timing is not simulated, and every cell model
+has zero delay.
