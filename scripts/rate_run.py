@@ -58,6 +58,60 @@ def make_case(base, repeats):
     return case, repeats
 
 
+def assess(case, folder, text):
+    """Failures and figures of a finished run, from its folder and log."""
+    failures = []
+    equal = EQUAL.findall(text)
+    if not equal or equal[-1][1] != "0":
+        failures.append("the comparison with the model failed or did not run")
+
+    # lines: every line the model passes on must reach the pixel path
+    expected = {camera: len((folder / f"expect_pix_cam{camera}.txt").read_text().splitlines())
+                for camera in range(4)}
+    pixel = {int(m[0]): m for m in PIXEL.findall(text)}
+    sent = {int(m[0]): m for m in SENT.findall(text)}
+    rows = []
+    for camera in range(4):
+        if camera not in pixel or camera not in sent:
+            failures.append(f"camera {camera}: no pixel or line report in the log")
+            continue
+        passed = int(pixel[camera][1])
+        lost = expected[camera] - passed
+        if lost != 0:
+            failures.append(f"camera {camera}: {lost} lines lost")
+        rows.append((camera, int(sent[camera][1]), expected[camera], passed, lost,
+                     float(pixel[camera][4]), int(pixel[camera][5])))
+
+    # latency of every result after the line that resolved its repeat
+    latencies = [(int(c), int(y, 16), float(us)) for c, y, us in LATENCY.findall(text)]
+    results = sum(len((folder / f"expect_res_cam{c}.txt").read_text().split()) for c in range(4))
+    if len(latencies) != results:
+        failures.append(f"{len(latencies)} latencies for {results} results")
+    late = [entry for entry in latencies if entry[2] > LATENCY_LIMIT_US]
+    if late:
+        failures.append(f"results later than {LATENCY_LIMIT_US} us: {late}")
+
+    # capture: deepest FIFO level and dropped lines, read at the end
+    capture_line = ""
+    if "capture" in case:
+        sequences = sorted({int(line.split()[2]) for line in
+                            (folder / "expect_skip.txt").read_text().splitlines()
+                            if line.startswith("unchecked")})
+        words = responses(folder, sequences[-1]) if sequences else None
+        if words is None or len(words) < 8:
+            failures.append("no capture FIFO levels and dropped counts at the end")
+        else:
+            if any(words[4:8]):
+                failures.append(f"capture lines dropped: {words[4:8]}")
+            capture_line = (f"deepest write FIFO level {', '.join(str(w) for w in words[:4])} "
+                            f"bytes, dropped lines {', '.join(str(w) for w in words[4:8])}")
+        chunks = sum(1 for row in (folder / "got_tx.txt").read_text().split()
+                     if row[84:92] == "524d0183")
+        capture_line += f", {chunks} chunk frames read"
+
+    return failures, rows, latencies, capture_line, equal
+
+
 def run(command, log, timeout):
     with open(log, "a") as out:
         out.write("$ " + " ".join(str(part) for part in command) + "\n")
@@ -110,53 +164,8 @@ def main(argv=None):
     run([sys.executable, "tests/compare.py", str(folder)], log, 3600)
     text = log.read_text()
 
-    equal = EQUAL.findall(text)
-    if not equal or equal[-1][1] != "0":
-        failures.append("the comparison with the model failed or did not run")
-
-    # lines: every line the model passes on must reach the pixel path
-    expected = {camera: len((folder / f"expect_pix_cam{camera}.txt").read_text().splitlines())
-                for camera in range(4)}
-    pixel = {int(m[0]): m for m in PIXEL.findall(text)}
-    sent = {int(m[0]): m for m in SENT.findall(text)}
-    rows = []
-    for camera in range(4):
-        if camera not in pixel or camera not in sent:
-            failures.append(f"camera {camera}: no pixel or line report in the log")
-            continue
-        passed = int(pixel[camera][1])
-        lost = expected[camera] - passed
-        if lost != 0:
-            failures.append(f"camera {camera}: {lost} lines lost")
-        rows.append((camera, int(sent[camera][1]), expected[camera], passed, lost,
-                     float(pixel[camera][4]), int(pixel[camera][5])))
-
-    # latency of every result after the line that resolved its repeat
-    latencies = [(int(c), int(y, 16), float(us)) for c, y, us in LATENCY.findall(text)]
-    results = sum(len((folder / f"expect_res_cam{c}.txt").read_text().split()) for c in range(4))
-    if len(latencies) != results:
-        failures.append(f"{len(latencies)} latencies for {results} results")
-    late = [entry for entry in latencies if entry[2] > LATENCY_LIMIT_US]
-    if late:
-        failures.append(f"results later than {LATENCY_LIMIT_US} us: {late}")
-
-    # capture: deepest FIFO level and dropped lines, read at the end
-    capture_line = ""
-    if "capture" in case:
-        sequences = sorted({int(line.split()[2]) for line in
-                            (folder / "expect_skip.txt").read_text().splitlines()
-                            if line.startswith("unchecked")})
-        words = responses(folder, sequences[-1]) if sequences else None
-        if words is None or len(words) < 8:
-            failures.append("no capture FIFO levels and dropped counts at the end")
-        else:
-            if any(words[4:8]):
-                failures.append(f"capture lines dropped: {words[4:8]}")
-            capture_line = (f"deepest write FIFO level {', '.join(str(w) for w in words[:4])} "
-                            f"bytes, dropped lines {', '.join(str(w) for w in words[4:8])}")
-        chunks = sum(1 for row in (folder / "got_tx.txt").read_text().split()
-                     if row[84:92] == "524d0183")
-        capture_line += f", {chunks} chunk frames read"
+    run_failures, rows, latencies, capture_line, equal = assess(case, folder, text)
+    failures += run_failures
 
     sdram = SDRAM.findall(text)
     speed = SPEED.findall(text)
