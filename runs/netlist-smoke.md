@@ -77,16 +77,36 @@ planted: 2 equal, 1 different or unreadable
 ```
 
 With the frame check inverted, the device took no request, so it was given no
-result destination and sent nothing. The RTL runs at 23.8 us/s on
+result destination and sent nothing.
+
+## Further top-level cases on the same build
+
+The same build then ran seven of the top-level cases with `--no-build
+--no-plant --case`, one or two at a time. Every one passed.
+
+| Case | Simulated | Wall time | Frame kinds equal | SDRAM words read and written |
+|---|---|---|---|---|
+| `smoke_basic` | 2,683 us | 252 s | 8 | none |
+| `cap_readback` | 1,076 us | 105 s | 8, with 17 capture chunks | 4,032 and 4,032 |
+| `cap_sys_reset` | 1,528 us | 165 s | 8 | 2,048 and 6,624 |
+| `dr3_reset_access` | 1,951 us | 198 s | 7 | none |
+| `dr4_delayed_duplicate` | 1,550 us | 142 s | 8 | none |
+| `dr5_crc_in_mark` | 1,885 us | 177 s | 7 | none |
+| `dr8_large_merge` | 2,529 us | 244 s | 7 | none |
+
+These are the first runs of the whole design through `flow/carry_map.v`,
+`flow/trim_carry.py` and `flow/tie_ram_address.py`. No difference from the
+model was found in any of them. The RTL runs at 23.8 us/s on
 `smoke_basic` on the same machine, so the netlist runs at about half the speed
 of the RTL. The build alone is longer than the CI's aim, so the test runs from
 `make smoke` and not in CI.
 
 ## What the run does not show
 
-The smoke case writes no capture window, so the SDRAM controller, the capture
-unit and their block RAMs are only initialized and refreshed (no read or
-write reached the SDRAM model). Ink separation, labeling and matching are seen
+The smoke case of `make smoke` writes no capture window, so there the SDRAM
+controller, the capture unit and their block RAMs are only initialized and
+refreshed. `cap_readback` and `cap_sys_reset` above wrote and read the SDRAM
+through the netlist, but they are not part of `make smoke`. Ink separation, labeling and matching are seen
 only through the result frames, and a fault that leaves every result frame of
 the case unchanged is not found. Timing is not simulated, and every cell model
 has zero delay.
