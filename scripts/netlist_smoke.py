@@ -10,7 +10,9 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-CASE = ROOT / "tests" / "cases" / "netlist_smoke.json"
+# the smoke case, then a capture case that writes and reads the SDRAM
+CASES = [ROOT / "tests" / "cases" / "netlist_smoke.json",
+         ROOT / "tests" / "cases" / "cap_readback.json"]
 PLANT_LUT = "u_eth.u_rx.crc_next_LUT4_Z"
 TB_SOURCES = ["tb_pkg.sv", "link_driver.sv", "encoder_driver.sv", "rgmii_rx_driver.sv",
               "rgmii_tx_monitor.sv", "sdram_model.sv", "qspi_flash_model.sv",
@@ -87,17 +89,17 @@ def build(args, log):
     return None
 
 
-def simulate(args, simulator, name, plusargs):
-    """Start one run of the case in its own folder; returns the folder, log and process."""
+def simulate(args, simulator, case, name, plusargs):
+    """Start one run of a case in its own folder; returns the folder, log and process."""
     folder = args.build / name
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir()
     log = folder / "run.log"
     log.write_text("")
-    if run([sys.executable, "-m", "model.run", str(args.case.resolve()), str(folder)],
+    if run([sys.executable, "-m", "model.run", str(case.resolve()), str(folder)],
            log, 1800) != 0:
         return folder, log, None
-    settings = json.loads(args.case.read_text())
+    settings = json.loads(case.read_text())
     limit_us = 3000 + 2.0e6 * int(settings["lines"]) / float(settings["line_rate"]) + 200 * len(
         (folder / "rx_frames.hex").read_text().splitlines())
     command = [str(simulator), f"+case={folder}", f"+limit_us={limit_us:.0f}", *plusargs]
@@ -134,7 +136,9 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", type=Path, default=ROOT / "build" / "synth" / "rmc_top.json")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "smoke")
-    parser.add_argument("--case", type=Path, default=CASE)
+    parser.add_argument("--case", type=Path, action="append",
+                        help="case to run, more than once for several; the planted run takes "
+                             "the first; default the smoke case and cap_readback")
     parser.add_argument("--plant-lut", default=PLANT_LUT,
                         help="LUT4 that the planted run inverts")
     parser.add_argument("--no-build", action="store_true",
@@ -164,10 +168,11 @@ def main(argv=None):
         return 1
 
     started = time.monotonic()
-    stem = args.case.stem
-    runs = {"netlist": simulate(args, simulator, stem, [])}
+    cases = args.case or CASES
+    runs = {case.stem: simulate(args, simulator, case, case.stem, []) for case in cases}
     if not args.no_plant:
-        runs["planted"] = simulate(args, simulator, f"{stem}_planted", ["+plant_lut"])
+        runs["planted"] = simulate(args, simulator, cases[0], f"{cases[0].stem}_planted",
+                                   ["+plant_lut"])
     outcome = {name: finish(*entry, started, args.timeout) for name, entry in runs.items()}
 
     for name, (folder, log_path, _) in runs.items():
@@ -177,8 +182,8 @@ def main(argv=None):
                 print(f"{name}: {line}")
         print(f"netlist-smoke: {name} run {outcome[name][1]:.0f} s, see {log_path}")
 
-    failures = [f"{name}: {failure}" for failure in outcome["netlist"][0]
-                for name in ["netlist"]]
+    failures = [f"{name}: {failure}" for name, result in outcome.items()
+                if name != "planted" for failure in result[0]]
     if "planted" in outcome:
         planted = outcome["planted"][0]
         # the planted netlist must run to its end and then differ from the model
