@@ -96,7 +96,39 @@ The same build then ran seven of the top-level cases with `--no-build
 
 These are the first runs of the whole design through `flow/carry_map.v`,
 `flow/trim_carry.py` and `flow/tie_ram_address.py`. No difference from the
-model was found in any of them. The RTL runs at 23.8 us/s on
+model was found in any of them. `mdio_refused` (400 us of lines) passed as well
+in 69 s.
+
+## flash_upgrade fails on the netlist
+
+`flash_upgrade` passes on the RTL with the same testbench source (run at
+e14fc96) and fails on the netlist after 1,361 s:
+
+```
+tb: error: flash: unknown command dd at 873.844 us
+tb: error: flash: unknown command 07 at 1579.460 us
+tb: error: flash: unknown command 07 at 1884.900 us
+DIFF got_flash_pages.txt: empty
+DIFF tx register response: unit 5 (got line 6, expect line 6)
+```
+
+The cause is in the synthesized netlist. The RTL drives the flash pins as
+`assign flash_io = {2'b11, 1'bz, spi_mosi}` and reads `spi_miso` from
+`flash_io[1]`. Synthesis makes `flash_io` an output port, with bit 1 driven by
+the constant `x` (`"flash_io": output, bits [121, "x", "1", "1"]` in
+`build/synth/rmc_top.json`), so the flash engine reads no data from the flash.
+`mdio` and `sdram_dq`, which have a tristate enable, stay inout. In the run the
+engine read the JEDEC ID as zero (block 7, 0x001 answered 0x00000000 where the
+RTL answers 0x00ef4017), took the status polls as zero, and then sent the
+erase as `dd 06` where the RTL sends `d8 01 00 00`. The image built from this
+netlist therefore cannot read the flash: the ID, the status polls, read-back and
+the CRC of the upgrade slot all fail. The flash unit synthesized alone through
+the same flow passes its unit bench on the same cell models, because its
+`spi_miso` is a port of its own there. No RTL or flow change was made here.
+
+The second difference in that response, block 7 0x007, is the build
+identifier, which the netlist carries (0x62b41399) and the model takes as 0.
+Any case that reads it differs on a netlist for that reason alone. The RTL runs at 23.8 us/s on
 `smoke_basic` on the same machine, so the netlist runs at about half the speed
 of the RTL. The build alone is longer than the CI's aim, so the test runs from
 `make smoke` and not in CI.
