@@ -24,7 +24,7 @@ so the result stands for it.
 
 `cap_read_timeout` (280 lines at 2,000 lines/s, 140 ms) had been stopped by the
 1,800 s simulation limit of `tests/test_top.py`. It was run outside pytest at
-commit e14fc96 (RTL of 62b4139) with the testbench of that commit, the limit
+commit 3718888 (RTL of 62b4139) with the testbench built for the rate runs (45f3e6b), the limit
 that `run_case` computes (286,200 us) and no wall-clock limit:
 
 ```
