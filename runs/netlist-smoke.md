@@ -79,6 +79,11 @@ planted: 2 equal, 1 different or unreadable
 With the frame check inverted, the device took no request, so it was given no
 result destination and sent nothing.
 
+Since 3e1cfb9 `make smoke` also runs `cap_readback`, beside the smoke case and
+the planted run. At daa5abd the three runs on the build above
+(`--no-build`) took 205 s together: the smoke case and `cap_readback` passed
+(8 frame kinds equal each, 126 s), and the planted run failed as it must.
+
 ## Further top-level cases on the same build
 
 The same build then ran seven of the top-level cases with `--no-build
