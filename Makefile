@@ -8,7 +8,8 @@ CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 RTL     := $(addprefix rtl/,$(shell sed -e 's/\#.*//' rtl/files.f))
 PRIMS   := $(wildcard sim/ecp5/*.v)
 
-.PHONY: all lint test ci synth pnr pack flash-image pins check-pins model capture-rate coverage release seeds clean
+.PHONY: all lint test ci synth pnr pack flash-image pins check-pins model capture-rate coverage \
+        fourstate smoke rate long release seeds clean
 
 all: lint test
 
@@ -107,6 +108,28 @@ capture-rate:
 coverage:
 	$(PYTHON) scripts/coverage.py run --long --timeout 3600 --build $(BUILD)/coverage $(COVERAGE_FLAGS)
 
+# no unknown control pin after power-up, Icarus
+fourstate:
+	$(PYTHON) scripts/fourstate.py --out $(BUILD)/fourstate
+
+# the synthesized netlist on the cell models against the model, and the same
+# build with one LUT inverted, which must fail
+smoke: $(BUILD)/synth/rmc_top.json
+	$(PYTHON) scripts/netlist_smoke.py --netlist $< --build $(BUILD)/smoke
+
+# four cameras at the full line rate over REPEATS repeats, then the lowest line rate
+REPEATS ?= 3
+
+rate:
+	$(PYTHON) scripts/rate_run.py tests/cases/rate_full.json --repeats $(REPEATS) --build $(BUILD)/rate
+	$(PYTHON) scripts/rate_run.py tests/cases/rate_lowest.json --build $(BUILD)/rate \
+	  --simulator $(BUILD)/rate/tb/tb_top
+
+# the long top-level cases, four at a time
+long:
+	RMC_LONG=1 RMC_JOBS=4 RMC_CASE_LIMIT_S=7200 $(PYTHON) -m pytest -q tests/test_top.py \
+	  -k "dr8_origin_step or r2_1_stripe_truncation or cap_read_timeout or mdio_phy"
+
 # full-size runs for a release. nextpnr checks hold only within a clock, so
 # the crossings are left to scripts/check_cdc.py and the pins to the
 # interface budgets (doc/clocks.rst).
@@ -116,8 +139,10 @@ seeds:
 	  $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
 	$(PYTHON) scripts/check_cdc.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/nextpnr.log)
 
-release: lint synth seeds
-	$(PYTHON) -m pytest -q tests
+# every run of a release, in order, each from the same netlist; make -k
+# release goes on past a failed run and fails at the end
+release: lint synth seeds flash-image check-pins model capture-rate long fourstate smoke rate coverage
+	$(PYTHON) -m pytest -q -n 6 --dist loadgroup tests
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pnr

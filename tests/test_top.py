@@ -37,6 +37,9 @@ LONG_CASES = {
 
 MODEL_REPORTS = ("sdram", "flash", "mdio")
 
+# wall time of one case's simulation; cap_read_timeout needs about 80 minutes
+SIMULATION_LIMIT_S = int(os.environ.get("RMC_CASE_LIMIT_S", "1800"))
+
 LATENCY_LIMIT_US = 1000.0
 LATENCY = re.compile(r"tb: latency camera (\d) line ([0-9a-f]{4}) to result frame end ([0-9.]+) us")
 RELOCK_LIMIT_US = 20000.0
@@ -404,7 +407,8 @@ def run_case(name, simulator):
     frames = len((folder / "rx_frames.hex").read_text().splitlines())
     limit_us = 3000 + 200 * frames + 2.0e6 * int(settings["lines"]) / float(settings["line_rate"]) \
         + float(settings.get("drain_us", 200))
-    code = run_logged([str(simulator), f"+case={folder}", f"+limit_us={limit_us:.0f}"], log, 1800)
+    code = run_logged([str(simulator), f"+case={folder}", f"+limit_us={limit_us:.0f}"], log,
+                      SIMULATION_LIMIT_S)
     if code != 0:
         return "simulation", log
     code = run_logged([sys.executable, str(COMPARE), str(folder)], log, 600)
