@@ -489,12 +489,19 @@ total                             under 30 us
 ================================= ===========
 
 None of these steps grows at lower line rates, because a line is sent and
-processed at full speed whenever it is triggered.
+processed at full speed whenever it is triggered. The matcher's wait does. A
+matched mark resolves when the line count passes its gate, or 0.9 ms after
+its first candidate, whichever comes first, so at low line rates the timer
+sets the latency at 0.9 ms plus the steps above. That stays under 1 ms at any
+line rate, with about 70 us to spare. The rate run at 1,030 lines/s measured
+912 to 914 us (``runs/rate-runs.md``), and the runs at 150,000 lines/s 10.5
+to 15.4 us.
 
 The mark itself passes the camera one line before the line that completes it,
-so measured from the mark the latency adds one line period. That fits in 1 ms
-down to about 1,030 lines/s (0.10 m/s of web speed), which bounds the speed
-range in which the limit can be met. A missing mark resolves when the line
+so measured from the mark the latency adds one line period. The limit is
+taken from the completing line, as above. From the mark it would hold only
+while the gate closes on its line count, or above about 14,000 lines/s when
+the timer closes it. A missing mark resolves when the line
 tick passes its gate end plus its extent below the centroid plus two lines, so
 a missing middle mark delays nothing and a missing last mark costs at most its
 extent and two lines after its gate.
