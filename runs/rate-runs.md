@@ -10,8 +10,10 @@ a 2,048-line window of 128 pixels at the start of each repeat. From the second
 repeat on, window k - 1 of one camera is read over Ethernet while the windows
 of repeat k are written, the camera turning with each repeat, and the other
 three are read after the windows close, each as 48 requests of 16 chunks.
-`tests/cases/rate_lowest.json` runs 100 lines at 1,030 lines/s, the lowest line
-rate at which the budget document's latency section holds the 1 ms limit, with
+`tests/cases/rate_lowest.json` runs 100 lines at 1,030 lines/s, the rate that
+the budget document's latency section then gave as the lowest for the 1 ms
+limit measured from the mark (it now takes the limit from the completing
+line, which the matcher's 0.9 ms timer keeps at any rate), with
 40-line repeats and no capture, because one 6,300-line repeat at that rate is
 6.1 s of simulated time.
 
