@@ -47,7 +47,7 @@ class CaseError(ValueError):
 CASE_KEYS = {"seed", "lines", "line_rate", "encoder_divider", "thresholds", "matrix",
              "min_pixels", "shading_cameras", "gate_y", "gate_x", "matcher", "strip", "link",
              "faults", "network", "bus_checks", "bus_during", "runs_may_drop", "drain_us",
-             "capture"}
+             "capture", "build_id"}
 STRIP_KEYS = {"repeat_length", "first_line", "layout", "offsets", "side_shift", "noise", "blur",
               "show_through", "missing", "spurious", "dark_level", "falloff"}
 MARK_KEYS = {"ink", "type", "y", "x", "width", "height", "shape", "gy", "gx"}
@@ -759,6 +759,7 @@ def run_case(case, outdir: Path):
     job = strip.job_table(config["layout"], case.get("gate_y", 8), case.get("gate_x", 16))
 
     device = eth.Device()
+    device.registers.flash.build_id = int(case.get("build_id", 0)) & 0xFFFFFFFF
     rx_frames, tx_frames, host = register_frames(case, job, device)
     registers = device.registers
     chains = [camera_chain(registers, camera) for camera in range(CAMERAS)]
@@ -952,9 +953,13 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.run")
     parser.add_argument("case", type=Path)
     parser.add_argument("outdir", type=Path)
+    parser.add_argument("--build-id", type=lambda text: int(text, 16),
+                        help="build identifier of the image, in hex; 0 unless given")
     args = parser.parse_args(argv)
     with open(args.case) as source:
         case = json.load(source)
+    if args.build_id is not None:
+        case["build_id"] = args.build_id
     try:
         run_case(case, args.outdir)
     except CaseError as error:

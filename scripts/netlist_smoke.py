@@ -96,8 +96,12 @@ def simulate(args, simulator, case, name, plusargs):
     folder.mkdir()
     log = folder / "run.log"
     log.write_text("")
-    if run([sys.executable, "-m", "model.run", str(case.resolve()), str(folder)],
-           log, 1800) != 0:
+    # the netlist carries the build identifier that synthesis gave it
+    build_id = args.netlist.parent / "build_id"
+    model = [sys.executable, "-m", "model.run", str(case.resolve()), str(folder)]
+    if build_id.exists():
+        model += ["--build-id", build_id.read_text().strip()]
+    if run(model, log, 1800) != 0:
         return folder, log, None
     settings = json.loads(case.read_text())
     limit_us = 3000 + 2.0e6 * int(settings["lines"]) / float(settings["line_rate"]) + 200 * len(
