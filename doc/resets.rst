@@ -48,7 +48,10 @@ reset of a unit is routed within the unit's region. The Ethernet unit takes
 four such copies of ``sys_rst`` and the capture unit eight, each feeding one
 block (one camera each in block 6), because a single copy of either reaches
 several hundred flip-flops. The copies are equal in every cycle, so the blocks
-of a unit leave reset together. The camera links and the
+of a unit leave reset together. Every copy has an initial value of 1, so that
+it is asserted from wake-up like the synchronizer that feeds it. A copy that
+started at 0 would let its unit run for the first clock edge, and
+``phy_reset_n`` would rise for one ``sys_clk`` cycle before the PLLs lock. The camera links and the
 encoder take the synchronizer's output directly, because the phase between a
 link's ``pix_clk`` side and its camera clock reset decides which lines a relock
 loses.
@@ -276,7 +279,12 @@ its reset addresses after a new session open. The flash bench resets
 reset. The supervisor bench (``tests/unit/resets``) raises the ``sys_clk``
 request three times and checks that the reset follows within 8 ``sys_clk``
 cycles, lasts 64 to 70 ``pix_clk`` cycles, clears the request, and touches no
-other domain. Top-level cases for a reset of ``pix_clk``, ``obj_clk``, ``eth_rx_clk``
+other domain. A second bench in the same folder runs the supervisor, the
+``sys_clk`` reset copies and ``eth_regs`` with clocks that start before the
+PLLs lock. It checks that ``phy_reset_n`` never rises while ``sys_clk`` is in
+reset and that it rises 1,250,000 to 1,250,125 ``sys_clk`` cycles after the
+release, at power-up and after a ``sys_clk`` reset from the request. The same
+bench with copies that start at 0 must fail. Top-level cases for a reset of ``pix_clk``, ``obj_clk``, ``eth_rx_clk``
 and ``sys_clk`` alone are planned.
 
 While a camera's word clock is stopped, its block 1 status shows the lanes
