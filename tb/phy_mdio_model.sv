@@ -20,6 +20,7 @@ module phy_mdio_model #(
 
   int  phy_address = 1;
   real wait_us = 5000.0;
+  real reset_min_us = 10000.0;
 
   int    errors;
   int    log_fd;
@@ -220,7 +221,13 @@ module phy_mdio_model #(
     reset_registers();
   end
 
+  // the PHY needs the whole pulse, so a short one is an error and not only a report
   always @(posedge reset_n) begin
+    realtime low_for;
+    low_for = $realtime - (reset_low_at == NEVER ? 0.0 : reset_low_at);
+    if (low_for < reset_min_us * 1.0e6)
+      error($sformatf("phy_reset_n low for %0.3f us, below %0.3f us", low_for / 1.0e6,
+                      reset_min_us));
     reset_high_at = $realtime;
     $display("tb: report phy_reset_n low_at_us=%0.3f low_for_us=%0.3f held=0",
              (reset_low_at == NEVER ? 0.0 : reset_low_at) / 1.0e6,

@@ -63,6 +63,7 @@ SCENARIOS = {
     "mdio_write_turnaround": ["write turnaround 11, expected 10"],
     "mdio_in_reset": ["MDIO frame while phy_reset_n is low"],
     "mdio_wait": ["MDIO frame 17.640 us after phy_reset_n went high, within the 20 us wait"],
+    "mdio_reset_short": ["phy_reset_n low for 0.300 us, below 0.500 us"],
     "programn": [],
 }
 

@@ -725,6 +725,7 @@ module tb_models;
   task automatic mdio_clean();
     logic [15:0] data;
     u_phy.wait_us = 20.0;
+    u_phy.reset_min_us = 0.5;
     #1000000;
     phy_reset_n = 0;
     #10000000;
@@ -744,6 +745,7 @@ module tb_models;
   task automatic mdio_violation();
     logic [15:0] data;
     u_phy.wait_us = 20.0;
+    u_phy.reset_min_us = 0.5;
     case (scenario)
       "mdio_preamble": mdio_frame(0, 1, 2, 16'h0, data, 31);
       "mdio_start": mdio_frame(0, 1, 2, 16'h0, data, 32, 2'b10, 0, 2'b00);
@@ -771,6 +773,12 @@ module tb_models;
         phy_reset_n = 1;
         #1000000;
         mdio_frame(0, 1, 2, 16'h0, data);
+      end
+      "mdio_reset_short": begin
+        phy_reset_n = 0;
+        #300000;
+        phy_reset_n = 1;
+        #1000000;
       end
       default: $fatal(1, "unknown scenario %s", scenario);
     endcase

@@ -294,6 +294,10 @@ The model counts as errors:
   after a rising edge of `mdc`;
 - a frame that starts while `phy_reset_n` is low or within `phy_wait_us` after
   it rises.
+- a `phy_reset_n` low pulse shorter than 10 ms, the length that the design
+  drives, taken here as the PHY's own minimum (assumed). The pulse from time 0
+  counts, so a release for even one cycle before the design's power-up pulse
+  is an error.
 
 The `phy_reset_n` monitor reports every low pulse with its length.
 
