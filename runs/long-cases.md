@@ -19,3 +19,82 @@ Every unit boundary and every frame kind matched (`25 equal, 0 different or
 unreadable` in both comparisons). The model outputs of both cases are the same
 with the later model of capture and relock, apart from three new empty files,
 so the result stands for it.
+
+# mdio_phy and the reset copies
+
+`mdio_phy` failed from the commit that gave every unit its own reset copy
+(`reset_copy` in `rmc_top`) until 3425fe8. Every unit boundary, frame and MDIO
+frame matched, and only the report of the host's PHY reset pulse was off:
+
+```
+tb: report phy_reset_n low_at_us=0.308 low_for_us=10002.272 held=0
+DIFF reports: phy_reset_n low_for_us 10002.3, expected 10000 to 10001
+```
+
+The pulse compared was not the host's. The testbench numbers the low pulses of
+`phy_reset_n` from time 0, and the model expects the power-up pulse as line 0
+and the pulse written to block 0, 0x022 as line 1. A 20 us run of the
+testbench on de9462c shows an extra pulse from time 0 that ends with a rise
+of one `sys_clk` cycle, so the power-up pulse became line 1:
+
+```
+tb: report phy_reset_n low_at_us=0.000 low_for_us=0.300 held=0
+```
+
+The same run of 29ce67f has no such line. `eth_mdio` drives the pin from a
+flop, `!(rst || reset_start || pulse)`, and since the copies its `rst` comes
+from a plain flop behind the supervisor's synchronizer. That copy started at 0
+(in Verilator, and at wake-up in the device, where a flop without an initial
+value comes up 0) while the synchronizer's async-set flops start asserted. At
+the first `sys_clk` edge, before either PLL had locked, the MDIO master saw no
+reset and released the PHY for one cycle. The interface rule is that
+`phy_reset_n` is low while `sys_clk` is in reset, so the RTL was wrong and the
+model right.
+
+Every reset copy now has an initial value of 1 (Yosys gives its flops
+`REGSET=SET` instead of `RESET`). Release is unchanged, so only the first edges
+after wake-up behave differently, and there the units now see the reset that
+they saw before the copies.
+
+| | de9462c | 3425fe8 |
+|---|---|---|
+| `phy_reset_n` pulses before the host's | 2 (0.300 us, then 10,002.272 us) | 1 (10,002.580 us from time 0) |
+| host pulse, report line 1 | not compared | 10,000.008 us |
+| `mdio_phy` | failed | passed, 28 equal, 0 different |
+
+`RMC_LONG=1 python -m pytest -q tests/test_top.py -k mdio_phy` passed in
+1,243.76 s at 3425fe8 and in 1,176.53 s at db682bb, with the report lines
+above in both.
+
+The power-up pulse ends 1,250,002 `sys_clk` cycles after the supervisor
+releases `sys_clk` (two of them in the copy and the pin flop), which the model's
+window of 10,000 to 10,001 us takes. `tests/unit/resets/run.sh` now also runs
+`tb_phy_reset`, the supervisor, the `sys_clk` copies and `eth_regs` with clocks
+that start before lock:
+
+```
+10002572000 ok   phy_reset_n rises with sys_clk out of reset (rise 0)
+10002580000 ok   power-up: phy_reset_n rises 1250002 sys_clk cycles after the release
+20011292000 ok   register reset: phy_reset_n rises 1250002 sys_clk cycles after the release
+PASS
+```
+
+Built with the copy's initial value removed, the same bench fails at the first
+edge (`300000 FAIL phy_reset_n rises with sys_clk out of reset (rise 0)`).
+
+The PHY model of the testbench now counts a low pulse under 10 ms as an error
+(db682bb), so a release like this one is named at once. On the RTL of de9462c
+with that model a 20 us run gives
+`tb: error: mdio: phy_reset_n low for 0.300 us, below 10000.000 us at 0.300 us`.
+The model bench case `mdio_reset_short` must fail it, and
+`tests/test_tbmodels.py` passed (53 cases).
+
+The short top-level cases were run with the fix,
+`python -m pytest -q --dist loadgroup -n 4 tests/test_top.py`. At db682bb they
+gave `39 passed, 4 skipped, 1 xpassed in 1631.16s`, the skips being the long
+cases and the unexpected pass `r2_3_loss_flag`. The same run at 3425fe8 had
+one failure, `smoke_slow`, whose model run could not be started
+(`OSError: [Errno 14] Bad address` from the Python executable), so that case
+never reached the testbench there. The whole design was not synthesized or
+placed with the change. Its one effect on the netlist is the set value of the
+copy flops.
