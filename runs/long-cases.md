@@ -55,7 +55,7 @@ therefore disagree, and the case fails. The cause was not looked for further:
 the specification's 100 to 125 ms window, the model's start of the time-out
 and the state after a one-chunk read are the places to compare.
 
-# mdio_phy and the reset copies
+## mdio_phy and the reset copies
 
 `mdio_phy` failed from the commit that gave every unit its own reset copy
 (`reset_copy` in `rmc_top`) until 3425fe8. Every unit boundary, frame and MDIO
