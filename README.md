@@ -90,18 +90,18 @@ camera, at a third above the unit's clock.
 
 | Item | Target | State | Source |
 |---|---|---|---|
-| Whole chain against the bit-exact model, four cameras at full width, with capture readout, flash access and MDIO | bit for bit at every unit boundary, byte for byte on the wire | met on the 39 short top-level tests; `r2_3_loss_flag` passed but stays unsettled (known issues) | `.ci/run` on a clean clone at commit 5f0118e: every short top-level test passed, 4 long cases skipped, `r2_3_loss_flag` reported as an unexpected pass |
-| Long top-level cases | as above | `dr8_origin_step` and `r2_1_stripe_truncation` met at commit 29832cf, and again after the matcher, camera link and labeler reductions (29ce67f, 09f2522); `mdio_phy` (the full 10 ms PHY reset and 5 ms wait) met at commit d373f99 in 1,201 s and at 29ce67f; `cap_read_timeout` (140 ms) undecided on the RTL, stopped by the 1,800 s simulation limit on the capture branch | `runs/long-cases.md`; `RMC_LONG=1 pytest tests/test_top.py -k mdio_phy` |
+| Whole chain against the bit-exact model, four cameras at full width, with capture readout, flash access and MDIO | bit for bit at every unit boundary, byte for byte on the wire | met on the 41 short top-level cases, `r2_3_loss_flag` and `r2_3_loss_before_close` as plain cases under the loss-order rule | `pytest -n 6 --dist loadgroup tests` without the build at commit 1a28574 (see the CI row for the run of the landed commit) |
+| Long top-level cases | as above | `mdio_phy` met again at 3425fe8 (1,243.76 s) and db682bb (1,176.53 s) after the reset copies start asserted, having failed since the copies were added; `dr8_origin_step` and `r2_1_stripe_truncation` met at 62b4139 under coverage; `cap_read_timeout` ran to its end on the RTL of 62b4139 (140 ms in 77 minutes) and disagreed with the model on the slot's read time-out (known issues) | `runs/long-cases.md`, `runs/coverage.md`; `make long` |
 | Centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
-| Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there; the slot model predates the slot manager as built | `runs/murphi.md` |
-| Pin plan, every port with its pin, bank and I/O standard | checked against the iodb | met | `tests/test_pins.py` |
+| Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there, with the slot model following the slot manager as built; its first run found a status read that showed a reused slot ready with the new window, fixed in the RTL | `runs/murphi.md`, `make model` after 9382704 (8 passed, 0 failed) |
+| Pin plan, every port with its pin, bank and I/O standard | checked against the iodb | met, and written out as `doc/pins.rst` | `tests/test_pins.py`, `tests/test_pin_doc.py` |
 | Relock of a replugged camera | 20 ms | met in simulation, 476 us | `dr1_replug` |
-| Result latency after the last mark | 1 ms | met in simulation, 12 to 18 us at 150,000 and 35,000 lines/s | `dr7_latency_*` |
-| Capture bandwidth, four windows open with the readout running | no write FIFO overflow, within 350 MB/s | partly met: four 2,048-line windows of 128 pixels at 150,000 lines/s per camera, twice, with the readout running; every line and every chunk equal to the model and no line dropped, SDRAM 276.4 MB/s over the run and 91.5% busy in its busiest 10 us, result latency 11.6 to 24.8 us; the deepest write FIFO level reached the whole FIFO (2,048 bytes) on every camera, and the readout as the model paces it reached 101.1 MB/s, not the 110 MB/s of the requirement | `runs/capture-rate.md`, `make capture-rate` at commit 7dbc33f |
+| Result latency after the last mark | 1 ms | met in simulation, 10.5 to 15.4 us at 150,000 lines/s over three full repeats, and 912 to 914 us at 1,030 lines/s, where the matcher's 0.9 ms candidate timer sets it | `runs/rate-runs.md` (RTL of 62b4139), `dr7_latency_*` |
+| Capture bandwidth, four windows open with the readout running | no write FIFO overflow, within 350 MB/s, readout 110 MB/s | readout met, 111.3 and 111.5 MB/s at the wire; no line dropped, every line and chunk equal to the model, SDRAM 276.5 MB/s and 89.4% busy in its busiest 10 us; the deepest write FIFO level is 1,544 to 1,552 bytes, about twice the two lines that the budget derives, cause open (known issues) | `runs/capture-rate.md`, `make capture-rate` at 935d378 (RTL of d92d457) |
 | SDRAM bus efficiency | 80% for 96-word writes and 256-word reads | met, 92.2% and 96.7%, 93.7% for the capture mix with refresh | `tests/unit/sdram/run.sh`, commit fb29854 |
 | SDRAM refresh interval under full load | 7.8 us | met, 7.68 us in the unit bench | same |
-| LUT estimate of the requirements | 51,800 | not met: 39,712 LUT4, 8,707 CCU2C and 738 LUT RAM, 60,078 LUT-equivalents | `runs/unit-table.md`, commit 835f979 |
-| Block RAM estimate | 110 | not met: 194 of 208 | same |
+| LUT estimate of the requirements | 51,800 | not met: 40,983 LUT4, 8,753 CCU2C and 1,014 LUT RAM, 62,545 LUT-equivalents | synthesis of commit 7f419cf (`build/synth/stat.txt`), by unit in `runs/unit-table.md` (835f979) |
+| Block RAM estimate | 110 | not met: 186 of 208, 198 with the spot-colour plane (`doc/budgets.rst`, Field upgrade) | same |
 | Multipliers | 108 | met, 106 | same |
 | Design fits the device | 83,640 LUTs | met: placed and routed on seeds 1 and 2 at 62,415 TRELLIS_COMB (74%), 55,793 FF (66%), 194 DP16KD (93%) and 106 MULT18X18D | `runs/pnr-r9-full.md`, runs `t1` and `t2` (seeds 1 and 2) of commit 5f0118e |
 | pix_clk in the whole design | 100 MHz | met on seed 1, 105.78 MHz; not met on seed 2, 92.46 MHz (segmentation queue pop, known issues) | `runs/pnr-r9-full.md`, runs `t1` and `t2` (seeds 1 and 2) of commit 5f0118e |
@@ -112,19 +112,25 @@ camera, at a third above the unit's clock.
 | Hold | no violation | met, none reported on either seed | same |
 | Clock crossings, routed delay within the shorter period | every crossing between named clocks | met on both seeds, longest sys_clk to pix_clk 5.76 and 6.57 ns against 8.00 ns | same, `scripts/check_cdc.py` |
 | Whole design with capture routed | all clocks, two seeds | routed in every router1 run since the block sites of `flow/place_blocks.py` (12 runs on seeds 1 and 2 and the CI run, 31 to 41 minutes each); clocks as above | `runs/pnr-r9-full.md`, runs `t1` and `t2` (seeds 1 and 2) of commit 5f0118e; earlier runs in the same record |
-| Camera link out of context | 187 and 133 MHz | met, cam_clk 208.81 and 225.84 MHz, pix_clk 158.48 and 150.53 MHz on seeds 1 and 2 | `runs/ooc-camera_link.md`, commit edee134 |
-| Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 167.2 (164.6 on seed 2), 169.1 MHz | `runs/ooc-*.md` |
-| Labeler out of context | 100 MHz | met, 100.05 and 106.45 MHz on seeds 1 and 2 after the registered clear and selects (110.96 and 105.91 MHz at 9c17695) | `runs/ooc-labeler.md`, commit c7140a1 |
+| Camera link out of context | 187 and 133 MHz | met at edee134, cam_clk 208.81 and 225.84 MHz, pix_clk 158.48 and 150.53 MHz on seeds 1 and 2; not run again after the lane pass flag and the registered map shift | `runs/ooc-camera_link.md` |
+| Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 160.69 and 167.14 (segmentation alone; 160.49 and 156.45 MHz with its run FIFO), 169.1 MHz | `runs/ooc-*.md`, segmentation at 5baab9e |
+| Labeler out of context | 100 MHz | met, 100.05 and 106.45 MHz on seeds 1 and 2 at c7140a1; not run again after the clear was taken after the synchronizer | `runs/ooc-labeler.md` |
 | Labeler rate at the shortest line period | 480 obj_clk cycles a line | met, longest bench line 396 cycles (dense cases) | `make -C tests/unit/labeler test` at commit 9c17695 |
-| Matcher out of context | 100 MHz | met, 139.86 and 135.14 MHz | `runs/ooc-matcher.md`, commit 29ce67f |
+| Matcher out of context | 100 MHz | met, 140.63 and 138.75 MHz with the job table and result buffer in LUT RAM | `runs/ooc-matcher.md`, commit 362a773 |
 | Register read-back of 13 ports, register engine | 133, 167 MHz | met, 199.16 and 199.76 MHz; 185.43 and 184.23 MHz | `tests/unit/regbus/ooc.sh` |
-| Ethernet out of context | 167 MHz | not met: sys_clk 162.34 and 161.26 MHz, rgmii_rxc 165.26 and 171.23 MHz on seeds 1 and 2 | `runs/ooc-eth_subsystem.md`, commit 1f5c342 |
-| Capture out of context | 133 and 167 MHz | pix_clk met at 156.2 and 158.6 MHz; sys_clk not met at 141.6 and 151.0 MHz (seeds 1 and 2, 152.6 and 153.3 MHz before the high-fanout changes) | `runs/ooc-capture.md`, commit 1f5c342 |
+| Ethernet out of context | 167 MHz | met, sys_clk 177.53 and 169.98 MHz, rgmii_rxc 197.71 and 206.10 MHz on seeds 1 and 2 | `runs/ooc-eth_subsystem.md`, commit 6a97d43 |
+| Capture out of context | 133 and 167 MHz | met, sys_clk 170.15 and 171.76 MHz, pix_clk 158.98 and 156.76 MHz on seeds 1 and 2 | `runs/ooc-capture.md`, commit d92d457 |
 | SDRAM controller out of context | 167 MHz | met, 269.69 and 262.88 MHz; 187.72 and 184.50 MHz with its I/O cells on the pins | `runs/ooc-sdram_ctrl.md` |
 | Flash engine and MDIO master out of context | 167 MHz | met, 180.86 and 187.23 MHz; 277.16 and 266.45 MHz | `runs/ooc-flash_ctrl.md` |
-| Flash image layout | as `doc/flash.rst` | checked by script on synthetic and ecppack images in CI; `make flash-image` of the real design fails its check: the LPF makes every image compressed, and uncompressed the image (2,377,417 bytes) does not fit the 2 MiB upgrade slot (known issues) | `tests/test_flash_image.py`; `runs/pnr-r9-full.md`, run `t1` |
+| Flash image layout | as `doc/flash.rst`, room for the spot-colour build | met: both regions hold the image with all 208 block RAMs (2,409,869 bytes); `make flash-image` passed on seed 1 of 62b4139 (2,377,417 bytes) | `runs/flash-image.md`, `tests/test_flash_image.py` |
 | CI time | twenty minutes | not met: `.ci/run` on a clean clone with an empty HOME took 50 minutes 8 seconds at 0e0fb21 (279 passed, 0 failed, 4 skipped, `r2_3_loss_flag` an unexpected pass) and 46 minutes 51 seconds at 5f0118e with two other place and route runs on the machine (the same counts) | `.ci/run` at commits 0e0fb21 and 5f0118e |
-| Four seeds of the whole design, hold, netlist smoke test, coverage, four-state run | release runs | not run | |
+| Line coverage of the RTL by the top-level testbench | 90% | met, 94.14% (4,531 of 4,813 lines with points) over the 27 short cases, `cov_register_readback`, `dr8_origin_step` and `r2_1_stripe_truncation`; 92.00% over the short cases alone; nothing excluded | `runs/coverage.md`, runs at 62b4139 to 119314a (RTL of 62b4139); not run again on the later RTL |
+| Netlist smoke test | the synthesized netlist equal to the model at the pins | met on `netlist_smoke`, `cap_readback` and seven more cases, and a planted LUT caught; `flash_upgrade` failed because synthesis lost the flash MISO input, fixed in the RTL (known issues) | `runs/netlist-smoke.md`, netlist of 62b4139 |
+| Four-state run after power-up (Icarus) | no unknown control pin after its domain's reset | met, 22,743 samples to 25.38 us, none unknown; two registers left without reset fail it | `runs/fourstate.md`, commit 33aeb66; `tests/test_fourstate.py` in CI |
+| Full-length rate run | 150,000 lines/s on four cameras, no line lost, results within 1 ms | met over three 6,300-line repeats with capture written and read: none lost, 28 comparisons equal, 10.5 to 15.4 us, pixel path 76.8% busy; 1,030 lines/s: none lost, 912 to 914 us | `runs/rate-runs.md`, RTL of 62b4139, 4,642 s and 3,326 s |
+| External interface timing budgets | every interface, assumed figures marked | met on assumed figures: camera link 0.31 ns a side, RGMII transmit 0.65 ns less the TXC DELAYG insertion, RGMII receive 0.65 ns less the DELAYG match error, SDRAM read 0.99 ns less the DELAYG insertion, flash 12.0 ns less the USRMCLK delay, MDIO 15.8 ns; none measured | `doc/budgets.rst`, Interface timing |
+| Room for the spot-colour plane | fits the device | met by synthesis of the per-plane parts: 265 LUT-equivalents, 268 flip-flops and 3 block RAMs a camera, 198 of 208 block RAMs in all; a five-plane build is not made | `doc/budgets.rst`, Field upgrade; `runs/plane-cost.md` |
+| Release 1.0 | `make -k release` from a clean clone, recorded | not made; the runs above were made one by one on the commits named | |
 
 ## Known issues
 
