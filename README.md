@@ -134,67 +134,41 @@ camera, at a third above the unit's clock.
 
 ## Known issues
 
-- sys_clk misses 125 MHz in the whole design, 114.96 and 110.86 MHz on
-  seeds 1 and 2 at 5f0118e. The worst path on both runs from capture's
-  writer camera register through the slot manager's start test, the
-  channel's head-valid multiplexer and the burst request logic into the
-  writer's state enable, ten LUT levels with 6.5 to 6.8 ns of routing.
-  Capture misses its out-of-context target too, and its logic lies between
-  the four camera quarters, where router2 also left its last overused wires.
-  The writer's choice needs a pipeline stage, which changes its cycle
-  behaviour (`runs/pnr-r9-full.md`).
-- pix_clk misses 100 MHz on seed 2 of 5f0118e at 92.46 MHz, on the path from
-  the run FIFO's free count through its write accept and segmentation's
-  record checks into the queue pop and the line queue counts, 9.0 ns of its
-  10.82 ns in routing. Seed 1 meets it at 105.78 MHz; in the CI run of
-  0e0fb21, the same RTL with another build identifier, seed 1 reached 99.19
-  MHz and sys_clk 114.82 MHz.
-- cam_clk met on every seed of 5f0118e, but a pass-flag loop of camera 3's
-  link missed it on two earlier runs (135.24 and 136.59 MHz) when the pass
-  map drew the flag across the device. The map now takes a kept copy of the
-  flags; two seeds are all that show it.
-- `make flash-image` of the whole design does not give a valid factory
-  image. The LPF sets `SYSCONFIG COMPRESS_CONFIG=ON`, so ecppack compresses
-  every image whatever its options, and `scripts/check_flash_image.py`
-  rejects it. Uncompressed, the image is 2,377,417 bytes (the initial
-  contents of 194 block RAMs come on top of the 1,927,725 bytes the layout was
-  sized for), which does not fit the 2 MiB upgrade slot of `doc/flash.rst`.
 - Synthesis merges equal flip-flops unless every one of them is kept, so a
   registered copy whose original is not kept disappears without a message.
   The first copy of block 6's access camera was lost this way. Copies are
   therefore checked in the packed netlist (`runs/ooc-capture.md`).
-- The design exceeds the requirement's LUT estimate by 16% (60,078
-  LUT-equivalents against 51,800) and its block RAM estimate by 76% (194
-  against 110), with the causes by unit in `runs/unit-table.md`.
+- The design exceeds the requirement's LUT estimate by 21% (62,545
+  LUT-equivalents against 51,800 at 7f419cf) and its block RAM estimate by
+  69% (186 against 110), with the causes by unit in `runs/unit-table.md`
+  (835f979, before the matcher tables moved to LUT RAM).
 - The floorplan fixes only the block RAM and multiplier sites
   (`doc/floorplan.rst`). Rectangular regions from `flow/floorplan.py` are not
   used: with them the static placer did not leave its final strict
   legalisation in 10 to 12 minutes, and the heap placer could not place a
-  cell (`runs/pnr-r6-globals.md`). Capture, Ethernet and flash RAMs have no
-  fixed sites.
+  cell (`runs/pnr-r6-globals.md`). Of the shared units only the capture
+  write FIFOs have fixed sites.
 - The full runs before `pnr_h1` had pix_clk and obj_clk on
   general routing, because nextpnr-ecp5 gave two of its eight fabric globals
   to PLL outputs that only reach I/O cells. RGMII TXC and the SDRAM clock now
   come from `sys_clk` through ODDRX1F and DELAYG, and the timing summary fails
-  a run in which a promoted clock has no global.
+  a run in which a clock is derived through logic.
 - Every unit except the camera links and the encoder now takes its reset
   from a flop of its own (`rmc_top`), which split `pix_rst` (about 5,000 loads
   on general routing) into one net per unit. The camera links and the encoder
   stay on the supervisor's `pix_clk` reset, because with the links behind a
   copy `dr1_replug` and `dr3_reset_access` lost a different line at relock.
-- Each labeler registers its clear from the first stage of its abort
-  synchronizer through one LUT (`doc/resets.rst`), which takes that LUT and
-  its routing off the time the first stage has to settle. No routed figure
-  bounds that path yet.
 - The carry map of `flow/carry_map.v` and the open chain inputs of
   `flow/trim_carry.py` rest on the CCU2C behaviour as the Yosys model gives
   it and as nextpnr's own feed-in cells assume it (propagate 0 blocks the
   carry from the slice before, and an unconnected LUT input reads 1). The SAT
   proof of `tests/test_carry_map.py` uses the Yosys model; nothing has been
   tried on a board.
-- CI takes about 50 minutes on a clean clone (0e0fb21), against the twenty
-  minutes aimed at, because synthesis and place and route of the whole design
-  alone take about 45 minutes; the rest of the tests run beside them.
+- CI takes longer than the twenty minutes aimed at, because synthesis (about
+  9 minutes) and place and route of the whole design come one after the
+  other. CI now places with the static placer, which took two thirds of the
+  heap placer's time (`runs/ci-time.md`); the CI run of the landed commit
+  gives the figure.
 - `pytest -n N tests/test_top.py` without `--dist loadgroup` runs the session
   fixture in every worker, which builds the testbench and runs every case into
   the same folders at once, and cases then fail with empty outputs. `make ci`
@@ -203,13 +177,6 @@ camera, at a third above the unit's clock.
 - The camera links keep their pass maps in shift registers again, 1,024
   flip-flops a camera more than the LUT RAM version, for about 300 fewer
   LUT-equivalents a camera (`runs/ooc-camera_link.md`).
-- `r2_3_loss_flag` unplugs camera 3 so close to the close of its repeat 1 that
-  the order of that result and the loss in `sys_clk` is decided by tens of
-  nanoseconds. As the design stands the loss wins, and the held copy carries
-  repeat 0 where the model expects repeat 1. One more `sys_clk` cycle per
-  register datagram flipped the outcome once. The case runs in CI as an
-  unsettled case, reported either way; the rule for a result in flight at a
-  loss is not yet in the specification.
 - Capture admits window lines up to 360 pixels, so a wider window is written
   with every line dropped and flagged incomplete, and from 337 pixels up lines
   can be dropped at the full line rate. The limit came from the pixel queue
@@ -227,9 +194,6 @@ camera, at a third above the unit's clock.
   errors in the RTL. One writer serves the four cameras, so the lines of a
   window without a slot are discarded by it word by word, one word a cycle,
   while the other cameras' lines wait.
-- The Murphi model of the capture slots was not updated for the slot manager as
-  built (one slot event applied at a time, window starts and ends ahead of
-  releases and takes, the 100 to 125 ms read time-out) and was not run again.
 - After a `sys_clk` reset alone no result is sent until the host writes block
   0 again, because the result destination and enables return to their reset
   values (`doc/design_review.rst`, V-2). The reset also pulses the PHY reset
@@ -249,12 +213,18 @@ camera, at a third above the unit's clock.
   comes back unreset may pass lines with the training of the lost connection
   (`doc/design_review.rst`, V-1).
 - The 280 MHz capture in IDDRX2F and DELAYF is not in nextpnr's timing report.
-  The DELAYF and DELAYG tap step (25 ps) is assumed, and the DELAYG insertion
-  delay, which adds to the SDRAM clock phase and to TXC, is not known.
-- The SDRAM timing budget rests on assumed part, pad and board figures and
-  leaves 0.4 ns of read setup and hold at d = 5.1 ns. nextpnr does not time
-  the pads. The read return of `sdram_ctrl` counts on the IDDRX1F presenting a
-  word one cycle after it samples it, as the behavioural model does.
+  It is budgeted by hand (`doc/budgets.rst`, Interface timing) with the
+  DELAYF tap step (25 ps) and the camera and cable figures assumed.
+- The interface budgets rest on assumed part, board and PHY figures and on
+  the Trellis speed-8 delays, and nextpnr does not time the pads. The SDRAM
+  read keeps 0.99 ns less the DELAYG insertion delay, which is not known, and
+  RGMII transmit 0.65 ns less the TXC DELAYG insertion; the PHY must have its
+  transmit delay off and its receive delay on. The RGMII receive margin rests
+  on the DELAYG in `SCLK_CENTERED` mode matching the clock network, which the
+  database does not give. The encoder divider must stay at or below 83 counts
+  a line at 15 m/s, and nothing checks a written value against it. The read
+  return of `sdram_ctrl` counts on the IDDRX1F presenting a word one cycle
+  after it samples it, as the behavioural model does.
 - The testbench models have limits: the SDRAM model cannot see the row of a
   READ or WRITE at the pins and checks neither tRRD nor the longest row-open
   time, read data return after one assumed board delay (3.2 ns), the
@@ -270,19 +240,76 @@ camera, at a third above the unit's clock.
   the fanouts merge answers with an OR. The testbench checks this on every
   `pix_clk` and `obj_clk` register port; it found the labeler holding its last
   answer, which was fixed.
-- In the capture rate run every write FIFO reached its full 2,048 bytes
-  without dropping a line, so the margin of the 2 KB FIFO at the full line
-  rate is nil, and the readout, paced by one 16-chunk request at a time,
-  reached 101.1 MB/s against 110 MB/s (`runs/capture-rate.md`).
-- The matcher (2,066 LUT-equivalents per camera in the synthesis of the unit
+- The matcher (2,435 LUT-equivalents per camera in the synthesis of the unit
   alone, against 1,800), the labeler and the camera link remain over their
-  shares after their reductions, with the causes in `runs/unit-table.md` and
-  `runs/ooc-matcher.md`. The matcher uses 5 block RAMs per camera, 2 more
-  than the requirement's estimate. The Ethernet subsystem with the register
-  bus and results stays between 3,700 and 4,000 LUT-equivalents against 2,600
-  (`runs/ooc-eth_subsystem.md`), and its out-of-context rgmii_rxc misses
-  167 MHz on both seeds inside the receive fifo.
-- The labeler bench cannot see the line store's repeated-label flag: forced to
-  zero, it only makes the joiner issue one more join of a run to a component
-  that the run has already joined, and every case still passes. No bench case
-  walks a find from places 1 or 4 of the find queue (`runs/ooc-labeler.md`).
+  shares, with the causes in `runs/unit-table.md` and `runs/ooc-matcher.md`.
+  The matcher keeps its job table and result buffer in LUT RAM to leave block
+  RAM room for the spot-colour plane, which costs 369 LUT-equivalents and 144
+  flip-flops a camera where the plan priced 140. The Ethernet subsystem with
+  the register bus and results is at 4,029 LUT-equivalents against 2,600
+  (`runs/ooc-eth_subsystem.md`, ea2edd0).
+- nextpnr-ecp5 0.11.1 checks hold only within one clock net and, with the
+  wrong sign, between clocks derived through logic; pairs of PLL outputs and
+  pin paths are never checked (`runs/hold-check.md`). Release runs accept
+  them with `--hold-unchecked-crossings` and `--hold-unchecked-pins`, the
+  crossings being bounded by `scripts/check_cdc.py` and the pins by the
+  interface budgets. A hold violation within one clock has never been seen to
+  fail, because no small design was found that makes one.
+- The deepest write FIFO level in the capture rate run is 1,544 to 1,552
+  bytes, about twice the two lines that `doc/budgets.rst` derives as the
+  longest wait of a camera; no line was dropped, but the cause is not found
+  and the margin is less than one more line and the reserve. The readout of
+  111.3 and 111.5 MB/s relies on the host asking for the next chunks within
+  0.5 us, because a request that arrives while another is served is dropped.
+- `cap_read_timeout` ran to its end on the RTL of 62b4139 and disagreed with
+  the model: the model returned the slot to ready 69 ms after the request,
+  before the 100 ms that the specification gives. The model now lets the
+  time-out fall anywhere from 100 to 125 ms and the case reads after 130 ms;
+  the run of the new case on the RTL is recorded in `runs/long-cases.md`.
+- Synthesis took the constant z driver of the flash MISO pin as an output of x,
+  so the netlist of 62b4139 read nothing from the flash and `flash_upgrade`
+  failed in the netlist smoke test. The pin is now left undriven, which makes
+  it an input (`runs/netlist-smoke.md`).
+- The netlist smoke test compares the pins and what the SDRAM, flash and PHY
+  models see, with block RAM and multiplier models of the project's own,
+  checked against RTL on a small design only; it simulates no timing and
+  takes about 15 minutes, so it runs in `make smoke`, outside CI.
+- The four-state run covers power-up only. Register-bus domain resets, PLL
+  unlock and relock are not in it, and the SDRAM initialization and the first
+  MDIO frame fall after its 25 us.
+- The full-rate run covers three 6,300-line repeats (77 minutes); each further
+  repeat adds about 25 minutes. It ran on the RTL of 62b4139, before the
+  write FIFO's level register was fixed, and only 2 of the 8 windows read
+  back were read while all four cameras wrote.
+- Line coverage counts only lines that carry a Verilator point, and a line
+  with any arm never taken as missed; 51 of the 282 missed lines are constant
+  functions run only at elaboration. No unit bench coverage is merged, and
+  the figure is that of the RTL of 62b4139.
+- Every reset copy in `rmc_top` starts asserted through its flop's set value,
+  so that no unit leaves reset before the supervisor asserts it; simulation
+  and a synthesis of `reset_copy` alone show this. The `programn` pipe relies
+  on its set value for a high level at wake-up in the same way.
+- The first held datagram of a lost camera waits 8,192 `sys_clk` cycles
+  (65.5 us) after the loss is seen, so that every result of a line passed
+  before the loss is committed ahead of it (Loss order in the specification).
+  The wait rests on the latency budget of 26 us from a line's trigger to its
+  result in the payload store, which no simulation bounds. The line in flight
+  at the loss has no defined outcome, and the model refuses a case whose
+  repeat closes on it.
+- Segmentation's room tests do not count places read in the last cycle and
+  rely on the run FIFO's free count falling only by a write, which is checked
+  in simulation only. At a read-side flush up to two records chosen before the
+  hold are lost without being counted; the labeler discards records up to the
+  next start of line, so no object is affected.
+- The labeler's repeated-label flag shows at its ports only as rate. The bench
+  case `same_label_pairs` checks it with a 360-cycle line budget, set between
+  the 334 cycles measured with the flag and 397 without it at 0e2a66f.
+- Flash images are uncompressed and configure at ecppack's default master
+  clock (2.4 MHz), about 7.9 s at power-up; no faster clock is set because the
+  flash and board are assumed.
+- The spot-colour plane is priced by synthesis of the per-plane parts, 198 of
+  208 block RAMs in all; no five-plane build has been made, and the hue
+  window is an estimate.
+- Release 1.0 has not been made: `make -k release` was not run from a clean
+  clone, and its runs were made one by one on the commits that the status
+  table names.
