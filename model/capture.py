@@ -32,13 +32,16 @@ CHUNKS_SENT = 0x021
 
 RESET_SETTINGS = {ENABLE: 0, FIRST_PIXEL: 0, WIDTH: 128, LINES: 2048, PERIOD: 1000}
 
-# a slot that is being read goes back to ready after this long without a chunk request
+# A slot that is being read goes back to ready between these two times after its last chunk
+# request. The point in between depends on the phase of the 25 ms tick, which the model does
+# not know, so the slot is taken as being read up to the first and as ready from the second.
 READ_TIMEOUT = 0.100
+READ_TIMEOUT_LATEST = 0.125
 
 # A line reaches the capture unit about one line period after its trigger and is in SDRAM a
 # few microseconds later. Host operations land within a few microseconds of their model
-# time, so an operation closer than GUARD to a window start or end of its camera, or to a
-# read timeout, has no outcome that the model can tell and is refused.
+# time, so an operation closer than GUARD to a window start or end of its camera, or to
+# either end of a read time-out, has no outcome that the model can tell and is refused.
 LINE_DELAY = 15e-6
 GUARD = 20e-6
 
@@ -94,15 +97,23 @@ class CameraCapture:
         self.first_line = None
         self.lines = []
 
+    def timing_out(self, now):
+        """Slots being read that may or may not have timed out at now."""
+        if now is None:
+            return []
+        return [index for index, entry in enumerate(self.slots) if entry.state == READING
+                and entry.last_request + READ_TIMEOUT - GUARD <= now
+                < entry.last_request + READ_TIMEOUT_LATEST + GUARD]
+
     # window rule
 
-    def line(self, y, rgb):
+    def line(self, y, rgb, now=None):
         """One line delivered by the camera's link unit. Returns the window event, if any."""
         event = None
         if self.open is None and self.settings[ENABLE] & 1:
             period = self.settings[PERIOD]
             if self.first_line is None or (y - self.first_line) & 0xFFFF >= period:
-                event = self._start(y)
+                event = self._start(y, now)
         if self.open is not None:
             window = self.open
             window["lines"].append(rgb)
@@ -111,12 +122,12 @@ class CameraCapture:
                 event = (event or "") + "end"
         return event
 
-    def _start(self, y):
+    def _start(self, y, now=None):
+        slot = self._choose_slot(now)
         number = self.windows
         self.windows = (self.windows + 1) & 0xFFFF
         self.order += 1
         self.first_line = y
-        slot = self._choose_slot()
         if slot is None:
             self.skipped = (self.skipped + 1) & 0xFFFFFFFF
             return "skip"
@@ -132,16 +143,23 @@ class CameraCapture:
                      "x0": self.settings[FIRST_PIXEL], "width": self.settings[WIDTH]}
         return "start"
 
-    def _choose_slot(self):
+    def _choose_slot(self, now=None):
         for index, entry in enumerate(self.slots):
             if entry.state == FREE:
                 return index
         ready = [index for index, entry in enumerate(self.slots) if entry.state == READY]
-        if not ready:
-            return None
 
         # oldest by start order, which the 16-bit window number alone cannot tell after a wrap
-        return min(ready, key=lambda index: self.slots[index].order)
+        def oldest(indices):
+            return min(indices, key=lambda index: self.slots[index].order) if indices else None
+
+        # the start takes another slot if a slot that is timing out has not timed out yet
+        doubtful = self.timing_out(now)
+        if doubtful and oldest(ready + doubtful) in doubtful:
+            raise CaptureError(f"window start of camera {self.camera} at {now * 1e6:.1f} us "
+                               f"meets the read time-out of slot {oldest(doubtful)}, which may "
+                               f"or may not have passed, so the slot it takes is not known")
+        return oldest(ready)
 
     def _end(self, window):
         entry = self.slots[window["slot"]]
@@ -197,6 +215,7 @@ class Capture:
         self.cameras = [CameraCapture(camera) for camera in range(CAMERAS)]
         self.pending = []
         self.events = []
+        self.timeouts = []
         self.operations = []
         self.serving_until = None
         self.chunks_sent = 0
@@ -215,7 +234,7 @@ class Capture:
                 break
             taken += 1
             self._timeouts(when)
-            event = self.cameras[camera].line(y, rgb)
+            event = self.cameras[camera].line(y, rgb, when)
             if event:
                 self.events.append((when, camera, event))
         del self.pending[:taken]
@@ -224,23 +243,37 @@ class Capture:
     def _timeouts(self, now):
         for capture in self.cameras:
             for slot, entry in enumerate(capture.slots):
-                if entry.state == READING and now - entry.last_request >= READ_TIMEOUT:
+                if entry.state == READING and now - entry.last_request >= READ_TIMEOUT_LATEST:
                     entry.state = READY
-                    self.events.append((entry.last_request + READ_TIMEOUT, capture.camera,
-                                        f"read timeout of slot {slot}"))
+                    self.timeouts.append((entry.last_request + READ_TIMEOUT,
+                                          entry.last_request + READ_TIMEOUT_LATEST,
+                                          capture.camera, slot))
 
     def operation(self, camera, now, what):
         """Note a host operation on a camera (None for every camera) for the guard check."""
         self.operations.append((now, camera, what))
 
     def check_guard(self):
-        """Operations that land too close to a capture event of their camera."""
+        """Operations that land too close to a capture event of their camera, or while a
+        slot of their camera may or may not have timed out."""
+        timeouts = self.timeouts + [
+            (entry.last_request + READ_TIMEOUT, entry.last_request + READ_TIMEOUT_LATEST,
+             capture.camera, slot)
+            for capture in self.cameras for slot, entry in enumerate(capture.slots)
+            if entry.state == READING]
         for now, camera, what in self.operations:
             for when, other, event in self.events:
                 if (camera is None or camera == other) and abs(now - when) < GUARD:
                     raise CaptureError(f"{what} at {now * 1e6:.1f} us is within {GUARD * 1e6:g} "
                                        f"us of the window {event} of camera {other} at "
                                        f"{when * 1e6:.1f} us, so its outcome is not known")
+            for earliest, latest, other, slot in timeouts:
+                if (camera is None or camera == other) \
+                        and earliest - GUARD <= now < latest + GUARD:
+                    raise CaptureError(f"{what} at {now * 1e6:.1f} us lands between "
+                                       f"{earliest * 1e6:.1f} and {latest * 1e6:.1f} us, while "
+                                       f"slot {slot} of camera {other} may or may not have timed "
+                                       f"out, so its outcome is not known")
 
     def reset(self):
         """sys_clk reset alone: every slot free, every window abandoned, settings at reset.

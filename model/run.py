@@ -895,8 +895,8 @@ def run_case(case, outdir: Path):
                                                         results)
     rx_frames += during_rx
     tx_frames += during_tx
-    registers.capture.advance(end_time)
     try:
+        registers.capture.advance(end_time)
         registers.capture.check_guard()
     except capture.CaptureError as error:
         raise CaseError(str(error)) from error

@@ -170,16 +170,79 @@ def test_chunk_datagram_bytes():
         assert eth.parse_chunk_request(bad) is None
 
 
-def test_read_times_out_after_100_ms():
+def read_slot_zero(lines=1, period=1):
+    """Slot 0 of camera 0 taken by a one-chunk request at 1 ms."""
     unit = capture.Capture()
-    unit.cameras[0].settings.update({capture.ENABLE: 1, capture.LINES: 1, capture.PERIOD: 1})
+    unit.cameras[0].settings.update({capture.ENABLE: 1, capture.LINES: lines,
+                                     capture.PERIOD: period})
     unit.add_line(0, 0.0, 0, line(0))
     unit.advance(1e-3)
     unit.chunk_request((0, 0, 0, 0, 1), 1e-3)
+    return unit
+
+
+def test_read_times_out_between_100_and_125_ms():
+    unit = read_slot_zero()
     unit.advance(0.1009)
     assert unit.cameras[0].slots[0].state == capture.READING
     unit.advance(0.1011)
+    assert unit.cameras[0].slots[0].state == capture.READING
+    unit.advance(0.1259)
+    assert unit.cameras[0].slots[0].state == capture.READING
+    unit.advance(0.1261)
     assert unit.cameras[0].slots[0].state == capture.READY
+
+
+def test_operation_while_a_read_may_have_timed_out_is_refused():
+    # the request at 1 ms, the window from 101 to 126 ms with 20 us either side
+    for when, refused in ((0.1009, False), (0.1010, True), (0.1100, True), (0.1260, True),
+                          (0.1261, False)):
+        unit = read_slot_zero()
+        unit.advance(when)
+        unit.operation(0, when, "status read")
+        if refused:
+            with pytest.raises(capture.CaptureError, match="may or may not have timed out"):
+                unit.check_guard()
+        else:
+            unit.check_guard()
+
+    # another camera is not affected
+    unit = read_slot_zero()
+    unit.advance(0.110)
+    unit.operation(1, 0.110, "status read")
+    unit.check_guard()
+
+
+def fill_and_start(when):
+    """Camera 0 with slot 0 taken at 1 ms, slots 1 to 7 ready, and a line at when."""
+    unit = read_slot_zero()
+    for y in range(1, 8):
+        unit.add_line(0, 0.002 + y * 1e-3, y, line(y))
+    unit.advance(0.02)
+    unit.add_line(0, when, 8, line(8))
+    unit.advance(when + 1e-3)
+    return unit.cameras[0]
+
+
+def test_window_start_waits_for_the_latest_time_out_to_reuse_the_slot():
+    # before the earliest time-out the oldest ready slot is taken
+    camera = fill_and_start(0.0900)
+    assert camera.slots[0].state == capture.READING and camera.slots[1].window == 8
+
+    # after the latest one the slot being read is the oldest ready and is reused
+    camera = fill_and_start(0.1300)
+    assert camera.slots[0].window == 8 and camera.slots[1].window == 1
+
+    # in between, the slot that the start takes is not known
+    with pytest.raises(capture.CaptureError, match="read time-out of slot 0"):
+        fill_and_start(0.1100)
+
+
+def test_window_start_with_a_free_slot_does_not_depend_on_the_time_out():
+    unit = read_slot_zero()
+    unit.add_line(0, 0.110, 1, line(1))
+    unit.advance(0.112)
+    assert unit.cameras[0].slots[1].window == 1
 
 
 # block 6 registers
@@ -374,6 +437,43 @@ def test_case_runs_on_the_model_alone(name, tmp_path):
                           cwd=ROOT, capture_output=True, text=True, timeout=600)
     assert done.returncode == 0, done.stderr
     assert EVIDENCE[name](tmp_path), f"the model output of {name} does not show its purpose"
+
+
+def test_read_timeout_case_shows_the_slot_read_then_reused(tmp_path):
+    from model import run
+
+    case = json.loads((ROOT / "tests" / "cases" / "cap_read_timeout.json").read_text())
+    run.run_case(case, tmp_path)
+    responses = {}
+    gone = []
+    for row in (tmp_path / "expect_tx.txt").read_text().split():
+        payload = bytes.fromhex(row)[42:]
+        if payload[:4] == b"\x52\x4d\x01\x82":
+            pairs = [struct.unpack(">II", payload[k:k + 8]) for k in range(12, len(payload) - 11, 8)]
+            values = dict(pairs)
+            slot_zero = BLOCK6 | 2 << 16 | capture.SLOT_STATUS
+            if slot_zero in values:
+                responses[int.from_bytes(payload[8:12], "big")] = values[slot_zero]
+        elif payload[:4] == b"\x52\x4d\x01\x83" and payload[10] == capture.STATUS_GONE:
+            gone.append(payload[4:10])
+
+    # being read with window 0 at 95 ms, then ready with window 8 after the time-out
+    statuses = [responses[sequence] for sequence in sorted(responses)][-3:]
+    assert statuses == [capture.READING << 16 | 0, capture.READY << 16 | 8,
+                        capture.READY << 16 | 8]
+    assert gone == [bytes([2, 0, 0, 0, 0, 1])]
+
+
+def test_read_timeout_case_is_refused_with_its_old_timing(tmp_path):
+    from model import run
+
+    # the request 101 ms before the status read, inside the 100 to 125 ms window
+    case = json.loads((ROOT / "tests" / "cases" / "cap_read_timeout.json").read_text())
+    case["capture"]["2"]["period"] = 8
+    case["bus_during"][0]["trigger"] = 62
+    case["bus_during"][2]["trigger"] = 264
+    with pytest.raises(run.CaseError, match="time-out"):
+        run.run_case(case, tmp_path)
 
 
 def test_case_is_refused_when_an_operation_meets_a_window_end(tmp_path):
