@@ -134,9 +134,16 @@ module capture_channel (
                       && !reset_due_next;
 
 `ifndef SYNTHESIS
-  always @(posedge clk)
-    if (!rst && used_plus !== records_used + 10'd1)
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    if (reset_seen && !rst && used_plus !== records_used + 10'd1)
       $error("capture_channel: used_plus %0d is not records_used %0d + 1", used_plus, records_used);
+  end
 `endif
 
   // a pixel side reset stops the reads until the writer has ended the
