@@ -243,9 +243,18 @@ of their triggers, and applies the window rule of the specification. A line is
 taken to reach the capture unit 15 us after its trigger. The RTL decides a
 window start at the line's first pixel and a window end once the last line is
 in SDRAM, so the model refuses a case in which a block 6 access, a chunk
-request, a sys_clk reset or a read time-out lands within 20 us of a window
-start or end of the same camera. The outcome would depend on timing that the
-model does not follow. The lines dropped at the write FIFO (0x006) are expected
+request or a sys_clk reset lands within 20 us of a window start or end of the
+same camera. The outcome would depend on timing that the model does not follow.
+
+A slot being read returns to ready at a point from 100 to 125 ms after the last
+chunk request taken on it, set by the phase of the slot manager's 25 ms tick,
+which the model does not follow. The model keeps the slot being read until the
+125 ms have passed and ready after that. It refuses a block 6 access or chunk
+request of that camera from 20 us before the 100 ms to 20 us after the 125 ms,
+and a window start in that time that would take the slot had it timed out,
+which is when no slot is free and the slot holds the oldest window of those
+ready or timing out. A start that finds a free slot does not depend on the
+time-out and is modeled. The lines dropped at the write FIFO (0x006) are expected
 to be zero. The deepest FIFO level (0x007) is not predicted, so its reads are
 listed as `unchecked SESSION SEQUENCE OPERATION` in `expect_skip.txt` and
 compared without their data.
@@ -260,8 +269,8 @@ follows:
 - A release and a read time-out change only the state of a slot. Its window
   number, first line and size read as before.
 - A gone chunk has the flags byte zero.
-- The 100 ms of a read time-out count from the last chunk request answered
-  from that slot, whatever other slots are asked for.
+- The read time-out counts from the last chunk request answered from that
+  slot, whatever other slots are asked for.
 - Writes of the capture settings outside the listed ranges (an odd `x0`, a
   width that is not a multiple of 4 or outside 4 to 1,024, lines outside 1 to
   8,192, a period of zero) are refused like the two limits that the
