@@ -40,17 +40,55 @@ The simulation ended without an error in 77 minutes. Every unit boundary of
 the four cameras (277 lines each) and every result frame equalled the model,
 but the slot that the case reads behaves differently. Camera 2 writes 4-line
 windows every 8 lines, and the host asks for one chunk of window 0 in slot 0
-at line 62.
+at line 62 (model time 31.23 ms). The register responses carry sequence numbers
+5, 6 and 7 for the status reads at lines 200, 264 and 276, and unit 6 of the
+comparison is the read at line 264.
 
 | Line | Access | Model | RTL |
 |---|---|---|---|
-| 200 | capture status of camera 2 | slot 0 ready (state 2), window 0 | slot 0 being read (state 3), window 0 |
-| 264 | capture status of camera 2 | slot 0 ready with window 0x21, the slot reused | slot 0 still being read with window 0, the new windows in other slots |
+| 200 | capture status of camera 2 | slot 0 being read (0x00030000), window 0 | the same |
+| 264 | capture status of camera 2 | slot 0 ready (0x00020000), window 0 | slot 0 being read (0x00030000), window 0 |
 | 275 | chunk 1 of window 0, slot 0 | answered gone (status 1) | answered with the data of window 0 (status 0) |
+| 276 | capture status of camera 2 | slot 0 ready with window 0x21, the slot reused | slot 0 still being read with window 0, the new windows in other slots |
 
-The RTL kept the slot in the being-read state for at least 101 ms after the
-request (line 264), where the model had already returned it to ready by line
-200, 69 ms after the request. The read time-out of the RTL and of the model
-therefore disagree, and the case fails. The cause was not looked for further:
-the specification's 100 to 125 ms window, the model's start of the time-out
-and the state after a one-chunk read are the places to compare.
+The model returned the slot to ready exactly 100 ms after the request (131.23
+ms, line 262), while the RTL still held it 107.0 ms after the request (line
+276). The cause is taken up in the next section.
+
+## cap_read_timeout with the time-out window
+
+The model and the RTL count the time-out from the same point, the last chunk
+request taken on the slot, and on the same time base (trigger times from the
+encoder start, the host frames placed 0.45 line after their trigger). The
+capture slot manager stamps a slot with its 25 ms tick number at the take
+(`TICK_CYCLES` 3,125,000 at 125 MHz) and its sweep after each tick returns the
+slot to ready when five ticks have passed (`TIMEOUT_TICKS`). That is more than
+100 ms and at most 125 ms after the take, plus a sweep of a few hundred
+nanoseconds, depending on the phase of the tick, which is what the
+specification asks for. The model instead fixed the time-out at exactly 100 ms
+and refused only accesses within 20 us of it. The old case placed its status
+reads and its second chunk request 101.0 to 107.0 ms after the request, inside the
+window where either state is correct, so the RTL of 62b4139 was not wrong and
+the model's prediction was not one that the specification allows.
+
+The model now keeps a slot being read until 125 ms after the last take and
+returns it to ready then. It refuses a block 6 access or chunk request of the
+camera from 20 us before the 100 ms to 20 us after the 125 ms, and a window
+start in that time that would take the slot had it timed out (no free slot and
+the slot holding the oldest window of those ready or timing out). The old
+timing of the case is now refused (`tests/test_model_capture.py`,
+`test_read_timeout_case_is_refused_with_its_old_timing`). The model outputs of
+the other capture cases and of the two rate cases are unchanged.
+
+The case was retimed so that it tests what it describes. Camera 2 writes 4-line
+windows every 33 lines, so windows 1 to 7 go to free slots while slot 0 is
+read, and window 8, the first that needs a used slot, starts at line 267
+(133.5 ms), after the latest time-out.
+
+| Trigger | Access | Model time | Since the request | Expected |
+|---|---|---|---|---|
+| 10 | chunk 0 of window 0, slot 0 | 5.23 ms | | data |
+| 200 | capture status of camera 2 | 100.2 ms | 95.0 ms | slot 0 being read, window 0 (0x00030000) |
+| 272 | capture status of camera 2 | 136.2 ms | 131.0 ms | slot 0 ready with window 8 (0x00020008) |
+| 274 | chunk 1 of window 0, slot 0 | 137.2 ms | 132.0 ms | gone (status 1) |
+| 276 | capture status of camera 2 | 138.2 ms | 133.0 ms | slot 0 ready with window 8 |
