@@ -91,7 +91,7 @@ camera, at a third above the unit's clock.
 | Item | Target | State | Source |
 |---|---|---|---|
 | Whole chain against the bit-exact model, four cameras at full width, with capture readout, flash access and MDIO | bit for bit at every unit boundary, byte for byte on the wire | met on the 41 short top-level cases, `r2_3_loss_flag` and `r2_3_loss_before_close` as plain cases under the loss-order rule | `pytest -n 6 --dist loadgroup tests` without the build at commit 1a28574 (see the CI row for the run of the landed commit) |
-| Long top-level cases | as above | `mdio_phy` met again at 3425fe8 (1,243.76 s) and db682bb (1,176.53 s) after the reset copies start asserted, having failed since the copies were added; `dr8_origin_step` and `r2_1_stripe_truncation` met at 62b4139 under coverage; `cap_read_timeout` ran to its end on the RTL of 62b4139 (140 ms in 77 minutes) and disagreed with the model on the slot's read time-out (known issues) | `runs/long-cases.md`, `runs/coverage.md`; `make long` |
+| Long top-level cases | as above | `mdio_phy` met again at 3425fe8 (1,243.76 s) and db682bb (1,176.53 s) after the reset copies start asserted, having failed since the copies were added; `dr8_origin_step` and `r2_1_stripe_truncation` met at 62b4139 under coverage; `cap_read_timeout` ran to its end on the RTL of 62b4139 (140 ms in 77 minutes) and disagreed with a model whose time-out was fixed at 100 ms, since corrected with the case retimed (known issues) | `runs/long-cases.md`, `runs/coverage.md`; `make long` |
 | Centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
 | Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there, with the slot model following the slot manager as built; its first run found a status read that showed a reused slot ready with the new window, fixed in the RTL | `runs/murphi.md`, `make model` after 9382704 (8 passed, 0 failed) |
 | Pin plan, every port with its pin, bank and I/O standard | checked against the iodb | met, and written out as `doc/pins.rst` | `tests/test_pins.py`, `tests/test_pin_doc.py` |
@@ -262,10 +262,11 @@ camera, at a third above the unit's clock.
   111.3 and 111.5 MB/s relies on the host asking for the next chunks within
   0.5 us, because a request that arrives while another is served is dropped.
 - `cap_read_timeout` ran to its end on the RTL of 62b4139 and disagreed with
-  the model: the model returned the slot to ready 69 ms after the request,
-  before the 100 ms that the specification gives. The model now lets the
-  time-out fall anywhere from 100 to 125 ms and the case reads after 130 ms;
-  the run of the new case on the RTL is recorded in `runs/long-cases.md`.
+  the model, which fixed the read time-out at exactly 100 ms where the
+  specification and the RTL allow 100 to 125 ms; its reads fell inside that
+  window. The model now keeps the slot being read until 125 ms and refuses an
+  access between, and the case was retimed to read after 130 ms
+  (`runs/long-cases.md`).
 - Synthesis took the constant z driver of the flash MISO pin as an output of x,
   so the netlist of 62b4139 read nothing from the flash and `flash_upgrade`
   failed in the netlist smoke test. The pin is now left undriven, which makes
