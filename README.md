@@ -125,7 +125,7 @@ camera, at a third above the unit's clock.
 | Flash image layout | as `doc/flash.rst`, room for the spot-colour build | met: both regions hold the image with all 208 block RAMs (2,409,869 bytes); `make flash-image` passed on seed 1 of 62b4139 (2,377,417 bytes) | `runs/flash-image.md`, `tests/test_flash_image.py` |
 | CI time | twenty minutes | not met: `.ci/run` on a clean clone with an empty HOME took 50 minutes 8 seconds at 0e0fb21 (279 passed, 0 failed, 4 skipped, `r2_3_loss_flag` an unexpected pass) and 46 minutes 51 seconds at 5f0118e with two other place and route runs on the machine (the same counts) | `.ci/run` at commits 0e0fb21 and 5f0118e |
 | Line coverage of the RTL by the top-level testbench | 90% | met, 94.14% (4,531 of 4,813 lines with points) over the 27 short cases, `cov_register_readback`, `dr8_origin_step` and `r2_1_stripe_truncation`; 92.00% over the short cases alone; nothing excluded | `runs/coverage.md`, runs at 62b4139 to 119314a (RTL of 62b4139); not run again on the later RTL |
-| Netlist smoke test | the synthesized netlist equal to the model at the pins | met on `netlist_smoke`, `cap_readback` and seven more cases, and a planted LUT caught; `flash_upgrade` failed because synthesis lost the flash MISO input, fixed in the RTL (known issues) | `runs/netlist-smoke.md`, netlist of 62b4139 |
+| Netlist smoke test | the synthesized netlist equal to the model at the pins | met on `netlist_smoke`, `cap_readback` and seven more cases at 62b4139, and a planted LUT caught; `flash_upgrade` failed there because synthesis lost the flash MISO input, and passed on the netlist of 7f419cf with the pin left undriven | `runs/netlist-smoke.md`, netlists of 62b4139 and 7f419cf |
 | Four-state run after power-up (Icarus) | no unknown control pin after its domain's reset | met, 22,743 samples to 25.38 us, none unknown; two registers left without reset fail it | `runs/fourstate.md`, commit 33aeb66; `tests/test_fourstate.py` in CI |
 | Full-length rate run | 150,000 lines/s on four cameras, no line lost, results within 1 ms | met over three 6,300-line repeats with capture written and read: none lost, 28 comparisons equal, 10.5 to 15.4 us, pixel path 76.8% busy; 1,030 lines/s: none lost, 912 to 914 us | `runs/rate-runs.md`, RTL of 62b4139, 4,642 s and 3,326 s |
 | External interface timing budgets | every interface, assumed figures marked | met on assumed figures: camera link 0.31 ns a side, RGMII transmit 0.65 ns less the TXC DELAYG insertion, RGMII receive 0.65 ns less the DELAYG match error, SDRAM read 0.99 ns less the DELAYG insertion, flash 12.0 ns less the USRMCLK delay, MDIO 15.8 ns; none measured | `doc/budgets.rst`, Interface timing |
@@ -267,10 +267,6 @@ camera, at a third above the unit's clock.
   window. The model now keeps the slot being read until 125 ms and refuses an
   access between, and the case was retimed to read after 130 ms
   (`runs/long-cases.md`).
-- Synthesis took the constant z driver of the flash MISO pin as an output of x,
-  so the netlist of 62b4139 read nothing from the flash and `flash_upgrade`
-  failed in the netlist smoke test. The pin is now left undriven, which makes
-  it an input (`runs/netlist-smoke.md`).
 - The netlist smoke test compares the pins and what the SDRAM, flash and PHY
   models see, with block RAM and multiplier models of the project's own,
   checked against RTL on a small design only; it simulates no timing and

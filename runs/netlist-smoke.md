@@ -138,6 +138,30 @@ Any case that reads it differs on a netlist for that reason alone. The RTL runs 
 of the RTL. The build alone is longer than the CI's aim, so the test runs from
 `make smoke` and not in CI.
 
+## The flash MISO fix on the netlist
+
+The RTL now leaves `flash_io[1]` without a driver, which makes its pad an
+input, and `model.run` takes the netlist's build identifier (`--build-id`,
+read from `build_id` beside the netlist). The netlist synthesized from
+7f419cf (run `r12`) was run with `scripts/netlist_smoke.py --case
+netlist_smoke --case flash_upgrade --case cap_readback` from commit 2df5890:
+
+```
+netlist-smoke: build 745 s
+netlist_smoke: 8 equal, 0 different or unreadable
+flash_upgrade: tb: report flash selects=221 read_id=1 read=2 write_enable=3 status=212 program=2 erase=1 ignored=0 unknown=0
+flash_upgrade: flash_pages: 2 lines equal
+flash_upgrade: tx register response: 14 frames equal
+flash_upgrade: 9 equal, 0 different or unreadable
+cap_readback: tx capture chunk: 17 frames equal
+cap_readback: 8 equal, 0 different or unreadable
+netlist-smoke: the run with u_eth.u_rx.crc_next_LUT4_Z inverted fails the comparison, as it must
+netlist-smoke: PASS
+```
+
+`flash_upgrade` took 1,544 s of simulation on the netlist (9.2 us/s), with
+the build identifier of block 7 equal to the model's.
+
 ## What the run does not show
 
 The smoke case of `make smoke` writes no capture window, so there the SDRAM
