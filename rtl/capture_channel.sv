@@ -91,9 +91,10 @@ module capture_channel (
   cdc_sync u_pix_rst_sync (.clk(clk), .d(pix_rst), .q(pix_rst_sys));
   cdc_sync #(.WIDTH(10)) u_records_sync (.clk(clk), .d(records_gray), .q(records_sys_gray));
 
-  // record_ready is formed from the next values of the counts and of
+  // record_ready is formed from the next values of the used count and of
   // reset_due, so that the writer's choice starts from a register
   logic [9:0] seen_next;
+  logic [9:0] seen;
   logic [9:0] used_next;
   logic [9:0] used_plus;
   logic       reset_due_next;
@@ -122,9 +123,15 @@ module capture_channel (
   logic differs_done;
   logic differs_hold;
 
-  assign differs_clear = seen_next != '0;
-  assign differs_done  = seen_next != used_plus;
-  assign differs_hold  = seen_next != records_used;
+  // the committed count in binary is registered once more after the
+  // synchronizer, which keeps the Gray decode off record_ready; it only ever
+  // shows fewer records than were committed
+  always_ff @(posedge clk)
+    seen <= seen_next;
+
+  assign differs_clear = seen != '0;
+  assign differs_done  = seen != used_plus;
+  assign differs_hold  = seen != records_used;
 
   always_ff @(posedge clk)
     if (rst)

@@ -98,6 +98,7 @@ module link_deframer (
   logic        last_idle_b;
   logic [2:0]  idle_count;
   logic [10:0] idle_timer;
+  logic        idle_full;
 
   assign word_idle = word_idle_a || word_idle_b;
 
@@ -235,20 +236,32 @@ module link_deframer (
       crc_error_gray  <= (crc_error_count + 1'b1) ^ ((crc_error_count + 1'b1) >> 1);
     end
 
+    // idle_full is idle_timer == IDLE_LIMIT, registered from the next count,
+    // so that the timer's enable and the loss take a flop and not a compare
     if (rst || !aligned) begin
       idle_timer   <= '0;
+      idle_full    <= 1'b0;
       failed_lines <= '0;
       rx_loss      <= 1'b0;
     end else begin
-      if (word_idle)
+      if (word_idle) begin
         idle_timer <= '0;
-      else if (idle_timer != IDLE_LIMIT)
+        idle_full  <= 1'b0;
+      end else if (!idle_full) begin
         idle_timer <= idle_step(idle_timer);
+        idle_full  <= idle_step(idle_timer) == IDLE_LIMIT;
+      end
       if (verdict)
         failed_lines <= crc_good ? '0 : failed_lines + 1'b1;
-      if (idle_timer == IDLE_LIMIT || failed_lines == 4'd8)
+      if (idle_full || failed_lines == 4'd8)
         rx_loss <= 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!$isunknown(idle_timer) && idle_full !== (idle_timer == IDLE_LIMIT))
+      $error("link_deframer: idle_full %b out of step with the idle timer", idle_full);
+`endif
 
 endmodule
