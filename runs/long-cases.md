@@ -92,3 +92,29 @@ read, and window 8, the first that needs a used slot, starts at line 267
 | 272 | capture status of camera 2 | 136.2 ms | 131.0 ms | slot 0 ready with window 8 (0x00020008) |
 | 274 | chunk 1 of window 0, slot 0 | 137.2 ms | 132.0 ms | gone (status 1) |
 | 276 | capture status of camera 2 | 138.2 ms | 133.0 ms | slot 0 ready with window 8 |
+
+The retimed case was run to its end at commit ae2e7a3, whose RTL is that of
+329d0b9 (the RTL of 7f419cf with capture's `used_plus` check armed at the first
+reset), with the testbench built by pytest and a wall-clock limit of 7,200 s:
+
+```
+RMC_LONG=1 RMC_CASE_LIMIT_S=7200 RMC_JOBS=1 python -m pytest -q tests/test_top.py -k cap_read_timeout
+tb: done at 140341.210 us
+- Verilator: $finish at 140ms; walltime 4926.884 s; speed 28.503 us/s
+tx capture chunk: 2 frames equal
+tx register response: 8 frames equal
+28 equal, 0 different or unreadable
+1 passed, 45 deselected in 4970.28s (1:22:50)
+```
+
+| Run | Lines compared per camera | Register responses | Chunks | Result |
+|---|---|---|---|---|
+| 62b4139 RTL, old case and model | 277 | 7 of 8 equal | 1 of 2 equal | fails at lines 264, 275 and 276 |
+| 329d0b9 RTL, retimed case and model | 277 | 8 of 8 equal | 2 of 2 equal | passes |
+
+The slot was being read 95 ms after the request and ready with window 8 after
+the time-out, and the chunk of window 0 was answered gone. The first attempt of
+this run, with the testbench built from the RTL of 7f419cf, stopped at 300 ns on
+capture's `used_plus` check, which fired before the first reset. The exact point
+of the RTL's time-out within the 100 to 125 ms was not measured, because the
+case reads no status inside that window.
