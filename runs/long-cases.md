@@ -41,8 +41,9 @@ the four cameras (277 lines each) and every result frame equalled the model,
 but the slot that the case reads behaves differently. Camera 2 writes 4-line
 windows every 8 lines, and the host asks for one chunk of window 0 in slot 0
 at line 62 (model time 31.23 ms). The register responses carry sequence numbers
-5, 6 and 7 for the status reads at lines 200, 264 and 276, and unit 6 of the
-comparison is the read at line 264.
+5, 6 and 7 for the status reads at lines 200, 264 and 276. The comparison
+names the first differing unit of a frame kind only, unit 6 (the read at line
+264), and the read at line 276 differs as well.
 
 | Line | Access | Model | RTL |
 |---|---|---|---|
@@ -109,7 +110,7 @@ tx register response: 8 frames equal
 
 | Run | Lines compared per camera | Register responses | Chunks | Result |
 |---|---|---|---|---|
-| 62b4139 RTL, old case and model | 277 | 7 of 8 equal | 1 of 2 equal | fails at lines 264, 275 and 276 |
+| 62b4139 RTL, old case and model | 277 | 6 of 8 equal | 1 of 2 equal | fails at lines 264, 275 and 276 |
 | 329d0b9 RTL, retimed case and model | 277 | 8 of 8 equal | 2 of 2 equal | passes |
 
 The slot was being read 95 ms after the request and ready with window 8 after
