@@ -55,3 +55,23 @@ Not attempted: synthesizing the memories before the design is flattened,
 which would change the netlist that every other run uses, and a
 faster router, because router2 did not converge on this design
 (`runs/pnr-r8-full.md`).
+
+## Clean clone with the static placer
+
+`.ci/run` on a clean clone of f6a9e43 with an empty HOME, while the eight
+heap runs of `r12` and `r13` (three threads each) and other runs shared the
+machine (load average 13 to 22 on 15 cores):
+
+| Step | Time |
+|---|---|
+| setup, from the start of `.ci/run` to the start of synthesis | under 1 min |
+| synthesis | about 9 min (the build identifier was written 585 s after the start) |
+| place and route, static placer, four threads | 3,046 s (router1 1,961 s) |
+| packing | 10 s |
+| whole run | 61 min 56 s, `335 passed, 0 failed` (4 long cases skipped) |
+
+The routed image of that run reached sys_clk 120.12 MHz and every other clock
+(CI places with `--timing-allow-fail`). On this loaded machine the run says
+little about the time on a quiet one; the placement share fell from about
+2,000 of 3,300 s (heap, `t1` of 5f0118e) to about 1,080 of 3,046 s, and
+router1 took half again as long as on a quiet machine.
