@@ -61,3 +61,88 @@ Causes of the misses, each fixed in 2194034 and c7a0f7a:
 - sys_clk, seed 1: capture's record count through the increment carry chain
   into `record_ready` (8.18 ns). `records_used + 1` is now a register, and the
   three possible next counts are compared in parallel.
+
+## r12, commit 7f419cf
+
+The netlist adds the registered pass map enable, the Ethernet reset copies,
+the capture FIFO sites, `records_used + 1` in a register, the slot tables
+written with their state, the dense labeler line store and the flash MISO
+pin without a driver. `make seeds`, without `--timing-allow-fail`. Seed 3
+stayed in router1 at 219,000 iterations with 151,000 overused wires for over
+an hour (its rip-up time column rose from 612 to 730 s per report line) and
+was stopped when r13 was under way; it is not a routed result.
+
+| Clock | Target MHz | seed 1 | seed 2 | seed 4 |
+|---|---|---|---|---|
+| cam_clk 0 | 140 | 165.32 | 163.53 | 202.10 |
+| cam_clk 1 | 140 | 198.53 | 175.69 | 203.83 |
+| cam_clk 2 | 140 | 185.36 | 162.42 | 190.91 |
+| cam_clk 3 | 140 | 201.25 | 207.21 | 204.92 |
+| obj_clk | 75 | 89.33 | 89.17 | 91.47 |
+| pix_clk | 100 | 119.22 | 104.73 | 111.63 |
+| rgmii_rxc | 125 | 206.57 | 202.35 | 204.21 |
+| sys_clk | 125 | 122.52, missed | 135.19 | 120.57, missed |
+| hold violations within a clock | 0 | 0 reported | 0 reported | 0 reported |
+| annealing, router1 s | | 644, 1390 | 692, 1187 | 734, 1752 |
+| TRELLIS_COMB | | 64976 (77%) | 64976 (77%) | 64976 (77%) |
+| TRELLIS_FF | | 56991 (68%) | 56991 (68%) | 56991 (68%) |
+| TRELLIS_RAMW | | 1014 (9%) | 1014 (9%) | 1014 (9%) |
+| DP16KD | | 186 (89%) | 186 (89%) | 186 (89%) |
+| MULT18X18D | | 106 (67%) | 106 (67%) | 106 (67%) |
+
+Seed 2 met every clock. The misses:
+
+- sys_clk, seed 1: capture's `record_done` into `record_ready` of channel 2,
+  2.02 ns of logic and 6.15 ns of routing from the writer to the channel.
+- sys_clk, seed 4: the register engine's response RAM, read unregistered
+  (4.28 ns clock to output) with 4.01 ns of routing into `response_word`. The
+  Ethernet RAMs have no fixed site, and the same path limited seed 2 of r13
+  at 127.55 MHz.
+
+## r13, commit 3498b14
+
+The netlist of r12 with the reset copies starting asserted and the model's
+build identifier (no other RTL change). `make seeds`, all four seeds routed.
+
+| Clock | Target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| cam_clk 0 | 140 | 189.29 | 163.00 | 145.22 | 182.05 |
+| cam_clk 1 | 140 | 173.97 | 191.46 | 209.03 | 177.81 |
+| cam_clk 2 | 140 | 163.48 | 176.55 | 186.60 | 194.02 |
+| cam_clk 3 | 140 | 129.87, missed | 203.87 | 184.06 | 193.57 |
+| obj_clk | 75 | 89.15 | 82.87 | 87.24 | 88.11 |
+| pix_clk | 100 | 109.41 | 110.01 | 110.00 | 108.68 |
+| rgmii_rxc | 125 | 186.39 | 191.50 | 179.69 | 181.65 |
+| sys_clk | 125 | 132.36 | 127.55 | 122.28, missed | 129.23 |
+| hold violations within a clock | 0 | 0 reported | 0 reported | 0 reported | 0 reported |
+| annealing, router1 s | | 683, 1412 | 615, 2632 | 701, 1138 | 605, 1396 |
+| TRELLIS_COMB | | 64949 (77%) | 64949 (77%) | 64949 (77%) | 64949 (77%) |
+| TRELLIS_FF | | 56991 (68%) | 56991 (68%) | 56991 (68%) | 56991 (68%) |
+| TRELLIS_RAMW | | 1014 (9%) | 1014 (9%) | 1014 (9%) | 1014 (9%) |
+| DP16KD | | 186 (89%) | 186 (89%) | 186 (89%) | 186 (89%) |
+| MULT18X18D | | 106 (67%) | 106 (67%) | 106 (67%) | 106 (67%) |
+
+Seeds 2 and 4 met every clock and hold within each clock.
+`scripts/check_cdc.py` passed on all four logs: all 22 pairs of the clock
+plan present, every timed pair within its bound, the longest sys_clk to
+pix_clk at 6.93 ns against 8.00 ns. `make seeds` stopped after the timing
+summary, which failed as it must on the two misses, so the CDC check was run
+by hand on the same logs.
+
+Causes of the misses, fixed in bb7c6d7:
+
+- cam_clk 3, seed 1: the deframer's idle timer enable, formed by an 11-bit
+  compare with the idle limit that it shared with `rx_loss`, sat 6.95 ns of
+  routing from the timer's flops. The limit is now a flag registered from the
+  next count, checked against the timer in simulation.
+
+  ```
+  Source gen_camera[3].u_link.u_core.u_deframer.idle_timer_TRELLIS_FF_Q_9.Q
+  Sink   gen_camera[3].u_link.u_core.u_deframer.idle_timer_TRELLIS_FF_Q_9.CE
+  0.75 ns logic, 6.95 ns routing
+  ```
+- sys_clk, seed 3 (and the worst sys_clk path of seed 1 at 132.36 MHz):
+  capture's synchronized Gray count through its decode and the compare into
+  `record_ready`, 2.38 ns of logic and 5.80 ns of routing. The decoded count
+  is now registered once more, which only delays a committed record by a
+  cycle.
