@@ -135,9 +135,10 @@ long:
 # interface budgets (doc/clocks.rst).
 seeds:
 	-$(MAKE) -k -j4 $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/rmc_top.bit)
-	$(PYTHON) scripts/timing_summary.py --hold-unchecked-crossings --hold-unchecked-pins \
-	  $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
-	$(PYTHON) scripts/check_cdc.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/nextpnr.log)
+	timing=0; $(PYTHON) scripts/timing_summary.py --hold-unchecked-crossings --hold-unchecked-pins \
+	  $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) || timing=1; \
+	$(PYTHON) scripts/check_cdc.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/nextpnr.log) && \
+	  test $$timing -eq 0
 
 # every run of a release, in order, each from the same netlist; make -k
 # release goes on past a failed run and fails at the end
