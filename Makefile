@@ -63,6 +63,9 @@ PLACER ?= --placer heap --placer-heap-cell-placement-timeout 0 --threads 3
 
 pnr: $(BUILD)/pnr/seed$(SEED)/rmc_top.config
 
+# a routed placement is kept after packing, for the flash image
+.PRECIOUS: $(BUILD)/pnr/seed%/rmc_top.config
+
 $(BUILD)/pnr/seed%/rmc_top.config: $(BUILD)/synth/rmc_top.json $(LPF) flow/dump_placement.py flow/place_blocks.py
 	mkdir -p $(@D)
 	RMC_PLACEMENT=$(@D)/placement.txt nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
