@@ -190,19 +190,19 @@ budgets and by ``reset_sync``. nextpnr counts the relock sequencer's
 time the 280 MHz capture of the IDDRX2F at all.
 
 =============================== ========= ======================================
-Pair                            Bound     Routed
+Pair                            Bound     Routed, longest of four seeds
 =============================== ========= ======================================
-``cam_clk[i]``, ``pix_clk``     7.14 ns   ``runs/cdc-plan.md``, runs ``t1`` and
-                                          ``t2`` of 5f0118e: at most 2.66 ns
-``pix_clk``, ``obj_clk``        10.00 ns  same: at most 2.65 ns
-``pix_clk``, ``sys_clk``        8.00 ns   same: at most 6.57 ns (``sys_clk`` to
-                                          ``pix_clk``, ``t2``)
-``obj_clk``, ``sys_clk``        8.00 ns   same: at most 5.55 ns
-``eth_rx_clk``, ``sys_clk``     8.00 ns   same: at most 1.65 ns
-pins                            none      same, listed only
+``cam_clk[i]``, ``pix_clk``     7.14 ns   3.65 ns
+``pix_clk``, ``obj_clk``        10.00 ns  1.60 ns
+``pix_clk``, ``sys_clk``        8.00 ns   6.93 ns (``sys_clk`` to ``pix_clk``)
+``obj_clk``, ``sys_clk``        8.00 ns   5.72 ns
+``eth_rx_clk``, ``sys_clk``     8.00 ns   1.67 ns
+pins                            none      listed only
 =============================== ========= ======================================
 
-The release record of the four-seed run (``make seeds``) replaces these
-figures. A pair's figure covers all of its crossings at once, so a crossing
+The routed figures are those of run ``r13`` (``runs/pnr-r10-release.md``),
+seeds 1 to 4 of commit 3498b14, and ``runs/cdc-plan.md`` traces the longest
+paths of the earlier runs ``t1`` and ``t2``. A pair's figure covers all of its
+crossings at once, so a crossing
 whose signal is not a Gray count, a level or a held value must not be added to
 a pair without a change to this list and to ``scripts/check_cdc.py``.

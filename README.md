@@ -103,15 +103,15 @@ camera, at a third above the unit's clock.
 | LUT estimate of the requirements | 51,800 | not met: 40,983 LUT4, 8,753 CCU2C and 1,014 LUT RAM, 62,545 LUT-equivalents | synthesis of commit 7f419cf (`build/synth/stat.txt`), by unit in `runs/unit-table.md` (835f979) |
 | Block RAM estimate | 110 | not met: 186 of 208, 198 with the spot-colour plane (`doc/budgets.rst`, Field upgrade) | same |
 | Multipliers | 108 | met, 106 | same |
-| Design fits the device | 83,640 LUTs | met: placed and routed on seeds 1 and 2 at 62,415 TRELLIS_COMB (74%), 55,793 FF (66%), 194 DP16KD (93%) and 106 MULT18X18D | `runs/pnr-r9-full.md`, runs `t1` and `t2` (seeds 1 and 2) of commit 5f0118e |
-| pix_clk in the whole design | 100 MHz | met on seed 1, 105.78 MHz; not met on seed 2, 92.46 MHz (segmentation queue pop, known issues) | `runs/pnr-r9-full.md`, runs `t1` and `t2` (seeds 1 and 2) of commit 5f0118e |
-| obj_clk | 75 MHz | met, 85.80 and 85.94 MHz | same |
-| sys_clk | 125 MHz | not met, 114.96 and 110.86 MHz (capture writer, known issues) | same |
-| cam_clk | 140 MHz | met, 164.64 to 192.75 MHz and 153.92 to 183.76 MHz | same |
-| rgmii_rxc | 125 MHz | met, 156.23 and 152.98 MHz | same |
-| Hold | no violation | met, none reported on either seed | same |
-| Clock crossings, routed delay within the shorter period | every crossing between named clocks | met on both seeds, longest sys_clk to pix_clk 5.76 and 6.57 ns against 8.00 ns | same, `scripts/check_cdc.py` |
-| Whole design with capture routed | all clocks, two seeds | routed in every router1 run since the block sites of `flow/place_blocks.py` (12 runs on seeds 1 and 2 and the CI run, 31 to 41 minutes each); clocks as above | `runs/pnr-r9-full.md`, runs `t1` and `t2` (seeds 1 and 2) of commit 5f0118e; earlier runs in the same record |
+| Design fits the device | 83,640 LUTs | met: placed and routed on four seeds at 64,949 TRELLIS_COMB (77%), 56,991 FF (68%), 1,014 LUT RAM, 186 DP16KD (89%) and 106 MULT18X18D | `runs/pnr-r10-release.md`, run `r13` of commit 3498b14 |
+| Every clock on the committed seed (1) and on one of seeds 2 to 4, `make seeds` without `--timing-allow-fail` | all clocks below, hold | not met on seed 1 (cam_clk 3 at 129.87 MHz); met on seeds 2 and 4; seed 3 missed sys_clk at 122.28 MHz. The causes of both misses are changed in bb7c6d7 (known issues) | `runs/pnr-r10-release.md`, run `r13` of commit 3498b14 |
+| pix_clk in the whole design | 100 MHz | met on every seed, 108.68 to 110.01 MHz | same |
+| obj_clk | 75 MHz | met, 82.87 to 89.15 MHz | same |
+| sys_clk | 125 MHz | met on seeds 1, 2 and 4 (132.36, 127.55, 129.23 MHz); not met on seed 3, 122.28 MHz | same |
+| cam_clk | 140 MHz | met on seeds 2 to 4 (145.22 to 209.03 MHz); not met on seed 1, camera 3 at 129.87 MHz | same |
+| rgmii_rxc | 125 MHz | met, 179.69 to 191.50 MHz | same |
+| Hold | no violation | met within each clock on every seed, none reported; nextpnr does not analyse hold between clocks or at the pins (known issues) | same; `runs/hold-check.md` |
+| Clock crossings, routed delay within the shorter period | every crossing of the clock plan | met on all four seeds, all 22 pairs present, longest sys_clk to pix_clk 6.93 ns against 8.00 ns | same, `scripts/check_cdc.py` |
 | Camera link out of context | 187 and 133 MHz | met at edee134, cam_clk 208.81 and 225.84 MHz, pix_clk 158.48 and 150.53 MHz on seeds 1 and 2; not run again after the lane pass flag and the registered map shift | `runs/ooc-camera_link.md` |
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 160.69 and 167.14 (segmentation alone; 160.49 and 156.45 MHz with its run FIFO), 169.1 MHz | `runs/ooc-*.md`, segmentation at 5baab9e |
 | Labeler out of context | 100 MHz | met, 100.05 and 106.45 MHz on seeds 1 and 2 at c7140a1; not run again after the clear was taken after the synchronizer | `runs/ooc-labeler.md` |
