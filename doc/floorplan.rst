@@ -58,3 +58,17 @@ free, with 194 of the 208 in use. Camera 3's labeler RAMs then lay from
 column 10 to column 120, and each camera's shading multipliers spread over
 55 columns and two rows. The run records in ``runs/`` give the wirelength
 and routing figures before and after.
+
+Release placement
+-----------------
+
+.. image:: ../runs/pnr-r13-placement-seed4.png
+
+Seed 4 of run ``r13`` (``runs/pnr-r10-release.md``, commit 3498b14), one of
+the two seeds of that run that met every clock, drawn by
+``scripts/placement_png.py`` from its routed netlist with one square per
+logic tile. The camera links are blue, shading green, segmentation yellow,
+the labelers red, the matchers purple, capture brown, Ethernet orange, the
+flash engine pink and the encoder unit cyan. Capture lies between the four
+quarters under the SDRAM banks on the top edge, and Ethernet to its left
+toward the RGMII bank.
