@@ -69,6 +69,6 @@ the two seeds of that run that met every clock, drawn by
 ``scripts/placement_png.py`` from its routed netlist with one square per
 logic tile. The camera links are blue, shading green, segmentation yellow,
 the labelers red, the matchers purple, capture brown, Ethernet orange, the
-flash engine pink and the encoder unit cyan. Capture lies between the four
-quarters under the SDRAM banks on the top edge, and Ethernet to its left
-toward the RGMII bank.
+flash engine pink and the encoder unit cyan. Capture lies in the middle of
+the device between the four quarters, with Ethernet to its upper left and the
+matchers in the middle columns at the top and bottom edges.
