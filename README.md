@@ -134,6 +134,15 @@ camera, at a third above the unit's clock.
 
 ## Known issues
 
+- The release timing is not met on the committed seed. In run `r13` of
+  3498b14 (`make seeds`, `runs/pnr-r10-release.md`) seeds 2 and 4 met every
+  clock, with hold within each clock and every crossing bound, but seed 1
+  missed cam_clk 3 at 129.87 MHz (the camera link deframer's idle limit
+  compare, 6.95 ns of routing from its timer) and seed 3 missed sys_clk at
+  122.28 MHz (capture's Gray count decode into `record_ready`). Both paths are
+  registered in bb7c6d7; run `r14` of that RTL is recorded in the same file.
+  The Ethernet register engine's response RAM, read unregistered and placed
+  freely, limited sys_clk to 120.57 and 127.55 MHz on two earlier seeds.
 - Synthesis merges equal flip-flops unless every one of them is kept, so a
   registered copy whose original is not kept disappears without a message.
   The first copy of block 6's access camera was lost this way. Copies are
