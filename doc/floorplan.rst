@@ -62,12 +62,11 @@ and routing figures before and after.
 Release placement
 -----------------
 
-.. image:: ../runs/pnr-r13-placement-seed4.png
+.. image:: ../runs/pnr-r14-placement-seed1.png
 
-Seed 4 of run ``r13`` (``runs/pnr-r10-release.md``, commit 3498b14), one of
-the two seeds of that run that met every clock, drawn by
-``scripts/placement_png.py`` from its routed netlist with one square per
-logic tile. The camera links are blue, shading green, segmentation yellow,
+Seed 1 of run ``r14`` (``runs/pnr-r10-release.md``, commit f30b464), the
+committed seed, which met every clock, drawn by ``scripts/placement_png.py``
+from its routed netlist with one square per logic tile. The camera links are blue, shading green, segmentation yellow,
 the labelers red, the matchers purple, capture brown, Ethernet orange, the
 flash engine pink and the encoder unit cyan. Capture lies in the middle of
 the device between the four quarters, with Ethernet to its upper left and the

@@ -146,3 +146,81 @@ Causes of the misses, fixed in bb7c6d7:
   `record_ready`, 2.38 ns of logic and 5.80 ns of routing. The decoded count
   is now registered once more, which only delays a committed record by a
   cycle.
+
+## r14, commit f30b464: the release timing run
+
+The netlist of r13 with the deframer's idle limit flag and capture's
+registered count decode (bb7c6d7). `make seeds`, without
+`--timing-allow-fail`, seeds 1 to 4 side by side, heap placer with three
+solver threads; the four seeds took 49 minutes from the end of synthesis to
+the last log line.
+
+| Clock | Target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| cam_clk 0 | 140 | 184.33 | 195.39 | 154.30 | 156.94 |
+| cam_clk 1 | 140 | 208.77 | 183.32 | 189.32 | 209.29 |
+| cam_clk 2 | 140 | 191.39 | 181.32 | 197.98 | 195.89 |
+| cam_clk 3 | 140 | 198.26 | 199.28 | 189.36 | 201.01 |
+| obj_clk | 75 | 92.25 | 87.57 | 92.00 | 90.50 |
+| pix_clk | 100 | 106.35 | 114.43 | 113.97 | 114.78 |
+| rgmii_rxc | 125 | 210.88 | 196.81 | 195.85 | 205.34 |
+| sys_clk | 125 | 132.84 | 118.96, missed | 128.68 | 128.85 |
+| hold violations within a clock | 0 | 0 reported | 0 reported | 0 reported | 0 reported |
+| annealing, router1 s | | 819, 1185 | 727, 1250 | 820, 1208 | 569, 1229 |
+| TRELLIS_COMB | | 64942 (77%) | 64942 (77%) | 64942 (77%) | 64942 (77%) |
+| TRELLIS_FF | | 57035 (68%) | 57035 (68%) | 57035 (68%) | 57035 (68%) |
+| TRELLIS_RAMW | | 1014 (9%) | 1014 (9%) | 1014 (9%) | 1014 (9%) |
+| DP16KD | | 186 (89%) | 186 (89%) | 186 (89%) | 186 (89%) |
+| MULT18X18D | | 106 (67%) | 106 (67%) | 106 (67%) | 106 (67%) |
+
+Seed 1, the committed seed, and seeds 3 and 4 met every clock, with no hold
+violation within a clock. Seed 2 missed sys_clk at 118.96 MHz. Hold between
+clocks and at the pins is not analysed by nextpnr and is listed as unchecked
+by the timing summary (`runs/hold-check.md`).
+
+`scripts/check_cdc.py` passed on all four logs, with all 22 pairs of the
+clock plan present. Longest routed path of each pair over the four seeds, ns:
+
+| Pair | Longest |
+|---|---|
+| cam_clk[i], pix_clk | 3.69 |
+| eth_rx_clk, sys_clk | 2.14 |
+| obj_clk, pix_clk | 1.71 |
+| obj_clk, sys_clk | 4.94 |
+| pix_clk, sys_clk | 6.58 |
+
+Worst path of each clock on seed 1:
+
+```
+cam_clk 3: gen_camera[3].u_link.u_core.u_receiver.map_pass_TRELLIS_FF_Q_4.Q -> gen_camera[3].u_link.u_core.u_receiver.dwell_end_TRELLIS_FF_Q.DI; 1.29 ns logic, 3.75 ns routing
+cam_clk 2: gen_camera[2].u_link.u_core.u_receiver.best_start_TRELLIS_FF_Q_2.Q -> gen_camera[2].u_link.u_core.u_receiver.target[0]_TRELLIS_FF_Q_17.M; 1.08 ns logic, 4.15 ns routing
+cam_clk 1: gen_camera[1].u_link.u_core.u_receiver.timer_TRELLIS_FF_Q_10.Q -> gen_camera[1].u_link.u_core.u_receiver.timer_TRELLIS_FF_Q_2.DI; 1.48 ns logic, 3.32 ns routing
+cam_clk 0: gen_camera[0].u_link.u_core.u_receiver.run_length_TRELLIS_FF_Q_7.Q -> gen_camera[0].u_link.u_core.u_receiver.best_start_TRELLIS_FF_Q_6.M; 1.12 ns logic, 4.31 ns routing
+obj_clk: gen_camera[2].u_labeler.u_join.cache_count[3]_TRELLIS_FF_Q_1.Q -> gen_camera[2].u_labeler.u_join.fetch_pointer[0]_TRELLIS_FF_Q_6.DI; 3.07 ns logic, 7.77 ns routing
+pix_clk: gen_camera[2].u_shading.reg_state_TRELLIS_FF_Q.Q -> gen_camera[2].u_shading.reg_state_TRELLIS_FF_Q.DI; 2.19 ns logic, 7.21 ns routing
+rgmii_rxc: u_eth.u_rx.wr_en_TRELLIS_FF_Q.Q -> u_eth.u_rx.u_rx_fifo.wr_free_TRELLIS_FF_Q_11.DI; 2.16 ns logic, 2.58 ns routing
+sys_clk: u_flash.page.0.0.DOB1 -> u_flash.page_data_TRELLIS_FF_Q_18.DI; 4.44 ns logic, 3.09 ns routing
+```
+
+The miss of seed 2 runs from the reset copy of capture's SDRAM controller
+into the chunk reader's `final_word`:
+
+```
+sys_clk: u_capture.u_sdram.sys_rst_TRELLIS_FF_Q.Q -> u_capture.u_reader.final_word_TRELLIS_FF_Q.DI; 2.19 ns logic, 6.21 ns routing
+```
+
+The reset copy drives the whole controller and the reader, and the placer put
+it away from the reader. It is not fixed here; a reset copy of the reader's
+own would take it off this path. The Ethernet register engine's response RAM
+and the flash engine's page RAM, both read unregistered and placed freely,
+are the worst sys_clk paths of seeds 3 and 1 (4.44 ns from the RAM clock and
+3.1 to 3.3 ns of routing), still within 125 MHz.
+
+`make flash-image` was not run as such on this seed, because `make seeds`
+deleted the routed configurations as intermediate files (the Makefile now
+keeps them). Seed 1's configuration was copied as its nextpnr ended, and the
+three commands of `make flash-image` were run on it by hand: `ecppack
+--bootaddr 0 --usercode 0xf30b4644`, `scripts/flash_image.py` and
+`scripts/check_flash_image.py --usercode 0xf30b4644`, which passed (an image of
+2,358,873 bytes with 186 block RAM records in each 4 MiB region, `flash image
+matches the layout`).
