@@ -103,15 +103,15 @@ camera, at a third above the unit's clock.
 | LUT estimate of the requirements | 51,800 | not met: 40,983 LUT4, 8,753 CCU2C and 1,014 LUT RAM, 62,545 LUT-equivalents | synthesis of commit 7f419cf (`build/synth/stat.txt`), by unit in `runs/unit-table.md` (835f979) |
 | Block RAM estimate | 110 | not met: 186 of 208, 198 with the spot-colour plane (`doc/budgets.rst`, Field upgrade) | same |
 | Multipliers | 108 | met, 106 | same |
-| Design fits the device | 83,640 LUTs | met: placed and routed on four seeds at 64,949 TRELLIS_COMB (77%), 56,991 FF (68%), 1,014 LUT RAM, 186 DP16KD (89%) and 106 MULT18X18D | `runs/pnr-r10-release.md`, run `r13` of commit 3498b14 |
-| Every clock on the committed seed (1) and on one of seeds 2 to 4, `make seeds` without `--timing-allow-fail` | all clocks below, hold | not met on seed 1 (cam_clk 3 at 129.87 MHz); met on seeds 2 and 4; seed 3 missed sys_clk at 122.28 MHz. The causes of both misses are changed in bb7c6d7 (known issues) | `runs/pnr-r10-release.md`, run `r13` of commit 3498b14 |
-| pix_clk in the whole design | 100 MHz | met on every seed, 108.68 to 110.01 MHz | same |
-| obj_clk | 75 MHz | met, 82.87 to 89.15 MHz | same |
-| sys_clk | 125 MHz | met on seeds 1, 2 and 4 (132.36, 127.55, 129.23 MHz); not met on seed 3, 122.28 MHz | same |
-| cam_clk | 140 MHz | met on seeds 2 to 4 (145.22 to 209.03 MHz); not met on seed 1, camera 3 at 129.87 MHz | same |
-| rgmii_rxc | 125 MHz | met, 179.69 to 191.50 MHz | same |
+| Design fits the device | 83,640 LUTs | met: placed and routed on four seeds at 64,942 TRELLIS_COMB (77%), 57,035 FF (68%), 1,014 LUT RAM, 186 DP16KD (89%) and 106 MULT18X18D | `runs/pnr-r10-release.md`, run `r14` of commit f30b464 |
+| Every clock on the committed seed (1) and on one of seeds 2 to 4, `make seeds` without `--timing-allow-fail` | all clocks below, hold | met on seeds 1, 3 and 4; seed 2 missed sys_clk at 118.96 MHz (known issues) | `runs/pnr-r10-release.md`, run `r14` of commit f30b464 |
+| pix_clk in the whole design | 100 MHz | met on every seed, 106.35 to 114.78 MHz | same |
+| obj_clk | 75 MHz | met, 87.57 to 92.25 MHz | same |
+| sys_clk | 125 MHz | met on seeds 1, 3 and 4 (132.84, 128.68, 128.85 MHz); not met on seed 2, 118.96 MHz | same |
+| cam_clk | 140 MHz | met on every seed, 154.30 to 209.29 MHz | same |
+| rgmii_rxc | 125 MHz | met, 195.85 to 210.88 MHz | same |
 | Hold | no violation | met within each clock on every seed, none reported; nextpnr does not analyse hold between clocks or at the pins (known issues) | same; `runs/hold-check.md` |
-| Clock crossings, routed delay within the shorter period | every crossing of the clock plan | met on all four seeds, all 22 pairs present, longest sys_clk to pix_clk 6.93 ns against 8.00 ns | same, `scripts/check_cdc.py` |
+| Clock crossings, routed delay within the shorter period | every crossing of the clock plan | met on all four seeds, all 22 pairs present, longest sys_clk to pix_clk 6.58 ns against 8.00 ns | same, `scripts/check_cdc.py` |
 | Camera link out of context | 187 and 133 MHz | met at edee134, cam_clk 208.81 and 225.84 MHz, pix_clk 158.48 and 150.53 MHz on seeds 1 and 2; not run again after the lane pass flag and the registered map shift | `runs/ooc-camera_link.md` |
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 160.69 and 167.14 (segmentation alone; 160.49 and 156.45 MHz with its run FIFO), 169.1 MHz | `runs/ooc-*.md`, segmentation at 5baab9e |
 | Labeler out of context | 100 MHz | met, 100.05 and 106.45 MHz on seeds 1 and 2 at c7140a1; not run again after the clear was taken after the synchronizer | `runs/ooc-labeler.md` |
@@ -122,7 +122,7 @@ camera, at a third above the unit's clock.
 | Capture out of context | 133 and 167 MHz | met, sys_clk 170.15 and 171.76 MHz, pix_clk 158.98 and 156.76 MHz on seeds 1 and 2 | `runs/ooc-capture.md`, commit d92d457 |
 | SDRAM controller out of context | 167 MHz | met, 269.69 and 262.88 MHz; 187.72 and 184.50 MHz with its I/O cells on the pins | `runs/ooc-sdram_ctrl.md` |
 | Flash engine and MDIO master out of context | 167 MHz | met, 180.86 and 187.23 MHz; 277.16 and 266.45 MHz | `runs/ooc-flash_ctrl.md` |
-| Flash image layout | as `doc/flash.rst`, room for the spot-colour build | met: both regions hold the image with all 208 block RAMs (2,409,869 bytes); `make flash-image` passed on seed 1 of 62b4139 (2,377,417 bytes) | `runs/flash-image.md`, `tests/test_flash_image.py` |
+| Flash image layout | as `doc/flash.rst`, room for the spot-colour build | met: both regions hold the image with all 208 block RAMs (2,409,869 bytes); the commands of `make flash-image` passed on seed 1 of the release run `r14` (2,358,873 bytes), run by hand on its kept configuration | `runs/pnr-r10-release.md`, `runs/flash-image.md`, `tests/test_flash_image.py` |
 | CI time | twenty minutes | not met: `.ci/run` on a clean clone with an empty HOME took 50 minutes 8 seconds at 0e0fb21 (279 passed, 0 failed, 4 skipped, `r2_3_loss_flag` an unexpected pass) and 46 minutes 51 seconds at 5f0118e with two other place and route runs on the machine (the same counts) | `.ci/run` at commits 0e0fb21 and 5f0118e |
 | Line coverage of the RTL by the top-level testbench | 90% | met, 94.14% (4,531 of 4,813 lines with points) over the 27 short cases, `cov_register_readback`, `dr8_origin_step` and `r2_1_stripe_truncation`; 92.00% over the short cases alone; nothing excluded | `runs/coverage.md`, runs at 62b4139 to 119314a (RTL of 62b4139); not run again on the later RTL |
 | Netlist smoke test | the synthesized netlist equal to the model at the pins | met on `netlist_smoke`, `cap_readback` and seven more cases at 62b4139, and a planted LUT caught; `flash_upgrade` failed there because synthesis lost the flash MISO input, and passed on the netlist of 7f419cf with the pin left undriven | `runs/netlist-smoke.md`, netlists of 62b4139 and 7f419cf |
@@ -134,15 +134,14 @@ camera, at a third above the unit's clock.
 
 ## Known issues
 
-- The release timing is not met on the committed seed. In run `r13` of
-  3498b14 (`make seeds`, `runs/pnr-r10-release.md`) seeds 2 and 4 met every
-  clock, with hold within each clock and every crossing bound, but seed 1
-  missed cam_clk 3 at 129.87 MHz (the camera link deframer's idle limit
-  compare, 6.95 ns of routing from its timer) and seed 3 missed sys_clk at
-  122.28 MHz (capture's Gray count decode into `record_ready`). Both paths are
-  registered in bb7c6d7; run `r14` of that RTL is recorded in the same file.
-  The Ethernet register engine's response RAM, read unregistered and placed
-  freely, limited sys_clk to 120.57 and 127.55 MHz on two earlier seeds.
+- Seed 2 of the release run `r14` (f30b464) misses sys_clk at 118.96 MHz, on
+  the path from the reset copy of capture's SDRAM controller into the chunk
+  reader's `final_word` (6.21 ns of routing); seeds 1, 3 and 4 meet every
+  clock. A reset copy of the reader's own is the fix, not made. The Ethernet
+  register engine's response RAM and the flash engine's page RAM are read
+  unregistered from freely placed block RAMs and limited sys_clk to 120.57
+  and 127.55 MHz in earlier runs. The causes found in runs `r10` to `r13` and
+  their fixes are in `runs/pnr-r10-release.md`.
 - Synthesis merges equal flip-flops unless every one of them is kept, so a
   registered copy whose original is not kept disappears without a message.
   The first copy of block 6's access camera was lost this way. Copies are
