@@ -90,7 +90,7 @@ camera, at a third above the unit's clock.
 
 | Item | Target | State | Source |
 |---|---|---|---|
-| Whole chain against the bit-exact model, four cameras at full width, with capture readout, flash access and MDIO | bit for bit at every unit boundary, byte for byte on the wire | met on the 41 short top-level cases, `r2_3_loss_flag` and `r2_3_loss_before_close` as plain cases under the loss-order rule | `pytest -n 6 --dist loadgroup tests` without the build at commit 1a28574 (see the CI row for the run of the landed commit) |
+| Whole chain against the bit-exact model, four cameras at full width, with capture readout, flash access and MDIO | bit for bit at every unit boundary, byte for byte on the wire | met on the short top-level cases, `r2_3_loss_flag` and `r2_3_loss_before_close` as plain cases under the loss-order rule | `pytest -n 6 --dist loadgroup tests` without the build at commit f30b464: 338 passed, 4 long cases skipped |
 | Long top-level cases | as above | `mdio_phy` met again at 3425fe8 (1,243.76 s) and db682bb (1,176.53 s) after the reset copies start asserted, having failed since the copies were added; `dr8_origin_step` and `r2_1_stripe_truncation` met at 62b4139 under coverage; `cap_read_timeout` ran to its end on the RTL of 62b4139 (140 ms in 77 minutes) and disagreed with a model whose time-out was fixed at 100 ms, since corrected with the case retimed (known issues) | `runs/long-cases.md`, `runs/coverage.md`; `make long` |
 | Centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
 | Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there, with the slot model following the slot manager as built; its first run found a status read that showed a reused slot ready with the new window, fixed in the RTL | `runs/murphi.md`, `make model` after 9382704 (8 passed, 0 failed) |
@@ -123,7 +123,7 @@ camera, at a third above the unit's clock.
 | SDRAM controller out of context | 167 MHz | met, 269.69 and 262.88 MHz; 187.72 and 184.50 MHz with its I/O cells on the pins | `runs/ooc-sdram_ctrl.md` |
 | Flash engine and MDIO master out of context | 167 MHz | met, 180.86 and 187.23 MHz; 277.16 and 266.45 MHz | `runs/ooc-flash_ctrl.md` |
 | Flash image layout | as `doc/flash.rst`, room for the spot-colour build | met: both regions hold the image with all 208 block RAMs (2,409,869 bytes); the commands of `make flash-image` passed on seed 1 of the release run `r14` (2,358,873 bytes), run by hand on its kept configuration | `runs/pnr-r10-release.md`, `runs/flash-image.md`, `tests/test_flash_image.py` |
-| CI time | twenty minutes | not met: `.ci/run` on a clean clone with an empty HOME took 50 minutes 8 seconds at 0e0fb21 (279 passed, 0 failed, 4 skipped, `r2_3_loss_flag` an unexpected pass) and 46 minutes 51 seconds at 5f0118e with two other place and route runs on the machine (the same counts) | `.ci/run` at commits 0e0fb21 and 5f0118e |
+| CI time | twenty minutes | not met: `.ci/run` on a clean clone with an empty HOME took 61 minutes 56 seconds at f6a9e43 with the static placer, beside eight full place and route runs (load average 13 to 22 on 15 cores), 335 passed, 0 failed, 4 long cases skipped; 50 minutes 8 seconds at 0e0fb21 with the heap placer on a quieter machine | `runs/ci-time.md` |
 | Line coverage of the RTL by the top-level testbench | 90% | met, 94.14% (4,531 of 4,813 lines with points) over the 27 short cases, `cov_register_readback`, `dr8_origin_step` and `r2_1_stripe_truncation`; 92.00% over the short cases alone; nothing excluded | `runs/coverage.md`, runs at 62b4139 to 119314a (RTL of 62b4139); not run again on the later RTL |
 | Netlist smoke test | the synthesized netlist equal to the model at the pins | met on `netlist_smoke`, `cap_readback` and seven more cases at 62b4139, and a planted LUT caught; `flash_upgrade` failed there because synthesis lost the flash MISO input, and passed on the netlist of 7f419cf with the pin left undriven | `runs/netlist-smoke.md`, netlists of 62b4139 and 7f419cf |
 | Four-state run after power-up (Icarus) | no unknown control pin after its domain's reset | met, 22,743 samples to 25.38 us, none unknown; two registers left without reset fail it | `runs/fourstate.md`, commit 33aeb66; `tests/test_fourstate.py` in CI |
