@@ -9,7 +9,7 @@ RTL     := $(addprefix rtl/,$(shell sed -e 's/\#.*//' rtl/files.f))
 PRIMS   := $(wildcard sim/ecp5/*.v)
 
 .PHONY: all lint test ci synth pnr pack flash-image pins check-pins model capture-rate coverage \
-        fourstate smoke rate long release seeds clean
+        fourstate smoke rate rate-full rate-lowest long release seeds clean
 
 all: lint test
 
@@ -120,13 +120,17 @@ fourstate:
 smoke: $(BUILD)/synth/rmc_top.json
 	$(PYTHON) scripts/netlist_smoke.py --netlist $< --build $(BUILD)/smoke
 
-# four cameras at the full line rate over REPEATS repeats, then the lowest line rate
+# four cameras at the full line rate over REPEATS repeats, then the lowest
+# line rate; each builds its own testbench, so that the two can run at once
 REPEATS ?= 3
 
-rate:
+rate: rate-full rate-lowest
+
+rate-full:
 	$(PYTHON) scripts/rate_run.py tests/cases/rate_full.json --repeats $(REPEATS) --build $(BUILD)/rate
-	$(PYTHON) scripts/rate_run.py tests/cases/rate_lowest.json --build $(BUILD)/rate \
-	  --simulator $(BUILD)/rate/tb/tb_top
+
+rate-lowest:
+	$(PYTHON) scripts/rate_run.py tests/cases/rate_lowest.json --build $(BUILD)/rate-lowest
 
 # the long top-level cases, four at a time
 long:
@@ -143,10 +147,12 @@ seeds:
 	$(PYTHON) scripts/check_cdc.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/nextpnr.log) && \
 	  test $$timing -eq 0
 
-# every run of a release, in order, each from the same netlist; make -k
-# release goes on past a failed run and fails at the end
-release: lint synth seeds flash-image check-pins model capture-rate long fourstate smoke rate coverage
-	$(PYTHON) -m pytest -q -n 6 --dist loadgroup tests
+# every run of a release, each from the same netlist: lint and synthesis,
+# then the other runs side by side as chains (scripts/release.py), then the
+# test suite; a failed run ends its chain only, and the release fails at the
+# end. BUILD/release/summary.md gives each run's result and time.
+release:
+	$(PYTHON) scripts/release.py --build $(BUILD) BUILD=$(BUILD) PYTHON=$(PYTHON) REPEATS=$(REPEATS)
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pnr

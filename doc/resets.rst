@@ -45,8 +45,9 @@ Power-on sequence
 Every unit except the camera links and the encoder takes its reset through a
 flop of its own in ``rmc_top``, one edge after the synchronizer, so that the
 reset of a unit is routed within the unit's region. The Ethernet unit takes
-four such copies of ``sys_rst`` and the capture unit eight, each feeding one
-block (one camera each in block 6), because a single copy of either reaches
+four such copies of ``sys_rst`` and the capture unit nine, each feeding one
+block (one camera each in block 6, and one for the SDRAM read-return gate
+alone), because a single copy of either reaches
 several hundred flip-flops. The copies are equal in every cycle, so the blocks
 of a unit leave reset together. Every copy has an initial value of 1, so that
 it is asserted from wake-up like the synchronizer that feeds it. A copy that

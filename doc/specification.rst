@@ -695,6 +695,8 @@ Port           Dir    Width Meaning
 ============== ====== ===== ======================================================
 sys_clk        in     1     125 MHz
 sys_rst        in     1     synchronous reset, restarts the initialization
+rd_rst         in     1     a copy of sys_rst, equal in every cycle, that gates
+                            rd_valid alone
 cmd_valid      in     1     burst request, held until taken
 cmd_ready      out    1     a request is taken in a cycle with both high
 cmd_write      in     1     1 write, 0 read
@@ -718,7 +720,10 @@ read returns its words in order with ``rd_valid`` on n consecutive cycles,
 the first eleven cycles after the request was taken, so the last words of a
 read arrive after the next request may have been taken. Neither
 ``cmd_ready``, ``wr_take`` nor ``rd_valid`` is high in a cycle with
-``sys_rst`` high.
+``sys_rst`` high. The gate of ``rd_valid`` takes ``rd_rst``, a reset copy of
+its own that drives that one gate, so that the placer can put it beside the
+reader rather than among the controller's several hundred flip-flops; with
+the shared copy a routed placement missed ``sys_clk`` on this path.
 
 The eleven cycles of a read are one into the command register, the three of
 tRCD, and seven (parameter ``READ_DELAY``) from the READ in the command

@@ -229,6 +229,7 @@ the specification (SDRAM controller).
 Port                Dir    Width Meaning
 =================== ====== ===== ==================================================
 sys_clk, sys_rst    in     1     clock and its reset
+rd_rst              in     1     copy of sys_rst for the rd_valid gate alone
 cmd_valid           in     1     burst request
 cmd_ready           out    1     request taken when both are high
 cmd_write           in     1     write when set
@@ -259,9 +260,10 @@ px_valid, px_first, px_last in     4     each camera's ``camera_link`` stream
 px_data                     in     4x48  as ``camera_link``
 line_y                      in     4x16  as ``camera_link``
 sys_clk                     in     1
-sys_rst                     in     8     equal copies of the reset: block 6 cameras 0 to 3
+sys_rst                     in     9     equal copies of the reset: block 6 cameras 0 to 3
                                          in [3:0], the rest of block 6, the slot manager,
-                                         ``sdram_ctrl`` and the other blocks in [7:4]
+                                         ``sdram_ctrl`` and the other blocks in [7:4], the
+                                         SDRAM read-return gate in [8]
 reg_*                       in/out       block 6 register port, 16-bit address
 chunk_request_valid         in     1     a parsed chunk request, one cycle
 chunk_request_ready         out    1     the reader is idle and takes the request

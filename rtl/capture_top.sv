@@ -12,9 +12,10 @@ module capture_top #(
   input  logic [3:0][15:0] line_y,
 
   // equal copies of the sys_clk reset: block 6 by camera (3:0), the rest
-  // of block 6 (4), slot manager (5), sdram_ctrl (6), everything else (7)
+  // of block 6 (4), slot manager (5), sdram_ctrl (6), everything else (7),
+  // the gate of the SDRAM read return into the chunk reader (8)
   input  logic             sys_clk,
-  input  logic [7:0]       sys_rst,
+  input  logic [8:0]       sys_rst,
 
   // block 6 register port
   input  logic             reg_req,
@@ -321,7 +322,7 @@ module capture_top #(
   end
 
   sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES)) u_sdram (
-    .sys_clk(sys_clk), .sys_rst(sys_rst[6]),
+    .sys_clk(sys_clk), .sys_rst(sys_rst[6]), .rd_rst(sys_rst[8]),
     .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_write(cmd_write),
     .cmd_addr(cmd_addr), .cmd_length(cmd_length),
     .wr_take(wr_take), .wr_data(writer_data),

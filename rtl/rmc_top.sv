@@ -391,9 +391,9 @@ module rmc_top #(
   ODDRX1F u_sdram_clk (.D0(1'b0), .D1(1'b1), .SCLK(sys_clk), .RST(1'b0), .Q(sdram_clk_early));
   DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) u_sdram_clk_delay (.A(sdram_clk_early), .Z(sdram_clk));
 
-  wire [6:0] capture_rst_more;
+  wire [7:0] capture_rst_more;
 
-  reset_copy #(.COPIES(7)) u_capture_rst_copy (.clk(sys_clk), .rst_in(sys_rst), .rst_out(capture_rst_more));
+  reset_copy #(.COPIES(8)) u_capture_rst_copy (.clk(sys_clk), .rst_in(sys_rst), .rst_out(capture_rst_more));
 
   capture_top u_capture (
     .pix_clk(pix_clk), .pix_rst(pix_rst_unit[15]),

@@ -5,6 +5,9 @@ module sdram_ctrl #(
 ) (
   input  logic        sys_clk,
   input  logic        sys_rst,
+  // a copy of sys_rst, asserted in the same cycles, for the read return gate
+  // alone: it drives one gate, so the placer can put it beside the reader
+  input  logic        rd_rst,
 
   input  logic        cmd_valid,
   output logic        cmd_ready,
@@ -92,7 +95,7 @@ module sdram_ctrl #(
   // no transfer is offered in a reset cycle
   assign cmd_ready = idle && !refresh_due && !sys_rst;
   assign wr_take   = issue && write_q && !sys_rst;
-  assign rd_valid  = rd_valid_q && !sys_rst;
+  assign rd_valid  = rd_valid_q && !rd_rst;
 
   // a burst command issues on every cycle from the one where the tRCD wait
   // ends to the last word. The flag is kept a cycle ahead, so that the

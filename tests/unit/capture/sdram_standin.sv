@@ -8,6 +8,7 @@ module sdram_ctrl #(
 ) (
   input  logic        sys_clk,
   input  logic        sys_rst,
+  input  logic        rd_rst,
 
   input  logic        cmd_valid,
   output logic        cmd_ready,

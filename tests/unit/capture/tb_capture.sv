@@ -62,7 +62,7 @@ module tb_capture;
   localparam int INIT = 300;
 `endif
 
-  capture_top #(.TICK_CYCLES(TICK), .TIMEOUT_TICKS(TIMEOUT), .INIT_CYCLES(INIT)) dut (.*, .sys_rst({8{sys_rst}}));
+  capture_top #(.TICK_CYCLES(TICK), .TIMEOUT_TICKS(TIMEOUT), .INIT_CYCLES(INIT)) dut (.*, .sys_rst({9{sys_rst}}));
 
 `ifdef SDRAM_PART
   // the controller with the part model, clock phase as in rmc_top

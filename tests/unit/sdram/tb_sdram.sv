@@ -48,7 +48,7 @@ module tb_sdram #(
   wire  [3:0]  sdram_dqm;
 
   sdram_ctrl #(.READ_DELAY(READ_DELAY)) dut (
-    .sys_clk(sys_clk), .sys_rst(sys_rst),
+    .sys_clk(sys_clk), .sys_rst(sys_rst), .rd_rst(sys_rst),
     .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_write(cmd_write),
     .cmd_addr(cmd_addr), .cmd_length(cmd_length),
     .wr_take(wr_take), .wr_data(wr_data), .rd_valid(rd_valid), .rd_data(rd_data),

@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+"""Every run of a release, from one netlist, with a summary of each.
+
+The runs go in three stages. Lint and synthesis come first, one after the
+other. The runs that take the netlist or nothing of each other then go side
+by side, each a chain of make targets taken in order: the four seeds, then
+the flash image of the committed seed and the pin check; the Murphi models;
+capture at full load; the long top-level cases; the four-state run; the
+netlist smoke test; the full-rate run; the lowest-rate run; line coverage.
+The test suite comes last. A target that fails ends its chain, the other
+chains go on, and the release fails at the end. Each target's output is kept
+in BUILD/release/TARGET.log, and BUILD/release/summary.md gives the commit,
+each target's result and run time.
+"""
+import argparse
+import datetime
+import subprocess
+import sys
+import threading
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+FIRST = ["lint", "synth"]
+CHAINS = [
+    ["seeds", "flash-image", "check-pins"],
+    ["model"],
+    ["capture-rate"],
+    ["long"],
+    ["fourstate"],
+    ["smoke"],
+    ["rate-full"],
+    ["rate-lowest"],
+    ["coverage"],
+]
+LAST = ["ci"]
+
+
+class Runner:
+    def __init__(self, build, make_args):
+        self.folder = Path(build) / "release"
+        self.folder.mkdir(parents=True, exist_ok=True)
+        self.make_args = make_args
+        self.rows = []
+        self.lock = threading.Lock()
+
+    def target(self, name):
+        log = self.folder / f"{name}.log"
+        started = time.monotonic()
+        stamp = datetime.datetime.now(datetime.timezone.utc).strftime("%H:%M:%S")
+        with log.open("w") as out:
+            code = subprocess.call(["make", name, *self.make_args], cwd=ROOT, stdout=out,
+                                   stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL)
+        seconds = time.monotonic() - started
+        tail = log.read_text(errors="replace").strip().splitlines()[-1:] or ["(no output)"]
+        with self.lock:
+            self.rows.append((name, code, stamp, seconds, tail[0]))
+            print(f"release: {name} {'passed' if code == 0 else f'FAILED ({code})'} "
+                  f"in {seconds / 60:.1f} min", flush=True)
+        return code == 0
+
+    def chain(self, names):
+        for position, name in enumerate(names):
+            if not self.target(name):
+                with self.lock:
+                    for skipped in names[position + 1:]:
+                        self.rows.append((skipped, None, "", 0.0, f"not run: {name} failed"))
+                return False
+        return True
+
+
+def commit():
+    result = subprocess.run(["git", "rev-parse", "HEAD"], cwd=ROOT, capture_output=True, text=True)
+    state = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=ROOT,
+                           capture_output=True, text=True)
+    head = result.stdout.strip() or "unknown"
+    return head + (" with uncommitted changes" if state.stdout.strip() else "")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--only", action="append",
+                        help="run only this target, as a chain of its own (repeatable)")
+    parser.add_argument("make_args", nargs="*", help="variables passed to every make, NAME=VALUE")
+    args = parser.parse_args(argv)
+
+    runner = Runner(args.build, args.make_args)
+    started = time.monotonic()
+    head = commit()
+    print(f"release: commit {head}", flush=True)
+
+    if args.only:
+        stages = [[], [[name] for name in args.only], []]
+    else:
+        stages = [FIRST, CHAINS, LAST]
+
+    passed = all([runner.target(name) for name in stages[0]])
+    if passed or not stages[0]:
+        threads = [threading.Thread(target=runner.chain, args=(names,)) for names in stages[1]]
+        for thread in threads:
+            thread.start()
+        for thread in threads:
+            thread.join()
+        for name in stages[2]:
+            runner.target(name)
+    else:
+        for names in stages[1] + [stages[2]]:
+            for name in names:
+                runner.rows.append((name, None, "", 0.0, "not run: lint or synthesis failed"))
+
+    failed = [row for row in runner.rows if row[1] != 0]
+    total = time.monotonic() - started
+    lines = [f"# Release run of {head}", "",
+             f"{len(runner.rows) - len(failed)} targets passed, {len(failed)} failed or not run, "
+             f"{total / 60:.0f} min in all.", "",
+             "| Target | Result | Started (UTC) | Minutes | Last line of its output |",
+             "|---|---|---|---|---|"]
+    for name, code, stamp, seconds, tail in runner.rows:
+        result = "passed" if code == 0 else ("not run" if code is None else f"failed ({code})")
+        lines.append(f"| {name} | {result} | {stamp} | {seconds / 60:.1f} | "
+                     f"{tail.replace('|', '/')[:160]} |")
+    (runner.folder / "summary.md").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print(f"release: {len(runner.rows) - len(failed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

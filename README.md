@@ -49,7 +49,7 @@ output and is not committed.
 | `make smoke` | the synthesized netlist on the cell models under the top-level testbench against the model, and the same netlist with one LUT inverted, which must fail (about 15 minutes) |
 | `make rate` | four cameras at 150,000 lines/s with 1,024-pixel lines over `REPEATS` 6,300-line repeats (3 by default, 25 minutes each) with capture written and read, then 1,030 lines/s |
 | `make coverage` | Verilator line coverage of the top-level testbench, judged against 90% by `scripts/coverage.py` (about 45 minutes) |
-| `make -k release` | lint, synthesis, the four seeds, the flash image, the pin check, the Murphi models, the capture rate run, the long cases, the four-state run, the netlist smoke test, the rate runs, coverage and the whole test suite, in that order |
+| `make -k release` | lint and synthesis; then side by side (`scripts/release.py`) the four seeds followed by the flash image and the pin check, the Murphi models, the capture rate run, the long cases, the four-state run, the netlist smoke test, the full-rate and lowest-rate runs and coverage; then the whole test suite. A failed run ends its own chain only and fails the release at the end; `build/release/summary.md` gives each run's result and time |
 
 `.ci/run` installs what it needs, builds a Python environment in `/tmp`, and
 calls `make ci`. The pytest files are:
