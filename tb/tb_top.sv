@@ -259,6 +259,69 @@ module tb_top;
       end
   end
 
+  // capture write fifo depth, as block 6 register 0x007 counts it: the
+  // deepest level before the sdram is initialized, while the lines queued
+  // before it drain, and after the fifo has first been empty again.
+  // +fifo_trace prints every new deepest level after the initialization.
+  bit  fifo_trace;
+  real init_done_at;
+
+  initial fifo_trace = $test$plusargs("fifo_trace");
+
+  always @(posedge dut.u_capture.init_done) begin
+    init_done_at = $realtime;
+    $display("tb: capture sdram init_done at_us=%0.3f", $realtime / 1.0e6);
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : gen_fifo_probe
+    int  deepest[3];
+    real deepest_at[3];
+    int  deepest_y[3];
+    int  lines_before;
+    real first_start_at;
+    bit  drained;
+
+    always @(posedge dut.pix_clk) begin
+      int level;
+      int phase;
+      level = 8 * (256 - int'(dut.u_capture.gen_channel[c].fifo_wr_free));
+      if (dut.u_capture.gen_channel[c].u_pixel.d_start
+          && dut.u_capture.gen_channel[c].u_pixel.d_in_window) begin
+        if (dut.u_capture.gen_channel[c].u_pixel.d_starting) begin
+          $display("tb: capture camera %0d window start y=%0d at_us=%0.3f init_done=%0d", c,
+                   dut.u_capture.gen_channel[c].u_pixel.d_y, $realtime / 1.0e6,
+                   dut.u_capture.init_done);
+          if (first_start_at == 0.0)
+            first_start_at = $realtime;
+        end
+        if (!dut.u_capture.init_done)
+          lines_before++;
+      end
+      if (dut.u_capture.gen_channel[c].fifo_wr_free_valid && !dut.pix_rst) begin
+        if (dut.u_capture.init_done && level == 0)
+          drained = 1;
+        phase = !dut.u_capture.init_done ? 0 : !drained ? 1 : 2;
+        if (level > deepest[phase]) begin
+          deepest[phase] = level;
+          deepest_at[phase] = $realtime;
+          deepest_y[phase] = int'(dut.gen_camera[c].u_link.line_y);
+          if (fifo_trace && phase != 0)
+            $display("tb: capture camera %0d level=%0d at_us=%0.3f y=%0d writer=%s on %0d arbiter=%s sdram=%s",
+                     c, level, $realtime / 1.0e6, deepest_y[phase],
+                     dut.u_capture.u_writer.state.name(), dut.u_capture.u_writer.camera,
+                     dut.u_capture.arbiter_state.name(), dut.u_capture.u_sdram.state.name());
+        end
+      end
+    end
+
+    final
+      if (c < cameras)
+        $display("tb: report fifo camera=%0d init_done_us=%0.3f first_window_us=%0.3f lines_before_init=%0d before_init=%0d before_init_us=%0.3f draining=%0d draining_us=%0.3f steady=%0d steady_us=%0.3f steady_y=%0d",
+                 c, init_done_at / 1.0e6, first_start_at / 1.0e6, lines_before,
+                 deepest[0], deepest_at[0] / 1.0e6, deepest[1], deepest_at[1] / 1.0e6,
+                 deepest[2], deepest_at[2] / 1.0e6, deepest_y[2]);
+  end
+
   // the fanouts merge register answers with an or, so a unit must hold its
   // read data and error at zero in every cycle without an ack
   always @(posedge dut.pix_clk)
