@@ -12,6 +12,12 @@ LATENCY = re.compile(r"tb: latency camera (\d) line ([0-9a-f]{4}) to result fram
 REPORT = re.compile(r"^tb: report sdram (.*)$", re.M)
 CHUNK = re.compile(r"^tb: chunk end_us=(\S+) camera=(\S+) number=(\S+) status=(\S+) "
                    r"data_bytes=(\S+)$")
+FIFO = re.compile(r"^tb: report fifo camera=(\d) (.*)$")
+FIFO_FIELDS = ("init_done_us", "first_window_us", "lines_before_init", "before_init",
+               "before_init_us", "draining", "draining_us", "steady", "steady_us", "steady_y")
+# the deepest level that the budget derives once the lines that waited for the SDRAM
+# initialization have drained (Capture write FIFO)
+STEADY_LIMIT = 760
 # the readout that the requirements ask of the link, and the pause that ends a read
 READOUT_TARGET = 110e6
 READ_BREAK_US = 50.0
@@ -67,6 +73,45 @@ def readout_rates(text):
     return rates
 
 
+def fifo_reports(text):
+    """The testbench's write FIFO report of each camera, as a list of four dicts of numbers.
+    Raises ValueError on a report line that does not parse or when a camera has none."""
+    found = {}
+    for line in text.splitlines():
+        if not line.startswith("tb: report fifo "):
+            continue
+        match = FIFO.match(line)
+        fields = dict(field.split("=", 1) for field in line.split() if "=" in field)
+        try:
+            if match is None:
+                raise KeyError
+            found[int(match.group(1))] = {name: float(fields[name]) for name in FIFO_FIELDS}
+        except (KeyError, ValueError):
+            raise ValueError(f"unreadable write FIFO report: {line}") from None
+    missing = [camera for camera in range(4) if camera not in found]
+    if missing:
+        raise ValueError(f"no write FIFO report of camera {', '.join(map(str, missing))}")
+    return [found[camera] for camera in range(4)]
+
+
+def fifo_failures(reports, deepest):
+    """Failures of the write FIFO reports against the budget, and against the deepest levels
+    that block 6 gave at the end of the run."""
+    failures = []
+    for camera, report in enumerate(reports):
+        if report["steady_us"] == 0:
+            failures.append(f"camera {camera}: the write FIFO was never empty after the "
+                            f"initialization")
+        elif report["steady"] > STEADY_LIMIT:
+            failures.append(f"camera {camera}: write FIFO level {report['steady']:.0f} bytes "
+                            f"after the start-up lines drained, above {STEADY_LIMIT}")
+        probe = max(report["before_init"], report["draining"], report["steady"])
+        if deepest is not None and probe != deepest[camera]:
+            failures.append(f"camera {camera}: the testbench's deepest level {probe:.0f} is not "
+                            f"the {deepest[camera]} bytes of block 6")
+    return failures
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "capture-rate")
@@ -117,6 +162,14 @@ def main(argv=None):
     if dropped is None or len(dropped) < 8 or any(dropped[4:8]):
         failures.append(f"lines dropped at the write FIFO, or no count of them: {dropped}")
 
+    try:
+        fifo = fifo_reports(text)
+    except ValueError as error:
+        failures.append(str(error))
+        fifo = None
+    if fifo is not None:
+        failures += fifo_failures(fifo, levels.get("at the end"))
+
     latencies = [float(us) for _, _, us in LATENCY.findall(text)]
     if not latencies:
         failures.append("no result latency in the log")
@@ -155,6 +208,20 @@ def main(argv=None):
     for name, words in levels.items():
         rows.append(f"| deepest write FIFO level {name} (block 6, 0x007) | "
                     f"{', '.join(f'{w:,}' for w in words)} bytes, cameras 0 to 3 |")
+    if fifo is not None:
+        def each(field, scale="{:,.0f}"):
+            return ", ".join(scale.format(report[field]) for report in fifo)
+        rows += [f"| SDRAM initialization done, first window start (testbench) | "
+                 f"{fifo[0]['init_done_us']:.3f} us, {each('first_window_us', '{:.3f}')} us |",
+                 f"| lines of the first windows before the initialization | "
+                 f"{each('lines_before_init')}, cameras 0 to 3 |",
+                 f"| deepest write FIFO level before the initialization (testbench) | "
+                 f"{each('before_init')} bytes, cameras 0 to 3 |",
+                 f"| deepest write FIFO level while those lines drain (testbench) | "
+                 f"{each('draining')} bytes at {each('draining_us', '{:.2f}')} us |",
+                 f"| deepest write FIFO level after the FIFO was first empty (testbench) | "
+                 f"{each('steady')} bytes at lines {each('steady_y')}, "
+                 f"budget {STEADY_LIMIT} |"]
     for number, (chunks, rate) in enumerate(rates):
         rows.append(f"| readout at the wire, read {number + 1} ({chunks} chunks) | "
                     f"{rate / 1e6:.1f} MB/s |")

@@ -30,3 +30,45 @@ def test_reads_split_at_a_pause_and_short_reads_left_out():
 def test_unreadable_chunk_line_fails():
     with pytest.raises(ValueError):
         capture_rate.readout_rates("tb: chunk end_us=12.5 camera=0 number=x")
+
+
+def fifo_line(camera, steady=368, steady_us=231.05, draining=1552):
+    return (f"tb: report fifo camera={camera} init_done_us=203.116 first_window_us=177.050 "
+            f"lines_before_init=4 before_init=1544 before_init_us=198.990 draining={draining} "
+            f"draining_us=203.740 steady={steady} steady_us={steady_us} steady_y=11")
+
+
+def test_fifo_reports_within_the_budget():
+    reports = capture_rate.fifo_reports("\n".join(fifo_line(camera) for camera in range(4)))
+    assert [report["draining"] for report in reports] == [1552] * 4
+    assert capture_rate.fifo_failures(reports, [1552] * 4) == []
+
+
+def test_fifo_level_above_the_budget_fails():
+    lines = [fifo_line(camera) for camera in range(3)] + [fifo_line(3, steady=768)]
+    reports = capture_rate.fifo_reports("\n".join(lines))
+    [failure] = capture_rate.fifo_failures(reports, [1552] * 4)
+    assert failure.startswith("camera 3") and "768" in failure
+
+
+def test_fifo_never_empty_again_fails():
+    lines = [fifo_line(0, steady=0, steady_us=0.0)] + [fifo_line(camera) for camera in (1, 2, 3)]
+    [failure] = capture_rate.fifo_failures(capture_rate.fifo_reports("\n".join(lines)),
+                                           [1552] * 4)
+    assert "never empty" in failure
+
+
+def test_fifo_probe_that_disagrees_with_the_register_fails():
+    reports = capture_rate.fifo_reports("\n".join(fifo_line(camera) for camera in range(4)))
+    [failure] = capture_rate.fifo_failures(reports, [1552, 1552, 1544, 1552])
+    assert failure.startswith("camera 2")
+
+
+@pytest.mark.parametrize("text", [
+    "\n".join(fifo_line(camera) for camera in range(3)),
+    "\n".join(fifo_line(camera) for camera in range(4)).replace("steady=368", "steady=x"),
+    "\n".join(fifo_line(camera) for camera in range(4)).replace("draining_us=", "drain_us="),
+])
+def test_missing_or_unreadable_fifo_report_fails(text):
+    with pytest.raises(ValueError):
+        capture_rate.fifo_reports(text)
