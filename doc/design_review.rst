@@ -372,15 +372,22 @@ run, not by this table.
    * - V-6
      - The capture rate run showed every write FIFO at its full 2,048 bytes,
        so the margin looked nil. The deepest-level register took the zero free
-       count of the FIFO's flush after a reset as a full FIFO.
+       count of the FIFO's flush after a reset as a full FIFO. Once that was
+       fixed, the run read 1,544 to 1,552 bytes, twice the derived level.
      - moderate
      - The FIFO reports when its free count is a real level, the longest wait
-       of a camera and its level are derived in ``budgets.rst``, and the chunk
-       reader takes the next SDRAM turn when it has no chunk to send. The
-       measured deepest level (1,552 bytes) is twice the derived one, and the
-       cause is open.
+       of a camera and its level are derived in Budgets (Capture write FIFO),
+       and the chunk reader takes the next SDRAM turn when it has no chunk to
+       send. The measured deepest level (1,544 to 1,552 bytes) is the case's
+       start-up backlog. Its windows open 26 us before the SDRAM
+       initialization ends, and four lines of each camera wait. Only the
+       testbench can do that, because it sends the capture enables while
+       ``phy_reset_n`` holds the PHY in reset. After the backlog the deepest
+       level is 368 to 376 bytes, within the derived 760 (run of 7881733). Holding
+       window starts until ``init_done`` is not decided (V-3).
      - ``tests/unit/capture/run.sh`` (zero level after a reset),
-       ``make capture-rate``
+       ``make capture-rate`` (the testbench's level after the backlog against
+       760 bytes)
    * - V-7
      - The Murphi model of the capture slots predated the slot manager as
        built (one slot event at a time, window starts and ends ahead of

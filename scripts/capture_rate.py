@@ -220,8 +220,8 @@ def main(argv=None):
                  f"| deepest write FIFO level while those lines drain (testbench) | "
                  f"{each('draining')} bytes at {each('draining_us', '{:.2f}')} us |",
                  f"| deepest write FIFO level after the FIFO was first empty (testbench) | "
-                 f"{each('steady')} bytes at lines {each('steady_y')}, "
-                 f"budget {STEADY_LIMIT} |"]
+                 f"{each('steady')} bytes at lines {each('steady_y', '{:.0f}')}, against "
+                 f"the budget's {STEADY_LIMIT} |"]
     for number, (chunks, rate) in enumerate(rates):
         rows.append(f"| readout at the wire, read {number + 1} ({chunks} chunks) | "
                     f"{rate / 1e6:.1f} MB/s |")

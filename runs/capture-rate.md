@@ -94,3 +94,66 @@ added records and moved the case's read triggers.
 
 Not checked: the readout with a result every 24th of a second instead of
 every 64 lines, and windows wider than 128 pixels at the full line rate.
+
+## Cause of the deepest level
+
+The case was run again at 7881733, which adds a write FIFO probe to the
+testbench (`tb: report fifo`, and `+fifo_trace` for every new deepest level
+with the writer, arbiter and SDRAM controller states). The RTL is that of
+99a9899. The run passed the comparison with the model (28 equal, 0 different)
+and block 6 read the same 1,544, 1,552, 1,552 and 1,552 bytes as above, as
+did a 300-line cut of the case (not kept) with one read of 0x007 at trigger
+250.
+The record below was written from that run by `scripts/capture_rate.py
+--report-only` at fe16357, whose testbench and RTL are the same.
+
+The level is the start-up backlog. The testbench sends its setup frames, the
+capture enables among them, by 94.6 us, while `phy_reset_n` is still low (the
+receive driver ignores it), and starts the encoders 50 us later. Every
+camera's first window opens on line 3 at 177.05 us, and the SDRAM controller
+sets `init_done` at 203.116 us. Until then the writer holds camera 0's first
+burst with the arbiter's command not taken, and lines 3 to 6 of every camera
+wait in its FIFO: 4 x 49 entries less the three on the read side, and less
+camera 0's header that the writer had taken. The header of line 7 then adds 8
+bytes on cameras 1 to 3, and camera 0 gets its line 7 while its first burst is
+written. The backlog is gone before line 11. After that, through both reads
+and the second windows, no FIFO held more than 376 bytes.
+
+```
+tb: 5 setup frames sent at 94.607 us
+tb: encoders start at 144.607 us
+tb: capture camera 0 window start y=3 at_us=177.050 init_done=0
+tb: capture sdram init_done at_us=203.116
+tb: capture camera 0 level=1536 at_us=203.120 y=6 writer=S_BURST on 0 arbiter=A_COMMAND sdram=S_IDLE
+tb: capture camera 1 level=1544 at_us=203.120 y=6 writer=S_BURST on 0 arbiter=A_COMMAND sdram=S_IDLE
+tb: capture camera 1 level=1552 at_us=203.740 y=7 writer=S_WRITE on 0 arbiter=A_DATA sdram=S_BURST
+tb: capture camera 0 level=1544 at_us=204.370 y=7 writer=S_WRITE on 1 arbiter=A_DATA sdram=S_BURST
+tb: report fifo camera=0 init_done_us=203.116 first_window_us=177.050 lines_before_init=4 before_init=1536 before_init_us=197.710 draining=1544 draining_us=204.370 steady=368 steady_us=231.050 steady_y=11
+tb: report fifo camera=1 init_done_us=203.116 first_window_us=177.050 lines_before_init=4 before_init=1544 before_init_us=198.990 draining=1552 draining_us=203.740 steady=368 steady_us=232.330 steady_y=11
+tb: report fifo camera=2 init_done_us=203.116 first_window_us=177.050 lines_before_init=4 before_init=1544 before_init_us=200.270 draining=1552 draining_us=203.750 steady=376 steady_us=14857.090 steady_y=2205
+tb: report fifo camera=3 init_done_us=203.116 first_window_us=177.050 lines_before_init=4 before_init=1544 before_init_us=201.550 draining=1552 draining_us=203.750 steady=376 steady_us=14270.420 steady_y=2117
+- Verilator: $finish at 30ms; walltime 1657.064 s; speed 18.200 us/s
+```
+
+| Deepest level, cameras 0 to 3 | Bytes |
+|---|---|
+| block 6, 0x007, at the end | 1,544, 1,552, 1,552, 1,552 |
+| before `init_done` | 1,536, 1,544, 1,544, 1,544 |
+| from `init_done` until the FIFO is first empty | 1,544, 1,552, 1,552, 1,552 |
+| after that, to the end of the run | 368, 368, 376, 376 |
+| derived bound after the backlog (Budgets, Capture write FIFO) | 760 |
+
+The other suspects were ruled out by the same run. The probe computes the level
+as block 6 does, 8 bytes for every 64-bit entry between the write pointer and
+the read pointer, and agreed with the register on every camera, so the
+register counts what the derivation assumes. The four cameras' lines do start
+in the same cycle (every window start is at the same time), but their windows
+at x0 = 0, 256, 512 and 768 end 1.28 us apart, and after the backlog that
+gives no more than one line in any FIFO. The second windows start on line
+2103 while camera 0's window is read, and the deepest levels of cameras 2 and
+3 after the backlog (376 bytes, lines 2205 and 2117) fall in that stretch, one
+entry above the 368 bytes of the rest of the run.
+
+Not checked: a window opening while the SDRAM initializes after a `sys_clk`
+reset alone, which the derivation treats the same way, and the worst case of
+the derived wait, which no run has produced.
