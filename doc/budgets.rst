@@ -247,8 +247,10 @@ That gives 193 entries (1,544 bytes) on cameras 1 to 3 and 1,536 bytes on
 camera 0. After ``init_done`` the header of line 7 adds one entry on cameras 1
 to 3 before their first burst, and camera 0 reaches 1,544 bytes while its line
 7 comes in. These are the 1,544, 1,552, 1,552 and 1,552 bytes that block 6
-reports. By the rule above, a window start one line earlier would have left
-five lines waiting, and two lines earlier would have lost a line.
+reports. A window start one line earlier would have left five lines waiting,
+as in ``cap_sys_reset``, whose window opens at 173.56 us, 29.56 us before
+``init_done``, and reaches 1,928 bytes (run of 7881733). By the rule above, a
+start two lines earlier would have lost a line.
 
 The backlog is gone before line 11 (230.4 us). From then to the end of the
 run, through both reads and the second windows, the deepest level is 368 to

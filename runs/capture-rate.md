@@ -154,6 +154,17 @@ gives no more than one line in any FIFO. The second windows start on line
 3 after the backlog (376 bytes, lines 2205 and 2117) fall in that stretch, one
 entry above the 368 bytes of the rest of the run.
 
+The case `cap_sys_reset`, run with the same testbench, sends fewer setup
+frames and opens camera 0's first window at 173.56 us. Five lines then wait,
+one short of a loss, and the level reaches 1,928 bytes. It passed the
+comparison with the model (28 equal, 0 different).
+
+```
+tb: capture camera 0 window start y=3 at_us=173.560 init_done=0
+tb: capture sdram init_done at_us=203.116
+tb: report fifo camera=0 init_done_us=1437.036 first_window_us=173.560 lines_before_init=5 before_init=1928 before_init_us=202.180 draining=1928 draining_us=203.120 steady=368 steady_us=208.850 steady_y=8
+```
+
 Not checked: a window opening while the SDRAM initializes after a `sys_clk`
 reset alone, which the derivation treats the same way, and the worst case of
 the derived wait, which no run has produced.

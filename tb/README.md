@@ -328,7 +328,7 @@ tb: report reset DOMAIN asserted_us=TIME released_us=TIME
 | `phy_reset_n` | one line per low pulse, the first one from time 0; `held=1` as above |
 | `sys_release` | one line per frame sent under the directive, once its reset has ended |
 | `reset` | one line per reset of `sys_clk`, `pix_clk`, `obj_clk` or `eth_rx_clk` after their first release, from the edges of the domain's reset in `rmc_top` |
-| `fifo` | one line per camera from the capture write FIFO probe (not in the netlist run), levels in bytes as block 6 register 0x007 counts them: `init_done_us` when the SDRAM controller finished its initialization; `first_window_us` the first window start, 0 without one; `lines_before_init` window lines that arrived before it; the deepest level and its time before the initialization (`before_init`), from then until the FIFO is first empty (`draining`), and after that (`steady`, with the line number `steady_y`). `+fifo_trace` adds a `tb: capture` line for every new deepest level after the initialization, with the writer's state and camera, the arbiter's state and the SDRAM controller's state |
+| `fifo` | one line per camera from the capture write FIFO probe (not in the netlist run), levels in bytes as block 6 register 0x007 counts them: `init_done_us` when the SDRAM controller last finished its initialization; `first_window_us` the first window start, 0 without one; `lines_before_init` window lines that arrived before it; the deepest level and its time while `init_done` is low (`before_init`, after a `sys_clk` reset too), from the first initialization until the FIFO is first empty (`draining`), and after that (`steady`, with the line number `steady_y`). `+fifo_trace` adds a `tb: capture` line for every new deepest level after the initialization, with the writer's state and camera, the arbiter's state and the SDRAM controller's state |
 
 ## Model bench
 
