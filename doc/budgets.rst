@@ -221,17 +221,17 @@ level that block 6 reports (0x007) leaves out the three entries on the read
 side, so by this derivation it stays at or below 760 bytes at this load.
 
 Lines of a window that opens before the SDRAM controller has finished its
-initialization wait in the FIFO, as the specification's window rule allows,
+initialization wait in the FIFO, as the specification's window rule says,
 because the arbiter's first command is not taken before ``init_done``. Each
 waiting line of the default width adds 49 entries, and the level that block 6
 reports leaves out the three entries on the read side. The first camera that
-the writer turns to has also had its first header taken. Admission stops
-after five waiting lines (242 entries and the reserve), so a window that opens
+the writer turns to has also had its first header taken. Five waiting lines
+leave 14 free entries and a sixth line is not admitted, so a window that opens
 about five line periods (33.3 us at 150,000 lines/s) or more before
 ``init_done`` loses lines and ends incomplete, a little less for the cameras
-that the writer serves last. Once ``init_done`` is set, the writer
-serves the backlogs in turn in the 22% of its time that the load leaves, and
-after a FIFO has been empty again the bound above applies.
+that the writer serves last. Once ``init_done`` is set, the writer serves the
+backlogs in turn in the 22% of its time that the load leaves, and after a FIFO
+has been empty again the bound above applies.
 
 On a board no window can open during the initialization after power-up or a
 ``sys_clk`` reset. The reset clears every capture enable, and ``phy_reset_n``

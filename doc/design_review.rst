@@ -383,8 +383,8 @@ run, not by this table.
        initialization ends, and four lines of each camera wait. Only the
        testbench can do that, because it sends the capture enables while
        ``phy_reset_n`` holds the PHY in reset. After the backlog the deepest
-       level is 368 to 376 bytes, within the derived 760 (run of 7881733). Holding
-       window starts until ``init_done`` is not decided (V-3).
+       level is 368 to 376 bytes, within the derived 760 (run of 7881733).
+       Holding window starts until ``init_done`` is not decided (V-3).
      - ``tests/unit/capture/run.sh`` (zero level after a reset),
        ``make capture-rate`` (the testbench's level after the backlog against
        760 bytes)
