@@ -152,7 +152,7 @@ seeds:
 # test suite; a failed run ends its chain only, and the release fails at the
 # end. BUILD/release/summary.md gives each run's result and time.
 release:
-	$(PYTHON) scripts/release.py --build $(BUILD) BUILD=$(BUILD) PYTHON=$(PYTHON) REPEATS=$(REPEATS)
+	$(PYTHON) scripts/release.py --build $(BUILD) PYTHON=$(PYTHON) REPEATS=$(REPEATS)
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pnr

@@ -14,6 +14,7 @@ each target's result and run time.
 """
 import argparse
 import datetime
+import os
 import subprocess
 import sys
 import threading
@@ -37,11 +38,22 @@ CHAINS = [
 LAST = ["ci"]
 
 
+# make passes its command-line variables to every make below it through
+# MAKEFLAGS, and a unit bench's own makefile would then take BUILD=build as
+# a folder of its own; every target therefore starts from a clean make
+# environment and is given only the variables named here
+MAKE_STATE = ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")
+
+
 class Runner:
     def __init__(self, build, make_args):
         self.folder = Path(build) / "release"
         self.folder.mkdir(parents=True, exist_ok=True)
         self.make_args = make_args
+        if Path(build) != Path("build"):
+            self.make_args = [f"BUILD={build}", *make_args]
+        self.environment = {name: value for name, value in os.environ.items()
+                            if name not in MAKE_STATE}
         self.rows = []
         self.lock = threading.Lock()
 
@@ -51,9 +63,12 @@ class Runner:
         stamp = datetime.datetime.now(datetime.timezone.utc).strftime("%H:%M:%S")
         with log.open("w") as out:
             code = subprocess.call(["make", name, *self.make_args], cwd=ROOT, stdout=out,
-                                   stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL)
+                                   stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
+                                   env=self.environment)
         seconds = time.monotonic() - started
-        tail = log.read_text(errors="replace").strip().splitlines()[-1:] or ["(no output)"]
+        lines = [line for line in log.read_text(errors="replace").splitlines()
+                 if line.strip() and not line.startswith(("make[", "make:"))]
+        tail = lines[-1:] or ["(no output)"]
         with self.lock:
             self.rows.append((name, code, stamp, seconds, tail[0]))
             print(f"release: {name} {'passed' if code == 0 else f'FAILED ({code})'} "
@@ -83,7 +98,8 @@ def main(argv=None):
     parser.add_argument("--build", default="build")
     parser.add_argument("--only", action="append",
                         help="run only this target, as a chain of its own (repeatable)")
-    parser.add_argument("make_args", nargs="*", help="variables passed to every make, NAME=VALUE")
+    parser.add_argument("make_args", nargs="*",
+                        help="variables passed to every make, NAME=VALUE; BUILD comes from --build")
     args = parser.parse_args(argv)
 
     runner = Runner(args.build, args.make_args)
