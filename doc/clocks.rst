@@ -192,16 +192,16 @@ time the 280 MHz capture of the IDDRX2F at all.
 =============================== ========= ======================================
 Pair                            Bound     Routed, longest of four seeds
 =============================== ========= ======================================
-``cam_clk[i]``, ``pix_clk``     7.14 ns   3.69 ns
-``pix_clk``, ``obj_clk``        10.00 ns  1.71 ns
-``pix_clk``, ``sys_clk``        8.00 ns   6.58 ns
-``obj_clk``, ``sys_clk``        8.00 ns   4.94 ns
-``eth_rx_clk``, ``sys_clk``     8.00 ns   2.14 ns
+``cam_clk[i]``, ``pix_clk``     7.14 ns   3.46 ns
+``pix_clk``, ``obj_clk``        10.00 ns  1.44 ns
+``pix_clk``, ``sys_clk``        8.00 ns   6.78 ns
+``obj_clk``, ``sys_clk``        8.00 ns   5.08 ns
+``eth_rx_clk``, ``sys_clk``     8.00 ns   1.61 ns
 pins                            none      listed only
 =============================== ========= ======================================
 
-The routed figures are those of the release run ``r14``
-(``runs/pnr-r10-release.md``), seeds 1 to 4 of commit f30b464, and ``runs/cdc-plan.md`` traces the longest
+The routed figures are those of the release 1.0 run
+(``runs/release-1.0.md``), seeds 1 to 4 of commit 99a9899, and ``runs/cdc-plan.md`` traces the longest
 paths of the earlier runs ``t1`` and ``t2``. A pair's figure covers all of its
 crossings at once, so a crossing
 whose signal is not a Gray count, a level or a held value must not be added to

@@ -62,10 +62,10 @@ and routing figures before and after.
 Release placement
 -----------------
 
-.. image:: ../runs/pnr-r14-placement-seed1.png
+.. image:: ../runs/release-1.0-placement-seed1.png
 
-Seed 1 of run ``r14`` (``runs/pnr-r10-release.md``, commit f30b464), the
-committed seed, which met every clock, drawn by ``scripts/placement_png.py``
+Seed 1 of the release 1.0 run (``runs/release-1.0.md``, commit 99a9899),
+the committed seed, which met every clock, drawn by ``scripts/placement_png.py``
 from its routed netlist with one square per logic tile. The camera links are blue, shading green, segmentation yellow,
 the labelers red, the matchers purple, capture brown, Ethernet orange, the
 flash engine pink and the encoder unit cyan. Capture lies in the middle of

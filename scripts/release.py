@@ -67,7 +67,7 @@ class Runner:
                                    env=self.environment)
         seconds = time.monotonic() - started
         lines = [line for line in log.read_text(errors="replace").splitlines()
-                 if line.strip() and not line.startswith(("make[", "make:"))]
+                 if line.strip() and not line.startswith("make[")]
         tail = lines[-1:] or ["(no output)"]
         with self.lock:
             self.rows.append((name, code, stamp, seconds, tail[0]))

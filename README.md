@@ -44,11 +44,11 @@ output and is not committed.
 | `make model` | the Murphi models of the register bus and the capture slots (outside CI) |
 | `make capture-rate` | four full windows at 150,000 lines/s with the readout running, written to `runs/capture-rate.md` (outside CI) |
 | `make seeds` | place and route on seeds 1 to 4 side by side without `--timing-allow-fail`, then the timing summary (every clock, hold as nextpnr analyses it) and the CDC check of all four |
-| `make long` | the four long top-level cases (`dr8_origin_step`, `r2_1_stripe_truncation`, `cap_read_timeout`, `mdio_phy`), about 80 minutes |
+| `make long` | the four long top-level cases (`dr8_origin_step`, `r2_1_stripe_truncation`, `cap_read_timeout`, `mdio_phy`), four at a time, about 110 minutes |
 | `make fourstate` | Icarus run of `rmc_top` from power-up past every reset, no unknown control pin |
-| `make smoke` | the synthesized netlist on the cell models under the top-level testbench against the model, and the same netlist with one LUT inverted, which must fail (about 15 minutes) |
-| `make rate` | four cameras at 150,000 lines/s with 1,024-pixel lines over `REPEATS` 6,300-line repeats (3 by default, 25 minutes each) with capture written and read, then 1,030 lines/s |
-| `make coverage` | Verilator line coverage of the top-level testbench, judged against 90% by `scripts/coverage.py` (about 45 minutes) |
+| `make smoke` | the synthesized netlist on the cell models under the top-level testbench against the model, and the same netlist with one LUT inverted, which must fail (27 minutes in the release run) |
+| `make rate` | `make rate-full`, four cameras at 150,000 lines/s with 1,024-pixel lines over `REPEATS` 6,300-line repeats (3 by default) with capture written and read, and `make rate-lowest` at 1,030 lines/s; each builds its own testbench, so that the two can run at once (about 110 and 75 minutes) |
+| `make coverage` | Verilator line coverage of the top-level testbench, judged against 90% by `scripts/coverage.py` (57 minutes in the release run) |
 | `make -k release` | lint and synthesis; then side by side (`scripts/release.py`) the four seeds followed by the flash image and the pin check, the Murphi models, the capture rate run, the long cases, the four-state run, the netlist smoke test, the full-rate and lowest-rate runs and coverage; then the whole test suite. A failed run ends its own chain only and fails the release at the end; `build/release/summary.md` gives each run's result and time |
 
 `.ci/run` installs what it needs, builds a Python environment in `/tmp`, and
@@ -263,12 +263,21 @@ camera, at a third above the unit's clock.
   crossings being bounded by `scripts/check_cdc.py` and the pins by the
   interface budgets. A hold violation within one clock has never been seen to
   fail, because no small design was found that makes one.
-- The deepest write FIFO level in the capture rate run is 1,544 to 1,552
-  bytes, about twice the two lines that `doc/budgets.rst` derives as the
-  longest wait of a camera; no line was dropped, but the cause is not found
-  and the margin is less than one more line and the reserve. The readout of
-  111.3 and 111.5 MB/s relies on the host asking for the next chunks within
-  0.5 us, because a request that arrives while another is served is dropped.
+- The testbench's receive driver ignores `phy_reset_n`, so every capture case
+  enables capture during the SDRAM initialization. Its first windows open 26
+  to 30 us before `init_done`, and four or five lines of each camera wait in
+  the write FIFO (1,552 bytes in `capture_rate`, 1,928 in `cap_sys_reset`,
+  one line short of a dropped line). A window opening about 33 us or more
+  before `init_done` would lose lines. On a board the 10 ms PHY reset after
+  every `sys_clk` reset keeps the register bus closed for the 200 us of the
+  initialization, assuming that the PHY passes no frame while in reset.
+  Nothing in the RTL holds window starts until `init_done`. After the
+  start-up backlog the deepest level was 368 to 376 bytes against the 760
+  bytes that `doc/budgets.rst` derives, so the derived worst case was not
+  reached in simulation (`runs/capture-rate.md`, Cause of the deepest level).
+  The readout of 111.3 and 111.5 MB/s relies on the host asking for the next
+  chunks within 0.5 us, because a request that arrives while another is
+  served is dropped.
 - `cap_read_timeout` ran to its end on the RTL of 62b4139 and disagreed with
   the model, which fixed the read time-out at exactly 100 ms where the
   specification and the RTL allow 100 to 125 ms; its reads fell inside that

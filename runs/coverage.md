@@ -155,3 +155,63 @@ Of the 282 lines that are missed, these groups make up most of the count:
 The register case `cov_register_readback` reads every `pix_clk` and `obj_clk`
 register that the model can predict on all four cameras, writes the
 read-only ones, and reads unmapped addresses and blocks. It added 59 lines.
+
+## Release 1.0
+
+`make coverage` in the release 1.0 run (`runs/release-1.0.md`) on a clean
+clone of commit 99a9899 ran the 30 short cases with `mdio_phy` and
+`r2_1_stripe_truncation`, three at a time, and all 32 passed in 3,300 s.
+`dr8_origin_step` and `cap_read_timeout` were left out for the reasons
+given above. The clone's `runs/capture-rate.md` had been rewritten by the
+capture rate run, hence the `+` after the commit. Its table:
+
+| File | Lines | Covered | Share |
+|---|---:|---:|---:|
+| `rmc_pkg.sv` | 0 | 0 | no points |
+| `cdc_sync.sv` | 4 | 4 | 100.0% |
+| `async_fifo.sv` | 86 | 86 | 100.0% |
+| `reset_sync.sv` | 3 | 3 | 100.0% |
+| `reset_copy.sv` | 3 | 3 | 100.0% |
+| `reset_supervisor.sv` | 27 | 27 | 100.0% |
+| `reg_fanout.sv` | 41 | 38 | 92.7% |
+| `reg_slice.sv` | 8 | 8 | 100.0% |
+| `reg_bridge.sv` | 63 | 48 | 76.2% |
+| `counter_bank.sv` | 22 | 22 | 100.0% |
+| `link_receiver.sv` | 267 | 239 | 89.5% |
+| `link_deframer.sv` | 113 | 85 | 75.2% |
+| `link_line_buffer.sv` | 9 | 9 | 100.0% |
+| `link_reader.sv` | 117 | 108 | 92.3% |
+| `link_relock.sv` | 74 | 59 | 79.7% |
+| `link_core.sv` | 50 | 48 | 96.0% |
+| `camera_link.sv` | 0 | 0 | no points |
+| `pixel_table_ram.sv` | 7 | 7 | 100.0% |
+| `shading_sep.sv` | 118 | 115 | 97.5% |
+| `segment.sv` | 241 | 237 | 98.3% |
+| `encoder_trigger.sv` | 78 | 71 | 91.0% |
+| `labeler_join.sv` | 253 | 248 | 98.0% |
+| `labeler.sv` | 797 | 779 | 97.7% |
+| `centroid_divider.sv` | 80 | 79 | 98.8% |
+| `matcher.sv` | 455 | 443 | 97.4% |
+| `eth_crc.sv` | 4 | 4 | 100.0% |
+| `eth_rgmii_rx.sv` | 49 | 38 | 77.6% |
+| `eth_rgmii_tx.sv` | 0 | 0 | no points |
+| `eth_rx_parse.sv` | 95 | 94 | 98.9% |
+| `eth_tx.sv` | 189 | 187 | 98.9% |
+| `eth_mdio.sv` | 52 | 52 | 100.0% |
+| `eth_regs.sv` | 84 | 84 | 100.0% |
+| `regbus_engine.sv` | 122 | 109 | 89.3% |
+| `result_stream.sv` | 122 | 121 | 99.2% |
+| `eth_subsystem.sv` | 28 | 28 | 100.0% |
+| `sdram_io.sv` | 2 | 2 | 100.0% |
+| `sdram_ctrl.sv` | 109 | 108 | 99.1% |
+| `flash_ctrl.sv` | 256 | 246 | 96.1% |
+| `capture_fifo.sv` | 67 | 67 | 100.0% |
+| `capture_pixel.sv` | 137 | 133 | 97.1% |
+| `capture_channel.sv` | 65 | 65 | 100.0% |
+| `capture_writer.sv` | 155 | 127 | 81.9% |
+| `capture_slots.sv` | 180 | 170 | 94.4% |
+| `capture_reader.sv` | 109 | 99 | 90.8% |
+| `capture_regs.sv` | 138 | 128 | 92.8% |
+| `capture_top.sv` | 54 | 52 | 96.3% |
+| `rmc_top.sv` | 7 | 7 | 100.0% |
+| total | 4,940 | 4,687 | 94.88% |
