@@ -85,33 +85,45 @@ figures are not release figures. CI stops place and route after 75 minutes
 
 ## Status
 
+Version 1.0 is commit 99a9899, build identifier (USERCODE) `99a9899a`. Its
+`make -k release` run from a clean clone (`runs/release-1.0.md`) passed every
+run of the design: the four seeds, the flash image, the pins, the Murphi
+models, capture at full load, the long cases, the four-state run, the
+netlist smoke test, both rate runs and coverage. Its test suite, run last,
+failed 3 of 344 tests, because the release runner passed `BUILD=build` to
+make and that reached the labeler bench's own make; the 3 passed when run
+again on the same clone, and the runner is fixed. A release run that passes
+in one go has not been made, so the release is not met as the release
+procedure defines it (known issues). Later commits change the testbench,
+scripts and documents, not `rtl/`.
+
 Figures name the run that made them. Out-of-context runs are per unit and per
 camera, at a third above the unit's clock.
 
 | Item | Target | State | Source |
 |---|---|---|---|
-| Whole chain against the bit-exact model, four cameras at full width, with capture readout, flash access and MDIO | bit for bit at every unit boundary, byte for byte on the wire | met on the short top-level cases, `r2_3_loss_flag` and `r2_3_loss_before_close` as plain cases under the loss-order rule | `pytest -n 6 --dist loadgroup tests` without the build at commit f30b464: 338 passed, 4 long cases skipped |
-| Long top-level cases | as above | `mdio_phy` met again at 3425fe8 (1,243.76 s) and db682bb (1,176.53 s) after the reset copies start asserted, having failed since the copies were added; `dr8_origin_step` and `r2_1_stripe_truncation` met at 62b4139 under coverage; `cap_read_timeout` ran to its end on the RTL of 62b4139 (140 ms in 77 minutes) and disagreed with a model whose time-out was fixed at 100 ms, since corrected with the case retimed (known issues) | `runs/long-cases.md`, `runs/coverage.md`; `make long` |
+| Whole chain against the bit-exact model, four cameras at full width, with capture readout, flash access and MDIO | bit for bit at every unit boundary, byte for byte on the wire | met on every short top-level case, `r2_3_loss_flag` and `r2_3_loss_before_close` as plain cases under the loss-order rule, and the four long cases | `runs/release-1.0.md`, release run of 99a9899: `make ci` 337 passed, 3 failed (the labeler bench through the release runner; passed when run again); `make long` 4 passed. CI runs of later commits give the current figure |
+| Long top-level cases | as above | met: `dr8_origin_step`, `r2_1_stripe_truncation`, `mdio_phy` and `cap_read_timeout`, the last run to its 140 ms end on the RTL (6,471 s) and equal to the model | `runs/release-1.0.md`, release run of 99a9899, `make long`; history in `runs/long-cases.md` |
 | Centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
-| Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there, with the slot model following the slot manager as built; its first run found a status read that showed a reused slot ready with the new window, fixed in the RTL | `runs/murphi.md`, `make model` after 9382704 (8 passed, 0 failed) |
+| Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there, with the slot model following the slot manager as built; its first run found a status read that showed a reused slot ready with the new window, fixed in the RTL | `runs/release-1.0.md`, release run of 99a9899, `make model` 8 passed, 0 failed; `runs/murphi.md` |
 | Pin plan, every port with its pin, bank and I/O standard | checked against the iodb | met, and written out as `doc/pins.rst` | `tests/test_pins.py`, `tests/test_pin_doc.py` |
 | Relock of a replugged camera | 20 ms | met in simulation, 476 us | `dr1_replug` |
-| Result latency after the last mark | 1 ms | met in simulation, 10.5 to 15.4 us at 150,000 lines/s over three full repeats, and 912 to 914 us at 1,030 lines/s, where the matcher's 0.9 ms candidate timer sets it | `runs/rate-runs.md` (RTL of 62b4139), `dr7_latency_*` |
-| Capture bandwidth, four windows open with the readout running | no write FIFO overflow, within 350 MB/s, readout 110 MB/s | readout met, 111.3 and 111.5 MB/s at the wire; no line dropped, every line and chunk equal to the model, SDRAM 276.5 MB/s and 89.4% busy in its busiest 10 us; the deepest write FIFO level is 1,544 to 1,552 bytes, about twice the two lines that the budget derives, cause open (known issues) | `runs/capture-rate.md`, `make capture-rate` at 935d378 (RTL of d92d457) |
+| Result latency after the last mark | 1 ms | met in simulation, 10.47 to 15.39 us at 150,000 lines/s over three full repeats, and 912.2 to 914.4 us at 1,030 lines/s, where the matcher's 0.9 ms candidate timer sets it | `runs/release-1.0.md`, release run of 99a9899, `make rate-full` and `make rate-lowest`; `dr7_latency_*` |
+| Capture bandwidth, four windows open with the readout running | no write FIFO overflow, within 350 MB/s, readout 110 MB/s | met: readout 111.3 and 111.5 MB/s at the wire, no line dropped, every line and chunk equal to the model, SDRAM 276.5 MB/s and 89.5% busy in its busiest 10 us; the deepest write FIFO level of 1,544 to 1,552 bytes is the start-up backlog of four lines that wait for the SDRAM initialization in the testbench (known issues), and 368 to 376 bytes after it against 760 derived | `runs/release-1.0.md`, release run of 99a9899, `make capture-rate`; the backlog in `runs/capture-rate.md` (run of 7881733, RTL of 99a9899) |
 | SDRAM bus efficiency | 80% for 96-word writes and 256-word reads | met, 92.2% and 96.7%, 93.7% for the capture mix with refresh | `tests/unit/sdram/run.sh`, commit fb29854 |
 | SDRAM refresh interval under full load | 7.8 us | met, 7.68 us in the unit bench | same |
 | LUT estimate of the requirements | 51,800 | not met: 40,983 LUT4, 8,753 CCU2C and 1,014 LUT RAM, 62,545 LUT-equivalents | synthesis of commit 7f419cf (`build/synth/stat.txt`), by unit in `runs/unit-table.md` (835f979) |
 | Block RAM estimate | 110 | not met: 186 of 208, 198 with the spot-colour plane (`doc/budgets.rst`, Field upgrade) | same |
 | Multipliers | 108 | met, 106 | same |
-| Design fits the device | 83,640 LUTs | met: placed and routed on four seeds at 64,942 TRELLIS_COMB (77%), 57,035 FF (68%), 1,014 LUT RAM, 186 DP16KD (89%) and 106 MULT18X18D | `runs/pnr-r10-release.md`, run `r14` of commit f30b464 |
-| Every clock on the committed seed (1) and on one of seeds 2 to 4, `make seeds` without `--timing-allow-fail` | all clocks below, hold | met on seeds 1, 3 and 4; seed 2 missed sys_clk at 118.96 MHz (known issues) | `runs/pnr-r10-release.md`, run `r14` of commit f30b464 |
-| pix_clk in the whole design | 100 MHz | met on every seed, 106.35 to 114.78 MHz | same |
-| obj_clk | 75 MHz | met, 87.57 to 92.25 MHz | same |
-| sys_clk | 125 MHz | met on seeds 1, 3 and 4 (132.84, 128.68, 128.85 MHz); not met on seed 2, 118.96 MHz | same |
-| cam_clk | 140 MHz | met on every seed, 154.30 to 209.29 MHz | same |
-| rgmii_rxc | 125 MHz | met, 195.85 to 210.88 MHz | same |
+| Design fits the device | 83,640 LUTs | met: placed and routed on four seeds at 65,072 TRELLIS_COMB (77%), 57,036 FF (68%), 1,014 LUT RAM, 186 DP16KD (89%) and 106 MULT18X18D | `runs/release-1.0.md`, release run of 99a9899, `make seeds` |
+| Every clock on the committed seed (1) and on one of seeds 2 to 4, `make seeds` without `--timing-allow-fail` | all clocks below, hold | met on all four seeds | `runs/release-1.0.md`, release run of 99a9899, `make seeds` |
+| pix_clk in the whole design | 100 MHz | met on every seed, 105.63 to 115.09 MHz | same |
+| obj_clk | 75 MHz | met, 79.96 to 89.91 MHz | same |
+| sys_clk | 125 MHz | met on every seed, 125.83 to 131.87 MHz | same |
+| cam_clk | 140 MHz | met on every seed, 144.57 to 222.72 MHz | same |
+| rgmii_rxc | 125 MHz | met, 199.64 to 207.00 MHz | same |
 | Hold | no violation | met within each clock on every seed, none reported; nextpnr does not analyse hold between clocks or at the pins (known issues) | same; `runs/hold-check.md` |
-| Clock crossings, routed delay within the shorter period | every crossing of the clock plan | met on all four seeds, all 22 pairs present, longest sys_clk to pix_clk 6.58 ns against 8.00 ns | same, `scripts/check_cdc.py` |
+| Clock crossings, routed delay within the shorter period | every crossing of the clock plan | met on all four seeds, all 22 pairs present, longest sys_clk to pix_clk 6.78 ns against 8.00 ns | same, `scripts/check_cdc.py` |
 | Camera link out of context | 187 and 133 MHz | met at edee134, cam_clk 208.81 and 225.84 MHz, pix_clk 158.48 and 150.53 MHz on seeds 1 and 2; not run again after the lane pass flag and the registered map shift | `runs/ooc-camera_link.md` |
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 160.69 and 167.14 (segmentation alone; 160.49 and 156.45 MHz with its run FIFO), 169.1 MHz | `runs/ooc-*.md`, segmentation at 5baab9e |
 | Labeler out of context | 100 MHz | met, 100.05 and 106.45 MHz on seeds 1 and 2 at c7140a1; not run again after the clear was taken after the synchronizer | `runs/ooc-labeler.md` |
@@ -122,26 +134,28 @@ camera, at a third above the unit's clock.
 | Capture out of context | 133 and 167 MHz | met, sys_clk 170.15 and 171.76 MHz, pix_clk 158.98 and 156.76 MHz on seeds 1 and 2 | `runs/ooc-capture.md`, commit d92d457 |
 | SDRAM controller out of context | 167 MHz | met, 269.69 and 262.88 MHz; 187.72 and 184.50 MHz with its I/O cells on the pins | `runs/ooc-sdram_ctrl.md` |
 | Flash engine and MDIO master out of context | 167 MHz | met, 180.86 and 187.23 MHz; 277.16 and 266.45 MHz | `runs/ooc-flash_ctrl.md` |
-| Flash image layout | as `doc/flash.rst`, room for the spot-colour build | met: both regions hold the image with all 208 block RAMs (2,409,869 bytes); the commands of `make flash-image` passed on seed 1 of the release run `r14` (2,358,873 bytes), run by hand on its kept configuration | `runs/pnr-r10-release.md`, `runs/flash-image.md`, `tests/test_flash_image.py` |
+| Flash image layout | as `doc/flash.rst`, room for the spot-colour build | met: both regions hold the image with all 208 block RAMs (2,409,869 bytes); `make flash-image` passed on seed 1 (2,358,873 bytes, USERCODE 0x99a9899a) | `runs/release-1.0.md`, release run of 99a9899; `runs/flash-image.md`, `tests/test_flash_image.py` |
 | CI time | twenty minutes | not met: `.ci/run` on a clean clone with an empty HOME took 61 minutes 56 seconds at f6a9e43 with the static placer, beside eight full place and route runs (load average 13 to 22 on 15 cores), 335 passed, 0 failed, 4 long cases skipped; 50 minutes 8 seconds at 0e0fb21 with the heap placer on a quieter machine | `runs/ci-time.md` |
-| Line coverage of the RTL by the top-level testbench | 90% | met, 94.14% (4,531 of 4,813 lines with points) over the 27 short cases, `cov_register_readback`, `dr8_origin_step` and `r2_1_stripe_truncation`; 92.00% over the short cases alone; nothing excluded | `runs/coverage.md`, runs at 62b4139 to 119314a (RTL of 62b4139); not run again on the later RTL |
-| Netlist smoke test | the synthesized netlist equal to the model at the pins | met on `netlist_smoke`, `cap_readback` and seven more cases at 62b4139, and a planted LUT caught; `flash_upgrade` failed there because synthesis lost the flash MISO input, and passed on the netlist of 7f419cf with the pin left undriven | `runs/netlist-smoke.md`, netlists of 62b4139 and 7f419cf |
-| Four-state run after power-up (Icarus) | no unknown control pin after its domain's reset | met, 22,743 samples to 25.38 us, none unknown; two registers left without reset fail it | `runs/fourstate.md`, commit 33aeb66; `tests/test_fourstate.py` in CI |
-| Full-length rate run | 150,000 lines/s on four cameras, no line lost, results within 1 ms | met over three 6,300-line repeats with capture written and read: none lost, 28 comparisons equal, 10.5 to 15.4 us, pixel path 76.8% busy; 1,030 lines/s: none lost, 912 to 914 us | `runs/rate-runs.md`, RTL of 62b4139, 4,642 s and 3,326 s |
+| Line coverage of the RTL by the top-level testbench | 90% | met, 94.88% (4,687 of 4,940 lines with points) over 30 short cases, `mdio_phy` and `r2_1_stripe_truncation`; nothing excluded | `runs/release-1.0.md`, release run of 99a9899, `make coverage`; per file in `runs/coverage.md` |
+| Netlist smoke test | the synthesized netlist equal to the model at the pins | met on `netlist_smoke` and `cap_readback`, and a planted LUT (`u_eth.u_rx.crc_next_LUT4_Z` inverted) caught; `flash_upgrade` passed on the netlist of 7f419cf and was not run in the release | `runs/release-1.0.md`, release run of 99a9899, `make smoke`; `runs/netlist-smoke.md` |
+| Four-state run after power-up (Icarus) | no unknown control pin after its domain's reset | met, 22,743 samples to 25.38 us, none unknown; two registers left without reset fail it | `runs/release-1.0.md`, release run of 99a9899, `make fourstate`; `tests/test_fourstate.py` in CI |
+| Full-length rate run | 150,000 lines/s on four cameras, no line lost, results within 1 ms | met over three 6,300-line repeats with capture written and read throughout (6,144 chunk frames): none lost, 28 comparisons equal, 10.47 to 15.39 us, pixel path 76.8% busy, 6,515 s; 1,030 lines/s: none lost, 912.2 to 914.4 us, 4,447 s | `runs/release-1.0.md`, release run of 99a9899, `make rate-full`, `make rate-lowest` |
 | External interface timing budgets | every interface, assumed figures marked | met on assumed figures: camera link 0.31 ns a side, RGMII transmit 0.65 ns less the TXC DELAYG insertion, RGMII receive 0.65 ns less the DELAYG match error, SDRAM read 0.99 ns less the DELAYG insertion, flash 12.0 ns less the USRMCLK delay, MDIO 15.8 ns; none measured | `doc/budgets.rst`, Interface timing |
 | Room for the spot-colour plane | fits the device | met by synthesis of the per-plane parts: 265 LUT-equivalents, 268 flip-flops and 3 block RAMs a camera, 198 of 208 block RAMs in all; a five-plane build is not made | `doc/budgets.rst`, Field upgrade; `runs/plane-cost.md` |
-| Release 1.0 | `make -k release` from a clean clone, recorded | not made; the runs above were made one by one on the commits named | |
+| Release 1.0 | `make -k release` from a clean clone, recorded | not met in one run: made on 99a9899, every run of the design passed, and the test suite failed 3 tests through the release runner, which passed when run again (known issues) | `runs/release-1.0.md`, release run of 99a9899 |
 
 ## Known issues
 
-- Seed 2 of the release run `r14` (f30b464) misses sys_clk at 118.96 MHz, on
-  the path from the reset copy of capture's SDRAM controller into the chunk
-  reader's `final_word` (6.21 ns of routing); seeds 1, 3 and 4 meet every
-  clock. A reset copy of the reader's own is the fix, not made. The Ethernet
-  register engine's response RAM and the flash engine's page RAM are read
-  unregistered from freely placed block RAMs and limited sys_clk to 120.57
-  and 127.55 MHz in earlier runs. The causes found in runs `r10` to `r13` and
-  their fixes are in `runs/pnr-r10-release.md`.
+- sys_clk has the least margin of the clocks: 125.83 MHz on seed 2 of the
+  release run against 125 MHz. The read-return gate of the SDRAM controller,
+  whose shared reset copy missed sys_clk on seed 2 of run `r14` (f30b464),
+  now takes a copy of its own (`rd_rst`), but it is still the worst sys_clk
+  path of seed 3 (5.51 ns of routing), because the placer does not put that
+  copy beside the reader. The Ethernet register engine's response RAM, the
+  result payload RAM and the flash engine's page RAM are read unregistered
+  from freely placed block RAMs and are the worst sys_clk paths of other
+  seeds. The causes found in runs `r10` to `r13` and their fixes are in
+  `runs/pnr-r10-release.md`.
 - Synthesis merges equal flip-flops unless every one of them is kept, so a
   registered copy whose original is not kept disappears without a message.
   The first copy of block 6's access camera was lost this way. Copies are
@@ -278,27 +292,30 @@ camera, at a third above the unit's clock.
   The readout of 111.3 and 111.5 MB/s relies on the host asking for the next
   chunks within 0.5 us, because a request that arrives while another is
   served is dropped.
-- `cap_read_timeout` ran to its end on the RTL of 62b4139 and disagreed with
-  the model, which fixed the read time-out at exactly 100 ms where the
-  specification and the RTL allow 100 to 125 ms; its reads fell inside that
-  window. The model now keeps the slot being read until 125 ms and refuses an
-  access between, and the case was retimed to read after 130 ms
-  (`runs/long-cases.md`).
+- `cap_read_timeout` first ran to its end on the RTL of 62b4139 and
+  disagreed with a model that fixed the read time-out at exactly 100 ms where
+  the specification and the RTL allow 100 to 125 ms. The model now keeps the
+  slot being read until 125 ms and refuses an access between, and the case
+  reads after 130 ms; it passed in the release run (`runs/long-cases.md`,
+  `runs/release-1.0.md`). It takes over 100 minutes and runs in `make long`
+  only.
 - The netlist smoke test compares the pins and what the SDRAM, flash and PHY
   models see, with block RAM and multiplier models of the project's own,
-  checked against RTL on a small design only; it simulates no timing and
-  takes about 15 minutes, so it runs in `make smoke`, outside CI.
+  checked against RTL on a small design only. It simulates no timing, and its
+  testbench build (1,057 s in the release run) and runs keep it in `make
+  smoke`, outside CI. `flash_upgrade` is not among its cases.
 - The four-state run covers power-up only. Register-bus domain resets, PLL
   unlock and relock are not in it, and the SDRAM initialization and the first
   MDIO frame fall after its 25 us.
-- The full-rate run covers three 6,300-line repeats (77 minutes); each further
-  repeat adds about 25 minutes. It ran on the RTL of 62b4139, before the
-  write FIFO's level register was fixed, and only 2 of the 8 windows read
-  back were read while all four cameras wrote.
+- The full-rate run covers three 6,300-line repeats (6,515 s of Verilator in
+  the release run); each further repeat adds about 35 minutes. Only 2 of the
+  8 windows read back are read while all four cameras write.
 - Line coverage counts only lines that carry a Verilator point, and a line
-  with any arm never taken as missed; 51 of the 282 missed lines are constant
-  functions run only at elaboration. No unit bench coverage is merged, and
-  the figure is that of the RTL of 62b4139.
+  with any arm never taken as missed. Some of the 253 missed lines of the
+  release run are constant functions run only at elaboration (51 of 282 at
+  62b4139). No unit bench coverage is merged. Four files stay below 90%:
+  `reg_bridge.sv`, `eth_rgmii_rx.sv`, `capture_writer.sv` and
+  `regbus_engine.sv` (`runs/coverage.md`).
 - Every reset copy in `rmc_top` starts asserted through its flop's set value,
   so that no unit leaves reset before the supervisor asserts it; simulation
   and a synthesis of `reset_copy` alone show this. The `programn` pipe relies
@@ -324,6 +341,11 @@ camera, at a third above the unit's clock.
 - The spot-colour plane is priced by synthesis of the per-plane parts, 198 of
   208 block RAMs in all; no five-plane build has been made, and the hue
   window is an estimate.
-- Release 1.0 has not been made: `make -k release` was not run from a clean
-  clone, and its runs were made one by one on the commits that the status
-  table names.
+- The release run of 99a9899 (`runs/release-1.0.md`) failed in its last
+  step: the test suite had 3 failures (the labeler bench and the planted
+  faults P6 and P7 that run it), because `scripts/release.py` gave every make
+  `BUILD=build` on its command line and make passed it through `MAKEFLAGS`
+  to the labeler bench's own make. The three tests passed when run again on
+  the same clone. The runner now clears the make environment (e1f6b9b), but
+  `make -k release` has not yet passed in one run. A non-default `BUILD`
+  still reaches the unit benches' makes in the same way.

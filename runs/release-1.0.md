@@ -1,0 +1,157 @@
+# Release 1.0
+
+`make -k release` was run once on a clean clone of commit 99a9899, with
+`build/` linked to an empty folder and the project's Python environment on
+the path. The build identifier, and the USERCODE of every packed image, is
+`99a9899a`. The run started at 04:06 UTC and ended at 06:47 UTC
+(161 minutes). Every run of the design passed. The test suite, run last,
+had 3 failures out of 344 tests, all caused by the release runner and not
+by the design (below), so `make -k release` ended with an error.
+
+`scripts/release.py` ran lint and synthesis first, then nine chains side by
+side, then the test suite. Its summary (`build/release/summary.md`):
+
+| Target | Result | Started (UTC) | Minutes |
+|---|---|---|---|
+| lint | passed | 04:06:38 | 0.2 |
+| synth | passed | 04:06:53 | 10.9 |
+| fourstate | passed | 04:17:46 | 1.2 |
+| model | passed | 04:17:46 | 4.0 |
+| smoke | passed | 04:17:46 | 26.9 |
+| capture-rate | passed | 04:17:46 | 35.6 |
+| coverage | passed | 04:17:46 | 56.5 |
+| seeds | passed | 04:17:46 | 70.4 |
+| flash-image | passed | 05:28:08 | 0.1 |
+| check-pins | passed | 05:28:12 | 0.0 |
+| rate-lowest | passed | 04:17:46 | 75.9 |
+| long | passed | 04:17:46 | 109.4 |
+| rate-full | passed | 04:17:46 | 114.3 |
+| ci | failed, 3 failed, 337 passed, 4 skipped | 06:12:03 | 35.4 |
+
+The nine chains shared the machine's 15 cores (load average 12 to 22 while
+the seeds ran), and from 06:00 a CI dry run of a later commit ran beside the
+last two chains and the test suite, so each run took longer than it does
+alone.
+
+## Timing, four seeds
+
+`make seeds` with the heap placer and no `--timing-allow-fail`. Every seed
+meets every clock, with no hold violation within a clock.
+
+| Clock | Target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| cam_clk 0 | 140 | 190.04 | 187.65 | 174.92 | 202.96 |
+| cam_clk 1 | 140 | 192.94 | 164.72 | 202.35 | 207.64 |
+| cam_clk 2 | 140 | 194.63 | 198.53 | 164.20 | 144.57 |
+| cam_clk 3 | 140 | 197.59 | 222.72 | 198.41 | 180.83 |
+| obj_clk | 75 | 85.23 | 84.93 | 89.91 | 79.96 |
+| pix_clk | 100 | 115.09 | 105.63 | 110.67 | 110.29 |
+| rgmii_rxc | 125 | 207.00 | 200.80 | 199.64 | 201.41 |
+| sys_clk | 125 | 131.87 | 125.83 | 129.82 | 126.28 |
+| hold violations within a clock | 0 | 0 reported | 0 reported | 0 reported | 0 reported |
+| annealing, router1 s | | 676, 2059 | 738, 1431 | 841, 1365 | 1033, 1299 |
+
+Utilization is the same on every seed: 65,072 TRELLIS_COMB (77%), 57,036
+TRELLIS_FF (68%), 1,014 TRELLIS_RAMW, 186 DP16KD (89%) and 106 MULT18X18D
+(67%). Synthesis gave 41,079 LUT4, 8,753 CCU2C and 1,014 TRELLIS_DPR16X4.
+
+`scripts/check_cdc.py` passed on all four logs. Longest routed path of each
+pair over the four seeds, ns:
+
+| Pair | Bound | Longest |
+|---|---|---|
+| cam_clk[i], pix_clk | 7.14 | 3.46 |
+| eth_rx_clk, sys_clk | 8.00 | 1.61 |
+| obj_clk, pix_clk | 10.00 | 1.44 |
+| obj_clk, sys_clk | 8.00 | 5.08 |
+| pix_clk, sys_clk | 8.00 | 6.78 |
+
+Hold between clocks and at the pins is not analysed by nextpnr and is listed
+as unchecked by the timing summary (`runs/hold-check.md`).
+
+The sys_clk path that missed on seed 2 of run `r14` (the reset copy of the
+SDRAM controller through the read-return gate into the chunk reader's
+`final_word`) now starts at a reset copy of its own, `rd_rst`. It is still
+the worst sys_clk path of seed 3, at 2.19 ns of logic and 5.51 ns of routing,
+so the placer did not put that copy beside the reader; every seed met
+sys_clk. Worst path of each clock on seed 1:
+
+```
+cam_clk 3: gen_camera[3].u_link.u_core.u_receiver.map_pass_TRELLIS_FF_Q_2.Q -> gen_camera[3].u_link.u_core.u_receiver.grace_TRELLIS_FF_Q_7.LSR; 1.58 ns logic, 3.48 ns routing
+cam_clk 2: gen_camera[2].u_link.u_core.cam_rst_TRELLIS_FF_Q.Q -> gen_camera[2].u_link.u_core.u_receiver.scan_lane_TRELLIS_FF_Q_7.LSR; 1.22 ns logic, 3.92 ns routing
+cam_clk 1: gen_camera[1].u_link.u_core.u_receiver.window_short_TRELLIS_FF_Q_1.Q -> gen_camera[1].u_link.u_core.u_receiver.state_TRELLIS_FF_Q.DI; 1.29 ns logic, 3.89 ns routing
+cam_clk 0: gen_camera[0].u_link.u_core.u_receiver.best_start_TRELLIS_FF_Q_3.Q -> gen_camera[0].u_link.u_core.u_receiver.target[1]_TRELLIS_FF_Q_27.M; 1.08 ns logic, 4.18 ns routing
+obj_clk: gen_camera[1].u_run_fifo.memory.0.1.DOB11 -> gen_camera[1].u_labeler.u_join.own_address[2]_TRELLIS_FF_Q_3.DI; 5.70 ns logic, 6.03 ns routing
+pix_clk: u_encoder.gen_web[0].behind_TRELLIS_FF_Q_2.Q -> u_encoder.gen_web[0].pulse_TRELLIS_FF_Q_6.LSR; 2.30 ns logic, 6.39 ns routing
+rgmii_rxc: eth_rx_rst_TRELLIS_FF_Q.Q -> u_eth.u_rx.u_rx_fifo.wr_free_TRELLIS_FF_Q_11.DI; 2.16 ns logic, 2.67 ns routing
+sys_clk: u_flash.count_TRELLIS_FF_Q_11.Q -> u_flash.count_TRELLIS_FF_Q_22.DI; 2.02 ns logic, 5.57 ns routing
+```
+
+The placement of seed 1 is drawn in `runs/release-1.0-placement-seed1.png`
+(`doc/floorplan.rst`).
+
+## Flash image and pins
+
+`make flash-image` packed seed 1 uncompressed (2,358,873 bytes) and
+`scripts/check_flash_image.py --usercode 0x99a9899a` passed on the 8 MiB
+image: 186 block RAM records in each region, `flash image matches the
+layout`. `make check-pins`: 130 port bits placed, banks and I/O standards
+match the plan.
+
+## Simulation runs
+
+| Run | Result | Figures |
+|---|---|---|
+| `make fourstate` | passed | 22,743 samples to 25.38 us, 0 unknown pin values, every reset ended |
+| `make model` | passed, 8 of 8 | largest models: regbus 2,168,477 states (139 s), slots 1,382,296 states (53 s) |
+| `make smoke` | passed | netlist testbench built in 1,057 s; `netlist_smoke` and `cap_readback` equal to the model on the netlist (329 s each); with `u_eth.u_rx.crc_next_LUT4_Z` inverted the comparison fails, as it must (557 s) |
+| `make capture-rate` | passed | readout 111.3 and 111.5 MB/s at the wire; SDRAM 276.5 MB/s, 0.553 of the run and 0.895 in the busiest 10 us; longest refresh interval 7.680 us; deepest write FIFO level 1,544 to 1,552 bytes (the start-up backlog, `runs/capture-rate.md`); result latency during capture 11.5 to 24.6 us; every line and chunk equal to the model; Verilator 1,977 s |
+| `make coverage` | passed | 94.88%, 4,687 of 4,940 lines with points, over the 30 short cases, `mdio_phy` and `r2_1_stripe_truncation`; nothing excluded; `dr8_origin_step` and `cap_read_timeout` left out as before |
+| `make long` | passed, 4 of 4 | every output equal to the model: `dr8_origin_step` (29 ms simulated, Verilator 1,942 s), `r2_1_stripe_truncation` (30 ms, 1,922 s), `mdio_phy` (35 ms, 2,036 s) and `cap_read_timeout` (140 ms, 6,471 s), the last run to its end on the RTL and equal to the model for the first time; 6,563 s four at a time |
+| `make rate-full` | passed | four cameras at 150,000 lines/s with 1,024-pixel lines over three 6,300-line repeats: 18,900 lines triggered a camera, 18,897 expected and passed, none lost; 12 result latencies after the last mark, 10.468 to 15.386 us; pixel path 76.8% busy, longest line 512 `pix_clk` cycles; capture written and read throughout, 6,144 chunk frames read, no line dropped, deepest write FIFO level 1,144 to 1,152 bytes (start-up backlog); SDRAM busiest 10 us 0.898, longest refresh interval 7.680 us; 28 comparisons equal; model 208 s, Verilator 6,515 s |
+| `make rate-lowest` | passed | 1,030 lines/s, two 40-line repeats: 97 lines of each camera passed, none lost; 8 result latencies 912.2 to 914.4 us; 27 comparisons equal; Verilator 4,447 s |
+| `make ci` | failed | 337 passed, 3 failed, 4 skipped in 2,123 s: `test_unit_bench[labeler]` and the planted faults P6 and P7, which run the labeler bench (cause below) |
+
+The coverage table by file is in `runs/coverage.md` (Release 1.0). The files below 90% are `reg_bridge.sv`
+(76.2%), `eth_rgmii_rx.sv` (77.6%), `capture_writer.sv` (81.9%) and
+`regbus_engine.sv` (89.3%).
+
+## The failure of the test suite
+
+`scripts/release.py` called every make as `make TARGET BUILD=build
+PYTHON=python3 REPEATS=3`. Make hands its command-line variables to every
+make below it through `MAKEFLAGS`, so the labeler bench's own make, called by
+the suite as `make -C tests/unit/labeler test`, took `BUILD=build` over its
+own `$(ROOT)/build/labeler`. It built the bench in
+`tests/unit/labeler/build/obj`, and `tests/unit/labeler/run.py` then found
+no binary where it looks:
+
+```
+no simulation binary at /var/cache/yassel-rmc/rel1/build/labeler/obj/tb_labeler
+make[2]: *** [Makefile:23: test] Error 1
+P7: 'make -C tests/unit/labeler test' fails without the fault
+```
+
+`make ci`, as CI calls it, passes no `BUILD`, and the same tests passed in
+every CI run. The three tests were run again on the same clone at 06:49,
+with no make variables in the environment, and passed:
+
+```
+3 passed in 319.71s (0:05:19)
+```
+
+The runner now starts every make from an environment without `MAKEFLAGS`
+and passes `BUILD` only when it is not the default (commit e1f6b9b). The rest
+of the suite was not run again at 99a9899.
+
+## Notes
+
+`make capture-rate` rewrites `runs/capture-rate.md` in the clone, so the
+coverage run that followed it reported the commit as `99a9899a+`; no other
+file of the clone was changed. The record of `runs/capture-rate.md` kept in
+the repository is that of the later testbench with the write FIFO probe,
+whose RTL is that of this commit.
+
+Not run in the release: `flash_upgrade` on the netlist (it passed on the
+netlist of 7f419cf, `runs/netlist-smoke.md`), and more than three full-rate
+repeats.
