@@ -75,3 +75,16 @@ The routed image of that run reached sys_clk 120.12 MHz and every other clock
 little about the time on a quiet one; the placement share fell from about
 2,000 of 3,300 s (heap, `t1` of 5f0118e) to about 1,080 of 3,046 s, and
 router1 took half again as long as on a quiet machine.
+
+## Clean clone of 818c058
+
+`.ci/run` on a clean clone of 818c058 with an empty HOME, beside the last two
+chains and the test suite of the release run of 99a9899 (`runs/release-1.0.md`):
+
+| Step | Time |
+|---|---|
+| synthesis | the build identifier was written 621 s after the start |
+| place and route, static placer, four threads | about 3,120 s (annealing 768 s, router1 1,797 s) |
+| whole run | 62 min 34 s, `347 passed, 0 failed` (4 long cases skipped) |
+
+The build chain still sets the time, and router1 again took most of it.
