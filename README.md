@@ -347,5 +347,11 @@ camera, at a third above the unit's clock.
   `BUILD=build` on its command line and make passed it through `MAKEFLAGS`
   to the labeler bench's own make. The three tests passed when run again on
   the same clone. The runner now clears the make environment (e1f6b9b), but
-  `make -k release` has not yet passed in one run. A non-default `BUILD`
+  `make -k release` has not yet passed in one run. A second run, on 65bd329
+  with the fixed runner, did not end within the time available: every run
+  that ended passed and seeds 2 to 4 met every clock, but the router of seed
+  1, the committed seed, stalled for 490 to 700 s about every 40,000
+  iterations and had not converged after 57 minutes (`runs/release-1.0.md`,
+  Second run). The cause of the stalls is not known, so the committed seed
+  may not route in the usual time on every commit. A non-default `BUILD`
   still reaches the unit benches' makes in the same way.

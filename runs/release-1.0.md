@@ -155,3 +155,50 @@ whose RTL is that of this commit.
 Not run in the release: `flash_upgrade` on the netlist (it passed on the
 netlist of 7f419cf, `runs/netlist-smoke.md`), and more than three full-rate
 repeats.
+
+## Second run, 65bd329
+
+`make -k release` was started again at 06:55 UTC on a clean clone of
+65bd329, which carries the fixed runner, the write FIFO probe of the
+testbench and document changes, with the RTL of 99a9899 (build identifier
+`65bd3299`). It had not ended when this record was written at 08:56 UTC, and
+it ends with the session, so it is not a release run. What had ended:
+
+| Target | Result | Minutes |
+|---|---|---|
+| lint | passed | 0.3 |
+| synth | passed | 11.4 |
+| fourstate | passed | 1.0 |
+| model | passed | 3.4 |
+| smoke | passed | 21.7 |
+| capture-rate | passed | 31.0 |
+| coverage | passed, 94.88% | 49.5 |
+| rate-lowest | passed | 69.9 |
+| long | passed, 4 of 4 | 97.8 |
+| rate-full | passed, the same figures as the first run (none lost, 10.468 to 15.386 us, 28 equal) | 104.9 |
+| seeds, then flash-image and check-pins | seed 1 still routing | |
+| ci | not started, it runs after every chain | |
+
+Seeds 2, 3 and 4 routed and met every clock, with no hold violation within a
+clock:
+
+| Clock | Target MHz | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| cam_clk 0 | 140 | 156.35 | 180.54 | 195.85 |
+| cam_clk 1 | 140 | 197.90 | 171.85 | 193.16 |
+| cam_clk 2 | 140 | 172.21 | 171.38 | 207.08 |
+| cam_clk 3 | 140 | 197.98 | 186.67 | 182.68 |
+| obj_clk | 75 | 90.56 | 91.47 | 87.57 |
+| pix_clk | 100 | 109.79 | 100.95 | 102.90 |
+| rgmii_rxc | 125 | 211.82 | 192.94 | 177.24 |
+| sys_clk | 125 | 135.21 | 125.36 | 129.47 |
+| annealing, router1 s | | 747, 1454 | 690, 1462 | 761, 1493 |
+
+Seed 1, the committed seed, was still in router1: 166,000 iterations after
+3,414 s with 182,880 overused wires left, where seeds 2 to 4 and seed 1 of
+the first run needed 1,300 to 2,060 s in all. Its router stalled for 490 to
+700 s about every 40,000 iterations, against one stall of about 500 s near
+the end in the first run. The cause was not found. The estimate before
+routing (pix_clk 78.23 MHz, sys_clk 101.05 MHz) was within the range of the
+other seeds. pix_clk on seed 3 (100.95 MHz) and sys_clk on seed 3 (125.36
+MHz) leave under 1% of margin.
