@@ -53,9 +53,18 @@ of a unit leave reset together. Every copy has an initial value of 1, so that
 it is asserted from wake-up like the synchronizer that feeds it. A copy that
 started at 0 would let its unit run for the first clock edge, and
 ``phy_reset_n`` would rise for one ``sys_clk`` cycle before the PLLs lock. The camera links and the
-encoder take the synchronizer's output directly, because the phase between a
-link's ``pix_clk`` side and its camera clock reset decides which lines a relock
-loses.
+encoder leave reset on the same edge as the synchronizer's output, because the
+phase between a link's ``pix_clk`` side and its camera clock reset decides
+which lines a relock loses. The ``pix_clk`` synchronizer therefore has six
+copies of its last stage, each a flip-flop fed from the second stage and set
+by the same asynchronous request: ``pix_rst`` for the unit copies, and
+``pix_rst_link`` for each camera link and for the encoder. They equal
+``pix_rst`` on every edge; the supervisor bench checks this from power-up, and
+fails with one copy held low, and the top-level testbench checks it in every
+case. With one net for all five, about a thousand loads from one edge of the
+device to the other, the router spent nearly all of its search on that net
+whenever the routing around it was crowded, and one seed did not finish
+routing (``runs/pnr-reset-stall.md``).
 
 A labeler clears its open objects while its reset or its ``abort`` is asserted.
 It registers that condition in a copy for each of its parts, from

@@ -11,6 +11,10 @@ module reset_supervisor (
   input  logic [7:0] domain_reset,
 
   output logic       pix_rst,
+  // the last stage of the pix_clk synchronizer again, one flip-flop for each
+  // camera link (0 to 3) and one for the encoder (4), equal to pix_rst on
+  // every edge
+  output logic [4:0] pix_rst_link,
   output logic       obj_rst,
   output logic       sys_rst,
   output logic       eth_rx_rst,
@@ -77,7 +81,8 @@ module reset_supervisor (
   assign eth_rx_request = power_fail || stretch_active[2];
   assign cam_rst_req    = {4{power_fail}} | stretch_active[7:4];
 
-  reset_sync u_pix_sync    (.clk(pix_clk),    .arst(pix_request),    .rst(pix_rst));
+  reset_sync #(.COPIES(6)) u_pix_sync (.clk(pix_clk), .arst(pix_request),
+                                       .rst({pix_rst_link, pix_rst}));
   reset_sync u_obj_sync    (.clk(obj_clk),    .arst(obj_request),    .rst(obj_rst));
   reset_sync u_sys_sync    (.clk(sys_clk),    .arst(sys_request),    .rst(sys_rst));
   reset_sync u_eth_rx_sync (.clk(eth_rx_clk), .arst(eth_rx_request), .rst(eth_rx_rst));

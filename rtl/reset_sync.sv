@@ -1,17 +1,28 @@
-module reset_sync (
-  input  logic clk,
-  input  logic arst,
-  output logic rst
+module reset_sync #(
+  // number of copies of the last stage; every copy is its own flip-flop fed
+  // from the same second stage, so all copies change on the same edge and a
+  // wide reset net can be split by region without a cycle of delay
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              arst,
+  output logic [COPIES-1:0] rst
 );
 
   // asserted at once, released after three clean edges of the target clock
-  logic [2:0] stages;
+  logic [1:0] stages;
 
   always_ff @(posedge clk or posedge arst) begin
     if (arst) stages <= '1;
-    else      stages <= {stages[1:0], 1'b0};
+    else      stages <= {stages[0], 1'b0};
   end
 
-  assign rst = stages[2];
+  // keep stops synthesis from merging the copies back into one net
+  for (genvar k = 0; k < COPIES; k++) begin : gen_last
+    (* keep *) always_ff @(posedge clk or posedge arst) begin
+      if (arst) rst[k] <= 1'b1;
+      else      rst[k] <= stages[1];
+    end
+  end
 
 endmodule

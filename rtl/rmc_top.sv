@@ -71,6 +71,7 @@ module rmc_top #(
 
   // resets
   wire pix_rst, obj_rst, sys_rst, eth_rx_rst;
+  wire [4:0] pix_rst_link;
   wire eth_rx_clk;
   wire [3:0] cam_rst_req;
   wire [7:0] domain_reset;
@@ -85,6 +86,7 @@ module rmc_top #(
     .eth_rx_clk(eth_rx_clk),
     .domain_reset(domain_reset),
     .pix_rst(pix_rst),
+    .pix_rst_link(pix_rst_link),
     .obj_rst(obj_rst),
     .sys_rst(sys_rst),
     .eth_rx_rst(eth_rx_rst),
@@ -93,9 +95,12 @@ module rmc_top #(
 
   // One reset flop per unit keeps each unit's reset net inside its own region,
   // and the units behind a copy leave reset one cycle after the supervisor.
-  // The camera links and the encoder stay on the supervisor's pix_rst,
-  // because the phase between a link's pix_clk side and its camera clock
-  // reset decides which lines a relock loses.
+  // The camera links and the encoder stay in step with the supervisor's
+  // pix_rst, because the phase between a link's pix_clk side and its camera
+  // clock reset decides which lines a relock loses; each takes its own copy
+  // of the synchronizer's last stage (pix_rst_link), which changes on the
+  // same edge as pix_rst. One net for all five spanned the device from edge
+  // to edge with about a thousand loads.
   // pix: link slices 0-3, shading 4-7, segment 8-11, encoder slice 12, fanout 13,
   // ethernet 14, capture 15
   // obj: labeler 0-3, matcher 4-7, fanout 8, ethernet 9
@@ -199,7 +204,7 @@ module rmc_top #(
   wire [1:0][15:0] trig_count;
 
   encoder_trigger u_encoder (
-    .pix_clk(pix_clk), .pix_rst(pix_rst),
+    .pix_clk(pix_clk), .pix_rst(pix_rst_link[4]),
     .enc_a(enc_a), .enc_b(enc_b), .enc_z(enc_z),
     .trigger(trigger),
     .trig_count(trig_count),
@@ -226,7 +231,7 @@ module rmc_top #(
     camera_link #(.CAMERA(i)) u_link (
       .clk_pin(cam_clk_p[i]), .data_pin(cam_data_p[8*i +: 8]),
       .cam_rst_req(cam_rst_req[i]),
-      .pix_clk(pix_clk), .pix_rst(pix_rst),
+      .pix_clk(pix_clk), .pix_rst(pix_rst_link[i]),
       .trig_count(trig_count[i / 2]),
       .px_valid(px_valid), .px_data(px_data), .px_first(px_first), .px_last(px_last),
       .line_y(line_y), .line_gap(line_gap), .line_long_gap(line_long_gap),

@@ -338,6 +338,12 @@ module tb_top;
           fail($sformatf("obj_clk register port %0d answers %h without an ack", k,
                          dut.obj_local_rdata[k]));
 
+  // the camera links and the encoder take their own copies of the pix_clk
+  // synchronizer's last stage, which must equal pix_rst on every edge
+  always @(negedge dut.pix_clk)
+    if (dut.pix_rst_link !== {5{dut.pix_rst}})
+      fail($sformatf("pix_rst copies %b against pix_rst %b", dut.pix_rst_link, dut.pix_rst));
+
 `endif
 
   // run, drain and stop

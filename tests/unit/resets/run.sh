@@ -1,6 +1,7 @@
 #!/bin/sh
 # Bench of the sys_clk reset alone in the reset supervisor, then once with
-# the stretch held off, which must fail it.
+# the stretch held off and once with a copy of pix_rst held low, each of
+# which must fail it.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${1:-$root/build/resets/bench}
@@ -19,6 +20,14 @@ if grep -q "^FAIL [1-9]" "$out/sim_stuck.log"; then
   echo "planted fault stuck caught"
 else
   echo "planted fault stuck not caught"
+  exit 1
+fi
+
+vvp -n "$out/tb_supervisor.vvp" +fault=copy > "$out/sim_copy.log" 2>&1 || true
+if grep -q "FAIL pix_rst copies" "$out/sim_copy.log"; then
+  echo "planted fault copy caught"
+else
+  echo "planted fault copy not caught"
   exit 1
 fi
 

@@ -12,13 +12,14 @@ module tb_supervisor;
 
   logic [7:0] domain_reset = '0;
   logic       pix_rst, obj_rst, sys_rst, eth_rx_rst;
+  logic [4:0] pix_rst_link;
   logic [3:0] cam_rst_req;
 
   reset_supervisor u_dut (
     .reset_n(reset_n), .pll_pix_locked(1'b1), .pll_sys_locked(1'b1),
     .pix_clk(pix_clk), .obj_clk(obj_clk), .sys_clk(sys_clk), .eth_rx_clk(eth_rx_clk),
     .domain_reset(domain_reset),
-    .pix_rst(pix_rst), .obj_rst(obj_rst), .sys_rst(sys_rst), .eth_rx_rst(eth_rx_rst),
+    .pix_rst(pix_rst), .pix_rst_link(pix_rst_link), .obj_rst(obj_rst), .sys_rst(sys_rst), .eth_rx_rst(eth_rx_rst),
     .cam_rst_req(cam_rst_req));
 
   // the request is a sys_clk level that the sys_clk reset clears, as in eth_regs
@@ -50,6 +51,14 @@ module tb_supervisor;
     if (reset_n && (pix_rst || obj_rst || eth_rx_rst || cam_rst_req != 0) && $time > 2000)
       other_resets++;
 
+  // the copies of the pix_clk synchronizer's last stage equal pix_rst at
+  // every edge, from power-up on; +fault=copy holds one copy low
+  int copy_mismatches = 0;
+
+  always @(negedge pix_clk)
+    if (pix_rst_link !== {5{pix_rst}})
+      copy_mismatches++;
+
   int sys_cycles;
   int pix_cycles;
   int served;
@@ -57,6 +66,8 @@ module tb_supervisor;
   initial begin
     if (!$value$plusargs("fault=%s", fault))
       fault = "";
+    if (fault == "copy")
+      force u_dut.pix_rst_link[2] = 1'b0;
     repeat (10) @(posedge pix_clk);
     reset_n <= 1'b1;
     repeat (200) @(posedge pix_clk);
@@ -93,6 +104,8 @@ module tb_supervisor;
 
     check($sformatf("other domains untouched, %0d cycles in reset", other_resets),
           other_resets == 0);
+    check($sformatf("pix_rst copies equal to pix_rst, %0d pix_clk cycles apart", copy_mismatches),
+          copy_mismatches == 0);
 
     if (errors == 0)
       $display("PASS");

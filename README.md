@@ -175,11 +175,17 @@ camera, at a third above the unit's clock.
   to PLL outputs that only reach I/O cells. RGMII TXC and the SDRAM clock now
   come from `sys_clk` through ODDRX1F and DELAYG, and the timing summary fails
   a run in which a clock is derived through logic.
-- Every unit except the camera links and the encoder now takes its reset
+- Every unit except the camera links and the encoder takes its reset
   from a flop of its own (`rmc_top`), which split `pix_rst` (about 5,000 loads
   on general routing) into one net per unit. The camera links and the encoder
-  stay on the supervisor's `pix_clk` reset, because with the links behind a
-  copy `dr1_replug` and `dr3_reset_access` lost a different line at relock.
+  must leave reset on the same edge as the supervisor's `pix_clk` reset,
+  because with the links behind a copy `dr1_replug` and `dr3_reset_access`
+  lost a different line at relock. Their common net (981 loads from one edge
+  of the device to the other) took over 99% of the router's search in the
+  stalls of seed 1 on 65bd329 (`runs/pnr-reset-stall.md`), so each now takes
+  its own copy of the synchronizer's last stage, which changes on the same
+  edge; the supervisor bench and the top-level testbench check that the
+  copies equal `pix_rst`.
 - The carry map of `flow/carry_map.v` and the open chain inputs of
   `flow/trim_carry.py` rest on the CCU2C behaviour as the Yosys model gives
   it and as nextpnr's own feed-in cells assume it (propagate 0 blocks the
