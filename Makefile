@@ -139,10 +139,13 @@ long:
 
 # full-size runs for a release. nextpnr checks hold only within a clock, so
 # the crossings are left to scripts/check_cdc.py and the pins to the
-# interface budgets (doc/clocks.rst).
+# interface budgets (doc/clocks.rst). As the requirements put it, every clock
+# and hold must be met on the committed seed (SEED) and on at least one of
+# the others, and all of them are reported; the crossings are checked on all.
 seeds:
 	-$(MAKE) -k -j4 $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/rmc_top.bit)
 	timing=0; $(PYTHON) scripts/timing_summary.py --hold-unchecked-crossings --hold-unchecked-pins \
+	  --committed seed$(SEED) \
 	  $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) || timing=1; \
 	$(PYTHON) scripts/check_cdc.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/nextpnr.log) && \
 	  test $$timing -eq 0

@@ -10,6 +10,12 @@ for hold, so the summary lists each such pair and fails the run unless
 --hold-unchecked-crossings (pairs of clocks) or --hold-unchecked-pins (paths
 to and from pins) accepts them. A pair derived through logic fails always,
 because nextpnr adds the delay of that logic with the wrong sign.
+
+Without --committed every run must pass. With --committed NAME the runs are
+the seeds of a release, judged as the requirements put it: the committed seed
+must pass and at least one of the others; every run is still reported, with
+each of its misses, and the closing lines say which runs met and which did
+not.
 """
 import argparse
 import json
@@ -140,19 +146,40 @@ def main(argv):
                              "which it never checks for hold; each pair is listed as unchecked")
     parser.add_argument("--hold-unchecked-pins", action="store_true",
                         help="accept paths to and from pins, which nextpnr never checks for hold")
+    parser.add_argument("--committed", metavar="NAME",
+                        help="folder name of the committed seed: it must pass, and at least one "
+                             "of the other folders; without it every folder must pass")
     args = parser.parse_args(argv)
     rows, errors = [], []
+    met, missed = [], []
     for folder in args.folders:
         found_rows, found_errors = summarise(pathlib.Path(folder), args.hold_unchecked_crossings,
                                                 args.hold_unchecked_pins)
         rows += found_rows
         errors += found_errors
+        (missed if found_errors or not found_rows else met).append(pathlib.Path(folder).name)
     print("| Run | Clock | Target MHz | Achieved MHz | |")
     print("|---|---|---|---|---|")
     print("\n".join(rows))
     for error in errors:
         print(f"timing: {error}")
-    return 1 if errors or not rows else 0
+    if args.committed is None:
+        return 1 if errors or not rows else 0
+    names = [pathlib.Path(folder).name for folder in args.folders]
+    if args.committed not in names or len(names) < 2:
+        print(f"timing: FAIL, the committed run {args.committed} and at least one other must be given")
+        return 1
+    others = [name for name in met if name != args.committed]
+    print(f"timing: runs that met every check: {', '.join(met) or 'none'}; "
+          f"runs that missed: {', '.join(missed) or 'none'}")
+    if args.committed in met and others:
+        print(f"timing: PASS, the committed run {args.committed} and {len(others)} of the other "
+              f"{len(names) - 1} met every check")
+        return 0
+    print(f"timing: FAIL, the committed run {args.committed} "
+          f"{'met' if args.committed in met else 'missed'} and {len(others)} of the other "
+          f"{len(names) - 1} met every check")
+    return 1
 
 
 if __name__ == "__main__":

@@ -18,8 +18,8 @@ Info: Max frequency for clock '$glbnet$pix_clk': {pix:.2f} MHz ({verdict} at 100
 HOLD = "Info: 3 Hold/min time violations (showing 10 worst paths):"
 
 
-def run(tmp_path, pix=112.0, hold="", log=True, obj_global=True):
-    folder = tmp_path / "seed1"
+def run(tmp_path, pix=112.0, hold="", log=True, obj_global=True, name="seed1"):
+    folder = tmp_path / name
     folder.mkdir()
     report = {"fmax": {"$glbnet$pix_clk": {"achieved": pix, "constraint": 100.0}}}
     (folder / "report.json").write_text(json.dumps(report))
@@ -107,3 +107,45 @@ def test_related_pair_below_target_fails(tmp_path):
 def test_unparsed_hold_line_fails(tmp_path):
     result = run(tmp_path, hold="Info: several Hold/min time violations")
     assert result.returncode != 0 and "unparsed line" in result.stdout
+
+
+def seeds(tmp_path, pix_by_seed, committed="seed1"):
+    """Four seed folders with the given pix_clk figures, judged with --committed."""
+    folders = []
+    for seed, pix in enumerate(pix_by_seed, start=1):
+        run(tmp_path, pix=pix, name=f"seed{seed}")
+        folders.append(str(tmp_path / f"seed{seed}"))
+    return subprocess.run(CHECK + ["--committed", committed] + folders, capture_output=True, text=True)
+
+
+def test_committed_seed_and_one_other_pass(tmp_path):
+    result = seeds(tmp_path, [112.0, 93.0, 99.4, 105.0])
+    assert result.returncode == 0, result.stdout
+    assert "timing: seed2: $glbnet$pix_clk at 93.00 MHz, below 100.0" in result.stdout
+    assert "runs that missed: seed2, seed3" in result.stdout
+    assert "PASS, the committed run seed1 and 1 of the other 3" in result.stdout
+
+
+def test_committed_seed_missing_a_clock_fails(tmp_path):
+    result = seeds(tmp_path, [99.4, 112.0, 112.0, 112.0])
+    assert result.returncode != 0
+    assert "FAIL, the committed run seed1 missed and 3 of the other 3" in result.stdout
+
+
+def test_committed_seed_alone_fails(tmp_path):
+    result = seeds(tmp_path, [112.0, 93.0, 93.0, 93.0])
+    assert result.returncode != 0
+    assert "FAIL, the committed run seed1 met and 0 of the other 3" in result.stdout
+
+
+def test_committed_seed_not_among_the_runs_fails(tmp_path):
+    result = seeds(tmp_path, [112.0, 112.0], committed="seed5")
+    assert result.returncode != 0 and "must be given" in result.stdout
+
+
+def test_committed_seed_without_a_log_fails(tmp_path):
+    seeds(tmp_path, [112.0, 112.0])
+    (tmp_path / "seed1" / "nextpnr.log").unlink()
+    result = subprocess.run(CHECK + ["--committed", "seed1", str(tmp_path / "seed1"), str(tmp_path / "seed2")],
+                            capture_output=True, text=True)
+    assert result.returncode != 0 and "runs that missed: seed1" in result.stdout
