@@ -156,6 +156,14 @@ camera, at a third above the unit's clock.
   from freely placed block RAMs and are the worst sys_clk paths of other
   seeds. The causes found in runs `r10` to `r13` and their fixes are in
   `runs/pnr-r10-release.md`.
+- Synthesis gives some flip-flops a clock enable and a set/reset from LUTs
+  that no other flip-flop shares, and the two flip-flops of an ECP5 slice
+  share both. One of them, `line_dropped` in camera 1's segmentation, was
+  placed 35 columns and 46 rows from its logic on seed 1 of bb23ff3, and
+  pix_clk missed at 99.40 MHz (`runs/release-1.0.md`, Third run). Which
+  seed, if any, meets a clock with little margin therefore changes from one
+  commit to the next; nothing in the flow keeps such flip-flops near their
+  logic.
 - Synthesis merges equal flip-flops unless every one of them is kept, so a
   registered copy whose original is not kept disappears without a message.
   The first copy of block 6's access camera was lost this way. Copies are

@@ -195,10 +195,57 @@ clock:
 | annealing, router1 s | | 747, 1454 | 690, 1462 | 761, 1493 |
 
 Seed 1, the committed seed, was still in router1: 166,000 iterations after
-3,414 s with 182,880 overused wires left, where seeds 2 to 4 and seed 1 of
+3,414 s with 182,880 arcs still to route, where seeds 2 to 4 and seed 1 of
 the first run needed 1,300 to 2,060 s in all. Its router stalled for 490 to
 700 s about every 40,000 iterations, against one stall of about 500 s near
-the end in the first run. The cause was not found. The estimate before
+the end in the first run. The cause was found after the session, by routing
+the same placement again with router debug output: the `pix_clk` reset net
+of the camera links and the encoder (`runs/pnr-reset-stall.md`). The estimate before
 routing (pix_clk 78.23 MHz, sys_clk 101.05 MHz) was within the range of the
 other seeds. pix_clk on seed 3 (100.95 MHz) and sys_clk on seed 3 (125.36
 MHz) leave under 1% of margin.
+
+## Third run, bb23ff3
+
+`make -k release` ran from 10:03 UTC on a clean clone of bb23ff3, whose RTL
+is that of 65bd329 (build identifier `bb23ff31`). Seed 1, the committed
+seed, missed pix_clk, so the run could not pass; it was stopped at 11:21 UTC,
+when the seeds had ended, to free the machine for a run with the reset
+change below. What had ended:
+
+| Target | Result | Minutes |
+|---|---|---|
+| lint | passed | 0.3 |
+| synth | passed | 9.0 |
+| fourstate | passed | 1.1 |
+| model | passed | 3.6 |
+| smoke | passed | 21.3 |
+| capture-rate | passed | 29.6 |
+| coverage | passed | 48.7 |
+| seeds | failed: seed 1 missed pix_clk | 67.2 |
+| rate-lowest, long, rate-full | stopped unfinished | |
+| flash-image, check-pins, ci | not started | |
+
+| Clock | Target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| cam_clk 0 | 140 | 178.32 | 196.19 | 197.36 | 149.84 |
+| cam_clk 1 | 140 | 173.46 | 202.02 | 178.54 | 199.92 |
+| cam_clk 2 | 140 | 169.43 | 157.68 | 177.75 | 189.07 |
+| cam_clk 3 | 140 | 213.63 | 231.16 | 179.21 | 224.77 |
+| obj_clk | 75 | 86.37 | 90.62 | 88.03 | 81.73 |
+| pix_clk | 100 | 99.40, missed | 114.92 | 110.45 | 110.83 |
+| rgmii_rxc | 125 | 191.94 | 192.05 | 193.72 | 195.58 |
+| sys_clk | 125 | 135.19 | 126.01 | 131.70 | 128.98 |
+| hold violations within a clock | 0 | 0 reported | 0 reported | 0 reported | 0 reported |
+| annealing, router1 s | | 675, 1572 | 505, 1733 | 650, 1629 | 557, 1738 |
+
+No router stalled. `scripts/check_cdc.py` passed on all four logs (longest
+sys_clk to pix_clk 6.12 ns against 8.00 ns). The pix_clk miss of seed 1 is
+one path in camera 1's segmentation, `e_start` to the clock enable of
+`line_dropped`, 1.65 ns of logic and 8.40 ns of routing, of which 4.06 ns is
+the last hop from (17,13) to (52,59). Synthesis gave that flip-flop a clock
+enable and a set/reset from LUTs of its own, which no other flip-flop shares,
+and an ECP5 slice's two flip-flops share both; that is the likely reason
+why the placer left it far from its logic, which this run does not show. The other seeds' worst pix_clk paths
+are elsewhere (the camera link's line reader on seed 2).
+
