@@ -43,7 +43,7 @@ output and is not committed.
 | `make check-pins` | checks every port's pin, bank and I/O standard against the iodb and the bank plan |
 | `make model` | the Murphi models of the register bus and the capture slots (outside CI) |
 | `make capture-rate` | four full windows at 150,000 lines/s with the readout running, written to `runs/capture-rate.md` (outside CI) |
-| `make seeds` | place and route on seeds 1 to 4 side by side without `--timing-allow-fail`, then the timing summary (every clock, hold as nextpnr analyses it) and the CDC check of all four |
+| `make seeds` | place and route on seeds 1 to 4 side by side without `--timing-allow-fail`, then the timing summary of all four (every clock, hold as nextpnr analyses it), which passes when the committed seed (`SEED`, 1) and at least one other meet every check, and the CDC check of all four |
 | `make long` | the four long top-level cases (`dr8_origin_step`, `r2_1_stripe_truncation`, `cap_read_timeout`, `mdio_phy`), four at a time, about 110 minutes |
 | `make fourstate` | Icarus run of `rmc_top` from power-up past every reset, no unknown control pin |
 | `make smoke` | the synthesized netlist on the cell models under the top-level testbench against the model, and the same netlist with one LUT inverted, which must fail (27 minutes in the release run) |
