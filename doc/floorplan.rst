@@ -64,10 +64,18 @@ Release placement
 
 .. image:: ../runs/release-1.0-placement-seed1.png
 
-Seed 1 of the release 1.0 run (``runs/release-1.0.md``, commit 99a9899),
+Seed 1 of the first release 1.0 run (``runs/release-1.0.md``, commit 99a9899),
 the committed seed, which met every clock, drawn by ``scripts/placement_png.py``
 from its routed netlist with one square per logic tile. The camera links are blue, shading green, segmentation yellow,
 the labelers red, the matchers purple, capture brown, Ethernet orange, the
 flash engine pink and the encoder unit cyan. Capture lies in the middle of
 the device between the four quarters, with Ethernet to its upper left and the
 matchers in the middle columns at the top and bottom edges.
+
+.. image:: ../runs/release-1.0-run4-placement-seed1.png
+
+Seed 1 of the fourth release 1.0 run (commit 035ffb6, the current RTL), in
+the same colours. It missed cam_clk of camera 2: that camera's receiver
+spreads from column 74 to 124 and from row 28 to row 88 (5th to 95th
+percentile of its cells), and its worst path runs between three of them far
+apart (``runs/release-1.0.md``, Fourth run).

@@ -58,5 +58,8 @@ top-level case `smoke_basic` failed with `tb: error: pix_rst copies 11011
 against pix_rst 1`, and the supervisor bench with one copy held low reported
 12 pix_clk cycles apart (`tests/unit/resets/run.sh`, which runs the latter
 every time). Each link's reset net
-now stays within its link's region. Whether the stalls are gone is shown by
-the four seeds of the next release run, not by this note.
+now stays within its link's region. In the fourth release run, on 035ffb6 with this change
+(`runs/release-1.0.md`), no batch of 1,000 arcs on any of the four seeds took more
+than 15 s, and router1 took 1,467 to 1,582 s, against 1,299 to 2,059 s on the
+four seeds of the first release run and the stalls above. Four seeds are
+too few to say that a stall cannot come back.

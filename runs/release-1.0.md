@@ -249,3 +249,73 @@ and an ECP5 slice's two flip-flops share both; that is the likely reason
 why the placer left it far from its logic, which this run does not show. The other seeds' worst pix_clk paths
 are elsewhere (the camera link's line reader on seed 2).
 
+## Fourth run, 035ffb6
+
+`make -k release` ran from 11:18 UTC on a clean clone of 035ffb6, which
+gives the camera links and the encoder copies of the `pix_clk` synchronizer's
+last stage (`runs/pnr-reset-stall.md`) and judges the seeds as the
+requirements put it: the committed seed and at least one other must meet
+every clock. Build identifier `035ffb6d`. The run ended at 13:48 UTC (150 minutes);
+the third run shared the machine with it until 11:21 UTC, and it ran alone
+after that. Seed 1, the committed seed, missed cam_clk of camera 2, so the
+release failed; every other run that it made passed. Each run's result with
+figures from its log, and its time from `build/release/summary.md`:
+
+| Target | Result | Minutes |
+|---|---|---|
+| lint | passed | 0.3 |
+| synth | passed | 10.9 |
+| fourstate | passed, 22,743 samples, none unknown | 1.0 |
+| model | passed, 8 passed, 0 failed | 3.4 |
+| smoke | passed, netlist build 902 s, the planted LUT caught | 21.4 |
+| capture-rate | passed, readout 111.3 and 111.5 MB/s, no line dropped | 28.7 |
+| coverage | passed, 94.88% (4,691 of 4,944 lines) | 49.6 |
+| seeds | failed: seed 1 missed cam_clk 2, seed 3 missed sys_clk | 67.5 |
+| flash-image, check-pins | not run, after the failed seeds in their chain | |
+| rate-lowest | passed, 912.2 to 914.4 us, none lost, 4,163 s | 70.7 |
+| long | passed, 4 of 4, `cap_read_timeout` 5,857 s | 98.9 |
+| rate-full | passed, three repeats, none lost, 10.468 to 15.386 us, 28 equal, pixel path 76.8%, 6,049 s | 106.2 |
+| ci | passed, 352 passed, 0 failed, 4 skipped (the long cases) | 32.4 |
+
+`make flash-image` and `make check-pins` were run by hand on the same clone
+after the seeds had ended: the image of seed 1's placement (2,358,873 bytes,
+USERCODE 0x035ffb6d) matched the flash layout, and 130 port bits matched the
+pin plan. Seed 1 misses cam_clk 2, so that image would not be shipped.
+
+| Clock | Target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| cam_clk 0 | 140 | 196.58 | 178.22 | 202.06 | 171.94 |
+| cam_clk 1 | 140 | 204.62 | 207.43 | 193.01 | 195.20 |
+| cam_clk 2 | 140 | 136.80, missed | 173.07 | 165.67 | 188.36 |
+| cam_clk 3 | 140 | 190.29 | 204.42 | 203.87 | 198.02 |
+| obj_clk | 75 | 91.63 | 92.28 | 86.58 | 83.95 |
+| pix_clk | 100 | 108.55 | 110.11 | 105.24 | 108.83 |
+| rgmii_rxc | 125 | 189.18 | 194.89 | 198.37 | 207.25 |
+| sys_clk | 125 | 128.42 | 138.97 | 121.45, missed | 131.86 |
+| hold violations within a clock | 0 | 0 reported | 0 reported | 0 reported | 0 reported |
+| annealing, router1 s | | 411, 1467 | 682, 1582 | 503, 1576 | 541, 1566 |
+
+`scripts/timing_summary.py --committed seed1` ended with `timing: FAIL, the
+committed run seed1 missed and 2 of the other 3 met every check`.
+Utilization: 64,936 TRELLIS_COMB (77%), 57,041 TRELLIS_FF (68%), 1,014
+TRELLIS_RAMW, 186 DP16KD (89%), 106 MULT18X18D (67%). `scripts/check_cdc.py`
+passed on all four logs, longest sys_clk to pix_clk 6.56 ns against
+8.00 ns. The placement of seed 1 is drawn in
+`runs/release-1.0-run4-placement-seed1.png`.
+
+No router stalled: router1 took 1,467 to 1,582 s on the four seeds, against
+1,299 to 2,059 s and the stalls of earlier runs. The two misses are on paths
+seen before:
+
+- cam_clk 2, seed 1: the lane scan's `best_start` through the carry chain
+  that adds half the best length, into `target[1]` of camera 2's receiver,
+  1.13 ns of logic and 6.18 ns of routing, the three cells at (93,72),
+  (117,37) and (67,19). The same path is camera 2's worst on seed 3 of this
+  run (4.94 ns of routing) and camera 0's worst on seed 2. The adder's
+  inputs are settled a cycle before `SCAN_LANE` loads the target, so the
+  sum can be registered first; that change has not been made.
+- sys_clk, seed 3: the SDRAM read-return flag `rd_valid_q` into the capture
+  reader's `final_word`, 2.19 ns of logic and 6.04 ns of routing. A path
+  into `final_word` is the worst sys_clk path of seeds 2 and 4 as well (from
+  `rd_valid_q` on seed 4, from the reader's `fetching` on seed 2).
+
