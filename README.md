@@ -155,8 +155,9 @@ camera, at a third above the unit's clock.
   `best_start` plus half the best length is added in a carry chain and
   loaded into `target` in the same cycle, and the three cells end up far
   apart (camera 2 on seeds 1 and 3 of 035ffb6, camera 0 on seed 2); the
-  adder's inputs are settled a cycle earlier, so the sum could be
-  registered first, which has not been done. Into the capture reader's
+  last scan sample updates `best_start` and `best_length` in the cycle
+  before `SCAN_LANE`, so registering the sum needs one more state for each
+  lane, which changes the training time and has not been done. Into the capture reader's
   `final_word` from the SDRAM read return (below).
 - sys_clk has the least margin of the clocks: 121.45 MHz on seed 3 of the
   fourth release run, a miss, and 125.83 MHz on seed 2 of the first. The
