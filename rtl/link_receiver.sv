@@ -167,6 +167,9 @@ module link_receiver #(
   logic [7:0]   run_length;
   logic [6:0]   best_start;
   logic [7:0]   best_length;
+  // best_start plus half of best_length, updated with them, so that
+  // SCAN_LANE loads a lane's target from a register and not through an adder
+  logic [6:0]   best_mid;
   logic [6:0]   target [8];
   logic [1:0]   slip   [8];
   logic [7:0]   window_short;
@@ -328,6 +331,7 @@ module link_receiver #(
     if ((state == RECORD && tap_last) || state == SCAN_LANE) begin
       run_length  <= '0;
       best_length <= '0;
+      best_mid    <= best_start;
     end else if (scan_ready) begin
       if (scan_taken) begin
         if (run_length == 0)
@@ -336,6 +340,7 @@ module link_receiver #(
         if (run_longest) begin
           best_length <= run_length + 1'b1;
           best_start  <= run_length == 0 ? scan_tap : run_start;
+          best_mid    <= (run_length == 0 ? scan_tap : run_start) + 7'((run_length + 1'b1) >> 1);
         end
       end else begin
         run_length <= '0;
@@ -448,7 +453,7 @@ module link_receiver #(
         SCAN_LANE: begin
           for (int k = 0; k < 8; k++)
             if (scan_lane[k]) begin
-              target[k]       <= best_start + 7'(best_length >> 1);
+              target[k]       <= best_mid;
               window_short[k] <= best_length < 8'(MIN_WINDOW);
             end
           scan_phase  <= 1'b0;

@@ -225,6 +225,25 @@ module tb_camera_link;
     .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_error(reg_error));
 
+  // The receiver keeps best_start plus half of best_length in best_mid,
+  // from which SCAN_LANE loads a lane's target. Once the first scan has
+  // cleared the tracker, the three must agree at every edge.
+  bit scan_started = 1'b0;
+  int mid_mismatches = 0;
+
+  always @(negedge u_link.u_core.u_receiver.clk) begin
+    if (u_link.u_core.u_receiver.scan_lane != 0)
+      scan_started <= 1'b1;
+    if (scan_started && u_link.u_core.u_receiver.best_mid !==
+        u_link.u_core.u_receiver.best_start + 7'(u_link.u_core.u_receiver.best_length >> 1)) begin
+      if (mid_mismatches == 0)
+        check(1'b0, $sformatf("lane scan best_mid %0d, best_start %0d, best_length %0d",
+                              u_link.u_core.u_receiver.best_mid, u_link.u_core.u_receiver.best_start,
+                              u_link.u_core.u_receiver.best_length));
+      mid_mismatches++;
+    end
+  end
+
   // line checker
   int          line_count = 0;
   int          pair_count = 0;

@@ -190,6 +190,33 @@ Four further ideas were weighed and not made.
 - A line buffer of three 16-bit banks would give a pixel pair a cycle without
   the gearing multiplexer, but needs a third DP16KD a camera.
 
+## Lane scan target from a register
+
+The release runs on 035ffb6 found the lane scan's target load as the worst
+`cam_clk` path of a camera on three of four seeds, and a miss of camera 2 on
+seed 1 (`runs/release-1.0.md`, Fourth run): `best_start` through the carry
+chain that adds half of `best_length`, into `target`, with the three cells
+far apart in the whole design. The receiver now keeps that sum in `best_mid`,
+updated in the same cycle as `best_start` and `best_length` and set to
+`best_start` when they are cleared, and `SCAN_LANE` loads the target from it.
+Every target keeps its value and its cycle. The unit bench checks at every
+edge after the first scan that `best_mid` equals `best_start` plus half of
+`best_length`; with the update planted one short for odd lengths it failed
+(`690 passed, 1 failed`), while its other checks passed.
+
+`make -C tests/unit/camera_link ooc` on the working tree of this change,
+seeds 1 and 2 one after the other:
+
+| Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|
+| `cam_clk` | 187 MHz | 201.98 MHz | 209.16 MHz |
+| `pix_clk` | 133 MHz | 153.70 MHz | 162.50 MHz |
+
+Synthesis of `link_core` alone: 1,346 LUT4, 86 CCU2C, 24 TRELLIS_DPR16X4,
+2,331 TRELLIS_FF and 2 DP16KD. Out of context the scan was never the worst
+path, so these figures do not show the gain; only the whole design does,
+and it has not been placed with this change.
+
 ## Result at edee134
 
 | Clock | Target | Seed 1 | Seed 2 |
