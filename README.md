@@ -96,8 +96,12 @@ long cases, which `make long` passed). The first run, on 99a9899, passed
 every run of the design with all four seeds meeting every clock, and failed
 3 tests of its suite through the release runner, since fixed. The second,
 on 65bd329, did not end (a router stall, whose cause is now fixed) and the
-third, on bb23ff3, was stopped after seed 1 missed pix_clk. Later commits
-change documents only, not `rtl/`.
+third, on bb23ff3, was stopped after seed 1 missed pix_clk. One later
+commit, c7ea419, changes `rtl/`: the camera link's lane scan loads its
+targets from a register (known issues). The unit benches, the top-level
+cases and the planted faults pass with it, and its whole design has not been
+placed and routed or through a release run; the other later commits change
+documents only.
 
 Figures name the run that made them. Out-of-context runs are per unit and per
 camera, at a third above the unit's clock.
@@ -152,12 +156,13 @@ camera, at a third above the unit's clock.
   four misses a clock: seed 1 missed pix_clk at bb23ff3 and cam_clk 2 at
   035ffb6, and seed 3 missed sys_clk at 035ffb6 (`runs/release-1.0.md`,
   third and fourth runs). Two paths recur. In the camera link's lane scan,
-  `best_start` plus half the best length is added in a carry chain and
-  loaded into `target` in the same cycle, and the three cells end up far
-  apart (camera 2 on seeds 1 and 3 of 035ffb6, camera 0 on seed 2); the
-  last scan sample updates `best_start` and `best_length` in the cycle
-  before `SCAN_LANE`, so registering the sum needs one more state for each
-  lane, which changes the training time and has not been done. Into the capture reader's
+  `best_start` plus half the best length was added in a carry chain and
+  loaded into `target` in the same cycle, and the three cells ended up far
+  apart (camera 2 on seeds 1 and 3 of 035ffb6, camera 0 on seed 2). Since
+  c7ea419 the sum is kept in a register updated with its two inputs, so the
+  target loads from a register in the same cycle as before
+  (`runs/ooc-camera_link.md`); its effect on the whole design is not yet
+  known. Into the capture reader's
   `final_word` from the SDRAM read return (below).
 - sys_clk has the least margin of the clocks: 121.45 MHz on seed 3 of the
   fourth release run, a miss, and 125.83 MHz on seed 2 of the first. The

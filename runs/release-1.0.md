@@ -313,9 +313,11 @@ seen before:
   (117,37) and (67,19). The same path is camera 2's worst on seed 3 of this
   run (4.94 ns of routing) and camera 0's worst on seed 2. The last scan
   sample updates `best_start` and `best_length` in the cycle before
-  `SCAN_LANE` loads the target, so registering the sum needs one more state
-  for each lane, which changes the training time; that change has not been
-  made.
+  `SCAN_LANE` loads the target, so registering the sum as it stands needs one more state
+  for each lane, which would change the training time. After this run the
+  sum was instead kept in a register updated together with `best_start` and
+  `best_length` (c7ea419, `runs/ooc-camera_link.md`), which keeps the
+  timing of every target.
 - sys_clk, seed 3: the SDRAM read-return flag `rd_valid_q` into the capture
   reader's `final_word`, 2.19 ns of logic and 6.04 ns of routing. A path
   into `final_word` is the worst sys_clk path of seeds 2 and 4 as well (from
