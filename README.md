@@ -88,7 +88,7 @@ figures are not release figures. CI stops place and route after 75 minutes
 Release 1.0 is not met: four `make -k release` runs were made from clean
 clones (`runs/release-1.0.md`) and none passed in one go, so no commit is
 version 1.0 yet. The latest, on 035ffb6 (build identifier `035ffb6d`), has
-the current RTL. Every run of it passed except the seeds: seed 1, the
+the current RTL except for one later change, below. Every run of it passed except the seeds: seed 1, the
 committed seed, missed cam_clk of camera 2 (136.80 MHz against 140) and
 seed 3 missed sys_clk (121.45 MHz against 125), while seeds 2 and 4 met
 every clock. Its test suite had 352 passed, 0 failed and 4 skipped (the
