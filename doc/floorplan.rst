@@ -74,7 +74,7 @@ matchers in the middle columns at the top and bottom edges.
 
 .. image:: ../runs/release-1.0-run4-placement-seed1.png
 
-Seed 1 of the fourth release 1.0 run (commit 035ffb6, the current RTL), in
+Seed 1 of the fourth release 1.0 run (commit 035ffb6), in
 the same colours. It missed cam_clk of camera 2: that camera's receiver
 spreads from column 74 to 124 and from row 28 to row 88 (5th to 95th
 percentile of its cells), and its worst path runs between three of them far

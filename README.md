@@ -88,20 +88,20 @@ figures are not release figures. CI stops place and route after 75 minutes
 Release 1.0 is not met: four `make -k release` runs were made from clean
 clones (`runs/release-1.0.md`) and none passed in one go, so no commit is
 version 1.0 yet. The latest, on 035ffb6 (build identifier `035ffb6d`), has
-the current RTL except for one later change, below. Every run of it passed except the seeds: seed 1, the
-committed seed, missed cam_clk of camera 2 (136.80 MHz against 140) and
-seed 3 missed sys_clk (121.45 MHz against 125), while seeds 2 and 4 met
-every clock. Its test suite had 352 passed, 0 failed and 4 skipped (the
-long cases, which `make long` passed). The first run, on 99a9899, passed
-every run of the design with all four seeds meeting every clock, and failed
-3 tests of its suite through the release runner, since fixed. The second,
-on 65bd329, did not end (a router stall, whose cause is now fixed) and the
-third, on bb23ff3, was stopped after seed 1 missed pix_clk. One later
-commit, c7ea419, changes `rtl/`: the camera link's lane scan loads its
-targets from a register (known issues). The unit benches, the top-level
-cases and the planted faults pass with it, and its whole design has not been
-placed and routed or through a release run; the other later commits change
-documents only.
+the current RTL except for one later change, below. Every run of it passed
+except the seeds: seed 1, the committed seed, missed cam_clk of camera 2
+(136.80 MHz against 140) and seed 3 missed sys_clk (121.45 MHz against 125),
+while seeds 2 and 4 met every clock. Its test suite had 352 passed, 0 failed
+and 4 skipped (the long cases, which `make long` passed). The first run, on
+99a9899, passed every run of the design with all four seeds meeting every
+clock, and failed 3 tests of its suite through the release runner, since
+fixed. The second, on 65bd329, did not end (a router stall, whose cause is
+now fixed) and the third, on bb23ff3, was stopped after seed 1 missed
+pix_clk. One later commit, c7ea419, changes `rtl/`: the camera link's lane
+scan loads its targets from a register (known issues). The unit benches, the
+top-level cases and the planted faults pass with it, and its whole design
+has not been placed and routed or through a release run; the other later
+commits change documents only.
 
 Figures name the run that made them. Out-of-context runs are per unit and per
 camera, at a third above the unit's clock.
