@@ -100,8 +100,8 @@ now fixed) and the third, on bb23ff3, was stopped after seed 1 missed
 pix_clk. One later commit, c7ea419, changes `rtl/`: the camera link's lane
 scan loads its targets from a register (known issues). The unit benches, the
 top-level cases and the planted faults pass with it, and its whole design
-has not been placed and routed or through a release run; the other later
-commits change documents only.
+has been placed and routed only by a CI run (static placer), not through a
+release run; the other later commits change documents only.
 
 Figures name the run that made them. Out-of-context runs are per unit and per
 camera, at a third above the unit's clock.
@@ -141,7 +141,7 @@ camera, at a third above the unit's clock.
 | SDRAM controller out of context | 167 MHz | met, 269.69 and 262.88 MHz; 187.72 and 184.50 MHz with its I/O cells on the pins | `runs/ooc-sdram_ctrl.md` |
 | Flash engine and MDIO master out of context | 167 MHz | met, 180.86 and 187.23 MHz; 277.16 and 266.45 MHz | `runs/ooc-flash_ctrl.md` |
 | Flash image layout | as `doc/flash.rst`, room for the spot-colour build | met: both regions hold the image with all 208 block RAMs (2,409,869 bytes); `make flash-image` passed on seed 1 (2,358,873 bytes, USERCODE 0x035ffb6d), run by hand on the clone of the fourth release run after its seeds | `runs/release-1.0.md`, fourth release run, 035ffb6; `runs/flash-image.md`, `tests/test_flash_image.py` |
-| CI time | twenty minutes | not met: `.ci/run` on a clean clone with an empty HOME took 62 minutes 34 seconds at 818c058 with the static placer, beside the release run (347 passed, 0 failed, 4 long cases skipped), and 61 minutes 56 seconds at f6a9e43; the build chain (synthesis, then place and route of the whole design) sets it | `runs/ci-time.md` |
+| CI time | twenty minutes | not met: `.ci/run` on a clean clone with an empty HOME took 45 minutes 17 seconds at ef55888 with the static placer, alone on the machine (352 passed, 0 failed, 4 long cases skipped), and 62 minutes 34 seconds at 818c058 beside a release run; the build chain (synthesis, then place and route of the whole design) sets it | `runs/ci-time.md` |
 | Line coverage of the RTL by the top-level testbench | 90% | met, 94.88% (4,691 of 4,944 lines with points) over 30 short cases, `mdio_phy` and `r2_1_stripe_truncation`; nothing excluded | `runs/release-1.0.md`, fourth release run, 035ffb6, `make coverage`; per file in `runs/coverage.md` (99a9899) |
 | Netlist smoke test | the synthesized netlist equal to the model at the pins | met on `netlist_smoke` and `cap_readback`, and a planted LUT (`u_eth.u_rx.crc_next_LUT4_Z` inverted) caught; `flash_upgrade` passed on the netlist of 7f419cf and was not run in the release runs | `runs/release-1.0.md`, fourth release run, 035ffb6, `make smoke`; `runs/netlist-smoke.md` |
 | Four-state run after power-up (Icarus) | no unknown control pin after its domain's reset | met, 22,743 samples to 25.38 us, none unknown; two registers left without reset fail it | `runs/release-1.0.md`, fourth release run, 035ffb6, `make fourstate`; `tests/test_fourstate.py` in CI |

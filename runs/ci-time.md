@@ -88,3 +88,20 @@ chains and the test suite of the release run of 99a9899 (`runs/release-1.0.md`):
 | whole run | 62 min 34 s, `347 passed, 0 failed` (4 long cases skipped) |
 
 The build chain still sets the time, and router1 again took most of it.
+
+## Clean clone of ef55888
+
+`.ci/run` on a clean clone of ef55888 (the RTL with the `pix_clk` reset
+copies and the lane scan change) with an empty HOME and a `PATH` of
+`/usr/local/bin:/usr/bin:/bin` only, alone on the machine:
+
+| Step | Time |
+|---|---|
+| synthesis | the build identifier was written 501 s after the start |
+| place and route, static placer, four threads | router1 1,232 s |
+| whole run | 45 min 17 s, `352 passed, 0 failed` (4 long cases skipped) |
+
+Its placement is CI's, with `--timing-allow-fail`, and its figures are not
+release figures (obj_clk 73.86 MHz on that static placement, the other
+clocks above their targets).
+
