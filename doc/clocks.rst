@@ -189,20 +189,20 @@ budgets and by ``reset_sync``. nextpnr counts the relock sequencer's
 ``RST`` of the IDDRX2F cells among the ``pix_clk`` pin paths, and does not
 time the 280 MHz capture of the IDDRX2F at all.
 
-=============================== ========= ================== ==================
-Pair                            Bound     Longest, 99a9899   Longest, 035ffb6
-=============================== ========= ================== ==================
-``cam_clk[i]``, ``pix_clk``     7.14 ns   3.46 ns            3.69 ns
-``pix_clk``, ``obj_clk``        10.00 ns  1.44 ns            1.47 ns
-``pix_clk``, ``sys_clk``        8.00 ns   6.78 ns            6.56 ns
-``obj_clk``, ``sys_clk``        8.00 ns   5.08 ns            4.54 ns
-``eth_rx_clk``, ``sys_clk``     8.00 ns   1.61 ns            2.08 ns
-pins                            none      listed only        listed only
-=============================== ========= ================== ==================
+=============================== ========= ================== ================== ==================
+Pair                            Bound     Longest, 99a9899   Longest, 035ffb6   Longest, 17cbaa0
+=============================== ========= ================== ================== ==================
+``cam_clk[i]``, ``pix_clk``     7.14 ns   3.46 ns            3.69 ns            3.82 ns
+``pix_clk``, ``obj_clk``        10.00 ns  1.44 ns            1.47 ns            1.82 ns
+``pix_clk``, ``sys_clk``        8.00 ns   6.78 ns            6.56 ns            6.46 ns
+``obj_clk``, ``sys_clk``        8.00 ns   5.08 ns            4.54 ns            5.25 ns
+``eth_rx_clk``, ``sys_clk``     8.00 ns   1.61 ns            2.08 ns            1.92 ns
+pins                            none      listed only        listed only        listed only
+=============================== ========= ================== ================== ==================
 
-The routed figures are the longest of the four seeds of the first and the
-fourth release 1.0 runs (``runs/release-1.0.md``), commits 99a9899 and
-035ffb6, either way of each pair, and ``runs/cdc-plan.md`` traces the longest
+The routed figures are the longest of the four seeds of the first, the
+fourth and the fifth release 1.0 runs (``runs/release-1.0.md``), commits
+99a9899, 035ffb6 and 17cbaa0 (the release), either way of each pair, and ``runs/cdc-plan.md`` traces the longest
 paths of the earlier runs ``t1`` and ``t2``. A pair's figure covers all of its
 crossings at once, so a crossing
 whose signal is not a Gray count, a level or a held value must not be added to

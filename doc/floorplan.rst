@@ -62,6 +62,16 @@ and routing figures before and after.
 Release placement
 -----------------
 
+.. image:: ../runs/release-1.0-run5-placement-seed1.png
+
+Seed 1 of the release 1.0 run (``runs/release-1.0.md``, Fifth run, commit
+17cbaa0), the committed seed of the released image, which met every clock,
+drawn by ``scripts/placement_png.py`` from its routed netlist in the colours
+given below.
+
+Earlier placements
+------------------
+
 .. image:: ../runs/release-1.0-placement-seed1.png
 
 Seed 1 of the first release 1.0 run (``runs/release-1.0.md``, commit 99a9899),

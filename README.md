@@ -8,6 +8,8 @@ runs, labeled into objects with sub-pixel centroids, and matched against the
 job's mark sequence. The register error of every ink goes to the press drives
 over gigabit Ethernet, which also carries the register bus. No CPU is used.
 
+Version 1.0 is commit 17cbaa0, build identifier `17cbaa0f` (Status).
+
 The design is described in `doc/`:
 
 | Document | Contents |
@@ -85,52 +87,49 @@ figures are not release figures. CI stops place and route after 75 minutes
 
 ## Status
 
-Release 1.0 is not met: four `make -k release` runs were made from clean
-clones (`runs/release-1.0.md`) and none passed in one go, so no commit is
-version 1.0 yet. The latest, on 035ffb6 (build identifier `035ffb6d`), has
-the current RTL except for one later change, below. Every run of it passed
-except the seeds: seed 1, the committed seed, missed cam_clk of camera 2
-(136.80 MHz against 140) and seed 3 missed sys_clk (121.45 MHz against 125),
-while seeds 2 and 4 met every clock. Its test suite had 352 passed, 0 failed
-and 4 skipped (the long cases, which `make long` passed). The first run, on
-99a9899, passed every run of the design with all four seeds meeting every
-clock, and failed 3 tests of its suite through the release runner, since
-fixed. The second, on 65bd329, did not end (a router stall, whose cause is
-now fixed) and the third, on bb23ff3, was stopped after seed 1 missed
-pix_clk. One later commit, c7ea419, changes `rtl/`: the camera link's lane
-scan loads its targets from a register (known issues). The unit benches, the
-top-level cases and the planted faults pass with it, and its whole design
-has been placed and routed only by a CI run (static placer), not through a
-release run; the other later commits change documents only.
+Version 1.0 is released: commit 17cbaa0, build identifier `17cbaa0f`,
+which is the USERCODE of its images. `make -k release` passed in one go on a
+clean clone of that commit in 101 minutes (`runs/release-1.0.md`, Fifth run):
+lint, synthesis, the four seeds with the committed seed 1 meeting every
+clock, the flash image, the pin check, the Murphi models, the capture rate,
+the long cases, the four-state run, the netlist smoke test, the full-rate and
+lowest-rate runs, coverage and the whole test suite (352 passed, 0 failed, 4
+skipped, the long cases that `make long` passed). Seed 2 of that run missed
+sys_clk at 120.92 MHz; the requirements ask for every clock on the committed
+seed and on one other, and seeds 1, 3 and 4 met every clock. The four
+earlier release runs, on 99a9899, 65bd329, bb23ff3 and 035ffb6, did not pass
+in one go and are recorded after it. The commits after 17cbaa0 change
+documents and run records only, so the release figures below stand for the
+current commit's RTL and flow.
 
 Figures name the run that made them. Out-of-context runs are per unit and per
 camera, at a third above the unit's clock.
 
 | Item | Target | State | Source |
 |---|---|---|---|
-| Whole chain against the bit-exact model, four cameras at full width, with capture readout, flash access and MDIO | bit for bit at every unit boundary, byte for byte on the wire | met on every short top-level case, `r2_3_loss_flag` and `r2_3_loss_before_close` as plain cases under the loss-order rule, and the four long cases | `runs/release-1.0.md`, fourth release run, 035ffb6: `make ci` 352 passed, 0 failed, 4 skipped (the long cases); `make long` 4 passed. CI runs of later commits give the current figure |
-| Long top-level cases | as above | met: `dr8_origin_step`, `r2_1_stripe_truncation`, `mdio_phy` and `cap_read_timeout`, the last run to its 140 ms end on the RTL (5,857 s) and equal to the model | `runs/release-1.0.md`, fourth release run, 035ffb6, `make long`; history in `runs/long-cases.md` |
+| Whole chain against the bit-exact model, four cameras at full width, with capture readout, flash access and MDIO | bit for bit at every unit boundary, byte for byte on the wire | met on every short top-level case, `r2_3_loss_flag` and `r2_3_loss_before_close` as plain cases under the loss-order rule, and the four long cases | `runs/release-1.0.md`, release run (fifth), 17cbaa0: `make ci` 352 passed, 0 failed, 4 skipped (the long cases); `make long` 4 passed |
+| Long top-level cases | as above | met: `dr8_origin_step`, `r2_1_stripe_truncation`, `mdio_phy` and `cap_read_timeout`, the last run to its 140 ms end on the RTL and equal to the model, 4,141 s for the four at a time | `runs/release-1.0.md`, release run (fifth), 17cbaa0, `make long`; history in `runs/long-cases.md` |
 | Centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
-| Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there, with the slot model following the slot manager as built; its first run found a status read that showed a reused slot ready with the new window, fixed in the RTL | `runs/release-1.0.md`, fourth release run, 035ffb6, `make model` 8 passed, 0 failed; `runs/murphi.md` |
+| Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there, with the slot model following the slot manager as built; its first run found a status read that showed a reused slot ready with the new window, fixed in the RTL | `runs/release-1.0.md`, release run (fifth), 17cbaa0, `make model` 8 passed, 0 failed; `runs/murphi.md` |
 | Pin plan, every port with its pin, bank and I/O standard | checked against the iodb | met, and written out as `doc/pins.rst` | `tests/test_pins.py`, `tests/test_pin_doc.py` |
 | Relock of a replugged camera | 20 ms | met in simulation, 476 us | `dr1_replug` |
-| Result latency after the last mark | 1 ms | met in simulation, 10.47 to 15.39 us at 150,000 lines/s over three full repeats, and 912.2 to 914.4 us at 1,030 lines/s, where the matcher's 0.9 ms candidate timer sets it | `runs/release-1.0.md`, fourth release run, 035ffb6, `make rate-full` and `make rate-lowest`; `dr7_latency_*` |
-| Capture bandwidth, four windows open with the readout running | no write FIFO overflow, within 350 MB/s, readout 110 MB/s | met: readout 111.3 and 111.5 MB/s at the wire, no line dropped, every line and chunk equal to the model, SDRAM 276.5 MB/s and 89.5% busy in its busiest 10 us; the deepest write FIFO level of 1,544 to 1,552 bytes is the start-up backlog of four lines that wait for the SDRAM initialization in the testbench (known issues), and 368 to 376 bytes after it against 760 derived | `runs/release-1.0.md`, fourth release run, 035ffb6, `make capture-rate`, with the same figures as the first; the backlog in `runs/capture-rate.md` (run of 7881733, RTL of 99a9899) |
+| Result latency after the last mark | 1 ms | met in simulation, 10.47 to 15.39 us at 150,000 lines/s over three full repeats, and 912.2 to 914.4 us at 1,030 lines/s, where the matcher's 0.9 ms candidate timer sets it | `runs/release-1.0.md`, release run (fifth), 17cbaa0, `make rate-full` and `make rate-lowest`; `dr7_latency_*` |
+| Capture bandwidth, four windows open with the readout running | no write FIFO overflow, within 350 MB/s, readout 110 MB/s | met: readout 111.3 and 111.5 MB/s at the wire, no line dropped, every line and chunk equal to the model, SDRAM 276.5 MB/s and 89.5% busy in its busiest 10 us; the deepest write FIFO level of 1,544 to 1,552 bytes is the start-up backlog of four lines that wait for the SDRAM initialization in the testbench (known issues), and 368 to 376 bytes after it against 760 derived | `runs/release-1.0.md`, release run (fifth), 17cbaa0, `make capture-rate`, with the same figures as the first and fourth runs; the backlog in `runs/capture-rate.md` (run of 7881733, RTL of 99a9899) |
 | SDRAM bus efficiency | 80% for 96-word writes and 256-word reads | met, 92.2% and 96.7%, 93.7% for the capture mix with refresh | `tests/unit/sdram/run.sh`, commit fb29854 |
 | SDRAM refresh interval under full load | 7.8 us | met, 7.68 us in the unit bench | same |
 | LUT estimate of the requirements | 51,800 | not met: 40,983 LUT4, 8,753 CCU2C and 1,014 LUT RAM, 62,545 LUT-equivalents | synthesis of commit 7f419cf (`build/synth/stat.txt`), by unit in `runs/unit-table.md` (835f979) |
 | Block RAM estimate | 110 | not met: 186 of 208, 198 with the spot-colour plane (`doc/budgets.rst`, Field upgrade) | same |
 | Multipliers | 108 | met, 106 | same |
-| Design fits the device | 83,640 LUTs | met: placed and routed on four seeds at 64,936 TRELLIS_COMB (77%), 57,041 FF (68%), 1,014 LUT RAM, 186 DP16KD (89%) and 106 MULT18X18D | `runs/release-1.0.md`, fourth release run, 035ffb6, `make seeds` |
-| Every clock on the committed seed (1) and on one of seeds 2 to 4, `make seeds` without `--timing-allow-fail` | all clocks below, hold | not met at 035ffb6: the committed seed 1 misses cam_clk 2 at 136.80 MHz; seeds 2 and 4 meet every clock and seed 3 misses sys_clk at 121.45 MHz. Met on all four seeds at 99a9899, the RTL before the `pix_clk` reset copies; seed 1 missed pix_clk (99.40 MHz) at bb23ff3 | `runs/release-1.0.md`, fourth release run, 035ffb6, `make seeds`; first and third runs |
-| pix_clk in the whole design | 100 MHz | met on every seed, 105.24 to 110.11 MHz | same, fourth run |
-| obj_clk | 75 MHz | met, 83.95 to 92.28 MHz | same |
-| sys_clk | 125 MHz | met on seeds 1, 2 and 4, 128.42 to 138.97 MHz; missed on seed 3, 121.45 MHz | same |
-| cam_clk | 140 MHz | met on seeds 2 to 4, 165.67 to 207.43 MHz, and for cameras 0, 1 and 3 on seed 1; missed for camera 2 on seed 1, 136.80 MHz | same |
-| rgmii_rxc | 125 MHz | met, 189.18 to 207.25 MHz | same |
+| Design fits the device | 83,640 LUTs | met: placed and routed on four seeds at 65,069 TRELLIS_COMB (77%), 57,069 FF (68%), 1,014 LUT RAM, 186 DP16KD (89%) and 106 MULT18X18D (67%) | `runs/release-1.0.md`, release run (fifth), 17cbaa0, `make seeds` |
+| Every clock on the committed seed (1) and on one of seeds 2 to 4, `make seeds` without `--timing-allow-fail` | all clocks below, hold | met at 17cbaa0: seeds 1, 3 and 4 meet every clock; seed 2 misses sys_clk at 120.92 MHz. Not met at 035ffb6 (seed 1 missed cam_clk 2) and bb23ff3 (seed 1 missed pix_clk); met on all four seeds at 99a9899 | `runs/release-1.0.md`, release run (fifth), 17cbaa0, `make seeds`; earlier runs in the same record |
+| pix_clk in the whole design | 100 MHz | met on every seed, 105.84 to 117.73 MHz; 117.73 MHz on seed 1 | same |
+| obj_clk | 75 MHz | met on every seed, 86.36 to 87.84 MHz; 86.36 MHz on seed 1 | same |
+| sys_clk | 125 MHz | met on seeds 1, 3 and 4, 130.86 to 134.08 MHz, 134.08 MHz on seed 1; missed on seed 2, 120.92 MHz (known issues) | same |
+| cam_clk | 140 MHz | met for every camera on every seed, 153.28 to 202.59 MHz; 160.03 to 175.44 MHz on seed 1 | same |
+| rgmii_rxc | 125 MHz | met, 190.66 to 203.50 MHz | same |
 | Hold | no violation | met within each clock on every seed, none reported; nextpnr does not analyse hold between clocks or at the pins (known issues) | same; `runs/hold-check.md` |
-| Clock crossings, routed delay within the shorter period | every crossing of the clock plan | met on all four seeds, longest sys_clk to pix_clk 6.56 ns against 8.00 ns | same, `scripts/check_cdc.py` |
-| Camera link out of context | 187 and 133 MHz | met at edee134, cam_clk 208.81 and 225.84 MHz, pix_clk 158.48 and 150.53 MHz on seeds 1 and 2; not run again after the lane pass flag and the registered map shift | `runs/ooc-camera_link.md` |
+| Clock crossings, routed delay within the shorter period | every crossing of the clock plan | met on all four seeds, longest sys_clk to pix_clk 6.46 ns against 8.00 ns | same, `scripts/check_cdc.py` |
+| Camera link out of context | 187 and 133 MHz | met at c7ea419 (the lane scan change, RTL of the release), cam_clk 201.98 and 209.16 MHz, pix_clk 153.70 and 162.50 MHz on seeds 1 and 2 | `runs/ooc-camera_link.md` |
 | Shading, segmentation, encoder out of context | 133 MHz | met, 148.3, 160.69 and 167.14 (segmentation alone; 160.49 and 156.45 MHz with its run FIFO), 169.1 MHz | `runs/ooc-*.md`, segmentation at 5baab9e |
 | Labeler out of context | 100 MHz | met, 100.05 and 106.45 MHz on seeds 1 and 2 at c7140a1; not run again after the clear was taken after the synchronizer | `runs/ooc-labeler.md` |
 | Labeler rate at the shortest line period | 480 obj_clk cycles a line | met, longest bench line 396 cycles (dense cases) | `make -C tests/unit/labeler test` at commit 9c17695 |
@@ -140,43 +139,43 @@ camera, at a third above the unit's clock.
 | Capture out of context | 133 and 167 MHz | met, sys_clk 170.15 and 171.76 MHz, pix_clk 158.98 and 156.76 MHz on seeds 1 and 2 | `runs/ooc-capture.md`, commit d92d457 |
 | SDRAM controller out of context | 167 MHz | met, 269.69 and 262.88 MHz; 187.72 and 184.50 MHz with its I/O cells on the pins | `runs/ooc-sdram_ctrl.md` |
 | Flash engine and MDIO master out of context | 167 MHz | met, 180.86 and 187.23 MHz; 277.16 and 266.45 MHz | `runs/ooc-flash_ctrl.md` |
-| Flash image layout | as `doc/flash.rst`, room for the spot-colour build | met: both regions hold the image with all 208 block RAMs (2,409,869 bytes); `make flash-image` passed on seed 1 (2,358,873 bytes, USERCODE 0x035ffb6d), run by hand on the clone of the fourth release run after its seeds | `runs/release-1.0.md`, fourth release run, 035ffb6; `runs/flash-image.md`, `tests/test_flash_image.py` |
+| Flash image layout | as `doc/flash.rst`, room for the spot-colour build | met: both regions hold the image with all 208 block RAMs (2,409,869 bytes); `make flash-image` passed on seed 1 of the release (2,358,873 bytes, USERCODE 0x17cbaa0f) | `runs/release-1.0.md`, release run (fifth), 17cbaa0; `runs/flash-image.md`, `tests/test_flash_image.py` |
 | CI time | twenty minutes | not met: `.ci/run` on a clean clone with an empty HOME took 45 minutes 17 seconds at ef55888 with the static placer, alone on the machine (352 passed, 0 failed, 4 long cases skipped), and 62 minutes 34 seconds at 818c058 beside a release run; the build chain (synthesis, then place and route of the whole design) sets it | `runs/ci-time.md` |
-| Line coverage of the RTL by the top-level testbench | 90% | met, 94.88% (4,691 of 4,944 lines with points) over 30 short cases, `mdio_phy` and `r2_1_stripe_truncation`; nothing excluded | `runs/release-1.0.md`, fourth release run, 035ffb6, `make coverage`; per file in `runs/coverage.md` (99a9899) |
-| Netlist smoke test | the synthesized netlist equal to the model at the pins | met on `netlist_smoke` and `cap_readback`, and a planted LUT (`u_eth.u_rx.crc_next_LUT4_Z` inverted) caught; `flash_upgrade` passed on the netlist of 7f419cf and was not run in the release runs | `runs/release-1.0.md`, fourth release run, 035ffb6, `make smoke`; `runs/netlist-smoke.md` |
-| Four-state run after power-up (Icarus) | no unknown control pin after its domain's reset | met, 22,743 samples to 25.38 us, none unknown; two registers left without reset fail it | `runs/release-1.0.md`, fourth release run, 035ffb6, `make fourstate`; `tests/test_fourstate.py` in CI |
-| Full-length rate run | 150,000 lines/s on four cameras, no line lost, results within 1 ms | met over three 6,300-line repeats with capture written and read throughout (6,144 chunk frames): none lost, 28 comparisons equal, 10.47 to 15.39 us, pixel path 76.8% busy, 6,049 s; 1,030 lines/s: none lost, 912.2 to 914.4 us, 4,163 s | `runs/release-1.0.md`, fourth release run, 035ffb6, `make rate-full`, `make rate-lowest` |
+| Line coverage of the RTL by the top-level testbench | 90% | met, 94.88% (4,693 of 4,946 lines with points) over 30 short cases, `mdio_phy` and `r2_1_stripe_truncation`; nothing excluded; seven files below 90% (known issues) | `runs/release-1.0.md`, release run (fifth), 17cbaa0, `make coverage`; per file in `runs/coverage.md` (17cbaa0) |
+| Netlist smoke test | the synthesized netlist equal to the model at the pins | met on `netlist_smoke` and `cap_readback`, and a planted LUT (`u_eth.u_rx.crc_next_LUT4_Z` inverted) caught; `flash_upgrade` passed on the netlist of 7f419cf and was not run in the release runs | `runs/release-1.0.md`, release run (fifth), 17cbaa0, `make smoke`; `runs/netlist-smoke.md` |
+| Four-state run after power-up (Icarus) | no unknown control pin after its domain's reset | met, 22,743 samples to 25.38 us, none unknown; two registers left without reset fail it | `runs/release-1.0.md`, release run (fifth), 17cbaa0, `make fourstate`; `tests/test_fourstate.py` in CI |
+| Full-length rate run | 150,000 lines/s on four cameras, no line lost, results within 1 ms | met over three 6,300-line repeats with capture written and read throughout (6,144 chunk frames): none lost, 28 comparisons equal, 10.47 to 15.39 us, pixel path 76.8% busy, Verilator 4,165 s; 1,030 lines/s: none lost, 912.2 to 914.4 us, 2,876 s | `runs/release-1.0.md`, release run (fifth), 17cbaa0, `make rate-full`, `make rate-lowest` |
 | External interface timing budgets | every interface, assumed figures marked | met on assumed figures: camera link 0.31 ns a side, RGMII transmit 0.65 ns less the TXC DELAYG insertion, RGMII receive 0.65 ns less the DELAYG match error, SDRAM read 0.99 ns less the DELAYG insertion, flash 12.0 ns less the USRMCLK delay, MDIO 15.8 ns; none measured | `doc/budgets.rst`, Interface timing |
 | Room for the spot-colour plane | fits the device | met by synthesis of the per-plane parts: 265 LUT-equivalents, 268 flip-flops and 3 block RAMs a camera, 198 of 208 block RAMs in all; a five-plane build is not made | `doc/budgets.rst`, Field upgrade; `runs/plane-cost.md` |
-| Release 1.0 | `make -k release` from a clean clone, recorded | not met: four runs, none passed in one go. 99a9899: every run of the design passed, 3 suite failures through the release runner (fixed). 65bd329: seed 1's router stalled, not ended (cause found and fixed). bb23ff3: seed 1 missed pix_clk, stopped. 035ffb6: seed 1 missed cam_clk 2 and seed 3 sys_clk; every other run passed (known issues) | `runs/release-1.0.md`, all four runs |
+| Release 1.0 | `make -k release` from a clean clone, recorded | met at 17cbaa0, build identifier `17cbaa0f`: every one of its 14 targets passed in 101 minutes. Four earlier runs did not pass: 99a9899 (3 suite failures through the release runner, fixed), 65bd329 (router stall, cause fixed), bb23ff3 (seed 1 missed pix_clk) and 035ffb6 (seed 1 missed cam_clk 2) | `runs/release-1.0.md`, all five runs |
 
 ## Known issues
 
-- The whole-device clock margins are thin enough that about one seed in
-  four misses a clock: seed 1 missed pix_clk at bb23ff3 and cam_clk 2 at
-  035ffb6, and seed 3 missed sys_clk at 035ffb6 (`runs/release-1.0.md`,
-  third and fourth runs). Two paths recur. In the camera link's lane scan,
-  `best_start` plus half the best length was added in a carry chain and
-  loaded into `target` in the same cycle, and the three cells ended up far
-  apart (camera 2 on seeds 1 and 3 of 035ffb6, camera 0 on seed 2). Since
-  c7ea419 the sum is kept in a register updated with its two inputs, so the
-  target loads from a register in the same cycle as before
-  (`runs/ooc-camera_link.md`); its effect on the whole design is not yet
-  known. Into the capture reader's
-  `final_word` from the SDRAM read return (below).
-- sys_clk has the least margin of the clocks: 121.45 MHz on seed 3 of the
-  fourth release run, a miss, and 125.83 MHz on seed 2 of the first. The
-  read-return gate of the SDRAM controller, whose shared reset copy missed
-  sys_clk on seed 2 of run `r14` (f30b464), now takes a copy of its own
-  (`rd_rst`), but it was still the worst sys_clk path of seed 3 of the first
-  release run (5.51 ns of routing), because the placer does not put that
-  copy beside the reader. In the fourth run a path into the capture
-  reader's `final_word` was the worst on seeds 2 to 4, from the read-return
-  flag `rd_valid_q` on seeds 3 and 4 (6.04 ns of routing on seed 3). The Ethernet register engine's response RAM, the
+- The whole-device clock margins are thin: about one seed in four misses a
+  clock, and a miss on the committed seed fails the release. Seed 1 missed
+  pix_clk at bb23ff3 and cam_clk 2 at 035ffb6, seed 3 sys_clk at 035ffb6,
+  and seed 2 sys_clk (120.92 MHz) in the release run of 17cbaa0
+  (`runs/release-1.0.md`). The released seed 1 meets sys_clk at 134.08 MHz
+  (7% above 125), cam_clk at 160.03 MHz or more (14%), obj_clk at 86.36 MHz
+  (15%) and pix_clk at 117.73 MHz (18%). The lane scan path that missed
+  cam_clk 2 at 035ffb6 was taken off by c7ea419 (`best_mid`), and no camera
+  missed in the release run.
+- sys_clk has the least margin of the clocks. In the release run three
+  paths were the worst of a seed: on seed 2, the miss, capture's block 6
+  settings check from `new_lines` through the unregistered multiplier that
+  forms the window area into `new_area_held` (3.07 ns in the MULT18X18D and
+  4.81 ns of routing; capture's multiplier has no fixed site); on seeds 1
+  and 3 the SDRAM read-return flag `rd_valid_q` into the capture reader's
+  `final_word` (5.26 and 5.45 ns of routing), which was also the worst of
+  seeds 3 and 4 at 035ffb6 and missed on seed 3 there; and on seed 4 the flash
+  engine's page RAM read. The read-return flag leaves a register beside the
+  SDRAM pins and fans out to the reader's fetch counters; taking it into a
+  register beside the reader would end the long route at one flip-flop, at
+  one cycle more per fetch, and has not been made, nor has a register after
+  the settings multiplier. The Ethernet register engine's response RAM, the
   result payload RAM and the flash engine's page RAM are read unregistered
-  from freely placed block RAMs and are the worst sys_clk paths of other
-  seeds. The causes found in runs `r10` to `r13` and their fixes are in
-  `runs/pnr-r10-release.md`.
+  from freely placed block RAMs. The causes found in runs `r10` to `r13`
+  and their fixes are in `runs/pnr-r10-release.md`.
 - Synthesis gives some flip-flops a clock enable and a set/reset from LUTs
   that no other flip-flop shares, and the two flip-flops of an ECP5 slice
   share both. One of them, `line_dropped` in camera 1's segmentation, was
@@ -337,20 +336,22 @@ camera, at a third above the unit's clock.
 - The netlist smoke test compares the pins and what the SDRAM, flash and PHY
   models see, with block RAM and multiplier models of the project's own,
   checked against RTL on a small design only. It simulates no timing, and its
-  testbench build (1,057 s in the release run) and runs keep it in `make
+  testbench build (600 s in the release run) and runs keep it in `make
   smoke`, outside CI. `flash_upgrade` is not among its cases.
 - The four-state run covers power-up only. Register-bus domain resets, PLL
   unlock and relock are not in it, and the SDRAM initialization and the first
   MDIO frame fall after its 25 us.
-- The full-rate run covers three 6,300-line repeats (6,515 s of Verilator in
-  the release run); each further repeat adds about 35 minutes. Only 2 of the
+- The full-rate run covers three 6,300-line repeats (4,165 s of Verilator in
+  the release run); each further repeat adds about a third of that. Only 2 of the
   8 windows read back are read while all four cameras write.
 - Line coverage counts only lines that carry a Verilator point, and a line
   with any arm never taken as missed. Some of the 253 missed lines of the
   release run are constant functions run only at elaboration (51 of 282 at
-  62b4139). No unit bench coverage is merged. Four files stay below 90%:
-  `reg_bridge.sv`, `eth_rgmii_rx.sv`, `capture_writer.sv` and
-  `regbus_engine.sv` (`runs/coverage.md`).
+  62b4139). No unit bench coverage is merged. Seven files stay below 90%:
+  `reg_bridge.sv`, `link_receiver.sv`, `link_deframer.sv`, `link_relock.sv`,
+  `eth_rgmii_rx.sv`, `capture_writer.sv` and `regbus_engine.sv`
+  (`runs/coverage.md`, Release 1.0); earlier versions of this list named
+  only four of them.
 - Every reset copy in `rmc_top` starts asserted through its flop's set value,
   so that no unit leaves reset before the supervisor asserts it; simulation
   and a synthesis of `reset_copy` alone show this. The `programn` pipe relies
@@ -376,20 +377,13 @@ camera, at a third above the unit's clock.
 - The spot-colour plane is priced by synthesis of the per-plane parts, 198 of
   208 block RAMs in all; no five-plane build has been made, and the hue
   window is an estimate.
-- Release 1.0 is not met (`runs/release-1.0.md`). The fourth release run,
-  on 035ffb6, failed only in its seeds: seed 1, the committed seed, missed
-  cam_clk 2 (136.80 MHz) and seed 3 sys_clk (121.45 MHz), where the
-  requirements ask for every clock on the committed seed and on one other.
-  `make seeds` now judges the seeds that way; before 035ffb6 it required all
-  four. The run's flash image and pin check, which follow the seeds in their
-  chain, did not run and were run by hand afterwards.
 - The router stalls of seed 1 on 65bd329 came from the one `pix_clk` reset
   net of the camera links and the encoder (981 loads across the device),
   which took over 99% of the router's search (`runs/pnr-reset-stall.md`).
   With a copy of the synchronizer's last stage for each of them, no seed of
-  the fourth run stalled (router1 1,467 to 1,582 s). A seed that never
-  finishes routing would still hold up `make seeds`, which has no time
-  limit.
+  the fourth or the fifth (release) run stalled (router1 1,467 to 1,582 s
+  and 925 to 1,059 s). A seed that never finishes routing would still hold
+  up `make seeds`, which has no time limit.
 - The first release run, of 99a9899, failed in its last
   step: the test suite had 3 failures (the labeler bench and the planted
   faults P6 and P7 that run it), because `scripts/release.py` gave every make

@@ -158,26 +158,27 @@ read-only ones, and reads unmapped addresses and blocks. It added 59 lines.
 
 ## Release 1.0
 
-`make coverage` in the release 1.0 run (`runs/release-1.0.md`) on a clean
-clone of commit 99a9899 ran the 30 short cases with `mdio_phy` and
-`r2_1_stripe_truncation`, three at a time, and all 32 passed in 3,300 s.
+`make coverage` in the release 1.0 run (`runs/release-1.0.md`, Fifth run) on
+a clean clone of commit 17cbaa0 ran the 30 short cases with `mdio_phy` and
+`r2_1_stripe_truncation`, three at a time, and all 32 passed in 2,010 s.
 `dr8_origin_step` and `cap_read_timeout` were left out for the reasons
 given above. The clone's `runs/capture-rate.md` had been rewritten by the
-capture rate run, hence the `+` after the commit. Its table:
+capture rate run, hence the `+` after the commit. Its table, as
+`scripts/coverage.py` wrote it:
 
 | File | Lines | Covered | Share |
 |---|---:|---:|---:|
 | `rmc_pkg.sv` | 0 | 0 | no points |
 | `cdc_sync.sv` | 4 | 4 | 100.0% |
 | `async_fifo.sv` | 86 | 86 | 100.0% |
-| `reset_sync.sv` | 3 | 3 | 100.0% |
+| `reset_sync.sv` | 7 | 7 | 100.0% |
 | `reset_copy.sv` | 3 | 3 | 100.0% |
 | `reset_supervisor.sv` | 27 | 27 | 100.0% |
 | `reg_fanout.sv` | 41 | 38 | 92.7% |
 | `reg_slice.sv` | 8 | 8 | 100.0% |
 | `reg_bridge.sv` | 63 | 48 | 76.2% |
 | `counter_bank.sv` | 22 | 22 | 100.0% |
-| `link_receiver.sv` | 267 | 239 | 89.5% |
+| `link_receiver.sv` | 269 | 241 | 89.6% |
 | `link_deframer.sv` | 113 | 85 | 75.2% |
 | `link_line_buffer.sv` | 9 | 9 | 100.0% |
 | `link_reader.sv` | 117 | 108 | 92.3% |
@@ -214,4 +215,12 @@ capture rate run, hence the `+` after the commit. Its table:
 | `capture_regs.sv` | 138 | 128 | 92.8% |
 | `capture_top.sv` | 54 | 52 | 96.3% |
 | `rmc_top.sv` | 7 | 7 | 100.0% |
-| total | 4,940 | 4,687 | 94.88% |
+| total | 4,946 | 4,693 | 94.88% |
+
+Seven files are below 90%:
+`reg_bridge.sv` (76.2%), `link_receiver.sv` (89.6%), `link_deframer.sv` (75.2%), `link_relock.sv` (79.7%), `eth_rgmii_rx.sv` (77.6%), `regbus_engine.sv` (89.3%) and `capture_writer.sv` (81.9%). The
+three link files hold the constant functions that run only at elaboration
+(above) among their missed lines; the missed lines of all seven are of the
+kinds listed under What stays uncovered. The first release run, of 99a9899,
+gave 94.88% as well, 4,687 of 4,940 lines, with the same seven files below
+90%.

@@ -214,8 +214,13 @@ seeds 1 and 2 one after the other:
 
 Synthesis of `link_core` alone: 1,346 LUT4, 86 CCU2C, 24 TRELLIS_DPR16X4,
 2,331 TRELLIS_FF and 2 DP16KD. Out of context the scan was never the worst
-path, so these figures do not show the gain; only the whole design does,
-and it has not been placed with this change.
+path, so these figures do not show the gain; only the whole design does.
+In the release run of 17cbaa0, which carries this change
+(`runs/release-1.0.md`, Fifth run), no worst `cam_clk` path of any camera on
+any of the four seeds runs from `best_start` into `target`, the worst of
+eight of the sixteen is into `best_mid` (at most 2.11 ns of logic and 4.22
+ns of routing), and the lowest `cam_clk` over the four seeds rose from
+136.80 MHz (035ffb6) to 153.28 MHz.
 
 ## Result at edee134
 

@@ -1,6 +1,125 @@
 # Release 1.0
 
-`make -k release` was run once on a clean clone of commit 99a9899, with
+Release 1.0 is commit 17cbaa0 (`17cbaa0f2fccf08eca53a884ac9101553ff684ea`).
+Its build identifier, the USERCODE of every image packed from it, is
+`17cbaa0f`. The fifth `make -k release` run, on a clean clone of that commit,
+passed in one go and is recorded first. The four runs before it did not pass
+and are recorded after it, in the order they were made.
+
+## Fifth run, 17cbaa0: the release run
+
+`make -k release` ran from 16:03 UTC to 17:44 UTC (101 minutes) on a clean
+clone of 17cbaa0, with `build/` linked to an empty folder and the project's
+Python environment on the path, alone on the machine. Against the fourth
+run (035ffb6) its only RTL change is the camera link's lane scan, which
+loads each target from a register (`best_mid`, c7ea419); the other
+commits between change the unit bench of the camera link and documents.
+Every target passed and `make -k release` returned 0. The summary
+(`build/release/summary.md`) with figures from each log:
+
+| Target | Result | Started (UTC) | Minutes |
+|---|---|---|---|
+| lint | passed | 16:03:28 | 0.2 |
+| synth | passed, 41,076 LUT4, 8,756 CCU2C, 1,014 TRELLIS_DPR16X4, 57,069 TRELLIS_FF, 186 DP16KD, 106 MULT18X18D | 16:03:38 | 6.4 |
+| fourstate | passed, 22,743 samples to 25.38 us, 0 unknown pin values, every reset ended | 16:10:04 | 0.7 |
+| model | passed, 8 passed, 0 failed: regbus 2,168,477 states (95 s), slots 1,382,296 states (36 s), the four mutants caught | 16:10:04 | 2.6 |
+| smoke | passed: netlist testbench built in 600 s, `netlist_smoke` (134 s) and `cap_readback` equal to the model on the netlist, and with `u_eth.u_rx.crc_next_LUT4_Z` inverted the comparison fails, as it must (208 s) | 16:10:04 | 13.5 |
+| capture-rate | passed, readout 111.3 and 111.5 MB/s at the wire, SDRAM 276.5 MB/s, 0.553 of the run and 0.895 in the busiest 10 us, longest refresh interval 7.680 us, no line dropped, every line and chunk equal to the model; the same figures as the first and fourth runs | 16:10:04 | 20.5 |
+| coverage | passed, 94.88% (4,693 of 4,946 lines with points) over the 30 short cases, `mdio_phy` and `r2_1_stripe_truncation`; nothing excluded | 16:10:04 | 34.4 |
+| seeds | passed: seeds 1, 3 and 4 meet every clock, seed 2 misses sys_clk (below); `check_cdc.py` passed on all four | 16:10:04 | 47.0 |
+| flash-image | passed, seed 1 packed uncompressed (2,358,873 bytes, USERCODE 0x17cbaa0f) into the 8 MiB image, `flash image matches the layout` | 16:57:02 | 0.0 |
+| check-pins | passed, 130 port bits placed, banks and I/O standards match the plan | 16:57:04 | 0.0 |
+| rate-lowest | passed, 1,030 lines/s, two 40-line repeats: 97 lines of each camera passed, none lost, 8 result latencies 912.182 to 914.364 us, 27 comparisons equal, Verilator 2,876 s | 16:10:04 | 48.9 |
+| long | passed, 4 of 4 (`dr8_origin_step`, `r2_1_stripe_truncation`, `cap_read_timeout`, `mdio_phy`), every output equal to the model, 4,141 s four at a time | 16:10:04 | 69.0 |
+| rate-full | passed, four cameras at 150,000 lines/s with 1,024-pixel lines over three 6,300-line repeats: 18,900 lines triggered each camera, 18,897 expected and passed, none lost; 12 result latencies after the last mark, 10.468 to 15.386 us; pixel path 76.8% busy, longest line 512 `pix_clk` cycles; capture written and read throughout, 6,144 chunk frames read, no line dropped, deepest write FIFO level 1,144 to 1,152 bytes (start-up backlog); SDRAM busiest 10 us 0.898, longest refresh interval 7.680 us; 28 comparisons equal; model 127 s, Verilator 4,165 s | 16:10:04 | 72.8 |
+| ci | passed, 352 passed, 0 failed, 4 skipped (the long cases, which `long` ran) in 1,270 s | 17:22:53 | 21.2 |
+
+The chains ran side by side on the machine's 15 cores. The run took 101
+minutes against 150 for the fourth run, mostly in the long cases, the rate
+runs and the seeds; the cause of the difference was not looked into.
+
+### Timing, four seeds
+
+`make seeds` with the heap placer and no `--timing-allow-fail`:
+
+| Clock | Target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| cam_clk 0 | 140 | 165.65 | 153.28 | 180.34 | 180.21 |
+| cam_clk 1 | 140 | 160.03 | 172.47 | 202.59 | 183.72 |
+| cam_clk 2 | 140 | 174.92 | 184.37 | 171.59 | 160.75 |
+| cam_clk 3 | 140 | 175.44 | 179.66 | 161.32 | 178.22 |
+| obj_clk | 75 | 86.36 | 87.57 | 87.50 | 87.84 |
+| pix_clk | 100 | 117.73 | 117.04 | 111.62 | 105.84 |
+| rgmii_rxc | 125 | 190.66 | 203.50 | 194.36 | 203.38 |
+| sys_clk | 125 | 134.08 | 120.92, missed | 130.86 | 133.14 |
+| hold violations within a clock | 0 | 0 reported | 0 reported | 0 reported | 0 reported |
+| annealing, router1 s | | 511, 1003 | 408, 925 | 514, 1010 | 594, 1059 |
+
+`scripts/timing_summary.py --committed seed1` ended with `timing: PASS, the
+committed run seed1 and 2 of the other 3 met every check`. This is the rule
+of the requirements: every clock on the committed seed and on one other.
+Utilization is the same on every seed: 65,069 TRELLIS_COMB (77%), 57,069
+TRELLIS_FF (68%), 1,014 TRELLIS_RAMW (9%), 186 DP16KD (89%) and 106
+MULT18X18D (67%). No router stalled; router1 took 925 to 1,059 s, against
+1,467 to 1,582 s in the fourth run.
+
+Least margin on the committed seed 1: sys_clk 134.08 MHz (7%), cam_clk 1
+160.03 MHz (14%), obj_clk 86.36 MHz (15%) and pix_clk 117.73 MHz (18%).
+
+`scripts/check_cdc.py` passed on all four logs. Longest routed path of each
+pair over the four seeds, ns:
+
+| Pair | Bound | Longest |
+|---|---|---|
+| cam_clk[i] to pix_clk | 7.14 | 3.82 |
+| pix_clk to cam_clk[i] | 7.14 | 2.29 |
+| eth_rx_clk to sys_clk | 8.00 | 1.16 |
+| sys_clk to eth_rx_clk | 8.00 | 1.92 |
+| obj_clk to pix_clk | 10.00 | 1.42 |
+| pix_clk to obj_clk | 10.00 | 1.82 |
+| obj_clk to sys_clk | 8.00 | 3.02 |
+| sys_clk to obj_clk | 8.00 | 5.25 |
+| pix_clk to sys_clk | 8.00 | 2.73 |
+| sys_clk to pix_clk | 8.00 | 6.46 |
+
+Hold between clocks and at the pins is not analysed by nextpnr and is listed
+as unchecked by the timing summary (`runs/hold-check.md`).
+
+The lane scan path that missed cam_clk 2 on seed 1 of the fourth run
+(`best_start` through the carry chain into `target`) is gone: the worst
+path of a camera is now into `best_mid` from the run length (1.76 to 2.11 ns
+of logic, 3.45 to 4.22 ns of routing) on eight of the sixteen camera clocks,
+and the lowest cam_clk over the four seeds rose from 136.80 to 153.28 MHz.
+The worst sys_clk paths:
+
+- seed 2, the miss: capture's block 6 settings check, from `new_lines` in
+  `u_capture.u_regs` through the unregistered multiplier that forms the
+  window area into `new_area_held`, 3.46 ns of logic (3.07 ns in the
+  MULT18X18D) and 4.81 ns of routing, the multiplier placed at (96,34) and
+  its registers at (74,50). Capture's multiplier has no fixed site.
+- seeds 1 and 3: the SDRAM read-return flag `rd_valid_q` into the capture
+  reader's `final_word`, 2.19 ns of logic and 5.26 and 5.45 ns of routing,
+  the same path as on seeds 3 and 4 of the fourth run.
+- seed 4: the flash engine's page RAM read into `page_data`, 4.44 ns of
+  logic and 3.07 ns of routing, an unregistered block RAM read.
+
+The placement of seed 1 is drawn in
+`runs/release-1.0-run5-placement-seed1.png` (`doc/floorplan.rst`).
+
+### Notes
+
+`make capture-rate` rewrites `runs/capture-rate.md` in the clone, so the
+coverage run that followed reported the commit as `17cbaa0f+`; no other file
+of the clone was changed. The figures it wrote are those of the fourth run
+and of the record kept in the repository.
+
+Not run in the release: `flash_upgrade` on the netlist (it passed on the
+netlist of 7f419cf, `runs/netlist-smoke.md`), more than three full-rate
+repeats, and any test on a board.
+
+## First run, 99a9899
+
+`make -k release` ran on a clean clone of commit 99a9899, with
 `build/` linked to an empty folder and the project's Python environment on
 the path. The build identifier, and the USERCODE of every packed image, is
 `99a9899a`. The run started at 04:06 UTC and ended at 06:47 UTC
@@ -33,7 +152,7 @@ the seeds ran), and from 06:00 a CI dry run of a later commit ran beside the
 last two chains and the test suite, so each run took longer than it does
 alone.
 
-## Timing, four seeds
+### Timing, four seeds
 
 `make seeds` with the heap placer and no `--timing-allow-fail`. Every seed
 meets every clock, with no hold violation within a clock.
@@ -90,7 +209,7 @@ sys_clk: u_flash.count_TRELLIS_FF_Q_11.Q -> u_flash.count_TRELLIS_FF_Q_22.DI; 2.
 The placement of seed 1 is drawn in `runs/release-1.0-placement-seed1.png`
 (`doc/floorplan.rst`).
 
-## Flash image and pins
+### Flash image and pins
 
 `make flash-image` packed seed 1 uncompressed (2,358,873 bytes) and
 `scripts/check_flash_image.py --usercode 0x99a9899a` passed on the 8 MiB
@@ -98,7 +217,7 @@ image: 186 block RAM records in each region, `flash image matches the
 layout`. `make check-pins`: 130 port bits placed, banks and I/O standards
 match the plan.
 
-## Simulation runs
+### Simulation runs
 
 | Run | Result | Figures |
 |---|---|---|
@@ -112,11 +231,14 @@ match the plan.
 | `make rate-lowest` | passed | 1,030 lines/s, two 40-line repeats: 97 lines of each camera passed, none lost; 8 result latencies 912.2 to 914.4 us; 27 comparisons equal; Verilator 4,447 s |
 | `make ci` | failed | 337 passed, 3 failed, 4 skipped in 2,123 s: `test_unit_bench[labeler]` and the planted faults P6 and P7, which run the labeler bench (cause below) |
 
-The coverage table by file is in `runs/coverage.md` (Release 1.0). The files below 90% are `reg_bridge.sv`
-(76.2%), `eth_rgmii_rx.sv` (77.6%), `capture_writer.sv` (81.9%) and
-`regbus_engine.sv` (89.3%).
+The coverage table of this run was in `runs/coverage.md` until the fifth
+run's replaced it. Seven files were below 90%: `reg_bridge.sv` (76.2%),
+`link_receiver.sv` (89.5%), `link_deframer.sv` (75.2%), `link_relock.sv`
+(79.7%), `eth_rgmii_rx.sv` (77.6%), `capture_writer.sv` (81.9%) and
+`regbus_engine.sv` (89.3%); an earlier version of this record named only
+four of them.
 
-## The failure of the test suite
+### The failure of the test suite
 
 `scripts/release.py` called every make as `make TARGET BUILD=build
 PYTHON=python3 REPEATS=3`. Make hands its command-line variables to every
@@ -144,7 +266,7 @@ The runner now starts every make from an environment without `MAKEFLAGS`
 and passes `BUILD` only when it is not the default (commit e1f6b9b). The rest
 of the suite was not run again at 99a9899.
 
-## Notes
+### Notes
 
 `make capture-rate` rewrites `runs/capture-rate.md` in the clone, so the
 coverage run that followed it reported the commit as `99a9899a+`; no other
