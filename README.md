@@ -140,7 +140,7 @@ camera, at a third above the unit's clock.
 | SDRAM controller out of context | 167 MHz | met, 269.69 and 262.88 MHz; 187.72 and 184.50 MHz with its I/O cells on the pins | `runs/ooc-sdram_ctrl.md` |
 | Flash engine and MDIO master out of context | 167 MHz | met, 180.86 and 187.23 MHz; 277.16 and 266.45 MHz | `runs/ooc-flash_ctrl.md` |
 | Flash image layout | as `doc/flash.rst`, room for the spot-colour build | met: both regions hold the image with all 208 block RAMs (2,409,869 bytes); `make flash-image` passed on seed 1 of the release (2,358,873 bytes, USERCODE 0x17cbaa0f) | `runs/release-1.0.md`, release run (fifth), 17cbaa0; `runs/flash-image.md`, `tests/test_flash_image.py` |
-| CI time | twenty minutes | not met: `.ci/run` on a clean clone with an empty HOME took 45 minutes 17 seconds at ef55888 with the static placer, alone on the machine (352 passed, 0 failed, 4 long cases skipped), and 62 minutes 34 seconds at 818c058 beside a release run; the build chain (synthesis, then place and route of the whole design) sets it | `runs/ci-time.md` |
+| CI time | twenty minutes | not met: `.ci/run` on a clean clone with an empty HOME took 29 minutes 45 seconds at d1a275d with the static placer, alone on the machine (352 passed, 0 failed, 4 long cases skipped), 45 minutes 17 seconds at ef55888 with the same RTL, and 62 minutes 34 seconds at 818c058 beside a release run; the build chain (synthesis, then place and route of the whole design) sets it | `runs/ci-time.md` |
 | Line coverage of the RTL by the top-level testbench | 90% | met, 94.88% (4,693 of 4,946 lines with points) over 30 short cases, `mdio_phy` and `r2_1_stripe_truncation`; nothing excluded; seven files below 90% (known issues) | `runs/release-1.0.md`, release run (fifth), 17cbaa0, `make coverage`; per file in `runs/coverage.md` (17cbaa0) |
 | Netlist smoke test | the synthesized netlist equal to the model at the pins | met on `netlist_smoke` and `cap_readback`, and a planted LUT (`u_eth.u_rx.crc_next_LUT4_Z` inverted) caught; `flash_upgrade` passed on the netlist of 7f419cf and was not run in the release runs | `runs/release-1.0.md`, release run (fifth), 17cbaa0, `make smoke`; `runs/netlist-smoke.md` |
 | Four-state run after power-up (Icarus) | no unknown control pin after its domain's reset | met, 22,743 samples to 25.38 us, none unknown; two registers left without reset fail it | `runs/release-1.0.md`, release run (fifth), 17cbaa0, `make fourstate`; `tests/test_fourstate.py` in CI |
@@ -220,8 +220,9 @@ camera, at a third above the unit's clock.
   carry from the slice before, and an unconnected LUT input reads 1). The SAT
   proof of `tests/test_carry_map.py` uses the Yosys model; nothing has been
   tried on a board.
-- CI takes longer than the twenty minutes aimed at, because synthesis (about
-  9 minutes) and place and route of the whole design come one after the
+- CI takes longer than the twenty minutes aimed at (29 min 45 s at d1a275d,
+  45 min 17 s at ef55888 with the same RTL), because synthesis (5 to 10
+  minutes) and place and route of the whole design come one after the
   other. CI now places with the static placer, which took two thirds of the
   heap placer's time (`runs/ci-time.md`); the CI run of the landed commit
   gives the figure.

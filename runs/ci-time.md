@@ -105,3 +105,19 @@ Its placement is CI's, with `--timing-allow-fail`, and its figures are not
 release figures (obj_clk 73.86 MHz on that static placement, the other
 clocks above their targets).
 
+## Clean clone of d1a275d
+
+`.ci/run` on a clean clone of d1a275d (the RTL of the release, 17cbaa0) with
+an empty HOME and a `PATH` of `/usr/local/bin:/usr/bin:/bin` only, alone on
+the machine, from 17:45:51 UTC:
+
+| Step | Time |
+|---|---|
+| synthesis | the build identifier was written about 5 min after the start |
+| place and route, static placer, four threads | about 24.5 min to the routed image (router1 776 s) |
+| whole run | 29 min 45 s, `352 passed, 0 failed` (4 long cases skipped) |
+
+Router1 took 776 s against 1,232 s at ef55888, which had the same RTL; the
+cause was not looked into. This placement is CI's, with
+`--timing-allow-fail`: every clock met its target on it (sys_clk 138.64,
+pix_clk 106.76, obj_clk 86.88 MHz), but its figures are not release figures.
