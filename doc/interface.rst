@@ -182,6 +182,29 @@ shading entry while lines flow              Lands in the table in the first cycl
 separation matrix entry while lines flow    Takes effect at the next start of line. Each entry does so on its
                                             own, so a line can see some entries of a request and not others.
 threshold while lines flow                  Takes effect at the next start of line.
+spot plane enable or disable while lines    Takes effect on the first line whose first pixel pair reaches the
+flow                                        classifier after the write. That line's end-of-line record has the
+                                            plane change flag, and every plane-4 object live at its end is
+                                            flagged, so a spot mark cut by the switch reaches the result only
+                                            as a flagged object.
+spot plane enable while the fill runs       Refused with the error bit. The plane stays disabled and the fill
+                                            goes on.
+hue window written while the fill runs      Taken, and the fill restarts at entry 0 with the new window.
+hue window written while the plane is       Refused with the error bit, nothing changes. Changing the window
+enabled                                     takes a disable, the window writes, the end of the fill and an
+                                            enable, and the spot results of the repeats that these cross carry
+                                            the flag.
+hue window written after a disable, while   Taken, with busy set at once. The fill starts after the last pixel
+a line with the plane in effect is still    pair of that line, because the line still reads the table through
+being classified                            both ports.
+``pix_clk`` reset during the fill           The window registers return to their reset values and the plane to
+                                            disabled. After the reset the fill runs again from entry 0 with the
+                                            reset window, so a window written before the reset must be written
+                                            again. Accesses in the first 8 cycles after the reset fail as for
+                                            any ``pix_clk`` reset, and an enable is refused until the fill ends.
+camera lost with the spot plane enabled     The enable, the window and the table are kept. The camera's open
+                                            objects are aborted as for any loss. The first line after the
+                                            relock has the plane in effect and is no plane-change line.
 job table entry or matcher register         Takes effect at the next repeat, for both acquisition and
 while lines flow                            tracking. The repeat in progress keeps the old value.
 encoder divider while the web moves         Takes effect at the next trigger.

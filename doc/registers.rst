@@ -77,10 +77,24 @@ Address Access Reset    Contents
 0x012   RW     1000     gain R of pixel x
 0x013   RW     1000     gain G of pixel x
 0x014   RW     1000     gain B of pixel x; an access steps the pointer by one
-0x800   RW     80       threshold of plane p at 0x800 + p
+0x020   RW     0        [0] spot plane enable
+0x021   RW     0        [10:0] hue start, 0 to 1,535
+0x022   RW     0        [10:0] hue end, 0 to 1,535
+0x023   RW     0        [7:0] chroma floor
+0x024   RO              [0] fill busy, [1] spot plane in effect on the last line
+                        classified
+0x800   RW     80       threshold of plane p at 0x800 + p, p from 0 to 4
 0x810   RO              runs dropped
 0x811   RO              lines segmented
 ======= ====== ======== ========================================================
+
+Registers 0x020 to 0x024 and 0x804 belong to the spot plane (Spot plane in
+``specification.rst``). A write of 1 to 0x020 while the fill is busy is
+refused with the error bit and leaves the plane disabled. A write of 0x021 to
+0x023 while 0x020 holds 1, or of a hue above 1,535, is refused with the error
+bit and changes nothing. Every other write of 0x021 to 0x023 starts the fill,
+or restarts it at entry 0, even when the value is unchanged. Bits above the
+fields read as zero and are ignored when written.
 
 Block 3, labeler (obj_clk, per camera)
 --------------------------------------

@@ -30,7 +30,7 @@ Plane Ink     Source
 1     magenta separation row 1, after under-color removal
 2     yellow  separation row 2, after under-color removal
 3     black   minimum of the three densities
-4     spot    reserved for the field upgrade
+4     spot    chroma of the shaded pixel inside the hue window (Spot plane)
 ===== ======= ===================================
 
 The plane field is 3 bits wide in every record.
@@ -215,6 +215,85 @@ P_0 to P_3 are the 8-bit ink values of the four planes. That takes three
 shading and nine separation multipliers per pixel, 24 per camera. The reset
 value of M is the identity (4096 on the diagonal), of dark 0 and of gain 4096.
 
+The ink bus carries the five planes of both pixels, 80 bits a cycle. Pixel
+2m + h occupies bits ``[40h + 39 : 40h]``, with plane p in ``[40h + 8p + 7 :
+40h + 8p]``. The line number and the line flags (gap, long gap, plane change)
+travel beside it and hold for the whole line.
+
+Spot plane
+----------
+
+Plane 4 carries one spot ink a camera, selected by a window of hue and chroma.
+It is formed from the shaded values ``s_R``, ``s_G`` and ``s_B`` of the pixel,
+before the complement, and the process planes P_0 to P_3 do not depend on it.
+
+Hue table. Each camera has a table of 16,384 one-bit entries. The entry of a
+pixel is at index ``128 * (u mod 128) + (v mod 128)`` with::
+
+    u = (s_R - s_G) >> 2        -64 to 63
+    v = (s_G - s_B) >> 2        -64 to 63
+
+Spot value. The plane is in effect for a line or not at all (Switching). On a
+line where it is in effect::
+
+    P_4 = max(s_R, s_G, s_B) - min(s_R, s_G, s_B)   when the entry is 1
+    P_4 = 0                                          when the entry is 0
+
+and on every other line P_4 is 0. Segmentation treats P_4 like the other
+planes, with threshold T_4 and weight ``P_4 - T_4``.
+
+Window. Hue is the hexcone hue in 1/1,536 of a turn, six sectors of 256 with
+red at 0, yellow at 256, green at 512, cyan at 768, blue at 1,024 and magenta
+at 1,280. The window is given by hue start H_s and hue end H_e (0 to 1,535)
+and the chroma floor F (0 to 255). A hue h lies in the window when
+``H_s <= h <= H_e`` for ``H_s <= H_e``, and when ``h >= H_s`` or ``h <= H_e``
+for ``H_s > H_e``, which wraps through red.
+
+Fill. Each entry is computed at the centre of its cell, in half steps of the
+shaded scale, from the values::
+
+    R = 8u + 3        G = 0        B = -(8v + 3)
+
+R - G and G - B are odd and R - B = 8(u + v) + 6 is not zero, so no two of
+them are equal. With ``C = max - min`` (twice the chroma at the centre),
+the sector k and the step t are:
+
+========== == ==========
+Order      k  t
+========== == ==========
+R > G > B  0  G - B
+G > R > B  1  G - R
+G > B > R  2  B - R
+B > G > R  3  B - G
+B > R > G  4  R - G
+R > B > G  5  R - B
+========== == ==========
+
+Then t < C and::
+
+    h     = 256 k + floor(256 t / C)                      0 to 1,535
+    entry = 1 when C >= 2 F and h lies in the window, else 0
+
+The quotient is formed by a shift-and-subtract divider, eight quotient bits,
+with no multiplier. The fill engine writes every entry in index order, from 0
+to 16,383, one entry a ``pix_clk`` cycle, through the table's second port. It
+starts when a window register is written with the plane disabled, and after
+every ``pix_clk`` reset with the reset window. A window write accepted while a
+fill runs restarts it at entry 0. The fill never starts while the plane is in
+effect for the line being classified. It then waits for that line's last pixel
+pair, and shows busy from the write.
+
+Switching. The enable register is taken when the first pixel pair of a line
+reaches the classifier, and that value holds for the whole line. A line on
+which the plane is in effect and the line before it (the last line seen by the
+pixel path since its reset, where a reset counts as a line with the plane not
+in effect) differ is a plane-change line. Its end-of-line record has the plane
+change flag, and every plane-4 component live at its end is flagged (Labeler).
+A plane switched on is thus first seen on a plane-change line, and a plane
+switched off is absent from its plane-change line onward. A spot mark cut by
+either is reported with the flag, never as a good result. Enabling the plane
+while the fill is busy is refused (``registers.rst``, block 2).
+
 Segmentation
 ------------
 
@@ -238,15 +317,16 @@ Record        [71:70]   Fields
 run           00        [67:65] plane, [64:55] start, [54:45] end,
                         [44:27] W, [26:0] S
 start-of-line 01        [15:0] y, [16] gap, [17] long gap
-end-of-line   10        [15:0] y, [16] runs dropped
+end-of-line   10        [15:0] y, [16] runs dropped, [17] plane change
 ============= ========= =======================================================
 
 Unused bits are zero. Every line gives one start-of-line record, its runs and
 one end-of-line record, in that order. The order of runs within a line is
 free, and the testbench compares each line's runs as a set.
 
-A plane can end at most one run per cycle. Each plane has a 32-run skid buffer
-that feeds one run per cycle into the run FIFO (512 records). A run that finds
+A plane can end at most one run per cycle, so up to five runs end in one
+cycle. Each plane has a 32-run skid buffer that feeds one run per cycle into
+the run FIFO (512 records). A run that finds
 its skid buffer or the FIFO full is dropped, and the line's end-of-line record
 has the runs-dropped flag. Start-of-line and end-of-line records are never
 dropped: the writer holds a place in the FIFO for them.
@@ -308,6 +388,11 @@ Bit  Name      Set when
 3    continued the record restarted after a truncation
 ==== ========= ================================================================
 
+The object record carries one more flag of its own, plane change, set on a
+plane-4 component that was live at the end of a plane-change line (Spot
+plane), which includes one that completes at it and one born on it. The
+matcher treats it like the four flags above.
+
 Gaps. After a start-of-line record with the gap flag, runs join the previous
 received line, which bridges one missing line. After one with the long-gap
 flag, the runs of the new line join nothing, and every component of the
@@ -346,7 +431,8 @@ Bits        Field
 [42:27]     first line
 [26:15]     height (last - first + 1)
 [14:11]     flags
-[10:0]      zero
+[10]        plane change
+[9:0]       zero
 =========== =============================================
 
 A line tick is a record with plane 7, cy holding ``y << 8`` and every other
@@ -356,7 +442,7 @@ Matcher
 -------
 
 Each camera has a job table of up to 32 expected marks, entry 0 being the lead
-mark. An entry holds the plane, the type (0 line, 1 wedge), the nominal offset
+mark. An entry holds the plane (0 to 4, 4 for the spot ink), the type (0 line, 1 wedge), the nominal offset
 from the lead mark (dy lines, dx pixels, both signed 16-bit), the gate
 half-sizes (gy lines, gx pixels, unsigned 12-bit) and the extent below the
 centroid (e lines, unsigned 8-bit). An object is of type line when its height
