@@ -247,8 +247,8 @@ module rmc_top #(
     assign capture_last[i]  = px_last;
     assign capture_y[i]     = line_y;
 
-    wire        ink_valid, ink_first, ink_last, ink_gap, ink_long_gap;
-    wire [63:0] ink_data;
+    wire        ink_valid, ink_first, ink_last, ink_gap, ink_long_gap, ink_change;
+    wire [79:0] ink_data;
     wire [15:0] ink_y;
 
     shading_sep u_shading (
@@ -269,7 +269,7 @@ module rmc_top #(
     segment u_segment (
       .pix_clk(pix_clk), .pix_rst(pix_rst_unit[8+i]),
       .ink_valid(ink_valid), .ink_data(ink_data), .ink_first(ink_first), .ink_last(ink_last),
-      .ink_y(ink_y), .ink_gap(ink_gap), .ink_long_gap(ink_long_gap),
+      .ink_y(ink_y), .ink_gap(ink_gap), .ink_long_gap(ink_long_gap), .ink_change(ink_change),
       .rec_valid(rec_valid), .rec_data(rec_data), .fifo_free(fifo_free),
       .reg_req(pix_local_req[8+i]), .reg_write(pix_local_write[8+i]), .reg_addr(pix_local_addr[8+i]),
       .reg_wdata(pix_local_wdata[8+i]), .reg_ack(pix_local_ack[8+i]), .reg_rdata(pix_local_rdata[8+i]),

@@ -5,12 +5,13 @@ module segment
   input  logic        pix_rst,
 
   input  logic        ink_valid,
-  input  logic [63:0] ink_data,
+  input  logic [79:0] ink_data,
   input  logic        ink_first,
   input  logic        ink_last,
   input  logic [15:0] ink_y,
   input  logic        ink_gap,
   input  logic        ink_long_gap,
+  input  logic        ink_change,
 
   output logic        rec_valid,
   output logic [71:0] rec_data,
@@ -29,6 +30,9 @@ module segment
 
   localparam int SKID_LOG2  = 5;
   localparam int LINE_QUEUE = 4;
+
+  // planes 0 to 3 keep their skid buffers in block RAM, the spot plane's is in LUT RAM
+  localparam int BLOCK_SKIDS = 4;
 
   // a run in a skid buffer: start, end, W, S
   localparam int RUN_BITS = 10 + 10 + 18 + 27;
@@ -51,6 +55,7 @@ module segment
   logic [15:0]      a_y;
   logic             a_gap;
   logic             a_long_gap;
+  logic             a_change;
   logic [8:0]       a_pair;
   logic [1:0]       a_on     [PLANES];
   logic [7:0]       a_weight [PLANES][2];
@@ -63,13 +68,14 @@ module segment
       a_y        <= ink_y;
       a_gap      <= ink_gap;
       a_long_gap <= ink_long_gap;
+      a_change   <= ink_change;
       a_pair     <= ink_first ? 9'd0 : a_pair + 9'd1;
       for (int p = 0; p < PLANES; p++)
         for (int q = 0; q < 2; q++) begin
           logic [7:0] level;
           logic [7:0] limit;
           logic [8:0] above;
-          level = ink_data[32*q + 8*p +: 8];
+          level = ink_data[40*q + 8*p +: 8];
           limit = ink_first ? threshold_shadow[p] : threshold[p];
           above = {1'b0, level} - {1'b0, limit};
           a_on[p][q]     <= !above[8] && above[7:0] != 0;
@@ -85,6 +91,7 @@ module segment
   logic [15:0] h_y;
   logic        h_gap;
   logic        h_long_gap;
+  logic        h_change;
   logic [8:0]  h_pair;
   logic [1:0]  h_on    [PLANES];
   logic [8:0]  h_sum   [PLANES];
@@ -107,6 +114,7 @@ module segment
       h_y        <= a_y;
       h_gap      <= a_gap;
       h_long_gap <= a_long_gap;
+      h_change   <= a_change;
       h_pair     <= a_pair;
       for (int p = 0; p < PLANES; p++) begin
         h_on[p]  <= a_on[p];
@@ -129,7 +137,7 @@ module segment
   logic [RUN_BITS-1:0] e_run     [PLANES];
   logic                e_start;
   logic                e_end;
-  logic [17:0]         e_line;
+  logic [18:0]         e_line;
 
   always_ff @(posedge pix_clk) begin
     e_start <= 1'b0;
@@ -146,7 +154,7 @@ module segment
     else if (h_process) begin
       e_start <= h_first;
       e_end   <= h_last;
-      e_line  <= {h_y, h_gap, h_long_gap};
+      e_line  <= {h_y, h_gap, h_long_gap, h_change};
 
       for (int p = 0; p < PLANES; p++) begin
         logic        even_on;
@@ -201,18 +209,32 @@ module segment
     end
   end
 
+  // A plane that was not picked reads zero, so the planes can be ORed. The
+  // reset goes into the EBR output register, and behind the LUT RAM into a
+  // flip-flop with the same cycle.
   for (genvar p = 0; p < PLANES; p++) begin : gen_skid
-    (* ram_style = "block", no_rw_check *) logic [RUN_BITS-1:0] memory [1 << SKID_LOG2];
+    if (p < BLOCK_SKIDS) begin : gen_block
+      (* ram_style = "block", no_rw_check *) logic [RUN_BITS-1:0] memory [1 << SKID_LOG2];
 
-    // a plane that was not picked reads zero, so the planes can be ORed; the
-    // reset goes into the EBR output register
-    always_ff @(posedge pix_clk) begin
-      if (skid_push[p])
-        memory[wr_ptr[p][SKID_LOG2-1:0]] <= e_run[p];
-      if (!skid_pop[p])
-        skid_out[p] <= '0;
-      else
-        skid_out[p] <= memory[read_addr];
+      always_ff @(posedge pix_clk) begin
+        if (skid_push[p])
+          memory[wr_ptr[p][SKID_LOG2-1:0]] <= e_run[p];
+        if (!skid_pop[p])
+          skid_out[p] <= '0;
+        else
+          skid_out[p] <= memory[read_addr];
+      end
+    end else begin : gen_lut
+      (* ram_style = "distributed", no_rw_check *) logic [RUN_BITS-1:0] memory [1 << SKID_LOG2];
+
+      always_ff @(posedge pix_clk) begin
+        if (skid_push[p])
+          memory[wr_ptr[p][SKID_LOG2-1:0]] <= e_run[p];
+        if (!skid_pop[p])
+          skid_out[p] <= '0;
+        else
+          skid_out[p] <= memory[read_addr];
+      end
     end
   end
 
@@ -220,17 +242,19 @@ module segment
   logic [1:0]                     queue_head;
   logic [2:0]                     start_count;
   logic [PLANES-1:0][SKID_LOG2:0] wr_next;
-  logic [17:0]                    head_line;
+  logic [18:0]                    head_line;
   logic [PLANES-1:0][SKID_LOG2:0] head_ptr;
   logic                           head_dropped;
   logic                           end_dropped;
   logic [2:0]                     end_count;
   logic                line_dropped;
   logic                line_skipped;
+  logic                change_skipped;
   logic                skipping;
   logic                queue_pop;
 
-  // a line that finds the queue full is skipped whole
+  // A line that finds the queue full is skipped whole. The next line taken
+  // carries its long gap, its dropped runs and its plane change.
   // the test ignores a pop in the same cycle to keep it off the fifo timing path
   assign line_taken = e_start ? start_count != 3'(LINE_QUEUE) : !skipping;
 
@@ -239,14 +263,15 @@ module segment
       wr_next[p] = wr_ptr[p] + (SKID_LOG2 + 1)'(skid_push[p]);
 
   // queue entries in LUT RAM, read at the head
-  (* ram_style = "distributed" *) logic [17:0] start_queue [LINE_QUEUE];
+  (* ram_style = "distributed" *) logic [18:0] start_queue [LINE_QUEUE];
   (* ram_style = "distributed" *) logic [PLANES*(SKID_LOG2+1):0] end_queue [LINE_QUEUE];
 
   assign end_dropped = line_dropped || push_drops != 0 || (e_start && line_skipped);
 
   always_ff @(posedge pix_clk) begin
     if (!pix_rst && e_start && line_taken)
-      start_queue[queue_head + start_count[1:0]] <= {e_line[17:1], e_line[0] || line_skipped};
+      start_queue[queue_head + start_count[1:0]] <= {e_line[18:2], e_line[1] || line_skipped,
+                                                     e_line[0] || change_skipped};
     if (!pix_rst && e_end && line_taken)
       end_queue[queue_head + end_count[1:0]] <= {end_dropped, wr_next};
   end
@@ -268,23 +293,27 @@ module segment
   logic [PLANES-1:0]   limit_now;
   logic [PLANES-1:0]   limit_next;
   logic [PLANES-1:0]   drained;
-  logic [1:0]          last_plane;
+  logic [2:0]          last_plane;
   logic                pick_valid;
-  logic [1:0]          pick;
+  logic [2:0]          pick;
   logic                read_valid;
-  logic [1:0]          read_plane;
+  logic [2:0]          read_plane;
   logic                w_valid;
   logic                ser_idle;
-  logic [1:0]          w_plane;
+  logic [2:0]          w_plane;
   logic                x_valid;
-  logic [1:0]          x_plane;
+  logic [2:0]          x_plane;
   logic                ser_dropped;
   logic                header_sol;
   logic                header_eol;
   logic                pop_drop;
   logic [RUN_BITS-1:0] run_out;
 
-  assign run_out = skid_held[0] | skid_held[1] | skid_held[2] | skid_held[3];
+  always_comb begin
+    run_out = '0;
+    for (int p = 0; p < PLANES; p++)
+      run_out = run_out | skid_held[p];
+  end
 
   // Room tests, registered a cycle ahead to keep the fifo's free count off the
   // queue pop. Only the write of the record in rec_data takes a place (a flush
@@ -330,18 +359,23 @@ module segment
       drained[p]    = end_count != 0 && limit_now[p];
     end
 
+    // round robin: the lowest pending plane above the last one picked, else
+    // the lowest pending plane
     pick_valid = 1'b0;
     pick       = last_plane;
-    for (int i = 1; i <= PLANES; i++)
-      if (!pick_valid && pending[2'(last_plane + 2'(i))]) begin
+    for (int p = PLANES - 1; p >= 0; p--)
+      if (pending[p]) begin
         pick_valid = 1'b1;
-        pick       = 2'(last_plane + 2'(i));
+        pick       = 3'(p);
       end
+    for (int p = PLANES - 1; p >= 0; p--)
+      if (pending[p] && 3'(p) > last_plane)
+        pick = 3'(p);
 
     pick_valid = pick_valid && ser_state == SER_RUNS;
 
     for (int p = 0; p < PLANES; p++)
-      skid_pop[p] = read_valid && read_plane == 2'(p);
+      skid_pop[p] = read_valid && read_plane == 3'(p);
 
     header_sol = ser_state == SER_SOL && start_count != 0 && !x_valid && room_header;
     header_eol = ser_state == SER_EOL && ser_idle && room_header;
@@ -363,6 +397,7 @@ module segment
       line_dropped <= 1'b0;
       line_skipped <= 1'b0;
       skipping     <= 1'b0;
+      change_skipped <= 1'b0;
       ser_state    <= SER_SOL;
       ser_dropped  <= 1'b0;
       last_plane   <= '0;
@@ -388,9 +423,12 @@ module segment
         skipping <= !line_taken;
         if (line_taken) begin
           start_level = start_level + 1'b1;
-          line_skipped <= 1'b0;
-        end else
-          line_skipped <= 1'b1;
+          line_skipped   <= 1'b0;
+          change_skipped <= 1'b0;
+        end else begin
+          line_skipped   <= 1'b1;
+          change_skipped <= change_skipped || e_line[0];
+        end
       end
 
       if (e_end && line_taken) begin
@@ -405,11 +443,11 @@ module segment
       // serializer side: pick, read, write
       read_valid <= pick_valid;
       for (int p = 0; p < PLANES; p++) begin
-        pending[p] <= pick_valid && pick == 2'(p) ? !limit_next[p] : !limit_now[p];
-        if (pick_valid && pick == 2'(p)) begin
+        pending[p] <= pick_valid && pick == 3'(p) ? !limit_next[p] : !limit_now[p];
+        if (pick_valid && pick == 3'(p)) begin
           rd_ptr[p]  <= rd_ptr[p] + 1'b1;
-          last_plane <= 2'(p);
-          read_plane <= 2'(p);
+          last_plane <= 3'(p);
+          read_plane <= 3'(p);
           read_addr  <= SKID_LOG2'(rd_ptr[p]);
         end
       end
@@ -430,7 +468,7 @@ module segment
       // rec_data is only looked at with rec_valid, so it needs no hold. Bit
       // 45 of a run is the low bit of its end, and [44:27] is its W.
       rec_valid <= x_valid && !pop_drop;
-      rec_data  <= {REC_RUN, 2'b00, 1'b0, x_plane, run_out[RUN_BITS-1:27],
+      rec_data  <= {REC_RUN, 2'b00, x_plane, run_out[RUN_BITS-1:27],
                     run_out[26:0] - (run_out[45] ? 27'd0 : 27'(run_out[44:27]))};
       if (pop_drop)
         ser_dropped <= 1'b1;
@@ -439,7 +477,7 @@ module segment
         SER_SOL:
           if (header_sol) begin
             rec_valid <= 1'b1;
-            rec_data  <= {REC_SOL, 52'd0, head_line[0], head_line[1], head_line[17:2]};
+            rec_data  <= {REC_SOL, 52'd0, head_line[1], head_line[2], head_line[18:3]};
             ser_state <= SER_RUNS;
           end
         SER_RUNS:
@@ -448,9 +486,9 @@ module segment
         SER_EOL:
           if (header_eol) begin
             rec_valid   <= 1'b1;
-            rec_data    <= {REC_EOL, 53'd0,
+            rec_data    <= {REC_EOL, 52'd0, head_line[0],
                             head_dropped || ser_dropped || pop_drop,
-                            head_line[17:2]};
+                            head_line[18:3]};
             ser_dropped <= 1'b0;
             ser_state   <= SER_SOL;
           end
@@ -487,11 +525,11 @@ module segment
         threshold_shadow[p] <= 8'h80;
       reg_error <= reg_req;
     end else if (reg_req) begin
-      if (reg_addr >= 12'h800 && reg_addr <= 12'h803) begin
+      if (reg_addr >= 12'h800 && reg_addr < 12'h800 + 12'(PLANES)) begin
         if (reg_write)
-          threshold_shadow[reg_addr[1:0]] <= reg_wdata[7:0];
+          threshold_shadow[reg_addr[2:0]] <= reg_wdata[7:0];
         else
-          reg_rdata <= {24'd0, threshold_shadow[reg_addr[1:0]]};
+          reg_rdata <= {24'd0, threshold_shadow[reg_addr[2:0]]};
       end else if (reg_addr == 12'h810) begin
         if (!reg_write)
           reg_rdata <= runs_dropped;

@@ -6,7 +6,9 @@ import sys
 
 
 def load_expected(path):
+    """Lines per reset segment, and the least number of plane changes carried over skipped lines."""
     segments = [[]]
+    carried = None
     with open(path) as f:
         lines = [line.split() for line in f if line.strip()]
     i = 0
@@ -16,13 +18,21 @@ def load_expected(path):
             segments.append([])
             i += 1
             continue
-        if fields[0] != "L":
+        if fields[0] == "C" and len(fields) == 2:
+            carried = int(fields[1])
+            i += 1
+            continue
+        if fields[0] != "L" or len(fields) != 8:
             raise SystemExit("unparsed expected line: %s" % " ".join(fields))
-        y, gap, long_gap, mode, count = int(fields[1], 16), *map(int, fields[2:6])
+        y, (gap, long_gap, change, mode), mask, count = (int(fields[1], 16), map(int, fields[2:6]),
+                                                         int(fields[6], 16), int(fields[7]))
         runs = [tuple(map(int, lines[i + 1 + k])) for k in range(count)]
-        segments[-1].append({"y": y, "gap": gap, "long_gap": long_gap, "mode": mode, "runs": runs})
+        segments[-1].append({"y": y, "gap": gap, "long_gap": long_gap, "change": change,
+                             "mode": mode, "mask": mask, "runs": runs})
         i += 1 + count
-    return segments
+    if carried is None:
+        raise SystemExit("no carried plane change count in %s" % path)
+    return segments, carried
 
 
 def load_got(path):
@@ -51,8 +61,8 @@ def decode(record):
                         (record >> 27) & 0x3FFFF, record & 0x7FFFFFF))
     if kind == 1 and record >> 18 & ((1 << 52) - 1) == 0:
         return ("sol", (record & 0xFFFF, (record >> 16) & 1, (record >> 17) & 1))
-    if kind == 2 and record >> 17 & ((1 << 53) - 1) == 0:
-        return ("eol", (record & 0xFFFF, (record >> 16) & 1))
+    if kind == 2 and record >> 18 & ((1 << 52) - 1) == 0:
+        return ("eol", (record & 0xFFFF, (record >> 16) & 1, (record >> 17) & 1))
     return ("bad", record)
 
 
@@ -60,6 +70,7 @@ class Checker:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.carried = 0
 
     def check(self, condition, what):
         if condition:
@@ -102,6 +113,7 @@ class Checker:
         lines = self.group(records, last_segment)
         dropped_runs = 0
         owed_flag = False
+        owed_change = False
         k = 0
         for line in expected:
             present = k < len(lines) and lines[k][0][0] == line["y"]
@@ -109,6 +121,7 @@ class Checker:
                 if line["mode"] == 2:
                     dropped_runs += len(line["runs"])
                     owed_flag = True
+                    owed_change = owed_change or bool(line["change"])
                     continue
                 if line["mode"] == 3:
                     continue
@@ -133,10 +146,22 @@ class Checker:
             self.check(eol[0] == line["y"], "line %d closed with y %d" % (line["y"], eol[0]))
             if line["mode"] == 0:
                 self.check(not missing, "line %d misses %d runs, e.g. %s" % (line["y"], len(missing), sorted(missing)[:4]))
+            if line["mode"] in (1, 4):
+                others = sorted(run for run in missing if not line["mask"] >> run[0] & 1)
+                self.check(not others, "line %d misses runs of planes outside %02x, e.g. %s" % (
+                    line["y"], line["mask"], others[:4]))
+            if line["mode"] == 4:
+                self.check(bool(missing), "line %d lost no run" % line["y"])
             flag_due = bool(missing) or owed_flag
             self.check(eol[1] == int(flag_due),
                        "line %d dropped flag %d, %d runs missing" % (line["y"], eol[1], len(missing)))
+            change_due = bool(line["change"]) or owed_change
+            self.check(eol[2] == int(change_due),
+                       "line %d plane change flag %d, expected %d" % (line["y"], eol[2], int(change_due)))
+            if owed_change and not line["change"]:
+                self.carried += 1
             owed_flag = False
+            owed_change = False
             dropped_runs += len(missing)
         self.check(k == len(lines), "%d lines beyond the expected ones" % (len(lines) - k))
         return dropped_runs, sum(1 for line in lines if line[2] is not None)
@@ -152,6 +177,7 @@ def model_decode_check(checker, got):
         return
     differ = 0
     total = 0
+    change_unread = 0
     for segment in got:
         for record in segment:
             kind, value = decode(record)
@@ -163,14 +189,21 @@ def model_decode_check(checker, got):
             elif kind == "sol":
                 same = (fields["kind"], fields["y"], fields["gap"], fields["long_gap"]) == ("sol",) + value
             else:
-                same = (fields["kind"], fields["y"], fields["dropped"]) == ("eol",) + value
+                same = (fields["kind"], fields["y"], fields["dropped"]) == ("eol",) + value[:2]
+                if "change" in fields:
+                    same = same and fields["change"] == value[2]
+                else:
+                    change_unread += 1
             differ += not same
     print("model.segment decoded %d records, %d differ" % (total, differ))
+    if change_unread:
+        print("model.segment gives no plane change flag, %d end-of-line records compared without it"
+              % change_unread)
     checker.check(differ == 0, "records decoded differently by model.segment")
 
 
 def main():
-    expected = load_expected(sys.argv[1])
+    expected, carried = load_expected(sys.argv[1])
     got, registers = load_got(sys.argv[2])
     checker = Checker()
     model_decode_check(checker, got)
@@ -178,6 +211,8 @@ def main():
     dropped = lines = 0
     for index, (exp_segment, got_segment) in enumerate(zip(expected, got)):
         dropped, lines = checker.segment(exp_segment, got_segment, index == len(expected) - 1)
+    print("plane changes carried over skipped lines: %d, at least %d expected" % (checker.carried, carried))
+    checker.check(checker.carried >= carried, "too few plane changes carried over skipped lines")
     modes = [line["mode"] for segment in expected for line in segment]
     print("segment lines expected: %d, exact %d, with drops allowed %d" % (
         len(modes), modes.count(0), len(modes) - modes.count(0)))

@@ -103,6 +103,12 @@ python3 tests/unit/pixel/check_segment.py $out/segment_exp_plant.txt $out/segmen
   > $out/segment_check_plant.log 2>&1
 passed $out/segment_check_plant.log && fail "planted run moment not caught"
 
+awk '$1 == "L" && $2 == "000b" { $5 = 1 - $5 } { print }' $out/segment/segment_exp.txt > $out/segment_exp_change.txt
+cmp -s $out/segment/segment_exp.txt $out/segment_exp_change.txt && fail "plane change plant did not take"
+python3 tests/unit/pixel/check_segment.py $out/segment_exp_change.txt $out/segment/segment_got.txt \
+  > $out/segment_check_change.log 2>&1
+passed $out/segment_check_change.log && fail "planted plane change flag not caught"
+
 # encoder and line triggers
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style tests/unit/pixel/lint.vlt \
   rtl/rmc_pkg.sv rtl/cdc_sync.sv rtl/encoder_trigger.sv tests/unit/pixel/tb_encoder_trigger.sv \

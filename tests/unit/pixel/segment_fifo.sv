@@ -9,12 +9,13 @@ module segment_fifo
   input  logic        obj_rst,
 
   input  logic        ink_valid,
-  input  logic [63:0] ink_data,
+  input  logic [79:0] ink_data,
   input  logic        ink_first,
   input  logic        ink_last,
   input  logic [15:0] ink_y,
   input  logic        ink_gap,
   input  logic        ink_long_gap,
+  input  logic        ink_change,
 
   input  logic        fifo_rd_en,
   output logic [71:0] fifo_rd_data,
@@ -35,7 +36,7 @@ module segment_fifo
 
   segment u_segment (
     .pix_clk, .pix_rst,
-    .ink_valid, .ink_data, .ink_first, .ink_last, .ink_y, .ink_gap, .ink_long_gap,
+    .ink_valid, .ink_data, .ink_first, .ink_last, .ink_y, .ink_gap, .ink_long_gap, .ink_change,
     .rec_valid, .rec_data, .fifo_free,
     .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_error
   );

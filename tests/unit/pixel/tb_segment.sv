@@ -7,12 +7,13 @@ module tb_segment;
   logic        pix_rst = 1;
   logic        obj_rst = 1;
   logic        ink_valid = 0;
-  logic [63:0] ink_data = '0;
+  logic [79:0] ink_data = '0;
   logic        ink_first = 0;
   logic        ink_last = 0;
   logic [15:0] ink_y = '0;
   logic        ink_gap = 0;
   logic        ink_long_gap = 0;
+  logic        ink_change = 0;
   logic        rec_valid;
   logic [71:0] rec_data;
   logic [9:0]  fifo_free;
@@ -86,9 +87,9 @@ module tb_segment;
   initial begin
     int fd;
     string kind;
-    int v, f, l, g, lg, n;
+    int v, f, l, g, lg, c, n;
     logic [15:0] y;
-    logic [63:0] d;
+    logic [79:0] d;
 
     if (!$value$plusargs("dir=%s", dir)) dir = ".";
     gfd = $fopen({dir, "/segment_got.txt"}, "w");
@@ -104,13 +105,16 @@ module tb_segment;
 
     while ($fscanf(fd, "%s", kind) == 1) begin
       if (kind == "P") begin
-        n = $fscanf(fd, "%d %d %d %h %d %d %h", v, f, l, y, g, lg, d);
+        n = $fscanf(fd, "%d %d %d %h %d %d %d %h", v, f, l, y, g, lg, c, d);
+        if (n != 8)
+          check(0, "unparsed pixel line");
         ink_valid = v[0];
         ink_first = f[0];
         ink_last = l[0];
         ink_y = y;
         ink_gap = g[0];
         ink_long_gap = lg[0];
+        ink_change = c[0];
         ink_data = d;
         @(posedge pix_clk);
         #1 pcount++;
