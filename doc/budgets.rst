@@ -68,12 +68,19 @@ of the shading and separation pipeline.
 Run rates, skid buffers and run FIFO
 ------------------------------------
 
-A plane ends at most one run per cycle, so four planes can end four runs in one
+A plane ends at most one run per cycle, so five planes can end five runs in one
 cycle, while the run FIFO takes one record per cycle. A 32-run skid buffer per
-plane absorbs the difference. With every plane ending a run on every cycle,
-each buffer fills by 3/4 run per cycle and overflows after 42 cycles (84
-pixels), far beyond any pattern of marks. A plane alone can end 512 runs in a
-line (alternating pixels), which the skid buffers pass at one per cycle.
+plane absorbs the difference. The buffers are read in round robin, so with
+every plane ending a run on every cycle each buffer fills by 4/5 run per cycle
+and overflows after 40 cycles (80 pixels), far beyond any pattern of marks. A
+plane that ends at most one run in five cycles is never held up by the others.
+A plane alone can end 512 runs in a line (alternating pixels), which the skid
+buffers pass at one per cycle.
+
+The skid buffers of planes 0 to 3 take two EBR each, because a 65-bit run is
+written in every cycle and needs two 36-bit ports. The buffer of plane 4 would
+use two EBR at 6%, so it is in LUT RAM, 34 TRELLIS_DPR16X4 as two banks of 16
+runs.
 
 The run FIFO holds 512 records of 72 bits in two EBR. It decouples the 512
 pixel cycles of writing from the 480 ``obj_clk`` cycles (6.4 us x 75 MHz) of
@@ -852,17 +859,19 @@ Field upgrade
 -------------
 
 The spot-colour plane runs through segmentation, labeling and matching in every
-camera. Its cost in the design as built is the difference between the units
-synthesized for four planes and for three (``sh
-tests/unit/pixel/plane_cost.sh``, ``synth_ecp5 -nowidelut`` of each unit alone).
-The matcher already closes five result slots, one of them reserved for the
-spot colour, so its figure is the cost of the fifth slot, which the design
-already carries.
+camera. Segmentation is built for five planes, and its cost is the difference
+between that build (commit 11a08cd) and the four-plane build of release 1.0
+(commit 978c566), each synthesized alone with ``synth_ecp5 -nowidelut`` as in
+``tests/unit/pixel/ooc.sh``. The labeler's cost in the design as built is the
+difference between the unit synthesized for four planes and for three (``sh
+tests/unit/pixel/plane_cost.sh``). The matcher already closes five result
+slots, one of them reserved for the spot colour, so its figure is the cost of
+the fifth slot, which the design already carries.
 
 =================== ========== ===== ===== ======== ===== ================================
 Unit, per camera    LUT-eq.    LUT4  FF    LUT RAM  EBR   Basis
 =================== ========== ===== ===== ======== ===== ================================
-segmentation        240        134   234   2        2     four planes against three
+segmentation        497        247   316   35       0     five planes built against four
 labeler             25         9     34    0        1     four planes against three
 matcher             0          0     0     0        0     five slots built (the fifth
                                                           slot is 5 LUT-eq.)
@@ -870,20 +879,24 @@ hue window          about 160        90             0     estimate, not built
 =================== ========== ===== ===== ======== ===== ================================
 
 LUT-equivalents count a CCU2C as two and a LUT RAM as four. Segmentation gives
-each plane its threshold, run former, moment sums and a 32-run skid buffer,
-whose 65-bit runs take two EBR. The labeler shares its labels, merge table,
+each plane its threshold, run former, moment sums and a 32-run skid buffer.
+Planes 0 to 3 keep their skid buffers in two EBR each, and that of plane 4 takes
+34 of the 35 LUT RAMs, with a multiplexer between its two banks and a register
+behind it in the fabric where the EBR have their own. The 55 CCU2C of the
+difference are the plane's arithmetic, and the merge of five skid outputs
+needs two LUT levels where four needed one. The labeler shares its labels, merge table,
 moment records and divider among the planes, and a plane adds its prefetch
 ring, its line counts and 512 words of the line store. The hue window is not
 designed, and its figure assumes a window of three lower and three upper
 8-bit bounds on the separated values, 12 comparisons a pixel pair, with the
 bounds and two pipeline stages in flip-flops.
 
-The difference holds the plane index at two bits. A fifth plane widens it to
-three bits and the four-way plane choices of segmentation and the labeler to
-five-way ones, and widens the ink bus from 64 to 80 bits. That cost is not
-in the table.
+The segmentation row includes the three-bit plane index, the five-way plane
+choice and the 80-bit ink input. The labeler's difference holds the plane
+index at two bits. A fifth plane widens it to three bits and the four-way plane
+choices of the labeler to five-way ones. That cost is not in the table.
 
-Four cameras add 1,060 LUT-equivalents, 1,072 flip-flops and 12 EBR by
+Four cameras add 2,088 LUT-equivalents, 1,400 flip-flops and 4 EBR by
 synthesis, and about 640 LUT-equivalents and 360 flip-flops more with the hue
 window, against the requirements' estimate of about 3,000 LUTs and a few
 block RAMs.
@@ -892,9 +905,9 @@ block RAMs.
 Resource             Placed     Matcher      Plane        After         Device  Use
                                 tables
 ==================== ========== ============ ============ ============= ======= ====
-logic cells          62,415     about 1,970  about 1,700  about 66,100  83,640  79%
-flip-flops           55,793     576          about 1,430  about 57,800  83,640  69%
-EBR                  194        -8           12           198           208     95%
+logic cells          62,415     about 1,970  about 2,730  about 67,100  83,640  80%
+flip-flops           55,793     576          about 1,760  about 58,100  83,640  69%
+EBR                  194        -8           4            190           208     91%
 MULT18X18D           106        0            0            106           156     68%
 ==================== ========== ============ ============ ============= ======= ====
 
@@ -917,9 +930,8 @@ plane needs 24 EBR in all, 10 more than the device has. The syntheses of a
 30-bit store give 4, 5 and 8 EBR at 2,048, 2,560 and 4,096 words.
 
 The front half-row of each camera holds 23 of its 26 sites with the
-matcher's three EBR, so the fifth plane's two skid EBR fit there and fill it
-to 25. With the matcher's tables in block RAM the row held 25 and had no room
-for them.
+matcher's three EBR. The fifth plane's skid buffer is in LUT RAM and takes
+none of them.
 
 The memory plan for the upgrade is therefore:
 
@@ -942,8 +954,8 @@ mode                                           camera     table read-back while 
 
 The first row is required. The two matcher rows are built (commit 362a773)
 and free 8 EBR for 1,476 LUT-equivalents and 576 flip-flops in all, by
-synthesis of the matcher alone, which leaves the device at 198 of 208 EBR
-with the plane. The job table takes 46 LUT RAMs of 16 x 4 for its 32 marks of
+synthesis of the matcher alone, which leaves the device at 190 of 208 EBR
+with the plane and its skid buffer in LUT RAM, before any hue table. The job table takes 46 LUT RAMs of 16 x 4 for its 32 marks of
 90 bits and a LUT a bit to choose between the two banks of 16 marks, and the
 result buffer takes 16 LUT RAMs. The matcher run record gives the syntheses
 and the timing. The

@@ -325,11 +325,19 @@ one end-of-line record, in that order. The order of runs within a line is
 free, and the testbench compares each line's runs as a set.
 
 A plane can end at most one run per cycle, so up to five runs end in one
-cycle. Each plane has a 32-run skid buffer that feeds one run per cycle into
-the run FIFO (512 records). A run that finds
+cycle. Each plane has a 32-run skid buffer. The buffers feed one run per cycle
+into the run FIFO (512 records), taking the planes with runs waiting in turn,
+so every such plane is served at least once in five runs. A run that finds
 its skid buffer or the FIFO full is dropped, and the line's end-of-line record
 has the runs-dropped flag. Start-of-line and end-of-line records are never
 dropped: the writer holds a place in the FIFO for them.
+
+Up to four lines can wait in segmentation for the FIFO. A line that starts
+while four are waiting is lost whole, its line records included. The next
+line taken has the long-gap flag in its start-of-line record and the
+runs-dropped flag in its end-of-line record. It also has the plane change
+flag when a line lost since the last line taken had it, so that plane-4
+objects cut by the change are still flagged.
 
 Labeler
 -------

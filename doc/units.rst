@@ -76,7 +76,9 @@ reg_*               in/out       block 2 register port, addresses 0x000 to 0x7FF
 segment
 -------
 
-Input is the ``shading_sep`` stream. Output is the run FIFO write port:
+Input is the ``shading_sep`` stream, of which ``ink_change`` is taken with the
+first pair of a line and goes into its end-of-line record. Output is the run
+FIFO write port:
 
 =================== ====== ===== ==================================================
 Port                Dir    Width Meaning
