@@ -16,6 +16,7 @@ link_relock.sv
 link_core.sv
 camera_link.sv
 pixel_table_ram.sv
+spot_classifier.sv
 shading_sep.sv
 segment.sv
 encoder_trigger.sv

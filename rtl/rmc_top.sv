@@ -247,8 +247,8 @@ module rmc_top #(
     assign capture_last[i]  = px_last;
     assign capture_y[i]     = line_y;
 
-    wire        ink_valid, ink_first, ink_last, ink_gap, ink_long_gap;
-    wire [63:0] ink_data;
+    wire        ink_valid, ink_first, ink_last, ink_gap, ink_long_gap, ink_change;
+    wire [79:0] ink_data;
     wire [15:0] ink_y;
 
     shading_sep u_shading (
@@ -256,7 +256,7 @@ module rmc_top #(
       .px_valid(px_valid), .px_data(px_data), .px_first(px_first), .px_last(px_last),
       .line_y(line_y), .line_gap(line_gap), .line_long_gap(line_long_gap),
       .ink_valid(ink_valid), .ink_data(ink_data), .ink_first(ink_first), .ink_last(ink_last),
-      .ink_y(ink_y), .ink_gap(ink_gap), .ink_long_gap(ink_long_gap),
+      .ink_y(ink_y), .ink_gap(ink_gap), .ink_long_gap(ink_long_gap), .ink_change(ink_change),
       .reg_req(pix_local_req[4+i]), .reg_write(pix_local_write[4+i]), .reg_addr(pix_local_addr[4+i]),
       .reg_wdata(pix_local_wdata[4+i]), .reg_ack(pix_local_ack[4+i]), .reg_rdata(pix_local_rdata[4+i]),
       .reg_error(pix_local_error[4+i])

@@ -11,12 +11,13 @@ module shading_sep (
   input  logic        line_long_gap,
 
   output logic        ink_valid,
-  output logic [63:0] ink_data,
+  output logic [79:0] ink_data,
   output logic        ink_first,
   output logic        ink_last,
   output logic [15:0] ink_y,
   output logic        ink_gap,
   output logic        ink_long_gap,
+  output logic        ink_change,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -155,6 +156,39 @@ module shading_sep (
         density[p][r] <= scaled < 0 ? 8'd0 : scaled > 15'sd255 ? 8'd255 : scaled[7:0];
       end
 
+  // spot plane, from the shaded values before the complement
+  logic [47:0] shaded_pair;
+  logic [15:0] spot;
+  logic        spot_change;
+  logic        spot_select;
+  logic        spot_refused;
+  logic [31:0] spot_value;
+
+  for (genvar p = 0; p < 2; p++) begin : gen_shaded
+    for (genvar c = 0; c < 3; c++) begin : gen_channel
+      assign shaded_pair[24*p + 8*c +: 8] = ~ink_in[p][c];
+    end
+  end
+
+  assign spot_select = reg_req && !pix_rst && reg_addr >= 12'h020 && reg_addr <= 12'h024;
+
+  spot_classifier u_spot (
+    .pix_clk     (pix_clk),
+    .pix_rst     (pix_rst),
+    .pair_valid  (pipe_valid[5]),
+    .pair_first  (pipe_first[5]),
+    .pair_last   (pipe_last[5]),
+    .shaded      (shaded_pair),
+    .spot        (spot),
+    .change      (spot_change),
+    .reg_select  (spot_select),
+    .reg_write   (reg_write),
+    .reg_offset  (reg_addr[2:0]),
+    .reg_wdata   (reg_wdata[10:0]),
+    .reg_refused (spot_refused),
+    .reg_value   (spot_value)
+  );
+
   // black and under-color removal
   always_ff @(posedge pix_clk)
     for (int p = 0; p < 2; p++) begin
@@ -166,9 +200,13 @@ module shading_sep (
         density_k[p][r] <= density[p][r];
 
       for (int r = 0; r < 3; r++)
-        ink_data[32*p + 8*r +: 8] <= density_k[p][r] - black[p];
-      ink_data[32*p + 24 +: 8] <= black[p];
+        ink_data[40*p + 8*r +: 8] <= density_k[p][r] - black[p];
+      ink_data[40*p + 24 +: 8] <= black[p];
+      ink_data[40*p + 32 +: 8] <= spot[8*p +: 8];
     end
+
+  always_ff @(posedge pix_clk)
+    ink_change <= spot_change;
 
   // register port
   typedef enum logic [2:0] {
@@ -272,6 +310,11 @@ module shading_sep (
             pointer <= reg_wdata[9:0];
           else
             reg_rdata <= {22'd0, pointer};
+        end else if (spot_select) begin
+          reg_ack   <= 1'b1;
+          reg_error <= spot_refused;
+          if (!reg_write)
+            reg_rdata <= spot_value;
         end else if (reg_addr >= 12'h011 && reg_addr <= 12'h014 && reg_state == REG_IDLE) begin
           field       <= 2'(reg_addr - 12'h011);
           field_write <= reg_write;

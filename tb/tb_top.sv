@@ -103,7 +103,7 @@ module tb_top;
   for (genvar c = 0; c < 4; c++) begin : gen_probe
     int fd_pix, fd_ink, fd_rec, fd_obj, fd_res;
     logic [24575:0] pixels;
-    logic [32767:0] inks;
+    logic [40959:0] inks;
     logic [639:0]   result;
     int pix_pairs, ink_pairs, result_words;
     int lines_seen, records, objects, results;
@@ -154,18 +154,19 @@ module tb_top;
       if (fd_ink != 0 && dut.gen_camera[c].u_shading.ink_valid) begin
         if (dut.gen_camera[c].u_shading.ink_first)
           ink_pairs = 0;
-        inks = {inks[32767-64:0],
+        inks = {inks[40959-80:0],
                 dut.gen_camera[c].u_shading.ink_data[7:0], dut.gen_camera[c].u_shading.ink_data[15:8],
                 dut.gen_camera[c].u_shading.ink_data[23:16], dut.gen_camera[c].u_shading.ink_data[31:24],
                 dut.gen_camera[c].u_shading.ink_data[39:32], dut.gen_camera[c].u_shading.ink_data[47:40],
-                dut.gen_camera[c].u_shading.ink_data[55:48], dut.gen_camera[c].u_shading.ink_data[63:56]};
+                dut.gen_camera[c].u_shading.ink_data[55:48], dut.gen_camera[c].u_shading.ink_data[63:56],
+                dut.gen_camera[c].u_shading.ink_data[71:64], dut.gen_camera[c].u_shading.ink_data[79:72]};
         ink_pairs++;
         if (dut.gen_camera[c].u_shading.ink_last) begin
           if (ink_pairs != 512)
             fail($sformatf("camera %0d ink line %04x has %0d pixel pairs", c,
                            dut.gen_camera[c].u_shading.ink_y, ink_pairs));
-          $fwrite(fd_ink, "%h %h%h%h%h\n", dut.gen_camera[c].u_shading.ink_y, inks[32767:24576],
-                  inks[24575:16384], inks[16383:8192], inks[8191:0]);
+          $fwrite(fd_ink, "%h %h%h%h%h%h\n", dut.gen_camera[c].u_shading.ink_y, inks[40959:32768],
+                  inks[32767:24576], inks[24575:16384], inks[16383:8192], inks[8191:0]);
         end
       end
 

@@ -5,6 +5,12 @@ import os
 import random
 import sys
 
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", ".."))
+from model import pixel as model_pixel  # noqa: E402
+from model import spot as model_spot  # noqa: E402
+
 PAIRS = 512
 SWEEP_CYCLES = 600
 
@@ -38,6 +44,8 @@ class Bench:
         self.expect = []
         self.pcount = 0
         self.computed = []
+        self.hue_tables = []
+        self.hue = None
         self.reset_tables()
 
     def reset_tables(self):
@@ -45,6 +53,10 @@ class Bench:
         self.shadow = list(self.matrix)
         self.table = [([0, 0, 0], [4096, 4096, 4096]) for _ in range(1024)]
         self.pointer = 0
+        self.spot_enable = 0
+        self.window = [0, 0, 0]
+        self.busy = True
+        self.line_effect = 0
 
     # register access issued once the pixel driver has passed `at` cycles
     def reg(self, write, addr, data=0, expect=None, error=0, at=None, in_reset=0):
@@ -63,6 +75,36 @@ class Bench:
 
     def reset(self, cycles):
         self.pix.append("R %d" % cycles)
+
+    # spot registers, accepted or refused as block 2 states
+    def spot_write(self, addr, value, at=None):
+        refused = False
+        if addr == 0x020:
+            refused = bool(value & 1) and self.busy
+            if not refused:
+                self.spot_enable = value & 1
+        elif addr in (0x021, 0x022, 0x023):
+            field = value & (0xFF if addr == 0x023 else 0x7FF)
+            refused = bool(self.spot_enable) or (addr != 0x023 and field > 1535)
+            if not refused:
+                self.window[addr - 0x021] = field
+                self.busy = True
+        self.reg(1, addr, value, expect=0, error=int(refused), at=at)
+        return refused
+
+    def spot_read(self, addr, at=None):
+        value = {0x020: self.spot_enable, 0x021: self.window[0], 0x022: self.window[1],
+                 0x023: self.window[2], 0x024: int(self.busy) | self.line_effect << 1}[addr]
+        self.reg(0, addr, expect=value, at=at)
+
+    def hue_check(self):
+        """Wait for the fill to end, then compare every table entry."""
+        self.barrier()
+        self.hue = model_spot.fill(*self.window)
+        self.busy = False
+        self.pix.append("H %d" % len(self.hue_tables))
+        self.hue_tables.append(self.hue)
+        self.idle(2)
 
     def write_matrix(self, values, at=None):
         for e, v in enumerate(values):
@@ -88,6 +130,16 @@ class Bench:
             pixels = [[self.rng.choice([0, 255, self.rng.randrange(256)]) for _ in range(3)]
                       for _ in range(1024)]
         self.matrix = list(self.shadow)
+        effect = self.spot_enable
+        change = int(effect != self.line_effect)
+        self.line_effect = effect
+        darks = np.array([entry[0] for entry in self.table])
+        gains = np.array([entry[1] for entry in self.table])
+        shaded = model_pixel.shade(np.array(pixels), darks, gains)
+        if effect:
+            spots = model_spot.spot_value(shaded, self.hue)
+        else:
+            spots = np.zeros(1024, dtype=np.uint8)
         sent = []
         for m in range(PAIRS):
             if hook:
@@ -106,9 +158,201 @@ class Bench:
                 inks = pixel_inks(pixels[2 * m + p], self.table[2 * m + p], self.matrix)
                 self.computed.append((pixels[2 * m + p], self.table[2 * m + p], tuple(self.matrix), inks))
                 for k in range(4):
-                    out |= inks[k] << (32 * p + 8 * k)
-            sent.append("%d %d %04x %d %d %016x" % (first, last, y, gap, long_gap, out))
+                    out |= inks[k] << (40 * p + 8 * k)
+                out |= int(spots[2 * m + p]) << (40 * p + 32)
+            sent.append("%d %d %04x %d %d %020x %d" % (first, last, y, gap, long_gap, out, change))
         return sent
+
+
+def reachable_pixels(rng):
+    """One pixel for every hue table index that shaded values can reach."""
+    pixels = []
+    for u in range(-64, 64):
+        for v in range(-64, 64):
+            options = []
+            for low_rg in range(4):
+                for low_gb in range(4):
+                    red_green, green_blue = 4 * u + low_rg, 4 * v + low_gb
+                    lowest = max(0, -red_green, green_blue)
+                    highest = min(255, 255 - red_green, 255 + green_blue)
+                    if lowest <= highest:
+                        options.append((red_green, green_blue, lowest, highest))
+            if options:
+                red_green, green_blue, lowest, highest = rng.choice(options)
+                green = rng.randint(lowest, highest)
+                pixels.append([green + red_green, green, green - green_blue])
+    rng.shuffle(pixels)
+    return pixels
+
+
+def spot_section(b):
+    reachable = reachable_pixels(b.rng)
+    indices = set(model_spot.table_index(np.array(reachable)).tolist())
+    if len(indices) != len(reachable):
+        raise SystemExit("reachable pixels repeat a table index")
+    print("hue table indices reached by pixels: %d of %d" % (len(indices), model_spot.ENTRIES))
+    lines = []
+    for start in range(0, len(reachable), 1024):
+        chunk = reachable[start:start + 1024]
+        chunk += [[b.rng.randrange(256) for _ in range(3)] for _ in range(1024 - len(chunk))]
+        lines.append(chunk)
+
+    def send(y, pixels=None, idle=12, **options):
+        b.expect += b.line(y, pixels=pixels, **options)
+        b.idle(idle)
+
+    # table after the fill that follows the reset, and the reset values
+    b.hue_check()
+    for addr in (0x020, 0x021, 0x022, 0x023, 0x024):
+        b.spot_read(addr)
+
+    # hues above 1,535 are refused and start no fill, the status ignores writes
+    b.spot_write(0x021, 1536)
+    b.spot_write(0x022, 0x7FF)
+    b.spot_write(0x024, 3)
+    b.reg(0, 0x025, error=1)
+    b.reg(1, 0x01F, 1, error=1)
+    for addr in (0x021, 0x022, 0x024):
+        b.spot_read(addr)
+
+    # a full turn with no floor sets every entry; bits above the fields are ignored
+    b.spot_write(0x021, 0xFFFFF800)
+    b.spot_write(0x022, 0x75FF)
+    b.spot_write(0x023, 0xF00)
+    b.spot_read(0x024)
+    b.spot_write(0x020, 1)
+    b.spot_read(0x020)
+    b.hue_check()
+    for addr in (0x021, 0x022, 0x023, 0x024):
+        b.spot_read(addr)
+
+    # plane on: every reachable index, so every pixel shows its chroma
+    b.spot_write(0x020, 1)
+    b.barrier()
+    b.idle(5)
+    y = 500
+    for pixels in lines:
+        send(y, pixels)
+        y += 1
+    send(y)
+    y += 1
+    b.spot_read(0x024)
+
+    # window writes while enabled are refused and change nothing
+    b.spot_write(0x022, 700)
+    b.spot_write(0x023, 9)
+    for addr in (0x022, 0x023, 0x024):
+        b.spot_read(addr)
+    b.barrier()
+
+    # off, then a window through red with a chroma floor
+    b.spot_write(0x020, 0)
+    b.barrier()
+    b.idle(5)
+    send(y)
+    y += 1
+    b.spot_write(0x021, 1400)
+    b.spot_write(0x022, 100)
+    b.spot_write(0x023, 20)
+    send(y)
+    y += 1
+    b.hue_check()
+    b.spot_write(0x020, 1)
+    b.barrier()
+    b.idle(5)
+    for pixels in lines:
+        send(y, pixels, idle=0)
+        y += 1
+    for _ in range(3):
+        send(y, idle=3)
+        y += 1
+    b.spot_write(0x020, 0)
+    b.barrier()
+    send(y)
+    y += 1
+
+    # a window write in mid fill restarts it at entry 0, and an enable then is refused
+    b.spot_write(0x021, 400)
+    b.spot_write(0x022, 700)
+    b.spot_write(0x023, 60)
+    b.barrier()
+    for _ in range(10):
+        send(y, idle=100)
+        y += 1
+    b.spot_write(0x022, 900)
+    b.spot_read(0x024)
+    b.spot_write(0x020, 1)
+    b.spot_read(0x020)
+    b.barrier()
+    send(y)
+    y += 1
+    b.hue_check()
+
+    # a disable and a window write while an in-effect line is classified: the
+    # line keeps the old table, and the fill waits for its last pair
+    b.spot_write(0x020, 1)
+    b.barrier()
+    b.idle(5)
+    send(y)
+    y += 1
+
+    def disable_mid_line(m):
+        if m == 100:
+            b.spot_write(0x020, 0, at=b.pcount)
+            b.spot_write(0x021, 1200, at=b.pcount)
+            b.spot_read(0x024, at=b.pcount)
+
+    send(y, pixels=lines[0], hook=disable_mid_line, idle=0)
+    y += 1
+    send(y, pixels=lines[1], idle=0)
+    y += 1
+    b.hue_check()
+    send(y)
+    y += 1
+
+    # switching between lines
+    for enable in (1, 1, 0, 0, 1):
+        b.spot_write(0x020, enable)
+        b.barrier()
+        b.idle(5)
+        send(y)
+        y += 1
+
+    # reset with the plane in effect, in mid line: the first line after it is
+    # no plane-change line, and the enable after the fill makes one
+    lost = b.line(y, cut=300)
+    y += 1
+    b.expect += lost[:300 - 10]
+    b.reset(4)
+    b.reset_tables()
+    b.idle(SWEEP_CYCLES)
+    send(y)
+    y += 1
+    b.hue_check()
+    b.spot_write(0x020, 1)
+    b.barrier()
+    send(y, pixels=lines[2])
+    y += 1
+    b.spot_write(0x020, 0)
+    b.barrier()
+
+    # pix_clk reset during a fill, with accesses in reset and in the first
+    # cycle after it
+    b.spot_write(0x021, 300)
+    b.spot_write(0x023, 40)
+    b.barrier()
+    b.idle(3000)
+    b.reset(4)
+    b.reg(1, 0x021, 5, error=1, in_reset=1)
+    b.reset_tables()
+    b.spot_write(0x020, 1)
+    b.spot_read(0x021)
+    b.spot_read(0x023)
+    b.spot_read(0x024)
+    b.hue_check()
+    b.idle(SWEEP_CYCLES)
+    send(y)
+    y += 1
 
 
 def main():
@@ -116,10 +360,12 @@ def main():
     seed = int(sys.argv[2]) if len(sys.argv) > 2 else 1
     b = Bench(seed)
 
-    # reset sweep, then a line on the reset tables
+    # reset sweep, then a line on the reset tables and the hue table of the
+    # power-up fill
     b.idle(SWEEP_CYCLES)
     b.expect += b.line(100)
     b.idle(20)
+    b.hue_check()
 
     # readback of reset values
     b.reg(0, 0x000, expect=0x1000)
@@ -220,6 +466,8 @@ def main():
     b.expect += b.line(401)
     b.idle(20)
 
+    spot_section(b)
+
     os.makedirs(outdir, exist_ok=True)
     with open(os.path.join(outdir, "shading_pix.txt"), "w") as f:
         f.write("\n".join(b.pix) + "\nE\n")
@@ -229,14 +477,12 @@ def main():
         f.write("-1 0 000 00000000 00000000 0 0 0\n")
     with open(os.path.join(outdir, "shading_exp.txt"), "w") as f:
         f.write("\n".join(b.expect) + "\n")
+    for n, table in enumerate(b.hue_tables):
+        with open(os.path.join(outdir, "shading_hue%d.txt" % n), "w") as f:
+            f.write("\n".join("1" if entry else "0" for entry in table) + "\n")
+    print("hue tables written: %d" % len(b.hue_tables))
 
-    # the same pixels through the reference model
-    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", ".."))
-    try:
-        from model import pixel as model_pixel
-    except ImportError:
-        print("model.pixel not present, not compared")
-        return
+    # the process planes through the reference model
     differ = 0
     for rgb, (dark, gain), matrix, inks in b.computed:
         shaded = model_pixel.shade(rgb, dark, gain)

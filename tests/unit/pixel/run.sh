@@ -22,7 +22,8 @@ for unit in async_fifo:rtl/cdc_sync.sv:rtl/async_fifo.sv \
             cdc_pulse:rtl/cdc_sync.sv \
             cdc_gray_count:rtl/cdc_sync.sv \
             pixel_table_ram:rtl/pixel_table_ram.sv \
-            shading_sep:rtl/pixel_table_ram.sv:rtl/shading_sep.sv \
+            spot_classifier:rtl/pixel_table_ram.sv:rtl/spot_classifier.sv \
+            shading_sep:rtl/pixel_table_ram.sv:rtl/spot_classifier.sv:rtl/shading_sep.sv \
             segment:rtl/segment.sv \
             encoder_trigger:rtl/cdc_sync.sv:rtl/encoder_trigger.sv; do
   top=${unit%%:*}
@@ -67,17 +68,27 @@ passed $out/cdc_plant.log && fail "planted Gray count jump not caught"
 # shading and separation
 python3 tests/unit/pixel/gen_shading.py $out/shading > $out/gen_shading.log 2>&1 || fail "gen_shading"
 cat $out/gen_shading.log
-iverilog -g2012 -o $out/tb_shading rtl/pixel_table_ram.sv rtl/shading_sep.sv tests/unit/pixel/tb_shading_sep.sv
-timeout 600 vvp -n $out/tb_shading +dir=$out/shading > $out/shading.log 2>&1
+iverilog -g2012 -o $out/tb_shading rtl/pixel_table_ram.sv rtl/spot_classifier.sv rtl/shading_sep.sv \
+  tests/unit/pixel/tb_shading_sep.sv
+timeout 900 vvp -n $out/tb_shading +dir=$out/shading > $out/shading.log 2>&1
 passed $out/shading.log || fail "shading_sep testbench"
+grep "hue fills" $out/shading.log
 grep -H "passed," $out/shading.log
 
 mkdir -p $out/shading_plant
-cp $out/shading/shading_pix.txt $out/shading/shading_reg.txt $out/shading_plant/
+cp $out/shading/shading_pix.txt $out/shading/shading_reg.txt $out/shading/shading_hue*.txt $out/shading_plant/
 awk 'NR == 2000 { $6 = substr($6, 1, 15) (substr($6, 16, 1) == "0" ? "1" : "0") } { print }' \
   $out/shading/shading_exp.txt > $out/shading_plant/shading_exp.txt
-timeout 600 vvp -n $out/tb_shading +dir=$out/shading_plant > $out/shading_plant.log 2>&1
+timeout 900 vvp -n $out/tb_shading +dir=$out/shading_plant > $out/shading_plant.log 2>&1
 passed $out/shading_plant.log && fail "planted shading output not caught"
+
+# one hue table entry of the expected fill flipped
+mkdir -p $out/hue_plant
+cp $out/shading/shading_pix.txt $out/shading/shading_reg.txt $out/shading/shading_exp.txt \
+  $out/shading/shading_hue*.txt $out/hue_plant/
+awk 'NR == 9000 { $1 = 1 - $1 } { print }' $out/shading/shading_hue4.txt > $out/hue_plant/shading_hue4.txt
+timeout 900 vvp -n $out/tb_shading +dir=$out/hue_plant > $out/hue_plant.log 2>&1
+grep -q "hue table 4: 1 entries differ" $out/hue_plant.log || fail "planted hue table entry not caught"
 
 # segmentation through the run fifo
 python3 tests/unit/pixel/gen_segment.py $out/segment > $out/gen_segment.log 2>&1 || fail "gen_segment"

@@ -12,12 +12,13 @@ module tb_shading_sep;
   logic        line_gap = 0;
   logic        line_long_gap = 0;
   logic        ink_valid;
-  logic [63:0] ink_data;
+  logic [79:0] ink_data;
   logic        ink_first;
   logic        ink_last;
   logic [15:0] ink_y;
   logic        ink_gap;
   logic        ink_long_gap;
+  logic        ink_change;
   logic        reg_req = 0;
   logic        reg_write = 0;
   logic [11:0] reg_addr = '0;
@@ -44,6 +45,29 @@ module tb_shading_sep;
       failed++;
       if (failed < 20) $display("FAIL %0t %s", $time, what);
     end
+  endtask
+
+  // every hue table entry against the expected fill
+  logic expected_hue [16384];
+
+  task automatic compare_hue(input int number);
+    int wrong, unread, first_wrong;
+    for (int i = 0; i < 16384; i++)
+      expected_hue[i] = 1'bx;
+    $readmemb($sformatf("%s/shading_hue%0d.txt", dir, number), expected_hue);
+    wrong = 0;
+    unread = 0;
+    first_wrong = -1;
+    for (int i = 0; i < 16384; i++)
+      if (expected_hue[i] !== 1'b0 && expected_hue[i] !== 1'b1)
+        unread++;
+      else if (dut.u_spot.u_table.memory[i] !== expected_hue[i]) begin
+        if (first_wrong < 0) first_wrong = i;
+        wrong++;
+      end
+    check(unread == 0 && wrong == 0,
+          $sformatf("hue table %0d: %0d entries differ (first %0d), %0d not read from the file",
+                    number, wrong, first_wrong, unread));
   endtask
 
   // pixel driver
@@ -83,6 +107,15 @@ module tb_shading_sep;
           @(posedge pix_clk);
           #1;
         end
+      end else if (kind == "H") begin
+        n = $fscanf(fd, "%d", v);
+        n = 0;
+        while (dut.u_spot.busy !== 1'b0 && n < 40000) begin
+          @(posedge pix_clk);
+          #1 n++;
+        end
+        check(n < 40000, "hue table fill ended");
+        compare_hue(v);
       end else if (kind == "R") begin
         n = $fscanf(fd, "%d", v);
         pix_rst = 1;
@@ -158,6 +191,47 @@ module tb_shading_sep;
     if (dut.reg_state == dut.REG_STORE && dut.collision)
       collisions++;
 
+  // fill writes: in index order, one a cycle, never while port b reads for
+  // an in-effect line, and never with the plane enabled
+  int cycle = 0;
+  int fill_next = 0;
+  int last_write = 0;
+  int order_errors = 0;
+  int gaps = 0;
+  int clashes = 0;
+  int enabled_busy = 0;
+  int fill_start = -1;
+  int fill_cycles = -1;
+  int fill_lengths_differ = 0;
+  int fills = 0;
+
+  always @(posedge pix_clk) begin
+    cycle++;
+    if (dut.u_spot.fill_write === 1'b1) begin
+      if (dut.u_spot.fill_address !== 14'(fill_next)) order_errors++;
+      if (fill_next > 0 && cycle != last_write + 1) gaps++;
+      if (dut.u_spot.reading !== 1'b0) clashes++;
+      fill_next = fill_next == 16383 ? 0 : fill_next + 1;
+      last_write = cycle;
+    end
+    if (pix_rst || dut.u_spot.restart)
+      fill_next = 0;
+    if (!pix_rst && dut.u_spot.busy === 1'b1 && dut.u_spot.enable !== 1'b0)
+      enabled_busy++;
+
+    // fill time from the start, or from the end of an in-effect line it waited for
+    if (pix_rst || dut.u_spot.restart || (dut.u_spot.reading && dut.u_spot.busy))
+      fill_start = cycle;
+    else if (fill_start >= 0 && dut.u_spot.busy === 1'b0) begin
+      if (fill_cycles < 0)
+        fill_cycles = cycle - fill_start;
+      else if (cycle - fill_start != fill_cycles)
+        fill_lengths_differ++;
+      fills++;
+      fill_start = -1;
+    end
+  end
+
   // output monitor
   int efd;
   int outputs = 0;
@@ -168,20 +242,20 @@ module tb_shading_sep;
 
   always @(posedge pix_clk)
     if (ink_valid) begin
-      int f, l, g, lg, n;
+      int f, l, g, lg, c, n;
       logic [15:0] y;
-      logic [63:0] d;
-      n = $fscanf(efd, "%d %d %h %d %d %h", f, l, y, g, lg, d);
-      if (n != 6)
+      logic [79:0] d;
+      n = $fscanf(efd, "%d %d %h %d %d %h %d", f, l, y, g, lg, d, c);
+      if (n != 7)
         check(0, "output beyond the expected stream");
       else begin
         if (ink_data !== d || ink_first !== f[0] || ink_last !== l[0] || ink_y !== y
-            || ink_gap !== g[0] || ink_long_gap !== lg[0]) begin
+            || ink_gap !== g[0] || ink_long_gap !== lg[0] || ink_change !== c[0]) begin
           failed++;
           if (failed < 20)
-            $display("FAIL %0t output %0d: %h %b%b y %h %b%b, expected %h %0d%0d y %h %0d%0d", $time,
-                     outputs, ink_data, ink_first, ink_last, ink_y, ink_gap, ink_long_gap,
-                     d, f, l, y, g, lg);
+            $display("FAIL %0t output %0d: %h %b%b y %h %b%b%b, expected %h %0d%0d y %h %0d%0d%0d", $time,
+                     outputs, ink_data, ink_first, ink_last, ink_y, ink_gap, ink_long_gap, ink_change,
+                     d, f, l, y, g, lg, c);
         end else
           passed++;
       end
@@ -196,13 +270,21 @@ module tb_shading_sep;
     check(n != 1, "every expected output appeared");
     check(unknown == 0, $sformatf("unknown control outputs in %0d cycles", unknown));
     check(collisions > 0, "a table write met the pixel read");
+    check(order_errors == 0, $sformatf("%0d hue table writes out of index order", order_errors));
+    check(gaps == 0, $sformatf("%0d gaps between hue table writes of one fill", gaps));
+    check(clashes == 0, $sformatf("%0d hue table writes while port b read for pixels", clashes));
+    check(enabled_busy == 0, $sformatf("plane enabled while the fill was busy in %0d cycles", enabled_busy));
+    check(fills >= 8 && fill_lengths_differ == 0 && fill_cycles > 16384 && fill_cycles <= 16384 + 16,
+          $sformatf("%0d hue fills of %0d cycles, %0d of another length", fills, fill_cycles,
+                    fill_lengths_differ));
+    $display("hue fills: %0d, %0d cycles each from the start", fills, fill_cycles);
     $display("shading_sep outputs compared: %0d", outputs);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
   initial begin
-    #50ms;
+    #100ms;
     $display("FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

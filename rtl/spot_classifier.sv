@@ -1,0 +1,276 @@
+module spot_classifier (
+  input  logic        pix_clk,
+  input  logic        pix_rst,
+
+  input  logic        pair_valid,
+  input  logic        pair_first,
+  input  logic        pair_last,
+  input  logic [47:0] shaded,
+
+  output logic [15:0] spot,
+  output logic        change,
+
+  input  logic        reg_select,
+  input  logic        reg_write,
+  input  logic [2:0]  reg_offset,
+  input  logic [10:0] reg_wdata,
+  output logic        reg_refused,
+  output logic [31:0] reg_value
+);
+
+  localparam int ENTRIES_LOG2 = 14;
+  localparam int QUOTIENT     = 8;
+  localparam logic [10:0] HUE_LAST = 11'd1535;
+
+  // registers
+  logic        enable;
+  logic [10:0] hue_start;
+  logic [10:0] hue_end;
+  logic [7:0]  chroma_floor;
+  logic        wraps;
+  logic        busy;
+  logic        restart;
+  logic        line_effect;
+  logic        line_change;
+
+  logic window_write;
+  logic hue_write;
+
+  assign window_write = reg_select && reg_write && reg_offset >= 3'd1 && reg_offset <= 3'd3;
+  assign hue_write    = reg_offset == 3'd1 || reg_offset == 3'd2;
+
+  assign reg_refused = reg_select && reg_write &&
+                       (reg_offset == 3'd0 ? reg_wdata[0] && busy
+                                           : reg_offset <= 3'd3 && (enable || hue_write && reg_wdata > HUE_LAST));
+
+  assign restart = window_write && !reg_refused;
+
+  always_comb
+    case (reg_offset)
+      3'd0:    reg_value = {31'd0, enable};
+      3'd1:    reg_value = {21'd0, hue_start};
+      3'd2:    reg_value = {21'd0, hue_end};
+      3'd3:    reg_value = {24'd0, chroma_floor};
+      default: reg_value = {30'd0, line_effect, busy};
+    endcase
+
+  always_ff @(posedge pix_clk)
+    if (pix_rst) begin
+      enable       <= 1'b0;
+      hue_start    <= '0;
+      hue_end      <= '0;
+      chroma_floor <= '0;
+      wraps        <= 1'b0;
+    end else if (reg_select && reg_write && !reg_refused)
+      case (reg_offset)
+        3'd0: enable <= reg_wdata[0];
+        3'd1: begin
+          hue_start <= reg_wdata;
+          wraps     <= reg_wdata > hue_end;
+        end
+        3'd2: begin
+          hue_end <= reg_wdata;
+          wraps   <= hue_start > reg_wdata;
+        end
+        3'd3: chroma_floor <= reg_wdata[7:0];
+        default: ;
+      endcase
+
+  // line switching at the classifier
+  logic reading;
+  logic pair_change;
+  logic table_valid;
+  logic table_last;
+
+  assign pair_change = pair_first ? enable != line_effect : line_change;
+
+  always_ff @(posedge pix_clk)
+    if (pix_rst) begin
+      line_effect <= 1'b0;
+      line_change <= 1'b0;
+      reading     <= 1'b0;
+    end else begin
+      if (pair_valid && pair_first) begin
+        line_effect <= enable;
+        line_change <= enable != line_effect;
+      end
+
+      // port b belongs to the pixels from the first pair of an in-effect
+      // line until its last pair has presented its address
+      if (pair_valid && pair_first)
+        reading <= enable;
+      else if (table_valid && table_last)
+        reading <= 1'b0;
+    end
+
+  // table index and chroma
+  logic [ENTRIES_LOG2-1:0] index [2];
+  logic [7:0]  high_pair [2];
+  logic [7:0]  low_pair  [2];
+  logic [7:0]  blue_pair [2];
+  logic [7:0]  high      [2];
+  logic [7:0]  low       [2];
+  logic [7:0]  chroma    [2];
+  logic [1:0]  effect_pipe;
+  logic [3:0]  change_pipe;
+
+  always_ff @(posedge pix_clk) begin
+    table_valid <= pair_valid && !pix_rst;
+    table_last  <= pair_last;
+
+    for (int p = 0; p < 2; p++) begin
+      logic [7:0] r, g, b;
+
+      r = shaded[24*p +: 8];
+      g = shaded[24*p + 8 +: 8];
+      b = shaded[24*p + 16 +: 8];
+      index[p] <= {7'((9'(r) - 9'(g)) >> 2), 7'((9'(g) - 9'(b)) >> 2)};
+
+      high_pair[p] <= r > g ? r : g;
+      low_pair[p]  <= r > g ? g : r;
+      blue_pair[p] <= b;
+
+      high[p] <= high_pair[p] > blue_pair[p] ? high_pair[p] : blue_pair[p];
+      low[p]  <= low_pair[p] < blue_pair[p] ? low_pair[p] : blue_pair[p];
+
+      chroma[p] <= high[p] - low[p];
+    end
+
+    effect_pipe <= {effect_pipe[0], reading};
+    change_pipe <= {change_pipe[2:0], pair_change};
+  end
+
+  // hue table
+  logic                    fill_write;
+  logic                    fill_entry;
+  logic [ENTRIES_LOG2-1:0] fill_address;
+  logic                    entry      [2];
+  logic                    entry_held [2];
+
+  pixel_table_ram #(.WIDTH(1), .DEPTH_LOG2(ENTRIES_LOG2)) u_table (
+    .clk     (pix_clk),
+    .a_en    (1'b1),
+    .a_addr  (index[0]),
+    .a_data  (entry[0]),
+    .b_write (fill_write),
+    .b_addr  (reading ? index[1] : fill_address),
+    .b_wdata (fill_entry),
+    .b_rdata (entry[1])
+  );
+
+  // spot value, five cycles after the pair
+  logic [15:0] spot_early;
+
+  always_ff @(posedge pix_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      entry_held[p] <= entry[p];
+      spot_early[8*p +: 8] <= effect_pipe[1] && entry_held[p] ? chroma[p] : 8'd0;
+    end
+    spot   <= spot_early;
+    change <= change_pipe[3];
+  end
+
+  // fill engine: cell centre, sector, then one quotient bit a stage
+  logic [ENTRIES_LOG2:0] issued;
+  logic                  issue;
+  logic                  centre_valid;
+  logic [8:0]            red_size;
+  logic [8:0]            blue_size;
+  logic [9:0]            size_sum;
+  logic [9:0]            size_difference;
+  logic                  red_negative;
+  logic                  same_sign;
+  logic                  stage_valid     [QUOTIENT+1];
+  logic [9:0]            remainder       [QUOTIENT+1];
+  logic [9:0]            divisor         [QUOTIENT+1];
+  logic [2:0]            sector          [QUOTIENT+1];
+  logic [QUOTIENT-1:0]   quotient        [QUOTIENT+1];
+
+  assign issue = busy && !issued[ENTRIES_LOG2] && !reading && !restart;
+
+  always_ff @(posedge pix_clk) begin
+    logic [6:0] u, v;
+    logic [8:0] red, blue;
+
+    // |R| and |B| of the centre, R = 8u + 3 and B = -(8v + 3)
+    u    = issued[13:7];
+    v    = issued[6:0];
+    red  = u[6] ? {~u[5:0], 3'b101} : {u[5:0], 3'b011};
+    blue = v[6] ? {~v[5:0], 3'b101} : {v[5:0], 3'b011};
+
+    red_size        <= red;
+    blue_size       <= blue;
+    red_negative    <= u[6];
+    same_sign       <= u[6] != v[6];
+    size_sum        <= 10'(red) + 10'(blue);
+    size_difference <= 10'(red) - 10'(blue);
+
+    sector[0]   <= '0;
+    quotient[0] <= '0;
+    if (!same_sign) begin
+      remainder[0] <= 10'(blue_size);
+      divisor[0]   <= size_sum;
+      sector[0]    <= red_negative ? 3'd3 : 3'd0;
+    end else if (size_difference[9]) begin
+      remainder[0] <= 10'(red_size);
+      divisor[0]   <= 10'(blue_size);
+      sector[0]    <= red_negative ? 3'd1 : 3'd4;
+    end else begin
+      remainder[0] <= size_difference;
+      divisor[0]   <= 10'(red_size);
+      sector[0]    <= red_negative ? 3'd2 : 3'd5;
+    end
+
+    for (int s = 1; s <= QUOTIENT; s++) begin
+      logic [10:0] doubled;
+      logic [10:0] reduced;
+
+      doubled = {remainder[s-1], 1'b0};
+      reduced = doubled - 11'(divisor[s-1]);
+      remainder[s] <= reduced[10] ? doubled[9:0] : reduced[9:0];
+      quotient[s]  <= {quotient[s-1][QUOTIENT-2:0], !reduced[10]};
+      divisor[s]   <= divisor[s-1];
+      sector[s]    <= sector[s-1];
+    end
+  end
+
+  // window test and the write through port b
+  logic [10:0] hue;
+  logic        after_start;
+  logic        before_end;
+  logic        chroma_ok;
+
+  assign hue         = {sector[QUOTIENT], quotient[QUOTIENT]};
+  assign after_start = hue >= hue_start;
+  assign before_end  = hue <= hue_end;
+  assign chroma_ok   = divisor[QUOTIENT] >= {1'b0, chroma_floor, 1'b0};
+
+  always_ff @(posedge pix_clk) begin
+    fill_entry <= chroma_ok && (wraps ? after_start || before_end : after_start && before_end);
+
+    if (pix_rst || restart) begin
+      busy         <= 1'b1;
+      issued       <= '0;
+      fill_address <= '0;
+      fill_write   <= 1'b0;
+      centre_valid <= 1'b0;
+      for (int s = 0; s <= QUOTIENT; s++)
+        stage_valid[s] <= 1'b0;
+    end else begin
+      if (issue)
+        issued <= issued + 1'b1;
+      centre_valid   <= issue;
+      stage_valid[0] <= centre_valid;
+      for (int s = 1; s <= QUOTIENT; s++)
+        stage_valid[s] <= stage_valid[s-1];
+      fill_write <= stage_valid[QUOTIENT];
+
+      if (fill_write) begin
+        fill_address <= fill_address + 1'b1;
+        if (&fill_address)
+          busy <= 1'b0;
+      end
+    end
+  end
+
+endmodule
