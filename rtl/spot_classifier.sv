@@ -60,21 +60,19 @@ module spot_classifier (
       hue_start    <= '0;
       hue_end      <= '0;
       chroma_floor <= '0;
-      wraps        <= 1'b0;
     end else if (reg_select && reg_write && !reg_refused)
       case (reg_offset)
-        3'd0: enable <= reg_wdata[0];
-        3'd1: begin
-          hue_start <= reg_wdata;
-          wraps     <= reg_wdata > hue_end;
-        end
-        3'd2: begin
-          hue_end <= reg_wdata;
-          wraps   <= hue_start > reg_wdata;
-        end
+        3'd0: enable       <= reg_wdata[0];
+        3'd1: hue_start    <= reg_wdata;
+        3'd2: hue_end      <= reg_wdata;
         3'd3: chroma_floor <= reg_wdata[7:0];
         default: ;
       endcase
+
+  // a window write restarts the fill, whose first entry reaches the window
+  // test ten cycles later, so wraps may follow the registers by a cycle
+  always_ff @(posedge pix_clk)
+    wraps <= hue_start > hue_end;
 
   // line switching at the classifier
   logic reading;
@@ -107,7 +105,7 @@ module spot_classifier (
   logic [ENTRIES_LOG2-1:0] index [2];
   logic [7:0]  high_pair [2];
   logic [7:0]  low_pair  [2];
-  logic [7:0]  blue_pair [2];
+  logic [7:0]  blue      [2];
   logic [7:0]  high      [2];
   logic [7:0]  low       [2];
   logic [7:0]  chroma    [2];
@@ -128,10 +126,10 @@ module spot_classifier (
 
       high_pair[p] <= r > g ? r : g;
       low_pair[p]  <= r > g ? g : r;
-      blue_pair[p] <= b;
+      blue[p]      <= b;
 
-      high[p] <= high_pair[p] > blue_pair[p] ? high_pair[p] : blue_pair[p];
-      low[p]  <= low_pair[p] < blue_pair[p] ? low_pair[p] : blue_pair[p];
+      high[p] <= high_pair[p] > blue[p] ? high_pair[p] : blue[p];
+      low[p]  <= low_pair[p] < blue[p] ? low_pair[p] : blue[p];
 
       chroma[p] <= high[p] - low[p];
     end
@@ -190,20 +188,20 @@ module spot_classifier (
 
   always_ff @(posedge pix_clk) begin
     logic [6:0] u, v;
-    logic [8:0] red, blue;
+    logic [8:0] red_centre, blue_centre;
 
     // |R| and |B| of the centre, R = 8u + 3 and B = -(8v + 3)
-    u    = issued[13:7];
-    v    = issued[6:0];
-    red  = u[6] ? {~u[5:0], 3'b101} : {u[5:0], 3'b011};
-    blue = v[6] ? {~v[5:0], 3'b101} : {v[5:0], 3'b011};
+    u           = issued[13:7];
+    v           = issued[6:0];
+    red_centre  = u[6] ? {~u[5:0], 3'b101} : {u[5:0], 3'b011};
+    blue_centre = v[6] ? {~v[5:0], 3'b101} : {v[5:0], 3'b011};
 
-    red_size        <= red;
-    blue_size       <= blue;
+    red_size        <= red_centre;
+    blue_size       <= blue_centre;
     red_negative    <= u[6];
     same_sign       <= u[6] != v[6];
-    size_sum        <= 10'(red) + 10'(blue);
-    size_difference <= 10'(red) - 10'(blue);
+    size_sum        <= 10'(red_centre) + 10'(blue_centre);
+    size_difference <= 10'(red_centre) - 10'(blue_centre);
 
     sector[0]   <= '0;
     quotient[0] <= '0;
