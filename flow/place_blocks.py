@@ -69,7 +69,9 @@ placed = 0
 for camera, (side, front_row, labeler_row, shading_row, multiplier_row) in sorted(QUADRANT.items()):
     front = half("DP16KD", front_row, side)
     for unit in FRONT_UNITS:
-        names = sorted(cells[("DP16KD", camera, unit)])
+        # the hue table after the shading tables, next to segmentation, which
+        # takes its spot value
+        names = sorted(cells[("DP16KD", camera, unit)], key=lambda n: (".u_spot." in n, n))
         front = place(names, front, f"camera {camera} {unit} RAMs")
         placed += len(names)
     names = sorted(cells[("DP16KD", camera, "u_labeler")])

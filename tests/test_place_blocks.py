@@ -9,7 +9,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 SCRIPT = (ROOT / "flow" / "place_blocks.py").read_text()
 
 # per camera, as the netlist of the whole design has them
-RAMS = {"u_link": 2, "u_shading": 8, "u_segment": 8, "u_run_fifo": 2, "u_matcher": 3, "u_labeler": 20}
+RAMS = {"u_link": 2, "u_shading": 9, "u_segment": 8, "u_run_fifo": 2, "u_matcher": 3, "u_labeler": 20}
 MULTIPLIERS = {"u_shading": 24, "u_labeler": 2}
 
 
@@ -45,6 +45,10 @@ class Context:
                 for unit, count in units.items():
                     for k in range(count):
                         name = f"gen_camera[{camera}].{unit}.cell{k}_{kind}"
+                        if unit == "u_shading" and kind == "DP16KD":
+                            # eight shading tables and the hue table, as synthesis names them
+                            name = (f"gen_camera[{camera}].u_shading.u_table.memory.0.{k}" if k < count - 1
+                                    else f"gen_camera[{camera}].u_shading.u_spot.u_table.memory.0.0")
                         if unit == "u_shading" and kind == "MULT18X18D":
                             name = (f"gen_camera[{camera}].u_shading."
                                     f"{'shaded' if k % 4 == 0 else 'product'}[{k // 12}]_{k}_{kind}")
@@ -134,12 +138,29 @@ def test_too_many_cells_for_a_row_fails():
 
 
 def test_front_row_takes_five_plane_skid_buffers():
-    # the spot-colour plane gives segmentation 10 block RAMs, 25 of the 26 sites
+    # segmentation with five skid buffers in block RAM (10) and the hue table fill all 26 sites
     sites = run(Context(rams=dict(RAMS, u_segment=10)))
     front = [site for name, site in sites.items()
-             if name.startswith("gen_camera[1].") and "DP16KD" in name and "u_labeler" not in name]
-    assert len(front) == 25
+             if name.startswith("gen_camera[1].") and "MULT18X18D" not in name and "u_labeler" not in name]
+    assert len(front) == 26
     assert all("/Y22/" in site for site in front)
+
+
+def test_hue_table_sits_between_shading_tables_and_segmentation():
+    sites = run(Context())
+    for camera in range(4):
+        def columns(part):
+            return [int(re.match(r"X(\d+)/", site).group(1)) for name, site in sites.items()
+                    if name.startswith(f"gen_camera[{camera}].{part}") and "u_labeler" not in name
+                    and "MULT18X18D" not in name]
+        hue = columns("u_shading.u_spot.")
+        shading = columns("u_shading.u_table.")
+        segment = columns("u_segment.")
+        assert len(hue) == 1 and len(shading) == 8
+        # the left cameras fill their half row from x 4 upwards, the right ones from the edge down
+        order = 1 if camera in (0, 1) else -1
+        assert all(order * x < order * hue[0] for x in shading), f"camera {camera} hue table at {hue[0]}"
+        assert all(order * hue[0] < order * x for x in segment), f"camera {camera} hue table at {hue[0]}"
 
 
 def test_too_many_cells_for_the_front_row_fails():
