@@ -562,6 +562,7 @@ Unit                              Each  All  Contents
 ================================= ===== ==== ===========================================
 line buffer                       2     8    1,024 x 32 bits
 shading tables                    6     24   dark and gain, 1,024 x 72 bits
+hue table                         1     4    spot plane, 16,384 x 1 bits
 run FIFO                          2     8    512 x 72 bits
 labeler                           11    44   merge table, moment records, run store, free list
 matcher                           3     12   job table, positions, result
@@ -866,17 +867,23 @@ segmentation        240        134   234   2        2     four planes against th
 labeler             25         9     34    0        1     four planes against three
 matcher             0          0     0     0        0     five slots built (the fifth
                                                           slot is 5 LUT-eq.)
-hue window          about 160        90             0     estimate, not built
+hue window and fill 672        372   534   0        1     shading_sep, 2bc185b against
+                                                          978c566
 =================== ========== ===== ===== ======== ===== ================================
 
 LUT-equivalents count a CCU2C as two and a LUT RAM as four. Segmentation gives
 each plane its threshold, run former, moment sums and a 32-run skid buffer,
 whose 65-bit runs take two EBR. The labeler shares its labels, merge table,
 moment records and divider among the planes, and a plane adds its prefetch
-ring, its line counts and 512 words of the line store. The hue window is not
-designed, and its figure assumes a window of three lower and three upper
-8-bit bounds on the separated values, 12 comparisons a pixel pair, with the
-bounds and two pipeline stages in flip-flops.
+ring, its line counts and 512 words of the line store. The hue window row is
+the difference of ``shading_sep`` synthesized alone at 2bc185b and at 978c566
+(``tests/unit/pixel/ooc.sh``, ``runs/ooc-pixel-spot.md``): 1,155 against 783
+LUT4, 533 against 383 CCU2C, 2,820 against 2,286 flip-flops and 9 against 8
+DP16KD, with 24 MULT18X18D in both. It holds the table index, maximum and
+minimum of both pixels of a pair, the hue table, the fill engine with its
+eight divider stages, each of which carries a remainder, a divisor and a
+sector, and the registers 0x020 to 0x024. That is more than twice the
+roughly 300 LUT-equivalents that the upgrade plan assumed for it.
 
 The difference holds the plane index at two bits. A fifth plane widens it to
 three bits and the four-way plane choices of segmentation and the labeler to
@@ -884,17 +891,17 @@ five-way ones, and widens the ink bus from 64 to 80 bits. That cost is not
 in the table.
 
 Four cameras add 1,060 LUT-equivalents, 1,072 flip-flops and 12 EBR by
-synthesis, and about 640 LUT-equivalents and 360 flip-flops more with the hue
-window, against the requirements' estimate of about 3,000 LUTs and a few
-block RAMs.
+synthesis of segmentation and the labeler, and 2,688 LUT-equivalents, 2,136
+flip-flops and 4 EBR in the pixel path, 3,748 LUT-equivalents in all against
+the requirements' estimate of about 3,000 LUTs and a few block RAMs.
 
 ==================== ========== ============ ============ ============= ======= ====
 Resource             Placed     Matcher      Plane        After         Device  Use
                                 tables
 ==================== ========== ============ ============ ============= ======= ====
-logic cells          62,415     about 1,970  about 1,700  about 66,100  83,640  79%
-flip-flops           55,793     576          about 1,430  about 57,800  83,640  69%
-EBR                  194        -8           12           198           208     95%
+logic cells          62,415     about 1,970  about 3,750  about 68,100  83,640  81%
+flip-flops           55,793     576          about 3,210  about 59,600  83,640  71%
+EBR                  194        -8           16           202           208     97%
 MULT18X18D           106        0            0            106           156     68%
 ==================== ========== ============ ============ ============= ======= ====
 
@@ -916,10 +923,10 @@ that place, five planes span 4,096 words and take 8 EBR instead of 5, and the
 plane needs 24 EBR in all, 10 more than the device has. The syntheses of a
 30-bit store give 4, 5 and 8 EBR at 2,048, 2,560 and 4,096 words.
 
-The front half-row of each camera holds 23 of its 26 sites with the
-matcher's three EBR, so the fifth plane's two skid EBR fit there and fill it
-to 25. With the matcher's tables in block RAM the row held 25 and had no room
-for them.
+The front half-row of each camera holds 24 of its 26 sites with the
+matcher's three EBR and the hue table, so the fifth plane's two skid EBR fit
+there and fill it. With the matcher's tables in block RAM the row held 25 and
+had no room for them.
 
 The memory plan for the upgrade is therefore:
 
@@ -940,15 +947,14 @@ mode                                           camera     table read-back while 
                                                           lines flow is lost
 ============================================== ========== ====================== ===========
 
-The first row is required. The two matcher rows are built (commit 362a773)
-and free 8 EBR for 1,476 LUT-equivalents and 576 flip-flops in all, by
-synthesis of the matcher alone, which leaves the device at 198 of 208 EBR
-with the plane. The job table takes 46 LUT RAMs of 16 x 4 for its 32 marks of
-90 bits and a LUT a bit to choose between the two banks of 16 marks, and the
-result buffer takes 16 LUT RAMs. The matcher run record gives the syntheses
-and the timing. The
-divider queue cost is that of commit efd62ba, which also changed the prefetch
-ring, so it is an upper bound. A hue window built as a table lookup rather than
-as comparisons needs at least one EBR a camera, and then needs the divider
-queue row as well. The spot plane's runs share the labeler's budget of 256 runs
-and 512 labels a camera with the other four planes.
+The first row is required. The two matcher rows are built (commit 362a773) and
+free 8 EBR for 1,476 LUT-equivalents and 576 flip-flops in all, by synthesis
+of the matcher alone, which leaves the device at 202 of 208 EBR with the plane
+and its four hue tables. The job table takes 46 LUT RAMs of 16 x 4 for its 32
+marks of 90 bits and a LUT a bit to choose between the two banks of 16 marks,
+and the result buffer takes 16 LUT RAMs. The matcher run record gives the
+syntheses and the timing. The divider queue cost is that of commit efd62ba,
+which also changed the prefetch ring, so it is an upper bound. The hue window
+is a table lookup in one EBR a camera, and the divider queue row is not needed
+for it. The spot plane's runs share the labeler's budget of 256 runs and 512
+labels a camera with the other four planes.

@@ -64,14 +64,31 @@ Input is the ``camera_link`` pixel stream. Output:
 =================== ====== ===== ==================================================
 Port                Dir    Width Meaning
 =================== ====== ===== ==================================================
-ink_valid           out    1     two pixels of four planes
-ink_data            out    64    pixel 2m plane p in [8p+7:8p], pixel 2m+1 plane p
-                                 in [32+8p+7:32+8p]
+ink_valid           out    1     two pixels of five planes
+ink_data            out    80    pixel 2m + h plane p in [40h+8p+7:40h+8p]
 ink_first, ink_last out    1     as px_first and px_last
 ink_y, ink_gap,     out          line number and flags, held for the line
 ink_long_gap
+ink_change          out    1     plane change flag of the line, held like ink_y
 reg_*               in/out       block 2 register port, addresses 0x000 to 0x7FF
 =================== ====== ===== ==================================================
+
+A pixel pair leaves as ``ink_valid`` 11 cycles after its ``px_valid``. The
+spot classifier (``u_spot``, module ``spot_classifier``) takes the shaded
+values 5 cycles after ``px_valid``, and the first pair of a line takes the
+spot plane enable at that point, which is the moment of the switching rule
+of the specification. A register write takes effect at the clock edge that
+ends its request cycle. The spot value joins planes 0 to 3 in the same cycle.
+
+The hue table is one DP16KD of 16,384 x 1 (``u_spot.u_table``). Port A reads
+the entry of pixel 2m. Port B reads the entry of pixel 2m + 1 from the first
+pair of an in-effect line until its last pair has been addressed, and carries
+the fill writes at every other time. A fill writes entries 0 to 16,383 in
+consecutive cycles and clears the busy bit 16,396 cycles after the write or
+reset that starts it, or after the end of the in-effect line that it waits
+for (``tests/unit/pixel/run.sh`` at 2bc185b, every fill of the unit bench). The enable cannot be set while the fill is busy, and a window write is
+refused while the enable is set, so no fill write meets a pixel read on
+port B.
 
 segment
 -------
