@@ -203,7 +203,6 @@ module spot_classifier (
     size_sum        <= 10'(red_centre) + 10'(blue_centre);
     size_difference <= 10'(red_centre) - 10'(blue_centre);
 
-    sector[0]   <= '0;
     quotient[0] <= '0;
     if (!same_sign) begin
       remainder[0] <= 10'(blue_size);
