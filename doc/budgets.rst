@@ -569,6 +569,7 @@ Unit                              Each  All  Contents
 ================================= ===== ==== ===========================================
 line buffer                       2     8    1,024 x 32 bits
 shading tables                    6     24   dark and gain, 1,024 x 72 bits
+hue table                         1     4    spot plane, 16,384 x 1 bits
 run FIFO                          2     8    512 x 72 bits
 labeler                           11    44   merge table, moment records, run store, free list
 matcher                           3     12   job table, positions, result
@@ -875,7 +876,8 @@ segmentation        497        247   316   35       0     five planes built agai
 labeler             25         9     34    0        1     four planes against three
 matcher             0          0     0     0        0     five slots built (the fifth
                                                           slot is 5 LUT-eq.)
-hue window          about 160        90             0     estimate, not built
+hue window and fill 672        372   534   0        1     shading_sep, 2bc185b against
+                                                          978c566
 =================== ========== ===== ===== ======== ===== ================================
 
 LUT-equivalents count a CCU2C as two and a LUT RAM as four. Segmentation gives
@@ -886,10 +888,15 @@ behind it in the fabric where the EBR have their own. The 55 CCU2C of the
 difference are the plane's arithmetic, and the merge of five skid outputs
 needs two LUT levels where four needed one. The labeler shares its labels, merge table,
 moment records and divider among the planes, and a plane adds its prefetch
-ring, its line counts and 512 words of the line store. The hue window is not
-designed, and its figure assumes a window of three lower and three upper
-8-bit bounds on the separated values, 12 comparisons a pixel pair, with the
-bounds and two pipeline stages in flip-flops.
+ring, its line counts and 512 words of the line store. The hue window row is
+the difference of ``shading_sep`` synthesized alone at 2bc185b and at 978c566
+(``tests/unit/pixel/ooc.sh``, ``runs/ooc-pixel-spot.md``): 1,155 against 783
+LUT4, 533 against 383 CCU2C, 2,820 against 2,286 flip-flops and 9 against 8
+DP16KD, with 24 MULT18X18D in both. It holds the table index, maximum and
+minimum of both pixels of a pair, the hue table, the fill engine with its
+eight divider stages, each of which carries a remainder, a divisor and a
+sector, and the registers 0x020 to 0x024. That is more than twice the
+roughly 300 LUT-equivalents that the upgrade plan assumed for it.
 
 The segmentation row includes the three-bit plane index, the five-way plane
 choice and the 80-bit ink input. The labeler's difference holds the plane
