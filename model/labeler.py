@@ -8,6 +8,9 @@ FLAG_DROPPED = 1
 FLAG_GAP = 2
 FLAG_TRUNCATED = 4
 FLAG_CONTINUED = 8
+# plane change, object record bit 10, kept here above the four flags of [14:11]
+FLAG_CHANGE = 16
+SPOT_PLANE = 4
 
 
 def centroid(Mx, My, W, origin):
@@ -20,7 +23,7 @@ def pack_object(plane, cy, cx, W, N, xmin, xmax, first, height, flags) -> int:
     return ((plane & 7) << 157) | ((cy & 0xFFFFFF) << 133) | ((cx & 0x3FFFF) << 115) \
         | ((W & 0x3FFFFFFF) << 85) | ((N & 0x3FFFFF) << 63) | ((xmin & 0x3FF) << 53) \
         | ((xmax & 0x3FF) << 43) | ((first & 0xFFFF) << 27) | ((height & 0xFFF) << 15) \
-        | ((flags & 0xF) << 11)
+        | ((flags & 0xF) << 11) | (((flags >> 4) & 1) << 10)
 
 
 def pack_tick(y) -> int:
@@ -39,7 +42,8 @@ def unpack_object(record: int) -> dict:
         "first": (record >> 27) & 0xFFFF,
         "height": (record >> 15) & 0xFFF,
         "flags": (record >> 11) & 0xF,
-        "zero": record & 0x7FF,
+        "change": (record >> 10) & 1,
+        "zero": record & 0x3FF,
     }
 
 
@@ -126,7 +130,21 @@ class Labeler:
                                height, component.flags))
         self.objects_emitted += 1
 
-    def line(self, y: int, runs: list, gap=False, long_gap=False, dropped=False) -> list[int]:
+    def line_records(self, records: list[int]) -> list[int]:
+        """One line as its run FIFO records: start of line, runs, end of line."""
+        start, end = records[0], records[-1]
+        if start >> 70 != 1 or end >> 70 != 2 or any(record >> 70 for record in records[1:-1]):
+            raise ValueError("a line is a start-of-line record, runs and an end-of-line record")
+        if (start ^ end) & 0xFFFF:
+            raise ValueError("start and end of line name different lines")
+        runs = [((record >> 65) & 7, (record >> 55) & 0x3FF, (record >> 45) & 0x3FF,
+                 (record >> 27) & 0x3FFFF, record & 0x7FFFFFF) for record in records[1:-1]]
+        return self.line(start & 0xFFFF, runs, gap=bool(start >> 16 & 1),
+                         long_gap=bool(start >> 17 & 1), dropped=bool(end >> 16 & 1),
+                         change=bool(end >> 17 & 1))
+
+    def line(self, y: int, runs: list, gap=False, long_gap=False, dropped=False,
+             change=False) -> list[int]:
         y &= 0xFFFF
         previous = {} if long_gap else self.previous
         current = {}
@@ -177,6 +195,10 @@ class Labeler:
         if marks:
             for root in touched | above:
                 self.record[root].flags |= marks
+        if change:
+            for root in touched | above:
+                if self.record[root].plane == SPOT_PLANE:
+                    self.record[root].flags |= FLAG_CHANGE
 
         # completion, then the height limit
         out = []

@@ -150,7 +150,7 @@ class Matcher:
             slot[2] += 1
             if mark.candidates > 1:
                 slot[4] |= SLOT_SEVERAL
-            if mark.best["flags"]:
+            if mark.best["flags"] or mark.best["change"]:
                 slot[4] |= SLOT_FLAGGED
 
         def mean(total, count):

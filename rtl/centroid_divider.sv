@@ -9,7 +9,7 @@ module centroid_divider #(
   input  logic [2:0]     in_plane,
   input  logic [15:0]    in_first,
   input  logic [11:0]    in_height,
-  input  logic [3:0]     in_flags,
+  input  logic [4:0]     in_flags,
   input  logic [29:0]    in_weight,
   input  logic [39:0]    in_moment_x,
   input  logic [42:0]    in_moment_y,
@@ -32,7 +32,7 @@ module centroid_divider #(
     logic [2:0]  plane;
     logic [15:0] first;
     logic [11:0] height;
-    logic [3:0]  flags;
+    logic [4:0]  flags;
     logic [29:0] weight;
     logic [39:0] moment_x;
     logic [42:0] moment_y;
@@ -46,7 +46,7 @@ module centroid_divider #(
   typedef struct packed {
     logic        tick;
     logic [2:0]  plane;
-    logic [3:0]  flags;
+    logic [4:0]  flags;
     logic [29:0] weight;
     logic [39:0] moment_x;
     logic [42:0] moment_y;
@@ -252,7 +252,7 @@ module centroid_divider #(
   assign rounded_y  = quotient_y[21:1] + 21'(quotient_y[0]);
   assign centroid_y = {origin + 4'(rounded_y[20]), rounded_y[19:0]};
   assign obj_data   = {work.plane, centroid_y, centroid_x, work.weight, work.pixels, work.xmin,
-                     work.xmax, work.first, work.height, work.flags, 11'd0};
+                     work.xmax, work.first, work.height, work.flags, 10'd0};
 
   logic unused_bits;
   assign unused_bits = &{1'b0, work.moment_x, work.moment_y};

@@ -33,6 +33,8 @@ module labeler
   localparam logic [2:0] OP_SOL  = 3'd3;
   localparam logic [2:0] OP_EOL  = 3'd4;
 
+  localparam logic [2:0] SPOT = 3'd4;
+
   typedef struct packed {
     logic [29:0] weight;
     logic [39:0] moment_x;
@@ -103,20 +105,27 @@ module labeler
   logic [1:0]  intake_write;
   logic [1:0]  intake_read [2];
   logic [11:0] intake [4];
-  logic [23:0] intake_bounds [4];
+  logic [24:0] intake_bounds [4];
   logic [2:0]  intake_count;
   logic        read_pending;
   logic        intake_take;
   logic [9:0]  arriving_start;
   logic [9:0]  arriving_stop;
-  logic [23:0] arriving_bounds;
+  logic [24:0] arriving_bounds;
   logic [11:0] arriving_key;
+  logic        arriving_known;
+  logic [2:0]  arriving_plane;
 
   assign fifo_rd_en     = !fifo_empty && (abort || 32'(intake_count) + 32'(read_pending) < 4);
   assign arriving_start = fifo_rd_data[64:55];
   assign arriving_stop  = fifo_rd_data[54:45];
   assign arriving_key   = {fifo_rd_data[71:70], arriving_stop};
-  assign arriving_bounds = {32'(fifo_rd_data[67:65]) < PLANES, fifo_rd_data[66:65],
+  assign arriving_known = 32'(fifo_rd_data[67:65]) < PLANES;
+
+  // a run of plane 5 to 7 is dropped, and its index keeps only the low two
+  // bits so that the per-plane state it selects exists
+  assign arriving_plane  = {fifo_rd_data[67] && arriving_known, fifo_rd_data[66:65]};
+  assign arriving_bounds = {arriving_known, arriving_plane,
                             arriving_start == 10'd0 ? 10'd0 : arriving_start - 10'd1,
                             {1'b0, arriving_stop} + 11'd1};
 
@@ -181,7 +190,7 @@ module labeler
   logic [15:0]   join_y;
   logic [1:0]    join_line_flags;
   logic          store_write;
-  logic [1:0]    store_plane;
+  logic [2:0]    store_plane;
   logic [7:0]    store_index;
   logic [28:0]   store_data;
   logic          line_done;
@@ -196,20 +205,20 @@ module labeler
     .rec_stop     (intake[0][9:0]),
     .rec_start_less(intake_bounds[0][20:11]),
     .rec_stop_more(intake_bounds[0][10:0]),
-    .rec_plane_index(intake_bounds[0][22:21]),
-    .rec_plane_valid(intake_bounds[0][23]),
+    .rec_plane_index(intake_bounds[0][23:21]),
+    .rec_plane_valid(intake_bounds[0][24]),
     .rec_take     (intake_take),
     .ahead_valid  (intake_count >= 3'd2),
     .ahead_start_less(intake_bounds[1][20:11]),
     .ahead_stop_more(intake_bounds[1][10:0]),
     .ahead_stop   (intake[1][9:0]),
-    .ahead_plane_index(intake_bounds[1][22:21]),
+    .ahead_plane_index(intake_bounds[1][23:21]),
     .ahead_kind   (intake[1][11:10]),
-    .ahead_plane_valid(intake_bounds[1][23]),
+    .ahead_plane_valid(intake_bounds[1][24]),
     .far_valid    (intake_count >= 3'd3),
-    .far_plane_index(intake_bounds[2][22:21]),
+    .far_plane_index(intake_bounds[2][23:21]),
     .arriving_valid(read_pending),
-    .arriving_plane_index(arriving_bounds[22:21]),
+    .arriving_plane_index(arriving_bounds[23:21]),
     .op_valid     (join_valid),
     .op_ready     (join_ready),
     .op_kind      (join_op.kind),
@@ -399,6 +408,8 @@ module labeler
   logic        dropped_in_line;
   logic [15:0] drop_y;
   logic [12:0] drop_age;
+  logic [15:0] change_y;
+  logic [12:0] change_age;
   logic [15:0] gap_y;
   logic [12:0] gap_age;
   logic [8:0]  plane_count [PLANES];
@@ -1075,7 +1086,7 @@ module labeler
 
   // write back and the side effects of the operation
   logic        store_pending;
-  logic [1:0]  store_plane_q;
+  logic [2:0]  store_plane_q;
   logic [28:0] store_data_q;
   logic [7:0]  store_index_q;
   logic        touch_pending;
@@ -1159,11 +1170,11 @@ module labeler
       absorb_pending <= is_merge;
 
       store_pending <= executed_now && op4.last;
-      store_plane_q <= op4.plane[1:0];
+      store_plane_q <= op4.plane;
       store_data_q  <= {op4.start, op4.stop, result_label};
-      store_index_q <= plane_count[op4.plane[1:0]][7:0];
+      store_index_q <= plane_count[op4.plane][7:0];
       if (executed_now && op4.last)
-        plane_count[op4.plane[1:0]] <= plane_count[op4.plane[1:0]] + 1'b1;
+        plane_count[op4.plane] <= plane_count[op4.plane] + 1'b1;
 
       drop_now      <= valid4 && (op4.kind == OP_DROP || (op4.kind == OP_NEW && exhausted4));
       eol_now       <= valid4 && op4.kind == OP_EOL;
@@ -1238,19 +1249,23 @@ module labeler
 
   // line state taken from the start-of-line and end-of-line operations
   logic eol_dropped;
+  logic eol_change;
 
   always_ff @(posedge obj_clk) begin
     if (clear_line) begin
       line_y      <= '0;
       line_gap    <= 1'b0;
       eol_dropped <= 1'b0;
+      eol_change  <= 1'b0;
     end else if (front_go && op_valid) begin
       if (op0.kind == OP_SOL) begin
         line_y   <= op_y;
         line_gap <= |op_line_flags;
       end
-      if (op0.kind == OP_EOL)
+      if (op0.kind == OP_EOL) begin
         eol_dropped <= op_line_flags[0];
+        eol_change  <= op_line_flags[1];
+      end
     end
   end
 
@@ -1265,7 +1280,7 @@ module labeler
   logic        emit_tick;
   moment_t     emit_record;
   logic [11:0] emit_height;
-  logic [3:0]  emit_flags;
+  logic [4:0]  emit_flags;
   logic        queue_full;
   logic        out_stalled;
   logic        queue_write;
@@ -1341,6 +1356,8 @@ module labeler
       dropped_in_line <= 1'b0;
       previous_dropped <= 1'b0;
       drop_age        <= 13'h1000;
+      change_age      <= 13'h1000;
+      change_y        <= '0;
       gap_age         <= 13'h1000;
       drop_y          <= '0;
       gap_y           <= '0;
@@ -1374,6 +1391,12 @@ module labeler
             drop_age <= '0;
           end else if (!drop_age[12]) begin
             drop_age <= drop_age + 1'b1;
+          end
+          if (eol_change) begin
+            change_y   <= line_y;
+            change_age <= '0;
+          end else if (!change_age[12]) begin
+            change_age <= change_age + 1'b1;
           end
           if (line_gap) begin
             gap_y   <= line_y;
@@ -1696,9 +1719,11 @@ module labeler
       emit_tick     <= 1'b0;
       emit_is_small <= !min_high && completed_record.pixels < min_low;
       emit_height   <= 12'(completed_last - completed_record.first + 16'd1);
-      emit_flags    <= completed_record.flags | {1'b0, data_truncated, 2'b00}
-                       | {2'b00, marked(completed_at, completed_record.first, gap_y, gap_age),
-                          marked(completed_at, completed_record.first, drop_y, drop_age)};
+      emit_flags    <= {completed_record.flags | {1'b0, data_truncated, 2'b00}
+                        | {2'b00, marked(completed_at, completed_record.first, gap_y, gap_age),
+                           marked(completed_at, completed_record.first, drop_y, drop_age)},
+                        completed_record.plane == SPOT
+                        && marked(completed_at, completed_record.first, change_y, change_age)};
     end else if (load_tick) begin
       emit_valid        <= 1'b1;
       emit_tick         <= 1'b1;

@@ -11,7 +11,7 @@ module labeler_join
   input  logic [9:0]    rec_stop,
   input  logic [9:0]    rec_start_less,
   input  logic [10:0]   rec_stop_more,
-  input  logic [1:0]    rec_plane_index,
+  input  logic [2:0]    rec_plane_index,
   input  logic          rec_plane_valid,
   output logic          rec_take,
 
@@ -20,13 +20,13 @@ module labeler_join
   input  logic [9:0]    ahead_start_less,
   input  logic [10:0]   ahead_stop_more,
   input  logic [9:0]    ahead_stop,
-  input  logic [1:0]    ahead_plane_index,
+  input  logic [2:0]    ahead_plane_index,
   input  logic [1:0]    ahead_kind,
   input  logic          ahead_plane_valid,
   input  logic          far_valid,
-  input  logic [1:0]    far_plane_index,
+  input  logic [2:0]    far_plane_index,
   input  logic          arriving_valid,
-  input  logic [1:0]    arriving_plane_index,
+  input  logic [2:0]    arriving_plane_index,
 
   // operations to the union pipeline
   output logic          op_valid,
@@ -46,7 +46,7 @@ module labeler_join
 
   // runs of the current line, with their final root
   input  logic          store_write,
-  input  logic [1:0]    store_plane,
+  input  logic [2:0]    store_plane,
   input  logic [7:0]    store_index,
   input  logic [28:0]   store_data,
 
@@ -61,8 +61,8 @@ module labeler_join
   localparam logic [2:0] OP_SOL  = 3'd3;
   localparam logic [2:0] OP_EOL  = 3'd4;
 
-  // four places fill a ring of four slots per plane, which keeps the ring in
-  // one LUT RAM row; five would gain a step on every stall in a dense plane
+  // four places fill a ring of four slots per plane; five would gain a step on
+  // every stall in a dense plane
   localparam int CACHE = 4;
 
   // line store, two lines of PLANES x 256 runs. Each entry carries whether its
@@ -73,7 +73,7 @@ module labeler_join
   logic [8:0]  store_last [PLANES];
   logic        store_same;
   logic        parity;
-  logic [10:0] fetch_address;
+  logic [11:0] fetch_address;
   logic        fetch_issue;
   logic [29:0] fetch_data;
 
@@ -89,13 +89,13 @@ module labeler_join
   // prefetch of the previous line, a ring of four slots per plane in LUT RAM.
   // Each of the five entries that the tests read has its own copy, read at a
   // registered address.
-  logic [29:0] ring_head0 [16];
-  logic [29:0] ring_next0 [16];
-  logic [29:0] ring_third0 [16];
-  logic [29:0] ring_head1 [16];
-  logic [29:0] ring_next1 [16];
+  logic [29:0] ring_head0 [4 * PLANES];
+  logic [29:0] ring_next0 [4 * PLANES];
+  logic [29:0] ring_third0 [4 * PLANES];
+  logic [29:0] ring_head1 [4 * PLANES];
+  logic [29:0] ring_next1 [4 * PLANES];
   logic [1:0]  ring_start [PLANES];
-  logic [3:0]  ring_write_address;
+  logic [4:0]  ring_write_address;
   logic [2:0]  cache_count [PLANES];
   logic [1:0]  inflight [PLANES];
   logic [8:0]  fetch_pointer [PLANES];
@@ -107,8 +107,8 @@ module labeler_join
   logic        has_two [PLANES];
   logic        has_three [PLANES];
   logic        fetch_returning;
-  logic [1:0]  fetch_plane_q;
-  logic [1:0]  fetch_plane;
+  logic [2:0]  fetch_plane_q;
+  logic [2:0]  fetch_plane;
 
   logic        pop;
   logic        done;
@@ -116,7 +116,7 @@ module labeler_join
   logic        emit_step;
   logic        done_step;
   logic        pop_step;
-  logic [1:0]  run_plane_index;
+  logic [2:0]  run_plane_index;
   logic        waiting_line;
   logic        synced;
 
@@ -141,7 +141,7 @@ module labeler_join
       for (int p = PLANES - 1; p >= 0; p--)
         if (wants[p]) begin
           fetch_issue = 1'b1;
-          fetch_plane = 2'(p);
+          fetch_plane = 3'(p);
         end
     end
     fetch_address = {fetch_plane, !parity, fetch_pointer[fetch_plane][7:0]};
@@ -214,12 +214,12 @@ module labeler_join
     return t;
   endfunction
 
-  logic [1:0]  ahead_plane;
+  logic [2:0]  ahead_plane;
   logic        same_plane;
   logic [29:0] own [3];
   logic [29:0] other [2];
-  logic [3:0]  own_address [3];
-  logic [3:0]  other_address [2];
+  logic [4:0]  own_address [3];
+  logic [4:0]  other_address [2];
   logic        own_ok;
   logic        other_ok;
   logic [2:0]  own_count;
@@ -272,17 +272,17 @@ module labeler_join
   // this one and keeps its addresses, and a pop of a plane moves every address
   // of that plane by one slot. A record that arrives from the fifo takes its
   // addresses from its plane index on the way in.
-  function automatic logic [3:0] slot_after(input logic [3:0] address, input logic step);
-    return {address[3:2], address[1:0] + 2'(step)};
+  function automatic logic [4:0] slot_after(input logic [4:0] address, input logic step);
+    return {address[4:2], address[1:0] + 2'(step)};
   endfunction
 
-  function automatic logic [3:0] slot_of(input logic [1:0] at_plane, input logic [1:0] base_slot,
+  function automatic logic [4:0] slot_of(input logic [2:0] at_plane, input logic [1:0] base_slot,
                                        input logic [1:0] offset, input logic step);
     return {at_plane, base_slot + offset + 2'(step)};
   endfunction
 
-  logic [1:0] far_plane;
-  logic [1:0] arriving_plane;
+  logic [2:0] far_plane;
+  logic [2:0] arriving_plane;
   logic       other_popped;
   logic       far_popped;
   logic       arriving_popped;
@@ -302,7 +302,7 @@ module labeler_join
       if (ahead_valid) begin
         own_address[0] <= slot_after(other_address[0], other_popped);
         own_address[1] <= slot_after(other_address[1], other_popped);
-        own_address[2] <= {other_address[1][3:2],
+        own_address[2] <= {other_address[1][4:2],
                            other_address[1][1:0] + (other_popped ? 2'd2 : 2'd1)};
       end else begin
         for (int i = 0; i < 3; i++)
@@ -421,11 +421,11 @@ module labeler_join
   // already in the component, so when it reaches exactly one more entry only
   // that join is issued and the union side adds its moments later
   logic        chain;
-  logic [1:0]  chain_plane;
+  logic [2:0]  chain_plane;
   logic        chain_here;
   logic        chain_after;
-  logic [1:0]  chain_plane_after;
-  logic [1:0]  plane_after;
+  logic [2:0]  chain_plane_after;
+  logic [2:0]  plane_after;
   logic        defer;
   logic        chain_next;
 
@@ -601,13 +601,13 @@ module labeler_join
         logic       push_here;
         logic       pop_here;
         logic [2:0] count;
-        push_here = fetch_returning && fetch_plane_q == 2'(p);
-        pop_here  = pop && run_plane_index == 2'(p);
+        push_here = fetch_returning && fetch_plane_q == 3'(p);
+        pop_here  = pop && run_plane_index == 3'(p);
         count     = cache_count[p] - 3'(pop_here) + 3'(push_here);
         if (pop_here)
           ring_start[p] <= ring_start[p] + 1'b1;
         cache_count[p] <= count;
-        if (fetch_issue && fetch_plane == 2'(p)) begin
+        if (fetch_issue && fetch_plane == 3'(p)) begin
           fetch_pointer[p] <= fetch_after;
           fetch_left[p]    <= fetch_two[p];
           fetch_two[p]     <= fetch_two[p] && fetch_pointer[p] != two_left_at[p];

@@ -2,7 +2,7 @@ package rmc_pkg;
 
   localparam int PIXELS      = 1024;
   localparam int LINE_WORDS  = 768;
-  localparam int PLANES      = 4;
+  localparam int PLANES      = 5;
   localparam int LABELS      = 512;
   localparam int MARKS       = 32;
 
