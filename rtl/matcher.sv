@@ -708,7 +708,7 @@ module matcher
           record_cy      <= obj_data[156:133];
           record_cx      <= obj_data[132:115];
           record_type    <= obj_data[26:15] > line_height;
-          record_flagged <= obj_data[14:11] != 4'h0;
+          record_flagged <= obj_data[14:10] != 5'h00;
           record_time    <= now;
           state          <= S_DISPATCH;
         end
@@ -1019,7 +1019,7 @@ module matcher
   end
 
   logic unused_bits;
-  assign unused_bits = ^{obj_data[114:27], obj_data[10:0], p1_a[35:34], p4_c[33], p4_b[20:0],
+  assign unused_bits = ^{obj_data[114:27], obj_data[9:0], p1_a[35:34], p4_c[33], p4_b[20:0],
                          data_a[35:32], data_b[35:24], data_c[35:12], trial_y[6], trial_x[6]};
 
 endmodule

@@ -20,9 +20,9 @@ TRACKING, ACQUIRED, FLAGGED, REFERENCE_MISSING = 0x01, 0x02, 0x08, 0x10
 MISSING, SEVERAL, FLAGGED_OBJECT = 0x01, 0x02, 0x04
 
 
-def object_record(plane, cy, cx, height, flags=0):
+def object_record(plane, cy, cx, height, flags=0, change=0):
     return ((plane & 7) << 157) | ((cy & 0xFFFFFF) << 133) | ((cx & 0x3FFFF) << 115) \
-        | ((height & 0xFFF) << 15) | ((flags & 0xF) << 11)
+        | ((height & 0xFFF) << 15) | ((flags & 0xF) << 11) | ((change & 1) << 10)
 
 
 def tick_record(y):
@@ -111,7 +111,7 @@ class Case:
                 if obj.get("idle_before"):
                     self.idle(obj["idle_before"])
                 self.record(object_record(obj["plane"], obj["cy"], obj["cx"], obj["height"],
-                                          obj["flags"]))
+                                          obj["flags"], obj.get("change", 0)))
             self.record(tick_record(y))
             if slow_after is not None and y >= slow_after and \
                     (slow_until is None or y < slow_until):
@@ -565,6 +565,62 @@ def case_timer_edge(rng):
     return case
 
 
+def spot_job():
+    job = [dict(plane=4, type=0, dy=0, dx=0, gy=10, gx=40, e=3)]
+    for k, (plane, kind) in enumerate([(0, 0), (4, 1), (1, 0), (4, 0), (2, 1), (3, 0), (4, 1)]):
+        job.append(dict(plane=plane, type=kind, dy=30 * (k + 1), dx=(k % 3) * 90, gy=12, gx=40,
+                        e=3 if kind == 0 else 13))
+    return job
+
+
+def plane_means(job, errors):
+    """Per-plane mean errors about the lead, by the rounding of the specification."""
+    sums = {}
+    for entry, (error_y, error_x) in zip(job, errors):
+        slot = sums.setdefault(entry["plane"], [0, 0, 0])
+        slot[0] += error_y - errors[0][0]
+        slot[1] += error_x - errors[0][1]
+        slot[2] += 1
+    return {plane: ((2 * y + n) // (2 * n), (2 * x + n) // (2 * n))
+            for plane, (y, x, n) in sums.items()}
+
+
+def case_spot_reference(rng):
+    """Spot marks as lead and reference, and a spot object with the plane change flag."""
+    job = spot_job()
+    case = Case("spot_reference", job, 400, reference_plane=4)
+    errors = [random_errors(rng, len(job)) for _ in range(3)]
+    objects = []
+    for n in range(3):
+        repeat = case.repeat_objects(100 + 400 * n, 300, errors[n])
+        if n == 1:
+            next(o for o in repeat if o["mark"] == 4)["change"] = 1
+        objects += repeat
+    case.strip(objects, 90, 1300)
+
+    def check(run, expected, closing, accepts, model):
+        results = [unpack_result(p[2]) for p in run["payloads"]]
+        yield ("three results, acquired on a spot lead",
+               [r["status"] & (TRACKING | ACQUIRED) for r in results]
+               == [TRACKING | ACQUIRED, TRACKING, TRACKING], "")
+        yield ("slot 4 holds the four spot marks",
+               all(r["slots"][4]["expected"] == 4 and r["slots"][4]["matched"] == 4
+                   for r in results), "")
+        flagged = [(bool(r["status"] & FLAGGED), r["slots"][4]["flags"] & FLAGGED_OBJECT != 0)
+                   for r in results]
+        yield ("bit 10 flags the spot slot and the repeat", flagged ==
+               [(False, False), (True, True), (False, False)], f"{flagged}")
+        truth = []
+        for n, result in enumerate(results):
+            means = plane_means(job, errors[n])
+            truth.append(all((result["slots"][p]["ey"], result["slots"][p]["ex"])
+                             == (means[p][0] - means[4][0], means[p][1] - means[4][1])
+                             for p in range(5)))
+        yield ("errors against the spot plane equal the placed offsets", all(truth), f"{truth}")
+    case.checks.append(check)
+    return case
+
+
 def random_case(seed):
     def make(rng):
         count = rng.randint(4, 16)
@@ -597,6 +653,8 @@ def random_case(seed):
                 obj["below"] = min(obj["below"], job[obj["mark"]]["e"])
                 if rng.random() < 0.1:
                     obj["flags"] = rng.randint(1, 15)
+                if obj["plane"] == 4 and rng.random() < 0.1:
+                    obj["change"] = 1
             extra = []
             for obj in repeat_objects:
                 if rng.random() < 0.15:
@@ -616,6 +674,7 @@ def random_case(seed):
 CASES = [case_acquire_track, case_spurious_nearest, case_missing_middle, case_missing_last,
          case_tall_last, case_loss_of_track, case_slow_timer, case_registers_backpressure,
          case_full_table, case_reference_missing, case_job_change, case_tie, case_timer_edge,
+         case_spot_reference,
          random_case(1), random_case(2), random_case(3), random_case(4)]
 
 
