@@ -9,7 +9,7 @@ COUNTERS = ("objects_emitted", "objects_small", "runs_dropped", "truncations")
 
 
 class Strip:
-    """Ink values of four planes over a range of lines, thresholds at zero."""
+    """Ink values of five planes over a range of lines, thresholds at zero."""
 
     def __init__(self):
         self.lines = {}
@@ -17,7 +17,7 @@ class Strip:
     def put(self, y, x, plane=0, value=200):
         if not 0 <= x < 1024:
             return
-        line = self.lines.setdefault(y, np.zeros((1024, 4), dtype=np.int64))
+        line = self.lines.setdefault(y, np.zeros((1024, 5), dtype=np.int64))
         line[x, plane] = value
 
     def span(self, y, start, stop, plane=0, value=200):
@@ -27,7 +27,7 @@ class Strip:
     def runs(self, y):
         if y not in self.lines:
             return []
-        return find_runs(self.lines[y], [0, 0, 0, 0])
+        return find_runs(self.lines[y], [0] * 5)
 
 
 def interleave(runs, rng):
@@ -57,10 +57,12 @@ class Case:
         self.rng = random.Random(seed)
         self.items = []
 
-    def line(self, y, runs, gap=False, long_gap=False, dropped=False, shuffle=True):
+    def line(self, y, runs, gap=False, long_gap=False, dropped=False, change=False, shuffle=True):
         if shuffle:
             runs = interleave(runs, self.rng)
-        self.items.append(("line", y & 0xFFFF, runs, gap, long_gap, dropped))
+        records = [pack_sol(y, gap, long_gap)] + [pack_run(*run) for run in runs]
+        records.append(pack_eol(y, dropped) | int(change) << 17)
+        self.items.append(("line", records))
 
     def strip(self, strip, first, last, **flags):
         for y in range(first, last + 1):
@@ -76,10 +78,7 @@ class Case:
         out = []
         for item in self.items:
             if item[0] == "line":
-                _, y, runs, gap, long_gap, dropped = item
-                records = [pack_sol(y, gap, long_gap)] + [pack_run(*run) for run in runs]
-                records.append(pack_eol(y, dropped))
-                out.extend(f"{record:018x}" for record in records)
+                out.extend(f"{record:018x}" for record in item[1])
             else:
                 out.append(f"{item[0]} {item[1]}")
         return "\n".join(out) + "\n"
@@ -90,8 +89,7 @@ class Case:
         counters = dict.fromkeys(COUNTERS, 0)
         for item in self.items:
             if item[0] == "line":
-                _, y, runs, gap, long_gap, dropped = item
-                out.extend(labeler.line(y, runs, gap, long_gap, dropped))
+                out.extend(labeler.line_records(item[1]))
             elif item[0] == "abort":
                 for key in COUNTERS:
                     counters[key] += getattr(labeler, key)
@@ -553,6 +551,149 @@ def random_dense(seed, ready=100):
     return case
 
 
+def spot_planes():
+    """Five planes overlapping on every line, with a U and an inverted U in plane 4."""
+    case = Case("spot_planes", seed=9)
+    strip = Strip()
+    for plane in range(5):
+        for y in range(50 + 3 * plane, 70 + 3 * plane):
+            strip.span(y, 100 + 5 * plane, 130 + 5 * plane, plane=plane, value=40 + 40 * plane)
+            strip.span(y, 140, 150, plane=plane, value=30 + plane)
+        for y in range(60, 64):
+            strip.span(y, 131 + 5 * plane, 139, plane=plane, value=10)
+    for y in range(40, 60):
+        strip.span(y, 600, 604, plane=4, value=70)
+        strip.span(y, 620, 624, plane=4, value=90)
+    strip.span(60, 600, 624, plane=4, value=50)
+    strip.span(70, 800, 840, plane=4, value=120)
+    for y in range(71, 90):
+        strip.span(y, 800, 806, plane=4, value=120)
+        strip.span(y, 834, 840, plane=4, value=120)
+    case.strip(strip, 35, 95)
+    return case
+
+
+def rate_five_planes():
+    """256 runs a line spread over the five planes, at the line budget."""
+    case = Case("rate_five_planes", line_budget=480, min_pixels=1000, period=0)
+    strip = Strip()
+    for y in range(100, 164):
+        shift = (y // 8) % 2
+        for k in range(256):
+            strip.span(y, 4 * k + shift, 4 * k + 1 + shift - (k == 255), plane=k % 5, value=50)
+    case.strip(strip, 99, 166)
+    return case
+
+
+def rate_spot_plane():
+    """256 runs of plane 4 alone on every line, so that its store region fills."""
+    case = Case("rate_spot_plane", line_budget=480, min_pixels=1000, period=0)
+    strip = Strip()
+    for y in range(100, 164):
+        offset = 2 * (y % 2)
+        for k in range(256):
+            strip.span(y, 4 * k + offset, min(4 * k + 1 + offset, 1023), plane=4, value=50)
+    case.strip(strip, 99, 166)
+    return case
+
+
+def plane_change():
+    """Lines flagged as plane changes. Spot marks are cut from above by an
+    enable-like line and from below by a disable-like one, a flagged and an
+    unflagged arm merge, and process-plane marks across the lines stay unflagged."""
+    case = Case("plane_change", min_pixels=1, seed=4)
+    strip = Strip()
+    enable, disable, again = 120, 170, 200
+
+    # enable-like line: plane 4 is empty above it
+    for y in range(enable, enable + 16):
+        strip.span(y, 100, 110, plane=4, value=80)
+    for y in range(enable + 1, enable + 10):
+        strip.span(y, 140, 146, plane=4, value=80)
+    for y in range(enable + 3, enable + 12):
+        strip.span(y, 180, 186, plane=4, value=80)
+    for y in range(enable - 10, enable + 10):
+        strip.span(y, 300, 310, plane=1, value=80)
+        strip.span(y, 330, 336, plane=3, value=80)
+
+    # a flagged arm and an unflagged arm that merge below, and two unflagged ones
+    for y in range(enable - 6, enable + 8):
+        strip.span(y, 400, 405, plane=4, value=60)
+    for y in range(enable + 2, enable + 8):
+        strip.span(y, 420, 425, plane=4, value=90)
+    strip.span(enable + 8, 400, 425, plane=4, value=70)
+    for y in range(enable + 2, enable + 8):
+        strip.span(y, 500, 505, plane=4, value=60)
+        strip.span(y, 520, 525, plane=4, value=90)
+    strip.span(enable + 8, 500, 525, plane=4, value=70)
+
+    # disable-like line: plane 4 ends above it, one mark one line earlier
+    for y in range(disable - 12, disable):
+        strip.span(y, 600, 612, plane=4, value=100)
+    for y in range(disable - 9, disable - 1):
+        strip.span(y, 640, 650, plane=4, value=100)
+    for y in range(disable - 5, disable + 6):
+        strip.span(y, 700, 710, plane=0, value=100)
+        strip.span(y, 720, 730, plane=2, value=100)
+
+    # a change line that spot runs cross, flagged as dropped too
+    for y in range(again - 4, again + 5):
+        strip.span(y, 800, 809, plane=4, value=40)
+    for y in range(again + 1, again + 5):
+        strip.span(y, 850, 859, plane=4, value=40)
+    for y in range(enable - 12, again + 10):
+        case.line(y, strip.runs(y), change=y in (enable, disable, again), dropped=y == again)
+
+    # around the wrap of the line number, with a spot mark across both changes
+    wrap = Strip()
+    for y in range(65530, 65536 + 8):
+        wrap.span(y & 0xFFFF, 200, 230, plane=4, value=150)
+    for y in range(65536 + 3, 65536 + 8):
+        wrap.span(y & 0xFFFF, 260, 270, plane=4, value=150)
+    for y in range(65526, 65536 + 12):
+        case.line(y, wrap.runs(y & 0xFFFF), change=y & 0xFFFF in (65533, 2))
+    return case
+
+
+def random_spot(seed, ready=100):
+    """Random blobs in the five planes with plane change, dropped and gap lines."""
+    case = Case(f"spot_random_{seed}_ready{ready}", min_pixels=3, ready=ready, seed=seed)
+    rng = random.Random(seed)
+    strip = Strip()
+    for _ in range(50):
+        plane = rng.choice([0, 1, 2, 3, 4, 4])
+        x0 = rng.randrange(0, 1000)
+        y0 = rng.randrange(100, 300)
+        for y in range(y0, y0 + rng.randrange(1, 25)):
+            for x in range(x0, x0 + rng.randrange(1, 30)):
+                if rng.random() < 0.7:
+                    strip.put(y, x, plane, rng.randrange(1, 256))
+    for y in range(95, 335):
+        case.line(y, strip.runs(y), gap=rng.random() < 0.02, dropped=rng.random() < 0.02,
+                  change=rng.random() < 0.04)
+    return case
+
+
+def random_dense_five(seed, ready=100):
+    """Short runs in all five planes on every line, 255 a line at most."""
+    case = Case(f"dense5_{seed}_ready{ready}", min_pixels=60, ready=ready, seed=seed,
+                line_budget=480, period=0)
+    rng = random.Random(seed)
+    strip = Strip()
+    for y in range(200, 240):
+        for plane in range(5):
+            x = rng.randrange(0, 6)
+            count = 0
+            while x < 1016 and count < 51:
+                length = rng.randrange(1, 7)
+                strip.span(y, x, x + length - 1, plane=plane, value=rng.randrange(1, 256))
+                x += length + rng.randrange(1, 12)
+                count += 1
+    for y in range(198, 243):
+        case.line(y, strip.runs(y), change=y in (210, 225))
+    return case
+
+
 def all_cases():
     return [
         single_pixels(), u_and_w_shapes(), spiral(), deep_find(), planes_overlap(), origin_step(),
@@ -562,4 +703,6 @@ def all_cases():
         random_blobs(11), random_blobs(12), random_blobs(13, ready=35),
         random_dense(41), random_dense(42, ready=50), deep_find_places(), walk_places(),
         same_label_pairs(),
+        spot_planes(), rate_five_planes(), rate_spot_plane(), plane_change(), random_spot(21),
+        random_spot(22, ready=40), random_dense_five(43), random_dense_five(44, ready=50),
     ]
