@@ -2,7 +2,7 @@ import struct
 
 import numpy as np
 
-from . import capture, flash, mdio
+from . import capture, flash, mdio, switching
 from .crc import crc32
 
 ETHERTYPE_IPV4 = 0x0800
@@ -206,7 +206,7 @@ class RegisterFile:
             for entry in range(9):
                 define(register_address(2, camera, entry), 4096 if entry in (0, 4, 8) else 0)
             define(register_address(2, camera, 0x010), 0)
-            for plane in range(4):
+            for plane in range(5):
                 define(register_address(2, camera, 0x800 + plane), 0x80)
             define(register_address(2, camera, 0x810), 0, "RO")
             define(register_address(2, camera, 0x811), 0, "RO")
@@ -227,6 +227,7 @@ class RegisterFile:
                 define(register_address(5, 0, base + address), 0, "RO")
             define(register_address(5, 0, base + 4), 1)
 
+        self.spot = [switching.SpotPlane() for camera in range(4)]
         self.dark = np.zeros((4, 1024), dtype=np.int64)
         self.gain = np.full((4, 1024, 3), 4096, dtype=np.int64)
 
@@ -236,6 +237,12 @@ class RegisterFile:
         self.mdio = mdio.Mdio()
         self.now = -1e-3
         self.frame_index = 0
+
+        # while lines flow: the timing error carried from earlier datagrams, and the
+        # place of the operation in its request
+        self.lines_flow = False
+        self.time_error = (0.0, 0.0)
+        self.operation_index = 0
         self.unchecked = []
 
         # only Device.answers carries out a sys_clk reset write
@@ -259,6 +266,16 @@ class RegisterFile:
         unit = address & 0xFFF
         if block == 2 and camera < 4 and 0x011 <= unit <= 0x014:
             return self._shading(camera, unit, write, data)
+        if block == 2 and camera < 4 and unit in switching.UNITS:
+            interval = switching.operation_window(self.now, self.time_error,
+                                                  self.operation_index) \
+                if self.lines_flow else None
+            return self.spot[camera].access(unit, write, data, interval)
+        if self.lines_flow and write and block == 2 and camera < 4 \
+                and (unit < 9 or 0x800 <= unit <= 0x804) \
+                and data & self._mask(block, unit) != self.values[address]:
+            raise ValueError(f"block 2 unit {unit:#05x} of camera {camera} changed while lines "
+                             f"flow, which the model does not follow")
         if block == 6 and camera < 4:
             self.capture.operation(camera, self.now, f"block 6 access {unit:#05x}")
             return self.capture.access(camera, unit, write, data)
@@ -345,7 +362,8 @@ class RegisterBus:
             return bus_header(TYPE_RESPONSE, session, STATUS_STALE, 0, sequence)
 
         body = b""
-        for address_word, data in message["operations"]:
+        for index, (address_word, data) in enumerate(message["operations"]):
+            self.registers.operation_index = index
             if self.registers.sys_reset and self.registers.follow_sys_reset:
                 raise ValueError("an operation follows the sys_clk reset write in its request")
             write = bool(address_word & WRITE)

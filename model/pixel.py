@@ -1,5 +1,7 @@
 import numpy as np
 
+from . import spot
+
 IDENTITY = [[4096, 0, 0], [0, 4096, 0], [0, 0, 4096]]
 
 
@@ -23,3 +25,13 @@ def separate(shaded, matrix) -> np.ndarray:
     planes[..., :3] = density - black[..., None]
     planes[..., 3] = black
     return planes.astype(np.uint8)
+
+
+def ink_planes(shaded, matrix, table=None) -> np.ndarray:
+    """The five planes of the ink bus, plane 4 zero unless a hue table is in effect."""
+    process = separate(shaded, matrix)
+    planes = np.zeros(process.shape[:-1] + (5,), dtype=np.uint8)
+    planes[..., :4] = process
+    if table is not None:
+        planes[..., 4] = spot.spot_value(shaded, table)
+    return planes

@@ -6,7 +6,7 @@ from pathlib import Path
 
 import numpy as np
 
-from . import capture, eth, flash, link, mdio, relock, strip
+from . import capture, eth, flash, link, mdio, relock, strip, switching
 from .chain import CameraChain
 from .matcher import STATUS_LOST, Matcher, empty_result, signed
 
@@ -38,6 +38,19 @@ def per_camera(settings, key, default):
     return [value] * CAMERAS
 
 
+def spot_settings(case):
+    """The spot plane of each camera, or None where the case sets none. The setting of
+    one camera is itself an object, so a keyed form is told by its keys."""
+    value = case.get("spot")
+    if isinstance(value, dict) and value and set(value) <= {"0", "1", "2", "3", "all"}:
+        return per_camera(case, "spot", None)
+    return [value] * CAMERAS
+
+
+def number(value):
+    return int(value, 0) if isinstance(value, str) else int(value)
+
+
 # case checking
 
 class CaseError(ValueError):
@@ -47,9 +60,11 @@ class CaseError(ValueError):
 CASE_KEYS = {"seed", "lines", "line_rate", "encoder_divider", "thresholds", "matrix",
              "min_pixels", "shading_cameras", "gate_y", "gate_x", "matcher", "strip", "link",
              "faults", "network", "bus_checks", "bus_during", "runs_may_drop", "drain_us",
-             "capture", "build_id"}
+             "capture", "build_id", "spot"}
 STRIP_KEYS = {"repeat_length", "first_line", "layout", "offsets", "side_shift", "noise", "blur",
-              "show_through", "missing", "spurious", "dark_level", "falloff"}
+              "show_through", "missing", "spurious", "dark_level", "falloff", "spot_ink"}
+SPOT_KEYS = {"hue_start", "hue_end", "chroma_floor", "threshold", "enable_trigger"}
+SPOT_RANGES = {"hue_start": 1535, "hue_end": 1535, "chroma_floor": 255, "threshold": 255}
 MARK_KEYS = {"ink", "type", "y", "x", "width", "height", "shape", "gy", "gx"}
 LINK_KEYS = {"line_start", "ppm", "skew_ps"}
 MATCHER_KEYS = {"reference_plane", "line_height", "acq_min", "track_min"}
@@ -124,10 +139,21 @@ def check_case(case):
         if key not in case:
             raise CaseError(f"case: {key} is required")
     unknown("strip", case["strip"], STRIP_KEYS)
+    try:
+        strip.ink_transmission(case["strip"])
+    except ValueError as error:
+        raise CaseError(f"strip: {error}") from error
     for index, mark in enumerate(case["strip"].get("layout", [])):
         unknown(f"layout mark {index}", mark, MARK_KEYS)
+        if mark.get("ink") not in strip.PLANE:
+            raise CaseError(f"layout mark {index}: unknown ink {mark.get('ink')}")
+        if mark["ink"] == "spot" and "spot_ink" not in case["strip"]:
+            raise CaseError(f"layout mark {index}: a spot mark needs the strip's spot_ink")
     unknown("link", case.get("link", {}), LINK_KEYS)
     unknown("matcher", case.get("matcher", {}), MATCHER_KEYS)
+    if not 0 <= int(case.get("matcher", {}).get("reference_plane", 3)) <= 4:
+        raise CaseError("matcher: the reference plane is 0 to 4")
+    check_spot(case)
     unknown("network", case.get("network", {}), NETWORK_KEYS)
     unknown("bus_checks", case.get("bus_checks", []), BUS_CHECKS)
     for index, fault in enumerate(case.get("faults", [])):
@@ -173,6 +199,54 @@ def check_case(case):
             raise CaseError(f"bus_during {index}: trigger outside the case")
 
 
+def check_spot(case):
+    lines = int(case["lines"])
+    thresholds = per_camera(case, "thresholds", [0x80] * 4)
+    for camera, settings in enumerate(spot_settings(case)):
+        if len(thresholds[camera]) not in (4, 5):
+            raise CaseError(f"thresholds of camera {camera}: four or five planes")
+        if settings is None:
+            continue
+        where = f"spot of camera {camera}"
+        if not isinstance(settings, dict):
+            raise CaseError(f"{where}: an object of {', '.join(sorted(SPOT_KEYS))}")
+        extra = set(settings) - SPOT_KEYS
+        if extra:
+            raise CaseError(f"{where}: unknown {', '.join(sorted(extra))}")
+        for key, highest in SPOT_RANGES.items():
+            if key not in settings:
+                raise CaseError(f"{where}: {key} required")
+            if not 0 <= number(settings[key]) <= highest:
+                raise CaseError(f"{where}: {key} is 0 to {highest}")
+        if len(thresholds[camera]) == 5:
+            raise CaseError(f"{where}: the plane 4 threshold is given twice, in thresholds "
+                            f"and in spot")
+        if "enable_trigger" in settings and not 0 <= int(settings["enable_trigger"]) < lines:
+            raise CaseError(f"{where}: enable_trigger outside the case")
+
+
+def with_enables(case):
+    """The case with the enable of every spot_trigger as a register write while lines
+    flow, ahead of the other checks of its trigger."""
+    cameras = {}
+    for camera, settings in enumerate(spot_settings(case)):
+        if settings is not None and "enable_trigger" in settings:
+            cameras.setdefault(int(settings["enable_trigger"]), []).append(camera)
+    if not cameras:
+        return case
+    enables = [{"trigger": trigger, "check": "registers",
+                "operations": [[2, camera, switching.ENABLE, 1] for camera in chosen]}
+               for trigger, chosen in sorted(cameras.items())]
+    return dict(case, bus_during=enables + list(case.get("bus_during", [])))
+
+
+def spot_during(case):
+    """Whether a register check of the case accesses a spot register while lines flow."""
+    return any(int(block) == 2 and number(unit) in switching.UNITS
+               for entry in case.get("bus_during", []) if entry["check"] == "registers"
+               for block, _, unit, _ in entry["operations"])
+
+
 # register setup
 
 def setup_operations(case, job):
@@ -184,6 +258,14 @@ def setup_operations(case, job):
             operations.append((address(2, camera, entry), True, int(value) & 0xFFFF))
         for plane, value in enumerate(per_camera(case, "thresholds", [0x80] * 4)[camera]):
             operations.append((address(2, camera, 0x800 + plane), True, int(value)))
+        spot = spot_settings(case)[camera]
+        if spot is not None:
+            operations += [
+                (address(2, camera, 0x804), True, number(spot["threshold"])),
+                (address(2, camera, switching.HUE_START), True, number(spot["hue_start"])),
+                (address(2, camera, switching.HUE_END), True, number(spot["hue_end"])),
+                (address(2, camera, switching.FLOOR), True, number(spot["chroma_floor"])),
+            ]
         if camera in case.get("shading_cameras", []):
             dark, gain = strip.shading_tables(case["strip"].get("dark_level", 0),
                                               case["strip"].get("falloff", 0.0))
@@ -338,7 +420,7 @@ def camera_chain(registers, camera):
     address = eth.register_address
     matrix = [[signed(values[address(2, camera, 3 * r + c)], 16) for c in range(3)]
               for r in range(3)]
-    thresholds = [values[address(2, camera, 0x800 + p)] for p in range(4)]
+    thresholds = [values[address(2, camera, 0x800 + p)] for p in range(5)]
     dark = np.stack([(registers.dark[camera] >> shift) & 0xFF for shift in (0, 8, 16)], axis=1)
     return CameraChain(dark, registers.gain[camera], matrix, thresholds,
                        values[address(3, camera, 0x000)])
@@ -423,6 +505,36 @@ def camera_lines(case, camera, raw):
             if fault["kind"] == "unplug" and "line_start" in fault:
                 number = int(fault["line_start"]) & 0xFFFF
     return lines
+
+
+def passed_lines(link_lines, loss, relocks):
+    """("loss", trigger) where a camera is lost, and ("line", trigger, y, gap, long_gap, rgb)
+    for every line that its link passes on."""
+    sequencer = LineSequencer()
+    aligned = False
+    lost = False
+    for trigger, words in enumerate(link_lines):
+        if loss is not None and trigger == loss["last"] + 1:
+            lost = True
+            yield ("loss", trigger)
+        if lost and relocks and trigger == loss["deskew"]:
+            lost = False
+            aligned = False
+            sequencer = LineSequencer()
+        if words is None or lost:
+            continue
+
+        # the receiver measures the lane word skew on the first line and drops it
+        if not aligned:
+            aligned = True
+            continue
+
+        decoded = link.decode_line(words)
+        if not decoded["crc_ok"]:
+            continue
+        passed = sequencer.committed(decoded["line_number"], trigger + 1)
+        if passed is not None:
+            yield ("line", trigger, *passed, decoded["rgb"])
 
 
 # register traffic while lines flow
@@ -633,6 +745,8 @@ def during_frames(case, device, host, losses, line_rate, results):
     resume = None
     pending = sorted(results, key=lambda item: (item[0], item[1]))
     changes = []
+    registers.lines_flow = True
+    drift = [0.0, 0.0]
 
     def results_until(now):
         while pending and pending[0][0] < now:
@@ -664,11 +778,18 @@ def during_frames(case, device, host, losses, line_rate, results):
         else:
             rx.append(f"wait {wait * 1e6:.3f}")
         rx.append(frame.hex())
+        registers.time_error = tuple(drift)
         try:
             answers = device.answers(frame, now)
         except (capture.CaptureError, flash.FlashError, mdio.MdioError, ValueError) as error:
             raise CaseError(f"bus_during at trigger {trigger}: {error}") from error
         registers.frame_index += 1
+        message = eth.parse_bus(payload)
+        drift[0] -= switching.EARLY
+        if message is not None and message["type"] == eth.TYPE_REQUEST:
+            drift[1] += switching.OPERATION_TIME * message["count"]
+        else:
+            drift[1] += switching.DATAGRAM_SLACK
         tx.extend(answer.hex() for answer in answers)
 
         # the receive driver waits for every chunk of a request before it goes on
@@ -748,6 +869,7 @@ def during_frames(case, device, host, losses, line_rate, results):
 
 def run_case(case, outdir: Path):
     check_case(case)
+    case = with_enables(case)
     outdir.mkdir(parents=True, exist_ok=True)
     lines = int(case["lines"])
     line_rate = float(case["line_rate"])
@@ -760,6 +882,8 @@ def run_case(case, outdir: Path):
 
     device = eth.Device()
     device.registers.flash.build_id = int(case.get("build_id", 0)) & 0xFFFFFFFF
+    for plane in device.registers.spot:
+        plane.setup_end = -(ENCODER_START + period)
     rx_frames, tx_frames, host = register_frames(case, job, device)
     registers = device.registers
     chains = [camera_chain(registers, camera) for camera in range(CAMERAS)]
@@ -770,6 +894,37 @@ def run_case(case, outdir: Path):
                           [k for k, words in enumerate(link_lines[camera]) if words is not None],
                           resets.get(camera))
               for camera in range(CAMERAS)]
+    events = []
+    skips = []
+    for camera in range(CAMERAS):
+        loss = losses[camera]
+        relocks = loss is not None and loss["first"] < lines
+        events.append(list(passed_lines(link_lines[camera], loss, relocks)))
+
+        # the line before the loss and the lines up to the relock are not compared, because
+        # the model places neither the loss nor the relock to the line
+        skip = None
+        if loss is not None and (relocks or loss["kind"] == "reset"):
+            skip = (loss["last"] + (loss["kind"] == "slip"), loss["first"] - 1 if relocks else lines - 1)
+        skips.append(skip)
+
+        guards = []
+        if loss is not None:
+            guards.append((loss["last"] * period, loss["first"] * period
+                           + switching.CLASSIFY_DELAY + switching.LINE_SPAN
+                           if relocks else float("inf")))
+        passed = [event[1] for event in events[camera] if event[0] == "line"
+                  and (skip is None or not skip[0] <= event[1] <= skip[1])]
+        registers.spot[camera].set_lines(period, lines, passed, guards)
+
+    # The spot registers written while lines flow decide which lines have the plane in
+    # effect before the chain runs, so the host frames are sent once ahead on a copy.
+    spot_planes = registers.spot
+    if spot_during(case):
+        trial_device, trial_host = copy.deepcopy((device, host))
+        during_frames(case, trial_device, trial_host, losses, line_rate, [])
+        spot_planes = trial_device.registers.spot
+
     results = []
     setup_faults = []
     capturing = "capture" in case
@@ -778,7 +933,6 @@ def run_case(case, outdir: Path):
     for camera in range(CAMERAS):
         loss = losses[camera]
         relocks = loss is not None and loss["first"] < lines
-        sequencer = LineSequencer()
         chain = chains[camera]
         matcher = matchers[camera]
         pix, ink, rec, obj, res = [], [], [], [], []
@@ -801,29 +955,23 @@ def run_case(case, outdir: Path):
                 results.append(((count - 1) / line_rate, camera, bytes(held)))
                 count += repeat
 
-        def unordered(chain, matcher, trigger, y, rgb, gap, long_gap):
+        def unordered(chain, matcher, trigger, y, rgb, gap, long_gap, window):
             trial_chain, trial_matcher = copy.deepcopy((chain, matcher))
-            _, _, objects = trial_chain.line(y, rgb, gap, long_gap)
+            _, _, objects = trial_chain.line(y, rgb, gap, long_gap, window)
             if any(trial_matcher.feed(record, trigger / line_rate) for record in objects):
                 raise CaseError(f"camera {camera}: a repeat closes on the line of trigger "
                                 f"{trigger}, which the camera may or may not pass before its "
                                 f"loss, so the held result is not known")
 
-        # the line before the loss and the lines up to the relock are not compared, because
-        # the model places neither the loss nor the relock to the line
-        skip = None
-        if loss is not None and (relocks or loss["kind"] == "reset"):
-            skip = (loss["last"] + (loss["kind"] == "slip"), loss["first"] - 1 if relocks else lines - 1)
+        skip = skips[camera]
+        if skip is not None:
             windows.append(f"skip {camera} {skip[0]} {skip[1]}")
             if capturing and per_camera(case, "capture", None)[camera] is not None:
                 raise CaseError(f"camera {camera}: capture of a camera that is lost is not "
                                 f"modeled, because the lines around the loss are not known")
 
-        aligned = False
-        lost = False
-        for trigger, words in enumerate(link_lines[camera]):
-            if loss is not None and trigger == loss["last"] + 1:
-                lost = True
+        for event in events[camera]:
+            if event[0] == "loss":
                 chain.labeler.abort()
                 if matcher is not None and relocks \
                         and copy.deepcopy(matcher).expire(loss["locked"]):
@@ -831,33 +979,18 @@ def run_case(case, outdir: Path):
                                     f"the camera is lost, which the model does not order "
                                     f"against the held result")
                 hold(matcher, loss, loss["first"] if relocks else lines)
-            if lost and relocks and trigger == loss["deskew"]:
-                lost = False
-                aligned = False
-                sequencer = LineSequencer()
-            if words is None or lost:
                 continue
 
-            # the receiver measures the lane word skew on the first line and drops it
-            if not aligned:
-                aligned = True
-                continue
-
-            decoded = link.decode_line(words)
-            if not decoded["crc_ok"]:
-                continue
-            passed = sequencer.committed(decoded["line_number"], trigger + 1)
-            if passed is None:
-                continue
-            y, gap, long_gap = passed
+            _, trigger, y, gap, long_gap, rgb = event
+            window = spot_planes[camera].line_window(trigger)
             if skip is not None and skip[0] <= trigger <= skip[1]:
                 if trigger == skip[0] and matcher is not None:
-                    unordered(chain, matcher, trigger, y, decoded["rgb"], gap, long_gap)
+                    unordered(chain, matcher, trigger, y, rgb, gap, long_gap, window)
                 continue
-            planes, records, objects = chain.line(y, decoded["rgb"], gap, long_gap)
-            pix.append(f"{y:04x} {int(gap)} {int(long_gap)} {decoded['rgb'].tobytes().hex()}")
+            planes, records, objects = chain.line(y, rgb, gap, long_gap, window)
+            pix.append(f"{y:04x} {int(gap)} {int(long_gap)} {rgb.tobytes().hex()}")
             if capturing:
-                registers.capture.add_line(camera, trigger * period, y, decoded["rgb"])
+                registers.capture.add_line(camera, trigger * period, y, rgb)
             ink.append(f"{y:04x} {planes.tobytes().hex()}")
             rec += [f"{record:018x}" for record in records]
             for record in objects:

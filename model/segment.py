@@ -40,8 +40,8 @@ def pack_sol(y, gap, long_gap) -> int:
     return (KIND_SOL << 70) | (y & 0xFFFF) | (int(bool(gap)) << 16) | (int(bool(long_gap)) << 17)
 
 
-def pack_eol(y, dropped) -> int:
-    return (KIND_EOL << 70) | (y & 0xFFFF) | (int(bool(dropped)) << 16)
+def pack_eol(y, dropped, change=False) -> int:
+    return (KIND_EOL << 70) | (y & 0xFFFF) | (int(bool(dropped)) << 16) | (int(bool(change)) << 17)
 
 
 def unpack_record(record: int) -> dict:
@@ -54,9 +54,11 @@ def unpack_record(record: int) -> dict:
         return {"kind": "sol", "y": record & 0xFFFF, "gap": (record >> 16) & 1,
                 "long_gap": (record >> 17) & 1}
     if kind == KIND_EOL:
-        return {"kind": "eol", "y": record & 0xFFFF, "dropped": (record >> 16) & 1}
+        return {"kind": "eol", "y": record & 0xFFFF, "dropped": (record >> 16) & 1,
+                "change": (record >> 17) & 1}
     raise ValueError(f"bad record kind in {record:018x}")
 
 
-def line_records(y, runs, gap=False, long_gap=False, dropped=False) -> list[int]:
-    return [pack_sol(y, gap, long_gap)] + [pack_run(*run) for run in runs] + [pack_eol(y, dropped)]
+def line_records(y, runs, gap=False, long_gap=False, dropped=False, change=False) -> list[int]:
+    return [pack_sol(y, gap, long_gap)] + [pack_run(*run) for run in runs] \
+        + [pack_eol(y, dropped, change)]

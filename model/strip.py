@@ -8,6 +8,13 @@ all three, lands in the minimum. A partly covered pixel mixes paper and ink
 linearly in reflectance, so every plane stays linear in ink coverage and a
 symmetric mark keeps its centroid through blur, shading and separation.
 
+A spot ink is a fifth ink of the same kind, chosen by name from SPOT_INKS or
+given as its own transmission. Its hue, taken from the solid print on paper,
+holds for any coverage, because a linear mix with grey paper keeps the order
+and the ratios of the channel differences, and its chroma is linear in
+coverage. Most spot inks also absorb in the process channels, so they appear
+in those planes as well.
+
 Wedge marks are drawn as a rhombus (two wedges base to base) and line marks as
 a bar, so the true centroid of every mark is its geometric center. A mark may
 instead be drawn as a chevron (a V whose arms meet at the bottom), which makes
@@ -19,17 +26,53 @@ import math
 import numpy as np
 
 INKS = ("cyan", "magenta", "yellow", "black")
-PLANE = {name: plane for plane, name in enumerate(INKS)}
+PLANE = {name: plane for plane, name in enumerate(INKS + ("spot",))}
 INK_TRANSMISSION = np.array([
     [0.10, 0.90, 0.96],
     [0.94, 0.10, 0.88],
     [0.97, 0.93, 0.08],
     [0.07, 0.07, 0.07],
 ])
+
+# solid transmission and the hexcone hue (1/1,536 turn) of the solid print on paper
+SPOT_INKS = {
+    "orange": ((0.95, 0.45, 0.08), 109),
+    "red": ((0.92, 0.12, 0.15), 1526),
+    "green": ((0.15, 0.75, 0.35), 597),
+    "violet": ((0.45, 0.15, 0.85), 1134),
+}
 SEPARATION = [[4096, 0, 0], [0, 4096, 0], [0, 0, 4096]]
 PAPER = 235
 PIXELS = 1024
 SUBSAMPLES = 16
+
+
+def ink_transmission(config):
+    """Transmission of every ink of a strip, the spot ink last if it has one."""
+    if "spot_ink" not in config:
+        return INK_TRANSMISSION
+    spot = config["spot_ink"]
+    if isinstance(spot, str):
+        if spot not in SPOT_INKS:
+            raise ValueError(f"unknown spot ink {spot}, known: {', '.join(sorted(SPOT_INKS))}")
+        spot = SPOT_INKS[spot][0]
+    spot = np.asarray(spot, dtype=float)
+    if spot.shape != (3,) or not ((spot > 0) & (spot <= 1)).all():
+        raise ValueError("a spot ink is a transmission [R, G, B], each above 0 and at most 1")
+    return np.vstack([INK_TRANSMISSION, spot])
+
+
+def solid_hue(transmission):
+    """Hexcone hue and chroma of the shaded solid print of an ink."""
+    red, green, blue = (math.floor(PAPER * value + 0.5) for value in transmission)
+    chroma = max(red, green, blue) - min(red, green, blue)
+    if chroma == 0:
+        return None, 0
+    orders = ((red >= green >= blue, 0, green - blue), (green >= red >= blue, 1, green - red),
+              (green >= blue >= red, 2, blue - red), (blue >= green >= red, 3, blue - green),
+              (blue >= red >= green, 4, red - green), (red >= blue >= green, 5, red - blue))
+    sector, step = next((sector, step) for chosen, sector, step in orders if chosen)
+    return 256 * sector + 256 * step // chroma, chroma
 
 
 def mark_coverage(shape, center_y, center_x, width, height):
@@ -120,23 +163,25 @@ def generate(config, seed=0):
     dark_level = int(config.get("dark_level", 0))
     falloff = float(config.get("falloff", 0.0))
 
+    transmission = ink_transmission(config)
+    inks = len(transmission)
     truth = []
     strips = []
     for web in range(2):
-        coverage = np.zeros((2, len(INKS), lines, PIXELS), dtype=np.float32)
+        coverage = np.zeros((2, inks, lines, PIXELS), dtype=np.float32)
         for side in range(2):
             camera = 2 * web + side
             truth += _place(coverage[side], camera, config, rng)
         for side in range(2):
-            for plane in range(len(INKS)):
+            for plane in range(inks):
                 coverage[side, plane] = np.clip(gaussian_blur(coverage[side, plane], blur), 0, 1)
 
         # subtractive mix with the mirrored other side, then noise
         light = illumination(falloff)[None, :, None] * PAPER
         for side in range(2):
             reflect = np.ones((lines, PIXELS, 3))
-            for plane in range(len(INKS)):
-                absorb = 1.0 - INK_TRANSMISSION[plane]
+            for plane in range(inks):
+                absorb = 1.0 - transmission[plane]
                 reflect *= 1.0 - coverage[side, plane][:, :, None] * absorb
                 if show > 0:
                     copy = gaussian_blur(coverage[1 - side, plane][:, ::-1], max(2 * blur, 1.5))
@@ -183,7 +228,7 @@ def _place(coverage, camera, config, rng):
         if _gated(y, x, placed, 24, 40):
             continue
         size = rng.uniform(3, 7)
-        _draw(coverage[int(rng.integers(len(INKS)))], "wedge", y, x, size, size)
+        _draw(coverage[int(rng.integers(coverage.shape[0]))], "wedge", y, x, size, size)
         drawn += 1
     return placed
 

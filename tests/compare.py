@@ -10,6 +10,10 @@ HEX = re.compile(r"[0-9a-f]+")
 KINDS = ("pix", "ink", "rec", "obj", "res")
 EXTRA = ("tx", "mdio", "flash", "reports")
 
+# five planes of 1,024 pixels, pixel-major
+PLANES = 5
+INK_DIGITS = 2 * PLANES * 1024
+
 
 class Unparsable(Exception):
     pass
@@ -43,13 +47,14 @@ def run_fields(value):
         return {"kind": "sol", "y": value & 0xFFFF, "gap": (value >> 16) & 1,
                 "long_gap": (value >> 17) & 1}
     if kind == 2:
-        return {"kind": "eol", "y": value & 0xFFFF, "dropped": (value >> 16) & 1}
+        return {"kind": "eol", "y": value & 0xFFFF, "dropped": (value >> 16) & 1,
+                "change": (value >> 17) & 1}
     return {"kind": "bad", "raw": f"{value:018x}"}
 
 
 OBJECT_FIELDS = [("plane", 157, 3), ("cy", 133, 24), ("cx", 115, 18), ("W", 85, 30),
                  ("N", 63, 22), ("xmin", 53, 10), ("xmax", 43, 10), ("first", 27, 16),
-                 ("height", 15, 12), ("flags", 11, 4), ("zero", 0, 11)]
+                 ("height", 15, 12), ("flags", 11, 4), ("change", 10, 1), ("zero", 0, 10)]
 
 
 def object_fields(value):
@@ -103,7 +108,7 @@ def parse_ink(path):
         if len(parts) != 2:
             raise Unparsable(f"{where}: expected y planes")
         y = hex_field(parts[0], 4, where)
-        hex_field(parts[1], 8192, where)
+        hex_field(parts[1], INK_DIGITS, where)
         units.append(((y, parts[1]), number))
     return units
 
@@ -209,9 +214,9 @@ def pixel_difference(got, want):
 def ink_difference(got, want):
     if got[0][0] != want[0][0]:
         return f"y got {got[0][0]:04x} want {want[0][0]:04x}"
-    for k in range(0, 8192, 2):
+    for k in range(0, INK_DIGITS, 2):
         if got[0][1][k:k + 2] != want[0][1][k:k + 2]:
-            x, plane = divmod(k // 2, 4)
+            x, plane = divmod(k // 2, PLANES)
             return (f"line {want[0][0]:04x} pixel {x} plane {plane} got {got[0][1][k:k + 2]} "
                     f"want {want[0][1][k:k + 2]}")
     return "equal"
