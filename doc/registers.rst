@@ -94,7 +94,9 @@ refused with the error bit and leaves the plane disabled. A write of 0x021 to
 0x023 while 0x020 holds 1, or of a hue above 1,535, is refused with the error
 bit and changes nothing. Every other write of 0x021 to 0x023 starts the fill,
 or restarts it at entry 0, even when the value is unchanged. Bits above the
-fields read as zero and are ignored when written.
+fields read as zero and are ignored when written. Bit 1 of 0x024 is the state
+taken by the line whose first pixel pair last reached the classifier, and
+reads 0 after a ``pix_clk`` reset until a line arrives.
 
 Block 3, labeler (obj_clk, per camera)
 --------------------------------------

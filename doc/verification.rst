@@ -68,8 +68,8 @@ File                        Contents
                             a line ``wait US`` pauses
 ``expect_pix_cam<i>.txt``   per line passed on: ``y gap long_gap`` then 6,144 hex digits
                             of R, G, B bytes in pixel order
-``expect_ink_cam<i>.txt``   per line: ``y`` then 8,192 hex digits of planes 0 to 3 of
-                            each pixel in pixel order
+``expect_ink_cam<i>.txt``   per line: ``y`` then 10,240 hex digits, planes 0 to 4 of each
+                            pixel in pixel order (pixel 2m, then 2m + 1, as on the ink bus)
 ``expect_rec_cam<i>.txt``   one 72-bit run FIFO record a line, 18 hex digits
 ``expect_obj_cam<i>.txt``   one 160-bit object record or line tick a line, 40 hex digits
 ``expect_res_cam<i>.txt``   one result payload a line, 160 hex digits

@@ -6,7 +6,7 @@ from pathlib import Path
 
 import numpy as np
 
-from . import eth, run, strip
+from . import eth, run, spot, strip, switching
 from .chain import CameraChain
 from .labeler import TICK_PLANE, unpack_object
 from .matcher import Matcher, unpack_result
@@ -35,18 +35,45 @@ REALISTIC = {
         {"ink": "yellow", "type": "line", "y": 230, "x": 330, "width": 40, "height": 4},
     ],
 }
+
+# a wedge and a bar of the spot ink below the process marks of each repeat
+SPOT_LAYOUT = [
+    {"ink": "spot", "type": "wedge", "y": 280, "x": 400, "width": 16, "height": 24},
+    {"ink": "spot", "type": "line", "y": 320, "x": 330, "width": 40, "height": 4},
+]
+SPOT_HALF_WINDOW = 64
+SPOT_FLOOR = 40
+SPOT_THRESHOLD = 64
 TARGET = 0.1
 MATCH_RADIUS = 3.0
 
 
-def random_offsets(rng, amplitude):
+def random_offsets(rng, amplitude, inks=strip.INKS):
     return {str(camera): {ink: [float(rng.uniform(-amplitude, amplitude)),
                                 float(rng.uniform(-amplitude, amplitude))]
-                          for ink in strip.INKS}
+                          for ink in inks}
             for camera in range(4)}
 
 
-def measure(config, seed, case=None):
+def spot_window(name):
+    """Hue window around the solid hue of a spot ink of the table."""
+    hue = strip.SPOT_INKS[name][1]
+    return ((hue - SPOT_HALF_WINDOW) % spot.TURN, (hue + SPOT_HALF_WINDOW) % spot.TURN,
+            SPOT_FLOOR)
+
+
+def first_spot_line(case, camera):
+    """First line with the spot plane in effect in a case, by the switching rule, or None."""
+    settings = run.spot_settings(case)[camera]
+    if settings is None or "enable_trigger" not in settings:
+        return None
+    period = 1.0 / float(case["line_rate"])
+    written = (int(settings["enable_trigger"]) + run.OPERATION_PHASE) * period
+    return math.floor((written - switching.CLASSIFY_DELAY) / period) + 1
+
+
+def measure(config, seed, case=None, window=None):
+    """window is the hue window of the built-in strip's spot ink, in effect on every line."""
     strips, truth = strip.generate(config, seed)
     dark, gain = strip.shading_tables(config.get("dark_level", 0), config.get("falloff", 0.0))
     device = eth.Device()
@@ -56,15 +83,22 @@ def measure(config, seed, case=None):
         run.register_frames(case, job, device)
     objects, results = [], []
     for camera, raw in enumerate(strips):
+        first_spot = 0 if window is not None else None
         if case is None:
             chain = CameraChain(dark, gain, strip.SEPARATION, config["thresholds"])
+
+            # the plane is taken as enabled before the strip, so its first line is no change
+            chain.spot_last = window is not None
         else:
             chain = run.camera_chain(device.registers, camera)
+            window = device.registers.spot[camera].window
+            first_spot = first_spot_line(case, camera)
         matcher = Matcher(job, config["repeat_length"], camera=camera)
 
         # the first line aligns the lanes and the next two are learning lines
         for y in range(3, raw.shape[0]):
-            for record in chain.line(y, raw[y])[2]:
+            in_effect = first_spot is not None and y >= first_spot
+            for record in chain.line(y, raw[y], window=window if in_effect else None)[2]:
                 for payload in matcher.feed(record, y / 150000):
                     results.append(unpack_result(payload))
                 obj = unpack_object(record)
@@ -77,10 +111,11 @@ def measure(config, seed, case=None):
 def register_errors(config, results, reference=3):
     """Reported register error less the true offset of each ink against black."""
     errors = []
+    inks = strip.INKS + (("spot",) if "spot_ink" in config else ())
     for result in results:
         offsets = config.get("offsets", {}).get(str(result["camera"]), {})
         true_reference = offsets.get(strip.INKS[reference], (0.0, 0.0))
-        for plane, ink in enumerate(strip.INKS):
+        for plane, ink in enumerate(inks):
             slot = result["slots"][plane]
             if plane == reference or not slot["matched"] or not result["status"] & 1:
                 continue
@@ -128,6 +163,12 @@ def main(argv=None):
     parser.add_argument("--show-through", type=float, default=REALISTIC["show_through"])
     parser.add_argument("--lines", type=int, default=REALISTIC["lines"])
     parser.add_argument("--case", type=Path, help="measure the strip and settings of a test case")
+    parser.add_argument("--spot", choices=sorted(strip.SPOT_INKS),
+                        help="add a wedge and a bar of this spot ink to every repeat")
+    parser.add_argument("--spot-window", type=int, nargs=3, metavar=("START", "END", "FLOOR"),
+                        help="hue window of the spot plane, by default 64 either side of the "
+                             "ink's hue with a chroma floor of 40")
+    parser.add_argument("--spot-threshold", type=int, default=SPOT_THRESHOLD)
     args = parser.parse_args(argv)
 
     if args.case:
@@ -139,8 +180,18 @@ def main(argv=None):
     else:
         config = dict(REALISTIC, noise=args.noise, blur=args.blur,
                       show_through=args.show_through, lines=args.lines)
-        config["offsets"] = random_offsets(np.random.default_rng(args.seed + 1000), 2.0)
-        truth, objects, results = measure(config, args.seed)
+        inks = strip.INKS
+        window = None
+        if args.spot:
+            config["layout"] = REALISTIC["layout"] + SPOT_LAYOUT
+            config["spot_ink"] = args.spot
+            config["thresholds"] = REALISTIC["thresholds"] + [args.spot_threshold]
+            inks = strip.INKS + ("spot",)
+            window = tuple(args.spot_window) if args.spot_window else spot_window(args.spot)
+            print(f"spot ink {args.spot}, hue window {window[0]} to {window[1]}, chroma floor "
+                  f"{window[2]}, threshold {args.spot_threshold}")
+        config["offsets"] = random_offsets(np.random.default_rng(args.seed + 1000), 2.0, inks)
+        truth, objects, results = measure(config, args.seed, window=window)
     errors, misses, unmatched, extra = compare(truth, objects)
 
     print(f"noise {config.get('noise', 0):.3f} of full scale RMS, "
@@ -158,7 +209,7 @@ def main(argv=None):
               f"plane {mark['plane']} true ({mark['y']:.3f}, {mark['x']:.3f})")
 
     print("plane  marks  rms_y   rms_x")
-    for plane, ink in enumerate(strip.INKS):
+    for plane, ink in enumerate(strip.INKS + (("spot",) if "spot_ink" in config else ())):
         chosen = [error for mark, _, error in errors if mark["plane"] == plane]
         print(f"{plane} {ink:8s} {len(chosen):4d}  {rms([e[0] for e in chosen]):.4f}  "
               f"{rms([e[1] for e in chosen]):.4f}")

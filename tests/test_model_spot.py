@@ -440,3 +440,25 @@ def test_spot_ink_transmission():
     assert strip.ink_transmission({"spot_ink": [0.5, 0.25, 1.0]})[4].tolist() == [0.5, 0.25, 1.0]
     with pytest.raises(ValueError):
         strip.ink_transmission({"spot_ink": [0.5, 0.0, 1.0]})
+
+
+# accuracy run
+
+def test_spot_window_wraps_through_red():
+    from model import accuracy
+
+    assert accuracy.spot_window("orange") == (45, 173, 40)
+    assert accuracy.spot_window("red") == (1462, 54, 40)
+
+
+def test_first_spot_line_of_a_case():
+    from model import accuracy
+
+    case = small_case(spot={"hue_start": 40, "hue_end": 180, "chroma_floor": 40,
+                            "threshold": 64, "enable_trigger": 8})
+    assert accuracy.first_spot_line(case, 0) == 9
+
+    # at 150,000 lines/s the write at 0.45 of the period comes before its own line
+    assert accuracy.first_spot_line(dict(case, line_rate=150000), 0) == 8
+    del case["spot"]["enable_trigger"]
+    assert accuracy.first_spot_line(case, 0) is None

@@ -10,7 +10,9 @@ Python 3.11 and NumPy only.
 |---|---|
 | `crc` | CRC-32 of the link and of the Ethernet FCS |
 | `link` | link words of one line (`encode_line`, `decode_line`), idle and SOL words |
-| `pixel` | shading (`shade`) and ink separation (`separate`) |
+| `pixel` | shading (`shade`), ink separation (`separate`) and the five planes of the ink bus (`ink_planes`) |
+| `spot` | the hue table fill and the spot value of plane 4 |
+| `switching` | block 2 spot registers of a camera (`SpotPlane`): fill time, refusals and the line on which an enable or disable takes effect |
 | `segment` | runs of a line (`find_runs`) and the run FIFO records |
 | `labeler` | `Labeler`, object and line tick records, the divider (`centroid`) |
 | `matcher` | `Matcher` and the result payload |
@@ -37,12 +39,13 @@ value for every camera or an object keyed by camera number (`"2"`), in which
 | `lines` | required | triggers per web, which is also the number of lines each camera sends |
 | `line_rate` | required | lines per second of both webs, which sets the matcher's clock |
 | `encoder_divider` | 1 | encoder counts per line trigger |
-| `thresholds` | 128 each | per camera, four plane thresholds |
+| `thresholds` | 128 each | per camera, four plane thresholds (0x800 to 0x803), or five with plane 4 (0x804) |
+| `spot` | none | per camera, the spot plane: `hue_start`, `hue_end` (0 to 1,535), `chroma_floor`, `threshold` (0 to 255) and optional `enable_trigger`; below |
 | `matrix` | identity | per camera, 3 x 3 separation matrix, 4096 is unity |
 | `min_pixels` | 4 | per camera, minimum pixel count of an object |
 | `shading_cameras` | none | cameras whose dark and gain tables are written to flatten the strip illumination, while the others keep the reset tables |
 | `gate_y`, `gate_x` | 8, 16 | gate half-sizes of marks that give none of their own |
-| `matcher` | | `reference_plane` (3), `line_height` (6), `acq_min` (every mark), `track_min` (0, half) |
+| `matcher` | | `reference_plane` (3, may be 4), `line_height` (6), `acq_min` (every mark), `track_min` (0, half) |
 | `strip` | required | strip description, below |
 | `link` | | `line_start` per camera (first camera line number, 0), `ppm` per camera (0), `skew_ps` per camera (eight lanes, 0) |
 | `faults` | none | list of `{"kind", "camera", "trigger"}` |
@@ -65,8 +68,9 @@ Strip keys:
 |---|---|
 | `repeat_length` | repeat length R in lines |
 | `first_line` | web line of the lead mark's center in repeat 0 |
-| `layout` | marks of one repeat, lead mark first: `ink`, `type` (`wedge` or `line`), `y` and `x` of the center, `width`, `height`, optional `shape` (`chevron`), `gy`, `gx` |
-| `offsets` | per camera (keyed by number), per ink, true `[lines, pixels]` register offset |
+| `layout` | marks of one repeat, lead mark first: `ink` (a process ink or `spot`), `type` (`wedge` or `line`), `y` and `x` of the center, `width`, `height`, optional `shape` (`chevron`), `gy`, `gx` |
+| `offsets` | per camera (keyed by number), per ink (`spot` too), true `[lines, pixels]` register offset |
+| `spot_ink` | the spot ink of `spot` marks: a name of `strip.SPOT_INKS` or an `[R, G, B]` transmission |
 | `side_shift` | pixels added to every x on the bottom side (cameras 1 and 3) |
 | `noise` | additive Gaussian noise on the raw values, fraction of full scale RMS |
 | `blur` | Gaussian blur sigma in pixels |
@@ -90,10 +94,48 @@ Faults:
 | `unplug` | the cable is pulled in the middle of this trigger's line for `duration_us`, and with `line_start` the camera numbers the next trigger's line from that value |
 | `slip` | every lane slips by `ui` (1 to 3) unit intervals after this trigger's line |
 
+## Spot plane
+
+A case with `spot` writes, in the setup of each camera it names, the plane 4
+threshold and then the hue start, hue end and chroma floor, each of which
+restarts the fill. A case without it writes no spot register, and four
+`thresholds` write 0x800 to 0x803 only, so a 1.0 case gives the same frames
+and records as before. The plane is enabled only while lines flow:
+`enable_trigger` becomes a write of 0x020 = 1 in the register request of that
+trigger, ahead of the other checks of the trigger. `registers` checks may
+write and read 0x020 to 0x024 of block 2 as well.
+
+The model keeps the spot registers of each camera with their time
+(`model/switching.py`) and runs the host frames once ahead on a copy, because
+the registers decide which lines have the plane in effect before the chain
+runs. Writes are refused as `registers.rst` gives it (enable while the fill is
+busy, window while 0x020 holds 1, hue above 1,535), and a read of 0x024 gives
+the fill busy bit and the state of the line that last reached the classifier.
+
+| Figure | Value | Basis |
+|---|---|---|
+| line at the classifier | 5.67 us after its trigger | 14 ns to the line start, 771 words at 140 MHz, 0.15 us for the count crossing, reader and shading, estimated |
+| fill | 163.84 to 164.48 us | 16,384 entries a cycle at 100 MHz, and up to 64 cycles for the divider and the register crossing |
+| fill from the setup | ends by 164.48 us less 50 us and one line period after trigger 0 | the setup ends at least that long before trigger 0 |
+| operation time | from 1 us before its model time to 0.25 us times its place in the request (1 for the first) after it | the model runs a request 1 us after its last byte |
+| carried error | each earlier register request adds -1 us and 0.25 us per operation to that interval, any other datagram -1 and +1 us | the host times each datagram from the previous answer |
+| margin | 0.5 us | trigger filter and the estimates above |
+
+A write that switches the plane is refused (`CaseError`) when the first pixel
+pair of any trigger's line may reach the classifier within the margin of its
+interval, and an enable or a status read when the fill may end within the
+margin. A switching write or a status read is also refused from the line
+before a camera's loss to the end of the first line after its relock, and a
+fill that may wait for a line with the plane in effect is timed from the end of
+that line. The errors add up over a case, so a case at 150,000 lines/s can
+switch the plane in its first two or three requests only, and later requests
+need a lower line rate. The classifier figure has not been measured on the RTL.
+
 ## Output
 
 `model.run` writes every file of the exchange table in the verification
-document. The web line number in `expect_pix` and `expect_ink` is four hex
+document. The ink file carries five planes a pixel, plane 4 zero on every
+line without the spot plane. The web line number in `expect_pix` and `expect_ink` is four hex
 digits, and the gap flags are `0` or `1`. Frames in `rx_frames.hex` and
 `expect_tx.txt` are one frame a line, as contiguous hex bytes. `setup.txt`
 writes `encoder_hz WEB RATE`, `ppm CAMERA VALUE`, `skew_ps CAMERA LANE VALUE`,
@@ -340,6 +382,11 @@ matcher reports against the true offsets (for information). It exits with
 status 1 when the overall RMS exceeds 0.1 pixel in x or y or when a mark is
 unmatched. `--noise`, `--blur`,
 `--show-through`, `--lines` and `--seed` change the built-in strip, and
+`--spot INK` adds a wedge and a bar of a spot ink of `strip.SPOT_INKS` to
+every repeat, with the plane in effect on every line, a hue window 64 either
+side of the ink's hue, a chroma floor of 40 and a threshold of 64
+(`--spot-window`, `--spot-threshold`). A case measured with `--case` has the
+plane in effect from the line that its `enable_trigger` reaches, and
 `--case FILE` measures the strip of a test case through the settings that its
 register setup leaves. `tests/cases/accuracy_realistic.json` holds the built-in
 strip with its offsets written out, so the RTL can be run on the same lines. Its
