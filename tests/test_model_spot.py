@@ -462,3 +462,38 @@ def test_first_spot_line_of_a_case():
     assert accuracy.first_spot_line(dict(case, line_rate=150000), 0) == 8
     del case["spot"]["enable_trigger"]
     assert accuracy.first_spot_line(case, 0) is None
+
+
+# comparison of the spot fields
+
+def load_compare():
+    import importlib.util
+    from pathlib import Path
+
+    path = Path(__file__).resolve().parent / "compare.py"
+    spec = importlib.util.spec_from_file_location("compare", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def test_compare_reads_the_spot_fields(tmp_path):
+    compare = load_compare()
+    flagged = labeler.pack_object(4, 0x1234, 0x5678, 9, 3, 1, 2, 3, 1, 0) | 1 << 10
+    assert compare.object_fields(flagged)["change"] == 1
+    assert compare.object_fields(flagged)["zero"] == 0
+    assert compare.run_fields(segment.pack_eol(7, False, True))["change"] == 1
+
+    # a difference in plane 4 of pixel 1023 is found and named
+    row = "0000 " + "00" * 5120
+    path = tmp_path / "ink.txt"
+    path.write_text(row + "\n")
+    want = compare.parse_ink(path)
+    path.write_text(row[:-2] + "01\n")
+    got = compare.parse_ink(path)
+    assert compare.ink_difference(got[0], want[0]) == "line 0000 pixel 1023 plane 4 got 01 want 00"
+
+    # a line of the four-plane format is unparsable
+    path.write_text("0000 " + "00" * 4096 + "\n")
+    with pytest.raises(compare.Unparsable):
+        compare.parse_ink(path)

@@ -52,7 +52,7 @@ def write_folder(folder, rec=None, obj=None, res=None, tx=None, pix=None, ink=No
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "setup.txt").write_text("cameras 1\nlines 2\n")
     pix = pix or ["000a 0 0 " + "01" * 3072, "000b 1 0 " + "02" * 3072]
-    ink = ink or ["000a " + "10" * 4096, "000b " + "20" * 4096]
+    ink = ink or ["000a " + "10" * 5120, "000b " + "20" * 5120]
     rec = rec or [f"{v:018x}" for v in (
         (1 << 70) | 10, run(0, 100, 103, 20, 30), run(2, 5, 5, 7, 7), (2 << 70) | 10,
         (1 << 70) | (1 << 16) | 11, (2 << 70) | (1 << 16) | 11)]
@@ -260,7 +260,7 @@ def test_compare_fails_on_missing_empty_and_unparsable(tmp_path):
     assert code == 1 and "unparsable" in text
 
     folder = write_folder(tmp_path / "short")
-    edit(folder / "got_ink_cam0.txt", 0, "000a " + "10" * 4095)
+    edit(folder / "got_ink_cam0.txt", 0, "000a " + "10" * 5119)
     code, text = compare(folder)
     assert code == 1 and "unparsable" in text
 
