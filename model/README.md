@@ -384,7 +384,7 @@ unmatched. `--noise`, `--blur`,
 `--show-through`, `--lines` and `--seed` change the built-in strip, and
 `--spot INK` adds a wedge and a bar of a spot ink of `strip.SPOT_INKS` to
 every repeat, with the plane in effect on every line, a hue window 64 either
-side of the ink's hue, a chroma floor of 40 and a threshold of 64
+side of the ink's hue, a chroma floor of 40 and a threshold of 40
 (`--spot-window`, `--spot-threshold`). A case measured with `--case` has the
 plane in effect from the line that its `enable_trigger` reaches, and
 `--case FILE` measures the strip of a test case through the settings that its
