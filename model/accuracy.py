@@ -209,10 +209,12 @@ def main(argv=None):
               f"plane {mark['plane']} true ({mark['y']:.3f}, {mark['x']:.3f})")
 
     print("plane  marks  rms_y   rms_x")
+    plane_missed = False
     for plane, ink in enumerate(strip.INKS + (("spot",) if "spot_ink" in config else ())):
         chosen = [error for mark, _, error in errors if mark["plane"] == plane]
-        print(f"{plane} {ink:8s} {len(chosen):4d}  {rms([e[0] for e in chosen]):.4f}  "
-              f"{rms([e[1] for e in chosen]):.4f}")
+        plane_y, plane_x = rms([e[0] for e in chosen]), rms([e[1] for e in chosen])
+        plane_missed |= plane_y > TARGET or plane_x > TARGET
+        print(f"{plane} {ink:8s} {len(chosen):4d}  {plane_y:.4f}  {plane_x:.4f}")
     for kind in ("wedge", "line"):
         chosen = [error for mark, _, error in errors if mark["type"] == kind]
         print(f"  {kind:8s} {len(chosen):4d}  {rms([e[0] for e in chosen]):.4f}  "
@@ -226,7 +228,8 @@ def main(argv=None):
     print(f"register errors of {tracked} of {len(results)} repeats against the true offsets: "
           f"rms_y {rms([e[0] for e in reported]):.4f}  rms_x {rms([e[1] for e in reported]):.4f}")
 
-    failed = unmatched or not errors or not (total_y <= TARGET and total_x <= TARGET)
+    failed = unmatched or not errors or plane_missed \
+        or not (total_y <= TARGET and total_x <= TARGET)
     print(f"target {TARGET} px RMS: {'missed' if failed else 'met'}")
     return 1 if failed else 0
 

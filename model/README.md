@@ -380,7 +380,7 @@ object with the true mark centers. It prints every mark whose error exceeds
 plane, per mark type and overall, and the RMS of the register errors that the
 matcher reports against the true offsets (for information). It exits with
 status 1 when the overall RMS exceeds 0.1 pixel in x or y or when a mark is
-unmatched. `--noise`, `--blur`,
+unmatched, or when the RMS of one plane exceeds it. `--noise`, `--blur`,
 `--show-through`, `--lines` and `--seed` change the built-in strip, and
 `--spot INK` adds a wedge and a bar of a spot ink of `strip.SPOT_INKS` to
 every repeat, with the plane in effect on every line, a hue window 64 either
