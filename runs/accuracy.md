@@ -71,3 +71,63 @@ the strip, away from the marks, so its effect on a mark centroid is not
 measured by this run. The run covers the model only. The RTL is held to the
 same figures only through the bit-exact comparison of the testbench, and the
 case file has not been run through the RTL here.
+
+## Plane 4
+
+The spot plane was measured on the built-in strip with a wedge (16 x 24) and a
+bar (40 x 4) of a spot ink added to every repeat, below the process marks, and
+the plane in effect on every line. The window is 64 either side of the ink's
+solid hue with a chroma floor of 40. The other settings are those above, so
+every run has 88 spot marks among 438. The runs were made at commit 48322ab
+(orange, red) and b2e2a72 (green, violet), which differ only in the exit
+status rule, with
+
+    python3 -m model.accuracy --seed N --spot INK
+
+| Ink (solid hue, chroma) | Seed | Plane 4 RMS y | Plane 4 RMS x | Plane 4 marks over 0.1 | All RMS y, x | Exit |
+|---|---|---|---|---|---|---|
+| orange (109, 204) | 1 | 0.0198 | 0.0581 | 7 | 0.0246, 0.0530 | 0 |
+| orange | 2 | 0.0219 | 0.0512 | 9 | 0.0245, 0.0503 | 0 |
+| orange | 3 | 0.0231 | 0.0371 | 3 | 0.0235, 0.0448 | 0 |
+| red (1526, 188) | 1 | 0.0197 | 0.0522 | 7 | 0.0246, 0.0518 | 0 |
+| green (597, 141) | 1 | 0.0225 | 0.0796 | 15 | 0.0250, 0.0584 | 0 |
+| violet (1134, 165) | 1 | 0.0253 | 0.0694 | 16 | 0.0256, 0.0557 | 0 |
+
+Every spot mark found its object, and the bar is met on plane 4 for every ink.
+As on the process planes, every printed plane 4 miss is a bar in x, for
+example from orange, seed 1:
+
+    miss camera 0 repeat 4 mark 9 plane 4 true (1974.609, 328.721) measured (1974.609, 328.895) error (+0.001, +0.174)
+
+Orange and red also give magenta and yellow, and green and violet two other
+process planes, so each run has about 185 more objects than the process strip
+(208 other objects against 22 for orange, seed 1). They match no process mark,
+because the spot marks lie apart from them. The spot ink also joins the draw of
+the spurious spots and of the offsets, so the process figures of these runs
+are not those of the runs above.
+
+The first runs (a0ad64b, same command) used a spot threshold of 64. Green
+then missed the bar on plane 4 alone, while the overall figure passed:
+
+| Run | Threshold | Plane 4 RMS y | Plane 4 RMS x | Plane 4 marks over 0.1 | Exit |
+|---|---|---|---|---|---|
+| green, seed 1, b2e2a72 `--spot-threshold 64` | 64 | 0.0323 | 0.1047 | 22 | 1 |
+| green, seed 1, b2e2a72 | 40 | 0.0225 | 0.0796 | 15 | 0 |
+| orange, seed 1, a0ad64b | 64 | 0.0175 | 0.0633 | 10 | 0 |
+| orange, seed 1, 48322ab | 40 | 0.0198 | 0.0581 | 7 | 0 |
+
+The cause is the threshold against the ink's chroma, not the window. Green's
+solid chroma is 141, so a threshold of 64 leaves a weight of 77 for the same
+noise on the two channels that form the chroma, against 140 for orange, and the
+noise at the ends of a bar moves its x centroid about twice as far. Widening
+the window to 469 to 725 left plane 4 at 0.1051 in x, and a threshold of 40
+with a floor of 30 gave 0.0774. The accuracy run therefore uses a threshold of
+40, and it now fails when any single plane misses the bar, which the green run
+at 64 shows (exit 1, with the overall RMS at 0.0271 and 0.0659). A case must
+likewise set the plane 4 threshold well below its ink's chroma.
+
+With threshold 40, orange seed 3 tracked 37 of 44 repeats, against 44 at 64,
+and red seed 1 tracked 43. This was not investigated further here. The
+figures cover the model only, with the plane in effect on every line, so no
+plane-change line and its flags are measured, and no spot case has been run
+through the RTL.
