@@ -97,7 +97,7 @@ Every spot mark found its object, and the bar is met on plane 4 for every ink.
 As on the process planes, every printed plane 4 miss is a bar in x, for
 example from orange, seed 1:
 
-    miss camera 0 repeat 4 mark 9 plane 4 true (1974.609, 328.721) measured (1974.609, 328.895) error (+0.001, +0.174)
+    miss camera 0 repeat 4 mark 9 plane 4 true (1974.609, 328.721) measured (1974.621, 328.891) error (+0.012, +0.170)
 
 Orange and red also give magenta and yellow, and green and violet two other
 process planes, so each run has about 185 more objects than the process strip
