@@ -89,9 +89,19 @@ module capture_reader (
   logic        fetch_is_last;
   logic [8:0]  last_length;
 
+  // the read return is registered beside the reader, because the flag
+  // leaves a register at the SDRAM pins and reaches the fetch counters
+  logic        return_valid;
+  logic [31:0] return_data;
+
+  always_ff @(posedge clk) begin
+    return_valid <= rd_valid && !rst;
+    return_data  <= rd_data;
+  end
+
   always_ff @(posedge clk)
-    if (rd_valid && fetching)
-      buffer[{fetch_half, fetch_count[7:0]}] <= rd_data;
+    if (return_valid && fetching)
+      buffer[{fetch_half, fetch_count[7:0]}] <= return_data;
 
   // the transmitter takes a word four cycles after addressing it, so the
   // block ram output is registered once more before it crosses the device
@@ -185,7 +195,7 @@ module capture_reader (
             fetch_count <= '0;
             final_word  <= read_length == 9'd1;
           end
-          if (fetching && rd_valid) begin
+          if (fetching && return_valid) begin
             fetch_count <= fetch_count + 9'd1;
             final_word  <= fetch_count + 9'd2 == read_length;
             if (final_word) begin

@@ -147,10 +147,12 @@ module capture_regs (
       $error("capture_regs: counter event arrived before the last one was counted");
 `endif
 
-  // access, answered five cycles after the request: fields, product and
-  // data checks, setting checks, the decision, then the write and the answer
+  // access, answered six cycles after the request: fields, product and
+  // data checks, area check, setting checks, the decision, then the write and
+  // the answer
   logic        pending;
   logic        step_product;
+  logic        step_area;
   logic        step_check;
   logic        step_answer;
   logic [23:0] new_area_held;
@@ -233,7 +235,8 @@ module capture_regs (
   // the checks of the data are registered, then joined with the area check,
   // and the refusal is decided from them in the write cycle. data and
   // unit_address hold from the request to the answer, so every stage sees
-  // the same request.
+  // the same request. The product is compared a cycle after it is taken, so
+  // that its register can sit beside the multiplier, which has no fixed site.
   logic [4:0] bad_data;
   logic       x0_over;
   logic       width_over;
@@ -242,9 +245,8 @@ module capture_regs (
   logic [5:0] field_held;
   logic       settings_held;
 
-  assign area_over = new_area_held > 24'd262144;
-
   always_ff @(posedge clk) begin
+    area_over     <= new_area_held > 24'd262144;
     bad_data      <= {bad_release, bad_period, bad_lines, bad_width, bad_x0};
     x0_over       <= 11'(data[9:0]) + camera_width > 11'd1024;
     width_over    <= 12'(camera_x0) + 12'(data_width) > 12'd1024;
@@ -258,7 +260,7 @@ module capture_regs (
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (!rst && reg_req && (pending || step_product || step_check || step_answer))
+    if (!rst && reg_req && (pending || step_product || step_area || step_check || step_answer))
       $error("capture_regs: request before the answer to the one before");
 `endif
 
@@ -274,7 +276,8 @@ module capture_regs (
 
   always_ff @(posedge clk) begin
     step_product  <= pending && !rst;
-    step_check    <= step_product && !rst;
+    step_area     <= step_product && !rst;
+    step_check    <= step_area && !rst;
     new_area_held <= new_area;
     decoded_held  <= decoded;
   end
