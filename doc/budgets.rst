@@ -280,23 +280,30 @@ while the transmitter sends the other half. A chunk frame takes 8.82 us on the
 wire and a fetch at most 4.9 us of waiting plus 265 cycles, so every chunk of
 a request after the first is fetched before the frame ahead of it ends.
 
-The device serves one chunk request at a time, so the host sends the next
-request once the last chunk of a request has arrived. The link then idles
-between requests for the request frame and the fetch of the next first chunk.
-For a request of 16 chunks:
+The device serves one chunk request at a time and keeps one more waiting,
+which it takes when the last chunk of the request before has been sent. The
+link then idles only for the take and the fetch of the first chunk of the
+waiting request. The host model of the readout keeps two requests of 16
+chunks outstanding and sends the next one a turnaround after the last chunk of
+the older one has arrived. The turnaround of 50 us is assumed, not measured on
+a host. For a request of 16 chunks:
 
-=================================== ========= =============================
-Step                                Time      Derivation
-=================================== ========= =============================
-16 chunk frames                     141.06 us 16 x 1,102 x 8 ns
-host turnaround                     0.5 us    assumed
-request frame                       0.67 us   84 bytes
-receive, parse and slot take        0.3 us
-one write burst ahead of the fetch  2.1 us    256 words at most
-first chunk fetch                   2.1 us    262 cycles
-period                              146.7 us
-readout                             111.7 MB/s 16 x 1,024 bytes per period
-=================================== ========= =============================
+=================================== ========== =============================
+Step                                Time       Derivation
+=================================== ========== =============================
+16 chunk frames                     141.06 us  16 x 1,102 x 8 ns
+slot take of the waiting request    0.1 us
+one write burst ahead of the fetch  2.1 us     256 words at most
+first chunk fetch                   2.1 us     262 cycles
+period                              145.4 us
+readout                             112.7 MB/s 16 x 1,024 bytes per period
+=================================== ========== =============================
+
+The next request must arrive while the one before it is served, within
+145.4 us of the last chunk of the older one. A turnaround of 50 us, the
+request frame (0.67 us) and its parse leave about 94 us of that. A host with
+one request outstanding would leave the link idle for the turnaround as well,
+and with 50 us it would read 16,384 bytes every 196.2 us (83.5 MB/s).
 
 Result frames and register responses take their share of the link on top.
 At 24 repeats per second that share is below 0.1%, but the capture rate case

@@ -194,10 +194,14 @@ run, not by this table.
        the next line, the 2 KB write FIFO holds 5.3 lines, and the later lines
        of the window are dropped and the slot is flagged incomplete.
      - moderate
-     - Not decided: capture could hold window starts until ``init_done``. The
-       host must wait for the initialization, and the case enables capture
-       again 300 us after the reset.
-     - ``tests/cases/cap_sys_reset.json`` avoids it; no test shows the drop
+     - No window starts before ``init_done``. A start that falls due during
+       the initialization waits for the first line after it, which the
+       specification and the model place (Capture, start after the SDRAM
+       initialization), so no line of the window waits in the FIFO for it.
+     - ``tests/cases/cap_init_hold.json`` (capture enabled during the
+       initialization after a ``sys_clk`` reset, no line dropped, the window
+       read back), ``tests/unit/capture/run.sh`` (no start before
+       ``init_done``, and the first line after it)
    * - V-4
      - A host reads a window, stops for more than 100 ms, and asks for its next
        chunk. The read has timed out, the slot was the oldest ready one and

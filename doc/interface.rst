@@ -295,12 +295,22 @@ served                                      sent gone if the slot was released, 
 release and status read of one slot         A release is acknowledged before the slot manager applies it, so
                                             a status read just after the acknowledge can still show the slot
                                             ready with the released window.
-chunk request while another is served       Dropped without an answer. The host asks again.
+chunk request while another is served       The request waits, and one request can wait. It is taken when the
+                                            last chunk of the request served has been handed to the
+                                            transmitter, so requests are served in the order in which they
+                                            arrive, each to the MAC, IP and port that sent it. Its take is
+                                            applied to the slot then, not on arrival.
+chunk request while one is served and one   Dropped without an answer. The host sees no chunk of it, as for a
+waits                                       request lost on the link, and asks again once the chunks of its
+                                            earlier requests have come or its own time-out has passed.
 chunk request and register request          Independent. A chunk request never waits for the register engine,
                                             and a register response or ARP reply is sent ahead of any chunk
                                             that waits.
 two chunk requests for one slot, in turn    Both are served. Each sets the slot being read and restarts its
                                             time-out.
+window start due before the SDRAM is        The start waits, and the window starts on the first delivered
+initialized                                 line after ``init_done`` (Capture in ``specification.rst``). No
+                                            line of the window is lost to the initialization.
 window settings written while lines flow    Taken at the next window start. A write that lands within about
                                             0.1 us of the first pair of a starting line may or may not be seen
                                             by that window, and the order is free. A write that reaches the

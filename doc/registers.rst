@@ -146,7 +146,8 @@ Block 6, capture (sys_clk, per camera)
 A write to 0x001 to 0x004 that would make x0 + width exceed 1,024 or
 width x 3 x lines exceed 786,432, or that is outside the range given, is
 refused with the error bit and changes nothing. The window settings take
-effect at the next window start. Slot states are 0 free, 1 being written,
+effect at the next window start. With the enable set, no window starts before
+the SDRAM controller has finished its initialization. Slot states are 0 free, 1 being written,
 2 ready and 3 being read.
 
 ============= ====== ====== ====================================================

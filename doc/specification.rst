@@ -722,8 +722,10 @@ read arrive after the next request may have been taken. Neither
 ``cmd_ready``, ``wr_take`` nor ``rd_valid`` is high in a cycle with
 ``sys_rst`` high. The gate of ``rd_valid`` takes ``rd_rst``, a reset copy of
 its own that drives that one gate, so that the placer can put it beside the
-reader rather than among the controller's several hundred flip-flops; with
-the shared copy a routed placement missed ``sys_clk`` on this path.
+reader rather than among the controller's several hundred flip-flops. The
+chunk reader takes ``rd_valid`` and ``rd_data`` into registers of its own
+before it uses them, a cycle later, because with the flag used directly a
+routed placement missed ``sys_clk`` on the route from the controller.
 
 The eleven cycles of a read are one into the command register, the three of
 tRCD, and seven (parameter ``READ_DELAY``) from the READ in the command
@@ -736,7 +738,7 @@ register. The parameters ``INIT_CYCLES`` (25,000) and
 A reset cuts a burst in progress. The row it left open is closed by the
 PRECHARGE ALL of the new initialization, the words of a cut write are
 undefined, and the words of a cut read are not returned.
-=======
+
 Capture
 -------
 
@@ -751,9 +753,26 @@ where y_first is the first line of the previous window. The first window after
 capture is enabled starts on the first delivered line. A window ends after
 ``lines`` delivered lines. Its settings are taken at its start, so a write of
 x0, width or lines affects the next window only. Clearing the enable stops new
-windows, and a window already open runs to its end. Lines that arrive before
-the SDRAM controller has finished its initialization wait in the write FIFO
-and are dropped once it is full.
+windows, and a window already open runs to its end.
+
+Start after the SDRAM initialization. No window starts before the SDRAM
+controller has set ``init_done``, which happens 25,069 ``sys_clk`` cycles
+(200.55 us) after ``sys_rst`` is released, at power-up and after every
+``sys_clk`` reset. A start that falls due earlier waits, and the window starts
+on the first delivered line whose first pixel pair reaches the pixel side
+after ``init_done`` has been passed to it with the settings, at most 200 ns
+after it was set. That line is the window's first line (y_first and the
+slot's first line), and the period counts from it. No line of the window
+waits in the write FIFO for the initialization.
+
+The model places the end of the initialization after a ``sys_clk`` reset
+664 ns plus 200.55 us after the model time of the reset write, and the first
+pixel pair of a line 5.8 us after the model time of its trigger. A case in
+which a start falls due on a line whose first pair lies within 10 us of that
+point is refused, because the model cannot tell which line the window starts
+on. At power-up the model does not know when the setup frames end, so the
+testbench starts the encoders of a case with capture only once the SDRAM is
+initialized (directive ``sdram_ready``), and no start waits there.
 
 Byte stream. A window is sent line by line, pixel by pixel, as bytes R, G, B.
 Byte b of a window is channel ``b mod 3`` of pixel ``x0 + (b mod 3w) / 3`` of
@@ -823,8 +842,9 @@ first + count - 1 are sent in order. A chunk number beyond the window's last
 chunk ends the request with a gone chunk of that number. If the slot stops
 holding the window while the request is served (a release, or a read time-out
 followed by a new window), the next chunk is sent gone and the request ends
-there. The device serves one chunk request at a time and drops a chunk
-request that arrives meanwhile.
+there. The device serves one chunk request at a time and keeps one more
+waiting, and the order of service is given in ``interface.rst`` (Capture
+slots).
 
 Resets. A ``sys_clk`` reset frees every slot and abandons every window. The
 block 6 settings and counters return to their reset values, so capture is

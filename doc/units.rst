@@ -301,7 +301,7 @@ views of the cameras (line waiting, reset due, words ahead, and the open
 window of the camera served), each a cycle old, and never a camera
 multiplexer. ``capture_slots`` owns the slot states and applies one slot event
 at a time, ``capture_reader`` fetches chunks into a double buffer,
-``capture_regs`` holds block 6 and answers five cycles after a request, and an
+``capture_regs`` holds block 6 and answers six cycles after a request, and an
 arbiter in ``capture_top`` serves the writer and the reader on the
 ``sdram_ctrl`` user port. The reader gets a turn after every fourth write
 burst, and at once when it has no chunk to send.

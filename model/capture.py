@@ -46,10 +46,24 @@ LINE_DELAY = 15e-6
 GUARD = 20e-6
 
 # a chunk frame of 1,024 bytes takes 1,102 byte times on the wire. A request is served until
-# its last chunk has left; the host waits for that chunk before it asks again, so the device's
-# own fetch latency needs no margin here.
+# its last chunk has left. One more request waits and is taken when that chunk has gone, after
+# the slot engine's answer and the first fetch (QUEUE_TAKE), and a request that finds one
+# waiting is dropped. An arrival within QUEUE_GUARD of the take of the waiting one has no
+# outcome that the model can tell.
 CHUNK_FRAME_TIME = 1102 * 8e-9
 SERVE_MARGIN = 0.0
+QUEUE_TAKE = 2e-6
+QUEUE_GUARD = 10e-6
+
+# No window starts before the SDRAM controller has finished its initialization, which ends
+# SDRAM_INIT after a sys_clk reset is released (25,000 cycles of power-up wait, a precharge,
+# eight refreshes and the mode register). A line's first pixel pair reaches the window rule
+# FIRST_PAIR_DELAY after its trigger. A start due on a line whose first pair comes within
+# INIT_GUARD of the end of the initialization has no outcome that the model can tell.
+SDRAM_INIT = (25_000 + 3 + 8 * 8 + 2) * 8e-9
+SYS_RESET_LATENCY = 664e-9
+FIRST_PAIR_DELAY = 5.8e-6
+INIT_GUARD = 10e-6
 
 
 class CaptureError(ValueError):
@@ -107,12 +121,18 @@ class CameraCapture:
 
     # window rule
 
-    def line(self, y, rgb, now=None):
-        """One line delivered by the camera's link unit. Returns the window event, if any."""
+    def line(self, y, rgb, now=None, held=False):
+        """One line delivered by the camera's link unit. Returns the window event, if any.
+        held: the SDRAM is not initialized yet, so a window start due on the line waits."""
         event = None
         if self.open is None and self.settings[ENABLE] & 1:
             period = self.settings[PERIOD]
-            if self.first_line is None or (y - self.first_line) & 0xFFFF >= period:
+            due = self.first_line is None or (y - self.first_line) & 0xFFFF >= period
+            if due and held is None:
+                raise CaptureError(f"window start of camera {self.camera} on line {y} meets the "
+                                   f"end of the SDRAM initialization, so its first line is not "
+                                   f"known")
+            if due and not held:
                 event = self._start(y, now)
         if self.open is not None:
             window = self.open
@@ -220,25 +240,44 @@ class Capture:
         self.serving_until = None
         self.chunks_sent = 0
         self.gone_sent = 0
+        self.sdram_ready_at = None
+        self.waiting = None
+        self.dropped_requests = 0
+        self.served = []
+        self.frames_sent = 0
 
     def add_line(self, camera, trigger_time, y, rgb):
         """A line that the camera's link unit delivers, by the time of its trigger."""
-        self.pending.append((trigger_time + LINE_DELAY, len(self.pending), camera, y, rgb))
+        self.pending.append((trigger_time + LINE_DELAY, len(self.pending), camera, y, rgb,
+                             trigger_time + FIRST_PAIR_DELAY))
 
-    def advance(self, now):
-        """Take every line that reaches the capture unit up to now."""
+    def held(self, first_pair):
+        """Whether a window start on a line whose first pair comes at this time waits for the
+        SDRAM initialization: True, False, or None when the model cannot tell."""
+        if self.sdram_ready_at is None or first_pair >= self.sdram_ready_at + INIT_GUARD:
+            return False
+        if first_pair <= self.sdram_ready_at - INIT_GUARD:
+            return True
+        return None
+
+    def advance(self, now, camera=None):
+        """Take every line that reaches the capture unit up to now, of one camera or of all."""
         self.pending.sort(key=lambda item: (item[0], item[1]))
-        taken = 0
-        for when, _, camera, y, rgb in self.pending:
+        taken = []
+        for index, (when, _, other, y, rgb, first_pair) in enumerate(self.pending):
             if when > now:
                 break
-            taken += 1
+            if camera is not None and other != camera:
+                continue
+            taken.append(index)
             self._timeouts(when)
-            event = self.cameras[camera].line(y, rgb, when)
+            event = self.cameras[other].line(y, rgb, when, self.held(first_pair))
             if event:
-                self.events.append((when, camera, event))
-        del self.pending[:taken]
-        self._timeouts(now)
+                self.events.append((when, other, event))
+        for index in reversed(taken):
+            del self.pending[index]
+        if camera is None:
+            self._timeouts(now)
 
     def _timeouts(self, now):
         for capture in self.cameras:
@@ -251,6 +290,12 @@ class Capture:
 
     def operation(self, camera, now, what):
         """Note a host operation on a camera (None for every camera) for the guard check."""
+        if self.waiting is not None and now is not None and now < self.waiting[0] + GUARD \
+                and (camera is None or camera == self.waiting[1]):
+            raise CaptureError(f"{what} at {now * 1e6:.1f} us comes while a chunk request of "
+                               f"camera {self.waiting[1]} waits to be taken at "
+                               f"{self.waiting[0] * 1e6:.1f} us, an order that the model does "
+                               f"not follow")
         self.operations.append((now, camera, what))
 
     def check_guard(self):
@@ -275,8 +320,9 @@ class Capture:
                                        f"slot {slot} of camera {other} may or may not have timed "
                                        f"out, so its outcome is not known")
 
-    def reset(self):
-        """sys_clk reset alone: every slot free, every window abandoned, settings at reset.
+    def reset(self, now=None):
+        """sys_clk reset alone at model time now: every slot free, every window abandoned,
+        settings at reset, and no window start until the SDRAM is initialized again.
 
         A slot that has held no window since the reset reads zero.
         """
@@ -284,6 +330,9 @@ class Capture:
         self.serving_until = None
         self.chunks_sent = 0
         self.gone_sent = 0
+        self.waiting = None
+        if now is not None:
+            self.sdram_ready_at = now + SYS_RESET_LATENCY + SDRAM_INIT
 
     def access(self, camera, unit, write, data):
         """(ok, value) of one block 6 access."""
@@ -323,15 +372,31 @@ class Capture:
             return False, 0
 
     def chunk_request(self, request, now):
-        """Chunk payloads for a parsed chunk request, in order."""
+        """Chunk payloads for a parsed chunk request, in order: at once when none is served,
+        after the one served when none waits, and none (dropped) when one waits."""
         camera, slot, window, first, count = request
+        if self.waiting is not None and now >= self.waiting[0]:
+            self.waiting = None
+        take = now
+        if self.waiting is not None and abs(now - self.waiting[0]) < QUEUE_GUARD:
+            raise CaptureError(f"chunk request at {now * 1e6:.1f} us arrives within "
+                               f"{QUEUE_GUARD * 1e6:g} us of the take of the request that "
+                               f"waits, at {self.waiting[0] * 1e6:.1f} us, so whether it waits "
+                               f"or is dropped is not known")
+        if self.waiting is not None:
+            self.dropped_requests += 1
+            return []
         if self.serving_until is not None and now < self.serving_until:
-            raise CaptureError(f"chunk request at {now * 1e6:.1f} us arrives while the previous "
-                               f"one is served, which drops it")
-        self.operation(camera, now, "chunk request")
-        answers = self.cameras[camera].request(slot, window, first, count, now)
+            take = self.serving_until + QUEUE_TAKE
+            self.advance(take, camera)
+        self.operation(camera, take, "chunk request")
+        if take > now:
+            self.waiting = (take, camera)
+        answers = self.cameras[camera].request(slot, window, first, count, take)
         gone = sum(1 for answer in answers if answer[10] == STATUS_GONE)
         self.chunks_sent = (self.chunks_sent + len(answers)) & 0xFFFFFFFF
         self.gone_sent += gone
-        self.serving_until = now + len(answers) * CHUNK_FRAME_TIME + SERVE_MARGIN
+        self.frames_sent += len(answers)
+        self.serving_until = take + len(answers) * CHUNK_FRAME_TIME + SERVE_MARGIN
+        self.served.append(self.serving_until)
         return answers

@@ -247,7 +247,7 @@ class RegisterFile:
     def reset_sys(self):
         """Registers of the sys_clk blocks back at reset, capture, flash and MDIO restarted."""
         self.values.update(self.reset_values)
-        self.capture.reset()
+        self.capture.reset(self.now)
         self.flash.reset()
         self.mdio.restart(self.now)
         self.sys_reset = False

@@ -65,11 +65,12 @@ BUS_DURING_KEYS = {
     "release": {"trigger", "check", "camera", "slot", "window"},
     "registers": {"trigger", "check", "operations"},
     "flash_page": {"trigger", "check", "address", "seed"},
-    "chunk_request": {"trigger", "check", "camera", "slot", "window", "first", "count", "repeat"},
+    "chunk_request": {"trigger", "check", "camera", "slot", "window", "first", "count", "repeat",
+                      "outstanding", "turnaround_us"},
     "sys_reset": {"trigger", "check", "first"},
 }
 BUS_DURING_CHECKS_CAMERA = {"camera_in_reset", "domain_reset", "first_cycle_after_reset"}
-OPTIONAL_KEYS = {"repeat", "first"}
+OPTIONAL_KEYS = {"repeat", "first", "outstanding", "turnaround_us"}
 # checks that are datagrams of their own rather than operations of a register request
 OWN_DATAGRAM = {"chunk_request", "sys_reset"}
 CAPTURE_KEYS = {"enable", "x0", "width", "lines", "period"}
@@ -169,6 +170,8 @@ def check_case(case):
                 if not isinstance(operation, list) or len(operation) != 4:
                     raise CaseError(f"bus_during {index}: an operation is [block, camera, "
                                     f"address, value or null]")
+        if check == "chunk_request" and "outstanding" in entry and int(entry["outstanding"]) < 1:
+            raise CaseError(f"bus_during {index}: a host keeps at least one request outstanding")
         if not 0 <= int(entry["trigger"]) < int(case["lines"]):
             raise CaseError(f"bus_during {index}: trigger outside the case")
 
@@ -314,6 +317,11 @@ def register_frames(case, job, device):
         device.registers.frame_index += 1
     sequence += 1
     send(eth.request(session, sequence, readback), device_mac, device_ip)
+
+    # the encoders of a case with capture start after the SDRAM initialization, whose end the
+    # model could not place against the lines otherwise
+    if "capture" in case:
+        rx.append("sdram_ready")
     host = {"session": session, "sequence": sequence, "mac": host_mac, "ip": host_ip,
             "port": host_port}
     return rx, tx, host
@@ -644,8 +652,9 @@ def during_frames(case, device, host, losses, line_rate, results):
             if device.result_enabled(camera):
                 result_frames.append((when, camera, device.result_frame(payload).hex()))
 
-    def send(payload, start, trigger, after_reset=False):
-        """One datagram from the host, its wait and its answers; returns the operation time."""
+    def send(payload, start, trigger, after_reset=False, replies=None):
+        """One datagram from the host, its wait and its answers; returns the operation time.
+        replies: the answers that the receive driver waits for, when not all of them."""
         nonlocal resume
         frame = eth.udp_frame(device.mac(), host["mac"], host["ip"], device.ip(), host["port"],
                               eth.REGISTER_PORT, payload)
@@ -672,7 +681,9 @@ def during_frames(case, device, host, losses, line_rate, results):
         tx.extend(answer.hex() for answer in answers)
 
         # the receive driver waits for every chunk of a request before it goes on
-        if len(answers) > 1:
+        if replies is not None:
+            rx.insert(len(rx) - 1, f"replies {replies}")
+        elif len(answers) > 1:
             rx.insert(len(rx) - 1, f"replies {len(answers)}")
         resume = now + (sum(frame_time(answer) for answer in answers) if answers
                         else NO_ANSWER_WAIT)
@@ -699,7 +710,7 @@ def during_frames(case, device, host, losses, line_rate, results):
             start = max(resume, registers.capture.serving_until or 0) + 2e-6
 
         for entry in entries:
-            if entry["check"] == "chunk_request":
+            if entry["check"] == "chunk_request" and "outstanding" not in entry:
                 count = int(entry["count"])
                 for repeat in range(int(entry.get("repeat", 1))):
                     payload = eth.chunk_request(int(entry["camera"]), int(entry["slot"]),
@@ -708,6 +719,34 @@ def during_frames(case, device, host, losses, line_rate, results):
                     start = max(start, registers.capture.serving_until or 0)
                     send(payload, start, trigger)
                     start = max(resume, registers.capture.serving_until) + CHUNK_REQUEST_GAP
+            elif entry["check"] == "chunk_request":
+                # a host that keeps several requests outstanding asks for the next one a
+                # turnaround after the last chunk of the oldest has arrived
+                count = int(entry["count"])
+                turnaround = float(entry.get("turnaround_us", CHUNK_REQUEST_GAP * 1e6)) * 1e-6
+                outstanding = int(entry["outstanding"])
+                ends = []
+                for repeat in range(int(entry.get("repeat", 1))):
+                    payload = eth.chunk_request(int(entry["camera"]), int(entry["slot"]),
+                                                int(entry["window"]),
+                                                int(entry["first"]) + repeat * count, count)
+                    if repeat >= outstanding:
+                        oldest_end, oldest_frames = ends[repeat - outstanding]
+                        rx.append(f"chunks {oldest_frames}")
+                        rx.append(f"wait {turnaround * 1e6:.3f}")
+                        start = max(start, oldest_end + turnaround)
+                    if repeat:
+                        resume = start
+                    else:
+                        start = max(start, registers.capture.serving_until or 0)
+                    now = send(payload, start, trigger, replies=0)
+                    capture_unit = registers.capture
+                    ends.append((capture_unit.served[-1] if capture_unit.served else now,
+                                 capture_unit.frames_sent))
+                    start = now - BUS_LATENCY + 12 * BYTE_TIME
+                rx.append(f"chunks {registers.capture.frames_sent}")
+                resume = max(end for end, _ in ends)
+                start = resume + CHUNK_REQUEST_GAP
             elif entry["check"] == "sys_reset":
                 address = eth.register_address
                 payload = eth.request(host["session"], next_sequence(),

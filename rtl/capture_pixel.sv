@@ -18,7 +18,7 @@ module capture_pixel (
   // settings exchange with sys_clk
   output logic        exchange_request,
   input  logic        exchange_ack,
-  input  logic [52:0] settings,
+  input  logic [53:0] settings,
   output logic [8:0]  status_lowest,
 
   // write fifo, entries of two words
@@ -46,6 +46,7 @@ module capture_pixel (
 
   // settings exchange
   logic        ack_pix;
+  logic        sdram_ready;
   logic        enable;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0]  x0;
@@ -66,6 +67,7 @@ module capture_pixel (
   always_ff @(posedge pix_clk)
     if (rst) begin
       exchange_request <= 1'b0;
+      sdram_ready      <= 1'b0;
       enable           <= 1'b0;
       status_lowest    <= 9'd256;
       settle           <= 2'd3;
@@ -75,6 +77,7 @@ module capture_pixel (
       if (ack_pix == exchange_request && !line_start && !d_start) begin
         if (settings[52])
           settle <= 2'd3;
+        sdram_ready <= settings[53];
         {enable, x0, width, lines, period} <= settings[51:0];
         status_lowest    <= lowest;
         exchange_request <= !exchange_request;
@@ -134,7 +137,8 @@ module capture_pixel (
 
   assign line_start    = px_valid && px_first;
   assign period_passed = 16'(line_y - y_first) >= period;
-  assign starting      = line_start && !open && enable && settle == '0 && (fresh || period_passed);
+  assign starting      = line_start && !open && enable && sdram_ready && settle == '0
+                      && (fresh || period_passed);
   assign in_window     = line_start && (open || starting);
   assign admit_data    = in_window && (starting ? fits_start && narrow_start : fits_open && narrow_open);
   assign admit_header  = in_window && fits_header;

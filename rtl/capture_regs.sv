@@ -2,6 +2,7 @@ module capture_regs (
   input  logic             clk,
   input  logic             rst,
   input  logic [3:0]       camera_rst,
+  input  logic             sdram_ready,
 
   input  logic             reg_req,
   input  logic             reg_write,
@@ -14,7 +15,7 @@ module capture_regs (
   // settings exchange with each pixel side
   input  logic [3:0]       exchange_request,
   output logic [3:0]       exchange_ack,
-  output logic [3:0][52:0] settings,
+  output logic [3:0][53:0] settings,
   input  logic [3:0][8:0]  status_lowest,
   input  logic             dropped_valid,
   input  logic [1:0]       dropped_camera,
@@ -48,8 +49,8 @@ module capture_regs (
   logic [3:0]       written;
 
   // exchange: settings out and status in, both held while the other side
-  // looks. The top bit tells the pixel side that a write came since the last
-  // exchange.
+  // looks. The top bit tells the pixel side that the SDRAM is initialized,
+  // the next that a write came since the last exchange.
   logic [3:0] request_sys;
 
   cdc_sync #(.WIDTH(4)) u_request_sync (.clk(clk), .d(exchange_request), .q(request_sys));
@@ -58,14 +59,14 @@ module capture_regs (
     always_ff @(posedge clk)
       if (camera_rst[c]) begin
         exchange_ack[c] <= 1'b0;
-        settings[c]     <= {1'b1, 1'b0, 10'd0, 11'd128, 14'd2048, 16'd1000};
+        settings[c]     <= {1'b0, 1'b1, 1'b0, 10'd0, 11'd128, 14'd2048, 16'd1000};
         lowest[c]       <= 9'd256;
         changed[c]      <= 1'b0;
       end else begin
         if (written[c])
           changed[c] <= 1'b1;
         if (request_sys[c] != exchange_ack[c]) begin
-          settings[c]     <= {changed[c], enable[c], x0[c], width[c], lines[c], period[c]};
+          settings[c]     <= {sdram_ready, changed[c], enable[c], x0[c], width[c], lines[c], period[c]};
           lowest[c]       <= status_lowest[c];
           exchange_ack[c] <= request_sys[c];
           changed[c]      <= written[c];

@@ -57,14 +57,12 @@ module capture_top #(
   output wire  [3:0]       sdram_dqm
 );
 
-  // lines that come before the sdram is initialized wait in the write
-  // fifos, and are dropped once it is full
-  /* verilator lint_off UNUSEDSIGNAL */
+  // no window starts before the sdram is initialized, and the pixel sides
+  // learn of it with their settings
   logic        init_done;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  exchange_request;
   logic [3:0]  exchange_ack;
-  logic [3:0][52:0] settings;
+  logic [3:0][53:0] settings;
   logic [3:0][8:0]  status_lowest;
   logic             dropped_valid;
   logic [1:0]       dropped_camera;
@@ -195,7 +193,7 @@ module capture_top #(
     .read_size(read_size), .skipped(skipped));
 
   capture_regs u_regs (
-    .clk(sys_clk), .rst(sys_rst[4]), .camera_rst(sys_rst[3:0]),
+    .clk(sys_clk), .rst(sys_rst[4]), .camera_rst(sys_rst[3:0]), .sdram_ready(init_done),
     .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_error(reg_error),
     .exchange_request(exchange_request), .exchange_ack(exchange_ack),

@@ -145,6 +145,12 @@ module eth_subsystem (
   logic [95:0] request_header;
   logic [7:0]  operation_addr;
   logic [31:0] operation_data;
+  logic        parsed_chunk_valid;
+  logic [1:0]  parsed_chunk_camera;
+  logic [2:0]  parsed_chunk_slot;
+  logic [15:0] parsed_chunk_window;
+  logic [15:0] parsed_chunk_first;
+  logic [4:0]  parsed_chunk_count;
 
   eth_rx_parse u_parse (
     .clk(sys_clk), .rst(sys_rst[4]), .frame_rst(rx_rst_sys),
@@ -156,9 +162,35 @@ module eth_subsystem (
     .request_mac(request_mac), .request_ip(request_ip), .request_port(request_port),
     .request_length(request_length), .request_header(request_header),
     .operation_addr(operation_addr), .operation_data(operation_data),
-    .chunk_request_valid(chunk_request_valid), .chunk_request_camera(chunk_request_camera),
-    .chunk_request_slot(chunk_request_slot), .chunk_request_window(chunk_request_window),
-    .chunk_request_first(chunk_request_first), .chunk_request_count(chunk_request_count));
+    .chunk_request_valid(parsed_chunk_valid), .chunk_request_camera(parsed_chunk_camera),
+    .chunk_request_slot(parsed_chunk_slot), .chunk_request_window(parsed_chunk_window),
+    .chunk_request_first(parsed_chunk_first), .chunk_request_count(parsed_chunk_count));
+
+  // one chunk request waits, with its sender, while capture serves another.
+  // A request that finds one waiting is dropped.
+  logic [47:0] waiting_mac;
+  logic [31:0] waiting_ip;
+  logic [15:0] waiting_port;
+
+  always_ff @(posedge sys_clk) begin
+    if (parsed_chunk_valid && (!chunk_request_valid || chunk_request_ready)) begin
+      chunk_request_camera <= parsed_chunk_camera;
+      chunk_request_slot   <= parsed_chunk_slot;
+      chunk_request_window <= parsed_chunk_window;
+      chunk_request_first  <= parsed_chunk_first;
+      chunk_request_count  <= parsed_chunk_count;
+      waiting_mac          <= request_mac;
+      waiting_ip           <= request_ip;
+      waiting_port         <= request_port;
+    end
+
+    if (sys_rst[4])
+      chunk_request_valid <= 1'b0;
+    else if (parsed_chunk_valid)
+      chunk_request_valid <= 1'b1;
+    else if (chunk_request_ready)
+      chunk_request_valid <= 1'b0;
+  end
 
   // chunks go back to whoever asked for the request that capture took
   logic [47:0] chunk_mac;
@@ -167,9 +199,9 @@ module eth_subsystem (
 
   always_ff @(posedge sys_clk)
     if (chunk_request_valid && chunk_request_ready) begin
-      chunk_mac  <= request_mac;
-      chunk_ip   <= request_ip;
-      chunk_port <= request_port;
+      chunk_mac  <= waiting_mac;
+      chunk_ip   <= waiting_ip;
+      chunk_port <= waiting_port;
     end
 
   // register bus

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Run tests/cases/capture_rate.json through the testbench and write runs/capture-rate.md."""
 import argparse
+import json
 import re
 import subprocess
 import sys
@@ -20,7 +21,7 @@ FIFO_FIELDS = ("init_done_us", "first_window_us", "lines_before_init", "before_i
 STEADY_LIMIT = 760
 # the readout that the requirements ask of the link, and the pause that ends a read
 READOUT_TARGET = 110e6
-READ_BREAK_US = 50.0
+READ_BREAK_US = 500.0
 
 
 def run(command, log, timeout):
@@ -73,6 +74,24 @@ def readout_rates(text):
     return rates
 
 
+def host_model(case):
+    """(requests outstanding, chunks per request, turnaround in us) of every read of the case,
+    which must be the same for all. Raises ValueError when a read does not give them."""
+    reads = [entry for entry in case.get("bus_during", []) if entry["check"] == "chunk_request"]
+    if not reads:
+        raise ValueError("the case has no read")
+    models = set()
+    for entry in reads:
+        if "outstanding" not in entry or "turnaround_us" not in entry:
+            raise ValueError(f"read at trigger {entry['trigger']} gives no host model "
+                             f"(outstanding, turnaround_us)")
+        models.add((int(entry["outstanding"]), int(entry["count"]),
+                    float(entry["turnaround_us"])))
+    if len(models) != 1:
+        raise ValueError(f"the reads have different host models: {sorted(models)}")
+    return models.pop()
+
+
 def fifo_reports(text):
     """The testbench's write FIFO report of each camera, as a list of four dicts of numbers.
     Raises ValueError on a report line that does not parse or when a camera has none."""
@@ -120,6 +139,11 @@ def main(argv=None):
                         help="write the report from the last run without running again")
     args = parser.parse_args(argv)
     args.build = args.build.resolve()
+    try:
+        outstanding, per_request, turnaround = host_model(json.loads(CASE.read_text()))
+    except ValueError as error:
+        print(f"capture-rate: {error}", file=sys.stderr)
+        return 1
     folder = args.build / "case"
     folder.mkdir(parents=True, exist_ok=True)
     log = args.build / "run.log"
@@ -234,8 +258,10 @@ def main(argv=None):
         f"Written by `scripts/capture_rate.py` (`make capture-rate`) at commit {commit}. "
         "The case `tests/cases/capture_rate.json` opens a 2,048-line window of 128 pixels on "
         "every camera at 150,000 lines/s, twice, and reads the first windows of cameras 0 "
-        "and 1 over Ethernet in requests of 16 chunks, each sent 0.5 us after the last chunk "
-        "of the one before, while the second windows are written. The run " + outcome + ".\n\n"
+        f"and 1 over Ethernet while the second windows are written. The host keeps "
+        f"{outstanding} requests of {per_request} chunks outstanding and asks for the next "
+        f"one {turnaround:g} us after the last chunk of the oldest has arrived, a turnaround "
+        "that is assumed, not measured on a host. The run " + outcome + ".\n\n"
         "| Figure | Value |\n|---|---|\n" + "\n".join(rows) + "\n\n"
         "Testbench lines:\n\n```\n"
         + "\n".join(line for line in text.splitlines()

@@ -91,6 +91,7 @@ module rgmii_rx_driver (
     int    replies;
     real   deadline;
     int    expected = 1;
+    int    expected_chunks;
     bit    hold_for_release;
     real   offset_ns, latency_ns;
     int    resets_before;
@@ -119,6 +120,33 @@ module rgmii_rx_driver (
           setup_sent = 1;
         end
         #(pause * 1.0e6);
+        continue;
+      end
+
+      if (line == "sdram_ready") begin
+        deadline = $realtime + 1000.0e6;
+        while (!sdram_initialized && $realtime < deadline)
+          #(PERIOD);
+        if (!sdram_initialized)
+          $fatal(1, "tb: rx_frames.hex:%0d: the SDRAM was not initialized within 1 ms", number);
+        continue;
+      end
+
+      if (line.substr(0, 6) == "chunks ") begin
+        if ($sscanf(line, "chunks %d", expected_chunks) != 1 || expected_chunks < 0)
+          $fatal(1, "tb: rx_frames.hex:%0d: bad chunks", number);
+        deadline = $realtime + 100.0e6;
+        seen = tx_chunks;
+        while (tx_chunks < expected_chunks && $realtime < deadline) begin
+          #(PERIOD);
+          if (tx_chunks != seen) begin
+            seen = tx_chunks;
+            deadline = $realtime + 100.0e6;
+          end
+        end
+        if (tx_chunks < expected_chunks)
+          $fatal(1, "tb: rx_frames.hex:%0d: %0d of %0d chunks, none for 100 us", number,
+                 tx_chunks, expected_chunks);
         continue;
       end
 

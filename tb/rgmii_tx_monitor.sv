@@ -62,10 +62,12 @@ module rgmii_tx_monitor (
 
       // capture chunks, source port 0x5244 and type 0x83, for the readout rate
       if (count - start >= 42 + 12 && bytes[start + 34] == 8'h52 && bytes[start + 35] == 8'h44
-          && bytes[start + 45] == 8'h83)
+          && bytes[start + 45] == 8'h83) begin
+        tx_chunks++;
         $display("tb: chunk end_us=%0.3f camera=%0d number=%0d status=%0d data_bytes=%0d",
                  $realtime / 1.0e6, bytes[start + 46], {bytes[start + 50], bytes[start + 51]},
                  bytes[start + 52], {bytes[start + 38], bytes[start + 39]} - 16'd20);
+      end
     end
   endfunction
 

@@ -368,6 +368,7 @@ module sdram_model #(
           if (ever_initialized)
             restarts++;
           ever_initialized = 1;
+          tb_pkg::sdram_initialized = 1;
           restarting = 0;
           init_stage = 2;
           // refresh intervals count from the last refresh of the initialization
@@ -381,6 +382,7 @@ module sdram_model #(
   always @(posedge restart)
     if (ever_initialized) begin
       initialized = 0;
+      tb_pkg::sdram_initialized = 0;
       restarting = 1;
       init_stage = 0;
       init_refreshes = 0;

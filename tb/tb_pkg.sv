@@ -30,6 +30,8 @@ package tb_pkg;
   bit camera_done [4];
   real last_line_trigger [4];
   int tx_replies;
+  int tx_chunks;
+  bit sdram_initialized;
   int errors;
   bit verbose;
 

@@ -245,6 +245,95 @@ def test_window_start_with_a_free_slot_does_not_depend_on_the_time_out():
     assert unit.cameras[0].slots[1].window == 1
 
 
+# chunk request queue
+
+def ready_window(chunks=8):
+    """Camera 0 with window 0 of `chunks` chunks ready in slot 0."""
+    unit = capture.Capture()
+    unit.cameras[0].settings.update({capture.ENABLE: 1, capture.WIDTH: 128,
+                                     capture.LINES: chunks * 8 // 3, capture.PERIOD: 1000})
+    for y in range(chunks * 8 // 3):
+        unit.add_line(0, y * 1e-5, y, line(y))
+    unit.advance(0.01)
+    return unit
+
+
+def numbers(answers):
+    return [eth.parse_chunk(answer)["number"] for answer in answers]
+
+
+def test_request_waits_for_the_one_served_and_a_third_is_dropped():
+    unit = ready_window()
+    assert numbers(unit.chunk_request((0, 0, 0, 0, 2), 0.010)) == [0, 1]
+    end = unit.serving_until
+    assert numbers(unit.chunk_request((0, 0, 0, 2, 2), 0.010001)) == [2, 3]
+    assert unit.served[-1] == pytest.approx(end + capture.QUEUE_TAKE
+                                            + 2 * capture.CHUNK_FRAME_TIME)
+    assert unit.chunk_request((0, 0, 0, 4, 2), 0.010002) == []
+    assert unit.dropped_requests == 1
+
+    # once the waiting request has been served, the next one is served at once
+    assert numbers(unit.chunk_request((0, 0, 0, 4, 2), end + 0.0001)) == [4, 5]
+
+
+def test_request_at_the_take_of_the_waiting_one_is_refused():
+    unit = ready_window()
+    unit.chunk_request((0, 0, 0, 0, 2), 0.010)
+    unit.chunk_request((0, 0, 0, 2, 2), 0.010001)
+    take = unit.waiting[0]
+    with pytest.raises(capture.CaptureError, match="waits or is dropped is not known"):
+        unit.chunk_request((0, 0, 0, 4, 2), take - 5e-6)
+
+
+def test_operation_of_the_camera_while_a_request_waits_is_refused():
+    unit = ready_window()
+    unit.chunk_request((0, 0, 0, 0, 2), 0.010)
+    unit.chunk_request((0, 0, 0, 2, 2), 0.010001)
+    unit.operation(1, 0.010002, "status read")
+    with pytest.raises(capture.CaptureError, match="waits to be taken"):
+        unit.operation(0, 0.010002, "status read")
+
+
+# start after the SDRAM initialization
+
+def reset_and_enable(reset_at, lines_from, count, period=50e-6):
+    """A sys_clk reset at reset_at, capture of camera 0 enabled at once, and lines from
+    trigger lines_from on; returns the window event list."""
+    unit = capture.Capture()
+    unit.reset(reset_at)
+    for address, value in ((capture.LINES, 2), (capture.PERIOD, 1000), (capture.ENABLE, 1)):
+        unit.access(0, address, True, value)
+    for k in range(lines_from, lines_from + count):
+        unit.add_line(0, k * period, k, line(k))
+    unit.advance((lines_from + count + 1) * period)
+    return unit
+
+
+def test_window_start_waits_for_the_end_of_the_initialization():
+    # the initialization ends 0.66 + 200.55 us after the reset at 80 us, at 281.2 us, and
+    # the first pair of trigger k comes at 50k + 5.8 us: triggers 2 to 5 wait, 6 starts
+    unit = reset_and_enable(80e-6, 2, 8)
+    ready = unit.sdram_ready_at
+    assert ready == pytest.approx(80e-6 + 664e-9 + 25_069 * 8e-9)
+    assert unit.cameras[0].slots[0].first_line == 6
+    assert [event for _, _, event in unit.events] == ["start", "end"]
+
+
+def test_window_start_near_the_end_of_the_initialization_is_refused():
+    # trigger 5's first pair comes 4 us before the end of the initialization
+    with pytest.raises(capture.CaptureError, match="end of the SDRAM initialization"):
+        reset_and_enable(250e-6 + 5.8e-6 + 4e-6 - 664e-9 - 25_069 * 8e-9, 2, 8)
+
+
+def test_power_up_needs_no_wait():
+    unit = capture.Capture()
+    for address, value in ((capture.LINES, 1), (capture.ENABLE, 1)):
+        unit.access(0, address, True, value)
+    unit.add_line(0, 0.0, 3, line(3))
+    unit.advance(1e-3)
+    assert unit.cameras[0].slots[0].first_line == 3
+
+
 # block 6 registers
 
 def test_settings_refused_when_the_window_leaves_the_line_or_the_slot():

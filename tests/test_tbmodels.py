@@ -215,7 +215,12 @@ def directives(bench, *options):
         frame(b"\x88\xb5"),
         "replies 3",
         register_write(0x700003, 4),
+        "replies 0",
         register_write(0x700003, 5),
+        "sdram_ready",
+        frame(b"\x88\xb5"),
+        "chunks 2",
+        frame(b"\x88\xb5"),
     ]) + "\n")
     done = subprocess.run(["sh", str(RUN), str(bench), "tb_rx_directives", f"+dir={folder}", *options],
                           capture_output=True, text=True, timeout=1800)
@@ -232,6 +237,16 @@ def test_receive_directives(bench):
     assert line, text[-3000:]
     assert abs(float(line.group(2)) - float(line.group(1)) - 0.7) < 0.001
     assert abs(float(line.group(3)) - 8.0) <= 4.1
+
+
+def test_sdram_ready_without_initialization_fails(bench):
+    code, text = directives(bench, "+no_ready")
+    assert code != 0 and "the SDRAM was not initialized within 1 ms" in text, text[-3000:]
+
+
+def test_chunks_short_of_the_count_fail(bench):
+    code, text = directives(bench, "+few_chunks")
+    assert code != 0 and "1 of 2 chunks, none for 100 us" in text, text[-3000:]
 
 
 def test_sys_release_without_reset_fails(bench):

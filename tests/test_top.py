@@ -360,6 +360,10 @@ EVIDENCE = {
     "cap_slot_reused": lambda f: chunk_count(f, status=1) >= 2,
     "cap_read_timeout": lambda f: chunk_count(f, status=1) >= 1,
     "cap_sys_reset": lambda f: "524d01810002" in (f / "expect_tx.txt").read_text(),
+    "cap_init_hold": lambda f: "sys_release" in (f / "rx_frames.hex").read_text()
+    and chunk_count(f, status=0) >= 6,
+    "cap_request_queue": lambda f: (f / "rx_frames.hex").read_text().count("replies 0") >= 3
+    and len(chunk_frames(f)) == 6,
     "flash_upgrade": lambda f: "programn 0 after_write_us" in (f / "expect_reports.txt").read_text()
     and len((f / "expect_flash_pages.txt").read_text().split()) == 4,
     "mdio_refused": lambda f: "c0000020" in (f / "expect_tx.txt").read_text(),

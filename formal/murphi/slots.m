@@ -60,6 +60,9 @@ var
   releases: array [queue_t] of release_t;
   queued: count_t;
 
+  -- the one chunk request that waits while the reader serves another
+  waiting: message_t;
+
   -- chunk reader
   reader: reader_t;
   reader_slot: slot_t;
@@ -175,6 +178,7 @@ begin
   skipped := 0;
   undefine releases;
   queued := 0;
+  empty(waiting);
   reader_idle();
   held := false;
   undefine held_slot;
@@ -363,13 +367,21 @@ ruleset p: place_t do
   begin
     message := to_device[p];
     empty(to_device[p]);
-    if reader = R_IDLE then
-      reader := R_TAKE;
-      reader_slot := message.slot;
-      reader_window := message.window;
-      reader_chunk := message.chunk;
+    if !waiting.valid then
+      waiting := message;
     end;
   end;
+end;
+
+rule "reader starts the waiting request"
+  reader = R_IDLE & waiting.valid
+==>
+begin
+  reader := R_TAKE;
+  reader_slot := waiting.slot;
+  reader_window := waiting.window;
+  reader_chunk := waiting.chunk;
+  empty(waiting);
 end;
 
 -- host

@@ -335,6 +335,42 @@ module tb_capture;
     write_reg(camera, 4, period);
   endtask
 
+  // no window starts while the sdram is not initialized, and a start due then
+  // waits for the first line after the pixel side has learnt of it through
+  // the settings exchange, which must take at most 200 ns
+  realtime init_rise = 0;
+  int      starts_held = 0;
+  int      first_after_init [4];
+  bit      learning [4];
+
+  always @(posedge dut.init_done) begin
+    init_rise = $realtime;
+    for (int c = 0; c < 4; c++) begin
+      first_after_init[c] = -1;
+      learning[c] = 1'b1;
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : gen_hold_check
+    always @(posedge pix_clk) begin
+      if (learning[c] && dut.gen_channel[c].u_pixel.sdram_ready)
+        learning[c] = 1'b0;
+      else if (learning[c] && $realtime > init_rise + 200ns) begin
+        fail($sformatf("camera %0d has not learnt of init_done 200 ns after it", c));
+        learning[c] = 1'b0;
+      end
+      if (dut.gen_channel[c].u_pixel.starting && !dut.init_done && !sys_rst
+          && !dut.gen_channel[c].u_pixel.rst)
+        fail($sformatf("camera %0d starts a window before the sdram is initialized", c));
+      if (dut.gen_channel[c].u_pixel.line_start && !dut.gen_channel[c].u_pixel.open
+          && dut.gen_channel[c].u_pixel.enable && !dut.gen_channel[c].u_pixel.sdram_ready)
+        starts_held++;
+      if (dut.gen_channel[c].u_pixel.sdram_ready && dut.gen_channel[c].u_pixel.line_start
+          && first_after_init[c] < 0)
+        first_after_init[c] = line_y[c];
+    end
+  end
+
   task automatic reset_sys(input int cycles);
     @(posedge sys_clk);
     sys_rst <= 1'b1;
@@ -582,12 +618,25 @@ module tb_capture;
       for (int s = 0; s < 8; s++)
         expect_reg(c, 8 + s, 0, 32'h0003_0000);
     expect_reg(3, 5, 0);
-    repeat (400) @(posedge sys_clk);
     configure(1, 64, 64, 4, 6);
     write_reg(1, 0, 1);
     wait_ready(1, 1, 1, 600);
     check_window(1, 0, 0, 64, 64, 4);
     check_window(1, 1, 1, 64, 64, 4);
+
+    // with the controller, the window is enabled during the initialization
+    // after the reset, starts on the first line after it and loses no line
+    expect_reg(1, 6, 0);
+`ifdef SDRAM_PART
+    read_reg(1, 16, value);
+    checks++;
+    if (value != 32'(first_after_init[1]))
+      fail($sformatf("camera 1 window starts on line %0d, the first line after init_done is %0d",
+                     value, first_after_init[1]));
+    checks++;
+    if (starts_held == 0)
+      fail("no window start waited for the sdram initialization");
+`endif
 
     // pix_clk reset in mid-window ends the window incomplete
     configure(0, 0, 128, 40, 50);

@@ -22,6 +22,7 @@ def test_readout_of_back_to_back_chunks():
 def test_reads_split_at_a_pause_and_short_reads_left_out():
     text = "\n".join(chunk_lines(100.0, 20, 9.3) + chunk_lines(2000.0, 4, 9.0)
                      + chunk_lines(5000.0, 17, 10.0))
+    assert 10.0 < capture_rate.READ_BREAK_US < 5000.0 - 2000.0 - 4 * 9.0
     rates = capture_rate.readout_rates(text)
     assert [chunks for chunks, _ in rates] == [20, 17]
     assert rates[1][1] < capture_rate.READOUT_TARGET < rates[0][1]
@@ -72,3 +73,20 @@ def test_fifo_probe_that_disagrees_with_the_register_fails():
 def test_missing_or_unreadable_fifo_report_fails(text):
     with pytest.raises(ValueError):
         capture_rate.fifo_reports(text)
+
+
+def test_host_model_of_the_reads():
+    read = {"trigger": 1, "check": "chunk_request", "count": 16, "outstanding": 2,
+            "turnaround_us": 50}
+    assert capture_rate.host_model({"bus_during": [read, dict(read, trigger=2)]}) == (2, 16, 50.0)
+
+
+@pytest.mark.parametrize("reads", [
+    [],
+    [{"trigger": 1, "check": "chunk_request", "count": 16}],
+    [{"trigger": 1, "check": "chunk_request", "count": 16, "outstanding": 2, "turnaround_us": 50},
+     {"trigger": 2, "check": "chunk_request", "count": 16, "outstanding": 1, "turnaround_us": 50}],
+])
+def test_read_without_one_host_model_fails(reads):
+    with pytest.raises(ValueError):
+        capture_rate.host_model({"bus_during": reads})

@@ -13,9 +13,13 @@ module tb_rx_directives;
   // frames at the pins: the upper nibble of a byte is taken on the falling edge
   int  frames_seen;
   real frame_start [8];
+  real ready_at;
+  real chunk_at;
   real frame_end [8];
   bit  in_frame;
   bit  no_reset;
+  bit  no_ready;
+  bit  few_chunks;
   int  answer_index;
   event frame_done;
 
@@ -40,8 +44,25 @@ module tb_rx_directives;
     if (rx_ctl)
       frame_end[frames_seen] = $realtime;
 
-  // frame 1 asks for the reset, frame 3 gets three replies
+  // frame 1 asks for the reset, frame 3 gets three replies, and after frame 4
+  // the SDRAM is initialized and two chunks leave
   task automatic answer(input int frame);
+    if (frame == 4) begin
+      fork
+        begin
+          #40.0e6;
+          ready_at = $realtime;
+          sdram_initialized = !no_ready;
+        end
+        begin
+          repeat (few_chunks ? 1 : 2) begin
+            #60.0e6;
+            chunk_at = $realtime;
+            tx_chunks++;
+          end
+        end
+      join_none
+    end
     if (frame == 3) begin
       repeat (3) begin
         #10.0e6;
@@ -66,13 +87,20 @@ module tb_rx_directives;
     if (!$value$plusargs("dir=%s", directory))
       $fatal(1, "+dir=DIR is required");
     no_reset = $test$plusargs("no_reset");
+    no_ready = $test$plusargs("no_ready");
+    few_chunks = $test$plusargs("few_chunks");
     case_dir = directory;
     rx_start = 1;
     wait (rx_done);
     #1.0e6;
 
-    if (frames_seen != 5)
-      $fatal(1, "bench: %0d frames sent, expected 5", frames_seen);
+    if (frames_seen != 7)
+      $fatal(1, "bench: %0d frames sent, expected 7", frames_seen);
+    if (frame_start[5] < ready_at)
+      $fatal(1, "bench: frame 5 left %0.3f us before the SDRAM was initialized",
+             (ready_at - frame_start[5]) / 1.0e6);
+    if (frame_start[6] < chunk_at)
+      $fatal(1, "bench: frame 6 left %0.3f us before the second chunk", (chunk_at - frame_start[6]) / 1.0e6);
     error_ns = (frame_end[2] - sys_reset_end) / 1000.0 - 8.0;
     $display("bench: frame 2 last byte %0.3f ns after the release", (frame_end[2] - sys_reset_end) / 1000.0);
     if (error_ns > 4.1 || error_ns < -4.1)

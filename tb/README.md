@@ -68,6 +68,8 @@ Lines of `rx_frames.hex` that are not frames are directives for the next frame.
 | `wait US` | pause for US microseconds; the first one ends the setup frames |
 | `replies N` | after the next frame, wait for N frames from the device other than results instead of one, each within 100 us of the one before |
 | `sys_release OFFSET_NS [LATENCY_NS]` | hold the next frame until a `sys_clk` reset has started after the previous frame was sent, then send it so that its last byte is taken at the pins OFFSET_NS after the predicted end of that reset |
+| `chunks N` | wait until N capture chunks have left the device since the start of the run, each within 100 us of the one before, which lets a host keep several chunk requests outstanding |
+| `sdram_ready` | wait until the SDRAM model has seen the controller finish an initialization since its last restart; the model writes it after the setup frames of a case with capture, so that the encoders start 50 us after the initialization at the earliest |
 
 `sys_release` predicts the end of the reset as its start plus LATENCY_NS
 (default 664, which is 64 `pix_clk` cycles of stretch and three `sys_clk`
