@@ -2,6 +2,7 @@ module capture_regs (
   input  logic             clk,
   input  logic             rst,
   input  logic [3:0]       camera_rst,
+  input  logic             sdram_ready,
 
   input  logic             reg_req,
   input  logic             reg_write,
@@ -14,7 +15,7 @@ module capture_regs (
   // settings exchange with each pixel side
   input  logic [3:0]       exchange_request,
   output logic [3:0]       exchange_ack,
-  output logic [3:0][52:0] settings,
+  output logic [3:0][53:0] settings,
   input  logic [3:0][8:0]  status_lowest,
   input  logic             dropped_valid,
   input  logic [1:0]       dropped_camera,
@@ -48,8 +49,8 @@ module capture_regs (
   logic [3:0]       written;
 
   // exchange: settings out and status in, both held while the other side
-  // looks. The top bit tells the pixel side that a write came since the last
-  // exchange.
+  // looks. The top bit tells the pixel side that the SDRAM is initialized,
+  // the next that a write came since the last exchange.
   logic [3:0] request_sys;
 
   cdc_sync #(.WIDTH(4)) u_request_sync (.clk(clk), .d(exchange_request), .q(request_sys));
@@ -58,14 +59,14 @@ module capture_regs (
     always_ff @(posedge clk)
       if (camera_rst[c]) begin
         exchange_ack[c] <= 1'b0;
-        settings[c]     <= {1'b1, 1'b0, 10'd0, 11'd128, 14'd2048, 16'd1000};
+        settings[c]     <= {1'b0, 1'b1, 1'b0, 10'd0, 11'd128, 14'd2048, 16'd1000};
         lowest[c]       <= 9'd256;
         changed[c]      <= 1'b0;
       end else begin
         if (written[c])
           changed[c] <= 1'b1;
         if (request_sys[c] != exchange_ack[c]) begin
-          settings[c]     <= {changed[c], enable[c], x0[c], width[c], lines[c], period[c]};
+          settings[c]     <= {sdram_ready, changed[c], enable[c], x0[c], width[c], lines[c], period[c]};
           lowest[c]       <= status_lowest[c];
           exchange_ack[c] <= request_sys[c];
           changed[c]      <= written[c];
@@ -147,10 +148,12 @@ module capture_regs (
       $error("capture_regs: counter event arrived before the last one was counted");
 `endif
 
-  // access, answered five cycles after the request: fields, product and
-  // data checks, setting checks, the decision, then the write and the answer
+  // access, answered six cycles after the request: fields, product and
+  // data checks, area check, setting checks, the decision, then the write and
+  // the answer
   logic        pending;
   logic        step_product;
+  logic        step_area;
   logic        step_check;
   logic        step_answer;
   logic [23:0] new_area_held;
@@ -233,7 +236,8 @@ module capture_regs (
   // the checks of the data are registered, then joined with the area check,
   // and the refusal is decided from them in the write cycle. data and
   // unit_address hold from the request to the answer, so every stage sees
-  // the same request.
+  // the same request. The product is compared a cycle after it is taken, so
+  // that its register can sit beside the multiplier, which has no fixed site.
   logic [4:0] bad_data;
   logic       x0_over;
   logic       width_over;
@@ -242,9 +246,8 @@ module capture_regs (
   logic [5:0] field_held;
   logic       settings_held;
 
-  assign area_over = new_area_held > 24'd262144;
-
   always_ff @(posedge clk) begin
+    area_over     <= new_area_held > 24'd262144;
     bad_data      <= {bad_release, bad_period, bad_lines, bad_width, bad_x0};
     x0_over       <= 11'(data[9:0]) + camera_width > 11'd1024;
     width_over    <= 12'(camera_x0) + 12'(data_width) > 12'd1024;
@@ -258,7 +261,7 @@ module capture_regs (
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (!rst && reg_req && (pending || step_product || step_check || step_answer))
+    if (!rst && reg_req && (pending || step_product || step_area || step_check || step_answer))
       $error("capture_regs: request before the answer to the one before");
 `endif
 
@@ -274,7 +277,8 @@ module capture_regs (
 
   always_ff @(posedge clk) begin
     step_product  <= pending && !rst;
-    step_check    <= step_product && !rst;
+    step_area     <= step_product && !rst;
+    step_check    <= step_area && !rst;
     new_area_held <= new_area;
     decoded_held  <= decoded;
   end
