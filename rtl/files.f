@@ -1,6 +1,7 @@
 rmc_pkg.sv
 cdc_sync.sv
 async_fifo.sv
+word_ram.sv
 reset_sync.sv
 reset_copy.sv
 reset_supervisor.sv

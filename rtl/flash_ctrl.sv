@@ -74,18 +74,15 @@ module flash_ctrl #(
   logic        enable_fault;
   logic        poll_fault;
 
-  // page buffer, one port shared by the register side and the engine
-  logic [31:0] page [64];
+  // page buffer, one address shared by the register side and the engine
   logic [5:0]  page_addr;
   logic        page_write;
   logic [31:0] page_wdata;
-  logic [31:0] page_q;
+  logic [31:0] page_data;
 
-  always_ff @(posedge clk) begin
-    if (page_write)
-      page[page_addr] <= page_wdata;
-    page_q <= page[page_addr];
-  end
+  word_ram #(.ADDRESS_BITS(6)) u_page (
+    .clk(clk), .write_enable(page_write), .write_address(page_addr), .write_data(page_wdata),
+    .read_address(page_addr), .read_data(page_data));
 
   // access stage
   logic        access;
@@ -155,9 +152,8 @@ module flash_ctrl #(
     endcase
   end
 
-  // the page buffer output is registered once more before use, for timing,
-  // so a buffer read is answered one cycle later than a register read
-  logic [31:0] page_data;
+  // the page buffer takes two cycles to read, so a buffer read is answered
+  // one cycle later than a register read
   logic        page_read;
 
   always_ff @(posedge clk) begin
@@ -166,7 +162,6 @@ module flash_ctrl #(
     answer_rdata <= in_registers ? register_value : '0;
     answer_error <= !(in_registers || page_access) || (command_write && command_refused);
 
-    page_data <= page_q;
     page_read <= answer && answer_page && !answer_error && !rst;
 
     reg_ack   <= answer && !(answer_page && !answer_error) && !rst || page_read;

@@ -98,21 +98,13 @@ module regbus_engine (
   assign session_step = session - current_session;
 
   // response store, kept for a repeat of the last request
-  logic [31:0] response_ram [256];
   logic        ram_write;
   logic [7:0]  ram_write_addr;
   logic [31:0] ram_write_data;
 
-  always_ff @(posedge clk)
-    if (ram_write)
-      response_ram[ram_write_addr] <= ram_write_data;
-
-  logic [31:0] response_ram_word;
-
-  always_ff @(posedge clk) begin
-    response_ram_word <= response_ram[response_word_addr];
-    response_word     <= response_ram_word;
-  end
+  word_ram #(.ADDRESS_BITS(8)) u_response_ram (
+    .clk(clk), .write_enable(ram_write), .write_address(ram_write_addr),
+    .write_data(ram_write_data), .read_address(response_word_addr), .read_data(response_word));
 
   // comparisons are registered one cycle ahead of the decision. the sequence
   // and session numbers are compared a byte at a time there, and the bytes

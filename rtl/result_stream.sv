@@ -107,14 +107,17 @@ module result_stream (
   end
 
   // payload store, two slots per camera
-  logic [31:0] payload_ram [256];
   logic        ram_write;
   logic [7:0]  ram_write_addr;
   logic [31:0] ram_write_data;
+  logic [31:0] ram_word;
+  logic [1:0]  send_camera;
+  logic        send_slot;
 
-  always_ff @(posedge sys_clk)
-    if (ram_write)
-      payload_ram[ram_write_addr] <= ram_write_data;
+  word_ram #(.ADDRESS_BITS(8)) u_payload_ram (
+    .clk(sys_clk), .write_enable(ram_write), .write_address(ram_write_addr),
+    .write_data(ram_write_data), .read_address({send_camera, send_slot, result_word_addr}),
+    .read_data(ram_word));
 
   logic [3:0]      current_slot;
   logic [3:0]      has_result;
@@ -126,8 +129,6 @@ module result_stream (
   logic            drain_last;
   logic [3:0]      committed;
   logic [7:0]      send_timer;
-  logic [1:0]      send_camera;
-  logic            send_slot;
   logic            send_lost;
 
   // Nothing is drained while a datagram is on its way, so that no slot can
@@ -257,17 +258,12 @@ module result_stream (
     end
   end
 
-  // word read for the transmitter, three cycles after the address. The block
-  // RAM output is registered once more before the payload mux.
-  logic [31:0] ram_word;
-  logic [31:0] ram_word_late;
+  // word read for the transmitter, three cycles after the address
   logic [4:0]  word_addr_early;
   logic [4:0]  word_addr_late;
   logic        stored;
 
   always_ff @(posedge sys_clk) begin
-    ram_word        <= payload_ram[{send_camera, send_slot, result_word_addr}];
-    ram_word_late   <= ram_word;
     word_addr_early <= result_word_addr;
     word_addr_late  <= word_addr_early;
     stored          <= has_result[send_camera];
@@ -281,9 +277,9 @@ module result_stream (
         default: result_word <= '0;
       endcase
     else if (word_addr_late == 5'd1)
-      result_word <= ram_word_late | {13'd0, send_lost, 18'd0};
+      result_word <= ram_word | {13'd0, send_lost, 18'd0};
     else
-      result_word <= ram_word_late;
+      result_word <= ram_word;
   end
 
 endmodule

@@ -14,8 +14,9 @@ echo 'module DELAYG #(parameter DEL_MODE = "", parameter DEL_VALUE = 0) (input A
   > "$out/DELAYG.sv"
 
 rtl="rtl/rmc_pkg.sv rtl/cdc_sync.sv rtl/async_fifo.sv rtl/eth_crc.sv rtl/eth_rgmii_rx.sv
-  rtl/eth_rgmii_tx.sv rtl/eth_rx_parse.sv rtl/eth_tx.sv rtl/eth_mdio.sv rtl/eth_regs.sv rtl/regbus_engine.sv
-  rtl/reg_bridge.sv rtl/reg_fanout.sv rtl/result_stream.sv rtl/eth_subsystem.sv"
+  rtl/eth_rgmii_tx.sv rtl/eth_rx_parse.sv rtl/eth_tx.sv rtl/eth_mdio.sv rtl/eth_regs.sv
+  rtl/word_ram.sv rtl/regbus_engine.sv rtl/reg_bridge.sv rtl/reg_fanout.sv rtl/result_stream.sv
+  rtl/eth_subsystem.sv"
 yosys -l "$out/synth.log" -q -p "read_verilog sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v; \
   read_slang $(echo $rtl) $out/DELAYG.sv --top eth_subsystem; hierarchy -top eth_subsystem; flatten; \
   delete IDDRX1F ODDRX1F; synth_ecp5 -nowidelut -top eth_subsystem -json $out/eth_subsystem.json; \

@@ -9,8 +9,9 @@ mkdir -p "$out"
 cd "$root"
 
 sources="rtl/cdc_sync.sv rtl/async_fifo.sv rtl/eth_crc.sv rtl/eth_rgmii_rx.sv
-  rtl/eth_rgmii_tx.sv rtl/eth_rx_parse.sv rtl/eth_tx.sv rtl/eth_mdio.sv rtl/eth_regs.sv rtl/regbus_engine.sv
-  rtl/reg_bridge.sv rtl/reg_fanout.sv rtl/result_stream.sv rtl/eth_subsystem.sv
+  rtl/eth_rgmii_tx.sv rtl/eth_rx_parse.sv rtl/eth_tx.sv rtl/eth_mdio.sv rtl/eth_regs.sv
+  rtl/word_ram.sv rtl/regbus_engine.sv rtl/reg_bridge.sv rtl/reg_fanout.sv rtl/result_stream.sv
+  rtl/eth_subsystem.sv
   sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v sim/ecp5/DELAYG.v tests/unit/eth/tb_eth.sv"
 
 # receive fifo flags against the plain fifo, and two planted flag faults

@@ -8,8 +8,8 @@ out=$root/build/flash/ooc
 mkdir -p "$out"
 cd "$root"
 
-yosys -l "$out/flash_ctrl_synth.log" -q -p "read_slang rtl/eth_crc.sv rtl/flash_ctrl.sv \
-  --top flash_ctrl; hierarchy -top flash_ctrl; synth_ecp5 -top flash_ctrl \
+yosys -l "$out/flash_ctrl_synth.log" -q -p "read_slang rtl/eth_crc.sv rtl/word_ram.sv \
+  rtl/flash_ctrl.sv --top flash_ctrl; hierarchy -top flash_ctrl; synth_ecp5 -top flash_ctrl \
   -json $out/flash_ctrl.json; tee -o $out/flash_ctrl_stat.txt stat"
 yosys -l "$out/eth_mdio_synth.log" -q -p "read_slang rtl/eth_mdio.sv --top eth_mdio; \
   hierarchy -top eth_mdio; synth_ecp5 -top eth_mdio -json $out/eth_mdio.json; \

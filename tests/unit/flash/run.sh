@@ -7,7 +7,7 @@ out=${1:-$root/build/flash/bench}
 mkdir -p "$out"
 cd "$root"
 
-iverilog -g2012 -o "$out/tb_flash.vvp" -s tb_flash rtl/eth_crc.sv rtl/flash_ctrl.sv \
+iverilog -g2012 -o "$out/tb_flash.vvp" -s tb_flash rtl/eth_crc.sv rtl/word_ram.sv rtl/flash_ctrl.sv \
   tests/unit/flash/flash_model.sv tests/unit/flash/tb_flash.sv
 
 vvp -n "$out/tb_flash.vvp" > "$out/sim.log" 2>&1 || true

@@ -17,8 +17,8 @@ yosys -l "$out/readback_synth.log" -q -p "read_slang rtl/reg_fanout.sv rtl/reg_s
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
   --json "$out/readback.json" --freq 133 --seed "$seed" -l "$out/readback_pnr$seed.log" -q
 
-yosys -l "$out/engine_synth.log" -q -p "read_slang rtl/regbus_engine.sv $here/engine_island.sv \
-  --top engine_island; synth_ecp5 -nowidelut -top engine_island -json $out/engine.json; \
+yosys -l "$out/engine_synth.log" -q -p "read_slang rtl/word_ram.sv rtl/regbus_engine.sv \
+  $here/engine_island.sv --top engine_island; synth_ecp5 -nowidelut -top engine_island -json $out/engine.json; \
   tee -q -o $out/engine_stat.txt stat"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
   --json "$out/engine.json" --freq 167 --seed "$seed" -l "$out/engine_pnr$seed.log" -q
