@@ -1,8 +1,10 @@
 `timescale 1ps/1ps
 // Yosys ships DP16KD as a black box. This model covers the modes that the
-// block RAM map writes (both ports of one width, or 36 bits written on port A
-// and read on port B, NOREG, no chip select decode, no initial contents), and
-// any other setting stops the run.
+// block RAM map and word_ram write (both ports of one width, or 36 bits
+// written on port A and read on port B, NOREG, or OUTREG on both ports of the
+// 36-bit mode, no chip select decode, no initial contents), and any other
+// setting stops the run. The output register of the 36-bit mode is taken on
+// CLKB with OCEB and RSTB for all 36 bits.
 module DP16KD #(
   parameter integer DATA_WIDTH_A = 18,
   parameter integer DATA_WIDTH_B = 18,
@@ -73,10 +75,12 @@ module DP16KD #(
 
   reg [WIDTH-1:0] memory [0:DEPTH-1];
   reg [17:0] doa, dob;
+  reg [17:0] doa_held, dob_held;
+  localparam integer HELD = REGMODE_B == "OUTREG";
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5,
-          DOA4, DOA3, DOA2, DOA1, DOA0} = doa;
+          DOA4, DOA3, DOA2, DOA1, DOA0} = HELD ? doa_held : doa;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5,
-          DOB4, DOB3, DOB2, DOB1, DOB0} = dob;
+          DOB4, DOB3, DOB2, DOB1, DOB0} = HELD ? dob_held : dob;
 
   localparam [20479:0] INIT = {INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C, INITVAL_3B,
                                 INITVAL_3A, INITVAL_39, INITVAL_38, INITVAL_37, INITVAL_36,
@@ -94,7 +98,8 @@ module DP16KD #(
 
   integer index;
   initial begin
-    if (DATA_WIDTH_B != DATA_WIDTH_A || REGMODE_A != "NOREG" || REGMODE_B != "NOREG"
+    if (DATA_WIDTH_B != DATA_WIDTH_A || REGMODE_A != REGMODE_B
+        || !(REGMODE_A == "NOREG" || REGMODE_A == "OUTREG" && WIDE)
         || CSDECODE_A != "0b000" || CSDECODE_B != "0b000" || CLKAMUX != "CLKA"
         || CLKBMUX != "CLKB"
         || !(WIDTH == 1 || WIDTH == 2 || WIDTH == 4 || WIDTH == 9 || WIDTH == 18 || WIDTH == 36))
@@ -103,6 +108,8 @@ module DP16KD #(
       memory[index] = {WIDTH{1'b0}};
     doa = 18'd0;
     dob = 18'd0;
+    doa_held = 18'd0;
+    dob_held = 18'd0;
     // the flow writes no initial contents, so their layout is left out
     if (INIT != 20480'd0)
       $fatal(1, "DP16KD %m: initial contents are outside the netlist model");
@@ -135,10 +142,16 @@ module DP16KD #(
         always @(posedge CLKB or posedge RSTB)
           if (RSTB) {dob, doa} <= 36'd0;
           else if (CEB) {dob, doa} <= memory[address_b];
+        always @(posedge CLKB or posedge RSTB)
+          if (RSTB) {dob_held, doa_held} <= 36'd0;
+          else if (OCEB) {dob_held, doa_held} <= {dob, doa};
       end else begin : reset_sync
         always @(posedge CLKB)
           if (RSTB) {dob, doa} <= 36'd0;
           else if (CEB) {dob, doa} <= memory[address_b];
+        always @(posedge CLKB)
+          if (RSTB) {dob_held, doa_held} <= 36'd0;
+          else if (OCEB) {dob_held, doa_held} <= {dob, doa};
       end
     end else begin : true_dual
       wire [WIDTH-1:0] write_a = merged(memory[address_a], dia[WIDTH-1:0], {2'b00, ada[1:0]});
