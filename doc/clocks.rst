@@ -207,3 +207,55 @@ paths of the earlier runs ``t1`` and ``t2``. A pair's figure covers all of its
 crossings at once, so a crossing
 whose signal is not a Gray count, a level or a held value must not be added to
 a pair without a change to this list and to ``scripts/check_cdc.py``.
+
+Gray bus skew
+~~~~~~~~~~~~~
+
+The skew of a Gray bus is not measured bit by bit, because nextpnr's log
+gives only the longest path of each pair of clocks and the release runs write
+no net timings. It is bounded by the pair bound above, as follows.
+
+Every Gray bus leaves a register of its source clock and reaches the first
+flops of a ``cdc_sync`` in the destination clock with no logic between them.
+This was read in the RTL for each bus:
+
+===================================== ================================= ===================================
+Bus                                   Source register                   First flops
+===================================== ================================= ===================================
+committed-line count                  ``link_deframer`` committed_gray  ``link_reader`` ``u_committed_sync``
+CRC error count                       ``link_deframer`` crc_error_gray  ``link_core`` ``u_crc_error_sync``
+lines-taken count                     ``link_reader`` taken_gray        ``link_deframer`` ``u_taken_sync``
+run, result and receive FIFO pointers ``async_fifo`` wr_gray, rd_gray   ``u_wr_gray_sync``, ``u_rd_gray_sync``
+capture FIFO pointers                 ``capture_fifo`` wr_gray, rd_gray ``u_wr_gray_sync``, ``u_rd_gray_sync``
+capture records committed             ``capture_pixel`` records_gray    ``capture_channel`` ``u_records_sync``
+trigger counts                        ``result_stream`` trig_gray_pix   ``result_stream`` ``u_trig_sync``
+===================================== ================================= ===================================
+
+Let d be the routed delay of one bit, from the source clock edge to the data
+input of its first flop, as nextpnr times it. The bit's path is a path
+between the two clocks, so d is at most the pair's longest path D, which
+``scripts/check_cdc.py`` holds to the bound B, the shorter of the two
+periods. Every d also contains the clock to output of the source flop, 0.40
+ns for a ``TRELLIS_FF`` at speed 8 (the path reports in
+``runs/ooc-eth_subsystem.md``). The skew of the bus, the largest d less the
+smallest, is therefore at most D - 0.40 ns, which is less than B and so less
+than the source period.
+
+A Gray register changes at most once per source edge, so two changes are
+launched at least one source period apart. A destination edge at instant t
+takes bit i as the source register held it at t - d(i). With a skew below the
+source period these instants lie on either side of at most one change, and
+that change flips one bit, so the word taken is the count before or after it.
+A first flop that goes metastable on the changing bit settles to one of the
+two values, and no torn count is taken.
+
+The bound leaves out two terms that nextpnr does not report for a crossing:
+the spread of the global clock arrival among the source flops and among the
+first flops, and the setup and hold window of the first flop. Both add to
+the skew. They are covered only by the margin between D and B plus the
+0.40 ns, which is 1.94 ns or more on every pair in the release run of
+17cbaa0 (sys_clk and pix_clk, 6.46 ns against 8.00 ns), and neither is
+measured. A FIFO flush resets both pointers and may change several bits at
+once, and it is covered by the flush handshake, not by this bound. That no
+logic sits between a Gray register and its first flop is read in the RTL
+and not checked in the netlist.

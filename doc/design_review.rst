@@ -44,7 +44,9 @@ run, not by this table.
        the addresses. Runs pass per-plane skid buffers into the FIFO one per
        clock. Every crossing pointer steps by one.
      - ``tests/cases/dr2_drifting_clocks.json`` with the Gray step assertion of
-       ``async_fifo``, routed Gray bus skew in the CDC report (planned)
+       ``async_fifo``. The routed skew of every Gray bus is bounded through the
+       pair bound of ``scripts/check_cdc.py`` by derivation (Clocks, Gray bus
+       skew), not checked bit by bit from the routed design
    * - DR-3
      - A read of a camera register while that camera's clock is stopped never
        completes, and every later access, to all cameras, waits behind it. A

@@ -194,6 +194,31 @@ Parameters: ``BUILD_ID`` (register 0x007, from ``rmc_top``),
 ``RECONFIGURE_CYCLES`` (1,250,000) and ``POLL_LIMIT`` (6,000,000 status polls).
 The unit bench sets ``POLL_LIMIT`` to 200 to reach the limit.
 
+word_ram
+--------
+
+The register engine's response store, the result streamer's payload store
+and the flash engine's page buffer are each a ``word_ram``, a block RAM of
+32-bit words with a read latency of two cycles.
+
+=================== ====== ===== ==================================================
+Port                Dir    Width Meaning
+=================== ====== ===== ==================================================
+clk                 in     1     ``sys_clk``
+write_enable        in     1
+write_address       in     A     ``ADDRESS_BITS``, 8 (stores) or 6 (page buffer)
+write_data          in     32
+read_address        in     A
+read_data           out    32    the word at ``read_address`` two edges earlier, as
+                                 it was before a write on the first of those edges
+=================== ====== ===== ==================================================
+
+Synthesis gets one DP16KD in its 36-bit mode with ``REGMODE`` ``OUTREG``, so
+that the second read register is the block RAM's output register, because
+Yosys maps an inferred block RAM without it. Simulation gets the same two
+registers in plain SystemVerilog. ``tests/test_word_ram.py`` runs the
+synthesized RAM on the netlist model against the simulation version.
+
 eth_mdio
 --------
 
