@@ -20,10 +20,32 @@ module word_ram #(
   logic [35:0] stored;
   logic [35:0] fetched;
 
-  assign write_word = 9'(write_address);
+  // A read of the word that the other port writes on the same edge returns
+  // an undefined word. Every write therefore reaches the EBR a cycle late,
+  // and a read of the late write's address takes the late data instead, which
+  // keeps the read-before-write order of the simulation model.
+  logic                    late_enable;
+  logic [ADDRESS_BITS-1:0] late_address;
+  logic [31:0]             late_data;
+  logic                    bypass;
+  logic                    bypass_held;
+  logic [31:0]             bypass_data;
+  logic [31:0]             bypass_data_held;
+
+  always_ff @(posedge clk) begin
+    late_enable      <= write_enable;
+    late_address     <= write_address;
+    late_data        <= write_data;
+    bypass           <= late_enable && late_address == read_address;
+    bypass_data      <= late_data;
+    bypass_held      <= bypass;
+    bypass_data_held <= bypass_data;
+  end
+
+  assign write_word = 9'(late_address);
   assign read_word  = 9'(read_address);
-  assign stored     = {4'd0, write_data};
-  assign read_data  = fetched[31:0];
+  assign stored     = {4'd0, late_data};
+  assign read_data  = bypass_held ? bypass_data_held : fetched[31:0];
 
   DP16KD #(
     .DATA_WIDTH_A(36), .DATA_WIDTH_B(36),
@@ -36,7 +58,7 @@ module word_ram #(
     .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
 
     // byte enables on ADA3 to ADA0, word address from ADx5
-    .ADA0(write_enable), .ADA1(write_enable), .ADA2(write_enable), .ADA3(write_enable),
+    .ADA0(late_enable), .ADA1(late_enable), .ADA2(late_enable), .ADA3(late_enable),
     .ADA4(1'b0),
     .ADA5(write_word[0]), .ADA6(write_word[1]), .ADA7(write_word[2]), .ADA8(write_word[3]),
     .ADA9(write_word[4]), .ADA10(write_word[5]), .ADA11(write_word[6]), .ADA12(write_word[7]),

@@ -58,12 +58,19 @@ def netlist_run(folder, address_bits, block_ram_model):
 @pytest.mark.parametrize("address_bits", [6, 8])
 def test_second_read_register_is_the_ebr_output_register(tmp_path, address_bits):
     netlist = json.loads(synthesize(tmp_path, address_bits).read_text())
-    cells = list(netlist["modules"]["word_ram"]["cells"].values())
-    kinds = sorted(cell["type"] for cell in cells)
-    assert kinds == ["DP16KD"], kinds
-    parameters = cells[0]["parameters"]
+    cells = netlist["modules"]["word_ram"]["cells"].values()
+    rams = [cell for cell in cells if cell["type"] == "DP16KD"]
+    assert len(rams) == 1, [cell["type"] for cell in cells]
+    parameters = rams[0]["parameters"]
     assert parameters["REGMODE_A"] == parameters["REGMODE_B"] == "OUTREG", parameters
     assert int(parameters["DATA_WIDTH_A"], 2) == int(parameters["DATA_WIDTH_B"], 2) == 36
+
+    # the read data reaches the output through the bypass multiplexer only
+    outputs = {bit for port, bits in rams[0]["connections"].items()
+               if port.startswith("DO") for bit in bits}
+    flops = [cell for cell in cells if cell["type"] == "TRELLIS_FF"
+             and set(cell["connections"]["DI"]) & outputs]
+    assert not flops, flops
 
 
 @pytest.mark.parametrize("address_bits", [6, 8])
@@ -72,6 +79,19 @@ def test_netlist_reads_as_rtl(tmp_path, address_bits):
                                                MODELS / "tb_word_ram.sv"], address_bits)
     assert checked > 5000 and wrong == 0, text[-2000:]
     checked, wrong, text = netlist_run(tmp_path, address_bits, MODELS / "DP16KD.v")
+    assert checked > 5000 and wrong == 0, text[-2000:]
+
+
+def test_collision_on_the_ebr_never_reaches_the_output(tmp_path):
+    """the model returns the old word inverted when a read meets a write of its address"""
+    text = (MODELS / "DP16KD.v").read_text()
+    old = "          else if (CEB) {dob, doa} <= memory[address_b];\n"
+    assert text.count(old) == 2
+    planted = tmp_path / "DP16KD.v"
+    planted.write_text(text.replace(old, "          else if (CEB) {dob, doa} <= CEA && WEA && ada[3:0] != 0 "
+                                         "&& address_a == address_b ? ~memory[address_b] "
+                                         ": memory[address_b];\n"))
+    checked, wrong, text = netlist_run(tmp_path, 8, planted)
     assert checked > 5000 and wrong == 0, text[-2000:]
 
 
