@@ -20,10 +20,11 @@ module word_ram #(
   logic [35:0] stored;
   logic [35:0] fetched;
 
-  // A read of the word that the other port writes on the same edge returns
-  // an undefined word. Every write therefore reaches the EBR a cycle late,
-  // and a read of the late write's address takes the late data instead, which
-  // keeps the read-before-write order of the simulation model.
+  // a read of the word that the other port writes on the same edge is taken
+  // as undefined, as Yosys's own map of the EBR takes it. Every write reaches
+  // the EBR a cycle late, and a read of the late write's address takes the
+  // late data instead, which keeps the read-before-write order of the
+  // simulation model.
   logic                    late_enable;
   logic [ADDRESS_BITS-1:0] late_address;
   logic [31:0]             late_data;
