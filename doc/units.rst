@@ -215,9 +215,13 @@ read_data           out    32    the word at ``read_address`` two edges earlier,
 
 Synthesis gets one DP16KD in its 36-bit mode with ``REGMODE`` ``OUTREG``, so
 that the second read register is the block RAM's output register, because
-Yosys maps an inferred block RAM without it. Simulation gets the same two
-registers in plain SystemVerilog. ``tests/test_word_ram.py`` runs the
-synthesized RAM on the netlist model against the simulation version.
+Yosys maps an inferred block RAM without it. Yosys takes a read that meets a
+write of its address on the other port as undefined, so every write reaches
+the DP16KD a cycle late, and a read of that address in the next cycle takes
+the written word from a bypass register, as Yosys's own map does. Simulation
+gets the two read registers in plain SystemVerilog. ``tests/test_word_ram.py``
+runs the synthesized RAM on the netlist model against the simulation version,
+also with a model that returns a wrong word on every such meeting.
 
 eth_mdio
 --------
