@@ -61,6 +61,16 @@ $(BUILD)/synth/rmc_top.json: $(RTL) flow/synth.ys flow/carry_map.v flow/trim_car
 # (runs/ci-time.md).
 PLACER ?= --placer heap --placer-heap-cell-placement-timeout 0 --threads 3
 
+# A seed still running after PNR_LIMIT_S is stopped, so that a stalled router
+# cannot hold up a release. 9,000 s is twice the longest seed that finished
+# in a release run (70 minutes with the other runs beside it) and two and a
+# half times the 40 to 60 minutes of a seed on an idle machine. A run that
+# stops for any reason leaves its reason in `unfinished`, and the timing
+# summary and the CDC check report that seed as not finished, which is a miss.
+# timeout stays in make's process group (--foreground), so that a caller that
+# stops make's group stops nextpnr too.
+PNR_LIMIT_S ?= 9000
+
 pnr: $(BUILD)/pnr/seed$(SEED)/rmc_top.config
 
 # a routed placement is kept after packing, for the flash image
@@ -68,11 +78,14 @@ pnr: $(BUILD)/pnr/seed$(SEED)/rmc_top.config
 
 $(BUILD)/pnr/seed%/rmc_top.config: $(BUILD)/synth/rmc_top.json $(LPF) flow/dump_placement.py flow/place_blocks.py
 	mkdir -p $(@D)
-	RMC_PLACEMENT=$(@D)/placement.txt nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
-	  $(PLACER) --seed $* \
+	rm -f $@ $(@D)/report.json $(@D)/routed.json $(@D)/nextpnr.log $(@D)/unfinished
+	RMC_PLACEMENT=$(@D)/placement.txt timeout --foreground -k 60 $(PNR_LIMIT_S) nextpnr-ecp5 $(DEVICE) \
+	  --json $< --lpf $(LPF) $(PLACER) --seed $* \
 	  --pre-place flow/place_blocks.py --pre-route flow/dump_placement.py \
 	  --report $(@D)/report.json --write $(@D)/routed.json \
-	  --textcfg $@ -l $(@D)/nextpnr.log $(PNR_FLAGS)
+	  --textcfg $@ -l $(@D)/nextpnr.log $(PNR_FLAGS) \
+	  || { code=$$?; echo "nextpnr-ecp5 ended with status $$code (124 is the $(PNR_LIMIT_S) s limit)" \
+	       > $(@D)/unfinished; rm -f $@; exit $$code; }
 
 pack: $(BUILD)/pnr/seed$(SEED)/rmc_top.bit
 
@@ -141,13 +154,16 @@ long:
 # the crossings are left to scripts/check_cdc.py and the pins to the
 # interface budgets (doc/clocks.rst). As the requirements put it, every clock
 # and hold must be met on the committed seed (SEED) and on at least one of
-# the others, and all of them are reported; the crossings are checked on all.
+# the others, and all of them are reported. The crossings must be within
+# their bounds on every seed that finished. A seed that did not finish in
+# PNR_LIMIT_S is reported by both checks and counts as a miss.
 seeds:
 	-$(MAKE) -k -j4 $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/rmc_top.bit)
 	timing=0; $(PYTHON) scripts/timing_summary.py --hold-unchecked-crossings --hold-unchecked-pins \
 	  --committed seed$(SEED) \
 	  $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) || timing=1; \
-	$(PYTHON) scripts/check_cdc.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/nextpnr.log) && \
+	$(PYTHON) scripts/check_cdc.py --committed seed$(SEED) \
+	  $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/nextpnr.log) && \
 	  test $$timing -eq 0
 
 # every run of a release, each from the same netlist: lint and synthesis,

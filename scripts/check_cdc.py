@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
+import argparse
 import re
 import sys
+from pathlib import Path
 
 # clock names as nextpnr gives the global nets, and their periods in ns
 CLOCKS = [
@@ -35,15 +37,29 @@ def clock(name):
     return None
 
 
+def unfinished(path):
+    """Why the run of this log did not finish, or None."""
+    path = Path(path)
+    marker = path.parent / "unfinished"
+    if marker.exists():
+        return marker.read_text().strip() or "stopped"
+    if not path.exists():
+        return "no log"
+    if "Routing complete" not in path.read_text(errors="replace"):
+        return "no routed report"
+    return None
+
+
 def check(path):
     """Return (found pairs, errors, printed lines) of one log."""
     pairs, errors, lines_out = set(), [], []
-    lines = open(path).read().splitlines()
+    reason = unfinished(path)
+    if reason:
+        return pairs, [f"{path}: not finished, {reason}"], lines_out
+    lines = open(path, errors="replace").read().splitlines()
 
     # the routed figures follow the last "Routing complete"; before it are estimates
     marks = [i for i, line in enumerate(lines) if "Routing complete" in line]
-    if not marks:
-        return pairs, [f"{path}: no routed report"], lines_out
     for line in lines[marks[-1]:]:
         if "Max delay" not in line:
             continue
@@ -77,18 +93,48 @@ def check(path):
     return pairs, errors, lines_out
 
 
-def main(paths):
-    failed = False
-    for path in paths:
+def main(argv):
+    parser = argparse.ArgumentParser(description="routed delay of every clock crossing against "
+                                                 "the clock plan, from nextpnr-ecp5 logs")
+    parser.add_argument("logs", nargs="+", metavar="NEXTPNR_LOG")
+    parser.add_argument("--committed", metavar="NAME",
+                        help="run folder of the committed seed: every run that finished must "
+                             "pass, and the committed run and at least one other must have "
+                             "finished; without it every log must pass")
+    args = parser.parse_args(argv)
+    passed, failed, not_finished = [], [], []
+    for path in args.logs:
+        name = Path(path).parent.name
         pairs, errors, lines_out = check(path)
         print(f"cdc: {path}")
         for line in lines_out + [f"cdc: {error}" for error in errors]:
             print(line)
-        failed |= bool(errors) or not pairs
-    return 1 if failed else 0
+        if unfinished(path):
+            not_finished.append(name)
+        elif errors or not pairs:
+            failed.append(name)
+        else:
+            passed.append(name)
+    if args.committed is None:
+        return 1 if failed or not_finished else 0
+
+    # a seed that did not finish fails its own check, and the set is judged like the timing
+    names = [Path(path).parent.name for path in args.logs]
+    print(f"cdc: runs that passed: {', '.join(passed) or 'none'}; runs that failed: "
+          f"{', '.join(failed) or 'none'}; runs that did not finish: "
+          f"{', '.join(not_finished) or 'none'}")
+    others = [name for name in passed if name != args.committed]
+    if args.committed not in names or len(names) < 2:
+        print(f"cdc: FAIL, the committed run {args.committed} and at least one other must be given")
+        return 1
+    if failed or args.committed not in passed or not others:
+        print(f"cdc: FAIL, every finished run must pass, and the committed run {args.committed} "
+              f"and at least one other")
+        return 1
+    print(f"cdc: PASS, every finished run passed, the committed run {args.committed} and "
+          f"{len(others)} of the other {len(names) - 1}")
+    return 0
 
 
 if __name__ == "__main__":
-    if len(sys.argv) < 2:
-        sys.exit("usage: check_cdc.py NEXTPNR_LOG...")
     sys.exit(main(sys.argv[1:]))

@@ -15,7 +15,9 @@ Without --committed every run must pass. With --committed NAME the runs are
 the seeds of a release, judged as the requirements put it: the committed seed
 must pass and at least one of the others; every run is still reported, with
 each of its misses, and the closing lines say which runs met and which did
-not.
+not. A run that did not finish (an "unfinished" file beside its log, written
+when nextpnr stops with an error or at its time limit, or no report.json) is
+reported as not finished and counts as a miss.
 """
 import argparse
 import json
@@ -74,8 +76,12 @@ def summarise(folder, unchecked_crossings=False, unchecked_pins=False):
     rows, errors = [], []
     report = folder / "report.json"
     log = folder / "nextpnr.log"
-    if not report.exists() or not log.exists():
-        return rows, [f"{folder}: report.json or nextpnr.log missing"]
+    unfinished = folder / "unfinished"
+    if unfinished.exists() or not report.exists() or not log.exists():
+        reason = (unfinished.read_text().strip() if unfinished.exists()
+                  else "report.json or nextpnr.log missing")
+        rows.append(f"| {folder.name} | every clock | | not finished | FAIL |")
+        return rows, [f"{folder.name}: not finished, {reason}"]
     fmax = json.loads(report.read_text()).get("fmax")
     if not fmax:
         return rows, [f"{report}: no fmax section"]
@@ -151,13 +157,16 @@ def main(argv):
                              "of the other folders; without it every folder must pass")
     args = parser.parse_args(argv)
     rows, errors = [], []
-    met, missed = [], []
+    met, missed, unfinished = [], [], []
     for folder in args.folders:
         found_rows, found_errors = summarise(pathlib.Path(folder), args.hold_unchecked_crossings,
                                                 args.hold_unchecked_pins)
         rows += found_rows
         errors += found_errors
-        (missed if found_errors or not found_rows else met).append(pathlib.Path(folder).name)
+        name = pathlib.Path(folder).name
+        (missed if found_errors or not found_rows else met).append(name)
+        if any(error.startswith(f"{name}: not finished") for error in found_errors):
+            unfinished.append(name)
     print("| Run | Clock | Target MHz | Achieved MHz | |")
     print("|---|---|---|---|---|")
     print("\n".join(rows))
@@ -171,7 +180,8 @@ def main(argv):
         return 1
     others = [name for name in met if name != args.committed]
     print(f"timing: runs that met every check: {', '.join(met) or 'none'}; "
-          f"runs that missed: {', '.join(missed) or 'none'}")
+          f"runs that missed: {', '.join(missed) or 'none'}; "
+          f"runs that did not finish: {', '.join(unfinished) or 'none'}")
     if args.committed in met and others:
         print(f"timing: PASS, the committed run {args.committed} and {len(others)} of the other "
               f"{len(names) - 1} met every check")

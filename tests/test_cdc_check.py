@@ -79,3 +79,56 @@ def test_log_without_crossings_fails(tmp_path):
 
 def test_log_of_an_unrouted_run_fails(tmp_path):
     assert run(tmp_path, log(routed=False)).returncode != 0
+
+
+def seeds(tmp_path, logs):
+    """One folder per seed with the given log text, None for a seed stopped at its limit."""
+    paths = []
+    for seed, text in enumerate(logs, start=1):
+        folder = tmp_path / f"seed{seed}"
+        folder.mkdir()
+        if text is None:
+            (folder / "nextpnr.log").write_text("Info: Placed 65069 cells\nInfo: Routing..\n")
+            (folder / "unfinished").write_text("nextpnr-ecp5 ended with status 124\n")
+        else:
+            (folder / "nextpnr.log").write_text(text)
+        paths.append(str(folder / "nextpnr.log"))
+    return paths
+
+
+def judge(paths, committed="seed1"):
+    return subprocess.run(CHECK + ["--committed", committed] + paths, capture_output=True, text=True)
+
+
+def test_seed_that_did_not_finish_is_reported_and_the_set_passes(tmp_path):
+    result = judge(seeds(tmp_path, [log(), log(), None, log()]))
+    assert result.returncode == 0, result.stdout
+    assert "seed3/nextpnr.log: not finished, nextpnr-ecp5 ended with status 124" in result.stdout
+    assert "runs that did not finish: seed3" in result.stdout
+    assert "cdc: PASS" in result.stdout
+
+
+def test_committed_seed_that_did_not_finish_fails(tmp_path):
+    result = judge(seeds(tmp_path, [None, log(), log(), log()]))
+    assert result.returncode != 0 and "runs that did not finish: seed1" in result.stdout
+
+
+def test_no_other_seed_finished_fails(tmp_path):
+    result = judge(seeds(tmp_path, [log(), None, None, None]))
+    assert result.returncode != 0 and "cdc: FAIL" in result.stdout
+
+
+def test_finished_seed_over_its_bound_fails_the_set(tmp_path):
+    over = log(replace(ROUTED, "cam_clk[2]", "pix_clk", 7.50))
+    result = judge(seeds(tmp_path, [log(), log(), over, None]))
+    assert result.returncode != 0 and "runs that failed: seed3" in result.stdout
+
+
+def test_missing_log_is_not_finished(tmp_path):
+    paths = seeds(tmp_path, [log(), log()])
+    paths.append(str(tmp_path / "seed3" / "nextpnr.log"))
+    result = judge(paths)
+    assert result.returncode == 0, result.stdout
+    assert "seed3/nextpnr.log: not finished, no log" in result.stdout
+    plain = subprocess.run(CHECK + paths, capture_output=True, text=True)
+    assert plain.returncode != 0 and "Traceback" not in plain.stderr

@@ -149,3 +149,60 @@ def test_committed_seed_without_a_log_fails(tmp_path):
     result = subprocess.run(CHECK + ["--committed", "seed1", str(tmp_path / "seed1"), str(tmp_path / "seed2")],
                             capture_output=True, text=True)
     assert result.returncode != 0 and "runs that missed: seed1" in result.stdout
+
+
+def stopped(folder, reason="nextpnr-ecp5 ended with status 124 (124 is the 9000 s limit)"):
+    """A seed stopped at its time limit: a partial log and the reason, no report."""
+    (folder / "report.json").unlink()
+    (folder / "nextpnr.log").write_text("Info: Placed 65069 cells\nInfo: Routing..\n")
+    (folder / "unfinished").write_text(reason + "\n")
+
+
+def test_seed_that_did_not_finish_is_a_miss_and_the_set_still_passes(tmp_path):
+    seeds(tmp_path, [112.0, 112.0, 112.0, 112.0])
+    stopped(tmp_path / "seed3")
+    folders = [str(tmp_path / f"seed{seed}") for seed in range(1, 5)]
+    result = subprocess.run(CHECK + ["--committed", "seed1"] + folders, capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    assert "| seed3 | every clock | | not finished | FAIL |" in result.stdout
+    assert "timing: seed3: not finished, nextpnr-ecp5 ended with status 124" in result.stdout
+    assert "runs that missed: seed3; runs that did not finish: seed3" in result.stdout
+    assert "PASS, the committed run seed1 and 2 of the other 3" in result.stdout
+
+
+def test_committed_seed_that_did_not_finish_fails(tmp_path):
+    seeds(tmp_path, [112.0, 112.0, 112.0, 112.0])
+    stopped(tmp_path / "seed1")
+    folders = [str(tmp_path / f"seed{seed}") for seed in range(1, 5)]
+    result = subprocess.run(CHECK + ["--committed", "seed1"] + folders, capture_output=True, text=True)
+    assert result.returncode != 0
+    assert "runs that did not finish: seed1" in result.stdout
+    assert "FAIL, the committed run seed1 missed and 3 of the other 3" in result.stdout
+
+
+def test_only_the_committed_seed_finishing_fails(tmp_path):
+    seeds(tmp_path, [112.0, 112.0, 112.0, 112.0])
+    for seed in (2, 3, 4):
+        stopped(tmp_path / f"seed{seed}")
+    folders = [str(tmp_path / f"seed{seed}") for seed in range(1, 5)]
+    result = subprocess.run(CHECK + ["--committed", "seed1"] + folders, capture_output=True, text=True)
+    assert result.returncode != 0
+    assert "runs that did not finish: seed2, seed3, seed4" in result.stdout
+
+
+def test_seed_folder_never_written_is_not_finished(tmp_path):
+    seeds(tmp_path, [112.0, 112.0])
+    result = subprocess.run(CHECK + ["--committed", "seed1", str(tmp_path / "seed1"),
+                                     str(tmp_path / "seed2"), str(tmp_path / "seed3")],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    assert "seed3: not finished, report.json or nextpnr.log missing" in result.stdout
+
+
+def test_stale_report_beside_an_unfinished_marker_is_not_read(tmp_path):
+    seeds(tmp_path, [112.0, 112.0])
+    (tmp_path / "seed2" / "unfinished").write_text("nextpnr-ecp5 ended with status 1\n")
+    result = subprocess.run(CHECK + ["--committed", "seed1", str(tmp_path / "seed1"),
+                                     str(tmp_path / "seed2")], capture_output=True, text=True)
+    assert result.returncode != 0
+    assert "seed2: not finished, nextpnr-ecp5 ended with status 1" in result.stdout
