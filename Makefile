@@ -8,7 +8,8 @@ CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 RTL     := $(addprefix rtl/,$(shell sed -e 's/\#.*//' rtl/files.f))
 PRIMS   := $(wildcard sim/ecp5/*.v)
 
-.PHONY: all lint test ci synth pnr pack flash-image pins check-pins model capture-rate coverage \
+.PHONY: all lint test ci synth pnr pack flash-image upgrade-image factory-image pins check-pins \
+        model capture-rate coverage \
         fourstate smoke rate rate-full rate-lowest long release seeds clean
 
 all: lint test
@@ -92,16 +93,39 @@ pack: $(BUILD)/pnr/seed$(SEED)/rmc_top.bit
 $(BUILD)/pnr/seed%/rmc_top.bit: $(BUILD)/pnr/seed%/rmc_top.config
 	ecppack --compress --usercode $$((0x$$(cat $(BUILD)/synth/build_id))) --input $< --bit $@
 
-# factory flash contents, outside ci: uncompressed, next boot address 0
+# flash images, outside ci, each uncompressed with next boot address 0.
+# flash-image puts this build in both regions, as the 1.0 units were written.
+# upgrade-image is the file for the upgrade slot. factory-image puts this
+# build in the slot and the release 1.0 image GOLDEN in the golden region,
+# whose length and SHA-256 must be those of GOLDEN_RECORD, and runs the boot
+# rule on the upgrade cases. An image is kept only once its check has passed.
+FLASH_TOOLS   := scripts/flash_image.py scripts/check_flash_image.py
+GOLDEN_RECORD ?= flow/golden-1.0.txt
+GOLDEN        ?=
+
 flash-image: $(BUILD)/flash/rmc_flash.bin
+upgrade-image: $(BUILD)/flash/rmc_upgrade.bit
+factory-image: $(BUILD)/flash/rmc_factory.bin
 
 $(BUILD)/flash/rmc_top.bit: $(BUILD)/pnr/seed$(SEED)/rmc_top.config
 	mkdir -p $(@D)
 	ecppack --bootaddr 0 --usercode $$((0x$$(cat $(BUILD)/synth/build_id))) --input $< --bit $@
 
-$(BUILD)/flash/rmc_flash.bin: $(BUILD)/flash/rmc_top.bit scripts/flash_image.py scripts/check_flash_image.py
-	$(PYTHON) scripts/flash_image.py $< $@
-	$(PYTHON) scripts/check_flash_image.py $@ --usercode 0x$$(cat $(BUILD)/synth/build_id)
+$(BUILD)/flash/rmc_flash.bin: $(BUILD)/flash/rmc_top.bit $(FLASH_TOOLS)
+	$(PYTHON) scripts/flash_image.py $< $@.new
+	$(PYTHON) scripts/check_flash_image.py $@.new --usercode 0x$$(cat $(BUILD)/synth/build_id)
+	mv $@.new $@
+
+$(BUILD)/flash/rmc_upgrade.bit: $(BUILD)/flash/rmc_top.bit $(FLASH_TOOLS)
+	$(PYTHON) scripts/check_flash_image.py --slot-image $< --usercode 0x$$(cat $(BUILD)/synth/build_id)
+	cp $< $@
+
+$(BUILD)/flash/rmc_factory.bin: $(BUILD)/flash/rmc_top.bit $(GOLDEN) $(GOLDEN_RECORD) $(FLASH_TOOLS)
+	test -n "$(GOLDEN)" || { echo "factory-image: give GOLDEN=the release 1.0 image"; exit 1; }
+	$(PYTHON) scripts/flash_image.py $< $@.new --golden $(GOLDEN) --golden-record $(GOLDEN_RECORD)
+	$(PYTHON) scripts/check_flash_image.py $@.new --usercode 0x$$(cat $(BUILD)/synth/build_id) \
+	  --golden-record $(GOLDEN_RECORD) --fallback
+	mv $@.new $@
 
 # pins
 pins:
@@ -171,7 +195,7 @@ seeds:
 # test suite; a failed run ends its chain only, and the release fails at the
 # end. BUILD/release/summary.md gives each run's result and time.
 release:
-	$(PYTHON) scripts/release.py --build $(BUILD) PYTHON=$(PYTHON) REPEATS=$(REPEATS)
+	$(PYTHON) scripts/release.py --build $(BUILD) PYTHON=$(PYTHON) REPEATS=$(REPEATS) GOLDEN=$(GOLDEN)
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pnr

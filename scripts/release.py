@@ -4,7 +4,8 @@
 The runs go in three stages. Lint and synthesis come first, one after the
 other. The runs that take the netlist or nothing of each other then go side
 by side, each a chain of make targets taken in order: the four seeds, then
-the flash image of the committed seed and the pin check; the Murphi models;
+the pin check, the upgrade slot image of the committed seed and the factory
+flash with the release 1.0 golden image (GOLDEN); the Murphi models;
 capture at full load; the long top-level cases; the four-state run; the
 netlist smoke test; the full-rate run; the lowest-rate run; line coverage.
 The test suite comes last. A target that fails ends its chain, the other
@@ -25,7 +26,7 @@ ROOT = Path(__file__).resolve().parent.parent
 
 FIRST = ["lint", "synth"]
 CHAINS = [
-    ["seeds", "flash-image", "check-pins"],
+    ["seeds", "check-pins", "upgrade-image", "factory-image"],
     ["model"],
     ["capture-rate"],
     ["long"],

@@ -1,7 +1,10 @@
+import hashlib
 import pathlib
 import random
+import re
 import subprocess
 import sys
+import tempfile
 
 import pytest
 
@@ -21,21 +24,28 @@ USERCODE = 0x1234ABCD
 
 
 def fake_bitstream(usercode=USERCODE, bootaddr=0, idcode=0x41113043, control=0x40100000,
-                   frames=0x82, block_rams=194):
-    """An uncompressed LFE5U-85 image as ecppack lays it out, with zero frames,
-    zero block RAM contents and dummy CRCs, BOOTADDR bits where ecppack puts them."""
+                   frames=0x82, block_rams=194, fill=0):
+    """An uncompressed LFE5U-85 image as ecppack lays it out, every frame and block RAM
+    byte fill, BOOTADDR bits where ecppack puts them, and every CRC as ecppack computes it."""
+    crc16 = check_flash_image.crc16
+    commands = (bytes.fromhex("e2000000") + idcode.to_bytes(4, "big")
+                + bytes.fromhex("22000000") + control.to_bytes(4, "big")
+                + bytes.fromhex("46000000") + bytes([frames]) + bytes.fromhex("9133ee"))
     head = (b"\xff\x00Part: LFE5U-85F-8CABGA756\x00\xff" + bytes.fromhex("ffffbdb3ffffffff")
-            + bytes.fromhex("3b000000e2000000") + idcode.to_bytes(4, "big")
-            + bytes.fromhex("22000000") + control.to_bytes(4, "big")
-            + bytes.fromhex("46000000") + bytes([frames]) + bytes.fromhex("9133ee"))
-    body = bytearray((bytes(142) + b"\x9c\x1b\xff") * 13_294 + b"\xff" * 12)
+            + bytes.fromhex("3b000000") + commands)
+    frame = bytes([fill]) * 142
+    first = frame + crc16(commands + frame).to_bytes(2, "big") + b"\xff"
+    other = frame + crc16(b"\xff" + frame).to_bytes(2, "big") + b"\xff"
+    body = bytearray(first + other * 13_293 + b"\xff" * 12)
     for bit, offset in enumerate(check_flash_image.BOOTADDR_OFFSETS):
         if bootaddr >> (16 + bit) & 1:
             body[len(body) - offset] |= 0x80
-    tail = bytearray(bytes.fromhex("c2800000") + usercode.to_bytes(4, "big") + b"\x1b\xba")
+    user = bytes.fromhex("c2800000") + usercode.to_bytes(4, "big")
+    tail = bytearray(user + crc16(b"\xff" + user).to_bytes(2, "big"))
     for index in range(block_rams):
-        tail += (bytes.fromhex("f6000000") + ((index + 3) << 11).to_bytes(4, "big")
-                 + bytes.fromhex("b2d00100") + bytes(256 * 9) + b"\x5a\xa5")
+        record = (bytes.fromhex("f6000000") + ((index + 3) << 11).to_bytes(4, "big")
+                  + bytes.fromhex("b2d00100") + bytes([fill]) * (256 * 9))
+        tail += record + crc16(record).to_bytes(2, "big")
     tail += bytes.fromhex("5e000000ffffffff")
     return head + bytes(body) + bytes(tail)
 
@@ -243,3 +253,173 @@ def test_ecppack_without_bootaddr_fails(probe_config):
 def test_ecppack_compressed_fails(probe_config):
     image = flash_image.assemble(ecppack(probe_config, "--bootaddr", "0", "--compress"))
     assert failures(image) != []
+
+
+# the release 1.1 factory flash: this build in the slot, the 1.0 image in the golden region
+
+GOLDEN_USERCODE = 0x17CBAA0F
+
+
+def record_of(bitstream, path):
+    path.write_text(f"commit 17cbaa0f2fccf08eca53a884ac9101553ff684ea\nbuild_id {GOLDEN_USERCODE:08x}\n"
+                    f"seed 1\nbytes {len(bitstream)}\n"
+                    f"sha256 {hashlib.sha256(bitstream).hexdigest()}\n"
+                    "yosys 0.69+post\nnextpnr-ecp5 0.11.1\necppack 1.4-12-ge821bcb\n")
+    return check_flash_image.read_record(path)
+
+
+@pytest.fixture(scope="module")
+def factory(tmp_path_factory):
+    """Slot image of 194 block RAMs, golden image of 186 with other contents, and the record."""
+    golden = fake_bitstream(usercode=GOLDEN_USERCODE, block_rams=186, fill=0x5A)
+    record = record_of(golden, tmp_path_factory.mktemp("record") / "golden.txt")
+    return flash_image.assemble(fake_bitstream(), golden_image=golden), golden, record
+
+
+def factory_failures(image, record, **options):
+    return check_flash_image.check_image(image, FLASH, USERCODE, record, fallback=True, **options)
+
+
+def test_configure_reproduces_every_crc_of_the_synthetic_images():
+    for block_rams in (0, 1, 208):
+        assert check_flash_image.configure(fake_bitstream(block_rams=block_rams)) == USERCODE
+
+
+def test_factory_flash_passes_with_every_fallback(factory, capsys):
+    image, _, record = factory
+    assert factory_failures(image, record) == []
+    printed = capsys.readouterr().out
+    assert f"boot: configures from the upgrade slot, USERCODE 0x{USERCODE:08x}" in printed
+    for name in ("slot erased", "torn after the first sector erase", "torn in mid-image",
+                 "torn before the last page", "bad CRC", "wrong device ID"):
+        assert f"ok   {name}: configures from the golden image, USERCODE 0x17cbaa0f" in printed
+        assert f"ok   {name}: golden image and jump are unchanged" in printed
+
+
+def test_fallback_reasons(factory):
+    image, _, _ = factory
+    reasons = {}
+    for name, operations in check_flash_image.upgrade_cases(image).items():
+        address, usercode, reason = check_flash_image.boot(check_flash_image.apply(image, operations))
+        assert (address, usercode) == (GOLDEN, GOLDEN_USERCODE), name
+        reasons[name] = reason
+    assert reasons["slot erased"] == "no preamble in the first 512 bytes"
+    assert reasons["bad CRC"].startswith("CRC of frame 6647")
+    assert reasons["wrong device ID"] == "device ID 0x41112043 is not 0x41113043"
+    assert reasons["torn before the last page"].startswith("CRC of a block RAM record")
+
+
+def test_upgrade_above_the_slot_fails(factory):
+    image, golden, record = factory
+    above = {"erase above the slot": [("erase", 0x400000)],
+             "program the jump page": [("program", JUMP, bytes(256))]}
+    found = factory_failures(image, record, cases=above)
+    assert "erase above the slot: every erase and program is inside the slot, not operation 0 " \
+           "(erase at 0x400000)" in found
+    assert "erase above the slot: golden image and jump are unchanged" in found
+    assert "program the jump page: golden image and jump are unchanged" in found
+
+
+def test_upgrade_that_leaves_a_good_slot_fails_the_fallback(factory):
+    image, _, record = factory
+    complete = check_flash_image.upgrade_operations(fake_bitstream())
+    found = factory_failures(image, record, cases={"complete upgrade": complete})
+    assert found == ["complete upgrade: configures from the golden image, USERCODE 0x1234abcd "
+                     "(None)"]
+
+
+def test_golden_image_that_does_not_configure_fails(factory):
+    image, golden, _ = factory
+    broken = bytearray(golden)
+    broken[100_000] ^= 0x10
+    record = record_of(bytes(broken), pathlib.Path(tempfile.mkdtemp()) / "golden.txt")
+    found = factory_failures(flash_image.assemble(fake_bitstream(), golden_image=bytes(broken)),
+                             record)
+    assert any(line.startswith("slot erased: configures from the golden image, USERCODE none "
+                               "(slot: no preamble in the first 512 bytes; golden image: CRC of "
+                               "frame 689 at") for line in found)
+
+
+def test_jump_to_the_slot_fails_the_fallback(factory):
+    image, _, record = factory
+    found = factory_failures(corrupt(image, JUMP + 37), record)
+    assert any(line.startswith("slot erased: configures from the golden image, USERCODE none")
+               for line in found)
+
+
+def test_golden_image_other_than_the_record_fails(factory, tmp_path):
+    image, golden, _ = factory
+    record = record_of(golden[:-1] + b"\x00", tmp_path / "other.txt")
+    found = check_flash_image.check_image(image, FLASH, USERCODE, record)
+    assert any(line.startswith("golden image: SHA-256 of its") for line in found)
+    with pytest.raises(ValueError, match="SHA-256"):
+        check_flash_image.check_golden(golden, record)
+    with pytest.raises(ValueError, match="bytes"):
+        check_flash_image.check_golden(golden + b"\xff", record)
+
+
+def test_committed_record_names_release_1_0():
+    path = ROOT / "flow" / "golden-1.0.txt"
+    fields = dict(line.split(" ", 1) for line in path.read_text().splitlines())
+    assert set(fields) == check_flash_image.RECORD_KEYS
+    assert fields["commit"].startswith("17cbaa0") and fields["build_id"] == "17cbaa0f"
+    if re.fullmatch(r"[0-9a-f]{64}", fields["sha256"]):
+        assert check_flash_image.read_record(path)["bytes"] == int(fields["bytes"])
+    else:
+        with pytest.raises(ValueError, match="SHA-256 is not recorded"):
+            check_flash_image.read_record(path)
+
+
+def test_factory_command_line(factory, tmp_path):
+    _, golden, _ = factory
+    (tmp_path / "slot.bit").write_bytes(fake_bitstream())
+    (tmp_path / "golden.bit").write_bytes(golden)
+    record_of(golden, tmp_path / "golden.txt")
+    pack = [sys.executable, str(ROOT / "scripts" / "flash_image.py"), str(tmp_path / "slot.bit"),
+            str(tmp_path / "flash.bin"), "--golden", str(tmp_path / "golden.bit"),
+            "--golden-record", str(tmp_path / "golden.txt")]
+    assert subprocess.run(pack).returncode == 0
+    check = [sys.executable, str(ROOT / "scripts" / "check_flash_image.py"),
+             str(tmp_path / "flash.bin"), "--usercode", hex(USERCODE),
+             "--golden-record", str(tmp_path / "golden.txt"), "--fallback"]
+    assert subprocess.run(check).returncode == 0
+    placeholder = ROOT / "flow" / "golden-1.0.txt"
+    if "placeholder" in placeholder.read_text():
+        assert subprocess.run(pack[:-1] + [str(placeholder)]).returncode == 1
+        assert subprocess.run(check[:-2] + [str(placeholder), "--fallback"]).returncode == 1
+    (tmp_path / "golden.bit").write_bytes(golden[:-1] + b"\x00")
+    assert subprocess.run(pack).returncode == 1
+
+
+def test_slot_image_check(tmp_path):
+    path = tmp_path / "slot.bit"
+    path.write_bytes(fake_bitstream())
+    check = [sys.executable, str(ROOT / "scripts" / "check_flash_image.py"), "--slot-image",
+             str(path), "--usercode", hex(USERCODE)]
+    assert subprocess.run(check).returncode == 0
+    bad = bytearray(fake_bitstream())
+    bad[200_000] ^= 1
+    path.write_bytes(bytes(bad))
+    assert subprocess.run(check).returncode == 1
+    path.write_bytes(fake_bitstream(block_rams=209))
+    assert subprocess.run(check).returncode == 1
+
+
+def test_ecppack_images_configure(probe_config, rams_config):
+    assert check_flash_image.configure(ecppack(probe_config, "--bootaddr", "0")) == USERCODE
+    assert check_flash_image.configure(ecppack(rams_config, "--bootaddr", "0")) == USERCODE
+    with pytest.raises(check_flash_image.Refused, match="not one of an uncompressed image"):
+        check_flash_image.configure(ecppack(probe_config, "--bootaddr", "0", "--compress"))
+
+
+def test_ecppack_factory_flash_falls_back(probe_config, rams_config, tmp_path):
+    golden = ecppack(probe_config, "--bootaddr", "0")
+    record = record_of(golden, tmp_path / "golden.txt")
+    record["build_id"] = USERCODE
+    image = flash_image.assemble(ecppack(rams_config, "--bootaddr", "0"), golden_image=golden)
+    assert factory_failures(image, record) == []
+
+    other = flash_image.assemble(ecppack(rams_config, "--bootaddr", "0", "--idcode", "0x41112043"),
+                                 golden_image=golden)
+    address, usercode, reason = check_flash_image.boot(other)
+    assert (address, reason) == (GOLDEN, "device ID 0x41112043 is not 0x41113043")
