@@ -5,9 +5,10 @@ The device configures itself from a QSPI flash on the configuration pins of
 bank 8, in master SPI mode set by the board's configuration straps. The flash
 holds two images. The upgrade slot at address 0 is what the device tries
 first at every power-up. The golden image sits higher and takes over when the
-image in the upgrade slot fails to configure. The first shipped image is
-written to both places, so a new board runs the same image whichever one it
-configures from.
+image in the upgrade slot fails to configure. Units of release 1.0 were
+written with the 1.0 image in both places. From release 1.1 on, a new unit is
+written with the current release in the upgrade slot and the 1.0 image as the
+golden image, which is also what a 1.0 unit holds after a field upgrade.
 
 Layout
 ------
@@ -117,6 +118,44 @@ make that unlikely.
 6. After reconfiguration the device has no session. Open a new session and
    read the build identifier. The new identifier means the upgrade runs, the
    old one means that the golden image took over.
+
+Upgrade time
+~~~~~~~~~~~~
+
+The upgrade file is at most the largest image, 2,409,869 bytes, which is 37
+sectors of 64 KB and 9,414 pages. The flash figures are assumed, those of
+common 64 Mbit parts: a 64 KB block erase takes 150 ms typically and 2 s at
+most, and a page program 0.7 ms typically and 3 ms at most. A page request
+carries 66 operations (64 page buffer words, the address and the command) in
+540 bytes of UDP payload, which is 606 bytes on the wire with the headers,
+FCS, preamble and gap. Its response has the same length, so a page takes
+9.7 us of the gigabit link. The engine then sends the write enable, the status
+read and the 260 bytes of the program at 35 cycles of 8 ns a byte (75 us),
+and the host polls status bit 0 until the flash has finished.
+
+==================================== =========== ===========
+Step                                 Typical     Longest
+==================================== =========== ===========
+37 sector erases                     5.6 s       74 s
+9,414 pages: link, SPI and program   7.4 s       29.0 s
+CRC-32 of 2,409,869 bytes            0.66 s      0.66 s
+total                                13.6 s      104 s
+==================================== =========== ===========
+
+The host's own turnaround is not counted. A host that needs 100 us to answer
+each response adds about 1.9 s over the page requests and one poll for each
+page. PROGRAMN follows 10 ms after the reconfigure command, and the device
+then reads the new image at the default master clock in about 8.0 s.
+
+The top-level case ``flash_upgrade`` erases one sector, programs two pages,
+reads them back with a page read and the CRC-32, is refused an erase of the
+golden image and a program of the jump page, and pulses PROGRAMN. No
+full-size upgrade is simulated at the top level. ``flash_upgrade`` ran 14.1 ms
+of simulated time in 430 s (33.1 us/s) under ``pytest tests/test_top.py -k
+flash_upgrade`` at 5e61333, whose RTL is that of 17cbaa0. A full-size upgrade
+needs at least the SPI transfers of its programs (9,414 x 75 us, 0.71 s) and
+its CRC (0.66 s) even with the testbench part's short busy times, so 1.37 s
+would take about 11.5 hours at that rate.
 
 Block 7 registers
 ~~~~~~~~~~~~~~~~~
@@ -247,11 +286,34 @@ hold margin.
 Building the flash contents
 ---------------------------
 
-``make flash-image`` packs the placed design of ``SEED`` with ``ecppack
+Every image target packs the placed design of ``SEED`` with ``ecppack
 --bootaddr 0 --usercode BUILD_ID`` into ``build/flash/rmc_top.bit``
-(uncompressed), builds ``build/flash/rmc_flash.bin`` (8 MiB) with
-``scripts/flash_image.py`` and reads it back with
-``scripts/check_flash_image.py``. ``BUILD_ID`` is the first eight hexadecimal
+(uncompressed) and checks its output with ``scripts/check_flash_image.py``.
+An output is written under a temporary name and kept only once its check has
+passed.
+
+================================ ================================= ==========================================
+Target                           Output                            Contents
+================================ ================================= ==========================================
+``make flash-image``             ``build/flash/rmc_flash.bin``     this build in the slot and in the golden
+                                                                   region, as the units of release 1.0
+``make upgrade-image``           ``build/flash/rmc_upgrade.bit``   this build on its own, the upgrade file
+``make factory-image GOLDEN=f``  ``build/flash/rmc_factory.bin``   this build in the slot and the release 1.0
+                                                                   image ``f`` in the golden region
+================================ ================================= ==========================================
+
+The golden image is the uncompressed image that ``make flash-image`` packs at
+commit 17cbaa0 on seed 1 (2,358,873 bytes, USERCODE 0x17cbaa0f in the release
+run). ``flow/golden-1.0.txt`` records its commit, build identifier, seed,
+length, SHA-256 and the tool versions. ``scripts/flash_image.py --golden f
+--golden-record flow/golden-1.0.txt`` refuses an image of another length or
+SHA-256, and the check of the factory flash compares the golden region with
+the record again and runs the boot rule below with ``--fallback``. Until the
+SHA-256 of a rebuild of 17cbaa0 is entered in place of the placeholder in the
+record, ``make factory-image`` fails.
+
+``make flash-image`` builds ``build/flash/rmc_flash.bin`` (8 MiB) with
+``scripts/flash_image.py``. ``BUILD_ID`` is the first eight hexadecimal
 digits of the commit unless given on the command line. ``make synth`` passes
 the same value to ``read_slang`` as the ``BUILD_ID`` parameter of ``rmc_top``
 and keeps it in ``build/synth/build_id``, from which ``ecppack`` takes its
@@ -308,6 +370,64 @@ image larger than that region and one larger than the largest image.
 * The USERCODE equals ``--usercode`` when given.
 * The last 256 bytes hold the jump to the golden image and are 0xFF elsewhere.
 
+With ``--golden-record`` the golden image need not equal the slot. Its bytes
+must then have the length and SHA-256 of the record, and its USERCODE must be
+the record's build identifier. ``--slot-image`` checks a bitstream on its own
+as a copy in the slot, and it must configure by the boot rule.
+
+Boot rule check
+~~~~~~~~~~~~~~~
+
+``--fallback`` reads the flash as the configuration engine does and decides
+which image the device configures from. An image must have its preamble in
+the first 512 bytes of its region, and its commands are then taken one by
+one. VERIFY_ID must carry 0x41113043, and every CRC that an image carries must
+equal the CRC-16 (polynomial 0x8005, not reflected) of the bytes it covers.
+The CRC starts again after each CRC that is checked and after the frames, and
+a dummy byte (0xFF) where a command is due starts it again and is counted in
+it. These rules were read from the output of ``ecppack`` and reproduce every
+CRC of the one-flip-flop image and of the image with 208 block RAMs. An image
+configures when its program done command is reached without a fault. When the
+slot does not configure, the jump in the last 256 bytes is followed and the
+image at its address is read in the same way.
+
+The rule is run on the flash as built, which must configure the slot with its
+own USERCODE, and then on the flash after each upgrade case below. An upgrade
+writes the slot's own image again as the field upgrade does: every sector
+that the image covers is erased, then every page is programmed in order. The
+cases are applied as the flash part does (an erase sets its sector to 0xFF, a
+program clears the bits that are 0 in its page). Every erase and program must
+lie inside the slot, the golden image region and the jump must be byte-equal
+to the flash as built, and the device must configure the golden image with
+the golden USERCODE.
+
+====================================== =========================================== ==================================
+Case                                   Operations                                  Slot refused because of
+====================================== =========================================== ==================================
+slot erased                            every sector of the slot erased             no preamble
+torn after the first sector erase      the first erase only                        no preamble
+torn after every sector erase          the erases, no program                      no preamble
+torn in mid-image                      the erases and the first half of the pages  CRC of the first unwritten frame
+torn before the last page              all but the last page                       CRC of the last record, or no done
+bad CRC                                the image with the CRC of frame 6,647       CRC of frame 6,647
+                                       changed
+wrong device ID                        the image with the LFE5U-45 IDCODE          device ID
+                                       (0x41112043)
+====================================== =========================================== ==================================
+
+``tests/test_flash_image.py`` runs the cases on synthetic images with valid
+CRCs and on a factory flash of two ``ecppack`` images (208 block RAMs in the
+slot, the one-flip-flop design as the golden image), and an image packed with
+``ecppack --idcode 0x41112043`` must be refused for its device ID. It must
+fail on an erase above the slot and a program of the jump page, on an upgrade
+case that leaves a good slot, on a golden image with a changed frame, on a
+jump to the slot and on a golden image other than its record.
+
+What the device does with a preamble later than 512 bytes into the slot, and
+with an image whose program done command never comes, is not described in the
+documents read. The model counts both as a slot that does not configure, so
+the golden image must then take over.
+
 ``tests/test_flash_image.py`` runs it in CI on layouts built by the packer
 from synthetic images of 0, 194 and 208 block RAMs, and on seventeen wrong
 layouts that must fail it. These include an image larger than its slot, 209
@@ -319,7 +439,7 @@ report exactly that address, and without ``--bootaddr`` or with
 ``--compress`` it must fail. A design with all 208 block RAMs, each with its
 own random contents, must pack to exactly 2,409,869 bytes and pass, and with
 boot address 0x800000 it must report that address. The frame and record CRCs
-are not checked, because the device checks them at configuration.
+are checked by the boot rule only.
 
 The runs of ``make flash-image`` are recorded in ``runs/flash-image.md``.
 Nothing in this document has been tried on a board: the boot rule, the jump, the need for the 256-byte pad that

@@ -10,9 +10,11 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-# the smoke case, then a capture case that writes and reads the SDRAM
+# the smoke case, a capture case that writes and reads the SDRAM, and the
+# field upgrade case, which reads the flash through the input pad of flash_io[1]
 CASES = [ROOT / "tests" / "cases" / "netlist_smoke.json",
-         ROOT / "tests" / "cases" / "cap_readback.json"]
+         ROOT / "tests" / "cases" / "cap_readback.json",
+         ROOT / "tests" / "cases" / "flash_upgrade.json"]
 PLANT_LUT = "u_eth.u_rx.crc_next_LUT4_Z"
 TB_SOURCES = ["tb_pkg.sv", "link_driver.sv", "encoder_driver.sv", "rgmii_rx_driver.sv",
               "rgmii_tx_monitor.sv", "sdram_model.sv", "qspi_flash_model.sv",
@@ -142,7 +144,7 @@ def main(argv=None):
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "smoke")
     parser.add_argument("--case", type=Path, action="append",
                         help="case to run, more than once for several; the planted run takes "
-                             "the first; default the smoke case and cap_readback")
+                             "the first; default the smoke case, cap_readback and flash_upgrade")
     parser.add_argument("--plant-lut", default=PLANT_LUT,
                         help="LUT4 that the planted run inverts")
     parser.add_argument("--no-build", action="store_true",
