@@ -8,7 +8,8 @@ CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 RTL     := $(addprefix rtl/,$(shell sed -e 's/\#.*//' rtl/files.f))
 PRIMS   := $(wildcard sim/ecp5/*.v)
 
-.PHONY: all lint test ci synth pnr pack flash-image pins check-pins model capture-rate coverage \
+.PHONY: all lint test ci synth pnr pack flash-image upgrade-image factory-image pins check-pins \
+        model capture-rate coverage \
         fourstate smoke rate rate-full rate-lowest long release seeds clean
 
 all: lint test
@@ -61,6 +62,16 @@ $(BUILD)/synth/rmc_top.json: $(RTL) flow/synth.ys flow/carry_map.v flow/trim_car
 # (runs/ci-time.md).
 PLACER ?= --placer heap --placer-heap-cell-placement-timeout 0 --threads 3
 
+# A seed still running after PNR_LIMIT_S is stopped, so that a stalled router
+# cannot hold up a release. 9,000 s is twice the longest seed that finished
+# in a release run (70 minutes with the other runs beside it) and two and a
+# half times the 40 to 60 minutes of a seed on an idle machine. A run that
+# stops for any reason leaves its reason in `unfinished`, and the timing
+# summary and the CDC check report that seed as not finished, which is a miss.
+# timeout stays in make's process group (--foreground), so that a caller that
+# stops make's group stops nextpnr too.
+PNR_LIMIT_S ?= 9000
+
 pnr: $(BUILD)/pnr/seed$(SEED)/rmc_top.config
 
 # a routed placement is kept after packing, for the flash image
@@ -68,27 +79,53 @@ pnr: $(BUILD)/pnr/seed$(SEED)/rmc_top.config
 
 $(BUILD)/pnr/seed%/rmc_top.config: $(BUILD)/synth/rmc_top.json $(LPF) flow/dump_placement.py flow/place_blocks.py
 	mkdir -p $(@D)
-	RMC_PLACEMENT=$(@D)/placement.txt nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
-	  $(PLACER) --seed $* \
+	rm -f $@ $(@D)/report.json $(@D)/routed.json $(@D)/nextpnr.log $(@D)/unfinished
+	RMC_PLACEMENT=$(@D)/placement.txt timeout --foreground -k 60 $(PNR_LIMIT_S) nextpnr-ecp5 $(DEVICE) \
+	  --json $< --lpf $(LPF) $(PLACER) --seed $* \
 	  --pre-place flow/place_blocks.py --pre-route flow/dump_placement.py \
 	  --report $(@D)/report.json --write $(@D)/routed.json \
-	  --textcfg $@ -l $(@D)/nextpnr.log $(PNR_FLAGS)
+	  --textcfg $@ -l $(@D)/nextpnr.log $(PNR_FLAGS) \
+	  || { code=$$?; echo "nextpnr-ecp5 ended with status $$code (124 is the $(PNR_LIMIT_S) s limit)" \
+	       > $(@D)/unfinished; rm -f $@; exit $$code; }
 
 pack: $(BUILD)/pnr/seed$(SEED)/rmc_top.bit
 
 $(BUILD)/pnr/seed%/rmc_top.bit: $(BUILD)/pnr/seed%/rmc_top.config
 	ecppack --compress --usercode $$((0x$$(cat $(BUILD)/synth/build_id))) --input $< --bit $@
 
-# factory flash contents, outside ci: uncompressed, next boot address 0
+# flash images, outside ci, each uncompressed with next boot address 0.
+# flash-image puts this build in both regions, as the 1.0 units were written.
+# upgrade-image is the file for the upgrade slot. factory-image puts this
+# build in the slot and the release 1.0 image GOLDEN in the golden region,
+# whose length and SHA-256 must be those of GOLDEN_RECORD, and runs the boot
+# rule on the upgrade cases. An image is kept only once its check has passed.
+FLASH_TOOLS   := scripts/flash_image.py scripts/check_flash_image.py
+GOLDEN_RECORD ?= flow/golden-1.0.txt
+GOLDEN        ?=
+
 flash-image: $(BUILD)/flash/rmc_flash.bin
+upgrade-image: $(BUILD)/flash/rmc_upgrade.bit
+factory-image: $(BUILD)/flash/rmc_factory.bin
 
 $(BUILD)/flash/rmc_top.bit: $(BUILD)/pnr/seed$(SEED)/rmc_top.config
 	mkdir -p $(@D)
 	ecppack --bootaddr 0 --usercode $$((0x$$(cat $(BUILD)/synth/build_id))) --input $< --bit $@
 
-$(BUILD)/flash/rmc_flash.bin: $(BUILD)/flash/rmc_top.bit scripts/flash_image.py scripts/check_flash_image.py
-	$(PYTHON) scripts/flash_image.py $< $@
-	$(PYTHON) scripts/check_flash_image.py $@ --usercode 0x$$(cat $(BUILD)/synth/build_id)
+$(BUILD)/flash/rmc_flash.bin: $(BUILD)/flash/rmc_top.bit $(FLASH_TOOLS)
+	$(PYTHON) scripts/flash_image.py $< $@.new
+	$(PYTHON) scripts/check_flash_image.py $@.new --usercode 0x$$(cat $(BUILD)/synth/build_id)
+	mv $@.new $@
+
+$(BUILD)/flash/rmc_upgrade.bit: $(BUILD)/flash/rmc_top.bit $(FLASH_TOOLS)
+	$(PYTHON) scripts/check_flash_image.py --slot-image $< --usercode 0x$$(cat $(BUILD)/synth/build_id)
+	cp $< $@
+
+$(BUILD)/flash/rmc_factory.bin: $(BUILD)/flash/rmc_top.bit $(GOLDEN) $(GOLDEN_RECORD) $(FLASH_TOOLS)
+	test -n "$(GOLDEN)" || { echo "factory-image: give GOLDEN=the release 1.0 image"; exit 1; }
+	$(PYTHON) scripts/flash_image.py $< $@.new --golden $(GOLDEN) --golden-record $(GOLDEN_RECORD)
+	$(PYTHON) scripts/check_flash_image.py $@.new --usercode 0x$$(cat $(BUILD)/synth/build_id) \
+	  --golden-record $(GOLDEN_RECORD) --fallback
+	mv $@.new $@
 
 # pins
 pins:
@@ -141,13 +178,16 @@ long:
 # the crossings are left to scripts/check_cdc.py and the pins to the
 # interface budgets (doc/clocks.rst). As the requirements put it, every clock
 # and hold must be met on the committed seed (SEED) and on at least one of
-# the others, and all of them are reported; the crossings are checked on all.
+# the others, and all of them are reported. The crossings must be within
+# their bounds on every seed that finished. A seed that did not finish in
+# PNR_LIMIT_S is reported by both checks and counts as a miss.
 seeds:
 	-$(MAKE) -k -j4 $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/rmc_top.bit)
 	timing=0; $(PYTHON) scripts/timing_summary.py --hold-unchecked-crossings --hold-unchecked-pins \
 	  --committed seed$(SEED) \
 	  $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) || timing=1; \
-	$(PYTHON) scripts/check_cdc.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/nextpnr.log) && \
+	$(PYTHON) scripts/check_cdc.py --committed seed$(SEED) \
+	  $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/nextpnr.log) && \
 	  test $$timing -eq 0
 
 # every run of a release, each from the same netlist: lint and synthesis,
@@ -155,7 +195,7 @@ seeds:
 # test suite; a failed run ends its chain only, and the release fails at the
 # end. BUILD/release/summary.md gives each run's result and time.
 release:
-	$(PYTHON) scripts/release.py --build $(BUILD) PYTHON=$(PYTHON) REPEATS=$(REPEATS)
+	$(PYTHON) scripts/release.py --build $(BUILD) PYTHON=$(PYTHON) REPEATS=$(REPEATS) GOLDEN=$(GOLDEN)
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pnr
