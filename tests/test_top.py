@@ -10,6 +10,7 @@ from pathlib import Path
 import pytest
 
 from conftest import pack_object, tick
+from test_spot import SPOT_GLOBS, spot_problems
 
 # one worker runs every case, because the testbench is built once per session
 pytestmark = pytest.mark.xdist_group("top")
@@ -22,7 +23,8 @@ COMPARE = ROOT / "tests" / "compare.py"
 # cases for the whole chain, the accuracy cases being for the model alone
 TOP_CASES = sorted(p.stem for pattern in ("smoke_*.json", "dr*.json", "r2_*.json", "cap_*.json",
                                             "flash_*.json", "mdio_*.json", "cov_*.json")
-                   for p in CASES.glob(pattern))
+                   + SPOT_GLOBS for p in CASES.glob(pattern))
+SPOT_CASES = {p.stem for pattern in SPOT_GLOBS for p in CASES.glob(pattern)}
 
 # cases known to fail, with the reason, still run and are reported
 EXPECTED_FAIL = {}
@@ -404,6 +406,13 @@ def run_case(name, simulator):
         with open(log, "a") as out:
             out.write(f"the model output does not show what {name} is meant to test\n")
         return "case evidence", log
+    if name in SPOT_CASES:
+        problems = spot_problems(name, folder, "expect")
+        if problems:
+            with open(log, "a") as out:
+                out.write(f"the model output does not show what {name} is meant to test:\n")
+                out.writelines(f"  {problem}\n" for problem in problems)
+            return "case evidence", log
     frames = len((folder / "rx_frames.hex").read_text().splitlines())
     limit_us = 3000 + 200 * frames + 2.0e6 * int(settings["lines"]) / float(settings["line_rate"]) \
         + float(settings.get("drain_us", 200))
@@ -412,8 +421,17 @@ def run_case(name, simulator):
     if code != 0:
         return "simulation", log
     code = run_logged([sys.executable, str(COMPARE), str(folder)], log, 600)
+
+    # the spot checks read the testbench's files alone, so they run whatever the comparison says
+    problems = spot_problems(name, folder, "got") if name in SPOT_CASES else []
+    if problems:
+        with open(log, "a") as out:
+            out.write("spot plane checks of the got files:\n")
+            out.writelines(f"  {problem}\n" for problem in problems)
     if code != 0:
         return "comparison", log
+    if problems:
+        return "spot checks", log
     return None, log
 
 
@@ -501,4 +519,7 @@ def test_case_list_is_complete():
                 "r2_1", "r2_2", "r2_3", "r2_4"}
     present = {name.split("_")[0] if name.startswith("dr") else name[:4] for name in TOP_CASES}
     assert required <= present, f"missing cases: {sorted(required - present)}"
+    spot = {"spot_tracked", "spot_reference", "up2_switch_in_mark", "up4_red_overprint",
+            "spot_window_rewrite", "spot_pix_reset", "spot_replug"}
+    assert spot <= set(TOP_CASES), f"missing cases: {sorted(spot - set(TOP_CASES))}"
     assert set(EXPECTED_FAIL) <= set(TOP_CASES)
