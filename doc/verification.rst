@@ -46,6 +46,83 @@ Case                            Purpose
                                 running, for ``make capture-rate`` only
 =============================== ===========================================================
 
+The cases of the spot plane are these. Each runs every camera with a spot
+ink given as an R, G, B transmission on a 64-line repeat, so that its hue
+follows from the specification alone.
+
+=============================== ===========================================================
+Case                            Purpose
+=============================== ===========================================================
+``spot_tracked``                an orange spot mark tracked in every repeat on all four
+                                cameras, with a window, chroma floor and threshold of each
+                                camera's own
+``spot_reference``              a green spot wedge and bar as the reference colour
+                                (reference plane 4), the process errors taken against them
+``up2_switch_in_mark``          the enable and the disable of each camera written while a
+                                spot mark passes, so that each cuts it (UP-2)
+``up4_red_overprint``           a red spot mark that also images in magenta and yellow,
+                                and magenta and yellow bars that overlap on 4 lines under a
+                                window on red, their overprint hue (UP-4)
+``spot_window_rewrite``         a disable, a new window and an enable after the fill while
+                                lines flow, with an enable refused during the fill, a window
+                                write refused while enabled, and a window on camera 3 that
+                                leaves the ink out
+``spot_pix_reset``              a ``pix_clk`` reset during a fill, accesses right after it,
+                                the window written again during the fill of the reset window,
+                                an enable refused until that fill ends, then an enable
+``spot_replug``                 camera 1 unplugged and camera 2 reset from the bus with the
+                                plane enabled, the spot registers read while lost and right
+                                after the reset, and spot results after both relock
+=============================== ===========================================================
+
+Besides the comparison with the model, ``tests/test_spot.py`` checks the
+testbench's own ``got_rec``, ``got_ink``, ``got_obj`` and ``got_res`` files of
+every spot case against the case file alone. The same checks run on the
+model's ``expect`` files before the simulation, as evidence that the case
+tests what it is meant to. A missing or unparsable file fails the case.
+
+=========================================== ================================================
+Check                                       Rule
+=========================================== ================================================
+plane change lines                          One end-of-line record with the flag for every
+                                            enable or disable that takes effect, on the line
+                                            of the write's trigger or the next, and none
+                                            elsewhere. A ``pix_clk`` reset renumbers the
+                                            lines, so after one the line may lie two lines
+                                            earlier.
+plane 4 off                                 Zero on every ink line where the flags leave the
+                                            plane not in effect.
+object flag                                 Set on exactly the plane-4 objects whose lines,
+                                            with the line after the last, hold a plane
+                                            change line.
+spot objects                                Present between an enable and the next disable
+                                            more than a repeat later when the ink's hue lies
+                                            16 or more inside the window, and absent when it
+                                            lies 16 or more outside.
+spot results                                Slot 4 has matched marks in every tracked repeat
+                                            whose spot marks lie wholly where the plane is
+                                            on with the ink in the window, none with the ink
+                                            outside, and the flagged-object flag wherever a
+                                            plane change cuts a spot mark of the repeat.
+                                            ``up2_switch_in_mark`` fails if a switch cuts
+                                            no mark.
+errors against the truth                    Every matched, unflagged slot of a tracked
+                                            repeat is within 0.25 line and 0.25 pixel of
+                                            the true offset difference to the reference
+                                            plane. The register errors of the centroid
+                                            accuracy runs have an RMS of 0.024 to 0.046,
+                                            and masking the process planes moved the
+                                            overprinted marks by 2 lines.
+overprint (``up4_red_overprint``)           A magenta and a yellow object at each spot mark,
+                                            and a plane-4 object on the overlap of the
+                                            magenta and yellow bars.
+=========================================== ================================================
+
+Each check is shown to fail on a doctored copy of a made-up run in
+``tests/test_spot.py``. Results are matched to strip repeats by the lead
+position, and a result that could belong to a repeat before and after a
+``pix_clk`` reset is left out.
+
 Exchange files
 --------------
 
