@@ -382,9 +382,7 @@ def check_results(name, case, folder, prefix, camera, flagged, resets, intervals
     spot_marks = marks(case, camera, "spot")
     leads = lead_positions(case, camera)
     reference = int(case.get("matcher", {}).get("reference_plane", 3))
-    cut = {"checked": 0}
-    whole = {"checked": 0}
-    errors = {"checked": 0}
+    cut_results = whole_results = errors_checked = 0
 
     # which switch lines cut a spot mark
     cuts = set()
@@ -409,14 +407,14 @@ def check_results(name, case, folder, prefix, camera, flagged, resets, intervals
         where = f"camera {camera} repeat {result['repeat']} (strip repeat {index})"
 
         if index in cuts:
-            cut["checked"] += 1
+            cut_results += 1
             if spot["matched"] and not spot["flags"] & 4:
                 problems.append(f"{where}: spot slot matched {spot['matched']} without the "
                                 f"flagged-object flag across a plane change")
 
         mine = [mark for mark in spot_marks if mark["repeat"] == index]
         for epoch, switch, end in intervals:
-            start_low, start_high = raw_line(switch["y"], epoch, resets)
+            start_high = raw_line(switch["y"], epoch, resets)[1]
             end_high = None if end is None else raw_line(end, epoch, resets)[0]
             if not mine or index in cuts or not all(
                     start_high < mark["y"] - mark["half"] - MARK_MARGIN
@@ -424,7 +422,7 @@ def check_results(name, case, folder, prefix, camera, flagged, resets, intervals
                     for mark in mine):
                 continue
             inside = in_window(hue_of_ink, switch["window"])
-            whole["checked"] += 1
+            whole_results += 1
             if inside and not spot["matched"]:
                 problems.append(f"{where}: no spot mark matched while the plane is on")
             elif inside is False and spot["matched"]:
@@ -442,18 +440,18 @@ def check_results(name, case, folder, prefix, camera, flagged, resets, intervals
             true = true_offset(case, camera, plane)
             error_y = slot["ey"] - (true[0] - true_reference[0])
             error_x = slot["ex"] - (true[1] - true_reference[1])
-            errors["checked"] += 1
+            errors_checked += 1
             if abs(error_y) > TOLERANCE or abs(error_x) > TOLERANCE:
                 problems.append(f"{where}: plane {plane} error ({slot['ey']:+.3f}, "
                                 f"{slot['ex']:+.3f}) is ({error_y:+.3f}, {error_x:+.3f}) from "
                                 f"the true offsets")
 
-    if name in CUT_CASES and not cut["checked"]:
+    if name in CUT_CASES and not cut_results:
         problems.append(f"camera {camera}: no tracked result of a repeat with a cut spot mark")
-    if not whole["checked"]:
+    if not whole_results:
         problems.append(f"camera {camera}: no tracked result of a repeat whose spot marks are "
                         f"all in an interval with the plane on")
-    if not errors["checked"]:
+    if not errors_checked:
         problems.append(f"camera {camera}: no tracked result with an error to check")
     return problems
 
