@@ -34,8 +34,5 @@ class CameraChain:
         change = (window is not None) != self.spot_last
         self.spot_last = window is not None
         records = segment.line_records(y, runs, gap, long_gap, False, change)
-        if change:
-            objects = self.labeler.line(y, runs, gap=gap, long_gap=long_gap, plane_change=True)
-        else:
-            objects = self.labeler.line(y, runs, gap=gap, long_gap=long_gap)
+        objects = self.labeler.line(y, runs, gap=gap, long_gap=long_gap, change=change)
         return planes, records, objects

@@ -1,4 +1,3 @@
-import inspect
 import math
 
 import numpy as np
@@ -156,8 +155,8 @@ class RecordingLabeler:
     def __init__(self):
         self.changes = []
 
-    def line(self, y, runs, gap=False, long_gap=False, dropped=False, plane_change=False):
-        self.changes.append(plane_change)
+    def line(self, y, runs, gap=False, long_gap=False, dropped=False, change=False):
+        self.changes.append(change)
         return [labeler.pack_tick(y)]
 
 
@@ -364,19 +363,7 @@ def test_enable_trigger_becomes_a_write_while_lines_flow():
     assert run.spot_during(changed) and not run.spot_during(case)
 
 
-@pytest.fixture
-def labeler_with_flag(monkeypatch):
-    """The labeler as it is, given the plane change keyword if it lacks it."""
-    if "plane_change" not in inspect.signature(labeler.Labeler.line).parameters:
-        original = labeler.Labeler.line
-
-        def line(self, y, runs, gap=False, long_gap=False, dropped=False, plane_change=False):
-            return original(self, y, runs, gap, long_gap, dropped)
-
-        monkeypatch.setattr(labeler.Labeler, "line", line)
-
-
-def test_case_enables_the_plane_on_a_later_line(tmp_path, labeler_with_flag):
+def test_case_enables_the_plane_on_a_later_line(tmp_path):
     case = small_case(spot={"hue_start": 40, "hue_end": 180, "chroma_floor": 40,
                             "threshold": 64, "enable_trigger": 8})
     run.run_case(case, tmp_path)
@@ -400,7 +387,7 @@ def test_case_enables_the_plane_on_a_later_line(tmp_path, labeler_with_flag):
                 assert not any(plane4)
 
 
-def test_enable_during_the_setup_fill_is_refused(tmp_path, labeler_with_flag):
+def test_enable_during_the_setup_fill_is_refused(tmp_path):
     # the setup fill may end 164.48 - 50 - 6.67 us after trigger 0, that is line 16.2
     case = small_case(line_rate=150000,
                       spot={"hue_start": 40, "hue_end": 180, "chroma_floor": 40,
