@@ -466,6 +466,8 @@ def check_slot_image(bitstream, usercode=None, flash_size=FLASH_SIZE):
 
 RECORD_KEYS = {"commit", "build_id", "seed", "bytes", "sha256", "yosys", "nextpnr-ecp5",
                "ecppack"}
+# the routed configuration's digest goes with the record, the image's is what is checked
+RECORD_EXTRA = {"config_sha256"}
 
 
 def read_record(path):
@@ -475,7 +477,7 @@ def read_record(path):
         if not line.strip():
             continue
         key, _, value = line.partition(" ")
-        if key not in RECORD_KEYS or not value.strip():
+        if key not in RECORD_KEYS | RECORD_EXTRA or not value.strip():
             raise ValueError(f"{path}:{number}: not a record line")
         record[key] = value.strip()
     missing = RECORD_KEYS - set(record)
