@@ -358,16 +358,19 @@ def test_golden_image_other_than_the_record_fails(factory, tmp_path):
         check_flash_image.check_golden(golden + b"\xff", record)
 
 
-def test_committed_record_names_release_1_0():
+def test_committed_record_names_release_1_0(tmp_path):
     path = ROOT / "flow" / "golden-1.0.txt"
     fields = dict(line.split(" ", 1) for line in path.read_text().splitlines())
-    assert set(fields) == check_flash_image.RECORD_KEYS
+    assert set(fields) == check_flash_image.RECORD_KEYS | check_flash_image.RECORD_EXTRA
     assert fields["commit"].startswith("17cbaa0") and fields["build_id"] == "17cbaa0f"
-    if re.fullmatch(r"[0-9a-f]{64}", fields["sha256"]):
-        assert check_flash_image.read_record(path)["bytes"] == int(fields["bytes"])
-    else:
-        with pytest.raises(ValueError, match="SHA-256 is not recorded"):
-            check_flash_image.read_record(path)
+    assert re.fullmatch(r"[0-9a-f]{64}", fields["sha256"])
+    assert check_flash_image.read_record(path)["bytes"] == int(fields["bytes"])
+
+    # a record without the image's digest is refused
+    unrecorded = tmp_path / "golden.txt"
+    unrecorded.write_text(path.read_text().replace(fields["sha256"], "not-yet-recorded"))
+    with pytest.raises(ValueError, match="SHA-256 is not recorded"):
+        check_flash_image.read_record(unrecorded)
 
 
 def test_factory_command_line(factory, tmp_path):
@@ -383,10 +386,9 @@ def test_factory_command_line(factory, tmp_path):
              str(tmp_path / "flash.bin"), "--usercode", hex(USERCODE),
              "--golden-record", str(tmp_path / "golden.txt"), "--fallback"]
     assert subprocess.run(check).returncode == 0
-    placeholder = ROOT / "flow" / "golden-1.0.txt"
-    if "placeholder" in placeholder.read_text():
-        assert subprocess.run(pack[:-1] + [str(placeholder)]).returncode == 1
-        assert subprocess.run(check[:-2] + [str(placeholder), "--fallback"]).returncode == 1
+    committed = ROOT / "flow" / "golden-1.0.txt"
+    assert subprocess.run(pack[:-1] + [str(committed)]).returncode == 1
+    assert subprocess.run(check[:-2] + [str(committed), "--fallback"]).returncode == 1
     (tmp_path / "golden.bit").write_bytes(golden[:-1] + b"\x00")
     assert subprocess.run(pack).returncode == 1
 
