@@ -220,44 +220,30 @@ is 156 entries (1,248 bytes), and a third line would still fit. The deepest
 level that block 6 reports (0x007) leaves out the three entries on the read
 side, so by this derivation it stays at or below 760 bytes at this load.
 
-Lines of a window that opens before the SDRAM controller has finished its
-initialization wait in the FIFO, as the specification's window rule says,
-because the arbiter's first command is not taken before ``init_done``. Each
-waiting line of the default width adds 49 entries, and the level that block 6
-reports leaves out the three entries on the read side. The first camera that
-the writer turns to has also had its first header taken. Five waiting lines
-leave 14 free entries and a sixth line is not admitted, so a window that opens
-about five line periods (33.3 us at 150,000 lines/s) or more before
-``init_done`` loses lines and ends incomplete, a little less for the cameras
-that the writer serves last. Once ``init_done`` is set, the writer serves the
-backlogs in turn in the 22% of its time that the load leaves, and after a FIFO
-has been empty again the bound above applies.
+No window starts before the SDRAM controller has finished its
+initialization, as the specification's window rule says, so no line waits in
+the FIFO for it. Before that rule, a window that opened during the
+initialization kept its lines in the FIFO until ``init_done``. Each waiting
+line of the default width added 49 entries, five lines left 14 free entries,
+and a window that opened about five line periods (33.3 us at 150,000 lines/s)
+or more before ``init_done`` lost lines. The windows of the capture rate case
+opened 26 us before it and reached 1,544 to 1,552 bytes, those of
+``cap_sys_reset`` 29.6 us before it and 1,928 bytes (run of 7881733, Capture
+rate run record).
 
-On a board no window can open during the initialization after power-up or a
-``sys_clk`` reset. The reset clears every capture enable, and ``phy_reset_n``
-holds the PHY in reset for 10 ms after it, so no register write can arrive
-within the 200 us. The testbench's receive driver ignores ``phy_reset_n`` and
-sends the setup frames, the capture enables among them, from 20 us on.
+On a board no window can be enabled during the initialization after power-up
+or a ``sys_clk`` reset. The reset clears every capture enable, and
+``phy_reset_n`` holds the PHY in reset for 10 ms after it, so no register
+write can arrive within the 200 us. The testbench's receive driver ignores
+``phy_reset_n``. It starts the encoders of a case with capture only after the
+power-up initialization, and ``cap_init_hold`` enables capture during the
+initialization after a ``sys_clk`` reset, where the start waits.
 
-The capture rate case opens its first windows in this way, and its deepest
-level is that start-up backlog. In the run of 7881733 (Capture rate run
-record, Cause of the deepest level) the windows open on line 3 at 177.05 us,
-26.07 us before ``init_done`` at 203.12 us, so four lines of each camera wait.
-That gives 193 entries (1,544 bytes) on cameras 1 to 3 and 1,536 bytes on
-camera 0. After ``init_done`` the header of line 7 adds one entry on cameras 1
-to 3 before their first burst, and camera 0 reaches 1,544 bytes while its line
-7 comes in. These are the 1,544, 1,552, 1,552 and 1,552 bytes that block 6
-reports. A window start one line earlier would have left five lines waiting,
-as in ``cap_sys_reset``, whose window opens at 173.56 us, 29.56 us before
-``init_done``, and reaches 1,928 bytes (run of 7881733). By the rule above, a
-start two lines earlier would have lost a line.
-
-The backlog is gone before line 11 (230.4 us). From then to the end of the
-run, through both reads and the second windows, the deepest level is 368 to
-376 bytes, less than the 392 bytes of one line and well within the 760 bytes
-derived above. Nothing of the measured figure is left unexplained. The run
-does not come near the worst case of the table, so the derived bound itself is
-not shown by simulation.
+In the capture rate run of 51be370 (Capture rate run record) the deepest level
+that block 6 reports is 368 to 376 bytes on every camera, through both reads
+and the second windows, less than the 392 bytes of one line and within the
+760 bytes derived above. The run does not come near the worst case of the
+table, so the derived bound itself is not shown by simulation.
 
 A window that has no slot is discarded by the writer one word a cycle, which
 takes no longer than its burst would. The average load at 150,000 lines/s is
@@ -277,8 +263,9 @@ Capture readout
 
 The chunk reader fetches a 256-word chunk into one half of a 512-word EBR
 while the transmitter sends the other half. A chunk frame takes 8.82 us on the
-wire and a fetch at most 4.9 us of waiting plus 265 cycles, so every chunk of
-a request after the first is fetched before the frame ahead of it ends.
+wire and a fetch at most 4.9 us of waiting plus 266 cycles (the read return
+is registered once more in the reader), so every chunk of a request after the
+first is fetched before the frame ahead of it ends.
 
 The device serves one chunk request at a time and keeps one more waiting,
 which it takes when the last chunk of the request before has been sent. The

@@ -131,7 +131,7 @@ From           To             Signals                               Kind        
 ``pix_clk``    ``sys_clk``    ``sys_clk`` reset                     reset       ``u_supervisor.u_sys_sync``, from
                                                                                 the stretch in ``pix_clk``
 ``sys_clk``    ``pix_clk``    register access                       four-phase  ``u_eth.u_pix_bridge``
-``sys_clk``    ``pix_clk``    capture settings (53 bits)            held        ``capture_pixel`` ``u_ack_sync``
+``sys_clk``    ``pix_clk``    capture settings (54 bits)            held        ``capture_pixel`` ``u_ack_sync``
                                                                                 acknowledges the exchange
 ``sys_clk``    ``pix_clk``    ``sys_clk`` reset of capture          two-flop    ``capture_pixel`` ``u_sys_rst_sync``
 ``sys_clk``    ``pix_clk``    capture FIFO read pointer, flush      FIFO        ``capture_top`` ``u_fifo`` per camera

@@ -382,13 +382,11 @@ run, not by this table.
      - The FIFO reports when its free count is a real level, the longest wait
        of a camera and its level are derived in Budgets (Capture write FIFO),
        and the chunk reader takes the next SDRAM turn when it has no chunk to
-       send. The measured deepest level (1,544 to 1,552 bytes) is the case's
-       start-up backlog. Its windows open 26 us before the SDRAM
-       initialization ends, and four lines of each camera wait. Only the
-       testbench can do that, because it sends the capture enables while
-       ``phy_reset_n`` holds the PHY in reset. After the backlog the deepest
-       level is 368 to 376 bytes, within the derived 760 (run of 7881733).
-       Holding window starts until ``init_done`` is not decided (V-3).
+       send. The deepest level of 1,544 to 1,552 bytes measured at 7881733 was
+       the case's start-up backlog, four lines of each camera that waited for
+       the SDRAM initialization. No window starts before ``init_done`` now
+       (V-3), and the run of 51be370 reads 368 to 376 bytes, within the
+       derived 760.
      - ``tests/unit/capture/run.sh`` (zero level after a reset),
        ``make capture-rate`` (the testbench's level after the backlog against
        760 bytes)

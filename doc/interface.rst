@@ -72,7 +72,8 @@ result datagram              0x5245      device to the programmed destination, o
                                          per closed repeat, and the loss resends
 register bus                 0x5244      host to device and back, one response per datagram
 capture chunks               0x5244      chunk request from a host, chunks back to the MAC,
-                                         IP and port of the request, one request at a time
+                                         IP and port of the request, one served and one
+                                         waiting at a time
 ARP                          none        replies for the device address only
 ============================ =========== ======================================================
 

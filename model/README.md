@@ -203,7 +203,7 @@ sends the requests in `rx_frames.hex` after the setup frames, each behind a
 | `release` | `camera`, `slot`, `window` | write of block 6 0x020 |
 | `registers` | `operations` | a list of `[block, camera, address, value]`, a read where the value is `null`; numbers may be hexadecimal strings |
 | `flash_page` | `address`, `seed` | writes of the 64 page buffer words (random from the seed and the address), the key, the address and the program command |
-| `chunk_request` | `camera`, `slot`, `window`, `first`, `count`, optional `repeat` (1) | `repeat` chunk request datagrams of their own, each for the `count` chunks after the previous one |
+| `chunk_request` | `camera`, `slot`, `window`, `first`, `count`, optional `repeat` (1), `outstanding`, `turnaround_us` | `repeat` chunk request datagrams of their own, each for the `count` chunks after the previous one; with `outstanding`, a host that keeps that many requests outstanding and sends the next one `turnaround_us` (0.5) after the last chunk of the oldest |
 | `sys_reset` | optional `first` (`request`) | a request that writes block 0 0x010 bit 3 alone, then the sequence below |
 
 The testbench starts the encoders 50 us after the setup frames, and the first
@@ -230,11 +230,19 @@ that would have to leave before the previous answer is refused as well.
 Resets of `pix_clk`, `obj_clk` and `eth_rx_clk` are not modeled.
 
 The register checks of one trigger share a request, and `chunk_request` and
-`sys_reset` are datagrams of their own that follow it. A chunk request waits
-until the previous one has been served, because the device drops a chunk
-request that arrives while it serves one, and one that is answered with
-several chunks is preceded by a `replies N` directive, so that the receive
-driver waits for all of them before it counts the next wait.
+`sys_reset` are datagrams of their own that follow it. Without `outstanding`
+a chunk request waits until the previous one has been served, and one that is
+answered with several chunks is preceded by a `replies N` directive, so that
+the receive driver waits for all of them before it counts the next wait. With
+`outstanding` every request is sent with `replies 0`, a request after the
+first `outstanding` ones waits for a `chunks N` directive (the chunk frames of
+the run up to the oldest outstanding request) and the turnaround, and a last
+`chunks N` waits for every chunk. The device serves a request that arrives
+while another is served once that one has ended, 2 us after the model time of
+its last chunk, and takes the slot then. It drops a request that arrives while
+one waits. The model refuses a request within 10 us of the take of the one that
+waits, and a block 6 access of the camera while a request of that camera
+waits.
 
 ## Capture, flash and MDIO
 
@@ -245,6 +253,13 @@ window start at the line's first pixel and a window end once the last line is
 in SDRAM, so the model refuses a case in which a block 6 access, a chunk
 request or a sys_clk reset lands within 20 us of a window start or end of the
 same camera. The outcome would depend on timing that the model does not follow.
+
+No window starts before the SDRAM initialization after a sys_clk reset ends,
+664 ns plus 25,069 cycles after the model time of the reset write. A start
+that falls due on a line whose first pixel pair (5.8 us after its trigger)
+comes earlier waits for the next line, and a start due within 10 us of that
+end is refused. A case with capture adds the `sdram_ready` directive after its
+setup frames, so that no start waits for the power-up initialization.
 
 A slot being read returns to ready at a point from 100 to 125 ms after the last
 chunk request taken on it, set by the phase of the slot manager's 25 ms tick,

@@ -1,27 +1,39 @@
 # Capture rate
 
-Written by `scripts/capture_rate.py` (`make capture-rate`) at commit 935d378. The case `tests/cases/capture_rate.json` opens a 2,048-line window of 128 pixels on every camera at 150,000 lines/s, twice, and reads the first windows of cameras 0 and 1 over Ethernet in requests of 16 chunks, each sent 0.5 us after the last chunk of the one before, while the second windows are written. The run passed.
+Written by `scripts/capture_rate.py` (`make capture-rate`) at commit 51be370. The case `tests/cases/capture_rate.json` opens a 2,048-line window of 128 pixels on every camera at 150,000 lines/s, twice, and reads the first windows of cameras 0 and 1 over Ethernet while the second windows are written. The host keeps 2 requests of 16 chunks outstanding and asks for the next one 50 us after the last chunk of the oldest has arrived, a turnaround that is assumed, not measured on a host. The run passed.
 
 | Figure | Value |
 |---|---|
-| SDRAM words moved | 2,064,768 in 3,734,363 cycles, 276.5 MB/s |
-| SDRAM utilisation, whole run and busiest 10 us | 0.553, 0.894 |
-| longest refresh interval | 7.672 us |
-| deepest write FIFO level after the first windows (block 6, 0x007) | 1,544, 1,552, 1,552, 1,552 bytes, cameras 0 to 3 |
-| deepest write FIFO level at the end (block 6, 0x007) | 1,544, 1,552, 1,552, 1,552 bytes, cameras 0 to 3 |
-| readout at the wire, read 1 (768 chunks) | 111.3 MB/s |
-| readout at the wire, read 2 (768 chunks) | 111.5 MB/s |
+| SDRAM words moved | 2,064,768 in 3,747,928 cycles, 275.5 MB/s |
+| SDRAM utilisation, whole run and busiest 10 us | 0.551, 0.926 |
+| longest refresh interval | 7.688 us |
+| deepest write FIFO level after the first windows (block 6, 0x007) | 368, 368, 368, 368 bytes, cameras 0 to 3 |
+| deepest write FIFO level at the end (block 6, 0x007) | 368, 368, 376, 376 bytes, cameras 0 to 3 |
+| SDRAM initialization done, first window start (testbench) | 203.116 us, 285.560, 285.560, 285.560, 285.560 us |
+| lines of the first windows before the initialization | 0, 0, 0, 0, cameras 0 to 3 |
+| deepest write FIFO level before the initialization (testbench) | 0, 0, 0, 0 bytes, cameras 0 to 3 |
+| deepest write FIFO level while those lines drain (testbench) | 0, 0, 0, 0 bytes at 0.00, 0.00, 0.00, 0.00 us |
+| deepest write FIFO level after the FIFO was first empty (testbench) | 368, 368, 376, 376 bytes at lines 3, 3, 2401, 2160, against the budget's 760 |
+| readout at the wire, read 1 (768 chunks) | 112.2 MB/s |
+| readout at the wire, read 2 (768 chunks) | 112.2 MB/s |
 | result latency during capture | 11.5 to 24.6 us, 276 results |
 
 Testbench lines:
 
 ```
-tb: report phy_reset_n low_at_us=0.000 low_for_us=0.300 held=0
-tb: report phy_reset_n low_at_us=0.308 low_for_us=10002.272 held=0
-tb: report sdram init=1 restarts=0 cycles=3734363 active=21124 read=393216 write=1671552 precharge=21125 refresh=5113 mode=1 terminate=0 read_words=393216 write_words=1671552 utilisation=0.553 busiest_10us=0.894 longest_refresh_us=7.672
+tb: report phy_reset_n low_at_us=0.000 low_for_us=10002.580 held=0
+tb: report sdram init=1 restarts=0 cycles=3747928 active=21124 read=393216 write=1671552 precharge=21125 refresh=5163 mode=1 terminate=0 read_words=393216 write_words=1671552 utilisation=0.551 busiest_10us=0.926 longest_refresh_us=7.688
 tb: report flash selects=2 read_id=1 read=0 write_enable=0 status=1 program=0 erase=0 ignored=0 unknown=0
 tb: report mdio frames=0 reads=0 writes=0 other_address=0
-- Verilator: $finish at 30ms; walltime 1140.969 s; speed 26.406 us/s
+tb: report pixel camera=0 lines=4457 valid_cycles=2281984 cycles=2971179 busy=0.7680 longest_line_cycles=512
+tb: report pixel camera=1 lines=4457 valid_cycles=2281984 cycles=2971179 busy=0.7680 longest_line_cycles=512
+tb: report pixel camera=2 lines=4457 valid_cycles=2281984 cycles=2971179 busy=0.7680 longest_line_cycles=512
+tb: report pixel camera=3 lines=4457 valid_cycles=2281984 cycles=2971179 busy=0.7680 longest_line_cycles=512
+tb: report fifo camera=0 init_done_us=203.116 first_window_us=285.560 lines_before_init=0 before_init=0 before_init_us=0.000 draining=0 draining_us=0.000 steady=368 steady_us=286.230 steady_y=3
+tb: report fifo camera=1 init_done_us=203.116 first_window_us=285.560 lines_before_init=0 before_init=0 before_init_us=0.000 draining=0 draining_us=0.000 steady=368 steady_us=287.510 steady_y=3
+tb: report fifo camera=2 init_done_us=203.116 first_window_us=285.560 lines_before_init=0 before_init=0 before_init_us=0.000 draining=0 draining_us=0.000 steady=376 steady_us=16272.270 steady_y=2401
+tb: report fifo camera=3 init_done_us=203.116 first_window_us=285.560 lines_before_init=0 before_init=0 before_init_us=0.000 draining=0 draining_us=0.000 steady=376 steady_us=14665.600 steady_y=2160
+- Verilator: $finish at 30ms; walltime 1161.224 s; speed 27.780 us/s
 pix_cam0.txt: 4457 units equal
 pix_cam1.txt: 4457 units equal
 pix_cam2.txt: 4457 units equal
@@ -52,7 +64,37 @@ tx result camera 2: 69 frames equal
 tx result camera 3: 69 frames equal
 ```
 
-## Cause and fix
+## Waiting request and start after the initialization
+
+The runs of 22aaa35 and 7881733 read at 111.3 and 111.5 MB/s only because the host asked
+for the next 16 chunks 0.5 us after the last chunk of a request, and its
+deepest write FIFO levels (1,544 to 1,552 bytes) were the four lines of every
+camera that waited for the SDRAM initialization (Cause of the deepest level,
+below). At 51be370 the device keeps one chunk request waiting while it serves
+another, and no window starts before `init_done`. The case's host now keeps
+two requests of 16 chunks outstanding and asks for the next one 50 us after
+the last chunk of the older one. A case with capture starts its encoders
+after the SDRAM initialization, so the first windows open on line 3 at
+285.56 us, 82 us after `init_done`.
+
+| Figure | 22aaa35 and 7881733 | 51be370 |
+|---|---|---|
+| host | one request outstanding, next 0.5 us after its last chunk | two outstanding, next 50 us after the last chunk of the older |
+| readout, reads 1 and 2 | 111.3 and 111.5 MB/s | 112.2 and 112.2 MB/s |
+| link idle at a request change | 3.3 to 4.9 us (22aaa35) | 2.2 to 3.0 us: 11.10 to 11.88 us between chunk frames of camera 0's read, against 8.88 us within a request |
+| deepest write FIFO level (block 6, 0x007) | 1,544 to 1,552 bytes, the start-up backlog (both runs) | 368 to 376 bytes |
+| lines waiting for the initialization | 4 a camera | 0 |
+
+The gap at a request change is the slot take and the first fetch of the
+waiting request, against 4.3 us in the budget (Capture readout). The deepest
+level of 368 to 376 bytes is the one that the run of 7881733 found after its
+backlog had drained, within the 760 bytes derived in the budget. The derived
+worst case is still not reached in simulation.
+
+Not checked: a host that loses a chunk and asks again while two requests are
+outstanding, and readout with windows wider than 128 pixels.
+
+## Cause and fix, first runs
 
 In the run of 7dbc33f every camera's deepest write FIFO level read 2,048
 bytes, and the readout, paced by the model with a 20 us margin after each

@@ -335,3 +335,65 @@ the unit at 5,874 LUT-equivalents and 4,710 flip-flops against 5,831 and
 
 Not run: the whole design was packed but not placed with the change. Hold
 time and the cross-domain paths were not checked.
+
+## Release 1.1: area register, read return register, start hold
+
+Two `sys_clk` paths of the unit were the worst of a seed in the release run
+of 17cbaa0 (Release 1.0 run record): on seed 2, the miss at 120.92 MHz, block
+6's window area from `new_lines` through the multiplier into `new_area_held`
+(3.46 ns of logic, 4.81 ns of routing, the multiplier 22 columns and 16 rows
+from its registers), and on seeds 1 and 3 the SDRAM read-return flag
+`rd_valid_q` into the chunk reader's `final_word` (5.26 and 5.45 ns of
+routing). At f7af847 block 6 compares the product a cycle after it is taken,
+so `new_area_held` drives one compare into `area_over` and can be placed
+beside the multiplier, and the answer comes six cycles after the request
+instead of five. The chunk reader registers `rd_valid` and `rd_data` in
+`return_valid` and `return_data` before its fetch logic, so the route from the
+controller ends at one flip-flop and a fetch takes one cycle more. 51be370
+adds the SDRAM ready bit to the settings exchange and its hold of window
+starts in the pixel sides.
+
+`tests/unit/capture/ooc.sh 1 2 3` was run on 5e61333 (the capture RTL of
+17cbaa0) and on 51be370, three seeds side by side from one synthesis each,
+with `sys_clk` at 167 MHz and `pix_clk` at 133 MHz.
+
+| Netlist | sys_clk, seeds 1 / 2 / 3 (MHz) | pix_clk, seeds 1 / 2 / 3 (MHz) | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|
+| before, 5e61333 | 161.58 / 170.18 / 164.31 | 164.39 / 160.26 / 148.26 | 6,736 | 5,706 |
+| after, 51be370 | 165.54 / 167.06 / 174.49 | 164.83 / 160.33 / 162.95 | 6,725 | 5,750 |
+
+```
+before, seed 1
+ERROR: Max frequency for clock 'sys_clk': 161.58 MHz (FAIL at 167.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_writer.camera_TRELLIS_FF_Q_1.Q
+Info:                          Sink u_sdram.u_io.gen_dq[4].u_oddr.D0_TRELLIS_FF_Q.M
+Info: 1.29 ns logic, 4.89 ns routing
+after, seed 1
+ERROR: Max frequency for clock 'sys_clk': 165.54 MHz (FAIL at 167.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_slots.aged_age_TRELLIS_FF_Q_7.Q
+Info:                          Sink u_slots.any_ready_TRELLIS_FF_Q.CE
+Info: 1.50 ns logic, 4.54 ns routing
+after, seed 2
+Info: Max frequency for clock 'sys_clk': 167.06 MHz (PASS at 167.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_regs.read_back_camera_TRELLIS_FF_Q.Q
+Info:                          Sink u_regs.own_word_TRELLIS_FF_Q_13.DI
+Info: 1.99 ns logic, 3.99 ns routing
+after, seed 3
+Info: Max frequency for clock 'sys_clk': 174.49 MHz (PASS at 167.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_reader.next_fetch_TRELLIS_FF_Q_2.Q
+Info:                          Sink u_reader.fetch_is_last_TRELLIS_FF_Q.M
+Info: 2.00 ns logic, 3.73 ns routing
+```
+
+The worst `sys_clk` path before was the writer's camera through the write
+word multiplexer into the SDRAM data register on all three seeds. After, it
+is a different path on each seed, and none of them passes through the area
+check or the read return. Out of context the unit's multiplier and
+registers sit close together, so neither changed path was the worst one
+before either, and these runs do not show the whole-design routes that
+missed. The worst path of a seed is the only path that nextpnr reports, so
+the delay of the two changed paths was not read out of these runs.
+
+Seed 1 still misses 167 MHz after the change (165.54 MHz), as it did before
+(161.58 MHz). The placed unit has 44 flip-flops more, 33 of them the read
+return register. Hold time and the cross-domain paths were not checked.
