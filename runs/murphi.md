@@ -37,6 +37,31 @@ Rumur stops at the first counterexample, and with two threads that is not
 always the same one, so the traces below are those of this run, with the
 others seen in earlier runs at the same rules.
 
+## Waiting chunk request
+
+With one chunk request kept waiting while another is served (51be370),
+`slots.m` holds the waiting request in the device: a request that arrives
+while none waits is kept, one that finds a request waiting is dropped, and
+the reader starts the waiting request in a rule of its own once it is idle,
+so that any slot event may come between the arrival and the take. The run of
+`make model` on that model (3 min 58 s in all) passed, and the mutants were
+still caught:
+
+```
+PASS: regbus (2168477 states, 26864289 rules fired in 80s)
+PASS: regbus_engine (7649 states, 38760 rules fired in 0s)
+PASS: slots (4776672 states, 52710946 rules fired in 131s)
+PASS: mutant slots_early caught (slot reads ready for the window being written)
+PASS: mutant regbus_lastonly caught (write ran after a newer session was acknowledged)
+PASS: mutant engine_stall caught (response status differs from the session rule)
+PASS: mutant slots_nowindow caught (host reads data of another window)
+PASS: mutant slots_noheld caught (host reads data of another window)
+8 passed, 0 failed
+```
+
+The state count rose from 1,382,296 to 4,776,672. What the model leaves out
+is as given under Capture slots below.
+
 ## Register bus over the link
 
 `regbus.m` has one host, two sessions of three writes each, and three datagrams
@@ -104,8 +129,9 @@ chunk reader's take, else a time-out, and applies none while the state write
 of a window start is still due. A start takes the lowest free slot, else the
 ready slot with the oldest window, writes the window number at its commit and
 the slot state a cycle later. A release is a register write that the register
-bus runs once and acknowledges before the engine applies it. The chunk reader
-drops a request while it serves another. It takes the slot (ready or being
+bus runs once and acknowledges before the engine applies it. One chunk request
+waits while the reader serves another, and one that finds a request waiting
+is dropped. It takes the slot (ready or being
 read, with the window named, then being read and held), reads the chunk from
 SDRAM in a later step, and sends it only if the hold is still there, else
 gone. A release, a time-out or a start on the held slot drops the hold, and
