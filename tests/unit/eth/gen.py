@@ -112,11 +112,12 @@ class Bench:
         ip = self.device.ip() if ip is None else ip
         self.frame(eth.udp_frame(mac, HOST_MAC, HOST_IP, ip, HOST_PORT, port, payload))
 
-    def chunk_request(self, camera, slot, window, first, count, extra=b"", taken=True):
+    def chunk_request(self, camera, slot, window, first, count, extra=b"", taken=True,
+                      port=HOST_PORT):
         payload = struct.pack(">HBBBBHHH", eth.MAGIC, 1, CHUNK_REQUEST, camera, slot, window,
                               first, count) + extra
         self.steps.append((OP_FRAME, len(self.frames), 0))
-        frame = eth.udp_frame(self.device.mac(), HOST_MAC, HOST_IP, self.device.ip(), HOST_PORT,
+        frame = eth.udp_frame(self.device.mac(), HOST_MAC, HOST_IP, self.device.ip(), port,
                               eth.REGISTER_PORT, payload)
         self.steps[-1] = (OP_FRAME, len(self.frames), len(frame))
         self.frames += frame
@@ -133,7 +134,7 @@ class Bench:
             data = b"".join(struct.pack(">BBBB", number & 0xFF, k, 0xC0 | slot,
                                         0x5A ^ (window & 0xFF)) for k in range(length // 4))
             self.tx(eth.udp_frame(HOST_MAC, self.device.mac(), self.device.ip(), HOST_IP,
-                                  eth.REGISTER_PORT, HOST_PORT, header + data))
+                                  eth.REGISTER_PORT, port, header + data))
 
     def mark(self):
         self.steps.append((OP_WAIT, MARK_WAIT_NS, 0))
@@ -425,7 +426,8 @@ def scenario(bench):
              (address(6, 2, 0x000) | 0x1000, False, 0)])
     bench.mark()
 
-    # chunk requests: served, gone, malformed and dropped while one is served
+    # chunk requests: served, gone, malformed, waiting while one is served and
+    # answered to its own sender, and dropped while one waits
     bench.chunk_request(1, 2, 0x0102, 0, 3)
     bench.mark()
     bench.chunk_request(3, 7, 0xDEAD, 9, 1)
@@ -437,7 +439,8 @@ def scenario(bench):
     bench.chunk_request(0, 0, 5, 0, 17, taken=False)
     bench.mark()
     bench.chunk_request(2, 1, 0xBEEF, 4, 16)
-    bench.chunk_request(2, 1, 0xBEEF, 40, 1, taken=False)
+    bench.chunk_request(2, 1, 0xBEEF, 40, 1, port=HOST_PORT + 1)
+    bench.chunk_request(2, 1, 0xBEEF, 41, 1, taken=False)
     bench.op(OP_WAIT, 200_000)
     bench.mark()
 
