@@ -297,10 +297,10 @@ release and status read of one slot         A release is acknowledged before the
                                             a status read just after the acknowledge can still show the slot
                                             ready with the released window.
 chunk request while another is served       The request waits, and one request can wait. It is taken when the
-                                            last chunk of the request served has been handed to the
-                                            transmitter, so requests are served in the order in which they
-                                            arrive, each to the MAC, IP and port that sent it. Its take is
-                                            applied to the slot then, not on arrival.
+                                            last chunk of the request served has left the transmitter, so
+                                            requests are served in the order in which they arrive, each to
+                                            the MAC, IP and port that sent it. Its take is applied to the
+                                            slot then, not on arrival.
 chunk request while one is served and one   Dropped without an answer. The host sees no chunk of it, as for a
 waits                                       request lost on the link, and asks again once the chunks of its
                                             earlier requests have come or its own time-out has passed.
