@@ -72,7 +72,8 @@ result datagram              0x5245      device to the programmed destination, o
                                          per closed repeat, and the loss resends
 register bus                 0x5244      host to device and back, one response per datagram
 capture chunks               0x5244      chunk request from a host, chunks back to the MAC,
-                                         IP and port of the request, one request at a time
+                                         IP and port of the request, one served and one
+                                         waiting at a time
 ARP                          none        replies for the device address only
 ============================ =========== ======================================================
 
@@ -319,10 +320,10 @@ release and status read of one slot         A release is acknowledged before the
                                             a status read just after the acknowledge can still show the slot
                                             ready with the released window.
 chunk request while another is served       The request waits, and one request can wait. It is taken when the
-                                            last chunk of the request served has been handed to the
-                                            transmitter, so requests are served in the order in which they
-                                            arrive, each to the MAC, IP and port that sent it. Its take is
-                                            applied to the slot then, not on arrival.
+                                            last chunk of the request served has left the transmitter, so
+                                            requests are served in the order in which they arrive, each to
+                                            the MAC, IP and port that sent it. Its take is applied to the
+                                            slot then, not on arrival.
 chunk request while one is served and one   Dropped without an answer. The host sees no chunk of it, as for a
 waits                                       request lost on the link, and asks again once the chunks of its
                                             earlier requests have come or its own time-out has passed.
