@@ -867,7 +867,7 @@ segmentation        240        134   234   2        2     four planes against th
 labeler             25         9     34    0        1     four planes against three
 matcher             0          0     0     0        0     five slots built (the fifth
                                                           slot is 5 LUT-eq.)
-hue window and fill 672        372   534   0        1     shading_sep, 2bc185b against
+hue window and fill 624        324   534   0        1     shading_sep, 7015acd against
                                                           978c566
 =================== ========== ===== ===== ======== ===== ================================
 
@@ -876,8 +876,8 @@ each plane its threshold, run former, moment sums and a 32-run skid buffer,
 whose 65-bit runs take two EBR. The labeler shares its labels, merge table,
 moment records and divider among the planes, and a plane adds its prefetch
 ring, its line counts and 512 words of the line store. The hue window row is
-the difference of ``shading_sep`` synthesized alone at 2bc185b and at 978c566
-(``tests/unit/pixel/ooc.sh``, ``runs/ooc-pixel-spot.md``): 1,155 against 783
+the difference of ``shading_sep`` synthesized alone at 7015acd and at 978c566
+(``tests/unit/pixel/ooc.sh``, ``runs/ooc-pixel-spot.md``): 1,107 against 783
 LUT4, 533 against 383 CCU2C, 2,820 against 2,286 flip-flops and 9 against 8
 DP16KD, with 24 MULT18X18D in both. It holds the table index, maximum and
 minimum of both pixels of a pair, the hue table, the fill engine with its
@@ -891,15 +891,15 @@ five-way ones, and widens the ink bus from 64 to 80 bits. That cost is not
 in the table.
 
 Four cameras add 1,060 LUT-equivalents, 1,072 flip-flops and 12 EBR by
-synthesis of segmentation and the labeler, and 2,688 LUT-equivalents, 2,136
-flip-flops and 4 EBR in the pixel path, 3,748 LUT-equivalents in all against
+synthesis of segmentation and the labeler, and 2,496 LUT-equivalents, 2,136
+flip-flops and 4 EBR in the pixel path, 3,556 LUT-equivalents in all against
 the requirements' estimate of about 3,000 LUTs and a few block RAMs.
 
 ==================== ========== ============ ============ ============= ======= ====
 Resource             Placed     Matcher      Plane        After         Device  Use
                                 tables
 ==================== ========== ============ ============ ============= ======= ====
-logic cells          62,415     about 1,970  about 3,750  about 68,100  83,640  81%
+logic cells          62,415     about 1,970  about 3,560  about 67,900  83,640  81%
 flip-flops           55,793     576          about 3,210  about 59,600  83,640  71%
 EBR                  194        -8           16           202           208     97%
 MULT18X18D           106        0            0            106           156     68%

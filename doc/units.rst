@@ -86,7 +86,7 @@ pair of an in-effect line until its last pair has been addressed, and carries
 the fill writes at every other time. A fill writes entries 0 to 16,383 in
 consecutive cycles and clears the busy bit 16,396 cycles after the write or
 reset that starts it, or after the end of the in-effect line that it waits
-for (``tests/unit/pixel/run.sh`` at 2bc185b, every fill of the unit bench). The enable cannot be set while the fill is busy, and a window write is
+for (``tests/unit/pixel/run.sh`` at 7015acd, every fill of the unit bench). The enable cannot be set while the fill is busy, and a window write is
 refused while the enable is set, so no fill write meets a pixel read on
 port B.
 

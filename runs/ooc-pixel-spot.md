@@ -10,7 +10,7 @@ SEED=n sh tests/unit/pixel/ooc.sh shading_sep rtl/pixel_table_ram.sv rtl/spot_cl
 ```
 
 The first command is the run of 978c566 (release 1.0 RTL of the unit), the
-second of 9783bc3 and 2bc185b. The tools were Yosys 0.69 (`synth_ecp5
+second of 9783bc3, 2bc185b and 7015acd. The tools were Yosys 0.69 (`synth_ecp5
 -nowidelut`) and nextpnr-ecp5 0.11.1 (`--85k --package CABGA756 --speed 8
 --out-of-context --placer static --freq 133`). The ports are unconstrained, so
 only register-to-register paths inside the unit are timed.
@@ -20,13 +20,17 @@ only register-to-register paths inside the unit are timed.
 | 978c566, before | 151.03 MHz | 151.38 MHz | 146.46 MHz | 1,755 | 2,286 | 8 | 24 |
 | 9783bc3, spot plane | 142.47 MHz | 139.55 MHz | 145.22 MHz | not kept | 2,820 | 9 | 24 |
 | 2bc185b, wrap flag from the registers | 140.04 MHz | 147.32 MHz | 150.72 MHz | 2,547 | 2,820 | 9 | 24 |
+| 7015acd, a dead sector default removed | 144.91 MHz | 145.62 MHz | 141.46 MHz | 2,499 | 2,820 | 9 | 24 |
 
-Every run meets pix_clk at 133 MHz. The worst path of seeds 1 and 3 at
-2bc185b, of every seed at 9783bc3 and of every seed before the change is the
-one the unit has had since 1.0: a register into the unregistered input of a
-separation multiplier (3.07 ns in the MULT18X18D) and on to `product`. With
-the spot logic the unit takes more of the device, and the routing of that path
-grows by up to about 0.5 ns (3.16 to 3.68 ns on seed 1).
+Every run meets pix_clk at 133 MHz. The last commit, 7015acd, changes no
+logic, but synthesis then gives 48 LUT4 fewer, and its placements differ from
+those of 2bc185b by up to 10 MHz on a seed. The worst path of every seed at
+7015acd and 9783bc3, of seeds 1 and 3 at 2bc185b and of every seed before the
+change is the one the unit has had since 1.0: a register into the
+unregistered input of a separation multiplier (3.07 ns in the MULT18X18D) and
+on to `product`. With the spot logic the unit takes more of the device, and
+the routing of that path grows by up to about 0.5 ns (3.16 ns on seed 1
+before, 3.44 to 3.68 ns after).
 
 ```
 978c566 seed 3:
@@ -35,12 +39,12 @@ Info:    routing  1.39  1.78 Net ink_in[0][23] (86,59) -> (100,58)
 Info:      logic  3.07  4.85 Source product[0]_TRELLIS_FF_Q_DI_MULT18X18D_P9.P6
 Info: 3.46 ns logic, 3.37 ns routing
 
-2bc185b seed 1:
+7015acd seed 3:
 Info:   clk-to-q  0.40  0.40 Source ink_in[1]_TRELLIS_FF_Q_20.Q
-Info:    routing  2.30  2.69 Net ink_in[1][17] (53,32) -> (96,34)
-Info:      logic  3.07  5.76 Source product[1]_TRELLIS_FF_Q_DI_MULT18X18D_P9.P3
-Info: 3.46 ns logic, 3.68 ns routing
-Info: Max frequency for clock 'pix_clk': 140.04 MHz (PASS at 133.00 MHz)
+Info:    routing  2.67  3.07 Net ink_in[1][20] (63,57) -> (109,58)
+Info:      logic  3.07  6.13 Source product[1]_TRELLIS_FF_Q_176_DI_MULT18X18D_P9.P12
+Info: 3.46 ns logic, 3.61 ns routing
+Info: Max frequency for clock 'pix_clk': 141.46 MHz (PASS at 133.00 MHz)
 ```
 
 On seed 2 of 2bc185b the worst path is the register read data: from the
