@@ -870,7 +870,7 @@ segmentation        497        247   316   35       0     five planes built agai
 labeler             25         9     34    0        1     four planes against three
 matcher             0          0     0     0        0     five slots built (the fifth
                                                           slot is 5 LUT-eq.)
-hue window and fill 672        372   534   0        1     shading_sep, 2bc185b against
+hue window and fill 624        324   534   0        1     shading_sep, 7015acd against
                                                           978c566
 =================== ========== ===== ===== ======== ===== ================================
 
@@ -883,8 +883,8 @@ difference are the plane's arithmetic, and the merge of five skid outputs
 needs two LUT levels where four needed one. The labeler shares its labels, merge table,
 moment records and divider among the planes, and a plane adds its prefetch
 ring, its line counts and 512 words of the line store. The hue window row is
-the difference of ``shading_sep`` synthesized alone at 2bc185b and at 978c566
-(``tests/unit/pixel/ooc.sh``, ``runs/ooc-pixel-spot.md``): 1,155 against 783
+the difference of ``shading_sep`` synthesized alone at 7015acd and at 978c566
+(``tests/unit/pixel/ooc.sh``, ``runs/ooc-pixel-spot.md``): 1,107 against 783
 LUT4, 533 against 383 CCU2C, 2,820 against 2,286 flip-flops and 9 against 8
 DP16KD, with 24 MULT18X18D in both. It holds the table index, maximum and
 minimum of both pixels of a pair, the hue table, the fill engine with its
