@@ -104,13 +104,14 @@ labeler
 Port                Dir    Width Meaning
 =================== ====== ===== ==================================================
 fifo_rd_en          out    1     run FIFO read
-fifo_rd_data        in     72
+fifo_rd_data        in     72    run FIFO record of planes 0 to 4, with the plane
+                                 change flag in end-of-line bit 17
 fifo_empty          in     1
 abort               in     1     camera lost: discard open objects (obj_clk level)
 clear_next          in     1     ``obj_rst`` or ``abort`` as they stand after the next
                                  edge, formed from synchronized levels
 obj_valid           out    1     object record or line tick
-obj_data            out    160   object record
+obj_data            out    160   object record, plane change in bit 10
 obj_ready           in     1     matcher accepts
 reg_*               in/out       block 3 register port
 =================== ====== ===== ==================================================
@@ -122,7 +123,8 @@ matcher
 Port                Dir    Width Meaning
 =================== ====== ===== ==================================================
 obj_valid           in     1
-obj_data            in     160
+obj_data            in     160   object record, flagged when any of bits 14 to 10
+                                 is set
 obj_ready           out    1
 res_valid           out    1     result payload word
 res_data            out    32    bytes 4k to 4k+3 of the payload, byte 4k in

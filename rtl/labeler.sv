@@ -498,7 +498,9 @@ module labeler
   assign hold_front = walking || alloc_wait || (scan_force && port_busy);
   assign front_go   = !hold_front;
   assign op_take    = take;
-  assign free_pop   = pop && op2.kind == OP_NEW && label_available && fresh[9];
+  // a new label never walks or waits while a label is available, so the pop of
+  // the free list is formed without the root test of the queue head
+  assign free_pop   = valid2 && !flush2 && op2.kind == OP_NEW && label_available && fresh[9];
 
   assign find_address  = control_busy ? control_label : op_label;
   assign check_address = walk_issue ? label2 : found_a2;
@@ -524,8 +526,10 @@ module labeler
   logic [26:0] product_x_b1;
   logic [26:0] contrib_x_b2;
 
-  assign found_a2 = snoop(merge_a2 && (asked_a2 == absorbed_a2 || parent_a2 == absorbed_a2)
-                          ? survivor_a2 : parent_a2, bus_merge, bus_absorbed, bus_survivor);
+  // both candidates are snooped before the choice, so the two compares run side by side
+  assign found_a2 = merge_a2 && (asked_a2 == absorbed_a2 || parent_a2 == absorbed_a2)
+                    ? snoop(survivor_a2, bus_merge, bus_absorbed, bus_survivor)
+                    : snoop(parent_a2, bus_merge, bus_absorbed, bus_survivor);
   assign root_b2  = (merge_b2 && address_b2 == absorbed_b2) || parent_b2 == address_b2
                     || (bus_merge && label_b2 == bus_absorbed);
 
@@ -597,16 +601,17 @@ module labeler
   assign op2        = head.op;
   assign asked2     = head.asked;
   assign contrib_x2 = head.contrib_x;
-  // the places are selected by compares, so that no storage is inferred for
-  // the two pointer values that never occur
+  // the head place is selected by a one-hot copy of waiting_read in an and-or
+  // of two levels. A select by compares became a priority chain of six.
+  logic [WAITING-1:0] waiting_head;
+
   always_comb begin
-    label2   = waiting_label[0];
-    root_ok2 = waiting_root[0];
-    for (int i = 1; i < WAITING; i++)
-      if (waiting_read == 3'(i)) begin
-        label2   = waiting_label[i];
-        root_ok2 = waiting_root[i];
-      end
+    label2   = '0;
+    root_ok2 = 1'b0;
+    for (int i = 0; i < WAITING; i++) begin
+      label2   = label2 | (waiting_label[i] & {9{waiting_head[i]}});
+      root_ok2 = root_ok2 | (waiting_root[i] && waiting_head[i]);
+    end
   end
 
   // the queued records are kept in two halves, each read through a copy of
@@ -656,6 +661,7 @@ module labeler
     if (clear_front) begin
       waiting_write <= '0;
       waiting_read  <= '0;
+      waiting_head  <= WAITING'(1);
       waiting_count <= '0;
       walk_state  <= W_ISSUE;
     end else begin
@@ -703,8 +709,10 @@ module labeler
           end
         waiting_write              <= waiting_write == 3'(WAITING - 1) ? '0 : waiting_write + 1'b1;
       end
-      if (pop)
+      if (pop) begin
         waiting_read <= waiting_read == 3'(WAITING - 1) ? '0 : waiting_read + 1'b1;
+        waiting_head <= {waiting_head[WAITING-2:0], waiting_head[WAITING-1]};
+      end
       waiting_count <= waiting_count + (valid_b2 ? 4'd1 : 4'd0) - (pop ? 4'd1 : 4'd0);
     end
   end
@@ -777,9 +785,19 @@ module labeler
     end
   end
 
-  // read data, and the forwarding matches that can be settled a cycle early
+  // read data, and the forwarding matches that can be settled a cycle early.
+  // Each match compares both root3 and the survivor and then follows the
+  // snoop, so that no compare waits for the snoop's own compare.
   logic [8:0] root3_next;
-  assign root3_next = snoop(root3, bus_merge, bus_absorbed, bus_survivor);
+  logic       root3_merged;
+
+  assign root3_merged = bus_merge && root3 == bus_absorbed;
+  assign root3_next   = root3_merged ? bus_survivor : root3;
+
+  function automatic logic root3_is(input logic merged, input logic [8:0] root,
+                                    input logic [8:0] survivor, input logic [8:0] label);
+    return merged ? survivor == label : root == label;
+  endfunction
 
   // match with comp as it will stand after this edge. A merge leaves comp and
   // the absorbed label as the two labels it joined, so the survivor test is not
@@ -789,10 +807,10 @@ module labeler
   logic hit_match_next;
   logic equal_comp, equal_root, equal_new, equal_absorbed;
 
-  assign equal_comp     = root3_next == comp_label;
-  assign equal_root     = root3_next == root4;
-  assign equal_new      = root3_next == new4;
-  assign equal_absorbed = root3_next == absorbed_label;
+  assign equal_comp     = root3_is(root3_merged, root3, bus_survivor, comp_label);
+  assign equal_root     = root3_is(root3_merged, root3, bus_survivor, root4);
+  assign equal_new      = root3_is(root3_merged, root3, bus_survivor, new4);
+  assign equal_absorbed = root3_is(root3_merged, root3, bus_survivor, absorbed_label);
 
   // the kind of the operation is decoded on the way into the execute stage,
   // with the parts of the operand choice that do not wait for the comp match
@@ -801,11 +819,12 @@ module labeler
 
   always_comb begin
     if (executed_now) begin
-      hit_write_next   = comp_valid && root3_next == comp_label;
-      hit_history_next = wrote_valid && root3_next == wrote_label;
+      hit_write_next   = comp_valid && equal_comp;
+      hit_history_next = wrote_valid && root3_is(root3_merged, root3, bus_survivor, wrote_label);
     end else begin
-      hit_write_next   = wrote_valid && root3_next == wrote_label;
-      hit_history_next = history_valid && root3_next == history_label;
+      hit_write_next   = wrote_valid && root3_is(root3_merged, root3, bus_survivor, wrote_label);
+      hit_history_next = history_valid && root3_is(root3_merged, root3, bus_survivor,
+                                                   history_label);
     end
   end
 
@@ -967,12 +986,12 @@ module labeler
 
   // a merge never hits comp, so the survivor test is made against every other
   // candidate at once and chosen by the registered matches
-  logic comp_older_wrote, comp_older_history, comp_older_ram, comp_lower;
+  // older, or as old with the lower label, as one compare of age and inverted label
+  logic comp_older_wrote, comp_older_history, comp_older_ram;
 
-  assign comp_lower         = comp_label < root4;
-  assign comp_older_wrote   = comp_age > wrote_age || (comp_age == wrote_age && comp_lower);
-  assign comp_older_history = comp_age > history_age || (comp_age == history_age && comp_lower);
-  assign comp_older_ram     = comp_age > ram_age || (comp_age == ram_age && comp_lower);
+  assign comp_older_wrote   = {comp_age, ~comp_label} > {wrote_age, ~root4};
+  assign comp_older_history = {comp_age, ~comp_label} > {history_age, ~root4};
+  assign comp_older_ram     = {comp_age, ~comp_label} > {ram_age, ~root4};
   assign comp_survives      = hit_write4 ? comp_older_wrote
                               : hit_history4 ? comp_older_history : comp_older_ram;
 
@@ -1225,8 +1244,12 @@ module labeler
                           && compress_address != label2 && compress_address != parent_a2
                           && compress_address != survivor_a2 && compress_address != bus_survivor;
   assign table_enable   = table_write || compress_write;
-  assign table_address  = table_write ? (is_merge ? absorbed_now : new4) : compress_address;
-  assign table_data     = table_write ? result_label : compress_data;
+  // a merge never hits comp, so its two labels are comp_label and root4, and
+  // the survivor test picks between them in the last level before the ram
+  assign table_address  = is_merge ? (comp_survives ? root4 : comp_label)
+                          : is_new ? new4 : compress_address;
+  assign table_data     = is_merge ? (comp_survives ? comp_label : root4)
+                          : is_new ? new4 : compress_data;
 
   assign touched_push          = touch_pending;
   assign touched_push_address  = {stamp_now, touched_count[8:0]};
@@ -1671,7 +1694,8 @@ module labeler
   logic       release_now;
   logic [9:0] release_next;
 
-  assign fresh_step   = pop && op2.kind == OP_NEW && !fresh[9];
+  assign fresh_step   = valid2 && !flush2 && op2.kind == OP_NEW && !fresh[9]
+                        && (label_available || !scan_busy);
   assign fresh_left   = !fresh[9] && !(fresh_step && fresh[8:0] == 9'h1ff);
   assign release_now  = scan == S_RELEASE && release_wait == 2'd2;
   assign release_next = release_now ? free_write : free_release;
@@ -1761,7 +1785,7 @@ module labeler
   end
 
 `ifndef SYNTHESIS
-  // every registered copy against the term that it replaces
+  // every registered copy and shortened term against the term that it replaces
   logic copies_differ;
 
   always_comb begin
@@ -1778,12 +1802,17 @@ module labeler
                     || record_written != {4{record_pending}}
                     || emit_held != {SLICES{emit_valid}}
                     || intake_read[0] != intake_read[1]
-                    || head_read[0] != waiting_read || head_read[1] != waiting_read;
+                    || head_read[0] != waiting_read || head_read[1] != waiting_read
+                    || (!clear_front && waiting_head != WAITING'(1) << waiting_read)
+                    || free_pop != (pop && op2.kind == OP_NEW && label_available && fresh[9])
+                    || fresh_step != (pop && op2.kind == OP_NEW && !fresh[9])
+                    || (table_write && (table_data != result_label
+                        || table_address != (is_merge ? absorbed_now : new4)));
   end
 
   always @(posedge obj_clk)
     if (clear_checked && copies_differ)
-      $error("labeler: a registered select or enable differs from the term it replaces");
+      $error("labeler: a copy or shortened term differs from the term it replaces");
 `endif
 
   assign moment_write         = comp_write;

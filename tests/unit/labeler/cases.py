@@ -56,6 +56,8 @@ class Case:
         self.period = period
         self.rng = random.Random(seed)
         self.items = []
+        # (plane, first line, xmin) of an object: its flags [14:11] and plane change bit
+        self.truth = {}
 
     def line(self, y, runs, gap=False, long_gap=False, dropped=False, change=False, shuffle=True):
         if shuffle:
@@ -652,6 +654,17 @@ def plane_change():
         wrap.span(y & 0xFFFF, 260, 270, plane=4, value=150)
     for y in range(65526, 65536 + 12):
         case.line(y, wrap.runs(y & 0xFFFF), change=y & 0xFFFF in (65533, 2))
+
+    # worked out by hand from the specification
+    case.truth = {
+        (4, 120, 100): (0, 1), (4, 121, 140): (0, 0), (4, 123, 180): (0, 0),
+        (1, 110, 300): (0, 0), (3, 110, 330): (0, 0),
+        (4, 114, 400): (0, 1), (4, 122, 500): (0, 0),
+        (4, 158, 600): (0, 1), (4, 161, 640): (0, 0),
+        (0, 165, 700): (0, 0), (2, 165, 720): (0, 0),
+        (4, 196, 800): (1, 1), (4, 201, 850): (1, 0),
+        (4, 65530, 200): (0, 1), (4, 3, 260): (0, 0),
+    }
     return case
 
 

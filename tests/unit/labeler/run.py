@@ -8,7 +8,7 @@ ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from model.labeler import Labeler  # noqa: E402
+from model.labeler import Labeler, unpack_object  # noqa: E402
 
 import cases  # noqa: E402
 
@@ -44,6 +44,13 @@ def run_case(case, binary, case_dir, work_dir, write_cases):
 
     model = Labeler(min_pixels=case.min_pixels)
     expected, totals = case.expected(model)
+    errors = []
+    if case.truth:
+        objects = {(o["plane"], o["first"], o["xmin"]): (o["flags"], o["change"])
+                   for o in map(unpack_object, expected) if o["plane"] != 7}
+        if objects != case.truth:
+            errors.append(f"the model's objects and flags differ from the case's own: model "
+                          f"{sorted(objects.items())}, case {sorted(case.truth.items())}")
     got_path = work_dir / f"{case.name}.got"
     stats_path = work_dir / f"{case.name}.stats"
     for path in (got_path, stats_path):
@@ -52,12 +59,11 @@ def run_case(case, binary, case_dir, work_dir, write_cases):
                f"+ready={case.ready}", f"+min={case.min_pixels}", f"+period={case.period}"]
     result = subprocess.run(command, capture_output=True, text=True, timeout=1800)
     if result.returncode != 0 or not stats_path.exists():
-        return [f"simulation failed (rc {result.returncode}): {result.stdout[-500:]}"
-                f"{result.stderr[-500:]}"], {}
+        return errors + [f"simulation failed (rc {result.returncode}): {result.stdout[-500:]}"
+                         f"{result.stderr[-500:]}"], {}
 
     got = [int(line, 16) for line in got_path.read_text().split()]
     stats = read_stats(stats_path)
-    errors = []
     want_groups, got_groups = groups(expected), groups(got)
     dropped = 0
     for index, (want, have) in enumerate(zip(want_groups, got_groups)):
