@@ -863,9 +863,11 @@ already carries.
 Unit, per camera    LUT-eq.    LUT4  FF    LUT RAM  EBR   Basis
 =================== ========== ===== ===== ======== ===== ================================
 segmentation        240        134   234   2        2     four planes against three
-labeler             25         9     34    0        1     four planes against three
-matcher             0          0     0     0        0     five slots built (the fifth
-                                                          slot is 5 LUT-eq.)
+labeler             617        421   169   34       1     five planes against four,
+                                                          built (01956bb)
+matcher             3          3     0     0        0     flag test of bits 14 to 10,
+                                                          built (f9b679e); the five
+                                                          slots were built in 1.0
 hue window          about 160        90             0     estimate, not built
 =================== ========== ===== ===== ======== ===== ================================
 
@@ -873,13 +875,25 @@ LUT-equivalents count a CCU2C as two and a LUT RAM as four. Segmentation gives
 each plane its threshold, run former, moment sums and a 32-run skid buffer,
 whose 65-bit runs take two EBR. The labeler shares its labels, merge table,
 moment records and divider among the planes, and a plane adds its prefetch
-ring, its line counts and 512 words of the line store. The hue window is not
-designed, and its figure assumes a window of three lower and three upper
-8-bit bounds on the separated values, 12 comparisons a pixel pair, with the
-bounds and two pipeline stages in flip-flops.
+ring, its line counts and 512 words of the line store.
 
-The difference holds the plane index at two bits. A fifth plane widens it to
-three bits and the four-way plane choices of segmentation and the labeler to
+The labeler and matcher rows are the units as built, each synthesized alone
+before and after the plane (``sh tests/unit/labeler/ooc.sh`` and ``sh
+tests/unit/matcher/ooc.sh`` at 978c566 and at the commits named). The
+labeler's figure is far above the four-against-three difference of 25
+LUT-equivalents, because five planes are not a power of two. The prefetch
+ring grows from 16 to 20 slots, so each of its five copies takes two LUT RAM
+rows and a choice between them, and every per-plane choice of the joiner
+becomes five-way with a three-bit index. The joiner carries 377 of the 421
+LUT4. The labeler's timing changes that followed (d0f371a) add 156 LUT4, 8
+CCU2C and 6 flip-flops, which are not counted as the plane's.
+
+The hue window is not designed, and its figure assumes a window of three
+lower and three upper 8-bit bounds on the separated values, 12 comparisons a
+pixel pair, with the bounds and two pipeline stages in flip-flops.
+
+The segmentation difference holds the plane index at two bits. A fifth plane
+widens it to three bits and the four-way plane choices of segmentation to
 five-way ones, and widens the ink bus from 64 to 80 bits. That cost is not
 in the table.
 
@@ -926,8 +940,8 @@ The memory plan for the upgrade is therefore:
 ============================================== ========== ====================== ===========
 Change                                         EBR freed  Cost per camera        Needed
 ============================================== ========== ====================== ===========
-line store addressed with the plane in the     3 a        none                   yes
-top bits, 2 x PLANES x 256 words dense         camera
+line store addressed with the plane in the     3 a        none                   built
+top bits, 2 x PLANES x 256 words dense         camera                            (01956bb)
 matcher result buffer in LUT RAM               1 a        87 LUT-eq., 32 FF      built
                                                camera
 matcher job table in LUT RAM                   1 a        282 LUT-eq., 112 FF    built
