@@ -668,6 +668,27 @@ def plane_change():
     return case
 
 
+def plane_change_height():
+    """Plane change lines against the height limit: the truncated record of a
+    spot stripe is flagged by a change on its last line, and its restarted
+    record only by a later one."""
+    case = Case("plane_change_height")
+    strip = Strip()
+    for y in range(10, 4300):
+        strip.span(y, 20, 22, plane=4, value=30)
+        strip.span(y, 60, 62, plane=0, value=30)
+    for y in range(10, 4231):
+        strip.span(y, 40, 42, plane=4, value=30)
+    for y in range(5, 4305):
+        case.line(y, strip.runs(y), change=y in (4104, 4240))
+    case.truth = {
+        (4, 10, 20): (4, 1), (4, 4105, 20): (8, 1),
+        (4, 10, 40): (4, 1), (4, 4105, 40): (8, 0),
+        (0, 10, 60): (4, 0), (0, 4105, 60): (8, 0),
+    }
+    return case
+
+
 def random_spot(seed, ready=100):
     """Random blobs in the five planes with plane change, dropped and gap lines."""
     case = Case(f"spot_random_{seed}_ready{ready}", min_pixels=3, ready=ready, seed=seed)
@@ -716,6 +737,7 @@ def all_cases():
         random_blobs(11), random_blobs(12), random_blobs(13, ready=35),
         random_dense(41), random_dense(42, ready=50), deep_find_places(), walk_places(),
         same_label_pairs(),
-        spot_planes(), rate_five_planes(), rate_spot_plane(), plane_change(), random_spot(21),
+        spot_planes(), rate_five_planes(), rate_spot_plane(), plane_change(), plane_change_height(),
+        random_spot(21),
         random_spot(22, ready=40), random_dense_five(43), random_dense_five(44, ready=50),
     ]
