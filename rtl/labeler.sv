@@ -985,8 +985,8 @@ module labeler
 
 
   // a merge never hits comp, so the survivor test is made against every other
-  // candidate at once and chosen by the registered matches
-  // older, or as old with the lower label, as one compare of age and inverted label
+  // candidate at once and chosen by the registered matches. Older, or as old
+  // with the lower label, is one compare of the age and the inverted label.
   logic comp_older_wrote, comp_older_history, comp_older_ram;
 
   assign comp_older_wrote   = {comp_age, ~comp_label} > {wrote_age, ~root4};
