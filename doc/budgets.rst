@@ -939,8 +939,8 @@ The memory plan for the upgrade is therefore:
 ============================================== ========== ====================== ===========
 Change                                         EBR freed  Cost per camera        Needed
 ============================================== ========== ====================== ===========
-line store addressed with the plane in the     3 a        none                   yes
-top bits, 2 x PLANES x 256 words dense         camera
+line store addressed with the plane in the     3 a        none                   built
+top bits, 2 x PLANES x 256 words dense         camera                            (01956bb)
 matcher result buffer in LUT RAM               1 a        87 LUT-eq., 32 FF      built
                                                camera
 matcher job table in LUT RAM                   1 a        282 LUT-eq., 112 FF    built

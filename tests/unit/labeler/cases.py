@@ -56,6 +56,8 @@ class Case:
         self.period = period
         self.rng = random.Random(seed)
         self.items = []
+        # (plane, first line, xmin) of an object: its flags [14:11] and plane change bit
+        self.truth = {}
 
     def line(self, y, runs, gap=False, long_gap=False, dropped=False, change=False, shuffle=True):
         if shuffle:
@@ -652,6 +654,38 @@ def plane_change():
         wrap.span(y & 0xFFFF, 260, 270, plane=4, value=150)
     for y in range(65526, 65536 + 12):
         case.line(y, wrap.runs(y & 0xFFFF), change=y & 0xFFFF in (65533, 2))
+
+    # worked out by hand from the specification
+    case.truth = {
+        (4, 120, 100): (0, 1), (4, 121, 140): (0, 0), (4, 123, 180): (0, 0),
+        (1, 110, 300): (0, 0), (3, 110, 330): (0, 0),
+        (4, 114, 400): (0, 1), (4, 122, 500): (0, 0),
+        (4, 158, 600): (0, 1), (4, 161, 640): (0, 0),
+        (0, 165, 700): (0, 0), (2, 165, 720): (0, 0),
+        (4, 196, 800): (1, 1), (4, 201, 850): (1, 0),
+        (4, 65530, 200): (0, 1), (4, 3, 260): (0, 0),
+    }
+    return case
+
+
+def plane_change_height():
+    """Plane change lines against the height limit: the truncated record of a
+    spot stripe is flagged by a change on its last line, and its restarted
+    record only by a later one."""
+    case = Case("plane_change_height")
+    strip = Strip()
+    for y in range(10, 4300):
+        strip.span(y, 20, 22, plane=4, value=30)
+        strip.span(y, 60, 62, plane=0, value=30)
+    for y in range(10, 4231):
+        strip.span(y, 40, 42, plane=4, value=30)
+    for y in range(5, 4305):
+        case.line(y, strip.runs(y), change=y in (4104, 4240))
+    case.truth = {
+        (4, 10, 20): (4, 1), (4, 4105, 20): (8, 1),
+        (4, 10, 40): (4, 1), (4, 4105, 40): (8, 0),
+        (0, 10, 60): (4, 0), (0, 4105, 60): (8, 0),
+    }
     return case
 
 
@@ -703,6 +737,7 @@ def all_cases():
         random_blobs(11), random_blobs(12), random_blobs(13, ready=35),
         random_dense(41), random_dense(42, ready=50), deep_find_places(), walk_places(),
         same_label_pairs(),
-        spot_planes(), rate_five_planes(), rate_spot_plane(), plane_change(), random_spot(21),
+        spot_planes(), rate_five_planes(), rate_spot_plane(), plane_change(), plane_change_height(),
+        random_spot(21),
         random_spot(22, ready=40), random_dense_five(43), random_dense_five(44, ready=50),
     ]
