@@ -197,7 +197,7 @@ module qspi_flash_model #(
     end
 
   always @(posedge cs_n) begin
-    string outcome, text;
+    string outcome;
     bit    whole;
 
     output_enable = 0;
@@ -237,21 +237,22 @@ module qspi_flash_model #(
       else if (outcome != "unknown")
         count_ignored++;
 
-      // the log line: command, address, data, outcome
-      text = bytes_in == 0 ? "--" : $sformatf("%02x", opcode);
-      text = {text, needs_address(opcode) && bytes_in >= 4 ? $sformatf(" %06x", address) : " -"};
-      if (received.size() + sent.size() == 0)
-        text = {text, " -"};
-      else begin
-        text = {text, " "};
-        foreach (received[k])
-          text = {text, $sformatf("%02x", received[k])};
-        foreach (sent[k])
-          text = {text, $sformatf("%02x", sent[k])};
-      end
-      text = {text, " ", outcome};
+      // The log line is written field by field, because building it as one string takes time
+      // quadratic in its length, which stalls a read of a whole image.
       if (log_fd != 0) begin
-        $fwrite(log_fd, "%s\n", text);
+        $fwrite(log_fd, "%s", bytes_in == 0 ? "--" : $sformatf("%02x", opcode));
+        $fwrite(log_fd, "%s", needs_address(opcode) && bytes_in >= 4 ? $sformatf(" %06x", address)
+                                                                     : " -");
+        if (received.size() + sent.size() == 0)
+          $fwrite(log_fd, " -");
+        else begin
+          $fwrite(log_fd, " ");
+          foreach (received[k])
+            $fwrite(log_fd, "%02x", received[k]);
+          foreach (sent[k])
+            $fwrite(log_fd, "%02x", sent[k]);
+        end
+        $fwrite(log_fd, " %s\n", outcome);
         $fflush(log_fd);
       end
     end

@@ -5,6 +5,7 @@ import re
 import subprocess
 import sys
 import tempfile
+import zlib
 
 import pytest
 
@@ -423,3 +424,78 @@ def test_ecppack_factory_flash_falls_back(probe_config, rams_config, tmp_path):
                                  golden_image=golden)
     address, usercode, reason = check_flash_image.boot(other)
     assert (address, reason) == (GOLDEN, "device ID 0x41112043 is not 0x41113043")
+
+
+# a full-size upgrade through the flash engine at its register port
+
+UPGRADE_USERCODE = 0x11AA11AA
+
+
+@pytest.fixture(scope="module")
+def upgrade_bench(tmp_path_factory):
+    out = tmp_path_factory.mktemp("upgrade_bench")
+    sources = [ROOT / "tests" / "unit" / "flash" / "tb_flash_upgrade.sv",
+               ROOT / "tb" / "qspi_flash_model.sv", ROOT / "rtl" / "eth_crc.sv",
+               ROOT / "rtl" / "flash_ctrl.sv"]
+    build = subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint",
+                            "-Wno-style", "-j", "4", "--top-module", "tb_flash_upgrade",
+                            "-Mdir", str(out), "-o", "tb_flash_upgrade", *map(str, sources)],
+                           cwd=ROOT, capture_output=True, text=True)
+    assert build.returncode == 0, build.stdout[-3000:] + build.stderr[-3000:]
+    return out / "tb_flash_upgrade"
+
+
+def page_lines(image):
+    erased = b"\xff" * 256
+    return "".join(f"{address:06x} {image[address:address + 256].hex()}\n"
+                   for address in range(0, len(image), 256)
+                   if image[address:address + 256] != erased)
+
+
+def read_pages(path):
+    flash = bytearray(b"\xff" * FLASH)
+    for line in path.read_text().splitlines():
+        address, data = line.split()
+        flash[int(address, 16):int(address, 16) + 256] = bytes.fromhex(data)
+    return bytes(flash)
+
+
+def upgrade(bench, folder, factory_flash, bitstream, crc, limit_s):
+    folder.mkdir(exist_ok=True)
+    (folder / "image.hex").write_text("".join(f"{byte:02x}\n" for byte in bitstream))
+    (folder / "init.txt").write_text(page_lines(factory_flash))
+    run = subprocess.run([str(bench), f"+image={folder / 'image.hex'}", f"+length={len(bitstream)}",
+                          f"+crc={crc:08x}", f"+init={folder / 'init.txt'}",
+                          f"+dump={folder / 'dump.txt'}"],
+                         capture_output=True, text=True, timeout=limit_s)
+    print(run.stdout[-3000:])
+    return run.stdout
+
+
+def test_short_upgrade_with_a_wrong_crc_fails(upgrade_bench, tmp_path):
+    factory_flash = flash_image.assemble(fake_bitstream(block_rams=0))
+    part = fake_bitstream()[:1024]
+    output = upgrade(upgrade_bench, tmp_path, factory_flash, part, zlib.crc32(part) ^ 1, 600)
+    assert "FAIL crc-32" in output and "tb: done errors=1 " in output
+
+
+def test_full_size_upgrade(upgrade_bench, probe_config, rams_config, tmp_path):
+    """A 1.0 unit (an old build in the slot, the golden image and the jump) is written with the
+    largest image that ecppack packs, read back by CRC-32 and page reads, refused an erase and a
+    program above the slot, and reconfigured; the flash then configures the new image by the boot
+    rule, with the golden image and the jump as they were."""
+    old = ecppack(probe_config, "--bootaddr", "0")
+    golden = fake_bitstream(usercode=GOLDEN_USERCODE, block_rams=0)
+    factory_flash = flash_image.assemble(old, golden_image=golden)
+    subprocess.run(["ecppack", "--bootaddr", "0", "--usercode", str(UPGRADE_USERCODE),
+                    "--input", str(rams_config), "--bit", str(tmp_path / "new.bit")], check=True)
+    new = (tmp_path / "new.bit").read_bytes()
+    assert len(new) == flash_image.LARGEST_IMAGE
+
+    output = upgrade(upgrade_bench, tmp_path / "run", factory_flash, new, zlib.crc32(new), 7200)
+    assert "tb: done errors=0 " in output and "FAIL" not in output
+    after = read_pages(tmp_path / "run" / "dump.txt")
+    assert after[:len(new)] == new
+    assert after[len(new):GOLDEN] == b"\xff" * (GOLDEN - len(new))
+    assert after[GOLDEN:] == factory_flash[GOLDEN:]
+    assert check_flash_image.boot(after) == (0, UPGRADE_USERCODE, None)
