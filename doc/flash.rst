@@ -149,13 +149,29 @@ then reads the new image at the default master clock in about 8.0 s.
 
 The top-level case ``flash_upgrade`` erases one sector, programs two pages,
 reads them back with a page read and the CRC-32, is refused an erase of the
-golden image and a program of the jump page, and pulses PROGRAMN. No
-full-size upgrade is simulated at the top level. ``flash_upgrade`` ran 14.1 ms
-of simulated time in 430 s (33.1 us/s) under ``pytest tests/test_top.py -k
-flash_upgrade`` at 5e61333, whose RTL is that of 17cbaa0. A full-size upgrade
-needs at least the SPI transfers of its programs (9,414 x 75 us, 0.71 s) and
-its CRC (0.66 s) even with the testbench part's short busy times, so 1.37 s
-would take about 11.5 hours at that rate.
+golden image and a program of the jump page, and pulses PROGRAMN. It ran
+14.1 ms of simulated time in 430 s (33.1 us/s) under ``pytest
+tests/test_top.py -k flash_upgrade`` at 5e61333, whose RTL is that of
+17cbaa0. A full-size upgrade needs at least the SPI transfers of its programs
+(9,414 x 75 us, 0.71 s) and its CRC (0.66 s) even with the testbench part's
+short busy times, about 11.5 hours at that rate, so it is not run at the top
+level.
+
+The full-size upgrade is run on ``flash_ctrl`` alone instead
+(``tests/unit/flash/tb_flash_upgrade.sv`` with the testbench's flash part,
+run by ``tests/test_flash_image.py`` in CI). The bench issues one access at a
+time at block 7's register port, as the register bus does, and polls status
+bit 0 once a microsecond. The flash starts as a unit of release 1.0 holds it,
+an older image in the slot and the golden image and jump above it. The
+largest image that ``ecppack`` packs (208 block RAMs, 2,409,869 bytes) is
+written over 37 sector erases and 9,414 page programs, its CRC-32 and the
+first and last pages are read back and compared, an erase at 0x400000 and a
+program of the jump page must be refused, and PROGRAMN must fall 10 ms after
+the reconfigure command. The flash it leaves must hold the new image in the
+slot and 0xFF after it, the golden image and the jump unchanged, and must
+configure the new image by the boot rule. A run with a wrong CRC must fail.
+At ca557a4 (``pytest tests/test_flash_image.py -k upgrade``) the bench wrote
+the image in 922 ms and ended at 1,588 ms of simulated time, in 113 s.
 
 Block 7 registers
 ~~~~~~~~~~~~~~~~~
