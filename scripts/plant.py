@@ -20,7 +20,7 @@ CATCHERS = [
     (r"^Makefile$", "python3 scripts/check_flow.py"),
     (r"^rtl/(labeler|centroid_divider).*", "make -C tests/unit/labeler test"),
     (r"^rtl/matcher.*", "python3 tests/unit/matcher/run_bench.py"),
-    (r"^rtl/(shading_sep|segment|pixel_|encoder_trigger|async_fifo).*", "sh tests/unit/pixel/run.sh"),
+    (r"^rtl/(shading_sep|spot_classifier|segment|pixel_|encoder_trigger|async_fifo).*", "sh tests/unit/pixel/run.sh"),
     (r"^rtl/(camera_link|link_).*", "make -C tests/unit/camera_link run"),
     (r"^rtl/(eth_|regbus|reg_bridge|reg_fanout|result_stream).*", "sh tests/unit/eth/run.sh"),
     (r"^rtl/sdram_.*", "sh tests/unit/sdram/run.sh"),
@@ -30,7 +30,7 @@ CATCHERS = [
 def rel_flip(line):
     for old, new in (("==", "!="), ("!=", "=="), (">=", "<"), ("<=", ">"), (" < ", " >= "),
                      (" > ", " <= ")):
-        if old == "<=" and re.match(r"^\s*[\w\[\]\.:+ ]+<=", line):
+        if old == "<=" and re.match(r"^\s*[\w\[\]\.:+' ]+<=", line):
             continue
         if old in line:
             return line.replace(old, new, 1)
