@@ -10,7 +10,8 @@ Rows DR-1 to DR-9 come from the first review, rows R2-1 to R2-5 from the second.
 Rows V-1 to V-4 were found while the relock rule, the capture model and the
 top-level cases of capture, flash access and MDIO were written, rows V-5 to
 V-7 while the verification of a release was prepared, and rows B-1 to B-13
-while the units were integrated, placed and budgeted.
+while the units were integrated, placed and budgeted. Rows UP-1 to UP-5 come
+from the review of the field upgrade (the spot-colour plane of release 1.1).
 A test marked planned does not exist yet. Top-level cases run through
 ``tests/test_top.py::test_case``. Whether a test passes is recorded by the test
 run, not by this table.
@@ -400,3 +401,65 @@ run, not by this table.
      - The model follows the slot manager as built. Its counterexample is
        B-13. What it leaves out is listed in ``runs/murphi.md``.
      - ``make model``
+   * - UP-1
+     - The flash layout was given two ways: golden image at address 0 in one
+       place, upgrade slot at 0 and golden image at 0x400000 in another. A unit
+       laid out by the first has its golden image overwritten by the upgrade,
+       and a torn write leaves no image that configures.
+     - serious
+     - One layout, in ``doc/flash.rst``: slot at 0, golden image at 0x400000,
+       jump in the top 256 bytes. The flash engine erases and programs the slot
+       only and refuses anything above it.
+     - ``make factory-image``, whose check runs the boot rule on the factory
+       flash and on seven upgrade cases (slot erased, torn at four points, bad
+       CRC, wrong device ID), each of which must configure the golden image
+       with the golden image and jump byte-equal before and after;
+       ``tests/test_flash_image.py`` (the same on small images and ecppack
+       images, and bad inputs that must fail); the full-size upgrade bench
+       ``tests/unit/flash/tb_flash_upgrade.sv`` (flash engine alone, with the
+       refusals above the slot); ``tests/cases/flash_upgrade.json`` (two pages
+       through the register bus)
+   * - UP-2
+     - A 20-line spot mark with the plane switched off after its 16th line
+       completes early, 2 lines high, inside its gate, and is reported as a
+       good result. A switch on in mid-mark cuts it from above.
+     - serious
+     - The plane is switched at a line boundary. The end-of-line record of the
+       first line with the new state has the plane change flag, and every
+       plane-4 component live at the end of that line carries the object flag,
+       which the matcher treats like the other flags.
+     - ``tests/cases/up2_switch_in_mark.json``,
+       ``tests/cases/spot_window_rewrite.json`` with the model-free checks of
+       ``tests/test_spot.py``; the labeler bench cases ``plane_change`` and
+       ``plane_change_height``; the pixel path bench (switching and flag)
+   * - UP-3
+     - The block RAM budget started from the estimate of 110 EBR instead of
+       the 186 built, and plane 4's 32-run skid buffer took two EBR a camera at
+       6% use, which brought the device to 202 of 208.
+     - moderate
+     - The budget starts from 1.0 as built. Plane 4's skid buffer is in LUT RAM,
+       so the plane adds one hue table and one line-store block a camera.
+     - Synthesis of the whole design with the plane: 194 DP16KD (Budgets,
+       Field upgrade); the segment bench with plane 4 overflowing alone
+   * - UP-4
+     - A red spot window that masked the process planes would erase magenta
+       printed over yellow. Two overlapping 10-line marks lose their overlap
+       in both planes, each centroid moves 2 lines, and the overlap becomes a
+       spurious spot object.
+     - moderate
+     - No masking. The process planes do not depend on the window, and a spot
+       mark's images in them are spurious objects to the matcher.
+     - ``tests/cases/up4_red_overprint.json`` (a red spot mark with process
+       images, and overlapping magenta and yellow marks under a red window),
+       with the process errors checked against the strip's offsets in
+       ``tests/test_spot.py``
+   * - UP-5
+     - A rebuild of the 1.0 commit with other tools or another seed routes
+       differently but carries the same USERCODE, so a golden image could pass
+       none of the 1.0 checks.
+     - moderate
+     - The golden image is identified by the SHA-256 of its uncompressed image,
+       with the tool versions and seed, in ``flow/golden-1.0.txt``. A rebuild
+       that does not reproduce it needs the full 1.0 sign-off.
+     - ``runs/golden-1.0.md`` (two clean rebuilds of 17cbaa0, byte-equal);
+       ``make factory-image`` refuses any other golden image
