@@ -15,8 +15,10 @@ FILL_TIME = 16384 / 100e6 + 2e-6
 # a bus_during write runs somewhere in the period after its trigger
 WRITE_SPAN = 1.0
 HUE_MARGIN = 16
-# lines of blur and rounding around a drawn mark
+# lines of blur and rounding around a drawn mark, and the part of a mark that a switch
+# certainly cuts
 MARK_MARGIN = 1.5
+MARK_CORE = 1.0
 LEAD_MATCH = 3.0
 # a quarter line or pixel: over five times the register error RMS of the accuracy runs,
 # and an eighth of the 2-line shift that masking the process planes gave
@@ -365,7 +367,12 @@ def check_camera(name, case, folder, prefix, camera):
                 problems.append(f"camera {camera}: {count} spot objects after the enable on "
                                 f"line {switch['y']:04x} with the ink outside the window")
 
-    problems += check_results(name, case, folder, prefix, camera, flagged, resets, intervals)
+    delivered = set()
+    for epoch, lines in enumerate(record_epochs):
+        low, high = raw_line(0, epoch, resets)
+        delivered |= {(y + shift) & 0xFFFF for y, _ in lines for shift in range(low, high + 1)}
+    problems += check_results(name, case, folder, prefix, camera, flagged, resets, intervals,
+                              delivered)
     return problems
 
 
@@ -376,7 +383,7 @@ def raw_line(y, epoch, resets):
     return y + resets[epoch - 1], y + resets[epoch - 1] + 2
 
 
-def check_results(name, case, folder, prefix, camera, flagged, resets, intervals):
+def check_results(name, case, folder, prefix, camera, flagged, resets, intervals, delivered):
     problems = []
     hue_of_ink = ink_hue(case)
     spot_marks = marks(case, camera, "spot")
@@ -384,12 +391,12 @@ def check_results(name, case, folder, prefix, camera, flagged, resets, intervals
     reference = int(case.get("matcher", {}).get("reference_plane", 3))
     cut_results = whole_results = errors_checked = 0
 
-    # which switch lines cut a spot mark
+    # which switch lines cut a spot mark, leaving out its blurred edges
     cuts = set()
     for switch in flagged:
         low, high = raw_line(switch["y"], switch["epoch"], resets)
-        hit = [mark for mark in spot_marks if mark["y"] - mark["half"] - MARK_MARGIN <= low
-               and high <= mark["y"] + mark["half"] + MARK_MARGIN]
+        hit = [mark for mark in spot_marks if mark["y"] - mark["half"] + MARK_CORE <= low
+               and high <= mark["y"] + mark["half"] - MARK_CORE]
         cuts |= {mark["repeat"] for mark in hit}
         if name in CUT_CASES and not hit:
             problems.append(f"camera {camera}: the plane change on line {switch['y']:04x} cuts "
@@ -412,7 +419,12 @@ def check_results(name, case, folder, prefix, camera, flagged, resets, intervals
                 problems.append(f"{where}: spot slot matched {spot['matched']} without the "
                                 f"flagged-object flag across a plane change")
 
+        # a spot mark on a line that the camera did not deliver is not whole
         mine = [mark for mark in spot_marks if mark["repeat"] == index]
+        if not all(line & 0xFFFF in delivered for mark in mine
+                   for line in range(math.floor(mark["y"] - mark["half"] - MARK_MARGIN),
+                                     math.ceil(mark["y"] + mark["half"] + MARK_MARGIN) + 1)):
+            mine = []
         for epoch, switch, end in intervals:
             start_high = raw_line(switch["y"], epoch, resets)[1]
             end_high = None if end is None else raw_line(end, epoch, resets)[0]

@@ -27,7 +27,9 @@ TOP_CASES = sorted(p.stem for pattern in ("smoke_*.json", "dr*.json", "r2_*.json
 SPOT_CASES = {p.stem for pattern in SPOT_GLOBS for p in CASES.glob(pattern)}
 
 # cases known to fail, with the reason, still run and are reported
-EXPECTED_FAIL = {}
+EXPECTED_FAIL = {
+    "spot_pix_reset": "the model has no pix_clk domain reset, so it refuses the case",
+}
 
 # cases too long for every run, run with RMC_LONG=1
 LONG_CASES = {
