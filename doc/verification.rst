@@ -47,8 +47,10 @@ Case                            Purpose
 =============================== ===========================================================
 
 The cases of the spot plane are these. Each runs every camera with a spot
-ink given as an R, G, B transmission on a 64-line repeat, so that its hue
-follows from the specification alone.
+ink given as an R, G, B transmission, so that its hue follows from the
+specification alone. The model places a write that switches the plane on its
+line only within the first few register requests at 150,000 lines/s, so the
+two cases with more requests run at 35,000 lines/s on a 48-line repeat.
 
 =============================== ===========================================================
 Case                            Purpose
@@ -58,21 +60,26 @@ Case                            Purpose
                                 camera's own
 ``spot_reference``              a green spot wedge and bar as the reference colour
                                 (reference plane 4), the process errors taken against them
-``up2_switch_in_mark``          the enable and the disable of each camera written while a
-                                spot mark passes, so that each cuts it (UP-2)
+``up2_switch_in_mark``          the enable and the disable of every camera, one request
+                                each, written while a spot mark passes, with the marks
+                                offset per camera so that each is cut at its own height
+                                (UP-2)
 ``up4_red_overprint``           a red spot mark that also images in magenta and yellow,
                                 and magenta and yellow bars that overlap on 4 lines under a
                                 window on red, their overprint hue (UP-4)
-``spot_window_rewrite``         a disable, a new window and an enable after the fill while
-                                lines flow, with an enable refused during the fill, a window
-                                write refused while enabled, and a window on camera 3 that
-                                leaves the ink out
+``spot_window_rewrite``         a disable and a new window in one request, an enable after
+                                the fill, an enable refused during the fill, a window write
+                                refused while enabled, and a window on camera 3 that leaves
+                                the ink out, at 35,000 lines/s
 ``spot_pix_reset``              a ``pix_clk`` reset during a fill, accesses right after it,
                                 the window written again during the fill of the reset window,
-                                an enable refused until that fill ends, then an enable
+                                an enable refused until that fill ends, then an enable, at
+                                35,000 lines/s. The model has no ``pix_clk`` reset and
+                                refuses the case, which is an expected failure.
 ``spot_replug``                 camera 1 unplugged and camera 2 reset from the bus with the
-                                plane enabled, the spot registers read while lost and right
-                                after the reset, and spot results after both relock
+                                plane enabled, the enable, window and threshold read while
+                                lost and right after the reset, and spot results after both
+                                relock
 =============================== ===========================================================
 
 Besides the comparison with the model, ``tests/test_spot.py`` checks the
@@ -104,6 +111,10 @@ spot results                                Slot 4 has matched marks in every tr
                                             on with the ink in the window, none with the ink
                                             outside, and the flagged-object flag wherever a
                                             plane change cuts a spot mark of the repeat.
+                                            A switch cuts a mark when it lies a line or
+                                            more inside the mark's drawn edge, and a mark
+                                            is whole when it and 1.5 lines around it are
+                                            on lines that the camera delivered.
                                             ``up2_switch_in_mark`` fails if a switch cuts
                                             no mark.
 errors against the truth                    Every matched, unflagged slot of a tracked
