@@ -121,9 +121,12 @@ errors against the truth                    Every matched, unflagged slot of a t
                                             repeat is within 0.25 line and 0.25 pixel of
                                             the true offset difference to the reference
                                             plane. The register errors of the centroid
-                                            accuracy runs have an RMS of 0.024 to 0.046,
-                                            and masking the process planes moved the
-                                            overprinted marks by 2 lines.
+                                            accuracy runs (``python3 -m model.accuracy``,
+                                            seeds 1 to 3 and ``accuracy_realistic``, at
+                                            e7b817f) have an RMS of 0.024 to 0.046 in
+                                            each axis, and masking the process planes
+                                            under a red window would move overprinted
+                                            10-line marks by 2 lines.
 overprint (``up4_red_overprint``)           A magenta and a yellow object at each spot mark,
                                             and a plane-4 object on the overlap of the
                                             magenta and yellow bars.

@@ -20,8 +20,8 @@ HUE_MARGIN = 16
 MARK_MARGIN = 1.5
 MARK_CORE = 1.0
 LEAD_MATCH = 3.0
-# a quarter line or pixel: over five times the register error RMS of the accuracy runs,
-# and an eighth of the 2-line shift that masking the process planes gave
+# a quarter line or pixel, over five times the register error RMS of the accuracy runs at
+# e7b817f and an eighth of the 2-line shift that masking the process planes would give
 TOLERANCE = 0.25
 
 SPOT_GLOBS = ("spot_*.json", "up2_*.json", "up4_*.json")
