@@ -18,6 +18,7 @@ OBJECT_FIELDS = [
     ("first", 27, 16),
     ("height", 15, 12),
     ("flags", 11, 4),
+    ("change", 10, 1),
 ]
 
 
@@ -32,7 +33,7 @@ def pack_object(**fields):
 
 def split_object(record):
     assert 0 <= record < (1 << 160)
-    assert record & 0x7FF == 0, f"low bits not zero in {record:040x}"
+    assert record & 0x3FF == 0, f"low bits not zero in {record:040x}"
     return {name: (record >> low) & ((1 << width) - 1) for name, low, width in OBJECT_FIELDS}
 
 
