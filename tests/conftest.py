@@ -18,7 +18,6 @@ OBJECT_FIELDS = [
     ("first", 27, 16),
     ("height", 15, 12),
     ("flags", 11, 4),
-    ("change", 10, 1),
 ]
 
 
@@ -34,7 +33,12 @@ def pack_object(**fields):
 def split_object(record):
     assert 0 <= record < (1 << 160)
     assert record & 0x3FF == 0, f"low bits not zero in {record:040x}"
-    return {name: (record >> low) & ((1 << width) - 1) for name, low, width in OBJECT_FIELDS}
+    fields = {name: (record >> low) & ((1 << width) - 1) for name, low, width in OBJECT_FIELDS}
+
+    # the plane change flag shows only where it is set, as only plane 4 can carry it
+    if record >> 10 & 1:
+        fields["change"] = 1
+    return fields
 
 
 def tick(y):
