@@ -6,7 +6,7 @@ out=$1
 bench=$2
 shift 2
 case $bench in
-  tb_models) sources="tb/sdram_model.sv tb/qspi_flash_model.sv tb/phy_mdio_model.sv" ;;
+  tb_models) sources="tb/tb_pkg.sv tb/sdram_model.sv tb/qspi_flash_model.sv tb/phy_mdio_model.sv" ;;
   tb_rx_directives) sources="tb/tb_pkg.sv tb/rgmii_rx_driver.sv" ;;
   *) echo "unknown bench $bench"; exit 1 ;;
 esac
