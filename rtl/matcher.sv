@@ -80,20 +80,16 @@ module matcher
   (* no_rw_check, ram_style = "block" *) logic [35:0] ram_b [0:63];
   (* no_rw_check, ram_style = "block" *) logic [35:0] ram_c [0:63];
 
-  // job table as written, in LUT RAM, and the distance of each mark's best
-  // candidate
-  //   offsets  [15:0] dy, [31:16] dx
-  //   shape    [11:0] gy, [14:12] plane, [15] type, [27:16] gx, [35:28] e
-  //   best     [21:0] |dq_y| + |dq_x|
+  // job table as written, two words a mark, and the distance of each mark's
+  // best candidate
+  //   0  [15:0] dy, [31:16] dx
+  //   1  [11:0] gy, [14:12] plane, [15] type, [27:16] gx, [35:28] e
+  //   best  [21:0] |dq_y| + |dq_x|
   // gy and gx sit where the register has them, so they need no shift. an
-  // open or next pass reads the offsets with its first step and the shape
-  // when the mark reaches p2, in the cycles between the first steps. an
-  // evaluation reads the best distance at p2 and writes it at p4. all three
-  // are read at one mark index into registers, which keeps the timing of the
-  // block RAM they replace, and each reader takes the word it needs.
-  (* ram_style = "distributed" *) logic [31:0] job_offsets [0:MARKS-1];
-  (* ram_style = "distributed" *) logic [35:0] job_shape [0:MARKS-1];
-  (* ram_style = "distributed" *) logic [21:0] job_best [0:MARKS-1];
+  // open or next pass reads word 0 with its first step and word 1 when the
+  // mark reaches p2, in the cycles between the first steps. an evaluation
+  // reads the best distance at p2 and writes it at p4.
+  (* no_rw_check, ram_style = "block" *) logic [35:0] ram_job [0:127];
 
   initial begin
     for (int i = 0; i < 64; i++) begin
@@ -101,38 +97,30 @@ module matcher
       ram_b[i] = '0;
       ram_c[i] = '0;
     end
-    for (int i = 0; i < MARKS; i++) begin
-      job_offsets[i] = '0;
-      job_shape[i]   = '0;
-      job_best[i]    = '0;
-    end
+    for (int i = 0; i < 128; i++)
+      ram_job[i] = '0;
   end
 
   logic [5:0]  read_a, read_b, read_c;
-  logic [4:0]  read_job;
-  logic [35:0] data_a, data_b, data_c;
-  logic [31:0] data_offsets;
-  logic [35:0] data_shape;
-  logic [21:0] data_best;
-  logic        write_a_en, write_b_en, write_c_en;
+  logic [6:0]  read_job;
+  logic [35:0] data_a, data_b, data_c, data_job;
+  logic        write_a_en, write_b_en, write_c_en, write_job_en;
   logic [5:0]  write_a_addr, write_b_addr, write_c_addr;
-  logic [35:0] write_a_data, write_b_data, write_c_data;
-  logic        write_offsets_en, write_shape_en, write_best_en;
-  logic [4:0]  write_job_addr;
+  logic [6:0]  write_job_addr;
+  logic [35:0] write_a_data, write_b_data, write_c_data, write_job_data;
 
   always_ff @(posedge clk) begin
     if (write_a_en) ram_a[write_a_addr] <= write_a_data;
     if (write_b_en) ram_b[write_b_addr] <= write_b_data;
     if (write_c_en) ram_c[write_c_addr] <= write_c_data;
+    if (write_job_en) ram_job[write_job_addr] <= write_job_data;
   end
 
   always_ff @(posedge clk) begin
-    data_a       <= ram_a[read_a];
-    data_b       <= ram_b[read_b];
-    data_c       <= ram_c[read_c];
-    data_offsets <= job_offsets[read_job];
-    data_shape   <= job_shape[read_job];
-    data_best    <= job_best[read_job];
+    data_a   <= ram_a[read_a];
+    data_b   <= ram_b[read_b];
+    data_c   <= ram_c[read_c];
+    data_job <= ram_job[read_job];
   end
 
   // resolved flag of each mark in LUT RAM, with a count of the marks still
@@ -224,11 +212,10 @@ module matcher
   assign quotient_y = !trial_y[7];
   assign quotient_x = !trial_x[7];
 
-  // result buffer in LUT RAM, filled while emitting and read out after, since
-  // a close waits for the previous result to leave. the read is registered
-  // and looks one word ahead on every accepted word, so res_data is the head
-  // word and comes from a flop.
-  (* ram_style = "distributed" *) logic [31:0] result_words [0:31];
+  // result buffer in a block RAM, filled while emitting and read out after,
+  // since a close waits for the previous result to leave. the read port looks
+  // one word ahead on every accepted word, so res_data is the head word.
+  (* no_rw_check, ram_style = "block" *) logic [31:0] result_words [0:31];
   logic [4:0]  result_left;
   logic        result_full;
   logic        emitting;
@@ -321,7 +308,7 @@ module matcher
   always_ff @(posedge clk)
     if (p0_valid && p0_two && !p0_sub) begin
       hold_b   <= data_b[31:0];
-      hold_job <= data_offsets;
+      hold_job <= data_job[31:0];
     end
 
   logic [15:0]        p1_py;
@@ -466,7 +453,7 @@ module matcher
     p4_k        <= p3_k;
     p4_had      <= p3_had;
     p4_pending  <= p3_pending;
-    p4_best     <= data_best;
+    p4_best     <= data_job[21:0];
     p4_distance <= 22'(p3_abs_y) + 22'(p3_abs_x);
     p4_inside   <= p3_kind_match && p3_abs_y <= {4'h0, p3_b[32:21], 8'h00} &&
                    p3_abs_x <= {6'h00, p3_c[32:21], 8'h00};
@@ -480,13 +467,14 @@ module matcher
     p4_dq_x     <= p3_dq_x;
     p4_b        <= p3_b;
     p4_c        <= p3_c;
-    p4_job      <= data_shape;
+    p4_job      <= data_job;
   end
 
   assign p2_read       = p2_valid && (load_pass || p2_op == OP_EVAL);
   assign job_in_flight = (load_pass || pass_op == OP_EVAL) &&
                          ((state == S_PASS && pass_sub) || p0_valid || p2_valid || p3_valid || p4_valid);
-  assign read_job      = p2_read ? p2_k : reg_hold ? reg_mark : pass_k;
+  assign read_job      = p2_read ? {p2_op == OP_EVAL, p2_k, load_pass} :
+                         reg_hold ? {1'b0, reg_mark, reg_field != 2'd1} : {1'b0, pass_k, 1'b0};
 
   // p5
   logic        p5_valid;
@@ -901,9 +889,10 @@ module matcher
   // and p4, which keeps the answer within eight cycles, reads the word in its
   // first step and answers or writes the merged word in its second
   always_comb begin
-    job_merged = data_shape;
+    job_merged = data_job;
     case (reg_field)
       2'd0: job_merged[15:12] = {reg_pending_data[8], reg_pending_data[2:0]};
+      2'd1: job_merged = {4'h0, reg_pending_data};
       2'd2: begin
         job_merged[27:16] = reg_pending_data[27:16];
         job_merged[11:0]  = reg_pending_data[11:0];
@@ -912,22 +901,11 @@ module matcher
     endcase
   end
 
-  // a register access waits until no evaluation is in flight, so a register
-  // write and a best-distance write never fall in one cycle and the three
-  // tables can share one write address
-  logic job_write;
-
-  assign job_write        = reg_pending && reg_job && reg_pending_write && job_step;
-  assign write_offsets_en = job_write && reg_field == 2'd1;
-  assign write_shape_en   = job_write && reg_field != 2'd1;
-  assign write_best_en    = p4_valid && p4_take;
-  assign write_job_addr   = write_best_en ? p4_k : reg_mark;
-
-  always_ff @(posedge clk) begin
-    if (write_offsets_en) job_offsets[write_job_addr] <= reg_pending_data;
-    if (write_shape_en) job_shape[write_job_addr] <= job_merged;
-    if (write_best_en) job_best[write_job_addr] <= p4_distance;
-  end
+  // a register access waits until no evaluation is in flight, so the two
+  // never write in the same cycle
+  assign write_job_en   = (reg_pending && reg_job && reg_pending_write && job_step) || (p4_valid && p4_take);
+  assign write_job_addr = p4_valid && p4_take ? {1'b1, p4_k, 1'b0} : {1'b0, reg_mark, reg_field != 2'd1};
+  assign write_job_data = p4_valid && p4_take ? 36'(p4_distance) : job_merged;
 
   // read data and error are zero outside the ack, as on every unit's port,
   // because the fanout merges the answers with an or
@@ -956,10 +934,10 @@ module matcher
             lead_kind <= {reg_pending_data[8], reg_pending_data[2:0]};
         end else begin
           case (reg_field)
-            2'd0: reg_rdata <= {23'h0, data_shape[15], 5'h00, data_shape[14:12]};
-            2'd1: reg_rdata <= data_offsets;
-            2'd2: reg_rdata <= {4'h0, data_shape[27:16], 4'h0, data_shape[11:0]};
-            default: reg_rdata <= {24'h0, data_shape[35:28]};
+            2'd0: reg_rdata <= {23'h0, data_job[15], 5'h00, data_job[14:12]};
+            2'd1: reg_rdata <= data_job[31:0];
+            2'd2: reg_rdata <= {4'h0, data_job[27:16], 4'h0, data_job[11:0]};
+            default: reg_rdata <= {24'h0, data_job[35:28]};
           endcase
         end
       end

@@ -9,7 +9,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 SCRIPT = (ROOT / "flow" / "place_blocks.py").read_text()
 
 # per camera, as the netlist of the whole design has them
-RAMS = {"u_link": 2, "u_shading": 9, "u_segment": 8, "u_run_fifo": 2, "u_matcher": 3, "u_labeler": 20}
+RAMS = {"u_link": 2, "u_shading": 9, "u_segment": 8, "u_run_fifo": 2, "u_matcher": 5, "u_labeler": 21}
 MULTIPLIERS = {"u_shading": 24, "u_labeler": 2}
 
 
@@ -137,9 +137,9 @@ def test_too_many_cells_for_a_row_fails():
         run(context)
 
 
-def test_front_row_takes_five_plane_skid_buffers():
-    # segmentation with five skid buffers in block RAM (10) and the hue table fill all 26 sites
-    sites = run(Context(rams=dict(RAMS, u_segment=10)))
+def test_front_row_takes_the_hue_table_and_matcher_tables():
+    # the hue table and the matcher's job table and result buffer fill all 26 sites
+    sites = run(Context())
     front = [site for name, site in sites.items()
              if name.startswith("gen_camera[1].") and "MULT18X18D" not in name and "u_labeler" not in name]
     assert len(front) == 26
@@ -164,6 +164,6 @@ def test_hue_table_sits_between_shading_tables_and_segmentation():
 
 
 def test_too_many_cells_for_the_front_row_fails():
-    context = Context(rams=dict(RAMS, u_segment=12))
+    context = Context(rams=dict(RAMS, u_segment=9))
     with pytest.raises(RuntimeError, match="u_matcher RAMs"):
         run(context)
