@@ -438,7 +438,7 @@ def upgrade_bench(tmp_path_factory):
     out = tmp_path_factory.mktemp("upgrade_bench")
     sources = [ROOT / "tests" / "unit" / "flash" / "tb_flash_upgrade.sv",
                ROOT / "tb" / "qspi_flash_model.sv", ROOT / "rtl" / "eth_crc.sv",
-               ROOT / "rtl" / "flash_ctrl.sv"]
+               ROOT / "rtl" / "word_ram.sv", ROOT / "rtl" / "flash_ctrl.sv"]
     build = subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint",
                             "-Wno-style", "-j", "4", "--top-module", "tb_flash_upgrade",
                             "-Mdir", str(out), "-o", "tb_flash_upgrade", *map(str, sources)],
