@@ -29,10 +29,12 @@ Camera Side   Front RAM row      Labeler RAM row  Shading MULT row  Labeler MULT
 ====== ====== ================== ================ ================= ===================
 
 The front RAM row holds, from the device edge inwards, the link's line buffer
-(2), the shading table (8), the segmentation skid buffers (8), the run FIFO
-(2) and the matcher's mark store (3), 23 of the 26 sites of the half row. The
-spot-colour plane of the field upgrade adds two skid buffer block RAMs, which
-fill the row to 25. The labeler RAM row holds the labeler's 20 block RAMs. The shading row holds the
+(2), the shading table (8), the hue table of the spot plane (1), the
+segmentation skid buffers of planes 0 to 3 (8), the run FIFO (2) and the
+matcher's mark store, job table and result buffer (5), all 26 sites of the
+half row. The skid buffer of plane 4 is in LUT RAM. The labeler RAM row holds
+the labeler's 21 block RAMs, one more than in release 1.0 for the line store
+of the fifth plane. The shading row holds the
 24 shading multipliers in two groups of 12, pixel 0 of the pair nearest the
 edge, each group with its three gain products first. The labeler's two
 multipliers go to the labeler multiplier row, on the camera's side.
