@@ -3,12 +3,15 @@
 This is the production FPGA image of a four-camera register mark controller
 for web-offset presses, on a Lattice LFE5U-85F, speed grade 8, CABGA756. Four
 8-lane LVDS camera links at 560 Mb/s per lane are received, shaded and
-separated into cyan, magenta, yellow and black. The planes are segmented into
-runs, labeled into objects with sub-pixel centroids, and matched against the
-job's mark sequence. The register error of every ink goes to the press drives
+separated into cyan, magenta, yellow and black, and a fifth plane carries a
+spot ink chosen per camera by a window of hue and chroma. The planes are
+segmented into runs, labeled into objects with sub-pixel centroids, and
+matched against the job's mark sequence. The register error of every ink goes to the press drives
 over gigabit Ethernet, which also carries the register bus. No CPU is used.
 
-Version 1.0 is commit 17cbaa0, build identifier `17cbaa0f` (Status).
+Version 1.0 is commit 17cbaa0, build identifier `17cbaa0f`, the golden image
+of the flash. The spot-colour plane of version 1.1 is built and checked
+against the model, and is not yet closed on the device (Status).
 
 The design is described in `doc/`:
 
@@ -40,12 +43,14 @@ output and is not committed.
 | `make synth` | `synth_ecp5 -nowidelut` of `rmc_top` with the carry chains of `flow/carry_map.v`, then `flow/trim_carry.py` and `flow/tie_ram_address.py`, into `build/synth/` |
 | `make pnr SEED=n` | nextpnr-ecp5 `--placer heap --placer-heap-cell-placement-timeout 0 --threads 3` (`PLACER`) with the pin plan and the block RAM and multiplier sites of `flow/place_blocks.py`, into `build/pnr/seedn/`, with the placement written to `placement.txt` before routing |
 | `make pack SEED=n` | ecppack of that placement, with the build identifier as USERCODE |
-| `make flash-image` | the factory flash contents `build/flash/rmc_flash.bin` from that placement, checked by `scripts/check_flash_image.py` (outside CI) |
+| `make flash-image` | flash contents with this build in both regions, as for units of release 1.0, `build/flash/rmc_flash.bin`, checked by `scripts/check_flash_image.py` (outside CI) |
+| `make upgrade-image` | the uncompressed image for the upgrade slot, `build/flash/rmc_upgrade.bit`, checked alone and by the boot rule |
+| `make factory-image GOLDEN=f` | the factory flash of release 1.1: this build in the slot and the release 1.0 image `f` at 0x400000, `f` checked against `flow/golden-1.0.txt` (length and SHA-256), and the boot rule run on the flash and on seven torn or broken upgrades, each of which must configure the golden image |
 | `make pins` | writes `constraints/rmc_top.lpf` from `constraints/pinplan.py` and the Trellis iodb, and `doc/pins.rst` with `constraints/pindoc.py` |
 | `make check-pins` | checks every port's pin, bank and I/O standard against the iodb and the bank plan |
 | `make model` | the Murphi models of the register bus and the capture slots (outside CI) |
 | `make capture-rate` | four full windows at 150,000 lines/s with the readout running, written to `runs/capture-rate.md` (outside CI) |
-| `make seeds` | place and route on seeds 1 to 4 side by side without `--timing-allow-fail`, then the timing summary of all four (every clock, hold as nextpnr analyses it), which passes when the committed seed (`SEED`, 1) and at least one other meet every check, and the CDC check of all four |
+| `make seeds` | place and route on seeds 1 to 4 side by side without `--timing-allow-fail`, then the timing summary of all four (every clock, hold as nextpnr analyses it), which passes when the committed seed (`SEED`, 1) and at least one other meet every check, and the CDC check of all four. Each nextpnr is stopped after `PNR_LIMIT_S` (9,000 s) and its seed is reported as not finished, a miss |
 | `make long` | the four long top-level cases (`dr8_origin_step`, `r2_1_stripe_truncation`, `cap_read_timeout`, `mdio_phy`), four at a time, about 110 minutes |
 | `make fourstate` | Icarus run of `rmc_top` from power-up past every reset, no unknown control pin |
 | `make smoke` | the synthesized netlist on the cell models under the top-level testbench against the model, and the same netlist with one LUT inverted, which must fail (27 minutes in the release run) |
@@ -64,6 +69,8 @@ calls `make ci`. The pytest files are:
 | `tests/test_units.py` | the unit benches: camera link, pixel path, labeler, matcher, Ethernet, SDRAM controller, capture, flash engine, MDIO master, and the sys_clk reset in the supervisor |
 | `tests/test_tbmodels.py` | the testbench's SDRAM, flash and PHY models and its receive directives, each check against a sequence that breaks it |
 | `tests/test_top.py` | the top-level testbench against the model on the cases in `tests/cases/`, and the comparison tool on corrupted files |
+| `tests/test_spot.py` | checks of the spot plane on the testbench's own files that do not use the model (plane change flags, plane 4 off where it is not in effect, the object flag, spot results present and flagged across a cut mark, process errors against the strip's true offsets), and doctored runs that must fail them |
+| `tests/test_word_ram.py` | the block RAM with its output register (`rtl/word_ram.sv`) synthesized to one DP16KD, its netlist against the RTL, and a model without the output register that must fail |
 | `tests/test_flash_image.py` | the flash image packer and checker on small synthetic layouts, wrong layouts and images packed by ecppack |
 | `tests/test_planted.py` | every planted fault of `tests/planted/faults.tsv` must make its check fail |
 | `tests/test_timing_summary.py`, `tests/test_cdc_check.py` | the timing summary and the CDC check against the clock plan, each on logs that must fail |
