@@ -109,8 +109,37 @@ in one go and are recorded after it. The commits after 17cbaa0 change
 documents and run records only, so the release figures below stand for the
 current commit's RTL and flow.
 
+Version 1.1, the spot-colour plane of the field upgrade, is built in the RTL
+and the model and is not released. Plane 4 runs through the pixel path,
+segmentation, labeling and matching of all four cameras and matches the model
+bit for bit on the new top-level cases and on every case of 1.0. The capture
+and `sys_clk` items that 1.0 left are fixed. The build is not closed on the
+device: with the plane the design packs 85 to 87% of the logic cells, and no
+placement has routed (`runs/pnr-spot-first.md`), so CI's build step records
+a stop at its limit as an expected failure. The table below gives the 1.1
+work first, then the figures of release 1.0, which stand for 17cbaa0 and
+not for the current RTL.
+
 Figures name the run that made them. Out-of-context runs are per unit and per
 camera, at a third above the unit's clock.
+
+### Release 1.1 work
+
+| Item | Target | State | Source |
+|---|---|---|---|
+| Spot plane through the chain against the bit-exact model | bit for bit at every unit boundary, byte for byte on the wire | met on `spot_tracked`, `spot_reference`, `up2_switch_in_mark`, `up4_red_overprint`, `spot_window_rewrite` and `spot_replug`, and on every 1.0 case with the plane disabled; `spot_pix_reset` PIXRESET_STATE | `make ci` at the landing commit (`tests/test_top.py`, `tests/test_spot.py`) |
+| Plane 4 centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met for orange, red, green and violet at a spot threshold of 40: 0.0197 to 0.0253 line in y, 0.0371 to 0.0796 pixel in x; green at a threshold of 64 missed in x (0.1047) | `runs/accuracy.md`, Plane 4 (48322ab) |
+| Plane cost | about 3,000 LUTs and a few block RAMs, no multiplier, pin or clock | not met: 7,031 LUT-equivalents by whole synthesis (1.0 62,644, with the plane 69,675), about 1,910 a camera by unit (pixel path 624, segmentation 497, labeler 789, matcher 3); 8 block RAMs; no multiplier, pin or clock | `runs/pnr-spot-first.md`, `doc/budgets.rst` (Field upgrade), `runs/ooc-*-spot.md` |
+| Block RAM | 208 | 202 with the matcher tables back in block RAM (194 with them in LUT RAM) | synthesis of 08ad398, `runs/pnr-spot-first.md` |
+| Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 141.46 to 145.62, segmentation 156.67 to 163.29 (157.08 to 163.27 with the run FIFO), labeler 100.73 to 102.63, matcher 133.19 to 139.28 MHz, seeds 1 to 3; CAPTURE_OOC; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-pixel-spot.md`, `runs/ooc-segment-spot.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-capture.md`, `runs/ooc-sysclk-rams.md` |
+| Every clock on four seeds, the spot build | as for 1.0 | not met: no routed design; one heap placement of six reached the router and had 61,141 overused wires after 4,354 s | `runs/pnr-spot-first.md` |
+| CI builds and packs the whole design | packed image | not met: place and route of the spot build stops at the 75-minute limit, recorded as an expected failure | `tests/test_build.py` |
+CAPTURE_ROWS| Golden image identity | rebuild of 17cbaa0 reproduces a checksum | met: two clean rebuilds byte-equal, uncompressed image SHA-256 `1cb54fd4...1908`, recorded with the tool versions in `flow/golden-1.0.txt` | `runs/golden-1.0.md` |
+| Fallback to the golden image | erased, torn, bad CRC and wrong device ID slots configure the golden image; golden image and jump unchanged | met on synthetic and ecppack images by `tests/test_flash_image.py`; `make factory-image` not run on a 1.1 build, as none is routed | `tests/test_flash_image.py`, `doc/flash.rst` |
+| Full-size field upgrade | the uncompressed image written, read back and compared through the flash engine, PROGRAMN pulsed, writes above the slot refused | met on the flash engine alone with the 2,409,869-byte image (1,588 ms simulated); at the top level only the two-page `flash_upgrade` (about 11.5 hours of simulation for the whole image) | `tests/unit/flash/tb_flash_upgrade.sv` through `tests/test_flash_image.py` |
+| Routed skew of Gray buses | bounded | by derivation through the pair bound of `scripts/check_cdc.py`, not per bit | `doc/clocks.rst`, Gray bus skew |
+
+### Release 1.0
 
 | Item | Target | State | Source |
 |---|---|---|---|
