@@ -187,6 +187,57 @@ CAPTURE_ROWS| Golden image identity | rebuild of 17cbaa0 reproduces a checksum |
 
 ## Known issues
 
+- The spot-plane build is not closed. It packs 85 to 87% of the logic cells
+  (71,344 TRELLIS_COMB at 08ad398), and of six heap placements one reached the
+  router, which had 61,141 overused wires after 4,354 s; the others stalled in
+  the analytic placer's legalisation, and the static placer in its strict
+  legalisation (`runs/pnr-spot-first.md`). CI's build step therefore records a
+  stop at its 75-minute limit as an expected failure, and no 1.1 image,
+  upgrade image or factory flash has been made. The logic must shrink by
+  several thousand LUT-equivalents first.
+- The plane costs 7,031 LUT-equivalents by whole synthesis against the
+  requirements' estimate of about 3,000 LUTs. By unit a camera's share is 624
+  in the pixel path (most of it the fill engine's eight pipelined divider
+  stages, which fill a table in 164 us rather than the plan's 2 ms), 497 in
+  segmentation (the fifth run former and the plane-4 skid buffer in LUT RAM)
+  and 789 in the labeler (five-way plane choices, a prefetch ring of 20 slots,
+  and 156 LUT4 of timing fixes at d0f371a). The labeler meets 100 MHz out of
+  context by less than 3%.
+- `spot_pix_reset` PIXRESET_ISSUE
+- At 150,000 lines/s the model places a plane-switching write on one line only
+  within the first two or three register requests of a case, because its
+  timing estimates (a line reaches the classifier 5.67 us after its trigger,
+  and each operation's time within its request) add up. The window-rewrite
+  and pix_clk-reset cases run at 35,000 lines/s. The 0x024 status across a
+  camera loss is not tested, because the model refuses a read while a camera
+  is lost or relocking. The model refuses threshold and matrix writes while
+  lines flow, which it never modelled.
+- The spot threshold must sit well below the ink's chroma: at 64 the green ink
+  (solid chroma 141) missed 0.1 pixel RMS in x on plane 4 (0.1047), and the
+  accuracy runs use 40 (`runs/accuracy.md`). At 40, orange on seed 3 tracked
+  37 of 44 repeats against 44 at 64, which was not looked into.
+- The reset window (hue 0 to 0, floor 0) selects no entry, because no cell
+  centre has a hue of exactly 0, so enabling the plane after a reset without
+  writing a window gives plane 4 at zero. The hue table has no read-back
+  register; the pixel path bench reads it through the simulator's hierarchy.
+- A line that segmentation loses whole because four lines already wait for
+  the run FIFO passes its plane change flag to the next line taken; the
+  segment bench checks this on one case, and the chain model does not model
+  lost lines. Runs of planes 5 to 7 are dropped by the labeler RTL and
+  labeled by the model; segmentation never writes them.
+- The full-size upgrade runs on the flash engine alone, with the testbench
+  flash part's 20 us page program and 100 us erase; the Ethernet and register
+  engine path carries only the two pages of `flash_upgrade`, since the whole
+  image would take about 11.5 hours of simulation at the top level. The boot
+  rule's CRC rules come from ecppack's output, a preamble later than 512 bytes
+  or a missing done command are counted as a failure to configure, which no
+  document read confirms, and torn cases are cut only between whole erases and
+  programs. Nothing has been tried on a board.
+- The routed skew of the Gray buses is bounded by derivation through the pair
+  bound of `scripts/check_cdc.py` (`doc/clocks.rst`, Gray bus skew). Clock
+  arrival spread and the flip-flop's setup and hold window are covered only by
+  margin, and that no logic sits in front of a Gray synchronizer is read in
+  the RTL, not checked in the netlist.
 - The whole-device clock margins are thin: about one seed in four misses a
   clock, and a miss on the committed seed fails the release. Seed 1 missed
   pix_clk at bb23ff3 and cam_clk 2 at 035ffb6, seed 3 sys_clk at 035ffb6,
@@ -196,22 +247,21 @@ CAPTURE_ROWS| Golden image identity | rebuild of 17cbaa0 reproduces a checksum |
   (15%) and pix_clk at 117.73 MHz (18%). The lane scan path that missed
   cam_clk 2 at 035ffb6 was taken off by c7ea419 (`best_mid`), and no camera
   missed in the release run.
-- sys_clk has the least margin of the clocks. In the release run three
-  paths were the worst of a seed: on seed 2, the miss, capture's block 6
-  settings check from `new_lines` through the unregistered multiplier that
-  forms the window area into `new_area_held` (3.07 ns in the MULT18X18D and
-  4.81 ns of routing; capture's multiplier has no fixed site); on seeds 1
-  and 3 the SDRAM read-return flag `rd_valid_q` into the capture reader's
-  `final_word` (5.26 and 5.45 ns of routing), which was also the worst of
-  seeds 3 and 4 at 035ffb6 and missed on seed 3 there; and on seed 4 the flash
-  engine's page RAM read. The read-return flag leaves a register beside the
-  SDRAM pins and fans out to the reader's fetch counters; taking it into a
-  register beside the reader would end the long route at one flip-flop, at
-  one cycle more per fetch, and has not been made, nor has a register after
-  the settings multiplier. The Ethernet register engine's response RAM, the
-  result payload RAM and the flash engine's page RAM are read unregistered
-  from freely placed block RAMs. The causes found in runs `r10` to `r13`
-  and their fixes are in `runs/pnr-r10-release.md`.
+- sys_clk had the least margin in release 1.0. The three paths that were the
+  worst of a seed in its release run are changed for 1.1: capture's block 6
+  settings check takes the multiplier's product into a register and compares
+  it a cycle later, the chunk reader takes the SDRAM read return into a
+  register beside itself and counts the words of a fetch down, and the
+  register engine's response store, the result payload store and the flash
+  page buffer are read through the block RAM's output register
+  (`rtl/word_ram.sv`). Each unit was timed alone (Status); none has been
+  placed in the whole design, because the spot build does not place.
+- `word_ram` writes reach the block RAM a cycle late and a read of that
+  address takes the late data, because Yosys takes a read that meets a write
+  of its address in the other port as undefined. The rule rests on Yosys's
+  model of the EBR and the netlist smoke test's model; nothing has been tried
+  on a board. The result streamer's loss-resend counter (`lines_left`) misses
+  167 MHz out of context on seed 2 (158.30 MHz, 165.89 MHz before the change).
 - Synthesis gives some flip-flops a clock enable and a set/reset from LUTs
   that no other flip-flop shares, and the two flip-flops of an ECP5 slice
   share both. One of them, `line_dropped` in camera 1's segmentation, was
@@ -336,9 +386,10 @@ CAPTURE_ROWS| Golden image identity | rebuild of 17cbaa0 reproduces a checksum |
 - The matcher (2,435 LUT-equivalents per camera in the synthesis of the unit
   alone, against 1,800), the labeler and the camera link remain over their
   shares, with the causes in `runs/unit-table.md` and `runs/ooc-matcher.md`.
-  The matcher keeps its job table and result buffer in LUT RAM to leave block
-  RAM room for the spot-colour plane, which costs 369 LUT-equivalents and 144
-  flip-flops a camera where the plan priced 140. The Ethernet subsystem with
+  Release 1.0 kept the matcher's job table and result buffer in LUT RAM to
+  leave block RAM room for the spot-colour plane, at 369 LUT-equivalents and
+  144 flip-flops a camera; the plane needed 8 block RAMs, so 1.1 has them in
+  block RAM again (202 of 208). The Ethernet subsystem with
   the register bus and results is at 4,029 LUT-equivalents against 2,600
   (`runs/ooc-eth_subsystem.md`, ea2edd0).
 - nextpnr-ecp5 0.11.1 checks hold only within one clock net and, with the
@@ -374,7 +425,9 @@ CAPTURE_ROWS| Golden image identity | rebuild of 17cbaa0 reproduces a checksum |
   models see, with block RAM and multiplier models of the project's own,
   checked against RTL on a small design only. It simulates no timing, and its
   testbench build (600 s in the release run) and runs keep it in `make
-  smoke`, outside CI. `flash_upgrade` is not among its cases.
+  smoke`, outside CI. `flash_upgrade` is among its cases since d1c3ebf and
+  passed on that commit's netlist (the RTL of 1.0); the spot build's netlist
+  has not been through it.
 - The four-state run covers power-up only. Register-bus domain resets, PLL
   unlock and relock are not in it, and the SDRAM initialization and the first
   MDIO frame fall after its 25 us.
@@ -411,16 +464,14 @@ CAPTURE_ROWS| Golden image identity | rebuild of 17cbaa0 reproduces a checksum |
 - Flash images are uncompressed and configure at ecppack's default master
   clock (2.4 MHz), about 7.9 s at power-up; no faster clock is set because the
   flash and board are assumed.
-- The spot-colour plane is priced by synthesis of the per-plane parts, 198 of
-  208 block RAMs in all; no five-plane build has been made, and the hue
-  window is an estimate.
 - The router stalls of seed 1 on 65bd329 came from the one `pix_clk` reset
   net of the camera links and the encoder (981 loads across the device),
   which took over 99% of the router's search (`runs/pnr-reset-stall.md`).
   With a copy of the synchronizer's last stage for each of them, no seed of
   the fourth or the fifth (release) run stalled (router1 1,467 to 1,582 s
-  and 925 to 1,059 s). A seed that never finishes routing would still hold
-  up `make seeds`, which has no time limit.
+  and 925 to 1,059 s). `make seeds` now stops each nextpnr after 9,000 s and
+  reports that seed as not finished, a miss, so a stalled committed seed fails
+  the release without holding it up.
 - The first release run, of 99a9899, failed in its last
   step: the test suite had 3 failures (the labeler bench and the planted
   faults P6 and P7 that run it), because `scripts/release.py` gave every make
