@@ -897,28 +897,34 @@ choice and the 80-bit ink input. The labeler's difference holds the plane
 index at two bits. A fifth plane widens it to three bits and the four-way plane
 choices of the labeler to five-way ones. That cost is not in the table.
 
-Four cameras add 2,088 LUT-equivalents, 1,400 flip-flops and 4 EBR by
-synthesis, and about 640 LUT-equivalents and 360 flip-flops more with the hue
-window, against the requirements' estimate of about 3,000 LUTs and a few
-block RAMs.
+The labeler row above is the release 1.0 estimate. Built, the fifth plane
+costs the labeler 789 LUT-equivalents, 175 flip-flops and one EBR a camera
+(d0f371a against 978c566, ``runs/ooc-labeler-spot.md``), which includes 156
+LUT4 of timing fixes, and the matcher 3 LUT-equivalents for the flag test.
+A camera's share is then about 1,910 LUT-equivalents.
 
-==================== ========== ============ ============ ============= ======= ====
-Resource             Placed     Matcher      Plane        After         Device  Use
-                                tables
-==================== ========== ============ ============ ============= ======= ====
-logic cells          62,415     about 1,970  about 2,730  about 67,100  83,640  80%
-flip-flops           55,793     576          about 1,760  about 58,100  83,640  69%
-EBR                  194        -8           4            190           208     91%
-MULT18X18D           106        0            0            106           156     68%
-==================== ========== ============ ============ ============= ======= ====
+The whole design synthesized with the plane gives these figures
+(``runs/pnr-spot-first.md``):
 
-The placed figures are the packed cells of seed 1 at commit 5f0118e. The
-matcher tables column is the move of the matcher's result buffer and job
-table into LUT RAM (commit 362a773), four times the difference of the matcher
-placed alone before and after, 493 TRELLIS_COMB, 144 flip-flops and 2 EBR a
-camera. The whole design synthesized with them has 186 EBR (commit 88a85c3),
-against 194 at 50defb3. The plane's
-logic is in LUT-equivalents, which nextpnr packs into about as many cells.
+==================== ============= ============= ============== =======
+Resource             1.0 (17cbaa0) 1.1 (ed2a6ce) 1.1 (08ad398)  Device
+==================== ============= ============= ============== =======
+LUT-equivalents      62,644        69,675        68,793
+packed logic cells   65,069        72,700        71,344         83,640
+flip-flops           57,069        61,403        60,851         83,640
+LUT RAM              1,014         1,290         1,042
+EBR                  186           194           202            208
+MULT18X18D           106           106           106            156
+==================== ============= ============= ============== =======
+
+The plane adds 7,031 LUT-equivalents by whole synthesis (ed2a6ce against
+17cbaa0, with the capture and Ethernet changes of the same release, which are
+small), against the requirements' estimate of about 3,000 LUTs and the plan's
+2,900. At 08ad398 the matcher's job table and result buffer are back in block
+RAM, because the plane needed 8 of the 22 block RAMs left, which brings the
+device to 202 of 208. The packed figure is 85% of the logic cells, against
+78% for release 1.0 and the plan's 81%, and the build has not been placed and
+routed within a practical time.
 
 Block RAM room
 ~~~~~~~~~~~~~~
