@@ -929,45 +929,20 @@ routed within a practical time.
 Block RAM room
 ~~~~~~~~~~~~~~
 
-The plane fits the block RAMs only with the line store addressed densely and
-with two EBR left over. The labeler's line store is addressed with the parity
-of the line above the plane and the run index. With a three-bit plane field in
-that place, five planes span 4,096 words and take 8 EBR instead of 5, and the
-plane needs 24 EBR in all, 10 more than the device has. The syntheses of a
-30-bit store give 4, 5 and 8 EBR at 2,048, 2,560 and 4,096 words.
+The plane fits the block RAMs only with the labeler's line store addressed
+densely, with the plane in the top address bits (2 x 5 x 256 words, 5 EBR of
+a 30-bit store). Addressed with a three-bit plane field in the middle, five
+planes would span 4,096 words and take 8 EBR, and the plane would need 24 EBR
+in all. The hue table takes one EBR a camera and the skid buffer of plane 4
+is in LUT RAM, so the plane adds 8 EBR.
 
-The front half-row of each camera holds 23 of its 26 sites with the
-matcher's three EBR. The fifth plane's skid buffer is in LUT RAM and takes
-none of them.
-
-The memory plan for the upgrade is therefore:
-
-============================================== ========== ====================== ===========
-Change                                         EBR freed  Cost per camera        Needed
-============================================== ========== ====================== ===========
-line store addressed with the plane in the     3 a        none                   built
-top bits, 2 x PLANES x 256 words dense         camera                            (01956bb)
-matcher result buffer in LUT RAM               1 a        87 LUT-eq., 32 FF      built
-                                               camera
-matcher job table in LUT RAM                   1 a        282 LUT-eq., 112 FF    built
-                                               camera
-labeler divider queue fields back in LUT RAM   4 a        up to 576 LUT-eq.      if a hue
-                                               camera                            table needs
-                                                                                 EBR
-shading tables in four EBR in pseudo dual-port 4 a        none in logic, but     no, needs
-mode                                           camera     table read-back while  review
-                                                          lines flow is lost
-============================================== ========== ====================== ===========
-
-The first row is required. The two matcher rows are built (commit 362a773)
-and free 8 EBR for 1,476 LUT-equivalents and 576 flip-flops in all, by
-synthesis of the matcher alone, which leaves the device at 190 of 208 EBR
-with the plane and its skid buffer in LUT RAM, before any hue table. The job table takes 46 LUT RAMs of 16 x 4 for its 32 marks of
-90 bits and a LUT a bit to choose between the two banks of 16 marks, and the
-result buffer takes 16 LUT RAMs. The matcher run record gives the syntheses
-and the timing. The
-divider queue cost is that of commit efd62ba, which also changed the prefetch
-ring, so it is an upper bound. A hue window built as a table lookup rather than
-as comparisons needs at least one EBR a camera, and then needs the divider
-queue row as well. The spot plane's runs share the labeler's budget of 256 runs
+The front half-row of each camera holds all 26 of its sites: the link's line
+buffer (2), the shading table (8), the hue table (1), the skid buffers of
+planes 0 to 3 (8), the run FIFO (2) and the matcher (5). Release 1.0 had
+moved the matcher's job table and result buffer into LUT RAM (commit
+362a773, 1,476 LUT-equivalents and 576 flip-flops for 8 EBR) to make room for
+the plane. The plane left 14 EBR free, so the tables are back in block RAM at
+08ad398 and the device is at 202 of 208. The labeler's divider queue fields
+stay in block RAM.
+The spot plane's runs share the labeler's budget of 256 runs
 and 512 labels a camera with the other four planes.
