@@ -83,6 +83,7 @@ module capture_reader (
   logic        present_half;
   logic        fetching;
   logic [8:0]  fetch_count;
+  logic [8:0]  words_to_go;
   logic        final_word;
   logic [17:0] fetch_offset;
   logic        fetch_more;
@@ -188,16 +189,19 @@ module capture_reader (
             read_req    <= 1'b1;
             read_length <= fetch_is_last ? last_length : 9'd256;
           end
-          // the last word of a fetch is known a word ahead
+          // the last word of a fetch is known a word ahead, from a count of
+          // the words to go, so that the return flag only enables the step
           if (read_grant) begin
             read_req    <= 1'b0;
             fetching    <= 1'b1;
             fetch_count <= '0;
+            words_to_go <= read_length - 9'd1;
             final_word  <= read_length == 9'd1;
           end
           if (fetching && return_valid) begin
             fetch_count <= fetch_count + 9'd1;
-            final_word  <= fetch_count + 9'd2 == read_length;
+            words_to_go <= words_to_go - 9'd1;
+            final_word  <= words_to_go == 9'd1;
             if (final_word) begin
               fetching                 <= 1'b0;
               full[fetch_half]         <= 1'b1;
