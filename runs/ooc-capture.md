@@ -361,6 +361,7 @@ with `sys_clk` at 167 MHz and `pix_clk` at 133 MHz.
 |---|---|---|---|---|
 | before, 5e61333 | 161.58 / 170.18 / 164.31 | 164.39 / 160.26 / 148.26 | 6,736 | 5,706 |
 | after, 51be370 | 165.54 / 167.06 / 174.49 | 164.83 / 160.33 / 162.95 | 6,725 | 5,750 |
+| down count of the fetch, 033c395 | 173.16 / 160.15 / 169.98 | 163.29 / 153.96 / 166.22 | 6,807 | 5,758 |
 
 ```
 before, seed 1
@@ -394,6 +395,10 @@ before either, and these runs do not show the whole-design routes that
 missed. The worst path of a seed is the only path that nextpnr reports, so
 the delay of the two changed paths was not read out of these runs.
 
-Seed 1 still misses 167 MHz after the change (165.54 MHz), as it did before
-(161.58 MHz). The placed unit has 44 flip-flops more, 33 of them the read
-return register. Hold time and the cross-domain paths were not checked.
+Seed 1 missed 167 MHz before (161.58 MHz) and at 51be370 (165.54 MHz), and
+seed 2 misses at 033c395 (160.15 MHz) on the writer's camera into the SDRAM
+data register, the path that was worst on every seed before. The seeds of one
+netlist spread by 8 to 14 MHz, more than the changes move them. The placed
+unit has 52 flip-flops more than before, 33 of them the read return register
+and 9 the count of words to go. Hold time and the cross-domain paths were not
+checked.
