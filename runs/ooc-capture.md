@@ -351,7 +351,8 @@ instead of five. The chunk reader registers `rd_valid` and `rd_data` in
 `return_valid` and `return_data` before its fetch logic, so the route from the
 controller ends at one flip-flop and a fetch takes one cycle more. 51be370
 adds the SDRAM ready bit to the settings exchange and its hold of window
-starts in the pixel sides.
+starts in the pixel sides. 033c395 forms the reader's last-word flag from a
+down count of the words to go, after the whole-design run below.
 
 `tests/unit/capture/ooc.sh 1 2 3` was run on 5e61333 (the capture RTL of
 17cbaa0) and on 51be370, three seeds side by side from one synthesis each,
@@ -402,3 +403,49 @@ netlist spread by 8 to 14 MHz, more than the changes move them. The placed
 unit has 52 flip-flops more than before, 33 of them the read return register
 and 9 the count of words to go. Hold time and the cross-domain paths were not
 checked.
+
+### Whole design, seed 2
+
+`make synth` and `make pnr SEED=2` (heap placer, three threads, no
+`--timing-allow-fail`, as in `make seeds`) were run once on 51be370 and once
+on 033c395. Release 1.0 (17cbaa0) had missed `sys_clk` on this seed at
+120.92 MHz on the area path.
+
+| Clock, MHz | 17cbaa0 (release) | 51be370 | 033c395 |
+|---|---|---|---|
+| sys_clk (125) | 120.92, missed | 129.94 | 125.23 |
+| pix_clk (100) | 117.04 | 112.13 | 96.83, missed |
+| obj_clk (75) | 87.57 | 85.21 | 74.28, missed |
+| cam_clk 0 to 3 (140) | 153.28, 172.47, 184.37, 179.66 | 176.40, 187.37, 176.74, 138.72 (missed) | 174.95, 143.88, 176.24, 198.57 |
+| rgmii_rxc (125) | 203.50 | 183.49 | 201.94 |
+
+```
+51be370 seed 2, sys_clk
+Info:   clk-to-q  0.40  0.40 Source u_capture.u_reader.return_valid_TRELLIS_FF_Q.Q
+Info:                          Sink u_capture.u_reader.final_word_TRELLIS_FF_Q.DI
+Info: 2.19 ns logic, 5.50 ns routing
+033c395 seed 2, sys_clk
+Info:   clk-to-q  0.40  0.40 Source u_capture.u_slots.stage_state_TRELLIS_FF_Q_1.Q
+Info:                          Sink u_capture.u_slots.held_TRELLIS_FF_Q.CE
+Info: 2.02 ns logic, 5.97 ns routing
+033c395 seed 2, pix_clk and obj_clk
+Info:   clk-to-q  0.40  0.40 Source gen_camera[1].u_segment.pending_TRELLIS_FF_Q_3.Q
+Info:                          Sink gen_camera[1].u_segment.read_plane_TRELLIS_FF_Q.LSR
+Info: 2.12 ns logic, 8.20 ns routing
+Info:   clk-to-q  0.40  0.40 Source gen_camera[3].u_labeler.waiting_root[0]_TRELLIS_FF_Q.Q
+Info:                          Sink gen_camera[3].u_labeler.acc_start_TRELLIS_FF_Q_5.CE
+Info: 2.19 ns logic, 11.27 ns routing
+```
+
+The area path did not come up on either run. At 51be370 the worst `sys_clk`
+path was the registered read return into `final_word`: the register sat at
+(67,21), and the flag went through the enable into the `fetch_count + 2 ==
+read_length` chain 17 columns away. 033c395 takes the flag out of that chain,
+and the worst `sys_clk` path is then the slot manager's stage state into the
+hold of a take, met by 0.23 MHz. On 033c395 seed 2 misses `pix_clk` and
+`obj_clk` in segmentation and the labeler, on paths with 8.20 and 11.27 ns of
+routing that this work did not touch, and on 51be370 it missed cam_clk 3 in a
+camera link's reset into the deframer. Neither netlist meets every clock on
+seed 2. Seeds 1, 3 and 4 of the whole design, and the timing summary and CDC
+check of `make seeds`, were not run.
+
