@@ -131,10 +131,12 @@ camera, at a third above the unit's clock.
 | Plane 4 centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met for orange, red, green and violet at a spot threshold of 40: 0.0197 to 0.0253 line in y, 0.0371 to 0.0796 pixel in x; green at a threshold of 64 missed in x (0.1047) | `runs/accuracy.md`, Plane 4 (48322ab) |
 | Plane cost | about 3,000 LUTs and a few block RAMs, no multiplier, pin or clock | not met: 7,031 LUT-equivalents by whole synthesis (1.0 62,644, with the plane 69,675), about 1,910 a camera by unit (pixel path 624, segmentation 497, labeler 789, matcher 3); 8 block RAMs; no multiplier, pin or clock | `runs/pnr-spot-first.md`, `doc/budgets.rst` (Field upgrade), `runs/ooc-*-spot.md` |
 | Block RAM | 208 | 202 with the matcher tables back in block RAM (194 with them in LUT RAM) | synthesis of 08ad398, `runs/pnr-spot-first.md` |
-| Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 141.46 to 145.62, segmentation 156.67 to 163.29 (157.08 to 163.27 with the run FIFO), labeler 100.73 to 102.63, matcher 133.19 to 139.28 MHz, seeds 1 to 3; CAPTURE_OOC; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-pixel-spot.md`, `runs/ooc-segment-spot.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-capture.md`, `runs/ooc-sysclk-rams.md` |
+| Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 141.46 to 145.62, segmentation 156.67 to 163.29 (157.08 to 163.27 with the run FIFO), labeler 100.73 to 102.63, matcher 133.19 to 139.28 MHz, seeds 1 to 3; capture 160.15 to 173.16 MHz at `sys_clk` (seed 2 misses, 160.15 MHz, on the writer's camera into the SDRAM data register) and 153.96 to 166.22 MHz at `pix_clk` at 033c395; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-pixel-spot.md`, `runs/ooc-segment-spot.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-capture.md`, `runs/ooc-sysclk-rams.md` |
 | Every clock on four seeds, the spot build | as for 1.0 | not met: no routed design; one heap placement of six reached the router and had 61,141 overused wires after 4,354 s | `runs/pnr-spot-first.md` |
 | CI builds and packs the whole design | packed image | not met: place and route of the spot build stops at the 75-minute limit, recorded as an expected failure | `tests/test_build.py` |
-CAPTURE_ROWS| Golden image identity | rebuild of 17cbaa0 reproduces a checksum | met: two clean rebuilds byte-equal, uncompressed image SHA-256 `1cb54fd4...1908`, recorded with the tool versions in `flow/golden-1.0.txt` | `runs/golden-1.0.md` |
+| Window starts held until the SDRAM is initialized | no start before `init_done`, no line lost | met: `cap_init_hold` (capture enabled during the initialization after a `sys_clk` reset), and the deepest write FIFO level in `capture_rate` fell from 1,544 to 1,552 bytes to 368 to 376 | `tests/cases/cap_init_hold.json`; `runs/capture-rate.md` (51be370) |
+| Readout with a host turnaround of 50 us (assumed) | 110 MB/s | met, 112.2 MB/s on both reads with two requests of 16 chunks outstanding; one request waits while another is served and a third is dropped (`doc/interface.rst`) | `make capture-rate` at 51be370, `runs/capture-rate.md`; `cap_request_queue` |
+| Golden image identity | rebuild of 17cbaa0 reproduces a checksum | met: two clean rebuilds byte-equal, uncompressed image SHA-256 `1cb54fd4...1908`, recorded with the tool versions in `flow/golden-1.0.txt` | `runs/golden-1.0.md` |
 | Fallback to the golden image | erased, torn, bad CRC and wrong device ID slots configure the golden image; golden image and jump unchanged | met on synthetic and ecppack images by `tests/test_flash_image.py`; `make factory-image` not run on a 1.1 build, as none is routed | `tests/test_flash_image.py`, `doc/flash.rst` |
 | Full-size field upgrade | the uncompressed image written, read back and compared through the flash engine, PROGRAMN pulsed, writes above the slot refused | met on the flash engine alone with the 2,409,869-byte image (1,588 ms simulated); at the top level only the two-page `flash_upgrade` (about 11.5 hours of simulation for the whole image) | `tests/unit/flash/tb_flash_upgrade.sv` through `tests/test_flash_image.py` |
 | Routed skew of Gray buses | bounded | by derivation through the pair bound of `scripts/check_cdc.py`, not per bit | `doc/clocks.rst`, Gray bus skew |
@@ -399,21 +401,27 @@ CAPTURE_ROWS| Golden image identity | rebuild of 17cbaa0 reproduces a checksum |
   crossings being bounded by `scripts/check_cdc.py` and the pins by the
   interface budgets. A hold violation within one clock has never been seen to
   fail, because no small design was found that makes one.
-- The testbench's receive driver ignores `phy_reset_n`, so every capture case
-  enables capture during the SDRAM initialization. Its first windows open 26
-  to 30 us before `init_done`, and four or five lines of each camera wait in
-  the write FIFO (1,552 bytes in `capture_rate`, 1,928 in `cap_sys_reset`,
-  one line short of a dropped line). A window opening about 33 us or more
-  before `init_done` would lose lines. On a board the 10 ms PHY reset after
-  every `sys_clk` reset keeps the register bus closed for the 200 us of the
-  initialization, assuming that the PHY passes no frame while in reset.
-  Nothing in the RTL holds window starts until `init_done`. After the
-  start-up backlog the deepest level was 368 to 376 bytes against the 760
-  bytes that `doc/budgets.rst` derives, so the derived worst case was not
-  reached in simulation (`runs/capture-rate.md`, Cause of the deepest level).
-  The readout of 111.3 and 111.5 MB/s relies on the host asking for the next
-  chunks within 0.5 us, because a request that arrives while another is
-  served is dropped.
+- No window starts before `init_done`. The model places that point from two
+  constants (the initialization ends 664 ns plus 25,069 cycles after a reset
+  write, and a line's first pixel reaches capture 5.8 us after its trigger),
+  each checked on one run, and refuses a start within 10 us of it. At
+  power-up the testbench starts the encoders of capture cases after the
+  initialization, so the held start is simulated after a `sys_clk` reset only
+  (`cap_init_hold`). The testbench's receive driver still ignores
+  `phy_reset_n`.
+- The readout of 112.2 MB/s assumes a host that keeps two requests of 16
+  chunks outstanding with a 50 us turnaround, an assumed figure. A request
+  that finds one already waiting is dropped without an answer, which the host
+  sees only by its own time-out, and a host with one request outstanding
+  would reach about 83.5 MB/s (derived in `doc/budgets.rst`, not simulated).
+  `make capture-rate` ran at 51be370, before the chunk reader's last change
+  (033c395), which the benches and cases cover.
+- Capture out of context misses 167 MHz on one of three seeds at 033c395
+  (160.15 MHz, the writer's camera into the SDRAM data register). The design
+  without the spot plane, placed whole on seed 2 at 033c395, met sys_clk at
+  125.23 MHz but missed pix_clk (96.83 MHz) and obj_clk (74.28 MHz) on
+  segmentation and labeler routes of 8.2 and 11.3 ns; its other seeds were not
+  run (`runs/ooc-capture.md`).
 - `cap_read_timeout` first ran to its end on the RTL of 62b4139 and
   disagreed with a model that fixed the read time-out at exactly 100 ms where
   the specification and the RTL allow 100 to 125 ms. The model now keeps the
