@@ -181,10 +181,11 @@ def check_case(case):
         if missing:
             raise CaseError(f"bus_during {index}: {', '.join(sorted(missing))} required")
         if check == "domain_reset":
-            if not str(entry["domain"]).startswith("cam") \
-                    or str(entry["domain"])[3:] not in ("0", "1", "2", "3"):
-                raise CaseError(f"bus_during {index}: only camera domains (cam0 to cam3) "
-                                f"are modeled")
+            if str(entry["domain"]) != "pix" and (not str(entry["domain"]).startswith("cam")
+                                                  or str(entry["domain"])[3:] not in
+                                                  ("0", "1", "2", "3")):
+                raise CaseError(f"bus_during {index}: only the camera domains (cam0 to cam3) "
+                                f"and pix are modeled")
         elif "camera" in entry and not 0 <= int(entry["camera"]) < CAMERAS:
             raise CaseError(f"bus_during {index}: no camera {entry['camera']}")
         if check == "capture_enable" and per_camera(case, "capture", None)[int(entry["camera"])] \
@@ -561,7 +562,11 @@ def reset_times(case, line_rate):
     times = {}
     for trigger, entries in during_groups(case):
         for entry in entries:
-            if entry["check"] == "domain_reset":
+            if entry["check"] == "domain_reset" and str(entry["domain"]) == "pix":
+                if "pix" in times:
+                    raise CaseError("one pix_clk reset per case")
+                times["pix"] = (trigger + OPERATION_PHASE) * period
+            elif entry["check"] == "domain_reset":
                 camera = int(str(entry["domain"])[3:])
                 if camera in times:
                     raise CaseError(f"camera {camera}: one domain reset per case")
@@ -646,6 +651,9 @@ def during_operations(case, entries, registers, losses, when, trigger):
 
     # a camera domain reset first, then the accesses right after it
     for entry in sorted(entries, key=lambda entry: entry["check"] != "domain_reset"):
+        if entry["check"] == "domain_reset" and str(entry["domain"]) == "pix":
+            operations.append((address(0, 0, 0x010), True, 1))
+            continue
         if entry["check"] == "domain_reset":
             camera = int(str(entry["domain"])[3:])
             operations.append((address(0, 0, 0x010), True, 1 << (4 + camera)))
@@ -762,7 +770,7 @@ def during_frames(case, device, host, losses, line_rate, results):
             for change in changes:
                 if change - RESULT_SPREAD[1] <= when <= change - RESULT_SPREAD[0]:
                     raise CaseError(f"a result of camera {camera} at {when * 1e6:.1f} us meets "
-                                    f"the sys_clk reset or result setup at {change * 1e6:.1f} us")
+                                    f"the domain reset or result setup at {change * 1e6:.1f} us")
             if device.result_enabled(camera):
                 result_frames.append((when, camera, device.result_frame(payload).hex()))
 
@@ -827,7 +835,10 @@ def during_frames(case, device, host, losses, line_rate, results):
         if operations:
             payload = eth.request(host["session"], next_sequence(), operations)
             start -= (8 + len(payload) + 46) * BYTE_TIME
-            send(payload, start, trigger)
+            now = send(payload, start, trigger)
+            if any(entry["check"] == "domain_reset" and str(entry["domain"]) == "pix"
+                   for entry in shared):
+                changes.append(now)
             start = max(resume, registers.capture.serving_until or 0) + 2e-6
 
         for entry in entries:
@@ -1115,6 +1126,18 @@ def run_case(case, outdir: Path):
             out.write(f"flash_erase_us {flash.ERASE_BUSY * 1e6:g}\n")
             out.write(f"flash_program_us {flash.PROGRAM_BUSY * 1e6:g}\n")
         out.writelines(line + "\n" for line in setup_faults)
+        if "pix" in resets:
+            out.write(f"fault reset pix {resets['pix'] * 1e6:.1f}\n")
+
+    # nothing after a pix_clk reset is predicted: the lines from the one before the reset,
+    # the register responses from the reset's own, and the results that leave after it
+    if "pix" in resets:
+        when = resets["pix"]
+        with open(outdir / "expect_cut.txt", "w") as out:
+            out.write(f"line {int(when * line_rate) - 1}\n")
+            for camera in range(CAMERAS):
+                count = sum(1 for time, source, _ in results if source == camera and time < when)
+                out.write(f"results {camera} {count}\n")
 
     with open(outdir / "model_truth.json", "w") as out:
         json.dump(truth, out, indent=1)
