@@ -790,3 +790,338 @@ def test_overprint_evidence(tmp_path):
                  f"{pack(4, overlap, 430, 88, 4):040x}"]
     (folder / "got_obj_cam0.txt").write_text("".join(line + "\n" for line in lines))
     assert check_overprint(case, folder, "got", 0) == []
+
+
+# register accesses around a pix_clk reset, from the requests and the testbench's responses
+
+WRITE_BIT = 1 << 31
+FAILED_BIT = 1 << 30
+PIX_BLOCKS = (1, 2, 5)
+THRESHOLD_RESET = 0x80
+# the fill can end no sooner than this after the write or the reset that starts it
+FILL_EARLIEST = 16384 / 100e6
+
+
+def bus_messages(path, kind):
+    """(session, sequence, [(word, data)]) of every register message of a frame file"""
+    if not path.exists():
+        raise Unreadable(f"{path.name}: missing")
+    found = []
+    for number, line in enumerate(path.read_text().split("\n"), 1):
+        line = line.strip()
+        if not line or " " in line:
+            continue
+        try:
+            payload = bytes.fromhex(line)[42:]
+        except ValueError:
+            raise Unreadable(f"{path.name}:{number}: not hexadecimal") from None
+        if payload[:4] != b"\x52\x4d\x01" + bytes([kind]):
+            continue
+        count = payload[7]
+        if len(payload) < 12 + 8 * count:
+            raise Unreadable(f"{path.name}:{number}: {count} operations do not fit the frame")
+        operations = [(int.from_bytes(payload[12 + 8 * k:16 + 8 * k], "big"),
+                       int.from_bytes(payload[16 + 8 * k:20 + 8 * k], "big"))
+                      for k in range(count)]
+        found.append((int.from_bytes(payload[4:6], "big"), int.from_bytes(payload[8:12], "big"),
+                      operations))
+    return found
+
+
+def fields(word):
+    return (word >> 20) & 0xF, (word >> 16) & 0xF, word & 0xFFF, bool(word & WRITE_BIT)
+
+
+def is_pix_reset(word, data):
+    return word & 0xFFFFFF == 0x000010 and word & WRITE_BIT and data & 1
+
+
+def request_triggers(case):
+    """triggers of the requests that the checks of bus_during and the enables give, in order"""
+    triggers = {int(entry["trigger"]) for entry in case.get("bus_during", [])
+                if entry["check"] in ("registers", "domain_reset", "first_cycle_after_reset",
+                                      "camera_in_reset")}
+    settings = [camera_spot(case, camera) for camera in range(4)]
+    triggers |= {int(s["enable_trigger"]) for s in settings if s and "enable_trigger" in s}
+    return sorted(triggers)
+
+
+def reset_access_problems(case, folder):
+    """Every operation from the pix_clk reset on against the register map: the pix_clk
+    blocks fail for the rest of the reset's request, block 2 reads its reset values, the
+    fill runs after the reset and after every window write, and an enable is refused
+    while it runs. An outcome that the request's timing leaves open is a problem."""
+    period = 1.0 / float(case["line_rate"])
+    requests = bus_messages(folder / "rx_frames.hex", 0x02)
+    responses = {(session, sequence): operations for session, sequence, operations
+                 in bus_messages(folder / "got_tx.txt", 0x82)}
+    first = [k for k, (_, _, operations) in enumerate(requests)
+             if any(is_pix_reset(word, data) for word, data in operations)]
+    if len(first) != 1:
+        raise Unreadable(f"{len(first)} requests write the pix_clk reset, expected one")
+    triggers = request_triggers(case)
+    resets = [t for t, _, kind, _ in writes(case, 0) if kind == "reset"]
+    after = triggers[triggers.index(resets[0]):]
+    if len(after) != len(requests) - first[0]:
+        raise Unreadable(f"{len(requests) - first[0]} requests from the reset on for the "
+                         f"{len(after)} triggers of the case")
+
+    problems = []
+    cameras = [{"enable": 0, "window": [0, 0, 0], "threshold": THRESHOLD_RESET,
+                "fill": (resets[0] * period + FILL_EARLIEST,
+                         (resets[0] + WRITE_SPAN) * period + FILL_TIME)} for _ in range(4)]
+    for trigger, (session, sequence, operations) in zip(after, requests[first[0]:]):
+        answer = responses.get((session, sequence))
+        if answer is None or len(answer) != len(operations):
+            problems.append(f"request {sequence} at trigger {trigger}: no response with its "
+                            f"{len(operations)} operations")
+            continue
+        start, end = trigger * period, (trigger + WRITE_SPAN) * period
+        in_reset = False
+        for index, ((word, data), (echo, value)) in enumerate(zip(operations, answer)):
+            block, camera, unit, write = fields(word)
+            where = (f"request {sequence} at trigger {trigger}, operation {index} "
+                     f"({'write' if write else 'read'} block {block} camera {camera} "
+                     f"{unit:#05x})")
+            failed = bool(echo & FAILED_BIT)
+            if is_pix_reset(word, data):
+                in_reset = True
+                if failed:
+                    problems.append(f"{where}: the reset write failed")
+                continue
+            if in_reset and block in PIX_BLOCKS:
+                if not failed:
+                    problems.append(f"{where}: taken in the request of the pix_clk reset")
+                continue
+            if block != 2 or camera > 3:
+                if failed:
+                    problems.append(f"{where}: failed")
+                continue
+
+            state = cameras[camera]
+            busy = True if end < state["fill"][0] else False if start > state["fill"][1] \
+                else None
+            wanted, taken = None, True
+            if write and unit == 0x020 and data & 1 and not state["enable"]:
+                if busy is None:
+                    problems.append(f"{where}: the enable may meet the end of the fill")
+                    continue
+                taken = not busy
+                state["enable"] = int(taken)
+            elif write and unit == 0x020:
+                state["enable"] = data & 1
+            elif write and 0x021 <= unit <= 0x023:
+                taken = not state["enable"] and (unit == 0x023 or data & 0x7FF < TURN)
+                if taken:
+                    state["window"][unit - 0x021] = data & (0xFF if unit == 0x023 else 0x7FF)
+                    state["fill"] = (start + FILL_EARLIEST, end + FILL_TIME)
+            elif write and unit == 0x804:
+                state["threshold"] = data & 0xFF
+            elif not write and unit == 0x020:
+                wanted = state["enable"]
+            elif not write and 0x021 <= unit <= 0x023:
+                wanted = state["window"][unit - 0x021]
+            elif not write and unit == 0x804:
+                wanted = state["threshold"]
+            elif not write and unit == 0x024:
+                if busy is None:
+                    problems.append(f"{where}: the read may meet the end of the fill")
+                    continue
+                if not failed and value & 1 != busy:
+                    problems.append(f"{where}: busy reads {value & 1}, expected {int(busy)}")
+            if failed == taken:
+                problems.append(f"{where}: {'failed' if failed else 'taken'}, expected "
+                                f"{'taken' if taken else 'the error bit'}")
+            elif wanted is not None and value != wanted:
+                problems.append(f"{where}: reads {value:#x}, expected {wanted:#x}")
+    return problems
+
+
+def spot_pixels(folder, camera):
+    """(y, plane-4 values by pixel) of every ink line, in order"""
+    lines = []
+    for number, row in enumerate(rows(folder, "got", "ink", camera), 1):
+        parts = row.split()
+        if len(parts) != 2 or len(parts[1]) != 10240:
+            raise Unreadable(f"ink_cam{camera}:{number}: expected y and 10240 hex digits")
+        lines.append((hex_value(parts[0], 4, f"ink_cam{camera}:{number}"),
+                      bytes.fromhex(parts[1])[4::5]))
+    return lines
+
+
+def reset_ink_problems(case, folder, camera):
+    """After the pix_clk reset and the enable that follows it, plane 4 is nonzero on every
+    line well inside a spot mark at the mark, and zero on the paper. The shading is at its
+    reset values then, so the edges of the other marks may pass the window."""
+    switches, resets, _ = plan(case, camera)
+    ons = [s for s in switches if s["on"] and s["epoch"] == 1]
+    if len(resets) != 1 or not ons:
+        raise Unreadable(f"camera {camera}: the case has no enable after one pix_clk reset")
+    flagged = [y for y, change in epochs(line_records(folder, "got", camera),
+                                         key=lambda item: item[0])[-1] if change]
+    if len(flagged) != 1:
+        return [f"camera {camera}: {len(flagged)} plane change lines after the reset"]
+    spot_marks = marks(case, camera, "spot")
+    problems, inside = [], 0
+    lines = epochs(spot_pixels(folder, camera), key=lambda item: item[0])
+    for y, values in lines[-1]:
+        if ((y - flagged[0]) & 0xFFFF) >= 0x8000:
+            continue
+        low, high = raw_line(y, 1, resets)
+        for mark in spot_marks:
+            left = math.floor(mark["x"] - mark["width"] / 2 - MARK_MARGIN)
+            right = math.ceil(mark["x"] + mark["width"] / 2 + MARK_MARGIN)
+            if mark["y"] - mark["half"] + MARK_CORE <= low \
+                    and high <= mark["y"] + mark["half"] - MARK_CORE:
+                inside += 1
+                if not any(values[max(left, 0):right + 1]):
+                    problems.append(f"camera {camera}: plane 4 is zero on line {y:04x} at the "
+                                    f"spot mark of x {mark['x']:.1f}")
+        near = [x for ink in PLANES for mark in marks(case, camera, ink)
+                if abs(low - mark["y"]) <= mark["half"] + 3
+                for x in range(math.floor(mark["x"] - mark["width"] / 2 - 3),
+                               math.ceil(mark["x"] + mark["width"] / 2 + 3) + 1)]
+        stray = [x for x, value in enumerate(values) if value and x not in near]
+        if stray:
+            problems.append(f"camera {camera}: plane 4 reaches {values[stray[0]]} on line "
+                            f"{y:04x} at pixel {stray[0]}, away from every mark")
+    if not inside:
+        problems.append(f"camera {camera}: no line inside a spot mark after the enable that "
+                        f"follows the reset")
+    return problems
+
+
+def pix_reset_problems(case, folder):
+    try:
+        problems = reset_access_problems(case, folder)
+    except Unreadable as error:
+        problems = [str(error)]
+    for camera in range(4):
+        try:
+            problems += reset_ink_problems(case, folder, camera)
+        except Unreadable as error:
+            problems.append(str(error))
+    return problems
+
+
+# a made-up pix_clk reset of camera 0 with its requests and responses
+
+RESET_CASE = copy.deepcopy(SYNTHETIC)
+RESET_CASE["spot"]["0"]["enable_trigger"] = 30
+RESET_CASE["bus_during"] = [
+    {"trigger": 76, "check": "registers", "operations": [[2, 0, "0x020", 0]]},
+    {"trigger": 80, "check": "domain_reset", "domain": "pix"},
+    {"trigger": 80, "check": "registers", "operations": [[2, 0, "0x024", None],
+                                                         [4, 0, "0x002", None]]},
+    {"trigger": 83, "check": "registers", "operations": [
+        [2, 0, "0x024", None], [2, 0, "0x021", None], [2, 0, "0x804", None],
+        [2, 0, "0x021", 100], [2, 0, "0x022", 170], [2, 0, "0x023", 40], [2, 0, "0x020", 1],
+        [2, 0, "0x020", None]]},
+    {"trigger": 140, "check": "registers", "operations": [[2, 0, "0x020", 1],
+                                                          [2, 0, "0x024", None],
+                                                          [2, 0, "0x022", None]]},
+]
+# (write, block, unit, data, failed, read value) of the requests from the reset on
+RESET_EXCHANGE = [
+    [(1, 0, 0x010, 1, 0, 1), (0, 2, 0x024, 0, 1, 0), (0, 4, 0x002, 0, 0, 3)],
+    [(0, 2, 0x024, 0, 0, 1), (0, 2, 0x021, 0, 0, 0), (0, 2, 0x804, 0, 0, 0x80),
+     (1, 2, 0x021, 100, 0, 100), (1, 2, 0x022, 170, 0, 170), (1, 2, 0x023, 40, 0, 40),
+     (1, 2, 0x020, 1, 1, 1), (0, 2, 0x020, 0, 0, 0)],
+    [(1, 2, 0x020, 1, 0, 1), (0, 2, 0x024, 0, 0, 0), (0, 2, 0x022, 0, 0, 170)],
+]
+
+
+def bus_frame(kind, sequence, operations):
+    body = b"".join(word.to_bytes(4, "big") + data.to_bytes(4, "big")
+                    for word, data in operations)
+    payload = (b"\x52\x4d\x01" + bytes([kind]) + b"\x00\x01\x00" + bytes([len(operations)])
+               + sequence.to_bytes(4, "big") + body)
+    return (bytes(42) + payload + bytes(4)).hex()
+
+
+def made_up_exchange(folder, exchange=RESET_EXCHANGE):
+    requests, responses = ["wait 10.000"], []
+    setup = [(1 << 31 | 2 << 20 | 0x020, 1)]
+    requests.append(bus_frame(0x02, 1, setup))
+    responses.append(bus_frame(0x82, 1, setup))
+    for sequence, operations in enumerate(exchange, 2):
+        words = [(write << 31 | block << 20 | unit, data)
+                 for write, block, unit, data, _, _ in operations]
+        requests += ["wait 10.000", bus_frame(0x02, sequence, words)]
+        responses.append(bus_frame(0x82, sequence, [
+            (word | failed << 30, value)
+            for (word, _), (_, _, _, _, failed, value) in zip(words, operations)]))
+    (folder / "rx_frames.hex").write_text("".join(line + "\n" for line in requests))
+    (folder / "got_tx.txt").write_text("".join(line + "\n" for line in responses))
+    return folder
+
+
+def doctored_exchange(request, operation, failed=None, value=None):
+    exchange = copy.deepcopy(RESET_EXCHANGE)
+    entry = list(exchange[request][operation])
+    if failed is not None:
+        entry[4] = failed
+    if value is not None:
+        entry[5] = value
+    exchange[request][operation] = tuple(entry)
+    return exchange
+
+
+def test_reset_accesses_pass_on_a_made_up_exchange(tmp_path):
+    assert reset_access_problems(RESET_CASE, made_up_exchange(tmp_path)) == []
+
+
+RESET_DOCTORED = {
+    "block 2 read taken in the reset's request": (doctored_exchange(0, 1, failed=0),
+                                                  "taken in the request of the pix_clk reset"),
+    "obj_clk read failed after the reset": (doctored_exchange(0, 2, failed=1), "failed"),
+    "not busy after the reset": (doctored_exchange(1, 0, value=0), "busy reads 0, expected 1"),
+    "window kept over the reset": (doctored_exchange(1, 1, value=100),
+                                   "reads 0x64, expected 0x0"),
+    "threshold kept over the reset": (doctored_exchange(1, 2, value=0x40),
+                                      "reads 0x40, expected 0x80"),
+    "window rewrite refused": (doctored_exchange(1, 3, failed=1), "failed, expected taken"),
+    "enable taken while busy": (doctored_exchange(1, 6, failed=0),
+                                "taken, expected the error bit"),
+    "enable after the fill refused": (doctored_exchange(2, 0, failed=1),
+                                      "failed, expected taken"),
+    "busy after the fill": (doctored_exchange(2, 1, value=1), "busy reads 1, expected 0"),
+}
+
+
+@pytest.mark.parametrize("doctor", sorted(RESET_DOCTORED))
+def test_reset_accesses_fail_on_a_doctored_exchange(tmp_path, doctor):
+    exchange, message = RESET_DOCTORED[doctor]
+    problems = reset_access_problems(RESET_CASE, made_up_exchange(tmp_path, exchange))
+    assert any(message in problem for problem in problems), problems
+
+
+def test_reset_accesses_refuse_a_missing_response(tmp_path):
+    folder = made_up_exchange(tmp_path)
+    lines = (folder / "got_tx.txt").read_text().splitlines()
+    (folder / "got_tx.txt").write_text("".join(line + "\n" for line in lines[:-1]))
+    problems = reset_access_problems(RESET_CASE, folder)
+    assert any("no response" in problem for problem in problems), problems
+
+
+def test_reset_ink_after_the_enable(tmp_path):
+    folder = made_up_run(RESET_CASE, tmp_path, reset=80)
+    assert camera_problems(RESET_CASE, folder) == []
+    assert reset_ink_problems(RESET_CASE, folder, 0) == []
+
+    lines = (folder / "got_ink_cam0.txt").read_text().splitlines()
+    inside = [k for k, line in enumerate(lines) if line[5 + 10 * 480 + 8:5 + 10 * 480 + 10]
+              != "00"]
+    erased = list(lines)
+    for k in inside:
+        erased[k] = lines[k][:5 + 10 * 480 + 8] + "00" + lines[k][5 + 10 * 480 + 10:]
+    (folder / "got_ink_cam0.txt").write_text("".join(line + "\n" for line in erased))
+    problems = reset_ink_problems(RESET_CASE, folder, 0)
+    assert any("plane 4 is zero on line" in problem for problem in problems), problems
+
+    stray = list(lines)
+    stray[inside[-1]] = (lines[inside[-1]][:5 + 10 * 100 + 8] + "40"
+                        + lines[inside[-1]][5 + 10 * 100 + 10:])
+    (folder / "got_ink_cam0.txt").write_text("".join(line + "\n" for line in stray))
+    problems = reset_ink_problems(RESET_CASE, folder, 0)
+    assert any("at pixel 100, away from every mark" in problem for problem in problems), problems

@@ -10,7 +10,7 @@ from pathlib import Path
 import pytest
 
 from conftest import pack_object, tick
-from test_spot import SPOT_GLOBS, spot_problems
+from test_spot import SPOT_GLOBS, pix_reset_problems, spot_problems
 
 # one worker runs every case, because the testbench is built once per session
 pytestmark = pytest.mark.xdist_group("top")
@@ -28,7 +28,8 @@ SPOT_CASES = {p.stem for pattern in SPOT_GLOBS for p in CASES.glob(pattern)}
 
 # cases known to fail, with the reason, still run and are reported
 EXPECTED_FAIL = {
-    "spot_pix_reset": "the model has no pix_clk domain reset, so it refuses the case",
+    "spot_pix_reset": "the testbench's run FIFO Gray monitor in tb_top takes the flush after a "
+                      "pix_clk reset for a step of several bits, so the simulation ends in error",
 }
 
 # cases too long for every run, run with RMC_LONG=1
@@ -279,6 +280,37 @@ def test_compare_fails_on_missing_empty_and_unparsable(tmp_path):
     assert compare(folder)[0] == 1
 
 
+def test_comparison_up_to_a_pix_clk_reset(tmp_path):
+    reset = b"\x52\x4d\x01\x82\x00\x01\x00\x01\x00\x00\x00\x09" \
+        + (0x80000010).to_bytes(4, "big") + (1).to_bytes(4, "big")
+    later = b"\x52\x4d\x01\x82\x00\x01\x00\x01\x00\x00\x00\x0a" + bytes(8)
+    folder = write_folder(tmp_path / "run")
+    for side, value in (("expect", 0x11), ("got", 0x22)):
+        for name in ("pix_cam0", "ink_cam0"):
+            path = folder / f"{side}_{name}.txt"
+            rows = path.read_text().splitlines()
+            path.write_text("".join(r + "\n" for r in rows + [rows[0][:5] + f"{value:02x}"
+                                                              * (len(rows[0]) // 2 - 2)]))
+        path = folder / f"{side}_tx.txt"
+        path.write_text(path.read_text() + frame(0x5244, reset) + "\n"
+                        + frame(0x5244, later[:-1] + bytes([value])) + "\n")
+    (folder / "expect_cut.txt").write_text("line 11\nresults 0 1\nresults 1 0\nresults 2 0\n"
+                                           "results 3 0\n")
+    code, text = compare(folder)
+    assert code == 1
+    code, text = compare(before_reset(folder))
+    assert code == 0 and "pix_cam0.txt: 1 units equal" in text, text
+    assert "tx register response: 2 frames equal" in text and "result camera 0: 1" in text
+
+    edit(folder / "got_rec_cam0.txt", 2, f"{run(2, 5, 5, 7, 6):018x}")
+    code, text = compare(before_reset(folder))
+    assert code == 1 and "line 000a runs differ" in text, text
+
+    (folder / "expect_cut.txt").write_text("line 11\n")
+    with pytest.raises(ValueError):
+        before_reset(folder)
+
+
 # top-level cases
 
 def case_settings(name):
@@ -370,6 +402,8 @@ EVIDENCE = {
     and len(chunk_frames(f)) == 6,
     "flash_upgrade": lambda f: "programn 0 after_write_us" in (f / "expect_reports.txt").read_text()
     and len((f / "expect_flash_pages.txt").read_text().split()) == 4,
+    "spot_pix_reset": lambda f: "fault reset pix" in setup_text(f)
+    and (f / "expect_cut.txt").exists(),
     "mdio_refused": lambda f: "c0000020" in (f / "expect_tx.txt").read_text(),
     "mdio_phy": (lambda f: (f / "expect_mdio.txt").read_text().startswith("w 01 04")
                  and "phy_reset_n 1" in (f / "expect_reports.txt").read_text()),
@@ -396,6 +430,103 @@ def chunk_count(folder, status):
     return sum(1 for row in chunk_frames(folder) if int(row[104:106], 16) == status)
 
 
+# comparison up to a pix_clk reset
+
+def line_of(kind, row):
+    """line number of a row, None for a run or an object, which belong to the line around them"""
+    value = int(row.split()[0], 16)
+    if kind in ("pix", "ink"):
+        return value
+    if kind == "rec":
+        return value & 0xFFFF if value >> 70 == 1 else None
+    return (value >> 141) & 0xFFFF if value >> 157 == 7 else None
+
+
+def rows_before(kind, rows, cut):
+    """rows of the lines ahead of the cut line and ahead of any step back in line number;
+    objects belong to the tick after them, runs to the start of line before them"""
+    kept, last, pending = [], None, []
+    for row in rows:
+        y = line_of(kind, row)
+        if y is None and kind == "rec":
+            if last is not None:
+                kept.append(row)
+            continue
+        if y is None:
+            pending.append(row)
+            continue
+        if y >= cut or (last is not None and y <= last):
+            break
+        last = y
+        kept += pending + [row]
+        pending = []
+    return kept
+
+
+def tx_before(rows, results):
+    """frames up to the response of the request with the pix_clk reset, results by count"""
+    kept, seen, stopped = [], [0] * 4, False
+    for row in rows:
+        payload = bytes.fromhex(row)[42:]
+        if payload[:4] == b"\x52\x4d\x01\x10":
+            camera = payload[4]
+            seen[camera] += 1
+            if seen[camera] <= results[camera]:
+                kept.append(row)
+            continue
+        if payload[:4] == b"\x52\x4d\x01\x82" and any(
+                int.from_bytes(payload[12 + 8 * k:16 + 8 * k], "big") & 0xFFFFFF == 0x000010
+                and int.from_bytes(payload[16 + 8 * k:20 + 8 * k], "big") & 1
+                for k in range(payload[7])):
+            stopped = True
+        if not stopped:
+            kept.append(row)
+    return kept
+
+
+def read_cut(folder):
+    cut, results = None, {}
+    for line in (folder / "expect_cut.txt").read_text().splitlines():
+        parts = line.split()
+        if parts[:1] == ["line"] and len(parts) == 2:
+            cut = int(parts[1])
+        elif parts[:1] == ["results"] and len(parts) == 3:
+            results[int(parts[1])] = int(parts[2])
+        elif parts:
+            raise ValueError(f"expect_cut.txt: unparsable line {line!r}")
+    if cut is None or sorted(results) != [0, 1, 2, 3]:
+        raise ValueError("expect_cut.txt: needs a line and the results of cameras 0 to 3")
+    return cut, results
+
+
+def before_reset(folder):
+    """a folder with the expected and received files up to the pix_clk reset"""
+    cut, results = read_cut(folder)
+    target = folder / "before_reset"
+    shutil.rmtree(target, ignore_errors=True)
+    target.mkdir()
+    for name in ("setup.txt", "run.log", "expect_mdio.txt", "expect_flash_pages.txt",
+                 "expect_reports.txt", "got_mdio.txt", "got_flash_pages.txt"):
+        if (folder / name).exists():
+            shutil.copy(folder / name, target / name)
+    for side in ("expect", "got"):
+        for camera in range(4):
+            for kind in ("pix", "ink", "rec", "obj"):
+                path = folder / f"{side}_{kind}_cam{camera}.txt"
+                if path.exists():
+                    kept = rows_before(kind, path.read_text().split("\n")[:-1], cut)
+                    (target / path.name).write_text("".join(r + "\n" for r in kept))
+            path = folder / f"{side}_res_cam{camera}.txt"
+            if path.exists():
+                kept = path.read_text().splitlines()[:results[camera]]
+                (target / path.name).write_text("".join(r + "\n" for r in kept))
+        path = folder / f"{side}_tx.txt"
+        if path.exists():
+            kept = tx_before(path.read_text().split(), [results[c] for c in range(4)])
+            (target / path.name).write_text("".join(r + "\n" for r in kept))
+    return target
+
+
 def run_case(name, simulator):
     folder = BUILD / "cases" / name
     shutil.rmtree(folder, ignore_errors=True)
@@ -412,7 +543,8 @@ def run_case(name, simulator):
         with open(log, "a") as out:
             out.write(f"the model output does not show what {name} is meant to test\n")
         return "case evidence", log
-    if name in SPOT_CASES:
+    pix_reset = (folder / "expect_cut.txt").exists()
+    if name in SPOT_CASES and not pix_reset:
         problems = spot_problems(name, folder, "expect")
         if problems:
             with open(log, "a") as out:
@@ -426,10 +558,21 @@ def run_case(name, simulator):
                       SIMULATION_LIMIT_S)
     if code != 0:
         return "simulation", log
-    code = run_logged([sys.executable, str(COMPARE), str(folder)], log, 600)
+    # after a pix_clk reset the model predicts nothing, so only what precedes it is compared
+    compared = folder
+    if pix_reset:
+        try:
+            compared = before_reset(folder)
+        except (ValueError, OSError) as error:
+            with open(log, "a") as out:
+                out.write(f"{error}\n")
+            return "comparison", log
+    code = run_logged([sys.executable, str(COMPARE), str(compared)], log, 600)
 
     # the spot checks read the testbench's files alone, so they run whatever the comparison says
     problems = spot_problems(name, folder, "got") if name in SPOT_CASES else []
+    if pix_reset:
+        problems += pix_reset_problems(settings, folder)
     if problems:
         with open(log, "a") as out:
             out.write("spot plane checks of the got files:\n")
