@@ -74,8 +74,18 @@ Case                            Purpose
 ``spot_pix_reset``              a ``pix_clk`` reset during a fill, accesses right after it,
                                 the window written again during the fill of the reset window,
                                 an enable refused until that fill ends, then an enable, at
-                                35,000 lines/s. The model has no ``pix_clk`` reset and
-                                refuses the case, which is an expected failure.
+                                35,000 lines/s. The model predicts nothing after the
+                                reset, so the files are compared with it up to the line
+                                before the reset, the response of the reset's request and
+                                the results that leave before it (``expect_cut.txt``).
+                                After the reset the testbench's files are checked alone:
+                                blocks 1, 2 and 5 fail for the rest of the reset's request,
+                                block 2 reads its reset values and busy, the window writes
+                                are taken, the enable is refused until the fill ends and
+                                taken after it, and plane 4 is nonzero inside the spot
+                                marks and zero on the paper. The case is an expected
+                                failure, because the testbench's run FIFO Gray monitor
+                                reports the flush of the reset as an error.
 ``spot_replug``                 camera 1 unplugged and camera 2 reset from the bus with the
                                 plane enabled, the enable, window and threshold read while
                                 lost and right after the reset, and spot results after both
