@@ -204,12 +204,14 @@ module tb_top;
       end
     end
 
-    // run fifo pointers cross as Gray counts that change one bit at a time
+    // run fifo pointers cross as Gray counts that change one bit at a time,
+    // except where a flush clears a side's pointer while that side holds
     logic [9:0] last_wr_gray, last_rd_gray;
     logic       last_wr_rst = 1, last_rd_rst = 1;
 
     always @(posedge dut.pix_clk) begin
       if (!last_wr_rst && !dut.gen_camera[c].u_run_fifo.wr_rst
+          && !dut.gen_camera[c].u_run_fifo.wr_hold
           && $countones(dut.gen_camera[c].u_run_fifo.wr_gray ^ last_wr_gray) > 1)
         fail($sformatf("camera %0d run fifo write Gray %h to %h", c, last_wr_gray,
                        dut.gen_camera[c].u_run_fifo.wr_gray));
@@ -219,6 +221,7 @@ module tb_top;
 
     always @(posedge dut.obj_clk) begin
       if (!last_rd_rst && !dut.gen_camera[c].u_run_fifo.rd_rst
+          && !dut.gen_camera[c].u_run_fifo.rd_hold
           && $countones(dut.gen_camera[c].u_run_fifo.rd_gray ^ last_rd_gray) > 1)
         fail($sformatf("camera %0d run fifo read Gray %h to %h", c, last_rd_gray,
                        dut.gen_camera[c].u_run_fifo.rd_gray));

@@ -27,10 +27,7 @@ TOP_CASES = sorted(p.stem for pattern in ("smoke_*.json", "dr*.json", "r2_*.json
 SPOT_CASES = {p.stem for pattern in SPOT_GLOBS for p in CASES.glob(pattern)}
 
 # cases known to fail, with the reason, still run and are reported
-EXPECTED_FAIL = {
-    "spot_pix_reset": "the testbench's run FIFO Gray monitor in tb_top takes the flush after a "
-                      "pix_clk reset for a step of several bits, so the simulation ends in error",
-}
+EXPECTED_FAIL = {}
 
 # cases too long for every run, run with RMC_LONG=1
 LONG_CASES = {
