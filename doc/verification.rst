@@ -83,9 +83,8 @@ Case                            Purpose
                                 block 2 reads its reset values and busy, the window writes
                                 are taken, the enable is refused until the fill ends and
                                 taken after it, and plane 4 is nonzero inside the spot
-                                marks and zero on the paper. The case is an expected
-                                failure, because the testbench's run FIFO Gray monitor
-                                reports the flush of the reset as an error.
+                                marks and zero on the paper. The run FIFO Gray monitor
+                                skips a side that holds for the flush of the reset.
 ``spot_replug``                 camera 1 unplugged and camera 2 reset from the bus with the
                                 plane enabled, the enable, window and threshold read while
                                 lost and right after the reset, and spot results after both
