@@ -23,15 +23,18 @@ nextpnr packed r1 into 72,700 TRELLIS_COMB (86.9% of 83,640) and r2 into
 | r1 seed 1 | r1 | heap | analytic placement 1,384 s (1,261 s of it strict legalisation), annealing 498 s; router1 had 61,141 overused wires left after 4,354 s, falling by about 1,000 a minute |
 | r1 seed 2 | r1 | heap | no progress after the analytic placer's first iteration (358 s) for over an hour; stopped |
 | r1 static | r1 | static, `--threads 4`, as CI | strict legalisation of 84,202 cells not ended after 25 minutes; stopped |
-| r2 seeds 1 and 2 | r2 | heap | no progress after the first analytic iteration for 9 to 13 minutes; stopped |
-| r2 seed 1, `--no-tmdriv --timing-allow-fail` | r2 | heap | the same; stopped |
-| r2 seeds 1 (placer's own attempt limit) and 3 | r2 | heap | the same |
-| r2 seed 4 | r2 | heap | passed the first analytic iterations |
+| r2 seeds 1 and 2 | r2 | heap | stopped 9 to 13 minutes into the analytic placer, after the first analytic iteration (330 to 350 s), with no second one written |
+| r2 seed 1, `--no-tmdriv --timing-allow-fail` | r2 | heap | the same |
+| r2 seed 1 with the placer's own attempt limit (90,254,452 attempts a cell after the overflow), and seed 3 | r2 | heap | analytic placement 2,146 and 2,160 s (1,991 and 2,004 s of strict legalisation), then annealing, in which they were stopped by mistake after 45 minutes |
+| r2 seed 4 | r2 | heap | analytic iterations of 73 to 86 s from the third on (HEAP4) |
 
 The pre-route estimates of r1 seed 1 were far below those of release 1.0
 seed 1 (pix_clk 51.36 against 86.30 MHz, obj_clk 48.51 against 72.85,
 sys_clk 76.22 against 123.05), and the placement is denser everywhere by
-about a tenth, with no single hot spot (cells per 8 x 8 tile window).
+about a tenth, with no single hot spot (cells per 8 x 8 tile window). The
+analytic placer's strict legalisation, 1,261 s of the 1,384 s on the seed
+that placed, is where the time goes. r1 seed 2 did not leave it in over an
+hour, and r2 seeds 1, 3 and 4 left it after 23 to 36 minutes.
 
 ## Cause
 
@@ -40,9 +43,7 @@ syntheses (pixel path 624, segmentation 497, labeler 789, matcher 3), 7,031
 for the device by whole synthesis, against the requirements' estimate of
 about 3,000 LUTs. With it the device is at 85 to 87% of its logic cells. At
 93% (`runs/pnr-r7-full.md`) neither placer gave a placement that routed in an
-acceptable time either, while 77% routed in about 1,000 s. The heap placer's
-strict legalisation, which took 1,261 s on the seed that placed, is where
-the other seeds stall.
+acceptable time either, while 77% routed in about 1,000 s.
 
 Moving the matcher's job table and result buffer back into block RAM (r2)
 took 248 LUT RAMs and 552 flip-flops off, since the device had 14 block RAMs
