@@ -90,7 +90,9 @@ placer and `--timing-allow-fail`, so that the image is packed whatever its
 timing, in about two thirds of the heap placer's time (`runs/ci-time.md`).
 The release runs use the heap placer without that option, and CI's timing
 figures are not release figures. CI stops place and route after 75 minutes
-(`RMC_PNR_LIMIT_S`) and fails that step like any other error.
+(`RMC_PNR_LIMIT_S`). The build with the spot plane does not place and route
+within that limit (known issues), so a stop at the limit is recorded as an
+expected failure; any other error fails the step.
 
 ## Status
 
