@@ -134,7 +134,7 @@ camera, at a third above the unit's clock.
 | Plane cost | about 3,000 LUTs and a few block RAMs, no multiplier, pin or clock | not met: 7,031 LUT-equivalents by whole synthesis (1.0 62,644, with the plane 69,675), about 1,910 a camera by unit (pixel path 624, segmentation 497, labeler 789, matcher 3); 8 block RAMs; no multiplier, pin or clock | `runs/pnr-spot-first.md`, `doc/budgets.rst` (Field upgrade), `runs/ooc-*-spot.md` |
 | Block RAM | 208 | 202 with the matcher tables back in block RAM (194 with them in LUT RAM) | synthesis of 08ad398, `runs/pnr-spot-first.md` |
 | Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 141.46 to 145.62, segmentation 156.67 to 163.29 (157.08 to 163.27 with the run FIFO), labeler 100.73 to 102.63, matcher 133.19 to 139.28 MHz, seeds 1 to 3; capture 160.15 to 173.16 MHz at `sys_clk` (seed 2 misses, 160.15 MHz, on the writer's camera into the SDRAM data register) and 153.96 to 166.22 MHz at `pix_clk` at 033c395; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-pixel-spot.md`, `runs/ooc-segment-spot.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-capture.md`, `runs/ooc-sysclk-rams.md` |
-| Every clock on four seeds, the spot build | as for 1.0 | not met: no routed design; the heap placement of r1 seed 1 had 45,006 overused wires after 6,345 s of routing | `runs/pnr-spot-first.md` |
+| Every clock on four seeds, the spot build | as for 1.0 | not met: no routed design; the heap placement of r1 seed 1 still had 41,664 overused wires after 7,076 s of routing, stopped by the 9,000 s limit | `runs/pnr-spot-first.md` |
 | CI builds and packs the whole design | packed image | not met: place and route of the spot build stops at the 75-minute limit, recorded as an expected failure | `tests/test_build.py` |
 | Window starts held until the SDRAM is initialized | no start before `init_done`, no line lost | met: `cap_init_hold` (capture enabled during the initialization after a `sys_clk` reset), and the deepest write FIFO level in `capture_rate` fell from 1,544 to 1,552 bytes to 368 to 376 | `tests/cases/cap_init_hold.json`; `runs/capture-rate.md` (51be370) |
 | Readout with a host turnaround of 50 us (assumed) | 110 MB/s | met, 112.2 MB/s on both reads with two requests of 16 chunks outstanding; one request waits while another is served and a third is dropped (`doc/interface.rst`) | `make capture-rate` at 51be370, `runs/capture-rate.md`; `cap_request_queue` |
@@ -195,8 +195,9 @@ camera, at a third above the unit's clock.
   (71,344 TRELLIS_COMB at 08ad398). Heap placement takes 23 to 36 minutes,
   nearly all of it in strict legalisation, and one seed did not leave it in
   over an hour; the static placer did not leave its strict legalisation in
-  25 minutes. The one placement routed for long had 45,006 overused wires
-  after 6,345 s (`runs/pnr-spot-first.md`). CI's build step therefore records a
+  25 minutes. The one placement routed for long still had 41,664 overused
+  wires after 7,076 s, when the 9,000 s limit of `make pnr` stopped it
+  (`runs/pnr-spot-first.md`). CI's build step therefore records a
   stop at its 75-minute limit as an expected failure, and no 1.1 image,
   upgrade image or factory flash has been made. The logic must shrink by
   several thousand LUT-equivalents first.

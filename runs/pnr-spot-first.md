@@ -20,7 +20,7 @@ nextpnr packed r1 into 72,700 TRELLIS_COMB (86.9% of 83,640) and r2 into
 
 | Run | Netlist | Placer | Outcome |
 |---|---|---|---|
-| r1 seed 1 | r1 | heap | analytic placement 1,384 s (1,261 s of it strict legalisation), annealing 498 s; router1 had 61,141 overused wires left after 4,354 s, falling by about 1,000 a minute |
+| r1 seed 1 | r1 | heap | analytic placement 1,384 s (1,261 s of it strict legalisation), annealing 498 s; router1 had 41,664 overused wires left after 7,076 s, falling by about 500 a minute, when `make pnr` stopped it at its 9,000 s limit and wrote `unfinished` (status 124) |
 | r1 seed 2 | r1 | heap | no progress after the analytic placer's first iteration (358 s) for over an hour; stopped |
 | r1 static | r1 | static, `--threads 4`, as CI | strict legalisation of 84,202 cells not ended after 25 minutes; stopped |
 | r2 seeds 1 and 2 | r2 | heap | stopped 9 to 13 minutes into the analytic placer, after the first analytic iteration (330 to 350 s), with no second one written |
@@ -51,7 +51,9 @@ left, but only 1,356 packed cells.
 
 ## Not done
 
-No run routed, so there are no timing figures of the spot-plane build. CI's
+No run routed, so there are no timing figures of the spot-plane build, and
+no placement picture, because `scripts/placement_png.py` reads a routed
+netlist. CI's
 build step, which uses the static placer, now records a stop at its limit as
 an expected failure. The logic must shrink by several thousand LUT-equivalents
 before the build can be closed.
