@@ -135,7 +135,8 @@ camera, at a third above the unit's clock.
 | Block RAM | 208 | 202 with the matcher tables back in block RAM (194 with them in LUT RAM) | synthesis of 08ad398, `runs/pnr-spot-first.md` |
 | Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 141.46 to 145.62, segmentation 156.67 to 163.29 (157.08 to 163.27 with the run FIFO), labeler 100.73 to 102.63, matcher 133.19 to 139.28 MHz, seeds 1 to 3; capture 160.15 to 173.16 MHz at `sys_clk` (seed 2 misses, 160.15 MHz, on the writer's camera into the SDRAM data register) and 153.96 to 166.22 MHz at `pix_clk` at 033c395; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-pixel-spot.md`, `runs/ooc-segment-spot.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-capture.md`, `runs/ooc-sysclk-rams.md` |
 | Every clock on four seeds, the spot build | as for 1.0 | not met: no routed design; the heap placement of r1 seed 1 still had 41,664 overused wires after 7,076 s of routing, stopped by the 9,000 s limit | `runs/pnr-spot-first.md` |
-| CI builds and packs the whole design | packed image | not met: place and route of the spot build stops at the 75-minute limit, recorded as an expected failure | `tests/test_build.py` |
+| CI builds and packs the whole design | packed image | not met: place and route of the spot build stops at the 75-minute limit, recorded as an expected failure | `tests/test_build.py`; `runs/ci-time.md` (fed5f9b) |
+| CI time | twenty minutes | not met: 82 min 42 s on a clean clone of fed5f9b with an empty HOME (459 passed, 0 failed, 2 expected failures), set by the build step's limit | `runs/ci-time.md` |
 | Window starts held until the SDRAM is initialized | no start before `init_done`, no line lost | met: `cap_init_hold` (capture enabled during the initialization after a `sys_clk` reset), and the deepest write FIFO level in `capture_rate` fell from 1,544 to 1,552 bytes to 368 to 376 | `tests/cases/cap_init_hold.json`; `runs/capture-rate.md` (51be370) |
 | Readout with a host turnaround of 50 us (assumed) | 110 MB/s | met, 112.2 MB/s on both reads with two requests of 16 chunks outstanding; one request waits while another is served and a third is dropped (`doc/interface.rst`) | `make capture-rate` at 51be370, `runs/capture-rate.md`; `cap_request_queue` |
 | Golden image identity | rebuild of 17cbaa0 reproduces a checksum | met: two clean rebuilds byte-equal, uncompressed image SHA-256 `1cb54fd4...1908`, recorded with the tool versions in `flow/golden-1.0.txt` | `runs/golden-1.0.md` |

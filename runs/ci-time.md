@@ -121,3 +121,22 @@ Router1 took 776 s against 1,232 s at ef55888, which had the same RTL; the
 cause was not looked into. This placement is CI's, with
 `--timing-allow-fail`: every clock met its target on it (sys_clk 138.64,
 pix_clk 106.76, obj_clk 86.88 MHz), but its figures are not release figures.
+
+## Clean clone of fed5f9b, with the spot plane
+
+`.ci/run` on a clean clone of fed5f9b with an empty HOME and a `PATH` of
+`/usr/local/bin:/usr/bin:/bin` only, from 23:21:35 UTC, beside two place and
+route runs of the same design and a test run of another checkout:
+
+| Step | Time |
+|---|---|
+| synthesis | the build identifier was written about 7 min after the start |
+| place and route, static placer, four threads | in strict legalisation of 83,929 cells from about 23:36 until the 75-minute limit stopped it, an expected failure |
+| whole run | 82 min 42 s, `459 passed, 0 failed` (2 xfailed: the build step and `spot_pix_reset`, 4 long cases skipped) |
+
+The run took the full limit of the build step, so CI's time is set by that
+limit while the spot build does not place. Later commits take
+`spot_pix_reset` off the expected failures; on the final commit the
+top-level cases, the spot checks, the model tests, the testbench model
+bench, the flash image tests, the place-blocks test and lint gave 353
+passed, 0 failed, 4 skipped.
