@@ -26,7 +26,7 @@ nextpnr packed r1 into 72,700 TRELLIS_COMB (86.9% of 83,640) and r2 into
 | r2 seeds 1 and 2 | r2 | heap | stopped 9 to 13 minutes into the analytic placer, after the first analytic iteration (330 to 350 s), with no second one written |
 | r2 seed 1, `--no-tmdriv --timing-allow-fail` | r2 | heap | the same |
 | r2 seed 1 with the placer's own attempt limit (90,254,452 attempts a cell after the overflow), and seed 3 | r2 | heap | analytic placement 2,146 and 2,160 s (1,991 and 2,004 s of strict legalisation), then annealing, in which they were stopped by mistake after 45 minutes |
-| r2 seed 4 | r2 | heap | analytic iterations of 73 to 86 s from the third on (HEAP4) |
+| r2 seed 4 | r2 | heap | analytic placement 1,396 s (1,280 s of strict legalisation), annealing 559 s; router1 had 46,415 overused wires after 4,000 s, still running when this record was written |
 
 The pre-route estimates of r1 seed 1 were far below those of release 1.0
 seed 1 (pix_clk 51.36 against 86.30 MHz, obj_clk 48.51 against 72.85,
