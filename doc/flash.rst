@@ -324,9 +324,10 @@ run). ``flow/golden-1.0.txt`` records its commit, build identifier, seed,
 length, SHA-256 and the tool versions. ``scripts/flash_image.py --golden f
 --golden-record flow/golden-1.0.txt`` refuses an image of another length or
 SHA-256, and the check of the factory flash compares the golden region with
-the record again and runs the boot rule below with ``--fallback``. Until the
-SHA-256 of a rebuild of 17cbaa0 is entered in place of the placeholder in the
-record, ``make factory-image`` fails.
+the record again and runs the boot rule below with ``--fallback``. The
+recorded SHA-256 is that of two byte-equal rebuilds of 17cbaa0 on seed 1 with
+the 1.0 flow (``runs/golden-1.0.md``), which also gives the routed
+configuration's digest.
 
 ``make flash-image`` builds ``build/flash/rmc_flash.bin`` (8 MiB) with
 ``scripts/flash_image.py``. ``BUILD_ID`` is the first eight hexadecimal
