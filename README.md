@@ -159,7 +159,7 @@ camera, at a third above the unit's clock.
 | SDRAM bus efficiency | 80% for 96-word writes and 256-word reads | met, 92.2% and 96.7%, 93.7% for the capture mix with refresh | `tests/unit/sdram/run.sh`, commit fb29854 |
 | SDRAM refresh interval under full load | 7.8 us | met, 7.68 us in the unit bench | same |
 | LUT estimate of the requirements | 51,800 | not met: 40,983 LUT4, 8,753 CCU2C and 1,014 LUT RAM, 62,545 LUT-equivalents | synthesis of commit 7f419cf (`build/synth/stat.txt`), by unit in `runs/unit-table.md` (835f979) |
-| Block RAM estimate | 110 | not met: 186 of 208, 198 with the spot-colour plane (`doc/budgets.rst`, Field upgrade) | same |
+| Block RAM estimate | 110 | not met: 186 of 208 (202 with the spot plane of 1.1) | same |
 | Multipliers | 108 | met, 106 | same |
 | Design fits the device | 83,640 LUTs | met: placed and routed on four seeds at 65,069 TRELLIS_COMB (77%), 57,069 FF (68%), 1,014 LUT RAM, 186 DP16KD (89%) and 106 MULT18X18D (67%) | `runs/release-1.0.md`, release run (fifth), 17cbaa0, `make seeds` |
 | Every clock on the committed seed (1) and on one of seeds 2 to 4, `make seeds` without `--timing-allow-fail` | all clocks below, hold | met at 17cbaa0: seeds 1, 3 and 4 meet every clock; seed 2 misses sys_clk at 120.92 MHz. Not met at 035ffb6 (seed 1 missed cam_clk 2) and bb23ff3 (seed 1 missed pix_clk); met on all four seeds at 99a9899 | `runs/release-1.0.md`, release run (fifth), 17cbaa0, `make seeds`; earlier runs in the same record |
@@ -187,7 +187,7 @@ camera, at a third above the unit's clock.
 | Four-state run after power-up (Icarus) | no unknown control pin after its domain's reset | met, 22,743 samples to 25.38 us, none unknown; two registers left without reset fail it | `runs/release-1.0.md`, release run (fifth), 17cbaa0, `make fourstate`; `tests/test_fourstate.py` in CI |
 | Full-length rate run | 150,000 lines/s on four cameras, no line lost, results within 1 ms | met over three 6,300-line repeats with capture written and read throughout (6,144 chunk frames): none lost, 28 comparisons equal, 10.47 to 15.39 us, pixel path 76.8% busy, Verilator 4,165 s; 1,030 lines/s: none lost, 912.2 to 914.4 us, 2,876 s | `runs/release-1.0.md`, release run (fifth), 17cbaa0, `make rate-full`, `make rate-lowest` |
 | External interface timing budgets | every interface, assumed figures marked | met on assumed figures: camera link 0.31 ns a side, RGMII transmit 0.65 ns less the TXC DELAYG insertion, RGMII receive 0.65 ns less the DELAYG match error, SDRAM read 0.99 ns less the DELAYG insertion, flash 12.0 ns less the USRMCLK delay, MDIO 15.8 ns; none measured | `doc/budgets.rst`, Interface timing |
-| Room for the spot-colour plane | fits the device | met by synthesis of the per-plane parts: 265 LUT-equivalents, 268 flip-flops and 3 block RAMs a camera, 198 of 208 block RAMs in all; a five-plane build is not made | `doc/budgets.rst`, Field upgrade; `runs/plane-cost.md` |
+| Room for the spot-colour plane | fits the device | estimated for 1.0 by synthesis of the per-plane parts at 265 LUT-equivalents, 268 flip-flops and 3 block RAMs a camera; the plane as built in 1.1 costs about 1,910 LUT-equivalents a camera and does not place in practical time (Release 1.1 work) | `runs/plane-cost.md`; `runs/pnr-spot-first.md` |
 | Release 1.0 | `make -k release` from a clean clone, recorded | met at 17cbaa0, build identifier `17cbaa0f`: every one of its 14 targets passed in 101 minutes. Four earlier runs did not pass: 99a9899 (3 suite failures through the release runner, fixed), 65bd329 (router stall, cause fixed), bb23ff3 (seed 1 missed pix_clk) and 035ffb6 (seed 1 missed cam_clk 2) | `runs/release-1.0.md`, all five runs |
 
 ## Known issues
