@@ -40,7 +40,7 @@ output and is not committed.
 |---|---|
 | `make ci PYTHON=...` | the test command: every test below under pytest, six at a time |
 | `make lint` | Verilator `-Wall`, Icarus and `read_slang` on the whole top |
-| `make synth` | `synth_ecp5 -nowidelut` of `rmc_top` with the carry chains of `flow/carry_map.v`, then `flow/trim_carry.py` and `flow/tie_ram_address.py`, into `build/synth/` |
+| `make synth` | `synth_ecp5 -nowidelut -cmp2softlogic` of `rmc_top` with the carry chains of `flow/carry_map.v`, then `flow/trim_carry.py` and `flow/tie_ram_address.py`, into `build/synth/` |
 | `make pnr SEED=n` | nextpnr-ecp5 `--placer heap --placer-heap-cell-placement-timeout 0 --threads 3` (`PLACER`) with the pin plan and the block RAM and multiplier sites of `flow/place_blocks.py`, into `build/pnr/seedn/`, with the placement written to `placement.txt` before routing |
 | `make pack SEED=n` | ecppack of that placement, with the build identifier as USERCODE |
 | `make flash-image` | flash contents with this build in both regions, as for units of release 1.0, `build/flash/rmc_flash.bin`, checked by `scripts/check_flash_image.py` (outside CI) |
