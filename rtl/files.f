@@ -17,6 +17,7 @@ link_relock.sv
 link_core.sv
 camera_link.sv
 pixel_table_ram.sv
+spot_fill.sv
 spot_classifier.sv
 shading_sep.sv
 segment.sv

@@ -222,6 +222,22 @@ module rmc_top #(
   wire [3:0][31:0] res_data;
   wire [3:0][15:0] repeat_length;
 
+  // hue fill engine of the four cameras
+  // Its reset copy changes on the same edge as those of the shading units,
+  // because a fill that restarted before the stream would write entries of
+  // the stream's first cycles, whose index does not match their hue.
+  wire        fill_rst;
+  wire [13:0] fill_index;
+  wire [10:0] fill_hue;
+  wire [9:0]  fill_chroma;
+
+  reset_copy #(.COPIES(1)) u_fill_rst_copy (.clk(pix_clk), .rst_in(pix_rst), .rst_out(fill_rst));
+
+  spot_fill u_spot_fill (
+    .pix_clk(pix_clk), .pix_rst(fill_rst),
+    .fill_index(fill_index), .fill_hue(fill_hue), .fill_chroma(fill_chroma)
+  );
+
   genvar i;
   for (i = 0; i < 4; i++) begin : gen_camera
     wire        px_valid, px_first, px_last, line_gap, line_long_gap;
@@ -255,6 +271,7 @@ module rmc_top #(
       .pix_clk(pix_clk), .pix_rst(pix_rst_unit[4+i]),
       .px_valid(px_valid), .px_data(px_data), .px_first(px_first), .px_last(px_last),
       .line_y(line_y), .line_gap(line_gap), .line_long_gap(line_long_gap),
+      .fill_index(fill_index), .fill_hue(fill_hue), .fill_chroma(fill_chroma),
       .ink_valid(ink_valid), .ink_data(ink_data), .ink_first(ink_first), .ink_last(ink_last),
       .ink_y(ink_y), .ink_gap(ink_gap), .ink_long_gap(ink_long_gap), .ink_change(ink_change),
       .reg_req(pix_local_req[4+i]), .reg_write(pix_local_write[4+i]), .reg_addr(pix_local_addr[4+i]),

@@ -10,6 +10,10 @@ module shading_sep (
   input  logic        line_gap,
   input  logic        line_long_gap,
 
+  input  logic [13:0] fill_index,
+  input  logic [10:0] fill_hue,
+  input  logic [9:0]  fill_chroma,
+
   output logic        ink_valid,
   output logic [79:0] ink_data,
   output logic        ink_first,
@@ -179,6 +183,9 @@ module shading_sep (
     .pair_first  (pipe_first[5]),
     .pair_last   (pipe_last[5]),
     .shaded      (shaded_pair),
+    .fill_index  (fill_index),
+    .fill_hue    (fill_hue),
+    .fill_chroma (fill_chroma),
     .spot        (spot),
     .change      (spot_change),
     .reg_select  (spot_select),

@@ -7,6 +7,10 @@ module spot_classifier (
   input  logic        pair_last,
   input  logic [47:0] shaded,
 
+  input  logic [13:0] fill_index,
+  input  logic [10:0] fill_hue,
+  input  logic [9:0]  fill_chroma,
+
   output logic [15:0] spot,
   output logic        change,
 
@@ -19,8 +23,13 @@ module spot_classifier (
 );
 
   localparam int ENTRIES_LOG2 = 14;
-  localparam int QUOTIENT     = 8;
   localparam logic [10:0] HUE_LAST = 11'd1535;
+
+  // A fill writes LEAD cycles after its first issue, as it did with a divider
+  // of its own. LEAD must not fall below the 11 cycles from the index counter
+  // of spot_fill to a table write here, because a reset restarts both on one
+  // edge and the stream is not consistent for its first cycles.
+  localparam int LEAD = 11;
 
   // registers
   logic        enable;
@@ -70,7 +79,7 @@ module spot_classifier (
       endcase
 
   // a window write restarts the fill, whose first entry reaches the window
-  // test ten cycles later, so wraps may follow the registers by a cycle
+  // test at least ten cycles later, so wraps may follow the registers by a cycle
   always_ff @(posedge pix_clk)
     wraps <= hue_start > hue_end;
 
@@ -168,103 +177,44 @@ module spot_classifier (
     change <= change_pipe[3];
   end
 
-  // fill engine: cell centre, sector, then one quotient bit a stage
-  logic [ENTRIES_LOG2:0] issued;
-  logic                  issue;
-  logic                  centre_valid;
-  logic [8:0]            red_size;
-  logic [8:0]            blue_size;
-  logic [9:0]            size_sum;
-  logic [9:0]            size_difference;
-  logic                  red_negative;
-  logic                  same_sign;
-  logic                  stage_valid     [QUOTIENT+1];
-  logic [9:0]            remainder       [QUOTIENT+1];
-  logic [9:0]            divisor         [QUOTIENT+1];
-  logic [2:0]            sector          [QUOTIENT+1];
-  logic [QUOTIENT-1:0]   quotient        [QUOTIENT+1];
-
-  assign issue = busy && !issued[ENTRIES_LOG2] && !reading && !restart;
+  // fill from the shared stream, which steps through every index once in
+  // 16,384 cycles, so consecutive writes cover the table
+  logic [ENTRIES_LOG2-1:0] stream_index;
+  logic [10:0]             stream_hue;
+  logic [9:0]              stream_chroma;
+  logic                    issue;
+  logic [LEAD-1:0]         issued;
+  logic [ENTRIES_LOG2-1:0] written;
+  logic                    after_start;
+  logic                    before_end;
+  logic                    chroma_ok;
 
   always_ff @(posedge pix_clk) begin
-    logic [6:0] u, v;
-    logic [8:0] red_centre, blue_centre;
-
-    // |R| and |B| of the centre, R = 8u + 3 and B = -(8v + 3)
-    u           = issued[13:7];
-    v           = issued[6:0];
-    red_centre  = u[6] ? {~u[5:0], 3'b101} : {u[5:0], 3'b011};
-    blue_centre = v[6] ? {~v[5:0], 3'b101} : {v[5:0], 3'b011};
-
-    red_size        <= red_centre;
-    blue_size       <= blue_centre;
-    red_negative    <= u[6];
-    same_sign       <= u[6] != v[6];
-    size_sum        <= 10'(red_centre) + 10'(blue_centre);
-    size_difference <= 10'(red_centre) - 10'(blue_centre);
-
-    quotient[0] <= '0;
-    if (!same_sign) begin
-      remainder[0] <= 10'(blue_size);
-      divisor[0]   <= size_sum;
-      sector[0]    <= red_negative ? 3'd3 : 3'd0;
-    end else if (size_difference[9]) begin
-      remainder[0] <= 10'(red_size);
-      divisor[0]   <= 10'(blue_size);
-      sector[0]    <= red_negative ? 3'd1 : 3'd4;
-    end else begin
-      remainder[0] <= size_difference;
-      divisor[0]   <= 10'(red_size);
-      sector[0]    <= red_negative ? 3'd2 : 3'd5;
-    end
-
-    for (int s = 1; s <= QUOTIENT; s++) begin
-      logic [10:0] doubled;
-      logic [10:0] reduced;
-
-      doubled = {remainder[s-1], 1'b0};
-      reduced = doubled - 11'(divisor[s-1]);
-      remainder[s] <= reduced[10] ? doubled[9:0] : reduced[9:0];
-      quotient[s]  <= {quotient[s-1][QUOTIENT-2:0], !reduced[10]};
-      divisor[s]   <= divisor[s-1];
-      sector[s]    <= sector[s-1];
-    end
+    stream_index  <= fill_index;
+    stream_hue    <= fill_hue;
+    stream_chroma <= fill_chroma;
   end
 
-  // window test and the write through port b
-  logic [10:0] hue;
-  logic        after_start;
-  logic        before_end;
-  logic        chroma_ok;
-
-  assign hue         = {sector[QUOTIENT], quotient[QUOTIENT]};
-  assign after_start = hue >= hue_start;
-  assign before_end  = hue <= hue_end;
-  assign chroma_ok   = divisor[QUOTIENT] >= {1'b0, chroma_floor, 1'b0};
+  assign issue       = busy && !reading;
+  assign fill_write  = busy && issued[LEAD-1];
+  assign after_start = stream_hue >= hue_start;
+  assign before_end  = stream_hue <= hue_end;
+  assign chroma_ok   = stream_chroma >= {1'b0, chroma_floor, 1'b0};
 
   always_ff @(posedge pix_clk) begin
-    fill_entry <= chroma_ok && (wraps ? after_start || before_end : after_start && before_end);
+    fill_entry   <= chroma_ok && (wraps ? after_start || before_end : after_start && before_end);
+    fill_address <= stream_index;
 
     if (pix_rst || restart) begin
-      busy         <= 1'b1;
-      issued       <= '0;
-      fill_address <= '0;
-      fill_write   <= 1'b0;
-      centre_valid <= 1'b0;
-      for (int s = 0; s <= QUOTIENT; s++)
-        stage_valid[s] <= 1'b0;
+      busy    <= 1'b1;
+      issued  <= '0;
+      written <= '0;
     end else begin
-      if (issue)
-        issued <= issued + 1'b1;
-      centre_valid   <= issue;
-      stage_valid[0] <= centre_valid;
-      for (int s = 1; s <= QUOTIENT; s++)
-        stage_valid[s] <= stage_valid[s-1];
-      fill_write <= stage_valid[QUOTIENT];
+      issued <= {issued[LEAD-2:0], issue};
 
       if (fill_write) begin
-        fill_address <= fill_address + 1'b1;
-        if (&fill_address)
+        written <= written + 1'b1;
+        if (&written)
           busy <= 1'b0;
       end
     end

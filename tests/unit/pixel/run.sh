@@ -22,6 +22,7 @@ for unit in async_fifo:rtl/cdc_sync.sv:rtl/async_fifo.sv \
             cdc_pulse:rtl/cdc_sync.sv \
             cdc_gray_count:rtl/cdc_sync.sv \
             pixel_table_ram:rtl/pixel_table_ram.sv \
+            spot_fill:rtl/spot_fill.sv \
             spot_classifier:rtl/pixel_table_ram.sv:rtl/spot_classifier.sv \
             shading_sep:rtl/pixel_table_ram.sv:rtl/spot_classifier.sv:rtl/shading_sep.sv \
             segment:rtl/segment.sv \
@@ -68,11 +69,12 @@ passed $out/cdc_plant.log && fail "planted Gray count jump not caught"
 # shading and separation
 python3 tests/unit/pixel/gen_shading.py $out/shading > $out/gen_shading.log 2>&1 || fail "gen_shading"
 cat $out/gen_shading.log
-iverilog -g2012 -o $out/tb_shading rtl/pixel_table_ram.sv rtl/spot_classifier.sv rtl/shading_sep.sv \
-  tests/unit/pixel/tb_shading_sep.sv
+iverilog -g2012 -o $out/tb_shading rtl/pixel_table_ram.sv rtl/spot_fill.sv rtl/spot_classifier.sv \
+  rtl/shading_sep.sv tests/unit/pixel/tb_shading_sep.sv
 timeout 900 vvp -n $out/tb_shading +dir=$out/shading > $out/shading.log 2>&1
 passed $out/shading.log || fail "shading_sep testbench"
 grep "hue fills" $out/shading.log
+grep "first stream index" $out/shading.log
 grep -H "passed," $out/shading.log
 
 mkdir -p $out/shading_plant

@@ -26,7 +26,12 @@ module tb_shading_sep;
   logic        reg_ack;
   logic [31:0] reg_rdata;
   logic        reg_error;
+  logic [13:0] fill_index;
+  logic [10:0] fill_hue;
+  logic [9:0]  fill_chroma;
 
+  // the engine leaves reset on the camera's edge, as in rmc_top
+  spot_fill u_fill (.*);
   shading_sep dut (.*);
 
   always #5 pix_clk = !pix_clk;
@@ -191,31 +196,95 @@ module tb_shading_sep;
     if (dut.reg_state == dut.REG_STORE && dut.collision)
       collisions++;
 
-  // fill writes: in index order, one a cycle, never while port b reads for
-  // an in-effect line, and never with the plane enabled
+  // hue and doubled chroma of an entry's cell centre, straight from the
+  // specification's formula
+  function automatic logic [20:0] centre_hue(input int index);
+    int u, v, r, b, high, low, chroma, sector, step;
+    u = (index >> 7) & 127;
+    v = index & 127;
+    if (u >= 64) u -= 128;
+    if (v >= 64) v -= 128;
+    r = 8 * u + 3;
+    b = -(8 * v + 3);
+    high = r > b ? r : b;
+    high = high > 0 ? high : 0;
+    low = r < b ? r : b;
+    low = low < 0 ? low : 0;
+    chroma = high - low;
+    if (r > 0 && 0 > b) begin sector = 0; step = -b; end
+    else if (0 > r && r > b) begin sector = 1; step = -r; end
+    else if (0 > b && b > r) begin sector = 2; step = b - r; end
+    else if (b > 0 && 0 > r) begin sector = 3; step = b; end
+    else if (b > r && r > 0) begin sector = 4; step = r; end
+    else begin sector = 5; step = r - b; end
+    return {11'(256 * sector + 256 * step / chroma), 10'(chroma)};
+  endfunction
+
+  // fill writes: one a cycle from the first to the last, each to an address
+  // of its own and with the hue and chroma of that address, never while port
+  // b reads for an in-effect line, and never with the plane enabled
   int cycle = 0;
-  int fill_next = 0;
   int last_write = 0;
-  int order_errors = 0;
+  int fill_writes = 0;
   int gaps = 0;
+  int repeats = 0;
+  int inconsistent = 0;
+  int incomplete = 0;
   int clashes = 0;
   int enabled_busy = 0;
   int fill_start = -1;
   int fill_cycles = -1;
   int fill_lengths_differ = 0;
   int fills = 0;
+  int first_index [$];
+  logic        seen [16384];
+  logic        busy_before = 1'b0;
+  logic [13:0] stream_index;
+  logic [10:0] stream_hue;
+  logic [9:0]  stream_chroma;
 
   always @(posedge pix_clk) begin
     cycle++;
     if (dut.u_spot.fill_write === 1'b1) begin
-      if (dut.u_spot.fill_address !== 14'(fill_next)) order_errors++;
-      if (fill_next > 0 && cycle != last_write + 1) gaps++;
+      if (fill_writes == 0) first_index.push_back(int'(dut.u_spot.fill_address));
+      if (fill_writes > 0 && cycle != last_write + 1) gaps++;
+      if (seen[dut.u_spot.fill_address] === 1'b1) repeats++;
+      seen[dut.u_spot.fill_address] = 1'b1;
+      if (dut.u_spot.fill_address !== stream_index
+          || centre_hue(int'(stream_index)) !== {stream_hue, stream_chroma}) begin
+        inconsistent++;
+        if (inconsistent < 5)
+          $display("FAIL %0t fill write to %0d with hue %0d chroma %0d, expected %0d", $time,
+                   dut.u_spot.fill_address, stream_hue, stream_chroma,
+                   centre_hue(int'(stream_index)) >> 10);
+      end
       if (dut.u_spot.reading !== 1'b0) clashes++;
-      fill_next = fill_next == 16383 ? 0 : fill_next + 1;
+      fill_writes++;
       last_write = cycle;
     end
-    if (pix_rst || dut.u_spot.restart)
-      fill_next = 0;
+
+    // every address once at the end of a fill
+    if (busy_before === 1'b1 && dut.u_spot.busy === 1'b0 && !pix_rst) begin
+      int unseen;
+      unseen = 0;
+      for (int i = 0; i < 16384; i++)
+        if (seen[i] !== 1'b1) unseen++;
+      if (unseen != 0 || fill_writes != 16384) begin
+        incomplete++;
+        $display("FAIL %0t fill ended after %0d writes with %0d entries unwritten", $time,
+                 fill_writes, unseen);
+      end
+    end
+    if (pix_rst || dut.u_spot.restart) begin
+      fill_writes = 0;
+      for (int i = 0; i < 16384; i++)
+        seen[i] = 1'b0;
+    end
+    busy_before = dut.u_spot.busy;
+    stream_index = dut.u_spot.stream_index;
+    stream_hue = dut.u_spot.stream_hue;
+    stream_chroma = dut.u_spot.stream_chroma;
+
     if (!pix_rst && dut.u_spot.busy === 1'b1 && dut.u_spot.enable !== 1'b0)
       enabled_busy++;
 
@@ -270,14 +339,24 @@ module tb_shading_sep;
     check(n != 1, "every expected output appeared");
     check(unknown == 0, $sformatf("unknown control outputs in %0d cycles", unknown));
     check(collisions > 0, "a table write met the pixel read");
-    check(order_errors == 0, $sformatf("%0d hue table writes out of index order", order_errors));
     check(gaps == 0, $sformatf("%0d gaps between hue table writes of one fill", gaps));
+    check(repeats == 0, $sformatf("%0d hue table addresses written twice in one fill", repeats));
+    check(incomplete == 0, $sformatf("%0d fills ended without writing every entry once", incomplete));
+    check(inconsistent == 0, $sformatf("%0d fill writes with the hue or chroma of another entry",
+                                       inconsistent));
     check(clashes == 0, $sformatf("%0d hue table writes while port b read for pixels", clashes));
     check(enabled_busy == 0, $sformatf("plane enabled while the fill was busy in %0d cycles", enabled_busy));
     check(fills >= 8 && fill_lengths_differ == 0 && fill_cycles > 16384 && fill_cycles <= 16384 + 16,
           $sformatf("%0d hue fills of %0d cycles, %0d of another length", fills, fill_cycles,
                     fill_lengths_differ));
     $display("hue fills: %0d, %0d cycles each from the start", fills, fill_cycles);
+    begin
+      string starts;
+      starts = "";
+      foreach (first_index[k])
+        starts = {starts, $sformatf(" %0d", first_index[k])};
+      $display("first stream index of each fill:%s", starts);
+    end
     $display("shading_sep outputs compared: %0d", outputs);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
