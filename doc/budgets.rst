@@ -870,8 +870,10 @@ segmentation        497        247   316   35       0     five planes built agai
 labeler             25         9     34    0        1     four planes against three
 matcher             0          0     0     0        0     five slots built (the fifth
                                                           slot is 5 LUT-eq.)
-hue window and fill 624        324   534   0        1     shading_sep, 7015acd against
+hue window and fill 396        256   293   0        1     shading_sep, b7353d9 against
                                                           978c566
+fill engine         65         29    65    0        0     a quarter of spot_fill at
+                                                          b7353d9
 =================== ========== ===== ===== ======== ===== ================================
 
 LUT-equivalents count a CCU2C as two and a LUT RAM as four. Segmentation gives
@@ -883,14 +885,18 @@ difference are the plane's arithmetic, and the merge of five skid outputs
 needs two LUT levels where four needed one. The labeler shares its labels, merge table,
 moment records and divider among the planes, and a plane adds its prefetch
 ring, its line counts and 512 words of the line store. The hue window row is
-the difference of ``shading_sep`` synthesized alone at 7015acd and at 978c566
-(``tests/unit/pixel/ooc.sh``, ``runs/ooc-pixel-spot.md``): 1,107 against 783
-LUT4, 533 against 383 CCU2C, 2,820 against 2,286 flip-flops and 9 against 8
+the difference of ``shading_sep`` synthesized alone at b7353d9 and at 978c566
+(``tests/unit/pixel/ooc.sh``, ``runs/ooc-spot-fill.md``): 1,039 against 783
+LUT4, 453 against 383 CCU2C, 2,579 against 2,286 flip-flops and 9 against 8
 DP16KD, with 24 MULT18X18D in both. It holds the table index, maximum and
-minimum of both pixels of a pair, the hue table, the fill engine with its
-eight divider stages, each of which carries a remainder, a divisor and a
-sector, and the registers 0x020 to 0x024. That is more than twice the
-roughly 300 LUT-equivalents that the upgrade plan assumed for it.
+minimum of both pixels of a pair, the hue table, the registers 0x020 to
+0x024, and the window test, write count and stream registers of the fill.
+The fill engine row is a quarter of ``spot_fill`` synthesized alone (117
+LUT4, 72 CCU2C, 261 flip-flops), whose eight divider stages each carry a
+remainder, a divisor and a sector. Until 6fffe95 every camera had an engine of
+its own, and the row was 624 LUT-equivalents and 534 flip-flops (7015acd,
+``runs/ooc-pixel-spot.md``), more than twice the roughly 300 that the upgrade
+plan assumed.
 
 The segmentation row includes the three-bit plane index, the five-way plane
 choice and the 80-bit ink input. The labeler's difference holds the plane
@@ -901,21 +907,21 @@ The labeler row above is the release 1.0 estimate. Built, the fifth plane
 costs the labeler 789 LUT-equivalents, 175 flip-flops and one EBR a camera
 (d0f371a against 978c566, ``runs/ooc-labeler-spot.md``), which includes 156
 LUT4 of timing fixes, and the matcher 3 LUT-equivalents for the flag test.
-A camera's share is then about 1,910 LUT-equivalents.
+A camera's share is then about 1,750 LUT-equivalents.
 
 The whole design synthesized with the plane gives these figures
 (``runs/pnr-spot-first.md``):
 
-==================== ============= ============= ============== =======
-Resource             1.0 (17cbaa0) 1.1 (ed2a6ce) 1.1 (08ad398)  Device
-==================== ============= ============= ============== =======
-LUT-equivalents      62,644        69,675        68,793
-packed logic cells   65,069        72,700        71,344         83,640
-flip-flops           57,069        61,403        60,851         83,640
-LUT RAM              1,014         1,290         1,042
-EBR                  186           194           202            208
-MULT18X18D           106           106           106            156
-==================== ============= ============= ============== =======
+==================== ============= ============= ============== ============== ============== =======
+Resource             1.0 (17cbaa0) 1.1 (ed2a6ce) 1.1 (08ad398)  1.1 (6fffe95)  1.1 (b7353d9)  Device
+==================== ============= ============= ============== ============== ============== =======
+LUT-equivalents      62,644        69,675        68,793         68,834         68,172
+packed logic cells   65,069        72,700        71,344         71,383         70,723         83,640
+flip-flops           57,069        61,403        60,851         60,860         60,041         83,640
+LUT RAM              1,014         1,290         1,042          1,042          1,042
+EBR                  186           194           202            202            202            208
+MULT18X18D           106           106           106            106            106            156
+==================== ============= ============= ============== ============== ============== =======
 
 The plane adds 7,031 LUT-equivalents by whole synthesis (ed2a6ce against
 17cbaa0, with the capture and Ethernet changes of the same release, which are
@@ -924,7 +930,10 @@ small), against the requirements' estimate of about 3,000 LUTs and the plan's
 RAM, because the plane needed 8 of the 22 block RAMs left, which brings the
 device to 202 of 208. The packed figure is 85% of the logic cells, against
 78% for release 1.0 and the plan's 81%, and the build has not been placed and
-routed within a practical time.
+routed within a practical time. One fill engine for the four cameras
+(b7353d9 against 6fffe95, both with the synthesis script of 6fffe95,
+``runs/ooc-spot-fill.md``) saves 662 LUT-equivalents, 660 packed logic cells
+and 819 flip-flops, which leaves 84.6% of the logic cells packed.
 
 Block RAM room
 ~~~~~~~~~~~~~~

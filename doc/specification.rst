@@ -275,13 +275,20 @@ Then t < C and::
     entry = 1 when C >= 2 F and h lies in the window, else 0
 
 The quotient is formed by a shift-and-subtract divider, eight quotient bits,
-with no multiplier. The fill engine writes every entry in index order, from 0
-to 16,383, one entry a ``pix_clk`` cycle, through the table's second port. It
-starts when a window register is written with the plane disabled, and after
-every ``pix_clk`` reset with the reset window. A window write accepted while a
-fill runs restarts it at entry 0. The fill never starts while the plane is in
-effect for the line being classified. It then waits for that line's last pixel
-pair, and shows busy from the write.
+with no multiplier. One fill engine serves the four cameras. It steps through
+the indices 0 to 16,383, one a ``pix_clk`` cycle and wrapping, and gives h and
+C of each index. A camera's fill writes 16,384 consecutive entries of that
+stream through its table's second port, one a cycle, starting with whichever
+index the stream has reached. Consecutive indices cover every entry exactly
+once, so the table holds the entries above when the fill ends, although the
+order of the writes differs from one fill to the next. A fill starts when a
+window register is written with the plane disabled, and after every
+``pix_clk`` reset with the reset window. A window write accepted while a fill
+runs restarts it with a new count of 16,384 writes. The fill never starts
+while the plane is in effect for the line being classified. It then waits for
+that line's last pixel pair. Busy is shown from the write until the last
+entry has been written, which is 16,396 cycles after the write, or after that
+line's last pair when the fill waits for it.
 
 Switching. The enable register is taken when the first pixel pair of a line
 reaches the classifier, and that value holds for the whole line. A line on

@@ -18,6 +18,7 @@ Instance                        Module                 Clock       Register bloc
 ``gen_camera[i].u_run_fifo``    ``async_fifo``         pix to obj
 ``gen_camera[i].u_labeler``     ``labeler``            obj         3
 ``gen_camera[i].u_matcher``     ``matcher``            obj         4
+``u_spot_fill``                 ``spot_fill``          pix
 ``u_encoder``                   ``encoder_trigger``    pix         5
 ``u_supervisor``                ``reset_supervisor``   all
 ``u_eth``                       ``eth_subsystem``      sys, eth_rx 0
@@ -70,6 +71,9 @@ ink_first, ink_last out    1     as px_first and px_last
 ink_y, ink_gap,     out          line number and flags, held for the line
 ink_long_gap
 ink_change          out    1     plane change flag of the line, held like ink_y
+fill_index          in     14    hue table index of the fill stream (``spot_fill``)
+fill_hue            in     11    hue h of that index
+fill_chroma         in     10    doubled chroma C of that index
 reg_*               in/out       block 2 register port, addresses 0x000 to 0x7FF
 =================== ====== ===== ==================================================
 
@@ -83,12 +87,48 @@ ends its request cycle. The spot value joins planes 0 to 3 in the same cycle.
 The hue table is one DP16KD of 16,384 x 1 (``u_spot.u_table``). Port A reads
 the entry of pixel 2m. Port B reads the entry of pixel 2m + 1 from the first
 pair of an in-effect line until its last pair has been addressed, and carries
-the fill writes at every other time. A fill writes entries 0 to 16,383 in
-consecutive cycles and clears the busy bit 16,396 cycles after the write or
-reset that starts it, or after the end of the in-effect line that it waits
-for (``tests/unit/pixel/run.sh`` at 7015acd, every fill of the unit bench). The enable cannot be set while the fill is busy, and a window write is
-refused while the enable is set, so no fill write meets a pixel read on
-port B.
+the fill writes at every other time.
+
+The classifier registers the fill stream as it arrives and tests each entry's
+hue and chroma against its own window. A fill issues from the first cycle in
+which it is busy and port B is not reading for an in-effect line, and writes
+11 cycles after its first issue, once a cycle, until its 16,384th write clears
+busy. That is 16,396 cycles after the write or reset that starts it, or after
+the end of the in-effect line that it waits for (``tests/unit/pixel/run.sh``
+at b7353d9, every fill of the unit bench).
+
+Once a fill issues, it issues in every cycle until busy clears, so its writes
+are consecutive. Issue stops only while port B reads for an in-effect line,
+and no such line can start during a fill. A line reads port B only when it
+took the enable at its first pair, the enable cannot be set while the fill is
+busy, and a window write is refused while the enable is set. A line already in
+effect at the window write is the one that the fill waits for. A window write
+or a reset starts a new count of 16,384 writes. For the same reasons no fill
+write meets a pixel read on port B.
+
+spot_fill
+---------
+
+=================== ====== ===== ==================================================
+Port                Dir    Width Meaning
+=================== ====== ===== ==================================================
+pix_clk, pix_rst    in     1     pixel clock and the engine's own reset copy
+fill_index          out    14    table index, one more every cycle, wrapping
+fill_hue            out    11    hue h of the index's cell centre (Spot plane)
+fill_chroma         out    10    doubled chroma C of the cell centre
+=================== ====== ===== ==================================================
+
+The engine serves the four cameras. An index counter feeds the cell centre and
+sector logic and eight shift-and-subtract stages, and a second counter, nine
+behind it, gives the index of the entry that leaves the last stage. The
+outputs are the registers of that stage. The stages have no reset, so for nine
+cycles after a reset the index does not belong to the hue and chroma beside
+it. The engine's reset (``u_fill_rst_copy``, a copy of ``pix_rst``) therefore
+changes on the same edge as those of the shading units. The first write of a
+camera after the reset takes the stream that left the engine in the tenth
+cycle after it, because 11 cycles pass from a fill's first issue to its first
+write. The reset also gives the counters a known value in a four-state
+simulation.
 
 segment
 -------

@@ -45,7 +45,7 @@ def in_window(hue, start, end):
 
 
 def fill(start, end, floor) -> np.ndarray:
-    """Hue table entries, index order, as the fill engine writes them."""
+    """Hue table entries in index order, as the table holds them when a fill ends."""
     if not (0 <= start < TURN and 0 <= end < TURN and 0 <= floor <= 255):
         raise ValueError("hue window out of range")
     hue, chroma = centre_hue()
