@@ -190,7 +190,7 @@ flow                                        classifier after the write. That lin
                                             as a flagged object.
 spot plane enable while the fill runs       Refused with the error bit. The plane stays disabled and the fill
                                             goes on.
-hue window written while the fill runs      Taken, and the fill restarts at entry 0 with the new window.
+hue window written while the fill runs      Taken, and the fill starts a new count of 16,384 entries with the new window.
 hue window written while the plane is       Refused with the error bit, nothing changes. Changing the window
 enabled                                     takes a disable, the window writes, the end of the fill and an
                                             enable, and the spot results of the repeats that these cross carry
@@ -199,7 +199,7 @@ hue window written after a disable, while   Taken, with busy set at once. The fi
 a line with the plane in effect is still    pair of that line, because the line still reads the table through
 being classified                            both ports.
 ``pix_clk`` reset during the fill           The window registers return to their reset values and the plane to
-                                            disabled. After the reset the fill runs again from entry 0 with the
+                                            disabled. After the reset the whole table is filled again with the
                                             reset window, so a window written before the reset must be written
                                             again. Accesses in the first 8 cycles after the reset fail as for
                                             any ``pix_clk`` reset, and an enable is refused until the fill ends.

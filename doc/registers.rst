@@ -93,8 +93,8 @@ Registers 0x020 to 0x024 and 0x804 belong to the spot plane (Spot plane in
 refused with the error bit and leaves the plane disabled. A write of 0x021 to
 0x023 while 0x020 holds 1, or of a hue above 1,535, is refused with the error
 bit and changes nothing. Every other write of 0x021 to 0x023 starts the fill,
-or restarts it at entry 0, even when the value is unchanged. Bits above the
-fields read as zero and are ignored when written. Bit 1 of 0x024 is the state
+or restarts it with a new count of 16,384 entries, even when the value is
+unchanged. Bits above the fields read as zero and are ignored when written. Bit 1 of 0x024 is the state
 taken by the line whose first pixel pair last reached the classifier, and
 reads 0 after a ``pix_clk`` reset until a line arrives.
 

@@ -21,6 +21,7 @@ ESTIMATES = {
 UNITS = [
     (".u_link.", "camera link"),
     (".u_shading.", "shading and separation"),
+    ("u_spot_fill.", "shading and separation"),
     (".u_segment.", "segmentation and run FIFO"),
     (".u_run_fifo.", "segmentation and run FIFO"),
     (".u_labeler.", "labeler and divider"),
