@@ -193,7 +193,6 @@ module segment
   logic [PLANES-1:0][SKID_LOG2:0]  free_ptr;
   logic [PLANES-1:0]               skid_push;
   logic [PLANES-1:0]               skid_pop;
-  logic [SKID_LOG2-1:0]            read_addr;
   logic [PLANES-1:0][RUN_BITS-1:0] skid_out;
   logic [PLANES-1:0][RUN_BITS-1:0] skid_held;
   logic [2:0]          push_drops;
@@ -211,7 +210,9 @@ module segment
 
   // A plane that was not picked reads zero, so the planes can be ORed. The
   // reset goes into the EBR output register, and behind the LUT RAM into a
-  // flip-flop with the same cycle.
+  // flip-flop with the same cycle. In the cycle after a pick the free pointer
+  // of the picked plane is the read pointer before the pick, so it serves as
+  // the read address and no shared address has to be chosen.
   for (genvar p = 0; p < PLANES; p++) begin : gen_skid
     if (p < BLOCK_SKIDS) begin : gen_block
       (* ram_style = "block", no_rw_check *) logic [RUN_BITS-1:0] memory [1 << SKID_LOG2];
@@ -222,7 +223,7 @@ module segment
         if (!skid_pop[p])
           skid_out[p] <= '0;
         else
-          skid_out[p] <= memory[read_addr];
+          skid_out[p] <= memory[free_ptr[p][SKID_LOG2-1:0]];
       end
     end else begin : gen_lut
       (* ram_style = "distributed", no_rw_check *) logic [RUN_BITS-1:0] memory [1 << SKID_LOG2];
@@ -233,7 +234,7 @@ module segment
         if (!skid_pop[p])
           skid_out[p] <= '0;
         else
-          skid_out[p] <= memory[read_addr];
+          skid_out[p] <= memory[free_ptr[p][SKID_LOG2-1:0]];
       end
     end
   end
@@ -448,7 +449,6 @@ module segment
           rd_ptr[p]  <= rd_ptr[p] + 1'b1;
           last_plane <= 3'(p);
           read_plane <= 3'(p);
-          read_addr  <= SKID_LOG2'(rd_ptr[p]);
         end
       end
 
