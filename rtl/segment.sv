@@ -133,6 +133,15 @@ module segment
   logic [17:0]         run_sum   [PLANES];
   logic [26:0]         run_moment[PLANES];
 
+  // The pair step of the double sum is kept as a sum of its own, so that
+  // synthesis builds two carry chains. Merged into one three-operand sum it
+  // gets a layer of full adders in LUTs ahead of one chain, which costs more.
+  (* keep *) logic [18:0] moment_step[PLANES];
+
+  for (genvar p = 0; p < PLANES; p++) begin : gen_step
+    assign moment_step[p] = {run_sum[p], 1'b0} + 19'(h_step[p]);
+  end
+
   logic                e_valid   [PLANES];
   logic [RUN_BITS-1:0] e_run     [PLANES];
   logic                e_start;
@@ -172,7 +181,7 @@ module segment
         base_sum    = run_sum[p];
         base_moment = run_moment[p];
         new_sum     = base_sum + 18'(h_sum[p]);
-        new_moment  = base_moment + {8'd0, base_sum, 1'b0} + 27'(h_step[p]);
+        new_moment  = base_moment + 27'(moment_step[p]);
         start       = open[p] ? run_start[p] : {h_pair, !even_on};
 
         open[p]       <= odd_on && next_on;
