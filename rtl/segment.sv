@@ -524,30 +524,33 @@ module segment
     end
 
   // register port
+  logic        threshold_hit;
+  logic        counter_hit;
+  logic        reading;
+  logic [31:0] counter_read;
+
+  assign threshold_hit = reg_addr[11:3] == 9'h100 && reg_addr[2:0] < 3'(PLANES);
+  assign counter_hit   = reg_addr[11:1] == 11'h408;
+  assign reading       = reg_req && !reg_write && !pix_rst;
+  assign counter_read  = reg_addr[0] ? lines_segmented : runs_dropped;
+
   always_ff @(posedge pix_clk) begin
     reg_ack   <= reg_req;
-    reg_error <= 1'b0;
-    reg_rdata <= '0;
+    reg_error <= reg_req && (pix_rst || !(threshold_hit || counter_hit));
 
-    if (pix_rst) begin
+    // the read data is zero in every cycle without a read
+    if (reading && threshold_hit)
+      reg_rdata <= {24'd0, threshold_shadow[reg_addr[2:0]]};
+    else if (reading && counter_hit)
+      reg_rdata <= counter_read;
+    else
+      reg_rdata <= '0;
+
+    if (pix_rst)
       for (int p = 0; p < PLANES; p++)
         threshold_shadow[p] <= 8'h80;
-      reg_error <= reg_req;
-    end else if (reg_req) begin
-      if (reg_addr >= 12'h800 && reg_addr < 12'h800 + 12'(PLANES)) begin
-        if (reg_write)
-          threshold_shadow[reg_addr[2:0]] <= reg_wdata[7:0];
-        else
-          reg_rdata <= {24'd0, threshold_shadow[reg_addr[2:0]]};
-      end else if (reg_addr == 12'h810) begin
-        if (!reg_write)
-          reg_rdata <= runs_dropped;
-      end else if (reg_addr == 12'h811) begin
-        if (!reg_write)
-          reg_rdata <= lines_segmented;
-      end else
-        reg_error <= 1'b1;
-    end
+    else if (reg_req && reg_write && threshold_hit)
+      threshold_shadow[reg_addr[2:0]] <= reg_wdata[7:0];
   end
 
 endmodule
