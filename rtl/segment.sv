@@ -394,6 +394,22 @@ module segment
 
   assign queue_pop = header_eol;
 
+  // line record fields
+  logic [1:0]  record_kind;
+  logic [17:0] header_fields;
+
+  assign record_kind   = header_sol ? REC_SOL : header_eol ? REC_EOL : REC_RUN;
+  assign header_fields = header_sol ? {head_line[1], head_line[2], head_line[18:3]}
+                       : header_eol ? {head_line[0], head_dropped || ser_dropped || pop_drop,
+                                       head_line[18:3]}
+                       : 18'd0;
+
+`ifndef SYNTHESIS
+  always @(posedge pix_clk)
+    if (!pix_rst && (header_sol || header_eol) && run_out != '0)
+      $error("segment: line record written over a run");
+`endif
+
   always_ff @(posedge pix_clk) begin
     if (pix_rst) begin
       wr_ptr       <= '0;
@@ -475,10 +491,14 @@ module segment
       ser_idle <= !pick_valid && !read_valid && !w_valid;
 
       // rec_data is only looked at with rec_valid, so it needs no hold. Bit
-      // 45 of a run is the low bit of its end, and [44:27] is its W.
+      // 45 of a run is the low bit of its end, and [44:27] is its W. A line
+      // record is only written with x_valid clear, when every skid output is
+      // zero, so its fields are ORed into the run fields.
       rec_valid <= x_valid && !pop_drop;
-      rec_data  <= {REC_RUN, 2'b00, x_plane, run_out[RUN_BITS-1:27],
-                    run_out[26:0] - (run_out[45] ? 27'd0 : 27'(run_out[44:27]))};
+      rec_data  <= {record_kind, 2'b00, header_sol || header_eol ? 3'd0 : x_plane,
+                    run_out[RUN_BITS-1:27],
+                    (run_out[26:0] - (run_out[45] ? 27'd0 : 27'(run_out[44:27])))
+                    | 27'(header_fields)};
       if (pop_drop)
         ser_dropped <= 1'b1;
 
@@ -486,7 +506,6 @@ module segment
         SER_SOL:
           if (header_sol) begin
             rec_valid <= 1'b1;
-            rec_data  <= {REC_SOL, 52'd0, head_line[1], head_line[2], head_line[18:3]};
             ser_state <= SER_RUNS;
           end
         SER_RUNS:
@@ -495,9 +514,6 @@ module segment
         SER_EOL:
           if (header_eol) begin
             rec_valid   <= 1'b1;
-            rec_data    <= {REC_EOL, 52'd0, head_line[0],
-                            head_dropped || ser_dropped || pop_drop,
-                            head_line[18:3]};
             ser_dropped <= 1'b0;
             ser_state   <= SER_SOL;
           end
