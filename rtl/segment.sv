@@ -202,7 +202,7 @@ module segment
   logic [PLANES-1:0][SKID_LOG2:0]  free_ptr;
   logic [PLANES-1:0]               skid_push;
   logic [PLANES-1:0]               skid_pop;
-  logic [PLANES-1:0][RUN_BITS-1:0] skid_out;
+  wire  [PLANES-1:0][RUN_BITS-1:0] skid_out;
   logic [PLANES-1:0][RUN_BITS-1:0] skid_held;
   logic [2:0]          push_drops;
   logic                line_taken;
@@ -218,33 +218,42 @@ module segment
   end
 
   // A plane that was not picked reads zero, so the planes can be ORed. The
-  // reset goes into the EBR output register, and behind the LUT RAM into a
-  // flip-flop with the same cycle. In the cycle after a pick the free pointer
-  // of the picked plane is the read pointer before the pick, so it serves as
-  // the read address and no shared address has to be chosen.
+  // reset goes into the EBR output register. In the cycle after a pick the
+  // free pointer of the picked plane is the read pointer before the pick, so
+  // it serves as the read address and no shared address has to be chosen.
   for (genvar p = 0; p < PLANES; p++) begin : gen_skid
     if (p < BLOCK_SKIDS) begin : gen_block
       (* ram_style = "block", no_rw_check *) logic [RUN_BITS-1:0] memory [1 << SKID_LOG2];
+      logic [RUN_BITS-1:0] read_data;
 
       always_ff @(posedge pix_clk) begin
         if (skid_push[p])
           memory[wr_ptr[p][SKID_LOG2-1:0]] <= e_run[p];
         if (!skid_pop[p])
-          skid_out[p] <= '0;
+          read_data <= '0;
         else
-          skid_out[p] <= memory[free_ptr[p][SKID_LOG2-1:0]];
+          read_data <= memory[free_ptr[p][SKID_LOG2-1:0]];
       end
+
+      assign skid_out[p] = read_data;
     end else begin : gen_lut
       (* ram_style = "distributed", no_rw_check *) logic [RUN_BITS-1:0] memory [1 << SKID_LOG2];
 
+      logic                 read_late;
+      logic [SKID_LOG2-1:0] address_late;
+
+      // The LUT RAM is read a cycle late, straight into the register that
+      // holds the EBR outputs, so it needs no output register of its own. Its
+      // entry is freed in that cycle at the earliest and rewritten at the
+      // clock edge that ends it, so the read still sees the run.
       always_ff @(posedge pix_clk) begin
         if (skid_push[p])
           memory[wr_ptr[p][SKID_LOG2-1:0]] <= e_run[p];
-        if (!skid_pop[p])
-          skid_out[p] <= '0;
-        else
-          skid_out[p] <= memory[free_ptr[p][SKID_LOG2-1:0]];
+        read_late    <= skid_pop[p];
+        address_late <= free_ptr[p][SKID_LOG2-1:0];
       end
+
+      assign skid_out[p] = read_late ? memory[address_late] : '0;
     end
   end
 
