@@ -877,8 +877,10 @@ hue window and fill 624        324   534   0        1     shading_sep, 7015acd a
 LUT-equivalents count a CCU2C as two and a LUT RAM as four. Segmentation gives
 each plane its threshold, run former, moment sums and a 32-run skid buffer.
 Planes 0 to 3 keep their skid buffers in two EBR each, and that of plane 4 takes
-34 of the 35 LUT RAMs, with a multiplexer between its two banks and a register
-behind it in the fabric where the EBR have their own. The 55 CCU2C of the
+34 of the 35 LUT RAMs, with a multiplexer between its two banks. At 11a08cd a
+65-bit register followed the multiplexer in the fabric, where the EBR have
+their own. Since b04cb24 the LUT RAM is read a cycle later than the EBR,
+straight into the register that holds their outputs. The 55 CCU2C of the
 difference are the plane's arithmetic, and the merge of five skid outputs
 needs two LUT levels where four needed one. The labeler shares its labels, merge table,
 moment records and divider among the planes, and a plane adds its prefetch
@@ -896,6 +898,13 @@ The segmentation row includes the three-bit plane index, the five-way plane
 choice and the 80-bit ink input. The labeler's difference holds the plane
 index at two bits. A fifth plane widens it to three bits and the four-way plane
 choices of the labeler to five-way ones. That cost is not in the table.
+
+Segmentation was reduced after these figures, for all planes alike and with
+its outputs unchanged (run record "Segmentation reduced with its outputs
+unchanged"). Built as above, segmentation with its run FIFO went from 1,810 to
+1,610 LUT-equivalents a camera (6fffe95 against b04cb24), and segmentation
+alone from 1,751 to 1,534. The difference in the table was not measured
+again.
 
 The labeler row above is the release 1.0 estimate. Built, the fifth plane
 costs the labeler 789 LUT-equivalents, 175 flip-flops and one EBR a camera
