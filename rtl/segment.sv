@@ -133,6 +133,15 @@ module segment
   logic [17:0]         run_sum   [PLANES];
   logic [26:0]         run_moment[PLANES];
 
+  // The pair step of the double sum is kept as a sum of its own, so that
+  // synthesis builds two carry chains. Merged into one three-operand sum it
+  // gets a layer of full adders in LUTs ahead of one chain, which costs more.
+  (* keep *) logic [18:0] moment_step[PLANES];
+
+  for (genvar p = 0; p < PLANES; p++) begin : gen_step
+    assign moment_step[p] = {run_sum[p], 1'b0} + 19'(h_step[p]);
+  end
+
   logic                e_valid   [PLANES];
   logic [RUN_BITS-1:0] e_run     [PLANES];
   logic                e_start;
@@ -172,7 +181,7 @@ module segment
         base_sum    = run_sum[p];
         base_moment = run_moment[p];
         new_sum     = base_sum + 18'(h_sum[p]);
-        new_moment  = base_moment + {8'd0, base_sum, 1'b0} + 27'(h_step[p]);
+        new_moment  = base_moment + 27'(moment_step[p]);
         start       = open[p] ? run_start[p] : {h_pair, !even_on};
 
         open[p]       <= odd_on && next_on;
@@ -193,8 +202,7 @@ module segment
   logic [PLANES-1:0][SKID_LOG2:0]  free_ptr;
   logic [PLANES-1:0]               skid_push;
   logic [PLANES-1:0]               skid_pop;
-  logic [SKID_LOG2-1:0]            read_addr;
-  logic [PLANES-1:0][RUN_BITS-1:0] skid_out;
+  wire  [PLANES-1:0][RUN_BITS-1:0] skid_out;
   logic [PLANES-1:0][RUN_BITS-1:0] skid_held;
   logic [2:0]          push_drops;
   logic                line_taken;
@@ -210,31 +218,42 @@ module segment
   end
 
   // A plane that was not picked reads zero, so the planes can be ORed. The
-  // reset goes into the EBR output register, and behind the LUT RAM into a
-  // flip-flop with the same cycle.
+  // reset goes into the EBR output register. In the cycle after a pick the
+  // free pointer of the picked plane is the read pointer before the pick, so
+  // it serves as the read address and no shared address has to be chosen.
   for (genvar p = 0; p < PLANES; p++) begin : gen_skid
     if (p < BLOCK_SKIDS) begin : gen_block
       (* ram_style = "block", no_rw_check *) logic [RUN_BITS-1:0] memory [1 << SKID_LOG2];
+      logic [RUN_BITS-1:0] read_data;
 
       always_ff @(posedge pix_clk) begin
         if (skid_push[p])
           memory[wr_ptr[p][SKID_LOG2-1:0]] <= e_run[p];
         if (!skid_pop[p])
-          skid_out[p] <= '0;
+          read_data <= '0;
         else
-          skid_out[p] <= memory[read_addr];
+          read_data <= memory[free_ptr[p][SKID_LOG2-1:0]];
       end
+
+      assign skid_out[p] = read_data;
     end else begin : gen_lut
       (* ram_style = "distributed", no_rw_check *) logic [RUN_BITS-1:0] memory [1 << SKID_LOG2];
 
+      logic                 read_late;
+      logic [SKID_LOG2-1:0] address_late;
+
+      // The LUT RAM is read a cycle late, straight into the register that
+      // holds the EBR outputs, so it needs no output register of its own. Its
+      // entry is freed in that cycle at the earliest and rewritten at the
+      // clock edge that ends it, so the read still sees the run.
       always_ff @(posedge pix_clk) begin
         if (skid_push[p])
           memory[wr_ptr[p][SKID_LOG2-1:0]] <= e_run[p];
-        if (!skid_pop[p])
-          skid_out[p] <= '0;
-        else
-          skid_out[p] <= memory[read_addr];
+        read_late    <= skid_pop[p];
+        address_late <= free_ptr[p][SKID_LOG2-1:0];
       end
+
+      assign skid_out[p] = read_late ? memory[address_late] : '0;
     end
   end
 
@@ -384,6 +403,22 @@ module segment
 
   assign queue_pop = header_eol;
 
+  // line record fields
+  logic [1:0]  record_kind;
+  logic [17:0] header_fields;
+
+  assign record_kind   = header_sol ? REC_SOL : header_eol ? REC_EOL : REC_RUN;
+  assign header_fields = header_sol ? {head_line[1], head_line[2], head_line[18:3]}
+                       : header_eol ? {head_line[0], head_dropped || ser_dropped || pop_drop,
+                                       head_line[18:3]}
+                       : 18'd0;
+
+`ifndef SYNTHESIS
+  always @(posedge pix_clk)
+    if (!pix_rst && (header_sol || header_eol) && run_out != '0)
+      $error("segment: line record written over a run");
+`endif
+
   always_ff @(posedge pix_clk) begin
     if (pix_rst) begin
       wr_ptr       <= '0;
@@ -448,7 +483,6 @@ module segment
           rd_ptr[p]  <= rd_ptr[p] + 1'b1;
           last_plane <= 3'(p);
           read_plane <= 3'(p);
-          read_addr  <= SKID_LOG2'(rd_ptr[p]);
         end
       end
 
@@ -466,10 +500,14 @@ module segment
       ser_idle <= !pick_valid && !read_valid && !w_valid;
 
       // rec_data is only looked at with rec_valid, so it needs no hold. Bit
-      // 45 of a run is the low bit of its end, and [44:27] is its W.
+      // 45 of a run is the low bit of its end, and [44:27] is its W. A line
+      // record is only written with x_valid clear, when every skid output is
+      // zero, so its fields are ORed into the run fields.
       rec_valid <= x_valid && !pop_drop;
-      rec_data  <= {REC_RUN, 2'b00, x_plane, run_out[RUN_BITS-1:27],
-                    run_out[26:0] - (run_out[45] ? 27'd0 : 27'(run_out[44:27]))};
+      rec_data  <= {record_kind, 2'b00, header_sol || header_eol ? 3'd0 : x_plane,
+                    run_out[RUN_BITS-1:27],
+                    (run_out[26:0] - (run_out[45] ? 27'd0 : 27'(run_out[44:27])))
+                    | 27'(header_fields)};
       if (pop_drop)
         ser_dropped <= 1'b1;
 
@@ -477,7 +515,6 @@ module segment
         SER_SOL:
           if (header_sol) begin
             rec_valid <= 1'b1;
-            rec_data  <= {REC_SOL, 52'd0, head_line[1], head_line[2], head_line[18:3]};
             ser_state <= SER_RUNS;
           end
         SER_RUNS:
@@ -486,9 +523,6 @@ module segment
         SER_EOL:
           if (header_eol) begin
             rec_valid   <= 1'b1;
-            rec_data    <= {REC_EOL, 52'd0, head_line[0],
-                            head_dropped || ser_dropped || pop_drop,
-                            head_line[18:3]};
             ser_dropped <= 1'b0;
             ser_state   <= SER_SOL;
           end
@@ -515,30 +549,33 @@ module segment
     end
 
   // register port
+  logic        threshold_hit;
+  logic        counter_hit;
+  logic        reading;
+  logic [31:0] counter_read;
+
+  assign threshold_hit = reg_addr[11:3] == 9'h100 && reg_addr[2:0] < 3'(PLANES);
+  assign counter_hit   = reg_addr[11:1] == 11'h408;
+  assign reading       = reg_req && !reg_write && !pix_rst;
+  assign counter_read  = reg_addr[0] ? lines_segmented : runs_dropped;
+
   always_ff @(posedge pix_clk) begin
     reg_ack   <= reg_req;
-    reg_error <= 1'b0;
-    reg_rdata <= '0;
+    reg_error <= reg_req && (pix_rst || !(threshold_hit || counter_hit));
 
-    if (pix_rst) begin
+    // the read data is zero in every cycle without a read
+    if (reading && threshold_hit)
+      reg_rdata <= {24'd0, threshold_shadow[reg_addr[2:0]]};
+    else if (reading && counter_hit)
+      reg_rdata <= counter_read;
+    else
+      reg_rdata <= '0;
+
+    if (pix_rst)
       for (int p = 0; p < PLANES; p++)
         threshold_shadow[p] <= 8'h80;
-      reg_error <= reg_req;
-    end else if (reg_req) begin
-      if (reg_addr >= 12'h800 && reg_addr < 12'h800 + 12'(PLANES)) begin
-        if (reg_write)
-          threshold_shadow[reg_addr[2:0]] <= reg_wdata[7:0];
-        else
-          reg_rdata <= {24'd0, threshold_shadow[reg_addr[2:0]]};
-      end else if (reg_addr == 12'h810) begin
-        if (!reg_write)
-          reg_rdata <= runs_dropped;
-      end else if (reg_addr == 12'h811) begin
-        if (!reg_write)
-          reg_rdata <= lines_segmented;
-      end else
-        reg_error <= 1'b1;
-    end
+    else if (reg_req && reg_write && threshold_hit)
+      threshold_shadow[reg_addr[2:0]] <= reg_wdata[7:0];
   end
 
 endmodule
