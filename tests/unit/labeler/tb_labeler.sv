@@ -206,6 +206,28 @@ module tb_labeler;
     end
   end
 
+  // port trace, a line whenever an output changes, for comparing two builds
+  string        trace_path;
+  int           trace_file;
+  logic [196:0] trace_last;
+  logic [196:0] trace_now;
+
+  assign trace_now = {fifo_rd_en, obj_valid, obj_data, reg_ack, reg_error, reg_rdata};
+
+  initial begin
+    trace_file = 0;
+    if ($value$plusargs("trace=%s", trace_path)) begin
+      trace_file = $fopen(trace_path, "w");
+      if (trace_file == 0) $fatal(1, "cannot open %s", trace_path);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (trace_file != 0 && (cycle == 0 || trace_now !== trace_last))
+      $fdisplay(trace_file, "%0d %050x", cycle, trace_now);
+    trace_last <= trace_now;
+  end
+
   // run, then drain and read the counters
   initial begin
     int     stats;
@@ -254,6 +276,7 @@ module tb_labeler;
     $fdisplay(stats, "bad_address_error %0d", reg_error);
     $fclose(stats);
     $fclose(got_file);
+    if (trace_file != 0) $fclose(trace_file);
     $finish;
   end
 
