@@ -1911,7 +1911,8 @@ module labeler
             if (reg_write) begin
               min_pixels <= reg_wdata;
               min_high   <= |reg_wdata[31:22];
-              min_low    <= reg_wdata == 32'd0 ? 22'd1 : reg_wdata[21:0];
+              // a zero value stands for one, and only bit 0 can differ
+              min_low    <= {reg_wdata[21:1], reg_wdata[0] || reg_wdata == 32'd0};
               reg_rdata  <= reg_wdata;
             end
           end

@@ -297,36 +297,38 @@ module labeler_join
   assign far_start       = ring_start[far_plane];
   assign arriving_start  = ring_start[arriving_plane];
 
-  always_ff @(posedge clk) begin
+  // the slots of a record are consecutive in its plane's ring, so each record
+  // keeps one next address and its copies add their offsets
+  logic [4:0] own_next;
+  logic [4:0] other_next;
+
+  always_comb begin
     if (rec_take) begin
-      if (ahead_valid) begin
-        own_address[0] <= slot_after(other_address[0], other_popped);
-        own_address[1] <= slot_after(other_address[1], other_popped);
-        own_address[2] <= {other_address[1][4:2],
-                           other_address[1][1:0] + (other_popped ? 2'd2 : 2'd1)};
-      end else begin
-        for (int i = 0; i < 3; i++)
-          own_address[i] <= slot_of(arriving_plane, arriving_start, 2'(i), arriving_popped);
-      end
-      for (int i = 0; i < 2; i++)
-        other_address[i] <= far_valid ? slot_of(far_plane, far_start, 2'(i), far_popped)
-                                      : slot_of(arriving_plane, arriving_start, 2'(i), arriving_popped);
+      own_next   = ahead_valid ? slot_after(other_address[0], other_popped)
+                               : slot_of(arriving_plane, arriving_start, 2'd0, arriving_popped);
+      other_next = far_valid ? slot_of(far_plane, far_start, 2'd0, far_popped)
+                             : slot_of(arriving_plane, arriving_start, 2'd0, arriving_popped);
     end else begin
-      for (int i = 0; i < 3; i++)
-        if (!rec_valid)
-          own_address[i] <= slot_of(arriving_plane, arriving_start, 2'(i), arriving_popped);
-        else if (!own_ok)
-          own_address[i] <= slot_of(run_plane_index, ring_start[run_plane_index], 2'(i), pop);
-        else
-          own_address[i] <= slot_after(own_address[i], pop);
-      for (int i = 0; i < 2; i++)
-        if (!ahead_valid)
-          other_address[i] <= slot_of(arriving_plane, arriving_start, 2'(i), arriving_popped);
-        else if (!other_ok)
-          other_address[i] <= slot_of(ahead_plane, ring_start[ahead_plane], 2'(i), other_popped);
-        else
-          other_address[i] <= slot_after(other_address[i], other_popped);
+      if (!rec_valid)
+        own_next = slot_of(arriving_plane, arriving_start, 2'd0, arriving_popped);
+      else if (!own_ok)
+        own_next = slot_of(run_plane_index, ring_start[run_plane_index], 2'd0, pop);
+      else
+        own_next = slot_after(own_address[0], pop);
+      if (!ahead_valid)
+        other_next = slot_of(arriving_plane, arriving_start, 2'd0, arriving_popped);
+      else if (!other_ok)
+        other_next = slot_of(ahead_plane, ring_start[ahead_plane], 2'd0, other_popped);
+      else
+        other_next = slot_after(other_address[0], other_popped);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++)
+      own_address[i] <= {own_next[4:2], own_next[1:0] + 2'(i)};
+    for (int i = 0; i < 2; i++)
+      other_address[i] <= {other_next[4:2], other_next[1:0] + 2'(i)};
 
     if (rst) begin
       own_ok   <= 1'b0;

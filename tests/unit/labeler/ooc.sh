@@ -3,7 +3,8 @@
 set -e
 cd "$(dirname "$0")/../../.."
 out=${OOC_OUT:-build/labeler/ooc}
-rtl="rtl/rmc_pkg.sv rtl/centroid_divider.sv rtl/labeler_join.sv rtl/labeler.sv"
+src=${OOC_RTL:-rtl}
+rtl="$src/rmc_pkg.sv $src/centroid_divider.sv $src/labeler_join.sv $src/labeler.sv"
 synth="synth_ecp5 -nowidelut -cmp2softlogic"
 mkdir -p $out
 
