@@ -195,6 +195,8 @@ module labeler
   logic [28:0]   store_data;
   logic          line_done;
   logic [8:0]    line_count [PLANES];
+  logic [8:0]    line_two_less [PLANES];
+  logic [2:0]    line_has [PLANES];
 
   labeler_join u_join (
     .clk          (obj_clk),
@@ -238,7 +240,9 @@ module labeler
     .store_index  (store_index),
     .store_data   (store_data),
     .line_done    (line_done),
-    .line_count   (line_count)
+    .line_count   (line_count),
+    .line_two_less(line_two_less),
+    .line_has     (line_has)
   );
 
   // two-place skid between the joiner and the pipeline, so that a pipeline stall
@@ -413,6 +417,9 @@ module labeler
   logic [15:0] gap_y;
   logic [12:0] gap_age;
   logic [8:0]  plane_count [PLANES];
+  logic [8:0]  count_before [PLANES];
+  logic [8:0]  count_two_before [PLANES];
+  logic [2:0]  plane_has [PLANES];
   logic [9:0]  touched_count;
   logic [9:0]  absorbed_count;
   logic [9:0]  touched_last;
@@ -1159,8 +1166,10 @@ module labeler
       eol_now        <= 1'b0;
       trunc_write    <= '0;
       trunc_touch    <= 1'b0;
-      for (int p = 0; p < PLANES; p++)
+      for (int p = 0; p < PLANES; p++) begin
         plane_count[p] <= '0;
+        plane_has[p]   <= '0;
+      end
     end else begin
       write_pending <= executed_now;
       comp_write    <= executed_now || control_write;
@@ -1194,6 +1203,9 @@ module labeler
       store_index_q <= plane_count[op4.plane][7:0];
       if (executed_now && op4.last)
         plane_count[op4.plane] <= plane_count[op4.plane] + 1'b1;
+      for (int p = 0; p < PLANES; p++)
+        if (executed_now && op4.last && op4.plane == 3'(p))
+          plane_has[p] <= {plane_has[p][1:0], 1'b1};
 
       drop_now      <= valid4 && (op4.kind == OP_DROP || (op4.kind == OP_NEW && exhausted4));
       eol_now       <= valid4 && op4.kind == OP_EOL;
@@ -1206,12 +1218,27 @@ module labeler
         trunc_write <= trunc_write + 1'b1;
       end
       if (line_done)
-        for (int p = 0; p < PLANES; p++)
+        for (int p = 0; p < PLANES; p++) begin
           plane_count[p] <= '0;
+          plane_has[p]   <= '0;
+        end
     end
   end
 
-  assign line_count  = plane_count;
+  // The joiner needs each count less two, and whether it reaches one, two and
+  // three. The counts step by one, so the count two steps back and a shift of
+  // ones give them without a subtractor or compare per plane. The count two
+  // steps back is stale below two, where the joiner does not use it.
+  always_ff @(posedge obj_clk)
+    for (int p = 0; p < PLANES; p++)
+      if (executed_now && op4.last && op4.plane == 3'(p)) begin
+        count_before[p]     <= plane_count[p];
+        count_two_before[p] <= count_before[p];
+      end
+
+  assign line_count    = plane_count;
+  assign line_two_less = count_two_before;
+  assign line_has      = plane_has;
   assign store_write = store_pending;
   assign store_plane = store_plane_q;
   assign store_index = store_index_q;
@@ -1409,6 +1436,7 @@ module labeler
 
         C_FLAGS: begin
           closing_dropped <= eol_dropped || dropped_in_line;
+          scan_at         <= line_y;
           if (eol_dropped || dropped_in_line) begin
             drop_y   <= line_y;
             drop_age <= '0;
@@ -1475,7 +1503,6 @@ module labeler
           scan_slot           <= stamp_now - 2'd1;
           scan_count          <= touched_last;
           scan_absorbed_count <= absorbed_last;
-          scan_at             <= line_y;
           scan_last           <= previous_y;
           scan_start          <= 1'b1;
           stamp_now        <= stamp_now + 2'd1;
@@ -1732,7 +1759,9 @@ module labeler
   logic [15:0] completed_at;
   logic [15:0] completed_last;
 
-  assign completed_at   = data_truncated ? line_y : scan_at;
+  // line_y holds from the line end until the line closes, and scan_at is taken
+  // from it at the line end, so it serves truncated records and the scan alike
+  assign completed_at   = scan_at;
   assign completed_last = data_truncated ? line_y : scan_last;
 
   always_ff @(posedge obj_clk) begin
@@ -1785,13 +1814,29 @@ module labeler
   end
 
 `ifndef SYNTHESIS
+  // scan_at as it was taken at the rotation, before it moved to the line end
+  logic [15:0] scan_at_rotated;
+
+  always @(posedge obj_clk)
+    if (control == C_ROTATE)
+      scan_at_rotated <= line_y;
+
   // every registered copy and shortened term against the term that it replaces
   logic copies_differ;
 
   always_comb begin
     logic base_old;
     base_old      = (first4_go || joined4_go) && !hit_comp;
-    copies_differ = pick_comp != {SLICES{first4_go && hit_comp}}
+    copies_differ = 1'b0;
+    for (int p = 0; p < PLANES; p++)
+      if (plane_has[p] != {plane_count[p] > 9'd2, plane_count[p] > 9'd1, plane_count[p] != 9'd0}
+          || (plane_count[p] > 9'd1 && count_two_before[p] != plane_count[p] - 9'd2))
+        copies_differ = 1'b1;
+    if (load_completed && scan_at != (data_truncated ? line_y : scan_at_rotated))
+      copies_differ = 1'b1;
+    if (load_tick && !load_completed && scan_at != scan_at_rotated)
+      copies_differ = 1'b1;
+    copies_differ = copies_differ || pick_comp != {SLICES{first4_go && hit_comp}}
                     || pick_wrote != {SLICES{base_old && hit_write4}}
                     || pick_history != {SLICES{base_old && !hit_write4 && hit_history4}}
                     || pick_ram != {SLICES{base_old && !hit_write4 && !hit_history4}}

@@ -52,7 +52,9 @@ module labeler_join
 
   // the union side has closed the line
   input  logic          line_done,
-  input  logic [8:0]    line_count [PLANES]
+  input  logic [8:0]    line_count [PLANES],
+  input  logic [8:0]    line_two_less [PLANES],
+  input  logic [2:0]    line_has [PLANES]
 );
 
   localparam logic [2:0] OP_NEW  = 3'd0;
@@ -627,13 +629,13 @@ module labeler_join
         for (int p = 0; p < PLANES; p++) begin
           cache_count[p]    <= '0;
           fetch_pointer[p]  <= '0;
-          two_left_at[p] <= line_count[p] - 9'd2;
-          fetch_left[p]     <= line_count[p] != 9'd0;
-          fetch_two[p]      <= line_count[p] > 9'd1;
+          two_left_at[p]    <= line_two_less[p];
+          fetch_left[p]     <= line_has[p][0];
+          fetch_two[p]      <= line_has[p][1];
           remaining[p]      <= line_count[p];
-          has_one[p]        <= line_count[p] != 9'd0;
-          has_two[p]        <= line_count[p] > 9'd1;
-          has_three[p]      <= line_count[p] > 9'd2;
+          has_one[p]        <= line_has[p][0];
+          has_two[p]        <= line_has[p][1];
+          has_three[p]      <= line_has[p][2];
         end
       end
     end
