@@ -901,7 +901,11 @@ The labeler row above is the release 1.0 estimate. Built, the fifth plane
 costs the labeler 789 LUT-equivalents, 175 flip-flops and one EBR a camera
 (d0f371a against 978c566, ``runs/ooc-labeler-spot.md``), which includes 156
 LUT4 of timing fixes, and the matcher 3 LUT-equivalents for the flag test.
-A camera's share is then about 1,910 LUT-equivalents.
+A camera's share is then about 1,910 LUT-equivalents. The labeler was later
+made 116 LUT-equivalents (136 packed logic cells) a camera smaller, with its
+port traces equal cycle for cycle on every bench case (31ae1a0 against 6fffe95, both
+synthesized alone with ``-cmp2softlogic``), and the whole design then packs
+into 70,494 logic cells against 71,366 (``runs/ooc-labeler-reduction.md``).
 
 The whole design synthesized with the plane gives these figures
 (``runs/pnr-spot-first.md``):
