@@ -10,7 +10,7 @@ PRIMS   := $(wildcard sim/ecp5/*.v)
 
 .PHONY: all lint test ci synth pnr pack flash-image upgrade-image factory-image pins check-pins \
         model capture-rate coverage \
-        fourstate smoke rate rate-full rate-lowest long release seeds clean
+        fourstate smoke rate rate-full rate-spot rate-lowest long release seeds clean
 
 all: lint test
 
@@ -157,14 +157,18 @@ fourstate:
 smoke: $(BUILD)/synth/rmc_top.json
 	$(PYTHON) scripts/netlist_smoke.py --netlist $< --build $(BUILD)/smoke
 
-# four cameras at the full line rate over REPEATS repeats, then the lowest
-# line rate; each builds its own testbench, so that the two can run at once
+# four cameras at the full line rate over REPEATS repeats, without and with
+# spot marks on plane 4, then the lowest line rate; each builds its own
+# testbench, so that the three can run at once
 REPEATS ?= 3
 
-rate: rate-full rate-lowest
+rate: rate-full rate-spot rate-lowest
 
 rate-full:
 	$(PYTHON) scripts/rate_run.py tests/cases/rate_full.json --repeats $(REPEATS) --build $(BUILD)/rate
+
+rate-spot:
+	$(PYTHON) scripts/rate_run.py tests/cases/rate_full_spot.json --repeats $(REPEATS) --build $(BUILD)/rate-spot
 
 rate-lowest:
 	$(PYTHON) scripts/rate_run.py tests/cases/rate_lowest.json --build $(BUILD)/rate-lowest

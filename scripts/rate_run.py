@@ -109,7 +109,42 @@ def assess(case, folder, text):
                      if row[84:92] == "524d0183")
         capture_line += f", {chunks} chunk frames read"
 
-    return failures, rows, latencies, capture_line, equal
+    # plane 4: with spot marks in the layout, slot 4 of every result must carry them
+    spot_line = ""
+    if any(mark["ink"] == "spot" for mark in case.get("strip", {}).get("layout", [])):
+        carried = total = 0
+        for camera in range(4):
+            try:
+                found = spot_slots(folder / f"got_res_cam{camera}.txt")
+            except ValueError as error:
+                failures.append(f"camera {camera}: {error}")
+                continue
+            if not found:
+                failures.append(f"camera {camera}: no result to carry plane 4")
+            empty = [repeat for repeat, matched, expected in found if not matched or not expected]
+            if empty:
+                failures.append(f"camera {camera}: slot 4 empty in the results of repeats {empty}")
+            carried += len(found) - len(empty)
+            total += len(found)
+        spot_line = f"plane 4 matched in {carried} of {total} results"
+
+    return failures, rows, latencies, capture_line, equal, spot_line
+
+
+def spot_slots(path):
+    """(repeat, matched, expected) of slot 4 of every result payload in a file"""
+    if not path.is_file():
+        raise ValueError(f"{path.name} missing")
+    found = []
+    for number, row in enumerate(path.read_text().split(), 1):
+        try:
+            data = bytes.fromhex(row)
+        except ValueError:
+            data = b""
+        if len(data) != 80 or data[:4] != b"\x52\x4d\x01\x10":
+            raise ValueError(f"{path.name}:{number} is not a result payload")
+        found.append((int.from_bytes(data[6:8], "big"), data[76], data[77]))
+    return found
 
 
 def run(command, log, timeout):
@@ -164,7 +199,7 @@ def main(argv=None):
     run([sys.executable, "tests/compare.py", str(folder)], log, 3600)
     text = log.read_text()
 
-    run_failures, rows, latencies, capture_line, equal = assess(case, folder, text)
+    run_failures, rows, latencies, capture_line, equal, spot_line = assess(case, folder, text)
     failures += run_failures
 
     sdram = SDRAM.findall(text)
@@ -183,6 +218,8 @@ def main(argv=None):
               f"{max(e[2] for e in latencies):.3f} us")
     if capture_line:
         print("rate: " + capture_line)
+    if spot_line:
+        print("rate: " + spot_line)
     if sdram:
         print("rate: sdram " + sdram[-1])
     if equal:

@@ -7,7 +7,8 @@ by side, each a chain of make targets taken in order: the four seeds, then
 the pin check, the upgrade slot image of the committed seed and the factory
 flash with the release 1.0 golden image (GOLDEN); the Murphi models;
 capture at full load; the long top-level cases; the four-state run; the
-netlist smoke test; the full-rate run; the lowest-rate run; line coverage.
+netlist smoke test; the full-rate run; the full-rate run with spot marks on
+plane 4; the lowest-rate run; line coverage.
 The test suite comes last. A target that fails ends its chain, the other
 chains go on, and the release fails at the end. Each target's output is kept
 in BUILD/release/TARGET.log, and BUILD/release/summary.md gives the commit,
@@ -33,6 +34,7 @@ CHAINS = [
     ["fourstate"],
     ["smoke"],
     ["rate-full"],
+    ["rate-spot"],
     ["rate-lowest"],
     ["coverage"],
 ]

@@ -2,6 +2,8 @@ import json
 import sys
 from pathlib import Path
 
+import pytest
+
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 from rate_run import assess, make_case  # noqa: E402
@@ -24,7 +26,7 @@ def finished_run(tmp_path, latency_us=12.5, passed=10, equal="28 equal, 0 differ
 
 
 def test_a_clean_run_passes(tmp_path):
-    failures, rows, latencies, _, _ = assess({}, tmp_path, finished_run(tmp_path))
+    failures, rows, latencies, _, _, _ = assess({}, tmp_path, finished_run(tmp_path))
     assert failures == []
     assert rows[0] == (0, 12, 10, 10, 0, 0.768, 512) and len(latencies) == 4
 
@@ -49,8 +51,42 @@ def test_a_log_without_its_reports_fails(tmp_path):
     assert assess({}, tmp_path, "")[0]
 
 
-def test_capture_reads_never_meet_a_window_start_or_end():
-    case, repeats = make_case(ROOT / "tests" / "cases" / "rate_full.json", 4)
+def result(repeat, spot_matched, spot_expected=2):
+    slots = b"".join(bytes(8) + bytes([2, 2, 0, 0]) for _ in range(4))
+    slots += bytes(8) + bytes([spot_matched, spot_expected, 0, 0])
+    return (b"\x52\x4d\x01\x10\x00\x01" + repeat.to_bytes(2, "big") + bytes(12) + slots).hex()
+
+
+def test_plane_4_must_be_matched_in_every_result(tmp_path):
+    case = json.loads((ROOT / "tests" / "cases" / "rate_full_spot.json").read_text())
+    del case["capture"]
+    text = finished_run(tmp_path)
+    for camera in range(4):
+        (tmp_path / f"got_res_cam{camera}.txt").write_text(
+            "".join(result(repeat, 2) + "\n" for repeat in range(3)))
+    failures, _, _, _, _, spot_line = assess(case, tmp_path, text)
+    assert failures == [] and spot_line == "plane 4 matched in 12 of 12 results"
+
+    (tmp_path / "got_res_cam2.txt").write_text(result(0, 2) + "\n" + result(1, 0) + "\n")
+    (tmp_path / "got_res_cam3.txt").write_text("")
+    failures, _, _, _, _, spot_line = assess(case, tmp_path, text)
+    assert "camera 2: slot 4 empty in the results of repeats [1]" in failures
+    assert "camera 3: no result to carry plane 4" in failures
+    assert spot_line == "plane 4 matched in 7 of 8 results"
+
+    (tmp_path / "got_res_cam1.txt").write_text(result(0, 2)[:-2] + "\n")
+    (tmp_path / "got_res_cam0.txt").unlink()
+    failures = assess(case, tmp_path, text)[0]
+    assert "camera 1: got_res_cam1.txt:1 is not a result payload" in failures
+    assert "camera 0: got_res_cam0.txt missing" in failures
+
+    # a case without spot marks is not asked for plane 4
+    assert assess({}, tmp_path, text)[0] == []
+
+
+@pytest.mark.parametrize("name", ["rate_full", "rate_full_spot"])
+def test_capture_reads_never_meet_a_window_start_or_end(name):
+    case, repeats = make_case(ROOT / "tests" / "cases" / f"{name}.json", 4)
     length = case["strip"]["repeat_length"]
     assert repeats == 4 and case["lines"] == 4 * length
     reads = [entry for entry in case["bus_during"] if entry["check"] == "chunk_request"]
