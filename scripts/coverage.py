@@ -103,6 +103,10 @@ def run_case(name, simulator, folder, timeout):
     check = test_top.EVIDENCE.get(name)
     if check is not None and not check(case):
         return finish("case evidence")
+    pix_reset = (case / "expect_cut.txt").exists()
+    spot = name in test_top.SPOT_CASES
+    if spot and not pix_reset and test_top.spot_problems(name, case, "expect"):
+        return finish("case evidence")
 
     settings = test_top.case_settings(name)
     frames = len((case / "rx_frames.hex").read_text().splitlines())
@@ -111,8 +115,24 @@ def run_case(name, simulator, folder, timeout):
     if log_run([str(simulator), f"+case={case}", f"+limit_us={limit_us:.0f}",
                 f"+verilator+coverage+file+{outcome['dat']}"], log, timeout) != 0:
         return finish("simulation")
-    if log_run([sys.executable, str(ROOT / "tests" / "compare.py"), str(case)], log, 600) != 0:
+
+    # as in tests/test_top.py: after a pix_clk reset the model predicts nothing, so only what
+    # precedes it is compared, and the spot checks read the testbench's own files
+    compared = case
+    if pix_reset:
+        try:
+            compared = test_top.before_reset(case)
+        except (ValueError, OSError):
+            return finish("comparison")
+    if log_run([sys.executable, str(ROOT / "tests" / "compare.py"), str(compared)], log, 600) != 0:
         return finish("comparison")
+    problems = test_top.spot_problems(name, case, "got") if spot else []
+    if pix_reset:
+        problems += test_top.pix_reset_problems(settings, case)
+    if problems:
+        with open(log, "a") as out:
+            out.writelines(f"spot check: {problem}\n" for problem in problems)
+        return finish("spot checks")
     return finish(None)
 
 
@@ -216,6 +236,9 @@ def report(table, out):
         raise CoverageError("no rtl line carries a coverage point")
     share = 100.0 * covered / total
     out.write(f"| total | {total:,} | {covered:,} | {share:.2f}% |\n")
+    below = [f"`{source}` ({100.0 * hit / lines:.1f}%)" for source, (lines, hit, _) in table.items()
+             if lines and 100.0 * hit / lines < TARGET]
+    out.write(f"\nFiles below {TARGET:.0f}%: {', '.join(below) if below else 'none'}.\n")
     return share
 
 
@@ -288,8 +311,8 @@ def run_all(arguments):
     for outcome in outcomes:
         name, stage = outcome["name"], outcome["stage"]
         note = "passed" if stage is None else f"failed in {stage}"
-        if stage == "comparison" and (name in test_top.UNSETTLED or name in test_top.EXPECTED_FAIL):
-            note += " (listed as unsettled or expected to fail, coverage kept)"
+        if stage == "comparison" and name in test_top.EXPECTED_FAIL:
+            note += " (listed as expected to fail, coverage kept)"
             counted.append(outcome["dat"])
         elif stage is not None:
             failed.append(name)

@@ -34,6 +34,7 @@ def test_full_coverage_passes(tmp_path):
     code, out = judge(tmp_path, text)
     assert code == 0, out
     assert "| total | 4 | 4 | 100.00% |" in out
+    assert "Files below 90%: none." in out
 
 
 def test_counts_add_over_files_and_instances(tmp_path):
@@ -58,7 +59,18 @@ def test_coverage_below_target_fails_with_figure(tmp_path):
     code, out = judge(tmp_path, text)
     assert code == 1
     assert "FAIL: line coverage 88.00% is below the target of 90%" in out
+    assert "Files below 90%: `labeler.sv` (88.0%)." in out
     assert (tmp_path / "out" / "uncovered.txt").read_text().startswith("labeler.sv: 89-100\n")
+
+
+def test_files_below_target_are_named_and_new_files_listed(tmp_path):
+    text = HEADER + "".join(point("spot_classifier.sv", line, int(line < 9)) for line in range(1, 11))
+    text += "".join(point("labeler.sv", line, 1) for line in range(1, 191))
+    code, out = judge(tmp_path, text)
+    assert code == 0, out
+    assert "| `word_ram.sv` | 0 | 0 | no points |" in out
+    assert "| `spot_classifier.sv` | 10 | 8 | 80.0% |" in out
+    assert "Files below 90%: `spot_classifier.sv` (80.0%)." in out
 
 
 def test_missing_file_fails(tmp_path):
