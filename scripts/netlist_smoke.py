@@ -7,14 +7,17 @@ import shutil
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-# the smoke case, a capture case that writes and reads the SDRAM, and the
-# field upgrade case, which reads the flash through the input pad of flash_io[1]
+# the smoke case, a capture case that writes and reads the SDRAM, the field
+# upgrade case, which reads the flash through the input pad of flash_io[1], and
+# a spot mark tracked on plane 4 of every camera
 CASES = [ROOT / "tests" / "cases" / "netlist_smoke.json",
          ROOT / "tests" / "cases" / "cap_readback.json",
-         ROOT / "tests" / "cases" / "flash_upgrade.json"]
+         ROOT / "tests" / "cases" / "flash_upgrade.json",
+         ROOT / "tests" / "cases" / "spot_tracked.json"]
 PLANT_LUT = "u_eth.u_rx.crc_next_LUT4_Z"
 TB_SOURCES = ["tb_pkg.sv", "link_driver.sv", "encoder_driver.sv", "rgmii_rx_driver.sv",
               "rgmii_tx_monitor.sv", "sdram_model.sv", "qspi_flash_model.sv",
@@ -23,6 +26,7 @@ MODELS = ["ecp5_cells.v", "DP16KD.v", "MULT18X18D.v", "PLANTED_LUT4.v"]
 # what a netlist run can compare: the pins, the memory, flash and PHY models and their reports
 COMPARED = "tx,mdio,flash,reports"
 MODEL_REPORTS = ("sdram", "flash", "mdio")
+RESULT = b"\x52\x4d\x01\x10"
 
 
 def run(command, log, timeout, cwd=ROOT):
@@ -138,6 +142,34 @@ def finish(folder, log, process, started, timeout):
     return failures, elapsed
 
 
+def plane4_problems(case, folder):
+    """A case with spot marks must expect a matched plane 4 mark in the results of every
+    camera, because the netlist run sees plane 4 only in the result frames."""
+    settings = json.loads(case.read_text())
+    if not any(mark.get("ink") == "spot" for mark in settings["strip"]["layout"]):
+        return []
+    path = folder / "expect_tx.txt"
+    if not path.is_file():
+        return ["no expect_tx.txt to show plane 4"]
+    matched = set()
+    for row in path.read_text().split():
+        payload = bytes.fromhex(row)[42:]
+        if payload[:4] == RESULT and len(payload) >= 80 and payload[76]:
+            matched.add(payload[4])
+    missing = sorted(set(range(4)) - matched)
+    if missing:
+        return [f"the model expects no matched plane 4 mark of cameras {missing}"]
+    return []
+
+
+def run_case(args, simulator, case, name, plusargs, started):
+    folder, log, process = simulate(args, simulator, case, name, plusargs)
+    failures, elapsed = finish(folder, log, process, started, args.timeout)
+    if process is not None:
+        failures += plane4_problems(case, folder)
+    return folder, log, failures, elapsed
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", type=Path, default=ROOT / "build" / "synth" / "rmc_top.json")
@@ -150,7 +182,8 @@ def main(argv=None):
     parser.add_argument("--no-build", action="store_true",
                         help="run the testbench already built in the build folder")
     parser.add_argument("--no-plant", action="store_true", help="skip the planted run")
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=4,
+                        help="compile jobs of the build, and runs at once")
     parser.add_argument("--timeout", type=float, default=6 * 3600.0)
     args = parser.parse_args(argv)
     args.build = args.build.resolve()
@@ -175,23 +208,27 @@ def main(argv=None):
 
     started = time.monotonic()
     cases = args.case or CASES
-    runs = {case.stem: simulate(args, simulator, case, case.stem, []) for case in cases}
+    runs = [(case, case.stem, []) for case in cases]
     if not args.no_plant:
-        runs["planted"] = simulate(args, simulator, cases[0], f"{cases[0].stem}_planted",
-                                   ["+plant_lut"])
-    outcome = {name: finish(*entry, started, args.timeout) for name, entry in runs.items()}
+        runs.append((cases[0], "planted", ["+plant_lut"]))
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {name: pool.submit(run_case, args, simulator, case,
+                                     f"{case.stem}_planted" if name == "planted" else name,
+                                     plusargs, started)
+                   for case, name, plusargs in runs}
+        outcome = {name: future.result() for name, future in futures.items()}
 
-    for name, (folder, log_path, _) in runs.items():
+    for name, (_, log_path, _, elapsed) in outcome.items():
         for line in log_path.read_text().splitlines():
             if line.startswith(("tb: report", "tb: done", "tb: error", "DIFF", "- Verilator")) \
                     or line.endswith("equal") or "different or unreadable" in line:
                 print(f"{name}: {line}")
-        print(f"netlist-smoke: {name} run {outcome[name][1]:.0f} s, see {log_path}")
+        print(f"netlist-smoke: {name} run {elapsed:.0f} s, see {log_path}")
 
     failures = [f"{name}: {failure}" for name, result in outcome.items()
-                if name != "planted" for failure in result[0]]
+                if name != "planted" for failure in result[2]]
     if "planted" in outcome:
-        planted = outcome["planted"][0]
+        planted = outcome["planted"][2]
         # the planted netlist must run to its end and then differ from the model
         if planted != ["the comparison with the model failed"]:
             failures.append(f"planted: {args.plant_lut} inverted gave {planted or 'a pass'}")
