@@ -53,10 +53,10 @@ output and is not committed.
 | `make seeds` | place and route on seeds 1 to 4 side by side without `--timing-allow-fail`, then the timing summary of all four (every clock, hold as nextpnr analyses it), which passes when the committed seed (`SEED`, 1) and at least one other meet every check, and the CDC check of all four. Each nextpnr is stopped after `PNR_LIMIT_S` (9,000 s) and its seed is reported as not finished, a miss |
 | `make long` | the four long top-level cases (`dr8_origin_step`, `r2_1_stripe_truncation`, `cap_read_timeout`, `mdio_phy`), four at a time, about 110 minutes |
 | `make fourstate` | Icarus run of `rmc_top` from power-up past every reset, no unknown control pin |
-| `make smoke` | the synthesized netlist on the cell models under the top-level testbench against the model, and the same netlist with one LUT inverted, which must fail (27 minutes in the release run) |
-| `make rate` | `make rate-full`, four cameras at 150,000 lines/s with 1,024-pixel lines over `REPEATS` 6,300-line repeats (3 by default) with capture written and read, and `make rate-lowest` at 1,030 lines/s; each builds its own testbench, so that the two can run at once (about 110 and 75 minutes) |
+| `make smoke` | the synthesized netlist on the cell models under the top-level testbench against the model on `netlist_smoke`, `cap_readback`, `flash_upgrade` and `spot_tracked` (a spot mark tracked on plane 4 of every camera), and the same netlist with one LUT inverted, which must fail (13.5 minutes in the 1.0 release run, before `flash_upgrade` and `spot_tracked` were added) |
+| `make rate` | `make rate-full`, four cameras at 150,000 lines/s with 1,024-pixel lines over `REPEATS` 6,300-line repeats (3 by default) with capture written and read, `make rate-spot`, the same with spot marks on plane 4 of every camera, which must be matched in every result, and `make rate-lowest` at 1,030 lines/s; each builds its own testbench, so that the three can run at once (about 75, 75 and 50 minutes) |
 | `make coverage` | Verilator line coverage of the top-level testbench, judged against 90% by `scripts/coverage.py` (57 minutes in the release run) |
-| `make -k release` | lint and synthesis; then side by side (`scripts/release.py`) the four seeds followed by the flash image and the pin check, the Murphi models, the capture rate run, the long cases, the four-state run, the netlist smoke test, the full-rate and lowest-rate runs and coverage; then the whole test suite. A failed run ends its own chain only and fails the release at the end; `build/release/summary.md` gives each run's result and time |
+| `make -k release` | lint and synthesis; then side by side (`scripts/release.py`) the four seeds followed by the flash image and the pin check, the Murphi models, the capture rate run, the long cases, the four-state run, the netlist smoke test, the full-rate runs without and with spot marks, the lowest-rate run and coverage; then the whole test suite. A failed run ends its own chain only and fails the release at the end; `build/release/summary.md` gives each run's result and time |
 
 `.ci/run` installs what it needs, builds a Python environment in `/tmp`, and
 calls `make ci`. The pytest files are:
@@ -78,7 +78,7 @@ calls `make ci`. The pytest files are:
 | `tests/test_pin_doc.py` | `doc/pins.rst` is what its generator writes; an edited copy and a bank of two voltages fail |
 | `tests/test_fourstate.py` | the four-state run after power-up, and two registers left without reset that must fail it |
 | `tests/test_netlist_models.py` | the block RAM and multiplier models of the netlist smoke test against RTL on a small design, and a block RAM model without byte enables that must fail |
-| `tests/test_coverage.py`, `tests/test_rate_run.py`, `tests/unit/capture/test_capture_rate.py` | the coverage, rate run and capture rate scripts on made-up runs, with missing, unparsable, below-target or wrong inputs that must fail |
+| `tests/test_coverage.py`, `tests/test_rate_run.py`, `tests/test_netlist_smoke.py`, `tests/unit/capture/test_capture_rate.py` | the coverage, rate run, netlist smoke and capture rate scripts on made-up runs or model output, with missing, unparsable, below-target or wrong inputs that must fail |
 | `tests/test_carry_map.py` | a SAT proof that adders and comparisons of 5 to 16 bits through `flow/carry_map.v` and `flow/trim_carry.py` equal their RTL for any carry into the chain, and two wrong maps that must fail it |
 | `tests/test_tie_ram_address.py` | a netlist with 4- and 8-word LUT RAMs simulated against its RTL before and after `flow/tie_ram_address.py` moves their constant address bits, and a wrong move that must fail |
 | `tests/test_place_blocks.py` | `flow/place_blocks.py` against a stand-in of nextpnr's context: every camera's block RAMs and multipliers on sites of their own in the camera's quarter, and a unit that the script does not know or a row too full must fail |

@@ -77,6 +77,58 @@ document's latency section, which gives under 30 us at every rate, does not
 hold below the rate at which the gate passes within 0.9 ms. Measured from the
 mark itself, one line earlier, the latency is about 1.9 ms at this rate.
 
+## Spot marks on plane 4
+
+`make rate-spot` runs `tests/cases/rate_full_spot.json`, which is the strip,
+capture and readout of `rate_full.json` with the orange ink of the model's
+table (solid hue 109, chroma 204) added as a spot wedge (10 x 16 pixels) and a
+spot bar (16 x 3) below the process marks of every repeat, each camera with
+its own true spot offset. The hue window is 45 to 173 with a chroma floor of
+40 and a plane 4 threshold of 40, the working values of the accuracy runs
+(`runs/accuracy.md`, Plane 4). The plane is enabled on all four cameras at
+trigger 30, in the first register request while lines flow, because the
+model places a switching write at this rate only in the first requests of a
+case. The first spot mark starts 18 lines later. The job table takes
+both spot marks as plane 4 entries, so slot 4 of every result carries them,
+and the spot bar is the last mark of each repeat, so the latency is measured
+from a plane 4 mark. Besides the checks above, the script fails a case with
+spot marks when a received result of any camera has slot 4 without a
+matched mark, or a camera has no result. `tests/test_rate_run.py` shows this
+on made-up result files, and a copy of the run below with slot 4 of camera
+1's result cleared failed with `camera 1: slot 4 empty in the results of
+repeats [0]`.
+
+The model accepted the case at one and at three repeats (44 s and 176 s,
+`python3 -m model.run` on the case that `rate_run.py` writes), and expects
+two of two spot marks matched in slot 4 of all 12 results of the three-repeat
+run. One repeat ran on the RTL and testbench of b25b7d5 with the case as
+committed in ca7496b:
+
+    python3 scripts/rate_run.py tests/cases/rate_full_spot.json --repeats 1 --build build/rate-spot
+
+| Figure | 150,000 lines/s with spot marks, 1 repeat |
+|---|---|
+| lines triggered, passed on, lost per camera | 6,300, 6,297, 0 |
+| comparison with the model | 27 boundaries and frame kinds equal, 0 different |
+| result latency after the resolving line | 11.228 to 16.146 us, 4 results |
+| slot 4 | two of two spot marks matched in each of the 4 results |
+| pixel path busy, longest line | 0.768, 512 `pix_clk` cycles |
+| capture | 4 windows written, none read (the reads start in the second repeat), no line dropped, deepest write FIFO level 368 bytes |
+| wall time, model and simulation | 56 s and 2,000 s (21.3 us/s, beside other runs) |
+
+```
+rate: 4 result latencies, 11.228 to 16.146 us
+rate: comparison 27 equal, 0 different
+rate: PASS
+```
+
+The plane 4 line was not printed by the script of b25b7d5 that ran the
+simulation. The assessment of ca7496b, run afterwards on the same folder,
+gives `plane 4 matched in 4 of 4 results` and no failure. The spot errors
+received for repeat 0 (camera 0: +0.387 lines, -0.547 pixels against a true
++0.4, -0.6) are equal to the model's. At this speed the three repeats of
+`make rate-spot` take about 100 minutes of simulation.
+
 ## Not covered
 
 Only two of the eight windows read back were read while all four cameras were
