@@ -163,11 +163,13 @@ def plane4_problems(case, folder):
 
 
 def run_case(args, simulator, case, name, plusargs, started):
+    # the time limit counts from the first run, the time reported from this run's start
+    own_start = time.monotonic()
     folder, log, process = simulate(args, simulator, case, name, plusargs)
-    failures, elapsed = finish(folder, log, process, started, args.timeout)
+    failures, _ = finish(folder, log, process, started, args.timeout)
     if process is not None:
         failures += plane4_problems(case, folder)
-    return folder, log, failures, elapsed
+    return folder, log, failures, time.monotonic() - own_start
 
 
 def main(argv=None):
