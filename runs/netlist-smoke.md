@@ -162,12 +162,64 @@ netlist-smoke: PASS
 `flash_upgrade` took 1,544 s of simulation on the netlist (9.2 us/s), with
 the build identifier of block 7 equal to the model's.
 
+## Plane 4 on the netlist
+
+The netlist run sees plane 4 only in the result frames, so `make smoke` runs
+`spot_tracked`, which is already a top-level case of CI.
+It has 200 lines at 150,000 lines/s with a spot wedge in each 64-line repeat,
+the plane enabled at triggers 30 to 32 with a window, chroma floor and
+threshold of each camera's own, and the spot mark matched in slot 4 of all
+three results of every camera, each of them in tracking. No case of its
+own was written for the netlist. The script fails a case with spot marks when
+the model expects no matched plane 4 mark of a camera, so that the frame
+comparison always carries plane 4; `tests/test_netlist_smoke.py` shows this
+on the model's output of `spot_tracked` with slot 4 of camera 2 cleared. The
+runs now go `--jobs` at a time (4 by default), five of them with the planted
+run.
+
+The spot build was synthesized at b25b7d5 (`make synth`, 612 s in Yosys):
+45,168 LUT4, 9,270 CCU2C, 60,860 TRELLIS_FF, 1,042 TRELLIS_DPR16X4, 202 DP16KD
+and 106 MULT18X18D. `flow/trim_carry.py` cut 1,179 unread carry outputs and
+opened 1,182 chain inputs, and `flow/tie_ram_address.py` moved 840 constant
+address bits of 516 LUT RAMs. The block RAM model took the hue tables
+(16,384 x 1) and the block RAMs with an output register without stopping.
+The whole test then ran from 72cc0a6 beside two rate runs, two at a time:
+
+    python3 scripts/netlist_smoke.py --netlist build/synth/rmc_top.json --build build/smoke --jobs 2
+
+| Run | Simulated | Verilator wall time | Outcome |
+|---|---|---|---|
+| build, `--jobs 2` | | 901 s | |
+| `netlist_smoke` | 1,416 us | 181 s | passed, 8 frame kinds equal |
+| `cap_readback` | 1,187 us | 133 s | passed, 8 equal, 17 capture chunks |
+| `flash_upgrade` | 14 ms | 1,595 s | passed, 9 equal, both flash pages equal |
+| `spot_tracked` | 1,673 us | 255 s | passed, 7 equal, 3 result frames of each camera |
+| planted, `netlist_smoke` with the LUT inverted | 2,342 us | 250 s | failed the comparison, as it must |
+
+```
+spot_tracked: tx result camera 0: 3 frames equal
+spot_tracked: tx result camera 3: 3 frames equal
+spot_tracked: 7 equal, 0 different or unreadable
+netlist-smoke: the run with u_eth.u_rx.crc_next_LUT4_Z inverted fails the comparison, as it must
+netlist-smoke: PASS
+```
+
+The times that the script printed for the queued runs counted from the first
+run's start. It now counts each from its own start (e10896f), and `--no-build
+--no-plant --case tests/cases/spot_tracked.json` on the same build passed
+again with that script, `spot_tracked` in 186 s (184 s of Verilator).
+
+This is the first run of the spot build's netlist and the first of
+`flash_upgrade` within `make smoke`. The test took 45 minutes, of which
+`flash_upgrade` alone was 27, so it now sets the length of `make smoke`.
+
 ## What the run does not show
 
 The smoke case of `make smoke` writes no capture window, so there the SDRAM
 controller, the capture unit and their block RAMs are only initialized and
 refreshed. `cap_readback` and `cap_sys_reset` above wrote and read the SDRAM
-through the netlist, but they are not part of `make smoke`. Ink separation, labeling and matching are seen
-only through the result frames, and a fault that leaves every result frame of
-the case unchanged is not found. Timing is not simulated, and every cell model
+through the netlist, but they are not part of `make smoke`. Ink separation, labeling and matching, the hue table
+and its fill are seen only through the result frames, and a fault that leaves
+every result frame of the case unchanged is not found. `spot_tracked` never
+disables the plane or rewrites the window. Timing is not simulated, and every cell model
 has zero delay.
