@@ -178,7 +178,8 @@ def main(argv=None):
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "smoke")
     parser.add_argument("--case", type=Path, action="append",
                         help="case to run, more than once for several; the planted run takes "
-                             "the first; default the smoke case, cap_readback and flash_upgrade")
+                             "the first; default the smoke case, cap_readback, flash_upgrade and "
+                             "spot_tracked")
     parser.add_argument("--plant-lut", default=PLANT_LUT,
                         help="LUT4 that the planted run inverts")
     parser.add_argument("--no-build", action="store_true",
