@@ -54,7 +54,7 @@ output and is not committed.
 | `make long` | the four long top-level cases (`dr8_origin_step`, `r2_1_stripe_truncation`, `cap_read_timeout`, `mdio_phy`), four at a time, about 110 minutes |
 | `make fourstate` | Icarus run of `rmc_top` from power-up past every reset, no unknown control pin |
 | `make smoke` | the synthesized netlist on the cell models under the top-level testbench against the model on `netlist_smoke`, `cap_readback`, `flash_upgrade` and `spot_tracked` (a spot mark tracked on plane 4 of every camera), and the same netlist with one LUT inverted, which must fail (45 minutes for the spot build at b25b7d5 with two runs at a time, `flash_upgrade` taking 27 of them, `runs/netlist-smoke.md`) |
-| `make rate` | `make rate-full`, four cameras at 150,000 lines/s with 1,024-pixel lines over `REPEATS` 6,300-line repeats (3 by default) with capture written and read, `make rate-spot`, the same with spot marks on plane 4 of every camera, which must be matched in every result, and `make rate-lowest` at 1,030 lines/s; each builds its own testbench, so that the three can run at once (about 75, 75 and 50 minutes) |
+| `make rate` | `make rate-full`, four cameras at 150,000 lines/s with 1,024-pixel lines over `REPEATS` 6,300-line repeats (3 by default) with capture written and read, `make rate-spot`, the same with spot marks on plane 4 of every camera, which must be matched in every result, and `make rate-lowest` at 1,030 lines/s; each builds its own testbench, so that the three can run at once (72.8 and 48.9 minutes for `rate-full` and `rate-lowest` in the 1.0 release run, 97 minutes for `rate-spot` beside other runs, `runs/rate-runs.md`) |
 | `make coverage` | Verilator line coverage of the top-level testbench, judged against 90% by `scripts/coverage.py` (57 minutes in the release run) |
 | `make -k release` | lint and synthesis; then side by side (`scripts/release.py`) the four seeds followed by the flash image and the pin check, the Murphi models, the capture rate run, the long cases, the four-state run, the netlist smoke test, the full-rate runs without and with spot marks, the lowest-rate run and coverage; then the whole test suite. A failed run ends its own chain only and fails the release at the end; `build/release/summary.md` gives each run's result and time |
 

@@ -101,33 +101,39 @@ repeats [0]`.
 The model accepted the case at one and at three repeats (44 s and 176 s,
 `python3 -m model.run` on the case that `rate_run.py` writes), and expects
 two of two spot marks matched in slot 4 of all 12 results of the three-repeat
-run. One repeat ran on the RTL and testbench of b25b7d5 with the case as
-committed in ca7496b:
+run. Both runs below used the RTL and testbench of b25b7d5 with the case as
+committed in ca7496b, side by side on one testbench build and beside other
+runs, one repeat with the script of b25b7d5 and three repeats, as
+`make rate-spot` runs them, with the script of ca7496b:
 
     python3 scripts/rate_run.py tests/cases/rate_full_spot.json --repeats 1 --build build/rate-spot
+    python3 scripts/rate_run.py tests/cases/rate_full_spot.json --repeats 3 --build build/rate-spot --simulator build/rate-spot/tb/tb_top
 
-| Figure | 150,000 lines/s with spot marks, 1 repeat |
-|---|---|
-| lines triggered, passed on, lost per camera | 6,300, 6,297, 0 |
-| comparison with the model | 27 boundaries and frame kinds equal, 0 different |
-| result latency after the resolving line | 11.228 to 16.146 us, 4 results |
-| slot 4 | two of two spot marks matched in each of the 4 results |
-| pixel path busy, longest line | 0.768, 512 `pix_clk` cycles |
-| capture | 4 windows written, none read (the reads start in the second repeat), no line dropped, deepest write FIFO level 368 bytes |
-| wall time, model and simulation | 56 s and 2,000 s (21.3 us/s, beside other runs) |
+| Figure | 1 repeat | 3 repeats |
+|---|---|---|
+| lines triggered, passed on, lost per camera | 6,300, 6,297, 0 | 18,900, 18,897, 0 |
+| comparison with the model | 27 boundaries and frame kinds equal, 0 different | 28 equal, 0 different |
+| result latency after the resolving line | 11.228 to 16.146 us, 4 results | 11.228 to 16.146 us, 12 results |
+| slot 4 | two of two spot marks matched in each of the 4 results | the same in each of the 12 results |
+| pixel path busy, longest line | 0.768, 512 `pix_clk` cycles | the same |
+| capture | 4 windows written, none read (the reads start in the second repeat), no line dropped, deepest write FIFO level 368 bytes | 12 windows written, 8 read back (6,144 chunk frames), no line dropped, deepest write FIFO level 368 to 376 bytes |
+| SDRAM, whole run and busiest 10 us | 0.149 and 0.538, longest refresh interval 6.416 us | 0.249 and 0.920, 7.688 us |
+| wall time, model and simulation | 56 s and 2,000 s (21.3 us/s) | 175 s and 5,440 s (23.3 us/s) |
 
 ```
-rate: 4 result latencies, 11.228 to 16.146 us
-rate: comparison 27 equal, 0 different
+rate: 12 result latencies, 11.228 to 16.146 us
+rate: deepest write FIFO level 368, 368, 376, 376 bytes, dropped lines 0, 0, 0, 0, 6144 chunk frames read
+rate: plane 4 matched in 12 of 12 results
+rate: comparison 28 equal, 0 different
 rate: PASS
 ```
 
-The plane 4 line was not printed by the script of b25b7d5 that ran the
-simulation. The assessment of ca7496b, run afterwards on the same folder,
-gives `plane 4 matched in 4 of 4 results` and no failure. The spot errors
-received for repeat 0 (camera 0: +0.387 lines, -0.547 pixels against a true
-+0.4, -0.6) are equal to the model's. At this speed the three repeats of
-`make rate-spot` take about 100 minutes of simulation.
+The plane 4 line was not printed by the script of b25b7d5 that ran the one
+repeat. The assessment of ca7496b, run afterwards on its folder, gives
+`plane 4 matched in 4 of 4 results` and no failure. The spot errors received
+for repeat 0 (camera 0: +0.387 lines, -0.547 pixels against a true +0.4,
+-0.6) are equal to the model's. The three repeats took 97 minutes from start
+to verdict.
 
 ## Not covered
 
