@@ -57,3 +57,22 @@ netlist. CI's
 build step, which uses the static placer, now records a stop at its limit as
 an expected failure. The logic must shrink by several thousand LUT-equivalents
 before the build can be closed.
+
+## Later run: compares with a constant in LUTs
+
+The netlist of b25b7d5 (synthesis with `-cmp2softlogic`, otherwise the RTL of
+6fffe95) packs into 70,357 TRELLIS_COMB (84.1%) against 71,383 without the
+option. Seed 1 was placed with the nextpnr-ecp5 command line of `make pnr`
+(heap placer on 3 threads, block RAM sites of `flow/place_blocks.py`, no
+`--timing-allow-fail`). The analytic placer took 2,012 s in 29 iterations and
+annealing 764 s. The estimates before routing were still far from the
+targets (pix_clk 63.03, obj_clk 66.24, sys_clk 95.55 MHz, cam_clk 122.96 to
+159.41 MHz). Router1 came down from 298,861 arcs left at 61 s to 14,131 at
+4,011 s, against 7,380 at 996 s for release 1.0 seed 1. It was stopped there
+to give its core to the release run of 8da5bee, whose netlist is smaller
+(68,054 TRELLIS_COMB, 81.4%).
+
+```
+Info:     480000 |   129362     346394 |  369   596 |     82554|       2.94    1252.12|
+Info:     909000 |   332679     568750 |  555   445 |     14131|      10.83    4011.00|
+```
