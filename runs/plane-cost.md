@@ -46,3 +46,47 @@ five-plane build, the 80-bit ink bus, the hue window (estimated, not designed),
 placement and timing of any of it. The hue window and the matcher's and labeler's
 costs of moving tables back to LUT RAM are taken from earlier run records, not
 from new syntheses.
+
+## Whole design, release 1.0 against the 1.1 candidate, same flow
+
+The RTL of release 1.0 (17cbaa0) was synthesized again with the flow of
+8da5bee (`make synth`, whose `flow/synth.ys` now maps compares with a constant
+to LUTs), so that the two netlists differ only in their RTL. The 1.1 netlist
+is the one of the release run of 8da5bee. Cells by unit from
+`scripts/unit_table.py`, and packed logic cells from `nextpnr-ecp5
+--pack-only`:
+
+| Unit | LUT4 | CCU2C | FF | LUT RAM | EBR | LUT-equivalent 1.0 | LUT-equivalent 1.1 | Difference |
+|---|---|---|---|---|---|---|---|---|
+| camera link | +34 | +0 | +0 | +0 | +0 | 6,449 | 6,483 | +34 |
+| shading and separation | +1,018 | +394 | +1,297 | +0 | +4 | 6,519 | 8,325 | +1,806 |
+| segmentation and run FIFO | -303 | +408 | +1,100 | +140 | +0 | 5,265 | 6,338 | +1,073 |
+| labeler and divider | +1,620 | +48 | +1,080 | +136 | +4 | 21,263 | 23,523 | +2,260 |
+| matcher | -435 | -1 | -576 | -248 | +8 | 9,780 | 8,351 | -1,429 |
+| SDRAM and capture | +11 | -4 | +53 | +0 | +0 | 6,133 | 6,136 | +3 |
+| Ethernet, register bus, results | -289 | +9 | +141 | +0 | +0 | 4,024 | 3,753 | -271 |
+| encoder, triggers, supervision | -1 | +0 | +0 | +0 | +0 | 783 | 782 | -1 |
+| configuration flash access | +366 | +0 | +1 | +0 | +0 | 836 | 1,202 | +366 |
+| register fanout and other | +7 | +4 | +0 | +0 | +0 | 772 | 787 | +15 |
+| total | +2,028 | +858 | +3,096 | +28 | +16 | 61,824 | 65,680 | +3,856 |
+
+The two netlists pack into 64,145 (76.7%) and 68,054 (81.4%) TRELLIS_COMB of
+83,640, with 1,014 and 1,042 LUT RAM write slices beside them, and use 186
+and 202 of 208 block RAMs.
+
+The plane itself is the growth of shading (the classifier of each camera
+and the one fill engine of the device), segmentation and the labeler: 5,139
+LUT-equivalents and 8 block RAMs (the hue tables and the fifth part of the
+labeler line stores), against the requirements' estimate of about 3,000 LUTs
+and a few block RAMs. It adds no multiplier. The matcher figure is not the
+plane's: its job table and result buffer went back from LUT RAM to block RAM
+(8 EBR), which is the rest of the block RAM growth. The Ethernet and flash
+rows changed with the registered block RAM reads of the release 1.1 work;
+the flash engine's 366 LUT4 more were not looked into.
+
+Before this, the plane cost 7,031 LUT-equivalents (runs/pnr-spot-first.md,
+ed2a6ce). It came down by one fill engine for the four cameras
+(`runs/ooc-spot-fill.md`), a smaller segmentation
+(`runs/ooc-segment-reduction.md`) and labeler
+(`runs/ooc-labeler-reduction.md`), all with the same outputs on the same
+cycles in their benches, and by the flow option, which is not the plane's.
