@@ -131,9 +131,9 @@ camera, at a third above the unit's clock.
 |---|---|---|---|
 | Spot plane through the chain against the bit-exact model | bit for bit at every unit boundary, byte for byte on the wire | met on `spot_tracked`, `spot_reference`, `up2_switch_in_mark`, `up4_red_overprint`, `spot_window_rewrite` and `spot_replug`, and on every 1.0 case with the plane disabled; `spot_pix_reset` up to the reset, and after it by checks of the testbench's files alone, because the model does not predict a `pix_clk` reset | `make ci` at the landing commit (`tests/test_top.py`, `tests/test_spot.py`) |
 | Plane 4 centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met for orange, red, green and violet at a spot threshold of 40: 0.0197 to 0.0253 line in y, 0.0371 to 0.0796 pixel in x; green at a threshold of 64 missed in x (0.1047) | `runs/accuracy.md`, Plane 4 (48322ab) |
-| Plane cost | about 3,000 LUTs and a few block RAMs, no multiplier, pin or clock | not met: 7,031 LUT-equivalents by whole synthesis (1.0 62,644, with the plane 69,675), about 1,910 a camera by unit (pixel path 624, segmentation 497, labeler 789, matcher 3); 8 block RAMs; no multiplier, pin or clock | `runs/pnr-spot-first.md`, `doc/budgets.rst` (Field upgrade), `runs/ooc-*-spot.md` |
-| Block RAM | 208 | 202 with the matcher tables back in block RAM (194 with them in LUT RAM) | synthesis of 08ad398, `runs/pnr-spot-first.md` |
-| Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 141.46 to 145.62, segmentation 156.67 to 163.29 (157.08 to 163.27 with the run FIFO), labeler 100.73 to 102.63, matcher 133.19 to 139.28 MHz, seeds 1 to 3; capture 160.15 to 173.16 MHz at `sys_clk` (seed 2 misses, 160.15 MHz, on the writer's camera into the SDRAM data register) and 153.96 to 166.22 MHz at `pix_clk` at 033c395; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-pixel-spot.md`, `runs/ooc-segment-spot.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-capture.md`, `runs/ooc-sysclk-rams.md` |
+| Plane cost | about 3,000 LUTs and a few block RAMs, no multiplier, pin or clock | not met: 5,139 LUT-equivalents (shading with the fill engine 1,806, segmentation 1,073, labeler 2,260) and 8 block RAMs by whole synthesis of 8da5bee against the 1.0 RTL with the same flow; no multiplier, pin or clock. Before the reductions of 8da5bee it was 7,031 | `runs/plane-cost.md` (last section), `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md` |
+| Block RAM | 208 | 202: hue tables 4, labeler line stores 4, matcher tables back in block RAM 8, over the 186 of 1.0 | synthesis of 8da5bee in its release run, `runs/plane-cost.md` |
+| Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 140.37 to 147.06 and the fill engine 202.68 to 220.60 MHz at b7353d9, segmentation 163.88 to 167.95 (157.73 to 169.64 with the run FIFO) at b04cb24, labeler 102.20 to 103.66 MHz at 31ae1a0 (synthesized with `-cmp2softlogic`), matcher 133.19 to 139.28 MHz, seeds 1 to 3; capture 160.15 to 173.16 MHz at `sys_clk` (seed 2 misses, 160.15 MHz, on the writer's camera into the SDRAM data register) and 153.96 to 166.22 MHz at `pix_clk` at 033c395; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-capture.md`, `runs/ooc-sysclk-rams.md` |
 | Every clock on four seeds, the spot build | as for 1.0 | not met: no routed design; the heap placement of r1 seed 1 still had 41,664 overused wires after 7,076 s of routing, stopped by the 9,000 s limit | `runs/pnr-spot-first.md` |
 | CI builds and packs the whole design | packed image | not met: place and route of the spot build stops at the 75-minute limit, recorded as an expected failure | `tests/test_build.py`; `runs/ci-time.md` (fed5f9b) |
 | CI time | twenty minutes | not met: 82 min 42 s on a clean clone of fed5f9b with an empty HOME (459 passed, 0 failed, 2 expected failures), set by the build step's limit | `runs/ci-time.md` |
@@ -202,14 +202,44 @@ camera, at a third above the unit's clock.
   stop at its 75-minute limit as an expected failure, and no 1.1 image,
   upgrade image or factory flash has been made. The logic must shrink by
   several thousand LUT-equivalents first.
-- The plane costs 7,031 LUT-equivalents by whole synthesis against the
-  requirements' estimate of about 3,000 LUTs. By unit a camera's share is 624
-  in the pixel path (most of it the fill engine's eight pipelined divider
-  stages, which fill a table in 164 us rather than the plan's 2 ms), 497 in
-  segmentation (the fifth run former and the plane-4 skid buffer in LUT RAM)
-  and 789 in the labeler (five-way plane choices, a prefetch ring of 20 slots,
-  and 156 LUT4 of timing fixes at d0f371a). The labeler meets 100 MHz out of
-  context by less than 3%.
+- The plane costs 5,139 LUT-equivalents by whole synthesis of 8da5bee
+  against the 1.0 RTL with the same flow, against the requirements' estimate
+  of about 3,000 LUTs (`runs/plane-cost.md`). The labeler's share (2,260) is
+  mostly the fifth plane in its joiner's per-plane choices and ring copies;
+  parts that a smaller labeler would need to lose change when things happen
+  (`runs/ooc-labeler-reduction.md`), and four further changes that kept the
+  ports equal missed 100 MHz out of context. The labeler meets 100 MHz out
+  of context by 2.2 to 3.7% at 31ae1a0, and its synthesis varies by about 40
+  LUT4 for the same logic, so any netlist change can move a seed below it.
+- One fill engine serves the four cameras' hue tables (`rtl/spot_fill.sv`).
+  A fill relies on the engine and the shading units leaving reset on the same
+  edge and on the 11 cycles from the first issue to the first write: a later
+  reset copy for the engine or a shorter wait would write entries that a
+  check of the finished table alone can miss. The pixel path bench checks
+  every write's hue and chroma against the formula, and failed on a
+  shortened wait. The engine's 35 stream outputs reach the four cameras in
+  one `pix_clk` cycle.
+- The reductions of segmentation and the labeler keep the outputs equal
+  cycle for cycle in their benches: the labeler by a port trace compared
+  with 6fffe95 (`tests/unit/labeler/same_trace.py`, not run by `make ci`),
+  segmentation by a lockstep bench against 6fffe95 that is not in the
+  repository. The double sum of segmentation keeps two carry chains only
+  through a `keep` attribute on `moment_step`; a flow that drops it brings
+  back about 200 LUT4 a camera. The joiner's ring read address plane bits
+  now drive up to 176 sinks. `tests/unit/pixel/plane_cost.sh` edits a
+  four-term OR that `segment.sv` no longer has, so it does not run for
+  segmentation as it stands.
+- No labeler bench case runs 4,096 line ends past a dropped, gap or change
+  line, so the end of a mark's lifetime is not exercised there. An input with
+  every line at the same y (not one the chain makes) gives an object flagged
+  by the RTL and not by the model, at 6fffe95 as well.
+- The full-rate spot run enables the plane once, at trigger 30, and never
+  disables it or rewrites the window, so no plane change or flagged spot
+  result is exercised at full rate. The netlist smoke test sees plane 4 only
+  through the result frames of `spot_tracked`, which does not switch the
+  plane either. `scripts/coverage.py` repeats the case logic of
+  `tests/test_top.py` (the cut at a `pix_clk` reset, the spot checks), so a
+  change to one must be made in the other.
 - The model does not predict what follows a `pix_clk` reset, so
   `spot_pix_reset` is compared with the model up to the reset only. After it
   the case checks the testbench's files alone: accesses of the reset's request
