@@ -924,16 +924,16 @@ synthesized alone with ``-cmp2softlogic``, ``runs/ooc-labeler-reduction.md``).
 The whole design synthesized with the plane gives these figures
 (``runs/pnr-spot-first.md``):
 
-==================== ============= ============= ============== ============== ============== =======
-Resource             1.0 (17cbaa0) 1.1 (ed2a6ce) 1.1 (08ad398)  1.1 (6fffe95)  1.1 (b7353d9)  Device
-==================== ============= ============= ============== ============== ============== =======
-LUT-equivalents      62,644        69,675        68,793         68,834         68,172
-packed logic cells   65,069        72,700        71,344         71,383         70,723         83,640
-flip-flops           57,069        61,403        60,851         60,860         60,041         83,640
-LUT RAM              1,014         1,290         1,042          1,042          1,042
-EBR                  186           194           202            202            202            208
-MULT18X18D           106           106           106            106            106            156
-==================== ============= ============= ============== ============== ============== =======
+==================== ============= ============= ============== ============== ============== ============== =======
+Resource             1.0 (17cbaa0) 1.1 (ed2a6ce) 1.1 (08ad398)  1.1 (6fffe95)  1.1 (b7353d9)  1.1 (8da5bee)  Device
+==================== ============= ============= ============== ============== ============== ============== =======
+LUT-equivalents      62,644        69,675        68,793         68,834         68,172         65,680
+packed logic cells   65,069        72,700        71,344         71,383         70,723         68,054         83,640
+flip-flops           57,069        61,403        60,851         60,860         60,041         60,165         83,640
+LUT RAM              1,014         1,290         1,042          1,042          1,042          1,042
+EBR                  186           194           202            202            202            202            208
+MULT18X18D           106           106           106            106            106            106            156
+==================== ============= ============= ============== ============== ============== ============== =======
 
 The plane adds 7,031 LUT-equivalents by whole synthesis (ed2a6ce against
 17cbaa0, with the capture and Ethernet changes of the same release, which are
@@ -941,11 +941,16 @@ small), against the requirements' estimate of about 3,000 LUTs and the plan's
 2,900. At 08ad398 the matcher's job table and result buffer are back in block
 RAM, because the plane needed 8 of the 22 block RAMs left, which brings the
 device to 202 of 208. The packed figure is 85% of the logic cells, against
-78% for release 1.0 and the plan's 81%, and the build has not been placed and
+78% for release 1.0 and the plan's 81%, and that build was not placed and
 routed within a practical time. One fill engine for the four cameras
 (b7353d9 against 6fffe95, both with the synthesis script of 6fffe95,
 ``runs/ooc-spot-fill.md``) saves 662 LUT-equivalents, 660 packed logic cells
-and 819 flip-flops, which leaves 84.6% of the logic cells packed.
+and 819 flip-flops, which leaves 84.6% of the logic cells packed. At 8da5bee
+synthesis maps compares with a constant to LUTs, and segmentation and the
+labeler are smaller with the same outputs, which brings the design to 81.4%
+of the logic cells. The 1.0 RTL synthesized with the same flow packs into
+64,145 (76.7%), so that the plane adds 5,139 LUT-equivalents and 8 EBR
+(``runs/plane-cost.md``).
 
 Block RAM room
 ~~~~~~~~~~~~~~
