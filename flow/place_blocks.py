@@ -24,6 +24,9 @@ QUADRANT = {
     2: ("right", 70, 82, 58, 58),
 }
 
+# fill engine region, x0 y0 x1 y1 in tiles, at the middle of the device
+FILL_REGION = (57, 40, 69, 52)
+
 # front row, from the device edge inwards
 FRONT_UNITS = ["u_link", "u_shading", "u_segment", "u_run_fifo", "u_matcher"]
 
@@ -100,6 +103,28 @@ for channel, names in sorted(fifos.items()):
     free = [s for s in reversed(half("DP16KD", 46, QUADRANT[channel][0])) if s[2] not in taken]
     place(sorted(names), free, f"capture channel {channel} FIFO RAMs")
     print(f"Info: place_blocks: capture channel {channel} FIFO RAMs given sites")
+
+# the capture reader's buffer is read straight into the chunk word on a
+# sys_clk path, so it takes the free site of row 46 nearest the middle on the
+# left (seed 1 of 8da5bee legalised it on row 82 and missed sys_clk)
+buffers = sorted(name for name, cell in ctx.cells
+                 if str(cell.type) == "DP16KD" and name.startswith("u_capture.u_reader."))
+free = [s for s in reversed(half("DP16KD", 46, "left")) if s[2] not in taken]
+place(buffers, free, "capture reader buffer RAMs")
+print("Info: place_blocks: capture reader buffer RAMs given sites")
+
+# one fill engine feeds the hue tables of all four cameras, and with nothing
+# to hold it together the placer spread its divider stages across the device
+# (seed 1 of 8da5bee, 4.83 ns between two stages), so it is kept in the middle
+ctx.createRectangularRegion("spot_fill", *FILL_REGION)
+fill_cells = 0
+for name, cell in ctx.cells:
+    if name.startswith("u_spot_fill.") and str(cell.type) in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+        ctx.constrainCellToRegion(name, "spot_fill")
+        fill_cells += 1
+if fill_cells == 0:
+    raise RuntimeError("no cell of the fill engine found")
+print(f"Info: place_blocks: {fill_cells} cells of the fill engine in {FILL_REGION}")
 
 total = sum(len(names) for names in cells.values())
 if placed != total:
