@@ -107,8 +107,11 @@ for channel, names in sorted(fifos.items()):
 # the capture reader's buffer is read straight into the chunk word on a
 # sys_clk path, so it takes the free site of row 46 nearest the middle on the
 # left (seed 1 of 8da5bee legalised it on row 82 and missed sys_clk)
-buffers = sorted(name for name, cell in ctx.cells
-                 if str(cell.type) == "DP16KD" and name.startswith("u_capture.u_reader."))
+buffers = []
+for name, cell in ctx.cells:
+    if str(cell.type) == "DP16KD" and name.startswith("u_capture.u_reader."):
+        buffers.append(name)
+buffers.sort()
 free = [s for s in reversed(half("DP16KD", 46, "left")) if s[2] not in taken]
 place(buffers, free, "capture reader buffer RAMs")
 print("Info: place_blocks: capture reader buffer RAMs given sites")
