@@ -116,6 +116,17 @@ free = [s for s in reversed(half("DP16KD", 46, "left")) if s[2] not in taken]
 place(buffers, free, "capture reader buffer RAMs")
 print("Info: place_blocks: capture reader buffer RAMs given sites")
 
+# capture's two multipliers sit between registers on sys_clk paths, so they
+# take the free sites of multiplier row 34 nearest the middle (seed 4 of
+# 8da5bee placed the settings multiplier 25 tiles from its registers)
+multipliers = []
+for name, cell in ctx.cells:
+    if str(cell.type) == "MULT18X18D" and name.startswith("u_capture."):
+        multipliers.append(name)
+middle = sorted((s for s in sites[("MULT18X18D", 34)] if s[2] not in taken), key=lambda s: abs(s[0] - 63))
+place(sorted(multipliers), middle, "capture multipliers")
+print("Info: place_blocks: capture multipliers given sites")
+
 # one fill engine feeds the hue tables of all four cameras, and with nothing
 # to hold it together the placer spread its divider stages across the device
 # (seed 1 of 8da5bee, 4.83 ns between two stages), so it is kept in the middle

@@ -58,6 +58,8 @@ class Context:
                 self.cells[f"u_capture.gen_channel[{channel}].u_fifo.memory.0.{k}"] = Cell("DP16KD")
         self.cells["u_eth.u_rx.fifo_DP16KD"] = Cell("DP16KD")
         self.cells["u_capture.u_reader.buffer.0.0"] = Cell("DP16KD")
+        self.cells["u_capture.u_regs.new_area_MULT18X18D_P9"] = Cell("MULT18X18D")
+        self.cells["u_capture.u_slots.pick_words_MULT18X18D_B9"] = Cell("MULT18X18D")
         for k in range(fill_cells):
             self.cells[f"u_spot_fill.remainder[{k}]_TRELLIS_FF"] = Cell("TRELLIS_FF")
         self.regions = {}
@@ -201,3 +203,14 @@ def test_fill_engine_is_held_in_the_middle():
 def test_a_missing_fill_engine_fails():
     with pytest.raises(RuntimeError, match="fill engine"):
         run(Context(fill_cells=0))
+
+
+def test_capture_multipliers_sit_in_the_middle_of_row_34():
+    sites = run(Context())
+    given = [sites[name] for name in ("u_capture.u_regs.new_area_MULT18X18D_P9",
+                                      "u_capture.u_slots.pick_words_MULT18X18D_B9")]
+    assert len(set(given)) == 2 and not set(given) & {site for name, site in sites.items()
+                                                       if name.startswith("gen_camera")}
+    for site in given:
+        x, y = (int(v) for v in re.match(r"X(\d+)/Y(\d+)", site).groups())
+        assert y == 34 and abs(x - 63) < 12, f"capture multiplier at {site}"
