@@ -72,12 +72,16 @@ PLACER ?= --placer heap --placer-heap-cell-placement-timeout 0 --threads 3
 # stops make's group stops nextpnr too.
 PNR_LIMIT_S ?= 9000
 
-pnr: $(BUILD)/pnr/seed$(SEED)/rmc_top.config
+# CI's build step places into a folder of its own, so that the test suite of a
+# release run never overwrites the release's seeds
+PNR_DIR ?= $(BUILD)/pnr
+
+pnr: $(PNR_DIR)/seed$(SEED)/rmc_top.config
 
 # a routed placement is kept after packing, for the flash image
-.PRECIOUS: $(BUILD)/pnr/seed%/rmc_top.config
+.PRECIOUS: $(PNR_DIR)/seed%/rmc_top.config
 
-$(BUILD)/pnr/seed%/rmc_top.config: $(BUILD)/synth/rmc_top.json $(LPF) flow/dump_placement.py flow/place_blocks.py
+$(PNR_DIR)/seed%/rmc_top.config: $(BUILD)/synth/rmc_top.json $(LPF) flow/dump_placement.py flow/place_blocks.py
 	mkdir -p $(@D)
 	rm -f $@ $(@D)/report.json $(@D)/routed.json $(@D)/nextpnr.log $(@D)/unfinished
 	RMC_PLACEMENT=$(@D)/placement.txt timeout --foreground -k 60 $(PNR_LIMIT_S) nextpnr-ecp5 $(DEVICE) \
@@ -88,9 +92,9 @@ $(BUILD)/pnr/seed%/rmc_top.config: $(BUILD)/synth/rmc_top.json $(LPF) flow/dump_
 	  || { code=$$?; echo "nextpnr-ecp5 ended with status $$code (124 is the $(PNR_LIMIT_S) s limit)" \
 	       > $(@D)/unfinished; rm -f $@; exit $$code; }
 
-pack: $(BUILD)/pnr/seed$(SEED)/rmc_top.bit
+pack: $(PNR_DIR)/seed$(SEED)/rmc_top.bit
 
-$(BUILD)/pnr/seed%/rmc_top.bit: $(BUILD)/pnr/seed%/rmc_top.config
+$(PNR_DIR)/seed%/rmc_top.bit: $(PNR_DIR)/seed%/rmc_top.config
 	ecppack --compress --usercode $$((0x$$(cat $(BUILD)/synth/build_id))) --input $< --bit $@
 
 # flash images, outside ci, each uncompressed with next boot address 0.
@@ -107,7 +111,7 @@ flash-image: $(BUILD)/flash/rmc_flash.bin
 upgrade-image: $(BUILD)/flash/rmc_upgrade.bit
 factory-image: $(BUILD)/flash/rmc_factory.bin
 
-$(BUILD)/flash/rmc_top.bit: $(BUILD)/pnr/seed$(SEED)/rmc_top.config
+$(BUILD)/flash/rmc_top.bit: $(PNR_DIR)/seed$(SEED)/rmc_top.config
 	mkdir -p $(@D)
 	ecppack --bootaddr 0 --usercode $$((0x$$(cat $(BUILD)/synth/build_id))) --input $< --bit $@
 
@@ -186,12 +190,12 @@ long:
 # their bounds on every seed that finished. A seed that did not finish in
 # PNR_LIMIT_S is reported by both checks and counts as a miss.
 seeds:
-	-$(MAKE) -k -j4 $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/rmc_top.bit)
+	-$(MAKE) -k -j4 $(foreach s,$(SEEDS),$(PNR_DIR)/seed$(s)/rmc_top.bit)
 	timing=0; $(PYTHON) scripts/timing_summary.py --hold-unchecked-crossings --hold-unchecked-pins \
 	  --committed seed$(SEED) \
-	  $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) || timing=1; \
+	  $(foreach s,$(SEEDS),$(PNR_DIR)/seed$(s)) || timing=1; \
 	$(PYTHON) scripts/check_cdc.py --committed seed$(SEED) \
-	  $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/nextpnr.log) && \
+	  $(foreach s,$(SEEDS),$(PNR_DIR)/seed$(s)/nextpnr.log) && \
 	  test $$timing -eq 0
 
 # every run of a release, each from the same netlist: lint and synthesis,
@@ -202,4 +206,4 @@ release:
 	$(PYTHON) scripts/release.py --build $(BUILD) PYTHON=$(PYTHON) REPEATS=$(REPEATS) GOLDEN=$(GOLDEN)
 
 clean:
-	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pnr
+	rm -rf $(BUILD)/lint $(BUILD)/synth $(PNR_DIR)

@@ -41,11 +41,16 @@ def unfinished(path):
     """Why the run of this log did not finish, or None."""
     path = Path(path)
     marker = path.parent / "unfinished"
-    if marker.exists():
+    text = path.read_text(errors="replace") if path.exists() else ""
+    routed = "Routing complete" in text
+    # a run that routed and then stopped on a clock below its target has
+    # every crossing routed, so it is checked like any other
+    stopped_on_timing = routed and re.search(r"^ERROR: Max frequency for clock .*FAIL at", text, re.M)
+    if marker.exists() and not stopped_on_timing:
         return marker.read_text().strip() or "stopped"
     if not path.exists():
         return "no log"
-    if "Routing complete" not in path.read_text(errors="replace"):
+    if not routed:
         return "no routed report"
     return None
 

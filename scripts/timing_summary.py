@@ -17,7 +17,9 @@ must pass and at least one of the others; every run is still reported, with
 each of its misses, and the closing lines say which runs met and which did
 not. A run that did not finish (an "unfinished" file beside its log, written
 when nextpnr stops with an error or at its time limit, or no report.json) is
-reported as not finished and counts as a miss.
+reported as not finished and counts as a miss. A run that routed and then
+stopped because a clock missed its target is reported with its figures, and
+counts as a miss.
 """
 import argparse
 import json
@@ -42,6 +44,12 @@ def clock_name(event):
 def routed_section(text):
     marks = [m.start() for m in re.finditer(r"Routing complete|Router2 time|Running router2", text)]
     return text[marks[-1]:] if marks else ""
+
+
+def stopped_on_timing(text):
+    """True when nextpnr routed the design and then stopped on a clock below its target."""
+    return bool(ROUTED.search(routed_section(text))) and \
+        re.search(r"^ERROR: Max frequency for clock .*FAIL at", routed_section(text), re.M) is not None
 
 
 def crossings(routed, errors, name):
@@ -77,7 +85,11 @@ def summarise(folder, unchecked_crossings=False, unchecked_pins=False):
     report = folder / "report.json"
     log = folder / "nextpnr.log"
     unfinished = folder / "unfinished"
-    if unfinished.exists() or not report.exists() or not log.exists():
+    missed_only = unfinished.exists() and report.exists() and log.exists() and \
+        stopped_on_timing(log.read_text(errors="replace"))
+    if missed_only:
+        errors.append(f"{folder.name}: routed, nextpnr-ecp5 stopped on the timing miss")
+    elif unfinished.exists() or not report.exists() or not log.exists():
         reason = (unfinished.read_text().strip() if unfinished.exists()
                   else "report.json or nextpnr.log missing")
         rows.append(f"| {folder.name} | every clock | | not finished | FAIL |")

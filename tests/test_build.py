@@ -8,10 +8,11 @@ import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 BUILD = ROOT / "build"
+PNR = BUILD / "ci-pnr"
 SEED = os.environ.get("RMC_SEED", "1")
 
-# the release 1.0 design placed and routed in 31 to 41 minutes on seeds 1 and 2;
-# the spot plane's build is not known to finish within the limit
+# the release 1.0 design placed and routed in 31 to 41 minutes on seeds 1 and 2,
+# the spot plane's build in about 90 minutes with the heap placer
 PNR_LIMIT_S = int(os.environ.get("RMC_PNR_LIMIT_S", "4500"))
 
 pytestmark = pytest.mark.xdist_group("build")
@@ -43,19 +44,20 @@ def test_synthesis():
 def test_place_route_and_pack():
     # ci packs the image whatever the timing, and places with the faster static
     # placer; release runs use the heap placer without this flag
-    env = dict(os.environ, PNR_FLAGS="--timing-allow-fail",
+    env = dict(os.environ, PNR_FLAGS="--timing-allow-fail", PNR_DIR=str(PNR),
                PLACER=os.environ.get("RMC_PLACER", "--placer static --threads 4"))
     try:
         result = make("pack", f"SEED={SEED}", env=env, timeout=PNR_LIMIT_S)
     except subprocess.TimeoutExpired:
-        log = BUILD / "pnr" / f"seed{SEED}" / "nextpnr.log"
+        log = PNR / f"seed{SEED}" / "nextpnr.log"
         last = log.read_text().splitlines()[-1] if log.exists() else "no log"
-        # The build with the spot plane packs 86% of the logic cells, and neither
-        # placer has given a placement that routes within the limit (README, known
-        # issues). Stopping at the limit is an expected failure; any other error fails.
+        # The build with the spot plane packs 81% of the logic cells and took about
+        # 90 minutes to place and route with the heap placer in its release run
+        # (README, known issues). Stopping at the limit is an expected failure; any
+        # other error fails.
         pytest.xfail(f"place and route did not finish in {PNR_LIMIT_S} s, last step: {last}")
     assert result.returncode == 0, result.stdout[-4000:] + result.stderr[-4000:]
-    bit = BUILD / "pnr" / f"seed{SEED}" / "rmc_top.bit"
+    bit = PNR / f"seed{SEED}" / "rmc_top.bit"
     assert bit.stat().st_size > 1_000_000
-    report = json.loads((BUILD / "pnr" / f"seed{SEED}" / "report.json").read_text())
+    report = json.loads((PNR / f"seed{SEED}" / "report.json").read_text())
     assert report["utilization"], "nextpnr report has no utilization section"

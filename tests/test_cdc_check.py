@@ -132,3 +132,16 @@ def test_missing_log_is_not_finished(tmp_path):
     assert "seed3/nextpnr.log: not finished, no log" in result.stdout
     plain = subprocess.run(CHECK + paths, capture_output=True, text=True)
     assert plain.returncode != 0 and "Traceback" not in plain.stderr
+
+
+def test_seed_that_routed_and_stopped_on_a_timing_miss_is_checked(tmp_path):
+    missed = log() + "ERROR: Max frequency for clock '$glbnet$sys_clk': 112.38 MHz (FAIL at 125.00 MHz)\n"
+    paths = seeds(tmp_path, [missed, log()])
+    (tmp_path / "seed1" / "unfinished").write_text("nextpnr-ecp5 ended with status 1\n")
+    result = judge(paths)
+    assert result.returncode == 0, result.stdout
+    assert "runs that passed: seed1, seed2" in result.stdout
+    # the same stop before routing ended is still not finished
+    (tmp_path / "seed1" / "nextpnr.log").write_text(log(routed=False) + missed.splitlines()[-1] + "\n")
+    result = judge(paths)
+    assert "runs that did not finish: seed1" in result.stdout

@@ -206,3 +206,20 @@ def test_stale_report_beside_an_unfinished_marker_is_not_read(tmp_path):
                                      str(tmp_path / "seed2")], capture_output=True, text=True)
     assert result.returncode != 0
     assert "seed2: not finished, nextpnr-ecp5 ended with status 1" in result.stdout
+
+
+def test_seed_that_routed_and_stopped_on_a_timing_miss_is_reported_with_its_figures(tmp_path):
+    seeds(tmp_path, [112.0, 112.0, 112.0])
+    folder = tmp_path / "seed3"
+    report = {"fmax": {"$glbnet$pix_clk": {"achieved": 96.6, "constraint": 100.0}}}
+    (folder / "report.json").write_text(json.dumps(report))
+    (folder / "nextpnr.log").write_text(LOG.format(pix=96.6, verdict="FAIL", hold="", obj="")
+                                        + "ERROR: Max frequency for clock '$glbnet$pix_clk': 96.60 MHz "
+                                        "(FAIL at 100.00 MHz)\n")
+    (folder / "unfinished").write_text("nextpnr-ecp5 ended with status 1\n")
+    folders = [str(tmp_path / f"seed{seed}") for seed in range(1, 4)]
+    result = subprocess.run(CHECK + ["--committed", "seed1"] + folders, capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    assert "| seed3 | pix_clk | 100.0 | 96.60 | FAIL |" in result.stdout
+    assert "seed3: routed, nextpnr-ecp5 stopped on the timing miss" in result.stdout
+    assert "runs that missed: seed3; runs that did not finish: none" in result.stdout
