@@ -104,17 +104,18 @@ for channel, names in sorted(fifos.items()):
     place(sorted(names), free, f"capture channel {channel} FIFO RAMs")
     print(f"Info: place_blocks: capture channel {channel} FIFO RAMs given sites")
 
-# the capture reader's buffer is read straight into the chunk word on a
-# sys_clk path, so it takes the free site of row 46 nearest the middle on the
-# left (seed 1 of 8da5bee legalised it on row 82 and missed sys_clk)
-buffers = []
-for name, cell in ctx.cells:
-    if str(cell.type) == "DP16KD" and name.startswith("u_capture.u_reader."):
-        buffers.append(name)
-buffers.sort()
-free = [s for s in reversed(half("DP16KD", 46, "left")) if s[2] not in taken]
-place(buffers, free, "capture reader buffer RAMs")
-print("Info: place_blocks: capture reader buffer RAMs given sites")
+# the capture reader's buffer and the request parser's operation RAM are read
+# straight into registers on sys_clk paths, so they take the free sites of
+# row 46 nearest the middle, left and right (seeds 1 and 3 of 8da5bee
+# legalised them on row 82 and missed sys_clk)
+for prefix, side in (("u_capture.u_reader.", "left"), ("u_eth.u_parse.", "right")):
+    names = []
+    for name, cell in ctx.cells:
+        if str(cell.type) == "DP16KD" and name.startswith(prefix):
+            names.append(name)
+    free = [s for s in reversed(half("DP16KD", 46, side)) if s[2] not in taken]
+    place(sorted(names), free, f"{prefix} RAMs")
+    print(f"Info: place_blocks: {len(names)} {prefix} RAMs given sites")
 
 # capture's two multipliers sit between registers on sys_clk paths, so they
 # take the free sites of multiplier row 34 nearest the middle (seed 4 of

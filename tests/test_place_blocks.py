@@ -58,6 +58,7 @@ class Context:
                 self.cells[f"u_capture.gen_channel[{channel}].u_fifo.memory.0.{k}"] = Cell("DP16KD")
         self.cells["u_eth.u_rx.fifo_DP16KD"] = Cell("DP16KD")
         self.cells["u_capture.u_reader.buffer.0.0"] = Cell("DP16KD")
+        self.cells["u_eth.u_parse.operation_ram.0.0"] = Cell("DP16KD")
         self.cells["u_capture.u_regs.new_area_MULT18X18D_P9"] = Cell("MULT18X18D")
         self.cells["u_capture.u_slots.pick_words_MULT18X18D_B9"] = Cell("MULT18X18D")
         for k in range(fill_cells):
@@ -183,12 +184,13 @@ def test_too_many_cells_for_the_front_row_fails():
         run(context)
 
 
-def test_capture_reader_buffer_sits_in_the_middle_row():
+def test_capture_reader_buffer_and_operation_ram_sit_in_the_middle_row():
     sites = run(Context())
-    site = sites["u_capture.u_reader.buffer.0.0"]
-    x, y = (int(v) for v in re.match(r"X(\d+)/Y(\d+)", site).groups())
-    assert y == 46 and abs(x - 63) < 20, f"capture reader buffer at {site}"
-    assert list(sites.values()).count(site) == 1
+    for name in ("u_capture.u_reader.buffer.0.0", "u_eth.u_parse.operation_ram.0.0"):
+        site = sites[name]
+        x, y = (int(v) for v in re.match(r"X(\d+)/Y(\d+)", site).groups())
+        assert y == 46 and abs(x - 63) < 20, f"{name} at {site}"
+        assert list(sites.values()).count(site) == 1
 
 
 def test_fill_engine_is_held_in_the_middle():
