@@ -1,0 +1,133 @@
+# Release 1.1
+
+Release 1.1 is not made. The first `make -k release` of the spot build, on a
+clean clone of 8da5bee, ran every design run, and all of them passed but the
+seeds: the committed seed 1 missed `sys_clk`, and only seed 2 met every
+clock. The placement fixes that followed are in `flow/place_blocks.py` at
+3e7c527 and later, and no release run has been made with them.
+
+## First run, 8da5bee
+
+`make -k release GOLDEN=<the kept 1.0 image>` started at 04:13 UTC on a clean
+clone of 8da5bee (`8da5bee9b907e6009f0f637d115e12970c768cb8`), with `build/`
+linked to an empty folder and the project's Python environment on the path.
+Its build identifier and USERCODE is `8da5bee9`. The golden image given is
+the one whose SHA-256 `flow/golden-1.0.txt` records, which the factory image
+check below confirmed. A placement of an earlier netlist ran beside it until
+04:30, and four placements of the fixes below from 05:58. The chains ended
+at 06:04, and the test suite that comes last did not finish (below).
+
+| Target | Result | Minutes |
+|---|---|---|
+| lint | passed | 0.3 |
+| synth | passed: 43,156 LUT4, 9,178 CCU2C, 1,042 TRELLIS_DPR16X4, 60,165 TRELLIS_FF, 202 DP16KD, 106 MULT18X18D | 9.4 |
+| fourstate | passed: 22,743 samples to 25.38 us, 0 unknown pin values, every reset ended | 1.3 |
+| model | passed: 8 passed, 0 failed, the four mutants caught | 6.5 |
+| capture-rate | passed: readout 112.2 and 112.2 MB/s at the wire with the assumed 50 us host turnaround, SDRAM 275.5 MB/s, 0.551 of the run and 0.926 in the busiest 10 us, longest refresh interval 7.688 us, deepest write FIFO level 368 to 376 bytes against 760, result latency 11.5 to 24.6 us, 28 comparisons equal | 31.4 |
+| smoke | passed: netlist testbench built in 977 s; `netlist_smoke` (301 s), `cap_readback` (284 s), `flash_upgrade` (1,940 s) and `spot_tracked` with plane 4 enabled (337 s) equal to the model on the netlist; with `u_eth.u_rx.crc_next_LUT4_Z` inverted the comparison fails, as it must | 48.6 |
+| coverage | passed: 95.03% (4,876 of 5,131 lines with points); `spot_fill.sv` 100.0%, `spot_classifier.sv` 98.7%, `word_ram.sv` 100.0%, `segment.sv` 98.4%, `labeler.sv` 97.2%, `labeler_join.sv` 98.0%; below 90%: `reg_bridge.sv` 82.5%, `link_receiver.sv` 89.6%, `link_deframer.sv` 75.2%, `link_relock.sv` 79.7%, `eth_rgmii_rx.sv` 77.6%, `regbus_engine.sv` 88.8%, `capture_writer.sv` 81.9% | 54.7 |
+| rate-lowest | passed: 97 lines of each camera, none lost, 8 result latencies 912.182 to 914.364 us, 27 comparisons equal | 66.2 |
+| long | passed, 4 of 4 (`dr8_origin_step`, `r2_1_stripe_truncation`, `cap_read_timeout`, `mdio_phy`), 5,442 s four at a time | 90.7 |
+| rate-full | passed: four cameras at 150,000 lines/s over three 6,300-line repeats, 18,897 lines of each camera expected and passed, none lost, 12 result latencies 10.460 to 15.378 us, pixel path 76.8% busy, 6,144 chunk frames read, no line dropped, 28 comparisons equal, Verilator 5,620 s | 99.2 |
+| rate-spot | passed: the same with an orange spot wedge and bar on plane 4 of every camera (`rate_full_spot`), none lost, 12 result latencies 11.228 to 16.146 us, plane 4 matched in 12 of 12 results, 28 comparisons equal, Verilator 5,635 s | 100.2 |
+| seeds | failed: seed 1 missed `sys_clk`, seeds 3 and 4 missed, seed 2 met every clock (below) | 100.9 |
+| check-pins, upgrade-image, factory-image | not run, as the seeds ended their chain; run afterwards on seed 2 (below) | |
+| ci | not finished (below) | |
+
+### Timing, four seeds
+
+Heap placer, `--threads 3`, no `--timing-allow-fail`, the block RAM and
+multiplier sites of `flow/place_blocks.py` at 8da5bee. Figures in MHz from
+each routed log. Seed 1's log was overwritten later in the run (below), and
+its figures were read from it before that.
+
+| Clock | Target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| cam_clk 0 | 140 | 166.61 | 184.09 | 180.57 | 169.38 |
+| cam_clk 1 | 140 | 167.25 | 186.05 | 195.62 | 182.82 |
+| cam_clk 2 | 140 | 155.55 | 171.85 | 161.66 | 157.90 |
+| cam_clk 3 | 140 | 172.18 | 176.24 | 160.98 | 163.99 |
+| obj_clk | 75 | 84.98 | 82.52 | 84.67 | 85.32 |
+| pix_clk | 100 | 101.08 | 111.37 | 106.77 | 96.60, missed |
+| rgmii_rxc | 125 | 186.39 | 178.51 | 186.67 | 195.27 |
+| sys_clk | 125 | 112.38, missed | 128.63 | 124.89, missed | 117.63, missed |
+| hold violations within a clock | 0 | not read | 0 | 0 | 0 |
+| analytic placement, annealing, router1 s | | 2,114, 740, 2,466 | 1,878, 646, 2,980 | 2,173, 606, 3,173 | 2,003, 633, 2,985 |
+
+Every seed placed 68,073 TRELLIS_COMB (81%), 60,165 TRELLIS_FF (71%), 1,042
+LUT RAM write slices, 202 of 208 DP16KD and 106 of 156 MULT18X18D. The plan
+gives about 81% of the logic cells and about 194 block RAMs; the 8 more are
+the matcher's job table and result buffer, back in block RAM since 08ad398.
+
+`scripts/check_cdc.py` on seeds 2 to 4 passed every planned crossing, the
+longest `sys_clk -> pix_clk` at 5.94, 6.32 and 6.50 ns of 8.00 ns. Seed 1's
+crossings were not checked. In the run itself the timing summary and the
+crossing check reported seeds 1, 3 and 4 as not finished, because nextpnr
+ends with status 1 on a timing miss and `make pnr` then marks the seed
+unfinished. Both scripts now report a seed that routed and stopped on a
+timing miss with its figures, as a miss (bd79fed), and the table above is
+from them on the kept logs.
+
+### Causes of the misses
+
+Four of the five misses are block RAMs or multipliers that the placer put
+far from their logic, because only 20 block RAM sites were left for the
+RAMs that `flow/place_blocks.py` did not place, six of them on `sys_clk`:
+
+```
+seed 1, sys_clk: the capture reader's buffer on row 82, its logic on row 23
+Info:   clk-to-q  4.26  4.26 Source u_capture.u_reader.buffer.0.0.DOB6
+Info:    routing  4.34  8.60 Net u_capture.u_reader.buffer.0.0_DOB17[24] (69,82) -> (43,23)
+
+seed 3, sys_clk: the request parser's operation RAM on row 82
+Info:   clk-to-q  4.26  4.26 Source u_eth.u_parse.operation_ram.0.0.DOB10
+Info:    routing  3.45  7.71 Net u_eth.u_parse.operation_ram.0.0_DOB10[0] (58,82) -> (58,27)
+
+seed 4, sys_clk: the settings multiplier of capture, 25 tiles from its registers
+Info:    routing  2.47  2.87 Net u_capture.u_regs.new_lines[7] (70,50) -> (45,34)
+Info:    routing  2.57  8.50 Net u_capture.u_regs.new_area[8] (45,34) -> (67,50)
+```
+
+Seed 1's worst `pix_clk` path, which passed at 101.08 MHz, ran between two
+stages of the one fill engine, which the placer spread across the device
+because its outputs go to all four cameras (4.83 ns of routing from (58,77)
+to (32,7)). Seed 4's `pix_clk` miss is a segmentation flip-flop with its own
+LUT-driven enable placed 25 tiles from its logic
+(`gen_camera[1].u_segment.line_dropped`, 3.94 ns to its CE), the kind of
+miss that release 1.0 had on bb23ff3.
+
+The fixes are in the floorplan, without a change to the logic: the reader's
+buffer and the operation RAM take the two free sites of block RAM row 46 next
+to the capture FIFOs (3a40b7c, 3e7c527), capture's two multipliers the free
+sites of multiplier row 34 nearest the middle (03d9916), and the fill engine
+is held in a 12 x 12 tile region at the middle of the device (3a40b7c). The
+flip-flop of seed 4 is not fixed.
+
+### Flash images
+
+`make upgrade-image factory-image check-pins SEED=2` in the same clone after
+the run, on seed 2's routed configuration, passed: the uncompressed upgrade
+image is 2,395,961 bytes with USERCODE 0x8da5bee9 and SHA-256
+`f73ac6e0020f4e07afdfe0fbc5db43ce78456cf117e425668f87a273c1d4547e`; the
+factory flash holds it in the slot, the golden image at 0x400000 with the
+SHA-256 of `flow/golden-1.0.txt`, and the jump; the boot rule configures
+1.1 from the good slot and the golden image in every fallback case (slot
+erased, torn after the first and after every sector erase, in mid-image and
+before the last page, bad CRC, wrong device ID), with the golden image and
+the jump unchanged in each. The pin plan check passed (130 port bits). The
+committed seed 1 gave no image, since it missed.
+
+### The test suite
+
+The suite's build step places seed 1 with the static placer. Seed 1's
+configuration was gone after its timing miss, so the step placed seed 1 again
+in the release's own `build/pnr/seed1`, over the release's log and report.
+CI's build step now places into `build/ci-pnr` (bd79fed). At about 06:13 the
+machine's disk filled, and from about three quarters of the suite on the
+tests failed on it; the step was ended and its result is not counted. The
+suite was run again on a clean clone afterwards (`runs/ci-time.md`).
+
+### Not checked
+
+Hold and crossings of seed 1, the release's own test suite, and a release
+run with the placement fixes.
