@@ -46,11 +46,24 @@ The two block RAMs of each capture write FIFO take the innermost free sites
 of row 46 on their camera's side, four on each side of the middle. Their read
 data leave the RAM unregistered on a ``sys_clk`` path into the capture
 logic, and a FIFO RAM that the placer put on row 82 missed ``sys_clk``.
-The rest of capture (1 block RAM, 2 multipliers), the Ethernet subsystem (4
-block RAMs) and the flash engine (1 block RAM) are not given sites. They take
-6 of the 28 sites left, wherever the placer puts them. The logic of these
-units lies between the four quarters, next to the SDRAM banks 0 and 1 along
-the top edge and the RGMII bank 6 on the left edge.
+The capture reader's buffer and the request parser's operation RAM are also
+read unregistered on ``sys_clk`` paths, and take the one free site of row 46
+left on each side next to the FIFOs, the buffer on the left and the operation
+RAM on the right. Capture's two multipliers take the free sites of
+multiplier row 34 nearest the middle. The other RAMs of the Ethernet
+subsystem (3, each read through its output register or written from
+``rgmii_rxc``) and the flash engine (1) are not given sites, and take 4 of the
+10 sites left on row 82. In the spot build of 8da5bee, without these sites,
+the placer put the buffer and the operation RAM on row 82 and the settings
+multiplier 25 tiles from its registers, and seeds 1, 3 and 4 missed
+``sys_clk`` on them (``runs/release-1.1.md``).
+
+The fill engine of the spot plane feeds the hue tables of all four cameras.
+It is held in a region of 12 x 12 tiles at the middle of the device
+(columns 57 to 69, rows 40 to 52), because without it the placer spread its
+divider stages from row 7 to row 77. The logic of the shared units lies
+between the four quarters, next to the SDRAM banks 0 and 1 along the top edge
+and the RGMII bank 6 on the left edge.
 
 Effect
 ------
@@ -60,6 +73,17 @@ free, with 194 of the 208 in use. Camera 3's labeler RAMs then lay from
 column 10 to column 120, and each camera's shading multipliers spread over
 55 columns and two rows. The run records in ``runs/`` give the wirelength
 and routing figures before and after.
+
+Spot build placement
+--------------------
+
+.. image:: ../runs/release-1.1-run1-placement-seed2.png
+
+Seed 2 of the first release 1.1 run (``runs/release-1.1.md``, commit
+8da5bee), the one seed of that run which met every clock, in the colours
+given below, the fill engine in grey with the other small units. It was
+placed before the shared units above had fixed sites, and 81% of the logic
+cells are in use against 78% in release 1.0.
 
 Release placement
 -----------------
