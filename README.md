@@ -10,8 +10,10 @@ matched against the job's mark sequence. The register error of every ink goes to
 over gigabit Ethernet, which also carries the register bus. No CPU is used.
 
 Version 1.0 is commit 17cbaa0, build identifier `17cbaa0f`, the golden image
-of the flash. The spot-colour plane of version 1.1 is built and checked
-against the model, and is not yet closed on the device (Status).
+of the flash. The spot-colour plane of version 1.1 is built, checked against
+the model and placed and routed, and is not released: in its first release
+run one seed of four met every clock, and the committed seed did not
+(Status).
 
 The design is described in `doc/`:
 
@@ -114,13 +116,18 @@ current commit's RTL and flow.
 Version 1.1, the spot-colour plane of the field upgrade, is built in the RTL
 and the model and is not released. Plane 4 runs through the pixel path,
 segmentation, labeling and matching of all four cameras and matches the model
-bit for bit on the new top-level cases and on every case of 1.0. The capture
-and `sys_clk` items that 1.0 left are fixed. The build is not closed on the
-device: with the plane the design packs 85 to 87% of the logic cells, and no
-placement has routed (`runs/pnr-spot-first.md`), so CI's build step records
-a stop at its limit as an expected failure. The table below gives the 1.1
-work first, then the figures of release 1.0, which stand for 17cbaa0 and
-not for the current RTL.
+bit for bit on the new top-level cases and on every case of 1.0. With one
+fill engine for the four cameras, smaller segmentation and labeler units and
+compares with a constant mapped to LUTs, the design packs 81% of the logic
+cells, and the first `make -k release` of the spot build, on a clean clone of
+8da5bee, ran every design run (`runs/release-1.1.md`). All passed but the
+seeds: seed 2 met every clock, and the committed seed 1 missed `sys_clk` at
+112.38 MHz, as seeds 3 and 4 missed, on block RAMs and a multiplier that the
+placer put far from their logic. Their sites are now given in the floorplan
+(3a40b7c to 3e7c527), which no release run has used yet, and the run's test
+suite did not finish because the machine's disk filled. The table below gives
+the 1.1 work first, then the figures of release 1.0, which stand for 17cbaa0
+and not for the current RTL.
 
 Figures name the run that made them. Out-of-context runs are per unit and per
 camera, at a third above the unit's clock.
@@ -134,13 +141,14 @@ camera, at a third above the unit's clock.
 | Plane cost | about 3,000 LUTs and a few block RAMs, no multiplier, pin or clock | not met: 5,139 LUT-equivalents (shading with the fill engine 1,806, segmentation 1,073, labeler 2,260) and 8 block RAMs by whole synthesis of 8da5bee against the 1.0 RTL with the same flow; no multiplier, pin or clock. Before the reductions of 8da5bee it was 7,031 | `runs/plane-cost.md` (last section), `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md` |
 | Block RAM | 208 | 202: hue tables 4, labeler line stores 4, matcher tables back in block RAM 8, over the 186 of 1.0 | synthesis of 8da5bee in its release run, `runs/plane-cost.md` |
 | Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 140.37 to 147.06 and the fill engine 202.68 to 220.60 MHz at b7353d9, segmentation 163.88 to 167.95 (157.73 to 169.64 with the run FIFO) at b04cb24, labeler 102.20 to 103.66 MHz at 31ae1a0 (synthesized with `-cmp2softlogic`), matcher 133.19 to 139.28 MHz, seeds 1 to 3; capture 160.15 to 173.16 MHz at `sys_clk` (seed 2 misses, 160.15 MHz, on the writer's camera into the SDRAM data register) and 153.96 to 166.22 MHz at `pix_clk` at 033c395; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-capture.md`, `runs/ooc-sysclk-rams.md` |
-| Every clock on four seeds, the spot build | as for 1.0 | not met: no routed design; the heap placement of r1 seed 1 still had 41,664 overused wires after 7,076 s of routing, stopped by the 9,000 s limit | `runs/pnr-spot-first.md` |
+| Every clock on four seeds, the spot build | as for 1.0: the committed seed and one other meet every clock | not met: in the first release run of 8da5bee seed 2 met every clock (`sys_clk` 128.63, `pix_clk` 111.37, `obj_clk` 82.52, cam_clk 171.85 to 186.05 MHz, no hold violation within a clock); the committed seed 1 missed `sys_clk` (112.38 MHz, the capture reader's buffer on block RAM row 82), seed 3 `sys_clk` (124.89 MHz, the operation RAM on row 82) and seed 4 `sys_clk` (117.63 MHz, the settings multiplier) and `pix_clk` (96.60 MHz, a segmentation flip-flop placed 25 tiles from its logic). Sites for the RAMs and multipliers and a region for the fill engine are in `flow/place_blocks.py` since 3e7c527, not yet in a release run. Analytic placement 31 to 36 minutes, annealing 10 to 12, routing 41 to 53 a seed | `runs/release-1.1.md` |
+| Release run of the spot build | one `make -k release` of one commit that passes | not met: the run of 8da5bee passed lint, synthesis, four-state, Murphi, capture rate (112.2 MB/s), netlist smoke with plane 4 (`spot_tracked` on the netlist), coverage (95.03%), the lowest-rate run, the long cases, the full-rate run and the full-rate run with spot marks on all four cameras (none lost, 11.228 to 16.146 us, plane 4 in 12 of 12 results, 28 comparisons equal); the seeds failed, the flash images were made afterwards from seed 2, and the test suite did not finish | `runs/release-1.1.md` |
 | CI builds and packs the whole design | packed image | not met: place and route of the spot build stops at the 75-minute limit, recorded as an expected failure | `tests/test_build.py`; `runs/ci-time.md` (fed5f9b) |
 | CI time | twenty minutes | not met: 82 min 42 s on a clean clone of fed5f9b with an empty HOME (459 passed, 0 failed, 2 expected failures), set by the build step's limit | `runs/ci-time.md` |
 | Window starts held until the SDRAM is initialized | no start before `init_done`, no line lost | met: `cap_init_hold` (capture enabled during the initialization after a `sys_clk` reset), and the deepest write FIFO level in `capture_rate` fell from 1,544 to 1,552 bytes to 368 to 376 | `tests/cases/cap_init_hold.json`; `runs/capture-rate.md` (51be370) |
 | Readout with a host turnaround of 50 us (assumed) | 110 MB/s | met, 112.2 MB/s on both reads with two requests of 16 chunks outstanding; one request waits while another is served and a third is dropped (`doc/interface.rst`) | `make capture-rate` at 51be370, `runs/capture-rate.md`; `cap_request_queue` |
 | Golden image identity | rebuild of 17cbaa0 reproduces a checksum | met: two clean rebuilds byte-equal, uncompressed image SHA-256 `1cb54fd4...1908`, recorded with the tool versions in `flow/golden-1.0.txt` | `runs/golden-1.0.md` |
-| Fallback to the golden image | erased, torn, bad CRC and wrong device ID slots configure the golden image; golden image and jump unchanged | met on synthetic and ecppack images by `tests/test_flash_image.py`; `make factory-image` not run on a 1.1 build, as none is routed | `tests/test_flash_image.py`, `doc/flash.rst` |
+| Fallback to the golden image | erased, torn, bad CRC and wrong device ID slots configure the golden image; golden image and jump unchanged | met on the 1.1 image of seed 2 of 8da5bee (`make upgrade-image factory-image SEED=2`, USERCODE 0x8da5bee9, 2,395,961 bytes): the good slot configures 1.1, every fallback case the golden image, whose SHA-256 matched the record; not on the committed seed, which missed timing | `runs/release-1.1.md`, `tests/test_flash_image.py`, `doc/flash.rst` |
 | Full-size field upgrade | the uncompressed image written, read back and compared through the flash engine, PROGRAMN pulsed, writes above the slot refused | met on the flash engine alone with the 2,409,869-byte image (1,588 ms simulated); at the top level only the two-page `flash_upgrade` (about 11.5 hours of simulation for the whole image) | `tests/unit/flash/tb_flash_upgrade.sv` through `tests/test_flash_image.py` |
 | Routed skew of Gray buses | bounded | by derivation through the pair bound of `scripts/check_cdc.py`, not per bit | `doc/clocks.rst`, Gray bus skew |
 
@@ -192,16 +200,24 @@ camera, at a third above the unit's clock.
 
 ## Known issues
 
-- The spot-plane build is not closed. It packs 85 to 87% of the logic cells
-  (71,344 TRELLIS_COMB at 08ad398). Heap placement takes 23 to 36 minutes,
-  nearly all of it in strict legalisation, and one seed did not leave it in
-  over an hour; the static placer did not leave its strict legalisation in
-  25 minutes. The one placement routed for long still had 41,664 overused
-  wires after 7,076 s, when the 9,000 s limit of `make pnr` stopped it
-  (`runs/pnr-spot-first.md`). CI's build step therefore records a
-  stop at its 75-minute limit as an expected failure, and no 1.1 image,
-  upgrade image or factory flash has been made. The logic must shrink by
-  several thousand LUT-equivalents first.
+- The spot build is not closed. In its first release run (8da5bee) only
+  seed 2 met every clock; the committed seed 1 and seeds 3 and 4 missed
+  `sys_clk` on block RAMs and a multiplier that the placer put far from
+  their logic, because only 20 block RAM sites are left for the units that
+  the floorplan does not place, and seed 4 missed `pix_clk` on a segmentation
+  flip-flop with its own LUT-driven enable placed 25 tiles from its logic
+  (`runs/release-1.1.md`). The floorplan now gives the RAMs and multipliers
+  sites and holds the fill engine in the middle (3e7c527); four seeds of that
+  floorplan were started on the run's netlist and had not finished when this
+  was written, and the flip-flop's placement is not fixed. The margins are
+  thin: `sys_clk` 128.63 MHz and `pix_clk` 101.08 to 111.37 MHz on the seeds
+  that met them. Placement and routing take about 90 minutes a seed.
+- The first 1.1 release run did not finish its test suite. Its build step
+  placed seed 1 again into the release's own seed folder, over the release's
+  seed 1 log (CI's build step now places into `build/ci-pnr`), and the
+  machine's disk filled during the suite, which ended the run. Seed 1's hold
+  and crossings were not checked. The flash images were made from seed 2
+  after the run, since the committed seed missed timing.
 - The plane costs 5,139 LUT-equivalents by whole synthesis of 8da5bee
   against the 1.0 RTL with the same flow, against the requirements' estimate
   of about 3,000 LUTs (`runs/plane-cost.md`). The labeler's share (2,260) is
