@@ -58,12 +58,14 @@ the placer put the buffer and the operation RAM on row 82 and the settings
 multiplier 25 tiles from its registers, and seeds 1, 3 and 4 missed
 ``sys_clk`` on them (``runs/release-1.1.md``).
 
-The fill engine of the spot plane feeds the hue tables of all four cameras.
-It is held in a region of 12 x 12 tiles at the middle of the device
-(columns 57 to 69, rows 40 to 52), because without it the placer spread its
-divider stages from row 7 to row 77. The logic of the shared units lies
-between the four quarters, next to the SDRAM banks 0 and 1 along the top edge
-and the RGMII bank 6 on the left edge.
+The logic of the shared units lies between the four quarters, next to the
+SDRAM banks 0 and 1 along the top edge and the RGMII bank 6 on the left edge.
+The fill engine of the spot plane, which feeds the hue tables of all four
+cameras, is left to the placer. In seed 1 of 8da5bee its divider stages lay
+from row 7 to row 77. Held in a region of 12 x 12 tiles at the middle of the
+device, it kept every seed of the heap placer in its first strict
+legalisation for over half an hour, against about 5 minutes without the
+region, so the region was taken out again.
 
 Effect
 ------

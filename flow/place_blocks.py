@@ -24,9 +24,6 @@ QUADRANT = {
     2: ("right", 70, 82, 58, 58),
 }
 
-# fill engine region, x0 y0 x1 y1 in tiles, at the middle of the device
-FILL_REGION = (57, 40, 69, 52)
-
 # front row, from the device edge inwards
 FRONT_UNITS = ["u_link", "u_shading", "u_segment", "u_run_fifo", "u_matcher"]
 
@@ -127,19 +124,6 @@ for name, cell in ctx.cells:
 middle = sorted((s for s in sites[("MULT18X18D", 34)] if s[2] not in taken), key=lambda s: abs(s[0] - 63))
 place(sorted(multipliers), middle, "capture multipliers")
 print("Info: place_blocks: capture multipliers given sites")
-
-# one fill engine feeds the hue tables of all four cameras, and with nothing
-# to hold it together the placer spread its divider stages across the device
-# (seed 1 of 8da5bee, 4.83 ns between two stages), so it is kept in the middle
-ctx.createRectangularRegion("spot_fill", *FILL_REGION)
-fill_cells = 0
-for name, cell in ctx.cells:
-    if name.startswith("u_spot_fill.") and str(cell.type) in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
-        ctx.constrainCellToRegion(name, "spot_fill")
-        fill_cells += 1
-if fill_cells == 0:
-    raise RuntimeError("no cell of the fill engine found")
-print(f"Info: place_blocks: {fill_cells} cells of the fill engine in {FILL_REGION}")
 
 total = sum(len(names) for names in cells.values())
 if placed != total:

@@ -29,7 +29,7 @@ class Cell:
 
 class Context:
     # 52 sites a row, the right half from x 66 up as on the device
-    def __init__(self, rams=RAMS, multipliers=MULTIPLIERS, fill_cells=3):
+    def __init__(self, rams=RAMS, multipliers=MULTIPLIERS):
         self.bels = {}
         for y in (22, 46, 70, 82):
             for k in range(52):
@@ -61,17 +61,6 @@ class Context:
         self.cells["u_eth.u_parse.operation_ram.0.0"] = Cell("DP16KD")
         self.cells["u_capture.u_regs.new_area_MULT18X18D_P9"] = Cell("MULT18X18D")
         self.cells["u_capture.u_slots.pick_words_MULT18X18D_B9"] = Cell("MULT18X18D")
-        for k in range(fill_cells):
-            self.cells[f"u_spot_fill.remainder[{k}]_TRELLIS_FF"] = Cell("TRELLIS_FF")
-        self.regions = {}
-        self.constrained = {}
-
-    def createRectangularRegion(self, name, x0, y0, x1, y1):
-        self.regions[name] = (x0, y0, x1, y1)
-
-    def constrainCellToRegion(self, cell, region):
-        assert region in self.regions and cell in self.cells
-        self.constrained[cell] = region
 
     def getBels(self):
         return list(self.bels)
@@ -191,20 +180,6 @@ def test_capture_reader_buffer_and_operation_ram_sit_in_the_middle_row():
         x, y = (int(v) for v in re.match(r"X(\d+)/Y(\d+)", site).groups())
         assert y == 46 and abs(x - 63) < 20, f"{name} at {site}"
         assert list(sites.values()).count(site) == 1
-
-
-def test_fill_engine_is_held_in_the_middle():
-    context = Context()
-    run(context)
-    x0, y0, x1, y1 = context.regions["spot_fill"]
-    assert x0 < 63 < x1 and y0 < 47 < y1 and (x1 - x0) * (y1 - y0) < 400
-    assert sorted(context.constrained) == [f"u_spot_fill.remainder[{k}]_TRELLIS_FF" for k in range(3)]
-    assert set(context.constrained.values()) == {"spot_fill"}
-
-
-def test_a_missing_fill_engine_fails():
-    with pytest.raises(RuntimeError, match="fill engine"):
-        run(Context(fill_cells=0))
 
 
 def test_capture_multipliers_sit_in_the_middle_of_row_34():

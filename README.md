@@ -141,7 +141,7 @@ camera, at a third above the unit's clock.
 | Plane cost | about 3,000 LUTs and a few block RAMs, no multiplier, pin or clock | not met: 5,139 LUT-equivalents (shading with the fill engine 1,806, segmentation 1,073, labeler 2,260) and 8 block RAMs by whole synthesis of 8da5bee against the 1.0 RTL with the same flow; no multiplier, pin or clock. Before the reductions of 8da5bee it was 7,031 | `runs/plane-cost.md` (last section), `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md` |
 | Block RAM | 208 | 202: hue tables 4, labeler line stores 4, matcher tables back in block RAM 8, over the 186 of 1.0 | synthesis of 8da5bee in its release run, `runs/plane-cost.md` |
 | Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 140.37 to 147.06 and the fill engine 202.68 to 220.60 MHz at b7353d9, segmentation 163.88 to 167.95 (157.73 to 169.64 with the run FIFO) at b04cb24, labeler 102.20 to 103.66 MHz at 31ae1a0 (synthesized with `-cmp2softlogic`), matcher 133.19 to 139.28 MHz, seeds 1 to 3; capture 160.15 to 173.16 MHz at `sys_clk` (seed 2 misses, 160.15 MHz, on the writer's camera into the SDRAM data register) and 153.96 to 166.22 MHz at `pix_clk` at 033c395; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-capture.md`, `runs/ooc-sysclk-rams.md` |
-| Every clock on four seeds, the spot build | as for 1.0: the committed seed and one other meet every clock | not met: in the first release run of 8da5bee seed 2 met every clock (`sys_clk` 128.63, `pix_clk` 111.37, `obj_clk` 82.52, cam_clk 171.85 to 186.05 MHz, no hold violation within a clock); the committed seed 1 missed `sys_clk` (112.38 MHz, the capture reader's buffer on block RAM row 82), seed 3 `sys_clk` (124.89 MHz, the operation RAM on row 82) and seed 4 `sys_clk` (117.63 MHz, the settings multiplier) and `pix_clk` (96.60 MHz, a segmentation flip-flop placed 25 tiles from its logic). Sites for the RAMs and multipliers and a region for the fill engine are in `flow/place_blocks.py` since 3e7c527, not yet in a release run. Analytic placement 31 to 36 minutes, annealing 10 to 12, routing 41 to 53 a seed | `runs/release-1.1.md` |
+| Every clock on four seeds, the spot build | as for 1.0: the committed seed and one other meet every clock | not met: in the first release run of 8da5bee seed 2 met every clock (`sys_clk` 128.63, `pix_clk` 111.37, `obj_clk` 82.52, cam_clk 171.85 to 186.05 MHz, no hold violation within a clock); the committed seed 1 missed `sys_clk` (112.38 MHz, the capture reader's buffer on block RAM row 82), seed 3 `sys_clk` (124.89 MHz, the operation RAM on row 82) and seed 4 `sys_clk` (117.63 MHz, the settings multiplier) and `pix_clk` (96.60 MHz, a segmentation flip-flop placed 25 tiles from its logic). Sites for the RAMs and multipliers are in `flow/place_blocks.py` since 3e7c527, not yet in a release run; a region for the fill engine stalled the placer and was taken out. Analytic placement 31 to 36 minutes, annealing 10 to 12, routing 41 to 53 a seed | `runs/release-1.1.md` |
 | Release run of the spot build | one `make -k release` of one commit that passes | not met: the run of 8da5bee passed lint, synthesis, four-state, Murphi, capture rate (112.2 MB/s), netlist smoke with plane 4 (`spot_tracked` on the netlist), coverage (95.03%), the lowest-rate run, the long cases, the full-rate run and the full-rate run with spot marks on all four cameras (none lost, 11.228 to 16.146 us, plane 4 in 12 of 12 results, 28 comparisons equal); the seeds failed, the flash images were made afterwards from seed 2, and the test suite did not finish | `runs/release-1.1.md` |
 | CI builds and packs the whole design | packed image | not met: place and route of the spot build stops at the 75-minute limit, recorded as an expected failure | `tests/test_build.py`; `runs/ci-time.md` (fed5f9b) |
 | CI time | twenty minutes | not met: 82 min 42 s on a clean clone of fed5f9b with an empty HOME (459 passed, 0 failed, 2 expected failures), set by the build step's limit | `runs/ci-time.md` |
@@ -207,9 +207,12 @@ camera, at a third above the unit's clock.
   the floorplan does not place, and seed 4 missed `pix_clk` on a segmentation
   flip-flop with its own LUT-driven enable placed 25 tiles from its logic
   (`runs/release-1.1.md`). The floorplan now gives the RAMs and multipliers
-  sites and holds the fill engine in the middle (3e7c527); four seeds of that
-  floorplan were started on the run's netlist and had not finished when this
-  was written, and the flip-flop's placement is not fixed. The margins are
+  sites; four seeds of it were started on the run's netlist and had not
+  finished when this was written. The flip-flop's placement is not fixed,
+  and neither is the fill engine's: the placer spreads its divider stages
+  across the device (4.83 ns between two stages on seed 1), and a region
+  that held it in the middle kept the heap placer in its first strict
+  legalisation for over 30 minutes, so it was taken out. The margins are
   thin: `sys_clk` 128.63 MHz and `pix_clk` 101.08 to 111.37 MHz on the seeds
   that met them. Placement and routing take about 90 minutes a seed.
 - The first 1.1 release run did not finish its test suite. Its build step

@@ -3,8 +3,8 @@
 Release 1.1 is not made. The first `make -k release` of the spot build, on a
 clean clone of 8da5bee, ran every design run, and all of them passed but the
 seeds: the committed seed 1 missed `sys_clk`, and only seed 2 met every
-clock. The placement fixes that followed are in `flow/place_blocks.py` at
-3e7c527 and later, and no release run has been made with them.
+clock. The placement fixes that followed are in `flow/place_blocks.py`, and
+no release run has been made with them.
 
 ## First run, 8da5bee
 
@@ -98,10 +98,20 @@ miss that release 1.0 had on bb23ff3.
 
 The fixes are in the floorplan, without a change to the logic: the reader's
 buffer and the operation RAM take the two free sites of block RAM row 46 next
-to the capture FIFOs (3a40b7c, 3e7c527), capture's two multipliers the free
-sites of multiplier row 34 nearest the middle (03d9916), and the fill engine
-is held in a 12 x 12 tile region at the middle of the device (3a40b7c). The
-flip-flop of seed 4 is not fixed.
+to the capture FIFOs (3a40b7c, 3e7c527), and capture's two multipliers the
+free sites of multiplier row 34 nearest the middle (03d9916). The fill engine
+was also held in a 12 x 12 tile region at the middle of the device
+(3a40b7c), but with the region the heap placer stayed in its first strict
+legalisation for over 30 minutes on seeds 1 and 2 of the run's netlist,
+where the same floorplan without the region ended that iteration in 302 s,
+so the region was taken out again. The fill engine's spread and the
+flip-flop of seed 4 are not fixed.
+
+### Seeds with the new sites
+
+The run's netlist was placed again on seeds 1 to 4 with the block RAM and
+multiplier sites of the current `flow/place_blocks.py` and the heap placer
+on 3 threads, beside a CI dry run.
 
 ### Flash images
 
