@@ -92,9 +92,9 @@ placer and `--timing-allow-fail`, so that the image is packed whatever its
 timing, in about two thirds of the heap placer's time (`runs/ci-time.md`).
 The release runs use the heap placer without that option, and CI's timing
 figures are not release figures. CI stops place and route after 75 minutes
-(`RMC_PNR_LIMIT_S`). The build with the spot plane does not place and route
-within that limit (known issues), so a stop at the limit is recorded as an
-expected failure; any other error fails the step.
+(`RMC_PNR_LIMIT_S`) and places into `build/ci-pnr`. The spot build placed and
+routed within that limit at 2a237c7; a stop at the limit is still recorded as
+an expected failure, and any other error fails the step.
 
 ## Status
 
@@ -143,8 +143,8 @@ camera, at a third above the unit's clock.
 | Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 140.37 to 147.06 and the fill engine 202.68 to 220.60 MHz at b7353d9, segmentation 163.88 to 167.95 (157.73 to 169.64 with the run FIFO) at b04cb24, labeler 102.20 to 103.66 MHz at 31ae1a0 (synthesized with `-cmp2softlogic`), matcher 133.19 to 139.28 MHz, seeds 1 to 3; capture 160.15 to 173.16 MHz at `sys_clk` (seed 2 misses, 160.15 MHz, on the writer's camera into the SDRAM data register) and 153.96 to 166.22 MHz at `pix_clk` at 033c395; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-capture.md`, `runs/ooc-sysclk-rams.md` |
 | Every clock on four seeds, the spot build | as for 1.0: the committed seed and one other meet every clock | not met: in the first release run of 8da5bee seed 2 met every clock (`sys_clk` 128.63, `pix_clk` 111.37, `obj_clk` 82.52, cam_clk 171.85 to 186.05 MHz, no hold violation within a clock); the committed seed 1 missed `sys_clk` (112.38 MHz, the capture reader's buffer on block RAM row 82), seed 3 `sys_clk` (124.89 MHz, the operation RAM on row 82) and seed 4 `sys_clk` (117.63 MHz, the settings multiplier) and `pix_clk` (96.60 MHz, a segmentation flip-flop placed 25 tiles from its logic). Sites for the RAMs and multipliers are in `flow/place_blocks.py` since 3e7c527, not yet in a release run; a region for the fill engine stalled the placer and was taken out. Analytic placement 31 to 36 minutes, annealing 10 to 12, routing 41 to 53 a seed | `runs/release-1.1.md` |
 | Release run of the spot build | one `make -k release` of one commit that passes | not met: the run of 8da5bee passed lint, synthesis, four-state, Murphi, capture rate (112.2 MB/s), netlist smoke with plane 4 (`spot_tracked` on the netlist), coverage (95.03%), the lowest-rate run, the long cases, the full-rate run and the full-rate run with spot marks on all four cameras (none lost, 11.228 to 16.146 us, plane 4 in 12 of 12 results, 28 comparisons equal); the seeds failed, the flash images were made afterwards from seed 2, and the test suite did not finish | `runs/release-1.1.md` |
-| CI builds and packs the whole design | packed image | not met: place and route of the spot build stops at the 75-minute limit, recorded as an expected failure | `tests/test_build.py`; `runs/ci-time.md` (fed5f9b) |
-| CI time | twenty minutes | not met: 82 min 42 s on a clean clone of fed5f9b with an empty HOME (459 passed, 0 failed, 2 expected failures), set by the build step's limit | `runs/ci-time.md` |
+| CI builds and packs the whole design | packed image | met: the static placer placed, routed and packed the spot build within the build step's limit on a clean clone of 2a237c7 (router1 3,002 s) | `tests/test_build.py`; `runs/ci-time.md` (2a237c7) |
+| CI time | twenty minutes | not met: 71 min 52 s on a clean clone of 2a237c7 with an empty HOME (485 passed, 0 failed, 4 long cases skipped), beside four placements, set by the build step's place and route | `runs/ci-time.md` |
 | Window starts held until the SDRAM is initialized | no start before `init_done`, no line lost | met: `cap_init_hold` (capture enabled during the initialization after a `sys_clk` reset), and the deepest write FIFO level in `capture_rate` fell from 1,544 to 1,552 bytes to 368 to 376 | `tests/cases/cap_init_hold.json`; `runs/capture-rate.md` (51be370) |
 | Readout with a host turnaround of 50 us (assumed) | 110 MB/s | met, 112.2 MB/s on both reads with two requests of 16 chunks outstanding; one request waits while another is served and a third is dropped (`doc/interface.rst`) | `make capture-rate` at 51be370, `runs/capture-rate.md`; `cap_request_queue` |
 | Golden image identity | rebuild of 17cbaa0 reproduces a checksum | met: two clean rebuilds byte-equal, uncompressed image SHA-256 `1cb54fd4...1908`, recorded with the tool versions in `flow/golden-1.0.txt` | `runs/golden-1.0.md` |

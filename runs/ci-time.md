@@ -140,3 +140,19 @@ limit while the spot build does not place. Later commits take
 top-level cases, the spot checks, the model tests, the testbench model
 bench, the flash image tests, the place-blocks test and lint gave 353
 passed, 0 failed, 4 skipped.
+
+## Clean clone of 2a237c7, the spot build at 81% of the logic cells
+
+`.ci/run` on a clean clone of 2a237c7 with an empty HOME and a `PATH` of
+`/usr/local/bin:/usr/bin:/bin` only, from 06:16:23 to 07:28:15 UTC, beside
+four heap placements of the same design. Its `flow/place_blocks.py` still
+held the fill engine in a region, which later commits took out; the static
+placer of the build step placed with it.
+
+| Step | Time |
+|---|---|
+| place and route, static placer, four threads, `--timing-allow-fail` | placed and routed (router1 3,002 s) and packed within the limit; `obj_clk` 67.87 MHz, `pix_clk` 106.96, `sys_clk` 134.16, which are not release figures |
+| whole run | 71 min 52 s, `485 passed, 0 failed` (4 long cases skipped, no expected failure) |
+
+The build step no longer reaches its limit, and it sets CI's time at about
+70 minutes against the twenty-minute aim.
