@@ -135,9 +135,11 @@ in the release's own `build/pnr/seed1`, over the release's log and report.
 CI's build step now places into `build/ci-pnr` (bd79fed). At about 06:13 the
 machine's disk filled, and from about three quarters of the suite on the
 tests failed on it; the step was ended and its result is not counted. The
-suite was run again on a clean clone afterwards (`runs/ci-time.md`).
+suite was run again by `.ci/run` on a clean clone of 2a237c7 afterwards: 485
+passed, 0 failed, 4 long cases skipped (`runs/ci-time.md`).
 
 ### Not checked
 
 Hold and crossings of seed 1, the release's own test suite, and a release
-run with the placement fixes.
+run with the placement fixes. The four seeds with the new sites had not
+finished when this record was written.
