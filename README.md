@@ -119,13 +119,14 @@ segmentation, labeling and matching of all four cameras and matches the model
 bit for bit on the new top-level cases and on every case of 1.0. With one
 fill engine for the four cameras, smaller segmentation and labeler units and
 compares with a constant mapped to LUTs, the design packs 81% of the logic
-cells, and the first `make -k release` of the spot build, on a clean clone of
-8da5bee, ran every design run (`runs/release-1.1.md`). All passed but the
-seeds: seed 2 met every clock, and the committed seed 1 missed `sys_clk` at
-112.38 MHz, as seeds 3 and 4 missed, on block RAMs and a multiplier that the
-placer put far from their logic. Their sites are now given in the floorplan
-(3a40b7c to 3e7c527), which no release run has used yet, and the run's test
-suite did not finish because the machine's disk filled. The table below gives
+cells. Two `make -k release` runs of the spot build have been made on clean
+clones (`runs/release-1.1.md`). The second, of 76cdd80 with block RAM and
+multiplier sites in the floorplan, passed every target but the seeds, the flash images
+of the committed seed and the whole test suite, and the committed seed 1 met
+every clock (`sys_clk` 125.93, `pix_clk` 100.92 MHz), but seeds 2 to 4
+missed `sys_clk` (123.75, 118.74 and 111.61 MHz), two of them on the same
+capture flip-flop placed far from its logic, so the spot build is not
+closed and 1.1 is not released. The table below gives
 the 1.1 work first, then the figures of release 1.0, which stand for 17cbaa0
 and not for the current RTL.
 
@@ -141,14 +142,14 @@ camera, at a third above the unit's clock.
 | Plane cost | about 3,000 LUTs and a few block RAMs, no multiplier, pin or clock | not met: 5,139 LUT-equivalents (shading with the fill engine 1,806, segmentation 1,073, labeler 2,260) and 8 block RAMs by whole synthesis of 8da5bee against the 1.0 RTL with the same flow; no multiplier, pin or clock. Before the reductions of 8da5bee it was 7,031 | `runs/plane-cost.md` (last section), `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md` |
 | Block RAM | 208 | 202: hue tables 4, labeler line stores 4, matcher tables back in block RAM 8, over the 186 of 1.0 | synthesis of 8da5bee in its release run, `runs/plane-cost.md` |
 | Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 140.37 to 147.06 and the fill engine 202.68 to 220.60 MHz at b7353d9, segmentation 163.88 to 167.95 (157.73 to 169.64 with the run FIFO) at b04cb24, labeler 102.20 to 103.66 MHz at 31ae1a0 (synthesized with `-cmp2softlogic`), matcher 133.19 to 139.28 MHz, seeds 1 to 3; capture 160.15 to 173.16 MHz at `sys_clk` (seed 2 misses, 160.15 MHz, on the writer's camera into the SDRAM data register) and 153.96 to 166.22 MHz at `pix_clk` at 033c395; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-capture.md`, `runs/ooc-sysclk-rams.md` |
-| Every clock on four seeds, the spot build | as for 1.0: the committed seed and one other meet every clock | not met: in the first release run of 8da5bee seed 2 met every clock (`sys_clk` 128.63, `pix_clk` 111.37, `obj_clk` 82.52, cam_clk 171.85 to 186.05 MHz, no hold violation within a clock); the committed seed 1 missed `sys_clk` (112.38 MHz, the capture reader's buffer on block RAM row 82), seed 3 `sys_clk` (124.89 MHz, the operation RAM on row 82) and seed 4 `sys_clk` (117.63 MHz, the settings multiplier) and `pix_clk` (96.60 MHz, a segmentation flip-flop placed 25 tiles from its logic). Sites for the RAMs and multipliers are in `flow/place_blocks.py` since 3e7c527, not yet in a release run; a region for the fill engine stalled the placer and was taken out. Analytic placement 31 to 36 minutes, annealing 10 to 12, routing 41 to 53 a seed | `runs/release-1.1.md` |
-| Release run of the spot build | one `make -k release` of one commit that passes | not met: the run of 8da5bee passed lint, synthesis, four-state, Murphi, capture rate (112.2 MB/s), netlist smoke with plane 4 (`spot_tracked` on the netlist), coverage (95.03%), the lowest-rate run, the long cases, the full-rate run and the full-rate run with spot marks on all four cameras (none lost, 11.228 to 16.146 us, plane 4 in 12 of 12 results, 28 comparisons equal); the seeds failed, the flash images were made afterwards from seed 2, and the test suite did not finish | `runs/release-1.1.md` |
+| Every clock on four seeds, the spot build | as for 1.0: the committed seed and one other meet every clock | not met: in the second release run, of 76cdd80, the committed seed 1 met every clock (`sys_clk` 125.93, `pix_clk` 100.92, `obj_clk` 85.84, cam_clk 153.66 to 176.12 MHz, no hold violation within a clock), and seeds 2 to 4 missed `sys_clk`: 123.75 and 111.61 MHz on capture's `half` flag (its own LUT-driven reset, placed in the lower left of the device away from its channel), 118.74 MHz on the slot table's shared read port (six LUT levels); analytic placement 39 to 55 minutes, annealing 9 to 13, routing 50 to 58 a seed. In the first release run of 8da5bee seed 2 met every clock (`sys_clk` 128.63, `pix_clk` 111.37, `obj_clk` 82.52, cam_clk 171.85 to 186.05 MHz, no hold violation within a clock); the committed seed 1 missed `sys_clk` (112.38 MHz, the capture reader's buffer on block RAM row 82), seed 3 `sys_clk` (124.89 MHz, the operation RAM on row 82) and seed 4 `sys_clk` (117.63 MHz, the settings multiplier) and `pix_clk` (96.60 MHz, a segmentation flip-flop placed 25 tiles from its logic). Sites for the RAMs and multipliers are in `flow/place_blocks.py` since 3e7c527, not yet in a release run; a region for the fill engine stalled the placer and was taken out. Analytic placement 31 to 36 minutes, annealing 10 to 12, routing 41 to 53 a seed | `runs/release-1.1.md` |
+| Release run of the spot build | one `make -k release` of one commit that passes | not met: the run of 76cdd80 passed every target but the seeds (lint, synthesis, four-state, Murphi, capture rate, netlist smoke with plane 4, coverage 95.03%, lowest rate, long cases, full rate, full rate with spot marks, test suite 483 passed and 4 long cases skipped), and the pin check and flash images of seed 1 passed after it; the seeds failed as above. The run of 8da5bee passed lint, synthesis, four-state, Murphi, capture rate (112.2 MB/s), netlist smoke with plane 4 (`spot_tracked` on the netlist), coverage (95.03%), the lowest-rate run, the long cases, the full-rate run and the full-rate run with spot marks on all four cameras (none lost, 11.228 to 16.146 us, plane 4 in 12 of 12 results, 28 comparisons equal); the seeds failed, the flash images were made afterwards from seed 2, and the test suite did not finish | `runs/release-1.1.md` |
 | CI builds and packs the whole design | packed image | met: the static placer placed, routed and packed the spot build within the build step's limit on a clean clone of 2a237c7 (router1 3,002 s) | `tests/test_build.py`; `runs/ci-time.md` (2a237c7) |
 | CI time | twenty minutes | not met: 71 min 52 s on a clean clone of 2a237c7 with an empty HOME (485 passed, 0 failed, 4 long cases skipped), beside four placements, set by the build step's place and route | `runs/ci-time.md` |
 | Window starts held until the SDRAM is initialized | no start before `init_done`, no line lost | met: `cap_init_hold` (capture enabled during the initialization after a `sys_clk` reset), and the deepest write FIFO level in `capture_rate` fell from 1,544 to 1,552 bytes to 368 to 376 | `tests/cases/cap_init_hold.json`; `runs/capture-rate.md` (51be370) |
 | Readout with a host turnaround of 50 us (assumed) | 110 MB/s | met, 112.2 MB/s on both reads with two requests of 16 chunks outstanding; one request waits while another is served and a third is dropped (`doc/interface.rst`) | `make capture-rate` at 51be370, `runs/capture-rate.md`; `cap_request_queue` |
 | Golden image identity | rebuild of 17cbaa0 reproduces a checksum | met: two clean rebuilds byte-equal, uncompressed image SHA-256 `1cb54fd4...1908`, recorded with the tool versions in `flow/golden-1.0.txt` | `runs/golden-1.0.md` |
-| Fallback to the golden image | erased, torn, bad CRC and wrong device ID slots configure the golden image; golden image and jump unchanged | met on the 1.1 image of seed 2 of 8da5bee (`make upgrade-image factory-image SEED=2`, USERCODE 0x8da5bee9, 2,395,961 bytes): the good slot configures 1.1, every fallback case the golden image, whose SHA-256 matched the record; not on the committed seed, which missed timing | `runs/release-1.1.md`, `tests/test_flash_image.py`, `doc/flash.rst` |
+| Fallback to the golden image | erased, torn, bad CRC and wrong device ID slots configure the golden image; golden image and jump unchanged | met on the 1.1 image of the committed seed 1 of 76cdd80 (`make upgrade-image factory-image SEED=1` after its release run, USERCODE 0x76cdd808, 2,395,961 bytes, SHA-256 `9b57fa29...fe06`): the good slot configures 1.1, every fallback case the golden image, whose SHA-256 matched the record, golden image and jump unchanged; earlier on seed 2 of 8da5bee | `runs/release-1.1.md`, `tests/test_flash_image.py`, `doc/flash.rst` |
 | Full-size field upgrade | the uncompressed image written, read back and compared through the flash engine, PROGRAMN pulsed, writes above the slot refused | met on the flash engine alone with the 2,409,869-byte image (1,588 ms simulated); at the top level only the two-page `flash_upgrade` (about 11.5 hours of simulation for the whole image) | `tests/unit/flash/tb_flash_upgrade.sv` through `tests/test_flash_image.py` |
 | Routed skew of Gray buses | bounded | by derivation through the pair bound of `scripts/check_cdc.py`, not per bit | `doc/clocks.rst`, Gray bus skew |
 
@@ -200,27 +201,21 @@ camera, at a third above the unit's clock.
 
 ## Known issues
 
-- The spot build is not closed. In its first release run (8da5bee) only
-  seed 2 met every clock; the committed seed 1 and seeds 3 and 4 missed
-  `sys_clk` on block RAMs and a multiplier that the placer put far from
-  their logic, because only 20 block RAM sites are left for the units that
-  the floorplan does not place, and seed 4 missed `pix_clk` on a segmentation
-  flip-flop with its own LUT-driven enable placed 25 tiles from its logic
-  (`runs/release-1.1.md`). The floorplan now gives the RAMs and multipliers
-  sites; four seeds of it were started on the run's netlist and had not
-  finished when this was written. The flip-flop's placement is not fixed,
-  and neither is the fill engine's: the placer spreads its divider stages
-  across the device (4.83 ns between two stages on seed 1), and a region
-  that held it in the middle kept the heap placer in its first strict
-  legalisation for over 30 minutes, so it was taken out. The margins are
-  thin: `sys_clk` 128.63 MHz and `pix_clk` 101.08 to 111.37 MHz on the seeds
-  that met them. Placement and routing take about 90 minutes a seed.
-- The first 1.1 release run did not finish its test suite. Its build step
-  placed seed 1 again into the release's own seed folder, over the release's
-  seed 1 log (CI's build step now places into `build/ci-pnr`), and the
-  machine's disk filled during the suite, which ended the run. Seed 1's hold
-  and crossings were not checked. The flash images were made from seed 2
-  after the run, since the committed seed missed timing.
+- The spot build is not closed. In the second release run (76cdd80) the
+  committed seed 1 met every clock with thin margins (`sys_clk` 125.93 MHz on
+  a register-bus acknowledge, `pix_clk` 100.92 MHz on segmentation's skip
+  logic), and seeds 2 to 4 missed `sys_clk` (`runs/release-1.1.md`). On
+  seeds 2 and 4 the miss is capture's `half` flag in `capture_channel`,
+  cleared through its own LUT-driven set/reset input and placed 35 to 45
+  tiles from its channel; the fix to make is to fold the clear into its data
+  input. On seed 3 it is the slot table's read port shared by the engine and
+  the register read-back (`read_due` to the slot's state through six LUT
+  levels); the fix to make is separate read addresses for the live bit and
+  state. Neither fix is made. The same kind of flip-flop placement missed
+  `pix_clk` on seed 4 of the first run (`gen_camera[1].u_segment.line_dropped`,
+  its own LUT-driven enable), and the fill engine's divider stages are spread
+  across the device (a region that held them stalled the heap placer).
+  Placement and routing take about 1.5 to 2 hours a seed.
 - The plane costs 5,139 LUT-equivalents by whole synthesis of 8da5bee
   against the 1.0 RTL with the same flow, against the requirements' estimate
   of about 3,000 LUTs (`runs/plane-cost.md`). The labeler's share (2,260) is

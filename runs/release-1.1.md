@@ -1,10 +1,127 @@
 # Release 1.1
 
-Release 1.1 is not made. The first `make -k release` of the spot build, on a
-clean clone of 8da5bee, ran every design run, and all of them passed but the
-seeds: the committed seed 1 missed `sys_clk`, and only seed 2 met every
-clock. The placement fixes that followed are in `flow/place_blocks.py`, and
-no release run has been made with them.
+Release 1.1 is not made. Two `make -k release` runs of the spot build have
+been made on clean clones. In the second, of 76cdd80 with the block RAM and
+multiplier sites of the current floorplan, every design run, the flash
+images and the test suite passed, and the committed seed 1 met every clock,
+but seeds 2 to 4 missed `sys_clk`, so the closure rule (the committed seed
+and one other) is not met. Two of the three misses are the same flip-flop of
+the capture channel placed far from its logic (below).
+
+## Second run, 76cdd80
+
+`make -k release GOLDEN=<the kept 1.0 image>` started at 09:12 UTC on a clean
+clone of 76cdd80 (`76cdd8086b2735e8a3cd66f0a127ca0c0d55d789`), with `build/`
+inside the clone and the project's Python environment on the path, alone on
+the machine. Build identifier and USERCODE `76cdd808`. The run ended at
+12:36 UTC, 199 minutes in all. The release script ends a chain at its first
+failed target, so the pin check and the flash images were made afterwards
+in the same clone from the committed seed 1 (below).
+
+| Target | Result | Minutes |
+|---|---|---|
+| lint | passed | 0.1 |
+| synth | passed | 7.0 |
+| fourstate | passed | 0.9 |
+| model | passed: 8 passed, 0 failed | 4.9 |
+| capture-rate | passed | 30.3 |
+| smoke | passed: netlist smoke with `spot_tracked` and `flash_upgrade` | 48.4 |
+| coverage | passed: 95.03%, meets 90% | 55.3 |
+| rate-lowest | passed | 66.8 |
+| long | passed, 4 of 4 in 5,400 s | 90.0 |
+| rate-full | passed | 98.6 |
+| rate-spot | passed | 100.9 |
+| seeds | failed: seed 1 met every clock, seeds 2 to 4 missed `sys_clk` | 118.2 |
+| check-pins, upgrade-image, factory-image | not run in the chain, as the seeds ended it; run afterwards on seed 1, passed (below) | |
+| ci | passed: 483 passed, 4 long cases skipped, in 4,430 s | 73.8 |
+
+The targets' own lines give the figures; the per-target detail of the
+simulations is as in the first run below, and this record does not repeat
+what was not read again.
+
+### Timing, four seeds
+
+Heap placer, `--threads 3`, no `--timing-allow-fail`, the sites of
+`flow/place_blocks.py` at 76cdd80. Figures in MHz from `make seeds`'s
+summary of the routed logs.
+
+| Clock | Target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| cam_clk 0 | 140 | 165.43 | 177.12 | 178.76 | 177.84 |
+| cam_clk 1 | 140 | 176.12 | 187.72 | 190.91 | 195.05 |
+| cam_clk 2 | 140 | 162.52 | 177.27 | 172.06 | 155.23 |
+| cam_clk 3 | 140 | 153.66 | 190.99 | 164.28 | 184.60 |
+| obj_clk | 75 | 85.84 | 82.70 | 84.16 | 84.32 |
+| pix_clk | 100 | 100.92 | 103.35 | 109.64 | 102.86 |
+| rgmii_rxc | 125 | 186.43 | 194.74 | 176.74 | 192.86 |
+| sys_clk | 125 | 125.93 | 123.75, missed | 118.74, missed | 111.61, missed |
+| hold violations within a clock | 0 | 0 | 0 | 0 | 0 |
+| analytic placement, annealing, router1 s | | 3,081, 786, 3,131 | 3,277, 676, 2,977 | 2,316, 746, 3,068 | 2,323, 517, 3,488 |
+
+Seed 1 placed 68,191 TRELLIS_COMB (81%), 60,165 TRELLIS_FF (71%), 202 of
+208 DP16KD and 106 of 156 MULT18X18D. `scripts/check_cdc.py` passed every
+planned crossing on all four seeds (on seed 1 the longest bounded one,
+`sys_clk -> pix_clk`, 7.29 ns of 8.00 ns). Hold across clocks is not
+analysed by nextpnr and is listed as unchecked in the summary. The
+placement of seed 1 is `runs/release-1.1-run2-placement-seed1.png`
+(coloured by camera; capture brown, Ethernet orange, flash pink).
+
+### Worst paths
+
+Seed 1 met `sys_clk` by 0.06 ns on a register-bus acknowledge from the
+object bridge (1.40 ns logic, 6.54 ns routing) and `pix_clk` by 0.09 ns on
+camera 3's segmentation skip logic (1.65 ns logic, 8.25 ns routing). The
+misses:
+
+```
+seed 2, sys_clk 123.75 MHz: capture channel 1's half flag, 35 columns and 45 rows from its logic
+Info:   clk-to-q  0.40  0.40 Source u_capture.gen_channel[1].u_channel.half_TRELLIS_FF_Q.Q
+Info:    routing  3.80  4.20 Net u_capture.gen_channel[1].u_channel.half (22,88) -> (57,43)
+...
+Info:    routing  1.51  8.08 Net u_capture.writer_data[2] (58,38) -> (58,20)
+
+seed 4, sys_clk 111.61 MHz: capture channel 3's half flag, the same flip-flop
+Info:    routing  3.65  4.05 Net u_capture.gen_channel[3].u_channel.half (28,84) -> (62,45)
+Info:    routing  3.58  8.67 Net u_capture.gen_channel[3].u_channel.half_TRELLIS_FF_Q_LSR (62,45) -> (28,84)
+
+seed 3, sys_clk 118.74 MHz: the slot table's shared read port, six LUT levels
+Info:   clk-to-q  0.40  0.40 Source u_capture.u_slots.read_due_TRELLIS_FF_Q.Q
+Info:    routing  1.55  3.46 Net u_capture.u_slots.port[0] (81,32) -> (81,11)
+Info:    routing  1.12  7.48 Net u_capture.u_slots.port_live (80,13) -> (79,28)
+Info: 1.65 ns logic, 6.77 ns routing
+```
+
+The `half` flag of `capture_channel` (which half of the head entry goes
+out next) is cleared by a LUT-driven set/reset input (`rst`, `clear` and
+`head_free` together), a control set of its own; on seeds 2 and 4 the
+placer put it in the lower left of the device, away from its channel in
+the middle, and both its output and its reset crossed that distance in one
+`sys_clk` cycle. This is the kind of miss of seed 4 of the first run
+(a segmentation flip-flop with its own LUT-driven enable). The fix to make
+is in the logic: fold the clear into the flag's data input, so that it
+shares the channel's control set. The slot-table miss of seed 3 comes from
+one read port shared by the engine and the register read-back: `read_due`
+selects the port address, and the live bit and state of the slot are then
+read through a 32-to-1 choice. The fix to make is to read the live bit and
+state for the read-back from `read_port` and for the engine from `address`
+(the registers that take them load only in the cycle where the shared port
+shows that address, so the values are the same). Neither fix was made or
+run in this session.
+
+### Flash images and pin check of seed 1
+
+`make upgrade-image factory-image check-pins SEED=1 GOLDEN=<the kept 1.0
+image>` in the same clone after the run passed, 78 checks, none failed: the
+uncompressed upgrade image is 2,395,961 bytes with USERCODE 0x76cdd808 and
+SHA-256 `9b57fa295fba7dd44d8c4911c35eccc18df5cfd7a22e7df92065e90425cafe06`;
+the factory flash (8,388,608 bytes, SHA-256
+`3465d7bb032f9737308a24ec1b2af1e177983abd577d617e6db5caf50215791b`) holds
+it in the slot, the golden image at 0x400000 with the SHA-256 of
+`flow/golden-1.0.txt` (`1cb54fd4...1908`), and the jump; the boot rule
+configures 1.1 from the good slot and the golden image in every fallback
+case (erased, torn at the points of the first run, bad CRC, wrong device
+ID), with the golden image and the jump unchanged in each. The pin plan
+check passed (130 port bits).
 
 ## First run, 8da5bee
 
@@ -111,7 +228,8 @@ flip-flop of seed 4 are not fixed.
 
 The run's netlist was placed again on seeds 1 to 4 with the block RAM and
 multiplier sites of the current `flow/place_blocks.py` and the heap placer
-on 3 threads, beside a CI dry run.
+on 3 threads, beside a CI dry run. Those placements were ended unfinished;
+the second run above placed the same sites.
 
 ### Flash images
 
@@ -140,6 +258,5 @@ passed, 0 failed, 4 long cases skipped (`runs/ci-time.md`).
 
 ### Not checked
 
-Hold and crossings of seed 1, the release's own test suite, and a release
-run with the placement fixes. The four seeds with the new sites had not
-finished when this record was written.
+Hold and crossings of seed 1 and the release's own test suite; both were
+run in the second run above.
