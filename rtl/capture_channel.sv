@@ -68,19 +68,20 @@ module capture_channel (
       head_valid <= 1'b0;
       next_valid <= 1'b0;
       out_valid  <= 1'b0;
-      half       <= 1'b0;
       popped     <= 1'b0;
     end else begin
       popped     <= word_pop;
       out_valid  <= (fifo_rd_en && !fifo_rd_empty) || (out_valid && !next_advance);
       next_valid <= next_advance || (next_valid && !head_advance);
-      if (head_free) begin
+      if (head_free)
         head_valid <= next_valid;
-        half       <= 1'b0;
-      end else if (popped) begin
-        half <= 1'b1;
-      end
     end
+
+    // The clears of the half flag go into its data input, not into a
+    // set/reset input of its own, so that it shares the channel's control set
+    // and the placer keeps it beside its logic (a flag with its own LUT-driven
+    // reset was placed 35 to 45 tiles away on two seeds and missed sys_clk).
+    half <= !(rst || clear || head_free) && (half || popped);
   end
 
   // records committed by the pixel side

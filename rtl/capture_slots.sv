@@ -195,9 +195,23 @@ module capture_slots #(
   assign stall = read_due;
   assign port  = stall ? read_port : address;
 
-  assign port_live       = live[port];
-  assign port_state      = port_live ? state_table[port][2:1] : FREE;
-  assign port_incomplete = port_live && state_table[port][0];
+  // The live bit and state are read at the engine's address for the stage
+  // registers, which load only when there is no stall, and at read_port for
+  // the read-back registers, which load only in a stall; each gets the value
+  // the shared port would show in the cycle it loads. read_due then reaches
+  // only their enables, not the 32-to-1 choice of the live bit (six LUT
+  // levels from read_due to the read-back state missed sys_clk on one seed).
+  logic       read_live;
+  logic [1:0] read_port_state;
+  logic       read_port_incomplete;
+
+  assign port_live       = live[address];
+  assign port_state      = port_live ? state_table[address][2:1] : FREE;
+  assign port_incomplete = port_live && state_table[address][0];
+
+  assign read_live            = live[read_port];
+  assign read_port_state      = read_live ? state_table[read_port][2:1] : FREE;
+  assign read_port_incomplete = read_live && state_table[read_port][0];
 
   assign found_window   = stage_window == op_window;
   assign found_expired  = tick_number - stage_stamp == TIMER_BITS'(TIMEOUT_TICKS);
@@ -423,9 +437,9 @@ module capture_slots #(
 
   always_ff @(posedge clk) begin
     if (stall) begin
-      read_state      <= port_state;
-      read_incomplete <= port_incomplete;
-      seen_filled     <= port_live;
+      read_state      <= read_port_state;
+      read_incomplete <= read_port_incomplete;
+      seen_filled     <= read_live;
       seen_window     <= window_table[port];
       seen_y          <= y_table[port];
       seen_size       <= size_table[port];

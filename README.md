@@ -210,8 +210,10 @@ camera, at a third above the unit's clock.
   tiles from its channel; the fix to make is to fold the clear into its data
   input. On seed 3 it is the slot table's read port shared by the engine and
   the register read-back (`read_due` to the slot's state through six LUT
-  levels); the fix to make is separate read addresses for the live bit and
-  state. Neither fix is made. The same kind of flip-flop placement missed
+  levels); the fix is separate read addresses for the live bit and state.
+  Both fixes are in the RTL since the commit after 10aa746, with the capture
+  and slot benches and the top-level capture cases passing, and no seed of
+  the whole design or release run has placed them yet. The same kind of flip-flop placement missed
   `pix_clk` on seed 4 of the first run (`gen_camera[1].u_segment.line_dropped`,
   its own LUT-driven enable), and the fill engine's divider stages are spread
   across the device (a region that held them stalled the heap placer).

@@ -105,8 +105,16 @@ selects the port address, and the live bit and state of the slot are then
 read through a 32-to-1 choice. The fix to make is to read the live bit and
 state for the read-back from `read_port` and for the engine from `address`
 (the registers that take them load only in the cycle where the shared port
-shows that address, so the values are the same). Neither fix was made or
-run in this session.
+shows that address, so the values are the same). Both fixes were made after
+this run, in the commit that follows this record: synthesis of
+`capture_channel` alone then maps `half` to a flip-flop with no set/reset
+and no enable (before: set/reset from a LUT, enable `popped`, data 1); the
+capture bench (228 and 240 checks, corrupted words caught), the slot bench,
+and the top-level cases `cap_init_hold`, `cap_lost_chunk_and_skip`,
+`cap_readback`, `cap_request_queue`, `cap_slot_reused`, `cap_sys_reset`,
+`netlist_smoke`, `spot_tracked`, `r2_2_word_slip` and `flash_upgrade` passed
+on it (`cap_read_timeout`, a long case, was skipped). No seed of the whole
+design has placed them, so their effect on the seeds is not known.
 
 ### Flash images and pin check of seed 1
 
