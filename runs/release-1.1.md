@@ -113,8 +113,13 @@ capture bench (228 and 240 checks, corrupted words caught), the slot bench,
 and the top-level cases `cap_init_hold`, `cap_lost_chunk_and_skip`,
 `cap_readback`, `cap_request_queue`, `cap_slot_reused`, `cap_sys_reset`,
 `netlist_smoke`, `spot_tracked`, `r2_2_word_slip` and `flash_upgrade` passed
-on it (`cap_read_timeout`, a long case, was skipped). No seed of the whole
-design has placed them, so their effect on the seeds is not known.
+on it (`cap_read_timeout`, a long case, was skipped). Capture out of
+context (`tests/unit/capture/ooc.sh 1 2 3`, at a third above its clocks) on
+it: `sys_clk` 165.95, 180.12 and 169.09 MHz against 167 (seed 1 misses on
+the reader's fetch address into its read address, 2.11 ns logic and 3.91 ns
+routing, not a changed path), `pix_clk` 152.21, 154.77 and 163.59 MHz
+against 133. No seed of the whole design has placed the fixes, so their
+effect on the seeds is not known.
 
 ### Flash images and pin check of seed 1
 
