@@ -419,6 +419,17 @@ module segment
       $error("segment: line record written over a run");
 `endif
 
+  // the dropped flag is cleared and set through its data input, with no enable
+  // or set/reset of its own, so that it shares a control set with the queue
+  // logic and the placer keeps it beside it (a flag with its own LUT-driven
+  // enable was placed far from its logic on one seed and missed pix_clk);
+  // cleared at reset and by a taken line's end, set by a drop in a taken
+  // line or by a taken line that follows a skipped one
+  always_ff @(posedge pix_clk)
+    line_dropped <= !(pix_rst || (e_end && line_taken)) &&
+                    (line_dropped || (push_drops != 0 && line_taken) ||
+                     (e_start && line_taken && line_skipped));
+
   always_ff @(posedge pix_clk) begin
     if (pix_rst) begin
       wr_ptr       <= '0;
@@ -429,7 +440,6 @@ module segment
       queue_head   <= '0;
       start_count  <= '0;
       end_count    <= '0;
-      line_dropped <= 1'b0;
       line_skipped <= 1'b0;
       skipping     <= 1'b0;
       change_skipped <= 1'b0;
@@ -466,11 +476,8 @@ module segment
         end
       end
 
-      if (e_end && line_taken) begin
+      if (e_end && line_taken)
         end_level = end_level + 1'b1;
-        line_dropped <= 1'b0;
-      end else if ((push_drops != 0 && line_taken) || (e_start && line_taken && line_skipped))
-        line_dropped <= 1'b1;
 
       start_count <= start_level;
       end_count   <= end_level;
