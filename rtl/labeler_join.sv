@@ -537,6 +537,14 @@ module labeler_join
     end
   end
 
+  // whether the current record has been emitted: cleared at reset and by the
+  // record's end, set by an emit, all through the data input, so that the flag
+  // has no enable or set/reset of its own and stays beside the walker (with a
+  // LUT-driven enable and reset of its own it was placed 30 columns from its
+  // logic on one seed and missed obj_clk)
+  always_ff @(posedge clk)
+    emitted <= !(rst || done) && (emitted || emit);
+
   // walker and prefetch state
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -545,7 +553,6 @@ module labeler_join
       chain_here      <= 1'b0;
       waiting_line    <= 1'b0;
       parity          <= 1'b0;
-      emitted         <= 1'b0;
       fetch_returning <= 1'b0;
       for (int p = 0; p < PLANES; p++) begin
         cache_count[p]    <= '0;
@@ -564,11 +571,6 @@ module labeler_join
     end else begin
       if (!synced && rec_valid && kind == REC_SOL)
         synced <= 1'b1;
-
-      if (emit && !done)
-        emitted <= 1'b1;
-      if (done)
-        emitted <= 1'b0;
 
       // a skipped entry breaks the chain
       chain       <= chain_after;

@@ -236,26 +236,30 @@ module link_deframer (
       crc_error_gray  <= (crc_error_count + 1'b1) ^ ((crc_error_count + 1'b1) >> 1);
     end
 
-    // idle_full is idle_timer == IDLE_LIMIT, registered from the next count,
-    // so that the timer's enable and the loss take a flop and not a compare
     if (rst || !aligned) begin
-      idle_timer   <= '0;
-      idle_full    <= 1'b0;
       failed_lines <= '0;
       rx_loss      <= 1'b0;
     end else begin
-      if (word_idle) begin
-        idle_timer <= '0;
-        idle_full  <= 1'b0;
-      end else if (!idle_full) begin
-        idle_timer <= idle_step(idle_timer);
-        idle_full  <= idle_step(idle_timer) == IDLE_LIMIT;
-      end
       if (verdict)
         failed_lines <= crc_good ? '0 : failed_lines + 1'b1;
       if (idle_full || failed_lines == 4'd8)
         rx_loss <= 1'b1;
     end
+  end
+
+  // The idle timer counts the words since the last idle word and stops at
+  // IDLE_LIMIT. idle_full is idle_timer == IDLE_LIMIT, registered from the
+  // next count, so that the stop and the loss take a flop and not a compare.
+  // Both are cleared at reset, while not aligned and by an idle word through
+  // their data inputs, with no enable or set/reset of their own: with a
+  // LUT-driven set/reset of their own some timer bits were placed 60 rows
+  // from the others on one seed and missed cam_clk.
+  logic idle_clear;
+  assign idle_clear = rst || !aligned || word_idle;
+
+  always_ff @(posedge clk) begin
+    idle_timer <= {11{!idle_clear}} & (idle_full ? idle_timer : idle_step(idle_timer));
+    idle_full  <= !idle_clear && (idle_full || idle_step(idle_timer) == IDLE_LIMIT);
   end
 
 `ifndef SYNTHESIS

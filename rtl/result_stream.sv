@@ -73,6 +73,8 @@ module result_stream (
   logic [63:0] length_previous;
   logic [1:0]  length_stable [4];
   logic [15:0] length_sys [4];
+  logic [3:0]  length_one;
+  logic [3:0]  length_nonzero;
 
   cdc_sync #(.WIDTH(64)) u_length_sync (.clk(sys_clk), .d(repeat_length), .q(length_sampled));
 
@@ -83,8 +85,11 @@ module result_stream (
         length_stable[c] <= '0;
       else if (length_stable[c] != 2'd3)
         length_stable[c] <= length_stable[c] + 2'd1;
-      else
-        length_sys[c] <= length_previous[16*c +: 16];
+      else begin
+        length_sys[c]     <= length_previous[16*c +: 16];
+        length_one[c]     <= length_previous[16*c +: 16] == 16'd1;
+        length_nonzero[c] <= length_previous[16*c +: 16] != '0;
+      end
     end
 
   // trigger counts cross as Gray. a count steps by one at most once in 640
@@ -179,6 +184,11 @@ module result_stream (
   logic [3:0]       pending_lost;
   logic [3:0]       lost_previous;
   logic [15:0]      lines_left [4];
+  // left_one and left_nonzero are lines_left == 1 and != 0, loaded with each
+  // count, so that the resend decision takes a flop and not a 16-bit compare
+  // (the compare and the pending flags missed sys_clk on one seed)
+  logic [3:0]       left_one;
+  logic [3:0]       left_nonzero;
 
   assign result_pending = pending & result_enable;
 
@@ -221,16 +231,24 @@ module result_stream (
       // a repeat length of zero loads zero, which never counts down, so no
       // resend follows the first
       if (camera_lost[c] && !lost_previous[c]) begin
-        lines_left[c] <= '0;
+        lines_left[c]   <= '0;
+        left_one[c]     <= 1'b0;
+        left_nonzero[c] <= 1'b0;
       end else if (hold_due[c]) begin
-        lines_left[c] <= length_sys[c];
-      end else if (camera_lost[c] && trig_step[c / 2] && lines_left[c] != '0) begin
-        if (lines_left[c] == 16'd1) begin
+        lines_left[c]   <= length_sys[c];
+        left_one[c]     <= length_one[c];
+        left_nonzero[c] <= length_nonzero[c];
+      end else if (camera_lost[c] && trig_step[c / 2] && left_nonzero[c]) begin
+        if (left_one[c]) begin
           pending[c]      <= 1'b1;
           pending_lost[c] <= 1'b1;
           lines_left[c]   <= length_sys[c];
+          left_one[c]     <= length_one[c];
+          left_nonzero[c] <= length_nonzero[c];
         end else begin
-          lines_left[c] <= lines_left[c] - 16'd1;
+          lines_left[c]   <= lines_left[c] - 16'd1;
+          left_one[c]     <= lines_left[c] == 16'd2;
+          left_nonzero[c] <= 1'b1;
         end
       end
 
@@ -281,5 +299,17 @@ module result_stream (
     else
       result_word <= ram_word;
   end
+
+`ifndef SYNTHESIS
+  always @(posedge sys_clk)
+    for (int c = 0; c < 4; c++) begin
+      if (!$isunknown(lines_left[c]) &&
+          (left_one[c] !== (lines_left[c] == 16'd1) || left_nonzero[c] !== (lines_left[c] != '0)))
+        $error("result_stream: resend flags of camera %0d out of step with lines_left", c);
+      if (!$isunknown(length_sys[c]) &&
+          (length_one[c] !== (length_sys[c] == 16'd1) || length_nonzero[c] !== (length_sys[c] != '0)))
+        $error("result_stream: length flags of camera %0d out of step with the repeat length", c);
+    end
+`endif
 
 endmodule
