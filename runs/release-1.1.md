@@ -1,12 +1,158 @@
 # Release 1.1
 
-Release 1.1 is not made. Two `make -k release` runs of the spot build have
-been made on clean clones. In the second, of 76cdd80 with the block RAM and
-multiplier sites of the current floorplan, every design run, the flash
-images and the test suite passed, and the committed seed 1 met every clock,
-but seeds 2 to 4 missed `sys_clk`, so the closure rule (the committed seed
-and one other) is not met. Two of the three misses are the same flip-flop of
-the capture channel placed far from its logic (below).
+Release 1.1 is not made. Three `make -k release` runs of the spot build have
+been made on clean clones. In the second (76cdd80) and third (3419527),
+every design run, the flash images of the committed seed and the test suite
+passed, and the committed seed 1 met every clock, but no other seed did, so
+the closure rule (the committed seed and one other) is not met. Each miss
+of the third run is a flag or counter with an enable or set/reset of its own
+that the placer put far from its logic, or a 16-bit compare; the fixes are
+in e2a7c03 (below).
+
+## Third run, 3419527
+
+`make -k release GOLDEN=<the kept 1.0 image>` started at 15:55 UTC on a
+clean clone of 3419527 (`3419527d50a3a73d2860eff76e36a5bfea31552c`, the
+`half` flag and slot read-port fixes of the second run), with `build/`
+inside the clone and the project's Python environment on the path. Until
+the seeds had finished, only the pixel unit benches of the next fix and
+single-unit synthesis ran beside it; its test suite then shared the machine
+with unit benches, top-level cases and the next release run. Build
+identifier and USERCODE `3419527d`. The run ended at 18:59 UTC, 184 minutes
+in all. The pin check and the flash images were made
+afterwards in the same clone from the committed seed 1 (below).
+
+| Target | Result | Minutes |
+|---|---|---|
+| lint | passed | 0.2 |
+| synth | passed | 7.5 |
+| fourstate | passed | 1.0 |
+| model | passed: 8 passed, 0 failed | 5.3 |
+| capture-rate | passed | 27.7 |
+| smoke | passed: netlist smoke with `spot_tracked` and `flash_upgrade` | 42.2 |
+| coverage | passed: 95.03%, meets 90% | 51.1 |
+| rate-lowest | passed | 59.6 |
+| long | passed, 4 of 4 in 5,052 s | 84.2 |
+| rate-full | passed | 90.8 |
+| rate-spot | passed | 91.1 |
+| seeds | failed: seed 1 met every clock, seeds 2, 3 and 4 each missed one clock | 107.8 |
+| check-pins, upgrade-image, factory-image | not run, as the seeds ended the chain | |
+| ci | passed: 483 passed, 4 long cases skipped, in 4,086 s; while it ran, the next run's synthesis, simulations and placements shared the machine | 68.1 |
+
+Coverage names the same seven files below 90% as the second run
+(`reg_bridge.sv` 82.5%, `link_receiver.sv` 89.6%, `link_deframer.sv` 75.2%,
+`link_relock.sv` 79.7%, `eth_rgmii_rx.sv` 77.6%, `regbus_engine.sv` 88.8%,
+`capture_writer.sv` 81.9%).
+
+### Timing, four seeds
+
+Heap placer, `--threads 3`, no `--timing-allow-fail`, the sites of
+`flow/place_blocks.py` at 3419527. Figures in MHz from `make seeds`'s
+summary of the routed logs.
+
+| Clock | Target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| cam_clk 0 | 140 | 167.11 | 162.81 | 161.92 | 168.44 |
+| cam_clk 1 | 140 | 169.20 | 152.72 | 163.83 | 186.25 |
+| cam_clk 2 | 140 | 181.13 | 170.42 | 183.02 | 177.37 |
+| cam_clk 3 | 140 | 179.99 | 152.86 | 131.04, missed | 168.10 |
+| obj_clk | 75 | 79.97 | 84.42 | 83.05 | 74.60, missed |
+| pix_clk | 100 | 100.09 | 100.50 | 100.06 | 105.24 |
+| rgmii_rxc | 125 | 194.29 | 176.24 | 185.39 | 182.45 |
+| sys_clk | 125 | 133.21 | 121.98, missed | 126.31 | 126.55 |
+| hold violations within a clock | 0 | 0 | 0 | 0 | 0 |
+| analytic placement, annealing, router1 s | | 1,756, 582, 3,429 | 3,181, 480, 2,713 | 1,649, 551, 2,909 | 2,675, 383, 2,680 |
+
+Every seed placed 68,206 TRELLIS_COMB (81%), 60,170 TRELLIS_FF (71%), 1,044
+TRELLIS_RAMW, 202 of 208 DP16KD and 106 of 156 MULT18X18D.
+`scripts/check_cdc.py` passed every planned crossing on all four seeds.
+Hold across clocks is not analysed by nextpnr and is listed as unchecked in
+the summary. The half flag and the slot read port of the second run's
+misses are on no worst path. The placement of seed 1 is
+`runs/release-1.1-run3-placement-seed1.png` (coloured by camera; capture
+brown, Ethernet orange, flash pink).
+
+### Causes of the misses
+
+Each miss, and the thinnest pass, is a flip-flop or flag that the placer
+put far from its logic, or a compare on the critical path:
+
+```
+seed 3, cam_clk 3 131.04 MHz: the deframer's idle timer reset, 5.00 ns to a timer bit 66 rows away
+Info:   clk-to-q  0.40  0.40 Source gen_camera[3].u_link.u_core.u_receiver.word_idle_b_TRELLIS_FF_Q.Q
+Info:    routing  5.00  7.34 Net gen_camera[3].u_link.u_core.u_receiver.aligned_LUT4_C_Z_LUT4_D_Z (118,18) -> (79,84)
+Info:                          Sink gen_camera[3].u_link.u_core.u_deframer.idle_timer_TRELLIS_FF_Q_4.LSR
+Info: 1.04 ns logic, 6.59 ns routing
+
+seed 4, obj_clk 74.60 MHz: camera 1's labeler join, from its emitted flag 30 columns away
+Info:   clk-to-q  0.40  0.40 Source gen_camera[1].u_labeler.u_join.emitted_TRELLIS_FF_Q.Q
+Info:    routing  1.53  1.93 Net gen_camera[1].u_labeler.u_join.emit_first_LUT4_Z_D[0] (58,15) -> (28,15)
+Info: 2.91 ns logic, 10.49 ns routing
+
+seed 2, sys_clk 121.98 MHz: result_stream's line count compare into the pending flags
+Info:   clk-to-q  0.40  0.40 Source u_eth.u_results.lines_left[3]_TRELLIS_FF_Q_12.Q
+Info:    routing  2.74  7.69 Net u_eth.u_results.pending_lost_TRELLIS_FF_Q_2_CE_LUT4_Z_D[2] (85,12) -> (61,42)
+Info: 1.84 ns logic, 6.36 ns routing
+
+seed 1, pix_clk 100.09 MHz (met): camera 3's segmentation line_dropped, 60 rows from its logic
+Info:    routing  4.10  9.99 Net gen_camera[3].u_segment.line_dropped_TRELLIS_FF_Q_CE (93,9) -> (110,69)
+Info: 1.65 ns logic, 8.34 ns routing
+```
+
+- The deframer's idle timer: its twelve flip-flops (timer and `idle_full`)
+  had an enable (`!idle_full`) and a LUT-driven set/reset (reset, not
+  aligned, idle word) of their own. The placer kept nine of them together
+  at (116 to 118, 26) and put bits 3 and 8 at (101,20) and bit 4 at
+  (79,84). Seed 2's worst `cam_clk 1` path is the same reset (5.51 ns of
+  routing, met).
+- The labeler join's `emitted` flag: a constant data input with its own
+  LUT-driven enable and reset; 16 LUT levels after it, 13.40 ns against
+  13.33. Seed 3's worst `obj_clk` path starts at the same flag (met at
+  83.05 MHz).
+- `result_stream`: the 16-bit `lines_left != 0` and `== 1` compares of the
+  loss resend feed the pending flags' enable through seven LUT levels;
+  seed 3's worst `sys_clk` path is the same (met at 126.31 MHz).
+- Segmentation's `line_dropped`: its own LUT-driven enable; the same
+  flip-flop missed `pix_clk` on seed 4 of the first run.
+
+`pix_clk` was met with less than 0.6% on seeds 1 to 3. Besides
+`line_dropped`, the thin paths are the shading register port (`reg_state`
+to the table `pointer`, 2.38 ns logic and 7.57 ns routing, seed 2) and the
+fill engine's remainder set/reset (8.44 ns routing, seed 3). They were not
+changed.
+
+Fixes, made after this run: segmentation's `line_dropped` (1f6e08f), and
+the join's `emitted` flag, the idle timer with `idle_full`, and the
+resend's registered one and nonzero flags of `lines_left` and of the
+repeat length (e2a7c03). The flags and the timer are now cleared and set
+through their data inputs; synthesis of each unit alone maps them to
+flip-flops with no enable and no set/reset (before: enable and set/reset
+from LUTs, and for `line_dropped` and `emitted` data 1). `result_stream`
+has a simulation check that the flags follow the count, which failed on a
+planted wrong flag (`lines_left == 3` for `== 2`) in the Ethernet bench. On
+e2a7c03 the pixel unit benches (a `line_dropped` left unset is caught by
+the record check), the camera link bench with its variants, planted fault
+and four-state run, the labeler bench with its plants, the Ethernet bench
+(109 passed), and the top-level cases `r2_3_loss_before_close`,
+`r2_3_loss_flag`, `dr1_replug`, `dr1_replug_slow`, `smoke_basic`,
+`dr6_merging_marks`, `dr5_run_overflow`, `r2_1_stripe_specks`,
+`spot_tracked`, `dr2_drifting_clocks` and `up2_switch_in_mark` passed
+(11 passed).
+
+### Flash images and pin check of seed 1
+
+`make upgrade-image factory-image check-pins SEED=1 GOLDEN=<the kept 1.0
+image>` in the same clone after the run passed, 78 checks, none failed: the
+uncompressed upgrade image is 2,395,961 bytes with USERCODE 0x3419527d and
+SHA-256 `cc9f5658176d9a5358af98c59cbbcef74c91ab7ff6227c878645869642d1dd3f`;
+the factory flash (8,388,608 bytes, SHA-256
+`cd8fd0df418a652a7d5b3dfea33d22c7fe503609c9e9504d0d440d68d4b39456`) holds
+it in the slot, the golden image at 0x400000 with the SHA-256 of
+`flow/golden-1.0.txt`, and the jump; the boot rule configures 1.1 from the
+good slot and the golden image in every fallback case, with the golden
+image and the jump unchanged in each. The pin plan check passed (130 port
+bits). This seed does not close the build, as no other seed of the run met
+every clock.
 
 ## Second run, 76cdd80
 
