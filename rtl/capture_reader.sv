@@ -61,6 +61,10 @@ module capture_reader (
   logic [16:0] next_fetch;
   logic [17:0] size_words;
   logic [16:0] last_chunk;
+  // last_chunk - 1, so that the step's last-chunk flag compares next_fetch
+  // with a register and not the sum next_fetch + 1 (that sum and compare
+  // missed sys_clk on two seeds)
+  logic [16:0] last_before;
 
 
   logic        flagged;
@@ -174,6 +178,7 @@ module capture_reader (
           fetch_last    <= request_last < last_chunk ? request_last : last_chunk;
           fetch_more    <= next_fetch <= request_last && next_fetch <= last_chunk;
           fetch_is_last <= next_fetch == last_chunk;
+          last_before   <= last_chunk - 17'd1;
           last_length   <= 9'(8'(size_words - 18'd1)) + 9'd1;
           gone_due    <= request_last > last_chunk || size_words == '0;
           gone_number <= next_fetch > last_chunk ? next_fetch[15:0] : last_chunk[15:0] + 16'd1;
@@ -210,7 +215,7 @@ module capture_reader (
               fetch_half               <= !fetch_half;
               next_fetch               <= next_fetch + 17'd1;
               fetch_more               <= next_fetch < fetch_last;
-              fetch_is_last            <= next_fetch + 17'd1 == last_chunk;
+              fetch_is_last            <= next_fetch == last_before;
             end
           end
 
@@ -260,5 +265,13 @@ module capture_reader (
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // the stepped last-chunk flag and last_before follow next_fetch and last_chunk
+  always @(posedge clk)
+    if (!rst && state == S_RUN && !stop && !$isunknown(next_fetch) &&
+        (fetch_is_last !== (next_fetch == last_chunk) || last_before !== last_chunk - 17'd1))
+      $error("capture_reader: fetch_is_last or last_before out of step with next_fetch");
+`endif
 
 endmodule
