@@ -119,14 +119,17 @@ segmentation, labeling and matching of all four cameras and matches the model
 bit for bit on the new top-level cases and on every case of 1.0. With one
 fill engine for the four cameras, smaller segmentation and labeler units and
 compares with a constant mapped to LUTs, the design packs 81% of the logic
-cells. Two `make -k release` runs of the spot build have been made on clean
-clones (`runs/release-1.1.md`). The second, of 76cdd80 with block RAM and
-multiplier sites in the floorplan, passed every target but the seeds, the flash images
-of the committed seed and the whole test suite, and the committed seed 1 met
-every clock (`sys_clk` 125.93, `pix_clk` 100.92 MHz), but seeds 2 to 4
-missed `sys_clk` (123.75, 118.74 and 111.61 MHz), two of them on the same
-capture flip-flop placed far from its logic, so the spot build is not
-closed and 1.1 is not released. The table below gives
+cells. Four `make -k release` runs of the spot build have been made on clean
+clones (`runs/release-1.1.md`), and the spot build is **not closed: 1.1 is
+not released**. In the last two, of 3419527 and e2a7c03, every target but
+the seeds passed (design runs, netlist smoke with plane 4, coverage 95.03%,
+full-rate runs with spot marks, long cases, test suite). At 3419527 the
+committed seed 1 met every clock and seeds 2 to 4 each missed one (flags
+with enables or set/resets of their own placed far from their logic, and a
+16-bit compare); with those fixed, at e2a7c03 seed 3 met every clock and
+seeds 1, 2 and 4 missed `sys_clk` (123.62, 112.11 and 121.98 MHz), all on
+the capture reader's `next_fetch + 1 == last_chunk`, which 48ec505 replaces
+with a compare against a register. No seed has placed 48ec505 yet. The table below gives
 the 1.1 work first, then the figures of release 1.0, which stand for 17cbaa0
 and not for the current RTL.
 
@@ -141,15 +144,15 @@ camera, at a third above the unit's clock.
 | Plane 4 centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met for orange, red, green and violet at a spot threshold of 40: 0.0197 to 0.0253 line in y, 0.0371 to 0.0796 pixel in x; green at a threshold of 64 missed in x (0.1047) | `runs/accuracy.md`, Plane 4 (48322ab) |
 | Plane cost | about 3,000 LUTs and a few block RAMs, no multiplier, pin or clock | not met: 5,139 LUT-equivalents (shading with the fill engine 1,806, segmentation 1,073, labeler 2,260) and 8 block RAMs by whole synthesis of 8da5bee against the 1.0 RTL with the same flow; no multiplier, pin or clock. Before the reductions of 8da5bee it was 7,031 | `runs/plane-cost.md` (last section), `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md` |
 | Block RAM | 208 | 202: hue tables 4, labeler line stores 4, matcher tables back in block RAM 8, over the 186 of 1.0 | synthesis of 8da5bee in its release run, `runs/plane-cost.md` |
-| Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 140.37 to 147.06 and the fill engine 202.68 to 220.60 MHz at b7353d9, segmentation 163.88 to 167.95 (157.73 to 169.64 with the run FIFO) at b04cb24, labeler 102.20 to 103.66 MHz at 31ae1a0 (synthesized with `-cmp2softlogic`), matcher 133.19 to 139.28 MHz, seeds 1 to 3; capture 160.15 to 173.16 MHz at `sys_clk` (seed 2 misses, 160.15 MHz, on the writer's camera into the SDRAM data register) and 153.96 to 166.22 MHz at `pix_clk` at 033c395; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-capture.md`, `runs/ooc-sysclk-rams.md` |
-| Every clock on four seeds, the spot build | as for 1.0: the committed seed and one other meet every clock | not met: in the second release run, of 76cdd80, the committed seed 1 met every clock (`sys_clk` 125.93, `pix_clk` 100.92, `obj_clk` 85.84, cam_clk 153.66 to 176.12 MHz, no hold violation within a clock), and seeds 2 to 4 missed `sys_clk`: 123.75 and 111.61 MHz on capture's `half` flag (its own LUT-driven reset, placed in the lower left of the device away from its channel), 118.74 MHz on the slot table's shared read port (six LUT levels); analytic placement 39 to 55 minutes, annealing 9 to 13, routing 50 to 58 a seed. In the first release run of 8da5bee seed 2 met every clock (`sys_clk` 128.63, `pix_clk` 111.37, `obj_clk` 82.52, cam_clk 171.85 to 186.05 MHz, no hold violation within a clock); the committed seed 1 missed `sys_clk` (112.38 MHz, the capture reader's buffer on block RAM row 82), seed 3 `sys_clk` (124.89 MHz, the operation RAM on row 82) and seed 4 `sys_clk` (117.63 MHz, the settings multiplier) and `pix_clk` (96.60 MHz, a segmentation flip-flop placed 25 tiles from its logic). Sites for the RAMs and multipliers are in `flow/place_blocks.py` since 3e7c527, not yet in a release run; a region for the fill engine stalled the placer and was taken out. Analytic placement 31 to 36 minutes, annealing 10 to 12, routing 41 to 53 a seed | `runs/release-1.1.md` |
-| Release run of the spot build | one `make -k release` of one commit that passes | not met: the run of 76cdd80 passed every target but the seeds (lint, synthesis, four-state, Murphi, capture rate, netlist smoke with plane 4, coverage 95.03%, lowest rate, long cases, full rate, full rate with spot marks, test suite 483 passed and 4 long cases skipped), and the pin check and flash images of seed 1 passed after it; the seeds failed as above. The run of 8da5bee passed lint, synthesis, four-state, Murphi, capture rate (112.2 MB/s), netlist smoke with plane 4 (`spot_tracked` on the netlist), coverage (95.03%), the lowest-rate run, the long cases, the full-rate run and the full-rate run with spot marks on all four cameras (none lost, 11.228 to 16.146 us, plane 4 in 12 of 12 results, 28 comparisons equal); the seeds failed, the flash images were made afterwards from seed 2, and the test suite did not finish | `runs/release-1.1.md` |
+| Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 140.37 to 147.06 and the fill engine 202.68 to 220.60 MHz at b7353d9, segmentation 163.88 to 167.95 (157.73 to 169.64 with the run FIFO) at b04cb24, labeler 102.20 to 103.66 MHz at 31ae1a0 (synthesized with `-cmp2softlogic`), matcher 133.19 to 139.28 MHz, seeds 1 to 3; capture 160.15 to 173.16 MHz at `sys_clk` (seed 2 misses, 160.15 MHz, on the writer's camera into the SDRAM data register) and 153.96 to 166.22 MHz at `pix_clk` at 033c395, and 159.64 to 171.73 MHz at `sys_clk` (seed 1 misses, on the same writer path) and 153.70 to 165.45 MHz at `pix_clk` at 48ec505; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-capture.md`, `runs/ooc-sysclk-rams.md` |
+| Every clock on four seeds, the spot build | as for 1.0: the committed seed and one other meet every clock | not met. Best run: e2a7c03 (fourth release run), seed 3 met every clock (`sys_clk` 125.53, `pix_clk` 103.15, `obj_clk` 80.54, cam_clk 152.00 to 187.41 MHz, no hold violation within a clock); the committed seed 1 missed `sys_clk` at 123.62 MHz (otherwise `pix_clk` 117.63, `obj_clk` 85.42), seeds 2 and 4 `sys_clk` at 112.11 and 121.98 MHz, all three on the capture reader's `next_fetch + 1 == last_chunk` (carry chain and 17-bit compare), replaced in 48ec505 by a compare with a register and not yet placed. In the third run (3419527) the committed seed 1 met every clock (`sys_clk` 133.21, `pix_clk` 100.09, `obj_clk` 79.97 MHz) and seeds 2 to 4 each missed one: `sys_clk` 121.98 (result_stream's 16-bit line count compare), cam_clk 3 131.04 (the deframer's idle timer, bits placed 60 rows apart by their own LUT-driven reset), `obj_clk` 74.60 (the labeler join's `emitted` flag, its own enable and reset, 30 columns from its logic); fixed in 1f6e08f and e2a7c03. In the second run (76cdd80) seed 1 met every clock and seeds 2 to 4 missed `sys_clk` on capture's `half` flag and the slot table's read port (fixed in 8f1462d); in the first (8da5bee) only seed 2 met every clock. Analytic placement 27 to 55 minutes, annealing 6 to 13, routing 41 to 58 a seed | `runs/release-1.1.md` |
+| Release run of the spot build | one `make -k release` of one commit that passes | not met: the fourth run, of e2a7c03, passed every target but the seeds (lint, synthesis, four-state, Murphi, capture rate, netlist smoke with plane 4 and `flash_upgrade`, coverage 95.03%, lowest rate, long cases, full rate, full rate with spot marks; test suite running when this was written); the third, of 3419527, passed every target but the seeds (test suite 483 passed, 4 long cases skipped), and the pin check and flash images of its seed 1 passed after it; the second, of 76cdd80, as the third; the first, of 8da5bee, failed the seeds and its test suite did not finish | `runs/release-1.1.md` |
 | CI builds and packs the whole design | packed image | met: the static placer placed, routed and packed the spot build within the build step's limit on a clean clone of 2a237c7 (router1 3,002 s) | `tests/test_build.py`; `runs/ci-time.md` (2a237c7) |
 | CI time | twenty minutes | not met: 71 min 52 s on a clean clone of 2a237c7 with an empty HOME (485 passed, 0 failed, 4 long cases skipped), beside four placements, set by the build step's place and route | `runs/ci-time.md` |
 | Window starts held until the SDRAM is initialized | no start before `init_done`, no line lost | met: `cap_init_hold` (capture enabled during the initialization after a `sys_clk` reset), and the deepest write FIFO level in `capture_rate` fell from 1,544 to 1,552 bytes to 368 to 376 | `tests/cases/cap_init_hold.json`; `runs/capture-rate.md` (51be370) |
 | Readout with a host turnaround of 50 us (assumed) | 110 MB/s | met, 112.2 MB/s on both reads with two requests of 16 chunks outstanding; one request waits while another is served and a third is dropped (`doc/interface.rst`) | `make capture-rate` at 51be370, `runs/capture-rate.md`; `cap_request_queue` |
 | Golden image identity | rebuild of 17cbaa0 reproduces a checksum | met: two clean rebuilds byte-equal, uncompressed image SHA-256 `1cb54fd4...1908`, recorded with the tool versions in `flow/golden-1.0.txt` | `runs/golden-1.0.md` |
-| Fallback to the golden image | erased, torn, bad CRC and wrong device ID slots configure the golden image; golden image and jump unchanged | met on the 1.1 image of the committed seed 1 of 76cdd80 (`make upgrade-image factory-image SEED=1` after its release run, USERCODE 0x76cdd808, 2,395,961 bytes, SHA-256 `9b57fa29...fe06`): the good slot configures 1.1, every fallback case the golden image, whose SHA-256 matched the record, golden image and jump unchanged; earlier on seed 2 of 8da5bee | `runs/release-1.1.md`, `tests/test_flash_image.py`, `doc/flash.rst` |
+| Fallback to the golden image | erased, torn, bad CRC and wrong device ID slots configure the golden image; golden image and jump unchanged | met on the 1.1 image of the committed seed 1 of 3419527 (`make upgrade-image factory-image SEED=1` after its release run, USERCODE 0x3419527d, 2,395,961 bytes, SHA-256 `cc9f5658...dd3f`), and before on that of 76cdd80 (USERCODE 0x76cdd808, SHA-256 `9b57fa29...fe06`): the good slot configures 1.1, every fallback case the golden image, whose SHA-256 matched the record, golden image and jump unchanged; earlier on seed 2 of 8da5bee | `runs/release-1.1.md`, `tests/test_flash_image.py`, `doc/flash.rst` |
 | Full-size field upgrade | the uncompressed image written, read back and compared through the flash engine, PROGRAMN pulsed, writes above the slot refused | met on the flash engine alone with the 2,409,869-byte image (1,588 ms simulated); at the top level only the two-page `flash_upgrade` (about 11.5 hours of simulation for the whole image) | `tests/unit/flash/tb_flash_upgrade.sv` through `tests/test_flash_image.py` |
 | Routed skew of Gray buses | bounded | by derivation through the pair bound of `scripts/check_cdc.py`, not per bit | `doc/clocks.rst`, Gray bus skew |
 
@@ -201,22 +204,25 @@ camera, at a third above the unit's clock.
 
 ## Known issues
 
-- The spot build is not closed. In the second release run (76cdd80) the
-  committed seed 1 met every clock with thin margins (`sys_clk` 125.93 MHz on
-  a register-bus acknowledge, `pix_clk` 100.92 MHz on segmentation's skip
-  logic), and seeds 2 to 4 missed `sys_clk` (`runs/release-1.1.md`). On
-  seeds 2 and 4 the miss is capture's `half` flag in `capture_channel`,
-  cleared through its own LUT-driven set/reset input and placed 35 to 45
-  tiles from its channel; the fix to make is to fold the clear into its data
-  input. On seed 3 it is the slot table's read port shared by the engine and
-  the register read-back (`read_due` to the slot's state through six LUT
-  levels); the fix is separate read addresses for the live bit and state.
-  Both fixes are in the RTL since the commit after 10aa746, with the capture
-  and slot benches and the top-level capture cases passing, and no seed of
-  the whole design or release run has placed them yet. The same kind of flip-flop placement missed
-  `pix_clk` on seed 4 of the first run (`gen_camera[1].u_segment.line_dropped`,
-  its own LUT-driven enable), and the fill engine's divider stages are spread
-  across the device (a region that held them stalled the heap placer).
+- The spot build is not closed, after four release runs
+  (`runs/release-1.1.md`). In the fourth (e2a7c03) seed 3 met every clock
+  and the committed seed 1 and seeds 2 and 4 missed `sys_clk` (123.62,
+  112.11 and 121.98 MHz), each on the capture reader's last-chunk flag,
+  `next_fetch + 1 == last_chunk` in one cycle. 48ec505 compares `next_fetch`
+  with a register holding `last_chunk - 1` instead; the capture bench and
+  capture out of context pass on it except one out-of-context seed (159.64
+  MHz against 167, on the writer's camera into the SDRAM write data), and no
+  seed of the whole design has placed it. Each earlier miss was a flag or
+  counter that the placer put 30 to 60 tiles from its logic because it had
+  an enable or set/reset of its own driven by a LUT (capture's `half`,
+  segmentation's `line_dropped`, the join's `emitted`, the deframer's idle
+  timer), or a wide compare (result_stream's line count, the slot table's
+  read port); each of those is fixed in the RTL. Synthesis of 3419527 has
+  about 140 other flip-flops with a constant data input and a LUT-driven
+  enable or set/reset (no check of the flow looks for them); any of them can be
+  placed far in the same way. `pix_clk` met with less than 0.6% on three
+  seeds of the third run; its thin paths there, the shading register port's
+  table pointer and the fill engine's remainder set/reset, are unchanged.
   Placement and routing take about 1.5 to 2 hours a seed.
 - The plane costs 5,139 LUT-equivalents by whole synthesis of 8da5bee
   against the 1.0 RTL with the same flow, against the requirements' estimate

@@ -1,17 +1,107 @@
 # Release 1.1
 
-Release 1.1 is not made. Three `make -k release` runs of the spot build have
-been made on clean clones. In the second (76cdd80) and third (3419527),
-every design run, the flash images of the committed seed and the test suite
-passed, and the committed seed 1 met every clock, but no other seed did, so
-the closure rule (the committed seed and one other) is not met. Each miss
-of the third run is a flag or counter with an enable or set/reset of its own
-that the placer put far from its logic, or a 16-bit compare; the fixes are
-in e2a7c03 (below).
+Release 1.1 is not made: the spot build is not closed. Four `make -k
+release` runs of the spot build have been made on clean clones. In the
+third (3419527) every target but the seeds passed and the committed seed 1
+met every clock, but each other seed missed one clock, on flags with an
+enable or set/reset of their own that the placer put far from their logic,
+or on a 16-bit compare. With those fixed, in the fourth (e2a7c03) seed 3 met
+every clock and the committed seed 1 and seeds 2 and 4 missed `sys_clk`, all
+on one capture reader path, which 48ec505 changes and no seed has placed.
+
+## Fourth run, e2a7c03
+
+`make -k release GOLDEN=<the kept 1.0 image>` started at 18:03 UTC on a
+clean clone of e2a7c03 (`e2a7c035ad0b31ff55bcc44a45a9330c603dc5dd`, the
+fixes of the third run's misses), with `build/` inside the clone, the
+project's Python environment on the path and `nice -n 10`. For its first
+hour the third run's test suite, unit benches and eleven top-level cases of
+e2a7c03 shared the machine; later a capture out-of-context run. Build
+identifier and USERCODE `e2a7c035`. The test suite, the last target, was still running when this section was
+written; its result is in the row below.
+
+| Target | Result | Minutes |
+|---|---|---|
+| lint | passed | 0.3 |
+| synth | passed | 8.9 |
+| fourstate | passed | 1.4 |
+| model | passed: 8 passed, 0 failed | 6.8 |
+| capture-rate | passed | 32.3 |
+| smoke | passed: netlist smoke with `spot_tracked` and `flash_upgrade` | 47.7 |
+| coverage | passed: 95.03%, meets 90% | 56.0 |
+| rate-lowest | passed | 64.8 |
+| long | passed, 4 of 4 in 5,209 s | 86.8 |
+| rate-full | passed | 95.0 |
+| rate-spot | passed | 95.1 |
+| seeds | failed: seed 3 met every clock, seeds 1, 2 and 4 missed `sys_clk` | 102.5 |
+| check-pins, upgrade-image, factory-image | not run, as the seeds ended the chain, and not made afterwards: the committed seed missed | |
+| ci | running when this was written | |
+
+Coverage names the same seven files below 90% as before (`link_deframer.sv`
+now 74.1%).
+
+### Timing, four seeds
+
+Heap placer, `--threads 3`, no `--timing-allow-fail`. Figures in MHz from
+`make seeds`'s summary of the routed logs.
+
+| Clock | Target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| cam_clk 0 | 140 | 157.46 | 161.52 | 157.13 | 152.53 |
+| cam_clk 1 | 140 | 187.83 | 152.93 | 152.00 | 178.92 |
+| cam_clk 2 | 140 | 172.18 | 174.31 | 187.41 | 164.18 |
+| cam_clk 3 | 140 | 152.44 | 162.63 | 183.79 | 187.13 |
+| obj_clk | 75 | 85.42 | 83.88 | 80.54 | 83.51 |
+| pix_clk | 100 | 117.63 | 110.30 | 103.15 | 102.44 |
+| rgmii_rxc | 125 | 186.99 | 184.47 | 181.75 | 178.92 |
+| sys_clk | 125 | 123.62, missed | 112.11, missed | 125.53 | 121.98, missed |
+| hold violations within a clock | 0 | 0 | 0 | 0 | 0 |
+| analytic placement, annealing, router1 s | | 2,622, 499, 2,608 | 1,984, 499, 2,568 | 3,127, 456, 2,452 | 2,351, 502, 2,468 |
+
+Every seed placed 68,203 TRELLIS_COMB (81%), 60,186 TRELLIS_FF (71%), 1,044
+TRELLIS_RAMW, 202 of 208 DP16KD and 106 of 156 MULT18X18D (synthesis:
+43,276 LUT4, 9,181 CCU2C). `scripts/check_cdc.py` passed every planned
+crossing on all four seeds. The placement of seed 1 is
+`runs/release-1.1-run4-placement-seed1.png`.
+
+None of the third run's miss paths is a worst path here: `pix_clk` rose to
+102.44 to 117.63 MHz (100.06 to 105.24 in the third run), `obj_clk` is
+80.54 to 85.42 and every `cam_clk` at least 152.00 MHz. The three `sys_clk`
+misses are one path, and it is seed 3's worst `sys_clk` path as well:
+
+```
+seed 2, sys_clk 112.11 MHz: capture reader, next_fetch + 1 through a carry chain into the last-chunk compare
+Info:   clk-to-q  0.40  0.40 Source u_capture.u_reader.next_fetch_TRELLIS_FF_Q_2.Q
+Info:    routing  1.32  1.72 Net u_capture.read_addr[8] (82,33) -> (81,29)
+...
+Info:    routing  0.56  7.94 Net u_capture.u_reader.next_fetch_TRELLIS_FF_Q_DI_CCU2C_S1_S0[3] (83,30) -> (84,31)
+Info: 3.06 ns logic, 5.86 ns routing
+seed 1, 123.62 MHz: next_fetch to fetch_is_last, 2.56 ns logic, 5.53 ns routing
+seed 4, 121.98 MHz: last_chunk to fetch_is_last, 2.56 ns logic, 5.64 ns routing
+```
+
+The reader steps its `fetch_is_last` flag at the end of each fetch with
+`next_fetch + 1 == last_chunk`: the incrementer's carry chain and a 17-bit
+compare in one `sys_clk` cycle. Capture out of context had shown this path
+on its seed 1 at 3419527 (165.95 MHz against 167, third run above). The fix,
+in 48ec505, compares `next_fetch` with `last_before`, a register loaded
+with `last_chunk - 1` when the request is planned (the same value modulo
+2^17). A simulation check that `fetch_is_last` and `last_before` follow
+`next_fetch` and `last_chunk` failed on a planted wrong `last_before` in the
+capture bench; the capture bench passed on 48ec505 with both SDRAM models
+(228 and 240 checks, corrupted words caught). Capture out of context on
+48ec505 (`tests/unit/capture/ooc.sh 1 2 3`): `sys_clk` 159.64, 171.73 and
+170.82 MHz against 167, `pix_clk` 165.45, 161.71 and 153.70 MHz against
+133; seed 1 misses on the writer's camera into the SDRAM write data (five
+LUT levels, 1.29 ns logic, 4.97 ns routing), the path that missed on seed 2
+at 033c395; in the whole design the writer's camera register also starts
+the worst `sys_clk` path of seed 1 of the third run (into the writer's
+state, met at 133.21 MHz). No seed of
+the whole design has placed 48ec505.
 
 ## Third run, 3419527
 
-`make -k release GOLDEN=<the kept 1.0 image>` started at 15:55 UTC on a
+`make -k release GOLDEN=<the kept 1.0 image>` started at 15:54 UTC on a
 clean clone of 3419527 (`3419527d50a3a73d2860eff76e36a5bfea31552c`, the
 `half` flag and slot read-port fixes of the second run), with `build/`
 inside the clone and the project's Python environment on the path. Until
