@@ -109,9 +109,8 @@ skipped, the long cases that `make long` passed). Seed 2 of that run missed
 sys_clk at 120.92 MHz; the requirements ask for every clock on the committed
 seed and on one other, and seeds 1, 3 and 4 met every clock. The four
 earlier release runs, on 99a9899, 65bd329, bb23ff3 and 035ffb6, did not pass
-in one go and are recorded after it. The commits after 17cbaa0 change
-documents and run records only, so the release figures below stand for the
-current commit's RTL and flow.
+in one go and are recorded after it. The release 1.0 figures below stand
+for 17cbaa0; the RTL and flow have changed since for 1.1.
 
 Version 1.1, the spot-colour plane of the field upgrade, is built in the RTL
 and the model and is not released. Plane 4 runs through the pixel path,
@@ -123,7 +122,8 @@ cells. Four `make -k release` runs of the spot build have been made on clean
 clones (`runs/release-1.1.md`), and the spot build is **not closed: 1.1 is
 not released**. In the last two, of 3419527 and e2a7c03, every target but
 the seeds passed (design runs, netlist smoke with plane 4, coverage 95.03%,
-full-rate runs with spot marks, long cases, test suite). At 3419527 the
+full-rate runs with spot marks, long cases; the test suite of e2a7c03 was
+still running when this was written). At 3419527 the
 committed seed 1 met every clock and seeds 2 to 4 each missed one (flags
 with enables or set/resets of their own placed far from their logic, and a
 16-bit compare); with those fixed, at e2a7c03 seed 3 met every clock and
