@@ -79,13 +79,15 @@ and routing figures before and after.
 Spot build placement
 --------------------
 
-.. image:: ../runs/release-1.1-run1-placement-seed2.png
+.. image:: ../runs/release-1.1-run4-placement-seed1.png
 
-Seed 2 of the first release 1.1 run (``runs/release-1.1.md``, commit
-8da5bee), the one seed of that run which met every clock, in the colours
-given below, the fill engine in grey with the other small units. It was
-placed before the shared units above had fixed sites, and 81% of the logic
-cells are in use against 78% in release 1.0.
+Seed 1 of the fourth release 1.1 run (``runs/release-1.1.md``, commit
+e2a7c03), with the block RAM and multiplier sites above, in the colours
+given below, the fill engine in grey with the other small units; 81% of the
+logic cells are in use against 78% in release 1.0. This seed missed
+``sys_clk`` at 123.62 MHz on the capture reader and met every other clock;
+seed 3 of the same run met every clock. The first run's seed 2 (8da5bee,
+before the sites) is ``runs/release-1.1-run1-placement-seed2.png``.
 
 Release placement
 -----------------
