@@ -122,8 +122,7 @@ cells. Four `make -k release` runs of the spot build have been made on clean
 clones (`runs/release-1.1.md`), and the spot build is **not closed: 1.1 is
 not released**. In the last two, of 3419527 and e2a7c03, every target but
 the seeds passed (design runs, netlist smoke with plane 4, coverage 95.03%,
-full-rate runs with spot marks, long cases; the test suite of e2a7c03 was
-still running when this was written). At 3419527 the
+full-rate runs with spot marks, long cases, test suite). At 3419527 the
 committed seed 1 met every clock and seeds 2 to 4 each missed one (flags
 with enables or set/resets of their own placed far from their logic, and a
 16-bit compare); with those fixed, at e2a7c03 seed 3 met every clock and
@@ -146,7 +145,7 @@ camera, at a third above the unit's clock.
 | Block RAM | 208 | 202: hue tables 4, labeler line stores 4, matcher tables back in block RAM 8, over the 186 of 1.0 | synthesis of 8da5bee in its release run, `runs/plane-cost.md` |
 | Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 140.37 to 147.06 and the fill engine 202.68 to 220.60 MHz at b7353d9, segmentation 163.88 to 167.95 (157.73 to 169.64 with the run FIFO) at b04cb24, labeler 102.20 to 103.66 MHz at 31ae1a0 (synthesized with `-cmp2softlogic`), matcher 133.19 to 139.28 MHz, seeds 1 to 3; capture 160.15 to 173.16 MHz at `sys_clk` (seed 2 misses, 160.15 MHz, on the writer's camera into the SDRAM data register) and 153.96 to 166.22 MHz at `pix_clk` at 033c395, and 159.64 to 171.73 MHz at `sys_clk` (seed 1 misses, on the same writer path) and 153.70 to 165.45 MHz at `pix_clk` at 48ec505; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-capture.md`, `runs/ooc-sysclk-rams.md` |
 | Every clock on four seeds, the spot build | as for 1.0: the committed seed and one other meet every clock | not met. Best run: e2a7c03 (fourth release run), seed 3 met every clock (`sys_clk` 125.53, `pix_clk` 103.15, `obj_clk` 80.54, cam_clk 152.00 to 187.41 MHz, no hold violation within a clock); the committed seed 1 missed `sys_clk` at 123.62 MHz (otherwise `pix_clk` 117.63, `obj_clk` 85.42), seeds 2 and 4 `sys_clk` at 112.11 and 121.98 MHz, all three on the capture reader's `next_fetch + 1 == last_chunk` (carry chain and 17-bit compare), replaced in 48ec505 by a compare with a register and not yet placed. In the third run (3419527) the committed seed 1 met every clock (`sys_clk` 133.21, `pix_clk` 100.09, `obj_clk` 79.97 MHz) and seeds 2 to 4 each missed one: `sys_clk` 121.98 (result_stream's 16-bit line count compare), cam_clk 3 131.04 (the deframer's idle timer, bits placed 60 rows apart by their own LUT-driven reset), `obj_clk` 74.60 (the labeler join's `emitted` flag, its own enable and reset, 30 columns from its logic); fixed in 1f6e08f and e2a7c03. In the second run (76cdd80) seed 1 met every clock and seeds 2 to 4 missed `sys_clk` on capture's `half` flag and the slot table's read port (fixed in 8f1462d); in the first (8da5bee) only seed 2 met every clock. Analytic placement 27 to 55 minutes, annealing 6 to 13, routing 41 to 58 a seed | `runs/release-1.1.md` |
-| Release run of the spot build | one `make -k release` of one commit that passes | not met: the fourth run, of e2a7c03, passed every target but the seeds (lint, synthesis, four-state, Murphi, capture rate, netlist smoke with plane 4 and `flash_upgrade`, coverage 95.03%, lowest rate, long cases, full rate, full rate with spot marks; test suite running when this was written); the third, of 3419527, passed every target but the seeds (test suite 483 passed, 4 long cases skipped), and the pin check and flash images of its seed 1 passed after it; the second, of 76cdd80, as the third; the first, of 8da5bee, failed the seeds and its test suite did not finish | `runs/release-1.1.md` |
+| Release run of the spot build | one `make -k release` of one commit that passes | not met: the fourth run, of e2a7c03, passed every target but the seeds (lint, synthesis, four-state, Murphi, capture rate, netlist smoke with plane 4 and `flash_upgrade`, coverage 95.03%, lowest rate, long cases, full rate, full rate with spot marks; test suite 483 passed, 4 long cases skipped); the third, of 3419527, passed every target but the seeds (test suite 483 passed, 4 long cases skipped), and the pin check and flash images of its seed 1 passed after it; the second, of 76cdd80, as the third; the first, of 8da5bee, failed the seeds and its test suite did not finish | `runs/release-1.1.md` |
 | CI builds and packs the whole design | packed image | met: the static placer placed, routed and packed the spot build within the build step's limit on a clean clone of 2a237c7 (router1 3,002 s) | `tests/test_build.py`; `runs/ci-time.md` (2a237c7) |
 | CI time | twenty minutes | not met: 71 min 52 s on a clean clone of 2a237c7 with an empty HOME (485 passed, 0 failed, 4 long cases skipped), beside four placements, set by the build step's place and route | `runs/ci-time.md` |
 | Window starts held until the SDRAM is initialized | no start before `init_done`, no line lost | met: `cap_init_hold` (capture enabled during the initialization after a `sys_clk` reset), and the deepest write FIFO level in `capture_rate` fell from 1,544 to 1,552 bytes to 368 to 376 | `tests/cases/cap_init_hold.json`; `runs/capture-rate.md` (51be370) |

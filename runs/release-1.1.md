@@ -16,9 +16,10 @@ clean clone of e2a7c03 (`e2a7c035ad0b31ff55bcc44a45a9330c603dc5dd`, the
 fixes of the third run's misses), with `build/` inside the clone, the
 project's Python environment on the path and `nice -n 10`. For its first
 hour the third run's test suite, unit benches and eleven top-level cases of
-e2a7c03 shared the machine; later a capture out-of-context run. Build
-identifier and USERCODE `e2a7c035`. The test suite, the last target, was still running when this section was
-written; its result is in the row below.
+e2a7c03 shared the machine; later a capture out-of-context run and seven
+top-level cases of 48ec505. Build
+identifier and USERCODE `e2a7c035`. The run ended at 20:54 UTC, 172
+minutes in all.
 
 | Target | Result | Minutes |
 |---|---|---|
@@ -35,7 +36,7 @@ written; its result is in the row below.
 | rate-spot | passed | 95.1 |
 | seeds | failed: seed 3 met every clock, seeds 1, 2 and 4 missed `sys_clk` | 102.5 |
 | check-pins, upgrade-image, factory-image | not run, as the seeds ended the chain, and not made afterwards: the committed seed missed | |
-| ci | running when this was written | |
+| ci | passed: 483 passed, 4 long cases skipped, in 3,611 s | 60.2 |
 
 Coverage names the same seven files below 90% as before (`link_deframer.sv`
 now 74.1%).
@@ -89,7 +90,10 @@ with `last_chunk - 1` when the request is planned (the same value modulo
 2^17). A simulation check that `fetch_is_last` and `last_before` follow
 `next_fetch` and `last_chunk` failed on a planted wrong `last_before` in the
 capture bench; the capture bench passed on 48ec505 with both SDRAM models
-(228 and 240 checks, corrupted words caught). Capture out of context on
+(228 and 240 checks, corrupted words caught), and the top-level cases
+`cap_readback`, `cap_request_queue`, `cap_slot_reused`,
+`cap_lost_chunk_and_skip`, `cap_sys_reset`, `cap_init_hold` and
+`spot_tracked` passed on it (7 passed). Capture out of context on
 48ec505 (`tests/unit/capture/ooc.sh 1 2 3`): `sys_clk` 159.64, 171.73 and
 170.82 MHz against 167, `pix_clk` 165.45, 161.71 and 153.70 MHz against
 133; seed 1 misses on the writer's camera into the SDRAM write data (five
