@@ -103,8 +103,16 @@ module capture_writer (
   assign start_camera = camera;
   assign start_y      = h_y;
   assign start_words  = h_words;
-  assign start_lines  = h_first ? h[13:0] : '0;
   assign end_camera   = camera;
+
+  // the line count of a window's first header, zero for any other, is
+  // registered here: the slot manager's copy then loads it with its enable
+  // alone, where the choice folded into its set/reset logic behind the
+  // manager's own decode. h is whole from S_DECIDE on and start_req is seen
+  // a cycle after S_DECIDE, so the register is current by then; the capture
+  // bench asserts it on every start request
+  always_ff @(posedge clk)
+    start_lines <= h_first ? h[13:0] : '0;
   assign end_slot     = slot[camera];
 
   // slot s of camera c starts at word (8c + s) x 196,608
@@ -362,5 +370,12 @@ module capture_writer (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // the registered line count is that of the header while a start is asked
+  always @(posedge clk)
+    if (!rst && start_req && start_lines !== (h_first ? h[13:0] : 14'd0))
+      $error("capture_writer: start_lines out of step with the header");
+`endif
 
 endmodule

@@ -189,7 +189,10 @@ module spot_classifier (
   logic                    before_end;
   logic                    chroma_ok;
 
-  always_ff @(posedge pix_clk) begin
+  // every camera keeps its own copy of the stream next to its window test:
+  // without keep, synthesis merges the four cameras' identical registers
+  // into one, whose outputs then cross the device into each test
+  (* keep *) always_ff @(posedge pix_clk) begin
     stream_index  <= fill_index;
     stream_hue    <= fill_hue;
     stream_chroma <= fill_chroma;

@@ -24,6 +24,10 @@ fi
 "$out/verilator/Vtb_capture" > "$out/standin.log" 2>&1 || true
 grep -E "capture bench" "$out/standin.log" | sed 's/^/stand-in: /'
 grep -q "capture bench passed" "$out/standin.log" || status=1
+if grep -q "%Error" "$out/standin.log"; then
+  echo "stand-in: an assertion of the RTL failed"
+  status=1
+fi
 
 # the bench must notice one flipped bit in every 500 words written
 "$out/verilator/Vtb_capture" +sdram_corrupt=500 > "$out/corrupt.log" 2>&1 || true
@@ -42,5 +46,10 @@ iverilog -g2012 -DSDRAM_PART -o "$out/tb_capture.vvp" -s tb_capture $rtl sim/ecp
 vvp -n "$out/tb_capture.vvp" > "$out/controller.log" 2>&1 || true
 grep -E "capture bench|^ERROR" "$out/controller.log" | head -20 | sed 's/^/controller: /'
 grep -q "capture bench passed" "$out/controller.log" || status=1
+# an assertion of the RTL prints ERROR under Icarus and lets the run go on
+if grep -q "^ERROR" "$out/controller.log"; then
+  echo "controller: an assertion of the RTL failed"
+  status=1
+fi
 
 exit $status
