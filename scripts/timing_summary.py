@@ -97,11 +97,18 @@ def summarise(folder, unchecked_crossings=False, unchecked_pins=False):
     fmax = json.loads(report.read_text()).get("fmax")
     if not fmax:
         return rows, [f"{report}: no fmax section"]
+    # report.json can give a clock that nextpnr failed by less than its
+    # rounding the target itself, so nextpnr's own FAIL lines count as well
+    failed = set(re.findall(r"^ERROR: Max frequency for clock\s+'([^']+)'.*FAIL at",
+                            routed_section(log.read_text(errors="replace")), re.M))
     for clock, figures in sorted(fmax.items()):
         achieved, target = figures["achieved"], figures["constraint"]
-        verdict = "pass" if achieved >= target else "FAIL"
-        if achieved < target:
-            errors.append(f"{folder.name}: {clock} at {achieved:.2f} MHz, below {target:.1f}")
+        missed = achieved < target or clock in failed
+        verdict = "FAIL" if missed else "pass"
+        if missed:
+            errors.append(f"{folder.name}: {clock} at {achieved:.2f} MHz, below {target:.1f}"
+                          + (" (nextpnr's verdict, the figure is rounded)"
+                             if achieved >= target else ""))
         rows.append(f"| {folder.name} | {clock.replace('$glbnet$', '')} | "
                     f"{target:.1f} | {achieved:.2f} | {verdict} |")
 

@@ -223,3 +223,18 @@ def test_seed_that_routed_and_stopped_on_a_timing_miss_is_reported_with_its_figu
     assert "| seed3 | pix_clk | 100.0 | 96.60 | FAIL |" in result.stdout
     assert "seed3: routed, nextpnr-ecp5 stopped on the timing miss" in result.stdout
     assert "runs that missed: seed3; runs that did not finish: none" in result.stdout
+
+
+def test_clock_that_nextpnr_failed_at_its_rounded_target_is_a_miss(tmp_path):
+    # report.json gives the achieved figure rounded to the target while the
+    # log says FAIL, as for a path a few picoseconds over the period
+    folder = tmp_path / "seed1"
+    folder.mkdir()
+    report = {"fmax": {"$glbnet$pix_clk": {"achieved": 100, "constraint": 100}}}
+    (folder / "report.json").write_text(json.dumps(report))
+    (folder / "nextpnr.log").write_text(LOG.format(pix=100.0, verdict="FAIL", hold="", obj="")
+                                        + "ERROR: Max frequency for clock                      "
+                                        "'$glbnet$pix_clk': 100.00 MHz (FAIL at 100.00 MHz)\n")
+    result = subprocess.run(CHECK + [str(folder)], capture_output=True, text=True)
+    assert result.returncode != 0, result.stdout
+    assert "| seed1 | pix_clk | 100.0 | 100.00 | FAIL |" in result.stdout
