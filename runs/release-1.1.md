@@ -1,13 +1,110 @@
 # Release 1.1
 
-Release 1.1 is not made: the spot build is not closed. Four `make -k
+Release 1.1 is not made: the spot build is not closed. Five `make -k
 release` runs of the spot build have been made on clean clones. In the
 third (3419527) every target but the seeds passed and the committed seed 1
 met every clock, but each other seed missed one clock, on flags with an
 enable or set/reset of their own that the placer put far from their logic,
 or on a 16-bit compare. With those fixed, in the fourth (e2a7c03) seed 3 met
-every clock and the committed seed 1 and seeds 2 and 4 missed `sys_clk`, all
-on one capture reader path, which 48ec505 changes and no seed has placed.
+every clock and the other three missed `sys_clk` on one capture reader
+path. With that fixed, in the fifth (dbc7eaf) seeds 2, 3 and 4 met every
+clock and the committed seed 1 missed `pix_clk` by less than the log's
+rounding, on the register bus answer merge; its test suite did not start.
+
+## Fifth run, dbc7eaf
+
+`make -k release GOLDEN=<the kept 1.0 image>` started at 21:57 UTC on a
+clean clone of dbc7eaf (`dbc7eaf90741be4ed26a11a7cea701f25a370580`, whose
+RTL is that of 48ec505), with `build/` inside the clone and `nice -n 10`,
+but without the project's Python environment on the path, so that the test
+suite, which comes last, could not start (below). Build identifier
+`dbc7eaf9`. From 23:30 the test suite's top-level cases, unit benches and a
+synthesis of the changes below shared the machine. The chains ended at
+23:31 UTC, 94 minutes in all.
+
+| Target | Result | Minutes |
+|---|---|---|
+| lint | passed | 0.2 |
+| synth | passed: 43,330 LUT4, 9,185 CCU2C, 1,044 TRELLIS_DPR16X4, 60,197 TRELLIS_FF, 202 DP16KD, 106 MULT18X18D | 6.1 |
+| fourstate | passed: 22,743 samples to 25.38 us, 0 unknown pin values, every reset ended | 0.8 |
+| model | passed: 8 passed, 0 failed, the mutants caught | 5.0 |
+| capture-rate | passed: readout 112.2 and 112.2 MB/s at the wire, SDRAM 275.5 MB/s, deepest write FIFO level 368 to 376 bytes against 760 | 24.7 |
+| smoke | passed: `netlist_smoke`, `cap_readback`, `flash_upgrade` and `spot_tracked` equal to the model on the netlist; with `u_eth.u_rx.crc_next_LUT4_Z` inverted the comparison fails, as it must | 37.3 |
+| coverage | passed: 95.04% (4,882 of 5,137 lines); below 90% the same seven files as before (`link_deframer.sv` 74.1%, `capture_writer.sv` 81.9%) | 45.9 |
+| rate-lowest | passed: none lost, 8 result latencies 912.182 to 914.364 us, 27 comparisons equal | 54.7 |
+| long | passed, 4 of 4 in 4,692 s | 78.2 |
+| rate-spot | passed: none lost, plane 4 matched in 12 of 12 results, 12 result latencies 11.228 to 16.146 us, 28 comparisons equal | 85.4 |
+| rate-full | passed: 18,897 lines of each camera passed, none lost, no line dropped, 6,144 chunk frames read, 12 result latencies 10.460 to 15.378 us, 28 comparisons equal | 87.5 |
+| seeds | failed: seeds 2, 3 and 4 met every clock, the committed seed 1 missed `pix_clk` (below) | 87.0 |
+| check-pins, upgrade-image, factory-image | not run, as the seeds ended the chain, and not made afterwards: the committed seed missed | |
+| ci | failed at once: `pytest -n 6` found no pytest-xdist, because the run was started without the project's Python environment on the path; not a result of the design, and not run again for this commit | 0.0 |
+
+### Timing, four seeds
+
+Heap placer, `--threads 3`, no `--timing-allow-fail`. Figures in MHz from
+the routed logs.
+
+| Clock | Target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| cam_clk 0 | 140 | 159.46 | 167.45 | 171.03 | 172.00 |
+| cam_clk 1 | 140 | 190.73 | 175.75 | 144.76 | 201.33 |
+| cam_clk 2 | 140 | 168.49 | 173.16 | 170.36 | 168.10 |
+| cam_clk 3 | 140 | 163.05 | 165.95 | 169.20 | 161.68 |
+| obj_clk | 75 | 86.27 | 83.28 | 79.42 | 84.44 |
+| pix_clk | 100 | 100.00, missed | 102.94 | 105.34 | 108.60 |
+| rgmii_rxc | 125 | 194.21 | 185.29 | 177.46 | 195.62 |
+| sys_clk | 125 | 129.92 | 131.16 | 125.14 | 138.54 |
+| hold violations within a clock | 0 | 0 | 0 | 0 | 0 |
+| analytic placement, annealing, router1 s | | 1,850, 405, 2,409 | 1,248, 562, 2,080 | 1,529, 441, 3,172 | 1,303, 505, 3,023 |
+
+Every seed placed 68,265 TRELLIS_COMB (81%), 60,197 TRELLIS_FF (71%), 1,044
+TRELLIS_RAMW, 202 of 208 DP16KD and 106 of 156 MULT18X18D.
+`scripts/check_cdc.py` passed every planned crossing on all four seeds
+(longest `sys_clk -> pix_clk` 6.41 to 6.84 ns of 8.00 ns where read). The
+placement of seed 1 is `runs/release-1.1-run5-placement-seed1.png`.
+
+Seed 1's `pix_clk` path is 10.00 ns of the 10.00 ns period: nextpnr
+reported 100.00 MHz and FAIL, and `report.json` gives 100 against 100, so
+the run's own timing summary printed the row as passing while counting
+the seed as missed from nextpnr's stop. The summary now takes nextpnr's
+FAIL into the row (e699b2c). The path is the register bus answer:
+
+```
+seed 1, pix_clk: shading 0's ack through the merge of the thirteen answers into the fanout's state
+Info:   clk-to-q  0.40  0.40 Source gen_camera[0].u_shading.reg_ack_TRELLIS_FF_Q.Q
+Info:    routing  2.62  3.02 Net pix_local_ack[4] (40,51) -> (74,36)
+Info:    routing  1.92  6.57 Net gen_camera[1].u_link.u_core.reg_ack_LUT4_C_Z[3] (73,35) -> (42,32)
+Info:    routing  1.62  8.37 Net u_eth.u_pix_bridge.dst_req_LUT4_C_Z_LUT4_D_1_Z_LUT4_Z_B[3] (42,32) -> (74,32)
+Info:    routing  0.80  10.00 Net u_eth.u_pix_bridge.dst_req_LUT4_C_Z_LUT4_D_1_Z_LUT4_D (74,32) -> (75,36)
+Info: 1.65 ns logic, 8.35 ns routing
+```
+
+The fanout merges `reg_ack & active` of the thirteen ports in one cycle
+into its `active` enable; synthesis built the merge as a chain of LUTs that
+the placer spread between the units (six LUT levels, 8.35 ns of routing).
+The other seeds' worst `pix_clk` paths were the camera 0 link reader's
+line sequencer (seed 2, 102.94 MHz, its `state` 35 rows from its logic)
+and the spot fill stream (seeds 3 and 4, 105.34 and 108.60 MHz): synthesis
+had merged the four cameras' `stream_hue`, `stream_chroma` and
+`fill_address` registers into one set, so camera 3's copy fed the window
+tests of cameras 0 to 2 across the device (5.06 ns of routing on seed 4).
+Seed 3's worst `sys_clk` path, 125.14 MHz, ran from the capture writer's
+`end_req` into the slot manager's `pick_lines` set/reset, where the
+window's `h_first ? lines : 0` had been folded behind the manager's decode.
+
+Changes after the run, in f0ebeaf: each camera's stream registers are kept
+apart (`keep` on their process; in a synthesis of the change no register of one camera drives another camera's window test),
+and the writer registers the start's line count, with a simulation check
+that it matches the header while a start is asked, which failed on a
+planted wrong count (both simulators). The capture bench passed with both
+SDRAM models (228 and 240 checks, corrupted words caught), and the
+top-level cases `cap_readback`, `cap_init_hold`, `cap_lost_chunk_and_skip`,
+`cap_slot_reused`, `cap_request_queue` and `spot_tracked` passed on it.
+
+For the answer merge, registering every slice's answer was tried and
+withdrawn: with it, `spot_pix_reset` failed its check that block 2 accesses
+fail for the rest of the request that resets `pix_clk` (the request's last
+read succeeded); the cause was not analysed, and the merge is unchanged.
 
 ## Fourth run, e2a7c03
 
