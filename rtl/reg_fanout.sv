@@ -4,7 +4,10 @@
 // matching entry wins.
 module reg_fanout #(
   parameter int                  PORTS    = 1,
-  parameter logic [PORTS*16-1:0] PORT_MAP = '0
+  parameter logic [PORTS*16-1:0] PORT_MAP = '0,
+  // cycles from the request to the timeout; 16, and 17 behind slices that
+  // register the answer, so that a unit keeps the same window
+  parameter int                  TIMEOUT  = 16
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -25,8 +28,6 @@ module reg_fanout #(
   input  logic [PORTS*32-1:0]   reg_rdata,
   input  logic [PORTS-1:0]      reg_error
 );
-
-  localparam int TIMEOUT = 16;
 
   logic [PORTS-1:0] match;
   logic [PORTS-1:0] select;

@@ -140,6 +140,7 @@ module rmc_top #(
   // port order: link 0-3, shading 4-7, segment 8-11, encoder 12
   reg_fanout #(
     .PORTS(PIX_PORTS),
+    .TIMEOUT(17),
     .PORT_MAP({16'h5000,
                16'h2303, 16'h2203, 16'h2103, 16'h2003,
                16'h2302, 16'h2202, 16'h2102, 16'h2002,
@@ -167,13 +168,14 @@ module rmc_top #(
     .reg_error(obj_unit_error)
   );
 
-  // one register stage between the fanouts and every unit
+  // one register stage between the fanouts and every unit, and on pix_clk,
+  // whose thirteen units spread over the device, a second for the answers
   wire [PIX_PORTS-1:0]       pix_local_req, pix_local_write, pix_local_ack, pix_local_error;
   wire [PIX_PORTS-1:0][11:0] pix_local_addr;
   wire [PIX_PORTS-1:0][31:0] pix_local_wdata, pix_local_rdata;
 
   for (genvar k = 0; k < PIX_PORTS; k++) begin : gen_pix_slice
-    reg_slice u_slice (
+    reg_slice #(.REGISTERED_ANSWER(1'b1)) u_slice (
       .clk(pix_clk), .rst(pix_rst_unit[k]),
       .up_req(pix_unit_req[k]), .up_write(pix_unit_write), .up_addr(pix_unit_addr),
       .up_wdata(pix_unit_wdata), .up_ack(pix_unit_ack[k]), .up_rdata(pix_unit_rdata[k*32 +: 32]),
