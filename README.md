@@ -11,7 +11,7 @@ over gigabit Ethernet, which also carries the register bus. No CPU is used.
 
 Version 1.0 is commit 17cbaa0, build identifier `17cbaa0f`, the golden image
 of the flash. The spot-colour plane of version 1.1 is built, checked against
-the model and placed and routed, and is not released: in none of its five
+the model and placed and routed, and is not released: in none of its six
 release runs did the committed seed and one other meet every clock
 (Status).
 
@@ -118,21 +118,22 @@ segmentation, labeling and matching of all four cameras and matches the model
 bit for bit on the new top-level cases and on every case of 1.0. With one
 fill engine for the four cameras, smaller segmentation and labeler units and
 compares with a constant mapped to LUTs, the design packs 81% of the logic
-cells. Five `make -k release` runs of the spot build have been made on clean
+cells. Six `make -k release` runs of the spot build have been made on clean
 clones (`runs/release-1.1.md`), and the spot build is **not closed: 1.1 is
-not released**. In the last three, of 3419527, e2a7c03 and dbc7eaf, every
-design target but the seeds passed (design runs, netlist smoke with plane 4,
-coverage 95.03 to 95.04%, full-rate runs with spot marks, long cases); the
-test suite passed in the first two of them (483 passed, 4 long cases
-skipped) and did not start in the third, which was launched without the
-project's Python environment. At 3419527 the committed seed 1 met every
-clock and seeds 2 to 4 each missed one; at e2a7c03 seed 3 met every clock
-and the other three missed `sys_clk` on the capture reader's last-chunk
-step; at dbc7eaf seeds 2, 3 and 4 met every clock and the committed seed 1
-missed `pix_clk` on a 10.00 ns path of the register bus answer merge
-(reported as 100.00 MHz, FAIL). f0ebeaf keeps the spot fill stream
-registers per camera and registers capture's start line count, the worst
-paths of seeds 3 and 4; the answer merge is unchanged. The table below gives
+not released**. In the last four, of 3419527, e2a7c03, dbc7eaf and f0ebeaf,
+every design target but the seeds passed (design runs, netlist smoke with
+plane 4, coverage 95.03 to 95.04%, full-rate runs with spot marks, long
+cases); the test suite passed in three of them (483 passed, 4 long cases
+skipped) and did not start in the run of dbc7eaf, which was launched
+without the project's Python environment. The seeds: at 3419527 the
+committed seed 1 met every clock and seeds 2 to 4 each missed one; at
+e2a7c03 only seed 3 met every clock; at dbc7eaf seeds 2 to 4 met every
+clock and the committed seed 1 missed `pix_clk` on the register bus answer
+merge (10.00 ns, reported as 100.00 MHz); at f0ebeaf seed 2 met every
+clock, `pix_clk` was 104.37 to 113.55 MHz on all four, and the committed
+seed 1 missed cam_clk 0 (139.59 MHz), seeds 3 and 4 cam_clk 0 or
+`sys_clk`. 2628233 registers the `pix_clk` register answers and is not yet
+placed. The table below gives
 the 1.1 work first, then the figures of release 1.0, which stand for 17cbaa0
 and not for the current RTL.
 
@@ -148,8 +149,8 @@ camera, at a third above the unit's clock.
 | Plane cost | about 3,000 LUTs and a few block RAMs, no multiplier, pin or clock | not met: 5,139 LUT-equivalents (shading with the fill engine 1,806, segmentation 1,073, labeler 2,260) and 8 block RAMs by whole synthesis of 8da5bee against the 1.0 RTL with the same flow; no multiplier, pin or clock. Before the reductions of 8da5bee it was 7,031 | `runs/plane-cost.md` (last section), `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md` |
 | Block RAM | 208 | 202: hue tables 4, labeler line stores 4, matcher tables back in block RAM 8, over the 186 of 1.0 | synthesis of 8da5bee in its release run, `runs/plane-cost.md` |
 | Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 140.37 to 147.06 and the fill engine 202.68 to 220.60 MHz at b7353d9, segmentation 163.88 to 167.95 (157.73 to 169.64 with the run FIFO) at b04cb24, labeler 102.20 to 103.66 MHz at 31ae1a0 (synthesized with `-cmp2softlogic`), matcher 133.19 to 139.28 MHz, seeds 1 to 3; capture 160.15 to 173.16 MHz at `sys_clk` (seed 2 misses, 160.15 MHz, on the writer's camera into the SDRAM data register) and 153.96 to 166.22 MHz at `pix_clk` at 033c395, and 159.64 to 171.73 MHz at `sys_clk` (seed 1 misses, on the same writer path) and 153.70 to 165.45 MHz at `pix_clk` at 48ec505; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-capture.md`, `runs/ooc-sysclk-rams.md` |
-| Every clock on four seeds, the spot build | as for 1.0: the committed seed and one other meet every clock | not met. Best run: dbc7eaf (fifth release run), seeds 2, 3 and 4 met every clock (`pix_clk` 102.94, 105.34, 108.60; `sys_clk` 131.16, 125.14, 138.54; `obj_clk` 83.28, 79.42, 84.44; cam_clk at least 144.76 MHz; no hold violation within a clock) and the committed seed 1 missed `pix_clk` on a 10.00 ns path, reported as 100.00 MHz and FAIL (otherwise `sys_clk` 129.92, `obj_clk` 86.27 MHz): shading 0's register answer through the fanout's merge of thirteen answers, six LUT levels spread between the units, unchanged. f0ebeaf changes the worst `pix_clk` path of seeds 3 and 4 (the spot fill stream registers, merged across cameras by synthesis) and the worst `sys_clk` path of seed 3 (capture's start line count), not yet placed. In the fourth run (e2a7c03) seed 3 met every clock (`sys_clk` 125.53, `pix_clk` 103.15, `obj_clk` 80.54, cam_clk 152.00 to 187.41 MHz, no hold violation within a clock); the committed seed 1 missed `sys_clk` at 123.62 MHz (otherwise `pix_clk` 117.63, `obj_clk` 85.42), seeds 2 and 4 `sys_clk` at 112.11 and 121.98 MHz, all three on the capture reader's `next_fetch + 1 == last_chunk` (carry chain and 17-bit compare), replaced in 48ec505 by a compare with a register and not yet placed. In the third run (3419527) the committed seed 1 met every clock (`sys_clk` 133.21, `pix_clk` 100.09, `obj_clk` 79.97 MHz) and seeds 2 to 4 each missed one: `sys_clk` 121.98 (result_stream's 16-bit line count compare), cam_clk 3 131.04 (the deframer's idle timer, bits placed 60 rows apart by their own LUT-driven reset), `obj_clk` 74.60 (the labeler join's `emitted` flag, its own enable and reset, 30 columns from its logic); fixed in 1f6e08f and e2a7c03. In the second run (76cdd80) seed 1 met every clock and seeds 2 to 4 missed `sys_clk` on capture's `half` flag and the slot table's read port (fixed in 8f1462d); in the first (8da5bee) only seed 2 met every clock. Analytic placement 27 to 55 minutes, annealing 6 to 13, routing 41 to 58 a seed | `runs/release-1.1.md` |
-| Release run of the spot build | one `make -k release` of one commit that passes | not met: the fifth run, of dbc7eaf, passed every target but the seeds (as the fourth, coverage 95.04%), and its test suite failed to start, since the run was launched without the project's Python environment (no pytest-xdist); the fourth run, of e2a7c03, passed every target but the seeds (lint, synthesis, four-state, Murphi, capture rate, netlist smoke with plane 4 and `flash_upgrade`, coverage 95.03%, lowest rate, long cases, full rate, full rate with spot marks; test suite 483 passed, 4 long cases skipped); the third, of 3419527, passed every target but the seeds (test suite 483 passed, 4 long cases skipped), and the pin check and flash images of its seed 1 passed after it; the second, of 76cdd80, as the third; the first, of 8da5bee, failed the seeds and its test suite did not finish | `runs/release-1.1.md` |
+| Every clock on four seeds, the spot build | as for 1.0: the committed seed and one other meet every clock | not met. Sixth run (f0ebeaf): seed 2 met every clock (cam_clk 169.55 to 180.57, `obj_clk` 85.05, `pix_clk` 113.55, `sys_clk` 130.02 MHz); the committed seed 1 missed cam_clk 0 at 139.59 MHz (otherwise `pix_clk` 108.06, `sys_clk` 126.98, `obj_clk` 80.76), seed 3 cam_clk 0 at 133.82 and `sys_clk` at 124.50, seed 4 `sys_clk` at 123.75: camera 0's link logic stretched between its pins (bank 7, tile rows 23 to 44) and its floorplan quarter (block RAM rows 70 and 82), the Ethernet receive FIFO's block RAM left on row 82, and a far set/reset in the register engine; none fixed. Fifth run (dbc7eaf): seeds 2, 3 and 4 met every clock (`pix_clk` 102.94, 105.34, 108.60; `sys_clk` 131.16, 125.14, 138.54; `obj_clk` 83.28, 79.42, 84.44; cam_clk at least 144.76 MHz; no hold violation within a clock) and the committed seed 1 missed `pix_clk` on a 10.00 ns path, reported as 100.00 MHz and FAIL (otherwise `sys_clk` 129.92, `obj_clk` 86.27 MHz): shading 0's register answer through the fanout's merge of thirteen answers, six LUT levels spread between the units, unchanged. f0ebeaf changes the worst `pix_clk` path of seeds 3 and 4 (the spot fill stream registers, merged across cameras by synthesis) and the worst `sys_clk` path of seed 3 (capture's start line count), not yet placed. In the fourth run (e2a7c03) seed 3 met every clock (`sys_clk` 125.53, `pix_clk` 103.15, `obj_clk` 80.54, cam_clk 152.00 to 187.41 MHz, no hold violation within a clock); the committed seed 1 missed `sys_clk` at 123.62 MHz (otherwise `pix_clk` 117.63, `obj_clk` 85.42), seeds 2 and 4 `sys_clk` at 112.11 and 121.98 MHz, all three on the capture reader's `next_fetch + 1 == last_chunk` (carry chain and 17-bit compare), replaced in 48ec505 by a compare with a register and not yet placed. In the third run (3419527) the committed seed 1 met every clock (`sys_clk` 133.21, `pix_clk` 100.09, `obj_clk` 79.97 MHz) and seeds 2 to 4 each missed one: `sys_clk` 121.98 (result_stream's 16-bit line count compare), cam_clk 3 131.04 (the deframer's idle timer, bits placed 60 rows apart by their own LUT-driven reset), `obj_clk` 74.60 (the labeler join's `emitted` flag, its own enable and reset, 30 columns from its logic); fixed in 1f6e08f and e2a7c03. In the second run (76cdd80) seed 1 met every clock and seeds 2 to 4 missed `sys_clk` on capture's `half` flag and the slot table's read port (fixed in 8f1462d); in the first (8da5bee) only seed 2 met every clock. Analytic placement 27 to 55 minutes, annealing 6 to 13, routing 41 to 58 a seed | `runs/release-1.1.md` |
+| Release run of the spot build | one `make -k release` of one commit that passes | not met: the sixth run, of f0ebeaf, passed every target but the seeds, the test suite included (483 passed, 4 long cases skipped); the fifth run, of dbc7eaf, passed every target but the seeds (as the fourth, coverage 95.04%), and its test suite failed to start, since the run was launched without the project's Python environment (no pytest-xdist); the fourth run, of e2a7c03, passed every target but the seeds (lint, synthesis, four-state, Murphi, capture rate, netlist smoke with plane 4 and `flash_upgrade`, coverage 95.03%, lowest rate, long cases, full rate, full rate with spot marks; test suite 483 passed, 4 long cases skipped); the third, of 3419527, passed every target but the seeds (test suite 483 passed, 4 long cases skipped), and the pin check and flash images of its seed 1 passed after it; the second, of 76cdd80, as the third; the first, of 8da5bee, failed the seeds and its test suite did not finish | `runs/release-1.1.md` |
 | CI builds and packs the whole design | packed image | met: the static placer placed, routed and packed the spot build within the build step's limit on a clean clone of 2a237c7 (router1 3,002 s) | `tests/test_build.py`; `runs/ci-time.md` (2a237c7) |
 | CI time | twenty minutes | not met: 71 min 52 s on a clean clone of 2a237c7 with an empty HOME (485 passed, 0 failed, 4 long cases skipped), beside four placements, set by the build step's place and route | `runs/ci-time.md` |
 | Window starts held until the SDRAM is initialized | no start before `init_done`, no line lost | met: `cap_init_hold` (capture enabled during the initialization after a `sys_clk` reset), and the deepest write FIFO level in `capture_rate` fell from 1,544 to 1,552 bytes to 368 to 376 | `tests/cases/cap_init_hold.json`; `runs/capture-rate.md` (51be370) |
@@ -207,31 +208,45 @@ camera, at a third above the unit's clock.
 
 ## Known issues
 
-- The spot build is not closed, after five release runs
-  (`runs/release-1.1.md`). In the fifth (dbc7eaf) seeds 2 to 4 met every
-  clock and the committed seed 1 missed `pix_clk` by less than nextpnr's
-  rounding, on the register bus answer: `u_pix_fanout` merges `reg_ack &
-  active` of thirteen ports into its `active` enable in one cycle, and
-  synthesis builds the merge as a LUT chain that the placer spreads between
-  the units (1.65 ns logic, 8.35 ns routing). Registering each slice's
-  answer was tried and withdrawn, because `spot_pix_reset` then failed its
-  check that `pix_clk` blocks fail for the rest of the request that resets
-  the domain; why was not analysed, so that check may depend on the
-  request's timing more closely than its case intends. `pix_clk` met with
-  2.9 to 8.6% on the other seeds. Each earlier miss was a flag or
-  counter that the placer put 30 to 60 tiles from its logic because it had
-  an enable or set/reset of its own driven by a LUT (capture's `half`,
-  segmentation's `line_dropped`, the join's `emitted`, the deframer's idle
-  timer, capture's `pick_lines` in f0ebeaf), a wide compare (result_stream's
-  line count, the slot table's read port, the reader's last-chunk step), or
-  registers of the four cameras that synthesis merged into one (the spot
-  fill stream, kept apart in f0ebeaf); each of those is fixed in the RTL.
-  Synthesis of 3419527 has about 140 other flip-flops with a constant data
-  input and a LUT-driven enable or set/reset (no check of the flow looks for
-  them); any of them can be placed far in the same way. The camera 0 link
-  reader's line sequencer decides a line with a 16-bit distance compare in
-  one cycle (seed 2's worst `pix_clk` path, 102.94 MHz). Placement and
-  routing take about 1.5 to 2 hours a seed.
+- The spot build is not closed, after six release runs
+  (`runs/release-1.1.md`). In the sixth (f0ebeaf) seed 2 met every clock;
+  the committed seed 1 missed cam_clk 0 (139.59 MHz) and seed 3 cam_clk 0
+  (133.82 MHz), both on nets of camera 0's link that cross 45 to 60 tiles:
+  camera 0's pins are in bank 7 on tile rows 23 to 44, while
+  `flow/place_blocks.py` gives camera 0 the lower left quarter (block RAM
+  rows 70 and 82) with its link line buffer first in row 70, so its link
+  logic spans the whole device height. Camera 2 (bank 2, lower right
+  quarter) is laid out the same way. The floorplan follows the pixel path's
+  order and not the pin rows; it is not changed. Seeds 1 and 3 of the sixth
+  run and seed 2 of the fifth had their worst `sys_clk` path from the
+  Ethernet receive FIFO's block RAM, which the script leaves to the placer
+  and which lands on row 82, the only row with free sites, into the parser
+  (4.26 ns clock-to-output of a block RAM without its output register);
+  seed 3 missed on it at 124.50 MHz. Seed 4 missed `sys_clk` on the
+  register engine's `ram_write_addr`, another flip-flop with a LUT-driven
+  set/reset placed far from its logic.
+- In the fifth run (dbc7eaf) the committed seed missed `pix_clk` by less
+  than nextpnr's rounding on the register bus answer: `u_pix_fanout` merged
+  `reg_ack & active` of thirteen ports into its `active` enable in one
+  cycle, a LUT chain spread between the units. 2628233 registers the
+  `pix_clk` slices' answers; no seed has placed it. Registering the
+  `obj_clk` slices too made `spot_pix_reset` fail, because its check that
+  `pix_clk` blocks fail for the rest of the resetting request holds only
+  while the request's accesses end within the stretched reset: that check
+  depends on the request's timing by a few `obj_clk` cycles.
+- Earlier misses were flags or counters that the placer put 30 to 60 tiles
+  from their logic because they had an enable or set/reset of their own
+  driven by a LUT (capture's `half`, segmentation's `line_dropped`, the
+  join's `emitted`, the deframer's idle timer, capture's `pick_lines`), wide
+  compares (result_stream's line count, the slot table's read port, the
+  reader's last-chunk step), or registers of the four cameras that
+  synthesis merged into one (the spot fill stream); each of those is fixed
+  in the RTL. Synthesis of 3419527 has about 140 other flip-flops with a
+  constant data input and a LUT-driven enable or set/reset (no check of the
+  flow looks for them); any of them can be placed far in the same way. The
+  link reader decides a line with a 16-bit distance compare in one cycle
+  (seed 2's worst `pix_clk` path in the fifth run, 102.94 MHz). Placement
+  and routing take about 1.5 to 2 hours a seed.
 - The plane costs 5,139 LUT-equivalents by whole synthesis of 8da5bee
   against the 1.0 RTL with the same flow, against the requirements' estimate
   of about 3,000 LUTs (`runs/plane-cost.md`). The labeler's share (2,260) is

@@ -1,15 +1,131 @@
 # Release 1.1
 
-Release 1.1 is not made: the spot build is not closed. Five `make -k
+Release 1.1 is not made: the spot build is not closed. Six `make -k
 release` runs of the spot build have been made on clean clones. In the
-third (3419527) every target but the seeds passed and the committed seed 1
-met every clock, but each other seed missed one clock, on flags with an
-enable or set/reset of their own that the placer put far from their logic,
-or on a 16-bit compare. With those fixed, in the fourth (e2a7c03) seed 3 met
-every clock and the other three missed `sys_clk` on one capture reader
-path. With that fixed, in the fifth (dbc7eaf) seeds 2, 3 and 4 met every
+third (3419527) the committed seed 1 met every clock and each other seed
+missed one, on flags with an enable or set/reset of their own that the
+placer put far from their logic, or on a 16-bit compare. In the fourth
+(e2a7c03) seed 3 met every clock and the other three missed `sys_clk` on
+one capture reader path. In the fifth (dbc7eaf) seeds 2, 3 and 4 met every
 clock and the committed seed 1 missed `pix_clk` by less than the log's
-rounding, on the register bus answer merge; its test suite did not start.
+rounding, on the register bus answer merge. In the sixth (f0ebeaf) every
+target but the seeds passed, test suite included; seed 2 met every clock,
+the committed seed 1 missed cam_clk 0 at 139.59 MHz, and seeds 3 and 4
+missed cam_clk 0 or `sys_clk`, on camera 0's link logic stretched between
+its pins and its quarter of the floorplan, the Ethernet receive FIFO on row
+82, and a far set/reset.
+
+## Sixth run, f0ebeaf
+
+`make -k release GOLDEN=<the kept 1.0 image>` started at 00:19 UTC on a
+clean clone of f0ebeaf (`f0ebeafa9867de354dd962cd0aa939eb3cdaac8a`, the
+spot fill stream kept per camera and capture's start line count
+registered), with `build/` inside the clone, the project's Python
+environment on the path and `nice -n 10`. Build identifier `f0ebeafa`.
+Beside it ran, at lower priority, eight and then all top-level cases of the
+register answer change (2628233) with three at a time. The test suite ended
+at 02:29 UTC, 130 minutes in all.
+
+| Target | Result | Minutes |
+|---|---|---|
+| lint | passed | 0.1 |
+| synth | passed: 43,335 LUT4, 9,186 CCU2C, 1,044 TRELLIS_DPR16X4, 60,360 TRELLIS_FF, 202 DP16KD, 106 MULT18X18D | 5.9 |
+| fourstate | passed: 22,743 samples to 25.38 us, 0 unknown pin values, every reset ended | 0.7 |
+| model | passed: 8 passed, 0 failed | 5.4 |
+| capture-rate | passed: readout 112.2 and 112.2 MB/s at the wire, SDRAM 275.5 MB/s | 22.8 |
+| smoke | passed: `netlist_smoke`, `cap_readback`, `flash_upgrade` and `spot_tracked` on the netlist; with `u_eth.u_rx.crc_next_LUT4_Z` inverted the comparison fails, as it must | 33.9 |
+| coverage | passed: 95.04% (4,885 of 5,140 lines); below 90% the same seven files (`capture_writer.sv` 82.3%) | 42.9 |
+| rate-lowest | passed: 8 result latencies 912.182 to 914.364 us, 27 comparisons equal | 52.1 |
+| long | passed, 4 of 4 in 4,207 s | 70.1 |
+| rate-full | passed: none lost, no line dropped, 12 result latencies 10.460 to 15.378 us, 28 comparisons equal | 75.6 |
+| rate-spot | passed: none lost, plane 4 matched in 12 of 12 results, 28 comparisons equal | 76.1 |
+| seeds | failed: seed 2 met every clock; the committed seed 1 missed cam_clk 0, seed 3 cam_clk 0 and `sys_clk`, seed 4 `sys_clk` (below) | 77.2 |
+| check-pins, upgrade-image, factory-image | not run, as the seeds ended the chain, and not made afterwards: the committed seed missed | |
+| ci | passed: 483 passed, 4 long cases skipped | 47.1 |
+
+### Timing, four seeds
+
+Heap placer, `--threads 3`, no `--timing-allow-fail`. Figures in MHz from
+the routed logs.
+
+| Clock | Target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| cam_clk 0 | 140 | 139.59, missed | 176.37 | 133.82, missed | 181.42 |
+| cam_clk 1 | 140 | 190.15 | 180.57 | 165.65 | 185.25 |
+| cam_clk 2 | 140 | 193.91 | 169.55 | 177.78 | 171.14 |
+| cam_clk 3 | 140 | 177.87 | 161.68 | 170.62 | 143.91 |
+| obj_clk | 75 | 80.76 | 85.05 | 82.05 | 83.20 |
+| pix_clk | 100 | 108.06 | 113.55 | 110.33 | 104.37 |
+| rgmii_rxc | 125 | 196.89 | 200.96 | 182.08 | 179.12 |
+| sys_clk | 125 | 126.98 | 130.02 | 124.50, missed | 123.75, missed |
+| hold violations within a clock | 0 | 0 | 0 | 0 | 0 |
+| analytic placement, annealing, router1 s | | 1,976, 540, 1,848 | 1,568, 577, 2,410 | 2,009, 564, 1,739 | 1,217, 569, 2,052 |
+
+Every seed placed 68,276 TRELLIS_COMB (81%), 60,360 TRELLIS_FF (72%), 1,044
+TRELLIS_RAMW, 202 of 208 DP16KD and 106 of 156 MULT18X18D.
+`scripts/check_cdc.py` passed every planned crossing on all four seeds
+(`sys_clk -> pix_clk` 6.20 to 6.73 ns of 8.00 ns). The placement of seed 1
+is `runs/release-1.1-run6-placement-seed1.png`.
+
+`pix_clk` rose from 100.00 to 108.06 MHz on the committed seed and is
+104.37 to 113.55 MHz on all four; no seed's worst `pix_clk` or `sys_clk`
+path is one that f0ebeaf changed. The misses:
+
+```
+seed 1, cam_clk 0 139.59 MHz: the deframer's commit enable to the header slot registers
+Info:   clk-to-q  0.40  0.40 Source gen_camera[0].u_link.u_core.u_deframer.crc_good_TRELLIS_FF_Q.Q
+Info:    routing  1.97  3.37 Net gen_camera[0].u_link.u_core.u_deframer.accept_LUT4_B_Z[1] (11,72) -> (30,56)
+Info:    routing  3.62  7.16 Net gen_camera[0].u_link.u_core.u_deframer.accept_LUT4_B_Z_LUT4_D_Z (30,56) -> (59,13)
+Info: 0.75 ns logic, 6.41 ns routing
+
+seed 3, cam_clk 0 133.82 MHz: the receiver's tap scan into best_start, 45 tiles away
+Info:    routing  4.45  7.47 Net gen_camera[0].u_link.u_core.u_receiver.scan_tap_LUT4_C_Z[4] (8,24) -> (53,78)
+Info: 1.12 ns logic, 6.36 ns routing
+
+seed 3, sys_clk 124.50 MHz: the Ethernet receive FIFO's block RAM on row 82 into the parser
+Info:   clk-to-q  4.26  4.26 Source u_eth.u_rx.u_rx_fifo.memory.0.0.DOB8
+Info:    routing  3.77  8.03 Net u_eth.rx_rd_data[8] (69,82) -> (25,48)
+
+seed 4, sys_clk 123.75 MHz: the object bridge's ack into the register engine's RAM write address set/reset
+Info:   clk-to-q  0.40  0.40 Source u_eth.u_obj_bridge.sys_ack_TRELLIS_FF_Q.Q
+Info:    routing  3.61  7.79 Net u_eth.u_engine.ram_write_addr_TRELLIS_FF_Q_1_LSR (55,38) -> (26,83)
+Info: 1.22 ns logic, 6.86 ns routing
+```
+
+Camera 0's link pins are in bank 7 on tile rows 23 to 44 (`doc/pins.rst`,
+the Trellis iodb), but `flow/place_blocks.py` gives camera 0 the lower left
+quarter, block RAM rows 70 and 82, with its link line buffer first in the
+front row 70. Camera 0's link logic then spans rows 2 to 93 (seed 3: a
+quarter below row 30, a quarter above row 76), and both of its misses are
+nets that cross that span. Camera 2, whose pins are in bank 2 and whose
+quarter is the lower right, has the same stretch (rows 17 to 93), though
+it met on all four seeds here. The floorplan was laid out by the order of
+the pixel path and not by the pin rows; putting each camera's link line
+buffer next to its pins, or its quarter beside its bank, is the fix that
+this points to, and it is not made.
+
+The receive FIFO is the one sys_clk block RAM read straight into the
+parser that `flow/place_blocks.py` leaves to the placer; with 202 of 208
+sites in use the only free sites are on row 82, and it is the worst
+`sys_clk` path of seeds 1 and 3 here (126.98 and 124.50 MHz) and of seed 2
+of the fifth run. Rows 22, 46 and 70 are full, so it cannot be moved
+without moving another RAM; registering its output (the block RAM's
+output register, a cycle more in the parser's read) is the other way, not
+made. Seed 4's miss is another flip-flop with a LUT-driven set/reset placed
+far from its logic, the known kind.
+
+### The register answer change
+
+2628233 registers the answers of the thirteen `pix_clk` slices and lets
+the `pix_clk` fanout's timeout count the extra cycle; the `obj_clk` slices
+are unchanged. The first version registered both, and `spot_pix_reset`
+then failed its check that `pix_clk` blocks fail for the rest of the
+request that resets the domain: its two `obj_clk` reads, each a cycle
+longer, moved the request's last `pix_clk` read past the end of the reset.
+With only `pix_clk` registered, all top-level cases passed (80 passed, 4
+long cases skipped, `tests/test_top.py` and `tests/test_spot.py`), and the
+Ethernet bench passed (109 checks). It is not in the sixth run, and no seed
+has placed it.
 
 ## Fifth run, dbc7eaf
 
