@@ -149,7 +149,7 @@ camera, at a third above the unit's clock.
 | Plane cost | about 3,000 LUTs and a few block RAMs, no multiplier, pin or clock | not met: 5,139 LUT-equivalents (shading with the fill engine 1,806, segmentation 1,073, labeler 2,260) and 8 block RAMs by whole synthesis of 8da5bee against the 1.0 RTL with the same flow; no multiplier, pin or clock. Before the reductions of 8da5bee it was 7,031 | `runs/plane-cost.md` (last section), `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md` |
 | Block RAM | 208 | 202: hue tables 4, labeler line stores 4, matcher tables back in block RAM 8, over the 186 of 1.0 | synthesis of 8da5bee in its release run, `runs/plane-cost.md` |
 | Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 140.37 to 147.06 and the fill engine 202.68 to 220.60 MHz at b7353d9, segmentation 163.88 to 167.95 (157.73 to 169.64 with the run FIFO) at b04cb24, labeler 102.20 to 103.66 MHz at 31ae1a0 (synthesized with `-cmp2softlogic`), matcher 133.19 to 139.28 MHz, seeds 1 to 3; capture 160.15 to 173.16 MHz at `sys_clk` (seed 2 misses, 160.15 MHz, on the writer's camera into the SDRAM data register) and 153.96 to 166.22 MHz at `pix_clk` at 033c395, and 159.64 to 171.73 MHz at `sys_clk` (seed 1 misses, on the same writer path) and 153.70 to 165.45 MHz at `pix_clk` at 48ec505; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-capture.md`, `runs/ooc-sysclk-rams.md` |
-| Every clock on four seeds, the spot build | as for 1.0: the committed seed and one other meet every clock | not met. Sixth run (f0ebeaf): seed 2 met every clock (cam_clk 169.55 to 180.57, `obj_clk` 85.05, `pix_clk` 113.55, `sys_clk` 130.02 MHz); the committed seed 1 missed cam_clk 0 at 139.59 MHz (otherwise `pix_clk` 108.06, `sys_clk` 126.98, `obj_clk` 80.76), seed 3 cam_clk 0 at 133.82 and `sys_clk` at 124.50, seed 4 `sys_clk` at 123.75: camera 0's link logic stretched between its pins (bank 7, tile rows 23 to 44) and its floorplan quarter (block RAM rows 70 and 82), the Ethernet receive FIFO's block RAM left on row 82, and a far set/reset in the register engine; none fixed. Fifth run (dbc7eaf): seeds 2, 3 and 4 met every clock (`pix_clk` 102.94, 105.34, 108.60; `sys_clk` 131.16, 125.14, 138.54; `obj_clk` 83.28, 79.42, 84.44; cam_clk at least 144.76 MHz; no hold violation within a clock) and the committed seed 1 missed `pix_clk` on a 10.00 ns path, reported as 100.00 MHz and FAIL (otherwise `sys_clk` 129.92, `obj_clk` 86.27 MHz): shading 0's register answer through the fanout's merge of thirteen answers, six LUT levels spread between the units, unchanged. f0ebeaf changes the worst `pix_clk` path of seeds 3 and 4 (the spot fill stream registers, merged across cameras by synthesis) and the worst `sys_clk` path of seed 3 (capture's start line count), not yet placed. In the fourth run (e2a7c03) seed 3 met every clock (`sys_clk` 125.53, `pix_clk` 103.15, `obj_clk` 80.54, cam_clk 152.00 to 187.41 MHz, no hold violation within a clock); the committed seed 1 missed `sys_clk` at 123.62 MHz (otherwise `pix_clk` 117.63, `obj_clk` 85.42), seeds 2 and 4 `sys_clk` at 112.11 and 121.98 MHz, all three on the capture reader's `next_fetch + 1 == last_chunk` (carry chain and 17-bit compare), replaced in 48ec505 by a compare with a register and not yet placed. In the third run (3419527) the committed seed 1 met every clock (`sys_clk` 133.21, `pix_clk` 100.09, `obj_clk` 79.97 MHz) and seeds 2 to 4 each missed one: `sys_clk` 121.98 (result_stream's 16-bit line count compare), cam_clk 3 131.04 (the deframer's idle timer, bits placed 60 rows apart by their own LUT-driven reset), `obj_clk` 74.60 (the labeler join's `emitted` flag, its own enable and reset, 30 columns from its logic); fixed in 1f6e08f and e2a7c03. In the second run (76cdd80) seed 1 met every clock and seeds 2 to 4 missed `sys_clk` on capture's `half` flag and the slot table's read port (fixed in 8f1462d); in the first (8da5bee) only seed 2 met every clock. Analytic placement 27 to 55 minutes, annealing 6 to 13, routing 41 to 58 a seed | `runs/release-1.1.md` |
+| Every clock on four seeds, the spot build | as for 1.0: the committed seed and one other meet every clock | not met. Sixth run (f0ebeaf): seed 2 met every clock (cam_clk 169.55 to 180.57, `obj_clk` 85.05, `pix_clk` 113.55, `sys_clk` 130.02 MHz); the committed seed 1 missed cam_clk 0 at 139.59 MHz (otherwise `pix_clk` 108.06, `sys_clk` 126.98, `obj_clk` 80.76), seed 3 cam_clk 0 at 133.82 and `sys_clk` at 124.50, seed 4 `sys_clk` at 123.75: camera 0's link logic stretched between its pins (bank 7, tile rows 23 to 44) and its floorplan quarter (block RAM rows 70 and 82), the Ethernet receive FIFO's block RAM left on row 82, and a far set/reset in the register engine; none fixed. Fifth run (dbc7eaf): seeds 2, 3 and 4 met every clock (`pix_clk` 102.94, 105.34, 108.60; `sys_clk` 131.16, 125.14, 138.54; `obj_clk` 83.28, 79.42, 84.44; cam_clk at least 144.76 MHz; no hold violation within a clock) and the committed seed 1 missed `pix_clk` on a 10.00 ns path, reported as 100.00 MHz and FAIL (otherwise `sys_clk` 129.92, `obj_clk` 86.27 MHz): shading 0's register answer through the fanout's merge of thirteen answers, six LUT levels spread between the units, unchanged. f0ebeaf changed the worst `pix_clk` path of seeds 3 and 4 (the spot fill stream registers, merged across cameras by synthesis) and the worst `sys_clk` path of seed 3 (capture's start line count); the sixth run placed it. In the fourth run (e2a7c03) seed 3 met every clock (`sys_clk` 125.53, `pix_clk` 103.15, `obj_clk` 80.54, cam_clk 152.00 to 187.41 MHz, no hold violation within a clock); the committed seed 1 missed `sys_clk` at 123.62 MHz (otherwise `pix_clk` 117.63, `obj_clk` 85.42), seeds 2 and 4 `sys_clk` at 112.11 and 121.98 MHz, all three on the capture reader's `next_fetch + 1 == last_chunk` (carry chain and 17-bit compare), replaced in 48ec505 by a compare with a register and not yet placed. In the third run (3419527) the committed seed 1 met every clock (`sys_clk` 133.21, `pix_clk` 100.09, `obj_clk` 79.97 MHz) and seeds 2 to 4 each missed one: `sys_clk` 121.98 (result_stream's 16-bit line count compare), cam_clk 3 131.04 (the deframer's idle timer, bits placed 60 rows apart by their own LUT-driven reset), `obj_clk` 74.60 (the labeler join's `emitted` flag, its own enable and reset, 30 columns from its logic); fixed in 1f6e08f and e2a7c03. In the second run (76cdd80) seed 1 met every clock and seeds 2 to 4 missed `sys_clk` on capture's `half` flag and the slot table's read port (fixed in 8f1462d); in the first (8da5bee) only seed 2 met every clock. Analytic placement 27 to 55 minutes, annealing 6 to 13, routing 41 to 58 a seed | `runs/release-1.1.md` |
 | Release run of the spot build | one `make -k release` of one commit that passes | not met: the sixth run, of f0ebeaf, passed every target but the seeds, the test suite included (483 passed, 4 long cases skipped); the fifth run, of dbc7eaf, passed every target but the seeds (as the fourth, coverage 95.04%), and its test suite failed to start, since the run was launched without the project's Python environment (no pytest-xdist); the fourth run, of e2a7c03, passed every target but the seeds (lint, synthesis, four-state, Murphi, capture rate, netlist smoke with plane 4 and `flash_upgrade`, coverage 95.03%, lowest rate, long cases, full rate, full rate with spot marks; test suite 483 passed, 4 long cases skipped); the third, of 3419527, passed every target but the seeds (test suite 483 passed, 4 long cases skipped), and the pin check and flash images of its seed 1 passed after it; the second, of 76cdd80, as the third; the first, of 8da5bee, failed the seeds and its test suite did not finish | `runs/release-1.1.md` |
 | CI builds and packs the whole design | packed image | met: the static placer placed, routed and packed the spot build within the build step's limit on a clean clone of 2a237c7 (router1 3,002 s) | `tests/test_build.py`; `runs/ci-time.md` (2a237c7) |
 | CI time | twenty minutes | not met: 71 min 52 s on a clean clone of 2a237c7 with an empty HOME (485 passed, 0 failed, 4 long cases skipped), beside four placements, set by the build step's place and route | `runs/ci-time.md` |
