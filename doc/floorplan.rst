@@ -67,6 +67,32 @@ device, it kept every seed of the heap placer in its first strict
 legalisation for over half an hour, against about 5 minutes without the
 region, so the region was taken out again.
 
+Camera links and pins
+---------------------
+
+Camera 0's link pins are in bank 7 on tile rows 26 to 44 and camera 1's on
+rows 14 to 26 (cameras 2 and 3 the same rows on the right edge), but the
+front RAM row of cameras 0 and 2, with the link line buffer at its outer
+end, is row 70. The quarters are not changed; instead the link's deframer
+writes the line buffer through one register stage (``rtl/link_core.sv``), so
+that the deframer can stay next to the receiver at the pins and the write
+crosses the 30 rows in a cycle of its own, and the deframer's header slot
+loads on a flip-flop instead of a LUT. In the sixth release 1.1 run both
+cam_clk 0 misses were nets of camera 0's link that crossed that span.
+
+Before routing
+--------------
+
+``flow/fix_far_flops.py`` runs with ``--pre-route``. It looks for flip-flops
+fed through the slice's M input whose drivers the placer left 16 tiles or
+more away, and moves each to a free flip-flop of a nearby slice whose other
+flip-flop has the same clock, enable and set/reset, when that halves the
+largest distance to its drivers and its loads in its own clock domain.
+Flip-flops fed through DI, the LUT output of their own slice, stay: moving
+them left arcs unroutable in trial routes. Reset and enable copies, I/O
+registers and the first registers of crossings stay too. The script lists
+every move in the seed's log.
+
 Effect
 ------
 
