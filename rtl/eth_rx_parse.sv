@@ -42,12 +42,29 @@ module eth_rx_parse (
 
   localparam int OPERATIONS_AT = 54;
 
-  // the fifo output is registered once more before any decoding, because
-  // the block RAM output has a long clock-to-output time. The parser holds
-  // the byte after a request until the engine has taken the request. The
-  // read enable comes from registers only, because the fifo gates it with
-  // its own empty flag.
-  logic       fifo_valid;
+  // The block RAM's read data go through one plain register (fifo_q) that
+  // placement can put next to the RAM, then into a queue of four bytes, then
+  // into the stage register that the decoding reads: the block RAM has a long
+  // clock-to-output time, and the receive FIFO's RAM cannot have a site next
+  // to the parser (every nearer block RAM row is full), so its read data
+  // crossed 35 tiles into the stage register in one cycle and missed
+  // sys_clk. A read accepted in cycle t is in rx_rd_data in t+1, in fifo_q in
+  // t+2 and in the queue from t+3. Four credits, one per byte read and not
+  // yet taken into the stage, keep the queue from overflowing and let a byte
+  // be read every cycle. The parser holds the byte after a request until the
+  // engine has taken the request. The read enable comes from a register and
+  // one LUT, because the fifo gates it with its own empty flag.
+  localparam int QUEUE_DEPTH = 4;
+
+  logic       arrived_1;
+  logic       arrived_2;
+  logic [8:0] fifo_q;
+  logic [8:0] queue [QUEUE_DEPTH];
+  logic [1:0] queue_head;
+  logic [1:0] queue_tail;
+  logic [2:0] queue_count;
+  logic [2:0] credits;
+  logic       accepted;
   logic       stage_valid;
   logic       take;
   logic       consume;
@@ -56,29 +73,54 @@ module eth_rx_parse (
   logic [2:0] status;
 
   assign consume  = stage_valid && !request_valid;
-  assign take     = fifo_valid && (!stage_valid || consume);
-  assign rx_rd_en = !fifo_valid || take;
+  assign take     = queue_count != 0 && (!stage_valid || consume);
+  assign rx_rd_en = credits != 0;
+  assign accepted = rx_rd_en && !rx_empty;
   assign status   = data[2:0];
 
+  always_ff @(posedge clk)
+    fifo_q <= rx_rd_data;
+
   always_ff @(posedge clk) begin
-    if (rx_rd_en && !rx_empty)
-      fifo_valid <= 1'b1;
-    else if (take)
-      fifo_valid <= 1'b0;
+    arrived_1 <= accepted;
+    arrived_2 <= arrived_1;
+
+    if (arrived_2)
+      queue[queue_tail] <= fifo_q;
+
+    if (arrived_2)
+      queue_tail <= queue_tail + 1'b1;
+    if (take)
+      queue_head <= queue_head + 1'b1;
+    queue_count <= queue_count + 3'(arrived_2) - 3'(take);
+    credits     <= credits - 3'(accepted) + 3'(take);
 
     if (take) begin
       stage_valid <= 1'b1;
-      marker      <= rx_rd_data[8];
-      data        <= rx_rd_data[7:0];
+      marker      <= queue[queue_head][8];
+      data        <= queue[queue_head][7:0];
     end else if (consume) begin
       stage_valid <= 1'b0;
     end
 
     if (rst || frame_rst) begin
-      fifo_valid  <= 1'b0;
+      arrived_1   <= 1'b0;
+      arrived_2   <= 1'b0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+      credits     <= 3'(QUEUE_DEPTH);
       stage_valid <= 1'b0;
     end
   end
+
+  // the credits count the bytes read and not yet taken into the stage, so
+  // the queue never holds more than its depth
+  always_ff @(posedge clk)
+    if (!rst && !frame_rst)
+      assert (32'(queue_count) + 32'(arrived_1) + 32'(arrived_2) + 32'(credits) == QUEUE_DEPTH)
+        else $error("eth_rx_parse: %0d queued, %0d arriving, %0d credits", queue_count,
+                    32'(arrived_1) + 32'(arrived_2), credits);
 
   // field capture by byte position
   logic [10:0] pos;

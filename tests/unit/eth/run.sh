@@ -37,12 +37,18 @@ python3 tests/unit/eth/gen.py "$out"
 rm -f "$out/got.txt"
 
 if [ "$sim" = verilator ]; then
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_eth \
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module tb_eth \
     -Mdir "$out/verilator" $sources > "$out/build.log" 2>&1
   "$out/verilator/Vtb_eth" +dir="$out" > "$out/sim.log" 2>&1 || true
 else
   iverilog -g2012 -o "$out/tb_eth.vvp" -s tb_eth $sources
   vvp -n "$out/tb_eth.vvp" +dir="$out" > "$out/sim.log" 2>&1 || true
+fi
+
+# an assertion of the RTL that fails ends the bench
+if grep -qE "^ERROR|%Error" "$out/sim.log"; then
+  echo "FAIL assertion: $(grep -m1 -E "^ERROR|%Error" "$out/sim.log")"
+  exit 1
 fi
 
 python3 tests/unit/eth/check.py "$out"
