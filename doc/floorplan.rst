@@ -73,16 +73,19 @@ Camera links and pins
 Camera 0's link pins are in bank 7 on tile rows 26 to 44 and camera 1's on
 rows 14 to 26 (cameras 2 and 3 the same rows on the right edge), but the
 front RAM row of cameras 0 and 2, with the link line buffer at its outer
-end, is row 70. The quarters are not changed; instead the link's deframer
+end, is row 70. The quarters are not changed; since 1abc997, after release
+1.1 and not in its image, the link's deframer
 writes the line buffer through one register stage (``rtl/link_core.sv``), so
 that the deframer can stay next to the receiver at the pins and the write
 crosses the 30 rows in a cycle of its own, and the deframer's header slot
 loads on a flip-flop instead of a LUT. In the sixth release 1.1 run both
-cam_clk 0 misses were nets of camera 0's link that crossed that span.
+cam_clk 0 misses were nets of camera 0's link that crossed that span; in
+the seventh (release 1.1, before the change) camera 0 met on all four seeds.
 
 Before routing
 --------------
 
+Since e03b219, after release 1.1 and not used for its image,
 ``flow/fix_far_flops.py`` runs with ``--pre-route``. It looks for flip-flops
 fed through the slice's M input whose drivers the placer left 16 tiles or
 more away, and moves each to a free flip-flop of a nearby slice whose other
@@ -105,18 +108,19 @@ and routing figures before and after.
 Spot build placement
 --------------------
 
-.. image:: ../runs/release-1.1-run4-placement-seed1.png
+.. image:: ../runs/release-1.1-run7-placement-seed1.png
 
-Seed 1 of the fourth release 1.1 run (``runs/release-1.1.md``, commit
-e2a7c03), with the block RAM and multiplier sites above, in the colours
-given below, the fill engine in grey with the other small units; 81% of the
-logic cells are in use against 78% in release 1.0. This seed missed
-``sys_clk`` at 123.62 MHz on the capture reader and met every other clock;
-seed 3 of the same run met every clock. The first run's seed 2 (8da5bee,
-before the sites) is ``runs/release-1.1-run1-placement-seed2.png``.
+Seed 1 of the seventh release 1.1 run (``runs/release-1.1.md``, commit
+e119530), the committed seed of the released 1.1 image, which met every
+clock, with the block RAM and multiplier sites above, in the colours given
+below, the fill engine in grey with the other small units; 81% of the logic
+cells are in use against 78% in release 1.0. Seed 4 of the same run also
+met every clock. The fourth run's seed 1 (e2a7c03) is
+``runs/release-1.1-run4-placement-seed1.png`` and the first run's seed 2
+(8da5bee, before the sites) ``runs/release-1.1-run1-placement-seed2.png``.
 
-Release placement
------------------
+Release 1.0 placement
+---------------------
 
 .. image:: ../runs/release-1.0-run5-placement-seed1.png
 

@@ -10,10 +10,9 @@ matched against the job's mark sequence. The register error of every ink goes to
 over gigabit Ethernet, which also carries the register bus. No CPU is used.
 
 Version 1.0 is commit 17cbaa0, build identifier `17cbaa0f`, the golden image
-of the flash. The spot-colour plane of version 1.1 is built, checked against
-the model and placed and routed, and is not released: in none of its six
-release runs did the committed seed and one other meet every clock
-(Status).
+of the flash. Version 1.1, with the spot-colour plane, is commit e119530,
+build identifier `e119530a`, the image of the flash's upgrade slot; its
+release run is the seventh in `runs/release-1.1.md` (Status).
 
 The design is described in `doc/`:
 
@@ -112,30 +111,27 @@ earlier release runs, on 99a9899, 65bd329, bb23ff3 and 035ffb6, did not pass
 in one go and are recorded after it. The release 1.0 figures below stand
 for 17cbaa0; the RTL and flow have changed since for 1.1.
 
-Version 1.1, the spot-colour plane of the field upgrade, is built in the RTL
-and the model and is not released. Plane 4 runs through the pixel path,
-segmentation, labeling and matching of all four cameras and matches the model
-bit for bit on the new top-level cases and on every case of 1.0. With one
-fill engine for the four cameras, smaller segmentation and labeler units and
-compares with a constant mapped to LUTs, the design packs 81% of the logic
-cells. Six `make -k release` runs of the spot build have been made on clean
-clones (`runs/release-1.1.md`), and the spot build is **not closed: 1.1 is
-not released**. In the last four, of 3419527, e2a7c03, dbc7eaf and f0ebeaf,
-every design target but the seeds passed (design runs, netlist smoke with
-plane 4, coverage 95.03 to 95.04%, full-rate runs with spot marks, long
-cases); the test suite passed in three of them (483 passed, 4 long cases
-skipped) and did not start in the run of dbc7eaf, which was launched
-without the project's Python environment. The seeds: at 3419527 the
-committed seed 1 met every clock and seeds 2 to 4 each missed one; at
-e2a7c03 only seed 3 met every clock; at dbc7eaf seeds 2 to 4 met every
-clock and the committed seed 1 missed `pix_clk` on the register bus answer
-merge (10.00 ns, reported as 100.00 MHz); at f0ebeaf seed 2 met every
-clock, `pix_clk` was 104.37 to 113.55 MHz on all four, and the committed
-seed 1 missed cam_clk 0 (139.59 MHz), seeds 3 and 4 cam_clk 0 or
-`sys_clk`. 2628233 registers the `pix_clk` register answers and is not yet
-placed. The table below gives
-the 1.1 work first, then the figures of release 1.0, which stand for 17cbaa0
-and not for the current RTL.
+Version 1.1, the spot-colour plane of the field upgrade, is released:
+commit e119530, build identifier `e119530a`, the USERCODE of its images.
+`make -k release` passed in one go on a clean clone of that commit
+(`runs/release-1.1.md`, Seventh run): lint, synthesis, four-state, the
+Murphi models, the capture rate, the netlist smoke test with plane 4 and
+`flash_upgrade`, coverage 95.04%, the lowest-rate, long, full-rate and
+full-rate spot runs, the four seeds with the committed seed 1 and seed 4
+meeting every clock (seeds 2 and 3 missed `sys_clk`, seed 3 also
+`pix_clk`), the pin check, the upgrade image and the factory flash with
+every fallback case, and the test suite (483 passed, 4 long cases skipped; the test suite's own static place and route stopped at its 4,500 s limit, which the suite counts as an expected failure). The upgrade image is
+2,395,961 bytes with SHA-256 `ed3e1239...9a76`; the factory flash holds it
+beside the golden release 1.0 image, SHA-256 `1cb54fd4...1908`
+(`flow/golden-1.0.txt`). Plane 4 runs through the pixel path,
+segmentation, labeling and matching of all four cameras and matches the
+model bit for bit on the new top-level cases and on every case of 1.0. The
+six release runs before it did not pass (`runs/release-1.1.md`). Main has
+moved on since e119530 (link write stage and header slot, 1abc997; the
+flip-flop moves before routing, e03b219; the Ethernet receive queue,
+be3da2f); those are not in release 1.1, and no release run has passed
+with them (Known issues). The table below gives the 1.1 figures first,
+then those of release 1.0, which stand for 17cbaa0.
 
 Figures name the run that made them. Out-of-context runs are per unit and per
 camera, at a third above the unit's clock.
@@ -149,14 +145,15 @@ camera, at a third above the unit's clock.
 | Plane cost | about 3,000 LUTs and a few block RAMs, no multiplier, pin or clock | not met: 5,139 LUT-equivalents (shading with the fill engine 1,806, segmentation 1,073, labeler 2,260) and 8 block RAMs by whole synthesis of 8da5bee against the 1.0 RTL with the same flow; no multiplier, pin or clock. Before the reductions of 8da5bee it was 7,031 | `runs/plane-cost.md` (last section), `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md` |
 | Block RAM | 208 | 202: hue tables 4, labeler line stores 4, matcher tables back in block RAM 8, over the 186 of 1.0 | synthesis of 8da5bee in its release run, `runs/plane-cost.md` |
 | Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 140.37 to 147.06 and the fill engine 202.68 to 220.60 MHz at b7353d9, segmentation 163.88 to 167.95 (157.73 to 169.64 with the run FIFO) at b04cb24, labeler 102.20 to 103.66 MHz at 31ae1a0 (synthesized with `-cmp2softlogic`), matcher 133.19 to 139.28 MHz, seeds 1 to 3; capture 160.15 to 173.16 MHz at `sys_clk` (seed 2 misses, 160.15 MHz, on the writer's camera into the SDRAM data register) and 153.96 to 166.22 MHz at `pix_clk` at 033c395, and 159.64 to 171.73 MHz at `sys_clk` (seed 1 misses, on the same writer path) and 153.70 to 165.45 MHz at `pix_clk` at 48ec505; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-capture.md`, `runs/ooc-sysclk-rams.md` |
-| Every clock on four seeds, the spot build | as for 1.0: the committed seed and one other meet every clock | not met. Sixth run (f0ebeaf): seed 2 met every clock (cam_clk 169.55 to 180.57, `obj_clk` 85.05, `pix_clk` 113.55, `sys_clk` 130.02 MHz); the committed seed 1 missed cam_clk 0 at 139.59 MHz (otherwise `pix_clk` 108.06, `sys_clk` 126.98, `obj_clk` 80.76), seed 3 cam_clk 0 at 133.82 and `sys_clk` at 124.50, seed 4 `sys_clk` at 123.75: camera 0's link logic stretched between its pins (bank 7, tile rows 23 to 44) and its floorplan quarter (block RAM rows 70 and 82), the Ethernet receive FIFO's block RAM left on row 82, and a far set/reset in the register engine; none fixed. Fifth run (dbc7eaf): seeds 2, 3 and 4 met every clock (`pix_clk` 102.94, 105.34, 108.60; `sys_clk` 131.16, 125.14, 138.54; `obj_clk` 83.28, 79.42, 84.44; cam_clk at least 144.76 MHz; no hold violation within a clock) and the committed seed 1 missed `pix_clk` on a 10.00 ns path, reported as 100.00 MHz and FAIL (otherwise `sys_clk` 129.92, `obj_clk` 86.27 MHz): shading 0's register answer through the fanout's merge of thirteen answers, six LUT levels spread between the units, unchanged. f0ebeaf changed the worst `pix_clk` path of seeds 3 and 4 (the spot fill stream registers, merged across cameras by synthesis) and the worst `sys_clk` path of seed 3 (capture's start line count); the sixth run placed it. In the fourth run (e2a7c03) seed 3 met every clock (`sys_clk` 125.53, `pix_clk` 103.15, `obj_clk` 80.54, cam_clk 152.00 to 187.41 MHz, no hold violation within a clock); the committed seed 1 missed `sys_clk` at 123.62 MHz (otherwise `pix_clk` 117.63, `obj_clk` 85.42), seeds 2 and 4 `sys_clk` at 112.11 and 121.98 MHz, all three on the capture reader's `next_fetch + 1 == last_chunk` (carry chain and 17-bit compare), replaced in 48ec505 by a compare with a register and not yet placed. In the third run (3419527) the committed seed 1 met every clock (`sys_clk` 133.21, `pix_clk` 100.09, `obj_clk` 79.97 MHz) and seeds 2 to 4 each missed one: `sys_clk` 121.98 (result_stream's 16-bit line count compare), cam_clk 3 131.04 (the deframer's idle timer, bits placed 60 rows apart by their own LUT-driven reset), `obj_clk` 74.60 (the labeler join's `emitted` flag, its own enable and reset, 30 columns from its logic); fixed in 1f6e08f and e2a7c03. In the second run (76cdd80) seed 1 met every clock and seeds 2 to 4 missed `sys_clk` on capture's `half` flag and the slot table's read port (fixed in 8f1462d); in the first (8da5bee) only seed 2 met every clock. Analytic placement 27 to 55 minutes, annealing 6 to 13, routing 41 to 58 a seed | `runs/release-1.1.md` |
-| Release run of the spot build | one `make -k release` of one commit that passes | not met: the sixth run, of f0ebeaf, passed every target but the seeds, the test suite included (483 passed, 4 long cases skipped); the fifth run, of dbc7eaf, passed every target but the seeds (as the fourth, coverage 95.04%), and its test suite failed to start, since the run was launched without the project's Python environment (no pytest-xdist); the fourth run, of e2a7c03, passed every target but the seeds (lint, synthesis, four-state, Murphi, capture rate, netlist smoke with plane 4 and `flash_upgrade`, coverage 95.03%, lowest rate, long cases, full rate, full rate with spot marks; test suite 483 passed, 4 long cases skipped); the third, of 3419527, passed every target but the seeds (test suite 483 passed, 4 long cases skipped), and the pin check and flash images of its seed 1 passed after it; the second, of 76cdd80, as the third; the first, of 8da5bee, failed the seeds and its test suite did not finish | `runs/release-1.1.md` |
-| CI builds and packs the whole design | packed image | met: the static placer placed, routed and packed the spot build within the build step's limit on a clean clone of 2a237c7 (router1 3,002 s) | `tests/test_build.py`; `runs/ci-time.md` (2a237c7) |
+| Every clock on four seeds, the spot build | as for 1.0: the committed seed and one other meet every clock | met at e119530 (Seventh run): seed 1, the committed seed, cam_clk 158.30 to 186.01, `obj_clk` 84.02, `pix_clk` 103.27, `sys_clk` 126.81, `rgmii_rxc` 183.15 MHz; seed 4 cam_clk 159.74 to 166.72, `obj_clk` 82.21, `pix_clk` 107.90, `sys_clk` 126.87 MHz; no hold violation within a clock on any seed and every planned crossing within its bound; seed 2 missed `sys_clk` at 121.82 and seed 3 `sys_clk` at 124.47 and `pix_clk` at 99.25 MHz (the Ethernet receive FIFO's block RAM into the parser, and a register slice's write address into camera 1's segmentation enable). Earlier runs: in the sixth (f0ebeaf) only seed 2 met every clock and the committed seed 1 missed cam_clk 0 at 139.59 MHz; in the fifth (dbc7eaf) seeds 2 to 4 met every clock and seed 1 missed `pix_clk` (100.00 MHz, FAIL); in the fourth (e2a7c03) only seed 3; in the third (3419527) and second (76cdd80) only seed 1; in the first (8da5bee) only seed 2; the causes and fixes are in the record. Analytic placement 35 to 41 minutes, annealing 10 to 11, routing 43 to 79 a seed in the seventh run, beside other runs | `runs/release-1.1.md` |
+| Release run of the spot build | one `make -k release` of one commit that passes | met: the seventh run, of e119530, passed every target (483 passed, 4 long cases skipped; the test suite's own static place and route stopped at its 4,500 s limit, which the suite counts as an expected failure) in 209 minutes. The six before did not: the sixth (f0ebeaf) and the fourth (e2a7c03), third (3419527) and second (76cdd80) passed every target but the seeds; the fifth (dbc7eaf) failed the seeds and its test suite did not start (launched without the project's Python environment); the first (8da5bee) failed the seeds and its test suite did not finish | `runs/release-1.1.md` |
+| CI builds and packs the whole design | packed image | met: the static placer placed, routed and packed the spot build within the build step's limit on a clean clone of 2a237c7 (router1 3,002 s); in the seventh release run (e119530), with other runs on the machine, the same step stopped at its 4,500 s limit with 20,320 arcs left, which the suite counts as an expected failure | `tests/test_build.py`; `runs/ci-time.md` (2a237c7) |
 | CI time | twenty minutes | not met: 71 min 52 s on a clean clone of 2a237c7 with an empty HOME (485 passed, 0 failed, 4 long cases skipped), beside four placements, set by the build step's place and route | `runs/ci-time.md` |
 | Window starts held until the SDRAM is initialized | no start before `init_done`, no line lost | met: `cap_init_hold` (capture enabled during the initialization after a `sys_clk` reset), and the deepest write FIFO level in `capture_rate` fell from 1,544 to 1,552 bytes to 368 to 376 | `tests/cases/cap_init_hold.json`; `runs/capture-rate.md` (51be370) |
 | Readout with a host turnaround of 50 us (assumed) | 110 MB/s | met, 112.2 MB/s on both reads with two requests of 16 chunks outstanding; one request waits while another is served and a third is dropped (`doc/interface.rst`) | `make capture-rate` at 51be370, `runs/capture-rate.md`; `cap_request_queue` |
 | Golden image identity | rebuild of 17cbaa0 reproduces a checksum | met: two clean rebuilds byte-equal, uncompressed image SHA-256 `1cb54fd4...1908`, recorded with the tool versions in `flow/golden-1.0.txt` | `runs/golden-1.0.md` |
-| Fallback to the golden image | erased, torn, bad CRC and wrong device ID slots configure the golden image; golden image and jump unchanged | met on the 1.1 image of the committed seed 1 of 3419527 (`make upgrade-image factory-image SEED=1` after its release run, USERCODE 0x3419527d, 2,395,961 bytes, SHA-256 `cc9f5658...dd3f`), and before on that of 76cdd80 (USERCODE 0x76cdd808, SHA-256 `9b57fa29...fe06`): the good slot configures 1.1, every fallback case the golden image, whose SHA-256 matched the record, golden image and jump unchanged; earlier on seed 2 of 8da5bee | `runs/release-1.1.md`, `tests/test_flash_image.py`, `doc/flash.rst` |
+| Release 1.1 identity | tool versions and SHA-256 of the configuration and the uncompressed image recorded | recorded from the one build of the seventh run (e119530, seed 1): Yosys 0.69+post, nextpnr-ecp5 0.11.1, ecppack 1.4-12-ge821bcb; configuration text `6f65291c...c30d`, uncompressed image `ed3e1239...9a76`; not rebuilt a second time to compare | `runs/release-1.1.md`, Records of the release |
+| Fallback to the golden image | erased, torn, bad CRC and wrong device ID slots configure the golden image; golden image and jump unchanged | met on the release 1.1 image (Seventh run, `make -k release` of e119530, seed 1, USERCODE 0xe119530a, 2,395,961 bytes, SHA-256 `ed3e1239...9a76`; factory flash SHA-256 `130aee02...7c48`): the good slot configures 1.1, the erased slot, four torn writes, the bad CRC and the wrong device ID each the golden image, whose SHA-256 matched the record, golden image and jump unchanged in every case (78 checks); before on the images of 3419527 and 76cdd80 | `runs/release-1.1.md`, `tests/test_flash_image.py`, `doc/flash.rst` |
 | Full-size field upgrade | the uncompressed image written, read back and compared through the flash engine, PROGRAMN pulsed, writes above the slot refused | met on the flash engine alone with the 2,409,869-byte image (1,588 ms simulated); at the top level only the two-page `flash_upgrade` (about 11.5 hours of simulation for the whole image) | `tests/unit/flash/tb_flash_upgrade.sv` through `tests/test_flash_image.py` |
 | Routed skew of Gray buses | bounded | by derivation through the pair bound of `scripts/check_cdc.py`, not per bit | `doc/clocks.rst`, Gray bus skew |
 
@@ -208,28 +205,41 @@ camera, at a third above the unit's clock.
 
 ## Known issues
 
-- The spot build is not closed, after six release runs
-  (`runs/release-1.1.md`). In the sixth (f0ebeaf) seed 2 met every clock;
-  the committed seed 1 missed cam_clk 0 (139.59 MHz) and seed 3 cam_clk 0
-  (133.82 MHz), both on nets of camera 0's link that cross 45 to 60 tiles:
-  camera 0's pins are in bank 7 on tile rows 23 to 44, while
-  `flow/place_blocks.py` gives camera 0 the lower left quarter (block RAM
-  rows 70 and 82) with its link line buffer first in row 70, so its link
-  logic spans the whole device height. Camera 2 (bank 2, lower right
-  quarter) is laid out the same way. The floorplan follows the pixel path's
-  order and not the pin rows; it is not changed. Seeds 1 and 3 of the sixth
-  run and seed 2 of the fifth had their worst `sys_clk` path from the
-  Ethernet receive FIFO's block RAM, which the script leaves to the placer
-  and which lands on row 82, the only row with free sites, into the parser
-  (4.26 ns clock-to-output of a block RAM without its output register);
-  seed 3 missed on it at 124.50 MHz. Seed 4 missed `sys_clk` on the
-  register engine's `ram_write_addr`, another flip-flop with a LUT-driven
-  set/reset placed far from its logic.
+- Release 1.1 (e119530) closed with the committed seed 1 and seed 4; seeds
+  2 and 3 of its run missed `sys_clk` (121.82 and 124.47 MHz) on the
+  Ethernet receive FIFO's block RAM, which `flow/place_blocks.py` leaves to
+  the placer and which lands on row 82, read straight into the parser's
+  stage register 35 rows away, and seed 3 missed `pix_clk` (99.25 MHz) on
+  a register slice's write address decoded into camera 1's segmentation
+  threshold enable at the unit, with the slice placed far from it; that
+  path is not changed. Seed 1's margins are 3.27% on `pix_clk` and 1.4% on
+  `sys_clk`. In the sixth run camera 0's link missed cam_clk on two seeds:
+  its pins are in bank 7 on tile rows 26 to 44 while its line buffer is on
+  block RAM row 70; it met on all four seeds of the seventh run without a
+  change.
+- Changes on main after e119530, not in release 1.1 and in no release run
+  that passed: the link deframer's registered header slot enable and write
+  stage (1abc997), `flow/fix_far_flops.py` before routing (e03b219) and the
+  Ethernet receive queue (be3da2f). The eighth release run, of e03b219,
+  had not finished when this was written: seed 1 met every clock, seed 3
+  missed cam_clk 3 (128.52 MHz) on camera 3's deframer `wr_en`, a
+  flip-flop with a LUT-driven set/reset placed far (`runs/release-1.1.md`,
+  Eighth run). `flow/fix_far_flops.py` was tried only on reloaded placements
+  routed without clock constraints, so its effect on timing is not known;
+  it moves only flip-flops fed through M into a slice whose other
+  flip-flop has the same control set, and so it did not move the far
+  `best_start` bit of the sixth run's seed 3. Versions that moved
+  flip-flops fed through DI left arcs unroutable.
+- The Ethernet bench under Verilator (`SIM=verilator tests/unit/eth/run.sh`)
+  fails 2 of 108 checks (segments 37 and 40) on e119530 and on be3da2f
+  alike; under Icarus, which the project runs, it passes. The cause is not
+  looked into.
 - In the fifth run (dbc7eaf) the committed seed missed `pix_clk` by less
   than nextpnr's rounding on the register bus answer: `u_pix_fanout` merged
   `reg_ack & active` of thirteen ports into its `active` enable in one
   cycle, a LUT chain spread between the units. 2628233 registers the
-  `pix_clk` slices' answers; no seed has placed it. Registering the
+  `pix_clk` slices' answers; in the seventh run (e119530) the merge was
+  not the worst `pix_clk` path of any seed. Registering the
   `obj_clk` slices too made `spot_pix_reset` fail, because its check that
   `pix_clk` blocks fail for the rest of the resetting request holds only
   while the request's accesses end within the stretched reset: that check

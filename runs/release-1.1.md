@@ -1,8 +1,16 @@
 # Release 1.1
 
-Release 1.1 is not made: the spot build is not closed. Six `make -k
-release` runs of the spot build have been made on clean clones. In the
-third (3419527) the committed seed 1 met every clock and each other seed
+Release 1.1 is the spot build of commit e119530, build identifier
+`e119530a`, from its seventh `make -k release` run below: every target
+passed on a clean clone, and the committed seed 1 and seed 4 met every
+clock (seeds 2 and 3 missed `sys_clk`, seed 3 also `pix_clk`). Its upgrade
+image has SHA-256
+`ed3e1239206f149015c0104c35b8b357fc357a8bd42c7e1f86c55086a65b9a76`, and the
+factory flash holds it beside the golden release 1.0 image
+(`1cb54fd4f1be39eea64abf7125da239bbf8d5b14bc5552785e4016cd54ad1908`,
+`flow/golden-1.0.txt`). The six runs before it did not pass, and are
+recorded after it, the latest first. In the third (3419527) the committed
+seed 1 met every clock and each other seed
 missed one, on flags with an enable or set/reset of their own that the
 placer put far from their logic, or on a 16-bit compare. In the fourth
 (e2a7c03) seed 3 met every clock and the other three missed `sys_clk` on
@@ -14,6 +22,172 @@ the committed seed 1 missed cam_clk 0 at 139.59 MHz, and seeds 3 and 4
 missed cam_clk 0 or `sys_clk`, on camera 0's link logic stretched between
 its pins and its quarter of the floorplan, the Ethernet receive FIFO on row
 82, and a far set/reset.
+
+## Eighth run, e03b219 (after the release, not finished when recorded)
+
+`make -k release GOLDEN=<the kept 1.0 image>` started at 07:10 UTC on a
+clean clone of e03b219 (`e03b219d2736bba6892f8bd9d29894750af8603f`: the
+link's registered header slot enable and write stage, 1abc997, and
+`flow/fix_far_flops.py`, over e119530), `nice -n 10` and from 07:44
+`nice -n 19`, beside the seventh run's test suite and a `.ci/run` dry run.
+A first start of the same commit at 06:46 failed `model` (the `slots`
+model ran past its 300 s limit with three runs on the machine) and was
+stopped after 24 minutes; the run was started again from a new clone.
+It does not contain the Ethernet receive queue (be3da2f).
+
+As recorded: lint, synth, fourstate, model (8 of 8), capture-rate, smoke,
+coverage, rate-lowest, long, rate-full and rate-spot passed. Of the seeds,
+which had not all finished:
+
+| Clock | Target | seed 1 | seed 3 |
+|---|---|---|---|
+| cam_clk 0 | 140 | 159.46 | 165.73 |
+| cam_clk 1 | 140 | 169.43 | 144.32 |
+| cam_clk 2 | 140 | 168.49 | 168.04 |
+| cam_clk 3 | 140 | 172.50 | 128.52, missed |
+| obj_clk | 75 | 82.41 | 81.55 |
+| pix_clk | 100 | 108.84 | 105.83 |
+| rgmii_rxc | 125 | 188.36 | 186.43 |
+| sys_clk | 125 | 129.95 | 125.28 |
+| hold violations within a clock | 0 | 0 | 0 |
+
+`flow/fix_far_flops.py` moved 225 to 281 flip-flops a seed and every seed
+that finished routed. Seed 3's miss is camera 3's deframer `wr_en`, whose
+set/reset (`cam_rst` or a state other than PIXELS) comes from a LUT and
+which was placed far from the deframer (6.74 ns of routing); the script
+does not move it, as it found no nearby slice with that set/reset. The
+same flip-flop of cameras 1 and 2 is the worst cam_clk path of this seed
+too (5.89 and 4.91 ns of routing). Making `wr_en` a plain flip-flop, with
+the reset and state in its data input, is the fix it points to; it is not
+made.
+
+## Seventh run, e119530
+
+`make -k release GOLDEN=<the kept 1.0 image>` started at 05:31 UTC on a
+clean clone of e119530 (`e119530a2c4a50fcc9cefa0c59f4fedb36d179e1`, the
+`pix_clk` register slices registering each unit's answer, 2628233, and the
+timing summary fix, e699b2c, over f0ebeaf), with `build/` inside the clone,
+the project's Python environment on the path and `nice -n 10`. Build
+identifier `e119530a`. Beside it ran, at the same or lower priority: trial
+routes of the reloaded placements of seeds 1 and 3 of the sixth run with
+versions of `flow/fix_far_flops.py` (below), the camera link and Ethernet
+benches, their units out of context and 19 top-level cases of the changes
+made during the run, a first eighth run that was stopped after 24 minutes,
+the eighth run from 07:10 (at `nice -n 19` from 07:44) and a `.ci/run` dry
+run from 07:47. Seed routing took up to 79 minutes with that load beside
+it. The test suite ended at 09:00 UTC, 209 minutes in all.
+
+| Target | Result | Minutes |
+|---|---|---|
+| lint | passed | 0.2 |
+| synth | passed: 43,339 LUT4, 9,183 CCU2C, 1,044 TRELLIS_DPR16X4, 60,774 TRELLIS_FF, 202 DP16KD, 106 MULT18X18D | 7.6 |
+| fourstate | passed: 22,743 samples to 25.38 us, 0 unknown pin values, every reset ended | 0.9 |
+| model | passed: 8 passed, 0 failed | 5.4 |
+| capture-rate | passed: readout 112.2 and 112.2 MB/s at the wire, SDRAM 275.5 MB/s, comparison 28 equal | 30.1 |
+| smoke | passed: `netlist_smoke`, `cap_readback`, `flash_upgrade` and `spot_tracked` on the netlist; with `u_eth.u_rx.crc_next_LUT4_Z` inverted the comparison fails, as it must | 47.7 |
+| coverage | passed: 95.04% (4,890 of 5,145 lines); below 90%: `reg_bridge.sv` 82.5%, `link_receiver.sv` 89.6%, `link_deframer.sv` 74.1%, `link_relock.sv` 79.7%, `eth_rgmii_rx.sv` 77.6%, `regbus_engine.sv` 88.8%, `capture_writer.sv` 82.3% | 55.4 |
+| rate-lowest | passed: 8 result latencies 912.182 to 914.364 us, 27 comparisons equal | 65.4 |
+| long | passed, 4 of 4 in 5,239 s | 87.3 |
+| rate-full | passed: none lost, no line dropped, 12 result latencies 10.460 to 15.378 us, 28 comparisons equal | 94.8 |
+| rate-spot | passed: none lost, plane 4 matched in 12 of 12 results, result latencies 11.228 to 16.146 us, 28 comparisons equal | 96.1 |
+| seeds | passed: the committed seed 1 and seed 4 met every clock; seed 2 missed `sys_clk`, seed 3 `pix_clk` and `sys_clk` (below); every planned crossing within its bound on all four | 125.5 |
+| check-pins | passed: 130 port bits, banks and I/O standards as planned | 0.0 |
+| upgrade-image | passed: 17 checks of the 2,395,961-byte uncompressed image of seed 1, USERCODE 0xe119530a | 0.0 |
+| factory-image | passed: 61 checks; the golden image's SHA-256 is that of `flow/golden-1.0.txt`; the good slot configures 1.1, the erased slot, the four torn writes, the bad CRC and the wrong device ID each configure the golden image, and the golden image and the jump are unchanged in every case | 0.0 |
+| ci | passed: 483 passed, 4 long cases skipped, 1 expected failure: the build step's static place and route (`tests/test_build.py`) stopped at its 4,500 s limit with 20,320 arcs left after 3,484 s of routing, beside the other runs; the seeds above are this run's placements | 75.1 |
+
+### Timing, four seeds
+
+Heap placer, `--threads 3`, no `--timing-allow-fail`. Figures in MHz from
+the routed logs.
+
+| Clock | Target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| cam_clk 0 | 140 | 161.52 | 155.40 | 180.60 | 159.74 |
+| cam_clk 1 | 140 | 186.01 | 178.35 | 159.67 | 163.43 |
+| cam_clk 2 | 140 | 158.30 | 178.99 | 165.62 | 166.06 |
+| cam_clk 3 | 140 | 173.88 | 182.28 | 165.54 | 166.72 |
+| obj_clk | 75 | 84.02 | 84.88 | 83.26 | 82.21 |
+| pix_clk | 100 | 103.27 | 108.46 | 99.25, missed | 107.90 |
+| rgmii_rxc | 125 | 183.15 | 178.79 | 183.82 | 185.01 |
+| sys_clk | 125 | 126.81 | 121.82, missed | 124.47, missed | 126.87 |
+| hold violations within a clock | 0 | 0 | 0 | 0 | 0 |
+| analytic placement, annealing, router1 s | | 2,098, 612, 4,731 | 2,159, 686, 3,594 | 2,300, 685, 2,984 | 2,481, 601, 2,600 |
+
+Every seed placed 68,274 TRELLIS_COMB (81%), 60,774 TRELLIS_FF (72%), 1,044
+TRELLIS_RAMW, 202 of 208 DP16KD and 106 of 156 MULT18X18D.
+`scripts/check_cdc.py` passed every planned crossing on all four seeds
+(`sys_clk -> pix_clk` 5.51 to 6.17 ns of 8.00 ns, cam_clk 0 to `pix_clk`
+2.69 to 4.64 ns of 7.14 ns). Hold is analysed by nextpnr within each clock
+only; the timing summary lists the cross-clock hold pairs as not analysed.
+The placement of seed 1 is `runs/release-1.1-run7-placement-seed1.png`.
+
+Seed 1, the committed seed, has its thinnest margins on `pix_clk` (103.27
+MHz: camera 2's link reader, `distance` into `state`, 7.67 ns of routing)
+and `sys_clk` (126.81 MHz: the flash engine's `data_left` into the
+set/reset of `word`). The misses:
+
+```
+seeds 2 and 3, sys_clk 121.82 and 124.47 MHz: the Ethernet receive FIFO's block RAM into the parser's stage register
+u_eth.u_rx.u_rx_fifo.memory.0.0.DOB4 -> u_eth.u_parse.data_TRELLIS_FF_Q_4.M; 4.26 ns logic, 3.95 ns routing
+u_eth.u_rx.u_rx_fifo.memory.0.0.DOB8 -> u_eth.u_parse.marker_TRELLIS_FF_Q.M; 4.26 ns logic, 3.77 ns routing
+
+seed 3, pix_clk 99.25 MHz: a register slice's write address into camera 1's segmentation threshold enable
+gen_pix_slice[9].u_slice.down_addr_TRELLIS_FF_Q_6.Q -> gen_camera[1].u_segment.threshold_shadow[1]_TRELLIS_FF_Q_5.CE; 1.48 ns logic, 8.60 ns routing
+```
+
+The receive FIFO path is the one of the sixth run's seed 3, now on two
+seeds of four; be3da2f (after this run) puts a register and a queue
+between the RAM and the parser. The register slice path is new: the
+slices register the address they pass down, but the decode of that address
+into a unit's register enable lies at the unit, and slice 9 was placed far
+from camera 1's segmentation; it is not changed. Camera 0's link, which
+missed on two seeds of the sixth run, met on all four (155.40 to 180.60
+MHz) without a change to its logic or floorplan, and `pix_clk`'s register
+answer merge, which missed on seed 1 of the fifth run, is not the worst
+`pix_clk` path of any seed.
+
+### Records of the release
+
+Tool versions: Yosys 0.69+post (git sha1 v0.69), nextpnr-ecp5 0.11.1,
+ecppack 1.4-12-ge821bcb. Seed 1: configuration text SHA-256
+`6f65291c134375ef8c49bc4df70e78ab1daace539628a586f736af9696e7c30d`,
+uncompressed upgrade image (2,395,961 bytes) SHA-256
+`ed3e1239206f149015c0104c35b8b357fc357a8bd42c7e1f86c55086a65b9a76`, factory
+flash (8,388,608 bytes) SHA-256
+`130aee0278334a9a42a887b6932365bdf102b8732ce8aed870270e3f4f387c48`. These
+come from the one build of this run; no second rebuild of e119530 was made
+to compare them with.
+
+### Changes made during the run
+
+These are on main after e119530 and are not in release 1.1; no release run
+has passed with them.
+
+- 1abc997: the link deframer's header slot loads on a registered verdict
+  (the sixth run's seed 1 miss) and the deframer writes the line buffer
+  through one register stage, so that camera 0's deframer can stay at its
+  pins (rows 26 to 44) while its line buffer is on row 70. Link bench with
+  variants, planted fault and four-state, 11 top-level cases, and the link
+  out of context (cam_clk 199.28 and 215.61 MHz against 187, `pix_clk`
+  158.96 and 165.43 against 133) passed.
+- e03b219: `flow/fix_far_flops.py` before routing (`doc/floorplan.rst`,
+  Before routing). Trial routes of the reloaded sixth-run placements of
+  seeds 1 and 3: a first version that moved every far flip-flop (3,862
+  moved) and a second that only joined a slice with the same control set
+  but still moved flip-flops fed through DI (421) both stopped with an arc
+  that could not be routed, each time to or beside a moved flip-flop fed
+  through DI; the version committed (229 moves on seed 3, 234 on seed 1)
+  routed both. Those trial routes ran without the clock constraints (the
+  reloaded netlist had no clocks, so every clock was analysed at 12 MHz and
+  the router was not timing-driven), so their figures say nothing about
+  timing. On seed 3 it did not move the receiver's `best_start` bit of the
+  sixth run's miss, because no nearby slice had a free flip-flop with the
+  same enable.
+- be3da2f: the receive FIFO queue (above). Ethernet bench (109 passed),
+  a planted fault, the subsystem out of context (`sys_clk` 172.59 and
+  169.52 MHz against 167) and 7 top-level cases passed (`mdio_phy`, a long
+  case, skipped).
 
 ## Sixth run, f0ebeaf
 
