@@ -57,8 +57,10 @@ $(BUILD)/synth/rmc_top.json: $(RTL) flow/synth.ys flow/carry_map.v flow/trim_car
 # for the heap placer's attempts per cell, which wraps above 46,340 cells and
 # gives 10,000 attempts or many millions by chance; 0 lifts the limit.
 # flow/place_blocks.py gives every camera its own block RAM and multiplier
-# sites before placement; flow/fix_far_flops.py moves flip-flops that the
-# placer left far from their drivers back next to them before routing. The heap placer's solver runs on three threads.
+# sites before placement. flow/fix_far_flops.py, which moves flip-flops that
+# the placer left far from their drivers, is not run: with it (and the link
+# write stage) three of four seeds of a release run missed cam_clk
+# (runs/release-1.1.md, Eighth run). The heap placer's solver runs on three threads.
 # CI places with the static placer, which is faster and times worse
 # (runs/ci-time.md).
 PLACER ?= --placer heap --placer-heap-cell-placement-timeout 0 --threads 3
@@ -82,13 +84,12 @@ pnr: $(PNR_DIR)/seed$(SEED)/rmc_top.config
 # a routed placement is kept after packing, for the flash image
 .PRECIOUS: $(PNR_DIR)/seed%/rmc_top.config
 
-$(PNR_DIR)/seed%/rmc_top.config: $(BUILD)/synth/rmc_top.json $(LPF) flow/dump_placement.py flow/place_blocks.py \
-                                  flow/fix_far_flops.py
+$(PNR_DIR)/seed%/rmc_top.config: $(BUILD)/synth/rmc_top.json $(LPF) flow/dump_placement.py flow/place_blocks.py
 	mkdir -p $(@D)
 	rm -f $@ $(@D)/report.json $(@D)/routed.json $(@D)/nextpnr.log $(@D)/unfinished
 	RMC_PLACEMENT=$(@D)/placement.txt timeout --foreground -k 60 $(PNR_LIMIT_S) nextpnr-ecp5 $(DEVICE) \
 	  --json $< --lpf $(LPF) $(PLACER) --seed $* \
-	  --pre-place flow/place_blocks.py --pre-route flow/fix_far_flops.py --pre-route flow/dump_placement.py \
+	  --pre-place flow/place_blocks.py --pre-route flow/dump_placement.py \
 	  --report $(@D)/report.json --write $(@D)/routed.json \
 	  --textcfg $@ -l $(@D)/nextpnr.log $(PNR_FLAGS) \
 	  || { code=$$?; echo "nextpnr-ecp5 ended with status $$code (124 is the $(PNR_LIMIT_S) s limit)" \

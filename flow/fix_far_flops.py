@@ -1,6 +1,12 @@
 # nextpnr-ecp5 --pre-route script: moves back flip-flops that placement left
 # far from the logic that drives them.
 #
+# The Makefile does not run it. In the one release run that used it (with
+# the link write stage of 1abc997, reverted since), three of four seeds
+# missed cam_clk, against two of four seeds meeting every clock without
+# either (runs/release-1.1.md, Seventh and Eighth runs); the two changes'
+# effects were not separated. Run it by hand with --pre-route.
+#
 # The misses of the spot build's release runs were, in run after run, single
 # flip-flops with a LUT-driven clock enable or set/reset, or a flip-flop fed
 # by a long LUT chain, that the placer's legaliser put 20 to 60 tiles from

@@ -84,27 +84,8 @@ module link_core #(
   logic [8:0]  rd_row;
   logic [63:0] rd_data;
 
-  // One register stage between the deframer and the line buffer's write
-  // port, so that the deframer can sit next to the camera's pins while the
-  // buffer takes its site in the camera's block RAM row (camera 0's pins are
-  // on tile rows 26 to 44, its line buffer on row 70). A word lands a cycle
-  // later; the committed count steps three cycles after the last pixel word
-  // is written and reaches pix_clk only through its synchroniser, so a line
-  // is whole in the buffer before the reader counts it.
-  logic        buffer_wr_en;
-  logic [9:0]  buffer_wr_addr;
-  logic [31:0] buffer_wr_data;
-
-  initial buffer_wr_en = 1'b0;
-
-  always_ff @(posedge cam_clk) begin
-    buffer_wr_en   <= wr_en;
-    buffer_wr_addr <= wr_addr;
-    buffer_wr_data <= wr_data;
-  end
-
   link_line_buffer u_line_buffer (
-    .wr_clk(cam_clk), .wr_en(buffer_wr_en), .wr_addr(buffer_wr_addr), .wr_data(buffer_wr_data),
+    .wr_clk(cam_clk), .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data),
     .rd_clk(pix_clk), .rd_en(rd_en), .rd_row(rd_row), .rd_data(rd_data));
 
   // status into pix_clk

@@ -199,36 +199,24 @@ module link_deframer (
   logic check;
   logic crc_good;
   logic verdict;
-  logic slot_load;
   logic commit;
 
-  // slot_load is the line's verdict taken a cycle early, with the line's own
-  // accept flag (HUNT may set accept for the next line in the cycle after
-  // the checksum), so that the header slot's enable comes straight from a
-  // flip-flop: a LUT between them let placement put the slot's enable 6 ns
-  // of routing away from the deframer
   always_ff @(posedge clk) begin
     if (rst) begin
-      check     <= 1'b0;
-      verdict   <= 1'b0;
-      slot_load <= 1'b0;
-      commit    <= 1'b0;
+      check   <= 1'b0;
+      verdict <= 1'b0;
+      commit  <= 1'b0;
     end else begin
-      check     <= state == CHECKSUM;
-      crc_good  <= crc == ~START_TERM;
-      verdict   <= check;
-      slot_load <= check && accept && crc == ~START_TERM;
-      commit    <= slot_load;
+      check    <= state == CHECKSUM;
+      crc_good <= crc == ~START_TERM;
+      verdict  <= check;
+      commit   <= verdict && accept && crc_good;
     end
   end
 
-  // The header slot is written a cycle before the count steps. A slot write
-  // in the cycle that rst rises is not followed by a count step; it is
-  // harmless, because an accepted line means that the reader had taken every
-  // committed line, so the reader does not look at the slot until the next
-  // count step.
+  // the header slot is written a cycle before the count steps
   always_ff @(posedge clk) begin
-    if (slot_load)
+    if (verdict && accept && crc_good && !rst)
       header_slot <= header;
     if (commit && !rst) begin
       committed      <= committed + 1'b1;
