@@ -73,28 +73,26 @@ Camera links and pins
 Camera 0's link pins are in bank 7 on tile rows 26 to 44 and camera 1's on
 rows 14 to 26 (cameras 2 and 3 the same rows on the right edge), but the
 front RAM row of cameras 0 and 2, with the link line buffer at its outer
-end, is row 70. The quarters are not changed; since 1abc997, after release
-1.1 and not in its image, the link's deframer
-writes the line buffer through one register stage (``rtl/link_core.sv``), so
-that the deframer can stay next to the receiver at the pins and the write
-crosses the 30 rows in a cycle of its own, and the deframer's header slot
-loads on a flip-flop instead of a LUT. In the sixth release 1.1 run both
-cam_clk 0 misses were nets of camera 0's link that crossed that span; in
-the seventh (release 1.1, before the change) camera 0 met on all four seeds.
+end, is row 70. In the sixth release 1.1 run both cam_clk 0 misses were
+nets of camera 0's link that crossed that span; in the seventh (release
+1.1) camera 0 met on all four seeds. The quarters are not changed. A
+register stage between the deframer and the line buffer, with the header
+slot loaded from a flip-flop (1abc997), was placed in the eighth run
+together with the flip-flop moves below and taken out again after that run
+did worse on cam_clk (``runs/release-1.1.md``, Eighth run).
 
 Before routing
 --------------
 
-Since e03b219, after release 1.1 and not used for its image,
-``flow/fix_far_flops.py`` runs with ``--pre-route``. It looks for flip-flops
-fed through the slice's M input whose drivers the placer left 16 tiles or
-more away, and moves each to a free flip-flop of a nearby slice whose other
-flip-flop has the same clock, enable and set/reset, when that halves the
-largest distance to its drivers and its loads in its own clock domain.
-Flip-flops fed through DI, the LUT output of their own slice, stay: moving
-them left arcs unroutable in trial routes. Reset and enable copies, I/O
-registers and the first registers of crossings stay too. The script lists
-every move in the seed's log.
+``flow/fix_far_flops.py`` is a ``--pre-route`` script that the flow does
+not run. It looks for flip-flops fed through the slice's M input whose
+drivers the placer left 16 tiles or more away, and moves each to a free
+flip-flop of a nearby slice whose other flip-flop has the same clock,
+enable and set/reset, when that halves the largest distance to its drivers
+and its loads in its own clock domain. Flip-flops fed through DI, the LUT
+output of their own slice, stay: moving them left arcs unroutable in trial
+routes. Reset and enable copies, I/O registers and the first registers of
+crossings stay too. It was run in the eighth release run only.
 
 Effect
 ------

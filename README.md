@@ -127,10 +127,10 @@ beside the golden release 1.0 image, SHA-256 `1cb54fd4...1908`
 segmentation, labeling and matching of all four cameras and matches the
 model bit for bit on the new top-level cases and on every case of 1.0. The
 six release runs before it did not pass (`runs/release-1.1.md`). Main has
-moved on since e119530 (link write stage and header slot, 1abc997; the
-flip-flop moves before routing, e03b219; the Ethernet receive queue,
-be3da2f); those are not in release 1.1, and no release run has passed
-with them (Known issues). The table below gives the 1.1 figures first,
+moved on since e119530 by the Ethernet receive queue (be3da2f), which
+is not in release 1.1 and has not been placed; two other changes were
+placed in an eighth release run, did worse, and were taken out again
+(Known issues). The table below gives the 1.1 figures first,
 then those of release 1.0, which stand for 17cbaa0.
 
 Figures name the run that made them. Out-of-context runs are per unit and per
@@ -217,19 +217,16 @@ camera, at a third above the unit's clock.
   its pins are in bank 7 on tile rows 26 to 44 while its line buffer is on
   block RAM row 70; it met on all four seeds of the seventh run without a
   change.
-- Changes on main after e119530, not in release 1.1 and in no release run
-  that passed: the link deframer's registered header slot enable and write
-  stage (1abc997), `flow/fix_far_flops.py` before routing (e03b219) and the
-  Ethernet receive queue (be3da2f). The eighth release run, of e03b219,
-  had not finished when this was written: seed 1 met every clock, seed 3
-  missed cam_clk 3 (128.52 MHz) on camera 3's deframer `wr_en`, a
+- After release 1.1, the link deframer's registered header slot enable
+  and write stage (1abc997) and `flow/fix_far_flops.py` before routing
+  (e03b219) were placed together in the eighth release run: only the
+  committed seed met every clock, and seeds 2 to 4 missed cam_clk on the
+  link receiver's `target` enables and the deframer's `wr_en`, a
   flip-flop with a LUT-driven set/reset placed far (`runs/release-1.1.md`,
-  Eighth run). `flow/fix_far_flops.py` was tried only on reloaded placements
-  routed without clock constraints, so its effect on timing is not known;
-  it moves only flip-flops fed through M into a slice whose other
-  flip-flop has the same control set, and so it did not move the far
-  `best_start` bit of the sixth run's seed 3. Versions that moved
-  flip-flops fed through DI left arcs unroutable.
+  Eighth run). Both were taken out of the flow again (2d25361); the script
+  stays for runs by hand. The deframer's `wr_en` set/reset is the next
+  cam_clk candidate, and it is not changed. The Ethernet receive queue
+  (be3da2f), on main after release 1.1, has been placed by no seed.
 - The Ethernet bench under Verilator (`SIM=verilator tests/unit/eth/run.sh`)
   fails 2 of 108 checks (segments 37 and 40) on e119530 and on be3da2f
   alike; under Icarus, which the project runs, it passes. The cause is not

@@ -23,43 +23,56 @@ missed cam_clk 0 or `sys_clk`, on camera 0's link logic stretched between
 its pins and its quarter of the floorplan, the Ethernet receive FIFO on row
 82, and a far set/reset.
 
-## Eighth run, e03b219 (after the release, not finished when recorded)
+## Eighth run, e03b219 (after the release, stopped after the seeds)
 
 `make -k release GOLDEN=<the kept 1.0 image>` started at 07:10 UTC on a
 clean clone of e03b219 (`e03b219d2736bba6892f8bd9d29894750af8603f`: the
 link's registered header slot enable and write stage, 1abc997, and
-`flow/fix_far_flops.py`, over e119530), `nice -n 10` and from 07:44
-`nice -n 19`, beside the seventh run's test suite and a `.ci/run` dry run.
-A first start of the same commit at 06:46 failed `model` (the `slots`
-model ran past its 300 s limit with three runs on the machine) and was
-stopped after 24 minutes; the run was started again from a new clone.
-It does not contain the Ethernet receive queue (be3da2f).
+`flow/fix_far_flops.py` before routing, over e119530), `nice -n 10` and
+from 07:44 `nice -n 19`, beside the seventh run's test suite and a
+`.ci/run` dry run. A first start of the same commit at 06:46 failed
+`model` (the `slots` model ran past its 300 s limit with three runs on the
+machine) and was stopped after 24 minutes; the run was started again from
+a new clone. It does not contain the Ethernet receive queue (be3da2f).
 
-As recorded: lint, synth, fourstate, model (8 of 8), capture-rate, smoke,
-coverage, rate-lowest, long, rate-full and rate-spot passed. Of the seeds,
-which had not all finished:
+Lint, synth, fourstate, model (8 of 8), capture-rate, smoke, coverage,
+rate-lowest, long, rate-full and rate-spot passed; seeds failed in 112.7
+minutes; the run was then stopped, before its test suite, so check-pins,
+the images and ci did not run.
 
-| Clock | Target | seed 1 | seed 3 |
-|---|---|---|---|
-| cam_clk 0 | 140 | 159.46 | 165.73 |
-| cam_clk 1 | 140 | 169.43 | 144.32 |
-| cam_clk 2 | 140 | 168.49 | 168.04 |
-| cam_clk 3 | 140 | 172.50 | 128.52, missed |
-| obj_clk | 75 | 82.41 | 81.55 |
-| pix_clk | 100 | 108.84 | 105.83 |
-| rgmii_rxc | 125 | 188.36 | 186.43 |
-| sys_clk | 125 | 129.95 | 125.28 |
-| hold violations within a clock | 0 | 0 | 0 |
+| Clock | Target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| cam_clk 0 | 140 | 159.46 | 120.31, missed | 165.73 | 160.00 |
+| cam_clk 1 | 140 | 169.43 | 210.61 | 144.32 | 135.08, missed |
+| cam_clk 2 | 140 | 168.49 | 165.37 | 168.04 | 180.08 |
+| cam_clk 3 | 140 | 172.50 | 132.64, missed | 128.52, missed | 141.38 |
+| obj_clk | 75 | 82.41 | 82.03 | 81.55 | 79.21 |
+| pix_clk | 100 | 108.84 | 97.28, missed | 105.83 | 103.84 |
+| rgmii_rxc | 125 | 188.36 | 200.48 | 186.43 | 185.60 |
+| sys_clk | 125 | 129.95 | 122.87, missed | 125.28 | 132.68 |
+| hold violations within a clock | 0 | 0 | 0 | 0 | 0 |
+| annealing, router1 s | | 916, 3,898 | 920, 3,174 | 732, 4,321 | 507, 2,630 |
 
-`flow/fix_far_flops.py` moved 225 to 281 flip-flops a seed and every seed
-that finished routed. Seed 3's miss is camera 3's deframer `wr_en`, whose
+Every planned crossing was within its bound on all four seeds.
+`flow/fix_far_flops.py` moved 281, 267, 276 and 225 flip-flops (seeds 1 to
+4, in the order of the log) and every seed routed. Only the committed seed
+met every clock. The cam_clk misses: seed 2, cameras 0 and 3, the link
+receiver's `scan_lane` into the enable of `target` (7.56 and 6.78 ns of
+routing); seeds 3 and 4, cameras 3 and 1, the deframer's `wr_en`, whose
 set/reset (`cam_rst` or a state other than PIXELS) comes from a LUT and
-which was placed far from the deframer (6.74 ns of routing); the script
-does not move it, as it found no nearby slice with that set/reset. The
-same flip-flop of cameras 1 and 2 is the worst cam_clk path of this seed
-too (5.89 and 4.91 ns of routing). Making `wr_en` a plain flip-flop, with
-the reset and state in its data input, is the fix it points to; it is not
-made.
+which was placed far from the deframer (6.74 and 6.36 ns of routing); the
+script moved neither, as it found no nearby slice with the same enable or
+set/reset. In the seventh run without these changes every seed met
+cam_clk (155.40 MHz or more) and `wr_en` was the worst path of camera 3 on
+one seed (5.00 ns of routing). Seed 2's `pix_clk` miss is shading 0's
+register state into its table pointer (8.09 ns of routing), its `sys_clk`
+miss the flash engine's `data_left` into `in_header`'s enable.
+
+With one run of each, the two changes' effects on the seeds cannot be told
+from the seeds' spread, and they were not separated; since this run was
+worse than the seventh on cam_clk, both were taken out of the flow again
+(2d25361): the link RTL is that of release 1.1, and `flow/fix_far_flops.py`
+stays in the repository with its tests but is not run by the Makefile.
 
 ## Seventh run, e119530
 
@@ -161,8 +174,9 @@ to compare them with.
 
 ### Changes made during the run
 
-These are on main after e119530 and are not in release 1.1; no release run
-has passed with them.
+These went on main after e119530 and are not in release 1.1. The eighth
+run placed the first two and did worse; they were taken out again in
+2d25361 (Eighth run). The third is on main and has not been placed.
 
 - 1abc997: the link deframer's header slot loads on a registered verdict
   (the sixth run's seed 1 miss) and the deframer writes the line buffer
