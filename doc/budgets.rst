@@ -144,7 +144,11 @@ the quotient with ``W/2`` added is one larger exactly when twice the remainder
 reaches W. That takes 22 cycles and three of setup and output per object, 25 in
 all, which is 19 objects per line at the shortest period, against the 32 marks
 of a whole repeat, which arrive spread over many lines. Objects below the
-minimum pixel count are freed without division.
+minimum pixel count are freed without division. The queue in front of the
+divider holds 16 entries, line ticks included, and its drop rule is given in
+the specification (Labeler). Seventeen objects and their tick take 428 of the
+480 cycles of the shortest period, so the queue left by one end of line has
+drained by the next whenever the matcher takes each object as it comes.
 
 SDRAM
 -----

@@ -54,7 +54,9 @@ board          ``ref_clk``             in    1     LVCMOS33       1      25 MHz 
                ``reset_n``             in    1     LVCMOS33       1      pull-up, low resets every domain
                ``programn``            out   1     LVCMOS33       1      pull-up, drives the PROGRAMN pin, low
                                                                          starts reconfiguration
-               ``led``                 out   4     LVCMOS33       1
+               ``led``                 out   4     LVCMOS33       1      [0] PLLs locked, [1] every camera
+                                                                         locked, [2] a camera lost, [3] toggles
+                                                                         every 2^26 ``sys_clk`` cycles (0.54 s)
 ============== ======================= ===== ===== ============== ====== =========================================
 
 Only the positive leg of each LVDS pair is a port. The two cameras of a side
@@ -79,6 +81,9 @@ ARP                          none        replies for the device address only
 
 Frames with a bad FCS, frames for another MAC address (other than broadcast)
 or IP address, and every other kind of frame are dropped without a response.
+The receive FIFO holds 2,048 bytes. A frame that arrives while it has no room
+is dropped whole without an answer, so frames sent faster than the device
+answers them can be lost.
 
 Register bus
 ------------
@@ -262,7 +267,11 @@ Event                                       Rule
 window starts                               Takes the lowest free slot, else the ready slot with the oldest
                                             window. A slot being written or read is never taken. With no slot
                                             left, the window is skipped and counted, and its lines are
-                                            discarded.
+                                            discarded. The slot is taken when the window's first line leaves
+                                            the write FIFO for the writer, which under load can be several
+                                            microseconds after the line's first pair reaches the pixel side.
+                                            A release applied before that moment can free the slot that the
+                                            window then takes.
 window ends                                 The slot becomes ready. Windows of a camera end in the order they
                                             started.
 chunk request for (slot, window, chunk)     Answered with the chunk if the slot is ready or being read and

@@ -185,14 +185,15 @@ its gates and drops back to acquisition after one repeat.
 Object domain
 ~~~~~~~~~~~~~
 
-An ``obj_clk`` reset returns the registers of blocks 3 and 4 to their reset
-values. The matchers are disabled (block 4, 0x000) until the host writes the
-job tables and enables them again. The run FIFOs are flushed from the read
-side. While a FIFO is flushed it accepts no record, so the segmentation unit
-drops whole lines, line records included. After the reset each labeler
-discards records until the first start-of-line record. The last result of each
-camera is held in ``sys_clk`` and survives, so a camera lost meanwhile still
-sends it. A result that was partly written when the reset came is discarded.
+An ``obj_clk`` reset returns the registers of blocks 3 and 4, except the job
+table, to their reset values. The matchers are disabled (block 4, 0x000) until
+the host writes the job tables and enables them again. The run FIFOs are
+flushed from the read side. While a FIFO is flushed it accepts no record, so
+the segmentation unit drops whole lines, line records included. After the
+reset each labeler discards records until the first start-of-line record. The
+last result of each camera is held in ``sys_clk`` and survives, so a camera
+lost meanwhile still sends it. A result that was partly written when the
+reset came is discarded.
 
 Receive domain
 ~~~~~~~~~~~~~~

@@ -426,6 +426,15 @@ The divider forms the centroids::
     cx = floor((Mx * 256 + floor(W / 2)) / W)                      18 bits, Q8
     cy = (origin * 256 + floor((My * 256 + floor(W / 2)) / W)) mod 2^24   Q8
 
+Completed objects wait for the divider in a queue of 16 entries, line ticks
+included, and the divider holds the object that it works on. When the queue is
+empty as the first object of an end of line reaches it, at least 16 objects
+of that end of line are divided, and 17 when the divider is idle as well. An
+object that finds the queue full while the divider divides is dropped and
+counted (block 3, 0x006). One that finds it full while the divider waits for
+the matcher waits in turn, and a line tick is never dropped. A job that puts
+more marks than this on one line can therefore lose marks.
+
 Object records go to the matcher in the order of completion. The order of the
 objects completed at one end of line is free, and the testbench compares them
 as a set. After the last object completed at the end of line y comes a line
@@ -484,7 +493,10 @@ tracking, and otherwise it searches again.
 Tracking. Each mark of repeat n + 1 is predicted at its measured position in
 repeat n, or at its predicted position if it was missing, plus the repeat
 length R lines (register) in y. The lead mark is itself a gated mark. Objects
-outside every gate are counted and ignored. A repeat with fewer than the
+outside every gate are ignored. While a repeat is open, in acquisition and in
+tracking, an object that is a candidate of no pending mark is counted
+(block 4, 0x009). Objects seen while the matcher searches for a lead, and the
+lead itself, are not counted. A repeat with fewer than the
 tracking-minimum (register, reset half the marks) matched drops back to
 acquisition.
 
@@ -508,7 +520,9 @@ Result. For matched mark i, with its measured cy, cx and the matched lead::
 For each plane p with n_p matched marks, ``mean_p = floor((2*sum + n_p) /
 (2*n_p))`` of each of ey and ex, and the error reported for p is
 ``mean_p - mean_ref``, where ref is the reference plane (register, reset 3).
-A plane with no matched mark reports zero with the missing flag. When the lead
+A plane with no matched mark reports zero with the missing flag. With no
+matched mark on the reference plane, or a reference plane register of 5 to 7,
+mean_ref is taken as zero and status bit 4 is set. When the lead
 mark is missing, its predicted position times 256 stands in for
 (cy_lead, cx_lead). It cancels in the difference to the reference plane.
 
@@ -613,19 +627,19 @@ Offset Size   Field
 A request carries n operations of 8 bytes: a 32-bit address word (bit 31 set
 for a write, bits [23:0] the word address of the register map) and a 32-bit data word, which a read
 ignores. The response repeats every operation with bit 30 of the address word
-set when the access failed, and the data word holding the value read or
-written.
+set when the access failed, and the data word holding the value read, or for
+a write the data that was sent.
 
 Sessions. A session open carries a session number. If it is newer than the
 current session (16-bit serial arithmetic, a difference of 1 to 32,767), it
 becomes the current session with last sequence 0 and is acknowledged. A session
 open equal to the current session is acknowledged again with no change. An
-older one is answered stale.
+older one is answered with a session acknowledge (0x81) of status 1 (stale)
+that carries the session number of the open.
 
 No session is open after reset, so every request before the first session
 open is answered stale. Stale and malformed answers carry the 12-byte header
-only. A failed write returns the data that was sent, and a failed read returns
-zero.
+only. A failed read returns zero.
 
 Requests. In the current session, the request numbered ``last + 1`` runs and
 its response is stored. The request numbered ``last`` is answered from the
@@ -680,7 +694,8 @@ Encoders and line triggers
 
 Each web's A, B and Z inputs pass a two-flop synchronizer and a filter that
 takes a level after it has been stable for 4 ``pix_clk`` cycles. A 4x
-quadrature decoder counts a signed 32-bit position. A line trigger is issued to
+quadrature decoder counts a signed 32-bit position, up when A leads B, (A, B)
+stepping 00, 10, 11, 01. A line trigger is issued to
 both cameras of the web every ``divider`` counts of forward travel (register,
 reset 1), no sooner than 640 ``pix_clk`` cycles after the previous one. A
 trigger that falls due sooner is held until that time and counted as held.
