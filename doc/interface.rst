@@ -81,9 +81,9 @@ ARP                          none        replies for the device address only
 
 Frames with a bad FCS, frames for another MAC address (other than broadcast)
 or IP address, and every other kind of frame are dropped without a response.
-The receive FIFO holds 2,048 bytes. A frame that arrives while it has no room
-is dropped whole without an answer, so frames sent faster than the device
-answers them can be lost.
+The receive FIFO holds 2,048 bytes. A frame that runs out of room in it, at
+any byte, is dropped whole without an answer, so frames sent faster than the
+device answers them can be lost.
 
 Register bus
 ------------
