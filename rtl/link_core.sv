@@ -156,10 +156,13 @@ module link_core #(
     .locked(locked), .mismatch_loss(mismatch_loss), .mismatch(mismatch), .gap(gap),
     .offset(offset), .camera_flags(camera_flags), .committed(committed));
 
+  // A reset leaves every camera lost until its sequencer locks, because the
+  // relock that follows the reset raises no loss of its own. A link without a
+  // camera never locks and stays lost. The reset itself is not counted.
   always_ff @(posedge pix_clk)
     if (pix_rst) begin
       loss <= 1'b0;
-      lost <= 1'b0;
+      lost <= 1'b1;
     end else begin
       loss <= relock_loss || mismatch_loss;
       if (relock_loss || mismatch_loss)

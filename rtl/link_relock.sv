@@ -147,9 +147,12 @@ module link_relock #(
         default: state <= STOP_CLOCK;
       endcase
 
+      // disabling a running camera is a loss as well
       if (!enable) begin
         hold  <= 1'b1;
         state <= DISABLED;
+        if (state == RUN)
+          loss <= 1'b1;
       end
     end
   end
