@@ -97,12 +97,15 @@ module eth_rgmii_rx (
           end
 
         RX_PREAMBLE:
-          if (!rx_dv)
+          if (!rx_dv) begin
             state <= RX_IDLE;
-          else if (rx_byte == 8'hD5)
-            state <= RX_DATA;
-          else if (rx_byte != 8'h55)
-            state <= RX_WAIT_IDLE;
+          end else begin
+            error_seen <= error_seen | rx_er;
+            if (rx_byte == 8'hD5)
+              state <= RX_DATA;
+            else if (rx_byte != 8'h55)
+              state <= RX_WAIT_IDLE;
+          end
 
         RX_DATA:
           if (rx_dv) begin

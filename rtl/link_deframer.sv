@@ -3,9 +3,10 @@
 // that pix_clk follows untouched, and the write side restarts at the last
 // committed line.
 //
-// One header slot is enough: a line is accepted only when the reader has
-// taken every committed line, and the reader takes the header with the line,
-// so at most one committed line is waiting at any time.
+// A line is kept only if the reader has taken every committed line by the
+// time the line reaches its word 128, and is discarded from there otherwise.
+// The reader takes the header with the line, so at most one committed line
+// is waiting at any time and one header slot is enough.
 module link_deframer (
   input  logic        clk,
   input  logic        rst,
@@ -130,6 +131,21 @@ module link_deframer (
   // a line takes three blocks of 256 words from the block of its first word
   assign base = 2'd0 - committed[1:0];
 
+  logic all_taken;
+
+  always_ff @(posedge clk)
+    all_taken <= taken == committed;
+
+  // The line before can be committed a few words before this SOL, and its
+  // take comes back about 13 words after its CRC word, so the reader is
+  // checked at word 128 and not at SOL. Words 0 to 255 go to the last block
+  // of the line before that one. The reader took that line before word 128
+  // of the line before, at least 640 words before this line's word 0, and
+  // reaches its last block 346 pix_clk cycles (484 words) after the take,
+  // after which it stays ahead. From word 256 on the line overwrites the
+  // line before, which the reader has taken by word 128 and reads faster
+  // than it is written.
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= HUNT;
@@ -139,7 +155,7 @@ module link_deframer (
       case (state)
         HUNT:
           if (aligned && word_sol && last_idle_b && idle_count >= 3'd4) begin
-            accept <= taken == committed;
+            accept <= 1'b1;
             state  <= HEADER;
           end
 
@@ -154,6 +170,8 @@ module link_deframer (
           wr_addr <= address;
           wr_data <= word;
           address <= address + 1'b1;
+          if (address[7:0] == 8'd128 && !all_taken)
+            accept <= 1'b0;
           if (address == {base + 2'd2, 8'hFF})
             state <= CHECKSUM;
         end
@@ -266,6 +284,11 @@ module link_deframer (
   always @(posedge clk)
     if (!$isunknown(idle_timer) && idle_full !== (idle_timer == IDLE_LIMIT))
       $error("link_deframer: idle_full %b out of step with the idle timer", idle_full);
+
+  // header slot overwritten while a committed line waits
+  always @(posedge clk)
+    if (commit && !rst && all_taken !== 1'b1)
+      $error("link_deframer: line committed with committed line %0d not taken", committed);
 `endif
 
 endmodule

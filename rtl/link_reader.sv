@@ -1,9 +1,9 @@
 // A line counts as read when the reader takes it, and the reader then reads
-// it to the end without a pause at 1.5 words per cycle. The writer only
-// starts a line once every committed line has been taken, so the words that
-// a new line overwrites from its word 256 on have been read before it gets
-// there. The taken count is set at configuration and survives pix_rst, and a
-// line cut off by pix_rst is simply not read to its end.
+// it to the end without a pause at 1.5 words per cycle. The writer keeps a
+// line only if every committed line has been taken by its word 128, so the
+// words that a new line overwrites from its word 256 on have been read before
+// it gets there. The taken count is set at configuration and survives
+// pix_rst, and a line cut off by pix_rst is simply not read to its end.
 module link_reader (
   input  logic        clk,
   input  logic        rst,
