@@ -66,7 +66,7 @@ STRIP_KEYS = {"repeat_length", "first_line", "layout", "offsets", "side_shift", 
 SPOT_KEYS = {"hue_start", "hue_end", "chroma_floor", "threshold", "enable_trigger"}
 SPOT_RANGES = {"hue_start": 1535, "hue_end": 1535, "chroma_floor": 255, "threshold": 255}
 MARK_KEYS = {"ink", "type", "y", "x", "width", "height", "shape", "gy", "gx"}
-LINK_KEYS = {"line_start", "ppm", "skew_ps"}
+LINK_KEYS = {"line_start", "ppm", "skew_ps", "start_delay"}
 MATCHER_KEYS = {"reference_plane", "line_height", "acq_min", "track_min"}
 NETWORK_KEYS = {"device_mac", "device_ip", "host_mac", "host_ip", "host_port", "result_mac",
                 "result_ip", "result_port", "result_enable", "session"}
@@ -151,6 +151,7 @@ def check_case(case):
         if mark["ink"] == "spot" and "spot_ink" not in case["strip"]:
             raise CaseError(f"layout mark {index}: a spot mark needs the strip's spot_ink")
     unknown("link", case.get("link", {}), LINK_KEYS)
+    check_start_delay(case)
     unknown("matcher", case.get("matcher", {}), MATCHER_KEYS)
     if not 0 <= int(case.get("matcher", {}).get("reference_plane", 3)) <= 4:
         raise CaseError("matcher: the reference plane is 0 to 4")
@@ -574,6 +575,29 @@ def reset_times(case, line_rate):
     return times
 
 
+def start_delays(case, camera):
+    return [(int(trigger), int(words)) for trigger, words
+            in per_camera(case.get("link", {}), "start_delay", [])[camera]]
+
+
+def check_start_delay(case):
+    """A delayed line must end before the next trigger, so that the lines and their
+    numbers stay as without the delay."""
+    period_words = relock.WORD_RATE / float(case["line_rate"])
+    for camera in range(CAMERAS):
+        try:
+            delays = start_delays(case, camera)
+        except (TypeError, ValueError) as error:
+            raise CaseError(f"link: start_delay of camera {camera} is a list of "
+                            "[trigger, words] pairs") from error
+        for trigger, words in delays:
+            if not 0 <= trigger < int(case["lines"]) or words < 0:
+                raise CaseError(f"link: start_delay [{trigger}, {words}] of camera {camera}")
+            if words + 771 + 2 > period_words:
+                raise CaseError(f"link: start_delay of {words} words on camera {camera} does not "
+                                f"end the line before the next trigger ({period_words:.0f} words)")
+
+
 def camera_loss(case, camera, line_rate, sent, reset_time=None):
     """Last trigger whose line is passed on, the time at the loss, the
     return of the clock and the relock, or None without a loss. sent holds the triggers
@@ -582,6 +606,9 @@ def camera_loss(case, camera, line_rate, sent, reset_time=None):
               if fault["camera"] == camera and fault["kind"] in ("unplug", "slip")]
     if len(losses) + (reset_time is not None) > 1:
         raise CaseError(f"camera {camera}: one unplug, slip or domain reset per camera")
+    # the relock rule starts every line two words after its trigger
+    if (losses or reset_time is not None) and start_delays(case, camera):
+        raise CaseError(f"camera {camera}: start_delay with a loss is not modelled")
     period = 1.0 / line_rate
     ppm = float(per_camera(case.get("link", {}), "ppm", 0)[camera])
     word_time = 1.0 / (relock.WORD_RATE * (1.0 + ppm * 1e-6))
@@ -1119,6 +1146,9 @@ def run_case(case, outdir: Path):
             skews = per_camera(link_settings, "skew_ps", [0] * 8)[camera]
             for lane, skew in enumerate(skews):
                 out.write(f"skew_ps {camera} {lane} {skew:g}\n")
+        for camera in range(CAMERAS):
+            for trigger, words in start_delays(case, camera):
+                out.write(f"start_delay {camera} {trigger} {words}\n")
         out.write(f"drain_us {drain * 1e6:g}\n")
         if case.get("runs_may_drop"):
             out.write("runs_may_drop 1\n")

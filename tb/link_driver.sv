@@ -27,6 +27,11 @@ module link_driver #(
   bit          unplugged;
   bit          slipped;
 
+  // words sent since the start, and the word count at each pending trigger
+  longint      words_sent;
+  longint      trigger_words [$];
+  longint      line_end_word;
+
   // bytes by unit interval, bit 8 clear while the cable is out
   logic [8:0]  ring [256];
   longint      produced;
@@ -51,9 +56,18 @@ module link_driver #(
         dropped++;
         account();
       end
-    end else
+    end else begin
       pending++;
+      trigger_words.push_back(words_sent);
+    end
   end
+
+  // a start_delay line holds the file line until that many words after its trigger
+  function automatic bit start_due();
+    if (!start_delay[CAMERA].exists(file_lines) || trigger_words.size() == 0)
+      return 1;
+    return words_sent - trigger_words[0] >= longint'(start_delay[CAMERA][file_lines]);
+  endfunction
 
   // a line of the file is "skip" or 771 words of 8 hex digits
   function automatic bit read_line();
@@ -94,8 +108,14 @@ module link_driver #(
     logic [31:0] word;
 
     if (!in_line) begin
-      while (pending > 0 && file_lines < lines && idle_count >= 4 && idle_count % 2 == 0) begin
+      while (pending > 0 && file_lines < lines && idle_count >= 4 && idle_count % 2 == 0
+             && start_due()) begin
         pending--;
+        if (start_delay[CAMERA].num() != 0 && trigger_words.size() != 0)
+          $display("tb: camera %0d starts line %0d %0d words after its trigger, %0d words after the line before",
+                   CAMERA, file_lines, words_sent - trigger_words[0], words_sent - line_end_word);
+        if (trigger_words.size() != 0)
+          void'(trigger_words.pop_front());
         if (read_line()) begin
           in_line = 1;
           word_index = 0;
@@ -106,8 +126,10 @@ module link_driver #(
         end
         skipped++;
       end
-      if (file_lines >= lines)
+      if (file_lines >= lines) begin
         pending = 0;
+        trigger_words.delete();
+      end
     end
 
     if (in_line) begin
@@ -128,7 +150,9 @@ module link_driver #(
         in_line = 0;
         idle_count = 0;
         sent++;
+        line_end_word = words_sent + 1;
       end
+      words_sent++;
       account();
       return word;
     end
@@ -136,6 +160,7 @@ module link_driver #(
     account();
     word = idle_count % 2 == 0 ? IDLE_A : IDLE_B;
     idle_count++;
+    words_sent++;
     return word;
   endfunction
 

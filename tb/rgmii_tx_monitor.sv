@@ -71,8 +71,10 @@ module rgmii_tx_monitor (
     end
   endfunction
 
+  // nothing is taken before the first sys_clk reset has ended, when the
+  // transmitter's registers may still hold their start values
   always @(posedge txc) begin
-    if (tx_ctl) begin
+    if (tx_ctl && tb_top.u_sys_reset.released) begin
       low <= txd;
       valid <= 1;
     end else begin

@@ -438,7 +438,9 @@ module sdram_model #(
     edge_time = $realtime;
     edge_count++;
 
-    check_setup(control_change, "CKE or CS");
+    // the first edge may come at time zero, with the start values settling in the same step
+    if ($realtime > 0)
+      check_setup(control_change, "CKE or CS");
     if (cke_high_since != NEVER)
       check_setup(mask_change, "DQM");
 

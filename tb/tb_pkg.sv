@@ -14,6 +14,7 @@ package tb_pkg;
   real unplug_us [4];
   int  slip_line [4];
   int  slip_ui [4];
+  int  start_delay [4][int];
   real drain_us = 200.0;
   real flash_program_us = 20.0;
   real flash_erase_us = 100.0;
@@ -150,6 +151,11 @@ package tb_pkg;
         count = $sscanf(line, "%s %d", key, index);
         if (count != 2)
           $fatal(1, "tb: setup.txt:%0d: bad runs_may_drop line", line_number);
+      end else if (key == "start_delay") begin
+        count = $sscanf(line, "%s %d %d %d", key, index, lane, amount);
+        if (count != 4 || index < 0 || index > 3 || lane < 0 || amount < 0 || amount > 4000)
+          $fatal(1, "tb: setup.txt:%0d: bad start_delay line", line_number);
+        start_delay[index][lane] = amount;
       end else if (key == "fault") begin
         count = $sscanf(line, "%s %s", key, kind);
         if (kind == "unplug") begin

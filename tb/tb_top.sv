@@ -99,7 +99,9 @@ module tb_top;
     sys_reset_end = $realtime;
 
 `ifndef RMC_NETLIST
-  // unit boundary probes, which a netlist does not keep
+  // unit boundary probes, which a netlist does not keep; each waits for the
+  // first release of its domain's reset, because a simulator may start the
+  // flip-flops at any value
   for (genvar c = 0; c < 4; c++) begin : gen_probe
     int fd_pix, fd_ink, fd_rec, fd_obj, fd_res;
     logic [24575:0] pixels;
@@ -121,7 +123,7 @@ module tb_top;
     end
 
     always @(posedge dut.pix_clk) begin
-      if (fd_pix != 0 && dut.gen_camera[c].u_link.px_valid) begin
+      if (fd_pix != 0 && u_pix_reset.released && dut.gen_camera[c].u_link.px_valid) begin
         if (dut.gen_camera[c].u_link.px_first) begin
           pix_pairs = 0;
           line_time[c][dut.gen_camera[c].u_link.line_y] = $realtime;
@@ -151,7 +153,7 @@ module tb_top;
         end
       end
 
-      if (fd_ink != 0 && dut.gen_camera[c].u_shading.ink_valid) begin
+      if (fd_ink != 0 && u_pix_reset.released && dut.gen_camera[c].u_shading.ink_valid) begin
         if (dut.gen_camera[c].u_shading.ink_first)
           ink_pairs = 0;
         inks = {inks[40959-80:0],
@@ -170,14 +172,14 @@ module tb_top;
         end
       end
 
-      if (fd_rec != 0 && dut.gen_camera[c].u_segment.rec_valid) begin
+      if (fd_rec != 0 && u_pix_reset.released && dut.gen_camera[c].u_segment.rec_valid) begin
         $fwrite(fd_rec, "%h\n", dut.gen_camera[c].u_segment.rec_data);
         records++;
       end
     end
 
     always @(posedge dut.obj_clk) begin
-      if (fd_obj != 0 && dut.gen_camera[c].u_labeler.obj_valid
+      if (fd_obj != 0 && u_obj_reset.released && dut.gen_camera[c].u_labeler.obj_valid
           && dut.gen_camera[c].u_labeler.obj_ready) begin
         $fwrite(fd_obj, "%h\n", dut.gen_camera[c].u_labeler.obj_data);
         if (dut.gen_camera[c].u_labeler.obj_data[159:157] == 3'd7)
@@ -187,7 +189,7 @@ module tb_top;
       end
 
       // the last line tick before a result is the line that resolved its repeat
-      if (fd_res != 0 && dut.gen_camera[c].u_matcher.res_valid
+      if (fd_res != 0 && u_obj_reset.released && dut.gen_camera[c].u_matcher.res_valid
           && dut.gen_camera[c].u_matcher.res_ready) begin
         if (result_words == 0)
           result_line[c].push_back(tick_y);
@@ -210,7 +212,7 @@ module tb_top;
     logic       last_wr_rst = 1, last_rd_rst = 1;
 
     always @(posedge dut.pix_clk) begin
-      if (!last_wr_rst && !dut.gen_camera[c].u_run_fifo.wr_rst
+      if (!last_wr_rst && !dut.gen_camera[c].u_run_fifo.wr_rst && u_pix_reset.released
           && !dut.gen_camera[c].u_run_fifo.wr_hold
           && $countones(dut.gen_camera[c].u_run_fifo.wr_gray ^ last_wr_gray) > 1)
         fail($sformatf("camera %0d run fifo write Gray %h to %h", c, last_wr_gray,
@@ -220,7 +222,7 @@ module tb_top;
     end
 
     always @(posedge dut.obj_clk) begin
-      if (!last_rd_rst && !dut.gen_camera[c].u_run_fifo.rd_rst
+      if (!last_rd_rst && !dut.gen_camera[c].u_run_fifo.rd_rst && u_obj_reset.released
           && !dut.gen_camera[c].u_run_fifo.rd_hold
           && $countones(dut.gen_camera[c].u_run_fifo.rd_gray ^ last_rd_gray) > 1)
         fail($sformatf("camera %0d run fifo read Gray %h to %h", c, last_rd_gray,
@@ -329,14 +331,14 @@ module tb_top;
   // the fanouts merge register answers with an or, so a unit must hold its
   // read data and error at zero in every cycle without an ack
   always @(posedge dut.pix_clk)
-    if (!dut.pix_rst)
+    if (!dut.pix_rst && u_pix_reset.released)
       for (int k = 0; k < dut.PIX_PORTS; k++)
         if (!dut.pix_local_ack[k] && (dut.pix_local_rdata[k] != 0 || dut.pix_local_error[k]))
           fail($sformatf("pix_clk register port %0d answers %h without an ack", k,
                          dut.pix_local_rdata[k]));
 
   always @(posedge dut.obj_clk)
-    if (!dut.obj_rst)
+    if (!dut.obj_rst && u_obj_reset.released)
       for (int k = 0; k < dut.OBJ_PORTS; k++)
         if (!dut.obj_local_ack[k] && (dut.obj_local_rdata[k] != 0 || dut.obj_local_error[k]))
           fail($sformatf("obj_clk register port %0d answers %h without an ack", k,
@@ -345,7 +347,7 @@ module tb_top;
   // the camera links and the encoder take their own copies of the pix_clk
   // synchronizer's last stage, which must equal pix_rst on every edge
   always @(negedge dut.pix_clk)
-    if (dut.pix_rst_link !== {5{dut.pix_rst}})
+    if (u_pix_reset.released && dut.pix_rst_link !== {5{dut.pix_rst}})
       fail($sformatf("pix_rst copies %b against pix_rst %b", dut.pix_rst_link, dut.pix_rst));
 
 `endif
@@ -414,16 +416,19 @@ module reset_monitor #(
 ) (
   input logic rst
 );
-  bit  released;
+  bit  released = 0;
   real asserted_at;
 
   always @(posedge rst)
     asserted_at = $realtime;
 
+  // a reset that starts released at random falls before reset_n rises, which is
+  // not the domain's first release
   always @(negedge rst) begin
     if (released)
       $display("tb: report reset %s asserted_us=%0.3f released_us=%0.3f", NAME, asserted_at / 1.0e6,
                $realtime / 1.0e6);
-    released = 1;
+    if (tb_top.reset_n)
+      released = 1;
   end
 endmodule

@@ -22,7 +22,8 @@ COMPARE = ROOT / "tests" / "compare.py"
 
 # cases for the whole chain, the accuracy cases being for the model alone
 TOP_CASES = sorted(p.stem for pattern in ("smoke_*.json", "dr*.json", "r2_*.json", "cap_*.json",
-                                            "flash_*.json", "mdio_*.json", "cov_*.json")
+                                            "flash_*.json", "mdio_*.json", "cov_*.json",
+                                            "link_*.json")
                    + SPOT_GLOBS for p in CASES.glob(pattern))
 SPOT_CASES = {p.stem for pattern in SPOT_GLOBS for p in CASES.glob(pattern)}
 
@@ -46,6 +47,8 @@ LATENCY_LIMIT_US = 1000.0
 LATENCY = re.compile(r"tb: latency camera (\d) line ([0-9a-f]{4}) to result frame end ([0-9.]+) us")
 RELOCK_LIMIT_US = 20000.0
 RELOCK = re.compile(r"tb: relock camera (\d) passes line [0-9a-f]{4} ([0-9.]+) us after it was plugged in")
+LINE_START = re.compile(r"tb: camera (\d) starts line (\d+) (\d+) words after its trigger, "
+                        r"(\d+) words after the line before")
 
 
 # comparison tool
@@ -402,6 +405,8 @@ EVIDENCE = {
     "spot_pix_reset": lambda f: "fault reset pix" in setup_text(f)
     and (f / "expect_cut.txt").exists(),
     "mdio_refused": lambda f: "c0000020" in (f / "expect_tx.txt").read_text(),
+    "link_short_idle": lambda f: setup_text(f).count("start_delay 0 ") >= 10
+    and not {flags for flags in pixel_flags(f)} - {("0", "0")},
     "mdio_phy": (lambda f: (f / "expect_mdio.txt").read_text().startswith("w 01 04")
                  and "phy_reset_n 1" in (f / "expect_reports.txt").read_text()),
 }
@@ -637,6 +642,14 @@ def test_case(name, case_runs):
     if name.startswith("dr7"):
         assert found, "no result latency was measured"
 
+    # the driver, not the model, times the lines, so the short idle gaps are checked here
+    if name == "link_short_idle":
+        starts = [(int(line), int(after), int(idle)) for camera, line, after, idle
+                  in LINE_START.findall(text) if camera == "0"]
+        close = [start for start in starts if start[0] % 2 == 0 and 6 <= start[2] <= 10]
+        print(f"{name}: lines started 6 to 10 words after the line before: {close}")
+        assert len(close) >= 10, f"too few lines 6 to 10 words after the line before: {starts}"
+
 
 def test_replugged_camera_relocks_in_time(case_runs):
     stage, log = case_runs["dr1_replug"].result()
@@ -669,3 +682,74 @@ def test_case_list_is_complete():
             "spot_window_rewrite", "spot_pix_reset", "spot_replug"}
     assert spot <= set(TOP_CASES), f"missing cases: {sorted(spot - set(TOP_CASES))}"
     assert set(EXPECTED_FAIL) <= set(TOP_CASES)
+
+
+# random start state of every flip-flop without reset
+
+START_STATE_CASE = "start_state"
+# each of these start states fired result_stream's flag checks on the RTL of release 1.1
+START_STATE_SEEDS = (1, 2, 3)
+RTL_ASSERTION = re.compile(r"^\[\d+\] %(?:Error|Fatal): (\S+\.sv:\d+): Assertion failed in tb_top\.dut\b.*$",
+                           re.M)
+
+
+def assertion_summary(text):
+    fired = {}
+    for match in RTL_ASSERTION.finditer(text):
+        fired.setdefault(match.group(1), match.group(0))
+    return [f"{place}: {first}" for place, first in sorted(fired.items())]
+
+
+def test_assertion_summary_finds_an_rtl_assertion():
+    log = ("[5000] %Error: async_fifo.sv:213: Assertion failed in tb_top.dut.u_eth.u_rx.u_rx_fifo: "
+           "async_fifo: write Gray pointer stepped from 3c9 to ecc\n"
+           "[6000] %Error: sdram_model.sv:54: Assertion failed in tb_top.u_sdram.error: tb: sdram error\n")
+    found = assertion_summary(log)
+    assert len(found) == 1 and found[0].startswith("async_fifo.sv:213")
+
+
+START_STATE_RUNS = {}
+
+
+def start_state_run(seed, simulator):
+    """model, simulation and comparison of one start state, run once for both tests below"""
+    if seed in START_STATE_RUNS:
+        return START_STATE_RUNS[seed]
+    folder = BUILD / "start_state" / f"seed{seed}"
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    log = folder / "run.log"
+    run = {"log": log, "model": None, "simulation": None, "comparison": None}
+    START_STATE_RUNS[seed] = run
+    run["model"] = run_logged([sys.executable, "-m", "model.run",
+                               str(CASES / f"{START_STATE_CASE}.json"), str(folder)], log, 900)
+    if run["model"] != 0:
+        return run
+    run["simulation"] = run_logged([str(simulator), f"+case={folder}", "+limit_us=3000",
+                                    "+verilator+rand+reset+2", f"+verilator+seed+{seed}",
+                                    "+verilator+error+limit+100000"], log, 900)
+    run["comparison"] = run_logged([sys.executable, str(COMPARE), str(folder)], log, 600)
+    return run
+
+
+@pytest.mark.parametrize("seed", START_STATE_SEEDS)
+def test_random_start_state(seed, simulator):
+    """The simulator starts every flip-flop without reset at a random value, and no
+    assertion of the design may fire; the run goes on past one so that all are listed."""
+    run = start_state_run(seed, simulator)
+    log = run["log"]
+    assert run["model"] == 0, f"model failed, see {log}"
+    text = log.read_text()
+    fired = assertion_summary(text)
+    print(f"seed {seed}: {len(fired)} assertions of the design fired")
+    assert not fired, f"seed {seed}, see {log}:\n" + "\n".join(fired)
+    assert run["simulation"] == 0 and "tb: done" in text, \
+        f"seed {seed} did not run to its end, see {log}"
+
+
+@pytest.mark.parametrize("seed", START_STATE_SEEDS)
+def test_random_start_state_output(seed, simulator):
+    """after the reset the design gives the files of a run from zero"""
+    run = start_state_run(seed, simulator)
+    assert run["simulation"] == 0, f"seed {seed} did not run to its end, see {run['log']}"
+    assert run["comparison"] == 0, f"seed {seed} differs from the model, see {run['log']}"

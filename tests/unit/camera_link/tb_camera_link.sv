@@ -19,6 +19,12 @@ module tb_camera_link;
   localparam int  CAM_RESET_LINE = 280;
   localparam int  PIX_RESET_LINE = 400;
 
+  // lines 5 to 10 come in pairs: the odd line starts late and ends a few words
+  // before the next trigger, and the even line starts two words after its
+  // trigger, 6, 8 or 10 idle words after the CRC word of the odd one
+  localparam int  CLOSE_FIRST = 5;
+  localparam int  CLOSE_LAST  = 10;
+
   localparam logic [15:0] TRIGGER_BASE = 16'h1234;
 
   // lane skew in UI, one lane a whole word late on top
@@ -62,6 +68,9 @@ module tb_camera_link;
     last_end = 0;
     for (int i = 0; i < LINES; i++) begin
       start = FIRST + i * PERIOD;
+      if (i >= CLOSE_FIRST && i <= CLOSE_LAST)
+        start = i % 2 == 0 ? FIRST + i * PERIOD - 28
+                           : FIRST + (i + 1) * PERIOD - 28 - 771 - (6 + 2 * ((i / 2) % 3));
       if (start < last_end + 4)
         start = last_end + 4;
       if (((start - last_end) % 2) != 0)
@@ -464,6 +473,10 @@ module tb_camera_link;
     check(value[3:0] == 4'b0111, $sformatf("status at the end %h", value));
 
     check(lock_time > 0.0, "receiver and sequencer locked");
+    for (int i = CLOSE_FIRST; i <= CLOSE_LAST; i++)
+      check(seen[i] && !seen_gap[i] && !seen_long_gap[i],
+            $sformatf("line %0d, %0d words after the line before, passed on without a gap flag", i,
+                      line_start[i] - line_start[i - 1] - 771));
     check(!seen[11] && seen[12] && seen_gap[12], "bad CRC line 11 dropped and line 12 flagged as a gap");
     check(!seen[18] && seen[19] && seen_gap[19], "skipped line 18 missing and line 19 flagged as a gap");
     check(!seen[24] && !seen[25] && !seen[26] && seen[27] && seen_long_gap[27],

@@ -13,7 +13,7 @@ from model.matcher import empty_result, pack_result, STATUS_LOST  # noqa: E402
 
 OP_END, OP_FRAME, OP_WAIT, OP_MARK, OP_PIX_RST, OP_RESULT, OP_LOST, OP_TRIG, \
     OP_LENGTH, OP_RELEASE_AT_REQ, OP_PULSE_AT_REQ, OP_OBJ_RST, OP_CUT_FRAME, \
-    OP_SYS_RESET_AT_REQ = range(14)
+    OP_SYS_RESET_AT_REQ, OP_RX_ER = range(15)
 
 HOST_MAC = 0x0200_0000_0001
 HOST_IP = 0xC0A8_0101
@@ -94,9 +94,14 @@ class Bench:
         self.expect.append("tx " + frame.hex())
         self.sent += 1
 
-    def frame(self, frame, corrupt=False):
+    def frame(self, frame, corrupt=False, rx_error=None):
+        """rx_error is the byte that carries RX_ER, counted from the first preamble
+        byte (7 is the SFD); the frame is then dropped as one with a bad FCS"""
         if corrupt:
             frame = frame[:-1] + bytes([frame[-1] ^ 0x01])
+        if rx_error is not None:
+            self.steps.append((OP_RX_ER, rx_error, 0))
+            corrupt = True
         self.steps.append((OP_FRAME, len(self.frames), len(frame)))
         self.frames += frame
         if corrupt:
@@ -287,6 +292,18 @@ def scenario(bench):
                           eth.REGISTER_PORT,
                           eth.request(SESSION, sequence, [(pix_reg, True, 3)]))
     bench.frame(frame, corrupt=True)
+    bench.frame(frame)
+    bench.mark()
+
+    # RX_ER on a data byte, the first and a later preamble byte or the SFD drops a
+    # request with a good FCS, and the same request runs when it comes without
+    sequence += 1
+    frame = eth.udp_frame(DEVICE_MAC, HOST_MAC, HOST_IP, DEVICE_IP, HOST_PORT,
+                          eth.REGISTER_PORT,
+                          eth.request(SESSION, sequence, [(pix_reg, True, 0x0E)]))
+    for byte in (30, 0, 1, 4, 6, 7):
+        bench.frame(frame, rx_error=byte)
+        bench.mark()
     bench.frame(frame)
     bench.mark()
 

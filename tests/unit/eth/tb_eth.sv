@@ -260,19 +260,25 @@ module tb_eth;
       reset_cycles <= 0;
     end
 
-  // rgmii receive, data centred between the phy's delayed clock edges
+  // rgmii receive, data centred between the phy's delayed clock edges; RX_ER
+  // goes out as RX_CTL at the falling edge inverted against RX_DV
   logic [7:0] rx_queue [$];
+  logic       rx_error_queue [$];
+  int         rx_error_byte = -1;
 
   initial begin
     forever begin
       logic [7:0] value;
       logic       valid;
+      logic       error;
       valid = rx_queue.size() != 0;
       value = valid ? rx_queue.pop_front() : 8'h00;
+      error = valid && rx_error_queue.size() != 0 ? rx_error_queue.pop_front() : 1'b0;
       rgmii_rxd    = value[3:0];
       rgmii_rx_ctl = valid;
       #(RX_PERIOD / 4) rgmii_rxc = 1'b1;
       #(RX_PERIOD / 4) rgmii_rxd = value[7:4];
+      rgmii_rx_ctl = valid ^ error;
       #(RX_PERIOD / 4) rgmii_rxc = 1'b0;
       #(RX_PERIOD - 3 * (RX_PERIOD / 4));
     end
@@ -359,6 +365,15 @@ module tb_eth;
     endcase
   end
 
+  // preamble, SFD and frame, with RX_ER on the byte that OP_RX_ER named
+  task automatic push_frame(input int first, input int length);
+    for (int i = 0; i < 8 + length; i++) begin
+      rx_queue.push_back(i < 7 ? 8'h55 : i == 7 ? 8'hD5 : frame_bytes[first + i - 8]);
+      rx_error_queue.push_back(i == rx_error_byte);
+    end
+    rx_error_byte = -1;
+  endtask
+
   // the stream is driven at the falling edge, away from the sampling edge
   task automatic send_result(input int camera, input int offset);
     logic accepted;
@@ -423,11 +438,7 @@ module tb_eth;
       $display("%0t step %0d %0d %0d", $time, code, first, second);
       case (code)
         1: begin
-          for (int i = 0; i < 7; i++)
-            rx_queue.push_back(8'h55);
-          rx_queue.push_back(8'hD5);
-          for (int i = 0; i < second; i++)
-            rx_queue.push_back(frame_bytes[first + i]);
+          push_frame(first, second);
           while (rx_queue.size() != 0)
             @(posedge eth_rx_clk);
           repeat (12) @(posedge eth_rx_clk);
@@ -447,12 +458,9 @@ module tb_eth;
         10: pulse_state = 2'd1;
         11: @(posedge obj_clk) obj_rst <= first[0];
         13: sys_reset_at_req = 1'b1;
+        14: rx_error_byte = first;
         12: begin
-          for (int i = 0; i < 7; i++)
-            rx_queue.push_back(8'h55);
-          rx_queue.push_back(8'hD5);
-          for (int i = 0; i < second; i++)
-            rx_queue.push_back(frame_bytes[first + i]);
+          push_frame(first, second);
           while (rx_queue.size() > second / 2)
             @(posedge eth_rx_clk);
           eth_rx_rst <= 1'b1;

@@ -47,7 +47,7 @@ value for every camera or an object keyed by camera number (`"2"`), in which
 | `gate_y`, `gate_x` | 8, 16 | gate half-sizes of marks that give none of their own |
 | `matcher` | | `reference_plane` (3, may be 4), `line_height` (6), `acq_min` (every mark), `track_min` (0, half) |
 | `strip` | required | strip description, below |
-| `link` | | `line_start` per camera (first camera line number, 0), `ppm` per camera (0), `skew_ps` per camera (eight lanes, 0) |
+| `link` | | `line_start` per camera (first camera line number, 0), `ppm` per camera (0), `skew_ps` per camera (eight lanes, 0), `start_delay` per camera (`[trigger, words]` pairs, none) |
 | `faults` | none | list of `{"kind", "camera", "trigger"}` |
 | `network` | | `device_mac`, `device_ip`, `host_mac`, `host_ip`, `host_port`, `result_mac`, `result_ip` (default the host's), `result_port` (0x5245), `result_enable` (15), `session` (1) |
 | `bus_checks` | none | extra register bus traffic: `bad_fcs`, `repeat_last`, `stale`, `arp` |
@@ -55,6 +55,11 @@ value for every camera or an object keyed by camera number (`"2"`), in which
 | `runs_may_drop` | false | the case may overflow a skid buffer or the run FIFO |
 | `drain_us` | 200 | time that the testbench runs on after the last line |
 | `capture` | none | per camera, block 6 settings written in the setup: `x0`, `width`, `lines`, `period`, `enable` (1) |
+
+A `start_delay` pair holds the line of that trigger until the given number of
+words after the trigger, and the model writes it to `setup.txt` for the link
+driver. The line must still end before the next trigger, so the expected files
+do not change, and a camera with a start delay may have no loss.
 
 The model refuses a case with a key, a mark field, a bus check or a fault kind
 that it does not know, so nothing in a case is silently ignored.

@@ -35,6 +35,7 @@ skipped or lost. The run stops with an error at `+limit_us` (default
 |---|---|
 | camera link | 560 Mb/s per lane, 280 MHz DDR clock whose edges fall in the middle of each unit interval, lane k delayed by its `skew_ps`, unit interval scaled by `1 / (1 + ppm 10^-6)` |
 | line sending | one file line per rising edge of the camera's `trigger` pin, started on an even idle count after at least four idle words, idle words A and B alternating, A first after every line |
+| `start_delay CAM LINE WORDS` | file line LINE starts no earlier than WORDS words after its trigger, still on an even idle count after at least four idle words |
 | `skip` | the trigger sends nothing |
 | `fault unplug CAM LINE US` | clock and lanes held low from word 385 of file line LINE for US microseconds, then idle words; every trigger while unplugged uses up one file line unsent |
 | `fault slip CAM LINE UI` | UI extra unit intervals (1 to 3) are sent after file line LINE, so every later word boundary moves while the clock runs on |
@@ -54,6 +55,13 @@ files, `setup.txt` may set the models below.
 | `sdram_return_ns NS` | 3.2 | delay of the SDRAM read data at the FPGA's pins, on top of tAC and tOH, 0 to 7 |
 | `mdio_phy N` | 1 | PHY address of the PHY model, 0 to 31 |
 | `phy_wait_us US` | 5000 | time after a PHY reset pulse in which an MDIO frame is an error |
+
+A camera with a `start_delay` line reports every line it starts, with the
+words since its trigger and since the CRC word of the line before:
+
+```
+tb: camera 0 starts line 22 1 words after its trigger, 10 words after the line before
+```
 
 The busy times are short so that a case can erase and program in a few
 milliseconds of simulation. Real parts take milliseconds for a page and far
@@ -132,6 +140,10 @@ format: a line per 256-byte page, the page's byte address in six hex digits and
 its 256 bytes as 512 hex digits. Bytes of `flash_init.txt` are loaded into the
 flash model before the run, and every other byte starts erased (`ff`).
 
+Each probe starts at the first release of its domain's reset, and the
+transmit pins are read from the first release of the `sys_clk` reset, because
+before that the design's registers may hold any start value (below).
+
 A line with other than 512 pixel pairs, a result of other than 20 words and a
 frame without its seven preamble bytes and SFD are errors. The run FIFO's Gray
 pointers (`wr_gray`, `rd_gray`) must change by at most one bit per clock
@@ -146,6 +158,20 @@ by the line buffer's commit and read latency.
 
 After an unplug fault the testbench prints the time from the moment the camera
 is plugged in again to the first line that its link unit passes on.
+
+## Random start state
+
+Verilator gives every variable without an initial value a random start value
+under `+verilator+rand+reset+2`, with `+verilator+seed+N` choosing the values.
+The flip-flops of the device start at zero, but the design must not depend on
+it, so `test_random_start_state` in `tests/test_top.py` runs the short case
+`tests/cases/start_state.json` from seeds 1, 2 and 3 and fails when an
+assertion of the design fires or the run does not reach its end.
+`test_random_start_state_output` compares the files of the same runs with the
+model. The runs pass `+verilator+error+limit+100000`, so
+that the run goes on past the first assertion and the log lists them all. The
+first SDRAM clock edge can fall at time zero, together with the start values,
+so the SDRAM model does not check CKE and CS setup on an edge at time zero.
 
 ## Models of the memory, flash and PHY
 

@@ -12,6 +12,7 @@ checks every pixel that leaves the unit against them.
 | Trigger | Camera | Expected |
 |---|---|---|
 | 0 on | line numbers from 0xFFF0, wrapping through zero | lock from three lines, y equal to the trigger count |
+| 5 to 10 | odd lines start late and end 4 to 8 words before the next trigger, even lines start 2 words after theirs, 10, 6 and 8 idle words after the line before | every line passed on without a gap flag |
 | 11 | bad CRC | line dropped, line 12 with the gap flag |
 | 18 | no line | line 19 with the gap flag |
 | 24 to 26 | no lines | line 27 with the long-gap flag |
