@@ -47,9 +47,11 @@ def interleave(runs, rng):
 
 class Case:
     def __init__(self, name, min_pixels=4, ready=100, seed=1, period=480, line_budget=None,
-                 drops=False):
+                 drops=False, no_drops=False):
         self.name = name
         self.drops = drops
+        # runs dropped for want of a label fail the case, in the model as in the design
+        self.no_drops = no_drops
         self.line_budget = line_budget
         self.min_pixels = min_pixels
         self.ready = ready
@@ -728,6 +730,34 @@ def random_dense_five(seed, ready=100):
     return case
 
 
+def completion_rate():
+    """Twelve lines of 256 one-pixel runs, at 4k on even lines and 4k + 2 on odd
+    ones, so that every line starts 256 components and completes the 256 of the
+    line before. Lines come every 480 cycles, the sustained budget, and each
+    must be taken in that time with every run given a label."""
+    case = Case("completion_rate", period=480, line_budget=480, no_drops=True)
+    strip = Strip()
+    for y in range(100, 112):
+        for k in range(256):
+            strip.put(y, 4 * k + 2 * (y % 2), 0, 200)
+    case.strip(strip, 98, 114)
+    return case
+
+
+def speck_labels(seed):
+    """Twenty lines of specks, each pixel on with probability 0.5. By the freeing
+    rule labels never run out on these lines."""
+    case = Case(f"speck_labels_{seed}", period=480, seed=seed, no_drops=True)
+    rng = random.Random(seed)
+    strip = Strip()
+    for y in range(300, 320):
+        for x in range(1024):
+            if rng.random() < 0.5:
+                strip.put(y, x, 0, 200)
+    case.strip(strip, 298, 322)
+    return case
+
+
 def all_cases():
     return [
         single_pixels(), u_and_w_shapes(), spiral(), deep_find(), planes_overlap(), origin_step(),
@@ -740,4 +770,5 @@ def all_cases():
         spot_planes(), rate_five_planes(), rate_spot_plane(), plane_change(), plane_change_height(),
         random_spot(21),
         random_spot(22, ready=40), random_dense_five(43), random_dense_five(44, ready=50),
+        completion_rate(), speck_labels(51), speck_labels(52),
     ]

@@ -85,6 +85,8 @@ def run_case(case, binary, case_dir, work_dir, write_cases):
     counters = {"reg1": model.free_labels, "reg2": totals["objects_emitted"] - dropped,
                 "reg3": totals["objects_small"], "reg4": totals["runs_dropped"],
                 "reg5": totals["truncations"], "reg6": dropped, "bad_address_error": 1}
+    if case.no_drops and totals["runs_dropped"]:
+        errors.append(f"the model drops {totals['runs_dropped']} runs for want of a label")
     if case.drops and dropped == 0:
         errors.append("no object was dropped at the divider queue")
     for key, want in counters.items():
