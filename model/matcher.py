@@ -75,11 +75,14 @@ class Matcher:
                      "dy": int(entry["dy"]), "dx": int(entry["dx"]), "gy": int(entry["gy"]),
                      "gx": int(entry["gx"]), "e": int(entry["e"])} for entry in job]
         self.repeat_length = repeat_length & 0xFFFF
+
+        # register values as written, and those that the repeat in progress took at its start
+        self.count = len(self.job)
         self.reference_plane = reference_plane
         self.line_height = line_height
-        count = len(self.job)
-        self.acq_min = min(count if acq_min is None else acq_min, count)
-        self.track_min = track_min if track_min else (count + 1) // 2
+        self.acq_min = self.count if acq_min is None else acq_min
+        self.track_min = track_min or 0
+        self.active = None
         self.camera = camera
 
         self.tracking = False
@@ -88,25 +91,53 @@ class Matcher:
         self.outside = 0
         self.last_result = None
 
-    def _type(self, obj):
-        return 0 if obj["height"] <= self.line_height else 1
+    def write(self, address, value):
+        """A block 4 register write. A repeat in progress keeps the values it started with."""
+        if address == 0x001:
+            if not 1 <= value <= len(self.job):
+                raise ValueError("the mark count is 1 to the job table entries the model holds")
+            self.count = value
+        elif address == 0x002:
+            self.repeat_length = value & 0xFFFF
+        elif address == 0x003:
+            self.reference_plane = value & 7
+        elif address == 0x004:
+            self.line_height = value
+        elif address == 0x005:
+            self.acq_min = value
+        elif address == 0x006:
+            self.track_min = value
+        else:
+            raise ValueError(f"the model does not write 0x{address:03x}")
+
+    def _type(self, obj, line_height):
+        return 0 if obj["height"] <= line_height else 1
+
+    def _start(self):
+        count = self.count
+        self.active = {"count": count, "reference_plane": self.reference_plane,
+                       "line_height": self.line_height, "acq_min": min(self.acq_min, count),
+                       "track_min": self.track_min or (count + 1) // 2}
 
     def _predict(self, positions):
-        self.marks = [Mark(entry, py, px) for entry, (py, px) in zip(self.job, positions)]
+        self.marks = [Mark(entry, py, px)
+                      for entry, (py, px) in zip(self.job[:self.active["count"]], positions)]
 
     def _acquire(self, obj):
         lead = self.job[0]
-        if obj["plane"] != lead["plane"] or self._type(obj) != lead["type"]:
+        if obj["plane"] != lead["plane"] or self._type(obj, self.line_height) != lead["type"]:
             return
         lead_py = (obj["cy"] + 128) >> 8
         lead_px = (obj["cx"] + 128) >> 8
-        self._predict([(lead_py + entry["dy"], lead_px + entry["dx"]) for entry in self.job])
+        self._start()
+        self._predict([(lead_py + entry["dy"], lead_px + entry["dx"])
+                       for entry in self.job[:self.active["count"]]])
         self.marks[0].best = obj
         self.marks[0].candidates = 1
         self.marks[0].resolved = True
 
     def _offer(self, obj, cycle):
-        kind = self._type(obj)
+        kind = self._type(obj, self.active["line_height"])
         taken = False
         for mark in self.marks:
             entry = mark.entry
@@ -156,7 +187,9 @@ class Matcher:
         def mean(total, count):
             return (2 * total + count) // (2 * count) if count else 0
 
-        reference = sums[self.reference_plane] if self.reference_plane < PLANE_SLOTS else None
+        active = self.active
+        reference_plane = active["reference_plane"]
+        reference = sums[reference_plane] if reference_plane < PLANE_SLOTS else None
         ref_y = mean(reference[0], reference[2]) if reference else 0
         ref_x = mean(reference[1], reference[2]) if reference else 0
         slots = []
@@ -178,13 +211,16 @@ class Matcher:
         matched = sum(1 for mark in marks if mark.best is not None)
         acquiring = not self.tracking
         if acquiring:
-            self.tracking = matched >= self.acq_min
+            self.tracking = matched >= active["acq_min"]
         else:
-            self.tracking = matched >= self.track_min
+            self.tracking = matched >= active["track_min"]
         if self.tracking:
             status |= STATUS_TRACKING
             if acquiring:
                 status |= STATUS_ACQUIRED
+            self._start()
+            if self.active["count"] > len(marks):
+                raise ValueError("a mark added while tracking has no position to predict from")
             self._predict([
                 (((mark.best["cy"] + 128) >> 8) + self.repeat_length,
                  (mark.best["cx"] + 128) >> 8) if mark.best is not None

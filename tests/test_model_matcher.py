@@ -294,3 +294,26 @@ def test_pending_mark_times_out_at_slow_lines():
     want = payload(0x03, LEAD_CY, LEAD_CX, [
         (0, 0, 1, 1, 0), EMPTY, EMPTY, (0, 0, 1, 1, 0), EMPTY])
     same_but_repeat(out[line][0], want)
+
+
+def test_register_written_in_a_repeat_waits_for_the_next():
+    m = matcher.Matcher(JOB, 200)
+    objects = first_repeat()
+    early, late = objects[:2], objects[2:]
+    run(m, early, 990, 1025)
+    m.write(0x003, 0)
+    m.write(0x004, 12)
+    out = run(m, late, 1026, 1100)
+    (got,), = out.values()
+    want = payload(0x03, LEAD_CY, LEAD_CX, [
+        (100, -40, 1, 1, 0), (-300, 7, 1, 1, 0), (20, 0, 1, 1, 0), (0, 0, 1, 1, 0), EMPTY])
+    same_but_repeat(got, want)
+
+    # the next repeat has black as reference and takes the wedge as a line
+    second = [(done + 200, record + ((256 * 200) << 133) + (200 << 27))
+              for done, record in first_repeat()]
+    out = run(m, second, 1101, 1300)
+    (got,), = out.values()
+    want = payload(0x01, LEAD_CY + 256 * 200, LEAD_CX, [
+        (0, 0, 1, 1, 0), (-400, 47, 1, 1, 0), (0, 0, 0, 1, 1), (-100, 40, 1, 1, 0), EMPTY])
+    same_but_repeat(got, want)

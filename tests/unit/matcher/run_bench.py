@@ -42,6 +42,8 @@ class Case:
         self.checks = []
         self.placed = {}
         self.changes = []
+        self.register_changes = []
+        self.setup = []
         self.configure()
 
     # stimulus
@@ -63,6 +65,10 @@ class Case:
         self.write(base + 2, entry["gy"] | entry["gx"] << 16)
         self.write(base + 3, entry["e"])
         self.changes.append((len(self.records), mark, entry))
+
+    def register_change(self, address, data):
+        self.write(address, data)
+        self.register_changes.append((len(self.records), address, data))
 
     def reset(self, cycles):
         self.stim.append(f"T {cycles}")
@@ -101,7 +107,8 @@ class Case:
         objects.extend(extra)
         return objects
 
-    def strip(self, objects, first, last, gap=0, slow_after=None, slow_gap=0, slow_until=None):
+    def strip(self, objects, first, last, gap=0, slow_after=None, slow_gap=0, slow_until=None,
+              writes=None):
         by_line = {}
         for obj in objects:
             done = ((obj["cy"] + 128) >> 8) + obj["below"] + 1
@@ -113,6 +120,8 @@ class Case:
                 self.record(object_record(obj["plane"], obj["cy"], obj["cx"], obj["height"],
                                           obj["flags"], obj.get("change", 0)))
             self.record(tick_record(y))
+            for address, data in (writes or {}).get(y, []):
+                self.register_change(address, data)
             if slow_after is not None and y >= slow_after and \
                     (slow_until is None or y < slow_until):
                 self.idle(slow_gap)
@@ -185,8 +194,11 @@ def simulate(image, case, workdir):
 
 
 def new_model(case):
-    return Matcher(case.job, case.repeat_length, reference_plane=case.reference_plane,
-                   line_height=case.line_height, camera=2)
+    model = Matcher(case.job, case.repeat_length, reference_plane=case.reference_plane,
+                    line_height=case.line_height, camera=2)
+    for address, data in case.setup:
+        model.write(address, data)
+    return model
 
 
 def replay(case, run):
@@ -197,10 +209,14 @@ def replay(case, run):
     records = iter(case.records)
     accepts = []
     changes = list(case.changes)
+    register_changes = list(case.register_changes)
     for kind, cycle in run["events"]:
         while changes and changes[0][0] == len(accepts):
             _, mark, entry = changes.pop(0)
             model.job[mark] = dict(entry)
+        while register_changes and register_changes[0][0] == len(accepts):
+            _, address, data = register_changes.pop(0)
+            model.write(address, data)
         record = next(records)
         if kind == "T":
             assert record is None, "reset marker out of step"
@@ -621,6 +637,94 @@ def case_spot_reference(rng):
     return case
 
 
+def registers_in_repeat(name, rng, lines, writes, skips=None, heights=None, setup=()):
+    """Repeats at lines 100 + 400 n with random errors, and block 4 writes after the
+    ticks of the given lines, which fall in the middle of a repeat."""
+    case = Case(name, base_job(), 400)
+    for address, data in setup:
+        case.write(address, data)
+        case.setup.append((address, data))
+    objects = []
+    for n in range(lines):
+        objects += case.repeat_objects(100 + 400 * n, 300, random_errors(rng, 8),
+                                       skip=(skips or {}).get(n, ()),
+                                       heights=(heights or {}).get(n))
+    case.strip(objects, 90, 100 + 400 * lines, writes=writes)
+    return case
+
+
+def case_reference_in_repeat(rng):
+    case = registers_in_repeat("reference_in_repeat", rng, 3, {600: [(0x003, 1)]})
+
+    def check(run, expected, closing, accepts, model):
+        results = [unpack_result(p[2]) for p in run["payloads"]]
+        zero = [[(s["ey"], s["ex"]) == (0, 0) for s in r["slots"][:4]] for r in results]
+        yield ("the repeat in progress keeps reference plane 3, the next takes plane 1",
+               len(zero) == 3 and zero[1][3] and not zero[1][1] and zero[2][1]
+               and not zero[2][3], f"zero errors by plane {zero}")
+    case.checks.append(check)
+    return case
+
+
+def case_tracking_minimum_in_repeat(rng):
+    # six of eight matched against the reset minimum of four, then against eight
+    case = registers_in_repeat("tracking_minimum_in_repeat", rng, 4, {600: [(0x006, 8)]},
+                               skips={1: (5, 6), 2: (5, 6)})
+
+    def check(run, expected, closing, accepts, model):
+        status = [unpack_result(p[2])["status"] & (TRACKING | ACQUIRED) for p in run["payloads"]]
+        yield ("the repeat in progress keeps the old tracking minimum",
+               status == [TRACKING | ACQUIRED, TRACKING, 0, TRACKING | ACQUIRED],
+               f"status {status}")
+    case.checks.append(check)
+    return case
+
+
+def case_line_height_in_repeat(rng):
+    # a line mark of height 4 completes after the write in repeat 1 and is a
+    # wedge under the new limit of 3 in repeat 2
+    case = registers_in_repeat("line_height_in_repeat", rng, 3, {545: [(0x004, 3)]},
+                               heights={2: {0: 2, 1: 2, 3: 2}})
+
+    def check(run, expected, closing, accepts, model):
+        results = [unpack_result(p[2]) for p in run["payloads"]]
+        matched = [[s["matched"] for s in r["slots"][:4]] for r in results]
+        yield ("the repeat in progress keeps the old line-type height",
+               matched == [[2, 2, 2, 2], [2, 2, 2, 2], [2, 1, 2, 2]], f"matched {matched}")
+    case.checks.append(check)
+    return case
+
+
+def case_mark_count_in_repeat(rng):
+    case = registers_in_repeat("mark_count_in_repeat", rng, 3, {600: [(0x001, 7)]})
+
+    def check(run, expected, closing, accepts, model):
+        results = [unpack_result(p[2]) for p in run["payloads"]]
+        counts = [(r["status"] & (TRACKING | ACQUIRED),
+                   sum(s["matched"] for s in r["slots"]), sum(s["expected"] for s in r["slots"]))
+                  for r in results]
+        yield ("the repeat in progress keeps eight marks, the next has seven",
+               counts == [(TRACKING | ACQUIRED, 8, 8), (TRACKING, 8, 8), (TRACKING, 7, 7)],
+               f"status, matched and expected {counts}")
+    case.checks.append(check)
+    return case
+
+
+def case_acquisition_minimum_in_repeat(rng):
+    # acquisition with six of eight against a minimum of six, raised to eight
+    # in that repeat, then a loss and an acquisition with six of eight again
+    case = registers_in_repeat("acquisition_minimum_in_repeat", rng, 4, {200: [(0x005, 8)]},
+                               skips={0: (5, 6), 1: (2, 3, 4, 5, 6, 7), 2: (5, 6)},
+                               setup=[(0x005, 6)])
+
+    def check(run, expected, closing, accepts, model):
+        status = [unpack_result(p[2])["status"] & (TRACKING | ACQUIRED) for p in run["payloads"]]
+        yield ("the repeat in progress keeps the old acquisition minimum",
+               status == [TRACKING | ACQUIRED, 0, 0, TRACKING | ACQUIRED], f"status {status}")
+    case.checks.append(check)
+    return case
+
+
 def random_case(seed):
     def make(rng):
         count = rng.randint(4, 16)
@@ -674,7 +778,8 @@ def random_case(seed):
 CASES = [case_acquire_track, case_spurious_nearest, case_missing_middle, case_missing_last,
          case_tall_last, case_loss_of_track, case_slow_timer, case_registers_backpressure,
          case_full_table, case_reference_missing, case_job_change, case_tie, case_timer_edge,
-         case_spot_reference,
+         case_spot_reference, case_reference_in_repeat, case_tracking_minimum_in_repeat,
+         case_line_height_in_repeat, case_mark_count_in_repeat, case_acquisition_minimum_in_repeat,
          random_case(1), random_case(2), random_case(3), random_case(4)]
 
 
