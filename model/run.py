@@ -62,7 +62,8 @@ CASE_KEYS = {"seed", "lines", "line_rate", "encoder_divider", "thresholds", "mat
              "faults", "network", "bus_checks", "bus_during", "runs_may_drop", "drain_us",
              "capture", "build_id", "spot"}
 STRIP_KEYS = {"repeat_length", "first_line", "layout", "offsets", "side_shift", "noise", "blur",
-              "show_through", "missing", "spurious", "dark_level", "falloff", "spot_ink"}
+              "show_through", "missing", "spurious", "dark_level", "falloff", "spot_ink", "dots"}
+DOTS_KEYS = {"ink", "first", "last", "x", "step", "count", "odd_x"}
 SPOT_KEYS = {"hue_start", "hue_end", "chroma_floor", "threshold", "enable_trigger"}
 SPOT_RANGES = {"hue_start": 1535, "hue_end": 1535, "chroma_floor": 255, "threshold": 255}
 MARK_KEYS = {"ink", "type", "y", "x", "width", "height", "shape", "gy", "gx"}
@@ -144,6 +145,13 @@ def check_case(case):
         strip.ink_transmission(case["strip"])
     except ValueError as error:
         raise CaseError(f"strip: {error}") from error
+    for index, dots in enumerate(case["strip"].get("dots", [])):
+        unknown(f"dots {index}", dots, DOTS_KEYS)
+        missing = DOTS_KEYS - {"odd_x"} - set(dots)
+        if missing:
+            raise CaseError(f"dots {index}: {', '.join(sorted(missing))} required")
+        if dots["ink"] not in strip.PLANE:
+            raise CaseError(f"dots {index}: unknown ink {dots['ink']}")
     for index, mark in enumerate(case["strip"].get("layout", [])):
         unknown(f"layout mark {index}", mark, MARK_KEYS)
         if mark.get("ink") not in strip.PLANE:

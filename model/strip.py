@@ -220,6 +220,15 @@ def _place(coverage, camera, config, rng):
             _draw(coverage[entry["plane"]], entry["shape"], entry["y"], entry["x"],
                   entry["width"], entry["height"])
 
+    # rows of one-pixel dots, every step pixels, shifted on odd lines
+    for dots in config.get("dots", []):
+        for y in range(int(dots["first"]), min(int(dots["last"]) + 1, lines)):
+            start = int(dots["x"]) + (int(dots.get("odd_x", 0)) if y % 2 else 0)
+            for k in range(int(dots["count"])):
+                x = start + k * int(dots["step"])
+                if 0 <= x < PIXELS:
+                    coverage[PLANE[dots["ink"]], y, x] = 1.0
+
     # spurious spots away from every gate
     drawn = 0
     while drawn < int(config.get("spurious", 0)):

@@ -77,6 +77,7 @@ Strip keys:
 | `show_through` | strength of the mirrored other side of the web, 0 to 1 |
 | `missing` | `[camera, repeat, mark]` triples that are not printed |
 | `spurious` | spots of random ink per camera, placed away from every gate |
+| `dots` | rows of one-pixel dots on every camera: `ink`, lines `first` to `last`, `count` dots from `x` every `step` pixels, and `odd_x` added to x on odd lines |
 | `dark_level`, `falloff` | raw dark level and relative illumination loss at the strip edges |
 
 The job table is derived from the layout. Offsets are taken from the lead mark
