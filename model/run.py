@@ -66,11 +66,11 @@ STRIP_KEYS = {"repeat_length", "first_line", "layout", "offsets", "side_shift", 
 SPOT_KEYS = {"hue_start", "hue_end", "chroma_floor", "threshold", "enable_trigger"}
 SPOT_RANGES = {"hue_start": 1535, "hue_end": 1535, "chroma_floor": 255, "threshold": 255}
 MARK_KEYS = {"ink", "type", "y", "x", "width", "height", "shape", "gy", "gx"}
-LINK_KEYS = {"line_start", "ppm", "skew_ps"}
+LINK_KEYS = {"line_start", "ppm", "skew_ps", "unconnected"}
 MATCHER_KEYS = {"reference_plane", "line_height", "acq_min", "track_min"}
 NETWORK_KEYS = {"device_mac", "device_ip", "host_mac", "host_ip", "host_port", "result_mac",
                 "result_ip", "result_port", "result_enable", "session"}
-BUS_CHECKS = {"bad_fcs", "repeat_last", "stale", "arp"}
+BUS_CHECKS = {"bad_fcs", "repeat_last", "stale", "arp", "power_up_status"}
 BUS_DURING_KEYS = {
     "camera_in_reset": {"trigger", "check", "camera"},
     "domain_reset": {"trigger", "check", "domain"},
@@ -151,6 +151,11 @@ def check_case(case):
         if mark["ink"] == "spot" and "spot_ink" not in case["strip"]:
             raise CaseError(f"layout mark {index}: a spot mark needs the strip's spot_ink")
     unknown("link", case.get("link", {}), LINK_KEYS)
+    for camera in case.get("link", {}).get("unconnected", []):
+        if not 0 <= int(camera) < CAMERAS:
+            raise CaseError(f"link: no camera {camera} to leave unconnected")
+        if any(int(fault["camera"]) == int(camera) for fault in case.get("faults", [])):
+            raise CaseError(f"link: camera {camera} is unconnected and has a fault")
     unknown("matcher", case.get("matcher", {}), MATCHER_KEYS)
     if not 0 <= int(case.get("matcher", {}).get("reference_plane", 3)) <= 4:
         raise CaseError("matcher: the reference plane is 0 to 4")
@@ -310,7 +315,7 @@ def setup_operations(case, job):
         operations.append((address(5, 0, 0x10 * web), True, int(case.get("encoder_divider", 1))))
         operations.append((address(5, 0, 0x10 * web + 4), True, 1))
 
-    return operations + setup_network(case)
+    return operations
 
 
 def setup_network(case):
@@ -363,12 +368,23 @@ def register_frames(case, job, device):
     # addresses first, sent to the reset MAC and IP
     address = eth.register_address
     send(eth.session_open(session), device.mac(), device.ip())
-    send(eth.request(session, 1, [
-        (address(0, 0, 0x000), False, 0),
-        (address(0, 0, 0x004), True, device_mac >> 32),
-        (address(0, 0, 0x005), True, device_mac & 0xFFFFFFFF),
-        (address(0, 0, 0x006), True, device_ip),
-    ]), device.mac(), device.ip())
+    first = [(address(0, 0, 0x000), False, 0),
+             (address(0, 0, 0x004), True, device_mac >> 32),
+             (address(0, 0, 0x005), True, device_mac & 0xFFFFFFFF),
+             (address(0, 0, 0x006), True, device_ip)]
+    if "power_up_status" in checks:
+        # a few microseconds after power-up no camera has trained, so every one is lost
+        values = device.registers.values
+        values[address(0, 0, 0x002)] = 0x1F0
+        first.append((address(0, 0, 0x002), False, 0))
+        for camera in range(CAMERAS):
+            values[address(1, camera, 0x001)] = 0x8
+            first.append((address(1, camera, 0x001), False, 0))
+
+    # The results are enabled in the first request, long before the held results of the
+    # power-up loss fall due, so that these are always sent.
+    first += setup_network(case)
+    send(eth.request(session, 1, first), device.mac(), device.ip())
     if device.mac() != device_mac or device.ip() != device_ip:
         raise RuntimeError("device addresses were not taken")
 
@@ -492,6 +508,8 @@ class LineSequencer:
 def camera_lines(case, camera, raw):
     """Link lines per trigger, as word lists or None for a trigger with no line."""
     start = per_camera(case.get("link", {}), "line_start", 0)[camera]
+    if unconnected(case, camera):
+        return [None] * raw.shape[0]
     faults = [fault for fault in case.get("faults", []) if fault["camera"] == camera]
     number = int(start)
     lines = []
@@ -514,6 +532,10 @@ def camera_lines(case, camera, raw):
             if fault["kind"] == "unplug" and "line_start" in fault:
                 number = int(fault["line_start"]) & 0xFFFF
     return lines
+
+
+def unconnected(case, camera):
+    return camera in [int(c) for c in case.get("link", {}).get("unconnected", [])]
 
 
 def passed_lines(link_lines, loss, relocks):
@@ -582,6 +604,14 @@ def camera_loss(case, camera, line_rate, sent, reset_time=None):
               if fault["camera"] == camera and fault["kind"] in ("unplug", "slip")]
     if len(losses) + (reset_time is not None) > 1:
         raise CaseError(f"camera {camera}: one unplug, slip or domain reset per camera")
+    if unconnected(case, camera):
+        if reset_time is not None:
+            raise CaseError(f"camera {camera}: a domain reset of an unconnected camera")
+        # lost from power-up for good
+        lines = int(case["lines"])
+        return {"kind": "absent", "last": -1, "time": -float("inf"), "back": float("inf"),
+                "deskew": lines, "first": lines + 3, "locked": float("inf"),
+                "earliest": float("inf")}
     period = 1.0 / line_rate
     ppm = float(per_camera(case.get("link", {}), "ppm", 0)[camera])
     word_time = 1.0 / (relock.WORD_RATE * (1.0 + ppm * 1e-6))
@@ -683,6 +713,30 @@ def during_operations(case, entries, registers, losses, when, trigger):
             operations += [(address(1, other, 0x001), False, 0)
                            for other in range(CAMERAS) if other != camera]
     return operations
+
+
+def status_reads(entries, registers, losses, when, trigger):
+    """Camera status for register checks that read block 0 0x002 or block 1 0x001."""
+    address = eth.register_address
+    reads = {(int(block), int(camera), int(unit, 0) if isinstance(unit, str) else int(unit))
+             for entry in entries if entry["check"] == "registers"
+             for block, camera, unit, value in entry["operations"] if value is None}
+    wanted = [camera for camera in range(CAMERAS)
+              if (0, 0, 0x002) in reads or (1, camera, 0x001) in reads]
+    if not wanted:
+        return
+    global_status = 1 << 8
+    for camera in range(CAMERAS):
+        known = camera_status(losses, camera, when)
+        if known is None:
+            if camera in wanted:
+                raise CaseError(f"bus_during at trigger {trigger}: the status of camera "
+                                f"{camera} is not known to the model at that time")
+            continue
+        locked, lost, status = known
+        global_status |= int(locked) << camera | int(lost) << (4 + camera)
+        registers.values[address(1, camera, 0x001)] = status
+    registers.values[address(0, 0, 0x002)] = global_status
 
 
 def capture_status_operations(camera):
@@ -830,6 +884,7 @@ def during_frames(case, device, host, losses, line_rate, results):
             operations += during_operations(case, [entry for entry in shared if entry["check"]
                                                    in BUS_DURING_CHECKS_CAMERA],
                                             registers, losses, when, trigger)
+        status_reads(shared, registers, losses, when, trigger)
         operations += sys_operations(case, shared)
         start = when - BUS_LATENCY
         if operations:
@@ -998,9 +1053,13 @@ def run_case(case, outdir: Path):
             held = bytearray(held if held is not None else empty_result(camera))
             held[5] |= STATUS_LOST
             repeat = registers.values[eth.register_address(4, camera, 0x002)] & 0xFFFF
-            when = loss["time"] + HOLD_DELAY
-            results.append((when, camera, bytes(held)))
-            count = int(when * line_rate) + 1 + repeat
+            if loss["kind"] == "absent":
+                # the power-up held result is sent below, and the trigger count starts at zero
+                count = repeat
+            else:
+                when = loss["time"] + HOLD_DELAY
+                results.append((when, camera, bytes(held)))
+                count = int(when * line_rate) + 1 + repeat
             while repeat and count <= until:
                 results.append(((count - 1) / line_rate, camera, bytes(held)))
                 count += repeat
@@ -1012,6 +1071,16 @@ def run_case(case, outdir: Path):
                 raise CaseError(f"camera {camera}: a repeat closes on the line of trigger "
                                 f"{trigger}, which the camera may or may not pass before its "
                                 f"loss, so the held result is not known")
+
+        # every camera is lost from power-up until it locks, which it does on the fourth
+        # line, long before the trigger count reaches R
+        if matcher is not None and registers.values[eth.register_address(4, camera, 0x002)] \
+                & 0xFFFF < 4 and not (loss is not None and loss["kind"] == "absent"):
+            raise CaseError(f"camera {camera}: a repeat of fewer than 4 lines may resend the "
+                            f"power-up held result")
+        powered = bytearray(empty_result(camera))
+        powered[5] |= STATUS_LOST
+        results.append((-(ENCODER_START + period), camera, bytes(powered)))
 
         skip = skips[camera]
         if skip is not None:
@@ -1057,7 +1126,9 @@ def run_case(case, outdir: Path):
                 raise CaseError(f"camera {camera}: a repeat closes by its timers after the "
                                 f"loss, which the model does not order against the held result")
 
-        if loss is not None and loss["kind"] == "reset":
+        if loss is not None and loss["kind"] == "absent":
+            setup_faults.append(f"unconnected {camera}")
+        elif loss is not None and loss["kind"] == "reset":
             setup_faults.append(f"fault reset cam{camera} {loss['time'] * 1e6:.1f}")
         elif loss is not None:
             kind = next(f for f in case["faults"] if f["camera"] == camera

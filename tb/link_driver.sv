@@ -188,6 +188,15 @@ module link_driver #(
     fd = open_file($sformatf("cam%0d_lines.hex", CAMERA), "r");
     if (lines == 0)
       account();
+
+    // no camera on the link: clock and lanes stay low, every line counts as lost
+    if (unconnected[CAMERA]) begin
+      dropped = lines;
+      file_lines = lines;
+      account();
+      wait (0);
+    end
+
     wait (rx_start);
     start = $realtime + 1000.0 + 137.0 * CAMERA;
     for (int k = 0; k < 8; k++) begin

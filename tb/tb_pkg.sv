@@ -14,6 +14,7 @@ package tb_pkg;
   real unplug_us [4];
   int  slip_line [4];
   int  slip_ui [4];
+  bit  unconnected [4];
   real drain_us = 200.0;
   real flash_program_us = 20.0;
   real flash_erase_us = 100.0;
@@ -79,6 +80,7 @@ package tb_pkg;
       unplug_us[c] = 0.0;
       slip_line[c] = -1;
       slip_ui[c] = 0;
+      unconnected[c] = 0;
       for (int k = 0; k < 8; k++)
         skew_ps[c][k] = 0.0;
     end
@@ -146,6 +148,11 @@ package tb_pkg;
         if (count != 2 || index < 0 || index > 31)
           $fatal(1, "tb: setup.txt:%0d: bad mdio_phy line", line_number);
         mdio_phy = index;
+      end else if (key == "unconnected") begin
+        count = $sscanf(line, "%s %d", key, index);
+        if (count != 2 || index < 0 || index > 3)
+          $fatal(1, "tb: setup.txt:%0d: bad unconnected line", line_number);
+        unconnected[index] = 1;
       end else if (key == "runs_may_drop") begin
         count = $sscanf(line, "%s %d", key, index);
         if (count != 2)

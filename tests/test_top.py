@@ -10,6 +10,7 @@ from pathlib import Path
 import pytest
 
 from conftest import pack_object, tick
+from loss_checks import pix_reset_loss_problems
 from test_spot import SPOT_GLOBS, pix_reset_problems, spot_problems
 
 # one worker runs every case, because the testbench is built once per session
@@ -25,6 +26,9 @@ TOP_CASES = sorted(p.stem for pattern in ("smoke_*.json", "dr*.json", "r2_*.json
                                             "flash_*.json", "mdio_*.json", "cov_*.json")
                    + SPOT_GLOBS for p in CASES.glob(pattern))
 SPOT_CASES = {p.stem for pattern in SPOT_GLOBS for p in CASES.glob(pattern)}
+
+# cases whose cameras are checked for loss after their pix_clk reset
+LOSS_CASES = {"dr1_pix_reset_loss"}
 
 # cases known to fail, with the reason, still run and are reported
 EXPECTED_FAIL = {}
@@ -402,19 +406,28 @@ EVIDENCE = {
     "spot_pix_reset": lambda f: "fault reset pix" in setup_text(f)
     and (f / "expect_cut.txt").exists(),
     "mdio_refused": lambda f: "c0000020" in (f / "expect_tx.txt").read_text(),
+    "dr1_pix_reset_loss": lambda f: "fault reset pix" in setup_text(f)
+    and any(o["first"] < 109 < o["first"] + o["height"] for o in object_records(f)),
+    "dr1_power_up_loss": lambda f: re.search(r"^unconnected \d", setup_text(f), re.M)
+    and "524d01100104" in (f / "expect_tx.txt").read_text(),
     "mdio_phy": (lambda f: (f / "expect_mdio.txt").read_text().startswith("w 01 04")
                  and "phy_reset_n 1" in (f / "expect_reports.txt").read_text()),
 }
 
 
 def result_repeats(folder, camera, held):
-    """repeat numbers of a camera's expected result frames, held ones or the others"""
+    """repeat numbers of a camera's expected result frames, held ones or the others, less
+    the held result of the power-up loss"""
     repeats = set()
+    power_up = True
     for row in (folder / "expect_tx.txt").read_text().split():
         payload = bytes.fromhex(row)[42:]
-        if payload[:4] == b"\x52\x4d\x01\x10" and payload[4] == camera \
-                and bool(payload[5] & 0x04) == held:
-            repeats.add(int.from_bytes(payload[6:8], "big"))
+        if payload[:4] == b"\x52\x4d\x01\x10" and payload[4] == camera:
+            if power_up and payload[5] & 0x04:
+                power_up = False
+                continue
+            if bool(payload[5] & 0x04) == held:
+                repeats.add(int.from_bytes(payload[6:8], "big"))
     return repeats
 
 
@@ -568,11 +581,16 @@ def run_case(name, simulator):
 
     # the spot checks read the testbench's files alone, so they run whatever the comparison says
     problems = spot_problems(name, folder, "got") if name in SPOT_CASES else []
-    if pix_reset:
+    if pix_reset and name in SPOT_CASES:
         problems += pix_reset_problems(settings, folder)
+    if name in LOSS_CASES:
+        try:
+            problems += pix_reset_loss_problems(settings, folder)
+        except (ValueError, OSError, IndexError) as error:
+            problems.append(f"loss checks: {error}")
     if problems:
         with open(log, "a") as out:
-            out.write("spot plane checks of the got files:\n")
+            out.write("checks of the got files:\n")
             out.writelines(f"  {problem}\n" for problem in problems)
     if code != 0:
         return "comparison", log

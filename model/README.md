@@ -47,7 +47,7 @@ value for every camera or an object keyed by camera number (`"2"`), in which
 | `gate_y`, `gate_x` | 8, 16 | gate half-sizes of marks that give none of their own |
 | `matcher` | | `reference_plane` (3, may be 4), `line_height` (6), `acq_min` (every mark), `track_min` (0, half) |
 | `strip` | required | strip description, below |
-| `link` | | `line_start` per camera (first camera line number, 0), `ppm` per camera (0), `skew_ps` per camera (eight lanes, 0) |
+| `link` | | `line_start` per camera (first camera line number, 0), `ppm` per camera (0), `skew_ps` per camera (eight lanes, 0), `unconnected` (list of cameras with no camera on the link) |
 | `faults` | none | list of `{"kind", "camera", "trigger"}` |
 | `network` | | `device_mac`, `device_ip`, `host_mac`, `host_ip`, `host_port`, `result_mac`, `result_ip` (default the host's), `result_port` (0x5245), `result_enable` (15), `session` (1) |
 | `bus_checks` | none | extra register bus traffic: `bad_fcs`, `repeat_last`, `stale`, `arp` |
@@ -227,6 +227,20 @@ ends of the relock in lines without marks. `tests/cases/dr1_replug.json`,
 `tests/cases/dr3_reset_access.json` and `tests/cases/r2_3_loss_flag.json` do
 so with a 64-line repeat, in which the marks fill about 38 lines and leave
 about 26 blank.
+
+## Power-up loss
+
+Every camera is lost from power-up until it locks, and its first held result
+is requested 65.5 us after `sys_clk` leaves reset. The first setup request
+therefore writes the result destination and enable, so that this held result
+(the empty result with status bit 2) of every camera is always sent, ahead of
+its other results. A camera locks on the fourth line, so the model refuses a
+repeat length below 4, which would resend it. An `unconnected` camera sends no
+line and stays lost. Its held result is sent again every time the trigger
+count reaches a multiple of R. With the `power_up_status` bus check the first
+request also reads block 0 0x002 (0x1F0) and block 1 0x001 of every camera
+(0x8), before any camera has trained. A `registers` read of these addresses
+while lines flow is answered from the camera status table above.
 
 ## Register traffic while lines flow
 

@@ -54,6 +54,7 @@ files, `setup.txt` may set the models below.
 | `sdram_return_ns NS` | 3.2 | delay of the SDRAM read data at the FPGA's pins, on top of tAC and tOH, 0 to 7 |
 | `mdio_phy N` | 1 | PHY address of the PHY model, 0 to 31 |
 | `phy_wait_us US` | 5000 | time after a PHY reset pulse in which an MDIO frame is an error |
+| `unconnected CAMERA` | none | no camera on that link: its clock and lanes stay low for the whole run and every line of its file counts as lost |
 
 The busy times are short so that a case can erase and program in a few
 milliseconds of simulation. Real parts take milliseconds for a page and far
