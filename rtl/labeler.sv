@@ -191,7 +191,7 @@ module labeler
   logic [1:0]    join_line_flags;
   logic          store_write;
   logic [2:0]    store_plane;
-  logic [7:0]    store_index;
+  logic [8:0]    store_index;
   logic [28:0]   store_data;
   logic          line_done;
   logic [8:0]    line_count [PLANES];
@@ -371,13 +371,12 @@ module labeler
       absorbed_list[absorbed_push_address] <= absorbed_push_label;
   end
 
-  // free labels: never used ones first, then a fifo whose entries become
-  // usable only when the scan that freed them has ended
+  // free labels: never used ones first, then a fifo of the labels that the
+  // scan frees, each usable from the cycle after its push
   (* no_rw_check *) logic [8:0] free_fifo [LABELS];
   logic [9:0]  fresh;
   logic [9:0]  free_write;
   logic [9:0]  free_read;
-  logic [9:0]  free_release;
   logic        free_push;
   logic [8:0]  free_push_label;
   logic        free_pop;
@@ -488,7 +487,6 @@ module labeler
   logic        scan_read;
   logic        scan_force;
   logic        port_busy;
-  logic [8:0]  data_label;
   logic [8:0]  done_fifo [4];
   logic        walking;
   logic        take;
@@ -1114,7 +1112,7 @@ module labeler
   logic        store_pending;
   logic [2:0]  store_plane_q;
   logic [28:0] store_data_q;
-  logic [7:0]  store_index_q;
+  logic [8:0]  store_index_q;
   logic        touch_pending;
   logic [8:0]  touch_label;
   logic        absorb_pending;
@@ -1200,7 +1198,7 @@ module labeler
       store_pending <= executed_now && op4.last;
       store_plane_q <= op4.plane;
       store_data_q  <= {op4.start, op4.stop, result_label};
-      store_index_q <= plane_count[op4.plane][7:0];
+      store_index_q <= plane_count[op4.plane];
       if (executed_now && op4.last)
         plane_count[op4.plane] <= plane_count[op4.plane] + 1'b1;
       for (int p = 0; p < PLANES; p++)
@@ -1566,8 +1564,8 @@ module labeler
 
   // completed records wait in a four-place queue, so that no path runs from the
   // block ram output into the emission slot
-  logic [189:0] record_in;
-  logic [189:0] record_out;
+  logic [180:0] record_in;
+  logic [180:0] record_out;
   logic [3:0]   record_written;
   logic [1:0]   record_write [4];
   logic [1:0]   record_read [4];
@@ -1592,11 +1590,11 @@ module labeler
 
   // the queue is kept in four slices of the record, each written and read
   // through its own copies of the write flag and the pointers
-  assign record_in = {pending_truncated, pending_label, moment_read_data};
+  assign record_in = {pending_truncated, moment_read_data};
 
   for (genvar s = 0; s < 4; s++) begin : gen_record
     localparam int LOW   = 48 * s;
-    localparam int WIDTH = s == 3 ? 190 - LOW : 48;
+    localparam int WIDTH = s == 3 ? 181 - LOW : 48;
 
     logic [WIDTH-1:0] queue [4];
 
@@ -1622,7 +1620,7 @@ module labeler
     assign record_out[LOW +: WIDTH] = queue[record_read[s]];
   end
 
-  assign {data_truncated, data_label, completed_record} = record_out;
+  assign {data_truncated, completed_record} = record_out;
 
   always_ff @(posedge obj_clk) begin
     if (clear_scan) begin
@@ -1718,17 +1716,13 @@ module labeler
   // of the following cycle.
   logic       fresh_step;
   logic       fresh_left;
-  logic       release_now;
-  logic [9:0] release_next;
 
   assign fresh_step   = valid2 && !flush2 && op2.kind == OP_NEW && !fresh[9]
                         && (label_available || !scan_busy);
   assign fresh_left   = !fresh[9] && !(fresh_step && fresh[8:0] == 9'h1ff);
-  assign release_now  = scan == S_RELEASE && release_wait == 2'd2;
-  assign release_next = release_now ? free_write : free_release;
-
-  assign free_push       = (load_completed && !data_truncated) || absorbed_returning;
-  assign free_push_label = absorbed_returning ? absorbed_read : data_label;
+  // a completed root is freed once its record has been read
+  assign free_push       = (record_pending && !pending_truncated) || absorbed_returning;
+  assign free_push_label = absorbed_returning ? absorbed_read : pending_label;
 
   always_ff @(posedge obj_clk) begin
     if (clear_free) begin
@@ -1736,7 +1730,6 @@ module labeler
       free_write      <= '0;
       free_read       <= '0;
       free_read_ahead <= 10'd1;
-      free_release    <= '0;
       label_available <= 1'b1;
     end else begin
       if (fresh_step)
@@ -1747,10 +1740,8 @@ module labeler
       end
       if (free_push)
         free_write <= free_write + 1'b1;
-      if (release_now)
-        free_release <= free_write;
-      label_available <= fresh_left || (free_pop ? free_read_ahead != release_next
-                                                 : free_read != release_next);
+      label_available <= fresh_left || (free_pop ? free_read_ahead != free_write
+                                                 : free_read != free_write);
     end
   end
 

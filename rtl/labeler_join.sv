@@ -47,7 +47,7 @@ module labeler_join
   // runs of the current line, with their final root
   input  logic          store_write,
   input  logic [2:0]    store_plane,
-  input  logic [7:0]    store_index,
+  input  logic [8:0]    store_index,
   input  logic [28:0]   store_data,
 
   // the union side has closed the line
@@ -69,8 +69,11 @@ module labeler_join
 
   // line store, two lines of PLANES x 256 runs. Each entry carries whether its
   // label is that of the entry before it in its plane, so that the ring copies
-  // that only test the bounds need no label. The plane is the top of the
-  // address, so that a fifth plane adds 512 words and not 2,048.
+  // that only test the bounds need no label. Each plane takes blocks of 64
+  // entries of its line as its runs reach them, so that one plane can hold up
+  // to 511 runs. The block is the top of the address.
+  localparam int BLOCKS = PLANES * 4;
+
   (* no_rw_check *) logic [29:0] store [2 * PLANES * 256];
   logic [8:0]  store_last [PLANES];
   logic        store_same;
@@ -79,13 +82,45 @@ module labeler_join
   logic        fetch_issue;
   logic [29:0] fetch_data;
 
+  // block allocation on the write side, and the block list of each plane
+  // and line for the fetch
+  logic [4:0]  block_taken;
+  logic [4:0]  block_now [PLANES];
+  logic [4:0]  block_first [PLANES];
+  logic [4:0]  block_list [2 * 8 * 8];
+  logic [4:0]  block_write;
+  logic        block_open;
+  logic        store_go;
+  logic [11:0] store_address;
+  logic [29:0] store_entry;
+
   assign store_same = store_data[8:0] == store_last[store_plane];
+  assign block_open = store_index[5:0] == 6'd0;
+  assign block_write = block_open ? block_taken : block_now[store_plane];
+
+  // the write is registered once more, off the block choice
+  always_ff @(posedge clk) begin
+    store_go      <= store_write && !rst;
+    store_address <= {block_write, parity, store_index[5:0]};
+    store_entry   <= {store_same, store_data};
+    if (store_write) begin
+      store_last[store_plane] <= store_data[8:0];
+      if (block_open) begin
+        block_now[store_plane]                              <= block_taken;
+        block_list[{parity, store_plane, store_index[8:6]}] <= block_taken;
+        if (store_index[8:6] == 3'd0)
+          block_first[store_plane] <= block_taken;
+      end
+    end
+    if (store_go)
+      store[store_address] <= store_entry;
+  end
 
   always_ff @(posedge clk) begin
-    if (store_write) begin
-      store[{store_plane, parity, store_index}] <= {store_same, store_data};
-      store_last[store_plane] <= store_data[8:0];
-    end
+    if (rst || line_done)
+      block_taken <= '0;
+    else if (store_write && block_open)
+      block_taken <= block_taken + 1'b1;
   end
 
   // prefetch of the previous line, a ring of four slots per plane in LUT RAM.
@@ -101,6 +136,8 @@ module labeler_join
   logic [2:0]  cache_count [PLANES];
   logic [1:0]  inflight [PLANES];
   logic [8:0]  fetch_pointer [PLANES];
+  logic [4:0]  fetch_block [PLANES];
+  logic [4:0]  next_block [PLANES];
   logic [8:0]  two_left_at [PLANES];
   logic        fetch_left [PLANES];
   logic        fetch_two [PLANES];
@@ -146,7 +183,24 @@ module labeler_join
           fetch_plane = 3'(p);
         end
     end
-    fetch_address = {fetch_plane, !parity, fetch_pointer[fetch_plane][7:0]};
+    fetch_address = {fetch_block[fetch_plane], !parity, fetch_pointer[fetch_plane][5:0]};
+  end
+
+  // The block after each plane's current one is looked up in turn, one plane
+  // a cycle, so that a fetch that leaves a block takes it from a register.
+  // A plane fetches 64 entries of a block, far more than the five cycles that
+  // the lookup needs, and the checks below hold the lookup to that.
+  logic [2:0] refresh_plane;
+  logic [2:0] refresh_block;
+
+  assign refresh_block = fetch_pointer[refresh_plane][8:6];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      refresh_plane <= '0;
+    else
+      refresh_plane <= refresh_plane == 3'(PLANES - 1) ? '0 : refresh_plane + 1'b1;
+    next_block[refresh_plane] <= block_list[{!parity, refresh_plane, refresh_block + 3'd1}];
   end
 
   // one plane fetches at a time, so its pointer step is formed once. A plane
@@ -165,6 +219,24 @@ module labeler_join
   logic [9:0]  stop;
   logic        plane_valid;
   logic [8:0]  plane_runs [PLANES];
+  logic [4:0]  blocks_claimed;
+  logic [PLANES-1:0] block_opens;
+  logic [PLANES-1:0] plane_full;
+  logic [PLANES-1:0] plane_full_after;
+
+  // A plane is full at 511 runs, or when its next run opens a block and every
+  // block is claimed. The runs that the joiner takes claim blocks ahead of the
+  // store, so that every stored run has its place. After a run of the plane
+  // itself, the count is one more and no block is claimed.
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      block_opens[p]      = plane_runs[p][5:0] == 6'd0;
+      plane_full[p]       = plane_runs[p] == 9'd511
+                            || (block_opens[p] && blocks_claimed == 5'(BLOCKS));
+      plane_full_after[p] = plane_runs[p] == 9'd510
+                            || (plane_runs[p][5:0] == 6'h3f && blocks_claimed == 5'(BLOCKS));
+    end
+  end
   logic        emitted;
 
   assign kind            = rec_kind;
@@ -188,6 +260,7 @@ module labeler_join
     logic next_overlaps;
     logic next_beyond;
     logic next_same;
+    logic skip_done;
     logic overflow;
     logic run_ok;
   } tests_t;
@@ -211,6 +284,8 @@ module labeler_join
     t.next_overlaps = next_here && {1'b0, next_entry[19:10]} <= stop_more;
     t.next_beyond   = t.next_overlaps && next_entry[9:0] > run_stop;
     t.next_same     = t.next_beyond && next_entry[20];
+    // after a skip the run ends on the next entry or before it
+    t.skip_done     = t.next_known && (t.next_beyond || !t.next_overlaps);
     t.overflow      = overflow;
     t.run_ok        = run_ok;
     return t;
@@ -346,24 +421,27 @@ module labeler_join
 
   // a run that is taken counts towards its plane's limit
   assign counted        = synced && kind == REC_RUN && plane_valid && !tests.overflow;
-  assign ahead_overflow = same_plane && counted ? plane_runs[ahead_plane] == 9'd255
-                                                : plane_runs[ahead_plane][8];
+  assign ahead_overflow = same_plane && counted
+                          ? plane_full_after[ahead_plane]
+                          : plane_full[ahead_plane]
+                            || (counted && plane_runs[ahead_plane][5:0] == 6'd0
+                                && block_opens[run_plane_index] && blocks_claimed == 5'(BLOCKS - 1));
 
   // runs that the decision joins, as opposed to line records and drops
   logic stay_run;
   logic move_run;
 
-  assign stay_run = kind == REC_RUN && plane_valid && !plane_runs[run_plane_index][8];
+  assign stay_run = kind == REC_RUN && plane_valid && !plane_full[run_plane_index];
   assign move_run = ahead_kind == REC_RUN && ahead_plane_valid && !ahead_overflow;
 
   assign stay_held   = assess(own[0][28:9], own[1][29:9], has_one[run_plane_index], has_two[run_plane_index],
                               own_count >= 3'd1, own_count >= 3'd2,
                               rec_start_less, rec_stop_more, stop,
-                              plane_runs[run_plane_index][8], stay_run);
+                              plane_full[run_plane_index], stay_run);
   assign stay_popped = assess(own[1][28:9], own[2][29:9], has_two[run_plane_index], has_three[run_plane_index],
                               own_count >= 3'd2, own_count >= 3'd3,
                               rec_start_less, rec_stop_more, stop,
-                              plane_runs[run_plane_index][8], stay_run);
+                              plane_full[run_plane_index], stay_run);
   assign move_popped = assess(own[1][28:9], own[2][29:9], has_two[run_plane_index], has_three[run_plane_index],
                               own_count >= 3'd2, own_count >= 3'd3,
                               ahead_start_less, ahead_stop_more, ahead_stop, ahead_overflow,
@@ -471,12 +549,18 @@ module labeler_join
     end else if (head_known) begin
       if (head_before) begin
         pop_step = 1'b1;
-        if (next_known && next_beyond) begin
-          emit_step  = 1'b1;
-          emit_kind  = OP_JOIN;
-          emit_label = next_label;
-          done_step  = 1'b1;
-          chain_next = 1'b1;
+        // the run also closes in this step when the entry after the skipped
+        // one lies beyond it
+        if (tests.skip_done) begin
+          done_step = 1'b1;
+          if (next_beyond) begin
+            emit_step  = 1'b1;
+            emit_kind  = OP_JOIN;
+            emit_label = next_label;
+            chain_next = 1'b1;
+          end else if (!emitted) begin
+            emit_step = 1'b1;
+          end
         end
       end else if (head_overlaps) begin
         if (head_beyond) begin
@@ -554,6 +638,7 @@ module labeler_join
       waiting_line    <= 1'b0;
       parity          <= 1'b0;
       fetch_returning <= 1'b0;
+      blocks_claimed  <= '0;
       for (int p = 0; p < PLANES; p++) begin
         cache_count[p]    <= '0;
         ring_start[p]     <= '0;
@@ -578,6 +663,7 @@ module labeler_join
       chain_here  <= chain_after && chain_plane_after == plane_after;
 
       if (done && kind == REC_SOL) begin
+        blocks_claimed <= '0;
         for (int p = 0; p < PLANES; p++) begin
           plane_runs[p] <= '0;
           if (rec_data[17]) begin
@@ -595,8 +681,11 @@ module labeler_join
         has_two[run_plane_index]   <= has_three[run_plane_index];
         has_three[run_plane_index] <= remaining[run_plane_index] > 9'd3;
       end
-      if (done && kind == REC_RUN && plane_valid && !plane_runs[run_plane_index][8])
+      if (done && kind == REC_RUN && plane_valid && !plane_full[run_plane_index]) begin
         plane_runs[run_plane_index] <= plane_runs[run_plane_index] + 1'b1;
+        if (block_opens[run_plane_index])
+          blocks_claimed <= blocks_claimed + 1'b1;
+      end
       if (done && kind == REC_EOL)
         waiting_line <= 1'b1;
 
@@ -614,6 +703,8 @@ module labeler_join
           ring_start[p] <= ring_start[p] + 1'b1;
         cache_count[p] <= count;
         if (fetch_issue && fetch_plane == 3'(p)) begin
+          if (fetch_pointer[p][5:0] == 6'h3f)
+            fetch_block[p] <= next_block[p];
           fetch_pointer[p] <= fetch_after;
           fetch_left[p]    <= fetch_two[p];
           fetch_two[p]     <= fetch_two[p] && fetch_pointer[p] != two_left_at[p];
@@ -631,6 +722,7 @@ module labeler_join
         for (int p = 0; p < PLANES; p++) begin
           cache_count[p]    <= '0;
           fetch_pointer[p]  <= '0;
+          fetch_block[p]    <= block_first[p];
           two_left_at[p]    <= line_two_less[p];
           fetch_left[p]     <= line_has[p][0];
           fetch_two[p]      <= line_has[p][1];
@@ -642,6 +734,34 @@ module labeler_join
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // a fetch that leaves a block finds the next block looked up since the line
+  // or the block began, and the store never runs out of blocks
+  logic [PLANES-1:0] next_looked;
+  logic              checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    checks_armed <= 1'b1;
+    for (int p = 0; p < PLANES; p++) begin
+      if (rst || line_done || (fetch_issue && fetch_plane == 3'(p) && fetch_pointer[p][5:0] == 6'h3f))
+        next_looked[p] <= 1'b0;
+      else if (refresh_plane == 3'(p))
+        next_looked[p] <= 1'b1;
+    end
+    if (checks_armed && !rst) begin
+      if (fetch_issue && fetch_pointer[fetch_plane][5:0] == 6'h3f && !next_looked[fetch_plane])
+        $error("labeler_join: plane %0d left a block before its next block was looked up", fetch_plane);
+      if (store_write && block_open && block_taken >= 5'(BLOCKS))
+        $error("labeler_join: line store out of blocks");
+      if (go && synced && kind == REC_RUN && plane_valid
+          && tests.overflow != plane_full[run_plane_index])
+        $error("labeler_join: registered plane limit differs from the count");
+    end
+  end
+`endif
 
   logic unused_bits;
   assign unused_bits = &{1'b0, rec_data[71:68], rec_data[54:45]};
