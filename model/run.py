@@ -1066,6 +1066,7 @@ def run_case(case, outdir: Path):
         spot_planes = trial_device.registers.spot
 
     results = []
+    matcher_times = {camera: [] for camera in range(CAMERAS)}
     setup_faults = []
     capturing = "capture" in case
     windows = []
@@ -1080,6 +1081,7 @@ def run_case(case, outdir: Path):
         def emit(payloads, when):
             for payload in payloads:
                 res.append(payload.hex())
+                matcher_times[camera].append(when)
                 results.append((when, camera, payload))
 
         def hold(matcher, loss, until):
@@ -1247,6 +1249,12 @@ def run_case(case, outdir: Path):
             for camera in range(CAMERAS):
                 count = sum(1 for time, source, _ in results if source == camera and time < when)
                 out.write(f"results {camera} {count}\n")
+
+            # The held results are sent but never leave the matcher, so the matcher's own
+            # results are counted apart for the expect_res files.
+            for camera in range(CAMERAS):
+                count = sum(1 for time in matcher_times[camera] if time < when)
+                out.write(f"matcher {camera} {count}\n")
 
     with open(outdir / "model_truth.json", "w") as out:
         json.dump(truth, out, indent=1)

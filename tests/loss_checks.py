@@ -103,21 +103,33 @@ def pix_reset_loss_problems(case, folder):
     if len(responses) != len(requests):
         return [f"{len(responses)} responses after the reset, expected {len(requests)}"]
 
-    # status reads while every camera trains
+    # status reads while every camera trains, and lost until locked at every read
     for (trigger, operations), index in zip(requests, responses):
         after = (trigger - reset) * period_us
         payload = payloads[index]
         for k, (block, camera, unit, value) in enumerate(operations):
             unit = int(unit, 0) if isinstance(unit, str) else int(unit)
             data = int.from_bytes(payload[16 + 8 * k:20 + 8 * k], "big")
-            if value is not None or after >= TRAINING_US:
+            if value is not None:
                 continue
-            if (int(block), unit) == (0, 0x002) and data & 0xFF != 0xF0:
-                problems.append(f"block 0 0x002 reads {data:#x} {after:.1f} us after the reset, "
-                                f"expected every camera lost and none locked")
-            if (int(block), unit) == (1, 0x001) and data & 0xC != 0x8:
-                problems.append(f"block 1 0x001 of camera {camera} reads {data:#x} "
-                                f"{after:.1f} us after the reset, expected lost and not locked")
+            if (int(block), unit) == (0, 0x002):
+                for number in range(4):
+                    if (data >> number & 1) == (data >> (4 + number) & 1):
+                        problems.append(f"block 0 0x002 reads {data:#x} {after:.1f} us after the "
+                                        f"reset, camera {number} is not lost exactly while it "
+                                        f"is unlocked")
+                if after < TRAINING_US and data & 0xFF != 0xF0:
+                    problems.append(f"block 0 0x002 reads {data:#x} {after:.1f} us after the "
+                                    f"reset, expected every camera lost and none locked")
+            if (int(block), unit) == (1, 0x001):
+                if (data >> 2 & 1) == (data >> 3 & 1):
+                    problems.append(f"block 1 0x001 of camera {camera} reads {data:#x} "
+                                    f"{after:.1f} us after the reset, not lost exactly while "
+                                    f"it is unlocked")
+                if after < TRAINING_US and data & 0xC != 0x8:
+                    problems.append(f"block 1 0x001 of camera {camera} reads {data:#x} "
+                                    f"{after:.1f} us after the reset, expected lost and not "
+                                    f"locked")
 
     # the first held result of each camera, ordered against the requests around it
     for camera in range(4):
@@ -149,4 +161,31 @@ def pix_reset_loss_problems(case, folder):
 
     for camera in range(4):
         problems += object_problems(folder, camera)
+        problems += relock_object_problems(case, folder, camera)
+    return problems
+
+
+def relock_object_problems(case, folder, camera):
+    """The part of each bar that follows the relock must still come out as an object,
+    which shows that the camera relocked and that its abort has ended."""
+    epochs = runs_by_epoch(folder, camera)
+    if len(epochs) < 2:
+        return [f"camera {camera}: no lines after the pix_clk reset"]
+    after = epochs[-1]
+    problems = []
+    for mark in case["strip"]["layout"]:
+        if mark["type"] != "line":
+            continue
+        left = int(mark["x"]) - int(mark["width"]) // 2
+        right = left + int(mark["width"]) - 1
+        found = False
+        for row in (folder / f"got_obj_cam{camera}.txt").read_text().split():
+            value = int(row, 16)
+            first, height = (value >> 27) & 0xFFFF, (value >> 15) & 0xFFF
+            if value >> 157 != 7 and all(y in after for y in range(first, first + height)) \
+                    and (value >> 53) & 0x3FF <= right and (value >> 43) & 0x3FF >= left:
+                found = True
+        if not found:
+            problems.append(f"camera {camera}: no object of the bar at x {left} to {right} "
+                            f"after the relock")
     return problems

@@ -299,7 +299,8 @@ def test_comparison_up_to_a_pix_clk_reset(tmp_path):
         path.write_text(path.read_text() + frame(0x5244, reset) + "\n"
                         + frame(0x5244, later[:-1] + bytes([value])) + "\n")
     (folder / "expect_cut.txt").write_text("line 11\nresults 0 1\nresults 1 0\nresults 2 0\n"
-                                           "results 3 0\n")
+                                           "results 3 0\nmatcher 0 1\nmatcher 1 0\n"
+                                           "matcher 2 0\nmatcher 3 0\n")
     code, text = compare(folder)
     assert code == 1
     code, text = compare(before_reset(folder))
@@ -500,23 +501,25 @@ def tx_before(rows, results):
 
 
 def read_cut(folder):
-    cut, results = None, {}
+    """cut line, result frames and matcher results of each camera ahead of the reset"""
+    cut, counts = None, {"results": {}, "matcher": {}}
     for line in (folder / "expect_cut.txt").read_text().splitlines():
         parts = line.split()
         if parts[:1] == ["line"] and len(parts) == 2:
             cut = int(parts[1])
-        elif parts[:1] == ["results"] and len(parts) == 3:
-            results[int(parts[1])] = int(parts[2])
+        elif parts[:1] in (["results"], ["matcher"]) and len(parts) == 3:
+            counts[parts[0]][int(parts[1])] = int(parts[2])
         elif parts:
             raise ValueError(f"expect_cut.txt: unparsable line {line!r}")
-    if cut is None or sorted(results) != [0, 1, 2, 3]:
-        raise ValueError("expect_cut.txt: needs a line and the results of cameras 0 to 3")
-    return cut, results
+    if cut is None or any(sorted(found) != [0, 1, 2, 3] for found in counts.values()):
+        raise ValueError("expect_cut.txt: needs a line, and the results and matcher results "
+                         "of cameras 0 to 3")
+    return cut, counts["results"], counts["matcher"]
 
 
 def before_reset(folder):
     """a folder with the expected and received files up to the pix_clk reset"""
-    cut, results = read_cut(folder)
+    cut, results, matched = read_cut(folder)
     target = folder / "before_reset"
     shutil.rmtree(target, ignore_errors=True)
     target.mkdir()
@@ -533,7 +536,7 @@ def before_reset(folder):
                     (target / path.name).write_text("".join(r + "\n" for r in kept))
             path = folder / f"{side}_res_cam{camera}.txt"
             if path.exists():
-                kept = path.read_text().splitlines()[:results[camera]]
+                kept = path.read_text().splitlines()[:matched[camera]]
                 (target / path.name).write_text("".join(r + "\n" for r in kept))
         path = folder / f"{side}_tx.txt"
         if path.exists():
