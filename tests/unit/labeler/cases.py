@@ -746,8 +746,11 @@ def completion_rate():
 
 def speck_labels(seed):
     """Twenty lines of specks, each pixel on with probability 0.5. By the freeing
-    rule labels never run out on these lines."""
-    case = Case(f"speck_labels_{seed}", period=480, seed=seed, no_drops=True)
+    rule labels never run out on these lines. Every object is below the minimum,
+    because the twenty or so that complete after the last line would overflow
+    the divider queue."""
+    case = Case(f"speck_labels_{seed}", min_pixels=100000, period=480, seed=seed,
+                no_drops=True)
     rng = random.Random(seed)
     strip = Strip()
     for y in range(300, 320):
