@@ -746,10 +746,10 @@ def completion_rate():
 
 def speck_labels(seed):
     """Twenty lines of specks, each pixel on with probability 0.5. By the freeing
-    rule labels never run out on these lines. Every object is below the minimum,
-    because the twenty or so that complete after the last line would overflow
-    the divider queue."""
-    case = Case(f"speck_labels_{seed}", min_pixels=100000, period=480, seed=seed,
+    rule labels never run out on these lines. The minimum of 8 pixels keeps the
+    objects completed at the last end of line within the 16 that the divider
+    queue always takes."""
+    case = Case(f"speck_labels_{seed}", min_pixels=8, period=480, seed=seed,
                 no_drops=True)
     rng = random.Random(seed)
     strip = Strip()
