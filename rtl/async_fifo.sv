@@ -207,15 +207,27 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] wr_gray_last;
   logic [DEPTH_LOG2:0] rd_gray_last;
 
+  // armed by the first reset, which gives the pointers and the hold flags
+  // their first defined values
+  logic wr_armed;
+  logic rd_armed;
+
+  initial begin
+    wr_armed = 1'b0;
+    rd_armed = 1'b0;
+  end
+
   always @(posedge wr_clk) begin
     wr_gray_last <= wr_gray;
-    if (!wr_hold && !$isunknown(wr_gray_last) && $countones(wr_gray ^ wr_gray_last) > 1)
+    wr_armed     <= wr_armed || wr_rst;
+    if (wr_armed && !wr_hold && !$isunknown(wr_gray_last) && $countones(wr_gray ^ wr_gray_last) > 1)
       $error("async_fifo: write Gray pointer stepped from %h to %h", wr_gray_last, wr_gray);
   end
 
   always @(posedge rd_clk) begin
     rd_gray_last <= rd_gray;
-    if (!rd_hold && !$isunknown(rd_gray_last) && $countones(rd_gray ^ rd_gray_last) > 1)
+    rd_armed     <= rd_armed || rd_rst;
+    if (rd_armed && !rd_hold && !$isunknown(rd_gray_last) && $countones(rd_gray ^ rd_gray_last) > 1)
       $error("async_fifo: read Gray pointer stepped from %h to %h", rd_gray_last, rd_gray);
   end
 `endif

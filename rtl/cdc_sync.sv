@@ -96,11 +96,17 @@ module cdc_gray_count #(
 `ifndef SYNTHESIS
   logic [WIDTH-1:0] src_gray_last;
   logic             src_cleared;
+  logic             src_armed;
+
+  // armed by the first reset, which gives the count its first defined value
+  initial src_armed = 1'b0;
 
   always @(posedge src_clk) begin
     src_gray_last <= src_gray;
     src_cleared   <= src_rst;
-    if (!src_cleared && !$isunknown(src_gray_last) && $countones(src_gray ^ src_gray_last) > 1)
+    src_armed     <= src_armed || src_rst;
+    if (src_armed && !src_cleared && !$isunknown(src_gray_last) &&
+        $countones(src_gray ^ src_gray_last) > 1)
       $error("cdc_gray_count: Gray count stepped from %h to %h", src_gray_last, src_gray);
   end
 `endif

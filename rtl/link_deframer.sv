@@ -281,13 +281,20 @@ module link_deframer (
   end
 
 `ifndef SYNTHESIS
-  always @(posedge clk)
-    if (!$isunknown(idle_timer) && idle_full !== (idle_timer == IDLE_LIMIT))
+  // armed by the first reset, which clears both
+  logic idle_armed;
+
+  initial idle_armed = 1'b0;
+
+  always @(posedge clk) begin
+    idle_armed <= idle_armed || rst;
+    if (idle_armed && !$isunknown(idle_timer) && idle_full !== (idle_timer == IDLE_LIMIT))
       $error("link_deframer: idle_full %b out of step with the idle timer", idle_full);
+  end
 
   // header slot overwritten while a committed line waits
   always @(posedge clk)
-    if (commit && !rst && all_taken !== 1'b1)
+    if (idle_armed && commit && !rst && all_taken !== 1'b1)
       $error("link_deframer: line committed with committed line %0d not taken", committed);
 `endif
 

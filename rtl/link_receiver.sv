@@ -204,13 +204,21 @@ module link_receiver #(
       pass_head[k] = pass_map[k][TAPS-1];
 
 `ifndef SYNTHESIS
+  // armed by the first reset, which brings the copies and the state in step
+  logic copies_armed;
+
+  initial copies_armed = 1'b0;
+
   always @(posedge clk)
-    if (map_pass !== lane_pass && !$isunknown(lane_pass))
+    copies_armed <= copies_armed || rst;
+
+  always @(posedge clk)
+    if (copies_armed && map_pass !== lane_pass && !$isunknown(lane_pass))
       $error("link_receiver: pass flag copy %b differs from %b", map_pass, lane_pass);
 
   always @(posedge clk)
     for (int k = 0; k < 8; k++)
-      if (!$isunknown(state) && map_shift[k] !== (state == RECORD ||
+      if (copies_armed && !$isunknown(state) && map_shift[k] !== (state == RECORD ||
                                                   (state == SCAN && scan_phase && scan_lane[k])))
         $error("link_receiver: lane %0d map shift %b out of step with state %0d", k,
                map_shift[k], state);

@@ -64,6 +64,14 @@ module matcher
   logic        tracking;
   logic [3:0]  lead_kind;
 
+  // settings of the repeat in progress, taken from the registers when it
+  // starts, so that a write during a repeat applies from the next one
+  logic [2:0]  repeat_reference;
+  logic [11:0] repeat_height;
+  logic [7:0]  repeat_acquisition_min;
+  logic [7:0]  repeat_tracking_min;
+  logic [15:0] repeat_lines;
+
   assign repeat_length = repeat_reg;
 
   // mark store, three EBRs with 32 words in each of two regions, holding the
@@ -144,6 +152,7 @@ module matcher
   logic [5:0]       unresolved;
   logic [5:0]       mark_count;
   logic [4:0]       last_mark;
+  logic [4:0]       known_last;
   logic [5:0]       count_setting;
   logic             repeat_open;
   logic             acquisition_repeat;
@@ -280,12 +289,16 @@ module matcher
   op_t        p0_op;
   logic [4:0] p0_k;
   logic       p0_two;
+  logic       p0_fresh;
 
+  // a mark that a larger mark count adds to a tracked repeat has no position
+  // of its own yet, so its next pass places it from the lead like an open
   always_ff @(posedge clk) begin
     p0_valid <= issue && !rst;
     p0_op    <= pass_op;
     p0_k     <= pass_k;
     p0_sub   <= pass_sub;
+    p0_fresh <= pass_op == OP_NEXT && pass_k > known_last;
   end
 
   assign p0_two = p0_op == OP_SUM || p0_op == OP_OPEN || p0_op == OP_NEXT;
@@ -293,12 +306,14 @@ module matcher
   logic        p1_valid;
   op_t         p1_op;
   logic [4:0]  p1_k;
+  logic        p1_fresh;
   logic [35:0] p1_a, p1_b, p1_c;
   logic [31:0] hold_b, hold_job;
 
   assign p1_valid = p0_valid && !(p0_two && !p0_sub);
   assign p1_op    = p0_op;
   assign p1_k     = p0_k;
+  assign p1_fresh = p0_fresh;
   assign p1_a     = data_a;
   assign p1_b     = data_b;
   assign p1_c     = data_c;
@@ -357,13 +372,14 @@ module matcher
     p2_dy          <= hold_b[15:0];
     // next position: base + step (+ R), the lead itself at an open. the
     // rounding bit of a Q8 position goes in as the adder's carry, and the
-    // lead is read from the record, which stays put until the pass drains.
+    // lead is read from the record, which stays put until the pass drains,
+    // or for an added mark from the lead of the repeat just closed.
     p2_add_repeat  <= p1_op == OP_NEXT;
-    if (p1_op == OP_OPEN) begin
-      p2_base_py  <= record_cy[23:8];
-      p2_base_px  <= 17'(record_cx[17:8]);
-      p2_round_py <= record_cy[7];
-      p2_round_px <= record_cx[7];
+    if (p1_op == OP_OPEN || p1_fresh) begin
+      p2_base_py  <= p1_fresh ? lead_cy[23:8] : record_cy[23:8];
+      p2_base_px  <= p1_fresh ? lead_cx[24:8] : 17'(record_cx[17:8]);
+      p2_round_py <= p1_fresh ? lead_cy[7] : record_cy[7];
+      p2_round_px <= p1_fresh ? lead_cx[7] : record_cx[7];
       p2_step_py  <= p1_k == 5'd0 ? 16'h0000 : hold_job[15:0];
       p2_step_px  <= p1_k == 5'd0 ? 17'h00000 : 17'(signed'(hold_job[31:16]));
     end else begin
@@ -461,7 +477,7 @@ module matcher
     p4_expired  <= p3_expired;
     p4_ey       <= 26'(signed'(p3_offset_y)) - 26'(signed'({p3_dy, 8'h00}));
     p4_ex       <= p3_ex;
-    p4_new_py   <= p3_new_py + (p3_add_repeat ? repeat_reg : 16'h0000);
+    p4_new_py   <= p3_new_py + (p3_add_repeat ? repeat_lines : 16'h0000);
     p4_new_px   <= p3_new_px;
     p4_dq_y     <= p3_dq_y;
     p4_dq_x     <= p3_dq_x;
@@ -577,9 +593,10 @@ module matcher
   logic [5:0] tracking_need;
   logic       lead_match;
 
-  assign acquisition_need = acquisition_min > 8'(mark_count) ? mark_count : acquisition_min[5:0];
-  assign tracking_need    = tracking_min == 8'd0 ? 6'((7'(mark_count) + 7'd1) >> 1) :
-                            tracking_min > 8'd32 ? 6'd33 : tracking_min[5:0];
+  assign acquisition_need = repeat_acquisition_min > 8'(mark_count) ? mark_count
+                                                                    : repeat_acquisition_min[5:0];
+  assign tracking_need    = repeat_tracking_min == 8'd0 ? 6'((7'(mark_count) + 7'd1) >> 1) :
+                            repeat_tracking_min > 8'd32 ? 6'd33 : repeat_tracking_min[5:0];
   assign lead_match       = record_plane == lead_kind[2:0] && record_type == lead_kind[3];
 
   task automatic start_pass(input op_t op, input logic [4:0] last, input state_t next);
@@ -589,6 +606,12 @@ module matcher
     pass_last   <= last;
     after_drain <= next;
     state       <= S_PASS;
+  endtask
+
+  task automatic take_settings();
+    repeat_reference       <= reference_plane;
+    repeat_acquisition_min <= acquisition_min;
+    repeat_tracking_min    <= tracking_min;
   endtask
 
   task automatic clear_sums(input logic [2:0] plane);
@@ -695,7 +718,9 @@ module matcher
           record_plane   <= obj_data[159:157];
           record_cy      <= obj_data[156:133];
           record_cx      <= obj_data[132:115];
-          record_type    <= obj_data[26:15] > line_height;
+          record_type    <= obj_data[26:15] > (repeat_open ? repeat_height : line_height);
+          if (!repeat_open)
+            repeat_height <= line_height;
           record_flagged <= obj_data[14:10] != 5'h00;
           record_time    <= now;
           state          <= S_DISPATCH;
@@ -718,6 +743,7 @@ module matcher
           earliest_valid     <= 1'b0;
           repeat_open        <= 1'b1;
           acquisition_repeat <= 1'b1;
+          take_settings();
           start_pass(OP_OPEN, 5'(count_setting - 6'd1), S_IDLE);
         end
       end
@@ -760,7 +786,7 @@ module matcher
 
       S_CLOSE_LEAD: begin
         reference_pass <= 1'b1;
-        clear_sums(reference_plane);
+        clear_sums(repeat_reference);
         start_pass(OP_SUM, last_mark, S_SUM_DONE);
       end
 
@@ -789,11 +815,10 @@ module matcher
         emit_index <= '0;
         state      <= S_EMIT_SLOT;
         if (reference_pass) begin
-          reference_missing <= sum_matched == 0 || reference_plane >= 3'(SLOTS);
-          reference_y       <= reference_plane >= 3'(SLOTS) ? 32'sd0 : sum_y;
-          reference_x       <= reference_plane >= 3'(SLOTS) ? 32'sd0 : sum_x;
-          tracking_next     <= count_setting == mark_count &&
-                               total_matched >= (acquisition_repeat ? acquisition_need
+          reference_missing <= sum_matched == 0 || repeat_reference >= 3'(SLOTS);
+          reference_y       <= repeat_reference >= 3'(SLOTS) ? 32'sd0 : sum_y;
+          reference_x       <= repeat_reference >= 3'(SLOTS) ? 32'sd0 : sum_x;
+          tracking_next     <= total_matched >= (acquisition_repeat ? acquisition_need
                                                                     : tracking_need);
           state             <= S_EMIT_HEADER;
         end
@@ -826,9 +851,16 @@ module matcher
         tracking      <= tracking_next;
         repeat_number <= repeat_number + 32'd1;
         state         <= S_IDLE;
-        if (tracking_next)
-          start_pass(OP_NEXT, last_mark, S_NEXT_DONE);
-        else
+        if (tracking_next) begin
+          // the next repeat starts here, with the settings as they are now
+          mark_count    <= count_setting;
+          last_mark     <= 5'(count_setting - 6'd1);
+          known_last    <= last_mark;
+          repeat_height <= line_height;
+          repeat_lines  <= repeat_reg;
+          take_settings();
+          start_pass(OP_NEXT, 5'(count_setting - 6'd1), S_NEXT_DONE);
+        end else
           repeat_open <= 1'b0;
       end
 

@@ -90,6 +90,12 @@ module result_stream (
         length_one[c]     <= length_previous[16*c +: 16] == 16'd1;
         length_nonzero[c] <= length_previous[16*c +: 16] != '0;
       end
+
+      if (sys_rst) begin
+        length_sys[c]     <= '0;
+        length_one[c]     <= 1'b0;
+        length_nonzero[c] <= 1'b0;
+      end
     end
 
   // trigger counts cross as Gray. a count steps by one at most once in 640
@@ -273,6 +279,10 @@ module result_stream (
       pending_lost  <= '0;
       lost_previous <= '0;
       send_timer    <= '0;
+      left_one      <= '0;
+      left_nonzero  <= '0;
+      for (int c = 0; c < 4; c++)
+        lines_left[c] <= '0;
     end
   end
 
@@ -301,15 +311,18 @@ module result_stream (
   end
 
 `ifndef SYNTHESIS
+  // not checked in reset, whose first edge still sees the start values
   always @(posedge sys_clk)
-    for (int c = 0; c < 4; c++) begin
-      if (!$isunknown(lines_left[c]) &&
-          (left_one[c] !== (lines_left[c] == 16'd1) || left_nonzero[c] !== (lines_left[c] != '0)))
-        $error("result_stream: resend flags of camera %0d out of step with lines_left", c);
-      if (!$isunknown(length_sys[c]) &&
-          (length_one[c] !== (length_sys[c] == 16'd1) || length_nonzero[c] !== (length_sys[c] != '0)))
-        $error("result_stream: length flags of camera %0d out of step with the repeat length", c);
-    end
+    if (!sys_rst)
+      for (int c = 0; c < 4; c++) begin
+        if (!$isunknown(lines_left[c]) &&
+            (left_one[c] !== (lines_left[c] == 16'd1) || left_nonzero[c] !== (lines_left[c] != '0)))
+          $error("result_stream: resend flags of camera %0d out of step with lines_left", c);
+        if (!$isunknown(length_sys[c]) &&
+            (length_one[c] !== (length_sys[c] == 16'd1) ||
+             length_nonzero[c] !== (length_sys[c] != '0)))
+          $error("result_stream: length flags of camera %0d out of step with the repeat length", c);
+      end
 `endif
 
 endmodule
