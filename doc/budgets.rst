@@ -52,10 +52,16 @@ line k are unread and the occupancy peaks at about 640 words. Its margin of
 384 words (2.7 us of writing) grows during the line, because the reader gains
 10 Mwords/s on the writer.
 
-The writer therefore accepts a new line only when the reader has taken every
-committed line, and the reader's lead of 10 Mwords/s keeps the new line behind
-the words still to be read. A check made once at SOL against 1024 - 768 unread
-words would refuse every line at the shortest period (639 > 256).
+A line may start after only four idle words, about 10 words after the CRC word
+of the line before. The line before is committed four cycles after its CRC
+word, and its lines-read count returns through two synchronizers, about 13
+words in all, so the writer decides at word 128 of the new line whether the
+reader has taken every committed line. Words 0 to 255 of the new line land on
+the last 256 words of the line before last, which the reader took before word
+128 of the line before and passes about 484 words ahead of the writer. This
+holds while the ratio of the ``pix_clk`` period to the word period stays below
+1.75. A check made once at SOL against 1024 - 768 unread words would refuse
+every line at the shortest period (639 > 256).
 
 Pixel path
 ----------
@@ -92,8 +98,12 @@ Labeler
 The labeler takes one record per ``obj_clk`` cycle. A line at the sustained
 budget brings 256 runs and its two line records, which is 258 of the 480
 cycles. The remaining 222 cycles (46%) cover pipeline refill after merges
-and the start and end of the line. The completion scan runs on its own port
-and overlaps the next line's runs. A line with more runs than the budget is
+and the start and end of the line. The completion scan has its own copy of the merge table and
+shares the moment record port with joins that read a record, and it overlaps
+the next line's runs. A label that the scan frees can be taken by the next
+line's runs one cycle later. A run that skips a stored entry and closes takes
+one step, so a line of 256 runs that each complete a component of the line
+before takes at most 480 cycles. A line with more runs than the budget is
 carried by the FIFO if the following lines are quieter, and otherwise runs are
 dropped, counted and flagged.
 
@@ -960,8 +970,9 @@ Block RAM room
 ~~~~~~~~~~~~~~
 
 The plane fits the block RAMs only with the labeler's line store addressed
-densely, with the plane in the top address bits (2 x 5 x 256 words, 5 EBR of
-a 30-bit store). Addressed with a three-bit plane field in the middle, five
+densely, in blocks of 64 words handed to the planes as their runs arrive
+(2 x 20 blocks of 64 words, 5 EBR of a 30-bit store), with the block in the top
+address bits. Addressed with a three-bit plane field in the middle, five
 planes would span 4,096 words and take 8 EBR, and the plane would need 24 EBR
 in all. The hue table takes one EBR a camera and the skid buffer of plane 4
 is in LUT RAM, so the plane adds 8 EBR.

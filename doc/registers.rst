@@ -72,6 +72,10 @@ Address Access Reset Contents
                      reset
 ======= ====== ===== ===========================================================
 
+A camera reads lost (0x001 bit 3, and block 0, 0x002 bits [7:4]) from
+power-up and from a ``pix_clk`` reset until its line sequencer locks, and a
+link with no camera reads lost for good.
+
 While bit 0 of 0x000 is 0, the camera's receiver is held in reset and no line
 is committed. Clearing the bit while the camera runs raises a loss, with its
 abort and held results (see Resets, Camera domain). Meanwhile 0x001 reads with

@@ -178,8 +178,11 @@ reset unlocked and relock every camera, which also resets the four camera
 domains. The run FIFOs and the capture FIFOs are flushed from the write side.
 
 The object path is not reset. It receives the first lines after the relock with
-new line numbers. The relock raises each camera's loss, which aborts the open
-objects of that camera in the labeler, so no object joins across the reset. A matcher that was tracking loses
+new line numbers. Every camera is lost from the reset until its relock
+sequencer locks again, so the labeler aborts the open objects of that camera
+and no object joins across the reset, and the held results with status bit 2
+are sent. The reset itself is not counted as a loss (block 1, 0x007). A link
+with no camera never locks and stays lost. A matcher that was tracking loses
 its gates and drops back to acquisition after one repeat.
 
 Object domain

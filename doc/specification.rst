@@ -149,9 +149,13 @@ whose CRC fails, that is cut short by a SOL or idle word, or that would
 overwrite words not yet read, is discarded and the write pointer returns to
 the start of the line. The committed-line count and the lines-read count cross
 between ``cam_clk[i]`` and ``pix_clk`` as 4-bit Gray counts that step by one.
-The writer accepts a new line only when the reader has taken every committed
-line, so at most one committed line waits at a time, and one header slot is
-enough. The reader copies the header when it takes the line. The reader never
+A new line is written from its SOL, and it is kept only if the reader has
+taken every committed line by its word 128; otherwise it is discarded there.
+At most one committed line therefore waits at a time, and one header slot is
+enough. The 128 words leave room for the lines-read count to return from
+``pix_clk`` after a line that starts only a few idle words after the CRC word
+of the line before, and the line's first 256 words land on words that the
+reader has already taken. The reader copies the header when it takes the line. The reader never
 pauses and reads 150 Mwords/s against the writer's
 140 Mwords/s, so a line being written never reaches a word that has not been
 read.
@@ -414,7 +418,9 @@ flag, the runs of the new line join nothing, and every component of the
 previous received line completes at the end of the new line.
 
 Objects smaller than the minimum pixel count (register, reset 4) are freed
-without division and counted. A new label is the lowest free label number.
+without division and counted. A new label is a free label. A line keeps at
+most 511 runs of one plane and 20 blocks of 64 runs over all planes, and a run
+beyond either is dropped and its line counts as a line with dropped runs.
 When labels run out, runs are dropped in the order in which they arrive. The
 gap flag is also set across a long gap. A component that completes at the end
 of a line with dropped runs counts as live at that line. Completion is decided
