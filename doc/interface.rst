@@ -212,7 +212,8 @@ camera lost with the spot plane enabled     The enable, the window and the table
                                             objects are aborted as for any loss. The first line after the
                                             relock has the plane in effect and is no plane-change line.
 job table entry or matcher register         Takes effect at the next repeat, for both acquisition and
-while lines flow                            tracking. The repeat in progress keeps the old value.
+while lines flow                            tracking. The repeat in progress keeps the old value. The
+                                            matcher enable (block 4, 0x000) is a control and acts at once.
 encoder divider while the web moves         Takes effect at the next trigger.
 counter read while it counts                Returns the value at one cycle between the request and reg_ack.
                                             The order is free. A step of a block 1 counter (0x003 to

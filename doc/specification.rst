@@ -504,7 +504,10 @@ tracking, an object that is a candidate of no pending mark is counted
 (block 4, 0x009). Objects seen while the matcher searches for a lead, and the
 lead itself, are not counted. A repeat with fewer than the
 tracking-minimum (register, reset half the marks) matched drops back to
-acquisition.
+acquisition. A change of the mark count keeps tracking. With a smaller count
+the marks beyond it are no longer tracked, and a mark added by a larger count
+is predicted at the lead of the repeat just closed, plus its job table offsets
+and R.
 
 An object is offered to every pending mark on its own, except the object taken
 as the lead in acquisition, which is offered to no other mark. The lead entry's
