@@ -34,7 +34,11 @@ run, not by this table.
      - The offset between camera line number and trigger count is learned from
        three consecutive good lines at lock. Consecutive numbers are expected
        after that, a skip is a gap, and 16 mismatches in a row are a loss of lock.
-     - ``tests/cases/dr1_line_numbers.json``, ``tests/cases/dr1_replug.json``
+     - ``tests/cases/dr1_line_numbers.json``, ``tests/cases/dr1_replug.json``,
+       ``tests/cases/dr1_pix_reset_loss.json`` (relock of every camera after a
+       ``pix_clk`` reset, with ``tests/loss_checks.py``),
+       ``tests/cases/dr1_power_up_loss.json`` (lost from power-up until locked,
+       and for good without a camera)
    * - DR-2
      - The line buffer commit pointer jumps by a whole line and the run FIFO was
        written with up to four runs per clock, so the Gray pointers change in
@@ -149,7 +153,9 @@ run, not by this table.
      - The held result is sent 65.5 us after the loss is seen (Loss order in
        ``specification.rst``) with the camera-lost status bit, and again every
        R lines of the web's trigger count until the camera relocks.
-     - ``tests/cases/r2_3_loss_flag.json``
+     - ``tests/cases/r2_3_loss_flag.json``, and the held results after a
+       ``pix_clk`` reset and at power-up in ``dr1_pix_reset_loss`` and
+       ``dr1_power_up_loss``
    * - R2-4
      - The first object in a gate wins, so a spurious spot ahead of the real
        mark is matched and reported as a valid register error.

@@ -146,6 +146,70 @@ Each check is shown to fail on a doctored copy of a made-up run in
 position, and a result that could belong to a repeat before and after a
 ``pix_clk`` reset is left out.
 
+The cases of line timing at the link, the labeler rate, camera loss and the
+start state are these.
+
+=============================== ===========================================================
+Case                            Purpose
+=============================== ===========================================================
+``link_short_idle``             the odd lines of camera 0 from trigger 21 held until 144 to
+                                148 words after their trigger (``start_delay``), so that
+                                the even line after each starts 6, 8 or 10 idle words after
+                                its CRC word. Every line must pass without a gap flag, and
+                                the run log must show at least ten such lines.
+``dr10_completion_rate``        twelve lines of 256 black one-pixel dots (strip ``dots``),
+                                at x = 4k on even lines and 4k + 2 on odd lines, at
+                                151,515 lines/s, so that every line starts 256 components
+                                and completes the 256 of the line before. Every run must
+                                reach the run records, and block 2 0x810 of every camera
+                                and block 3 0x004 of camera 0 must read zero after them.
+``dr1_power_up_loss``           camera status read in the first setup request, before any
+                                camera has trained, and again at trigger 40, camera 1
+                                ``unconnected`` with its held result sent whenever the
+                                trigger count reaches a multiple of R, and the power-up
+                                held result of every camera
+``dr1_pix_reset_loss``          a ``pix_clk`` reset at trigger 110 inside a 143-line black
+                                bar, with camera status read at triggers 116 and 270.
+                                The files are compared with the model up to the reset
+                                (``expect_cut.txt``) and checked after it by the loss
+                                checks below.
+``start_state``                 a short case of four cameras at 150,000 lines/s, run from
+                                random start values of every variable without an initial
+                                value (Top-level testbench, Random start state)
+=============================== ===========================================================
+
+After the reset of ``dr1_pix_reset_loss``, ``tests/loss_checks.py`` checks the
+testbench's ``got_tx``, ``got_rec`` and ``got_obj`` files against the case file
+alone. A missing or unparsable file fails the case.
+
+=========================== ====================================================
+Check                       Rule
+=========================== ====================================================
+lost while unlocked         At every status read after the reset, each camera
+                            reads lost exactly while it reads unlocked (block 0
+                            0x002 and block 1 0x001). Up to 58.5 us after the
+                            reset, the shortest training of 128 taps on 64 idle
+                            words each, every camera reads lost and not locked.
+held result                 The first result of each camera after the reset is
+                            its held result, that is the last result of the
+                            model before the reset, or the empty result, with
+                            status bit 2. It follows the response of every
+                            request made up to 40.5 us after the reset and
+                            precedes that of every request made from 75.5 us
+                            on, which places it about 65.5 us after the loss.
+no object across the reset  Every object is made of the runs of one stretch of
+                            rising line numbers.
+object after the relock     Each line mark of the layout gives an object of its
+                            own on the lines after the relock, which shows that
+                            the camera relocked and its abort ended.
+=========================== ====================================================
+
+``tests/test_loss_checks.py`` builds the files of a good run, which must pass,
+and doctors them seven ways, each of which must fail: no loss during the
+training, a camera lost and locked at once, no held result, a held result too
+early, a held result without status bit 2, an object joined across the reset
+and no object after the relock.
+
 Exchange files
 --------------
 
@@ -183,6 +247,13 @@ File                        Contents
                             byte address in six hex digits and its 256 bytes
 ``expect_reports.txt``      ``NAME INDEX FIELD MIN MAX``: field FIELD of the INDEX-th
                             ``tb: report NAME`` line of the run log lies from MIN to MAX
+``expect_cut.txt``          with a ``pix_clk`` reset, how much is compared with the model:
+                            ``line Y``, the last web line of ``pix``, ``ink``, ``rec``
+                            and ``obj``, ``results CAMERA N``, the result frames of the
+                            camera in ``expect_tx.txt``, and ``matcher CAMERA N``, the
+                            rows of ``expect_res_cam<i>.txt``. Both counts end before
+                            the reset. They differ by the power-up held result, which
+                            is sent but never leaves the matcher.
 =========================== ================================================================
 
 The testbench writes ``got_*`` files of the same names, and its report lines

@@ -50,7 +50,7 @@ value for every camera or an object keyed by camera number (`"2"`), in which
 | `link` | | `line_start` per camera (first camera line number, 0), `ppm` per camera (0), `skew_ps` per camera (eight lanes, 0), `start_delay` per camera (`[trigger, words]` pairs, none), `unconnected` (list of cameras with no camera on the link) |
 | `faults` | none | list of `{"kind", "camera", "trigger"}` |
 | `network` | | `device_mac`, `device_ip`, `host_mac`, `host_ip`, `host_port`, `result_mac`, `result_ip` (default the host's), `result_port` (0x5245), `result_enable` (15), `session` (1) |
-| `bus_checks` | none | extra register bus traffic: `bad_fcs`, `repeat_last`, `stale`, `arp` |
+| `bus_checks` | none | extra register bus traffic: `bad_fcs`, `repeat_last`, `stale`, `arp`, `power_up_status` (Power-up loss) |
 | `bus_during` | none | register requests while lines flow, below |
 | `runs_may_drop` | false | the case may overflow a skid buffer or the run FIFO |
 | `drain_us` | 200 | time that the testbench runs on after the last line |
@@ -145,13 +145,14 @@ line without the spot plane. The web line number in `expect_pix` and `expect_ink
 digits, and the gap flags are `0` or `1`. Frames in `rx_frames.hex` and
 `expect_tx.txt` are one frame a line, as contiguous hex bytes. `setup.txt`
 writes `encoder_hz WEB RATE`, `ppm CAMERA VALUE`, `skew_ps CAMERA LANE VALUE`,
-`drain_us` and the `fault` lines of the testbench. The model also writes `model_truth.json` with the true center of every
+`start_delay CAMERA TRIGGER WORDS`, `unconnected CAMERA`, `drain_us` and the
+`fault` lines of the testbench. The model also writes `model_truth.json` with the true center of every
 mark.
 
 The register setup is one session. Its first request reads the identity and
-writes the device MAC and IP, addressed to the reset MAC and IP, and the
-requests after it write every register that the case sets, the matcher enable
-of each camera last. The model then takes its thresholds, tables and job from
+writes the device MAC and IP and the result destination and enable (Power-up
+loss), addressed to the reset MAC and IP, and the requests after it write
+every register that the case sets, the matcher enable of each camera last. The model then takes its thresholds, tables and job from
 the register values that the requests left, so a wrong address shows as a wrong
 expected record.
 
