@@ -59,11 +59,17 @@ module counter_bank #(
   end
 
 `ifndef SYNTHESIS
-  // a full pending count would lose a step
-  always @(posedge clk)
+  // a full pending count would lose a step, checked from the first reset on
+  logic armed;
+
+  initial armed = 1'b0;
+
+  always @(posedge clk) begin
+    armed <= armed || rst;
     for (int i = 0; i < COUNTERS; i++)
-      if (!rst && step[i] && pending[i] == 2'd3 && !(update && slot == INDEX_BITS'(i)))
+      if (armed && !rst && step[i] && pending[i] == 2'd3 && !(update && slot == INDEX_BITS'(i)))
         $error("counter_bank: counter %0d lost a step", i);
+  end
 `endif
 
 endmodule

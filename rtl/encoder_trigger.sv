@@ -127,6 +127,16 @@ module encoder_trigger
         end
       end
 
+`ifndef SYNTHESIS
+    // The pins and pulse, which they follow a cycle late, reach the cameras
+    // before the first reset. Configuration clears both, and a simulator that
+    // starts them at random sends the cameras a trigger that was never counted.
+    initial begin
+      pulse             = '0;
+      trigger[2*w +: 2] = '0;
+    end
+`endif
+
     always_ff @(posedge pix_clk)
       trigger[2*w +: 2] <= {2{pulse != 0}};
   end

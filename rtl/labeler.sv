@@ -1846,9 +1846,17 @@ module labeler
                         || table_address != (is_merge ? absorbed_now : new4)));
   end
 
-  always @(posedge obj_clk)
-    if (clear_checked && copies_differ)
+  // armed once the clear copies have acted, which gives the copies and
+  // counts their first values
+  logic copies_armed;
+
+  initial copies_armed = 1'b0;
+
+  always @(posedge obj_clk) begin
+    copies_armed <= copies_armed || &clear_copies;
+    if (clear_checked && copies_armed && copies_differ)
       $error("labeler: a copy or shortened term differs from the term it replaces");
+  end
 `endif
 
   assign moment_write         = comp_write;

@@ -12,6 +12,16 @@ module reset_sync #(
   // asserted at once, released after three clean edges of the target clock
   logic [1:0] stages;
 
+`ifndef SYNTHESIS
+  // Configuration leaves these flip-flops set, as their set is asynchronous.
+  // A simulator that starts them low would run every unit for a cycle before
+  // the first reset.
+  initial begin
+    stages = '1;
+    rst    = '1;
+  end
+`endif
+
   always_ff @(posedge clk or posedge arst) begin
     if (arst) stages <= '1;
     else      stages <= {stages[0], 1'b0};
