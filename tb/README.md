@@ -164,8 +164,11 @@ is plugged in again to the first line that its link unit passes on.
 
 Verilator gives every variable without an initial value a random start value
 under `+verilator+rand+reset+2`, with `+verilator+seed+N` choosing the values.
-The flip-flops of the device start at zero, but the design must not depend on
-it, so `test_random_start_state` in `tests/test_top.py` runs the short case
+Configuration starts the flip-flops of the device at zero, or at their set
+value where the set is asynchronous (the reset synchronizers), and the design
+must not depend on any other start value after its resets. The reset
+synchronizers and the trigger pins, which reach the cameras before the first
+reset, carry their configuration values as initial values in simulation. So `test_random_start_state` in `tests/test_top.py` runs the short case
 `tests/cases/start_state.json` from seeds 1, 2 and 3 and fails when an
 assertion of the design fires or the run does not reach its end.
 `test_random_start_state_output` compares the files of the same runs with the
