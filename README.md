@@ -126,12 +126,26 @@ beside the golden release 1.0 image, SHA-256 `1cb54fd4...1908`
 (`flow/golden-1.0.txt`). Plane 4 runs through the pixel path,
 segmentation, labeling and matching of all four cameras and matches the
 model bit for bit on the new top-level cases and on every case of 1.0. The
-six release runs before it did not pass (`runs/release-1.1.md`). Main has
-moved on since e119530 by the Ethernet receive queue (be3da2f), which
-is not in release 1.1 and has not been placed; two other changes were
-placed in an eighth release run, did worse, and were taken out again
-(Known issues). The table below gives the 1.1 figures first,
-then those of release 1.0, which stand for 17cbaa0.
+six release runs before it did not pass (`runs/release-1.1.md`). Two other
+changes were placed in an eighth release run, did worse, and were taken out
+again (Known issues).
+
+Main has moved on since release 1.1 by the Ethernet receive queue (be3da2f)
+and by 6f384c7, which mends six faults seen at the pins of `rmc_top`
+(`runs/pnr-6f384c7.md`): every camera is shown lost from power-up and from a
+`pix_clk` reset until it locks, and a link with no camera for good; the
+labeler frees a completed label for the next line and keeps its 480-cycle
+line budget with 256 completions a line; the matcher takes its block 4
+registers at the start of each repeat; the deframer keeps a line that starts
+a few words after the line before; RX_ER in the preamble or SFD rejects the
+frame; and no design check rests on a start value without reset. Each has a
+test that fails on e526394 (`runs/pnr-6f384c7.md`, Tests added). The test
+suite passed on that RTL apart from the random start tests, which passed
+after the simulation-only change of 057a07b (figures in the record).
+LAYOUT_STATUS
+
+The tables below give the 1.1 figures first, then those of release 1.0,
+which stand for 17cbaa0.
 
 Figures name the run that made them. Out-of-context runs are per unit and per
 camera, at a third above the unit's clock.
@@ -205,6 +219,37 @@ camera, at a third above the unit's clock.
 
 ## Known issues
 
+KNOWN_LAYOUT
+- The deframer keeps a new line when every committed line has been taken by
+  its word 128. The rule rests on the take returning within about 13 words
+  and on the ratio of the `pix_clk` period to the word period staying below
+  1.75 (`doc/budgets.rst`, Line buffer), not on an exact handshake. Its
+  simulation check that no line is committed while a committed line waits
+  has not been seen to fail: no bench case holds the reader long enough to
+  fill the buffer, and a hold of 100 us in a scratch copy of the link bench
+  did not take effect.
+- Clearing a camera's link enable while it runs raises a loss (block 1,
+  0x000). No bench or top-level case covers it; it was checked with a
+  scratch bench outside the repository only.
+- RX_ER on a preamble byte or the SFD is exercised in the Ethernet bench
+  only; the top-level receive driver cannot signal RX_ER.
+- The labeler's completion scan still shares the moment record read port
+  with the joins that read a record, and the end-of-line record waits for the
+  scan; the 480-cycle budget is met on `completion_rate` with no cycle to
+  spare (480). The line store's 20 blocks of 64 runs a line have not been
+  exhausted by any case; every overload tried ran out of labels first.
+- The divider queue takes at least 16 objects completed at one end of line;
+  more are dropped and counted (block 3, 0x006), as the specification says.
+  The speck cases of the labeler bench use a minimum of 8 pixels to stay
+  within it, and the model does not model the divider queue's timing.
+- The matcher bench checks a block 4 write during a repeat on five cases;
+  no top-level case writes a matcher register while lines flow, because the
+  model applies such writes only in the bench. A larger mark count while
+  tracking places the added marks from the lead of the repeat just closed;
+  the model refuses that case, so no test covers it.
+- `tests/loss_checks.py` takes a camera as lost exactly while it is unlocked
+  at every status read after a `pix_clk` reset, which assumes both bits
+  change in the same cycle, and it does not bound the relock time.
 - Release 1.1 (e119530) closed with the committed seed 1 and seed 4; seeds
   2 and 3 of its run missed `sys_clk` (121.82 and 124.47 MHz) on the
   Ethernet receive FIFO's block RAM, which `flow/place_blocks.py` leaves to
@@ -223,10 +268,12 @@ camera, at a third above the unit's clock.
   committed seed met every clock, and seeds 2 to 4 missed cam_clk on the
   link receiver's `target` enables and the deframer's `wr_en`, a
   flip-flop with a LUT-driven set/reset placed far (`runs/release-1.1.md`,
-  Eighth run). Both were taken out of the flow again (2d25361); the script
-  stays for runs by hand. The deframer's `wr_en` set/reset is the next
-  cam_clk candidate, and it is not changed. The Ethernet receive queue
-  (be3da2f), on main after release 1.1, has been placed by no seed.
+  Eighth run). Both were taken out of the flow again (2d25361). The script
+  stays in the tree outside the build and CI: the Makefile runs it at
+  e03b219, and its stand-in tests (`flow/test_fix_far_flops.py`) run with
+  `pytest flow`. The deframer's `wr_en` set/reset is the next cam_clk
+  candidate, and it is not changed. The Ethernet receive queue (be3da2f),
+  on main after release 1.1, is in the layout of 6f384c7.
 - The Ethernet bench under Verilator (`SIM=verilator tests/unit/eth/run.sh`)
   fails 2 of 108 checks (segments 37 and 40) on e119530 and on be3da2f
   alike; under Icarus, which the project runs, it passes. The cause is not
