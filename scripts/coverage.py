@@ -117,7 +117,7 @@ def run_case(name, simulator, folder, timeout):
         return finish("simulation")
 
     # as in tests/test_top.py: after a pix_clk reset the model predicts nothing, so only what
-    # precedes it is compared, and the spot checks read the testbench's own files
+    # precedes it is compared, and the checks of the got files read the testbench's own files
     compared = case
     if pix_reset:
         try:
@@ -126,13 +126,11 @@ def run_case(name, simulator, folder, timeout):
             return finish("comparison")
     if log_run([sys.executable, str(ROOT / "tests" / "compare.py"), str(compared)], log, 600) != 0:
         return finish("comparison")
-    problems = test_top.spot_problems(name, case, "got") if spot else []
-    if pix_reset:
-        problems += test_top.pix_reset_problems(settings, case)
+    problems = test_top.got_problems(name, settings, case)
     if problems:
         with open(log, "a") as out:
-            out.writelines(f"spot check: {problem}\n" for problem in problems)
-        return finish("spot checks")
+            out.writelines(f"got-file check: {problem}\n" for problem in problems)
+        return finish("got-file checks")
     return finish(None)
 
 

@@ -587,7 +587,25 @@ def run_case(name, simulator):
             return "comparison", log
     code = run_logged([sys.executable, str(COMPARE), str(compared)], log, 600)
 
-    # the spot checks read the testbench's files alone, so they run whatever the comparison says
+    # the checks of the got files read the testbench's files alone, so they run whatever the
+    # comparison says
+    problems = got_problems(name, settings, folder)
+    if problems:
+        with open(log, "a") as out:
+            out.write("checks of the got files:\n")
+            out.writelines(f"  {problem}\n" for problem in problems)
+    if code != 0:
+        return "comparison", log
+    if problems:
+        return "got-file checks", log
+    return None, log
+
+
+def got_problems(name, settings, folder):
+    """The checks of a case that read the testbench's got files: the spot checks,
+    with those of a pix_clk reset, and the loss checks. scripts/coverage.py uses
+    them too."""
+    pix_reset = (folder / "expect_cut.txt").exists()
     problems = spot_problems(name, folder, "got") if name in SPOT_CASES else []
     if pix_reset and name in SPOT_CASES:
         problems += pix_reset_problems(settings, folder)
@@ -596,15 +614,7 @@ def run_case(name, simulator):
             problems += pix_reset_loss_problems(settings, folder)
         except (ValueError, OSError, IndexError) as error:
             problems.append(f"loss checks: {error}")
-    if problems:
-        with open(log, "a") as out:
-            out.write("checks of the got files:\n")
-            out.writelines(f"  {problem}\n" for problem in problems)
-    if code != 0:
-        return "comparison", log
-    if problems:
-        return "spot checks", log
-    return None, log
+    return problems
 
 
 @pytest.fixture(scope="session")
