@@ -491,6 +491,27 @@ module tb_camera_link;
     check(lines_after_cam_reset > 10, $sformatf("%0d lines after the camera reset", lines_after_cam_reset));
     check(lines_after_pix_reset > 10, $sformatf("%0d lines after the pix_clk reset", lines_after_pix_reset));
     check(seen[LINES - 1], "last line passed on after the relock");
+
+    // clearing the enable of a running camera is a loss: one loss pulse,
+    // counted once, and the camera shown lost
+    begin
+      logic [31:0] losses_before;
+      real         disable_time;
+      register_access(1'b0, 12'h007, '0, losses_before, error);
+      disable_time = $realtime;
+      register_access(1'b1, 12'h000, 32'd0, value, error);
+      check(!error, "enable cleared without an error");
+      repeat (16) @(posedge pix_clk);
+      check(first_after(loss_times, disable_time) > disable_time,
+            "clearing the enable of a running camera raises a loss");
+      check(lost && !locked, $sformatf("after the enable is cleared: lost %b locked %b", lost, locked));
+      register_access(1'b0, 12'h001, '0, value, error);
+      check(value[3] && !value[2], $sformatf("status after the enable is cleared %h", value));
+      register_access(1'b0, 12'h007, '0, value, error);
+      check(value == losses_before + 1,
+            $sformatf("losses %0d after the enable is cleared, %0d before", value, losses_before));
+    end
+
     $display("first lock at %0.1f us, %0d lines passed on", lock_time / 1000.0, line_count);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -228,9 +228,6 @@ KNOWN_LAYOUT
   has not been seen to fail: no bench case holds the reader long enough to
   fill the buffer, and a hold of 100 us in a scratch copy of the link bench
   did not take effect.
-- Clearing a camera's link enable while it runs raises a loss (block 1,
-  0x000). No bench or top-level case covers it; it was checked with a
-  scratch bench outside the repository only.
 - RX_ER on a preamble byte or the SFD is exercised in the Ethernet bench
   only; the top-level receive driver cannot signal RX_ER.
 - The labeler's completion scan still shares the moment record read port

@@ -21,6 +21,7 @@ checks every pixel that leaves the unit against them.
 | 170 | one edge clock cycle removed (2 UI slip) | loss, relock |
 | 280 | `cam_rst_req` in mid-line | loss, relock |
 | 400 | `pix_rst` in mid-line | access refused during reset, answered in the first cycle after it, relock |
+| after the last line | link enable (0x000) cleared while running | one loss, counted once, the camera shown lost (0x001 bit 3) |
 
 Every loss must come within 20 us of its cause (80 us for the CRC run) and be
 followed by a relock within 20 ms. The Gray counts that cross between the
