@@ -66,14 +66,16 @@ $(BUILD)/synth/rmc_top.json: $(RTL) flow/synth.ys flow/carry_map.v flow/trim_car
 PLACER ?= --placer heap --placer-heap-cell-placement-timeout 0 --threads 3
 
 # A seed still running after PNR_LIMIT_S is stopped, so that a stalled router
-# cannot hold up a release. 9,000 s is twice the longest seed that finished
-# in a release run (70 minutes with the other runs beside it) and two and a
-# half times the 40 to 60 minutes of a seed on an idle machine. A run that
+# cannot hold up a release. 14,400 s is four hours: in the layout of 6f384c7,
+# four seeds side by side with the coverage run beside them, the heap placer
+# took 44 to 75 minutes and annealing 9 to 15 a seed, and the router still
+# had 56,000 to 117,000 arcs to route after 28 to 62 minutes, so that no seed
+# could finish within the earlier limit of 9,000 s (runs/pnr-6f384c7.md). A run that
 # stops for any reason leaves its reason in `unfinished`, and the timing
 # summary and the CDC check report that seed as not finished, which is a miss.
 # timeout stays in make's process group (--foreground), so that a caller that
 # stops make's group stops nextpnr too.
-PNR_LIMIT_S ?= 9000
+PNR_LIMIT_S ?= 14400
 
 # CI's build step places into a folder of its own, so that the test suite of a
 # release run never overwrites the release's seeds

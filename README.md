@@ -51,7 +51,7 @@ output and is not committed.
 | `make check-pins` | checks every port's pin, bank and I/O standard against the iodb and the bank plan |
 | `make model` | the Murphi models of the register bus and the capture slots (outside CI) |
 | `make capture-rate` | four full windows at 150,000 lines/s with the readout running, written to `runs/capture-rate.md` (outside CI) |
-| `make seeds` | place and route on seeds 1 to 4 side by side without `--timing-allow-fail`, then the timing summary of all four (every clock, hold as nextpnr analyses it), which passes when the committed seed (`SEED`, 1) and at least one other meet every check, and the CDC check of all four. Each nextpnr is stopped after `PNR_LIMIT_S` (9,000 s) and its seed is reported as not finished, a miss |
+| `make seeds` | place and route on seeds 1 to 4 side by side without `--timing-allow-fail`, then the timing summary of all four (every clock, hold as nextpnr analyses it), which passes when the committed seed (`SEED`, 1) and at least one other meet every check, and the CDC check of all four. Each nextpnr is stopped after `PNR_LIMIT_S` (14,400 s; 9,000 s before the layout of 6f384c7) and its seed is reported as not finished, a miss |
 | `make long` | the four long top-level cases (`dr8_origin_step`, `r2_1_stripe_truncation`, `cap_read_timeout`, `mdio_phy`), four at a time, about 110 minutes |
 | `make fourstate` | Icarus run of `rmc_top` from power-up past every reset, no unknown control pin |
 | `make smoke` | the synthesized netlist on the cell models under the top-level testbench against the model on `netlist_smoke`, `cap_readback`, `flash_upgrade` and `spot_tracked` (a spot mark tracked on plane 4 of every camera), and the same netlist with one LUT inverted, which must fail (45 minutes for the spot build at b25b7d5 with two runs at a time, `flash_upgrade` taking 27 of them, `runs/netlist-smoke.md`) |
@@ -304,9 +304,11 @@ KNOWN_LAYOUT
   mostly the fifth plane in its joiner's per-plane choices and ring copies;
   parts that a smaller labeler would need to lose change when things happen
   (`runs/ooc-labeler-reduction.md`), and four further changes that kept the
-  ports equal missed 100 MHz out of context. The labeler meets 100 MHz out
-  of context by 2.2 to 3.7% at 31ae1a0, and its synthesis varies by about 40
-  LUT4 for the same logic, so any netlist change can move a seed below it.
+  ports equal missed 100 MHz out of context. The labeler met 100 MHz out
+  of context by 2.2 to 3.7% at 31ae1a0; with the freeing and line store of
+  6f384c7 it misses it by 1.2 to 3.0% (98.45, 97.00 and 98.77 MHz on seeds 1
+  to 3, `runs/pnr-6f384c7.md`), against its 75 MHz clock in the device, and
+  its synthesis varies by about 40 LUT4 for the same logic.
 - One fill engine serves the four cameras' hue tables (`rtl/spot_fill.sv`).
   A fill relies on the engine and the shading units leaving reset on the same
   edge and on the 11 cycles from the first issue to the first write: a later
@@ -618,7 +620,7 @@ KNOWN_LAYOUT
   which took over 99% of the router's search (`runs/pnr-reset-stall.md`).
   With a copy of the synchronizer's last stage for each of them, no seed of
   the fourth or the fifth (release) run stalled (router1 1,467 to 1,582 s
-  and 925 to 1,059 s). `make seeds` now stops each nextpnr after 9,000 s and
+  and 925 to 1,059 s). `make seeds` now stops each nextpnr after `PNR_LIMIT_S` (14,400 s) and
   reports that seed as not finished, a miss, so a stalled committed seed fails
   the release without holding it up.
 - The first release run, of 99a9899, failed in its last
