@@ -57,24 +57,16 @@ $(BUILD)/synth/rmc_top.json: $(RTL) flow/synth.ys flow/carry_map.v flow/trim_car
 # for the heap placer's attempts per cell, which wraps above 46,340 cells and
 # gives 10,000 attempts or many millions by chance; 0 lifts the limit.
 # flow/place_blocks.py gives every camera its own block RAM and multiplier
-# sites before placement. flow/fix_far_flops.py, which moves flip-flops that
-# the placer left far from their drivers, is not run: with it (and the link
-# write stage) three of four seeds of a release run missed cam_clk
-# (runs/release-1.1.md, Eighth run). The heap placer's solver runs on three threads.
+# sites before placement. The heap placer's solver runs on three threads.
 # CI places with the static placer, which is faster and times worse
 # (runs/ci-time.md).
 PLACER ?= --placer heap --placer-heap-cell-placement-timeout 0 --threads 3
 
 # A seed still running after PNR_LIMIT_S is stopped, so that a stalled router
-# cannot hold up a release. 14,400 s is four hours: in the layout of 6f384c7,
-# four seeds side by side with the coverage run beside them, the heap placer
-# took 44 to 75 minutes and annealing 9 to 15 a seed, and the router still
-# had 56,000 to 117,000 arcs to route after 28 to 62 minutes, so that no seed
-# could finish within the earlier limit of 9,000 s (runs/pnr-6f384c7.md). A run that
-# stops for any reason leaves its reason in `unfinished`, and the timing
-# summary and the CDC check report that seed as not finished, which is a miss.
-# timeout stays in make's process group (--foreground), so that a caller that
-# stops make's group stops nextpnr too.
+# cannot hold up a release. A run that stops for any reason leaves its reason
+# in `unfinished`, and the timing summary and the CDC check report that seed
+# as not finished, which is a miss. timeout stays in make's process group
+# (--foreground), so that a caller that stops make's group stops nextpnr too.
 PNR_LIMIT_S ?= 14400
 
 # CI's build step places into a folder of its own, so that the test suite of a

@@ -51,7 +51,7 @@ output and is not committed.
 | `make check-pins` | checks every port's pin, bank and I/O standard against the iodb and the bank plan |
 | `make model` | the Murphi models of the register bus and the capture slots (outside CI) |
 | `make capture-rate` | four full windows at 150,000 lines/s with the readout running, written to `runs/capture-rate.md` (outside CI) |
-| `make seeds` | place and route on seeds 1 to 4 side by side without `--timing-allow-fail`, then the timing summary of all four (every clock, hold as nextpnr analyses it), which passes when the committed seed (`SEED`, 1) and at least one other meet every check, and the CDC check of all four. Each nextpnr is stopped after `PNR_LIMIT_S` (14,400 s; 9,000 s before the layout of 6f384c7) and its seed is reported as not finished, a miss |
+| `make seeds` | place and route on seeds 1 to 4 side by side without `--timing-allow-fail`, then the timing summary of all four (every clock, hold as nextpnr analyses it), which passes when the committed seed (`SEED`, 1) and at least one other meet every check, and the CDC check of all four. Each nextpnr is stopped after `PNR_LIMIT_S` (14,400 s) and its seed is reported as not finished, a miss |
 | `make long` | the four long top-level cases (`dr8_origin_step`, `r2_1_stripe_truncation`, `cap_read_timeout`, `mdio_phy`), four at a time, about 110 minutes |
 | `make fourstate` | Icarus run of `rmc_top` from power-up past every reset, no unknown control pin |
 | `make smoke` | the synthesized netlist on the cell models under the top-level testbench against the model on `netlist_smoke`, `cap_readback`, `flash_upgrade` and `spot_tracked` (a spot mark tracked on plane 4 of every camera), and the same netlist with one LUT inverted, which must fail (45 minutes for the spot build at b25b7d5 with two runs at a time, `flash_upgrade` taking 27 of them, `runs/netlist-smoke.md`) |
@@ -142,7 +142,15 @@ frame; and no design check rests on a start value without reset. Each has a
 test that fails on e526394 (`runs/pnr-6f384c7.md`, Tests added). The test
 suite passed on that RTL apart from the random start tests, which passed
 after the simulation-only change of 057a07b (figures in the record).
-LAYOUT_STATUS
+The layout of 6f384c7 (`make seeds`, `runs/pnr-6f384c7.md`) does not meet
+the requirements: the committed seed 1 missed `pix_clk` (80.42 MHz) and
+`sys_clk` (118.48 MHz), seed 4 missed them too (94.57 and 112.49 MHz),
+seed 2 was still routing when it was stopped at the 14,400 s limit, and
+seed 3 met every clock (cam_clk 147.62 to 177.90, `obj_clk` 82.98,
+`pix_clk` 105.05, RGMII 179.12, `sys_clk` 131.20 MHz, hold met). The CDC
+check passed on seeds 1, 3 and 4. The netlist smoke test and the
+four-state run passed on 6f384c7, and coverage was 95.04% on 94f3373.
+The released images are those of 1.1 (e119530).
 
 The tables below give the 1.1 figures first, then those of release 1.0,
 which stand for 17cbaa0.
@@ -219,7 +227,14 @@ camera, at a third above the unit's clock.
 
 ## Known issues
 
-KNOWN_LAYOUT
+- The layout of 6f384c7 misses `pix_clk` and `sys_clk` on the committed
+  seed (`runs/pnr-6f384c7.md`). Each miss is one flip-flop that the
+  placer left 30 to 70 tiles from the logic it feeds: segmentation 3's
+  `last_plane`, capture's `take_done`, the `up_ack` of `pix_clk` slice 12
+  into the register bus merge, and the Ethernet parser's `data`. The
+  packed design fills 83% of the logic cells, and the router took 4,875
+  to 6,997 s on the seeds that finished, with the congestion spread over
+  every unit.
 - The deframer keeps a new line when every committed line has been taken by
   its word 128. The rule rests on the take returning within about 13 words
   and on the ratio of the `pix_clk` period to the word period staying below
@@ -297,18 +312,19 @@ KNOWN_LAYOUT
   flow looks for them); any of them can be placed far in the same way. The
   link reader decides a line with a 16-bit distance compare in one cycle
   (seed 2's worst `pix_clk` path in the fifth run, 102.94 MHz). Placement
-  and routing take about 1.5 to 2 hours a seed.
+  and routing take about 2.5 to 4 hours a seed.
 - The plane costs 5,139 LUT-equivalents by whole synthesis of 8da5bee
   against the 1.0 RTL with the same flow, against the requirements' estimate
   of about 3,000 LUTs (`runs/plane-cost.md`). The labeler's share (2,260) is
   mostly the fifth plane in its joiner's per-plane choices and ring copies;
   parts that a smaller labeler would need to lose change when things happen
   (`runs/ooc-labeler-reduction.md`), and four further changes that kept the
-  ports equal missed 100 MHz out of context. The labeler met 100 MHz out
-  of context by 2.2 to 3.7% at 31ae1a0; with the freeing and line store of
-  6f384c7 it misses it by 1.2 to 3.0% (98.45, 97.00 and 98.77 MHz on seeds 1
-  to 3, `runs/pnr-6f384c7.md`), against its 75 MHz clock in the device, and
-  its synthesis varies by about 40 LUT4 for the same logic.
+  ports equal missed 100 MHz out of context. The labeler misses 100 MHz out
+  of context on every seed (98.45, 97.00 and 98.77 MHz on seeds 1 to 3,
+  `runs/pnr-6f384c7.md`), against its 75 MHz clock in the device. Its worst
+  paths are the joiner's fetch of the line store (`inflight` into
+  `fetch_pointer`) and the merge decision into the age registers. Its
+  synthesis varies by about 40 LUT4 for the same logic.
 - One fill engine serves the four cameras' hue tables (`rtl/spot_fill.sv`).
   A fill relies on the engine and the shading units leaving reset on the same
   edge and on the 11 cycles from the first issue to the first write: a later
