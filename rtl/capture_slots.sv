@@ -219,6 +219,27 @@ module capture_slots #(
   assign commit         = engine == E_COMMIT && (any_free || any_ready) && !stall;
   assign commit_address = {camera, any_free ? free_pick : ready_pick};
 
+  // own copy of take_done for the take decision, so that the output copy can
+  // be placed by the reader
+  logic take_seen;
+
+  (* keep *) always_ff @(posedge clk)
+    take_seen <= !rst && !stall && engine == E_APPLY && op == OP_TAKE;
+
+`ifndef SYNTHESIS
+  // armed by the first reset, which clears both copies
+  logic take_armed;
+
+  initial take_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    take_armed <= take_armed || rst;
+    if (take_armed)
+      assert (take_seen == take_done)
+        else $error("capture_slots: take_done copy out of step");
+  end
+`endif
+
   always_ff @(posedge clk) begin
     start_done  <= 1'b0;
     end_done    <= 1'b0;
@@ -267,7 +288,7 @@ module capture_slots #(
             address   <= release_address;
             op_window <= release_window_held;
             engine    <= E_READ;
-          end else if (take_req && !take_done) begin
+          end else if (take_req && !take_seen) begin
             op           <= OP_TAKE;
             address      <= {take_camera, take_slot};
             held_address <= {take_camera, take_slot};

@@ -98,7 +98,6 @@ module eth_rx_parse (
     if (take) begin
       stage_valid <= 1'b1;
       marker      <= queue[queue_head][8];
-      data        <= queue[queue_head][7:0];
     end else if (consume) begin
       stage_valid <= 1'b0;
     end
@@ -130,6 +129,35 @@ module eth_rx_parse (
   logic [47:0] recent;
 
   assign recent = {history[39:0], data};
+
+  // own copy of the stage byte for the field compares, so that the stage
+  // register's other loads do not pull it away from them
+  logic [7:0]  field_data;
+  logic [47:0] field_recent;
+
+  (* keep *) always_ff @(posedge clk)
+    if (take)
+      data <= queue[queue_head][7:0];
+
+  (* keep *) always_ff @(posedge clk)
+    if (take)
+      field_data <= queue[queue_head][7:0];
+
+  assign field_recent = {history[39:0], field_data};
+
+`ifndef SYNTHESIS
+  // armed by the first reset, after which the stage fills only by a take
+  logic field_armed;
+
+  initial field_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    field_armed <= field_armed || rst;
+    if (field_armed && stage_valid)
+      assert (field_data == data)
+        else $error("eth_rx_parse: field copy of the stage byte out of step");
+  end
+`endif
 
   logic        mac_own;
   logic        mac_broadcast;
@@ -163,34 +191,34 @@ module eth_rx_parse (
   always_ff @(posedge clk)
     case (pos)
       11'd5: begin
-        mac_own       <= recent == device_mac;
-        mac_broadcast <= recent == 48'hFFFF_FFFF_FFFF;
+        mac_own       <= field_recent == device_mac;
+        mac_broadcast <= field_recent == 48'hFFFF_FFFF_FFFF;
       end
-      11'd11: request_mac <= recent;
-      11'd13: ethertype <= recent[15:0];
-      11'd14: ip_header_ok <= data == 8'h45;
+      11'd11: request_mac <= field_recent;
+      11'd13: ethertype <= field_recent[15:0];
+      11'd14: ip_header_ok <= field_data == 8'h45;
       11'd17: begin
-        ip_length    <= recent[15:0];
-        arp_fixed_ok <= recent[31:0] == 32'h0001_0800;
+        ip_length    <= field_recent[15:0];
+        arp_fixed_ok <= field_recent[31:0] == 32'h0001_0800;
       end
-      11'd21: arp_opcode_ok <= recent[31:0] == 32'h0604_0001;
-      11'd23: ip_udp <= data == 8'd17;
-      11'd27: arp_mac <= recent;
-      11'd29: request_ip <= recent[31:0];
-      11'd31: arp_ip <= recent[31:0];
-      11'd33: ip_to_device <= recent[31:0] == device_ip;
+      11'd21: arp_opcode_ok <= field_recent[31:0] == 32'h0604_0001;
+      11'd23: ip_udp <= field_data == 8'd17;
+      11'd27: arp_mac <= field_recent;
+      11'd29: request_ip <= field_recent[31:0];
+      11'd31: arp_ip <= field_recent[31:0];
+      11'd33: ip_to_device <= field_recent[31:0] == device_ip;
       11'd34: ip_sum_ok <= ip_sum[15:0] + 16'(ip_sum[19:16]) == 16'hFFFF;
-      11'd35: request_port <= recent[15:0];
-      11'd37: port_ok <= recent[15:0] == 16'h5244;
-      11'd39: udp_length <= recent[15:0];
+      11'd35: request_port <= field_recent[15:0];
+      11'd37: port_ok <= field_recent[15:0] == 16'h5244;
+      11'd39: udp_length <= field_recent[15:0];
       11'd40: begin
         lengths_ok   <= ip_length >= 16'd28 && udp_length == ip_length - 16'd20;
         datagram_end <= ip_length + 16'd14;
       end
-      11'd41: arp_to_device <= recent[31:0] == device_ip;
-      11'd45: request_header[95:64] <= recent[31:0];
-      11'd49: request_header[63:32] <= recent[31:0];
-      11'd53: request_header[31:0] <= recent[31:0];
+      11'd41: arp_to_device <= field_recent[31:0] == device_ip;
+      11'd45: request_header[95:64] <= field_recent[31:0];
+      11'd49: request_header[63:32] <= field_recent[31:0];
+      11'd53: request_header[31:0] <= field_recent[31:0];
       // checked here, away from the end of the frame
       11'd54: begin
         chunk_type      <= request_header[71:64] == 8'h03;

@@ -5,9 +5,12 @@
 module reg_fanout #(
   parameter int                  PORTS    = 1,
   parameter logic [PORTS*16-1:0] PORT_MAP = '0,
-  // cycles from the request to the timeout; 16, and 17 behind slices that
-  // register the answer, so that a unit keeps the same window
-  parameter int                  TIMEOUT  = 16
+  // cycles from the request to the timeout: 16, plus one for slices that
+  // register the answer and one for the merge stage, so that a unit keeps
+  // the same window
+  parameter int                  TIMEOUT  = 16,
+  // the answers are merged into registers before they are used
+  parameter bit                  MERGE_STAGE = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -62,8 +65,25 @@ module reg_fanout #(
   logic [PORTS-1:0] active;
   logic [4:0]       elapsed;
   logic             answered;
+  logic [31:0]      merged_rdata;
+  logic             merged_error;
 
-  assign answered = (reg_ack & active) != '0;
+  // With the merge stage the acks of the active port, the read data and the
+  // error are registered beside the fanout, so that the units' answers cross
+  // the device into flip-flops and not into the state below. An ack seen
+  // here one cycle late belongs to the port that was active when it came,
+  // and it is only read while a port is active.
+  if (MERGE_STAGE) begin : gen_merge
+    always_ff @(posedge clk) begin
+      answered     <= (reg_ack & active) != '0;
+      merged_rdata <= answer_rdata;
+      merged_error <= answer_error;
+    end
+  end else begin : gen_direct
+    assign answered     = (reg_ack & active) != '0;
+    assign merged_rdata = answer_rdata;
+    assign merged_error = answer_error;
+  end
 
   // address and data are held by the bridge for the whole access, so they
   // are registered on every cycle without an enable
@@ -71,7 +91,7 @@ module reg_fanout #(
     reg_write <= write;
     reg_addr  <= addr[11:0];
     reg_wdata <= wdata;
-    rdata     <= answered ? answer_rdata : '0;
+    rdata     <= answered && active != '0 ? merged_rdata : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -85,7 +105,7 @@ module reg_fanout #(
       elapsed <= elapsed + 5'd1;
       if (answered) begin
         ack    <= 1'b1;
-        error  <= answer_error;
+        error  <= merged_error;
         active <= '0;
       end else if (elapsed == 5'(TIMEOUT)) begin
         ack    <= 1'b1;

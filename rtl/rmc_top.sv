@@ -140,7 +140,8 @@ module rmc_top #(
   // port order: link 0-3, shading 4-7, segment 8-11, encoder 12
   reg_fanout #(
     .PORTS(PIX_PORTS),
-    .TIMEOUT(17),
+    .TIMEOUT(18),
+    .MERGE_STAGE(1'b1),
     .PORT_MAP({16'h5000,
                16'h2303, 16'h2203, 16'h2103, 16'h2003,
                16'h2302, 16'h2202, 16'h2102, 16'h2002,

@@ -430,6 +430,11 @@ module segment
                     (line_dropped || (push_drops != 0 && line_taken) ||
                      (e_start && line_taken && line_skipped));
 
+  // last plane through the data input, with no enable or reset of its own,
+  // so that placement keeps it beside the pick logic
+  always_ff @(posedge pix_clk)
+    last_plane <= {3{!pix_rst}} & ((pick & {3{pick_valid}}) | (last_plane & {3{!pick_valid}}));
+
   always_ff @(posedge pix_clk) begin
     if (pix_rst) begin
       wr_ptr       <= '0;
@@ -445,7 +450,6 @@ module segment
       change_skipped <= 1'b0;
       ser_state    <= SER_SOL;
       ser_dropped  <= 1'b0;
-      last_plane   <= '0;
       w_valid      <= 1'b0;
       x_valid      <= 1'b0;
       ser_idle     <= 1'b1;
@@ -488,7 +492,6 @@ module segment
         pending[p] <= pick_valid && pick == 3'(p) ? !limit_next[p] : !limit_now[p];
         if (pick_valid && pick == 3'(p)) begin
           rd_ptr[p]  <= rd_ptr[p] + 1'b1;
-          last_plane <= 3'(p);
           read_plane <= 3'(p);
         end
       end

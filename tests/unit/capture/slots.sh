@@ -10,5 +10,6 @@ cd "$root"
 iverilog -g2012 -o "$out/tb_slots.vvp" -s tb_slots rtl/capture_slots.sv \
   tests/unit/capture/tb_slots.sv > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 vvp -n "$out/tb_slots.vvp" > "$out/sim.log" 2>&1 || true
-grep -E "FAIL|PASS" "$out/sim.log"
+grep -E "FAIL|PASS|ERROR" "$out/sim.log"
 grep -qx PASS "$out/sim.log"
+! grep -q "^ERROR" "$out/sim.log"
