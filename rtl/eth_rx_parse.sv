@@ -126,9 +126,9 @@ module eth_rx_parse (
   logic        runt;
   logic        arp_long;
   logic [39:0] history;
-  logic [47:0] recent;
+  logic [39:0] recent;
 
-  assign recent = {history[39:0], data};
+  assign recent = {history[31:0], data};
 
   // own copy of the stage byte for the field compares, so that the stage
   // register's other loads do not pull it away from them
@@ -233,7 +233,7 @@ module eth_rx_parse (
     operation_write <= 1'b0;
 
     if (consume && !marker) begin
-      history <= recent[39:0];
+      history <= recent;
       if (pos != 11'h7FF)
         pos <= pos + 11'd1;
 
