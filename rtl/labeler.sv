@@ -812,7 +812,9 @@ module labeler
   logic hit_match_next;
   logic equal_comp, equal_root, equal_new, equal_absorbed;
 
-  assign equal_comp     = root3_is(root3_merged, root3, bus_survivor, comp_label);
+  // comp_label takes the survivor with every merge, so a merged root3 always
+  // matches comp and the survivor compare is left out
+  assign equal_comp     = root3_merged || root3 == comp_label;
   assign equal_root     = root3_is(root3_merged, root3, bus_survivor, root4);
   assign equal_new      = root3_is(root3_merged, root3, bus_survivor, new4);
   assign equal_absorbed = root3_is(root3_merged, root3, bus_survivor, absorbed_label);
@@ -989,32 +991,36 @@ module labeler
   end
 
 
-  // a merge never hits comp, so the survivor test is made against every other
-  // candidate at once and chosen by the registered matches. Older, or as old
-  // with the lower label, is one compare of the age and the inverted label.
-  logic comp_older_wrote, comp_older_history, comp_older_ram;
+  // A merge never hits comp, so the survivor test is made against every other
+  // candidate at once and chosen by the registered matches. The survivor is
+  // the older label, or the lower one of two as old, and the age and label
+  // compares run side by side.
+  logic older_wrote, older_history, older_ram;
+  logic same_wrote, same_history, same_ram;
+  logic lower_label;
+  logic comp_older;
+  logic comp_same;
 
-  assign comp_older_wrote   = {comp_age, ~comp_label} > {wrote_age, ~root4};
-  assign comp_older_history = {comp_age, ~comp_label} > {history_age, ~root4};
-  assign comp_older_ram     = {comp_age, ~comp_label} > {ram_age, ~root4};
-  assign comp_survives      = hit_write4 ? comp_older_wrote
-                              : hit_history4 ? comp_older_history : comp_older_ram;
+  assign older_wrote   = comp_age > wrote_age;
+  assign older_history = comp_age > history_age;
+  assign older_ram     = comp_age > ram_age;
+  assign same_wrote    = comp_age == wrote_age;
+  assign same_history  = comp_age == history_age;
+  assign same_ram      = comp_age == ram_age;
+  assign lower_label   = comp_label < root4;
+  assign comp_older    = hit_write4 ? older_wrote : hit_history4 ? older_history : older_ram;
+  assign comp_same     = hit_write4 ? same_wrote : hit_history4 ? same_history : same_ram;
+  assign comp_survives = comp_older || (comp_same && lower_label);
 
-  always_comb begin
-    if (is_new) begin
-      result_age   = '0;
-      result_young = 1'b1;
-    end else if (is_merge && comp_survives) begin
-      result_age   = comp_age;
-      result_young = comp_young;
-    end else if (is_first || is_merge) begin
-      result_age   = base_age;
-      result_young = base_young;
-    end else begin
-      result_age   = comp_age;
-      result_young = comp_young;
-    end
-  end
+  // The age is written through the data input of its register in and-or
+  // form, so that the survivor test reaches it in the last level and not
+  // through an enable or reset. Outside an execute the base and new terms are
+  // zero, so the register holds.
+  logic age_from_base;
+
+  assign age_from_base = first4_go || (is_merge && !comp_survives);
+  assign result_age    = ({16{age_from_base}} & base_age) | ({16{!age_from_base && !is_new}} & comp_age);
+  assign result_young  = (age_from_base && base_young) || (!age_from_base && (is_new || comp_young));
 
   // sums of two records: x is the record found for the root, or nothing, and y is
   // the run or comp. The record is picked one-hot, so the forwarding mux and the
@@ -1136,9 +1142,9 @@ module labeler
       comp_label <= control_label;
     else if (executed_now)
       comp_label <= result_label;
+    comp_age   <= result_age;
+    comp_young <= result_young;
     if (executed_now) begin
-      comp_age      <= result_age;
-      comp_young    <= result_young;
       wrote_age     <= comp_age;
       wrote_young   <= comp_young;
       history_age   <= wrote_age;
@@ -1843,7 +1849,15 @@ module labeler
                     || free_pop != (pop && op2.kind == OP_NEW && label_available && fresh[9])
                     || fresh_step != (pop && op2.kind == OP_NEW && !fresh[9])
                     || (table_write && (table_data != result_label
-                        || table_address != (is_merge ? absorbed_now : new4)));
+                        || table_address != (is_merge ? absorbed_now : new4)))
+                    || equal_comp != root3_is(root3_merged, root3, bus_survivor, comp_label)
+                    || comp_survives != ({comp_age, ~comp_label}
+                                         > {hit_write4 ? wrote_age : hit_history4 ? history_age
+                                                                               : ram_age, ~root4})
+                    || (executed_now && {result_age, result_young}
+                        != (is_new ? {16'd0, 1'b1}
+                            : (is_first || is_merge) && !(is_merge && comp_survives)
+                              ? {base_age, base_young} : {comp_age, comp_young}));
   end
 
   // armed once the clear copies have acted, which gives the copies and

@@ -135,6 +135,8 @@ module labeler_join
   logic [4:0]  ring_write_address;
   logic [2:0]  cache_count [PLANES];
   logic [1:0]  inflight [PLANES];
+  logic [1:0]  inflight_after [PLANES];
+  logic [2:0]  occupied [PLANES];
   logic [8:0]  fetch_pointer [PLANES];
   logic [4:0]  fetch_block [PLANES];
   logic [4:0]  next_block [PLANES];
@@ -160,30 +162,46 @@ module labeler_join
   logic        synced;
 
   logic [PLANES-1:0] wants;
+  logic [PLANES-1:0] lower_wants;
+  logic [PLANES-1:0] fetch_grant;
+  logic              own_wants;
 
+  // occupied is cache_count plus inflight, kept as its own count so that a
+  // full ring is its top bit
   always_comb begin
     for (int p = 0; p < PLANES; p++)
-      wants[p] = !waiting_line && (32'(cache_count[p]) + 32'(inflight[p]) < CACHE)
-                 && fetch_left[p];
+      wants[p] = !waiting_line && !occupied[p][2] && fetch_left[p];
   end
 
   always_ff @(posedge clk) begin
     fetch_data <= store[fetch_address];
   end
 
+  // the record's own plane first, then the lowest plane, granted one-hot so
+  // that each plane's pointer steps on its own grant
+  assign own_wants   = wants[run_plane_index];
+  assign fetch_issue = |wants;
+
   always_comb begin
-    fetch_issue = 1'b0;
+    logic below;
+    below       = 1'b0;
     fetch_plane = run_plane_index;
-    if (wants[run_plane_index]) begin
-      fetch_issue = 1'b1;
-    end else begin
-      for (int p = PLANES - 1; p >= 0; p--)
-        if (wants[p]) begin
-          fetch_issue = 1'b1;
-          fetch_plane = 3'(p);
-        end
+    for (int p = 0; p < PLANES; p++) begin
+      lower_wants[p] = wants[p] && !below;
+      below          = below || wants[p];
+      fetch_grant[p] = own_wants ? run_plane_index == 3'(p) : lower_wants[p];
     end
+    if (!own_wants)
+      for (int p = PLANES - 1; p >= 0; p--)
+        if (wants[p])
+          fetch_plane = 3'(p);
     fetch_address = {fetch_block[fetch_plane], !parity, fetch_pointer[fetch_plane][5:0]};
+  end
+
+  always_comb begin
+    for (int p = 0; p < PLANES; p++)
+      inflight_after[p] = inflight[p] + 2'(fetch_grant[p])
+                          - 2'(fetch_returning && fetch_plane_q == 3'(p));
   end
 
   // The block after each plane's current one is looked up in turn, one plane
@@ -202,15 +220,6 @@ module labeler_join
       refresh_plane <= refresh_plane == 3'(PLANES - 1) ? '0 : refresh_plane + 1'b1;
     next_block[refresh_plane] <= block_list[{!parity, refresh_plane, refresh_block + 3'd1}];
   end
-
-  // one plane fetches at a time, so its pointer step is formed once. A plane
-  // that had two runs left to fetch keeps two after this fetch unless its
-  // pointer reaches the count less two, which takes an equality test only.
-  logic [8:0] fetch_at;
-  logic [8:0] fetch_after;
-
-  assign fetch_at    = fetch_pointer[fetch_plane];
-  assign fetch_after = fetch_at + 1'b1;
 
   // current record
   logic [1:0]  kind;
@@ -260,6 +269,7 @@ module labeler_join
     logic next_overlaps;
     logic next_beyond;
     logic next_same;
+    logic next_apart;
     logic skip_done;
     logic overflow;
     logic run_ok;
@@ -284,6 +294,7 @@ module labeler_join
     t.next_overlaps = next_here && {1'b0, next_entry[19:10]} <= stop_more;
     t.next_beyond   = t.next_overlaps && next_entry[9:0] > run_stop;
     t.next_same     = t.next_beyond && next_entry[20];
+    t.next_apart    = t.next_beyond && !next_entry[20];
     // after a skip the run ends on the next entry or before it
     t.skip_done     = t.next_known && (t.next_beyond || !t.next_overlaps);
     t.overflow      = overflow;
@@ -360,52 +371,75 @@ module labeler_join
 
   logic [2:0] far_plane;
   logic [2:0] arriving_plane;
-  logic       other_popped;
-  logic       far_popped;
-  logic       arriving_popped;
   logic [1:0] far_start;
   logic [1:0] arriving_start;
 
-  assign far_plane       = far_plane_index;
-  assign arriving_plane  = arriving_plane_index;
-  assign other_popped    = pop && same_plane;
-  assign far_popped      = pop && far_plane == run_plane_index;
-  assign arriving_popped = pop && arriving_plane == run_plane_index;
-  assign far_start       = ring_start[far_plane];
-  assign arriving_start  = ring_start[arriving_plane];
+  assign far_plane      = far_plane_index;
+  assign arriving_plane = arriving_plane_index;
+  assign far_start      = ring_start[far_plane];
+  assign arriving_start = ring_start[arriving_plane];
 
-  // the slots of a record are consecutive in its plane's ring, so each record
-  // keeps one next address and its copies add their offsets
-  logic [4:0] own_next;
-  logic [4:0] other_next;
+  // The slots of a record are consecutive in its plane's ring, so its copies
+  // add their offsets to one next slot. Every address is formed for both
+  // values of the take and the pop, which the decision settles last.
+  logic [4:0] own_choice [2][2][3];
+  logic [4:0] other_choice [2][2][2];
 
   always_comb begin
-    if (rec_take) begin
-      own_next   = ahead_valid ? slot_after(other_address[0], other_popped)
-                               : slot_of(arriving_plane, arriving_start, 2'd0, arriving_popped);
-      other_next = far_valid ? slot_of(far_plane, far_start, 2'd0, far_popped)
-                             : slot_of(arriving_plane, arriving_start, 2'd0, arriving_popped);
-    end else begin
-      if (!rec_valid)
-        own_next = slot_of(arriving_plane, arriving_start, 2'd0, arriving_popped);
-      else if (!own_ok)
-        own_next = slot_of(run_plane_index, ring_start[run_plane_index], 2'd0, pop);
-      else
-        own_next = slot_after(own_address[0], pop);
-      if (!ahead_valid)
-        other_next = slot_of(arriving_plane, arriving_start, 2'd0, arriving_popped);
-      else if (!other_ok)
-        other_next = slot_of(ahead_plane, ring_start[ahead_plane], 2'd0, other_popped);
-      else
-        other_next = slot_after(other_address[0], other_popped);
-    end
+    for (int taken = 0; taken < 2; taken++)
+      for (int popped = 0; popped < 2; popped++) begin
+        logic       step;
+        logic       other_step;
+        logic       far_step;
+        logic       arriving_step;
+        logic [4:0] own_slot;
+        logic [4:0] other_slot;
+        step          = popped != 0;
+        other_step    = step && same_plane;
+        far_step      = step && far_plane == run_plane_index;
+        arriving_step = step && arriving_plane == run_plane_index;
+        if (taken != 0) begin
+          own_slot   = ahead_valid ? slot_after(other_address[0], other_step)
+                                   : slot_of(arriving_plane, arriving_start, 2'd0, arriving_step);
+          other_slot = far_valid ? slot_of(far_plane, far_start, 2'd0, far_step)
+                                 : slot_of(arriving_plane, arriving_start, 2'd0, arriving_step);
+        end else begin
+          if (!rec_valid)
+            own_slot = slot_of(arriving_plane, arriving_start, 2'd0, arriving_step);
+          else if (!own_ok)
+            own_slot = slot_of(run_plane_index, ring_start[run_plane_index], 2'd0, step);
+          else
+            own_slot = slot_after(own_address[0], step);
+          if (!ahead_valid)
+            other_slot = slot_of(arriving_plane, arriving_start, 2'd0, arriving_step);
+          else if (!other_ok)
+            other_slot = slot_of(ahead_plane, ring_start[ahead_plane], 2'd0, other_step);
+          else
+            other_slot = slot_after(other_address[0], other_step);
+        end
+        for (int i = 0; i < 3; i++)
+          own_choice[taken][popped][i] = {own_slot[4:2], own_slot[1:0] + 2'(i)};
+        for (int i = 0; i < 2; i++)
+          other_choice[taken][popped][i] = {other_slot[4:2], other_slot[1:0] + 2'(i)};
+      end
   end
+
+  // chosen in and-or form, which synthesis does not fold back into one slot
+  // and adder behind the select
+  function automatic logic [4:0] settle(input logic taken, input logic popped,
+                                        input logic [4:0] held, input logic [4:0] held_popped,
+                                        input logic [4:0] moved, input logic [4:0] moved_popped);
+    return ({5{!taken && !popped}} & held) | ({5{!taken && popped}} & held_popped)
+           | ({5{taken && !popped}} & moved) | ({5{taken && popped}} & moved_popped);
+  endfunction
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++)
-      own_address[i] <= {own_next[4:2], own_next[1:0] + 2'(i)};
+      own_address[i] <= settle(rec_take, pop, own_choice[0][0][i], own_choice[0][1][i],
+                               own_choice[1][0][i], own_choice[1][1][i]);
     for (int i = 0; i < 2; i++)
-      other_address[i] <= {other_next[4:2], other_next[1:0] + 2'(i)};
+      other_address[i] <= settle(rec_take, pop, other_choice[0][0][i], other_choice[0][1][i],
+                                 other_choice[1][0][i], other_choice[1][1][i]);
 
     if (rst) begin
       own_ok   <= 1'b0;
@@ -516,7 +550,7 @@ module labeler_join
   assign chain_plane_after = rec_take ? run_plane_index : chain_plane;
   assign plane_after       = rec_take ? (ahead_valid ? ahead_plane_index : arriving_plane_index)
                                       : (rec_valid ? run_plane_index : arriving_plane_index);
-  assign defer             = chain_here && !emitted && !next_same;
+  assign defer             = chain_here && !emitted;
 
   logic        out_free;
   logic        emit;
@@ -568,7 +602,7 @@ module labeler_join
           emit_kind  = OP_JOIN;
           done_step  = 1'b1;
           chain_next = 1'b1;
-        end else if (next_known && next_beyond && defer) begin
+        end else if (next_known && tests.next_apart && defer) begin
           emit_step  = 1'b1;
           emit_kind  = OP_JOIN;
           emit_first = 1'b0;
@@ -643,6 +677,7 @@ module labeler_join
         cache_count[p]    <= '0;
         ring_start[p]     <= '0;
         inflight[p]       <= '0;
+        occupied[p]       <= '0;
         fetch_pointer[p]  <= '0;
         two_left_at[p] <= '0;
         fetch_left[p]     <= 1'b0;
@@ -702,15 +737,16 @@ module labeler_join
         if (pop_here)
           ring_start[p] <= ring_start[p] + 1'b1;
         cache_count[p] <= count;
-        if (fetch_issue && fetch_plane == 3'(p)) begin
+        inflight[p]    <= inflight_after[p];
+        occupied[p]    <= occupied[p] + 3'(fetch_grant[p]) - 3'(pop_here);
+        // a plane that had two runs left to fetch keeps two after this fetch
+        // unless its pointer reaches the count less two
+        if (fetch_grant[p]) begin
           if (fetch_pointer[p][5:0] == 6'h3f)
             fetch_block[p] <= next_block[p];
-          fetch_pointer[p] <= fetch_after;
+          fetch_pointer[p] <= fetch_pointer[p] + 1'b1;
           fetch_left[p]    <= fetch_two[p];
           fetch_two[p]     <= fetch_two[p] && fetch_pointer[p] != two_left_at[p];
-          inflight[p]      <= inflight[p] + 1'b1 - (push_here ? 2'd1 : 2'd0);
-        end else if (push_here) begin
-          inflight[p] <= inflight[p] - 1'b1;
         end
       end
 
@@ -721,6 +757,7 @@ module labeler_join
         parity       <= !parity;
         for (int p = 0; p < PLANES; p++) begin
           cache_count[p]    <= '0;
+          occupied[p]       <= 3'(inflight_after[p]);
           fetch_pointer[p]  <= '0;
           fetch_block[p]    <= block_first[p];
           two_left_at[p]    <= line_two_less[p];
@@ -759,6 +796,12 @@ module labeler_join
       if (go && synced && kind == REC_RUN && plane_valid
           && tests.overflow != plane_full[run_plane_index])
         $error("labeler_join: registered plane limit differs from the count");
+      for (int p = 0; p < PLANES; p++)
+        if (occupied[p] != cache_count[p] + 3'(inflight[p]) || occupied[p] > 3'(CACHE))
+          $error("labeler_join: plane %0d occupancy differs from its ring and fetches", p);
+      if (fetch_issue != (fetch_grant != '0) || (fetch_issue && !fetch_grant[fetch_plane])
+          || !$onehot0(fetch_grant))
+        $error("labeler_join: fetch grant differs from the fetch plane");
     end
   end
 `endif
