@@ -166,7 +166,7 @@ camera, at a third above the unit's clock.
 | Plane 4 centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met for orange, red, green and violet at a spot threshold of 40: 0.0197 to 0.0253 line in y, 0.0371 to 0.0796 pixel in x; green at a threshold of 64 missed in x (0.1047) | `runs/accuracy.md`, Plane 4 (48322ab) |
 | Plane cost | about 3,000 LUTs and a few block RAMs, no multiplier, pin or clock | not met: 5,139 LUT-equivalents (shading with the fill engine 1,806, segmentation 1,073, labeler 2,260) and 8 block RAMs by whole synthesis of 8da5bee against the 1.0 RTL with the same flow; no multiplier, pin or clock. Before the reductions of 8da5bee it was 7,031 | `runs/plane-cost.md` (last section), `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md` |
 | Block RAM | 208 | 202: hue tables 4, labeler line stores 4, matcher tables back in block RAM 8, over the 186 of 1.0 | synthesis of 8da5bee in its release run, `runs/plane-cost.md` |
-| Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 140.37 to 147.06 and the fill engine 202.68 to 220.60 MHz at b7353d9, segmentation 163.88 to 167.95 (157.73 to 169.64 with the run FIFO) at b04cb24, labeler 102.20 to 103.66 MHz at 31ae1a0 (synthesized with `-cmp2softlogic`), matcher 133.19 to 139.28 MHz, seeds 1 to 3; capture 160.15 to 173.16 MHz at `sys_clk` (seed 2 misses, 160.15 MHz, on the writer's camera into the SDRAM data register) and 153.96 to 166.22 MHz at `pix_clk` at 033c395, and 159.64 to 171.73 MHz at `sys_clk` (seed 1 misses, on the same writer path) and 153.70 to 165.45 MHz at `pix_clk` at 48ec505; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-capture.md`, `runs/ooc-sysclk-rams.md` |
+| Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 140.37 to 147.06 and the fill engine 202.68 to 220.60 MHz at b7353d9, segmentation 163.88 to 167.95 (157.73 to 169.64 with the run FIFO) at b04cb24, labeler 106.15 to 109.91 MHz at f2eb2a6 (synthesized with `-cmp2softlogic`), matcher 133.19 to 139.28 MHz, seeds 1 to 3; capture 160.15 to 173.16 MHz at `sys_clk` (seed 2 misses, 160.15 MHz, on the writer's camera into the SDRAM data register) and 153.96 to 166.22 MHz at `pix_clk` at 033c395, and 159.64 to 171.73 MHz at `sys_clk` (seed 1 misses, on the same writer path) and 153.70 to 165.45 MHz at `pix_clk` at 48ec505; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-labeler-100mhz.md`, `runs/ooc-capture.md`, `runs/ooc-sysclk-rams.md` |
 | Every clock on four seeds, the spot build | as for 1.0: the committed seed and one other meet every clock | met at e119530 (Seventh run): seed 1, the committed seed, cam_clk 158.30 to 186.01, `obj_clk` 84.02, `pix_clk` 103.27, `sys_clk` 126.81, `rgmii_rxc` 183.15 MHz; seed 4 cam_clk 159.74 to 166.72, `obj_clk` 82.21, `pix_clk` 107.90, `sys_clk` 126.87 MHz; no hold violation within a clock on any seed and every planned crossing within its bound; seed 2 missed `sys_clk` at 121.82 and seed 3 `sys_clk` at 124.47 and `pix_clk` at 99.25 MHz (the Ethernet receive FIFO's block RAM into the parser, and a register slice's write address into camera 1's segmentation enable). Earlier runs: in the sixth (f0ebeaf) only seed 2 met every clock and the committed seed 1 missed cam_clk 0 at 139.59 MHz; in the fifth (dbc7eaf) seeds 2 to 4 met every clock and seed 1 missed `pix_clk` (100.00 MHz, FAIL); in the fourth (e2a7c03) only seed 3; in the third (3419527) and second (76cdd80) only seed 1; in the first (8da5bee) only seed 2; the causes and fixes are in the record. Analytic placement 35 to 41 minutes, annealing 10 to 11, routing 43 to 79 a seed in the seventh run, beside other runs | `runs/release-1.1.md` |
 | Release run of the spot build | one `make -k release` of one commit that passes | met: the seventh run, of e119530, passed every target (483 passed, 4 long cases skipped; the test suite's own static place and route stopped at its 4,500 s limit, which the suite counts as an expected failure) in 209 minutes. The six before did not: the sixth (f0ebeaf) and the fourth (e2a7c03), third (3419527) and second (76cdd80) passed every target but the seeds; the fifth (dbc7eaf) failed the seeds and its test suite did not start (launched without the project's Python environment); the first (8da5bee) failed the seeds and its test suite did not finish | `runs/release-1.1.md` |
 | CI builds and packs the whole design | packed image | met: the static placer placed, routed and packed the spot build within the build step's limit on a clean clone of 2a237c7 (router1 3,002 s); in the seventh release run (e119530), with other runs on the machine, the same step stopped at its 4,500 s limit with 20,320 arcs left, which the suite counts as an expected failure | `tests/test_build.py`; `runs/ci-time.md` (2a237c7) |
@@ -319,12 +319,8 @@ camera, at a third above the unit's clock.
   mostly the fifth plane in its joiner's per-plane choices and ring copies;
   parts that a smaller labeler would need to lose change when things happen
   (`runs/ooc-labeler-reduction.md`), and four further changes that kept the
-  ports equal missed 100 MHz out of context. The labeler misses 100 MHz out
-  of context on every seed (98.45, 97.00 and 98.77 MHz on seeds 1 to 3,
-  `runs/pnr-6f384c7.md`), against its 75 MHz clock in the device. Its worst
-  paths are the joiner's fetch of the line store (`inflight` into
-  `fetch_pointer`) and the merge decision into the age registers. Its
-  synthesis varies by about 40 LUT4 for the same logic.
+  ports equal missed 100 MHz out of context. The labeler's synthesis varies
+  by about 40 LUT4 for the same logic.
 - One fill engine serves the four cameras' hue tables (`rtl/spot_fill.sv`).
   A fill relies on the engine and the shading units leaving reset on the same
   edge and on the 11 cycles from the first issue to the first write: a later
