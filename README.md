@@ -139,18 +139,20 @@ line budget with 256 completions a line; the matcher takes its block 4
 registers at the start of each repeat; the deframer keeps a line that starts
 a few words after the line before; RX_ER in the preamble or SFD rejects the
 frame; and no design check rests on a start value without reset. Each has a
-test that fails on e526394 (`runs/pnr-6f384c7.md`, Tests added). The test
-suite passed on that RTL apart from the random start tests, which passed
-after the simulation-only change of 057a07b (figures in the record).
-The layout of 6f384c7 (`make seeds`, `runs/pnr-6f384c7.md`) does not meet
-the requirements: the committed seed 1 missed `pix_clk` (80.42 MHz) and
-`sys_clk` (118.48 MHz), seed 4 missed them too (94.57 and 112.49 MHz),
-seed 2 was still routing when it was stopped at the 14,400 s limit, and
-seed 3 met every clock (cam_clk 147.62 to 177.90, `obj_clk` 82.98,
-`pix_clk` 105.05, RGMII 179.12, `sys_clk` 131.20 MHz, hold met). The CDC
-check passed on seeds 1, 3 and 4. The netlist smoke test and the
-four-state run passed on 6f384c7, and coverage was 95.04% on 94f3373.
-The released images are those of 1.1 (e119530).
+test that fails on e526394 (`runs/pnr-6f384c7.md`, Tests added). f2eb2a6
+adds the labeler's timing change, which meets 100 MHz out of context again
+(`runs/ooc-labeler-100mhz.md`), and fixes of the four flip-flops that the
+layout of 6f384c7 placed far from their logic (`runs/pnr-f2eb2a6.md`).
+
+The layout of f2eb2a6 (`make seeds`, `runs/pnr-f2eb2a6.md`) does not meet
+the requirements, which ask for every clock on the committed seed and on
+one other. The committed seed 1 met every clock (cam_clk 163.32 to 185.94,
+`obj_clk` 84.67, `pix_clk` 107.55, RGMII 188.29, `sys_clk` 128.78 MHz,
+hold met). Seed 2 missed `sys_clk` (119.40 MHz), seed 3 missed `pix_clk`
+(83.45) and `sys_clk` (103.76), and seed 4 was stopped at the 14,400 s limit while routing, with about 2,300 arcs left after 9,024 s of routing. The CDC check passed on seeds 1 to 3 (longest `sys_clk` to `pix_clk` crossing 6.67 ns against 8.00 ns). On the same RTL the
+four-state run and the netlist smoke test passed, coverage was 95.10%, and
+the test suite passed without its build step (502 passed, 4 long cases
+skipped). The released images are those of 1.1 (e119530).
 
 The tables below give the 1.1 figures first, then those of release 1.0,
 which stand for 17cbaa0.
@@ -227,14 +229,20 @@ camera, at a third above the unit's clock.
 
 ## Known issues
 
-- The layout of 6f384c7 misses `pix_clk` and `sys_clk` on the committed
-  seed (`runs/pnr-6f384c7.md`). Each miss is one flip-flop that the
-  placer left 30 to 70 tiles from the logic it feeds: segmentation 3's
-  `last_plane`, capture's `take_done`, the `up_ack` of `pix_clk` slice 12
-  into the register bus merge, and the Ethernet parser's `data`. The
-  packed design fills 83% of the logic cells, and the router took 4,875
-  to 6,997 s on the seeds that finished, with the congestion spread over
-  every unit.
+- The layout of f2eb2a6 meets every clock on the committed seed only
+  (`runs/pnr-f2eb2a6.md`). The misses of seeds 2 and 3 are flip-flops or
+  LUT-driven set/resets that the placer left far from their logic (3.2 to
+  5.5 ns of routing on one net): result_stream's `trig_step`, the spot fill engine's `remainder`
+  and its set/reset, and the Ethernet transmitter's `bus_header` set/reset
+  behind the Ethernet reset copy. Seed 4 did not finish routing in the 14,400 s limit (2,314 arcs left after 9,024 s of routing). The packed design fills 83% of
+  the logic cells; placement takes 49 to 81 minutes a seed and routing
+  98 minutes or more.
+- Capture out of context at `sys_clk` plus a third (167 MHz) misses on two
+  of four seeds of f2eb2a6 (162.31 and 152.77 MHz, on channel 1's
+  `reset_due` into its FIFO and on the reader's last-chunk step), where the
+  RTL before the `take_done` copy met on the same four seeds (167.67 to
+  173.94 MHz); the change did not touch those paths and made the unit 60
+  LUT4 smaller (`runs/pnr-f2eb2a6.md`).
 - The deframer keeps a new line when every committed line has been taken by
   its word 128. The rule rests on the take returning within about 13 words
   and on the ratio of the `pix_clk` period to the word period staying below
@@ -290,24 +298,22 @@ camera, at a third above the unit's clock.
   fails 2 of 108 checks (segments 37 and 40) on e119530 and on be3da2f
   alike; under Icarus, which the project runs, it passes. The cause is not
   looked into.
-- In the fifth run (dbc7eaf) the committed seed missed `pix_clk` by less
-  than nextpnr's rounding on the register bus answer: `u_pix_fanout` merged
-  `reg_ack & active` of thirteen ports into its `active` enable in one
-  cycle, a LUT chain spread between the units. 2628233 registers the
-  `pix_clk` slices' answers; in the seventh run (e119530) the merge was
-  not the worst `pix_clk` path of any seed. Registering the
-  `obj_clk` slices too made `spot_pix_reset` fail, because its check that
-  `pix_clk` blocks fail for the rest of the resetting request holds only
-  while the request's accesses end within the stretched reset: that check
-  depends on the request's timing by a few `obj_clk` cycles.
+- The `pix_clk` register fanout serves thirteen units spread over the
+  device, so the slices register each unit's answer and the fanout
+  registers the merged answer before its state (timeout 18 cycles). The
+  `obj_clk` slices do not register the answers: doing so made
+  `spot_pix_reset` fail, because its check that `pix_clk` blocks fail for
+  the rest of the resetting request holds only while the request's
+  accesses end within the stretched reset, which depends on the request's
+  timing by a few `obj_clk` cycles.
 - Earlier misses were flags or counters that the placer put 30 to 60 tiles
   from their logic because they had an enable or set/reset of their own
   driven by a LUT (capture's `half`, segmentation's `line_dropped`, the
   join's `emitted`, the deframer's idle timer, capture's `pick_lines`), wide
   compares (result_stream's line count, the slot table's read port, the
   reader's last-chunk step), or registers of the four cameras that
-  synthesis merged into one (the spot fill stream); each of those is fixed
-  in the RTL. Synthesis of 3419527 has about 140 other flip-flops with a
+  synthesis merged into one (the spot fill stream), and segmentation's `last_plane`, capture's
+  `take_done` and the parser's stage byte; each of those is fixed in the RTL. Synthesis of 3419527 has about 140 other flip-flops with a
   constant data input and a LUT-driven enable or set/reset (no check of the
   flow looks for them); any of them can be placed far in the same way. The
   link reader decides a line with a 16-bit distance compare in one cycle
