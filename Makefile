@@ -45,7 +45,7 @@ BUILD_ID ?= $(shell git rev-parse HEAD 2>/dev/null | cut -c1-8)
 
 synth: $(BUILD)/synth/rmc_top.json
 
-$(BUILD)/synth/rmc_top.json: $(RTL) flow/synth.ys flow/carry_map.v flow/trim_carry.py flow/tie_ram_address.py
+$(BUILD)/synth/rmc_top.json: $(RTL) flow/synth.ys flow/small_srst.tcl flow/carry_map.v flow/trim_carry.py flow/tie_ram_address.py
 	mkdir -p $(@D)
 	test -n "$(BUILD_ID)"
 	yosys -l $(BUILD)/synth/yosys.log -p "read_slang -v $(CELLS) -F rtl/files.f --top rmc_top -G BUILD_ID=32'h$(BUILD_ID); script flow/synth.ys; write_json $(BUILD)/synth/netlist.json; tee -o $(BUILD)/synth/stat.txt stat"
