@@ -103,7 +103,7 @@ module result_stream (
   logic [31:0] trig_gray_pix;
   logic [31:0] trig_gray_sys;
   logic [31:0] trig_gray_last;
-  logic [1:0]  trig_step;
+  logic [3:0]  trig_step;
 
   always_ff @(posedge pix_clk)
     trig_gray_pix <= {trig_count_web1 ^ (trig_count_web1 >> 1),
@@ -111,10 +111,14 @@ module result_stream (
 
   cdc_sync #(.WIDTH(32)) u_trig_sync (.clk(sys_clk), .d(trig_gray_pix), .q(trig_gray_sys));
 
-  always_ff @(posedge sys_clk) begin
+  always_ff @(posedge sys_clk)
     trig_gray_last <= trig_gray_sys;
-    trig_step[0]   <= trig_gray_sys[15:0] != trig_gray_last[15:0];
-    trig_step[1]   <= trig_gray_sys[31:16] != trig_gray_last[31:16];
+
+  // one step flag per camera, each beside its camera's resend count; a
+  // shared flag was placed far from one of the two cameras of its web
+  for (genvar c = 0; c < 4; c++) begin : gen_trig_step
+    (* keep *) always_ff @(posedge sys_clk)
+      trig_step[c] <= trig_gray_sys[16 * (c / 2) +: 16] != trig_gray_last[16 * (c / 2) +: 16];
   end
 
   // payload store, two slots per camera
@@ -244,7 +248,7 @@ module result_stream (
         lines_left[c]   <= length_sys[c];
         left_one[c]     <= length_one[c];
         left_nonzero[c] <= length_nonzero[c];
-      end else if (camera_lost[c] && trig_step[c / 2] && left_nonzero[c]) begin
+      end else if (camera_lost[c] && trig_step[c] && left_nonzero[c]) begin
         if (left_one[c]) begin
           pending[c]      <= 1'b1;
           pending_lost[c] <= 1'b1;
@@ -323,6 +327,17 @@ module result_stream (
              length_nonzero[c] !== (length_sys[c] != '0)))
           $error("result_stream: length flags of camera %0d out of step with the repeat length", c);
       end
+
+  // the copies agree from the second edge on, whatever their start values
+  logic trig_armed;
+
+  initial trig_armed = 1'b0;
+
+  always @(posedge sys_clk) begin
+    trig_armed <= 1'b1;
+    if (trig_armed && (trig_step[0] !== trig_step[1] || trig_step[2] !== trig_step[3]))
+      $error("result_stream: trigger step copies of one web differ");
+  end
 `endif
 
 endmodule
