@@ -42,6 +42,7 @@ module capture_channel (
   logic        next_advance;
   logic        holding;
   logic        clear;
+  logic        reset_due_read;
 
   always_comb
     case ({popped, half})
@@ -54,7 +55,7 @@ module capture_channel (
   assign head_free    = !head_valid || (record_done && half) || (popped && half);
   assign head_advance = head_free && next_valid;
   assign next_advance = (!next_valid || head_advance) && out_valid;
-  assign fifo_rd_en   = !reset_due && !rst && !out_valid;
+  assign fifo_rd_en   = !reset_due_read && !rst && !out_valid;
   assign ahead_count  = 3'({head_valid, 1'b0}) - 3'(half) + 3'({next_valid, 1'b0})
                       + 3'({out_valid, 1'b0}) - 3'(popped);
 
@@ -134,12 +135,26 @@ module capture_channel (
   assign differs_done  = seen != used_plus;
   assign differs_hold  = seen != records_used;
 
+  // the writer's record_done arrives from far away, so both of its outcomes
+  // are formed first and it only picks between them
+  (* keep *) logic ready_after_done;
+  (* keep *) logic ready_after_hold;
+
+  assign ready_after_done = rst ? differs_clear
+                          : (clear ? differs_clear : differs_done) && !reset_due_next;
+  assign ready_after_hold = rst ? differs_clear
+                          : (clear ? differs_clear : differs_hold) && !reset_due_next;
+
   always_ff @(posedge clk)
+    record_ready <= record_done ? ready_after_done : ready_after_hold;
+
+  // own copy of reset_due for the fifo read enable, so that the output copy
+  // can be placed by the writer and this one by the fifo's rd_ready
+  (* keep *) always_ff @(posedge clk)
     if (rst)
-      record_ready <= differs_clear;
+      reset_due_read <= 1'b0;
     else
-      record_ready <= (clear ? differs_clear : record_done ? differs_done : differs_hold)
-                      && !reset_due_next;
+      reset_due_read <= reset_due_next;
 
 `ifndef SYNTHESIS
   logic reset_seen;
@@ -151,6 +166,8 @@ module capture_channel (
       reset_seen <= 1'b1;
     if (reset_seen && !rst && used_plus !== records_used + 10'd1)
       $error("capture_channel: used_plus %0d is not records_used %0d + 1", used_plus, records_used);
+    if (reset_seen && reset_due_read !== reset_due)
+      $error("capture_channel: reset_due copy out of step");
   end
 `endif
 

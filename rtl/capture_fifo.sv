@@ -127,10 +127,18 @@ module capture_fifo #(
     if (rd_accept)
       rd_data <= memory[rd_ptr[DEPTH_LOG2-1:0]];
 
+  // both outcomes are compared in parallel and the read picks last, so that
+  // the read enable from the channel meets a single LUT before rd_ready
+  logic rd_more_after_read;
+  logic rd_more_now;
+
+  assign rd_more_after_read = rd_seen_wr_ptr != rd_ptr + 1'b1;
+  assign rd_more_now        = rd_seen_wr_ptr != rd_ptr;
+
   always_ff @(posedge rd_clk) begin
     rd_seen_wr_ptr <= from_gray(wr_gray_at_rd);
     rd_ready       <= !rd_rst && !wr_clear_at_rd && (rd_acknowledge || !rd_hold)
-                   && (rd_accept ? rd_seen_wr_ptr != rd_ptr + 1'b1 : rd_seen_wr_ptr != rd_ptr);
+                   && (rd_accept ? rd_more_after_read : rd_more_now);
 
     if (rd_rst) begin
       rd_hold        <= 1'b1;

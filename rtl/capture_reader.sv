@@ -78,6 +78,10 @@ module capture_reader (
   assign chunk_slot          = take_slot;
   assign chunk_window        = take_window;
 
+  // the gone chunk is the one after the last fetched, or the first asked
+  // when none was fetched, which is next_fetch by the time it is sent
+  assign gone_number = next_fetch[15:0];
+
   // buffer halves
   logic [31:0] buffer [512];
   logic [1:0]  full;
@@ -164,7 +168,6 @@ module capture_reader (
           end else if (take_done) begin
             fetch_more  <= 1'b0;
             gone_due    <= 1'b1;
-            gone_number <= next_fetch[15:0];
             fetch_last  <= '0;
             stop        <= 1'b1;
             state       <= S_RUN;
@@ -181,10 +184,7 @@ module capture_reader (
           last_before   <= last_chunk - 17'd1;
           last_length   <= 9'(8'(size_words - 18'd1)) + 9'd1;
           gone_due    <= request_last > last_chunk || size_words == '0;
-          gone_number <= next_fetch > last_chunk ? next_fetch[15:0] : last_chunk[15:0] + 16'd1;
           stop        <= size_words == '0;
-          if (size_words == '0)
-            gone_number <= next_fetch[15:0];
           state <= S_RUN;
         end
 
@@ -272,6 +272,24 @@ module capture_reader (
     if (!rst && state == S_RUN && !stop && !$isunknown(next_fetch) &&
         (fetch_is_last !== (next_fetch == last_chunk) || last_before !== last_chunk - 17'd1))
       $error("capture_reader: fetch_is_last or last_before out of step with next_fetch");
+
+  // gone chunk number by the window's own rule, from the take and the plan
+  logic [15:0] gone_expected;
+  logic        gone_armed;
+
+  initial gone_armed = 1'b0;
+
+  always @(posedge clk) begin
+    gone_armed <= gone_armed || rst;
+    if (state == S_TAKE && take_done)
+      gone_expected <= next_fetch[15:0];
+    if (state == S_PLAN && size_words != '0)
+      gone_expected <= next_fetch > last_chunk ? next_fetch[15:0] : last_chunk[15:0] + 16'd1;
+    if (gone_armed && !rst && state == S_RUN && !chunk_pending && !(!stop && full[present_half])
+        && (stop || !fetch_more) && !fetching && !read_req && gone_due
+        && gone_number !== gone_expected)
+      $error("capture_reader: gone chunk %0d is not the window's %0d", gone_number, gone_expected);
+  end
 `endif
 
 endmodule
