@@ -127,8 +127,8 @@ module capture_fifo #(
     if (rd_accept)
       rd_data <= memory[rd_ptr[DEPTH_LOG2-1:0]];
 
-  // both outcomes are compared in parallel and the read picks last, so that
-  // the read enable from the channel meets a single LUT before rd_ready
+  // both outcomes are compared before the read picks one, so that the read
+  // enable from the channel is not folded into the pointer compare
   logic rd_more_after_read;
   logic rd_more_now;
 
