@@ -41,7 +41,7 @@ output and is not committed.
 |---|---|
 | `make ci PYTHON=...` | the test command: every test below under pytest, six at a time |
 | `make lint` | Verilator `-Wall`, Icarus and `read_slang` on the whole top |
-| `make synth` | `synth_ecp5 -nowidelut -cmp2softlogic` of `rmc_top` with the carry chains of `flow/carry_map.v`, then `flow/trim_carry.py` and `flow/tie_ram_address.py`, into `build/synth/` |
+| `make synth` | `synth_ecp5 -nowidelut -cmp2softlogic` of `rmc_top` with the carry chains of `flow/carry_map.v`, with every synchronous set/reset net that drives fewer than eight flip-flops moved into their data inputs (`flow/small_srst.tcl`, because a logic tile has one LSR net for its eight flip-flops), then `flow/trim_carry.py` and `flow/tie_ram_address.py`, into `build/synth/` |
 | `make pnr SEED=n` | nextpnr-ecp5 `--placer heap --placer-heap-cell-placement-timeout 0 --threads 3` (`PLACER`) with the pin plan and the block RAM and multiplier sites of `flow/place_blocks.py`, into `build/pnr/seedn/`, with the placement written to `placement.txt` before routing |
 | `make pack SEED=n` | ecppack of that placement, with the build identifier as USERCODE |
 | `make flash-image` | flash contents with this build in both regions, as for units of release 1.0, `build/flash/rmc_flash.bin`, checked by `scripts/check_flash_image.py` (outside CI) |
@@ -81,6 +81,7 @@ calls `make ci`. The pytest files are:
 | `tests/test_netlist_models.py` | the block RAM and multiplier models of the netlist smoke test against RTL on a small design, and a block RAM model without byte enables that must fail |
 | `tests/test_coverage.py`, `tests/test_rate_run.py`, `tests/test_netlist_smoke.py`, `tests/unit/capture/test_capture_rate.py` | the coverage, rate run, netlist smoke and capture rate scripts on made-up runs or model output, with missing, unparsable, below-target or wrong inputs that must fail |
 | `tests/test_carry_map.py` | a SAT proof that adders and comparisons of 5 to 16 bits through `flow/carry_map.v` and `flow/trim_carry.py` equal their RTL for any carry into the chain, and two wrong maps that must fail it |
+| `tests/test_small_srst.py` | `flow/small_srst.tcl` on a small case: a group of four flip-flops on a logic set/reset moves to data inputs, groups of eight and sixteen keep LSR, and no temporary name is left |
 | `tests/test_tie_ram_address.py` | a netlist with 4- and 8-word LUT RAMs simulated against its RTL before and after `flow/tie_ram_address.py` moves their constant address bits, and a wrong move that must fail |
 | `tests/test_place_blocks.py` | `flow/place_blocks.py` against a stand-in of nextpnr's context: every camera's block RAMs and multipliers on sites of their own in the camera's quarter, and a unit that the script does not know or a row too full must fail |
 | `tests/test_build.py` | synthesis of the whole design, place and route on seed 1 with the static placer, and packing |
@@ -141,18 +142,24 @@ a few words after the line before; RX_ER in the preamble or SFD rejects the
 frame; and no design check rests on a start value without reset. Each has a
 test that fails on e526394 (`runs/pnr-6f384c7.md`, Tests added). f2eb2a6
 adds the labeler's timing change, which meets 100 MHz out of context again
-(`runs/ooc-labeler-100mhz.md`), and fixes of the four flip-flops that the
-layout of 6f384c7 placed far from their logic (`runs/pnr-f2eb2a6.md`).
+(`runs/ooc-labeler-100mhz.md`). fab96b8 adds a synthesis step that moves
+every synchronous set/reset net of fewer than eight flip-flops into their
+data inputs, per-camera copies of result_stream's trigger step, and
+capture's timing change (`runs/pnr-fab96b8.md`).
 
-The layout of f2eb2a6 (`make seeds`, `runs/pnr-f2eb2a6.md`) does not meet
-the requirements, which ask for every clock on the committed seed and on
-one other. The committed seed 1 met every clock (cam_clk 163.32 to 185.94,
-`obj_clk` 84.67, `pix_clk` 107.55, RGMII 188.29, `sys_clk` 128.78 MHz,
-hold met). Seed 2 missed `sys_clk` (119.40 MHz), seed 3 missed `pix_clk`
-(83.45) and `sys_clk` (103.76), and seed 4 was stopped at the 14,400 s limit while routing, with about 2,300 arcs left after 9,024 s of routing. The CDC check passed on seeds 1 to 3 (longest `sys_clk` to `pix_clk` crossing 6.67 ns against 8.00 ns). On the same RTL the
-four-state run and the netlist smoke test passed, coverage was 95.10%, and
-the test suite passed without its build step (502 passed, 4 long cases
-skipped). The released images are those of 1.1 (e119530).
+The layout of fab96b8 (`make seeds` on a clean clone, `runs/pnr-fab96b8.md`)
+meets the requirements' rule of every clock on the committed seed and on
+one other. The committed seed 1 met every clock and hold (cam_clk 162.58 to
+186.08, `obj_clk` 84.46, `pix_clk` 111.01, RGMII 187.69, `sys_clk` 140.63
+MHz), and so did seeds 3 and 4; seed 2 missed `pix_clk` at 99.56 MHz. The
+CDC check passed on all four seeds. On the same clone the four-state run
+and the netlist smoke test passed and coverage was 95.15%, and the test
+suite passed on the same RTL (505 passed, 4 long cases skipped; the build
+step, run on its own, synthesized and then stopped its static place and
+route at its 4,500 s limit, an expected failure). No release run (`make -k release`) has been made of
+fab96b8, so the released images are still those of 1.1 (e119530), which
+carry the six faults mended since. The layouts of 6f384c7 and f2eb2a6 did
+not pass (`runs/pnr-6f384c7.md`, `runs/pnr-f2eb2a6.md`).
 
 The tables below give the 1.1 figures first, then those of release 1.0,
 which stand for 17cbaa0.
@@ -168,10 +175,11 @@ camera, at a third above the unit's clock.
 | Plane 4 centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met for orange, red, green and violet at a spot threshold of 40: 0.0197 to 0.0253 line in y, 0.0371 to 0.0796 pixel in x; green at a threshold of 64 missed in x (0.1047) | `runs/accuracy.md`, Plane 4 (48322ab) |
 | Plane cost | about 3,000 LUTs and a few block RAMs, no multiplier, pin or clock | not met: 5,139 LUT-equivalents (shading with the fill engine 1,806, segmentation 1,073, labeler 2,260) and 8 block RAMs by whole synthesis of 8da5bee against the 1.0 RTL with the same flow; no multiplier, pin or clock. Before the reductions of 8da5bee it was 7,031 | `runs/plane-cost.md` (last section), `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md` |
 | Block RAM | 208 | 202: hue tables 4, labeler line stores 4, matcher tables back in block RAM 8, over the 186 of 1.0 | synthesis of 8da5bee in its release run, `runs/plane-cost.md` |
-| Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 140.37 to 147.06 and the fill engine 202.68 to 220.60 MHz at b7353d9, segmentation 163.88 to 167.95 (157.73 to 169.64 with the run FIFO) at b04cb24, labeler 106.15 to 109.91 MHz at f2eb2a6 (synthesized with `-cmp2softlogic`), matcher 133.19 to 139.28 MHz, seeds 1 to 3; capture 160.15 to 173.16 MHz at `sys_clk` (seed 2 misses, 160.15 MHz, on the writer's camera into the SDRAM data register) and 153.96 to 166.22 MHz at `pix_clk` at 033c395, and 159.64 to 171.73 MHz at `sys_clk` (seed 1 misses, on the same writer path) and 153.70 to 165.45 MHz at `pix_clk` at 48ec505; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-labeler-100mhz.md`, `runs/ooc-capture.md`, `runs/ooc-sysclk-rams.md` |
+| Units out of context with the plane | 133 MHz (`pix_clk`), 100 MHz (`obj_clk`), 167 MHz (`sys_clk`) | pixel path 140.37 to 147.06 and the fill engine 202.68 to 220.60 MHz at b7353d9, segmentation 163.88 to 167.95 (157.73 to 169.64 with the run FIFO) at b04cb24, labeler 106.15 to 109.91 MHz at f2eb2a6 (synthesized with `-cmp2softlogic`), matcher 133.19 to 139.28 MHz, seeds 1 to 3; capture 160.15 to 173.16 MHz at `sys_clk` (seed 2 misses, 160.15 MHz, on the writer's camera into the SDRAM data register) and 153.96 to 166.22 MHz at `pix_clk` at 033c395, and 159.64 to 171.73 MHz at `sys_clk` (seed 1 misses, on the same writer path) and 153.70 to 165.45 MHz at `pix_clk` at 48ec505, and 168.92 to 177.87 MHz at `sys_clk` and 154.08 to 161.50 MHz at `pix_clk` on seeds 1 to 4 at 815b8e2; register engine 222.92 to 244.86, flash engine 177.37 to 192.83, Ethernet subsystem 169.58 to 172.50 MHz, and 174.31 and 179.86 MHz on seeds 1 and 2 at 9f01e1c; the result streamer misses on seed 2 (158.30 MHz, `lines_left`, as before the change) | `runs/ooc-spot-fill.md`, `runs/ooc-segment-reduction.md`, `runs/ooc-labeler-reduction.md`, `runs/ooc-labeler-spot.md`, `runs/ooc-labeler-100mhz.md`, `runs/ooc-capture.md`, `runs/ooc-capture-restore.md`, `runs/ooc-sysclk-rams.md`, `runs/pnr-fab96b8.md` |
 | Every clock on four seeds, the spot build | as for 1.0: the committed seed and one other meet every clock | met at e119530 (Seventh run): seed 1, the committed seed, cam_clk 158.30 to 186.01, `obj_clk` 84.02, `pix_clk` 103.27, `sys_clk` 126.81, `rgmii_rxc` 183.15 MHz; seed 4 cam_clk 159.74 to 166.72, `obj_clk` 82.21, `pix_clk` 107.90, `sys_clk` 126.87 MHz; no hold violation within a clock on any seed and every planned crossing within its bound; seed 2 missed `sys_clk` at 121.82 and seed 3 `sys_clk` at 124.47 and `pix_clk` at 99.25 MHz (the Ethernet receive FIFO's block RAM into the parser, and a register slice's write address into camera 1's segmentation enable). Earlier runs: in the sixth (f0ebeaf) only seed 2 met every clock and the committed seed 1 missed cam_clk 0 at 139.59 MHz; in the fifth (dbc7eaf) seeds 2 to 4 met every clock and seed 1 missed `pix_clk` (100.00 MHz, FAIL); in the fourth (e2a7c03) only seed 3; in the third (3419527) and second (76cdd80) only seed 1; in the first (8da5bee) only seed 2; the causes and fixes are in the record. Analytic placement 35 to 41 minutes, annealing 10 to 11, routing 43 to 79 a seed in the seventh run, beside other runs | `runs/release-1.1.md` |
+| Every clock on four seeds, main with the six mends | as above | met at fab96b8: seed 1, the committed seed, cam_clk 162.58 to 186.08, `obj_clk` 84.46, `pix_clk` 111.01, `sys_clk` 140.63, RGMII 187.69 MHz; seeds 3 and 4 also met every clock (`pix_clk` 107.05 and 113.31, `sys_clk` 127.47 and 144.20 MHz); seed 2 missed `pix_clk` at 99.56 MHz; no hold violation within a clock and every crossing within its bound on all four seeds. 6f384c7 and f2eb2a6 failed | `runs/pnr-fab96b8.md`, `runs/pnr-f2eb2a6.md`, `runs/pnr-6f384c7.md` |
 | Release run of the spot build | one `make -k release` of one commit that passes | met: the seventh run, of e119530, passed every target (483 passed, 4 long cases skipped; the test suite's own static place and route stopped at its 4,500 s limit, which the suite counts as an expected failure) in 209 minutes. The six before did not: the sixth (f0ebeaf) and the fourth (e2a7c03), third (3419527) and second (76cdd80) passed every target but the seeds; the fifth (dbc7eaf) failed the seeds and its test suite did not start (launched without the project's Python environment); the first (8da5bee) failed the seeds and its test suite did not finish | `runs/release-1.1.md` |
-| CI builds and packs the whole design | packed image | met: the static placer placed, routed and packed the spot build within the build step's limit on a clean clone of 2a237c7 (router1 3,002 s); in the seventh release run (e119530), with other runs on the machine, the same step stopped at its 4,500 s limit with 20,320 arcs left, which the suite counts as an expected failure | `tests/test_build.py`; `runs/ci-time.md` (2a237c7) |
+| CI builds and packs the whole design | packed image | met: the static placer placed, routed and packed the spot build within the build step's limit on a clean clone of 2a237c7 (router1 3,002 s); in the seventh release run (e119530), with other runs on the machine, the same step stopped at its 4,500 s limit with 20,320 arcs left, which the suite counts as an expected failure, and on fab96b8, run alone after its seeds, it stopped at the limit with 900 arcs left after 3,434 s of routing | `tests/test_build.py`; `runs/ci-time.md` (2a237c7); `runs/pnr-fab96b8.md`, Test suite |
 | CI time | twenty minutes | not met: 71 min 52 s on a clean clone of 2a237c7 with an empty HOME (485 passed, 0 failed, 4 long cases skipped), beside four placements, set by the build step's place and route | `runs/ci-time.md` |
 | Window starts held until the SDRAM is initialized | no start before `init_done`, no line lost | met: `cap_init_hold` (capture enabled during the initialization after a `sys_clk` reset), and the deepest write FIFO level in `capture_rate` fell from 1,544 to 1,552 bytes to 368 to 376 | `tests/cases/cap_init_hold.json`; `runs/capture-rate.md` (51be370) |
 | Readout with a host turnaround of 50 us (assumed) | 110 MB/s | met, 112.2 MB/s on both reads with two requests of 16 chunks outstanding; one request waits while another is served and a third is dropped (`doc/interface.rst`) | `make capture-rate` at 51be370, `runs/capture-rate.md`; `cap_request_queue` |
@@ -229,20 +237,17 @@ camera, at a third above the unit's clock.
 
 ## Known issues
 
-- The layout of f2eb2a6 meets every clock on the committed seed only
-  (`runs/pnr-f2eb2a6.md`). The misses of seeds 2 and 3 are flip-flops or
-  LUT-driven set/resets that the placer left far from their logic (3.2 to
-  5.5 ns of routing on one net): result_stream's `trig_step`, the spot fill engine's `remainder`
-  and its set/reset, and the Ethernet transmitter's `bus_header` set/reset
-  behind the Ethernet reset copy. Seed 4 did not finish routing in the 14,400 s limit (2,314 arcs left after 9,024 s of routing). The packed design fills 83% of
-  the logic cells; placement takes 49 to 81 minutes a seed and routing
-  98 minutes or more.
-- Capture out of context at `sys_clk` plus a third (167 MHz) misses on two
-  of four seeds of f2eb2a6 (162.31 and 152.77 MHz, on channel 1's
-  `reset_due` into its FIFO and on the reader's last-chunk step), where the
-  RTL before the `take_done` copy met on the same four seeds (167.67 to
-  173.94 MHz); the change did not touch those paths and made the unit 60
-  LUT4 smaller (`runs/pnr-f2eb2a6.md`).
+- Seed 2 of the layout of fab96b8 missed `pix_clk` at 99.56 MHz on camera
+  0's shading register write, eleven LUT levels from `reg_state` through
+  the table address into the table `pointer`, all within eight tiles
+  (`runs/pnr-fab96b8.md`). That path is not changed. Seed 1's margins are
+  11.0% on `pix_clk` and 12.5% on `sys_clk`, seed 3's 7.1% and 2.0%.
+- Synthesis keeps 15 synchronous set/reset nets of fewer than eight
+  flip-flops (one of six bits of the transmitter's `bus_header` among
+  them), which appear after the step of `flow/small_srst.tcl`; how they
+  are formed was not traced. Synthesis of fab96b8 has 45,035 LUT4 against
+  44,584 on 8f54e88; with the step and the trigger step copies alone,
+  before capture's change, it had 45,180.
 - The deframer keeps a new line when every committed line has been taken by
   its word 128. The rule rests on the take returning within about 13 words
   and on the ratio of the `pix_clk` period to the word period staying below
@@ -314,11 +319,14 @@ camera, at a third above the unit's clock.
   reader's last-chunk step), or registers of the four cameras that
   synthesis merged into one (the spot fill stream), and segmentation's `last_plane`, capture's
   `take_done` and the parser's stage byte; each of those is fixed in the RTL. Synthesis of 3419527 has about 140 other flip-flops with a
-  constant data input and a LUT-driven enable or set/reset (no check of the
-  flow looks for them); any of them can be placed far in the same way. The
+  constant data input and a LUT-driven enable or set/reset. Those whose
+  set/reset net drives fewer than eight flip-flops now load through their
+  data inputs (`flow/small_srst.tcl`); the enables are unchanged, no check
+  of the flow looks for them, and any of them can be placed far. The
   link reader decides a line with a 16-bit distance compare in one cycle
   (seed 2's worst `pix_clk` path in the fifth run, 102.94 MHz). Placement
-  and routing take about 2.5 to 4 hours a seed.
+  and routing took 1.6 to 1.9 hours a seed for fab96b8, and 2.5 to 4 hours
+  before it.
 - The plane costs 5,139 LUT-equivalents by whole synthesis of 8da5bee
   against the 1.0 RTL with the same flow, against the requirements' estimate
   of about 3,000 LUTs (`runs/plane-cost.md`). The labeler's share (2,260) is

@@ -34,8 +34,8 @@ plan.
 8f54e88 seed 1: Info: 1.43 ns logic, 4.73 ns routing
 8f54e88 seed 3: Max frequency for clock 'sys_clk': 152.77 MHz (FAIL at 167.00 MHz)
 8f54e88 seed 3: Info: 1.49 ns logic, 5.06 ns routing
-2dcf418 seed 1: Max frequency for clock 'sys_clk': 173.82 MHz (PASS at 167.00 MHz)
-2dcf418 seed 3: Max frequency for clock 'sys_clk': 173.31 MHz (PASS at 167.00 MHz)
+815b8e2 seed 1: Max frequency for clock 'sys_clk': 173.82 MHz (PASS at 167.00 MHz)
+815b8e2 seed 3: Max frequency for clock 'sys_clk': 173.31 MHz (PASS at 167.00 MHz)
 ```
 
 | Run | sys_clk seed 1 | seed 2 | seed 3 | seed 4 | pix_clk seed 1 | seed 2 | seed 3 | seed 4 |
@@ -43,26 +43,29 @@ plan.
 | 8f54e88 | 162.31 | 172.68 | 152.77 | 179.24 | 146.82 | 158.18 | 156.03 | 161.06 |
 | `reset_due` copy, FIFO compare, gone number (not committed) | 164.47 | 171.44 | 164.26 | 167.64 | 159.44 | 150.67 | 160.26 | 157.58 |
 | the same with `record_ready` split (not committed) | 170.77 | 177.46 | 170.74 | 172.38 | 157.55 | 154.61 | 163.99 | 162.44 |
-| 2dcf418 | 173.82 | 168.92 | 173.31 | 177.87 | 158.88 | 159.54 | 161.50 | 154.08 |
+| 815b8e2 | 173.82 | 168.92 | 173.31 | 177.87 | 158.88 | 159.54 | 161.50 | 154.08 |
 
-The last uncommitted row differs from 2dcf418 only in that the gone chunk
+The last uncommitted row differs from 815b8e2 only in that the gone chunk
 number is not yet a named wire. Its netlist still differs (4,413 against 4,361
 LUT4), and so do the placements, which shows how far these figures move
-between runs. Synthesis of 2dcf418 has 4,361 LUT4 against 4,309 on 8f54e88,
+between runs. Synthesis of 815b8e2 has 4,361 LUT4 against 4,309 on 8f54e88,
 452 PFUMX against 421, 5,773 TRELLIS_FF against 5,789 and 779 CCU2C against
-785. On 2dcf418 the worst sys_clk paths of seeds 1 and 3 run from a FIFO block
+785. On 815b8e2 the worst sys_clk paths of seeds 1 and 3 run from a FIFO block
 RAM output (4.26 ns clock to output) into the channel's next entry, on seed 2
 from the writer's `words_left` into `pop_held`, and on seed 4 from the slot
 manager's `release_rd` into the clock enable of `op_window`.
 
 The capture benches (`python -m pytest -q -n 2 tests -k capture`, 68 passed),
 `make lint` and the top-level cases smoke_basic, cap_readback,
-cap_request_queue and cap_slot_reused passed on 2dcf418. With `reset_due_read`
+cap_request_queue and cap_slot_reused passed on 815b8e2. With `reset_due_read`
 held at zero the capture bench under Icarus still passed its 240 checks, but
 the copy check failed 332 times, so `run.sh` fails. With the gone chunk number
 planted one high the number check failed 4 times and the bench 3 of its 240
 checks.
 
-Not checked here: the full-device layout of 2dcf418, which must show whether
+The runs of the change were made on a branch commit (2dcf418) whose capture
+RTL is that of 815b8e2 on main, so the figures stand for 815b8e2.
+
+Not checked here: the full-device layout of 815b8e2, which must show whether
 the copies are placed beside their own logic there too, and seeds beyond 4.
 The planted faults were run on a copy of the RTL, under Icarus only.
