@@ -153,8 +153,10 @@ chunk request in the first cycle after a    Taken. Every slot reads free after t
 ``sys_clk`` reset                           answered gone.
 frame on the wire when an ``eth_rx_clk``    The receiver waits for the end of that frame, which is lost, and
 reset ends                                  takes the next one whole.
-domain reset written in a request           The reset starts when the write runs. Later operations of the same
-                                            request to that domain fail with the error bit.
+domain reset written in a request           The reset starts when the write runs. Later operations of the
+                                            same request to that domain fail with the error bit while they
+                                            meet the reset or the 8 cycles of its clock after it, and run
+                                            normally after that.
 ``sys_clk`` reset written in a request      Later operations of the same request run, and the reset starts when
                                             the response has left. A datagram that arrives before the reset is
                                             lost, or run with its response lost. After the reset the host opens
@@ -214,6 +216,9 @@ camera lost with the spot plane enabled     The enable, the window and the table
 job table entry or matcher register         Takes effect at the next repeat, for both acquisition and
 while lines flow                            tracking. The repeat in progress keeps the old value. The
                                             matcher enable (block 4, 0x000) is a control and acts at once.
+                                            Clearing it ends the open repeat without a result and drops
+                                            tracking, so the matcher searches for a lead once it is set
+                                            again.
 encoder divider while the web moves         Takes effect at the next trigger.
 counter read while it counts                Returns the value at one cycle between the request and reg_ack.
                                             The order is free. A step of a block 1 counter (0x003 to

@@ -7,8 +7,9 @@ are given in hexadecimal. RO registers ignore writes and answer without error.
 W registers (block 0, 0x010, 0x020 and 0x022, block 6, 0x020, and block 7,
 0x003) read as zero without error. The camera field is 0 to 3 in blocks 1 to
 4 and 6, and zero in blocks 0, 5 and 7. An address with any other camera field
-is not decoded and completes with the error bit. Counters are 32 bits, count
-up and wrap.
+is not decoded and completes with the error bit. Bits [15:12] are zero, and an
+address with any of them set is not decoded and completes with the error bit.
+Counters are 32 bits, count up and wrap.
 
 Block 0, global (sys_clk)
 -------------------------
@@ -133,7 +134,7 @@ Address Access Reset Contents
 0x001   RO           free labels
 0x002   RO           objects emitted
 0x003   RO           objects below the minimum pixel count
-0x004   RO           runs dropped for want of a label
+0x004   RO           runs dropped for want of a label or beyond the line store
 0x005   RO           truncations at the height limit
 0x006   RO           objects dropped at the divider queue
 ======= ====== ===== ==========================================================

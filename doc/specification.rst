@@ -81,7 +81,9 @@ significant byte first in time, which is the value that Python's
 The camera sends idle words whenever it is not sending a line. A line starts
 only on an even idle count, after at least four idle words. The receiver looks
 for SOL only after idle words, so pixel data that happens to equal SOL is
-harmless.
+harmless. A SOL is taken only after four consecutive idle words, the last of
+them IDLE_B, so a line whose last four idle words hold a corrupted word is lost
+and is not counted as a CRC error.
 
 Receiver lock. Each lane's DELAYF is trained on idle words and each lane is
 slipped to the word boundary. Once locked, the receiver checks the idle
@@ -725,6 +727,8 @@ A register response leaves with the addresses in force after its request ran.
 The device answers ARP requests
 for its own address and drops every other frame, and every frame with a bad
 FCS, without a response.
+A datagram to the device must be unfragmented and without IPv4 options. A
+header with options is dropped, and fragments are not reassembled.
 
 SDRAM controller
 ----------------

@@ -195,7 +195,7 @@ camera, at a third above the unit's clock.
 |---|---|---|---|
 | Whole chain against the bit-exact model, four cameras at full width, with capture readout, flash access and MDIO | bit for bit at every unit boundary, byte for byte on the wire | met on every short top-level case, `r2_3_loss_flag` and `r2_3_loss_before_close` as plain cases under the loss-order rule, and the four long cases | `runs/release-1.0.md`, release run (fifth), 17cbaa0: `make ci` 352 passed, 0 failed, 4 skipped (the long cases); `make long` 4 passed |
 | Long top-level cases | as above | met: `dr8_origin_step`, `r2_1_stripe_truncation`, `mdio_phy` and `cap_read_timeout`, the last run to its 140 ms end on the RTL and equal to the model, 4,141 s for the four at a time | `runs/release-1.0.md`, release run (fifth), 17cbaa0, `make long`; history in `runs/long-cases.md` |
-| Centroid accuracy of the model, 2% RMS noise | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
+| Centroid accuracy of the model, 2% RMS noise, at thresholds of 64 for cyan, magenta and yellow and 96 for black | 0.1 pixel RMS | met, 0.021 to 0.025 line in y and 0.048 to 0.050 pixel in x | `runs/accuracy.md`, commit e7b817f |
 | Register bus sessions and capture slots, Murphi | no error, no deadlock | met at the model sizes stated there, with the slot model following the slot manager as built; its first run found a status read that showed a reused slot ready with the new window, fixed in the RTL | `runs/release-1.0.md`, release run (fifth), 17cbaa0, `make model` 8 passed, 0 failed; `runs/murphi.md` |
 | Pin plan, every port with its pin, bank and I/O standard | checked against the iodb | met, and written out as `doc/pins.rst` | `tests/test_pins.py`, `tests/test_pin_doc.py` |
 | Relock of a replugged camera | 20 ms | met in simulation, 476 us | `dr1_replug` |
